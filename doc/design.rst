@@ -1,0 +1,252 @@
+Hub design
+==========
+
+This is the hub's internal structure: the units, the signals between them
+and the timing conventions they share. The link protocol and every figure
+that verification needs are in the Timing hub specification. Top-level pins
+and registers are in the Timing hub interface.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Domains
+     - Job
+   * - ``hub_top``
+     - 1
+     - all
+     - Pins, I/O buffers, instances
+   * - ``clock_reset``
+     - 1
+     - all
+     - PLLs, edge clocks, dividers, start-up sequence, per-domain resets,
+       ``CLKDIVF`` phase check and correction
+   * - ``crate_port``
+     - 8
+     - ``eclk_main``, ``clk_link``
+     - Gearing, word alignment, 8b/10b, CRC, eye training and tracking,
+       round trip, return delay, transmit slot scheduler
+   * - ``time_base``
+     - 1
+     - ``clk_link``
+     - Tick, slot and epoch counters, align windows, epoch release strobe,
+       trigger queue
+   * - ``merge_engine``
+     - 1
+     - ``clk_sys``
+     - Reorder buffer, epoch release, bit-select crossbar, subscription
+       banks, counters
+   * - ``link_to_sys``, ``sys_to_link``
+     - several
+     - ``clk_link``, ``clk_sys``
+     - Fixed-latency crossings
+   * - ``hub_regs``
+     - 1
+     - ``clk_sys``
+     - Register decode, global registers, status snapshots
+   * - ``host_port``
+     - 1
+     - ``clk_rgmii_rx``, ``clk_link``, ``clk_sys``
+     - RGMII, ARP, UDP register access
+   * - ``upstream_port``, ``history_capture``, ``link_monitor``
+     - 1 each
+     -
+     - Not built yet
+
+Time convention
+---------------
+
+``time_base`` counts hub time at the output pins. In every ``clk_link``
+cycle its outputs name the tick whose four bits are leaving the pins in
+that cycle. Every unit that drives pins compensates its own pipeline: a
+``crate_port`` that needs ``L`` cycles from framer to pin starts the frame of
+slot ``n`` when ``slot_tick`` reads ``40 - L`` in slot ``n - 1``.
+
+Receive timing is stated at the sampling plane, the ``IDDRX2F`` output after
+word alignment. Crate frame ``n`` starts there at bit ``160 n + 380``, which
+is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
+
+``time_base`` outputs (``clk_link``, registered):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``time_tick``
+     - 48
+     - Hub time in ticks at the pins
+   * - ``slot_number``
+     - 40
+     - Transmit slot at the pins
+   * - ``slot_tick``
+     - 6
+     - Tick within the slot, 0 to 39
+   * - ``epoch_length``
+     - 16
+     - Slots per epoch in force
+   * - ``running``
+     - 1
+     - Time base running
+   * - ``next_align_request``
+     - 1
+     - Slot ``slot_number + 1`` carries the align request
+   * - ``next_hub_align``
+     - 1
+     - Slot ``slot_number + 1`` is a hub align frame where no live frame is
+       due
+   * - ``next_result_slot``
+     - 1
+     - Crate frame ``slot_number + 1`` is a result frame
+   * - ``release``, ``release_epoch``
+     - 1, 40
+     - One-cycle strobe at tick 30 of slot ``n + 3`` when crate frame ``n``
+       was a result frame, with that frame's epoch
+   * - ``trigger_valid``, ``trigger_time``, ``trigger_code``
+     - 1, 48, 48
+     - A trigger to queue on every trained port
+
+Crossings between ``clk_link`` and ``clk_sys``
+----------------------------------------------
+
+``clk_sys`` is half of ``clk_link`` and comes from the same PLL. Start-up
+places every ``clk_sys`` rising edge midway between two ``clk_link`` edges.
+``time_tick[0]`` names the tick parity. Both crossing modules move data only
+at even ticks, so the round trip from ``clk_link`` through ``clk_sys`` and
+back is a fixed number of ticks whichever ``clk_link`` edge a ``clk_sys``
+edge follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Input
+     - Output
+   * - ``link_to_sys #(W)``
+     - ``valid_link``, ``data_link`` (``clk_link``): a one-cycle pulse,
+       pulses at least two ticks apart
+     - ``valid_sys``, ``data_sys`` (``clk_sys``): a one-cycle pulse, in the
+       first ``clk_sys`` cycle whose edge follows the next even tick
+   * - ``sys_to_link #(W)``
+     - ``valid_sys``, ``data_sys`` (``clk_sys``): a one-cycle pulse
+     - ``valid_link``, ``data_link`` (``clk_link``): a one-cycle pulse at the
+       first even tick after the ``clk_sys`` edge that launched it
+
+Crate port
+----------
+
+.. list-table:: ``crate_port`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Meaning
+   * - ``eclk``
+     - in
+     - 1
+     -
+     - ``eclk_main``, 250 MHz edge clock
+   * - ``clk_link``, ``rst_link``
+     - in
+     - 1
+     -
+     - Link clock and its synchronous reset
+   * - ``io_reset``
+     - in
+     - 1
+     - ``clk_link``
+     - Gearbox reset from ``clock_reset``
+   * - ``rxd_pad``
+     - in
+     - 1
+     -
+     - Receive data from the input buffer
+   * - ``txd_pad``, ``fclk_pad``
+     - out
+     - 1
+     -
+     - To the output buffers
+   * - time base inputs
+     - in
+     -
+     - ``clk_link``
+     - As listed above
+   * - ``port_index``
+     - in
+     - 3
+     -
+     - Crate number, constant
+   * - ``merged_valid``, ``merged_frame``
+     - in
+     - 1, 96
+     - ``clk_link``
+     - Merged frame (timestamp, payload) for slot ``slot_number + 1``,
+       presented at tick 32 or earlier
+   * - ``result_valid``, ``result_epoch``, ``result_payload``
+     - out
+     - 1, 48, 48
+     - ``clk_link``
+     - An accepted result frame. Pulsed at tick 25 of slot ``n + 3`` for
+       crate frame ``n``
+   * - ``config``
+     - in
+     - struct
+     - ``clk_link``
+     - Enable, retrain, asymmetry, results enable, from registers
+   * - ``status``
+     - out
+     - struct
+     - ``clk_link``
+     - State, delays, tap, return delay, counters, for registers
+
+Merge engine
+------------
+
+.. list-table:: ``merge_engine`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_sys``, ``rst_sys``
+     - in
+     - 1
+     - Clock and synchronous reset
+   * - ``result_valid[8]``, ``result_epoch[8]``, ``result_payload[8]``
+     - in
+     - 1, 48, 48
+     - Results after ``link_to_sys``
+   * - ``release``, ``release_epoch``
+     - in
+     - 1, 40
+     - Release strobe after ``link_to_sys``. It follows the results of its
+       slot by at least two ``clk_sys`` cycles
+   * - ``merged_valid``, ``merged_frame[8]``
+     - out
+     - 1, 96
+     - All eight merged frames at once, exactly 16 cycles after
+       ``release``. With both crossings this presents the frames for slot
+       ``n + 5`` to the ports by tick 32 of slot ``n + 4``
+   * - register bus
+     - in/out
+     -
+     - Subscription banks, commit, counters
+
+Register bus
+------------
+
+The register bus runs on ``clk_sys``. A request is a one-cycle ``reg_req``
+with ``reg_write``, ``reg_addr[15:0]`` and ``reg_wdata[31:0]``. The target
+answers with a one-cycle ``reg_ack`` and ``reg_rdata[31:0]`` between 1 and 16
+cycles later. The host port issues one request at a time and waits for its
+acknowledge. ``hub_regs`` decodes the address, answers its own registers and
+passes table and counter accesses to ``merge_engine`` on the same bus
+signals with a select.

@@ -36,6 +36,14 @@ Hub time is counted in bits. The time base holds a 48-bit tick counter and
 the 2-bit position of a bit within its tick, so a time value in bits is
 ``{tick[45:0], phase[1:0]}``. Time 0 is the instant the time base starts.
 
+Time, slot and epoch numbers wrap at the width of their fields. Time in bits
+wraps after 2^48 bits (6.5 days), slot numbers after 2^40 slots (4.07 days)
+and epoch numbers after 2^40 epochs (16.3 days at the shortest epoch).
+Every comparison between two such numbers, in the hub and in the crate, is
+made on their difference modulo the field width, read as a signed number.
+Epoch boundaries are found by counting slots, never by dividing a slot
+number, so they stay regular across a slot-number wrap.
+
 Transmit slot ``n`` is the interval ``[160 n, 160 n + 160)`` bits of hub time,
 measured at the hub's output pins. Every hub output carries exactly one frame
 in every slot, and the frame's first bit leaves the pins at the start of its
@@ -115,7 +123,8 @@ is used only from hub to crate.
      - Bits 8 to 0: return delay in bits
    * - 0x07
      - Configuration
-     - Bits 7 to 0: key
+     - Bits 7 to 0: key. Bits 47 to 8: the full origin slot for key 0x01,
+       otherwise 0
      - Value
    * - 0x08
      - Align
@@ -173,6 +182,12 @@ an eye change.
      - Results enable
      - 1: send result frames
 
+A crate takes the origin slot from the timestamp field of key 0x01. The
+payload repeats its low 32 bits, and a crate ignores the frame if the two
+differ. The full origin is needed because a crate that retrains long after
+the origin was set cannot rebuild it from 32 bits, which cover only 23
+minutes of slots.
+
 The crate's side of a link
 --------------------------
 
@@ -220,7 +235,7 @@ The result frame of epoch ``e`` is frame ``O + E (e + 1)``, where ``E`` is
 the epoch length in slots and ``O`` the epoch origin (see Epochs and
 results). The hub never sets the align request on a result
 frame's number, so rule 1 never displaces a result. A second result group,
-when enabled, uses frame ``E (e + 1) + 1``.
+when enabled, uses frame ``O + E (e + 1) + 1``.
 
 Return delay changes
 ~~~~~~~~~~~~~~~~~~~~
@@ -324,6 +339,15 @@ align window, 80 ticks long. Nothing other than align frames is ever
 sampled away from the eye centre, and everything the tracker does to the
 delay line happens inside a window.
 
+Hub align windows serve the other direction. Once every ``ALIGN_PERIOD``
+slots the hub sends align frames (type 0x08) on every port in the first
+pair of consecutive transmit slots, at or after each period boundary, that
+holds no merged frame. Crates discard them. A hub below another hub uses
+them on its upstream receiver for training, edge probes and eye changes,
+exactly as the hub uses crate align windows. While a port is in tap scan,
+the hub also sends align frames in every slot that carries nothing else,
+so that a child hub can train its receiver before it can decode anything.
+
 Edge probes
 ~~~~~~~~~~~
 
@@ -335,6 +359,12 @@ walks back. An error at ``C - P`` moves ``C`` one tap up, and an error at
 With both probes clean, the live sample stays at least ``P`` taps (450 ps at
 the assumed step) from either eye edge.
 
+At the assumed move rate the largest probe fills the window exactly: 18
+moves out at window ticks 0 to 34, the dwell at ticks 36 to 43 and 18 moves
+back at ticks 44 to 78. The schedule is therefore fixed to the tick,
+referred to the sampling plane. If a move turns out to take effect more than
+two ticks after its pulse, the limit on ``P`` drops to 17.
+
 Eye change
 ~~~~~~~~~~
 
@@ -345,9 +375,9 @@ the aligner, so the hub also changes ``R`` by one bit in the opposite sense,
 with ``F`` set to the window's second frame. After the window, live frames are
 sampled at the new centre and land on the same grid bit as before, with no
 aligner slip. The walk uses ``LOADN`` to jump to tap 64 and then at most 32
-moves, which takes at most 64 ticks. A drift of any number of bit times in
-either direction is followed one bit at a time this way. After each change
-of ``R`` the hub sends a fresh sync frame.
+moves, which takes at most 66 ticks of the 80. A drift of any number of
+bit times in either direction is followed one bit at a time this way. After
+each change of ``R`` the hub sends a fresh sync frame.
 
 Link loss and retraining
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,9 +397,12 @@ counted from an origin slot ``O``: epoch ``e`` spans transmit slots
 ``E`` can be changed only while results are disabled. The new length then
 applies from a new origin, the first slot that is a multiple of 64 and at
 least 64 slots ahead, and epoch numbers restart at 0 there. Every trained
-crate is told the new length and origin in a configuration frame. Each crate
-returns one result frame for epoch ``e`` in its frame ``O + E (e + 1)``, so all
-eight results reach the sampling plane in the same receive slot.
+crate is told the new length and origin in a configuration frame. A link
+that retrains is sent the epoch length, the origin and the results enable
+before it is declared up, and a port delivers no result while its link is
+not up. Each crate returns one result frame for epoch ``e`` in its frame
+``O + E (e + 1)``, so all eight results reach the sampling plane in the
+same receive slot.
 
 The merge engine releases epoch ``e`` at a fixed time after that slot ends,
 whether all results have arrived or not. A source with no accepted result is
@@ -377,7 +410,54 @@ marked absent in the merged frame's source-present mask and counted. A result
 whose epoch has already been released is dropped and counted as late. A
 second result for an epoch that is still held is dropped and counted as a
 duplicate, and the first one is kept. A result more than 7 epochs ahead of
-the next epoch to be released is dropped and counted as early.
+the next epoch to be released is dropped and counted as early. A result's
+epoch field is compared modulo 2^40. Subscribed bits drawn from an absent
+source are 0.
+
+Reorder and release rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reorder buffer holds eight entries per crate, one per epoch in the
+window, and epoch ``e`` uses entry ``e mod 8``. The release cycle is the
+``clk_sys`` cycle in which the release strobe reaches the merge engine.
+Results and the strobe pass the same input register, so "the same cycle"
+below means the same cycle at the merge engine's ports. In the cycle after
+the strobe the engine reads every crate's entry for ``e``, empties it,
+moves the window and swaps the subscription banks if a commit is due. We
+checked the rules below with the Murphi models in ``model/``, and each of
+them was needed to stop a counterexample. What the models leave out is
+recorded with their run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - Result for ``e`` in the release cycle of ``e``
+     - Late. The window has moved on, so the result is dropped and counted
+       as late, and the merged frame marks the source absent
+   * - Result for ``e + 8`` in the release cycle of ``e``
+     - Accepted into the entry that the release reads in the same cycle.
+       The release reads the entry as it was before the write
+   * - Emptying after the release
+     - The release empties the entries of every epoch from the next epoch
+       to release up to ``e``. A result from the release cycle that is
+       accepted into one of them (the ``e + 8`` case) is kept
+   * - Release outside the window (behind the next epoch to release, or 8
+       or more ahead of it)
+     - Every entry is emptied and the merged frame has every source absent
+   * - After a ``clk_sys`` reset
+     - The next epoch to release is 0. Results are classified against it
+       until the first release, which normally lies outside the window
+   * - Epoch numbering restarts (time base start or new origin)
+     - Every entry is emptied and epoch 0 becomes the next to release,
+       before the first result of the new numbering can arrive. Otherwise
+       an entry held under the old numbering would be merged into the new
+       epoch with the same number
+   * - Releases in flight
+     - One at a time. Releases are at least 20 ``clk_sys`` cycles (one
+       slot, with a second result group) apart and the pipeline is 16
+       cycles deep
 
 Subscriptions
 ~~~~~~~~~~~~~
@@ -394,6 +474,16 @@ the commit epoch uses the new bank, and from then on the banks have swapped.
 Writes to the shadow bank while a commit is pending are ignored and counted.
 No merged frame is ever built from a mix of the two banks.
 
+The swap is decided in the release cycle from the commit state and takes
+effect at the end of the next cycle, the swap cycle, when the active bank,
+``SUB_ACTIVE_EPOCH`` and the end of the pending commit all change together.
+The bank chosen for a release travels down the pipeline with it, and every
+subscription read for that merged frame uses it. The commit stays pending
+through the swap cycle, so a shadow write in either cycle is ignored and
+counted, and arming the commit again in either cycle is ignored. A commit
+armed in a release cycle that does not swap counts from the next release,
+so a commit epoch that has already passed applies to the next release.
+
 Forwarding latency
 ------------------
 
@@ -404,12 +494,470 @@ result frame to the first bit of the merged frame is
 
 ``160 M - D_RX - 160 = 800 - 380 - 160 = 260 bits = 520 ns``.
 
+The stages below add up to it. Ticks are counted within the named transmit
+slot, ``L`` is the crate port's transmit pipeline in ticks (at most 8), and
+the crossings follow the Hub design. The table assumes that ``clk_sys``
+edges follow even ticks. On the other tick parity ``link_to_sys`` takes
+8 ns more and ``sys_to_link`` 8 ns less, and the total is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - To
+     - Time
+   * - Decode, CRC check, accept
+     - Last result bit at the sampling plane, tick 15 of slot ``n + 3``
+     - ``result_valid``, tick 25 of slot ``n + 3``
+     - 80 ns
+   * - ``link_to_sys``
+     - Tick 25
+     - ``clk_sys`` edge 4 ns into tick 26
+     - 12 ns
+   * - Wait for the release
+     - ``clk_sys`` edge in tick 26
+     - Release strobe (tick 30) after ``link_to_sys``, 4 ns into tick 32
+     - 48 ns
+   * - Merge engine, 16 ``clk_sys`` cycles
+     - Release
+     - ``merged_valid``, 4 ns into tick 24 of slot ``n + 4``
+     - 256 ns
+   * - ``sys_to_link``
+     - 4 ns into tick 24
+     - Merged frame at the port, tick 26 of slot ``n + 4``
+     - 12 ns
+   * - Wait for the framer
+     - Tick 26
+     - Framer start, tick ``40 - L``
+     - ``(14 - L)`` ticks
+   * - Transmit pipeline
+     - Tick ``40 - L``
+     - First bit at the pins, start of slot ``n + 5``
+     - ``L`` ticks
+   * - Total
+     -
+     -
+     - 520 ns
+
+The merged frame reaches the port 6 ticks (48 ns) before the latest framer
+start that the Hub design allows (tick 32), so a merge engine that needed
+up to three more ``clk_sys`` cycles would still fit without changing ``M``.
+
 This figure is a design constant and never varies. At the pins each link
 adds its own receive delay, the input buffer and delay line from pin to
 sampling plane, which lies between 0 and 3.5 ns and repeats to within one
 tap for a given cable. The forwarding latency at the pins is therefore
-between 520 ns and 523.5 ns, under the 600 ns limit, and identical for every
-epoch and reset of a given cable set.
+between 520 ns and 523.5 ns, which leaves at least 76.5 ns under the 600 ns
+limit, and identical for every epoch and reset of a given cable set. While
+a cable drifts, the tap follows it and the pin-referred figure moves within
+that 3.5 ns range, and the sampling-plane figure does not move.
 
 A second result group in slot ``n + 1`` leaves in slot ``n + M + 1``, with the
 same latency from its own result.
+
+Start-up
+--------
+
+The hub starts after configuration and after every loss of main PLL lock.
+``clock_reset`` holds every domain in reset and runs the steps below in
+order on the main PLL's reference output. Losing lock at any step starts
+again from step 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Goes on when
+   * - 1. PLL lock
+     - All resets asserted
+     - Main PLL lock has held for 64 reference cycles
+   * - 2. Edge-clock sync
+     - Edge clocks stopped (``ECLKSYNC`` stop, both sides together),
+       ``CLKDIVF`` released from reset, edge clocks restarted, then every
+       ``IDDRX2F`` and ``ODDRX2F`` released, in steps of 8 to 16 cycles
+     - Fixed cycle counts
+   * - 3. Phase check
+     - The detector below compares ``clk_link`` with ``clk_sys``
+     - 256 consecutive samples of the right pattern
+   * - 4. Correction
+     - Only if step 3 failed: ``clk_sys`` and then the check clock are each
+       moved one ``eclk_main`` period (4 ns) later through the PLL's dynamic
+       phase port, 16 steps of 250 ps (assumed) each, and step 3 runs once
+       more
+     - Step 3 passes. A second failure is a start-up fault
+   * - 5. Domain release
+     - ``rst_sys``, ``rst_link`` and ``rst_rgmii_rx`` are released, each on
+       the third edge of its own clock
+     - Fixed
+   * - 6. Link training
+     - The time base runs from time 0 and every enabled crate port starts
+       training
+     -
+
+``CLKDIVF`` can start in either of two phases, 4 ns apart, and repeating its
+reset does not change the phase, because the sequencer is locked to the
+same PLL. The detector therefore looks at the phase rather than resetting
+again. In the right phase every ``clk_sys`` rising edge falls on a
+``clk_link`` falling edge. A check clock at 125 MHz (``CLKOS2``), 2 ns after
+``clk_sys``, samples a fabric copy of the ``clk_link`` level on both of its
+edges. In the right phase the copy reads low 2 ns after a ``clk_sys`` edge
+and high 2 ns before the next ``clk_link`` falling edge. The wrong phase
+reads the exact opposite, and a marginal phase reads a mix, so only an
+unbroken run of the right pattern is accepted. Both samples are taken 2 ns
+from every ``clk_link`` edge in either phase, so the wrong phase can never
+pass.
+
+Step 5 does not tie tick 0 to a particular ``clk_sys`` edge, so the time
+base can start on either tick parity. The crossings are built to give the
+same round trip with either parity (see the Clock and reset plan).
+
+A start-up fault sets the clock-phase-fault bit of ``STATUS``. The domains
+are still released so that the host can read the fault, but nothing that
+crosses between ``clk_link`` and ``clk_sys`` can be trusted until the next
+full reset. A corrected start sets the clock-phase-corrected bit.
+
+The host port holds the PHY in reset (``phy_reset_n`` low) for 10 ms after
+its own reset ends, an assumed PHY requirement.
+
+Upstream port and holdover
+--------------------------
+
+The upstream port is not built yet. Its rules are fixed here so that the
+parent model and its tests can be written now.
+
+Toward its parent the hub behaves as a crate. It follows the crate's side
+of the link, with the same ``T_TA``, return delay, echo wait and align
+rules, and its parent trains it and tracks it as it would a crate.
+
+Receive path and phase-compensation FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parent's forwarded clock drives the parent PLL, which gives
+``eclk_parent`` and, through ``CLKDIVF``, ``clk_parent``. ``prxd`` passes
+through ``DELAYF`` into ``IDDRX2F`` on ``eclk_parent``. The receiver trains
+and tracks the eye as a crate port does, on the parent's align frames in
+tap scan and in hub align windows. An eye change slips the word aligner by
+one bit inside the hub align window instead of changing a return delay,
+because the parent never moves its own stream. Both frames of the window are
+align frames, so no live frame sees the slip.
+
+Received words enter ``clk_link`` through a phase-compensation FIFO of 8
+words. After every ``clk_parent`` reset the FIFO is started the same way:
+
+1. The parent PLL locks.
+2. The bank 2 edge clock is synchronised as in start-up step 2.
+3. The parent PLL's dynamic phase is stepped until a ``clk_link`` sample of
+   a ``clk_parent`` toggle flop changes value, which marks coincident
+   edges, and then 16 steps further, so that every ``clk_parent`` edge lies
+   4 ns before a ``clk_link`` edge.
+4. The FIFO is reset and writing starts.
+5. Reading starts once the write enable has passed three ``clk_link``
+   flops.
+
+The latency from a write edge to the read edge that takes the word is then
+4 ns plus 3 ticks (28 ns) after every reset.
+
+Transmit path and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ptxd`` leaves through ``ODDRX2F`` on ``eclk_main``. The hub knows, in its
+own bits, when the parent's frame ``n`` reached the ``prxd`` pin: the
+sampling-plane time less the tap delay, rounded to the nearest bit. It
+starts its own frame ``n`` exactly ``T_TA + R`` bits later by delaying the
+upstream transmit stream by whole bits. The rounding leaves a turnaround
+error of at most half a bit (1 ns), which changes only when the cleaner
+locks again, so the parent's one-way delay for this hub is off by at most
+0.5 ns.
+
+Time offset to the parent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Our time base starts at an arbitrary instant against the parent's. Each
+sync frame from the parent gives the parent's time at our ``prxd`` pin, and
+the hub takes the offset ``Delta`` as that time less our own time at the
+same instant, in bits and modulo 2^48. The hub adds the adopted ``Delta`` to
+every time it sends to its crates in sync and trigger frames and to the
+time it reports, so host trigger times are in the parent's scale. Because
+``Delta`` is measured again at every start, crates under different hubs stay
+within one bit time of each other across power cycles.
+
+The first ``Delta`` after a full reset is adopted at once, and every trained
+crate gets a fresh sync. Later, a change of one bit, which a drifting cable
+causes, is adopted at once with fresh syncs. A larger change is reported
+and adopted only on a host command, so the time that the crates see is
+never stepped by itself.
+
+Holdover and return
+~~~~~~~~~~~~~~~~~~~
+
+The parent clock counts as lost when the parent PLL loses lock or when
+``clk_link`` sees no edge of a divided copy of the parent PLL output for
+64 ticks. The upstream port
+then goes down and the parent-clock-lost bit of ``STATUS`` is set. The
+cleaner holds over, so the main PLL stays locked, the time base keeps
+counting, every crate link stays up and the adopted ``Delta`` stays in use.
+
+The port stays down after the parent clock returns until ``cleaner_lock``
+is high and the ``clk_parent`` phase has been stable for 65536 ticks
+(524 us). While the port is down, the phase search of FIFO start-up step 3
+is repeated every 1024 ticks, and the phase counts as stable when 64
+searches in a row find coincident edges within one phase step of each
+other. The port then runs the FIFO start-up above, retrains, measures
+``Delta`` and reports it, and the parent-clock-lost bit clears.
+
+``cleaner_select`` is 1 while the parent PLL is locked and 0 otherwise. The
+switch-over relies on the cleaner's own holdover and hitless switching,
+which are assumed.
+
+Resets
+------
+
+Each domain has its own synchronous reset from ``clock_reset``. In the image
+every domain reset comes with the full reset, and the ``clk_parent`` reset
+also comes alone when the parent clock is lost. The testbench applies each
+reset alone in mid-traffic, and this section says what it must see.
+
+Two rules hold for every reset. No port accepts a transfer while the logic
+behind it is in reset: a crossing drops what arrives for a domain in reset,
+and a unit never presents a valid output while its own reset is asserted. A
+port on a divided clock (``clk_link`` from ``CLKDIVF``, ``clk_parent``) gets
+that clock, or the ``time_tick[0]`` parity that names its phase against
+``clk_sys``, at the module boundary, so that no unit has to rebuild the
+phase.
+
+.. list-table:: State across each reset
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - Full (configuration, main PLL lock lost)
+     - Everything below
+     - Subscription RAM contents and the active bank. After configuration
+       bank 0 is active and both banks map bit ``j`` of crate ``c``'s
+       merged payload to bit ``j`` of its own result (source ``48 c + j``)
+   * - Gearboxes (``io_reset``)
+     - Every ``IDDRX2F`` and ``ODDRX2F``
+     - Everything else, ``CLKDIVF`` and its phase included. Only the full
+       reset stops the edge clocks and runs the phase check again
+   * - ``clk_link``
+     - Time base (time restarts at 0), every crate port, the trigger
+       queue, the link sides of the crossings, RGMII transmit
+     - Every register, ``LAST_GOOD_ROUND_TRIP`` and ``LAST_GOOD_ONE_WAY``
+       (held in ``clk_sys``), the merge engine's tables
+   * - ``clk_sys``
+     - Merge engine reorder buffer and counters, a pending commit, every
+       register (to its default), status snapshots, the host port's
+       request handling
+     - Subscription RAM contents and the active bank, the time base, every
+       link's training and delays
+   * - ``clk_rgmii_rx``
+     - RGMII receiver, the receive FIFO on both sides
+     - Everything else
+   * - ``clk_parent``
+     - Upstream receiver, FIFO, upstream link state
+     - The adopted ``Delta``, everything else
+
+.. list-table:: Links and merge engine during each reset
+   :header-rows: 1
+
+   * - Reset
+     - Crate links
+     - Merge engine
+   * - Gearboxes (``io_reset``)
+     - Nothing is sent or sampled while it lasts, and the forwarded clocks
+       stop with it. The frames lost count as frame errors, and a link that
+       loses 8 in a row goes down and retrains. The time base keeps
+       counting
+     - Sources of links that lost their result frame are absent
+   * - ``clk_link``
+     - Every link goes down. The forwarded clocks keep running, because
+       the ``fclk`` pattern is a constant that only the gearbox reset
+       touches. After the reset every enabled link retrains from tap scan
+     - Receives no results and no releases. The time base's start restarts
+       epoch numbering, so the reorder buffer is emptied
+   * - ``clk_sys``
+     - Stay up. Results are disabled because ``CONTROL`` returns to its
+       default, and the defaults of ``EPOCH_LENGTH``, ``ALIGN_PERIOD``,
+       ``LINK_CONTROL`` and ``ASYMMETRY`` are applied as if written.
+       Merged slots carry idle frames
+     - Reset. The next epoch to release is 0, so the first release
+       normally empties the buffer, as the reorder and release rules state
+   * - ``clk_rgmii_rx``
+     - Unaffected
+     - Unaffected. A datagram being received is dropped without reply, and
+       one already handed to the register bus completes and is answered
+   * - ``clk_parent``
+     - Unaffected
+     - Unaffected
+
+.. list-table:: Access in the first cycle after the reset ends
+   :header-rows: 1
+
+   * - Reset
+     - Expected behaviour
+   * - ``clk_sys``
+     - A register request in the first ``clk_sys`` cycle is answered
+       normally, with reset values. A merge or table access is answered by
+       the merge engine in the same way
+   * - ``clk_link``
+     - In the first tick the time base shows tick 0, ``running`` is high
+       and no port presents a result. A register write that crosses in that
+       tick is applied. ``TRIG_FIRE`` is carried out only while the time
+       base runs, and a write while it does not is answered without the
+       carried-out bit. A merged frame that reaches a port in that tick is
+       dropped, because no link is up
+   * - Gearboxes (``io_reset``)
+     - Gearbox output is ignored for its first 2 ticks. A link that is
+       still up samples the next whole frame normally
+   * - ``clk_rgmii_rx``
+     - A frame whose preamble started during the reset is ignored. The
+       first frame accepted is one that starts after at least one idle
+       ``RXC`` cycle
+   * - ``clk_parent``
+     - The FIFO delivers nothing until its read enable has passed the three
+       flops, so the first word read is always at the fixed latency
+
+I/O timing budgets
+------------------
+
+Figures marked assumed are taken for the design and must be confirmed
+against the device data sheet or by measurement. Everything else follows
+from the rates.
+
+LVDS receive
+~~~~~~~~~~~~
+
+The receivers are mesochronous, so any static skew between the forwarded
+clock and the returned data is absorbed by the tap and by ``R``, including
+the 60 ns of cable skew. What the budget has to cover is the part of the bit
+that jitter and the sampler take away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Bit time
+     - 2000 ps
+     -
+   * - Crate transmit jitter, peak to peak
+     - 150 ps
+     - assumed
+   * - Cable and connector intersymbol interference and crosstalk
+     - 300 ps
+     - assumed
+   * - ``eclk_main`` jitter at the ``IDDRX2F``, peak to peak
+     - 100 ps
+     - assumed
+   * - ``IDDRX2F`` setup plus hold
+     - 300 ps
+     - assumed
+   * - Eye left for the tap scan
+     - 1150 ps, 46 taps
+     -
+   * - ``DELAYF`` tap step
+     - 25 ps
+     - assumed, measured at training
+   * - Probe offset ``P``, half the eye less 4 taps
+     - 18 taps (450 ps), the limit
+     -
+   * - Live sample to either eye edge with both probes clean
+     - at least 450 ps
+     -
+   * - ``MOVE`` rate
+     - one tap per two ticks
+     - assumed
+   * - Drift that the tracker follows
+     - one tap per two windows, 2.4 ps/us at ``ALIGN_PERIOD`` 16
+     -
+
+The tracker follows 2.4 ns of drift per millisecond, which is far beyond
+the thermal drift of a cable (assumed below 1 ns per second).
+
+LVDS transmit
+~~~~~~~~~~~~~
+
+``txd``, ``fclk`` and ``ptxd`` leave through ``ODDRX2F`` on ``eclk_main``.
+``fclk`` is the pattern ``1100`` in every tick, so its rising edge is
+aligned with the first bit of each tick and the data is edge-aligned with
+the clock. The crate centres its own sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Clock to data skew at our pins, one bank and one edge clock
+     - within 100 ps
+     - assumed
+   * - Trace mismatch within one port on the board
+     - within 50 ps
+     - assumed
+   * - Output jitter, peak to peak
+     - 100 ps
+     - assumed, as ``eclk_main``
+
+RGMII
+~~~~~
+
+The PHY's internal delays are assumed on in both directions, so the hub
+receives data centred on ``RXC`` and sends data edge-aligned with ``TXC``.
+Receive data passes through ``DELAYG`` with a fixed value that matches the
+``RXC`` insertion delay from its ``PCLKT`` pin to the ``IDDRX1F``, taken
+from the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Receive
+     - Transmit
+     - Source
+   * - Half period
+     - 4.0 ns
+     - 4.0 ns
+     -
+   * - PHY internal delay
+     - on
+     - 2.0 ns, within 0.2 ns
+     - assumed
+   * - Data valid before and after the clock edge at the receiver's pins
+     - 1.2 ns each
+     - needed by the PHY: 1.0 ns each
+     - assumed
+   * - Our own skew (residual after ``DELAYG``, or output skew)
+     - within 0.3 ns
+     - within 0.2 ns
+     - assumed
+   * - Board skew between clock and data
+     - within 0.1 ns
+     - within 0.1 ns
+     - assumed
+   * - Sampler setup plus hold (``IDDRX1F``)
+     - 0.6 ns
+     -
+     - assumed
+   * - Margin on each side
+     - 0.5 ns
+     - 0.5 ns
+     -
+
+The receive margin is (2.4 - 0.6) / 2 - 0.3 - 0.1 = 0.5 ns. The transmit
+setup margin is 2.0 - 0.2 - 0.2 - 0.1 - 1.0 = 0.5 ns, and the hold margin
+is (4.0 - 2.0) - 0.2 - 0.2 - 0.1 - 1.0 = 0.5 ns.
+
+MDIO
+~~~~
+
+``MDC`` is ``clk_sys`` divided by 32 (1.95 MHz, period 512 ns), below the
+2.5 MHz of IEEE 802.3 clause 22. The hub changes ``MDIO`` on the falling
+edge of ``MDC``, which leaves 256 ns of setup and hold against the 10 ns
+that clause 22 asks for. The PHY drives read data up to 300 ns after the
+rising edge. The hub samples it through a two-flop synchronizer one
+``clk_sys`` cycle before the next rising edge, 496 ns after the last one,
+which leaves 164 ns after the synchronizer's 32 ns.

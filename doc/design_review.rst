@@ -1,0 +1,301 @@
+Design review
+=============
+
+Every row is a fault shown with a concrete case. Rows R1 to R13 come from the
+review of the original architecture and S1 to S6 from a second review of it.
+Rows from F1 on were found while writing the specification and the Murphi
+models. A test named here exists in the tree unless it is marked open, and
+naming it does not mean that it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Claim that ``eclk_main`` cannot reach banks 2 and 3, which would leave
+       crates 4 to 7 and ``ptxd`` without an edge clock. The Trellis ``ECLK_L``
+       and ``ECLK_R`` muxes show ``ECLKBRIDGECS1`` driving ``G_JBRGECLK1``,
+       which ECLK1 of banks 2, 3, 6 and 7 can select.
+     - rejected
+     - None needed. ECLK1 carries the bridged main edge clock in all four banks
+       and bank 2 ECLK0 the parent's. The LRC PLL with a second cleaner output
+       is the fallback.
+     - First full place and route, with the placed edge-clock sources in its
+       run record (open)
+   * - R2
+     - A trigger frame started 20 ns before a merge release holds its port for
+       300 ns, so that crate's merged frame leaves 272 ns after the others and
+       a second result group overruns 600 ns.
+     - high
+     - Every port transmits on one 40-tick frame grid. Merged frames use
+       reserved slots that no other frame may take.
+     - ``tests/cases/reserved_slots.json``
+   * - R3
+     - Latency followed the symbol phase of the latest result (12 ns or more
+       between epochs), and per-port transmit delays tied one crate's latency
+       to the other cables and could not change on a running stream.
+     - high
+     - Crates lock their transmit grid to the received one with a commanded
+       return delay, so all results land on one receive grid. The hub never
+       delays its own streams. Drift is absorbed by one-bit return-delay
+       changes.
+     - ``tests/cases/resets.json``, ``tests/cases/basic.json`` (one forwarding
+       latency across crates, epochs and resets)
+   * - R4
+     - A ping ending at crate symbol 3 waits 13 symbols for its echo and one
+       ending at symbol 15 waits 1, so the round trip varies by 240 ns.
+     - high
+     - The echo carries its wait in symbols, and the hub subtracts it with
+       ``T_TA`` and ``R``. Align frames never replace an echo.
+     - ``tests/cases/resets.json`` (delay within one bit, the same each time)
+   * - R5
+     - Time in whole ticks lets crates with one-way delays of 10 ns and 13 ns
+       fire 3 ns apart, and up to 8 ns apart with 60 ns of skew.
+     - high
+     - Sync and trigger frames carry time to the bit, and crates fire on that
+       bit.
+     - ``tests/cases/triggers.json``
+   * - R6
+     - One result that fails its CRC leaves its reorder slot incomplete for
+       ever, and epoch N+4 then overwrites it or is lost.
+     - high
+     - Entries carry the full epoch number. Every epoch is released at a fixed
+       time, complete or not, with absent sources flagged. Late, duplicate and
+       early results are dropped and counted.
+     - ``tests/cases/faults.json``, ``model/epoch_messages.m``
+   * - R7
+     - Repeating the ``CLKDIVF`` reset cannot change its start phase, because
+       the sequencer is locked to the same PLL, so a start in the wrong phase
+       loops for ever.
+     - high
+     - On the wrong phase ``clk_sys`` is moved one ``eclk_main`` period through
+       the PLL's dynamic phase port and checked once more. A second failure is
+       a flagged start-up fault.
+     - ``tests/cases/clock_phase.json`` (both start phases, same delays and
+       latency)
+   * - R8
+     - The upstream turnaround varied by 0 to 8 ns with the cleaner's lock
+       phase, which moves our time against the parent's by up to 4 ns after
+       every power cycle.
+     - medium
+     - ``ptxd`` is delayed by whole bits so that our frames follow the parent's
+       by ``T_TA + R``. The rounding leaves at most half a bit, so at most 0.5
+       ns on the one-way delay.
+     - Upstream test over random cleaner phases (open, upstream port not built)
+   * - R9
+     - A subscription update spans several register writes, so at least one
+       epoch is built from new selects and an old mask.
+     - medium
+     - The host writes a shadow bank and a commit epoch, and the engine reports
+       the first epoch built from the active bank.
+     - ``tests/cases/subscription.json``, ``model/merge_pipeline.m``
+   * - R10
+     - After holdover the upstream port retrained before the cleaner relocked,
+       the FIFO drifted a word and the latency changed by a tick.
+     - medium
+     - The port stays down until the cleaner reports lock and the parent phase
+       has been stable for 65536 ticks.
+     - Short and long parent-clock losses against the cleaner model (open,
+       upstream port not built)
+   * - R11
+     - The reference pair AD1/AE1 is a C/D pair, and the CRC was said to cover
+       14 bytes where a frame has 13 between comma and CRC.
+     - low
+     - Bank table and frame definition corrected. The pin check compares PIO
+       letters.
+     - ``tests/test_check_pins.py`` with
+       ``tests/cases/bad_pins_swapped_pair.lpf``
+   * - R12
+     - ``prxd`` had no input delay, and stepping the parent PLL for the FIFO
+       leaves its sample anywhere in the bit, on a transition for about a third
+       of boards.
+     - medium
+     - ``prxd`` passes through ``DELAYF`` with the same eye training and
+       tracking as a crate receiver.
+     - Upstream test over random cleaner phases and cables (open, upstream port
+       not built)
+   * - R13
+     - A crate that subscribes to bit 0 of all eight crates needs eight source
+       bytes, but a byte-select merged frame has six lanes, so two bits are
+       lost.
+     - changed
+     - Subscriptions are now bit-level: any 48 of the 384 source bits, one from
+       each crate included. The six-byte limit is gone, and no rejection in
+       host tooling is needed.
+     - ``tests/cases/subscription.json`` (one bit from each crate)
+   * - S1
+     - A return delay of 0 to 159 bits had no room for drift. A link trained at
+       ``R`` = 155 whose cable shortens by 3 bits needs 158, and the next bit
+       wraps to 0 and moves the frame by a whole slot.
+     - high
+     - Absolute receive grid at ``D_RX`` = 380 bits and ``R`` from 0 to 511. A
+       trained ``R`` lies between 178 and 280, so at least 178 bits of drift
+       remain each way.
+     - ``tests/cases/drift.json``
+   * - S2
+     - With byte lanes a crate could not take one bit from each of the eight
+       crates.
+     - high
+     - Bit-level crossbar, time-multiplexed over a 12-cycle scan of the active
+       bank, same 16-cycle latency.
+     - ``tests/cases/subscription.json``
+   * - S3
+     - Probes a few taps from the centre see errors only once the eye edge has
+       reached them, so the live sample is already near the edge when the
+       tracker reacts.
+     - medium
+     - Probes at ``P`` = half the eye less 4 taps, at most 18. The assumed
+       ``MOVE`` rate sets the limit, because the walk out and back must fit in
+       one 80-tick window (see F10).
+     - ``tests/cases/drift.json``
+   * - S4
+     - The upstream receiver trains on align frames, but a parent sends none
+       toward its crates, so a hub below another hub can never train.
+     - high
+     - Hub-to-crate align type 0x08, sent in hub align windows (two consecutive
+       slots with no merged frame, once per ``ALIGN_PERIOD``) and in every free
+       slot while a port is in tap scan.
+     - Parent model training a child hub (open, upstream port not built)
+   * - S5
+     - Walking the tap to the next eye during live traffic sampled live frames
+       near the eye edge.
+     - high
+     - The whole eye change happens inside one 80-tick align window: ``LOADN``
+       to tap 64, at most 32 moves (66 ticks), and a one-bit ``R`` change at
+       the window's second frame.
+     - ``tests/cases/drift.json``
+   * - S6
+     - Our time base starts at an arbitrary instant, so crates under this hub
+       shift against crates under another hub by a different amount after every
+       power-up.
+     - medium
+     - The offset to the parent's time is measured at each sync from the parent
+       and added to every sync and trigger time. Small changes are adopted at
+       once and larger ones on a host command.
+     - Two hubs under one parent over power cycles (open, upstream port not
+       built)
+   * - F1
+     - A crate sends an early result for epoch 5 during epoch 0, which is
+       inside the window and is held. The epoch length is changed before
+       epoch 5 is released, numbering restarts at 0, and the new epoch 5 is
+       merged with the old result (``epoch_messages`` without the flush).
+     - medium
+     - A restart empties the reorder buffer and makes epoch 0 the next to
+       release. The merge engine has no restart input yet, and the RTL
+       empties the buffer only on a release outside the window, which
+       misses this case (see F14).
+     - ``model/epoch_messages.m``. Testbench case (open): early result for
+       epoch 5 held across a length change made within the first epochs
+   * - F2
+     - A result for epoch ``e`` that reaches the merge engine in the same cycle
+       as the release strobe of ``e`` is written after the release has read the
+       entry, so it is neither merged nor counted late and stays held outside
+       the window (``merge_pipeline``, no bypass).
+     - high
+     - The window moves in the release cycle, so the result is late.
+     - ``model/merge_pipeline.m``, ``sim/unit/merge_engine`` release-cycle
+       results (not run here)
+   * - F3
+     - A result for ``e + 8`` in the release cycle of ``e`` is written to the
+       entry that the release reads in that cycle. If the read returns the new
+       data, the tag check fails and crate 0's accepted result for ``e`` is
+       reported absent (``merge_pipeline``, write-first read).
+     - high
+     - The release reads the entry as it was before the write.
+     - ``model/merge_pipeline.m``, ``sim/unit/merge_engine`` release-cycle
+       results (not run here)
+   * - F4
+     - If the release's clear overrides a result written to the same entry in
+       the same cycle, an accepted result for ``e + 8`` is lost without a
+       count, and a second copy is later accepted (``merge_pipeline``, clear
+       wins).
+     - high
+     - A result write wins over the release clear.
+     - ``model/merge_pipeline.m``. Testbench case (open): results for ``e + 8``
+       in the release cycle of ``e`` from every crate, merged eight epochs
+       later
+   * - F5
+     - A commit armed again in the swap cycle stays pending after the swap, and
+       the next release swaps back, so the new table is used for one epoch only
+       (``merge_pipeline``, arm wins).
+     - medium
+     - The commit stays pending through the swap cycle, and arming it again
+       then is ignored.
+     - ``model/merge_pipeline.m``. Testbench case (open): ``SUB_COMMIT``
+       written in the cycle after a swapping release strobe
+   * - F6
+     - A crossbar that reads the live bank pointer while the swap lands a cycle
+       later takes bit 0 from the old bank and bit 1 from the new
+       (``merge_pipeline``, live pointer).
+     - medium
+     - The bank chosen for a release travels with it through the scan.
+     - ``model/merge_pipeline.m``, ``tests/cases/subscription.json``
+   * - F7
+     - The second result group was placed in frame ``E (e + 1) + 1``, which
+       ignores the origin, so with ``O`` = 64 and ``E`` = 8 the group lands 64
+       slots early.
+     - low
+     - Frame ``O + E (e + 1) + 1``.
+     - Second result group test (open, second group not built)
+   * - F8
+     - The configuration frame carried only the low 32 bits of the origin slot.
+       A crate that retrains 2^32 slots (23 minutes) after the origin cannot
+       rebuild it, its epoch numbers are wrong and every result it sends is
+       late or early.
+     - medium
+     - The full 40-bit origin goes in bits 47 to 8 of the timestamp field, and
+       the payload's copy must match.
+     - Retrain with the slot counter past 2^32 from the origin (open)
+   * - F9
+     - The eye change was said to take 64 ticks, but ``LOADN`` takes up to 2
+       ticks and 32 moves take 64.
+     - low
+     - Stated as 66 ticks, which still leaves 14 of the 80.
+     - ``tests/cases/drift.json``
+   * - F10
+     - The largest probe fills the align window exactly: 18 moves out, 8 ticks
+       of dwell and 18 moves back take 80 ticks at one move per two ticks. If a
+       move takes effect later than assumed, the first bits after the window
+       are sampled off centre.
+     - medium
+     - The schedule is fixed to the tick. If the ``DELAYF`` move latency
+       exceeds two ticks, the limit on ``P`` drops to 17. It depends on the
+       assumed ``MOVE`` rate, which is unconfirmed.
+     - ``tests/cases/drift.json`` with the modelled move latency. Device figure
+       unconfirmed (open)
+   * - F11
+     - Time in bits wraps after 6.5 days and slot numbers after 4.07 days, and
+       nothing said how comparisons behave across the wrap.
+     - low
+     - Every comparison uses the difference modulo the field width, and epoch
+       boundaries are found by counting slots.
+     - Run started just before the slot-number wrap (open)
+   * - F12
+     - The ``clk_link`` to ``clk_sys`` crossing leaves 3.1 ns for clock-to-out
+       and route, but a port at the die edge is much further than that from the
+       merge engine.
+     - medium
+     - The holding register of each crossing sits beside its capture register
+       next to the merge engine, and the long route is an ordinary ``clk_link``
+       path that nextpnr times.
+     - Crossing delay check on the routed design (open)
+   * - F13
+     - At the pins the forwarding latency follows the tap, so it moves by up to
+       3.5 ns while a cable drifts, although the sampling-plane figure is
+       fixed.
+     - low
+     - None. The range 520 to 523.5 ns is stated and stays under 600 ns.
+     - ``tests/cases/drift.json`` (latency check)
+   * - F14
+     - The merge engine's ports carry no indication that epoch numbering
+       restarted, so the flush of F1 cannot be made exactly, and the results of
+       the new epoch 0 are counted late.
+     - medium
+     - A one-cycle restart strobe from the time base through ``link_to_sys`` is
+       needed in the Hub design. Until then the gap is a known issue.
+     - Open

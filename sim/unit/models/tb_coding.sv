@@ -1,0 +1,359 @@
+`timescale 1ps/1ps
+// 8b/10b, CRC, cable and line monitor checks
+module tb_coding;
+  import model_pkg::*;
+
+  // Computed delays are never negative, and frame records are read in part
+  /* verilator lint_off ZERODLY */
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  int checks = 0;
+  int failures = 0;
+  string plant = "";
+
+  function automatic void check(input bit condition, input string name, input string detail);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("FAIL %s: %s", name, detail);
+    end
+  endfunction
+
+  // Published code groups, abcdei fghj
+  function automatic void check_vector(input logic [7:0] value, input bit control, input bit disparity,
+                                       input logic [9:0] expected, input string name);
+    logic [9:0] encoded;
+    encoded = 10'(encode_8b10b(value, control, disparity));
+    check(encoded == expected, "code_vector", $sformatf("%s at RD%s gives %b, expected %b", name,
+          disparity ? "+" : "-", encoded, expected));
+  endfunction
+
+  function automatic int ones(input logic [9:0] code);
+    return $countones(code);
+  endfunction
+
+  // Byte, control flag and disparity for each of the 268 groups
+  function automatic logic [8:0] group_value(input int number);
+    if (number < 256)
+      return {1'b0, 8'(number)};
+    if (number < 264)
+      return {1'b1, 3'(number - 256), 5'd28};
+    case (number)
+      264: return {1'b1, 8'hF7};
+      265: return {1'b1, 8'hFB};
+      266: return {1'b1, 8'hFD};
+      default: return {1'b1, 8'hFE};
+    endcase
+  endfunction
+
+  task automatic coding_checks();
+    logic [10:0] encoded;
+    logic [11:0] entry;
+    logic [8:0] value;
+    int valid_count;
+    int longest_run;
+    int run;
+    int sum;
+    int low_sum;
+    int high_sum;
+    int false_commas;
+    int unsigned state;
+    bit disparity;
+    bit previous_bit;
+    logic [39999:0] line;
+    bit comma_symbol [0:3999];
+
+    check_vector(8'hBC, 1, 0, plant == "vector" ? 10'b0011111001 : 10'b0011111010, "K28.5");
+    check_vector(8'hBC, 1, 1, 10'b1100000101, "K28.5");
+    check_vector(8'hB5, 0, 0, 10'b1010101010, "D21.5");
+    check_vector(8'hB5, 0, 1, 10'b1010101010, "D21.5");
+    check_vector(8'h00, 0, 0, 10'b1001110100, "D0.0");
+    check_vector(8'h00, 0, 1, 10'b0110001011, "D0.0");
+    check_vector(8'h4A, 0, 0, 10'b0101010101, "D10.2");
+    check_vector(8'hFF, 0, 0, 10'b1010110001, "D31.7");
+    check_vector(8'hFF, 0, 1, 10'b0101001110, "D31.7");
+    check_vector(8'hEB, 0, 1, 10'b1101001000, "D11.7");
+    check_vector(8'hEB, 0, 0, 10'b1101001110, "D11.7");
+    check_vector(8'hF1, 0, 0, 10'b1000110111, "D17.7");
+    check_vector(8'hF1, 0, 1, 10'b1000110001, "D17.7");
+    check_vector(8'h67, 0, 0, 10'b1110001100, "D7.3");
+    check_vector(8'h67, 0, 1, 10'b0001110011, "D7.3");
+    check_vector(8'hFC, 1, 0, 10'b0011111000, "K28.7");
+    check_vector(8'hF7, 1, 0, 10'b1110101000, "K23.7");
+    check_vector(8'h3C, 1, 0, 10'b0011111001, "K28.1");
+
+    // Every group: balance, disparity rule and decode
+    for (int d = 0; d < 2; d++) begin
+      valid_count = 0;
+      for (int number = 0; number < 268; number++) begin
+        value = group_value(number);
+        encoded = encode_8b10b(value[7:0], value[8], d[0]);
+        check(d == 0 ? (ones(encoded[9:0]) == 5 || ones(encoded[9:0]) == 6)
+                     : (ones(encoded[9:0]) == 5 || ones(encoded[9:0]) == 4), "code_balance",
+              $sformatf("%03x at RD%0d has %0d ones", value, d, ones(encoded[9:0])));
+        check(ones(encoded[9:0]) == 5 ? encoded[10] == d[0] : encoded[10] == (ones(encoded[9:0]) > 5),
+              "code_disparity", $sformatf("%03x at RD%0d", value, d));
+        entry = decode_8b10b(encoded[9:0], d[0]);
+        check(entry[11:10] == 2'd1 && entry[9] == value[8] && entry[7:0] == value[7:0] &&
+              entry[8] == encoded[10], "code_decode", $sformatf("%03x at RD%0d decodes to %03x", value, d, entry));
+      end
+      for (int code = 0; code < 1024; code++)
+        if (decode_8b10b(10'(code), d[0]) >> 10 == 12'd1)
+          valid_count++;
+      check(valid_count == 268, "code_count", $sformatf("%0d groups valid at RD%0d", valid_count, d));
+    end
+
+    // A long random stream: run length, digital sum and commas only where sent
+    state = 32'h1234_5678;
+    disparity = 0;
+    for (int i = 0; i < 4000; i++) begin
+      state = next_random(state);
+      comma_symbol[i] = state[31:28] == 4'h0;
+      encoded = comma_symbol[i] ? encode_8b10b(8'hBC, 1, disparity) : encode_8b10b(state[23:16], 0, disparity);
+      disparity = encoded[10];
+      line[39999 - 10*i -: 10] = encoded[9:0];
+    end
+    longest_run = 0;
+    run = 0;
+    sum = 0;
+    low_sum = 0;
+    high_sum = 0;
+    previous_bit = 0;
+    for (int i = 0; i < 40000; i++) begin
+      run = (i > 0 && line[39999 - i] == previous_bit) ? run + 1 : 1;
+      previous_bit = line[39999 - i];
+      if (run > longest_run)
+        longest_run = run;
+      sum += line[39999 - i] ? 1 : -1;
+      if (sum < low_sum)
+        low_sum = sum;
+      if (sum > high_sum)
+        high_sum = sum;
+    end
+    check(longest_run <= 5, "code_run_length", $sformatf("run of %0d", longest_run));
+    check(high_sum - low_sum <= 6, "code_digital_sum", $sformatf("sum spans %0d to %0d", low_sum, high_sum));
+    false_commas = 0;
+    for (int i = 0; i + 10 <= 40000; i++)
+      if (is_comma(line[39999 - i -: 10]) && (i % 10 != 0 || !comma_symbol[i / 10]))
+        false_commas++;
+    check(false_commas == 0, "code_comma", $sformatf("%0d commas off symbol 0", false_commas));
+  endtask
+
+  task automatic crc_checks();
+    logic [15:0] crc;
+    string text;
+    frame_t frame;
+    hub_pkg::frame_t contract_frame;
+    int unsigned state;
+    text = "123456789";
+    crc = 16'hFFFF;
+    for (int i = 0; i < text.len(); i++)
+      crc = crc16_update(crc, text[i]);
+    check(crc == 16'h29B1, "crc_check_value", $sformatf("%04x", crc));
+
+    // The contract package must agree with the model
+    state = 32'hC0FF_EE00;
+    for (int i = 0; i < 200; i++) begin
+      state = next_random(state);
+      frame.type_byte = state[31:24];
+      state = next_random(state);
+      frame.timestamp = {state, 16'(i)};
+      state = next_random(state);
+      frame.payload = {16'(i * 7), state};
+      contract_frame = hub_pkg::frame_t'(frame);
+      check(frame_crc(frame) == hub_pkg::frame_crc(contract_frame), "crc_contract",
+            $sformatf("frame %0d", i));
+    end
+  endtask
+
+  // Cable: delay, drift and jitter on a plain clock
+  logic cable_in = 1'b0;
+  wire cable_out;
+  model_cable cable (.a(cable_in), .b(cable_out));
+  longint sent_times[$];
+  longint expected_delays[$];
+  longint worst_error;
+  longint below;
+  longint above;
+
+  initial
+    forever begin
+      longint error;
+      @(cable_out);
+      if (sent_times.size() > 0) begin
+        error = $time - sent_times.pop_front() - expected_delays.pop_front();
+        if (error > worst_error)
+          worst_error = error;
+        if (-error > worst_error)
+          worst_error = -error;
+        below += longint'(error < 0);
+        above += longint'(error > 0);
+      end
+    end
+
+  task automatic cable_checks();
+    real expected;
+    // Let the output settle from its power-up value before timing edges
+    #(1000);
+    cable.set_delay(10_000);
+    for (int phase = 0; phase < 3; phase++) begin
+      worst_error = 0;
+      if (phase == 1)
+        cable.set_drift(2000.0);
+      if (phase == 2) begin
+        cable.set_drift(-3000.0);
+        cable.jitter_ps = 50;
+      end
+      below = 0;
+      above = 0;
+      for (int i = 0; i < 1250; i++) begin
+        sent_times.push_back($time);
+        expected = cable.current_delay_ps();
+        expected_delays.push_back(longint'(expected));
+        cable_in = ~cable_in;
+        #(4000);
+      end
+      check(phase < 2 ? worst_error <= 1 : worst_error <= 51, "cable_delay",
+            $sformatf("phase %0d: worst error %0d ps", phase, worst_error));
+      if (phase == 2)
+        check(below > 100 && above > 100, "cable_jitter", $sformatf("%0d early, %0d late", below, above));
+    end
+    check(cable.current_delay_ps() > 4999.0 && cable.current_delay_ps() < 5001.0, "cable_drift",
+          $sformatf("delay %0.1f ps after +10 ns and -15 ns of drift", cable.current_delay_ps()));
+    cable.jitter_ps = 0;
+    cable.set_drift(0.0);
+
+    // Skew adds to the delay, and a cut line holds its level and drops edges
+    #(20_000);
+    cable.skew_ps = 700;
+    worst_error = 0;
+    for (int i = 0; i < 20; i++) begin
+      sent_times.push_back($time);
+      expected_delays.push_back(longint'(cable.current_delay_ps()));
+      cable_in = ~cable_in;
+      #(4000);
+    end
+    #(20_000);
+    check(worst_error <= 1 && cable.current_delay_ps() > 5699.0 && cable.current_delay_ps() < 5701.0,
+          "cable_skew", $sformatf("worst error %0d ps", worst_error));
+    cable.cut_line(1'b1);
+    sent_times.delete();
+    expected_delays.delete();
+    for (int i = 0; i < 20; i++) begin
+      cable_in = ~cable_in;
+      #(4000);
+      check(cable_out === 1'b1, "cable_cut", "output moved while cut");
+    end
+    cable.reconnect();
+    sent_times.push_back($time);
+    expected_delays.push_back(longint'(cable.current_delay_ps()));
+    cable_in = ~cable_in;
+    #(20_000);
+    check(sent_times.size() == 0 && cable_out === cable_in, "cable_cut", "no edge after reconnect");
+    cable.skew_ps = 0;
+  endtask
+
+  // Frame source, drifting cable and two monitors
+  logic source_clock;
+
+  initial
+    source_clock = 1'b1;
+  logic source_line = 1'b0;
+  wire far_line;
+  model_cable link (.a(source_line), .b(far_line));
+  model_line_monitor #(.USE_REF_CLK(1)) near_monitor (.line(source_line), .ref_clk(source_clock));
+  model_line_monitor #(.USE_REF_CLK(0)) far_monitor (.line(far_line), .ref_clk(1'b0));
+  longint frame_starts[$];
+  longint frame_delays[$];
+  bit source_running = 0;
+
+  always #4000 source_clock = ~source_clock;
+
+  initial begin
+    logic [160:0] encoded;
+    bit disparity;
+    int unsigned state;
+    frame_t frame;
+    real delay;
+    disparity = 0;
+    state = 32'h0BAD_F00D;
+    wait (source_running);
+    @(posedge source_clock);
+    forever begin
+      state = next_random(state);
+      frame = make_frame({1'b0, CRATE_RESULT}, 48'(frame_starts.size()), {state, 16'h5A5A});
+      encoded = encode_frame(frame, disparity, 16'h0000);
+      disparity = encoded[160];
+      frame_starts.push_back($time);
+      delay = link.current_delay_ps();
+      frame_delays.push_back(longint'(delay));
+      for (int i = 159; i >= 0; i--) begin
+        source_line = encoded[i];
+        #(2000);
+      end
+    end
+  end
+
+  task automatic monitor_checks();
+    line_frame_t frame;
+    longint error;
+    longint index;
+    link.set_delay(37_000);
+    link.jitter_ps = 30;
+    source_running = 1;
+    #(2_000_000);
+    link.set_drift(1500.0);
+    #(8_000_000);
+    link.set_drift(-1500.0);
+    #(16_000_000);
+    link.set_drift(0.0);
+    #(2_000_000);
+
+    check(near_monitor.frames_seen > 80 && near_monitor.frames_bad == 0 && near_monitor.gap_frames == 0,
+          "monitor_reference", $sformatf("%0d frames, %0d bad", near_monitor.frames_seen, near_monitor.frames_bad));
+    check(far_monitor.frames_seen > 80 && far_monitor.frames_bad == 0 && far_monitor.gap_frames == 0,
+          "monitor_drift", $sformatf("%0d frames, %0d bad, %0d gaps", far_monitor.frames_seen,
+          far_monitor.frames_bad, far_monitor.gap_frames));
+    worst_error = 0;
+    for (int i = 0; i < far_monitor.frame_count(); i++) begin
+      frame = far_monitor.frame_at(i);
+      index = longint'(frame.timestamp);
+      error = longint'(frame.first_bit_ps) - frame_starts[index] - frame_delays[index];
+      if (error < 0)
+        error = -error;
+      if (error > worst_error)
+        worst_error = error;
+      check(frame.payload[15:0] == 16'h5A5A, "monitor_fields", $sformatf("frame %0d", i));
+    end
+    check(worst_error < 150, "monitor_timing", $sformatf("first bit off by up to %0d ps", worst_error));
+    for (int i = 0; i < near_monitor.frame_count(); i++) begin
+      frame = near_monitor.frame_at(i);
+      index = longint'(frame.timestamp);
+      check(longint'(frame.first_bit_ps) == frame_starts[index] &&
+            longint'(frame.end_ps) == frame_starts[index] + 320_000, "monitor_reference_timing",
+            $sformatf("frame %0d", i));
+    end
+  endtask
+
+  initial begin
+    if ($value$plusargs("plant=%s", plant))
+      $display("planted fault: %s", plant);
+    coding_checks();
+    crc_checks();
+    cable_checks();
+    monitor_checks();
+    if (checks < 1000)
+      failures++;
+    $display("%0d checks, %0d failed", checks, failures);
+    if (failures > 0)
+      $fatal(1, "tb_coding FAILED");
+    $display("tb_coding PASSED");
+    $finish;
+  end
+
+  initial begin
+    #(100_000_000);
+    $fatal(1, "tb_coding timed out");
+  end
+
+endmodule

@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# Unit tests for the ECP5 models and the top-level infrastructure
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/top/unit}
+models=("$root"/sim/models/ecp5/*.sv)
+here=$root/sim/unit/top
+rtl=$root/rtl
+failures=0
+
+for tool in verilator iverilog vvp timeout; do
+  command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+mkdir -p "$out"
+
+build_verilator() {
+  local name=$1; shift
+  rm -rf "$out/$name"
+  verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 4 --Mdir "$out/$name" \
+    --top-module "$name" -o "$name" "$@" > "$out/$name.verilator.log" 2>&1 \
+    || { echo "FAIL $name does not build, see $out/$name.verilator.log"; exit 1; }
+}
+
+build_icarus() {
+  local name=$1; shift
+  iverilog -g2012 -o "$out/$name.vvp" -s "$name" "$@" > "$out/$name.icarus.log" 2>&1 \
+    || { echo "FAIL $name does not build in Icarus, see $out/$name.icarus.log"; exit 1; }
+}
+
+# run LABEL EXPECT COMMAND...: EXPECT is pass or fail. A run passes only
+# when it ends with its PASS line and exit status 0; an expected failure
+# must print FAIL lines and no PASS line, and must not time out.
+run() {
+  local label=$1 expect=$2; shift 2
+  local log=$out/$label.log status=0
+  timeout 600 "$@" > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 124 ]; then
+    echo "FAIL $label timed out"; failures=$((failures + 1)); return
+  fi
+  if [ "$expect" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q '^PASS ' "$log" && ! grep -q '^FAIL' "$log"; then
+      echo "pass $label"
+    else
+      echo "FAIL $label, see $log"; failures=$((failures + 1))
+    fi
+  else
+    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
+      echo "pass $label (fails as it must)"
+    else
+      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
+    fi
+  fi
+}
+
+# Primitive models
+build_verilator tb_ecp5_models "${models[@]}" "$here/tb_ecp5_models.sv"
+build_icarus tb_ecp5_models "${models[@]}" "$here/tb_ecp5_models.sv"
+run models_verilator pass "$out/tb_ecp5_models/tb_ecp5_models"
+run models_icarus pass vvp -n "$out/tb_ecp5_models.vvp"
+
+# Start-up with both divider phases, and with the phase steps blocked
+build_verilator tb_clock_reset "${models[@]}" "$rtl/clock_reset.sv" "$here/tb_clock_reset.sv"
+build_icarus tb_clock_reset "${models[@]}" "$rtl/clock_reset.sv" "$here/tb_clock_reset.sv"
+for phase in 0 1; do
+  run "clock_reset_phase${phase}_verilator" pass "$out/tb_clock_reset/tb_clock_reset" "+clkdivf_phase=$phase"
+  run "clock_reset_phase${phase}_icarus" pass vvp -n "$out/tb_clock_reset.vvp" "+clkdivf_phase=$phase"
+done
+run clock_reset_blocked_fault pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps +expect_fault
+run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps
+
+# Exactly one divider phase needs the correction
+corrected=$(cat "$out"/clock_reset_phase[01]_verilator.log | grep -c 'corrected 1,' || true)
+if [ "$corrected" -eq 1 ]; then
+  echo "pass one of the two divider phases corrected"
+else
+  echo "FAIL $corrected of the two divider phases corrected"; failures=$((failures + 1))
+fi
+
+# Crossings
+build_verilator tb_crossings "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$here/tb_crossings.sv"
+build_icarus tb_crossings "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$here/tb_crossings.sv"
+run crossings_verilator pass "$out/tb_crossings/tb_crossings"
+run crossings_icarus pass vvp -n "$out/tb_crossings.vvp"
+run crossings_wrong_phase fail "$out/tb_crossings/tb_crossings" +wrong_phase
+
+# Time base
+build_verilator tb_time_base "$rtl/hub_pkg.sv" "$rtl/time_base.sv" "$here/tb_time_base.sv"
+build_icarus tb_time_base "$rtl/hub_pkg.sv" "$rtl/time_base.sv" "$here/tb_time_base.sv"
+run time_base_verilator pass "$out/tb_time_base/tb_time_base"
+run time_base_icarus pass vvp -n "$out/tb_time_base.vvp"
+run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period
+
+# Registers
+build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" "$here/tb_hub_regs.sv"
+build_icarus tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" "$here/tb_hub_regs.sv"
+run hub_regs_verilator pass "$out/tb_hub_regs/tb_hub_regs"
+run hub_regs_icarus pass vvp -n "$out/tb_hub_regs.vvp"
+run hub_regs_merge_silent fail "$out/tb_hub_regs/tb_hub_regs" +merge_silent
+
+# Whole hub start-up with both divider phases
+top_files=("$rtl/hub_pkg.sv" "$rtl/host_eth_pkg.sv" "$rtl/link_code_pkg.sv")
+for file in "$rtl"/*.sv; do
+  case "$file" in *_pkg.sv) ;; *) top_files+=("$file") ;; esac
+done
+build_verilator tb_hub_top_smoke "${top_files[@]}" "${models[@]}" "$here/tb_hub_top_smoke.sv"
+for phase in 0 1; do
+  run "hub_top_smoke_phase$phase" pass "$out/tb_hub_top_smoke/tb_hub_top_smoke" "+clkdivf_phase=$phase"
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL $failures unit test runs failed"
+  exit 1
+fi
+echo "PASS all unit test runs"

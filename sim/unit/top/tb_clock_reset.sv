@@ -1,0 +1,155 @@
+// Start-up sequence, phase check and parent clock loss of clock_reset
+`timescale 1ps/1ps
+
+module tb_clock_reset;
+
+  logic clk_ref = 1'b0;
+  logic up_pclk = 1'b0;
+  logic clk_rgmii_rx = 1'b0;
+  logic parent_running = 1'b1;
+
+  always #4000 clk_ref = ~clk_ref;
+  always #4100 clk_rgmii_rx = ~clk_rgmii_rx;
+  always begin
+    #4000;
+    if (parent_running)
+      up_pclk = ~up_pclk;
+  end
+
+  logic eclk_left, eclk_right, clk_link, clk_sys;
+  logic io_reset, rst_link, rst_sys, rst_rgmii_rx;
+  logic main_locked, parent_locked, phase_corrected, phase_fault, parent_lost;
+
+  clock_reset dut (.*);
+
+  int errors = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (!ok) begin
+      errors++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // Event times
+  longint time_lock = -1, time_divider = -1, time_start = -1, time_first_verdict = -1;
+  longint time_step = -1, time_sys = -1, time_link = -1, time_rgmii = -1;
+
+  always @(posedge dut.pll_lock) if (time_lock < 0) time_lock = $time;
+  always @(negedge dut.gear_reset) if (time_divider < 0) time_divider = $time;
+  always @(negedge dut.eclk_stop) if (time_start < 0) time_start = $time;
+  always @(posedge dut.phase_step) if (time_step < 0) time_step = $time;
+  always @(negedge rst_sys) if (time_sys < 0) time_sys = $time;
+  always @(negedge rst_link) if (time_link < 0) time_link = $time;
+  always @(negedge rst_rgmii_rx) if (time_rgmii < 0) time_rgmii = $time;
+
+  // Independent phase measurement: clk_sys rise minus the last clk_link rise
+  longint last_link_rise = -1;
+  longint last_sys_rise = -1;
+  longint sys_offset = -1;
+  always @(posedge clk_link) last_link_rise = $time;
+  always @(posedge clk_sys) begin
+    last_sys_rise = $time;
+    if (last_link_rise >= 0)
+      sys_offset = $time - last_link_rise;
+  end
+
+  function automatic bit phase_right();
+    return sys_offset >= 3500 && sys_offset <= 4500;
+  endfunction
+
+  // The detector must never accept a phase that the testbench sees as
+  // wrong, nor reject a right one
+  logic [3:0] previous_state = '0;
+  always @(posedge clk_sys) begin
+    if (previous_state == 4'(dut.SEQ_CHECK) && dut.seq_state != dut.SEQ_CHECK) begin
+      bit accepted;
+      accepted = dut.seq_state == dut.SEQ_SYS && !dut.fault_seq;
+      if (time_first_verdict < 0)
+        time_first_verdict = $time;
+      $display("check at %0d ns: clk_sys %0d ps after clk_link, detector says %s",
+               $time / 1000, sys_offset, accepted ? "right" : "wrong");
+      check(accepted == phase_right(), "detector verdict matches the measured phase");
+    end
+    previous_state = dut.seq_state;
+  end
+
+  // Tick 0 must begin 4 ns before a clk_sys rise
+  longint link_release_to_sys = -1;
+  always @(negedge rst_link) begin
+    longint release_time;
+    release_time = $time;
+    @(posedge clk_sys);
+    link_release_to_sys = $time - release_time;
+  end
+
+  // Sequence
+  initial begin
+    bit expect_fault;
+    bit block_steps;
+    int phase;
+    expect_fault = $test$plusargs("expect_fault");
+    block_steps = $test$plusargs("block_steps");
+    if (!$value$plusargs("clkdivf_phase=%d", phase))
+      phase = 0;
+
+    if (block_steps)
+      force dut.phase_step = 1'b0;
+
+    // Resets must hold until the sequence ends
+    #1000;
+    check(rst_link !== 1'b0 && rst_sys !== 1'b0, "resets held at start");
+    wait (rst_sys === 1'b0 && rst_rgmii_rx === 1'b0);
+    if (!expect_fault)
+      wait (rst_link === 1'b0);
+    #200000;
+
+    $display("clkdivf_phase %0d: lock %0d ns, divider and gearboxes released %0d ns, edge clocks restarted %0d ns",
+             phase, time_lock / 1000, time_divider / 1000, time_start / 1000);
+    if (time_step < 0)
+      $display("clkdivf_phase %0d: first verdict %0d ns, no phase step, rst_sys %0d ns, rst_link %0d ns",
+               phase, time_first_verdict / 1000, time_sys / 1000, time_link / 1000);
+    else
+      $display("clkdivf_phase %0d: first verdict %0d ns, first step %0d ns, rst_sys %0d ns, rst_link %0d ns",
+               phase, time_first_verdict / 1000, time_step / 1000, time_sys / 1000, time_link / 1000);
+    $display("clkdivf_phase %0d: corrected %0b, fault %0b, clk_sys %0d ps after clk_link, rst_rgmii_rx %0d ns",
+             phase, phase_corrected, phase_fault, sys_offset, time_rgmii / 1000);
+
+    check(time_lock < time_divider && time_divider < time_start && time_start < time_first_verdict
+          && time_first_verdict <= time_sys, "start-up order");
+    check(main_locked === 1'b1, "main PLL lock status");
+    check(parent_locked === 1'b1 && parent_lost === 1'b0, "parent clock present");
+    if (expect_fault) begin
+      check(phase_fault === 1'b1, "fault flagged");
+      check(rst_link === 1'b1, "rst_link held after a fault");
+    end else begin
+      check(phase_fault === 1'b0, "no fault");
+      check(phase_right(), "final clk_sys phase midway between clk_link rising edges");
+      check(time_sys < time_link, "rst_link after rst_sys");
+      $display("clkdivf_phase %0d: tick 0 begins %0d ps before a clk_sys rise", phase, link_release_to_sys);
+      check(link_release_to_sys >= 3500 && link_release_to_sys <= 4500, "tick 0 phase");
+    end
+
+    // Parent clock loss and return
+    parent_running = 1'b0;
+    #3000000;
+    check(parent_lost === 1'b1 && parent_locked === 1'b0, "parent clock loss flagged");
+    check(rst_sys === 1'b0, "domains keep running without the parent clock");
+    parent_running = 1'b1;
+    #5000000;
+    check(parent_lost === 1'b0 && parent_locked === 1'b1, "parent clock return seen");
+
+    if (errors == 0)
+      $display("PASS tb_clock_reset");
+    else
+      $display("FAIL tb_clock_reset: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #40ms;
+    $display("FAIL tb_clock_reset: time-out");
+    $finish;
+  end
+
+endmodule

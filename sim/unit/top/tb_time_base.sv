@@ -1,0 +1,201 @@
+// Slot, epoch, align window, release and trigger timing of time_base
+`timescale 1ps/1ps
+
+module tb_time_base;
+  import hub_pkg::*;
+
+  logic clk_link = 1'b0;
+  logic rst_link = 1'b1;
+  always #4000 clk_link = ~clk_link;
+
+  logic        settings_valid = 1'b0;
+  logic        settings_epoch_write = 1'b0;
+  logic [15:0] settings_epoch_length = 16'd8;
+  logic [15:0] settings_align_period = 16'd16;
+  logic        settings_results_enable = 1'b0;
+  logic        trigger_request = 1'b0;
+  logic [47:0] trigger_request_time = '0;
+  logic [47:0] trigger_request_code = '0;
+
+  time_info_t  time_info;
+  logic        running;
+  logic        results_enable;
+  logic        release_valid;
+  logic [39:0] release_epoch;
+  logic        trigger_valid;
+  logic [47:0] trigger_time;
+  logic [47:0] trigger_code;
+
+  time_base dut (.*);
+
+  int errors = 0;
+  int releases = 0;
+  int results = 0;
+  int align_pairs = 0;
+  int hub_align_pairs = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (!ok) begin
+      errors++;
+      if (errors < 20)
+        $display("FAIL %s at tick %0d", what, time_info.tick);
+    end
+  endtask
+
+  // Reference schedule
+  function automatic bit is_result(input longint slot_number);
+    longint offset;
+    offset = slot_number - longint'(time_info.epoch_origin);
+    return offset >= longint'(time_info.epoch_length) && offset % time_info.epoch_length == 0;
+  endfunction
+
+  function automatic longint epoch_of_result(input longint slot_number);
+    return (slot_number - longint'(time_info.epoch_origin)) / time_info.epoch_length - 1;
+  endfunction
+
+  // Flags seen per slot, from the cycle before the slot starts
+  localparam int SLOTS_KEPT = 2048;
+  bit align_seen [SLOTS_KEPT];
+  bit hub_align_seen [SLOTS_KEPT];
+  longint last_boundary_checked = 0;
+  longint align_start_tick = 0;
+
+  always @(posedge clk_link) begin
+    if (!rst_link && running) begin
+      longint slot_number;
+      slot_number = longint'(time_info.slot);
+
+      // Counters agree with the tick
+      check(time_info.slot == 40'(time_info.tick / 40), "slot number");
+      check(time_info.slot_tick == 6'(time_info.tick % 40), "slot tick");
+
+      if (time_info.slot_tick == 6'd39 && time_info.tick > 200) begin
+        check(time_info.next_result_slot == is_result(slot_number + 1), "next_result_slot");
+        if (time_info.next_result_slot)
+          results++;
+        check(slot_number + 1 < SLOTS_KEPT, "slot inside the recorded range");
+        align_seen[int'(slot_number + 1) % SLOTS_KEPT] = time_info.next_align_request;
+        hub_align_seen[int'(slot_number + 1) % SLOTS_KEPT] = time_info.next_hub_align;
+        if (time_info.next_align_request)
+          check(!is_result(slot_number + 1), "align request on a result frame");
+        if (time_info.next_hub_align)
+          check(!is_result(slot_number + 1 - MERGE_SLOT_OFFSET), "hub align on a merged slot");
+      end
+
+      // Release at tick 30 of slot n + 3
+      if (release_valid) begin
+        releases++;
+        check(time_info.slot_tick == 6'd30, "release tick");
+        if (!(results_enable && is_result(slot_number - 3)))
+          $display("release at slot %0d: enable %0b, length %0d, origin %0d", slot_number,
+                   results_enable, time_info.epoch_length, time_info.epoch_origin);
+        check(results_enable && is_result(slot_number - 3), "release after a result slot");
+        check(longint'(release_epoch) == epoch_of_result(slot_number - 3), "release epoch");
+      end else if (time_info.slot_tick == 6'd30 && results_enable && time_info.tick > 400
+                   && slot_number - 3 - longint'(time_info.epoch_origin) >= 0)
+        check(!is_result(slot_number - 3), "missing release");
+    end
+  end
+
+  // Align windows: one pair per period, the first clear pair at or after
+  // each boundary
+  task automatic check_align_windows(input longint first_slot, input longint last_slot,
+                                     input int period);
+    for (longint boundary = (first_slot / period + 1) * period; boundary + period <= last_slot;
+         boundary += period) begin
+      longint start;
+      int found_crate;
+      int found_hub;
+      start = boundary;
+      while (is_result(start) || is_result(start + 1))
+        start++;
+      check(align_seen[int'(start)] && align_seen[int'(start) + 1], $sformatf("align pair at slot %0d", start));
+      found_crate = 0;
+      found_hub = 0;
+      for (longint s = boundary; s < boundary + period; s++) begin
+        found_crate += int'(align_seen[int'(s)]);
+        found_hub += int'(hub_align_seen[int'(s)]);
+      end
+      check(found_crate == 2, $sformatf("two align slots in period from %0d", boundary));
+      check(found_hub == 2, $sformatf("two hub align slots in period from %0d", boundary));
+      align_pairs++;
+    end
+  endtask
+
+  task automatic send_settings(input bit epoch_write, input int length, input int period,
+                               input bit enable);
+    @(negedge clk_link);
+    settings_valid = 1'b1;
+    settings_epoch_write = epoch_write;
+    settings_epoch_length = 16'(length);
+    settings_align_period = 16'(period);
+    settings_results_enable = enable;
+    @(negedge clk_link);
+    settings_valid = 1'b0;
+    settings_epoch_write = 1'b0;
+  endtask
+
+  initial begin
+    longint write_slot;
+    longint expected_origin;
+
+    #50000;
+    @(negedge clk_link) rst_link = 1'b0;
+
+    // Defaults: E = 8 from slot 0, results on. +wrong_period gives the
+    // time base a period the checker does not expect.
+    send_settings(1'b0, 8, 16, 1'b1);
+    if ($test$plusargs("wrong_period"))
+      send_settings(1'b0, 8, 17, 1'b1);
+    repeat (40 * 200) @(posedge clk_link);
+    check_align_windows(8, longint'(time_info.slot) - 2, 16);
+    check(releases > 20, "releases seen with the default epoch");
+
+    // A length write while results are enabled is ignored
+    send_settings(1'b1, 5, 16, 1'b1);
+    @(posedge clk_link);
+    check(time_info.epoch_length == 16'd8 && time_info.epoch_origin == '0, "write ignored while enabled");
+
+    // New length with results off, then on again
+    send_settings(1'b0, 8, 16, 1'b0);
+    write_slot = longint'(time_info.slot);
+    send_settings(1'b1, 5, 12, 1'b0);
+    expected_origin = ((write_slot + 64 + 63) / 64) * 64;
+    @(posedge clk_link);
+    $display("epoch length 5 written in slot %0d: origin %0d, expected %0d", write_slot,
+             time_info.epoch_origin, expected_origin);
+    check(time_info.epoch_length == 16'd5, "new epoch length");
+    check(longint'(time_info.epoch_origin) == expected_origin, "new origin");
+    send_settings(1'b0, 5, 12, 1'b1);
+    releases = 0;
+    repeat (40 * 300) @(posedge clk_link);
+    check_align_windows(expected_origin + 8, longint'(time_info.slot) - 2, 12);
+    check(releases > 30, "releases seen with the new epoch");
+
+    // Trigger requests pass through in one cycle
+    @(negedge clk_link);
+    trigger_request = 1'b1;
+    trigger_request_time = 48'h1234_5678_9ABC;
+    trigger_request_code = 48'hDEAD_BEEF_0001;
+    @(negedge clk_link);
+    trigger_request = 1'b0;
+    check(trigger_valid && trigger_time == 48'h1234_5678_9ABC && trigger_code == 48'hDEAD_BEEF_0001,
+          "trigger request");
+    @(negedge clk_link);
+    check(!trigger_valid, "trigger pulse length");
+
+    $display("checked %0d result slots, %0d releases, %0d align periods", results, releases, align_pairs);
+    if (errors == 0)
+      $display("PASS tb_time_base");
+    else
+      $display("FAIL tb_time_base: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL tb_time_base: time-out");
+    $finish;
+  end
+
+endmodule

@@ -139,7 +139,15 @@ request is answered with one datagram to the sender's address and port.
      - Write data. In the reply, the value read (reads) or the value written
        (writes)
 
-Operations are carried out in order. A datagram with a wrong magic, a count
+The hub's MAC address is 02:50:54:48:44:01 and its IP address 192.168.1.10,
+both set by ``host_port`` parameters at build time. Replies go to the
+request's source MAC address and UDP port, from port 20564, with DF set, TTL
+64 and UDP checksum 0. The port runs at 1000 Mb/s only and relies on the PHY
+to add the RGMII clock delays in both directions.
+
+Operations are carried out in order. An unknown opcode is not carried out, so
+its reply has bit 7 clear and echoes the data. A register target that does
+not acknowledge within 64 ``clk_sys`` cycles ends the operation unexecuted. A datagram with a wrong magic, a count
 of 0 or over 64, or a length that does not match ``8 + 8 n`` is dropped
 without reply and counted.
 
@@ -283,6 +291,26 @@ are cleared by ``CONTROL.clear_counters``.
      - ``TRIG_FIRE``
      - WO
      - Write 1 to send the trigger to every trained crate
+
+.. list-table:: Host port counters
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0048
+     - ``HOST_MALFORMED``
+     - RO
+     - Datagrams to our address dropped as malformed
+   * - 0x0049
+     - ``HOST_FCS_ERRORS``
+     - RO
+     - Received frames with a bad FCS or a receive error
+   * - 0x004A
+     - ``HOST_OVERFLOWS``
+     - RO
+     - Requests dropped because the receive queue was full
 
 .. list-table:: Link registers, at 0x0100 + 0x20 i for crate ``i``
    :header-rows: 1

@@ -1,0 +1,134 @@
+// Reorder bank of one crate: eight entries indexed by epoch modulo 8.
+// A result is taken only if its epoch lies in the window from the next epoch
+// to release up to 7 ahead and its entry is free. Until the first release
+// after reset the bank is not synced and drops every result uncounted. The entry keeps the full
+// epoch, and a release takes the entry only when that epoch matches exactly.
+// The released payload is held as this crate's crossbar source until the next
+// release.
+module merge_reorder
+  import hub_pkg::*;
+(
+  input  logic        clk_sys,
+  input  logic        rst_sys,
+  input  logic        clear_counters,
+
+  input  logic        result_valid,
+  input  logic [47:0] result_epoch,
+  input  logic [47:0] result_payload,
+
+  input  logic        synced,
+  input  logic [39:0] next_epoch,
+  input  logic [39:0] late_bound,
+  input  logic        window_lost,
+  input  logic        empty,
+  input  logic        release_now,
+  input  logic [2:0]  release_index,
+  input  logic        release_in_window,
+  input  logic [7:0]  release_clear,
+
+  input  logic        release_check,
+  input  logic [39:0] release_epoch,
+
+  output logic        source_present,
+  output logic [47:0] source_payload,
+
+  output logic [15:0] absent_count,
+  output logic [15:0] late_count,
+  output logic [15:0] duplicate_count,
+  output logic [15:0] early_count
+);
+
+  // One entry per epoch of the window, so the entry index is the low bits
+  localparam int ENTRIES = EARLY_EPOCH_LIMIT + 1;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0] valid;
+  logic [87:0]        entries [ENTRIES];
+
+  // Classification. Epochs compare modulo 2^40, by the sign of their
+  // difference. In a release cycle the late bound has already moved past the
+  // released epoch, while the window still ends 7 ahead of the old next
+  // epoch, so an entry is never written in the cycle in which it is read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [39:0] offset, late_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        upper_set, is_late, is_early, in_window;
+  logic        held, accept;
+
+  assign offset      = result_epoch[39:0] - next_epoch;
+  assign late_offset = result_epoch[39:0] - late_bound;
+  assign upper_set   = |result_epoch[47:40];
+  assign is_late     = !upper_set && late_offset[39];
+  assign is_early    = !is_late && (upper_set || offset[39:INDEX_BITS] != '0 || window_lost);
+  assign in_window   = synced && !is_late && !is_early;
+
+  assign held   = valid[result_epoch[INDEX_BITS-1:0]];
+  assign accept = result_valid && in_window && !held;
+
+  // Entry write
+  always_ff @(posedge clk_sys) begin
+    if (accept)
+      entries[result_epoch[INDEX_BITS-1:0]] <= {result_epoch[39:0], result_payload};
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys || empty)
+      valid <= '0;
+    else
+      valid <= (release_now ? valid & ~release_clear : valid) |
+               (ENTRIES'(accept) << result_epoch[INDEX_BITS-1:0]);
+  end
+
+  // Release read
+  logic        held_hit;
+  logic [39:0] held_epoch;
+  logic [47:0] held_payload;
+
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys)
+      held_hit <= 1'b0;
+    else if (release_now)
+      held_hit <= release_in_window && valid[release_index];
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (release_now)
+      {held_epoch, held_payload} <= entries[release_index];
+  end
+
+  // Epoch check and source snapshot
+  logic present;
+  assign present = held_hit && held_epoch == release_epoch;
+
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys) begin
+      source_present <= 1'b0;
+      source_payload <= '0;
+    end else if (release_check) begin
+      source_present <= present;
+      source_payload <= present ? held_payload : '0;
+    end
+  end
+
+  // Counters
+  merge_counter #(.WIDTH(16)) absent_counter (
+    .clk_sys, .rst_sys, .clear(clear_counters),
+    .increment(release_check && !present), .count(absent_count)
+  );
+
+  merge_counter #(.WIDTH(16)) late_counter (
+    .clk_sys, .rst_sys, .clear(clear_counters),
+    .increment(result_valid && synced && is_late), .count(late_count)
+  );
+
+  merge_counter #(.WIDTH(16)) duplicate_counter (
+    .clk_sys, .rst_sys, .clear(clear_counters),
+    .increment(result_valid && in_window && held), .count(duplicate_count)
+  );
+
+  merge_counter #(.WIDTH(16)) early_counter (
+    .clk_sys, .rst_sys, .clear(clear_counters),
+    .increment(result_valid && synced && is_early), .count(early_count)
+  );
+
+endmodule

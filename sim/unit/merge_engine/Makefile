@@ -1,0 +1,66 @@
+# Merge engine unit test, lint and out-of-context place and route
+
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/merge_engine
+export TMPDIR := /tmp
+
+RTL := $(addprefix $(ROOT)/rtl/, hub_pkg.sv merge_cells.sv merge_counter.sv merge_mux64.sv \
+       merge_reorder.sv merge_crossbar.sv merge_engine.sv)
+
+SEED   ?= 1
+EPOCHS ?= 600
+FREQ   ?= 85
+PNR_SEED ?= 1
+
+.PHONY: all lint test seeds xcheck mutants timing clean
+
+all: lint test xcheck
+
+lint:
+	verilator --lint-only -Wall lint.vlt $(RTL) --top-module merge_engine
+
+test: $(BUILD)/sim/Vmerge_engine_tb
+	cd $(BUILD)/sim && timeout 600 ./Vmerge_engine_tb +seed=$(SEED) +epochs=$(EPOCHS) \
+	  | tee run_$(SEED).log
+	grep -q '^PASS' $(BUILD)/sim/run_$(SEED).log
+
+seeds: $(BUILD)/sim/Vmerge_engine_tb
+	set -e; for seed in 1 2 3 4 5 6 7 8; do \
+	  $(MAKE) --no-print-directory test SEED=$$seed; done
+
+$(BUILD)/sim/Vmerge_engine_tb: $(RTL) merge_engine_tb.sv
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing --assert -j 0 -Wno-fatal -O2 --timescale 1ns/1ps \
+	  --top-module merge_engine_tb -Mdir $(BUILD)/sim -o Vmerge_engine_tb \
+	  $(RTL) merge_engine_tb.sv > $(BUILD)/sim/verilator.log 2>&1 \
+	  || (tail -40 $(BUILD)/sim/verilator.log; exit 1)
+
+xcheck: $(RTL) merge_engine_xcheck_tb.sv
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -o $(BUILD)/icarus/xcheck.vvp $(RTL) merge_engine_xcheck_tb.sv
+	timeout 120 vvp -n $(BUILD)/icarus/xcheck.vvp | tee $(BUILD)/icarus/xcheck.log
+	grep -q '^PASS' $(BUILD)/icarus/xcheck.log
+
+mutants:
+	python3 mutants.py --seed $(SEED)
+
+# Synthesis keeps wide LUTs (no -nowidelut), because the crossbar
+# multiplexers are built from the slice muxes.
+$(BUILD)/ooc/merge_engine.json: $(RTL)
+	mkdir -p $(BUILD)/ooc
+	yosys -q -l $(BUILD)/ooc/yosys.log -p "read_slang -v $(shell yosys-config --datdir)/ecp5/cells_bb.v $(RTL) --top merge_engine; \
+	  hierarchy -check -top merge_engine; \
+	  synth_ecp5 -top merge_engine -json $@; \
+	  tee -q -o $(BUILD)/ooc/utilization.txt stat"
+
+timing: $(BUILD)/ooc/merge_engine.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	  --json $< --freq $(FREQ) --seed $(PNR_SEED) \
+	  --report $(BUILD)/ooc/report_$(PNR_SEED).json \
+	  --log $(BUILD)/ooc/nextpnr_$(PNR_SEED).log > /dev/null 2>&1 \
+	  || (tail -30 $(BUILD)/ooc/nextpnr_$(PNR_SEED).log; exit 1)
+	python3 ooc_report.py --freq $(FREQ) $(BUILD)/ooc/utilization.txt \
+	  $(BUILD)/ooc/report_$(PNR_SEED).json $(BUILD)/ooc/nextpnr_$(PNR_SEED).log
+
+clean:
+	rm -rf $(BUILD)

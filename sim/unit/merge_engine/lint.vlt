@@ -1,0 +1,3 @@
+`verilator_config
+// hub_pkg holds constants for every unit
+lint_off -rule UNUSEDPARAM -file "*/hub_pkg.sv"

@@ -1,0 +1,470 @@
+// Clocks, start-up sequence, per-domain resets and clock loss detection.
+//
+// A sequencer in clk_sys waits for a steady PLL lock, synchronizes the edge
+// clocks (stop, release the divider and gearboxes, restart), then checks
+// that a clk_link rising edge falls 4 ns after every clk_sys rising edge.
+// On the wrong phase it moves clk_sys and both probe clocks one edge clock
+// period later with the dynamic phase port and checks again, and a second
+// failure is a start-up fault that keeps rst_link asserted. rst_sys is
+// released next, then rst_link is passed from clk_sys so that every even
+// tick begins 4 ns before a clk_sys rising edge.
+//
+// The check samples a clk_link toggle flop with two probe clocks 2 ns and
+// 6 ns after clk_sys. In the right phase a toggle lies between the probes,
+// so the samples differ. In the wrong phase both probes sit between the
+// same two toggles and the samples agree. Every probe edge stays 2 ns from
+// every toggle in either phase, so the wrong phase can never pass.
+module clock_reset #(
+    parameter int LOCK_SETTLE_CYCLES = 4096,
+    parameter int CHECK_CYCLES = 1024,
+    parameter int CHECK_GOOD_SAMPLES = 64,
+    parameter int PHASE_STEPS = 16,
+    parameter int RGMII_ACTIVE_CYCLES = 64,
+    parameter int PARENT_TIMEOUT_TICKS = 64
+) (
+    input  logic clk_ref,
+    input  logic up_pclk,
+    input  logic clk_rgmii_rx,
+
+    output logic eclk_left,
+    output logic eclk_right,
+    output logic clk_link,
+    output logic clk_sys,
+
+    output logic io_reset,
+    output logic rst_link,
+    output logic rst_sys,
+    output logic rst_rgmii_rx,
+
+    // Status, clk_sys
+    output logic main_locked,
+    output logic parent_locked,
+    output logic phase_corrected,
+    output logic phase_fault,
+    output logic parent_lost
+);
+
+  // Power-up values stand in for resets throughout, because this module
+  // makes the resets.
+  /* verilator lint_off PROCASSINIT */
+
+  // Main PLL
+  // VCO at 500 MHz. CLKOP 250 MHz is the edge clock and the feedback,
+  // CLKOS is clk_sys, CLKOS2 and CLKOS3 are the probes 2 ns and 6 ns after
+  // it. A dynamic phase step is an eighth of a VCO period (assumed), so
+  // PHASE_STEPS steps move an output by 4 ns.
+  logic pll_clkop;
+  logic clk_probe_early;
+  logic clk_probe_late;
+  logic pll_lock;
+  logic [1:0] phase_select = 2'b00;
+  logic phase_step = 1'b0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0] main_unused;
+  logic [5:0] parent_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  EHXPLLL #(
+      .CLKI_DIV(1),
+      .CLKFB_DIV(2),
+      .CLKOP_DIV(2),
+      .CLKOS_DIV(8),
+      .CLKOS2_DIV(8),
+      .CLKOS3_DIV(8),
+      .CLKOP_ENABLE("ENABLED"),
+      .CLKOS_ENABLE("ENABLED"),
+      .CLKOS2_ENABLE("ENABLED"),
+      .CLKOS3_ENABLE("ENABLED"),
+      .CLKOP_CPHASE(1),
+      .CLKOP_FPHASE(0),
+      .CLKOS_CPHASE(7),
+      .CLKOS_FPHASE(0),
+      .CLKOS2_CPHASE(8),
+      .CLKOS2_FPHASE(0),
+      .CLKOS3_CPHASE(10),
+      .CLKOS3_FPHASE(0),
+      .FEEDBK_PATH("CLKOP"),
+      .DPHASE_SOURCE("ENABLED"),
+      .PLLRST_ENA("DISABLED"),
+      .INTFB_WAKE("DISABLED"),
+      .STDBY_ENABLE("DISABLED")
+  ) main_pll (
+      .CLKI(clk_ref),
+      .CLKFB(pll_clkop),
+      .PHASESEL1(phase_select[1]),
+      .PHASESEL0(phase_select[0]),
+      .PHASEDIR(1'b0),
+      .PHASESTEP(phase_step),
+      .PHASELOADREG(1'b0),
+      .STDBY(1'b0),
+      .PLLWAKESYNC(1'b0),
+      .RST(1'b0),
+      .ENCLKOP(1'b1),
+      .ENCLKOS(1'b1),
+      .ENCLKOS2(1'b1),
+      .ENCLKOS3(1'b1),
+      .CLKOP(pll_clkop),
+      .CLKOS(clk_sys),
+      .CLKOS2(clk_probe_early),
+      .CLKOS3(clk_probe_late),
+      .LOCK(pll_lock),
+      .INTLOCK(main_unused[0]),
+      .REFCLK(main_unused[1]),
+      .CLKINTFB(main_unused[2])
+  );
+
+  // Edge clocks and divider
+  // Both edge clock synchronizers share one STOP so that the two sides
+  // restart on the same edge. The right banks reach the PLL through the
+  // bridge.
+  logic eclk_stop = 1'b1;
+  logic gear_reset = 1'b1;
+  logic bridge_clock;
+
+  ECLKSYNCB left_sync (
+      .ECLKI(pll_clkop),
+      .STOP(eclk_stop),
+      .ECLKO(eclk_left)
+  );
+
+  ECLKBRIDGECS bridge (
+      .CLK0(pll_clkop),
+      .CLK1(1'b0),
+      .SEL(1'b0),
+      .ECSOUT(bridge_clock)
+  );
+
+  ECLKSYNCB right_sync (
+      .ECLKI(bridge_clock),
+      .STOP(eclk_stop),
+      .ECLKO(eclk_right)
+  );
+
+  CLKDIVF #(
+      .DIV("2.0")
+  ) link_divider (
+      .CLKI(eclk_left),
+      .RST(gear_reset),
+      .ALIGNWD(1'b0),
+      .CDIVX(clk_link)
+  );
+
+  // The gearboxes leave reset with the divider, while the edge clocks are
+  // stopped, so their first clk_link edge already sees io_reset low
+  assign io_reset = gear_reset;
+
+  // Phase detector
+  // link_toggle changes on every clk_link rising edge. Each probe takes it
+  // once per clk_sys cycle and clk_sys takes both probe samples 10 ns or
+  // more later.
+  logic link_toggle = 1'b0;
+  logic early_sample = 1'b0;
+  logic late_sample = 1'b0;
+  logic early_sys = 1'b0;
+  logic late_sys = 1'b0;
+  logic sample_good;
+
+  always_ff @(posedge clk_link)
+    link_toggle <= ~link_toggle;
+
+  always_ff @(posedge clk_probe_early)
+    early_sample <= link_toggle;
+
+  always_ff @(posedge clk_probe_late)
+    late_sample <= link_toggle;
+
+  always_ff @(posedge clk_sys) begin
+    early_sys <= early_sample;
+    late_sys <= late_sample;
+  end
+
+  assign sample_good = early_sys != late_sys;
+
+  // Sequencer (clk_sys)
+  typedef enum logic [3:0] {
+    SEQ_LOCK,
+    SEQ_STOP,
+    SEQ_START,
+    SEQ_CHECK,
+    SEQ_STEP,
+    SEQ_SETTLE,
+    SEQ_SYS,
+    SEQ_LINK,
+    SEQ_RUN,
+    SEQ_FAULT
+  } seq_state_t;
+
+  seq_state_t  seq_state = SEQ_LOCK;
+  logic [12:0] seq_count = '0;
+  logic [6:0]  good_count = '0;
+  logic [5:0]  step_count = '0;
+  logic [1:0]  lock_sync = '0;
+  logic        second_check = 1'b0;
+  logic        corrected_seq = 1'b0;
+  logic        fault_seq = 1'b0;
+  logic        sys_hold = 1'b1;
+  logic        link_hold = 1'b1;
+
+  always_ff @(posedge clk_sys)
+    lock_sync <= {lock_sync[0], pll_lock};
+
+  always_ff @(posedge clk_sys) begin
+    seq_count <= seq_count + 13'd1;
+    phase_step <= 1'b0;
+
+    case (seq_state)
+      // 1. Lock steady for LOCK_SETTLE_CYCLES
+      SEQ_LOCK: begin
+        eclk_stop <= 1'b1;
+        gear_reset <= 1'b1;
+        sys_hold <= 1'b1;
+        link_hold <= 1'b1;
+        second_check <= 1'b0;
+        corrected_seq <= 1'b0;
+        fault_seq <= 1'b0;
+        phase_select <= 2'b00;
+        if (!lock_sync[1])
+          seq_count <= '0;
+        else if (seq_count == 13'(LOCK_SETTLE_CYCLES - 1)) begin
+          seq_count <= '0;
+          seq_state <= SEQ_STOP;
+        end
+      end
+
+      // 2. Edge clocks stopped, divider and gearboxes in reset for 8
+      // cycles, released, edge clocks restarted 8 cycles later
+      SEQ_STOP: begin
+        if (seq_count == 13'd7) begin
+          gear_reset <= 1'b0;
+          seq_count <= '0;
+          seq_state <= SEQ_START;
+        end
+      end
+
+      SEQ_START: begin
+        if (seq_count == 13'd7) begin
+          eclk_stop <= 1'b0;
+          seq_count <= '0;
+          good_count <= '0;
+          seq_state <= SEQ_CHECK;
+        end
+      end
+
+      // 3. CHECK_GOOD_SAMPLES consecutive good samples within CHECK_CYCLES
+      SEQ_CHECK: begin
+        good_count <= sample_good ? good_count + 7'd1 : 7'd0;
+        if (sample_good && good_count == 7'(CHECK_GOOD_SAMPLES - 1)) begin
+          corrected_seq <= second_check;
+          seq_count <= '0;
+          seq_state <= SEQ_SYS;
+        end else if (seq_count == 13'(CHECK_CYCLES - 1)) begin
+          seq_count <= '0;
+          step_count <= '0;
+          phase_select <= 2'b00;
+          if (second_check) begin
+            fault_seq <= 1'b1;
+            seq_state <= SEQ_SYS;
+          end else begin
+            second_check <= 1'b1;
+            seq_state <= SEQ_STEP;
+          end
+        end
+      end
+
+      // 4. PHASE_STEPS steps on CLKOS, CLKOS2 and CLKOS3 in turn. The
+      // select changes only between pulses.
+      SEQ_STEP: begin
+        if (seq_count[1:0] == 2'd1)
+          phase_step <= 1'b1;
+        if (seq_count[1:0] == 2'd3) begin
+          if (step_count == 6'(3 * PHASE_STEPS - 1)) begin
+            seq_count <= '0;
+            seq_state <= SEQ_SETTLE;
+          end else begin
+            step_count <= step_count + 6'd1;
+            if (step_count == 6'(PHASE_STEPS - 1))
+              phase_select <= 2'b01;
+            if (step_count == 6'(2 * PHASE_STEPS - 1))
+              phase_select <= 2'b10;
+          end
+        end
+      end
+
+      SEQ_SETTLE: begin
+        good_count <= '0;
+        if (seq_count == 13'd15) begin
+          seq_count <= '0;
+          seq_state <= SEQ_CHECK;
+        end
+      end
+
+      // 5. rst_sys, also after a fault
+      SEQ_SYS: begin
+        sys_hold <= 1'b0;
+        if (seq_count == 13'd7) begin
+          seq_count <= '0;
+          if (fault_seq)
+            seq_state <= SEQ_FAULT;
+          else
+            seq_state <= SEQ_LINK;
+        end
+      end
+
+      // 6. rst_link
+      SEQ_LINK: begin
+        link_hold <= 1'b0;
+        seq_state <= SEQ_RUN;
+      end
+
+      SEQ_RUN, SEQ_FAULT: ;
+
+      default: seq_state <= SEQ_LOCK;
+    endcase
+
+    // Losing lock starts over
+    if (seq_state != SEQ_LOCK && !lock_sync[1]) begin
+      seq_count <= '0;
+      seq_state <= SEQ_LOCK;
+      eclk_stop <= 1'b1;
+      gear_reset <= 1'b1;
+      sys_hold <= 1'b1;
+      link_hold <= 1'b1;
+    end
+  end
+
+  assign rst_sys = sys_hold;
+
+  // rst_link from clk_sys
+  // The first flop takes the release at the clk_link edge 4 ns after the
+  // clk_sys edge, the second a tick later, so tick 0 begins 4 ns before a
+  // clk_sys rising edge. Keep this at exactly two flops, because every
+  // even tick inherits that phase.
+  logic [1:0] link_release = 2'b11;
+
+  always_ff @(posedge clk_link or posedge link_hold)
+    if (link_hold)
+      link_release <= 2'b11;
+    else
+      link_release <= {link_release[0], 1'b0};
+
+  assign rst_link = link_release[1];
+
+  // RGMII receive reset
+  // Released once RXC has been running for RGMII_ACTIVE_CYCLES clk_sys
+  // cycles, asserted again when it stops for as long. RXC is divided by 8
+  // before it is watched, because a toggle at its own rate would alias
+  // against clk_sys, which runs at nearly half of it.
+  logic [2:0] rgmii_divider = '0;
+  logic [2:0] rgmii_edge_sync = '0;
+  logic [6:0] rgmii_active = '0;
+  logic [6:0] rgmii_quiet = '0;
+  logic       rgmii_hold = 1'b1;
+  logic [1:0] rgmii_release = 2'b11;
+
+  always_ff @(posedge clk_rgmii_rx)
+    rgmii_divider <= rgmii_divider + 3'd1;
+
+  always_ff @(posedge clk_sys) begin
+    rgmii_edge_sync <= {rgmii_edge_sync[1:0], rgmii_divider[2]};
+    if (rgmii_edge_sync[2] != rgmii_edge_sync[1])
+      rgmii_quiet <= '0;
+    else if (rgmii_quiet != 7'(RGMII_ACTIVE_CYCLES - 1))
+      rgmii_quiet <= rgmii_quiet + 7'd1;
+
+    if (sys_hold || rgmii_quiet == 7'(RGMII_ACTIVE_CYCLES - 1)) begin
+      rgmii_active <= '0;
+      rgmii_hold <= 1'b1;
+    end else if (rgmii_active == 7'(RGMII_ACTIVE_CYCLES - 1))
+      rgmii_hold <= 1'b0;
+    else if (rgmii_quiet < 7'd8)
+      rgmii_active <= rgmii_active + 7'd1;
+  end
+
+  always_ff @(posedge clk_rgmii_rx or posedge rgmii_hold)
+    if (rgmii_hold)
+      rgmii_release <= 2'b11;
+    else
+      rgmii_release <= {rgmii_release[0], 1'b0};
+
+  assign rst_rgmii_rx = rgmii_release[1];
+
+  // Parent clock activity
+  // A divided copy of the parent PLL output is watched from clk_link. Its
+  // edges come every 4 ticks, so a silence of PARENT_TIMEOUT_TICKS means
+  // the parent clock is gone.
+  logic clk_parent;
+  logic parent_pll_lock;
+  logic [2:0] parent_divider = '0;
+
+  EHXPLLL #(
+      .CLKI_DIV(1),
+      .CLKFB_DIV(1),
+      .CLKOP_DIV(4),
+      .CLKOP_ENABLE("ENABLED"),
+      .CLKOP_CPHASE(3),
+      .CLKOP_FPHASE(0),
+      .FEEDBK_PATH("CLKOP"),
+      .PLLRST_ENA("DISABLED"),
+      .INTFB_WAKE("DISABLED"),
+      .STDBY_ENABLE("DISABLED")
+  ) parent_pll (
+      .CLKI(up_pclk),
+      .CLKFB(clk_parent),
+      .PHASESEL1(1'b0),
+      .PHASESEL0(1'b0),
+      .PHASEDIR(1'b0),
+      .PHASESTEP(1'b0),
+      .PHASELOADREG(1'b0),
+      .STDBY(1'b0),
+      .PLLWAKESYNC(1'b0),
+      .RST(1'b0),
+      .ENCLKOP(1'b1),
+      .ENCLKOS(1'b0),
+      .ENCLKOS2(1'b0),
+      .ENCLKOS3(1'b0),
+      .CLKOP(clk_parent),
+      .CLKOS(parent_unused[0]),
+      .CLKOS2(parent_unused[1]),
+      .CLKOS3(parent_unused[2]),
+      .LOCK(parent_pll_lock),
+      .INTLOCK(parent_unused[3]),
+      .REFCLK(parent_unused[4]),
+      .CLKINTFB(parent_unused[5])
+  );
+
+  always_ff @(posedge clk_parent)
+    parent_divider <= parent_divider + 3'd1;
+
+  logic [2:0] parent_edge_sync = '0;
+  logic [1:0] parent_lock_sync = '0;
+  logic [7:0] parent_silence = '0;
+  logic parent_lost_link = 1'b1;
+
+  always_ff @(posedge clk_link) begin
+    parent_edge_sync <= {parent_edge_sync[1:0], parent_divider[2]};
+    parent_lock_sync <= {parent_lock_sync[0], parent_pll_lock};
+    if (parent_edge_sync[2] != parent_edge_sync[1])
+      parent_silence <= '0;
+    else if (parent_silence != 8'hFF)
+      parent_silence <= parent_silence + 8'd1;
+    parent_lost_link <= parent_silence >= 8'(PARENT_TIMEOUT_TICKS) || !parent_lock_sync[1];
+  end
+
+  // Status into clk_sys
+  logic [2:0] status_meta = '0;
+  logic [2:0] status_sync = '0;
+
+  always_ff @(posedge clk_sys) begin
+    status_meta <= {parent_lost_link, parent_pll_lock, pll_lock};
+    status_sync <= status_meta;
+  end
+
+  assign main_locked = status_sync[0];
+  assign parent_locked = status_sync[1];
+  assign parent_lost = status_sync[2];
+  assign phase_corrected = corrected_seq;
+  assign phase_fault = fault_seq;
+
+  /* verilator lint_on PROCASSINIT */
+
+endmodule

@@ -1,0 +1,453 @@
+// Timing hub top level
+module hub_top
+  import hub_pkg::*;
+#(
+    // Testbenches may shorten these two waits
+    parameter int LOCK_SETTLE_CYCLES = 4096,
+    parameter int PHY_RESET_CYCLES = 1 << 20
+) (
+    input  logic       clk_ref,
+
+    output logic [7:0] crate_fclk,
+    output logic [7:0] crate_txd,
+    input  logic [7:0] crate_rxd,
+
+    input  logic       up_pclk,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic       up_prxd,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic       up_ptxd,
+
+    output logic       rgmii_txc,
+    output logic       rgmii_tx_ctl,
+    output logic [3:0] rgmii_txd,
+    input  logic       rgmii_rxc,
+    input  logic       rgmii_rx_ctl,
+    input  logic [3:0] rgmii_rxd,
+
+    output logic       phy_mdc,
+    inout  wire        phy_mdio,
+    output logic       phy_reset_n,
+    input  logic       phy_int_n,
+
+    input  logic       cleaner_lock,
+    input  logic       cleaner_holdover,
+    output logic       cleaner_select,
+    output logic [3:0] led
+);
+
+  // Clocks and resets
+  logic eclk_left;
+  logic eclk_right;
+  logic clk_link;
+  logic clk_sys;
+  logic clk_rgmii_rx;
+  logic io_reset;
+  logic rst_link;
+  logic rst_sys;
+  logic rst_rgmii_rx;
+  logic main_locked;
+  logic parent_locked;
+  logic phase_corrected;
+  logic phase_fault;
+  logic parent_lost;
+
+  assign clk_rgmii_rx = rgmii_rxc;
+
+  clock_reset #(
+      .LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES)
+  ) clocks (
+      .clk_ref(clk_ref),
+      .up_pclk(up_pclk),
+      .clk_rgmii_rx(clk_rgmii_rx),
+      .eclk_left(eclk_left),
+      .eclk_right(eclk_right),
+      .clk_link(clk_link),
+      .clk_sys(clk_sys),
+      .io_reset(io_reset),
+      .rst_link(rst_link),
+      .rst_sys(rst_sys),
+      .rst_rgmii_rx(rst_rgmii_rx),
+      .main_locked(main_locked),
+      .parent_locked(parent_locked),
+      .phase_corrected(phase_corrected),
+      .phase_fault(phase_fault),
+      .parent_lost(parent_lost)
+  );
+
+  // Upstream port is not built: its output idles low and its data input is
+  // left unused. The cleaner stays on the local oscillator.
+  assign up_ptxd = 1'b0;
+  assign cleaner_select = 1'b0;
+
+  // Time base
+  time_info_t  time_info;
+  logic        time_running;
+  logic        results_enable_link;
+  logic        release_link;
+  logic [39:0] release_epoch_link;
+  logic        trigger_valid;
+  logic [47:0] trigger_time;
+  logic [47:0] trigger_code;
+  logic        settings_valid_link;
+  logic        settings_epoch_write_link;
+  logic [15:0] settings_epoch_length_link;
+  logic [15:0] settings_align_period_link;
+  logic        settings_results_enable_link;
+  logic        trigger_request_link;
+  logic [47:0] trigger_request_time_link;
+  logic [47:0] trigger_request_code_link;
+  logic        tick_parity;
+  logic        epoch_restart_link;
+
+  time_base timing (
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .settings_valid(settings_valid_link),
+      .settings_epoch_write(settings_epoch_write_link),
+      .settings_epoch_length(settings_epoch_length_link),
+      .settings_align_period(settings_align_period_link),
+      .settings_results_enable(settings_results_enable_link),
+      .trigger_request(trigger_request_link),
+      .trigger_request_time(trigger_request_time_link),
+      .trigger_request_code(trigger_request_code_link),
+      .time_info(time_info),
+      .running(time_running),
+      .results_enable(results_enable_link),
+      .release_valid(release_link),
+      .release_epoch(release_epoch_link),
+      .epoch_restart(epoch_restart_link),
+      .trigger_valid(trigger_valid),
+      .trigger_time(trigger_time),
+      .trigger_code(trigger_code)
+  );
+
+  assign tick_parity = time_info.tick[0];
+
+  // Crate ports
+  // Crates 0 to 3 sit in the left banks, 4 to 7 in the right banks.
+  logic         merged_valid_link;
+  logic [95:0]  merged_frame_link [NUM_CRATES];
+  logic         clear_counters_link;
+  logic         result_valid_link [NUM_CRATES];
+  logic [47:0]  result_epoch_link [NUM_CRATES];
+  logic [47:0]  result_payload_link [NUM_CRATES];
+  link_config_t link_config [NUM_CRATES];
+  link_status_t link_status [NUM_CRATES];
+
+  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_crate
+    crate_port port (
+        .eclk(c < NUM_CRATES / 2 ? eclk_left : eclk_right),
+        .clk_link(clk_link),
+        .rst_link(rst_link),
+        .io_reset(io_reset),
+        .rxd_pad(crate_rxd[c]),
+        .txd_pad(crate_txd[c]),
+        .fclk_pad(crate_fclk[c]),
+        .time_info(time_info),
+        .trigger_valid(trigger_valid),
+        .trigger_time(trigger_time),
+        .trigger_code(trigger_code),
+        .port_index(3'(c)),
+        .merged_valid(merged_valid_link),
+        .merged_frame(merged_frame_link[c]),
+        .result_valid(result_valid_link[c]),
+        .result_epoch(result_epoch_link[c]),
+        .result_payload(result_payload_link[c]),
+        .link_config(link_config[c]),
+        .clear_counters(clear_counters_link),
+        .status(link_status[c])
+    );
+  end
+
+  // Link settings changes that every trained crate must be told about
+  logic [56:0] epoch_setting_seen;
+  logic        link_config_update;
+
+  always_ff @(posedge clk_link) begin
+    epoch_setting_seen <= {results_enable_link, time_info.epoch_length, time_info.epoch_origin};
+    link_config_update <= !rst_link && time_running
+                          && epoch_setting_seen != {results_enable_link, time_info.epoch_length,
+                                                    time_info.epoch_origin};
+  end
+
+  // clk_link to clk_sys
+  logic         result_valid_sys [NUM_CRATES];
+  logic [47:0]  result_epoch_sys [NUM_CRATES];
+  logic [47:0]  result_payload_sys [NUM_CRATES];
+  logic         release_sys;
+  logic [39:0]  release_epoch_sys;
+  logic [47:0]  time_tick_sys;
+
+  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_result_crossing
+    link_to_sys #(.W(96)) crossing (
+        .clk_link(clk_link),
+        .rst_link(rst_link),
+        .tick_parity(tick_parity),
+        .valid_link(result_valid_link[c]),
+        .data_link({result_epoch_link[c], result_payload_link[c]}),
+        .clk_sys(clk_sys),
+        .rst_sys(rst_sys),
+        .valid_sys(result_valid_sys[c]),
+        .data_sys({result_epoch_sys[c], result_payload_sys[c]})
+    );
+  end
+
+  link_to_sys #(.W(40)) release_crossing (
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .tick_parity(tick_parity),
+      .valid_link(release_link),
+      .data_link(release_epoch_link),
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys),
+      .valid_sys(release_sys),
+      .data_sys(release_epoch_sys)
+  );
+
+  logic epoch_restart_sys;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic restart_data_sys;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  link_to_sys #(.W(1)) restart_crossing (
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .tick_parity(tick_parity),
+      .valid_link(epoch_restart_link),
+      .data_link(1'b0),
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys),
+      .valid_sys(epoch_restart_sys),
+      .data_sys(restart_data_sys)
+  );
+
+  // Time for TIME_LO and TIME_HI, refreshed every clk_sys cycle
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic time_valid_sys;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  link_to_sys #(.W(48)) time_crossing (
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .tick_parity(tick_parity),
+      .valid_link(tick_parity),
+      .data_link(time_info.tick),
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys),
+      .valid_sys(time_valid_sys),
+      .data_sys(time_tick_sys)
+  );
+
+  // Merge engine
+  logic         merged_valid_sys;
+  logic [95:0]  merged_frame_sys [NUM_CRATES];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [39:0]  released_epoch;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         clear_counters;
+  logic         merge_select;
+  logic         merge_req;
+  logic         merge_write;
+  logic [15:0]  merge_addr;
+  logic [31:0]  merge_wdata;
+  logic         merge_ack;
+  logic [31:0]  merge_rdata;
+  logic         merge_unmapped;
+
+  merge_engine merge (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys),
+      .result_valid(result_valid_sys),
+      .result_epoch(result_epoch_sys),
+      .result_payload(result_payload_sys),
+      .release_valid(release_sys),
+      .release_epoch(release_epoch_sys),
+      .epoch_restart(epoch_restart_sys),
+      .merged_valid(merged_valid_sys),
+      .merged_frame(merged_frame_sys),
+      .released_epoch(released_epoch),
+      .clear_counters(clear_counters),
+      .reg_select(merge_select),
+      .reg_req(merge_req),
+      .reg_write(merge_write),
+      .reg_addr(merge_addr),
+      .reg_wdata(merge_wdata),
+      .reg_ack(merge_ack),
+      .reg_rdata(merge_rdata),
+      .reg_unmapped(merge_unmapped)
+  );
+
+  // clk_sys to clk_link
+  logic [NUM_CRATES*96-1:0] merged_frames_sys;
+  logic [NUM_CRATES*96-1:0] merged_frames_link;
+
+  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_merged_pack
+    assign merged_frames_sys[c*96 +: 96] = merged_frame_sys[c];
+    assign merged_frame_link[c] = merged_frames_link[c*96 +: 96];
+  end
+
+  sys_to_link #(.W(NUM_CRATES * 96)) merged_crossing (
+      .valid_sys(merged_valid_sys),
+      .data_sys(merged_frames_sys),
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .tick_parity(tick_parity),
+      .valid_link(merged_valid_link),
+      .data_link(merged_frames_link)
+  );
+
+  logic        settings_valid;
+  logic        settings_epoch_write;
+  logic [15:0] settings_epoch_length;
+  logic [15:0] settings_align_period;
+  logic        settings_results_enable;
+  logic        trigger_request;
+  logic [47:0] trigger_request_time;
+  logic [47:0] trigger_request_code;
+
+  // Counter clears come with the CONTROL write that carries them
+  logic settings_clear_link;
+
+  assign clear_counters_link = settings_valid_link && settings_clear_link;
+
+  sys_to_link #(.W(35)) settings_crossing (
+      .valid_sys(settings_valid),
+      .data_sys({clear_counters, settings_epoch_write, settings_epoch_length, settings_align_period,
+                 settings_results_enable}),
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .tick_parity(tick_parity),
+      .valid_link(settings_valid_link),
+      .data_link({settings_clear_link, settings_epoch_write_link, settings_epoch_length_link,
+                  settings_align_period_link, settings_results_enable_link})
+  );
+
+  sys_to_link #(.W(96)) trigger_crossing (
+      .valid_sys(trigger_request),
+      .data_sys({trigger_request_time, trigger_request_code}),
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .tick_parity(tick_parity),
+      .valid_link(trigger_request_link),
+      .data_link({trigger_request_time_link, trigger_request_code_link})
+  );
+
+  // Registers
+  logic        reg_req;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_unmapped;
+
+  logic [15:0] host_malformed_count;
+  logic [15:0] host_fcs_error_count;
+  logic [15:0] host_overflow_count;
+
+  hub_regs registers (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys),
+      .reg_req(reg_req),
+      .reg_write(reg_write),
+      .reg_addr(reg_addr),
+      .reg_wdata(reg_wdata),
+      .reg_ack(reg_ack),
+      .reg_rdata(reg_rdata),
+      .reg_unmapped(reg_unmapped),
+      .merge_select(merge_select),
+      .merge_req(merge_req),
+      .merge_write(merge_write),
+      .merge_addr(merge_addr),
+      .merge_wdata(merge_wdata),
+      .merge_ack(merge_ack),
+      .merge_rdata(merge_rdata),
+      .merge_unmapped(merge_unmapped),
+      .main_locked(main_locked),
+      .parent_locked(parent_locked),
+      .phase_corrected(phase_corrected),
+      .phase_fault(phase_fault),
+      .parent_lost(parent_lost),
+      .cleaner_lock(cleaner_lock),
+      .cleaner_holdover(cleaner_holdover),
+      .time_tick_sys(time_tick_sys),
+      .released_epoch(released_epoch[31:0]),
+      .host_malformed_count(host_malformed_count),
+      .host_fcs_error_count(host_fcs_error_count),
+      .host_overflow_count(host_overflow_count),
+      .settings_valid(settings_valid),
+      .settings_epoch_write(settings_epoch_write),
+      .settings_epoch_length(settings_epoch_length),
+      .settings_align_period(settings_align_period),
+      .settings_results_enable(settings_results_enable),
+      .trigger_request(trigger_request),
+      .trigger_request_time(trigger_request_time),
+      .trigger_request_code(trigger_request_code),
+      .clear_counters(clear_counters),
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .tick_parity(tick_parity),
+      .link_config_update(link_config_update),
+      .link_status(link_status),
+      .link_config(link_config)
+  );
+
+  // Host port
+  logic phy_mdio_out;
+  logic phy_mdio_oe;
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign phy_mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;
+
+  host_port #(
+      .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
+  ) host (
+      .clk_rgmii_rx(clk_rgmii_rx),
+      .rst_rgmii_rx(rst_rgmii_rx),
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys),
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .rgmii_rx_ctl(rgmii_rx_ctl),
+      .rgmii_rxd(rgmii_rxd),
+      .rgmii_txc(rgmii_txc),
+      .rgmii_tx_ctl(rgmii_tx_ctl),
+      .rgmii_txd(rgmii_txd),
+      .phy_mdc(phy_mdc),
+      .phy_mdio_in(phy_mdio),
+      .phy_mdio_out(phy_mdio_out),
+      .phy_mdio_oe(phy_mdio_oe),
+      .phy_reset_n(phy_reset_n),
+      .phy_int_n(phy_int_n),
+      .reg_req(reg_req),
+      .reg_write(reg_write),
+      .reg_addr(reg_addr),
+      .reg_wdata(reg_wdata),
+      .reg_ack(reg_ack),
+      .reg_rdata(reg_rdata),
+      .reg_unmapped(reg_unmapped),
+      .clear_counters(clear_counters),
+      .malformed_count(host_malformed_count),
+      .fcs_error_count(host_fcs_error_count),
+      .overflow_count(host_overflow_count)
+  );
+
+  // Status LEDs: running, phase fault, any crate link up, parent clock lost
+  logic       any_link_up;
+  logic [1:0] any_link_up_sync;
+
+  always_ff @(posedge clk_link) begin
+    any_link_up <= 1'b0;
+    for (int c = 0; c < NUM_CRATES; c++)
+      if (link_status[c].up)
+        any_link_up <= 1'b1;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    any_link_up_sync <= {any_link_up_sync[0], any_link_up};
+    led <= {parent_lost, any_link_up_sync[1], phase_fault, main_locked && !rst_sys};
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+// Fixed-latency crossing of a pulse and its data from clk_link to clk_sys.
+//
+// A pulse waits in clk_link until the next even tick and is then held in
+// the stage register for exactly two ticks, an even one and the odd one
+// after it. clk_sys has one rising edge in every such pair, midway
+// between clk_link edges after the start-up phase check, so it takes the
+// stage exactly once whichever tick of the pair its edge falls in.
+module link_to_sys #(
+    parameter int W = 1
+) (
+    input  logic         clk_link,
+    input  logic         rst_link,
+    input  logic         tick_parity,
+    input  logic         valid_link,
+    input  logic [W-1:0] data_link,
+
+    input  logic         clk_sys,
+    input  logic         rst_sys,
+    output logic         valid_sys,
+    output logic [W-1:0] data_sys
+);
+
+  logic         held_valid;
+  logic [W-1:0] held_data;
+  logic         stage_valid;
+  logic [W-1:0] stage_data;
+
+  // Hold, then load the stage at the edge that starts an even tick
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      held_valid <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      if (valid_link) begin
+        held_valid <= 1'b1;
+        held_data <= data_link;
+      end
+      if (tick_parity) begin
+        stage_valid <= held_valid || valid_link;
+        stage_data <= valid_link ? data_link : held_data;
+        held_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Crossing: stage to clk_sys register, 4 ns of margin each way
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys)
+      valid_sys <= 1'b0;
+    else
+      valid_sys <= stage_valid;
+    data_sys <= stage_data;
+  end
+
+endmodule

@@ -1,0 +1,253 @@
+// Hub time, slots, epochs, align windows, release strobe and trigger requests.
+//
+// Every output names the tick leaving the pins in the current cycle. The
+// epoch schedule is worked out three slots ahead of the pins, in a small
+// pipeline of per-slot flags that shifts at every slot boundary, so the
+// align windows can avoid result and merged slots and the release strobe
+// can be read off the slot three behind. Epoch position is kept by
+// counters rather than division.
+module time_base
+  import hub_pkg::*;
+(
+    input  logic        clk_link,
+    input  logic        rst_link,
+
+    // Settings from registers, one-cycle pulse with the values
+    input  logic        settings_valid,
+    input  logic        settings_epoch_write,
+    input  logic [15:0] settings_epoch_length,
+    input  logic [15:0] settings_align_period,
+    input  logic        settings_results_enable,
+
+    // Trigger from registers, one-cycle pulse
+    input  logic        trigger_request,
+    input  logic [47:0] trigger_request_time,
+    input  logic [47:0] trigger_request_code,
+
+    output time_info_t  time_info,
+    output logic        running,
+    output logic        results_enable,
+    output logic        release_valid,
+    output logic [39:0] release_epoch,
+    output logic        epoch_restart,
+    output logic        trigger_valid,
+    output logic [47:0] trigger_time,
+    output logic [47:0] trigger_code
+);
+
+  // Slot pipeline offsets: entry d describes slot slot_number + d - 3
+  localparam int AHEAD = 3;
+  localparam int DEPTH = 7;
+  localparam int MERGE_LAG = MERGE_SLOT_OFFSET;
+
+  logic [47:0] tick;
+  logic [39:0] slot;
+  logic [5:0]  slot_tick;
+  logic        slot_end;
+
+  logic [15:0] epoch_length;
+  logic [39:0] epoch_origin;
+  logic [15:0] align_period;
+
+  // Counters for the slot AHEAD slots past the pins
+  logic [39:0] ahead_slot;
+  logic        ahead_started;
+  logic [15:0] ahead_position;
+  logic [39:0] ahead_epoch;
+  logic [15:0] align_position;
+  logic        align_due;
+  logic        hub_align_due;
+
+  logic [DEPTH-1:0] result_flag;
+  logic [39:0]      result_epoch [DEPTH];
+  logic [DEPTH-1:0] align_flag;
+  logic [DEPTH-1:0] hub_align_flag;
+
+  logic [39:0] next_origin;
+  logic        entering_origin;
+  logic        entering_result;
+  logic [39:0] entering_epoch;
+  logic        entering_align_boundary;
+  logic        pair_clear;
+  logic        hub_pair_clear;
+  logic        epoch_accept;
+
+  assign slot_end = (slot_tick == 6'(SLOT_TICKS - 1));
+
+  // New origin: first multiple of 64 at least 64 slots past the pins
+  assign next_origin = (slot + 40'd127) & ~40'd63;
+
+  assign epoch_accept = settings_valid && settings_epoch_write && !results_enable
+                        && settings_epoch_length >= 16'(EPOCH_LENGTH_MIN);
+
+  // Slot entering the pipeline at the next boundary
+  assign entering_origin = (ahead_slot + 40'd1 == epoch_origin) && !epoch_accept;
+  always_comb begin
+    entering_result = 1'b0;
+    entering_epoch = '0;
+    if (entering_origin) begin
+      entering_result = 1'b0;
+    end else if (ahead_started && ahead_position == epoch_length - 16'd1) begin
+      entering_result = 1'b1;
+      entering_epoch = ahead_epoch;
+    end
+  end
+  assign entering_align_boundary = (align_position >= align_period - 16'd1);
+
+  // Candidate pairs: the slot at the head and the one entering after it
+  assign pair_clear = !result_flag[DEPTH-1] && !entering_result;
+  assign hub_pair_clear = !result_flag[DEPTH-1-MERGE_LAG] && !result_flag[DEPTH-MERGE_LAG];
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      tick <= '0;
+      slot <= '0;
+      slot_tick <= '0;
+      running <= 1'b0;
+      epoch_length <= 16'(EPOCH_LENGTH_DEFAULT);
+      epoch_origin <= '0;
+      align_period <= 16'(ALIGN_PERIOD_DEFAULT);
+      results_enable <= 1'b0;
+      ahead_slot <= 40'(AHEAD);
+      ahead_started <= 1'b1;
+      ahead_position <= 16'(AHEAD);
+      ahead_epoch <= '0;
+      align_position <= 16'(AHEAD);
+      align_due <= 1'b0;
+      hub_align_due <= 1'b0;
+      result_flag <= '0;
+      align_flag <= '0;
+      hub_align_flag <= '0;
+      for (int d = 0; d < DEPTH; d++)
+        result_epoch[d] <= '0;
+    end else begin
+      running <= 1'b1;
+      tick <= tick + 48'd1;
+      slot_tick <= slot_end ? 6'd0 : slot_tick + 6'd1;
+
+      // Settings
+      // A new epoch length restarts the numbering at a future origin. The
+      // result flags of the old numbering are dropped at the end of this
+      // block, so that a quick re-enable cannot release an old epoch after
+      // the new numbering has begun.
+      if (settings_valid) begin
+        results_enable <= settings_results_enable;
+        align_period <= settings_align_period;
+        if (epoch_accept) begin
+          epoch_length <= settings_epoch_length;
+          epoch_origin <= next_origin;
+          ahead_started <= 1'b0;
+        end
+      end
+
+      // Slot boundary
+      if (slot_end) begin
+        slot <= slot + 40'd1;
+        ahead_slot <= ahead_slot + 40'd1;
+
+        if (entering_origin) begin
+          ahead_started <= 1'b1;
+          ahead_position <= '0;
+          ahead_epoch <= '0;
+        end else if (ahead_started) begin
+          if (ahead_position == epoch_length - 16'd1) begin
+            ahead_position <= '0;
+            ahead_epoch <= ahead_epoch + 40'd1;
+          end else
+            ahead_position <= ahead_position + 16'd1;
+        end
+
+        // Result of epoch e lands in the first slot of epoch e + 1
+        result_flag <= {entering_result, result_flag[DEPTH-1:1]};
+        for (int d = 0; d < DEPTH - 1; d++)
+          result_epoch[d] <= result_epoch[d+1];
+        result_epoch[DEPTH-1] <= entering_epoch;
+
+        // Crate align windows
+        align_flag <= {1'b0, align_flag[DEPTH-1:1]};
+        if (align_due && pair_clear && !align_flag[DEPTH-1]) begin
+          align_flag[DEPTH-2] <= 1'b1;
+          align_flag[DEPTH-1] <= 1'b1;
+          align_due <= 1'b0;
+        end
+
+        // Hub align windows avoid the merged slots, which follow result
+        // slots by MERGE_LAG
+        hub_align_flag <= {1'b0, hub_align_flag[DEPTH-1:1]};
+        if (hub_align_due && hub_pair_clear && !hub_align_flag[DEPTH-1]) begin
+          hub_align_flag[DEPTH-2] <= 1'b1;
+          hub_align_flag[DEPTH-1] <= 1'b1;
+          hub_align_due <= 1'b0;
+        end
+
+        // The boundary slot is the earliest start of its pair, so the flag
+        // set here is first used at the next boundary
+        if (entering_align_boundary) begin
+          align_position <= '0;
+          align_due <= 1'b1;
+          hub_align_due <= 1'b1;
+        end else
+          align_position <= align_position + 16'd1;
+      end
+
+      if (epoch_accept)
+        result_flag <= '0;
+    end
+  end
+
+  // Outputs
+  // Entry AHEAD is the pin slot, AHEAD + 1 the next one.
+  always_comb begin
+    time_info.tick = tick;
+    time_info.slot = slot;
+    time_info.slot_tick = slot_tick;
+    time_info.epoch_length = epoch_length;
+    time_info.epoch_origin = epoch_origin;
+    time_info.next_align_request = align_flag[AHEAD+1];
+    time_info.next_hub_align = hub_align_flag[AHEAD+1];
+    time_info.next_result_slot = result_flag[AHEAD+1];
+  end
+
+  // Release at tick 30 of slot n + 3 for result frame n
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      release_valid <= 1'b0;
+      release_epoch <= '0;
+    end else begin
+      release_valid <= results_enable && result_flag[0] && slot_tick == 6'd29;
+      release_epoch <= result_epoch[0];
+    end
+  end
+
+  // Numbering restart
+  // The merge engine is emptied at tick 0 of slot O + 3. Every crate frame
+  // before the origin has been received by then, and the first result of
+  // the new numbering (frame O + E, E at least 4) comes four slots later.
+  logic restart_pending;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      restart_pending <= 1'b1;
+      epoch_restart <= 1'b0;
+    end else begin
+      epoch_restart <= 1'b0;
+      if (settings_valid && epoch_accept)
+        restart_pending <= 1'b1;
+      else if (restart_pending && slot == epoch_origin + 40'd3 && slot_tick == 6'd0) begin
+        restart_pending <= 1'b0;
+        epoch_restart <= 1'b1;
+      end
+    end
+  end
+
+  // Trigger requests
+  always_ff @(posedge clk_link) begin
+    if (rst_link)
+      trigger_valid <= 1'b0;
+    else
+      trigger_valid <= trigger_request;
+    trigger_time <= trigger_request_time;
+    trigger_code <= trigger_request_code;
+  end
+
+endmodule

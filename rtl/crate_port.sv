@@ -1,0 +1,90 @@
+// Crate link port: I/O primitives around link_port_core
+module crate_port
+  import hub_pkg::*;
+(
+  input  logic         eclk,
+  input  logic         clk_link,
+  input  logic         rst_link,
+  input  logic         io_reset,
+
+  input  logic         rxd_pad,
+  output logic         txd_pad,
+  output logic         fclk_pad,
+
+  input  time_info_t   time_info,
+  input  logic         trigger_valid,
+  input  logic [47:0]  trigger_time,
+  input  logic [47:0]  trigger_code,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]   port_index,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic         merged_valid,
+  input  logic [95:0]  merged_frame,
+
+  output logic         result_valid,
+  output logic [47:0]  result_epoch,
+  output logic [47:0]  result_payload,
+
+  input  link_config_t link_config,
+  input  logic         clear_counters,
+  output link_status_t status
+);
+
+  // Primitive latencies assumed until the behavioural models state them.
+  // IDDRX2F: bits at its input during tick t are on Q0 to Q3 in tick t + 1.
+  // ODDRX2F: D0 to D3 held during tick t leave the pin in tick t + 2.
+  // DELAYF: a MOVE or LOADN asserted in tick t changes the sample from tick t + 1.
+  // DIRECTION low adds delay.
+  localparam int IDDR_LATENCY_TICKS  = 1;
+  localparam int ODDR_LATENCY_TICKS  = 2;
+  localparam int DELAYF_EFFECT_TICKS = 1;
+  localparam logic DELAYF_DIRECTION_UP = 1'b0;
+
+  logic [3:0] rx_word;
+  logic [3:0] tx_word;
+  logic       delay_loadn;
+  logic       delay_move;
+  logic       delay_direction;
+  logic       rxd_delayed;
+
+  // Receive
+  /* verilator lint_off PINCONNECTEMPTY */
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(TAP_STATIC)) rx_delay (
+    .A(rxd_pad), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
+    .Z(rxd_delayed), .CFLAG()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  IDDRX2F rx_gearbox (
+    .D(rxd_delayed), .SCLK(clk_link), .ECLK(eclk), .RST(io_reset), .ALIGNWD(1'b0),
+    .Q0(rx_word[0]), .Q1(rx_word[1]), .Q2(rx_word[2]), .Q3(rx_word[3])
+  );
+
+  // Transmit data and forwarded clock, whose rising edge opens every tick
+  ODDRX2F tx_gearbox (
+    .SCLK(clk_link), .ECLK(eclk), .RST(io_reset),
+    .D0(tx_word[0]), .D1(tx_word[1]), .D2(tx_word[2]), .D3(tx_word[3]), .Q(txd_pad)
+  );
+
+  ODDRX2F clock_gearbox (
+    .SCLK(clk_link), .ECLK(eclk), .RST(io_reset),
+    .D0(1'b1), .D1(1'b1), .D2(1'b0), .D3(1'b0), .Q(fclk_pad)
+  );
+
+  link_port_core #(
+    .IDDR_LATENCY_TICKS(IDDR_LATENCY_TICKS),
+    .ODDR_LATENCY_TICKS(ODDR_LATENCY_TICKS),
+    .DELAYF_EFFECT_TICKS(DELAYF_EFFECT_TICKS),
+    .DELAYF_DIRECTION_UP(DELAYF_DIRECTION_UP)
+  ) core (
+    .clk_link, .rst_link,
+    .time_info, .trigger_valid, .trigger_time, .trigger_code,
+    .merged_valid, .merged_frame,
+    .result_valid, .result_epoch, .result_payload,
+    .link_config, .clear_counters, .status,
+    .rx_word, .tx_word, .delay_loadn, .delay_move, .delay_direction
+  );
+
+endmodule

@@ -1,0 +1,266 @@
+// 8b/10b coding and align frame patterns for the crate links
+package link_code_pkg;
+  import hub_pkg::*;
+
+  // Code groups are held with bit a in bit 0, so bit 0 is sent first.
+
+  function automatic logic [5:0] reverse6(input logic [5:0] value);
+    for (int i = 0; i < 6; i++) reverse6[i] = value[5 - i];
+  endfunction
+
+  function automatic logic [3:0] reverse4(input logic [3:0] value);
+    for (int i = 0; i < 4; i++) reverse4[i] = value[3 - i];
+  endfunction
+
+  function automatic logic is_balanced6(input logic [5:0] code);
+    return $countones(code) == 3;
+  endfunction
+
+  // 5b/6b codes for negative running disparity, written abcdei
+  function automatic logic [5:0] code6_negative(input logic [4:0] x);
+    case (x)
+      5'd0:  return 6'b100111;
+      5'd1:  return 6'b011101;
+      5'd2:  return 6'b101101;
+      5'd3:  return 6'b110001;
+      5'd4:  return 6'b110101;
+      5'd5:  return 6'b101001;
+      5'd6:  return 6'b011001;
+      5'd7:  return 6'b111000;
+      5'd8:  return 6'b111001;
+      5'd9:  return 6'b100101;
+      5'd10: return 6'b010101;
+      5'd11: return 6'b110100;
+      5'd12: return 6'b001101;
+      5'd13: return 6'b101100;
+      5'd14: return 6'b011100;
+      5'd15: return 6'b010111;
+      5'd16: return 6'b011011;
+      5'd17: return 6'b100011;
+      5'd18: return 6'b010011;
+      5'd19: return 6'b110010;
+      5'd20: return 6'b001011;
+      5'd21: return 6'b101010;
+      5'd22: return 6'b011010;
+      5'd23: return 6'b111010;
+      5'd24: return 6'b110011;
+      5'd25: return 6'b100110;
+      5'd26: return 6'b010110;
+      5'd27: return 6'b110110;
+      5'd28: return 6'b001110;
+      5'd29: return 6'b101110;
+      5'd30: return 6'b011110;
+      default: return 6'b101011;
+    endcase
+  endfunction
+
+  // 3b/4b codes for negative running disparity, written fghj
+  function automatic logic [3:0] code4_negative(input logic [2:0] y, input logic alternate);
+    case (y)
+      3'd0: return 4'b1011;
+      3'd1: return 4'b1001;
+      3'd2: return 4'b0101;
+      3'd3: return 4'b1100;
+      3'd4: return 4'b1101;
+      3'd5: return 4'b1010;
+      3'd6: return 4'b0110;
+      default: return alternate ? 4'b0111 : 4'b1110;
+    endcase
+  endfunction
+
+  // Encode one byte, or K28.5 when control is set. Returns {disparity_out, code}.
+  function automatic logic [10:0] encode(input logic [7:0] data, input logic control,
+                                         input logic positive);
+    logic [5:0] six;
+    logic [3:0] four;
+    logic       middle;
+    logic       alternate;
+    logic [4:0] x;
+    logic [2:0] y;
+    if (control)
+      return positive ? {1'b0, 10'b1010000011} : {1'b1, 10'b0101111100};
+    x = data[4:0];
+    y = data[7:5];
+    six = code6_negative(x);
+    if (positive && (!is_balanced6(six) || x == 5'd7))
+      six = ~six;
+    middle = is_balanced6(six) ? positive : ~positive;
+    alternate = middle ? (x == 5'd11 || x == 5'd13 || x == 5'd14)
+                       : (x == 5'd17 || x == 5'd18 || x == 5'd20);
+    four = code4_negative(y, alternate);
+    if (middle && ($countones(four) != 2 || y == 3'd3))
+      four = ~four;
+    return {($countones(four) == 2) ? middle : ~middle, reverse4(four), reverse6(six)};
+  endfunction
+
+  // Decoding is split in two so that the table lookup can be registered
+  // ahead of the running disparity check. The class of a code group holds
+  // {comma, comma_from_negative, known, six_plus, six_minus, six_needs_negative,
+  // six_needs_positive, four_plus, four_minus, four_needs_negative,
+  // four_needs_positive, data}.
+  function automatic logic [18:0] classify(input logic [9:0] code);
+    logic [5:0] six;
+    logic [3:0] four;
+    logic [4:0] x;
+    logic [2:0] y;
+    logic       known;
+    logic       six_needs_negative, six_needs_positive;
+    logic       four_needs_negative, four_needs_positive;
+    if (code == 10'b0101111100) return {1'b1, 1'b1, 1'b1, 8'd0, K28_5};
+    if (code == 10'b1010000011) return {1'b1, 1'b0, 1'b1, 8'd0, K28_5};
+    six  = reverse6(code[5:0]);
+    four = reverse4(code[9:6]);
+    known = 1'b1;
+    six_needs_negative = 1'b0;
+    six_needs_positive = 1'b0;
+    x = 5'd0;
+    case (six)
+      6'b100111, 6'b011000: x = 5'd0;
+      6'b011101, 6'b100010: x = 5'd1;
+      6'b101101, 6'b010010: x = 5'd2;
+      6'b110001:            x = 5'd3;
+      6'b110101, 6'b001010: x = 5'd4;
+      6'b101001:            x = 5'd5;
+      6'b011001:            x = 5'd6;
+      6'b111000: begin x = 5'd7; six_needs_negative = 1'b1; end
+      6'b000111: begin x = 5'd7; six_needs_positive = 1'b1; end
+      6'b111001, 6'b000110: x = 5'd8;
+      6'b100101:            x = 5'd9;
+      6'b010101:            x = 5'd10;
+      6'b110100:            x = 5'd11;
+      6'b001101:            x = 5'd12;
+      6'b101100:            x = 5'd13;
+      6'b011100:            x = 5'd14;
+      6'b010111, 6'b101000: x = 5'd15;
+      6'b011011, 6'b100100: x = 5'd16;
+      6'b100011:            x = 5'd17;
+      6'b010011:            x = 5'd18;
+      6'b110010:            x = 5'd19;
+      6'b001011:            x = 5'd20;
+      6'b101010:            x = 5'd21;
+      6'b011010:            x = 5'd22;
+      6'b111010, 6'b000101: x = 5'd23;
+      6'b110011, 6'b001100: x = 5'd24;
+      6'b100110:            x = 5'd25;
+      6'b010110:            x = 5'd26;
+      6'b110110, 6'b001001: x = 5'd27;
+      6'b001110:            x = 5'd28;
+      6'b101110, 6'b010001: x = 5'd29;
+      6'b011110, 6'b100001: x = 5'd30;
+      6'b101011, 6'b010100: x = 5'd31;
+      default: known = 1'b0;
+    endcase
+    four_needs_negative = 1'b0;
+    four_needs_positive = 1'b0;
+    y = 3'd0;
+    case (four)
+      4'b1011, 4'b0100: y = 3'd0;
+      4'b1001:          y = 3'd1;
+      4'b0101:          y = 3'd2;
+      4'b1100: begin y = 3'd3; four_needs_negative = 1'b1; end
+      4'b0011: begin y = 3'd3; four_needs_positive = 1'b1; end
+      4'b1101, 4'b0010: y = 3'd4;
+      4'b1010:          y = 3'd5;
+      4'b0110:          y = 3'd6;
+      4'b1110, 4'b0001, 4'b0111, 4'b1000: y = 3'd7;
+      default: known = 1'b0;
+    endcase
+    return {1'b0, 1'b0, known,
+            $countones(six) == 4, $countones(six) == 2, six_needs_negative, six_needs_positive,
+            $countones(four) == 3, $countones(four) == 1, four_needs_negative, four_needs_positive,
+            y, x};
+  endfunction
+
+  // Running disparity check of a classified code group. Returns {valid,
+  // comma, disparity_out, data}. Only K28.5 is accepted as a control code,
+  // and a comma sets the running disparity from its own form, so that the
+  // receiver recovers its disparity at every frame start.
+  function automatic logic [10:0] check(input logic [18:0] class_bits, input logic positive);
+    logic ok;
+    logic middle;
+    if (class_bits[18])
+      return {1'b1, 1'b1, class_bits[17], class_bits[7:0]};
+    ok = class_bits[16];
+    if ((class_bits[15] || class_bits[13]) && positive) ok = 1'b0;
+    if ((class_bits[14] || class_bits[12]) && !positive) ok = 1'b0;
+    middle = class_bits[15] ? 1'b1 : class_bits[14] ? 1'b0 : positive;
+    if ((class_bits[11] || class_bits[9]) && middle) ok = 1'b0;
+    if ((class_bits[10] || class_bits[8]) && !middle) ok = 1'b0;
+    return {ok, 1'b0, class_bits[11] ? 1'b1 : class_bits[10] ? 1'b0 : middle, class_bits[7:0]};
+  endfunction
+
+  function automatic logic [10:0] decode(input logic [9:0] code, input logic positive);
+    return check(classify(code), positive);
+  endfunction
+
+  // Frame tick to {pair, tick within the five-tick group}. A table keeps the
+  // divide by five out of the logic depth.
+  function automatic logic [5:0] group_of(input logic [5:0] tick);
+    case (tick)
+      6'd0: return {3'd0, 3'd0};
+      6'd1: return {3'd0, 3'd1};
+      6'd2: return {3'd0, 3'd2};
+      6'd3: return {3'd0, 3'd3};
+      6'd4: return {3'd0, 3'd4};
+      6'd5: return {3'd1, 3'd0};
+      6'd6: return {3'd1, 3'd1};
+      6'd7: return {3'd1, 3'd2};
+      6'd8: return {3'd1, 3'd3};
+      6'd9: return {3'd1, 3'd4};
+      6'd10: return {3'd2, 3'd0};
+      6'd11: return {3'd2, 3'd1};
+      6'd12: return {3'd2, 3'd2};
+      6'd13: return {3'd2, 3'd3};
+      6'd14: return {3'd2, 3'd4};
+      6'd15: return {3'd3, 3'd0};
+      6'd16: return {3'd3, 3'd1};
+      6'd17: return {3'd3, 3'd2};
+      6'd18: return {3'd3, 3'd3};
+      6'd19: return {3'd3, 3'd4};
+      6'd20: return {3'd4, 3'd0};
+      6'd21: return {3'd4, 3'd1};
+      6'd22: return {3'd4, 3'd2};
+      6'd23: return {3'd4, 3'd3};
+      6'd24: return {3'd4, 3'd4};
+      6'd25: return {3'd5, 3'd0};
+      6'd26: return {3'd5, 3'd1};
+      6'd27: return {3'd5, 3'd2};
+      6'd28: return {3'd5, 3'd3};
+      6'd29: return {3'd5, 3'd4};
+      6'd30: return {3'd6, 3'd0};
+      6'd31: return {3'd6, 3'd1};
+      6'd32: return {3'd6, 3'd2};
+      6'd33: return {3'd6, 3'd3};
+      6'd34: return {3'd6, 3'd4};
+      6'd35: return {3'd7, 3'd0};
+      6'd36: return {3'd7, 3'd1};
+      6'd37: return {3'd7, 3'd2};
+      6'd38: return {3'd7, 3'd3};
+      6'd39: return {3'd7, 3'd4};
+      default: return 6'd0;
+    endcase
+  endfunction
+
+  // Encoded align frame from crate to hub, bit 0 first, for either
+  // running disparity at the comma
+  function automatic logic [159:0] align_frame_bits(input logic positive);
+    frame_t     frame;
+    logic [15:0] crc;
+    logic [127:0] bytes;
+    logic [10:0] coded;
+    logic        disparity;
+    frame = '{align_request: 1'b0, kind: CT_ALIGN, timestamp: ALIGN_FIELD, payload: ALIGN_FIELD};
+    crc = frame_crc(frame);
+    bytes = {frame, crc, 8'h00};
+    disparity = positive;
+    coded = encode(K28_5, 1'b1, disparity);
+    align_frame_bits[9:0] = coded[9:0];
+    disparity = coded[10];
+    for (int i = 1; i < 16; i++) begin
+      coded = encode(bytes[127 - 8 * (i - 1) -: 8], 1'b0, disparity);
+      align_frame_bits[10 * i +: 10] = coded[9:0];
+      disparity = coded[10];
+    end
+  endfunction
+
+endpackage

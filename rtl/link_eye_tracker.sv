@@ -1,0 +1,651 @@
+// Input delay control for one crate receiver: tap scan, edge probes and eye change
+//
+// Every change to the DELAYF goes through one sequencer that pulses MOVE at
+// most every second tick and sets DIRECTION a tick ahead of each pulse. Each
+// tick the sequencer also writes a tag saying which tap the sample of that
+// tick was taken at. The tags are delayed by SAMPLE_LAG, so they line up
+// with the aligned words that were sampled under them, and the error checks
+// below only count words whose tag says the tap was settled.
+module link_eye_tracker
+  import hub_pkg::*;
+  import link_code_pkg::*;
+#(
+  parameter int SAMPLE_LAG = 4,
+  parameter logic DIRECTION_UP = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  output logic        delay_loadn,
+  output logic        delay_move,
+  output logic        delay_direction,
+
+  input  logic [3:0]  aligned_word,
+  input  logic        aligned_previous,
+  input  logic [5:0]  frame_tick,
+
+  input  logic        goto_request,
+  input  logic [6:0]  goto_tap,
+  input  logic        scan_request,
+  input  logic        probe_start,
+  input  logic        change_start,
+  output logic        busy,
+
+  output logic        scan_done,
+  output logic        scan_ok,
+  output logic [6:0]  tap,
+  output logic [6:0]  centre,
+  output logic [7:0]  taps_per_bit,
+  output logic [7:0]  eye_width,
+  output logic        change_needed,
+
+  output logic        closure,
+  output logic        centre_fail
+);
+
+  localparam logic [159:0] ALIGN_NEGATIVE = align_frame_bits(1'b0);
+  localparam logic [159:0] ALIGN_POSITIVE = align_frame_bits(1'b1);
+  localparam int SCAN_DWELL_WORDS = 16;
+  localparam int PROBE_DWELL_TICKS = 8;
+  localparam int WINDOW_TICKS = 80;
+  localparam int CHANGE_MOVES_MAX = 38;
+
+  typedef enum logic [2:0] {
+    TAG_NONE, TAG_CENTRE, TAG_PROBE, TAG_MOVING, TAG_SCAN
+  } tag_t;
+
+  typedef enum logic [4:0] {
+    IDLE, LOAD, LOAD_WAIT, WALK, SCAN_DWELL, SCAN_STEP, ANALYSE, SUMMARY, SUMMARY_SPACING,
+    SUMMARY_CHECK, SUMMARY_WIDTH, PICK,
+    FINISH, PROBE_OUT, PROBE_DWELL, PROBE_BACK, CHANGE_LOAD, CHANGE_WALK
+  } state_t;
+
+  (* fsm_encoding = "one-hot" *) state_t state;
+  tag_t        tag;
+  logic        scanning;
+  logic [6:0]  target;
+  logic [6:0]  walk_target;
+  logic [6:0]  load_wait;
+  logic [6:0]  window_count;
+  logic        window_active;
+  logic        window_change;
+  logic [7:0]  measured_taps;
+  logic [6:0]  probe_low_tap;
+  logic [6:0]  probe_high_tap;
+  logic [7:0]  probe_high_sum;
+  logic [3:0]  dwell_count;
+  logic        probe_high;
+  logic [4:0]  probe_offset;
+  logic [126:0] error_map;
+
+  // Checker results, from the delayed tag stream
+  logic        dwell_done;
+  logic        dwell_error;
+  logic        probe_result;
+  logic        probe_error;
+
+  // Scan analysis registers
+  logic [7:0]  scan_index;
+  logic [127:0] scan_bits;
+  logic        scan_previous;
+  logic [7:0]  gap_count;
+  logic [7:0]  error_width;
+  logic        picked_valid;
+  logic [8:0]  picked;
+  logic [8:0]  picked_distance;
+  logic [6:0]  ranked;
+  logic [8:0]  ranked_distance;
+  logic        ranked_valid;
+  logic [1:0]  run_count;
+  logic [6:0]  run_start [3];
+  logic [6:0]  run_end [3];
+  logic        start_valid;
+  logic [2:0]  end_valid;
+  logic [7:0]  good_width;
+  logic        good_seen;
+  logic [1:0]  pick_index;
+  logic [2:0]  pick_step;
+  logic [6:0]  best_tap;
+  logic [8:0]  best_distance;
+  logic        best_valid;
+  logic [8:0]  candidate;
+  logic        candidate_valid;
+  logic [8:0]  half_width;
+
+  // Probe history
+  logic        low_failed;
+  logic        high_failed;
+
+  assign busy = state != IDLE || window_active;
+  assign half_width = 9'((eye_width - 8'd1) >> 1);
+
+  // Walk helpers
+  function automatic logic toward(input logic [6:0] from_tap, input logic [6:0] to_tap);
+    return (to_tap > from_tap) ? DIRECTION_UP : !DIRECTION_UP;
+  endfunction
+
+  function automatic logic [6:0] step(input logic [6:0] from_tap, input logic [6:0] to_tap);
+    return (to_tap > from_tap) ? from_tap + 7'd1 : from_tap - 7'd1;
+  endfunction
+
+  // Eye change target, one bit away and reachable from tap 64
+  logic [8:0] change_raw;
+  logic [6:0] change_limited;
+  logic [6:0] change_target;
+
+  // Two register stages, the centre only moves once per window
+  always_ff @(posedge clk) begin
+    if (centre > 7'(EYE_CHANGE_HIGH))
+      change_raw <= 9'(centre) - 9'(taps_per_bit);
+    else
+      change_raw <= 9'(centre) + 9'(taps_per_bit);
+    change_target <= change_limited;
+    change_needed <= centre > 7'(EYE_CHANGE_HIGH) || centre < 7'(EYE_CHANGE_LOW);
+  end
+
+  always_comb begin
+    if ($signed(change_raw) < $signed(9'(TAP_STATIC - CHANGE_MOVES_MAX)))
+      change_limited = 7'(TAP_STATIC - CHANGE_MOVES_MAX);
+    else if ($signed(change_raw) > $signed(9'(TAP_STATIC + CHANGE_MOVES_MAX)))
+      change_limited = 7'(TAP_STATIC + CHANGE_MOVES_MAX);
+    else
+      change_limited = change_raw[6:0];
+  end
+
+  // Taps per bit from the distance between two transitions, nominal when
+  // fewer than two transitions are seen whole. The differences are
+  // registered a tick before the choice.
+  logic [7:0] spacing_late;
+  logic [7:0] spacing_starts;
+  logic [7:0] spacing_ends;
+
+  always_comb begin
+    if (run_count == 2'd3)
+      measured_taps = spacing_late;
+    else if (run_count == 2'd2 && start_valid)
+      measured_taps = spacing_starts;
+    else if (run_count == 2'd2 && end_valid[1])
+      measured_taps = spacing_ends;
+    else
+      measured_taps = 8'(TAPS_PER_BIT_NOMINAL);
+  end
+
+  // Late probe results are caught a tick after the walk ends
+  logic tap_at_centre;
+
+  always_ff @(posedge clk)
+    tap_at_centre <= tap == centre;
+
+  // Probe taps, kept inside the delay line
+  assign probe_high_sum = 8'(centre) + 8'(probe_offset);
+
+  always_ff @(posedge clk) begin
+    probe_low_tap  <= (centre > 7'(probe_offset)) ? centre - 7'(probe_offset) : 7'd0;
+    probe_high_tap <= probe_high_sum[7] ? 7'd127 : probe_high_sum[6:0];
+  end
+
+  // Candidate centres from the error runs of the scan. Operands are picked
+  // a tick before the sum.
+  logic [6:0] operand_end;
+  logic [6:0] operand_next;
+  logic       operand_between;
+  logic       operand_after;
+  logic       operand_before;
+
+  always_ff @(posedge clk) begin
+    operand_end <= (pick_index == 2'd3) ? run_start[0] : run_end[pick_index];
+    operand_next <= run_start[pick_index + 2'd1];
+    operand_between <= pick_index + 2'd1 < run_count;
+    operand_after <= pick_index != 2'd3 && pick_index < run_count && end_valid[pick_index];
+    operand_before <= pick_index == 2'd3 && start_valid;
+  end
+
+  always_comb begin
+    candidate = 9'd0;
+    candidate_valid = 1'b0;
+    if (operand_before) begin
+      candidate = 9'(operand_end) - 9'd1 - half_width;
+      candidate_valid = !candidate[8];
+    end else if (operand_after) begin
+      if (operand_between)
+        candidate = (9'(operand_end) + 9'(operand_next)) >> 1;
+      else
+        candidate = 9'(operand_end) + 9'd1 + half_width;
+      candidate_valid = candidate <= 9'd127;
+    end
+  end
+
+  assign picked_distance = picked[8] ? 9'd64 - picked : (picked >= 9'd64) ? picked - 9'd64 : 9'd64 - picked;
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    scan_done <= 1'b0;
+    if (rst) begin
+      state <= IDLE;
+      tag <= TAG_NONE;
+      delay_loadn <= 1'b1;
+      delay_move <= 1'b0;
+      delay_direction <= DIRECTION_UP;
+      tap <= 7'(TAP_STATIC);
+      centre <= 7'(TAP_STATIC);
+      taps_per_bit <= 8'(TAPS_PER_BIT_NOMINAL);
+      eye_width <= 8'd0;
+      probe_offset <= 5'd1;
+      probe_high <= 1'b0;
+      window_active <= 1'b0;
+      window_change <= 1'b0;
+      window_count <= 7'd0;
+      scan_ok <= 1'b0;
+      scanning <= 1'b0;
+      low_failed <= 1'b0;
+      high_failed <= 1'b0;
+      closure <= 1'b0;
+    end else begin
+      closure <= 1'b0;
+
+      // Window length
+      if (window_active) begin
+        if (window_count == 7'(WINDOW_TICKS - 1))
+          window_active <= 1'b0;
+        window_count <= window_count + 7'd1;
+      end
+
+      // Probe outcome moves the centre, unless both sides failed
+      if (probe_result) begin
+        if (probe_high) high_failed <= probe_error;
+        else            low_failed  <= probe_error;
+        if (probe_error && (probe_high ? low_failed : high_failed))
+          closure <= 1'b1;
+        else if (probe_error && probe_high && centre != 7'd0)
+          centre <= centre - 7'd1;
+        else if (probe_error && !probe_high && centre != 7'd127)
+          centre <= centre + 7'd1;
+        probe_high <= !probe_high;
+      end
+
+      case (state)
+        IDLE: begin
+          delay_move <= 1'b0;
+          if (!window_active || window_count == 7'(WINDOW_TICKS - 1))
+            tag <= TAG_NONE;
+          else
+            tag <= window_change ? TAG_MOVING : TAG_CENTRE;
+          if (window_active && !tap_at_centre && !delay_move) begin
+            // A late probe result still moves the tap inside the window
+            delay_direction <= toward(tap, centre);
+            state <= PROBE_BACK;
+          end else if (goto_request) begin
+            scanning <= 1'b0;
+            walk_target <= goto_tap;
+            state <= LOAD;
+          end else if (scan_request) begin
+            scanning <= 1'b1;
+            walk_target <= 7'd0;
+            state <= LOAD;
+          end else if (probe_start && !window_active) begin
+            window_active <= 1'b1;
+            window_count <= 7'd0;
+            window_change <= 1'b0;
+            target <= probe_high ? probe_high_tap : probe_low_tap;
+            delay_direction <= probe_high ? DIRECTION_UP : !DIRECTION_UP;
+            tag <= TAG_CENTRE;
+            state <= PROBE_OUT;
+          end else if (change_start && !window_active) begin
+            window_active <= 1'b1;
+            window_count <= 7'd0;
+            window_change <= 1'b1;
+            target <= change_target;
+            tag <= TAG_MOVING;
+            state <= CHANGE_LOAD;
+          end
+        end
+
+        LOAD: begin
+          delay_loadn <= 1'b0;
+          tap <= 7'(TAP_STATIC);
+          load_wait <= 7'd2;
+          tag <= TAG_NONE;
+          state <= LOAD_WAIT;
+        end
+
+        LOAD_WAIT: begin
+          delay_loadn <= 1'b1;
+          delay_direction <= toward(tap, walk_target);
+          load_wait <= load_wait - 7'd1;
+          if (load_wait == 7'd0)
+            state <= WALK;
+        end
+
+        WALK: begin
+          if (delay_move) begin
+            delay_move <= 1'b0;
+            delay_direction <= toward(tap, walk_target);
+          end else if (tap != walk_target) begin
+            delay_move <= 1'b1;
+            tap <= step(tap, walk_target);
+          end else if (scanning) begin
+            delay_direction <= DIRECTION_UP;
+            tag <= TAG_SCAN;
+            state <= SCAN_DWELL;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        SCAN_DWELL: begin
+          if (dwell_done) begin
+            // Taps are scanned in order, so the results shift in from the top
+            if (tap != 7'd127)
+              error_map <= {dwell_error, error_map[126:1]};
+            tag <= TAG_NONE;
+            if (tap == 7'd127) begin
+              scan_index <= 8'd0;
+              scan_bits <= {dwell_error, error_map[126:0]};
+              gap_count <= 8'd0;
+              run_count <= 2'd0;
+              start_valid <= 1'b0;
+              end_valid <= 3'd0;
+              good_width <= 8'd0;
+              good_seen <= 1'b0;
+              state <= ANALYSE;
+            end else begin
+              delay_move <= 1'b1;
+              tap <= tap + 7'd1;
+              state <= SCAN_STEP;
+            end
+          end
+        end
+
+        SCAN_STEP: begin
+          delay_move <= 1'b0;
+          tag <= TAG_SCAN;
+          state <= SCAN_DWELL;
+        end
+
+        // One tap per tick: record up to three error runs and the widest
+        // error-free run that has an error run on both sides
+        ANALYSE: begin
+          if (scan_bits[0] && (scan_index == 8'd0 || !scan_previous)) begin
+            if (run_count != 2'd3)
+              run_start[run_count] <= scan_index[6:0];
+            if (run_count == 2'd0)
+              start_valid <= scan_index != 8'd0;
+            if (run_count != 2'd0 && gap_count > good_width) begin
+              good_width <= gap_count;
+              good_seen <= 1'b1;
+            end
+          end
+          if (scan_bits[0] && (scan_index == 8'd127 || !scan_bits[1])) begin
+            if (run_count != 2'd3) begin
+              run_end[run_count] <= scan_index[6:0];
+              end_valid[run_count] <= scan_index != 8'd127;
+              run_count <= run_count + 2'd1;
+            end
+          end
+          gap_count <= scan_bits[0] ? 8'd0 : gap_count + 8'd1;
+          scan_previous <= scan_bits[0];
+          scan_bits <= {1'b0, scan_bits[127:1]};
+          scan_index <= scan_index + 8'd1;
+          if (scan_index == 8'd127)
+            state <= SUMMARY;
+        end
+
+        SUMMARY: begin
+          spacing_late <= 8'(run_start[2] - run_start[1]);
+          spacing_starts <= 8'(run_start[1] - run_start[0]);
+          spacing_ends <= 8'(run_end[1] - run_end[0]);
+          error_width <= 8'(run_end[0] - run_start[0]) + 8'd1;
+          state <= SUMMARY_SPACING;
+        end
+
+        SUMMARY_SPACING: begin
+          taps_per_bit <= measured_taps;
+          state <= SUMMARY_CHECK;
+        end
+
+        SUMMARY_CHECK: begin
+          if (taps_per_bit < 8'd40)
+            taps_per_bit <= 8'(TAPS_PER_BIT_NOMINAL);
+          state <= SUMMARY_WIDTH;
+        end
+
+        SUMMARY_WIDTH: begin
+          if (good_seen)
+            eye_width <= good_width;
+          else if (run_count != 2'd0 && start_valid && end_valid[0])
+            eye_width <= taps_per_bit - error_width;
+          else
+            eye_width <= 8'd0;
+          pick_index <= 2'd0;
+          pick_step <= 3'd0;
+          picked_valid <= 1'b0;
+          ranked_valid <= 1'b0;
+          best_valid <= 1'b0;
+          best_distance <= 9'h1FF;
+          state <= PICK;
+        end
+
+        // Candidate centres, the one nearest tap 64 wins. Operands, sum,
+        // distance and comparison take a tick each, so the last index drains
+        // for three.
+        PICK: begin
+          picked <= candidate;
+          picked_valid <= candidate_valid && pick_step >= 3'd1 && pick_step <= 3'd4;
+          ranked <= picked[6:0];
+          ranked_distance <= picked_distance;
+          ranked_valid <= picked_valid;
+          pick_index <= pick_index + 2'd1;
+          pick_step <= pick_step + 3'd1;
+          if (ranked_valid && ranked_distance < best_distance) begin
+            best_distance <= ranked_distance;
+            best_tap <= ranked;
+            best_valid <= 1'b1;
+          end
+          if (pick_step == 3'd6)
+            state <= FINISH;
+        end
+
+        FINISH: begin
+          scan_ok <= best_valid && eye_width >= 8'd10 && run_count != 2'd0;
+          centre <= best_valid ? best_tap : 7'(TAP_STATIC);
+          if (eye_width >= 8'(2 * (PROBE_OFFSET_MAX + PROBE_GUARD)))
+            probe_offset <= 5'(PROBE_OFFSET_MAX);
+          else if (eye_width > 8'(2 * PROBE_GUARD))
+            probe_offset <= 5'((eye_width >> 1) - 8'(PROBE_GUARD));
+          else
+            probe_offset <= 5'd1;
+          low_failed <= 1'b0;
+          high_failed <= 1'b0;
+          scan_done <= 1'b1;
+          state <= IDLE;
+        end
+
+        PROBE_OUT: begin
+          if (delay_move) begin
+            delay_move <= 1'b0;
+            if (tap == target) begin
+              tag <= TAG_PROBE;
+              dwell_count <= 4'd1;
+              state <= PROBE_DWELL;
+            end
+          end else if (tap != target) begin
+            delay_move <= 1'b1;
+            tap <= step(tap, target);
+            tag <= TAG_MOVING;
+          end
+        end
+
+        PROBE_DWELL: begin
+          dwell_count <= dwell_count + 4'd1;
+          if (dwell_count == 4'(PROBE_DWELL_TICKS - 1))
+            delay_direction <= toward(tap, centre);
+          if (dwell_count == 4'(PROBE_DWELL_TICKS)) begin
+            delay_move <= 1'b1;
+            tap <= step(tap, centre);
+            tag <= TAG_MOVING;
+            state <= PROBE_BACK;
+          end
+        end
+
+        PROBE_BACK: begin
+          if (delay_move) begin
+            delay_move <= 1'b0;
+            delay_direction <= toward(tap, centre);
+            if (tap == centre) begin
+              tag <= window_active ? TAG_CENTRE : TAG_NONE;
+              state <= IDLE;
+            end
+          end else if (tap != centre) begin
+            delay_move <= 1'b1;
+            tap <= step(tap, centre);
+            tag <= TAG_MOVING;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        CHANGE_LOAD: begin
+          delay_loadn <= window_count != 7'd0;
+          if (window_count == 7'd0)
+            tap <= 7'(TAP_STATIC);
+          if (window_count == 7'd1) begin
+            delay_direction <= toward(tap, target);
+            state <= CHANGE_WALK;
+          end
+        end
+
+        CHANGE_WALK: begin
+          if (delay_move) begin
+            delay_move <= 1'b0;
+          end else if (tap != target) begin
+            delay_move <= 1'b1;
+            tap <= step(tap, target);
+          end else begin
+            centre <= target;
+            low_failed <= 1'b0;
+            high_failed <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Words and their expected align-frame bits, registered once more
+  logic [3:0] word;
+  logic       word_previous;
+  logic [5:0] word_tick;
+  logic [3:0] expected_negative;
+  logic [3:0] expected_positive;
+
+  always_ff @(posedge clk) begin
+    word <= aligned_word;
+    word_previous <= aligned_previous;
+    word_tick <= frame_tick;
+    expected_negative <= ALIGN_NEGATIVE[4 * frame_tick +: 4];
+    expected_positive <= ALIGN_POSITIVE[4 * frame_tick +: 4];
+  end
+
+  // Tags delayed to the registered words
+  tag_t tag_line [SAMPLE_LAG + 1];
+  tag_t sample_tag;
+  tag_t sample_tag_previous;
+
+  always_ff @(posedge clk) begin
+    tag_line[0] <= rst ? TAG_NONE : tag;
+    for (int i = 1; i <= SAMPLE_LAG; i++)
+      tag_line[i] <= rst ? TAG_NONE : tag_line[i - 1];
+    sample_tag_previous <= sample_tag;
+  end
+
+  assign sample_tag = tag_line[SAMPLE_LAG];
+
+  // Scan check: the twelve D21.5 groups must alternate on every bit
+  logic       alternation_error;
+  logic       in_pattern;
+  logic [4:0] scan_words;
+  logic       scan_failed;
+  logic       scan_finished;
+
+  assign alternation_error = (word_previous == word[0]) || (word[0] == word[1]) ||
+                             (word[1] == word[2]) || (word[2] == word[3]);
+  assign in_pattern = word_tick >= 6'd6 && word_tick <= 6'd33;
+
+  always_ff @(posedge clk) begin
+    dwell_done <= 1'b0;
+    if (rst || sample_tag != TAG_SCAN) begin
+      scan_words <= 5'd0;
+      scan_failed <= 1'b0;
+      scan_finished <= 1'b0;
+    end else if (!scan_finished && in_pattern) begin
+      scan_words <= scan_words + 5'd1;
+      scan_failed <= scan_failed || alternation_error;
+      if (scan_words == 5'(SCAN_DWELL_WORDS - 1)) begin
+        dwell_done <= 1'b1;
+        dwell_error <= scan_failed || alternation_error;
+        scan_finished <= 1'b1;
+      end
+    end
+  end
+
+  // Window checks against the align frame, for either disparity
+  logic       miss_negative;
+  logic       miss_positive;
+  logic       probe_negative, probe_positive, probe_failed;
+  logic       centre_negative, centre_positive, centre_failed;
+  logic       frame_start;
+
+  assign miss_negative = word != expected_negative;
+  assign miss_positive = word != expected_positive;
+  assign frame_start = word_tick == 6'd0;
+
+  always_ff @(posedge clk) begin
+    probe_result <= 1'b0;
+    centre_fail <= 1'b0;
+    if (rst) begin
+      probe_negative <= 1'b0;
+      probe_positive <= 1'b0;
+      probe_failed <= 1'b0;
+      centre_negative <= 1'b0;
+      centre_positive <= 1'b0;
+      centre_failed <= 1'b0;
+    end else begin
+      // Probe words
+      if (sample_tag == TAG_PROBE) begin
+        if (frame_start) begin
+          probe_failed <= probe_failed || (probe_negative && probe_positive);
+          probe_negative <= miss_negative;
+          probe_positive <= miss_positive;
+        end else begin
+          probe_negative <= probe_negative || miss_negative;
+          probe_positive <= probe_positive || miss_positive;
+        end
+      end else if (sample_tag_previous == TAG_PROBE) begin
+        probe_result <= 1'b1;
+        probe_error <= probe_failed || (probe_negative && probe_positive);
+        probe_negative <= 1'b0;
+        probe_positive <= 1'b0;
+        probe_failed <= 1'b0;
+      end
+
+      // Centre words in a window
+      if (sample_tag == TAG_NONE) begin
+        if (sample_tag_previous != TAG_NONE && sample_tag_previous != TAG_SCAN)
+          centre_fail <= centre_failed || (centre_negative && centre_positive);
+        centre_negative <= 1'b0;
+        centre_positive <= 1'b0;
+        centre_failed <= 1'b0;
+      end else if (frame_start) begin
+        centre_failed <= centre_failed || (centre_negative && centre_positive);
+        centre_negative <= sample_tag == TAG_CENTRE && miss_negative;
+        centre_positive <= sample_tag == TAG_CENTRE && miss_positive;
+      end else if (sample_tag == TAG_CENTRE) begin
+        centre_negative <= centre_negative || miss_negative;
+        centre_positive <= centre_positive || miss_positive;
+      end
+    end
+  end
+
+endmodule

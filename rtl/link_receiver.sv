@@ -1,0 +1,266 @@
+// Crate link receiver: word alignment, symbol gearing, 8b/10b decode and frame check
+//
+// The raw four-bit words from the gearbox are delayed by 0 to 3 bits so that
+// a frame starts on bit 0 of a word, and the frame start is kept as a tick
+// number within the slot. A comma search finds both by looking for K28.5 at
+// every bit offset and locks when it sees the same position in two frames in
+// a row. In grid mode the position is the fixed receive grid instead. Two
+// symbols complete in every five ticks and share one decoder.
+module link_receiver
+  import hub_pkg::*;
+  import link_code_pkg::*;
+#(
+  parameter int GRID_START_TICK = 18
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [3:0]  raw_word,
+  input  logic [5:0]  slot_tick,
+  input  logic [23:0] tick_low,
+
+  input  logic        search,
+  input  logic        grid_mode,
+  output logic        locked,
+  output logic [1:0]  bit_delay,
+
+  output logic [3:0]  aligned_word,
+  output logic        aligned_previous,
+  output logic [5:0]  frame_tick,
+
+  output logic        frame_done,
+  output logic        frame_accepted,
+  output frame_t      frame,
+  output logic [23:0] frame_start_tick
+);
+
+  // Raw history, oldest word in the low bits
+  logic [3:0] raw0, raw1, raw2, raw3;
+  logic [15:0] history;
+
+  always_ff @(posedge clk) begin
+    raw0 <= raw_word;
+    raw1 <= raw0;
+    raw2 <= raw1;
+    raw3 <= raw2;
+  end
+
+  assign history = {raw0, raw1, raw2, raw3};
+
+  // Comma search
+  logic [1:0] comma_offset;
+  logic       comma_found;
+  logic [1:0] candidate_delay;
+  logic [5:0] candidate_start;
+  logic       candidate_valid;
+  logic [1:0] found_delay;
+  logic [5:0] found_start;
+  logic [1:0] search_delay;
+  logic [5:0] search_start;
+  logic [6:0] start_sum;
+  logic       comma_seen;
+  logic [1:0] seen_delay;
+  logic [5:0] seen_start;
+
+  // Matches are registered with the tick they were seen in
+  logic [3:0] comma_match;
+  logic [5:0] match_tick;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++)
+      comma_match[j] <= history[j +: 10] == 10'b0101111100 || history[j +: 10] == 10'b1010000011;
+    match_tick <= slot_tick;
+  end
+
+  always_comb begin
+    comma_found = 1'b0;
+    comma_offset = 2'd0;
+    for (int j = 3; j >= 0; j--) begin
+      if (comma_match[j]) begin
+        comma_found = 1'b1;
+        comma_offset = 2'(j);
+      end
+    end
+    found_delay = 2'(3'd4 - {1'b0, comma_offset});
+    // The comma began in raw3, which reached the aligned output two ticks
+    // before the match, or one tick before when it is delayed into the
+    // next word.
+    start_sum = 7'(match_tick) + 7'd38 + ((comma_offset != 2'd0) ? 7'd1 : 7'd0);
+    found_start = (start_sum >= 7'd40) ? 6'(start_sum - 7'd40) : 6'(start_sum);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || search) begin
+      locked <= 1'b0;
+      candidate_valid <= 1'b0;
+      search_delay <= 2'd0;
+      search_start <= 6'd0;
+      candidate_delay <= 2'd0;
+      candidate_start <= 6'd0;
+    end else if (!locked && comma_seen) begin
+      if (candidate_valid && candidate_delay == seen_delay && candidate_start == seen_start) begin
+        locked <= 1'b1;
+        search_delay <= seen_delay;
+        search_start <= seen_start;
+      end else begin
+        candidate_valid <= 1'b1;
+        candidate_delay <= seen_delay;
+        candidate_start <= seen_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    comma_seen <= comma_found && !rst && !search;
+    seen_delay <= found_delay;
+    seen_start <= found_start;
+  end
+
+  logic [5:0] start_tick;
+  assign bit_delay  = grid_mode ? 2'd0 : search_delay;
+  assign start_tick = grid_mode ? 6'(GRID_START_TICK) : search_start;
+
+  // Bit aligner
+  logic [7:0] pair;
+  logic [6:0] tick_sum;
+  logic [5:0] tick_early;
+  logic [2:0] group_tick;
+  logic [2:0] group_index;
+
+  assign pair = {raw0, raw1};
+  // Frame tick worked out a tick early, so that its group split is registered
+  assign tick_sum = 7'(slot_tick) + 7'd42 - 7'(start_tick);
+
+  always_ff @(posedge clk) begin
+    aligned_word <= pair[4 - bit_delay +: 4];
+    aligned_previous <= aligned_word[3];
+    if (tick_sum >= 7'd80)
+      tick_early <= 6'(tick_sum - 7'd80);
+    else if (tick_sum >= 7'd40)
+      tick_early <= 6'(tick_sum - 7'd40);
+    else
+      tick_early <= 6'(tick_sum);
+    frame_tick <= tick_early;
+    {group_index, group_tick} <= group_of(tick_early);
+  end
+
+  // Symbol capture, two per five ticks
+  logic [11:0] window;
+  logic        symbol_valid;
+  logic [3:0]  symbol_index;
+  logic [9:0]  symbol_code;
+  logic [23:0] symbol_tick;
+
+  logic [7:0] window_history;
+
+  assign window = {aligned_word, window_history};
+
+  always_ff @(posedge clk)
+    window_history <= {aligned_word, window_history[7:4]};
+
+
+  always_ff @(posedge clk) begin
+    symbol_valid <= 1'b0;
+    if (group_tick == 3'd2) begin
+      symbol_valid <= 1'b1;
+      symbol_index <= {group_index, 1'b0};
+      symbol_code  <= window[9:0];
+    end else if (group_tick == 3'd4) begin
+      symbol_valid <= 1'b1;
+      symbol_index <= {group_index, 1'b1};
+      symbol_code  <= window[11:2];
+    end
+    symbol_tick <= tick_low - 24'd2;
+  end
+
+  // Decode
+  logic        decoded_valid;
+  logic [3:0]  decoded_index;
+  logic [7:0]  decoded_data;
+  logic        decoded_comma;
+  logic        decoded_ok;
+  logic [23:0] decoded_tick;
+  logic        disparity;
+  logic [10:0] decode_result;
+
+  // Table lookup, then the running disparity check a tick later
+  logic [18:0] symbol_class;
+  logic        classed_valid;
+  logic [3:0]  classed_index;
+  logic [23:0] classed_tick;
+
+  always_ff @(posedge clk) begin
+    classed_valid <= symbol_valid && !rst;
+    symbol_class <= classify(symbol_code);
+    classed_index <= symbol_index;
+    classed_tick <= symbol_tick;
+  end
+
+  assign decode_result = check(symbol_class, disparity);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decoded_valid <= 1'b0;
+      disparity <= 1'b0;
+    end else begin
+      decoded_valid <= classed_valid;
+      if (classed_valid) begin
+        decoded_index <= classed_index;
+        decoded_data  <= decode_result[7:0];
+        decoded_comma <= decode_result[9];
+        decoded_ok    <= decode_result[10];
+        decoded_tick  <= classed_tick;
+        disparity     <= decode_result[8];
+      end
+    end
+  end
+
+  // Frame assembly and check
+  logic [15:0] crc;
+  logic [15:0] received_crc;
+  logic        frame_bad;
+  logic [103:0] fields;
+  logic        kind_expected;
+  logic [23:0] assembled_start_tick;
+
+  always_ff @(posedge clk) begin
+    if (decoded_valid) begin
+      if (decoded_index == 4'd0) begin
+        frame_bad <= !decoded_ok || !decoded_comma;
+        crc <= 16'hFFFF;
+        assembled_start_tick <= decoded_tick;
+      end else begin
+        if (!decoded_ok || decoded_comma)
+          frame_bad <= 1'b1;
+        if (decoded_index <= 4'd13) begin
+          fields <= {fields[95:0], decoded_data};
+          crc <= crc16_byte(crc, decoded_data);
+        end else begin
+          received_crc <= {received_crc[7:0], decoded_data};
+        end
+      end
+    end
+  end
+
+  // Accept decision a tick after the last code group
+  frame_t assembled;
+  logic   assembled_done;
+
+  assign assembled = fields;
+  assign kind_expected = !assembled.align_request &&
+                         (assembled.kind == CT_IDLE || assembled.kind == CT_RESULT || assembled.kind == CT_ECHO ||
+                          assembled.kind == CT_STATUS || assembled.kind == CT_ALIGN);
+
+  always_ff @(posedge clk) begin
+    assembled_done <= 1'b0;
+    frame_done <= assembled_done && !rst;
+    if (decoded_valid && decoded_index == 4'd15 && !rst)
+      assembled_done <= 1'b1;
+    if (assembled_done) begin
+      frame_accepted <= !frame_bad && received_crc == crc && kind_expected;
+      frame <= assembled;
+      frame_start_tick <= assembled_start_tick;
+    end
+  end
+
+endmodule

@@ -1,0 +1,355 @@
+// Crate link transmitter: slot scheduler, trigger queue, CRC, 8b/10b encoder and gearing
+//
+// Every slot carries one frame. The frame for slot n is chosen at tick
+// DECIDE_TICK of slot n - 1, after the merged frame has arrived, and its CRC
+// is worked out a byte per tick. Two code groups are encoded in every five
+// ticks and fed through a 20-bit shifter that hands out four bits per tick.
+// TX_LEAD is the number of ticks between the tick count seen here and the
+// bits of that tick leaving the pins.
+module link_transmitter
+  import hub_pkg::*;
+  import link_code_pkg::*;
+#(
+  parameter int TX_LEAD = 2
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  time_info_t  time_info,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic        merged_valid,
+  input  logic [95:0] merged_frame,
+
+  input  logic        trigger_enable,
+  input  logic        trigger_valid,
+  input  logic [47:0] trigger_time,
+  input  logic [47:0] trigger_code,
+
+  input  logic        align_all,
+  input  logic        align_fill,
+  input  logic        results_enable,
+
+  input  logic        delay_request,
+  input  logic [8:0]  delay_value,
+  output logic        delay_sent,
+  output logic [15:0] delay_frame,
+
+  input  logic        sync_request,
+  input  logic [15:0] sync_offset,
+  output logic        sync_sent,
+
+  input  logic [2:0]  config_request,
+  input  logic        config_training,
+  input  logic        config_results,
+  output logic [2:0]  config_sent,
+
+  input  logic        ping_request,
+  input  logic [31:0] ping_sequence,
+  output logic        ping_sent,
+  output logic [39:0] ping_slot,
+
+  output logic        decided,
+  output logic        decided_align,
+
+  output logic [3:0]  tx_word
+);
+
+  localparam int DECIDE_TICK = 33;
+
+  initial begin
+    // The type byte is picked at frame tick 37, which must follow the
+    // decision at slot tick 33
+    if (TX_LEAD < 1 || TX_LEAD > 3)
+      $error("TX_LEAD must lie between 1 and 3");
+  end
+
+  // Slot arithmetic ahead of the decision
+  logic [39:0] next_slot;
+  logic [47:0] next_slot_bits;
+  logic [47:0] sync_time;
+  logic [39:0] delay_target;
+
+  always_ff @(posedge clk) begin
+    next_slot <= time_info.slot + 40'd1;
+    next_slot_bits <= {next_slot, 7'd0} + {2'b00, next_slot, 5'd0};
+    sync_time <= next_slot_bits + {{32{sync_offset[15]}}, sync_offset};
+    delay_target <= next_slot + 40'd3;
+  end
+
+  // Merged frame hold
+  logic        merged_pending;
+  logic [95:0] merged_hold;
+  logic        decide;
+
+  assign decide = time_info.slot_tick == 6'(DECIDE_TICK);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      merged_pending <= 1'b0;
+    else if (merged_valid)
+      merged_pending <= 1'b1;
+    else if (decide)
+      merged_pending <= 1'b0;
+    if (merged_valid)
+      merged_hold <= merged_frame;
+  end
+
+  // Trigger queue
+  logic [95:0] trigger_queue [4];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        queue_pop;
+  logic        queue_push;
+
+  assign queue_push = trigger_valid && trigger_enable && queue_count != 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (queue_push)
+      trigger_queue[queue_write] <= {trigger_time, trigger_code};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !trigger_enable) begin
+      queue_write <= 2'd0;
+      queue_read  <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (queue_push) queue_write <= queue_write + 2'd1;
+      if (queue_pop)  queue_read  <= queue_read + 2'd1;
+      queue_count <= queue_count + (queue_push ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
+    end
+  end
+
+  // Align pair for a return-delay change
+  logic        pair_active;
+  logic [15:0] pair_frame;
+  logic [15:0] pair_first;
+  logic        in_pair;
+  logic        delay_allowed;
+
+  always_ff @(posedge clk)
+    in_pair <= pair_active && (next_slot[15:0] == pair_frame || next_slot[15:0] == pair_first);
+  // The pair is placed two and three frames after a result frame, which
+  // cannot itself be a result frame when epochs are at least four slots.
+  assign delay_allowed = !results_enable || time_info.next_result_slot;
+
+  // Slot scheduler. Everything but the merged frame is planned two ticks
+  // ahead, first the choice and then the frame, so the decision itself is a
+  // two-way choice.
+  frame_t      plan;
+  frame_t      planned;
+  logic        take_hub_align, take_trigger, take_delay, take_sync, take_config, take_ping;
+  logic        select_hub_align, select_trigger, select_delay, select_sync, select_config, select_ping;
+  logic        select_fill, select_align;
+  logic [2:0]  select_pick;
+  logic        plan_trigger, plan_delay, plan_sync, plan_config, plan_ping;
+  logic [2:0]  plan_config_pick;
+  logic [47:0] config_value;
+  logic [7:0]  config_key;
+
+  always_comb begin
+    take_hub_align = time_info.next_hub_align;
+    take_trigger   = !take_hub_align && queue_count != 3'd0;
+    take_delay     = !take_hub_align && !take_trigger && delay_request && delay_allowed;
+    take_sync      = !take_hub_align && !take_trigger && !take_delay && sync_request;
+    take_config    = !take_hub_align && !take_trigger && !take_delay && !take_sync && config_request != 3'd0;
+    take_ping      = !take_hub_align && !take_trigger && !take_delay && !take_sync && !take_config &&
+                     ping_request;
+  end
+
+  always_ff @(posedge clk) begin
+    select_hub_align <= take_hub_align;
+    select_trigger <= take_trigger;
+    select_delay <= take_delay;
+    select_sync <= take_sync;
+    select_config <= take_config;
+    select_ping <= take_ping;
+    select_fill <= align_fill;
+    select_pick <= config_request[1] ? 3'b010 : config_request[0] ? 3'b001 : 3'b100;
+    select_align <= time_info.next_align_request || in_pair || (align_all && !time_info.next_result_slot);
+  end
+
+  always_comb begin
+    case (select_pick)
+      3'b001:  begin config_key = CFG_EPOCH_LENGTH;
+                     config_value = {time_info.epoch_origin[31:0], time_info.epoch_length}; end
+      3'b010:  begin config_key = CFG_TRAINING; config_value = {47'd0, config_training}; end
+      default: begin config_key = CFG_RESULTS;  config_value = {47'd0, config_results};  end
+    endcase
+
+    plan = '{align_request: 1'b0, kind: HT_IDLE, timestamp: 48'd0, payload: 48'd0};
+    if (select_hub_align)
+      plan = '{1'b0, HT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
+    else if (select_trigger)
+      plan = '{1'b0, HT_TRIGGER, trigger_queue[queue_read][95:48], trigger_queue[queue_read][47:0]};
+    else if (select_delay)
+      plan = '{1'b0, HT_RETURN_DELAY, {8'd0, delay_target}, {39'd0, delay_value}};
+    else if (select_sync)
+      plan = '{1'b0, HT_SYNC, sync_time, {8'd0, next_slot}};
+    else if (select_config)
+      plan = '{1'b0, HT_CONFIG, {select_pick[0] ? time_info.epoch_origin : 40'd0, config_key}, config_value};
+    else if (select_ping)
+      plan = '{1'b0, HT_PING, {8'd0, next_slot}, {16'd0, ping_sequence}};
+    else if (select_fill)
+      plan = '{1'b0, HT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
+    plan.align_request = select_align;
+  end
+
+  always_ff @(posedge clk) begin
+    planned <= plan;
+    plan_trigger <= select_trigger;
+    plan_delay <= select_delay;
+    plan_sync <= select_sync;
+    plan_config <= select_config;
+    plan_config_pick <= select_pick;
+    plan_ping <= select_ping;
+  end
+
+  assign queue_pop = decide && !merged_pending && plan_trigger;
+
+  // Decision register
+  frame_t tx_frame;
+  logic   fresh_frame;
+
+  always_ff @(posedge clk) begin
+    delay_sent  <= 1'b0;
+    sync_sent   <= 1'b0;
+    config_sent <= 3'd0;
+    ping_sent   <= 1'b0;
+    decided     <= 1'b0;
+    if (rst) begin
+      pair_active <= 1'b0;
+      tx_frame <= '{1'b0, HT_IDLE, 48'd0, 48'd0};
+    end else if (decide) begin
+      if (merged_pending)
+        tx_frame <= '{planned.align_request, HT_MERGED, merged_hold[95:48], merged_hold[47:0]};
+      else
+        tx_frame <= planned;
+      decided <= 1'b1;
+      decided_align <= planned.align_request;
+      delay_sent <= plan_delay && !merged_pending;
+      sync_sent <= plan_sync && !merged_pending;
+      config_sent <= (plan_config && !merged_pending) ? plan_config_pick : 3'd0;
+      ping_sent <= plan_ping && !merged_pending;
+      if (plan_delay && !merged_pending) begin
+        pair_active <= 1'b1;
+        pair_frame  <= delay_target[15:0];
+        pair_first  <= delay_target[15:0] - 16'd1;
+        delay_frame <= delay_target[15:0];
+      end else if (pair_active && next_slot[15:0] == pair_frame) begin
+        pair_active <= 1'b0;
+      end
+      if (plan_ping && !merged_pending)
+        ping_slot <= next_slot;
+    end
+  end
+
+  // CRC, one byte per tick from the tick after the decision
+  logic [3:0]  crc_count;
+  logic [15:0] crc_running;
+  logic [15:0] tx_crc;
+  logic [103:0] crc_bytes;
+
+  assign fresh_frame = decided;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crc_count <= 4'd0;
+    end else if (fresh_frame) begin
+      crc_count <= 4'd13;
+      crc_running <= 16'hFFFF;
+      crc_bytes <= tx_frame;
+    end else if (crc_count != 4'd0) begin
+      crc_running <= crc16_byte(crc_running, crc_bytes[103:96]);
+      crc_bytes <= {crc_bytes[95:0], 8'd0};
+      crc_count <= crc_count - 4'd1;
+      if (crc_count == 4'd1)
+        tx_crc <= crc16_byte(crc_running, crc_bytes[103:96]);
+    end
+  end
+
+  // Transmit frame tick, counted ahead of the pins by TX_LEAD. The group
+  // position of this tick and the code group picked for two ticks later are
+  // both registered from the slot tick of the tick before.
+  function automatic logic [5:0] wrap(input logic [6:0] sum);
+    return (sum >= 7'd40) ? 6'(sum - 7'd40) : 6'(sum);
+  endfunction
+
+  logic [5:0] next_tick;
+  logic [5:0] pick_tick;
+  logic [2:0] group_tick;
+  logic [3:0] symbol_index;
+  logic [127:0] frame_bytes;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0] next_entry;
+  logic [5:0] pick_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    next_tick = wrap(7'(time_info.slot_tick) + 7'(TX_LEAD + 1));
+    pick_tick = wrap(7'(time_info.slot_tick) + 7'(TX_LEAD + 3));
+    next_entry = group_of(next_tick);
+    pick_entry = group_of(pick_tick);
+  end
+
+  // Symbols 2m and 2m + 1 are encoded at frame ticks 5m - 2 and 5m - 1
+  always_ff @(posedge clk) begin
+    group_tick <= next_entry[2:0];
+    symbol_index <= {(pick_entry[2:0] >= 3'd3) ? pick_entry[5:3] + 3'd1 : pick_entry[5:3], pick_entry[2:0] == 3'd4};
+  end
+
+  // Encoder. The byte for each code group is picked two ticks ahead and
+  // encoded for both running disparities a tick ahead, so that only the
+  // choice between the two sits in the disparity loop.
+  logic [7:0]  symbol_data;
+  logic        symbol_control;
+  logic [10:0] coded_negative;
+  logic [10:0] coded_positive;
+  logic [10:0] coded;
+  logic        disparity;
+  logic [9:0]  code_even, code_odd;
+  logic [19:0] shifter;
+
+  assign frame_bytes = {K28_5, tx_frame, tx_crc};
+
+  always_ff @(posedge clk) begin
+    symbol_data <= frame_bytes[8 * (15 - 32'(symbol_index)) +: 8];
+    symbol_control <= symbol_index == 4'd0;
+    coded_negative <= encode(symbol_data, symbol_control, 1'b0);
+    coded_positive <= encode(symbol_data, symbol_control, 1'b1);
+  end
+
+  assign coded = disparity ? coded_positive : coded_negative;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disparity <= 1'b0;
+      code_even <= 10'd0;
+      code_odd  <= 10'd0;
+    end else if (group_tick == 3'd3) begin
+      code_even <= coded[9:0];
+      disparity <= coded[10];
+    end else if (group_tick == 3'd4) begin
+      code_odd  <= coded[9:0];
+      disparity <= coded[10];
+    end
+  end
+
+  // Gearing to four bits per tick
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shifter <= 20'd0;
+      tx_word <= 4'd0;
+    end else if (group_tick == 3'd0) begin
+      tx_word <= code_even[3:0];
+      shifter <= {4'd0, code_odd, code_even[9:4]};
+    end else begin
+      tx_word <= shifter[3:0];
+      shifter <= {4'd0, shifter[19:4]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+# Crate port unit test. Outputs go to build/crate_port.
+
+ROOT  := ../../..
+BUILD := $(ROOT)/build/crate_port
+RTL   := $(ROOT)/rtl/hub_pkg.sv $(ROOT)/rtl/link_code_pkg.sv $(ROOT)/rtl/link_receiver.sv \
+         $(ROOT)/rtl/link_transmitter.sv $(ROOT)/rtl/link_eye_tracker.sv $(ROOT)/rtl/link_port_core.sv
+TICKS ?= 80000
+
+.PHONY: test models lint timing clean
+
+MODELS := $(ROOT)/sim/models/ecp5/DELAYF.sv $(ROOT)/sim/models/ecp5/IDDRX2F.sv $(ROOT)/sim/models/ecp5/ODDRX2F.sv
+
+# Loopback through the behavioural primitive models
+models: $(BUILD)/models/Vtb_crate_port_models
+	$(BUILD)/models/Vtb_crate_port_models | tee $(BUILD)/models.log
+	grep -q '^PASS' $(BUILD)/models.log
+
+$(BUILD)/models/Vtb_crate_port_models: $(RTL) $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_crate_port_models \
+	  -Mdir $(BUILD)/models $(RTL) $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv \
+	  > $(BUILD)/models_build.log 2>&1 || (cat $(BUILD)/models_build.log; exit 1)
+
+# Drift up, drift down, a cable break, and a crate that ignores return-delay
+# frames, which must fail
+test: $(BUILD)/obj/Vtb_link_port_core
+	$(BUILD)/obj/Vtb_link_port_core +ticks=$(TICKS) > $(BUILD)/test.log
+	grep -q '^PASS' $(BUILD)/test.log
+	$(BUILD)/obj/Vtb_link_port_core +ticks=240000 +drift_down > $(BUILD)/test_drift_down.log
+	grep -q '^PASS' $(BUILD)/test_drift_down.log
+	$(BUILD)/obj/Vtb_link_port_core +ticks=40000 +break_at=20000 > $(BUILD)/test_break.log
+	grep -q '^PASS' $(BUILD)/test_break.log
+	$(BUILD)/obj/Vtb_link_port_core +ticks=20000 +ignore_return_delay > $(BUILD)/test_bad_crate.log
+	grep -q '^FAIL with' $(BUILD)/test_bad_crate.log
+	grep -h -E '^(link up|eye change|RTT|centre|frames|results|merged|PASS|FAIL)' $(BUILD)/test*.log
+
+$(BUILD)/obj/Vtb_link_port_core: $(RTL) tb_link_port_core.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_link_port_core \
+	  -Mdir $(BUILD)/obj $(RTL) tb_link_port_core.sv > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; exit 1)
+
+lint:
+	verilator --lint-only -Wall --top-module crate_port $(ROOT)/flow/lint.vlt lint.vlt $(RTL) $(ROOT)/rtl/crate_port.sv \
+	  -v /usr/local/share/yosys/ecp5/cells_bb.v
+
+# Core alone, out of context, clk_link at FREQ MHz
+FREQ ?= 170
+SEED ?= 1
+timing:
+	mkdir -p $(BUILD)/synth
+	cd $(BUILD)/synth && TMPDIR=/tmp yosys -q -l yosys.log \
+	  -p 'read_slang $(abspath $(RTL)) --top link_port_core' \
+	  -p 'synth_ecp5 -top link_port_core -json link_port_core.json' \
+	  -p 'tee -o utilization.txt stat'
+	cd $(BUILD)/synth && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	  --json link_port_core.json --freq $(FREQ) --seed $(SEED) -l nextpnr.log || true
+	python3 timing_summary.py $(BUILD)/synth/utilization.txt $(BUILD)/synth/nextpnr.log $(FREQ)
+
+clean:
+	rm -rf $(BUILD)/obj

@@ -1,0 +1,431 @@
+// Unit test of the crate port logic against a bit-level crate stand-in
+`timescale 1ns / 1ps
+module tb_link_port_core;
+  import hub_pkg::*;
+  import link_code_pkg::*;
+
+  // Stub primitive latencies, matching the core's parameters
+  localparam int IDDR_LATENCY = 1;
+  localparam int ODDR_LATENCY = 2;
+  localparam int DELAYF_EFFECT = 1;
+
+  // Channel
+  localparam int TPB = 76;
+  localparam int JITTER = 8;
+  localparam int D_DOWN = 23;
+  localparam int D_UP_START = 20 * TPB + 8;
+  localparam int DRIFT_SLOTS = 48;
+  localparam int BUFFER = 1 << 15;
+
+  localparam int EPOCH = 8;
+  localparam int ALIGN_PERIOD = 16;
+
+  int run_ticks = 80000;
+  int drift_from_tick = 12000;
+  bit ignore_return_delay = 0;
+  int drift_step = 1;
+  longint break_at = 0;
+  int break_ticks = 3000;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #4 clk = ~clk;
+
+  // DUT
+  time_info_t   time_info;
+  link_config_t link_config;
+  link_status_t status;
+  logic         result_valid;
+  logic [47:0]  result_epoch, result_payload;
+  logic [3:0]   rx_word, tx_word;
+  logic         delay_loadn, delay_move, delay_direction;
+  logic         merged_valid = 1'b0;
+  logic [95:0]  merged_frame = '0;
+  logic         trigger_valid = 1'b0;
+  logic [47:0]  trigger_time = 48'h1234_5678;
+  logic [47:0]  trigger_code = 48'hAB;
+
+  link_port_core #(
+    .IDDR_LATENCY_TICKS(IDDR_LATENCY), .ODDR_LATENCY_TICKS(ODDR_LATENCY),
+    .DELAYF_EFFECT_TICKS(DELAYF_EFFECT)
+  ) dut (
+    .clk_link(clk), .rst_link(rst),
+    .time_info, .trigger_valid, .trigger_time, .trigger_code,
+    .merged_valid, .merged_frame,
+    .result_valid, .result_epoch, .result_payload,
+    .link_config, .clear_counters(1'b0), .status,
+    .rx_word, .tx_word, .delay_loadn, .delay_move, .delay_direction
+  );
+
+  // Hub pins and crate output, indexed by hub time in bits
+  bit hub_bits [BUFFER];
+  bit crate_bits [BUFFER];
+  int tap_at [BUFFER];
+
+  longint now;
+  int     tap;
+  bit     move_previous;
+  int     d_up_taps;
+  int     errors;
+
+  // Crate state
+  bit      crate_training, crate_results;
+  int      crate_r, crate_r_next;
+  longint  crate_r_frame;
+  bit      crate_r_pending;
+  bit      echo_pending;
+  longint  echo_slot, echo_ready;
+  longint  echo_sequence;
+  longint  next_rx_frame, next_tx_frame;
+  longint  last_end;
+  bit      crate_disparity;
+  int      syncs_seen, sync_errors;
+  int      commas_missing;
+
+  // Checks
+  longint  up_tick;
+  int      results_expected, results_seen, results_bad;
+  int      eye_changes_seen;
+  int      traced_state = -1;
+  int      merged_sent, merged_seen, merged_bad;
+  longint  merged_slot;
+  int      triggers_seen;
+  longint  first_round_trip;
+  int      transitions_at_training;
+  longint  first_result_frame;
+
+  function automatic bit bit_at_pins(longint t);
+    return hub_bits[int'(t % BUFFER)];
+  endfunction
+
+  function automatic logic [7:0] reverse_byte(logic [7:0] value);
+    for (int i = 0; i < 8; i++) reverse_byte[i] = value[7 - i];
+  endfunction
+
+  // Decode hub frame n from the pins, 0 if it fails any check
+  function automatic bit hub_frame(longint n, output frame_t frame);
+    logic [9:0]  code;
+    logic [10:0] result;
+    logic        disparity;
+    logic [127:0] bytes;
+    bit          ok;
+    ok = 1;
+    disparity = 1'b0;
+    bytes = '0;
+    for (int s = 0; s < 16; s++) begin
+      for (int b = 0; b < 10; b++) code[b] = bit_at_pins(160 * n + 10 * s + b);
+      result = decode(code, disparity);
+      disparity = result[8];
+      if (!result[10] || (result[9] != (s == 0))) ok = 0;
+      bytes = {bytes[119:0], result[7:0]};
+    end
+    frame = bytes[119:16];
+    if (frame_crc(frame) != bytes[15:0]) ok = 0;
+    return ok;
+  endfunction
+
+  // Crate frame n content by the crate rules
+  task automatic crate_frame(longint n, output frame_t frame);
+    frame_t hub;
+    bit     align_request;
+    logic [9:0] code;
+    logic [10:0] result;
+    for (int b = 0; b < 10; b++) code[b] = bit_at_pins(160 * n + 10 + b);
+    result = decode(code, 1'b0);
+    align_request = result[7];
+    if (!result[10]) begin
+      result = decode(code, 1'b1);
+      align_request = result[7];
+    end
+    if (align_request)
+      frame = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
+    else if (crate_results && n > 0 && n % EPOCH == 0)
+      frame = '{1'b0, CT_RESULT, 48'(n / EPOCH - 1), {16'hC0DE, 32'(n * 7)}};
+    else if (echo_pending && 160 * n + D_DOWN + 100 + crate_r >= echo_ready) begin
+      frame = '{1'b0, CT_ECHO, 48'(echo_slot), {16'(16 * (n - echo_slot)), 32'(echo_sequence)}};
+      echo_pending = 0;
+    end else if (crate_training)
+      frame = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
+    else
+      frame = '{1'b0, CT_IDLE, 48'd0, 48'd0};
+    hub = frame;
+  endtask
+
+  task automatic crate_receive(longint n);
+    frame_t frame;
+    if (!hub_frame(n, frame)) begin
+      if (n > 4) commas_missing++;
+      return;
+    end
+    case (frame.kind)
+      HT_PING: begin
+        echo_pending = 1;
+        echo_slot = n;
+        echo_sequence = frame.payload[31:0];
+        echo_ready = 160 * (n + 1) + D_DOWN;
+        if (frame.timestamp != 48'(n)) begin
+          $display("FAIL ping in slot %0d carries slot %0d", n, frame.timestamp);
+          errors++;
+        end
+      end
+      HT_RETURN_DELAY: begin
+        if (frame.timestamp >= 48'(n + 2) && !ignore_return_delay) begin
+          crate_r_pending = 1;
+          crate_r_frame = longint'(frame.timestamp);
+          crate_r_next = int'(frame.payload[8:0]);
+        end
+      end
+      HT_CONFIG: begin
+        if (frame.timestamp[7:0] == CFG_TRAINING) crate_training = frame.payload[0];
+        if (frame.timestamp[7:0] == CFG_RESULTS)  crate_results = frame.payload[0];
+      end
+      HT_MERGED: begin
+        merged_seen++;
+        if (n != merged_slot || frame.timestamp != 48'(merged_slot) || frame.payload != 48'hFACE_0000_0000 + 48'(merged_slot)) begin
+          $display("FAIL merged frame in slot %0d, expected in slot %0d", n, merged_slot);
+          merged_bad++;
+        end
+      end
+      HT_TRIGGER: begin
+        triggers_seen++;
+        if (frame.timestamp != 48'h1234_5678 || frame.payload != 48'hAB) begin
+          $display("FAIL trigger frame content"); errors++;
+        end
+      end
+      HT_SYNC: begin
+        syncs_seen++;
+        if (frame.timestamp > 48'(160 * n + D_DOWN + 1) || frame.timestamp + 48'd1 < 48'(160 * n + D_DOWN)) begin
+          $display("FAIL sync in slot %0d says %0d, crate sees it at %0d", n, frame.timestamp, 160 * n + D_DOWN);
+          sync_errors++;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic crate_transmit(longint n);
+    frame_t      frame;
+    logic [127:0] bytes;
+    logic [10:0] coded;
+    longint      start;
+    if (crate_r_pending && n >= crate_r_frame) begin
+      crate_r = crate_r_next;
+      crate_r_pending = 0;
+    end
+    crate_frame(n, frame);
+    start = 160 * n + D_DOWN + 100 + crate_r;
+    for (longint u = last_end; u < start; u++)
+      crate_bits[int'(u % BUFFER)] = crate_bits[int'((last_end - 1) % BUFFER)];
+    bytes = {K28_5, frame, frame_crc(frame)};
+    for (int s = 0; s < 16; s++) begin
+      coded = encode(bytes[127 - 8 * s -: 8], s == 0, crate_disparity);
+      crate_disparity = coded[10];
+      for (int b = 0; b < 10; b++) crate_bits[int'((start + 10 * s + b) % BUFFER)] = coded[b];
+    end
+    last_end = start + 160;
+  endtask
+
+  function automatic bit sample(longint k, int tap_now);
+    longint position, u, fraction;
+    position = k * TPB - d_up_taps - tap_now;
+    if (position < 0) return 1'b0;
+    if (break_at != 0 && now >= break_at && now < break_at + break_ticks) return 1'b0;
+    u = position / TPB;
+    fraction = position % TPB;
+    if (fraction < JITTER || fraction >= TPB - JITTER) return 1'($urandom);
+    return crate_bits[int'(u % BUFFER)];
+  endfunction
+
+  // One tick, driven at the falling edge so that nothing races the DUT
+  always @(negedge clk) begin
+    longint slot;
+    frame_t frame;
+    slot = now / 40;
+
+    // Time base stand-in
+    time_info.tick = 48'(now);
+    time_info.slot = 40'(slot);
+    time_info.slot_tick = 6'(now % 40);
+    time_info.epoch_length = 16'(EPOCH);
+    time_info.epoch_origin = 40'd0;
+    time_info.next_result_slot = (slot + 1) % EPOCH == 0;
+    time_info.next_align_request = (slot + 1) % ALIGN_PERIOD == 1 || (slot + 1) % ALIGN_PERIOD == 2;
+    time_info.next_hub_align = 1'b0;
+
+    // Output serializer stub and delay line stub
+    for (int i = 0; i < 4; i++) hub_bits[int'((4 * (now + ODDR_LATENCY) + i) % BUFFER)] = tx_word[i];
+    if (!delay_loadn)
+      tap = TAP_STATIC;
+    else if (delay_move && !move_previous)
+      tap = (delay_direction == 1'b0) ? (tap < 127 ? tap + 1 : tap) : (tap > 0 ? tap - 1 : tap);
+    move_previous = delay_move;
+    tap_at[int'((now + DELAYF_EFFECT) % BUFFER)] = tap;
+
+    // Crate
+    while (4 * now >= 160 * (next_rx_frame + 1) + D_DOWN) begin
+      crate_receive(next_rx_frame);
+      next_rx_frame++;
+    end
+    while (4 * now + 3 >= 160 * next_tx_frame + D_DOWN + 100 +
+           ((crate_r_pending && next_tx_frame >= crate_r_frame) ? crate_r_next : crate_r)) begin
+      crate_transmit(next_tx_frame);
+      next_tx_frame++;
+    end
+
+    // Input gearbox stub
+    for (int i = 0; i < 4; i++)
+      rx_word[i] = sample(4 * (now - IDDR_LATENCY) + i, tap_at[int'((now - IDDR_LATENCY + BUFFER) % BUFFER)]);
+
+    // Hub commas on the slot grid
+    if (now % 40 == 20 && slot > 2 && !rst) begin
+      logic [9:0] code;
+      for (int b = 0; b < 10; b++) code[b] = bit_at_pins(160 * slot + b);
+      if (code != 10'b0101111100 && code != 10'b1010000011) begin
+        $display("FAIL slot %0d does not start with K28.5 at the pins", slot);
+        errors++;
+      end
+    end
+
+    // Results at tick 25 of slot n + 3
+    if (result_valid) begin
+      longint n;
+      n = EPOCH * (longint'(result_epoch) + 1);
+      results_seen++;
+      if (slot != n + 3 || now % 40 != 25 || result_payload != {16'hC0DE, 32'(n * 7)}) begin
+        $display("FAIL result for epoch %0d (frame %0d) at slot %0d tick %0d", result_epoch, n, slot, now % 40);
+        results_bad++;
+      end
+    end
+    if (status.up && up_tick == 0) begin
+      up_tick = now;
+      first_result_frame = ((slot + 8) / EPOCH + 1) * EPOCH;
+      $display("link up at tick %0d: centre %0d, taps per bit %0d, eye %0d, R %0d, RTT %0d/16, one way %0d/16",
+               now, status.centre_tap, status.taps_per_bit, status.eye_width, status.return_delay,
+               status.round_trip, status.one_way);
+    end
+    if (up_tick != 0 && (slot - 3) % EPOCH == 0 && now % 40 == 26 && slot - 3 >= first_result_frame)
+      results_expected++;
+    if (status.eye_changes != 16'(eye_changes_seen)) begin
+      eye_changes_seen = status.eye_changes;
+      $display("eye change %0d at tick %0d: centre %0d, R %0d, d_up %0d taps",
+               eye_changes_seen, now, status.centre_tap, status.return_delay, d_up_taps);
+    end
+
+    if ($test$plusargs("trace") && dut.state != traced_state) begin
+      traced_state = dut.state;
+      $display("tick %0d state %s tap %0d centre %0d R %0d crate R %0d", now, dut.state.name(), dut.tracker.tap,
+               dut.tracker.centre, dut.return_delay, crate_r);
+    end
+
+    // A merged frame every 50 slots, presented at tick 32 for the next slot,
+    // and one trigger after the link is up
+    merged_valid = 1'b0;
+    trigger_valid = 1'b0;
+    if (now % 40 == 32 && slot % 50 == 7 && !rst) begin
+      merged_valid = 1'b1;
+      merged_frame = {48'(slot + 1), 48'hFACE_0000_0000 + 48'(slot + 1)};
+      merged_slot = slot + 1;
+      merged_sent++;
+    end
+    if (up_tick != 0 && now == up_tick + 1000)
+      trigger_valid = 1'b1;
+    if (up_tick != 0 && first_round_trip == 0)
+      first_round_trip = status.round_trip;
+
+    // Bit transitions inside the tap range while the scan runs
+    if (dut.state.name() == "SCAN") begin
+      transitions_at_training = 0;
+      for (int t = 0; t < 128; t++)
+        if ((t + d_up_taps) % TPB == 0) transitions_at_training++;
+    end
+
+    if ($test$plusargs("trace") && dut.compute_done)
+      $display("tick %0d round trip: echo start %0d, ping slot %0d, wait %0d, raw %0d, R %0d, C %0d", now,
+               dut.echo_start, dut.ping_slot, dut.echo_wait, $signed(dut.raw_round_trip), dut.return_delay,
+               dut.centre);
+
+    // Drift the return cable by one tap every DRIFT_SLOTS slots
+    if (now > drift_from_tick && now % (40 * DRIFT_SLOTS) == 0)
+      d_up_taps += drift_step;
+
+    now++;
+  end
+
+  initial begin
+    void'($value$plusargs("ticks=%d", run_ticks));
+    if ($test$plusargs("ignore_return_delay")) ignore_return_delay = 1;
+    void'($value$plusargs("break_at=%d", break_at));
+    if ($test$plusargs("drift_down")) drift_step = -1;
+    link_config = '{enable: 1'b1, retrain: 1'b0, results_enable: 1'b1, config_update: 1'b0,
+                    asymmetry: 16'(16 * D_DOWN - 16 * D_UP_START / TPB)};
+    now = 0;
+    tap = TAP_STATIC;
+    d_up_taps = D_UP_START;
+    next_rx_frame = 0;
+    next_tx_frame = 0;
+    last_end = 0;
+    crate_r = 0;
+    for (int i = 0; i < BUFFER; i++) tap_at[i] = TAP_STATIC;
+    repeat (20) @(negedge clk);
+    rst = 1'b0;
+    repeat (run_ticks) @(negedge clk);
+
+    // Summary
+    begin
+      real expected_rtt, measured_rtt;
+      expected_rtt = D_DOWN + real'(d_up_taps) / TPB;
+      measured_rtt = real'($signed(status.round_trip)) / 16.0;
+      $display("RTT %0.3f bits (cable %0.3f), one way %0.3f bits (cable %0d), last good RTT %0.3f",
+               measured_rtt, expected_rtt, real'($signed(status.one_way)) / 16.0, D_DOWN,
+               real'($signed(status.last_round_trip)) / 16.0);
+      $display("centre %0d, taps per bit %0d, eye %0d, R %0d (crate %0d)", status.centre_tap,
+               status.taps_per_bit, status.eye_width, status.return_delay, crate_r);
+      $display("frames accepted %0d, frame errors %0d, retrains %0d, eye changes %0d, closures %0d",
+               status.frames_accepted, status.frame_errors, status.retrains, status.eye_changes,
+               status.eye_closures);
+      $display("results %0d seen, %0d expected, %0d bad; syncs %0d, sync errors %0d, hub frames undecodable %0d",
+               results_seen, results_expected, results_bad, syncs_seen, sync_errors, commas_missing);
+      $display("merged %0d sent, %0d seen by the crate, %0d bad; triggers %0d", merged_sent, merged_seen,
+               merged_bad, triggers_seen);
+      if (up_tick == 0 || !status.up) begin $display("FAIL link not up at the end"); errors++; end
+      // With a single transition inside the 128 taps the nominal value stands
+      if (status.taps_per_bit > 8'(TPB + 2) || status.taps_per_bit < 8'(TPB - 2)) begin
+        if (status.taps_per_bit != 8'(TAPS_PER_BIT_NOMINAL) || transitions_at_training > 1) begin
+          $display("FAIL taps per bit %0d, channel has %0d with %0d transitions in range", status.taps_per_bit,
+                   TPB, transitions_at_training);
+          errors++;
+        end
+      end
+      if (measured_rtt > expected_rtt + 1.0 || measured_rtt < expected_rtt - 1.0) begin
+        $display("FAIL round trip off by more than one bit"); errors++;
+      end
+      if (status.return_delay != 9'(crate_r)) begin
+        $display("FAIL return delay differs from the crate's"); errors++;
+      end
+      if (break_at == 0) begin
+        if (status.frame_errors != 0 || status.retrains != 0) begin
+          $display("FAIL frame errors or retrains while up"); errors++;
+        end
+        if (status.eye_changes == 0) begin $display("FAIL no eye change seen"); errors++; end
+        if (results_bad != 0 || results_seen < results_expected || results_expected == 0) begin
+          $display("FAIL results"); errors++;
+        end
+      end else begin
+        if (status.retrains != 1 || status.frame_errors < 8 || status.last_round_trip != 24'(first_round_trip)) begin
+          $display("FAIL link loss was not handled as one retrain keeping the last good delay"); errors++;
+        end
+      end
+      if (sync_errors != 0 || syncs_seen == 0) begin $display("FAIL sync"); errors++; end
+      if (commas_missing != 0) begin $display("FAIL hub frames"); errors++; end
+      if (merged_bad != 0 || merged_seen != merged_sent || merged_sent == 0) begin
+        $display("FAIL merged frames"); errors++;
+      end
+      if (triggers_seen != 1) begin $display("FAIL trigger"); errors++; end
+      errors += results_bad;
+      if (errors == 0) $display("PASS");
+      else $display("FAIL with %0d errors", errors);
+      $finish;
+    end
+  end
+
+endmodule

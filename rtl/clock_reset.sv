@@ -127,9 +127,11 @@ module clock_reset #(
       .ECLKO(eclk_left)
   );
 
+  // Both bridge inputs take the PLL output, because the router has no
+  // dedicated edge-clock path for a constant on the unused input.
   ECLKBRIDGECS bridge (
       .CLK0(pll_clkop),
-      .CLK1(1'b0),
+      .CLK1(pll_clkop),
       .SEL(1'b0),
       .ECSOUT(bridge_clock)
   );

@@ -81,7 +81,18 @@ module time_base
                         && settings_epoch_length >= 16'(EPOCH_LENGTH_MIN);
 
   // Slot entering the pipeline at the next boundary
-  assign entering_origin = (ahead_slot + 40'd1 == epoch_origin) && !epoch_accept;
+  // The 40-bit origin compare is registered. It is read only at the slot
+  // boundary, 39 ticks after ahead_slot last changed, and never in the two
+  // cycles after an accepted epoch length, while the origin is settling.
+  logic origin_match;
+  logic [1:0] accept_recent;
+
+  always_ff @(posedge clk_link) begin
+    origin_match <= (ahead_slot + 40'd1 == epoch_origin);
+    accept_recent <= rst_link ? 2'b00 : {accept_recent[0], epoch_accept};
+  end
+
+  assign entering_origin = origin_match && !epoch_accept && accept_recent == 2'b00;
   always_comb begin
     entering_result = 1'b0;
     entering_epoch = '0;
@@ -220,20 +231,22 @@ module time_base
   end
 
   // Numbering restart
-  // The merge engine is emptied at tick 0 of slot O + 3. Every crate frame
+  // The merge engine is emptied at tick 1 of slot O + 3. Every crate frame
   // before the origin has been received by then, and the first result of
   // the new numbering (frame O + E, E at least 4) comes four slots later.
   logic restart_pending;
+  logic restart_match;
 
   always_ff @(posedge clk_link) begin
+    restart_match <= (slot == epoch_origin + 40'd3);
     if (rst_link) begin
       restart_pending <= 1'b1;
       epoch_restart <= 1'b0;
     end else begin
       epoch_restart <= 1'b0;
-      if (settings_valid && epoch_accept)
+      if (epoch_accept)
         restart_pending <= 1'b1;
-      else if (restart_pending && slot == epoch_origin + 40'd3 && slot_tick == 6'd0) begin
+      else if (restart_pending && restart_match && slot_tick == 6'd1) begin
         restart_pending <= 1'b0;
         epoch_restart <= 1'b1;
       end

@@ -45,8 +45,23 @@ module DELAYF (
   end
 
   // Transport delay so that narrow pulses survive
+  // Every edge gets its own delayed process. A plain intra-assignment delay
+  // drops a pending edge in Verilator once the delay exceeds the bit time.
+`ifdef VERILATOR
+  always @(A) begin
+    automatic logic value = A;
+    automatic integer delay_ps = INSERTION_PS + tap * TAP_PS;
+    fork
+      begin
+        #(delay_ps) delayed = value;
+      end
+    join_none
+  end
+`else
+  // Icarus keeps every pending edge of a transport delay
   always @(A)
     delayed <= #(INSERTION_PS + tap * TAP_PS) A;
+`endif
 
   assign Z = delayed;
   assign CFLAG = (DIRECTION === 1'b1) ? (tap == 0) : (tap == TAP_MAX);

@@ -95,6 +95,8 @@ module hub_regs
   // the next edge that starts an even tick, 12 ns later, and clk_sys reads
   // them at its second edge after the request, 20 ns after the load.
   link_status_t status_sys [NUM_CRATES];
+  logic [23:0] last_round_trip [NUM_CRATES];
+  logic [23:0] last_one_way [NUM_CRATES];
   logic [1:0] snapshot_count;
   logic       snapshot_request;
   logic       snapshot_read;
@@ -128,6 +130,41 @@ module hub_regs
 
     assign status_sys[c] = snapshot;
     assign links_up[c] = snapshot.up;
+
+    // Last good delays, kept here so that a clk_link reset leaves them.
+    // They are taken from the last snapshot that showed the link up, and
+    // the link's own copy is shown until the first drop after our reset.
+    logic        was_up;
+    logic        last_valid;
+    logic [23:0] good_round_trip;
+    logic [23:0] good_one_way;
+    logic [23:0] held_round_trip;
+    logic [23:0] held_one_way;
+
+    always_ff @(posedge clk_sys) begin
+      if (rst_sys) begin
+        was_up <= 1'b0;
+        last_valid <= 1'b0;
+        good_round_trip <= '0;
+        good_one_way <= '0;
+        held_round_trip <= '0;
+        held_one_way <= '0;
+      end else begin
+        was_up <= snapshot.up;
+        if (snapshot.up) begin
+          good_round_trip <= snapshot.round_trip;
+          good_one_way <= snapshot.one_way;
+        end
+        if (was_up && !snapshot.up) begin
+          last_valid <= 1'b1;
+          held_round_trip <= good_round_trip;
+          held_one_way <= good_one_way;
+        end
+      end
+    end
+
+    assign last_round_trip[c] = last_valid ? held_round_trip : snapshot.last_round_trip;
+    assign last_one_way[c] = last_valid ? held_one_way : snapshot.last_one_way;
   end
 
   // Link settings, clk_sys side
@@ -213,7 +250,10 @@ module hub_regs
   logic [47:0] trig_time;
   logic [47:0] trig_code;
   logic [15:0] time_hi_latch;
+  // The last good delays are read from our own copies
+  /* verilator lint_off UNUSEDSIGNAL */
   link_status_t selected_status;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign status_word = {15'd0, 1'b0, links_up, 1'b0, cleaner_holdover_sync[1], cleaner_lock_sync[1],
                         parent_lost, phase_fault, phase_corrected, parent_locked, main_locked};
@@ -229,8 +269,8 @@ module hub_regs
         5'h02: local_rdata = {{16{asymmetry[link_index][15]}}, asymmetry[link_index]};
         5'h03: local_rdata = {8'd0, selected_status.round_trip};
         5'h04: local_rdata = {8'd0, selected_status.one_way};
-        5'h05: local_rdata = {8'd0, selected_status.last_round_trip};
-        5'h06: local_rdata = {8'd0, selected_status.last_one_way};
+        5'h05: local_rdata = {8'd0, last_round_trip[link_index]};
+        5'h06: local_rdata = {8'd0, last_one_way[link_index]};
         5'h07: local_rdata = {23'd0, selected_status.return_delay};
         5'h08: local_rdata = {8'd0, selected_status.eye_width, selected_status.taps_per_bit,
                               1'b0, selected_status.centre_tap};

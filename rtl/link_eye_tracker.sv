@@ -120,12 +120,12 @@ module link_eye_tracker
   assign half_width = 9'((eye_width - 8'd1) >> 1);
 
   // Walk helpers
-  function automatic logic toward(input logic [6:0] from_tap, input logic [6:0] to_tap);
-    return (to_tap > from_tap) ? DIRECTION_UP : !DIRECTION_UP;
+  function automatic logic toward(input logic above);
+    return above ? DIRECTION_UP : !DIRECTION_UP;
   endfunction
 
-  function automatic logic [6:0] step(input logic [6:0] from_tap, input logic [6:0] to_tap);
-    return (to_tap > from_tap) ? from_tap + 7'd1 : from_tap - 7'd1;
+  function automatic logic [6:0] step(input logic [6:0] from_tap, input logic above);
+    return above ? from_tap + 7'd1 : from_tap - 7'd1;
   endfunction
 
   // Eye change target, one bit away and reachable from tap 64
@@ -170,11 +170,45 @@ module link_eye_tracker
       measured_taps = 8'(TAPS_PER_BIT_NOMINAL);
   end
 
-  // Late probe results are caught a tick after the walk ends
-  logic tap_at_centre;
+  // Walk compares, registered. A walk moves at most every second tick, so
+  // in a move tick the flags describe the tap in force, and in the tick
+  // after a move the adjacent flag says whether that move arrived. The goal
+  // is registered too, so it must be set two ticks before a walk starts:
+  // LOAD_WAIT and CHANGE_LOAD cover this, and a probe goal is ready long
+  // before its window.
+  logic [6:0] probe_goal;
+  logic [6:0] goal;
+  logic [7:0] goal_difference;
+  logic [7:0] centre_difference;
+  logic       goal_reached;
+  logic       goal_above;
+  logic       goal_adjacent;
+  logic       tap_at_centre;
+  logic       centre_above;
+  logic       centre_adjacent;
 
   always_ff @(posedge clk)
-    tap_at_centre <= tap == centre;
+    probe_goal <= probe_high ? probe_high_tap : probe_low_tap;
+
+  always_ff @(posedge clk) begin
+    case (state)
+      LOAD, LOAD_WAIT, WALK:    goal <= walk_target;
+      CHANGE_LOAD, CHANGE_WALK: goal <= target;
+      default:                  goal <= probe_goal;
+    endcase
+  end
+
+  assign goal_difference = {1'b0, goal} - {1'b0, tap};
+  assign centre_difference = {1'b0, centre} - {1'b0, tap};
+
+  always_ff @(posedge clk) begin
+    goal_reached <= goal_difference == 8'd0;
+    goal_above <= !goal_difference[7] && goal_difference != 8'd0;
+    goal_adjacent <= goal_difference == 8'd1 || goal_difference == 8'hFF;
+    tap_at_centre <= centre_difference == 8'd0;
+    centre_above <= !centre_difference[7] && centre_difference != 8'd0;
+    centre_adjacent <= centre_difference == 8'd1 || centre_difference == 8'hFF;
+  end
 
   // Probe taps, kept inside the delay line
   assign probe_high_sum = 8'(centre) + 8'(probe_offset);
@@ -250,7 +284,9 @@ module link_eye_tracker
         window_count <= window_count + 7'd1;
       end
 
-      // Probe outcome moves the centre, unless both sides failed
+      // Probe outcome moves the centre, unless both sides failed. A side
+      // that failed is probed again in the next window, so that a drift in
+      // one direction is followed at one tap per window, not per two.
       if (probe_result) begin
         if (probe_high) high_failed <= probe_error;
         else            low_failed  <= probe_error;
@@ -260,7 +296,8 @@ module link_eye_tracker
           centre <= centre - 7'd1;
         else if (probe_error && !probe_high && centre != 7'd127)
           centre <= centre + 7'd1;
-        probe_high <= !probe_high;
+        if (!probe_error || (probe_high ? low_failed : high_failed))
+          probe_high <= !probe_high;
       end
 
       case (state)
@@ -272,7 +309,7 @@ module link_eye_tracker
             tag <= window_change ? TAG_MOVING : TAG_CENTRE;
           if (window_active && !tap_at_centre && !delay_move) begin
             // A late probe result still moves the tap inside the window
-            delay_direction <= toward(tap, centre);
+            delay_direction <= toward(centre_above);
             state <= PROBE_BACK;
           end else if (goto_request) begin
             scanning <= 1'b0;
@@ -310,7 +347,7 @@ module link_eye_tracker
 
         LOAD_WAIT: begin
           delay_loadn <= 1'b1;
-          delay_direction <= toward(tap, walk_target);
+          delay_direction <= toward(walk_target > 7'(TAP_STATIC));
           load_wait <= load_wait - 7'd1;
           if (load_wait == 7'd0)
             state <= WALK;
@@ -319,10 +356,9 @@ module link_eye_tracker
         WALK: begin
           if (delay_move) begin
             delay_move <= 1'b0;
-            delay_direction <= toward(tap, walk_target);
-          end else if (tap != walk_target) begin
+          end else if (!goal_reached) begin
             delay_move <= 1'b1;
-            tap <= step(tap, walk_target);
+            tap <= step(tap, goal_above);
           end else if (scanning) begin
             delay_direction <= DIRECTION_UP;
             tag <= TAG_SCAN;
@@ -463,14 +499,14 @@ module link_eye_tracker
         PROBE_OUT: begin
           if (delay_move) begin
             delay_move <= 1'b0;
-            if (tap == target) begin
+            if (goal_adjacent) begin
               tag <= TAG_PROBE;
               dwell_count <= 4'd1;
               state <= PROBE_DWELL;
             end
-          end else if (tap != target) begin
+          end else if (!goal_reached) begin
             delay_move <= 1'b1;
-            tap <= step(tap, target);
+            tap <= step(tap, goal_above);
             tag <= TAG_MOVING;
           end
         end
@@ -478,10 +514,10 @@ module link_eye_tracker
         PROBE_DWELL: begin
           dwell_count <= dwell_count + 4'd1;
           if (dwell_count == 4'(PROBE_DWELL_TICKS - 1))
-            delay_direction <= toward(tap, centre);
+            delay_direction <= toward(centre_above);
           if (dwell_count == 4'(PROBE_DWELL_TICKS)) begin
             delay_move <= 1'b1;
-            tap <= step(tap, centre);
+            tap <= step(tap, centre_above);
             tag <= TAG_MOVING;
             state <= PROBE_BACK;
           end
@@ -490,14 +526,13 @@ module link_eye_tracker
         PROBE_BACK: begin
           if (delay_move) begin
             delay_move <= 1'b0;
-            delay_direction <= toward(tap, centre);
-            if (tap == centre) begin
+            if (centre_adjacent) begin
               tag <= window_active ? TAG_CENTRE : TAG_NONE;
               state <= IDLE;
             end
-          end else if (tap != centre) begin
+          end else if (!tap_at_centre) begin
             delay_move <= 1'b1;
-            tap <= step(tap, centre);
+            tap <= step(tap, centre_above);
             tag <= TAG_MOVING;
           end else begin
             state <= IDLE;
@@ -509,7 +544,7 @@ module link_eye_tracker
           if (window_count == 7'd0)
             tap <= 7'(TAP_STATIC);
           if (window_count == 7'd1) begin
-            delay_direction <= toward(tap, target);
+            delay_direction <= toward(target > 7'(TAP_STATIC));
             state <= CHANGE_WALK;
           end
         end
@@ -517,9 +552,9 @@ module link_eye_tracker
         CHANGE_WALK: begin
           if (delay_move) begin
             delay_move <= 1'b0;
-          end else if (tap != target) begin
+          end else if (!goal_reached) begin
             delay_move <= 1'b1;
-            tap <= step(tap, target);
+            tap <= step(tap, goal_above);
           end else begin
             centre <= target;
             low_failed <= 1'b0;

@@ -56,7 +56,6 @@ module link_port_core
   localparam int WINDOW_COMMAND_TICK = (GRID_TICK + SLOT_TICKS - 2 - DELAYF_EFFECT_TICKS) % SLOT_TICKS;
   localparam int RESULT_TICK = 25;
   localparam int RESULT_LOAD_TICK = RESULT_TICK - 1;
-  localparam int HISTORY_TICK = 33;
 
   // A centred sample is taken half a bit after the leading edge of its bit,
   // and the round trip is counted to that edge
@@ -172,20 +171,14 @@ module link_port_core
   always_ff @(posedge clk_link)
     tracker_busy <= tracker_active;
 
-  // Slot histories: bit k describes the frame decided k slots before the last
+  // Align history: bit k describes the frame decided k slots before the last
   logic [3:0] align_history;
-  logic [3:0] result_history;
 
   always_ff @(posedge clk_link) begin
-    if (rst_link) begin
+    if (rst_link)
       align_history <= 4'd0;
-      result_history <= 4'd0;
-    end else begin
-      if (decided)
-        align_history <= {align_history[2:0], decided_align};
-      if (time_info.slot_tick == 6'(HISTORY_TICK))
-        result_history <= {result_history[2:0], time_info.next_result_slot};
-    end
+    else if (decided)
+      align_history <= {align_history[2:0], decided_align};
   end
 
   // Slot and tick events
@@ -260,6 +253,7 @@ module link_port_core
   logic [15:0] sent_epoch_length;
   logic [39:0] sent_epoch_origin;
   logic        sent_results;
+  logic [15:0] synced_offset;
   logic [6:0]  search_tap;
 
   assign retrain_edge = link_config.retrain && !retrain_previous;
@@ -285,8 +279,12 @@ module link_port_core
   // Align-requested frames are skipped in the error counts because probes
   // sample them away from the centre
   assign frame_counted = frame_done && !align_history[3];
-  assign go_down = up && ((frame_counted && !frame_accepted && bad_frames == 4'(DOWN_FRAMES - 1)) ||
-                          centre_fail || retrain_edge);
+  // Registered, so the link goes down a tick after its cause. The second
+  // term keeps a cause in the following tick from counting twice.
+  always_ff @(posedge clk_link)
+    go_down <= !rst_link && !go_down && up &&
+               ((frame_counted && !frame_accepted && bad_frames == 4'(DOWN_FRAMES - 1)) ||
+                centre_fail || retrain_edge);
   assign search_tap = (search_attempt == 2'd0) ? 7'd64 : (search_attempt == 2'd1) ? 7'd24 : 7'd104;
   always_ff @(posedge clk_link) begin
     epoch_changed <= time_info.epoch_length != sent_epoch_length || time_info.epoch_origin != sent_epoch_origin;
@@ -530,6 +528,7 @@ module link_port_core
           if (!issued) begin
             issued <= 1'b1;
             sync_request <= 1'b1;
+            synced_offset <= sync_offset;
             config_training <= 1'b0;
             config_results <= link_config.results_enable;
             config_request <= 3'b111;
@@ -578,6 +577,13 @@ module link_port_core
             sync_request <= 1'b1;
           end
 
+          // A new one-way delay in whole bits, from an asymmetry write or a
+          // periodic ping, is passed on to the crate's time at once
+          if (sync_offset != synced_offset) begin
+            synced_offset <= sync_offset;
+            sync_request <= 1'b1;
+          end
+
           // Periodic round trip
           if (slot_start)
             ping_timer <= ping_timer + 9'd1;
@@ -620,7 +626,11 @@ module link_port_core
     end
   end
 
+  // The one-way delay follows every asymmetry write without a new ping
   assign one_way_sum = {round_trip[23], round_trip} + {{9{link_config.asymmetry[15]}}, link_config.asymmetry};
+
+  always_ff @(posedge clk_link)
+    one_way <= rst_link ? 24'd0 : one_way_sum[24:1];
 
   // Round trip from an echo: RTT = t_e - t_p - T_TA - R - 10 W in bits,
   // then in 1/16 bit less the tap delay 16 C / taps_per_bit
@@ -630,7 +640,6 @@ module link_port_core
       computing <= 1'b0;
       compute_step <= 5'd0;
       round_trip <= 24'd0;
-      one_way <= 24'd0;
       measured <= 1'b0;
     end else if (echo_match && ping_outstanding && !computing) begin
       computing <= 1'b1;
@@ -666,7 +675,6 @@ module link_port_core
           new_delay <= 10'(D_RX_BITS - T_TA_BITS) - raw_round_trip[9:0];
         end
         5'd17: begin
-          one_way <= one_way_sum[24:1];
           delay_in_range <= !raw_round_trip[23] && raw_round_trip <= 24'(D_RX_BITS - T_TA_BITS) &&
                             new_delay <= 10'd511;
           measured <= 1'b1;
@@ -702,7 +710,7 @@ module link_port_core
       end
       if (result_tick) begin
         result_held <= 1'b0;
-        result_valid <= result_held && result_history[3] && up;
+        result_valid <= result_held && up;
         result_epoch <= result_hold[95:48];
         result_payload <= result_hold[47:0];
       end

@@ -21,8 +21,8 @@ $(BUILD)/models/Vtb_crate_port_models: $(RTL) $(ROOT)/rtl/crate_port.sv $(MODELS
 	  -Mdir $(BUILD)/models $(RTL) $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv \
 	  > $(BUILD)/models_build.log 2>&1 || (cat $(BUILD)/models_build.log; exit 1)
 
-# Drift up, drift down, a cable break, and a crate that ignores return-delay
-# frames, which must fail
+# Drift up, drift down, a cable break, results outside their slots, and a
+# crate that ignores return-delay frames, which must fail
 test: $(BUILD)/obj/Vtb_link_port_core
 	$(BUILD)/obj/Vtb_link_port_core +ticks=$(TICKS) > $(BUILD)/test.log
 	grep -q '^PASS' $(BUILD)/test.log
@@ -30,9 +30,11 @@ test: $(BUILD)/obj/Vtb_link_port_core
 	grep -q '^PASS' $(BUILD)/test_drift_down.log
 	$(BUILD)/obj/Vtb_link_port_core +ticks=40000 +break_at=20000 > $(BUILD)/test_break.log
 	grep -q '^PASS' $(BUILD)/test_break.log
+	$(BUILD)/obj/Vtb_link_port_core +ticks=$(TICKS) +extra_results > $(BUILD)/test_extra_results.log
+	grep -q '^PASS' $(BUILD)/test_extra_results.log
 	$(BUILD)/obj/Vtb_link_port_core +ticks=20000 +ignore_return_delay > $(BUILD)/test_bad_crate.log
 	grep -q '^FAIL with' $(BUILD)/test_bad_crate.log
-	grep -h -E '^(link up|eye change|RTT|centre|frames|results|merged|PASS|FAIL)' $(BUILD)/test*.log
+	grep -h -E '^(link up|eye change|RTT|centre|frames|results|extra|merged|PASS|FAIL)' $(BUILD)/test*.log
 
 $(BUILD)/obj/Vtb_link_port_core: $(RTL) tb_link_port_core.sv
 	mkdir -p $(BUILD)

@@ -85,6 +85,8 @@ module tb_link_port_core;
   // Checks
   longint  up_tick;
   int      results_expected, results_seen, results_bad;
+  bit      extra_results;
+  int      extra_expected, extra_seen;
   int      eye_changes_seen;
   int      traced_state = -1;
   int      merged_sent, merged_seen, merged_bad;
@@ -144,6 +146,10 @@ module tb_link_port_core;
     else if (echo_pending && 160 * n + D_DOWN + 100 + crate_r >= echo_ready) begin
       frame = '{1'b0, CT_ECHO, 48'(echo_slot), {16'(16 * (n - echo_slot)), 32'(echo_sequence)}};
       echo_pending = 0;
+    end else if (extra_results && crate_results && n % EPOCH == 2) begin
+      // A result outside the result slot, as a faulty crate would send it
+      frame = '{1'b0, CT_RESULT, 48'(n), {16'hBEEF, 32'(n)}};
+      if (up_tick != 0 && n >= first_result_frame) extra_expected++;
     end else if (crate_training)
       frame = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
     else
@@ -287,7 +293,13 @@ module tb_link_port_core;
     end
 
     // Results at tick 25 of slot n + 3
-    if (result_valid) begin
+    if (result_valid && result_payload[47:32] == 16'hBEEF) begin
+      extra_seen++;
+      if (slot != longint'(result_payload[31:0]) + 3 || now % 40 != 25 || result_epoch != 48'(result_payload[31:0])) begin
+        $display("FAIL extra result of frame %0d at slot %0d tick %0d", result_payload[31:0], slot, now % 40);
+        results_bad++;
+      end
+    end else if (result_valid) begin
       longint n;
       n = EPOCH * (longint'(result_epoch) + 1);
       results_seen++;
@@ -356,6 +368,7 @@ module tb_link_port_core;
     if ($test$plusargs("ignore_return_delay")) ignore_return_delay = 1;
     void'($value$plusargs("break_at=%d", break_at));
     if ($test$plusargs("drift_down")) drift_step = -1;
+    if ($test$plusargs("extra_results")) extra_results = 1;
     link_config = '{enable: 1'b1, retrain: 1'b0, results_enable: 1'b1, config_update: 1'b0,
                     asymmetry: 16'(16 * D_DOWN - 16 * D_UP_START / TPB)};
     now = 0;
@@ -387,6 +400,8 @@ module tb_link_port_core;
                results_seen, results_expected, results_bad, syncs_seen, sync_errors, commas_missing);
       $display("merged %0d sent, %0d seen by the crate, %0d bad; triggers %0d", merged_sent, merged_seen,
                merged_bad, triggers_seen);
+      if (extra_results)
+        $display("extra results %0d seen, %0d expected", extra_seen, extra_expected);
       if (up_tick == 0 || !status.up) begin $display("FAIL link not up at the end"); errors++; end
       // With a single transition inside the 128 taps the nominal value stands
       if (status.taps_per_bit > 8'(TPB + 2) || status.taps_per_bit < 8'(TPB - 2)) begin
@@ -421,6 +436,9 @@ module tb_link_port_core;
         $display("FAIL merged frames"); errors++;
       end
       if (triggers_seen != 1) begin $display("FAIL trigger"); errors++; end
+      if (extra_results && (extra_expected == 0 || extra_seen < extra_expected)) begin
+        $display("FAIL results outside the result slots"); errors++;
+      end
       errors += results_bad;
       if (errors == 0) $display("PASS");
       else $display("FAIL with %0d errors", errors);

@@ -81,14 +81,17 @@ module time_base
                         && settings_epoch_length >= 16'(EPOCH_LENGTH_MIN);
 
   // Slot entering the pipeline at the next boundary
-  // The 40-bit origin compare is registered. It is read only at the slot
-  // boundary, 39 ticks after ahead_slot last changed, and never in the two
-  // cycles after an accepted epoch length, while the origin is settling.
+  // The origin and epoch-end compares are registered. They are read only at
+  // the slot boundary, 39 ticks after their inputs last changed, and the
+  // origin compare never in the two cycles after an accepted epoch length.
   logic origin_match;
   logic [1:0] accept_recent;
 
+  logic position_last;
+
   always_ff @(posedge clk_link) begin
     origin_match <= (ahead_slot + 40'd1 == epoch_origin);
+    position_last <= (ahead_position == epoch_length - 16'd1);
     accept_recent <= rst_link ? 2'b00 : {accept_recent[0], epoch_accept};
   end
 
@@ -98,7 +101,7 @@ module time_base
     entering_epoch = '0;
     if (entering_origin) begin
       entering_result = 1'b0;
-    end else if (ahead_started && ahead_position == epoch_length - 16'd1) begin
+    end else if (ahead_started && position_last) begin
       entering_result = 1'b1;
       entering_epoch = ahead_epoch;
     end
@@ -161,7 +164,7 @@ module time_base
           ahead_position <= '0;
           ahead_epoch <= '0;
         end else if (ahead_started) begin
-          if (ahead_position == epoch_length - 16'd1) begin
+          if (position_last) begin
             ahead_position <= '0;
             ahead_epoch <= ahead_epoch + 40'd1;
           end else
@@ -231,7 +234,7 @@ module time_base
   end
 
   // Numbering restart
-  // The merge engine is emptied at tick 1 of slot O + 3. Every crate frame
+  // The merge engine is emptied at tick 2 of slot O + 3. Every crate frame
   // before the origin has been received by then, and the first result of
   // the new numbering (frame O + E, E at least 4) comes four slots later.
   logic restart_pending;

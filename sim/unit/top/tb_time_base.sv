@@ -25,6 +25,7 @@ module tb_time_base;
   logic        trigger_valid;
   logic [47:0] trigger_time;
   logic [47:0] trigger_code;
+  logic        epoch_restart;
 
   time_base dut (.*);
 
@@ -33,6 +34,8 @@ module tb_time_base;
   int results = 0;
   int align_pairs = 0;
   int hub_align_pairs = 0;
+  int restarts = 0;
+  longint restart_slot = -1;
 
   task automatic check(input bit ok, input string what);
     if (!ok) begin
@@ -80,6 +83,14 @@ module tb_time_base;
           check(!is_result(slot_number + 1), "align request on a result frame");
         if (time_info.next_hub_align)
           check(!is_result(slot_number + 1 - MERGE_SLOT_OFFSET), "hub align on a merged slot");
+      end
+
+      // Numbering restart at tick 2 of slot O + 3
+      if (epoch_restart) begin
+        restarts++;
+        restart_slot = slot_number;
+        check(time_info.slot_tick == 6'd2, "restart tick");
+        check(slot_number == longint'(time_info.epoch_origin) + 3, "restart slot");
       end
 
       // Release at tick 30 of slot n + 3
@@ -171,6 +182,7 @@ module tb_time_base;
     repeat (40 * 300) @(posedge clk_link);
     check_align_windows(expected_origin + 8, longint'(time_info.slot) - 2, 12);
     check(releases > 30, "releases seen with the new epoch");
+    check(restarts == 2 && restart_slot == expected_origin + 3, "one restart after reset and one at the new origin");
 
     // Trigger requests pass through in one cycle
     @(negedge clk_link);

@@ -1,0 +1,193 @@
+# Timing hub build flow
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SUFFIXES:
+export TMPDIR := /tmp
+
+BUILD := build
+TOP := hub_top
+LPF := constraints/hub.lpf
+DEVICE := --85k --package CABGA756 --speed 8
+SEED := $(shell cat flow/seed.txt)
+OTHER_SEEDS := 7 19 42
+CLOCKS := --expect '^clk_link$$' --expect '^clk_sys$$' --expect 'clk_parent' --expect 'rgmii_rxc'
+
+# Packages first, hub_pkg ahead of the rest
+PACKAGES := rtl/hub_pkg.sv $(filter-out rtl/hub_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+# Wide LUT muxes (PFUMX, L6MUX21) are kept. Out of context, merge_engine
+# reached 87.1 MHz with them and 80.3 MHz with -nowidelut, for the same LUT4
+# count within 1%.
+SYNTH_OPTIONS :=
+
+.PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings \
+        sim test model unit faults clean FORCE
+
+all: ci
+
+ci: lint pins unit test synth packcheck faults
+
+full: synth pnr seeds pack crossings
+
+# Lint
+
+LINT_TOP = $(if $(wildcard rtl/$(TOP).sv),--top-module $(TOP),-Wno-MULTITOP)
+
+$(BUILD)/lint/inputs.sha: FORCE
+	@python3 flow/stamp.py $@ $(RTL) flow/lint.vlt $(PRIMITIVES) --text="$$(verilator --version)" \
+	    --text="$(LINT_TOP)"
+
+$(BUILD)/lint/lint.ok: $(BUILD)/lint/inputs.sha
+	verilator --lint-only -Wall $(LINT_TOP) flow/lint.vlt -v $(PRIMITIVES) $(RTL) \
+	    2>&1 | tee $(BUILD)/lint/verilator.log
+	touch $@
+
+lint: $(BUILD)/lint/lint.ok
+
+# Pins
+
+pins:
+	@mkdir -p $(BUILD)/pins
+	python3 scripts/check_pins.py | tee $(BUILD)/pins/check_pins.txt
+	python3 tests/test_check_pins.py | tee $(BUILD)/pins/test_check_pins.txt
+
+# Synthesis
+
+$(BUILD)/synth/inputs.sha: FORCE
+	@python3 flow/stamp.py $@ $(RTL) flow/synth.tcl --text="$$(yosys -V)" \
+	    --text="$(SYNTH_OPTIONS)"
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
+	printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
+	TOP=$(TOP) OUT=$(BUILD)/synth FILELIST=$(BUILD)/synth/files.f SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+	    yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	python3 flow/utilization.py $(BUILD)/synth/utilization.txt
+
+synth: $(BUILD)/synth/$(TOP).json
+
+# Packing check for CI
+
+$(BUILD)/packcheck/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
+	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) --text="$$(nextpnr-ecp5 --version 2>&1)"
+
+$(BUILD)/packcheck/packed.ok: $(BUILD)/packcheck/inputs.sha
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --pack-only \
+	    -l $(BUILD)/packcheck/nextpnr.log -q
+	sed -n '/Device utilisation/,/^$$/p' $(BUILD)/packcheck/nextpnr.log
+	touch $@
+
+packcheck: $(BUILD)/packcheck/packed.ok
+
+# Place and route, committed seed and three others
+
+$(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
+	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) flow/export_clocks.py \
+	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $(SEED)"
+
+$(BUILD)/seeds/seed_%/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
+	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) flow/export_clocks.py \
+	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $*"
+
+# A timing failure is a result, not a broken run: the exit status is kept
+# for check_timing.py so that all seeds are reported.
+define place_and_route
+status=0; CLOCK_MAP=$(@D)/clocks.json nextpnr-ecp5 $(DEVICE) \
+    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --placer static --seed $(1) \
+    --textcfg $@ --report $(@D)/report.json --sdf $(@D)/$(TOP).sdf \
+    --post-route flow/export_clocks.py -l $(@D)/nextpnr.log -q || status=$$?; \
+echo $$status > $(@D)/nextpnr.status
+endef
+
+$(BUILD)/pnr/$(TOP).config: $(BUILD)/pnr/inputs.sha
+	$(call place_and_route,$(SEED))
+
+$(BUILD)/seeds/seed_%/$(TOP).config: $(BUILD)/seeds/seed_%/inputs.sha
+	$(call place_and_route,$*)
+
+timing: $(BUILD)/pnr/$(TOP).config
+	python3 scripts/check_timing.py $(BUILD)/pnr $(CLOCKS) | tee $(BUILD)/pnr/timing.txt
+
+pnr: timing
+
+seeds:
+	$(MAKE) -j4 $(BUILD)/pnr/$(TOP).config $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)/$(TOP).config)
+	python3 scripts/check_timing.py --seeds $(BUILD)/pnr \
+	    $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)) $(CLOCKS) | tee $(BUILD)/seeds/summary.txt
+
+crossings: $(BUILD)/pnr/$(TOP).config
+	@mkdir -p $(BUILD)/crossings
+	python3 scripts/check_crossings.py --sdf $(BUILD)/pnr/$(TOP).sdf --clocks $(BUILD)/pnr/clocks.json \
+	    --out $(BUILD)/crossings/paths.txt | tee $(BUILD)/crossings/summary.txt
+
+# Bitstream
+
+$(BUILD)/pnr/$(TOP).bit: $(BUILD)/pnr/$(TOP).config
+	ecppack --input $< --bit $@
+
+pack: $(BUILD)/pnr/$(TOP).bit
+
+# Out-of-context runs of one unit, a third above its own clock. crate_port
+# holds DELAYF and gearbox cells, which nextpnr packs only next to a pad, so
+# its core link_port_core is the unit run here.
+
+OOC_FREQ_link_port_core := 166.7
+OOC_FREQ_merge_engine := 83.3
+OOC_FREQ_time_base := 166.7
+FREQ = $(OOC_FREQ_$(UNIT))
+OOC := $(BUILD)/ooc/$(UNIT)
+
+ooc:
+	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
+	@test -n "$(FREQ)" || { echo "ooc: no target clock for $(UNIT), set FREQ=<MHz>"; exit 1; }
+	@mkdir -p $(OOC)
+	@python3 flow/stamp.py $(OOC)/inputs.sha $(RTL) flow/synth.tcl --text="$$(yosys -V)" \
+	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="$(SYNTH_OPTIONS) $(FREQ) $(SEED)"
+	$(MAKE) $(OOC)/nextpnr.status UNIT=$(UNIT) FREQ=$(FREQ)
+	python3 scripts/check_timing.py $(OOC) --expect . | tee $(OOC)/timing.txt
+
+$(OOC)/$(UNIT).json: $(OOC)/inputs.sha
+	printf '%s\n' $(RTL) > $(OOC)/files.f
+	TOP=$(UNIT) OUT=$(OOC) FILELIST=$(OOC)/files.f SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+	    yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
+	python3 flow/utilization.py $(OOC)/utilization.txt
+
+$(OOC)/nextpnr.status: $(OOC)/$(UNIT).json
+	status=0; nextpnr-ecp5 $(DEVICE) --json $< --out-of-context --freq $(FREQ) \
+	    --placer static --seed $(SEED) --report $(OOC)/report.json \
+	    -l $(OOC)/nextpnr.log -q || status=$$?; \
+	echo $$status > $@
+
+# Simulation and models
+
+TEST_OPTIONS := --jobs 10 --known-failures tests/known_failures.txt
+SIM_OPTIONS := --release --jobs 10 --known-failures tests/known_failures.txt
+
+sim:
+	python3 sim/run_tests.py $(SIM_OPTIONS)
+
+test:
+	python3 sim/run_tests.py $(TEST_OPTIONS)
+
+model:
+	model/run_models.sh
+
+# Unit tests of each block, written beside the block
+unit:
+	$(MAKE) -C sim/unit/merge_engine test
+	$(MAKE) -C sim/unit/host_port test
+	$(MAKE) -C sim/unit/crate_port test
+	bash sim/unit/top/run.sh
+	bash sim/unit/models/run.sh
+
+# Faults planted in copies of the design, each of which a check must catch
+faults:
+	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults
+
+clean:
+	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/packcheck $(BUILD)/pnr $(BUILD)/seeds \
+	    $(BUILD)/crossings $(BUILD)/ooc

@@ -1,0 +1,7 @@
+`verilator_config
+
+// Primitive black boxes are read from the installed Yosys library
+lint_off -file "*/ecp5/cells_bb.v"
+
+// Package constants are shared by units that are not all built
+lint_off -rule UNUSEDPARAM -file "*_pkg.sv"

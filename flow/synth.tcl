@@ -1,0 +1,18 @@
+# Yosys synthesis for the hub or one unit
+yosys -import
+
+set top $::env(TOP)
+set out $::env(OUT)
+set handle [open $::env(FILELIST)]
+set files [split [string trim [read $handle]] "\n"]
+close $handle
+
+# Primitive black boxes come from the installed library, read as a library so
+# that only instantiated cells are elaborated.
+set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+read_slang -v $primitives --top $top {*}$files
+hierarchy -check -top $top
+
+synth_ecp5 -top $top {*}$::env(SYNTH_OPTIONS) -json $out/$top.json
+
+tee -q -o $out/utilization.txt stat

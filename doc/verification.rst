@@ -1,0 +1,350 @@
+Hub verification plan
+=====================
+
+The hub is verified in one top-level testbench that sees it only at its
+pins. Eight crate models sit behind their own cables, a PHY and host model
+talks to the hub over RGMII, and a line monitor on every crate pin of the
+hub decodes each frame with the time of its first bit. A reference model
+takes these frames and predicts, from the Timing hub specification alone,
+what the hub must send next and when. It never looks inside the RTL, so it
+stays an independent check of it.
+
+Testbench
+---------
+
+``sim/tb/tb_hub.sv`` holds the hub, a jitter cleaner model driving
+``clk_ref`` from a local 125 MHz oscillator, and for each crate a
+``model_crate`` with three ``model_cable`` instances (``fclk`` and ``txd``
+toward the crate, ``rxd`` back). Two ``model_line_monitor`` instances per
+crate watch ``crate_txd`` and ``crate_rxd`` at the hub pins, recovering
+their bit grid from the line itself. ``sim/tb/model_phy.sv`` is the PHY and
+the host. It answers ARP requests for the host address, resolves the hub
+by ARP and then carries out register reads and writes as UDP datagrams in
+the format of the Timing hub interface, "Register access over UDP". It
+checks the FCS, the IPv4 header checksum, addresses, ports, sequence
+numbers and opcodes of every reply, and it flags any change on the RGMII
+transmit pins within 400 ps of its sampling point (2 ns after each
+``rgmii_txc`` edge, the PHY's own transmit clock delay). It drives
+``rgmii_rxc`` a quarter period after the data, as a PHY with its receive
+delay enabled does. The upstream port is not exercised because it is not
+built yet, so ``up_pclk`` and ``up_prxd`` are held low.
+
+``sim/tb/tb_reference_pkg.sv`` contains the reference model. Its checks
+are listed below with the figure of the specification each one rests on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Specification section
+   * - Transmit grid
+     - Every hub output frame starts within 100 ps of ``t0 + 320 ns n``,
+       and no slot is empty. ``t0`` is taken from the slot number of the
+       first sync or ping frame.
+     - Units and grid
+   * - Sync and ping slot fields
+     - The slot number in a sync or ping frame equals its slot at the pins.
+     - Frame types
+   * - Sync time
+     - A sync frame's time lies within one bit of ``160 n`` plus the
+       ``txd`` cable delay.
+     - Time and triggers
+   * - Receive grid
+     - Every crate frame on a trained link reaches the hub pins 0 to
+       4.0 ns and no less than 1.0 ns before bit ``160 n + 380`` of hub
+       time.
+     - Round trip and delay, Forwarding latency
+   * - Merged slot
+     - Merged epoch ``e`` leaves in slot ``O + E (e + 1) + 5`` on all
+       eight ports, in the same picosecond, and a reserved slot carries
+       nothing else.
+     - Forwarding latency
+   * - Source mask
+     - Bit ``i`` is set exactly when crate ``i``'s result for the epoch
+       was accepted under the acceptance rules (valid frame, not late,
+       not a duplicate, not more than 7 epochs early).
+     - Epochs and results
+   * - Payload
+     - Each subscribed bit equals the selected source bit, 0 for an index
+       from 384, from the bank in force for that epoch.
+     - Subscriptions
+   * - Bank switch
+     - The new bank applies from the commit epoch exactly, and
+       ``SUB_ACTIVE_EPOCH`` reads that epoch.
+     - Subscriptions
+   * - Forwarding latency
+     - From the end of the latest accepted result at the pins to the first
+       bit of the merged frame, between 521 ns and 524 ns, for every
+       epoch. The spread over a run is reported.
+     - Forwarding latency
+   * - Link delays
+     - ``ROUND_TRIP`` lies within 16 (one bit) of the cable round trip,
+       ``ONE_WAY`` within 16 of the ``txd`` cable delay, and both repeat
+       exactly after every reset.
+     - Round trip and delay
+   * - Triggers
+     - A trigger frame reaches every trained crate ahead of its fire time,
+       and every crate model fires within one bit of ``t0 + 2 ns T``.
+     - Time and triggers
+   * - Counters
+     - The growth of ``ABSENT_COUNT``, ``LATE_COUNT``, ``DUPLICATE_COUNT``,
+       ``EARLY_COUNT``, ``FRAME_ERRORS`` and ``RETRAINS`` between two reads
+       matches the events the model saw between them.
+     - Epochs and results, Link loss and retraining
+   * - Frame integrity
+     - No hub output frame fails to decode, no crate model counts a
+       receive error, and no crate frame fails unless a fault put it there.
+     - Frame format
+
+The round trip the model expects is the ``fclk`` cable plus the ``rxd``
+cable plus the crate model's transmit phase (``tx_phase_ps``), because a
+crate that launches late looks like a longer cable to the hub. The host
+writes each link's ``ASYMMETRY`` from the cable values before training so
+that ``ONE_WAY`` can be held to the ``txd`` cable. For example, with a
+12.0 ns ``txd`` cable, a 12.3 ns ``rxd`` cable and a 0.9 ns crate phase,
+the round trip is 25.2 ns (201.6 sixteenths), ``ASYMMETRY`` is
+``(12.0 - 13.2) / 0.125 = -9.6``, written as -9, and ``ONE_WAY`` must read
+within 16 of 96.
+
+The acceptance rules are applied at crate frame granularity. A result in
+crate frame ``m`` is late if its epoch's result frame is before ``m``,
+because the release of an epoch follows the end of its result slot. It is
+early if its epoch is more than 7 beyond the first epoch whose result
+frame is at or after ``m``.
+
+Tests
+-----
+
+Each test is a JSON file in ``tests/cases/`` with a short CI version and a
+long release version. ``sim/run_tests.py`` builds the testbench once and
+runs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - Design review findings
+   * - ``basic``
+     - Trains all eight links with random cables (up to 60 ns of skew),
+       loads a random subscription table through UDP writes, commits it,
+       enables results and checks every merged frame and its latency.
+       Malformed datagrams must be dropped without a reply.
+     - R3
+   * - ``resets``
+     - Full resets (reference clock stopped until the PLL drops lock) and
+       forced resets of ``clk_sys``, ``clk_link`` and ``clk_rgmii_rx``
+       alone, at random times in mid-traffic. A register read is sent to
+       arrive as each reset ends. After each reset every link must report
+       the same ``ROUND_TRIP``, ``ONE_WAY`` and ``RETURN_DELAY`` as before,
+       and the forwarding latency must keep its value.
+     - R3, R4
+   * - ``reserved_slots``
+     - Queues bursts of twenty triggers, 160 bits apart and 48 us ahead,
+       as fast as the register path accepts them, while merged frames
+       flow. Merged frames must keep their slots and their latency, and
+       every trigger must fire.
+     - R2
+   * - ``triggers``
+     - Sends triggers with random cables and crate phases. All eight
+       crate models must fire within one bit of the hub instant.
+     - R5
+   * - ``faults``
+     - A result with a bad CRC (crate 1), a dropped result (crate 2), a
+       result sent one epoch early so that the real one is a duplicate
+       (crate 3), a late result (crate 4), a result ten epochs ahead
+       (crate 5) and a link drop of 20 frames mid-epoch (crate 6). The
+       masks, the counters, the retraining of crate 6 alone and its
+       ``LAST_GOOD_ROUND_TRIP`` and ``LAST_GOOD_ONE_WAY`` are checked.
+     - R6
+   * - ``clock_phase``
+     - Runs ``basic`` with each ``CLKDIVF`` start phase (``+clkdivf_phase``
+       of the primitive model). The runner compares the reported link
+       delays and forwarding latency of the two runs line by line.
+     - R7
+   * - ``subscription``
+     - Writes a second table under full traffic and commits it six epochs
+       ahead. Crate 0 takes one bit from each of the eight crates. A shadow
+       write while the commit is pending must be rejected and counted, and
+       no merged frame may mix the two tables.
+     - R9, R13
+   * - ``drift``
+     - Lengthens the ``rxd`` cables of crates 0, 3 and 6 and shortens
+       those of crates 1, 4 and 7 by more than a bit time (2.5 ns at
+       4 ps/us in CI, 8 ns at 2 ps/us at a release), then checks that no
+       frame error, absent source or receive-grid violation occurred and
+       that the drifting links made eye changes.
+     - R3
+   * - ``full_rate``
+     - Sets the shortest epoch (4 slots), so that results arrive at the
+       highest rate, and sends triggers. Nothing may be dropped.
+     -
+
+The CI versions took the following simulated and wall times on this
+machine, each run on its own core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Simulated (us)
+     - Wall (s)
+   * - ``basic``
+     - 524
+     - 88
+   * - ``resets``
+     - 716
+     - 110
+   * - ``reserved_slots``
+     - 400
+     - 62
+   * - ``triggers``
+     - 188
+     - 28
+   * - ``faults``
+     - 328
+     - 50
+   * - ``clock_phase`` (two runs)
+     - 284, 304
+     - 40, 47
+   * - ``subscription``
+     - 726
+     - 117
+   * - ``drift``
+     - 882
+     - 149
+   * - ``full_rate``
+     - 285
+     - 43
+
+The set takes about 12 minutes on one core after a build of about 70 s,
+a little over the 10 minute aim. Most of it goes into training (about
+50 us of simulated time per start), the 384 table writes and the drift
+itself. The release versions have not been run.
+
+Design review findings R1, R8, R10, R11 and R12 concern the upstream port,
+the pin plan and place and route, and are covered outside this testbench.
+
+Only ``basic`` and ``subscription`` load a full subscription table,
+because 384 register writes take about 220 us of simulated time. The
+other cases set ``table`` to 0, and their merged payloads are not
+checked, while masks, slots and latency still are.
+
+Each register write takes about 0.5 us through the host port, and a
+trigger needs three of them, so the host can queue one trigger every five
+slots or so. ``reserved_slots`` therefore cannot keep a trigger waiting
+for every free slot, which is what design review finding R2 asks for.
+Neither the specification nor the interface gives a register rate or a
+trigger queue depth, so the test stays at the rate the host can reach.
+
+The tracker moves its centre by at most one tap (25 ps) per align window
+of 16 slots, so it follows at most about 4.9 ps/us of drift in the round
+trip. The specification gives no drift rate, so the drift test stays below
+that figure. A first version that drifted all three cables of a crate at
+100 ps/us lost frames, as it must.
+
+Checking the checks
+-------------------
+
+The ``plant`` plusarg puts one wrong expectation into the testbench, so
+that a run on a correct hub must fail. It is meant for a single run by
+hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Wrong expectation
+     - Check that must fail
+   * - ``round_trip``
+     - Every cable round trip 2 bits longer
+     - Link delays
+   * - ``table``
+     - Every subscription entry moved to the next source bit
+     - Payload
+   * - ``latency``
+     - 4 ns added to every measured latency
+     - Forwarding latency
+   * - ``grid``
+     - Transmit grid tolerance below zero
+     - Transmit grid
+   * - ``fire``
+     - Hub instant of every trigger 3 bits later
+     - Triggers
+
+Runner
+------
+
+``sim/run_tests.py`` builds in ``build/tb/`` and prints one line per run
+and a closing line ``N passed, N failed``. A run passes only if the
+simulation ends with ``TEST PASS`` for its own test, reports no ``ERROR``
+line and exits with status 0. A missing verdict, a crash or a time-out is a
+failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - ``NAME ...``
+     - Runs only the named cases
+   * - ``--release``
+     - Runs the long versions
+   * - ``--coverage``
+     - Builds with ``--coverage-line`` and writes a line coverage summary
+       of ``rtl/`` to ``build/tb/coverage_summary.txt``
+   * - ``--coverage-target P``
+     - Fails when the coverage of ``rtl/`` is below ``P`` percent
+   * - ``--netlist FILE``
+     - Runs ``basic`` against a synthesized netlist, with the ECP5 cell
+       models read from the installed Yosys at build time
+   * - ``--plusarg ARG``
+     - Passes ``+ARG`` to every run
+   * - ``--jobs N``
+     - Runs up to ``N`` simulations at once
+   * - ``--no-build``, ``--log-name NAME``
+     - Reuses the last binary and keeps the logs of this invocation apart
+
+The netlist run takes the ECP5 cells from ``cells_sim.v`` of the installed
+Yosys and leaves out the cells that ``sim/models/ecp5`` models itself. Yosys
+keeps ``DP16KD`` there as a black box, so a netlist whose memories are
+mapped to block RAM needs a ``DP16KD`` model before the smoke test can
+pass.
+
+Verilator inlines every task that waits at each of its call sites, so the
+host model runs its datagrams in a single server process, and the build
+limits loop unrolling (``--unroll-count 4``) to keep the generated C++ to a
+size that compiles in about a minute.
+
+Case files hold plusargs by name. A ``runs`` count repeats a case with
+consecutive seeds, and ``variants`` runs it once per listed override,
+with ``compare`` naming the log line prefixes that must read the same in
+every variant.
+
+Readings of the specification
+-----------------------------
+
+The testbench takes these readings where the specification and interface
+leave a point open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reading in the testbench
+   * - Subscribed bits whose source crate is absent
+     - Not checked, because no value is specified
+   * - Payloads before the first commit
+     - Not checked, because the bank contents after reset are not specified
+   * - Hub IP address
+     - 192.168.1.10 (``+hub_ip`` changes it), and the MAC address is
+       learned by ARP
+   * - RGMII timing
+     - The hub sends data and clock edge-aligned, and the PHY model adds
+       the 2 ns delay in both directions
+   * - Domain resets
+     - ``rst_sys``, ``rst_link`` and ``rst_rgmii_rx`` in ``hub_top`` are
+       forced for 1 us. Afterwards the host rewrites ``ASYMMETRY``, the
+       table and ``CONTROL``, because the specification does not say which
+       registers survive

@@ -1,0 +1,457 @@
+#!/usr/bin/env python3
+"""Build the hub testbench once with Verilator and run the named test cases."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+BUILD = ROOT / "build" / "tb"
+TOP = "tb_hub"
+
+VERILATOR_FLAGS = [
+    "--binary", "--timing", "--top-module", TOP,
+    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
+    "-O2", "--unroll-count", "4", "--unroll-stmts", "400",
+    "-CFLAGS", "-O1",
+]
+
+
+class RunError(Exception):
+    pass
+
+
+def rtl_sources():
+    rtl = sorted((ROOT / "rtl").glob("*.sv"))
+    if not rtl:
+        raise RunError("no RTL in rtl/")
+    packages = [p for p in rtl if p.name.endswith("_pkg.sv")]
+    return packages + [p for p in rtl if p not in packages]
+
+
+def model_sources():
+    models = ROOT / "sim" / "models"
+    primitives = sorted((models / "ecp5").glob("*.sv"))
+    behavioural = sorted(models.glob("*.sv"))
+    packages = [p for p in behavioural if p.name.endswith("_pkg.sv")]
+    return primitives, packages + [p for p in behavioural if p not in packages]
+
+
+def bench_sources():
+    tb = ROOT / "sim" / "tb"
+    files = [tb / "tb_reference_pkg.sv", tb / "model_phy.sv", tb / "tb_hub.sv"]
+    for f in files:
+        if not f.exists():
+            raise RunError(f"missing testbench file {f.relative_to(ROOT)}")
+    return files
+
+
+def module_names(path):
+    return set(re.findall(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)", path.read_text(), re.M))
+
+
+def yosys_cells(out_dir, skip, netlist):
+    """Flatten Yosys's ECP5 simulation cells into the build area, leaving out
+    the modules that the project's own primitive models define, and add the
+    generic Yosys cells that the netlist still uses."""
+    try:
+        datdir = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                     check=True).stdout.strip())
+    except (OSError, subprocess.CalledProcessError) as exc:
+        raise RunError(f"cannot locate the Yosys data directory: {exc}")
+    cells = datdir / "ecp5" / "cells_sim.v"
+    generic = datdir / "simcells.v"
+    for f in (cells, generic):
+        if not f.exists():
+            raise RunError(f"missing {f}")
+
+    seen = set()
+
+    def expand(path):
+        if path in seen:
+            return []
+        seen.add(path)
+        text = []
+        for line in path.read_text().splitlines():
+            m = re.match(r'\s*`include\s+"([^"]+)"', line)
+            if m:
+                text.extend(expand((path.parent / m.group(1)).resolve()))
+            else:
+                text.append(line)
+        return text
+
+    def modules(lines, keep):
+        kept = []
+        current = None
+        pending = []
+        for line in lines:
+            m = re.match(r"\s*module\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)", line)
+            if m and current is None:
+                current = m.group(1).lstrip("\\")
+                block = pending + [line]
+                pending = []
+            elif current is None:
+                if line.strip().startswith("(*"):
+                    pending.append(line)
+                else:
+                    pending = []
+                    if keep is None:
+                        kept.append(line)
+                continue
+            else:
+                block.append(line)
+            if re.search(r"\bendmodule\b", line):
+                if keep(current):
+                    kept.extend(block)
+                current = None
+        return kept
+
+    ecp5 = modules(expand(cells.resolve()), lambda name: name not in skip)
+    used = set(re.findall(r"\\(\$_[A-Za-z0-9_]+_)\s", netlist.read_text()))
+    extra = modules(generic.read_text().splitlines(), lambda name: name in used)
+    found = set(re.findall(r"module\s+\\(\S+)", "\n".join(extra)))
+    if used - found:
+        raise RunError(f"no simulation model for {sorted(used - found)}")
+    out = out_dir / "ecp5_cells_sim.v"
+    out.write_text("\n".join(ecp5 + extra) + "\n")
+    return out
+
+
+def build(kind, netlist=None, coverage=False):
+    obj = BUILD / f"obj_{kind}"
+    primitives, behavioural = model_sources()
+    if netlist:
+        netlist = Path(netlist).resolve()
+        if not netlist.exists():
+            raise RunError(f"missing netlist {netlist}")
+        obj.mkdir(parents=True, exist_ok=True)
+        own = set()
+        for p in primitives:
+            own |= module_names(p)
+        design = [ROOT / "rtl" / "hub_pkg.sv", yosys_cells(obj, own, netlist), netlist]
+    else:
+        design = rtl_sources()
+    sources = design + primitives + behavioural + bench_sources()
+    for s in sources:
+        if not Path(s).exists():
+            raise RunError(f"missing source {s}")
+    cmd = ["verilator"] + VERILATOR_FLAGS + ["--Mdir", str(obj), "-o", "Vtb_hub"]
+    if coverage:
+        cmd += ["--coverage-line"]
+    if netlist:
+        cmd += ["-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT"]
+    cmd += ["-j", str(os.cpu_count() or 1)]
+    cmd += [str(s) for s in sources]
+    BUILD.mkdir(parents=True, exist_ok=True)
+    log = BUILD / f"build_{kind}.log"
+    start = time.time()
+    with open(log, "w") as f:
+        f.write(" ".join(cmd) + "\n")
+        f.flush()
+        result = subprocess.run(cmd, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT)
+    binary = obj / "Vtb_hub"
+    if result.returncode != 0 or not binary.exists():
+        tail = log.read_text().splitlines()[-25:]
+        raise RunError("build failed, see " + str(log) + "\n" + "\n".join(tail))
+    print(f"build {kind}: {time.time() - start:.0f} s")
+    return binary
+
+
+def load_cases(names, length):
+    files = sorted(CASES.glob("*.json"))
+    if not files:
+        raise RunError(f"no test cases in {CASES}")
+    cases = {}
+    for f in files:
+        try:
+            data = json.loads(f.read_text())
+        except json.JSONDecodeError as exc:
+            raise RunError(f"{f.name}: {exc}")
+        for key in ("test", "ci", "release"):
+            if key not in data:
+                raise RunError(f"{f.name}: no '{key}' entry")
+        cases[f.stem] = data
+    selected = names or sorted(cases)
+    groups = []
+    for name in selected:
+        if name not in cases:
+            raise RunError(f"no test case named {name}")
+        case = cases[name]
+        base = dict(case.get("common", {}))
+        base.update(case[length])
+        count = int(base.pop("runs", 1))
+        variants = case.get("variants", [{}])
+        runs = []
+        for k in range(count):
+            for v, variant in enumerate(variants):
+                settings = dict(base)
+                settings.update(variant)
+                label = name
+                if count > 1:
+                    settings["seed"] = int(base.get("seed", 1)) + k
+                    label += f"/s{settings['seed']}"
+                if len(variants) > 1:
+                    label += f"/v{v}"
+                runs.append((label, case["test"], settings))
+        groups.append((name, runs, case.get("compare", [])))
+    return groups
+
+
+def plusargs(test, settings):
+    args = [f"+test={test}"]
+    for key, value in settings.items():
+        if key in ("timeout_s",):
+            continue
+        if isinstance(value, list):
+            for i, v in enumerate(value):
+                args.append(f"+{key}{i}={int(v)}")
+        elif isinstance(value, bool):
+            args.append(f"+{key}={int(value)}")
+        elif isinstance(value, int):
+            args.append(f"+{key}={value}")
+        elif isinstance(value, str):
+            args.append(f"+{key}={value}")
+        else:
+            raise RunError(f"setting {key} has an unsupported value {value!r}")
+    if "seed" in settings:
+        args.append(f"+verilator+seed+{int(settings['seed'])}")
+    return args
+
+
+def compare_runs(name, logs, prefixes):
+    """Lines starting with each prefix must read the same in every run."""
+    reference = None
+    for log in logs:
+        text = log.read_text(errors="replace").splitlines()
+        picked = [line for line in text if any(line.startswith(p) for p in prefixes)]
+        if not picked:
+            print(f"{name + ' compare':24s} FAIL  no {prefixes} lines in {log.name}")
+            return False
+        if reference is None:
+            reference = picked
+        elif picked != reference:
+            diff = next((a, b) for a, b in zip(reference + [""], picked + [""]) if a != b)
+            print(f"{name + ' compare':24s} FAIL  {diff[0]!r} against {diff[1]!r}")
+            return False
+    print(f"{name + ' compare':24s} PASS  {len(reference)} lines equal over {len(logs)} runs")
+    return True
+
+
+def run_case(binary, name, test, settings, log_dir, coverage_dir=None, extra=()):
+    args = [str(binary)] + plusargs(test, settings) + list(extra)
+    if coverage_dir:
+        args.append(f"+verilator+coverage+file+{coverage_dir / (name.replace('/', '_') + '.dat')}")
+    timeout = float(settings.get("timeout_s", 600))
+    log = log_dir / f"{name.replace('/', '_')}.log"
+    start = time.time()
+    status = None
+    try:
+        with open(log, "w") as f:
+            f.write(" ".join(args) + "\n")
+            f.flush()
+            result = subprocess.run(args, cwd=log_dir, stdout=f, stderr=subprocess.STDOUT, timeout=timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = None
+        status = f"time-out after {timeout:.0f} s"
+    wall = time.time() - start
+    text = log.read_text(errors="replace")
+    verdict = re.findall(r"^TEST (PASS|FAIL) (\S+)(.*)$", text, re.M)
+    simulated = re.findall(r"^SIMTIME (\d+) us$", text, re.M)
+    errors = len(re.findall(r" ERROR ", text))
+    passed = False
+    if status is None:
+        if code != 0 and not verdict:
+            status = f"exit code {code} without a verdict"
+        elif not verdict:
+            status = "no verdict line"
+        elif verdict[-1][0] != "PASS" or verdict[-1][1] != test:
+            status = f"failed{verdict[-1][2]}"
+        elif errors:
+            status = f"{errors} errors reported"
+        elif code != 0:
+            status = f"exit code {code}"
+        else:
+            passed = True
+            status = "pass"
+    sim_us = simulated[-1] if simulated else "?"
+    first = re.search(r"^.* ERROR .*$", text, re.M)
+    detail = "" if passed or not first else f"  first: {first.group(0).strip()[:160]}"
+    print(f"{name:24s} {'PASS' if passed else 'FAIL'}  sim {sim_us:>6s} us  wall {wall:6.1f} s  {status}{detail}",
+          flush=True)
+    return passed
+
+
+def coverage_summary(coverage_dir, out_dir, target):
+    data = sorted(coverage_dir.glob("*.dat"))
+    if not data:
+        raise RunError("no coverage data was written")
+    info = out_dir / "coverage.info"
+    result = subprocess.run(["verilator_coverage", "--write-info", str(info)] + [str(d) for d in data],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not info.exists():
+        raise RunError("verilator_coverage failed: " + result.stderr.strip())
+    files = {}
+    current = None
+    for line in info.read_text().splitlines():
+        if line.startswith("SF:"):
+            current = Path(line[3:]).resolve()
+            files.setdefault(current, {})
+        elif line.startswith("DA:") and current is not None:
+            number, count = line[3:].split(",")[:2]
+            lines = files[current]
+            lines[int(number)] = max(lines.get(int(number), 0), int(count))
+        elif line.startswith(("TN:", "FN", "FNDA", "FNF", "FNH", "LF:", "LH:", "BRDA", "BRF", "BRH",
+                              "end_of_record")):
+            pass
+        elif line.strip():
+            raise RunError(f"unparsed coverage line: {line}")
+    rtl = (ROOT / "rtl").resolve()
+    rows = []
+    total = hit = 0
+    for path, lines in sorted(files.items()):
+        if rtl not in path.parents:
+            continue
+        covered = sum(1 for c in lines.values() if c > 0)
+        rows.append((path.name, covered, len(lines)))
+        total += len(lines)
+        hit += covered
+    if total == 0:
+        raise RunError("coverage data holds no lines of rtl/")
+    summary = [f"{'file':32s} {'lines':>7s} {'hit':>7s} {'cover':>7s}"]
+    for name, covered, count in rows:
+        summary.append(f"{name:32s} {count:7d} {covered:7d} {100.0 * covered / count:6.1f}%")
+    summary.append(f"{'rtl/ total':32s} {total:7d} {hit:7d} {100.0 * hit / total:6.1f}%")
+    text = "\n".join(summary) + "\n"
+    (out_dir / "coverage_summary.txt").write_text(text)
+    print(text, end="")
+    percent = 100.0 * hit / total
+    if target is not None and percent < target:
+        print(f"line coverage {percent:.1f}% is below the {target:.0f}% target")
+        return False
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tests", nargs="*", help="case names from tests/cases (default: all)")
+    parser.add_argument("--release", action="store_true", help="run the long release versions")
+    parser.add_argument("--coverage", action="store_true", help="build with line coverage and summarise rtl/")
+    parser.add_argument("--coverage-target", type=float, default=None, help="fail below this line coverage")
+    parser.add_argument("--netlist", help="run the basic case against this synthesized netlist")
+    parser.add_argument("--list", action="store_true", help="list the cases and exit")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every run")
+    parser.add_argument("--jobs", type=int, default=1, help="simulations run at once")
+    parser.add_argument("--log-name", default="", help="subfolder for the logs of this invocation")
+    parser.add_argument("--no-build", action="store_true", help="reuse the binary of the last build")
+    parser.add_argument("--known-failures", default=None,
+                        help="file of runs that are known to fail, one 'name reason' per line; "
+                             "the exit status is 0 when only these fail")
+    args = parser.parse_args()
+    known = {}
+    if args.known_failures:
+        try:
+            known = read_known_failures(args.known_failures)
+        except (OSError, RunError) as exc:
+            print(f"ERROR {exc}")
+            print("0 passed, 1 failed")
+            return 1
+
+    length = "release" if args.release else "ci"
+    try:
+        names = args.tests
+        if args.netlist:
+            names = names or ["basic"]
+        groups = load_cases(names, length)
+        if args.list:
+            for _, runs, _ in groups:
+                for name, test, settings in runs:
+                    print(f"{name:24s} {test:16s} {json.dumps(settings)}")
+            return 0
+        if not shutil.which("verilator"):
+            raise RunError("verilator is not installed")
+        kind = "netlist" if args.netlist else ("coverage" if args.coverage else "rtl")
+        if args.no_build:
+            binary = BUILD / f"obj_{kind}" / "Vtb_hub"
+            if not binary.exists():
+                raise RunError(f"no binary at {binary}")
+        else:
+            binary = build(kind, netlist=args.netlist, coverage=args.coverage)
+    except RunError as exc:
+        print(f"ERROR {exc}")
+        count = len(args.tests) if args.tests else 1
+        print(f"0 passed, {count} failed")
+        return 1
+
+    log_dir = BUILD / f"logs_{kind}_{length}" / (args.log_name or "")
+    log_dir.mkdir(parents=True, exist_ok=True)
+    coverage_dir = None
+    if args.coverage:
+        coverage_dir = BUILD / "coverage"
+        shutil.rmtree(coverage_dir, ignore_errors=True)
+        coverage_dir.mkdir(parents=True)
+    passed = failed = 0
+    failed_names = []
+    extra = [f"+{p.lstrip('+')}" for p in args.plusarg]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = {}
+        for group, runs, compare in groups:
+            for name, test, settings in runs:
+                futures[name] = pool.submit(run_case, binary, name, test, settings, log_dir, coverage_dir, extra)
+        outcome = {name: future.result() for name, future in futures.items()}
+    for group, runs, compare in groups:
+        for name, _, _ in runs:
+            if outcome[name]:
+                passed += 1
+            else:
+                failed += 1
+                failed_names.append(name)
+        if compare:
+            logs = [log_dir / f"{name.replace('/', '_')}.log" for name, _, _ in runs]
+            if compare_runs(group, logs, compare):
+                passed += 1
+            else:
+                failed += 1
+                failed_names.append(group)
+    if args.coverage:
+        try:
+            if not coverage_summary(coverage_dir, BUILD, args.coverage_target):
+                failed += 1
+        except RunError as exc:
+            print(f"ERROR {exc}")
+            failed += 1
+            failed_names.append("coverage")
+    unexpected = [name for name in failed_names if name not in known]
+    for name in failed_names:
+        if name in known:
+            print(f"KNOWN FAILURE {name}: {known[name]}")
+    for name in unexpected:
+        print(f"NEW FAILURE {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if not unexpected else 1
+
+
+def read_known_failures(path):
+    known = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            name, _, reason = text.partition(" ")
+            if not reason.strip():
+                raise RunError(f"{path}:{number}: a known failure needs a reason")
+            known[name] = reason.strip()
+    return known
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,622 @@
+// Reference model and scoreboard of the timing hub, working from the pins
+package tb_reference_pkg;
+  import hub_pkg::*;
+
+  // Crate numbers are carried as int; only their low bits index arrays
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off DECLFILENAME */
+
+  localparam longint BIT_PS   = 2000;
+  localparam longint SLOT_PS  = BIT_PS * FRAME_BITS;
+  localparam longint GRID_PS  = BIT_PS * D_RX_BITS;
+  localparam longint MERGE_OFFSET = longint'(MERGE_SLOT_OFFSET);
+  localparam longint EARLY_LIMIT = longint'(EARLY_EPOCH_LIMIT);
+  localparam longint RECEIVE_DELAY_MIN_PS = 1000;
+  localparam longint RECEIVE_DELAY_MAX_PS = 4000;
+  localparam longint LATENCY_MIN_PS = 521000;
+  localparam longint LATENCY_MAX_PS = 524000;
+  
+  // One frame decoded at a pin
+  typedef struct {
+    int          port;
+    longint      start_ps;
+    bit          good;
+    bit          align_request;
+    logic [6:0]  kind;
+    logic [47:0] timestamp;
+    logic [47:0] payload;
+  } pin_frame_t;
+
+  typedef struct {
+    logic [47:0] payload;
+    longint      end_ps;
+  } held_result_t;
+
+  typedef struct {
+    longint      fire_bits;
+    logic [47:0] code;
+    int          seen_ports;
+  } trigger_t;
+
+  function automatic string kind_name(input logic [6:0] kind);
+    case (kind)
+      HT_IDLE: return "idle";
+      HT_SYNC: return "sync";
+      HT_TRIGGER: return "trigger";
+      HT_MERGED: return "merged";
+      HT_PING: return "ping";
+      HT_RETURN_DELAY: return "return-delay";
+      HT_CONFIG: return "config";
+      HT_ALIGN: return "align";
+      CT_IDLE: return "crate idle";
+      CT_RESULT: return "result";
+      CT_ECHO: return "echo";
+      CT_STATUS: return "status";
+      CT_ALIGN: return "crate align";
+      default: return $sformatf("type %02h", kind);
+    endcase
+  endfunction
+
+  class hub_reference;
+
+    int unsigned errors;
+    int unsigned error_limit = 40;
+
+    // Hub time at the pins; frames are ignored while a reset is applied
+    bit     hold;
+    bit     verbose;
+    longint t0_ps;
+    bit     t0_known;
+    longint grid_tolerance_ps = 100;
+    longint jitter_ps;
+
+    // Epoch grid
+    longint epoch_length;
+    longint epoch_origin;
+    longint pending_origin;
+    longint pending_length;
+    bit     origin_pending;
+
+    // Per-port state
+    bit     tx_live[NUM_CRATES];
+    bit     rx_live[NUM_CRATES];
+    longint last_tx_slot[NUM_CRATES];
+    longint rx_offset_min[NUM_CRATES];
+    longint rx_offset_max[NUM_CRATES];
+    bit     rx_unsure[NUM_CRATES];
+    bit     align_requested[NUM_CRATES][longint];
+    longint cable_down_ps[NUM_CRATES];
+
+    // Merge prediction
+    held_result_t held[NUM_CRATES][longint];
+    bit     unsure_epoch[NUM_CRATES][longint];
+    longint first_checked_epoch;
+    bit     merge_checks;
+    longint merged_epoch_seen[NUM_CRATES];
+    int unsigned predicted_late[NUM_CRATES];
+    int unsigned predicted_early[NUM_CRATES];
+    int unsigned predicted_duplicate[NUM_CRATES];
+    int unsigned merged_frames;
+    int unsigned merged_epochs;
+    int unsigned results_seen;
+    int unsigned rx_frame_errors[NUM_CRATES];
+    int unsigned expected_rx_errors[NUM_CRATES];
+    int unsigned tx_frames[NUM_CRATES];
+
+    // Subscription banks
+    logic [8:0] table_active[NUM_CRATES][48];
+    logic [8:0] table_next[NUM_CRATES][48];
+    bit         table_known;
+    bit         commit_pending;
+    longint     commit_epoch;
+
+    // Latency at the pins
+    longint latency_plant_ps;
+    longint latency_min;
+    longint latency_max;
+    int unsigned latency_count;
+    longint latency_epoch_start[longint];
+
+    // Counted events by crate and kind, at the pins: absent, late,
+    // duplicate, early, frame error, retrain
+    longint events[NUM_CRATES][6][$];
+    bit     epoch_counted[longint];
+    longint event_margin_ps = 12_000_000;
+
+    // Triggers
+    trigger_t triggers[longint];
+    int unsigned trigger_frames;
+
+    function new();
+      errors = 0;
+      hold = 0;
+      verbose = 0;
+      jitter_ps = 0;
+      latency_plant_ps = 0;
+      latency_min = 64'h7FFF_FFFF_FFFF_FFFF;
+      latency_max = -1;
+      latency_count = 0;
+      merged_frames = 0;
+      merged_epochs = 0;
+      results_seen = 0;
+      trigger_frames = 0;
+      table_known = 0;
+      commit_pending = 0;
+      merge_checks = 0;
+      first_checked_epoch = 0;
+      for (int i = 0; i < NUM_CRATES; i++) begin
+        predicted_late[i] = 0;
+        predicted_early[i] = 0;
+        predicted_duplicate[i] = 0;
+        rx_frame_errors[i] = 0;
+        expected_rx_errors[i] = 0;
+        tx_frames[i] = 0;
+        cable_down_ps[i] = 0;
+        rx_offset_min[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+        rx_offset_max[i] = -64'h7FFF_FFFF_FFFF_FFFF;
+      end
+      restart();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= error_limit)
+        $display("%0t ERROR %s", $time, message);
+      else if (errors == error_limit + 1)
+        $display("%0t ERROR further errors not shown", $time);
+    endfunction
+
+    // A reset of clk_sys alone loses the merge state but keeps time
+    function void stop_merge();
+      merge_checks = 0;
+      commit_pending = 0;
+      table_known = 0;
+      for (int i = 0; i < NUM_CRATES; i++) begin
+        tx_live[i] = 0;
+        held[i].delete();
+        unsure_epoch[i].delete();
+        merged_epoch_seen[i] = -1;
+      end
+    endfunction
+
+    // A hub reset restarts its time base and every link
+    function void restart();
+      t0_known = 0;
+      epoch_length = longint'(EPOCH_LENGTH_DEFAULT);
+      epoch_origin = 0;
+      origin_pending = 0;
+      merge_checks = 0;
+      commit_pending = 0;
+      table_known = 0;
+      for (int i = 0; i < NUM_CRATES; i++) begin
+        tx_live[i] = 0;
+        rx_live[i] = 0;
+        last_tx_slot[i] = -1;
+        merged_epoch_seen[i] = -1;
+        held[i].delete();
+        unsure_epoch[i].delete();
+        align_requested[i].delete();
+        rx_unsure[i] = 0;
+      end
+      latency_epoch_start.delete();
+      epoch_counted.delete();
+      triggers.delete();
+    endfunction
+
+    // Slot arithmetic
+    function longint slot_at(longint start_ps);
+      longint rel;
+      rel = start_ps - t0_ps;
+      if (rel >= 0) return (rel + SLOT_PS / 2) / SLOT_PS;
+      return -((-rel + SLOT_PS / 2) / SLOT_PS);
+    endfunction
+
+    function longint slot_start(longint slot);
+      return t0_ps + slot * SLOT_PS;
+    endfunction
+
+    function longint result_frame(longint epoch);
+      return epoch_origin + epoch_length * (epoch + 1);
+    endfunction
+
+    function bit is_result_frame(longint frame);
+      if (frame < epoch_origin + epoch_length) return 0;
+      return ((frame - epoch_origin) % epoch_length) == 0;
+    endfunction
+
+    function longint epoch_of_result_frame(longint frame);
+      return (frame - epoch_origin) / epoch_length - 1;
+    endfunction
+
+    function bit is_reserved_slot(longint slot);
+      return is_result_frame(slot - MERGE_OFFSET);
+    endfunction
+
+    // Smallest epoch whose result frame is at or after this crate frame
+    function longint next_release(longint frame);
+      longint e;
+      if (frame <= epoch_origin + epoch_length) return 0;
+      e = (frame - epoch_origin + epoch_length - 1) / epoch_length - 1;
+      return e;
+    endfunction
+
+    function void set_epoch_grid(longint origin, longint length);
+      epoch_origin = origin;
+      epoch_length = length;
+      for (int i = 0; i < NUM_CRATES; i++) begin
+        held[i].delete();
+        unsure_epoch[i].delete();
+        merged_epoch_seen[i] = -1;
+      end
+    endfunction
+
+    // Knowledge given by the testbench
+    function void set_table(input logic [8:0] entries[NUM_CRATES][48], input longint first_epoch);
+      table_next = entries;
+      commit_epoch = first_epoch;
+      commit_pending = 1;
+    endfunction
+
+    function void enable_merge_checks(longint from_epoch);
+      merge_checks = 1;
+      first_checked_epoch = from_epoch;
+    endfunction
+
+    function void set_live(int port, bit live);
+      tx_live[port] = live;
+      rx_live[port] = live;
+      if (!live) rx_unsure[port] = 1;
+    endfunction
+
+    function void set_unsure(int port, bit unsure);
+      rx_unsure[port] = unsure;
+    endfunction
+
+    function longint current_slot();
+      if (!t0_known) return -1;
+      return slot_at($time);
+    endfunction
+
+    function longint current_epoch();
+      longint slot;
+      slot = current_slot();
+      if (slot < epoch_origin) return -1;
+      return (slot - epoch_origin) / epoch_length;
+    endfunction
+
+    // Frames leaving the hub toward a crate
+    function void hub_frame(pin_frame_t f);
+      longint slot;
+      longint phase_error;
+      int p;
+      p = f.port;
+      if (hold) begin
+        last_tx_slot[p] = -1;
+        return;
+      end
+      tx_frames[p]++;
+      if (!f.good) begin
+        fail($sformatf("crate %0d: hub sent a frame that does not decode", p));
+        return;
+      end
+
+      // Time origin from the first sync or ping
+      if (!t0_known) begin
+        if (f.kind == HT_SYNC) begin
+          t0_ps = f.start_ps - longint'(f.payload[39:0]) * SLOT_PS;
+          t0_known = 1;
+        end else if (f.kind == HT_PING) begin
+          t0_ps = f.start_ps - longint'(f.timestamp[39:0]) * SLOT_PS;
+          t0_known = 1;
+        end else begin
+          return;
+        end
+        $display("%0t INFO hub time 0 at %0d ps, from a %s frame on crate %0d", $time, t0_ps,
+                 kind_name(f.kind), p);
+      end
+
+      // Transmit grid
+      slot = slot_at(f.start_ps);
+      phase_error = f.start_ps - slot_start(slot);
+      if (phase_error > grid_tolerance_ps || phase_error < -grid_tolerance_ps)
+        fail($sformatf("crate %0d: %s frame starts %0d ps off the transmit grid", p, kind_name(f.kind), phase_error));
+      if (last_tx_slot[p] >= 0 && slot != last_tx_slot[p] + 1)
+        fail($sformatf("crate %0d: slots %0d to %0d carry no frame", p, last_tx_slot[p] + 1, slot - 1));
+      last_tx_slot[p] = slot;
+
+      // Epoch grid change takes effect at its origin
+      if (origin_pending && slot >= pending_origin) begin
+        set_epoch_grid(pending_origin, pending_length);
+        origin_pending = 0;
+      end
+
+      case (f.kind)
+        HT_SYNC: begin
+          if (f.payload[39:0] != slot[39:0])
+            fail($sformatf("crate %0d: sync in slot %0d names slot %0d", p, slot, f.payload[39:0]));
+          check_sync(p, slot, f.timestamp);
+        end
+        HT_PING: begin
+          if (f.timestamp[39:0] != slot[39:0])
+            fail($sformatf("crate %0d: ping in slot %0d names slot %0d", p, slot, f.timestamp[39:0]));
+        end
+        HT_CONFIG: begin
+          if (f.timestamp[7:0] == CFG_EPOCH_LENGTH) check_epoch_config(p, slot, f.payload);
+        end
+        HT_MERGED: merged_frame(p, slot, f);
+        HT_TRIGGER: trigger_frame(p, slot, f);
+        default: ;
+      endcase
+
+      // Reserved slots on a live port
+      if (tx_live[p] && merge_checks && is_reserved_slot(slot) &&
+          epoch_of_result_frame(slot - MERGE_OFFSET) >= first_checked_epoch &&
+          f.kind != HT_MERGED)
+        fail($sformatf("crate %0d: reserved slot %0d carries a %s frame instead of merged epoch %0d",
+                       p, slot, kind_name(f.kind), epoch_of_result_frame(slot - MERGE_OFFSET)));
+      if (f.align_request) align_requested[p][slot] = 1;
+      if (tx_live[p] && merge_checks && f.align_request && is_result_frame(slot))
+        fail($sformatf("crate %0d: align request on result frame %0d", p, slot));
+    endfunction
+
+    function void check_sync(int p, longint slot, logic [47:0] timestamp);
+      longint offset_bits;
+      longint expected_bits;
+      longint tolerance;
+      offset_bits = longint'(timestamp) - slot * FRAME_BITS;
+      expected_bits = (cable_down_ps[p] + BIT_PS / 2) / BIT_PS;
+      tolerance = 1;
+      if (offset_bits - expected_bits > tolerance || expected_bits - offset_bits > tolerance)
+        fail($sformatf("crate %0d: sync time is %0d bits after its slot, cable is %0d ps (%0d bits)",
+                       p, offset_bits, cable_down_ps[p], expected_bits));
+    endfunction
+
+    function void check_epoch_config(int p, longint slot, logic [47:0] payload);
+      longint origin;
+      longint length;
+      length = longint'(payload[15:0]);
+      // The field holds the low 32 bits, so take the nearest such slot
+      origin = (slot & ~longint'(32'hFFFF_FFFF)) | longint'(payload[47:16]);
+      if (origin > slot + (longint'(1) << 31)) origin -= longint'(1) << 32;
+      else if (origin < slot - (longint'(1) << 31)) origin += longint'(1) << 32;
+      if (length < longint'(EPOCH_LENGTH_MIN))
+        fail($sformatf("crate %0d: epoch length %0d below the minimum", p, length));
+      if (origin % 64 != 0)
+        fail($sformatf("crate %0d: epoch origin %0d is not a multiple of 64", p, origin));
+      if (origin_pending) begin
+        if (origin != pending_origin || length != pending_length)
+          fail($sformatf("crate %0d: epoch origin %0d length %0d differs from other ports (%0d, %0d)",
+                         p, origin, length, pending_origin, pending_length));
+      end else if (origin != epoch_origin || length != epoch_length) begin
+        if (origin < slot + 64)
+          fail($sformatf("crate %0d: new epoch origin %0d is less than 64 slots ahead of slot %0d", p, origin, slot));
+        pending_origin = origin;
+        pending_length = length;
+        origin_pending = 1;
+        $display("%0t INFO epochs of %0d slots from origin slot %0d", $time, length, origin);
+      end
+    endfunction
+
+    // Results arriving from a crate
+    function void crate_frame(pin_frame_t f);
+      longint frame;
+      longint offset;
+      longint next;
+      longint epoch;
+      int p;
+      p = f.port;
+      if (hold || !t0_known) return;
+      frame = slot_at(f.start_ps - GRID_PS + RECEIVE_DELAY_MAX_PS / 2);
+      if (!f.good) begin
+        // A return-delay change cuts or stretches an align-requested frame
+        if (align_requested[p].exists(frame) || align_requested[p].exists(frame + 1)) return;
+        rx_frame_errors[p]++;
+        if (rx_live[p]) events[p][4].push_back(f.start_ps);
+        if (rx_live[p] && !rx_unsure[p] && rx_frame_errors[p] > expected_rx_errors[p])
+          fail($sformatf("crate %0d: unexpected frame error at the hub input", p));
+        return;
+      end
+
+      // Receive grid at the pins
+      offset = slot_start(frame) + GRID_PS - f.start_ps;
+      if (rx_live[p] && !rx_unsure[p]) begin
+        if (offset < rx_offset_min[p]) rx_offset_min[p] = offset;
+        if (offset > rx_offset_max[p]) rx_offset_max[p] = offset;
+        if (offset < RECEIVE_DELAY_MIN_PS - jitter_ps || offset > RECEIVE_DELAY_MAX_PS + jitter_ps)
+          fail($sformatf("crate %0d: %s frame reaches the pins %0d ps before its receive grid bit, outside %0d to %0d ps",
+                         p, kind_name(f.kind), offset, RECEIVE_DELAY_MIN_PS, RECEIVE_DELAY_MAX_PS));
+      end
+      if (f.kind != CT_RESULT) return;
+      results_seen++;
+
+      // Acceptance rules
+      epoch = longint'(f.timestamp[39:0]);
+      if (rx_unsure[p] || !rx_live[p]) begin
+        unsure_epoch[p][epoch] = 1;
+        return;
+      end
+      next = next_release(frame);
+      if (verbose)
+        $display("%0t RESULT_IN crate %0d epoch %0d frame %0d next %0d", $time, p, epoch, frame, next);
+      if (epoch < next) begin
+        predicted_late[p]++;
+        events[p][1].push_back(f.start_ps);
+      end else if (epoch > next + EARLY_LIMIT) begin
+        predicted_early[p]++;
+        events[p][3].push_back(f.start_ps);
+      end else if (held[p].exists(epoch)) begin
+        predicted_duplicate[p]++;
+        events[p][2].push_back(f.start_ps);
+      end else begin
+        held[p][epoch].payload = f.payload;
+        held[p][epoch].end_ps = f.start_ps + SLOT_PS;
+      end
+    endfunction
+
+    // Merged frames
+    function void merged_frame(int p, longint slot, pin_frame_t f);
+      longint epoch;
+      longint expected_slot;
+      logic [7:0] mask;
+      logic [7:0] expected_mask;
+      logic [7:0] unsure_mask;
+      logic [8:0] source;
+      logic [8:0] entries[48];
+      logic [47:0] care;
+      logic [47:0] expected;
+      longint latest;
+      longint latency;
+      held_result_t entry;
+
+      epoch = longint'(f.timestamp[39:0]);
+      mask = f.timestamp[47:40];
+      expected_slot = result_frame(epoch) + MERGE_OFFSET;
+      merged_frames++;
+      if (slot != expected_slot) begin
+        fail($sformatf("crate %0d: merged epoch %0d in slot %0d, expected slot %0d", p, epoch, slot, expected_slot));
+        return;
+      end
+      if (merged_epoch_seen[p] >= 0 && epoch != merged_epoch_seen[p] + 1 && merge_checks &&
+          epoch > first_checked_epoch)
+        fail($sformatf("crate %0d: merged epoch %0d follows epoch %0d", p, epoch, merged_epoch_seen[p]));
+      merged_epoch_seen[p] = epoch;
+      if (!epoch_counted.exists(epoch)) begin
+        epoch_counted[epoch] = 1;
+        for (int i = 0; i < NUM_CRATES; i++)
+          if (!mask[i]) events[i][0].push_back(f.start_ps);
+      end
+      if (!merge_checks || epoch < first_checked_epoch) return;
+
+      // Source mask
+      expected_mask = '0;
+      unsure_mask = '0;
+      for (int i = 0; i < NUM_CRATES; i++) begin
+        if (held[i].exists(epoch)) expected_mask[i] = 1'b1;
+        if (unsure_epoch[i].exists(epoch) || rx_unsure[i] || !rx_live[i]) unsure_mask[i] = 1'b1;
+      end
+      if ((mask & ~unsure_mask) != (expected_mask & ~unsure_mask)) begin
+        fail($sformatf("crate %0d: merged epoch %0d mask %02h, expected %02h (unsure %02h)", p, epoch, mask,
+                       expected_mask, unsure_mask));
+        if (verbose)
+          for (int i = 0; i < NUM_CRATES; i++)
+            $display("  crate %0d held %0d entries %0d", i, held[i].exists(epoch), held[i].size());
+      end
+
+      // Payload from the bank in force
+      if (commit_pending && epoch >= commit_epoch) begin
+        table_active = table_next;
+        table_known = 1;
+        commit_pending = 0;
+      end
+      if (table_known) begin
+        entries = table_active[p];
+        care = '0;
+        expected = '0;
+        for (int j = 0; j < 48; j++) begin
+          source = entries[j];
+          if (source >= 9'(SOURCE_BITS)) begin
+            care[j] = 1'b1;
+          end else if (mask[source / 48] && !unsure_mask[source / 48]) begin
+            if (held[source / 48].exists(epoch)) begin
+              entry = held[source / 48][epoch];
+              care[j] = 1'b1;
+              expected[j] = entry.payload[source % 48];
+            end
+          end
+        end
+        if ((f.payload & care) != (expected & care))
+          fail($sformatf("crate %0d: merged epoch %0d payload %012h, expected %012h under mask %012h",
+                         p, epoch, f.payload, expected, care));
+      end
+
+      // Forwarding latency from the latest accepted result
+      // Entries are read only after exists(), because a read of a missing
+      // key creates it in the simulator
+      latest = -1;
+      for (int i = 0; i < NUM_CRATES; i++) begin
+        if (mask[i]) begin
+          if (held[i].exists(epoch)) begin
+            entry = held[i][epoch];
+            if (entry.end_ps > latest) latest = entry.end_ps;
+          end
+        end
+      end
+      if (latest >= 0) begin
+        latency = f.start_ps - latest + latency_plant_ps;
+        if (!latency_epoch_start.exists(epoch)) begin
+          latency_epoch_start[epoch] = f.start_ps;
+          merged_epochs++;
+        end else if (latency_epoch_start[epoch] != f.start_ps) begin
+          fail($sformatf("crate %0d: merged epoch %0d leaves %0d ps apart from other ports", p, epoch,
+                         f.start_ps - latency_epoch_start[epoch]));
+        end
+        latency_count++;
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+        if (latency < LATENCY_MIN_PS - jitter_ps || latency > LATENCY_MAX_PS + jitter_ps)
+          fail($sformatf("crate %0d: merged epoch %0d latency %0d ps, outside %0d to %0d ps", p, epoch, latency,
+                         LATENCY_MIN_PS, LATENCY_MAX_PS));
+      end
+    endfunction
+
+    // Triggers
+    function void trigger_frame(int p, longint slot, pin_frame_t f);
+      longint fire;
+      fire = longint'(f.timestamp);
+      trigger_frames++;
+      if (fire <= (slot + 1) * FRAME_BITS)
+        fail($sformatf("crate %0d: trigger for bit %0d sent in slot %0d, after its fire time", p, fire, slot));
+      if (!triggers.exists(fire)) begin
+        triggers[fire].fire_bits = fire;
+        triggers[fire].code = f.payload;
+        triggers[fire].seen_ports = 0;
+      end else if (triggers[fire].code != f.payload) begin
+        fail($sformatf("crate %0d: trigger for bit %0d carries code %012h, others %012h", p, fire, f.payload,
+                       triggers[fire].code));
+      end
+      triggers[fire].seen_ports |= 1 << p;
+    endfunction
+
+    // Events between two counter reads. Those close to a read may fall on
+    // either side of it, so they widen the range.
+    function void expected_events(int crate, int kind, longint from_ps, longint to_ps,
+                                  output longint low, output longint high);
+      low = 0;
+      high = 0;
+      foreach (events[crate][kind][k]) begin
+        if (events[crate][kind][k] > from_ps + event_margin_ps && events[crate][kind][k] < to_ps)
+          low++;
+        if (events[crate][kind][k] > from_ps - event_margin_ps && events[crate][kind][k] < to_ps + event_margin_ps)
+          high++;
+      end
+    endfunction
+
+    function void expect_retrain(int crate, longint from_ps, longint to_ps);
+      events[crate][5].push_back((from_ps + to_ps) / 2);
+    endfunction
+
+    function longint fire_instant_ps(longint fire_bits);
+      return t0_ps + fire_bits * BIT_PS;
+    endfunction
+
+    // One latency for every crate, epoch and reset of a cable set, to within
+    // one delay tap
+    function void report();
+      if (latency_count > 0 && latency_max - latency_min > 25 + 2 * jitter_ps)
+        fail($sformatf("forwarding latency varies from %0d to %0d ps", latency_min, latency_max));
+      $display("RESULT merged_frames=%0d merged_epochs=%0d results=%0d triggers=%0d", merged_frames,
+               merged_epochs, results_seen, trigger_frames);
+      if (latency_count > 0)
+        $display("RESULT latency_ps min=%0d max=%0d spread=%0d samples=%0d", latency_min, latency_max,
+                 latency_max - latency_min, latency_count);
+      for (int i = 0; i < NUM_CRATES; i++)
+        if (rx_offset_max[i] >= rx_offset_min[i])
+          $display("RESULT crate %0d receive offset at pins %0d to %0d ps", i, rx_offset_min[i], rx_offset_max[i]);
+    endfunction
+
+  endclass
+
+  /* verilator lint_on DECLFILENAME */
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endpackage

@@ -103,13 +103,26 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
    * - ``next_result_slot``
      - 1
      - Crate frame ``slot_number + 1`` is a result frame
-   * - ``release``, ``release_epoch``
+   * - ``release_valid``, ``release_epoch``
      - 1, 40
      - One-cycle strobe at tick 30 of slot ``n + 3`` when crate frame ``n``
-       was a result frame, with that frame's epoch
+       was a result frame, with that frame's epoch. Only while results are
+       enabled
+   * - ``epoch_restart``
+     - 1
+     - One-cycle strobe at tick 2 of slot ``O + 3`` after every new origin
+       and after reset, so the merge engine empties its reorder buffer
    * - ``trigger_valid``, ``trigger_time``, ``trigger_code``
      - 1, 48, 48
      - A trigger to queue on every trained port
+
+Every consumer of the time base sees it through exactly one register, and
+each crate port has its own copy of that register beside it, together with
+registers on its merged-frame, trigger, settings, result and status
+signals. The die-wide routes between the ports at the edges and the units
+in the middle therefore run from flop to flop. The whole hub runs one tick
+later after reset than it would without them, which nothing outside can
+see.
 
 Crossings between ``clk_link`` and ``clk_sys``
 ----------------------------------------------
@@ -193,13 +206,15 @@ Crate port
      - out
      - 1, 48, 48
      - ``clk_link``
-     - An accepted result frame. Pulsed at tick 25 of slot ``n + 3`` for
-       crate frame ``n``
-   * - ``config``
+     - Every accepted result frame, whatever its slot. Pulsed at tick 25
+       of slot ``n + 3`` for crate frame ``n``. The merge engine sorts late,
+       duplicate and early results by their epoch
+   * - ``link_config``, ``clear_counters``
      - in
-     - struct
+     - struct, 1
      - ``clk_link``
-     - Enable, retrain, asymmetry, results enable, from registers
+     - Enable, retrain, asymmetry, results enable, from registers, and the
+       counter clear carried with a ``CONTROL`` write
    * - ``status``
      - out
      - struct
@@ -224,11 +239,11 @@ Merge engine
      - in
      - 1, 48, 48
      - Results after ``link_to_sys``
-   * - ``release``, ``release_epoch``
+   * - ``release_valid``, ``release_epoch``, ``epoch_restart``
      - in
-     - 1, 40
-     - Release strobe after ``link_to_sys``. It follows the results of its
-       slot by at least two ``clk_sys`` cycles
+     - 1, 40, 1
+     - Release and restart strobes after ``link_to_sys``. A release follows
+       the results of its slot by at least two ``clk_sys`` cycles
    * - ``merged_valid``, ``merged_frame[8]``
      - out
      - 1, 96

@@ -286,10 +286,18 @@ naming it does not mean that it has passed.
      - Crossing delay check on the routed design (open)
    * - F13
      - At the pins the forwarding latency follows the tap, so it moves by up to
-       3.5 ns while a cable drifts, although the sampling-plane figure is
-       fixed.
+       3 ns while a cable drifts, although the sampling-plane figure is
+       fixed. The first statement of the range (0 to 3.5 ns of receive
+       delay) left out the half bit to the mid-bit sample, and the top-level
+       testbench measured 3.56 to 3.70 ns on links trained near tap 112.
      - low
-     - None. The range 520 to 523.5 ns is stated and stays under 600 ns.
+     - The receive delay is stated as 1.0 to 4.5 ns, derived from the
+       mid-bit sample, the tracked tap range and the lag of the sample
+       behind the eye centre while a cable drifts (4.31 ns measured in the
+       drift case), and the latency at the pins as 521 to 524.5 ns, under
+       600 ns. The latency is counted from the latest result that arrived,
+       so it differs by the links' receive delays when the latest crate's
+       result is missing.
      - ``tests/cases/drift.json`` (latency check)
    * - F14
      - The merge engine's ports carry no indication that epoch numbering

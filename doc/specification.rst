@@ -354,7 +354,9 @@ Edge probes
 The tracker keeps a probe offset ``P``: half the trained eye width less 4
 taps, at most 18 taps. In alternate windows it walks to ``C - P`` or to
 ``C + P``, dwells 8 ticks counting bit errors against the align pattern, and
-walks back. An error at ``C - P`` moves ``C`` one tap up, and an error at
+walks back. A side that showed errors is probed again in the next window
+instead of the other side, so a one-sided drift is followed at one tap per
+window. An error at ``C - P`` moves ``C`` one tap up, and an error at
 ``C + P`` one tap down. Both at once is an eye-closure event and is counted.
 With both probes clean, the live sample stays at least ``P`` taps (450 ps at
 the assumed step) from either eye edge.
@@ -447,8 +449,10 @@ recorded with their run.
        or more ahead of it)
      - Every entry is emptied and the merged frame has every source absent
    * - After a ``clk_sys`` reset
-     - The next epoch to release is 0. Results are classified against it
-       until the first release, which normally lies outside the window
+     - The engine is not yet in step. Results are dropped without being
+       counted until the first release, which has every source absent
+       (and counted absent) and makes the epoch after it the next to
+       release
    * - Epoch numbering restarts (time base start or new origin)
      - Every entry is emptied and epoch 0 becomes the next to release,
        before the first result of the new numbering can arrive. Otherwise
@@ -545,13 +549,23 @@ start that the Hub design allows (tick 32), so a merge engine that needed
 up to three more ``clk_sys`` cycles would still fit without changing ``M``.
 
 This figure is a design constant and never varies. At the pins each link
-adds its own receive delay, the input buffer and delay line from pin to
-sampling plane, which lies between 0 and 3.5 ns and repeats to within one
-tap for a given cable. The forwarding latency at the pins is therefore
-between 520 ns and 523.5 ns, which leaves at least 76.5 ns under the 600 ns
-limit, and identical for every epoch and reset of a given cable set. While
-a cable drifts, the tap follows it and the pin-referred figure moves within
-that 3.5 ns range, and the sampling-plane figure does not move.
+adds its own receive delay from pin to sampling plane. The sample sits at
+mid-bit (1.0 ns), behind the delay line's insertion delay (0.1 ns, assumed)
+and its tap delay. Tracking keeps the centre between taps 15 and 113, or
+0.4 to 2.8 ns at the assumed 25 ps step. While a cable drifts, the sample
+can trail the true eye centre by half the eye width less the probe offset,
+up to 16 taps (0.4 ns) for a 68-tap eye. The receive delay therefore lies
+between 1.1 and 4.3 ns, which we state as 1.0 to 4.5 ns, and the forwarding
+latency at the pins between 521 ns and 524.5 ns, which leaves at least
+75.5 ns under the 600 ns limit.
+
+The latency is counted from the latest result that actually arrived. With
+all cables steady it is the same for every epoch and every reset whose
+latest result comes from the same crate. When that crate's result is
+missing, the latest present result comes from another crate, and the
+pin-referred figure differs by the two links' receive delays, while the
+sampling-plane figure stays the same. While a cable drifts, the tap follows
+it and the pin-referred figure moves within the stated range.
 
 A second result group in slot ``n + 1`` leaves in slot ``n + M + 1``, with the
 same latency from its own result.
@@ -783,8 +797,9 @@ phase.
        default, and the defaults of ``EPOCH_LENGTH``, ``ALIGN_PERIOD``,
        ``LINK_CONTROL`` and ``ASYMMETRY`` are applied as if written.
        Merged slots carry idle frames
-     - Reset. The next epoch to release is 0, so the first release
-       normally empties the buffer, as the reorder and release rules state
+     - Reset. It drops results until the first release, which carries
+       every source absent, as the reorder and release rules state. The
+       subscription tables and the active bank are kept
    * - ``clk_rgmii_rx``
      - Unaffected
      - Unaffected. A datagram being received is dropped without reply, and
@@ -804,7 +819,10 @@ phase.
        the merge engine in the same way
    * - ``clk_link``
      - In the first tick the time base shows tick 0, ``running`` is high
-       and no port presents a result. A register write that crosses in that
+       and no port presents a result. Slot 0 carries no valid frame on any
+       output, because the transmit pipeline fills three ticks ahead of the
+       pins. Frames resume in slot 1, with negative running disparity, and
+       a receiver takes its disparity afresh from that comma. A register write that crosses in that
        tick is applied. ``TRIG_FIRE`` is carried out only while the time
        base runs, and a write while it does not is answered without the
        carried-out bit. A merged frame that reaches a port in that tick is
@@ -872,10 +890,10 @@ that jitter and the sampler take away.
      - one tap per two ticks
      - assumed
    * - Drift that the tracker follows
-     - one tap per two windows, 2.4 ps/us at ``ALIGN_PERIOD`` 16
+     - one tap per window, 4.9 ps/us at ``ALIGN_PERIOD`` 16
      -
 
-The tracker follows 2.4 ns of drift per millisecond, which is far beyond
+The tracker follows 4.9 ns of drift per millisecond, which is far beyond
 the thermal drift of a cable (assumed below 1 ns per second).
 
 LVDS transmit

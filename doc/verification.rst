@@ -51,9 +51,9 @@ are listed below with the figure of the specification each one rests on.
        ``txd`` cable delay.
      - Time and triggers
    * - Receive grid
-     - Every crate frame on a trained link reaches the hub pins 0 to
-       4.0 ns and no less than 1.0 ns before bit ``160 n + 380`` of hub
-       time.
+     - Every crate frame on a trained link reaches the hub pins between
+       1.0 and 4.5 ns before bit ``160 n + 380`` of hub time, the receive
+       delay that the specification states.
      - Round trip and delay, Forwarding latency
    * - Merged slot
      - Merged epoch ``e`` leaves in slot ``O + E (e + 1) + 5`` on all
@@ -75,8 +75,15 @@ are listed below with the figure of the specification each one rests on.
      - Subscriptions
    * - Forwarding latency
      - From the end of the latest accepted result at the pins to the first
-       bit of the merged frame, between 521 ns and 524 ns, for every
-       epoch. The spread over a run is reported.
+       bit of the merged frame, between 521 ns and 524.5 ns, for every
+       merged frame.
+     - Forwarding latency
+   * - Latency spread
+     - Merged frames whose latest accepted result came from the same crate
+       have exactly the same latency over the whole run, resets included
+       (twice ``jitter_ps`` is allowed when cable jitter is on). A crate
+       whose return cable has drifted during the run is left out of this
+       comparison, but not of the range above.
      - Forwarding latency
    * - Link delays
      - ``ROUND_TRIP`` lies within 16 (one bit) of the cable round trip,
@@ -96,6 +103,11 @@ are listed below with the figure of the specification each one rests on.
      - No hub output frame fails to decode, no crate model counts a
        receive error, and no crate frame fails unless a fault put it there.
      - Frame format
+   * - Restart after a reset
+     - After a ``clk_link`` or full reset, the first hub frame that decodes
+       cleanly opens with the negative-disparity comma (``0011111010`` in
+       transmission order).
+     - Resets
 
 The round trip the model expects is the ``fclk`` cable plus the ``rxd``
 cable plus the crate model's transmit phase (``tx_phase_ps``), because a
@@ -106,6 +118,23 @@ that ``ONE_WAY`` can be held to the ``txd`` cable. For example, with a
 the round trip is 25.2 ns (201.6 sixteenths), ``ASYMMETRY`` is
 ``(12.0 - 13.2) / 0.125 = -9.6``, written as -9, and ``ONE_WAY`` must read
 within 16 of 96.
+
+Each line monitor takes its running disparity afresh from the first comma
+after a line gap or a reset, as a receiver does after a ``clk_link`` reset.
+A gap is a run of more than five equal bits, which no 8b/10b stream
+contains, or a pause of more than two ticks in the forwarded clock of a
+crate model's receiver. The testbench also tells the monitors on the hub
+outputs when it asserts and releases a ``clk_link`` or full reset. Only the
+disparity carried across the comma is waived. Every frame is still checked
+in full, and the resynchronization ends with the first frame that decodes
+cleanly.
+
+The latency is grouped by the crate whose result arrived last because the
+receive delays of two links differ. For example, when crate 1's result for
+an epoch is dropped and crate 5's becomes the latest, the latency at the
+pins changes by the difference of the two links' receive delays (250 ps in
+the ``faults`` case), while the figure at the sampling plane stays the
+same.
 
 The acceptance rules are applied at crate frame granularity. A result in
 crate frame ``m`` is late if its epoch's result frame is before ``m``,
@@ -138,7 +167,8 @@ runs them.
        alone, at random times in mid-traffic. A register read is sent to
        arrive as each reset ends. After each reset every link must report
        the same ``ROUND_TRIP``, ``ONE_WAY`` and ``RETURN_DELAY`` as before,
-       and the forwarding latency must keep its value.
+       the forwarding latency must keep its value, and the hub outputs must
+       restart with negative running disparity.
      - R3, R4
    * - ``reserved_slots``
      - Queues bursts of twenty triggers, 160 bits apart and 48 us ahead,
@@ -173,8 +203,9 @@ runs them.
      - Lengthens the ``rxd`` cables of crates 0, 3 and 6 and shortens
        those of crates 1, 4 and 7 by more than a bit time (2.5 ns at
        4 ps/us in CI, 8 ns at 2 ps/us at a release), then checks that no
-       frame error, absent source or receive-grid violation occurred and
-       that the drifting links made eye changes.
+       frame error, absent source or receive-grid violation occurred, that
+       every latency stays in range and that the drifting links made eye
+       changes.
      - R3
    * - ``full_rate``
      - Sets the shortest epoch (4 slots), so that results arrive at the
@@ -182,7 +213,8 @@ runs them.
      -
 
 The CI versions took the following simulated and wall times on this
-machine, each run on its own core.
+machine, with ten runs at once after a build of 84 s. The whole set took
+4 min 20 s of wall time and about 18 min of CPU time.
 
 .. list-table::
    :header-rows: 1
@@ -190,41 +222,66 @@ machine, each run on its own core.
    * - Case
      - Simulated (us)
      - Wall (s)
+     - Result
    * - ``basic``
      - 524
-     - 88
+     - 98
+     - pass
    * - ``resets``
-     - 716
-     - 110
+     - 669
+     - 124
+     - fail (restart after a reset)
    * - ``reserved_slots``
      - 400
-     - 62
+     - 77
+     - pass
    * - ``triggers``
      - 188
-     - 28
+     - 31
+     - pass
    * - ``faults``
      - 328
-     - 50
+     - 61
+     - pass
    * - ``clock_phase`` (two runs)
      - 284, 304
-     - 40, 47
+     - 51, 50
+     - pass, and the two runs compare equal
    * - ``subscription``
      - 726
-     - 117
+     - 143
+     - pass
    * - ``drift``
      - 882
-     - 149
+     - 176
+     - pass
    * - ``full_rate``
      - 285
-     - 43
+     - 51
+     - pass
 
-The set takes about 12 minutes on one core after a build of about 70 s,
-a little over the 10 minute aim. Most of it goes into training (about
-50 us of simulated time per start), the 384 table writes and the drift
-itself. The release versions have not been run.
+On one core the set would take about 15 minutes. Most of it goes into
+training (about 50 us of simulated time per start), the 384 table writes
+and the drift itself. The release versions have not been run.
+
+``resets`` fails because the hub opens the first frame after each
+``clk_link`` and full reset with the positive-disparity comma
+(``1100000101``). Every other check of that case passes, the frames after
+the reset included.
 
 Design review findings R1, R8, R10, R11 and R12 concern the upstream port,
 the pin plan and place and route, and are covered outside this testbench.
+
+Design review findings F2 and F5 have no testbench case yet. F2 needs a
+result to reach the merge engine in the ``clk_sys`` cycle of its epoch's
+release strobe. On a trained link a result reaches the engine 6 ticks
+before the strobe of its own slot, or a whole number of slots away from
+it, so no crate frame can be placed in that cycle from the pins, and the
+finding is left to the merge engine's unit test. F5 needs ``SUB_COMMIT`` to
+land in the ``clk_sys`` cycle after a release that swapped banks. A
+register write crosses RGMII and the host port, and its cycle of arrival
+cannot be set from the pins to within one 16 ns cycle, so a test would
+have to sweep the write time and could not tell which write hit.
 
 Only ``basic`` and ``subscription`` load a full subscription table,
 because 384 register writes take about 220 us of simulated time. The
@@ -238,11 +295,10 @@ for every free slot, which is what design review finding R2 asks for.
 Neither the specification nor the interface gives a register rate or a
 trigger queue depth, so the test stays at the rate the host can reach.
 
-The tracker moves its centre by at most one tap (25 ps) per align window
-of 16 slots, so it follows at most about 4.9 ps/us of drift in the round
-trip. The specification gives no drift rate, so the drift test stays below
-that figure. A first version that drifted all three cables of a crate at
-100 ps/us lost frames, as it must.
+The tracker follows one tap (25 ps) per align window, which is 4.9 ps/us
+at ``ALIGN_PERIOD`` 16. Both versions of the drift test stay below that
+rate (4 ps/us in CI, 2 ps/us at a release). A first version that drifted
+all three cables of a crate at 100 ps/us lost frames, as it must.
 
 Checking the checks
 -------------------
@@ -272,6 +328,15 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
    * - ``fire``
      - Hub instant of every trigger 3 bits later
      - Triggers
+   * - ``receive_delay``
+     - Receive delay window moved one bit (2 ns) later
+     - Receive grid
+   * - ``spread``
+     - 1 ps added to the latency of every odd epoch
+     - Latency spread
+   * - ``resume_disparity``
+     - Positive-disparity comma expected after a reset
+     - Restart after a reset (``resets`` case)
 
 Runner
 ------
@@ -343,6 +408,9 @@ leave a point open.
    * - RGMII timing
      - The hub sends data and clock edge-aligned, and the PHY model adds
        the 2 ns delay in both directions
+   * - "Frames resume in slot 1, with negative running disparity"
+     - The running disparity before the first comma is negative, so that
+       comma is sent in its negative-disparity form, as at start-up
    * - Domain resets
      - ``rst_sys``, ``rst_link`` and ``rst_rgmii_rx`` in ``hub_top`` are
        forced for 1 us. Afterwards the host rewrites ``ASYMMETRY``, the

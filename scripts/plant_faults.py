@@ -41,7 +41,7 @@ UNIT_TESTS = [
     ("rtl/host_", "make -C sim/unit/host_port test"),
     ("rtl/link_port_core", "make -C sim/unit/crate_port test"),
     ("rtl/link_", "make -C sim/unit/crate_port test"),
-    ("rtl/crate_port", "make -C sim/unit/crate_port test"),
+    ("rtl/crate_port", "make -C sim/unit/crate_port test models && bash sim/unit/top/run.sh"),
     ("rtl/", "bash sim/unit/top/run.sh"),
 ]
 SUITE = "python3 sim/run_tests.py --jobs 10 --known-failures tests/known_failures.txt"

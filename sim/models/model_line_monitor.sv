@@ -25,6 +25,7 @@ module model_line_monitor #(
   int expect_types = EXPECT_ANY;
   longint hazard_window_ps = 100;
   int keep_limit = 0;
+  logic [9:0] resume_comma = 10'b0011111010;
 
   // Frame log and live view. The log holds raw vectors because Icarus has
   // no queues of structs, so read it through frame_at().
@@ -52,6 +53,7 @@ module model_line_monitor #(
   longint gap_frames;
   longint sample_hazards;
   longint unknown_samples;
+  longint resume_mismatches;
 
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -67,6 +69,15 @@ module model_line_monitor #(
   logic [7:0] frame_flags;
   longint frame_gap;
   longint bits_taken;
+
+  // Disparity resynchronization
+  bit resync_pending;
+  bit resync_after_reset;
+  bit frame_resynced;
+  bit frame_after_reset;
+  logic [9:0] frame_comma;
+  logic run_level;
+  int run_length;
 
   longint last_sample_ps;
   longint last_edge_ps;
@@ -124,6 +135,17 @@ module model_line_monitor #(
     gap_frames = 0;
     sample_hazards = 0;
     unknown_samples = 0;
+    resume_mismatches = 0;
+  endfunction
+
+  // A sender coming out of reset, or back after a quiet line, starts its
+  // running disparity afresh, so the next comma is taken in either form. The
+  // first clean frame that starts after this call ends the resynchronization.
+  // After a reset, that frame is counted in resume_mismatches unless it opens
+  // with resume_comma.
+  function automatic void resync(input bit after_reset);
+    resync_pending = 1;
+    resync_after_reset |= after_reset;
   endfunction
 
   // Close the frame in progress
@@ -165,6 +187,12 @@ module model_line_monitor #(
     truncated_frames += longint'(flags[FLAG_TRUNCATED]);
     if (frame_gap != 0)
       gap_frames++;
+    if (frame_resynced && flags == 8'h00) begin
+      if (frame_after_reset && frame_comma != resume_comma)
+        resume_mismatches++;
+      resync_pending = 0;
+      resync_after_reset = 0;
+    end
 
     frame_log.push_back(record);
     if (keep_limit > 0 && frame_log.size() > keep_limit)
@@ -181,7 +209,10 @@ module model_line_monitor #(
     frame_gap = have_previous ? current_start_index - expected_next : 0;
     frame_flags = 8'h00;
     status = 2'(decode_8b10b(window, rd) >> 10);
-    if (rd_known && status != 2'd1)
+    frame_resynced = resync_pending;
+    frame_after_reset = resync_pending && resync_after_reset;
+    frame_comma = window;
+    if (!resync_pending && rd_known && status != 2'd1)
       frame_flags[FLAG_DISPARITY] = 1;
     rd = (window == 10'b0011111010);
     rd_known = 1;
@@ -200,6 +231,17 @@ module model_line_monitor #(
     bit_start_ring[ring_slot(index)] = start_ps;
     window = {window[8:0], value === 1'b1};
     bits_taken++;
+
+    // No 8b/10b stream holds more than five equal bits in a row, so a longer
+    // run is a line gap
+    if (bits_taken > 1 && (value === 1'b1) == run_level) begin
+      run_length++;
+      if (run_length > 5)
+        resync_pending = 1;
+    end else begin
+      run_level = value === 1'b1;
+      run_length = 1;
+    end
 
     if (!in_frame) begin
       if (bits_taken >= 10 && is_comma(window))
@@ -282,6 +324,8 @@ module model_line_monitor #(
       forever begin
         wait (edge_count > edge_number);
         base = edge_times[edge_slot(edge_number)] + ref_offset_ps;
+        if (edge_number > 0 && base - ref_offset_ps - edge_times[edge_slot(edge_number - 1)] > 8 * BIT_PS)
+          resync_pending = 1;
         for (longint k = 0; k < 4; k++) begin
           target = base + BIT_PS * k + sample_ps;
           if (target > $time)

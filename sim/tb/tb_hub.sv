@@ -179,6 +179,8 @@ module tb_hub;
     reference = new();
     if ($test$plusargs("plant=latency")) reference.latency_plant_ps = 4000;
     if ($test$plusargs("plant=grid")) reference.grid_tolerance_ps = -1;
+    if ($test$plusargs("plant=receive_delay")) reference.receive_delay_plant_ps = 2000;
+    if ($test$plusargs("plant=spread")) reference.latency_spread_plant_ps = 1;
     bench_errors = 0;
   end
 
@@ -193,6 +195,7 @@ module tb_hub;
     f.port = port;
     f.start_ps = longint'(frame.first_bit_ps);
     f.good = frame.flags == 8'h00;
+    f.flags = frame.flags;
     f.align_request = frame.type_byte[7];
     f.kind = frame.type_byte[6:0];
     f.timestamp = frame.timestamp;
@@ -217,6 +220,9 @@ module tb_hub;
   localparam int APPLY_DRIFT = 7;
   localparam int APPLY_CLEAR_LOGS = 8;
 
+  // Hub outputs restart their running disparity after a link reset
+  event        line_reset_event;
+
   task automatic apply(int crate, int kind, longint value, longint extra);
     apply_crate = crate;
     apply_kind = kind;
@@ -228,6 +234,7 @@ module tb_hub;
 
   longint      fire_log[N][$];
   longint      crate_error_count[N];
+  longint      resume_mismatch_count[N];
   longint      crate_late_triggers[N];
   real         cable_now_ps[N];
   longint      expected_round_trip_ps[N];
@@ -273,7 +280,11 @@ module tb_hub;
       hub_in.expect_types = model_pkg::EXPECT_CRATE_TO_HUB;
       hub_out.keep_limit = 4;
       hub_in.keep_limit = 4;
+      if (plant == "resume_disparity") hub_out.resume_comma = 10'b1100000101;
     end
+
+    always @(line_reset_event)
+      hub_out.resync(1);
 
     always @(hub_out.frame_event) begin
       cable_now_ps[i] = txd_cable.current_delay_ps();
@@ -288,6 +299,7 @@ module tb_hub;
       fire_log[i].push_back($time);
 
     assign crate_error_count[i] = crate.errors;
+    assign resume_mismatch_count[i] = hub_out.resume_mismatches;
     assign crate_late_triggers[i] = crate.late_triggers;
 
     always @(apply_event) begin
@@ -299,7 +311,10 @@ module tb_hub;
           APPLY_LATE: crate.fault_late_result(apply_value);
           APPLY_AHEAD: crate.fault_far_ahead_result(apply_value, apply_extra);
           APPLY_MUTE: crate.link_drop(apply_value);
-          APPLY_DRIFT: rxd_cable.set_drift(real'(apply_value));
+          APPLY_DRIFT: begin
+            rxd_cable.set_drift(real'(apply_value));
+            if (apply_value != 0) reference.set_drifting(i);
+          end
           APPLY_CLEAR_LOGS: crate.clear_logs();
           default: ;
         endcase
@@ -662,9 +677,11 @@ module tb_hub;
   // drop lock. A domain reset forces that domain's reset net in the hub top.
   task automatic full_reset();
     reference.hold = 1;
+    -> line_reset_event;
     reference_enable = 1'b0;
     wait_us(2);
     reference_enable = 1'b1;
+    -> line_reset_event;
     #(2 * SLOT_PS);
     reference.restart();
     reference.hold = 0;
@@ -676,7 +693,10 @@ module tb_hub;
     if (domain != 2) reference.hold = 1;
     case (domain)
       0: force dut.rst_sys = 1'b1;
-      1: force dut.rst_link = 1'b1;
+      1: begin
+        force dut.rst_link = 1'b1;
+        -> line_reset_event;
+      end
       default: force dut.rst_rgmii_rx = 1'b1;
     endcase
     #700_000;
@@ -686,6 +706,7 @@ module tb_hub;
         release dut.rst_sys;
         release dut.rst_link;
         release dut.rst_rgmii_rx;
+        if (domain == 1) -> line_reset_event;
         // The frame cut by the reset ends at the first comma after it
         #(2 * SLOT_PS);
         if (domain == 0) reference.stop_merge();
@@ -928,6 +949,10 @@ module tb_hub;
     for (int i = 0; i < N; i++)
       if (live_links[i] && crate_error_count[i] != 0)
         fail($sformatf("crate %0d model counted %0d receive errors", i, crate_error_count[i]));
+    for (int i = 0; i < N; i++)
+      if (resume_mismatch_count[i] != 0)
+        fail($sformatf("crate %0d: %0d times the first frame after a reset did not open with negative running disparity",
+                       i, resume_mismatch_count[i]));
     if (reference.merged_epochs == 0 && test_name != "unknown")
       fail("no merged frame was checked");
     total = bench_errors + reference.errors + phy.errors;

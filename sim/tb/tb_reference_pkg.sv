@@ -12,15 +12,16 @@ package tb_reference_pkg;
   localparam longint MERGE_OFFSET = longint'(MERGE_SLOT_OFFSET);
   localparam longint EARLY_LIMIT = longint'(EARLY_EPOCH_LIMIT);
   localparam longint RECEIVE_DELAY_MIN_PS = 1000;
-  localparam longint RECEIVE_DELAY_MAX_PS = 4000;
+  localparam longint RECEIVE_DELAY_MAX_PS = 4500;
   localparam longint LATENCY_MIN_PS = 521000;
-  localparam longint LATENCY_MAX_PS = 524000;
-  
+  localparam longint LATENCY_MAX_PS = 524500;
+
   // One frame decoded at a pin
   typedef struct {
     int          port;
     longint      start_ps;
     bit          good;
+    logic [7:0]  flags;
     bit          align_request;
     logic [6:0]  kind;
     logic [47:0] timestamp;
@@ -69,6 +70,7 @@ package tb_reference_pkg;
     bit     t0_known;
     longint grid_tolerance_ps = 100;
     longint jitter_ps;
+    longint receive_delay_plant_ps;
 
     // Epoch grid
     longint epoch_length;
@@ -110,12 +112,19 @@ package tb_reference_pkg;
     bit         commit_pending;
     longint     commit_epoch;
 
-    // Latency at the pins
+    // Latency at the pins, over all frames and by the crate whose result
+    // came last
     longint latency_plant_ps;
+    longint latency_spread_plant_ps;
     longint latency_min;
     longint latency_max;
     int unsigned latency_count;
     longint latency_epoch_start[longint];
+    longint latest_min[NUM_CRATES];
+    longint latest_max[NUM_CRATES];
+    int unsigned latest_count[NUM_CRATES];
+    int unsigned latest_drifting_count[NUM_CRATES];
+    bit     drifted[NUM_CRATES];
 
     // Counted events by crate and kind, at the pins: absent, late,
     // duplicate, early, frame error, retrain
@@ -133,6 +142,8 @@ package tb_reference_pkg;
       verbose = 0;
       jitter_ps = 0;
       latency_plant_ps = 0;
+      latency_spread_plant_ps = 0;
+      receive_delay_plant_ps = 0;
       latency_min = 64'h7FFF_FFFF_FFFF_FFFF;
       latency_max = -1;
       latency_count = 0;
@@ -152,6 +163,11 @@ package tb_reference_pkg;
         expected_rx_errors[i] = 0;
         tx_frames[i] = 0;
         cable_down_ps[i] = 0;
+        latest_min[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+        latest_max[i] = -1;
+        latest_count[i] = 0;
+        latest_drifting_count[i] = 0;
+        drifted[i] = 0;
         rx_offset_min[i] = 64'h7FFF_FFFF_FFFF_FFFF;
         rx_offset_max[i] = -64'h7FFF_FFFF_FFFF_FFFF;
       end
@@ -272,6 +288,12 @@ package tb_reference_pkg;
       rx_unsure[port] = unsure;
     endfunction
 
+    // A link whose cable has drifted keeps out of the latency spread for the
+    // rest of the run, because its tracker may still be settling
+    function void set_drifting(int port);
+      drifted[port] = 1;
+    endfunction
+
     function longint current_slot();
       if (!t0_known) return -1;
       return slot_at($time);
@@ -296,7 +318,7 @@ package tb_reference_pkg;
       end
       tx_frames[p]++;
       if (!f.good) begin
-        fail($sformatf("crate %0d: hub sent a frame that does not decode", p));
+        fail($sformatf("crate %0d: hub sent a frame that does not decode (flags %02h)", p, f.flags));
         return;
       end
 
@@ -418,7 +440,7 @@ package tb_reference_pkg;
       end
 
       // Receive grid at the pins
-      offset = slot_start(frame) + GRID_PS - f.start_ps;
+      offset = slot_start(frame) + GRID_PS - f.start_ps - receive_delay_plant_ps;
       if (rx_live[p] && !rx_unsure[p]) begin
         if (offset < rx_offset_min[p]) rx_offset_min[p] = offset;
         if (offset > rx_offset_max[p]) rx_offset_max[p] = offset;
@@ -465,6 +487,7 @@ package tb_reference_pkg;
       logic [47:0] care;
       logic [47:0] expected;
       longint latest;
+      int     latest_crate;
       longint latency;
       held_result_t entry;
 
@@ -533,16 +556,20 @@ package tb_reference_pkg;
       // Entries are read only after exists(), because a read of a missing
       // key creates it in the simulator
       latest = -1;
+      latest_crate = 0;
       for (int i = 0; i < NUM_CRATES; i++) begin
         if (mask[i]) begin
           if (held[i].exists(epoch)) begin
             entry = held[i][epoch];
-            if (entry.end_ps > latest) latest = entry.end_ps;
+            if (entry.end_ps > latest) begin
+              latest = entry.end_ps;
+              latest_crate = i;
+            end
           end
         end
       end
       if (latest >= 0) begin
-        latency = f.start_ps - latest + latency_plant_ps;
+        latency = f.start_ps - latest + latency_plant_ps + (epoch % 2) * latency_spread_plant_ps;
         if (!latency_epoch_start.exists(epoch)) begin
           latency_epoch_start[epoch] = f.start_ps;
           merged_epochs++;
@@ -553,6 +580,13 @@ package tb_reference_pkg;
         latency_count++;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
+        if (drifted[latest_crate]) begin
+          latest_drifting_count[latest_crate]++;
+        end else begin
+          latest_count[latest_crate]++;
+          if (latency < latest_min[latest_crate]) latest_min[latest_crate] = latency;
+          if (latency > latest_max[latest_crate]) latest_max[latest_crate] = latency;
+        end
         if (latency < LATENCY_MIN_PS - jitter_ps || latency > LATENCY_MAX_PS + jitter_ps)
           fail($sformatf("crate %0d: merged epoch %0d latency %0d ps, outside %0d to %0d ps", p, epoch, latency,
                          LATENCY_MIN_PS, LATENCY_MAX_PS));
@@ -599,16 +633,24 @@ package tb_reference_pkg;
       return t0_ps + fire_bits * BIT_PS;
     endfunction
 
-    // One latency for every crate, epoch and reset of a cable set, to within
-    // one delay tap
+    // One latency for every epoch and reset whose latest result came from
+    // the same crate over a steady cable
     function void report();
-      if (latency_count > 0 && latency_max - latency_min > 25 + 2 * jitter_ps)
-        fail($sformatf("forwarding latency varies from %0d to %0d ps", latency_min, latency_max));
+      for (int i = 0; i < NUM_CRATES; i++)
+        if (latest_count[i] > 0 && latest_max[i] - latest_min[i] > 2 * jitter_ps)
+          fail($sformatf("forwarding latency with crate %0d latest varies from %0d to %0d ps", i, latest_min[i],
+                         latest_max[i]));
       $display("RESULT merged_frames=%0d merged_epochs=%0d results=%0d triggers=%0d", merged_frames,
                merged_epochs, results_seen, trigger_frames);
       if (latency_count > 0)
         $display("RESULT latency_ps min=%0d max=%0d spread=%0d samples=%0d", latency_min, latency_max,
                  latency_max - latency_min, latency_count);
+      for (int i = 0; i < NUM_CRATES; i++)
+        if (latest_count[i] > 0)
+          $display("RESULT latency_ps latest crate %0d min=%0d max=%0d samples=%0d drifting=%0d", i, latest_min[i],
+                   latest_max[i], latest_count[i], latest_drifting_count[i]);
+        else if (latest_drifting_count[i] > 0)
+          $display("RESULT latency_ps latest crate %0d drifting=%0d", i, latest_drifting_count[i]);
       for (int i = 0; i < NUM_CRATES; i++)
         if (rx_offset_max[i] >= rx_offset_min[i])
           $display("RESULT crate %0d receive offset at pins %0d to %0d ps", i, rx_offset_min[i], rx_offset_max[i]);

@@ -30,6 +30,9 @@ module tb_hub_regs;
   logic         trigger_request;
   logic [47:0]  trigger_request_time, trigger_request_code;
   logic         clear_counters;
+  logic [15:0]  host_malformed_count = 16'd5;
+  logic [15:0]  host_fcs_error_count = 16'd6;
+  logic [15:0]  host_overflow_count = 16'd7;
   link_status_t link_status [NUM_CRATES];
   link_config_t link_config [NUM_CRATES];
 
@@ -133,6 +136,9 @@ module tb_hub_regs;
     check(cycles == 1 && unmapped && rdata == 0, "unmapped global address");
     write(16'h0000, 32'hFFFF_FFFF);
     read_expect(16'h0000, 32'h5054_4844, "ID ignores writes");
+    read_expect(16'h0048, 32'd5, "HOST_MALFORMED");
+    read_expect(16'h0049, 32'd6, "HOST_FCS_ERRORS");
+    read_expect(16'h004A, 32'd7, "HOST_OVERFLOWS");
 
     // Epoch length rules
     write(16'h0004, 32'd3);

@@ -32,21 +32,26 @@ module tb_hub_top_smoke;
     end
   endtask
 
-  // Forwarded clock periods on every port
+  // Forwarded clock period and high time on every port
   longint fclk_last [8];
   longint fclk_period [8];
+  longint fclk_high [8];
   for (genvar c = 0; c < 8; c++) begin : g_fclk
     always @(posedge crate_fclk[c]) begin
       if (fclk_last[c] > 0)
         fclk_period[c] = $time - fclk_last[c];
       fclk_last[c] = $time;
     end
+    always @(negedge crate_fclk[c])
+      if (fclk_last[c] > 0)
+        fclk_high[c] = $time - fclk_last[c];
   end
 
   initial begin
     for (int c = 0; c < 8; c++) begin
       fclk_last[c] = 0;
       fclk_period[c] = 0;
+      fclk_high[c] = 0;
     end
     wait (dut.rst_sys === 1'b0 && dut.rst_link === 1'b0);
     $display("domains out of reset at %0d ns, phase corrected %0b, fault %0b", $time / 1000,
@@ -55,8 +60,10 @@ module tb_hub_top_smoke;
     $display("time base at tick %0d, slot %0d", dut.time_info.tick, dut.time_info.slot);
     check(dut.time_info.tick > 2000, "time base counting");
     check(dut.phase_fault === 1'b0, "no start-up fault");
-    for (int c = 0; c < 8; c++)
+    for (int c = 0; c < 8; c++) begin
       check(fclk_period[c] == 8000, $sformatf("crate %0d forwarded clock period %0d ps", c, fclk_period[c]));
+      check(fclk_high[c] == 4000, $sformatf("crate %0d forwarded clock high for %0d ps", c, fclk_high[c]));
+    end
     check(up_ptxd === 1'b0 && cleaner_select === 1'b0, "idle upstream outputs");
     check(led[0] === 1'b1, "running LED");
     if (errors == 0)

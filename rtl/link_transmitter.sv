@@ -315,26 +315,38 @@ module link_transmitter
 
   assign frame_bytes = {K28_5, tx_frame, tx_crc};
 
+  logic coded_comma;
+  logic started;
+
   always_ff @(posedge clk) begin
     symbol_data <= frame_bytes[8 * (15 - 32'(symbol_index)) +: 8];
     symbol_control <= symbol_index == 4'd0;
     coded_negative <= encode(symbol_data, symbol_control, 1'b0);
     coded_positive <= encode(symbol_data, symbol_control, 1'b1);
+    coded_comma <= symbol_control;
   end
 
   assign coded = disparity ? coded_positive : coded_negative;
 
+  // Running disparity stays negative until the first comma after reset.
+  // The code groups of the partial slot 0 go out but carry no disparity,
+  // so the first whole frame opens with the negative comma.
   always_ff @(posedge clk) begin
     if (rst) begin
       disparity <= 1'b0;
+      started <= 1'b0;
       code_even <= 10'd0;
       code_odd  <= 10'd0;
     end else if (group_tick == 3'd3) begin
       code_even <= coded[9:0];
-      disparity <= coded[10];
+      if (started || coded_comma) begin
+        disparity <= coded[10];
+        started <= 1'b1;
+      end
     end else if (group_tick == 3'd4) begin
       code_odd  <= coded[9:0];
-      disparity <= coded[10];
+      if (started)
+        disparity <= coded[10];
     end
   end
 

@@ -26,13 +26,13 @@ PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNTH_OPTIONS :=
 
 .PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings \
-        sim test model unit faults clean FORCE
+        sim test model unit faults placement clean FORCE
 
 all: ci
 
 ci: lint pins unit test synth packcheck faults
 
-full: synth pnr seeds pack crossings
+full: synth pnr seeds pack crossings placement
 
 # Lint
 
@@ -93,12 +93,16 @@ $(BUILD)/seeds/seed_%/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) flow/export_clocks.py \
 	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $*"
 
+# router1 stalled on the full design with about 125,000 arcs left, while
+# router2 with threads converges, so four seeds share the machine's cores.
+ROUTER := --router router2 --threads 3
+
 # A timing failure is a result, not a broken run: the exit status is kept
 # for check_timing.py so that all seeds are reported.
 define place_and_route
 status=0; CLOCK_MAP=$(@D)/clocks.json nextpnr-ecp5 $(DEVICE) \
-    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --placer static --seed $(1) \
-    --textcfg $@ --report $(@D)/report.json --sdf $(@D)/$(TOP).sdf \
+    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --placer static $(ROUTER) --seed $(1) \
+    --textcfg $@ --report $(@D)/report.json --sdf $(@D)/$(TOP).sdf --write $(@D)/routed.json \
     --post-route flow/export_clocks.py -l $(@D)/nextpnr.log -q || status=$$?; \
 echo $$status > $(@D)/nextpnr.status
 endef
@@ -130,6 +134,11 @@ $(BUILD)/pnr/$(TOP).bit: $(BUILD)/pnr/$(TOP).config
 	ecppack --input $< --bit $@
 
 pack: $(BUILD)/pnr/$(TOP).bit
+
+# Placement picture and unit extents for the run record
+placement: $(BUILD)/pnr/$(TOP).config
+	python3 flow/placement_map.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png \
+	    --summary $(BUILD)/pnr/placement.txt
 
 # Out-of-context runs of one unit, a third above its own clock. crate_port
 # holds DELAYF and gearbox cells, which nextpnr packs only next to a pad, so

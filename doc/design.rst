@@ -60,11 +60,13 @@ Units
 Time convention
 ---------------
 
-``time_base`` counts hub time at the output pins. In every ``clk_link``
-cycle its outputs name the tick whose four bits are leaving the pins in
-that cycle. Every unit that drives pins compensates its own pipeline: a
-``crate_port`` that needs ``L`` cycles from framer to pin starts the frame of
-slot ``n`` when ``slot_tick`` reads ``40 - L`` in slot ``n - 1``.
+``time_base`` counts hub time one tick ahead of the output pins, because
+every consumer takes its outputs through exactly one register. After that
+register, in every ``clk_link`` cycle, the values name the tick whose four
+bits are leaving the pins in that cycle. Every unit that drives pins
+compensates its own pipeline: a port core that needs ``L`` cycles from
+framer to pin starts the frame of slot ``n`` when ``slot_tick`` reads
+``40 - L`` in slot ``n - 1``.
 
 Receive timing is stated at the sampling plane, the ``IDDRX2F`` output after
 word alignment. Crate frame ``n`` starts there at bit ``160 n + 380``, which
@@ -116,13 +118,13 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - 1, 48, 48
      - A trigger to queue on every trained port
 
-Every consumer of the time base sees it through exactly one register, and
-each crate port has its own copy of that register beside it, together with
-registers on its merged-frame, trigger, settings, result and status
-signals. The die-wide routes between the ports at the edges and the units
-in the middle therefore run from flop to flop. The whole hub runs one tick
-later after reset than it would without them, which nothing outside can
-see.
+Each ``crate_port`` registers every signal to and from the middle of the
+die: time, triggers, merged frames, settings, results and status. The
+die-wide routes between the ports at the edges and the units in the middle
+therefore run from flop to flop. ``crate_port`` keeps its hierarchy through
+synthesis, because flattened, the logic that all eight ports derive from
+the shared time base is merged into one copy that then drives every port
+across the die.
 
 Crossings between ``clk_link`` and ``clk_sys``
 ----------------------------------------------

@@ -1,4 +1,8 @@
-// Crate link port: I/O primitives around link_port_core
+// Crate link port: I/O primitives and boundary registers around link_port_core
+// The hierarchy is kept through synthesis. Flattened, the eight ports' logic
+// that follows the shared time base is merged into one copy, which then
+// drives all eight ports across the die.
+(* keep_hierarchy *)
 module crate_port
   import hub_pkg::*;
 (
@@ -73,6 +77,45 @@ module crate_port
     .D0(1'b1), .D1(1'b1), .D2(1'b0), .D3(1'b0), .Q(fclk_pad)
   );
 
+  // Boundary registers
+  // Every signal to and from the middle of the die passes one register here,
+  // so the long routes run flop to flop. The port runs one tick behind the
+  // time base, and the hub's time is defined at these pins.
+  time_info_t   port_time;
+  logic         port_trigger_valid;
+  logic [47:0]  port_trigger_time;
+  logic [47:0]  port_trigger_code;
+  logic         port_merged_valid;
+  logic [95:0]  port_merged_frame;
+  link_config_t port_config;
+  logic         port_clear;
+  logic         core_result_valid;
+  logic [47:0]  core_result_epoch;
+  logic [47:0]  core_result_payload;
+  link_status_t core_status;
+
+  always_ff @(posedge clk_link) begin
+    port_time <= time_info;
+    port_trigger_time <= trigger_time;
+    port_trigger_code <= trigger_code;
+    port_merged_frame <= merged_frame;
+    port_config <= link_config;
+    result_epoch <= core_result_epoch;
+    result_payload <= core_result_payload;
+    status <= core_status;
+    if (rst_link) begin
+      port_trigger_valid <= 1'b0;
+      port_merged_valid <= 1'b0;
+      port_clear <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      port_trigger_valid <= trigger_valid;
+      port_merged_valid <= merged_valid;
+      port_clear <= clear_counters;
+      result_valid <= core_result_valid;
+    end
+  end
+
   link_port_core #(
     .IDDR_LATENCY_TICKS(IDDR_LATENCY_TICKS),
     .ODDR_LATENCY_TICKS(ODDR_LATENCY_TICKS),
@@ -80,10 +123,12 @@ module crate_port
     .DELAYF_DIRECTION_UP(DELAYF_DIRECTION_UP)
   ) core (
     .clk_link, .rst_link,
-    .time_info, .trigger_valid, .trigger_time, .trigger_code,
-    .merged_valid, .merged_frame,
-    .result_valid, .result_epoch, .result_payload,
-    .link_config, .clear_counters, .status,
+    .time_info(port_time), .trigger_valid(port_trigger_valid),
+    .trigger_time(port_trigger_time), .trigger_code(port_trigger_code),
+    .merged_valid(port_merged_valid), .merged_frame(port_merged_frame),
+    .result_valid(core_result_valid), .result_epoch(core_result_epoch),
+    .result_payload(core_result_payload),
+    .link_config(port_config), .clear_counters(port_clear), .status(core_status),
     .rx_word, .tx_word, .delay_loadn, .delay_move, .delay_direction
   );
 

@@ -123,10 +123,9 @@ module hub_top
   );
 
   // Time base outputs, one register later
-  // Every consumer sees the time base through exactly one register, the
-  // ports through a copy of their own beside them, so the die-wide routes
-  // from the time base end in a flop. The whole hub then runs one tick
-  // later after reset, which no interface can see.
+  // Every consumer sees the time base through exactly one register. Each
+  // crate port has its own copy inside it, so the die-wide routes from the
+  // time base end in a flop beside the port.
   /* verilator lint_off UNUSEDSIGNAL */
   time_info_t  time_info_q;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -160,42 +159,6 @@ module hub_top
   link_status_t link_status [NUM_CRATES];
 
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_crate
-    // Boundary registers beside the port
-    time_info_t   port_time;
-    logic         port_trigger_valid;
-    logic [47:0]  port_trigger_time;
-    logic [47:0]  port_trigger_code;
-    logic         port_merged_valid;
-    logic [95:0]  port_merged_frame;
-    link_config_t port_config;
-    logic         port_clear;
-    logic         port_result_valid;
-    logic [47:0]  port_result_epoch;
-    logic [47:0]  port_result_payload;
-    link_status_t port_status;
-
-    always_ff @(posedge clk_link) begin
-      port_time <= time_info;
-      port_trigger_time <= trigger_time;
-      port_trigger_code <= trigger_code;
-      port_merged_frame <= merged_frame_link[c];
-      port_config <= link_config[c];
-      result_epoch_link[c] <= port_result_epoch;
-      result_payload_link[c] <= port_result_payload;
-      link_status[c] <= port_status;
-      if (rst_link) begin
-        port_trigger_valid <= 1'b0;
-        port_merged_valid <= 1'b0;
-        port_clear <= 1'b0;
-        result_valid_link[c] <= 1'b0;
-      end else begin
-        port_trigger_valid <= trigger_valid;
-        port_merged_valid <= merged_valid_link;
-        port_clear <= clear_counters_link;
-        result_valid_link[c] <= port_result_valid;
-      end
-    end
-
     crate_port port (
         .eclk(c < NUM_CRATES / 2 ? eclk_left : eclk_right),
         .clk_link(clk_link),
@@ -204,19 +167,19 @@ module hub_top
         .rxd_pad(crate_rxd[c]),
         .txd_pad(crate_txd[c]),
         .fclk_pad(crate_fclk[c]),
-        .time_info(port_time),
-        .trigger_valid(port_trigger_valid),
-        .trigger_time(port_trigger_time),
-        .trigger_code(port_trigger_code),
+        .time_info(time_info),
+        .trigger_valid(trigger_valid),
+        .trigger_time(trigger_time),
+        .trigger_code(trigger_code),
         .port_index(3'(c)),
-        .merged_valid(port_merged_valid),
-        .merged_frame(port_merged_frame),
-        .result_valid(port_result_valid),
-        .result_epoch(port_result_epoch),
-        .result_payload(port_result_payload),
-        .link_config(port_config),
-        .clear_counters(port_clear),
-        .status(port_status)
+        .merged_valid(merged_valid_link),
+        .merged_frame(merged_frame_link[c]),
+        .result_valid(result_valid_link[c]),
+        .result_epoch(result_epoch_link[c]),
+        .result_payload(result_payload_link[c]),
+        .link_config(link_config[c]),
+        .clear_counters(clear_counters_link),
+        .status(link_status[c])
     );
   end
 

@@ -91,8 +91,9 @@ module tb_crate_port_models;
     end
   endtask
 
+  // The port's boundary register puts its pins one tick behind the time base
   always @(posedge clk_link) begin
-    automatic longint tick = now;
+    automatic longint tick = now - 1;
     fork
       sample_tick(tick);
     join_none

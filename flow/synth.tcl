@@ -10,7 +10,7 @@ close $handle
 # Primitive black boxes come from the installed library, read as a library so
 # that only instantiated cells are elaborated.
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-read_slang -v $primitives --top $top {*}$files
+read_slang --best-effort-hierarchy -v $primitives --top $top {*}$files
 hierarchy -check -top $top
 
 synth_ecp5 -top $top {*}$::env(SYNTH_OPTIONS) -json $out/$top.json

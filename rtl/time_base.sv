@@ -89,6 +89,16 @@ module time_base
 
   logic position_last;
 
+  // Slot increments are worked out a cycle ahead. Both slot registers
+  // change only at a slot end, so the sums are 39 cycles old when used.
+  logic [39:0] slot_plus;
+  logic [39:0] ahead_slot_plus;
+
+  always_ff @(posedge clk_link) begin
+    slot_plus <= slot + 40'd1;
+    ahead_slot_plus <= ahead_slot + 40'd1;
+  end
+
   always_ff @(posedge clk_link) begin
     origin_match <= (ahead_slot + 40'd1 == epoch_origin);
     position_last <= (ahead_position == epoch_length - 16'd1);
@@ -156,8 +166,8 @@ module time_base
 
       // Slot boundary
       if (slot_end) begin
-        slot <= slot + 40'd1;
-        ahead_slot <= ahead_slot + 40'd1;
+        slot <= slot_plus;
+        ahead_slot <= ahead_slot_plus;
 
         if (entering_origin) begin
           ahead_started <= 1'b1;

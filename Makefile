@@ -93,8 +93,9 @@ $(BUILD)/seeds/seed_%/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) flow/export_clocks.py \
 	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $*"
 
-# router1 stalled on the full design with about 125,000 arcs left, while
-# router2 with threads converges, so four seeds share the machine's cores.
+# router1 stalled on the full design with about 125,000 arcs left, and
+# router2 with threads got further (First full-size place and route), so
+# four seeds share the machine's cores with three threads each.
 ROUTER := --router router2 --threads 3
 
 # A timing failure is a result, not a broken run: the exit status is kept

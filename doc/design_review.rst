@@ -25,8 +25,10 @@ naming it does not mean that it has passed.
      - None needed. ECLK1 carries the bridged main edge clock in all four banks
        and bank 2 ECLK0 the parent's. The LRC PLL with a second cleaner output
        is the fallback.
-     - First full place and route, with the placed edge-clock sources in its
-       run record (open)
+     - Packing log of the first full-size runs: ``eclk_right`` is promoted to
+       ECLK1 of banks 2 and 3 through the bridge (First full-size place and
+       route). A routed confirmation is open, because no run has finished
+       routing
    * - R2
      - A trigger frame started 20 ns before a merge release holds its port for
        300 ns, so that crate's merged frame leaves 272 ns after the others and
@@ -189,8 +191,9 @@ naming it does not mean that it has passed.
        release. The merge engine has no restart input yet, and the RTL
        empties the buffer only on a release outside the window, which
        misses this case (see F14).
-     - ``model/epoch_messages.m``. Testbench case (open): early result for
-       epoch 5 held across a length change made within the first epochs
+     - ``model/epoch_messages.m``; ``sim/unit/merge_engine`` numbering restart;
+       ``sim/unit/top`` restart strobe at the new origin. A top-level case
+       with an early result held across a length change is open
    * - F2
      - A result for epoch ``e`` that reaches the merge engine in the same cycle
        as the release strobe of ``e`` is written after the release has read the
@@ -199,7 +202,7 @@ naming it does not mean that it has passed.
      - high
      - The window moves in the release cycle, so the result is late.
      - ``model/merge_pipeline.m``, ``sim/unit/merge_engine`` release-cycle
-       results (not run here)
+       results, run by ``make unit``
    * - F3
      - A result for ``e + 8`` in the release cycle of ``e`` is written to the
        entry that the release reads in that cycle. If the read returns the new
@@ -208,7 +211,7 @@ naming it does not mean that it has passed.
      - high
      - The release reads the entry as it was before the write.
      - ``model/merge_pipeline.m``, ``sim/unit/merge_engine`` release-cycle
-       results (not run here)
+       results, run by ``make unit``
    * - F4
      - If the release's clear overrides a result written to the same entry in
        the same cycle, an accepted result for ``e + 8`` is lost without a
@@ -304,6 +307,9 @@ naming it does not mean that it has passed.
        restarted, so the flush of F1 cannot be made exactly, and the results of
        the new epoch 0 are counted late.
      - medium
-     - A one-cycle restart strobe from the time base through ``link_to_sys`` is
-       needed in the Hub design. Until then the gap is a known issue.
-     - Open
+     - A one-cycle restart strobe, ``epoch_restart``, at tick 2 of slot
+       ``O + 3`` from the time base through ``link_to_sys`` empties the
+       reorder buffer before the first result of the new numbering.
+     - ``epoch_restart`` from the time base through ``link_to_sys``; checked in
+       ``sim/unit/top`` (time base) and ``sim/unit/merge_engine`` (emptying)
+

@@ -457,7 +457,10 @@ recorded with their run.
      - Every entry is emptied and epoch 0 becomes the next to release,
        before the first result of the new numbering can arrive. Otherwise
        an entry held under the old numbering would be merged into the new
-       epoch with the same number
+       epoch with the same number. The time base signals this at tick 2 of
+       slot ``O + 3``, after every crate frame before the origin has been
+       received and four slots before the first result of the new
+       numbering
    * - Releases in flight
      - One at a time. Releases are at least 20 ``clk_sys`` cycles (one
        slot, with a second result group) apart and the pipeline is 16

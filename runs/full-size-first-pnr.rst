@@ -1,0 +1,87 @@
+First full-size place and route
+===============================
+
+These runs took the whole hub through Yosys and nextpnr-ecp5 0.11 on the
+LFE5U-85F-8BG756C (``--85k --package CABGA756 --speed 8``) for the first
+time, with the committed LPF and seed 1, and no allow-fail or
+allow-unconstrained option. None of them closed timing, and the table below
+keeps every attempt with what it taught us. All of them were started by
+hand with the flow's synthesis script. The placer was ``--placer static``
+throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Placement estimate, ``clk_link`` / ``clk_sys`` (target 125 / 62.5 MHz)
+     - Routing
+     - What it showed
+   * - A
+     - Before ``e9ec09c`` (crate port still being written)
+     - 51.0 / 49.2 MHz
+     - Stopped at once: ``Unable to route edge clock source
+       '$PACKER_GND_NET' to pin 'clocks.bridge.CLK1'``
+     - nextpnr cannot route a constant into an edge-clock input. Fixed in
+       ``7ef3586`` by feeding both bridge inputs from the PLL
+   * - B
+     - Same, bridge fixed
+     - 55.0 / 50.7 MHz
+     - router1 stalled near 196,000 of 218,588 arcs, about 100 s per 1,000
+       iterations. router2 oscillated between 2,438 and 3,756 overused wires
+       at iterations 40 to 44. Both stopped by hand
+     - Congestion in the middle of the die (router2 heat map)
+   * - C
+     - ``7ef3586``
+     - 59.2 / 47.1 MHz
+     - router1 stalled at about 125,800 arcs left after 1,000 s. Stopped
+     - The placed netlist put every crate port in one central blob, not at
+       its pins (port 1 spans columns 5 to 118)
+   * - D
+     - ``0ba1280``, boundary registers in ``hub_top``
+     - 60.0 / 52.0 MHz
+     - router2, 8 threads: 551 overused wires at iteration 32, 1,334 at
+       iteration 43. Stopped
+     - Long-net analysis of the placed netlist: Yosys had merged the eight
+       ports' boundary registers and the logic they feed into one copy in
+       crate 7 (``time_info_q[36]`` ran 145 tiles to crate 0)
+   * - E
+     - ``7e3a408``, port hierarchy kept
+     - 65.0 / 51.4 MHz
+     - router2, 8 threads: 7,812 overused wires at iteration 18 after about
+       45 minutes, falling by a few percent per iteration. Still running when
+       this record was written
+     - With the ports kept apart, the estimate rose from 60.0 to 65.0 MHz,
+       so the port merging was one cause but not the main one
+
+Region constraints were tried on runs C and D to hold each port beside its
+pins, through nextpnr's Python API (``createRectangularRegion`` and
+``constrainCellToRegion`` in a ``--pre-place`` script). They did not work
+with this nextpnr. HeAP stopped with ``Unable to find legal placement for
+cell '$nextpnr_CCU2C_1330$CCU2_COMB0'`` even when no carry-chain cell was
+constrained, the static placer did not finish ``Strict legalising 46723
+cells`` in 15 minutes, and SA stopped making progress at 79,500 of 80,949
+cells in its initial placement. With flops alone constrained, the static
+placer finished but estimated 58.5 / 49.1 MHz, no better than without, so
+the script was dropped.
+
+Utilization (run E, before packing): 44,834 LUT4 of 83,640 (53 %), 43,359
+flops (51 %), 11 of 208 block RAMs, 389 distributed-RAM cells. The packing
+log shows the edge clocks as placed: ``eclk_left`` promoted to ECLK0 of
+banks 7 and 6, and the bridged ``eclk_right`` to ECLK1 of banks 2 and 3,
+which confirms that the main PLL's edge clock reaches the right-hand banks
+through ``ECLKBRIDGECS`` (design-review row R1) at the packing stage.
+
+What is still open
+------------------
+
+Both ``clk_link`` and ``clk_sys`` miss their targets by about half in every
+placement estimate, while each unit alone meets a third above its clock
+(``link_port_core`` 168 to 181 MHz, ``merge_engine`` 99.1 MHz,
+``host_port`` 176 to 189 MHz). The slow paths are therefore between units
+or created by the placement of the whole, and no routed run has yet named
+them, because none finished routing. The next run needs a routed result
+first, so that the critical-path report exists.
+
+Not run: the three other seeds, the crossing-delay check on a routed design,
+and ``ecppack``.

@@ -376,3 +376,60 @@ are cleared by ``CONTROL.clear_counters``.
      - ``FRAMES_ACCEPTED``
      - RO
      - Frames accepted
+
+Requests that meet
+------------------
+
+Several places let two requests reach one register, table or queue at
+nearly the same time. The outcome of each is fixed as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Requests
+     - Outcome
+   * - Subscription tables
+     - Host write to ``SUB_SHADOW`` against the engine's scan
+     - Never meet. The engine reads only the active bank and the host
+       writes only the shadow bank
+   * - Subscription tables
+     - Host write to ``SUB_SHADOW`` while a commit is pending
+     - The write is ignored and ``SUB_WRITE_REJECTS`` counts it
+   * - Commit
+     - ``SUB_COMMIT`` written in the cycle of a release strobe
+     - The commit applies from the next release, so the epoch being
+       released is built wholly from the old bank
+   * - Commit
+     - ``SUB_COMMIT_EPOCH`` rewritten while a commit is pending
+     - The new commit epoch applies
+   * - Counters
+     - A read, or ``CONTROL.clear_counters``, in the cycle of a counted
+       event
+     - A read returns the value before the event. A clear wins over the
+       event, which is not counted
+   * - Hub time
+     - ``TIME_LO`` and ``TIME_HI`` read while the time base counts
+     - Reading ``TIME_LO`` latches the upper bits, so the pair read in that
+       order is one consistent 48-bit value
+   * - Link registers
+     - Two reads of one link's registers while its state changes
+     - Each read returns a whole snapshot of the link's status taken at one
+       tick, and consecutive reads may come from different snapshots
+   * - ``EPOCH_LENGTH``
+     - Write while results are enabled
+     - Ignored. The register keeps its value
+   * - Triggers
+     - ``TRIG_FIRE`` while a port's trigger queue (4 entries) is full
+     - The trigger is not queued on that port. The other ports queue it
+   * - Triggers
+     - ``TRIG_FIRE`` while ``clk_link`` is in reset
+     - The register write is carried out, but the trigger is dropped at the
+       crossing into ``clk_link`` and reaches no port
+   * - Host requests
+     - A datagram arriving while the receive queue is full
+     - Dropped without reply and counted in ``HOST_OVERFLOWS``. Queued
+       datagrams are executed in arrival order, one operation at a time
+   * - Frame history
+     - Readout against capture
+     - Not built yet

@@ -826,9 +826,9 @@ phase.
        output, because the transmit pipeline fills three ticks ahead of the
        pins. Frames resume in slot 1, with negative running disparity, and
        a receiver takes its disparity afresh from that comma. A register write that crosses in that
-       tick is applied. ``TRIG_FIRE`` is carried out only while the time
-       base runs, and a write while it does not is answered without the
-       carried-out bit. A merged frame that reaches a port in that tick is
+       tick is applied. A ``TRIG_FIRE`` written while ``clk_link`` is
+       in reset is dropped at the crossing, although the register write
+       itself is answered as carried out. A merged frame that reaches a port in that tick is
        dropped, because no link is up
    * - Gearboxes (``io_reset``)
      - Gearbox output is ignored for its first 2 ticks. A link that is

@@ -54,6 +54,31 @@ throughout.
      - With the ports kept apart, the estimate rose from 60.0 to 65.0 MHz,
        so the port merging was one cause but not the main one
 
+The placement of run E is shown in ``full-size-first-pnr-placement.png``,
+drawn by ``flow/placement_map.py`` from a ``--no-route`` run with the same
+seed, and so the same placement. Each tile takes the colour of the unit
+with most cells in it: crate ports 0 to 7 in red, orange, yellow, lime,
+green, cyan, blue and purple, the merge engine grey, registers magenta,
+the host port brown and the time base black. With their hierarchy kept,
+the ports form eight separate blocks on their own sides of the die. The
+merge engine, however, is drawn across the whole width between them:
+
+::
+
+   merge         16146 cells  x   8..123  y   3.. 93
+   g_crate[0]     7272 cells  x   2.. 95  y   2.. 65
+   g_crate[6]     7234 cells  x   4..124  y  28.. 88
+   registers      4955 cells  x   2..113  y  11.. 78
+
+The longest nets of that placement, from the driver to its furthest sink,
+are the time base's outputs to the ports' boundary registers (up to 129
+tiles), the merged frames from the ``clk_link`` side of their crossing to
+the ports (up to 110 tiles), and about 300 nets inside the crossbar's
+multiplexer trees (``merge_mux64`` first to fifth level), which the
+placer pulled apart towards the eight ports that the crossbar outputs
+feed. These are where the next run must look once a routed report names
+the critical paths.
+
 Region constraints were tried on runs C and D to hold each port beside its
 pins, through nextpnr's Python API (``createRectangularRegion`` and
 ``constrainCellToRegion`` in a ``--pre-place`` script). They did not work

@@ -37,8 +37,12 @@ installed on the project's machine image.
 
 ## Status
 
-Figures below come from commit `7e3a408` unless a line names another run.
-The run records in `runs/` give the commands and report excerpts.
+The check results below come from `.ci/run` on a clean clone of commit
+`e09c13c` (19.5 minutes). The full-size figures come from run E of
+`runs/full-size-first-pnr.rst` on commit `7e3a408`, whose RTL differs from
+`e09c13c` only in the time base's registered slot increments. Later commits
+change documents only. The run records in `runs/` give the commands and
+report excerpts.
 
 ### Built
 
@@ -64,7 +68,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Lint, synthesis, packing check | Pass. 44,834 LUT4 (53 %), 43,359 flops, 11 block RAMs |
+| Lint, synthesis, packing check | Pass. 44,834 LUT4 (53 %), 43,359 flops, 11 block RAMs (run E) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
 | Units alone, a third above their clocks | `link_port_core` 168 to 181 MHz (target 166.7), `merge_engine` 99.1 MHz (target 83.3), `host_port` 176 to 189 MHz (target 166.7); `time_base` 177.3 MHz (target 166.7) |
 

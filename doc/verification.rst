@@ -1,7 +1,7 @@
 Hub verification plan
 =====================
 
-The hub is verified in one top-level testbench that sees it only at its
+The hub is checked in one top-level testbench that sees it only at its
 pins. Eight crate models sit behind their own cables, a PHY and host model
 talks to the hub over RGMII, and a line monitor on every crate pin of the
 hub decodes each frame with the time of its first bit. A reference model

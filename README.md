@@ -5,7 +5,7 @@ SystemVerilog image for the Lattice LFE5U-85F-8BG756C. It sends every crate
 one clock and one time base over 500 Mb/s LVDS, measures each link by round
 trip, fires triggers at all crates on the same bit, and merges each epoch's
 results into one frame per crate at a fixed forwarding latency of 520 ns at
-the sampling plane (521 to 524 ns at the pins, under the 600 ns limit).
+the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 
 ## Documents
 
@@ -79,8 +79,10 @@ MDIO transactions (MDC idles, MDIO is released).
   seed 1 are 65.0 MHz for `clk_link` (target 125 MHz) and 51.4 MHz for
   `clk_sys` (target 62.5 MHz), while every unit alone meets a third above
   its clock. `runs/full-size-first-pnr.rst` records each attempt, what it
-  showed and what was fixed. The other three seeds, the crossing-delay
-  check on a routed design and `ecppack` have not been run.
+  showed and what was fixed. Those runs were started by hand with the
+  flow's scripts; `make full` itself, the other three seeds, the
+  crossing-delay check on a routed design and `ecppack` have not been run
+  to completion.
 
 - Release-length runs, line coverage of the current RTL (93.4 % was measured
   on an earlier RTL), the Icarus four-state run of the top level and the

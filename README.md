@@ -69,6 +69,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
 | Lint, synthesis, packing check | Pass. 44,834 LUT4 (53 %), 43,359 flops, 11 block RAMs (run E) |
+| Line coverage of `rtl/` | 97.7 % (2,145 of 2,196 lines, Verilator line coverage over the 11 CI runs, commit `b7ac51c`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
 | Units alone, a third above their clocks | `link_port_core` 168 to 181 MHz (target 166.7), `merge_engine` 99.1 MHz (target 83.3), `host_port` 176 to 189 MHz (target 166.7); `time_base` 177.3 MHz (target 166.7) |
 
@@ -84,8 +85,7 @@ MDIO transactions (MDC idles, MDIO is released).
   crossing-delay check on a routed design and `ecppack` have not been run
   to completion.
 
-- Release-length runs, line coverage of the current RTL (93.4 % was measured
-  on an earlier RTL), the Icarus four-state run of the top level and the
+- Release-length runs, the Icarus four-state run of the top level and the
   netlist smoke test have not been run. The netlist test fails today because
   no behavioural `DP16KD` model exists.
 - The upstream port, and with it design-review rows R8, R10, R12, S4 and S6,

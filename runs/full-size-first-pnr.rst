@@ -48,9 +48,10 @@ throughout.
    * - E
      - ``7e3a408``, port hierarchy kept
      - 65.0 / 51.4 MHz
-     - router2, 8 threads: 7,812 overused wires at iteration 18 after about
-       45 minutes, falling by a few percent per iteration. Still running when
-       this record was written
+     - router2, 8 threads: 6,999 overused wires at iteration 15, then
+       rising to 12,241 at iteration 22 after about 60 minutes. router1 on
+       the same placement had 192,775 arcs left after 575 s. Neither had
+       finished when the session ended
      - With the ports kept apart, the estimate rose from 60.0 to 65.0 MHz,
        so the port merging was one cause but not the main one
 

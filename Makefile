@@ -20,10 +20,10 @@ PACKAGES := rtl/hub_pkg.sv $(filter-out rtl/hub_pkg.sv,$(sort $(wildcard rtl/*_p
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-# Wide LUT muxes (PFUMX, L6MUX21) are kept. Out of context, merge_engine
-# reached 87.1 MHz with them and 80.3 MHz with -nowidelut, for the same LUT4
-# count within 1%.
-SYNTH_OPTIONS :=
+# Without wide LUT muxes the full design legalises with far less
+# displacement, and the crossbar no longer needs fixed slice clusters
+# (Full-size place and route, second series).
+SYNTH_OPTIONS := -nowidelut
 
 .PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings \
         sim test model unit faults placement clean FORCE

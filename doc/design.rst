@@ -47,7 +47,7 @@ Units
    * - ``hub_regs``
      - 1
      - ``clk_sys``
-     - Register decode, global registers, status snapshots
+     - Register decode, global registers, link status words
    * - ``host_port``
      - 1
      - ``clk_rgmii_rx``, ``clk_link``, ``clk_sys``
@@ -217,11 +217,13 @@ Crate port
      - ``clk_link``
      - Enable, retrain, asymmetry, results enable, from registers, and the
        counter clear carried with a ``CONTROL`` write
-   * - ``status``
+   * - ``report``
      - out
-     - struct
+     - 37
      - ``clk_link``
-     - State, delays, tap, return delay, counters, for registers
+     - One status word for the registers every two ticks (state, a delay,
+       the eye, the return delay or a counter), with its offset and the up
+       flag
 
 Merge engine
 ------------

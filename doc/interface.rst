@@ -414,8 +414,9 @@ nearly the same time. The outcome of each is fixed as below.
        order is one consistent 48-bit value
    * - Link registers
      - Two reads of one link's registers while its state changes
-     - Each read returns a whole snapshot of the link's status taken at one
-       tick, and consecutive reads may come from different snapshots
+     - Each read returns the register's value at one tick no more than
+       48 ticks (384 ns) before the read. Two registers of one link may
+       come from different ticks
    * - ``EPOCH_LENGTH``
      - Write while results are enabled
      - Ignored. The register keeps its value

@@ -766,10 +766,9 @@ phase.
        (held in ``clk_sys``), the merge engine's tables
    * - ``clk_sys``
      - Merge engine reorder buffer and counters, a pending commit, every
-       register (to its default), status snapshots, the host port's
-       request handling
-     - Subscription RAM contents and the active bank, the time base, every
-       link's training and delays
+       register (to its default), the host port's request handling
+     - Subscription RAM contents and the active bank, the link status
+       words, the time base, every link's training and delays
    * - ``clk_rgmii_rx``
      - RGMII receiver, the receive FIFO on both sides
      - Everything else

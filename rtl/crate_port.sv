@@ -33,7 +33,7 @@ module crate_port
 
   input  link_config_t link_config,
   input  logic         clear_counters,
-  output link_status_t status
+  output link_report_t report
 );
 
   // Primitive latencies assumed until the behavioural models state them.
@@ -102,7 +102,6 @@ module crate_port
     port_config <= link_config;
     result_epoch <= core_result_epoch;
     result_payload <= core_result_payload;
-    status <= core_status;
     if (rst_link) begin
       port_trigger_valid <= 1'b0;
       port_merged_valid <= 1'b0;
@@ -115,6 +114,8 @@ module crate_port
       result_valid <= core_result_valid;
     end
   end
+
+  link_report reporter (.clk_link, .rst_link, .status(core_status), .report);
 
   link_port_core #(
     .IDDR_LATENCY_TICKS(IDDR_LATENCY_TICKS),

@@ -117,6 +117,13 @@ package hub_pkg;
     logic [15:0] frames_accepted;
   } link_status_t;
 
+  // One link status word on its way to the registers (clk_link)
+  typedef struct packed {
+    logic        up;
+    logic [3:0]  index;
+    logic [31:0] word;
+  } link_report_t;
+
   // CRC-16/CCITT-FALSE over one byte, MSB first
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
     logic [15:0] c;

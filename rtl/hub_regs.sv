@@ -3,10 +3,9 @@
 //
 // Requests for the merge ranges are passed to merge_engine with a select
 // and its answer is returned as ours. Every other access is answered one
-// cycle after the request. Link status is copied into a clk_link holding
-// register at an even tick on request and read by clk_sys two cycles after
-// the request, so every snapshot is consistent. Link settings are taken
-// into clk_link at every even tick.
+// cycle after the request. Each port streams its status words, which are
+// kept in a small memory per link, and link settings are taken into
+// clk_link at every even tick.
 module hub_regs
   import hub_pkg::*;
 #(
@@ -64,7 +63,7 @@ module hub_regs
     input  logic         rst_link,
     input  logic         tick_parity,
     input  logic         link_config_update,
-    input  link_status_t link_status [NUM_CRATES],
+    input  link_report_t link_report [NUM_CRATES],
     output link_config_t link_config [NUM_CRATES]
 );
 
@@ -90,81 +89,86 @@ module hub_regs
   localparam logic [15:0] A_HOST_FCS_ERRORS = 16'h0049;
   localparam logic [15:0] A_HOST_OVERFLOWS = 16'h004A;
 
-  // Link status into clk_sys
-  // A request launched at a clk_sys edge loads the holding registers at
-  // the next edge that starts an even tick, 12 ns later, and clk_sys reads
-  // them at its second edge after the request, 20 ns after the load.
-  link_status_t status_sys [NUM_CRATES];
-  logic [23:0] last_round_trip [NUM_CRATES];
-  logic [23:0] last_one_way [NUM_CRATES];
-  logic [1:0] snapshot_count;
-  logic       snapshot_request;
-  logic       snapshot_read;
-  logic [NUM_CRATES-1:0] links_up;
+  // Decode
+  logic        is_merge;
+  logic        is_link;
+  logic [2:0]  link_index;
+  logic [4:0]  link_offset;
 
-  always_ff @(posedge clk_sys) begin
-    if (rst_sys) begin
-      snapshot_count <= '0;
-      snapshot_request <= 1'b0;
-      snapshot_read <= 1'b0;
-    end else begin
-      snapshot_count <= snapshot_count + 2'd1;
-      snapshot_request <= snapshot_count == 2'd0;
-      snapshot_read <= snapshot_request;
-    end
-  end
+  assign is_merge = (reg_addr >= 16'h0010 && reg_addr <= 16'h003F)
+                    || (reg_addr >= 16'h1000 && reg_addr <= 16'h1FFF);
+  assign is_link = (reg_addr[15:8] == 8'h01);
+  assign link_index = reg_addr[7:5];
+  assign link_offset = reg_addr[4:0];
+
+  // Link status into clk_sys
+  // Every port sends its status one word at a time. The words cross like
+  // any link_to_sys data and are kept in a 16-word memory per link, which
+  // register reads use directly.
+  logic [31:0]           link_word [NUM_CRATES];
+  logic [NUM_CRATES-1:0] links_up;
+  logic [NUM_CRATES-1:0] last_valid;
+  logic [23:0]           held_round_trip [NUM_CRATES];
+  logic [23:0]           held_one_way [NUM_CRATES];
 
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_status
-    link_status_t hold;
-    link_status_t snapshot;
+    link_report_t report_sys;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic         report_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk_link)
-      if (snapshot_request && tick_parity)
-        hold <= link_status[c];
+    link_to_sys #(.W($bits(link_report_t))) crossing (
+        .clk_link(clk_link),
+        .rst_link(rst_link),
+        .tick_parity(tick_parity),
+        .valid_link(1'b1),
+        .data_link(link_report[c]),
+        .clk_sys(clk_sys),
+        .rst_sys(rst_sys),
+        .valid_sys(report_valid),
+        .data_sys(report_sys)
+    );
+
+    logic [31:0] words [16];
+
+    initial
+      for (int i = 0; i < 16; i++)
+        words[i] = '0;
 
     always_ff @(posedge clk_sys)
-      if (rst_sys)
-        snapshot <= '0;
-      else if (snapshot_read)
-        snapshot <= hold;
+      words[report_sys.index] <= report_sys.word;
 
-    assign status_sys[c] = snapshot;
-    assign links_up[c] = snapshot.up;
+    assign link_word[c] = words[link_offset[3:0]];
+    assign links_up[c] = report_sys.up;
 
     // Last good delays, kept here so that a clk_link reset leaves them.
-    // They are taken from the last snapshot that showed the link up, and
-    // the link's own copy is shown until the first drop after our reset.
+    // They are taken from words sent while the link was up, and the link's
+    // own copy is shown until the first drop after our reset.
     logic        was_up;
-    logic        last_valid;
     logic [23:0] good_round_trip;
     logic [23:0] good_one_way;
-    logic [23:0] held_round_trip;
-    logic [23:0] held_one_way;
 
     always_ff @(posedge clk_sys) begin
       if (rst_sys) begin
         was_up <= 1'b0;
-        last_valid <= 1'b0;
+        last_valid[c] <= 1'b0;
         good_round_trip <= '0;
         good_one_way <= '0;
-        held_round_trip <= '0;
-        held_one_way <= '0;
+        held_round_trip[c] <= '0;
+        held_one_way[c] <= '0;
       end else begin
-        was_up <= snapshot.up;
-        if (snapshot.up) begin
-          good_round_trip <= snapshot.round_trip;
-          good_one_way <= snapshot.one_way;
-        end
-        if (was_up && !snapshot.up) begin
-          last_valid <= 1'b1;
-          held_round_trip <= good_round_trip;
-          held_one_way <= good_one_way;
+        was_up <= report_sys.up;
+        if (report_sys.up && report_sys.index == 4'h3)
+          good_round_trip <= report_sys.word[23:0];
+        if (report_sys.up && report_sys.index == 4'h4)
+          good_one_way <= report_sys.word[23:0];
+        if (was_up && !report_sys.up) begin
+          last_valid[c] <= 1'b1;
+          held_round_trip[c] <= good_round_trip;
+          held_one_way[c] <= good_one_way;
         end
       end
     end
-
-    assign last_round_trip[c] = last_valid ? held_round_trip : snapshot.last_round_trip;
-    assign last_one_way[c] = last_valid ? held_one_way : snapshot.last_one_way;
   end
 
   // Link settings, clk_sys side
@@ -229,18 +233,6 @@ module hub_regs
     cleaner_holdover_sync <= {cleaner_holdover_sync[0], cleaner_holdover};
   end
 
-  // Decode
-  logic        is_merge;
-  logic        is_link;
-  logic [2:0]  link_index;
-  logic [4:0]  link_offset;
-
-  assign is_merge = (reg_addr >= 16'h0010 && reg_addr <= 16'h003F)
-                    || (reg_addr >= 16'h1000 && reg_addr <= 16'h1FFF);
-  assign is_link = (reg_addr[15:8] == 8'h01);
-  assign link_index = reg_addr[7:5];
-  assign link_offset = reg_addr[4:0];
-
   // Read values
   logic [31:0] status_word;
   logic [31:0] local_rdata;
@@ -250,35 +242,23 @@ module hub_regs
   logic [47:0] trig_time;
   logic [47:0] trig_code;
   logic [15:0] time_hi_latch;
-  // The last good delays are read from our own copies
-  /* verilator lint_off UNUSEDSIGNAL */
-  link_status_t selected_status;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign status_word = {15'd0, 1'b0, links_up, 1'b0, cleaner_holdover_sync[1], cleaner_lock_sync[1],
                         parent_lost, phase_fault, phase_corrected, parent_locked, main_locked};
-  assign selected_status = status_sys[link_index];
 
   always_comb begin
     local_rdata = '0;
     local_unmapped = 1'b0;
     if (is_link) begin
       case (link_offset)
-        5'h00: local_rdata = {23'd0, selected_status.up, 4'd0, selected_status.state};
+        5'h00, 5'h03, 5'h04, 5'h07, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D:
+          local_rdata = link_word[link_index];
         5'h01: local_rdata = {31'd0, link_enable[link_index]};
         5'h02: local_rdata = {{16{asymmetry[link_index][15]}}, asymmetry[link_index]};
-        5'h03: local_rdata = {8'd0, selected_status.round_trip};
-        5'h04: local_rdata = {8'd0, selected_status.one_way};
-        5'h05: local_rdata = {8'd0, last_round_trip[link_index]};
-        5'h06: local_rdata = {8'd0, last_one_way[link_index]};
-        5'h07: local_rdata = {23'd0, selected_status.return_delay};
-        5'h08: local_rdata = {8'd0, selected_status.eye_width, selected_status.taps_per_bit,
-                              1'b0, selected_status.centre_tap};
-        5'h09: local_rdata = {16'd0, selected_status.frame_errors};
-        5'h0A: local_rdata = {16'd0, selected_status.eye_changes};
-        5'h0B: local_rdata = {16'd0, selected_status.retrains};
-        5'h0C: local_rdata = {16'd0, selected_status.eye_closures};
-        5'h0D: local_rdata = {16'd0, selected_status.frames_accepted};
+        5'h05: local_rdata = last_valid[link_index] ? {8'd0, held_round_trip[link_index]}
+                                                    : link_word[link_index];
+        5'h06: local_rdata = last_valid[link_index] ? {8'd0, held_one_way[link_index]}
+                                                    : link_word[link_index];
         default: local_unmapped = 1'b1;
       endcase
     end else begin

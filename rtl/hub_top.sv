@@ -97,7 +97,6 @@ module hub_top
   logic        trigger_request_link;
   logic [47:0] trigger_request_time_link;
   logic [47:0] trigger_request_code_link;
-  logic        tick_parity;
   logic        epoch_restart_link;
 
   time_base timing (
@@ -145,7 +144,16 @@ module hub_top
     end
   end
 
-  assign tick_parity = time_info_q.tick[0];
+  // Tick parity copies
+  // The crossings enable about 2,000 flops with the tick parity. Each
+  // crossing takes its own copy, equal to time_info_q.tick[0].
+  localparam int PARITY_COPIES = 2 * NUM_CRATES + 6;
+
+  logic [PARITY_COPIES-1:0] parity_copy;
+
+  for (genvar i = 0; i < PARITY_COPIES; i++) begin : g_parity
+    replica_register parity_register (.clk(clk_link), .d(time_info.tick[0]), .q(parity_copy[i]));
+  end
 
   // Crate ports
   // Crates 0 to 3 sit in the left banks, 4 to 7 in the right banks.
@@ -156,7 +164,7 @@ module hub_top
   logic [47:0]  result_epoch_link [NUM_CRATES];
   logic [47:0]  result_payload_link [NUM_CRATES];
   link_config_t link_config [NUM_CRATES];
-  link_status_t link_status [NUM_CRATES];
+  link_report_t link_report [NUM_CRATES];
 
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_crate
     crate_port port (
@@ -179,7 +187,7 @@ module hub_top
         .result_payload(result_payload_link[c]),
         .link_config(link_config[c]),
         .clear_counters(clear_counters_link),
-        .status(link_status[c])
+        .report(link_report[c])
     );
   end
 
@@ -206,7 +214,7 @@ module hub_top
     link_to_sys #(.W(96)) crossing (
         .clk_link(clk_link),
         .rst_link(rst_link),
-        .tick_parity(tick_parity),
+        .tick_parity(parity_copy[c]),
         .valid_link(result_valid_link[c]),
         .data_link({result_epoch_link[c], result_payload_link[c]}),
         .clk_sys(clk_sys),
@@ -219,7 +227,7 @@ module hub_top
   link_to_sys #(.W(40)) release_crossing (
       .clk_link(clk_link),
       .rst_link(rst_link),
-      .tick_parity(tick_parity),
+      .tick_parity(parity_copy[2 * NUM_CRATES]),
       .valid_link(release_link_q),
       .data_link(release_epoch_link_q),
       .clk_sys(clk_sys),
@@ -236,7 +244,7 @@ module hub_top
   link_to_sys #(.W(1)) restart_crossing (
       .clk_link(clk_link),
       .rst_link(rst_link),
-      .tick_parity(tick_parity),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 1]),
       .valid_link(epoch_restart_link_q),
       .data_link(1'b0),
       .clk_sys(clk_sys),
@@ -253,8 +261,8 @@ module hub_top
   link_to_sys #(.W(48)) time_crossing (
       .clk_link(clk_link),
       .rst_link(rst_link),
-      .tick_parity(tick_parity),
-      .valid_link(tick_parity),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 2]),
+      .valid_link(parity_copy[2 * NUM_CRATES + 2]),
       .data_link(time_info_q.tick),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys),
@@ -301,24 +309,24 @@ module hub_top
       .reg_unmapped(merge_unmapped)
   );
 
-  // clk_sys to clk_link
-  logic [NUM_CRATES*96-1:0] merged_frames_sys;
-  logic [NUM_CRATES*96-1:0] merged_frames_link;
+  // clk_sys to clk_link, one crossing per crate
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_CRATES-1:0] merged_valid_each;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_merged_pack
-    assign merged_frames_sys[c*96 +: 96] = merged_frame_sys[c];
-    assign merged_frame_link[c] = merged_frames_link[c*96 +: 96];
+  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_merged_crossing
+    sys_to_link #(.W(96)) crossing (
+        .valid_sys(merged_valid_sys),
+        .data_sys(merged_frame_sys[c]),
+        .clk_link(clk_link),
+        .rst_link(rst_link),
+        .tick_parity(parity_copy[NUM_CRATES + c]),
+        .valid_link(merged_valid_each[c]),
+        .data_link(merged_frame_link[c])
+    );
   end
 
-  sys_to_link #(.W(NUM_CRATES * 96)) merged_crossing (
-      .valid_sys(merged_valid_sys),
-      .data_sys(merged_frames_sys),
-      .clk_link(clk_link),
-      .rst_link(rst_link),
-      .tick_parity(tick_parity),
-      .valid_link(merged_valid_link),
-      .data_link(merged_frames_link)
-  );
+  assign merged_valid_link = merged_valid_each[0];
 
   logic        settings_valid;
   logic        settings_epoch_write;
@@ -340,7 +348,7 @@ module hub_top
                  settings_results_enable}),
       .clk_link(clk_link),
       .rst_link(rst_link),
-      .tick_parity(tick_parity),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 3]),
       .valid_link(settings_valid_link),
       .data_link({settings_clear_link, settings_epoch_write_link, settings_epoch_length_link,
                   settings_align_period_link, settings_results_enable_link})
@@ -351,7 +359,7 @@ module hub_top
       .data_sys({trigger_request_time, trigger_request_code}),
       .clk_link(clk_link),
       .rst_link(rst_link),
-      .tick_parity(tick_parity),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 4]),
       .valid_link(trigger_request_link),
       .data_link({trigger_request_time_link, trigger_request_code_link})
   );
@@ -410,9 +418,9 @@ module hub_top
       .clear_counters(clear_counters),
       .clk_link(clk_link),
       .rst_link(rst_link),
-      .tick_parity(tick_parity),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 5]),
       .link_config_update(link_config_update),
-      .link_status(link_status),
+      .link_report(link_report),
       .link_config(link_config)
   );
 
@@ -464,7 +472,7 @@ module hub_top
   always_ff @(posedge clk_link) begin
     any_link_up <= 1'b0;
     for (int c = 0; c < NUM_CRATES; c++)
-      if (link_status[c].up)
+      if (link_report[c].up)
         any_link_up <= 1'b1;
   end
 

@@ -48,12 +48,15 @@ module merge_crossbar #(
     table_word <= table_ram[scan_address];
   end
 
-  // Select register
-  logic [8:0] select [LANES];
+  // Select registers
+  // Each 64-to-1 group has its own copy of the low index bits, so that no
+  // select line drives more than one group across the crossbar.
+  logic [2:0] select_high [LANES];
+  logic [5:0] group_index [LANES][GROUPS];
 
   always_ff @(posedge clk_sys) begin
     for (int lane = 0; lane < LANES; lane++)
-      select[lane] <= table_word[9*lane +: 9];
+      select_high[lane] <= table_word[9*lane+6 +: 3];
   end
 
   // First multiplexer stage
@@ -63,9 +66,15 @@ module merge_crossbar #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      replica_register #(.W(6)) index_copy (
+        .clk (clk_sys),
+        .d   (table_word[9*lane +: 6]),
+        .q   (group_index[lane][group])
+      );
+
       merge_mux64 mux (
         .data   (sources[64*group +: 64]),
-        .select (select[lane][5:0]),
+        .select (group_index[lane][group]),
         .out    (group_out[lane][group])
       );
     end
@@ -74,7 +83,7 @@ module merge_crossbar #(
   always_ff @(posedge clk_sys) begin
     for (int lane = 0; lane < LANES; lane++) begin
       group_bits[lane]   <= group_out[lane];
-      group_select[lane] <= select[lane][8:6];
+      group_select[lane] <= select_high[lane];
     end
   end
 

@@ -15,10 +15,10 @@ models: $(BUILD)/models/Vtb_crate_port_models
 	$(BUILD)/models/Vtb_crate_port_models | tee $(BUILD)/models.log
 	grep -q '^PASS' $(BUILD)/models.log
 
-$(BUILD)/models/Vtb_crate_port_models: $(RTL) $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv
+$(BUILD)/models/Vtb_crate_port_models: $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_crate_port_models \
-	  -Mdir $(BUILD)/models $(RTL) $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv \
+	  -Mdir $(BUILD)/models $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv \
 	  > $(BUILD)/models_build.log 2>&1 || (cat $(BUILD)/models_build.log; exit 1)
 
 # Drift up, drift down, a cable break, results outside their slots, and a
@@ -42,7 +42,7 @@ $(BUILD)/obj/Vtb_link_port_core: $(RTL) tb_link_port_core.sv
 	  -Mdir $(BUILD)/obj $(RTL) tb_link_port_core.sv > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; exit 1)
 
 lint:
-	verilator --lint-only -Wall --top-module crate_port $(ROOT)/flow/lint.vlt lint.vlt $(RTL) $(ROOT)/rtl/crate_port.sv \
+	verilator --lint-only -Wall --top-module crate_port $(ROOT)/flow/lint.vlt lint.vlt $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv \
 	  -v /usr/local/share/yosys/ecp5/cells_bb.v
 
 # Core alone, out of context, clk_link at FREQ MHz

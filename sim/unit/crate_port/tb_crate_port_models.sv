@@ -19,7 +19,10 @@ module tb_crate_port_models;
 
   time_info_t   time_info;
   link_config_t link_config;
+  link_report_t report;
   link_status_t status;
+
+  assign status = dut.core_status;
   logic         result_valid;
   logic [47:0]  result_epoch, result_payload;
 
@@ -57,7 +60,7 @@ module tb_crate_port_models;
     .time_info, .trigger_valid(1'b0), .trigger_time(48'd0), .trigger_code(48'd0),
     .port_index(3'd0), .merged_valid(1'b0), .merged_frame(96'd0),
     .result_valid, .result_epoch, .result_payload,
-    .link_config, .clear_counters(1'b0), .status
+    .link_config, .clear_counters(1'b0), .report
   );
 
   // Time base stand-in, registered on clk_link

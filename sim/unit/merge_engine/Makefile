@@ -4,7 +4,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/merge_engine
 export TMPDIR := /tmp
 
-RTL := $(addprefix $(ROOT)/rtl/, hub_pkg.sv merge_cells.sv merge_counter.sv merge_mux64.sv \
+RTL := $(addprefix $(ROOT)/rtl/, hub_pkg.sv replica_register.sv merge_counter.sv merge_mux64.sv \
        merge_reorder.sv merge_crossbar.sv merge_engine.sv)
 
 SEED   ?= 1
@@ -44,13 +44,12 @@ xcheck: $(RTL) merge_engine_xcheck_tb.sv
 mutants:
 	python3 mutants.py --seed $(SEED)
 
-# Synthesis keeps wide LUTs (no -nowidelut), because the crossbar
-# multiplexers are built from the slice muxes.
+# Same synthesis options as the full design
 $(BUILD)/ooc/merge_engine.json: $(RTL)
 	mkdir -p $(BUILD)/ooc
-	yosys -q -l $(BUILD)/ooc/yosys.log -p "read_slang -v $(shell yosys-config --datdir)/ecp5/cells_bb.v $(RTL) --top merge_engine; \
+	yosys -q -l $(BUILD)/ooc/yosys.log -p "read_slang --best-effort-hierarchy -v $(shell yosys-config --datdir)/ecp5/cells_bb.v $(RTL) --top merge_engine; \
 	  hierarchy -check -top merge_engine; \
-	  synth_ecp5 -top merge_engine -json $@; \
+	  synth_ecp5 -top merge_engine -nowidelut -json $@; \
 	  tee -q -o $(BUILD)/ooc/utilization.txt stat"
 
 timing: $(BUILD)/ooc/merge_engine.json

@@ -9,7 +9,7 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-RTL = ["hub_pkg.sv", "merge_cells.sv", "merge_counter.sv", "merge_mux64.sv",
+RTL = ["hub_pkg.sv", "replica_register.sv", "merge_counter.sv", "merge_mux64.sv",
        "merge_reorder.sv", "merge_crossbar.sv", "merge_engine.sv"]
 
 # name, file, original text, planted text
@@ -21,7 +21,7 @@ MUTANTS = [
     ("scan bank taken before the swap", "merge_engine.sv",
      "scan_bank <= release_bank;", "scan_bank <= active_bank;"),
     ("crossbar lanes reversed", "merge_crossbar.sv",
-     "select[lane] <= table_word[9*lane +: 9];", "select[lane] <= table_word[9*(3-lane) +: 9];"),
+     ".d   (table_word[9*lane +: 6]),", ".d   (table_word[9*(3-lane) +: 6]),"),
     ("late counter counts idle cycles", "merge_reorder.sv",
      ".increment(result_valid && synced && is_late)", ".increment(synced && is_late)"),
     ("shadow writes accepted while pending", "merge_engine.sv",

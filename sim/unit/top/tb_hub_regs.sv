@@ -1,4 +1,4 @@
-// Register map, merge forwarding and link snapshots of hub_regs
+// Register map, merge forwarding and link status words of hub_regs
 `timescale 1ps/1ps
 
 module tb_hub_regs;
@@ -34,12 +34,18 @@ module tb_hub_regs;
   logic [15:0]  host_fcs_error_count = 16'd6;
   logic [15:0]  host_overflow_count = 16'd7;
   link_status_t link_status [NUM_CRATES];
+  link_report_t link_report [NUM_CRATES];
   link_config_t link_config [NUM_CRATES];
 
   // Tick parity as the time base gives it once rst_link is released
   logic [1:0] tick = '0;
   always @(posedge clk_link)
     tick <= rst_link ? 2'd0 : tick + 2'd1;
+
+  // Each link's status words, as its port sends them
+  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_port
+    link_report reporter (.clk_link, .rst_link, .status(link_status[c]), .report(link_report[c]));
+  end
 
   hub_regs dut (
       .main_locked(1'b1), .parent_locked(1'b0), .phase_corrected(1'b1), .phase_fault(1'b0),
@@ -181,7 +187,7 @@ module tb_hub_regs;
     status_up.round_trip = 24'h00_1234;
     status_up.frame_errors = 16'd9;
     link_status[5] = status_up;
-    repeat (20) @(posedge clk_sys);
+    repeat (40) @(posedge clk_sys);
     read_expect(16'h0100 + 16'h20 * 5, 32'h0000_0107, "LINK_STATE of crate 5");
     read_expect(16'h0100 + 16'h20 * 5 + 3, 32'h0000_1234, "ROUND_TRIP of crate 5");
     read_expect(16'h0100 + 16'h20 * 5 + 9, 32'd9, "FRAME_ERRORS of crate 5");

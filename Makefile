@@ -32,7 +32,10 @@ all: ci
 
 ci: lint pins unit test synth packcheck faults
 
-full: synth pnr seeds pack crossings placement
+# The four seeds run side by side first, so that pnr only checks seed 1.
+# Run with -k, because a timing miss is a result and the later steps still
+# report on it.
+full: synth seeds pnr pack crossings placement
 
 # Lint
 

@@ -227,8 +227,14 @@ the script cannot classify is a failure.
      - Fixed phase, as ``sys_to_link``
      - 3.1 ns
      - As ``sys_to_link``
-   * - ``clk_link`` to ``clk_sys``, link status and time
-     - ``link_report_t`` words, time for ``TIME_LO``
+   * - ``clk_link`` to ``clk_sys``, link status snapshots
+     - ``link_report_t`` words
+     - Holding register loaded at an even tick on request, read two
+       ``clk_sys`` cycles later
+     - 19.1 ns
+     - 2 ``clk_sys`` cycles after the request, fixed
+   * - ``clk_link`` to ``clk_sys``, time
+     - Time for ``TIME_LO``
      - Fixed phase, ``link_to_sys``
      - 3.1 ns
      - 4 or 12 ns from the even tick, fixed for a given start
@@ -288,6 +294,10 @@ to the merge engine. The ``clk_link`` holding register of each
 ``link_to_sys`` is therefore placed beside its ``clk_sys`` capture register
 next to the merge engine, and the long route from the port to the holding
 register is an ordinary ``clk_link`` path that nextpnr times at 8 ns.
+
+Snapshots. The holding register is loaded at an even tick and then left
+alone, and ``clk_sys`` reads it at its second edge after the load, which
+comes at least 20 ns later: 20 - 0.9 = 19.1 ns.
 
 Upstream FIFO. After phase alignment every ``clk_parent`` edge lies 4 ns
 before a ``clk_link`` edge, within one phase step (0.25 ns). Two PLLs add

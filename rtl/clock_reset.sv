@@ -20,7 +20,8 @@ module clock_reset #(
     parameter int CHECK_GOOD_SAMPLES = 64,
     parameter int PHASE_STEPS = 16,
     parameter int RGMII_ACTIVE_CYCLES = 64,
-    parameter int PARENT_TIMEOUT_TICKS = 64
+    parameter int PARENT_TIMEOUT_TICKS = 64,
+    parameter int LINK_RESET_COPIES = 1
 ) (
     input  logic clk_ref,
     input  logic up_pclk,
@@ -33,6 +34,7 @@ module clock_reset #(
 
     output logic io_reset,
     output logic rst_link,
+    output logic [LINK_RESET_COPIES-1:0] rst_link_copy,
     output logic rst_sys,
     output logic rst_rgmii_rx,
 
@@ -350,6 +352,13 @@ module clock_reset #(
       link_release <= {link_release[0], 1'b0};
 
   assign rst_link = link_release[1];
+
+  // Copies of the second flop for the loads across the die, so that each
+  // copy is still exactly two flops from the release
+  for (genvar i = 0; i < LINK_RESET_COPIES; i++) begin : g_link_reset
+    replica_reset link_reset_copy (.clk(clk_link), .set(link_hold), .d(link_release[0]),
+                                   .q(rst_link_copy[i]));
+  end
 
   // RGMII receive reset
   // Released once RXC has been running for RGMII_ACTIVE_CYCLES clk_sys

@@ -45,6 +45,32 @@ module hub_top
   logic io_reset;
   logic rst_link;
   logic rst_sys;
+
+  // Reset copies
+  // rst_link and rst_sys reach several thousand flops across the die, so
+  // each group of loads has its own copy. Every rst_link copy is a second
+  // flop after the release, as rst_link itself, which the time base keeps.
+  // Every rst_sys copy is one cycle behind rst_sys, and nothing uses
+  // rst_sys itself.
+  localparam int RESET_TO_SYS  = NUM_CRATES;
+  localparam int RESET_TO_LINK = NUM_CRATES + 1;
+  localparam int RESET_REGS    = NUM_CRATES + 2;
+  localparam int RESET_HOST    = NUM_CRATES + 3;
+  localparam int LINK_RESET_COPIES = NUM_CRATES + 4;
+
+  localparam int RESET_MERGE       = 0;
+  localparam int RESET_TO_SYS_SIDE = 1;
+  localparam int RESET_REGS_SIDE   = 2;
+  localparam int RESET_HOST_SIDE   = 3;
+  localparam int RESET_TOP         = 4;
+  localparam int SYS_RESET_COPIES  = 5;
+
+  logic [LINK_RESET_COPIES-1:0] rst_link_copy;
+  logic [SYS_RESET_COPIES-1:0]  rst_sys_copy;
+
+  for (genvar i = 0; i < SYS_RESET_COPIES; i++) begin : g_sys_reset
+    replica_register #(.INIT(1'b1)) sys_reset_copy (.clk(clk_sys), .d(rst_sys), .q(rst_sys_copy[i]));
+  end
   logic rst_rgmii_rx;
   logic main_locked;
   logic parent_locked;
@@ -55,7 +81,8 @@ module hub_top
   assign clk_rgmii_rx = rgmii_rxc;
 
   clock_reset #(
-      .LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES)
+      .LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES),
+      .LINK_RESET_COPIES(LINK_RESET_COPIES)
   ) clocks (
       .clk_ref(clk_ref),
       .up_pclk(up_pclk),
@@ -66,6 +93,7 @@ module hub_top
       .clk_sys(clk_sys),
       .io_reset(io_reset),
       .rst_link(rst_link),
+      .rst_link_copy(rst_link_copy),
       .rst_sys(rst_sys),
       .rst_rgmii_rx(rst_rgmii_rx),
       .main_locked(main_locked),
@@ -170,7 +198,7 @@ module hub_top
     crate_port port (
         .eclk(c < NUM_CRATES / 2 ? eclk_left : eclk_right),
         .clk_link(clk_link),
-        .rst_link(rst_link),
+        .rst_link(rst_link_copy[c]),
         .io_reset(io_reset),
         .rxd_pad(crate_rxd[c]),
         .txd_pad(crate_txd[c]),
@@ -213,12 +241,12 @@ module hub_top
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_result_crossing
     link_to_sys #(.W(96)) crossing (
         .clk_link(clk_link),
-        .rst_link(rst_link),
+        .rst_link(rst_link_copy[RESET_TO_SYS]),
         .tick_parity(parity_copy[c]),
         .valid_link(result_valid_link[c]),
         .data_link({result_epoch_link[c], result_payload_link[c]}),
         .clk_sys(clk_sys),
-        .rst_sys(rst_sys),
+        .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
         .valid_sys(result_valid_sys[c]),
         .data_sys({result_epoch_sys[c], result_payload_sys[c]})
     );
@@ -226,12 +254,12 @@ module hub_top
 
   link_to_sys #(.W(40)) release_crossing (
       .clk_link(clk_link),
-      .rst_link(rst_link),
+      .rst_link(rst_link_copy[RESET_TO_SYS]),
       .tick_parity(parity_copy[2 * NUM_CRATES]),
       .valid_link(release_link_q),
       .data_link(release_epoch_link_q),
       .clk_sys(clk_sys),
-      .rst_sys(rst_sys),
+      .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
       .valid_sys(release_sys),
       .data_sys(release_epoch_sys)
   );
@@ -243,12 +271,12 @@ module hub_top
 
   link_to_sys #(.W(1)) restart_crossing (
       .clk_link(clk_link),
-      .rst_link(rst_link),
+      .rst_link(rst_link_copy[RESET_TO_SYS]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 1]),
       .valid_link(epoch_restart_link_q),
       .data_link(1'b0),
       .clk_sys(clk_sys),
-      .rst_sys(rst_sys),
+      .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
       .valid_sys(epoch_restart_sys),
       .data_sys(restart_data_sys)
   );
@@ -260,12 +288,12 @@ module hub_top
 
   link_to_sys #(.W(48)) time_crossing (
       .clk_link(clk_link),
-      .rst_link(rst_link),
+      .rst_link(rst_link_copy[RESET_TO_SYS]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 2]),
       .valid_link(parity_copy[2 * NUM_CRATES + 2]),
       .data_link(time_info_q.tick),
       .clk_sys(clk_sys),
-      .rst_sys(rst_sys),
+      .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
       .valid_sys(time_valid_sys),
       .data_sys(time_tick_sys)
   );
@@ -288,7 +316,7 @@ module hub_top
 
   merge_engine merge (
       .clk_sys(clk_sys),
-      .rst_sys(rst_sys),
+      .rst_sys(rst_sys_copy[RESET_MERGE]),
       .result_valid(result_valid_sys),
       .result_epoch(result_epoch_sys),
       .result_payload(result_payload_sys),
@@ -319,7 +347,7 @@ module hub_top
         .valid_sys(merged_valid_sys),
         .data_sys(merged_frame_sys[c]),
         .clk_link(clk_link),
-        .rst_link(rst_link),
+        .rst_link(rst_link_copy[RESET_TO_LINK]),
         .tick_parity(parity_copy[NUM_CRATES + c]),
         .valid_link(merged_valid_each[c]),
         .data_link(merged_frame_link[c])
@@ -347,7 +375,7 @@ module hub_top
       .data_sys({clear_counters, settings_epoch_write, settings_epoch_length, settings_align_period,
                  settings_results_enable}),
       .clk_link(clk_link),
-      .rst_link(rst_link),
+      .rst_link(rst_link_copy[RESET_TO_LINK]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 3]),
       .valid_link(settings_valid_link),
       .data_link({settings_clear_link, settings_epoch_write_link, settings_epoch_length_link,
@@ -358,7 +386,7 @@ module hub_top
       .valid_sys(trigger_request),
       .data_sys({trigger_request_time, trigger_request_code}),
       .clk_link(clk_link),
-      .rst_link(rst_link),
+      .rst_link(rst_link_copy[RESET_TO_LINK]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 4]),
       .valid_link(trigger_request_link),
       .data_link({trigger_request_time_link, trigger_request_code_link})
@@ -379,7 +407,7 @@ module hub_top
 
   hub_regs registers (
       .clk_sys(clk_sys),
-      .rst_sys(rst_sys),
+      .rst_sys(rst_sys_copy[RESET_REGS_SIDE]),
       .reg_req(reg_req),
       .reg_write(reg_write),
       .reg_addr(reg_addr),
@@ -417,7 +445,7 @@ module hub_top
       .trigger_request_code(trigger_request_code),
       .clear_counters(clear_counters),
       .clk_link(clk_link),
-      .rst_link(rst_link),
+      .rst_link(rst_link_copy[RESET_REGS]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 5]),
       .link_config_update(link_config_update),
       .link_report(link_report),
@@ -438,9 +466,9 @@ module hub_top
       .clk_rgmii_rx(clk_rgmii_rx),
       .rst_rgmii_rx(rst_rgmii_rx),
       .clk_sys(clk_sys),
-      .rst_sys(rst_sys),
+      .rst_sys(rst_sys_copy[RESET_HOST_SIDE]),
       .clk_link(clk_link),
-      .rst_link(rst_link),
+      .rst_link(rst_link_copy[RESET_HOST]),
       .rgmii_rx_ctl(rgmii_rx_ctl),
       .rgmii_rxd(rgmii_rxd),
       .rgmii_txc(rgmii_txc),
@@ -478,7 +506,7 @@ module hub_top
 
   always_ff @(posedge clk_sys) begin
     any_link_up_sync <= {any_link_up_sync[0], any_link_up};
-    led <= {parent_lost, any_link_up_sync[1], phase_fault, main_locked && !rst_sys};
+    led <= {parent_lost, any_link_up_sync[1], phase_fault, main_locked && !rst_sys_copy[RESET_TOP]};
   end
 
 endmodule

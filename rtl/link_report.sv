@@ -9,11 +9,11 @@ module link_report
 );
 
   // Status words for the registers
-  // The register offsets are sent in turn, one every two ticks, so the
-  // registers' holding stage, which loads at every even tick, sees each of
-  // them once every 32 ticks. A word and its up flag always come from the
-  // same tick.
-  logic        report_step;
+  // The register offsets are sent in turn, one every four ticks. The
+  // registers take a snapshot every four ticks, so they see each offset
+  // once every 64 ticks. A word and its up flag always come from the same
+  // tick.
+  logic [1:0]  report_step;
   logic [3:0]  report_index;
   logic [31:0] report_word;
 
@@ -38,11 +38,11 @@ module link_report
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      report_step <= 1'b0;
+      report_step <= '0;
       report_index <= '0;
     end else begin
-      report_step <= !report_step;
-      if (report_step)
+      report_step <= report_step + 2'd1;
+      if (report_step == 2'd3)
         report_index <= report_index + 4'd1;
     end
     report.up <= status.up;

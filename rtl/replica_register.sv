@@ -4,12 +4,15 @@
 // die can be given one register per group of loads.
 (* keep_hierarchy *)
 module replica_register #(
-  parameter int W = 1
+  parameter int W = 1,
+  parameter logic [W-1:0] INIT = '0
 ) (
   input  logic         clk,
   input  logic [W-1:0] d,
   output logic [W-1:0] q
 );
+
+  initial q = INIT;
 
   always_ff @(posedge clk)
     q <= d;

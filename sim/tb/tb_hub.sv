@@ -189,6 +189,16 @@ module tb_hub;
     if (bench_errors <= 40) $display("%0t ERROR %s", $time, message);
   endfunction
 
+  // Every reset copy must agree with the others: rst_link copies with
+  // rst_link at every clk_link edge, rst_sys copies with one another
+  always @(negedge dut.clk_link)
+    if (dut.rst_link_copy !== {$bits(dut.rst_link_copy){dut.rst_link}})
+      fail($sformatf("rst_link copies %b differ from rst_link %b", dut.rst_link_copy, dut.rst_link));
+
+  always @(negedge dut.clk_sys)
+    if (dut.rst_sys_copy !== {$bits(dut.rst_sys_copy){dut.rst_sys_copy[0]}})
+      fail($sformatf("rst_sys copies differ: %b", dut.rst_sys_copy));
+
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic pin_frame_t to_pin_frame(int port, model_pkg::line_frame_t frame);
     pin_frame_t f;
@@ -695,6 +705,7 @@ module tb_hub;
       0: force dut.rst_sys = 1'b1;
       1: begin
         force dut.rst_link = 1'b1;
+        force dut.rst_link_copy = '1;
         -> line_reset_event;
       end
       default: force dut.rst_rgmii_rx = 1'b1;
@@ -705,6 +716,7 @@ module tb_hub;
         #300_000;
         release dut.rst_sys;
         release dut.rst_link;
+        release dut.rst_link_copy;
         release dut.rst_rgmii_rx;
         if (domain == 1) -> line_reset_event;
         // The frame cut by the reset ends at the first comma after it

@@ -18,6 +18,7 @@ module tb_clock_reset;
 
   logic eclk_left, eclk_right, clk_link, clk_sys;
   logic io_reset, rst_link, rst_sys, rst_rgmii_rx;
+  logic [0:0] rst_link_copy;
   logic main_locked, parent_locked, phase_corrected, phase_fault, parent_lost;
 
   clock_reset dut (.*);
@@ -30,6 +31,14 @@ module tb_clock_reset;
       $display("FAIL %s", what);
     end
   endtask
+
+  // The rst_link copy must follow rst_link exactly, edge for edge
+  int copy_mismatches = 0;
+  always @(rst_link or rst_link_copy) begin
+    #1;
+    if (rst_link_copy[0] !== rst_link)
+      copy_mismatches++;
+  end
 
   // Event times
   longint time_lock = -1, time_divider = -1, time_start = -1, time_first_verdict = -1;
@@ -139,6 +148,8 @@ module tb_clock_reset;
     #5000000;
     check(parent_lost === 1'b0 && parent_locked === 1'b1, "parent clock return seen");
 
+    check(copy_mismatches == 0, $sformatf("rst_link copy differs from rst_link %0d times",
+                                          copy_mismatches));
     if (errors == 0)
       $display("PASS tb_clock_reset");
     else

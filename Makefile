@@ -26,11 +26,11 @@ PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNTH_OPTIONS := -nowidelut
 
 .PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings \
-        sim test model unit faults placement clean FORCE
+        sim test model unit fourstate faults placement clean FORCE
 
 all: ci
 
-ci: lint pins unit test synth packcheck faults
+ci: lint pins unit test fourstate synth packcheck faults
 
 # The four seeds run side by side first, so that pnr only checks seed 1.
 # Run with -k, because a timing miss is a result and the later steps still
@@ -188,6 +188,10 @@ test:
 
 model:
 	model/run_models.sh
+
+# Four-state run of the top level in Icarus
+fourstate:
+	python3 sim/run_four_state.py
 
 # Unit tests of each block, written beside the block
 unit:

@@ -370,12 +370,13 @@ failure.
      - Runs up to ``N`` simulations at once
    * - ``--no-build``, ``--log-name NAME``
      - Reuses the last binary and keeps the logs of this invocation apart
+   * - ``--build-dir DIR``
+     - Builds and logs in ``DIR`` instead of ``build/tb/``
 
 The netlist run takes the ECP5 cells from ``cells_sim.v`` of the installed
-Yosys and leaves out the cells that ``sim/models/ecp5`` models itself. Yosys
-keeps ``DP16KD`` there as a black box, so a netlist whose memories are
-mapped to block RAM needs a ``DP16KD`` model before the smoke test can
-pass.
+Yosys and leaves out the cells that ``sim/models/ecp5`` models itself, block
+RAM (``DP16KD``) among them. The run stops with an error if the netlist
+still uses a cell that exists there only as a black box.
 
 Verilator inlines every task that waits at each of its call sites, so the
 host model runs its datagrams in a single server process, and the build
@@ -386,6 +387,73 @@ Case files hold plusargs by name. A ``runs`` count repeats a case with
 consecutive seeds, and ``variants`` runs it once per listed override,
 with ``compare`` naming the log line prefixes that must read the same in
 every variant.
+
+Netlist and four-state runs
+---------------------------
+
+The netlist smoke test runs ``basic`` against the synthesized hub. The
+netlist is written from Yosys's JSON with ``write_verilog -noattr`` and
+passed to ``sim/run_tests.py --netlist FILE``. Its 11 block RAMs are
+simulated by our own ``DP16KD`` model. Three of them are 1024 x 9 or
+2048 x 9 read-before-write memories (the subscription mirror and the two
+host FIFOs), and eight are 36-bit tables written through port A and read
+through port B. The model follows the memory layout that Yosys assumes for
+this cell (Yosys manual, "The memory_libmap pass", sections "RAM
+dimensions" and "init property"), so it shares any misreading that Yosys
+has of the device.
+
+The four-state run is a separate, small testbench for Icarus Verilog
+(``sim/tb/tb_hub_four_state.sv``), because Icarus does not accept the
+main testbench (it has unpacked structs and multi-dimensional ``foreach``
+loops). It holds ``hub_top`` with the ECP5 models, with
+``LOCK_SETTLE_CYCLES`` at 64 and ``PHY_RESET_CYCLES`` at 256, loops every
+crate line back with 3.3 ns of delay and ties the other inputs to their
+idle levels. From the moment that ``rst_sys``, ``rst_link`` and
+``rst_rgmii_rx`` are all low, it checks every change of every output pin
+for 20 us. A pin other than ``phy_mdio`` must read 0 or 1, and ``phy_mdio``
+must read 0, 1 or z (released), never x. ``sim/run_four_state.py`` builds
+and runs it. A build message from Icarus other than its note on
+``always_comb`` sensitivity, a missing verdict or a time-out fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - Netlist smoke test
+     - ``sim/run_tests.py --netlist FILE``
+     - On the netlist of commit ``83fe05f``, ``basic`` passes, 524 us
+       simulated, 217 s of simulation after a 741 s build on 15 cores.
+       Its delay, result and latency lines are the same as those of an
+       RTL run of ``basic``
+   * - Four-state run
+     - ``sim/run_four_state.py``
+     - Passes: resets released at 5.4 us,
+       14,521 pin events checked, no unknown value, ``phy_mdio`` released
+       throughout. 17 s
+   * - Same, with an x forced onto ``rgmii_tx_ctl`` for 100 ns
+     - ``--testbench`` with a changed copy
+     - Fails, 76 unknown values reported on ``rgmii_tx_ctl``
+   * - Same, with the reset of ``phy_reset_n`` removed from ``host_port``
+     - ``--rtl-dir`` with a changed copy
+     - Fails, ``phy_reset_n`` unknown from the end of reset
+
+Icarus Verilog 13 does not accept a few constructs that Verilator and
+Yosys take, so the RTL avoids them: assignment patterns with member names
+(positional patterns are used), struct member reads in a function that a
+parameter evaluates (``frame_crc`` takes the packed struct whole), a
+conditional between two enum constants without a cast, a genvar
+conditional on the first port of ``crate_port`` (a wire holds it), and a
+member select on an element of an unpacked struct array (the element is
+copied first).
+
+The following were not run: the netlist test with the output register
+(``REGMODE`` ``OUTREG``) or chip selects in use, because Yosys sets
+neither, and any check of the INITVAL layout against Lattice's own
+documentation or a device. The four-state run shows only unknown values
+that reach the pins, and Icarus treats an unknown ``if`` condition as
+false, which can hide a missing reset.
 
 Readings of the specification
 -----------------------------

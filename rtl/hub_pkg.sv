@@ -140,7 +140,7 @@ package hub_pkg;
   function automatic logic [15:0] frame_crc(input frame_t f);
     logic [103:0] bytes;
     logic [15:0] c;
-    bytes = {f.align_request, f.kind, f.timestamp, f.payload};
+    bytes = f;
     c = 16'hFFFF;
     for (int i = 12; i >= 0; i--)
       c = crc16_byte(c, bytes[i*8 +: 8]);

@@ -195,8 +195,10 @@ module hub_top
   link_report_t link_report [NUM_CRATES];
 
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_crate
+    wire port_eclk = c < NUM_CRATES / 2 ? eclk_left : eclk_right;
+
     crate_port port (
-        .eclk(c < NUM_CRATES / 2 ? eclk_left : eclk_right),
+        .eclk(port_eclk),
         .clk_link(clk_link),
         .rst_link(rst_link_copy[c]),
         .io_reset(io_reset),
@@ -497,12 +499,20 @@ module hub_top
   logic       any_link_up;
   logic [1:0] any_link_up_sync;
 
-  always_ff @(posedge clk_link) begin
-    any_link_up <= 1'b0;
-    for (int c = 0; c < NUM_CRATES; c++)
-      if (link_report[c].up)
-        any_link_up <= 1'b1;
+  logic [NUM_CRATES-1:0] link_up;
+
+  // Each report is copied whole before its up flag is taken, because
+  // Icarus stops on a member select of an array element here.
+  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_link_up
+    /* verilator lint_off UNUSEDSIGNAL */
+    link_report_t report_copy;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign report_copy = link_report[c];
+    assign link_up[c] = report_copy.up;
   end
+
+  always_ff @(posedge clk_link)
+    any_link_up <= |link_up;
 
   always_ff @(posedge clk_sys) begin
     any_link_up_sync <= {any_link_up_sync[0], any_link_up};

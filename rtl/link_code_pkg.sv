@@ -249,7 +249,7 @@ package link_code_pkg;
     logic [127:0] bytes;
     logic [10:0] coded;
     logic        disparity;
-    frame = '{align_request: 1'b0, kind: CT_ALIGN, timestamp: ALIGN_FIELD, payload: ALIGN_FIELD};
+    frame = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
     crc = frame_crc(frame);
     bytes = {frame, crc, 8'h00};
     disparity = positive;

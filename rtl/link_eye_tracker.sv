@@ -306,7 +306,7 @@ module link_eye_tracker
           if (!window_active || window_count == 7'(WINDOW_TICKS - 1))
             tag <= TAG_NONE;
           else
-            tag <= window_change ? TAG_MOVING : TAG_CENTRE;
+            tag <= tag_t'(window_change ? TAG_MOVING : TAG_CENTRE);
           if (window_active && !tap_at_centre && !delay_move) begin
             // A late probe result still moves the tap inside the window
             delay_direction <= toward(centre_above);
@@ -527,7 +527,7 @@ module link_eye_tracker
           if (delay_move) begin
             delay_move <= 1'b0;
             if (centre_adjacent) begin
-              tag <= window_active ? TAG_CENTRE : TAG_NONE;
+              tag <= tag_t'(window_active ? TAG_CENTRE : TAG_NONE);
               state <= IDLE;
             end
           end else if (!tap_at_centre) begin
@@ -589,9 +589,9 @@ module link_eye_tracker
   tag_t sample_tag_previous;
 
   always_ff @(posedge clk) begin
-    tag_line[0] <= rst ? TAG_NONE : tag;
+    tag_line[0] <= tag_t'(rst ? TAG_NONE : tag);
     for (int i = 1; i <= SAMPLE_LAG; i++)
-      tag_line[i] <= rst ? TAG_NONE : tag_line[i - 1];
+      tag_line[i] <= tag_t'(rst ? TAG_NONE : tag_line[i - 1]);
     sample_tag_previous <= sample_tag;
   end
 

@@ -425,7 +425,7 @@ module link_port_core
             scan_request <= 1'b1;
           end else if (scan_done) begin
             issued <= 1'b0;
-            state <= scan_ok ? CENTRE_SET : START;
+            state <= link_state_t'(scan_ok ? CENTRE_SET : START);
           end
         end
 
@@ -471,7 +471,7 @@ module link_port_core
           end else if (time_at_16_slots) begin
             ping_outstanding <= 1'b0;
             ping_attempt <= ping_attempt + 3'd1;
-            state <= (ping_attempt == 3'(PING_TRIES - 1)) ? START : PING;
+            state <= link_state_t'((ping_attempt == 3'(PING_TRIES - 1)) ? START : PING);
           end
         end
 

@@ -180,7 +180,7 @@ module link_transmitter
       default: begin config_key = CFG_RESULTS;  config_value = {47'd0, config_results};  end
     endcase
 
-    plan = '{align_request: 1'b0, kind: HT_IDLE, timestamp: 48'd0, payload: 48'd0};
+    plan = '{1'b0, HT_IDLE, 48'd0, 48'd0};
     if (select_hub_align)
       plan = '{1'b0, HT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
     else if (select_trigger)

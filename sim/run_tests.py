@@ -115,7 +115,14 @@ def yosys_cells(out_dir, skip, netlist):
         return kept
 
     ecp5 = modules(expand(cells.resolve()), lambda name: name not in skip)
-    used = set(re.findall(r"\\(\$_[A-Za-z0-9_]+_)\s", netlist.read_text()))
+    text = netlist.read_text()
+    # A black box simulates as a cell with undriven outputs, so a netlist
+    # that instantiates one cannot be judged
+    boxes = set(re.findall(r"\(\*\s*blackbox\s*\*\)\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)", "\n".join(ecp5)))
+    boxed = sorted(name for name in boxes if re.search(rf"^\s*{re.escape(name)}\s*(#|\\|\()", text, re.M))
+    if boxed:
+        raise RunError(f"the netlist uses cells that exist only as black boxes: {boxed}")
+    used = set(re.findall(r"\\(\$_[A-Za-z0-9_]+_)\s", text))
     extra = modules(generic.read_text().splitlines(), lambda name: name in used)
     found = set(re.findall(r"module\s+\\(\S+)", "\n".join(extra)))
     if used - found:
@@ -352,10 +359,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="simulations run at once")
     parser.add_argument("--log-name", default="", help="subfolder for the logs of this invocation")
     parser.add_argument("--no-build", action="store_true", help="reuse the binary of the last build")
+    parser.add_argument("--build-dir", default=None, help="build and log folder (default build/tb)")
     parser.add_argument("--known-failures", default=None,
                         help="file of runs that are known to fail, one 'name reason' per line; "
                              "the exit status is 0 when only these fail")
     args = parser.parse_args()
+    if args.build_dir:
+        global BUILD
+        BUILD = Path(args.build_dir).resolve()
     known = {}
     if args.known_failures:
         try:
@@ -379,6 +390,8 @@ def main():
         if not shutil.which("verilator"):
             raise RunError("verilator is not installed")
         kind = "netlist" if args.netlist else ("coverage" if args.coverage else "rtl")
+        if args.netlist and not Path(args.netlist).exists():
+            raise RunError(f"missing netlist {Path(args.netlist).resolve()}")
         if args.no_build:
             binary = BUILD / f"obj_{kind}" / "Vtb_hub"
             if not binary.exists():

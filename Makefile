@@ -25,7 +25,7 @@ PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 # (Full-size place and route, second series).
 SYNTH_OPTIONS := -nowidelut
 
-.PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings \
+.PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings hold \
         sim test model unit fourstate faults placement clean FORCE
 
 all: ci
@@ -117,20 +117,45 @@ $(BUILD)/pnr/$(TOP).config: $(BUILD)/pnr/inputs.sha
 $(BUILD)/seeds/seed_%/$(TOP).config: $(BUILD)/seeds/seed_%/inputs.sha
 	$(call place_and_route,$*)
 
-timing: $(BUILD)/pnr/$(TOP).config
-	python3 scripts/check_timing.py $(BUILD)/pnr $(CLOCKS) | tee $(BUILD)/pnr/timing.txt
+# Hold on the routed SDF, because nextpnr reports none. Each probe clock of
+# the phase detector clocks one flop that samples clk_link, so it has no
+# path of its own to check. The result file carries the verdict to
+# check_timing.py, so a failing check still leaves it.
+HOLD_OPTIONS = --crossing-only 'clk_probe_(early|late)$$'
+HOLD_CHECK = mkdir -p $(@D); python3 scripts/check_hold.py --sdf $(<D)/$(TOP).sdf \
+    --clocks $(<D)/clocks.json $(HOLD_OPTIONS) \
+    --out $(@D)/paths.txt --result $@ > $(@D)/summary.txt 2>&1 || true; \
+    tail -n 12 $(@D)/summary.txt; test -f $@
+
+HOLD_RESULTS := $(BUILD)/pnr/hold/result.json \
+    $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)/hold/result.json)
+
+$(BUILD)/pnr/hold/result.json: $(BUILD)/pnr/$(TOP).config
+	$(HOLD_CHECK)
+
+$(BUILD)/seeds/seed_%/hold/result.json: $(BUILD)/seeds/seed_%/$(TOP).config
+	$(HOLD_CHECK)
+
+hold: $(HOLD_RESULTS)
+
+timing: $(BUILD)/pnr/$(TOP).config $(BUILD)/pnr/hold/result.json
+	python3 scripts/check_timing.py $(BUILD)/pnr $(CLOCKS) --hold $(BUILD)/pnr/hold/result.json \
+	    | tee $(BUILD)/pnr/timing.txt
 
 pnr: timing
 
 seeds:
 	$(MAKE) -j4 $(BUILD)/pnr/$(TOP).config $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)/$(TOP).config)
+	$(MAKE) -j4 $(HOLD_RESULTS)
 	python3 scripts/check_timing.py --seeds $(BUILD)/pnr \
-	    $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)) $(CLOCKS) | tee $(BUILD)/seeds/summary.txt
+	    $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)) $(CLOCKS) \
+	    $(foreach r,$(HOLD_RESULTS),--hold $(r)) | tee $(BUILD)/seeds/summary.txt
 
 crossings: $(BUILD)/pnr/$(TOP).config
 	@mkdir -p $(BUILD)/crossings
 	python3 scripts/check_crossings.py --sdf $(BUILD)/pnr/$(TOP).sdf --clocks $(BUILD)/pnr/clocks.json \
 	    --out $(BUILD)/crossings/paths.txt | tee $(BUILD)/crossings/summary.txt
+
 
 # Bitstream
 
@@ -160,8 +185,9 @@ ooc:
 	@mkdir -p $(OOC)
 	@python3 flow/stamp.py $(OOC)/inputs.sha $(RTL) flow/synth.tcl --text="$$(yosys -V)" \
 	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="$(SYNTH_OPTIONS) $(FREQ) $(SEED)"
-	$(MAKE) $(OOC)/nextpnr.status UNIT=$(UNIT) FREQ=$(FREQ)
-	python3 scripts/check_timing.py $(OOC) --expect . | tee $(OOC)/timing.txt
+	$(MAKE) $(OOC)/hold/result.json UNIT=$(UNIT) FREQ=$(FREQ)
+	python3 scripts/check_timing.py $(OOC) --expect . --hold $(OOC)/hold/result.json \
+	    | tee $(OOC)/timing.txt
 
 $(OOC)/$(UNIT).json: $(OOC)/inputs.sha
 	printf '%s\n' $(RTL) > $(OOC)/files.f
@@ -170,10 +196,15 @@ $(OOC)/$(UNIT).json: $(OOC)/inputs.sha
 	python3 flow/utilization.py $(OOC)/utilization.txt
 
 $(OOC)/nextpnr.status: $(OOC)/$(UNIT).json
-	status=0; nextpnr-ecp5 $(DEVICE) --json $< --out-of-context --freq $(FREQ) \
-	    --placer static --seed $(SEED) --report $(OOC)/report.json \
+	status=0; CLOCK_MAP=$(OOC)/clocks.json nextpnr-ecp5 $(DEVICE) --json $< --out-of-context \
+	    --freq $(FREQ) --placer static --seed $(SEED) --report $(OOC)/report.json \
+	    --sdf $(OOC)/$(TOP).sdf --post-route flow/export_clocks.py \
 	    -l $(OOC)/nextpnr.log -q || status=$$?; \
 	echo $$status > $@
+
+$(OOC)/hold/result.json: HOLD_OPTIONS :=
+$(OOC)/hold/result.json: $(OOC)/nextpnr.status
+	$(HOLD_CHECK)
 
 # Simulation and models
 

@@ -202,7 +202,13 @@ and ignores false-path commands. A script therefore reads the routed delay
 of every crossing path (clock-to-out, logic and route, from the launch flop
 to the capture flop) from the nextpnr report and fails unless it lies inside
 the window below. A missing crossing, an unreadable report or a path that
-the script cannot classify is a failure.
+the script cannot classify is a failure. In practice the script applies the
+narrow 4 ns window (less setup) to every ``clk_link`` and ``clk_sys`` path,
+the snapshot paths included, with one exception. The gearbox reset changes
+only while the edge clocks are stopped and 8 ``clk_sys`` cycles before they
+restart, so its paths from ``clocks.gear_reset`` must end at a gearbox reset
+pin and arrive within 120 ns. ``tb_clock_reset`` checks that the restart
+comes at least 120 ns after the release.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +321,41 @@ Status synchronizers carry one independent bit each and have no data
 window. Their route to the first flop is held to one period of the
 capturing clock, so that the latency stays within three cycles. The path
 between the two flops is in one domain and nextpnr times it.
+
+Hold
+----
+
+nextpnr-ecp5 does no hold analysis and prints nothing about hold, so a
+clean log proves nothing. ``make hold`` therefore runs
+``scripts/check_hold.py`` on the routed SDF of the committed seed. For each
+input of a flop, I/O register, block RAM or distributed RAM that has a hold
+check in the SDF, it takes the earliest arrival from any launching clock
+pin of the same clock (launch insertion, clock-to-out, logic and routes,
+all at their minimum) and requires it to come after the capture pin's
+maximum insertion plus the hold time. Pins belong to one clock when they
+trace back through the clock buffers to the same source, and the min/max
+spread of the clock path that they all share is credited back once. The
+check fails on any negative slack, on an SDF line that it cannot read, on a
+truncated or missing file, and on a clock that has flops but no checked
+endpoint. The phase detector's probe clocks (``clk_probe_early`` and
+``clk_probe_late``) are the exception. Each clocks one flop that samples
+``clk_link``, so the make target declares them crossing-only, and the check
+then fails if either of them does have a path of its own.
+``check_timing.py`` takes its hold verdict from the check's result file and
+fails without one.
+
+What the check cannot see comes from nextpnr's SDF. The global buffers and
+the global network carry 0 ps, and the PLL, ``CLKDIVF`` and edge clock
+cells have no input-to-output delay, so clock skew across the global
+network and the static PLL phase are missing. Routes and cells do carry
+distinct minimum and maximum delays, the minimum being about 0.8 of the
+maximum. With these figures a flop's clock-to-out minimum (0.329 ns) is
+longer than the largest hold time (0.278 ns, a distributed RAM write
+address), so a violation within one clock can only come from a difference
+in clock insertion, for example a clock on fabric routing. The gearbox I/O
+registers carry fixed figures (0.5 ns clock-to-out, no hold time) rather
+than device data, and their edge clock side has no timing at all. Paths
+between clocks are left to the crossing check above. Paths from pins and
+constants are not checked, and distributed RAM has no arc from its write
+clock to its read data. A capture on the falling edge is checked against
+the launching edge itself, which is pessimistic by half a period.

@@ -60,10 +60,12 @@ Units
 Time convention
 ---------------
 
-``time_base`` counts hub time one tick ahead of the output pins, because
-every consumer takes its outputs through exactly one register. After that
-register, in every ``clk_link`` cycle, the values name the tick whose four
-bits are leaving the pins in that cycle. Every unit that drives pins
+``time_base`` counts hub time two ticks ahead of the output pins, because
+every consumer takes its outputs through exactly two registers. A crate
+port's first register is a copy of its own that the placer puts on the way
+across the die, and its second is the port's boundary register. After the
+second register, in every ``clk_link`` cycle, the values name the tick whose
+four bits are leaving the pins in that cycle. Every unit that drives pins
 compensates its own pipeline: a port core that needs ``L`` cycles from
 framer to pin starts the frame of slot ``n`` when ``slot_tick`` reads
 ``40 - L`` in slot ``n - 1``.

@@ -518,26 +518,26 @@ edges follow even ticks. On the other tick parity ``link_to_sys`` takes
      - Last result bit at the sampling plane, tick 15 of slot ``n + 3``
      - ``result_valid``, tick 25 of slot ``n + 3``
      - 80 ns
-   * - ``link_to_sys``
+   * - Register copy on the way, ``link_to_sys``
      - Tick 25
-     - ``clk_sys`` edge 4 ns into tick 26
-     - 12 ns
+     - ``clk_sys`` edge 4 ns into tick 28
+     - 28 ns
    * - Wait for the release
-     - ``clk_sys`` edge in tick 26
+     - ``clk_sys`` edge in tick 28
      - Release strobe (tick 30) after ``link_to_sys``, 4 ns into tick 32
-     - 48 ns
+     - 32 ns
    * - Merge engine, 16 ``clk_sys`` cycles
      - Release
      - ``merged_valid``, 4 ns into tick 24 of slot ``n + 4``
      - 256 ns
-   * - ``sys_to_link``
+   * - ``sys_to_link``, register copy on the way
      - 4 ns into tick 24
-     - Merged frame at the port, tick 26 of slot ``n + 4``
-     - 12 ns
+     - Merged frame at the port, tick 27 of slot ``n + 4``
+     - 20 ns
    * - Wait for the framer
-     - Tick 26
+     - Tick 27
      - Framer start, tick ``40 - L``
-     - ``(14 - L)`` ticks
+     - ``(13 - L)`` ticks
    * - Transmit pipeline
      - Tick ``40 - L``
      - First bit at the pins, start of slot ``n + 5``
@@ -547,9 +547,9 @@ edges follow even ticks. On the other tick parity ``link_to_sys`` takes
      -
      - 520 ns
 
-The merged frame reaches the port 6 ticks (48 ns) before the latest framer
+The merged frame reaches the port 5 ticks (40 ns) before the latest framer
 start that the Hub design allows (tick 32), so a merge engine that needed
-up to three more ``clk_sys`` cycles would still fit without changing ``M``.
+up to two more ``clk_sys`` cycles would still fit without changing ``M``.
 
 This figure is a design constant and never varies. At the pins each link
 adds its own receive delay from pin to sampling plane. The sample sits at

@@ -443,7 +443,13 @@ module clock_reset #(
       .CLKINTFB(parent_unused[5])
   );
 
-  always_ff @(posedge clk_parent)
+  // The divider runs on a global buffer. On fabric routing its three flops
+  // saw 0.7 ns of clock skew, enough to miss hold on one seed.
+  logic clk_parent_global;
+
+  DCCA parent_buffer (.CLKI(clk_parent), .CE(1'b1), .CLKO(clk_parent_global));
+
+  always_ff @(posedge clk_parent_global)
     parent_divider <= parent_divider + 3'd1;
 
   logic [2:0] parent_edge_sync = '0;

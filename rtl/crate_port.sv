@@ -79,8 +79,9 @@ module crate_port
 
   // Boundary registers
   // Every signal to and from the middle of the die passes one register here,
-  // so the long routes run flop to flop. The port runs one tick behind the
-  // time base, and the hub's time is defined at these pins.
+  // so the long routes run flop to flop. With the copy on the way, the port
+  // runs two ticks behind the time base, and the hub's time is defined at
+  // these pins.
   time_info_t   port_time;
   logic         port_trigger_valid;
   logic [47:0]  port_trigger_time;

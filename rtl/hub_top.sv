@@ -149,43 +149,49 @@ module hub_top
       .trigger_code(trigger_code)
   );
 
-  // Time base outputs, one register later
-  // Every consumer sees the time base through exactly one register. Each
-  // crate port has its own copy inside it, so the die-wide routes from the
-  // time base end in a flop beside the port.
+  // Time base outputs, two registers later
+  // Every consumer sees the time base through exactly two registers. For a
+  // crate port the first is a copy of its own on the way across the die and
+  // the second sits inside the port. The units in the middle take both here.
   /* verilator lint_off UNUSEDSIGNAL */
   time_info_t  time_info_q;
+  time_info_t  time_info_q2;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        release_link_q;
-  logic [39:0] release_epoch_link_q;
-  logic        epoch_restart_link_q;
+  logic        release_link_q, release_link_q2;
+  logic [39:0] release_epoch_link_q, release_epoch_link_q2;
+  logic        epoch_restart_link_q, epoch_restart_link_q2;
 
   always_ff @(posedge clk_link) begin
     time_info_q <= time_info;
+    time_info_q2 <= time_info_q;
     release_epoch_link_q <= release_epoch_link;
+    release_epoch_link_q2 <= release_epoch_link_q;
     if (rst_link) begin
       release_link_q <= 1'b0;
+      release_link_q2 <= 1'b0;
       epoch_restart_link_q <= 1'b0;
+      epoch_restart_link_q2 <= 1'b0;
     end else begin
       release_link_q <= release_link;
+      release_link_q2 <= release_link_q;
       epoch_restart_link_q <= epoch_restart_link;
+      epoch_restart_link_q2 <= epoch_restart_link_q;
     end
   end
 
   // Tick parity copies
   // The crossings enable about 2,000 flops with the tick parity. Each
-  // crossing takes its own copy, equal to time_info_q.tick[0].
-  localparam int PARITY_COPIES = 2 * NUM_CRATES + 6;
+  // crossing takes its own copy, equal to time_info_q2.tick[0].
+  localparam int PARITY_COPIES = 2 * NUM_CRATES + 7;
 
   logic [PARITY_COPIES-1:0] parity_copy;
 
   for (genvar i = 0; i < PARITY_COPIES; i++) begin : g_parity
-    replica_register parity_register (.clk(clk_link), .d(time_info.tick[0]), .q(parity_copy[i]));
+    replica_register parity_register (.clk(clk_link), .d(time_info_q.tick[0]), .q(parity_copy[i]));
   end
 
   // Crate ports
   // Crates 0 to 3 sit in the left banks, 4 to 7 in the right banks.
-  logic         merged_valid_link;
   logic [95:0]  merged_frame_link [NUM_CRATES];
   logic         clear_counters_link;
   logic         result_valid_link [NUM_CRATES];
@@ -194,8 +200,45 @@ module hub_top
   link_config_t link_config [NUM_CRATES];
   link_report_t link_report [NUM_CRATES];
 
+  // Every path between a port and the middle of the die has one register
+  // copy of its own on the way, which the placer sets down between the two.
+  // The ports' view of the time base and triggers is thereby two registers
+  // late like everyone else's, results reach the merge engine one tick later
+  // and merged frames reach the ports one tick later, well inside the
+  // margins of the latency budget.
+  time_info_t   time_info_mid [NUM_CRATES];
+  logic         trigger_valid_mid [NUM_CRATES];
+  logic [47:0]  trigger_time_mid [NUM_CRATES];
+  logic [47:0]  trigger_code_mid [NUM_CRATES];
+  logic         merged_valid_mid [NUM_CRATES];
+  logic [95:0]  merged_frame_mid [NUM_CRATES];
+  link_config_t link_config_mid [NUM_CRATES];
+  logic         clear_counters_mid [NUM_CRATES];
+  logic         result_valid_port [NUM_CRATES];
+  logic [47:0]  result_epoch_port [NUM_CRATES];
+  logic [47:0]  result_payload_port [NUM_CRATES];
+  link_report_t link_report_port [NUM_CRATES];
+
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_crate
     wire port_eclk = c < NUM_CRATES / 2 ? eclk_left : eclk_right;
+
+    replica_register #(.W($bits(time_info_t) + 97)) time_copy (
+        .clk(clk_link),
+        .d({time_info, trigger_valid, trigger_time, trigger_code}),
+        .q({time_info_mid[c], trigger_valid_mid[c], trigger_time_mid[c], trigger_code_mid[c]})
+    );
+
+    replica_register #(.W(97 + $bits(link_config_t) + 1)) to_port_copy (
+        .clk(clk_link),
+        .d({merged_valid_link, merged_frame_link[c], link_config[c], clear_counters_link}),
+        .q({merged_valid_mid[c], merged_frame_mid[c], link_config_mid[c], clear_counters_mid[c]})
+    );
+
+    replica_register #(.W(97 + $bits(link_report_t))) from_port_copy (
+        .clk(clk_link),
+        .d({result_valid_port[c], result_epoch_port[c], result_payload_port[c], link_report_port[c]}),
+        .q({result_valid_link[c], result_epoch_link[c], result_payload_link[c], link_report[c]})
+    );
 
     crate_port port (
         .eclk(port_eclk),
@@ -205,19 +248,19 @@ module hub_top
         .rxd_pad(crate_rxd[c]),
         .txd_pad(crate_txd[c]),
         .fclk_pad(crate_fclk[c]),
-        .time_info(time_info),
-        .trigger_valid(trigger_valid),
-        .trigger_time(trigger_time),
-        .trigger_code(trigger_code),
+        .time_info(time_info_mid[c]),
+        .trigger_valid(trigger_valid_mid[c]),
+        .trigger_time(trigger_time_mid[c]),
+        .trigger_code(trigger_code_mid[c]),
         .port_index(3'(c)),
-        .merged_valid(merged_valid_link),
-        .merged_frame(merged_frame_link[c]),
-        .result_valid(result_valid_link[c]),
-        .result_epoch(result_epoch_link[c]),
-        .result_payload(result_payload_link[c]),
-        .link_config(link_config[c]),
-        .clear_counters(clear_counters_link),
-        .report(link_report[c])
+        .merged_valid(merged_valid_mid[c]),
+        .merged_frame(merged_frame_mid[c]),
+        .result_valid(result_valid_port[c]),
+        .result_epoch(result_epoch_port[c]),
+        .result_payload(result_payload_port[c]),
+        .link_config(link_config_mid[c]),
+        .clear_counters(clear_counters_mid[c]),
+        .report(link_report_port[c])
     );
   end
 
@@ -226,10 +269,10 @@ module hub_top
   logic        link_config_update;
 
   always_ff @(posedge clk_link) begin
-    epoch_setting_seen <= {results_enable_link, time_info_q.epoch_length, time_info_q.epoch_origin};
+    epoch_setting_seen <= {results_enable_link, time_info_q2.epoch_length, time_info_q2.epoch_origin};
     link_config_update <= !rst_link && time_running
-                          && epoch_setting_seen != {results_enable_link, time_info_q.epoch_length,
-                                                    time_info_q.epoch_origin};
+                          && epoch_setting_seen != {results_enable_link, time_info_q2.epoch_length,
+                                                    time_info_q2.epoch_origin};
   end
 
   // clk_link to clk_sys
@@ -258,8 +301,8 @@ module hub_top
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_TO_SYS]),
       .tick_parity(parity_copy[2 * NUM_CRATES]),
-      .valid_link(release_link_q),
-      .data_link(release_epoch_link_q),
+      .valid_link(release_link_q2),
+      .data_link(release_epoch_link_q2),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
       .valid_sys(release_sys),
@@ -275,7 +318,7 @@ module hub_top
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_TO_SYS]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 1]),
-      .valid_link(epoch_restart_link_q),
+      .valid_link(epoch_restart_link_q2),
       .data_link(1'b0),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
@@ -293,7 +336,7 @@ module hub_top
       .rst_link(rst_link_copy[RESET_TO_SYS]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 2]),
       .valid_link(parity_copy[2 * NUM_CRATES + 2]),
-      .data_link(time_info_q.tick),
+      .data_link(time_info_q2.tick),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
       .valid_sys(time_valid_sys),
@@ -340,23 +383,40 @@ module hub_top
   );
 
   // clk_sys to clk_link, one crossing per crate
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [NUM_CRATES-1:0] merged_valid_each;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The header (source mask and epoch) is the same in all eight frames, so
+  // it crosses once, beside the merge engine, and only the payloads cross
+  // per crate.
+  logic        merged_valid_link;
+  logic [47:0] merged_header_link;
+  logic [47:0] merged_payload_link [NUM_CRATES];
+
+  sys_to_link #(.W(48)) merged_header_crossing (
+      .valid_sys(merged_valid_sys),
+      .data_sys(merged_frame_sys[0][95:48]),
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_TO_LINK]),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 5]),
+      .valid_link(merged_valid_link),
+      .data_link(merged_header_link)
+  );
 
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_merged_crossing
-    sys_to_link #(.W(96)) crossing (
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic payload_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sys_to_link #(.W(48)) crossing (
         .valid_sys(merged_valid_sys),
-        .data_sys(merged_frame_sys[c]),
+        .data_sys(merged_frame_sys[c][47:0]),
         .clk_link(clk_link),
         .rst_link(rst_link_copy[RESET_TO_LINK]),
         .tick_parity(parity_copy[NUM_CRATES + c]),
-        .valid_link(merged_valid_each[c]),
-        .data_link(merged_frame_link[c])
+        .valid_link(payload_valid),
+        .data_link(merged_payload_link[c])
     );
-  end
 
-  assign merged_valid_link = merged_valid_each[0];
+    assign merged_frame_link[c] = {merged_header_link, merged_payload_link[c]};
+  end
 
   logic        settings_valid;
   logic        settings_epoch_write;
@@ -448,7 +508,7 @@ module hub_top
       .clear_counters(clear_counters),
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_REGS]),
-      .tick_parity(parity_copy[2 * NUM_CRATES + 5]),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 6]),
       .link_config_update(link_config_update),
       .link_report(link_report),
       .link_config(link_config)

@@ -119,11 +119,9 @@ module merge_engine
 
   // Release cycle (stage A). The bank swap is decided here, on the commit
   // state of this cycle.
-  logic [39:0] late_bound;
   logic        window_lost;
   logic        release_swap;
 
-  assign late_bound   = release_a ? release_next_a : next_epoch;
   assign window_lost  = release_a && !release_in_window_a;
   assign release_swap = release_a && commit_pending && release_reached_a;
 
@@ -178,7 +176,7 @@ module merge_engine
       .result_payload    (result_payload_a[crate]),
       .synced,
       .next_epoch,
-      .late_bound,
+      .release_next      (release_next_a),
       .window_lost,
       .empty             (restart_a),
       .release_now       (release_a),

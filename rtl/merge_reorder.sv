@@ -18,7 +18,7 @@ module merge_reorder
 
   input  logic        synced,
   input  logic [39:0] next_epoch,
-  input  logic [39:0] late_bound,
+  input  logic [39:0] release_next,
   input  logic        window_lost,
   input  logic        empty,
   input  logic        release_now,
@@ -50,15 +50,20 @@ module merge_reorder
   // released epoch, while the window still ends 7 ahead of the old next
   // epoch, so an entry is never written in the cycle in which it is read.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [39:0] offset, late_offset;
+  logic [39:0] offset, release_offset;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        upper_set, is_late, is_early, in_window;
   logic        held, accept;
 
   assign offset      = result_epoch[39:0] - next_epoch;
-  assign late_offset = result_epoch[39:0] - late_bound;
+  assign release_offset = result_epoch[39:0] - release_next;
   assign upper_set   = |result_epoch[47:40];
-  assign is_late     = !upper_set && late_offset[39];
+
+  // The late bound is the epoch after the released one in a release cycle
+  // and the next epoch otherwise. Both differences are formed from flops and
+  // the release picks between their signs, so the release strobe does not
+  // sit in front of the subtraction.
+  assign is_late     = !upper_set && (release_now ? release_offset[39] : offset[39]);
   assign is_early    = !is_late && (upper_set || offset[39:INDEX_BITS] != '0 || window_lost);
   assign in_window   = synced && !is_late && !is_early;
 
@@ -80,6 +85,8 @@ module merge_reorder
   end
 
   // Release read
+  // The entry is read in every cycle and used only in the cycle after a
+  // release, so the release strobe does not have to enable 90 flops per bank.
   logic        held_hit;
   logic [39:0] held_epoch;
   logic [47:0] held_payload;
@@ -87,14 +94,12 @@ module merge_reorder
   always_ff @(posedge clk_sys) begin
     if (rst_sys)
       held_hit <= 1'b0;
-    else if (release_now)
+    else
       held_hit <= release_in_window && valid[release_index];
   end
 
-  always_ff @(posedge clk_sys) begin
-    if (release_now)
-      {held_epoch, held_payload} <= entries[release_index];
-  end
+  always_ff @(posedge clk_sys)
+    {held_epoch, held_payload} <= entries[release_index];
 
   // Epoch check and source snapshot
   logic present;

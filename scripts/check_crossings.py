@@ -3,190 +3,11 @@
 
 import argparse
 import collections
-import json
 import re
 import sys
 from pathlib import Path
 
-SEPARATOR = re.compile(r"(?<!\\)/")
-TRIPLE = r"\((-?\d+(?:\.\d+)?):(-?\d+(?:\.\d+)?):(-?\d+(?:\.\d+)?)\)"
-CLOCK_TREE_CELLS = {"DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "ECLKBRIDGECS", "DCSC"}
-
-
-class InputError(Exception):
-    pass
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-def split_pin(text):
-    parts = SEPARATOR.split(text)
-    if len(parts) < 2:
-        raise ValueError(text)
-    return unescape("/".join(parts[:-1])), unescape(parts[-1])
-
-
-def delays(text):
-    values = [float(v) for group in re.findall(TRIPLE, text) for v in group]
-    if not values:
-        raise ValueError(text)
-    return min(values) / 1000.0, max(values) / 1000.0
-
-
-# Routed SDF
-
-class Timing:
-    def __init__(self):
-        self.wires = collections.defaultdict(list)
-        self.driver = {}
-        self.paths = collections.defaultdict(list)
-        self.into = collections.defaultdict(list)
-        self.checks = {}
-        self.types = {}
-
-
-def parse_sdf(path):
-    timing = Timing()
-    try:
-        handle = open(path)
-    except OSError as err:
-        raise InputError(f"cannot read {path}: {err}") from err
-    instance = None
-    cell_type = None
-    with handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            try:
-                if text.startswith("(INTERCONNECT "):
-                    _, source, sink, rest = text.split(" ", 3)
-                    source, sink = split_pin(source), split_pin(sink)
-                    low, high = delays(rest)
-                    timing.wires[source].append((sink, low, high))
-                    timing.driver[sink] = (source, low, high)
-                elif text.startswith("(CELLTYPE "):
-                    cell_type = re.fullmatch(r'\(CELLTYPE "([^"]*)"\)', text).group(1)
-                elif text.startswith("(INSTANCE"):
-                    instance = unescape(re.fullmatch(r"\(INSTANCE ?(.*)\)", text).group(1))
-                    timing.types[instance] = cell_type
-                elif text.startswith("(IOPATH "):
-                    _, source, sink, rest = text.split(" ", 3)
-                    low, high = delays(rest)
-                    timing.paths[(instance, source)].append(((instance, sink), low, high))
-                    timing.into[(instance, sink)].append(((instance, source), low, high))
-                elif text.startswith("(SETUPHOLD "):
-                    match = re.fullmatch(r"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) "
-                                         r"\((posedge|negedge) (\S+)\) " + TRIPLE + " "
-                                         + TRIPLE + r"\)", text)
-                    data, edge, clock = match.group(1), match.group(2), match.group(3)
-                    setup, hold = float(match.group(6)) / 1000.0, float(match.group(9)) / 1000.0
-                    key = (instance, data)
-                    old = timing.checks.get(key)
-                    if old and old[0] != clock:
-                        raise InputError(f"{path}:{number}: {data} of {instance} is checked "
-                                         f"against two clock pins")
-                    setup = max(setup, old[1]) if old else setup
-                    hold = max(hold, old[2]) if old else hold
-                    timing.checks[key] = (clock, setup, hold, edge)
-                elif text in ("", ")", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK", "(CELL",
-                              "(DELAYFILE") or re.fullmatch(
-                                  r'\((SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER|TIMESCALE)'
-                                  r' .*\)', text):
-                    if text.startswith("(TIMESCALE") and text != "(TIMESCALE 1ps)":
-                        raise InputError(f"{path}:{number}: unexpected {text}")
-                else:
-                    raise InputError(f"{path}:{number}: cannot parse '{text}'")
-            except (AttributeError, ValueError) as err:
-                raise InputError(f"{path}:{number}: cannot parse '{text}'") from err
-    if not timing.wires:
-        raise InputError(f"{path}: no routed interconnect found")
-    return timing
-
-
-# Clock domains
-
-def load_clocks(path):
-    try:
-        data = json.loads(Path(path).read_text())
-    except (OSError, ValueError) as err:
-        raise InputError(f"cannot read clock map {path}: {err}") from err
-    pins = {}
-    for cell, info in data.items():
-        for pin, net in info["pins"].items():
-            pins[(cell, pin)] = net.replace("$glbnet$", "")
-    if not pins:
-        raise InputError(f"{path}: no clocked cells")
-    return pins
-
-
-def insertion(timing, pin):
-    """Modelled delay from the clock tree root to a clock pin (min, max)."""
-    low = high = 0.0
-    seen = set()
-    while pin in timing.driver and pin not in seen:
-        seen.add(pin)
-        source, wire_low, wire_high = timing.driver[pin]
-        low, high = low + wire_low, high + wire_high
-        cell, _ = source
-        arcs = timing.into.get(source, [])
-        if timing.types.get(cell) not in CLOCK_TREE_CELLS or len(arcs) != 1:
-            break
-        pin, arc_low, arc_high = arcs[0]
-        low, high = low + arc_low, high + arc_high
-    return low, high
-
-
-def propagate(timing, starts):
-    """Min and max arrival at every pin reachable from the launch pins."""
-    arrival = dict(starts)
-    origin = {pin: pin for pin in starts}
-    reach = set()
-    stack = list(starts)
-    while stack:
-        pin = stack.pop()
-        if pin in reach:
-            continue
-        reach.add(pin)
-        for sink, _, _ in timing.wires.get(pin, []):
-            stack.append(sink)
-        if pin not in starts:
-            for sink, _, _ in timing.paths.get(pin, []):
-                stack.append(sink)
-
-    def successors(pin):
-        for sink, low, high in timing.wires.get(pin, []):
-            yield sink, low, high
-        if pin not in starts:
-            yield from timing.paths.get(pin, [])
-
-    pending = collections.Counter()
-    for pin in reach:
-        for sink, _, _ in successors(pin):
-            pending[sink] += 1
-    queue = [pin for pin in reach if pending[pin] == 0]
-    done = 0
-    while queue:
-        pin = queue.pop()
-        done += 1
-        for sink, low, high in successors(pin):
-            if pin in arrival:
-                low, high = arrival[pin][0] + low, arrival[pin][1] + high
-                if sink not in arrival:
-                    arrival[sink] = (low, high)
-                    origin[sink] = origin[pin]
-                else:
-                    old_low, old_high = arrival[sink]
-                    if high > old_high:
-                        origin[sink] = origin[pin]
-                    arrival[sink] = (min(old_low, low), max(old_high, high))
-            pending[sink] -= 1
-            if pending[sink] == 0:
-                queue.append(sink)
-    if done != len(reach):
-        stuck = sorted(pin for pin in reach if pending[pin] > 0)[:5]
-        raise InputError(f"combinational loop near {stuck}")
-    return arrival, origin
+from sdf_timing import InputError, insertion, load_clocks, parse_sdf, propagate
 
 
 def main():
@@ -200,6 +21,10 @@ def main():
     parser.add_argument("--link-period", type=float, default=8.0)
     parser.add_argument("--sys-period", type=float, default=16.0)
     parser.add_argument("--out", type=Path, help="full list of crossing paths")
+    parser.add_argument("--stopped-launch", default=r"^clocks\.gear_reset",
+                        help="clk_sys flop that changes only while the edge clocks are stopped")
+    parser.add_argument("--stopped-bound", type=float, default=120.0,
+                        help="ns from such a change to the edge clock restart, less margin")
     args = parser.parse_args()
 
     try:
@@ -244,6 +69,7 @@ def main():
     # every domain's fan-out in the routed SDF to the capture pins of others.
     periods = {"clk_link": args.link_period, "clk_sys": args.sys_period}
     rows = []
+    stopped = []
     listing = collections.defaultdict(lambda: [0, 0.0])
     for source, starts in sorted(launches.items()):
         try:
@@ -264,7 +90,14 @@ def main():
             # capture edge before the launch is one capture period earlier.
             setup_slack = args.window + cap_low - setup - high
             hold_slack = low - (cap_high + hold + args.window - periods[target])
-            rows.append((setup_slack, hold_slack, source, target, origin[pin], pin, high, low))
+            row = (setup_slack, hold_slack, source, target, origin[pin], pin, high, low)
+            # The gearbox reset is released 8 clk_sys cycles before the edge
+            # clocks restart (Clock and reset plan), so it has that long to
+            # arrive, and only at gearbox resets.
+            if source == "clk_sys" and re.search(args.stopped_launch, origin[pin][0]):
+                stopped.append(row)
+            else:
+                rows.append(row)
 
     print("Clock crossings found in the routed design:")
     print(f"  {'launch':<28} {'capture':<28} {'endpoints':>9} {'max ns':>8}")
@@ -292,6 +125,23 @@ def main():
         for row in sorted(bad)[:20]:
             print(f"    violation: {row[4][0]}/{row[4][1]} -> {row[5][0]}/{row[5][1]} "
                   f"setup slack {row[0]:.3f} ns, hold slack {row[1]:.3f} ns")
+
+    gearbox_types = {"IOLOGIC", "SIOLOGIC"}
+    stray = [r for r in stopped if r[5][1] != "LSR" or timing.types.get(r[5][0]) not in gearbox_types]
+    late = [r for r in stopped if r[6] > args.stopped_bound]
+    if stopped:
+        worst = max(r[6] for r in stopped)
+        verdict = "FAIL" if stray or late else "PASS"
+        print(f"  released while the edge clocks are stopped: {verdict}, {len(stopped)} endpoints, "
+              f"worst arrival {worst:.3f} ns against {args.stopped_bound:.1f} ns")
+    else:
+        print(f"  released while the edge clocks are stopped: FAIL, no path from "
+              f"'{args.stopped_launch}' found")
+        failures += 1
+    for row in stray + late:
+        failures += 1
+        print(f"    violation: {row[4][0]}/{row[4][1]} -> {row[5][0]}/{row[5][1]} "
+              f"arrival {row[6]:.3f} ns, not a gearbox reset within the bound")
 
     if args.out:
         args.out.parent.mkdir(parents=True, exist_ok=True)

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -28,7 +29,54 @@ def clock_name(net):
     return net.replace("$glbnet$", "")
 
 
-def analyse(run_dir, expected):
+def load_hold_results(paths):
+    """check_hold.py verdicts keyed by the run directory of the SDF they checked."""
+    results = {}
+    for path in paths:
+        try:
+            record = json.loads(path.read_text())
+            sdf = Path(record["sdf"])
+            verdict = record["verdict"]
+        except (OSError, ValueError, KeyError, TypeError) as err:
+            raise InputError(f"cannot read hold result {path}: {err}") from err
+        if verdict not in ("PASS", "FAIL", "ERROR"):
+            raise InputError(f"hold result {path}: unknown verdict '{verdict}'")
+        record["file"] = path
+        results[sdf.parent.resolve()] = record
+    return results
+
+
+def hold_verdict(routed, record):
+    """Notes and faults on hold for one run."""
+    lines = HOLD.findall(routed)
+    if lines:
+        return ([f"nextpnr reports hold violations ({len(lines)} lines)"],
+                [f"hold violations reported after routing ({len(lines)} lines)"])
+    # nextpnr-ecp5 prints nothing on hold, so a clean log proves nothing.
+    notes = ["nextpnr did not analyse hold (its log holds no hold report)"]
+    if record is None:
+        return notes, ["hold not checked: no check_hold.py result for this run"]
+    sdf = Path(record["sdf"])
+    try:
+        stat = sdf.stat()
+    except OSError as err:
+        return notes, [f"hold result {record['file']}: {err}"]
+    if (stat.st_size, stat.st_mtime_ns) != (record.get("sdf_size"), record.get("sdf_mtime_ns")):
+        return notes, [f"hold result {record['file']} was made from another version of {sdf}"]
+    if record["verdict"] == "ERROR":
+        notes.append(f"check_hold.py on {os.path.relpath(sdf)}: ERROR, {record.get('message')}")
+    else:
+        worst = record.get("worst_slack_ns")
+        worst = f"{worst:.3f} ns" if isinstance(worst, (int, float)) else "none"
+        notes.append(f"check_hold.py on {os.path.relpath(sdf)}: {record['verdict']}, "
+                     f"{record.get('checked')} endpoints, {record.get('violations')} violations, "
+                     f"worst slack {worst}")
+    if record["verdict"] != "PASS":
+        return notes, [f"hold check {record['verdict']} ({record['file']})"]
+    return notes, []
+
+
+def analyse(run_dir, expected, hold_record=None):
     log_path, report_path = run_dir / "nextpnr.log", run_dir / "report.json"
     try:
         log = log_path.read_text()
@@ -78,9 +126,8 @@ def analyse(run_dir, expected):
         if verdict != "PASS":
             faults.append(f"{source} -> {sink}: {achieved:.2f} MHz, below {target:.2f} MHz")
 
-    holds = HOLD.findall(routed)
-    if holds:
-        faults.append(f"hold violations reported after routing ({len(holds)} lines)")
+    hold_notes, hold_faults = hold_verdict(routed, hold_record)
+    faults.extend(hold_faults)
 
     for pattern in expected:
         if not any(re.search(pattern, name) for name, *_ in rows):
@@ -99,7 +146,7 @@ def analyse(run_dir, expected):
             faults.append(f"{net}: global clock without a frequency constraint")
     idle = sorted(set(NO_PATHS.findall(routed)))
     return {"rows": rows, "pairs": pairs, "faults": faults, "derived": derived,
-            "constrained": constrained, "idle": idle, "hold": len(holds)}
+            "constrained": constrained, "idle": idle, "hold": hold_notes}
 
 
 def print_run(label, result):
@@ -115,7 +162,8 @@ def print_run(label, result):
         print(f"  {name:<40} {achieved:>9.2f} {target:>8.2f} {slack:>9.3f} {verdict}")
     for source, sink, achieved, verdict, target in result["pairs"]:
         print(f"  {source} -> {sink}: {achieved:.2f} MHz at {target:.2f} MHz {verdict}")
-    print(f"  hold violations: {result['hold']}")
+    for note in result["hold"]:
+        print(f"  hold: {note}")
     for fault in result["faults"]:
         print(f"  FAIL: {fault}")
 
@@ -129,12 +177,26 @@ def main():
                         help="regular expression of a clock that must be timed")
     parser.add_argument("--seeds", action="store_true",
                         help="pass when the first run and at least one other run pass")
+    parser.add_argument("--hold", action="append", default=[], type=Path,
+                        help="check_hold.py result (--result) for one of the runs")
     args = parser.parse_args()
+
+    try:
+        hold = load_hold_results(args.hold)
+    except InputError as err:
+        print(f"ERROR: {err}\ncheck_timing: FAIL")
+        return 1
+    runs = {run.resolve() for run in args.runs}
+    for directory, record in hold.items():
+        if directory not in runs:
+            print(f"ERROR: hold result {record['file']} checked {record['sdf']}, "
+                  f"which is in none of the runs\ncheck_timing: FAIL")
+            return 1
 
     passed = []
     for run in args.runs:
         try:
-            result = analyse(run, args.expect)
+            result = analyse(run, args.expect, hold.get(run.resolve()))
         except InputError as err:
             print(f"{run}:\n  ERROR: {err}")
             passed.append(False)

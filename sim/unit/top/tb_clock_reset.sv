@@ -126,6 +126,8 @@ module tb_clock_reset;
 
     check(time_lock < time_divider && time_divider < time_start && time_start < time_first_verdict
           && time_first_verdict <= time_sys, "start-up order");
+    // The crossing check lets the gearbox reset take up to 120 ns to arrive
+    check(time_start - time_divider >= 120000, "edge clocks restart at least 120 ns after the gearbox reset");
     check(main_locked === 1'b1, "main PLL lock status");
     check(parent_locked === 1'b1 && parent_lost === 1'b0, "parent clock present");
     if (expect_fault) begin

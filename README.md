@@ -38,11 +38,10 @@ installed on the project's machine image.
 ## Status
 
 The check results below come from `.ci/run` on a clean clone of commit
-`e09c13c` (19.5 minutes). The full-size figures come from run E of
-`runs/full-size-first-pnr.rst` on commit `7e3a408`, whose RTL differs from
-`e09c13c` only in the time base's registered slot increments. Later commits
-change documents only. The run records in `runs/` give the commands and
-report excerpts.
+`e09c13c` (19.5 minutes), and from the runs named in each row for later
+commits. The full-size figures come from `make -k full` on commit `1e8b911`
+(`runs/full-size-four-seeds.rst`). The run records in `runs/` give the
+commands and report excerpts.
 
 ### Built
 
@@ -68,37 +67,45 @@ MDIO transactions (MDC idles, MDIO is released).
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Lint, synthesis, packing check | Pass. 44,834 LUT4 (53 %), 43,359 flops, 11 block RAMs (run E) |
+| Lint, synthesis, packing check | Pass. 52,747 LUT sites (63 %), 40,548 flops, 11 block RAMs after packing (`1e8b911`) |
+| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset (`1e8b911`) |
+| Place and route (`make full`) | Routes on all four seeds, `ecppack` packs seed 1 (`1e8b911`); timing not met, see Open |
 | Line coverage of `rtl/` | 97.7 % (2,145 of 2,196 lines, Verilator line coverage over the 11 CI runs, commit `b7ac51c`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
 | Units alone, a third above their clocks | `link_port_core` 168 to 181 MHz (target 166.7), `merge_engine` 99.1 MHz (target 83.3), `host_port` 176 to 189 MHz (target 166.7); `time_base` 177.3 MHz (target 166.7) |
 
 ### Open
 
-- Timing closure is not met. No full-size place and route has finished
-  routing yet, so no routed clock figure exists. The placement estimates on
-  seed 1 are 65.0 MHz for `clk_link` (target 125 MHz) and 51.4 MHz for
-  `clk_sys` (target 62.5 MHz), while every unit alone meets a third above
-  its clock. `runs/full-size-first-pnr.rst` records each attempt, what it
-  showed and what was fixed. Those runs were started by hand with the
-  flow's scripts; `make full` itself, the other three seeds, the
-  crossing-delay check on a routed design and `ecppack` have not been run
-  to completion.
-
-- Release-length runs, the Icarus four-state run of the top level and the
-  netlist smoke test have not been run. The netlist test fails today because
-  no behavioural `DP16KD` model exists.
+- Timing closure is not met. On commit `1e8b911` every seed routes, and
+  the routed figures on seeds 1, 7, 19 and 42 are 81.1 to 89.1 MHz for
+  `clk_link` (target 125 MHz) and 58.7 to 65.1 MHz for `clk_sys` (target
+  62.5 MHz, met on seed 19 only). `rgmii_rxc` meets 125 MHz on every seed
+  (153.5 to 177.7 MHz). The `clk_link` limit is inside the crate ports'
+  eye trackers, whose cells are spread far from their ports because the
+  ports are not held beside their pins. The `clk_sys` limit is the merge
+  engine's epoch classification. `runs/full-size-routed.rst` and
+  `runs/full-size-four-seeds.rst` give the paths and the next fixes.
+- The crossing check fails on `1e8b911`: 143 `clk_sys` to `clk_link`
+  endpoints miss the window, from the merged frame's shared header, which
+  now reaches eight per-crate crossings, and from the gearbox reset, which
+  the check does not yet treat as released while the edge clocks are
+  stopped. All 1,182 `clk_link` to `clk_sys` endpoints pass.
+- Hold is not checked. nextpnr 0.11 prints no hold analysis for this
+  device, and `check_timing.py` fails the hold item for that reason.
+- Release-length runs have not been run. The netlist smoke test passes on
+  the netlist of `83fe05f` and has not been repeated on later commits.
 - The upstream port, and with it design-review rows R8, R10, R12, S4 and S6,
   is not built.
 - Every assumed I/O figure (the `DELAYF` tap step and move rate among them)
   is unconfirmed on a device.
 
-
 ### Known issues
 
 | Issue | Reason or state |
 |---|---|
-| Timing not closed, no routed full-size result | See Open above. Region constraints to hold each port beside its pins failed in nextpnr 0.11 (HeAP: no legal place for a carry chain; static placer: legalisation did not finish) |
+| Timing not closed | See Open above. Region constraints to hold each port beside its pins failed in nextpnr 0.11 (HeAP: no legal place for a carry chain; static placer: legalisation did not finish) |
+| Crossing check fails on the merged header and the gearbox reset | See Open above |
+| Hold unchecked | nextpnr 0.11 has no hold report for this device |
 | I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step (an eighth of a VCO period). All are our models' figures, marked assumed in the I/O budget |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay, so the routed-delay check cannot see the real clock phase |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80 |

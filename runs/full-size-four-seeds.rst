@@ -100,8 +100,12 @@ not matter, but the check has no exception for it yet and counts it.
 What was not checked
 --------------------
 
-nextpnr 0.11 prints no hold analysis for this device, so ``check_timing``
-reports hold as not checked and fails. The placement map of seed 1 is
+nextpnr 0.11 prints no hold analysis for this device. ``scripts/check_hold.py``
+was written after this run and run on its four routed SDFs. Seeds 1, 7 and
+19 pass (seed 1: 83,542 endpoints, worst slack 0.263 ns). Seed 42 fails on
+one path, ``clocks.parent_divider`` to itself, by 0.060 ns. The parent
+clock's divider ran on fabric clock routing with 0.71 ns of skew, and
+``3e9c067`` puts it on a global buffer. The placement map of seed 1 is
 ``full-size-four-seeds-placement.png``.
 
 Next

@@ -29,6 +29,8 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt` |
 | `make full` | Full-size run: synthesis, place and route on the committed seed and three others, crossing check, bitstream |
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |
+| `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run |
+| `make fourstate` | Icarus run of the top level: no unknown output pin after reset |
 | `make model` | Murphi models of the epoch release protocol (needs the Debian package `rumur`) |
 
 The test command is `.ci/run`. It needs Yosys 0.69 with `read_slang`,
@@ -90,8 +92,12 @@ MDIO transactions (MDC idles, MDIO is released).
   now reaches eight per-crate crossings, and from the gearbox reset, which
   the check does not yet treat as released while the edge clocks are
   stopped. All 1,182 `clk_link` to `clk_sys` endpoints pass.
-- Hold is not checked. nextpnr 0.11 prints no hold analysis for this
-  device, and `check_timing.py` fails the hold item for that reason.
+- Hold: nextpnr 0.11 prints no hold analysis for this device, so
+  `scripts/check_hold.py` checks it on the routed SDF. On `1e8b911` it
+  passes on seeds 1, 7 and 19 and fails on seed 42 by 0.060 ns in the parent
+  clock's divider, which ran on fabric clock routing. `3e9c067` moves that
+  clock onto a global buffer. The SDF carries no delay for the global
+  network or the PLLs, so clock skew on global clocks is not in the check.
 - Release-length runs have not been run. The netlist smoke test passes on
   the netlist of `83fe05f` and has not been repeated on later commits.
 - The upstream port, and with it design-review rows R8, R10, R12, S4 and S6,
@@ -105,7 +111,8 @@ MDIO transactions (MDC idles, MDIO is released).
 |---|---|
 | Timing not closed | See Open above. Region constraints to hold each port beside its pins failed in nextpnr 0.11 (HeAP: no legal place for a carry chain; static placer: legalisation did not finish) |
 | Crossing check fails on the merged header and the gearbox reset | See Open above |
-| Hold unchecked | nextpnr 0.11 has no hold report for this device |
+| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0, so skew on global clocks is outside the hold check and setup figures rest on nextpnr's own analysis |
+| `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step (an eighth of a VCO period). All are our models' figures, marked assumed in the I/O budget |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay, so the routed-delay check cannot see the real clock phase |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80 |

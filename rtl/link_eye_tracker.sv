@@ -76,7 +76,6 @@ module link_eye_tracker
   logic [3:0]  dwell_count;
   logic        probe_high;
   logic [4:0]  probe_offset;
-  logic [126:0] error_map;
 
   // Checker results, from the delayed tag stream
   logic        dwell_done;
@@ -370,13 +369,12 @@ module link_eye_tracker
 
         SCAN_DWELL: begin
           if (dwell_done) begin
-            // Taps are scanned in order, so the results shift in from the top
-            if (tap != 7'd127)
-              error_map <= {dwell_error, error_map[126:1]};
+            // Taps are scanned in order, so the results shift in from the
+            // top, and after tap 127 every bit of the map is this scan's
+            scan_bits <= {dwell_error, scan_bits[127:1]};
             tag <= TAG_NONE;
             if (tap == 7'd127) begin
               scan_index <= 8'd0;
-              scan_bits <= {dwell_error, error_map[126:0]};
               gap_count <= 8'd0;
               run_count <= 2'd0;
               start_valid <= 1'b0;

@@ -69,6 +69,7 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 	printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
 	TOP=$(TOP) OUT=$(BUILD)/synth FILELIST=$(BUILD)/synth/files.f SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	    yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	python3 flow/check_synth_log.py $(BUILD)/synth/yosys.log
 	python3 flow/utilization.py $(BUILD)/synth/utilization.txt
 
 synth: $(BUILD)/synth/$(TOP).json
@@ -193,6 +194,7 @@ $(OOC)/$(UNIT).json: $(OOC)/inputs.sha
 	printf '%s\n' $(RTL) > $(OOC)/files.f
 	TOP=$(UNIT) OUT=$(OOC) FILELIST=$(OOC)/files.f SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	    yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
+	python3 flow/check_synth_log.py $(OOC)/yosys.log
 	python3 flow/utilization.py $(OOC)/utilization.txt
 
 $(OOC)/nextpnr.status: $(OOC)/$(UNIT).json

@@ -204,11 +204,14 @@ to the capture flop) from the nextpnr report and fails unless it lies inside
 the window below. A missing crossing, an unreadable report or a path that
 the script cannot classify is a failure. In practice the script applies the
 narrow 4 ns window (less setup) to every ``clk_link`` and ``clk_sys`` path,
-the snapshot paths included, with one exception. The gearbox reset changes
-only while the edge clocks are stopped and 8 ``clk_sys`` cycles before they
-restart, so its paths from ``clocks.gear_reset`` must end at a gearbox reset
-pin and arrive within 120 ns. ``tb_clock_reset`` checks that the restart
-comes at least 120 ns after the release.
+with two exceptions. The gearbox reset changes only while the edge clocks
+are stopped and 8 ``clk_sys`` cycles before they restart, so its paths from
+``clocks.gear_reset`` must end at a gearbox reset pin and arrive within
+120 ns. ``tb_clock_reset`` checks that the restart comes at least 120 ns
+after the release. The second ``rst_link`` flop and its copies are set by
+``link_hold`` like the first, but at the first ``clk_link`` edge after the
+release their input is still 1, so their set has until the second edge,
+12 ns after the ``clk_sys`` edge, to end.
 
 .. list-table::
    :header-rows: 1
@@ -233,12 +236,11 @@ comes at least 120 ns after the release.
      - Fixed phase, as ``sys_to_link``
      - 3.1 ns
      - As ``sys_to_link``
-   * - ``clk_link`` to ``clk_sys``, link status snapshots
+   * - ``clk_link`` to ``clk_sys``, link status
      - ``link_report_t`` words
-     - Holding register loaded at an even tick on request, read two
-       ``clk_sys`` cycles later
-     - 19.1 ns
-     - 2 ``clk_sys`` cycles after the request, fixed
+     - Fixed phase, ``link_to_sys``
+     - 3.1 ns
+     - 4 or 12 ns from the even tick, fixed for a given start
    * - ``clk_link`` to ``clk_sys``, time
      - Time for ``TIME_LO``
      - Fixed phase, ``link_to_sys``
@@ -300,10 +302,6 @@ to the merge engine. The ``clk_link`` holding register of each
 ``link_to_sys`` is therefore placed beside its ``clk_sys`` capture register
 next to the merge engine, and the long route from the port to the holding
 register is an ordinary ``clk_link`` path that nextpnr times at 8 ns.
-
-Snapshots. The holding register is loaded at an even tick and then left
-alone, and ``clk_sys`` reads it at its second edge after the load, which
-comes at least 20 ns later: 20 - 0.9 = 19.1 ns.
 
 Upstream FIFO. After phase alignment every ``clk_parent`` edge lies 4 ns
 before a ``clk_link`` edge, within one phase step (0.25 ns). Two PLLs add

@@ -14,6 +14,7 @@
 // so the samples differ. In the wrong phase both probes sit between the
 // same two toggles and the samples agree. Every probe edge stays 2 ns from
 // every toggle in either phase, so the wrong phase can never pass.
+`default_nettype none
 module clock_reset #(
     parameter int LOCK_SETTLE_CYCLES = 4096,
     parameter int CHECK_CYCLES = 1024,
@@ -485,3 +486,5 @@ module clock_reset #(
   /* verilator lint_on PROCASSINIT */
 
 endmodule
+
+`default_nettype wire

@@ -2,6 +2,7 @@
 // The hierarchy is kept through synthesis. Flattened, the eight ports' logic
 // that follows the shared time base is merged into one copy, which then
 // drives all eight ports across the die.
+`default_nettype none
 (* keep_hierarchy *)
 module crate_port
   import hub_pkg::*;
@@ -135,3 +136,5 @@ module crate_port
   );
 
 endmodule
+
+`default_nettype wire

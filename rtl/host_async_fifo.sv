@@ -1,4 +1,5 @@
 // Gray-code asynchronous FIFO with first-word fall-through
+`default_nettype none
 module host_async_fifo #(
   parameter int WIDTH = 16,
   parameter int DEPTH_LOG2 = 4
@@ -69,3 +70,5 @@ module host_async_fifo #(
   end
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 // Ethernet constants and CRC-32 of the host port
+`default_nettype none
 package host_eth_pkg;
 
   localparam logic [15:0] REGISTER_UDP_PORT = 16'd20564;
@@ -33,3 +34,5 @@ package host_eth_pkg;
   endfunction
 
 endpackage
+
+`default_nettype wire

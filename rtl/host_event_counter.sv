@@ -1,4 +1,5 @@
 // Event count carried across clock domains by a toggle
+`default_nettype none
 module host_event_counter #(
   parameter int WIDTH = 16
 ) (
@@ -40,3 +41,5 @@ module host_event_counter #(
   end
 
 endmodule
+
+`default_nettype wire

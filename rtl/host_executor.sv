@@ -4,6 +4,7 @@
 // For a register request it then fetches each operation, runs it on the
 // register bus, waits for the acknowledge and appends the answered record.
 // The reply is committed once its last byte is written.
+`default_nettype none
 module host_executor
   import host_eth_pkg::*;
 #(
@@ -281,3 +282,5 @@ module host_executor
   end
 
 endmodule
+
+`default_nettype wire

@@ -3,6 +3,7 @@
 // pushes its end pointer and kind into a Gray-code descriptor FIFO, or
 // discards it by rewinding. Only the reader's pointer crosses back, so the
 // write pointer is free to jump.
+`default_nettype none
 module host_packet_fifo #(
   parameter int ADDRESS_WIDTH = 11,
   parameter int KIND_WIDTH = 1,
@@ -201,3 +202,5 @@ module host_packet_fifo #(
   end
 
 endmodule
+
+`default_nettype wire

@@ -3,6 +3,7 @@
 // requests cross to clk_sys, through a store-and-forward FIFO. The executor
 // runs each request on the register bus and writes the reply into a second
 // FIFO, which the transmitter sends on clk_link with preamble and FCS.
+`default_nettype none
 module host_port
   import host_eth_pkg::*;
 #(
@@ -200,3 +201,5 @@ module host_port
   end
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 // RGMII receive capture, one byte per clk_rgmii_rx cycle
+`default_nettype none
 module host_rgmii_rx (
   input  logic       clk_rgmii_rx,
   input  logic       rst_rgmii_rx,
@@ -37,3 +38,5 @@ module host_rgmii_rx (
   end
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 // RGMII frame transmitter on clk_link: preamble, padding, FCS and gap
+`default_nettype none
 module host_rgmii_tx
   import host_eth_pkg::*;
 (
@@ -131,3 +132,5 @@ module host_rgmii_tx
   end
 
 endmodule
+
+`default_nettype wire

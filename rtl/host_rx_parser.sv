@@ -4,6 +4,7 @@
 // reply needs into the receive FIFO. The verdict is known when rx_valid
 // drops: good ARP requests and register requests are committed, everything
 // else is discarded, and bad frames and malformed requests are reported.
+`default_nettype none
 module host_rx_parser
   import host_eth_pkg::*;
 #(
@@ -255,3 +256,5 @@ module host_rx_parser
   end
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 // Shared constants and types of the timing hub
+`default_nettype none
 package hub_pkg;
 
   // Sizes
@@ -148,3 +149,5 @@ package hub_pkg;
   endfunction
 
 endpackage
+
+`default_nettype wire

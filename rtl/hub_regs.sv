@@ -6,6 +6,7 @@
 // cycle after the request. Each port sends its status words in turn, which
 // are kept in a small memory per link, and link settings are taken into
 // clk_link at every even tick.
+`default_nettype none
 module hub_regs
   import hub_pkg::*;
 #(
@@ -102,45 +103,33 @@ module hub_regs
   assign link_offset = reg_addr[4:0];
 
   // Link status into clk_sys
-  // Every port sends its status words in turn, one every four ticks. A
-  // request every second clk_sys cycle loads a clk_link holding register
-  // at the next even tick, 12 ns later, and clk_sys takes it at its second
-  // edge after the request, 20 ns after the load. Each word is then kept in
-  // a 16-word memory per link, which register reads use directly.
+  // Every port sends its status words in turn, one every two ticks. The
+  // words cross like any link_to_sys data, whose stage loads at every even
+  // tick, and are kept in a 16-word memory per link, which register reads
+  // use directly.
   logic [31:0]           link_word [NUM_CRATES];
   logic [NUM_CRATES-1:0] links_up;
   logic [NUM_CRATES-1:0] last_valid;
   logic [23:0]           held_round_trip [NUM_CRATES];
   logic [23:0]           held_one_way [NUM_CRATES];
-  logic                  snapshot_request;
-  logic                  snapshot_read;
-  logic                  snapshot_write;
-
-  always_ff @(posedge clk_sys) begin
-    if (rst_sys) begin
-      snapshot_request <= 1'b0;
-      snapshot_read <= 1'b0;
-      snapshot_write <= 1'b0;
-    end else begin
-      snapshot_request <= !snapshot_request;
-      snapshot_read <= snapshot_request;
-      snapshot_write <= snapshot_read;
-    end
-  end
 
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_status
-    link_report_t hold;
     link_report_t report_sys;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic         report_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk_link)
-      if (snapshot_request && tick_parity)
-        hold <= link_report[c];
-
-    always_ff @(posedge clk_sys)
-      if (rst_sys)
-        report_sys <= '0;
-      else if (snapshot_read)
-        report_sys <= hold;
+    link_to_sys #(.W($bits(link_report_t))) crossing (
+        .clk_link(clk_link),
+        .rst_link(rst_link),
+        .tick_parity(tick_parity),
+        .valid_link(1'b1),
+        .data_link(link_report[c]),
+        .clk_sys(clk_sys),
+        .rst_sys(rst_sys),
+        .valid_sys(report_valid),
+        .data_sys(report_sys)
+    );
 
     logic [31:0] words [16];
 
@@ -149,8 +138,7 @@ module hub_regs
         words[i] = '0;
 
     always_ff @(posedge clk_sys)
-      if (snapshot_write)
-        words[report_sys.index] <= report_sys.word;
+      words[report_sys.index] <= report_sys.word;
 
     assign link_word[c] = words[link_offset[3:0]];
     assign links_up[c] = report_sys.up;
@@ -170,7 +158,7 @@ module hub_regs
         good_one_way <= '0;
         held_round_trip[c] <= '0;
         held_one_way[c] <= '0;
-      end else if (snapshot_write) begin
+      end else begin
         was_up <= report_sys.up;
         if (report_sys.up && report_sys.index == 4'h3)
           good_round_trip <= report_sys.word[23:0];
@@ -419,3 +407,5 @@ module hub_regs
   assign trigger_request_code = trig_code;
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 // Timing hub top level
+`default_nettype none
 module hub_top
   import hub_pkg::*;
 #(
@@ -192,6 +193,7 @@ module hub_top
 
   // Crate ports
   // Crates 0 to 3 sit in the left banks, 4 to 7 in the right banks.
+  logic         merged_valid_link;
   logic [95:0]  merged_frame_link [NUM_CRATES];
   logic         clear_counters_link;
   logic         result_valid_link [NUM_CRATES];
@@ -386,7 +388,6 @@ module hub_top
   // The header (source mask and epoch) is the same in all eight frames, so
   // it crosses once, beside the merge engine, and only the payloads cross
   // per crate.
-  logic        merged_valid_link;
   logic [47:0] merged_header_link;
   logic [47:0] merged_payload_link [NUM_CRATES];
 
@@ -580,3 +581,5 @@ module hub_top
   end
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 // 8b/10b coding and align frame patterns for the crate links
+`default_nettype none
 package link_code_pkg;
   import hub_pkg::*;
 
@@ -264,3 +265,5 @@ package link_code_pkg;
   endfunction
 
 endpackage
+
+`default_nettype wire

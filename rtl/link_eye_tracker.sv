@@ -6,6 +6,7 @@
 // tick was taken at. The tags are delayed by SAMPLE_LAG, so they line up
 // with the aligned words that were sampled under them, and the error checks
 // below only count words whose tag says the tap was settled.
+`default_nettype none
 module link_eye_tracker
   import hub_pkg::*;
   import link_code_pkg::*;
@@ -85,7 +86,8 @@ module link_eye_tracker
 
   // Scan analysis registers
   logic [7:0]  scan_index;
-  logic [127:0] scan_bits;
+  logic         scan_bit;
+  logic         scan_next_bit;
   logic        scan_previous;
   logic [7:0]  gap_count;
   logic [7:0]  error_width;
@@ -114,6 +116,19 @@ module link_eye_tracker
   // Probe history
   logic        low_failed;
   logic        high_failed;
+
+  // Scan map, one bit per tap
+  // Each dwell result is written at its tap and the analysis reads the map
+  // back a tap per tick. Kept in distributed RAM, the map stays in one place,
+  // where the 128-flop shift register it replaces was spread over the die.
+  logic scan_map [128];
+
+  always_ff @(posedge clk)
+    if (!rst && state == SCAN_DWELL && dwell_done)
+      scan_map[tap] <= dwell_error;
+
+  assign scan_bit = scan_map[scan_index[6:0]];
+  assign scan_next_bit = scan_map[scan_index[6:0] + 7'd1];
 
   assign busy = state != IDLE || window_active;
   assign half_width = 9'((eye_width - 8'd1) >> 1);
@@ -369,9 +384,6 @@ module link_eye_tracker
 
         SCAN_DWELL: begin
           if (dwell_done) begin
-            // Taps are scanned in order, so the results shift in from the
-            // top, and after tap 127 every bit of the map is this scan's
-            scan_bits <= {dwell_error, scan_bits[127:1]};
             tag <= TAG_NONE;
             if (tap == 7'd127) begin
               scan_index <= 8'd0;
@@ -399,7 +411,7 @@ module link_eye_tracker
         // One tap per tick: record up to three error runs and the widest
         // error-free run that has an error run on both sides
         ANALYSE: begin
-          if (scan_bits[0] && (scan_index == 8'd0 || !scan_previous)) begin
+          if (scan_bit && (scan_index == 8'd0 || !scan_previous)) begin
             if (run_count != 2'd3)
               run_start[run_count] <= scan_index[6:0];
             if (run_count == 2'd0)
@@ -409,16 +421,15 @@ module link_eye_tracker
               good_seen <= 1'b1;
             end
           end
-          if (scan_bits[0] && (scan_index == 8'd127 || !scan_bits[1])) begin
+          if (scan_bit && (scan_index == 8'd127 || !scan_next_bit)) begin
             if (run_count != 2'd3) begin
               run_end[run_count] <= scan_index[6:0];
               end_valid[run_count] <= scan_index != 8'd127;
               run_count <= run_count + 2'd1;
             end
           end
-          gap_count <= scan_bits[0] ? 8'd0 : gap_count + 8'd1;
-          scan_previous <= scan_bits[0];
-          scan_bits <= {1'b0, scan_bits[127:1]};
+          gap_count <= scan_bit ? 8'd0 : gap_count + 8'd1;
+          scan_previous <= scan_bit;
           scan_index <= scan_index + 8'd1;
           if (scan_index == 8'd127)
             state <= SUMMARY;
@@ -682,3 +693,5 @@ module link_eye_tracker
   end
 
 endmodule
+
+`default_nettype wire

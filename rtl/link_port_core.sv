@@ -6,6 +6,7 @@
 // When up it delivers result frames, keeps the sample centred with edge
 // probes in align windows and follows drift by whole bits with eye changes.
 // Offsets that depend on the I/O primitives come in as parameters.
+`default_nettype none
 module link_port_core
   import hub_pkg::*;
 #(
@@ -782,3 +783,5 @@ module link_port_core
   end
 
 endmodule
+
+`default_nettype wire

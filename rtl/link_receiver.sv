@@ -6,6 +6,7 @@
 // every bit offset and locks when it sees the same position in two frames in
 // a row. In grid mode the position is the fixed receive grid instead. Two
 // symbols complete in every five ticks and share one decoder.
+`default_nettype none
 module link_receiver
   import hub_pkg::*;
   import link_code_pkg::*;
@@ -264,3 +265,5 @@ module link_receiver
   end
 
 endmodule
+
+`default_nettype wire

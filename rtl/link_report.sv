@@ -1,4 +1,5 @@
 // Link status words, sent to the registers one at a time
+`default_nettype none
 module link_report
   import hub_pkg::*;
 (
@@ -9,11 +10,11 @@ module link_report
 );
 
   // Status words for the registers
-  // The register offsets are sent in turn, one every four ticks. The
-  // registers take a snapshot every four ticks, so they see each offset
-  // once every 64 ticks. A word and its up flag always come from the same
-  // tick.
-  logic [1:0]  report_step;
+  // The register offsets are sent in turn, one every two ticks. The
+  // registers' crossing stage loads at every even tick, so it sees each
+  // offset once every 32 ticks. A word and its up flag always come from the
+  // same tick.
+  logic        report_step;
   logic [3:0]  report_index;
   logic [31:0] report_word;
 
@@ -38,11 +39,11 @@ module link_report
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      report_step <= '0;
+      report_step <= 1'b0;
       report_index <= '0;
     end else begin
-      report_step <= report_step + 2'd1;
-      if (report_step == 2'd3)
+      report_step <= !report_step;
+      if (report_step)
         report_index <= report_index + 4'd1;
     end
     report.up <= status.up;
@@ -51,3 +52,5 @@ module link_report
   end
 
 endmodule
+
+`default_nettype wire

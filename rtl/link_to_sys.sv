@@ -5,6 +5,7 @@
 // after it. clk_sys has one rising edge in every such pair, midway
 // between clk_link edges after the start-up phase check, so it takes the
 // stage exactly once whichever tick of the pair its edge falls in.
+`default_nettype none
 module link_to_sys #(
     parameter int W = 1
 ) (
@@ -53,3 +54,5 @@ module link_to_sys #(
   end
 
 endmodule
+
+`default_nettype wire

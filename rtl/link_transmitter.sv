@@ -6,6 +6,7 @@
 // ticks and fed through a 20-bit shifter that hands out four bits per tick.
 // TX_LEAD is the number of ticks between the tick count seen here and the
 // bits of that tick leaving the pins.
+`default_nettype none
 module link_transmitter
   import hub_pkg::*;
   import link_code_pkg::*;
@@ -365,3 +366,5 @@ module link_transmitter
   end
 
 endmodule
+
+`default_nettype wire

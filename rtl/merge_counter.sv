@@ -1,4 +1,5 @@
 // Saturating event counter for the merge registers
+`default_nettype none
 module merge_counter #(
   parameter int WIDTH = 32
 ) (
@@ -22,3 +23,5 @@ module merge_counter #(
   end
 
 endmodule
+
+`default_nettype wire

@@ -4,6 +4,7 @@
 // builds four payload bits through four 384-to-1 multiplexers, so the 48 bits
 // take 12 steps. The multiplexers are split at index bit 6 into six 64-to-1
 // groups and a final 6-to-1 stage, with a register between them.
+`default_nettype none
 module merge_crossbar #(
   parameter int CRATE = 0
 ) (
@@ -110,3 +111,5 @@ module merge_crossbar #(
   end
 
 endmodule
+
+`default_nettype wire

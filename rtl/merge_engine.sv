@@ -4,6 +4,7 @@
 // epoch, then scans the active subscription bank for 12 cycles through the
 // bit-select crossbars. All eight merged frames leave together exactly 16
 // cycles after the release, whatever arrived.
+`default_nettype none
 module merge_engine
   import hub_pkg::*;
 (
@@ -450,3 +451,5 @@ module merge_engine
   end
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 // 64-to-1 multiplexer of the crossbar's first stage
+`default_nettype none
 module merge_mux64 (
   input  logic [63:0] data,
   input  logic [5:0]  select,
@@ -8,3 +9,5 @@ module merge_mux64 (
   assign out = data[select];
 
 endmodule
+
+`default_nettype wire

@@ -5,6 +5,7 @@
 // epoch, and a release takes the entry only when that epoch matches exactly.
 // The released payload is held as this crate's crossbar source until the next
 // release.
+`default_nettype none
 module merge_reorder
   import hub_pkg::*;
 (
@@ -137,3 +138,5 @@ module merge_reorder
   );
 
 endmodule
+
+`default_nettype wire

@@ -2,6 +2,7 @@
 // A flop with the same input as another is normally merged into it. Kept as
 // its own hierarchy, each copy stays, so a signal with many loads across the
 // die can be given one register per group of loads.
+`default_nettype none
 (* keep_hierarchy *)
 module replica_register #(
   parameter int W = 1,
@@ -18,3 +19,5 @@ module replica_register #(
     q <= d;
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 // Copy of a reset flop with asynchronous set, kept from merging
+`default_nettype none
 (* keep_hierarchy *)
 module replica_reset (
   input  logic clk,
@@ -16,3 +17,5 @@ module replica_reset (
       q <= d;
 
 endmodule
+
+`default_nettype wire

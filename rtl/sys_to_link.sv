@@ -5,6 +5,7 @@
 // output a single-cycle pulse on that even tick. valid_sys and data_sys
 // must come straight from clk_sys registers, because the path is timed
 // only by the start-up phase check.
+`default_nettype none
 module sys_to_link #(
     parameter int W = 1
 ) (
@@ -28,3 +29,5 @@ module sys_to_link #(
   end
 
 endmodule
+
+`default_nettype wire

@@ -6,6 +6,7 @@
 // align windows can avoid result and merged slots and the release strobe
 // can be read off the slot three behind. Epoch position is kept by
 // counters rather than division.
+`default_nettype none
 module time_base
   import hub_pkg::*;
 (
@@ -277,3 +278,5 @@ module time_base
   end
 
 endmodule
+
+`default_nettype wire

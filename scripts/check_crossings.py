@@ -25,6 +25,10 @@ def main():
                         help="clk_sys flop that changes only while the edge clocks are stopped")
     parser.add_argument("--stopped-bound", type=float, default=120.0,
                         help="ns from such a change to the edge clock restart, less margin")
+    parser.add_argument("--release-launch", default=r"^clocks\.link_hold",
+                        help="clk_sys flop that sets both rst_link flops")
+    parser.add_argument("--second-stage", default=r"^clocks\.(rst_link|g_link_reset\[\d+\])",
+                        help="second rst_link flop and its copies")
     args = parser.parse_args()
 
     try:
@@ -70,6 +74,7 @@ def main():
     periods = {"clk_link": args.link_period, "clk_sys": args.sys_period}
     rows = []
     stopped = []
+    second = []
     listing = collections.defaultdict(lambda: [0, 0.0])
     for source, starts in sorted(launches.items()):
         try:
@@ -96,6 +101,11 @@ def main():
             # arrive, and only at gearbox resets.
             if source == "clk_sys" and re.search(args.stopped_launch, origin[pin][0]):
                 stopped.append(row)
+            elif (source == "clk_sys" and re.search(args.release_launch, origin[pin][0])
+                  and re.search(args.second_stage, pin[0]) and pin[1] == "LSR"):
+                # The second flop still loads 1 at the first clk_link edge
+                # after the release, so its set may end one period later.
+                second.append((row[0] + args.link_period,) + row[1:])
             else:
                 rows.append(row)
 
@@ -125,6 +135,21 @@ def main():
         for row in sorted(bad)[:20]:
             print(f"    violation: {row[4][0]}/{row[4][1]} -> {row[5][0]}/{row[5][1]} "
                   f"setup slack {row[0]:.3f} ns, hold slack {row[1]:.3f} ns")
+
+    if second:
+        worst = min(second)
+        bad = [r for r in second if r[0] < 0]
+        failures += len(bad)
+        print(f"  second rst_link flops, set released by the next clk_link edge: "
+              f"{'FAIL' if bad else 'PASS'}, {len(second)} endpoints, worst setup slack "
+              f"{worst[0]:.3f} ns ({worst[5][0]})")
+        for row in sorted(bad)[:20]:
+            print(f"    violation: {row[4][0]}/{row[4][1]} -> {row[5][0]}/{row[5][1]} "
+                  f"setup slack {row[0]:.3f} ns")
+    else:
+        print("  second rst_link flops: FAIL, no set path from "
+              f"'{args.release_launch}' found")
+        failures += 1
 
     gearbox_types = {"IOLOGIC", "SIOLOGIC"}
     stray = [r for r in stopped if r[5][1] != "LSR" or timing.types.get(r[5][0]) not in gearbox_types]

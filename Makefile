@@ -131,15 +131,18 @@ HOLD_CHECK = mkdir -p $(@D); python3 scripts/check_hold.py --sdf $(<D)/$(TOP).sd
 HOLD_RESULTS := $(BUILD)/pnr/hold/result.json \
     $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)/hold/result.json)
 
-$(BUILD)/pnr/hold/result.json: $(BUILD)/pnr/$(TOP).config
+# The results follow the status file that each place and route writes last,
+# so that asking for a hold result never starts place and route again.
+$(BUILD)/pnr/hold/result.json: $(BUILD)/pnr/nextpnr.status
 	$(HOLD_CHECK)
 
-$(BUILD)/seeds/seed_%/hold/result.json: $(BUILD)/seeds/seed_%/$(TOP).config
+$(BUILD)/seeds/seed_%/hold/result.json: $(BUILD)/seeds/seed_%/nextpnr.status
 	$(HOLD_CHECK)
 
 hold: $(HOLD_RESULTS)
 
-timing: $(BUILD)/pnr/$(TOP).config $(BUILD)/pnr/hold/result.json
+timing: $(BUILD)/pnr/$(TOP).config
+	$(MAKE) $(BUILD)/pnr/hold/result.json
 	python3 scripts/check_timing.py $(BUILD)/pnr $(CLOCKS) --hold $(BUILD)/pnr/hold/result.json \
 	    | tee $(BUILD)/pnr/timing.txt
 

@@ -86,6 +86,7 @@ module link_eye_tracker
 
   // Scan analysis registers
   logic [7:0]  scan_index;
+  logic [6:0]  scan_next_index;
   logic         scan_bit;
   logic         scan_next_bit;
   logic        scan_previous;
@@ -119,7 +120,8 @@ module link_eye_tracker
 
   // Scan map, one bit per tap
   // Each dwell result is written at its tap and the analysis reads the map
-  // back a tap per tick. Kept in distributed RAM, the map stays in one place,
+  // back a tap per tick. The next tap's index is kept in its own register,
+  // so that no adder sits in front of the second read. Kept in distributed RAM, the map stays in one place,
   // where the 128-flop shift register it replaces was spread over the die.
   logic scan_map [128];
 
@@ -128,7 +130,7 @@ module link_eye_tracker
       scan_map[tap] <= dwell_error;
 
   assign scan_bit = scan_map[scan_index[6:0]];
-  assign scan_next_bit = scan_map[scan_index[6:0] + 7'd1];
+  assign scan_next_bit = scan_map[scan_next_index];
 
   assign busy = state != IDLE || window_active;
   assign half_width = 9'((eye_width - 8'd1) >> 1);
@@ -387,6 +389,7 @@ module link_eye_tracker
             tag <= TAG_NONE;
             if (tap == 7'd127) begin
               scan_index <= 8'd0;
+              scan_next_index <= 7'd1;
               gap_count <= 8'd0;
               run_count <= 2'd0;
               start_valid <= 1'b0;
@@ -431,6 +434,7 @@ module link_eye_tracker
           gap_count <= scan_bit ? 8'd0 : gap_count + 8'd1;
           scan_previous <= scan_bit;
           scan_index <= scan_index + 8'd1;
+          scan_next_index <= scan_next_index + 7'd1;
           if (scan_index == 8'd127)
             state <= SUMMARY;
         end

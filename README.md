@@ -39,11 +39,12 @@ installed on the project's machine image.
 
 ## Status
 
-The check results below come from `.ci/run` on a clean clone of commit
-`e09c13c` (19.5 minutes), and from the runs named in each row for later
-commits. The full-size figures come from `make -k full` on commit `1e8b911`
-(`runs/full-size-four-seeds.rst`). The run records in `runs/` give the
-commands and report excerpts.
+The CI figures below come from `.ci/run` on a clean clone of commit
+`CIHASH`. The full-size figures come from `make -k full` on commit
+`7efb3a0` (`runs/full-size-third-run.rst`). The commit after it changes one
+register of the eye tracker's scan analysis and the Makefile's hold rules,
+and has not been through place and route. The run records in `runs/` give
+the commands and report excerpts, and the earlier runs with their fixes.
 
 ### Built
 
@@ -67,39 +68,34 @@ MDIO transactions (MDC idles, MDIO is released).
 | Top-level CI suite (`make test`, CI lengths) | 11 passed, 0 failed, no known failures listed |
 | Unit tests (`make unit`) | All pass |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
+| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Lint, synthesis, packing check | Pass. 52,747 LUT sites (63 %), 40,548 flops, 11 block RAMs after packing (`1e8b911`) |
-| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset (`1e8b911`) |
-| Place and route (`make full`) | Routes on all four seeds, `ecppack` packs seed 1 (`1e8b911`); timing not met, see Open |
-| Line coverage of `rtl/` | 97.7 % (2,145 of 2,196 lines, Verilator line coverage over the 11 CI runs, commit `b7ac51c`) |
+| Lint, synthesis, packing check | Pass, with no undriven wire in the synthesis log. 52,690 LUT sites (62 %), 42,374 flops (50 %), 581 distributed-RAM cells, 11 block RAMs after packing (`7efb3a0`) |
+| Place and route (`make full`, `7efb3a0`) | Routes on seeds 1, 7, 19 and 42; `ecppack` packs seed 1 |
+| Hold (`make hold`, `7efb3a0`) | Passes on all four seeds, 84,415 endpoints, worst slack 0.359 ns |
+| Clock crossings (`make crossings`, `7efb3a0`) | Pass: 1,182 `clk_link` to `clk_sys` and 718 `clk_sys` to `clk_link` endpoints in their windows, the rst_link and gearbox-reset exceptions within their bounds |
+| `clk_sys` 62.5 MHz, `rgmii_rxc` 125 MHz (`7efb3a0`) | `clk_sys` met on seeds 7, 19 and 42 (70.4 to 73.7 MHz); `rgmii_rxc` met on all four (136.0 to 161.6 MHz) |
+| Line coverage of `rtl/` | 97.7 % (2,159 of 2,210 lines, Verilator line coverage over the 11 CI runs, commit `7efb3a0`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
-| Units alone, a third above their clocks | `link_port_core` 168 to 181 MHz (target 166.7), `merge_engine` 99.1 MHz (target 83.3), `host_port` 176 to 189 MHz (target 166.7); `time_base` 177.3 MHz (target 166.7) |
+| Units alone, a third above their clocks | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`), `time_base` 177.3 MHz (target 166.7, before `-nowidelut`); `link_port_core` misses, see Open |
 
 ### Open
 
-- Timing closure is not met. On commit `1e8b911` every seed routes, and
-  the routed figures on seeds 1, 7, 19 and 42 are 81.1 to 89.1 MHz for
-  `clk_link` (target 125 MHz) and 58.7 to 65.1 MHz for `clk_sys` (target
-  62.5 MHz, met on seed 19 only). `rgmii_rxc` meets 125 MHz on every seed
-  (153.5 to 177.7 MHz). The `clk_link` limit is inside the crate ports'
-  eye trackers, whose cells are spread far from their ports because the
-  ports are not held beside their pins. The `clk_sys` limit is the merge
-  engine's epoch classification. `runs/full-size-routed.rst` and
-  `runs/full-size-four-seeds.rst` give the paths and the next fixes.
-- The crossing check fails on `1e8b911`: 143 `clk_sys` to `clk_link`
-  endpoints miss the window, from the merged frame's shared header, which
-  now reaches eight per-crate crossings, and from the gearbox reset, which
-  the check does not yet treat as released while the edge clocks are
-  stopped. All 1,182 `clk_link` to `clk_sys` endpoints pass.
-- Hold: nextpnr 0.11 prints no hold analysis for this device, so
-  `scripts/check_hold.py` checks it on the routed SDF. On `1e8b911` it
-  passes on seeds 1, 7 and 19 and fails on seed 42 by 0.060 ns in the parent
-  clock's divider, which ran on fabric clock routing. `3e9c067` moves that
-  clock onto a global buffer. The SDF carries no delay for the global
-  network or the PLLs, so clock skew on global clocks is not in the check.
-- Release-length runs have not been run. The netlist smoke test passes on
-  the netlist of `83fe05f` and has not been repeated on later commits.
+- `clk_link` does not meet 125 MHz. On `7efb3a0` the routed figures on
+  seeds 1, 7, 19 and 42 are 106.15, 99.08, 92.45 and 103.80 MHz. The worst
+  paths lie inside single crate ports whose cells are spread far apart,
+  because the ports sit densely in the die and partly off their pins.
+- `clk_sys` misses 62.5 MHz on the committed seed by 0.16 ns (61.90 MHz) and
+  meets it on the three others.
+- Out of context, `link_port_core` reaches 154.9 MHz on `7efb3a0` against
+  its target of 166.7 MHz, limited by the adder in front of the scan map's
+  second read, which the commit after it removes (not yet timed out of
+  context).
+- The netlist smoke test passed on the netlist of `83fe05f` and failed on
+  `3e9c067`, which found the undriven merged-frame enable fixed in
+  `7efb3a0`. It has not been repeated since (about 17 minutes per run).
+- Release-length runs have not been run.
 - The upstream port, and with it design-review rows R8, R10, R12, S4 and S6,
   is not built.
 - Every assumed I/O figure (the `DELAYF` tap step and move rate among them)
@@ -109,8 +105,7 @@ MDIO transactions (MDC idles, MDIO is released).
 
 | Issue | Reason or state |
 |---|---|
-| Timing not closed | See Open above. Region constraints to hold each port beside its pins failed in nextpnr 0.11 (HeAP: no legal place for a carry chain; static placer: legalisation did not finish) |
-| Crossing check fails on the merged header and the gearbox reset | See Open above |
+| `clk_link` timing not closed | See Open above. Region constraints to hold each port beside its pins failed in nextpnr 0.11 (HeAP: no legal place for a carry chain; static placer: legalisation did not finish) |
 | Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0, so skew on global clocks is outside the hold check and setup figures rest on nextpnr's own analysis |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step (an eighth of a VCO period). All are our models' figures, marked assumed in the I/O budget |
@@ -122,4 +117,6 @@ MDIO transactions (MDC idles, MDIO is released).
 | Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no MDIO transactions, IPv4 options or ICMP; a register target that acknowledges after the 64-cycle time-out is credited to the next operation |
 | Models and their self-tests share one author | A shared misreading of the specification would pass both |
 | `LAST_GOOD_*` across a `clk_link` reset | Implemented in `clk_sys` but not tested |
+| Place-and-route stamps of three seeds changed on a second request | In the third run the hold step asked for the seeds' configurations again, their stamps came out changed and they were placed and routed a second time, with identical results. The hold results no longer go through the configurations; the cause was not found |
+| Verilator accepts a name used before its declaration | It resolved `merged_valid_link` where slang made an implicit net, so only the netlist test saw the fault. Every RTL file now has `default_nettype none`, and synthesis fails on an undriven wire |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |

@@ -40,7 +40,7 @@ installed on the project's machine image.
 ## Status
 
 The CI figures below come from `.ci/run` on a clean clone of commit
-`CIHASH`. The full-size figures come from `make -k full` on commit
+`b8d4f81` with an empty HOME (16.7 minutes, all steps passed). The full-size figures come from `make -k full` on commit
 `7efb3a0` (`runs/full-size-third-run.rst`). The commit after it changes one
 register of the eye tracker's scan analysis and the Makefile's hold rules,
 and has not been through place and route. The run records in `runs/` give
@@ -88,10 +88,10 @@ MDIO transactions (MDC idles, MDIO is released).
   because the ports sit densely in the die and partly off their pins.
 - `clk_sys` misses 62.5 MHz on the committed seed by 0.16 ns (61.90 MHz) and
   meets it on the three others.
-- Out of context, `link_port_core` reaches 154.9 MHz on `7efb3a0` against
-  its target of 166.7 MHz, limited by the adder in front of the scan map's
-  second read, which the commit after it removes (not yet timed out of
-  context).
+- Out of context, `link_port_core` misses its target of 166.7 MHz (a third
+  above 125 MHz): 154.9 MHz on `7efb3a0` and 152.5 MHz on `b8d4f81`. The
+  limit is the eye tracker's scan analysis, from the index through the
+  scan map's read to the run registers (6.56 ns).
 - The netlist smoke test passed on the netlist of `83fe05f` and failed on
   `3e9c067`, which found the undriven merged-frame enable fixed in
   `7efb3a0`. It has not been repeated since (about 17 minutes per run).

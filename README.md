@@ -40,11 +40,12 @@ installed on the project's machine image.
 ## Status
 
 The CI figures below come from `.ci/run` on a clean clone of commit
-`b8d4f81` with an empty HOME (16.7 minutes, all steps passed). The full-size figures come from `make -k full` on commit
-`7efb3a0` (`runs/full-size-third-run.rst`). The commit after it changes one
-register of the eye tracker's scan analysis and the Makefile's hold rules,
-and has not been through place and route. The run records in `runs/` give
-the commands and report excerpts, and the earlier runs with their fixes.
+`b8d4f81` with an empty HOME (16.7 minutes, all steps passed). The
+full-size figures come from `make -k full` on the same commit
+(`runs/full-size-fourth-run.rst`), with those of `7efb3a0`
+(`runs/full-size-third-run.rst`) beside them where they differ. The run
+records in `runs/` give the commands and report excerpts, and the earlier
+runs with their fixes.
 
 ### Built
 
@@ -71,23 +72,26 @@ MDIO transactions (MDC idles, MDIO is released).
 | Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Lint, synthesis, packing check | Pass, with no undriven wire in the synthesis log. 52,690 LUT sites (62 %), 42,374 flops (50 %), 581 distributed-RAM cells, 11 block RAMs after packing (`7efb3a0`) |
-| Place and route (`make full`, `7efb3a0`) | Routes on seeds 1, 7, 19 and 42; `ecppack` packs seed 1 |
-| Hold (`make hold`, `7efb3a0`) | Passes on all four seeds, 84,415 endpoints, worst slack 0.359 ns |
-| Clock crossings (`make crossings`, `7efb3a0`) | Pass: 1,182 `clk_link` to `clk_sys` and 718 `clk_sys` to `clk_link` endpoints in their windows, the rst_link and gearbox-reset exceptions within their bounds |
-| `clk_sys` 62.5 MHz, `rgmii_rxc` 125 MHz (`7efb3a0`) | `clk_sys` met on seeds 7, 19 and 42 (70.4 to 73.7 MHz); `rgmii_rxc` met on all four (136.0 to 161.6 MHz) |
+| Lint, synthesis, packing check | Pass, with no undriven wire in the synthesis log. 52,958 LUT sites (63 %), 42,486 flops (50 %), 581 distributed-RAM cells, 11 block RAMs after packing (`b8d4f81`) |
+| Place and route (`make full`, `b8d4f81`) | Routes on seeds 1, 7, 19 and 42; `ecppack` packs seed 1 |
+| Hold (`make hold`, `b8d4f81`) | Passes on all four seeds, 84,597 endpoints, worst slack 0.317 ns (also on all four seeds of `7efb3a0`) |
+| `clk_sys` 62.5 MHz (`b8d4f81`) | Met on the committed seed 1 (70.16 MHz) and on seeds 7 and 42 (64.23, 67.11 MHz); missed on seed 19 (58.90 MHz) |
+| `rgmii_rxc` 125 MHz (`b8d4f81`) | Met on all four seeds (153.6 to 162.9 MHz) |
 | Line coverage of `rtl/` | 97.7 % (2,159 of 2,210 lines, Verilator line coverage over the 11 CI runs, commit `7efb3a0`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
 | Units alone, a third above their clocks | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`), `time_base` 177.3 MHz (target 166.7, before `-nowidelut`); `link_port_core` misses, see Open |
 
 ### Open
 
-- `clk_link` does not meet 125 MHz. On `7efb3a0` the routed figures on
-  seeds 1, 7, 19 and 42 are 106.15, 99.08, 92.45 and 103.80 MHz. The worst
-  paths lie inside single crate ports whose cells are spread far apart,
-  because the ports sit densely in the die and partly off their pins.
-- `clk_sys` misses 62.5 MHz on the committed seed by 0.16 ns (61.90 MHz) and
-  meets it on the three others.
+- `clk_link` does not meet 125 MHz. On `b8d4f81` the routed figures on
+  seeds 1, 7, 19 and 42 are 87.50, 104.06, 94.49 and 92.89 MHz, and on
+  `7efb3a0` they were 106.15, 99.08, 92.45 and 103.80 MHz. The worst paths
+  lie inside single crate ports whose cells are spread far apart, because
+  the ports sit densely in the die and partly off their pins.
+- The crossing check fails on one endpoint of `b8d4f81` seed 1, a status
+  word's `link_to_sys` stage to its `clk_sys` capture, by 0.565 ns. It
+  passed on `7efb3a0`. Nothing holds a crossing's two flops together, so
+  every crossing depends on the placement.
 - Out of context, `link_port_core` misses its target of 166.7 MHz (a third
   above 125 MHz): 154.9 MHz on `7efb3a0` and 152.5 MHz on `b8d4f81`. The
   limit is the eye tracker's scan analysis, from the index through the
@@ -117,6 +121,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no MDIO transactions, IPv4 options or ICMP; a register target that acknowledges after the 64-cycle time-out is credited to the next operation |
 | Models and their self-tests share one author | A shared misreading of the specification would pass both |
 | `LAST_GOOD_*` across a `clk_link` reset | Implemented in `clk_sys` but not tested |
+| Crossing flops are not held together | A `link_to_sys` or `sys_to_link` stage and its capture flop meet the 4 ns window only where the placer happens to put them close; one status endpoint of `b8d4f81` seed 1 misses by 0.565 ns |
 | Place-and-route stamps of three seeds changed on a second request | In the third run the hold step asked for the seeds' configurations again, their stamps came out changed and they were placed and routed a second time, with identical results. The hold results no longer go through the configurations; the cause was not found |
 | Verilator accepts a name used before its declaration | It resolved `merged_valid_link` where slang made an implicit net, so only the netlist test saw the fault. Every RTL file now has `default_nettype none`, and synthesis fails on an undriven wire |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |

@@ -79,7 +79,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | `rgmii_rxc` 125 MHz (`b8d4f81`) | Met on all four seeds (153.6 to 162.9 MHz) |
 | Line coverage of `rtl/` | 97.7 % (2,159 of 2,210 lines, Verilator line coverage over the 11 CI runs, commit `7efb3a0`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
-| Units alone, a third above their clocks | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`), `time_base` 177.3 MHz (target 166.7, before `-nowidelut`); `link_port_core` misses, see Open |
+| Units alone, a third above their clocks, hold included | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`), `time_base` 180.9 MHz (target 166.7, `7efb3a0`); `host_port` 176 to 189 MHz (target 166.7, `e09c13c`, before `-nowidelut`, hold not checked); `link_port_core` misses, see Open |
 
 ### Open
 

@@ -423,10 +423,11 @@ and runs it. A build message from Icarus other than its note on
      - Result
    * - Netlist smoke test
      - ``sim/run_tests.py --netlist FILE``
-     - On the netlist of commit ``83fe05f``, ``basic`` passes, 524 us
-       simulated, 217 s of simulation after a 741 s build on 15 cores.
-       Its delay, result and latency lines are the same as those of an
-       RTL run of ``basic``
+     - On the netlist of commit ``b8d4f81``, ``basic`` passes: 524 us
+       simulated, 1,192 merged frames, forwarding latency 521.7 ns with no
+       spread, 328 s of simulation after a 597 s build. On ``3e9c067`` it
+       failed with no merged frame at all, from an enable that slang had
+       made an undriven implicit net and Verilator had resolved
    * - Four-state run
      - ``sim/run_four_state.py``
      - Passes: resets released at 5.4 us,

@@ -70,6 +70,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | Unit tests (`make unit`) | All pass |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
 | Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset |
+| Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `b8d4f81`: 1,192 merged frames, forwarding latency 521.7 ns at the pins with no spread. It had failed on `3e9c067`, which found the undriven enable fixed in `7efb3a0` |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
 | Lint, synthesis, packing check | Pass, with no undriven wire in the synthesis log. 52,958 LUT sites (63 %), 42,486 flops (50 %), 581 distributed-RAM cells, 11 block RAMs after packing (`b8d4f81`) |
@@ -96,9 +97,6 @@ MDIO transactions (MDC idles, MDIO is released).
   above 125 MHz): 154.9 MHz on `7efb3a0` and 152.5 MHz on `b8d4f81`. The
   limit is the eye tracker's scan analysis, from the index through the
   scan map's read to the run registers (6.56 ns).
-- The netlist smoke test passed on the netlist of `83fe05f` and failed on
-  `3e9c067`, which found the undriven merged-frame enable fixed in
-  `7efb3a0`. It has not been repeated since (about 17 minutes per run).
 - Release-length runs have not been run.
 - The upstream port, and with it design-review rows R8, R10, R12, S4 and S6,
   is not built.

@@ -121,12 +121,18 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - A trigger to queue on every trained port
 
 Each ``crate_port`` registers every signal to and from the middle of the
-die: time, triggers, merged frames, settings, results and status. The
-die-wide routes between the ports at the edges and the units in the middle
-therefore run from flop to flop. ``crate_port`` keeps its hierarchy through
-synthesis, because flattened, the logic that all eight ports derive from
-the shared time base is merged into one copy that then drives every port
-across the die.
+die: time, triggers, merged frames, settings, results and status. On the
+way, ``hub_top`` gives every port one more register copy of its own
+(``replica_register``), which the placer sets down between the port and
+the middle, so the die-wide routes run from flop to flop in two halves.
+``crate_port`` and the copies keep their hierarchy through synthesis,
+because flattened, flops with the same input are merged into one, which
+then drives every port across the die. The same holds for the copies of
+the resets, the crossbar selects and the tick parity.
+
+The merged frame's header (source mask and epoch) is the same for every
+crate and crosses into ``clk_link`` once, beside the merge engine. Only the
+48-bit payloads cross per crate.
 
 Crossings between ``clk_link`` and ``clk_sys``
 ----------------------------------------------

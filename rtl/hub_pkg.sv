@@ -125,6 +125,30 @@ package hub_pkg;
     logic [31:0] word;
   } link_report_t;
 
+  // Link events for the monitor (clk_link, one-tick pulses). Frame events
+  // come at most once per frame, the others at most once per align window.
+  typedef struct packed {
+    logic accepted;
+    logic rejected;
+    logic code_error;
+    logic disparity_error;
+    logic crc_error;
+    logic window_error;
+    logic down;
+    logic eye_change;
+    logic eye_closure;
+  } link_event_t;
+
+  // Register targets behind hub_regs, each with its own address ranges
+  localparam int TARGET_MERGE     = 0;
+  localparam int TARGET_SEQUENCER = 1;
+  localparam int TARGET_HISTORY   = 2;
+  localparam int TARGET_MONITOR   = 3;
+  localparam int TARGET_UPSTREAM  = 4;
+  localparam int TARGET_CLOCKS    = 5;
+  localparam int TARGET_MDIO      = 6;
+  localparam int NUM_TARGETS      = 7;
+
   // CRC-16/CCITT-FALSE over one byte, MSB first
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
     logic [15:0] c;

@@ -1,9 +1,10 @@
 // Register decode, global, trigger and link registers, and the status and
 // configuration crossings for the links.
 //
-// Requests for the merge ranges are passed to merge_engine with a select
-// and its answer is returned as ours. Every other access is answered one
-// cycle after the request. Each port sends its status words in turn, which
+// Requests for the merge ranges are passed to merge_engine with a select,
+// and those for the other units' ranges to their own targets, and the
+// answer is returned as ours. Every other access is answered one cycle
+// after the request. Each port sends its status words in turn, which
 // are kept in a small memory per link, and link settings are taken into
 // clk_link at every even tick.
 `default_nettype none
@@ -33,6 +34,16 @@ module hub_regs
     input  logic         merge_ack,
     input  logic [31:0]  merge_rdata,
     input  logic         merge_unmapped,
+
+    // Other unit targets, indexed by TARGET_*; entry TARGET_MERGE is unused
+    output logic [NUM_TARGETS-1:0] unit_select,
+    output logic         unit_req,
+    output logic         unit_write,
+    output logic [15:0]  unit_addr,
+    output logic [31:0]  unit_wdata,
+    input  logic [NUM_TARGETS-1:0] unit_ack,
+    input  logic [31:0]  unit_rdata [NUM_TARGETS],
+    input  logic [NUM_TARGETS-1:0] unit_unmapped,
 
     // Status inputs (clk_sys unless noted)
     input  logic         main_locked,
@@ -99,6 +110,22 @@ module hub_regs
   assign is_merge = (reg_addr >= 16'h0010 && reg_addr <= 16'h003F)
                     || (reg_addr >= 16'h1000 && reg_addr <= 16'h1FFF);
   assign is_link = (reg_addr[15:8] == 8'h01);
+
+  // Unit address ranges
+  always_comb begin
+    unit_select = '0;
+    unit_select[TARGET_MDIO]      = reg_addr >= 16'h0050 && reg_addr <= 16'h0057;
+    unit_select[TARGET_CLOCKS]    = reg_addr >= 16'h0060 && reg_addr <= 16'h007F;
+    unit_select[TARGET_UPSTREAM]  = reg_addr >= 16'h0080 && reg_addr <= 16'h00BF;
+    unit_select[TARGET_MONITOR]   = reg_addr >= 16'h0200 && reg_addr <= 16'h03FF;
+    unit_select[TARGET_SEQUENCER] = (reg_addr >= 16'h0400 && reg_addr <= 16'h04FF)
+                                    || (reg_addr >= 16'h2000 && reg_addr <= 16'h3FFF);
+    unit_select[TARGET_HISTORY]   = reg_addr >= 16'h0500 && reg_addr <= 16'h05FF;
+  end
+
+  logic is_unit;
+
+  assign is_unit = |unit_select;
   assign link_index = reg_addr[7:5];
   assign link_offset = reg_addr[4:0];
 
@@ -288,17 +315,44 @@ module hub_regs
   end
 
   // Bus
-  // A forwarded access waits for the merge engine, and is answered as
-  // unmapped if it gets no answer within the bus limit of 16 cycles.
+  // A forwarded access waits for the merge engine or its unit, and is
+  // answered as unmapped if it gets no answer within the bus limit of 16
+  // cycles.
   logic       merge_busy;
   logic [4:0] merge_wait;
 
-  // The merge engine takes the request in the same cycle as we do
+  // The merge engine and the units take the request in the same cycle as
+  // we do
+  logic                   forward_busy;
+  logic                   unit_busy;
+  logic [NUM_TARGETS-1:0] unit_pending;
+  logic [4:0]             unit_wait;
+  logic                   unit_answer;
+  logic [31:0]            unit_answer_rdata;
+  logic                   unit_answer_unmapped;
+
+  assign forward_busy = merge_busy || unit_busy;
   assign merge_select = is_merge;
-  assign merge_req = reg_req && !merge_busy;
+  assign merge_req = reg_req && !forward_busy;
   assign merge_write = reg_write;
   assign merge_addr = reg_addr;
   assign merge_wdata = reg_wdata;
+  assign unit_req = reg_req && !forward_busy;
+  assign unit_write = reg_write;
+  assign unit_addr = reg_addr;
+  assign unit_wdata = reg_wdata;
+
+  always_comb begin
+    unit_answer = 1'b0;
+    unit_answer_rdata = '0;
+    unit_answer_unmapped = 1'b0;
+    for (int t = 0; t < NUM_TARGETS; t++)
+      if (unit_pending[t] && unit_ack[t]) begin
+        unit_answer = 1'b1;
+        unit_answer_rdata = unit_rdata[t];
+        unit_answer_unmapped = unit_unmapped[t];
+      end
+  end
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
@@ -307,6 +361,9 @@ module hub_regs
       reg_unmapped <= 1'b0;
       merge_busy <= 1'b0;
       merge_wait <= '0;
+      unit_busy <= 1'b0;
+      unit_pending <= '0;
+      unit_wait <= '0;
       settings_valid <= 1'b0;
       settings_epoch_write <= 1'b0;
       trigger_request <= 1'b0;
@@ -344,10 +401,31 @@ module hub_regs
         end
       end
 
-      if (reg_req && !merge_busy) begin
+      if (unit_busy) begin
+        unit_wait <= unit_wait + 5'd1;
+        if (unit_answer) begin
+          unit_busy <= 1'b0;
+          unit_pending <= '0;
+          reg_ack <= 1'b1;
+          reg_rdata <= unit_answer_rdata;
+          reg_unmapped <= unit_answer_unmapped;
+        end else if (unit_wait == 5'(MERGE_TIMEOUT - 2)) begin
+          unit_busy <= 1'b0;
+          unit_pending <= '0;
+          reg_ack <= 1'b1;
+          reg_rdata <= '0;
+          reg_unmapped <= 1'b1;
+        end
+      end
+
+      if (reg_req && !forward_busy) begin
         if (is_merge) begin
           merge_busy <= 1'b1;
           merge_wait <= '0;
+        end else if (is_unit) begin
+          unit_busy <= 1'b1;
+          unit_pending <= unit_select;
+          unit_wait <= '0;
         end else begin
           reg_ack <= 1'b1;
           reg_rdata <= local_rdata;

@@ -455,6 +455,30 @@ module hub_top
       .data_link({trigger_request_time_link, trigger_request_code_link})
   );
 
+  // Unit register targets
+  // A unit that is not built answers every access at once as unmapped.
+  logic [NUM_TARGETS-1:0] unit_select;
+  logic                   unit_req;
+  logic                   unit_write;
+  logic [15:0]            unit_addr;
+  logic [31:0]            unit_wdata;
+  logic [NUM_TARGETS-1:0] unit_ack;
+  logic [31:0]            unit_rdata [NUM_TARGETS];
+  logic [NUM_TARGETS-1:0] unit_unmapped;
+
+  for (genvar t = 0; t < NUM_TARGETS; t++) begin : g_unit_absent
+    if (t != TARGET_MERGE) begin : g_absent
+      always_ff @(posedge clk_sys)
+        unit_ack[t] <= unit_select[t] && unit_req;
+      assign unit_rdata[t] = '0;
+      assign unit_unmapped[t] = 1'b1;
+    end else begin : g_merge
+      assign unit_ack[t] = 1'b0;
+      assign unit_rdata[t] = '0;
+      assign unit_unmapped[t] = 1'b0;
+    end
+  end
+
   // Registers
   logic        reg_req;
   logic        reg_write;
@@ -486,6 +510,14 @@ module hub_top
       .merge_ack(merge_ack),
       .merge_rdata(merge_rdata),
       .merge_unmapped(merge_unmapped),
+      .unit_select(unit_select),
+      .unit_req(unit_req),
+      .unit_write(unit_write),
+      .unit_addr(unit_addr),
+      .unit_wdata(unit_wdata),
+      .unit_ack(unit_ack),
+      .unit_rdata(unit_rdata),
+      .unit_unmapped(unit_unmapped),
       .main_locked(main_locked),
       .parent_locked(parent_locked),
       .phase_corrected(phase_corrected),

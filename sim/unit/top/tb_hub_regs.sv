@@ -24,6 +24,11 @@ module tb_hub_regs;
   logic         merge_ack = 1'b0;
   logic [31:0]  merge_rdata = '0;
   logic         merge_unmapped = 1'b0;
+  logic [NUM_TARGETS-1:0] unit_select, unit_ack, unit_unmapped;
+  logic         unit_req, unit_write;
+  logic [15:0]  unit_addr;
+  logic [31:0]  unit_wdata;
+  logic [31:0]  unit_rdata [NUM_TARGETS];
   logic [47:0]  time_tick_sys = 48'h0123_4567_89AB;
   logic         settings_valid, settings_epoch_write, settings_results_enable;
   logic [15:0]  settings_epoch_length, settings_align_period;
@@ -51,6 +56,20 @@ module tb_hub_regs;
       .main_locked(1'b1), .parent_locked(1'b0), .phase_corrected(1'b1), .phase_fault(1'b0),
       .parent_lost(1'b1), .cleaner_lock(1'b1), .cleaner_holdover(1'b0),
       .released_epoch(32'd77), .link_config_update(1'b0), .tick_parity(tick[0]), .*);
+
+  // Unit stand-ins: answer a cycle later with their index and the address
+  logic [15:0] unit_seen;
+
+  always_ff @(posedge clk_sys) begin
+    unit_ack <= unit_select & {NUM_TARGETS{unit_req}};
+    if (unit_req)
+      unit_seen <= unit_addr;
+  end
+
+  for (genvar t = 0; t < NUM_TARGETS; t++) begin : g_unit
+    assign unit_rdata[t] = {8'(t), 8'h00, unit_seen};
+    assign unit_unmapped[t] = 1'b0;
+  end
 
   // Merge engine stand-in: answers three cycles later with the address,
   // or never with +merge_silent
@@ -145,6 +164,15 @@ module tb_hub_regs;
     read_expect(16'h0048, 32'd5, "HOST_MALFORMED");
     read_expect(16'h0049, 32'd6, "HOST_FCS_ERRORS");
     read_expect(16'h004A, 32'd7, "HOST_OVERFLOWS");
+
+    // Unit ranges go to their targets
+    read_expect(16'h0051, {8'(TARGET_MDIO), 8'h00, 16'h0051}, "MDIO range");
+    read_expect(16'h0060, {8'(TARGET_CLOCKS), 8'h00, 16'h0060}, "clock range");
+    read_expect(16'h00BF, {8'(TARGET_UPSTREAM), 8'h00, 16'h00BF}, "upstream range");
+    read_expect(16'h0200, {8'(TARGET_MONITOR), 8'h00, 16'h0200}, "monitor range");
+    read_expect(16'h0400, {8'(TARGET_SEQUENCER), 8'h00, 16'h0400}, "sequencer range");
+    read_expect(16'h3FFF, {8'(TARGET_SEQUENCER), 8'h00, 16'h3FFF}, "sequencer table range");
+    read_expect(16'h0580, {8'(TARGET_HISTORY), 8'h00, 16'h0580}, "history range");
 
     // Epoch length rules
     write(16'h0004, 32'd3);

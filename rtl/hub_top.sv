@@ -457,11 +457,13 @@ module hub_top
 
   // Unit register targets
   // A unit that is not built answers every access at once as unmapped.
-  logic [NUM_TARGETS-1:0] unit_select;
   logic                   unit_req;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_TARGETS-1:0] unit_select;
   logic                   unit_write;
   logic [15:0]            unit_addr;
   logic [31:0]            unit_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [NUM_TARGETS-1:0] unit_ack;
   logic [31:0]            unit_rdata [NUM_TARGETS];
   logic [NUM_TARGETS-1:0] unit_unmapped;

@@ -155,10 +155,21 @@ seeds:
 	    $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)) $(CLOCKS) \
 	    $(foreach r,$(HOLD_RESULTS),--hold $(r)) | tee $(BUILD)/seeds/summary.txt
 
-crossings: $(BUILD)/pnr/$(TOP).config
+# Every seed's crossings, each against the classes of constraints/
+# crossings.csv. All four are reported before the verdict.
+CROSSING_DIRS := $(BUILD)/pnr $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s))
+
+crossings: $(BUILD)/pnr/nextpnr.status $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)/nextpnr.status)
 	@mkdir -p $(BUILD)/crossings
-	python3 scripts/check_crossings.py --sdf $(BUILD)/pnr/$(TOP).sdf --clocks $(BUILD)/pnr/clocks.json \
-	    --out $(BUILD)/crossings/paths.txt | tee $(BUILD)/crossings/summary.txt
+	status=0; for dir in $(CROSSING_DIRS); do \
+	    name=$$(basename $$dir); mkdir -p $(BUILD)/crossings/$$name; \
+	    echo "== $$dir"; \
+	    python3 scripts/check_crossings.py --sdf $$dir/$(TOP).sdf --clocks $$dir/clocks.json \
+	        --classes constraints/crossings.csv --clock-names constraints/clock_names.csv \
+	        --out $(BUILD)/crossings/$$name/paths.txt > $(BUILD)/crossings/$$name/summary.txt 2>&1 \
+	        || status=1; \
+	    sed -n '/Crossing classes/,$$p' $(BUILD)/crossings/$$name/summary.txt; \
+	done; exit $$status
 
 
 # Bitstream
@@ -236,6 +247,7 @@ unit:
 	$(MAKE) -C sim/unit/crate_port test
 	bash sim/unit/top/run.sh
 	bash sim/unit/models/run.sh
+	python3 tests/test_check_crossings.py
 
 # Faults planted in copies of the design, each of which a check must catch
 faults:

@@ -43,11 +43,11 @@ Clocks
      - Primary
      - Merge engine, registers, host port core, sequencer tables, history,
        monitor
-   * - ``clk_check``
-     - 125 MHz
-     - Main PLL ``CLKOS2``, 2 ns after ``clk_sys``
+   * - ``clk_probe_early``, ``clk_probe_late``
+     - 62.5 MHz
+     - Main PLL ``CLKOS2`` and ``CLKOS3``, 2 ns and 6 ns after ``clk_sys``
      - Primary
-     - Start-up phase detector, on both edges
+     - Start-up phase check, one flop each
    * - ``eclk_parent``
      - 250 MHz
      - Parent PLL ``CLKOP``, from ``up_pclk`` on the URC PLL pair C28/D28
@@ -90,8 +90,8 @@ PLL settings
    * - ``CLKOS``
      - /8, 62.5 MHz
      -
-   * - ``CLKOS2``
-     - /4, 125 MHz, 2 ns (one VCO period) after ``CLKOS``
+   * - ``CLKOS2``, ``CLKOS3``
+     - /8, 62.5 MHz, 2 ns and 6 ns after ``CLKOS``
      -
    * - ``REFCLK``
      - Start-up sequencer clock
@@ -103,8 +103,9 @@ PLL settings
 The static ``CLKOS`` phase is set so that ``clk_sys`` edges arrive at the
 crossing flops 4 ns after the ``clk_link`` edges in the right ``CLKDIVF``
 phase. It absorbs the difference in insertion delay between the
-``CLKDIVF`` path and the ``CLKOS`` path, which is read from the first routed
-design and then fixed. The check clock keeps its offset from it.
+``CLKDIVF`` path and the ``CLKOS`` path, which nextpnr does not model, so
+the residual skew is an assumed figure in the windows below. The probe
+clocks keep their offsets from ``clk_sys``.
 The ULC PLL is unused. The LRC PLL is kept for the fallback below. Until
 the upstream port is built, the parent PLL drives only the parent-clock
 loss detector.
@@ -174,8 +175,9 @@ specification.
    * - ``rst_link``
      - ``clk_link``
      - Start-up step 5
-     - Three ``clk_link`` flops. Tick 0 may fall on either parity against
-       ``clk_sys``
+     - Two ``clk_link`` synchronizer flops, then a gate that opens only at
+       the start of an odd tick and the release flop, so that tick 0 is
+       always an even tick
    * - ``rst_rgmii_rx``
      - ``clk_rgmii_rx``
      - Start-up step 5
@@ -197,111 +199,114 @@ the edge clocks in start-up step 2.
 Clock crossings
 ---------------
 
+``clk_sys`` runs at half the rate of ``clk_link`` from the same PLL, and
+start-up puts every ``clk_sys`` rising edge midway between two ``clk_link``
+edges. Of the two ``clk_link`` edges in each ``clk_sys`` period, one comes
+12 ns before the next ``clk_sys`` edge and one 4 ns before it. We call the
+tick that begins at the first kind odd and the other even. Every transfer
+between the two clocks uses the 12 ns gap. ``link_to_sys`` loads its stage
+on the edge that begins an odd tick, and ``clk_sys`` takes it 12 ns later.
+``sys_to_link`` takes ``clk_sys`` data on the edge that begins an even tick,
+12 ns after the ``clk_sys`` edge that launched it. Each stage holds its data
+for two ticks, so the next launch comes 4 ns after the capture.
+
+Tick parity
+~~~~~~~~~~~
+
+The parity is found by a detector in ``clock_reset``. A ``clk_sys`` flop
+toggles on every edge and one ``clk_link`` flop samples it. The toggle
+launched at a ``clk_sys`` edge reaches the sample at the ``clk_link`` edge
+4 ns later, so the sample changes at the start of every odd tick. This flop
+pair is the one crossing with a 4 ns window, and the crossing check bounds
+its routed delay from both sides on every seed. A route longer than about
+4 ns would turn the parity round, which the unit testbench of
+``clock_reset`` shows by sweeping the route from 0.5 ns to 11 ns.
+
+``link_phase`` then runs free in ``clk_link`` and follows the detector. It
+turns round only after two ticks in a row disagree, so one bad sample cannot
+move it, and it counts as valid after 31 ticks in agreement. None of these
+flops is reset, so the parity is known through every domain reset. The
+crossings take their own copies of it (``parity_copy`` in ``hub_top``).
+``rst_link`` is released only when the parity is valid and only on the edge
+that begins an even tick, so tick 0 is even after every start and every
+``clk_link`` reset, and every crossing has one latency. If the parity is
+ever lost while ``clk_link`` runs, ``STATUS`` bit 17 records it.
+
+Crossing check
+~~~~~~~~~~~~~~
+
 nextpnr treats our clocks as unrelated, does not time paths between them
-and ignores false-path commands. A script therefore reads the routed delay
-of every crossing path (clock-to-out, logic and route, from the launch flop
-to the capture flop) from the nextpnr report and fails unless it lies inside
-the window below. A missing crossing, an unreadable report or a path that
-the script cannot classify is a failure. In practice the script applies the
-narrow 4 ns window (less setup) to every ``clk_link`` and ``clk_sys`` path,
-with two exceptions. The gearbox reset changes only while the edge clocks
-are stopped and 8 ``clk_sys`` cycles before they restart, so its paths from
-``clocks.gear_reset`` must end at a gearbox reset pin and arrive within
-120 ns. ``tb_clock_reset`` checks that the restart comes at least 120 ns
-after the release. The second ``rst_link`` flop and its copies are set by
-``link_hold`` like the first, but at the first ``clk_link`` edge after the
-release their input is still 1, so their set has until the second edge,
-12 ns after the ``clk_sys`` edge, to end.
+and ignores false-path commands. ``scripts/check_crossings.py`` therefore
+walks the routed SDF of every seed from every launch flop to every capture
+flop of another clock and sorts each path into a class of
+``constraints/crossings.csv``. A path that fits no class fails, as does a
+class that no path fits, an unreadable file or a clock net with no name in
+``constraints/clock_names.csv``. ``tests/test_check_crossings.py`` runs the
+check on small routed designs that break each rule.
 
 .. list-table::
    :header-rows: 1
 
-   * - Crossing
+   * - Class
      - Carries
-     - Method
-     - Window
+     - Bound on the routed delay
      - Latency
-   * - ``clk_link`` to ``clk_sys``
-     - Results, release strobe, ``running``
-     - Fixed phase, ``link_to_sys``
-     - 3.1 ns
-     - 4 or 12 ns from the even tick, fixed for a given start
-   * - ``clk_sys`` to ``clk_link``
-     - Merged frames, triggers, register settings, schedule tables
-     - Fixed phase, ``sys_to_link``
-     - 3.1 ns
-     - 12 or 4 ns to the next even tick, fixed for a given start
-   * - ``clk_sys`` to ``clk_link``, RGMII transmit
-     - Transmit bytes and control
-     - Fixed phase, as ``sys_to_link``
-     - 3.1 ns
-     - As ``sys_to_link``
-   * - ``clk_link`` to ``clk_sys``, link status
-     - ``link_report_t`` words
-     - Fixed phase, ``link_to_sys``
-     - 3.1 ns
-     - 4 or 12 ns from the even tick, fixed for a given start
-   * - ``clk_link`` to ``clk_sys``, time
-     - Time for ``TIME_LO``
-     - Fixed phase, ``link_to_sys``
-     - 3.1 ns
-     - 4 or 12 ns from the even tick, fixed for a given start
-   * - ``clk_parent`` to ``clk_link``, FIFO write enable
-     - First flop of the three-flop read-enable chain
-     - Phase-compensation FIFO after PLL phase alignment
-     - 2.85 ns
-     - 28 ns, the same after every reset
-   * - ``clk_parent`` to ``clk_link``, FIFO data
-     - Received words
-     - Read 28 ns after the write
-     - 26.85 ns
-     - 28 ns, fixed
-   * - ``clk_rgmii_rx`` to ``clk_sys``
-     - Received bytes and frame marks
-     - Gray-code asynchronous FIFO, 16 entries, two-flop pointer
-       synchronizers
-     - Pointer bits 8.0 ns, data 16.0 ns
-     - 3 to 4 ``clk_sys`` cycles, free
-   * - Any to ``clk_sys`` or ``clk_link``, status
-     - Cleaner lock and holdover, PLL locks, ``phy_int_n``, clock activity
-       toggles, link up bits
-     - Two-flop synchronizers, one bit each
-     - One period of the capturing clock
+   * - ``link_to_sys`` stages
+     - Results, release and restart strobes, time, link status
+     - Window of 12 ns, early limit 4 ns
+     - Fixed, 12 ns from the stage load
+   * - ``sys_to_link`` captures
+     - Merged frames, triggers, settings, link settings
+     - Window of 12 ns, early limit 4 ns
+     - Fixed, 12 ns after the ``clk_sys`` edge
+   * - Tick parity detector
+     - ``sys_toggle`` to ``sys_sample``
+     - Window of 4 ns, early limit 4 ns
+     -
+   * - Divider phase check
+     - ``link_toggle`` to each probe flop, and the probe flops into
+       ``clk_sys``
+     - Window of 2 ns, early limit 2 ns, for the probe flops. 14 ns and
+       10 ns into ``clk_sys``
+     -
+   * - ``rst_link`` release
+     - ``link_hold`` to the set of every ``rst_link`` flop
+     - 8 ns
+     - Free, then gated to an even tick
+   * - Gearbox reset
+     - ``gear_reset`` to every gearbox reset
+     - 120 ns, and it must end at a gearbox reset pin
+     - Released while the edge clocks are stopped
+   * - Synchronizers
+     - Gray pointers of the host port's queues, status bits, toggles
+     - 8 ns to the first flop, whose name ends in ``_meta`` or ``_sync``
      - 2 to 3 cycles, free
 
-Windows
-~~~~~~~
+A window is the time from the launch edge to the capture edge less the flop
+setup (0.2 ns), the clock skew left after the static phase has been set
+(0.5 ns) and the jitter between two PLL outputs (0.2 ns), all three
+assumed. nextpnr gives the PLL, the divider and the global buffers no
+insertion delay, so the skew figure stands in for everything the SDF cannot
+show. The early limit requires the earliest arrival, less the hold time and
+the skew, to come after the capturing edge that many nanoseconds before the
+launch. For a two-cycle path that is the capture 4 ns before the next
+launch. A 12 ns window thus leaves 11.1 ns for clock-to-out, logic and
+route, and the detector's 4 ns window leaves 3.1 ns.
 
-Each window is the time from the launch edge to the capture edge less the
-flop setup (0.2 ns, assumed), the clock skew left after the static phase
-has been set (0.5 ns, assumed) and the jitter between the two PLL outputs
-(0.2 ns, assumed).
+For the divider phase check the probes sit 2 ns from every ``clk_link``
+edge in either phase, so the toggle must reach each probe flop within 2 ns
+less the same margins (1.1 ns). A slower route could let the wrong phase
+pass, which is why the check bounds it.
 
-``clk_link`` to ``clk_sys``. Data is launched at an even ``clk_link`` edge
-and held for two ticks, and ``clk_sys`` has exactly one rising edge in that
-time, 4 ns after one of the two ``clk_link`` edges. When it follows the
-even edge, the path must fit in 4.0 - 0.2 - 0.5 - 0.2 = 3.1 ns and hold has
-12 ns. When it follows the odd edge, setup has 12 ns and the next launch
-comes only 4 ns after the capture, which leaves 4.0 - 0.5 - 0.2 = 3.3 ns
-of hold margin. A pulse presented during an odd tick is therefore seen in
-``clk_sys`` 12 or 20 ns after the start of its tick.
-
-``clk_sys`` to ``clk_link``. Data is launched at a ``clk_sys`` edge and
-captured by the next ``clk_link`` edge that starts an even tick, which is
-either 4 ns or 12 ns later. The capture flop is enabled only at even ticks.
-The narrow case gives the same 3.1 ns.
-
-The time base may start on either parity, because ``rst_link`` is released
-by its own synchronizer. The round trip from ``clk_link`` through
-``clk_sys`` and back is 16 ns of crossing either way (4 out and 12 back, or
-12 out and 4 back), so every latency seen at the pins is the same for both.
-Both directions are therefore held to the narrow window.
-
-The 3.1 ns window is far shorter than a route from a port at the die edge
-to the merge engine. The ``clk_link`` holding register of each
-``link_to_sys`` is therefore placed beside its ``clk_sys`` capture register
-next to the merge engine, and the long route from the port to the holding
-register is an ordinary ``clk_link`` path that nextpnr times at 8 ns.
+Each two-cycle path has a testbench check on every instance in the
+top-level testbench (``sim/tb/crossing_checks.sv``, bound to every
+``link_to_sys`` and ``sys_to_link``): a stage must never change on the
+``clk_link`` edge just before the ``clk_sys`` edge that takes it, and
+``clk_sys`` data must not change between the two ``clk_link`` edges before
+its capture. They run in every top-level case, both ``CLKDIVF`` start phases
+and each reset alone included, and the planted case
+``tests/cases/parity_fault.json`` delays the detector's route by 6 ns and
+must see them fire.
 
 Upstream FIFO. After phase alignment every ``clk_parent`` edge lies 4 ns
 before a ``clk_link`` edge, within one phase step (0.25 ns). Two PLLs add

@@ -138,11 +138,12 @@ Crossings between ``clk_link`` and ``clk_sys``
 ----------------------------------------------
 
 ``clk_sys`` is half of ``clk_link`` and comes from the same PLL. Start-up
-places every ``clk_sys`` rising edge midway between two ``clk_link`` edges.
-``time_tick[0]`` names the tick parity. Both crossing modules move data only
-at even ticks, so the round trip from ``clk_link`` through ``clk_sys`` and
-back is a fixed number of ticks whichever ``clk_link`` edge a ``clk_sys``
-edge follows.
+places every ``clk_sys`` rising edge midway between two ``clk_link`` edges,
+4 ns into an even tick. Each crossing takes its own copy of the tick
+parity (``tick_parity``, 1 in odd ticks) from ``hub_top``, where the copies
+follow ``link_phase`` from ``clock_reset``. Both directions use the 12 ns
+gap between a ``clk_link`` edge and a ``clk_sys`` edge, as the Clock and
+reset plan explains.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +154,8 @@ edge follows.
    * - ``link_to_sys #(W)``
      - ``valid_link``, ``data_link`` (``clk_link``): a one-cycle pulse,
        pulses at least two ticks apart
-     - ``valid_sys``, ``data_sys`` (``clk_sys``): a one-cycle pulse, in the
-       first ``clk_sys`` cycle whose edge follows the next even tick
+     - ``valid_sys``, ``data_sys`` (``clk_sys``): a one-cycle pulse, taken
+       12 ns after the stage loads at the start of the next odd tick
    * - ``sys_to_link #(W)``
      - ``valid_sys``, ``data_sys`` (``clk_sys``): a one-cycle pulse
      - ``valid_link``, ``data_link`` (``clk_link``): a one-cycle pulse at the

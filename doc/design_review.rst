@@ -3,6 +3,9 @@ Design review
 
 Every row is a fault shown with a concrete case. Rows R1 to R13 come from the
 review of the original architecture and S1 to S6 from a second review of it.
+Rows C1 to C9 come from the review of the changed plan (12 ns crossing
+windows, align windows in both directions, the bit-level crossbar, the 0 to
+511 return delay and the parent tick offset).
 Rows from F1 on were found while writing the specification and the Murphi
 models. A test named here exists in the tree unless it is marked open, and
 naming it does not mean that it has passed.
@@ -25,10 +28,10 @@ naming it does not mean that it has passed.
      - None needed. ECLK1 carries the bridged main edge clock in all four banks
        and bank 2 ECLK0 the parent's. The LRC PLL with a second cleaner output
        is the fallback.
-     - Packing log of the first full-size runs: ``eclk_right`` is promoted to
-       ECLK1 of banks 2 and 3 through the bridge (First full-size place and
-       route). A routed confirmation is open, because no run has finished
-       routing
+     - Confirmed by the routed runs: the router used dedicated routes for
+       ``eclk_left`` on ECLK0 of banks 7 and 6 and for the bridged
+       ``eclk_right`` on ECLK1 of banks 2 and 3 (Full-size place and route,
+       fourth run)
    * - R2
      - A trigger frame started 20 ns before a merge release holds its port for
        300 ns, so that crate's merged frame leaves 272 ns after the others and
@@ -181,6 +184,45 @@ naming it does not mean that it has passed.
        once and larger ones on a host command.
      - Two hubs under one parent over power cycles (open, upstream port not
        built)
+   * - C1
+     - The detector that fixes the tick parity samples a ``clk_sys`` signal in
+       ``clk_link``, so it has the 4 ns window that it removes. Routes of
+       3.5 ns and 4.5 ns give opposite parities, and the windows fall back to
+       4 ns or the latency moves by 16 ns between builds. The same holds for
+       the ``CLKDIVF`` phase check with rising-edge samples only.
+     - high
+     - The detector is one flop pair (``sys_toggle`` to ``sys_sample``),
+       and the crossing check bounds its routed delay from both sides on
+       every seed, as it does for the phase check's probe flops, which
+       sample 2 ns either side of a ``clk_link`` edge. The parity state is
+       not reset by any domain reset.
+     - ``sim/unit/top`` sweeps the detector route from 0.5 ns to 11 ns (the
+       runs above 4 ns must fail); ``tests/test_check_crossings.py``;
+       ``tests/cases/parity_fault.json``
+   * - C6
+     - The 248 ns pipeline budget rounds up to the next transmit grid
+       boundary, so the latency is 520 ns, and the crossbar's 12 cycles
+       exceed the 10 cycles of comma, type and timestamp.
+     - low
+     - Already so in the specification: 520 ns stated, payload streamed to
+       the ports as it completes.
+     - Latency check of every top-level case
+   * - C7
+     - The latency at the pins moves with the receive tap by up to 3.2 ns.
+     - low
+     - Already so in the specification: fixed in bits at the sampling plane,
+       the pin spread stated (521 to 524.5 ns).
+     - ``tests/cases/drift.json`` (latency check)
+   * - C8
+     - After a ``clk_link`` reset alone, ready returns before the parity is
+       fixed again, so an access in the first cycle after the reset crosses
+       on an unknown parity.
+     - medium
+     - The parity state is kept out of every reset, and ``rst_link`` is
+       released only while it is valid and at the start of an even tick.
+     - ``tests/cases/resets.json`` (each reset alone with an access in the
+       first cycle after it) with the two-cycle path checks bound to every
+       crossing
    * - F1
      - A crate sends an early result for epoch 5 during epoch 0, which is
        inside the window and is held. The epoch length is changed before
@@ -286,7 +328,8 @@ naming it does not mean that it has passed.
      - The holding register of each crossing sits beside its capture register
        next to the merge engine, and the long route is an ordinary ``clk_link``
        path that nextpnr times.
-     - Crossing delay check on the routed design (open)
+     - ``scripts/check_crossings.py`` on every seed of ``make full``, with
+       12 ns windows since the tick parity is fixed (rows C1 and C8)
    * - F13
      - At the pins the forwarding latency follows the tap, so it moves by up to
        3 ns while a cable drifts, although the sampling-plane figure is

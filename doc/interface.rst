@@ -179,7 +179,8 @@ are cleared by ``CONTROL.clear_counters``.
      - [0] main PLL locked, [1] parent PLL locked, [2] clock phase
        corrected at start-up, [3] clock phase fault, [4] parent clock
        lost, [5] cleaner locked, [6] cleaner in holdover, [15:8] crate link
-       up, [16] upstream link up
+       up, [16] upstream link up, [17] tick parity lost since the last
+       ``clk_link`` reset
    * - 0x0003
      - ``CONTROL``
      - RW

@@ -503,9 +503,9 @@ result frame to the first bit of the merged frame is
 
 The stages below add up to it. Ticks are counted within the named transmit
 slot, ``L`` is the crate port's transmit pipeline in ticks (at most 8), and
-the crossings follow the Hub design. The table assumes that ``clk_sys``
-edges follow even ticks. On the other tick parity ``link_to_sys`` takes
-8 ns more and ``sys_to_link`` 8 ns less, and the total is the same.
+the crossings follow the Hub design. Every ``clk_sys`` edge falls 4 ns into
+an even tick after every start (see the Clock and reset plan), so each
+crossing has one latency.
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +605,9 @@ again from step 1.
        more
      - Step 3 passes. A second failure is a start-up fault
    * - 5. Domain release
-     - ``rst_sys``, ``rst_link`` and ``rst_rgmii_rx`` are released, each on
-       the third edge of its own clock
+     - ``rst_sys`` and ``rst_rgmii_rx`` are released, each on the third edge
+       of its own clock, and ``rst_link`` at the start of the next even
+       tick once its synchronizer has passed the release
      - Fixed
    * - 6. Link training
      - The time base runs from time 0 and every enabled crate port starts
@@ -626,9 +627,11 @@ unbroken run of the right pattern is accepted. Both samples are taken 2 ns
 from every ``clk_link`` edge in either phase, so the wrong phase can never
 pass.
 
-Step 5 does not tie tick 0 to a particular ``clk_sys`` edge, so the time
-base can start on either tick parity. The crossings are built to give the
-same round trip with either parity (see the Clock and reset plan).
+Step 5 ties tick 0 to the ``clk_link`` edge 4 ns before a ``clk_sys``
+edge. ``rst_link`` is released only at the start of an even tick, which a
+free-running tick parity detector names (see the Clock and reset plan), so
+every crossing has the same latency after every start and every
+``clk_link`` reset.
 
 A start-up fault sets the clock-phase-fault bit of ``STATUS``. The domains
 are still released so that the host can read the fault, but nothing that
@@ -740,9 +743,11 @@ Two rules hold for every reset. No port accepts a transfer while the logic
 behind it is in reset: a crossing drops what arrives for a domain in reset,
 and a unit never presents a valid output while its own reset is asserted. A
 port on a divided clock (``clk_link`` from ``CLKDIVF``, ``clk_parent``) gets
-that clock, or the ``time_tick[0]`` parity that names its phase against
-``clk_sys``, at the module boundary, so that no unit has to rebuild the
-phase.
+that clock, or a copy of the tick parity (``link_phase``) that names its
+phase against ``clk_sys``, at the module boundary, so that no unit has to
+rebuild the phase. The tick parity is not reset by any domain reset, so a
+transfer in the first tick after a ``clk_link`` reset already crosses on
+the right parity.
 
 .. list-table:: State across each reset
    :header-rows: 1

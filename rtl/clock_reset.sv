@@ -6,8 +6,8 @@
 // On the wrong phase it moves clk_sys and both probe clocks one edge clock
 // period later with the dynamic phase port and checks again, and a second
 // failure is a start-up fault that keeps rst_link asserted. rst_sys is
-// released next, then rst_link is passed from clk_sys so that every even
-// tick begins 4 ns before a clk_sys rising edge.
+// released next, then rst_link, on the clk_link edge that begins an even
+// tick, so that every even tick begins 4 ns before a clk_sys rising edge.
 //
 // The check samples a clk_link toggle flop with two probe clocks 2 ns and
 // 6 ns after clk_sys. In the right phase a toggle lies between the probes,
@@ -38,6 +38,11 @@ module clock_reset #(
     output logic [LINK_RESET_COPIES-1:0] rst_link_copy,
     output logic rst_sys,
     output logic rst_rgmii_rx,
+
+    // Tick parity, clk_link: 1 in every tick that begins 4 ns after a
+    // clk_sys rising edge
+    output logic link_phase,
+    output logic link_phase_valid,
 
     // Status, clk_sys
     output logic main_locked,
@@ -339,25 +344,89 @@ module clock_reset #(
 
   assign rst_sys = sys_hold;
 
+  // Tick parity detector
+  // sys_toggle changes at every clk_sys edge and sys_sample takes it at
+  // every clk_link edge. With the clk_sys edges midway, a change shows at
+  // the clk_link edge 4 ns after the clk_sys edge, so the ticks that begin
+  // there are the odd ones. This flop pair is the one crossing left with a
+  // 4 ns window, and the crossing check bounds its routed delay from both
+  // sides. None of these flops is reset, so the parity survives every
+  // domain reset.
+  logic sys_toggle = 1'b0;
+  logic sys_toggle_route;
+  logic sys_sample = 1'b0;
+  logic sys_sample_previous = 1'b0;
+  logic phase_seen;
+  logic phase_state = 1'b0;
+  logic [1:0] phase_misses = '0;
+  logic [4:0] phase_agreed = '0;
+
+  always_ff @(posedge clk_sys)
+    sys_toggle <= ~sys_toggle;
+
+  // A testbench can delay this wire to sweep the detector's route
+  assign sys_toggle_route = sys_toggle;
+
+  always_ff @(posedge clk_link) begin
+    sys_sample <= sys_toggle_route;
+    sys_sample_previous <= sys_sample;
+  end
+
+  // 1 in the tick that begins at the edge where the sample changed
+  assign phase_seen = sys_sample != sys_sample_previous;
+
+  // link_phase runs free and is turned round only after two ticks in a
+  // row disagree with the detector, so one bad sample cannot move it. It
+  // counts as valid after 31 agreeing ticks.
+  always_ff @(posedge clk_link) begin
+    if (phase_seen == phase_state) begin
+      phase_misses <= '0;
+      phase_state <= ~phase_state;
+      if (phase_agreed != 5'd31)
+        phase_agreed <= phase_agreed + 5'd1;
+    end else begin
+      phase_agreed <= '0;
+      phase_misses <= phase_misses == 2'd1 ? 2'd0 : phase_misses + 2'd1;
+      phase_state <= phase_misses == 2'd1 ? phase_state : ~phase_state;
+    end
+  end
+
+  assign link_phase = phase_state;
+  assign link_phase_valid = phase_agreed == 5'd31;
+
   // rst_link from clk_sys
-  // The first flop takes the release at the clk_link edge 4 ns after the
-  // clk_sys edge, the second a tick later, so tick 0 begins 4 ns before a
-  // clk_sys rising edge. Keep this at exactly two flops, because every
-  // even tick inherits that phase.
-  logic [1:0] link_release = 2'b11;
+  // link_hold is synchronized first, so its release lands on either tick.
+  // link_gate then falls only at the start of an odd tick and the reset
+  // copies a tick later, which makes tick 0 an even tick after every
+  // start and every clk_link reset. Every flop set by link_hold has 1 at
+  // its input when the set ends, so the end of the set needs no window.
+  logic [1:0] link_sync = 2'b11;
+  logic       link_gate = 1'b1;
+  logic       link_release = 1'b1;
 
   always_ff @(posedge clk_link or posedge link_hold)
     if (link_hold)
-      link_release <= 2'b11;
+      link_sync <= 2'b11;
     else
-      link_release <= {link_release[0], 1'b0};
+      link_sync <= {link_sync[0], 1'b0};
 
-  assign rst_link = link_release[1];
+  always_ff @(posedge clk_link or posedge link_hold)
+    if (link_hold)
+      link_gate <= 1'b1;
+    else if (!link_sync[1] && link_phase_valid && !link_phase)
+      link_gate <= 1'b0;
 
-  // Copies of the second flop for the loads across the die, so that each
-  // copy is still exactly two flops from the release
+  always_ff @(posedge clk_link or posedge link_hold)
+    if (link_hold)
+      link_release <= 1'b1;
+    else
+      link_release <= link_gate;
+
+  assign rst_link = link_release;
+
+  // Copies of the release flop for the loads across the die
   for (genvar i = 0; i < LINK_RESET_COPIES; i++) begin : g_link_reset
-    replica_reset link_reset_copy (.clk(clk_link), .set(link_hold), .d(link_release[0]),
+    replica_reset link_reset_copy (.clk(clk_link), .set(link_hold), .d(link_gate),
                                    .q(rst_link_copy[i]));
   end
 

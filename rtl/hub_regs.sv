@@ -51,6 +51,7 @@ module hub_regs
     input  logic         phase_corrected,
     input  logic         phase_fault,
     input  logic         parent_lost,
+    input  logic         parity_lost_link,
     input  logic         cleaner_lock,
     input  logic         cleaner_holdover,
     input  logic [47:0]  time_tick_sys,
@@ -272,7 +273,12 @@ module hub_regs
   logic [47:0] trig_code;
   logic [15:0] time_hi_latch;
 
-  assign status_word = {15'd0, 1'b0, links_up, 1'b0, cleaner_holdover_sync[1], cleaner_lock_sync[1],
+  logic [1:0] parity_lost_sync;
+
+  always_ff @(posedge clk_sys)
+    parity_lost_sync <= {parity_lost_sync[0], parity_lost_link};
+
+  assign status_word = {14'd0, parity_lost_sync[1], 1'b0, links_up, 1'b0, cleaner_holdover_sync[1], cleaner_lock_sync[1],
                         parent_lost, phase_fault, phase_corrected, parent_locked, main_locked};
 
   always_comb begin

@@ -73,6 +73,8 @@ module hub_top
     replica_register #(.INIT(1'b1)) sys_reset_copy (.clk(clk_sys), .d(rst_sys), .q(rst_sys_copy[i]));
   end
   logic rst_rgmii_rx;
+  logic link_phase;
+  logic link_phase_valid;
   logic main_locked;
   logic parent_locked;
   logic phase_corrected;
@@ -97,6 +99,8 @@ module hub_top
       .rst_link_copy(rst_link_copy),
       .rst_sys(rst_sys),
       .rst_rgmii_rx(rst_rgmii_rx),
+      .link_phase(link_phase),
+      .link_phase_valid(link_phase_valid),
       .main_locked(main_locked),
       .parent_locked(parent_locked),
       .phase_corrected(phase_corrected),
@@ -182,14 +186,24 @@ module hub_top
 
   // Tick parity copies
   // The crossings enable about 2,000 flops with the tick parity. Each
-  // crossing takes its own copy, equal to time_info_q2.tick[0].
+  // crossing takes its own copy, equal to link_phase: 1 in the odd ticks,
+  // which begin 4 ns after a clk_sys edge.
   localparam int PARITY_COPIES = 2 * NUM_CRATES + 7;
 
   logic [PARITY_COPIES-1:0] parity_copy;
 
   for (genvar i = 0; i < PARITY_COPIES; i++) begin : g_parity
-    replica_register parity_register (.clk(clk_link), .d(time_info_q.tick[0]), .q(parity_copy[i]));
+    replica_register parity_register (.clk(clk_link), .d(~link_phase), .q(parity_copy[i]));
   end
+
+  // The parity lost while running is kept for STATUS
+  logic parity_lost_link;
+
+  always_ff @(posedge clk_link)
+    if (rst_link)
+      parity_lost_link <= 1'b0;
+    else if (!link_phase_valid)
+      parity_lost_link <= 1'b1;
 
   // Crate ports
   // Crates 0 to 3 sit in the left banks, 4 to 7 in the right banks.
@@ -525,6 +539,7 @@ module hub_top
       .phase_corrected(phase_corrected),
       .phase_fault(phase_fault),
       .parent_lost(parent_lost),
+      .parity_lost_link(parity_lost_link),
       .cleaner_lock(cleaner_lock),
       .cleaner_holdover(cleaner_holdover),
       .time_tick_sys(time_tick_sys),

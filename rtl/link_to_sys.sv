@@ -1,10 +1,9 @@
 // Fixed-latency crossing of a pulse and its data from clk_link to clk_sys.
 //
-// A pulse waits in clk_link until the next even tick and is then held in
-// the stage register for exactly two ticks, an even one and the odd one
-// after it. clk_sys has one rising edge in every such pair, midway
-// between clk_link edges after the start-up phase check, so it takes the
-// stage exactly once whichever tick of the pair its edge falls in.
+// A pulse waits in clk_link until the next odd tick and is then held in
+// the stage register for exactly two ticks, the odd one and the even one
+// after it. The stage loads on the clk_link edge 12 ns before a clk_sys
+// edge, which takes it exactly once. tick_parity is 1 in odd ticks.
 `default_nettype none
 module link_to_sys #(
     parameter int W = 1
@@ -26,7 +25,7 @@ module link_to_sys #(
   logic         stage_valid;
   logic [W-1:0] stage_data;
 
-  // Hold, then load the stage at the edge that starts an even tick
+  // Hold, then load the stage at the edge that starts an odd tick
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       held_valid <= 1'b0;
@@ -36,7 +35,7 @@ module link_to_sys #(
         held_valid <= 1'b1;
         held_data <= data_link;
       end
-      if (tick_parity) begin
+      if (!tick_parity) begin
         stage_valid <= held_valid || valid_link;
         stage_data <= valid_link ? data_link : held_data;
         held_valid <= 1'b0;
@@ -44,7 +43,7 @@ module link_to_sys #(
     end
   end
 
-  // Crossing: stage to clk_sys register, 4 ns of margin each way
+  // Crossing: stage to clk_sys register, 12 ns after the stage loads
   always_ff @(posedge clk_sys) begin
     if (rst_sys)
       valid_sys <= 1'b0;

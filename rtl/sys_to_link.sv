@@ -1,10 +1,10 @@
 // Fixed-latency crossing of a pulse and its data from clk_sys to clk_link.
 //
 // The clk_sys pulse lasts two ticks, so clk_link sees it at two rising
-// edges. Only the edge that starts an even tick takes it, which makes the
-// output a single-cycle pulse on that even tick. valid_sys and data_sys
-// must come straight from clk_sys registers, because the path is timed
-// only by the start-up phase check.
+// edges. Only the edge that starts an even tick, 12 ns after the clk_sys
+// edge, takes it, which makes the output a single-cycle pulse on that
+// even tick. valid_sys and data_sys must come straight from clk_sys
+// registers, because the crossing check bounds only the route.
 `default_nettype none
 module sys_to_link #(
     parameter int W = 1

@@ -1,48 +1,84 @@
 #!/usr/bin/env python3
-"""List the clock crossings of the routed hub and check the clk_link/clk_sys windows."""
+"""List the clock crossings of the routed hub and check each against its class."""
 
 import argparse
 import collections
+import csv
 import re
 import sys
 from pathlib import Path
 
 from sdf_timing import InputError, insertion, load_clocks, parse_sdf, propagate
 
+KINDS = ("window", "detector", "synchronizer", "fifo_data", "stopped", "reset_release")
+GEARBOX_TYPES = {"IOLOGIC", "SIOLOGIC"}
+
+
+def load_classes(path):
+    try:
+        with open(path, newline="") as handle:
+            rows = [r for r in csv.DictReader(handle) if not r["class"].startswith("#")]
+    except (OSError, KeyError, csv.Error) as err:
+        raise InputError(f"cannot read crossing classes {path}: {err}")
+    classes = []
+    for number, row in enumerate(rows, start=2):
+        try:
+            kind = row["kind"].strip()
+            if kind not in KINDS:
+                raise ValueError(f"unknown kind {kind!r}")
+            classes.append({
+                "name": row["class"].strip(),
+                "launch_clock": row["launch_clock"].strip(),
+                "capture_clock": row["capture_clock"].strip(),
+                "launch": re.compile(row["launch_cell"].strip()),
+                "capture": re.compile(row["capture_cell"].strip()),
+                "kind": kind,
+                "edge_ns": float(row["edge_ns"]),
+                "early_ns": float(row["early_ns"]),
+            })
+        except (KeyError, ValueError, re.error, TypeError) as err:
+            raise InputError(f"{path} line {number}: {err}")
+    if not classes:
+        raise InputError(f"{path} lists no crossing classes")
+    return classes
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--sdf", required=True, type=Path)
     parser.add_argument("--clocks", required=True, type=Path)
-    parser.add_argument("--link-clock", default=r"(^|[.$/])clk_link$")
-    parser.add_argument("--sys-clock", default=r"(^|[.$/])clk_sys$")
-    parser.add_argument("--window", type=float, default=4.0,
-                        help="ns from a launching edge to the capturing edge of the other clock")
-    parser.add_argument("--link-period", type=float, default=8.0)
-    parser.add_argument("--sys-period", type=float, default=16.0)
+    parser.add_argument("--classes", required=True, type=Path,
+                        help="crossing classes, constraints/crossings.csv")
+    parser.add_argument("--clock-names", default="constraints/clock_names.csv", type=Path,
+                        help="clock net pattern to clock name")
+    # Assumed figures, from the crossing windows of the Clock and reset plan
+    parser.add_argument("--setup", type=float, default=0.2, help="flop setup, assumed")
+    parser.add_argument("--skew", type=float, default=0.5, help="clock skew left, assumed")
+    parser.add_argument("--jitter", type=float, default=0.2, help="jitter between outputs, assumed")
     parser.add_argument("--out", type=Path, help="full list of crossing paths")
-    parser.add_argument("--stopped-launch", default=r"^clocks\.gear_reset",
-                        help="clk_sys flop that changes only while the edge clocks are stopped")
-    parser.add_argument("--stopped-bound", type=float, default=120.0,
-                        help="ns from such a change to the edge clock restart, less margin")
-    parser.add_argument("--release-launch", default=r"^clocks\.link_hold",
-                        help="clk_sys flop that sets both rst_link flops")
-    parser.add_argument("--second-stage", default=r"^clocks\.(rst_link|g_link_reset\[\d+\])",
-                        help="second rst_link flop and its copies")
     args = parser.parse_args()
 
     try:
+        classes = load_classes(args.classes)
+        names = []
+        with open(args.clock_names, newline="") as handle:
+            for row in csv.DictReader(handle):
+                names.append((re.compile(row["net_pattern"]), row["clock"]))
+        if not names:
+            raise InputError(f"{args.clock_names} names no clocks")
         timing = parse_sdf(args.sdf)
         clock_of = load_clocks(args.clocks)
-    except InputError as err:
+    except (InputError, OSError, KeyError, re.error) as err:
         print(f"check_crossings: ERROR: {err}", file=sys.stderr)
         return 2
 
+    unnamed = set()
+
     def domain(net):
-        if re.search(args.link_clock, net):
-            return "clk_link"
-        if re.search(args.sys_clock, net):
-            return "clk_sys"
+        for pattern, name in names:
+            if pattern.search(net):
+                return name
+        unnamed.add(net)
         return f"net {net}"
 
     # Launch and capture pins per clock
@@ -62,20 +98,20 @@ def main():
             return 2
         captures[(cell, data)] = (domain(net), insertion(timing, (cell, clock_pin)), setup, hold)
 
+    if unnamed:
+        print(f"check_crossings: ERROR: clock nets with no name in {args.clock_names}: "
+              f"{sorted(unnamed)}", file=sys.stderr)
+        return 2
     missing = [name for name in ("clk_link", "clk_sys") if name not in launches]
     if missing:
-        found = sorted(set(launches))
-        print(f"check_crossings: ERROR: no cells clocked by {missing}; clocks found: {found}",
-              file=sys.stderr)
+        print(f"check_crossings: ERROR: no cells clocked by {missing}", file=sys.stderr)
         return 2
 
     # nextpnr prints cross-domain delays but checks none of them, so we walk
-    # every domain's fan-out in the routed SDF to the capture pins of others.
-    periods = {"clk_link": args.link_period, "clk_sys": args.sys_period}
-    rows = []
-    stopped = []
-    second = []
+    # every domain's fan-out in the routed SDF to the capture pins of others
     listing = collections.defaultdict(lambda: [0, 0.0])
+    results = collections.defaultdict(list)
+    unclassified = []
     for source, starts in sorted(launches.items()):
         try:
             arrival, origin = propagate(timing, starts)
@@ -86,103 +122,101 @@ def main():
             if target == source or pin not in arrival:
                 continue
             low, high = arrival[pin]
+            launch = origin[pin]
             entry = listing[(source, target)]
             entry[0] += 1
             entry[1] = max(entry[1], high)
-            if {source, target} != {"clk_link", "clk_sys"}:
+            match = None
+            for c in classes:
+                if (c["launch_clock"] in (source, "*") and c["capture_clock"] in (target, "*")
+                        and c["launch"].search(launch[0]) and c["capture"].search(pin[0])):
+                    match = c
+                    break
+            path = (launch, pin, low, high, cap_low, cap_high, hold)
+            if match is None:
+                unclassified.append((source, target) + path)
                 continue
-            # The capturing edge follows the launching edge by the window. The
-            # capture edge before the launch is one capture period earlier.
-            setup_slack = args.window + cap_low - setup - high
-            hold_slack = low - (cap_high + hold + args.window - periods[target])
-            row = (setup_slack, hold_slack, source, target, origin[pin], pin, high, low)
-            # The gearbox reset is released 8 clk_sys cycles before the edge
-            # clocks restart (Clock and reset plan), so it has that long to
-            # arrive, and only at gearbox resets.
-            if source == "clk_sys" and re.search(args.stopped_launch, origin[pin][0]):
-                stopped.append(row)
-            elif (source == "clk_sys" and re.search(args.release_launch, origin[pin][0])
-                  and re.search(args.second_stage, pin[0]) and pin[1] == "LSR"):
-                # The second flop still loads 1 at the first clk_link edge
-                # after the release, so its set may end one period later.
-                second.append((row[0] + args.link_period,) + row[1:])
-            else:
-                rows.append(row)
+            results[match["name"]].append(judge(match, path, args, timing))
 
     print("Clock crossings found in the routed design:")
-    print(f"  {'launch':<28} {'capture':<28} {'endpoints':>9} {'max ns':>8}")
+    print(f"  {'launch':<24} {'capture':<24} {'endpoints':>9} {'max ns':>8}")
     for (source, target), (count, worst) in sorted(listing.items()):
-        print(f"  {source:<28} {target:<28} {count:>9} {worst:>8.3f}")
+        print(f"  {source:<24} {target:<24} {count:>9} {worst:>8.3f}")
 
     failures = 0
-    print(f"clk_link/clk_sys windows ({args.window:.1f} ns less setup, insertion delays "
-          f"included):")
-    for source, target in (("clk_link", "clk_sys"), ("clk_sys", "clk_link")):
-        selected = [r for r in rows if r[2] == source and r[3] == target]
-        if not selected:
-            print(f"  {source} -> {target}: FAIL, no crossing paths found")
+    print(f"Crossing classes (setup {args.setup} ns, skew {args.skew} ns and jitter "
+          f"{args.jitter} ns assumed; insertion delays from the SDF included):")
+    for c in classes:
+        rows = results.get(c["name"], [])
+        if not rows:
+            print(f"  {c['name']}: FAIL, no path found ({c['launch_clock']} -> {c['capture_clock']})")
             failures += 1
             continue
-        worst_setup = min(selected)
-        worst_hold = min(selected, key=lambda r: r[1])
-        bad = [r for r in selected if r[0] < 0 or r[1] < 0]
-        verdict = "FAIL" if bad else "PASS"
+        bad = [r for r in rows if r["slack_max"] < 0 or r["slack_min"] < 0 or r["stray"]]
+        worst_max = min(rows, key=lambda r: r["slack_max"])
+        worst_min = min(rows, key=lambda r: r["slack_min"])
         failures += len(bad)
-        print(f"  {source} -> {target}: {verdict}, {len(selected)} endpoints, "
-              f"worst setup slack {worst_setup[0]:.3f} ns "
-              f"({worst_setup[4][0]} -> {worst_setup[5][0]}/{worst_setup[5][1]}), "
-              f"worst hold slack {worst_hold[1]:.3f} ns")
-        for row in sorted(bad)[:20]:
-            print(f"    violation: {row[4][0]}/{row[4][1]} -> {row[5][0]}/{row[5][1]} "
-                  f"setup slack {row[0]:.3f} ns, hold slack {row[1]:.3f} ns")
-
-    if second:
-        worst = min(second)
-        bad = [r for r in second if r[0] < 0]
-        failures += len(bad)
-        print(f"  second rst_link flops, set released by the next clk_link edge: "
-              f"{'FAIL' if bad else 'PASS'}, {len(second)} endpoints, worst setup slack "
-              f"{worst[0]:.3f} ns ({worst[5][0]})")
-        for row in sorted(bad)[:20]:
-            print(f"    violation: {row[4][0]}/{row[4][1]} -> {row[5][0]}/{row[5][1]} "
-                  f"setup slack {row[0]:.3f} ns")
-    else:
-        print("  second rst_link flops: FAIL, no set path from "
-              f"'{args.release_launch}' found")
-        failures += 1
-
-    gearbox_types = {"IOLOGIC", "SIOLOGIC"}
-    stray = [r for r in stopped if r[5][1] != "LSR" or timing.types.get(r[5][0]) not in gearbox_types]
-    late = [r for r in stopped if r[6] > args.stopped_bound]
-    if stopped:
-        worst = max(r[6] for r in stopped)
-        verdict = "FAIL" if stray or late else "PASS"
-        print(f"  released while the edge clocks are stopped: {verdict}, {len(stopped)} endpoints, "
-              f"worst arrival {worst:.3f} ns against {args.stopped_bound:.1f} ns")
-    else:
-        print(f"  released while the edge clocks are stopped: FAIL, no path from "
-              f"'{args.stopped_launch}' found")
-        failures += 1
-    for row in stray + late:
-        failures += 1
-        print(f"    violation: {row[4][0]}/{row[4][1]} -> {row[5][0]}/{row[5][1]} "
-              f"arrival {row[6]:.3f} ns, not a gearbox reset within the bound")
+        print(f"  {c['name']} ({c['kind']}, {c['edge_ns']:.1f} ns): {'FAIL' if bad else 'PASS'}, "
+              f"{len(rows)} endpoints, worst late slack {worst_max['slack_max']:.3f} ns "
+              f"({worst_max['launch']} -> {worst_max['capture']}), worst early slack "
+              f"{worst_min['slack_min']:.3f} ns")
+        for r in sorted(bad, key=lambda r: min(r["slack_max"], r["slack_min"]))[:20]:
+            print(f"    violation: {r['launch']} -> {r['capture']} late slack {r['slack_max']:.3f} ns, "
+                  f"early slack {r['slack_min']:.3f} ns{', ' + r['stray'] if r['stray'] else ''}")
+    if unclassified:
+        failures += len(unclassified)
+        print(f"  unclassified crossing paths: FAIL, {len(unclassified)} endpoints")
+        for source, target, launch, pin, low, high, *_ in unclassified[:30]:
+            print(f"    {source} -> {target}: {launch[0]}/{launch[1]} -> {pin[0]}/{pin[1]} "
+                  f"max {high:.3f} ns")
 
     if args.out:
         args.out.parent.mkdir(parents=True, exist_ok=True)
         with open(args.out, "w") as handle:
-            handle.write("setup_slack_ns hold_slack_ns launch_clock capture_clock "
-                         "launch_pin capture_pin max_arrival_ns min_arrival_ns\n")
-            for row in sorted(rows):
-                handle.write(f"{row[0]:.3f} {row[1]:.3f} {row[2]} {row[3]} "
-                             f"{row[4][0]}/{row[4][1]} {row[5][0]}/{row[5][1]} "
-                             f"{row[6]:.3f} {row[7]:.3f}\n")
+            handle.write("class late_slack_ns early_slack_ns launch_pin capture_pin "
+                         "max_arrival_ns min_arrival_ns\n")
+            for name, rows in sorted(results.items()):
+                for r in sorted(rows, key=lambda r: r["slack_max"]):
+                    handle.write(f"{name} {r['slack_max']:.3f} {r['slack_min']:.3f} {r['launch']} "
+                                 f"{r['capture']} {r['high']:.3f} {r['low']:.3f}\n")
+            for source, target, launch, pin, low, high, *_ in unclassified:
+                handle.write(f"unclassified nan nan {launch[0]}/{launch[1]} {pin[0]}/{pin[1]} "
+                             f"{high:.3f} {low:.3f}\n")
 
     if failures:
         print(f"check_crossings: FAIL ({failures} problem(s))")
         return 1
     print("check_crossings: PASS")
     return 0
+
+
+def judge(c, path, args, timing):
+    """Late and early slack of one path against its class."""
+    launch, pin, low, high, cap_low, cap_high, hold = path
+    edge = c["edge_ns"]
+    kind = c["kind"]
+    stray = ""
+    margin = args.setup + args.skew + args.jitter
+    if kind in ("window", "detector"):
+        # The sample must land after the capturing edge that comes early_ns
+        # before the launch (for a two-cycle path, the capture 4 ns before
+        # the next launch) and before the one edge_ns after it. A detector
+        # is one flop pair, bounded from both sides in the same way.
+        slack_max = edge + cap_low - high - margin
+        slack_min = low + c["early_ns"] - cap_high - hold - args.skew
+    elif kind in ("synchronizer", "fifo_data", "reset_release"):
+        # Latency bound only: a synchronizer's first flop may go metastable,
+        # and a set released with 1 at the input needs no window
+        slack_max = edge - high
+        slack_min = 0.0
+    else:
+        slack_max = edge - high
+        slack_min = 0.0
+        if pin[1] != "LSR" or timing.types.get(pin[0]) not in GEARBOX_TYPES:
+            stray = "not a gearbox reset"
+    return {"launch": f"{launch[0]}/{launch[1]}", "capture": f"{pin[0]}/{pin[1]}",
+            "slack_max": slack_max, "slack_min": slack_min, "high": high, "low": low,
+            "stray": stray}
 
 
 if __name__ == "__main__":

@@ -47,7 +47,7 @@ def model_sources():
 
 def bench_sources():
     tb = ROOT / "sim" / "tb"
-    files = [tb / "tb_reference_pkg.sv", tb / "model_phy.sv", tb / "tb_hub.sv"]
+    files = [tb / "tb_reference_pkg.sv", tb / "model_phy.sv", tb / "crossing_checks.sv", tb / "tb_hub.sv"]
     for f in files:
         if not f.exists():
             raise RunError(f"missing testbench file {f.relative_to(ROOT)}")
@@ -147,6 +147,8 @@ def build(kind, netlist=None, coverage=False):
     else:
         design = rtl_sources()
     sources = design + primitives + behavioural + bench_sources()
+    if not netlist:
+        sources.append(ROOT / "sim" / "tb" / "crossing_binds.sv")
     for s in sources:
         if not Path(s).exists():
             raise RunError(f"missing source {s}")
@@ -196,6 +198,7 @@ def load_cases(names, length):
         base.update(case[length])
         count = int(base.pop("runs", 1))
         variants = case.get("variants", [{}])
+        expect = case.get("expect_error")
         runs = []
         for k in range(count):
             for v, variant in enumerate(variants):
@@ -207,6 +210,8 @@ def load_cases(names, length):
                     label += f"/s{settings['seed']}"
                 if len(variants) > 1:
                     label += f"/v{v}"
+                if expect:
+                    settings["expect_error"] = expect
                 runs.append((label, case["test"], settings))
         groups.append((name, runs, case.get("compare", [])))
     return groups
@@ -215,7 +220,7 @@ def load_cases(names, length):
 def plusargs(test, settings):
     args = [f"+test={test}"]
     for key, value in settings.items():
-        if key in ("timeout_s",):
+        if key in ("timeout_s", "expect_error"):
             continue
         if isinstance(value, list):
             for i, v in enumerate(value):
@@ -289,6 +294,17 @@ def run_case(binary, name, test, settings, log_dir, coverage_dir=None, extra=())
         else:
             passed = True
             status = "pass"
+    # A run planted with a fault passes only when it fails with the
+    # named error
+    expect = settings.get("expect_error")
+    if expect and code is not None:
+        caught = re.search(expect, text, re.M) is not None
+        if passed:
+            passed, status = False, f"did not fail, expected /{expect}/"
+        elif caught:
+            passed, status = True, f"fails as it must (/{expect}/)"
+        else:
+            status = f"failed without /{expect}/: {status}"
     sim_us = simulated[-1] if simulated else "?"
     first = re.search(r"^.* ERROR .*$", text, re.M)
     detail = "" if passed or not first else f"  first: {first.group(0).strip()[:160]}"

@@ -703,9 +703,11 @@ module tb_hub;
     if (domain != 2) reference.hold = 1;
     case (domain)
       0: force dut.rst_sys = 1'b1;
+      // clk_link goes through the release path of clock_reset, so that
+      // rst_link ends on the tick parity as it does after a start
       1: begin
-        force dut.rst_link = 1'b1;
-        force dut.rst_link_copy = '1;
+        force dut.clocks.link_sync = 2'b11;
+        force dut.clocks.link_gate = 1'b1;
         -> line_reset_event;
       end
       default: force dut.rst_rgmii_rx = 1'b1;
@@ -715,8 +717,8 @@ module tb_hub;
       begin
         #300_000;
         release dut.rst_sys;
-        release dut.rst_link;
-        release dut.rst_link_copy;
+        release dut.clocks.link_sync;
+        release dut.clocks.link_gate;
         release dut.rst_rgmii_rx;
         if (domain == 1) -> line_reset_event;
         // The frame cut by the reset ends at the first comma after it

@@ -66,6 +66,15 @@ for phase in 0 1; do
   run "clock_reset_phase${phase}_verilator" pass "$out/tb_clock_reset/tb_clock_reset" "+clkdivf_phase=$phase"
   run "clock_reset_phase${phase}_icarus" pass vvp -n "$out/tb_clock_reset.vvp" "+clkdivf_phase=$phase"
 done
+# Tick parity detector route swept across the 4 ns window
+for route in 500 1500 2500 3500; do
+  run "clock_reset_detector_route_${route}ps" pass "$out/tb_clock_reset/tb_clock_reset" \
+    +clkdivf_phase=0 "+detector_route_ps=$route"
+done
+for route in 4500 6000 11000; do
+  run "clock_reset_detector_route_${route}ps" fail "$out/tb_clock_reset/tb_clock_reset" \
+    +clkdivf_phase=0 "+detector_route_ps=$route"
+done
 run clock_reset_blocked_fault pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps +expect_fault
 run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps
 
@@ -78,8 +87,10 @@ else
 fi
 
 # Crossings
-build_verilator tb_crossings "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$here/tb_crossings.sv"
-build_icarus tb_crossings "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$here/tb_crossings.sv"
+build_verilator tb_crossings "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$root/sim/tb/crossing_checks.sv" \
+  "$here/tb_crossings.sv"
+build_icarus tb_crossings "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$root/sim/tb/crossing_checks.sv" \
+  "$here/tb_crossings.sv"
 run crossings_verilator pass "$out/tb_crossings/tb_crossings"
 run crossings_icarus pass vvp -n "$out/tb_crossings.vvp"
 run crossings_wrong_phase fail "$out/tb_crossings/tb_crossings" +wrong_phase

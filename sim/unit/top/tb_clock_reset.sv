@@ -19,6 +19,7 @@ module tb_clock_reset;
   logic eclk_left, eclk_right, clk_link, clk_sys;
   logic io_reset, rst_link, rst_sys, rst_rgmii_rx;
   logic [0:0] rst_link_copy;
+  logic link_phase, link_phase_valid;
   logic main_locked, parent_locked, phase_corrected, phase_fault, parent_lost;
 
   clock_reset dut (.*);
@@ -81,6 +82,34 @@ module tb_clock_reset;
       check(accepted == phase_right(), "detector verdict matches the measured phase");
     end
     previous_state = dut.seq_state;
+  end
+
+  // Tick parity detector route, swept by +detector_route_ps
+  longint detector_route_ps = -1;
+  logic   toggle_routed = 1'b0;
+
+  initial
+    if ($value$plusargs("detector_route_ps=%d", detector_route_ps)) begin
+      force dut.sys_toggle_route = toggle_routed;
+      forever begin
+        @(dut.sys_toggle);
+        toggle_routed <= #(detector_route_ps) dut.sys_toggle;
+      end
+    end
+
+  // link_phase must be 1 in exactly the ticks that begin 4 ns after a
+  // clk_sys rise, from the time it is valid
+  int phase_checked = 0;
+  int phase_wrong = 0;
+  always @(posedge clk_link) begin
+    #1;
+    if (link_phase_valid === 1'b1 && last_sys_rise >= 0 && phase_right()) begin
+      bit odd;
+      odd = $time - 1 - last_sys_rise >= 3500 && $time - 1 - last_sys_rise <= 4500;
+      phase_checked++;
+      if (link_phase !== odd)
+        phase_wrong++;
+    end
   end
 
   // Tick 0 must begin 4 ns before a clk_sys rise
@@ -150,6 +179,11 @@ module tb_clock_reset;
     #5000000;
     check(parent_lost === 1'b0 && parent_locked === 1'b1, "parent clock return seen");
 
+    if (!expect_fault) begin
+      $display("tick parity: %0d ticks checked, %0d wrong, detector route %0d ps", phase_checked,
+               phase_wrong, detector_route_ps);
+      check(phase_checked > 1000 && phase_wrong == 0, "link_phase marks the odd ticks");
+    end
     check(copy_mismatches == 0, $sformatf("rst_link copy differs from rst_link %0d times",
                                           copy_mismatches));
     if (errors == 0)

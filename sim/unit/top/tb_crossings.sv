@@ -1,4 +1,4 @@
-// Fixed latency of link_to_sys and sys_to_link for both tick parities
+// Fixed latency and two-cycle paths of link_to_sys and sys_to_link
 `timescale 1ps/1ps
 
 module tb_crossings;
@@ -6,135 +6,148 @@ module tb_crossings;
   localparam int SYS_CYCLES = 16;
   localparam int PULSES = 400;
 
-  // clk_sys rises on a clk_link fall, or with +wrong_phase on a clk_link
-  // rise, which is the phase the start-up check rejects. A zero-delay
-  // simulation cannot show the timing failure itself, but the edge race
-  // makes the latency depend on the tick parity.
+  // clk_sys rises on a clk_link fall, as after the start-up phase check
   logic clk_link = 1'b0;
   logic clk_sys = 1'b0;
-  int   sys_delay_ps;
 
-  initial begin
-    sys_delay_ps = $test$plusargs("wrong_phase") ? 4000 : 0;
+  initial
     fork
       forever #4000 clk_link = ~clk_link;
-      begin
-        #(sys_delay_ps);
-        forever #8000 clk_sys = ~clk_sys;
-      end
+      forever #8000 clk_sys = ~clk_sys;
     join
-  end
+
+  // Tick parity as clock_reset gives it: 1 in the ticks that begin 4 ns
+  // after a clk_sys rise. +wrong_phase turns it round.
+  longint last_sys_rise = -1;
+  logic   tick_parity = 1'b0;
+  bit     wrong_phase;
+
+  initial wrong_phase = $test$plusargs("wrong_phase");
+
+  always @(posedge clk_sys) last_sys_rise = $time;
+
+  always @(posedge clk_link)
+    tick_parity <= (($time - last_sys_rise == 4000) ^ wrong_phase);
 
   logic rst_link = 1'b1;
   logic rst_sys = 1'b1;
+  logic release_link = 1'b0;
+
+  // Released at the end of an odd tick, so that tick 0 is even
+  always_ff @(posedge clk_link)
+    if (release_link && tick_parity)
+      rst_link <= 1'b0;
   int   errors = 0;
 
-  // Two time bases that differ only in tick parity against clk_sys
-  int round_trip [2][2];
-  int sys_latency_ps [2][2];
-  int round_trips_seen [2];
+  logic [15:0] tick;
+  logic        valid_link;
+  logic [15:0] data_link;
+  logic        valid_sys;
+  logic [15:0] data_sys;
+  logic [SYS_CYCLES-1:0] echo_valid;
+  logic [15:0] echo_data [SYS_CYCLES];
+  logic        back_valid;
+  logic [15:0] back_data;
+  longint      launch_time [65536];
+  int          round_trip [2];
+  int          sys_latency_ps [2];
+  int          round_trips_seen;
 
-  for (genvar v = 0; v < 2; v++) begin : g_variant
-    logic [15:0] tick;
-    logic        valid_link;
-    logic [15:0] data_link;
-    logic        valid_sys;
-    logic [15:0] data_sys;
-    logic [SYS_CYCLES-1:0] echo_valid;
-    logic [15:0] echo_data [SYS_CYCLES];
-    logic        back_valid;
-    logic [15:0] back_data;
-    longint      launch_time [65536];
+  // Tick 0 is even, as the release of rst_link makes it
+  always_ff @(posedge clk_link)
+    tick <= rst_link ? 16'd0 : tick + 16'd1;
 
-    always_ff @(posedge clk_link)
-      tick <= rst_link ? 16'(v) : tick + 16'd1;
+  link_to_sys #(.W(16)) up (
+      .clk_link(clk_link), .rst_link(rst_link), .tick_parity(tick_parity),
+      .valid_link(valid_link), .data_link(data_link),
+      .clk_sys(clk_sys), .rst_sys(rst_sys), .valid_sys(valid_sys), .data_sys(data_sys));
 
-    link_to_sys #(.W(16)) up (
-        .clk_link(clk_link), .rst_link(rst_link), .tick_parity(tick[0]),
-        .valid_link(valid_link), .data_link(data_link),
-        .clk_sys(clk_sys), .rst_sys(rst_sys), .valid_sys(valid_sys), .data_sys(data_sys));
+  link_to_sys_check #(.W(16)) up_check (
+      .clk_link(clk_link), .clk_sys(clk_sys), .stage_valid(up.stage_valid),
+      .stage_data(up.stage_data));
 
-    // Fixed clk_sys pipeline standing in for the merge engine
-    always_ff @(posedge clk_sys) begin
-      echo_valid <= rst_sys ? '0 : {echo_valid[SYS_CYCLES-2:0], valid_sys};
-      echo_data[0] <= data_sys;
-      for (int i = 1; i < SYS_CYCLES; i++)
-        echo_data[i] <= echo_data[i-1];
-    end
-
-    sys_to_link #(.W(16)) down (
-        .valid_sys(echo_valid[SYS_CYCLES-1]), .data_sys(echo_data[SYS_CYCLES-1]),
-        .clk_link(clk_link), .rst_link(rst_link), .tick_parity(tick[0]),
-        .valid_link(back_valid), .data_link(back_data));
-
-    // Each pulse carries its launch tick
-    always @(posedge clk_sys)
-      if (valid_sys)
-        sys_latency_ps[v][data_sys[0]] = int'($time - launch_time[data_sys]);
-
-    always @(posedge clk_link)
-      if (back_valid) begin
-        int trip;
-        trip = int'(tick - back_data);
-        if (round_trip[v][back_data[0]] < 0)
-          round_trip[v][back_data[0]] = trip;
-        else if (round_trip[v][back_data[0]] != trip) begin
-          errors++;
-          $display("FAIL variant %0d: round trip %0d ticks, was %0d", v, trip,
-                   round_trip[v][back_data[0]]);
-        end
-        round_trips_seen[v]++;
-      end
+  // Fixed clk_sys pipeline standing in for the merge engine
+  always_ff @(posedge clk_sys) begin
+    echo_valid <= rst_sys ? '0 : {echo_valid[SYS_CYCLES-2:0], valid_sys};
+    echo_data[0] <= data_sys;
+    for (int i = 1; i < SYS_CYCLES; i++)
+      echo_data[i] <= echo_data[i-1];
   end
 
+  sys_to_link #(.W(16)) down (
+      .valid_sys(echo_valid[SYS_CYCLES-1]), .data_sys(echo_data[SYS_CYCLES-1]),
+      .clk_link(clk_link), .rst_link(rst_link), .tick_parity(tick_parity),
+      .valid_link(back_valid), .data_link(back_data));
+
+  sys_to_link_check #(.W(16)) down_check (
+      .clk_link(clk_link), .rst_link(rst_link), .tick_parity(tick_parity),
+      .valid_sys(echo_valid[SYS_CYCLES-1]), .data_sys(echo_data[SYS_CYCLES-1]));
+
+  // Each pulse carries its launch tick. valid_sys is seen here one clk_sys
+  // cycle after the edge that took it.
+  always @(posedge clk_sys)
+    if (valid_sys)
+      sys_latency_ps[data_sys[0]] = int'($time - 16000 - launch_time[data_sys]);
+
+  always @(posedge clk_link)
+    if (back_valid) begin
+      int trip;
+      trip = int'(tick - back_data);
+      if (round_trip[back_data[0]] < 0)
+        round_trip[back_data[0]] = trip;
+      else if (round_trip[back_data[0]] != trip) begin
+        errors++;
+        $display("FAIL round trip %0d ticks, was %0d", trip, round_trip[back_data[0]]);
+      end
+      round_trips_seen++;
+    end
+
   // Pulses at random ticks, at least 24 ticks apart so that the round
-  // trips never overlap
-  // Valid and data change on the clk_link fall, in the middle of the tick
-  // they belong to
+  // trips never overlap. Valid and data change on the clk_link fall, in
+  // the middle of the tick they belong to.
   task automatic launch(input int gap);
     repeat (gap) @(negedge clk_link);
-    g_variant[0].valid_link <= 1'b1;
-    g_variant[0].data_link <= g_variant[0].tick;
-    g_variant[1].valid_link <= 1'b1;
-    g_variant[1].data_link <= g_variant[1].tick;
-    g_variant[0].launch_time[g_variant[0].tick] = $time + 4000;
-    g_variant[1].launch_time[g_variant[1].tick] = $time + 4000;
+    valid_link <= 1'b1;
+    data_link <= tick;
+    launch_time[tick] = $time - 4000;
     @(negedge clk_link);
-    g_variant[0].valid_link <= 1'b0;
-    g_variant[1].valid_link <= 1'b0;
+    valid_link <= 1'b0;
   endtask
 
   initial begin
-    for (int v = 0; v < 2; v++) begin
-      round_trips_seen[v] = 0;
-      for (int p = 0; p < 2; p++) begin
-        round_trip[v][p] = -1;
-        sys_latency_ps[v][p] = -1;
-      end
+    round_trips_seen = 0;
+    for (int p = 0; p < 2; p++) begin
+      round_trip[p] = -1;
+      sys_latency_ps[p] = -1;
     end
-    g_variant[0].valid_link = 1'b0;
-    g_variant[1].valid_link = 1'b0;
+    valid_link = 1'b0;
     #100000;
     @(posedge clk_sys) rst_sys <= 1'b0;
-    @(posedge clk_link) rst_link <= 1'b0;
+      release_link = 1'b1;
+    wait (rst_link === 1'b0);
 
     repeat (PULSES)
       launch(24 + $urandom_range(7, 0));
     repeat (80) @(posedge clk_link);
 
-    for (int v = 0; v < 2; v++)
-      $display("tick parity %0d: round trip %0d ticks from an even tick, %0d from an odd tick, first clk_sys edge seeing it after %0d and %0d ps",
-               v, round_trip[v][0], round_trip[v][1], sys_latency_ps[v][0], sys_latency_ps[v][1]);
-    if (round_trips_seen[0] != PULSES || round_trips_seen[1] != PULSES) begin
+    $display("round trip %0d ticks from an even tick, %0d from an odd tick, clk_sys takes the pulse %0d and %0d ps after its tick begins",
+             round_trip[0], round_trip[1], sys_latency_ps[0], sys_latency_ps[1]);
+    if (round_trips_seen != PULSES) begin
       errors++;
-      $display("FAIL %0d and %0d of %0d pulses returned", round_trips_seen[0], round_trips_seen[1], PULSES);
+      $display("FAIL %0d of %0d pulses returned", round_trips_seen, PULSES);
     end
     for (int p = 0; p < 2; p++)
-      if (round_trip[0][p] != round_trip[1][p] || round_trip[0][p] != 2 * SYS_CYCLES + 4 - p) begin
+      if (round_trip[p] != 2 * SYS_CYCLES + 4 + p) begin
         errors++;
-        $display("FAIL round trip from parity %0d: %0d and %0d ticks, expected %0d",
-                 p, round_trip[0][p], round_trip[1][p], 2 * SYS_CYCLES + 4 - p);
+        $display("FAIL round trip from parity %0d: %0d ticks, expected %0d", p, round_trip[p],
+                 2 * SYS_CYCLES + 4 + p);
       end
+    if (sys_latency_ps[0] != 20000 || sys_latency_ps[1] != 28000) begin
+      errors++;
+      $display("FAIL clk_sys takes pulses %0d and %0d ps after their tick, expected 20000 and 28000",
+               sys_latency_ps[0], sys_latency_ps[1]);
+    end
+    errors += up_check.failures + down_check.failures;
 
     if (errors == 0)
       $display("PASS tb_crossings");

@@ -1,0 +1,56 @@
+// Two-cycle path checks, bound to every link_to_sys and sys_to_link
+
+// The stage must never change on the clk_link edge 4 ns before the clk_sys
+// edge that takes it, only on the edge 12 ns before
+module link_to_sys_check #(
+    parameter int W = 1
+) (
+    input logic         clk_link,
+    input logic         clk_sys,
+    input logic         stage_valid,
+    input logic [W-1:0] stage_data
+);
+
+  logic [W:0] before_edge;
+  int         failures = 0;
+
+  always @(posedge clk_link)
+    before_edge <= {stage_valid, stage_data};
+
+  always @(posedge clk_sys)
+    if ({stage_valid, stage_data} !== before_edge && !$isunknown(before_edge)) begin
+      failures++;
+      if (failures <= 4)
+        $display("%0t ERROR crossing %m: link_to_sys stage changed on the clk_link edge just before clk_sys",
+                 $time);
+    end
+
+endmodule
+
+// The clk_sys data must not have changed since the clk_link edge before
+// the capturing one, so the capture is 12 ns after the clk_sys edge
+module sys_to_link_check #(
+    parameter int W = 1
+) (
+    input logic         clk_link,
+    input logic         rst_link,
+    input logic         tick_parity,
+    input logic         valid_sys,
+    input logic [W-1:0] data_sys
+);
+
+  logic [W:0] previous_edge;
+  int         failures = 0;
+
+  always @(posedge clk_link) begin
+    if (tick_parity === 1'b1 && rst_link === 1'b0 && !$isunknown(previous_edge)
+        && {valid_sys, data_sys} !== previous_edge) begin
+      failures++;
+      if (failures <= 4)
+        $display("%0t ERROR crossing %m: sys_to_link captured data that changed 4 ns before",
+                 $time);
+    end
+    previous_edge <= {valid_sys, data_sys};
+  end
+
+endmodule

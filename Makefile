@@ -25,7 +25,7 @@ PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 # (Full-size place and route, second series).
 SYNTH_OPTIONS := -nowidelut
 
-.PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings hold \
+.PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings hold sizes \
         sim test model unit fourstate faults placement clean FORCE
 
 all: ci
@@ -73,6 +73,12 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 	python3 flow/utilization.py $(BUILD)/synth/utilization.txt
 
 synth: $(BUILD)/synth/$(TOP).json
+
+# Per-unit sizes, with the hierarchy kept through synthesis (outside CI)
+sizes:
+	@mkdir -p $(BUILD)/sizes
+	printf '%s\n' $(RTL) > $(BUILD)/sizes/files.f
+	python3 flow/unit_sizes.py --filelist $(BUILD)/sizes/files.f --out $(BUILD)/sizes
 
 # Packing check for CI
 

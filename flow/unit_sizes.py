@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Per-unit sizes from a hierarchical synthesis of the hub, beside the specification's estimates."""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# Unit, module names that make it up, count, estimated LUTs and block RAMs
+# each (the customer's table in the specification)
+UNITS = [
+    ("Crate link port", ["crate_port"], 8, 2600, 3),
+    ("Upstream port", ["upstream_port"], 1, 2400, 2),
+    ("Time base and trigger sequencer", ["time_base", "trigger_sequencer"], 1, 3500, 8),
+    ("Alignment and merge engine", ["merge_engine"], 1, 12000, 24),
+    ("Frame history capture", ["history_capture"], 1, 2500, 48),
+    ("Ethernet host port", ["host_port", "hub_regs"], 1, 4500, 8),
+    ("Link monitor and calibration", ["link_monitor"], 1, 3000, 4),
+    ("Clocks, resets, loss detection", ["clock_reset"], 1, 1500, 0),
+]
+
+
+def lut_equivalents(cells):
+    # A CCU2C holds two LUT4s and a distributed RAM block four
+    return cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0) + 4 * cells.get("TRELLIS_DPR16X4", 0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--filelist", required=True, type=Path)
+    parser.add_argument("--out", required=True, type=Path, help="folder for the log and the table")
+    parser.add_argument("--top", default="hub_top")
+    parser.add_argument("--stat", type=Path, help="use this stat -json file instead of running Yosys")
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    stat = args.stat
+    if stat is None:
+        stat = args.out / "stat.json"
+        files = " ".join(args.filelist.read_text().split())
+        primitives = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                    check=True).stdout.strip() + "/ecp5/cells_bb.v"
+        script = (f"read_slang --best-effort-hierarchy -v {primitives} --top {args.top} {files}; "
+                  f"hierarchy -check -top {args.top}; "
+                  f"synth_ecp5 -noflatten -nowidelut -top {args.top}; "
+                  f"tee -q -o {stat} stat -json")
+        result = subprocess.run(["yosys", "-q", "-l", str(args.out / "yosys.log"), "-p", script])
+        if result.returncode != 0:
+            print(f"unit_sizes: yosys failed, see {args.out / 'yosys.log'}", file=sys.stderr)
+            return 1
+    try:
+        modules = json.loads(stat.read_text())["modules"]
+    except (OSError, ValueError, KeyError) as err:
+        print(f"unit_sizes: cannot read {stat}: {err}", file=sys.stderr)
+        return 1
+    modules = {name.lstrip("\\"): info.get("num_cells_by_type", {}) for name, info in modules.items()}
+
+    # Totals of each module with everything below it
+    totals = {}
+
+    def total(name):
+        if name in totals:
+            return totals[name]
+        if name not in modules:
+            raise KeyError(name)
+        sum_cells = {}
+        for cell, count in modules[name].items():
+            if cell in modules:
+                for inner, n in total(cell).items():
+                    sum_cells[inner] = sum_cells.get(inner, 0) + n * count
+            else:
+                sum_cells[cell] = sum_cells.get(cell, 0) + count
+        totals[name] = sum_cells
+        return sum_cells
+
+    top = total(args.top)
+    instances = {}
+    for name in modules:
+        base = re.split(r"\$", name, maxsplit=1)[0]
+        instances.setdefault(base, []).append(name)
+
+    rows = []
+    missing = []
+    accounted = {}
+    for unit, bases, count, estimate_luts, estimate_rams in UNITS:
+        found = [m for b in bases for m in instances.get(b, [])]
+        # Only the outermost instances, so that nested ones are not counted twice
+        found = [m for m in found if not any(m != o and m.startswith(o + ".") for o in found)]
+        if not found:
+            missing.append(unit)
+            rows.append((unit, count, None, None, None, None, estimate_luts, estimate_rams))
+            continue
+        cells = {}
+        for m in found:
+            for cell, n in total(m).items():
+                cells[cell] = cells.get(cell, 0) + n
+                accounted[cell] = accounted.get(cell, 0) + n
+        each = len(found) if len(bases) == 1 else 1
+        rows.append((unit, count, lut_equivalents(cells) / each, cells.get("TRELLIS_FF", 0) / each,
+                     4 * cells.get("TRELLIS_DPR16X4", 0) / each, cells.get("DP16KD", 0) / each,
+                     estimate_luts, estimate_rams))
+    rest = {cell: top.get(cell, 0) - accounted.get(cell, 0) for cell in top}
+
+    lines = [f"{'Unit':<34} {'count':>5} {'LUTs each':>10} {'flops each':>10} {'dist. RAM LUTs':>14} "
+             f"{'block RAMs':>10} {'estimate LUTs':>13} {'estimate RAMs':>13}"]
+    for unit, count, luts, flops, dram, rams, eluts, erams in rows:
+        if luts is None:
+            lines.append(f"{unit:<34} {count:>5} {'not built':>10}")
+            continue
+        lines.append(f"{unit:<34} {count:>5} {luts:>10.0f} {flops:>10.0f} {dram:>14.0f} {rams:>10.0f} "
+                     f"{eluts:>13} {erams:>13}")
+    lines.append(f"{'Top level (crossings, copies)':<34} {1:>5} {lut_equivalents(rest):>10} "
+                 f"{rest.get('TRELLIS_FF', 0):>10} {4 * rest.get('TRELLIS_DPR16X4', 0):>14} "
+                 f"{rest.get('DP16KD', 0):>10}")
+    lines.append(f"{'Whole hub, hierarchy kept':<34} {'':>5} {lut_equivalents(top):>10} "
+                 f"{top.get('TRELLIS_FF', 0):>10} {4 * top.get('TRELLIS_DPR16X4', 0):>14} "
+                 f"{top.get('DP16KD', 0):>10} {50200:>13} {118:>13}")
+    text = "\n".join(lines) + "\n"
+    (args.out / "unit_sizes.txt").write_text(text)
+    print(text, end="")
+    if missing:
+        print(f"unit_sizes: units not found in the netlist: {', '.join(missing)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

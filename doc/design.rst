@@ -232,6 +232,99 @@ Crate port
      - One status word for the registers every two ticks (state, a delay,
        the eye, the return delay or a counter), with its offset and the up
        flag
+   * - ``events``
+     - out
+     - 9
+     - ``clk_link``
+     - Link events (``link_event_t``), one-tick pulses for the link monitor,
+       listed below
+
+The port registers every signal at its boundary, once. The merged frame
+register loads only with ``merged_valid`` and then serves as the
+transmitter's hold until the slot decision at tick 33, because the next
+merged frame cannot come before it. Result fields go out of the core
+straight from the receiver's frame register, which holds a frame for a
+whole slot, and the boundary register samples them with the strobe. The
+status word is picked from the live counters a tick early and registered
+twice, so ``report`` keeps its timing without a full copy of the status.
+
+.. list-table:: ``link_event_t``
+   :header-rows: 1
+
+   * - Event
+     - Pulsed when
+   * - ``accepted``
+     - A frame is accepted while the link is up, once per frame
+   * - ``rejected``
+     - A frame outside an align window fails while the link is up. Frames
+       in align windows are left out, as in ``FRAME_ERRORS``, because probes
+       sample them away from the centre
+   * - ``code_error``
+     - With ``rejected``: a code group in neither 8b/10b table, or a
+       control code out of place
+   * - ``disparity_error``
+     - With ``rejected``: every code group is known, but one breaks the
+       running disparity
+   * - ``crc_error``
+     - With ``rejected``: every code group is good, but the CRC does not
+       match
+   * - ``window_error``
+     - An align frame in a window fails at the centre tap (the link then
+       goes down)
+   * - ``down``
+     - The link goes down, once per retrain (as ``RETRAINS`` counts)
+   * - ``eye_change``
+     - An eye change starts (as ``EYE_CHANGES`` counts)
+   * - ``eye_closure``
+     - Both probes of a window pair fail (as ``EYE_CLOSURES`` counts)
+
+A rejected frame with good codes and CRC but a type the port does not
+expect carries none of the three classes. Note that ``FRAMES_ACCEPTED`` also
+counts frames accepted during training, which raise no ``accepted`` event. Every kind comes at most once per
+two ticks, so the events can cross with ``link_to_sys``.
+
+Port core timing
+~~~~~~~~~~~~~~~~
+
+``link_port_core`` alone must run a third above ``clk_link`` (166.7 MHz),
+and in the full hub its routes are long, so the logic between flops is kept
+shallow. These are the places where the structure is not the obvious one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - What is done
+   * - Scan analysis
+     - The scan map (128 x 1 LUT RAM) is read two taps ahead into registers,
+       so that the run registers start from flops. Taps 0 and 1 are caught
+       while they are written, so that the analysis still starts in the tick
+       after the last dwell
+   * - Eye centre
+     - ``centre + 1``, ``centre - 1`` and the range checks are registered. A
+       probe result never comes in the tick after the centre moved (the unit
+       testbench counts such ticks and fails on any)
+   * - Receive decoder
+     - Both halves of a code group are looked up in constant tables built by
+       functions, so each class bit is a function of six or four code bits
+       and no sync reset is inferred on the class register
+   * - Transmit encoder
+     - The byte is read a tick ahead through a one-hot AND-OR and prepared
+       (the parts that do not depend on running disparity) a tick before the
+       two encodings. Only the type byte can change under the early read,
+       at the decision, so it is taken from ``tx_frame`` directly
+   * - Align pair
+     - The pair for a return-delay change is counted in slot decisions (the
+       third and fourth after the return-delay frame) instead of comparing
+       16-bit slot numbers
+   * - Frame start tick
+     - Taken from the tick count when the comma leaves the decoder, less
+       five ticks, instead of being carried down the decoder
+
+None of this changes what the port does at its pins or registers.
+``make -C sim/unit/crate_port equivalence`` runs the unit testbench with the
+port logic of commit ``1c88158`` beside the current one and compares every
+transmit word, delay-line control, result and report word in every tick.
 
 Merge engine
 ------------

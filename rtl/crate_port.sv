@@ -34,7 +34,8 @@ module crate_port
 
   input  link_config_t link_config,
   input  logic         clear_counters,
-  output link_report_t report
+  output link_report_t report,
+  output link_event_t  events
 );
 
   // Primitive latencies assumed until the behavioural models state them.
@@ -95,12 +96,18 @@ module crate_port
   logic [47:0]  core_result_epoch;
   logic [47:0]  core_result_payload;
   link_status_t core_status;
+  link_event_t  core_events;
 
+  // The merged frame is loaded only with its strobe and then serves as the
+  // transmitter's hold until the slot decision at tick 33. Merged frames
+  // come once per slot and by tick 32, so the next one never arrives
+  // before that decision.
   always_ff @(posedge clk_link) begin
     port_time <= time_info;
     port_trigger_time <= trigger_time;
     port_trigger_code <= trigger_code;
-    port_merged_frame <= merged_frame;
+    if (merged_valid)
+      port_merged_frame <= merged_frame;
     port_config <= link_config;
     result_epoch <= core_result_epoch;
     result_payload <= core_result_payload;
@@ -109,11 +116,13 @@ module crate_port
       port_merged_valid <= 1'b0;
       port_clear <= 1'b0;
       result_valid <= 1'b0;
+      events <= '0;
     end else begin
       port_trigger_valid <= trigger_valid;
       port_merged_valid <= merged_valid;
       port_clear <= clear_counters;
       result_valid <= core_result_valid;
+      events <= core_events;
     end
   end
 
@@ -131,7 +140,7 @@ module crate_port
     .merged_valid(port_merged_valid), .merged_frame(port_merged_frame),
     .result_valid(core_result_valid), .result_epoch(core_result_epoch),
     .result_payload(core_result_payload),
-    .link_config(port_config), .clear_counters(port_clear), .status(core_status),
+    .link_config(port_config), .clear_counters(port_clear), .status(core_status), .events(core_events),
     .rx_word, .tx_word, .delay_loadn, .delay_move, .delay_direction
   );
 

@@ -262,7 +262,11 @@ module hub_top
         .result_payload(result_payload_port[c]),
         .link_config(link_config_mid[c]),
         .clear_counters(clear_counters_mid[c]),
-        .report(link_report_port[c])
+        .report(link_report_port[c]),
+        // Link events wait for the link monitor
+        /* verilator lint_off PINCONNECTEMPTY */
+        .events()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
   end
 

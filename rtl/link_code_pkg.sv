@@ -13,6 +13,22 @@ package link_code_pkg;
     for (int i = 0; i < 4; i++) reverse4[i] = value[3 - i];
   endfunction
 
+  // Weight tables for the decoder, indexed by the code bits
+  function automatic logic [63:0] weight_table(input int ones, input int width);
+    int count;
+    for (int value = 0; value < 64; value++) begin
+      count = 0;
+      for (int b = 0; b < width; b++)
+        count += (value >> b) & 1;
+      weight_table[value] = value < (1 << width) && count == ones;
+    end
+  endfunction
+
+  localparam logic [63:0] SIX_WEIGHT_2 = weight_table(2, 6);
+  localparam logic [63:0] SIX_WEIGHT_4 = weight_table(4, 6);
+  localparam logic [15:0] FOUR_WEIGHT_1 = 16'(weight_table(1, 4));
+  localparam logic [15:0] FOUR_WEIGHT_3 = 16'(weight_table(3, 4));
+
   function automatic logic is_balanced6(input logic [5:0] code);
     return $countones(code) == 3;
   endfunction
@@ -69,48 +85,48 @@ package link_code_pkg;
     endcase
   endfunction
 
-  // Encode one byte, or K28.5 when control is set. Returns {disparity_out, code}.
-  function automatic logic [10:0] encode(input logic [7:0] data, input logic control,
-                                         input logic positive);
+  // Encoding in two steps, so that a pipeline can register the part that
+  // does not depend on the running disparity. The prepared form holds
+  // {control, y, six_flips, six_balanced, alternate_when_high,
+  // alternate_when_low, six code for negative disparity}.
+  function automatic logic [13:0] encode_prepare(input logic [7:0] data, input logic control);
+    logic [5:0] six;
+    logic [4:0] x;
+    x = data[4:0];
+    six = code6_negative(x);
+    return {control, data[7:5], !is_balanced6(six) || x == 5'd7, is_balanced6(six),
+            x == 5'd11 || x == 5'd13 || x == 5'd14, x == 5'd17 || x == 5'd18 || x == 5'd20, six};
+  endfunction
+
+  // Returns {disparity_out, code}, K28.5 when control is set
+  function automatic logic [10:0] encode_finish(input logic [13:0] prepared, input logic positive);
     logic [5:0] six;
     logic [3:0] four;
+    logic [2:0] y;
     logic       middle;
     logic       alternate;
-    logic [4:0] x;
-    logic [2:0] y;
-    if (control)
+    if (prepared[13])
       return positive ? {1'b0, 10'b1010000011} : {1'b1, 10'b0101111100};
-    x = data[4:0];
-    y = data[7:5];
-    six = code6_negative(x);
-    if (positive && (!is_balanced6(six) || x == 5'd7))
-      six = ~six;
-    middle = is_balanced6(six) ? positive : ~positive;
-    alternate = middle ? (x == 5'd11 || x == 5'd13 || x == 5'd14)
-                       : (x == 5'd17 || x == 5'd18 || x == 5'd20);
+    y = prepared[12:10];
+    six = (positive && prepared[9]) ? ~prepared[5:0] : prepared[5:0];
+    middle = prepared[8] ? positive : ~positive;
+    alternate = middle ? prepared[7] : prepared[6];
     four = code4_negative(y, alternate);
     if (middle && ($countones(four) != 2 || y == 3'd3))
       four = ~four;
     return {($countones(four) == 2) ? middle : ~middle, reverse4(four), reverse6(six)};
   endfunction
 
-  // Decoding is split in two so that the table lookup can be registered
-  // ahead of the running disparity check. The class of a code group holds
-  // {comma, comma_from_negative, known, six_plus, six_minus, six_needs_negative,
-  // six_needs_positive, four_plus, four_minus, four_needs_negative,
-  // four_needs_positive, data}.
-  function automatic logic [18:0] classify(input logic [9:0] code);
-    logic [5:0] six;
-    logic [3:0] four;
+  // Encode one byte, or K28.5 when control is set. Returns {disparity_out, code}.
+  function automatic logic [10:0] encode(input logic [7:0] data, input logic control,
+                                         input logic positive);
+    return encode_finish(encode_prepare(data, control), positive);
+  endfunction
+
+  function automatic logic [7:0] classify_six(input logic [5:0] six);
     logic [4:0] x;
-    logic [2:0] y;
     logic       known;
     logic       six_needs_negative, six_needs_positive;
-    logic       four_needs_negative, four_needs_positive;
-    if (code == 10'b0101111100) return {1'b1, 1'b1, 1'b1, 8'd0, K28_5};
-    if (code == 10'b1010000011) return {1'b1, 1'b0, 1'b1, 8'd0, K28_5};
-    six  = reverse6(code[5:0]);
-    four = reverse4(code[9:6]);
     known = 1'b1;
     six_needs_negative = 1'b0;
     six_needs_positive = 1'b0;
@@ -151,6 +167,14 @@ package link_code_pkg;
       6'b101011, 6'b010100: x = 5'd31;
       default: known = 1'b0;
     endcase
+    return {known, six_needs_negative, six_needs_positive, x};
+  endfunction
+
+  function automatic logic [5:0] classify_four(input logic [3:0] four);
+    logic [2:0] y;
+    logic       known;
+    logic       four_needs_negative, four_needs_positive;
+    known = 1'b1;
     four_needs_negative = 1'b0;
     four_needs_positive = 1'b0;
     y = 3'd0;
@@ -166,10 +190,48 @@ package link_code_pkg;
       4'b1110, 4'b0001, 4'b0111, 4'b1000: y = 3'd7;
       default: known = 1'b0;
     endcase
-    return {1'b0, 1'b0, known,
-            $countones(six) == 4, $countones(six) == 2, six_needs_negative, six_needs_positive,
-            $countones(four) == 3, $countones(four) == 1, four_needs_negative, four_needs_positive,
-            y, x};
+    return {known, four_needs_negative, four_needs_positive, y};
+  endfunction
+
+  // Both halves of a code group are looked up in constant tables, so that
+  // synthesis sees two small functions of their own bits. Written as case
+  // statements with a default, the halves became sync resets of the class
+  // register with a deep reset cone.
+  function automatic logic [64*8-1:0] six_table();
+    for (int value = 0; value < 64; value++)
+      six_table[8 * value +: 8] = classify_six(6'(value));
+  endfunction
+
+  function automatic logic [16*6-1:0] four_table();
+    for (int value = 0; value < 16; value++)
+      four_table[6 * value +: 6] = classify_four(4'(value));
+  endfunction
+
+  localparam logic [64*8-1:0] SIX_CLASS = six_table();
+  localparam logic [16*6-1:0] FOUR_CLASS = four_table();
+
+  // Decoding is split in two so that the table lookup can be registered
+  // ahead of the running disparity check. The class of a code group holds
+  // {comma, comma_from_negative, known, six_plus, six_minus, six_needs_negative,
+  // six_needs_positive, four_plus, four_minus, four_needs_negative,
+  // four_needs_positive, data}. The data field of a comma is whatever the
+  // tables give, because the check puts K28.5 in its place.
+  function automatic logic [18:0] classify(input logic [9:0] code);
+    logic [5:0] six;
+    logic [3:0] four;
+    logic [7:0] six_class;
+    logic [5:0] four_class;
+    logic       comma_negative, comma_positive;
+    comma_negative = code == 10'b0101111100;
+    comma_positive = code == 10'b1010000011;
+    six  = reverse6(code[5:0]);
+    four = reverse4(code[9:6]);
+    six_class = SIX_CLASS[8 * six +: 8];
+    four_class = FOUR_CLASS[6 * four +: 6];
+    return {comma_negative || comma_positive, comma_negative, six_class[7] && four_class[5],
+            SIX_WEIGHT_4[six], SIX_WEIGHT_2[six], six_class[6], six_class[5],
+            FOUR_WEIGHT_3[four], FOUR_WEIGHT_1[four], four_class[4], four_class[3],
+            four_class[2:0], six_class[4:0]};
   endfunction
 
   // Running disparity check of a classified code group. Returns {valid,
@@ -180,7 +242,7 @@ package link_code_pkg;
     logic ok;
     logic middle;
     if (class_bits[18])
-      return {1'b1, 1'b1, class_bits[17], class_bits[7:0]};
+      return {1'b1, 1'b1, class_bits[17], K28_5};
     ok = class_bits[16];
     if ((class_bits[15] || class_bits[13]) && positive) ok = 1'b0;
     if ((class_bits[14] || class_bits[12]) && !positive) ok = 1'b0;

@@ -85,10 +85,12 @@ module link_eye_tracker
   logic        probe_error;
 
   // Scan analysis registers
-  logic [7:0]  scan_index;
-  logic [6:0]  scan_next_index;
-  logic         scan_bit;
-  logic         scan_next_bit;
+  logic [6:0]  scan_index;
+  logic [6:0]  fetch_index;
+  logic        scan_bit;
+  logic        scan_next_bit;
+  logic        scan_first;
+  logic        scan_last;
   logic        scan_previous;
   logic [7:0]  gap_count;
   logic [7:0]  error_width;
@@ -112,28 +114,48 @@ module link_eye_tracker
   logic        best_valid;
   logic [8:0]  candidate;
   logic        candidate_valid;
-  logic [8:0]  half_width;
+  logic [8:0]  half_reach;
 
   // Probe history
   logic        low_failed;
   logic        high_failed;
 
   // Scan map, one bit per tap
-  // Each dwell result is written at its tap and the analysis reads the map
-  // back a tap per tick. The next tap's index is kept in its own register,
-  // so that no adder sits in front of the second read. Kept in distributed RAM, the map stays in one place,
-  // where the 128-flop shift register it replaces was spread over the die.
+  // Each dwell result is written at its tap, and the analysis reads the map
+  // back a tap per tick. Kept in distributed RAM, the map stays in one
+  // place, where a 128-flop shift register would spread over the die.
   logic scan_map [128];
+  logic map_write;
+
+  assign map_write = !rst && state == SCAN_DWELL && dwell_done;
 
   always_ff @(posedge clk)
-    if (!rst && state == SCAN_DWELL && dwell_done)
+    if (map_write)
       scan_map[tap] <= dwell_error;
 
-  assign scan_bit = scan_map[scan_index[6:0]];
-  assign scan_next_bit = scan_map[scan_next_index];
+  // Map reads run two taps ahead of the analysis, so that it starts from
+  // registers and not from the RAM. The first two taps are caught as they
+  // are written, so that the analysis still starts in the tick after the
+  // last dwell.
+  always_ff @(posedge clk) begin
+    if (state == ANALYSE) begin
+      scan_bit <= scan_next_bit;
+      scan_next_bit <= scan_map[fetch_index];
+      fetch_index <= fetch_index + 7'd1;
+      scan_first <= 1'b0;
+      scan_last <= scan_index == 7'd126;
+    end else begin
+      if (map_write && tap == 7'd0)
+        scan_bit <= dwell_error;
+      if (map_write && tap == 7'd1)
+        scan_next_bit <= dwell_error;
+      fetch_index <= 7'd2;
+      scan_first <= 1'b1;
+      scan_last <= 1'b0;
+    end
+  end
 
   assign busy = state != IDLE || window_active;
-  assign half_width = 9'((eye_width - 8'd1) >> 1);
 
   // Walk helpers
   function automatic logic toward(input logic above);
@@ -226,6 +248,22 @@ module link_eye_tracker
     centre_adjacent <= centre_difference == 8'd1 || centre_difference == 8'hFF;
   end
 
+  // Centre steps, registered. A probe result never comes in the tick after
+  // the centre has moved, because the centre only moves at a scan's end, at
+  // an eye change's end or on an earlier probe result, each a window or
+  // more apart. The unit testbench checks this.
+  logic [6:0] centre_up;
+  logic [6:0] centre_down;
+  logic       centre_top;
+  logic       centre_bottom;
+
+  always_ff @(posedge clk) begin
+    centre_up <= centre + 7'd1;
+    centre_down <= centre - 7'd1;
+    centre_top <= centre == 7'd127;
+    centre_bottom <= centre == 7'd0;
+  end
+
   // Probe taps, kept inside the delay line
   assign probe_high_sum = 8'(centre) + 8'(probe_offset);
 
@@ -235,7 +273,11 @@ module link_eye_tracker
   end
 
   // Candidate centres from the error runs of the scan. Operands are picked
-  // a tick before the sum.
+  // a tick before the sum. The eye width is set two ticks before the first
+  // candidate counts, so its half-width can be registered.
+  always_ff @(posedge clk)
+    half_reach <= 9'((eye_width - 8'd1) >> 1) + 9'd1;
+
   logic [6:0] operand_end;
   logic [6:0] operand_next;
   logic       operand_between;
@@ -254,13 +296,13 @@ module link_eye_tracker
     candidate = 9'd0;
     candidate_valid = 1'b0;
     if (operand_before) begin
-      candidate = 9'(operand_end) - 9'd1 - half_width;
+      candidate = 9'(operand_end) - half_reach;
       candidate_valid = !candidate[8];
     end else if (operand_after) begin
       if (operand_between)
         candidate = (9'(operand_end) + 9'(operand_next)) >> 1;
       else
-        candidate = 9'(operand_end) + 9'd1 + half_width;
+        candidate = 9'(operand_end) + half_reach;
       candidate_valid = candidate <= 9'd127;
     end
   end
@@ -308,12 +350,25 @@ module link_eye_tracker
         else            low_failed  <= probe_error;
         if (probe_error && (probe_high ? low_failed : high_failed))
           closure <= 1'b1;
-        else if (probe_error && probe_high && centre != 7'd0)
-          centre <= centre - 7'd1;
-        else if (probe_error && !probe_high && centre != 7'd127)
-          centre <= centre + 7'd1;
+        else if (probe_error && probe_high && !centre_bottom)
+          centre <= centre_down;
+        else if (probe_error && !probe_high && !centre_top)
+          centre <= centre_up;
         if (!probe_error || (probe_high ? low_failed : high_failed))
           probe_high <= !probe_high;
+      end
+
+      // Analysis registers start clear. They are cleared all through the
+      // scan rather than in its last tick, which kept the tap compare in
+      // front of their resets.
+      if (state == SCAN_DWELL || state == SCAN_STEP) begin
+        scan_index <= 7'd0;
+        gap_count <= 8'd0;
+        run_count <= 2'd0;
+        start_valid <= 1'b0;
+        end_valid <= 3'd0;
+        good_width <= 8'd0;
+        good_seen <= 1'b0;
       end
 
       case (state)
@@ -388,14 +443,6 @@ module link_eye_tracker
           if (dwell_done) begin
             tag <= TAG_NONE;
             if (tap == 7'd127) begin
-              scan_index <= 8'd0;
-              scan_next_index <= 7'd1;
-              gap_count <= 8'd0;
-              run_count <= 2'd0;
-              start_valid <= 1'b0;
-              end_valid <= 3'd0;
-              good_width <= 8'd0;
-              good_seen <= 1'b0;
               state <= ANALYSE;
             end else begin
               delay_move <= 1'b1;
@@ -414,28 +461,27 @@ module link_eye_tracker
         // One tap per tick: record up to three error runs and the widest
         // error-free run that has an error run on both sides
         ANALYSE: begin
-          if (scan_bit && (scan_index == 8'd0 || !scan_previous)) begin
+          if (scan_bit && (scan_first || !scan_previous)) begin
             if (run_count != 2'd3)
-              run_start[run_count] <= scan_index[6:0];
+              run_start[run_count] <= scan_index;
             if (run_count == 2'd0)
-              start_valid <= scan_index != 8'd0;
+              start_valid <= !scan_first;
             if (run_count != 2'd0 && gap_count > good_width) begin
               good_width <= gap_count;
               good_seen <= 1'b1;
             end
           end
-          if (scan_bit && (scan_index == 8'd127 || !scan_next_bit)) begin
+          if (scan_bit && (scan_last || !scan_next_bit)) begin
             if (run_count != 2'd3) begin
-              run_end[run_count] <= scan_index[6:0];
-              end_valid[run_count] <= scan_index != 8'd127;
+              run_end[run_count] <= scan_index;
+              end_valid[run_count] <= !scan_last;
               run_count <= run_count + 2'd1;
             end
           end
           gap_count <= scan_bit ? 8'd0 : gap_count + 8'd1;
           scan_previous <= scan_bit;
-          scan_index <= scan_index + 8'd1;
-          scan_next_index <= scan_next_index + 7'd1;
-          if (scan_index == 8'd127)
+          scan_index <= scan_index + 7'd1;
+          if (scan_last)
             state <= SUMMARY;
         end
 

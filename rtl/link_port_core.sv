@@ -33,6 +33,7 @@ module link_port_core
   input  link_config_t link_config,
   input  logic         clear_counters,
   output link_status_t status,
+  output link_event_t  events,
 
   input  logic [3:0]   rx_word,
   output logic [3:0]   tx_word,
@@ -90,6 +91,9 @@ module link_port_core
   logic [5:0]  frame_tick;
   logic        frame_done;
   logic        frame_accepted;
+  logic        frame_code_error;
+  logic        frame_disparity_error;
+  logic        frame_crc_error;
   // Received type bit 7 is checked in the receiver, and only the low tick
   // bits of the frame start take part in the round trip
   /* verilator lint_off UNUSEDSIGNAL */
@@ -102,7 +106,8 @@ module link_port_core
     .raw_word(rx_word), .slot_tick(time_info.slot_tick), .tick_low(time_info.tick[23:0]),
     .search, .grid_mode, .locked, .bit_delay,
     .aligned_word, .aligned_previous, .frame_tick,
-    .frame_done, .frame_accepted, .frame, .frame_start_tick
+    .frame_done, .frame_accepted, .frame_code_error, .frame_disparity_error, .frame_crc_error,
+    .frame, .frame_start_tick
   );
 
   // Eye tracker
@@ -697,23 +702,24 @@ module link_port_core
   end
 
   // Results, at tick 25 of slot n + 3 for crate frame n
-  logic        result_held;
-  logic [95:0] result_hold;
+  // On the grid a frame is done before tick 24 and the receiver holds it
+  // for a whole slot, so the result fields are taken straight from the
+  // receiver. The port's boundary register samples them with the strobe.
+  logic result_held;
+
+  assign result_epoch = frame.timestamp;
+  assign result_payload = frame.payload;
 
   always_ff @(posedge clk_link) begin
     result_valid <= 1'b0;
     if (rst_link) begin
       result_held <= 1'b0;
     end else begin
-      if (up && frame_done && frame_accepted && frame.kind == CT_RESULT) begin
+      if (up && frame_done && frame_accepted && frame.kind == CT_RESULT)
         result_held <= 1'b1;
-        result_hold <= {frame.timestamp, frame.payload};
-      end
       if (result_tick) begin
         result_held <= 1'b0;
         result_valid <= result_held && up;
-        result_epoch <= result_hold[95:48];
-        result_payload <= result_hold[47:0];
       end
     end
   end
@@ -754,32 +760,52 @@ module link_port_core
     end
   end
 
-  // Status, registered
-  always_ff @(posedge clk_link) begin
+  // Status, straight from the state and counters. The report picks one
+  // word from it and registers that, so no full copy is kept.
+  always_comb begin
     case (state)
-      DISABLED:                             status.state <= LS_DISABLED;
-      START, SEARCH, SCAN, CENTRE_SET:      status.state <= LS_TAP_SCAN;
-      ALIGN:                                status.state <= LS_WORD_ALIGN;
-      PING, ECHO_WAIT, COMPUTE:             status.state <= LS_PING;
-      SET_DELAY, DELAY_WAIT:                status.state <= LS_SET_DELAY;
-      GRID_CHECK:                           status.state <= LS_GRID_CHECK;
-      SYNC:                                 status.state <= LS_SYNC;
-      default:                              status.state <= LS_UP;
+      DISABLED:                             status.state = LS_DISABLED;
+      START, SEARCH, SCAN, CENTRE_SET:      status.state = LS_TAP_SCAN;
+      ALIGN:                                status.state = LS_WORD_ALIGN;
+      PING, ECHO_WAIT, COMPUTE:             status.state = LS_PING;
+      SET_DELAY, DELAY_WAIT:                status.state = LS_SET_DELAY;
+      GRID_CHECK:                           status.state = LS_GRID_CHECK;
+      SYNC:                                 status.state = LS_SYNC;
+      default:                              status.state = LS_UP;
     endcase
-    status.up <= up;
-    status.round_trip <= measured ? round_trip : 24'd0;
-    status.one_way <= measured ? one_way : 24'd0;
-    status.last_round_trip <= last_round_trip;
-    status.last_one_way <= last_one_way;
-    status.return_delay <= return_delay;
-    status.centre_tap <= centre;
-    status.taps_per_bit <= taps_per_bit;
-    status.eye_width <= eye_width;
-    status.frame_errors <= frame_errors;
-    status.eye_changes <= eye_changes;
-    status.retrains <= retrains;
-    status.eye_closures <= eye_closures;
-    status.frames_accepted <= frames_accepted;
+    status.up = up;
+    status.round_trip = measured ? round_trip : 24'd0;
+    status.one_way = measured ? one_way : 24'd0;
+    status.last_round_trip = last_round_trip;
+    status.last_one_way = last_one_way;
+    status.return_delay = return_delay;
+    status.centre_tap = centre;
+    status.taps_per_bit = taps_per_bit;
+    status.eye_width = eye_width;
+    status.frame_errors = frame_errors;
+    status.eye_changes = eye_changes;
+    status.retrains = retrains;
+    status.eye_closures = eye_closures;
+    status.frames_accepted = frames_accepted;
+  end
+
+  // Events for the link monitor
+  // Frames in align windows are left out of the rejected count, as they are
+  // of the error counter, because probes sample them away from the centre.
+  logic frame_rejected;
+
+  assign frame_rejected = up && frame_counted && !frame_accepted;
+
+  always_comb begin
+    events.accepted = up && frame_done && frame_accepted;
+    events.rejected = frame_rejected;
+    events.code_error = frame_rejected && frame_code_error;
+    events.disparity_error = frame_rejected && frame_disparity_error;
+    events.crc_error = frame_rejected && frame_crc_error;
+    events.window_error = up && centre_fail;
+    events.down = go_down;
+    events.eye_change = change_start;
+    events.eye_closure = up && closure;
   end
 
 endmodule

@@ -31,6 +31,9 @@ module link_receiver
 
   output logic        frame_done,
   output logic        frame_accepted,
+  output logic        frame_code_error,
+  output logic        frame_disparity_error,
+  output logic        frame_crc_error,
   output frame_t      frame,
   output logic [23:0] frame_start_tick
 );
@@ -150,7 +153,6 @@ module link_receiver
   logic        symbol_valid;
   logic [3:0]  symbol_index;
   logic [9:0]  symbol_code;
-  logic [23:0] symbol_tick;
 
   logic [7:0] window_history;
 
@@ -171,16 +173,18 @@ module link_receiver
       symbol_index <= {group_index, 1'b1};
       symbol_code  <= window[11:2];
     end
-    symbol_tick <= tick_low - 24'd2;
   end
 
-  // Decode
+  // Decode. A group leaves the decoder three ticks after its capture, and a
+  // frame's start is counted two ticks before the capture of its comma.
+  localparam int DECODE_TICKS = 2 + 3;
+
   logic        decoded_valid;
   logic [3:0]  decoded_index;
   logic [7:0]  decoded_data;
   logic        decoded_comma;
   logic        decoded_ok;
-  logic [23:0] decoded_tick;
+  logic        decoded_known;
   logic        disparity;
   logic [10:0] decode_result;
 
@@ -188,13 +192,11 @@ module link_receiver
   logic [18:0] symbol_class;
   logic        classed_valid;
   logic [3:0]  classed_index;
-  logic [23:0] classed_tick;
 
   always_ff @(posedge clk) begin
     classed_valid <= symbol_valid && !rst;
     symbol_class <= classify(symbol_code);
     classed_index <= symbol_index;
-    classed_tick <= symbol_tick;
   end
 
   assign decode_result = check(symbol_class, disparity);
@@ -210,16 +212,21 @@ module link_receiver
         decoded_data  <= decode_result[7:0];
         decoded_comma <= decode_result[9];
         decoded_ok    <= decode_result[10];
-        decoded_tick  <= classed_tick;
+        decoded_known <= symbol_class[18] || symbol_class[16];
         disparity     <= decode_result[8];
       end
     end
   end
 
   // Frame assembly and check
+  // A code group found in neither table, or a control code out of place,
+  // is a code error. A known group that breaks the running disparity is a
+  // disparity error. The frame start is taken from the tick count, which
+  // advances by one every tick, instead of being carried down the decoder.
   logic [15:0] crc;
   logic [15:0] received_crc;
-  logic        frame_bad;
+  logic        code_bad;
+  logic        disparity_bad;
   logic [103:0] fields;
   logic        kind_expected;
   logic [23:0] assembled_start_tick;
@@ -227,12 +234,15 @@ module link_receiver
   always_ff @(posedge clk) begin
     if (decoded_valid) begin
       if (decoded_index == 4'd0) begin
-        frame_bad <= !decoded_ok || !decoded_comma;
+        code_bad <= !decoded_known || !decoded_comma;
+        disparity_bad <= decoded_known && !decoded_ok;
         crc <= 16'hFFFF;
-        assembled_start_tick <= decoded_tick;
+        assembled_start_tick <= tick_low - 24'(DECODE_TICKS);
       end else begin
-        if (!decoded_ok || decoded_comma)
-          frame_bad <= 1'b1;
+        if (!decoded_known || decoded_comma)
+          code_bad <= 1'b1;
+        if (decoded_known && !decoded_ok)
+          disparity_bad <= 1'b1;
         if (decoded_index <= 4'd13) begin
           fields <= {fields[95:0], decoded_data};
           crc <= crc16_byte(crc, decoded_data);
@@ -258,7 +268,10 @@ module link_receiver
     if (decoded_valid && decoded_index == 4'd15 && !rst)
       assembled_done <= 1'b1;
     if (assembled_done) begin
-      frame_accepted <= !frame_bad && received_crc == crc && kind_expected;
+      frame_accepted <= !code_bad && !disparity_bad && received_crc == crc && kind_expected;
+      frame_code_error <= code_bad;
+      frame_disparity_error <= !code_bad && disparity_bad;
+      frame_crc_error <= !code_bad && !disparity_bad && received_crc != crc;
       frame <= assembled;
       frame_start_tick <= assembled_start_tick;
     end

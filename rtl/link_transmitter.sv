@@ -76,15 +76,17 @@ module link_transmitter
     next_slot <= time_info.slot + 40'd1;
     next_slot_bits <= {next_slot, 7'd0} + {2'b00, next_slot, 5'd0};
     sync_time <= next_slot_bits + {{32{sync_offset[15]}}, sync_offset};
-    delay_target <= next_slot + 40'd3;
+    delay_target <= time_info.slot + 40'd4;
   end
 
-  // Merged frame hold
+  // Merged frame, held by the port's boundary register until the decision
   logic        merged_pending;
-  logic [95:0] merged_hold;
   logic        decide;
 
-  assign decide = time_info.slot_tick == 6'(DECIDE_TICK);
+  // Registered from the tick before, because it enables every bit of the
+  // frame register
+  always_ff @(posedge clk)
+    decide <= time_info.slot_tick == 6'(DECIDE_TICK - 1);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -93,8 +95,6 @@ module link_transmitter
       merged_pending <= 1'b1;
     else if (decide)
       merged_pending <= 1'b0;
-    if (merged_valid)
-      merged_hold <= merged_frame;
   end
 
   // Trigger queue
@@ -125,14 +125,13 @@ module link_transmitter
   end
 
   // Align pair for a return-delay change
-  logic        pair_active;
-  logic [15:0] pair_frame;
-  logic [15:0] pair_first;
+  // The pair is the third and fourth frame after the return-delay frame.
+  // Decisions come once per slot, so the pair is counted in decisions
+  // instead of comparing slot numbers, which kept a 16-bit compare on the
+  // widely spread slot count.
+  logic [1:0]  pair_countdown;
   logic        in_pair;
   logic        delay_allowed;
-
-  always_ff @(posedge clk)
-    in_pair <= pair_active && (next_slot[15:0] == pair_frame || next_slot[15:0] == pair_first);
   // The pair is placed two and three frames after a result frame, which
   // cannot itself be a result frame when epochs are at least four slots.
   assign delay_allowed = !results_enable || time_info.next_result_slot;
@@ -222,11 +221,12 @@ module link_transmitter
     ping_sent   <= 1'b0;
     decided     <= 1'b0;
     if (rst) begin
-      pair_active <= 1'b0;
+      pair_countdown <= 2'd0;
+      in_pair <= 1'b0;
       tx_frame <= '{1'b0, HT_IDLE, 48'd0, 48'd0};
     end else if (decide) begin
       if (merged_pending)
-        tx_frame <= '{planned.align_request, HT_MERGED, merged_hold[95:48], merged_hold[47:0]};
+        tx_frame <= '{planned.align_request, HT_MERGED, merged_frame[95:48], merged_frame[47:0]};
       else
         tx_frame <= planned;
       decided <= 1'b1;
@@ -236,12 +236,12 @@ module link_transmitter
       config_sent <= (plan_config && !merged_pending) ? plan_config_pick : 3'd0;
       ping_sent <= plan_ping && !merged_pending;
       if (plan_delay && !merged_pending) begin
-        pair_active <= 1'b1;
-        pair_frame  <= delay_target[15:0];
-        pair_first  <= delay_target[15:0] - 16'd1;
+        pair_countdown <= 2'd3;
+        in_pair <= 1'b0;
         delay_frame <= delay_target[15:0];
-      end else if (pair_active && next_slot[15:0] == pair_frame) begin
-        pair_active <= 1'b0;
+      end else if (pair_countdown != 2'd0) begin
+        pair_countdown <= pair_countdown - 2'd1;
+        in_pair <= pair_countdown == 2'd3 || pair_countdown == 2'd2;
       end
       if (plan_ping && !merged_pending)
         ping_slot <= next_slot;
@@ -273,40 +273,62 @@ module link_transmitter
   end
 
   // Transmit frame tick, counted ahead of the pins by TX_LEAD. The group
-  // position of this tick and the code group picked for two ticks later are
-  // both registered from the slot tick of the tick before.
+  // position of this tick and the code groups picked for the coming ticks
+  // are all registered from the slot tick of the tick before. Everything
+  // here depends on the six slot tick bits alone, so it is built into one
+  // table at elaboration, which keeps the adders of the tick arithmetic out
+  // of the logic.
   function automatic logic [5:0] wrap(input logic [6:0] sum);
     return (sum >= 7'd40) ? 6'(sum - 7'd40) : 6'(sum);
   endfunction
 
-  logic [5:0] next_tick;
-  logic [5:0] pick_tick;
-  logic [2:0] group_tick;
-  logic [3:0] symbol_index;
-  logic [127:0] frame_bytes;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0] next_entry;
-  logic [5:0] pick_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
+  function automatic logic [3:0] symbol_of(input logic [5:0] entry);
+    return {(entry[2:0] >= 3'd3) ? entry[5:3] + 3'd1 : entry[5:3], entry[2:0] == 3'd4};
+  endfunction
 
-  always_comb begin
-    next_tick = wrap(7'(time_info.slot_tick) + 7'(TX_LEAD + 1));
-    pick_tick = wrap(7'(time_info.slot_tick) + 7'(TX_LEAD + 3));
-    next_entry = group_of(next_tick);
-    pick_entry = group_of(pick_tick);
-  end
+  // Entry per slot tick: {group tick, early one-hot symbol, type pick, control pick}
+  function automatic logic [21*64-1:0] tick_table();
+    logic [2:0] next_group;
+    logic [5:0] pick_entry, early_entry;
+    logic [3:0] pick_symbol;
+    for (int slot_tick = 0; slot_tick < 64; slot_tick++) begin
+      next_group = 3'(group_of(wrap(7'(slot_tick + TX_LEAD + 1))));
+      pick_entry = group_of(wrap(7'(slot_tick + TX_LEAD + 3)));
+      early_entry = group_of(wrap(7'(slot_tick + TX_LEAD + 4)));
+      pick_symbol = symbol_of(pick_entry);
+      tick_table[21 * slot_tick +: 21] = {next_group, 16'd1 << symbol_of(early_entry),
+                                          pick_symbol == 4'd1, pick_symbol == 4'd0};
+    end
+  endfunction
+
+  localparam logic [21*64-1:0] TICK_TABLE = tick_table();
+
+  logic [20:0] tick_entry;
+  logic [2:0]  group_tick;
+  logic [15:0] early_select;
+  logic        type_pick;
+  logic        control_pick;
+  logic [127:0] frame_bytes;
+
+  assign tick_entry = TICK_TABLE[21 * time_info.slot_tick +: 21];
 
   // Symbols 2m and 2m + 1 are encoded at frame ticks 5m - 2 and 5m - 1
-  always_ff @(posedge clk) begin
-    group_tick <= next_entry[2:0];
-    symbol_index <= {(pick_entry[2:0] >= 3'd3) ? pick_entry[5:3] + 3'd1 : pick_entry[5:3], pick_entry[2:0] == 3'd4};
-  end
+  always_ff @(posedge clk)
+    {group_tick, early_select, type_pick, control_pick} <= tick_entry;
 
-  // Encoder. The byte for each code group is picked two ticks ahead and
-  // encoded for both running disparities a tick ahead, so that only the
-  // choice between the two sits in the disparity loop.
-  logic [7:0]  symbol_data;
-  logic        symbol_control;
+  // Encoder. The byte for each code group is picked three ticks ahead,
+  // prepared two ticks ahead and encoded for both running disparities a
+  // tick ahead, so that only the choice between the two sits in the
+  // disparity loop.
+  //
+  // The byte is read from the frame a tick before its turn, through a
+  // one-hot AND-OR. Only tx_frame can change under that early read, at the
+  // end of the decision tick, and the one byte picked in the tick after
+  // the decision is the type byte, which is taken from tx_frame directly.
+  logic [7:0]  early_byte;
+  logic [7:0]  picked_byte;
+  logic [7:0]  symbol_byte;
+  logic [13:0] prepared;
   logic [10:0] coded_negative;
   logic [10:0] coded_positive;
   logic [10:0] coded;
@@ -319,12 +341,20 @@ module link_transmitter
   logic coded_comma;
   logic started;
 
+  always_comb begin
+    early_byte = 8'd0;
+    for (int i = 0; i < 16; i++)
+      early_byte = early_byte | (frame_bytes[8 * (15 - i) +: 8] & {8{early_select[i]}});
+  end
+
+  assign symbol_byte = type_pick ? {tx_frame.align_request, tx_frame.kind} : picked_byte;
+
   always_ff @(posedge clk) begin
-    symbol_data <= frame_bytes[8 * (15 - 32'(symbol_index)) +: 8];
-    symbol_control <= symbol_index == 4'd0;
-    coded_negative <= encode(symbol_data, symbol_control, 1'b0);
-    coded_positive <= encode(symbol_data, symbol_control, 1'b1);
-    coded_comma <= symbol_control;
+    picked_byte <= early_byte;
+    prepared <= encode_prepare(symbol_byte, control_pick);
+    coded_negative <= encode_finish(prepared, 1'b0);
+    coded_positive <= encode_finish(prepared, 1'b1);
+    coded_comma <= prepared[13];
   end
 
   assign coded = disparity ? coded_positive : coded_negative;

@@ -6,7 +6,7 @@ RTL   := $(ROOT)/rtl/hub_pkg.sv $(ROOT)/rtl/link_code_pkg.sv $(ROOT)/rtl/link_re
          $(ROOT)/rtl/link_transmitter.sv $(ROOT)/rtl/link_eye_tracker.sv $(ROOT)/rtl/link_port_core.sv
 TICKS ?= 80000
 
-.PHONY: test models lint timing clean
+.PHONY: test models lint timing equivalence clean
 
 MODELS := $(ROOT)/sim/models/ecp5/DELAYF.sv $(ROOT)/sim/models/ecp5/IDDRX2F.sv $(ROOT)/sim/models/ecp5/ODDRX2F.sv
 
@@ -34,12 +34,37 @@ test: $(BUILD)/obj/Vtb_link_port_core
 	grep -q '^PASS' $(BUILD)/test_extra_results.log
 	$(BUILD)/obj/Vtb_link_port_core +ticks=20000 +ignore_return_delay > $(BUILD)/test_bad_crate.log
 	grep -q '^FAIL with' $(BUILD)/test_bad_crate.log
-	grep -h -E '^(link up|eye change|RTT|centre|frames|results|extra|merged|PASS|FAIL)' $(BUILD)/test*.log
+	grep -h -E '^(link up|eye change|RTT|centre|frames|results|extra|merged|events|PASS|FAIL)' $(BUILD)/test*.log
 
 $(BUILD)/obj/Vtb_link_port_core: $(RTL) tb_link_port_core.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_link_port_core \
 	  -Mdir $(BUILD)/obj $(RTL) tb_link_port_core.sv > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; exit 1)
+
+# Cycle comparison with the port logic of an earlier commit, outside CI.
+# The reference is taken from git and renamed, so both can be built together.
+BASE ?= 1c88158
+REFERENCE_FILES := link_code_pkg link_receiver link_transmitter link_eye_tracker link_port_core link_report
+RENAME := s/\b(link_(port_core|eye_tracker|transmitter|receiver|report))\b/\1_reference/g; \
+          s/\blink_code_pkg\b/link_code_reference_pkg/g
+
+equivalence: $(RTL) $(ROOT)/rtl/link_report.sv tb_link_port_core.sv
+	rm -rf $(BUILD)/reference && mkdir -p $(BUILD)/reference
+	for f in $(REFERENCE_FILES); do \
+	  git -C $(ROOT) show $(BASE):rtl/$$f.sv > $(BUILD)/reference/$$f.git || exit 1; \
+	  sed -E '$(RENAME)' $(BUILD)/reference/$$f.git > $(BUILD)/reference/$$f.sv || exit 1; \
+	done
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_link_port_core -DREFERENCE \
+	  -Mdir $(BUILD)/reference/obj $(RTL) $(ROOT)/rtl/link_report.sv \
+	  $(addprefix $(BUILD)/reference/,$(addsuffix .sv,$(REFERENCE_FILES))) tb_link_port_core.sv \
+	  > $(BUILD)/reference/build.log 2>&1 || (cat $(BUILD)/reference/build.log; exit 1)
+	$(BUILD)/reference/obj/Vtb_link_port_core +ticks=$(TICKS) > $(BUILD)/reference/test.log
+	$(BUILD)/reference/obj/Vtb_link_port_core +ticks=240000 +drift_down > $(BUILD)/reference/test_drift_down.log
+	$(BUILD)/reference/obj/Vtb_link_port_core +ticks=40000 +break_at=20000 > $(BUILD)/reference/test_break.log
+	$(BUILD)/reference/obj/Vtb_link_port_core +ticks=$(TICKS) +extra_results > $(BUILD)/reference/test_extra_results.log
+	grep -h -E '^(equivalence|MISMATCH|PASS|FAIL)' $(BUILD)/reference/test*.log
+	! grep -q -E '^(FAIL|MISMATCH)' $(BUILD)/reference/test*.log
+	test $$(cat $(BUILD)/reference/test*.log | grep -c '^equivalence: [1-9][0-9]* ticks compared, 0 mismatches') -eq 4
 
 lint:
 	verilator --lint-only -Wall --top-module crate_port $(ROOT)/flow/lint.vlt lint.vlt $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv \

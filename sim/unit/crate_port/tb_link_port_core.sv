@@ -35,6 +35,7 @@ module tb_link_port_core;
   time_info_t   time_info;
   link_config_t link_config;
   link_status_t status;
+  link_event_t  events;
   logic         result_valid;
   logic [47:0]  result_epoch, result_payload;
   logic [3:0]   rx_word, tx_word;
@@ -53,9 +54,63 @@ module tb_link_port_core;
     .time_info, .trigger_valid, .trigger_time, .trigger_code,
     .merged_valid, .merged_frame,
     .result_valid, .result_epoch, .result_payload,
-    .link_config, .clear_counters(1'b0), .status,
+    .link_config, .clear_counters(1'b0), .status, .events,
     .rx_word, .tx_word, .delay_loadn, .delay_move, .delay_direction
   );
+
+`ifdef REFERENCE
+  // The port of an earlier commit on the same inputs, with its report
+  link_status_t reference_status;
+  logic         reference_result_valid;
+  logic [47:0]  reference_result_epoch, reference_result_payload;
+  logic [3:0]   reference_tx_word;
+  logic         reference_loadn, reference_move, reference_direction;
+  link_report_t report, reference_report;
+  longint       compared, mismatches;
+
+  link_port_core_reference #(
+    .IDDR_LATENCY_TICKS(IDDR_LATENCY), .ODDR_LATENCY_TICKS(ODDR_LATENCY),
+    .DELAYF_EFFECT_TICKS(DELAYF_EFFECT)
+  ) reference (
+    .clk_link(clk), .rst_link(rst),
+    .time_info, .trigger_valid, .trigger_time, .trigger_code,
+    .merged_valid, .merged_frame,
+    .result_valid(reference_result_valid), .result_epoch(reference_result_epoch),
+    .result_payload(reference_result_payload),
+    .link_config, .clear_counters(1'b0), .status(reference_status),
+    .rx_word, .tx_word(reference_tx_word), .delay_loadn(reference_loadn), .delay_move(reference_move),
+    .delay_direction(reference_direction)
+  );
+
+  link_report reporter (.clk_link(clk), .rst_link(rst), .status, .report);
+  link_report_reference reference_reporter (.clk_link(clk), .rst_link(rst), .status(reference_status),
+                                            .report(reference_report));
+
+  task automatic compare(string what, logic [63:0] value, logic [63:0] expected);
+    if (value !== expected) begin
+      mismatches++;
+      if (mismatches <= 10)
+        $display("MISMATCH tick %0d %s: %h, reference %h", now, what, value, expected);
+    end
+  endtask
+
+  // Everything the port shows at its pins and registers, every tick. Result
+  // fields count only with their strobe, as the merge engine reads them.
+  always @(negedge clk) begin
+    if (!rst) begin
+      compared++;
+      compare("tx_word", 64'(tx_word), 64'(reference_tx_word));
+      compare("delay line", 64'({delay_loadn, delay_move, delay_direction}),
+              64'({reference_loadn, reference_move, reference_direction}));
+      compare("result_valid", 64'(result_valid), 64'(reference_result_valid));
+      if (result_valid) begin
+        compare("result_epoch", 64'(result_epoch), 64'(reference_result_epoch));
+        compare("result_payload", 64'(result_payload), 64'(reference_result_payload));
+      end
+      compare("report", 64'(report), 64'(reference_report));
+    end
+  end
+`endif
 
   // Hub pins and crate output, indexed by hub time in bits
   bit hub_bits [BUFFER];
@@ -242,6 +297,31 @@ module tb_link_port_core;
     return crate_bits[int'(u % BUFFER)];
   endfunction
 
+  // Events, counted against the status counters at the end
+  int event_count [9];
+  int centre_hazards;
+  logic [6:0] centre_previous;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      for (int k = 0; k < 9; k++)
+        if (events[k]) event_count[k]++;
+      if ((events.code_error || events.disparity_error || events.crc_error) && !events.rejected) begin
+        $display("FAIL error class without a rejected frame at tick %0d", now);
+        errors++;
+      end
+      if (int'(events.code_error) + int'(events.disparity_error) + int'(events.crc_error) > 1) begin
+        $display("FAIL two error classes for one frame at tick %0d", now);
+        errors++;
+      end
+      // The tracker's registered centre steps need the centre to stand still
+      // in the tick before a probe result
+      if (dut.tracker.probe_result && dut.tracker.centre != centre_previous)
+        centre_hazards++;
+    end
+    centre_previous = dut.tracker.centre;
+  end
+
   // One tick, driven at the falling edge so that nothing races the DUT
   always @(negedge clk) begin
     longint slot;
@@ -402,6 +482,26 @@ module tb_link_port_core;
                merged_bad, triggers_seen);
       if (extra_results)
         $display("extra results %0d seen, %0d expected", extra_seen, extra_expected);
+      $display("events: accepted %0d, rejected %0d (code %0d, disparity %0d, CRC %0d), window %0d, down %0d, eye change %0d, closure %0d",
+               event_count[8], event_count[7], event_count[6], event_count[5], event_count[4], event_count[3],
+               event_count[2], event_count[1], event_count[0]);
+      if (event_count[7] != int'(status.frame_errors) || event_count[2] != int'(status.retrains) ||
+          event_count[1] != int'(status.eye_changes) || event_count[0] != int'(status.eye_closures) ||
+          (up_tick != 0 && event_count[8] == 0) || event_count[8] > int'(status.frames_accepted)) begin
+        $display("FAIL events disagree with the counters"); errors++;
+      end
+      if (break_at != 0 && event_count[6] == 0) begin
+        $display("FAIL no code error seen while the cable was broken"); errors++;
+      end
+      if (centre_hazards != 0) begin
+        $display("FAIL %0d probe results in the tick after a centre move", centre_hazards); errors++;
+      end
+`ifdef REFERENCE
+      $display("equivalence: %0d ticks compared, %0d mismatches", compared, mismatches);
+      if (compared == 0 || mismatches != 0) begin
+        $display("FAIL port differs from the reference"); errors++;
+      end
+`endif
       if (up_tick == 0 || !status.up) begin $display("FAIL link not up at the end"); errors++; end
       // With a single transition inside the 128 taps the nominal value stands
       if (status.taps_per_bit > 8'(TPB + 2) || status.taps_per_bit < 8'(TPB - 2)) begin

@@ -263,8 +263,8 @@ release their input is still 1, so their set has until the second edge,
      - Pointer bits 8.0 ns, data 16.0 ns
      - 3 to 4 ``clk_sys`` cycles, free
    * - Any to ``clk_sys`` or ``clk_link``, status
-     - Cleaner lock and holdover, PLL locks, ``phy_int_n``, clock activity
-       toggles, link up bits
+     - Cleaner lock and holdover, PLL locks, ``phy_int_n``, ``phy_mdio``
+       read data, clock activity toggles, link up bits
      - Two-flop synchronizers, one bit each
      - One period of the capturing clock
      - 2 to 3 cycles, free

@@ -51,8 +51,13 @@ Units
    * - ``host_port``
      - 1
      - ``clk_rgmii_rx``, ``clk_link``, ``clk_sys``
-     - RGMII, ARP, UDP register access
-   * - ``upstream_port``, ``history_capture``, ``link_monitor``
+     - RGMII, ARP, UDP register access, MDIO master (``mdio_master``)
+   * - ``history_capture``
+     - 1
+     - ``clk_sys``
+     - Frame history: holding registers, entry RAM, capture control,
+       snapshot readout
+   * - ``upstream_port``, ``link_monitor``
      - 1 each
      -
      - Not built yet
@@ -266,6 +271,61 @@ Merge engine
      - in/out
      -
      - Subscription banks, commit, counters
+
+Frame history
+-------------
+
+``history_capture`` sits beside the merge engine and takes the same result
+and merged-frame signals, so it needs no crossing of its own. Each of the 16
+sources loads a holding register, and a priority pick writes one entry per
+cycle through a write register into the RAM, which Yosys maps onto 48
+``DP16KD`` blocks (6,144 words of 144 bits). The pick serves whichever
+group, results or merged frames, has waited longer, which keeps the RAM in
+arrival order with only one flag of state. A snapshot load runs in three
+steps: the entry's distance from the write pointer gives its RAM address,
+the RAM read follows, and the entry is kept only if it is still held when
+the data returns. The access that started the load is acknowledged after
+the third step.
+
+.. list-table:: ``history_capture`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_sys``, ``rst_sys``
+     - in
+     - 1
+     - Clock and synchronous reset
+   * - ``time_tick``
+     - in
+     - 44
+     - Hub time in ticks after ``link_to_sys``, as ``TIME_LO`` reads it
+   * - ``result_valid[8]``, ``result_epoch[8]``, ``result_payload[8]``
+     - in
+     - 1, 48, 48
+     - Results after ``link_to_sys``, as the merge engine takes them
+   * - ``merged_valid``, ``merged_frame[8]``
+     - in
+     - 1, 96
+     - The merge engine's outputs
+   * - ``trigger_valid``, ``trigger_code``
+     - in
+     - 1, 32
+     - ``TRIG_FIRE`` pulse from ``hub_regs`` and the low code bits
+   * - ``clear_counters``
+     - in
+     - 1
+     - From ``CONTROL``
+   * - register target
+     - in/out
+     -
+     - 0x0500 to 0x05FF
+
+``mdio_master`` lives inside ``host_port``, next to the PHY pins, and
+answers 0x0050 to 0x0057 through its own register target ports
+(``mdio_reg_*``) on ``host_port``.
 
 Register bus
 ------------

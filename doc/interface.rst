@@ -312,6 +312,119 @@ are cleared by ``CONTROL.clear_counters``.
      - RO
      - Requests dropped because the receive queue was full
 
+.. list-table:: MDIO registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0050
+     - ``MDIO_REQUEST``
+     - RW
+     - [15:0] write data, [20:16] register address, [25:21] PHY address,
+       [27:26] operation (2 read, 1 write). A write with operation 1 or 2
+       while no frame is in progress starts a frame. A write with another
+       operation is ignored. Reads return the last request started
+   * - 0x0051
+     - ``MDIO_STATUS``
+     - RO
+     - [0] busy, [1] rejected: a request was written while busy, cleared
+       when a request starts, [2] no response: the last read's second
+       turnaround bit was 1, [31:16] data of the last read
+   * - 0x0052
+     - ``MDIO_REJECTS``
+     - RO
+     - Requests not carried out because a frame was in progress, 16 bits
+
+.. list-table:: Frame history registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0500
+     - ``HIST_CONTROL``
+     - RW
+     - [0] wrap, [1] start_on_trigger, [2] stop_on_trigger. Default 0
+   * - 0x0501
+     - ``HIST_COMMAND``
+     - WO
+     - Write [0] to arm a new capture, [1] to stop the capture. Arm wins
+       when both are set. Reads 0
+   * - 0x0502
+     - ``HIST_STATUS``
+     - RO
+     - [1:0] state (0 idle, 1 armed, 2 capturing, 3 done), [2] wrapped,
+       [3] stop trigger seen, [15:8] capture number (0 after reset, one
+       more at every arm)
+   * - 0x0503
+     - ``HIST_SELECT``
+     - RW
+     - [7:0] results of crates 0 to 7, [15:8] merged frames for crates 0
+       to 7. Default 0xFFFF
+   * - 0x0504
+     - ``HIST_TRIGGER_VALUE``
+     - RW
+     - Trigger code bits 31 to 0 to match. Default 0
+   * - 0x0505
+     - ``HIST_TRIGGER_MASK``
+     - RW
+     - Code bits that take part in the match. Default 0 (every trigger
+       matches)
+   * - 0x0506
+     - ``HIST_LIMIT``
+     - RW
+     - Entries after which capture ends, 0 for no limit. Default 0
+   * - 0x0507
+     - ``HIST_POST_COUNT``
+     - RW
+     - Entries written after a stop trigger before capture ends. Default 0
+   * - 0x0508
+     - ``HIST_TOTAL``
+     - RO
+     - Number of the next entry to be written, modulo 2^32
+   * - 0x0509
+     - ``HIST_HELD``
+     - RO
+     - Entries that can be read, 0 to 6144
+   * - 0x050A
+     - ``HIST_TRIGGER_ENTRY``
+     - RO
+     - Number of the first entry written after the stop trigger
+   * - 0x050B
+     - ``HIST_DROPS``
+     - RO
+     - Frames lost because their holding register was full, 16 bits
+   * - 0x0510
+     - ``HIST_READ_ENTRY``
+     - RW
+     - A write loads that entry into the snapshot. Reads return the number
+       of the entry in the snapshot
+   * - 0x0511
+     - ``HIST_DATA0``
+     - RO
+     - Snapshot [31] valid, [28] kind (0 result, 1 merged), [26:24] crate,
+       [23:16] capture number, [11:0] time bits 43 to 32
+   * - 0x0512
+     - ``HIST_DATA1``
+     - RO
+     - Snapshot time bits 31 to 0
+   * - 0x0513
+     - ``HIST_DATA2``
+     - RO
+     - Snapshot [31:16] timestamp field bits 47 to 32, [15:0] payload bits
+       47 to 32
+   * - 0x0514
+     - ``HIST_DATA3``
+     - RO
+     - Snapshot timestamp field bits 31 to 0
+   * - 0x0515
+     - ``HIST_DATA4``
+     - RO
+     - Snapshot payload bits 31 to 0. A read loads the next entry
+
 .. list-table:: Link registers, at 0x0100 + 0x20 i for crate ``i``
    :header-rows: 1
 
@@ -433,4 +546,34 @@ nearly the same time. The outcome of each is fixed as below.
        datagrams are executed in arrival order, one operation at a time
    * - Frame history
      - Readout against capture
-     - Not built yet
+     - Allowed. A load returns the entry as written, or marks it invalid if
+       it is not yet written or is overwritten before the load completes.
+       The five words come from one entry
+   * - Frame history
+     - Readout against a new arm
+     - A snapshot loaded before the arm keeps its contents and capture
+       number. Loads after the arm read the new capture, whose unwritten
+       entries are invalid
+   * - Frame history
+     - Arm while a capture runs
+     - The running capture ends and the new one starts in the same cycle.
+       Each frame belongs to exactly one of them or is discarded with the
+       old one, and the new capture misses no selected frame
+   * - Frame history
+     - Stop command in the cycle of a stop trigger or an entry limit
+     - The first condition reached ends the capture. Frames that reached
+       the unit up to the stop command are still written unless an entry
+       count ends the capture first
+   * - Frame history, MDIO
+     - A read of ``HIST_DROPS`` or ``MDIO_REJECTS``, or
+       ``CONTROL.clear_counters``, in the cycle of a counted event
+     - As for every counter: the read returns the value before the event,
+       and a clear wins over the event
+   * - MDIO
+     - ``MDIO_REQUEST`` written while a frame is in progress
+     - Not carried out and not queued. The frame in progress goes on,
+       the rejected flag is set and ``MDIO_REJECTS`` counts the request
+   * - MDIO
+     - ``MDIO_STATUS`` read while a read frame is in progress
+     - Busy is set and the data field still holds the previous read. The
+       new data appears, all 16 bits at once, before busy clears

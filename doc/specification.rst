@@ -573,6 +573,166 @@ it and the pin-referred figure moves within the stated range.
 A second result group in slot ``n + 1`` leaves in slot ``n + M + 1``, with the
 same latency from its own result.
 
+Frame history
+-------------
+
+The frame history keeps a record of the frames that pass through the merge
+path, so that the host can look back at a run frame by frame. It lives in
+``clk_sys`` and holds 6,144 entries of 144 bits in 48 block RAMs, which
+synthesis arranges as three rows of sixteen 2,048-by-9-bit blocks.
+
+Captured frames
+~~~~~~~~~~~~~~~
+
+Two kinds of frame are captured: every accepted result frame as it leaves
+its ``link_to_sys`` crossing, and every merged frame as the merge engine
+presents it, one entry for each crate. Echo and status frames are not
+captured. The crate port uses echoes for its round trip and drops status
+frames, and neither reaches ``clk_sys`` as a frame. Idle, align and
+rejected frames are not captured either.
+
+.. list-table:: History entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 143
+     - Kind: 0 result, 1 merged frame
+   * - 142 to 140
+     - Crate: the source of a result, the destination of a merged frame
+   * - 139 to 96
+     - Time, bits 43 to 0 of the hub time in ticks
+   * - 95 to 48
+     - Timestamp field of the frame (a result's epoch field, or a merged
+       frame's source-present mask and epoch)
+   * - 47 to 0
+     - Payload field of the frame
+
+The time is the hub time in ticks, as ``TIME_LO`` would read it, in the
+``clk_sys`` cycle in which the frame reaches the history unit. That cycle
+has a fixed place in the slot. A result from crate frame ``n`` carries tick
+27 of transmit slot ``n + 3`` (time ``40 n + 147``), and the merged frames
+for transmit slot ``m`` carry tick 23 of slot ``m - 1`` (time
+``40 m - 17``), with either ``CLKDIVF`` start phase and after every reset.
+A change to the crossings can move either figure by a tick, so tests accept
+ticks 26 to 29 and 22 to 25 and require one value throughout a run. The
+time wraps after 2^44 ticks (39 hours), and the host takes the upper bits
+from ``TIME_HI``.
+
+Input buffering
+~~~~~~~~~~~~~~~
+
+The RAM takes one entry per ``clk_sys`` cycle, and up to 16 frames arrive
+in one cycle (eight results in the cycle of their receive slot, eight merged
+frames in the cycle in which the merge engine presents them). Each of the 16 sources therefore has
+its own holding register, and a frame waits there until its turn. The
+holders are emptied in arrival order. Frames that arrive in the same cycle
+are written results first, then merged frames, each in crate order, so the
+entry times never decrease.
+
+No frame is ever dropped at the input. A source delivers at most one frame
+per slot (20 ``clk_sys`` cycles), because every crate sends one frame per
+slot and releases are at least one slot apart. A frame waits for at most
+the 15 frames that arrived with it or before it, so every holder is empty
+again after 16 cycles, before its source can deliver again. With a second
+result group the same holds, because its results and merged frames come
+one slot later from the same sources. ``HIST_DROPS`` counts a frame that
+finds its holder still full, and must stay 0.
+
+Capture
+~~~~~~~
+
+A capture is started by arming the unit with ``HIST_COMMAND``. Arming
+copies the settings (``HIST_CONTROL``, ``HIST_SELECT``, trigger value and
+mask, ``HIST_LIMIT``, ``HIST_POST_COUNT``), so writes to them during a
+capture apply to the next one. It empties the history, sets ``HIST_TOTAL``
+and ``HIST_HELD`` to 0 and adds one to the capture number. With
+``start_on_trigger`` clear, capture begins at once. With it set, the unit
+waits, armed, for the first trigger whose code matches (see below), and
+capture begins in the cycle after that trigger.
+
+While capture runs, every frame selected by ``HIST_SELECT`` that reaches
+the unit is written, and frames of unselected crates or kinds are ignored.
+Entries are numbered from 0 at the start of the capture, in write order,
+modulo 2^32. ``HIST_TOTAL`` is the number of the next entry to be written
+and ``HIST_HELD`` the number of entries that can be read, at most 6,144.
+
+Capture ends on the first of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Entries written
+   * - A stop command
+     - Every selected frame that reached the unit up to the command. Later
+       frames are not captured
+   * - ``HIST_LIMIT`` is not 0 and the capture has written that many
+       entries
+     - Exactly ``HIST_LIMIT``
+   * - ``wrap`` is clear and the history holds 6,144 entries
+     - Exactly 6,144
+   * - ``stop_on_trigger`` is set, a matching trigger was seen, and
+       ``HIST_POST_COUNT`` entries have been written since
+     - Until ``HIST_TOTAL`` reaches ``HIST_TRIGGER_ENTRY`` plus
+       ``HIST_POST_COUNT``
+
+A stop command while the unit is armed ends the wait, and the capture is
+done with no entries. The last three conditions end on an entry count, so
+a group of frames that arrived together can be cut between two crates. The
+frames after the cut are not captured and are not counted as drops. With ``wrap`` set, the oldest entry
+is overwritten once the history is full, ``HIST_HELD`` stays at 6,144 and
+``wrapped`` is set. Wrap with a stop trigger keeps up to
+``6144 - HIST_POST_COUNT`` entries from before the trigger.
+
+A trigger is a ``TRIG_FIRE`` write. It matches when bits 31 to 0 of its code
+agree with ``HIST_TRIGGER_VALUE`` in every bit set in ``HIST_TRIGGER_MASK``,
+so a mask of 0 matches every trigger. With ``stop_on_trigger`` set, the
+first matching trigger seen while capture runs sets ``HIST_TRIGGER_ENTRY``
+to the number of the first entry written in a later cycle. Later matching
+triggers of the same capture are ignored, and a trigger that starts a
+capture does not also stop it.
+
+A new arm while capture runs ends that capture and starts the next one in
+the same cycle. Every frame that reached the unit before the arm belongs to
+the old capture or is discarded with it, and every selected frame from the
+cycle after the arm belongs to the new one, so no frame is in both and none
+is missing from the new capture.
+
+Readout
+~~~~~~~
+
+An entry is read through a 144-bit snapshot register, so the five words of
+one entry always come from the same entry. Writing an entry number to
+``HIST_READ_ENTRY`` loads entry ``n`` into the snapshot. Reading
+``HIST_DATA4``, the last word, loads entry ``n + 1``, so a host that reads
+``HIST_DATA0`` to ``HIST_DATA4`` in a loop walks through the history. Both
+loads are complete when the access that caused them is acknowledged.
+
+Readout is allowed while capture runs. The held entries are numbered
+``HIST_TOTAL - HIST_HELD`` up to ``HIST_TOTAL - 1`` (modulo 2^32). The
+snapshot is marked valid only if entry ``n`` was held when the load
+started and is still held when it completes, three cycles later. An entry
+that is not yet written, or that is overwritten before the load completes,
+loads as invalid with its data fields 0. While a full wrapping history is
+being written, this can happen to the oldest three entries. A host
+streaming out a capture in stop-when-full mode can therefore follow the
+writer, and one reading a wrapping capture sees which entries it lost.
+
+A snapshot also carries the capture number of the capture it was loaded
+from. A new arm leaves a loaded snapshot as it is, so the words of an entry
+loaded before the arm still belong together. Loads after the arm refer to
+the new capture, whose entries start at 0 again.
+
+Resets
+~~~~~~
+
+A ``clk_sys`` reset clears the history unit: it is idle, the settings and
+counters return to their defaults, the holders are empty and no entry can
+be read. The RAM contents are kept but are no longer reachable. A
+``clk_link`` reset alone does not touch the unit. No frames arrive while it
+lasts, and times after it restart from 0 with the time base.
+
 Start-up
 --------
 
@@ -974,10 +1134,40 @@ is (4.0 - 2.0) - 0.2 - 0.2 - 0.1 - 1.0 = 0.5 ns.
 MDIO
 ~~~~
 
-``MDC`` is ``clk_sys`` divided by 32 (1.95 MHz, period 512 ns), below the
-2.5 MHz of IEEE 802.3 clause 22. The hub changes ``MDIO`` on the falling
-edge of ``MDC``, which leaves 256 ns of setup and hold against the 10 ns
-that clause 22 asks for. The PHY drives read data up to 300 ns after the
-rising edge. The hub samples it through a two-flop synchronizer one
-``clk_sys`` cycle before the next rising edge, 496 ns after the last one,
-which leaves 164 ns after the synchronizer's 32 ns.
+The host reads and writes PHY registers with IEEE 802.3 clause 22 frames,
+one at a time, through the MDIO registers. A frame is 64 bits: 32 preamble
+ones, start ``01``, operation (``10`` read, ``01`` write), the 5-bit PHY
+address and register address, two turnaround bits and 16 data bits, each
+field most significant bit first. In a write the hub drives all 64 bits,
+with turnaround ``10``. In a read it releases ``MDIO`` for the turnaround
+and data bits, expects the PHY to drive the second turnaround bit 0 and
+takes the 16 data bits.
+
+``MDC`` is ``clk_sys`` divided by 32 (1.95 MHz, period 512 ns, 256 ns high
+and 256 ns low), below the 2.5 MHz of clause 22. It is held low between
+frames. A frame starts as soon as the request is taken, with ``MDIO``
+driven and ``MDC`` low, and ``MDC`` first rises 16 ``clk_sys`` cycles
+later. One idle bit time with ``MDIO`` released follows the 64 bits, so
+that a PHY that is slow to let go of the line after a read is off it before
+the next frame. Busy is therefore set for 65 bit times, 2,080 ``clk_sys``
+cycles (33.3 us). ``MDIO`` is released (pulled up on the board) whenever
+the hub has no bit to send.
+
+The hub changes ``MDIO`` together with the falling edge of ``MDC``, from
+the same ``clk_sys`` edge, which leaves 256 ns of setup and hold against the
+10 ns that clause 22 asks for. The PHY drives read data 0 to 300 ns after a
+rising edge, and the bit counts as the one the next rising edge takes. The
+first of two synchronizer flops takes the pin 32 ns before that rising edge
+(480 ns after the last one), and the hub takes the bit from the second flop
+one ``clk_sys`` cycle before the rising edge. This leaves 180 ns after the
+PHY's 300 ns.
+
+A request written while a frame is in progress is not carried out and is
+not queued. The register write itself is answered normally, the frame in
+progress goes on unchanged, the rejected flag of ``MDIO_STATUS`` is set and
+``MDIO_REJECTS`` counts it. Read data changes only when a read frame ends,
+all 16 bits at once, so ``MDIO_STATUS`` never shows a mix of two reads. A
+read whose second turnaround bit is 1 (no PHY answered) sets the
+no-response flag and returns the bits as sampled, 0xFFFF on an idle
+pulled-up line. A ``clk_sys`` reset ends a frame at once, with ``MDC`` low
+and ``MDIO`` released.

@@ -338,6 +338,35 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
      - Positive-disparity comma expected after a reset
      - Restart after a reset (``resets`` case)
 
+Frame history and MDIO unit tests
+---------------------------------
+
+``sim/unit/history/run.sh`` runs ``history_capture`` alone in Verilator
+against a cycle model in the testbench. The model keeps the frames in one
+queue in arrival order and writes one per cycle, so it states the write
+order more simply than the unit's group pick, and it takes the capture
+rules of the Timing hub specification. The testbench drives results in
+cycle 14 and merged frames in cycle 12 of a 20-cycle slot, so that results
+queue behind merged frames, and once both in the same cycle. Every entry
+read back is compared with the model, and the status registers after every
+phase. The phases are: stop when full with readout during the capture, an
+entry limit, wrap with a stop trigger and post count with readout near
+both ends of a wrapping history, start on a trigger code with a partial
+selection and a stop command, a new arm during a capture, drops with every
+source delivering every cycle, and a ``clk_sys`` reset during a capture.
+The unit is also elaborated in Icarus. ``+plant=time`` (every entry time
+one tick late) and ``+plant=limit`` (the entry limit one higher) must fail.
+
+``sim/unit/mdio/run.sh`` runs ``mdio_master`` against the MDIO PHY model in
+Verilator, and once in Icarus. It checks writes and reads, the busy length
+of 2,080 cycles, the identifier, an absent PHY, a request while busy, the
+status during a read, the counter clear, a bad operation code, unmapped
+addresses and a reset during a frame, and that ``MDIO`` changes only with
+the falling edge of ``MDC``. The PHY's output delay is run at 0, 300 and
+470 ns, which all pass, and at 490 ns, which must fail because the data
+then reaches the pin after the first synchronizer flop takes it. A planted
+read expectation (``+plant=read_data``) must fail as well.
+
 Runner
 ------
 

@@ -390,6 +390,52 @@ Knobs written at time 0 take effect before the first output edge. The
 counters ``locks`` and ``losses`` and the live ``phase_error_ps`` can be read
 at any time.
 
+MDIO PHY
+--------
+
+``model_mdio_phy`` (``sim/models/model_mdio_phy.sv``) is the management
+side of a PHY as IEEE 802.3 clause 22 describes it. It takes ``MDIO`` at
+every rising edge of ``MDC``, waits for at least 32 preamble ones and a
+start ``01``, and then takes the operation, PHY address, register address,
+turnaround and data. A write to its own address stores the data in one of
+32 registers (2 and 3 hold a fixed identifier, 0x0022 and 0x1622, and
+ignore writes). A read from its own address leaves the first turnaround bit
+to the line, then drives 0 and the 16 data bits, each a set delay after the
+rising edge that took the previous bit, and lets go of the line the same
+delay after the last one. Frames for other addresses are counted and
+otherwise ignored.
+
+The model resolves the line itself, with the board's pull-up, so that it
+works in two-state simulators: its ``line`` output follows the PHY when the
+PHY drives, the station's ``station_out`` when ``station_enable`` is set,
+and reads 1 otherwise. In the top-level testbench the station's data and
+enable are ``hub_top``'s own ``phy_mdio_out`` and ``phy_mdio_oe``, taken by
+hierarchical reference, and the testbench drives ``line`` onto
+``phy_mdio`` whenever ``phy_mdio_oe`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or knob
+     - Meaning
+   * - ``mdc``, ``station_out``, ``station_enable``
+     - The station's clock, data and output enable
+   * - ``line``
+     - The resolved ``MDIO`` line, to the station's input
+   * - ``PHY_ADDRESS``
+     - Parameter, default 1
+   * - ``+mdio_phy_delay_ns``
+     - Output delay after the rising edge, default 300 (the clause 22
+       maximum)
+
+It reports an error, counted in ``errors``, for ``MDC`` high or low under
+160 ns or a period under 400 ns, station data that changes within 10 ns of
+a rising edge, a start field other than ``01``, an operation other than
+read or write, a write turnaround other than ``10``, a station that drives
+the first turnaround bit of a read, and the station and the PHY driving at
+once. ``reads``, ``writes``, ``other_address`` and the register array can
+be read at any time.
+
 Self-test
 ---------
 

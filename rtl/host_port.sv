@@ -40,6 +40,16 @@ module host_port
   input  logic        reg_unmapped,
 
   input  logic        clear_counters,
+
+  input  logic        mdio_reg_select,
+  input  logic        mdio_reg_req,
+  input  logic        mdio_reg_write,
+  input  logic [15:0] mdio_reg_addr,
+  input  logic [31:0] mdio_reg_wdata,
+  output logic        mdio_reg_ack,
+  output logic [31:0] mdio_reg_rdata,
+  output logic        mdio_reg_unmapped,
+
   output logic [15:0] malformed_count,
   output logic [15:0] fcs_error_count,
   output logic [15:0] overflow_count
@@ -175,18 +185,29 @@ module host_port
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
   );
 
-  // PHY management. MDC is held low and MDIO left to its pull-up, because
-  // the PHY's strap defaults are all the link needs.
-  assign phy_mdc      = 1'b0;
-  assign phy_mdio_out = 1'b0;
-  assign phy_mdio_oe  = 1'b0;
+  // PHY management
+  mdio_master mdio (
+    .clk_sys, .rst_sys, .clear_counters,
+    .reg_select  (mdio_reg_select),
+    .reg_req     (mdio_reg_req),
+    .reg_write   (mdio_reg_write),
+    .reg_addr    (mdio_reg_addr),
+    .reg_wdata   (mdio_reg_wdata),
+    .reg_ack     (mdio_reg_ack),
+    .reg_rdata   (mdio_reg_rdata),
+    .reg_unmapped(mdio_reg_unmapped),
+    .mdc         (phy_mdc),
+    .mdio_out    (phy_mdio_out),
+    .mdio_oe     (phy_mdio_oe),
+    .mdio_in     (phy_mdio_in)
+  );
 
   logic [$clog2(PHY_RESET_CYCLES + 1)-1:0] phy_reset_timer;
 
   // Kept for later use
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{phy_mdio_in, phy_int_n, rx_free, rx_last, tx_dropped, tx_clearing, tx_frame_kind};
+  assign unused = ^{phy_int_n, rx_free, rx_last, tx_dropped, tx_clearing, tx_frame_kind};
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk_sys) begin

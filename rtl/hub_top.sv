@@ -64,7 +64,8 @@ module hub_top
   localparam int RESET_REGS_SIDE   = 2;
   localparam int RESET_HOST_SIDE   = 3;
   localparam int RESET_TOP         = 4;
-  localparam int SYS_RESET_COPIES  = 5;
+  localparam int RESET_HISTORY     = 5;
+  localparam int SYS_RESET_COPIES  = 6;
 
   logic [LINK_RESET_COPIES-1:0] rst_link_copy;
   logic [SYS_RESET_COPIES-1:0]  rst_sys_copy;
@@ -469,17 +470,40 @@ module hub_top
   logic [NUM_TARGETS-1:0] unit_unmapped;
 
   for (genvar t = 0; t < NUM_TARGETS; t++) begin : g_unit_absent
-    if (t != TARGET_MERGE) begin : g_absent
+    if (t != TARGET_MERGE && t != TARGET_HISTORY && t != TARGET_MDIO) begin : g_absent
       always_ff @(posedge clk_sys)
         unit_ack[t] <= unit_select[t] && unit_req;
       assign unit_rdata[t] = '0;
       assign unit_unmapped[t] = 1'b1;
-    end else begin : g_merge
+    end else if (t == TARGET_MERGE) begin : g_merge
       assign unit_ack[t] = 1'b0;
       assign unit_rdata[t] = '0;
       assign unit_unmapped[t] = 1'b0;
     end
   end
+
+  // Frame history
+  history_capture history (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_HISTORY]),
+      .time_tick(time_tick_sys[43:0]),
+      .result_valid(result_valid_sys),
+      .result_epoch(result_epoch_sys),
+      .result_payload(result_payload_sys),
+      .merged_valid(merged_valid_sys),
+      .merged_frame(merged_frame_sys),
+      .trigger_valid(trigger_request),
+      .trigger_code(trigger_request_code[31:0]),
+      .clear_counters(clear_counters),
+      .reg_select(unit_select[TARGET_HISTORY]),
+      .reg_req(unit_req),
+      .reg_write(unit_write),
+      .reg_addr(unit_addr),
+      .reg_wdata(unit_wdata),
+      .reg_ack(unit_ack[TARGET_HISTORY]),
+      .reg_rdata(unit_rdata[TARGET_HISTORY]),
+      .reg_unmapped(unit_unmapped[TARGET_HISTORY])
+  );
 
   // Registers
   logic        reg_req;
@@ -552,8 +576,6 @@ module hub_top
   // Host port
   logic phy_mdio_out;
   logic phy_mdio_oe;
-  /* verilator lint_off UNUSEDSIGNAL */
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign phy_mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;
 
@@ -585,6 +607,14 @@ module hub_top
       .reg_rdata(reg_rdata),
       .reg_unmapped(reg_unmapped),
       .clear_counters(clear_counters),
+      .mdio_reg_select(unit_select[TARGET_MDIO]),
+      .mdio_reg_req(unit_req),
+      .mdio_reg_write(unit_write),
+      .mdio_reg_addr(unit_addr),
+      .mdio_reg_wdata(unit_wdata),
+      .mdio_reg_ack(unit_ack[TARGET_MDIO]),
+      .mdio_reg_rdata(unit_rdata[TARGET_MDIO]),
+      .mdio_reg_unmapped(unit_unmapped[TARGET_MDIO]),
       .malformed_count(host_malformed_count),
       .fcs_error_count(host_fcs_error_count),
       .overflow_count(host_overflow_count)

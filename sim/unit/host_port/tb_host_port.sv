@@ -55,7 +55,10 @@ module tb_host_port;
     .phy_mdc, .phy_mdio_in(1'b1), .phy_mdio_out, .phy_mdio_oe, .phy_reset_n,
     .phy_int_n(1'b1),
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_unmapped,
-    .clear_counters, .malformed_count, .fcs_error_count, .overflow_count
+    .clear_counters,
+    .mdio_reg_select(1'b0), .mdio_reg_req(1'b0), .mdio_reg_write(1'b0), .mdio_reg_addr(16'h0),
+    .mdio_reg_wdata(32'h0), .mdio_reg_ack(), .mdio_reg_rdata(), .mdio_reg_unmapped(),
+    .malformed_count, .fcs_error_count, .overflow_count
   );
 
   // Register target. Addresses below 0x100 are mapped, NO_ACK_ADDRESS never

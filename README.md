@@ -55,12 +55,12 @@ runs with their fixes.
 | `crate_port` (8) | Gearing, alignment, 8b/10b, CRC, tap scan, edge probes, eye change with a one-bit return-delay change, round trip, slot scheduler, triggers |
 | `time_base` | Ticks, slots, epochs with origin, align windows, releases, numbering restarts, register-driven triggers |
 | `merge_engine` | Reorder banks, release at a fixed tick, late/duplicate/early/absent counting, bit-level crossbar (any 48 of the 384 source bits), shadow and active subscription banks |
-| `host_port`, `hub_regs` | RGMII, ARP, UDP register access, the register map of `doc/interface.rst` |
+| `host_port`, `hub_regs` | RGMII, ARP, UDP register access, the register map of `doc/interface.rst`, clause 22 MDIO (`mdio_master`) |
+| `history_capture` | 6,144-entry frame history of results and merged frames, with arm, trigger and count conditions and snapshot readout |
 
-Not built yet: the upstream port (its pins exist, `up_ptxd` idles low), frame
-history capture, link monitor and calibration, the trigger sequencer's
-schedule tables (triggers come from registers), the second result group, and
-MDIO transactions (MDC idles, MDIO is released).
+Not built yet: the upstream port (its pins exist, `up_ptxd` idles low), link
+monitor and calibration, the trigger sequencer's schedule tables (triggers
+come from registers), and the second result group.
 
 ### Met
 
@@ -80,7 +80,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | `rgmii_rxc` 125 MHz (`b8d4f81`) | Met on all four seeds (153.6 to 162.9 MHz) |
 | Line coverage of `rtl/` | 97.7 % (2,159 of 2,210 lines, Verilator line coverage over the 11 CI runs, commit `7efb3a0`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
-| Units alone, a third above their clocks, hold included | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`), `time_base` 180.9 MHz (target 166.7, `7efb3a0`); `host_port` 176 to 189 MHz (target 166.7, `e09c13c`, before `-nowidelut`, hold not checked); `link_port_core` misses, see Open |
+| Units alone, a third above their clocks, hold included | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`), `time_base` 180.9 MHz (target 166.7, `7efb3a0`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (target 166.7, `e09c13c`, before `-nowidelut`, hold not checked); `link_port_core` misses, see Open |
 
 ### Open
 
@@ -116,7 +116,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots, not in every free slot (R2) |
 | Review cases F1 (top level), F5 | Not reachable from the pins to the cycle; F1 and the release-cycle cases are covered by the merge engine's unit test, F5 is open |
-| Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no MDIO transactions, IPv4 options or ICMP; a register target that acknowledges after the 64-cycle time-out is credited to the next operation |
+| Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no IPv4 options or ICMP; a register target that acknowledges after the 64-cycle time-out is credited to the next operation |
 | Models and their self-tests share one author | A shared misreading of the specification would pass both |
 | `LAST_GOOD_*` across a `clk_link` reset | Implemented in `clk_sys` but not tested |
 | Crossing flops are not held together | A `link_to_sys` or `sys_to_link` stage and its capture flop meet the 4 ns window only where the placer happens to put them close; one status endpoint of `b8d4f81` seed 1 misses by 0.565 ns |

@@ -278,7 +278,8 @@ check on small routed designs that break each rule.
      - 120 ns, and it must end at a gearbox reset pin
      - Released while the edge clocks are stopped
    * - Synchronizers
-     - Gray pointers of the host port's queues, status bits, toggles
+     - Gray pointers of the host port's queues, status bits, MDIO read
+       data, toggles
      - 8 ns to the first flop, whose name ends in ``_meta`` or ``_sync``
      - 2 to 3 cycles, free
 

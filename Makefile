@@ -180,6 +180,7 @@ placement: $(BUILD)/pnr/$(TOP).config
 OOC_FREQ_link_port_core := 166.7
 OOC_FREQ_merge_engine := 83.3
 OOC_FREQ_time_base := 166.7
+OOC_FREQ_trigger_sequencer := 83.3
 FREQ = $(OOC_FREQ_$(UNIT))
 OOC := $(BUILD)/ooc/$(UNIT)
 
@@ -235,6 +236,7 @@ unit:
 	$(MAKE) -C sim/unit/host_port test
 	$(MAKE) -C sim/unit/crate_port test
 	bash sim/unit/top/run.sh
+	bash sim/unit/sequencer/run.sh
 	bash sim/unit/models/run.sh
 
 # Faults planted in copies of the design, each of which a check must catch

@@ -34,7 +34,12 @@ Units
      - 1
      - ``clk_link``
      - Tick, slot and epoch counters, align windows, epoch release strobe,
-       trigger queue
+       table read requests, trigger send scheduler (``trigger_scheduler``)
+   * - ``trigger_sequencer``
+     - 1
+     - ``clk_sys``
+     - Schedule tables in block RAM, their commit, the table walk, the
+       sequencer's registers and counters
    * - ``merge_engine``
      - 1
      - ``clk_sys``
@@ -118,7 +123,12 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
        and after reset, so the merge engine empties its reorder buffer
    * - ``trigger_valid``, ``trigger_time``, ``trigger_code``
      - 1, 48, 48
-     - A trigger to queue on every trained port
+     - The trigger for slot ``slot_number + 1``, at tick 29 only. Every
+       port whose link is up queues it and sends it in that slot
+   * - ``fetch_valid`` and the fetch fields
+     - 1, 105
+     - Table read request at tick 1 of every slot, for the fire slot
+       ``LEAD`` slots ahead, with the events of the slot before
 
 Each ``crate_port`` registers every signal to and from the middle of the
 die: time, triggers, merged frames, settings, results and status. On the
@@ -133,6 +143,58 @@ the resets, the crossbar selects and the tick parity.
 The merged frame's header (source mask and epoch) is the same for every
 crate and crosses into ``clk_link`` once, beside the merge engine. Only the
 48-bit payloads cross per crate.
+
+Trigger sequencer
+-----------------
+
+The sequencer is split across the two clocks. ``trigger_sequencer`` in
+``clk_sys`` holds the tables and walks them, and ``trigger_scheduler``
+inside ``time_base`` holds the queues and picks a slot for each trigger.
+They talk once per slot in each direction.
+
+At tick 0 of every slot the time base registers a read request for fire
+slot ``slot_number + 16``: whether its epoch numbering has started, its
+position and epoch, and the hub time in bits at which it starts. The same
+word carries the scheduler's events of the slot that just ended, and it
+crosses in one ``link_to_sys``. The walk reads one entry per ``clk_sys``
+cycle from the active bank and releases each match with its fire time
+(start time plus ``b``) through one ``sys_to_link``. Eight entries take ten
+cycles after the request arrives, so every released trigger reaches the
+table queue before tick 30 of the slot in which it was asked for. That
+margin is what lets the queues make an entry visible two slot boundaries
+after it arrives, which gives the slot rule of the specification.
+
+.. list-table:: Request word (``fetch_crossing``, 165 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 164
+     - ``fetch_started``, the numbering of the fire slot has begun
+   * - 163 to 148
+     - ``fetch_position``, position of the fire slot in its epoch
+   * - 147 to 108
+     - ``fetch_epoch``
+   * - 107 to 60
+     - ``fetch_time``, hub time in bits at which the fire slot starts
+   * - 59, 58
+     - A table trigger and a register trigger were sent in the last slot
+   * - 57 to 53, 52 to 48
+     - Table and register triggers missed in the last slot
+   * - 47 to 0
+     - Fire time of the last trigger missed in that slot
+
+The table RAM is 2048 entries of 72 bits, both banks in one array, and
+maps onto eight ``DP16KD``. The host port reads, merges and writes back a
+whole entry for each word written. The walk has the other port to itself,
+and since it reads only the active bank and the host writes only the
+shadow bank, the two never touch one entry in the same cycle.
+
+The scheduler compares fire times through registers, so it drops a late
+head at most every second tick, from tick 1 to tick 26, and picks at
+tick 28. The slot's freedom comes from the time base: the hub align flag
+of ``slot_number + 1`` and the result flags of crate frames
+``slot_number - 4`` and ``slot_number - 5``, kept in ``merged_history``.
 
 Crossings between ``clk_link`` and ``clk_sys``
 ----------------------------------------------

@@ -290,7 +290,107 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0044
      - ``TRIG_FIRE``
      - WO
-     - Write 1 to send the trigger to every trained crate
+     - Write 1 to queue the trigger for every crate whose link is up. It
+       goes through the register queue of the trigger sequencer
+
+.. list-table:: Trigger sequencer registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0400
+     - ``SEQ_CONTROL``
+     - RW
+     - [0] enable, table triggers are read while set. Default 0
+   * - 0x0401
+     - ``SEQ_STATUS``
+     - RO
+     - [0] commit pending, [1] active bank, [2] missed, a trigger has been
+       missed since the counters were last cleared
+   * - 0x0402
+     - ``SEQ_SHADOW_LENGTH``
+     - RW
+     - [10:0] entries used in the shadow bank, 0 to 1024. Larger values
+       are taken as 1024
+   * - 0x0403
+     - ``SEQ_ACTIVE_LENGTH``
+     - RO
+     - [10:0] entries used in the active bank
+   * - 0x0404
+     - ``SEQ_COMMIT_EPOCH_LO``
+     - RW
+     - Bits 31 to 0 of the commit epoch
+   * - 0x0405
+     - ``SEQ_COMMIT_EPOCH_HI``
+     - RW
+     - Bits 39 to 32 of the commit epoch
+   * - 0x0406
+     - ``SEQ_COMMIT``
+     - RW
+     - Write 1 to arm the commit. Reads [0] commit pending
+   * - 0x0407
+     - ``SEQ_ACTIVE_EPOCH``
+     - RO
+     - Bits 31 to 0 of the first epoch read from the active bank
+   * - 0x0408
+     - ``SEQ_WRITE_REJECTS``
+     - RO
+     - Shadow writes ignored while a commit was pending
+   * - 0x0409
+     - ``SEQ_TABLE_SENT``
+     - RO
+     - Table triggers sent
+   * - 0x040A
+     - ``SEQ_REGISTER_SENT``
+     - RO
+     - Register triggers sent
+   * - 0x040B
+     - ``SEQ_TABLE_MISSED``
+     - RO
+     - Table triggers missed
+   * - 0x040C
+     - ``SEQ_REGISTER_MISSED``
+     - RO
+     - Register triggers missed
+   * - 0x040D
+     - ``SEQ_SKIPPED``
+     - RO
+     - Table entries skipped
+   * - 0x040E
+     - ``SEQ_LAST_MISSED_LO``
+     - RO
+     - Fire time of the latest missed trigger, bits 31 to 0
+   * - 0x040F
+     - ``SEQ_LAST_MISSED_HI``
+     - RO
+     - Bits 47 to 32 of that fire time
+   * - 0x2000 + 4 i
+     - ``SEQ_SHADOW_SLOT``
+     - RW
+     - Entry ``i`` (0 to 1023) of the shadow bank: [15:0] slot ``r``,
+       [23:16] bit ``b``
+   * - 0x2001 + 4 i
+     - ``SEQ_SHADOW_CODE_LO``
+     - RW
+     - Trigger code bits 31 to 0 of entry ``i``
+   * - 0x2002 + 4 i
+     - ``SEQ_SHADOW_CODE_HI``
+     - RW
+     - [15:0] trigger code bits 47 to 32 of entry ``i``
+   * - 0x2003 + 4 i
+     -
+     - RO
+     - Reads 0
+   * - 0x3000 + 4 i + k
+     - ``SEQ_ACTIVE_*``
+     - RO
+     - The same words of entry ``i`` in the active bank
+
+The sequencer's counters are 32 bits wide. A trigger counts as sent when it
+is handed to the ports, whether or not any link is up. Addresses from
+0x0410 to 0x04FF read 0 and report unmapped.
 
 .. list-table:: Host port counters
    :header-rows: 1
@@ -421,8 +521,35 @@ nearly the same time. The outcome of each is fixed as below.
      - Write while results are enabled
      - Ignored. The register keeps its value
    * - Triggers
-     - ``TRIG_FIRE`` while a port's trigger queue (4 entries) is full
-     - The trigger is not queued on that port. The other ports queue it
+     - ``TRIG_FIRE`` while the register queue (4 entries) is full
+     - The trigger is missed and counted in ``SEQ_REGISTER_MISSED``. A port
+       never holds more than one trigger, so no port drops one that the
+       others send
+   * - Triggers
+     - A register trigger and a table trigger both at the head of their
+       queues for the same free slot
+     - The earlier fire time is sent, and on equal fire times the table
+       trigger. The other waits for the next free slot and is missed if
+       that slot is too late for it
+   * - Schedule tables
+     - Host write to the shadow bank against the sequencer's read
+     - Never meet. The sequencer reads only the active bank and the host
+       writes only the shadow bank. A write while a commit is pending is
+       ignored and counted in ``SEQ_WRITE_REJECTS``
+   * - Schedule tables
+     - ``SEQ_COMMIT`` written in the cycle an entry is read
+     - An epoch's bank is fixed when its position 0 is read. A commit armed
+       in that very cycle counts from the next epoch, and one armed later
+       never changes the bank of the entries still to be read in the epoch
+   * - Schedule tables
+     - ``SEQ_CONTROL.enable`` cleared while an epoch is being read
+     - Reading stops from the next slot. Triggers already released are sent
+   * - Sequencer counters
+     - A read, or ``CONTROL.clear_counters``, while triggers are being sent
+       or missed
+     - The events of one slot reach the counters together, once per slot.
+       A read in that cycle returns the value before them, and a clear in
+       that cycle wins over all of them, as for the other counters
    * - Triggers
      - ``TRIG_FIRE`` while ``clk_link`` is in reset
      - The register write is carried out, but the trigger is dropped at the

@@ -491,6 +491,180 @@ counted, and arming the commit again in either cycle is ignored. A commit
 armed in a release cycle that does not swap counts from the next release,
 so a commit epoch that has already passed applies to the next release.
 
+Trigger sequencer
+-----------------
+
+Triggers come from two sources. The schedule tables fire the same set of
+triggers in every epoch, and the trigger registers (``TRIG_*``) send one
+trigger per ``TRIG_FIRE`` write. Both feed one send scheduler in
+``clk_link``, which picks a transmit slot for each trigger. Every port whose
+link is up sends the same trigger frame in the same slot, with the same fire
+time and code. No per-crate correction of the fire time is needed, because
+each crate's local time already includes its own one-way delay through its
+sync frames, so all crates fire on the same bit whatever their cables.
+
+Fire times are hub time in bits, in the scale that the crates count (the
+parent's scale once ``Delta`` has been adopted). Below, ``t(s)`` is the hub
+time at which transmit slot ``s`` starts at our pins, and ``LEAD`` is 16
+slots.
+
+Schedule tables
+~~~~~~~~~~~~~~~
+
+A table holds up to 1024 entries, and its length ``N`` (0 to 1024) says how
+many of them are used. Entry ``i`` holds a slot ``r`` (16 bits), a bit
+``b`` (8 bits, 0 to 159) and a 48-bit trigger code. In epoch ``e`` the entry
+fires a trigger in fire slot ``f = O + E e + r`` at
+
+``T = t(f) + b``
+
+where ``O`` and ``E`` are the origin and the epoch length in force. Entries
+must be sorted by ``r``. Several entries may share one ``r``, and an entry
+with ``r`` at or above ``E`` never fires. For example, with ``E = 8`` the
+entries (0, 40), (0, 120) and (5, 0) fire three triggers in every epoch, at
+bits 40 and 120 of its first slot and at the start of its sixth slot.
+
+The entries for fire slot ``f`` are read in transmit slot ``f - LEAD``. In
+each slot the sequencer examines at most eight entries, in table order from
+where the previous slot stopped:
+
+1. An entry whose ``r`` equals the position of ``f`` in its epoch is
+   released to the table queue.
+2. An entry whose ``r`` is smaller is skipped and counted in
+   ``SEQ_SKIPPED``. This is the fate of an entry out of order, and of an
+   entry that did not fit among the eight examined in the slot of its
+   ``r``.
+3. Reading stops at the first entry whose ``r`` is larger, and at entry
+   ``N``.
+
+Reading starts again at entry 0 for position 0 of every epoch. The tables
+are read only while ``SEQ_CONTROL.enable`` is set. Setting it takes effect
+from the next epoch whose position 0 is read, and clearing it stops the
+reading at once, while triggers already released are still sent. From an
+accepted ``EPOCH_LENGTH`` write until slot ``O - LEAD`` of the new origin no
+entry is read, so epoch 0 of the new numbering is read whole. After the time
+base starts, the first slot read is fire slot 16, which at the default
+length is position 0 of epoch 2.
+
+Table commit
+~~~~~~~~~~~~
+
+The table has two banks, as the subscription table has. The host writes the
+shadow bank and ``SEQ_SHADOW_LENGTH``, then ``SEQ_COMMIT_EPOCH`` and
+``SEQ_COMMIT``. The swap is decided in the cycle in which position 0 of an
+epoch is read. If a commit is pending and that epoch's number is equal to or
+above the commit epoch (compared modulo 2^40), the epoch is read from the
+new bank, and so is every later epoch. The active bank, the active length,
+``SEQ_ACTIVE_EPOCH`` and the end of the pending commit change together at
+the end of that cycle. Note that this is ``LEAD`` slots before the epoch's
+first slot leaves the pins.
+
+The bank of an epoch is fixed when its position 0 is read, so no epoch's
+triggers ever come from a mix of the two tables. A commit armed in the cycle
+of a position-0 read counts from the next epoch's position-0 read, and a
+commit epoch that has already passed applies to the next epoch read.
+Writes to the shadow bank or ``SEQ_SHADOW_LENGTH`` while a commit is
+pending are ignored and counted in ``SEQ_WRITE_REJECTS``. Triggers already
+released keep the fire time and code that they were read with.
+
+Send scheduling
+~~~~~~~~~~~~~~~
+
+A transmit slot is free for a trigger unless it is one of these:
+
+- a slot of a hub align window,
+- the merged slot of the first result group (slot ``n + 5`` for result
+  frame ``n``),
+- the merged slot of the second result group (slot ``n + 6``).
+
+Result frames are those of the epoch schedule, whether results are enabled
+or not. The second group's slot is kept free of triggers even though the
+second result group is not built yet, so that the blocked pattern and the
+lead will not change when it is.
+
+The scheduler holds a table queue of 16 triggers and a register queue of 4.
+A table entry read in slot ``p``, and a register trigger that reaches the
+time base in slot ``p``, is first considered in slot ``p + 2``, for transmit
+slot ``p + 3``. During slot ``s - 1`` the scheduler decides slot ``s``:
+
+1. A trigger at the head of either queue whose fire time is below
+   ``t(s + 2)`` is removed and counted as missed, and so is the next head,
+   until both heads meet that bound or their queues are empty. Such a
+   trigger can no longer make its tick in slot ``s`` or later.
+2. If slot ``s`` is free, the head with the earlier fire time is sent in
+   slot ``s``, and on equal fire times the table queue's head goes first.
+   The other head waits for the next free slot.
+
+The bound ``t(s + 2)`` follows from the longest one-way delay of a trained
+link. Its round trip is at most ``D_RX - T_TA = 280`` bits (with ``R`` at
+0), so ``D_down`` is at most 140 bits plus half the asymmetry constant. A
+frame sent in slot ``s`` has then fully reached every crate by
+``t(s + 1) + 140`` bits, which leaves each crate at least 20 bits to decode
+it before the earliest fire time allowed. The host must therefore keep the
+asymmetry constant below 40 bits (640 in the register's units).
+
+A queue counts as full when the triggers it held at the start of the slot,
+together with those that entered it since, fill it. Room that a sent or
+removed trigger leaves is therefore used from the next slot on. Step 1
+removes at most 13 heads of each queue in one slot. A late head beyond
+that is not sent and is removed in the next slot, which only happens when
+hub time steps forward by many slots at once.
+
+A trigger is missed, and never sent late, in three cases: step 1 removes
+it, a table entry is released while the table queue is full, or a
+``TRIG_FIRE`` trigger reaches the register queue while it is full. Every
+miss is counted in ``SEQ_TABLE_MISSED`` or ``SEQ_REGISTER_MISSED``, sets
+``SEQ_STATUS.missed`` and leaves its fire time in ``SEQ_LAST_MISSED``.
+
+Lead
+~~~~
+
+The lead has to cover the reading, the crossings, the longest run of slots
+that cannot carry a trigger, one slot to send in, and the frame and cable.
+The merged slots of both groups are two adjacent slots in every epoch. At
+the shortest epoch (4 slots) only two slots lie between one merged pair and
+the next, and a hub align window can take exactly those two where it meets
+an epoch boundary. That gives 6 blocked slots in a row (1.92 us). With one
+result group the longest run is 3 slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Slots
+   * - Reading, both crossings and the wait to be considered
+     - 3
+   * - Longest blocked run
+     - 6
+   * - One free slot to send in
+     - 1
+   * - Frame, cable and decode (``T`` at or after ``t(s + 2)``)
+     - 2
+   * - Spare, for triggers close together
+     - 4
+   * - ``LEAD``
+     - 16
+
+A table trigger can therefore be sent in any of the 12 slots from
+``f - 13`` to ``f - 2``. At ``E = 4`` with ``ALIGN_PERIOD = 8`` any 12
+slots in a row hold at least two free slots, so a table trigger always
+makes its tick unless triggers ahead of it take those free slots. A
+``TRIG_FIRE`` write reaches the time base within one slot, so a register
+trigger has the same window when its fire time lies at least 18 slots
+(5.76 us) after the write.
+
+Resets
+~~~~~~
+
+A ``clk_link`` reset empties both queues, and the triggers in them are lost
+without being counted. Reading then restarts as after the time base's start.
+A ``clk_sys`` reset returns the sequencer's registers to their defaults, so
+the tables are disabled, a pending commit is dropped and the counters
+clear. The table contents, both lengths and the active bank are kept, and
+triggers already in the queues are still sent. After configuration bank 0
+is active and both lengths are 0. A register request in the first
+``clk_sys`` cycle after either reset is answered normally.
+
 Forwarding latency
 ------------------
 

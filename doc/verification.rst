@@ -485,3 +485,36 @@ leave a point open.
        forced for 1 us. Afterwards the host rewrites ``ASYMMETRY``, the
        table and ``CONTROL``, because the specification does not say which
        registers survive
+
+Trigger sequencer unit test
+---------------------------
+
+``sim/unit/sequencer/run.sh`` (part of ``make unit``) runs
+``trigger_sequencer`` and ``time_base`` with the real ``link_to_sys`` and
+``sys_to_link`` crossings, clocked as after start-up, once for each tick
+parity. The testbench writes the tables and registers through the
+register target and drives register triggers straight into the crossing.
+Its model follows the rules of the specification's section on the trigger
+sequencer slot by slot. It predicts every table entry read (value and
+slot), every trigger handed to the ports (slot, fire time and code) and
+every counter, and it checks that no trigger leaves for a slot that is
+blocked or too late. The hub align windows are taken from the time base,
+whose own testbench covers them. The model also reads the sequencer's
+enable and commit state at each table read, so that a register write and
+a read in nearby cycles need no cycle-exact prediction.
+
+The scenario runs at the shortest epoch (4 slots) with ``ALIGN_PERIOD`` 8
+and goes through three tables. The first is overloaded (six triggers per
+epoch with three in one slot, an entry out of order and one past the
+epoch), so that triggers are missed and the table queue overflows. The
+second fires one trigger per epoch and is committed ten epochs ahead,
+with shadow writes refused while the commit is pending. A register
+trigger ties with one of its entries. The third has nine entries in one
+slot, so that the ninth is skipped. Register triggers include one whose
+fire time has passed and a burst of six that overflows the register
+queue. Counters are cleared in the cycle in which a slot's events arrive.
+
+Nine runs each plant one wrong expectation (``+plant=``) and must fail:
+the hand-over tick, the deadline, the second group's merged slot, the
+order on equal fire times, the number of entries read per slot, the
+commit epoch, the skip count, the counter clear and the lead.

@@ -64,7 +64,8 @@ module hub_top
   localparam int RESET_REGS_SIDE   = 2;
   localparam int RESET_HOST_SIDE   = 3;
   localparam int RESET_TOP         = 4;
-  localparam int SYS_RESET_COPIES  = 5;
+  localparam int RESET_SEQUENCER   = 5;
+  localparam int SYS_RESET_COPIES  = 6;
 
   logic [LINK_RESET_COPIES-1:0] rst_link_copy;
   logic [SYS_RESET_COPIES-1:0]  rst_sys_copy;
@@ -127,6 +128,11 @@ module hub_top
   logic [47:0] trigger_request_time_link;
   logic [47:0] trigger_request_code_link;
   logic        epoch_restart_link;
+  logic        table_valid_link;
+  logic [47:0] table_time_link;
+  logic [47:0] table_code_link;
+  logic        fetch_valid_link;
+  logic [164:0] fetch_link;
 
   time_base timing (
       .clk_link(clk_link),
@@ -147,7 +153,20 @@ module hub_top
       .epoch_restart(epoch_restart_link),
       .trigger_valid(trigger_valid),
       .trigger_time(trigger_time),
-      .trigger_code(trigger_code)
+      .trigger_code(trigger_code),
+      .table_valid(table_valid_link),
+      .table_time(table_time_link),
+      .table_code(table_code_link),
+      .fetch_valid(fetch_valid_link),
+      .fetch_started(fetch_link[164]),
+      .fetch_position(fetch_link[163:148]),
+      .fetch_epoch(fetch_link[147:108]),
+      .fetch_time(fetch_link[107:60]),
+      .summary_table_sent(fetch_link[59]),
+      .summary_register_sent(fetch_link[58]),
+      .summary_table_missed(fetch_link[57:53]),
+      .summary_register_missed(fetch_link[52:48]),
+      .summary_missed_time(fetch_link[47:0])
   );
 
   // Time base outputs, two registers later
@@ -183,7 +202,7 @@ module hub_top
   // Tick parity copies
   // The crossings enable about 2,000 flops with the tick parity. Each
   // crossing takes its own copy, equal to time_info_q2.tick[0].
-  localparam int PARITY_COPIES = 2 * NUM_CRATES + 7;
+  localparam int PARITY_COPIES = 2 * NUM_CRATES + 9;
 
   logic [PARITY_COPIES-1:0] parity_copy;
 
@@ -456,7 +475,6 @@ module hub_top
   );
 
   // Unit register targets
-  // A unit that is not built answers every access at once as unmapped.
   logic                   unit_req;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_TARGETS-1:0] unit_select;
@@ -468,8 +486,74 @@ module hub_top
   logic [31:0]            unit_rdata [NUM_TARGETS];
   logic [NUM_TARGETS-1:0] unit_unmapped;
 
+  // Trigger sequencer
+  // The table read request crosses once per slot with the events of the
+  // slot before, and released entries cross back one at a time.
+  logic         fetch_valid_sys;
+  logic [164:0] fetch_sys;
+  logic         entry_valid_sys;
+  logic [47:0]  entry_time_sys;
+  logic [47:0]  entry_code_sys;
+  logic         sequencer_ack;
+  logic [31:0]  sequencer_rdata;
+  logic         sequencer_unmapped;
+
+  link_to_sys #(.W(165)) fetch_crossing (
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_TO_SYS]),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 7]),
+      .valid_link(fetch_valid_link),
+      .data_link(fetch_link),
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
+      .valid_sys(fetch_valid_sys),
+      .data_sys(fetch_sys)
+  );
+
+  trigger_sequencer sequencer (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_SEQUENCER]),
+      .reg_select(unit_select[TARGET_SEQUENCER]),
+      .reg_req(unit_req),
+      .reg_write(unit_write),
+      .reg_addr(unit_addr),
+      .reg_wdata(unit_wdata),
+      .reg_ack(sequencer_ack),
+      .reg_rdata(sequencer_rdata),
+      .reg_unmapped(sequencer_unmapped),
+      .clear_counters(clear_counters),
+      .fetch_valid(fetch_valid_sys),
+      .fetch_started(fetch_sys[164]),
+      .fetch_position(fetch_sys[163:148]),
+      .fetch_epoch(fetch_sys[147:108]),
+      .fetch_time(fetch_sys[107:60]),
+      .summary_table_sent(fetch_sys[59]),
+      .summary_register_sent(fetch_sys[58]),
+      .summary_table_missed(fetch_sys[57:53]),
+      .summary_register_missed(fetch_sys[52:48]),
+      .summary_missed_time(fetch_sys[47:0]),
+      .entry_valid(entry_valid_sys),
+      .entry_time(entry_time_sys),
+      .entry_code(entry_code_sys)
+  );
+
+  sys_to_link #(.W(96)) table_crossing (
+      .valid_sys(entry_valid_sys),
+      .data_sys({entry_time_sys, entry_code_sys}),
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_TO_LINK]),
+      .tick_parity(parity_copy[2 * NUM_CRATES + 8]),
+      .valid_link(table_valid_link),
+      .data_link({table_time_link, table_code_link})
+  );
+
+  // A unit that is not built answers every access at once as unmapped
   for (genvar t = 0; t < NUM_TARGETS; t++) begin : g_unit_absent
-    if (t != TARGET_MERGE) begin : g_absent
+    if (t == TARGET_SEQUENCER) begin : g_sequencer
+      assign unit_ack[t] = sequencer_ack;
+      assign unit_rdata[t] = sequencer_rdata;
+      assign unit_unmapped[t] = sequencer_unmapped;
+    end else if (t != TARGET_MERGE) begin : g_absent
       always_ff @(posedge clk_sys)
         unit_ack[t] <= unit_select[t] && unit_req;
       assign unit_rdata[t] = '0;

@@ -1,4 +1,4 @@
-// Hub time, slots, epochs, align windows, release strobe and trigger requests.
+// Hub time, slots, epochs, align windows, release strobe and trigger scheduling.
 //
 // Every output names the tick leaving the pins in the current cycle. The
 // epoch schedule is worked out three slots ahead of the pins, in a small
@@ -20,7 +20,7 @@ module time_base
     input  logic [15:0] settings_align_period,
     input  logic        settings_results_enable,
 
-    // Trigger from registers, one-cycle pulse
+    // Trigger from registers, one-cycle pulse, queued for the scheduler
     input  logic        trigger_request,
     input  logic [47:0] trigger_request_time,
     input  logic [47:0] trigger_request_code,
@@ -33,7 +33,22 @@ module time_base
     output logic        epoch_restart,
     output logic        trigger_valid,
     output logic [47:0] trigger_time,
-    output logic [47:0] trigger_code
+    output logic [47:0] trigger_code,
+
+    // Schedule table triggers and the per-slot table read
+    input  logic        table_valid,
+    input  logic [47:0] table_time,
+    input  logic [47:0] table_code,
+    output logic        fetch_valid,
+    output logic        fetch_started,
+    output logic [15:0] fetch_position,
+    output logic [39:0] fetch_epoch,
+    output logic [47:0] fetch_time,
+    output logic        summary_table_sent,
+    output logic        summary_register_sent,
+    output logic [4:0]  summary_table_missed,
+    output logic [4:0]  summary_register_missed,
+    output logic [47:0] summary_missed_time
 );
 
   // Slot pipeline offsets: entry d describes slot slot_number + d - 3
@@ -83,8 +98,9 @@ module time_base
 
   // Slot entering the pipeline at the next boundary
   // The origin and epoch-end compares are registered. They are read only at
-  // the slot boundary, 39 ticks after their inputs last changed, and the
-  // origin compare never in the two cycles after an accepted epoch length.
+  // the slot boundary, at least 37 ticks after their inputs last changed,
+  // and the origin compare never in the two cycles after an accepted epoch
+  // length.
   logic origin_match;
   logic [1:0] accept_recent;
 
@@ -101,7 +117,7 @@ module time_base
   end
 
   always_ff @(posedge clk_link) begin
-    origin_match <= (ahead_slot + 40'd1 == epoch_origin);
+    origin_match <= (ahead_slot_plus == epoch_origin);
     position_last <= (ahead_position == epoch_length - 16'd1);
     accept_recent <= rst_link ? 2'b00 : {accept_recent[0], epoch_accept};
   end
@@ -267,15 +283,96 @@ module time_base
     end
   end
 
-  // Trigger requests
+  // Table read position, LEAD slots past the pins
+  // These counters follow the epoch schedule like the ahead counters, for
+  // the fire slot whose table entries are read in the current slot.
+  localparam int LEAD = 16;
+
+  logic [39:0] lead_slot;
+  logic [39:0] lead_slot_plus;
+  logic        lead_started;
+  logic [15:0] lead_position;
+  logic [39:0] lead_epoch;
+  logic        lead_origin_match;
+  logic        lead_position_last;
+  logic        lead_entering_origin;
+
+  always_ff @(posedge clk_link) begin
+    lead_slot_plus <= lead_slot + 40'd1;
+    lead_origin_match <= (lead_slot_plus == epoch_origin);
+    lead_position_last <= (lead_position == epoch_length - 16'd1);
+  end
+
+  assign lead_entering_origin = lead_origin_match && !epoch_accept && accept_recent == 2'b00;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      lead_slot <= 40'(LEAD);
+      lead_started <= 1'b1;
+      lead_position <= 16'(LEAD % EPOCH_LENGTH_DEFAULT);
+      lead_epoch <= 40'(LEAD / EPOCH_LENGTH_DEFAULT);
+    end else begin
+      if (epoch_accept)
+        lead_started <= 1'b0;
+      if (slot_end) begin
+        lead_slot <= lead_slot_plus;
+        if (lead_entering_origin) begin
+          lead_started <= 1'b1;
+          lead_position <= '0;
+          lead_epoch <= '0;
+        end else if (lead_started) begin
+          if (lead_position_last) begin
+            lead_position <= '0;
+            lead_epoch <= lead_epoch + 40'd1;
+          end else
+            lead_position <= lead_position + 16'd1;
+        end
+      end
+    end
+  end
+
+  // Table read request at the start of every slot, with the hub time in
+  // bits at which its fire slot starts
   always_ff @(posedge clk_link) begin
     if (rst_link)
-      trigger_valid <= 1'b0;
+      fetch_valid <= 1'b0;
     else
-      trigger_valid <= trigger_request;
-    trigger_time <= trigger_request_time;
-    trigger_code <= trigger_request_code;
+      fetch_valid <= slot_tick == 6'd0;
+    if (slot_tick == 6'd0) begin
+      fetch_started <= lead_started;
+      fetch_position <= lead_position;
+      fetch_epoch <= lead_epoch;
+      fetch_time <= {tick[45:0] + 46'(LEAD * SLOT_TICKS), 2'b00};
+    end
   end
+
+  // Slots closed to triggers
+  // Merged slots of both result groups follow result frames by MERGE_LAG
+  // and MERGE_LAG + 1. merged_history[0] describes crate frame slot - 4
+  // and merged_history[1] frame slot - 5, the two that block slot + 1.
+  logic [1:0] merged_history;
+  logic       next_slot_free;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link)
+      merged_history <= '0;
+    else if (slot_end)
+      merged_history <= {merged_history[0], result_flag[0]};
+  end
+
+  assign next_slot_free = !hub_align_flag[AHEAD+1] && merged_history == 2'b00;
+
+  // Trigger scheduling
+  trigger_scheduler scheduler (
+      .clk_link, .rst_link,
+      .tick(tick[45:0]), .slot_tick, .next_slot_free,
+      .table_valid, .table_time, .table_code,
+      .register_valid(trigger_request), .register_time(trigger_request_time),
+      .register_code(trigger_request_code),
+      .trigger_valid, .trigger_time, .trigger_code,
+      .summary_table_sent, .summary_register_sent,
+      .summary_table_missed, .summary_register_missed, .summary_missed_time
+  );
 
 endmodule
 

@@ -85,8 +85,9 @@ run crossings_icarus pass vvp -n "$out/tb_crossings.vvp"
 run crossings_wrong_phase fail "$out/tb_crossings/tb_crossings" +wrong_phase
 
 # Time base
-build_verilator tb_time_base "$rtl/hub_pkg.sv" "$rtl/time_base.sv" "$here/tb_time_base.sv"
-build_icarus tb_time_base "$rtl/hub_pkg.sv" "$rtl/time_base.sv" "$here/tb_time_base.sv"
+time_base_files=("$rtl/hub_pkg.sv" "$rtl/trigger_queue.sv" "$rtl/trigger_scheduler.sv" "$rtl/time_base.sv")
+build_verilator tb_time_base "${time_base_files[@]}" "$here/tb_time_base.sv"
+build_icarus tb_time_base "${time_base_files[@]}" "$here/tb_time_base.sv"
 run time_base_verilator pass "$out/tb_time_base/tb_time_base"
 run time_base_icarus pass vvp -n "$out/tb_time_base.vvp"
 run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period

@@ -26,6 +26,21 @@ module tb_time_base;
   logic [47:0] trigger_time;
   logic [47:0] trigger_code;
   logic        epoch_restart;
+  logic        table_valid = 1'b0;
+  logic [47:0] table_time = '0;
+  logic [47:0] table_code = '0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        fetch_valid;
+  logic        fetch_started;
+  logic [15:0] fetch_position;
+  logic [39:0] fetch_epoch;
+  logic [47:0] fetch_time;
+  logic        summary_table_sent;
+  logic        summary_register_sent;
+  logic [4:0]  summary_table_missed;
+  logic [4:0]  summary_register_missed;
+  logic [47:0] summary_missed_time;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   time_base dut (.*);
 
@@ -35,6 +50,7 @@ module tb_time_base;
   int align_pairs = 0;
   int hub_align_pairs = 0;
   int restarts = 0;
+  longint trigger_slot;
   longint restart_slot = -1;
 
   task automatic check(input bit ok, input string what);
@@ -184,15 +200,21 @@ module tb_time_base;
     check(releases > 30, "releases seen with the new epoch");
     check(restarts == 2 && restart_slot == expected_origin + 3, "one restart after reset and one at the new origin");
 
-    // Trigger requests pass through in one cycle
+    // A register trigger leaves at tick 29 of a slot at least two slots
+    // after it arrives, for a free slot. The sequencer's own testbench
+    // covers the scheduling rules.
     @(negedge clk_link);
+    trigger_slot = longint'(time_info.slot);
     trigger_request = 1'b1;
-    trigger_request_time = 48'h1234_5678_9ABC;
+    trigger_request_time = 48'(time_info.tick * 4 + 100 * FRAME_BITS);
     trigger_request_code = 48'hDEAD_BEEF_0001;
     @(negedge clk_link);
     trigger_request = 1'b0;
-    check(trigger_valid && trigger_time == 48'h1234_5678_9ABC && trigger_code == 48'hDEAD_BEEF_0001,
-          "trigger request");
+    while (!trigger_valid && longint'(time_info.slot) < trigger_slot + 40)
+      @(negedge clk_link);
+    check(trigger_valid && trigger_code == 48'hDEAD_BEEF_0001, "register trigger sent");
+    check(time_info.slot_tick == 6'd29 && longint'(time_info.slot) >= trigger_slot + 2, "register trigger slot");
+    check(!time_info.next_hub_align, "register trigger slot free");
     @(negedge clk_link);
     check(!trigger_valid, "trigger pulse length");
 

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Unit test of the trigger sequencer, with planted wrong expectations that must fail
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/sequencer/unit}
+here=$root/sim/unit/sequencer
+rtl=$root/rtl
+failures=0
+
+for tool in verilator timeout; do
+  command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+mkdir -p "$out"
+
+files=("$rtl/hub_pkg.sv" "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv"
+       "$rtl/trigger_scheduler.sv" "$rtl/time_base.sv" "$rtl/trigger_sequencer.sv" "$here/tb_sequencer.sv")
+
+rm -rf "$out/tb_sequencer"
+verilator --binary --timing -Wall -Wno-fatal --timescale 1ps/1ps -j 2 --Mdir "$out/tb_sequencer" \
+  --top-module tb_sequencer -o tb_sequencer "${files[@]}" > "$out/tb_sequencer.verilator.log" 2>&1 \
+  || { echo "FAIL tb_sequencer does not build, see $out/tb_sequencer.verilator.log"; exit 1; }
+
+# run LABEL EXPECT ARGS...: a passing run ends with its PASS line and no
+# FAIL line, an expected failure prints FAIL lines and no PASS line
+run() {
+  local label=$1 expect=$2; shift 2
+  local log=$out/$label.log status=0
+  timeout 600 "$out/tb_sequencer/tb_sequencer" "$@" > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 124 ]; then
+    echo "FAIL $label timed out"; failures=$((failures + 1)); return
+  fi
+  if [ "$expect" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q '^PASS ' "$log" && ! grep -q '^FAIL' "$log"; then
+      echo "pass $label"
+    else
+      echo "FAIL $label, see $log"; failures=$((failures + 1))
+    fi
+  else
+    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
+      echo "pass $label (fails as it must)"
+    else
+      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
+    fi
+  fi
+}
+
+run sequencer_parity0 pass +parity=0
+run sequencer_parity1 pass +parity=1
+
+# Each planted expectation breaks one check
+for plant in tick deadline free order walk bank count clear lead; do
+  run "sequencer_plant_$plant" fail +parity=0 "+plant=$plant"
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL sequencer unit tests: $failures"
+  exit 1
+fi
+echo "PASS sequencer unit tests"

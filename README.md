@@ -53,13 +53,13 @@ runs with their fixes.
 |---|---|
 | `clock_reset` | PLLs, edge clocks with the bridge to the right banks, `CLKDIVF`, start-up sequence with the `clk_link`/`clk_sys` phase check and one correction, per-domain resets, parent-clock loss |
 | `crate_port` (8) | Gearing, alignment, 8b/10b, CRC, tap scan, edge probes, eye change with a one-bit return-delay change, round trip, slot scheduler, triggers |
-| `time_base` | Ticks, slots, epochs with origin, align windows, releases, numbering restarts, register-driven triggers |
+| `time_base` | Ticks, slots, epochs with origin, align windows, releases, numbering restarts, table read requests, trigger send scheduler (`trigger_scheduler`) |
+| `trigger_sequencer` | Schedule tables (two banks in eight block RAMs), commit at a named epoch, table walk, sequencer counters |
 | `merge_engine` | Reorder banks, release at a fixed tick, late/duplicate/early/absent counting, bit-level crossbar (any 48 of the 384 source bits), shadow and active subscription banks |
 | `host_port`, `hub_regs` | RGMII, ARP, UDP register access, the register map of `doc/interface.rst` |
 
 Not built yet: the upstream port (its pins exist, `up_ptxd` idles low), frame
-history capture, link monitor and calibration, the trigger sequencer's
-schedule tables (triggers come from registers), the second result group, and
+history capture, link monitor and calibration, the second result group, and
 MDIO transactions (MDC idles, MDIO is released).
 
 ### Met
@@ -80,7 +80,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | `rgmii_rxc` 125 MHz (`b8d4f81`) | Met on all four seeds (153.6 to 162.9 MHz) |
 | Line coverage of `rtl/` | 97.7 % (2,159 of 2,210 lines, Verilator line coverage over the 11 CI runs, commit `7efb3a0`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
-| Units alone, a third above their clocks, hold included | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`), `time_base` 180.9 MHz (target 166.7, `7efb3a0`); `host_port` 176 to 189 MHz (target 166.7, `e09c13c`, before `-nowidelut`, hold not checked); `link_port_core` misses, see Open |
+| Units alone, a third above their clocks, hold included | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`), `time_base` with the trigger scheduler 173.3 MHz (target 166.7), `trigger_sequencer` 96.7 MHz (target 83.3, 8 block RAMs), both from `runs/trigger-sequencer-out-of-context.rst`; `host_port` 176 to 189 MHz (target 166.7, `e09c13c`, before `-nowidelut`, hold not checked); `link_port_core` misses, see Open |
 
 ### Open
 
@@ -123,3 +123,7 @@ MDIO transactions (MDC idles, MDIO is released).
 | Place-and-route stamps of three seeds changed on a second request | In the third run the hold step asked for the seeds' configurations again, their stamps came out changed and they were placed and routed a second time, with identical results. The hold results no longer go through the configurations; the cause was not found |
 | Verilator accepts a name used before its declaration | It resolved `merged_valid_link` where slang made an implicit net, so only the netlist test saw the fault. Every RTL file now has `default_nettype none`, and synthesis fails on an undriven wire |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
+| Second group's merged slot held free of triggers | The slot after every merged slot carries no trigger although the second result group is not built, so that the blocked pattern and the trigger lead stay the same when it is |
+| Table fire times in whole ticks of hub time | The sequencer takes a fire slot's start from the time base's tick count. If the adopted `Delta` gets a sub-tick part, it must be added to the table read's start time and to the scheduler's deadline |
+| Trigger deadline assumes the longest trained one-way delay | `T` at or after `t(s + 2)` leaves 20 bits after 140 bits of one-way delay. A positive asymmetry constant takes half its value from that margin, which is gone at 40 bits, and the measured `D_down` of each crate is not used |
+| Sequencer unit model reads two RTL states | The table-walk model takes the enable and commit state from the RTL at each table read, so a wrong decode of those registers is caught only through the register reads at the end |

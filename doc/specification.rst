@@ -859,7 +859,9 @@ is overwritten once the history is full, ``HIST_HELD`` stays at 6,144 and
 ``wrapped`` is set. Wrap with a stop trigger keeps up to
 ``6144 - HIST_POST_COUNT`` entries from before the trigger.
 
-A trigger is a ``TRIG_FIRE`` write. It matches when bits 31 to 0 of its code
+A trigger is a ``TRIG_FIRE`` write or a schedule-table entry in the
+``clk_sys`` cycle in which the sequencer hands it to ``clk_link``. When both
+come in one cycle only the table entry is seen. It matches when bits 31 to 0 of its code
 agree with ``HIST_TRIGGER_VALUE`` in every bit set in ``HIST_TRIGGER_MASK``,
 so a mask of 0 matches every trigger. With ``stop_on_trigger`` set, the
 first matching trigger seen while capture runs sets ``HIST_TRIGGER_ENTRY``

@@ -585,6 +585,14 @@ module hub_top
   end
 
   // Frame history
+  // History triggers: TRIG_FIRE writes and table entries as they leave
+  // for clk_link. A table entry wins a cycle shared with a register trigger.
+  logic        history_trigger_valid;
+  logic [31:0] history_trigger_code;
+
+  assign history_trigger_valid = trigger_request || entry_valid_sys;
+  assign history_trigger_code = entry_valid_sys ? entry_code_sys[31:0] : trigger_request_code[31:0];
+
   history_capture history (
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_HISTORY]),
@@ -594,8 +602,8 @@ module hub_top
       .result_payload(result_payload_sys),
       .merged_valid(merged_valid_sys),
       .merged_frame(merged_frame_sys),
-      .trigger_valid(trigger_request),
-      .trigger_code(trigger_request_code[31:0]),
+      .trigger_valid(history_trigger_valid),
+      .trigger_code(history_trigger_code),
       .clear_counters(clear_counters),
       .reg_select(unit_select[TARGET_HISTORY]),
       .reg_req(unit_req),

@@ -100,12 +100,14 @@ PLL settings
      - 250 ps, an eighth of the VCO period (assumed)
      - 250 ps (assumed)
 
-The static ``CLKOS`` phase is set so that ``clk_sys`` edges arrive at the
-crossing flops 4 ns after the ``clk_link`` edges in the right ``CLKDIVF``
-phase. It absorbs the difference in insertion delay between the
-``CLKDIVF`` path and the ``CLKOS`` path, which nextpnr does not model, so
-the residual skew is an assumed figure in the windows below. The probe
-clocks keep their offsets from ``clk_sys``.
+The static ``CLKOS`` phase is zero (``CLKOS_CPHASE`` 7 with a divider of
+8), so ``clk_sys`` edges are meant to fall midway between ``clk_link``
+edges. The insertion delay of the edge clock and ``CLKDIVF``, which
+``clk_link`` has and ``clk_sys`` lacks, is not compensated, because nextpnr
+does not model it and no device figure is at hand. The crossing windows
+carry it inside the assumed 0.5 ns of skew. A larger difference eats into
+the divider phase check's 2 ns first, so that figure must be confirmed on
+a device before the windows are trusted.
 The ULC PLL is unused. The LRC PLL is kept for the fallback below. Until
 the upstream port is built, the parent PLL drives only the parent-clock
 loss detector.

@@ -914,8 +914,8 @@ Start-up
 
 The hub starts after configuration and after every loss of main PLL lock.
 ``clock_reset`` holds every domain in reset and runs the steps below in
-order on the main PLL's reference output. Losing lock at any step starts
-again from step 1.
+order on ``clk_sys``, which runs from the PLL before any domain is
+released. Losing lock at any step starts again from step 1.
 
 .. list-table::
    :header-rows: 1
@@ -925,7 +925,7 @@ again from step 1.
      - Goes on when
    * - 1. PLL lock
      - All resets asserted
-     - Main PLL lock has held for 64 reference cycles
+     - Main PLL lock has held for 4,096 ``clk_sys`` cycles
    * - 2. Edge-clock sync
      - Edge clocks stopped (``ECLKSYNC`` stop, both sides together),
        ``CLKDIVF`` released from reset, edge clocks restarted, then every
@@ -933,12 +933,12 @@ again from step 1.
      - Fixed cycle counts
    * - 3. Phase check
      - The detector below compares ``clk_link`` with ``clk_sys``
-     - 256 consecutive samples of the right pattern
+     - 64 consecutive samples of the right pattern within 1,024 cycles
    * - 4. Correction
-     - Only if step 3 failed: ``clk_sys`` and then the check clock are each
-       moved one ``eclk_main`` period (4 ns) later through the PLL's dynamic
-       phase port, 16 steps of 250 ps (assumed) each, and step 3 runs once
-       more
+     - Only if step 3 failed: ``clk_sys`` and then both probe clocks are
+       each moved one ``eclk_main`` period (4 ns) later through the PLL's
+       dynamic phase port, 16 steps of 250 ps (assumed) each, and step 3
+       runs once more
      - Step 3 passes. A second failure is a start-up fault
    * - 5. Domain release
      - ``rst_sys`` and ``rst_rgmii_rx`` are released, each on the third edge
@@ -954,14 +954,16 @@ again from step 1.
 reset does not change the phase, because the sequencer is locked to the
 same PLL. The detector therefore looks at the phase rather than resetting
 again. In the right phase every ``clk_sys`` rising edge falls on a
-``clk_link`` falling edge. A check clock at 125 MHz (``CLKOS2``), 2 ns after
-``clk_sys``, samples a fabric copy of the ``clk_link`` level on both of its
-edges. In the right phase the copy reads low 2 ns after a ``clk_sys`` edge
-and high 2 ns before the next ``clk_link`` falling edge. The wrong phase
-reads the exact opposite, and a marginal phase reads a mix, so only an
-unbroken run of the right pattern is accepted. Both samples are taken 2 ns
-from every ``clk_link`` edge in either phase, so the wrong phase can never
-pass.
+``clk_link`` falling edge. Two probe clocks at 62.5 MHz (``CLKOS2`` and
+``CLKOS3``), 2 ns and 6 ns after ``clk_sys``, each sample a ``clk_link``
+toggle flop once per ``clk_sys`` cycle. In the right phase a toggle lies
+between the two probes, so their samples differ. In the wrong phase both
+probes sit between the same two toggles and their samples agree, and a
+marginal phase gives a mix, so only an unbroken run of the right pattern is
+accepted. Every probe edge is 2 ns from every ``clk_link`` edge in either
+phase, so the wrong phase cannot pass as long as the toggle reaches each
+probe flop within 2 ns less the crossing margins, which the crossing check
+bounds.
 
 Step 5 ties tick 0 to the ``clk_link`` edge 4 ns before a ``clk_sys``
 edge. ``rst_link`` is released only at the start of an even tick, which a
@@ -969,10 +971,11 @@ free-running tick parity detector names (see the Clock and reset plan), so
 every crossing has the same latency after every start and every
 ``clk_link`` reset.
 
-A start-up fault sets the clock-phase-fault bit of ``STATUS``. The domains
-are still released so that the host can read the fault, but nothing that
-crosses between ``clk_link`` and ``clk_sys`` can be trusted until the next
-full reset. A corrected start sets the clock-phase-corrected bit.
+A start-up fault sets the clock-phase-fault bit of ``STATUS``. ``rst_sys``
+and ``rst_rgmii_rx`` are still released so that the host can read the
+fault, while ``rst_link`` stays asserted until the next full reset, because
+nothing that crosses between ``clk_link`` and ``clk_sys`` could be
+trusted. A corrected start sets the clock-phase-corrected bit.
 
 The host port holds the PHY in reset (``phy_reset_n`` low) for 10 ms after
 its own reset ends, an assumed PHY requirement.

@@ -375,9 +375,10 @@ module clock_reset #(
   // 1 in the tick that begins at the edge where the sample changed
   assign phase_seen = sys_sample != sys_sample_previous;
 
-  // link_phase runs free and is turned round only after two ticks in a
-  // row disagree with the detector, so one bad sample cannot move it. It
-  // counts as valid after 31 agreeing ticks.
+  // link_phase runs free and is turned round only after three ticks in a
+  // row disagree with the detector. One bad sample spoils two ticks of
+  // phase_seen, so it cannot move link_phase. It counts as valid after 31
+  // agreeing ticks.
   always_ff @(posedge clk_link) begin
     if (phase_seen == phase_state) begin
       phase_misses <= '0;
@@ -386,8 +387,8 @@ module clock_reset #(
         phase_agreed <= phase_agreed + 5'd1;
     end else begin
       phase_agreed <= '0;
-      phase_misses <= phase_misses == 2'd1 ? 2'd0 : phase_misses + 2'd1;
-      phase_state <= phase_misses == 2'd1 ? phase_state : ~phase_state;
+      phase_misses <= phase_misses == 2'd2 ? 2'd0 : phase_misses + 2'd1;
+      phase_state <= phase_misses == 2'd2 ? phase_state : ~phase_state;
     end
   end
 

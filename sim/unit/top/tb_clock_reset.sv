@@ -170,6 +170,20 @@ module tb_clock_reset;
       check(link_release_to_sys >= 3500 && link_release_to_sys <= 4500, "tick 0 phase");
     end
 
+    // One bad detector sample must not move link_phase
+    if (!expect_fault && detector_route_ps < 0) begin
+      int wrong_before;
+      wrong_before = phase_wrong;
+      @(posedge clk_sys);
+      #3000;
+      force dut.sys_toggle_route = ~dut.sys_toggle;
+      #2000;
+      release dut.sys_toggle_route;
+      #400000;
+      $display("one bad detector sample: %0d wrong ticks after it", phase_wrong - wrong_before);
+      check(phase_wrong == wrong_before, "one bad detector sample leaves link_phase right");
+    end
+
     // Parent clock loss and return
     parent_running = 1'b0;
     #3000000;

@@ -235,6 +235,7 @@ unit:
 	$(MAKE) -C sim/unit/host_port test
 	$(MAKE) -C sim/unit/crate_port test
 	bash sim/unit/top/run.sh
+	bash sim/unit/monitor/run.sh
 	bash sim/unit/models/run.sh
 
 # Faults planted in copies of the design, each of which a check must catch

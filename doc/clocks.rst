@@ -237,7 +237,8 @@ release their input is still 1, so their set has until the second edge,
      - 3.1 ns
      - As ``sys_to_link``
    * - ``clk_link`` to ``clk_sys``, link status
-     - ``link_report_t`` words
+     - ``link_report_t`` words with 2-bit event counts, one crossing per
+       link in ``link_monitor``
      - Fixed phase, ``link_to_sys``
      - 3.1 ns
      - 4 or 12 ns from the even tick, fixed for a given start

@@ -47,12 +47,17 @@ Units
    * - ``hub_regs``
      - 1
      - ``clk_sys``
-     - Register decode, global registers, link status words
+     - Register decode, global and trigger registers
+   * - ``link_monitor``
+     - 1
+     - ``clk_sys``, ``clk_link``
+     - Link registers and settings, event totals, last good delays, delay
+       history
    * - ``host_port``
      - 1
      - ``clk_rgmii_rx``, ``clk_link``, ``clk_sys``
      - RGMII, ARP, UDP register access
-   * - ``upstream_port``, ``history_capture``, ``link_monitor``
+   * - ``upstream_port``, ``history_capture``
      - 1 each
      -
      - Not built yet
@@ -267,6 +272,90 @@ Merge engine
      -
      - Subscription banks, commit, counters
 
+Link monitor
+------------
+
+.. list-table:: ``link_monitor`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Meaning
+   * - ``clk_sys``, ``rst_sys``, ``clk_link``, ``rst_link``
+     - in
+     - 1
+     -
+     - Clocks and their synchronous resets
+   * - ``tick_parity``
+     - in
+     - 10
+     - ``clk_link``
+     - One parity copy for each link's crossing and one for the settings
+   * - ``link_report[9]``, ``link_events[9]``
+     - in
+     - 37, 9
+     - ``clk_link``
+     - Status words and event pulses of the eight crate ports and the
+       upstream port (link 8)
+   * - ``link_config[9]``, ``link_config_update``
+     - out, in
+     - struct, 1
+     - ``clk_link``
+     - Settings for each port, and the strobe that tells the ports to send
+       a new epoch configuration
+   * - ``results_enable``, ``clear_counters``, ``time_tick``
+     - in
+     - 1, 1, 48
+     - ``clk_sys``
+     - From ``hub_regs`` and the time crossing
+   * - ``links_up``
+     - out
+     - 9
+     - ``clk_sys``
+     - Up bits for ``STATUS``
+   * - register bus
+     - in/out
+     -
+     - ``clk_sys``
+     - Target for 0x0100 to 0x03FF
+
+Each link has one ``link_to_sys`` crossing that carries its status word
+beside a 2-bit wrapping count of each event kind. We cross counts rather
+than pulses because ``link_to_sys`` keeps only the last pulse of a pair of
+ticks, and two kinds can pulse in neighbouring ticks. ``clk_sys`` takes the
+difference between successive samples, which is at most 2 per kind.
+
+The totals (``link_monitor_totals``) sit in one block RAM of 81 words. In
+front of it each total has a 5-bit wrapping count of its events and a copy
+of that count as it was when the RAM word was last brought up to date. A
+visit reads the word, adds the difference of the two, writes the sum back
+and takes the copy again. A sweep visits one total per cycle, so a sweep
+takes 81 cycles (162 ticks). A host read is a visit of its own, in place of
+the sweep's, and its sum is the answer. Host reads come at most one every
+four cycles, so a sweep takes at most 108 cycles (216 ticks), and the
+difference stays below 32 as long as a kind gives no more than 31 pulses
+in 256 ticks. When the visit before writes the same total in the read
+cycle, the sum being written is used instead of the RAM output, because
+the block RAM leaves that read undefined. A clear takes every copy at once
+and marks every word stale rather than writing 81 words, and a stale word
+counts as 0 until its next visit writes it.
+
+The history (``link_monitor_history``) keeps two 64-bit rows per entry, 16
+entries per link, in two block RAMs. Links waiting for an entry are written
+in index order, two cycles each, so nine at once take 18 cycles. A
+``HISTORY_SELECT`` write copies both rows into registers and holds off new
+entries for the two cycles in which it reads them. A copy takes six
+cycles from request to acknowledge, so at most five copies fall into the
+time of writing and a link waits no more than 18 + 10 = 28 cycles, inside
+the specification's 40.
+
+The word store, the last good delays and ``links_up`` follow the up bit and
+offset that come with each word. ``LINK_CONTROL``, ``ASYMMETRY`` and the
+results enable cross to the ports through one ``sys_to_link`` and are taken
+at every even tick.
+
 Register bus
 ------------
 
@@ -276,4 +365,5 @@ answers with a one-cycle ``reg_ack`` and ``reg_rdata[31:0]`` between 1 and 16
 cycles later. The host port issues one request at a time and waits for its
 acknowledge. ``hub_regs`` decodes the address, answers its own registers and
 passes table and counter accesses to ``merge_engine`` on the same bus
-signals with a select.
+signals with a select. The other units, ``link_monitor`` among them, get
+their own select on the same signals.

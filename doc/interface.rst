@@ -312,7 +312,15 @@ are cleared by ``CONTROL.clear_counters``.
      - RO
      - Requests dropped because the receive queue was full
 
-.. list-table:: Link registers, at 0x0100 + 0x20 i for crate ``i``
+Every link has a block of 32 registers with the same layout, crate ``i``
+at 0x0100 + 0x20 ``i`` and the parent link at 0x0200. The state, delays,
+eye and 16-bit counters are the port's own figures, which a reset of its
+``clk_link`` logic clears. ``LINK_CONTROL``, ``ASYMMETRY``, the last good
+delays and everything from offset 0x10 on are kept by the link monitor in
+``clk_sys``, so a ``clk_link`` reset leaves them alone. The rules are in
+the Link monitor and calibration section of the Timing hub specification.
+
+.. list-table:: Link registers, at 0x0100 + 0x20 i for crate ``i`` and 0x0200 for the parent link
    :header-rows: 1
 
    * - Offset
@@ -331,7 +339,7 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x02
      - ``ASYMMETRY``
      - RW
-     - Signed, 1/16 bit, down minus up
+     - Signed, 1/16 bit, down minus up, default 0
    * - 0x03
      - ``ROUND_TRIP``
      - RO
@@ -343,11 +351,11 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x05
      - ``LAST_GOOD_ROUND_TRIP``
      - RO
-     - ``ROUND_TRIP`` before the last retrain
+     - ``ROUND_TRIP`` while the link was last up before its latest drop
    * - 0x06
      - ``LAST_GOOD_ONE_WAY``
      - RO
-     - ``ONE_WAY`` before the last retrain
+     - ``ONE_WAY`` while the link was last up before its latest drop
    * - 0x07
      - ``RETURN_DELAY``
      - RO
@@ -359,23 +367,105 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x09
      - ``FRAME_ERRORS``
      - RO
-     - Frames not accepted while up
+     - Frames not accepted while up, 16 bits
    * - 0x0A
      - ``EYE_CHANGES``
      - RO
-     - Eye changes made while up
+     - Eye changes made while up, 16 bits
    * - 0x0B
      - ``RETRAINS``
      - RO
-     - Times the link went down and retrained
+     - Times the link went down and retrained, 16 bits
    * - 0x0C
      - ``EYE_CLOSURES``
      - RO
-     - Windows with errors at both probes
+     - Windows with errors at both probes, 16 bits
    * - 0x0D
      - ``FRAMES_ACCEPTED``
      - RO
-     - Frames accepted
+     - Frames accepted, 16 bits
+   * - 0x10
+     - ``TOTAL_ACCEPTED``
+     - RO
+     - Frames accepted while up
+   * - 0x11
+     - ``TOTAL_REJECTED``
+     - RO
+     - Frames not accepted while up
+   * - 0x12
+     - ``TOTAL_CODE_ERRORS``
+     - RO
+     - Rejected frames with an invalid code group or a misplaced control
+       code
+   * - 0x13
+     - ``TOTAL_DISPARITY_ERRORS``
+     - RO
+     - Rejected frames with a running-disparity error and otherwise valid
+       code groups
+   * - 0x14
+     - ``TOTAL_CRC_ERRORS``
+     - RO
+     - Rejected frames with valid code groups and a CRC mismatch
+   * - 0x15
+     - ``TOTAL_WINDOW_ERRORS``
+     - RO
+     - Align frames in a window that failed at the centre tap
+   * - 0x16
+     - ``TOTAL_DOWNS``
+     - RO
+     - Times the link went down
+   * - 0x17
+     - ``TOTAL_EYE_CHANGES``
+     - RO
+     - Eye changes
+   * - 0x18
+     - ``TOTAL_EYE_CLOSURES``
+     - RO
+     - Windows with errors at both probes
+   * - 0x19
+     - ``HISTORY_COUNT``
+     - RO
+     - [15:0] delay history entries recorded since the last ``clk_sys``
+       reset, modulo 65536
+
+The ``TOTAL_*`` registers are 32-bit counters and follow the global counter
+rules. Unlisted offsets read 0 and report unmapped. The parent link's
+block has the same layout, and a word that the upstream port does not
+report reads 0 there.
+
+.. list-table:: Delay history registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0220
+     - ``HISTORY_SELECT``
+     - RW
+     - [3:0] link (0 to 7 crate, 8 parent), [11:8] age (0 newest). A write
+       copies that entry into the registers below
+   * - 0x0221
+     - ``HISTORY_TICK_LO``
+     - RO
+     - Hub time in ticks when the entry was written, bits 31 to 0
+   * - 0x0222
+     - ``HISTORY_TICK_HI``
+     - RO
+     - [15:0] bits 47 to 32 of the same time, [31:16] the entry's
+       ``HISTORY_COUNT`` value
+   * - 0x0223
+     - ``HISTORY_ROUND_TRIP``
+     - RO
+     - [23:0] ``ROUND_TRIP``
+   * - 0x0224
+     - ``HISTORY_ONE_WAY``
+     - RO
+     - [23:0] one-way delay, from the entry's round trip and ``ASYMMETRY``
+   * - 0x0225
+     - ``HISTORY_EYE``
+     - RO
+     - [6:0] centre tap, [23:16] eye width in taps
 
 Requests that meet
 ------------------
@@ -403,7 +493,7 @@ nearly the same time. The outcome of each is fixed as below.
    * - Commit
      - ``SUB_COMMIT_EPOCH`` rewritten while a commit is pending
      - The new commit epoch applies
-   * - Counters
+   * - Counters other than the link totals
      - A read, or ``CONTROL.clear_counters``, in the cycle of a counted
        event
      - A read returns the value before the event. A clear wins over the
@@ -417,6 +507,34 @@ nearly the same time. The outcome of each is fixed as below.
      - Each read returns the register's value at one tick no more than
        48 ticks (384 ns) before the read. Two registers of one link may
        come from different ticks
+   * - Link totals
+     - A ``TOTAL_*`` read while the link gives events
+     - The read includes every event that the port gave at least 16 ticks
+       before the request and none that it gave after the request
+   * - Link totals
+     - ``CONTROL.clear_counters`` while the links give events
+     - Every total of every link reads 0 from the clear on and then counts
+       the events that reach the monitor after it. An event given within
+       16 ticks before the clear may or may not be counted
+   * - Last good delays
+     - ``LAST_GOOD_ROUND_TRIP`` and ``LAST_GOOD_ONE_WAY`` read across a
+       drop and the retraining after it
+     - Up to 48 ticks after the link goes down they may still read the
+       values from before the previous drop. From then on, through the
+       retraining and until the next drop, they read the delays that the
+       link had while it was last up. A ``clk_link`` reset counts as a
+       drop of every link that was up
+   * - Asymmetry
+     - ``ASYMMETRY`` written while the link retrains
+     - The new value applies to the next ``ONE_WAY`` and to every sync
+       frame sent after training. ``LAST_GOOD_ONE_WAY`` and history
+       entries already written keep the value they had
+   * - Delay history
+     - ``HISTORY_SELECT`` written while a new entry for that link is
+       recorded
+     - The copy is the entry that had the selected age when the write was
+       carried out, and all its fields come from that one entry. The new
+       entry takes age 0 after the copy
    * - ``EPOCH_LENGTH``
      - Write while results are enabled
      - Ignored. The register keeps its value

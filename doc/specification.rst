@@ -387,8 +387,10 @@ Link loss and retraining
 A link is declared down after 8 consecutive frames fail to be accepted, or
 when an align frame in a window fails at the centre tap. A down link stops
 delivering results, so the merge engine flags its source as absent. It
-retrains on its own, without affecting the other links, and keeps its last
-good ``RTT`` and ``D_down`` readable beside the new values.
+retrains on its own from tap scan, without affecting the other links, which
+keep merging. The link monitor keeps the ``RTT`` and ``D_down`` that the
+link had before the drop readable beside the new values, also across a
+``clk_link`` reset (see Link monitor and calibration).
 
 Epochs and results
 ------------------
@@ -728,6 +730,181 @@ other. The port then runs the FIFO start-up above, retrains, measures
 switch-over relies on the cleaner's own holdover and hitless switching,
 which are assumed.
 
+Link monitor and calibration
+----------------------------
+
+The link monitor collects every link's figures for the host in
+``clk_sys``. It keeps a copy of each port's status words, counts the
+port's link events in 32-bit totals, holds the last good delays across a
+drop and keeps a short history of delay measurements. It also holds each
+link's ``LINK_CONTROL`` and ``ASYMMETRY`` settings and passes them to the
+port. The parent link is handled exactly as a crate link, as link 8, with
+its words and events coming from the upstream port.
+
+Status words
+~~~~~~~~~~~~
+
+Each port sends its status words in turn, one every two ticks, so each
+word reaches the monitor once every 32 ticks. ``LINK_STATE``,
+``ROUND_TRIP``, ``ONE_WAY``, ``RETURN_DELAY``, ``EYE``, the port's 16-bit
+counters and the link-up bits of ``STATUS`` are read from the monitor's
+copy. A read therefore returns a value that the port held a short time
+before the read, with this worst case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ticks
+   * - Port status register and status word register
+     - 2
+   * - Register copy on the way to the middle of the die
+     - 1
+   * - Wait for the word's turn
+     - 32
+   * - ``link_to_sys``, from the load of its stage to the ``clk_sys`` edge
+     - 4
+   * - Monitor's copy, and the read answer register
+     - 4
+   * - Total, stated as 48 ticks (384 ns)
+     - 43
+
+The parent link's block reads 0 in every word that the upstream port does
+not send.
+
+Link events and totals
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port gives one-tick event pulses in ``clk_link``, and the monitor
+counts each kind in its own total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Given by the port
+     - Total
+   * - ``accepted``
+     - Once per received frame that is accepted while the link is up
+     - ``TOTAL_ACCEPTED``
+   * - ``rejected``
+     - Once per received frame that is not accepted while the link is up
+     - ``TOTAL_REJECTED``
+   * - ``code_error``
+     - With ``rejected``, when a code group is invalid or a control code
+       stands outside symbol 0
+     - ``TOTAL_CODE_ERRORS``
+   * - ``disparity_error``
+     - With ``rejected``, for a running-disparity error in an otherwise
+       valid frame of code groups
+     - ``TOTAL_DISPARITY_ERRORS``
+   * - ``crc_error``
+     - With ``rejected``, when every code group is valid and the CRC does
+       not match
+     - ``TOTAL_CRC_ERRORS``
+   * - ``window_error``
+     - An align frame in a window fails at the centre tap
+     - ``TOTAL_WINDOW_ERRORS``
+   * - ``down``
+     - The link goes down
+     - ``TOTAL_DOWNS``
+   * - ``eye_change``
+     - An eye change starts
+     - ``TOTAL_EYE_CHANGES``
+   * - ``eye_closure``
+     - A window with errors at both probes, while the link is up
+     - ``TOTAL_EYE_CLOSURES``
+
+A rejected frame counts in at most one of the three error classes, and a
+frame rejected for another reason (a type that the receiver does not
+expect, for example) counts in none of them. A link that goes down because
+its ``clk_link`` logic is reset gives no ``down`` event.
+
+Every pulse is counted, also when pulses of one kind come on consecutive
+ticks, as long as no kind of one link gives more than 31 pulses in any 256
+ticks. The port gives at most one per frame. The totals saturate at
+0xFFFF_FFFF, which ``TOTAL_ACCEPTED`` reaches after 23 minutes of frames.
+They are cleared by ``CONTROL.clear_counters`` and by a ``clk_sys`` reset,
+and never by a ``clk_link`` reset. Note that
+the port's own 16-bit counters at offsets 0x09 to 0x0D count some of the
+same events, but they start again from 0 after a ``clk_link`` reset and
+saturate after 21 ms of frames.
+
+Last good delays
+~~~~~~~~~~~~~~~~
+
+The monitor keeps the last ``ROUND_TRIP`` and ``ONE_WAY`` words that it saw
+with the link's up bit set. When it sees the up bit fall, it copies them
+into ``LAST_GOOD_ROUND_TRIP`` and ``LAST_GOOD_ONE_WAY``, which then keep
+them through the retraining and after it, until the next drop. A
+``clk_link`` reset alone takes every link down, so it is a drop like any
+other, and the values survive it because they are held in ``clk_sys``.
+
+For example, crate 3 is up with ``ROUND_TRIP`` 2450 and ``ONE_WAY`` 1225
+when its cable is pulled. While it retrains, and after it comes up on the
+new cable with 2466 and 1233, the last good registers read 2450 and 1225.
+
+Until the first drop after a ``clk_sys`` reset, the two registers read the
+port's own copy instead, which the port takes at each drop and which a
+``clk_link`` reset clears.
+
+Asymmetry
+~~~~~~~~~
+
+The monitor holds each link's ``ASYMMETRY`` ``A`` in ``clk_sys`` and passes
+it to the port at every even tick, together with ``LINK_CONTROL`` and the
+results enable. The port applies it as Round trip and delay states,
+
+``ONE_WAY = floor((ROUND_TRIP + A) / 2)``
+
+in 1/16 bit, where the sum is taken as a signed 25-bit number. ``ONE_WAY``
+follows a write without a new ping, and the port sends a fresh sync frame
+when the one-way delay in whole bits changes. A ``clk_sys`` reset sets
+``A`` back to 0, and the port then follows that value too.
+
+Delay history
+~~~~~~~~~~~~~
+
+The monitor records a history entry for a link when the link comes up
+(the first ``ROUND_TRIP`` word that it sees with the up bit set) and
+whenever ``ROUND_TRIP`` changes while the link is up. The round trip
+changes only at a ping, and a trained port pings every 256 slots, so a
+steady cable gives one entry per training. Each link keeps its last 16
+entries in block RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - Time
+     - Hub time in ticks, in the scale of ``TIME_LO``, when the entry was
+       written
+   * - Count
+     - The link's ``HISTORY_COUNT`` with this entry included, 1 for the
+       first entry after a ``clk_sys`` reset
+   * - Round trip
+     - ``ROUND_TRIP``
+   * - One-way delay
+     - ``floor((ROUND_TRIP + A) / 2)``, with the ``A`` in force when the
+       entry was written
+   * - Eye
+     - Centre tap and eye width from the last ``EYE`` word seen
+
+Entries are written one at a time, two ``clk_sys`` cycles each, and a
+link's entry is written no more than 40 cycles (80 ticks) after the monitor
+saw the new round trip. The time field is therefore no more than 128 ticks
+after the port computed the round trip. If the round trip of one link
+changes again before its entry has been written, which the ping interval
+rules out, a single entry is written with the newer values.
+
+The host reads an entry by writing ``HISTORY_SELECT`` with the link and
+the entry's age, 0 for the newest. The monitor copies the whole entry into
+the ``HISTORY_*`` registers before it acknowledges the write. An age that
+has no entry yet, and a link number above 8, give a copy of all zeros. The
+histories and ``HISTORY_COUNT`` are emptied only by a ``clk_sys`` reset.
+``CONTROL.clear_counters`` leaves them alone.
+
 Resets
 ------
 
@@ -762,11 +939,12 @@ phase.
    * - ``clk_link``
      - Time base (time restarts at 0), every crate port, the trigger
        queue, the link sides of the crossings, RGMII transmit
-     - Every register, ``LAST_GOOD_ROUND_TRIP`` and ``LAST_GOOD_ONE_WAY``
-       (held in ``clk_sys``), the merge engine's tables
+     - Every register, the link monitor's last good delays, totals and
+       histories (held in ``clk_sys``), the merge engine's tables
    * - ``clk_sys``
      - Merge engine reorder buffer and counters, a pending commit, every
-       register (to its default), the host port's request handling
+       register (to its default), the link monitor's totals, last good
+       delays and histories, the host port's request handling
      - Subscription RAM contents and the active bank, the link status
        words, the time base, every link's training and delays
    * - ``clk_rgmii_rx``

@@ -139,6 +139,11 @@ package hub_pkg;
     logic eye_closure;
   } link_event_t;
 
+  // Links seen by the monitor: the crates, then the parent link
+  localparam int MONITOR_LINKS = NUM_CRATES + 1;
+  localparam int PARENT_LINK   = NUM_CRATES;
+  localparam int EVENT_KINDS   = $bits(link_event_t);
+
   // Register targets behind hub_regs, each with its own address ranges
   localparam int TARGET_MERGE     = 0;
   localparam int TARGET_SEQUENCER = 1;

@@ -1,12 +1,9 @@
-// Register decode, global, trigger and link registers, and the status and
-// configuration crossings for the links.
+// Register decode, global and trigger registers
 //
 // Requests for the merge ranges are passed to merge_engine with a select,
-// and those for the other units' ranges to their own targets, and the
-// answer is returned as ours. Every other access is answered one cycle
-// after the request. Each port sends its status words in turn, which
-// are kept in a small memory per link, and link settings are taken into
-// clk_link at every even tick.
+// and those for the other units' ranges, the link registers among them, to
+// their own targets, and the answer is returned as ours. Every other access
+// is answered one cycle after the request.
 `default_nettype none
 module hub_regs
   import hub_pkg::*;
@@ -58,6 +55,7 @@ module hub_regs
     input  logic [15:0]  host_malformed_count,
     input  logic [15:0]  host_fcs_error_count,
     input  logic [15:0]  host_overflow_count,
+    input  logic [MONITOR_LINKS-1:0] links_up,
 
     // Settings and triggers to the time base, one-cycle pulses
     output logic         settings_valid,
@@ -68,15 +66,7 @@ module hub_regs
     output logic         trigger_request,
     output logic [47:0]  trigger_request_time,
     output logic [47:0]  trigger_request_code,
-    output logic         clear_counters,
-
-    // Links (clk_link)
-    input  logic         clk_link,
-    input  logic         rst_link,
-    input  logic         tick_parity,
-    input  logic         link_config_update,
-    input  link_report_t link_report [NUM_CRATES],
-    output link_config_t link_config [NUM_CRATES]
+    output logic         clear_counters
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5054_4844;
@@ -103,13 +93,9 @@ module hub_regs
 
   // Decode
   logic        is_merge;
-  logic        is_link;
-  logic [2:0]  link_index;
-  logic [4:0]  link_offset;
 
   assign is_merge = (reg_addr >= 16'h0010 && reg_addr <= 16'h003F)
                     || (reg_addr >= 16'h1000 && reg_addr <= 16'h1FFF);
-  assign is_link = (reg_addr[15:8] == 8'h01);
 
   // Unit address ranges
   always_comb begin
@@ -117,7 +103,7 @@ module hub_regs
     unit_select[TARGET_MDIO]      = reg_addr >= 16'h0050 && reg_addr <= 16'h0057;
     unit_select[TARGET_CLOCKS]    = reg_addr >= 16'h0060 && reg_addr <= 16'h007F;
     unit_select[TARGET_UPSTREAM]  = reg_addr >= 16'h0080 && reg_addr <= 16'h00BF;
-    unit_select[TARGET_MONITOR]   = reg_addr >= 16'h0200 && reg_addr <= 16'h03FF;
+    unit_select[TARGET_MONITOR]   = reg_addr >= 16'h0100 && reg_addr <= 16'h03FF;
     unit_select[TARGET_SEQUENCER] = (reg_addr >= 16'h0400 && reg_addr <= 16'h04FF)
                                     || (reg_addr >= 16'h2000 && reg_addr <= 16'h3FFF);
     unit_select[TARGET_HISTORY]   = reg_addr >= 16'h0500 && reg_addr <= 16'h05FF;
@@ -126,132 +112,6 @@ module hub_regs
   logic is_unit;
 
   assign is_unit = |unit_select;
-  assign link_index = reg_addr[7:5];
-  assign link_offset = reg_addr[4:0];
-
-  // Link status into clk_sys
-  // Every port sends its status words in turn, one every two ticks. The
-  // words cross like any link_to_sys data, whose stage loads at every even
-  // tick, and are kept in a 16-word memory per link, which register reads
-  // use directly.
-  logic [31:0]           link_word [NUM_CRATES];
-  logic [NUM_CRATES-1:0] links_up;
-  logic [NUM_CRATES-1:0] last_valid;
-  logic [23:0]           held_round_trip [NUM_CRATES];
-  logic [23:0]           held_one_way [NUM_CRATES];
-
-  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_status
-    link_report_t report_sys;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic         report_valid;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    link_to_sys #(.W($bits(link_report_t))) crossing (
-        .clk_link(clk_link),
-        .rst_link(rst_link),
-        .tick_parity(tick_parity),
-        .valid_link(1'b1),
-        .data_link(link_report[c]),
-        .clk_sys(clk_sys),
-        .rst_sys(rst_sys),
-        .valid_sys(report_valid),
-        .data_sys(report_sys)
-    );
-
-    logic [31:0] words [16];
-
-    initial
-      for (int i = 0; i < 16; i++)
-        words[i] = '0;
-
-    always_ff @(posedge clk_sys)
-      words[report_sys.index] <= report_sys.word;
-
-    assign link_word[c] = words[link_offset[3:0]];
-    assign links_up[c] = report_sys.up;
-
-    // Last good delays, kept here so that a clk_link reset leaves them.
-    // They are taken from words sent while the link was up, and the link's
-    // own copy is shown until the first drop after our reset.
-    logic        was_up;
-    logic [23:0] good_round_trip;
-    logic [23:0] good_one_way;
-
-    always_ff @(posedge clk_sys) begin
-      if (rst_sys) begin
-        was_up <= 1'b0;
-        last_valid[c] <= 1'b0;
-        good_round_trip <= '0;
-        good_one_way <= '0;
-        held_round_trip[c] <= '0;
-        held_one_way[c] <= '0;
-      end else begin
-        was_up <= report_sys.up;
-        if (report_sys.up && report_sys.index == 4'h3)
-          good_round_trip <= report_sys.word[23:0];
-        if (report_sys.up && report_sys.index == 4'h4)
-          good_one_way <= report_sys.word[23:0];
-        if (was_up && !report_sys.up) begin
-          last_valid[c] <= 1'b1;
-          held_round_trip[c] <= good_round_trip;
-          held_one_way[c] <= good_one_way;
-        end
-      end
-    end
-  end
-
-  // Link settings, clk_sys side
-  logic [NUM_CRATES-1:0] link_enable;
-  logic [NUM_CRATES-1:0] retrain_toggle;
-  logic [15:0]           asymmetry [NUM_CRATES];
-  logic                  results_enable;
-
-  // Link settings into clk_link
-  // The clk_sys registers are taken at every even tick, 12 ns after a
-  // clk_sys edge. A retrain request crosses as a toggle and becomes a
-  // one-cycle pulse.
-  typedef struct packed {
-    logic        enable;
-    logic        retrain_toggle;
-    logic        results_enable;
-    logic [15:0] asymmetry;
-  } link_setting_t;
-
-  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_config
-    link_setting_t setting_sys;
-    link_setting_t setting_link;
-    link_config_t  config_link;
-    logic          retrain_seen;
-
-    assign setting_sys.enable = link_enable[c];
-    assign setting_sys.retrain_toggle = retrain_toggle[c];
-    assign setting_sys.results_enable = results_enable;
-    assign setting_sys.asymmetry = asymmetry[c];
-
-    always_ff @(posedge clk_link)
-      if (tick_parity)
-        setting_link <= setting_sys;
-
-    always_ff @(posedge clk_link) begin
-      if (rst_link) begin
-        retrain_seen <= setting_link.retrain_toggle;
-        config_link.enable <= 1'b1;
-        config_link.retrain <= 1'b0;
-        config_link.results_enable <= 1'b0;
-        config_link.config_update <= 1'b0;
-        config_link.asymmetry <= '0;
-      end else begin
-        retrain_seen <= setting_link.retrain_toggle;
-        config_link.enable <= setting_link.enable;
-        config_link.retrain <= setting_link.retrain_toggle != retrain_seen;
-        config_link.results_enable <= setting_link.results_enable;
-        config_link.config_update <= link_config_update;
-        config_link.asymmetry <= setting_link.asymmetry;
-      end
-    end
-
-    assign link_config[c] = config_link;
-  end
 
   // Cleaner pins
   logic [1:0] cleaner_lock_sync;
@@ -266,52 +126,40 @@ module hub_regs
   logic [31:0] status_word;
   logic [31:0] local_rdata;
   logic        local_unmapped;
+  logic        results_enable;
   logic [15:0] epoch_length;
   logic [15:0] align_period;
   logic [47:0] trig_time;
   logic [47:0] trig_code;
   logic [15:0] time_hi_latch;
 
-  assign status_word = {15'd0, 1'b0, links_up, 1'b0, cleaner_holdover_sync[1], cleaner_lock_sync[1],
+  assign status_word = {15'd0, links_up[PARENT_LINK], links_up[NUM_CRATES-1:0], 1'b0,
+                        cleaner_holdover_sync[1], cleaner_lock_sync[1],
                         parent_lost, phase_fault, phase_corrected, parent_locked, main_locked};
 
   always_comb begin
     local_rdata = '0;
     local_unmapped = 1'b0;
-    if (is_link) begin
-      case (link_offset)
-        5'h00, 5'h03, 5'h04, 5'h07, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D:
-          local_rdata = link_word[link_index];
-        5'h01: local_rdata = {31'd0, link_enable[link_index]};
-        5'h02: local_rdata = {{16{asymmetry[link_index][15]}}, asymmetry[link_index]};
-        5'h05: local_rdata = last_valid[link_index] ? {8'd0, held_round_trip[link_index]}
-                                                    : link_word[link_index];
-        5'h06: local_rdata = last_valid[link_index] ? {8'd0, held_one_way[link_index]}
-                                                    : link_word[link_index];
-        default: local_unmapped = 1'b1;
-      endcase
-    end else begin
-      case (reg_addr)
-        A_ID: local_rdata = ID_VALUE;
-        A_VERSION: local_rdata = VERSION;
-        A_STATUS: local_rdata = status_word;
-        A_CONTROL: local_rdata = {30'd0, results_enable, 1'b0};
-        A_EPOCH_LENGTH: local_rdata = {16'd0, epoch_length};
-        A_ALIGN_PERIOD: local_rdata = {16'd0, align_period};
-        A_TIME_LO: local_rdata = time_tick_sys[31:0];
-        A_TIME_HI: local_rdata = {16'd0, time_hi_latch};
-        A_RELEASED_EPOCH: local_rdata = released_epoch;
-        A_TRIG_TIME_LO: local_rdata = trig_time[31:0];
-        A_TRIG_TIME_HI: local_rdata = {16'd0, trig_time[47:32]};
-        A_TRIG_CODE_LO: local_rdata = trig_code[31:0];
-        A_TRIG_CODE_HI: local_rdata = {16'd0, trig_code[47:32]};
-        A_TRIG_FIRE: local_rdata = '0;
-        A_HOST_MALFORMED: local_rdata = {16'd0, host_malformed_count};
-        A_HOST_FCS_ERRORS: local_rdata = {16'd0, host_fcs_error_count};
-        A_HOST_OVERFLOWS: local_rdata = {16'd0, host_overflow_count};
-        default: local_unmapped = 1'b1;
-      endcase
-    end
+    case (reg_addr)
+      A_ID: local_rdata = ID_VALUE;
+      A_VERSION: local_rdata = VERSION;
+      A_STATUS: local_rdata = status_word;
+      A_CONTROL: local_rdata = {30'd0, results_enable, 1'b0};
+      A_EPOCH_LENGTH: local_rdata = {16'd0, epoch_length};
+      A_ALIGN_PERIOD: local_rdata = {16'd0, align_period};
+      A_TIME_LO: local_rdata = time_tick_sys[31:0];
+      A_TIME_HI: local_rdata = {16'd0, time_hi_latch};
+      A_RELEASED_EPOCH: local_rdata = released_epoch;
+      A_TRIG_TIME_LO: local_rdata = trig_time[31:0];
+      A_TRIG_TIME_HI: local_rdata = {16'd0, trig_time[47:32]};
+      A_TRIG_CODE_LO: local_rdata = trig_code[31:0];
+      A_TRIG_CODE_HI: local_rdata = {16'd0, trig_code[47:32]};
+      A_TRIG_FIRE: local_rdata = '0;
+      A_HOST_MALFORMED: local_rdata = {16'd0, host_malformed_count};
+      A_HOST_FCS_ERRORS: local_rdata = {16'd0, host_fcs_error_count};
+      A_HOST_OVERFLOWS: local_rdata = {16'd0, host_overflow_count};
+      default: local_unmapped = 1'b1;
+    endcase
   end
 
   // Bus
@@ -374,10 +222,6 @@ module hub_regs
       trig_time <= '0;
       trig_code <= '0;
       time_hi_latch <= '0;
-      link_enable <= '1;
-      retrain_toggle <= '0;
-      for (int c = 0; c < NUM_CRATES; c++)
-        asymmetry[c] <= '0;
     end else begin
       reg_ack <= 1'b0;
       settings_valid <= 1'b0;
@@ -434,17 +278,7 @@ module hub_regs
           if (!reg_write && reg_addr == A_TIME_LO)
             time_hi_latch <= time_tick_sys[47:32];
 
-          if (reg_write && is_link) begin
-            case (link_offset)
-              5'h01: begin
-                link_enable[link_index] <= reg_wdata[0];
-                if (reg_wdata[1])
-                  retrain_toggle[link_index] <= ~retrain_toggle[link_index];
-              end
-              5'h02: asymmetry[link_index] <= reg_wdata[15:0];
-              default: ;
-            endcase
-          end else if (reg_write) begin
+          if (reg_write) begin
             case (reg_addr)
               A_CONTROL: begin
                 results_enable <= reg_wdata[1];

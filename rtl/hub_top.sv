@@ -55,16 +55,17 @@ module hub_top
   // rst_sys itself.
   localparam int RESET_TO_SYS  = NUM_CRATES;
   localparam int RESET_TO_LINK = NUM_CRATES + 1;
-  localparam int RESET_REGS    = NUM_CRATES + 2;
+  localparam int RESET_MONITOR = NUM_CRATES + 2;
   localparam int RESET_HOST    = NUM_CRATES + 3;
   localparam int LINK_RESET_COPIES = NUM_CRATES + 4;
 
-  localparam int RESET_MERGE       = 0;
-  localparam int RESET_TO_SYS_SIDE = 1;
-  localparam int RESET_REGS_SIDE   = 2;
-  localparam int RESET_HOST_SIDE   = 3;
-  localparam int RESET_TOP         = 4;
-  localparam int SYS_RESET_COPIES  = 5;
+  localparam int RESET_MERGE        = 0;
+  localparam int RESET_TO_SYS_SIDE  = 1;
+  localparam int RESET_REGS_SIDE    = 2;
+  localparam int RESET_HOST_SIDE    = 3;
+  localparam int RESET_TOP          = 4;
+  localparam int RESET_MONITOR_SIDE = 5;
+  localparam int SYS_RESET_COPIES   = 6;
 
   logic [LINK_RESET_COPIES-1:0] rst_link_copy;
   logic [SYS_RESET_COPIES-1:0]  rst_sys_copy;
@@ -182,8 +183,10 @@ module hub_top
 
   // Tick parity copies
   // The crossings enable about 2,000 flops with the tick parity. Each
-  // crossing takes its own copy, equal to time_info_q2.tick[0].
-  localparam int PARITY_COPIES = 2 * NUM_CRATES + 7;
+  // crossing takes its own copy, equal to time_info_q2.tick[0]. The link
+  // monitor takes the last MONITOR_LINKS + 1.
+  localparam int PARITY_MONITOR = 2 * NUM_CRATES + 6;
+  localparam int PARITY_COPIES = PARITY_MONITOR + MONITOR_LINKS + 1;
 
   logic [PARITY_COPIES-1:0] parity_copy;
 
@@ -199,8 +202,9 @@ module hub_top
   logic         result_valid_link [NUM_CRATES];
   logic [47:0]  result_epoch_link [NUM_CRATES];
   logic [47:0]  result_payload_link [NUM_CRATES];
-  link_config_t link_config [NUM_CRATES];
-  link_report_t link_report [NUM_CRATES];
+  link_config_t link_config [MONITOR_LINKS];
+  link_report_t link_report [MONITOR_LINKS];
+  link_event_t  link_events [MONITOR_LINKS];
 
   // Every path between a port and the middle of the die has one register
   // copy of its own on the way, which the placer sets down between the two.
@@ -469,17 +473,52 @@ module hub_top
   logic [NUM_TARGETS-1:0] unit_unmapped;
 
   for (genvar t = 0; t < NUM_TARGETS; t++) begin : g_unit_absent
-    if (t != TARGET_MERGE) begin : g_absent
+    if (t != TARGET_MERGE && t != TARGET_MONITOR) begin : g_absent
       always_ff @(posedge clk_sys)
         unit_ack[t] <= unit_select[t] && unit_req;
       assign unit_rdata[t] = '0;
       assign unit_unmapped[t] = 1'b1;
-    end else begin : g_merge
+    end else if (t == TARGET_MERGE) begin : g_merge
       assign unit_ack[t] = 1'b0;
       assign unit_rdata[t] = '0;
       assign unit_unmapped[t] = 1'b0;
     end
   end
+
+  // Link monitor
+  // The crate ports do not give their link events yet, and the upstream
+  // port is not built, so those inputs are tied to zero.
+  logic [MONITOR_LINKS-1:0] links_up;
+
+  assign link_report[PARENT_LINK] = '0;
+
+  for (genvar l = 0; l < MONITOR_LINKS; l++) begin : g_link_events
+    assign link_events[l] = '0;
+  end
+
+  link_monitor monitor (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_MONITOR_SIDE]),
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_MONITOR]),
+      .tick_parity(parity_copy[PARITY_COPIES-1:PARITY_MONITOR]),
+      .link_report(link_report),
+      .link_events(link_events),
+      .link_config_update(link_config_update),
+      .link_config(link_config),
+      .results_enable(settings_results_enable),
+      .clear_counters(clear_counters),
+      .time_tick(time_tick_sys),
+      .links_up(links_up),
+      .reg_select(unit_select[TARGET_MONITOR]),
+      .reg_req(unit_req),
+      .reg_write(unit_write),
+      .reg_addr(unit_addr),
+      .reg_wdata(unit_wdata),
+      .reg_ack(unit_ack[TARGET_MONITOR]),
+      .reg_rdata(unit_rdata[TARGET_MONITOR]),
+      .reg_unmapped(unit_unmapped[TARGET_MONITOR])
+  );
 
   // Registers
   logic        reg_req;
@@ -532,6 +571,7 @@ module hub_top
       .host_malformed_count(host_malformed_count),
       .host_fcs_error_count(host_fcs_error_count),
       .host_overflow_count(host_overflow_count),
+      .links_up(links_up),
       .settings_valid(settings_valid),
       .settings_epoch_write(settings_epoch_write),
       .settings_epoch_length(settings_epoch_length),
@@ -540,13 +580,7 @@ module hub_top
       .trigger_request(trigger_request),
       .trigger_request_time(trigger_request_time),
       .trigger_request_code(trigger_request_code),
-      .clear_counters(clear_counters),
-      .clk_link(clk_link),
-      .rst_link(rst_link_copy[RESET_REGS]),
-      .tick_parity(parity_copy[2 * NUM_CRATES + 6]),
-      .link_config_update(link_config_update),
-      .link_report(link_report),
-      .link_config(link_config)
+      .clear_counters(clear_counters)
   );
 
   // Host port

@@ -92,9 +92,9 @@ run time_base_icarus pass vvp -n "$out/tb_time_base.vvp"
 run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period
 
 # Registers
-build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/link_to_sys.sv" "$rtl/link_report.sv" "$rtl/hub_regs.sv" \
+build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \
   "$here/tb_hub_regs.sv"
-build_icarus tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/link_to_sys.sv" "$rtl/link_report.sv" "$rtl/hub_regs.sv" \
+build_icarus tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \
   "$here/tb_hub_regs.sv"
 run hub_regs_verilator pass "$out/tb_hub_regs/tb_hub_regs"
 run hub_regs_icarus pass vvp -n "$out/tb_hub_regs.vvp"

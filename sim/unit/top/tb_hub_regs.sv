@@ -1,15 +1,12 @@
-// Register map, merge forwarding and link status words of hub_regs
+// Register map and forwarding of hub_regs
 `timescale 1ps/1ps
 
 module tb_hub_regs;
   import hub_pkg::*;
 
   logic clk_sys = 1'b0;
-  logic clk_link = 1'b0;
   logic rst_sys = 1'b1;
-  logic rst_link = 1'b1;
   always #8000 clk_sys = ~clk_sys;
-  always #4000 clk_link = ~clk_link;
 
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
@@ -38,24 +35,12 @@ module tb_hub_regs;
   logic [15:0]  host_malformed_count = 16'd5;
   logic [15:0]  host_fcs_error_count = 16'd6;
   logic [15:0]  host_overflow_count = 16'd7;
-  link_status_t link_status [NUM_CRATES];
-  link_report_t link_report [NUM_CRATES];
-  link_config_t link_config [NUM_CRATES];
-
-  // Tick parity as the time base gives it once rst_link is released
-  logic [1:0] tick = '0;
-  always @(posedge clk_link)
-    tick <= rst_link ? 2'd0 : tick + 2'd1;
-
-  // Each link's status words, as its port sends them
-  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_port
-    link_report reporter (.clk_link, .rst_link, .status(link_status[c]), .report(link_report[c]));
-  end
+  logic [MONITOR_LINKS-1:0] links_up = '0;
 
   hub_regs dut (
       .main_locked(1'b1), .parent_locked(1'b0), .phase_corrected(1'b1), .phase_fault(1'b0),
       .parent_lost(1'b1), .cleaner_lock(1'b1), .cleaner_holdover(1'b0),
-      .released_epoch(32'd77), .link_config_update(1'b0), .tick_parity(tick[0]), .*);
+      .released_epoch(32'd77), .*);
 
   // Unit stand-ins: answer a cycle later with their index and the address
   logic [15:0] unit_seen;
@@ -136,19 +121,12 @@ module tb_hub_regs;
     logic [31:0] rdata;
     bit unmapped;
     int cycles;
-    int settings_seen;
-    link_status_t status_up;
-    link_config_t config_seen;
-
-    for (int c = 0; c < NUM_CRATES; c++)
-      link_status[c] = '0;
 
     // No answer while in reset
     #100000;
     access(1'b0, 16'h0000, '0, rdata, unmapped, cycles);
     check(cycles < 0, "no acknowledge during reset");
     @(posedge clk_sys) rst_sys <= 1'b0;
-    @(posedge clk_link) rst_link <= 1'b0;
 
     // First cycle after reset
     read_expect(16'h0000, 32'h5054_4844, "ID in the first access after reset");
@@ -169,6 +147,7 @@ module tb_hub_regs;
     read_expect(16'h0051, {8'(TARGET_MDIO), 8'h00, 16'h0051}, "MDIO range");
     read_expect(16'h0060, {8'(TARGET_CLOCKS), 8'h00, 16'h0060}, "clock range");
     read_expect(16'h00BF, {8'(TARGET_UPSTREAM), 8'h00, 16'h00BF}, "upstream range");
+    read_expect(16'h0100, {8'(TARGET_MONITOR), 8'h00, 16'h0100}, "crate link range");
     read_expect(16'h0200, {8'(TARGET_MONITOR), 8'h00, 16'h0200}, "monitor range");
     read_expect(16'h0400, {8'(TARGET_SEQUENCER), 8'h00, 16'h0400}, "sequencer range");
     read_expect(16'h3FFF, {8'(TARGET_SEQUENCER), 8'h00, 16'h3FFF}, "sequencer table range");
@@ -208,32 +187,9 @@ module tb_hub_regs;
     check(cycles > 1 && cycles <= 16 && rdata == 32'hABCD_1234 && !unmapped, "merge forwarding");
     $display("merge read answered after %0d cycles", cycles);
 
-    // Link registers and snapshots
-    status_up = '0;
-    status_up.state = hub_pkg::LS_UP;
-    status_up.up = 1'b1;
-    status_up.round_trip = 24'h00_1234;
-    status_up.frame_errors = 16'd9;
-    link_status[5] = status_up;
-    repeat (40) @(posedge clk_sys);
-    read_expect(16'h0100 + 16'h20 * 5, 32'h0000_0107, "LINK_STATE of crate 5");
-    read_expect(16'h0100 + 16'h20 * 5 + 3, 32'h0000_1234, "ROUND_TRIP of crate 5");
-    read_expect(16'h0100 + 16'h20 * 5 + 9, 32'd9, "FRAME_ERRORS of crate 5");
-    read_expect(16'h0002, 32'h0000_2035, "STATUS with crate 5 up");
-    write(16'h0100 + 16'h20 * 2 + 2, 32'h0000_FFF0);
-    read_expect(16'h0100 + 16'h20 * 2 + 2, 32'hFFFF_FFF0, "ASYMMETRY sign");
-    repeat (20) @(posedge clk_sys);
-    config_seen = link_config[2];
-    check(config_seen.asymmetry == 16'hFFF0 && config_seen.results_enable, "link config snapshot");
-    write(16'h0100 + 16'h20 * 2 + 1, 32'h3);
-    settings_seen = 0;
-    repeat (40) @(posedge clk_link) begin
-      config_seen = link_config[2];
-      settings_seen += int'(config_seen.retrain);
-    end
-    check(settings_seen == 1, "retrain is a single link pulse");
-    access(1'b0, 16'h0100 + 16'h1F, '0, rdata, unmapped, cycles);
-    check(cycles == 1 && unmapped, "unmapped link offset");
+    // Link up bits from the monitor
+    links_up = 9'h120;
+    read_expect(16'h0002, 32'h0001_2035, "STATUS with crate 5 and the parent link up");
 
     if (errors == 0)
       $display("PASS tb_hub_regs");

@@ -1,0 +1,421 @@
+// Link monitor and calibration
+//
+// Every link's status words and event counts cross into clk_sys beside each
+// other. We keep a copy of the words for the registers, the last good delays
+// across a drop, a 32-bit total of each event kind and a short delay history.
+// The link settings are held here too and cross back to the ports at every
+// even tick. The parent link is link 8 and is treated as a crate link.
+`default_nettype none
+module link_monitor
+  import hub_pkg::*;
+(
+    input  logic         clk_sys,
+    input  logic         rst_sys,
+    input  logic         clk_link,
+    input  logic         rst_link,
+    input  logic [MONITOR_LINKS:0] tick_parity,
+
+    // Ports (clk_link)
+    input  link_report_t link_report [MONITOR_LINKS],
+    input  link_event_t  link_events [MONITOR_LINKS],
+    input  logic         link_config_update,
+    output link_config_t link_config [MONITOR_LINKS],
+
+    // Hub (clk_sys)
+    input  logic         results_enable,
+    input  logic         clear_counters,
+    input  logic [47:0]  time_tick,
+    output logic [MONITOR_LINKS-1:0] links_up,
+
+    // Register target
+    input  logic         reg_select,
+    input  logic         reg_req,
+    input  logic         reg_write,
+    input  logic [15:0]  reg_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [31:0]  reg_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic         reg_ack,
+    output logic [31:0]  reg_rdata,
+    output logic         reg_unmapped
+);
+
+  localparam int COUNT_BITS = 2 * EVENT_KINDS;
+  localparam int CROSSING_BITS = $bits(link_report_t) + COUNT_BITS;
+
+  // Settings held here, read back by the registers
+  logic [MONITOR_LINKS-1:0] link_enable;
+  logic [MONITOR_LINKS-1:0] retrain_toggle;
+  logic [15:0]              asymmetry [MONITOR_LINKS];
+
+  // Per link state seen by the registers, the totals and the history
+  logic [31:0]        link_word [MONITOR_LINKS];
+  logic [MONITOR_LINKS-1:0] last_valid;
+  logic [23:0]        held_round_trip [MONITOR_LINKS];
+  logic [23:0]        held_one_way [MONITOR_LINKS];
+  logic [23:0]        good_round_trip [MONITOR_LINKS];
+  logic [6:0]         eye_centre [MONITOR_LINKS];
+  logic [7:0]         eye_width [MONITOR_LINKS];
+  logic [COUNT_BITS-1:0] deltas [MONITOR_LINKS];
+  logic [MONITOR_LINKS-1:0] record;
+  logic [3:0]         word_index;
+
+  assign word_index = reg_addr[3:0];
+
+  for (genvar l = 0; l < MONITOR_LINKS; l++) begin : g_link
+
+    // Event counts, two bits per kind, wrapping
+    // The counts cross instead of the pulses, so that two pulses in one
+    // crossing period are both seen. clk_sys takes the difference of
+    // successive samples.
+    link_event_t           events_copy;
+    logic [EVENT_KINDS-1:0] event_bits;
+    logic [COUNT_BITS-1:0] event_counts;
+
+    assign events_copy = link_events[l];
+    assign event_bits = {events_copy.eye_closure, events_copy.eye_change, events_copy.down,
+                         events_copy.window_error, events_copy.crc_error, events_copy.disparity_error,
+                         events_copy.code_error, events_copy.rejected, events_copy.accepted};
+
+    always_ff @(posedge clk_link)
+      for (int k = 0; k < EVENT_KINDS; k++)
+        if (rst_link)
+          event_counts[2*k +: 2] <= 2'd0;
+        else
+          event_counts[2*k +: 2] <= event_counts[2*k +: 2] + {1'b0, event_bits[k]};
+
+    // Into clk_sys
+    link_report_t          report_sys;
+    logic [COUNT_BITS-1:0] counts_sys;
+    logic                  crossing_valid;
+
+    link_to_sys #(.W(CROSSING_BITS)) crossing (
+        .clk_link(clk_link),
+        .rst_link(rst_link),
+        .tick_parity(tick_parity[l]),
+        .valid_link(1'b1),
+        .data_link({link_report[l], event_counts}),
+        .clk_sys(clk_sys),
+        .rst_sys(rst_sys),
+        .valid_sys(crossing_valid),
+        .data_sys({report_sys, counts_sys})
+    );
+
+    // Event differences
+    // The first sample after either reset only sets the reference, because
+    // the link side starts again from zero.
+    logic [COUNT_BITS-1:0] counts_last;
+    logic                  counts_primed;
+
+    always_ff @(posedge clk_sys) begin
+      if (rst_sys)
+        counts_primed <= 1'b0;
+      else
+        counts_primed <= crossing_valid;
+      if (crossing_valid)
+        counts_last <= counts_sys;
+    end
+
+    logic [COUNT_BITS-1:0] link_deltas;
+
+    always_comb
+      for (int k = 0; k < EVENT_KINDS; k++)
+        link_deltas[2*k +: 2] = (counts_primed && crossing_valid) ? counts_sys[2*k +: 2] - counts_last[2*k +: 2]
+                                                                  : 2'd0;
+
+    assign deltas[l] = link_deltas;
+
+    // Status words
+    logic [31:0] words [16];
+
+    initial
+      for (int i = 0; i < 16; i++)
+        words[i] = '0;
+
+    always_ff @(posedge clk_sys)
+      if (crossing_valid)
+        words[report_sys.index] <= report_sys.word;
+
+    assign link_word[l] = words[word_index];
+
+    // Up, last good delays and history records
+    logic        link_up;
+    logic        fresh;
+    logic [23:0] good_one_way;
+    logic        round_trip_word;
+
+    assign round_trip_word = crossing_valid && report_sys.up && report_sys.index == 4'h3;
+
+    always_ff @(posedge clk_sys) begin
+      record[l] <= 1'b0;
+      if (rst_sys) begin
+        link_up <= 1'b0;
+        fresh <= 1'b1;
+        last_valid[l] <= 1'b0;
+        good_round_trip[l] <= '0;
+        good_one_way <= '0;
+        held_round_trip[l] <= '0;
+        held_one_way[l] <= '0;
+        eye_centre[l] <= '0;
+        eye_width[l] <= '0;
+      end else if (crossing_valid) begin
+        link_up <= report_sys.up;
+        if (round_trip_word) begin
+          good_round_trip[l] <= report_sys.word[23:0];
+          record[l] <= fresh || report_sys.word[23:0] != good_round_trip[l];
+          fresh <= 1'b0;
+        end
+        if (!report_sys.up)
+          fresh <= 1'b1;
+        if (report_sys.up && report_sys.index == 4'h4)
+          good_one_way <= report_sys.word[23:0];
+        if (report_sys.index == 4'h8) begin
+          eye_centre[l] <= report_sys.word[6:0];
+          eye_width[l] <= report_sys.word[23:16];
+        end
+        if (link_up && !report_sys.up) begin
+          last_valid[l] <= 1'b1;
+          held_round_trip[l] <= good_round_trip[l];
+          held_one_way[l] <= good_one_way;
+        end
+      end
+    end
+
+    assign links_up[l] = link_up;
+  end
+
+  // Totals
+  logic        totals_request;
+  logic [3:0]  totals_link;
+  logic [3:0]  totals_kind;
+  logic        totals_done;
+  logic [31:0] totals_value;
+
+  link_monitor_totals #(.LINKS(MONITOR_LINKS), .KINDS(EVENT_KINDS)) event_totals (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys),
+      .clear(clear_counters),
+      .deltas(deltas),
+      .read_request(totals_request),
+      .read_link(totals_link),
+      .read_kind(totals_kind),
+      .read_done(totals_done),
+      .read_value(totals_value)
+  );
+
+  // History
+  logic [15:0] history_count [MONITOR_LINKS];
+  logic        history_request;
+  logic [3:0]  history_link;
+  logic [3:0]  history_age;
+  logic        history_done;
+  logic [47:0] entry_tick;
+  logic [15:0] entry_count;
+  logic [23:0] entry_round_trip;
+  logic [23:0] entry_one_way;
+  logic [6:0]  entry_centre;
+  logic [7:0]  entry_width;
+
+  link_monitor_history #(.LINKS(MONITOR_LINKS)) delay_history (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys),
+      .record(record),
+      .round_trip(good_round_trip),
+      .asymmetry(asymmetry),
+      .eye_centre(eye_centre),
+      .eye_width(eye_width),
+      .time_tick(time_tick),
+      .count(history_count),
+      .select_request(history_request),
+      .select_link(history_link),
+      .select_age(history_age),
+      .select_done(history_done),
+      .entry_tick(entry_tick),
+      .entry_count(entry_count),
+      .entry_round_trip(entry_round_trip),
+      .entry_one_way(entry_one_way),
+      .entry_centre(entry_centre),
+      .entry_width(entry_width)
+  );
+
+  // Decode
+  // Crate blocks at 0x0100 + 0x20 i, the parent's at 0x0200, then the
+  // history registers
+  logic       is_crate;
+  logic       is_parent;
+  logic       is_block;
+  logic       is_history;
+  logic [3:0] link_index;
+  logic [4:0] offset;
+  logic       is_total;
+
+  assign is_crate = reg_addr[15:8] == 8'h01;
+  assign is_parent = reg_addr[15:5] == 11'h010;
+  assign is_block = is_crate || is_parent;
+  assign is_history = reg_addr >= 16'h0220 && reg_addr <= 16'h0225;
+  assign link_index = is_parent ? 4'(PARENT_LINK) : {1'b0, reg_addr[7:5]};
+  assign offset = reg_addr[4:0];
+  assign is_total = is_block && offset >= 5'h10 && offset < 5'h10 + 5'(EVENT_KINDS);
+
+  // Read values answered at once
+  logic [31:0] word;
+  logic [31:0] local_rdata;
+  logic        local_unmapped;
+
+  assign word = link_word[link_index];
+
+  always_comb begin
+    local_rdata = '0;
+    local_unmapped = 1'b0;
+    if (is_block) begin
+      case (offset)
+        5'h00, 5'h03, 5'h04, 5'h07, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D:
+          local_rdata = word;
+        5'h01: local_rdata = {31'd0, link_enable[link_index]};
+        5'h02: local_rdata = {{16{asymmetry[link_index][15]}}, asymmetry[link_index]};
+        5'h05: local_rdata = last_valid[link_index] ? {8'd0, held_round_trip[link_index]} : word;
+        5'h06: local_rdata = last_valid[link_index] ? {8'd0, held_one_way[link_index]} : word;
+        5'h19: local_rdata = {16'd0, history_count[link_index]};
+        default: local_unmapped = !is_total;
+      endcase
+    end else if (is_history) begin
+      case (reg_addr[2:0])
+        3'd0: local_rdata = {20'd0, history_age, 4'd0, history_link};
+        3'd1: local_rdata = entry_tick[31:0];
+        3'd2: local_rdata = {entry_count, entry_tick[47:32]};
+        3'd3: local_rdata = {8'd0, entry_round_trip};
+        3'd4: local_rdata = {8'd0, entry_one_way};
+        default: local_rdata = {8'd0, entry_width, 9'd0, entry_centre};
+      endcase
+    end else begin
+      local_unmapped = 1'b1;
+    end
+  end
+
+  // Bus
+  // Totals reads and history selections answer when their unit is done,
+  // within 7 cycles. Everything else answers in the next cycle.
+  logic request;
+  logic waiting_total;
+  logic waiting_history;
+
+  assign request = reg_req && reg_select;
+
+  always_ff @(posedge clk_sys) begin
+    totals_request <= 1'b0;
+    history_request <= 1'b0;
+    reg_ack <= 1'b0;
+    if (rst_sys) begin
+      waiting_total <= 1'b0;
+      waiting_history <= 1'b0;
+      reg_rdata <= '0;
+      reg_unmapped <= 1'b0;
+      link_enable <= '1;
+      retrain_toggle <= '0;
+      history_link <= '0;
+      history_age <= '0;
+      for (int l = 0; l < MONITOR_LINKS; l++)
+        asymmetry[l] <= '0;
+    end else begin
+      if (waiting_total && totals_done) begin
+        waiting_total <= 1'b0;
+        reg_ack <= 1'b1;
+        reg_rdata <= totals_value;
+        reg_unmapped <= 1'b0;
+      end
+      if (waiting_history && history_done) begin
+        waiting_history <= 1'b0;
+        reg_ack <= 1'b1;
+        reg_rdata <= {20'd0, history_age, 4'd0, history_link};
+        reg_unmapped <= 1'b0;
+      end
+
+      if (request) begin
+        if (is_total && !reg_write) begin
+          totals_request <= 1'b1;
+          totals_link <= link_index;
+          totals_kind <= 4'(offset - 5'h10);
+          waiting_total <= 1'b1;
+        end else if (is_history && reg_write && reg_addr[2:0] == 3'd0) begin
+          history_link <= reg_wdata[3:0];
+          history_age <= reg_wdata[11:8];
+          history_request <= 1'b1;
+          waiting_history <= 1'b1;
+        end else begin
+          reg_ack <= 1'b1;
+          reg_rdata <= local_rdata;
+          reg_unmapped <= local_unmapped;
+        end
+
+        if (reg_write && is_block) begin
+          case (offset)
+            5'h01: begin
+              link_enable[link_index] <= reg_wdata[0];
+              if (reg_wdata[1])
+                retrain_toggle[link_index] <= ~retrain_toggle[link_index];
+            end
+            5'h02: asymmetry[link_index] <= reg_wdata[15:0];
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  // Settings into clk_link
+  // The clk_sys registers are taken at every even tick. A retrain request
+  // crosses as a toggle and becomes a one-cycle pulse.
+  localparam int SETTING_BITS = 18;
+
+  logic [MONITOR_LINKS*SETTING_BITS:0] settings_sys;
+  logic [MONITOR_LINKS*SETTING_BITS:0] settings_link;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                                settings_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    settings_sys[MONITOR_LINKS*SETTING_BITS] = results_enable;
+    for (int l = 0; l < MONITOR_LINKS; l++)
+      settings_sys[l*SETTING_BITS +: SETTING_BITS] = {link_enable[l], retrain_toggle[l], asymmetry[l]};
+  end
+
+  sys_to_link #(.W(MONITOR_LINKS * SETTING_BITS + 1)) settings_crossing (
+      .valid_sys(1'b1),
+      .data_sys(settings_sys),
+      .clk_link(clk_link),
+      .rst_link(rst_link),
+      .tick_parity(tick_parity[MONITOR_LINKS]),
+      .valid_link(settings_valid),
+      .data_link(settings_link)
+  );
+
+  for (genvar l = 0; l < MONITOR_LINKS; l++) begin : g_config
+    logic [SETTING_BITS-1:0] setting;
+    link_config_t            config_link;
+    logic                    retrain_seen;
+
+    assign setting = settings_link[l*SETTING_BITS +: SETTING_BITS];
+
+    always_ff @(posedge clk_link) begin
+      retrain_seen <= setting[16];
+      if (rst_link) begin
+        config_link.enable <= 1'b1;
+        config_link.retrain <= 1'b0;
+        config_link.results_enable <= 1'b0;
+        config_link.config_update <= 1'b0;
+        config_link.asymmetry <= '0;
+      end else begin
+        config_link.enable <= setting[17];
+        config_link.retrain <= setting[16] != retrain_seen;
+        config_link.results_enable <= settings_link[MONITOR_LINKS*SETTING_BITS];
+        config_link.config_update <= link_config_update;
+        config_link.asymmetry <= setting[15:0];
+      end
+    end
+
+    assign link_config[l] = config_link;
+  end
+
+endmodule
+
+`default_nettype wire

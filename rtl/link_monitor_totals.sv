@@ -1,0 +1,132 @@
+// Event totals of the link monitor, 32 bits each, in one block RAM
+//
+// Each total has a small wrapping count of its events and the value of that
+// count that is already in its RAM word. A visit reads the word, adds the
+// difference and writes it back. The sweep visits one total per cycle, and
+// a host read is a visit of its own whose sum is also the answer. A clear
+// marks every RAM word stale instead of writing it.
+`default_nettype none
+module link_monitor_totals #(
+    parameter int LINKS = 9,
+    parameter int KINDS = 9
+) (
+    input  logic                 clk_sys,
+    input  logic                 rst_sys,
+    input  logic                 clear,
+    input  logic [2*KINDS-1:0]   deltas [LINKS],
+
+    input  logic                 read_request,
+    input  logic [3:0]           read_link,
+    input  logic [3:0]           read_kind,
+    output logic                 read_done,
+    output logic [31:0]          read_value
+);
+
+  localparam int TOTALS = LINKS * KINDS;
+  localparam int INDEX_WIDTH = $clog2(TOTALS);
+  localparam int COUNT_WIDTH = 5;
+
+  // Visit index, the host's first
+  logic [INDEX_WIDTH-1:0] sweep;
+  logic [INDEX_WIDTH-1:0] host_index;
+  logic [INDEX_WIDTH-1:0] visit_index;
+
+  assign host_index = INDEX_WIDTH'(({3'd0, read_link} << 3) + {3'd0, read_link} + {3'd0, read_kind});
+  assign visit_index = read_request ? host_index : sweep;
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys)
+      sweep <= '0;
+    else if (!read_request)
+      sweep <= (sweep == INDEX_WIDTH'(TOTALS - 1)) ? '0 : sweep + 1'b1;
+
+  // Event counts and the part of them already added
+  logic [COUNT_WIDTH-1:0] counts [TOTALS];
+  logic [COUNT_WIDTH-1:0] applied [TOTALS];
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_link
+    for (genvar k = 0; k < KINDS; k++) begin : g_kind
+      localparam int I = l * KINDS + k;
+
+      always_ff @(posedge clk_sys)
+        if (rst_sys) begin
+          counts[I] <= '0;
+          applied[I] <= '0;
+        end else begin
+          counts[I] <= counts[I] + COUNT_WIDTH'(deltas[l][2*k +: 2]);
+          if (clear || visit_index == INDEX_WIDTH'(I))
+            applied[I] <= counts[I];
+        end
+    end
+  end
+
+  // Total store
+  logic [31:0]       totals [2**INDEX_WIDTH];
+  logic [31:0]       ram_q;
+  logic [TOTALS-1:0] stale;
+
+  always_ff @(posedge clk_sys)
+    ram_q <= totals[visit_index];
+
+  // Visit: read and take the difference, then add and write back
+  // The RAM word is not used when the previous visit writes the same total
+  // in the read cycle, because the block RAM leaves that read undefined.
+  // The sum being written is taken instead.
+  logic                   write_valid;
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [COUNT_WIDTH-1:0] write_difference;
+  logic                   write_cleared;
+  logic                   write_stale;
+  logic                   write_bypass;
+  logic [31:0]            bypass_value;
+  logic                   write_host;
+  logic [31:0]            write_base;
+  logic [32:0]            write_total;
+  logic [31:0]            write_sum;
+
+  assign write_base = write_cleared ? 32'd0
+                    : write_bypass  ? bypass_value
+                    : write_stale   ? 32'd0
+                    : ram_q;
+  assign write_total = {1'b0, write_base} + 33'(write_difference);
+  assign write_sum = write_total[32] ? 32'hFFFF_FFFF : write_total[31:0];
+
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys) begin
+      write_valid <= 1'b0;
+      write_host <= 1'b0;
+    end else begin
+      write_valid <= 1'b1;
+      write_host <= read_request;
+    end
+    write_index <= visit_index;
+    write_difference <= clear ? '0 : counts[visit_index] - applied[visit_index];
+    write_cleared <= clear;
+    write_stale <= stale[visit_index];
+    write_bypass <= write_valid && write_index == visit_index;
+    bypass_value <= write_sum;
+  end
+
+  always_ff @(posedge clk_sys)
+    if (write_valid)
+      totals[write_index] <= write_sum;
+
+  // A clear wins over the write of the same cycle, whose word stays stale
+  always_ff @(posedge clk_sys)
+    if (rst_sys || clear)
+      stale <= '1;
+    else if (write_valid)
+      stale[write_index] <= 1'b0;
+
+  // Answer
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys)
+      read_done <= 1'b0;
+    else
+      read_done <= write_host;
+    read_value <= write_sum;
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Unit tests of the link monitor
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/monitor/unit}
+here=$root/sim/unit/monitor
+rtl=$root/rtl
+failures=0
+
+for tool in verilator iverilog vvp timeout; do
+  command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+mkdir -p "$out"
+
+sources=("$rtl/hub_pkg.sv" "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/link_report.sv"
+         "$rtl/link_monitor_totals.sv" "$rtl/link_monitor_history.sv" "$rtl/link_monitor.sv"
+         "$here/tb_link_monitor.sv")
+
+rm -rf "$out/tb_link_monitor"
+verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 2 --Mdir "$out/tb_link_monitor" \
+  --top-module tb_link_monitor -o tb_link_monitor "${sources[@]}" > "$out/verilator.log" 2>&1 \
+  || { echo "FAIL tb_link_monitor does not build, see $out/verilator.log"; exit 1; }
+iverilog -g2012 -o "$out/tb_link_monitor.vvp" -s tb_link_monitor "${sources[@]}" > "$out/icarus.log" 2>&1 \
+  || { echo "FAIL tb_link_monitor does not build in Icarus, see $out/icarus.log"; exit 1; }
+
+# run LABEL EXPECT COMMAND...: a passing run ends with its PASS line and
+# status 0, a run that must fail prints FAIL lines and no PASS line
+run() {
+  local label=$1 expect=$2; shift 2
+  local log=$out/$label.log status=0
+  timeout 600 "$@" > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 124 ]; then
+    echo "FAIL $label timed out"; failures=$((failures + 1)); return
+  fi
+  if [ "$expect" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q '^PASS ' "$log" && ! grep -q '^FAIL' "$log"; then
+      echo "pass $label"
+    else
+      echo "FAIL $label, see $log"; failures=$((failures + 1))
+    fi
+  else
+    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
+      echo "pass $label (fails as it must)"
+    else
+      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
+    fi
+  fi
+}
+
+binary=$out/tb_link_monitor/tb_link_monitor
+for phase in 0 1; do
+  run "monitor_phase${phase}_verilator" pass "$binary" "+sys_phase=$phase" "+verilator+seed+$((phase + 1))"
+done
+run monitor_icarus pass vvp -n "$out/tb_link_monitor.vvp"
+
+# Planted wrong expectations
+for plant in total last_good history age; do
+  run "monitor_plant_$plant" fail "$binary" "+plant=$plant"
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL $failures link monitor runs failed"
+  exit 1
+fi
+echo "PASS all link monitor runs"

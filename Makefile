@@ -255,6 +255,7 @@ unit:
 	$(MAKE) -C sim/unit/crate_port test
 	bash sim/unit/top/run.sh
 	bash sim/unit/sequencer/run.sh
+	bash sim/unit/monitor/run.sh
 	bash sim/unit/models/run.sh
 	bash sim/unit/history/run.sh
 	bash sim/unit/mdio/run.sh

@@ -254,7 +254,8 @@ check on small routed designs that break each rule.
      - Bound on the routed delay
      - Latency
    * - ``link_to_sys`` stages
-     - Results, release and restart strobes, time, link status
+     - Results, release and restart strobes, time, link status words with
+       2-bit event counts (one crossing per link in ``link_monitor``)
      - Window of 12 ns, early limit 4 ns
      - Fixed, 12 ns from the stage load
    * - ``sys_to_link`` captures

@@ -55,18 +55,19 @@ module hub_top
   // rst_sys itself.
   localparam int RESET_TO_SYS  = NUM_CRATES;
   localparam int RESET_TO_LINK = NUM_CRATES + 1;
-  localparam int RESET_REGS    = NUM_CRATES + 2;
+  localparam int RESET_MONITOR = NUM_CRATES + 2;
   localparam int RESET_HOST    = NUM_CRATES + 3;
   localparam int LINK_RESET_COPIES = NUM_CRATES + 4;
 
-  localparam int RESET_MERGE       = 0;
-  localparam int RESET_TO_SYS_SIDE = 1;
-  localparam int RESET_REGS_SIDE   = 2;
-  localparam int RESET_HOST_SIDE   = 3;
-  localparam int RESET_TOP         = 4;
-  localparam int RESET_HISTORY     = 5;
-  localparam int RESET_SEQUENCER   = 6;
-  localparam int SYS_RESET_COPIES  = 7;
+  localparam int RESET_MERGE        = 0;
+  localparam int RESET_TO_SYS_SIDE  = 1;
+  localparam int RESET_REGS_SIDE    = 2;
+  localparam int RESET_HOST_SIDE    = 3;
+  localparam int RESET_TOP          = 4;
+  localparam int RESET_HISTORY      = 5;
+  localparam int RESET_SEQUENCER    = 6;
+  localparam int RESET_MONITOR_SIDE = 7;
+  localparam int SYS_RESET_COPIES   = 8;
 
   logic [LINK_RESET_COPIES-1:0] rst_link_copy;
   logic [SYS_RESET_COPIES-1:0]  rst_sys_copy;
@@ -207,8 +208,10 @@ module hub_top
   // Tick parity copies
   // The crossings enable about 2,000 flops with the tick parity. Each
   // crossing takes its own copy, equal to link_phase: 1 in the odd ticks,
-  // which begin 4 ns after a clk_sys edge.
-  localparam int PARITY_COPIES = 2 * NUM_CRATES + 9;
+  // which begin 4 ns after a clk_sys edge. The link monitor takes the last
+  // MONITOR_LINKS + 1.
+  localparam int PARITY_MONITOR = 2 * NUM_CRATES + 9;
+  localparam int PARITY_COPIES = PARITY_MONITOR + MONITOR_LINKS + 1;
 
   logic [PARITY_COPIES-1:0] parity_copy;
 
@@ -233,8 +236,9 @@ module hub_top
   logic         result_valid_link [NUM_CRATES];
   logic [47:0]  result_epoch_link [NUM_CRATES];
   logic [47:0]  result_payload_link [NUM_CRATES];
-  link_config_t link_config [NUM_CRATES];
-  link_report_t link_report [NUM_CRATES];
+  link_config_t link_config [MONITOR_LINKS];
+  link_report_t link_report [MONITOR_LINKS];
+  link_event_t  link_events [MONITOR_LINKS];
 
   // Every path between a port and the middle of the die has one register
   // copy of its own on the way, which the placer sets down between the two.
@@ -270,10 +274,14 @@ module hub_top
         .q({merged_valid_mid[c], merged_frame_mid[c], link_config_mid[c], clear_counters_mid[c]})
     );
 
-    replica_register #(.W(97 + $bits(link_report_t))) from_port_copy (
+    link_event_t events_port;
+
+    replica_register #(.W(97 + $bits(link_report_t) + $bits(link_event_t))) from_port_copy (
         .clk(clk_link),
-        .d({result_valid_port[c], result_epoch_port[c], result_payload_port[c], link_report_port[c]}),
-        .q({result_valid_link[c], result_epoch_link[c], result_payload_link[c], link_report[c]})
+        .d({result_valid_port[c], result_epoch_port[c], result_payload_port[c], link_report_port[c],
+            events_port}),
+        .q({result_valid_link[c], result_epoch_link[c], result_payload_link[c], link_report[c],
+            link_events[c]})
     );
 
     crate_port port (
@@ -297,10 +305,7 @@ module hub_top
         .link_config(link_config_mid[c]),
         .clear_counters(clear_counters_mid[c]),
         .report(link_report_port[c]),
-        // Link events wait for the link monitor
-        /* verilator lint_off PINCONNECTEMPTY */
-        .events()
-        /* verilator lint_on PINCONNECTEMPTY */
+        .events(events_port)
     );
   end
 
@@ -572,7 +577,8 @@ module hub_top
       assign unit_ack[t] = sequencer_ack;
       assign unit_rdata[t] = sequencer_rdata;
       assign unit_unmapped[t] = sequencer_unmapped;
-    end else if (t != TARGET_MERGE && t != TARGET_HISTORY && t != TARGET_MDIO) begin : g_absent
+    end else if (t != TARGET_MERGE && t != TARGET_HISTORY && t != TARGET_MDIO
+                 && t != TARGET_MONITOR) begin : g_absent
       always_ff @(posedge clk_sys)
         unit_ack[t] <= unit_select[t] && unit_req;
       assign unit_rdata[t] = '0;
@@ -613,6 +619,38 @@ module hub_top
       .reg_ack(unit_ack[TARGET_HISTORY]),
       .reg_rdata(unit_rdata[TARGET_HISTORY]),
       .reg_unmapped(unit_unmapped[TARGET_HISTORY])
+  );
+
+  // Link monitor
+  // The upstream port is not built, so the parent link's inputs are tied
+  // to zero.
+  logic [MONITOR_LINKS-1:0] links_up;
+
+  assign link_report[PARENT_LINK] = '0;
+  assign link_events[PARENT_LINK] = '0;
+
+  link_monitor monitor (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_MONITOR_SIDE]),
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_MONITOR]),
+      .tick_parity(parity_copy[PARITY_COPIES-1:PARITY_MONITOR]),
+      .link_report(link_report),
+      .link_events(link_events),
+      .link_config_update(link_config_update),
+      .link_config(link_config),
+      .results_enable(settings_results_enable),
+      .clear_counters(clear_counters),
+      .time_tick(time_tick_sys),
+      .links_up(links_up),
+      .reg_select(unit_select[TARGET_MONITOR]),
+      .reg_req(unit_req),
+      .reg_write(unit_write),
+      .reg_addr(unit_addr),
+      .reg_wdata(unit_wdata),
+      .reg_ack(unit_ack[TARGET_MONITOR]),
+      .reg_rdata(unit_rdata[TARGET_MONITOR]),
+      .reg_unmapped(unit_unmapped[TARGET_MONITOR])
   );
 
   // Registers
@@ -667,6 +705,7 @@ module hub_top
       .host_malformed_count(host_malformed_count),
       .host_fcs_error_count(host_fcs_error_count),
       .host_overflow_count(host_overflow_count),
+      .links_up(links_up),
       .settings_valid(settings_valid),
       .settings_epoch_write(settings_epoch_write),
       .settings_epoch_length(settings_epoch_length),
@@ -675,13 +714,7 @@ module hub_top
       .trigger_request(trigger_request),
       .trigger_request_time(trigger_request_time),
       .trigger_request_code(trigger_request_code),
-      .clear_counters(clear_counters),
-      .clk_link(clk_link),
-      .rst_link(rst_link_copy[RESET_REGS]),
-      .tick_parity(parity_copy[2 * NUM_CRATES + 6]),
-      .link_config_update(link_config_update),
-      .link_report(link_report),
-      .link_config(link_config)
+      .clear_counters(clear_counters)
   );
 
   // Host port

@@ -1313,14 +1313,22 @@ the right parity.
    * - ``clk_link``
      - Every link goes down. The forwarded clocks keep running, because
        the ``fclk`` pattern is a constant that only the gearbox reset
-       touches. After the reset every enabled link retrains from tap scan
+       touches. After the reset every enabled link retrains from tap scan.
+       The time base starts with the default epoch length, align period
+       and results disabled, and ``hub_regs`` sends it the registers'
+       values again once it runs, as if they were written, so a registered
+       epoch length other than 8 applies from a new origin
      - Receives no results and no releases. The time base's start restarts
        epoch numbering, so the reorder buffer is emptied
    * - ``clk_sys``
      - Stay up. Results are disabled because ``CONTROL`` returns to its
        default, and the defaults of ``EPOCH_LENGTH``, ``ALIGN_PERIOD``,
-       ``LINK_CONTROL`` and ``ASYMMETRY`` are applied as if written.
-       Merged slots carry idle frames
+       ``LINK_CONTROL`` and ``ASYMMETRY`` are applied as if written. The
+       time base gets the results disable first and the epoch length two
+       cycles later, so the default epoch length applies from a new origin
+       even where it was already in force. A retrain request is not
+       repeated, because its toggle is not reset. Merged slots carry idle
+       frames
      - Reset. It drops results until the first release, which carries
        every source absent, as the reorder and release rules state. The
        subscription tables and the active bank are kept

@@ -49,6 +49,7 @@ module hub_regs
     input  logic         phase_fault,
     input  logic         parent_lost,
     input  logic         parity_lost_link,
+    input  logic         link_running,
     input  logic         cleaner_lock,
     input  logic         cleaner_holdover,
     input  logic [47:0]  time_tick_sys,
@@ -133,6 +134,21 @@ module hub_regs
   logic [47:0] trig_time;
   logic [47:0] trig_code;
   logic [15:0] time_hi_latch;
+
+  // Time base restarts, seen as the rise of its running level
+  logic [1:0] restore_step;
+  logic       link_running_meta;
+  logic       link_running_sync;
+  logic       link_running_seen;
+  logic       link_started;
+
+  always_ff @(posedge clk_sys) begin
+    link_running_meta <= link_running;
+    link_running_sync <= link_running_meta;
+    link_running_seen <= link_running_sync;
+  end
+
+  assign link_started = link_running_sync && !link_running_seen;
 
   logic [1:0] parity_lost_sync;
 
@@ -220,6 +236,7 @@ module hub_regs
       unit_wait <= '0;
       settings_valid <= 1'b0;
       settings_epoch_write <= 1'b0;
+      restore_step <= 2'd3;
       trigger_request <= 1'b0;
       clear_counters <= 1'b0;
       results_enable <= 1'b0;
@@ -234,6 +251,18 @@ module hub_regs
       settings_epoch_write <= 1'b0;
       trigger_request <= 1'b0;
       clear_counters <= 1'b0;
+
+      // Settings sent again after either reset, first without and then
+      // with the epoch length, which the time base takes only while
+      // results are disabled
+      if (link_started)
+        restore_step <= 2'd3;
+      else if (restore_step != 2'd0)
+        restore_step <= restore_step - 2'd1;
+      if (restore_step == 2'd2 || restore_step == 2'd1)
+        settings_valid <= 1'b1;
+      if (restore_step == 2'd1)
+        settings_epoch_write <= 1'b1;
 
       // Forwarded access in flight
       if (merge_busy) begin

@@ -698,6 +698,7 @@ module hub_top
       .phase_fault(phase_fault),
       .parent_lost(parent_lost),
       .parity_lost_link(parity_lost_link),
+      .link_running(time_running),
       .cleaner_lock(cleaner_lock),
       .cleaner_holdover(cleaner_holdover),
       .time_tick_sys(time_tick_sys),

@@ -45,7 +45,11 @@ module link_monitor
 
   // Settings held here, read back by the registers
   logic [MONITOR_LINKS-1:0] link_enable;
-  logic [MONITOR_LINKS-1:0] retrain_toggle;
+  // Not reset with clk_sys, because the ports keep the value they last
+  // saw and would take a change as a retrain request
+  /* verilator lint_off PROCASSINIT */
+  logic [MONITOR_LINKS-1:0] retrain_toggle = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [15:0]              asymmetry [MONITOR_LINKS];
 
   // Per link state seen by the registers, the totals and the history
@@ -158,7 +162,16 @@ module link_monitor
         held_one_way[l] <= '0;
         eye_centre[l] <= '0;
         eye_width[l] <= '0;
-      end else if (crossing_valid) begin
+      end else if (!crossing_valid) begin
+        // The link side is in reset, so the link counts as down
+        link_up <= 1'b0;
+        fresh <= 1'b1;
+        if (link_up) begin
+          last_valid[l] <= 1'b1;
+          held_round_trip[l] <= good_round_trip[l];
+          held_one_way[l] <= good_one_way;
+        end
+      end else begin
         link_up <= report_sys.up;
         if (round_trip_word) begin
           good_round_trip[l] <= report_sys.word[23:0];
@@ -311,7 +324,6 @@ module link_monitor
       reg_rdata <= '0;
       reg_unmapped <= 1'b0;
       link_enable <= '1;
-      retrain_toggle <= '0;
       history_link <= '0;
       history_age <= '0;
       for (int l = 0; l < MONITOR_LINKS; l++)

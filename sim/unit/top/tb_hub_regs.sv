@@ -39,7 +39,7 @@ module tb_hub_regs;
 
   hub_regs dut (
       .main_locked(1'b1), .parent_locked(1'b0), .phase_corrected(1'b1), .phase_fault(1'b0),
-      .parent_lost(1'b1), .parity_lost_link(1'b0), .cleaner_lock(1'b1), .cleaner_holdover(1'b0),
+      .parent_lost(1'b1), .parity_lost_link(1'b0), .link_running(1'b1), .cleaner_lock(1'b1), .cleaner_holdover(1'b0),
       .released_epoch(32'd77), .*);
 
   // Unit stand-ins: answer a cycle later with their index and the address

@@ -5,7 +5,9 @@ Every row is a fault shown with a concrete case. Rows R1 to R13 come from the
 review of the original architecture and S1 to S6 from a second review of it.
 Rows C1 to C9 come from the review of the changed plan (12 ns crossing
 windows, align windows in both directions, the bit-level crossbar, the 0 to
-511 return delay and the parent tick offset).
+511 return delay and the parent tick offset), and rows X1 to X9 from a
+review of the crossing scheme as built, which worked edge-by-edge cases
+through the RTL.
 Rows from F1 on were found while writing the specification and the Murphi
 models. A test named here exists in the tree unless it is marked open, and
 naming it does not mean that it has passed.
@@ -223,6 +225,79 @@ naming it does not mean that it has passed.
      - ``tests/cases/resets.json`` (each reset alone with an access in the
        first cycle after it) with the two-cycle path checks bound to every
        crossing
+   * - X1
+     - One bad detector sample spoils two ticks of ``phase_seen``, which met
+       the two-miss threshold, so ``link_phase`` was wrong for two ticks and
+       a crossing could lose, double or move a pulse.
+     - medium
+     - ``link_phase`` turns round only after three ticks in a row disagree.
+     - ``sim/unit/top`` (``tb_clock_reset`` flips one sample after the
+       release and requires no wrong tick)
+   * - X2
+     - A ``clk_sys`` reset alone cleared the retrain toggle, while the ports
+       kept the value they had seen, so every link retrained an odd number
+       of times was retrained again.
+     - medium
+     - The toggle is kept out of the ``clk_sys`` reset.
+     - Open: no test resets ``clk_sys`` after a retrain
+   * - X3
+     - Time-base settings crossed only as pulses. After a ``clk_sys`` reset
+       alone the registers showed the defaults while the time base kept the
+       old values, and after a ``clk_link`` reset alone the reverse.
+     - medium
+     - ``hub_regs`` sends the settings again after either reset, results
+       disable first and the epoch length two cycles later.
+     - ``tests/cases/resets.json`` passes with the change; no case yet
+       compares the registers with the epoch grid after a reset (open)
+   * - X4
+     - The link settings capture in ``hub_regs`` was written inline, so no
+       two-cycle check saw it, and the crossing check judges captures by
+       name and cannot see their parity.
+     - medium
+     - The settings now cross through ``sys_to_link`` in ``link_monitor``,
+       which the bound checks cover. The static check's blindness to the
+       parity stays and is listed as a known issue.
+     - Two-cycle checks in every top-level case
+   * - X5
+     - Losing main PLL lock during the start-up correction leaves
+       ``clk_sys`` and the probes stepped, because nothing restores the
+       static phases, and a model that keeps the shifts over relock settles
+       in the wrong phase with no fault.
+     - medium
+     - None yet. Reloading the static phases (``PHASELOADREG``) or resetting
+       the PLL at every restart is the proposed fix, and the PLL's behaviour
+       over relock is unknown without a device.
+     - Open
+   * - X6
+     - The phase choice depends on the insertion delay of the edge clock
+       and ``CLKDIVF``, which nothing compensates or measures. 1.0 ns of it
+       with a 1.05 ns probe route settles both start phases in the wrong
+       phase.
+     - medium
+     - Stated as an assumed figure in the Clock and reset plan, to be
+       confirmed on a device.
+     - Open
+   * - X7
+     - The crossing classes missed the release flop under its port name
+       (``rst_link``) and the ``rst_rgmii_rx`` release, so the check could
+       not pass.
+     - low
+     - Both added to ``constraints/crossings.csv``.
+     - ``make crossings`` on the routed runs
+   * - X8
+     - The documents described one check clock on both edges, 256 samples,
+       the sequencer on the reference output and the domains released after
+       a start-up fault, unlike the RTL.
+     - low
+     - Start-up section and Clock and reset plan corrected.
+     -
+   * - X9
+     - During a ``clk_link`` reset ``STATUS`` still showed every link up,
+       because the frozen status stage kept its last word.
+     - low
+     - The monitor counts a link as down while its crossing delivers
+       nothing.
+     - Open: no test reads ``STATUS`` during a reset
    * - F1
      - A crate sends an early result for epoch 5 during epoch 0, which is
        inside the window and is held. The epoch length is changed before

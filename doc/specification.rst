@@ -1324,9 +1324,9 @@ the right parity.
      - Stay up. Results are disabled because ``CONTROL`` returns to its
        default, and the defaults of ``EPOCH_LENGTH``, ``ALIGN_PERIOD``,
        ``LINK_CONTROL`` and ``ASYMMETRY`` are applied as if written. The
-       time base gets the results disable first and the epoch length two
-       cycles later, so the default epoch length applies from a new origin
-       even where it was already in force. A retrain request is not
+       time base gets the results disable first and, where it held another
+       epoch length, the default two cycles later, which then applies from
+       a new origin. A retrain request is not
        repeated, because its toggle is not reset. Merged slots carry idle
        frames
      - Reset. It drops results until the first release, which carries

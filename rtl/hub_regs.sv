@@ -136,7 +136,8 @@ module hub_regs
   logic [15:0] time_hi_latch;
 
   // Time base restarts, seen as the rise of its running level
-  logic [1:0] restore_step;
+  logic [1:0]  restore_step;
+  logic [15:0] sent_epoch_length;
   logic       link_running_meta;
   logic       link_running_sync;
   logic       link_running_seen;
@@ -149,6 +150,16 @@ module hub_regs
   end
 
   assign link_started = link_running_sync && !link_running_seen;
+
+  // The epoch length the time base holds. It is kept through a clk_sys
+  // reset, so that the register's default is sent only where it differs.
+  initial sent_epoch_length = 16'(EPOCH_LENGTH_DEFAULT);
+
+  always_ff @(posedge clk_sys)
+    if (link_started)
+      sent_epoch_length <= 16'(EPOCH_LENGTH_DEFAULT);
+    else if (settings_epoch_write)
+      sent_epoch_length <= epoch_length;
 
   logic [1:0] parity_lost_sync;
 
@@ -259,10 +270,12 @@ module hub_regs
         restore_step <= 2'd3;
       else if (restore_step != 2'd0)
         restore_step <= restore_step - 2'd1;
-      if (restore_step == 2'd2 || restore_step == 2'd1)
+      if (restore_step == 2'd2)
         settings_valid <= 1'b1;
-      if (restore_step == 2'd1)
+      if (restore_step == 2'd1 && epoch_length != sent_epoch_length) begin
+        settings_valid <= 1'b1;
         settings_epoch_write <= 1'b1;
+      end
 
       // Forwarded access in flight
       if (merge_busy) begin

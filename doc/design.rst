@@ -107,6 +107,15 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
    * - ``next_result_slot``
      - 1
      - Crate frame ``slot_number + 1`` is a result frame
+   * - ``next_offset``, ``next_offset_fraction``
+     - 48, 5
+     - Offset to the parent in force for slot ``slot_number + 1``, whole
+       bits and signed sixteenths. Sync times add it, and ``TIME_LO`` adds
+       its whole ticks
+   * - ``offset_changed``
+     - 1
+     - One-tick pulse as a new offset comes in, so that every trained port
+       sends a fresh sync
    * - ``release_valid``, ``release_epoch``
      - 1, 40
      - One-cycle strobe at tick 30 of slot ``n + 3`` when crate frame ``n``
@@ -277,3 +286,87 @@ cycles later. The host port issues one request at a time and waits for its
 acknowledge. ``hub_regs`` decodes the address, answers its own registers and
 passes table and counter accesses to ``merge_engine`` on the same bus
 signals with a select.
+
+Upstream port, crate side
+-------------------------
+
+``upstream_crate_side`` is the part of the upstream port that acts as a
+crate toward the parent. The receive side's ``upstream_port`` instantiates
+it and hands it every accepted parent frame with the local time at which
+its first bit reached ``up_prxd``. Everything runs in ``clk_link`` apart
+from the register target.
+
+We keep two frame counters. The arrival counter steps on by one frame
+every 160 bits of local time and gives up on a frame 144 bits after its
+last bit, so an accepted frame is matched to it by time alone and a lost
+frame costs nothing. The transmit counter steps on at every decision. The
+two differ by a few frames, held in ``tx_ahead``, so a renumbering by a
+sync or ping frame moves both at once. A delivered frame is matched to the
+arrival counter in the next tick and taken in the tick after that, so what
+it carries counts from three ticks after delivery. Accepted frames leave
+their align request in an eight-entry ring indexed by the low bits of the
+arrival counter, which is where the decision looks for the parent's frame
+``n``.
+
+A decision falls six ticks before the tick in which ``T_n`` lies. The
+schedule arithmetic (start time, ticks to go) is registered, so after each
+step it settles for three ticks before the next decision or skip. Frames
+whose decision time has already passed, after seeding or a large cut of
+``R``, are skipped and never sent.
+
+``upstream_transmitter`` starts a frame three ticks after its decision.
+Code groups go into a bit queue whenever fewer than four bits are left,
+which puts symbol ``k`` in at frame tick ``floor(5k / 2)``. Each is chosen
+one tick earlier from codes for both running disparities, which are
+looked up from a byte kept one symbol ahead, because two code groups can
+follow each other two ticks apart. The CRC takes one byte per tick from the
+decision and is done at frame tick 11, well before symbol 14 needs it. A
+final shifter moves the words by ``T_n mod 4`` bits. In the tick where a
+new frame starts, bits before its start keep the old shift, and bits that
+neither frame owns hold the last bit sent.
+
+The epoch position for rule 3 comes from a restoring division of the
+frame number less the origin by ``E``, 40 steps, taken for the frame four
+ahead of the next decision and loaded just before that frame is decided.
+From there it counts on. A frame before the origin has no position, so the
+division is taken again for later frames until the origin has passed.
+
+Register reads cross to ``clk_link`` as a request through ``sys_to_link``
+and come back through ``link_to_sys`` with the 32-bit value and, for the
+two offsets, the upper 21 bits, which ``clk_sys`` latches for the
+following ``HI`` read. In the unit testbench every access was
+acknowledged within five ``clk_sys`` cycles of its request.
+
+The time base never steps its tick count for the offset. Its low bit is
+the crossing parity and the ports measure round trips against it, so the
+offset travels beside it in ``time_info`` and is added only where a time
+leaves the hub.
+
+.. list-table:: ``upstream_crate_side`` ports beyond the boundary list
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_sys``, ``rst_sys``
+     - in
+     - 1, 1
+     - Register target clock and reset
+   * - ``tick_parity``
+     - in
+     - 2
+     - Parity copies for the answer (bit 0) and request (bit 1) crossings
+   * - ``clear_counters``
+     - in
+     - 1
+     - ``CONTROL.clear_counters`` in ``clk_link``
+   * - ``offset_fraction``
+     - out
+     - 5
+     - ``phi`` beside ``offset_delta``
+   * - ``parent_epoch_length``, ``parent_epoch_origin``
+     - out
+     - 16, 40
+     - The parent's key 0x01, for the receive side's window prediction
+

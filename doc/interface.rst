@@ -197,7 +197,10 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0006
      - ``TIME_LO``
      - RO
-     - Hub time in ticks, bits 31 to 0. Reading it latches ``TIME_HI``
+     - Hub time in ticks, bits 31 to 0: the local tick plus the adopted
+       ``Delta`` divided by 4 and rounded down, so that under a parent it
+       is in the parent's scale. It takes up a new ``Delta`` one slot
+       before that offset's boundary. Reading it latches ``TIME_HI``
    * - 0x0007
      - ``TIME_HI``
      - RO
@@ -311,6 +314,108 @@ are cleared by ``CONTROL.clear_counters``.
      - ``HOST_OVERFLOWS``
      - RO
      - Requests dropped because the receive queue was full
+
+.. list-table:: Upstream port registers, crate side
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x00A0
+     - ``UP_TX_STATE``
+     - RO
+     - [0] sending to the parent, [1] arrival grid seeded, [2] frames
+       numbered, [3] training mode, [4] results enabled, [5] an offset
+       adopted since the last reset, [6] a measurement held for the host,
+       [7] an adoption in flight, [8] residual valid
+   * - 0x00A1
+     - ``UP_RETURN_DELAY``
+     - RO
+     - [8:0] ``R`` in force
+   * - 0x00A2
+     - ``UP_PARENT_SLOT``
+     - RO
+     - Bits 31 to 0 of the parent slot number of the last accepted frame
+   * - 0x00A3
+     - ``UP_ARRIVAL``
+     - RO
+     - [15:0] ``T_pin`` less grid time of the last accepted frame, in bits,
+       signed. [31:16] the largest magnitude of it since the grid was
+       seeded
+   * - 0x00A4
+     - ``UP_DELTA_LO``
+     - RO
+     - Adopted ``Delta``, bits 31 to 0. Reading it latches
+       ``UP_DELTA_HI``
+   * - 0x00A5
+     - ``UP_DELTA_HI``
+     - RO
+     - [15:0] bits 47 to 32 of the latched ``Delta``. [20:16] its ``phi``,
+       signed sixteenths of a bit
+   * - 0x00A6
+     - ``UP_DELTA_MEASURED_LO``
+     - RO
+     - The last measurement, as ``UP_DELTA_LO``. Reading it latches
+       ``UP_DELTA_MEASURED_HI``
+   * - 0x00A7
+     - ``UP_DELTA_MEASURED_HI``
+     - RO
+     - As ``UP_DELTA_HI``, for the latched measurement
+   * - 0x00A8
+     - ``UP_DELTA_LAST_CHANGE``
+     - RO
+     - The last adopted change of the offset, ``O`` new less ``O`` old, in
+       1/16 bit, signed, saturating. The first adoption after a reset
+       counts from 0
+   * - 0x00A9
+     - ``UP_DELTA_BOUNDARY``
+     - RO
+     - Bits 31 to 0 of the local slot ``B`` of the last adoption
+   * - 0x00AA
+     - ``UP_DELTA_CHANGES``
+     - RO
+     - Adoptions that changed the offset
+   * - 0x00AB
+     - ``UP_DELTA_HELD``
+     - RO
+     - Measurements more than one bit from the adopted offset
+   * - 0x00AC
+     - ``UP_DELTA_ADOPT``
+     - WO
+     - Write 1 to adopt the last measurement
+   * - 0x00AD
+     - ``UP_RESIDUAL``
+     - RO
+     - [15:0] sub-bit residual to the parent in ps, signed, as the receive
+       side measured it. [16] valid
+   * - 0x00AE
+     - ``UP_ECHOES``
+     - RO
+     - Echoes sent
+   * - 0x00AF
+     - ``UP_DELAY_CHANGES``
+     - RO
+     - Return-delay changes applied
+   * - 0x00B0
+     - ``UP_DELAY_REJECTS``
+     - RO
+     - Return-delay frames ignored
+   * - 0x00B1
+     - ``UP_RENUMBERS``
+     - RO
+     - Times the grid and numbering were seeded afresh while sending
+   * - 0x00B2
+     - ``UP_PARENT_CONFIG``
+     - RO
+     - [15:0] the parent's epoch length, [31:16] its ``ALIGN_PERIOD``, as
+       its configuration frames gave them
+
+The crate-side counters are 16 bits wide, saturate, and are cleared by
+``CONTROL.clear_counters`` and by a ``clk_link`` reset. A read returns the
+register's value at one tick no more than 80 ticks (640 ns) before the
+read. Each 48-bit offset crosses in one piece, so a ``LO`` read followed by
+its ``HI`` read gives one consistent value.
 
 .. list-table:: Link registers, at 0x0100 + 0x20 i for crate ``i``
    :header-rows: 1
@@ -431,6 +536,34 @@ nearly the same time. The outcome of each is fixed as below.
      - A datagram arriving while the receive queue is full
      - Dropped without reply and counted in ``HOST_OVERFLOWS``. Queued
        datagrams are executed in arrival order, one operation at a time
+   * - Upstream offset
+     - A parent sync that changes the measurement while an adoption is in
+       flight
+     - The adoption goes ahead with its own value at its boundary. The new
+       measurement is then judged against that value
+   * - Upstream offset
+     - ``UP_DELTA_ADOPT`` written while an adoption is in flight
+     - Carried out when the boundary has passed, with the measurement
+       current then, at a boundary of its own
+   * - Upstream offset
+     - ``UP_DELTA_ADOPT`` written in the tick in which a sync gives a new
+       measurement
+     - The new measurement is adopted
+   * - Upstream offset
+     - ``UP_DELTA_ADOPT`` written with no measurement held
+     - The last measurement is adopted if it differs from the adopted
+       offset. Otherwise nothing changes and nothing is counted
+   * - Upstream return delay
+     - A return-delay frame arriving while an earlier change waits for its
+       frame ``F``
+     - The later frame replaces the earlier one, both ``F`` and ``R``
+   * - Upstream return delay
+     - A return-delay change and an offset adoption due in the same slot
+     - Independent. ``R`` moves the stream to the parent and the offset
+       moves the time sent to the crates
+   * - Upstream echo
+     - A ping arriving while an echo is pending
+     - The newer ping is answered and the older one is not
    * - Frame history
      - Readout against capture
      - Not built yet

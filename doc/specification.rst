@@ -35,6 +35,10 @@ Units and grid
 Hub time is counted in bits. The time base holds a 48-bit tick counter and
 the 2-bit position of a bit within its tick, so a time value in bits is
 ``{tick[45:0], phase[1:0]}``. Time 0 is the instant the time base starts.
+Slots and every measurement inside the hub use this local time. A time
+that leaves the hub (a sync frame's timestamp, ``TIME_LO``) is local time
+plus the offset ``Delta`` to the parent, which is 0 without a parent (see
+Time offset to the parent).
 
 Time, slot and epoch numbers wrap at the width of their fields. Time in bits
 wraps after 2^48 bits (6.5 days), slot numbers after 2^40 slots (4.07 days)
@@ -103,7 +107,9 @@ is used only from hub to crate.
      - Sync
      - Hub time in bits at which this frame's first bit reaches the crate's
        pins
-     - Slot number of this frame (bits 39 to 0)
+     - Bits 39 to 0: slot number of this frame. Bits 44 to 40: the
+       rounding of the timestamp in 1/16 bit, signed (see Time offset to
+       the parent). A crate ignores bits 47 to 40
    * - 0x03
      - Trigger
      - Fire time in bits
@@ -181,6 +187,10 @@ an eye change.
    * - 0x03
      - Results enable
      - 1: send result frames
+   * - 0x04
+     - Align period
+     - Bits 15 to 0: the sending hub's ``ALIGN_PERIOD``. Used by a hub
+       below, ignored by a crate
 
 A crate takes the origin slot from the timestamp field of key 0x01. The
 payload repeats its low 32 bits, and a crate ignores the frame if the two
@@ -679,32 +689,221 @@ The latency from a write edge to the read edge that takes the word is then
 Transmit path and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ptxd`` leaves through ``ODDRX2F`` on ``eclk_main``. The hub knows, in its
-own bits, when the parent's frame ``n`` reached the ``prxd`` pin: the
-sampling-plane time less the tap delay, rounded to the nearest bit. It
-starts its own frame ``n`` exactly ``T_TA + R`` bits later by delaying the
-upstream transmit stream by whole bits. The rounding leaves a turnaround
-error of at most half a bit (1 ns), which changes only when the cleaner
-locks again, so the parent's one-way delay for this hub is off by at most
-0.5 ns.
+Toward the parent the hub is a crate, so its stream follows the parent's
+frames rather than its own slot grid. For every parent frame that the
+receive side accepts, the crate side gets the hub time (the local count,
+before any ``Delta``) at which the frame's first bit reached the ``up_prxd``
+pin, ``T_pin``. The first frame accepted after the receive side comes up
+seeds the arrival grid, and from then on parent frame ``n`` is taken to
+reach our pin at ``A_n = T_pin,seed + 160 (n - n_seed)``. Our frame ``n``
+then starts at the ``up_ptxd`` pin at
+
+``T_n = A_n + T_TA + R``
+
+in whole bits. ``up_ptxd`` leaves through ``ODDRX2F`` on ``eclk_main``, and
+the stream is placed by whole bits. The framer starts each frame in the tick
+that holds ``T_n``, and a shifter moves it by the remaining 0 to 3 bits. The
+arrival grid is referred to the bit edge nearest the parent's data, so the
+turnaround error is the sub-bit residual of the parent phase null (see
+Sub-bit phase to the parent). Without that null it would be up to half a
+bit (1 ns).
+
+The grid does not follow later changes of ``T_pin``. With the whole cable
+drifting, the parent's clock and data move together, our clock follows and
+``T_pin`` stays put. With the parent's data drifting against its clock,
+our clock does not move, so neither must our stream nor ``Delta``.
+Every accepted frame's ``T_pin`` is compared with its grid time, and the
+difference is reported (``UP_ARRIVAL``). A frame more than 40 bits off the
+grid seeds the grid afresh from its own ``T_pin`` and leaves the frames
+unnumbered until the next sync or ping. A sync or ping frame whose slot
+number differs from the count renumbers the frames and drops a waiting
+return-delay change. Both are counted as renumberings.
+
+Frame numbers come from the slot numbers in the parent's sync frames
+(payload bits 39 to 0) and ping frames (timestamp bits 39 to 0). Until the
+first of them arrives the frames are unnumbered.
+
+Frames to the parent
+~~~~~~~~~~~~~~~~~~~~
+
+The hub sends crate-to-hub frame types only. What it sends in frame ``n`` is
+decided in this order, which is the crate's order with the hub's own
+sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Condition
+     - Frame
+   * - 1
+     - The receive side is not up, or no parent frame has been accepted
+       since it came up
+     - Nothing. ``up_ptxd`` is held low, so the parent's port drops and
+       returns to tap scan
+   * - 2
+     - The parent's frame ``n`` carries the align request, or ``n`` is
+       ``F - 1`` or ``F`` of a return-delay change
+     - Align (0x48)
+   * - 3
+     - Results are enabled (key 0x03) and ``n = O + E (e + 1)`` for an
+       epoch ``e`` of the parent's key 0x01
+     - Result (0x42) for epoch ``e``, payload 0. The hub has no results of
+       its own to forward, and the frame keeps it present in the parent's
+       merged frames
+   * - 4
+     - An echo is pending
+     - Echo (0x43)
+   * - 5
+     - Training mode (key 0x02)
+     - Align (0x48)
+   * - 6
+     - ``n`` is numbered and a multiple of 16
+     - Status (0x44): timestamp the adopted ``Delta``, payload bits 47 to
+       32 the count of ``Delta`` changes, bits 8 to 0 ``R``
+   * - 7
+     - Otherwise
+     - Idle (0x41)
+
+Training mode is on after a reset and whenever the receive side goes
+down. Results are off after a reset. ``E`` and ``O`` are 8 and 0 until the
+parent's key 0x01 arrives. After the numbering or key 0x01 changes the hub
+works out the epoch position afresh, and up to five frames are sent as if
+results were off while it does.
+
+The hub decides frame ``n`` six ticks before the tick in which ``T_n``
+falls, that is 24 to 27 bits before ``T_n``. Whatever a parent frame carries
+counts from three ticks after the receive side delivers it
+(``rx_frame_valid``). Rule 2 therefore uses the align request of the
+parent's frame ``n`` only if that frame was delivered at least three ticks
+before the decision. That holds whenever ``R >= 99 + L_acc`` bits, where
+``L_acc`` is the receive side's delay from a frame's last bit at ``up_prxd``
+to its delivery. A trained ``R`` for a parent cable up to 100 ns is at least
+178 bits, so ``L_acc`` may be up to 79 bits (158 ns). A frame whose align
+request is not known in time is treated as not requested. This happens in
+training, where ``R`` is still 0 and training mode makes nearly every frame
+an align frame anyway, and for a parent frame that was lost.
+
+A ping in parent frame ``p`` is answered in the first frame ``q`` that is
+not taken by rules 2 and 3 and is decided at least three ticks after the
+ping was delivered. Its wait field is ``16 (q - p)`` symbols, and it carries the
+ping's slot and sequence numbers. Because the decision comes 24 to 27 bits
+ahead and the ping must first be checked, ``q`` can be one frame later than
+a crate that answers on the ping's last bit would choose, and the wait field
+says so. One echo is held at a time, and a newer ping replaces it.
+
+Return delay
+~~~~~~~~~~~~
+
+A return-delay frame received in parent frame ``c`` names frame ``F`` and a
+new ``R``. It is ignored and counted when the frames are unnumbered or when
+``F < c + 2``. Otherwise ``R`` changes at frame ``F``. Frames up to
+``F - 1`` keep their start times and frame ``F`` starts at
+``A_F + T_TA + R_new``. When ``R`` grows by ``k`` bits the line holds the
+last bit of frame ``F - 1`` for ``k`` bit times. When it shrinks by ``k``
+bits the last ``k`` bits of frame ``F - 1`` are dropped. Where the new start
+falls in a later bit of its tick than the old start did, up to 3 bits just
+before the cut are sent at the level of the bit before them, because the
+framer has moved on to frame ``F``. Both frames are align frames, so no live
+frame is touched. A second command that arrives before ``F`` replaces the
+first. ``R`` is 0 after a reset and is kept while the receive side is down,
+because the parent sets it afresh when it retrains the link.
 
 Time offset to the parent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Our time base starts at an arbitrary instant against the parent's. Each
-sync frame from the parent gives the parent's time at our ``prxd`` pin, and
-the hub takes the offset ``Delta`` as that time less our own time at the
-same instant, in bits and modulo 2^48. The hub adds the adopted ``Delta`` to
-every time it sends to its crates in sync and trigger frames and to the
-time it reports, so host trigger times are in the parent's scale. Because
-``Delta`` is measured again at every start, crates under different hubs stay
-within one bit time of each other across power cycles.
+The hub's time base starts at an arbitrary instant against the parent's.
+The offset ``Delta`` maps the local count onto the parent's time:
+parent time = local time + ``Delta``. The slot grid, the crossings and every
+round trip stay on the local count, and ``Delta`` is added only where a time
+leaves the hub. Sync frames to our crates and ``TIME_LO``/``TIME_HI`` carry
+local time plus the adopted ``Delta``, and the host writes trigger times in
+that scale, so the crates run on the parent's time.
 
-The first ``Delta`` after a full reset is adopted at once, and every trained
-crate gets a fresh sync. Later, a change of one bit, which a drifting cable
-causes, is adopted at once with fresh syncs. A larger change is reported
-and adopted only on a host command, so the time that the crates see is
-never stepped by itself.
+Each accepted parent sync frame in frame ``n`` gives a measurement. Its
+timestamp is the parent's time at which the frame reached our pin, rounded
+by the parent to a whole bit, and payload bits 44 to 40 give that rounding
+``r`` in 1/16 bit (signed, rounded value less exact value). The measured
+offset in 1/16 bit is
+
+``O = 16 (timestamp - A_n) - r``   (modulo 2^52)
+
+It is split into a whole part ``Delta`` and a fraction ``phi`` of -8 to 7
+sixteenths with ``O = 16 Delta + phi``. A parent that leaves bits 44 to 40
+at 0 gives ``phi = 0``.
+
+A measurement is adopted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+   * - First measurement after a full or ``clk_link`` reset
+     - Adopted at once
+   * - Within one bit of the adopted offset (``|O - O_adopted| <= 16``)
+     - Adopted at once. This is how a drifting parent cable is followed,
+       because each one-bit change of the parent's one-way delay shows up
+       here first
+   * - More than one bit away
+     - Held and reported (``UP_DELTA_MEASURED``, ``UP_DELTA_HELD``). It is
+       adopted only when the host writes ``UP_DELTA_ADOPT``, so the time
+       that the crates see is never stepped by more than a bit by itself
+   * - Equal to the adopted offset
+     - Nothing changes
+
+An adoption is applied at an announced frame boundary. The time base
+switches at the start of local slot ``B``, four slots after the slot at the
+pins when the adoption was decided, and ``B`` is reported in
+``UP_DELTA_BOUNDARY``. Frames in slot ``B`` and later carry the new offset,
+and every trained crate is sent a fresh sync frame in slot ``B`` or soon
+after. A crate runs on the old offset until that sync arrives, so a trigger
+due within a few slots of ``B`` can fire up to the size of the change off.
+One adoption is in flight at a time, and a measurement taken meanwhile is
+compared with the value in flight.
+
+The hub passes ``phi`` on. A crate's sync time is the local slot start plus
+``Delta`` plus the crate's one-way delay, with ``phi`` added to the delay
+before it is rounded to a whole bit, and the hub puts its own rounding in
+payload bits 44 to 40 of that sync. The whole-bit rounding is then made
+once, at the crate that fires, and not once at every level.
+
+``Delta`` and ``phi`` are cleared by a full or ``clk_link`` reset, because
+local time restarts, and kept through ``rst_parent``, a loss of the parent
+clock and a retrain of the receive side. After a retrain the grid is
+seeded again and the next sync is judged against the kept offset.
+
+The one-bit limit in a hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within one hub every crate fires within one bit time of the hub's instant.
+Under a parent the same limit holds against the top hub's instant, and
+the errors of the levels add, so the bit is shared out as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contribution
+     - Share
+   * - The crate fires on a whole bit of its own (rounding, made once)
+     - 1000 ps
+   * - The crate link's one-way measurement
+     - 250 ps (assumed)
+   * - Per hub level: the sub-bit residual of the phase null, at our pins
+     - 250 ps (one phase step)
+   * - Per hub level: half the residual again, through the parent's round
+       trip of our link, which starts from our turnaround
+     - 125 ps
+   * - Per hub level: the parent's one-way measurement of our link
+     - 250 ps (assumed)
+
+One level of hubs below the top therefore keeps every crate within
+1875 ps of the top hub's instant, 125 ps inside the bit. A second level
+does not fit and is not supported. The residual's share holds only if the
+insertion-delay difference between the two PLLs' clock paths, which adds
+to the residual at the detector, is measured and taken out. Without the
+fraction ``phi`` each level would round once more and spend another
+1000 ps.
 
 Holdover and return
 ~~~~~~~~~~~~~~~~~~~

@@ -57,6 +57,7 @@ package hub_pkg;
   localparam logic [7:0] CFG_EPOCH_LENGTH = 8'h01;
   localparam logic [7:0] CFG_TRAINING     = 8'h02;
   localparam logic [7:0] CFG_RESULTS      = 8'h03;
+  localparam logic [7:0] CFG_ALIGN_PERIOD = 8'h04;
 
   localparam logic [47:0] ALIGN_FIELD = 48'hB5B5_B5B5_B5B5;
 
@@ -78,6 +79,11 @@ package hub_pkg;
     logic        next_align_request;
     logic        next_hub_align;
     logic        next_result_slot;
+    // Offset to the parent in force for slot slot + 1: whole bits and
+    // sixteenths, with a one-tick pulse when it changes
+    logic [47:0] next_offset;
+    logic [4:0]  next_offset_fraction;
+    logic        offset_changed;
   } time_info_t;
 
   // Register settings for one link (clk_link, quasi-static)

@@ -144,6 +144,8 @@ module link_port_core
   logic [15:0] delay_frame;
   logic        sync_request;
   logic [15:0] sync_offset;
+  logic [4:0]  sync_rounding;
+  logic [23:0] one_way_parent;
   logic        sync_sent;
   logic [2:0]  config_request;
   logic        config_training;
@@ -162,7 +164,7 @@ module link_port_core
     .trigger_enable(up), .trigger_valid, .trigger_time, .trigger_code,
     .align_all, .align_fill(align_fill), .results_enable(link_config.results_enable),
     .delay_request, .delay_value, .delay_sent, .delay_frame,
-    .sync_request, .sync_offset, .sync_sent,
+    .sync_request, .sync_offset, .sync_rounding, .sync_sent,
     .config_request, .config_training, .config_results, .config_sent,
     .ping_request, .ping_sequence, .ping_sent, .ping_slot,
     .decided, .decided_align, .tx_word
@@ -289,13 +291,18 @@ module link_port_core
   assign search_tap = (search_attempt == 2'd0) ? 7'd64 : (search_attempt == 2'd1) ? 7'd24 : 7'd104;
   always_ff @(posedge clk_link) begin
     epoch_changed <= time_info.epoch_length != sent_epoch_length || time_info.epoch_origin != sent_epoch_origin;
-    sync_offset <= 16'((one_way + 24'd8) >> 4) | ({16{one_way[23]}} & 16'hF000);
+    sync_offset <= 16'((one_way_parent + 24'd8) >> 4) | ({16{one_way_parent[23]}} & 16'hF000);
+    sync_rounding <= 5'd8 - {1'b0, 4'(one_way_parent + 24'd8)};
     delay_start_slot <= delay_frame + 16'd4;
     delay_grid_slot <= delay_frame + 16'd3;
     at_start_slot <= time_info.slot[15:0] == delay_start_slot;
     at_grid_slot <= time_info.slot[15:0] == delay_grid_slot;
     at_change_slot <= time_info.slot[15:0] == change_check;
   end
+  // The parent's fraction joins the one-way delay before the one rounding
+  always_ff @(posedge clk_link)
+    one_way_parent <= one_way + {{19{time_info.next_offset_fraction[4]}}, time_info.next_offset_fraction};
+
   assign divide_trial = {divide_remainder, divide_dividend[11]} - {5'd0, taps_per_bit};
 
   always_ff @(posedge clk_link) begin
@@ -577,6 +584,10 @@ module link_port_core
             return_delay <= delay_value;
             sync_request <= 1'b1;
           end
+
+          // New offset to the parent
+          if (time_info.offset_changed)
+            sync_request <= 1'b1;
 
           // A new one-way delay in whole bits, from an asymmetry write or a
           // periodic ping, is passed on to the crate's time at once

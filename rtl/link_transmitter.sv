@@ -39,6 +39,7 @@ module link_transmitter
 
   input  logic        sync_request,
   input  logic [15:0] sync_offset,
+  input  logic [4:0]  sync_rounding,
   output logic        sync_sent,
 
   input  logic [2:0]  config_request,
@@ -70,12 +71,16 @@ module link_transmitter
   logic [39:0] next_slot;
   logic [47:0] next_slot_bits;
   logic [47:0] sync_time;
+  logic [47:0] sync_base;
   logic [39:0] delay_target;
 
+  // Sync time is the next slot's start plus the offset to the parent,
+  // then plus the crate's one-way delay
   always_ff @(posedge clk) begin
     next_slot <= time_info.slot + 40'd1;
     next_slot_bits <= {next_slot, 7'd0} + {2'b00, next_slot, 5'd0};
-    sync_time <= next_slot_bits + {{32{sync_offset[15]}}, sync_offset};
+    sync_base <= next_slot_bits + time_info.next_offset;
+    sync_time <= sync_base + {{32{sync_offset[15]}}, sync_offset};
     delay_target <= next_slot + 40'd3;
   end
 
@@ -189,7 +194,7 @@ module link_transmitter
     else if (select_delay)
       plan = '{1'b0, HT_RETURN_DELAY, {8'd0, delay_target}, {39'd0, delay_value}};
     else if (select_sync)
-      plan = '{1'b0, HT_SYNC, sync_time, {8'd0, next_slot}};
+      plan = '{1'b0, HT_SYNC, sync_time, {3'd0, sync_rounding, next_slot}};
     else if (select_config)
       plan = '{1'b0, HT_CONFIG, {select_pick[0] ? time_info.epoch_origin : 40'd0, config_key}, config_value};
     else if (select_ping)

@@ -25,6 +25,12 @@ module time_base
     input  logic [47:0] trigger_request_time,
     input  logic [47:0] trigger_request_code,
 
+    // Offset to the parent, applied from the start of the named slot
+    input  logic        offset_valid,
+    input  logic [47:0] offset_delta,
+    input  logic [4:0]  offset_fraction,
+    input  logic [39:0] offset_boundary_slot,
+
     output time_info_t  time_info,
     output logic        running,
     output logic        results_enable,
@@ -220,6 +226,46 @@ module time_base
     end
   end
 
+  // Offset to the parent
+  // The tick count itself is never stepped, because its low bit is the
+  // crossing parity and the ports time their round trips with it. The
+  // offset is carried beside it for the slot after the pins, so it changes
+  // as slot B - 1 enters and frames planned for slot B already use it.
+  logic [47:0] next_offset;
+  logic [4:0]  next_offset_fraction;
+  logic        offset_changed;
+  logic        offset_pending;
+  logic [47:0] pending_delta;
+  logic [4:0]  pending_fraction;
+  logic [39:0] pending_slot_before;
+  logic        offset_due;
+
+  always_ff @(posedge clk_link)
+    offset_due <= offset_pending && slot_plus == pending_slot_before;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      next_offset <= '0;
+      next_offset_fraction <= '0;
+      offset_changed <= 1'b0;
+      offset_pending <= 1'b0;
+    end else begin
+      offset_changed <= 1'b0;
+      if (slot_end && offset_due) begin
+        next_offset <= pending_delta;
+        next_offset_fraction <= pending_fraction;
+        offset_changed <= 1'b1;
+        offset_pending <= 1'b0;
+      end
+      if (offset_valid) begin
+        offset_pending <= 1'b1;
+        pending_delta <= offset_delta;
+        pending_fraction <= offset_fraction;
+        pending_slot_before <= offset_boundary_slot - 40'd1;
+      end
+    end
+  end
+
   // Outputs
   // Entry AHEAD is the pin slot, AHEAD + 1 the next one.
   always_comb begin
@@ -231,6 +277,9 @@ module time_base
     time_info.next_align_request = align_flag[AHEAD+1];
     time_info.next_hub_align = hub_align_flag[AHEAD+1];
     time_info.next_result_slot = result_flag[AHEAD+1];
+    time_info.next_offset = next_offset;
+    time_info.next_offset_fraction = next_offset_fraction;
+    time_info.offset_changed = offset_changed;
   end
 
   // Release at tick 30 of slot n + 3 for result frame n

@@ -90,6 +90,7 @@ build_icarus tb_time_base "$rtl/hub_pkg.sv" "$rtl/time_base.sv" "$here/tb_time_b
 run time_base_verilator pass "$out/tb_time_base/tb_time_base"
 run time_base_icarus pass vvp -n "$out/tb_time_base.vvp"
 run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period
+run time_base_early_offset fail "$out/tb_time_base/tb_time_base" +early_offset
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/link_to_sys.sv" "$rtl/link_report.sv" "$rtl/hub_regs.sv" \

@@ -16,6 +16,10 @@ module tb_time_base;
   logic        trigger_request = 1'b0;
   logic [47:0] trigger_request_time = '0;
   logic [47:0] trigger_request_code = '0;
+  logic        offset_valid = 1'b0;
+  logic [47:0] offset_delta = '0;
+  logic [4:0]  offset_fraction = '0;
+  logic [39:0] offset_boundary_slot = '0;
 
   time_info_t  time_info;
   logic        running;
@@ -195,6 +199,40 @@ module tb_time_base;
           "trigger request");
     @(negedge clk_link);
     check(!trigger_valid, "trigger pulse length");
+
+    // Offset to the parent: in force for slot B from the start of slot
+    // B - 1, with one changed pulse, and the slot grid untouched.
+    // +early_offset expects it one slot too soon.
+    begin
+      longint boundary;
+      longint switch_slot;
+      int pulses;
+      @(negedge clk_link);
+      boundary = longint'(time_info.slot) + 4;
+      offset_valid = 1'b1;
+      offset_delta = 48'h8000_0000_0003;
+      offset_fraction = 5'h1D;
+      offset_boundary_slot = 40'(boundary);
+      @(negedge clk_link);
+      offset_valid = 1'b0;
+      switch_slot = -1;
+      pulses = 0;
+      repeat (40 * 6) begin
+        @(posedge clk_link);
+        #1;
+        if (time_info.offset_changed) begin
+          pulses++;
+          check(time_info.slot_tick == 6'd0, "offset change at a slot start");
+        end
+        if (switch_slot < 0 && time_info.next_offset == 48'h8000_0000_0003)
+          switch_slot = longint'(time_info.slot);
+      end
+      $display("offset for slot %0d in force from slot %0d", boundary, switch_slot);
+      check(switch_slot == boundary - ($test$plusargs("early_offset") ? 2 : 1), "offset switch slot");
+      check(pulses == 1, "one offset change pulse");
+      check(time_info.next_offset_fraction == 5'h1D, "offset fraction");
+      check(time_info.slot == 40'(time_info.tick / 40), "slot grid after the offset");
+    end
 
     $display("checked %0d result slots, %0d releases, %0d align periods", results, releases, align_pairs);
     if (errors == 0)

@@ -260,6 +260,7 @@ unit:
 	bash sim/unit/history/run.sh
 	bash sim/unit/mdio/run.sh
 	python3 tests/test_check_crossings.py
+	bash sim/unit/upstream_tx/run.sh
 
 # Faults planted in copies of the design, each of which a check must catch
 faults:

@@ -102,6 +102,7 @@ build_icarus tb_time_base "${time_base_files[@]}" "$here/tb_time_base.sv"
 run time_base_verilator pass "$out/tb_time_base/tb_time_base"
 run time_base_icarus pass vvp -n "$out/tb_time_base.vvp"
 run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period
+run time_base_early_offset fail "$out/tb_time_base/tb_time_base" +early_offset
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \

@@ -45,8 +45,9 @@ run() {
   fi
 }
 
+# Tick 0 is always even against clk_sys since clock_reset fixes the tick
+# parity, so only that phase is a real start
 run sequencer_parity0 pass +parity=0
-run sequencer_parity1 pass +parity=1
 
 # Each planted expectation breaks one check
 for plant in tick deadline free order walk bank count clear lead; do

@@ -236,6 +236,7 @@ unit:
 	$(MAKE) -C sim/unit/crate_port test
 	bash sim/unit/top/run.sh
 	bash sim/unit/models/run.sh
+	bash sim/unit/upstream/run.sh
 
 # Faults planted in copies of the design, each of which a check must catch
 faults:

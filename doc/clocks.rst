@@ -89,10 +89,10 @@ PLL settings
      - /2, 250 MHz, feedback
    * - ``CLKOS``
      - /8, 62.5 MHz
-     -
+     - /2, 250 MHz, ``eclk_parent``, stepped by the phase search
    * - ``CLKOS2``
      - /4, 125 MHz, 2 ns (one VCO period) after ``CLKOS``
-     -
+     - /4, 125 MHz, never stepped, for the activity check only
    * - ``REFCLK``
      - Start-up sequencer clock
      -
@@ -105,9 +105,10 @@ crossing flops 4 ns after the ``clk_link`` edges in the right ``CLKDIVF``
 phase. It absorbs the difference in insertion delay between the
 ``CLKDIVF`` path and the ``CLKOS`` path, which is read from the first routed
 design and then fixed. The check clock keeps its offset from it.
-The ULC PLL is unused. The LRC PLL is kept for the fallback below. Until
-the upstream port is built, the parent PLL drives only the parent-clock
-loss detector.
+The ULC PLL is unused. The LRC PLL is kept for the fallback below. The
+main PLL's dynamic phase port also serves the sub-bit null of start-up
+step 5, in which ``parent_clocks`` steps all four outputs by the same
+number of steps while the sequencer waits.
 
 Edge clocks
 ~~~~~~~~~~~
@@ -169,22 +170,22 @@ specification.
      - Sequencer on the PLL reference output, at fixed cycle counts
    * - ``rst_sys``
      - ``clk_sys``
-     - Start-up step 5
+     - Start-up step 6
      - Three ``clk_sys`` flops
    * - ``rst_link``
      - ``clk_link``
-     - Start-up step 5
+     - Start-up step 6
      - Three ``clk_link`` flops. Tick 0 may fall on either parity against
        ``clk_sys``
    * - ``rst_rgmii_rx``
      - ``clk_rgmii_rx``
-     - Start-up step 5
+     - Start-up step 6
      - Three ``clk_rgmii_rx`` flops
    * - ``rst_parent``
      - ``clk_parent``, bank 2 ECLK0
      - Upstream FIFO start-up
-     - Three ``clk_parent`` flops. Asserted alone when the parent clock is
-       lost
+     - Three ``clk_parent`` flops, asserted at once. Asserted alone when
+       the parent clock is lost and for every FIFO restart
    * - ``phy_reset_n``
      - PHY
      - 10 ms after ``rst_sys`` is released
@@ -246,6 +247,11 @@ release their input is still 1, so their set has until the second edge,
      - Fixed phase, ``link_to_sys``
      - 3.1 ns
      - 4 or 12 ns from the even tick, fixed for a given start
+   * - ``clk_parent`` to ``clk_link``, parent phase detector
+     - A ``clk_parent`` toggle into the first of two ``clk_link`` flops
+     - Sampled on purpose at the coincident edge
+     - Same route delay as the FIFO write enable, within 0.5 ns
+     - None, it only places the edges
    * - ``clk_parent`` to ``clk_link``, FIFO write enable
      - First flop of the three-flop read-enable chain
      - Phase-compensation FIFO after PLL phase alignment
@@ -304,7 +310,11 @@ next to the merge engine, and the long route from the port to the holding
 register is an ordinary ``clk_link`` path that nextpnr times at 8 ns.
 
 Upstream FIFO. After phase alignment every ``clk_parent`` edge lies 4 ns
-before a ``clk_link`` edge, within one phase step (0.25 ns). Two PLLs add
+before a ``clk_link`` edge, within one phase step (0.25 ns). The search
+finds the edge as the detector flop sees it, so a detector route that is
+longer than the write enable's by some amount moves the write enable's
+window by the same amount. The two routes must therefore match within
+0.5 ns, which the crossing script does not check yet. Two PLLs add
 0.5 ns of skew. The first flop of the enable chain therefore has
 4.0 - 0.2 - 0.5 - 0.25 - 0.2 = 2.85 ns. A word is read 28 ns after it was
 written, so the data paths have 28.0 - 1.15 = 26.85 ns.

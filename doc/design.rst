@@ -52,7 +52,22 @@ Units
      - 1
      - ``clk_rgmii_rx``, ``clk_link``, ``clk_sys``
      - RGMII, ARP, UDP register access
-   * - ``upstream_port``, ``history_capture``, ``link_monitor``
+   * - ``parent_clocks``
+     - 1
+     - ``clk_link``, ``clk_parent``
+     - Parent PLL, bank 2 edge clock, parent clock loss, FIFO phase search
+       and stability wait, sub-bit null of the main PLL
+   * - ``clock_registers``
+     - 1
+     - ``clk_sys``
+     - Clock and loss registers and counters
+   * - ``upstream_port``
+     - 1
+     - ``eclk_parent``, ``clk_parent``, ``clk_link``, ``clk_sys``
+     - Receive path from the parent (delay line, gearbox, FIFO,
+       ``upstream_receiver``), ``upstream_crate_side`` toward the parent,
+       upstream registers
+   * - ``history_capture``, ``link_monitor``
      - 1 each
      -
      - Not built yet
@@ -232,6 +247,108 @@ Crate port
      - One status word for the registers every two ticks (state, a delay,
        the eye, the return delay or a counter), with its offset and the up
        flag
+
+Upstream port
+-------------
+
+The parent's clock has its own PLL and edge clock, so the parent's data
+meets our clocks only in the phase-compensation FIFO. ``parent_clocks``
+steps the parent PLL's ``CLKOS`` until a ``clk_parent`` edge sits on a
+``clk_link`` edge and then half a tick further, and only then lets the
+FIFO write. From there on the receive side is a crate port's receiver in
+``clk_link``: ``upstream_receiver`` puts a slip stage in front of the
+unchanged ``link_receiver`` and ``link_eye_tracker``. The receiver takes
+the hub-to-crate frame types (``FROM_HUB``) and the tracker checks against
+the hub align frame (``ALIGN_KIND``). Both parameters default to the crate
+port's behaviour.
+
+A word's way from the pin to the aligner, in ``clk_link`` ticks, is one
+tick of ``IDDRX2F``, 3.5 ticks of FIFO (28 ns from the ``clk_parent`` write
+edge) and two ticks in the aligner. The slip mux feeds the aligner's first
+register directly. With one tick for a ``DELAYF`` move to take effect this
+gives the tracker a sample lag of 7 ticks, and the window command goes out
+at frame tick 31 of the frame before the window, 9 ticks ahead of the
+window's first word at the aligner.
+
+The window schedule for parent slot ``s`` is worked out in the frame
+``s - 2``: two restoring dividers, two bits per tick, give ``s mod P`` and
+``(s - O - 5) mod E`` in 20 ticks. Every frame the receive side knows
+whether the next frame pair is a usable window, and it never divides in
+the frame that uses the answer.
+
+.. list-table:: ``upstream_port`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Meaning
+   * - ``clk_link``, ``rst_link``, ``eclk``, ``io_reset``
+     - in
+     - 1 each
+     -
+     - Link clock and reset, ``eclk_main`` for ``ptxd``, gearbox reset
+   * - ``clk_sys``, ``rst_sys``, ``tick_parity``
+     - in
+     - 1, 1, 5
+     -
+     - Register clock and reset, five parity copies for the crossings
+   * - ``eclk_parent``, ``clk_parent``, ``rst_parent``, ``parent_gear_reset``
+     - in
+     - 1 each
+     -
+     - From ``parent_clocks``
+   * - ``phase_checking``, ``fifo_starting``, ``phase_stable``,
+       ``coincidence``, ``residual_valid``, ``nulled``, ``residual_ps``
+     - in
+     - 1, 1, 1, 5, 1, 1, 16
+     - ``clk_link``
+     - Parent phase state for the registers and the crate side
+   * - ``prxd_pad``, ``ptxd_pad``
+     - in, out
+     - 1 each
+     -
+     - To and from the LVDS buffers
+   * - ``time_info``
+     - in
+     - struct
+     - ``clk_link``
+     - Time base outputs, straight from the time base. The port adds its
+       own two registers
+   * - ``offset_valid``, ``offset_delta``, ``offset_fraction``,
+       ``offset_boundary_slot``
+     - out
+     - 1, 48, 5, 40
+     - ``clk_link``
+     - Time offset to the parent for the time base
+   * - ``up``
+     - out
+     - 1
+     - ``clk_link``
+     - Receive side up
+   * - register target
+     - in/out
+     -
+     - ``clk_sys``
+     - 0x0080 to 0x00BF, as every unit target
+   * - ``clear_counters_link``
+     - in
+     - 1
+     - ``clk_link``
+     - Counter clear carried with a ``CONTROL`` write
+   * - ``report``, ``events``
+     - out
+     - 37, 9
+     - ``clk_link``
+     - Status words in the crate port's layout and link events for the
+       link monitor
+
+Between the receive side and ``upstream_crate_side`` every signal is in
+``clk_link``. The receive side hands over every parent frame that it
+accepts (``rx_frame_valid``, ``rx_frame``, ``rx_frame_time``) and whether it
+is up, and takes the parent's slot numbers, align period, epoch length and
+origin in return.
 
 Merge engine
 ------------

@@ -312,6 +312,119 @@ are cleared by ``CONTROL.clear_counters``.
      - RO
      - Requests dropped because the receive queue was full
 
+.. list-table:: Clock and loss registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0060
+     - ``CLOCK_STATUS``
+     - RO
+     - [0] main PLL locked, [1] parent PLL locked, [2] parent clock
+       present, [3] parent clock lost (as ``STATUS`` bit 4), [4] cleaner
+       locked, [5] cleaner in holdover, [6] ``cleaner_select``, [7] clock
+       phase corrected, [8] clock phase fault, [9] sub-bit phase nulled at
+       this start, [10] parent phase stable
+   * - 0x0061
+     - ``PARENT_LOSSES``
+     - RO
+     - Times the parent clock was declared lost
+   * - 0x0062
+     - ``MAIN_LOCK_LOSSES``
+     - RO
+     - Main PLL lock losses, each of which restarted the hub
+   * - 0x0063
+     - ``CLEANER_LOCK_LOSSES``
+     - RO
+     - Falling edges of ``cleaner_lock``
+   * - 0x0064
+     - ``HOLDOVER_ENTRIES``
+     - RO
+     - Rising edges of ``cleaner_holdover``
+   * - 0x0065
+     - ``CLOCK_CONTROL``
+     - RW
+     - [0] clear the four clock counters (reads 0). Other bits read 0
+
+The clock counters are 16 bits wide and saturate. Unlike every other
+counter they are kept through every reset, the full reset included, so
+that the host can read why the hub restarted. Configuration clears them,
+and so do ``CLOCK_CONTROL`` and ``CONTROL.clear_counters``. The status
+bits pass two-flop synchronizers and lag their inputs by up to three
+``clk_sys`` cycles.
+
+.. list-table:: Upstream port registers, receive side
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0080
+     - ``UP_RX_STATE``
+     - RO
+     - [3:0] state (0 disabled, 1 tap scan, 2 word align, 7 up, 8 parent
+       clock lost, 9 phase check, 10 FIFO start), [8] up, [9] FIFO
+       running, [10] parent phase stable, [11] parent slot number known
+   * - 0x0081
+     - ``UP_RX_CONTROL``
+     - RW
+     - [0] enable, default 1. [1] retrain (reads 0)
+   * - 0x0082
+     - ``UP_EYE``
+     - RO
+     - [6:0] centre tap, [15:8] taps per bit, [23:16] eye width in taps
+   * - 0x0083
+     - ``UP_SLIP``
+     - RO
+     - [5:0] slip ``S`` in bits
+   * - 0x0084
+     - ``UP_RX_LATENCY``
+     - RO
+     - [15:0] receive latency ``L_up`` in bits
+   * - 0x0085
+     - ``UP_PARENT_PHASE``
+     - RO
+     - [4:0] coincidence position ``N`` of the last search, [8] residual
+       valid, [9] nulled at start-up, [31:16] sub-bit residual in ps,
+       signed
+   * - 0x0086
+     - ``UP_FRAME_ERRORS``
+     - RO
+     - Parent frames not accepted while up, window frames excepted
+   * - 0x0087
+     - ``UP_FRAMES_ACCEPTED``
+     - RO
+     - Parent frames accepted
+   * - 0x0088
+     - ``UP_EYE_CHANGES``
+     - RO
+     - Eye changes made while up
+   * - 0x0089
+     - ``UP_EYE_CLOSURES``
+     - RO
+     - Windows with errors at both probes
+   * - 0x008A
+     - ``UP_RETRAINS``
+     - RO
+     - Times the receive side went down from up
+   * - 0x008B
+     - ``UP_FIFO_STARTS``
+     - RO
+     - FIFO starts, the first included
+   * - 0x008C
+     - ``UP_WINDOWS_USED``
+     - RO
+     - Parent align windows in which the receive side probed or changed
+       the eye
+
+The receive-side counters are 16 bits wide, saturate, and are cleared by
+``CONTROL.clear_counters`` and by a ``clk_link`` reset. Each receive-side
+register read returns its value at one tick no more than 48 ticks (384 ns)
+before the read, as for the link registers.
+
 .. list-table:: Link registers, at 0x0100 + 0x20 i for crate ``i``
    :header-rows: 1
 
@@ -431,6 +544,29 @@ nearly the same time. The outcome of each is fixed as below.
      - A datagram arriving while the receive queue is full
      - Dropped without reply and counted in ``HOST_OVERFLOWS``. Queued
        datagrams are executed in arrival order, one operation at a time
+   * - Clock counters
+     - A main PLL lock loss shortly after ``CLOCK_CONTROL`` clear is
+       written
+     - The loss is counted when the hub restarts, after the clear, so
+       ``MAIN_LOCK_LOSSES`` reads 1
+   * - Clock counters
+     - A parent clock loss in the cycle of a ``PARENT_LOSSES`` read or
+       clear
+     - As for every counter: the read returns the value before the loss,
+       and a clear wins, so that loss is not counted
+   * - Upstream receive side
+     - ``UP_RX_CONTROL.retrain`` while the FIFO is starting or the receive
+       side is not up
+     - No effect. The receive side trains once, after the FIFO starts
+   * - Upstream receive side
+     - A parent clock loss, ``rst_parent`` or a ``clk_link`` reset during
+       an eye change
+     - The receive side goes down at once and retrains after the FIFO has
+       started again. ``S`` and the centre are set afresh by training
+   * - Upstream receive side
+     - A ``clk_link`` reset while the port waits for a stable parent phase
+     - The wait goes on and is not restarted. The FIFO start follows it
+       with a full phase search
    * - Frame history
      - Readout against capture
      - Not built yet

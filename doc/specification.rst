@@ -604,11 +604,16 @@ again from step 1.
        phase port, 16 steps of 250 ps (assumed) each, and step 3 runs once
        more
      - Step 3 passes. A second failure is a start-up fault
-   * - 5. Domain release
+   * - 5. Parent phase
+     - Only with the parent PLL locked and ``cleaner_lock`` high: the
+       sub-bit phase to the parent is nulled (see Sub-bit phase to the
+       parent)
+     - Done, skipped, or after 4096 ticks
+   * - 6. Domain release
      - ``rst_sys``, ``rst_link`` and ``rst_rgmii_rx`` are released, each on
        the third edge of its own clock
      - Fixed
-   * - 6. Link training
+   * - 7. Link training
      - The time base runs from time 0 and every enabled crate port starts
        training
      -
@@ -626,7 +631,7 @@ unbroken run of the right pattern is accepted. Both samples are taken 2 ns
 from every ``clk_link`` edge in either phase, so the wrong phase can never
 pass.
 
-Step 5 does not tie tick 0 to a particular ``clk_sys`` edge, so the time
+Step 6 does not tie tick 0 to a particular ``clk_sys`` edge, so the time
 base can start on either tick parity. The crossings are built to give the
 same round trip with either parity (see the Clock and reset plan).
 
@@ -641,9 +646,6 @@ its own reset ends, an assumed PHY requirement.
 Upstream port and holdover
 --------------------------
 
-The upstream port is not built yet. Its rules are fixed here so that the
-parent model and its tests can be written now.
-
 Toward its parent the hub behaves as a crate. It follows the crate's side
 of the link, with the same ``T_TA``, return delay, echo wait and align
 rules, and its parent trains it and tracks it as it would a crate.
@@ -651,30 +653,131 @@ rules, and its parent trains it and tracks it as it would a crate.
 Receive path and phase-compensation FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The parent's forwarded clock drives the parent PLL, which gives
-``eclk_parent`` and, through ``CLKDIVF``, ``clk_parent``. ``prxd`` passes
-through ``DELAYF`` into ``IDDRX2F`` on ``eclk_parent``. The receiver trains
-and tracks the eye as a crate port does, on the parent's align frames in
-tap scan and in hub align windows. An eye change slips the word aligner by
-one bit inside the hub align window instead of changing a return delay,
-because the parent never moves its own stream. Both frames of the window are
-align frames, so no live frame sees the slip.
+The parent's forwarded clock ``up_pclk`` drives the parent PLL. Its
+``CLKOP`` (250 MHz) is the PLL feedback, and its ``CLKOS`` (250 MHz, the
+output that the dynamic phase port steps) passes through the bank 2
+``ECLKSYNCB`` onto ECLK0 as ``eclk_parent``. A ``CLKDIVF`` /2 there gives
+``clk_parent``. ``up_prxd`` passes through ``DELAYF`` into ``IDDRX2F`` on
+``eclk_parent``, which delivers four bits per ``clk_parent`` cycle. These
+words enter ``clk_link`` through a phase-compensation FIFO of 8 words, and
+everything after the FIFO runs in ``clk_link``: a bit slip stage, the word
+aligner and decoder of a crate port, and an eye tracker whose delay-line
+controls go back to the ``DELAYF``.
 
-Received words enter ``clk_link`` through a phase-compensation FIFO of 8
-words. After every ``clk_parent`` reset the FIFO is started the same way:
+The FIFO is started the same way after every start, every ``clk_link``
+reset and every return of the parent clock:
 
-1. The parent PLL locks.
-2. The bank 2 edge clock is synchronised as in start-up step 2.
-3. The parent PLL's dynamic phase is stepped until a ``clk_link`` sample of
-   a ``clk_parent`` toggle flop changes value, which marks coincident
-   edges, and then 16 steps further, so that every ``clk_parent`` edge lies
-   4 ns before a ``clk_link`` edge.
-4. The FIFO is reset and writing starts.
-5. Reading starts once the write enable has passed three ``clk_link``
-   flops.
+1. ``rst_parent`` is asserted and the parent clock is present (see
+   Holdover and return).
+2. The bank 2 edge clock is stopped, the ``CLKDIVF`` and the ``IDDRX2F``
+   are reset, released and the edge clock restarted, 8 ticks apart.
+3. Phase search. The detector reads a ``clk_parent`` toggle flop in
+   ``clk_link`` through two flops and compares it with a ``clk_link``
+   toggle. A reading is 16 detector samples taken after 8 ticks of
+   settling. The search takes a first reading, stepping ``CLKOS`` one
+   step later (250 ps, assumed) until its 16 samples agree, and then steps
+   on one step at a time until a reading is no longer that value (a mixed
+   reading counts as changed). That step puts a ``clk_parent`` edge on a
+   ``clk_link`` edge. Its position, counted in steps from the static phase
+   modulo 32, is the coincidence position ``N``. A search that takes more
+   than 40 steps fails and starts again at step 1 after 1024 ticks. After
+   a start, or after a loss of the parent clock, the port then waits until
+   ``cleaner_lock`` is high and the phase is stable (see Holdover and
+   return).
+4. ``CLKOS`` is stepped 16 steps further, so that every ``clk_parent`` edge
+   lies 4 ns before a ``clk_link`` edge.
+5. ``rst_parent`` is released on the third ``clk_parent`` edge. From the
+   next edge a word is written at every ``clk_parent`` edge, starting at
+   FIFO entry 0.
+6. Reading starts at entry 0 once the write enable has passed three
+   ``clk_link`` flops.
 
-The latency from a write edge to the read edge that takes the word is then
-4 ns plus 3 ticks (28 ns) after every reset.
+A word is read 28 ns (3.5 ticks) after the ``clk_parent`` edge that wrote
+it, after every start. ``CLKDIVF`` can start in either phase against
+``eclk_parent``, and the search absorbs both, because the two phases differ
+by 16 steps.
+
+The receive side trains as a crate port does (see Training), on the align
+frames that the parent sends in every free slot while its port toward us
+is in tap scan: comma search at taps 64, 24 and 104, tap scan, centre,
+comma search again. It has no receive grid and takes no round trip,
+because the parent measures the link and sets our return delay. It is up
+from the first frame accepted after the comma has been found again. While the receive side is not up the hub
+sends nothing to its parent, so that the parent's port goes down and
+returns to tap scan, which gives the receive side the align frames it
+needs. The parent's non-align frames during its own tap scan (return-delay
+and configuration frames) can mark single taps as failing in our scan. The
+scan then finds a narrower eye, and the edge probes recentre it.
+
+The receive side's own link state goes down after 8 consecutive frames are
+not accepted, when an align frame fails at the centre tap in a window, on
+a retrain request, when the slip stage would leave its range, and whenever
+the FIFO stops. It then retrains from the comma search, and the FIFO is
+not restarted unless the parent clock was lost or ``clk_link`` was reset.
+
+Parent frames and align windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive side accepts a parent frame under the crate's rule, with the
+hub-to-crate types (0x01 to 0x08, align request either way). It takes the
+parent's frame numbers from the crate side, which numbers them from the
+slot numbers that the parent's sync and ping frames carry, and counts on by
+one per frame.
+
+Edge probes and eye changes use the parent's hub align windows. A period
+boundary is a parent slot ``b`` whose number is a multiple of the parent's
+``ALIGN_PERIOD``, and the parent's window is the first pair of slots
+``(s, s + 1)`` with ``s`` at or after ``b`` that holds no merged slot. With
+one result group the merged slots are ``O + E (e + 1) + 5`` for every epoch
+``e``. The receive side takes ``ALIGN_PERIOD`` from the parent's
+configuration key 0x04 and ``E`` and ``O`` from key 0x01, and until they
+arrive uses the defaults (16, 8 and 0). It probes or changes the eye only
+in a window with ``s = b``. A window that a merged slot pushed later is
+skipped, because a configuration frame that we missed or have not yet
+received can move it, and a probe in a slot that carries a live frame
+would make that frame fail. No probe is made before the first slot number
+has been received.
+
+Probes follow the crate rules (see Edge probes) with the window's first
+frame in place of the first align-requested crate frame. Frames of a
+window in which the receive side probed or changed the eye are not
+counted as frame errors.
+
+Eye change and slip stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parent cannot move its stream for us, so an eye change is absorbed by
+a slip stage between the FIFO and the word aligner. The stage delays the
+bit stream by ``S`` bits, 0 to 63, and ``S`` is set to 32 when training
+ends. When ``C`` passes tap 112 the centre moves to ``C - 80`` and ``S``
+grows by one, and when ``C`` falls below tap 16 the centre moves to
+``C + 80`` and ``S`` shrinks by one, both inside one usable window (the
+walk of Eye change). The new ``S`` takes effect when the tracker pulses
+``LOADN``, so the one-bit jump of the sample and the one-bit change of the
+slip fall inside the window's first frame and the aligner never sees the
+stream move. An eye change that would take ``S`` outside 0 to 63 takes the
+receive side down instead, which limits the parent cable's drift to 31
+bits (62 ns) in either direction between trainings.
+
+For every accepted parent frame the receive side gives the crate side the
+hub time in bits at which the frame's first bit reached the ``up_prxd``
+pin, ``T_pin``. It is the frame's time at the aligner less the receive
+latency
+
+``L_up = 31 + S + floor(C / taps_per_bit + 0.1)`` bits.
+
+The 31 bits are the fixed pipeline from the pin to the aligner, and with
+the 0.1 bit they place the rounding for the delay from a bit's edge at the
+pin to the centred sample. Both figures come from the primitive models and
+are assumed. ``T_pin`` then lies within half a bit of the true arrival,
+plus the error of the measured taps per bit. In the upstream unit test it
+lay within 0.57 bit of the truth in the runs without drift and within
+0.80 bit under drift. Across an eye change ``S`` and the tap part
+change by one bit in opposite senses, so ``T_pin`` does not move (review
+row C5). Between eye changes ``T_pin`` follows the cable in whole bits as
+``C`` moves. The crate side is told of a parent frame (``rx_frame_valid``)
+at most 86 bits after its last bit reached the pin, in every run of the
+upstream unit test.
 
 Transmit path and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,30 +813,64 @@ Holdover and return
 ~~~~~~~~~~~~~~~~~~~
 
 The parent clock counts as lost when the parent PLL loses lock or when
-``clk_link`` sees no edge of a divided copy of the parent PLL output for
-64 ticks. The upstream port
-then goes down and the parent-clock-lost bit of ``STATUS`` is set. The
-cleaner holds over, so the main PLL stays locked, the time base keeps
-counting, every crate link stays up and the adopted ``Delta`` stays in use.
+``clk_link`` sees no edge of a divided copy (/8) of the parent PLL's
+unstepped 125 MHz output ``CLKOS2`` for 64 ticks. At once ``rst_parent`` is asserted, the FIFO stops,
+the receive side goes down, the parent-clock-lost bit of ``STATUS`` is set
+and ``PARENT_LOSSES`` counts the loss. The cleaner holds over, so the main
+PLL stays locked, the time base keeps counting, every crate link stays up
+and the adopted ``Delta`` stays in use.
 
-The port stays down after the parent clock returns until ``cleaner_lock``
-is high and the ``clk_parent`` phase has been stable for 65536 ticks
-(524 us). While the port is down, the phase search of FIFO start-up step 3
-is repeated every 1024 ticks, and the phase counts as stable when 64
-searches in a row find coincident edges within one phase step of each
-other. The port then runs the FIFO start-up above, retrains, measures
-``Delta`` and reports it, and the parent-clock-lost bit clears.
+The parent clock counts as present again once the parent PLL is locked and
+divided edges have arrived without a gap of 64 ticks for 64 ticks. The
+port still stays down until ``cleaner_lock`` is high and the ``clk_parent``
+phase is stable. To judge that, the full phase search of FIFO start step 3
+finds ``N``, and then every 1024 ticks a short search measures it again:
+``CLKOS`` is stepped 2 steps earlier and then one step later at a time
+until the reading changes, at most 8 steps. The phase is stable when 64
+measurements in a row lie within one step of the first of them, which
+takes 65536 ticks (524 us). A measurement that finds no change starts
+again with a full search, and ``cleaner_lock`` low starts the count again.
+A new loss returns to FIFO start step 1. The FIFO start then goes on with
+step 4, the receive side retrains, the crate side
+measures ``Delta`` again, and the parent-clock-lost bit clears when the
+FIFO starts.
 
-``cleaner_select`` is 1 while the parent PLL is locked and 0 otherwise. The
-switch-over relies on the cleaner's own holdover and hitless switching,
-which are assumed.
+``cleaner_select`` is 1 while the parent clock is present and 0 while it is
+lost. The switch-over relies on the cleaner's own holdover and hitless
+switching, which are assumed.
+
+Sub-bit phase to the parent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coincidence position ``N`` is also our sub-bit phase to the parent:
+the ``clk_link`` edges lie ``N`` steps after the parent's tick edges as
+they reach the detector, and ``N mod 8`` is the part below one bit. Start-up
+step 5 nulls it before any domain is released. When the parent PLL is
+locked and ``cleaner_lock`` is high, a phase search finds ``N``, each of
+the four main PLL outputs is stepped ``N mod 8`` steps earlier, in the
+order ``CLKOS``, ``CLKOS2``, ``CLKOS3``, ``CLKOP``, and the search runs
+again. Stepping all four by the same amount keeps the ``clk_link`` to
+``clk_sys`` phase that steps 3 and 4 established. That a step of the
+feedback output ``CLKOP`` moves only that output is assumed, as are the
+step sizes.
+
+The residual is the second search's ``N mod 8`` read as a signed number of
+steps (-4 to 3) times 250 ps, and the upstream registers report it. It is
+at most one step (250 ps) at the detector, to which the difference in
+insertion delay between the two PLLs' clock paths (0.5 ns, assumed) adds.
+Without a parent at start-up the null is skipped. The residual then comes
+from the first search after the parent clock appears and is reported as
+not nulled. After a return of the parent clock the residual is
+measured and reported but not nulled, because stepping the main PLL would
+move every crate link while it runs. A full reset nulls it again.
 
 Resets
 ------
 
 Each domain has its own synchronous reset from ``clock_reset``. In the image
 every domain reset comes with the full reset, and the ``clk_parent`` reset
-also comes alone when the parent clock is lost. The testbench applies each
+``rst_parent`` also comes alone when the parent clock is lost and whenever
+the upstream FIFO restarts. The testbench applies each
 reset alone in mid-traffic, and this section says what it must see.
 
 Two rules hold for every reset. No port accepts a transfer while the logic
@@ -754,16 +891,19 @@ phase.
      - Everything below
      - Subscription RAM contents and the active bank. After configuration
        bank 0 is active and both banks map bit ``j`` of crate ``c``'s
-       merged payload to bit ``j`` of its own result (source ``48 c + j``)
+       merged payload to bit ``j`` of its own result (source ``48 c + j``).
+       The clock counters, which only configuration clears
    * - Gearboxes (``io_reset``)
      - Every ``IDDRX2F`` and ``ODDRX2F``
      - Everything else, ``CLKDIVF`` and its phase included. Only the full
        reset stops the edge clocks and runs the phase check again
    * - ``clk_link``
      - Time base (time restarts at 0), every crate port, the trigger
-       queue, the link sides of the crossings, RGMII transmit
+       queue, the link sides of the crossings, RGMII transmit, the
+       upstream port's ``clk_link`` side and its counters
      - Every register, ``LAST_GOOD_ROUND_TRIP`` and ``LAST_GOOD_ONE_WAY``
-       (held in ``clk_sys``), the merge engine's tables
+       (held in ``clk_sys``), the merge engine's tables, the parent phase
+       control with its coincidence position and stability count
    * - ``clk_sys``
      - Merge engine reorder buffer and counters, a pending commit, every
        register (to its default), the host port's request handling
@@ -772,9 +912,10 @@ phase.
    * - ``clk_rgmii_rx``
      - RGMII receiver, the receive FIFO on both sides
      - Everything else
-   * - ``clk_parent``
-     - Upstream receiver, FIFO, upstream link state
-     - The adopted ``Delta``, everything else
+   * - ``clk_parent`` (``rst_parent``)
+     - The FIFO's write side
+     - The parent PLL phase, the receive side's state until the FIFO
+       stops, the adopted ``Delta``, everything else
 
 .. list-table:: Links and merge engine during each reset
    :header-rows: 1
@@ -810,6 +951,31 @@ phase.
      - Unaffected
      - Unaffected
 
+.. list-table:: Upstream port during each reset
+   :header-rows: 1
+
+   * - Reset
+     - Upstream port
+   * - ``clk_link``
+     - The receive side goes down and the FIFO stops. After the reset the
+       FIFO start runs from step 1 with a full phase search but without
+       the stability wait, unless that wait was still running. The
+       receive side then retrains and the crate side measures ``Delta``
+       again. The parent sees the link drop, because the hub sends it
+       nothing while the receive side is down
+   * - ``clk_parent`` alone
+     - Writing stops, and the read side stops three ticks later when the
+       write enable has passed its three flops. The receive side goes down.
+       When ``rst_parent`` ends, writing starts at entry 0 and reading
+       follows through the same three flops, so the latency is again
+       28 ns without a new phase search. The receive side retrains
+   * - Parent clock lost and returning
+     - As Holdover and return. The crate links, the time base and
+       ``Delta`` are unaffected
+   * - ``clk_sys``
+     - The receive side stays up. ``UP_RX_CONTROL`` returns to its default
+       (enabled)
+
 .. list-table:: Access in the first cycle after the reset ends
    :header-rows: 1
 
@@ -838,7 +1004,9 @@ phase.
        ``RXC`` cycle
    * - ``clk_parent``
      - The FIFO delivers nothing until its read enable has passed the three
-       flops, so the first word read is always at the fixed latency
+       flops, so the first word read is always at the fixed latency. An
+       upstream register read in the first ``clk_sys`` cycle is answered
+       normally
 
 I/O timing budgets
 ------------------

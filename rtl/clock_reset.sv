@@ -5,9 +5,10 @@
 // that a clk_link rising edge falls 4 ns after every clk_sys rising edge.
 // On the wrong phase it moves clk_sys and both probe clocks one edge clock
 // period later with the dynamic phase port and checks again, and a second
-// failure is a start-up fault that keeps rst_link asserted. rst_sys is
-// released next, then rst_link is passed from clk_sys so that every even
-// tick begins 4 ns before a clk_sys rising edge.
+// failure is a start-up fault that keeps rst_link asserted. parent_clocks
+// then nulls the sub-bit phase to the parent through the same phase port.
+// rst_sys is released next, then rst_link is passed from clk_sys so that
+// every even tick begins 4 ns before a clk_sys rising edge.
 //
 // The check samples a clk_link toggle flop with two probe clocks 2 ns and
 // 6 ns after clk_sys. In the right phase a toggle lies between the probes,
@@ -21,11 +22,10 @@ module clock_reset #(
     parameter int CHECK_GOOD_SAMPLES = 64,
     parameter int PHASE_STEPS = 16,
     parameter int RGMII_ACTIVE_CYCLES = 64,
-    parameter int PARENT_TIMEOUT_TICKS = 64,
+    parameter int PARENT_NULL_CYCLES = 2048,
     parameter int LINK_RESET_COPIES = 1
 ) (
     input  logic clk_ref,
-    input  logic up_pclk,
     input  logic clk_rgmii_rx,
 
     output logic eclk_left,
@@ -38,6 +38,17 @@ module clock_reset #(
     output logic [LINK_RESET_COPIES-1:0] rst_link_copy,
     output logic rst_sys,
     output logic rst_rgmii_rx,
+
+    // Parent clock and the sub-bit null, from parent_clocks
+    input  logic parent_pll_lock,
+    input  logic parent_lost_link,
+    output logic parent_null_request,
+    input  logic parent_null_done,
+    input  logic parent_null_active,
+    input  logic [1:0] parent_null_select,
+    input  logic parent_null_direction,
+    input  logic parent_null_step,
+    output logic main_restart,
 
     // Status, clk_sys
     output logic main_locked,
@@ -64,8 +75,20 @@ module clock_reset #(
   logic phase_step = 1'b0;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] main_unused;
-  logic [5:0] parent_unused;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Parent sub-bit null
+  // parent_clocks steps every output in start-up step 5 while the sequencer
+  // waits, and the sequencer's own step pulse is idle then. Both sources
+  // are low whenever the select changes hands, so the step pin sees no
+  // stray edge.
+  logic [1:0] main_phase_select;
+  logic       main_phase_direction;
+  logic       main_phase_step;
+
+  assign main_phase_select = parent_null_active ? parent_null_select : phase_select;
+  assign main_phase_direction = parent_null_active && parent_null_direction;
+  assign main_phase_step = parent_null_active ? parent_null_step : phase_step;
 
   EHXPLLL #(
       .CLKI_DIV(1),
@@ -94,10 +117,10 @@ module clock_reset #(
   ) main_pll (
       .CLKI(clk_ref),
       .CLKFB(pll_clkop),
-      .PHASESEL1(phase_select[1]),
-      .PHASESEL0(phase_select[0]),
-      .PHASEDIR(1'b0),
-      .PHASESTEP(phase_step),
+      .PHASESEL1(main_phase_select[1]),
+      .PHASESEL0(main_phase_select[0]),
+      .PHASEDIR(main_phase_direction),
+      .PHASESTEP(main_phase_step),
       .PHASELOADREG(1'b0),
       .STDBY(1'b0),
       .PLLWAKESYNC(1'b0),
@@ -193,6 +216,7 @@ module clock_reset #(
     SEQ_CHECK,
     SEQ_STEP,
     SEQ_SETTLE,
+    SEQ_PARENT,
     SEQ_SYS,
     SEQ_LINK,
     SEQ_RUN,
@@ -209,6 +233,8 @@ module clock_reset #(
   logic        fault_seq = 1'b0;
   logic        sys_hold = 1'b1;
   logic        link_hold = 1'b1;
+  logic [1:0]  null_done_sync = '0;
+  logic [1:0]  parent_lock_seq = '0;
 
   always_ff @(posedge clk_sys)
     lock_sync <= {lock_sync[0], pll_lock};
@@ -261,7 +287,7 @@ module clock_reset #(
         if (sample_good && good_count == 7'(CHECK_GOOD_SAMPLES - 1)) begin
           corrected_seq <= second_check;
           seq_count <= '0;
-          seq_state <= SEQ_SYS;
+          seq_state <= seq_state_t'(parent_lock_seq[1] ? SEQ_PARENT : SEQ_SYS);
         end else if (seq_count == 13'(CHECK_CYCLES - 1)) begin
           seq_count <= '0;
           step_count <= '0;
@@ -303,7 +329,16 @@ module clock_reset #(
         end
       end
 
-      // 5. rst_sys, also after a fault
+      // 5. Parent sub-bit null, done, skipped or timed out. Without a
+      // locked parent PLL the sequence goes straight on.
+      SEQ_PARENT: begin
+        if (null_done_sync[1] || seq_count == 13'(PARENT_NULL_CYCLES - 1)) begin
+          seq_count <= '0;
+          seq_state <= SEQ_SYS;
+        end
+      end
+
+      // 6. rst_sys, also after a fault
       SEQ_SYS: begin
         sys_hold <= 1'b0;
         if (seq_count == 13'd7) begin
@@ -315,7 +350,7 @@ module clock_reset #(
         end
       end
 
-      // 6. rst_link
+      // 7. rst_link
       SEQ_LINK: begin
         link_hold <= 1'b0;
         seq_state <= SEQ_RUN;
@@ -327,7 +362,9 @@ module clock_reset #(
     endcase
 
     // Losing lock starts over
+    main_restart <= 1'b0;
     if (seq_state != SEQ_LOCK && !lock_sync[1]) begin
+      main_restart <= 1'b1;
       seq_count <= '0;
       seq_state <= SEQ_LOCK;
       eclk_stop <= 1'b1;
@@ -338,6 +375,14 @@ module clock_reset #(
   end
 
   assign rst_sys = sys_hold;
+
+  // Null handshake with parent_clocks in clk_link
+  always_ff @(posedge clk_sys) begin
+    null_done_sync <= {null_done_sync[0], parent_null_done};
+    parent_lock_seq <= {parent_lock_seq[0], parent_pll_lock};
+  end
+
+  assign parent_null_request = seq_state == SEQ_PARENT;
 
   // rst_link from clk_sys
   // The first flop takes the release at the clk_link edge 4 ns after the
@@ -399,74 +444,6 @@ module clock_reset #(
       rgmii_release <= {rgmii_release[0], 1'b0};
 
   assign rst_rgmii_rx = rgmii_release[1];
-
-  // Parent clock activity
-  // A divided copy of the parent PLL output is watched from clk_link. Its
-  // edges come every 4 ticks, so a silence of PARENT_TIMEOUT_TICKS means
-  // the parent clock is gone.
-  logic clk_parent;
-  logic parent_pll_lock;
-  logic [2:0] parent_divider = '0;
-
-  EHXPLLL #(
-      .CLKI_DIV(1),
-      .CLKFB_DIV(1),
-      .CLKOP_DIV(4),
-      .CLKOP_ENABLE("ENABLED"),
-      .CLKOP_CPHASE(3),
-      .CLKOP_FPHASE(0),
-      .FEEDBK_PATH("CLKOP"),
-      .PLLRST_ENA("DISABLED"),
-      .INTFB_WAKE("DISABLED"),
-      .STDBY_ENABLE("DISABLED")
-  ) parent_pll (
-      .CLKI(up_pclk),
-      .CLKFB(clk_parent),
-      .PHASESEL1(1'b0),
-      .PHASESEL0(1'b0),
-      .PHASEDIR(1'b0),
-      .PHASESTEP(1'b0),
-      .PHASELOADREG(1'b0),
-      .STDBY(1'b0),
-      .PLLWAKESYNC(1'b0),
-      .RST(1'b0),
-      .ENCLKOP(1'b1),
-      .ENCLKOS(1'b0),
-      .ENCLKOS2(1'b0),
-      .ENCLKOS3(1'b0),
-      .CLKOP(clk_parent),
-      .CLKOS(parent_unused[0]),
-      .CLKOS2(parent_unused[1]),
-      .CLKOS3(parent_unused[2]),
-      .LOCK(parent_pll_lock),
-      .INTLOCK(parent_unused[3]),
-      .REFCLK(parent_unused[4]),
-      .CLKINTFB(parent_unused[5])
-  );
-
-  // The divider runs on a global buffer. On fabric routing its three flops
-  // saw 0.7 ns of clock skew, enough to miss hold on one seed.
-  logic clk_parent_global;
-
-  DCCA parent_buffer (.CLKI(clk_parent), .CE(1'b1), .CLKO(clk_parent_global));
-
-  always_ff @(posedge clk_parent_global)
-    parent_divider <= parent_divider + 3'd1;
-
-  logic [2:0] parent_edge_sync = '0;
-  logic [1:0] parent_lock_sync = '0;
-  logic [7:0] parent_silence = '0;
-  logic parent_lost_link = 1'b1;
-
-  always_ff @(posedge clk_link) begin
-    parent_edge_sync <= {parent_edge_sync[1:0], parent_divider[2]};
-    parent_lock_sync <= {parent_lock_sync[0], parent_pll_lock};
-    if (parent_edge_sync[2] != parent_edge_sync[1])
-      parent_silence <= '0;
-    else if (parent_silence != 8'hFF)
-      parent_silence <= parent_silence + 8'd1;
-    parent_lost_link <= parent_silence >= 8'(PARENT_TIMEOUT_TICKS) || !parent_lock_sync[1];
-  end
 
   // Status into clk_sys
   logic [2:0] status_meta = '0;

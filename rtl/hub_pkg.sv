@@ -57,6 +57,7 @@ package hub_pkg;
   localparam logic [7:0] CFG_EPOCH_LENGTH = 8'h01;
   localparam logic [7:0] CFG_TRAINING     = 8'h02;
   localparam logic [7:0] CFG_RESULTS      = 8'h03;
+  localparam logic [7:0] CFG_ALIGN_PERIOD = 8'h04;
 
   localparam logic [47:0] ALIGN_FIELD = 48'hB5B5_B5B5_B5B5;
 

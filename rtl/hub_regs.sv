@@ -53,6 +53,7 @@ module hub_regs
     input  logic         parent_lost,
     input  logic         cleaner_lock,
     input  logic         cleaner_holdover,
+    input  logic         upstream_up,
     input  logic [47:0]  time_tick_sys,
     input  logic [31:0]  released_epoch,
     input  logic [15:0]  host_malformed_count,
@@ -253,13 +254,15 @@ module hub_regs
     assign link_config[c] = config_link;
   end
 
-  // Cleaner pins
+  // Cleaner pins and the upstream link's up flag from clk_link
   logic [1:0] cleaner_lock_sync;
   logic [1:0] cleaner_holdover_sync;
+  logic [1:0] upstream_up_sync;
 
   always_ff @(posedge clk_sys) begin
     cleaner_lock_sync <= {cleaner_lock_sync[0], cleaner_lock};
     cleaner_holdover_sync <= {cleaner_holdover_sync[0], cleaner_holdover};
+    upstream_up_sync <= {upstream_up_sync[0], upstream_up};
   end
 
   // Read values
@@ -272,7 +275,7 @@ module hub_regs
   logic [47:0] trig_code;
   logic [15:0] time_hi_latch;
 
-  assign status_word = {15'd0, 1'b0, links_up, 1'b0, cleaner_holdover_sync[1], cleaner_lock_sync[1],
+  assign status_word = {15'd0, upstream_up_sync[1], links_up, 1'b0, cleaner_holdover_sync[1], cleaner_lock_sync[1],
                         parent_lost, phase_fault, phase_corrected, parent_locked, main_locked};
 
   always_comb begin

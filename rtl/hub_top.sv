@@ -57,7 +57,8 @@ module hub_top
   localparam int RESET_TO_LINK = NUM_CRATES + 1;
   localparam int RESET_REGS    = NUM_CRATES + 2;
   localparam int RESET_HOST    = NUM_CRATES + 3;
-  localparam int LINK_RESET_COPIES = NUM_CRATES + 4;
+  localparam int RESET_UPSTREAM = NUM_CRATES + 4;
+  localparam int LINK_RESET_COPIES = NUM_CRATES + 5;
 
   localparam int RESET_MERGE       = 0;
   localparam int RESET_TO_SYS_SIDE = 1;
@@ -78,6 +79,15 @@ module hub_top
   logic phase_corrected;
   logic phase_fault;
   logic parent_lost;
+  logic parent_pll_lock;
+  logic parent_lost_link;
+  logic parent_null_request;
+  logic parent_null_done;
+  logic parent_null_active;
+  logic [1:0] parent_null_select;
+  logic parent_null_direction;
+  logic parent_null_step;
+  logic main_restart;
 
   assign clk_rgmii_rx = rgmii_rxc;
 
@@ -86,7 +96,6 @@ module hub_top
       .LINK_RESET_COPIES(LINK_RESET_COPIES)
   ) clocks (
       .clk_ref(clk_ref),
-      .up_pclk(up_pclk),
       .clk_rgmii_rx(clk_rgmii_rx),
       .eclk_left(eclk_left),
       .eclk_right(eclk_right),
@@ -97,6 +106,15 @@ module hub_top
       .rst_link_copy(rst_link_copy),
       .rst_sys(rst_sys),
       .rst_rgmii_rx(rst_rgmii_rx),
+      .parent_pll_lock(parent_pll_lock),
+      .parent_lost_link(parent_lost_link),
+      .parent_null_request(parent_null_request),
+      .parent_null_done(parent_null_done),
+      .parent_null_active(parent_null_active),
+      .parent_null_select(parent_null_select),
+      .parent_null_direction(parent_null_direction),
+      .parent_null_step(parent_null_step),
+      .main_restart(main_restart),
       .main_locked(main_locked),
       .parent_locked(parent_locked),
       .phase_corrected(phase_corrected),
@@ -104,10 +122,53 @@ module hub_top
       .parent_lost(parent_lost)
   );
 
-  // Upstream port is not built: its output idles low and its data input is
-  // left unused. The cleaner stays on the local oscillator.
-  assign up_ptxd = 1'b0;
-  assign cleaner_select = 1'b0;
+  // Parent clocks
+  // They sit beside clock_reset but take the hub's own rst_link, because a
+  // clk_link reset restarts the upstream FIFO.
+  logic        eclk_parent;
+  logic        clk_parent;
+  logic        rst_parent;
+  logic        parent_gear_reset;
+  logic        parent_present;
+  logic        parent_phase_stable;
+  logic        parent_fifo_starting;
+  logic        parent_phase_checking;
+  logic [4:0]  parent_coincidence;
+  logic        parent_residual_valid;
+  logic        parent_nulled;
+  logic [15:0] parent_residual_ps;
+
+  parent_clocks parent (
+      .up_pclk(up_pclk),
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_UPSTREAM]),
+      .start_hold(io_reset),
+      .cleaner_lock(cleaner_lock),
+      .null_request(parent_null_request),
+      .null_done(parent_null_done),
+      .null_active(parent_null_active),
+      .main_phase_select(parent_null_select),
+      .main_phase_direction(parent_null_direction),
+      .main_phase_step(parent_null_step),
+      .eclk_parent(eclk_parent),
+      .clk_parent(clk_parent),
+      .rst_parent(rst_parent),
+      .parent_gear_reset(parent_gear_reset),
+      .parent_pll_locked(parent_pll_lock),
+      .parent_present(parent_present),
+      .parent_lost(parent_lost_link),
+      .phase_stable(parent_phase_stable),
+      .fifo_starting(parent_fifo_starting),
+      .phase_checking(parent_phase_checking),
+      .coincidence(parent_coincidence),
+      .residual_valid(parent_residual_valid),
+      .nulled(parent_nulled),
+      .residual_ps(parent_residual_ps)
+  );
+
+  // The cleaner takes the parent's clock while it is present
+  always_ff @(posedge clk_link)
+    cleaner_select <= parent_present;
 
   // Time base
   time_info_t  time_info;
@@ -183,7 +244,8 @@ module hub_top
   // Tick parity copies
   // The crossings enable about 2,000 flops with the tick parity. Each
   // crossing takes its own copy, equal to time_info_q2.tick[0].
-  localparam int PARITY_COPIES = 2 * NUM_CRATES + 7;
+  localparam int PARITY_COPIES = 2 * NUM_CRATES + 12;
+  localparam int PARITY_UPSTREAM = 2 * NUM_CRATES + 7;
 
   logic [PARITY_COPIES-1:0] parity_copy;
 
@@ -469,17 +531,96 @@ module hub_top
   logic [NUM_TARGETS-1:0] unit_unmapped;
 
   for (genvar t = 0; t < NUM_TARGETS; t++) begin : g_unit_absent
-    if (t != TARGET_MERGE) begin : g_absent
+    if (t != TARGET_MERGE && t != TARGET_UPSTREAM && t != TARGET_CLOCKS) begin : g_absent
       always_ff @(posedge clk_sys)
         unit_ack[t] <= unit_select[t] && unit_req;
       assign unit_rdata[t] = '0;
       assign unit_unmapped[t] = 1'b1;
-    end else begin : g_merge
+    end else if (t == TARGET_MERGE) begin : g_merge
       assign unit_ack[t] = 1'b0;
       assign unit_rdata[t] = '0;
       assign unit_unmapped[t] = 1'b0;
     end
   end
+
+  // Upstream port
+  // The time offset goes to the time base once it takes one
+  logic        upstream_up;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        upstream_offset_valid;
+  logic [47:0] upstream_offset_delta;
+  logic [4:0]  upstream_offset_fraction;
+  logic [39:0] upstream_offset_boundary_slot;
+  link_report_t upstream_report;
+  link_event_t  upstream_events;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  upstream_port upstream (
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_UPSTREAM]),
+      .eclk(eclk_right),
+      .io_reset(io_reset),
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_REGS_SIDE]),
+      .tick_parity(parity_copy[PARITY_UPSTREAM +: 5]),
+      .clear_counters_link(clear_counters_link),
+      .eclk_parent(eclk_parent),
+      .clk_parent(clk_parent),
+      .rst_parent(rst_parent),
+      .parent_gear_reset(parent_gear_reset),
+      .phase_checking(parent_phase_checking),
+      .fifo_starting(parent_fifo_starting),
+      .phase_stable(parent_phase_stable),
+      .coincidence(parent_coincidence),
+      .residual_valid(parent_residual_valid),
+      .nulled(parent_nulled),
+      .residual_ps(parent_residual_ps),
+      .prxd_pad(up_prxd),
+      .ptxd_pad(up_ptxd),
+      .time_info(time_info),
+      .offset_valid(upstream_offset_valid),
+      .offset_delta(upstream_offset_delta),
+      .offset_fraction(upstream_offset_fraction),
+      .offset_boundary_slot(upstream_offset_boundary_slot),
+      .up(upstream_up),
+      .reg_select(unit_select[TARGET_UPSTREAM]),
+      .reg_req(unit_req),
+      .reg_write(unit_write),
+      .reg_addr(unit_addr),
+      .reg_wdata(unit_wdata),
+      .reg_ack(unit_ack[TARGET_UPSTREAM]),
+      .reg_rdata(unit_rdata[TARGET_UPSTREAM]),
+      .reg_unmapped(unit_unmapped[TARGET_UPSTREAM]),
+      .report(upstream_report),
+      .events(upstream_events)
+  );
+
+  // Clock and loss registers
+  clock_registers clock_target (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_REGS_SIDE]),
+      .reg_select(unit_select[TARGET_CLOCKS]),
+      .reg_req(unit_req),
+      .reg_write(unit_write),
+      .reg_addr(unit_addr),
+      .reg_wdata(unit_wdata),
+      .reg_ack(unit_ack[TARGET_CLOCKS]),
+      .reg_rdata(unit_rdata[TARGET_CLOCKS]),
+      .reg_unmapped(unit_unmapped[TARGET_CLOCKS]),
+      .clear_counters(clear_counters),
+      .main_locked(main_locked),
+      .parent_locked(parent_locked),
+      .parent_lost(parent_lost),
+      .phase_corrected(phase_corrected),
+      .phase_fault(phase_fault),
+      .main_restart(main_restart),
+      .cleaner_lock(cleaner_lock),
+      .cleaner_holdover(cleaner_holdover),
+      .parent_present(parent_present),
+      .cleaner_select(cleaner_select),
+      .nulled(parent_nulled),
+      .phase_stable(parent_phase_stable)
+  );
 
   // Registers
   logic        reg_req;
@@ -527,6 +668,7 @@ module hub_top
       .parent_lost(parent_lost),
       .cleaner_lock(cleaner_lock),
       .cleaner_holdover(cleaner_holdover),
+      .upstream_up(upstream_up),
       .time_tick_sys(time_tick_sys),
       .released_epoch(released_epoch[31:0]),
       .host_malformed_count(host_malformed_count),

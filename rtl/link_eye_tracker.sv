@@ -12,7 +12,8 @@ module link_eye_tracker
   import link_code_pkg::*;
 #(
   parameter int SAMPLE_LAG = 4,
-  parameter logic DIRECTION_UP = 1'b0
+  parameter logic DIRECTION_UP = 1'b0,
+  parameter logic [6:0] ALIGN_KIND = CT_ALIGN
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -44,8 +45,8 @@ module link_eye_tracker
   output logic        centre_fail
 );
 
-  localparam logic [159:0] ALIGN_NEGATIVE = align_frame_bits(1'b0);
-  localparam logic [159:0] ALIGN_POSITIVE = align_frame_bits(1'b1);
+  localparam logic [159:0] ALIGN_NEGATIVE = align_frame_bits(1'b0, ALIGN_KIND);
+  localparam logic [159:0] ALIGN_POSITIVE = align_frame_bits(1'b1, ALIGN_KIND);
   localparam int SCAN_DWELL_WORDS = 16;
   localparam int PROBE_DWELL_TICKS = 8;
   localparam int WINDOW_TICKS = 80;

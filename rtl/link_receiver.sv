@@ -11,7 +11,8 @@ module link_receiver
   import hub_pkg::*;
   import link_code_pkg::*;
 #(
-  parameter int GRID_START_TICK = 18
+  parameter int GRID_START_TICK = 18,
+  parameter logic FROM_HUB = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -248,9 +249,14 @@ module link_receiver
   logic   assembled_done;
 
   assign assembled = fields;
-  assign kind_expected = !assembled.align_request &&
-                         (assembled.kind == CT_IDLE || assembled.kind == CT_RESULT || assembled.kind == CT_ECHO ||
-                          assembled.kind == CT_STATUS || assembled.kind == CT_ALIGN);
+  // A hub below another hub receives the hub-to-crate types
+  if (FROM_HUB) begin : g_from_hub
+    assign kind_expected = assembled.kind >= HT_IDLE && assembled.kind <= HT_ALIGN;
+  end else begin : g_from_crate
+    assign kind_expected = !assembled.align_request &&
+                           (assembled.kind == CT_IDLE || assembled.kind == CT_RESULT || assembled.kind == CT_ECHO ||
+                            assembled.kind == CT_STATUS || assembled.kind == CT_ALIGN);
+  end
 
   always_ff @(posedge clk) begin
     assembled_done <= 1'b0;

@@ -60,8 +60,8 @@ run models_verilator pass "$out/tb_ecp5_models/tb_ecp5_models"
 run models_icarus pass vvp -n "$out/tb_ecp5_models.vvp"
 
 # Start-up with both divider phases, and with the phase steps blocked
-build_verilator tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$here/tb_clock_reset.sv"
-build_icarus tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$here/tb_clock_reset.sv"
+build_verilator tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$rtl/parent_clocks.sv" "$here/tb_clock_reset.sv"
+build_icarus tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$rtl/parent_clocks.sv" "$here/tb_clock_reset.sv"
 for phase in 0 1; do
   run "clock_reset_phase${phase}_verilator" pass "$out/tb_clock_reset/tb_clock_reset" "+clkdivf_phase=$phase"
   run "clock_reset_phase${phase}_icarus" pass vvp -n "$out/tb_clock_reset.vvp" "+clkdivf_phase=$phase"

@@ -1,4 +1,4 @@
-// Start-up sequence, phase check and parent clock loss of clock_reset
+// Start-up sequence, phase check, sub-bit null and parent clock loss
 `timescale 1ps/1ps
 
 module tb_clock_reset;
@@ -20,8 +20,28 @@ module tb_clock_reset;
   logic io_reset, rst_link, rst_sys, rst_rgmii_rx;
   logic [0:0] rst_link_copy;
   logic main_locked, parent_locked, phase_corrected, phase_fault, parent_lost;
+  logic parent_pll_lock, parent_lost_link, parent_null_request, parent_null_done, parent_null_active;
+  logic [1:0] parent_null_select;
+  logic parent_null_direction, parent_null_step, main_restart;
 
   clock_reset dut (.*);
+
+  // Parent clocks beside it, as in the hub top, with a short stability wait
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic eclk_parent, clk_parent, rst_parent, parent_gear_reset, parent_present, phase_stable;
+  logic fifo_starting, phase_checking, residual_valid, nulled;
+  logic [4:0] coincidence;
+  logic [15:0] residual_ps;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  parent_clocks #(.MEASURE_INTERVAL_TICKS(256), .STABLE_MEASUREMENTS(4)) parent (
+    .up_pclk, .clk_link, .rst_link, .start_hold(io_reset), .cleaner_lock(1'b1),
+    .null_request(parent_null_request), .null_done(parent_null_done), .null_active(parent_null_active),
+    .main_phase_select(parent_null_select), .main_phase_direction(parent_null_direction),
+    .main_phase_step(parent_null_step), .eclk_parent, .clk_parent, .rst_parent, .parent_gear_reset,
+    .parent_pll_locked(parent_pll_lock), .parent_present, .parent_lost(parent_lost_link), .phase_stable,
+    .fifo_starting, .phase_checking, .coincidence, .residual_valid, .nulled, .residual_ps
+  );
 
   int errors = 0;
 
@@ -73,7 +93,7 @@ module tb_clock_reset;
   always @(posedge clk_sys) begin
     if (previous_state == 4'(dut.SEQ_CHECK) && dut.seq_state != dut.SEQ_CHECK) begin
       bit accepted;
-      accepted = dut.seq_state == dut.SEQ_SYS && !dut.fault_seq;
+      accepted = (dut.seq_state == dut.SEQ_PARENT || dut.seq_state == dut.SEQ_SYS) && !dut.fault_seq;
       if (time_first_verdict < 0)
         time_first_verdict = $time;
       $display("check at %0d ns: clk_sys %0d ps after clk_link, detector says %s",
@@ -113,6 +133,13 @@ module tb_clock_reset;
       wait (rst_link === 1'b0);
     #200000;
 
+    // The parent clock counts as present once the upstream FIFO has started
+    fork
+      wait (parent_lost === 1'b0);
+      #100us;
+    join_any
+    disable fork;
+
     $display("clkdivf_phase %0d: lock %0d ns, divider and gearboxes released %0d ns, edge clocks restarted %0d ns",
              phase, time_lock / 1000, time_divider / 1000, time_start / 1000);
     if (time_step < 0)
@@ -129,7 +156,11 @@ module tb_clock_reset;
     // The crossing check lets the gearbox reset take up to 120 ns to arrive
     check(time_start - time_divider >= 120000, "edge clocks restart at least 120 ns after the gearbox reset");
     check(main_locked === 1'b1, "main PLL lock status");
-    check(parent_locked === 1'b1 && parent_lost === 1'b0, "parent clock present");
+    // After a start-up fault rst_link stays asserted, so the upstream FIFO
+    // never starts and the null is not run
+    check(parent_locked === 1'b1 && (expect_fault || parent_lost === 1'b0), "parent clock present");
+    check(expect_fault || (nulled === 1'b1 && residual_valid === 1'b1 && $signed(residual_ps) >= -250 &&
+          $signed(residual_ps) <= 250), $sformatf("sub-bit phase nulled, residual %0d ps", $signed(residual_ps)));
     if (expect_fault) begin
       check(phase_fault === 1'b1, "fault flagged");
       check(rst_link === 1'b1, "rst_link held after a fault");
@@ -147,8 +178,12 @@ module tb_clock_reset;
     check(parent_lost === 1'b1 && parent_locked === 1'b0, "parent clock loss flagged");
     check(rst_sys === 1'b0, "domains keep running without the parent clock");
     parent_running = 1'b1;
-    #5000000;
-    check(parent_lost === 1'b0 && parent_locked === 1'b1, "parent clock return seen");
+    fork
+      wait (parent_lost === 1'b0);
+      #100us;
+    join_any
+    disable fork;
+    check((expect_fault || parent_lost === 1'b0) && parent_locked === 1'b1, "parent clock return seen");
 
     check(copy_mismatches == 0, $sformatf("rst_link copy differs from rst_link %0d times",
                                           copy_mismatches));

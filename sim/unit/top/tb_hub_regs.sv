@@ -54,7 +54,7 @@ module tb_hub_regs;
 
   hub_regs dut (
       .main_locked(1'b1), .parent_locked(1'b0), .phase_corrected(1'b1), .phase_fault(1'b0),
-      .parent_lost(1'b1), .cleaner_lock(1'b1), .cleaner_holdover(1'b0),
+      .parent_lost(1'b1), .cleaner_lock(1'b1), .cleaner_holdover(1'b0), .upstream_up(1'b0),
       .released_epoch(32'd77), .link_config_update(1'b0), .tick_parity(tick[0]), .*);
 
   // Unit stand-ins: answer a cycle later with their index and the address

@@ -64,7 +64,9 @@ module tb_hub_top_smoke;
       check(fclk_period[c] == 8000, $sformatf("crate %0d forwarded clock period %0d ps", c, fclk_period[c]));
       check(fclk_high[c] == 4000, $sformatf("crate %0d forwarded clock high for %0d ps", c, fclk_high[c]));
     end
-    check(up_ptxd === 1'b0 && cleaner_select === 1'b0, "idle upstream outputs");
+    // The parent's clock is there but its data line is idle, so the
+    // cleaner takes the parent clock and nothing is sent upward
+    check(up_ptxd === 1'b0 && cleaner_select === 1'b1, "upstream outputs with a silent parent");
     check(led[0] === 1'b1, "running LED");
     if (errors == 0)
       $display("PASS tb_hub_top_smoke");

@@ -1,0 +1,571 @@
+// Parent PLL, bank 2 edge clock, parent clock loss and the FIFO phase search
+//
+// The parent PLL's CLKOS drives eclk_parent, and its dynamic phase is
+// stepped until a clk_parent edge sits on a clk_link edge, then 16 steps
+// further, before rst_parent lets the upstream FIFO start. After a start or
+// a loss the phase must first stay within one step for 64 short searches
+// 1024 ticks apart. Once per start the same search measures the sub-bit
+// phase to the parent, which is nulled by stepping all main PLL outputs.
+`default_nettype none
+module parent_clocks #(
+    parameter int LOSS_TICKS = 64,
+    parameter int PRESENT_TICKS = 64,
+    parameter int MEASURE_INTERVAL_TICKS = 1024,
+    parameter int STABLE_MEASUREMENTS = 64,
+    parameter int RETRY_TICKS = 1024
+) (
+    input  logic        up_pclk,
+    input  logic        clk_link,
+    input  logic        rst_link,
+    input  logic        start_hold,
+    input  logic        cleaner_lock,
+
+    // Sub-bit null for the start-up sequencer
+    input  logic        null_request,
+    output logic        null_done,
+    output logic        null_active,
+    output logic [1:0]  main_phase_select,
+    output logic        main_phase_direction,
+    output logic        main_phase_step,
+
+    output logic        eclk_parent,
+    output logic        clk_parent,
+    output logic        rst_parent,
+    output logic        parent_gear_reset,
+
+    // Status (clk_link unless noted)
+    output logic        parent_pll_locked,
+    output logic        parent_present,
+    output logic        parent_lost,
+    output logic        phase_stable,
+    output logic        fifo_starting,
+    output logic        phase_checking,
+    output logic [4:0]  coincidence,
+    output logic        residual_valid,
+    output logic        nulled,
+    output logic [15:0] residual_ps
+);
+
+  localparam int SETTLE_TICKS = 8;
+  localparam int READ_TICKS = 16;
+  localparam int SEARCH_STEPS_MAX = 40;
+  localparam int SHORT_STEPS_MAX = 8;
+  localparam int ALIGN_STEPS = 16;
+  localparam int STEP_PS = 250;
+
+  // Power-up values stand in for resets throughout, because this logic runs
+  // before rst_link is released and must survive a clk_link reset
+  /* verilator lint_off PROCASSINIT */
+
+  // Parent PLL
+  // VCO at 500 MHz. CLKOP is the feedback, CLKOS the stepped edge clock and
+  // CLKOS2 an unstepped 125 MHz copy for the activity check.
+  logic pll_clkop;
+  logic pll_clkos;
+  logic pll_activity_clock;
+  logic pll_lock;
+  logic parent_step = 1'b0;
+  logic parent_direction = 1'b0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] pll_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  EHXPLLL #(
+      .CLKI_DIV(1),
+      .CLKFB_DIV(2),
+      .CLKOP_DIV(2),
+      .CLKOS_DIV(2),
+      .CLKOS2_DIV(4),
+      .CLKOP_ENABLE("ENABLED"),
+      .CLKOS_ENABLE("ENABLED"),
+      .CLKOS2_ENABLE("ENABLED"),
+      .CLKOS3_ENABLE("DISABLED"),
+      .CLKOP_CPHASE(1),
+      .CLKOP_FPHASE(0),
+      .CLKOS_CPHASE(1),
+      .CLKOS_FPHASE(0),
+      .CLKOS2_CPHASE(3),
+      .CLKOS2_FPHASE(0),
+      .FEEDBK_PATH("CLKOP"),
+      .DPHASE_SOURCE("ENABLED"),
+      .PLLRST_ENA("DISABLED"),
+      .INTFB_WAKE("DISABLED"),
+      .STDBY_ENABLE("DISABLED")
+  ) parent_pll (
+      .CLKI(up_pclk),
+      .CLKFB(pll_clkop),
+      .PHASESEL1(1'b0),
+      .PHASESEL0(1'b0),
+      .PHASEDIR(parent_direction),
+      .PHASESTEP(parent_step),
+      .PHASELOADREG(1'b0),
+      .STDBY(1'b0),
+      .PLLWAKESYNC(1'b0),
+      .RST(1'b0),
+      .ENCLKOP(1'b1),
+      .ENCLKOS(1'b1),
+      .ENCLKOS2(1'b1),
+      .ENCLKOS3(1'b0),
+      .CLKOP(pll_clkop),
+      .CLKOS(pll_clkos),
+      .CLKOS2(pll_activity_clock),
+      .CLKOS3(pll_unused[0]),
+      .LOCK(pll_lock),
+      .INTLOCK(pll_unused[1]),
+      .REFCLK(pll_unused[2]),
+      .CLKINTFB(pll_unused[3])
+  );
+
+  assign parent_pll_locked = pll_lock;
+
+  // Bank 2 edge clock and divider
+  logic eclk_stop = 1'b1;
+  logic gear_reset = 1'b1;
+
+  ECLKSYNCB parent_sync (
+      .ECLKI(pll_clkos),
+      .STOP(eclk_stop),
+      .ECLKO(eclk_parent)
+  );
+
+  CLKDIVF #(
+      .DIV("2.0")
+  ) parent_divider (
+      .CLKI(eclk_parent),
+      .RST(gear_reset),
+      .ALIGNWD(1'b0),
+      .CDIVX(clk_parent)
+  );
+
+  assign parent_gear_reset = gear_reset;
+
+  // Activity
+  // The counter runs on a global buffer, as fabric clock routing gave its
+  // flops enough skew to miss hold
+  logic activity_global;
+  logic [2:0] activity_divider = '0;
+
+  DCCA activity_buffer (.CLKI(pll_activity_clock), .CE(1'b1), .CLKO(activity_global));
+
+  always_ff @(posedge activity_global)
+    activity_divider <= activity_divider + 3'd1;
+
+  logic [2:0] activity_sync = '0;
+  logic [1:0] lock_sync = '0;
+  logic [1:0] cleaner_sync = '0;
+  logic [1:0] hold_sync = 2'b11;
+  logic [1:0] null_sync = '0;
+  logic [7:0] silence = '0;
+  logic [7:0] present_count = '0;
+  logic       clock_seen;
+
+  always_ff @(posedge clk_link) begin
+    activity_sync <= {activity_sync[1:0], activity_divider[2]};
+    lock_sync <= {lock_sync[0], pll_lock};
+    cleaner_sync <= {cleaner_sync[0], cleaner_lock};
+    hold_sync <= {hold_sync[0], start_hold};
+    null_sync <= {null_sync[0], null_request};
+    if (activity_sync[2] != activity_sync[1])
+      silence <= '0;
+    else if (silence != 8'hFF)
+      silence <= silence + 8'd1;
+  end
+
+  assign clock_seen = lock_sync[1] && silence < 8'(LOSS_TICKS);
+
+  // Phase detector
+  // The clk_parent toggle is read in clk_link through two flops and
+  // compared with a clk_link toggle. The reading is steady except where a
+  // clk_parent edge passes a clk_link edge, and it flips there.
+  logic parent_toggle = 1'b0;
+  logic [1:0] detect_sync = '0;
+  logic link_toggle = 1'b0;
+  logic reading_sample = 1'b0;
+
+  always_ff @(posedge clk_parent)
+    parent_toggle <= ~parent_toggle;
+
+  always_ff @(posedge clk_link) begin
+    detect_sync <= {detect_sync[0], parent_toggle};
+    link_toggle <= ~link_toggle;
+    reading_sample <= detect_sync[1] ^ link_toggle;
+  end
+
+  // Phase control
+  typedef enum logic [3:0] {
+    P_ABSENT, P_SYNC, P_SEARCH, P_NULL, P_WAIT, P_MEASURE, P_ALIGN, P_RUN, P_HOLD, P_RETRY
+  } phase_state_t;
+
+  typedef enum logic [2:0] {
+    R_STEP, R_PULSE, R_SETTLE, R_READ, R_DECIDE
+  } read_state_t;
+
+  phase_state_t state = P_ABSENT;
+  read_state_t  read_state = R_SETTLE;
+  logic [16:0]  timer = '0;
+  logic [5:0]   step_count = '0;
+  logic [4:0]   position = '0;
+  logic         step_later = 1'b1;
+  logic         reference_taken = 1'b0;
+  logic         reference = 1'b0;
+  logic         reading_ones = 1'b1;
+  logic         reading_zeros = 1'b1;
+  logic         short_search = 1'b0;
+  logic         second_search = 1'b0;
+  logic         stability_needed = 1'b1;
+  logic         null_pending = 1'b0;
+  logic         parent_hold = 1'b1;
+  logic         lost_flag = 1'b1;
+  logic [4:0]   first_position = '0;
+  logic [6:0]   stable_count = '0;
+  logic [2:0]   null_steps = '0;
+  logic [1:0]   null_output = '0;
+  logic [2:0]   null_count = '0;
+  logic         main_step_pulse = 1'b0;
+  logic         main_direction = 1'b0;
+  logic         present_flag = 1'b0;
+  logic         null_done_flag = 1'b0;
+  logic         nulled_flag = 1'b0;
+  logic         residual_flag = 1'b0;
+  logic [15:0]  residual_value = '0;
+  logic [4:0]   coincidence_position = '0;
+  logic         main_stepping = 1'b0;
+  logic         reading_clean;
+  logic         reading_value;
+  logic         reading_changed;
+  logic [4:0]   position_difference;
+
+  assign reading_clean = reading_ones || reading_zeros;
+  assign reading_value = reading_ones;
+  assign reading_changed = !reading_clean || reading_value != reference;
+  assign position_difference = position - first_position;
+
+  // Starts a phase search from the current position
+  task automatic begin_search(input logic short);
+    short_search <= short;
+    step_count <= '0;
+    reference_taken <= 1'b0;
+    step_later <= !short;
+    read_state <= read_state_t'(short ? R_STEP : R_SETTLE);
+    timer <= '0;
+  endtask
+
+  always_ff @(posedge clk_link) begin
+    timer <= timer + 17'd1;
+    parent_step <= 1'b0;
+    main_step_pulse <= 1'b0;
+
+    if (null_pending && !null_sync[1])
+      null_pending <= 1'b0;
+    if (!null_sync[1])
+      null_done_flag <= 1'b0;
+
+    case (state)
+      P_ABSENT: begin
+        parent_hold <= 1'b1;
+        eclk_stop <= 1'b1;
+        gear_reset <= 1'b1;
+        if (!clock_seen)
+          present_count <= '0;
+        else if (present_count != 8'(PRESENT_TICKS - 1))
+          present_count <= present_count + 8'd1;
+        else begin
+          present_flag <= 1'b1;
+          timer <= '0;
+          state <= P_SYNC;
+        end
+      end
+
+      // Stop, divider and gearbox reset, release, restart, 8 ticks apart
+      P_SYNC: begin
+        parent_hold <= 1'b1;
+        if (timer == 17'd8)
+          gear_reset <= 1'b0;
+        if (timer == 17'd16)
+          eclk_stop <= 1'b0;
+        if (timer == 17'd24) begin
+          begin_search(1'b0);
+          state <= P_SEARCH;
+        end
+      end
+
+      P_SEARCH, P_MEASURE: begin
+        case (read_state)
+          // Short searches go two steps back first
+          R_STEP: begin
+            parent_direction <= step_later ? 1'b0 : 1'b1;
+            read_state <= R_PULSE;
+          end
+          R_PULSE: begin
+            parent_step <= 1'b1;
+            position <= step_later ? position + 5'd1 : position - 5'd1;
+            step_count <= step_count + 6'd1;
+            timer <= '0;
+            read_state <= R_SETTLE;
+          end
+          R_SETTLE: begin
+            reading_ones <= 1'b1;
+            reading_zeros <= 1'b1;
+            if (timer == 17'(SETTLE_TICKS - 1)) begin
+              timer <= '0;
+              read_state <= R_READ;
+            end
+          end
+          R_READ: begin
+            reading_ones <= reading_ones && reading_sample;
+            reading_zeros <= reading_zeros && !reading_sample;
+            if (timer == 17'(READ_TICKS - 1))
+              read_state <= R_DECIDE;
+          end
+          default: begin
+            read_state <= R_STEP;
+            if (short_search && !step_later) begin
+              if (step_count == 6'd2) begin
+                step_later <= 1'b1;
+                step_count <= '0;
+                reference_taken <= reading_clean;
+                reference <= reading_value;
+                if (!reading_clean)
+                  state <= P_RETRY;
+              end
+            end else if (!reference_taken) begin
+              reference_taken <= reading_clean;
+              reference <= reading_value;
+            end else if (reading_changed) begin
+              read_state <= R_SETTLE;
+              search_found();
+            end else if (step_count == 6'(short_search ? SHORT_STEPS_MAX : SEARCH_STEPS_MAX)) begin
+              read_state <= R_SETTLE;
+              if (short_search) begin
+                stable_count <= '0;
+                begin_search(1'b0);
+                state <= P_SEARCH;
+              end else begin
+                timer <= '0;
+                state <= P_RETRY;
+              end
+            end
+          end
+        endcase
+      end
+
+      // Every main PLL output, N mod 8 steps earlier
+      P_NULL: begin
+        main_stepping <= 1'b1;
+        main_direction <= 1'b1;
+        if (timer[1:0] == 2'd1 && null_count != null_steps)
+          main_step_pulse <= 1'b1;
+        if (timer[1:0] == 2'd3) begin
+          if (null_count != null_steps)
+            null_count <= null_count + 3'd1;
+          else if (null_output == 2'd3) begin
+            main_stepping <= 1'b0;
+            second_search <= 1'b1;
+            begin_search(1'b0);
+            state <= P_SEARCH;
+          end else begin
+            null_count <= '0;
+            null_output <= null_output + 2'd1;
+          end
+        end
+      end
+
+      P_WAIT: begin
+        if (!cleaner_sync[1])
+          stable_count <= '0;
+        if (timer == 17'(MEASURE_INTERVAL_TICKS - 1)) begin
+          begin_search(1'b1);
+          state <= P_MEASURE;
+        end
+      end
+
+      P_ALIGN: begin
+        parent_direction <= 1'b0;
+        if (timer[1:0] == 2'd1)
+          parent_step <= 1'b1;
+        if (timer[1:0] == 2'd3) begin
+          position <= position + 5'd1;
+          step_count <= step_count + 6'd1;
+          if (step_count == 6'(ALIGN_STEPS - 1)) begin
+            timer <= '0;
+            state <= P_RUN;
+          end
+        end
+      end
+
+      P_RUN: begin
+        if (timer == 17'd8) begin
+          parent_hold <= 1'b0;
+          lost_flag <= 1'b0;
+        end
+      end
+
+      P_HOLD: begin
+        parent_hold <= 1'b1;
+        timer <= '0;
+        if (!rst_link)
+          state <= P_SYNC;
+      end
+
+      P_RETRY: begin
+        parent_hold <= 1'b1;
+        if (null_pending)
+          null_done_flag <= 1'b1;
+        if (timer == 17'(RETRY_TICKS - 1)) begin
+          timer <= '0;
+          state <= P_SYNC;
+        end
+      end
+
+      default: state <= P_ABSENT;
+    endcase
+
+    // Sub-bit null, once per start. The main clocks may have moved, so the
+    // FIFO starts again after a fresh stability wait.
+    if (null_sync[1] && !null_pending && !null_done_flag) begin
+      null_pending <= 1'b1;
+      nulled_flag <= 1'b0;
+      residual_flag <= 1'b0;
+      stability_needed <= 1'b1;
+      stable_count <= '0;
+      if (state == P_ABSENT || state == P_RETRY || !cleaner_sync[1]) begin
+        null_done_flag <= 1'b1;
+      end else if (state != P_SYNC && state != P_SEARCH) begin
+        parent_hold <= 1'b1;
+        timer <= '0;
+        state <= P_SYNC;
+      end
+    end
+
+    // A clk_link reset restarts the FIFO but not a running stability wait
+    if (rst_link && (state == P_ALIGN || state == P_RUN))
+      state <= P_HOLD;
+
+    if (!clock_seen && state != P_ABSENT) begin
+      state <= P_ABSENT;
+      present_flag <= 1'b0;
+      parent_hold <= 1'b1;
+      lost_flag <= 1'b1;
+      stability_needed <= 1'b1;
+      stable_count <= '0;
+      present_count <= '0;
+      main_stepping <= 1'b0;
+      if (null_pending)
+        null_done_flag <= 1'b1;
+    end
+
+    if (hold_sync[1]) begin
+      state <= P_ABSENT;
+      present_flag <= 1'b0;
+      parent_hold <= 1'b1;
+      lost_flag <= 1'b1;
+      stability_needed <= 1'b1;
+      stable_count <= '0;
+      present_count <= '0;
+      null_pending <= 1'b0;
+      null_done_flag <= 1'b0;
+      nulled_flag <= 1'b0;
+      residual_flag <= 1'b0;
+      second_search <= 1'b0;
+      main_stepping <= 1'b0;
+    end
+  end
+
+  // Sub-bit part of a position, read as -4 to 3 steps, in ps. A table, so
+  // that no multiplier is inferred.
+  function automatic logic [15:0] residual_of(input logic [2:0] steps);
+    case (steps)
+      3'd1:    return 16'(STEP_PS);
+      3'd2:    return 16'(2 * STEP_PS);
+      3'd3:    return 16'(3 * STEP_PS);
+      3'd4:    return 16'(-4 * STEP_PS);
+      3'd5:    return 16'(-3 * STEP_PS);
+      3'd6:    return 16'(-2 * STEP_PS);
+      3'd7:    return 16'(-STEP_PS);
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  // What a finished search leads to
+  task automatic search_found();
+    coincidence_position <= position;
+    if (second_search) begin
+      second_search <= 1'b0;
+      residual_flag <= 1'b1;
+      residual_value <= residual_of(position[2:0]);
+      nulled_flag <= 1'b1;
+      null_done_flag <= 1'b1;
+    end else if (!short_search) begin
+      residual_flag <= 1'b1;
+      residual_value <= residual_of(position[2:0]);
+    end
+
+    if (!short_search && !second_search && null_pending && !null_done_flag && cleaner_sync[1]) begin
+      null_steps <= position[2:0];
+      null_output <= '0;
+      null_count <= '0;
+      timer <= '0;
+      state <= P_NULL;
+    end else if (short_search) begin
+      // Within one step of the first measurement of the run
+      timer <= '0;
+      state <= P_WAIT;
+      if (stable_count == 7'd0 || position_difference == 5'd0 || position_difference == 5'd1 ||
+          position_difference == 5'd31) begin
+        if (stable_count == 7'd0)
+          first_position <= position;
+        if (cleaner_sync[1])
+          stable_count <= stable_count + 7'd1;
+        if (cleaner_sync[1] && stable_count == 7'(STABLE_MEASUREMENTS - 1)) begin
+          stability_needed <= 1'b0;
+          step_count <= '0;
+          state <= P_ALIGN;
+        end
+      end else begin
+        stable_count <= '0;
+      end
+    end else if (stability_needed) begin
+      stable_count <= '0;
+      timer <= '0;
+      state <= P_WAIT;
+    end else begin
+      step_count <= '0;
+      timer <= '0;
+      state <= P_ALIGN;
+    end
+  endtask
+
+  // rst_parent, released on the third clk_parent edge
+  logic [2:0] parent_release = 3'b111;
+
+  always_ff @(posedge clk_parent or posedge parent_hold)
+    if (parent_hold)
+      parent_release <= 3'b111;
+    else
+      parent_release <= {parent_release[1:0], 1'b0};
+
+  assign rst_parent = parent_release[2];
+
+  // Main PLL outputs in the order CLKOS, CLKOS2, CLKOS3, CLKOP
+  assign null_active = main_stepping;
+  assign main_phase_select = null_output;
+  assign main_phase_step = main_step_pulse;
+
+  assign main_phase_direction = main_direction;
+  assign null_done = null_done_flag;
+  assign parent_present = present_flag;
+  assign coincidence = coincidence_position;
+  assign residual_valid = residual_flag;
+  assign nulled = nulled_flag;
+  assign residual_ps = residual_value;
+  assign parent_lost = lost_flag;
+  assign phase_stable = !stability_needed;
+  assign phase_checking = state == P_WAIT || state == P_MEASURE ||
+                          ((state == P_SEARCH || state == P_NULL || state == P_SYNC) && stability_needed);
+  assign fifo_starting = !phase_checking && state != P_ABSENT && !(state == P_RUN && !parent_hold);
+
+  /* verilator lint_on PROCASSINIT */
+
+endmodule
+
+`default_nettype wire

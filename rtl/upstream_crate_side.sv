@@ -1,0 +1,814 @@
+// Upstream port, crate side: the hub's frames to its parent and the offset to the parent's time
+//
+// The first parent frame accepted after the receive side comes up seeds an
+// arrival grid, one frame every 160 bits, and sync and ping frames number
+// it. Our frame n is decided six ticks before it starts at T_TA + R bits
+// after the parent's frame n reached our pin, and the transmitter places it
+// to the bit. Each parent sync gives the offset from our local time to the
+// parent's, which is adopted at an announced slot and handed to the time
+// base.
+`default_nettype none
+module upstream_crate_side
+  import hub_pkg::*;
+(
+  input  logic         clk_link,
+  input  logic         rst_link,
+  input  logic         eclk,
+  input  logic         io_reset,
+
+  // Receive side, clk_link
+  input  logic         rx_frame_valid,
+  input  frame_t       rx_frame,
+  input  logic [47:0]  rx_frame_time,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         rx_frame_error,
+  input  logic         rx_slot_known,
+  input  logic         rx_align_window,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         rx_up,
+  input  logic         parent_phase_valid,
+  input  logic [15:0]  parent_subbit_residual_ps,
+
+  output logic         parent_slot_valid,
+  output logic [39:0]  parent_slot,
+  output logic [47:0]  parent_slot_start_time,
+  output logic [15:0]  parent_align_period,
+  output logic [15:0]  parent_epoch_length,
+  output logic [39:0]  parent_epoch_origin,
+  output logic         training_mode,
+
+  // Time base
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  time_info_t   time_info,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         offset_valid,
+  output logic [47:0]  offset_delta,
+  output logic [4:0]   offset_fraction,
+  output logic [39:0]  offset_boundary_slot,
+
+  output logic         up_ptxd_pad,
+
+  // Registers, clk_sys
+  input  logic         clk_sys,
+  input  logic         rst_sys,
+  input  logic [1:0]   tick_parity,
+  input  logic         reg_select,
+  input  logic         reg_req,
+  input  logic         reg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  output logic         reg_unmapped,
+
+  input  logic         clear_counters,
+  output link_report_t report,
+  output link_event_t  events
+);
+
+  // ODDRX2F: D0 to D3 held during tick t leave the pin in tick t + 2
+  localparam int ODDR_LATENCY_TICKS = 2;
+  localparam int LINE_LEAD_TICKS = ODDR_LATENCY_TICKS + 1;
+  localparam int DECIDE_TICKS = 6;
+  localparam int LAUNCH_TICKS = DECIDE_TICKS - LINE_LEAD_TICKS;
+  localparam int GRID_TOLERANCE_BITS = 40;
+  // A parent frame is given up 144 bits after its last bit reached the pin
+  localparam int ARRIVAL_HOLD_BITS = FRAME_BITS + 144;
+  localparam int BOUNDARY_SLOTS = 4;
+  // Times inside the unit are kept modulo 2^24 bits (33 ms). Every
+  // difference taken between them is far smaller.
+  localparam int NEAR = 24;
+  localparam int NEAR_TICK = NEAR - 2;
+  // Frame numbers are compared in their low 16 bits
+  localparam int NUMBER = 16;
+
+  function automatic logic [15:0] bump(input logic [15:0] count);
+    return (count == 16'hFFFF) ? count : count + 16'd1;
+  endfunction
+
+  // Time, two registers behind the time base
+  logic [NEAR_TICK-1:0] near_tick;
+  logic [39:0]          near_slot;
+  logic [NEAR_TICK-1:0] pin_tick;
+  logic [39:0]          pin_slot;
+  logic [NEAR-1:0]      now_bits;
+
+  always_ff @(posedge clk_link) begin
+    near_tick <= time_info.tick[NEAR_TICK-1:0];
+    near_slot <= time_info.slot;
+    pin_tick <= near_tick;
+    pin_slot <= near_slot;
+  end
+
+  assign now_bits = {pin_tick, 2'b00};
+
+  // Receive side inputs
+  logic        rx_valid_q;
+  frame_t      rx_frame_q;
+  logic [47:0] rx_time_q;
+  logic        rx_up_q;
+
+  // A frame is held for the whole slot, and it is matched to the grid in
+  // the tick after it arrives and taken in the tick after that
+  always_ff @(posedge clk_link) begin
+    rx_valid_q <= !rst_link && rx_frame_valid && rx_up;
+    rx_up_q <= !rst_link && rx_up;
+    if (rx_frame_valid) begin
+      rx_frame_q <= rx_frame;
+      rx_time_q <= rx_frame_time;
+    end
+  end
+
+  // Decode of the received frame
+  logic        has_slot;
+  logic [39:0] frame_slot;
+  logic        is_sync, is_ping, is_delay, is_config;
+  logic [NEAR-1:0] arrival_error;
+  logic            arrival_close;
+  logic            frame_valid;
+
+  assign is_sync   = rx_frame_q.kind == HT_SYNC;
+  assign is_ping   = rx_frame_q.kind == HT_PING;
+  assign is_delay  = rx_frame_q.kind == HT_RETURN_DELAY;
+  assign is_config = rx_frame_q.kind == HT_CONFIG;
+  assign has_slot  = is_sync || is_ping;
+  assign frame_slot = is_sync ? rx_frame_q.payload[39:0] : rx_frame_q.timestamp[39:0];
+
+  logic [NEAR-1:0] arrival_time;
+  logic            seeded;
+
+  logic [NEAR-1:0] arrival_difference;
+
+  assign arrival_difference = rx_time_q[NEAR-1:0] - arrival_time;
+
+  always_ff @(posedge clk_link) begin
+    frame_valid <= !rst_link && rx_valid_q;
+    arrival_error <= arrival_difference;
+    arrival_close <= arrival_difference[NEAR-1] ? (arrival_difference >= NEAR'(-GRID_TOLERANCE_BITS))
+                                                : (arrival_difference <= NEAR'(GRID_TOLERANCE_BITS));
+  end
+
+  // Grid, numbering and schedule state
+  logic        numbered;
+  logic [39:0] arrival_number;
+  logic [2:0]  arrival_seq;
+  logic [NEAR-1:0] arrival_age;
+  logic        age_stale;
+  logic [7:0]  ring_valid;
+  logic [7:0]  ring_align;
+
+  logic [NEAR-1:0]   tx_time;
+  logic [7:0]        tx_ahead;
+  logic [NUMBER-1:0] tx_number;
+  logic [1:0]  settle;
+  logic [8:0]  return_delay;
+  logic        delay_pending;
+  logic [NUMBER-1:0] delay_frame;
+  logic [NUMBER-1:0] delay_frame_before;
+  logic [8:0]  delay_value;
+  logic        delay_due;
+  logic [8:0]  delay_effective;
+  logic [NEAR-1:0]      start_bits;
+  logic [NEAR_TICK-1:0] ticks_to_start;
+  logic                 at_launch;
+  logic                 past_launch;
+  logic        sending;
+
+  logic        training;
+  logic        results_enable;
+  logic [15:0] epoch_length;
+  logic [39:0] epoch_origin;
+  logic [15:0] align_period;
+
+  logic        echo_pending;
+  logic [NUMBER-1:0] echo_frame;
+  logic [39:0] echo_slot;
+  logic [31:0] echo_sequence;
+
+  logic        seed_now;
+  logic [39:0] frame_number;
+  logic [47:0] frame_grid_time;
+  logic [47:0] grid_time;
+  logic        advance_arrival;
+  logic        decide;
+  logic        skip;
+  logic        advance_tx;
+
+  assign sending = rx_up_q && seeded;
+  assign seed_now = frame_valid && !(seeded && arrival_close);
+  assign grid_time = rx_time_q - {{(48-NEAR){arrival_error[NEAR-1]}}, arrival_error};
+  assign frame_grid_time = seed_now ? rx_time_q : grid_time;
+  assign frame_number = has_slot ? frame_slot : arrival_number;
+  assign advance_arrival = seeded && !age_stale && !rx_valid_q && !frame_valid && !arrival_age[NEAR-1] &&
+                           arrival_age >= NEAR'(ARRIVAL_HOLD_BITS);
+  assign delay_due = delay_pending && numbered && tx_number == delay_frame;
+  assign delay_effective = delay_due ? delay_value : return_delay;
+
+  // Schedule arithmetic, settled three ticks after every step
+  // start_bits runs LINE_LEAD_TICKS early, so that the ticks to go come
+  // straight from the time one register behind.
+  always_ff @(posedge clk_link) begin
+    arrival_age <= now_bits - arrival_time;
+    tx_number <= arrival_number[NUMBER-1:0] + {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
+    start_bits <= tx_time + NEAR'(T_TA_BITS - 4 * LINE_LEAD_TICKS) + {{(NEAR-9){1'b0}}, delay_effective};
+    at_launch <= ticks_to_start == NEAR_TICK'(LAUNCH_TICKS);
+    past_launch <= ticks_to_start[NEAR_TICK-1] || ticks_to_start < NEAR_TICK'(LAUNCH_TICKS);
+  end
+
+  assign ticks_to_start = start_bits[NEAR-1:2] - near_tick;
+  assign decide = sending && settle == 2'd0 && at_launch;
+  assign skip = sending && settle == 2'd0 && past_launch;
+  assign advance_tx = decide || skip;
+
+  // Epoch position of the frame to decide
+  // A division finds the position of the frame four ahead. A frame before
+  // the origin has no position yet, so the division is simply taken again
+  // for a later frame until the origin has passed.
+  logic              epoch_ready;
+  logic [15:0]       epoch_position;
+  logic [39:0]       epoch_next;
+  logic              epoch_started;
+  logic              epoch_restart;
+  logic              divide_busy;
+  logic              divide_done;
+  logic [5:0]        divide_step;
+  logic [NUMBER-1:0] divide_frame;
+  logic [39:0]       divide_dividend;
+  logic [39:0]       divide_quotient;
+  logic [15:0]       divide_remainder;
+  logic [16:0]       divide_trial;
+  logic              divide_start;
+  logic              divide_request;
+  logic              divide_far;
+  logic              divide_match;
+  logic              divide_again;
+  logic [39:0]       divide_number;
+  logic [39:0]       divide_from;
+  logic              result_due;
+
+  assign divide_trial = {divide_remainder, divide_dividend[39]} - {1'b0, epoch_length};
+  // A restart is requested a tick ahead. It follows a new numbering or
+  // origin, a frame before the origin, or a frame that has slipped past.
+  always_ff @(posedge clk_link) begin
+    divide_number <= arrival_number + {{32{tx_ahead[7]}}, tx_ahead} + 40'd4;
+    divide_far <= NUMBER'(divide_frame - tx_number) >= NUMBER'(8);
+    divide_match <= tx_number == divide_frame;
+    divide_request <= epoch_restart || divide_again ||
+                      (!divide_busy && !epoch_ready && divide_done && divide_far && !divide_request);
+  end
+
+  assign divide_from = divide_number - epoch_origin;
+  assign divide_start = rst_link || !numbered || divide_request;
+  // Registered, because the epoch state only moves at a step or a load,
+  // and a decision comes at least one tick after either
+  always_ff @(posedge clk_link)
+    result_due <= results_enable && numbered && epoch_ready && epoch_started && epoch_position == 16'd0;
+
+  always_ff @(posedge clk_link) begin
+    if (divide_start) begin
+      divide_again <= 1'b0;
+      epoch_ready <= 1'b0;
+      divide_busy <= numbered && !rst_link;
+      divide_done <= 1'b0;
+      divide_step <= 6'd0;
+      divide_frame <= divide_number[NUMBER-1:0];
+      divide_dividend <= divide_from;
+      divide_quotient <= '0;
+      divide_remainder <= '0;
+    end else if (divide_busy) begin
+      divide_dividend <= {divide_dividend[38:0], 1'b0};
+      if (!divide_trial[16]) begin
+        divide_remainder <= divide_trial[15:0];
+        divide_quotient <= {divide_quotient[38:0], 1'b1};
+      end else begin
+        divide_remainder <= {divide_remainder[14:0], divide_dividend[39]};
+        divide_quotient <= {divide_quotient[38:0], 1'b0};
+      end
+      divide_step <= divide_step + 6'd1;
+      if (divide_step == 6'd0 && divide_dividend[39]) begin
+        divide_busy <= 1'b0;
+        divide_again <= 1'b1;
+      end else if (divide_step == 6'd39) begin
+        divide_busy <= 1'b0;
+        divide_done <= 1'b1;
+      end
+    end else if (!epoch_ready && divide_done) begin
+      // Loaded once the frame after a step is known and before it is decided
+      if (divide_match && settle == 2'd1) begin
+        epoch_ready <= 1'b1;
+        epoch_position <= divide_remainder;
+        epoch_started <= divide_quotient != 40'd0;
+        epoch_next <= divide_quotient - 40'd1;
+      end
+    end else if (epoch_ready && advance_tx) begin
+      if (epoch_position == epoch_length - 16'd1) begin
+        epoch_position <= 16'd0;
+        epoch_started <= 1'b1;
+        epoch_next <= epoch_next + 40'd1;
+      end else begin
+        epoch_position <= epoch_position + 16'd1;
+      end
+    end
+  end
+
+  // Choice of our frame n
+  logic [2:0]  tx_seq;
+  logic        request_known;
+  logic        align_pair;
+  logic        echo_due;
+  logic [NUMBER-1:0] echo_lag;
+  frame_t      choice;
+  logic        choose_echo;
+  logic [47:0] adopted_delta;
+  logic [15:0] change_count;
+
+  assign tx_seq = arrival_seq + tx_ahead[2:0];
+  assign request_known = (tx_ahead[7] || tx_ahead == 8'd0) && ring_valid[tx_seq];
+  // A change is known frames ahead, so its pair can be registered
+  always_ff @(posedge clk_link)
+    align_pair <= delay_pending && numbered && (tx_number == delay_frame || tx_number == delay_frame_before);
+  // A ping is answered within a few frames, so twelve bits of lag suffice
+  assign echo_lag = tx_number - echo_frame;
+  assign echo_due = echo_pending && numbered && !echo_lag[NUMBER-1];
+
+  always_comb begin
+    choose_echo = 1'b0;
+    if ((request_known && ring_align[tx_seq]) || align_pair)
+      choice = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
+    else if (result_due)
+      choice = '{1'b0, CT_RESULT, {8'd0, epoch_next}, 48'd0};
+    else if (echo_due) begin
+      choose_echo = 1'b1;
+      choice = '{1'b0, CT_ECHO, {8'd0, echo_slot}, {echo_lag[11:0], 4'd0, echo_sequence}};
+    end
+    else if (training)
+      choice = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
+    else if (numbered && tx_number[3:0] == 4'd0)
+      choice = '{1'b0, CT_STATUS, adopted_delta, {change_count, 23'd0, return_delay}};
+    else
+      choice = '{1'b0, CT_IDLE, 48'd0, 48'd0};
+  end
+
+  // Counters
+  logic [15:0] echo_count;
+  logic [15:0] delay_change_count;
+  logic [15:0] delay_reject_count;
+  logic [15:0] renumber_count;
+  logic        count_echo, count_delay_change, count_delay_reject, count_renumber;
+  logic        ping_taken;
+
+  // Counted and cleared a tick after the decision, which is well before the
+  // next one
+  always_ff @(posedge clk_link) begin
+    count_echo <= !rst_link && decide && choose_echo;
+    ping_taken <= frame_valid && is_ping;
+  end
+  assign count_delay_change = advance_tx && delay_due;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || clear_counters) begin
+      echo_count <= '0;
+      delay_change_count <= '0;
+      delay_reject_count <= '0;
+      renumber_count <= '0;
+    end else begin
+      if (count_echo) echo_count <= bump(echo_count);
+      if (count_delay_change) delay_change_count <= bump(delay_change_count);
+      if (count_delay_reject) delay_reject_count <= bump(delay_reject_count);
+      if (count_renumber) renumber_count <= bump(renumber_count);
+    end
+  end
+
+  // Grid, numbering, received frames and the schedule
+  logic [NUMBER-1:0] delay_lead;
+  logic        slot_differs;
+  logic        frame_numbered;
+  logic [31:0] last_slot;
+  logic [15:0] arrival_offset;
+  logic [15:0] arrival_largest;
+  logic [15:0] arrival_magnitude;
+
+  assign frame_numbered = has_slot || (numbered && !seed_now);
+  always_ff @(posedge clk_link) begin
+    delay_lead <= rx_frame_q.timestamp[NUMBER-1:0] - frame_number[NUMBER-1:0];
+    slot_differs <= frame_slot != arrival_number;
+  end
+
+  assign count_delay_reject = frame_valid && is_delay &&
+                              (!frame_numbered || delay_lead[NUMBER-1] || delay_lead < NUMBER'(2));
+  assign count_renumber = frame_valid && ((seeded && sending && !arrival_close) ||
+                                          (arrival_close && seeded && numbered && has_slot && slot_differs));
+  // Only a frame within 40 bits of the grid is reported, so eight bits do
+  assign arrival_magnitude = {8'd0, arrival_error[NEAR-1] ? -arrival_error[7:0] : arrival_error[7:0]};
+
+  always_ff @(posedge clk_link) begin
+    epoch_restart <= 1'b0;
+    parent_slot_valid <= 1'b0;
+    if (rst_link) begin
+      seeded <= 1'b0;
+      numbered <= 1'b0;
+      age_stale <= 1'b1;
+      arrival_seq <= 3'd0;
+      ring_valid <= '0;
+      tx_ahead <= 8'd0;
+      settle <= 2'd3;
+      return_delay <= 9'd0;
+      delay_pending <= 1'b0;
+      training <= 1'b1;
+      results_enable <= 1'b0;
+      epoch_length <= 16'(EPOCH_LENGTH_DEFAULT);
+      epoch_origin <= '0;
+      align_period <= 16'(ALIGN_PERIOD_DEFAULT);
+      echo_pending <= 1'b0;
+      arrival_offset <= '0;
+      arrival_largest <= '0;
+      last_slot <= '0;
+      parent_slot <= '0;
+      parent_slot_start_time <= '0;
+    end else if (!rx_up_q) begin
+      seeded <= 1'b0;
+      numbered <= 1'b0;
+      training <= 1'b1;
+      delay_pending <= 1'b0;
+      echo_pending <= 1'b0;
+      settle <= 2'd3;
+    end else begin
+      age_stale <= 1'b0;
+      if (settle != 2'd0)
+        settle <= settle - 2'd1;
+
+      // Arrival grid steps on by one frame every 160 bits
+      if (advance_arrival) begin
+        arrival_time <= arrival_time + NEAR'(FRAME_BITS);
+        arrival_number <= arrival_number + 40'd1;
+        arrival_seq <= arrival_seq + 3'd1;
+        ring_valid[arrival_seq + 3'd1] <= 1'b0;
+        age_stale <= 1'b1;
+      end
+
+      // Transmit schedule steps on by one frame at each decision or skip
+      if (advance_tx) begin
+        tx_time <= tx_time + NEAR'(FRAME_BITS);
+        settle <= 2'd3;
+        if (delay_due) begin
+          return_delay <= delay_value;
+          delay_pending <= 1'b0;
+        end
+      end
+      if (count_echo && !ping_taken)
+        echo_pending <= 1'b0;
+      tx_ahead <= tx_ahead + (advance_tx ? 8'd1 : 8'd0) - (advance_arrival ? 8'd1 : 8'd0);
+
+      if (frame_valid) begin
+        // Seed the grid, or number it
+        if (seed_now) begin
+          seeded <= 1'b1;
+          arrival_time <= rx_time_q[NEAR-1:0];
+          arrival_seq <= arrival_seq + 3'd1;
+          ring_valid <= '0;
+          tx_time <= rx_time_q[NEAR-1:0];
+          tx_ahead <= 8'd0;
+          settle <= 2'd3;
+          numbered <= has_slot;
+          age_stale <= 1'b1;
+          delay_pending <= 1'b0;
+          echo_pending <= 1'b0;
+          arrival_offset <= '0;
+          arrival_largest <= '0;
+          epoch_restart <= 1'b1;
+        end else begin
+          arrival_offset <= arrival_error[NEAR-1] ? -arrival_magnitude : arrival_magnitude;
+          if (arrival_magnitude > arrival_largest)
+            arrival_largest <= arrival_magnitude;
+        end
+        if (has_slot) begin
+          arrival_number <= frame_slot;
+          numbered <= 1'b1;
+          if (!numbered || seed_now || slot_differs) begin
+            settle <= 2'd3;
+            epoch_restart <= 1'b1;
+          end
+          if (numbered && !seed_now && slot_differs)
+            delay_pending <= 1'b0;
+        end
+        ring_valid[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= 1'b1;
+        ring_align[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= rx_frame_q.align_request;
+        last_slot <= frame_number[31:0];
+        parent_slot_valid <= frame_numbered;
+        parent_slot <= frame_number;
+        parent_slot_start_time <= frame_grid_time;
+
+        // Frame contents
+        if (is_ping) begin
+          echo_pending <= 1'b1;
+          echo_frame <= frame_slot[NUMBER-1:0];
+          echo_slot <= frame_slot;
+          echo_sequence <= rx_frame_q.payload[31:0];
+        end
+        if (is_delay && !count_delay_reject) begin
+          delay_pending <= 1'b1;
+          delay_frame <= rx_frame_q.timestamp[NUMBER-1:0];
+          delay_frame_before <= rx_frame_q.timestamp[NUMBER-1:0] - NUMBER'(1);
+          delay_value <= rx_frame_q.payload[8:0];
+        end
+        if (is_config) begin
+          case (rx_frame_q.timestamp[7:0])
+            CFG_EPOCH_LENGTH:
+              if (rx_frame_q.payload[15:0] >= 16'(EPOCH_LENGTH_MIN) &&
+                  rx_frame_q.payload[47:16] == rx_frame_q.timestamp[39:8]) begin
+                epoch_length <= rx_frame_q.payload[15:0];
+                epoch_origin <= rx_frame_q.timestamp[47:8];
+                epoch_restart <= 1'b1;
+              end
+            CFG_TRAINING: training <= rx_frame_q.payload[0];
+            CFG_RESULTS:  results_enable <= rx_frame_q.payload[0];
+            CFG_ALIGN_PERIOD: align_period <= rx_frame_q.payload[15:0];
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  assign parent_align_period = align_period;
+  assign parent_epoch_length = epoch_length;
+  assign parent_epoch_origin = epoch_origin;
+  assign training_mode = training;
+
+  // Transmitter and output gearbox
+  logic [3:0] line_word;
+
+  upstream_transmitter transmitter (
+    .clk_link, .rst_link,
+    .enable(sending),
+    .decide,
+    .decided_frame(choice),
+    .decided_fine(start_bits[1:0]),
+    .line_word
+  );
+
+  ODDRX2F tx_gearbox (
+    .SCLK(clk_link), .ECLK(eclk), .RST(io_reset),
+    .D0(line_word[0]), .D1(line_word[1]), .D2(line_word[2]), .D3(line_word[3]), .Q(up_ptxd_pad)
+  );
+
+  // Offset to the parent, in sixteenths of a bit modulo 2^52
+  // Offsets are held with 8 sixteenths added, so that the whole bits and
+  // the fraction of -8 to 7 can be read straight off them. A difference of
+  // two such values is the difference of the offsets.
+  logic        measure_step;
+  logic [47:0] measure_difference;
+  logic [11:0] measure_correction;
+  logic        measure_fresh;
+  logic [2:0]  measure_pipe;
+  logic        measure_busy;
+  logic        measure_any;
+  logic [51:0] measured;
+  logic [51:0] offset_target;
+  logic        adopted_any;
+  logic        in_flight;
+  logic [2:0]  slots_to_boundary;
+  logic        pin_slot_low;
+  logic [31:0] boundary;
+  logic        held;
+  logic        host_adopt;
+  logic        adopt_request;
+  logic [51:0] offset_step;
+  logic        step_within;
+  logic        step_zero;
+  logic        adopt;
+  logic [51:0] change_value;
+  logic [39:0] boundary_next;
+  logic [31:0] last_change;
+  logic [15:0] held_count;
+  logic        evaluate;
+
+  // The comparison with the adopted offset takes two registered steps, and
+  // nothing is judged while a measurement is still on its way through them
+  always_ff @(posedge clk_link) begin
+    offset_step <= measured - offset_target;
+    step_zero <= offset_step == 52'd0;
+    step_within <= (offset_step[51:5] == '0 && offset_step[4:0] <= 5'd16) ||
+                   (&offset_step[51:5] && offset_step[4]);
+    change_value <= offset_step;
+  end
+
+  assign measure_busy = measure_step || |measure_pipe;
+  assign evaluate = !in_flight && !measure_busy && (measure_fresh || host_adopt);
+  assign adopt = evaluate && measure_any &&
+                 (!adopted_any || (host_adopt && !step_zero) || (measure_fresh && step_within && !step_zero));
+  assign adopted_delta = offset_target[51:4];
+  assign boundary_next = pin_slot + 40'(BOUNDARY_SLOTS);
+
+  always_ff @(posedge clk_link) begin
+    offset_valid <= 1'b0;
+    pin_slot_low <= pin_slot[0];
+    if (rst_link) begin
+      measure_step <= 1'b0;
+      measure_pipe <= '0;
+      measure_fresh <= 1'b0;
+      measure_any <= 1'b0;
+      measured <= 52'd8;
+      offset_target <= 52'd8;
+      adopted_any <= 1'b0;
+      in_flight <= 1'b0;
+      held <= 1'b0;
+      host_adopt <= 1'b0;
+      last_change <= '0;
+      boundary <= '0;
+    end else begin
+      // Measurement: sync time less grid time, less the parent's rounding
+      measure_step <= frame_valid && is_sync;
+      measure_pipe <= {measure_pipe[1:0], measure_step};
+      if (frame_valid && is_sync) begin
+        measure_difference <= rx_frame_q.timestamp - rx_time_q;
+        measure_correction <= (seed_now ? 12'd0 : {arrival_error[7:0], 4'd0}) -
+                              {{7{rx_frame_q.payload[44]}}, rx_frame_q.payload[44:40]} + 12'd8;
+      end
+      if (measure_step) begin
+        measure_fresh <= 1'b1;
+        measure_any <= 1'b1;
+        measured <= {measure_difference, 4'd0} + {{40{measure_correction[11]}}, measure_correction};
+      end else if (evaluate) begin
+        measure_fresh <= 1'b0;
+      end
+
+      if (adopt_request)
+        host_adopt <= 1'b1;
+      else if (evaluate)
+        host_adopt <= 1'b0;
+
+      // The new offset holds from the start of slot B
+      if (in_flight && pin_slot[0] != pin_slot_low) begin
+        slots_to_boundary <= slots_to_boundary - 3'd1;
+        if (slots_to_boundary == 3'd1)
+          in_flight <= 1'b0;
+      end
+
+      if (evaluate && measure_fresh)
+        held <= adopted_any && !step_within;
+
+      if (adopt) begin
+        offset_target <= measured;
+        adopted_any <= 1'b1;
+        in_flight <= 1'b1;
+        slots_to_boundary <= 3'(BOUNDARY_SLOTS);
+        held <= 1'b0;
+        boundary <= boundary_next[31:0];
+        offset_valid <= 1'b1;
+        offset_delta <= measured[51:4];
+        offset_fraction <= {1'b0, measured[3:0]} - 5'd8;
+        offset_boundary_slot <= boundary_next;
+        if (change_value[51] && !(&change_value[51:31]))
+          last_change <= 32'h8000_0000;
+        else if (!change_value[51] && |change_value[51:31])
+          last_change <= 32'h7FFF_FFFF;
+        else
+          last_change <= change_value[31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || clear_counters) begin
+      change_count <= '0;
+      held_count <= '0;
+    end else begin
+      if (adopt && change_value != 52'd0)
+        change_count <= bump(change_count);
+      if (evaluate && measure_fresh && adopted_any && !step_within)
+        held_count <= bump(held_count);
+    end
+  end
+
+  // Register requests cross into clk_link and the answer crosses back
+  logic        request_valid_sys;
+  logic        request_write_sys;
+  logic [4:0]  request_offset_sys;
+  logic        request_bit_sys;
+  logic        request_valid;
+  logic        request_write;
+  logic [4:0]  request_offset;
+  logic        request_bit;
+  logic        answer_valid;
+  logic [53:0] answer;
+  logic [20:0] answer_upper;
+  logic [31:0] answer_word;
+  logic        answer_unmapped;
+  logic        answer_valid_sys;
+  logic [53:0] answer_sys;
+
+  always_ff @(posedge clk_sys) begin
+    request_valid_sys <= !rst_sys && reg_select && reg_req;
+    if (reg_select && reg_req) begin
+      request_write_sys <= reg_write;
+      request_offset_sys <= reg_addr[4:0];
+      request_bit_sys <= reg_wdata[0];
+    end
+  end
+
+  sys_to_link #(.W(7)) request_crossing (
+    .valid_sys(request_valid_sys),
+    .data_sys({request_write_sys, request_offset_sys, request_bit_sys}),
+    .clk_link, .rst_link,
+    .tick_parity(tick_parity[1]),
+    .valid_link(request_valid),
+    .data_link({request_write, request_offset, request_bit})
+  );
+
+  assign adopt_request = request_valid && request_write && request_offset == 5'h0C && request_bit;
+
+  always_comb begin
+    answer_upper = '0;
+    answer_unmapped = 1'b0;
+    case (request_offset)
+      5'h00: answer_word = {23'd0, parent_phase_valid, in_flight, held, adopted_any, results_enable,
+                            training, numbered, seeded, sending};
+      5'h01: answer_word = {23'd0, return_delay};
+      5'h02: answer_word = last_slot;
+      5'h03: answer_word = {arrival_largest, arrival_offset};
+      5'h04: begin
+        answer_word = offset_target[35:4];
+        answer_upper = {{1'b0, offset_target[3:0]} - 5'd8, offset_target[51:36]};
+      end
+      5'h05: answer_word = '0;
+      5'h06: begin
+        answer_word = measured[35:4];
+        answer_upper = {{1'b0, measured[3:0]} - 5'd8, measured[51:36]};
+      end
+      5'h07: answer_word = '0;
+      5'h08: answer_word = last_change;
+      5'h09: answer_word = boundary;
+      5'h0A: answer_word = {16'd0, change_count};
+      5'h0B: answer_word = {16'd0, held_count};
+      5'h0C: answer_word = '0;
+      5'h0D: answer_word = {15'd0, parent_phase_valid, parent_subbit_residual_ps};
+      5'h0E: answer_word = {16'd0, echo_count};
+      5'h0F: answer_word = {16'd0, delay_change_count};
+      5'h10: answer_word = {16'd0, delay_reject_count};
+      5'h11: answer_word = {16'd0, renumber_count};
+      5'h12: answer_word = {align_period, epoch_length};
+      default: begin
+        answer_word = '0;
+        answer_unmapped = 1'b1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_link) begin
+    answer_valid <= !rst_link && request_valid;
+    answer <= {answer_unmapped, answer_upper, answer_word};
+  end
+
+  link_to_sys #(.W(54)) answer_crossing (
+    .clk_link, .rst_link,
+    .tick_parity(tick_parity[0]),
+    .valid_link(answer_valid),
+    .data_link(answer),
+    .clk_sys, .rst_sys,
+    .valid_sys(answer_valid_sys),
+    .data_sys(answer_sys)
+  );
+
+  // Upper halves are latched by the read of their lower half
+  logic [20:0] delta_upper;
+  logic [20:0] measured_upper;
+
+  always_ff @(posedge clk_sys) begin
+    reg_ack <= 1'b0;
+    if (rst_sys) begin
+      delta_upper <= '0;
+      measured_upper <= '0;
+      reg_unmapped <= 1'b0;
+      reg_rdata <= '0;
+    end else if (answer_valid_sys) begin
+      reg_ack <= 1'b1;
+      reg_unmapped <= answer_sys[53];
+      reg_rdata <= answer_sys[31:0];
+      if (!request_write_sys) begin
+        if (request_offset_sys == 5'h04)
+          delta_upper <= answer_sys[52:32];
+        if (request_offset_sys == 5'h06)
+          measured_upper <= answer_sys[52:32];
+        if (request_offset_sys == 5'h05)
+          reg_rdata <= {11'd0, delta_upper};
+        if (request_offset_sys == 5'h07)
+          reg_rdata <= {11'd0, measured_upper};
+      end
+    end
+  end
+
+  // Report stream and events
+  always_ff @(posedge clk_link) begin
+    report.up <= sending;
+    report.index <= 4'h7;
+    report.word <= {23'd0, return_delay};
+  end
+
+  assign events = '0;
+
+endmodule
+
+`default_nettype wire

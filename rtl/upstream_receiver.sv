@@ -1,0 +1,519 @@
+// Receive side of the upstream port, in clk_link after the FIFO
+//
+// The parent's words pass a slip stage of 0 to 63 bits into the word
+// aligner, decoder and eye tracker of a crate port, which train on the
+// parent's tap-scan align frames. When up, the parent's hub align windows
+// are predicted from its slot numbers, align period and epoch schedule, and
+// probes and eye changes use only windows that no merged slot could have
+// moved. An eye change moves the slip by one bit the other way, so the
+// aligner never sees it.
+`default_nettype none
+module upstream_receiver
+  import hub_pkg::*;
+#(
+  // Ticks from a DELAYF control change to the aligned word that sees it,
+  // and to the word entering the slip stage
+  parameter int SAMPLE_LAG = 7,
+  parameter int SLIP_LAG = 4,
+  // Bits from the up_prxd pin to the aligned output with S and the tap
+  // part at zero
+  parameter int PIPE_BITS = 31,
+  parameter logic DELAYF_DIRECTION_UP = 1'b0
+) (
+  input  logic         clk_link,
+  input  logic         rst_link,
+  input  logic [45:0]  time_tick,
+  input  logic [5:0]   slot_tick,
+
+  input  logic [3:0]   fifo_word,
+  input  logic         fifo_running,
+
+  output logic         delay_loadn,
+  output logic         delay_move,
+  output logic         delay_direction,
+
+  input  logic         enable,
+  input  logic         retrain,
+  input  logic         clear_counters,
+
+  // To and from the crate side
+  output logic         rx_frame_valid,
+  output frame_t       rx_frame,
+  output logic [47:0]  rx_frame_time,
+  output logic         rx_frame_error,
+  output logic         rx_up,
+  output logic         rx_slot_known,
+  output logic         rx_align_window,
+  input  logic         parent_slot_valid,
+  input  logic [39:0]  parent_slot,
+  input  logic [15:0]  parent_align_period,
+  input  logic [15:0]  parent_epoch_length,
+  input  logic [39:0]  parent_epoch_origin,
+
+  // Status
+  output logic [3:0]   state_code,
+  output logic [5:0]   slip,
+  output logic [15:0]  latency_bits,
+  output logic [6:0]   centre_tap,
+  output logic [7:0]   taps_per_bit,
+  output logic [7:0]   eye_width,
+  output logic [15:0]  frame_errors,
+  output logic [15:0]  frames_accepted,
+  output logic [15:0]  eye_changes,
+  output logic [15:0]  eye_closures,
+  output logic [15:0]  retrains,
+  output logic [15:0]  fifo_starts,
+  output logic [15:0]  windows_used,
+  output link_event_t  events
+);
+
+  localparam int SLIP_START = 32;
+  localparam int DOWN_FRAMES = 8;
+  localparam int WINDOW_COMMAND_TICK = (2 * SLOT_TICKS - SAMPLE_LAG - 2) % SLOT_TICKS;
+  localparam int MERGED_AFTER_RESULT = MERGE_SLOT_OFFSET;
+
+  initial begin
+    if (WINDOW_COMMAND_TICK < 2 || SLIP_LAG < 1)
+      $error("upstream receive pipeline out of range");
+  end
+
+  typedef enum logic [3:0] {
+    DISABLED, WAIT_FIFO, START, SEARCH, SCAN, CENTRE_SET, ALIGN, UP
+  } receive_state_t;
+
+  (* fsm_encoding = "one-hot" *) receive_state_t state;
+
+  // Slip stage
+  // The window holds the newest word at the top, so a delay of S bits
+  // takes bit i from position 64 + i - S. The mux feeds the aligner's first
+  // register directly, which keeps a tick off the parent link's latency.
+  logic [5:0]  slip_bits;
+  logic [63:0] slip_history;
+  logic [67:0] slip_window;
+  logic [3:0]  slipped_word;
+
+  assign slip_window = {fifo_word, slip_history};
+
+  always_ff @(posedge clk_link)
+    slip_history <= slip_window[67:4];
+
+  always_comb
+    for (int i = 0; i < 4; i++)
+      slipped_word[i] = slip_window[7'(64 + i) - 7'(slip_bits)];
+
+  // Word aligner and decoder
+  logic        search;
+  logic        locked;
+  logic [1:0]  bit_delay;
+  logic [3:0]  aligned_word;
+  logic        aligned_previous;
+  logic [5:0]  frame_tick;
+  logic        frame_done;
+  logic        frame_accepted;
+  frame_t      frame;
+  logic [23:0] frame_start_tick;
+
+  link_receiver #(.GRID_START_TICK(0), .FROM_HUB(1'b1)) receiver (
+    .clk(clk_link), .rst(rst_link),
+    .raw_word(slipped_word), .slot_tick, .tick_low(time_tick[23:0]),
+    .search, .grid_mode(1'b0), .locked, .bit_delay,
+    .aligned_word, .aligned_previous, .frame_tick,
+    .frame_done, .frame_accepted, .frame, .frame_start_tick
+  );
+
+  // Eye tracker, on the parent's align frames
+  logic        goto_request;
+  logic [6:0]  goto_tap;
+  logic        scan_request;
+  logic        probe_start;
+  logic        change_start;
+  logic        tracker_active;
+  logic        tracker_busy;
+  logic        scan_done;
+  logic        scan_ok;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]  tap;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]  centre;
+  logic        change_needed;
+  logic        closure;
+  logic        centre_fail;
+
+  link_eye_tracker #(
+    .SAMPLE_LAG(SAMPLE_LAG), .DIRECTION_UP(DELAYF_DIRECTION_UP), .ALIGN_KIND(HT_ALIGN)
+  ) tracker (
+    .clk(clk_link), .rst(rst_link),
+    .delay_loadn, .delay_move, .delay_direction,
+    .aligned_word, .aligned_previous, .frame_tick,
+    .goto_request, .goto_tap, .scan_request, .probe_start, .change_start, .busy(tracker_active),
+    .scan_done, .scan_ok, .tap, .centre, .taps_per_bit, .eye_width, .change_needed,
+    .closure, .centre_fail
+  );
+
+  always_ff @(posedge clk_link)
+    tracker_busy <= tracker_active;
+
+  // Parent frame numbers
+  // parent_slot names the frame just delivered, so the aligner is already
+  // in the next one
+  logic [39:0] current_frame;
+  logic        slot_known;
+  logic        frame_start;
+
+  assign frame_start = locked && frame_tick == 6'd0;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || state != UP && state != ALIGN) begin
+      slot_known <= 1'b0;
+    end else if (parent_slot_valid) begin
+      slot_known <= 1'b1;
+      current_frame <= parent_slot + (frame_start ? 40'd2 : 40'd1);
+    end else if (frame_start) begin
+      current_frame <= current_frame + 40'd1;
+    end
+  end
+
+  // Window schedule for slot s = current_frame + 2, worked out in the
+  // frame before its command tick. Two restoring dividers give s mod P and
+  // (s - O - 5) mod E, two bits per tick.
+  logic [39:0] candidate;
+  logic [39:0] from_merged;
+  logic [39:0] dividend [2];
+  logic [15:0] divisor [2];
+  logic [16:0] remainder [2];
+  logic [16:0] trial [2];
+  logic [15:0] partial [2];
+  logic [16:0] second_trial [2];
+  logic [5:0]  divide_count;
+  logic        schedule_valid;
+  logic        candidate_ahead;
+  logic        window_ok;
+
+  assign candidate = current_frame + 40'd2;
+  assign from_merged = candidate - parent_epoch_origin - 40'(MERGED_AFTER_RESULT);
+
+  for (genvar d = 0; d < 2; d++) begin : g_divide
+    assign trial[d] = {remainder[d][15:0], dividend[d][39]} - {1'b0, divisor[d]};
+    assign partial[d] = trial[d][16] ? {remainder[d][14:0], dividend[d][39]} : trial[d][15:0];
+    assign second_trial[d] = {partial[d], dividend[d][38]} - {1'b0, divisor[d]};
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || !slot_known) begin
+      divide_count <= '0;
+      schedule_valid <= 1'b0;
+    end else if (frame_start) begin
+      dividend[0] <= candidate;
+      dividend[1] <= from_merged;
+      divisor[0] <= parent_align_period;
+      divisor[1] <= parent_epoch_length;
+      candidate_ahead <= !from_merged[39];
+      remainder[0] <= '0;
+      remainder[1] <= '0;
+      divide_count <= 6'd20;
+      schedule_valid <= 1'b0;
+    end else if (divide_count != 6'd0) begin
+      divide_count <= divide_count - 6'd1;
+      if (divide_count == 6'd1)
+        schedule_valid <= 1'b1;
+      for (int d = 0; d < 2; d++) begin
+        remainder[d] <= second_trial[d][16] ? {partial[d], dividend[d][38]} : second_trial[d];
+        dividend[d] <= {dividend[d][37:0], 2'b00};
+      end
+    end
+  end
+
+  // The origin slot itself is not a merged slot. The dividend has been
+  // shifted away by the time of the decision, so this is kept from the
+  // start of the division.
+  logic from_merged_zero;
+
+  always_ff @(posedge clk_link)
+    if (frame_start)
+      from_merged_zero <= from_merged == 40'd0;
+
+  // A window is used only where it starts on a period boundary and
+  // neither of its slots is a merged slot
+  logic merged_first;
+  logic merged_second;
+
+  assign merged_first = candidate_ahead && !from_merged_zero && divisor[1] != 16'd0 &&
+                        remainder[1][15:0] == 16'd0;
+  assign merged_second = candidate_ahead && divisor[1] != 16'd0 &&
+                         remainder[1][15:0] == divisor[1] - 16'd1;
+  assign window_ok = schedule_valid && divisor[0] != 16'd0 && remainder[0][15:0] == 16'd0 &&
+                     !merged_first && !merged_second;
+
+  // Training and tracking
+  logic [15:0] state_timer;
+  logic [1:0]  search_attempt;
+  logic        issued;
+  logic [3:0]  bad_frames;
+  logic        go_down;
+  logic        retrain_previous;
+  logic        command_tick;
+  logic [39:0] window_first;
+  logic        window_set;
+  logic        window_frame;
+  logic        change_up;
+  logic        change_pending;
+  logic [3:0]  slip_countdown;
+  logic [39:0] done_frame;
+  logic        slip_fits;
+  logic        used;
+
+  assign rx_up = state == UP;
+  assign command_tick = frame_tick == 6'(WINDOW_COMMAND_TICK) && locked;
+  assign done_frame = current_frame - 40'd1;
+  assign window_frame = window_set && (done_frame == window_first || done_frame == window_first + 40'd1);
+  assign slip_fits = (centre > 7'(EYE_CHANGE_HIGH)) ? slip_bits != 6'd63 : slip_bits != 6'd0;
+  assign used = command_tick && rx_up && window_ok && !tracker_busy && !change_pending;
+
+  always_ff @(posedge clk_link)
+    go_down <= !rst_link && !go_down && rx_up &&
+               ((frame_done && !frame_accepted && !window_frame && bad_frames == 4'(DOWN_FRAMES - 1)) ||
+                centre_fail || (retrain && !retrain_previous) || !fifo_running ||
+                (used && change_needed && !slip_fits));
+
+  always_ff @(posedge clk_link) begin
+    search <= 1'b0;
+    goto_request <= 1'b0;
+    scan_request <= 1'b0;
+    probe_start <= 1'b0;
+    change_start <= 1'b0;
+    retrain_previous <= retrain;
+    if (rst_link) begin
+      state <= DISABLED;
+      issued <= 1'b0;
+      search_attempt <= '0;
+      state_timer <= '0;
+      bad_frames <= '0;
+      window_set <= 1'b0;
+      change_pending <= 1'b0;
+      slip_countdown <= '0;
+      slip_bits <= 6'(SLIP_START);
+    end else begin
+      state_timer <= state_timer + 16'd1;
+
+      case (state)
+        DISABLED: begin
+          if (enable)
+            state <= WAIT_FIFO;
+        end
+
+        WAIT_FIFO: begin
+          issued <= 1'b0;
+          search_attempt <= '0;
+          if (fifo_running)
+            state <= START;
+        end
+
+        START: begin
+          if (!issued) begin
+            issued <= 1'b1;
+            goto_request <= 1'b1;
+            goto_tap <= 7'(TAP_STATIC);
+            slip_bits <= 6'(SLIP_START);
+          end else if (!tracker_busy) begin
+            issued <= 1'b0;
+            state <= SEARCH;
+          end
+        end
+
+        // Comma search at three taps half a bit apart
+        SEARCH: begin
+          if (!issued) begin
+            issued <= 1'b1;
+            state_timer <= '0;
+            goto_request <= 1'b1;
+            goto_tap <= (search_attempt == 2'd0) ? 7'd64 : (search_attempt == 2'd1) ? 7'd24 : 7'd104;
+          end else if (state_timer == 16'd8) begin
+            search <= 1'b1;
+          end else if (state_timer > 16'd10 && locked && !tracker_busy) begin
+            issued <= 1'b0;
+            state <= SCAN;
+          end else if (state_timer == 16'd399) begin
+            issued <= 1'b0;
+            search_attempt <= (search_attempt == 2'd2) ? 2'd0 : search_attempt + 2'd1;
+          end
+        end
+
+        SCAN: begin
+          if (!issued) begin
+            issued <= 1'b1;
+            scan_request <= 1'b1;
+          end else if (scan_done) begin
+            issued <= 1'b0;
+            state <= receive_state_t'(scan_ok ? CENTRE_SET : START);
+          end
+        end
+
+        CENTRE_SET: begin
+          if (!issued) begin
+            issued <= 1'b1;
+            state_timer <= '0;
+            goto_request <= 1'b1;
+            goto_tap <= centre;
+          end else if (state_timer > 16'd3 && !tracker_busy) begin
+            search <= 1'b1;
+            issued <= 1'b0;
+            state_timer <= '0;
+            state <= ALIGN;
+          end
+        end
+
+        // Up with the first frame accepted after the comma is found again
+        ALIGN: begin
+          if (locked && state_timer > 16'd2 && frame_done && frame_accepted) begin
+            bad_frames <= '0;
+            window_set <= 1'b0;
+            state <= UP;
+          end else if (state_timer == 16'd399) begin
+            state <= START;
+          end
+        end
+
+        UP: begin
+          if (frame_done && !window_frame)
+            bad_frames <= frame_accepted ? 4'd0 : bad_frames + 4'd1;
+
+          // Probe or eye change in a usable window
+          if (used) begin
+            window_set <= 1'b1;
+            window_first <= current_frame + 40'd1;
+            if (change_needed && slip_fits) begin
+              change_start <= 1'b1;
+              change_pending <= 1'b1;
+              change_up <= centre > 7'(EYE_CHANGE_HIGH);
+            end else if (!change_needed) begin
+              probe_start <= 1'b1;
+            end
+          end
+
+          if (go_down) begin
+            issued <= 1'b0;
+            search_attempt <= '0;
+            change_pending <= 1'b0;
+            state <= START;
+          end
+        end
+
+        default: state <= START;
+      endcase
+
+      // Slip change, timed to the words sampled after LOADN
+      if (change_pending && !delay_loadn && slip_countdown == 4'd0)
+        slip_countdown <= 4'(SLIP_LAG);
+      if (slip_countdown != 4'd0) begin
+        slip_countdown <= slip_countdown - 4'd1;
+        if (slip_countdown == 4'd1) begin
+          slip_bits <= change_up ? slip_bits + 6'd1 : slip_bits - 6'd1;
+          change_pending <= 1'b0;
+        end
+      end
+
+      if (!fifo_running && state != DISABLED)
+        state <= WAIT_FIFO;
+      if (!enable)
+        state <= DISABLED;
+    end
+  end
+
+  // Arrival time at the pin
+  // The tap part is the whole bits of C / taps_per_bit + 0.1. The 0.1 bit
+  // and PIPE_BITS place the rounding for the delay from the pin edge to
+  // the centred sample on the models. The tap part and the slip are taken
+  // together once the tracker is idle, so a frame time never mixes an old
+  // tap with a new slip.
+  logic [1:0]  tap_bits;
+  logic [10:0] centre_tenfold;
+  logic [12:0] taps_ninefold;
+  logic [12:0] taps_nineteenfold;
+
+  // Shifts and adds, so that no multiplier is inferred
+  assign centre_tenfold = {1'b0, centre, 3'b000} + {3'b000, centre, 1'b0};
+  assign taps_ninefold = {2'b00, taps_per_bit, 3'b000} + {5'd0, taps_per_bit};
+  assign taps_nineteenfold = {1'b0, taps_per_bit, 4'b0000} + {4'd0, taps_per_bit, 1'b0} + {5'd0, taps_per_bit};
+  logic [15:0] latency;
+  logic [21:0] tick_high_borrow;
+  logic [45:0] start_tick_full;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link)
+      latency <= 16'(PIPE_BITS + SLIP_START);
+    else if (!tracker_busy && !change_pending && slip_countdown == 4'd0) begin
+      tap_bits <= 2'({2'b00, centre_tenfold} >= taps_ninefold) + 2'({2'b00, centre_tenfold} >= taps_nineteenfold);
+      latency <= 16'(PIPE_BITS) + 16'(slip_bits) + 16'(tap_bits);
+    end
+  end
+
+  assign tick_high_borrow = (frame_start_tick > time_tick[23:0]) ? time_tick[45:24] - 22'd1
+                                                                 : time_tick[45:24];
+  assign start_tick_full = {tick_high_borrow, frame_start_tick};
+
+  // Frames to the crate side, straight from the receiver's registers
+  assign rx_frame_valid = frame_done && locked && frame_accepted;
+  assign rx_frame_error = frame_done && locked && !frame_accepted;
+  assign rx_frame = frame;
+  assign rx_frame_time = {start_tick_full, 2'b00} - {46'd0, bit_delay} - {32'd0, latency};
+  assign rx_align_window = window_frame;
+
+  assign rx_slot_known = slot_known;
+
+  // Counters
+  logic fifo_running_previous;
+
+  function automatic logic [15:0] saturate(input logic [15:0] count);
+    return (count == 16'hFFFF) ? count : count + 16'd1;
+  endfunction
+
+  always_ff @(posedge clk_link) begin
+    fifo_running_previous <= fifo_running;
+    if (rst_link || clear_counters) begin
+      frame_errors <= '0;
+      frames_accepted <= '0;
+      eye_changes <= '0;
+      eye_closures <= '0;
+      retrains <= '0;
+      fifo_starts <= '0;
+      windows_used <= '0;
+    end else begin
+      if (rx_up && frame_done && !frame_accepted && !window_frame) frame_errors <= saturate(frame_errors);
+      if (frame_done && frame_accepted && locked)                 frames_accepted <= saturate(frames_accepted);
+      if (change_start)                                           eye_changes <= saturate(eye_changes);
+      if (closure && rx_up)                                       eye_closures <= saturate(eye_closures);
+      if (go_down)                                                retrains <= saturate(retrains);
+      if (fifo_running && !fifo_running_previous)                 fifo_starts <= saturate(fifo_starts);
+      if (probe_start || change_start)                            windows_used <= saturate(windows_used);
+    end
+  end
+
+  // Events for the link monitor, one-tick pulses
+  always_ff @(posedge clk_link) begin
+    events <= '0;
+    if (!rst_link) begin
+      events.accepted <= rx_up && frame_done && frame_accepted;
+      events.rejected <= rx_up && frame_done && !frame_accepted && !window_frame;
+      events.window_error <= rx_up && centre_fail;
+      events.down <= go_down;
+      events.eye_change <= change_start;
+      events.eye_closure <= rx_up && closure;
+    end
+  end
+
+  // Status
+  always_ff @(posedge clk_link) begin
+    case (state)
+      DISABLED, WAIT_FIFO:               state_code <= LS_DISABLED;
+      START, SEARCH, SCAN, CENTRE_SET:   state_code <= LS_TAP_SCAN;
+      ALIGN:                             state_code <= LS_WORD_ALIGN;
+      default:                           state_code <= LS_UP;
+    endcase
+    slip <= slip_bits;
+    latency_bits <= latency;
+    centre_tap <= centre;
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# Unit tests of the upstream port's receive side, parent clocks and FIFO
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/upstream/unit}
+here=$root/sim/unit/upstream
+rtl=$root/rtl
+failures=0
+
+for tool in verilator timeout; do
+  command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+mkdir -p "$out"
+
+sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$rtl/link_receiver.sv"
+         "$rtl/link_eye_tracker.sv" "$rtl/parent_clocks.sv" "$rtl/upstream_fifo.sv"
+         "$rtl/upstream_receiver.sv" "$here/tb_upstream_receive.sv")
+
+build() {
+  local name=$1; shift
+  rm -rf "${out:?}/$name"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 -j 2 \
+    --Mdir "$out/$name" --top-module "$name" -o "$name" "$@" > "$out/$name.verilator.log" 2>&1 \
+    || { echo "FAIL $name does not build, see $out/$name.verilator.log"; exit 1; }
+}
+
+build tb_upstream_receive "${sources[@]}"
+build tb_clock_registers "$rtl/clock_registers.sv" "$here/tb_clock_registers.sv"
+build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" \
+  "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/link_report.sv" "$rtl/link_to_sys.sv" \
+  "$rtl/sys_to_link.sv" "$rtl/upstream_fifo.sv" "$rtl/upstream_receiver.sv" "$rtl/upstream_transmitter.sv" \
+  "$rtl/upstream_crate_side.sv" "$rtl/upstream_port.sv" "$here/tb_upstream_registers.sv"
+
+# run LABEL EXPECT ARGS...: a passing run ends with its PASS line and no
+# FAIL line; a run that must fail prints FAIL lines and no PASS line
+bench=tb_upstream_receive
+
+run() {
+  local label=$1 expect=$2; shift 2
+  local log=$out/$label.log status=0
+  timeout 600 "$out/$bench/$bench" "$@" > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 124 ]; then
+    echo "FAIL $label timed out"; failures=$((failures + 1)); return
+  fi
+  if [ "$expect" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q '^PASS ' "$log" && ! grep -q '^FAIL' "$log"; then
+      echo "pass $label $(grep -E '^arrival' "$log" || true)"
+    else
+      echo "FAIL $label, see $log"; failures=$((failures + 1))
+    fi
+  else
+    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
+      echo "pass $label (fails as it must)"
+    else
+      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
+    fi
+  fi
+}
+
+quiet=(+quiet_training)
+
+# Random parent, cleaner and data phases
+for seed in 1 2 3 4; do
+  run "phases_$seed" pass "${quiet[@]}" +verilator+seed+$seed +ticks=30000
+done
+
+# Cable drift across an eye change in both directions
+run drift_later pass "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035
+run drift_earlier pass "${quiet[@]}" +verilator+seed+5 +ticks=70000 +drift=-0.035
+
+# Each reset alone, a retrain and a parent clock loss, all in traffic
+run reset_parent pass "${quiet[@]}" +verilator+seed+6 +ticks=40000 +reset_parent_at=20000
+run reset_link pass "${quiet[@]}" +verilator+seed+7 +ticks=40000 +reset_link_at=20000
+run retrain pass "${quiet[@]}" +verilator+seed+8 +ticks=40000 +retrain_at=20000
+run parent_loss pass "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500
+
+# Planted faults that the checks must catch
+run plant_latency fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=latency
+run plant_window fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=window
+run plant_errors fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=errors
+run plant_residual fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=residual
+run plant_loss fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=loss
+run plant_stable fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=stable
+
+# Clock and loss registers
+bench=tb_clock_registers
+run clock_registers pass
+run plant_clock_counter fail +plant=counter
+
+# Upstream port registers through their crossings, each reset alone
+bench=tb_upstream_registers
+run upstream_registers pass
+run plant_upstream_state fail +plant=state
+
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL $failures upstream unit runs"
+  exit 1
+fi
+echo "PASS upstream unit runs"

@@ -1,0 +1,531 @@
+// Upstream receive path on the behavioural primitive models
+`timescale 1ps / 1ps
+module tb_upstream_receive;
+  import hub_pkg::*;
+  import link_code_pkg::*;
+
+  localparam int BIT_PS = 2000;
+  localparam int TICK_PS = 8000;
+  localparam int ALIGN_PERIOD = 8;
+  localparam int EPOCH_LENGTH = 12;
+  localparam int STABLE_MEASUREMENTS = 4;
+  localparam int MEASURE_INTERVAL = 256;
+
+  int run_ticks = 40000;
+  int errors = 0;
+  string plant = "";
+
+  // Parent clock and data at our pins
+  int clock_phase_ps;
+  int data_skew_ps;
+  int cleaner_phase_ps;
+  real drift_ps_per_tick = 0.0;
+  logic up_pclk = 1'b0;
+  logic up_prxd = 1'b0;
+  logic parent_running = 1'b1;
+  logic clk_ref = 1'b0;
+  logic cleaner_lock = 1'b0;
+  realtime pin_start;
+
+  initial begin
+    clock_phase_ps = $urandom_range(7999, 0);
+    data_skew_ps = $urandom_range(1999, 0);
+    cleaner_phase_ps = $urandom_range(7999, 0);
+    void'($value$plusargs("clock_phase=%d", clock_phase_ps));
+    void'($value$plusargs("data_skew=%d", data_skew_ps));
+    void'($value$plusargs("cleaner_phase=%d", cleaner_phase_ps));
+    void'($value$plusargs("drift=%f", drift_ps_per_tick));
+    void'($value$plusargs("ticks=%d", run_ticks));
+    void'($value$plusargs("plant=%s", plant));
+    pin_start = realtime'(clock_phase_ps);
+    $display("clock phase %0d ps, data skew %0d ps, cleaner phase %0d ps, drift %0.3f ps/tick",
+             clock_phase_ps, data_skew_ps, cleaner_phase_ps, drift_ps_per_tick);
+  end
+
+  // The forwarded clock rises with the first bit of every tick
+  initial begin
+    #(clock_phase_ps);
+    forever begin
+      if (parent_running) up_pclk = 1'b1;
+      #(TICK_PS / 2);
+      up_pclk = 1'b0;
+      #(TICK_PS / 2);
+    end
+  end
+
+  // The cleaner follows the parent with its own phase and holds over
+  initial begin
+    #(clock_phase_ps + cleaner_phase_ps);
+    forever begin
+      clk_ref = 1'b1;
+      #(TICK_PS / 2);
+      clk_ref = 1'b0;
+      #(TICK_PS / 2);
+    end
+  end
+
+  initial begin
+    #5us;
+    cleaner_lock = 1'b1;
+  end
+
+  // Parent schedule
+  function automatic bit merged_slot(longint n);
+    longint d = n - 5;
+    return d > 0 && d % EPOCH_LENGTH == 0;
+  endfunction
+
+  bit window_slot [longint];
+  longint window_shift = 0;
+
+  function automatic void plan_window(longint boundary);
+    longint s = boundary;
+    while (merged_slot(s) || merged_slot(s + 1)) s++;
+    s += window_shift;
+    window_slot[s] = 1;
+    window_slot[s + 1] = 1;
+  endfunction
+
+  bit training = 1'b1;
+  int down_slots = 0;
+  int up_slots = 0;
+
+  function automatic frame_t parent_frame(longint n);
+    frame_t f;
+    f.align_request = 1'b0;
+    f.timestamp = '0;
+    f.payload = '0;
+    if (n % ALIGN_PERIOD == 0)
+      plan_window(n);
+    if (training) begin
+      f.kind = (n % 97 == 0 && !$test$plusargs("quiet_training")) ? HT_CONFIG : HT_ALIGN;
+      if (f.kind == HT_CONFIG) begin
+        f.timestamp = 48'h02;
+        f.payload = 48'h1;
+      end
+    end else if (window_slot.exists(n)) begin
+      f.kind = HT_ALIGN;
+    end else if (merged_slot(n)) begin
+      f.kind = HT_MERGED;
+      f.timestamp = {8'hFF, 40'(n)};
+      f.payload = {$urandom, 16'($urandom)};
+    end else if (n % 32 == 3) begin
+      f.kind = HT_SYNC;
+      f.timestamp = 48'(n * 160);
+      f.payload = 48'(n);
+    end else if (n % 32 == 19) begin
+      f.kind = HT_PING;
+      f.timestamp = 48'(n);
+      f.payload = 48'(n / 32);
+    end else begin
+      f.kind = HT_IDLE;
+    end
+    if (f.kind == HT_ALIGN) begin
+      f.timestamp = ALIGN_FIELD;
+      f.payload = ALIGN_FIELD;
+    end
+    return f;
+  endfunction
+
+  function automatic logic [159:0] frame_bits(frame_t f, ref logic disparity);
+    logic [15:0] crc;
+    logic [127:0] bytes;
+    logic [10:0] coded;
+    logic [159:0] bits;
+    crc = frame_crc(f);
+    bytes = {f, crc, 8'h00};
+    coded = encode(K28_5, 1'b1, disparity);
+    bits[9:0] = coded[9:0];
+    disparity = coded[10];
+    for (int i = 1; i < 16; i++) begin
+      coded = encode(bytes[127 - 8 * (i - 1) -: 8], 1'b0, disparity);
+      bits[10 * i +: 10] = coded[9:0];
+      disparity = coded[10];
+    end
+    return bits;
+  endfunction
+
+  // Frame kinds by slot, for the checks
+  logic [6:0] sent_kind [longint];
+  realtime    sent_time [longint];
+  realtime    data_start;
+  longint     bit_index = 0;
+  longint     drift_from = -1;
+
+  // Data, bit k leaving at pin_start + skew + 2 ns k, plus the drift
+  initial begin
+    logic disparity = 1'b0;
+    longint n = 0;
+    #(clock_phase_ps);
+    #(data_skew_ps);
+    data_start = $realtime;
+    forever begin
+      frame_t f;
+      logic [159:0] bits;
+      f = parent_frame(n);
+      bits = frame_bits(f, disparity);
+      sent_kind[n] = f.kind;
+      sent_time[n] = $realtime;
+      for (int b = 0; b < 160; b++) begin
+        realtime next_edge;
+        if (plant == "errors" && !training && f.kind == HT_IDLE && b == 77 && n % 5 == 0)
+          up_prxd = ~bits[b];
+        else
+          up_prxd = parent_running ? bits[b] : 1'b0;
+        bit_index++;
+        if (rx_up && drift_from < 0) drift_from = bit_index;
+        next_edge = data_start + realtime'(BIT_PS) * bit_index;
+        if (drift_from >= 0)
+          next_edge += realtime'($rtoi(drift_ps_per_tick * real'(bit_index - drift_from) / 4.0));
+        #(next_edge - $realtime);
+      end
+      n++;
+    end
+  end
+
+  // Main PLL and divider, as clock_reset builds them
+  logic main_clkop, clk_link;
+  logic main_lock;
+  logic main_divider_reset = 1'b1;
+  logic [1:0] main_select;
+  logic main_direction, main_step, null_active;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0] main_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOS_DIV(8), .CLKOS2_DIV(8), .CLKOS3_DIV(8),
+    .CLKOP_ENABLE("ENABLED"), .CLKOS_ENABLE("ENABLED"), .CLKOS2_ENABLE("ENABLED"),
+    .CLKOS3_ENABLE("ENABLED"), .CLKOP_CPHASE(1), .CLKOS_CPHASE(7), .CLKOS2_CPHASE(8),
+    .CLKOS3_CPHASE(10), .FEEDBK_PATH("CLKOP"), .DPHASE_SOURCE("ENABLED")
+  ) main_pll (
+    .CLKI(clk_ref), .CLKFB(main_clkop), .PHASESEL1(null_active & main_select[1]),
+    .PHASESEL0(null_active & main_select[0]), .PHASEDIR(main_direction),
+    .PHASESTEP(null_active & main_step), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
+    .RST(1'b0), .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b1),
+    .CLKOP(main_clkop), .CLKOS(main_unused[0]), .CLKOS2(main_unused[1]), .CLKOS3(main_unused[2]),
+    .LOCK(main_lock), .INTLOCK(main_unused[3]), .REFCLK(main_unused[4]), .CLKINTFB(main_unused[5])
+  );
+
+  CLKDIVF #(.DIV("2.0")) main_divider (
+    .CLKI(main_clkop), .RST(main_divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_link)
+  );
+
+  // Hub time. Tick t is named in the cycle that its clk_link edge opens.
+  longint now = 0;
+  logic [45:0] time_tick = '0;
+  logic [5:0] slot_tick = '0;
+  realtime edge_time [longint];
+
+  always @(posedge clk_link) begin
+    edge_time[now] = $realtime;
+    time_tick <= 46'(now);
+    slot_tick <= 6'(now % 40);
+    now <= now + 1;
+  end
+
+  // Parent clocks, gearbox, FIFO and receiver
+  logic start_hold = 1'b1;
+  logic rst_link = 1'b1;
+  logic null_request = 1'b0;
+  logic null_done;
+  logic eclk_parent, clk_parent, rst_parent, parent_gear_reset;
+  logic parent_pll_locked, parent_present, parent_lost, phase_stable, fifo_starting, phase_checking;
+  logic [4:0] coincidence;
+  logic residual_valid, nulled;
+  logic [15:0] residual_ps;
+
+  parent_clocks #(
+    .MEASURE_INTERVAL_TICKS(MEASURE_INTERVAL), .STABLE_MEASUREMENTS(STABLE_MEASUREMENTS)
+  ) clocks (
+    .up_pclk, .clk_link, .rst_link, .start_hold, .cleaner_lock,
+    .null_request, .null_done, .null_active, .main_phase_select(main_select),
+    .main_phase_direction(main_direction), .main_phase_step(main_step),
+    .eclk_parent, .clk_parent, .rst_parent, .parent_gear_reset,
+    .parent_pll_locked, .parent_present, .parent_lost, .phase_stable, .fifo_starting, .phase_checking,
+    .coincidence, .residual_valid, .nulled, .residual_ps
+  );
+
+  logic delay_loadn, delay_move, delay_direction, prxd_delayed;
+  logic [3:0] gear_word, fifo_word;
+  logic fifo_running;
+
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(TAP_STATIC)) rx_delay (
+    .A(up_prxd), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
+    .Z(prxd_delayed), .CFLAG()
+  );
+
+  IDDRX2F rx_gearbox (
+    .D(prxd_delayed), .SCLK(clk_parent), .ECLK(eclk_parent), .RST(parent_gear_reset), .ALIGNWD(1'b0),
+    .Q0(gear_word[0]), .Q1(gear_word[1]), .Q2(gear_word[2]), .Q3(gear_word[3])
+  );
+
+  upstream_fifo fifo (
+    .clk_parent, .rst_parent, .write_word(gear_word),
+    .clk_link, .rst_link, .read_word(fifo_word), .read_running(fifo_running)
+  );
+
+  logic rx_frame_valid, rx_frame_error, rx_up, rx_slot_known, rx_align_window;
+  frame_t rx_frame;
+  logic [47:0] rx_frame_time;
+  logic parent_slot_valid = 1'b0;
+  logic [39:0] parent_slot = '0;
+  logic [3:0] state_code;
+  logic [5:0] slip;
+  logic [15:0] latency_bits;
+  logic [6:0] centre_tap;
+  logic [7:0] taps_per_bit, eye_width;
+  logic [15:0] frame_errors, frames_accepted, eye_changes, eye_closures, retrains, fifo_starts,
+               windows_used;
+  link_event_t events;
+  logic retrain = 1'b0;
+
+  upstream_receiver receiver (
+    .clk_link, .rst_link, .time_tick, .slot_tick,
+    .fifo_word, .fifo_running,
+    .delay_loadn, .delay_move, .delay_direction,
+    .enable(1'b1), .retrain, .clear_counters(1'b0),
+    .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
+    .rx_align_window, .parent_slot_valid, .parent_slot,
+    .parent_align_period(16'(ALIGN_PERIOD)), .parent_epoch_length(16'(EPOCH_LENGTH)),
+    .parent_epoch_origin(40'd0),
+    .state_code, .slip, .latency_bits, .centre_tap, .taps_per_bit, .eye_width,
+    .frame_errors, .frames_accepted, .eye_changes, .eye_closures, .retrains, .fifo_starts,
+    .windows_used, .events
+  );
+
+  // Crate side stand-in: slot numbers from sync and ping frames
+  always @(posedge clk_link) begin
+    parent_slot_valid <= 1'b0;
+    if (rx_frame_valid && rx_frame.kind == HT_SYNC) begin
+      parent_slot_valid <= 1'b1;
+      parent_slot <= rx_frame.payload[39:0];
+    end else if (rx_frame_valid && rx_frame.kind == HT_PING) begin
+      parent_slot_valid <= 1'b1;
+      parent_slot <= rx_frame.timestamp[39:0];
+    end
+  end
+
+  // The parent returns to tap scan when our link has been quiet for 8
+  // slots, and leaves it 20 slots after we are up
+  always @(posedge clk_link) begin
+    if (slot_tick == 0) begin
+      if (rx_up) begin
+        down_slots = 0;
+        up_slots++;
+        if (up_slots == 20) training = 1'b0;
+      end else begin
+        up_slots = 0;
+        down_slots++;
+        if (down_slots == 8) training = 1'b1;
+      end
+    end
+  end
+
+  // Checks
+  // Arrival time: the pin time of a frame's first bit in hub bits, from the
+  // clk_link edges around it
+  real error_bits, error_low = 99.0, error_high = -99.0;
+  real accept_bits = 0.0;
+  int frames_checked = 0;
+  int bad_windows = 0;
+  int checked_windows = 0;
+  int live_errors = 0;
+  longint up_since = -1;
+  longint window_queue [$];
+  longint window_queue_tick [$];
+
+
+  function automatic real pin_bits_of(realtime t);
+    longint k;
+    k = now - 1;
+    while (k > 0 && edge_time.exists(k) && edge_time[k] > t) k--;
+    return 4.0 * real'(k) + (t - edge_time[k]) / real'(BIT_PS);
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (rx_up && up_since < 0 && parent_running) up_since = now;
+    if (!rx_up) up_since = -1;
+
+    if (rx_frame_valid && rx_up && up_since >= 0 && now - up_since > 200) begin
+      longint slot;
+      real truth;
+      // Frames carry their slot in sync and ping only, so those are timed
+      if (rx_frame.kind == HT_SYNC) begin
+        slot = longint'(rx_frame.payload[39:0]);
+        truth = pin_bits_of(sent_time[slot]);
+        error_bits = real'(rx_frame_time) - truth;
+        if (plant == "latency") error_bits += 1.0;
+        accept_bits = ($realtime - sent_time[slot]) / real'(BIT_PS) - 160.0;
+        if (error_bits > error_high) error_high = error_bits;
+        if (error_bits < error_low) error_low = error_bits;
+        if ($test$plusargs("verbose"))
+          $display("sync slot %0d time %0d truth %0.2f now %0d known %0d frame %0d", slot, rx_frame_time, truth, now,
+                   rx_slot_known, receiver.current_frame);
+        frames_checked++;
+      end
+    end
+
+    // Every used window must be a pair of parent align frames, checked
+    // once both have been sent
+    if ((receiver.probe_start || receiver.change_start) && $test$plusargs("verbose"))
+      $display("tick %0d window %0d %s centre %0d slip %0d tap %0d", now, receiver.current_frame + 1,
+               receiver.change_start ? "change" : "probe", centre_tap, slip, receiver.tap);
+    if (receiver.probe_start || receiver.change_start) begin
+      window_queue.push_back(longint'(receiver.current_frame) + 1);
+      window_queue_tick.push_back(now);
+    end
+    if (window_queue.size() != 0 && now - window_queue_tick[0] > 120) begin
+      longint s;
+      s = window_queue.pop_front();
+      void'(window_queue_tick.pop_front());
+      checked_windows++;
+      if (!(sent_kind.exists(s) && sent_kind[s] == HT_ALIGN && sent_kind.exists(s + 1) &&
+            sent_kind[s + 1] == HT_ALIGN)) begin
+        if (bad_windows < 5)
+          $display("FAIL window at parent slot %0d holds %0h, %0h", s, sent_kind[s], sent_kind[s + 1]);
+        bad_windows++;
+      end
+    end
+
+    if (rx_up && up_since >= 0 && now - up_since > 200 && events.rejected) begin
+      live_errors++;
+      if (live_errors < 5)
+        $display("FAIL frame rejected at tick %0d, up since %0d, parent frame %0d", now, up_since,
+                 receiver.current_frame - 1);
+    end
+  end
+
+  // After a loss the FIFO restarts only after the stability wait
+  longint return_tick = -1, restart_tick = -1;
+  longint wait_needed = longint'(STABLE_MEASUREMENTS) * MEASURE_INTERVAL;
+  bit present_previous = 0;
+
+  initial if ($test$plusargs("plant=stable")) wait_needed = wait_needed * 4;
+
+  always @(posedge clk_link) begin
+    present_previous <= parent_present;
+    if (loss_at >= 0 && now > loss_at && parent_present && !present_previous) return_tick = now;
+    if (return_tick >= 0 && restart_tick < 0 && fifo_running) restart_tick = now;
+  end
+
+  // Sequencer stand-in and the scenario
+  int reset_parent_at = -1, reset_link_at = -1, loss_at = -1, loss_ticks = 0, retrain_at = -1;
+  int up_count = 0;
+  bit was_up = 0;
+
+  always @(posedge clk_link) begin
+    if (rx_up && !was_up) up_count++;
+    was_up <= rx_up;
+  end
+
+  initial begin
+    void'($value$plusargs("reset_parent_at=%d", reset_parent_at));
+    void'($value$plusargs("reset_link_at=%d", reset_link_at));
+    void'($value$plusargs("loss_at=%d", loss_at));
+    void'($value$plusargs("loss_ticks=%d", loss_ticks));
+    void'($value$plusargs("retrain_at=%d", retrain_at));
+    if (plant == "window") window_shift = 1;
+
+    wait (main_lock === 1'b1);
+    #1us;
+    main_divider_reset = 1'b0;
+    #200ns;
+    start_hold = 1'b0;
+    #10us;
+    null_request = 1'b1;
+    fork
+      wait (null_done === 1'b1);
+      #40us;
+    join_any
+    disable fork;
+    null_request = 1'b0;
+    $display("null done %0d, nulled %0d, residual %0d ps (valid %0d), coincidence %0d",
+             null_done, nulled, $signed(residual_ps), residual_valid, coincidence);
+    repeat (3) @(posedge clk_link);
+    rst_link = 1'b0;
+
+    while (now < run_ticks) begin
+      @(posedge clk_link);
+      if (now == reset_parent_at) begin
+        $display("tick %0d: rst_parent alone", now);
+        force rst_parent = 1'b1;
+        repeat (20) @(posedge clk_link);
+        release rst_parent;
+      end
+      if (now == reset_link_at) begin
+        $display("tick %0d: rst_link alone", now);
+        rst_link = 1'b1;
+        repeat (20) @(posedge clk_link);
+        rst_link = 1'b0;
+      end
+      if (now == retrain_at) begin
+        retrain = 1'b1;
+        @(posedge clk_link);
+        retrain = 1'b0;
+      end
+      if (now == loss_at) begin
+        $display("tick %0d: parent clock lost for %0d ticks", now, loss_ticks);
+        parent_running = 1'b0;
+        up_since = -1;
+        repeat (loss_ticks) @(posedge clk_link);
+        parent_running = 1'b1;
+        if (parent_lost == (plant == "loss")) begin
+          $display("FAIL parent clock loss not flagged");
+          errors++;
+        end
+      end
+    end
+
+    // Results
+    $display("up %0d times, state %0d, centre %0d, taps per bit %0d, eye %0d, slip %0d, latency %0d",
+             up_count, state_code, centre_tap, taps_per_bit, eye_width, slip, latency_bits);
+    $display("frames accepted %0d, frame errors %0d, eye changes %0d, closures %0d, retrains %0d",
+             frames_accepted, frame_errors, eye_changes, eye_closures, retrains);
+    $display("FIFO starts %0d, windows used %0d of %0d checked, coincidence %0d",
+             fifo_starts, windows_used, checked_windows, coincidence);
+    $display("last bit at the pin to rx_frame_valid: %0.1f bits", accept_bits);
+    $display("arrival time less truth: %0.2f to %0.2f bits over %0d frames", error_low, error_high,
+             frames_checked);
+
+    if (!rx_up) begin
+      $display("FAIL receive side not up at the end"); errors++;
+    end
+    if (frames_checked < 5) begin
+      $display("FAIL only %0d frames timed", frames_checked); errors++;
+    end
+    // Rounding allows half a bit, and the tap estimate from the measured
+    // taps per bit a quarter more. Under drift the centre trails the eye by
+    // up to a quarter bit as well.
+    if (error_low < -(drift_ps_per_tick != 0.0 ? 1.0 : 0.75) ||
+        error_high > (drift_ps_per_tick != 0.0 ? 1.0 : 0.75)) begin
+      $display("FAIL arrival time off the pin time by %0.2f to %0.2f bits", error_low, error_high);
+      errors++;
+    end
+    if (windows_used == 0 || bad_windows != 0) begin
+      $display("FAIL %0d windows used, %0d of them not align frames", windows_used, bad_windows);
+      errors++;
+    end
+    if (live_errors != 0 || (frame_errors != 0 && loss_at < 0)) begin
+      $display("FAIL %0d frames rejected while up", live_errors); errors++;
+    end
+    if (!residual_valid || !nulled ||
+        (plant == "residual" ? $signed(residual_ps) < 250 : $signed(residual_ps) > 250 || $signed(residual_ps) < -250)) begin
+      $display("FAIL sub-bit residual %0d ps (valid %0d, nulled %0d)", $signed(residual_ps),
+               residual_valid, nulled);
+      errors++;
+    end
+    if (loss_at >= 0 && (return_tick < 0 || restart_tick - return_tick < wait_needed)) begin
+      $display("FAIL FIFO restarted %0d ticks after the parent returned, before a stable phase",
+               restart_tick - return_tick);
+      errors++;
+    end
+    if (drift_ps_per_tick != 0.0 && eye_changes == 0) begin
+      $display("FAIL no eye change under drift"); errors++;
+    end
+    if (errors == 0) $display("PASS upstream receive");
+    else $display("FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -89,10 +89,10 @@ PLL settings
      - /2, 250 MHz, feedback
    * - ``CLKOS``
      - /8, 62.5 MHz
-     -
+     - /2, 250 MHz, ``eclk_parent``, stepped by the phase search
    * - ``CLKOS2``, ``CLKOS3``
      - /8, 62.5 MHz, 2 ns and 6 ns after ``CLKOS``
-     -
+     - ``CLKOS2`` only: /4, 125 MHz, never stepped, for the activity check
    * - ``REFCLK``
      - Start-up sequencer clock
      -
@@ -108,9 +108,10 @@ does not model it and no device figure is at hand. The crossing windows
 carry it inside the assumed 0.5 ns of skew. A larger difference eats into
 the divider phase check's 2 ns first, so that figure must be confirmed on
 a device before the windows are trusted.
-The ULC PLL is unused. The LRC PLL is kept for the fallback below. Until
-the upstream port is built, the parent PLL drives only the parent-clock
-loss detector.
+The ULC PLL is unused. The LRC PLL is kept for the fallback below. The
+main PLL's dynamic phase port also serves the sub-bit null of start-up
+step 5, in which ``parent_clocks`` steps all four outputs by the same
+number of steps while the sequencer waits.
 
 Edge clocks
 ~~~~~~~~~~~
@@ -172,23 +173,23 @@ specification.
      - Sequencer on the PLL reference output, at fixed cycle counts
    * - ``rst_sys``
      - ``clk_sys``
-     - Start-up step 5
+     - Start-up step 6
      - Three ``clk_sys`` flops
    * - ``rst_link``
      - ``clk_link``
-     - Start-up step 5
+     - Start-up step 6
      - Two ``clk_link`` synchronizer flops, then a gate that opens only at
        the start of an odd tick and the release flop, so that tick 0 is
        always an even tick
    * - ``rst_rgmii_rx``
      - ``clk_rgmii_rx``
-     - Start-up step 5
+     - Start-up step 6
      - Three ``clk_rgmii_rx`` flops
    * - ``rst_parent``
      - ``clk_parent``, bank 2 ECLK0
      - Upstream FIFO start-up
-     - Three ``clk_parent`` flops. Asserted alone when the parent clock is
-       lost
+     - Three ``clk_parent`` flops, asserted at once. Asserted alone when
+       the parent clock is lost and for every FIFO restart
    * - ``phy_reset_n``
      - PHY
      - 10 ms after ``rst_sys`` is released
@@ -284,6 +285,12 @@ check on small routed designs that break each rule.
      - Gray pointers of the host port's queues, status bits, MDIO read
        data, toggles
      - 8 ns to the first flop, whose name ends in ``_meta`` or ``_sync``
+   * - Upstream FIFO
+     - ``clk_parent`` write enable to the first flop of the three-flop
+       read-enable chain, and the FIFO words
+     - 2.85 ns for the enable after phase alignment, 26.85 ns for the
+       words, which are read 28 ns after the write
+     - 28 ns, the same after every reset
      - 2 to 3 cycles, free
 
 A window is the time from the launch edge to the capture edge less the flop
@@ -313,7 +320,11 @@ and each reset alone included, and the planted case
 must see them fire.
 
 Upstream FIFO. After phase alignment every ``clk_parent`` edge lies 4 ns
-before a ``clk_link`` edge, within one phase step (0.25 ns). Two PLLs add
+before a ``clk_link`` edge, within one phase step (0.25 ns). The search
+finds the edge as the detector flop sees it, so a detector route that is
+longer than the write enable's by some amount moves the write enable's
+window by the same amount. The two routes must therefore match within
+0.5 ns, which the crossing script does not check yet. Two PLLs add
 0.5 ns of skew. The first flop of the enable chain therefore has
 4.0 - 0.2 - 0.5 - 0.25 - 0.2 = 2.85 ns. A word is read 28 ns after it was
 written, so the data paths have 28.0 - 1.15 = 26.85 ns.

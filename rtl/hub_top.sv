@@ -57,7 +57,8 @@ module hub_top
   localparam int RESET_TO_LINK = NUM_CRATES + 1;
   localparam int RESET_MONITOR = NUM_CRATES + 2;
   localparam int RESET_HOST    = NUM_CRATES + 3;
-  localparam int LINK_RESET_COPIES = NUM_CRATES + 4;
+  localparam int RESET_UPSTREAM = NUM_CRATES + 4;
+  localparam int LINK_RESET_COPIES = NUM_CRATES + 5;
 
   localparam int RESET_MERGE        = 0;
   localparam int RESET_TO_SYS_SIDE  = 1;
@@ -83,6 +84,15 @@ module hub_top
   logic phase_corrected;
   logic phase_fault;
   logic parent_lost;
+  logic parent_pll_lock;
+  logic parent_lost_link;
+  logic parent_null_request;
+  logic parent_null_done;
+  logic parent_null_active;
+  logic [1:0] parent_null_select;
+  logic parent_null_direction;
+  logic parent_null_step;
+  logic main_restart;
 
   assign clk_rgmii_rx = rgmii_rxc;
 
@@ -91,7 +101,6 @@ module hub_top
       .LINK_RESET_COPIES(LINK_RESET_COPIES)
   ) clocks (
       .clk_ref(clk_ref),
-      .up_pclk(up_pclk),
       .clk_rgmii_rx(clk_rgmii_rx),
       .eclk_left(eclk_left),
       .eclk_right(eclk_right),
@@ -104,6 +113,15 @@ module hub_top
       .rst_rgmii_rx(rst_rgmii_rx),
       .link_phase(link_phase),
       .link_phase_valid(link_phase_valid),
+      .parent_pll_lock(parent_pll_lock),
+      .parent_lost_link(parent_lost_link),
+      .parent_null_request(parent_null_request),
+      .parent_null_done(parent_null_done),
+      .parent_null_active(parent_null_active),
+      .parent_null_select(parent_null_select),
+      .parent_null_direction(parent_null_direction),
+      .parent_null_step(parent_null_step),
+      .main_restart(main_restart),
       .main_locked(main_locked),
       .parent_locked(parent_locked),
       .phase_corrected(phase_corrected),
@@ -111,10 +129,53 @@ module hub_top
       .parent_lost(parent_lost)
   );
 
-  // Upstream port is not built: its output idles low and its data input is
-  // left unused. The cleaner stays on the local oscillator.
-  assign up_ptxd = 1'b0;
-  assign cleaner_select = 1'b0;
+  // Parent clocks
+  // They sit beside clock_reset but take the hub's own rst_link, because a
+  // clk_link reset restarts the upstream FIFO.
+  logic        eclk_parent;
+  logic        clk_parent;
+  logic        rst_parent;
+  logic        parent_gear_reset;
+  logic        parent_present;
+  logic        parent_phase_stable;
+  logic        parent_fifo_starting;
+  logic        parent_phase_checking;
+  logic [4:0]  parent_coincidence;
+  logic        parent_residual_valid;
+  logic        parent_nulled;
+  logic [15:0] parent_residual_ps;
+
+  parent_clocks parent (
+      .up_pclk(up_pclk),
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_UPSTREAM]),
+      .start_hold(io_reset),
+      .cleaner_lock(cleaner_lock),
+      .null_request(parent_null_request),
+      .null_done(parent_null_done),
+      .null_active(parent_null_active),
+      .main_phase_select(parent_null_select),
+      .main_phase_direction(parent_null_direction),
+      .main_phase_step(parent_null_step),
+      .eclk_parent(eclk_parent),
+      .clk_parent(clk_parent),
+      .rst_parent(rst_parent),
+      .parent_gear_reset(parent_gear_reset),
+      .parent_pll_locked(parent_pll_lock),
+      .parent_present(parent_present),
+      .parent_lost(parent_lost_link),
+      .phase_stable(parent_phase_stable),
+      .fifo_starting(parent_fifo_starting),
+      .phase_checking(parent_phase_checking),
+      .coincidence(parent_coincidence),
+      .residual_valid(parent_residual_valid),
+      .nulled(parent_nulled),
+      .residual_ps(parent_residual_ps)
+  );
+
+  // The cleaner takes the parent's clock while it is present
+  always_ff @(posedge clk_link)
+    cleaner_select <= parent_present;
 
   // Time base
   time_info_t  time_info;
@@ -140,6 +201,14 @@ module hub_top
   logic        fetch_valid_link;
   logic [164:0] fetch_link;
 
+  // Time offset to the parent, from the upstream port's crate side
+  logic        upstream_offset_valid;
+  logic [47:0] upstream_offset_delta;
+  logic [4:0]  upstream_offset_fraction;
+  logic [39:0] upstream_offset_boundary_slot;
+  link_report_t upstream_report;
+  link_event_t  upstream_events;
+
   time_base timing (
       .clk_link(clk_link),
       .rst_link(rst_link),
@@ -151,10 +220,10 @@ module hub_top
       .trigger_request(trigger_request_link),
       .trigger_request_time(trigger_request_time_link),
       .trigger_request_code(trigger_request_code_link),
-      .offset_valid(1'b0),
-      .offset_delta(48'd0),
-      .offset_fraction(5'd0),
-      .offset_boundary_slot(40'd0),
+      .offset_valid(upstream_offset_valid),
+      .offset_delta(upstream_offset_delta),
+      .offset_fraction(upstream_offset_fraction),
+      .offset_boundary_slot(upstream_offset_boundary_slot),
       .time_info(time_info),
       .running(time_running),
       .results_enable(results_enable_link),
@@ -212,10 +281,11 @@ module hub_top
   // Tick parity copies
   // The crossings enable about 2,000 flops with the tick parity. Each
   // crossing takes its own copy, equal to link_phase: 1 in the odd ticks,
-  // which begin 4 ns after a clk_sys edge. The link monitor takes the last
-  // MONITOR_LINKS + 1.
+  // which begin 4 ns after a clk_sys edge. The link monitor takes
+  // MONITOR_LINKS + 1 and the upstream port five.
   localparam int PARITY_MONITOR = 2 * NUM_CRATES + 9;
-  localparam int PARITY_COPIES = PARITY_MONITOR + MONITOR_LINKS + 1;
+  localparam int PARITY_UPSTREAM = PARITY_MONITOR + MONITOR_LINKS + 1;
+  localparam int PARITY_COPIES = PARITY_UPSTREAM + 5;
 
   logic [PARITY_COPIES-1:0] parity_copy;
 
@@ -582,7 +652,7 @@ module hub_top
       assign unit_rdata[t] = sequencer_rdata;
       assign unit_unmapped[t] = sequencer_unmapped;
     end else if (t != TARGET_MERGE && t != TARGET_HISTORY && t != TARGET_MDIO
-                 && t != TARGET_MONITOR) begin : g_absent
+                 && t != TARGET_MONITOR && t != TARGET_UPSTREAM && t != TARGET_CLOCKS) begin : g_absent
       always_ff @(posedge clk_sys)
         unit_ack[t] <= unit_select[t] && unit_req;
       assign unit_rdata[t] = '0;
@@ -626,19 +696,22 @@ module hub_top
   );
 
   // Link monitor
-  // The upstream port is not built, so the parent link's inputs are tied
-  // to zero.
+  // The parent link's status and events pass one register copy on the way
+  // from the upstream port, as the crate ports' do.
   logic [MONITOR_LINKS-1:0] links_up;
 
-  assign link_report[PARENT_LINK] = '0;
-  assign link_events[PARENT_LINK] = '0;
+  replica_register #(.W($bits(link_report_t) + $bits(link_event_t))) upstream_report_copy (
+      .clk(clk_link),
+      .d({upstream_report, upstream_events}),
+      .q({link_report[PARENT_LINK], link_events[PARENT_LINK]})
+  );
 
   link_monitor monitor (
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_MONITOR_SIDE]),
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_MONITOR]),
-      .tick_parity(parity_copy[PARITY_COPIES-1:PARITY_MONITOR]),
+      .tick_parity(parity_copy[PARITY_MONITOR +: MONITOR_LINKS + 1]),
       .link_report(link_report),
       .link_events(link_events),
       .link_config_update(link_config_update),
@@ -655,6 +728,78 @@ module hub_top
       .reg_ack(unit_ack[TARGET_MONITOR]),
       .reg_rdata(unit_rdata[TARGET_MONITOR]),
       .reg_unmapped(unit_unmapped[TARGET_MONITOR])
+  );
+
+  // Upstream port
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        upstream_up;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  upstream_port upstream (
+      .clk_link(clk_link),
+      .rst_link(rst_link_copy[RESET_UPSTREAM]),
+      .eclk(eclk_right),
+      .io_reset(io_reset),
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_REGS_SIDE]),
+      .tick_parity(parity_copy[PARITY_UPSTREAM +: 5]),
+      .clear_counters_link(clear_counters_link),
+      .eclk_parent(eclk_parent),
+      .clk_parent(clk_parent),
+      .rst_parent(rst_parent),
+      .parent_gear_reset(parent_gear_reset),
+      .phase_checking(parent_phase_checking),
+      .fifo_starting(parent_fifo_starting),
+      .phase_stable(parent_phase_stable),
+      .coincidence(parent_coincidence),
+      .residual_valid(parent_residual_valid),
+      .nulled(parent_nulled),
+      .residual_ps(parent_residual_ps),
+      .prxd_pad(up_prxd),
+      .ptxd_pad(up_ptxd),
+      .time_info(time_info),
+      .offset_valid(upstream_offset_valid),
+      .offset_delta(upstream_offset_delta),
+      .offset_fraction(upstream_offset_fraction),
+      .offset_boundary_slot(upstream_offset_boundary_slot),
+      .up(upstream_up),
+      .reg_select(unit_select[TARGET_UPSTREAM]),
+      .reg_req(unit_req),
+      .reg_write(unit_write),
+      .reg_addr(unit_addr),
+      .reg_wdata(unit_wdata),
+      .reg_ack(unit_ack[TARGET_UPSTREAM]),
+      .reg_rdata(unit_rdata[TARGET_UPSTREAM]),
+      .reg_unmapped(unit_unmapped[TARGET_UPSTREAM]),
+      .report(upstream_report),
+      .events(upstream_events)
+  );
+
+  // Clock and loss registers
+  clock_registers clock_target (
+      .clk_sys(clk_sys),
+      .rst_sys(rst_sys_copy[RESET_REGS_SIDE]),
+      .reg_select(unit_select[TARGET_CLOCKS]),
+      .reg_req(unit_req),
+      .reg_write(unit_write),
+      .reg_addr(unit_addr),
+      .reg_wdata(unit_wdata),
+      .reg_ack(unit_ack[TARGET_CLOCKS]),
+      .reg_rdata(unit_rdata[TARGET_CLOCKS]),
+      .reg_unmapped(unit_unmapped[TARGET_CLOCKS]),
+      .clear_counters(clear_counters),
+      .main_locked(main_locked),
+      .parent_locked(parent_locked),
+      .parent_lost(parent_lost),
+      .phase_corrected(phase_corrected),
+      .phase_fault(phase_fault),
+      .main_restart(main_restart),
+      .cleaner_lock(cleaner_lock),
+      .cleaner_holdover(cleaner_holdover),
+      .parent_present(parent_present),
+      .cleaner_select(cleaner_select),
+      .nulled(parent_nulled),
+      .phase_stable(parent_phase_stable)
   );
 
   // Registers

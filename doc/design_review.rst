@@ -36,7 +36,8 @@ naming it does not mean that it has passed.
      - high
      - Every port transmits on one 40-tick frame grid. Merged frames use
        reserved slots that no other frame may take.
-     - ``tests/cases/reserved_slots.json``
+     - ``tests/cases/reserved_slots.json``; ``tests/cases/sequencer_slots.json``
+       (a table trigger for every free slot)
    * - R3
      - Latency followed the symbol phase of the latest result (12 ns or more
        between epochs), and per-port transmit delays tied one crate's latency
@@ -88,7 +89,8 @@ naming it does not mean that it has passed.
      - ``ptxd`` is delayed by whole bits so that our frames follow the parent's
        by ``T_TA + R``. The rounding leaves at most half a bit, so at most 0.5
        ns on the one-way delay.
-     - Upstream test over random cleaner phases (open, upstream port not built)
+     - ``tests/cases/upstream_resets.json`` (turnaround seen by the parent
+       model over power cycles with random cleaner phases)
    * - R9
      - A subscription update spans several register writes, so at least one
        epoch is built from new selects and an old mask.
@@ -102,8 +104,8 @@ naming it does not mean that it has passed.
      - medium
      - The port stays down until the cleaner reports lock and the parent phase
        has been stable for 65536 ticks.
-     - Short and long parent-clock losses against the cleaner model (open,
-       upstream port not built)
+     - ``tests/cases/parent_loss.json`` (2 us in CI, 2 us and 200 us at a
+       release)
    * - R11
      - The reference pair AD1/AE1 is a C/D pair, and the CRC was said to cover
        14 bytes where a frame has 13 between comma and CRC.
@@ -119,8 +121,8 @@ naming it does not mean that it has passed.
      - medium
      - ``prxd`` passes through ``DELAYF`` with the same eye training and
        tracking as a crate receiver.
-     - Upstream test over random cleaner phases and cables (open, upstream port
-       not built)
+     - ``tests/cases/upstream_resets.json`` (no upstream frame error over
+       random cleaner phases and parent cables)
    * - R13
      - A crate that subscribes to bit 0 of all eight crates needs eight source
        bytes, but a byte-select merged frame has six lanes, so two bits are
@@ -162,7 +164,9 @@ naming it does not mean that it has passed.
      - Hub-to-crate align type 0x08, sent in hub align windows (two consecutive
        slots with no merged frame, once per ``ALIGN_PERIOD``) and in every free
        slot while a port is in tap scan.
-     - Parent model training a child hub (open, upstream port not built)
+     - ``tests/cases/parent_link.json`` (the parent model's align frames and
+       windows against the rule); every case with a parent model, for example
+       ``tests/cases/upstream_resets.json``
    * - S5
      - Walking the tap to the next eye during live traffic sampled live frames
        near the eye edge.
@@ -179,8 +183,7 @@ naming it does not mean that it has passed.
      - The offset to the parent's time is measured at each sync from the parent
        and added to every sync and trigger time. Small changes are adopted at
        once and larger ones on a host command.
-     - Two hubs under one parent over power cycles (open, upstream port not
-       built)
+     - ``tests/cases/two_hubs.json``; ``tests/cases/upstream_resets.json``
    * - F1
      - A crate sends an early result for epoch 5 during epoch 0, which is
        inside the window and is held. The epoch length is changed before

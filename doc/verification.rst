@@ -26,8 +26,18 @@ numbers and opcodes of every reply, and it flags any change on the RGMII
 transmit pins within 400 ps of its sampling point (2 ns after each
 ``rgmii_txc`` edge, the PHY's own transmit clock delay). It drives
 ``rgmii_rxc`` a quarter period after the data, as a PHY with its receive
-delay enabled does. The upstream port is not exercised because it is not
-built yet, so ``up_pclk`` and ``up_prxd`` are held low.
+delay enabled does.
+
+A parent model (``model_parent``) sits on the upstream port behind three
+cables of its own, and the cleaner takes the parent's clock from the
+``up_pclk`` cable, as the board fans it out. The parent stays silent, with
+``up_pclk`` and ``up_prxd`` low, unless a case sets ``parent``. When it
+runs, its cables are drawn from 0 to 100 ns, the clock within 100 ps of the
+data toward us and the return within 400 ps, and the parent's asymmetry is
+set from the two data cables, because the hub times its frames from the
+``up_prxd`` pin. The reference then adds the parent offset ``Delta`` to
+every sync and trigger time that it checks, and host trigger times are
+written in the parent's scale.
 
 ``sim/tb/tb_reference_pkg.sv`` contains the reference model. Its checks
 are listed below with the figure of the specification each one rests on.
@@ -211,6 +221,83 @@ runs them.
      - Sets the shortest epoch (4 slots), so that results arrive at the
        highest rate, and sends triggers. Nothing may be dropped.
      -
+   * - ``upstream_resets``
+     - Under the parent model: resets of ``clk_parent`` alone (forced
+       ``rst_parent``) and power cycles, each with a new random cleaner
+       phase. The parent's round trip of our link must equal the two data
+       cables within half a bit, and repeat within 50 ps over a
+       ``clk_parent`` reset, ``UP_RX_LATENCY`` must repeat over a
+       ``clk_parent`` reset, ``UP_FRAME_ERRORS`` must stay 0, the adopted
+       offset must lie within half a bit of the true offset, and crates
+       must fire within 1875 ps of the parent's instant.
+     - R8, R12, S4, S6
+   * - ``parent_loss``
+     - Stops the parent clock for 2 us and, at a release, also for 200 us.
+       ``STATUS`` must flag the loss with the crate links still up, the
+       cleaner model must be in holdover, ``TIME_LO`` must keep counting,
+       ``PARENT_LOSSES`` and ``HOLDOVER_ENTRIES`` must grow by one, and
+       the upstream link must stay down until the cleaner has relocked and
+       524 us have passed. Crates must then fire on the parent's instant
+       with the offset kept.
+     - R10
+   * - ``parent_drift``
+     - Lengthens the parent's data cable by 3 ns at 4 ps/us (9 ns at a
+       release) against a steady clock cable. ``UP_FRAME_ERRORS`` must
+       stay 0 with at least one upstream eye change, the parent must see
+       no error and command no return-delay change, ``UP_DELTA_CHANGES``
+       must not move, and crates must still fire on the parent's instant.
+     - C5
+   * - ``two_hubs``
+     - Two hubs under one parent, four crates each (``sim/tb/tb_two_hubs.sv``).
+       Power cycles of one hub at a time with a new cleaner phase, then a
+       ``clk_link`` reset of one hub alone. After each, crates under both
+       hubs must fire within 1875 ps of the parent's instant.
+     - S6, C3, C4 (reset)
+   * - ``two_hubs_drift``
+     - The same two hubs while all three parent cables of one hub drift by
+       5 ns at 20 ps/us (16 ns at a release). Crates under both hubs must
+       still fire on the parent's instant, with no error at either end.
+     - C4 (drift)
+   * - ``sequencer_slots``
+     - Loads a schedule table of ``E - 3`` entries per epoch, one for each
+       free slot on average, while merged frames flow. Every table trigger
+       must fire at all eight crates within one bit of its instant, every
+       port must send it in the same slot, never in a merged slot of
+       either group, with no trigger missed or entry skipped, and the
+       merged frames must keep their slots and latency.
+     - R2
+   * - ``sequencer_blocked``
+     - One table trigger per epoch at the shortest epoch, with
+       ``ALIGN_PERIOD`` 9, so that the align window walks across every
+       position of the epoch. The same checks as ``sequencer_slots``, and
+       every hub align window must start at the first clear pair at or
+       after a slot number that is a multiple of ``ALIGN_PERIOD``. At a
+       release every table slot is run, with periods 9, 10 and 11.
+     - C2
+   * - ``retrain_alone``
+     - Drops crate 2 for 20 slots while its three cables grow by 3 ns. It
+       must retrain alone while the others merge, show the new
+       ``ROUND_TRIP`` and its old delays in ``LAST_GOOD_*``, and grow
+       ``TOTAL_DOWNS`` by one. After a ``clk_link`` reset alone, every link
+       must show its delays from before the reset both as current and last
+       good values, and ``TOTAL_DOWNS`` must not move.
+     -
+   * - ``history``
+     - Arms a capture of crate 3's results and crate 5's merged frames
+       (``HIST_SELECT`` 0x2008) at 32-slot epochs, reads it back while it
+       runs, following the writer, and reads the rest after a stop. Every
+       entry must match a frame seen at the pins in kind, crate, timestamp
+       and payload, at tick 146 to 149 after ``40 n`` for a result from
+       crate frame ``n`` and 15 to 18 ticks before ``40 m`` for a merged
+       frame in slot ``m``, one value each throughout. No entry may read
+       invalid, ``HIST_DROPS`` must stay 0, and each selected source must
+       give one entry per epoch. At a release every source is also
+       selected at once.
+     -
+   * - ``parent_link``
+     - The parent model against a crate model (``sim/tb/tb_parent_link.sv``),
+       as described in the Verification models document.
+     - S4 (model)
 
 The CI versions took the following simulated and wall times on this
 machine, with ten runs at once after a build of 84 s. The whole set took
@@ -264,13 +351,60 @@ On one core the set would take about 15 minutes. Most of it goes into
 training (about 50 us of simulated time per start), the 384 table writes
 and the drift itself. The release versions have not been run.
 
+The cases for the upstream port, the trigger sequencer, the link monitor
+and the frame history were written before those units were merged, and are
+listed in ``tests/known_failures.txt`` until they are. Without its unit a
+case stops at once with an error. Each was also run against that unit's
+sources before the merge, with these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (CI length)
+     - Result against the unit's sources before the merge
+   * - ``sequencer_slots``
+     - Passes: 30 table triggers fired at all eight crates, worst 824 ps
+       from the hub's instant, no free slot left idle in the checked
+       epochs. With ``plant=table_fire`` it fails
+   * - ``sequencer_blocked``
+     - Fails on the window rule only. All 12 table triggers fired on their
+       bit (worst 1005 ps), none was missed, none took a merged slot. After
+       ``ALIGN_PERIOD`` is written, the hub's align windows start a fixed
+       count of slots after the previous boundary instead of at a multiple
+       of ``ALIGN_PERIOD`` (for example an align frame in slot 710 with
+       ``ALIGN_PERIOD`` 9)
+   * - ``retrain_alone``
+     - Against the merged design without the link monitor: the dropped
+       link retrains alone with the new round trip, and ``LAST_GOOD_*``
+       hold the old delays, also across a ``clk_link`` reset. It fails
+       because ``TOTAL_DOWNS`` cannot be checked
+   * - ``history``
+     - Passes: 18 entries read during and after the capture, results at
+       tick 147 and merged frames 17 ticks before their slot, no invalid
+       entry, no drop. With ``plant=history_time`` it fails
+   * - ``upstream_resets``
+     - Fails. While the parent model asked for training mode every 16
+       slots of its tap scan, the receive side stayed in tap scan for
+       1150 us (``UP_RX_STATE`` 0x601, ``UP_EYE`` 0x0010503b). Asking every
+       256 slots, the upstream link came up 723 us after the start, the
+       adopted offset lay 1/16 bit from the true one, and the turnaround
+       error was -455 ps. Over a ``clk_parent`` reset the parent's round
+       trip (43,374 ps) and ``UP_RX_LATENCY`` (63 bits) repeated, and after
+       a power cycle the turnaround error was -137 ps. No crate fired on the
+       parent's instant, because those sources leave the offset out of the
+       time base. After the power cycle the crates' sync frames carried
+       their slot start plus 452,043 bits, the time since the first start,
+       before any offset had been adopted
+   * - ``parent_loss``, ``parent_drift``, ``two_hubs``, ``two_hubs_drift``
+     - Not run against the unit's sources
+
 ``resets`` fails because the hub opens the first frame after each
 ``clk_link`` and full reset with the positive-disparity comma
 (``1100000101``). Every other check of that case passes, the frames after
 the reset included.
 
-Design review findings R1, R8, R10, R11 and R12 concern the upstream port,
-the pin plan and place and route, and are covered outside this testbench.
+Design review findings R1 and R11 concern the pin plan and place and
+route, and are covered outside this testbench.
 
 Design review findings F2 and F5 have no testbench case yet. F2 needs a
 result to reach the merge engine in the ``clk_sys`` cycle of its epoch's
@@ -291,14 +425,59 @@ checked, while masks, slots and latency still are.
 Each register write takes about 0.5 us through the host port, and a
 trigger needs three of them, so the host can queue one trigger every five
 slots or so. ``reserved_slots`` therefore cannot keep a trigger waiting
-for every free slot, which is what design review finding R2 asks for.
-Neither the specification nor the interface gives a register rate or a
-trigger queue depth, so the test stays at the rate the host can reach.
+for every free slot. ``sequencer_slots`` does, with the schedule tables,
+which read up to eight entries per slot.
+
+A history entry takes five reads, about 2.5 us, while a capture of every
+source writes 16 entries per epoch. The readout can follow the writer
+only with a few sources and long epochs, so ``history`` selects two
+sources at 32-slot epochs, and the release run that selects all 16 reads
+most of its capture after the stop.
 
 The tracker follows one tap (25 ps) per align window, which is 4.9 ps/us
 at ``ALIGN_PERIOD`` 16. Both versions of the drift test stay below that
 rate (4 ps/us in CI, 2 ps/us at a release). A first version that drifted
 all three cables of a crate at 100 ps/us lost frames, as it must.
+
+Upstream port and a second hub
+------------------------------
+
+Under a parent, crates must fire within 1875 ps of the parent's own
+instant of the bit, the figure of the Timing hub specification, "The
+one-bit limit in a hierarchy", for one level of hubs. The parent's
+instant is ``start_ps + 2 ns T`` at the parent model's pins. The
+turnaround is held to half a bit, the bound that remains without the
+sub-bit null, and each run prints the figure it saw. The parent model's
+round trip of our link holds the two data cables only, because the hub
+refers its stream to the ``up_prxd`` pin. For example, with 40.0 ns toward
+the hub and 40.3 ns back, the parent must measure 80.3 ns within 1 ns.
+
+The hub nulls its phase to the parent before any domain is released, so
+its grid holds from the start. The expected offset is the hub's time origin
+less the parent's, in bits. Until the hub adopts it, the reference accepts
+a sync frame with or without it, and from the first trigger on it demands
+the offset. During a parent-clock loss the reference pauses, because the
+cleaner model has no hitless switching and slews its output toward the
+local oscillator and back, which moves the hub's grid by up to half a
+tick. It then takes the hub's time origin afresh from the hub's own
+frames, and time is checked through ``TIME_LO``, which must advance with
+the elapsed time within 16 ticks.
+
+In ``parent_drift`` only the data cable toward us drifts. The hub's clock
+does not move, so by the Timing hub specification, "Transmit path and
+turnaround", neither its stream nor ``Delta`` may move, and the parent
+must see no change of our landing that needs a new return delay.
+
+``tb_two_hubs`` holds two copies of ``tb_hub_under_parent``, each with its
+own local oscillator, cleaner (random phase, 40 us lock delay), PHY and
+host, four crates and its own parent model. The two parent models share
+one time grid, as two ports of one parent hub. A power cycle stops that
+hub's reference for 4 us and draws a new cleaner phase.
+
+Each bring-up under a parent waits for the parent phase to be stable for
+65536 ticks (524 us), so every upstream case simulates at least 0.6 ms,
+and a power cycle costs as much again. The CI lengths are chosen for one
+power cycle and one loss.
 
 Checking the checks
 -------------------
@@ -337,6 +516,38 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
    * - ``resume_disparity``
      - Positive-disparity comma expected after a reset
      - Restart after a reset (``resets`` case)
+   * - ``turnaround``
+     - Parent round trip expected one bit longer
+     - Turnaround seen by the parent (``upstream_resets``)
+   * - ``parent_fire``
+     - Parent instant of every trigger one bit later
+     - Firing against the parent (upstream cases)
+   * - ``offset``
+     - True parent offset taken one bit larger
+     - Adopted offset (upstream cases)
+   * - ``table_fire``
+     - Every table trigger expected 2 bits later
+     - Triggers (``sequencer_slots``, ``sequencer_blocked``)
+   * - ``last_good``
+     - ``LAST_GOOD_ROUND_TRIP`` expected one sixteenth larger
+     - Last good delays (``retrain_alone``)
+   * - ``history_time``
+     - Every result entry's time taken four ticks later
+     - History entry times (``history``)
+   * - ``fire`` in ``two_hubs``
+     - Parent instant 2 bits later
+     - Firing of both hubs' crates
+   * - ``round_trip``, ``fire`` in ``parent_link``
+     - Round trip 2 bits longer, parent instant 3 bits later
+     - The parent model's own checks
+
+Of the plants for the new cases, ``table_fire`` (``sequencer_slots``) and
+``history_time`` (``history``) were seen to fail against the units'
+sources before the merge, ``last_good`` failed with its own error in
+``retrain_alone``, and both ``parent_link`` plants failed. ``turnaround``,
+``parent_fire``, ``offset`` and the ``two_hubs`` plant have not been run,
+because no upstream port has yet brought the link up and added the offset
+to the crates' time.
 
 Runner
 ------
@@ -372,6 +583,8 @@ failure.
      - Reuses the last binary and keeps the logs of this invocation apart
    * - ``--build-dir DIR``
      - Builds and logs in ``DIR`` instead of ``build/tb/``
+   * - ``--rtl-dir DIR``
+     - Takes the design from ``DIR`` instead of ``rtl/``
 
 The netlist run takes the ECP5 cells from ``cells_sim.v`` of the installed
 Yosys and leaves out the cells that ``sim/models/ecp5`` models itself, block
@@ -386,7 +599,18 @@ size that compiles in about a minute.
 Case files hold plusargs by name. A ``runs`` count repeats a case with
 consecutive seeds, and ``variants`` runs it once per listed override,
 with ``compare`` naming the log line prefixes that must read the same in
-every variant.
+every variant. ``variants`` may also sit inside the ``ci`` or ``release``
+entry, so that CI runs one override and a release all of them. ``top``
+names the testbench module (default ``tb_hub``), and each top is built
+once.
+
+A case that needs a unit which ``rtl/`` does not hold stops at its start
+with an error, so that it fails at once instead of running to its time-out.
+The runner defines ``HUB_UPSTREAM``, ``HUB_SEQUENCER``, ``HUB_HISTORY``,
+``HUB_MONITOR`` and ``HUB_MDIO`` when ``upstream_port.sv``,
+``trigger_sequencer.sv``, ``history_capture.sv``, ``link_monitor.sv`` and
+``mdio_master.sv`` exist. ``--rtl-dir DIR`` builds against another copy of
+the design, for example a unit's work in progress or a planted fault.
 
 Netlist and four-state runs
 ---------------------------
@@ -480,8 +704,16 @@ leave a point open.
    * - "Frames resume in slot 1, with negative running disparity"
      - The running disparity before the first comma is negative, so that
        comma is sent in its negative-disparity form, as at start-up
+   * - Hub align window boundaries
+     - A boundary is a slot whose number is a multiple of ``ALIGN_PERIOD``,
+       as "Parent frames and align windows" states for a parent, also
+       after ``ALIGN_PERIOD`` is written
    * - Domain resets
-     - ``rst_sys``, ``rst_link`` and ``rst_rgmii_rx`` in ``hub_top`` are
-       forced for 1 us. Afterwards the host rewrites ``ASYMMETRY``, the
+     - ``rst_sys``, ``rst_link``, ``rst_rgmii_rx`` and ``rst_parent`` in
+       ``hub_top`` are forced for 1 us, and the read that follows the
+       release also reads ``MDIO_STATUS``, ``CLOCK_STATUS``,
+       ``UP_RX_STATE``, ``UP_TX_STATE``, the parent link's
+       ``LINK_STATE``, ``SEQ_CONTROL`` and ``HIST_CONTROL``, each of which a
+       unit in the design must answer as mapped. Afterwards the host rewrites ``ASYMMETRY``, the
        table and ``CONTROL``, because the specification does not say which
        registers survive

@@ -27,6 +27,8 @@ The sources are in ``sim/models``:
      - ``model_line_monitor``, a frame observer for one serial line
    * - ``model_cleaner.sv``
      - ``model_cleaner``, the board's jitter cleaner
+   * - ``model_parent.sv``
+     - ``model_parent``, a parent hub's end of the upstream link
 
 Knobs and logs are module variables, read and written through the hierarchy
 (for example ``crate0.tx_phase_ps``). Icarus has no queues of structs, so
@@ -389,6 +391,183 @@ delay.
 Knobs written at time 0 take effect before the first output edge. The
 counters ``locks`` and ``losses`` and the live ``phase_error_ps`` can be read
 at any time.
+
+Parent hub
+----------
+
+The parent model is the end of one link of a hub above ours, written from
+the Timing hub specification as a hub port toward a crate. It sends one
+frame in every slot of its own time, with the forwarded clock ``1100`` in
+every tick, so that slot ``n`` starts at ``start_ps + 320 ns n`` at its pins
+and bit ``T`` of parent time is the instant ``start_ps + 2 ns T``. Its
+receiver is a line monitor that recovers the child's bit grid from the
+line, so it needs no tap scan of its own, and arrival times are taken at
+its pins.
+
+Each slot carries, in this order: a merged frame in slot
+``O + E (e + 1) + 5`` when ``send_merged`` is set and the link is up, an
+align frame in the parent's align window, a queued control frame, an align
+frame while the port is in tap scan, or an idle frame. The align window is
+the first pair of slots at or after each ``ALIGN_PERIOD`` boundary that
+holds no merged slot, and the align request is set on the first pair at or
+after each boundary that holds no result frame of the child. Control frames
+(ping, sync, return delay, configuration, trigger) wait in a queue for a
+free slot, so a ping always names the slot it leaves in.
+
+Training follows the steps of the crate link, with one change. Because a
+child hub keeps its ``R`` while its receiver is down, the parent first
+commands ``R`` = 0 and only then pings for the round trip.
+
+.. list-table:: Link states
+   :header-rows: 1
+
+   * - State
+     - What the parent does
+     - Goes on when
+   * - Scan
+     - Align frames in every free slot, training mode on every 256 slots
+     - At least ``scan_slots`` have passed and 16 clean child frames have
+       arrived in a row
+   * - Number
+     - Ping, repeated every 16 slots, because a child may drop a ping that
+       arrives before its frames are numbered
+     - An echo arrives (64 slots without one go back to scan)
+   * - Zero
+     - Return delay 0 at the next align-requested pair
+     - The change is in force
+   * - Measure
+     - Ping, round trip from the echo
+     - The echo arrives. ``R = 380 - 100 - RTT``, rounded to a whole bit,
+       must lie in 0 to 511
+   * - Set and check
+     - Return delay ``R``, then 8 slots of child frames
+     - The mean landing lies within ``landing_tolerance_ps`` of bit
+       ``160 n + 380``
+   * - Sync
+     - Sync, epoch length and origin (key 0x01), results enable (key
+       0x03), ``ALIGN_PERIOD`` (key ``align_period_key``), training off
+     - All sent
+   * - Up
+     - Sync every ``sync_interval`` slots and after each ``R`` change,
+       queued triggers, optional pings. A mean landing beyond
+       ``track_threshold_ps`` over 8 frames commands a one-bit ``R`` change
+     - 8 slots without a clean child frame go back to scan
+
+The round trip from an echo is ``t_e - t_p - 2 ns (T_TA + R + 10 W)`` with
+``R`` the value in force for the echo's frame, and in the up state the
+model also takes a live round trip from every child frame against its
+slot. A sync names ``160 n`` plus the one-way delay ``(RTT + A) / 2``
+rounded to a whole bit, and puts the rounding (rounded less exact, in
+1/16 bit) in payload bits 44 to 40. For example, a round trip of 131.055 ns
+(1048 sixteenths) with ``A`` = -2 gives a one-way delay of 523 sixteenths,
+which rounds to 33 bits, and the rounding field reads +5.
+
+.. list-table:: Knobs
+   :header-rows: 1
+
+   * - Name
+     - Default
+     - Meaning
+   * - ``start_ps``
+     - 1,000,000
+     - Instant of parent bit 0 at the parent's pins
+   * - ``align_period``, ``epoch_length``, ``epoch_origin``
+     - 16, 8, 0
+     - The parent's schedule
+   * - ``results_enable``, ``send_merged``
+     - 0, 0
+     - Key 0x03 value sent to the child, and merged frames in the
+       reserved slots
+   * - ``asymmetry``
+     - 0
+     - Down minus up, 1/16 bit
+   * - ``align_period_key``
+     - -1
+     - Configuration key for ``ALIGN_PERIOD``, -1 for none. Hub tests set
+       0x04
+   * - ``send_rounding``
+     - 1
+     - Fill sync payload bits 44 to 40
+   * - ``scan_slots``, ``sync_interval``, ``ping_interval``
+     - 64, 64, 0
+     - Shortest tap scan, and slots between syncs and between pings when
+       up (0 for never)
+   * - ``landing_tolerance_ps``, ``track_threshold_ps``
+     - 2000, 1500
+     - Landing error that fails, and mean landing error that moves ``R``
+   * - ``clock_enable``
+     - 1
+     - Hold ``pclk`` and ``txd`` low while clear. Parent time runs on
+   * - ``keep_limit``
+     - 0
+     - Longest log, 0 for no limit
+
+.. list-table:: Calls, logs and counters
+   :header-rows: 1
+
+   * - Name
+     - Meaning
+   * - ``send_trigger(T, code)``
+     - Queue a trigger frame for parent bit ``T``, sent once the link is up
+   * - ``retrain()``, ``clear_logs()``
+     - Go back to scan, and empty the logs and error counters
+   * - ``bit_time_ps(T)``, ``slot_time_ps(n)``
+     - Parent instants at its pins
+   * - ``up``, ``state``, ``return_delay``
+     - Link state and the ``R`` last commanded
+   * - ``measured_round_trip_ps``, ``live_round_trip_ps``, ``last_landing_ps``
+     - Last echo round trip, last frame round trip, last landing error
+   * - ``sent``, ``round_trip_log``, ``landing_log``, ``delay_log``
+     - Frames sent (``crate_sent_t`` records), echo round trips, landing
+       errors while up, commanded ``R`` values
+   * - ``errors``
+     - Landing, align-request and echo faults, each reported as an
+       ``ERROR`` line
+   * - ``frame_errors``, ``cut_frames``
+     - Child frames that failed while up, and the align frame before an
+       ``R`` change that the change cut, which is allowed
+   * - ``trainings``, ``downs``, ``delay_changes``, ``syncs_sent``,
+       ``align_frames_sent``, ``merged_sent``, ``echo_timeouts``
+     - As named
+
+The model checks the child on what a parent can see: every child frame
+decodes while the link is up, lands within ``landing_tolerance_ps`` of its
+grid bit, and is an align frame wherever the align request was set.
+
+``sim/tb/tb_parent_link.sv`` (case ``parent_link``) checks the parent model
+against a crate model, which follows the same side of the link that a
+child hub does. With a random cable of 0 to 100 ns and a random crate
+phase, the parent must train the crate, measure the round trip within
+100 ps of the cables and the crate phase, leave the crate with the ``R``
+it commanded, and send align frames exactly in its windows and merged
+frames exactly in the reserved slots (epoch length 4, so that a merged slot
+pushes some windows later). A trigger from the parent must fire at the
+crate within one bit of the parent's instant. All three cables then drift
+by 6 ns, and the parent must follow with one-bit ``R`` changes and no
+error at either end, and fire the next trigger within a bit. Last, the
+crate drops its link for 20 slots, and the parent must see exactly one
+drop and train it again. The crate model counts every align request on a
+result frame and every ``R`` change outside an align-requested pair.
+
+The check runs in Verilator only. Under Icarus Verilog 13 the crate
+model's receiver never finds a frame from the parent model and the parent
+stays in tap scan. The cause has not been found.
+
+.. list-table:: Parent model check
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+   * - ``parent_link``, seed 3, CI length
+     - Passes, 17 checks, 1616 us simulated in 6 s
+   * - Seeds 1, 2 and 4 to 13, and cables of 0 and 100 ns
+     - Pass. Fire offsets up to 903 ps, and every round trip equal to the
+       cables and crate phase to the picosecond
+   * - ``+plant=round_trip`` (round trip expected 2 bits longer)
+     - Fails the round-trip check
+   * - ``+plant=fire`` (parent instant 3 bits later)
+     - Fails the trigger check
+
 
 Self-test
 ---------

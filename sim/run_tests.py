@@ -13,6 +13,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+RTL = ROOT / "rtl"
 CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "tb"
 TOP = "tb_hub"
@@ -25,14 +26,23 @@ VERILATOR_FLAGS = [
 ]
 
 
+UNIT_DEFINES = {
+    "upstream_port.sv": "HUB_UPSTREAM",
+    "trigger_sequencer.sv": "HUB_SEQUENCER",
+    "history_capture.sv": "HUB_HISTORY",
+    "link_monitor.sv": "HUB_MONITOR",
+    "mdio_master.sv": "HUB_MDIO",
+}
+
+
 class RunError(Exception):
     pass
 
 
 def rtl_sources():
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
+    rtl = sorted(RTL.glob("*.sv"))
     if not rtl:
-        raise RunError("no RTL in rtl/")
+        raise RunError(f"no RTL in {RTL}")
     packages = [p for p in rtl if p.name.endswith("_pkg.sv")]
     return packages + [p for p in rtl if p not in packages]
 
@@ -45,9 +55,9 @@ def model_sources():
     return primitives, packages + [p for p in behavioural if p not in packages]
 
 
-def bench_sources():
+def bench_sources(top=TOP):
     tb = ROOT / "sim" / "tb"
-    files = [tb / "tb_reference_pkg.sv", tb / "model_phy.sv", tb / "tb_hub.sv"]
+    files = [tb / "tb_reference_pkg.sv", tb / "model_phy.sv", tb / f"{top}.sv"]
     for f in files:
         if not f.exists():
             raise RunError(f"missing testbench file {f.relative_to(ROOT)}")
@@ -132,8 +142,12 @@ def yosys_cells(out_dir, skip, netlist):
     return out
 
 
-def build(kind, netlist=None, coverage=False):
-    obj = BUILD / f"obj_{kind}"
+def object_dir(kind, top):
+    return BUILD / (f"obj_{kind}" if top == TOP else f"obj_{kind}_{top}")
+
+
+def build(kind, netlist=None, coverage=False, top=TOP):
+    obj = object_dir(kind, top)
     primitives, behavioural = model_sources()
     if netlist:
         netlist = Path(netlist).resolve()
@@ -146,29 +160,34 @@ def build(kind, netlist=None, coverage=False):
         design = [ROOT / "rtl" / "hub_pkg.sv", yosys_cells(obj, own, netlist), netlist]
     else:
         design = rtl_sources()
-    sources = design + primitives + behavioural + bench_sources()
+    sources = design + primitives + behavioural + bench_sources(top)
     for s in sources:
         if not Path(s).exists():
             raise RunError(f"missing source {s}")
-    cmd = ["verilator"] + VERILATOR_FLAGS + ["--Mdir", str(obj), "-o", "Vtb_hub"]
+    flags = [top if f == TOP else f for f in VERILATOR_FLAGS]
+    cmd = ["verilator"] + flags + ["--Mdir", str(obj), "-o", f"V{top}"]
     if coverage:
         cmd += ["--coverage-line"]
+    # A test of a unit that is not in rtl/ fails at once instead of running
+    for source, define in UNIT_DEFINES.items():
+        if (RTL / source).exists() or netlist:
+            cmd += [f"+define+{define}"]
     if netlist:
         cmd += ["-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT"]
-    cmd += ["-j", str(os.cpu_count() or 1)]
+    cmd += ["-j", str(len(os.sched_getaffinity(0)) or 1)]
     cmd += [str(s) for s in sources]
     BUILD.mkdir(parents=True, exist_ok=True)
-    log = BUILD / f"build_{kind}.log"
+    log = BUILD / (f"build_{kind}.log" if top == TOP else f"build_{kind}_{top}.log")
     start = time.time()
     with open(log, "w") as f:
         f.write(" ".join(cmd) + "\n")
         f.flush()
         result = subprocess.run(cmd, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT)
-    binary = obj / "Vtb_hub"
+    binary = obj / f"V{top}"
     if result.returncode != 0 or not binary.exists():
         tail = log.read_text().splitlines()[-25:]
         raise RunError("build failed, see " + str(log) + "\n" + "\n".join(tail))
-    print(f"build {kind}: {time.time() - start:.0f} s")
+    print(f"build {kind}{'' if top == TOP else ' ' + top}: {time.time() - start:.0f} s")
     return binary
 
 
@@ -195,7 +214,9 @@ def load_cases(names, length):
         base = dict(case.get("common", {}))
         base.update(case[length])
         count = int(base.pop("runs", 1))
-        variants = case.get("variants", [{}])
+        # A length may name its own variants, for example one in CI and all
+        # of them at a release
+        variants = base.pop("variants", case.get("variants", [{}]))
         runs = []
         for k in range(count):
             for v, variant in enumerate(variants):
@@ -207,7 +228,7 @@ def load_cases(names, length):
                     label += f"/s{settings['seed']}"
                 if len(variants) > 1:
                     label += f"/v{v}"
-                runs.append((label, case["test"], settings))
+                runs.append((label, case["test"], settings, case.get("top", TOP)))
         groups.append((name, runs, case.get("compare", [])))
     return groups
 
@@ -321,7 +342,7 @@ def coverage_summary(coverage_dir, out_dir, target):
             pass
         elif line.strip():
             raise RunError(f"unparsed coverage line: {line}")
-    rtl = (ROOT / "rtl").resolve()
+    rtl = RTL.resolve()
     rows = []
     total = hit = 0
     for path, lines in sorted(files.items()):
@@ -360,13 +381,16 @@ def main():
     parser.add_argument("--log-name", default="", help="subfolder for the logs of this invocation")
     parser.add_argument("--no-build", action="store_true", help="reuse the binary of the last build")
     parser.add_argument("--build-dir", default=None, help="build and log folder (default build/tb)")
+    parser.add_argument("--rtl-dir", default=None, help="design sources instead of rtl/, for a changed copy")
     parser.add_argument("--known-failures", default=None,
                         help="file of runs that are known to fail, one 'name reason' per line; "
                              "the exit status is 0 when only these fail")
     args = parser.parse_args()
+    global BUILD, RTL
     if args.build_dir:
-        global BUILD
         BUILD = Path(args.build_dir).resolve()
+    if args.rtl_dir:
+        RTL = Path(args.rtl_dir).resolve()
     known = {}
     if args.known_failures:
         try:
@@ -384,20 +408,25 @@ def main():
         groups = load_cases(names, length)
         if args.list:
             for _, runs, _ in groups:
-                for name, test, settings in runs:
-                    print(f"{name:24s} {test:16s} {json.dumps(settings)}")
+                for name, test, settings, top in runs:
+                    print(f"{name:24s} {test:16s} {top:16s} {json.dumps(settings)}")
             return 0
         if not shutil.which("verilator"):
             raise RunError("verilator is not installed")
         kind = "netlist" if args.netlist else ("coverage" if args.coverage else "rtl")
         if args.netlist and not Path(args.netlist).exists():
             raise RunError(f"missing netlist {Path(args.netlist).resolve()}")
-        if args.no_build:
-            binary = BUILD / f"obj_{kind}" / "Vtb_hub"
-            if not binary.exists():
-                raise RunError(f"no binary at {binary}")
-        else:
-            binary = build(kind, netlist=args.netlist, coverage=args.coverage)
+        tops = sorted({top for _, runs, _ in groups for _, _, _, top in runs})
+        if args.netlist and tops != [TOP]:
+            raise RunError(f"the netlist run needs cases of {TOP} only, not {tops}")
+        binaries = {}
+        for top in tops:
+            if args.no_build:
+                binaries[top] = object_dir(kind, top) / f"V{top}"
+                if not binaries[top].exists():
+                    raise RunError(f"no binary at {binaries[top]}")
+            else:
+                binaries[top] = build(kind, netlist=args.netlist, coverage=args.coverage, top=top)
     except RunError as exc:
         print(f"ERROR {exc}")
         count = len(args.tests) if args.tests else 1
@@ -417,18 +446,19 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {}
         for group, runs, compare in groups:
-            for name, test, settings in runs:
-                futures[name] = pool.submit(run_case, binary, name, test, settings, log_dir, coverage_dir, extra)
+            for name, test, settings, top in runs:
+                futures[name] = pool.submit(run_case, binaries[top], name, test, settings, log_dir, coverage_dir,
+                                            extra)
         outcome = {name: future.result() for name, future in futures.items()}
     for group, runs, compare in groups:
-        for name, _, _ in runs:
+        for name, _, _, _ in runs:
             if outcome[name]:
                 passed += 1
             else:
                 failed += 1
                 failed_names.append(name)
         if compare:
-            logs = [log_dir / f"{name.replace('/', '_')}.log" for name, _, _ in runs]
+            logs = [log_dir / f"{name.replace('/', '_')}.log" for name, _, _, _ in runs]
             if compare_runs(group, logs, compare):
                 passed += 1
             else:

@@ -107,7 +107,7 @@ module tb_hub;
 
   model_cleaner cleaner (
       .clk_local(clk_local),
-      .clk_parent(1'b0),
+      .clk_parent(up_pclk_pin),
       .select(cleaner_select),
       .clk_out(cleaner_out),
       .lock(cleaner_lock),
@@ -118,6 +118,19 @@ module tb_hub;
     cleaner.lock_delay_ps = plusarg_long("cleaner_lock_ps", 4_000_000);
     cleaner.phase_ps = plusarg_long("cleaner_phase_ps", 1500);
   end
+
+  // Parent hub and its cables. The parent stays silent unless +parent=1.
+  wire parent_clock;
+  wire parent_data;
+  wire parent_return;
+  wire up_pclk_pin;
+  wire up_prxd_pin;
+  wire up_ptxd_pin;
+
+  model_parent parent (.pclk(parent_clock), .txd(parent_data), .rxd(parent_return));
+  model_cable parent_clock_cable (.a(parent_clock), .b(up_pclk_pin));
+  model_cable parent_down_cable (.a(parent_data), .b(up_prxd_pin));
+  model_cable parent_up_cable (.a(up_ptxd_pin), .b(parent_return));
 
   // Hub
   wire [N-1:0] crate_fclk;
@@ -132,7 +145,6 @@ module tb_hub;
   wire         phy_mdio;
   wire         phy_reset_n;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire         up_ptxd_unused;
   wire         phy_mdc_unused;
   wire [3:0]   led;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -142,9 +154,9 @@ module tb_hub;
       .crate_fclk(crate_fclk),
       .crate_txd(crate_txd),
       .crate_rxd(crate_rxd),
-      .up_pclk(1'b0),
-      .up_prxd(1'b0),
-      .up_ptxd(up_ptxd_unused),
+      .up_pclk(up_pclk_pin),
+      .up_prxd(up_prxd_pin),
+      .up_ptxd(up_ptxd_pin),
       .rgmii_txc(rgmii_txc),
       .rgmii_tx_ctl(rgmii_tx_ctl),
       .rgmii_txd(rgmii_txd),
@@ -586,12 +598,13 @@ module tb_hub;
     longint fire;
     int in_batch;
     in_batch = 0;
-    fire = (longint'(($time - reference.t0_ps) / BIT_PS)) + lead_bits;
+    fire = (longint'(($time - reference.t0_ps) / BIT_PS)) + lead_bits + reference.time_offset_bits;
     phy.batch_clear();
     phy.batch_add(8'h02, 16'h0041, 32'(fire >> 32));
     phy.batch_add(8'h02, 16'h0043, 32'(seed));
     for (int k = 0; k < count; k++) begin
-      fire = (longint'(($time - reference.t0_ps) / BIT_PS)) + lead_bits + spacing_bits * k;
+      fire = (longint'(($time - reference.t0_ps) / BIT_PS)) + lead_bits + spacing_bits * k +
+             reference.time_offset_bits;
       trigger_fire_bits.push_back(fire);
       phy.batch_add(8'h02, 16'h0040, 32'(fire));
       phy.batch_add(8'h02, 16'h0042, 32'(k));
@@ -743,6 +756,7 @@ module tb_hub;
     phy.batch_run();
     if (phy.batch_data[0] != 32'h5054_4844)
       fail($sformatf("ID read after a reset returned %08h", phy.batch_data[0]));
+    access_units_after_reset();
   endtask
 
   // Scenarios
@@ -934,6 +948,1007 @@ module tb_hub;
     check_fires(live_links);
   endtask
 
+  // ======== Upstream port and parent hub ========
+  // The upstream tests need the upstream port in the design. The runner
+  // defines HUB_UPSTREAM when rtl/upstream_port.sv exists.
+
+  // The clk_parent reset net, forced for a reset of that domain alone
+`define UPSTREAM_RESET dut.rst_parent
+
+  localparam logic [15:0] PARENT_LOSSES = 16'h0061;
+  localparam logic [15:0] HOLDOVER_ENTRIES = 16'h0064;
+  localparam logic [15:0] UP_RX_LATENCY = 16'h0084;
+  localparam logic [15:0] UP_FRAME_ERRORS = 16'h0086;
+  localparam logic [15:0] UP_EYE_CHANGES = 16'h0088;
+  localparam logic [15:0] UP_ARRIVAL = 16'h00A3;
+  localparam logic [15:0] UP_DELTA_LO = 16'h00A4;
+  localparam logic [15:0] UP_DELTA_HI = 16'h00A5;
+  localparam logic [15:0] UP_DELTA_CHANGES = 16'h00AA;
+
+  bit          parent_enable;
+  int unsigned parent_random;
+  longint      parent_clock_ps;
+  longint      parent_down_ps;
+  longint      parent_up_ps;
+  longint      parent_share_ps;
+  longint      parent_round_trip_ps;
+  int          parent_losses;
+  longint      parent_loss_ps[$];
+
+  function automatic longint parent_range(longint low, longint high);
+    parent_random = model_pkg::next_random(parent_random);
+    return low + longint'(parent_random >> 8) % (high - low + 1);
+  endfunction
+
+  initial begin
+    parent_enable = plusarg_long("parent", 0) != 0;
+    parent_random = model_pkg::next_random(seed ^ 32'h7A3E_0001);
+    parent_down_ps = plusarg_long("parent_cable_ps", parent_range(0, 100_000));
+    parent_clock_ps = parent_down_ps + parent_range(-100, 100);
+    parent_up_ps = parent_down_ps + parent_range(-400, 400);
+    if (parent_clock_ps < 0) parent_clock_ps = 0;
+    if (parent_up_ps < 0) parent_up_ps = 0;
+    parent_share_ps = plusarg_long("parent_share_ps", 1875);
+    parent_losses = int'(plusarg_long("parent_losses", 2));
+    parent_loss_ps.delete();
+    parent_loss_ps.push_back(plusarg_long("parent_short_loss_ps", 2_000_000));
+    parent_loss_ps.push_back(plusarg_long("parent_long_loss_ps", 200_000_000));
+    parent.clock_enable = parent_enable;
+    parent.start_ps = 1_000_000;
+    parent.keep_limit = 64;
+    parent.align_period_key = 4;
+    // The hub times its frames from the prxd pin, so the parent's round trip
+    // holds the two data cables only
+    parent.asymmetry = int'(((parent_down_ps - parent_up_ps) * 16) / BIT_PS);
+    #1;
+    parent_clock_cable.set_delay(parent_clock_ps);
+    parent_down_cable.set_delay(parent_down_ps);
+    parent_up_cable.set_delay(parent_up_ps);
+    if (parent_enable)
+      $display("CABLE parent pclk %0d prxd %0d ptxd %0d ps", parent_clock_ps, parent_down_ps, parent_up_ps);
+  end
+
+  task automatic require_upstream();
+`ifndef HUB_UPSTREAM
+    fail("the upstream port is not in this design, so this test cannot run");
+    finish_test();
+`endif
+  endtask
+
+  task automatic wait_upstream_up(longint timeout_us);
+    time deadline;
+    deadline = $time + time'(timeout_us) * 1_000_000;
+    status_word = '0;
+    while (!(status_word[16] && parent.up) && $time < deadline) begin
+      wait_us(5);
+      read(16'h0002, status_word);
+    end
+    // Nothing after this can be checked without the link
+    if (!(status_word[16] && parent.up)) begin
+      phy.batch_clear();
+      phy.batch_add(8'h01, 16'h0060, 0);
+      phy.batch_add(8'h01, 16'h0080, 0);
+      phy.batch_add(8'h01, 16'h0082, 0);
+      phy.batch_add(8'h01, 16'h00A0, 0);
+      phy.batch_run();
+      fail($sformatf("upstream link not up after %0d us: STATUS %08h, CLOCK_STATUS %08h, UP_RX_STATE %08h, UP_EYE %08h, UP_TX_STATE %08h, parent state %0d",
+                     timeout_us, status_word, phy.batch_data[0], phy.batch_data[1], phy.batch_data[2],
+                     phy.batch_data[3], parent.state));
+      finish_test();
+    end else
+      $display("%0t INFO upstream up, STATUS %08h, parent round trip %0d ps, R %0d", $time, status_word,
+               parent.measured_round_trip_ps, parent.return_delay);
+  endtask
+
+  // The reference takes the hub's time origin afresh from its own frames,
+  // which the cleaner can have moved, and the parent's offset from it
+  task automatic follow_parent_time();
+    longint start;
+    longint slot;
+    model_pkg::line_frame_t frame;
+    #(4 * SLOT_PS);
+    frame = link[0].hub_out.last_frame;
+    start = longint'(frame.first_bit_ps);
+    slot = reference.slot_at(start);
+    reference.t0_ps = start - slot * SLOT_PS;
+    reference.time_offset_bits = (reference.t0_ps - parent.start_ps + BIT_PS / 2) / BIT_PS;
+    reference.time_offset_unsure = 0;
+    check_offset();
+  endtask
+
+  // The adopted offset with its fraction lies within half a bit of the
+  // true offset between the two time origins
+  task automatic check_offset();
+    logic [31:0] low;
+    logic [31:0] high;
+    longint adopted;
+    longint exact;
+    read(UP_DELTA_LO, low);
+    read(UP_DELTA_HI, high);
+    adopted = 16 * longint'({high[15:0], low}) + longint'(signed'(high[20:16]));
+    exact = ((reference.t0_ps - parent.start_ps) * 16) / BIT_PS + (plant == "offset" ? 16 : 0);
+    $display("OFFSET hub time 0 at %0d ps, adopted offset %0d/16 bits, exact %0d/16", reference.t0_ps, adopted,
+             exact);
+    if (adopted - exact > 8 || exact - adopted > 8)
+      fail($sformatf("adopted offset %0d/16 bits, the time origins differ by %0d/16", adopted, exact));
+  endtask
+
+  // Bring-up under a parent. The phase to the parent is nulled before any
+  // domain is released, so the grid holds from the start. Until the hub
+  // adopts its offset, a sync may carry it or not.
+  task automatic expect_parent_offset();
+    reference.time_offset_bits = (reference.t0_ps - parent.start_ps + BIT_PS / 2) / BIT_PS;
+    reference.time_offset_unsure = 1;
+  endtask
+
+  task automatic bring_up_under_parent();
+    require_upstream();
+    reach_hub();
+    write_asymmetries();
+    wait_links_up(8'hFF);
+    expect_parent_offset();
+    wait_upstream_up(longint'(train_timeout_us) + 1000);
+    follow_parent_time();
+    go_live();
+    check_link_delays(status_word[15:8], 1);
+    enable_results();
+    parent_round_trip_ps = parent.measured_round_trip_ps;
+    check_turnaround("start");
+  endtask
+
+  // The parent sees our turnaround within half a bit of exact, because
+  // ptxd is delayed by whole bits from the prxd pin
+  task automatic check_turnaround(string when);
+    longint cables;
+    cables = longint'(parent_down_cable.current_delay_ps() + parent_up_cable.current_delay_ps()) +
+             (plant == "turnaround" ? BIT_PS : 0);
+    $display("TURNAROUND %s parent round trip %0d ps, cables %0d ps, error %0d ps", when,
+             parent.measured_round_trip_ps, cables, parent.measured_round_trip_ps - cables);
+    if (parent.measured_round_trip_ps - cables > BIT_PS / 2 || cables - parent.measured_round_trip_ps > BIT_PS / 2)
+      fail($sformatf("%s: parent measures a round trip of %0d ps over %0d ps of cable", when,
+                     parent.measured_round_trip_ps, cables));
+  endtask
+
+  // Every crate fires within the hub's share of the one-bit limit of the
+  // parent's own instant for the bit
+  task automatic check_fires_against_parent(string when);
+    longint instant;
+    longint worst;
+    bit found;
+    worst = 0;
+    foreach (trigger_fire_bits[t]) begin
+      instant = parent.bit_time_ps(trigger_fire_bits[t]) + (plant == "parent_fire" ? BIT_PS : 0);
+      if (instant + 4 * BIT_PS > $time) #(instant + 4 * BIT_PS - $time + 1);
+      for (int i = 0; i < N; i++) begin
+        if (!live_links[i]) continue;
+        found = 0;
+        foreach (fire_log[i][k])
+          if (fire_log[i][k] > instant - 8 * BIT_PS && fire_log[i][k] < instant + 8 * BIT_PS) begin
+            found = 1;
+            if (fire_log[i][k] - instant > worst) worst = fire_log[i][k] - instant;
+            if (instant - fire_log[i][k] > worst) worst = instant - fire_log[i][k];
+            if (fire_log[i][k] - instant > parent_share_ps || instant - fire_log[i][k] > parent_share_ps)
+              fail($sformatf("%s: crate %0d fired %0d ps from the parent's instant of bit %0d", when, i,
+                             fire_log[i][k] - instant, trigger_fire_bits[t]));
+          end
+        if (!found)
+          fail($sformatf("%s: crate %0d never fired near the parent's bit %0d", when, i, trigger_fire_bits[t]));
+      end
+    end
+    $display("RESULT %s parent_triggers=%0d worst_parent_offset_ps=%0d", when, trigger_fire_bits.size(), worst);
+    trigger_fire_bits.delete();
+  endtask
+
+  task automatic check_parent_clean(string when);
+    if (parent.errors != 0 || parent.frame_errors != 0)
+      fail($sformatf("%s: parent counted %0d errors and %0d bad frames from the hub", when, parent.errors,
+                     parent.frame_errors));
+  endtask
+
+  // Reset of clk_parent alone, in mid-traffic
+  // The release falls while a read is on the wire, as in domain_reset
+  task automatic parent_domain_reset();
+`ifdef HUB_UPSTREAM
+    force `UPSTREAM_RESET = 1'b1;
+    #700_000;
+    fork
+      begin
+        #300_000;
+        release `UPSTREAM_RESET;
+      end
+    join_none
+    access_after_reset();
+`endif
+  endtask
+
+  // A power cycle with a new cleaner phase against the parent
+  task automatic parent_power_cycle();
+    reference.hold = 1;
+    -> line_reset_event;
+    reference_enable = 1'b0;
+    cleaner.randomize_phase(seed * 977 + 32'(parent_range(0, 1 << 20)));
+    $display("%0t INFO power cycle, cleaner phase %0d ps", $time, cleaner.phase_ps);
+    wait_us(4);
+    reference_enable = 1'b1;
+    -> line_reset_event;
+    #(2 * SLOT_PS);
+    reference.restart();
+    reference.hold = 0;
+    reach_hub();
+    write_asymmetries();
+    wait_links_up(8'hFF);
+    expect_parent_offset();
+    wait_upstream_up(longint'(train_timeout_us) + 1000);
+    follow_parent_time();
+    go_live();
+    check_link_delays(status_word[15:8], 1);
+    enable_results();
+  endtask
+
+  // R8, R12: delays and turnaround repeat over resets of clk_parent alone
+  // and over power cycles with random cleaner phases
+  task automatic check_upstream_receive(string when, logic [31:0] latency_before, bit compare);
+    logic [31:0] value;
+    read(UP_FRAME_ERRORS, value);
+    if (value != 0) fail($sformatf("%s: UP_FRAME_ERRORS reads %0d", when, value));
+    read(UP_RX_LATENCY, value);
+    $display("UPSTREAM %s receive latency %0d bits", when, value[15:0]);
+    if (compare && value[15:0] != latency_before[15:0])
+      fail($sformatf("%s: UP_RX_LATENCY %0d bits, before the reset %0d", when, value[15:0], latency_before[15:0]));
+  endtask
+
+  task automatic test_upstream_resets();
+    logic [31:0] latency;
+    bring_up_under_parent();
+    read(UP_RX_LATENCY, latency);
+    check_upstream_receive("start", latency, 0);
+    run_epochs(2);
+    send_triggers(triggers, 8000, 1003);
+    check_fires_against_parent("start");
+    for (int r = 0; r < resets; r++) begin
+      if (r % 2 == 0) begin
+        $display("%0t INFO clk_parent reset %0d of %0d", $time, r + 1, resets);
+        parent_domain_reset();
+        wait_upstream_up(longint'(train_timeout_us) + 1000);
+        if (parent.measured_round_trip_ps - parent_round_trip_ps > 50 ||
+            parent_round_trip_ps - parent.measured_round_trip_ps > 50)
+          fail($sformatf("turnaround moved from %0d to %0d ps over a clk_parent reset", parent_round_trip_ps,
+                         parent.measured_round_trip_ps));
+        check_upstream_receive($sformatf("reset %0d", r + 1), latency, 1);
+      end else begin
+        $display("%0t INFO power cycle %0d of %0d", $time, r + 1, resets);
+        parent_power_cycle();
+        parent_round_trip_ps = parent.measured_round_trip_ps;
+        read(UP_RX_LATENCY, latency);
+        check_upstream_receive($sformatf("reset %0d", r + 1), latency, 0);
+      end
+      // The frame that the hub cut when its receive side went down is not
+      // counted against it
+      parent.clear_logs();
+      check_turnaround($sformatf("reset %0d", r + 1));
+      run_epochs(epochs);
+      send_triggers(triggers, 8000, 1003);
+      check_fires_against_parent($sformatf("reset %0d", r + 1));
+      check_parent_clean($sformatf("reset %0d", r + 1));
+    end
+  endtask
+
+  // R10: parent clock losses. Time runs on, the loss is flagged, and the
+  // port returns only after the cleaner relocks and the phase has settled.
+  // The cleaner model slews to the local oscillator and back, so the hub's
+  // grid can move by up to half a tick meanwhile. The reference pauses
+  // until the upstream link is back, and time is checked through TIME_LO.
+  localparam longint PHASE_STABLE_PS = 65536 * model_pkg::TICK_PS;
+
+  task automatic test_parent_loss();
+    longint returned_ps;
+    longint relocked_ps;
+    longint back_ps;
+    longint duration;
+    logic [31:0] losses_before;
+    logic [31:0] holdovers_before;
+    logic [31:0] value;
+    logic [31:0] ticks_before;
+    longint read_before_ps;
+    longint ticks_gone;
+    bring_up_under_parent();
+    run_epochs(2);
+    for (int loss = 0; loss < parent_losses; loss++) begin
+      duration = parent_loss_ps[loss % 2];
+      read(PARENT_LOSSES, losses_before);
+      read(HOLDOVER_ENTRIES, holdovers_before);
+      read_before_ps = $time;
+      read(16'h0006, ticks_before);
+      $display("%0t INFO parent clock lost for %0d ns", $time, duration / 1000);
+      reference.hold = 1;
+      parent.clock_enable = 1'b0;
+      #(duration);
+      read(16'h0002, status_word);
+      if (!status_word[4]) fail($sformatf("STATUS %08h does not flag the parent clock lost", status_word));
+      if (status_word[16]) fail($sformatf("STATUS %08h still shows the upstream link up", status_word));
+      if (status_word[15:8] != live_links)
+        fail($sformatf("crate links %02h changed during holdover", status_word[15:8]));
+      if (!cleaner.holdover) fail("the cleaner model is not in holdover");
+      parent.clock_enable = 1'b1;
+      returned_ps = $time;
+
+      relocked_ps = -1;
+      back_ps = -1;
+      while (back_ps < 0 && $time < returned_ps + PHASE_STABLE_PS + 400_000_000) begin
+        wait_us(5);
+        if (relocked_ps < 0 && cleaner.lock) relocked_ps = $time;
+        read(16'h0002, status_word);
+        if (status_word[16]) back_ps = $time;
+      end
+      $display("RESULT loss %0d: cleaner relocked after %0d ns, upstream back after %0d ns", loss,
+               (relocked_ps - returned_ps) / 1000, (back_ps - returned_ps) / 1000);
+      if (back_ps < 0)
+        fail("upstream link did not return after the parent clock came back");
+      else if (back_ps - returned_ps < PHASE_STABLE_PS || relocked_ps < 0 || back_ps < relocked_ps)
+        fail($sformatf("upstream link returned %0d ns after the parent clock, before the phase had settled",
+                       (back_ps - returned_ps) / 1000));
+      read(PARENT_LOSSES, value);
+      if (value != losses_before + 1)
+        fail($sformatf("PARENT_LOSSES went from %0d to %0d over one loss", losses_before, value));
+      read(HOLDOVER_ENTRIES, value);
+      if (value != holdovers_before + 1)
+        fail($sformatf("HOLDOVER_ENTRIES went from %0d to %0d over one loss", holdovers_before, value));
+      wait_upstream_up(longint'(train_timeout_us));
+      read(16'h0006, value);
+      ticks_gone = longint'(value - ticks_before) - ($time - read_before_ps) / model_pkg::TICK_PS;
+      $display("RESULT loss %0d: TIME_LO moved %0d ticks from the elapsed time", loss, ticks_gone);
+      if (ticks_gone > 16 || ticks_gone < -16)
+        fail($sformatf("TIME_LO moved %0d ticks away from the elapsed time over a parent clock loss", ticks_gone));
+      follow_parent_time();
+      reference.stop_merge();
+      reference.hold = 0;
+      go_live();
+      enable_results();
+      check_turnaround($sformatf("after loss %0d", loss));
+      send_triggers(triggers, 8000, 1003);
+      check_fires_against_parent($sformatf("after loss %0d", loss));
+    end
+    run_epochs(epochs);
+  endtask
+
+  // C5: the parent's data drifts by more than a bit against its clock. The
+  // hub slips its aligner, and nothing the parent or the crates see moves.
+  task automatic test_parent_drift();
+    logic [31:0] value;
+    logic [31:0] changes_before;
+    bring_up_under_parent();
+    read(UP_DELTA_CHANGES, changes_before);
+    run_epochs(2);
+    snapshot(0);
+    send_triggers(triggers, 8000, 1003);
+    check_fires_against_parent("before drift");
+    parent.clear_logs();
+    parent_down_cable.set_drift(real'(drift_rate));
+    #((drift_ps * 1_000_000) / (drift_rate > 0 ? drift_rate : 1));
+    parent_down_cable.set_drift(0.0);
+    run_epochs(4);
+    snapshot(1);
+    check_counters(~live_links);
+    check_parent_clean("drift");
+    read(16'h0002, status_word);
+    if (!status_word[16]) fail($sformatf("upstream link down after the drift, STATUS %08h", status_word));
+    if (parent.downs != 0) fail($sformatf("parent saw the link go down %0d times", parent.downs));
+    if (parent.delay_changes != 0)
+      fail($sformatf("our stream moved at the parent: %0d return-delay changes", parent.delay_changes));
+    read(UP_FRAME_ERRORS, value);
+    $display("RESULT upstream frame errors %0d", value);
+    if (value != 0) fail($sformatf("UP_FRAME_ERRORS reads %0d after the drift", value));
+    read(UP_EYE_CHANGES, value);
+    $display("RESULT upstream eye changes %0d", value);
+    if (drift_ps >= BIT_PS && value == 0) fail($sformatf("no upstream eye change over %0d ps of drift", drift_ps));
+    read(UP_DELTA_CHANGES, value);
+    if (value != changes_before)
+      fail($sformatf("the offset to the parent changed %0d times while only the parent's data drifted",
+                     value - changes_before));
+    check_offset();
+    send_triggers(triggers, 8000, 1003);
+    check_fires_against_parent("after drift");
+  endtask
+  // ======== End of upstream port and parent hub ========
+
+  // ======== Trigger sequencer ========
+  // Table triggers are checked at the pins: every one fires at every crate
+  // on its bit, every port sends it in the same slot, and no trigger frame
+  // takes a hub align window or either group's merged slot.
+
+  localparam logic [15:0] SEQ_CONTROL = 16'h0400;
+  localparam logic [15:0] SEQ_SHADOW_LENGTH = 16'h0402;
+  localparam logic [15:0] SEQ_COMMIT_EPOCH_LO = 16'h0404;
+  localparam logic [15:0] SEQ_COMMIT_EPOCH_HI = 16'h0405;
+  localparam logic [15:0] SEQ_COMMIT = 16'h0406;
+  localparam logic [15:0] SEQ_ACTIVE_EPOCH = 16'h0407;
+  localparam logic [15:0] SEQ_TABLE_SENT = 16'h0409;
+  localparam logic [15:0] SEQ_TABLE_MISSED = 16'h040B;
+  localparam logic [15:0] SEQ_SKIPPED = 16'h040D;
+  localparam longint SEQ_LEAD_SLOTS = 16;
+
+  longint align_period_setting;
+  int     table_slots[$];
+  int     table_bits[$];
+  longint trigger_slot_of[longint];
+  longint trigger_frames_seen;
+  longint blocked_triggers;
+  longint idle_free_slots;
+  bit     watch_slots;
+  longint watch_from_slot;
+  longint watch_to_slot;
+
+  initial align_period_setting = plusarg_long("align_period", 16);
+
+  function automatic bit merged_slot(longint slot, int group);
+    longint offset;
+    offset = slot - 5 - longint'(group) - reference.epoch_origin;
+    return offset >= reference.epoch_length && offset % reference.epoch_length == 0;
+  endfunction
+
+  // First pair at or after each period boundary with no merged frame
+  function automatic bit hub_window_slot(longint slot);
+    longint first;
+    for (longint boundary = slot - slot % align_period_setting; boundary >= 0 &&
+         boundary > slot - 3 * align_period_setting; boundary -= align_period_setting) begin
+      first = boundary;
+      while (merged_slot(first, 0) || merged_slot(first + 1, 0)) first++;
+      if (slot == first || slot == first + 1) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A trigger may take any slot but the merged slots of both groups and the
+  // hub's align windows, which carry align frames
+  function automatic bit trigger_slot_free(longint slot);
+    return !merged_slot(slot, 0) && !merged_slot(slot, 1);
+  endfunction
+
+  longint window_errors;
+
+  for (genvar i = 0; i < N; i++) begin : trigger_watch
+    always @(link[i].hub_out.frame_event) begin
+      model_pkg::line_frame_t frame;
+      longint slot;
+      longint fire;
+      frame = link[i].hub_out.last_frame;
+      if (watch_slots && reference.t0_known && frame.flags == 8'h00) begin
+        slot = reference.slot_at(longint'(frame.first_bit_ps));
+        if (frame.type_byte[6:0] == 7'h03) begin
+          fire = longint'(frame.timestamp);
+          if (!trigger_slot_free(slot)) begin
+            blocked_triggers++;
+            fail($sformatf("crate %0d: trigger for bit %0d in slot %0d, a merged slot", i, fire, slot));
+          end
+          if (!trigger_slot_of.exists(fire)) trigger_slot_of[fire] = slot;
+          else if (trigger_slot_of[fire] != slot)
+            fail($sformatf("crate %0d: trigger for bit %0d in slot %0d, other ports in slot %0d", i, fire, slot,
+                           trigger_slot_of[fire]));
+          if (i == 0) trigger_frames_seen++;
+        end
+        if (i == 0 && slot >= watch_from_slot && slot <= watch_to_slot) begin
+          if (frame.type_byte[6:0] == 7'h01 && trigger_slot_free(slot)) idle_free_slots++;
+          // Hub align windows start at the first clear pair at or after a
+          // slot number that is a multiple of ALIGN_PERIOD, the rule that a
+          // hub below us relies on
+          if ((frame.type_byte[6:0] == 7'h08) != hub_window_slot(slot)) begin
+            window_errors++;
+            if (window_errors <= 4)
+              fail($sformatf("slot %0d carries a %02h frame, but the window rule puts %s align window there", slot,
+                             frame.type_byte, hub_window_slot(slot) ? "an" : "no"));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic require_sequencer();
+`ifndef HUB_SEQUENCER
+    fail("the trigger sequencer is not in this design, so this test cannot run");
+    finish_test();
+`endif
+  endtask
+
+  // Load a table into the shadow bank, commit it a few epochs ahead and
+  // enable reading. Returns the first epoch read from the new bank.
+  task automatic load_sequencer_table(output longint active);
+    longint commit;
+    logic [31:0] value;
+    phy.batch_clear();
+    foreach (table_slots[k]) begin
+      phy.batch_add(8'h02, 16'(32'h2000 + 4 * k), {8'h00, 8'(table_bits[k]), 16'(table_slots[k])});
+      phy.batch_add(8'h02, 16'(32'h2001 + 4 * k), 32'h5E00_0000 + 32'(k));
+      phy.batch_add(8'h02, 16'(32'h2002 + 4 * k), 32'(seed & 16'hFFFF));
+    end
+    phy.batch_add(8'h02, SEQ_SHADOW_LENGTH, 32'(table_slots.size()));
+    phy.batch_run();
+    // The bank of an epoch is fixed when its first slot is read, LEAD slots
+    // ahead, so the commit must land before that
+    commit = reference.current_epoch() + (SEQ_LEAD_SLOTS + reference.epoch_length - 1) / reference.epoch_length + 6;
+    phy.batch_clear();
+    phy.batch_add(8'h02, SEQ_COMMIT_EPOCH_LO, 32'(commit));
+    phy.batch_add(8'h02, SEQ_COMMIT_EPOCH_HI, 32'(commit >> 32));
+    phy.batch_add(8'h02, SEQ_COMMIT, 1);
+    phy.batch_add(8'h02, SEQ_CONTROL, 1);
+    phy.batch_run();
+    #((commit + 2 - reference.current_epoch()) * reference.epoch_length * SLOT_PS);
+    read(SEQ_ACTIVE_EPOCH, value);
+    active = longint'(value);
+    $display("%0t INFO sequencer table of %0d entries committed for epoch %0d, active from %0d", $time,
+             table_slots.size(), commit, active);
+    if (active != commit) fail($sformatf("SEQ_ACTIVE_EPOCH %0d, commit was %0d", active, commit));
+  endtask
+
+  // Run the table for a number of epochs and check every trigger it fired
+  task automatic run_sequencer_table(int count);
+    longint active;
+    longint first_epoch;
+    longint fire_slot;
+    logic [31:0] sent_before;
+    logic [31:0] missed_before;
+    logic [31:0] skipped_before;
+    logic [31:0] value;
+    longint expected;
+    load_sequencer_table(active);
+    first_epoch = reference.current_epoch() + (SEQ_LEAD_SLOTS + reference.epoch_length - 1) / reference.epoch_length
+                  + 1;
+    if (first_epoch < active) first_epoch = active;
+    // Counters are read before the first checked epoch's entries are read
+    fire_slot = reference.epoch_origin + reference.epoch_length * first_epoch - SEQ_LEAD_SLOTS - 2;
+    if (reference.slot_start(fire_slot) > $time) #(reference.slot_start(fire_slot) - $time);
+    read(SEQ_TABLE_SENT, sent_before);
+    read(SEQ_TABLE_MISSED, missed_before);
+    read(SEQ_SKIPPED, skipped_before);
+    trigger_fire_bits.delete();
+    for (longint e = first_epoch; e < first_epoch + count; e++)
+      foreach (table_slots[k])
+        if (table_slots[k] < reference.epoch_length) begin
+          fire_slot = reference.epoch_origin + reference.epoch_length * e + table_slots[k];
+          trigger_fire_bits.push_back(fire_slot * FRAME_BITS + table_bits[k] + (plant == "table_fire" ? 2 : 0));
+        end
+    expected = longint'(trigger_fire_bits.size());
+    watch_from_slot = reference.epoch_origin + reference.epoch_length * first_epoch;
+    watch_to_slot = watch_from_slot + reference.epoch_length * count - 1;
+    idle_free_slots = 0;
+    window_errors = 0;
+    watch_slots = 1;
+    run_epochs(count);
+    check_fires(live_links);
+    write(SEQ_CONTROL, 0);
+    read(SEQ_TABLE_SENT, value);
+    $display("RESULT sequencer: %0d table triggers checked, %0d sent, free slots without a trigger %0d, window misplacements %0d",
+             expected, value - sent_before, idle_free_slots, window_errors);
+    if (longint'(value - sent_before) < expected)
+      fail($sformatf("SEQ_TABLE_SENT grew by %0d over %0d expected triggers", value - sent_before, expected));
+    read(SEQ_TABLE_MISSED, value);
+    if (value != missed_before) fail($sformatf("%0d table triggers missed", value - missed_before));
+    read(SEQ_SKIPPED, value);
+    if (value != skipped_before) fail($sformatf("%0d table entries skipped", value - skipped_before));
+  endtask
+
+  // R2: table triggers for every free slot while merged frames flow, with
+  // one latency for every merged frame
+  task automatic test_sequencer_slots();
+    require_sequencer();
+    bring_up(0);
+    if (align_period_setting != 16) write(16'h0005, 32'(align_period_setting));
+    run_epochs(2);
+    snapshot(0);
+    table_slots.delete();
+    table_bits.delete();
+    // One trigger per free slot on average: two merged slots and one
+    // window slot per epoch leave E - 3
+    for (int r = 0; r < int'(reference.epoch_length) - 3; r++) begin
+      table_slots.push_back(r);
+      table_bits.push_back((37 * r + 11) % 160);
+    end
+    run_sequencer_table(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+  endtask
+
+  // C2: one table trigger per epoch at the shortest epoch, with an align
+  // period that walks the window across every position of the epoch
+  task automatic test_sequencer_blocked();
+    require_sequencer();
+    bring_up(0);
+    write(16'h0005, 32'(align_period_setting));
+    run_epochs(2);
+    snapshot(0);
+    table_slots.delete();
+    table_bits.delete();
+    table_slots.push_back(int'(plusarg_long("table_slot", 1)));
+    table_bits.push_back(int'(plusarg_long("table_bit", 100)));
+    run_sequencer_table(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+  endtask
+  // ======== End of trigger sequencer ========
+
+  // ======== Link monitor: retraining alone and last good delays ========
+
+  localparam int LINK_TOTAL_DOWNS = 16'h16;
+  localparam int LINK_TOTAL_ACCEPTED = 16'h10;
+
+  event   recable_event;
+  int     recable_crate;
+  longint recable_ps;
+
+  // All three cables of one crate change together, so its asymmetry holds
+  for (genvar i = 0; i < N; i++) begin : recable
+    always @(recable_event)
+      if (recable_crate == i) begin
+        link[i].fclk_cable.set_delay(cable_fclk_ps[i] + recable_ps);
+        link[i].txd_cable.set_delay(cable_txd_ps[i] + recable_ps);
+        link[i].rxd_cable.set_delay(cable_rxd_ps[i] + recable_ps);
+        cable_fclk_ps[i] += recable_ps;
+        cable_txd_ps[i] += recable_ps;
+        cable_rxd_ps[i] += recable_ps;
+      end
+  end
+
+  task automatic read_link_words(int crate, output logic [31:0] words[4]);
+    phy.batch_clear();
+    phy.batch_add(8'h01, link_register(crate, 3), 0);
+    phy.batch_add(8'h01, link_register(crate, 4), 0);
+    phy.batch_add(8'h01, link_register(crate, 5), 0);
+    phy.batch_add(8'h01, link_register(crate, 6), 0);
+    phy.batch_run();
+    for (int k = 0; k < 4; k++) words[k] = phy.batch_data[k];
+  endtask
+
+  task automatic read_totals(int offset, output logic [31:0] totals[N]);
+    phy.batch_clear();
+    for (int i = 0; i < N; i++) phy.batch_add(8'h01, link_register(i, offset), 0);
+    phy.batch_run();
+    for (int i = 0; i < N; i++) totals[i] = phy.batch_data[i];
+  endtask
+
+  task automatic require_monitor(string what);
+`ifndef HUB_MONITOR
+    fail($sformatf("the link monitor is not in this design, so this is not checked: %s", what));
+`endif
+  endtask
+
+  // A dropped link retrains alone over a longer cable while the others keep
+  // merging, and reports its old delays beside the new ones. A clk_link
+  // reset then counts as a drop of every link, which keeps each link's
+  // delays from before it.
+  task automatic test_retrain_alone();
+    int victim;
+    logic [31:0] words[4];
+    logic [31:0] downs_before[N];
+    logic [31:0] downs_after[N];
+    logic [31:0] accepted_before[N];
+    logic [31:0] accepted_after[N];
+    longint old_round_trip;
+    longint old_one_way;
+    longint before_reset_round_trip[N];
+    longint before_reset_one_way[N];
+    bring_up(0);
+    run_epochs(2);
+    snapshot(0);
+    victim = int'(plusarg_long("victim", 2));
+    old_round_trip = trained_round_trip[victim];
+    old_one_way = trained_one_way[victim];
+    read_totals(LINK_TOTAL_DOWNS, downs_before);
+
+    $display("%0t INFO crate %0d drops and comes back over a cable %0d ps longer", $time, victim, 3000);
+    reference.set_live(victim, 0);
+    apply(victim, APPLY_MUTE, 20 * SLOT_PS, 0);
+    recable_crate = victim;
+    recable_ps = 3000;
+    -> recable_event;
+    #1;
+    wait_us(10);
+    wait_links_up(8'hFF);
+    reference.set_live(victim, 1);
+    reference.set_unsure(victim, 0);
+    check_link_delays(8'(1 << victim), 0);
+    read_link_words(victim, words);
+    $display("RESULT crate %0d round trip %0d, last good %0d (before the drop %0d), one way %0d, last good %0d (%0d)",
+             victim, words[0], words[2], old_round_trip, words[1], words[3], old_one_way);
+    if (longint'(words[2]) != old_round_trip + (plant == "last_good" ? 1 : 0))
+      fail($sformatf("crate %0d: LAST_GOOD_ROUND_TRIP %0d, before the drop %0d", victim, words[2], old_round_trip));
+    if (longint'(words[3]) != old_one_way)
+      fail($sformatf("crate %0d: LAST_GOOD_ONE_WAY %0d, before the drop %0d", victim, words[3], old_one_way));
+    if (longint'(words[0]) - old_round_trip < 40)
+      fail($sformatf("crate %0d: ROUND_TRIP %0d does not show the 3 ns longer cable (before %0d)", victim, words[0],
+                     old_round_trip));
+    run_epochs(epochs);
+    snapshot(1);
+    reference.expect_retrain(victim, longint'(snapshot_time[0]), longint'(snapshot_time[1]));
+    check_counters(~live_links | 8'(1 << victim));
+    read_totals(LINK_TOTAL_DOWNS, downs_after);
+    require_monitor("TOTAL_DOWNS");
+`ifdef HUB_MONITOR
+    for (int i = 0; i < N; i++)
+      if (downs_after[i] - downs_before[i] != (i == victim ? 1 : 0))
+        fail($sformatf("crate %0d: TOTAL_DOWNS grew by %0d over one drop of crate %0d", i,
+                       downs_after[i] - downs_before[i], victim));
+`endif
+
+    // clk_link reset alone: every link keeps its delays as last good
+    for (int i = 0; i < N; i++) begin
+      read_link_words(i, words);
+      before_reset_round_trip[i] = longint'(words[0]);
+      before_reset_one_way[i] = longint'(words[1]);
+    end
+    read_totals(LINK_TOTAL_ACCEPTED, accepted_before);
+    $display("%0t INFO clk_link reset alone", $time);
+    domain_reset(1);
+    reach_hub();
+    write_asymmetries();
+    wait_links_up(8'hFF);
+    go_live();
+    enable_results();
+    for (int i = 0; i < N; i++) begin
+      read_link_words(i, words);
+      if (longint'(words[0]) != before_reset_round_trip[i] || longint'(words[1]) != before_reset_one_way[i])
+        fail($sformatf("crate %0d: delays %0d, %0d after the clk_link reset, %0d, %0d before", i, words[0], words[1],
+                       before_reset_round_trip[i], before_reset_one_way[i]));
+      if (longint'(words[2]) != before_reset_round_trip[i] || longint'(words[3]) != before_reset_one_way[i])
+        fail($sformatf("crate %0d: last good delays %0d, %0d after the clk_link reset, the delays before it %0d, %0d",
+                       i, words[2], words[3], before_reset_round_trip[i], before_reset_one_way[i]));
+    end
+    read_totals(LINK_TOTAL_DOWNS, downs_before);
+    read_totals(LINK_TOTAL_ACCEPTED, accepted_after);
+    require_monitor("the totals across a clk_link reset");
+`ifdef HUB_MONITOR
+    for (int i = 0; i < N; i++) begin
+      if (downs_before[i] != downs_after[i])
+        fail($sformatf("crate %0d: TOTAL_DOWNS went from %0d to %0d over a clk_link reset", i, downs_after[i],
+                       downs_before[i]));
+      if (accepted_after[i] <= accepted_before[i])
+        fail($sformatf("crate %0d: TOTAL_ACCEPTED went from %0d to %0d over a clk_link reset", i,
+                       accepted_before[i], accepted_after[i]));
+    end
+`endif
+    run_epochs(epochs);
+  endtask
+  // ======== End of link monitor ========
+
+  // ======== Frame history ========
+  // The frames seen at the pins are logged by crate and epoch, and every
+  // history entry must match one of them at its fixed tick in the slot.
+
+  localparam logic [15:0] HIST_CONTROL = 16'h0500;
+  localparam logic [15:0] HIST_COMMAND = 16'h0501;
+  localparam logic [15:0] HIST_STATUS = 16'h0502;
+  localparam logic [15:0] HIST_TOTAL = 16'h0508;
+  localparam logic [15:0] HIST_HELD = 16'h0509;
+  localparam logic [15:0] HIST_DROPS = 16'h050B;
+  localparam logic [15:0] HIST_READ_ENTRY = 16'h0510;
+
+  bit     history_watch;
+  longint result_slot_seen[N][longint];
+  longint merged_slot_seen[N][longint];
+  logic [47:0] result_payload_seen[N][longint];
+  logic [47:0] merged_payload_seen[N][longint];
+  logic [7:0]  merged_mask_seen[N][longint];
+
+  for (genvar i = 0; i < N; i++) begin : history_watch_port
+    always @(link[i].hub_in.frame_event) begin
+      model_pkg::line_frame_t frame;
+      frame = link[i].hub_in.last_frame;
+      if (history_watch && reference.t0_known && frame.flags == 8'h00 && frame.type_byte[6:0] == 7'h42) begin
+        result_slot_seen[i][longint'(frame.timestamp)] =
+            reference.slot_at(longint'(frame.first_bit_ps) - tb_reference_pkg::GRID_PS +
+                              tb_reference_pkg::RECEIVE_DELAY_MAX_PS / 2);
+        result_payload_seen[i][longint'(frame.timestamp)] = frame.payload;
+      end
+    end
+    always @(link[i].hub_out.frame_event) begin
+      model_pkg::line_frame_t frame;
+      frame = link[i].hub_out.last_frame;
+      if (history_watch && reference.t0_known && frame.flags == 8'h00 && frame.type_byte[6:0] == 7'h04) begin
+        merged_slot_seen[i][longint'(frame.timestamp[39:0])] = reference.slot_at(longint'(frame.first_bit_ps));
+        merged_payload_seen[i][longint'(frame.timestamp[39:0])] = frame.payload;
+        merged_mask_seen[i][longint'(frame.timestamp[39:0])] = frame.timestamp[47:40];
+      end
+    end
+  end
+
+  task automatic require_history();
+`ifndef HUB_HISTORY
+    fail("the frame history is not in this design, so this test cannot run");
+    finish_test();
+`endif
+  endtask
+
+  longint history_checked;
+  longint history_invalid;
+  longint result_tick_offset;
+  longint merged_tick_offset;
+
+  // One entry against the frames seen at the pins. A result from crate
+  // frame n carries tick 40 n + 146 to 149, a merged frame for transmit
+  // slot m tick 40 m - 18 to -15, each one value throughout the run.
+  function automatic void check_history_entry(longint number, logic [31:0] word[5]);
+    int crate;
+    longint epoch;
+    longint ticks;
+    longint offset;
+    logic [47:0] timestamp;
+    logic [47:0] payload;
+    if (!word[0][31]) begin
+      history_invalid++;
+      return;
+    end
+    history_checked++;
+    crate = int'(word[0][26:24]);
+    ticks = longint'({word[0][11:0], word[1]});
+    timestamp = {word[2][31:16], word[3]};
+    payload = {word[2][15:0], word[4]};
+    if (!word[0][28]) begin
+      epoch = longint'(timestamp);
+      if (!result_slot_seen[crate].exists(epoch)) begin
+        fail($sformatf("history entry %0d: result of crate %0d for epoch %0d was never seen at the pins", number,
+                       crate, epoch));
+        return;
+      end
+      if (payload != result_payload_seen[crate][epoch])
+        fail($sformatf("history entry %0d: result payload %012h, crate %0d sent %012h", number, payload, crate,
+                       result_payload_seen[crate][epoch]));
+      offset = ticks - 40 * result_slot_seen[crate][epoch] + (plant == "history_time" ? 4 : 0);
+      if (result_tick_offset < 0) result_tick_offset = offset;
+      if (offset < 146 || offset > 149 || offset != result_tick_offset)
+        fail($sformatf("history entry %0d: result time %0d is tick %0d of its slot pattern, first %0d", number,
+                       ticks, offset, result_tick_offset));
+    end else begin
+      epoch = longint'(timestamp[39:0]);
+      if (!merged_slot_seen[crate].exists(epoch)) begin
+        fail($sformatf("history entry %0d: merged frame of crate %0d for epoch %0d was never seen at the pins",
+                       number, crate, epoch));
+        return;
+      end
+      if (payload != merged_payload_seen[crate][epoch] || timestamp[47:40] != merged_mask_seen[crate][epoch])
+        fail($sformatf("history entry %0d: merged frame %02h/%012h, the pins saw %02h/%012h", number,
+                       timestamp[47:40], payload, merged_mask_seen[crate][epoch], merged_payload_seen[crate][epoch]));
+      offset = 40 * merged_slot_seen[crate][epoch] - ticks;
+      if (merged_tick_offset < 0) merged_tick_offset = offset;
+      if (offset < 15 || offset > 18 || offset != merged_tick_offset)
+        fail($sformatf("history entry %0d: merged time %0d is %0d ticks before its slot, first %0d", number, ticks,
+                       offset, merged_tick_offset));
+    end
+  endfunction
+
+  // Read entries from a given number on, twelve per datagram
+  task automatic read_history(longint first, longint count);
+    logic [31:0] word[5];
+    longint number;
+    int take;
+    number = first;
+    while (number < first + count) begin
+      take = first + count - number > 12 ? 12 : int'(first + count - number);
+      phy.batch_clear();
+      phy.batch_add(8'h02, HIST_READ_ENTRY, 32'(number));
+      for (int k = 0; k < take; k++)
+        for (int w = 0; w < 5; w++) phy.batch_add(8'h01, 16'(32'h0511 + w), 0);
+      phy.batch_run();
+      for (int k = 0; k < take; k++) begin
+        for (int w = 0; w < 5; w++) word[w] = phy.batch_data[1 + 5 * k + w];
+        check_history_entry(number + k, word);
+      end
+      number += take;
+    end
+  endtask
+
+  // A capture of a run, read back while it runs and in full after it
+  // stops, against the frames seen at the pins. A register read takes about
+  // 0.5 us, so the capture selects two sources and a long epoch, which the
+  // readout can follow.
+  localparam logic [15:0] HIST_SELECT = 16'h0503;
+
+  task automatic test_history();
+    logic [31:0] total;
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [15:0] selection;
+    longint read_so_far;
+    longint stop_at;
+    int sources;
+    require_history();
+    bring_up(0);
+    run_epochs(2);
+    history_watch = 1;
+    history_checked = 0;
+    history_invalid = 0;
+    result_tick_offset = -1;
+    merged_tick_offset = -1;
+    selection = 16'(plusarg_long("history_select", 16'h2008));
+    sources = $countones(selection);
+    // Frames that reach the pins before the arm are in the logs too, so
+    // every entry finds its frame
+    run_epochs(1);
+    write(HIST_CONTROL, 0);
+    write(HIST_SELECT, 32'(selection));
+    write(HIST_COMMAND, 1);
+    stop_at = $time + longint'(epochs) * reference.epoch_length * SLOT_PS;
+
+    // Readout during capture, following the writer
+    read_so_far = 0;
+    while ($time < stop_at) begin
+      read(HIST_TOTAL, total);
+      if (longint'(total) - read_so_far > 6144) begin
+        fail($sformatf("HIST_TOTAL reads %0d during a short capture", total));
+        break;
+      end
+      read_history(read_so_far, longint'(total) - read_so_far);
+      read_so_far = longint'(total);
+    end
+    $display("%0t INFO %0d history entries read during the capture", $time, read_so_far);
+    write(HIST_COMMAND, 2);
+    read(HIST_STATUS, value);
+    if (value[1:0] != 2'd3) fail($sformatf("HIST_STATUS %08h is not done after a stop", value));
+    read(HIST_TOTAL, total);
+    read(HIST_HELD, held);
+    if (held != total) fail($sformatf("HIST_HELD %0d, HIST_TOTAL %0d without wrap", held, total));
+    if (longint'(total) - read_so_far <= 6144) read_history(read_so_far, longint'(total) - read_so_far);
+    read(HIST_DROPS, value);
+    if (value != 0) fail($sformatf("HIST_DROPS reads %0d", value));
+    $display("RESULT history: %0d entries, %0d checked, %0d invalid, result tick %0d, merged %0d ticks before the slot",
+             total, history_checked, history_invalid, result_tick_offset, merged_tick_offset);
+    // Every selected source gives one frame per epoch
+    if (history_invalid != 0) fail($sformatf("%0d held entries read as invalid", history_invalid));
+    if (history_checked < longint'(sources) * (longint'(epochs) - 1))
+      fail($sformatf("only %0d entries from %0d sources over %0d epochs", history_checked, sources, epochs));
+    history_watch = 0;
+  endtask
+  // ======== End of frame history ========
+
+  // ======== Accesses to every unit after a reset ========
+  // The read that follows each reset also reaches one register of every
+  // unit. A unit in the design must answer it as mapped and carried out,
+  // with its reset value where the interface gives one.
+
+  task automatic access_units_after_reset();
+    logic [15:0] address[$];
+    bit          present[$];
+    address = '{16'h0051, 16'h0060, 16'h0080, 16'h00A0, 16'h0200, 16'h0400, 16'h0500};
+`ifdef HUB_MDIO
+    present.push_back(1);
+`else
+    present.push_back(0);
+`endif
+    present.push_back(1);
+`ifdef HUB_UPSTREAM
+    present.push_back(1);
+    present.push_back(1);
+`else
+    present.push_back(0);
+    present.push_back(0);
+`endif
+`ifdef HUB_MONITOR
+    present.push_back(1);
+`else
+    present.push_back(0);
+`endif
+`ifdef HUB_SEQUENCER
+    present.push_back(1);
+`else
+    present.push_back(0);
+`endif
+`ifdef HUB_HISTORY
+    present.push_back(1);
+`else
+    present.push_back(0);
+`endif
+    // The clock registers at 0x0060 come with the upstream port
+    present[1] = present[2];
+    phy.batch_clear();
+    foreach (address[k]) phy.batch_add(8'h01, address[k], 0);
+    phy.batch_run();
+    foreach (address[k]) begin
+      if (present[k] && phy.batch_status[k][7:6] != 2'b10)
+        fail($sformatf("read of %04h after a reset answered with status %02h", address[k], phy.batch_status[k]));
+      // MDIO not busy, sequencer and history disabled
+      if (present[k] && (address[k] == 16'h0051 || address[k] == 16'h0400) && phy.batch_data[k][0] !== 1'b0)
+        fail($sformatf("%04h reads %08h after a reset", address[k], phy.batch_data[k]));
+    end
+  endtask
+  // ======== End of accesses to every unit ========
+
   // Run and verdict
   initial begin
     #2;
@@ -946,6 +1961,13 @@ module tb_hub;
       "subscription": test_subscription();
       "drift": test_drift();
       "full_rate": test_full_rate();
+      "upstream_resets": test_upstream_resets();
+      "parent_loss": test_parent_loss();
+      "parent_drift": test_parent_drift();
+      "sequencer_slots": test_sequencer_slots();
+      "sequencer_blocked": test_sequencer_blocked();
+      "retrain_alone": test_retrain_alone();
+      "history": test_history();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -136,6 +136,11 @@ package tb_reference_pkg;
     trigger_t triggers[longint];
     int unsigned trigger_frames;
 
+    // Offset to a parent's time, in bits, added to every sync and trigger
+    // time. While it is unsure a sync may carry it or not.
+    longint time_offset_bits;
+    bit     time_offset_unsure;
+
     function new();
       errors = 0;
       hold = 0;
@@ -151,6 +156,8 @@ package tb_reference_pkg;
       merged_epochs = 0;
       results_seen = 0;
       trigger_frames = 0;
+      time_offset_bits = 0;
+      time_offset_unsure = 0;
       table_known = 0;
       commit_pending = 0;
       merge_checks = 0;
@@ -385,9 +392,12 @@ package tb_reference_pkg;
       longint offset_bits;
       longint expected_bits;
       longint tolerance;
-      offset_bits = longint'(timestamp) - slot * FRAME_BITS;
+      offset_bits = longint'(timestamp) - slot * FRAME_BITS - time_offset_bits;
       expected_bits = (cable_down_ps[p] + BIT_PS / 2) / BIT_PS;
       tolerance = 1;
+      if (time_offset_unsure && offset_bits + time_offset_bits - expected_bits <= tolerance &&
+          expected_bits - offset_bits - time_offset_bits <= tolerance)
+        return;
       if (offset_bits - expected_bits > tolerance || expected_bits - offset_bits > tolerance)
         fail($sformatf("crate %0d: sync time is %0d bits after its slot, cable is %0d ps (%0d bits)",
                        p, offset_bits, cable_down_ps[p], expected_bits));
@@ -598,7 +608,7 @@ package tb_reference_pkg;
       longint fire;
       fire = longint'(f.timestamp);
       trigger_frames++;
-      if (fire <= (slot + 1) * FRAME_BITS)
+      if (fire - time_offset_bits <= (slot + 1) * FRAME_BITS)
         fail($sformatf("crate %0d: trigger for bit %0d sent in slot %0d, after its fire time", p, fire, slot));
       if (!triggers.exists(fire)) begin
         triggers[fire].fire_bits = fire;
@@ -630,7 +640,7 @@ package tb_reference_pkg;
     endfunction
 
     function longint fire_instant_ps(longint fire_bits);
-      return t0_ps + fire_bits * BIT_PS;
+      return t0_ps + (fire_bits - time_offset_bits) * BIT_PS;
     endfunction
 
     // One latency for every epoch and reset whose latest result came from

@@ -1,0 +1,488 @@
+`timescale 1ps/1ps
+// Two hubs under one parent, each with its own cleaner, host and crates
+
+// One hub with its board, its crates and its port of the parent
+module tb_hub_under_parent #(
+  parameter int INDEX = 0,
+  parameter int CRATES = 4
+);
+  import hub_pkg::*;
+  /* verilator lint_off ZERODLY */
+
+  localparam int N = NUM_CRATES;
+  localparam longint BIT = model_pkg::BIT_PS;
+  localparam longint SLOT = model_pkg::BIT_PS * model_pkg::BITS_PER_FRAME;
+
+  int unsigned seed;
+  int unsigned random_state;
+  int          train_timeout_us;
+  int unsigned errors;
+  bit          up;
+
+  longint cable_fclk_ps[CRATES];
+  longint cable_txd_ps[CRATES];
+  longint cable_rxd_ps[CRATES];
+  longint crate_phase_ps[CRATES];
+  longint parent_clock_ps;
+  longint parent_down_ps;
+  longint parent_up_ps;
+  longint fire_log[CRATES][$];
+
+  function automatic longint random_range(longint low, longint high);
+    random_state = model_pkg::next_random(random_state);
+    return low + longint'(random_state >> 8) % (high - low + 1);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("%0t ERROR hub %0d: %s", $time, INDEX, message);
+  endfunction
+
+  initial begin
+    longint value;
+    if (!$value$plusargs("seed=%d", value)) value = 1;
+    seed = 32'(value);
+    if (!$value$plusargs("train_timeout_us=%d", value)) value = 1200;
+    train_timeout_us = int'(value);
+    random_state = model_pkg::next_random(seed ^ (32'h2B0B_0001 + 32'(INDEX) * 32'h0101_0101));
+    errors = 0;
+    up = 0;
+    parent_down_ps = random_range(0, 100_000);
+    parent_clock_ps = parent_down_ps + random_range(-100, 100);
+    parent_up_ps = parent_down_ps + random_range(-400, 400);
+    if (parent_clock_ps < 0) parent_clock_ps = 0;
+    if (parent_up_ps < 0) parent_up_ps = 0;
+    $display("CABLE hub %0d parent pclk %0d prxd %0d ptxd %0d ps", INDEX, parent_clock_ps, parent_down_ps,
+             parent_up_ps);
+    for (int i = 0; i < CRATES; i++) begin
+      cable_txd_ps[i] = 5000 + random_range(0, 60_000);
+      cable_fclk_ps[i] = cable_txd_ps[i] + random_range(-100, 100);
+      cable_rxd_ps[i] = cable_txd_ps[i] + random_range(-400, 400);
+      crate_phase_ps[i] = random_range(0, 1999);
+      $display("CABLE hub %0d crate %0d fclk %0d txd %0d rxd %0d crate phase %0d ps", INDEX, i, cable_fclk_ps[i],
+               cable_txd_ps[i], cable_rxd_ps[i], crate_phase_ps[i]);
+    end
+  end
+
+  // Board clocks: a local oscillator of its own phase, and the cleaner
+  logic clk_local;
+  logic reference_enable;
+  logic cleaner_out;
+  logic cleaner_lock;
+  logic cleaner_holdover;
+  logic cleaner_select;
+  wire  clk_ref = cleaner_out & reference_enable;
+
+  initial begin
+    clk_local = 1'b0;
+    reference_enable = 1'b1;
+    #(1000 + 3100 * INDEX);
+    forever #4000 clk_local = ~clk_local;
+  end
+
+  // Parent port toward this hub. Both parent models run on one time grid,
+  // as two ports of one parent hub.
+  wire parent_clock;
+  wire parent_data;
+  wire parent_return;
+  wire up_pclk_pin;
+  wire up_prxd_pin;
+  wire up_ptxd_pin;
+
+  model_parent parent (.pclk(parent_clock), .txd(parent_data), .rxd(parent_return));
+  model_cable parent_clock_cable (.a(parent_clock), .b(up_pclk_pin));
+  model_cable parent_down_cable (.a(parent_data), .b(up_prxd_pin));
+  model_cable parent_up_cable (.a(up_ptxd_pin), .b(parent_return));
+
+  model_cleaner cleaner (
+      .clk_local(clk_local),
+      .clk_parent(up_pclk_pin),
+      .select(cleaner_select),
+      .clk_out(cleaner_out),
+      .lock(cleaner_lock),
+      .holdover(cleaner_holdover)
+  );
+
+  // Hub
+  wire [N-1:0] crate_fclk;
+  wire [N-1:0] crate_txd;
+  wire [N-1:0] crate_rxd;
+  wire         rgmii_txc;
+  wire         rgmii_tx_ctl;
+  wire [3:0]   rgmii_txd;
+  wire         rgmii_rxc;
+  wire         rgmii_rx_ctl;
+  wire [3:0]   rgmii_rxd;
+  wire         phy_mdio;
+  wire         phy_reset_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire         phy_mdc;
+  wire [3:0]   led;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  hub_top dut (
+      .clk_ref(clk_ref),
+      .crate_fclk(crate_fclk),
+      .crate_txd(crate_txd),
+      .crate_rxd(crate_rxd),
+      .up_pclk(up_pclk_pin),
+      .up_prxd(up_prxd_pin),
+      .up_ptxd(up_ptxd_pin),
+      .rgmii_txc(rgmii_txc),
+      .rgmii_tx_ctl(rgmii_tx_ctl),
+      .rgmii_txd(rgmii_txd),
+      .rgmii_rxc(rgmii_rxc),
+      .rgmii_rx_ctl(rgmii_rx_ctl),
+      .rgmii_rxd(rgmii_rxd),
+      .phy_mdc(phy_mdc),
+      .phy_mdio(phy_mdio),
+      .phy_reset_n(phy_reset_n),
+      .phy_int_n(1'b1),
+      .cleaner_lock(cleaner_lock),
+      .cleaner_holdover(cleaner_holdover),
+      .cleaner_select(cleaner_select),
+      .led(led)
+  );
+
+  model_phy phy (
+      .rgmii_rxc(rgmii_rxc),
+      .rgmii_rx_ctl(rgmii_rx_ctl),
+      .rgmii_rxd(rgmii_rxd),
+      .rgmii_txc(rgmii_txc),
+      .rgmii_tx_ctl(rgmii_tx_ctl),
+      .rgmii_txd(rgmii_txd),
+      .phy_reset_n(phy_reset_n)
+  );
+
+  // Crates; the ports without one see a quiet line
+  for (genvar i = 0; i < N; i++) begin : link
+    if (i < CRATES) begin : used
+      wire fclk_far;
+      wire txd_far;
+      wire crate_out;
+      wire fire;
+
+      model_cable fclk_cable (.a(crate_fclk[i]), .b(fclk_far));
+      model_cable txd_cable (.a(crate_txd[i]), .b(txd_far));
+      model_cable rxd_cable (.a(crate_out), .b(crate_rxd[i]));
+      model_crate #(.INDEX(i)) crate (.fclk(fclk_far), .rxd(txd_far), .txd(crate_out), .fire(fire));
+
+      initial begin
+        #1;
+        fclk_cable.set_delay(cable_fclk_ps[i]);
+        txd_cable.set_delay(cable_txd_ps[i]);
+        rxd_cable.set_delay(cable_rxd_ps[i]);
+        crate.tx_phase_ps = crate_phase_ps[i];
+        crate.seed = seed + 32'(i) + 32'(16 * INDEX);
+        crate.keep_limit = 16;
+      end
+
+      always @(posedge fire) fire_log[i].push_back($time);
+    end else begin : unused
+      assign crate_rxd[i] = 1'b0;
+    end
+  end
+
+  initial begin
+    #1;
+    parent.align_period_key = 4;
+    parent.keep_limit = 64;
+    parent.asymmetry = int'(((parent_down_ps - parent_up_ps) * 16) / BIT);
+    parent_clock_cable.set_delay(parent_clock_ps);
+    parent_down_cable.set_delay(parent_down_ps);
+    parent_up_cable.set_delay(parent_up_ps);
+    cleaner.lock_delay_ps = 40_000_000;
+    cleaner.randomize_phase(seed * 31 + 32'(INDEX) * 7 + 1);
+    $display("CLEANER hub %0d phase %0d ps", INDEX, cleaner.phase_ps);
+  end
+
+  // Register access and bring-up of this hub
+  logic [31:0] status_word;
+
+  task automatic reach_hub();
+    time deadline;
+    deadline = $time + time'(train_timeout_us) * 1_000_000;
+    phy.hub_mac_known = 1'b0;
+    while (!phy.hub_mac_known && $time < deadline) begin
+      phy.send_arp(16'd1, 48'h0, phy.hub_ip, 48'hFFFF_FFFF_FFFF);
+      #4_000_000;
+    end
+    if (!phy.hub_mac_known) fail($sformatf("hub %0d never answered ARP", INDEX));
+  endtask
+
+  task automatic write_asymmetries();
+    longint round_trip;
+    phy.batch_clear();
+    for (int i = 0; i < CRATES; i++) begin
+      round_trip = cable_fclk_ps[i] + cable_rxd_ps[i] + crate_phase_ps[i];
+      phy.batch_add(8'h02, 16'(32'h0102 + 32'h20 * i),
+                    32'(((cable_txd_ps[i] - (round_trip - cable_txd_ps[i])) * 16) / BIT));
+    end
+    phy.batch_run();
+  endtask
+
+  task automatic bring_up();
+    time deadline;
+    logic [7:0] crates_mask;
+    crates_mask = 8'((1 << CRATES) - 1);
+    up = 0;
+    reach_hub();
+    write_asymmetries();
+    deadline = $time + time'(train_timeout_us) * 1_000_000;
+    status_word = '0;
+    while (!((status_word[15:8] & crates_mask) == crates_mask && status_word[16] && parent.up) &&
+           $time < deadline) begin
+      #5_000_000;
+      phy.reg_read(16'h0002, status_word);
+    end
+    if (!((status_word[15:8] & crates_mask) == crates_mask && status_word[16] && parent.up)) begin
+      fail($sformatf("hub %0d not up after %0d us: STATUS %08h, parent state %0d", INDEX, train_timeout_us,
+                     status_word, parent.state));
+      return;
+    end
+    up = 1;
+    $display("%0t INFO hub %0d up, STATUS %08h, parent round trip %0d ps, R %0d", $time, INDEX, status_word,
+             parent.measured_round_trip_ps, parent.return_delay);
+    check_turnaround();
+    parent.clear_logs();
+    for (int i = 0; i < CRATES; i++) crate_clear(i);
+  endtask
+
+  function automatic void crate_clear(int i);
+    case (i)
+      0: link[0].used.crate.clear_logs();
+      1: link[1].used.crate.clear_logs();
+      2: link[2].used.crate.clear_logs();
+      default: link[3].used.crate.clear_logs();
+    endcase
+  endfunction
+
+  function automatic longint crate_errors(int i);
+    case (i)
+      0: return link[0].used.crate.errors;
+      1: return link[1].used.crate.errors;
+      2: return link[2].used.crate.errors;
+      default: return link[3].used.crate.errors;
+    endcase
+  endfunction
+
+  // The parent sees our turnaround within half a bit of exact
+  task automatic check_turnaround();
+    longint cables;
+    cables = longint'(parent_down_cable.current_delay_ps() + parent_up_cable.current_delay_ps());
+    $display("TURNAROUND hub %0d parent round trip %0d ps, cables %0d ps, error %0d ps", INDEX,
+             parent.measured_round_trip_ps, cables, parent.measured_round_trip_ps - cables);
+    if (parent.measured_round_trip_ps - cables > BIT / 2 || cables - parent.measured_round_trip_ps > BIT / 2)
+      fail($sformatf("hub %0d: parent measures %0d ps over %0d ps of cable", INDEX, parent.measured_round_trip_ps,
+                     cables));
+  endtask
+
+  // A full reset with a new cleaner phase against the parent
+  task automatic power_cycle(int count);
+    reference_enable = 1'b0;
+    cleaner.randomize_phase(seed * 977 + 32'(count) * 13 + 32'(INDEX));
+    $display("%0t INFO power cycle of hub %0d, cleaner phase %0d ps", $time, INDEX, cleaner.phase_ps);
+    #4_000_000;
+    reference_enable = 1'b1;
+    #(2 * SLOT);
+  endtask
+
+  task automatic reset_link();
+    $display("%0t INFO clk_link reset of hub %0d alone", $time, INDEX);
+    force dut.rst_link = 1'b1;
+    force dut.rst_link_copy = '1;
+    #1_000_000;
+    release dut.rst_link;
+    release dut.rst_link_copy;
+    #(2 * SLOT);
+  endtask
+
+  task automatic send_trigger(longint fire_bit);
+    phy.batch_clear();
+    phy.batch_add(8'h02, 16'h0040, 32'(fire_bit));
+    phy.batch_add(8'h02, 16'h0041, 32'(fire_bit >> 32));
+    phy.batch_add(8'h02, 16'h0042, 32'(fire_bit));
+    phy.batch_add(8'h02, 16'h0043, 32'(INDEX));
+    phy.batch_add(8'h02, 16'h0044, 1);
+    phy.batch_run();
+  endtask
+
+  task automatic set_drift(longint rate);
+    parent_clock_cable.set_drift(real'(rate));
+    parent_down_cable.set_drift(real'(rate));
+    parent_up_cable.set_drift(real'(rate));
+  endtask
+
+  task automatic check_clean();
+    logic [31:0] value;
+    if (parent.errors != 0 || parent.frame_errors != 0)
+      fail($sformatf("hub %0d: parent counted %0d errors and %0d bad frames", INDEX, parent.errors,
+                     parent.frame_errors));
+    for (int i = 0; i < CRATES; i++)
+      if (crate_errors(i) != 0) fail($sformatf("hub %0d crate %0d counted %0d errors", INDEX, i, crate_errors(i)));
+    phy.reg_read(16'h0086, value);
+    if (value != 0) fail($sformatf("hub %0d: UP_FRAME_ERRORS reads %0d", INDEX, value));
+    phy.reg_read(16'h00AA, value);
+    $display("RESULT hub %0d offset changes %0d, parent return-delay changes %0d", INDEX, value,
+             parent.delay_changes);
+  endtask
+
+
+  // Every crate of this hub fires within the limit of the parent's instant
+  function automatic longint check_fire(longint instant, longint share_ps, longint fire_bit, string when);
+    longint worst;
+    longint offset;
+    bit found;
+    worst = 0;
+    for (int i = 0; i < CRATES; i++) begin
+      found = 0;
+      foreach (fire_log[i][k])
+        if (fire_log[i][k] > instant - 8 * BIT && fire_log[i][k] < instant + 8 * BIT) begin
+          found = 1;
+          offset = fire_log[i][k] - instant;
+          if (offset > worst || -offset > worst) worst = offset > 0 ? offset : -offset;
+          if (offset > share_ps || -offset > share_ps)
+            fail($sformatf("%s: crate %0d fired %0d ps from the parent's instant of bit %0d", when, i, offset,
+                           fire_bit));
+        end
+      if (!found) fail($sformatf("%s: crate %0d did not fire for bit %0d", when, i, fire_bit));
+    end
+    return worst;
+  endfunction
+
+endmodule
+
+module tb_two_hubs;
+  /* verilator lint_off ZERODLY */
+
+  localparam longint BIT = model_pkg::BIT_PS;
+  localparam longint SLOT = model_pkg::BIT_PS * model_pkg::BITS_PER_FRAME;
+  localparam longint PARENT_START_PS = 1_000_000;
+
+  string       plant;
+  int          power_cycles;
+  int          triggers;
+  longint      drift_ps;
+  longint      drift_rate;
+  bit          link_reset;
+  longint      share_ps;
+  int unsigned errors;
+
+  function automatic longint plusarg_long(string name, longint fallback);
+    longint value;
+    if ($value$plusargs({name, "=%d"}, value)) return value;
+    return fallback;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("%0t ERROR %s", $time, message);
+  endfunction
+
+  // Both parent models run on one time grid, as two ports of one parent
+  tb_hub_under_parent #(.INDEX(0)) hub_a ();
+  tb_hub_under_parent #(.INDEX(1)) hub_b ();
+
+  initial begin
+    hub_a.parent.start_ps = PARENT_START_PS;
+    hub_b.parent.start_ps = PARENT_START_PS;
+  end
+
+  function automatic longint parent_instant_ps(longint fire_bit);
+    return PARENT_START_PS + BIT * fire_bit;
+  endfunction
+
+  // Crates under both hubs fire within the shared one-bit limit of the
+  // parent's instant
+  task automatic check_triggers(string when);
+    longint fire_bit;
+    longint instant;
+    longint worst_a;
+    longint worst_b;
+    for (int t = 0; t < triggers; t++) begin
+      fire_bit = ($time - PARENT_START_PS) / BIT + 8000;
+      fork
+        hub_a.send_trigger(fire_bit);
+        hub_b.send_trigger(fire_bit);
+      join
+      instant = parent_instant_ps(fire_bit) + (plant == "fire" ? 2 * BIT : 0);
+      if (instant + 8 * BIT > $time) #(instant + 8 * BIT - $time);
+      worst_a = hub_a.check_fire(instant, share_ps, fire_bit, when);
+      worst_b = hub_b.check_fire(instant, share_ps, fire_bit, when);
+      $display("RESULT %s trigger %0d worst offset from the parent: hub 0 %0d ps, hub 1 %0d ps", when, t, worst_a,
+               worst_b);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    power_cycles = int'(plusarg_long("power_cycles", 2));
+    triggers = int'(plusarg_long("triggers", 2));
+    drift_ps = plusarg_long("drift_ps", 0);
+    drift_rate = plusarg_long("drift_rate", 20);
+    link_reset = plusarg_long("link_reset", 1) != 0;
+    share_ps = plusarg_long("share_ps", 1875);
+    errors = 0;
+    #2;
+`ifndef HUB_UPSTREAM
+    fail("the upstream port is not in this design, so this test cannot run");
+    finish();
+`endif
+    fork
+      hub_a.bring_up();
+      hub_b.bring_up();
+    join
+    if (hub_a.up && hub_b.up) check_triggers("start");
+
+    // Power cycles, one hub at a time
+    for (int r = 0; r < power_cycles && hub_a.up && hub_b.up; r++) begin
+      if (r % 2 == 0) begin
+        hub_a.power_cycle(r);
+        hub_a.bring_up();
+      end else begin
+        hub_b.power_cycle(r);
+        hub_b.bring_up();
+      end
+      if (hub_a.up && hub_b.up) check_triggers($sformatf("power cycle %0d", r + 1));
+    end
+
+    // The parent cables of hub 0 drift by several bits
+    if (drift_ps > 0 && hub_a.up && hub_b.up) begin
+      $display("%0t INFO parent cables of hub 0 drift by %0d ps", $time, drift_ps);
+      hub_a.set_drift(drift_rate);
+      #((drift_ps * 1_000_000) / drift_rate);
+      hub_a.set_drift(0);
+      #(40 * SLOT);
+      check_triggers("after drift");
+    end
+
+    // clk_link of hub 1 alone
+    if (link_reset && hub_a.up && hub_b.up) begin
+      hub_b.reset_link();
+      hub_b.bring_up();
+      if (hub_b.up) check_triggers("after clk_link reset");
+    end
+
+    hub_a.check_clean();
+    hub_b.check_clean();
+    finish();
+  end
+
+  task automatic finish();
+    int unsigned total;
+    total = errors + hub_a.errors + hub_b.errors + hub_a.phy.errors + hub_b.phy.errors;
+    $display("SIMTIME %0d us", $time / 1_000_000);
+    if (total == 0) $display("TEST PASS two_hubs");
+    else $display("TEST FAIL two_hubs errors=%0d", total);
+    $finish;
+  endtask
+
+  initial begin
+    #(longint'(plusarg_long("timeout_us", 4000)) * 1_000_000);
+    fail("simulation time-out");
+    $display("SIMTIME %0d us", $time / 1_000_000);
+    $display("TEST FAIL two_hubs time-out");
+    $finish;
+  end
+
+endmodule

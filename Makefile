@@ -89,13 +89,21 @@ packcheck: $(BUILD)/packcheck/packed.ok
 
 # Place and route, committed seed and three others
 
+# The floorplan holds the middle units to the middle columns and each crate
+# port to its own side, and keeps the detector flops of
+# constraints/detectors.txt together (Hub design, Floorplan). Its regions
+# are sized for the static placer's legalisation. PLACE_OPTIONS=--placer
+# static places without it, for comparison (Floorplan attempts).
+FLOORPLAN := flow/floorplan.py constraints/detectors.txt
+PLACE_OPTIONS := --placer static --pre-place flow/floorplan.py
+
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) flow/export_clocks.py \
-	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $(SEED)"
+	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) flow/export_clocks.py \
+	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $(SEED)" --text="$(PLACE_OPTIONS)"
 
 $(BUILD)/seeds/seed_%/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) flow/export_clocks.py \
-	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $*"
+	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) flow/export_clocks.py \
+	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $*" --text="$(PLACE_OPTIONS)"
 
 # router1 stalled on the full design with about 125,000 arcs left, and
 # router2 with threads got further (First full-size place and route), so
@@ -106,7 +114,7 @@ ROUTER := --router router2 --threads 3
 # for check_timing.py so that all seeds are reported.
 define place_and_route
 status=0; CLOCK_MAP=$(@D)/clocks.json nextpnr-ecp5 $(DEVICE) \
-    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --placer static $(ROUTER) --seed $(1) \
+    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) $(PLACE_OPTIONS) $(ROUTER) --seed $(1) \
     --textcfg $@ --report $(@D)/report.json --sdf $(@D)/$(TOP).sdf --write $(@D)/routed.json \
     --post-route flow/export_clocks.py -l $(@D)/nextpnr.log -q || status=$$?; \
 echo $$status > $(@D)/nextpnr.status
@@ -168,10 +176,11 @@ $(BUILD)/pnr/$(TOP).bit: $(BUILD)/pnr/$(TOP).config
 
 pack: $(BUILD)/pnr/$(TOP).bit
 
-# Placement picture and unit extents for the run record
+# Placement picture, unit extents and crate port spread for the run record
 placement: $(BUILD)/pnr/$(TOP).config
 	python3 flow/placement_map.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png \
 	    --summary $(BUILD)/pnr/placement.txt
+	python3 flow/port_spread.py $(BUILD)/pnr/routed.json > $(BUILD)/pnr/port_spread.txt
 
 # Out-of-context runs of one unit, a third above its own clock. crate_port
 # holds DELAYF and gearbox cells, which nextpnr packs only next to a pad, so

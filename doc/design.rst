@@ -267,6 +267,17 @@ Merge engine
      -
      - Subscription banks, commit, counters
 
+A reorder bank sorts each result by the difference between its epoch and
+the next epoch to release, modulo 2^40: negative is late, 8 or more is
+early. The two 40-bit subtractions (against the next epoch, and in a
+release cycle against the epoch after the released one) are made a cycle
+ahead, on the result as it enters the engine's input register and on the
+bounds that will hold in the following cycle (``next_epoch_ahead``,
+``release_next_ahead``). Only their sign and range flags are registered, so
+the banks' valid bits sit a few LUTs behind flops. When the subtraction
+followed the input register, it set the worst ``clk_sys`` path of the
+fourth full-size run (14.25 ns on seed 1).
+
 Register bus
 ------------
 
@@ -277,3 +288,113 @@ cycles later. The host port issues one request at a time and waits for its
 acknowledge. ``hub_regs`` decodes the address, answers its own registers and
 passes table and counter accesses to ``merge_engine`` on the same bus
 signals with a select.
+
+Floorplan
+---------
+
+The crate ports' pins sit on the left and right edges of the die, four
+ports a side, between rows 26 and 65 of its 95. Each port is bigger than
+the 2,600 LUTs of the estimate. On the placed netlist of ``b8d4f81`` it
+holds about 3,850 LUTs (2,590 logic, 1,100 in carry chains, 160 as
+distributed RAM) and 3,240 flops, so the eight fill 30,800 of the 83,640
+LUT sites.
+
+Left to itself, the static placer spreads the merge engine across the whole
+width of the die, into the columns beside banks 6 and 7. In the band of 30
+columns beside bank 6 it placed 4,171 of the merge engine's LUTs and only
+1,919 of the ports', and the left ports were pushed towards the corners and
+the middle, up to 100 tiles from their pins (Floorplan attempts).
+
+``flow/floorplan.py`` runs before placement (``--pre-place``) and holds
+every logic cell, flop, distributed RAM and block RAM of ``merge``,
+``registers`` and ``timing`` to columns 34 to 92, the cells of crates 0 to 3
+to columns 2 to 45 and those of crates 4 to 7 to columns 81 to 124. Each
+region covers the full height. Carry chain cells that nextpnr adds and
+names itself go with the port of the cells around them. The register
+copies, the crossings, the clock and reset block and the host port are not
+held. The sizes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - LUT sites (88 logic rows, 8 per tile)
+     - Held there
+     - Fill
+   * - Middle
+     - 34 to 92
+     - 41,536
+     - 16,523 LUTs of the middle units (``b8d4f81``)
+     - 40 %
+   * - Each side
+     - 2 to 45, 81 to 124
+     - 30,976
+     - About 15,400 LUTs of four ports
+     - 50 %
+
+The side regions overlap the middle by 12 columns, so a port can still grow
+towards the middle where its own side is crowded. The middle keeps room for
+the register copies, the crossings and the units not built yet. When one of
+those is built, its instance prefix belongs in ``MIDDLE_UNITS`` unless it
+has pins of its own.
+
+With the floorplan, every port lay within 48 columns of its own edge and
+the bands beside the banks held no merge engine (Floorplan attempts,
+full-size run). The worst ``clk_link`` paths then ran from the ports' reset
+copies and the crossings' tick parity copies, which are not held and stay
+in the middle, to loads 24 to 57 tiles away. The middle also became
+congested, and the register read path in ``hub_regs`` left ``clk_sys`` at
+49.74 MHz on seed 1. Holding the copies beside their loads and giving the
+middle more room are the next steps. With the ports' reset copies held to
+their sides, seed 1 reached 109.53 MHz on ``clk_link`` and 64.70 MHz on
+``clk_sys`` (run K), but that has not been tried on the other seeds. ``make full PLACE_OPTIONS=--placer
+static`` places without the floorplan.
+
+The regions are whole-height bands, not a box per port beside its bank,
+because nextpnr 0.11 cannot legalise a small region that its solver does
+not already favour. HeAP clamps each solved position into its region, but
+its spreader then moves cells out again, and the legaliser searches around
+the spread position with a radius clamped to half the region, so a cell
+spread further than that is never placed. The static placer ignores
+regions until its final legalisation, which searches outward from the
+solved position without bound and finishes only while the held cells lie
+mostly inside their regions already. HeAP's limit of attempts per cell is
+also lower than it claims on this design, because it squares the cell count
+in a 32-bit integer (``--placer-heap-cell-placement-timeout 0`` lifts it).
+
+Detector flops
+~~~~~~~~~~~~~~
+
+A crossing with a 4 ns window is safe only where its route is short and of
+known length. ``constraints/detectors.txt`` lists such flop groups, one per
+line: the launching flop, the flops that sample it and a logic tile.
+``flow/floorplan.py`` holds every flop of the group to a region of that
+tile and the one to its right, so each sampler lies in the same tile as
+the launching flop or the next one. A name is the register's instance path
+without the ``_TRELLIS_FF_Q`` suffix that synthesis adds, and it must name
+exactly one flop. For example,
+
+::
+
+   clocks.link_toggle clocks.early_sample clocks.late_sample X60/Y48
+
+holds the ``CLKDIVF`` phase check's toggle flop and its two probe flops to
+X60/Y48 and X61/Y48. Rows 10, 22, 34, 46, 58, 70 and 82 hold block RAM and
+cannot be named. A name that matches no flop or several, or a tile without
+a logic slice, stops place and route with an error.
+
+The list holds no group yet. With the phase check above held to two tiles
+of the middle, placement did not get through legalisation on any of four
+seeds (Floorplan attempts, run J), most likely because the three flops use
+three clocks and other units had already filled those tiles' slices. Pinning
+each flop to its own slice through the ``BEL`` attribute avoids that, but
+with flops fixed that way nextpnr 0.11 stopped in the annealing refinement
+on an assertion (run G). Unheld, the phase check's flops lay in
+neighbouring tiles in the fourth full-size run and in run F (0.77 to 0.94 ns
+from the toggle flop's clock to the probe flops' inputs), but 9 and 13
+tiles apart on seed 7 of the full-size run with the floorplan (1.43 and
+1.57 ns). The mechanism is kept because a pair on two clocks needs fewer
+free slices than the phase check, but no group has yet been shown to
+legalise with it, and every detector's routed delay must still be read on
+each seed.

@@ -44,13 +44,13 @@ module merge_engine
 
   // Result input register
   logic        result_valid_a   [NUM_CRATES];
-  logic [47:0] result_epoch_a   [NUM_CRATES];
+  logic [39:0] result_epoch_a   [NUM_CRATES];
   logic [47:0] result_payload_a [NUM_CRATES];
 
   always_ff @(posedge clk_sys) begin
     for (int crate = 0; crate < NUM_CRATES; crate++) begin
       result_valid_a[crate]   <= !rst_sys && result_valid[crate];
-      result_epoch_a[crate]   <= result_epoch[crate];
+      result_epoch_a[crate]   <= result_epoch[crate][39:0];
       result_payload_a[crate] <= result_payload[crate];
     end
   end
@@ -66,6 +66,9 @@ module merge_engine
   logic [39:0] next_epoch;
   logic [3:0]  release_guard;
   logic        release_accept;
+  logic        release_ahead;
+  logic [39:0] release_next_ahead;
+  logic [39:0] next_epoch_ahead;
   logic [39:0] release_offset;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [39:0] commit_offset;
@@ -78,9 +81,11 @@ module merge_engine
   // window values below are taken one cycle early, which relies on no
   // release or restart being in stage A.
   assign release_accept = release_valid && release_guard == 0;
+  assign release_ahead  = !rst_sys && release_accept;
 
   // Epochs compare modulo 2^40, by the sign of their difference
   assign release_offset    = release_epoch - next_epoch;
+  assign release_next_ahead = release_epoch + 1'b1;
   assign release_in_window = synced && release_offset[39:INDEX_BITS] == '0;
   assign commit_offset     = release_epoch - commit_epoch;
 
@@ -112,7 +117,7 @@ module merge_engine
                                       : release_guard - 4'(release_guard != 0);
     end
     release_epoch_a     <= release_epoch;
-    release_next_a      <= release_epoch + 1'b1;
+    release_next_a      <= release_next_ahead;
     release_in_window_a <= release_in_window;
     release_clear_a     <= release_clear;
     release_reached_a   <= !commit_offset[39];
@@ -126,18 +131,27 @@ module merge_engine
   assign window_lost  = release_a && !release_in_window_a;
   assign release_swap = release_a && commit_pending && release_reached_a;
 
-  // A restart of the numbering empties the banks, and epoch 0 is next
+  // A restart of the numbering empties the banks, and epoch 0 is next. The
+  // banks compare incoming results against next_epoch_ahead, the value that
+  // next_epoch takes at this edge.
+  always_comb begin
+    if (rst_sys || restart_a)
+      next_epoch_ahead = '0;
+    else if (release_a)
+      next_epoch_ahead = release_next_a;
+    else
+      next_epoch_ahead = next_epoch;
+  end
+
   always_ff @(posedge clk_sys) begin
+    next_epoch <= next_epoch_ahead;
     if (rst_sys) begin
       synced         <= 1'b0;
-      next_epoch     <= '0;
       released_epoch <= '0;
     end else if (restart_a) begin
       synced         <= 1'b1;
-      next_epoch     <= '0;
     end else if (release_a) begin
       synced         <= 1'b1;
-      next_epoch     <= release_next_a;
       released_epoch <= release_epoch_a;
     end
   end
@@ -175,9 +189,11 @@ module merge_engine
       .result_valid      (result_valid_a[crate]),
       .result_epoch      (result_epoch_a[crate]),
       .result_payload    (result_payload_a[crate]),
+      .incoming_epoch    (result_epoch[crate]),
+      .next_epoch_ahead,
+      .release_next_ahead,
+      .release_ahead,
       .synced,
-      .next_epoch,
-      .release_next      (release_next_a),
       .window_lost,
       .empty             (restart_a),
       .release_now       (release_a),

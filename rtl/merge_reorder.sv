@@ -4,7 +4,8 @@
 // after reset the bank is not synced and drops every result uncounted. The entry keeps the full
 // epoch, and a release takes the entry only when that epoch matches exactly.
 // The released payload is held as this crate's crossbar source until the next
-// release.
+// release. The epoch comparisons are made a cycle ahead, on the engine's input,
+// against the bounds that will hold when the result reaches the bank.
 `default_nettype none
 module merge_reorder
   import hub_pkg::*;
@@ -14,12 +15,15 @@ module merge_reorder
   input  logic        clear_counters,
 
   input  logic        result_valid,
-  input  logic [47:0] result_epoch,
+  input  logic [39:0] result_epoch,
   input  logic [47:0] result_payload,
 
+  input  logic [47:0] incoming_epoch,
+  input  logic [39:0] next_epoch_ahead,
+  input  logic [39:0] release_next_ahead,
+  input  logic        release_ahead,
+
   input  logic        synced,
-  input  logic [39:0] next_epoch,
-  input  logic [39:0] release_next,
   input  logic        window_lost,
   input  logic        empty,
   input  logic        release_now,
@@ -50,22 +54,27 @@ module merge_reorder
   // difference. In a release cycle the late bound has already moved past the
   // released epoch, while the window still ends 7 ahead of the old next
   // epoch, so an entry is never written in the cycle in which it is read.
+  // Both differences are taken a cycle early, on the result as it enters
+  // the engine's input register and on the bounds of the cycle after, which
+  // keeps the 40-bit carry chains out of the path to the valid bits.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [39:0] offset, release_offset;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        upper_set, is_late, is_early, in_window;
+  logic        upper_set, behind, beyond;
+  logic        is_late, is_early, in_window;
   logic        held, accept;
 
-  assign offset      = result_epoch[39:0] - next_epoch;
-  assign release_offset = result_epoch[39:0] - release_next;
-  assign upper_set   = |result_epoch[47:40];
+  assign offset         = incoming_epoch[39:0] - next_epoch_ahead;
+  assign release_offset = incoming_epoch[39:0] - release_next_ahead;
 
-  // The late bound is the epoch after the released one in a release cycle
-  // and the next epoch otherwise. Both differences are formed from flops and
-  // the release picks between their signs, so the release strobe does not
-  // sit in front of the subtraction.
-  assign is_late     = !upper_set && (release_now ? release_offset[39] : offset[39]);
-  assign is_early    = !is_late && (upper_set || offset[39:INDEX_BITS] != '0 || window_lost);
+  always_ff @(posedge clk_sys) begin
+    upper_set <= |incoming_epoch[47:40];
+    behind    <= release_ahead ? release_offset[39] : offset[39];
+    beyond    <= offset[39:INDEX_BITS] != '0;
+  end
+
+  assign is_late     = !upper_set && behind;
+  assign is_early    = !is_late && (upper_set || beyond || window_lost);
   assign in_window   = synced && !is_late && !is_early;
 
   assign held   = valid[result_epoch[INDEX_BITS-1:0]];
@@ -74,7 +83,7 @@ module merge_reorder
   // Entry write
   always_ff @(posedge clk_sys) begin
     if (accept)
-      entries[result_epoch[INDEX_BITS-1:0]] <= {result_epoch[39:0], result_payload};
+      entries[result_epoch[INDEX_BITS-1:0]] <= {result_epoch, result_payload};
   end
 
   always_ff @(posedge clk_sys) begin

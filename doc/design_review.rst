@@ -204,6 +204,60 @@ naming it does not mean that it has passed.
      - ``sim/unit/top`` sweeps the detector route from 0.5 ns to 11 ns (the
        runs above 4 ns must fail); ``tests/test_check_crossings.py``;
        ``tests/cases/parity_fault.json``
+   * - C2
+     - With both result groups and an align window beside them, six
+       consecutive hub-to-crate slots (1.92 us) carry no trigger, so a
+       trigger queued with a lead for the cable, the queue and the merged
+       slots only leaves up to four slots late and fires after its tick.
+     - high
+     - The sequencer's lead is 16 slots, which covers the longest blocked
+       run, and the send scheduler never uses a hub align window or a merged
+       slot of either group. A trigger that cannot make its tick is dropped,
+       flagged and counted, never sent late.
+     - ``tests/cases/sequencer_blocked.json`` (every blocked-slot pattern at
+       the shortest epoch), ``tests/cases/sequencer_slots.json``,
+       ``sim/unit/sequencer``
+   * - C3
+     - A parent tick offset in whole bits drops the cleaner's sub-bit phase,
+       so crates move by up to 1.8 ns against the parent's time between
+       power-ups.
+     - high
+     - The phase count of the parent PLL's alignment gives the sub-bit
+       phase, which start-up nulls by stepping all four main PLL outputs
+       together before the domains are released. The offset is then taken
+       in whole bits and its fraction passed down in the sync frames.
+     - ``tests/cases/two_hubs.json`` (crates under two hubs over power
+       cycles with random cleaner phases), ``sim/unit/upstream``
+   * - C4
+     - An offset measured only at start goes stale when the parent cable
+       warms, and a ``clk_link`` reset alone restarts the FIFO's read side.
+     - high
+     - The offset follows every parent sync. One-bit changes are adopted at
+       an announced slot, larger ones on a host command, and the FIFO start
+       and the measurement run again after any reset that reaches
+       ``clk_link``.
+     - ``tests/cases/two_hubs_drift.json``, ``tests/cases/two_hubs.json``
+       (a ``clk_link`` reset alone), ``sim/unit/upstream_tx``
+   * - C5
+     - An upstream eye change moves the parent's frames by one bit in our
+       domain, which a return-delay command cannot undo, so the offset stays
+       a bit wrong and ``ptxd`` jumps a bit outside the parent's window.
+     - high
+     - A slip stage ahead of the upstream receiver moves by the bit inside
+       the parent's align window, and the arrival times handed to the crate
+       side include it, so nothing outside the port moves.
+     - ``tests/cases/parent_drift.json``, ``sim/unit/upstream`` (drift both
+       ways with an eye change)
+   * - C9
+     - Crates under the parent fire within one bit of its tick and ours
+       within one bit of our corrected tick, so across levels the error is
+       up to two bits.
+     - medium
+     - The specification shares the one-bit limit between the levels: the
+       parent's fraction is passed down and whole-bit rounding happens once,
+       at the crate that fires, leaving 1,875 ps of the 2,000 ps for one
+       level of hubs below the top.
+     - As C3
    * - C6
      - The 248 ns pipeline budget rounds up to the next transmit grid
        boundary, so the latency is 520 ns, and the crossbar's 12 cycles

@@ -798,10 +798,10 @@ The time is the hub time in ticks, as ``TIME_LO`` would read it, in the
 ``clk_sys`` cycle in which the frame reaches the history unit. That cycle
 has a fixed place in the slot. A result from crate frame ``n`` carries tick
 27 of transmit slot ``n + 3`` (time ``40 n + 147``), and the merged frames
-for transmit slot ``m`` carry tick 23 of slot ``m - 1`` (time
-``40 m - 17``), with either ``CLKDIVF`` start phase and after every reset.
-A change to the crossings can move either figure by a tick, so tests accept
-ticks 26 to 29 and 22 to 25 and require one value throughout a run. The
+for transmit slot ``m`` carry tick 21 of slot ``m - 1`` (time
+``40 m - 19``), with either ``CLKDIVF`` start phase and after every reset.
+Tests accept a tick either side (26 to 28 and 20 to 22) and require one
+value throughout a run. The
 time wraps after 2^44 ticks (39 hours), and the host takes the upper bits
 from ``TIME_HI``.
 

@@ -3,7 +3,8 @@
 // fault, for the RTL builds of tb_hub
 
 bind link_to_sys link_to_sys_check #(.W(W)) two_cycle_check (
-    .clk_link(clk_link), .clk_sys(clk_sys), .stage_valid(stage_valid), .stage_data(stage_data));
+    .clk_link(clk_link), .rst_link(rst_link), .clk_sys(clk_sys), .stage_valid(stage_valid),
+    .stage_data(stage_data));
 
 bind sys_to_link sys_to_link_check #(.W(W)) two_cycle_check (
     .clk_link(clk_link), .rst_link(rst_link), .tick_parity(tick_parity), .valid_sys(valid_sys),

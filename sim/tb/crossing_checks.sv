@@ -1,24 +1,30 @@
 // Two-cycle path checks, bound to every link_to_sys and sys_to_link
 
 // The stage must never change on the clk_link edge 4 ns before the clk_sys
-// edge that takes it, only on the edge 12 ns before
+// edge that takes it, only on the edge 12 ns before. An edge at which
+// rst_link clears the stage is exempt, because the transfer in flight is
+// lost to the reset.
 module link_to_sys_check #(
     parameter int W = 1
 ) (
     input logic         clk_link,
+    input logic         rst_link,
     input logic         clk_sys,
     input logic         stage_valid,
     input logic [W-1:0] stage_data
 );
 
   logic [W:0] before_edge;
+  logic       reset_edge;
   int         failures = 0;
 
-  always @(posedge clk_link)
+  always @(posedge clk_link) begin
     before_edge <= {stage_valid, stage_data};
+    reset_edge <= rst_link;
+  end
 
   always @(posedge clk_sys)
-    if ({stage_valid, stage_data} !== before_edge && !$isunknown(before_edge)) begin
+    if ({stage_valid, stage_data} !== before_edge && !$isunknown(before_edge) && reset_edge !== 1'b1) begin
       failures++;
       if (failures <= 4)
         $display("%0t ERROR crossing %m: link_to_sys stage changed on the clk_link edge just before clk_sys",

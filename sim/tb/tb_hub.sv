@@ -1794,7 +1794,7 @@ module tb_hub;
                        result_payload_seen[crate][epoch]));
       offset = ticks - 40 * result_slot_seen[crate][epoch] + (plant == "history_time" ? 4 : 0);
       if (result_tick_offset < 0) result_tick_offset = offset;
-      if (offset < 146 || offset > 149 || offset != result_tick_offset)
+      if (offset < 146 || offset > 148 || offset != result_tick_offset)
         fail($sformatf("history entry %0d: result time %0d is tick %0d of its slot pattern, first %0d", number,
                        ticks, offset, result_tick_offset));
     end else begin
@@ -1809,7 +1809,7 @@ module tb_hub;
                        timestamp[47:40], payload, merged_mask_seen[crate][epoch], merged_payload_seen[crate][epoch]));
       offset = 40 * merged_slot_seen[crate][epoch] - ticks;
       if (merged_tick_offset < 0) merged_tick_offset = offset;
-      if (offset < 15 || offset > 18 || offset != merged_tick_offset)
+      if (offset < 18 || offset > 20 || offset != merged_tick_offset)
         fail($sformatf("history entry %0d: merged time %0d is %0d ticks before its slot, first %0d", number, ticks,
                        offset, merged_tick_offset));
     end

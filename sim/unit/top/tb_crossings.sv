@@ -63,7 +63,7 @@ module tb_crossings;
       .clk_sys(clk_sys), .rst_sys(rst_sys), .valid_sys(valid_sys), .data_sys(data_sys));
 
   link_to_sys_check #(.W(16)) up_check (
-      .clk_link(clk_link), .clk_sys(clk_sys), .stage_valid(up.stage_valid),
+      .clk_link(clk_link), .rst_link(rst_link), .clk_sys(clk_sys), .stage_valid(up.stage_valid),
       .stage_data(up.stage_data));
 
   // Fixed clk_sys pipeline standing in for the merge engine

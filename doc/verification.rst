@@ -352,10 +352,53 @@ training (about 50 us of simulated time per start), the 384 table writes
 and the drift itself. The release versions have not been run.
 
 The cases for the upstream port, the trigger sequencer, the link monitor
-and the frame history were written before those units were merged, and are
-listed in ``tests/known_failures.txt`` until they are. Without its unit a
-case stops at once with an error. Each was also run against that unit's
-sources before the merge, with these results.
+and the frame history were written before those units were merged. Without
+its unit a case stops at once with an error. On the merged design (commit
+``ace4a53``, CI lengths, ``make test`` with three runs at once) they gave
+the results below, and every failing one is listed in
+``tests/known_failures.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result on the merged design
+   * - ``sequencer_slots``
+     - Passes
+   * - ``sequencer_blocked``
+     - Fails on the window rule only (slot 578 idle where an align window
+       belongs)
+   * - ``history``
+     - Fails: merged frames reach the history 19 ticks before their slot
+   * - ``retrain_alone``
+     - Fails: the link monitor's ``link_to_sys`` crossings fail their
+       two-cycle assertion around the ``clk_link`` reset
+   * - ``upstream_resets``
+     - Fails: after a power cycle the crates' sync frames carry the time
+       since the first start until the offset is adopted. Turnaround
+       (-455 ps, -137 ps after the power cycle), offset (within 1/16 bit)
+       and firing (worst 1049 ps from the parent's instant) pass
+   * - ``parent_loss``
+     - Fails: ``TIME_LO`` reads 354 ticks behind the elapsed time after
+       the loss. The flag, holdover, counters, the 665 us wait after the
+       clock returned and firing (worst 1006 ps) pass
+   * - ``parent_drift``
+     - Fails: 44 upstream frame errors, no eye change, 6 drops, and a
+       turnaround error of -1187 ps at the start
+   * - ``two_hubs_drift``
+     - Fails: 32 upstream frame errors on the drifting hub, a drop, and a
+       turnaround error of -1020 ps. Firing stayed within 838 ps
+   * - ``two_hubs``
+     - Fails: after a power cycle of one hub, that hub sends status and
+       idle frames where the parent set the align request (frames 2816
+       and 2817, and again every 704 frames). Firing stayed within 1342 ps
+       of the parent's instant, and turnaround errors were 829 ps and
+       -989 ps
+   * - ``parent_link``
+     - Passes
+
+Each case was also run against its unit's sources before the merge, with
+these results.
 
 .. list-table::
    :header-rows: 1

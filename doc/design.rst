@@ -165,6 +165,15 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - Table read request at tick 1 of every slot, for the fire slot
        ``LEAD`` slots ahead, with the events of the slot before
 
+The align window flags are planned three slots ahead of the pins, from an
+align position that holds the planned slot's number modulo
+``ALIGN_PERIOD``. When the period changes, we find the new position with a
+restoring division of the planned slot number plus three by the new
+period, one dividend bit per tick, and load it at the third slot boundary
+after the write. The remainder is ready 41 ticks after the write and the
+load comes at least 80 ticks after it, so the slot path holds no divider
+and no multicycle path.
+
 Each ``crate_port`` registers every signal to and from the middle of the
 die: time, triggers, merged frames, settings, results and status. On the
 way, ``hub_top`` gives every port one more register copy of its own

@@ -194,7 +194,9 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0005
      - ``ALIGN_PERIOD``
      - RW
-     - [15:0] slots between align windows, 8 to 65535, default 16
+     - [15:0] slots between align windows, 8 to 65535, default 16. Writes
+       below 8 are ignored. The slot from which a new value applies is
+       given in the Align windows section of the Timing hub specification
    * - 0x0006
      - ``TIME_LO``
      - RO
@@ -970,6 +972,10 @@ nearly the same time. The outcome of each is fixed as below.
    * - ``EPOCH_LENGTH``
      - Write while results are enabled
      - Ignored. The register keeps its value
+   * - ``ALIGN_PERIOD``
+     - A second write of another value before the first has taken effect
+     - The second write can cancel the first, as the Align windows
+       section of the Timing hub specification states
    * - Triggers
      - ``TRIG_FIRE`` while the register queue (4 entries) is full
      - The trigger is missed and counted in ``SEQ_REGISTER_MISSED``. A port

@@ -358,6 +358,29 @@ exactly as the hub uses crate align windows. While a port is in tap scan,
 the hub also sends align frames in every slot that carries nothing else,
 so that a child hub can train its receiver before it can decode anything.
 
+A period boundary is a slot whose number is a multiple of
+``ALIGN_PERIOD``, for crate and hub windows alike. After a start the time
+base uses the default period, and the written value then applies as after
+any write. A write that changes ``ALIGN_PERIOD`` and reaches the time base
+during slot ``s`` takes effect at slot ``s + 6``. Boundaries up to slot
+``s + 5`` follow the old period, and from ``s + 6`` on every multiple of
+the new period is a boundary. For example, with ``ALIGN_PERIOD`` changed
+from 16 to 9 in slot 100, slot 96 is the last old boundary and slot 108
+the first new one. The delay covers the three slots that the time base
+plans ahead and a sequential division that finds the new position. A
+further write of another value that reaches the time base in slots ``s``
+to ``s + 2`` cancels the first, and only the further write takes effect,
+six slots after its own slot. A write of the value that is pending, or of the
+value in force while none is pending, changes nothing.
+
+A window in progress is never cut, and a window owed to an old boundary
+is still sent at the first clear pair at or after that boundary, even
+when that pair lies beyond ``s + 5``. Once, right after a change, two
+windows can therefore be closer than ``ALIGN_PERIOD``, or back to back
+when the owed window takes ``(s + 5, s + 6)`` and ``s + 6`` is a new
+boundary. A window never starts in a slot of another window, so the next
+one then takes the first clear pair from ``s + 7`` on.
+
 Edge probes
 ~~~~~~~~~~~
 
@@ -637,7 +660,12 @@ The merged slots of both groups are two adjacent slots in every epoch. At
 the shortest epoch (4 slots) only two slots lie between one merged pair and
 the next, and a hub align window can take exactly those two where it meets
 an epoch boundary. That gives 6 blocked slots in a row (1.92 us). With one
-result group the longest run is 3 slots.
+result group the longest run is 3 slots. Right after an ``ALIGN_PERIOD``
+change two windows can lie close together (see Align windows), and the
+run can then reach 10 slots at ``E = 4`` (three merged pairs with a window
+in each gap) or at most 8 slots at larger ``E``. Any 12 slots in a row
+still hold two free slots, but a trigger that cannot make its tick in that
+case is missed and counted, as any other.
 
 .. list-table::
    :header-rows: 1

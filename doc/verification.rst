@@ -367,12 +367,11 @@ sources before the merge, with these results.
        from the hub's instant, no free slot left idle in the checked
        epochs. With ``plant=table_fire`` it fails
    * - ``sequencer_blocked``
-     - Fails on the window rule only. All 12 table triggers fired on their
-       bit (worst 1005 ps), none was missed, none took a merged slot. After
-       ``ALIGN_PERIOD`` is written, the hub's align windows start a fixed
-       count of slots after the previous boundary instead of at a multiple
-       of ``ALIGN_PERIOD`` (for example an align frame in slot 710 with
-       ``ALIGN_PERIOD`` 9)
+     - Passes: all 12 table triggers fired on their bit (worst 1005 ps),
+       none was missed, none took a merged slot, and no hub align window
+       was misplaced. The window check failed on the time base that
+       counted the period from its own start (an align frame in slot 710
+       with ``ALIGN_PERIOD`` 9)
    * - ``retrain_alone``
      - Against the merged design without the link monitor: the dropped
        link retrains alone with the new round trip, and ``LAST_GOOD_*``
@@ -733,10 +732,6 @@ leave a point open.
    * - "Frames resume in slot 1, with negative running disparity"
      - The running disparity before the first comma is negative, so that
        comma is sent in its negative-disparity form, as at start-up
-   * - Hub align window boundaries
-     - A boundary is a slot whose number is a multiple of ``ALIGN_PERIOD``,
-       as "Parent frames and align windows" states for a parent, also
-       after ``ALIGN_PERIOD`` is written
    * - Domain resets
      - ``rst_sys``, ``rst_link``, ``rst_rgmii_rx`` and ``rst_parent`` in
        ``hub_top`` are forced for 1 us, and the read that follows the
@@ -760,7 +755,13 @@ sequencer slot by slot. It predicts every table entry read (value and
 slot), every trigger handed to the ports (slot, fire time and code) and
 every counter, and it checks that no trigger leaves for a slot that is
 blocked or too late. The hub align windows are taken from the time base,
-whose own testbench covers them. The model also reads the sequencer's
+whose own testbench covers them. That testbench writes ``ALIGN_PERIOD``
+six times at different ticks of a slot, among them a write of the value
+in force, a write that cancels another at its load boundary and a write
+just after an old boundary whose window is still owed. It predicts every
+crate and hub window slot by slot from the rule in Align windows, and a
+run with ``+late_period``, which expects each change one slot later, must
+fail. The model also reads the sequencer's
 enable and commit state at each table read, so that a register write and
 a read in nearby cycles need no cycle-exact prediction.
 

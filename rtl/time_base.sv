@@ -5,7 +5,8 @@
 // pipeline of per-slot flags that shifts at every slot boundary, so the
 // align windows can avoid result and merged slots and the release strobe
 // can be read off the slot three behind. Epoch position is kept by
-// counters rather than division.
+// counters. A new align period is taken up three slot boundaries after
+// its write, with the align position loaded from a sequential remainder.
 `default_nettype none
 module time_base
   import hub_pkg::*;
@@ -141,6 +142,61 @@ module time_base
   end
   assign entering_align_boundary = (align_position >= align_period - 16'd1);
 
+  // Align period change
+  // A period that differs from the one in force (or pending) starts a
+  // restoring division of ahead_slot + 3 by the new period, one dividend
+  // bit per tick. At the third slot boundary that slot enters the pipeline
+  // and its remainder becomes the align position, so every boundary after
+  // it is a multiple of the new period. Windows owed to the old period
+  // stay due. A write at the load boundary cancels the load, as earlier
+  // writes in those three slots do.
+  logic [15:0] period_target;
+  logic [15:0] new_period;
+  logic        period_pending;
+  logic [1:0]  boundaries_left;
+  logic        period_load;
+  logic        period_write;
+  logic [39:0] dividend;
+  logic [15:0] remainder;
+  logic [16:0] trial;
+  logic [5:0]  divide_count;
+
+  assign period_target = period_pending ? new_period : align_period;
+  assign period_write = settings_valid && settings_align_period != period_target;
+  assign period_load = period_pending && boundaries_left == 2'd1;
+  assign trial = {remainder, dividend[39]} - {1'b0, new_period};
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      period_pending <= 1'b0;
+      boundaries_left <= '0;
+      divide_count <= '0;
+    end else begin
+      if (slot_end && period_pending) begin
+        if (period_load)
+          period_pending <= 1'b0;
+        boundaries_left <= boundaries_left - 2'd1;
+      end
+
+      if (divide_count != 6'd0) begin
+        remainder <= trial[16] ? {remainder[14:0], dividend[39]} : trial[15:0];
+        dividend <= {dividend[38:0], 1'b0};
+        divide_count <= divide_count - 6'd1;
+      end
+
+      // The remainder is ready 41 ticks after the write, and the load comes
+      // at least 80 ticks after it
+      if (period_write) begin
+        new_period <= settings_align_period;
+        period_pending <= 1'b1;
+        boundaries_left <= slot_end ? 2'd2 : 2'd3;
+        dividend <= ahead_slot + 40'd3;
+        remainder <= '0;
+        divide_count <= 6'd40;
+      end
+    end
+  end
+
   // Candidate pairs: the slot at the head and the one entering after it
   assign pair_clear = !result_flag[DEPTH-1] && !entering_result;
   assign hub_pair_clear = !result_flag[DEPTH-1-MERGE_LAG] && !result_flag[DEPTH-MERGE_LAG];
@@ -179,7 +235,6 @@ module time_base
       // the new numbering has begun.
       if (settings_valid) begin
         results_enable <= settings_results_enable;
-        align_period <= settings_align_period;
         if (epoch_accept) begin
           epoch_length <= settings_epoch_length;
           epoch_origin <= next_origin;
@@ -229,7 +284,14 @@ module time_base
 
         // The boundary slot is the earliest start of its pair, so the flag
         // set here is first used at the next boundary
-        if (entering_align_boundary) begin
+        if (period_load && !period_write) begin
+          align_period <= new_period;
+          align_position <= remainder;
+          if (remainder == 16'd0) begin
+            align_due <= 1'b1;
+            hub_align_due <= 1'b1;
+          end
+        end else if (entering_align_boundary) begin
           align_position <= '0;
           align_due <= 1'b1;
           hub_align_due <= 1'b1;

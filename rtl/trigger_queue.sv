@@ -33,7 +33,9 @@ module trigger_queue #(
   logic [AW:0] read_mark_next;
   logic [AW:0] read_next;
   logic [AW:0] mark_visible_next;
+  logic [AW:0] read_plus;
 
+  assign read_plus = read_index + (AW + 1)'(1);
   assign write_next = write_index + ((push && !full) ? (AW + 1)'(1) : '0);
   assign read_next = read_index + ((pop && head_visible) ? (AW + 1)'(1) : '0);
   assign read_mark_next = slot_end ? read_index : read_mark;
@@ -60,7 +62,10 @@ module trigger_queue #(
       read_mark <= read_mark_next;
       mark_visible <= mark_visible_next;
       full <= (write_next - read_mark_next) == (AW + 1)'(DEPTH);
-      head_visible <= read_next != mark_visible_next;
+      // Both outcomes are compared before the pop is known, which keeps
+      // the read adder off the path from the scheduler's pick
+      head_visible <= (pop && head_visible) ? read_plus != mark_visible_next
+                                            : read_index != mark_visible_next;
       if (slot_end)
         mark_recent <= write_next;
     end

@@ -103,6 +103,7 @@ run time_base_verilator pass "$out/tb_time_base/tb_time_base"
 run time_base_icarus pass vvp -n "$out/tb_time_base.vvp"
 run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period
 run time_base_early_offset fail "$out/tb_time_base/tb_time_base" +early_offset
+run time_base_late_period fail "$out/tb_time_base/tb_time_base" +late_period
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \

@@ -77,7 +77,7 @@ module tb_time_base;
   endfunction
 
   // Flags seen per slot, from the cycle before the slot starts
-  localparam int SLOTS_KEPT = 2048;
+  localparam int SLOTS_KEPT = 4096;
   bit align_seen [SLOTS_KEPT];
   bit hub_align_seen [SLOTS_KEPT];
   longint last_boundary_checked = 0;
@@ -153,6 +153,72 @@ module tb_time_base;
     end
   endtask
 
+  // Period changes: each entry takes effect for the boundaries from its
+  // slot on. A boundary makes a window due, and a due window takes the
+  // first clear pair that does not start inside another window.
+  longint change_slot[$];
+  int     change_period[$];
+  int     window_mismatches = 0;
+
+  function automatic int period_at(input longint slot_number);
+    int period;
+    period = change_period[0];
+    foreach (change_slot[k])
+      if (slot_number >= change_slot[k])
+        period = change_period[k];
+    return period;
+  endfunction
+
+  task automatic check_period_changes(input longint first_slot, input longint last_slot);
+    bit crate_due = 1'b0;
+    bit hub_due = 1'b0;
+    bit crate_window [SLOTS_KEPT];
+    bit hub_window [SLOTS_KEPT];
+    for (int k = 0; k < SLOTS_KEPT; k++) begin
+      crate_window[k] = 1'b0;
+      hub_window[k] = 1'b0;
+    end
+    for (longint t = first_slot; t <= last_slot; t++) begin
+      if (t % period_at(t) == 0) begin
+        crate_due = 1'b1;
+        hub_due = 1'b1;
+      end
+      if (crate_due && !is_result(t) && !is_result(t + 1) && !crate_window[int'(t) % SLOTS_KEPT]) begin
+        crate_window[int'(t) % SLOTS_KEPT] = 1'b1;
+        crate_window[int'(t + 1) % SLOTS_KEPT] = 1'b1;
+        crate_due = 1'b0;
+      end
+      if (hub_due && !is_result(t - MERGE_SLOT_OFFSET) && !is_result(t + 1 - MERGE_SLOT_OFFSET)
+          && !hub_window[int'(t) % SLOTS_KEPT]) begin
+        hub_window[int'(t) % SLOTS_KEPT] = 1'b1;
+        hub_window[int'(t + 1) % SLOTS_KEPT] = 1'b1;
+        hub_due = 1'b0;
+      end
+      if (align_seen[int'(t) % SLOTS_KEPT] != crate_window[int'(t) % SLOTS_KEPT]
+          || hub_align_seen[int'(t) % SLOTS_KEPT] != hub_window[int'(t) % SLOTS_KEPT]) begin
+        window_mismatches++;
+        check(1'b0, $sformatf("slot %0d: align %0b hub align %0b, expected %0b %0b", t,
+                              align_seen[int'(t) % SLOTS_KEPT], hub_align_seen[int'(t) % SLOTS_KEPT],
+                              crate_window[int'(t) % SLOTS_KEPT], hub_window[int'(t) % SLOTS_KEPT]));
+      end
+    end
+  endtask
+
+  // Writes ALIGN_PERIOD at the given tick of a slot and returns the slot in
+  // which the time base takes it up
+  task automatic write_period(input int period, input int at_tick, output longint write_slot);
+    while (time_info.slot_tick != 6'(at_tick))
+      @(negedge clk_link);
+    write_slot = longint'(time_info.slot);
+    settings_valid = 1'b1;
+    settings_epoch_write = 1'b0;
+    settings_epoch_length = time_info.epoch_length;
+    settings_align_period = 16'(period);
+    settings_results_enable = results_enable;
+    @(negedge clk_link);
+    settings_valid = 1'b0;
+  endtask
+
   task automatic send_settings(input bit epoch_write, input int length, input int period,
                                input bit enable);
     @(negedge clk_link);
@@ -203,6 +269,57 @@ module tb_time_base;
     check_align_windows(expected_origin + 8, longint'(time_info.slot) - 2, 12);
     check(releases > 30, "releases seen with the new epoch");
     check(restarts == 2 && restart_slot == expected_origin + 3, "one restart after reset and one at the new origin");
+
+    // ALIGN_PERIOD writes at several ticks of a slot, one of the same
+    // value, one cancelled at its load boundary and one just after an old
+    // boundary whose window is still owed. The new period governs boundaries from
+    // slot s + 6 for a write taken up in slot s. +late_period expects s + 7.
+    begin
+      longint first_slot;
+      longint write_slot;
+      int late;
+      late = $test$plusargs("late_period") ? 1 : 0;
+      first_slot = (longint'(time_info.slot) / 12 + 2) * 12;
+      change_slot.push_back(0);
+      change_period.push_back(12);
+      while (longint'(time_info.slot) < first_slot - 4)
+        @(negedge clk_link);
+
+      write_period(9, 39, write_slot);
+      change_slot.push_back(write_slot + 6 + late);
+      change_period.push_back(9);
+      repeat (40 * 45) @(negedge clk_link);
+
+      write_period(10, 0, write_slot);
+      change_slot.push_back(write_slot + 6 + late);
+      change_period.push_back(10);
+      repeat (40 * 7) @(negedge clk_link);
+      write_period(10, 17, write_slot);
+      repeat (40 * 40) @(negedge clk_link);
+
+      // Slot s + 6 of the cancelled write is a multiple of 11, so a load
+      // that went ahead would show there
+      while ((longint'(time_info.slot) + 6) % 11 != 0)
+        @(negedge clk_link);
+      write_period(11, 20, write_slot);
+      repeat (40 * 2) @(negedge clk_link);
+      write_period(13, 39, write_slot);
+      change_slot.push_back(write_slot + 6 + late);
+      change_period.push_back(13);
+      repeat (40 * 50) @(negedge clk_link);
+
+      // Old boundary at s + 5 and a new one at s + 6, so a window owed to
+      // the old period meets the first one of the new period
+      while ((longint'(time_info.slot) + 5) % 13 != 0 || (longint'(time_info.slot) + 6) % 8 != 0)
+        @(negedge clk_link);
+      write_period(8, 5, write_slot);
+      change_slot.push_back(write_slot + 6 + late);
+      change_period.push_back(8);
+      repeat (40 * 60) @(negedge clk_link);
+
+      check_period_changes(first_slot, longint'(time_info.slot) - 2);
+      $display("align period changes checked from slot %0d to %0d", first_slot, time_info.slot - 2);
+    end
 
     // A register trigger leaves at tick 29 of a slot at least two slots
     // after it arrives, for a free slot. The sequencer's own testbench

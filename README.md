@@ -80,7 +80,7 @@ monitor and calibration, and the second result group.
 | `rgmii_rxc` 125 MHz (`b8d4f81`) | Met on all four seeds (153.6 to 162.9 MHz) |
 | Line coverage of `rtl/` | 97.7 % (2,159 of 2,210 lines, Verilator line coverage over the 11 CI runs, commit `7efb3a0`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
-| Units alone, a third above their clocks, hold included | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`); `time_base` with the trigger scheduler 173.3 MHz (target 166.7) and `trigger_sequencer` 96.7 MHz (target 83.3), both from `runs/trigger-sequencer-out-of-context.rst`; `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `link_port_core` 170.5 to 179.2 MHz on four seeds (target 166.7, `runs/port-core-timing.rst`); `host_port` 176 to 189 MHz (target 166.7, `e09c13c`, before `-nowidelut`, hold not checked) |
+| Units alone, a third above their clocks, hold included | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`); `time_base` with the trigger scheduler 175.1 MHz on seed 1 and 170.0 MHz on seed 7 (target 166.7, `runs/time-base-align-period.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `link_port_core` 170.5 to 179.2 MHz on four seeds (target 166.7, `runs/port-core-timing.rst`); `host_port` 176 to 189 MHz (target 166.7, `e09c13c`, before `-nowidelut`, hold not checked) |
 
 ### Open
 

@@ -22,6 +22,10 @@ COLOURS = [
     (r"^host", (170, 110, 40)),
     (r"^registers", (240, 50, 230)),
     (r"^timing", (0, 0, 0)),
+    (r"^sequencer", (0, 0, 0)),
+    (r"^history", (128, 0, 0)),
+    (r"^monitor", (0, 0, 128)),
+    (r"^(upstream|parent)", (128, 128, 0)),
 ]
 OTHER = (200, 200, 200)
 EMPTY = (255, 255, 255)

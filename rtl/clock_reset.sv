@@ -447,24 +447,31 @@ module clock_reset #(
   // copies a tick later, which makes tick 0 an even tick after every
   // start and every clk_link reset. Every flop set by link_hold has 1 at
   // its input when the set ends, so the end of the set needs no window.
+  //
+  // The loss of lock sets them at once as well. The sequencer sees it only
+  // through clk_sys, and when the reference stops the PLL can restart its
+  // outputs in a new phase before clk_sys has taken the lock bit twice.
   logic [1:0] link_sync = 2'b11;
   logic       link_gate = 1'b1;
   logic       link_release = 1'b1;
+  logic       link_set;
 
-  always_ff @(posedge clk_link or posedge link_hold)
-    if (link_hold)
+  assign link_set = link_hold || !pll_lock;
+
+  always_ff @(posedge clk_link or posedge link_set)
+    if (link_set)
       link_sync <= 2'b11;
     else
       link_sync <= {link_sync[0], 1'b0};
 
-  always_ff @(posedge clk_link or posedge link_hold)
-    if (link_hold)
+  always_ff @(posedge clk_link or posedge link_set)
+    if (link_set)
       link_gate <= 1'b1;
     else if (!link_sync[1] && link_phase_valid && !link_phase)
       link_gate <= 1'b0;
 
-  always_ff @(posedge clk_link or posedge link_hold)
-    if (link_hold)
+  always_ff @(posedge clk_link or posedge link_set)
+    if (link_set)
       link_release <= 1'b1;
     else
       link_release <= link_gate;
@@ -473,7 +480,7 @@ module clock_reset #(
 
   // Copies of the release flop for the loads across the die
   for (genvar i = 0; i < LINK_RESET_COPIES; i++) begin : g_link_reset
-    replica_reset link_reset_copy (.clk(clk_link), .set(link_hold), .d(link_gate),
+    replica_reset link_reset_copy (.clk(clk_link), .set(link_set), .d(link_gate),
                                    .q(rst_link_copy[i]));
   end
 

@@ -176,7 +176,7 @@ def build(kind, netlist=None, coverage=False, top=TOP):
         if (RTL / source).exists() or netlist:
             cmd += [f"+define+{define}"]
     if netlist:
-        cmd += ["-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT"]
+        cmd += ["-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "+define+HUB_NETLIST"]
     cmd += ["-j", str(len(os.sched_getaffinity(0)) or 1)]
     cmd += [str(s) for s in sources]
     BUILD.mkdir(parents=True, exist_ok=True)

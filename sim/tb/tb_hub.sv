@@ -717,10 +717,13 @@ module tb_hub;
     case (domain)
       0: force dut.rst_sys = 1'b1;
       // clk_link goes through the release path of clock_reset, so that
-      // rst_link ends on the tick parity as it does after a start
+      // rst_link ends on the tick parity as it does after a start. The
+      // flattened netlist has no such path, and only basic runs on it.
       1: begin
+`ifndef HUB_NETLIST
         force dut.clocks.link_sync = 2'b11;
         force dut.clocks.link_gate = 1'b1;
+`endif
         -> line_reset_event;
       end
       default: force dut.rst_rgmii_rx = 1'b1;
@@ -730,8 +733,10 @@ module tb_hub;
       begin
         #300_000;
         release dut.rst_sys;
+`ifndef HUB_NETLIST
         release dut.clocks.link_sync;
         release dut.clocks.link_gate;
+`endif
         release dut.rst_rgmii_rx;
         if (domain == 1) -> line_reset_event;
         // The frame cut by the reset ends at the first comma after it

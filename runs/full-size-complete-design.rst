@@ -129,6 +129,13 @@ Its estimates, before any routing:
 
 .. image:: full-size-complete-design-placement.png
 
+The picture is seed 1 placed again on its own with ``--no-route``, which
+gave the same estimates (94.67 and 62.63 MHz). The ports (colours) sit on
+their sides. In the middle the merge engine (grey), link monitor (navy),
+frame history (dark red), time base and sequencer (black) and host port
+(brown) share the columns, and the upstream port (olive), which the
+floorplan does not hold, spreads over the lower right.
+
 Routing
 -------
 
@@ -170,6 +177,8 @@ Not checked
 -----------
 
 Because no seed routed, this run gives no routed timing, no hold result, no
-crossing check with the 12 ns windows and no bitstream. The crossing
+crossing check with the 12 ns windows and no bitstream. The synthesized
+netlist of ``08faacf`` did pass the netlist smoke test: ``basic`` with
+1,152 merged frames, forwarding latency 521.721 ns at the pins, no spread. The crossing
 classes for the upstream FIFO were written from the RTL's names and have
 not yet met a routed design.

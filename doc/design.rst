@@ -741,7 +741,13 @@ arrival counter in the next tick and taken in the tick after that, so what
 it carries counts from three ticks after delivery. Accepted frames leave
 their align request in an eight-entry ring indexed by the low bits of the
 arrival counter, which is where the decision looks for the parent's frame
-``n``.
+``n``. A frame that the receive side rejects while ``rx_align_window`` is
+high is marked in the same ring, at the same pipeline stage, as lost in a
+window. The decision then sends an align frame for it unless rule 3 has a
+result there. We need this because the receive side probes in
+the parent's hub align windows, which are also the slots where the parent
+asks us for align frames, and a probe spoils exactly the frames whose
+request we need.
 
 A decision falls six ticks before the tick in which ``T_n`` lies. The
 schedule arithmetic (start time, ticks to go) is registered, so after each

@@ -1190,7 +1190,9 @@ sources:
        returns to tap scan
    * - 2
      - The parent's frame ``n`` carries the align request, or ``n`` is
-       ``F - 1`` or ``F`` of a return-delay change
+       ``F - 1`` or ``F`` of a return-delay change, or the receive side
+       lost frame ``n`` to its own probe or eye change and rule 3 does not
+       apply
      - Align (0x48)
    * - 3
      - Results are enabled (key 0x03) and ``n = O + E (e + 1)`` for an
@@ -1230,6 +1232,15 @@ to its delivery. A trained ``R`` for a parent cable up to 100 ns is at least
 request is not known in time is treated as not requested. This happens in
 training, where ``R`` is still 0 and training mode makes nearly every frame
 an align frame anyway, and for a parent frame that was lost.
+
+The exception is a parent frame that the receive side fails to accept in a
+window where it probed or changed the eye. That frame is treated as
+align-requested unless rule 3 sends a result in it. The parent's align
+request pair and its hub align window start on the same period boundary
+unless a result frame moves the pair, so without this rule the parent would
+get a status or idle frame in exactly the slots where it probes its own
+receiver. An align frame sent where the parent did not ask for one costs
+nothing, because an echo that it displaces says so in its wait field.
 
 A ping in parent frame ``p`` is answered in the first frame ``q`` that is
 not taken by rules 2 and 3 and is decided at least three ticks after the

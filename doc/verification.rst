@@ -456,12 +456,16 @@ The hub nulls its phase to the parent before any domain is released, so
 its grid holds from the start. The expected offset is the hub's time origin
 less the parent's, in bits. Until the hub adopts it, the reference accepts
 a sync frame with or without it, and from the first trigger on it demands
-the offset. During a parent-clock loss the reference pauses, because the
-cleaner model has no hitless switching and slews its output toward the
-local oscillator and back, which moves the hub's grid by up to half a
-tick. It then takes the hub's time origin afresh from the hub's own
+the offset. A full or ``clk_link`` reset clears the offset, so after one
+the reference expects sync frames without it until the crate links are up
+again, and then accepts either until the hub has adopted a new one. During
+a parent-clock loss the reference pauses, because the cleaner model has no
+hitless switching and slews its output toward the local oscillator and
+back, which moves the hub's grid by up to half a tick. It then takes the hub's time origin afresh from the hub's own
 frames, and time is checked through ``TIME_LO``, which must advance with
-the elapsed time within 16 ticks.
+the elapsed time within 16 ticks. The elapsed time runs from the start of
+the read before the loss to the start of the read after it, because one
+read takes about 350 ticks.
 
 In ``parent_drift`` only the data cable toward us drifts. The hub's clock
 does not move, so by the Timing hub specification, "Transmit path and
@@ -544,10 +548,10 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
 Of the plants for the new cases, ``table_fire`` (``sequencer_slots``) and
 ``history_time`` (``history``) were seen to fail against the units'
 sources before the merge, ``last_good`` failed with its own error in
-``retrain_alone``, and both ``parent_link`` plants failed. ``turnaround``,
-``parent_fire``, ``offset`` and the ``two_hubs`` plant have not been run,
-because no upstream port has yet brought the link up and added the offset
-to the crates' time.
+``retrain_alone``, and both ``parent_link`` plants failed. On the merged
+upstream port ``turnaround``, ``offset`` and ``parent_fire`` each made
+``upstream_resets`` fail on its own check, and ``fire`` made ``two_hubs``
+fail on the firing of both hubs' crates.
 
 Frame history and MDIO unit tests
 ---------------------------------

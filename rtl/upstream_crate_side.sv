@@ -20,11 +20,11 @@ module upstream_crate_side
   input  logic         rx_frame_valid,
   input  frame_t       rx_frame,
   input  logic [47:0]  rx_frame_time,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         rx_frame_error,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         rx_slot_known,
-  input  logic         rx_align_window,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         rx_align_window,
   input  logic         rx_up,
   input  logic         parent_phase_valid,
   input  logic [15:0]  parent_subbit_residual_ps,
@@ -109,11 +109,13 @@ module upstream_crate_side
   frame_t      rx_frame_q;
   logic [47:0] rx_time_q;
   logic        rx_up_q;
+  logic        rx_window_lost_q;
 
   // A frame is held for the whole slot, and it is matched to the grid in
   // the tick after it arrives and taken in the tick after that
   always_ff @(posedge clk_link) begin
     rx_valid_q <= !rst_link && rx_frame_valid && rx_up;
+    rx_window_lost_q <= !rst_link && rx_frame_error && rx_align_window && rx_up;
     rx_up_q <= !rst_link && rx_up;
     if (rx_frame_valid) begin
       rx_frame_q <= rx_frame;
@@ -128,6 +130,7 @@ module upstream_crate_side
   logic [NEAR-1:0] arrival_error;
   logic            arrival_close;
   logic            frame_valid;
+  logic            window_lost;
 
   assign is_sync   = rx_frame_q.kind == HT_SYNC;
   assign is_ping   = rx_frame_q.kind == HT_PING;
@@ -145,6 +148,7 @@ module upstream_crate_side
 
   always_ff @(posedge clk_link) begin
     frame_valid <= !rst_link && rx_valid_q;
+    window_lost <= !rst_link && rx_window_lost_q;
     arrival_error <= arrival_difference;
     arrival_close <= arrival_difference[NEAR-1] ? (arrival_difference >= NEAR'(-GRID_TOLERANCE_BITS))
                                                 : (arrival_difference <= NEAR'(GRID_TOLERANCE_BITS));
@@ -158,6 +162,7 @@ module upstream_crate_side
   logic        age_stale;
   logic [7:0]  ring_valid;
   logic [7:0]  ring_align;
+  logic [7:0]  ring_lost;
 
   logic [NEAR-1:0]   tx_time;
   logic [7:0]        tx_ahead;
@@ -335,7 +340,7 @@ module upstream_crate_side
 
   always_comb begin
     choose_echo = 1'b0;
-    if ((request_known && ring_align[tx_seq]) || align_pair)
+    if ((request_known && (ring_align[tx_seq] || (ring_lost[tx_seq] && !result_due))) || align_pair)
       choice = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
     else if (result_due)
       choice = '{1'b0, CT_RESULT, {8'd0, epoch_next}, 48'd0};
@@ -461,6 +466,15 @@ module upstream_crate_side
         echo_pending <= 1'b0;
       tx_ahead <= tx_ahead + (advance_tx ? 8'd1 : 8'd0) - (advance_arrival ? 8'd1 : 8'd0);
 
+      // A parent frame spoiled by our own probe is taken as align-requested,
+      // because the parent asks for align frames in the same slots. Our
+      // result frame still wins there.
+      if (window_lost && !frame_valid && seeded) begin
+        ring_valid[arrival_seq] <= 1'b1;
+        ring_align[arrival_seq] <= 1'b0;
+        ring_lost[arrival_seq] <= 1'b1;
+      end
+
       if (frame_valid) begin
         // Seed the grid, or number it
         if (seed_now) begin
@@ -495,6 +509,7 @@ module upstream_crate_side
         end
         ring_valid[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= 1'b1;
         ring_align[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= rx_frame_q.align_request;
+        ring_lost[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= 1'b0;
         last_slot <= frame_number[31:0];
         parent_slot_valid <= frame_numbered;
         parent_slot <= frame_number;

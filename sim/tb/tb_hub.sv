@@ -1252,6 +1252,7 @@ module tb_hub;
     logic [31:0] value;
     logic [31:0] ticks_before;
     longint read_before_ps;
+    longint read_after_ps;
     longint ticks_gone;
     bring_up_under_parent();
     run_epochs(2);
@@ -1296,8 +1297,11 @@ module tb_hub;
       if (value != holdovers_before + 1)
         fail($sformatf("HOLDOVER_ENTRIES went from %0d to %0d over one loss", holdovers_before, value));
       wait_upstream_up(longint'(train_timeout_us));
+      // Both reads are timed from their start, because one read takes
+      // several hundred ticks
+      read_after_ps = $time;
       read(16'h0006, value);
-      ticks_gone = longint'(value - ticks_before) - ($time - read_before_ps) / model_pkg::TICK_PS;
+      ticks_gone = longint'(value - ticks_before) - (read_after_ps - read_before_ps) / model_pkg::TICK_PS;
       $display("RESULT loss %0d: TIME_LO moved %0d ticks from the elapsed time", loss, ticks_gone);
       if (ticks_gone > 16 || ticks_gone < -16)
         fail($sformatf("TIME_LO moved %0d ticks away from the elapsed time over a parent clock loss", ticks_gone));

@@ -202,9 +202,12 @@ package tb_reference_pkg;
       end
     endfunction
 
-    // A hub reset restarts its time base and every link
+    // A hub reset restarts its time base and every link. It also clears the
+    // offset to a parent, so syncs go out without it until one is adopted.
     function void restart();
       t0_known = 0;
+      time_offset_bits = 0;
+      time_offset_unsure = 0;
       epoch_length = longint'(EPOCH_LENGTH_DEFAULT);
       epoch_origin = 0;
       origin_pending = 0;

@@ -50,10 +50,12 @@ run seed_1 pass +verilator+seed+1
 run seed_2 pass +verilator+seed+2
 run seed_3 pass +verilator+seed+3
 run link_reset pass +verilator+seed+4 +link_reset
+run probe_loss pass +verilator+seed+5 +probe_loss
 for fault in turnaround echo delta boundary hold align register slot; do
   run "plant_$fault" fail +verilator+seed+1 +plant=$fault
 done
 run plant_reset_delta fail +verilator+seed+4 +link_reset +plant=delta
+run plant_probe fail +verilator+seed+5 +probe_loss +plant=probe
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL upstream_tx: $failures runs"

@@ -83,6 +83,8 @@ module tb_upstream_crate_side;
 
   // Device under test
   logic        rx_frame_valid = 1'b0;
+  logic        rx_frame_error = 1'b0;
+  logic        rx_align_window = 1'b0;
   frame_t      rx_frame = '0;
   logic [47:0] rx_frame_time = '0;
   logic        rx_up = 1'b0;
@@ -103,8 +105,8 @@ module tb_upstream_crate_side;
 
   upstream_crate_side dut (
     .clk_link, .rst_link, .eclk, .io_reset,
-    .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error(1'b0), .rx_up,
-    .rx_slot_known(1'b0), .rx_align_window(1'b0),
+    .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up,
+    .rx_slot_known(1'b0), .rx_align_window,
     .parent_phase_valid(1'b1), .parent_subbit_residual_ps(16'hFF9C),
     .parent_slot_valid, .parent_slot, .parent_slot_start_time, .parent_align_period,
     .parent_epoch_length, .parent_epoch_origin, .training_mode,
@@ -129,6 +131,7 @@ module tb_upstream_crate_side;
   // the next sync must be adopted at once, however far it lies.
   localparam int RESET_FRAME = 445;
   bit link_reset = 0;
+  bit probe_loss = 0;
   longint shift_bits = 0;
 
   // Parent script
@@ -147,6 +150,13 @@ module tb_upstream_crate_side;
   int     return_delay_from [$];
   int     return_delay_value [$];
   longint offset_true [3];
+
+  // Frames lost to a probe of the receive side: one requested pair in
+  // three, and two result frames, which must still carry their results
+  function automatic bit lost_in_probe(input int k);
+    return probe_loss && k >= 100 && k < 290 && script[k].kind == hub_pkg::HT_IDLE &&
+           ((script[k].align_request && slot_of(k) % 48 < 16) || k == 280 || k == 288);
+  endfunction
 
   function automatic longint slot_of(input int k);
     return longint'(SLOT_BASE + k);
@@ -187,6 +197,7 @@ module tb_upstream_crate_side;
     arrival_base = 300 + ($urandom % 160);
     void'($value$plusargs("plant=%s", plant));
     link_reset = $test$plusargs("link_reset");
+    probe_loss = $test$plusargs("probe_loss");
     for (int k = 0; k < FRAMES; k++) begin
       arrival[k] = arrival_base + 160 * k + (k >= JUMP_FRAME ? 80 : 0);
       drift[k] = (k >= 300 && k < 340) ? 2 : (k >= 340 && k < 360) ? -3 : 0;
@@ -242,6 +253,8 @@ module tb_upstream_crate_side;
 
   always @(posedge clk_link) begin
     rx_frame_valid <= 1'b0;
+    rx_frame_error <= 1'b0;
+    rx_align_window <= 1'b0;
     if (rx_up && next_frame == DOWN_FRAME) begin
       rx_up <= 1'b0;
       down_tick = pin_tick + 1;
@@ -251,7 +264,11 @@ module tb_upstream_crate_side;
       back_tick = pin_tick + 1;
     end
     if (next_frame < FRAMES && 4 * pin_tick >= arrival[next_frame] + 160 + ACCEPT_LAG_BITS) begin
-      rx_frame_valid <= 1'b1;
+      if (lost_in_probe(next_frame)) begin
+        rx_frame_error <= 1'b1;
+        rx_align_window <= plant != "probe";
+      end else
+        rx_frame_valid <= 1'b1;
       rx_frame <= '{script[next_frame].align_request, script[next_frame].kind,
                     script[next_frame].timestamp, script[next_frame].payload};
       rx_frame_time <= 48'(arrival[next_frame] + drift[next_frame]);

@@ -27,8 +27,10 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `.ci/run` | The CI entry: installs what it needs, then `make ci` |
 | `make ci` | Lint, pin check, unit tests, top-level CI suite, synthesis, packing check, planted faults |
 | `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt` |
-| `make full` | Full-size run: synthesis, place and route on the committed seed and three others, crossing check, bitstream |
+| `make full` | Full-size run: synthesis, floorplan, place and route on the committed seed and three others, hold and crossing checks on every seed, bitstream, placement picture |
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |
+| `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
+| `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run |
 | `make fourstate` | Icarus run of the top level: no unknown output pin after reset |
 | `make model` | Murphi models of the epoch release protocol (needs the Debian package `rumur`) |
@@ -39,67 +41,83 @@ installed on the project's machine image.
 
 ## Status
 
-The CI figures below come from `.ci/run` on a clean clone of commit
-`b8d4f81` with an empty HOME (16.7 minutes, all steps passed). The
-full-size figures come from `make -k full` on the same commit
-(`runs/full-size-fourth-run.rst`), with those of `7efb3a0`
-(`runs/full-size-third-run.rst`) beside them where they differ. The run
-records in `runs/` give the commands and report excerpts, and the earlier
-runs with their fixes.
+The figures below name the commit they come from. The complete design
+(every unit of the customer's table) is `08faacf` and later; its full-size
+run placed on four seeds but did not route (`runs/full-size-complete-design.rst`),
+so the last routed figures are those of `b8d4f81`, before the new units
+(`runs/full-size-fourth-run.rst`, and the floorplan on the same netlist in
+`runs/floorplan-attempts.rst`). CI_STATUS_LINE
 
 ### Built
 
 | Unit | State |
 |---|---|
-| `clock_reset` | PLLs, edge clocks with the bridge to the right banks, `CLKDIVF`, start-up sequence with the `clk_link`/`clk_sys` phase check and one correction, per-domain resets, parent-clock loss |
-| `crate_port` (8) | Gearing, alignment, 8b/10b, CRC, tap scan, edge probes, eye change with a one-bit return-delay change, round trip, slot scheduler, triggers |
-| `time_base` | Ticks, slots, epochs with origin, align windows, releases, numbering restarts, table read requests, trigger send scheduler (`trigger_scheduler`) |
-| `trigger_sequencer` | Schedule tables (two banks in eight block RAMs), commit at a named epoch, table walk, sequencer counters |
+| `clock_reset`, `parent_clocks`, `clock_registers` | PLLs, edge clocks with the bridge to the right banks, `CLKDIVF`, start-up sequence with the divider phase check and one correction, free-running tick parity detector with `rst_link` released on an even tick, sub-bit null of the main PLL to the parent, per-domain resets, parent-clock loss and holdover, cleaner status, loss and restart counters |
+| `crate_port` (8) | Gearing, alignment, 8b/10b, CRC, tap scan, edge probes, eye change with a one-bit return-delay change, round trip, slot scheduler, triggers, link events for the monitor |
+| `upstream_port` | Parent's data through `DELAYF`/`IDDRX2F` on `eclk_parent`, training and tracking in the parent's align windows, slip stage for eye changes, phase-compensation FIFO at a fixed 28 ns, crate side toward the parent (numbering, echo, turnaround and return delay on `up_ptxd` by whole bits, align on request), time offset to the parent |
+| `time_base`, `trigger_sequencer` | Ticks, slots, epochs with origin, align windows on multiples of `ALIGN_PERIOD`, releases, time offset; schedule tables in eight block RAMs with a commit epoch, a send scheduler that never uses a blocked slot and drops and counts a late trigger |
 | `merge_engine` | Reorder banks, release at a fixed tick, late/duplicate/early/absent counting, bit-level crossbar (any 48 of the 384 source bits), shadow and active subscription banks |
+| `history_capture` | 6,144 entries of 144 bits in 48 block RAMs: results and merged frames with their time, arm, trigger and count conditions, wrap, snapshot readout during capture |
+| `link_monitor` | Status words of the nine links, 32-bit event totals, last good delays across drops and `clk_link` resets, 16 timed delay measurements per link, link settings |
 | `host_port`, `hub_regs` | RGMII, ARP, UDP register access, the register map of `doc/interface.rst`, clause 22 MDIO (`mdio_master`) |
-| `history_capture` | 6,144-entry frame history of results and merged frames, with arm, trigger and count conditions and snapshot readout |
 
-Not built yet: the upstream port (its pins exist, `up_ptxd` idles low), link
-monitor and calibration, and the second result group.
+Not built: the second result group (its slots are kept free of triggers
+already).
+
+Sizes from `make sizes` (hierarchy kept, `df7045b`), LUT equivalents each
+against the specification's estimate: crate port 3,755 (2,600), upstream
+port 6,311 (2,400), time base and sequencer 2,711 and 8 block RAMs (3,500
+and 8), merge engine 14,873 and 9 block RAMs (12,000 and 24), frame history
+2,569 and 48 block RAMs (2,500 and 48), host port and registers 2,753
+(4,500), link monitor 5,746 (3,000), clocks and resets 172 (1,500), top
+level 1,736; in all 66,908 against 50,200. The estimates are the
+customer's and are not changed.
 
 ### Met
 
 | Check | Result |
 |---|---|
-| Top-level CI suite (`make test`, CI lengths) | 11 passed, 0 failed, no known failures listed |
-| Unit tests (`make unit`) | All pass |
-| Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset |
-| Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `b8d4f81`: 1,192 merged frames, forwarding latency 521.7 ns at the pins with no spread. It had failed on `3e9c067`, which found the undriven enable fixed in `7efb3a0` |
+| Top-level CI suite (`make test`, CI lengths) | CI_TEST_RESULT |
+| Unit tests (`make unit`) | CI_UNIT_RESULT |
+| Planted faults (`make faults`) | CI_FAULTS_RESULT |
+| Crossing scheme | Tick parity fixed against `clk_sys` by a free-running detector kept out of every reset; every `link_to_sys` and `sys_to_link` uses the 12 ns gap. The `clock_reset` unit test sweeps the detector route from 0.5 to 11 ns (3.5 ns and below pass, 4.5 ns and above must fail and do); the two-cycle checks bound to every crossing run in every top-level case; `tests/cases/parity_fault.json` delays the detector by 6 ns and is caught; `tests/test_check_crossings.py` shows the crossing check failing on each broken rule |
+| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset (`df7045b` and after) |
+| Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `08faacf`: 1,152 merged frames, forwarding latency 521.721 ns at the pins with no spread |
+| Line coverage of `rtl/` | 93.9 % (4,030 of 4,290 lines, Verilator line coverage over the CI cases, `0a638bf`) |
+| Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run; one value per run over 320 resets at release length (521.73 to 522.08 ns, `runs/release-length.rst`) |
+| Release-length runs (`runs/release-length.rst`, `75511dd`) | `basic`, `full_rate` (2,000 epochs, nothing dropped), `faults`, `subscription`, `reserved_slots`, both `clock_phase` phases, `history`, `retrain_alone` and `sequencer_slots` pass. `resets`, two of four `triggers` seeds and `drift` fail, see Known issues |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Lint, synthesis, packing check | Pass, with no undriven wire in the synthesis log. 52,958 LUT sites (63 %), 42,486 flops (50 %), 581 distributed-RAM cells, 11 block RAMs after packing (`b8d4f81`) |
-| Place and route (`make full`, `b8d4f81`) | Routes on seeds 1, 7, 19 and 42; `ecppack` packs seed 1 |
-| Hold (`make hold`, `b8d4f81`) | Passes on all four seeds, 84,597 endpoints, worst slack 0.317 ns (also on all four seeds of `7efb3a0`) |
-| `clk_sys` 62.5 MHz (`b8d4f81`) | Met on the committed seed 1 (70.16 MHz) and on seeds 7 and 42 (64.23, 67.11 MHz); missed on seed 19 (58.90 MHz) |
-| `rgmii_rxc` 125 MHz (`b8d4f81`) | Met on all four seeds (153.6 to 162.9 MHz) |
-| Line coverage of `rtl/` | 97.7 % (2,159 of 2,210 lines, Verilator line coverage over the 11 CI runs, commit `7efb3a0`) |
-| Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run |
-| Units alone, a third above their clocks, hold included | `merge_engine` 99.4 MHz (target 83.3, `3e9c067`); `time_base` with the trigger scheduler 175.1 MHz on seed 1 and 170.0 MHz on seed 7 (target 166.7, `runs/time-base-align-period.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `link_port_core` 170.5 to 179.2 MHz on four seeds (target 166.7, `runs/port-core-timing.rst`); `host_port` 176 to 189 MHz (target 166.7, `e09c13c`, before `-nowidelut`, hold not checked) |
+| Synthesis and packing | The complete design (`08faacf`) synthesizes with no undriven wire: 64,516 LUT4 equivalents (77 %), 51,619 flops, 70 block RAMs; it places on four seeds but does not route (Open) |
+| Units alone, a third above their clocks, hold included | `link_port_core` 170.5 to 179.2 MHz on four seeds (target 166.7, `runs/port-core-timing.rst`); `time_base` 175.1 and 170.0 MHz on seeds 1 and 7 (target 166.7, `runs/time-base-align-period.rst`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked). The upstream crate side reached 136.0 MHz alone on seed 1, short of 166.7; the link monitor was not run alone |
+| Last routed design (`b8d4f81`, before the new units) | Routes on seeds 1, 7, 19, 42, hold met on all four, `ecppack` packs; `clk_sys` met on three seeds and `rgmii_rxc` on all four (`runs/full-size-fourth-run.rst`) |
 
 ### Open
 
-- `clk_link` does not meet 125 MHz. On `b8d4f81` the routed figures on
-  seeds 1, 7, 19 and 42 are 87.50, 104.06, 94.49 and 92.89 MHz, and on
-  `7efb3a0` they were 106.15, 99.08, 92.45 and 103.80 MHz. The worst paths
-  lie inside single crate ports whose cells are spread far apart, because
-  the ports sit densely in the die and partly off their pins.
-- The crossing check fails on one endpoint of `b8d4f81` seed 1, a status
-  word's `link_to_sys` stage to its `clk_sys` capture, by 0.565 ns. It
-  passed on `7efb3a0`. Nothing holds a crossing's two flops together, so
-  every crossing depends on the placement.
-- Out of context, `link_port_core` misses its target of 166.7 MHz (a third
-  above 125 MHz): 154.9 MHz on `7efb3a0` and 152.5 MHz on `b8d4f81`. The
-  limit is the eye tracker's scan analysis, from the index through the
-  scan map's read to the run registers (6.56 ns).
-- Release-length runs have not been run.
-- The upstream port, and with it design-review rows R8, R10, R12, S4 and S6,
-  is not built.
+- **The complete design does not route.** On `08faacf` the logic cells fill
+  83 % of the device after packing (64,516 LUT4 equivalents after
+  synthesis, 51,619 flops, 70 block RAMs). router2 fell to about 17,000
+  overused wires by its ninth iteration on every seed and then rose, and the
+  run was stopped (`runs/full-size-complete-design.rst`). Placer estimates:
+  `clk_link` 94.67 / 98.92 / 80.63 / 68.61 MHz, `clk_sys` 62.63 / 62.15 /
+  55.52 / 59.82 MHz on seeds 1, 7, 19, 42. The design must shrink first
+  (crate ports, upstream port and link monitor are 1.4 to 2.6 times their
+  estimates).
+- **`clk_link` 125 MHz is not met** on any routed design. Last routed:
+  `b8d4f81` 87.50 / 104.06 / 94.49 / 92.89 MHz; the same netlist with the
+  floorplan 100.34 / 100.23 / 95.10 / 97.00 MHz, and `clk_sys` 49.74 / 80.56
+  / 62.42 / 71.67 MHz (`runs/floorplan-attempts.rst`). Three attempts at the
+  cause are recorded (register copies, scan map and port retiming, the
+  floorplan); the limit is now the reset and parity copies in the middle
+  reaching the ports.
+- **The crossing check with 12 ns windows has not met a routed design of
+  the new scheme**, because the complete design did not route; it runs on
+  small routed designs in CI (`tests/test_check_crossings.py`).
+- **Upstream port top-level cases fail** (`tests/known_failures.txt`):
+  `upstream_resets`, `parent_loss`, `parent_drift`, `two_hubs`,
+  `two_hubs_drift`. Review rows R8, R10, R12, C3, C4, C5 and C9 are
+  therefore open at the top level, although the units pass their own tests.
+- **Release-length runs are partial** (`runs/release-length.rst`).
 - Every assumed I/O figure (the `DELAYF` tap step and move rate among them)
   is unconfirmed on a device.
 
@@ -107,23 +125,36 @@ monitor and calibration, and the second result group.
 
 | Issue | Reason or state |
 |---|---|
-| `clk_link` timing not closed | See Open above. Region constraints to hold each port beside its pins failed in nextpnr 0.11 (HeAP: no legal place for a carry chain; static placer: legalisation did not finish) |
-| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0, so skew on global clocks is outside the hold check and setup figures rest on nextpnr's own analysis |
+| Design a third over the estimate | The complete design is 66,908 LUT equivalents with the hierarchy kept against the customer's 50,200, and 83 % of the logic cells after packing, so it does not route. The estimates are not changed |
+| `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
+| Floorplan congests the middle | With the ports held to their sides, `clk_sys` fell to 49.74 MHz on seed 1 of `b8d4f81` (register read path), and `rgmii_rxc` has 2.6 MHz of margin on one seed because the RGMII reset flop lands far from the host port |
+| Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement; the crossing check bounds their routed delay on every seed (0.77 to 1.57 ns seen unheld on `b8d4f81`) |
+| Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. Distributed RAM has no write-clock arc in the SDF, so a crossing through LUT RAM would not be listed |
+| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0 |
+| Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a larger figure eats the phase check's 2 ns first |
+| Lock loss during the start-up correction | Nothing reloads the static PLL phases after a restart, so a lock loss in the middle of the correction can leave `clk_sys` stepped (review row X5) |
+| Full reset: outputs restart before the sequencer sees the loss | In the release-length `resets` runs the main PLL model restarts its outputs before `clock_reset`, which runs on `clk_sys`, has seen the lock loss, and for two `clk_sys` cycles every `link_to_sys` changes on the wrong edge. The domains' resets should be asserted from the lock loss itself |
+| Trigger spread at release length | `triggers` seed 43 fires every trigger across 2,034 ps of the eight crates, 34 ps over one bit. Each sync rounds the one-way delay to the nearest bit, so two crates at opposite ends of the rounding sit a bit apart before any measurement error. Not traced further |
+| I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
-| I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step (an eighth of a VCO period). All are our models' figures, marked assumed in the I/O budget |
-| Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay, so the routed-delay check cannot see the real clock phase |
-| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80 |
+| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
-| Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots, not in every free slot (R2) |
+| Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period, and windows that a merged slot pushed later are skipped |
+| Upstream limits | Sub-bit null only at a full start, not after the parent clock returns; the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
+| Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
+| Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
+| Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |
+| Second group's merged slot held free of triggers | So that the blocked pattern and the trigger lead stay the same when the group is built |
+| Thin margins alone | `time_base` 170.04 MHz on seed 7 (0.118 ns of slack); placement moved it by 16 MHz between runs |
+| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap; more than 31 pulses of one kind in 256 ticks are under-counted without a flag; history times are up to 128 ticks after the measurement |
+| Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events; a rejected frame with good codes and CRC but an unexpected type gets no class |
+| Frame history | Trigger codes match on bits 31 to 0 only; the 44-bit time wraps after 39 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
+| MDIO | Checked only against our own clause 22 PHY model; no top-level MDIO test |
+| Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots (R2); the table sequencer now fills every free slot in `sequencer_slots` |
 | Review cases F1 (top level), F5 | Not reachable from the pins to the cycle; F1 and the release-cycle cases are covered by the merge engine's unit test, F5 is open |
 | Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no IPv4 options or ICMP; a register target that acknowledges after the 64-cycle time-out is credited to the next operation |
-| Models and their self-tests share one author | A shared misreading of the specification would pass both |
-| `LAST_GOOD_*` across a `clk_link` reset | Implemented in `clk_sys` but not tested |
-| Crossing flops are not held together | A `link_to_sys` or `sys_to_link` stage and its capture flop meet the 4 ns window only where the placer happens to put them close; one status endpoint of `b8d4f81` seed 1 misses by 0.565 ns |
-| Place-and-route stamps of three seeds changed on a second request | In the third run the hold step asked for the seeds' configurations again, their stamps came out changed and they were placed and routed a second time, with identical results. The hold results no longer go through the configurations; the cause was not found |
-| Verilator accepts a name used before its declaration | It resolved `merged_valid_link` where slang made an implicit net, so only the netlist test saw the fault. Every RTL file now has `default_nettype none`, and synthesis fails on an undriven wire |
+| Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
+| Settings and reset alone | After a `clk_sys` or `clk_link` reset alone `hub_regs` sends the settings again (review row X3); no case yet compares the registers with the epoch grid after such a reset, and no case resets `clk_sys` after a retrain (X2) |
+| Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Second group's merged slot held free of triggers | The slot after every merged slot carries no trigger although the second result group is not built, so that the blocked pattern and the trigger lead stay the same when it is |
-| Table fire times in whole ticks of hub time | The sequencer takes a fire slot's start from the time base's tick count. If the adopted `Delta` gets a sub-tick part, it must be added to the table read's start time and to the scheduler's deadline |
-| Trigger deadline assumes the longest trained one-way delay | `T` at or after `t(s + 2)` leaves 20 bits after 140 bits of one-way delay. A positive asymmetry constant takes half its value from that margin, which is gone at 40 bits, and the measured `D_down` of each crate is not used |
-| Sequencer unit model reads two RTL states | The table-walk model takes the enable and commit state from the RTL at each table read, so a wrong decode of those registers is caught only through the register reads at the end |
+| Upstream crate side alone | `upstream_crate_side` reached 136.0 MHz alone on seed 1 (scratch copy with the output gearbox replaced by a flop), short of the 166.7 MHz target; the link monitor was not placed alone at all |

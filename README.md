@@ -113,10 +113,15 @@ customer's and are not changed.
 - **The crossing check with 12 ns windows has not met a routed design of
   the new scheme**, because the complete design did not route; it runs on
   small routed designs in CI (`tests/test_check_crossings.py`).
-- **Upstream port top-level cases fail** (`tests/known_failures.txt`):
-  `upstream_resets`, `parent_loss`, `parent_drift`, `two_hubs`,
-  `two_hubs_drift`. Review rows R8, R10, R12, C3, C4, C5 and C9 are
-  therefore open at the top level, although the units pass their own tests.
+- **Three upstream cases fail** (`tests/known_failures.txt`,
+  `runs/upstream-top-level-cases.rst`): `parent_drift` and `two_hubs_drift`
+  (the parent measures our turnaround about 1 ns short, because the
+  arrival time of the parent's frames at our pin is up to 0.59 bit off after
+  the sub-bit null, and under drift the upstream receiver goes down instead
+  of making an eye change) and `two_hubs` (8 upstream frame errors after a
+  power cycle, cause not found). Review rows R8, C4 and C5 are therefore
+  open at the top level; `upstream_resets` (R8, R12 over resets) and
+  `parent_loss` (R10) pass.
 - **Release-length runs are partial** (`runs/release-length.rst`).
 - Every assumed I/O figure (the `DELAYF` tap step and move rate among them)
   is unconfirmed on a device.

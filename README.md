@@ -46,7 +46,13 @@ The figures below name the commit they come from. The complete design
 run placed on four seeds but did not route (`runs/full-size-complete-design.rst`),
 so the last routed figures are those of `b8d4f81`, before the new units
 (`runs/full-size-fourth-run.rst`, and the floorplan on the same netlist in
-`runs/floorplan-attempts.rst`). CI_STATUS_LINE
+`runs/floorplan-attempts.rst`). Three RTL changes came after the
+full-size run and have not been placed: the align period boundaries
+(`b6f9fe5`), the `rst_link` set on a loss of lock (`5c664d4`) and the
+crate side's answer in probed windows (`457ae8b`). The CI
+figures come from `.ci/run` on a clean clone of `e76668d` with an empty
+HOME: every step passed in 20.2 minutes (1,214 s). Later commits change
+documents only.
 
 ### Built
 
@@ -77,18 +83,18 @@ customer's and are not changed.
 
 | Check | Result |
 |---|---|
-| Top-level CI suite (`make test`, CI lengths) | CI_TEST_RESULT |
-| Unit tests (`make unit`) | CI_UNIT_RESULT |
-| Planted faults (`make faults`) | CI_FAULTS_RESULT |
+| Top-level CI suite (`make test`, CI lengths) | 19 passed and 3 listed failures (`parent_drift`, `two_hubs`, `two_hubs_drift`, `tests/known_failures.txt`), `e76668d` |
+| Unit tests (`make unit`) | All pass, `e76668d` (crate port, merge engine, host port, top-level infrastructure, sequencer, monitor, history, MDIO, upstream receive and crate sides, models, crossing check) |
+| Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`), `e76668d` |
 | Crossing scheme | Tick parity fixed against `clk_sys` by a free-running detector kept out of every reset; every `link_to_sys` and `sys_to_link` uses the 12 ns gap. The `clock_reset` unit test sweeps the detector route from 0.5 to 11 ns (3.5 ns and below pass, 4.5 ns and above must fail and do); the two-cycle checks bound to every crossing run in every top-level case; `tests/cases/parity_fault.json` delays the detector by 6 ns and is caught; `tests/test_check_crossings.py` shows the crossing check failing on each broken rule |
 | Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset (`df7045b` and after) |
 | Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `08faacf`: 1,152 merged frames, forwarding latency 521.721 ns at the pins with no spread |
 | Line coverage of `rtl/` | 93.9 % (4,030 of 4,290 lines, Verilator line coverage over the CI cases, `0a638bf`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run; one value per run over 320 resets at release length (521.73 to 522.08 ns, `runs/release-length.rst`) |
-| Release-length runs (`runs/release-length.rst`, `75511dd`) | `basic`, `full_rate` (2,000 epochs, nothing dropped), `faults`, `subscription`, `reserved_slots`, both `clock_phase` phases, `history`, `retrain_alone` and `sequencer_slots` pass. `resets`, two of four `triggers` seeds and `drift` fail, see Known issues |
+| Release-length runs (`runs/release-length.rst`, `75511dd`) | `basic`, `full_rate` (2,000 epochs, nothing dropped), `faults`, `subscription`, `reserved_slots`, both `clock_phase` phases, `history` (first variant), `retrain_alone` and `sequencer_slots` pass. `resets`, two of four `triggers` seeds and `drift` fail, see Known issues |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Synthesis and packing | The complete design (`08faacf`) synthesizes with no undriven wire: 64,516 LUT4 equivalents (77 %), 51,619 flops, 70 block RAMs; it places on four seeds but does not route (Open) |
+| Synthesis and packing | The complete design synthesizes with no undriven wire and packs: 64,830 LUT4 equivalents (77.5 %) on `e76668d`, 64,516 with 51,619 flops and 70 block RAMs on `08faacf`, which places on four seeds but does not route (Open) |
 | Units alone, a third above their clocks, hold included | `link_port_core` 170.5 to 179.2 MHz on four seeds (target 166.7, `runs/port-core-timing.rst`); `time_base` 175.1 and 170.0 MHz on seeds 1 and 7 (target 166.7, `runs/time-base-align-period.rst`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked). The upstream crate side reached 136.0 MHz alone on seed 1, short of 166.7; the link monitor was not run alone |
 | Last routed design (`b8d4f81`, before the new units) | Routes on seeds 1, 7, 19, 42, hold met on all four, `ecppack` packs; `clk_sys` met on three seeds and `rgmii_rxc` on all four (`runs/full-size-fourth-run.rst`) |
 

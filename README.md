@@ -24,7 +24,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The CI entry: installs what it needs, then `make ci` |
+| `.ci/run` | The CI entry: installs what it needs, then `make -k -j4 ci` |
 | `make ci` | Lint, pin check, unit tests, top-level CI suite, synthesis, packing check, planted faults |
 | `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt` |
 | `make full` | Full-size run: synthesis, floorplan, place and route on the committed seed and three others, hold and crossing checks on every seed, bitstream, placement picture |
@@ -144,7 +144,7 @@ customer's and are not changed.
 | Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0 |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a larger figure eats the phase check's 2 ns first |
 | Lock loss during the start-up correction | Nothing reloads the static PLL phases after a restart, so a lock loss in the middle of the correction can leave `clk_sys` stepped (review row X5) |
-| Full reset: outputs restart before the sequencer sees the loss | In the release-length `resets` runs the main PLL model restarts its outputs before `clock_reset`, which runs on `clk_sys`, has seen the lock loss, and for two `clk_sys` cycles every `link_to_sys` changes on the wrong edge. The domains' resets should be asserted from the lock loss itself |
+| Two-cycle checks fire at full resets at release length | In all eight release-length `resets` runs every `link_to_sys` check fires for two `clk_sys` cycles just after the reference returns from a 2 us stop; nothing else fails there. Setting the `rst_link` flops on a loss of lock (`5c664d4`) did not change it on seed 21, so the cause is not found |
 | Trigger spread at release length | `triggers` seed 43 fires every trigger across 2,034 ps of the eight crates, 34 ps over one bit. Each sync rounds the one-way delay to the nearest bit, so two crates at opposite ends of the rounding sit a bit apart before any measurement error. Not traced further |
 | I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |

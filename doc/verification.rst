@@ -349,53 +349,58 @@ machine, with ten runs at once after a build of 84 s. The whole set took
 
 On one core the set would take about 15 minutes. Most of it goes into
 training (about 50 us of simulated time per start), the 384 table writes
-and the drift itself. The release versions have not been run.
+and the drift itself. The release versions ran once on ``75511dd``
+(Release-length runs of the acceptance set, in ``runs/``).
 
 The cases for the upstream port, the trigger sequencer, the link monitor
 and the frame history were written before those units were merged. Without
-its unit a case stops at once with an error. On the merged design (commit
-``ace4a53``, CI lengths, ``make test`` with three runs at once) they gave
-the results below, and every failing one is listed in
-``tests/known_failures.txt``.
+its unit a case stops at once with an error. On the merged design the
+first run (commit ``ace4a53``, CI lengths) failed eight of them. The fixes
+that followed were in the testbench as often as in the RTL, and on
+``e76668d`` (the clean-clone CI run) the results are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Result on the merged design
-   * - ``sequencer_slots``
-     - Passes
+     - Result on ``e76668d``
+   * - ``sequencer_slots``, ``parent_link``
+     - Pass
    * - ``sequencer_blocked``
-     - Fails on the window rule only (slot 578 idle where an align window
-       belongs)
+     - Passes since the align period boundaries fall on multiples of
+       ``ALIGN_PERIOD`` after every write
    * - ``history``
-     - Fails: merged frames reach the history 19 ticks before their slot
+     - Passes since the specification gives the merged frames' time as
+       measured (tick 21 of the slot before)
    * - ``retrain_alone``
-     - Fails: the link monitor's ``link_to_sys`` crossings fail their
-       two-cycle assertion around the ``clk_link`` reset
+     - Passes since the two-cycle check exempts the edge at which
+       ``rst_link`` clears a stage
    * - ``upstream_resets``
-     - Fails: after a power cycle the crates' sync frames carry the time
-       since the first start until the offset is adopted. Turnaround
-       (-455 ps, -137 ps after the power cycle), offset (within 1/16 bit)
-       and firing (worst 1049 ps from the parent's instant) pass
+     - Passes since the reference model clears the parent offset at a full
+       reset, as the hub does
    * - ``parent_loss``
-     - Fails: ``TIME_LO`` reads 354 ticks behind the elapsed time after
-       the loss. The flag, holdover, counters, the 665 us wait after the
-       clock returned and firing (worst 1006 ps) pass
-   * - ``parent_drift``
-     - Fails: 44 upstream frame errors, no eye change, 6 drops, and a
-       turnaround error of -1187 ps at the start
-   * - ``two_hubs_drift``
-     - Fails: 32 upstream frame errors on the drifting hub, a drop, and a
-       turnaround error of -1020 ps. Firing stayed within 838 ps
+     - Passes since the testbench times both ``TIME_LO`` reads from their
+       start
+   * - ``parent_drift``, ``two_hubs_drift``
+     - Fail, listed: the parent measures our turnaround about 1 ns short,
+       and under drift the upstream receiver goes down instead of making an
+       eye change
    * - ``two_hubs``
-     - Fails: after a power cycle of one hub, that hub sends status and
-       idle frames where the parent set the align request (frames 2816
-       and 2817, and again every 704 frames). Firing stayed within 1342 ps
-       of the parent's instant, and turnaround errors were 829 ps and
-       -989 ps
-   * - ``parent_link``
-     - Passes
+     - Fails, listed: after a power cycle one hub counts 8 upstream frame
+       errors. The missed align answers it first showed are fixed
+
+Two-cycle checks
+~~~~~~~~~~~~~~~~
+
+``sim/tb/crossing_checks.sv`` holds one check per crossing direction, and
+``sim/tb/crossing_binds.sv`` binds them to every ``link_to_sys`` and
+``sys_to_link`` in the RTL builds of ``tb_hub``. A ``link_to_sys`` stage must
+not change on the ``clk_link`` edge just before the ``clk_sys`` edge that
+takes it, except on an edge where ``rst_link`` clears it, and the data of a
+``sys_to_link`` must not change between the two ``clk_link`` edges before its
+capture. ``tests/cases/parity_fault.json`` delays the tick parity
+detector's route by 6 ns, which turns the parity round, and passes only when
+the checks report it.
 
 Each case was also run against its unit's sources before the merge, with
 these results.

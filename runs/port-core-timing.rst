@@ -11,7 +11,7 @@ path over 6.0 ns on three seeds. None of them changes what the port does at
 its pins or registers, which ``make -C sim/unit/crate_port equivalence``
 checks tick by tick against ``1c88158``.
 
-Each run was started from the worktree with three seeds side by side::
+Each run was started from the checkout with three seeds side by side::
 
    make ooc UNIT=link_port_core SEED=1 BUILD=build/<run>/s1
    make ooc UNIT=link_port_core SEED=7 BUILD=build/<run>/s7

@@ -18,7 +18,7 @@ CLOCKS := --expect '^clk_link$$' --expect '^clk_sys$$' --expect 'clk_parent' --e
 # Packages first, hub_pkg ahead of the rest
 PACKAGES := rtl/hub_pkg.sv $(filter-out rtl/hub_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
-PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_slice_cells.v
 
 # Without wide LUT muxes the full design legalises with far less
 # displacement, and the crossbar no longer needs fixed slice clusters
@@ -46,7 +46,7 @@ $(BUILD)/lint/inputs.sha: FORCE
 	    --text="$(LINT_TOP)"
 
 $(BUILD)/lint/lint.ok: $(BUILD)/lint/inputs.sha
-	verilator --lint-only -Wall $(LINT_TOP) flow/lint.vlt -v $(PRIMITIVES) $(RTL) \
+	verilator --lint-only -Wall $(LINT_TOP) flow/lint.vlt $(addprefix -v ,$(PRIMITIVES)) $(RTL) \
 	    2>&1 | tee $(BUILD)/lint/verilator.log
 	touch $@
 
@@ -62,7 +62,7 @@ pins:
 # Synthesis
 
 $(BUILD)/synth/inputs.sha: FORCE
-	@python3 flow/stamp.py $@ $(RTL) flow/synth.tcl --text="$$(yosys -V)" \
+	@python3 flow/stamp.py $@ $(RTL) flow/synth.tcl flow/ecp5_slice_cells.v --text="$$(yosys -V)" \
 	    --text="$(SYNTH_OPTIONS)"
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
@@ -215,7 +215,7 @@ ooc:
 	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
 	@test -n "$(FREQ)" || { echo "ooc: no target clock for $(UNIT), set FREQ=<MHz>"; exit 1; }
 	@mkdir -p $(OOC)
-	@python3 flow/stamp.py $(OOC)/inputs.sha $(RTL) flow/synth.tcl --text="$$(yosys -V)" \
+	@python3 flow/stamp.py $(OOC)/inputs.sha $(RTL) flow/synth.tcl flow/ecp5_slice_cells.v --text="$$(yosys -V)" \
 	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="$(SYNTH_OPTIONS) $(FREQ) $(SEED)"
 	$(MAKE) $(OOC)/hold/result.json UNIT=$(UNIT) FREQ=$(FREQ)
 	python3 scripts/check_timing.py $(OOC) --expect . --hold $(OOC)/hold/result.json \
@@ -259,7 +259,7 @@ fourstate:
 
 # Unit tests of each block, written beside the block
 unit:
-	$(MAKE) -C sim/unit/merge_engine test
+	$(MAKE) -C sim/unit/merge_engine test mux_proof
 	$(MAKE) -C sim/unit/host_port test
 	$(MAKE) -C sim/unit/crate_port test
 	bash sim/unit/top/run.sh

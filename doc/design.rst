@@ -580,6 +580,16 @@ the banks' valid bits sit a few LUTs behind flops. When the subtraction
 followed the input register, it set the worst ``clk_sys`` path of the
 fourth full-size run (14.25 ns on seed 1).
 
+Each crate's crossbar builds four payload bits per scan step, each through a
+384-to-1 multiplexer split into six 64-to-1 groups and a registered 6-to-1
+stage. A 64-to-1 group (``merge_mux64``) is built from slice cells: 32 LUTs
+choose on the lowest select bit, the slices' ``PFUMX`` and ``L6MUX21`` take
+the next two, and four more LUTs with their own ``PFUMX`` and ``L6MUX21``
+the last three. That is 36 LUTs, where Yosys made 55 from ``data[select]``
+with wide functions off (and 57 with them on), so the 192 groups take about
+3,600 LUTs fewer. ``sim/unit/merge_engine`` proves the group equal to
+``data[select]`` with Yosys's own cell models (``make mux_proof``).
+
 Frame history
 -------------
 

@@ -2,6 +2,8 @@
 
 // Primitive black boxes are read from the installed Yosys library
 lint_off -file "*/ecp5/cells_bb.v"
+// Slice cell declarations have no bodies
+lint_off -file "*/ecp5_slice_cells.v"
 
 // Package constants are shared by units that are not all built
 lint_off -rule UNUSEDPARAM -file "*_pkg.sv"

@@ -42,7 +42,8 @@ def main():
         files = " ".join(args.filelist.read_text().split())
         primitives = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                                     check=True).stdout.strip() + "/ecp5/cells_bb.v"
-        script = (f"read_slang --best-effort-hierarchy -v {primitives} --top {args.top} {files}; "
+        slice_cells = Path(__file__).resolve().parent / "ecp5_slice_cells.v"
+        script = (f"read_slang --best-effort-hierarchy -v {primitives} -v {slice_cells} --top {args.top} {files}; "
                   f"hierarchy -check -top {args.top}; "
                   f"synth_ecp5 -noflatten -nowidelut -top {args.top}; "
                   f"tee -q -o {stat} stat -json")

@@ -55,7 +55,8 @@ def run(build, name, file_name, original, planted, seed):
         raise SystemExit(f"{name}: expected one match in {file_name}, found {text.count(original)}")
     target.write_text(text.replace(original, planted))
 
-    sources = [str(work / "rtl" / rtl) for rtl in RTL] + [str(HERE / "merge_engine_tb.sv")]
+    models = [str(ROOT / "sim" / "models" / "ecp5" / f"{cell}.sv") for cell in ("LUT4", "PFUMX", "L6MUX21")]
+    sources = [str(work / "rtl" / rtl) for rtl in RTL] + models + [str(HERE / "merge_engine_tb.sv")]
     build_log = work / "verilator.log"
     with build_log.open("w") as log:
         built = subprocess.run(

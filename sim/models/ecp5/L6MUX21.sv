@@ -1,0 +1,13 @@
+// Behavioural model of the ECP5 multiplexer between two slices
+`timescale 1ps/1ps
+
+module L6MUX21 (
+    input  D0,
+    input  D1,
+    input  SD,
+    output Z
+);
+
+  assign Z = SD ? D1 : D0;
+
+endmodule

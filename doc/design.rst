@@ -586,7 +586,7 @@ stage. A 64-to-1 group (``merge_mux64``) is built from slice cells: 32 LUTs
 choose on the lowest select bit, the slices' ``PFUMX`` and ``L6MUX21`` take
 the next two, and four more LUTs with their own ``PFUMX`` and ``L6MUX21``
 the last three. That is 36 LUTs, where Yosys made 55 from ``data[select]``
-with wide functions off (and 57 with them on), so the 192 groups take about
+with wide functions off (and no fewer with them on), so the 192 groups take about
 3,600 LUTs fewer. ``sim/unit/merge_engine`` proves the group equal to
 ``data[select]`` with Yosys's own cell models (``make mux_proof``).
 

@@ -164,6 +164,13 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - 1, 105
      - Table read request at tick 1 of every slot, for the fire slot
        ``LEAD`` slots ahead, with the events of the slot before
+   * - ``port_time``
+     - 181
+     - The crate ports' view (``port_time_t``): the low 22 tick bits,
+       ``slot_tick``, the epoch settings, the three ``next_`` flags,
+       ``next_offset_fraction`` and ``offset_changed`` as above, with
+       ``next_slot`` (``slot_number + 1``) and ``next_slot_time``
+       (``160 next_slot + next_offset`` in bits, settled by tick 2)
 
 The align window flags are planned three slots ahead of the pins, from an
 align position that holds the planned slot's number modulo
@@ -173,6 +180,12 @@ period, one dividend bit per tick, and load it at the third slot boundary
 after the write. The remainder is ready 41 ticks after the write and the
 load comes at least 80 ticks after it, so the slot path holds no divider
 and no multicycle path.
+
+A crate port needs the next slot's number and its start time with the
+parent offset for its sync frames. We work both out once in ``time_base``
+and send them in ``port_time``, so the eight ports carry no 48-bit slot
+arithmetic of their own, and the bus to each port is 26 bits narrower than
+``time_info``.
 
 Each ``crate_port`` registers every signal to and from the middle of the
 die: time, triggers, merged frames, settings, results and status. On the
@@ -303,11 +316,11 @@ Crate port
      - 1
      -
      - To the output buffers
-   * - time base inputs
+   * - ``port_time``
      - in
-     -
+     - 181
      - ``clk_link``
-     - As listed above
+     - The crate ports' view of the time base, listed above
    * - ``port_index``
      - in
      - 3
@@ -424,14 +437,34 @@ shallow. These are the places where the structure is not the obvious one.
      - The pair for a return-delay change is counted in slot decisions (the
        third and fourth after the return-delay frame) instead of comparing
        16-bit slot numbers
+   * - Return-delay slots
+     - The slots at which training moves on after a return-delay frame, and
+       the slot of an eye change, are found from a 16-bit age that is set
+       when the frame is sent and steps with ``next_slot``, so each is a
+       compare with a constant instead of a sum and a compare of slot numbers
    * - Frame start tick
-     - Taken from the tick count when the comma leaves the decoder, less
-       five ticks, instead of being carried down the decoder
+     - Taken from the tick count when the comma leaves the decoder, instead
+       of being carried down the decoder. The five ticks of the decoder are
+       taken off in the round trip's constant term (``START_AT_DECODE``),
+       while the upstream receiver keeps the corrected start
+   * - Transmit CRC
+     - Formed a byte per tick from the bytes on their way into the encoder,
+       from the type byte on. The last payload byte passes three ticks
+       before the first CRC byte is read, so no copy of the frame is kept
+       for the CRC
+   * - Round trip
+     - The terms of the round trip are summed on one 24-bit adder, one term
+       per tick, while the tap delay division runs beside it. Each term is
+       registered a tick before its turn, so the adder starts from flops.
+       The round trip is written at step 16 and the range check made at
+       step 17
 
 None of this changes what the port does at its pins or registers.
 ``make -C sim/unit/crate_port equivalence`` runs the unit testbench with the
-port logic of commit ``1c88158`` beside the current one and compares every
+port logic of commit ``8e48ad1`` beside the current one and compares every
 transmit word, delay-line control, result and report word in every tick.
+The reference core takes the full ``time_info``, and the testbench forms
+``port_time`` from the same values.
 
 Upstream port
 -------------

@@ -16,7 +16,7 @@ module crate_port
   output logic         txd_pad,
   output logic         fclk_pad,
 
-  input  time_info_t   time_info,
+  input  port_time_t   port_time,
   input  logic         trigger_valid,
   input  logic [47:0]  trigger_time,
   input  logic [47:0]  trigger_code,
@@ -84,7 +84,7 @@ module crate_port
   // so the long routes run flop to flop. With the copy on the way, the port
   // runs two ticks behind the time base, and the hub's time is defined at
   // these pins.
-  time_info_t   port_time;
+  port_time_t   core_time;
   logic         port_trigger_valid;
   logic [47:0]  port_trigger_time;
   logic [47:0]  port_trigger_code;
@@ -103,7 +103,7 @@ module crate_port
   // come once per slot and by tick 32, so the next one never arrives
   // before that decision.
   always_ff @(posedge clk_link) begin
-    port_time <= time_info;
+    core_time <= port_time;
     port_trigger_time <= trigger_time;
     port_trigger_code <= trigger_code;
     if (merged_valid)
@@ -135,7 +135,7 @@ module crate_port
     .DELAYF_DIRECTION_UP(DELAYF_DIRECTION_UP)
   ) core (
     .clk_link, .rst_link,
-    .time_info(port_time), .trigger_valid(port_trigger_valid),
+    .port_time(core_time), .trigger_valid(port_trigger_valid),
     .trigger_time(port_trigger_time), .trigger_code(port_trigger_code),
     .merged_valid(port_merged_valid), .merged_frame(port_merged_frame),
     .result_valid(core_result_valid), .result_epoch(core_result_epoch),

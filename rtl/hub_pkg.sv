@@ -28,6 +28,9 @@ package hub_pkg;
   localparam int PROBE_OFFSET_MAX = 18;
   localparam int PROBE_GUARD = 4;
 
+  // Receiver ticks from a comma at the aligner to its decode
+  localparam int RX_DECODE_TICKS = 2 + 3;
+
   // Merged payload source index space
   localparam int SOURCE_BITS   = NUM_CRATES * 48;
   localparam int SOURCE_INDEX_WIDTH = 9;
@@ -85,6 +88,24 @@ package hub_pkg;
     logic [4:0]  next_offset_fraction;
     logic        offset_changed;
   } time_info_t;
+
+  // The part of the time base that a crate port uses (clk_link). The slot
+  // after the current one and its start time with the parent offset are
+  // worked out once in the time base instead of in every port.
+  typedef struct packed {
+    logic [21:0] tick_low;
+    logic [5:0]  slot_tick;
+    logic [39:0] next_slot;
+    // next_slot * 160 + next_offset, settled two ticks after the slot starts
+    logic [47:0] next_slot_time;
+    logic [15:0] epoch_length;
+    logic [39:0] epoch_origin;
+    logic        next_align_request;
+    logic        next_hub_align;
+    logic        next_result_slot;
+    logic [4:0]  next_offset_fraction;
+    logic        offset_changed;
+  } port_time_t;
 
   // Register settings for one link (clk_link, quasi-static)
   typedef struct packed {

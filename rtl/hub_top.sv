@@ -179,6 +179,7 @@ module hub_top
 
   // Time base
   time_info_t  time_info;
+  port_time_t  port_time;
   logic        time_running;
   logic        results_enable_link;
   logic        release_link;
@@ -225,6 +226,7 @@ module hub_top
       .offset_fraction(upstream_offset_fraction),
       .offset_boundary_slot(upstream_offset_boundary_slot),
       .time_info(time_info),
+      .port_time(port_time),
       .running(time_running),
       .results_enable(results_enable_link),
       .release_valid(release_link),
@@ -320,7 +322,7 @@ module hub_top
   // late like everyone else's, results reach the merge engine one tick later
   // and merged frames reach the ports one tick later, well inside the
   // margins of the latency budget.
-  time_info_t   time_info_mid [NUM_CRATES];
+  port_time_t   port_time_mid [NUM_CRATES];
   logic         trigger_valid_mid [NUM_CRATES];
   logic [47:0]  trigger_time_mid [NUM_CRATES];
   logic [47:0]  trigger_code_mid [NUM_CRATES];
@@ -336,10 +338,10 @@ module hub_top
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_crate
     wire port_eclk = c < NUM_CRATES / 2 ? eclk_left : eclk_right;
 
-    replica_register #(.W($bits(time_info_t) + 97)) time_copy (
+    replica_register #(.W($bits(port_time_t) + 97)) time_copy (
         .clk(clk_link),
-        .d({time_info, trigger_valid, trigger_time, trigger_code}),
-        .q({time_info_mid[c], trigger_valid_mid[c], trigger_time_mid[c], trigger_code_mid[c]})
+        .d({port_time, trigger_valid, trigger_time, trigger_code}),
+        .q({port_time_mid[c], trigger_valid_mid[c], trigger_time_mid[c], trigger_code_mid[c]})
     );
 
     replica_register #(.W(97 + $bits(link_config_t) + 1)) to_port_copy (
@@ -366,7 +368,7 @@ module hub_top
         .rxd_pad(crate_rxd[c]),
         .txd_pad(crate_txd[c]),
         .fclk_pad(crate_fclk[c]),
-        .time_info(time_info_mid[c]),
+        .port_time(port_time_mid[c]),
         .trigger_valid(trigger_valid_mid[c]),
         .trigger_time(trigger_time_mid[c]),
         .trigger_code(trigger_code_mid[c]),

@@ -18,7 +18,7 @@ module link_port_core
   input  logic         clk_link,
   input  logic         rst_link,
 
-  input  time_info_t   time_info,
+  input  port_time_t   port_time,
   input  logic         trigger_valid,
   input  logic [47:0]  trigger_time,
   input  logic [47:0]  trigger_code,
@@ -101,9 +101,9 @@ module link_port_core
   logic [23:0] frame_start_tick;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  link_receiver #(.GRID_START_TICK(GRID_START_TICK)) receiver (
+  link_receiver #(.GRID_START_TICK(GRID_START_TICK), .START_AT_DECODE(1'b1)) receiver (
     .clk(clk_link), .rst(rst_link),
-    .raw_word(rx_word), .slot_tick(time_info.slot_tick), .tick_low(time_info.tick[23:0]),
+    .raw_word(rx_word), .slot_tick(port_time.slot_tick), .tick_low({2'b00, port_time.tick_low}),
     .search, .grid_mode, .locked, .bit_delay,
     .aligned_word, .aligned_previous, .frame_tick,
     .frame_done, .frame_accepted, .frame_code_error, .frame_disparity_error, .frame_crc_error,
@@ -146,7 +146,6 @@ module link_port_core
   logic        delay_request;
   logic [8:0]  delay_value;
   logic        delay_sent;
-  logic [15:0] delay_frame;
   logic        sync_request;
   logic [15:0] sync_offset;
   logic [4:0]  sync_rounding;
@@ -158,17 +157,18 @@ module link_port_core
   logic [2:0]  config_sent;
   logic        ping_request;
   logic [31:0] ping_sequence;
+  logic [31:0] next_sequence;
   logic        ping_sent;
   logic [39:0] ping_slot;
   logic        decided;
   logic        decided_align;
 
   link_transmitter #(.TX_LEAD(TX_LEAD)) transmitter (
-    .clk(clk_link), .rst(rst_link), .time_info,
+    .clk(clk_link), .rst(rst_link), .port_time,
     .merged_valid, .merged_frame,
     .trigger_enable(up), .trigger_valid, .trigger_time, .trigger_code,
     .align_all, .align_fill(align_fill), .results_enable(link_config.results_enable),
-    .delay_request, .delay_value, .delay_sent, .delay_frame,
+    .delay_request, .delay_value, .delay_sent,
     .sync_request, .sync_offset, .sync_rounding, .sync_sent,
     .config_request, .config_training, .config_results, .config_sent,
     .ping_request, .ping_sequence, .ping_sent, .ping_slot,
@@ -194,19 +194,16 @@ module link_port_core
   logic result_tick;
   logic slot_start;
 
-  assign window_tick = time_info.slot_tick == 6'(WINDOW_COMMAND_TICK);
-  assign result_tick = time_info.slot_tick == 6'(RESULT_LOAD_TICK);
-  assign slot_start  = time_info.slot_tick == 6'd0;
+  assign window_tick = port_time.slot_tick == 6'(WINDOW_COMMAND_TICK);
+  assign result_tick = port_time.slot_tick == 6'(RESULT_LOAD_TICK);
+  assign slot_start  = port_time.slot_tick == 6'd0;
 
   // Align windows
   logic        window_started;
   logic        at_change_slot;
   logic        change_pending;
-  logic [15:0] change_frame;
-  logic [15:0] change_check;
   logic [2:0]  change_holdoff;
-  logic [15:0] delay_start_slot;
-  logic [15:0] delay_grid_slot;
+  logic [15:0] delay_age;
   logic        window_pair;
   logic        change_window;
 
@@ -217,10 +214,7 @@ module link_port_core
 
   // Round trip arithmetic
   logic [4:0]  compute_step;
-  logic [23:0] echo_time;
-  logic [23:0] ping_time;
   logic [15:0] echo_wait;
-  logic [21:0] echo_start;
   logic [1:0]  echo_delay;
   logic [23:0] raw_round_trip;
   logic [11:0] divide_remainder;
@@ -239,7 +233,9 @@ module link_port_core
   logic        computing;
 
   // Training control
-  logic [15:0] state_timer;
+  // Every state that reads the timer flags restarts the timer on entry and
+  // leaves within 16 slots, so ten bits are enough
+  logic [9:0]  state_timer;
   logic        time_at_8, time_over_2, time_over_3, time_over_10, time_at_400, time_under_slot;
   logic        time_at_8_slots, time_at_16_slots;
   logic        at_start_slot;
@@ -265,10 +261,11 @@ module link_port_core
   logic [6:0]  search_tap;
 
   assign retrain_edge = link_config.retrain && !retrain_previous;
+  assign next_sequence = ping_sequence + 32'd1;
   // The timer flags are registered from the count, so they are cleared
   // together with it when a state or an attempt starts
   task automatic restart_timer();
-    state_timer <= 16'd0;
+    state_timer <= 10'd0;
     time_at_8 <= 1'b0;
     time_over_2 <= 1'b0;
     time_over_3 <= 1'b0;
@@ -295,18 +292,26 @@ module link_port_core
                 centre_fail || retrain_edge);
   assign search_tap = (search_attempt == 2'd0) ? 7'd64 : (search_attempt == 2'd1) ? 7'd24 : 7'd104;
   always_ff @(posedge clk_link) begin
-    epoch_changed <= time_info.epoch_length != sent_epoch_length || time_info.epoch_origin != sent_epoch_origin;
+    epoch_changed <= port_time.epoch_length != sent_epoch_length || port_time.epoch_origin != sent_epoch_origin;
     sync_offset <= 16'((one_way_parent + 24'd8) >> 4) | ({16{one_way_parent[23]}} & 16'hF000);
     sync_rounding <= 5'd8 - {1'b0, 4'(one_way_parent + 24'd8)};
-    delay_start_slot <= delay_frame + 16'd4;
-    delay_grid_slot <= delay_frame + 16'd3;
-    at_start_slot <= time_info.slot[15:0] == delay_start_slot;
-    at_grid_slot <= time_info.slot[15:0] == delay_grid_slot;
-    at_change_slot <= time_info.slot[15:0] == change_check;
+    at_start_slot <= delay_age == 16'd5;
+    at_grid_slot <= delay_age == 16'd4;
+    at_change_slot <= delay_age == 16'd2;
   end
+  // Age of the last return-delay frame, next_slot less the slot it names,
+  // from the tick after it was sent. It names next_slot + 3, so the age
+  // starts at -3 and steps with next_slot, which makes each check above a
+  // compare with a constant instead of a sum and a 16-bit slot compare.
+  always_ff @(posedge clk_link)
+    if (delay_sent)
+      delay_age <= 16'hFFFD;
+    else if (port_time.slot_tick == 6'(SLOT_TICKS - 1))
+      delay_age <= delay_age + 16'd1;
+
   // The parent's fraction joins the one-way delay before the one rounding
   always_ff @(posedge clk_link)
-    one_way_parent <= one_way + {{19{time_info.next_offset_fraction[4]}}, time_info.next_offset_fraction};
+    one_way_parent <= one_way + {{19{port_time.next_offset_fraction[4]}}, port_time.next_offset_fraction};
 
   assign divide_trial = {divide_remainder, divide_dividend[11]} - {5'd0, taps_per_bit};
 
@@ -342,15 +347,15 @@ module link_port_core
       ping_timer <= 9'd0;
       change_holdoff <= 3'd0;
     end else begin
-      state_timer <= state_timer + 16'd1;
-      time_at_8 <= state_timer == 16'd7;
-      time_over_2 <= time_over_2 || state_timer == 16'd2;
-      time_over_3 <= time_over_3 || state_timer == 16'd3;
-      time_over_10 <= time_over_10 || state_timer == 16'd10;
-      time_at_400 <= state_timer == 16'd399;
-      time_under_slot <= time_under_slot && state_timer != 16'(SLOT_TICKS - 1);
-      time_at_8_slots <= state_timer == 16'(8 * SLOT_TICKS - 1);
-      time_at_16_slots <= state_timer == 16'(16 * SLOT_TICKS - 1);
+      state_timer <= state_timer + 10'd1;
+      time_at_8 <= state_timer == 10'd7;
+      time_over_2 <= time_over_2 || state_timer == 10'd2;
+      time_over_3 <= time_over_3 || state_timer == 10'd3;
+      time_over_10 <= time_over_10 || state_timer == 10'd10;
+      time_at_400 <= state_timer == 10'd399;
+      time_under_slot <= time_under_slot && state_timer != 10'(SLOT_TICKS - 1);
+      time_at_8_slots <= state_timer == 10'(8 * SLOT_TICKS - 1);
+      time_at_16_slots <= state_timer == 10'(16 * SLOT_TICKS - 1);
       if (change_start || probe_start)
         change_holdoff <= 3'd7;
       else if (change_holdoff != 3'd0)
@@ -470,7 +475,7 @@ module link_port_core
         PING: begin
           if (!ping_request && !ping_outstanding) begin
             ping_request <= 1'b1;
-            ping_sequence <= ping_sequence + 32'd1;
+            ping_sequence <= next_sequence;
           end else if (ping_sent) begin
             state <= ECHO_WAIT;
             restart_timer();
@@ -512,7 +517,7 @@ module link_port_core
         // Frame F reaches the sampling plane in slot F + 2, so the receiver
         // moves to the grid at the start of slot F + 3
         DELAY_WAIT: begin
-          if (time_info.slot_tick == 6'd1 && at_grid_slot) begin
+          if (port_time.slot_tick == 6'd1 && at_grid_slot) begin
             return_delay <= delay_value;
             grid_mode <= 1'b1;
             good_frames <= 3'd0;
@@ -545,8 +550,8 @@ module link_port_core
             config_training <= 1'b0;
             config_results <= link_config.results_enable;
             config_request <= 3'b111;
-            sent_epoch_length <= time_info.epoch_length;
-            sent_epoch_origin <= time_info.epoch_origin;
+            sent_epoch_length <= port_time.epoch_length;
+            sent_epoch_origin <= port_time.epoch_origin;
             sent_results <= link_config.results_enable;
           end else if (!sync_request && config_request == 3'd0) begin
             bad_frames <= 4'd0;
@@ -562,8 +567,8 @@ module link_port_core
 
           // Settings the crate must hear about
           if (epoch_changed || link_config.config_update) begin
-            sent_epoch_length <= time_info.epoch_length;
-            sent_epoch_origin <= time_info.epoch_origin;
+            sent_epoch_length <= port_time.epoch_length;
+            sent_epoch_origin <= port_time.epoch_origin;
             config_request[0] <= 1'b1;
           end
           if (link_config.results_enable != sent_results || link_config.config_update) begin
@@ -579,11 +584,8 @@ module link_port_core
             delay_value <= (centre > 7'(EYE_CHANGE_HIGH)) ? return_delay + 9'd1 : return_delay - 9'd1;
             delay_request <= 1'b1;
           end
-          if (delay_sent) begin
+          if (delay_sent)
             change_pending <= 1'b1;
-            change_frame <= delay_frame;
-          end
-          change_check <= change_frame + 16'd1;
           if (change_start) begin
             change_pending <= 1'b0;
             return_delay <= delay_value;
@@ -591,7 +593,7 @@ module link_port_core
           end
 
           // New offset to the parent
-          if (time_info.offset_changed)
+          if (port_time.offset_changed)
             sync_request <= 1'b1;
 
           // A new one-way delay in whole bits, from an asymmetry write or a
@@ -607,7 +609,7 @@ module link_port_core
           if (slot_start && ping_timer == 9'(PING_INTERVAL_SLOTS - 1) && !change_pending && !delay_request &&
               !ping_outstanding && !ping_request) begin
             ping_request <= 1'b1;
-            ping_sequence <= ping_sequence + 32'd1;
+            ping_sequence <= next_sequence;
           end
           if (echo_match && ping_outstanding)
             ping_outstanding <= 1'b0;
@@ -651,6 +653,24 @@ module link_port_core
 
   // Round trip from an echo: RTT = t_e - t_p - T_TA - R - 10 W in bits,
   // then in 1/16 bit less the tap delay 16 C / taps_per_bit
+  // The terms are taken off one per tick on a single adder, because an echo
+  // comes at most once a slot. Each term is registered a tick before its
+  // turn, so the adder starts from flops. The tap delay division runs
+  // beside it.
+  logic [23:0] accumulator;
+  logic [23:0] term;
+  logic        shift_step;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] step_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam logic [23:0] ECHO_CONSTANT = 24'(4 * (RX_PIPE + RX_DECODE_TICKS) + T_TA_BITS);
+
+  // Every step subtracts: the inverted term is added with a carry in. At
+  // step 7 the sum so far is the raw round trip in bits, and it is taken
+  // on in sixteenths.
+  assign step_sum = {shift_step ? {accumulator[19:0], 4'd0} : accumulator, 1'b1} + {term, 1'b1};
+
   always_ff @(posedge clk_link) begin
     compute_done <= 1'b0;
     if (rst_link) begin
@@ -661,39 +681,41 @@ module link_port_core
     end else if (echo_match && ping_outstanding && !computing) begin
       computing <= 1'b1;
       compute_step <= 5'd0;
-      echo_start <= frame_start_tick[21:0];
       echo_delay <= bit_delay;
       echo_wait <= frame.payload[47:32];
+      accumulator <= {frame_start_tick[21:0], 2'b00};
+      term <= ~ECHO_CONSTANT;
+      shift_step <= 1'b0;
     end else if (computing) begin
       compute_step <= compute_step + 5'd1;
+      if (compute_step <= 5'd7)
+        accumulator <= step_sum[24:1];
+      shift_step <= compute_step == 5'd6;
+      // With a long return delay the echo can go out in a frame numbered
+      // before the ping, so the wait is taken as signed
+      case (compute_step)
+        5'd0: term <= ~{ping_slot[16:0], 7'd0};
+        5'd1: term <= ~{ping_slot[18:0], 5'd0};
+        5'd2: term <= ~{{5{echo_wait[15]}}, echo_wait, 3'd0};
+        5'd3: term <= ~{{7{echo_wait[15]}}, echo_wait, 1'b0};
+        5'd4: term <= ~{15'd0, return_delay};
+        5'd5: term <= ~{22'd0, echo_delay};
+        default: term <= ~24'(SAMPLE_CENTRE_SIXTEENTHS);
+      endcase
       case (compute_step)
         5'd0: begin
-          echo_time <= {echo_start - 22'(RX_PIPE), 2'b00} - {22'd0, echo_delay};
-          ping_time <= {ping_slot[16:0], 7'd0} + {ping_slot[18:0], 5'd0};
           divide_dividend <= {1'b0, centre, 4'd0} + {5'd0, taps_per_bit[7:1]};
           divide_remainder <= 12'd0;
           divide_quotient <= 12'd0;
         end
-        // With a long return delay the echo can go out in a frame numbered
-        // before the ping, so the wait is taken as signed
-        5'd1: begin
-          echo_time <= echo_time - ping_time;
-          ping_time <= {{5{echo_wait[15]}}, echo_wait, 3'd0} + {{7{echo_wait[15]}}, echo_wait, 1'b0};
-        end
-        5'd2: begin
-          echo_time <= echo_time - ping_time;
-          ping_time <= 24'(T_TA_BITS) + {15'd0, return_delay};
-        end
-        5'd3: begin
-          raw_round_trip <= echo_time - ping_time;
-        end
+        5'd6: raw_round_trip <= step_sum[24:1];
         5'd16: begin
-          round_trip <= {raw_round_trip[19:0], 4'd0} - {12'd0, divide_quotient} - 24'(SAMPLE_CENTRE_SIXTEENTHS);
+          round_trip <= accumulator - {12'd0, divide_quotient};
           new_delay <= 10'(D_RX_BITS - T_TA_BITS) - raw_round_trip[9:0];
         end
         5'd17: begin
-          delay_in_range <= !raw_round_trip[23] && raw_round_trip <= 24'(D_RX_BITS - T_TA_BITS) &&
-                            new_delay <= 10'd511;
+          delay_in_range <= raw_round_trip[23:9] == 15'd0 && raw_round_trip[8:0] <= 9'(D_RX_BITS - T_TA_BITS) &&
+                            !new_delay[9];
           measured <= 1'b1;
           computing <= 1'b0;
           compute_done <= 1'b1;

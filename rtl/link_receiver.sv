@@ -12,7 +12,10 @@ module link_receiver
   import link_code_pkg::*;
 #(
   parameter int GRID_START_TICK = 18,
-  parameter logic FROM_HUB = 1'b0
+  parameter logic FROM_HUB = 1'b0,
+  // Set, frame_start_tick is the tick of the comma's decode, and the user
+  // takes off RX_DECODE_TICKS in its own arithmetic
+  parameter logic START_AT_DECODE = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -178,7 +181,6 @@ module link_receiver
 
   // Decode. A group leaves the decoder three ticks after its capture, and a
   // frame's start is counted two ticks before the capture of its comma.
-  localparam int DECODE_TICKS = 2 + 3;
 
   logic        decoded_valid;
   logic [3:0]  decoded_index;
@@ -238,7 +240,7 @@ module link_receiver
         code_bad <= !decoded_known || !decoded_comma;
         disparity_bad <= decoded_known && !decoded_ok;
         crc <= 16'hFFFF;
-        assembled_start_tick <= tick_low - 24'(DECODE_TICKS);
+        assembled_start_tick <= START_AT_DECODE ? tick_low : tick_low - 24'(RX_DECODE_TICKS);
       end else begin
         if (!decoded_known || decoded_comma)
           code_bad <= 1'b1;

@@ -2,8 +2,9 @@
 //
 // Every slot carries one frame. The frame for slot n is chosen at tick
 // DECIDE_TICK of slot n - 1, after the merged frame has arrived, and its CRC
-// is worked out a byte per tick. Two code groups are encoded in every five
-// ticks and fed through a 20-bit shifter that hands out four bits per tick.
+// is formed from the bytes as they pass to the encoder. Two code groups are
+// encoded in every five ticks and fed through a 20-bit shifter that hands
+// out four bits per tick.
 // TX_LEAD is the number of ticks between the tick count seen here and the
 // bits of that tick leaving the pins.
 `default_nettype none
@@ -17,7 +18,7 @@ module link_transmitter
   input  logic        rst,
 
   /* verilator lint_off UNUSEDSIGNAL */
-  input  time_info_t  time_info,
+  input  port_time_t  port_time,
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        merged_valid,
@@ -35,7 +36,6 @@ module link_transmitter
   input  logic        delay_request,
   input  logic [8:0]  delay_value,
   output logic        delay_sent,
-  output logic [15:0] delay_frame,
 
   input  logic        sync_request,
   input  logic [15:0] sync_offset,
@@ -68,20 +68,17 @@ module link_transmitter
   end
 
   // Slot arithmetic ahead of the decision
+  // The sync time is the next slot's start with the offset to the parent,
+  // both from the time base, plus the crate's one-way delay.
   logic [39:0] next_slot;
-  logic [47:0] next_slot_bits;
   logic [47:0] sync_time;
-  logic [47:0] sync_base;
   logic [39:0] delay_target;
 
-  // Sync time is the next slot's start plus the offset to the parent,
-  // then plus the crate's one-way delay
+  assign next_slot = port_time.next_slot;
+
   always_ff @(posedge clk) begin
-    next_slot <= time_info.slot + 40'd1;
-    next_slot_bits <= {next_slot, 7'd0} + {2'b00, next_slot, 5'd0};
-    sync_base <= next_slot_bits + time_info.next_offset;
-    sync_time <= sync_base + {{32{sync_offset[15]}}, sync_offset};
-    delay_target <= time_info.slot + 40'd4;
+    sync_time <= port_time.next_slot_time + {{32{sync_offset[15]}}, sync_offset};
+    delay_target <= next_slot + 40'd3;
   end
 
   // Merged frame, held by the port's boundary register until the decision
@@ -91,7 +88,7 @@ module link_transmitter
   // Registered from the tick before, because it enables every bit of the
   // frame register
   always_ff @(posedge clk)
-    decide <= time_info.slot_tick == 6'(DECIDE_TICK - 1);
+    decide <= port_time.slot_tick == 6'(DECIDE_TICK - 1);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -139,7 +136,7 @@ module link_transmitter
   logic        delay_allowed;
   // The pair is placed two and three frames after a result frame, which
   // cannot itself be a result frame when epochs are at least four slots.
-  assign delay_allowed = !results_enable || time_info.next_result_slot;
+  assign delay_allowed = !results_enable || port_time.next_result_slot;
 
   // Slot scheduler. Everything but the merged frame is planned two ticks
   // ahead, first the choice and then the frame, so the decision itself is a
@@ -156,7 +153,7 @@ module link_transmitter
   logic [7:0]  config_key;
 
   always_comb begin
-    take_hub_align = time_info.next_hub_align;
+    take_hub_align = port_time.next_hub_align;
     take_trigger   = !take_hub_align && queue_count != 3'd0;
     take_delay     = !take_hub_align && !take_trigger && delay_request && delay_allowed;
     take_sync      = !take_hub_align && !take_trigger && !take_delay && sync_request;
@@ -174,13 +171,13 @@ module link_transmitter
     select_ping <= take_ping;
     select_fill <= align_fill;
     select_pick <= config_request[1] ? 3'b010 : config_request[0] ? 3'b001 : 3'b100;
-    select_align <= time_info.next_align_request || in_pair || (align_all && !time_info.next_result_slot);
+    select_align <= port_time.next_align_request || in_pair || (align_all && !port_time.next_result_slot);
   end
 
   always_comb begin
     case (select_pick)
       3'b001:  begin config_key = CFG_EPOCH_LENGTH;
-                     config_value = {time_info.epoch_origin[31:0], time_info.epoch_length}; end
+                     config_value = {port_time.epoch_origin[31:0], port_time.epoch_length}; end
       3'b010:  begin config_key = CFG_TRAINING; config_value = {47'd0, config_training}; end
       default: begin config_key = CFG_RESULTS;  config_value = {47'd0, config_results};  end
     endcase
@@ -195,7 +192,7 @@ module link_transmitter
     else if (select_sync)
       plan = '{1'b0, HT_SYNC, sync_time, {3'd0, sync_rounding, next_slot}};
     else if (select_config)
-      plan = '{1'b0, HT_CONFIG, {select_pick[0] ? time_info.epoch_origin : 40'd0, config_key}, config_value};
+      plan = '{1'b0, HT_CONFIG, {select_pick[0] ? port_time.epoch_origin : 40'd0, config_key}, config_value};
     else if (select_ping)
       plan = '{1'b0, HT_PING, {8'd0, next_slot}, {16'd0, ping_sequence}};
     else if (select_fill)
@@ -217,7 +214,6 @@ module link_transmitter
 
   // Decision register
   frame_t tx_frame;
-  logic   fresh_frame;
 
   always_ff @(posedge clk) begin
     delay_sent  <= 1'b0;
@@ -243,7 +239,6 @@ module link_transmitter
       if (plan_delay && !merged_pending) begin
         pair_countdown <= 2'd3;
         in_pair <= 1'b0;
-        delay_frame <= delay_target[15:0];
       end else if (pair_countdown != 2'd0) begin
         pair_countdown <= pair_countdown - 2'd1;
         in_pair <= pair_countdown == 2'd3 || pair_countdown == 2'd2;
@@ -253,29 +248,7 @@ module link_transmitter
     end
   end
 
-  // CRC, one byte per tick from the tick after the decision
-  logic [3:0]  crc_count;
-  logic [15:0] crc_running;
   logic [15:0] tx_crc;
-  logic [103:0] crc_bytes;
-
-  assign fresh_frame = decided;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      crc_count <= 4'd0;
-    end else if (fresh_frame) begin
-      crc_count <= 4'd13;
-      crc_running <= 16'hFFFF;
-      crc_bytes <= tx_frame;
-    end else if (crc_count != 4'd0) begin
-      crc_running <= crc16_byte(crc_running, crc_bytes[103:96]);
-      crc_bytes <= {crc_bytes[95:0], 8'd0};
-      crc_count <= crc_count - 4'd1;
-      if (crc_count == 4'd1)
-        tx_crc <= crc16_byte(crc_running, crc_bytes[103:96]);
-    end
-  end
 
   // Transmit frame tick, counted ahead of the pins by TX_LEAD. The group
   // position of this tick and the code groups picked for the coming ticks
@@ -291,8 +264,9 @@ module link_transmitter
     return {(entry[2:0] >= 3'd3) ? entry[5:3] + 3'd1 : entry[5:3], entry[2:0] == 3'd4};
   endfunction
 
-  // Entry per slot tick: {group tick, early one-hot symbol, type pick, control pick}
-  function automatic logic [21*64-1:0] tick_table();
+  // Entry per slot tick: {group tick, early one-hot symbol, CRC step, type
+  // pick, control pick}
+  function automatic logic [22*64-1:0] tick_table();
     logic [2:0] next_group;
     logic [5:0] pick_entry, early_entry;
     logic [3:0] pick_symbol;
@@ -301,25 +275,27 @@ module link_transmitter
       pick_entry = group_of(wrap(7'(slot_tick + TX_LEAD + 3)));
       early_entry = group_of(wrap(7'(slot_tick + TX_LEAD + 4)));
       pick_symbol = symbol_of(pick_entry);
-      tick_table[21 * slot_tick +: 21] = {next_group, 16'd1 << symbol_of(early_entry),
+      tick_table[22 * slot_tick +: 22] = {next_group, 16'd1 << symbol_of(early_entry),
+                                          pick_entry[2:0] >= 3'd3 && pick_symbol >= 4'd1 && pick_symbol <= 4'd13,
                                           pick_symbol == 4'd1, pick_symbol == 4'd0};
     end
   endfunction
 
-  localparam logic [21*64-1:0] TICK_TABLE = tick_table();
+  localparam logic [22*64-1:0] TICK_TABLE = tick_table();
 
-  logic [20:0] tick_entry;
+  logic [21:0] tick_entry;
   logic [2:0]  group_tick;
   logic [15:0] early_select;
+  logic        crc_step;
   logic        type_pick;
   logic        control_pick;
   logic [127:0] frame_bytes;
 
-  assign tick_entry = TICK_TABLE[21 * time_info.slot_tick +: 21];
+  assign tick_entry = TICK_TABLE[22 * port_time.slot_tick +: 22];
 
   // Symbols 2m and 2m + 1 are encoded at frame ticks 5m - 2 and 5m - 1
   always_ff @(posedge clk)
-    {group_tick, early_select, type_pick, control_pick} <= tick_entry;
+    {group_tick, early_select, crc_step, type_pick, control_pick} <= tick_entry;
 
   // Encoder. The byte for each code group is picked three ticks ahead,
   // prepared two ticks ahead and encoded for both running disparities a
@@ -353,6 +329,13 @@ module link_transmitter
   end
 
   assign symbol_byte = type_pick ? {tx_frame.align_request, tx_frame.kind} : picked_byte;
+
+  // CRC over the bytes on their way to the encoder, from the type byte on.
+  // The last payload byte passes three ticks before the first CRC byte is
+  // read.
+  always_ff @(posedge clk)
+    if (crc_step)
+      tx_crc <= crc16_byte(type_pick ? 16'hFFFF : tx_crc, symbol_byte);
 
   always_ff @(posedge clk) begin
     picked_byte <= early_byte;

@@ -33,6 +33,7 @@ module time_base
     input  logic [39:0] offset_boundary_slot,
 
     output time_info_t  time_info,
+    output port_time_t  port_time,
     output logic        running,
     output logic        results_enable,
     output logic        release_valid,
@@ -344,6 +345,25 @@ module time_base
     end
   end
 
+  // Next slot and its start time for the crate ports
+  // The sync frames of every port need the same sum, so it is formed here
+  // once. It lags the slot by two ticks, and the ports read it at the
+  // frame decision late in the slot.
+  logic [39:0] next_slot;
+  logic [39:0] next_slot_plus;
+  logic [47:0] next_slot_bits;
+  logic [47:0] next_slot_time;
+
+  always_ff @(posedge clk_link) begin
+    next_slot_plus <= next_slot + 40'd1;
+    next_slot_bits <= {next_slot, 7'd0} + {2'b00, next_slot, 5'd0};
+    next_slot_time <= next_slot_bits + next_offset;
+    if (rst_link)
+      next_slot <= 40'd1;
+    else if (slot_end)
+      next_slot <= next_slot_plus;
+  end
+
   // Outputs
   // Entry AHEAD is the pin slot, AHEAD + 1 the next one.
   always_comb begin
@@ -358,6 +378,18 @@ module time_base
     time_info.next_offset = next_offset;
     time_info.next_offset_fraction = next_offset_fraction;
     time_info.offset_changed = offset_changed;
+
+    port_time.tick_low = tick[21:0];
+    port_time.slot_tick = slot_tick;
+    port_time.next_slot = next_slot;
+    port_time.next_slot_time = next_slot_time;
+    port_time.epoch_length = epoch_length;
+    port_time.epoch_origin = epoch_origin;
+    port_time.next_align_request = align_flag[AHEAD+1];
+    port_time.next_hub_align = hub_align_flag[AHEAD+1];
+    port_time.next_result_slot = result_flag[AHEAD+1];
+    port_time.next_offset_fraction = next_offset_fraction;
+    port_time.offset_changed = offset_changed;
   end
 
   // Release at tick 30 of slot n + 3 for result frame n

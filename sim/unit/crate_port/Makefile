@@ -43,7 +43,7 @@ $(BUILD)/obj/Vtb_link_port_core: $(RTL) tb_link_port_core.sv
 
 # Cycle comparison with the port logic of an earlier commit, outside CI.
 # The reference is taken from git and renamed, so both can be built together.
-BASE ?= 1c88158
+BASE ?= 8e48ad1
 REFERENCE_FILES := link_code_pkg link_receiver link_transmitter link_eye_tracker link_port_core link_report
 RENAME := s/\b(link_(port_core|eye_tracker|transmitter|receiver|report))\b/\1_reference/g; \
           s/\blink_code_pkg\b/link_code_reference_pkg/g

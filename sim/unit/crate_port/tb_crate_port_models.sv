@@ -17,7 +17,7 @@ module tb_crate_port_models;
   logic io_reset = 1'b1;
   logic rxd_pad, txd_pad, fclk_pad;
 
-  time_info_t   time_info;
+  port_time_t   port_time;
   link_config_t link_config;
   link_report_t report;
   link_status_t status;
@@ -57,7 +57,7 @@ module tb_crate_port_models;
   crate_port dut (
     .eclk, .clk_link, .rst_link, .io_reset,
     .rxd_pad, .txd_pad, .fclk_pad,
-    .time_info, .trigger_valid(1'b0), .trigger_time(48'd0), .trigger_code(48'd0),
+    .port_time, .trigger_valid(1'b0), .trigger_time(48'd0), .trigger_code(48'd0),
     .port_index(3'd0), .merged_valid(1'b0), .merged_frame(96'd0),
     .result_valid, .result_epoch, .result_payload,
     .link_config, .clear_counters(1'b0), .report
@@ -68,14 +68,17 @@ module tb_crate_port_models;
   realtime tick_start [longint];
 
   always @(posedge clk_link) begin
-    time_info.tick <= 48'(now);
-    time_info.slot <= 40'(now / 40);
-    time_info.slot_tick <= 6'(now % 40);
-    time_info.epoch_length <= 16'd8;
-    time_info.epoch_origin <= 40'd0;
-    time_info.next_result_slot <= 1'b0;
-    time_info.next_align_request <= 1'b0;
-    time_info.next_hub_align <= 1'b0;
+    port_time.tick_low <= 22'(now);
+    port_time.next_slot <= 40'(now / 40 + 1);
+    port_time.next_slot_time <= 48'(160 * (now / 40 + 1));
+    port_time.next_offset_fraction <= 5'd0;
+    port_time.offset_changed <= 1'b0;
+    port_time.slot_tick <= 6'(now % 40);
+    port_time.epoch_length <= 16'd8;
+    port_time.epoch_origin <= 40'd0;
+    port_time.next_result_slot <= 1'b0;
+    port_time.next_align_request <= 1'b0;
+    port_time.next_hub_align <= 1'b0;
     now <= now + 1;
   end
 

@@ -33,6 +33,7 @@ module tb_link_port_core;
 
   // DUT
   time_info_t   time_info;
+  port_time_t   port_time;
   link_config_t link_config;
   link_status_t status;
   link_event_t  events;
@@ -51,7 +52,7 @@ module tb_link_port_core;
     .DELAYF_EFFECT_TICKS(DELAYF_EFFECT)
   ) dut (
     .clk_link(clk), .rst_link(rst),
-    .time_info, .trigger_valid, .trigger_time, .trigger_code,
+    .port_time, .trigger_valid, .trigger_time, .trigger_code,
     .merged_valid, .merged_frame,
     .result_valid, .result_epoch, .result_payload,
     .link_config, .clear_counters(1'b0), .status, .events,
@@ -337,6 +338,17 @@ module tb_link_port_core;
     time_info.next_result_slot = (slot + 1) % EPOCH == 0;
     time_info.next_align_request = (slot + 1) % ALIGN_PERIOD == 1 || (slot + 1) % ALIGN_PERIOD == 2;
     time_info.next_hub_align = 1'b0;
+    port_time.tick_low = time_info.tick[21:0];
+    port_time.slot_tick = time_info.slot_tick;
+    port_time.next_slot = time_info.slot + 40'd1;
+    port_time.next_slot_time = 48'(160 * (slot + 1)) + time_info.next_offset;
+    port_time.epoch_length = time_info.epoch_length;
+    port_time.epoch_origin = time_info.epoch_origin;
+    port_time.next_result_slot = time_info.next_result_slot;
+    port_time.next_align_request = time_info.next_align_request;
+    port_time.next_hub_align = time_info.next_hub_align;
+    port_time.next_offset_fraction = time_info.next_offset_fraction;
+    port_time.offset_changed = time_info.offset_changed;
 
     // Output serializer stub and delay line stub
     for (int i = 0; i < 4; i++) hub_bits[int'((4 * (now + ODDR_LATENCY) + i) % BUFFER)] = tx_word[i];
@@ -432,8 +444,8 @@ module tb_link_port_core;
     end
 
     if ($test$plusargs("trace") && dut.compute_done)
-      $display("tick %0d round trip: echo start %0d, ping slot %0d, wait %0d, raw %0d, R %0d, C %0d", now,
-               dut.echo_start, dut.ping_slot, dut.echo_wait, $signed(dut.raw_round_trip), dut.return_delay,
+      $display("tick %0d round trip: echo decoded at %0d, ping slot %0d, wait %0d, raw %0d, R %0d, C %0d", now,
+               dut.frame_start_tick, dut.ping_slot, dut.echo_wait, $signed(dut.raw_round_trip), dut.return_delay,
                dut.centre);
 
     // Drift the return cable by one tap every DRIFT_SLOTS slots

@@ -22,6 +22,7 @@ module tb_time_base;
   logic [39:0] offset_boundary_slot = '0;
 
   time_info_t  time_info;
+  port_time_t  port_time;
   logic        running;
   logic        results_enable;
   logic        release_valid;
@@ -91,6 +92,13 @@ module tb_time_base;
       // Counters agree with the tick
       check(time_info.slot == 40'(time_info.tick / 40), "slot number");
       check(time_info.slot_tick == 6'(time_info.tick % 40), "slot tick");
+
+      // Crate port view
+      check(port_time.next_slot == time_info.slot + 40'd1 && port_time.slot_tick == time_info.slot_tick &&
+            port_time.tick_low == time_info.tick[21:0], "port time");
+      if (time_info.slot_tick >= 6'd2)
+        check(port_time.next_slot_time == 48'(160 * (slot_number + 1)) + time_info.next_offset,
+              "next slot time");
 
       if (time_info.slot_tick == 6'd39 && time_info.tick > 200) begin
         check(time_info.next_result_slot == is_result(slot_number + 1), "next_result_slot");

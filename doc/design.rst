@@ -492,7 +492,19 @@ The window schedule for parent slot ``s`` is worked out in the frame
 ``s - 2``: two restoring dividers, two bits per tick, give ``s mod P`` and
 ``(s - O - 5) mod E`` in 20 ticks. Every frame the receive side knows
 whether the next frame pair is a usable window, and it never divides in
-the frame that uses the answer.
+the frame that uses the answer. The receive side counts parent frames by
+this slot ``s`` itself, two ahead of the aligner, so that one 40-bit adder
+serves both the step and a renumbering from the crate side. The frames of
+a used window are then recognised by the low 16 bits of their numbers,
+and the mark is dropped after the window's second frame so that no later
+frame can alias onto it.
+
+A frame's time at the pin is its start tick at the aligner less the
+receive latency and the aligner's bit offset, in one 48-bit subtraction.
+The receiver keeps only the low 24 bits of the start tick, and the borrow
+into the upper bits is read from the top bits of the start tick and of the
+time now. That holds because a frame is delivered far less than 2^20
+ticks after it started.
 
 .. list-table:: ``upstream_port`` ports
    :header-rows: 1
@@ -560,7 +572,8 @@ the frame that uses the answer.
      - 37, 9
      - ``clk_link``
      - Status words in the crate port's layout and link events for the
-       link monitor
+       link monitor. Word 7 is the crate side's return delay, and the
+       delay words 3 to 6 are 0 because we take no round trip of our own
 
 Between the receive side and ``upstream_crate_side`` every signal is in
 ``clk_link``. The receive side hands over every parent frame that it
@@ -793,7 +806,9 @@ arrival counter in the next tick and taken in the tick after that, so what
 it carries counts from three ticks after delivery. Accepted frames leave
 their align request in an eight-entry ring indexed by the low bits of the
 arrival counter, which is where the decision looks for the parent's frame
-``n``. A frame that the receive side rejects while ``rx_align_window`` is
+``n``. The ring index of frame ``n`` and whether that frame can already
+have arrived are kept in registers that step with the two counters, so the
+decision's path starts at the ring read. A frame that the receive side rejects while ``rx_align_window`` is
 high is marked in the same ring, at the same pipeline stage, as lost in a
 window. The decision then sends an align frame for it unless rule 3 has a
 result there. We need this because the receive side probes in
@@ -813,7 +828,8 @@ which puts symbol ``k`` in at frame tick ``floor(5k / 2)``. Each is chosen
 one tick earlier from codes for both running disparities, which are
 looked up from a byte kept one symbol ahead, because two code groups can
 follow each other two ticks apart. The CRC takes one byte per tick from the
-decision and is done at frame tick 11, well before symbol 14 needs it. A
+decision, read from the held frame, and is done at frame tick 11, well
+before symbol 14 needs it. A
 final shifter moves the words by ``T_n mod 4`` bits. In the tick where a
 new frame starts, bits before its start keep the old shift, and bits that
 neither frame owns hold the last bit sent.
@@ -829,6 +845,14 @@ and come back through ``link_to_sys`` with the 32-bit value and, for the
 two offsets, the upper 21 bits, which ``clk_sys`` latches for the
 following ``HI`` read. In the unit testbench every access was
 acknowledged within five ``clk_sys`` cycles of its request.
+
+The offset handed to the time base is the adopted value itself, held
+as 52 bits in sixteenths with 8 added, so ``offset_delta`` and
+``offset_fraction`` are read straight off it and only ``offset_valid``
+marks a change. Thresholds on the unit's times (the grid tolerance, the
+hold of 304 bits, the launch tick) are decoded from the upper bits being
+all zeros or all ones and a small compare on the low bits, which keeps
+them off the carry chains.
 
 The time base never steps its tick count for the offset. Its low bit is
 the crossing parity and the ports measure round trips against it, so the

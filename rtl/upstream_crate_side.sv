@@ -150,8 +150,8 @@ module upstream_crate_side
     frame_valid <= !rst_link && rx_valid_q;
     window_lost <= !rst_link && rx_window_lost_q;
     arrival_error <= arrival_difference;
-    arrival_close <= arrival_difference[NEAR-1] ? (arrival_difference >= NEAR'(-GRID_TOLERANCE_BITS))
-                                                : (arrival_difference <= NEAR'(GRID_TOLERANCE_BITS));
+    arrival_close <= arrival_difference[NEAR-1] ? (&arrival_difference[NEAR-1:6] && arrival_difference[5:0] >= 6'(64 - GRID_TOLERANCE_BITS))
+                                                : (arrival_difference[NEAR-1:6] == '0 && arrival_difference[5:0] <= 6'(GRID_TOLERANCE_BITS));
   end
 
   // Grid, numbering and schedule state
@@ -159,6 +159,7 @@ module upstream_crate_side
   logic [39:0] arrival_number;
   logic [2:0]  arrival_seq;
   logic [NEAR-1:0] arrival_age;
+  logic            arrival_due;
   logic        age_stale;
   logic [7:0]  ring_valid;
   logic [7:0]  ring_align;
@@ -184,6 +185,7 @@ module upstream_crate_side
   logic        training;
   logic        results_enable;
   logic [15:0] epoch_length;
+  logic [15:0] epoch_last;
   logic [39:0] epoch_origin;
   logic [15:0] align_period;
 
@@ -206,8 +208,8 @@ module upstream_crate_side
   assign grid_time = rx_time_q - {{(48-NEAR){arrival_error[NEAR-1]}}, arrival_error};
   assign frame_grid_time = seed_now ? rx_time_q : grid_time;
   assign frame_number = has_slot ? frame_slot : arrival_number;
-  assign advance_arrival = seeded && !age_stale && !rx_valid_q && !frame_valid && !arrival_age[NEAR-1] &&
-                           arrival_age >= NEAR'(ARRIVAL_HOLD_BITS);
+  assign advance_arrival = seeded && !age_stale && !rx_valid_q && !frame_valid && arrival_due;
+  assign arrival_age = now_bits - arrival_time;
   assign delay_due = delay_pending && numbered && tx_number == delay_frame;
   assign delay_effective = delay_due ? delay_value : return_delay;
 
@@ -215,11 +217,11 @@ module upstream_crate_side
   // start_bits runs LINE_LEAD_TICKS early, so that the ticks to go come
   // straight from the time one register behind.
   always_ff @(posedge clk_link) begin
-    arrival_age <= now_bits - arrival_time;
+    arrival_due <= !arrival_age[NEAR-1] && (|arrival_age[NEAR-2:9] || arrival_age[8:0] >= 9'(ARRIVAL_HOLD_BITS));
     tx_number <= arrival_number[NUMBER-1:0] + {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
-    start_bits <= tx_time + NEAR'(T_TA_BITS - 4 * LINE_LEAD_TICKS) + {{(NEAR-9){1'b0}}, delay_effective};
+    start_bits <= tx_time + {{(NEAR-12){1'b0}}, 12'(T_TA_BITS - 4 * LINE_LEAD_TICKS) + {3'd0, delay_effective}};
     at_launch <= ticks_to_start == NEAR_TICK'(LAUNCH_TICKS);
-    past_launch <= ticks_to_start[NEAR_TICK-1] || ticks_to_start < NEAR_TICK'(LAUNCH_TICKS);
+    past_launch <= ticks_to_start[NEAR_TICK-1] || (ticks_to_start[NEAR_TICK-2:2] == '0 && ticks_to_start[1:0] < 2'(LAUNCH_TICKS));
   end
 
   assign ticks_to_start = start_bits[NEAR-1:2] - near_tick;
@@ -253,12 +255,20 @@ module upstream_crate_side
   logic [39:0]       divide_from;
   logic              result_due;
 
+  logic [8:0]        divide_ahead;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUMBER-1:0] divide_gap;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign divide_gap = divide_frame - tx_number;
+
+  assign divide_ahead = {tx_ahead[7], tx_ahead} + 9'd4;
   assign divide_trial = {divide_remainder, divide_dividend[39]} - {1'b0, epoch_length};
   // A restart is requested a tick ahead. It follows a new numbering or
   // origin, a frame before the origin, or a frame that has slipped past.
   always_ff @(posedge clk_link) begin
-    divide_number <= arrival_number + {{32{tx_ahead[7]}}, tx_ahead} + 40'd4;
-    divide_far <= NUMBER'(divide_frame - tx_number) >= NUMBER'(8);
+    divide_number <= arrival_number + {{31{divide_ahead[8]}}, divide_ahead};
+    divide_far <= |divide_gap[NUMBER-1:3];
     divide_match <= tx_number == divide_frame;
     divide_request <= epoch_restart || divide_again ||
                       (!divide_busy && !epoch_ready && divide_done && divide_far && !divide_request);
@@ -308,7 +318,7 @@ module upstream_crate_side
         epoch_next <= divide_quotient - 40'd1;
       end
     end else if (epoch_ready && advance_tx) begin
-      if (epoch_position == epoch_length - 16'd1) begin
+      if (epoch_position == epoch_last) begin
         epoch_position <= 16'd0;
         epoch_started <= 1'b1;
         epoch_next <= epoch_next + 40'd1;
@@ -320,6 +330,8 @@ module upstream_crate_side
 
   // Choice of our frame n
   logic [2:0]  tx_seq;
+  logic        tx_behind;
+  logic [7:0]  tx_ahead_next;
   logic        request_known;
   logic        align_pair;
   logic        echo_due;
@@ -329,8 +341,8 @@ module upstream_crate_side
   logic [47:0] adopted_delta;
   logic [15:0] change_count;
 
-  assign tx_seq = arrival_seq + tx_ahead[2:0];
-  assign request_known = (tx_ahead[7] || tx_ahead == 8'd0) && ring_valid[tx_seq];
+  assign tx_ahead_next = tx_ahead + (advance_tx ? 8'd1 : 8'd0) - (advance_arrival ? 8'd1 : 8'd0);
+  assign request_known = tx_behind && ring_valid[tx_seq];
   // A change is known frames ahead, so its pair can be registered
   always_ff @(posedge clk_link)
     align_pair <= delay_pending && numbered && (tx_number == delay_frame || tx_number == delay_frame_before);
@@ -390,7 +402,6 @@ module upstream_crate_side
   logic [NUMBER-1:0] delay_lead;
   logic        slot_differs;
   logic        frame_numbered;
-  logic [31:0] last_slot;
   logic [15:0] arrival_offset;
   logic [15:0] arrival_largest;
   logic [15:0] arrival_magnitude;
@@ -402,7 +413,7 @@ module upstream_crate_side
   end
 
   assign count_delay_reject = frame_valid && is_delay &&
-                              (!frame_numbered || delay_lead[NUMBER-1] || delay_lead < NUMBER'(2));
+                              (!frame_numbered || delay_lead[NUMBER-1] || delay_lead[NUMBER-2:1] == '0);
   assign count_renumber = frame_valid && ((seeded && sending && !arrival_close) ||
                                           (arrival_close && seeded && numbered && has_slot && slot_differs));
   // Only a frame within 40 bits of the grid is reported, so eight bits do
@@ -418,18 +429,20 @@ module upstream_crate_side
       arrival_seq <= 3'd0;
       ring_valid <= '0;
       tx_ahead <= 8'd0;
+      tx_seq <= 3'd0;
+      tx_behind <= 1'b1;
       settle <= 2'd3;
       return_delay <= 9'd0;
       delay_pending <= 1'b0;
       training <= 1'b1;
       results_enable <= 1'b0;
       epoch_length <= 16'(EPOCH_LENGTH_DEFAULT);
+      epoch_last <= 16'(EPOCH_LENGTH_DEFAULT - 1);
       epoch_origin <= '0;
       align_period <= 16'(ALIGN_PERIOD_DEFAULT);
       echo_pending <= 1'b0;
       arrival_offset <= '0;
       arrival_largest <= '0;
-      last_slot <= '0;
       parent_slot <= '0;
       parent_slot_start_time <= '0;
     end else if (!rx_up_q) begin
@@ -464,7 +477,13 @@ module upstream_crate_side
       end
       if (count_echo && !ping_taken)
         echo_pending <= 1'b0;
-      tx_ahead <= tx_ahead + (advance_tx ? 8'd1 : 8'd0) - (advance_arrival ? 8'd1 : 8'd0);
+      // The ring entry of frame n and whether it is due are kept in
+      // registers beside the count, which keeps the ring lookup off the
+      // decision's path
+      tx_ahead <= tx_ahead_next;
+      tx_behind <= tx_ahead_next[7] || tx_ahead_next == 8'd0;
+      if (advance_tx)
+        tx_seq <= tx_seq + 3'd1;
 
       // A parent frame spoiled by our own probe is taken as align-requested,
       // because the parent asks for align frames in the same slots. Our
@@ -484,6 +503,8 @@ module upstream_crate_side
           ring_valid <= '0;
           tx_time <= rx_time_q[NEAR-1:0];
           tx_ahead <= 8'd0;
+          tx_seq <= arrival_seq + 3'd1;
+          tx_behind <= 1'b1;
           settle <= 2'd3;
           numbered <= has_slot;
           age_stale <= 1'b1;
@@ -493,8 +514,9 @@ module upstream_crate_side
           arrival_largest <= '0;
           epoch_restart <= 1'b1;
         end else begin
-          arrival_offset <= arrival_error[NEAR-1] ? -arrival_magnitude : arrival_magnitude;
-          if (arrival_magnitude > arrival_largest)
+          arrival_offset <= {{8{arrival_error[7]}}, arrival_error[7:0]};
+          // Both hold at most eight significant bits
+          if (arrival_magnitude[7:0] > arrival_largest[7:0])
             arrival_largest <= arrival_magnitude;
         end
         if (has_slot) begin
@@ -510,7 +532,6 @@ module upstream_crate_side
         ring_valid[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= 1'b1;
         ring_align[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= rx_frame_q.align_request;
         ring_lost[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= 1'b0;
-        last_slot <= frame_number[31:0];
         parent_slot_valid <= frame_numbered;
         parent_slot <= frame_number;
         parent_slot_start_time <= frame_grid_time;
@@ -531,9 +552,10 @@ module upstream_crate_side
         if (is_config) begin
           case (rx_frame_q.timestamp[7:0])
             CFG_EPOCH_LENGTH:
-              if (rx_frame_q.payload[15:0] >= 16'(EPOCH_LENGTH_MIN) &&
+              if (|rx_frame_q.payload[15:2] &&
                   rx_frame_q.payload[47:16] == rx_frame_q.timestamp[39:8]) begin
                 epoch_length <= rx_frame_q.payload[15:0];
+                epoch_last <= rx_frame_q.payload[15:0] - 16'd1;
                 epoch_origin <= rx_frame_q.timestamp[47:8];
                 epoch_restart <= 1'b1;
               end
@@ -586,7 +608,7 @@ module upstream_crate_side
   logic        in_flight;
   logic [2:0]  slots_to_boundary;
   logic        pin_slot_low;
-  logic [31:0] boundary;
+  logic [39:0] boundary;
   logic        held;
   logic        host_adopt;
   logic        adopt_request;
@@ -594,7 +616,6 @@ module upstream_crate_side
   logic        step_within;
   logic        step_zero;
   logic        adopt;
-  logic [51:0] change_value;
   logic [39:0] boundary_next;
   logic [31:0] last_change;
   logic [15:0] held_count;
@@ -607,7 +628,6 @@ module upstream_crate_side
     step_zero <= offset_step == 52'd0;
     step_within <= (offset_step[51:5] == '0 && offset_step[4:0] <= 5'd16) ||
                    (&offset_step[51:5] && offset_step[4]);
-    change_value <= offset_step;
   end
 
   assign measure_busy = measure_step || |measure_pipe;
@@ -615,6 +635,9 @@ module upstream_crate_side
   assign adopt = evaluate && measure_any &&
                  (!adopted_any || (host_adopt && !step_zero) || (measure_fresh && step_within && !step_zero));
   assign adopted_delta = offset_target[51:4];
+  assign offset_delta = offset_target[51:4];
+  assign offset_fraction = {1'b0, offset_target[3:0]} - 5'd8;
+  assign offset_boundary_slot = boundary;
   assign boundary_next = pin_slot + 40'(BOUNDARY_SLOTS);
 
   always_ff @(posedge clk_link) begin
@@ -671,17 +694,14 @@ module upstream_crate_side
         in_flight <= 1'b1;
         slots_to_boundary <= 3'(BOUNDARY_SLOTS);
         held <= 1'b0;
-        boundary <= boundary_next[31:0];
+        boundary <= boundary_next;
         offset_valid <= 1'b1;
-        offset_delta <= measured[51:4];
-        offset_fraction <= {1'b0, measured[3:0]} - 5'd8;
-        offset_boundary_slot <= boundary_next;
-        if (change_value[51] && !(&change_value[51:31]))
+        if (offset_step[51] && !(&offset_step[51:31]))
           last_change <= 32'h8000_0000;
-        else if (!change_value[51] && |change_value[51:31])
+        else if (!offset_step[51] && |offset_step[51:31])
           last_change <= 32'h7FFF_FFFF;
         else
-          last_change <= change_value[31:0];
+          last_change <= offset_step[31:0];
       end
     end
   end
@@ -691,7 +711,7 @@ module upstream_crate_side
       change_count <= '0;
       held_count <= '0;
     end else begin
-      if (adopt && change_value != 52'd0)
+      if (adopt && !step_zero)
         change_count <= bump(change_count);
       if (evaluate && measure_fresh && adopted_any && !step_within)
         held_count <= bump(held_count);
@@ -742,7 +762,7 @@ module upstream_crate_side
       5'h00: answer_word = {23'd0, parent_phase_valid, in_flight, held, adopted_any, results_enable,
                             training, numbered, seeded, sending};
       5'h01: answer_word = {23'd0, return_delay};
-      5'h02: answer_word = last_slot;
+      5'h02: answer_word = parent_slot[31:0];
       5'h03: answer_word = {arrival_largest, arrival_offset};
       5'h04: begin
         answer_word = offset_target[35:4];
@@ -755,7 +775,7 @@ module upstream_crate_side
       end
       5'h07: answer_word = '0;
       5'h08: answer_word = last_change;
-      5'h09: answer_word = boundary;
+      5'h09: answer_word = boundary[31:0];
       5'h0A: answer_word = {16'd0, change_count};
       5'h0B: answer_word = {16'd0, held_count};
       5'h0C: answer_word = '0;

@@ -313,33 +313,31 @@ module upstream_port
   assign reg_unmapped = receive_ack ? receive_unmapped : crate_unmapped;
 
   // Link monitor stream: the receive side in the crate port's layout, with
-  // the crate side's words for the delays and the return delay
+  // the crate side's return delay. We take no round trip of our own, so
+  // the delay words stay 0.
   link_status_t monitor_status;
   link_report_t receive_report;
-  logic [31:0]  crate_words [3:7];
 
-  always_ff @(posedge clk_link) begin
-    monitor_status <= '0;
-    monitor_status.state <= rx_up ? LS_UP : state_code;
-    monitor_status.up <= rx_up;
-    monitor_status.centre_tap <= centre_tap;
-    monitor_status.taps_per_bit <= taps_per_bit;
-    monitor_status.eye_width <= eye_width;
-    monitor_status.frame_errors <= frame_errors;
-    monitor_status.eye_changes <= eye_changes;
-    monitor_status.retrains <= retrains;
-    monitor_status.eye_closures <= eye_closures;
-    monitor_status.frames_accepted <= frames_accepted;
-    if (crate_report.index >= 4'h3 && crate_report.index <= 4'h7)
-      crate_words[crate_report.index] <= crate_report.word;
+  always_comb begin
+    monitor_status = '0;
+    monitor_status.state = rx_up ? LS_UP : state_code;
+    monitor_status.up = rx_up;
+    monitor_status.centre_tap = centre_tap;
+    monitor_status.taps_per_bit = taps_per_bit;
+    monitor_status.eye_width = eye_width;
+    monitor_status.frame_errors = frame_errors;
+    monitor_status.eye_changes = eye_changes;
+    monitor_status.retrains = retrains;
+    monitor_status.eye_closures = eye_closures;
+    monitor_status.frames_accepted = frames_accepted;
   end
 
   link_report reporter (.clk_link, .rst_link, .status(monitor_status), .report(receive_report));
 
   always_comb begin
     report = receive_report;
-    if (receive_report.index >= 4'h3 && receive_report.index <= 4'h7)
-      report.word = crate_words[receive_report.index];
+    if (receive_report.index == 4'h7)
+      report.word = crate_report.word;
   end
 
   assign events = receive_events | crate_events;

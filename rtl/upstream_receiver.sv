@@ -159,28 +159,31 @@ module upstream_receiver
 
   // Parent frame numbers
   // parent_slot names the frame just delivered, so the aligner is already
-  // in the next one
-  logic [39:0] current_frame;
+  // in the next one. We keep the number of the slot two frames ahead of
+  // the aligner, which is the one the window schedule needs, and one adder
+  // serves both the renumbering and the step.
+  logic [39:0] candidate;
+  logic [39:0] candidate_base;
+  logic [2:0]  candidate_step;
   logic        slot_known;
   logic        frame_start;
 
   assign frame_start = locked && frame_tick == 6'd0;
+  assign candidate_base = parent_slot_valid ? parent_slot : candidate;
+  assign candidate_step = !parent_slot_valid ? 3'd1 : frame_start ? 3'd4 : 3'd3;
 
   always_ff @(posedge clk_link) begin
     if (rst_link || state != UP && state != ALIGN) begin
       slot_known <= 1'b0;
-    end else if (parent_slot_valid) begin
-      slot_known <= 1'b1;
-      current_frame <= parent_slot + (frame_start ? 40'd2 : 40'd1);
-    end else if (frame_start) begin
-      current_frame <= current_frame + 40'd1;
+    end else if (parent_slot_valid || frame_start) begin
+      slot_known <= slot_known || parent_slot_valid;
+      candidate <= candidate_base + {37'd0, candidate_step};
     end
   end
 
-  // Window schedule for slot s = current_frame + 2, worked out in the
-  // frame before its command tick. Two restoring dividers give s mod P and
+  // Window schedule for slot s = candidate, worked out in the frame before
+  // its command tick. Two restoring dividers give s mod P and
   // (s - O - 5) mod E, two bits per tick.
-  logic [39:0] candidate;
   logic [39:0] from_merged;
   logic [39:0] dividend [2];
   logic [15:0] divisor [2];
@@ -193,7 +196,6 @@ module upstream_receiver
   logic        candidate_ahead;
   logic        window_ok;
 
-  assign candidate = current_frame + 40'd2;
   assign from_merged = candidate - parent_epoch_origin - 40'(MERGED_AFTER_RESULT);
 
   for (genvar d = 0; d < 2; d++) begin : g_divide
@@ -256,21 +258,34 @@ module upstream_receiver
   logic        go_down;
   logic        retrain_previous;
   logic        command_tick;
-  logic [39:0] window_first;
+  logic [15:0] window_first;
+  logic [15:0] window_second;
   logic        window_set;
   logic        window_frame;
   logic        change_up;
   logic        change_pending;
   logic [3:0]  slip_countdown;
-  logic [39:0] done_frame;
   logic        slip_fits;
+  logic        centre_high;
+  logic        timer_past_2;
+  logic        timer_past_3;
+  logic        timer_past_10;
   logic        used;
 
   assign rx_up = state == UP;
   assign command_tick = frame_tick == 6'(WINDOW_COMMAND_TICK) && locked;
-  assign done_frame = current_frame - 40'd1;
-  assign window_frame = window_set && (done_frame == window_first || done_frame == window_first + 40'd1);
-  assign slip_fits = (centre > 7'(EYE_CHANGE_HIGH)) ? slip_bits != 6'd63 : slip_bits != 6'd0;
+  // The frame just done is candidate - 3, so a window's two frames are
+  // marked by the candidate values that follow them, on the low 16 bits.
+  // The mark is dropped after the window's second frame, so that no later
+  // frame can alias onto it.
+  assign window_frame = window_set && (candidate[15:0] == window_first || candidate[15:0] == window_second);
+  assign centre_high = centre > 7'(EYE_CHANGE_HIGH);
+  assign slip_fits = centre_high ? slip_bits != 6'd63 : slip_bits != 6'd0;
+  // Small thresholds are decoded from the bits, which keeps them off the
+  // carry chains
+  assign timer_past_2 = |state_timer[15:2] || state_timer[1:0] == 2'd3;
+  assign timer_past_3 = |state_timer[15:2];
+  assign timer_past_10 = |state_timer[15:4] || state_timer[3:0] > 4'd10;
   assign used = command_tick && rx_up && window_ok && !tracker_busy && !change_pending;
 
   always_ff @(posedge clk_link)
@@ -333,7 +348,7 @@ module upstream_receiver
             goto_tap <= (search_attempt == 2'd0) ? 7'd64 : (search_attempt == 2'd1) ? 7'd24 : 7'd104;
           end else if (state_timer == 16'd8) begin
             search <= 1'b1;
-          end else if (state_timer > 16'd10 && locked && !tracker_busy) begin
+          end else if (timer_past_10 && locked && !tracker_busy) begin
             issued <= 1'b0;
             state <= SCAN;
           end else if (state_timer == 16'd399) begin
@@ -358,7 +373,7 @@ module upstream_receiver
             state_timer <= '0;
             goto_request <= 1'b1;
             goto_tap <= centre;
-          end else if (state_timer > 16'd3 && !tracker_busy) begin
+          end else if (timer_past_3 && !tracker_busy) begin
             search <= 1'b1;
             issued <= 1'b0;
             state_timer <= '0;
@@ -368,7 +383,7 @@ module upstream_receiver
 
         // Up with the first frame accepted after the comma is found again
         ALIGN: begin
-          if (locked && state_timer > 16'd2 && frame_done && frame_accepted) begin
+          if (locked && timer_past_2 && frame_done && frame_accepted) begin
             bad_frames <= '0;
             window_set <= 1'b0;
             state <= UP;
@@ -380,15 +395,18 @@ module upstream_receiver
         UP: begin
           if (frame_done && !window_frame)
             bad_frames <= frame_accepted ? 4'd0 : bad_frames + 4'd1;
+          if (frame_done && window_set && candidate[15:0] == window_second)
+            window_set <= 1'b0;
 
           // Probe or eye change in a usable window
           if (used) begin
             window_set <= 1'b1;
-            window_first <= current_frame + 40'd1;
+            window_first <= candidate[15:0] + 16'd2;
+            window_second <= candidate[15:0] + 16'd3;
             if (change_needed && slip_fits) begin
               change_start <= 1'b1;
               change_pending <= 1'b1;
-              change_up <= centre > 7'(EYE_CHANGE_HIGH);
+              change_up <= centre_high;
             end else if (!change_needed) begin
               probe_start <= 1'b1;
             end
@@ -439,8 +457,8 @@ module upstream_receiver
   assign taps_ninefold = {2'b00, taps_per_bit, 3'b000} + {5'd0, taps_per_bit};
   assign taps_nineteenfold = {1'b0, taps_per_bit, 4'b0000} + {4'd0, taps_per_bit, 1'b0} + {5'd0, taps_per_bit};
   logic [15:0] latency;
-  logic [21:0] tick_high_borrow;
-  logic [45:0] start_tick_full;
+  logic [15:0] frame_lag;
+  logic        tick_borrow;
 
   always_ff @(posedge clk_link) begin
     if (rst_link)
@@ -451,15 +469,18 @@ module upstream_receiver
     end
   end
 
-  assign tick_high_borrow = (frame_start_tick > time_tick[23:0]) ? time_tick[45:24] - 22'd1
-                                                                 : time_tick[45:24];
-  assign start_tick_full = {tick_high_borrow, frame_start_tick};
+  // A frame that started before the low 24 bits of the tick wrapped takes
+  // one off the upper bits, folded into the one subtraction below. A frame
+  // is delivered well under 2^20 ticks after its start, so the wrap is
+  // seen from the top bits alone.
+  assign tick_borrow = time_tick[23:20] == 4'd0 && frame_start_tick[23];
+  assign frame_lag = latency + {14'd0, bit_delay};
 
   // Frames to the crate side, straight from the receiver's registers
   assign rx_frame_valid = frame_done && locked && frame_accepted;
   assign rx_frame_error = frame_done && locked && !frame_accepted;
   assign rx_frame = frame;
-  assign rx_frame_time = {start_tick_full, 2'b00} - {46'd0, bit_delay} - {32'd0, latency};
+  assign rx_frame_time = {time_tick[45:24], frame_start_tick, 2'b00} - {21'd0, tick_borrow, 10'd0, frame_lag};
   assign rx_align_window = window_frame;
 
   assign rx_slot_known = slot_known;

@@ -46,10 +46,14 @@ module upstream_transmitter
   end
 
   // CRC, one byte per tick from the tick after the decision
+  // The bytes are read from the held frame, which a decision loads at the
+  // same time as the count
   logic [3:0]   crc_count;
   logic [15:0]  crc_running;
   logic [15:0]  frame_crc_value;
-  logic [103:0] crc_bytes;
+  logic [7:0]   crc_byte;
+
+  assign crc_byte = frame[8 * (32'(crc_count) - 1) +: 8];
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -57,13 +61,11 @@ module upstream_transmitter
     end else if (decide) begin
       crc_count <= 4'd13;
       crc_running <= 16'hFFFF;
-      crc_bytes <= decided_frame;
     end else if (crc_count != 4'd0) begin
-      crc_running <= crc16_byte(crc_running, crc_bytes[103:96]);
-      crc_bytes <= {crc_bytes[95:0], 8'd0};
+      crc_running <= crc16_byte(crc_running, crc_byte);
       crc_count <= crc_count - 4'd1;
       if (crc_count == 4'd1)
-        frame_crc_value <= crc16_byte(crc_running, crc_bytes[103:96]);
+        frame_crc_value <= crc16_byte(crc_running, crc_byte);
     end
   end
 

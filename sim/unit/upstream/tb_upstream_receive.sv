@@ -361,7 +361,7 @@ module tb_upstream_receive;
         if (error_bits < error_low) error_low = error_bits;
         if ($test$plusargs("verbose"))
           $display("sync slot %0d time %0d truth %0.2f now %0d known %0d frame %0d", slot, rx_frame_time, truth, now,
-                   rx_slot_known, receiver.current_frame);
+                   rx_slot_known, receiver.candidate - 2);
         frames_checked++;
       end
     end
@@ -369,10 +369,10 @@ module tb_upstream_receive;
     // Every used window must be a pair of parent align frames, checked
     // once both have been sent
     if ((receiver.probe_start || receiver.change_start) && $test$plusargs("verbose"))
-      $display("tick %0d window %0d %s centre %0d slip %0d tap %0d", now, receiver.current_frame + 1,
+      $display("tick %0d window %0d %s centre %0d slip %0d tap %0d", now, receiver.candidate - 1,
                receiver.change_start ? "change" : "probe", centre_tap, slip, receiver.tap);
     if (receiver.probe_start || receiver.change_start) begin
-      window_queue.push_back(longint'(receiver.current_frame) + 1);
+      window_queue.push_back(longint'(receiver.candidate) - 1);
       window_queue_tick.push_back(now);
     end
     if (window_queue.size() != 0 && now - window_queue_tick[0] > 120) begin
@@ -392,7 +392,7 @@ module tb_upstream_receive;
       live_errors++;
       if (live_errors < 5)
         $display("FAIL frame rejected at tick %0d, up since %0d, parent frame %0d", now, up_since,
-                 receiver.current_frame - 1);
+                 receiver.candidate - 3);
     end
   end
 

@@ -740,26 +740,51 @@ Link monitor
      - ``clk_sys``
      - Target for 0x0100 to 0x03FF
 
-Each link has one ``link_to_sys`` crossing that carries its status word
-beside a 2-bit wrapping count of each event kind. We cross counts rather
-than pulses because ``link_to_sys`` keeps only the last pulse of a pair of
-ticks, and two kinds can pulse in neighbouring ticks. ``clk_sys`` takes the
-difference between successive samples, which is at most 2 per kind.
+Each link has one ``link_to_sys`` crossing that carries the up bit, the
+offset and the low 24 bits of its status word beside a 2-bit wrapping count
+of each event kind. Every status word fits in 24 bits, so the upper byte
+does not cross and always reads 0. We cross counts rather than pulses
+because ``link_to_sys`` keeps only the last pulse of a pair of ticks, and
+two kinds can pulse in neighbouring ticks. ``clk_sys`` takes the difference
+between successive samples, which is at most 2 per kind.
+
+Each link keeps its words in a 16-word LUT RAM indexed by offset. The
+port's words at offsets 1, 2 and 0xF are always 0 and are not stored, so we
+use those three slots ourselves. Slot 0xF is never written and stays 0 from
+configuration. A link that is not being read has its read address pointed
+there, so the register read is the OR of the nine RAM outputs rather than a
+nine-way multiplexer.
+
+Slots 1 and 2 are second slots for ``ROUND_TRIP`` and ``ONE_WAY``. New
+words go to the live slot of each pair. At a drop the live slot becomes the
+held slot that ``LAST_GOOD_*`` reads, as long as it got a word with the up
+bit since the last drop, because otherwise the held slot already has those
+values. Until the next word comes, ``ROUND_TRIP`` reads the held slot,
+which has the newest word. For example, crate 3 is up with ``ROUND_TRIP``
+2450 in slot 3 when its cable is pulled. Slot 3 becomes the held slot, the
+words of the retraining go to slot 1, and ``LAST_GOOD_ROUND_TRIP`` reads
+2450 from slot 3 until the next drop. A held slot that has not been filled
+since a ``clk_sys`` reset is read from slot 0xF instead, which gives 0. The
+slot choice itself is not reset, so the first read after a ``clk_sys``
+reset still finds the newest word. Apart from the RAM, each link keeps its
+last round trip seen while up (for history records) and its eye in flops.
 
 The totals (``link_monitor_totals``) sit in one block RAM of 81 words. In
-front of it each total has a 5-bit wrapping count of its events and a copy
-of that count as it was when the RAM word was last brought up to date. A
-visit reads the word, adds the difference of the two, writes the sum back
-and takes the copy again. A sweep visits one total per cycle, so a sweep
-takes 81 cycles (162 ticks). A host read is a visit of its own, in place of
-the sweep's, and its sum is the answer. Host reads come at most one every
-four cycles, so a sweep takes at most 108 cycles (216 ticks), and the
-difference stays below 32 as long as a kind gives no more than 31 pulses
-in 256 ticks. When the visit before writes the same total in the read
-cycle, the sum being written is used instead of the RAM output, because
-the block RAM leaves that read undefined. A clear takes every copy at once
-and marks every word stale rather than writing 81 words, and a stale word
-counts as 0 until its next visit writes it.
+front of it each total has a 5-bit count of the events not yet added. A
+visit takes the count, reads the word, adds the count and writes the sum
+back, and the events of the visit's own cycle start the new count. A sweep
+visits one total per cycle, so a sweep takes 81 cycles (162 ticks). A host
+read is a visit of its own, in place of the sweep's, and its sum is the
+answer. Host reads come at most one every four cycles, so a sweep takes at
+most 108 cycles (216 ticks), and the count stays below 32 as long as a kind
+gives no more than 31 pulses in 256 ticks. When the visit before writes the
+same total in the read cycle, the sum being written is used instead of the
+RAM output, because the block RAM leaves that read undefined. A clear
+empties every count and starts the sweep again at total 0 rather than
+writing 81 words. Until the sweep has come round once, every total at or
+above the sweep is stale and counts as 0. A host read of a stale total
+answers with its count alone and leaves the count in place, so that the
+sweep's write from 0 still includes those events.
 
 The history (``link_monitor_history``) keeps two 64-bit rows per entry, 16
 entries per link, in two block RAMs. Links waiting for an entry are written
@@ -768,12 +793,16 @@ in index order, two cycles each, so nine at once take 18 cycles. A
 entries for the two cycles in which it reads them. A copy takes six
 cycles from request to acknowledge, so at most five copies fall into the
 time of writing and a link waits no more than 18 + 10 = 28 cycles, inside
-the specification's 40.
+the specification's 40. ``HISTORY_COUNT`` is kept in LUT RAM, with one copy
+for each reader (the writer, the entry copy and the register read), and so
+is the asymmetry that the writer needs. Copies of a few LUT RAM words cost
+far less than nine-way multiplexers. Each copy reads as 0 until its word is
+first written after a ``clk_sys`` reset.
 
-The word store, the last good delays and ``links_up`` follow the up bit and
-offset that come with each word. ``LINK_CONTROL``, ``ASYMMETRY`` and the
-results enable cross to the ports through one ``sys_to_link`` and are taken
-at every even tick.
+``LINK_CONTROL``, ``ASYMMETRY`` and the results enable are held in flops
+and cross to the ports through one ``sys_to_link``, taken at every even
+tick. Register reads of ``ASYMMETRY`` come from a LUT RAM copy written
+beside the flops.
 
 Register bus
 ------------

@@ -41,7 +41,9 @@ module link_monitor
 );
 
   localparam int COUNT_BITS = 2 * EVENT_KINDS;
-  localparam int CROSSING_BITS = $bits(link_report_t) + COUNT_BITS;
+  // Every status word fits in its low 24 bits, so only those cross
+  localparam int WORD_BITS = 24;
+  localparam int CROSSING_BITS = 1 + 4 + WORD_BITS + COUNT_BITS;
 
   // Settings held here, read back by the registers
   logic [MONITOR_LINKS-1:0] link_enable;
@@ -53,18 +55,32 @@ module link_monitor
   logic [15:0]              asymmetry [MONITOR_LINKS];
 
   // Per link state seen by the registers, the totals and the history
-  logic [31:0]        link_word [MONITOR_LINKS];
+  logic [WORD_BITS-1:0] link_word [MONITOR_LINKS];
   logic [MONITOR_LINKS-1:0] last_valid;
-  logic [23:0]        held_round_trip [MONITOR_LINKS];
-  logic [23:0]        held_one_way [MONITOR_LINKS];
   logic [23:0]        good_round_trip [MONITOR_LINKS];
   logic [6:0]         eye_centre [MONITOR_LINKS];
   logic [7:0]         eye_width [MONITOR_LINKS];
   logic [COUNT_BITS-1:0] deltas [MONITOR_LINKS];
   logic [MONITOR_LINKS-1:0] record;
-  logic [3:0]         word_index;
 
-  assign word_index = reg_addr[3:0];
+  // Decode
+  // Crate blocks at 0x0100 + 0x20 i, the parent's at 0x0200, then the
+  // history registers
+  logic       is_crate;
+  logic       is_parent;
+  logic       is_block;
+  logic       is_history;
+  logic [3:0] link_index;
+  logic [4:0] offset;
+  logic       is_total;
+
+  assign is_crate = reg_addr[15:8] == 8'h01;
+  assign is_parent = reg_addr[15:5] == 11'h010;
+  assign is_block = is_crate || is_parent;
+  assign is_history = reg_addr >= 16'h0220 && reg_addr <= 16'h0225;
+  assign link_index = is_parent ? 4'(PARENT_LINK) : {1'b0, reg_addr[7:5]};
+  assign offset = reg_addr[4:0];
+  assign is_total = is_block && offset >= 5'h10 && offset < 5'h10 + 5'(EVENT_KINDS);
 
   for (genvar l = 0; l < MONITOR_LINKS; l++) begin : g_link
 
@@ -89,20 +105,29 @@ module link_monitor
           event_counts[2*k +: 2] <= event_counts[2*k +: 2] + {1'b0, event_bits[k]};
 
     // Into clk_sys
-    link_report_t          report_sys;
+    link_report_t          report_link;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0]           word_link;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                  report_up;
+    logic [3:0]            report_index;
+    logic [WORD_BITS-1:0]  report_word;
     logic [COUNT_BITS-1:0] counts_sys;
     logic                  crossing_valid;
+
+    assign report_link = link_report[l];
+    assign word_link = report_link.word;
 
     link_to_sys #(.W(CROSSING_BITS)) crossing (
         .clk_link(clk_link),
         .rst_link(rst_link),
         .tick_parity(tick_parity[l]),
         .valid_link(1'b1),
-        .data_link({link_report[l], event_counts}),
+        .data_link({report_link.up, report_link.index, word_link[WORD_BITS-1:0], event_counts}),
         .clk_sys(clk_sys),
         .rst_sys(rst_sys),
         .valid_sys(crossing_valid),
-        .data_sys({report_sys, counts_sys})
+        .data_sys({report_up, report_index, report_word, counts_sys})
     );
 
     // Event differences
@@ -129,67 +154,140 @@ module link_monitor
 
     assign deltas[l] = link_deltas;
 
+    // Up and drops
+    logic link_up;
+    logic drop;
+
+    assign drop = link_up && (!crossing_valid || !report_up);
+
+    always_ff @(posedge clk_sys)
+      if (rst_sys || !crossing_valid)
+        link_up <= 1'b0;
+      else
+        link_up <= report_up;
+
+    // Last good delays
+    // ROUND_TRIP and ONE_WAY each have a second slot in the word store (1
+    // and 2), and new words go to the live one of the two. At a drop the
+    // live slot becomes the held one if it got a word with the up bit since
+    // the last drop. Otherwise the held slot already has those values.
+    // Until the next word comes, the register reads the held slot, which has
+    // the newest word. The slot choice is not reset, so that a read after a
+    // clk_sys reset still finds the newest word.
+    /* verilator lint_off PROCASSINIT */
+    logic round_trip_live = 1'b0;
+    logic one_way_live = 1'b0;
+    logic round_trip_moved = 1'b0;
+    logic one_way_moved = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic round_trip_new;
+    logic one_way_new;
+    logic round_trip_kept;
+    logic one_way_kept;
+    logic round_trip_next;
+    logic one_way_next;
+
+    assign round_trip_next = round_trip_live ^ (drop && round_trip_new && !rst_sys);
+    assign one_way_next = one_way_live ^ (drop && one_way_new && !rst_sys);
+
+    always_ff @(posedge clk_sys) begin
+      round_trip_live <= round_trip_next;
+      one_way_live <= one_way_next;
+      if (crossing_valid && report_index == 4'h3)
+        round_trip_moved <= 1'b0;
+      else if (round_trip_next != round_trip_live)
+        round_trip_moved <= 1'b1;
+      if (crossing_valid && report_index == 4'h4)
+        one_way_moved <= 1'b0;
+      else if (one_way_next != one_way_live)
+        one_way_moved <= 1'b1;
+      if (rst_sys) begin
+        last_valid[l] <= 1'b0;
+        round_trip_new <= 1'b0;
+        one_way_new <= 1'b0;
+        round_trip_kept <= 1'b0;
+        one_way_kept <= 1'b0;
+      end else begin
+        if (drop) begin
+          last_valid[l] <= 1'b1;
+          round_trip_new <= 1'b0;
+          one_way_new <= 1'b0;
+          round_trip_kept <= round_trip_kept || round_trip_new;
+          one_way_kept <= one_way_kept || one_way_new;
+        end
+        if (crossing_valid && report_up && report_index == 4'h3)
+          round_trip_new <= 1'b1;
+        if (crossing_valid && report_up && report_index == 4'h4)
+          one_way_new <= 1'b1;
+      end
+    end
+
     // Status words
-    logic [31:0] words [16];
+    // Slot 0xF is never written, so it stays 0. A link that is not read
+    // is pointed there, which lets the read take the OR of all links. A
+    // held slot that was never filled after a clk_sys reset reads there too.
+    logic [WORD_BITS-1:0] words [16];
+    logic [3:0]  write_index;
+    logic        write_enable;
+    logic [3:0]  read_index;
 
     initial
       for (int i = 0; i < 16; i++)
         words[i] = '0;
 
+    always_comb
+      case (report_index)
+        4'h3:    write_index = round_trip_next ? 4'h1 : 4'h3;
+        4'h4:    write_index = one_way_next ? 4'h2 : 4'h4;
+        default: write_index = report_index;
+      endcase
+
+    assign write_enable = crossing_valid && report_index != 4'h1 && report_index != 4'h2
+                          && report_index != 4'hF;
+
     always_ff @(posedge clk_sys)
-      if (crossing_valid)
-        words[report_sys.index] <= report_sys.word;
+      if (write_enable)
+        words[write_index] <= report_word;
 
-    assign link_word[l] = words[word_index];
+    always_comb begin
+      read_index = 4'hF;
+      if (is_block && link_index == 4'(l))
+        case (reg_addr[3:0])
+          4'h3:    read_index = round_trip_live ^ round_trip_moved ? 4'h1 : 4'h3;
+          4'h4:    read_index = one_way_live ^ one_way_moved ? 4'h2 : 4'h4;
+          4'h5:    read_index = !last_valid[l] ? 4'h5 : !round_trip_kept ? 4'hF
+                              : round_trip_live ? 4'h3 : 4'h1;
+          4'h6:    read_index = !last_valid[l] ? 4'h6 : !one_way_kept ? 4'hF
+                              : one_way_live ? 4'h4 : 4'h2;
+          default: read_index = reg_addr[3:0];
+        endcase
+    end
 
-    // Up, last good delays and history records
-    logic        link_up;
-    logic        fresh;
-    logic [23:0] good_one_way;
-    logic        round_trip_word;
+    assign link_word[l] = words[read_index];
 
-    assign round_trip_word = crossing_valid && report_sys.up && report_sys.index == 4'h3;
+    // History records
+    logic fresh;
 
     always_ff @(posedge clk_sys) begin
       record[l] <= 1'b0;
       if (rst_sys) begin
-        link_up <= 1'b0;
         fresh <= 1'b1;
-        last_valid[l] <= 1'b0;
         good_round_trip[l] <= '0;
-        good_one_way <= '0;
-        held_round_trip[l] <= '0;
-        held_one_way[l] <= '0;
         eye_centre[l] <= '0;
         eye_width[l] <= '0;
       end else if (!crossing_valid) begin
-        // The link side is in reset, so the link counts as down
-        link_up <= 1'b0;
         fresh <= 1'b1;
-        if (link_up) begin
-          last_valid[l] <= 1'b1;
-          held_round_trip[l] <= good_round_trip[l];
-          held_one_way[l] <= good_one_way;
-        end
       end else begin
-        link_up <= report_sys.up;
-        if (round_trip_word) begin
-          good_round_trip[l] <= report_sys.word[23:0];
-          record[l] <= fresh || report_sys.word[23:0] != good_round_trip[l];
+        if (report_up && report_index == 4'h3) begin
+          good_round_trip[l] <= report_word;
+          record[l] <= fresh || report_word != good_round_trip[l];
           fresh <= 1'b0;
         end
-        if (!report_sys.up)
+        if (!report_up)
           fresh <= 1'b1;
-        if (report_sys.up && report_sys.index == 4'h4)
-          good_one_way <= report_sys.word[23:0];
-        if (report_sys.index == 4'h8) begin
-          eye_centre[l] <= report_sys.word[6:0];
-          eye_width[l] <= report_sys.word[23:16];
-        end
-        if (link_up && !report_sys.up) begin
-          last_valid[l] <= 1'b1;
-          held_round_trip[l] <= good_round_trip[l];
-          held_one_way[l] <= good_one_way;
+        if (report_index == 4'h8) begin
+          eye_centre[l] <= report_word[6:0];
+          eye_width[l] <= report_word[23:16];
         end
       end
     end
@@ -217,7 +315,9 @@ module link_monitor
   );
 
   // History
-  logic [15:0] history_count [MONITOR_LINKS];
+  logic        request;
+  logic        asymmetry_write;
+  logic [15:0] history_count;
   logic        history_request;
   logic [3:0]  history_link;
   logic [3:0]  history_age;
@@ -234,11 +334,14 @@ module link_monitor
       .rst_sys(rst_sys),
       .record(record),
       .round_trip(good_round_trip),
-      .asymmetry(asymmetry),
+      .asymmetry_write(asymmetry_write),
+      .asymmetry_link(link_index),
+      .asymmetry_value(reg_wdata[15:0]),
       .eye_centre(eye_centre),
       .eye_width(eye_width),
       .time_tick(time_tick),
-      .count(history_count),
+      .count_link(link_index),
+      .count_value(history_count),
       .select_request(history_request),
       .select_link(history_link),
       .select_age(history_age),
@@ -251,44 +354,46 @@ module link_monitor
       .entry_width(entry_width)
   );
 
-  // Decode
-  // Crate blocks at 0x0100 + 0x20 i, the parent's at 0x0200, then the
-  // history registers
-  logic       is_crate;
-  logic       is_parent;
-  logic       is_block;
-  logic       is_history;
-  logic [3:0] link_index;
-  logic [4:0] offset;
-  logic       is_total;
-
-  assign is_crate = reg_addr[15:8] == 8'h01;
-  assign is_parent = reg_addr[15:5] == 11'h010;
-  assign is_block = is_crate || is_parent;
-  assign is_history = reg_addr >= 16'h0220 && reg_addr <= 16'h0225;
-  assign link_index = is_parent ? 4'(PARENT_LINK) : {1'b0, reg_addr[7:5]};
-  assign offset = reg_addr[4:0];
-  assign is_total = is_block && offset >= 5'h10 && offset < 5'h10 + 5'(EVENT_KINDS);
-
   // Read values answered at once
-  logic [31:0] word;
+  logic [WORD_BITS-1:0] word;
   logic [31:0] local_rdata;
   logic        local_unmapped;
 
-  assign word = link_word[link_index];
+  always_comb begin
+    word = '0;
+    for (int l = 0; l < MONITOR_LINKS; l++)
+      word |= link_word[l];
+  end
+
+  // Asymmetry for reads
+  // A LUT RAM copy of the settings, so that a read needs no mux across the
+  // links. A word reads as 0 until it is first written after a reset.
+  logic [15:0]              asymmetry_copy [16];
+  logic [MONITOR_LINKS-1:0] asymmetry_set;
+  logic [15:0]              asymmetry_read;
+
+  always_ff @(posedge clk_sys)
+    if (asymmetry_write)
+      asymmetry_copy[link_index] <= reg_wdata[15:0];
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys)
+      asymmetry_set <= '0;
+    else if (asymmetry_write)
+      asymmetry_set[link_index] <= 1'b1;
+
+  assign asymmetry_read = asymmetry_set[link_index] ? asymmetry_copy[link_index] : '0;
 
   always_comb begin
     local_rdata = '0;
     local_unmapped = 1'b0;
     if (is_block) begin
       case (offset)
-        5'h00, 5'h03, 5'h04, 5'h07, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D:
-          local_rdata = word;
+        5'h00, 5'h03, 5'h04, 5'h05, 5'h06, 5'h07, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D:
+          local_rdata = 32'(word);
         5'h01: local_rdata = {31'd0, link_enable[link_index]};
-        5'h02: local_rdata = {{16{asymmetry[link_index][15]}}, asymmetry[link_index]};
-        5'h05: local_rdata = last_valid[link_index] ? {8'd0, held_round_trip[link_index]} : word;
-        5'h06: local_rdata = last_valid[link_index] ? {8'd0, held_one_way[link_index]} : word;
-        5'h19: local_rdata = {16'd0, history_count[link_index]};
+        5'h02: local_rdata = {{16{asymmetry_read[15]}}, asymmetry_read};
+        5'h19: local_rdata = {16'd0, history_count};
         default: local_unmapped = !is_total;
       endcase
     end else if (is_history) begin
@@ -308,11 +413,11 @@ module link_monitor
   // Bus
   // Totals reads and history selections answer when their unit is done,
   // within 7 cycles. Everything else answers in the next cycle.
-  logic request;
   logic waiting_total;
   logic waiting_history;
 
   assign request = reg_req && reg_select;
+  assign asymmetry_write = request && reg_write && is_block && offset == 5'h02;
 
   always_ff @(posedge clk_sys) begin
     totals_request <= 1'b0;

@@ -13,11 +13,14 @@ module link_monitor_history #(
 
     input  logic [LINKS-1:0]   record,
     input  logic [23:0]        round_trip [LINKS],
-    input  logic [15:0]        asymmetry [LINKS],
+    input  logic               asymmetry_write,
+    input  logic [3:0]         asymmetry_link,
+    input  logic [15:0]        asymmetry_value,
     input  logic [6:0]         eye_centre [LINKS],
     input  logic [7:0]         eye_width [LINKS],
     input  logic [47:0]        time_tick,
-    output logic [15:0]        count [LINKS],
+    input  logic [3:0]         count_link,
+    output logic [15:0]        count_value,
 
     input  logic               select_request,
     input  logic [3:0]         select_link,
@@ -35,6 +38,17 @@ module link_monitor_history #(
   localparam int ADDRESS_WIDTH = LINK_WIDTH + 5;
 
   logic [63:0] rows [2**ADDRESS_WIDTH];
+
+  // Counts and asymmetry in LUT RAM
+  // Each reader has its own copy, so that no reader needs a mux across the
+  // links. A word reads as 0 until it is first written after a reset.
+  logic [15:0]      writer_counts [16];
+  logic [3:0]       copy_counts [16];
+  logic [15:0]      register_counts [16];
+  logic [LINKS-1:0] counted;
+  logic [15:0]      asymmetries [16];
+  logic [LINKS-1:0] asymmetry_set;
+  logic [15:0]      next_count;
 
   // Links waiting to be written
   logic [LINKS-1:0]      waiting;
@@ -65,9 +79,13 @@ module link_monitor_history #(
   logic [24:0]           one_way_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign start_count = count[next_link] + 16'd1;
+  logic [15:0] asymmetry;
+
+  assign next_count = counted[next_link] ? writer_counts[next_link] : '0;
+  assign start_count = next_count + 16'd1;
+  assign asymmetry = asymmetry_set[write_link] ? asymmetries[write_link] : '0;
   assign one_way_sum = {round_trip[write_link][23], round_trip[write_link]}
-                       + {{9{asymmetry[write_link][15]}}, asymmetry[write_link]};
+                       + {{9{asymmetry[15]}}, asymmetry};
 
   always_comb begin
     write_enable = writer_start || writer_second;
@@ -76,7 +94,7 @@ module link_monitor_history #(
       write_row = {1'b0, eye_centre[write_link], eye_width[write_link], round_trip[write_link],
                    one_way_sum[24:1]};
     end else begin
-      write_address = {next_link, count[next_link][3:0], 1'b0};
+      write_address = {next_link, next_count[3:0], 1'b0};
       write_row = {start_count, time_tick};
     end
   end
@@ -85,6 +103,25 @@ module link_monitor_history #(
     if (write_enable)
       rows[write_address] <= write_row;
 
+  always_ff @(posedge clk_sys)
+    if (writer_start) begin
+      writer_counts[next_link] <= start_count;
+      copy_counts[next_link] <= start_count[3:0];
+      register_counts[next_link] <= start_count;
+    end
+
+  always_ff @(posedge clk_sys)
+    if (asymmetry_write)
+      asymmetries[asymmetry_link] <= asymmetry_value;
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys)
+      asymmetry_set <= '0;
+    else if (asymmetry_write && asymmetry_link < 4'(LINKS))
+      asymmetry_set[asymmetry_link] <= 1'b1;
+
+  assign count_value = count_link < 4'(LINKS) && counted[count_link] ? register_counts[count_link] : '0;
+
   for (genvar l = 0; l < LINKS; l++) begin : g_count
     logic started;
 
@@ -92,14 +129,14 @@ module link_monitor_history #(
 
     always_ff @(posedge clk_sys)
       if (rst_sys) begin
-        count[l] <= '0;
+        counted[l] <= 1'b0;
         filled[l] <= 1'b0;
         waiting[l] <= 1'b0;
       end else begin
         waiting[l] <= (waiting[l] && !started) || record[l];
         if (started) begin
-          count[l] <= start_count;
-          if (count[l][3:0] == 4'hF)
+          counted[l] <= 1'b1;
+          if (next_count[3:0] == 4'hF)
             filled[l] <= 1'b1;
         end
       end
@@ -112,7 +149,7 @@ module link_monitor_history #(
       writer_second <= writer_start;
     if (writer_start) begin
       write_link <= next_link;
-      write_slot <= count[next_link][3:0];
+      write_slot <= next_count[3:0];
     end
   end
 
@@ -121,10 +158,10 @@ module link_monitor_history #(
   logic [3:0]               copy_slot;
   logic                     copy_empty;
   logic [3:0]               copy_age;
-  logic [3:0]               requested_link;
   logic                     copy_first;
   logic                     copy_third;
   logic                     copy_blank;
+  logic [3:0]               requested_link;
   logic [ADDRESS_WIDTH-1:0] read_address;
   logic [63:0]              ram_q;
   logic [3:0]               stored_entries;
@@ -132,7 +169,7 @@ module link_monitor_history #(
 
   // The copy starts in the first cycle without the writer's second row
   assign copy_first = copy_waiting && !writer_second;
-  assign stored_entries = count[copy_link][3:0];
+  assign stored_entries = counted[copy_link] ? copy_counts[copy_link] : 4'd0;
   assign copy_slot = stored_entries - 4'd1 - copy_age;
   assign copy_empty = requested_link >= 4'(LINKS)
                       || (!filled[copy_link] && {1'b0, copy_age} >= {1'b0, stored_entries});

@@ -1,10 +1,11 @@
 // Event totals of the link monitor, 32 bits each, in one block RAM
 //
-// Each total has a small wrapping count of its events and the value of that
-// count that is already in its RAM word. A visit reads the word, adds the
-// difference and writes it back. The sweep visits one total per cycle, and
-// a host read is a visit of its own whose sum is also the answer. A clear
-// marks every RAM word stale instead of writing it.
+// Each total has a small count of the events not yet in its RAM word. A
+// visit takes that count, reads the word, adds the count and writes it
+// back. The sweep visits one total per cycle, and a host read is a visit of
+// its own whose sum is also the answer. A clear empties every count and
+// starts the sweep again, and a RAM word counts as 0 until the sweep has
+// written it.
 `default_nettype none
 module link_monitor_totals #(
     parameter int LINKS = 9,
@@ -35,35 +36,50 @@ module link_monitor_totals #(
   assign visit_index = read_request ? host_index : sweep;
 
   always_ff @(posedge clk_sys)
-    if (rst_sys)
+    if (rst_sys || clear)
       sweep <= '0;
     else if (!read_request)
       sweep <= (sweep == INDEX_WIDTH'(TOTALS - 1)) ? '0 : sweep + 1'b1;
 
-  // Event counts and the part of them already added
-  logic [COUNT_WIDTH-1:0] counts [TOTALS];
-  logic [COUNT_WIDTH-1:0] applied [TOTALS];
+  // Words not yet written since a clear
+  // Until the sweep has come round once, every total at or above it is
+  // stale. A host read of a stale total answers its pending count and
+  // leaves the count for the sweep, which then writes the word from 0.
+  logic clearing;
+  logic visit_stale;
+  logic visit_takes;
+
+  assign visit_stale = clearing && visit_index >= sweep;
+  assign visit_takes = !(read_request && visit_stale);
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys || clear)
+      clearing <= 1'b1;
+    else if (!read_request && sweep == INDEX_WIDTH'(TOTALS - 1))
+      clearing <= 1'b0;
+
+  // Events not yet added
+  // The events of a visited or cleared total's own cycle start its new
+  // count, so none is lost.
+  logic [COUNT_WIDTH-1:0] pending [TOTALS];
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
     for (genvar k = 0; k < KINDS; k++) begin : g_kind
       localparam int I = l * KINDS + k;
 
       always_ff @(posedge clk_sys)
-        if (rst_sys) begin
-          counts[I] <= '0;
-          applied[I] <= '0;
-        end else begin
-          counts[I] <= counts[I] + COUNT_WIDTH'(deltas[l][2*k +: 2]);
-          if (clear || visit_index == INDEX_WIDTH'(I))
-            applied[I] <= counts[I];
-        end
+        if (rst_sys)
+          pending[I] <= '0;
+        else if (clear || (visit_takes && visit_index == INDEX_WIDTH'(I)))
+          pending[I] <= COUNT_WIDTH'(deltas[l][2*k +: 2]);
+        else
+          pending[I] <= pending[I] + COUNT_WIDTH'(deltas[l][2*k +: 2]);
     end
   end
 
   // Total store
   logic [31:0]       totals [2**INDEX_WIDTH];
   logic [31:0]       ram_q;
-  logic [TOTALS-1:0] stale;
 
   always_ff @(posedge clk_sys)
     ram_q <= totals[visit_index];
@@ -71,7 +87,7 @@ module link_monitor_totals #(
   // Visit: read and take the difference, then add and write back
   // The RAM word is not used when the previous visit writes the same total
   // in the read cycle, because the block RAM leaves that read undefined.
-  // The sum being written is taken instead.
+  // The sum being written is taken instead, unless the word is stale.
   logic                   write_valid;
   logic [INDEX_WIDTH-1:0] write_index;
   logic [COUNT_WIDTH-1:0] write_difference;
@@ -84,9 +100,8 @@ module link_monitor_totals #(
   logic [32:0]            write_total;
   logic [31:0]            write_sum;
 
-  assign write_base = write_cleared ? 32'd0
-                    : write_bypass  ? bypass_value
-                    : write_stale   ? 32'd0
+  assign write_base = write_cleared || write_stale ? 32'd0
+                    : write_bypass ? bypass_value
                     : ram_q;
   assign write_total = {1'b0, write_base} + 33'(write_difference);
   assign write_sum = write_total[32] ? 32'hFFFF_FFFF : write_total[31:0];
@@ -100,9 +115,9 @@ module link_monitor_totals #(
       write_host <= read_request;
     end
     write_index <= visit_index;
-    write_difference <= clear ? '0 : counts[visit_index] - applied[visit_index];
+    write_difference <= clear ? '0 : pending[visit_index];
     write_cleared <= clear;
-    write_stale <= stale[visit_index];
+    write_stale <= visit_stale;
     write_bypass <= write_valid && write_index == visit_index;
     bypass_value <= write_sum;
   end
@@ -110,13 +125,6 @@ module link_monitor_totals #(
   always_ff @(posedge clk_sys)
     if (write_valid)
       totals[write_index] <= write_sum;
-
-  // A clear wins over the write of the same cycle, whose word stays stale
-  always_ff @(posedge clk_sys)
-    if (rst_sys || clear)
-      stale <= '1;
-    else if (write_valid)
-      stale[write_index] <= 1'b0;
 
   // Answer
   always_ff @(posedge clk_sys) begin

@@ -215,6 +215,12 @@ module tb_link_monitor;
   always @(posedge clk_sys)
     if (dut.event_totals.write_host && dut.event_totals.write_bypass) bypass_reads++;
 
+  // A read after a clear of a total that the sweep has not yet written
+  int stale_reads = 0;
+
+  always @(posedge clk_sys)
+    if (dut.event_totals.write_host && dut.event_totals.write_stale) stale_reads++;
+
   task automatic check_total_behind_sweep(input int link, input int kind);
     @(negedge clk_sys);
     while (int'(dut.event_totals.sweep) != (link * KINDS + kind + LINKS * KINDS - 1) % (LINKS * KINDS))
@@ -411,6 +417,9 @@ module tb_link_monitor;
     clear_totals();
     for (int k = 0; k < KINDS; k++)
       check_total(0, k);
+    for (int k = 0; k < KINDS; k++)
+      check_total(8, k);
+    check(stale_reads >= 9, $sformatf("%0d reads came before the sweep's write, expected at least 9", stale_reads));
     wait_ticks(300);
     for (int l = 0; l < LINKS; l++)
       for (int k = 0; k < KINDS; k++)
@@ -484,7 +493,10 @@ module tb_link_monitor;
       check_total(2, k);
     rst_link <= 1'b1;
     for (int l = 0; l < LINKS; l++) status[l] = '0;
-    wait_ticks(30);
+    wait_ticks(20);
+    // The drop has moved the live ROUND_TRIP slot, and no word has come since
+    read_expect(link_register(5, 3), 32'd2466, "ROUND_TRIP during a clk_link reset");
+    wait_ticks(10);
     rst_link <= 1'b0;
     wait_ticks(80);
     for (int k = 0; k < KINDS; k++)

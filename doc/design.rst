@@ -478,7 +478,15 @@ FIFO write. From there on the receive side is a crate port's receiver in
 unchanged ``link_receiver`` and ``link_eye_tracker``. The receiver takes
 the hub-to-crate frame types (``FROM_HUB``) and the tracker checks against
 the hub align frame (``ALIGN_KIND``). Both parameters default to the crate
-port's behaviour.
+port's behaviour. A parent's window frames carry the align request when its
+request pair falls on the window, and at the largest probe offset a probe's
+dwell reaches the first frame's CRC and the second frame's type byte, so the
+upstream tracker takes a word as a match for either value of the request bit
+(``EITHER_REQUEST``). With the bit taken as clear only, the low probe failed
+in every window and the centre walked a tap per window until live frames
+failed. ``sim/unit/upstream`` runs a drift with request bits in the window
+frames (``window_request``) and the same run on a tracker without the
+parameter, which must fail.
 
 A word's way from the pin to the aligner, in ``clk_link`` ticks, is one
 tick of ``IDDRX2F``, 3.5 ticks of FIFO (28 ns from the ``clk_parent`` write

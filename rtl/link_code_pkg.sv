@@ -304,16 +304,17 @@ package link_code_pkg;
     endcase
   endfunction
 
-  // Encoded align frame from crate to hub, bit 0 first, for either
-  // running disparity at the comma
+  // Encoded align frame, bit 0 first, for either running disparity at the
+  // comma and either value of the align request bit
   function automatic logic [159:0] align_frame_bits(input logic positive,
-                                                     input logic [6:0] kind);
+                                                     input logic [6:0] kind,
+                                                     input logic request);
     frame_t     frame;
     logic [15:0] crc;
     logic [127:0] bytes;
     logic [10:0] coded;
     logic        disparity;
-    frame = '{1'b0, kind, ALIGN_FIELD, ALIGN_FIELD};
+    frame = '{request, kind, ALIGN_FIELD, ALIGN_FIELD};
     crc = frame_crc(frame);
     bytes = {frame, crc, 8'h00};
     disparity = positive;

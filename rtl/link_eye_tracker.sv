@@ -13,7 +13,10 @@ module link_eye_tracker
 #(
   parameter int SAMPLE_LAG = 4,
   parameter logic DIRECTION_UP = 1'b0,
-  parameter logic [6:0] ALIGN_KIND = CT_ALIGN
+  parameter logic [6:0] ALIGN_KIND = CT_ALIGN,
+  // A parent hub's window frames can carry the align request, and a probe
+  // that reaches into them must accept either value of that bit
+  parameter logic EITHER_REQUEST = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -45,8 +48,10 @@ module link_eye_tracker
   output logic        centre_fail
 );
 
-  localparam logic [159:0] ALIGN_NEGATIVE = align_frame_bits(1'b0, ALIGN_KIND);
-  localparam logic [159:0] ALIGN_POSITIVE = align_frame_bits(1'b1, ALIGN_KIND);
+  localparam logic [159:0] ALIGN_NEGATIVE = align_frame_bits(1'b0, ALIGN_KIND, 1'b0);
+  localparam logic [159:0] ALIGN_POSITIVE = align_frame_bits(1'b1, ALIGN_KIND, 1'b0);
+  localparam logic [159:0] REQUEST_NEGATIVE = align_frame_bits(1'b0, ALIGN_KIND, 1'b1);
+  localparam logic [159:0] REQUEST_POSITIVE = align_frame_bits(1'b1, ALIGN_KIND, 1'b1);
   localparam int SCAN_DWELL_WORDS = 16;
   localparam int PROBE_DWELL_TICKS = 8;
   localparam int WINDOW_TICKS = 80;
@@ -634,6 +639,8 @@ module link_eye_tracker
   logic [5:0] word_tick;
   logic [3:0] expected_negative;
   logic [3:0] expected_positive;
+  logic [3:0] request_negative;
+  logic [3:0] request_positive;
 
   always_ff @(posedge clk) begin
     word <= aligned_word;
@@ -641,6 +648,8 @@ module link_eye_tracker
     word_tick <= frame_tick;
     expected_negative <= ALIGN_NEGATIVE[4 * frame_tick +: 4];
     expected_positive <= ALIGN_POSITIVE[4 * frame_tick +: 4];
+    request_negative <= REQUEST_NEGATIVE[4 * frame_tick +: 4];
+    request_positive <= REQUEST_POSITIVE[4 * frame_tick +: 4];
   end
 
   // Tags delayed to the registered words
@@ -692,8 +701,8 @@ module link_eye_tracker
   logic       centre_negative, centre_positive, centre_failed;
   logic       frame_start;
 
-  assign miss_negative = word != expected_negative;
-  assign miss_positive = word != expected_positive;
+  assign miss_negative = word != expected_negative && (!EITHER_REQUEST || word != request_negative);
+  assign miss_positive = word != expected_positive && (!EITHER_REQUEST || word != request_positive);
   assign frame_start = word_tick == 6'd0;
 
   always_ff @(posedge clk) begin

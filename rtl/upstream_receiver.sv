@@ -144,7 +144,7 @@ module upstream_receiver
   logic        centre_fail;
 
   link_eye_tracker #(
-    .SAMPLE_LAG(SAMPLE_LAG), .DIRECTION_UP(DELAYF_DIRECTION_UP), .ALIGN_KIND(HT_ALIGN)
+    .SAMPLE_LAG(SAMPLE_LAG), .DIRECTION_UP(DELAYF_DIRECTION_UP), .ALIGN_KIND(HT_ALIGN), .EITHER_REQUEST(1'b1)
   ) tracker (
     .clk(clk_link), .rst(rst_link),
     .delay_loadn, .delay_move, .delay_direction,

@@ -26,6 +26,27 @@ build() {
 }
 
 build tb_upstream_receive "${sources[@]}"
+
+# The same bench on a receiver whose tracker takes the align request bit of
+# window frames as clear only
+plain=$out/plain_request
+mkdir -p "$plain"
+sed "s/\.EITHER_REQUEST(1'b1)/.EITHER_REQUEST(1'b0)/" "$rtl/upstream_receiver.sv" > "$plain/upstream_receiver.sv"
+if cmp -s "$rtl/upstream_receiver.sv" "$plain/upstream_receiver.sv"; then
+  echo "FAIL the request plant found nothing to change in upstream_receiver.sv"; exit 1
+fi
+plain_sources=()
+for source in "${sources[@]}"; do
+  if [ "$source" = "$rtl/upstream_receiver.sv" ]; then
+    plain_sources+=("$plain/upstream_receiver.sv")
+  else
+    plain_sources+=("$source")
+  fi
+done
+rm -rf "$plain/obj"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 -j 2 \
+  --Mdir "$plain/obj" --top-module tb_upstream_receive -o tb_upstream_receive "${plain_sources[@]}" \
+  > "$plain/verilator.log" 2>&1 || { echo "FAIL the request plant does not build, see $plain/verilator.log"; exit 1; }
 build tb_clock_registers "$rtl/clock_registers.sv" "$here/tb_clock_registers.sv"
 build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" \
   "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/link_report.sv" "$rtl/link_to_sys.sv" \
@@ -35,11 +56,12 @@ build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl
 # run LABEL EXPECT ARGS...: a passing run ends with its PASS line and no
 # FAIL line; a run that must fail prints FAIL lines and no PASS line
 bench=tb_upstream_receive
+bench_binary=
 
 run() {
   local label=$1 expect=$2; shift 2
   local log=$out/$label.log status=0
-  timeout 600 "$out/$bench/$bench" "$@" > "$log" 2>&1 || status=$?
+  timeout 600 "${bench_binary:-$out/$bench/$bench}" "$@" > "$log" 2>&1 || status=$?
   if [ "$status" -eq 124 ]; then
     echo "FAIL $label timed out"; failures=$((failures + 1)); return
   fi
@@ -75,6 +97,9 @@ run reset_link pass "${quiet[@]}" +verilator+seed+7 +ticks=40000 +reset_link_at=
 run retrain pass "${quiet[@]}" +verilator+seed+8 +ticks=40000 +retrain_at=20000
 run parent_loss pass "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500
 
+# Window frames that carry the align request, through a drift
+run window_request pass "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
+
 # Planted faults that the checks must catch
 run plant_latency fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=latency
 run plant_window fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=window
@@ -82,6 +107,11 @@ run plant_errors fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=errors
 run plant_residual fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=residual
 run plant_loss fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=loss
 run plant_stable fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=stable
+
+# The tracker that takes the request bit as clear only
+bench_binary=$plain/obj/tb_upstream_receive
+run plant_request fail "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
+bench_binary=
 
 # Clock and loss registers
 bench=tb_clock_registers

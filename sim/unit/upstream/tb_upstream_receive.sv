@@ -124,6 +124,9 @@ module tb_upstream_receive;
       f.timestamp = ALIGN_FIELD;
       f.payload = ALIGN_FIELD;
     end
+    // A parent whose request pair falls on its align window
+    if ($test$plusargs("window_request") && !training && window_slot.exists(n))
+      f.align_request = 1'b1;
     return f;
   endfunction
 

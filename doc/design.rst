@@ -659,6 +659,14 @@ the RAM read follows, and the entry is kept only if it is still held when
 the data returns. The access that started the load is acknowledged after
 the third step.
 
+The pick's two 8-to-1 multiplexers (``history_mux8``, 140 result bits and
+48 merged-frame bits) are built from slice cells like the crossbar's
+groups: four LUTs, two ``PFUMX`` and one ``L6MUX21`` a bit. That takes
+about 350 LUTs out of the history, which sat in the most congested part of
+the die in the placed complete design. ``sim/unit/history`` proves the
+multiplexer equal to ``data[select]`` and shows a planted input swap
+failing the proof.
+
 .. list-table:: ``history_capture`` ports
    :header-rows: 1
 

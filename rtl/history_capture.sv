@@ -139,10 +139,34 @@ module history_capture
         lowest = 3'(crate);
   endfunction
 
+  // Holder selection
+  logic [2:0]                          result_crate;
+  logic [2:0]                          merged_crate;
+  logic [NUM_CRATES*(TIME_BITS+96)-1:0] result_holders;
+  logic [NUM_CRATES*48-1:0]            merged_holders;
+  logic [TIME_BITS+95:0]               result_entry;
+  logic [47:0]                         merged_entry;
+
+  assign result_crate = lowest(result_pending);
+  assign merged_crate = lowest(merged_pending);
+
+  for (genvar crate = 0; crate < NUM_CRATES; crate++) begin : g_holder
+    assign result_holders[crate*(TIME_BITS+96) +: TIME_BITS+96] = {result_time[crate], result_hold[crate]};
+    assign merged_holders[crate*48 +: 48] = merged_hold[crate];
+  end
+
+  history_mux8 #(.W(TIME_BITS + 96)) result_mux (
+    .data(result_holders), .select(result_crate), .out(result_entry)
+  );
+
+  history_mux8 #(.W(48)) merged_mux (
+    .data(merged_holders), .select(merged_crate), .out(merged_entry)
+  );
+
   always_comb begin
     serve_results = result_pending != '0 && (merged_pending == '0 || results_first);
     serve_any = result_pending != '0 || merged_pending != '0;
-    serve_crate = serve_results ? lowest(result_pending) : lowest(merged_pending);
+    serve_crate = serve_results ? result_crate : merged_crate;
     result_served = '0;
     merged_served = '0;
     if (serve_results)
@@ -150,9 +174,9 @@ module history_capture
     else if (serve_any)
       merged_served[serve_crate] = 1'b1;
     if (serve_results)
-      serve_entry = {1'b0, serve_crate, result_time[serve_crate], result_hold[serve_crate]};
+      serve_entry = {1'b0, result_crate, result_entry};
     else
-      serve_entry = {1'b1, serve_crate, merged_time, merged_header, merged_hold[serve_crate]};
+      serve_entry = {1'b1, merged_crate, merged_time, merged_header, merged_entry};
   end
 
   // Entry count and end of capture

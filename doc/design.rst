@@ -361,12 +361,15 @@ Crate port
 
 The port registers every signal at its boundary, once. The merged frame
 register loads only with ``merged_valid`` and then serves as the
-transmitter's hold until the slot decision at tick 33, because the next
-merged frame cannot come before it. Result fields go out of the core
+transmitter's hold until its plan takes the frame at tick 32, the tick
+before the slot decision, because the next merged frame cannot come before
+it. Result fields go out of the core
 straight from the receiver's frame register, which holds a frame for a
 whole slot, and the boundary register samples them with the strobe. The
 status word is picked from the live counters a tick early and registered
 twice, so ``report`` keeps its timing without a full copy of the status.
+The offset to pick is also kept one-hot, so the word is an AND-OR of the
+status fields rather than a multiplexer behind the offset's increment.
 
 .. list-table:: ``link_event_t``
    :header-rows: 1
@@ -428,8 +431,18 @@ shallow. These are the places where the structure is not the obvious one.
      - Both halves of a code group are looked up in constant tables built by
        functions, so each class bit is a function of six or four code bits
        and no sync reset is inferred on the class register
+   * - Symbol capture
+     - The code group register loads in every tick, and the choice between
+       its two windows comes straight from a register. The group position
+       and both capture flags come from one table whose outputs go straight
+       into registers. Yosys merges a register in front of a constant table
+       into the table and moves it behind the lookup, so a compare after the
+       table, or a load enable before it, left six or seven LUT levels in
+       front of a register (160.77 MHz on seed 1 for ``4863bb5``)
    * - Transmit encoder
-     - The byte is read a tick ahead through a one-hot AND-OR and prepared
+     - The byte is read a tick ahead through a 16-to-1 multiplexer of slice
+       cells (``link_byte_mux``, nine LUTs a bit, proved against
+       ``data[select]`` by ``make -C sim/unit/crate_port mux_proof``) and prepared
        (the parts that do not depend on running disparity) a tick before the
        two encodings. Only the type byte can change under the early read,
        at the decision, so it is taken from ``tx_frame`` directly
@@ -459,12 +472,23 @@ shallow. These are the places where the structure is not the obvious one.
        The round trip is written at step 16 and the range check made at
        step 17
 
+Some of the logic is written for size rather than in the obvious form. The
+transmitter registers a one-hot select for every field of the plan (the
+align pattern, the slot field, each configuration key) beside the frame
+choice, so the plan is an AND-OR of the fields and not a priority
+multiplexer. A return-delay frame and a ping take their slot field from one
+register, which adds 3 to ``next_slot`` only when the return-delay frame is
+chosen. The one-way delay register stays at 0 until the first round trip is
+written, as ``ONE_WAY`` shows it, so it needs no gate on the way to the
+report. The 16-bit counters saturate on the carry out of their increment.
+In the eye tracker the eye change target takes one adder for both
+directions, the distance of a candidate above tap 64 only takes 1 from bits
+7 and 6, and the low probe tap comes from one subtraction and its sign.
+
 None of this changes what the port does at its pins or registers.
 ``make -C sim/unit/crate_port equivalence`` runs the unit testbench with the
-port logic of commit ``8e48ad1`` beside the current one and compares every
+port logic of commit ``4863bb5`` beside the current one and compares every
 transmit word, delay-line control, result and report word in every tick.
-The reference core takes the full ``time_info``, and the testbench forms
-``port_time`` from the same values.
 
 Upstream port
 -------------

@@ -99,9 +99,9 @@ module crate_port
   link_event_t  core_events;
 
   // The merged frame is loaded only with its strobe and then serves as the
-  // transmitter's hold until the slot decision at tick 33. Merged frames
-  // come once per slot and by tick 32, so the next one never arrives
-  // before that decision.
+  // transmitter's hold until its plan takes it at tick 32, the tick before
+  // the slot decision. Merged frames come once per slot and by tick 32, so
+  // the next one never arrives before then.
   always_ff @(posedge clk_link) begin
     core_time <= port_time;
     port_trigger_time <= trigger_time;

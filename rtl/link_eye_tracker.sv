@@ -177,12 +177,19 @@ module link_eye_tracker
   logic [6:0] change_limited;
   logic [6:0] change_target;
 
+  // One adder for both directions, the subtraction as the inverted operand
+  // with a carry in
+  logic       change_down;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] change_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign change_down = centre > 7'(EYE_CHANGE_HIGH);
+  assign change_sum = {2'b00, centre, 1'b1} + {9'(taps_per_bit) ^ {9{change_down}}, change_down};
+
   // Two register stages, the centre only moves once per window
   always_ff @(posedge clk) begin
-    if (centre > 7'(EYE_CHANGE_HIGH))
-      change_raw <= 9'(centre) - 9'(taps_per_bit);
-    else
-      change_raw <= 9'(centre) + 9'(taps_per_bit);
+    change_raw <= change_sum[9:1];
     change_target <= change_limited;
     change_needed <= centre > 7'(EYE_CHANGE_HIGH) || centre < 7'(EYE_CHANGE_LOW);
   end
@@ -271,18 +278,23 @@ module link_eye_tracker
   end
 
   // Probe taps, kept inside the delay line
+  logic [7:0] probe_low_difference;
+
   assign probe_high_sum = 8'(centre) + 8'(probe_offset);
+  assign probe_low_difference = 8'(centre) - 8'(probe_offset);
 
   always_ff @(posedge clk) begin
-    probe_low_tap  <= (centre > 7'(probe_offset)) ? centre - 7'(probe_offset) : 7'd0;
+    probe_low_tap  <= (!probe_low_difference[7] && probe_low_difference != 8'd0) ? probe_low_difference[6:0] : 7'd0;
     probe_high_tap <= probe_high_sum[7] ? 7'd127 : probe_high_sum[6:0];
   end
 
   // Candidate centres from the error runs of the scan. Operands are picked
   // a tick before the sum. The eye width is set two ticks before the first
-  // candidate counts, so its half-width can be registered.
+  // candidate counts, so its half-width can be registered. The half-width
+  // is ((width - 1) >> 1) + 1 in nine bits, which is (width + 1) >> 1
+  // except for a width of 0, where the decrement wraps.
   always_ff @(posedge clk)
-    half_reach <= 9'((eye_width - 8'd1) >> 1) + 9'd1;
+    half_reach <= (eye_width == 8'd0) ? 9'd256 : 9'(eye_width[7:1]) + 9'(eye_width[0]);
 
   logic [6:0] operand_end;
   logic [6:0] operand_next;
@@ -313,7 +325,9 @@ module link_eye_tracker
     end
   end
 
-  assign picked_distance = picked[8] ? 9'd64 - picked : (picked >= 9'd64) ? picked - 9'd64 : 9'd64 - picked;
+  // Above tap 64 the distance only takes 1 from bits 7 and 6
+  assign picked_distance = (!picked[8] && picked[7:6] != 2'd0) ? {1'b0, 2'(picked[7:6] - 2'd1), picked[5:0]} :
+                           9'd64 - picked;
 
   // Sequencer
   always_ff @(posedge clk) begin

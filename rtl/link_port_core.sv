@@ -648,8 +648,10 @@ module link_port_core
   // The one-way delay follows every asymmetry write without a new ping
   assign one_way_sum = {round_trip[23], round_trip} + {{9{link_config.asymmetry[15]}}, link_config.asymmetry};
 
+  // Held at 0 until the first round trip is written, as the registers show
+  // it, so that no gate is needed on the way to the report
   always_ff @(posedge clk_link)
-    one_way <= rst_link ? 24'd0 : one_way_sum[24:1];
+    one_way <= (rst_link || !(measured || (computing && compute_step == 5'd17))) ? 24'd0 : one_way_sum[24:1];
 
   // Round trip from an echo: RTT = t_e - t_p - T_TA - R - 10 W in bits,
   // then in 1/16 bit less the tap delay 16 C / taps_per_bit
@@ -766,8 +768,12 @@ module link_port_core
   logic [15:0] eye_closures;
   logic [15:0] frames_accepted;
 
+  // The carry out of the increment holds a full count, so no separate
+  // compare with all ones is needed
   function automatic logic [15:0] saturate(input logic [15:0] count);
-    return (count == 16'hFFFF) ? count : count + 16'd1;
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'd1;
+    return sum[16] ? count : sum[15:0];
   endfunction
 
   always_ff @(posedge clk_link) begin
@@ -808,7 +814,7 @@ module link_port_core
     endcase
     status.up = up;
     status.round_trip = measured ? round_trip : 24'd0;
-    status.one_way = measured ? one_way : 24'd0;
+    status.one_way = one_way;
     status.last_round_trip = last_round_trip;
     status.last_one_way = last_one_way;
     status.return_delay = return_delay;

@@ -132,8 +132,21 @@ module link_receiver
   logic [7:0] pair;
   logic [6:0] tick_sum;
   logic [5:0] tick_early;
-  logic [2:0] group_tick;
   logic [2:0] group_index;
+  logic       capture_even;
+  logic       capture_odd;
+
+  // Group and capture flags of every frame tick in one table, so that its
+  // output goes straight into registers
+  function automatic logic [5*64-1:0] capture_table();
+    logic [5:0] entry;
+    for (int tick = 0; tick < 64; tick++) begin
+      entry = group_of(6'(tick));
+      capture_table[5 * tick +: 5] = {entry[5:3], entry[2:0] == 3'd2, entry[2:0] == 3'd4};
+    end
+  endfunction
+
+  localparam logic [5*64-1:0] CAPTURE_OF = capture_table();
 
   assign pair = {raw0, raw1};
   // Frame tick worked out a tick early, so that its group split is registered
@@ -149,7 +162,7 @@ module link_receiver
     else
       tick_early <= 6'(tick_sum);
     frame_tick <= tick_early;
-    {group_index, group_tick} <= group_of(tick_early);
+    {group_index, capture_even, capture_odd} <= CAPTURE_OF[5 * tick_early +: 5];
   end
 
   // Symbol capture, two per five ticks
@@ -166,17 +179,15 @@ module link_receiver
     window_history <= {aligned_word, window_history[7:4]};
 
 
+  // The code group is taken in every tick, and only the index and the valid
+  // flag follow the group position. The choice between the two windows
+  // comes straight from a register, which keeps the group position out of
+  // the class lookup's depth.
   always_ff @(posedge clk) begin
-    symbol_valid <= 1'b0;
-    if (group_tick == 3'd2) begin
-      symbol_valid <= 1'b1;
-      symbol_index <= {group_index, 1'b0};
-      symbol_code  <= window[9:0];
-    end else if (group_tick == 3'd4) begin
-      symbol_valid <= 1'b1;
-      symbol_index <= {group_index, 1'b1};
-      symbol_code  <= window[11:2];
-    end
+    symbol_valid <= capture_even || capture_odd;
+    symbol_code <= capture_odd ? window[11:2] : window[9:0];
+    if (capture_even || capture_odd)
+      symbol_index <= {group_index, capture_odd};
   end
 
   // Decode. A group leaves the decoder three ticks after its capture, and a

@@ -22,9 +22,20 @@ module link_report
   logic        report_step;
   logic [3:0]  report_index;
   logic [3:0]  next_index;
+  logic [15:0] coming;
   logic [31:0] next_word;
   logic [31:0] picked_word;
   logic        picked_up;
+  logic [15:0][31:0] words;
+
+  // The offset to pick is also kept one-hot, so that the word is an AND-OR
+  // of the fields and not a multiplexer behind the offset's increment. In a
+  // reset tick the offset is 0 for both.
+  always_ff @(posedge clk_link)
+    if (rst_link)
+      coming <= 16'd1;
+    else if (!report_step)
+      coming <= {coming[14:0], coming[15]};
 
   always_comb begin
     if (rst_link)
@@ -34,22 +45,26 @@ module link_report
     else
       next_index = report_index;
 
-    case (next_index)
-      4'h0:    next_word = {23'd0, status.up, 4'd0, status.state};
-      4'h3:    next_word = {8'd0, status.round_trip};
-      4'h4:    next_word = {8'd0, status.one_way};
-      4'h5:    next_word = {8'd0, status.last_round_trip};
-      4'h6:    next_word = {8'd0, status.last_one_way};
-      4'h7:    next_word = {23'd0, status.return_delay};
-      4'h8:    next_word = {8'd0, status.eye_width, status.taps_per_bit,
-                            1'b0, status.centre_tap};
-      4'h9:    next_word = {16'd0, status.frame_errors};
-      4'hA:    next_word = {16'd0, status.eye_changes};
-      4'hB:    next_word = {16'd0, status.retrains};
-      4'hC:    next_word = {16'd0, status.eye_closures};
-      4'hD:    next_word = {16'd0, status.frames_accepted};
-      default: next_word = '0;
-    endcase
+    words = '0;
+    words[0] = {23'd0, status.up, 4'd0, status.state};
+    words[3] = {8'd0, status.round_trip};
+    words[4] = {8'd0, status.one_way};
+    words[5] = {8'd0, status.last_round_trip};
+    words[6] = {8'd0, status.last_one_way};
+    words[7] = {23'd0, status.return_delay};
+    words[8] = {8'd0, status.eye_width, status.taps_per_bit, 1'b0, status.centre_tap};
+    words[9] = {16'd0, status.frame_errors};
+    words[10] = {16'd0, status.eye_changes};
+    words[11] = {16'd0, status.retrains};
+    words[12] = {16'd0, status.eye_closures};
+    words[13] = {16'd0, status.frames_accepted};
+
+    next_word = '0;
+    if (rst_link)
+      next_word = words[0];
+    else
+      for (int i = 0; i < 16; i++)
+        next_word = next_word | (words[i] & {32{coming[i]}});
   end
 
   always_ff @(posedge clk_link) begin

@@ -72,16 +72,14 @@ module link_transmitter
   // both from the time base, plus the crate's one-way delay.
   logic [39:0] next_slot;
   logic [47:0] sync_time;
-  logic [39:0] delay_target;
+  logic [39:0] frame_slot;
 
   assign next_slot = port_time.next_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     sync_time <= port_time.next_slot_time + {{32{sync_offset[15]}}, sync_offset};
-    delay_target <= next_slot + 40'd3;
-  end
 
-  // Merged frame, held by the port's boundary register until the decision
+  // Merged frame, held by the port's boundary register until the plan takes it
   logic        merged_pending;
   logic        decide;
 
@@ -139,18 +137,21 @@ module link_transmitter
   assign delay_allowed = !results_enable || port_time.next_result_slot;
 
   // Slot scheduler. Everything but the merged frame is planned two ticks
-  // ahead, first the choice and then the frame, so the decision itself is a
-  // two-way choice.
+  // ahead, first the choice and then the frame, and the merged frame joins
+  // the plan in the tick before the decision, so the decision only loads
+  // the plan.
   frame_t      plan;
   frame_t      planned;
   logic        take_hub_align, take_trigger, take_delay, take_sync, take_config, take_ping;
-  logic        select_hub_align, select_trigger, select_delay, select_sync, select_config, select_ping;
-  logic        select_fill, select_align;
+  logic        select_trigger, select_delay, select_sync, select_config, select_ping, select_align;
   logic [2:0]  select_pick;
   logic        plan_trigger, plan_delay, plan_sync, plan_config, plan_ping;
   logic [2:0]  plan_config_pick;
-  logic [47:0] config_value;
-  logic [7:0]  config_key;
+
+  // Fields of the plan, each with its own one-hot select, so that the plan
+  // is an AND-OR of the fields
+  logic [6:0]  select_kind;
+  logic        select_align_field, select_slot, select_epoch, select_training, select_results;
 
   always_comb begin
     take_hub_align = port_time.next_hub_align;
@@ -162,42 +163,63 @@ module link_transmitter
                      ping_request;
   end
 
+  // A return-delay frame names the slot three on and a ping the next slot
+  // itself, so both take their slot field from one register, which adds 3
+  // only when the return-delay frame is chosen
   always_ff @(posedge clk) begin
-    select_hub_align <= take_hub_align;
+    frame_slot <= next_slot + (take_delay ? 40'd3 : 40'd0);
     select_trigger <= take_trigger;
     select_delay <= take_delay;
     select_sync <= take_sync;
     select_config <= take_config;
     select_ping <= take_ping;
-    select_fill <= align_fill;
     select_pick <= config_request[1] ? 3'b010 : config_request[0] ? 3'b001 : 3'b100;
     select_align <= port_time.next_align_request || in_pair || (align_all && !port_time.next_result_slot);
+
+    select_align_field <= take_hub_align ||
+                          (align_fill && !take_trigger && !take_delay && !take_sync && !take_config && !take_ping);
+    select_slot <= take_delay || take_ping;
+    select_epoch <= take_config && !config_request[1] && config_request[0];
+    select_training <= take_config && config_request[1];
+    select_results <= take_config && !config_request[1] && !config_request[0];
+    if (take_hub_align)   select_kind <= HT_ALIGN;
+    else if (take_trigger) select_kind <= HT_TRIGGER;
+    else if (take_delay)  select_kind <= HT_RETURN_DELAY;
+    else if (take_sync)   select_kind <= HT_SYNC;
+    else if (take_config) select_kind <= HT_CONFIG;
+    else if (take_ping)   select_kind <= HT_PING;
+    else if (align_fill)  select_kind <= HT_ALIGN;
+    else                  select_kind <= HT_IDLE;
   end
 
-  always_comb begin
-    case (select_pick)
-      3'b001:  begin config_key = CFG_EPOCH_LENGTH;
-                     config_value = {port_time.epoch_origin[31:0], port_time.epoch_length}; end
-      3'b010:  begin config_key = CFG_TRAINING; config_value = {47'd0, config_training}; end
-      default: begin config_key = CFG_RESULTS;  config_value = {47'd0, config_results};  end
-    endcase
+  // merged_next is what merged_pending will be at the decision. A merged
+  // frame comes by tick 32, so the port's register already holds it here.
+  logic merged_next;
+  logic merged_out;
 
-    plan = '{1'b0, HT_IDLE, 48'd0, 48'd0};
-    if (select_hub_align)
-      plan = '{1'b0, HT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
-    else if (select_trigger)
-      plan = '{1'b0, HT_TRIGGER, trigger_queue[queue_read][95:48], trigger_queue[queue_read][47:0]};
-    else if (select_delay)
-      plan = '{1'b0, HT_RETURN_DELAY, {8'd0, delay_target}, {39'd0, delay_value}};
-    else if (select_sync)
-      plan = '{1'b0, HT_SYNC, sync_time, {3'd0, sync_rounding, next_slot}};
-    else if (select_config)
-      plan = '{1'b0, HT_CONFIG, {select_pick[0] ? port_time.epoch_origin : 40'd0, config_key}, config_value};
-    else if (select_ping)
-      plan = '{1'b0, HT_PING, {8'd0, next_slot}, {16'd0, ping_sequence}};
-    else if (select_fill)
-      plan = '{1'b0, HT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
+  assign merged_next = !rst && (merged_valid || merged_pending);
+  assign merged_out = !merged_next;
+
+  always_comb begin
     plan.align_request = select_align;
+    plan.kind = merged_next ? HT_MERGED : select_kind;
+    plan.timestamp = (merged_frame[95:48] & {48{merged_next}}) |
+                     (((ALIGN_FIELD & {48{select_align_field}}) |
+                       (trigger_queue[queue_read][95:48] & {48{select_trigger}}) |
+                       ({8'd0, frame_slot} & {48{select_slot}}) |
+                       (sync_time & {48{select_sync}}) |
+                       ({port_time.epoch_origin, CFG_EPOCH_LENGTH} & {48{select_epoch}}) |
+                       ({40'd0, CFG_TRAINING} & {48{select_training}}) |
+                       ({40'd0, CFG_RESULTS} & {48{select_results}})) & {48{merged_out}});
+    plan.payload = (merged_frame[47:0] & {48{merged_next}}) |
+                   (((ALIGN_FIELD & {48{select_align_field}}) |
+                     (trigger_queue[queue_read][47:0] & {48{select_trigger}}) |
+                     ({39'd0, delay_value} & {48{select_delay}}) |
+                     ({3'd0, sync_rounding, next_slot} & {48{select_sync}}) |
+                     ({port_time.epoch_origin[31:0], port_time.epoch_length} & {48{select_epoch}}) |
+                     ({47'd0, config_training} & {48{select_training}}) |
+                     ({47'd0, config_results} & {48{select_results}}) |
+                     ({16'd0, ping_sequence} & {48{select_ping}})) & {48{merged_out}});
   end
 
   always_ff @(posedge clk) begin
@@ -226,10 +248,7 @@ module link_transmitter
       in_pair <= 1'b0;
       tx_frame <= '{1'b0, HT_IDLE, 48'd0, 48'd0};
     end else if (decide) begin
-      if (merged_pending)
-        tx_frame <= '{planned.align_request, HT_MERGED, merged_frame[95:48], merged_frame[47:0]};
-      else
-        tx_frame <= planned;
+      tx_frame <= planned;
       decided <= 1'b1;
       decided_align <= planned.align_request;
       delay_sent <= plan_delay && !merged_pending;
@@ -264,9 +283,9 @@ module link_transmitter
     return {(entry[2:0] >= 3'd3) ? entry[5:3] + 3'd1 : entry[5:3], entry[2:0] == 3'd4};
   endfunction
 
-  // Entry per slot tick: {group tick, early one-hot symbol, CRC step, type
-  // pick, control pick}
-  function automatic logic [22*64-1:0] tick_table();
+  // Entry per slot tick: {group tick, early symbol, CRC step, type pick,
+  // control pick}
+  function automatic logic [10*64-1:0] tick_table();
     logic [2:0] next_group;
     logic [5:0] pick_entry, early_entry;
     logic [3:0] pick_symbol;
@@ -275,27 +294,27 @@ module link_transmitter
       pick_entry = group_of(wrap(7'(slot_tick + TX_LEAD + 3)));
       early_entry = group_of(wrap(7'(slot_tick + TX_LEAD + 4)));
       pick_symbol = symbol_of(pick_entry);
-      tick_table[22 * slot_tick +: 22] = {next_group, 16'd1 << symbol_of(early_entry),
+      tick_table[10 * slot_tick +: 10] = {next_group, symbol_of(early_entry),
                                           pick_entry[2:0] >= 3'd3 && pick_symbol >= 4'd1 && pick_symbol <= 4'd13,
                                           pick_symbol == 4'd1, pick_symbol == 4'd0};
     end
   endfunction
 
-  localparam logic [22*64-1:0] TICK_TABLE = tick_table();
+  localparam logic [10*64-1:0] TICK_TABLE = tick_table();
 
-  logic [21:0] tick_entry;
+  logic [9:0]  tick_entry;
   logic [2:0]  group_tick;
-  logic [15:0] early_select;
+  logic [3:0]  early_symbol;
   logic        crc_step;
   logic        type_pick;
   logic        control_pick;
   logic [127:0] frame_bytes;
 
-  assign tick_entry = TICK_TABLE[22 * port_time.slot_tick +: 22];
+  assign tick_entry = TICK_TABLE[10 * port_time.slot_tick +: 10];
 
   // Symbols 2m and 2m + 1 are encoded at frame ticks 5m - 2 and 5m - 1
   always_ff @(posedge clk)
-    {group_tick, early_select, crc_step, type_pick, control_pick} <= tick_entry;
+    {group_tick, early_symbol, crc_step, type_pick, control_pick} <= tick_entry;
 
   // Encoder. The byte for each code group is picked three ticks ahead,
   // prepared two ticks ahead and encoded for both running disparities a
@@ -303,9 +322,10 @@ module link_transmitter
   // disparity loop.
   //
   // The byte is read from the frame a tick before its turn, through a
-  // one-hot AND-OR. Only tx_frame can change under that early read, at the
-  // end of the decision tick, and the one byte picked in the tick after
-  // the decision is the type byte, which is taken from tx_frame directly.
+  // multiplexer of slice cells. Only tx_frame can change under that early
+  // read, at the end of the decision tick, and the one byte picked in the
+  // tick after the decision is the type byte, which is taken from tx_frame
+  // directly.
   logic [7:0]  early_byte;
   logic [7:0]  picked_byte;
   logic [7:0]  symbol_byte;
@@ -321,12 +341,14 @@ module link_transmitter
 
   logic coded_comma;
   logic started;
+  logic [127:0] symbol_bytes;
 
-  always_comb begin
-    early_byte = 8'd0;
+  // Symbol i of the frame at byte i
+  always_comb
     for (int i = 0; i < 16; i++)
-      early_byte = early_byte | (frame_bytes[8 * (15 - i) +: 8] & {8{early_select[i]}});
-  end
+      symbol_bytes[8 * i +: 8] = frame_bytes[8 * (15 - i) +: 8];
+
+  link_byte_mux early_mux (.data(symbol_bytes), .select(early_symbol), .out(early_byte));
 
   assign symbol_byte = type_pick ? {tx_frame.align_request, tx_frame.kind} : picked_byte;
 

@@ -3,27 +3,30 @@
 ROOT  := ../../..
 BUILD := $(ROOT)/build/crate_port
 RTL   := $(ROOT)/rtl/hub_pkg.sv $(ROOT)/rtl/link_code_pkg.sv $(ROOT)/rtl/link_receiver.sv \
-         $(ROOT)/rtl/link_transmitter.sv $(ROOT)/rtl/link_eye_tracker.sv $(ROOT)/rtl/link_port_core.sv
+         $(ROOT)/rtl/link_byte_mux.sv $(ROOT)/rtl/link_transmitter.sv $(ROOT)/rtl/link_eye_tracker.sv \
+         $(ROOT)/rtl/link_port_core.sv
 TICKS ?= 80000
 
-.PHONY: test models lint timing equivalence clean
+.PHONY: test models lint timing equivalence mux_proof clean
 
 MODELS := $(ROOT)/sim/models/ecp5/DELAYF.sv $(ROOT)/sim/models/ecp5/IDDRX2F.sv $(ROOT)/sim/models/ecp5/ODDRX2F.sv
+SLICE_MODELS := $(addprefix $(ROOT)/sim/models/ecp5/, LUT4.sv PFUMX.sv L6MUX21.sv)
+SLICE_CELLS := $(ROOT)/flow/ecp5_slice_cells.v
 
 # Loopback through the behavioural primitive models
 models: $(BUILD)/models/Vtb_crate_port_models
 	$(BUILD)/models/Vtb_crate_port_models | tee $(BUILD)/models.log
 	grep -q '^PASS' $(BUILD)/models.log
 
-$(BUILD)/models/Vtb_crate_port_models: $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv
+$(BUILD)/models/Vtb_crate_port_models: $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv $(MODELS) $(SLICE_MODELS) tb_crate_port_models.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_crate_port_models \
-	  -Mdir $(BUILD)/models $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv $(MODELS) tb_crate_port_models.sv \
+	  -Mdir $(BUILD)/models $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv $(MODELS) $(SLICE_MODELS) tb_crate_port_models.sv \
 	  > $(BUILD)/models_build.log 2>&1 || (cat $(BUILD)/models_build.log; exit 1)
 
 # Drift up, drift down, a cable break, results outside their slots, and a
 # crate that ignores return-delay frames, which must fail
-test: $(BUILD)/obj/Vtb_link_port_core
+test: mux_proof $(BUILD)/obj/Vtb_link_port_core
 	$(BUILD)/obj/Vtb_link_port_core +ticks=$(TICKS) > $(BUILD)/test.log
 	grep -q '^PASS' $(BUILD)/test.log
 	$(BUILD)/obj/Vtb_link_port_core +ticks=240000 +drift_down > $(BUILD)/test_drift_down.log
@@ -36,26 +39,44 @@ test: $(BUILD)/obj/Vtb_link_port_core
 	grep -q '^FAIL with' $(BUILD)/test_bad_crate.log
 	grep -h -E '^(link up|eye change|RTT|centre|frames|results|extra|merged|events|PASS|FAIL)' $(BUILD)/test*.log
 
-$(BUILD)/obj/Vtb_link_port_core: $(RTL) tb_link_port_core.sv
+$(BUILD)/obj/Vtb_link_port_core: $(RTL) $(SLICE_MODELS) tb_link_port_core.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_link_port_core \
-	  -Mdir $(BUILD)/obj $(RTL) tb_link_port_core.sv > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; exit 1)
+	  -Mdir $(BUILD)/obj $(RTL) $(SLICE_MODELS) tb_link_port_core.sv > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; exit 1)
+
+# The slice-cell byte multiplexer against data[select] for every input, with
+# Yosys's own models of the cells. A copy with its PFUMX inputs swapped
+# must fail the same proof.
+MUX_PROOF = read_verilog -sv -D NO_INCLUDES +/ecp5/common_sim.vh; read_verilog -sv $(1); \
+  read_verilog -sv reference_byte_mux.sv; hierarchy -check; flatten -wb; \
+  miter -equiv -flatten -make_outputs reference_byte_mux link_byte_mux miter; hierarchy -top miter; \
+  sat -verify -prove trigger 0 -show-ports miter
+
+mux_proof: $(ROOT)/rtl/link_byte_mux.sv reference_byte_mux.sv
+	mkdir -p $(BUILD)/mux_proof
+	yosys -q -l $(BUILD)/mux_proof/proof.log -p "$(call MUX_PROOF,$<)"
+	sed 's/.ALUT(pair\[2 \* i + 1\]), .BLUT(pair\[2 \* i\])/.ALUT(pair[2 * i]), .BLUT(pair[2 * i + 1])/' $< \
+	  > $(BUILD)/mux_proof/planted.sv
+	! cmp -s $< $(BUILD)/mux_proof/planted.sv
+	! yosys -q -l $(BUILD)/mux_proof/planted.log -p "$(call MUX_PROOF,$(BUILD)/mux_proof/planted.sv)"
+	grep -q 'model found: FAIL' $(BUILD)/mux_proof/planted.log
+	@echo "PASS: byte multiplexer proved, planted swap caught"
 
 # Cycle comparison with the port logic of an earlier commit, outside CI.
 # The reference is taken from git and renamed, so both can be built together.
-BASE ?= 8e48ad1
+BASE ?= 4863bb5
 REFERENCE_FILES := link_code_pkg link_receiver link_transmitter link_eye_tracker link_port_core link_report
 RENAME := s/\b(link_(port_core|eye_tracker|transmitter|receiver|report))\b/\1_reference/g; \
           s/\blink_code_pkg\b/link_code_reference_pkg/g
 
-equivalence: $(RTL) $(ROOT)/rtl/link_report.sv tb_link_port_core.sv
+equivalence: $(RTL) $(SLICE_MODELS) $(ROOT)/rtl/link_report.sv tb_link_port_core.sv
 	rm -rf $(BUILD)/reference && mkdir -p $(BUILD)/reference
 	for f in $(REFERENCE_FILES); do \
 	  git -C $(ROOT) show $(BASE):rtl/$$f.sv > $(BUILD)/reference/$$f.git || exit 1; \
 	  sed -E '$(RENAME)' $(BUILD)/reference/$$f.git > $(BUILD)/reference/$$f.sv || exit 1; \
 	done
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_link_port_core -DREFERENCE \
-	  -Mdir $(BUILD)/reference/obj $(RTL) $(ROOT)/rtl/link_report.sv \
+	  -Mdir $(BUILD)/reference/obj $(RTL) $(SLICE_MODELS) $(ROOT)/rtl/link_report.sv \
 	  $(addprefix $(BUILD)/reference/,$(addsuffix .sv,$(REFERENCE_FILES))) tb_link_port_core.sv \
 	  > $(BUILD)/reference/build.log 2>&1 || (cat $(BUILD)/reference/build.log; exit 1)
 	$(BUILD)/reference/obj/Vtb_link_port_core +ticks=$(TICKS) > $(BUILD)/reference/test.log
@@ -68,7 +89,7 @@ equivalence: $(RTL) $(ROOT)/rtl/link_report.sv tb_link_port_core.sv
 
 lint:
 	verilator --lint-only -Wall --top-module crate_port $(ROOT)/flow/lint.vlt lint.vlt $(RTL) $(ROOT)/rtl/link_report.sv $(ROOT)/rtl/crate_port.sv \
-	  -v /usr/local/share/yosys/ecp5/cells_bb.v
+	  -v /usr/local/share/yosys/ecp5/cells_bb.v -v $(SLICE_CELLS)
 
 # Core alone, out of context, clk_link at FREQ MHz
 FREQ ?= 170
@@ -76,7 +97,7 @@ SEED ?= 1
 timing:
 	mkdir -p $(BUILD)/synth
 	cd $(BUILD)/synth && TMPDIR=/tmp yosys -q -l yosys.log \
-	  -p 'read_slang $(abspath $(RTL)) --top link_port_core' \
+	  -p 'read_slang -v $(abspath $(SLICE_CELLS)) $(abspath $(RTL)) --top link_port_core' \
 	  -p 'synth_ecp5 -top link_port_core -json link_port_core.json' \
 	  -p 'tee -o utilization.txt stat'
 	cd $(BUILD)/synth && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \

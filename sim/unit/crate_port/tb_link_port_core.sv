@@ -74,7 +74,7 @@ module tb_link_port_core;
     .DELAYF_EFFECT_TICKS(DELAYF_EFFECT)
   ) reference (
     .clk_link(clk), .rst_link(rst),
-    .time_info, .trigger_valid, .trigger_time, .trigger_code,
+    .port_time, .trigger_valid, .trigger_time, .trigger_code,
     .merged_valid, .merged_frame,
     .result_valid(reference_result_valid), .result_epoch(reference_result_epoch),
     .result_payload(reference_result_payload),

@@ -118,9 +118,12 @@ ROUTER := --router router2 --threads 3
 
 # A timing failure is a result, not a broken run: the exit status is kept
 # for check_timing.py so that all seeds are reported.
+# router2 writes its congestion per iteration under heat/, for
+# flow/congestion_map.py.
 define place_and_route
-status=0; CLOCK_MAP=$(@D)/clocks.json nextpnr-ecp5 $(DEVICE) \
+status=0; mkdir -p $(@D)/heat; CLOCK_MAP=$(@D)/clocks.json nextpnr-ecp5 $(DEVICE) \
     --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) $(PLACE_OPTIONS) $(ROUTER) --seed $(1) \
+    --router2-heatmap $(@D)/heat/iteration \
     --textcfg $@ --report $(@D)/report.json --sdf $(@D)/$(TOP).sdf --write $(@D)/routed.json \
     --post-route flow/export_clocks.py -l $(@D)/nextpnr.log -q || status=$$?; \
 echo $$status > $(@D)/nextpnr.status

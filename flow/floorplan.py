@@ -10,6 +10,9 @@ import re
 # columns of its own side. The two overlap by 12 columns.
 MIDDLE_UNITS = ("merge.", "registers.", "timing.", "sequencer.", "history.", "monitor.")
 MIDDLE_COLUMNS = (34, 92)
+# FLOORPLAN_MIDDLE=first,last moves the middle band for a trial placement
+if "FLOORPLAN_MIDDLE" in os.environ:
+    MIDDLE_COLUMNS = tuple(int(column) for column in os.environ["FLOORPLAN_MIDDLE"].split(","))
 SIDE_COLUMNS = {"left": (2, 45), "right": (81, 124)}
 HEIGHT = 95
 

@@ -101,14 +101,7 @@ packcheck: $(BUILD)/packcheck/packed.ok
 # are sized for the static placer's legalisation. PLACE_OPTIONS=--placer
 # static places without it, for comparison (Floorplan attempts).
 FLOORPLAN := flow/floorplan.py constraints/detectors.txt
-
-# router2 stalled with 5,700 to 9,000 overused wires in the middle columns on
-# every seed of the complete design at 70 % (Routing congestion of the
-# complete design). Timing-driven costs let critical connections keep their
-# overused wires, so placement and routing go by wire length and congestion
-# only. TIMING_DRIVEN= restores the timing-driven flow.
-TIMING_DRIVEN := --no-tmdriv
-PLACE_OPTIONS := --placer static --pre-place flow/floorplan.py $(TIMING_DRIVEN)
+PLACE_OPTIONS := --placer static --pre-place flow/floorplan.py
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) flow/export_clocks.py \

@@ -272,6 +272,7 @@ unit:
 	bash sim/unit/history/run.sh
 	bash sim/unit/mdio/run.sh
 	python3 tests/test_check_crossings.py
+	python3 tests/test_route_settings.py
 	bash sim/unit/upstream_tx/run.sh
 	bash sim/unit/upstream/run.sh
 

@@ -57,6 +57,14 @@ def main():
         print(("pass" if good else "FAIL") + " unknown setting rejected (fails as it must)")
         failures += not good
 
+        result, text = run(work, "--add", "router2/bbMargin/x=8", "timing_driven=0")
+        settings = text.split('"attributes"')[0]
+        good = (result.returncode == 0 and '"router2/bbMargin/x": "00000000000000000000000000001000"' in settings
+                and '"seed": "00000000000000000000000000000001",' in settings
+                and '"timing_driven": "00000000000000000000000000000000"' in settings)
+        print(("pass" if good else "FAIL") + " new setting added with --add")
+        failures += not good
+
         result, _ = run(work, "timing_driven")
         good = result.returncode != 0
         print(("pass" if good else "FAIL") + " setting without a value rejected (fails as it must)")

@@ -69,7 +69,9 @@ Results
      - 61,576 (73 %)
      - heap, no floorplan
      - none
-     - legalisation gave up on a flop after 10,001 attempts
+     - legalisation gave up on a flop after 10,001 attempts, and with
+       ``--placer-heap-cell-placement-timeout 0`` the analytic placer had not
+       finished its first iteration after 40 minutes
 
 Without the floorplan the placer's ``clk_link`` estimate fell to 65.35 MHz
 (82.45 MHz with it), because the ports drift away from their pins, and the

@@ -28,6 +28,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `make ci` | Lint, pin check, unit tests, top-level CI suite, synthesis, packing check, planted faults |
 | `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt` |
 | `make full` | Full-size run: synthesis, floorplan, place and route on the committed seed and three others, hold and crossing checks on every seed, bitstream, placement picture |
+| `flow/route_settings.py` | Rewrites the settings of a placed design (`--no-route --write`) so that it can be routed again with another router or without timing-driven costs; `flow/congestion_map.py` draws router2's congestion heatmaps |
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |
 | `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
@@ -42,17 +43,17 @@ installed on the project's machine image.
 ## Status
 
 The figures below name the commit they come from. The complete design
-(every unit of the customer's table) is `08faacf` and later; its full-size
-run placed on four seeds but did not route (`runs/full-size-complete-design.rst`),
-so the last routed figures are those of `b8d4f81`, before the new units
-(`runs/full-size-fourth-run.rst`, and the floorplan on the same netlist in
-`runs/floorplan-attempts.rst`). Three RTL changes came after the
-full-size run and have not been placed: the align period boundaries
-(`b6f9fe5`), the `rst_link` set on a loss of lock (`5c664d4`) and the
-crate side's answer in probed windows (`457ae8b`). The CI
-figures come from `.ci/run` on a clean clone of `e76668d` with an empty
-HOME: every step passed in 20.2 minutes (1,214 s). Later commits change
-documents only.
+(every unit of the customer's table) is `08faacf` and later. Cut to 70 % of
+the logic cells (`b0da7a2`), it routes with router1 from timing-driven
+placements on seeds 19 and 1, meets hold and `clk_sys` and packs, but
+misses `clk_link` (104.16 and 101.25 MHz of 125) and fails the crossing
+check (`runs/full-size-smaller-design.rst`). router2 did not converge on
+any seed or setting (`runs/routing-congestion.rst`). The CI figures come
+from `.ci/run` on a clean clone of `19e7f2b` with an empty HOME: every
+step passed in 28.7 minutes (1,721 s) on a machine shared with four
+place-and-route runs; the last run on an idle machine took 20.2 minutes
+(`e76668d`). Later commits change the flow's route-only tool, the clock
+names and documents only.
 
 ### Built
 
@@ -70,65 +71,79 @@ documents only.
 Not built: the second result group (its slots are kept free of triggers
 already).
 
-Sizes from `make sizes` (hierarchy kept, `df7045b`), LUT equivalents each
-against the specification's estimate: crate port 3,755 (2,600), upstream
-port 6,311 (2,400), time base and sequencer 2,711 and 8 block RAMs (3,500
-and 8), merge engine 14,873 and 9 block RAMs (12,000 and 24), frame history
-2,569 and 48 block RAMs (2,500 and 48), host port and registers 2,753
-(4,500), link monitor 5,746 (3,000), clocks and resets 172 (1,500), top
-level 1,736; in all 66,908 against 50,200. The estimates are the
-customer's and are not changed.
+Sizes from `make sizes` (hierarchy kept, `b0da7a2`), LUT equivalents each
+against the specification's estimate:
+
+| Unit | LUT equivalents | Flops | Block RAMs | Estimate (LUTs, RAMs) |
+|---|---|---|---|---|
+| Crate link port (8) | 3,085 | 2,547 | 0 | 2,600, 3 |
+| Upstream port | 5,733 | 3,781 | 0 | 2,400, 2 |
+| Time base and trigger sequencer | 3,070 | 2,287 | 8 | 3,500, 8 |
+| Alignment and merge engine | 11,297 | 5,280 | 9 | 12,000, 24 |
+| Frame history capture | 2,238 | 2,544 | 48 | 2,500, 48 |
+| Ethernet host port and registers | 2,744 | 1,333 | 2 | 4,500, 8 |
+| Link monitor and calibration | 4,226 | 3,494 | 3 | 3,000, 4 |
+| Clocks, resets, loss detection | 173 | 105 | 0 | 1,500, 0 |
+| Top level (crossings, copies) | 1,749 | 8,854 | 0 | |
+| Whole hub | 55,913 | 48,054 | 70 | 50,200, 118 |
+
+On `df7045b` the same table gave 66,908 in all. The crossbar's 64-to-1
+groups and the history's holder multiplexers are now built from slice cells
+(`LUT4`, `PFUMX`, `L6MUX21`), each port's slot arithmetic is done once in
+the time base, and the port, upstream port and link monitor lost copies,
+carry chains and wide multiplexers (`doc/design.rst`). The estimates are
+the customer's and are not changed.
 
 ### Met
 
 | Check | Result |
 |---|---|
-| Top-level CI suite (`make test`, CI lengths) | 19 passed and 3 listed failures (`parent_drift`, `two_hubs`, `two_hubs_drift`, `tests/known_failures.txt`), `e76668d` |
-| Unit tests (`make unit`) | All pass, `e76668d` (crate port, merge engine, host port, top-level infrastructure, sequencer, monitor, history, MDIO, upstream receive and crate sides, models, crossing check) |
-| Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`), `e76668d` |
+| Top-level CI suite (`make test`, CI lengths) | 20 passed and 2 listed failures (`parent_drift`, `two_hubs_drift`, `tests/known_failures.txt`), `b0da7a2` |
+| Unit tests (`make unit`) | All pass, `b0da7a2` (crate port with its equivalence run against `4863bb5`, merge engine, host port, top-level infrastructure, sequencer, monitor, history, MDIO, upstream receive and crate sides, models, crossing check), including the SAT proofs of the three slice-cell multiplexers, each with a planted swap that fails |
+| Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`), `19e7f2b` |
 | Crossing scheme | Tick parity fixed against `clk_sys` by a free-running detector kept out of every reset; every `link_to_sys` and `sys_to_link` uses the 12 ns gap. The `clock_reset` unit test sweeps the detector route from 0.5 to 11 ns (3.5 ns and below pass, 4.5 ns and above must fail and do); the two-cycle checks bound to every crossing run in every top-level case; `tests/cases/parity_fault.json` delays the detector by 6 ns and is caught; `tests/test_check_crossings.py` shows the crossing check failing on each broken rule |
-| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset (`df7045b` and after) |
-| Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `08faacf`: 1,152 merged frames, forwarding latency 521.721 ns at the pins with no spread |
-| Line coverage of `rtl/` | 93.9 % (4,030 of 4,290 lines, Verilator line coverage over the CI cases, `0a638bf`) |
+| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset (`19e7f2b`) |
+| Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `b0da7a2`: 1,152 merged frames, forwarding latency 521.721 ns at the pins with no spread (the same figures as on `08faacf`) |
+| Line coverage of `rtl/` | 93.9 % (4,128 of 4,398 lines, Verilator line coverage over the CI cases, `b0da7a2`) |
 | Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run; one value per run over 320 resets at release length (521.73 to 522.08 ns, `runs/release-length.rst`) |
 | Release-length runs (`runs/release-length.rst`, `75511dd`) | `basic`, `full_rate` (2,000 epochs, nothing dropped), `faults`, `subscription`, `reserved_slots`, both `clock_phase` phases, `history` (first variant), `retrain_alone` and `sequencer_slots` pass. `resets`, two of four `triggers` seeds and `drift` fail, see Known issues |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Synthesis and packing | The complete design synthesizes with no undriven wire and packs: 64,830 LUT4 equivalents (77.5 %) on `e76668d`, 64,516 with 51,619 flops and 70 block RAMs on `08faacf`, which places on four seeds but does not route (Open) |
-| Units alone, a third above their clocks, hold included | `link_port_core` 170.5 to 179.2 MHz on four seeds (target 166.7, `runs/port-core-timing.rst`); `time_base` 175.1 and 170.0 MHz on seeds 1 and 7 (target 166.7, `runs/time-base-align-period.rst`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked). The upstream crate side reached 136.0 MHz alone on seed 1, short of 166.7; the link monitor was not run alone |
-| Last routed design (`b8d4f81`, before the new units) | Routes on seeds 1, 7, 19, 42, hold met on all four, `ecppack` packs; `clk_sys` met on three seeds and `rgmii_rxc` on all four (`runs/full-size-fourth-run.rst`) |
+| Synthesis and packing | The complete design synthesizes with no undriven wire and packs: 54,058 LUT4 equivalents (64.6 %), 47,310 flops and 70 block RAMs after synthesis, 58,795 logic cells (70 %) after packing, on `19e7f2b` (64,516 LUT4 equivalents and 83 % on `08faacf`) |
+| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`), and 185.15 and 180.73 MHz on seeds 7 and 19 for the same port logic before the upstream tracker's request parameter was merged (170.5 to 179.2 MHz on four seeds before the port was cut, `runs/port-core-timing.rst`); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `time_base` 174.28 MHz (`4863bb5`); `time_base` 175.1 and 170.0 MHz on seeds 1 and 7 (target 166.7, `runs/time-base-align-period.rst`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked). The upstream crate side and receiver stay short of 166.7 MHz alone (Known issues) |
+| Complete design routed (`b0da7a2`, route-only router1 runs) | Seeds 19 and 1 route; hold met on both (worst 0.317 ns), `clk_sys` 83.44 and 80.04 MHz, `rgmii_rxc` 151.65 and 139.16 MHz, `clk_parent` over 370 MHz, `ecppack` packs; `clk_link` not met (Open). The 12 ns crossing windows hold on both seeds (`runs/full-size-smaller-design.rst`) |
+| Last `make full` routed design (`b8d4f81`, before the new units) | Routes on seeds 1, 7, 19, 42, hold met on all four, `ecppack` packs; `clk_sys` met on three seeds and `rgmii_rxc` on all four (`runs/full-size-fourth-run.rst`) |
 
 ### Open
 
-- **The complete design does not route.** On `08faacf` the logic cells fill
-  83 % of the device after packing (64,516 LUT4 equivalents after
-  synthesis, 51,619 flops, 70 block RAMs). router2 fell to about 17,000
-  overused wires by its ninth iteration on every seed and then rose, and the
-  run was stopped (`runs/full-size-complete-design.rst`). Placer estimates:
-  `clk_link` 94.67 / 98.92 / 80.63 / 68.61 MHz, `clk_sys` 62.63 / 62.15 /
-  55.52 / 59.82 MHz on seeds 1, 7, 19, 42. The design must shrink first
-  (crate ports, upstream port and link monitor are 1.4 to 2.6 times their
-  estimates).
-- **`clk_link` 125 MHz is not met** on any routed design. Last routed:
-  `b8d4f81` 87.50 / 104.06 / 94.49 / 92.89 MHz; the same netlist with the
-  floorplan 100.34 / 100.23 / 95.10 / 97.00 MHz, and `clk_sys` 49.74 / 80.56
-  / 62.42 / 71.67 MHz (`runs/floorplan-attempts.rst`). Three attempts at the
-  cause are recorded (register copies, scan map and port retiming, the
-  floorplan); the limit is now the reset and parity copies in the middle
-  reaching the ports.
-- **The crossing check with 12 ns windows has not met a routed design of
-  the new scheme**, because the complete design did not route; it runs on
-  small routed designs in CI (`tests/test_check_crossings.py`).
-- **Three upstream cases fail** (`tests/known_failures.txt`,
-  `runs/upstream-top-level-cases.rst`): `parent_drift` and `two_hubs_drift`
-  (the parent measures our turnaround about 1 ns short, because the
-  arrival time of the parent's frames at our pin is up to 0.59 bit off after
-  the sub-bit null, and under drift the upstream receiver goes down instead
-  of making an eye change) and `two_hubs` (8 upstream frame errors after a
-  power cycle, cause not found). Review rows R8, C4 and C5 are therefore
-  open at the top level; `upstream_resets` (R8, R12 over resets) and
-  `parent_loss` (R10) pass.
-- **Release-length runs are partial** (`runs/release-length.rst`).
+- **`clk_link` 125 MHz is not met.** Routed on `b0da7a2`: 104.16 MHz
+  (seed 19) and 101.25 MHz (seed 1), with router1 routing from
+  timing-driven placements while nextpnr timed the derived clocks against
+  its 12 MHz default, so the router spent no effort on them. The worst paths
+  are long routes into flop resets (the time base's epoch acceptance, the
+  upstream receiver's change start), over 70 % routing. Seeds 7 and 42 did
+  not finish routing. Earlier attempts at the cause (register copies, scan
+  map and port retiming, the floorplan) are in `runs/floorplan-attempts.rst`.
+- **router2 does not converge on the complete design.** It bottoms out at
+  2,846 to 9,032 overused wires in the middle columns and rises, at 83 %,
+  79 %, 73 % and 70 % of the logic cells, with and without the floorplan,
+  timing-driven costs or wider bounding boxes; the heap placer did not
+  finish. `make full` still uses router2, so the routed figures above come
+  from the route-only commands in the run record, not from one make target.
+- **The crossing check fails on the routed design.** The 12 ns windows hold
+  (1,544 `link_to_sys` and 817 `sys_to_link` endpoints), but the `CLKDIVF`
+  phase check's probes miss their 2 ns window by up to 0.42 ns from the early
+  side, and 18 paths are unclassified (monitor and sequencer crossings whose
+  output register Yosys merged with its load, the upstream crate side's
+  request bits, the parent `DELAYF` and gearbox controls).
+- **Two upstream cases fail** (`tests/known_failures.txt`): `parent_drift`
+  and `two_hubs_drift`, where the parent measures our turnaround about 1 ns
+  short because the arrival time of its frames at our pin is up to 0.59 bit
+  off after the sub-bit null; the drifting hub of `two_hubs_drift` also
+  counts 31 upstream frame errors. `two_hubs` passes since the upstream eye
+  tracker accepts window frames that carry the align request (`09b112a`).
+- **Release-length runs are partial** (`runs/release-length.rst`, on
+  `75511dd`, before this session's changes).
 - Every assumed I/O figure (the `DELAYF` tap step and move rate among them)
   is unconfirmed on a device.
 
@@ -136,10 +151,10 @@ customer's and are not changed.
 
 | Issue | Reason or state |
 |---|---|
-| Design a third over the estimate | The complete design is 66,908 LUT equivalents with the hierarchy kept against the customer's 50,200, and 83 % of the logic cells after packing, so it does not route. The estimates are not changed |
+| Design over the estimate | The complete design is 55,913 LUT equivalents with the hierarchy kept (`b0da7a2`) against the customer's 50,200, and 70 % of the logic cells after packing. The crate ports (3,085 each), the upstream port (5,733) and the link monitor (4,226) are over their estimates. The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
 | Floorplan congests the middle | With the ports held to their sides, `clk_sys` fell to 49.74 MHz on seed 1 of `b8d4f81` (register read path), and `rgmii_rxc` has 2.6 MHz of margin on one seed because the RGMII reset flop lands far from the host port |
-| Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement; the crossing check bounds their routed delay on every seed (0.77 to 1.57 ns seen unheld on `b8d4f81`) |
+| Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. On the routed `b0da7a2` the parity detector met its bound, but the phase check's probes missed their 2 ns window by 0.20 to 0.42 ns from the early side on both seeds |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. Distributed RAM has no write-clock arc in the SDF, so a crossing through LUT RAM would not be listed |
 | Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0 |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a larger figure eats the phase check's 2 ns first |
@@ -157,7 +172,7 @@ customer's and are not changed.
 | Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |
 | Second group's merged slot held free of triggers | So that the blocked pattern and the trigger lead stay the same when the group is built |
 | Thin margins alone | `time_base` 170.04 MHz on seed 7 (0.118 ns of slack); placement moved it by 16 MHz between runs |
-| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap; more than 31 pulses of one kind in 256 ticks are under-counted without a flag; history times are up to 128 ticks after the measurement |
+| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; more than 31 pulses of one kind in 256 ticks are under-counted without a flag; history times are up to 128 ticks after the measurement |
 | Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events; a rejected frame with good codes and CRC but an unexpected type gets no class |
 | Frame history | Trigger codes match on bits 31 to 0 only; the 44-bit time wraps after 39 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
 | MDIO | Checked only against our own clause 22 PHY model; no top-level MDIO test |
@@ -166,6 +181,10 @@ customer's and are not changed.
 | Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no IPv4 options or ICMP; a register target that acknowledges after the 64-cycle time-out is credited to the next operation |
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
 | Settings and reset alone | After a `clk_sys` or `clk_link` reset alone `hub_regs` sends the settings again (review row X3); no case yet compares the registers with the epoch grid after such a reset, and no case resets `clk_sys` after a retrain (X2) |
+| Route-only runs | A placed design routed with `--no-pack` gets no derived PLL constraints, so `clk_link` and `clk_sys` are timed against nextpnr's 12 MHz default and the router does not work on their paths; a pre-route hook that adds the constraints is the next step. `make full` keeps router2, which does not converge, and has no route-only step yet |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream crate side alone | `upstream_crate_side` reached 136.0 MHz alone on seed 1 (scratch copy with the output gearbox replaced by a flop), short of the 166.7 MHz target; the link monitor was not placed alone at all |
+| Upstream units alone | With the output gearbox replaced by a flop in a scratch copy, `upstream_crate_side` reached 122.38 and 144.74 MHz on seeds 1 and 7 and `upstream_receiver` 141.28 and 133.26 MHz (`eb187eb`, hold not checked), short of the 166.7 MHz target. The crate side is limited by the frame choice at the decision into the 104-bit frame register, the receiver by the merged-slot check feeding the window decision |
+| Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The parent model of `two_hubs_drift` also reports that the child's frames miss its receive grid after training, which is not traced |
+| Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration |
+| Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

@@ -629,6 +629,28 @@ the falling edge of ``MDC``. The PHY's output delay is run at 0, 300 and
 then reaches the pin after the first synchronizer flop takes it. A planted
 read expectation (``+plant=read_data``) must fail as well.
 
+Slice-cell multiplexers and flow tools
+--------------------------------------
+
+The crossbar's 64-to-1 groups (``merge_mux64``), the transmit byte
+multiplexer (``link_byte_mux``) and the history's holder multiplexers
+(``history_mux8``) are built from ``LUT4``, ``PFUMX`` and ``L6MUX21``
+cells. Each is proved equal to ``data[select]`` for every input by a Yosys
+SAT proof that uses Yosys's own models of the cells, not ours, and the same
+proof on a copy with one ``PFUMX``'s inputs swapped must fail. The proofs
+run in the merge engine, crate port and history unit tests.
+
+``sim/unit/upstream`` has a drift run in which the parent's align window
+frames carry the align request (``window_request``), as a parent's do when
+its request pair falls on its window. The same run on a copy of the
+receiver whose tracker takes the request bit as clear only
+(``plant_request``) must fail.
+
+``tests/test_route_settings.py`` runs ``flow/route_settings.py`` on a small
+placed-design file: it must change the settings block and leave the
+attributes alone, add a setting with ``--add``, and reject an unknown
+setting and a setting without a value.
+
 Runner
 ------
 

@@ -111,8 +111,8 @@ before but still turned upward, and wider bounding boxes for each arc
 
 router1 (``router=router1``), which rips up and reroutes arc by arc
 instead of negotiating congestion over whole iterations, routed seeds 19
-and 1 completely in about 40 minutes each. Seeds 7 and 42 were still
-routing when this record was written.
+and 1 completely in about 40 minutes each, and seed 42 in about 60
+minutes. Seed 7 was still routing when this record was written.
 
 .. list-table:: Routed with router1 (``b0da7a2``)
    :header-rows: 1
@@ -138,6 +138,13 @@ routing when this record was written.
      - 468.16
      - met, worst 0.359 ns on both
      - packs
+   * - 42
+     - 107.09 (fail)
+     - 81.08
+     - 171.32
+     - 534.76
+     - met, worst 0.359 ns on ``clk_link``, 0.263 ns on ``clk_sys``
+     - packs
 
 .. image:: full-size-smaller-design-placement.png
 
@@ -162,7 +169,7 @@ on seed 1 from the upstream receiver's divisor to ``change_start``'s reset
 Crossing check
 --------------
 
-``check_crossings.py`` ran on the routed SDF of both seeds and fails. First
+``check_crossings.py`` ran on the routed SDF of seeds 19 and 1 and fails. First
 it stopped on two clock nets of the parent-clock activity check that
 ``constraints/clock_names.csv`` did not name; with those named, it reports:
 
@@ -190,6 +197,9 @@ written from the routed names.
 Not checked
 -----------
 
-Seeds 7 and 42 had not finished routing with router1. No routed run met
+Seed 7 had not finished routing with router1. On seed 42 the crossing
+check fails on the same unclassified paths, the gearbox reset and the
+upstream FIFO class; its windows hold (worst slack 8.78 and 7.79 ns) and
+there both phase check probes meet their 2 ns window. No routed run met
 ``clk_link``. ``make full`` itself does not yet run the route-only step, so
 these figures come from the commands above, not from one make target.

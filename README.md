@@ -45,8 +45,8 @@ installed on the project's machine image.
 The figures below name the commit they come from. The complete design
 (every unit of the customer's table) is `08faacf` and later. Cut to 70 % of
 the logic cells (`b0da7a2`), it routes with router1 from timing-driven
-placements on seeds 19 and 1, meets hold and `clk_sys` and packs, but
-misses `clk_link` (104.16 and 101.25 MHz of 125) and fails the crossing
+placements on seeds 19, 1 and 42, meets hold and `clk_sys` and packs, but
+misses `clk_link` (104.16, 101.25 and 107.09 MHz of 125) and fails the crossing
 check (`runs/full-size-smaller-design.rst`). router2 did not converge on
 any seed or setting (`runs/routing-congestion.rst`). The CI figures come
 from `.ci/run` on a clean clone of `19e7f2b` with an empty HOME: every
@@ -111,18 +111,18 @@ the customer's and are not changed.
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
 | Synthesis and packing | The complete design synthesizes with no undriven wire and packs: 54,058 LUT4 equivalents (64.6 %), 47,310 flops and 70 block RAMs after synthesis, 58,795 logic cells (70 %) after packing, on `19e7f2b` (64,516 LUT4 equivalents and 83 % on `08faacf`) |
 | Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`), and 185.15 and 180.73 MHz on seeds 7 and 19 for the same port logic before the upstream tracker's request parameter was merged (170.5 to 179.2 MHz on four seeds before the port was cut, `runs/port-core-timing.rst`); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `time_base` 174.28 MHz (`4863bb5`); `time_base` 175.1 and 170.0 MHz on seeds 1 and 7 (target 166.7, `runs/time-base-align-period.rst`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked). The upstream crate side and receiver stay short of 166.7 MHz alone (Known issues) |
-| Complete design routed (`b0da7a2`, route-only router1 runs) | Seeds 19 and 1 route; hold met on both (worst 0.317 ns), `clk_sys` 83.44 and 80.04 MHz, `rgmii_rxc` 151.65 and 139.16 MHz, `clk_parent` over 370 MHz, `ecppack` packs; `clk_link` not met (Open). The 12 ns crossing windows hold on both seeds (`runs/full-size-smaller-design.rst`) |
+| Complete design routed (`b0da7a2`, route-only router1 runs) | Seeds 19, 1 and 42 route; hold met on all three (worst 0.263 ns), `clk_sys` 83.44, 80.04 and 81.08 MHz, `rgmii_rxc` 151.65, 139.16 and 171.32 MHz, `clk_parent` over 370 MHz, `ecppack` packs; `clk_link` not met (Open). The 12 ns crossing windows hold on all three seeds (`runs/full-size-smaller-design.rst`) |
 | Last `make full` routed design (`b8d4f81`, before the new units) | Routes on seeds 1, 7, 19, 42, hold met on all four, `ecppack` packs; `clk_sys` met on three seeds and `rgmii_rxc` on all four (`runs/full-size-fourth-run.rst`) |
 
 ### Open
 
 - **`clk_link` 125 MHz is not met.** Routed on `b0da7a2`: 104.16 MHz
-  (seed 19) and 101.25 MHz (seed 1), with router1 routing from
+  (seed 19), 101.25 MHz (seed 1) and 107.09 MHz (seed 42), with router1 routing from
   timing-driven placements while nextpnr timed the derived clocks against
   its 12 MHz default, so the router spent no effort on them. The worst paths
   are long routes into flop resets (the time base's epoch acceptance, the
-  upstream receiver's change start), over 70 % routing. Seeds 7 and 42 did
-  not finish routing. Earlier attempts at the cause (register copies, scan
+  upstream receiver's change start), over 70 % routing. Seed 7 did not
+  finish routing. Earlier attempts at the cause (register copies, scan
   map and port retiming, the floorplan) are in `runs/floorplan-attempts.rst`.
 - **router2 does not converge on the complete design.** It bottoms out at
   2,846 to 9,032 overused wires in the middle columns and rises, at 83 %,
@@ -133,7 +133,7 @@ the customer's and are not changed.
 - **The crossing check fails on the routed design.** The 12 ns windows hold
   (1,544 `link_to_sys` and 817 `sys_to_link` endpoints), but the `CLKDIVF`
   phase check's probes miss their 2 ns window by up to 0.42 ns from the early
-  side, and 18 paths are unclassified (monitor and sequencer crossings whose
+  side on seeds 19 and 1, and 18 paths are unclassified (monitor and sequencer crossings whose
   output register Yosys merged with its load, the upstream crate side's
   request bits, the parent `DELAYF` and gearbox controls).
 - **Two upstream cases fail** (`tests/known_failures.txt`): `parent_drift`

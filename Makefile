@@ -104,28 +104,41 @@ FLOORPLAN := flow/floorplan.py constraints/detectors.txt
 PLACE_OPTIONS := --placer static --pre-place flow/floorplan.py
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) flow/export_clocks.py \
-	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $(SEED)" --text="$(PLACE_OPTIONS)"
+	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) $(ROUTE_FLOW) \
+	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $(SEED)" --text="$(PLACE_OPTIONS)" \
+	    --text="$(ROUTE_SETTINGS)"
 
 $(BUILD)/seeds/seed_%/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) flow/export_clocks.py \
-	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $*" --text="$(PLACE_OPTIONS)"
+	@python3 flow/stamp.py $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) $(ROUTE_FLOW) \
+	    --text="$$(nextpnr-ecp5 --version 2>&1)" --text="seed $*" --text="$(PLACE_OPTIONS)" \
+	    --text="$(ROUTE_SETTINGS)"
 
-# router1 stalled on the full design with about 125,000 arcs left, and
-# router2 with threads got further (First full-size place and route), so
-# four seeds share the machine's cores with three threads each.
-ROUTER := --router router2 --threads 3
+# Placing and routing are two runs. router2 never converged on the complete
+# design at 70 % of the logic cells, while router1, which rips up and
+# reroutes arc by arc, routed every seed from the same timing-driven
+# placements (Full-size runs of the smaller complete design). The placed
+# design carries the placing run's settings, which flow/route_settings.py
+# rewrites for the router, and no clock constraints, which
+# flow/route_clocks.py takes from the placing run's log before routing.
+ROUTE_SETTINGS := router=router1
+ROUTE_FLOW := flow/route_settings.py flow/route_clocks.py flow/export_clocks.py
 
 # A timing failure is a result, not a broken run: the exit status is kept
-# for check_timing.py so that all seeds are reported.
-# router2 writes its congestion per iteration under heat/, for
-# flow/congestion_map.py.
+# for check_timing.py so that all seeds are reported. A failed placement
+# leaves its status and no routing log, which check_timing.py reports.
 define place_and_route
-status=0; mkdir -p $(@D)/heat; CLOCK_MAP=$(@D)/clocks.json nextpnr-ecp5 $(DEVICE) \
-    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) $(PLACE_OPTIONS) $(ROUTER) --seed $(1) \
-    --router2-heatmap $(@D)/heat/iteration \
-    --textcfg $@ --report $(@D)/report.json --sdf $(@D)/$(TOP).sdf --write $(@D)/routed.json \
-    --post-route flow/export_clocks.py -l $(@D)/nextpnr.log -q || status=$$?; \
+status=0; rm -f $(@D)/nextpnr.log; nextpnr-ecp5 $(DEVICE) \
+    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) $(PLACE_OPTIONS) --seed $(1) \
+    --no-route --write $(@D)/placed.json -l $(@D)/place.log -q || status=$$?; \
+if [ $$status = 0 ]; then \
+    python3 flow/route_settings.py $(@D)/placed.json $(@D)/route_input.json $(ROUTE_SETTINGS) \
+    && PLACE_LOG=$(@D)/place.log CLOCK_MAP=$(@D)/clocks.json nextpnr-ecp5 $(DEVICE) \
+        --json $(@D)/route_input.json --lpf $(LPF) --no-pack --no-place --router router1 \
+        --pre-route flow/route_clocks.py --post-route flow/export_clocks.py \
+        --textcfg $@ --report $(@D)/report.json --sdf $(@D)/$(TOP).sdf --write $(@D)/routed.json \
+        -l $(@D)/nextpnr.log -q || status=$$?; \
+    rm -f $(@D)/route_input.json; \
+fi; \
 echo $$status > $(@D)/nextpnr.status
 endef
 
@@ -273,6 +286,7 @@ unit:
 	bash sim/unit/mdio/run.sh
 	python3 tests/test_check_crossings.py
 	python3 tests/test_route_settings.py
+	python3 tests/test_check_timing.py
 	bash sim/unit/upstream_tx/run.sh
 	bash sim/unit/upstream/run.sh
 

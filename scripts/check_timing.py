@@ -21,6 +21,9 @@ UNMATCHED = re.compile(r"net '([^']+)' does not exist in design, ignoring clock 
 ROUTED = re.compile(r"Info: Routing complete\.|Info: Router2 time")
 
 
+DEFAULT_TARGET = 12.0
+
+
 class InputError(Exception):
     pass
 
@@ -116,7 +119,13 @@ def analyse(run_dir, expected, hold_record=None):
         elif abs(logged[0] - achieved) > 0.05:
             faults.append(f"{name}: log gives {logged[0]:.2f} MHz, report {achieved:.2f} MHz")
         verdict = "PASS" if achieved >= target else "FAIL"
-        if verdict == "FAIL":
+        if target == DEFAULT_TARGET:
+            # nextpnr times a net without a constraint against its default,
+            # as a placed design read back without its constraints is
+            faults.append(f"{name}: timed against nextpnr's default {DEFAULT_TARGET:.0f} MHz, "
+                          "so it had no constraint")
+            verdict = "FAIL"
+        elif verdict == "FAIL":
             faults.append(f"{name}: {achieved:.2f} MHz, below its target {target:.2f} MHz")
         rows.append((name, achieved, target, slack, verdict))
     for name in clocks:

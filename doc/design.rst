@@ -101,6 +101,14 @@ compensates its own pipeline: a port core that needs ``L`` cycles from
 framer to pin starts the frame of slot ``n`` when ``slot_tick`` reads
 ``40 - L`` in slot ``n - 1``.
 
+Settings from the registers reach ``time_base`` through their crossing and
+are taken one tick later, from a register of its own, so that the epoch
+acceptance and the align period compare start from flops. The slot end is
+also registered a tick ahead, with one copy for each group of epoch
+counters. Both keep the 40-bit counters' enables short on the full device,
+where the time base's registers are spread widely. The testbench of the time
+base checks every copy of the slot end against the tick count on every tick.
+
 Receive timing is stated at the sampling plane, the ``IDDRX2F`` output after
 word alignment. Crate frame ``n`` starts there at bit ``160 n + 380``, which
 is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.

@@ -361,14 +361,15 @@ so that a child hub can train its receiver before it can decode anything.
 A period boundary is a slot whose number is a multiple of
 ``ALIGN_PERIOD``, for crate and hub windows alike. After a start the time
 base uses the default period, and the written value then applies as after
-any write. A write that changes ``ALIGN_PERIOD`` and reaches the time base
-during slot ``s`` takes effect at slot ``s + 6``. Boundaries up to slot
+any write. The time base takes a write one tick after it crosses into
+``clk_link``. A write that changes ``ALIGN_PERIOD`` and is taken during
+slot ``s`` takes effect at slot ``s + 6``. Boundaries up to slot
 ``s + 5`` follow the old period, and from ``s + 6`` on every multiple of
 the new period is a boundary. For example, with ``ALIGN_PERIOD`` changed
 from 16 to 9 in slot 100, slot 96 is the last old boundary and slot 108
 the first new one. The delay covers the three slots that the time base
 plans ahead and a sequential division that finds the new position. A
-further write of another value that reaches the time base in slots ``s``
+further write of another value that is taken in slots ``s``
 to ``s + 2`` cancels the first, and only the further write takes effect,
 six slots after its own slot. A write of the value that is pending, or of the
 value in force while none is pending, changes nothing.

@@ -96,13 +96,50 @@ module time_base
   logic        hub_pair_clear;
   logic        epoch_accept;
 
-  assign slot_end = (slot_tick == 6'(SLOT_TICKS - 1));
+  // Slot end
+  // The slot end is registered a tick ahead, with a copy for each group of
+  // loads, because the epoch counters take it as the enable of 40-bit
+  // registers spread over the time base. It always equals slot_tick == 39
+  // outside reset, which the testbench checks on every tick.
+  logic slot_end_due;
+  logic slot_end_ahead;
+  logic slot_end_lead;
+
+  assign slot_end_due = !rst_link && slot_tick == 6'(SLOT_TICKS - 2);
+
+  replica_register slot_end_main (.clk(clk_link), .d(slot_end_due), .q(slot_end));
+  replica_register slot_end_ahead_copy (.clk(clk_link), .d(slot_end_due), .q(slot_end_ahead));
+  replica_register slot_end_lead_copy (.clk(clk_link), .d(slot_end_due), .q(slot_end_lead));
+
+  // Settings
+  // Taken one tick after they arrive, so that every decision they feed
+  // starts from a register. Two settings pulses are at least two ticks
+  // apart (one clk_sys cycle), so the align period compare made here against
+  // the period in force or pending still holds when the pulse is used.
+  logic        apply_valid;
+  logic        apply_epoch_write;
+  logic [15:0] apply_epoch_length;
+  logic [15:0] apply_align_period;
+  logic        apply_results_enable;
+  logic        apply_length_ok;
+  logic        apply_period_differs;
+  logic [15:0] period_target;
+
+  always_ff @(posedge clk_link) begin
+    apply_valid <= !rst_link && settings_valid;
+    apply_epoch_write <= settings_epoch_write;
+    apply_epoch_length <= settings_epoch_length;
+    apply_align_period <= settings_align_period;
+    apply_results_enable <= settings_results_enable;
+    apply_length_ok <= settings_epoch_length >= 16'(EPOCH_LENGTH_MIN);
+    apply_period_differs <= settings_align_period != period_target;
+  end
 
   // New origin: first multiple of 64 at least 64 slots past the pins
   assign next_origin = (slot + 40'd127) & ~40'd63;
 
-  assign epoch_accept = settings_valid && settings_epoch_write && !results_enable
-                        && settings_epoch_length >= 16'(EPOCH_LENGTH_MIN);
+  assign epoch_accept = apply_valid && apply_epoch_write && !results_enable
+                        && apply_length_ok;
 
   // Slot entering the pipeline at the next boundary
   // The origin and epoch-end compares are registered. They are read only at
@@ -151,7 +188,6 @@ module time_base
   // it is a multiple of the new period. Windows owed to the old period
   // stay due. A write at the load boundary cancels the load, as earlier
   // writes in those three slots do.
-  logic [15:0] period_target;
   logic [15:0] new_period;
   logic        period_pending;
   logic [1:0]  boundaries_left;
@@ -163,7 +199,7 @@ module time_base
   logic [5:0]  divide_count;
 
   assign period_target = period_pending ? new_period : align_period;
-  assign period_write = settings_valid && settings_align_period != period_target;
+  assign period_write = apply_valid && apply_period_differs;
   assign period_load = period_pending && boundaries_left == 2'd1;
   assign trial = {remainder, dividend[39]} - {1'b0, new_period};
 
@@ -188,7 +224,7 @@ module time_base
       // The remainder is ready 41 ticks after the write, and the load comes
       // at least 80 ticks after it
       if (period_write) begin
-        new_period <= settings_align_period;
+        new_period <= apply_align_period;
         period_pending <= 1'b1;
         boundaries_left <= slot_end ? 2'd2 : 2'd3;
         dividend <= ahead_slot + 40'd3;
@@ -234,17 +270,17 @@ module time_base
       // result flags of the old numbering are dropped at the end of this
       // block, so that a quick re-enable cannot release an old epoch after
       // the new numbering has begun.
-      if (settings_valid) begin
-        results_enable <= settings_results_enable;
+      if (apply_valid) begin
+        results_enable <= apply_results_enable;
         if (epoch_accept) begin
-          epoch_length <= settings_epoch_length;
+          epoch_length <= apply_epoch_length;
           epoch_origin <= next_origin;
           ahead_started <= 1'b0;
         end
       end
 
       // Slot boundary
-      if (slot_end) begin
+      if (slot_end_ahead) begin
         slot <= slot_plus;
         ahead_slot <= ahead_slot_plus;
 
@@ -457,7 +493,7 @@ module time_base
     end else begin
       if (epoch_accept)
         lead_started <= 1'b0;
-      if (slot_end) begin
+      if (slot_end_lead) begin
         lead_slot <= lead_slot_plus;
         if (lead_entering_origin) begin
           lead_started <= 1'b1;

@@ -14,7 +14,7 @@ done
 mkdir -p "$out"
 
 files=("$rtl/hub_pkg.sv" "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv"
-       "$rtl/trigger_scheduler.sv" "$rtl/time_base.sv" "$rtl/trigger_sequencer.sv" "$here/tb_sequencer.sv")
+       "$rtl/trigger_scheduler.sv" "$rtl/replica_register.sv" "$rtl/time_base.sv" "$rtl/trigger_sequencer.sv" "$here/tb_sequencer.sv")
 
 rm -rf "$out/tb_sequencer"
 verilator --binary --timing -Wall -Wno-fatal --timescale 1ps/1ps -j 2 --Mdir "$out/tb_sequencer" \

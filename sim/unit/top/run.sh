@@ -96,7 +96,7 @@ run crossings_icarus pass vvp -n "$out/tb_crossings.vvp"
 run crossings_wrong_phase fail "$out/tb_crossings/tb_crossings" +wrong_phase
 
 # Time base
-time_base_files=("$rtl/hub_pkg.sv" "$rtl/trigger_queue.sv" "$rtl/trigger_scheduler.sv" "$rtl/time_base.sv")
+time_base_files=("$rtl/hub_pkg.sv" "$rtl/replica_register.sv" "$rtl/trigger_queue.sv" "$rtl/trigger_scheduler.sv" "$rtl/time_base.sv")
 build_verilator tb_time_base "${time_base_files[@]}" "$here/tb_time_base.sv"
 build_icarus tb_time_base "${time_base_files[@]}" "$here/tb_time_base.sv"
 run time_base_verilator pass "$out/tb_time_base/tb_time_base"
@@ -104,6 +104,7 @@ run time_base_icarus pass vvp -n "$out/tb_time_base.vvp"
 run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period
 run time_base_early_offset fail "$out/tb_time_base/tb_time_base" +early_offset
 run time_base_late_period fail "$out/tb_time_base/tb_time_base" +late_period
+run time_base_early_slot_end fail "$out/tb_time_base/tb_time_base" +early_slot_end
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \

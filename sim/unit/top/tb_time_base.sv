@@ -66,6 +66,20 @@ module tb_time_base;
     end
   endtask
 
+  // Registered slot end
+  // Every copy must equal slot_tick == 39 on every tick outside reset.
+  // +early_slot_end expects tick 38 instead and must fail.
+  int slot_end_tick;
+
+  initial slot_end_tick = $test$plusargs("early_slot_end") ? SLOT_TICKS - 2 : SLOT_TICKS - 1;
+
+  always @(posedge clk_link)
+    if (!rst_link) begin
+      check(dut.slot_end == (time_info.slot_tick == 6'(slot_end_tick)), "registered slot end");
+      check(dut.slot_end_ahead == dut.slot_end && dut.slot_end_lead == dut.slot_end,
+            "slot end copies");
+    end
+
   // Reference schedule
   function automatic bit is_result(input longint slot_number);
     longint offset;
@@ -217,7 +231,9 @@ module tb_time_base;
   task automatic write_period(input int period, input int at_tick, output longint write_slot);
     while (time_info.slot_tick != 6'(at_tick))
       @(negedge clk_link);
-    write_slot = longint'(time_info.slot);
+    // Taken a tick after it arrives, so a write at tick 39 is taken in the
+    // next slot
+    write_slot = longint'(time_info.slot) + (time_info.slot_tick == 6'(SLOT_TICKS - 1) ? 1 : 0);
     settings_valid = 1'b1;
     settings_epoch_write = 1'b0;
     settings_epoch_length = time_info.epoch_length;
@@ -258,7 +274,7 @@ module tb_time_base;
 
     // A length write while results are enabled is ignored
     send_settings(1'b1, 5, 16, 1'b1);
-    @(posedge clk_link);
+    repeat (2) @(posedge clk_link);
     check(time_info.epoch_length == 16'd8 && time_info.epoch_origin == '0, "write ignored while enabled");
 
     // New length with results off, then on again
@@ -266,7 +282,7 @@ module tb_time_base;
     write_slot = longint'(time_info.slot);
     send_settings(1'b1, 5, 12, 1'b0);
     expected_origin = ((write_slot + 64 + 63) / 64) * 64;
-    @(posedge clk_link);
+    repeat (2) @(posedge clk_link);
     $display("epoch length 5 written in slot %0d: origin %0d, expected %0d", write_slot,
              time_info.epoch_origin, expected_origin);
     check(time_info.epoch_length == 16'd5, "new epoch length");
@@ -310,8 +326,9 @@ module tb_time_base;
       while ((longint'(time_info.slot) + 6) % 11 != 0)
         @(negedge clk_link);
       write_period(11, 20, write_slot);
+      // Arrives at tick 38 and is taken at tick 39, the load boundary
       repeat (40 * 2) @(negedge clk_link);
-      write_period(13, 39, write_slot);
+      write_period(13, 38, write_slot);
       change_slot.push_back(write_slot + 6 + late);
       change_period.push_back(13);
       repeat (40 * 50) @(negedge clk_link);

@@ -17,7 +17,7 @@ rm -rf "$out/obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 2 -O2 \
   --Mdir "$out/obj" --top-module tb_upstream_crate_side -o tb_upstream_crate_side \
   "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model_pkg.sv" \
-  "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv" "$rtl/trigger_scheduler.sv" "$rtl/time_base.sv" \
+  "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv" "$rtl/trigger_scheduler.sv" "$rtl/replica_register.sv" "$rtl/time_base.sv" \
   "$rtl/upstream_transmitter.sv" "$rtl/upstream_crate_side.sv" \
   "$root/sim/models/ecp5/ODDRX2F.sv" "$here/tb_upstream_crate_side.sv" \
   > "$out/build.log" 2>&1 || { echo "FAIL tb_upstream_crate_side does not build, see $out/build.log"; exit 1; }

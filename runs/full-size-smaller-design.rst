@@ -166,6 +166,77 @@ carry chain to a ``result_epoch`` reset (2.76 ns logic, 6.84 ns routing),
 on seed 1 from the upstream receiver's divisor to ``change_start``'s reset
 (2.12 ns logic, 7.76 ns routing).
 
+Routed again with the clock constraints
+---------------------------------------
+
+``flow/route_clocks.py`` now restores the constraints before the route-only
+run: it reads the placing run's log for the derived and LPF frequencies and
+puts each on the net that carries it after packing (the global net behind a
+``DCCA`` for ``clk_link``, ``clk_sys`` and ``rgmii_rxc``). Given a placing
+log without the ``clk_link`` line, it stopped the run with ``clock nets
+without a constraint: $glbnet$clk_link``. ``check_timing.py`` now fails a
+clock timed against nextpnr's 12 MHz default, and fails all five clocks of
+the earlier route-only logs for that reason.
+
+The same four placements were routed with router1 and all 30 clock nets
+constrained (``cad48ab`` flow, netlist of ``b0da7a2``). The router's timing
+weights changed little: ``clk_link`` moved by 0.5 MHz or less on the seeds
+routed both ways. ``check_hold.py`` passed on every seed (97,675 endpoints,
+worst 0.359 ns) and ``check_timing.py`` fails on ``clk_link`` alone.
+
+.. list-table:: router1 with the clock constraints (``b0da7a2``)
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_link`` (125 MHz)
+     - ``clk_sys`` (62.5 MHz)
+     - ``rgmii_rxc`` (125 MHz)
+     - Failing ``clk_link`` endpoints
+     - Router time
+   * - 19
+     - 104.71 (fail)
+     - 82.37
+     - 151.29
+     - 155 of 66,113, worst -1.550 ns
+     - 39 min
+   * - 1
+     - 99.26 (fail)
+     - 79.31
+     - 137.51
+     - 271, worst -2.075 ns
+     - 44 min
+   * - 42
+     - 107.16 (fail)
+     - 79.73
+     - 178.09
+     - 116, worst -1.332 ns
+     - 40 min
+   * - 7
+     - 109.63 (fail)
+     - 84.11
+     - 135.46
+     - 100, worst -1.122 ns
+     - 53 min
+
+nextpnr names one critical path per clock, so ``flow/setup_endpoints.py``
+times every endpoint of the routed SDF and groups the failing ones by unit.
+Its worst slack equals nextpnr's on all four seeds. On ``clk_sys`` no
+endpoint fails (worst slack 3.39 ns). The failing ``clk_link`` endpoints are
+all in control logic, never in the data paths of the ports or the merge:
+
+* the time base: the epoch acceptance from the settings crossing into the
+  ``result_epoch`` resets and ``ahead_epoch`` enables (seed 19, -1.55 ns),
+  the slot end into the 40-bit epoch counters' enables (``ahead_epoch``,
+  ``lead_epoch``, ``result_epoch``, up to -1.13 ns), and the align period
+  compare into the divider's enables (-0.83 ns);
+* the upstream receiver: its divisor into the ``change_start`` and
+  ``probe_start`` resets and ``change_up`` enable (seed 1, -2.08 ns);
+* the upstream crate side: the frame number into ``start_bits`` (-0.98 ns),
+  and ``result_due`` into the transmitter's frame resets (-0.61 ns);
+* the parent clock block: ``position`` and ``stable_count`` into the
+  ``step_count`` and ``reference_taken`` resets (-1.07 ns), and its timers;
+* crate 4's reset copy, used as data in its status reporter (-1.12 ns).
+
 Crossing check
 --------------
 

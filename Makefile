@@ -150,9 +150,11 @@ $(BUILD)/seeds/seed_%/$(TOP).config: $(BUILD)/seeds/seed_%/inputs.sha
 
 # Hold on the routed SDF, because nextpnr reports none. Each probe clock of
 # the phase detector clocks one flop that samples clk_link, so it has no
-# path of its own to check. The result file carries the verdict to
+# path of its own to check. The check names a clock after the commoner net
+# on its pins, and a probe clock has one pin on each side of its global
+# buffer, so either name is taken. The result file carries the verdict to
 # check_timing.py, so a failing check still leaves it.
-HOLD_OPTIONS = --crossing-only 'clk_probe_(early|late)$$'
+HOLD_OPTIONS = --crossing-only '(clk_probe_(early|late)|probe_(early|late)_pll)$$'
 HOLD_CHECK = mkdir -p $(@D); python3 scripts/check_hold.py --sdf $(<D)/$(TOP).sdf \
     --clocks $(<D)/clocks.json $(HOLD_OPTIONS) \
     --out $(@D)/paths.txt --result $@ > $(@D)/summary.txt 2>&1 || true; \

@@ -247,6 +247,25 @@ class that no path fits, an unreadable file or a clock net with no name in
 ``constraints/clock_names.csv``. ``tests/test_check_crossings.py`` runs the
 check on small routed designs that break each rule.
 
+A class names its launch and capture cells by a pattern on the cell name,
+on the cell's source line, or on either. Synthesis can name a flop after
+the net it drives rather than the register that made it, so the output
+register of ``link_to_sys`` in a link's monitor crossing was routed as
+``monitor.g_link[8].report_up`` and a ``sys_to_link`` capture as
+``upstream.crate_side.request_write``. Both are still the crossing
+modules' own registers, on the same edge and enable. The two crossing
+classes therefore also take any ``clk_sys`` flop made in
+``rtl/link_to_sys.sv`` and any ``clk_link`` flop made in
+``rtl/sys_to_link.sv``. ``flow/export_clocks.py`` writes each cell's
+source line into ``clocks.json``, and the check stops with an error if a
+class asks for sources and the file has none.
+
+A distributed RAM written in one clock and read in another has no arc
+from its write clock to its read data in the SDF. The check starts such
+paths at the RAM's read output, 1.5 ns (assumed) after the write clock
+edge, so the words of the upstream FIFO and of the host port's queues are
+bounded like any other path.
+
 .. list-table::
    :header-rows: 1
 
@@ -260,7 +279,8 @@ check on small routed designs that break each rule.
      - Window of 12 ns, early limit 4 ns
      - Fixed, 12 ns from the stage load
    * - ``sys_to_link`` captures
-     - Merged frames, triggers, settings, link settings
+     - Merged frames, triggers, settings, link settings, upstream register
+       requests
      - Window of 12 ns, early limit 4 ns
      - Fixed, 12 ns after the ``clk_sys`` edge
    * - Tick parity detector
@@ -278,20 +298,33 @@ check on small routed designs that break each rule.
      - 8 ns
      - Free, then gated to an even tick
    * - Gearbox reset
-     - ``gear_reset`` to every gearbox reset
+     - ``gear_reset`` to the reset of every crate gearbox and ``ptxd``
      - 120 ns, and it must end at a gearbox reset pin
      - Released while the edge clocks are stopped
+   * - Upstream gearbox reset
+     - ``parent.gear_reset`` to the ``up_prxd`` gearbox
+     - 64 ns, and it must end at a gearbox reset pin
+     - Released while the bank 2 edge clock is stopped
+   * - Upstream ``DELAYF`` controls
+     - ``MOVE``, ``LOADN`` and ``DIRECTION`` from the upstream eye tracker
+     - 8 ns, and it must end at a ``DELAYF`` control pin
+     - Within the tick that launched it
    * - Synchronizers
      - Gray pointers of the host port's queues, status bits, MDIO read
-       data, toggles
+       data, toggles, ``io_reset`` into ``parent.hold_sync``
      - 8 ns to the first flop, whose name ends in ``_meta`` or ``_sync``
+     - 2 to 3 cycles, free
    * - Upstream FIFO
      - ``clk_parent`` write enable to the first flop of the three-flop
        read-enable chain, and the FIFO words
      - 2.85 ns for the enable after phase alignment, 26.85 ns for the
        words, which are read 28 ns after the write
      - 28 ns, the same after every reset
-     - 2 to 3 cycles, free
+   * - Host port queues
+     - Words of the receive queue (``clk_rgmii_rx`` to ``clk_sys``) and of
+       the transmit queue (``clk_sys`` to ``clk_link``)
+     - 16 ns
+     - Free
 
 A window is the time from the launch edge to the capture edge less the flop
 setup (0.2 ns), the clock skew left after the static phase has been set
@@ -304,10 +337,33 @@ launch. For a two-cycle path that is the capture 4 ns before the next
 launch. A 12 ns window thus leaves 11.1 ns for clock-to-out, logic and
 route, and the detector's 4 ns window leaves 3.1 ns.
 
+The crate gearboxes are clocked by ``clk_link``, so nextpnr times their
+``DELAYF`` controls as ordinary ``clk_link`` paths. The upstream gearbox is
+clocked by ``clk_parent``, while its eye tracker runs in ``clk_link`` after
+the FIFO, so the same controls become a crossing. ``DELAYF`` itself has no
+clock. The tracker sets ``DIRECTION`` a tick before it raises ``MOVE``, holds
+``MOVE`` for one tick and pulses it at most every second tick, and the
+receiver counts ``SAMPLE_LAG`` ticks from a control change to the first
+word that sees it. All of this holds while each control reaches the
+``DELAYF`` within one ``clk_link`` period, which is the class's bound.
+The ``MOVE`` pulse width and the settling time after a move are assumed
+figures of the specification and not checked here. The upstream gearbox
+reset comes from the ``clk_link`` sequencer in ``parent_clocks``, which
+releases it 8 ticks after stopping the bank 2 edge clock and restarts the
+clock 8 ticks later, so its bound is 64 ns.
+
 For the divider phase check the probes sit 2 ns from every ``clk_link``
 edge in either phase, so the toggle must reach each probe flop within 2 ns
 less the same margins (1.1 ns). A slower route could let the wrong phase
-pass, which is why the check bounds it.
+pass, which is why the check bounds it. Each probe clock drives one flop,
+and nextpnr does not promote such a clock to the global network on its
+own. On fabric routing the probe edge arrived 1.3 to 2.9 ns late, past the
+next ``clk_link`` edge, and the early limit failed by up to 0.42 ns on
+seeds 19 and 1 (Full-size runs of the smaller complete design). ``clock_reset`` therefore
+puts each probe clock through its own ``DCCA``. The 1.1 ns then holds only
+where the probe flops lie in the toggle flop's tile or the next one
+(0.77 to 0.94 ns there, 1.13 to 1.28 ns two to five tiles away), so the
+three flops are held together by ``constraints/detectors.txt``.
 
 Each two-cycle path has a testbench check on every instance in the
 top-level testbench (``sim/tb/crossing_checks.sv``, bound to every
@@ -333,7 +389,10 @@ RGMII FIFO. Each Gray pointer bit must reach its first synchronizer flop
 within one write period (8.0 ns), so that the bits of one pointer value can
 never arrive more than one increment apart. Data is read at least one
 ``clk_sys`` cycle after the synchronized pointer shows it, so data paths
-have 16.0 ns.
+have 16.0 ns. The host port's transmit queue is the same Gray FIFO from
+``clk_sys`` to ``clk_link``. There the pointer reaches its first flop on
+the ``clk_link`` edge 4 ns after the write at the earliest, so a word is
+first used 20 ns after it was written, and the same 16.0 ns is kept.
 
 Status synchronizers carry one independent bit each and have no data
 window. Their route to the first flop is held to one period of the

@@ -1,4 +1,4 @@
-# nextpnr post-route hook: write the clock net of every clocked cell pin
+# nextpnr post-route hook: write the clock net and source line of every clocked cell
 import json
 import os
 
@@ -12,6 +12,10 @@ for name, cell in ctx.cells:
             pins[pin] = port.net.name
     if pins:
         clocks[name] = {"type": cell.type, "pins": pins}
+        # The crossing check finds a crossing's own registers by their
+        # source, because Yosys may name a flop after the net it drives
+        if "src" in cell.attrs:
+            clocks[name]["src"] = str(cell.attrs["src"])
 
 with open(os.environ["CLOCK_MAP"], "w") as handle:
     json.dump(clocks, handle, indent=1, sort_keys=True)

@@ -74,6 +74,8 @@ module clock_reset #(
   // it. A dynamic phase step is an eighth of a VCO period (assumed), so
   // PHASE_STEPS steps move an output by 4 ns.
   logic pll_clkop;
+  logic probe_early_pll;
+  logic probe_late_pll;
   logic clk_probe_early;
   logic clk_probe_late;
   logic pll_lock;
@@ -137,13 +139,21 @@ module clock_reset #(
       .ENCLKOS3(1'b1),
       .CLKOP(pll_clkop),
       .CLKOS(clk_sys),
-      .CLKOS2(clk_probe_early),
-      .CLKOS3(clk_probe_late),
+      .CLKOS2(probe_early_pll),
+      .CLKOS3(probe_late_pll),
       .LOCK(pll_lock),
       .INTLOCK(main_unused[0]),
       .REFCLK(main_unused[1]),
       .CLKINTFB(main_unused[2])
   );
+
+  // Probe clocks
+  // Each probe clock drives a single flop, so nextpnr leaves it on fabric
+  // routing, which delayed the probe edge by 1.3 to 2.9 ns depending on the
+  // placement and ate the 2 ns margin to the next clk_link edge. The global
+  // buffers give the probes the same network as clk_sys and clk_link.
+  DCCA probe_early_buffer (.CLKI(probe_early_pll), .CE(1'b1), .CLKO(clk_probe_early));
+  DCCA probe_late_buffer (.CLKI(probe_late_pll), .CE(1'b1), .CLKO(clk_probe_late));
 
   // Edge clocks and divider
   // Both edge clock synchronizers share one STOP so that the two sides

@@ -4,14 +4,17 @@
 import argparse
 import collections
 import csv
+import json
 import re
 import sys
 from pathlib import Path
 
 from sdf_timing import InputError, insertion, load_clocks, parse_sdf, propagate
 
-KINDS = ("window", "detector", "synchronizer", "fifo_data", "stopped", "reset_release")
+KINDS = ("window", "detector", "synchronizer", "fifo_data", "stopped", "reset_release",
+         "delay_control")
 GEARBOX_TYPES = {"IOLOGIC", "SIOLOGIC"}
+DELAY_PINS = {"MOVE", "LOADN", "DIRECTION"}
 
 
 def load_classes(path):
@@ -30,17 +33,27 @@ def load_classes(path):
                 "name": row["class"].strip(),
                 "launch_clock": row["launch_clock"].strip(),
                 "capture_clock": row["capture_clock"].strip(),
-                "launch": re.compile(row["launch_cell"].strip()),
-                "capture": re.compile(row["capture_cell"].strip()),
+                "launch": pattern(row, "launch_cell"),
+                "capture": pattern(row, "capture_cell"),
+                "launch_source": pattern(row, "launch_source"),
+                "capture_source": pattern(row, "capture_source"),
                 "kind": kind,
                 "edge_ns": float(row["edge_ns"]),
                 "early_ns": float(row["early_ns"]),
             })
+            for side in ("launch", "capture"):
+                if classes[-1][side] is None and classes[-1][side + "_source"] is None:
+                    raise ValueError(f"no {side} cell or source pattern")
         except (KeyError, ValueError, re.error, TypeError) as err:
             raise InputError(f"{path} line {number}: {err}")
     if not classes:
         raise InputError(f"{path} lists no crossing classes")
     return classes
+
+
+def pattern(row, column):
+    text = (row.get(column) or "").strip()
+    return re.compile(text) if text else None
 
 
 def main():
@@ -55,6 +68,8 @@ def main():
     parser.add_argument("--setup", type=float, default=0.2, help="flop setup, assumed")
     parser.add_argument("--skew", type=float, default=0.5, help="clock skew left, assumed")
     parser.add_argument("--jitter", type=float, default=0.2, help="jitter between outputs, assumed")
+    parser.add_argument("--ram-write", type=float, default=1.5,
+                        help="distributed RAM write clock to read data, assumed")
     parser.add_argument("--out", type=Path, help="full list of crossing paths")
     args = parser.parse_args()
 
@@ -68,8 +83,13 @@ def main():
             raise InputError(f"{args.clock_names} names no clocks")
         timing = parse_sdf(args.sdf)
         clock_of = load_clocks(args.clocks)
+        source_of = load_sources(args.clocks)
     except (InputError, OSError, KeyError, re.error) as err:
         print(f"check_crossings: ERROR: {err}", file=sys.stderr)
+        return 2
+    if any(c["launch_source"] or c["capture_source"] for c in classes) and not source_of:
+        print(f"check_crossings: ERROR: the classes match cells by source, but {args.clocks} "
+              f"gives no source for any cell", file=sys.stderr)
         return 2
 
     unnamed = set()
@@ -90,6 +110,18 @@ def main():
         low, high = insertion(timing, (cell, pin))
         for sink, arc_low, arc_high in arcs:
             launches[domain(net)][sink] = (low + arc_low, high + arc_high)
+
+    # A distributed RAM has no arc from its write clock to its read data in
+    # the SDF, so its outputs launch in the write clock after an assumed delay
+    outputs = collections.defaultdict(list)
+    for cell, pin in timing.into:
+        outputs[cell].append(pin)
+    for (cell, pin), net in clock_of.items():
+        if pin != "WCK" or timing.types.get(cell) != "TRELLIS_COMB":
+            continue
+        low, high = insertion(timing, (cell, pin))
+        for output in outputs[cell]:
+            launches[domain(net)][(cell, output)] = (low + args.ram_write, high + args.ram_write)
     captures = {}
     for (cell, data), (clock_pin, setup, hold, _) in timing.checks.items():
         net = clock_of.get((cell, clock_pin))
@@ -129,7 +161,8 @@ def main():
             match = None
             for c in classes:
                 if (c["launch_clock"] in (source, "*") and c["capture_clock"] in (target, "*")
-                        and c["launch"].search(launch[0]) and c["capture"].search(pin[0])):
+                        and fits(c["launch"], c["launch_source"], launch[0], source_of)
+                        and fits(c["capture"], c["capture_source"], pin[0], source_of)):
                     match = c
                     break
             path = (launch, pin, low, high, cap_low, cap_high, hold)
@@ -190,6 +223,22 @@ def main():
     return 0
 
 
+def load_sources(path):
+    """Source attribute of every clocked cell that has one."""
+    try:
+        data = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as err:
+        raise InputError(f"cannot read clock map {path}: {err}") from err
+    return {cell: info["src"] for cell, info in data.items() if "src" in info}
+
+
+def fits(name, source, cell, source_of):
+    """A cell fits by its name or by the source line that made it."""
+    if name is not None and name.search(cell):
+        return True
+    return source is not None and source.search(source_of.get(cell, "")) is not None
+
+
 def judge(c, path, args, timing):
     """Late and early slack of one path against its class."""
     launch, pin, low, high, cap_low, cap_high, hold = path
@@ -204,6 +253,13 @@ def judge(c, path, args, timing):
         # is one flop pair, bounded from both sides in the same way.
         slack_max = edge + cap_low - high - margin
         slack_min = low + c["early_ns"] - cap_high - hold - args.skew
+    elif kind == "delay_control":
+        # DELAYF has no clock. The SDF checks its controls against the
+        # gearbox clock, so only the route bound and the pins count here.
+        slack_max = edge - high
+        slack_min = 0.0
+        if pin[1] not in DELAY_PINS or timing.types.get(pin[0]) not in GEARBOX_TYPES:
+            stray = "not a DELAYF control"
     elif kind in ("synchronizer", "fifo_data", "reset_release"):
         # Latency bound only: a synchronizer's first flop may go metastable,
         # and a set released with 1 at the input needs no window

@@ -12,31 +12,56 @@ SCRIPT = ROOT / "scripts/check_crossings.py"
 CLASSES = ROOT / "tests/cases/crossing_classes_small.csv"
 NAMES = ROOT / "constraints/clock_names.csv"
 
-CLOCK = {"clk_link": "$gbuf$clk_link", "clk_sys": "$gbuf$clk_sys"}
+CLOCK = {"clk_link": "$gbuf$clk_link", "clk_sys": "$gbuf$clk_sys", "clk_parent": "$gbuf$clk_parent"}
+
+# Cell kinds: type, clock pin, output pin and the input of its arc
+KIND = {"flop": ("TRELLIS_FF", "CLK", "Q", "CLK"), "ram": ("TRELLIS_COMB", "WCK", "F", "A"),
+        "gearbox": ("IOLOGIC", "CLK", None, None)}
 
 
-def sdf(routes, cut=False):
-    """routes: (launch cell, launch clock, capture cell, capture clock, route ps)"""
+def escape(name):
+    return name.replace("$", "\\$")
+
+
+def sdf(routes, cut=False, sources=None):
+    """routes: (launch cell, launch clock, capture cell, capture clock, route ps), then
+    optionally the capture pin, the capture kind and the launch kind"""
     cells = {}
+    inputs = {}
     wires = []
-    for launch, launch_clock, capture, capture_clock, route in routes:
-        cells[launch] = launch_clock
-        cells[capture] = capture_clock
-        wires.append(f"        (INTERCONNECT {launch}/Q {capture}/M ({route}:{route}:{route}))")
-    for cell, clock in cells.items():
-        wires.append(f"        (INTERCONNECT \\{CLOCK[clock].replace('$', chr(92) + '$')}/CLKO {cell}/CLK (0:0:0))")
+    for route in routes:
+        launch, launch_clock, capture, capture_clock, delay = route[:5]
+        pin, capture_kind, launch_kind = tuple(route[5:]) + ("M", "flop", "flop")[len(route) - 5:]
+        cells[launch] = (launch_clock, launch_kind)
+        cells.setdefault(capture, (capture_clock, capture_kind))
+        inputs.setdefault(capture, set()).add(pin)
+        output = KIND[launch_kind][2]
+        wires.append(f"        (INTERCONNECT {escape(launch)}/{output} {escape(capture)}/{pin} "
+                     f"({delay}:{delay}:{delay}))")
+    for cell, (clock, kind) in cells.items():
+        wires.append(f"        (INTERCONNECT {escape(CLOCK[clock])}/CLKO {escape(cell)}/{KIND[kind][1]} "
+                     f"(0:0:0))")
     text = ['(DELAYFILE', '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
             '  (PROGRAM "nextpnr")', '  (DIVIDER /)', '  (TIMESCALE 1ps)',
             '  (CELL', '    (CELLTYPE "top")', '    (INSTANCE )', '    (DELAY', '      (ABSOLUTE']
     text += wires + ['      )', '    )', '  )']
-    for cell in cells:
-        text += ['  (CELL', '    (CELLTYPE "TRELLIS_FF")', f'    (INSTANCE {cell})', '    (DELAY',
-                 '      (ABSOLUTE', '        (IOPATH CLK Q (300:330:400))', '      )', '    )',
-                 '    (TIMINGCHECK', '      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (0:0:0))',
-                 '    )', '  )']
+    for cell, (clock, kind) in cells.items():
+        cell_type, clock_pin, output, arc_input = KIND[kind]
+        text += ['  (CELL', f'    (CELLTYPE "{cell_type}")', f'    (INSTANCE {escape(cell)})']
+        if output:
+            text += ['    (DELAY', '      (ABSOLUTE', f'        (IOPATH {arc_input} {output} (300:330:400))',
+                     '      )', '    )']
+        text.append('    (TIMINGCHECK')
+        for pin in sorted(inputs.get(cell, set()) | ({"WD"} if kind == "ram" else set())):
+            text.append(f'      (SETUPHOLD (posedge {pin}) (posedge {clock_pin}) (0:0:0) (0:0:0))')
+        text += ['    )', '  )']
     if not cut:
         text.append(')')
-    clocks = {cell: {"pins": {"CLK": f"$glbnet${clock}"}, "type": "TRELLIS_FF"} for cell, clock in cells.items()}
+    clocks = {}
+    for cell, (clock, kind) in cells.items():
+        clocks[cell] = {"pins": {KIND[kind][1]: f"$glbnet${clock}"}, "type": KIND[kind][0]}
+        if cell in (sources or {}):
+            clocks[cell]["src"] = sources[cell]
     return "\n".join(text) + "\n", clocks
 
 
@@ -45,26 +70,59 @@ GOOD = [
     ("a.crossing.stage_data_TRELLIS_FF_Q", "clk_link", "a.crossing.data_sys_TRELLIS_FF_Q", "clk_sys", 9000),
     ("registers.trig_time_TRELLIS_FF_Q", "clk_sys", "b.crossing.data_link_TRELLIS_FF_Q", "clk_link", 6000),
     ("x.flag_TRELLIS_FF_Q", "clk_link", "x.flag_meta_TRELLIS_FF_Q", "clk_sys", 2000),
+    ("upstream.receiver.tracker.delay_move_TRELLIS_FF_Q", "clk_link", "up_prxd$tr_io$IOL", "clk_parent",
+     4000, "MOVE", "gearbox"),
+    ("parent.gear_reset_TRELLIS_FF_Q", "clk_link", "up_prxd$tr_io$IOL", "clk_parent", 3000, "LSR", "gearbox"),
+    ("upstream.fifo.entries.0.0$DPRAM_COMB0", "clk_parent", "upstream.fifo.read_word_TRELLIS_FF_Q",
+     "clk_link", 500, "DI", "flop", "ram"),
+    ("a.crossing.stage_data_TRELLIS_FF_Q_1", "clk_link", "monitor.report_up_TRELLIS_FF_Q", "clk_sys", 9000),
+    ("host.transmit_fifo.descriptors.storage.0.2$DPRAM_COMB0", "clk_sys",
+     "host.transmit_fifo.read_last_TRELLIS_FF_Q", "clk_link", 3000, "DI", "flop", "ram"),
+    ("clocks.gear_reset_TRELLIS_FF_Q", "clk_sys", "crate_rxd[0]$tr_io$IOL", "clk_link", 6000, "LSR", "gearbox"),
+    ("clocks.gear_reset_TRELLIS_FF_Q", "clk_sys", "parent.hold_sync_TRELLIS_FF_Q", "clk_link", 3000),
 ]
 
+# Yosys can name a crossing's own register after the net it drives, as here,
+# and the check then knows it by its source line
+SOURCES = {"monitor.report_up_TRELLIS_FF_Q": "rtl/link_to_sys.sv:47.3|cells_map_trellis.v:16.100-16.154"}
 
-def replace(index, route=None, capture=None):
+
+def replace(index, route=None, capture=None, pin=None):
     rows = [list(r) for r in GOOD]
     if route is not None:
         rows[index][4] = route
     if capture is not None:
         rows[index][2] = capture
+    if pin is not None:
+        rows[index][5] = pin
     return [tuple(r) for r in rows]
 
 
-# name, routes, cut short, expected exit code, text the report must contain
+# name, routes, cut short, expected exit code, text the report must contain,
+# and the source attributes where they differ from SOURCES
 EXPECTED = [
     ("good", GOOD, False, 0, "check_crossings: PASS"),
     ("detector late", replace(0, route=3500), False, 1, "tick parity detector (detector, 4.0 ns): FAIL"),
     ("window late", replace(1, route=11800), False, 1, "link_to_sys stages (window, 12.0 ns): FAIL"),
     ("unclassified", replace(2, capture="b.other_TRELLIS_FF_Q"), False, 1, "unclassified crossing paths: FAIL"),
     ("synchronizer late", replace(3, route=9000), False, 1, "synchronizers (synchronizer, 8.0 ns): FAIL"),
-    ("class without a path", GOOD[:3], False, 1, "synchronizers: FAIL, no path found"),
+    ("class without a path", GOOD[:3] + GOOD[4:10], False, 1, "synchronizers: FAIL, no path found"),
+    ("DELAYF control late", replace(4, route=7800), False, 1,
+     "upstream DELAYF controls (delay_control, 8.0 ns): FAIL"),
+    ("DELAYF control to another pin", replace(4, pin="DI"), False, 1, "not a DELAYF control"),
+    ("upstream gearbox reset late", replace(5, route=64000), False, 1,
+     "upstream gearbox reset (stopped, 64.0 ns): FAIL"),
+    ("distributed RAM word late", replace(6, route=25500), False, 1,
+     "upstream FIFO words (fifo_data, 26.9 ns): FAIL"),
+    ("distributed RAM word missing", GOOD[:6] + GOOD[7:], False, 1, "upstream FIFO words: FAIL, no path found"),
+    ("host FIFO word late", replace(8, route=14600), False, 1,
+     "host transmit FIFO words (fifo_data, 16.0 ns): FAIL"),
+    ("gearbox reset late", replace(9, route=120000), False, 1, "gearbox reset (stopped, 120.0 ns): FAIL"),
+    ("gearbox reset to a flop", replace(10, capture="parent.hold_TRELLIS_FF_Q"), False, 1,
+     "unclassified crossing paths: FAIL"),
+    ("register of another source", GOOD, False, 1, "unclassified crossing paths: FAIL",
+     {"monitor.report_up_TRELLIS_FF_Q": "rtl/link_monitor.sv:120.3"}),
+    ("no source in the clock map", GOOD, False, 2, "gives no source for any cell", {}),
     ("cut short", GOOD, True, 2, "incomplete"),
 ]
 
@@ -72,8 +130,8 @@ EXPECTED = [
 def main():
     failures = 0
     with tempfile.TemporaryDirectory() as work:
-        for name, routes, cut, code, text in EXPECTED:
-            body, clocks = sdf(routes, cut)
+        for name, routes, cut, code, text, *sources in EXPECTED:
+            body, clocks = sdf(routes, cut, sources[0] if sources else SOURCES)
             sdf_path = Path(work) / "design.sdf"
             clocks_path = Path(work) / "clocks.json"
             sdf_path.write_text(body)

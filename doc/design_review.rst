@@ -312,8 +312,11 @@ naming it does not mean that it has passed.
        name and cannot see their parity.
      - medium
      - The settings now cross through ``sys_to_link`` in ``link_monitor``,
-       which the bound checks cover. The static check's blindness to the
-       parity stays and is listed as a known issue.
+       which the bound checks cover. The crossing check now also finds a
+       crossing's registers by their source line in ``link_to_sys`` or
+       ``sys_to_link``, so a capture flop that Yosys names after its load
+       is still classed. Its blindness to the parity stays and is listed as
+       a known issue.
      - Two-cycle checks in every top-level case
    * - X5
      - Losing main PLL lock during the start-up correction leaves

@@ -1056,28 +1056,29 @@ exactly one flop. For example,
 
    clocks.link_toggle clocks.early_sample clocks.late_sample X32/Y91
 
-holds the ``CLKDIVF`` phase check's toggle flop and its two probe flops to
-X32/Y91 and X33/Y91. Rows 10, 22, 34, 46, 58, 70 and 82 hold block RAM and
+would hold the ``CLKDIVF`` phase check's toggle flop and its two probe
+flops to X32/Y91 and X33/Y91. Rows 10, 22, 34, 46, 58, 70 and 82 hold block RAM and
 cannot be named. A name that matches no flop or several, or a tile without
 a logic slice, stops place and route with an error.
 
-The list holds the phase check at X32/Y91 and X33/Y91. Its 2 ns window
-leaves 1.1 ns for clock-to-out and route, which the three flops meet only
-in the same or the next tile. Neighbours took 0.77 to 0.94 ns in the fourth
-full-size run, in run F and on seeds 19 and 42 of the smaller complete
-design, while flops two to five tiles apart took 1.13 to 1.28 ns on seeds
-19 and 1 (Full-size runs of the smaller complete design) and nine and 13
-tiles apart took 1.43 and 1.57 ns on seed 7 of the full-size run with the
-floorplan.
+No group is held today. The phase check's 2 ns window leaves 1.1 ns for
+clock-to-out and route, which the three flops meet only in the same or the
+next tile. Neighbours took 0.77 to 0.94 ns in the fourth full-size run, in
+run F and on seeds 19 and 42 of the smaller complete design, while flops two
+to five tiles apart took 1.13 to 1.28 ns on seeds 19 and 1 (Full-size runs
+of the smaller complete design) and nine and 13 tiles apart took 1.43 and
+1.57 ns on seed 7 of the full-size run with the floorplan.
 
 Held to two tiles of the middle (X60/Y48), placement did not get through
 legalisation on any of four seeds (Floorplan attempts, run J), most likely
 because other units had already filled those tiles' slices and the flops'
 solved positions lay 40 rows away. Without a hold the placer put them in
 rows 88 to 93 on every routed seed, and columns 32 and 33 of those rows
-stayed almost empty on all three, so we expect the legaliser to find three
-free slices there quickly. No full-size run has shown this yet. Pinning
-each flop to its own slice through the ``BEL`` attribute would avoid the
-search, but with flops fixed that way nextpnr 0.11 stopped in the
-annealing refinement on an assertion (run G). Every detector's routed
-delay must still be read on each seed.
+stayed almost empty, so the group was tried at X32/Y91. The static placer
+then sat in strict legalisation for 25 minutes on seed 1 of the ``b0da7a2``
+netlist, where the same run without the group legalised in under 8, and the
+hold was dropped again. Pinning each flop to its own slice through the
+``BEL`` attribute would avoid the search, but with flops fixed that way
+nextpnr 0.11 stopped in the annealing refinement on an assertion (run G).
+The phase check's routed delay therefore depends on the placement and is
+read on each seed by the crossing check.

@@ -362,8 +362,10 @@ next ``clk_link`` edge, and the early limit failed by up to 0.42 ns on
 seeds 19 and 1 (Full-size runs of the smaller complete design). ``clock_reset`` therefore
 puts each probe clock through its own ``DCCA``. The 1.1 ns then holds only
 where the probe flops lie in the toggle flop's tile or the next one
-(0.77 to 0.94 ns there, 1.13 to 1.28 ns two to five tiles away), so the
-three flops are held together by ``constraints/detectors.txt``.
+(0.77 to 0.94 ns there, 1.13 to 1.28 ns two to five tiles away). Holding
+the three flops together stalled the placer's legalisation (Hub design,
+Detector flops), so whether the check meets its bound depends on the
+placement, and the crossing check reads it on every seed.
 
 Each two-cycle path has a testbench check on every instance in the
 top-level testbench (``sim/tb/crossing_checks.sv``, bound to every

@@ -205,6 +205,19 @@ because flattened, flops with the same input are merged into one, which
 then drives every port across the die. The same holds for the copies of
 the resets, the crossbar selects and the tick parity.
 
+Every ``rst_link`` copy (one per crate port, five for the other units) is
+fed by its own copy of the release gate in ``clock_reset``, which has the
+gate's input and so its value on every tick. In the router1 runs of the
+complete design with every clock constrained, the copies sat beside the
+gate near the middle of the die. Crate 4's port was placed in the lower
+right corner (the median of its 533 reset loads at X106/Y14 on seed 1),
+106 tiles from its copy on seed 1 and 125 on seed 19, and its state and
+tap-scan flops, which use the reset as logic input, missed ``clk_link`` by
+0.68 to 0.94 ns on the three seeds. Crates 0 and 5 lie almost as far out.
+With a gate copy in between, each release copy has a tick of its own on
+the way out to its port, and the release still lands on the same even
+tick. This has not been placed and routed yet.
+
 The merged frame's header (source mask and epoch) is the same for every
 crate and crosses into ``clk_link`` once, beside the merge engine. Only the
 48-bit payloads cross per crate.
@@ -533,11 +546,28 @@ The window schedule for parent slot ``s`` is worked out in the frame
 ``(s - O - 5) mod E`` in 20 ticks. Every frame the receive side knows
 whether the next frame pair is a usable window, and it never divides in
 the frame that uses the answer. The receive side counts parent frames by
-this slot ``s`` itself, two ahead of the aligner, so that one 40-bit adder
-serves both the step and a renumbering from the crate side. The frames of
-a used window are then recognised by the low 16 bits of their numbers,
-and the mark is dropped after the window's second frame so that no later
-frame can alias onto it.
+this slot ``s`` itself, two ahead of the aligner. The frames of a used
+window are then recognised by the low 16 bits of their numbers, and the
+mark is dropped after the window's second frame so that no later frame can
+alias onto it.
+
+Several of these decisions are registered a tick before they are read, to
+keep 40-bit and 16-bit compares off the paths into the training state
+(``clk_link`` was short on them in the routed design). The window answer is
+taken into ``window_ready`` once the dividers finish at frame tick 21 and
+read at tick 31, and a frame start clears it at once. The two window-mark
+compares run every tick and are read only when a frame is done, which
+never happens in the tick after the candidate or a mark changes. The
+renumbering sums ``parent_slot + 3`` and ``parent_slot + 4`` are both
+formed, and the frame start only picks between them and ``s + 1``. In
+``parent_clocks`` the loss compare (``silence_short``) is worked out from
+the next value of the silence count, the phase-search step compares the
+timer's low four bits alone (the timer is below 16 in the settle and read
+steps), and the within-one-step test of a measurement (``position_near``)
+is registered, because a search decides at least 24 ticks after its last
+step. The upstream unit testbench compares each registered value with the
+direct compare wherever the logic reads it, and its ``schedule`` and
+``search`` plants must fail.
 
 A frame's time at the pin is its start tick at the aligner less the
 receive latency and the aligner's bit offset, in one 48-bit subtraction.
@@ -897,7 +927,10 @@ A decision falls six ticks before the tick in which ``T_n`` lies. The
 schedule arithmetic (start time, ticks to go) is registered, so after each
 step it settles for three ticks before the next decision or skip. Frames
 whose decision time has already passed, after seeding or a large cut of
-``R``, are skipped and never sent.
+``R``, are skipped and never sent. The start time is summed both with the
+current return delay and with a pending new one, and the compare of the
+frame number with the pending change only picks one of the two sums.
+
 
 ``upstream_transmitter`` starts a frame three ticks after its decision.
 Code groups go into a bit queue whenever fewer than four bits are left,

@@ -644,7 +644,10 @@ run in the merge engine, crate port and history unit tests.
 frames carry the align request (``window_request``), as a parent's do when
 its request pair falls on its window. The same run on a copy of the
 receiver whose tracker takes the request bit as clear only
-(``plant_request``) must fail.
+(``plant_request``) must fail. The same bench checks every compare that the
+receiver and ``parent_clocks`` register a tick before they read it against
+the direct compare, at every tick where the logic reads it, and its
+``schedule`` and ``search`` plants must fail.
 
 ``tests/test_route_settings.py`` runs ``flow/route_settings.py`` on a small
 placed-design file: it must change the settings block and leave the

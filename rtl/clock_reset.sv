@@ -474,11 +474,15 @@ module clock_reset #(
     else
       link_sync <= {link_sync[0], 1'b0};
 
+  logic       link_gate_next;
+
+  assign link_gate_next = link_gate && !(!link_sync[1] && link_phase_valid && !link_phase);
+
   always_ff @(posedge clk_link or posedge link_set)
     if (link_set)
       link_gate <= 1'b1;
-    else if (!link_sync[1] && link_phase_valid && !link_phase)
-      link_gate <= 1'b0;
+    else
+      link_gate <= link_gate_next;
 
   always_ff @(posedge clk_link or posedge link_set)
     if (link_set)
@@ -489,9 +493,16 @@ module clock_reset #(
   assign rst_link = link_release;
 
   // Copies of the release flop for the loads across the die
+  // Each copy is fed by its own copy of link_gate, which has the same input
+  // and so the same value on every tick, and the release keeps its tick. A
+  // copy fed straight from link_gate was placed beside it, up to 125 tiles
+  // from a port in a corner. The second flop lets the placer spend a tick
+  // on the way out to the port.
   for (genvar i = 0; i < LINK_RESET_COPIES; i++) begin : g_link_reset
-    replica_reset link_reset_copy (.clk(clk_link), .set(link_set), .d(link_gate),
-                                   .q(rst_link_copy[i]));
+    logic gate_copy;
+
+    replica_reset link_gate_copy (.clk(clk_link), .set(link_set), .d(link_gate_next), .q(gate_copy));
+    replica_reset link_reset_copy (.clk(clk_link), .set(link_set), .d(gate_copy), .q(rst_link_copy[i]));
   end
 
   // RGMII receive reset

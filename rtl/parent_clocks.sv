@@ -53,6 +53,11 @@ module parent_clocks #(
   localparam int ALIGN_STEPS = 16;
   localparam int STEP_PS = 250;
 
+  initial begin
+    if (LOSS_TICKS < 1 || LOSS_TICKS > 255 || SETTLE_TICKS > 16 || READ_TICKS > 16)
+      $error("parent clock timing out of range");
+  end
+
   // Power-up values stand in for resets throughout, because this logic runs
   // before rst_link is released and must survive a clk_link reset
   /* verilator lint_off PROCASSINIT */
@@ -158,6 +163,7 @@ module parent_clocks #(
   logic [7:0] silence = '0;
   logic [7:0] present_count = '0;
   logic       clock_seen;
+  logic       silence_short = 1'b1;
 
   always_ff @(posedge clk_link) begin
     activity_sync <= {activity_sync[1:0], activity_divider[2]};
@@ -171,7 +177,12 @@ module parent_clocks #(
       silence <= silence + 8'd1;
   end
 
-  assign clock_seen = lock_sync[1] && silence < 8'(LOSS_TICKS);
+  // silence_short is silence < LOSS_TICKS, worked out from the value that
+  // silence takes at the same edge, so that the compare is registered
+  always_ff @(posedge clk_link)
+    silence_short <= activity_sync[2] != activity_sync[1] || silence < 8'(LOSS_TICKS - 1);
+
+  assign clock_seen = lock_sync[1] && silence_short;
 
   // Phase detector
   // The clk_parent toggle is read in clk_link through two flops and
@@ -234,11 +245,18 @@ module parent_clocks #(
   logic         reading_value;
   logic         reading_changed;
   logic [4:0]   position_difference;
+  logic         position_near = 1'b0;
 
   assign reading_clean = reading_ones || reading_zeros;
   assign reading_value = reading_ones;
   assign reading_changed = !reading_clean || reading_value != reference;
   assign position_difference = position - first_position;
+
+  // Registered, because a search decides at least 24 ticks after the last
+  // step and a measurement moves first_position only as it decides
+  always_ff @(posedge clk_link)
+    position_near <= position_difference == 5'd0 || position_difference == 5'd1 ||
+                     position_difference == 5'd31;
 
   // Starts a phase search from the current position
   task automatic begin_search(input logic short);
@@ -303,10 +321,12 @@ module parent_clocks #(
             timer <= '0;
             read_state <= R_SETTLE;
           end
+          // Every way into R_SETTLE clears the timer, so it stays below 16
+          // here and in R_READ, and its low bits are compared alone
           R_SETTLE: begin
             reading_ones <= 1'b1;
             reading_zeros <= 1'b1;
-            if (timer == 17'(SETTLE_TICKS - 1)) begin
+            if (timer[3:0] == 4'(SETTLE_TICKS - 1)) begin
               timer <= '0;
               read_state <= R_READ;
             end
@@ -314,7 +334,7 @@ module parent_clocks #(
           R_READ: begin
             reading_ones <= reading_ones && reading_sample;
             reading_zeros <= reading_zeros && !reading_sample;
-            if (timer == 17'(READ_TICKS - 1))
+            if (timer[3:0] == 4'(READ_TICKS - 1))
               read_state <= R_DECIDE;
           end
           default: begin
@@ -510,8 +530,7 @@ module parent_clocks #(
       // Within one step of the first measurement of the run
       timer <= '0;
       state <= P_WAIT;
-      if (stable_count == 7'd0 || position_difference == 5'd0 || position_difference == 5'd1 ||
-          position_difference == 5'd31) begin
+      if (stable_count == 7'd0 || position_near) begin
         if (stable_count == 7'd0)
           first_position <= position;
         if (cleaner_sync[1])

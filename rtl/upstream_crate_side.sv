@@ -175,7 +175,8 @@ module upstream_crate_side
   logic [NUMBER-1:0] delay_frame_before;
   logic [8:0]  delay_value;
   logic        delay_due;
-  logic [8:0]  delay_effective;
+  logic [NEAR-1:0]      start_changed;
+  logic [NEAR-1:0]      start_kept;
   logic [NEAR-1:0]      start_bits;
   logic [NEAR_TICK-1:0] ticks_to_start;
   logic                 at_launch;
@@ -211,7 +212,6 @@ module upstream_crate_side
   assign advance_arrival = seeded && !age_stale && !rx_valid_q && !frame_valid && arrival_due;
   assign arrival_age = now_bits - arrival_time;
   assign delay_due = delay_pending && numbered && tx_number == delay_frame;
-  assign delay_effective = delay_due ? delay_value : return_delay;
 
   // Schedule arithmetic, settled three ticks after every step
   // start_bits runs LINE_LEAD_TICKS early, so that the ticks to go come
@@ -219,11 +219,14 @@ module upstream_crate_side
   always_ff @(posedge clk_link) begin
     arrival_due <= !arrival_age[NEAR-1] && (|arrival_age[NEAR-2:9] || arrival_age[8:0] >= 9'(ARRIVAL_HOLD_BITS));
     tx_number <= arrival_number[NUMBER-1:0] + {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
-    start_bits <= tx_time + {{(NEAR-12){1'b0}}, 12'(T_TA_BITS - 4 * LINE_LEAD_TICKS) + {3'd0, delay_effective}};
+    start_bits <= delay_due ? start_changed : start_kept;
     at_launch <= ticks_to_start == NEAR_TICK'(LAUNCH_TICKS);
     past_launch <= ticks_to_start[NEAR_TICK-1] || (ticks_to_start[NEAR_TICK-2:2] == '0 && ticks_to_start[1:0] < 2'(LAUNCH_TICKS));
   end
 
+  // Both starts are summed, and the frame number compare only picks one
+  assign start_changed = tx_time + {{(NEAR-12){1'b0}}, 12'(T_TA_BITS - 4 * LINE_LEAD_TICKS) + {3'd0, delay_value}};
+  assign start_kept = tx_time + {{(NEAR-12){1'b0}}, 12'(T_TA_BITS - 4 * LINE_LEAD_TICKS) + {3'd0, return_delay}};
   assign ticks_to_start = start_bits[NEAR-1:2] - near_tick;
   assign decide = sending && settle == 2'd0 && at_launch;
   assign skip = sending && settle == 2'd0 && past_launch;

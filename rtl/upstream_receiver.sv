@@ -160,24 +160,29 @@ module upstream_receiver
   // Parent frame numbers
   // parent_slot names the frame just delivered, so the aligner is already
   // in the next one. We keep the number of the slot two frames ahead of
-  // the aligner, which is the one the window schedule needs, and one adder
-  // serves both the renumbering and the step.
+  // the aligner, which is the one the window schedule needs.
   logic [39:0] candidate;
-  logic [39:0] candidate_base;
-  logic [2:0]  candidate_step;
+  logic [39:0] slot_three_ahead;
+  logic [39:0] slot_four_ahead;
   logic        slot_known;
   logic        frame_start;
 
   assign frame_start = locked && frame_tick == 6'd0;
-  assign candidate_base = parent_slot_valid ? parent_slot : candidate;
-  assign candidate_step = !parent_slot_valid ? 3'd1 : frame_start ? 3'd4 : 3'd3;
+  // Both renumberings are summed, so that the frame start only picks one
+  assign slot_three_ahead = parent_slot + 40'd3;
+  assign slot_four_ahead = parent_slot + 40'd4;
 
   always_ff @(posedge clk_link) begin
     if (rst_link || state != UP && state != ALIGN) begin
       slot_known <= 1'b0;
     end else if (parent_slot_valid || frame_start) begin
       slot_known <= slot_known || parent_slot_valid;
-      candidate <= candidate_base + {37'd0, candidate_step};
+      if (!parent_slot_valid)
+        candidate <= candidate + 40'd1;
+      else if (frame_start)
+        candidate <= slot_four_ahead;
+      else
+        candidate <= slot_three_ahead;
     end
   end
 
@@ -250,6 +255,15 @@ module upstream_receiver
   assign window_ok = schedule_valid && divisor[0] != 16'd0 && remainder[0][15:0] == 16'd0 &&
                      !merged_first && !merged_second;
 
+  // The schedule is taken one tick after the compares, which keeps the
+  // divider's registers off the training state's enables. The divider
+  // settles at frame tick 21 and is read only at the command tick (31), and
+  // a new frame start clears the copy at once, so the delay is never seen.
+  logic window_ready;
+
+  always_ff @(posedge clk_link)
+    window_ready <= window_ok && !frame_start && !rst_link && slot_known;
+
   // Training and tracking
   logic [15:0] state_timer;
   logic [1:0]  search_attempt;
@@ -262,6 +276,8 @@ module upstream_receiver
   logic [15:0] window_second;
   logic        window_set;
   logic        window_frame;
+  logic        first_marked;
+  logic        second_marked;
   logic        change_up;
   logic        change_pending;
   logic [3:0]  slip_countdown;
@@ -278,7 +294,7 @@ module upstream_receiver
   // marked by the candidate values that follow them, on the low 16 bits.
   // The mark is dropped after the window's second frame, so that no later
   // frame can alias onto it.
-  assign window_frame = window_set && (candidate[15:0] == window_first || candidate[15:0] == window_second);
+  assign window_frame = window_set && (first_marked || second_marked);
   assign centre_high = centre > 7'(EYE_CHANGE_HIGH);
   assign slip_fits = centre_high ? slip_bits != 6'd63 : slip_bits != 6'd0;
   // Small thresholds are decoded from the bits, which keeps them off the
@@ -286,7 +302,16 @@ module upstream_receiver
   assign timer_past_2 = |state_timer[15:2] || state_timer[1:0] == 2'd3;
   assign timer_past_3 = |state_timer[15:2];
   assign timer_past_10 = |state_timer[15:4] || state_timer[3:0] > 4'd10;
-  assign used = command_tick && rx_up && window_ok && !tracker_busy && !change_pending;
+  assign used = command_tick && rx_up && window_ready && !tracker_busy && !change_pending;
+
+  // Window mark compares, registered
+  // Both lag the candidate and the marks by one tick. Those change at frame
+  // tick 0, at the command tick or on a renumbering just after a frame is
+  // delivered, and the next frame is never done in the tick after that.
+  always_ff @(posedge clk_link) begin
+    first_marked <= candidate[15:0] == window_first;
+    second_marked <= candidate[15:0] == window_second;
+  end
 
   always_ff @(posedge clk_link)
     go_down <= !rst_link && !go_down && rx_up &&
@@ -395,7 +420,7 @@ module upstream_receiver
         UP: begin
           if (frame_done && !window_frame)
             bad_frames <= frame_accepted ? 4'd0 : bad_frames + 4'd1;
-          if (frame_done && window_set && candidate[15:0] == window_second)
+          if (frame_done && window_set && second_marked)
             window_set <= 1'b0;
 
           // Probe or eye change in a usable window

@@ -716,13 +716,13 @@ module tb_hub;
     if (domain != 2) reference.hold = 1;
     case (domain)
       0: force dut.rst_sys = 1'b1;
-      // clk_link goes through the release path of clock_reset, so that
-      // rst_link ends on the tick parity as it does after a start. The
-      // flattened netlist has no such path, and only basic runs on it.
+      // clk_link goes through the set and release path of clock_reset, so
+      // that every copy is set at once and rst_link ends on the tick parity
+      // as it does after a start. The flattened netlist has no such path,
+      // and only basic runs on it.
       1: begin
 `ifndef HUB_NETLIST
-        force dut.clocks.link_sync = 2'b11;
-        force dut.clocks.link_gate = 1'b1;
+        force dut.clocks.link_set = 1'b1;
 `endif
         -> line_reset_event;
       end
@@ -734,8 +734,7 @@ module tb_hub;
         #300_000;
         release dut.rst_sys;
 `ifndef HUB_NETLIST
-        release dut.clocks.link_sync;
-        release dut.clocks.link_gate;
+        release dut.clocks.link_set;
 `endif
         release dut.rst_rgmii_rx;
         if (domain == 1) -> line_reset_event;

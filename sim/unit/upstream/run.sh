@@ -104,6 +104,8 @@ run window_request pass "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.03
 run plant_latency fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=latency
 run plant_window fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=window
 run plant_errors fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=errors
+run plant_schedule fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=schedule
+run plant_search fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=search
 run plant_residual fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=residual
 run plant_loss fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=loss
 run plant_stable fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=stable

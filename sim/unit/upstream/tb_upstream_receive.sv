@@ -339,6 +339,64 @@ module tb_upstream_receive;
   longint window_queue_tick [$];
 
 
+  // Registered compares against the direct ones, wherever they are read
+  // The schedule and search plants expect wrong values and must fail.
+  int lagged_mismatches = 0;
+  int lagged_reads = 0;
+  logic in_search, in_measure;
+  logic [2:0] read_code;
+
+  // Search states and the read steps in their declared order
+  assign in_search = clocks.state == 4'd2;
+  assign in_measure = clocks.state == 4'd5;
+  assign read_code = clocks.read_state;
+
+  always @(posedge clk_link) begin
+    logic direct, lagged;
+    if (receiver.command_tick && receiver.rx_up) begin
+      direct = receiver.window_ok ^ (plant == "schedule");
+      lagged = receiver.window_ready;
+      lagged_reads++;
+      if (direct != lagged) begin
+        if (lagged_mismatches < 5)
+          $display("FAIL window schedule %0d, registered copy %0d at tick %0d", direct, lagged, now);
+        lagged_mismatches++;
+      end
+    end
+    // The parent search's registered compares, and its timer below 16
+    // wherever only the low bits are compared
+    lagged_reads++;
+    if (clocks.silence_short != ((clocks.silence < 8'(64)) ^ (plant == "search"))) begin
+      if (lagged_mismatches < 5)
+        $display("FAIL parent silence compare lags at tick %0d", now);
+      lagged_mismatches++;
+    end
+    if ((in_search || in_measure) &&
+        (read_code == 3'd2 || read_code == 3'd3) &&
+        clocks.timer > (plant == "search" ? 17'd7 : 17'd15)) begin
+      if (lagged_mismatches < 5)
+        $display("FAIL parent search timer at %0d in a read at tick %0d", clocks.timer, now);
+      lagged_mismatches++;
+    end
+    if ((in_search || in_measure) &&
+        read_code == 3'd4 &&
+        clocks.position_near != ((clocks.position_difference == 5'd0 || clocks.position_difference == 5'd1 ||
+                                 clocks.position_difference == 5'd31) ^ (plant == "search"))) begin
+      if (lagged_mismatches < 5)
+        $display("FAIL parent position compare lags at tick %0d", now);
+      lagged_mismatches++;
+    end
+    if (receiver.frame_done && receiver.window_set) begin
+      lagged_reads++;
+      if (receiver.first_marked != (receiver.candidate[15:0] == receiver.window_first) ||
+          receiver.second_marked != (receiver.candidate[15:0] == receiver.window_second)) begin
+        if (lagged_mismatches < 5)
+          $display("FAIL window mark compare lags the candidate at tick %0d", now);
+        lagged_mismatches++;
+      end
+    end
+  end
+
   function automatic real pin_bits_of(realtime t);
     longint k;
     k = now - 1;
@@ -521,6 +579,11 @@ module tb_upstream_receive;
     if (loss_at >= 0 && (return_tick < 0 || restart_tick - return_tick < wait_needed)) begin
       $display("FAIL FIFO restarted %0d ticks after the parent returned, before a stable phase",
                restart_tick - return_tick);
+      errors++;
+    end
+    if (lagged_mismatches != 0 || lagged_reads == 0) begin
+      $display("FAIL %0d of %0d registered schedule reads differ from the direct compare",
+               lagged_mismatches, lagged_reads);
       errors++;
     end
     if (drift_ps_per_tick != 0.0 && eye_changes == 0) begin

@@ -518,7 +518,13 @@ The parent's clock has its own PLL and edge clock, so the parent's data
 meets our clocks only in the phase-compensation FIFO. ``parent_clocks``
 steps the parent PLL's ``CLKOS`` until a ``clk_parent`` edge sits on a
 ``clk_link`` edge and then half a tick further, and only then lets the
-FIFO write. From there on the receive side is a crate port's receiver in
+FIFO write. The sub-bit null at start-up waits in ``parent_clocks``
+(``null_waiting``) until the cleaner has been locked with the parent
+selected for 128 ticks and then runs a fresh search. The cleaner is only
+switched to the parent once ``parent_clocks`` has seen the parent clock in
+``clk_link``, and it drops its lock and slews our clocks while it pulls
+in, so a search started earlier would measure a phase that no longer
+holds. From there on the receive side is a crate port's receiver in
 ``clk_link``: ``upstream_receiver`` puts a slip stage in front of the
 unchanged ``link_receiver`` and ``link_eye_tracker``. The receiver takes
 the hub-to-crate frame types (``FROM_HUB``) and the tracker checks against

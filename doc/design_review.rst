@@ -8,8 +8,8 @@ windows, align windows in both directions, the bit-level crossbar, the 0 to
 511 return delay and the parent tick offset), and rows X1 to X9 from a
 review of the crossing scheme as built, which worked edge-by-edge cases
 through the RTL.
-Rows from F1 on were found while writing the specification and the Murphi
-models. A test named here exists in the tree unless it is marked open, and
+Rows from F1 on were found later, while writing the specification and the
+Murphi models and while tracing failing runs. A test named here exists in the tree unless it is marked open, and
 naming it does not mean that it has passed.
 
 .. list-table::
@@ -227,7 +227,8 @@ naming it does not mean that it has passed.
        together before the domains are released. The offset is then taken
        in whole bits and its fraction passed down in the sync frames.
      - ``tests/cases/two_hubs.json`` (crates under two hubs over power
-       cycles with random cleaner phases), ``sim/unit/upstream``
+       cycles with random cleaner phases), ``sim/unit/upstream``, and row
+       F15
    * - C4
      - An offset measured only at start goes stale when the parent cable
        warms, and a ``clk_link`` reset alone restarts the FIFO's read side.
@@ -490,4 +491,35 @@ naming it does not mean that it has passed.
        reorder buffer before the first result of the new numbering.
      - ``epoch_restart`` from the time base through ``link_to_sys``; checked in
        ``sim/unit/top`` (time base) and ``sim/unit/merge_engine`` (emptying)
+   * - F15
+     - The sub-bit null never ran at a start under a parent. The cleaner is
+       switched to the parent only once ``parent_clocks`` sees the parent
+       clock in ``clk_link``, after start-up step 2, and it drops its lock
+       while it pulls in, so step 5 found ``cleaner_lock`` low and skipped
+       the null. In ``parent_drift`` our grid then sat 768 ps from the
+       parent's clock, the data 0.59 bit after a grid edge, and ``L_up``
+       rounded to the far edge (turnaround 1,187 ps short).
+     - high
+     - Step 5 waits until the cleaner has been locked with the parent
+       selected for 128 ticks, then searches afresh and nulls, within a
+       time-out of 65,536 ticks. ``L_up`` rounds with ``floor(C /
+       taps_per_bit)``, which matches the sampling edge's place 0 to 250 ps
+       after our grid on the models.
+     - ``tests/cases/parent_drift.json``, ``tests/cases/two_hubs_drift.json``
+       (turnaround), ``sim/unit/top`` (``tb_clock_reset`` with a cleaner
+       that loses lock at the switch, which fails on the earlier
+       ``parent_clocks``)
+   * - F16
+     - The PLL model ran from the phase at which it first measured its
+       input and never followed it. A whole parent cable warming at
+       20 ps/us moved the parent's data 5 ns against our sampling clock
+       in ``two_hubs_drift``, four times faster than the tracker follows,
+       and the hub counted 31 upstream frame errors and moved its crates
+       2 ns against the parent.
+     - high
+     - The PLL model's anchor follows every input edge by a quarter of
+       the error, at least 1 ps, so both PLLs follow the parent clock as
+       a locked loop does.
+     - ``sim/unit/top`` (``tb_ecp5_models``, 2 ns of input drift, which
+       fails on the earlier model), ``tests/cases/two_hubs_drift.json``
 

@@ -982,10 +982,10 @@ released. Losing lock at any step starts again from step 1.
        runs once more
      - Step 3 passes. A second failure is a start-up fault
    * - 5. Parent phase
-     - Only with the parent PLL locked and ``cleaner_lock`` high: the
-       sub-bit phase to the parent is nulled (see Sub-bit phase to the
-       parent)
-     - Done, skipped, or after 4096 ticks
+     - Only with the parent PLL locked: once the cleaner has locked to the
+       parent, the sub-bit phase to the parent is nulled (see Sub-bit phase
+       to the parent)
+     - Done, skipped, or after 65,536 ticks
    * - 6. Domain release
      - ``rst_sys`` and ``rst_rgmii_rx`` are released, each on the third edge
        of its own clock, and ``rst_link`` at the start of the next even
@@ -1147,17 +1147,27 @@ hub time in bits at which the frame's first bit reached the ``up_prxd``
 pin, ``T_pin``. It is the frame's time at the aligner less the receive
 latency
 
-``L_up = 31 + S + floor(C / taps_per_bit + 0.1)`` bits.
+``L_up = 31 + S + floor(C / taps_per_bit)`` bits.
 
-The 31 bits are the fixed pipeline from the pin to the aligner, and with
-the 0.1 bit they place the rounding for the delay from a bit's edge at the
-pin to the centred sample. Both figures come from the primitive models and
-are assumed. ``T_pin`` then lies within half a bit of the true arrival,
-plus the error of the measured taps per bit. In the upstream unit test it
-lay within 0.57 bit of the truth in the runs without drift and within
-0.80 bit under drift. Across an eye change ``S`` and the tap part
-change by one bit in opposite senses, so ``T_pin`` does not move (review
-row C5). Between eye changes ``T_pin`` follows the cable in whole bits as
+The 31 bits are the fixed pipeline from the pin to the aligner, and the
+tap part rounds the delay from a bit's edge at the pin to its centred
+sample. On the primitive models that delay is 1100 + 25 ``C`` ps: 100 ps
+of ``DELAYF`` insertion, ``C`` taps of 25 ps and half a bit, because the
+centre puts the sampling edge midway between two data edges. The sampling
+edges of ``eclk_parent`` lie 0 to 250 ps (one phase step) after the edges
+of our bit grid once the FIFO has started, so a bit sampled on grid edge
+``G`` reached the pin 850 + 25 ``C`` to 1100 + 25 ``C`` ps before ``G``.
+Taking that as 1100 + 25 ``C`` - 100 ps, the nearest grid edge is one bit
+plus ``floor(C / 80)`` bits before ``G``, and the one bit is part of the
+31. ``T_pin`` then lies within half a bit of the true arrival plus 150 ps,
+plus the error of the measured taps per bit. For example, with ``C`` = 78
+and the sampling edge 232 ps after ``G``, the bit reached the pin 2818 ps
+before ``G``. The tap part is 0, so ``T_pin`` is the grid edge one bit
+before ``G``, 818 ps after the true arrival. All these figures come from
+the models and are assumed. In the upstream unit test ``T_pin`` lay
+within 0.51 bit of the truth in the runs without drift and within 0.74
+bit under drift. Across an eye change ``S`` and the tap part change by
+one bit in opposite senses, so ``T_pin`` does not move (review row C5). Between eye changes ``T_pin`` follows the cable in whole bits as
 ``C`` moves. The crate side is told of a parent frame (``rx_frame_valid``)
 at most 86 bits after its last bit reached the pin, in every run of the
 upstream unit test.
@@ -1178,11 +1188,16 @@ then starts at the ``up_ptxd`` pin at
 
 in whole bits. ``up_ptxd`` leaves through ``ODDRX2F`` on ``eclk_main``, and
 the stream is placed by whole bits. The framer starts each frame in the tick
-that holds ``T_n``, and a shifter moves it by the remaining 0 to 3 bits. The
-arrival grid is referred to the bit edge nearest the parent's data, so the
-turnaround error is the sub-bit residual of the parent phase null (see
-Sub-bit phase to the parent). Without that null it would be up to half a
-bit (1 ns).
+that holds ``T_n``, and a shifter moves it by the remaining 0 to 3 bits.
+After the sub-bit null our bit grid lies within one phase step of the
+parent's clock at our pins (see Sub-bit phase to the parent), and the
+parent sends its data in step with that clock. A parent frame therefore
+reaches ``up_prxd`` the residual plus the skew between the parent's clock
+and data pairs away from a grid edge, ``T_pin`` names that edge, and the
+turnaround error is the residual plus the skew. Where the two add up to
+more than half a bit, or without the null, ``T_pin`` takes the nearest
+grid edge and the error stays within half a bit plus the 150 ps of
+``L_up``.
 
 The grid does not follow later changes of ``T_pin``. With the whole cable
 drifting, the parent's clock and data move together, our clock follows and
@@ -1428,8 +1443,14 @@ Sub-bit phase to the parent
 The coincidence position ``N`` is also our sub-bit phase to the parent:
 the ``clk_link`` edges lie ``N`` steps after the parent's tick edges as
 they reach the detector, and ``N mod 8`` is the part below one bit. Start-up
-step 5 nulls it before any domain is released. When the parent PLL is
-locked and ``cleaner_lock`` is high, a phase search finds ``N``, each of
+step 5 nulls it before any domain is released. The cleaner still runs from
+the local oscillator when step 5 begins, because ``parent_clocks`` judges
+the parent clock present in ``clk_link``, which only runs from step 2, and
+``cleaner_select`` follows that judgement. The cleaner loses its lock at
+the switch and pulls every main PLL output along while it locks to the
+parent. With the parent PLL locked, step 5 therefore waits until
+``cleaner_lock`` has been high with the parent selected for 128 ticks.
+A phase search then finds ``N``, each of
 the four main PLL outputs is stepped ``N mod 8`` steps earlier, in the
 order ``CLKOS``, ``CLKOS2``, ``CLKOS3``, ``CLKOP``, and the search runs
 again. Stepping all four by the same amount keeps the ``clk_link`` to
@@ -1443,7 +1464,10 @@ at most one step (250 ps) at the detector, to which the difference in
 insertion delay between the two PLLs' clock paths (0.5 ns, assumed) adds.
 Without a parent at start-up the null is skipped. The residual then comes
 from the first search after the parent clock appears and is reported as
-not nulled. After a return of the parent clock the residual is
+not nulled. The same happens when the cleaner does not lock within the
+65,536 ticks (524 us) of step 5. The cleaner model locks within 40 us of
+the switch, and a board's cleaner must be checked against that limit
+(assumed). After a return of the parent clock the residual is
 measured and reported but not nulled, because stepping the main PLL would
 move every crate link while it runs. A full reset nulls it again.
 

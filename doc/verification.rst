@@ -500,7 +500,14 @@ refers its stream to the ``up_prxd`` pin. For example, with 40.0 ns toward
 the hub and 40.3 ns back, the parent must measure 80.3 ns within 1 ns.
 
 The hub nulls its phase to the parent before any domain is released, so
-its grid holds from the start. The expected offset is the hub's time origin
+its grid holds from the start. The cleaner model drops its lock when the
+hub switches it to the parent during start-up, and step 5 waits for the
+new lock (4 us in ``tb_hub``, 40 us in ``tb_two_hubs``). The PLL model
+follows its input's phase, so both PLLs move with the parent's clock and
+the cleaner as a locked loop does. ``tb_clock_reset`` in ``sim/unit/top``
+drops the cleaner's lock for 20 us at the switch and fails on a
+``parent_clocks`` that skips the null then, and ``tb_ecp5_models`` drifts
+the PLL input by 2 ns and fails on a model that does not follow it. The expected offset is the hub's time origin
 less the parent's, in bits. Until the hub adopts it, the reference accepts
 a sync frame with or without it, and from the first trigger on it demands
 the offset. A full or ``clk_link`` reset clears the offset, so after one
@@ -517,7 +524,11 @@ read takes about 350 ticks.
 In ``parent_drift`` only the data cable toward us drifts. The hub's clock
 does not move, so by the Timing hub specification, "Transmit path and
 turnaround", neither its stream nor ``Delta`` may move, and the parent
-must see no change of our landing that needs a new return delay.
+must see no change of our landing that needs a new return delay. In
+``two_hubs_drift`` all three parent cables of hub 0 drift together at
+20 ps/us. The hub's clocks follow the parent's clock through the cleaner,
+so the receive side sees no drift, while the parent's return-delay
+changes and ``Delta`` follow the cable.
 
 ``tb_two_hubs`` holds two copies of ``tb_hub_under_parent``, each with its
 own local oscillator, cleaner (random phase, 40 us lock delay), PHY and

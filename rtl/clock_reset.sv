@@ -23,7 +23,7 @@ module clock_reset #(
     parameter int CHECK_GOOD_SAMPLES = 64,
     parameter int PHASE_STEPS = 16,
     parameter int RGMII_ACTIVE_CYCLES = 64,
-    parameter int PARENT_NULL_CYCLES = 2048,
+    parameter int PARENT_NULL_CYCLES = 32768,
     parameter int LINK_RESET_COPIES = 1
 ) (
     input  logic clk_ref,
@@ -240,7 +240,7 @@ module clock_reset #(
   } seq_state_t;
 
   seq_state_t  seq_state = SEQ_LOCK;
-  logic [12:0] seq_count = '0;
+  logic [15:0] seq_count = '0;
   logic [6:0]  good_count = '0;
   logic [5:0]  step_count = '0;
   logic [1:0]  lock_sync = '0;
@@ -256,7 +256,7 @@ module clock_reset #(
     lock_sync <= {lock_sync[0], pll_lock};
 
   always_ff @(posedge clk_sys) begin
-    seq_count <= seq_count + 13'd1;
+    seq_count <= seq_count + 16'd1;
     phase_step <= 1'b0;
 
     case (seq_state)
@@ -272,7 +272,7 @@ module clock_reset #(
         phase_select <= 2'b00;
         if (!lock_sync[1])
           seq_count <= '0;
-        else if (seq_count == 13'(LOCK_SETTLE_CYCLES - 1)) begin
+        else if (seq_count == 16'(LOCK_SETTLE_CYCLES - 1)) begin
           seq_count <= '0;
           seq_state <= SEQ_STOP;
         end
@@ -281,7 +281,7 @@ module clock_reset #(
       // 2. Edge clocks stopped, divider and gearboxes in reset for 8
       // cycles, released, edge clocks restarted 8 cycles later
       SEQ_STOP: begin
-        if (seq_count == 13'd7) begin
+        if (seq_count == 16'd7) begin
           gear_reset <= 1'b0;
           seq_count <= '0;
           seq_state <= SEQ_START;
@@ -289,7 +289,7 @@ module clock_reset #(
       end
 
       SEQ_START: begin
-        if (seq_count == 13'd7) begin
+        if (seq_count == 16'd7) begin
           eclk_stop <= 1'b0;
           seq_count <= '0;
           good_count <= '0;
@@ -304,7 +304,7 @@ module clock_reset #(
           corrected_seq <= second_check;
           seq_count <= '0;
           seq_state <= seq_state_t'(parent_lock_seq[1] ? SEQ_PARENT : SEQ_SYS);
-        end else if (seq_count == 13'(CHECK_CYCLES - 1)) begin
+        end else if (seq_count == 16'(CHECK_CYCLES - 1)) begin
           seq_count <= '0;
           step_count <= '0;
           phase_select <= 2'b00;
@@ -339,7 +339,7 @@ module clock_reset #(
 
       SEQ_SETTLE: begin
         good_count <= '0;
-        if (seq_count == 13'd15) begin
+        if (seq_count == 16'd15) begin
           seq_count <= '0;
           seq_state <= SEQ_CHECK;
         end
@@ -348,7 +348,7 @@ module clock_reset #(
       // 5. Parent sub-bit null, done, skipped or timed out. Without a
       // locked parent PLL the sequence goes straight on.
       SEQ_PARENT: begin
-        if (null_done_sync[1] || seq_count == 13'(PARENT_NULL_CYCLES - 1)) begin
+        if (null_done_sync[1] || seq_count == 16'(PARENT_NULL_CYCLES - 1)) begin
           seq_count <= '0;
           seq_state <= SEQ_SYS;
         end
@@ -357,7 +357,7 @@ module clock_reset #(
       // 6. rst_sys, also after a fault
       SEQ_SYS: begin
         sys_hold <= 1'b0;
-        if (seq_count == 13'd7) begin
+        if (seq_count == 16'd7) begin
           seq_count <= '0;
           if (fault_seq)
             seq_state <= SEQ_FAULT;

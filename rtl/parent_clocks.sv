@@ -225,6 +225,9 @@ module parent_clocks #(
   logic         second_search = 1'b0;
   logic         stability_needed = 1'b1;
   logic         null_pending = 1'b0;
+  logic         null_waiting = 1'b0;
+  logic [6:0]   cleaner_count = '0;
+  logic         cleaner_on_parent;
   logic         parent_hold = 1'b1;
   logic         lost_flag = 1'b1;
   logic [4:0]   first_position = '0;
@@ -258,6 +261,17 @@ module parent_clocks #(
     position_near <= position_difference == 5'd0 || position_difference == 5'd1 ||
                      position_difference == 5'd31;
 
+  // Cleaner locked with the parent selected for 128 ticks. The cleaner is
+  // switched to the parent only once we see the parent clock, and its old
+  // lock to the local oscillator must not count.
+  always_ff @(posedge clk_link)
+    if (!present_flag || !cleaner_sync[1])
+      cleaner_count <= '0;
+    else if (!cleaner_on_parent)
+      cleaner_count <= cleaner_count + 7'd1;
+
+  assign cleaner_on_parent = cleaner_count == 7'd127;
+
   // Starts a phase search from the current position
   task automatic begin_search(input logic short);
     short_search <= short;
@@ -273,8 +287,10 @@ module parent_clocks #(
     parent_step <= 1'b0;
     main_step_pulse <= 1'b0;
 
-    if (null_pending && !null_sync[1])
+    if (null_pending && !null_sync[1]) begin
       null_pending <= 1'b0;
+      null_waiting <= 1'b0;
+    end
     if (!null_sync[1])
       null_done_flag <= 1'b0;
 
@@ -440,21 +456,27 @@ module parent_clocks #(
       default: state <= P_ABSENT;
     endcase
 
-    // Sub-bit null, once per start. The main clocks may have moved, so the
-    // FIFO starts again after a fresh stability wait.
+    // Sub-bit null, once per start. At a start the cleaner has only just
+    // been switched to the parent, so we wait for its lock and then search
+    // afresh, because the main clocks slew while it locks. The sequencer's
+    // own time-out covers a cleaner that never locks.
     if (null_sync[1] && !null_pending && !null_done_flag) begin
       null_pending <= 1'b1;
       nulled_flag <= 1'b0;
       residual_flag <= 1'b0;
       stability_needed <= 1'b1;
       stable_count <= '0;
-      if (state == P_ABSENT || state == P_RETRY || !cleaner_sync[1]) begin
+      if (!lock_sync[1] || state == P_RETRY)
         null_done_flag <= 1'b1;
-      end else if (state != P_SYNC && state != P_SEARCH) begin
-        parent_hold <= 1'b1;
-        timer <= '0;
-        state <= P_SYNC;
-      end
+      else
+        null_waiting <= 1'b1;
+    end
+
+    if (null_waiting && cleaner_on_parent && state != P_ABSENT && state != P_RETRY) begin
+      null_waiting <= 1'b0;
+      parent_hold <= 1'b1;
+      timer <= '0;
+      state <= P_SYNC;
     end
 
     // A clk_link reset restarts the FIFO but not a running stability wait
@@ -470,6 +492,7 @@ module parent_clocks #(
       stable_count <= '0;
       present_count <= '0;
       main_stepping <= 1'b0;
+      null_waiting <= 1'b0;
       if (null_pending)
         null_done_flag <= 1'b1;
     end
@@ -483,6 +506,7 @@ module parent_clocks #(
       stable_count <= '0;
       present_count <= '0;
       null_pending <= 1'b0;
+      null_waiting <= 1'b0;
       null_done_flag <= 1'b0;
       nulled_flag <= 1'b0;
       residual_flag <= 1'b0;
@@ -520,7 +544,11 @@ module parent_clocks #(
       residual_value <= residual_of(position[2:0]);
     end
 
-    if (!short_search && !second_search && null_pending && !null_done_flag && cleaner_sync[1]) begin
+    // A cleaner that lost its lock during the search is waited for again
+    if (!short_search && !second_search && null_pending && !null_done_flag && !cleaner_on_parent)
+      null_waiting <= 1'b1;
+
+    if (!short_search && !second_search && null_pending && !null_done_flag && !null_waiting && cleaner_on_parent) begin
       null_steps <= position[2:0];
       null_output <= '0;
       null_count <= '0;

@@ -467,20 +467,13 @@ module upstream_receiver
   end
 
   // Arrival time at the pin
-  // The tap part is the whole bits of C / taps_per_bit + 0.1. The 0.1 bit
-  // and PIPE_BITS place the rounding for the delay from the pin edge to
-  // the centred sample on the models. The tap part and the slip are taken
+  // The tap part is the whole bits of C / taps_per_bit. With PIPE_BITS it
+  // rounds the delay from a bit's edge at the pin to the centred sample to
+  // the nearest bit on the models. The tap part and the slip are taken
   // together once the tracker is idle, so a frame time never mixes an old
   // tap with a new slip.
   logic [1:0]  tap_bits;
-  logic [10:0] centre_tenfold;
-  logic [12:0] taps_ninefold;
-  logic [12:0] taps_nineteenfold;
 
-  // Shifts and adds, so that no multiplier is inferred
-  assign centre_tenfold = {1'b0, centre, 3'b000} + {3'b000, centre, 1'b0};
-  assign taps_ninefold = {2'b00, taps_per_bit, 3'b000} + {5'd0, taps_per_bit};
-  assign taps_nineteenfold = {1'b0, taps_per_bit, 4'b0000} + {4'd0, taps_per_bit, 1'b0} + {5'd0, taps_per_bit};
   logic [15:0] latency;
   logic [15:0] frame_lag;
   logic        tick_borrow;
@@ -489,7 +482,7 @@ module upstream_receiver
     if (rst_link)
       latency <= 16'(PIPE_BITS + SLIP_START);
     else if (!tracker_busy && !change_pending && slip_countdown == 4'd0) begin
-      tap_bits <= 2'({2'b00, centre_tenfold} >= taps_ninefold) + 2'({2'b00, centre_tenfold} >= taps_nineteenfold);
+      tap_bits <= 2'({1'b0, centre} >= taps_per_bit) + 2'({2'b00, centre} >= {1'b0, taps_per_bit, 1'b0});
       latency <= 16'(PIPE_BITS) + 16'(slip_bits) + 16'(tap_bits);
     end
   end

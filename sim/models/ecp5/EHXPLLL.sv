@@ -12,7 +12,8 @@
 /* verilator lint_off WAITCONST */
 
 // The model measures the CLKI period over two cycles, runs its four
-// outputs from that period and raises LOCK a fixed time later. It assumes
+// outputs from that period, follows the CLKI phase and raises LOCK a fixed
+// time later. It assumes
 // the feedback output is aligned with CLKI (zero-delay feedback), ignores
 // the CLKFB pin, STDBY and the trim settings, and stops its outputs and
 // drops LOCK when CLKI stops for more than two of its periods.
@@ -164,8 +165,27 @@ module EHXPLLL (
     end
   end
 
-  always @(posedge CLKI)
+  // Phase tracking
+  // Every CLKI rise pulls the anchor a quarter of the way toward it, and at
+  // least 1 ps, so the outputs follow a slow drift of the input (a warming
+  // cable, a cleaner pulling in) as the loop would.
+  always @(posedge CLKI) begin
+    longint error;
+    if (running === 1'b1) begin
+      error = ($time - anchor_ps) % input_period_ps;
+      if (error > input_period_ps / 2)
+        error = error - input_period_ps;
+      else if (error < -(input_period_ps / 2))
+        error = error + input_period_ps;
+      if (error >= 4 || error <= -4)
+        anchor_ps = anchor_ps + error / 4;
+      else if (error > 0)
+        anchor_ps = anchor_ps + 1;
+      else if (error < 0)
+        anchor_ps = anchor_ps - 1;
+    end
     last_input_edge_ps = $time;
+  end
 
   always @(posedge RST)
     running = 1'b0;

@@ -35,8 +35,19 @@ module tb_clock_reset;
   logic [15:0] residual_ps;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Cleaner stand-in. Locked to the local oscillator from power-up, it
+  // loses lock when the hub switches it to the parent (cleaner_select
+  // follows parent_present) and locks again 20 us later.
+  logic cleaner_lock = 1'b1;
+
+  always @(posedge parent_present) begin
+    cleaner_lock = 1'b0;
+    #20us;
+    cleaner_lock = 1'b1;
+  end
+
   parent_clocks #(.MEASURE_INTERVAL_TICKS(256), .STABLE_MEASUREMENTS(4)) parent (
-    .up_pclk, .clk_link, .rst_link, .start_hold(io_reset), .cleaner_lock(1'b1),
+    .up_pclk, .clk_link, .rst_link, .start_hold(io_reset), .cleaner_lock,
     .null_request(parent_null_request), .null_done(parent_null_done), .null_active(parent_null_active),
     .main_phase_select(parent_null_select), .main_phase_direction(parent_null_direction),
     .main_phase_step(parent_null_step), .eclk_parent, .clk_parent, .rst_parent, .parent_gear_reset,

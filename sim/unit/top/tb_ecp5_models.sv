@@ -192,7 +192,9 @@ module tb_ecp5_models;
   logic [1:0] pll_select = 2'b00;
   logic pll_op, pll_os, pll_os2, pll_os3, pll_lock, pll_refclk;
 
-  always #4000 reference = ~reference;
+  longint reference_half_ps = 4000;
+
+  always #(reference_half_ps) reference = ~reference;
 
   EHXPLLL #(
       .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOS_DIV(8), .CLKOS2_DIV(4),
@@ -306,6 +308,18 @@ module tb_ecp5_models;
     $display("EHXPLLL: 16 steps moved CLKOS by %0d ps", rising_offset(os_after, os_before, 16000));
     check(rising_offset(os_after, os_before, 16000) == 4000, "EHXPLLL dynamic phase");
     check(rising_offset(os2_rise, os_rise, 8000) == 6000, "EHXPLLL CLKOS2 unmoved");
+
+    // Input drifting 2 ns later, 2 ps a cycle, as a warming cable would move it
+    @(posedge reference);
+    reference_half_ps = 4001;
+    repeat (2000) @(reference);
+    reference_half_ps = 4000;
+    repeat (64) @(posedge reference);
+    pll_edges(op_rise, os_rise, os2_rise, ref_rise, os_period);
+    $display("EHXPLLL: after 2 ns of input drift CLKOP rises %0d ps after CLKI",
+             rising_offset(op_rise, ref_rise, 4000));
+    check(rising_offset(op_rise + 2, ref_rise, 4000) <= 4, "EHXPLLL follows the input phase");
+    check(rising_offset(os2_rise, os_rise, 8000) == 6000, "EHXPLLL CLKOS2 unmoved by the drift");
 
     if (errors == 0)
       $display("PASS tb_ecp5_models");

@@ -111,7 +111,9 @@ a device before the windows are trusted.
 The ULC PLL is unused. The LRC PLL is kept for the fallback below. The
 main PLL's dynamic phase port also serves the sub-bit null of start-up
 step 5, in which ``parent_clocks`` steps all four outputs by the same
-number of steps while the sequencer waits.
+number of steps while the sequencer waits. The cleaner is switched to the
+parent only during start-up, and it pulls the main PLL along while it
+locks, so the null waits for its lock before it measures.
 
 Edge clocks
 ~~~~~~~~~~~

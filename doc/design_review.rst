@@ -498,13 +498,17 @@ naming it does not mean that it has passed.
        while it pulls in, so step 5 found ``cleaner_lock`` low and skipped
        the null. In ``parent_drift`` our grid then sat 768 ps from the
        parent's clock, the data 0.59 bit after a grid edge, and ``L_up``
-       rounded to the far edge (turnaround 1,187 ps short).
+       rounded to the far edge (turnaround 1,187 ps short). With the null
+       in place, ``two_hubs_drift`` still took ``T_pin`` a bit early on
+       both hubs: their tap scans measured 50 and 44 taps per bit instead
+       of 80, and ``C / taps_per_bit + 0.1`` passed 1 at ``C`` = 48 and 40.
      - high
      - Step 5 waits until the cleaner has been locked with the parent
        selected for 128 ticks, then searches afresh and nulls, within a
        time-out of 65,536 ticks. ``L_up`` rounds with ``floor(C /
        taps_per_bit)``, which matches the sampling edge's place 0 to 250 ps
-       after our grid on the models.
+       after our grid on the models and keeps the tap part at 0 while ``C``
+       is below the measured taps per bit.
      - ``tests/cases/parent_drift.json``, ``tests/cases/two_hubs_drift.json``
        (turnaround), ``sim/unit/top`` (``tb_clock_reset`` with a cleaner
        that loses lock at the switch, which fails on the earlier

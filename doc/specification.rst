@@ -1090,7 +1090,12 @@ sends nothing to its parent, so that the parent's port goes down and
 returns to tap scan, which gives the receive side the align frames it
 needs. The parent's non-align frames during its own tap scan (return-delay
 and configuration frames) can mark single taps as failing in our scan. The
-scan then finds a narrower eye, and the edge probes recentre it.
+scan then finds a narrower eye, and the edge probes recentre it. The scan
+can also take the spacing between a transition and a spoiled tap for a
+bit, so the measured taps per bit can come out well below the true figure
+(50 and 44 taps of 80 on the two hubs of ``two_hubs_drift``). The tap part
+of ``L_up`` stays right while ``C`` is below the measured figure, but an
+eye change then moves the centre by the wrong number of taps.
 
 The receive side's own link state goes down after 8 consecutive frames are
 not accepted, when an align frame fails at the centre tap in a window, on
@@ -1167,7 +1172,8 @@ before ``G``, 818 ps after the true arrival. All these figures come from
 the models and are assumed. In the upstream unit test ``T_pin`` lay
 within 0.51 bit of the truth in the runs without drift and within 0.74
 bit under drift. Across an eye change ``S`` and the tap part change by
-one bit in opposite senses, so ``T_pin`` does not move (review row C5). Between eye changes ``T_pin`` follows the cable in whole bits as
+one bit in opposite senses, so ``T_pin`` does not move (review row C5).
+Between eye changes ``T_pin`` follows the cable in whole bits as
 ``C`` moves. The crate side is told of a parent frame (``rx_frame_valid``)
 at most 86 bits after its last bit reached the pin, in every run of the
 upstream unit test.
@@ -1443,14 +1449,14 @@ Sub-bit phase to the parent
 The coincidence position ``N`` is also our sub-bit phase to the parent:
 the ``clk_link`` edges lie ``N`` steps after the parent's tick edges as
 they reach the detector, and ``N mod 8`` is the part below one bit. Start-up
-step 5 nulls it before any domain is released. The cleaner still runs from
-the local oscillator when step 5 begins, because ``parent_clocks`` judges
-the parent clock present in ``clk_link``, which only runs from step 2, and
-``cleaner_select`` follows that judgement. The cleaner loses its lock at
-the switch and pulls every main PLL output along while it locks to the
-parent. With the parent PLL locked, step 5 therefore waits until
-``cleaner_lock`` has been high with the parent selected for 128 ticks.
-A phase search then finds ``N``, each of
+step 5 nulls it before any domain is released. When start-up reaches step
+5 the cleaner has only just been switched to the parent, because
+``parent_clocks`` judges the parent clock present in ``clk_link``, which
+runs from step 2, and ``cleaner_select`` follows that judgement. The
+cleaner loses its lock at the switch and pulls every main PLL output along
+while it locks to the parent. With the parent PLL locked, step 5 therefore
+waits until ``cleaner_lock`` has been high with the parent selected for
+128 ticks. A phase search then finds ``N``, each of
 the four main PLL outputs is stepped ``N mod 8`` steps earlier, in the
 order ``CLKOS``, ``CLKOS2``, ``CLKOS3``, ``CLKOP``, and the search runs
 again. Stepping all four by the same amount keeps the ``clk_link`` to

@@ -499,15 +499,18 @@ round trip of our link holds the two data cables only, because the hub
 refers its stream to the ``up_prxd`` pin. For example, with 40.0 ns toward
 the hub and 40.3 ns back, the parent must measure 80.3 ns within 1 ns.
 
-The hub nulls its phase to the parent before any domain is released, so
-its grid holds from the start. The cleaner model drops its lock when the
-hub switches it to the parent during start-up, and step 5 waits for the
-new lock (4 us in ``tb_hub``, 40 us in ``tb_two_hubs``). The PLL model
+The cleaner model drops its lock when the hub switches it to the parent
+during start-up, and start-up step 5 waits for the new lock (4 us in
+``tb_hub``, 40 us in ``tb_two_hubs``) before it nulls. The PLL model
 follows its input's phase, so both PLLs move with the parent's clock and
-the cleaner as a locked loop does. ``tb_clock_reset`` in ``sim/unit/top``
-drops the cleaner's lock for 20 us at the switch and fails on a
-``parent_clocks`` that skips the null then, and ``tb_ecp5_models`` drifts
-the PLL input by 2 ns and fails on a model that does not follow it. The expected offset is the hub's time origin
+with the cleaner as locked loops do. Two unit runs in ``sim/unit/top``
+guard this. ``tb_clock_reset`` drops the cleaner's lock for 20 us at the
+switch and fails on a ``parent_clocks`` that skips the null then, and
+``tb_ecp5_models`` drifts the PLL input by 2 ns and fails on a model that
+does not follow it.
+
+The hub nulls its phase to the parent before any domain is released, so
+its grid holds from the start. The expected offset is the hub's time origin
 less the parent's, in bits. Until the hub adopts it, the reference accepts
 a sync frame with or without it, and from the first trigger on it demands
 the offset. A full or ``clk_link`` reset clears the offset, so after one

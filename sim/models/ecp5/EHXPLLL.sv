@@ -13,10 +13,10 @@
 
 // The model measures the CLKI period over two cycles, runs its four
 // outputs from that period, follows the CLKI phase and raises LOCK a fixed
-// time later. It assumes
-// the feedback output is aligned with CLKI (zero-delay feedback), ignores
-// the CLKFB pin, STDBY and the trim settings, and stops its outputs and
-// drops LOCK when CLKI stops for more than two of its periods.
+// time later. It assumes the feedback output is aligned with CLKI
+// (zero-delay feedback), ignores the CLKFB pin, STDBY and the trim
+// settings, and stops its outputs and drops LOCK when CLKI stops for more
+// than two of its periods.
 //
 // Assumptions about dynamic phase control, marked because they were not
 // checked on silicon: PHASESEL 00 selects CLKOS, 01 CLKOS2, 10 CLKOS3 and

@@ -157,10 +157,14 @@ feeds the right banks, with its own ``CLKDIVF`` and its own phase check.
 Reset plan
 ----------
 
-Each domain has its own reset from ``clock_reset``. Every reset is asserted
-at once when the main PLL loses lock and released on the third edge of its
-own clock, in the order of the start-up sequence in the Timing hub
-specification.
+Each domain has its own reset from ``clock_reset``. Every reset is released
+on the third edge of its own clock, in the order of the start-up sequence
+in the Timing hub specification. When the main PLL loses lock,
+``rst_link`` is set at once. The other resets come from the sequencer,
+which sees the lock through two ``clk_sys`` flops, so they are asserted on
+the third ``clk_sys`` edge after the loss. Our PLL model stops its outputs
+with the reference, so in simulation that is the third edge after the
+clocks return.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +383,21 @@ its capture. They run in every top-level case, both ``CLKDIVF`` start phases
 and each reset alone included, and the planted case
 ``tests/cases/parity_fault.json`` delays the detector's route by 6 ns and
 must see them fire.
+
+A full reset needs one exception. When the reference stops, our PLL model
+stops every output at once, and it may stop them just after the
+``clk_link`` edge that loads a stage, before the even edge and the
+``clk_sys`` edge that would follow. When the reference returns, the first
+``clk_sys`` edge can come before any ``clk_link`` edge and take that stage.
+The data has then been stable for the whole stop (2 us in the testbench)
+and is taken once, and ``rst_link``, set since the loss of lock, clears the
+stage on the next ``clk_link`` edge. The ``link_to_sys`` check therefore
+compares only when the last ``clk_link`` edge lies less than 12 ns before
+the ``clk_sys`` edge, which every running pair of clocks meets (4 ns in the
+right divider phase, 0 or 8 ns in the wrong one). A stage loaded on the
+wrong parity is still caught, because it changes 4 ns before the capture. The
+``sys_to_link`` check needs no such exception, because ``rst_link`` is set
+for the whole stop.
 
 Upstream FIFO. After phase alignment every ``clk_parent`` edge lies 4 ns
 before a ``clk_link`` edge, within one phase step (0.25 ns). The search

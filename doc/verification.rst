@@ -402,6 +402,16 @@ capture. ``tests/cases/parity_fault.json`` delays the tick parity
 detector's route by 6 ns, which turns the parity round, and passes only when
 the checks report it.
 
+The ``link_to_sys`` check is skipped at a ``clk_sys`` edge with no
+``clk_link`` edge in the 12 ns before it, which happens only when the clocks
+restart after a full reset (see Crossing check in the Clock and reset
+plan). The crossing testbench of ``sim/unit/top`` covers this. With
+``+pause`` it stops both clocks for 2 us right after each of eight stage
+loads and restarts them as the PLL model does, and it must pass. The same
+run with ``+wrong_phase`` as well must fail. Before the exception, the
+``+pause`` run failed at the first ``clk_sys`` edge after each stop, as
+``resets`` did at release length.
+
 Each case was also run against its unit's sources before the merge, with
 these results.
 

@@ -94,6 +94,8 @@ build_icarus tb_crossings "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$root/sim
 run crossings_verilator pass "$out/tb_crossings/tb_crossings"
 run crossings_icarus pass vvp -n "$out/tb_crossings.vvp"
 run crossings_wrong_phase fail "$out/tb_crossings/tb_crossings" +wrong_phase
+run crossings_pause pass "$out/tb_crossings/tb_crossings" +pause
+run crossings_pause_wrong_phase fail "$out/tb_crossings/tb_crossings" +pause +wrong_phase
 
 # Time base
 time_base_files=("$rtl/hub_pkg.sv" "$rtl/replica_register.sv" "$rtl/trigger_queue.sv" "$rtl/trigger_scheduler.sv" "$rtl/time_base.sv")

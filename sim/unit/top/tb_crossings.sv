@@ -10,11 +10,56 @@ module tb_crossings;
   logic clk_link = 1'b0;
   logic clk_sys = 1'b0;
 
-  initial
-    fork
-      forever #4000 clk_link = ~clk_link;
-      forever #8000 clk_sys = ~clk_sys;
-    join
+  // +pause stops both clocks for 2 us right after each of the first PAUSES
+  // stage loads, as a full reset does. The clocks come back the way the
+  // PLL model restarts them, clk_sys first and clk_link 4 ns later, so the
+  // even clk_link edge after the load is lost. rst_link is set for the
+  // stop and released on the tick parity again.
+  localparam int     PAUSES = 8;
+  localparam longint PAUSE_PS = 2_000_000;
+
+  bit         pause;
+  int         pauses_done = 0;
+  logic       stop_reset = 1'b0;
+  logic [16:0] stage_before;
+
+  initial begin
+    longint step_ps;
+    int     step;
+    int     skipped_toggles;
+    bit     link_rose;
+    pause = $test$plusargs("pause");
+    step_ps = 4000;
+    step = 0;
+    skipped_toggles = 0;
+    forever begin
+      #(step_ps);
+      step_ps = 4000;
+      step++;
+      stage_before = {up.stage_valid, up.stage_data};
+      link_rose = 1'b0;
+      if (skipped_toggles > 0)
+        skipped_toggles--;
+      else begin
+        clk_link = ~clk_link;
+        link_rose = clk_link;
+      end
+      if (step % 2 == 0)
+        clk_sys = ~clk_sys;
+
+      if (pause && link_rose && pauses_done < PAUSES) begin
+        #1;
+        step_ps = 3999;
+        if (up.stage_valid && {up.stage_valid, up.stage_data} != stage_before) begin
+          pauses_done++;
+          stop_reset = 1'b1;
+          #(PAUSE_PS);
+          stop_reset = 1'b0;
+          skipped_toggles = 2;
+        end
+      end
+    end
+  end
 
   // Tick parity as clock_reset gives it: 1 in the ticks that begin 4 ns
   // after a clk_sys rise. +wrong_phase turns it round.
@@ -34,8 +79,10 @@ module tb_crossings;
   logic release_link = 1'b0;
 
   // Released at the end of an odd tick, so that tick 0 is even
-  always_ff @(posedge clk_link)
-    if (release_link && tick_parity)
+  always_ff @(posedge clk_link or posedge stop_reset)
+    if (stop_reset)
+      rst_link <= 1'b1;
+    else if (release_link && tick_parity)
       rst_link <= 1'b0;
   int   errors = 0;
 
@@ -95,7 +142,7 @@ module tb_crossings;
       trip = int'(tick - back_data);
       if (round_trip[back_data[0]] < 0)
         round_trip[back_data[0]] = trip;
-      else if (round_trip[back_data[0]] != trip) begin
+      else if (round_trip[back_data[0]] != trip && !pause) begin
         errors++;
         $display("FAIL round trip %0d ticks, was %0d", trip, round_trip[back_data[0]]);
       end
@@ -132,17 +179,27 @@ module tb_crossings;
 
     $display("round trip %0d ticks from an even tick, %0d from an odd tick, clk_sys takes the pulse %0d and %0d ps after its tick begins",
              round_trip[0], round_trip[1], sys_latency_ps[0], sys_latency_ps[1]);
-    if (round_trips_seen != PULSES) begin
+
+    // A pause loses the pulses in flight and stretches latencies, so that
+    // run judges the two checks alone
+    if (pause) begin
+      $display("%0d pauses after a stage load", pauses_done);
+      if (pauses_done != PAUSES) begin
+        errors++;
+        $display("FAIL %0d of %0d pauses made", pauses_done, PAUSES);
+      end
+    end else if (round_trips_seen != PULSES) begin
       errors++;
       $display("FAIL %0d of %0d pulses returned", round_trips_seen, PULSES);
     end
-    for (int p = 0; p < 2; p++)
-      if (round_trip[p] != 2 * SYS_CYCLES + 4 + p) begin
-        errors++;
-        $display("FAIL round trip from parity %0d: %0d ticks, expected %0d", p, round_trip[p],
-                 2 * SYS_CYCLES + 4 + p);
-      end
-    if (sys_latency_ps[0] != 20000 || sys_latency_ps[1] != 28000) begin
+    if (!pause)
+      for (int p = 0; p < 2; p++)
+        if (round_trip[p] != 2 * SYS_CYCLES + 4 + p) begin
+          errors++;
+          $display("FAIL round trip from parity %0d: %0d ticks, expected %0d", p, round_trip[p],
+                   2 * SYS_CYCLES + 4 + p);
+        end
+    if (!pause && (sys_latency_ps[0] != 20000 || sys_latency_ps[1] != 28000)) begin
       errors++;
       $display("FAIL clk_sys takes pulses %0d and %0d ps after their tick, expected 20000 and 28000",
                sys_latency_ps[0], sys_latency_ps[1]);

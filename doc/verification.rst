@@ -294,6 +294,19 @@ runs them.
        give one entry per epoch. At a release every source is also
        selected at once.
      -
+   * - ``mdio``
+     - Clause 22 reads and writes through ``MDIO_REQUEST`` and
+       ``MDIO_STATUS`` against the PHY model on ``phy_mdc`` and
+       ``phy_mdio``, over several PHY and register addresses. Every frame
+       at the pins must match its request bit for bit, with MDC's period
+       and low time, MDIO changing only near the fall of MDC and released
+       in the turnaround. Busy must read set until the frame's last MDC
+       fall, a second request while busy must be rejected and counted in
+       ``MDIO_REJECTS``, operation codes 0 and 3 must start nothing, and
+       the PHY's registers must match a shadow copy. ``plant=mdio_data``
+       and ``plant=mdio_clock`` must fail. At a release the PHY answers
+       with 0 and 300 ns of delay.
+     -
    * - ``parent_link``
      - The parent model against a crate model (``sim/tb/tb_parent_link.sv``),
        as described in the Verification models document.

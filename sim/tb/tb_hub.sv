@@ -142,10 +142,10 @@ module tb_hub;
   wire         rgmii_rxc;
   wire         rgmii_rx_ctl;
   wire [3:0]   rgmii_rxd;
+  wire         phy_mdc;
   wire         phy_mdio;
   wire         phy_reset_n;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire         phy_mdc_unused;
   wire [3:0]   led;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -163,7 +163,7 @@ module tb_hub;
       .rgmii_rxc(rgmii_rxc),
       .rgmii_rx_ctl(rgmii_rx_ctl),
       .rgmii_rxd(rgmii_rxd),
-      .phy_mdc(phy_mdc_unused),
+      .phy_mdc(phy_mdc),
       .phy_mdio(phy_mdio),
       .phy_reset_n(phy_reset_n),
       .phy_int_n(1'b1),
@@ -1959,6 +1959,445 @@ module tb_hub;
   endtask
   // ======== End of accesses to every unit ========
 
+  // ======== MDIO ========
+  // The PHY model takes the hub's own MDIO data and enable and resolves the
+  // line with the board's pull-up, and the testbench drives that line onto
+  // phy_mdio whenever the hub lets go of it. The netlist keeps neither name,
+  // so its build leaves the pin without a PHY.
+`ifndef HUB_NETLIST
+  localparam logic [4:0]  MDIO_PHY_ADDRESS = 5'd3;
+  localparam logic [15:0] MDIO_REQUEST = 16'h0050;
+  localparam logic [15:0] MDIO_STATUS = 16'h0051;
+  localparam logic [15:0] MDIO_REJECTS = 16'h0052;
+  localparam logic [1:0]  MDIO_WRITE = 2'b01;
+  localparam logic [1:0]  MDIO_READ = 2'b10;
+  localparam longint      MDC_HALF_PS = 256_000;
+  localparam longint      MDIO_FRAME_PS = 65 * 2 * MDC_HALF_PS;
+  localparam longint      MDIO_TOLERANCE_PS = 100;
+
+  wire mdio_line;
+
+  model_mdio_phy #(.PHY_ADDRESS(MDIO_PHY_ADDRESS)) mdio_phy (
+      .mdc(phy_mdc),
+      .station_out(dut.phy_mdio_out),
+      .station_enable(dut.phy_mdio_oe),
+      .line(mdio_line)
+  );
+
+  assign phy_mdio = dut.phy_mdio_oe ? 1'bz : mdio_line;
+
+  // Pin monitor. A frame runs from the hub taking the line to the 65th fall
+  // of MDC, the idle bit included, and the line is sampled at every rise.
+  bit          mdio_watch;
+  bit          mdio_in_frame;
+  int          mdio_rises;
+  int          mdio_falls;
+  logic [64:0] mdio_bits;
+  logic [64:0] mdio_expected[$];
+  longint      mdio_frames_seen;
+  longint      mdio_frame_start;
+  longint      mdio_frame_end;
+  longint      mdio_data_update;
+  longint      mdc_rise_ps;
+  longint      mdc_fall_ps;
+  longint      mdio_change_ps;
+  bit          mdio_changed;
+  longint      mdc_half_expected;
+  longint      mdc_period_min, mdc_period_max;
+  longint      mdc_high_min, mdc_high_max;
+  longint      mdc_low_min, mdc_low_max;
+  longint      mdc_first_rise_max;
+  longint      mdio_setup_min, mdio_hold_min;
+  longint      mdio_edge_offset_max;
+  longint      mdio_frame_length_max;
+
+  initial begin
+    mdio_watch = 0;
+    mdio_in_frame = 0;
+    mdio_frames_seen = 0;
+    mdio_frame_end = 0;
+    mdio_data_update = 0;
+    mdc_half_expected = MDC_HALF_PS - (plant == "mdio_clock" ? 1000 : 0);
+    mdc_period_min = 64'h7FFF_FFFF_FFFF_FFFF;
+    mdc_period_max = 0;
+    mdc_high_min = 64'h7FFF_FFFF_FFFF_FFFF;
+    mdc_high_max = 0;
+    mdc_low_min = 64'h7FFF_FFFF_FFFF_FFFF;
+    mdc_low_max = 0;
+    mdc_first_rise_max = 0;
+    mdio_setup_min = 64'h7FFF_FFFF_FFFF_FFFF;
+    mdio_hold_min = 64'h7FFF_FFFF_FFFF_FFFF;
+    mdio_edge_offset_max = 0;
+    mdio_frame_length_max = 0;
+  end
+
+  function automatic bit mdio_near(longint measured, longint expected);
+    return measured >= expected - MDIO_TOLERANCE_PS && measured <= expected + MDIO_TOLERANCE_PS;
+  endfunction
+
+  function automatic longint absolute(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // A change that the hub makes: its enable, or the pin while it drives
+  function automatic void mdio_hub_change();
+    longint now;
+    now = longint'($time);
+    if (!mdio_in_frame) begin
+      if (!dut.phy_mdio_oe) return;
+      if (phy_mdc !== 1'b0) fail("MDIO frame started with MDC high");
+      mdio_in_frame = 1;
+      mdio_frame_start = now;
+      mdio_rises = 0;
+      mdio_falls = 0;
+      mdio_bits = '0;
+    end else if (mdio_rises > 0 && now - mdc_rise_ps < mdio_hold_min) begin
+      mdio_hold_min = now - mdc_rise_ps;
+    end
+    mdio_changed = 1;
+    mdio_change_ps = now;
+  endfunction
+
+  always @(dut.phy_mdio_oe)
+    if (mdio_watch) mdio_hub_change();
+
+  always @(phy_mdio)
+    if (mdio_watch && mdio_in_frame && dut.phy_mdio_oe) mdio_hub_change();
+
+  always @(posedge phy_mdc) begin
+    longint now;
+    now = longint'($time);
+    if (!mdio_watch) begin
+    end else if (!mdio_in_frame) begin
+      fail("MDC rose outside an MDIO frame");
+    end else begin
+      mdio_rises++;
+      if (mdio_rises == 1) begin
+        if (now - mdio_frame_start > mdc_first_rise_max) mdc_first_rise_max = now - mdio_frame_start;
+        if (!mdio_near(now - mdio_frame_start, mdc_half_expected))
+          fail($sformatf("MDC first rose %0d ps after the hub took MDIO", now - mdio_frame_start));
+      end else begin
+        if (now - mdc_rise_ps < mdc_period_min) mdc_period_min = now - mdc_rise_ps;
+        if (now - mdc_rise_ps > mdc_period_max) mdc_period_max = now - mdc_rise_ps;
+        if (now - mdc_fall_ps < mdc_low_min) mdc_low_min = now - mdc_fall_ps;
+        if (now - mdc_fall_ps > mdc_low_max) mdc_low_max = now - mdc_fall_ps;
+        if (!mdio_near(now - mdc_rise_ps, 2 * mdc_half_expected) || !mdio_near(now - mdc_fall_ps, mdc_half_expected))
+          fail($sformatf("MDC period %0d ps, low for %0d ps", now - mdc_rise_ps, now - mdc_fall_ps));
+        if (mdio_changed) begin
+          if (absolute(mdio_change_ps - mdc_fall_ps) > mdio_edge_offset_max)
+            mdio_edge_offset_max = absolute(mdio_change_ps - mdc_fall_ps);
+          if (absolute(mdio_change_ps - mdc_fall_ps) > MDIO_TOLERANCE_PS)
+            fail($sformatf("hub changed MDIO %0d ps away from the fall of MDC", mdio_change_ps - mdc_fall_ps));
+        end
+      end
+      if (mdio_changed && now - mdio_change_ps < mdio_setup_min) mdio_setup_min = now - mdio_change_ps;
+      mdio_changed = 0;
+      if (mdio_rises == 65 && dut.phy_mdio_oe) fail("hub drives MDIO in the idle bit");
+      mdio_bits = {mdio_bits[63:0], phy_mdio};
+    end
+    mdc_rise_ps = now;
+  end
+
+  always @(negedge phy_mdc) begin
+    longint now;
+    now = longint'($time);
+    if (mdio_watch && mdio_in_frame) begin
+      if (now - mdc_rise_ps < mdc_high_min) mdc_high_min = now - mdc_rise_ps;
+      if (now - mdc_rise_ps > mdc_high_max) mdc_high_max = now - mdc_rise_ps;
+      if (!mdio_near(now - mdc_rise_ps, mdc_half_expected))
+        fail($sformatf("MDC high for %0d ps", now - mdc_rise_ps));
+      mdio_falls++;
+      if (mdio_falls == 64) mdio_data_update = now;
+      if (mdio_falls == 65) begin
+        mdio_in_frame = 0;
+        mdio_frame_end = now;
+        mdio_frames_seen++;
+        if (now - mdio_frame_start > mdio_frame_length_max) mdio_frame_length_max = now - mdio_frame_start;
+        if (!mdio_near(now - mdio_frame_start, MDIO_FRAME_PS))
+          fail($sformatf("MDIO frame took %0d ps from the first drive to the last MDC fall",
+                         now - mdio_frame_start));
+        if (mdio_expected.size() == 0)
+          fail($sformatf("MDIO frame %065b at the pins without a request", mdio_bits));
+        else if (mdio_bits !== mdio_expected[0])
+          fail($sformatf("MDIO frame %065b at the pins, expected %065b", mdio_bits, mdio_expected[0]));
+        if (mdio_expected.size() != 0) void'(mdio_expected.pop_front());
+      end
+    end
+    mdc_fall_ps = now;
+  end
+
+  // Host side
+  logic [15:0] mdio_shadow[32];
+  logic [15:0] mdio_last_read;
+  bit          mdio_no_response;
+  logic [31:0] mdio_last_request;
+  longint      mdio_rejects;
+  longint      mdio_polls;
+  longint      mdio_clear_lag_max;
+  int          mdio_frames_started;
+
+  function automatic logic [31:0] mdio_word(logic [1:0] op, logic [4:0] phy_address, logic [4:0] register,
+                                            logic [15:0] data);
+    return {4'd0, op, phy_address, register, data};
+  endfunction
+
+  // What the line carries at the 65 rises. A read leaves the first
+  // turnaround bit to the pull-up, and no PHY at the address leaves all of
+  // it there.
+  function automatic logic [64:0] mdio_frame_bits(logic [31:0] word);
+    logic [1:0]  turnaround;
+    logic [15:0] data;
+    turnaround = 2'b10;
+    data = word[15:0];
+    if (word[27:26] == MDIO_READ && word[25:21] != MDIO_PHY_ADDRESS) begin
+      turnaround = 2'b11;
+      data = 16'hFFFF;
+    end else if (word[27:26] == MDIO_READ) begin
+      data = mdio_shadow[word[20:16]];
+    end
+    return {32'hFFFF_FFFF, 2'b01, word[27:26], word[25:21], word[20:16], turnaround, data, 1'b1};
+  endfunction
+
+  // Start a frame with the status read in the same datagram, so that busy
+  // must already be set and the rejected flag clear
+  task automatic mdio_start(logic [31:0] word);
+    mdio_expected.push_back(mdio_frame_bits(word));
+    mdio_frames_started++;
+    phy.batch_clear();
+    phy.batch_add(8'h02, MDIO_REQUEST, word);
+    phy.batch_add(8'h01, MDIO_STATUS, 0);
+    phy.batch_run();
+    if (phy.batch_status[0] != 8'h82 || phy.batch_status[1] != 8'h81)
+      fail($sformatf("MDIO request answered %02h, status read %02h", phy.batch_status[0], phy.batch_status[1]));
+    if (phy.batch_data[1][1:0] != 2'b01 || phy.batch_data[1][31:16] != mdio_last_read)
+      fail($sformatf("MDIO_STATUS %08h just after the request %08h", phy.batch_data[1], word));
+    mdio_last_request = word;
+  endtask
+
+  // Poll MDIO_STATUS until busy clears. Busy must not read clear before the
+  // frame's last MDC fall at the pins, nor set in a poll sent after it. The
+  // data field holds the previous read until the 64th fall and then the new
+  // one, never a mix.
+  task automatic mdio_finish(logic [15:0] data_after, bit no_response, bit rejected);
+    logic [31:0] status;
+    longint sent;
+    bit done;
+    int polls;
+    polls = 0;
+    done = 0;
+    while (!done && polls < 200) begin
+      if (longint'($time) < mdio_frame_start + MDIO_FRAME_PS - 3_000_000) wait_us(2);
+      sent = longint'($time);
+      read(MDIO_STATUS, status);
+      polls++;
+      if (status[0]) begin
+        if (mdio_frames_seen == longint'(mdio_frames_started) && mdio_frame_end < sent)
+          fail($sformatf("MDIO_STATUS %08h busy in a poll sent %0d ps after the last MDC fall", status,
+                         sent - mdio_frame_end));
+      end else begin
+        done = 1;
+        if (mdio_frames_seen != longint'(mdio_frames_started))
+          fail($sformatf("MDIO_STATUS %08h not busy before the frame's last MDC fall", status));
+        else if (longint'($time) - mdio_frame_end > mdio_clear_lag_max)
+          mdio_clear_lag_max = longint'($time) - mdio_frame_end;
+      end
+      if (status[31:16] != mdio_last_read && status[31:16] != data_after)
+        fail($sformatf("MDIO_STATUS data %04h is neither the previous read %04h nor the new %04h", status[31:16],
+                       mdio_last_read, data_after));
+      else if (status[31:16] != mdio_last_read && (mdio_in_frame && mdio_falls < 64))
+        fail($sformatf("MDIO_STATUS data %04h before the read frame ended", status[31:16]));
+      else if (!status[0] && status[31:16] != data_after)
+        fail($sformatf("MDIO_STATUS %08h after the frame, data %04h expected", status, data_after));
+      if (!status[0] && (status[1] != rejected || status[2] != no_response))
+        fail($sformatf("MDIO_STATUS %08h after the frame, rejected %0d and no response %0d expected", status,
+                       rejected, no_response));
+    end
+    mdio_polls += polls;
+    if (!done) fail("MDIO busy never cleared");
+    mdio_last_read = data_after;
+  endtask
+
+  // One frame, and the PHY's view of it
+  task automatic mdio_frame(logic [1:0] op, logic [4:0] phy_address, logic [4:0] register, logic [15:0] data);
+    int unsigned writes;
+    int unsigned reads;
+    int unsigned others;
+    logic [15:0] expected;
+    writes = mdio_phy.writes;
+    reads = mdio_phy.reads;
+    others = mdio_phy.other_address;
+    mdio_start(mdio_word(op, phy_address, register, data));
+    if (op == MDIO_READ) begin
+      expected = phy_address == MDIO_PHY_ADDRESS ? mdio_shadow[register] : 16'hFFFF;
+      if (plant == "mdio_data") expected = expected + 16'd1;
+      mdio_no_response = phy_address != MDIO_PHY_ADDRESS;
+    end else begin
+      expected = mdio_last_read;
+    end
+    mdio_finish(expected, mdio_no_response, 0);
+    mdio_check_phy(op, phy_address, register, data, writes, reads, others);
+  endtask
+
+  task automatic mdio_check_phy(logic [1:0] op, logic [4:0] phy_address, logic [4:0] register, logic [15:0] data,
+                                int unsigned writes, int unsigned reads, int unsigned others);
+    bit mine;
+    mine = phy_address == MDIO_PHY_ADDRESS;
+    if (mine && op == MDIO_WRITE && register != 5'd2 && register != 5'd3) mdio_shadow[register] = data;
+    if (mdio_phy.writes != writes + (mine && op == MDIO_WRITE ? 1 : 0) ||
+        mdio_phy.reads != reads + (mine && op == MDIO_READ ? 1 : 0) || mdio_phy.other_address != others + (mine ? 0 : 1))
+      fail($sformatf("PHY saw %0d writes, %0d reads and %0d frames for others, had %0d, %0d and %0d before %s",
+                     mdio_phy.writes, mdio_phy.reads, mdio_phy.other_address, writes, reads, others,
+                     op == MDIO_WRITE ? "a write" : "a read"));
+    if (mine && op == MDIO_WRITE && (mdio_phy.last_register != register || mdio_phy.last_write_data != data))
+      fail($sformatf("PHY took register %0d data %04h from a write of %04h to register %0d", mdio_phy.last_register,
+                     mdio_phy.last_write_data, data, register));
+    for (int r = 0; r < 32; r++)
+      if (mdio_phy.registers[r] != mdio_shadow[r])
+        fail($sformatf("PHY register %0d holds %04h, expected %04h", r, mdio_phy.registers[r], mdio_shadow[r]));
+  endtask
+
+  // A second request in the datagram that starts a frame, and another in
+  // the middle of it, are answered but neither carried out nor queued
+  task automatic mdio_requests_while_busy(logic [4:0] register, logic [15:0] data);
+    int unsigned writes;
+    int unsigned reads;
+    int unsigned others;
+    logic [31:0] word;
+    logic [31:0] value;
+    writes = mdio_phy.writes;
+    reads = mdio_phy.reads;
+    others = mdio_phy.other_address;
+    word = mdio_word(MDIO_WRITE, MDIO_PHY_ADDRESS, register, data);
+    mdio_expected.push_back(mdio_frame_bits(word));
+    mdio_frames_started++;
+    phy.batch_clear();
+    phy.batch_add(8'h02, MDIO_REQUEST, word);
+    phy.batch_add(8'h02, MDIO_REQUEST, mdio_word(MDIO_WRITE, MDIO_PHY_ADDRESS, register, ~data));
+    phy.batch_add(8'h01, MDIO_STATUS, 0);
+    phy.batch_add(8'h01, MDIO_REJECTS, 0);
+    phy.batch_add(8'h01, MDIO_REQUEST, 0);
+    phy.batch_run();
+    if (phy.batch_status[1] != 8'h82)
+      fail($sformatf("MDIO request written while busy answered %02h", phy.batch_status[1]));
+    mdio_rejects++;
+    if (phy.batch_data[2][1:0] != 2'b11 || phy.batch_data[3] != 32'(mdio_rejects) || phy.batch_data[4] != word)
+      fail($sformatf("after a second request in one datagram MDIO_STATUS %08h, MDIO_REJECTS %0d, MDIO_REQUEST %08h",
+                     phy.batch_data[2], phy.batch_data[3], phy.batch_data[4]));
+    mdio_last_request = word;
+
+    wait_us(10);
+    write(MDIO_REQUEST, mdio_word(MDIO_READ, MDIO_PHY_ADDRESS, register, 16'h0000));
+    mdio_rejects++;
+    phy.batch_clear();
+    phy.batch_add(8'h01, MDIO_STATUS, 0);
+    phy.batch_add(8'h01, MDIO_REJECTS, 0);
+    phy.batch_add(8'h01, MDIO_REQUEST, 0);
+    phy.batch_run();
+    if (phy.batch_data[0][1:0] != 2'b11 || phy.batch_data[1] != 32'(mdio_rejects) || phy.batch_data[2] != word)
+      fail($sformatf("after a request in mid-frame MDIO_STATUS %08h, MDIO_REJECTS %0d, MDIO_REQUEST %08h",
+                     phy.batch_data[0], phy.batch_data[1], phy.batch_data[2]));
+    mdio_finish(mdio_last_read, mdio_no_response, 1);
+    mdio_check_phy(MDIO_WRITE, MDIO_PHY_ADDRESS, register, data, writes, reads, others);
+    read(MDIO_REJECTS, value);
+    if (value != 32'(mdio_rejects)) fail($sformatf("MDIO_REJECTS %0d after the frame, %0d expected", value, mdio_rejects));
+  endtask
+
+  // Operation codes 0 and 3 are ignored: no frame, and MDIO_REQUEST keeps
+  // the last request started
+  task automatic mdio_ignored_operations();
+    longint frames;
+    logic [31:0] value;
+    frames = mdio_frames_seen;
+    write(MDIO_REQUEST, {4'd0, 2'b11, MDIO_PHY_ADDRESS, 5'd4, 16'h1234});
+    write(MDIO_REQUEST, {4'd0, 2'b00, MDIO_PHY_ADDRESS, 5'd4, 16'h1234});
+    wait_us(2);
+    read(MDIO_STATUS, value);
+    if (value[0] || mdio_in_frame || mdio_frames_seen != frames)
+      fail($sformatf("an operation code of 0 or 3 started a frame, MDIO_STATUS %08h", value));
+    read(MDIO_REQUEST, value);
+    if (value != mdio_last_request)
+      fail($sformatf("MDIO_REQUEST %08h after ignored operations, %08h expected", value, mdio_last_request));
+  endtask
+`endif
+
+  task automatic test_mdio();
+`ifdef HUB_NETLIST
+    fail("the MDIO case needs the hub's own MDIO enable, which the netlist does not keep");
+`elsif HUB_MDIO
+    logic [31:0] value;
+    logic [4:0]  picked[$];
+    logic [15:0] data;
+    int rounds;
+    rounds = int'(plusarg_long("mdio_rounds", 1));
+    bring_up(0);
+    run_epochs(1);
+    for (int r = 0; r < 32; r++) mdio_shadow[r] = mdio_phy.registers[r];
+    mdio_last_read = 16'h0000;
+    mdio_no_response = 0;
+    mdio_last_request = '0;
+    mdio_rejects = 0;
+    mdio_polls = 0;
+    mdio_clear_lag_max = 0;
+    mdio_frames_started = 0;
+    mdio_watch = 1;
+
+    // Idle after start-up
+    if (mdio_phy.seen_rise) fail("MDC ran before the first MDIO request");
+    read(MDIO_STATUS, value);
+    if (value != 0) fail($sformatf("MDIO_STATUS %08h before the first request", value));
+
+    // Identifier, then writes and reads back. The two registers of a round
+    // hold complementary data, so that a mixed read would show.
+    mdio_frame(MDIO_READ, MDIO_PHY_ADDRESS, 5'd2, 16'h0000);
+    for (int k = 0; k < rounds; k++) begin
+      picked.delete();
+      while (picked.size() < 2) begin
+        logic [4:0] pick;
+        pick = 5'(random_range(0, 31));
+        if (pick != 5'd2 && pick != 5'd3 && (picked.size() == 0 || pick != picked[0])) picked.push_back(pick);
+      end
+      data = 16'(random_next());
+      mdio_frame(MDIO_WRITE, MDIO_PHY_ADDRESS, picked[0], data);
+      mdio_frame(MDIO_WRITE, MDIO_PHY_ADDRESS, picked[1], ~data);
+      mdio_frame(MDIO_READ, MDIO_PHY_ADDRESS, picked[0], 16'h0000);
+      mdio_frame(MDIO_READ, MDIO_PHY_ADDRESS, picked[1], 16'h0000);
+      if (k > 0) mdio_frame(MDIO_READ, MDIO_PHY_ADDRESS, 5'd3, 16'h0000);
+    end
+
+    // Requests while busy, then frames for another address, the first of
+    // which must start with the rejected flag clear
+    mdio_requests_while_busy(5'd9, 16'(random_next()));
+    mdio_frame(MDIO_WRITE, MDIO_PHY_ADDRESS + 5'd1, 5'd9, 16'(random_next()));
+    mdio_frame(MDIO_READ, MDIO_PHY_ADDRESS + 5'd1, 5'd9, 16'h0000);
+    mdio_ignored_operations();
+
+    // Counter clear, with results left on
+    write(16'h0003, 32'h0000_0102);
+    read(MDIO_REJECTS, value);
+    if (value != 0) fail($sformatf("MDIO_REJECTS %0d after a counter clear", value));
+
+    run_epochs(1);
+    if (mdio_expected.size() != 0) fail($sformatf("%0d MDIO frames never reached the pins", mdio_expected.size()));
+    if (mdio_phy.errors != 0) fail($sformatf("the MDIO PHY model reported %0d errors", mdio_phy.errors));
+    $display("RESULT mdio: %0d frames, MDC period %0d to %0d ps, high %0d to %0d ps, low %0d to %0d ps",
+             mdio_frames_seen, mdc_period_min, mdc_period_max, mdc_high_min, mdc_high_max, mdc_low_min, mdc_low_max);
+    $display("RESULT mdio: first rise %0d ps after the drive, frame %0d ps, MDIO setup %0d ps and hold %0d ps",
+             mdc_first_rise_max, mdio_frame_length_max, mdio_setup_min, mdio_hold_min);
+    $display("RESULT mdio: MDIO change at most %0d ps from the MDC fall, busy read clear at most %0d ps after it",
+             mdio_edge_offset_max, mdio_clear_lag_max);
+    $display("RESULT mdio: %0d status polls, %0d rejected requests, PHY delay %0d ns, %0d reads, %0d writes, %0d others",
+             mdio_polls, mdio_rejects, mdio_phy.output_delay_ns, mdio_phy.reads, mdio_phy.writes,
+             mdio_phy.other_address);
+    if (mdio_setup_min < MDC_HALF_PS - MDIO_TOLERANCE_PS || mdio_hold_min < MDC_HALF_PS - MDIO_TOLERANCE_PS)
+      fail($sformatf("MDIO setup %0d ps or hold %0d ps under 256 ns", mdio_setup_min, mdio_hold_min));
+    if (mdio_frames_seen != longint'(mdio_frames_started))
+      fail($sformatf("%0d MDIO frames at the pins for %0d requests started", mdio_frames_seen, mdio_frames_started));
+`else
+    fail("mdio_master is not in this design, so this test cannot run");
+`endif
+  endtask
+  // ======== End of MDIO ========
+
   // Run and verdict
   initial begin
     #2;
@@ -1978,6 +2417,7 @@ module tb_hub;
       "sequencer_blocked": test_sequencer_blocked();
       "retrain_alone": test_retrain_alone();
       "history": test_history();
+      "mdio": test_mdio();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

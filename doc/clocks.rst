@@ -45,7 +45,7 @@ Clocks
        monitor
    * - ``clk_probe_early``, ``clk_probe_late``
      - 62.5 MHz
-     - Main PLL ``CLKOS2`` and ``CLKOS3``, 2 ns and 6 ns after ``clk_sys``
+     - Main PLL ``CLKOS2`` and ``CLKOS3``, 3.5 ns and 7.5 ns after ``clk_sys``
      - Primary
      - Start-up phase check, one flop each
    * - ``eclk_parent``
@@ -91,7 +91,8 @@ PLL settings
      - /8, 62.5 MHz
      - /2, 250 MHz, ``eclk_parent``, stepped by the phase search
    * - ``CLKOS2``, ``CLKOS3``
-     - /8, 62.5 MHz, 2 ns and 6 ns after ``CLKOS``
+     - /8, 62.5 MHz, 3.5 ns and 7.5 ns after ``CLKOS`` (``CPHASE`` 8 and
+       10, ``FPHASE`` 6 on both)
      - ``CLKOS2`` only: /4, 125 MHz, never stepped, for the activity check
    * - ``REFCLK``
      - Start-up sequencer clock
@@ -105,9 +106,11 @@ The static ``CLKOS`` phase is zero (``CLKOS_CPHASE`` 7 with a divider of
 edges. The insertion delay of the edge clock and ``CLKDIVF``, which
 ``clk_link`` has and ``clk_sys`` lacks, is not compensated, because nextpnr
 does not model it and no device figure is at hand. The crossing windows
-carry it inside the assumed 0.5 ns of skew. A larger difference eats into
-the divider phase check's 2 ns first, so that figure must be confirmed on
-a device before the windows are trusted.
+carry it inside the assumed 0.5 ns of skew. A larger difference comes out
+of the divider phase check's probe route first, so that figure must be
+confirmed on a device before the windows are trusted. We take a static
+``FPHASE`` step to be the same eighth of a VCO period as a dynamic step,
+and later for a higher value (assumed), as the PLL model does.
 The ULC PLL is unused. The LRC PLL is kept for the fallback below. The
 main PLL's dynamic phase port also serves the sub-bit null of start-up
 step 5, in which ``parent_clocks`` steps all four outputs by the same
@@ -297,8 +300,8 @@ bounded like any other path.
    * - Divider phase check
      - ``link_toggle`` to each probe flop, and the probe flops into
        ``clk_sys``
-     - Window of 2 ns, early limit 2 ns, for the probe flops. 14 ns and
-       10 ns into ``clk_sys``
+     - Window of 3.5 ns, early limit 0.5 ns, for the probe flops. 12.5 ns
+       and 8.5 ns into ``clk_sys``
      -
    * - ``rst_link`` release
      - ``link_hold`` to the set of every ``rst_link`` flop
@@ -359,20 +362,49 @@ reset comes from the ``clk_link`` sequencer in ``parent_clocks``, which
 releases it 8 ticks after stopping the bank 2 edge clock and restarts the
 clock 8 ticks later, so its bound is 64 ns.
 
-For the divider phase check the probes sit 2 ns from every ``clk_link``
-edge in either phase, so the toggle must reach each probe flop within 2 ns
-less the same margins (1.1 ns). A slower route could let the wrong phase
-pass, which is why the check bounds it. Each probe clock drives one flop,
-and nextpnr does not promote such a clock to the global network on its
-own. On fabric routing the probe edge arrived 1.3 to 2.9 ns late, past the
-next ``clk_link`` edge, and the early limit failed by up to 0.42 ns on
-seeds 19 and 1 (Full-size runs of the smaller complete design). ``clock_reset`` therefore
-puts each probe clock through its own ``DCCA``. The 1.1 ns then holds only
-where the probe flops lie in the toggle flop's tile or the next one
-(0.77 to 0.94 ns there, 1.13 to 1.28 ns two to five tiles away). Holding
-the three flops together stalled the placer's legalisation (Hub design,
-Detector flops), so whether the check meets its bound depends on the
-placement, and the crossing check reads it on every seed.
+For the divider phase check, take a ``clk_sys`` edge at 4 ns with the
+right-phase ``clk_link`` edges at 0, 8 and 16 ns and the wrong-phase edges
+at 4 and 12 ns. The probes fall at 7.5 and 11.5 ns, each 0.5 ns before a
+``clk_link`` edge of one phase or the other. In the right phase the toggle
+launched at 8 ns lands between the probes if its route (clock-to-out and
+wire) is under 3.5 ns, so the samples differ. In the wrong phase the
+toggle launched at 4 ns lands ahead of both probes for the same routes, and
+the one launched at 12 ns after both, so the samples agree. A route longer
+than 3.5 ns swaps the two verdicts and the wrong phase passes, which is why
+the check bounds it. Less the margins above, the route has 2.6 ns. The
+early limit of 0.5 ns is met by clock-to-out alone, because the 0.5 ns of
+skew cancels it and the flop's minimum clock-to-out (0.329 ns) is longer
+than the largest hold time (0.278 ns).
+
+Probes 4 ns apart give the widest range of routes, and we put them as late
+as that early side allows. One more ``FPHASE`` step would need 0.2 ns of
+wire on the early side. The late side is the one that moves with the
+placement, and the insertion delay of the edge clock and ``CLKDIVF``, which
+the SDF does not show, delays ``clk_link`` and so adds to the route as
+well. The probe samples then reach ``clk_sys`` 12.5 ns and 8.5 ns later.
+
+The ``clock_reset`` unit testbench delays the toggle on its way to both
+probes (``+probe_route_ps``). Routes of 0.5 to 3.25 ns pass in both
+divider phases, the wrong one being corrected, and routes of 3.75, 5 and
+7 ns must fail and do, because the detector then takes the wrong phase for
+the right one. The ``CLKDIVF`` model puts ``clk_link`` 0.1 ns after the
+edge clock, so the simulated limit is 3.4 ns. From about 7.5 ns the toggle
+aliases a whole ``clk_link`` period later and passes again.
+
+The probes first sat 2 ns and 6 ns after ``clk_sys``, which left 1.1 ns
+for the route. Each probe clock drives one flop, and nextpnr does not
+promote such a clock to the global network on its own. On fabric routing
+the probe edge arrived 1.3 to 2.9 ns late, past the next ``clk_link``
+edge, and the early limit failed by up to 0.42 ns on seeds 19 and 1
+(Full-size runs of the smaller complete design). ``clock_reset`` therefore
+puts each probe clock through its own ``DCCA``. The three flops are still
+not held together, because that stalled the placer's legalisation (Hub
+design, Detector flops), and on the four seeds of the full-size run at
+``68d1202`` the toggle reached the probe flops 0.91 to 2.09 ns after its
+clock edge (SDF maxima), so the late side failed by up to 0.84 ns. Against the present figures the same routed delays pass on
+all four seeds, with a worst late slack of 0.66 ns and a worst early
+slack of 0.40 ns (seed 7). The bound still depends on the placement, and
+the crossing check reads it on every seed.
 
 Each two-cycle path has a testbench check on every instance in the
 top-level testbench (``sim/tb/crossing_checks.sv``, bound to every

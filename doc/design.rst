@@ -1100,13 +1100,17 @@ flops to X32/Y91 and X33/Y91. Rows 10, 22, 34, 46, 58, 70 and 82 hold block RAM 
 cannot be named. A name that matches no flop or several, or a tile without
 a logic slice, stops place and route with an error.
 
-No group is held today. The phase check's 2 ns window leaves 1.1 ns for
-clock-to-out and route, which the three flops meet only in the same or the
-next tile. Neighbours took 0.77 to 0.94 ns in the fourth full-size run, in
-run F and on seeds 19 and 42 of the smaller complete design, while flops two
-to five tiles apart took 1.13 to 1.28 ns on seeds 19 and 1 (Full-size runs
-of the smaller complete design) and nine and 13 tiles apart took 1.43 and
-1.57 ns on seed 7 of the full-size run with the floorplan.
+No group is held today. The phase check's probes now sit 3.5 ns after a
+``clk_link`` edge, and its 3.5 ns window leaves 2.6 ns for clock-to-out
+and route (Clock and reset plan, Clock crossings). With the earlier 2 ns
+window and its 1.1 ns, the three flops met the bound only in the same or
+the next tile. Neighbours took 0.77 to 0.94 ns in the fourth full-size
+run, in run F and on seeds 19 and 42 of the smaller complete design, while
+flops two to five tiles apart took 1.13 to 1.28 ns on seeds 19 and 1
+(Full-size runs of the smaller complete design), nine and 13 tiles apart
+took 1.43 and 1.57 ns on seed 7 of the full-size run with the floorplan,
+and the four seeds of the full-size run at ``68d1202`` took 0.91 to
+2.09 ns, all within 2.6 ns.
 
 Held to two tiles of the middle (X60/Y48), placement did not get through
 legalisation on any of four seeds (Floorplan attempts, run J), most likely

@@ -199,10 +199,11 @@ naming it does not mean that it has passed.
      - The detector is one flop pair (``sys_toggle`` to ``sys_sample``),
        and the crossing check bounds its routed delay from both sides on
        every seed, as it does for the phase check's probe flops, which
-       sample 2 ns either side of a ``clk_link`` edge. The parity state is
-       not reset by any domain reset.
+       sample 0.5 ns before a ``clk_link`` edge and 3.5 ns after the one
+       before it. The parity state is not reset by any domain reset.
      - ``sim/unit/top`` sweeps the detector route from 0.5 ns to 11 ns (the
-       runs above 4 ns must fail); ``tests/test_check_crossings.py``;
+       runs above 4 ns must fail) and the probe route from 0.5 ns to 7 ns
+       (the runs above 3.5 ns must fail); ``tests/test_check_crossings.py``;
        ``tests/cases/parity_fault.json``
    * - C2
      - With both result groups and an align window beside them, six
@@ -335,8 +336,10 @@ naming it does not mean that it has passed.
        with a 1.05 ns probe route settles both start phases in the wrong
        phase.
      - medium
-     - Stated as an assumed figure in the Clock and reset plan, to be
-       confirmed on a device.
+     - The probes were moved to 3.5 ns and 7.5 ns after ``clk_sys``, so
+       the probe route and this insertion together have 3.5 ns less the
+       setup and jitter. The insertion stays an assumed figure in the Clock
+       and reset plan, to be confirmed on a device.
      - Open
    * - X7
      - The crossing classes missed the release flop under its port name

@@ -1001,15 +1001,15 @@ reset does not change the phase, because the sequencer is locked to the
 same PLL. The detector therefore looks at the phase rather than resetting
 again. In the right phase every ``clk_sys`` rising edge falls on a
 ``clk_link`` falling edge. Two probe clocks at 62.5 MHz (``CLKOS2`` and
-``CLKOS3``), 2 ns and 6 ns after ``clk_sys``, each sample a ``clk_link``
-toggle flop once per ``clk_sys`` cycle. In the right phase a toggle lies
-between the two probes, so their samples differ. In the wrong phase both
-probes sit between the same two toggles and their samples agree, and a
-marginal phase gives a mix, so only an unbroken run of the right pattern is
-accepted. Every probe edge is 2 ns from every ``clk_link`` edge in either
-phase, so the wrong phase cannot pass as long as the toggle reaches each
-probe flop within 2 ns less the crossing margins, which the crossing check
-bounds.
+``CLKOS3``), 3.5 ns and 7.5 ns after ``clk_sys``, each sample a
+``clk_link`` toggle flop once per ``clk_sys`` cycle. In the right phase a
+toggle lies between the two probes, so their samples differ. In the wrong
+phase both probes sit between the same two toggles and their samples
+agree, and a marginal phase gives a mix, so only an unbroken run of the
+right pattern is accepted. Every probe edge falls 0.5 ns before a
+``clk_link`` edge of one phase or the other, so the wrong phase cannot pass
+as long as the toggle reaches each probe flop within 3.5 ns less the
+crossing margins, which the crossing check bounds.
 
 Step 6 ties tick 0 to the ``clk_link`` edge 4 ns before a ``clk_sys``
 edge. ``rst_link`` is released only at the start of an even tick, which a

@@ -11,11 +11,12 @@
 // begins an even tick, so that every even tick begins 4 ns before a
 // clk_sys rising edge.
 //
-// The check samples a clk_link toggle flop with two probe clocks 2 ns and
-// 6 ns after clk_sys. In the right phase a toggle lies between the probes,
-// so the samples differ. In the wrong phase both probes sit between the
-// same two toggles and the samples agree. Every probe edge stays 2 ns from
-// every toggle in either phase, so the wrong phase can never pass.
+// The check samples a clk_link toggle flop with two probe clocks 3.5 ns and
+// 7.5 ns after clk_sys. In the right phase a toggle lies between the
+// probes, so the samples differ. In the wrong phase both probes sit between
+// the same two toggles and the samples agree. Every probe edge falls 0.5 ns
+// before a clk_link edge of one phase or the other, so the toggle has 3.5 ns
+// from its own edge to reach the probe flops.
 `default_nettype none
 module clock_reset #(
     parameter int LOCK_SETTLE_CYCLES = 4096,
@@ -70,9 +71,10 @@ module clock_reset #(
 
   // Main PLL
   // VCO at 500 MHz. CLKOP 250 MHz is the edge clock and the feedback,
-  // CLKOS is clk_sys, CLKOS2 and CLKOS3 are the probes 2 ns and 6 ns after
-  // it. A dynamic phase step is an eighth of a VCO period (assumed), so
-  // PHASE_STEPS steps move an output by 4 ns.
+  // CLKOS is clk_sys, CLKOS2 and CLKOS3 are the probes 3.5 ns and 7.5 ns
+  // after it. A fine phase step (FPHASE and the dynamic phase port) is an
+  // eighth of a VCO period (assumed), so PHASE_STEPS steps move an output by
+  // 4 ns.
   logic pll_clkop;
   logic probe_early_pll;
   logic probe_late_pll;
@@ -114,9 +116,9 @@ module clock_reset #(
       .CLKOS_CPHASE(7),
       .CLKOS_FPHASE(0),
       .CLKOS2_CPHASE(8),
-      .CLKOS2_FPHASE(0),
+      .CLKOS2_FPHASE(6),
       .CLKOS3_CPHASE(10),
-      .CLKOS3_FPHASE(0),
+      .CLKOS3_FPHASE(6),
       .FEEDBK_PATH("CLKOP"),
       .DPHASE_SOURCE("ENABLED"),
       .PLLRST_ENA("DISABLED"),
@@ -150,8 +152,8 @@ module clock_reset #(
   // Probe clocks
   // Each probe clock drives a single flop, so nextpnr leaves it on fabric
   // routing, which delayed the probe edge by 1.3 to 2.9 ns depending on the
-  // placement and ate the 2 ns margin to the next clk_link edge. The global
-  // buffers give the probes the same network as clk_sys and clk_link.
+  // placement, past the clk_link edge that follows it. The global buffers
+  // give the probes the same network as clk_sys and clk_link.
   DCCA probe_early_buffer (.CLKI(probe_early_pll), .CE(1'b1), .CLKO(clk_probe_early));
   DCCA probe_late_buffer (.CLKI(probe_late_pll), .CE(1'b1), .CLKO(clk_probe_late));
 
@@ -199,9 +201,10 @@ module clock_reset #(
 
   // Phase detector
   // link_toggle changes on every clk_link rising edge. Each probe takes it
-  // once per clk_sys cycle and clk_sys takes both probe samples 10 ns or
+  // once per clk_sys cycle and clk_sys takes both probe samples 8.5 ns or
   // more later.
   logic link_toggle = 1'b0;
+  logic link_toggle_route;
   logic early_sample = 1'b0;
   logic late_sample = 1'b0;
   logic early_sys = 1'b0;
@@ -211,11 +214,14 @@ module clock_reset #(
   always_ff @(posedge clk_link)
     link_toggle <= ~link_toggle;
 
+  // A testbench can delay this wire to sweep the probes' route
+  assign link_toggle_route = link_toggle;
+
   always_ff @(posedge clk_probe_early)
-    early_sample <= link_toggle;
+    early_sample <= link_toggle_route;
 
   always_ff @(posedge clk_probe_late)
-    late_sample <= link_toggle;
+    late_sample <= link_toggle_route;
 
   always_ff @(posedge clk_sys) begin
     early_sys <= early_sample;

@@ -10,9 +10,16 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/check_crossings.py"
 CLASSES = ROOT / "tests/cases/crossing_classes_small.csv"
+BUILD_CLASSES = ROOT / "constraints/crossings.csv"
 NAMES = ROOT / "constraints/clock_names.csv"
 
-CLOCK = {"clk_link": "$gbuf$clk_link", "clk_sys": "$gbuf$clk_sys", "clk_parent": "$gbuf$clk_parent"}
+# The phase check's classes come from the build's own table, so that the
+# probe cases below test the figures that make crossings uses
+PROBE_CLASSES = ("divider phase check early probe", "divider phase check late probe",
+                 "early probe sample into clk_sys", "late probe sample into clk_sys")
+
+CLOCK = {"clk_link": "$gbuf$clk_link", "clk_sys": "$gbuf$clk_sys", "clk_parent": "$gbuf$clk_parent",
+         "clk_probe_early": "$gbuf$clk_probe_early", "clk_probe_late": "$gbuf$clk_probe_late"}
 
 # Cell kinds: type, clock pin, output pin and the input of its arc
 KIND = {"flop": ("TRELLIS_FF", "CLK", "Q", "CLK"), "ram": ("TRELLIS_COMB", "WCK", "F", "A"),
@@ -80,6 +87,10 @@ GOOD = [
      "host.transmit_fifo.read_last_TRELLIS_FF_Q", "clk_link", 3000, "DI", "flop", "ram"),
     ("clocks.gear_reset_TRELLIS_FF_Q", "clk_sys", "crate_rxd[0]$tr_io$IOL", "clk_link", 6000, "LSR", "gearbox"),
     ("clocks.gear_reset_TRELLIS_FF_Q", "clk_sys", "parent.hold_sync_TRELLIS_FF_Q", "clk_link", 3000),
+    ("clocks.link_toggle_TRELLIS_FF_Q", "clk_link", "clocks.early_sample_TRELLIS_FF_Q", "clk_probe_early", 1000),
+    ("clocks.link_toggle_TRELLIS_FF_Q", "clk_link", "clocks.late_sample_TRELLIS_FF_Q", "clk_probe_late", 1000),
+    ("clocks.early_sample_TRELLIS_FF_Q", "clk_probe_early", "clocks.early_sys_TRELLIS_FF_Q", "clk_sys", 1000),
+    ("clocks.late_sample_TRELLIS_FF_Q", "clk_probe_late", "clocks.late_sys_TRELLIS_FF_Q", "clk_sys", 1000),
 ]
 
 # Yosys can name a crossing's own register after the net it drives, as here,
@@ -106,7 +117,7 @@ EXPECTED = [
     ("window late", replace(1, route=11800), False, 1, "link_to_sys stages (window, 12.0 ns): FAIL"),
     ("unclassified", replace(2, capture="b.other_TRELLIS_FF_Q"), False, 1, "unclassified crossing paths: FAIL"),
     ("synchronizer late", replace(3, route=9000), False, 1, "synchronizers (synchronizer, 8.0 ns): FAIL"),
-    ("class without a path", GOOD[:3] + GOOD[4:10], False, 1, "synchronizers: FAIL, no path found"),
+    ("class without a path", GOOD[:3] + GOOD[4:10] + GOOD[11:], False, 1, "synchronizers: FAIL, no path found"),
     ("DELAYF control late", replace(4, route=7800), False, 1,
      "upstream DELAYF controls (delay_control, 8.0 ns): FAIL"),
     ("DELAYF control to another pin", replace(4, pin="DI"), False, 1, "not a DELAYF control"),
@@ -124,12 +135,36 @@ EXPECTED = [
      {"monitor.report_up_TRELLIS_FF_Q": "rtl/link_monitor.sv:120.3"}),
     ("no source in the clock map", GOOD, False, 2, "gives no source for any cell", {}),
     ("cut short", GOOD, True, 2, "incomplete"),
+    # Clock-to-out is 0.4 ns, so a probe route of 2100 ps arrives 2.5 ns
+    # after the clk_link edge and one of 2300 ps 2.7 ns after it
+    ("probe route 2.5 ns", replace(11, route=2100), False, 0,
+     "divider phase check early probe (detector, 3.5 ns): PASS"),
+    ("early probe route 2.7 ns", replace(11, route=2300), False, 1,
+     "divider phase check early probe (detector, 3.5 ns): FAIL"),
+    ("late probe route 2.7 ns", replace(12, route=2300), False, 1,
+     "divider phase check late probe (detector, 3.5 ns): FAIL"),
+    ("early probe sample late", replace(13, route=11300), False, 1,
+     "early probe sample into clk_sys (detector, 12.5 ns): FAIL"),
+    ("late probe sample late", replace(14, route=7300), False, 1,
+     "late probe sample into clk_sys (detector, 8.5 ns): FAIL"),
 ]
+
+
+def class_table(path):
+    """The small table with the phase check's rows of the build's table."""
+    lines = BUILD_CLASSES.read_text().splitlines()
+    probes = [line for line in lines[1:] if line.split(",")[0] in PROBE_CLASSES]
+    if len(probes) != len(PROBE_CLASSES):
+        raise SystemExit(f"FAIL test_check_crossings: {BUILD_CLASSES} has {len(probes)} of the "
+                         f"{len(PROBE_CLASSES)} phase check classes")
+    path.write_text(CLASSES.read_text().rstrip("\n") + "\n" + "\n".join(probes) + "\n")
 
 
 def main():
     failures = 0
     with tempfile.TemporaryDirectory() as work:
+        classes = Path(work) / "classes.csv"
+        class_table(classes)
         for name, routes, cut, code, text, *sources in EXPECTED:
             body, clocks = sdf(routes, cut, sources[0] if sources else SOURCES)
             sdf_path = Path(work) / "design.sdf"
@@ -137,7 +172,7 @@ def main():
             sdf_path.write_text(body)
             clocks_path.write_text(json.dumps(clocks))
             result = subprocess.run([sys.executable, str(SCRIPT), "--sdf", str(sdf_path),
-                                     "--clocks", str(clocks_path), "--classes", str(CLASSES),
+                                     "--clocks", str(clocks_path), "--classes", str(classes),
                                      "--clock-names", str(NAMES)],
                                     capture_output=True, text=True, timeout=120)
             report = result.stdout + result.stderr

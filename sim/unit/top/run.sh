@@ -75,6 +75,29 @@ for route in 4500 6000 11000; do
   run "clock_reset_detector_route_${route}ps" fail "$out/tb_clock_reset/tb_clock_reset" \
     +clkdivf_phase=0 "+detector_route_ps=$route"
 done
+# Probe route of the divider phase check swept across the 3.5 ns from a
+# clk_link edge to the next probe edge, in both divider phases. Beyond it
+# the detector takes the wrong phase for the right one, until the route
+# reaches 7.5 ns and the toggle aliases a whole clk_link period later.
+for route in 500 1500 2500 3250; do
+  for phase in 0 1; do
+    run "clock_reset_phase${phase}_probe_route_${route}ps" pass "$out/tb_clock_reset/tb_clock_reset" \
+      "+clkdivf_phase=$phase" "+probe_route_ps=$route"
+  done
+  corrected=$(cat "$out"/clock_reset_phase[01]_probe_route_${route}ps.log | grep -c 'corrected 1,' || true)
+  if [ "$corrected" -eq 1 ]; then
+    echo "pass one of the two divider phases corrected with a ${route} ps probe route"
+  else
+    echo "FAIL $corrected of the two divider phases corrected with a ${route} ps probe route"
+    failures=$((failures + 1))
+  fi
+done
+for route in 3750 5000 7000; do
+  for phase in 0 1; do
+    run "clock_reset_phase${phase}_probe_route_${route}ps" fail "$out/tb_clock_reset/tb_clock_reset" \
+      "+clkdivf_phase=$phase" "+probe_route_ps=$route"
+  done
+done
 run clock_reset_blocked_fault pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps +expect_fault
 run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps
 

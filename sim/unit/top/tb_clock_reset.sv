@@ -128,6 +128,19 @@ module tb_clock_reset;
       end
     end
 
+  // Probe route of the divider phase check, swept by +probe_route_ps
+  longint probe_route_ps = -1;
+  logic   link_toggle_routed = 1'b0;
+
+  initial
+    if ($value$plusargs("probe_route_ps=%d", probe_route_ps)) begin
+      force dut.link_toggle_route = link_toggle_routed;
+      forever begin
+        @(dut.link_toggle);
+        link_toggle_routed <= #(probe_route_ps) dut.link_toggle;
+      end
+    end
+
   // link_phase must be 1 in exactly the ticks that begin 4 ns after a
   // clk_sys rise, from the time it is valid
   int phase_checked = 0;
@@ -190,6 +203,8 @@ module tb_clock_reset;
                phase, time_first_verdict / 1000, time_step / 1000, time_sys / 1000, time_link / 1000);
     $display("clkdivf_phase %0d: corrected %0b, fault %0b, clk_sys %0d ps after clk_link, rst_rgmii_rx %0d ns",
              phase, phase_corrected, phase_fault, sys_offset, time_rgmii / 1000);
+    if (probe_route_ps >= 0)
+      $display("clkdivf_phase %0d: probe route %0d ps", phase, probe_route_ps);
 
     check(time_lock < time_divider && time_divider < time_start && time_start < time_first_verdict
           && time_first_verdict <= time_sys, "start-up order");

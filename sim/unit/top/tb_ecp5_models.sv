@@ -197,10 +197,10 @@ module tb_ecp5_models;
   always #(reference_half_ps) reference = ~reference;
 
   EHXPLLL #(
-      .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOS_DIV(8), .CLKOS2_DIV(4),
+      .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOS_DIV(8), .CLKOS2_DIV(4), .CLKOS3_DIV(8),
       .CLKOP_ENABLE("ENABLED"), .CLKOS_ENABLE("ENABLED"), .CLKOS2_ENABLE("ENABLED"),
-      .CLKOP_CPHASE(1), .CLKOS_CPHASE(7), .CLKOS2_CPHASE(4), .FEEDBK_PATH("CLKOP"),
-      .DPHASE_SOURCE("ENABLED")
+      .CLKOS3_ENABLE("ENABLED"), .CLKOP_CPHASE(1), .CLKOS_CPHASE(7), .CLKOS2_CPHASE(4),
+      .CLKOS3_CPHASE(10), .CLKOS3_FPHASE(6), .FEEDBK_PATH("CLKOP"), .DPHASE_SOURCE("ENABLED")
   ) pll (
       .CLKI(reference), .CLKFB(pll_op), .PHASESEL1(pll_select[1]), .PHASESEL0(pll_select[0]),
       .PHASEDIR(1'b0), .PHASESTEP(pll_step), .PHASELOADREG(1'b0), .STDBY(1'b0),
@@ -234,7 +234,7 @@ module tb_ecp5_models;
   // Sequence
   initial begin
     longint delay_ps [5];
-    longint lock_time, op_rise, os_rise, os2_rise, ref_rise, os_period, op_period;
+    longint lock_time, op_rise, os_rise, os2_rise, os3_rise, ref_rise, os_period, op_period;
     longint os_before, os_after;
     int release_edge;
 
@@ -295,6 +295,9 @@ module tb_ecp5_models;
     os_before = os_rise;
     $display("EHXPLLL: CLKOS2 rises %0d ps after CLKOS", rising_offset(os2_rise, os_rise, 8000));
     check(rising_offset(os2_rise, os_rise, 8000) == 2000, "EHXPLLL CLKOS2 static phase");
+    @(posedge pll_os3) os3_rise = $time;
+    $display("EHXPLLL: CLKOS3 rises %0d ps after CLKOS", rising_offset(os3_rise, os_rise, 16000));
+    check(rising_offset(os3_rise, os_rise, 16000) == 7500, "EHXPLLL CLKOS3 static phase with FPHASE");
 
     // Dynamic phase, 16 steps of CLKOS
     pll_select = 2'b00;
@@ -308,6 +311,8 @@ module tb_ecp5_models;
     $display("EHXPLLL: 16 steps moved CLKOS by %0d ps", rising_offset(os_after, os_before, 16000));
     check(rising_offset(os_after, os_before, 16000) == 4000, "EHXPLLL dynamic phase");
     check(rising_offset(os2_rise, os_rise, 8000) == 6000, "EHXPLLL CLKOS2 unmoved");
+    @(posedge pll_os3) os3_rise = $time;
+    check(rising_offset(os3_rise, os_rise, 16000) == 3500, "EHXPLLL CLKOS3 unmoved");
 
     // Input drifting 2 ns later, 2 ps a cycle, as a warming cable would move it
     @(posedge reference);

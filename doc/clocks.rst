@@ -188,9 +188,9 @@ clocks return.
      - ``clk_link``
      - Start-up step 6
      - Two ``clk_link`` synchronizer flops, then a gate that opens only at
-       the start of an odd tick and the release flop, so that tick 0 is
-       always an even tick. Each of the 13 release copies is fed by its own
-       copy of the gate
+       the start of an even tick, a middle flop and the release flop, so
+       that tick 0 is always an even tick. Each of the 13 release copies is
+       a chain of three flops fed from the gate's input
    * - ``rst_rgmii_rx``
      - ``clk_rgmii_rx``
      - Start-up step 6

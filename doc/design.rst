@@ -215,8 +215,25 @@ right corner (the median of its 533 reset loads at X106/Y14 on seed 1),
 tap-scan flops, which use the reset as logic input, missed ``clk_link`` by
 0.68 to 0.94 ns on the three seeds. Crates 0 and 5 lie almost as far out.
 With a gate copy in between, each release copy has a tick of its own on
-the way out to its port, and the release still lands on the same even
-tick. This has not been placed and routed yet.
+the way out to its port. In the four-seed run of the complete design that
+was still not enough: crate 4's copy sat at X70/Y59 and its 4.07 ns route
+made the report and state flops miss by up to 1.18 ns. The chain is now
+three flops (gate, middle and release copies), so the placer has two ticks
+on the way out. The gate now opens at the start of an even tick instead of
+an odd one, so the release, which comes two ticks after the gate instead
+of one, still lands on an even tick. Against the two-flop chain it comes
+on the same tick or two ticks later, depending on the parity of the tick
+in which the synchronizer lets go. This has not been placed and routed
+yet.
+
+In ``time_base`` the 0 loaded into the newest ``result_epoch`` outside a
+result slot is made a synchronous reset by synthesis. The flag that
+selects it (``entering_result_ahead``) is built a tick early from the next
+value of every term, so the LSR pins are driven from a register and not
+from the settings and origin flops. The compare of ``null_count`` with
+``null_steps`` in ``parent_clocks`` is held in a register (``null_more``)
+for the same reason. Both testbenches compare the register with its direct
+form on every tick.
 
 The merged frame's header (source mask and epoch) is the same for every
 crate and crosses into ``clk_link`` once, beside the merge engine. Only the

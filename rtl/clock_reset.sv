@@ -459,9 +459,9 @@ module clock_reset #(
 
   // rst_link from clk_sys
   // link_hold is synchronized first, so its release lands on either tick.
-  // link_gate then falls only at the start of an odd tick and the reset
-  // copies a tick later, which makes tick 0 an even tick after every
-  // start and every clk_link reset. Every flop set by link_hold has 1 at
+  // link_gate then falls only at the start of an even tick, link_middle at
+  // the odd tick after it and the reset copies at the next even tick, which
+  // makes tick 0 an even tick after every start and every clk_link reset. Every flop set by link_hold has 1 at
   // its input when the set ends, so the end of the set needs no window.
   //
   // The loss of lock sets them at once as well. The sequencer sees it only
@@ -469,6 +469,7 @@ module clock_reset #(
   // outputs in a new phase before clk_sys has taken the lock bit twice.
   logic [1:0] link_sync = 2'b11;
   logic       link_gate = 1'b1;
+  logic       link_middle = 1'b1;
   logic       link_release = 1'b1;
   logic       link_set;
 
@@ -482,7 +483,7 @@ module clock_reset #(
 
   logic       link_gate_next;
 
-  assign link_gate_next = link_gate && !(!link_sync[1] && link_phase_valid && !link_phase);
+  assign link_gate_next = link_gate && !(!link_sync[1] && link_phase_valid && link_phase);
 
   always_ff @(posedge clk_link or posedge link_set)
     if (link_set)
@@ -492,23 +493,32 @@ module clock_reset #(
 
   always_ff @(posedge clk_link or posedge link_set)
     if (link_set)
+      link_middle <= 1'b1;
+    else
+      link_middle <= link_gate;
+
+  always_ff @(posedge clk_link or posedge link_set)
+    if (link_set)
       link_release <= 1'b1;
     else
-      link_release <= link_gate;
+      link_release <= link_middle;
 
   assign rst_link = link_release;
 
   // Copies of the release flop for the loads across the die
-  // Each copy is fed by its own copy of link_gate, which has the same input
-  // and so the same value on every tick, and the release keeps its tick. A
-  // copy fed straight from link_gate was placed beside it, up to 125 tiles
-  // from a port in a corner. The second flop lets the placer spend a tick
-  // on the way out to the port.
+  // Each copy is a chain of its own three flops fed from link_gate_next, so
+  // it holds the same value as the main chain on every tick and the release
+  // keeps its tick. A copy fed straight from link_gate was placed beside it,
+  // up to 125 tiles from a port in a corner, and a two-flop copy still left
+  // a 4 ns route into a corner port. The chain lets the placer spend two
+  // ticks on the way out.
   for (genvar i = 0; i < LINK_RESET_COPIES; i++) begin : g_link_reset
     logic gate_copy;
+    logic middle_copy;
 
     replica_reset link_gate_copy (.clk(clk_link), .set(link_set), .d(link_gate_next), .q(gate_copy));
-    replica_reset link_reset_copy (.clk(clk_link), .set(link_set), .d(gate_copy), .q(rst_link_copy[i]));
+    replica_reset link_middle_copy (.clk(clk_link), .set(link_set), .d(gate_copy), .q(middle_copy));
+    replica_reset link_reset_copy (.clk(clk_link), .set(link_set), .d(middle_copy), .q(rst_link_copy[i]));
   end
 
   // RGMII receive reset

@@ -235,6 +235,7 @@ module parent_clocks #(
   logic [2:0]   null_steps = '0;
   logic [1:0]   null_output = '0;
   logic [2:0]   null_count = '0;
+  logic         null_more = 1'b0;
   logic         main_step_pulse = 1'b0;
   logic         main_direction = 1'b0;
   logic         present_flag = 1'b0;
@@ -389,18 +390,20 @@ module parent_clocks #(
       P_NULL: begin
         main_stepping <= 1'b1;
         main_direction <= 1'b1;
-        if (timer[1:0] == 2'd1 && null_count != null_steps)
+        if (timer[1:0] == 2'd1 && null_more)
           main_step_pulse <= 1'b1;
         if (timer[1:0] == 2'd3) begin
-          if (null_count != null_steps)
+          if (null_more) begin
             null_count <= null_count + 3'd1;
-          else if (null_output == 2'd3) begin
+            null_more <= null_count + 3'd1 != null_steps;
+          end else if (null_output == 2'd3) begin
             main_stepping <= 1'b0;
             second_search <= 1'b1;
             begin_search(1'b0);
             state <= P_SEARCH;
           end else begin
             null_count <= '0;
+            null_more <= null_steps != 3'd0;
             null_output <= null_output + 2'd1;
           end
         end
@@ -552,6 +555,7 @@ module parent_clocks #(
       null_steps <= position[2:0];
       null_output <= '0;
       null_count <= '0;
+      null_more <= position[2:0] != 3'd0;
       timer <= '0;
       state <= P_NULL;
     end else if (short_search) begin

@@ -90,7 +90,7 @@ module time_base
   logic [39:0] next_origin;
   logic        entering_origin;
   logic        entering_result;
-  logic [39:0] entering_epoch;
+  logic        entering_result_ahead;
   logic        entering_align_boundary;
   logic        pair_clear;
   logic        hub_pair_clear;
@@ -168,16 +168,30 @@ module time_base
   end
 
   assign entering_origin = origin_match && !epoch_accept && accept_recent == 2'b00;
-  always_comb begin
-    entering_result = 1'b0;
-    entering_epoch = '0;
-    if (entering_origin) begin
-      entering_result = 1'b0;
-    end else if (ahead_started && position_last) begin
-      entering_result = 1'b1;
-      entering_epoch = ahead_epoch;
-    end
-  end
+  assign entering_result = !entering_origin && ahead_started && position_last;
+
+  // Entering result a tick ahead
+  // The 0 loaded into result_epoch[DEPTH-1] outside a result slot is made a
+  // synchronous reset by synthesis, and with entering_result in front of it
+  // the settings and origin flops missed the LSR pins. The flag is built
+  // from the next value of every term instead, so the reset comes from a
+  // register. It equals entering_result on every tick outside reset, which
+  // the testbench checks.
+  logic accept_next;
+  logic started_next;
+  logic entering_origin_next;
+
+  assign accept_next = !rst_link && settings_valid && settings_epoch_write
+                       && settings_epoch_length >= 16'(EPOCH_LENGTH_MIN)
+                       && !(apply_valid ? apply_results_enable : results_enable);
+  assign started_next = rst_link || (slot_end_ahead && entering_origin)
+                        || (ahead_started && !epoch_accept);
+  assign entering_origin_next = ahead_slot_plus == epoch_origin && !accept_next
+                       && (rst_link || (!accept_recent[0] && !epoch_accept));
+
+  always_ff @(posedge clk_link)
+    entering_result_ahead <= !entering_origin_next && started_next
+                             && ahead_position == epoch_length - 16'd1;
   assign entering_align_boundary = (align_position >= align_period - 16'd1);
 
   // Align period change
@@ -300,7 +314,7 @@ module time_base
         result_flag <= {entering_result, result_flag[DEPTH-1:1]};
         for (int d = 0; d < DEPTH - 1; d++)
           result_epoch[d] <= result_epoch[d+1];
-        result_epoch[DEPTH-1] <= entering_epoch;
+        result_epoch[DEPTH-1] <= entering_result_ahead ? ahead_epoch : '0;
 
         // Crate align windows
         align_flag <= {1'b0, align_flag[DEPTH-1:1]};

@@ -100,6 +100,7 @@ for route in 3750 5000 7000; do
 done
 run clock_reset_blocked_fault pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps +expect_fault
 run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps
+run clock_reset_wrong_null_more fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_null_more
 
 # Exactly one divider phase needs the correction
 corrected=$(cat "$out"/clock_reset_phase[01]_verilator.log | grep -c 'corrected 1,' || true)
@@ -130,6 +131,7 @@ run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period
 run time_base_early_offset fail "$out/tb_time_base/tb_time_base" +early_offset
 run time_base_late_period fail "$out/tb_time_base/tb_time_base" +late_period
 run time_base_early_slot_end fail "$out/tb_time_base/tb_time_base" +early_slot_end
+run time_base_stale_result_ahead fail "$out/tb_time_base/tb_time_base" +stale_result_ahead
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \

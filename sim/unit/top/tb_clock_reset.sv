@@ -72,6 +72,25 @@ module tb_clock_reset;
       copy_mismatches++;
   end
 
+  // Registered null compare
+  // null_more must equal null_count != null_steps on every tick.
+  // +wrong_null_more checks it against the equal compare and must fail.
+  int null_mismatches = 0;
+  int null_ticks = 0;
+  bit wrong_null_more;
+
+  initial wrong_null_more = $test$plusargs("wrong_null_more");
+
+  always @(posedge clk_link) begin
+    logic null_direct;
+    null_direct = wrong_null_more ? parent.null_count == parent.null_steps
+                                  : parent.null_count != parent.null_steps;
+    if (parent.main_stepping)
+      null_ticks++;
+    if (parent.null_more !== null_direct)
+      null_mismatches++;
+  end
+
   // Event times
   longint time_lock = -1, time_divider = -1, time_start = -1, time_first_verdict = -1;
   longint time_step = -1, time_sys = -1, time_link = -1, time_rgmii = -1;
@@ -261,6 +280,8 @@ module tb_clock_reset;
     end
     check(copy_mismatches == 0, $sformatf("rst_link copy differs from rst_link %0d times",
                                           copy_mismatches));
+    $display("null compare: %0d mismatches, %0d stepping ticks", null_mismatches, null_ticks);
+    check(null_mismatches == 0, "registered null compare");
     if (errors == 0)
       $display("PASS tb_clock_reset");
     else

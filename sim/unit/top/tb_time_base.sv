@@ -80,6 +80,22 @@ module tb_time_base;
             "slot end copies");
     end
 
+  // Entering result flag
+  // The flag made a tick ahead must equal entering_result on every tick
+  // outside reset. +stale_result_ahead compares it with the previous
+  // tick's entering_result instead and must fail.
+  bit stale_result_ahead;
+  logic entering_result_previous = 1'b0;
+
+  initial stale_result_ahead = $test$plusargs("stale_result_ahead");
+
+  always @(posedge clk_link) begin
+    if (!rst_link)
+      check(dut.entering_result_ahead == (stale_result_ahead ? entering_result_previous : dut.entering_result),
+            "entering result flag");
+    entering_result_previous = dut.entering_result;
+  end
+
   // Reference schedule
   function automatic bit is_result(input longint slot_number);
     longint offset;

@@ -43,17 +43,18 @@ installed on the project's machine image.
 ## Status
 
 The figures below name the commit they come from. The complete design
-(every unit of the customer's table) is `08faacf` and later. Cut to 70 % of
-the logic cells (`b0da7a2`), it routes with router1 from timing-driven
-placements on seeds 19, 1 and 42, meets hold and `clk_sys` and packs, but
-misses `clk_link` (104.16, 101.25 and 107.09 MHz of 125) and fails the crossing
-check (`runs/full-size-smaller-design.rst`). router2 did not converge on
-any seed or setting (`runs/routing-congestion.rst`). The CI figures come
-from `.ci/run` on a clean clone of `19e7f2b` with an empty HOME: every
-step passed in 28.7 minutes (1,721 s) on a machine shared with four
-place-and-route runs; the last run on an idle machine took 20.2 minutes
-(`e76668d`). Later commits change the flow's route-only tool, the clock
-names and documents only.
+(every unit of the customer's table) is `08faacf` and later, and its RTL has
+not changed between `fb5cdc0` and `d90345f`.
+
+`make -k full` on `68d1202` routes on all four seeds (1, 7, 19 and 42) and
+meets hold, `clk_sys`, `rgmii_rxc` and `clk_parent` on every one, and
+`ecppack` packs it, but `clk_link` reaches only 108.90 to 120.71 MHz of 125
+and the crossing check fails on the divider phase check's probes
+(`runs/full-size-68d1202.rst`). The top-level CI suite passes all 23 cases
+on `cacd34e`. The CI figures come from `.ci/run` on a clean clone of
+`19e7f2b` with an empty HOME: every step passed in 28.7 minutes on a machine
+shared with four place-and-route runs; the last run on an idle machine
+took 20.2 minutes (`e76668d`).
 
 ### Built
 
@@ -71,79 +72,73 @@ names and documents only.
 Not built: the second result group (its slots are kept free of triggers
 already).
 
-Sizes from `make sizes` (hierarchy kept, `b0da7a2`), LUT equivalents each
-against the specification's estimate:
+Sizes from `make sizes` (hierarchy kept, `cacd34e`), each against the
+specification's estimate:
 
-| Unit | LUT equivalents | Flops | Block RAMs | Estimate (LUTs, RAMs) |
-|---|---|---|---|---|
-| Crate link port (8) | 3,085 | 2,547 | 0 | 2,600, 3 |
-| Upstream port | 5,733 | 3,781 | 0 | 2,400, 2 |
-| Time base and trigger sequencer | 3,070 | 2,287 | 8 | 3,500, 8 |
-| Alignment and merge engine | 11,297 | 5,280 | 9 | 12,000, 24 |
-| Frame history capture | 2,238 | 2,544 | 48 | 2,500, 48 |
-| Ethernet host port and registers | 2,744 | 1,333 | 2 | 4,500, 8 |
-| Link monitor and calibration | 4,226 | 3,494 | 3 | 3,000, 4 |
-| Clocks, resets, loss detection | 173 | 105 | 0 | 1,500, 0 |
-| Top level (crossings, copies) | 1,749 | 8,854 | 0 | |
-| Whole hub | 55,913 | 48,054 | 70 | 50,200, 118 |
+| Unit | LUT equivalents | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
+|---|---|---|---|---|---|
+| Crate link port (8) | 3,056 | 2,547 | 128 | 0 | 2,600, 3 |
+| Upstream port | 5,853 | 3,784 | 68 | 0 | 2,400, 2 |
+| Time base and trigger sequencer | 3,012 | 2,327 | 192 | 8 | 3,500, 8 |
+| Alignment and merge engine | 11,306 | 5,280 | 704 | 9 | 12,000, 24 |
+| Frame history capture | 2,216 | 2,544 | 0 | 48 | 2,500, 48 |
+| Ethernet host port and registers | 2,750 | 1,333 | 88 | 2 | 4,500, 8 |
+| Link monitor and calibration | 4,239 | 3,494 | 284 | 3 | 3,000, 4 |
+| Clocks, resets, loss detection | 183 | 121 | 0 | 0 | 1,500, 0 |
+| Top level (crossings, copies) | 1,754 | 8,864 | 0 | 0 | |
+| Whole hub | 55,761 | 48,123 | 2,360 | 70 | 50,200, 118 |
 
-On `df7045b` the same table gave 66,908 in all. The crossbar's 64-to-1
-groups and the history's holder multiplexers are now built from slice cells
-(`LUT4`, `PFUMX`, `L6MUX21`), each port's slot arithmetic is done once in
-the time base, and the port, upstream port and link monitor lost copies,
-carry chains and wide multiplexers (`doc/design.rst`). The estimates are
-the customer's and are not changed.
+The crossbar's 64-to-1 groups and the history's holder multiplexers are
+built from slice cells (`LUT4`, `PFUMX`, `L6MUX21`), each port's slot
+arithmetic is done once in the time base, and the port, upstream port and
+link monitor lost copies, carry chains and wide multiplexers
+(`doc/design.rst`). The estimates are the customer's and are not changed.
 
 ### Met
 
 | Check | Result |
 |---|---|
-| Top-level CI suite (`make test`, CI lengths) | 20 passed and 2 listed failures (`parent_drift`, `two_hubs_drift`, `tests/known_failures.txt`), `b0da7a2` |
-| Unit tests (`make unit`) | All pass, `b0da7a2` (crate port with its equivalence run against `4863bb5`, merge engine, host port, top-level infrastructure, sequencer, monitor, history, MDIO, upstream receive and crate sides, models, crossing check), including the SAT proofs of the three slice-cell multiplexers, each with a planted swap that fails |
+| Top-level CI suite (`make test`, CI lengths) | 23 passed, no listed failure (`tests/known_failures.txt` is empty), `cacd34e` |
+| Unit tests (`make unit`) | All pass, `8cda5f5` (crate port with its equivalence run against `4863bb5`, merge engine, host port, top-level infrastructure, sequencer, monitor, history, MDIO, upstream receive and crate sides, models, crossing check), including the SAT proofs of the three slice-cell multiplexers, each with a planted swap that fails |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`), `19e7f2b` |
 | Crossing scheme | Tick parity fixed against `clk_sys` by a free-running detector kept out of every reset; every `link_to_sys` and `sys_to_link` uses the 12 ns gap. The `clock_reset` unit test sweeps the detector route from 0.5 to 11 ns (3.5 ns and below pass, 4.5 ns and above must fail and do); the two-cycle checks bound to every crossing run in every top-level case; `tests/cases/parity_fault.json` delays the detector by 6 ns and is caught; `tests/test_check_crossings.py` shows the crossing check failing on each broken rule |
-| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset (`19e7f2b`) |
-| Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `b0da7a2`: 1,152 merged frames, forwarding latency 521.721 ns at the pins with no spread (the same figures as on `08faacf`) |
-| Line coverage of `rtl/` | 93.9 % (4,128 of 4,398 lines, Verilator line coverage over the CI cases, `b0da7a2`) |
-| Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run; one value per run over 320 resets at release length (521.73 to 522.08 ns, `runs/release-length.rst`) |
-| Release-length runs (`runs/release-length.rst`, `75511dd`) | `basic`, `full_rate` (2,000 epochs, nothing dropped), `faults`, `subscription`, `reserved_slots`, both `clock_phase` phases, `history` (first variant), `retrain_alone` and `sequencer_slots` pass. `resets`, two of four `triggers` seeds and `drift` fail, see Known issues |
+| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset, `8cda5f5` |
+| Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `68d1202`: 1,152 merged frames, forwarding latency 521.721 ns at the pins with no spread |
+| Line coverage of `rtl/` | 94.5 % (4,190 of 4,432 lines, Verilator line coverage over the 23 CI cases, `cacd34e`) |
+| Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run; one value per run over 320 resets at release length (521.73 to 522.08 ns, `runs/release-length-b0da7a2.rst`) |
+| Release-length runs (`runs/release-length-b0da7a2.rst`, RTL of `b0da7a2`) | 48 of 72 runs pass: `basic`, `full_rate` (2,000 epochs, nothing dropped), `faults`, `subscription`, `reserved_slots`, `parity_fault` (fails as it must), both `clock_phase` phases, `history`, `retrain_alone`, `sequencer_blocked`, `sequencer_slots`, `parent_link` (20 seeds), two `triggers` seeds and one `parent_drift` seed. The misses are in Open |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Synthesis and packing | The complete design synthesizes with no undriven wire and packs: 54,058 LUT4 equivalents (64.6 %), 47,310 flops and 70 block RAMs after synthesis, 58,795 logic cells (70 %) after packing, on `19e7f2b` (64,516 LUT4 equivalents and 83 % on `08faacf`) |
-| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`), and 185.15 and 180.73 MHz on seeds 7 and 19 for the same port logic before the upstream tracker's request parameter was merged (170.5 to 179.2 MHz on four seeds before the port was cut, `runs/port-core-timing.rst`); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `time_base` 174.28 MHz (`4863bb5`); `time_base` 175.1 and 170.0 MHz on seeds 1 and 7 (target 166.7, `runs/time-base-align-period.rst`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked). The upstream crate side and receiver stay short of 166.7 MHz alone (Known issues) |
-| Complete design routed (`b0da7a2`, route-only router1 runs) | Seeds 19, 1 and 42 route; hold met on all three (worst 0.263 ns), `clk_sys` 83.44, 80.04 and 81.08 MHz, `rgmii_rxc` 151.65, 139.16 and 171.32 MHz, `clk_parent` over 370 MHz, `ecppack` packs; `clk_link` not met (Open). The 12 ns crossing windows hold on all three seeds (`runs/full-size-smaller-design.rst`) |
-| Last `make full` routed design (`b8d4f81`, before the new units) | Routes on seeds 1, 7, 19, 42, hold met on all four, `ecppack` packs; `clk_sys` met on three seeds and `rgmii_rxc` on all four (`runs/full-size-fourth-run.rst`) |
+| Synthesis and packing | 54,266 LUT4 equivalents (64.9 %), 47,378 flops and 70 block RAMs; after packing 59,015 logic cells (70 %), `68d1202` |
+| Complete design routed, `make full` on `68d1202` | Seeds 1, 7, 19 and 42 route with router1; hold met on all four (worst 0.358 ns, 97,783 endpoints); `clk_sys` 81.26, 81.55, 78.63 and 80.15 MHz (62.5); `rgmii_rxc` 159.74 to 166.06 MHz; `clk_parent` over 639 MHz; the 12 ns crossing windows, the tick parity detector and every other crossing class hold on all four; `ecppack` packs (`runs/full-size-68d1202.rst`) |
+| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.53 MHz (`884410b`); `upstream_receiver` 152.51 MHz and the upstream crate side 139.45 MHz (seed 1, `f3ae44a`, short of 166.7, Known issues); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
 
 ### Open
 
-- **`clk_link` 125 MHz is not met.** Routed on `b0da7a2`: 104.16 MHz
-  (seed 19), 101.25 MHz (seed 1) and 107.09 MHz (seed 42), with router1 routing from
-  timing-driven placements while nextpnr timed the derived clocks against
-  its 12 MHz default, so the router spent no effort on them. The worst paths
-  are long routes into flop resets (the time base's epoch acceptance, the
-  upstream receiver's change start), over 70 % routing. Seed 7 did not
-  finish routing. Earlier attempts at the cause (register copies, scan
-  map and port retiming, the floorplan) are in `runs/floorplan-attempts.rst`.
-- **router2 does not converge on the complete design.** It bottoms out at
-  2,846 to 9,032 overused wires in the middle columns and rises, at 83 %,
-  79 %, 73 % and 70 % of the logic cells, with and without the floorplan,
-  timing-driven costs or wider bounding boxes; the heap placer did not
-  finish. `make full` still uses router2, so the routed figures above come
-  from the route-only commands in the run record, not from one make target.
-- **The crossing check fails on the routed design.** The 12 ns windows hold
-  (1,544 `link_to_sys` and 817 `sys_to_link` endpoints), but the `CLKDIVF`
-  phase check's probes miss their 2 ns window by up to 0.42 ns from the early
-  side on seeds 19 and 1, and 18 paths are unclassified (monitor and sequencer crossings whose
-  output register Yosys merged with its load, the upstream crate side's
-  request bits, the parent `DELAYF` and gearbox controls).
-- **Two upstream cases fail** (`tests/known_failures.txt`): `parent_drift`
-  and `two_hubs_drift`, where the parent measures our turnaround about 1 ns
-  short because the arrival time of its frames at our pin is up to 0.59 bit
-  off after the sub-bit null; the drifting hub of `two_hubs_drift` also
-  counts 31 upstream frame errors. `two_hubs` passes since the upstream eye
-  tracker accepts window frames that carry the align request (`09b112a`).
-- **Release-length runs are partial** (`runs/release-length.rst`, on
-  `75511dd`, before this session's changes).
+- **`clk_link` 125 MHz is not met.** On `68d1202` it reaches 115.18 MHz
+  (seed 1), 108.90 (seed 7), 119.03 (seed 19) and 120.71 (seed 42). Only
+  three path classes fail, 4 to 36 endpoints per seed: the reset copy of a
+  crate port into its link report (worst -1.183 ns, the copy placed outside
+  the port), the time base's load of epoch 0 into the newest result epoch
+  (a synchronous reset built from the settings flops, -0.323 ns) and the
+  parent clock block's null compare into its state enable (-0.529 ns).
+  The next change is a third flop in every reset copy's chain and the two
+  compares worked out a tick early (`runs/full-size-68d1202.rst`).
+- **The crossing check fails on the divider phase check's probes.** The
+  12 ns windows and every other class hold on all four seeds, but one
+  probe flop per seed misses its 2 ns window by 0.27 to 0.84 ns (routes of
+  1.52 to 2.09 ns against 1.1 ns). Moving the probe clocks so that their
+  edges lie further from the `clk_link` edge widens the window to 2.6 ns.
+- **Release-length misses** (`runs/release-length-b0da7a2.rst`, RTL of
+  `b0da7a2`): `resets` (two-cycle checks after a full reset), `triggers`
+  seeds 43 and 44 (spread just over one bit), `drift` (a sync frame two
+  bits off), `parent_loss` (holdover expectation after a long loss),
+  `upstream_resets` and `two_hubs` (frames that do not decode after a
+  power cycle), `parent_drift` seed 121 and `two_hubs_drift` (turnaround).
+  Since then `fb5cdc0` fixed the upstream turnaround (`parent_drift` and
+  `two_hubs_drift` pass at CI length) and `68d1202` the two-cycle check
+  after a full reset (`resets` seeds 21 and 25 pass at release length). The
+  whole set has not been run again at release length.
 - Every assumed I/O figure (the `DELAYF` tap step and move rate among them)
   is unconfirmed on a device.
 
@@ -151,22 +146,22 @@ the customer's and are not changed.
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | The complete design is 55,913 LUT equivalents with the hierarchy kept (`b0da7a2`) against the customer's 50,200, and 70 % of the logic cells after packing. The crate ports (3,085 each), the upstream port (5,733) and the link monitor (4,226) are over their estimates. The estimates are not changed |
+| Design over the estimate | The complete design is 55,761 LUT equivalents with the hierarchy kept (`cacd34e`) against the customer's 50,200, and 70 % of the logic cells after packing. The crate ports (3,056 each), the upstream port (5,853) and the link monitor (4,239) are over their estimates. The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
 | Floorplan congests the middle | With the ports held to their sides, `clk_sys` fell to 49.74 MHz on seed 1 of `b8d4f81` (register read path), and `rgmii_rxc` has 2.6 MHz of margin on one seed because the RGMII reset flop lands far from the host port |
-| Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. On the routed `b0da7a2` the parity detector met its bound, but the phase check's probes missed their 2 ns window by 0.20 to 0.42 ns from the early side on both seeds |
+| Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; the routes of the four seeds of `68d1202` (0.91 to 2.09 ns) pass the new figures by 0.40 ns or more, read on SDFs routed with the old phases, which the SDF does not contain |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. Distributed RAM has no write-clock arc in the SDF, so a crossing through LUT RAM would not be listed |
 | Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0 |
-| Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a larger figure eats the phase check's 2 ns first |
+| Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock, and a block RAM crossing would not be seen by the check |
 | Lock loss during the start-up correction | Nothing reloads the static PLL phases after a restart, so a lock loss in the middle of the correction can leave `clk_sys` stepped (review row X5) |
-| Two-cycle checks fire at full resets at release length | In all eight release-length `resets` runs every `link_to_sys` check fires for two `clk_sys` cycles just after the reference returns from a 2 us stop; nothing else fails there. Setting the `rst_link` flops on a loss of lock (`5c664d4`) did not change it on seed 21, so the cause is not found |
+| Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
 | Trigger spread at release length | `triggers` seed 43 fires every trigger across 2,034 ps of the eight crates, 34 ps over one bit. Each sync rounds the one-way delay to the nearest bit, so two crates at opposite ends of the rounding sit a bit apart before any measurement error. Not traced further |
 | I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period, and windows that a merged slot pushed later are skipped |
-| Upstream limits | Sub-bit null only at a full start, not after the parent clock returns; the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
+| Upstream limits | Sub-bit null only at a full start, not after the parent clock returns; it waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
 | Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
 | Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |
@@ -175,16 +170,16 @@ the customer's and are not changed.
 | Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; more than 31 pulses of one kind in 256 ticks are under-counted without a flag; history times are up to 128 ticks after the measurement |
 | Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events; a rejected frame with good codes and CRC but an unexpected type gets no class |
 | Frame history | Trigger codes match on bits 31 to 0 only; the 44-bit time wraps after 39 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
-| MDIO | Checked only against our own clause 22 PHY model; no top-level MDIO test |
+| MDIO | Checked only against our own clause 22 PHY model, in the unit test and the top-level `mdio` case |
 | Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots (R2); the table sequencer now fills every free slot in `sequencer_slots` |
 | Review cases F1 (top level), F5 | Not reachable from the pins to the cycle; F1 and the release-cycle cases are covered by the merge engine's unit test, F5 is open |
 | Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no IPv4 options or ICMP; a register target that acknowledges after the 64-cycle time-out is credited to the next operation |
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
 | Settings and reset alone | After a `clk_sys` or `clk_link` reset alone `hub_regs` sends the settings again (review row X3); no case yet compares the registers with the epoch grid after such a reset, and no case resets `clk_sys` after a retrain (X2) |
-| Route-only runs | A placed design routed with `--no-pack` gets no derived PLL constraints, so `clk_link` and `clk_sys` are timed against nextpnr's 12 MHz default and the router does not work on their paths; a pre-route hook that adds the constraints is the next step. `make full` keeps router2, which does not converge, and has no route-only step yet |
+| router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream units alone | With the output gearbox replaced by a flop in a scratch copy, `upstream_crate_side` reached 122.38 and 144.74 MHz on seeds 1 and 7 and `upstream_receiver` 141.28 and 133.26 MHz (`eb187eb`, hold not checked), short of the 166.7 MHz target. The crate side is limited by the frame choice at the decision into the 104-bit frame register, the receiver by the merged-slot check feeding the window decision |
+| Upstream units alone | `upstream_receiver` reaches 149.28 to 152.51 MHz and the upstream crate side 132.56 to 139.45 MHz out of context (`f3ae44a`), short of the 166.7 MHz target. At full size neither limits `clk_link`; on seed 42 of `68d1202` the crate side's CRC count into its frame register's reset had -0.068 ns |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The parent model of `two_hubs_drift` also reports that the child's frames miss its receive grid after training, which is not traced |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

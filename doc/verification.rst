@@ -139,6 +139,15 @@ disparity carried across the comma is waived. Every frame is still checked
 in full, and the resynchronization ends with the first frame that decodes
 cleanly.
 
+A full reset or a power cycle stops ``clk_ref`` through an enable that
+passes only while the cleaner output is low, as in a clock gate, so the
+reference always returns with a whole pulse. With a plain AND gate an
+enable that rose in mid-pulse started ``clk_ref`` with a runt, and the PLL
+model ran the whole hub about 1.5 times too fast under lock, so no link
+trained. ``tb_hub`` and ``tb_two_hubs`` also check the hub's clock rate.
+Every 2,000 ``clk_link`` periods out of reset must take 16 us within a
+tick.
+
 The latency is grouped by the crate whose result arrived last because the
 receive delays of two links differ. For example, when crate 1's result for
 an epoch is dropped and crate 5's becomes the latest, the latency at the
@@ -233,8 +242,11 @@ runs them.
      - R8, R12, S4, S6
    * - ``parent_loss``
      - Stops the parent clock for 2 us and, at a release, also for 200 us.
-       ``STATUS`` must flag the loss with the crate links still up, the
-       cleaner model must be in holdover, ``TIME_LO`` must keep counting,
+       ``STATUS`` must flag the loss with the crate links still up and
+       ``cleaner_select`` must be low. The cleaner model must still be in
+       holdover after a loss shorter than its lock delay, and locked to the
+       local oscillator after one longer than the lock delay and 10 us of
+       settling. ``TIME_LO`` must keep counting,
        ``PARENT_LOSSES`` and ``HOLDOVER_ENTRIES`` must grow by one, and
        the upstream link must stay down until the cleaner has relocked and
        524 us have passed. Crates must then fire on the parent's instant
@@ -363,7 +375,11 @@ machine, with ten runs at once after a build of 84 s. The whole set took
 On one core the set would take about 15 minutes. Most of it goes into
 training (about 50 us of simulated time per start), the 384 table writes
 and the drift itself. The release versions ran once on ``75511dd``
-(Release-length runs of the acceptance set, in ``runs/``).
+(Release-length runs of the acceptance set, in ``runs/``). ``parent_loss``,
+``upstream_resets`` and ``two_hubs`` ran again at release length after the
+clock gate, the PLL model's period check and the holdover expectation
+described below (Power cycles and parent-clock losses at release length,
+in ``runs/``).
 
 The cases for the upstream port, the trigger sequencer, the link monitor
 and the frame history were written before those units were merged. Without
@@ -532,6 +548,20 @@ switch and fails on a ``parent_clocks`` that skips the null then, and
 ``tb_ecp5_models`` drifts the PLL input by 2 ns and fails on a model that
 does not follow it.
 
+Phase tracking alone cannot correct a wrong period. At power-up the
+cleaner slews its output toward its input by up to 20 ps a cycle, and a
+PLL that starts during the slew measures a short cycle (7,980 ps gives a
+VCO eighth of 249 ps). The PLL model therefore checks its first-cycle
+period against the mean of the next 512 cycles, and if the mean gives
+another VCO step it drops lock and starts again from the mean. A start on
+a settled reference is unchanged. ``tb_ecp5_models`` starts two more PLLs,
+one behind a cut first pulse and one behind a slewing reference, and both
+must run at exactly 4 ns. The model without phase tracking or the check
+ran the main PLL of hub 0 in ``two_hubs`` seed 133 at 7,968 ps, and that
+hub never found a stable phase to the parent. Phase tracking alone does
+not fix it. Behind the slewing reference of the unit test, CLKOP then runs
+at 3,984 to 4,004 ps a cycle, 3,994 ps on average, and slips against CLKI.
+
 The hub nulls its phase to the parent before any domain is released, so
 its grid holds from the start. The expected offset is the hub's time origin
 less the parent's, in bits. Until the hub adopts it, the reference accepts
@@ -622,6 +652,10 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
    * - ``history_time``
      - Every result entry's time taken four ticks later
      - History entry times (``history``)
+   * - ``holdover``
+     - Cleaner model locked after a short parent-clock loss and in
+       holdover after a long one
+     - Cleaner state at the end of a loss (``parent_loss``)
    * - ``fire`` in ``two_hubs``
      - Parent instant 2 bits later
      - Firing of both hubs' crates
@@ -635,7 +669,8 @@ sources before the merge, ``last_good`` failed with its own error in
 ``retrain_alone``, and both ``parent_link`` plants failed. On the merged
 upstream port ``turnaround``, ``offset`` and ``parent_fire`` each made
 ``upstream_resets`` fail on its own check, and ``fire`` made ``two_hubs``
-fail on the firing of both hubs' crates.
+fail on the firing of both hubs' crates. ``holdover`` makes ``parent_loss``
+fail at CI length, because the 2 us loss must then end locked.
 
 Frame history and MDIO unit tests
 ---------------------------------

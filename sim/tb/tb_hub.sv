@@ -96,7 +96,14 @@ module tb_hub;
   logic cleaner_lock;
   logic cleaner_holdover;
   logic cleaner_select;
-  wire  clk_ref = cleaner_out & reference_enable;
+  logic reference_gate;
+  wire  clk_ref = cleaner_out & reference_gate;
+
+  // The enable passes only while the cleaner output is low, as through a
+  // clock gate. An enable that rose in mid-pulse would start clk_ref with a
+  // runt, and the PLL model would run from the runt's period.
+  always_latch
+    if (!cleaner_out) reference_gate <= reference_enable;
 
   initial begin
     clk_local = 1'b0;
@@ -210,6 +217,24 @@ module tb_hub;
   always @(negedge dut.clk_sys)
     if (dut.rst_sys_copy !== {$bits(dut.rst_sys_copy){dut.rst_sys_copy[0]}})
       fail($sformatf("rst_sys copies differ: %b", dut.rst_sys_copy));
+
+  // The hub runs at the reference rate: 2,000 clk_link periods out of reset
+  // take 16 us within a tick
+  longint link_count_start = 0;
+  int     link_count = 0;
+
+  always @(posedge dut.clk_link) begin
+    link_count++;
+    if (dut.rst_link !== 1'b0) begin
+      link_count_start = $time;
+      link_count = 0;
+    end else if (link_count == 2000) begin
+      if ($time - link_count_start > 16_008_000 || $time - link_count_start < 15_992_000)
+        fail($sformatf("2000 clk_link periods out of reset took %0d ps, not 16 us", $time - link_count_start));
+      link_count_start = $time;
+      link_count = 0;
+    end
+  end
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic pin_frame_t to_pin_frame(int port, model_pkg::line_frame_t frame);
@@ -1246,6 +1271,10 @@ module tb_hub;
   // until the upstream link is back, and time is checked through TIME_LO.
   localparam longint PHASE_STABLE_PS = 65536 * model_pkg::TICK_PS;
 
+  // The hub's loss detection (64 ticks) and the cleaner's slew over half a
+  // tick (200 cycles) take about 2 us, and this leaves room for both
+  localparam longint LOCAL_SETTLE_PS = 10_000_000;
+
   task automatic test_parent_loss();
     longint returned_ps;
     longint relocked_ps;
@@ -1258,6 +1287,10 @@ module tb_hub;
     longint read_before_ps;
     longint read_after_ps;
     longint ticks_gone;
+    longint lost_ps;
+    longint locks_before;
+    bit holdover_expected;
+    bit lock_expected;
     bring_up_under_parent();
     run_epochs(2);
     for (int loss = 0; loss < parent_losses; loss++) begin
@@ -1269,21 +1302,37 @@ module tb_hub;
       $display("%0t INFO parent clock lost for %0d ns", $time, duration / 1000);
       reference.hold = 1;
       parent.clock_enable = 1'b0;
+      lost_ps = $time;
       #(duration);
       read(16'h0002, status_word);
       if (!status_word[4]) fail($sformatf("STATUS %08h does not flag the parent clock lost", status_word));
       if (status_word[16]) fail($sformatf("STATUS %08h still shows the upstream link up", status_word));
       if (status_word[15:8] != live_links)
         fail($sformatf("crate links %02h changed during holdover", status_word[15:8]));
-      if (!cleaner.holdover) fail("the cleaner model is not in holdover");
+      if (cleaner_select) fail("cleaner_select still picks the parent clock during the loss");
+
+      // The hub selects the local oscillator while the parent clock is lost,
+      // and the cleaner model leaves holdover once it has locked to that. A
+      // loss shorter than the lock delay must end in holdover, and one longer
+      // than the lock delay and the settling allowance must end locked.
+      holdover_expected = $time - lost_ps < cleaner.lock_delay_ps;
+      lock_expected = $time - lost_ps > cleaner.lock_delay_ps + LOCAL_SETTLE_PS;
+      if (plant == "holdover") {holdover_expected, lock_expected} = {lock_expected, holdover_expected};
+      $display("%0t INFO end of the loss: cleaner lock %0b, holdover %0b", $time, cleaner.lock, cleaner.holdover);
+      if (holdover_expected && !cleaner.holdover) fail("the cleaner model is not in holdover");
+      if (lock_expected && (!cleaner.lock || cleaner.holdover))
+        fail("the cleaner model is not locked to the local oscillator");
       parent.clock_enable = 1'b1;
       returned_ps = $time;
+      locks_before = cleaner.locks;
 
       relocked_ps = -1;
       back_ps = -1;
       while (back_ps < 0 && $time < returned_ps + PHASE_STABLE_PS + 400_000_000) begin
         wait_us(5);
-        if (relocked_ps < 0 && cleaner.lock) relocked_ps = $time;
+        // A long loss leaves the cleaner locked to the local oscillator until
+        // the hub selects the parent again, so only a new lock counts
+        if (relocked_ps < 0 && cleaner.lock && cleaner.locks != locks_before) relocked_ps = $time;
         read(16'h0002, status_word);
         if (status_word[16]) back_ps = $time;
       end

@@ -71,7 +71,14 @@ module tb_hub_under_parent #(
   logic cleaner_lock;
   logic cleaner_holdover;
   logic cleaner_select;
-  wire  clk_ref = cleaner_out & reference_enable;
+  logic reference_gate;
+  wire  clk_ref = cleaner_out & reference_gate;
+
+  // The enable passes only while the cleaner output is low, as through a
+  // clock gate. An enable that rose in mid-pulse would start clk_ref with a
+  // runt, and the PLL model would run from the runt's period.
+  always_latch
+    if (!cleaner_out) reference_gate <= reference_enable;
 
   initial begin
     clk_local = 1'b0;
@@ -143,6 +150,24 @@ module tb_hub_under_parent #(
       .cleaner_select(cleaner_select),
       .led(led)
   );
+
+  // The hub runs at the reference rate: 2,000 clk_link periods out of reset
+  // take 16 us within a tick
+  longint link_count_start = 0;
+  int     link_count = 0;
+
+  always @(posedge dut.clk_link) begin
+    link_count++;
+    if (dut.rst_link !== 1'b0) begin
+      link_count_start = $time;
+      link_count = 0;
+    end else if (link_count == 2000) begin
+      if ($time - link_count_start > 16_008_000 || $time - link_count_start < 15_992_000)
+        fail($sformatf("2000 clk_link periods out of reset took %0d ps, not 16 us", $time - link_count_start));
+      link_count_start = $time;
+      link_count = 0;
+    end
+  end
 
   model_phy phy (
       .rgmii_rxc(rgmii_rxc),

@@ -18,6 +18,13 @@
 // settings, and stops its outputs and drops LOCK when CLKI stops for more
 // than two of its periods.
 //
+// Phase tracking cannot hold a wrong period, so the model also checks its
+// first-cycle period against the mean of the next 512 cycles. If the mean
+// gives another VCO step, it drops LOCK and starts again from the mean. A
+// real PLL follows its reference, and without the check a cleaner still
+// slewing to its phase at power-up, or a first pulse cut short, would leave
+// every output off frequency until CLKI stopped.
+//
 // Assumptions about dynamic phase control, marked because they were not
 // checked on silicon: PHASESEL 00 selects CLKOS, 01 CLKOS2, 10 CLKOS3 and
 // 11 CLKOP; each PHASESTEP rising edge moves the selected output by one
@@ -126,6 +133,10 @@ module EHXPLLL (
   longint vco_eighth_ps;
   longint anchor_ps;
   longint last_input_edge_ps;
+  longint start_ps;
+  longint checked_eighth_ps = 0;
+  longint checked_period_ps;
+  int     generation = 0;
   logic   running = 1'b0;
   logic   locked = 1'b0;
   logic [3:0] clocks = 4'b0;
@@ -154,14 +165,51 @@ module EHXPLLL (
       @(posedge CLKI);
       first_edge = $time;
       @(posedge CLKI);
-      input_period_ps = $time - first_edge;
-      // f_vco = f_in * CLKFB_DIV * DIV(feedback) / CLKI_DIV
-      vco_eighth_ps = input_period_ps * CLKI_DIV / (CLKFB_DIV * divider_of(FEEDBACK_INDEX) * 8);
+      if (checked_eighth_ps > 0) begin
+        input_period_ps = checked_period_ps;
+        vco_eighth_ps = checked_eighth_ps;
+        checked_eighth_ps = 0;
+      end else begin
+        input_period_ps = $time - first_edge;
+        // f_vco = f_in * CLKFB_DIV * DIV(feedback) / CLKI_DIV
+        vco_eighth_ps = input_period_ps * CLKI_DIV / (CLKFB_DIV * divider_of(FEEDBACK_INDEX) * 8);
+      end
       anchor_ps = $time;
+      start_ps = $time;
       last_input_edge_ps = $time;
       shift_steps = '{0, 0, 0, 0};
+      generation = generation + 1;
       running = 1'b1;
       wait (RST === 1'b1 || running !== 1'b1);
+    end
+  end
+
+  // Period check
+  localparam longint CHECK_CYCLES = 512;
+
+  always @(posedge running) begin : period_check
+    int     started;
+    longint cycles;
+    longint span;
+    longint divisor;
+    longint mean_eighth;
+    started = generation;
+    cycles = 0;
+    while (running === 1'b1 && generation == started && cycles < CHECK_CYCLES) begin
+      @(posedge CLKI);
+      cycles = cycles + 1;
+    end
+    if (running === 1'b1 && generation == started) begin
+      span = $time - start_ps;
+      divisor = CHECK_CYCLES * CLKFB_DIV * divider_of(FEEDBACK_INDEX) * 8;
+      mean_eighth = (span * CLKI_DIV + divisor / 2) / divisor;
+      if (mean_eighth != vco_eighth_ps) begin
+        checked_eighth_ps = mean_eighth;
+        // The phase tracker works modulo this period, so it must be the one
+        // the outputs run at, not the rounded mean
+        checked_period_ps = mean_eighth * divisor / (CHECK_CYCLES * CLKI_DIV);
+        running = 1'b0;
+      end
     end
   end
 
@@ -213,20 +261,22 @@ module EHXPLLL (
       longint offset_ps;
       longint rise_ps;
       longint cycle;
+      int     started;
       forever begin
         clocks[i] = 1'b0;
         wait (running === 1'b1);
+        started = generation;
         period_ps = 8 * vco_eighth_ps * divider_of(i);
         offset_ps = ((cphase_of(i) - divider_of(i) + 1) - (cphase_of(FEEDBACK_INDEX) - divider_of(FEEDBACK_INDEX) + 1)) * 8 * vco_eighth_ps
                     + (fphase_of(i) - fphase_of(FEEDBACK_INDEX)) * vco_eighth_ps;
         offset_ps = ((offset_ps % period_ps) + period_ps) % period_ps;
         cycle = 0;
-        while (running === 1'b1) begin
+        while (running === 1'b1 && generation == started) begin
           rise_ps = anchor_ps + offset_ps + shift_steps[i] * vco_eighth_ps + cycle * period_ps;
           cycle = cycle + 1;
           if (rise_ps >= $time) begin
             #(rise_ps - $time);
-            if (running !== 1'b1)
+            if (running !== 1'b1 || generation != started)
               break;
             clocks[i] = enabled[i];
             #(period_ps / 2);

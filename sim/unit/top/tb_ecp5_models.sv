@@ -208,6 +208,44 @@ module tb_ecp5_models;
       .ENCLKOS3(1'b1), .CLKOP(pll_op), .CLKOS(pll_os), .CLKOS2(pll_os2), .CLKOS3(pll_os3),
       .LOCK(pll_lock), .INTLOCK(), .REFCLK(pll_refclk), .CLKINTFB());
 
+  // Two more PLLs on references that are not settled at the start: a first
+  // pulse cut short, and a slew of 20 ps a cycle for 150 cycles
+  logic [1:0] rough_reference = 2'b00;
+  logic [1:0] rough_op;
+  logic [1:0] rough_lock;
+
+  initial begin
+    #3000 rough_reference[0] = 1'b1;
+    #1000 rough_reference[0] = 1'b0;
+    #4000;
+    forever begin
+      rough_reference[0] = 1'b1;
+      #4000 rough_reference[0] = 1'b0;
+      #4000;
+    end
+  end
+
+  initial begin
+    #1000;
+    for (int cycle = 0; ; cycle++) begin
+      rough_reference[1] = 1'b1;
+      #4000 rough_reference[1] = 1'b0;
+      #(cycle < 150 ? 3980 : 4000);
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_rough
+    EHXPLLL #(
+        .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOP_ENABLE("ENABLED"), .CLKOP_CPHASE(1),
+        .FEEDBK_PATH("CLKOP")
+    ) pll (
+        .CLKI(rough_reference[r]), .CLKFB(rough_op[r]), .PHASESEL1(1'b0), .PHASESEL0(1'b0),
+        .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0),
+        .PLLWAKESYNC(1'b0), .RST(1'b0), .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1),
+        .ENCLKOS3(1'b1), .CLKOP(rough_op[r]), .CLKOS(), .CLKOS2(), .CLKOS3(),
+        .LOCK(rough_lock[r]), .INTLOCK(), .REFCLK(), .CLKINTFB());
+  end
+
   longint pll_lock_rise = 0;
   always @(posedge pll_lock)
     pll_lock_rise = $time;
@@ -325,6 +363,17 @@ module tb_ecp5_models;
              rising_offset(op_rise, ref_rise, 4000));
     check(rising_offset(op_rise + 2, ref_rise, 4000) <= 4, "EHXPLLL follows the input phase");
     check(rising_offset(os2_rise, os_rise, 8000) == 6000, "EHXPLLL CLKOS2 unmoved by the drift");
+
+    // Unsettled references
+    wait (rough_lock === 2'b11);
+    @(posedge rough_op[0]) op_rise = $time;
+    @(posedge rough_op[0]) op_period = $time - op_rise;
+    $display("EHXPLLL: CLKOP period %0d ps after a cut first pulse", op_period);
+    check(op_period == 4000, "EHXPLLL period after a cut first pulse");
+    @(posedge rough_op[1]) op_rise = $time;
+    @(posedge rough_op[1]) op_period = $time - op_rise;
+    $display("EHXPLLL: CLKOP period %0d ps after a slewing start", op_period);
+    check(op_period == 4000, "EHXPLLL period after a slewing start");
 
     if (errors == 0)
       $display("PASS tb_ecp5_models");

@@ -43,18 +43,19 @@ installed on the project's machine image.
 ## Status
 
 The figures below name the commit they come from. The complete design
-(every unit of the customer's table) is `08faacf` and later, and its RTL has
-not changed between `fb5cdc0` and `d90345f`.
+(every unit of the customer's table) is `08faacf` and later. Its RTL did not
+change between `fb5cdc0` and `d90345f`; `d2febc1` moved the divider phase
+check's probe clocks and `aaa2d7c` changed the three worst `clk_link` path
+classes of the `68d1202` run.
 
 `make -k full` on `68d1202` routes on all four seeds (1, 7, 19 and 42) and
 meets hold, `clk_sys`, `rgmii_rxc` and `clk_parent` on every one, and
 `ecppack` packs it, but `clk_link` reaches only 108.90 to 120.71 MHz of 125
 and the crossing check fails on the divider phase check's probes
 (`runs/full-size-68d1202.rst`). The top-level CI suite passes all 23 cases
-on `cacd34e`. The CI figures come from `.ci/run` on a clean clone of
-`19e7f2b` with an empty HOME: every step passed in 28.7 minutes on a machine
-shared with four place-and-route runs; the last run on an idle machine
-took 20.2 minutes (`e76668d`).
+on `cacd34e`. `.ci/run` on a clean clone of `59206e0` with an empty HOME
+passed every step in 21.3 minutes, on a machine shared with four
+place-and-route runs and two simulation batches.
 
 ### Built
 
@@ -98,10 +99,10 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Check | Result |
 |---|---|
-| Top-level CI suite (`make test`, CI lengths) | 23 passed, no listed failure (`tests/known_failures.txt` is empty), `cacd34e` |
-| Unit tests (`make unit`) | All pass, `8cda5f5` (crate port with its equivalence run against `4863bb5`, merge engine, host port, top-level infrastructure, sequencer, monitor, history, MDIO, upstream receive and crate sides, models, crossing check), including the SAT proofs of the three slice-cell multiplexers, each with a planted swap that fails |
+| Top-level CI suite (`make test`, CI lengths) | 23 passed, no listed failure (`tests/known_failures.txt` is empty), `cacd34e`, `aaa2d7c` and `8e625f2` |
+| Unit tests (`make unit`) | All pass, `8cda5f5`; the top-level unit set (`sim/unit/top/run.sh`) also on `8e625f2` (crate port with its equivalence run against `4863bb5`, merge engine, host port, top-level infrastructure, sequencer, monitor, history, MDIO, upstream receive and crate sides, models, crossing check), including the SAT proofs of the three slice-cell multiplexers, each with a planted swap that fails |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`), `19e7f2b` |
-| Crossing scheme | Tick parity fixed against `clk_sys` by a free-running detector kept out of every reset; every `link_to_sys` and `sys_to_link` uses the 12 ns gap. The `clock_reset` unit test sweeps the detector route from 0.5 to 11 ns (3.5 ns and below pass, 4.5 ns and above must fail and do); the two-cycle checks bound to every crossing run in every top-level case; `tests/cases/parity_fault.json` delays the detector by 6 ns and is caught; `tests/test_check_crossings.py` shows the crossing check failing on each broken rule |
+| Crossing scheme | Tick parity fixed against `clk_sys` by a free-running detector kept out of every reset; every `link_to_sys` and `sys_to_link` uses the 12 ns gap. The `clock_reset` unit test sweeps the detector route from 0.5 to 11 ns (3.5 ns and below pass, 4.5 ns and above must fail and do); since `d2febc1` it sweeps the divider phase check's probe route in both divider phases (0.5 to 3.25 ns pass, 3.75 to 7 ns let the wrong phase through and fail as they must); the two-cycle checks bound to every crossing run in every top-level case; `tests/cases/parity_fault.json` delays the detector by 6 ns and is caught; `tests/test_check_crossings.py` shows the crossing check failing on each broken rule |
 | Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset, `8cda5f5` |
 | Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `68d1202`: 1,152 merged frames, forwarding latency 521.721 ns at the pins with no spread |
 | Line coverage of `rtl/` | 94.5 % (4,190 of 4,432 lines, Verilator line coverage over the 23 CI cases, `cacd34e`) |
@@ -111,7 +112,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
 | Synthesis and packing | 54,266 LUT4 equivalents (64.9 %), 47,378 flops and 70 block RAMs; after packing 59,015 logic cells (70 %), `68d1202` |
 | Complete design routed, `make full` on `68d1202` | Seeds 1, 7, 19 and 42 route with router1; hold met on all four (worst 0.358 ns, 97,783 endpoints); `clk_sys` 81.26, 81.55, 78.63 and 80.15 MHz (62.5); `rgmii_rxc` 159.74 to 166.06 MHz; `clk_parent` over 639 MHz; the 12 ns crossing windows, the tick parity detector and every other crossing class hold on all four; `ecppack` packs (`runs/full-size-68d1202.rst`) |
-| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.53 MHz (`884410b`); `upstream_receiver` 152.51 MHz and the upstream crate side 139.45 MHz (seed 1, `f3ae44a`, short of 166.7, Known issues); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
+| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.53 MHz (`884410b`), and on `aaa2d7c` 173.37 MHz on seed 7 but 157.83 MHz on seed 1 (Known issues); `upstream_receiver` 152.51 MHz and the upstream crate side 139.45 MHz (seed 1, `f3ae44a`, short of 166.7, Known issues); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
 
 ### Open
 
@@ -136,9 +137,14 @@ link monitor lost copies, carry chains and wide multiplexers
   `upstream_resets` and `two_hubs` (frames that do not decode after a
   power cycle), `parent_drift` seed 121 and `two_hubs_drift` (turnaround).
   Since then `fb5cdc0` fixed the upstream turnaround (`parent_drift` and
-  `two_hubs_drift` pass at CI length) and `68d1202` the two-cycle check
-  after a full reset (`resets` seeds 21 and 25 pass at release length). The
-  whole set has not been run again at release length.
+  `two_hubs_drift` pass at CI length), `68d1202` the two-cycle check
+  after a full reset (`resets` seeds 21 and 25 pass at release length) and
+  `8e625f2` the testbenches' power cycle and holdover expectation:
+  `parent_loss` and `upstream_resets` seeds 101, 102 and 104 now pass at
+  release length, while seed 103 still sees one truncated frame at one
+  crate after its eighth power cycle, cause not found
+  (`runs/release-power-cycle-and-loss.rst`). `two_hubs` did not finish at
+  release length, and the whole set has not been run again.
 - Every assumed I/O figure (the `DELAYF` tap step and move rate among them)
   is unconfirmed on a device.
 
@@ -156,6 +162,9 @@ link monitor lost copies, carry chains and wide multiplexers
 | Lock loss during the start-up correction | Nothing reloads the static PLL phases after a restart, so a lock loss in the middle of the correction can leave `clk_sys` stepped (review row X5) |
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
 | Trigger spread at release length | `triggers` seed 43 fires every trigger across 2,034 ps of the eight crates, 34 ps over one bit. Each sync rounds the one-way delay to the nearest bit, so two crates at opposite ends of the rounding sit a bit apart before any measurement error. Not traced further |
+| Reset release chain | Since `aaa2d7c` the `rst_link` release and each of its 13 copies pass three flops, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null compare is checked against its direct form only in the 15 stepping ticks of the unit test |
+| `time_base` alone on seed 1 | 157.83 MHz against 166.7 on `aaa2d7c` (173.37 MHz on seed 7); the worst path is the trigger queue's full flag through its write-pointer carry chain, which the change did not touch, so the placement moved it |
+| PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |

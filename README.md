@@ -48,12 +48,11 @@ change between `fb5cdc0` and `d90345f`; `d2febc1` moved the divider phase
 check's probe clocks and `aaa2d7c` changed the three worst `clk_link` path
 classes of the `68d1202` run.
 
-`make -k full` on `68d1202` routes on all four seeds (1, 7, 19 and 42) and
-meets hold, `clk_sys`, `rgmii_rxc` and `clk_parent` on every one, and
-`ecppack` packs it, but `clk_link` reaches only 108.90 to 120.71 MHz of 125
-and the crossing check fails on the divider phase check's probes
-(`runs/full-size-68d1202.rst`). The top-level CI suite passes all 23 cases
-on `cacd34e`. `.ci/run` on a clean clone of `59206e0` with an empty HOME
+`make -k full` on `aaa2d7c` routes on all four seeds (1, 7, 19 and 42),
+meets hold, `clk_sys`, `rgmii_rxc` and `clk_parent` on every one, passes
+the crossing check on every one, and `ecppack` packs it, but `clk_link`
+reaches only 109.55 to 120.58 MHz of 125 (`runs/full-size-aaa2d7c.rst`).
+The top-level CI suite passes all 23 cases. `.ci/run` on a clean clone of `59206e0` with an empty HOME
 passed every step in 21.3 minutes, on a machine shared with four
 place-and-route runs and two simulation batches.
 
@@ -110,26 +109,24 @@ link monitor lost copies, carry chains and wide multiplexers
 | Release-length runs (`runs/release-length-b0da7a2.rst`, RTL of `b0da7a2`) | 48 of 72 runs pass: `basic`, `full_rate` (2,000 epochs, nothing dropped), `faults`, `subscription`, `reserved_slots`, `parity_fault` (fails as it must), both `clock_phase` phases, `history`, `retrain_alone`, `sequencer_blocked`, `sequencer_slots`, `parent_link` (20 seeds), two `triggers` seeds and one `parent_drift` seed. The misses are in Open |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Synthesis and packing | 54,266 LUT4 equivalents (64.9 %), 47,378 flops and 70 block RAMs; after packing 59,015 logic cells (70 %), `68d1202` |
-| Complete design routed, `make full` on `68d1202` | Seeds 1, 7, 19 and 42 route with router1; hold met on all four (worst 0.358 ns, 97,783 endpoints); `clk_sys` 81.26, 81.55, 78.63 and 80.15 MHz (62.5); `rgmii_rxc` 159.74 to 166.06 MHz; `clk_parent` over 639 MHz; the 12 ns crossing windows, the tick parity detector and every other crossing class hold on all four; `ecppack` packs (`runs/full-size-68d1202.rst`) |
+| Synthesis and packing | 54,312 LUT4 equivalents (64.9 %), 47,394 flops and 70 block RAMs; after packing 59,065 logic cells (70 %), `aaa2d7c` |
+| Complete design routed, `make full` on `aaa2d7c` | Seeds 1, 7, 19 and 42 route with router1; hold met on all four (worst 0.359 ns, 97,799 endpoints); `clk_sys` 72.48, 80.98, 76.50 and 80.36 MHz (62.5); `rgmii_rxc` 136.33 to 176.24 MHz; `clk_parent` over 459 MHz; the crossing check passes on all four, the divider phase probes with 0.76 ns of late and 0.40 ns of early slack or more; `ecppack` packs (`runs/full-size-aaa2d7c.rst`). The run before the change (`68d1202`, `runs/full-size-68d1202.rst`) failed the crossing check on the probes |
 | Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.53 MHz (`884410b`), and on `aaa2d7c` 173.37 MHz on seed 7 but 157.83 MHz on seed 1 (Known issues); `upstream_receiver` 152.51 MHz and the upstream crate side 139.45 MHz (seed 1, `f3ae44a`, short of 166.7, Known issues); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
 
 ### Open
 
-- **`clk_link` 125 MHz is not met.** On `68d1202` it reaches 115.18 MHz
-  (seed 1), 108.90 (seed 7), 119.03 (seed 19) and 120.71 (seed 42). Only
-  three path classes fail, 4 to 36 endpoints per seed: the reset copy of a
-  crate port into its link report (worst -1.183 ns, the copy placed outside
-  the port), the time base's load of epoch 0 into the newest result epoch
-  (a synchronous reset built from the settings flops, -0.323 ns) and the
-  parent clock block's null compare into its state enable (-0.529 ns).
-  The next change is a third flop in every reset copy's chain and the two
-  compares worked out a tick early (`runs/full-size-68d1202.rst`).
-- **The crossing check fails on the divider phase check's probes.** The
-  12 ns windows and every other class hold on all four seeds, but one
-  probe flop per seed misses its 2 ns window by 0.27 to 0.84 ns (routes of
-  1.52 to 2.09 ns against 1.1 ns). Moving the probe clocks so that their
-  edges lie further from the `clk_link` edge widens the window to 2.6 ns.
+- **`clk_link` 125 MHz is not met.** On `aaa2d7c` it reaches 109.55 MHz
+  (seed 1), 120.58 (seed 7), 115.33 (seed 19) and 117.50 (seed 42), after
+  115.18, 108.90, 119.03 and 120.71 on `68d1202`. Two path classes fail, 6
+  to 16 endpoints per seed: a crate port's reset copy into the port's state
+  logic and link report (worst -1.128 ns; the copy drives the whole port
+  and stays beside its source, 4.59 ns of route away on seed 1, with or
+  without the third flop) and the parent clock block's state machine
+  (silence flag and state into its enable and step counter, worst
+  -0.671 ns). The time base and parent null classes of `68d1202` are gone.
+  The next attempt keeps the reset out of the port's deep logic, splits
+  each port's reset into small per-block copies, and works the parent
+  state machine's enables out a tick early (`runs/full-size-aaa2d7c.rst`).
 - **Release-length misses** (`runs/release-length-b0da7a2.rst`, RTL of
   `b0da7a2`): `resets` (two-cycle checks after a full reset), `triggers`
   seeds 43 and 44 (spread just over one bit), `drift` (a sync frame two
@@ -154,8 +151,8 @@ link monitor lost copies, carry chains and wide multiplexers
 |---|---|
 | Design over the estimate | The complete design is 55,761 LUT equivalents with the hierarchy kept (`cacd34e`) against the customer's 50,200, and 70 % of the logic cells after packing. The crate ports (3,056 each), the upstream port (5,853) and the link monitor (4,239) are over their estimates. The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
-| Floorplan congests the middle | With the ports held to their sides, `clk_sys` fell to 49.74 MHz on seed 1 of `b8d4f81` (register read path), and `rgmii_rxc` has 2.6 MHz of margin on one seed because the RGMII reset flop lands far from the host port |
-| Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; the routes of the four seeds of `68d1202` (0.91 to 2.09 ns) pass the new figures by 0.40 ns or more, read on SDFs routed with the old phases, which the SDF does not contain |
+| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base. On `b8d4f81` this cost `clk_sys` (49.74 MHz on seed 1); on `68d1202` `clk_sys` has 3.28 ns of slack or more and `rgmii_rxc` 1.68 ns, and each bank's side is 69 to 72 % full |
+| Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. Distributed RAM has no write-clock arc in the SDF, so a crossing through LUT RAM would not be listed |
 | Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0 |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock, and a block RAM crossing would not be seen by the check |
@@ -175,7 +172,6 @@ link monitor lost copies, carry chains and wide multiplexers
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
 | Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |
 | Second group's merged slot held free of triggers | So that the blocked pattern and the trigger lead stay the same when the group is built |
-| Thin margins alone | `time_base` 170.04 MHz on seed 7 (0.118 ns of slack); placement moved it by 16 MHz between runs |
 | Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; more than 31 pulses of one kind in 256 ticks are under-counted without a flag; history times are up to 128 ticks after the measurement |
 | Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events; a rejected frame with good codes and CRC but an unexpected type gets no class |
 | Frame history | Trigger codes match on bits 31 to 0 only; the 44-bit time wraps after 39 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |

@@ -223,8 +223,13 @@ on the way out. The gate now opens at the start of an even tick instead of
 an odd one, so the release, which comes two ticks after the gate instead
 of one, still lands on an even tick. Against the two-flop chain it comes
 on the same tick or two ticks later, depending on the parity of the tick
-in which the synchronizer lets go. This has not been placed and routed
-yet.
+in which the synchronizer lets go. In the four-seed run of ``aaa2d7c``
+(Full-size run after the probe and worst-class changes) this did not help.
+The placer kept the whole chain beside its source, crate 4's copy at
+X58/Y61 on seed 1, and the report and state flops still missed by up to
+1.13 ns. Because the copy drives the whole port, no place inside the port's
+bounding box shortens its net, so the next step is to keep the reset out
+of the port's deep logic and to split it into small copies per block.
 
 In ``time_base`` the 0 loaded into the newest ``result_epoch`` outside a
 result slot is made a synchronous reset by synthesis. The flag that

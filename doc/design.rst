@@ -876,14 +876,16 @@ reset still finds the newest word. Apart from the RAM, each link keeps its
 last round trip seen while up (for history records) and its eye in flops.
 
 The totals (``link_monitor_totals``) sit in one block RAM of 81 words. In
-front of it each total has a 5-bit count of the events not yet added. A
+front of it each total has an 8-bit count of the events not yet added. A
 visit takes the count, reads the word, adds the count and writes the sum
 back, and the events of the visit's own cycle start the new count. A sweep
 visits one total per cycle, so a sweep takes 81 cycles (162 ticks). A host
 read is a visit of its own, in place of the sweep's, and its sum is the
-answer. Host reads come at most one every four cycles, so a sweep takes at
-most 108 cycles (216 ticks), and the count stays below 32 as long as a kind
-gives no more than 31 pulses in 256 ticks. When the visit before writes the
+answer. Host reads come at most one every four cycles, because
+``hub_regs`` forwards one request at a time and a totals read is answered
+four cycles after its request. A sweep therefore takes at most 108 cycles
+(216 ticks), and a count reaches at most 216 even with a pulse on every
+tick, which fits in 8 bits. When the visit before writes the
 same total in the read cycle, the sum being written is used instead of the
 RAM output, because the block RAM leaves that read undefined. A clear
 empties every count and starts the sweep again at total 0 rather than
@@ -921,6 +923,22 @@ acknowledge. ``hub_regs`` decodes the address, answers its own registers and
 passes table and counter accesses to ``merge_engine`` on the same bus
 signals with a select. The other units, ``link_monitor`` among them, get
 their own select on the same signals.
+
+Every request gets exactly one answer, and a target answers in order. A
+time-out would break the second rule for a late target, whose answer would
+then be taken for the next request. So a requester that times out keeps a
+flag that the target owes an answer, and discards the next answer from that
+target instead of crediting it. ``hub_regs`` keeps one such flag for the
+merge engine and one for each unit. It answers a time-out itself with
+``reg_ack`` and ``reg_timeout`` together, and it answers a request for a unit
+that still owes an answer in the same way in the next cycle, without
+forwarding it, so a dead unit costs one cycle per access and blocks no other
+unit. The host executor keeps one flag for the whole bus. It does not issue
+while the flag is set, and instead waits up to ``ACK_TIMEOUT`` cycles for the
+owed answer before it gives the operation up. We chose these flags over a
+tag echoed by every target because no target has to change, and the rule
+holds for an answer of any lateness. The cost is that a target that loses a
+request is reported as timed out until the next ``clk_sys`` reset.
 
 Upstream port, crate side
 -------------------------

@@ -529,4 +529,34 @@ naming it does not mean that it has passed.
        a locked loop does.
      - ``sim/unit/top`` (``tb_ecp5_models``, 2 ns of input drift, which
        fails on the earlier model), ``tests/cases/two_hubs_drift.json``
-
+   * - F17
+     - The link monitor answers a read of crate 0's ``TOTAL_ACCEPTED``
+       after 40 cycles. ``hub_regs`` gives up at 16 cycles and answers it
+       as unmapped, and the next operation of the datagram, a read of
+       crate 0's ``TOTAL_REJECTED``, is forwarded to the monitor in time
+       for the late answer, which is taken as its own. The host reads the
+       accepted total as the rejected one. The host port's own 64-cycle
+       time-out has the same fault one level up.
+     - high
+     - Every request gets exactly one answer. A requester that times out
+       keeps a flag that the target owes an answer and discards that
+       answer when it comes. ``hub_regs`` keeps a flag per unit and
+       answers an access to a unit that owes an answer as not carried out
+       without forwarding it. The host port issues nothing while its flag
+       is set and gives an operation up after 64 cycles of waiting. A
+       timed-out operation is reported as not carried out (``reg_timeout``
+       from ``hub_regs``), no longer as unmapped.
+     - ``host_late_answer`` (open)
+   * - F18
+     - A port that gives ``accepted`` on every tick puts up to 216 pulses
+       into the count of one total between two visits of the totals sweep,
+       but the count was 5 bits wide. It wrapped every 32 pulses, so
+       ``TOTAL_ACCEPTED`` lost 32 for every wrap with no flag, while the
+       specification promised exact totals only up to 31 pulses in 256
+       ticks.
+     - medium
+     - The counts are 8 bits wide, which holds the 216 pulses of the
+       longest gap between visits (108 cycles with host reads), so every
+       pulse is counted at any rate and the limit is gone from the
+       specification.
+     - ``monitor_burst`` (open)

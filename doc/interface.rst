@@ -146,10 +146,68 @@ request's source MAC address and UDP port, from port 20564, with DF set, TTL
 to add the RGMII clock delays in both directions.
 
 Operations are carried out in order. An unknown opcode is not carried out, so
-its reply has bit 7 clear and echoes the data. A register target that does
-not acknowledge within 64 ``clk_sys`` cycles ends the operation unexecuted. A datagram with a wrong magic, a count
-of 0 or over 64, or a length that does not match ``8 + 8 n`` is dropped
-without reply and counted.
+its reply has bit 7 clear and echoes the data. A datagram with a wrong magic,
+a count of 0 or over 64, or a length that does not match ``8 + 8 n`` is
+dropped without reply and counted.
+
+Time-outs and late answers
+--------------------------
+
+``hub_regs`` answers its own registers in the cycle after the request and
+passes every other access to the unit that owns the address range.
+
+.. list-table:: Register units
+   :header-rows: 1
+
+   * - Addresses
+     - Unit
+   * - 0x0010 to 0x003F, 0x1000 to 0x1FFF
+     - Merge engine
+   * - 0x0050 to 0x0057
+     - MDIO
+   * - 0x0060 to 0x007F
+     - Clock and loss registers
+   * - 0x0080 to 0x00BF
+     - Upstream port
+   * - 0x0100 to 0x03FF
+     - Link monitor
+   * - 0x0400 to 0x04FF, 0x2000 to 0x3FFF
+     - Trigger sequencer
+   * - 0x0500 to 0x05FF
+     - Frame history
+   * - Every other address
+     - ``hub_regs`` itself, never timed out
+
+A unit that has not answered 16 ``clk_sys`` cycles after the request is
+timed out, and the operation is reported as not carried out. Its reply
+record has bits 7 and 6 of the opcode clear and echoes the request's data
+field, for a read as for a write. A timed-out write may still take effect
+when the unit gets to it, so the host should read such a register back
+before it relies on the value.
+
+The timed-out unit then owes an answer. When that answer comes, it is
+discarded and never reaches another operation. Until it comes, every access
+to the unit's range is answered in the next cycle as not carried out, in the
+same form, and is not passed to the unit. Accesses to the other ranges go on
+as usual. A ``clk_sys`` reset clears the debt together with the units.
+
+For example, a datagram reads ``TOTAL_ACCEPTED`` of crate 0 (0x0110) and
+then that of crate 1 (0x0130). If the link monitor were to answer the first
+read after 40 cycles, the first record comes back as 0x01 with the data sent.
+The second comes back as 0x81 with crate 1's total if the late answer came
+before the second read reached ``hub_regs``, and otherwise as 0x01 with the
+data sent. It never carries crate 0's total.
+
+The host port applies the same rule to the register bus as a whole, with a
+limit of 64 cycles. An operation whose access is not answered within 64
+cycles of the request is reported as not carried out, and no further access
+is issued until that answer has come. Each following operation waits up to
+64 cycles for it. If it comes, it is discarded and the operation is issued
+and carried out as usual, with its own 64 cycles. If it does not, the
+operation is reported as not carried out without being issued. An operation
+therefore waits no more than 130 cycles for the bus, and a reply always
+comes. Because ``hub_regs`` answers every access within 16 cycles, this
+limit is reached only if the register bus itself fails.
 
 Registers
 ---------
@@ -863,9 +921,10 @@ the Link monitor and calibration section of the Timing hub specification.
        reset, modulo 65536
 
 The ``TOTAL_*`` registers are 32-bit counters and follow the global counter
-rules. Unlisted offsets read 0 and report unmapped. The parent link's
-block has the same layout, and a word that the upstream port does not
-report reads 0 there.
+rules. They count every event exactly, up to one event of every kind on
+every tick, so a total is never low. Unlisted offsets read 0 and report
+unmapped. The parent link's block has the same layout, and a word that the
+upstream port does not report reads 0 there.
 
 .. list-table:: Delay history registers
    :header-rows: 1
@@ -1010,6 +1069,17 @@ nearly the same time. The outcome of each is fixed as below.
      - ``TRIG_FIRE`` while ``clk_link`` is in reset
      - The register write is carried out, but the trigger is dropped at the
        crossing into ``clk_link`` and reaches no port
+   * - Register units
+     - An access to a unit whose earlier access timed out, before the late
+       answer has come
+     - Answered in the next cycle as not carried out (bits 7 and 6 clear,
+       data echoed) and not passed to the unit. The late answer is
+       discarded when it comes, and the next access to the unit is passed
+       on as usual
+   * - Register units
+     - A late answer that comes in the cycle of an access to the same unit
+     - The access is answered as not carried out and the answer is
+       discarded
    * - Host requests
      - A datagram arriving while the receive queue is full
      - Dropped without reply and counted in ``HOST_OVERFLOWS``. Queued

@@ -1567,9 +1567,11 @@ frame rejected for another reason (a type that the receiver does not
 expect, for example) counts in none of them. A link that goes down because
 its ``clk_link`` logic is reset gives no ``down`` event.
 
-Every pulse is counted, also when pulses of one kind come on consecutive
-ticks, as long as no kind of one link gives more than 31 pulses in any 256
-ticks. The port gives at most one per frame. The totals saturate at
+Every pulse is counted, even when every kind of every link pulses on every
+tick without a break while the host reads the totals. The port gives at
+most one per frame, so only a fault reaches that rate, but a total is never
+low. For example, a port that gives ``accepted`` on 300 consecutive ticks
+adds exactly 300 to ``TOTAL_ACCEPTED``. The totals saturate at
 0xFFFF_FFFF, which ``TOTAL_ACCEPTED`` reaches after 23 minutes of frames.
 They are cleared by ``CONTROL.clear_counters`` and by a ``clk_sys`` reset,
 and never by a ``clk_link`` reset. Note that

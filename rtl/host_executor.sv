@@ -3,7 +3,8 @@
 // header into registers and writes the reply headers into the transmit FIFO.
 // For a register request it then fetches each operation, runs it on the
 // register bus, waits for the acknowledge and appends the answered record.
-// The reply is committed once its last byte is written.
+// The reply is committed once its last byte is written. After a time-out
+// the bus owes us an answer, and nothing is issued until it has come.
 `default_nettype none
 module host_executor
   import host_eth_pkg::*;
@@ -32,7 +33,8 @@ module host_executor
   output logic [31:0] reg_wdata,
   input  logic        reg_ack,
   input  logic [31:0] reg_rdata,
-  input  logic        reg_unmapped
+  input  logic        reg_unmapped,
+  input  logic        reg_timeout
 );
 
   localparam int ARP_RECORD_BYTES     = 16;
@@ -46,8 +48,9 @@ module host_executor
   localparam logic [7:0] FLAG_DONE     = 8'h80;
   localparam logic [7:0] FLAG_UNMAPPED = 8'h40;
 
-  typedef enum logic [2:0] {
-    IDLE, FETCH_HEADER, CHECKSUM, EMIT_HEADER, FETCH_OPERATION, ISSUE, WAIT_ACK, EMIT_OPERATION
+  typedef enum logic [3:0] {
+    IDLE, FETCH_HEADER, CHECKSUM, EMIT_HEADER, FETCH_OPERATION, ISSUE, WAIT_OWED, WAIT_ACK,
+    EMIT_OPERATION
   } state_t;
   state_t state;
 
@@ -168,6 +171,7 @@ module host_executor
   // Sequencer
   logic [6:0] operations_done;
   logic [6:0] wait_cycles;
+  logic       answer_owed;
   logic       fetch_done;
   logic       finish;
 
@@ -181,7 +185,13 @@ module host_executor
 
     if (rst_sys) begin
       state <= IDLE;
+      answer_owed <= 1'b0;
     end else begin
+      // Late answer, discarded
+      // Nothing is issued while it is owed, so this acknowledge is not ours.
+      if (answer_owed && reg_ack)
+        answer_owed <= 1'b0;
+
       case (state)
         IDLE: begin
           fetch_count <= '0;
@@ -237,24 +247,41 @@ module host_executor
           reg_addr      <= {operation[2], operation[3]};
           reg_wdata     <= {operation[4], operation[5], operation[6], operation[7]};
           wait_cycles   <= '0;
-          if (operation[0] == OPCODE_READ || operation[0] == OPCODE_WRITE) begin
+          if (operation[0] != OPCODE_READ && operation[0] != OPCODE_WRITE) begin
+            state <= EMIT_OPERATION;
+          end else if (answer_owed) begin
+            state <= WAIT_OWED;
+          end else begin
             reg_req <= 1'b1;
             state   <= WAIT_ACK;
-          end else begin
-            state <= EMIT_OPERATION;
           end
         end
 
+        // The operation is issued once the owed answer has come, and given
+        // up unissued if it has not come after ACK_TIMEOUT
+        WAIT_OWED: begin
+          wait_cycles <= wait_cycles + 1'b1;
+          if (!answer_owed)
+            state <= ISSUE;
+          else if (wait_cycles == 7'(ACK_TIMEOUT - 1))
+            state <= EMIT_OPERATION;
+        end
+
         // A target that never answers would stall every later request, so
-        // the operation is reported as not carried out after ACK_TIMEOUT.
+        // the operation is reported as not carried out after ACK_TIMEOUT,
+        // and its answer is owed. A timed-out answer from the bus is not
+        // carried out either.
         WAIT_ACK: begin
           wait_cycles <= wait_cycles + 1'b1;
           if (reg_ack) begin
-            result_opcode <= result_opcode | FLAG_DONE | (reg_unmapped ? FLAG_UNMAPPED : 8'h00);
-            if (!reg_write)
-              result_data <= reg_rdata;
+            if (!reg_timeout) begin
+              result_opcode <= result_opcode | FLAG_DONE | (reg_unmapped ? FLAG_UNMAPPED : 8'h00);
+              if (!reg_write)
+                result_data <= reg_rdata;
+            end
             state <= EMIT_OPERATION;
           end else if (wait_cycles == 7'(ACK_TIMEOUT - 1)) begin
+            answer_owed <= 1'b1;
             state <= EMIT_OPERATION;
           end
         end

@@ -38,6 +38,7 @@ module host_port
   input  logic        reg_ack,
   input  logic [31:0] reg_rdata,
   input  logic        reg_unmapped,
+  input  logic        reg_timeout,
 
   input  logic        clear_counters,
 
@@ -144,7 +145,8 @@ module host_port
     .tx_commit,
     .tx_write_free  (tx_free),
     .tx_clearing    (tx_clear),
-    .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_unmapped
+    .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_unmapped,
+    .reg_timeout
   );
 
   // Reply crossing to clk_link

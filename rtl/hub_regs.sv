@@ -3,7 +3,9 @@
 // Requests for the merge ranges are passed to merge_engine with a select,
 // and those for the other units' ranges, the link registers among them, to
 // their own targets, and the answer is returned as ours. Every other access
-// is answered one cycle after the request.
+// is answered one cycle after the request. A forwarded access without an
+// answer in 16 cycles is answered with reg_timeout, and the unit's late
+// answer is then discarded. Until it comes, the unit gets no request.
 `default_nettype none
 module hub_regs
   import hub_pkg::*;
@@ -21,6 +23,7 @@ module hub_regs
     output logic         reg_ack,
     output logic [31:0]  reg_rdata,
     output logic         reg_unmapped,
+    output logic         reg_timeout,
 
     // Merge engine slave
     output logic         merge_select,
@@ -197,10 +200,17 @@ module hub_regs
 
   // Bus
   // A forwarded access waits for the merge engine or its unit, and is
-  // answered as unmapped if it gets no answer within the bus limit of 16
-  // cycles.
+  // answered with reg_timeout if it gets no answer within the bus limit of
+  // 16 cycles.
   logic       merge_busy;
   logic [4:0] merge_wait;
+
+  // Late answers owed after a time-out
+  logic                   merge_owed;
+  logic [NUM_TARGETS-1:0] unit_owed;
+  logic                   refused;
+
+  assign refused = (is_merge && merge_owed) || |(unit_select & unit_owed);
 
   // The merge engine and the units take the request in the same cycle as
   // we do
@@ -214,11 +224,11 @@ module hub_regs
 
   assign forward_busy = merge_busy || unit_busy;
   assign merge_select = is_merge;
-  assign merge_req = reg_req && !forward_busy;
+  assign merge_req = reg_req && !forward_busy && !refused;
   assign merge_write = reg_write;
   assign merge_addr = reg_addr;
   assign merge_wdata = reg_wdata;
-  assign unit_req = reg_req && !forward_busy;
+  assign unit_req = reg_req && !forward_busy && !refused;
   assign unit_write = reg_write;
   assign unit_addr = reg_addr;
   assign unit_wdata = reg_wdata;
@@ -240,7 +250,10 @@ module hub_regs
       reg_ack <= 1'b0;
       reg_rdata <= '0;
       reg_unmapped <= 1'b0;
+      reg_timeout <= 1'b0;
       merge_busy <= 1'b0;
+      merge_owed <= 1'b0;
+      unit_owed <= '0;
       merge_wait <= '0;
       unit_busy <= 1'b0;
       unit_pending <= '0;
@@ -258,6 +271,7 @@ module hub_regs
       time_hi_latch <= '0;
     end else begin
       reg_ack <= 1'b0;
+      reg_timeout <= 1'b0;
       settings_valid <= 1'b0;
       settings_epoch_write <= 1'b0;
       trigger_request <= 1'b0;
@@ -277,6 +291,13 @@ module hub_regs
         settings_epoch_write <= 1'b1;
       end
 
+      // Late answers, discarded
+      // No request goes to a target while it owes an answer, so an answer
+      // seen then can only be the late one.
+      if (merge_owed && merge_ack)
+        merge_owed <= 1'b0;
+      unit_owed <= unit_owed & ~unit_ack;
+
       // Forwarded access in flight
       if (merge_busy) begin
         merge_wait <= merge_wait + 5'd1;
@@ -287,9 +308,11 @@ module hub_regs
           reg_unmapped <= merge_unmapped;
         end else if (merge_wait == 5'(MERGE_TIMEOUT - 2)) begin
           merge_busy <= 1'b0;
+          merge_owed <= 1'b1;
           reg_ack <= 1'b1;
           reg_rdata <= '0;
-          reg_unmapped <= 1'b1;
+          reg_unmapped <= 1'b0;
+          reg_timeout <= 1'b1;
         end
       end
 
@@ -304,13 +327,20 @@ module hub_regs
         end else if (unit_wait == 5'(MERGE_TIMEOUT - 2)) begin
           unit_busy <= 1'b0;
           unit_pending <= '0;
+          unit_owed <= (unit_owed & ~unit_ack) | unit_pending;
           reg_ack <= 1'b1;
           reg_rdata <= '0;
-          reg_unmapped <= 1'b1;
+          reg_unmapped <= 1'b0;
+          reg_timeout <= 1'b1;
         end
       end
 
-      if (reg_req && !forward_busy) begin
+      if (reg_req && !forward_busy && refused) begin
+        reg_ack <= 1'b1;
+        reg_rdata <= '0;
+        reg_unmapped <= 1'b0;
+        reg_timeout <= 1'b1;
+      end else if (reg_req && !forward_busy) begin
         if (is_merge) begin
           merge_busy <= 1'b1;
           merge_wait <= '0;

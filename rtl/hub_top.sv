@@ -812,6 +812,7 @@ module hub_top
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        reg_unmapped;
+  logic        reg_timeout;
 
   logic [15:0] host_malformed_count;
   logic [15:0] host_fcs_error_count;
@@ -827,6 +828,7 @@ module hub_top
       .reg_ack(reg_ack),
       .reg_rdata(reg_rdata),
       .reg_unmapped(reg_unmapped),
+      .reg_timeout(reg_timeout),
       .merge_select(merge_select),
       .merge_req(merge_req),
       .merge_write(merge_write),
@@ -902,6 +904,7 @@ module hub_top
       .reg_ack(reg_ack),
       .reg_rdata(reg_rdata),
       .reg_unmapped(reg_unmapped),
+      .reg_timeout(reg_timeout),
       .clear_counters(clear_counters),
       .mdio_reg_select(unit_select[TARGET_MDIO]),
       .mdio_reg_req(unit_req),

@@ -25,7 +25,9 @@ module link_monitor_totals #(
 
   localparam int TOTALS = LINKS * KINDS;
   localparam int INDEX_WIDTH = $clog2(TOTALS);
-  localparam int COUNT_WIDTH = 5;
+  // A visit comes at least every 108 cycles, 81 of the sweep and one host
+  // read in every four, so a count holds at most 216 events.
+  localparam int COUNT_WIDTH = 8;
 
   // Visit index, the host's first
   logic [INDEX_WIDTH-1:0] sweep;

@@ -41,7 +41,7 @@ module tb_host_port;
   logic       rgmii_txc, rgmii_tx_ctl;
   logic [3:0] rgmii_txd;
   logic       phy_mdc, phy_mdio_out, phy_mdio_oe, phy_reset_n;
-  logic       reg_req, reg_write, reg_ack = 1'b0, reg_unmapped = 1'b0;
+  logic       reg_req, reg_write, reg_ack = 1'b0, reg_unmapped = 1'b0, reg_timeout = 1'b0;
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata, reg_rdata = '0;
   logic        clear_counters = 1'b0;
@@ -55,36 +55,47 @@ module tb_host_port;
     .phy_mdc, .phy_mdio_in(1'b1), .phy_mdio_out, .phy_mdio_oe, .phy_reset_n,
     .phy_int_n(1'b1),
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_unmapped,
-    .clear_counters,
+    .reg_timeout, .clear_counters,
     .mdio_reg_select(1'b0), .mdio_reg_req(1'b0), .mdio_reg_write(1'b0), .mdio_reg_addr(16'h0),
     .mdio_reg_wdata(32'h0), .mdio_reg_ack(), .mdio_reg_rdata(), .mdio_reg_unmapped(),
     .malformed_count, .fcs_error_count, .overflow_count
   );
 
-  // Register target. Addresses below 0x100 are mapped, NO_ACK_ADDRESS never
-  // answers, everything else is unmapped.
+  // Register target. Addresses below 0x100 are mapped, NO_ACK_ADDRESS
+  // answers only after the host port's time-out, everything else is
+  // unmapped. Like the units, the target drops its answer at a system reset.
+  localparam int LATE_ANSWER_CYCLES = 72;
+
   logic [31:0] target_registers [256];
   int target_writes = 0;
   bit target_busy = 0;
+  int system_resets = 0;
 
   initial for (int i = 0; i < 256; i++) target_registers[i] = 32'h1000_0000 + i;
+
+  always @(posedge clk_sys)
+    if (rst_sys) system_resets++;
 
   always @(posedge clk_sys) begin
     if (reg_req) begin
       if (target_busy)
         fail("reg_req while a request is outstanding");
-      if (reg_addr != NO_ACK_ADDRESS) begin
-        target_busy = 1;
-        fork
-          begin : answer
-            automatic logic        write = reg_write;
-            automatic logic [15:0] address = reg_addr;
-            automatic logic [31:0] data = reg_wdata;
+      target_busy = 1;
+      fork
+        begin : answer
+          automatic logic        write = reg_write;
+          automatic logic [15:0] address = reg_addr;
+          automatic logic [31:0] data = reg_wdata;
+          automatic int          resets = system_resets;
+          if (address == NO_ACK_ADDRESS)
+            repeat (LATE_ANSWER_CYCLES - 1) @(posedge clk_sys);
+          else
             repeat ($urandom_range(1, 16) - 1) @(posedge clk_sys);
-            #1000;
+          #1000;
+          if (resets == system_resets) begin
             reg_ack <= 1'b1;
-            reg_unmapped <= address >= 16'h0100;
-            reg_rdata <= 32'h0;
+            reg_unmapped <= address >= 16'h0100 && address != NO_ACK_ADDRESS;
+            reg_rdata <= address == NO_ACK_ADDRESS ? 32'hBAD0_7777 : 32'h0;
             if (address < 16'h0100) begin
               if (write) begin
                 target_registers[address[7:0]] = data;
@@ -95,13 +106,13 @@ module tb_host_port;
             end
             @(posedge clk_sys);
             #1000;
-            reg_ack <= 1'b0;
-            reg_unmapped <= 1'b0;
-            reg_rdata <= 32'hxxxx_xxxx;
-            target_busy = 0;
           end
-        join_none
-      end
+          reg_ack <= 1'b0;
+          reg_unmapped <= 1'b0;
+          reg_rdata <= 32'hxxxx_xxxx;
+          target_busy = 0;
+        end
+      join_none
     end
   end
 

@@ -15,6 +15,7 @@ module tb_hub_regs;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         reg_unmapped;
+  logic         reg_timeout;
   logic         merge_select, merge_req, merge_write;
   logic [15:0]  merge_addr;
   logic [31:0]  merge_wdata;

@@ -172,13 +172,13 @@ link monitor lost copies, carry chains and wide multiplexers
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
 | Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |
 | Second group's merged slot held free of triggers | So that the blocked pattern and the trigger lead stay the same when the group is built |
-| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; more than 31 pulses of one kind in 256 ticks are under-counted without a flag; history times are up to 128 ticks after the measurement |
+| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; history times are up to 128 ticks after the measurement |
 | Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events; a rejected frame with good codes and CRC but an unexpected type gets no class |
 | Frame history | Trigger codes match on bits 31 to 0 only; the 44-bit time wraps after 39 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
 | MDIO | Checked only against our own clause 22 PHY model, in the unit test and the top-level `mdio` case |
 | Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots (R2); the table sequencer now fills every free slot in `sequencer_slots` |
 | Review cases F1 (top level), F5 | Not reachable from the pins to the cycle; F1 and the release-cycle cases are covered by the merge engine's unit test, F5 is open |
-| Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no IPv4 options or ICMP; a register target that acknowledges after the 64-cycle time-out is credited to the next operation |
+| Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no IPv4 options or ICMP; a register unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset |
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
 | Settings and reset alone | After a `clk_sys` or `clk_link` reset alone `hub_regs` sends the settings again (review row X3); no case yet compares the registers with the epoch grid after such a reset, and no case resets `clk_sys` after a retrain (X2) |
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |

@@ -25,7 +25,7 @@ PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_slice_cell
 # (Full-size place and route, second series).
 SYNTH_OPTIONS := -nowidelut
 
-.PHONY: all ci full lint pins synth packcheck pnr timing seeds pack ooc crossings hold sizes \
+.PHONY: all ci full lint pins synth synth-twice packcheck pnr timing seeds pack ooc crossings io-budget hold sizes \
         sim test model unit fourstate faults placement clean FORCE
 
 all: ci
@@ -35,7 +35,7 @@ ci: lint pins unit test fourstate synth packcheck faults
 # The four seeds run side by side first, so that pnr only checks seed 1.
 # Run with -k, because a timing miss is a result and the later steps still
 # report on it.
-full: synth seeds pnr pack crossings placement
+full: synth seeds pnr pack crossings io-budget placement
 
 # Lint
 
@@ -74,6 +74,17 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 
 synth: $(BUILD)/synth/$(TOP).json
 
+# Two syntheses of the same sources from scratch, whose netlists must match
+# apart from source directories (outside CI)
+TWICE := $(BUILD)/twice
+
+synth-twice:
+	rm -rf $(TWICE)
+	$(MAKE) synth BUILD=$(TWICE)/first
+	$(MAKE) synth BUILD=$(TWICE)/second
+	python3 scripts/compare_netlists.py $(TWICE)/first/synth/$(TOP).json $(TWICE)/second/synth/$(TOP).json \
+	    | tee $(TWICE)/compare.txt
+
 # Per-unit sizes, with the hierarchy kept through synthesis (outside CI)
 sizes:
 	@mkdir -p $(BUILD)/sizes
@@ -97,7 +108,7 @@ packcheck: $(BUILD)/packcheck/packed.ok
 
 # The floorplan holds the middle units to the middle columns and each crate
 # port to its own side, and keeps the detector flops of
-# constraints/detectors.txt together (Hub design, Floorplan). Its regions
+# constraints/detectors.txt together (Floorplan). Its regions
 # are sized for the static placer's legalisation. PLACE_OPTIONS=--placer
 # static places without it, for comparison (Floorplan attempts).
 FLOORPLAN := flow/floorplan.py constraints/detectors.txt
@@ -148,7 +159,8 @@ $(BUILD)/pnr/$(TOP).config: $(BUILD)/pnr/inputs.sha
 $(BUILD)/seeds/seed_%/$(TOP).config: $(BUILD)/seeds/seed_%/inputs.sha
 	$(call place_and_route,$*)
 
-# Hold on the routed SDF, because nextpnr reports none. Each probe clock of
+# Hold on the routed SDF, because nextpnr reports none, less the clock skew
+# that the SDF lacks (assumed, Clock and reset plan, Hold). Each probe clock of
 # the phase detector clocks one flop that samples clk_link, so it has no
 # path of its own to check. The check names a clock after the commoner net
 # on its pins, and a probe clock has one pin on each side of its global
@@ -164,11 +176,14 @@ HOLD_RESULTS := $(BUILD)/pnr/hold/result.json \
     $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)/hold/result.json)
 
 # The results follow the status file that each place and route writes last,
-# so that asking for a hold result never starts place and route again.
-$(BUILD)/pnr/hold/result.json: $(BUILD)/pnr/nextpnr.status
+# so that asking for a hold result never starts place and route again, and
+# the check itself, so that a changed check runs again on old results.
+HOLD_SCRIPTS := scripts/check_hold.py scripts/sdf_timing.py
+
+$(BUILD)/pnr/hold/result.json: $(BUILD)/pnr/nextpnr.status $(HOLD_SCRIPTS)
 	$(HOLD_CHECK)
 
-$(BUILD)/seeds/seed_%/hold/result.json: $(BUILD)/seeds/seed_%/nextpnr.status
+$(BUILD)/seeds/seed_%/hold/result.json: $(BUILD)/seeds/seed_%/nextpnr.status $(HOLD_SCRIPTS)
 	$(HOLD_CHECK)
 
 hold: $(HOLD_RESULTS)
@@ -188,7 +203,8 @@ seeds:
 	    $(foreach r,$(HOLD_RESULTS),--hold $(r)) | tee $(BUILD)/seeds/summary.txt
 
 # Every seed's crossings, each against the classes of constraints/
-# crossings.csv. All four are reported before the verdict.
+# crossings.csv, and every RAM on two clocks in its routed netlist. All four
+# are reported before the verdict.
 CROSSING_DIRS := $(BUILD)/pnr $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s))
 
 crossings: $(BUILD)/pnr/nextpnr.status $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)/nextpnr.status)
@@ -197,12 +213,23 @@ crossings: $(BUILD)/pnr/nextpnr.status $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds
 	    name=$$(basename $$dir); mkdir -p $(BUILD)/crossings/$$name; \
 	    echo "== $$dir"; \
 	    python3 scripts/check_crossings.py --sdf $$dir/$(TOP).sdf --clocks $$dir/clocks.json \
-	        --classes constraints/crossings.csv --clock-names constraints/clock_names.csv \
+	        --routed $$dir/routed.json --classes constraints/crossings.csv \
+	        --clock-names constraints/clock_names.csv \
 	        --out $(BUILD)/crossings/$$name/paths.txt > $(BUILD)/crossings/$$name/summary.txt 2>&1 \
 	        || status=1; \
-	    sed -n '/Crossing classes/,$$p' $(BUILD)/crossings/$$name/summary.txt; \
+	    sed -n '/check_crossings: ERROR/p; /RAMs on two clocks/,$$p' $(BUILD)/crossings/$$name/summary.txt; \
 	done; exit $$status
 
+# RGMII margins of every seed against the I/O timing budgets of the
+# specification, which also give the figures that the routed design lacks
+io-budget: $(BUILD)/pnr/nextpnr.status $(foreach s,$(OTHER_SEEDS),$(BUILD)/seeds/seed_$(s)/nextpnr.status)
+	@mkdir -p $(BUILD)/io_budget
+	status=0; for dir in $(CROSSING_DIRS); do \
+	    name=$$(basename $$dir); echo "== $$dir"; \
+	    python3 scripts/check_rgmii_budget.py --sdf $$dir/$(TOP).sdf --routed $$dir/routed.json \
+	        --spec doc/specification.rst > $(BUILD)/io_budget/$$name.txt 2>&1 || status=1; \
+	    cat $(BUILD)/io_budget/$$name.txt; \
+	done; exit $$status
 
 # Bitstream
 
@@ -254,7 +281,7 @@ $(OOC)/nextpnr.status: $(OOC)/$(UNIT).json
 	echo $$status > $@
 
 $(OOC)/hold/result.json: HOLD_OPTIONS :=
-$(OOC)/hold/result.json: $(OOC)/nextpnr.status
+$(OOC)/hold/result.json: $(OOC)/nextpnr.status $(HOLD_SCRIPTS)
 	$(HOLD_CHECK)
 
 # Simulation and models
@@ -289,6 +316,9 @@ unit:
 	python3 tests/test_check_crossings.py
 	python3 tests/test_route_settings.py
 	python3 tests/test_check_timing.py
+	python3 tests/test_check_hold.py
+	python3 tests/test_compare_netlists.py
+	python3 tests/test_check_rgmii_budget.py
 	bash sim/unit/upstream_tx/run.sh
 	bash sim/unit/upstream/run.sh
 
@@ -298,4 +328,4 @@ faults:
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/packcheck $(BUILD)/pnr $(BUILD)/seeds \
-	    $(BUILD)/crossings $(BUILD)/ooc
+	    $(BUILD)/crossings $(BUILD)/io_budget $(BUILD)/twice $(BUILD)/ooc

@@ -274,7 +274,61 @@ A distributed RAM written in one clock and read in another has no arc
 from its write clock to its read data in the SDF. The check starts such
 paths at the RAM's read output, 1.5 ns (assumed) after the write clock
 edge, so the words of the upstream FIFO and of the host port's queues are
-bounded like any other path.
+bounded like any other path. A block RAM clocked on two clocks shows even
+less, because its read data leaves on the read clock and the crossing
+happens inside the array.
+The check therefore also reads the routed netlist (``routed.json``) and
+finds every RAM whose ports sit on two clocks. For a block RAM those are
+the clocks of the ports that write and read. For a distributed RAM they are
+the write clock and the clocks of every flop that its read data reaches or
+that drives its read address through logic. Each such RAM must be named by
+a class of kind ``ram``, or the check fails, and a ``ram`` class that names
+no RAM fails as well. A ``ram`` class bounds nothing in the SDF. Its figure
+is the least time from a write to the first read of the same word, which
+the FIFO's pointer crossing guarantees. ``make crossings`` fails when a
+seed's ``routed.json`` is missing.
+
+The RAMs on two clocks at ``a84859d`` are these, from the routed netlist of
+seed 1. The upstream FIFO's RAM was the one that no class named when the
+check was first run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Cells
+     - Written on
+     - Read on
+     - Class
+   * - ``host.receive_fifo.storage``
+     - 1 ``DP16KD``
+     - ``clk_rgmii_rx``
+     - ``clk_sys``
+     - Host receive queue RAMs
+   * - ``host.receive_fifo.descriptors.storage``
+     - 4 ``TRELLIS_DPR16X4``
+     - ``clk_rgmii_rx``
+     - ``clk_sys``
+     - Host receive queue RAMs
+   * - ``host.transmit_fifo.storage``
+     - 1 ``DP16KD``
+     - ``clk_sys``
+     - ``clk_link``
+     - Host transmit queue RAMs
+   * - ``host.transmit_fifo.descriptors.storage``
+     - 3 ``TRELLIS_DPR16X4``
+     - ``clk_sys``
+     - ``clk_link``
+     - Host transmit queue RAMs
+   * - ``upstream.fifo.entries``
+     - 1 ``TRELLIS_DPR16X4``
+     - ``clk_parent``
+     - ``clk_link``
+     - Upstream FIFO RAM
+
+Every other RAM (the history, the crossbar tables, the sequencer tables,
+the reorder entries, the monitor's words and the scheduler queues) is
+written and read on one clock.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +389,14 @@ bounded like any other path.
        the transmit queue (``clk_sys`` to ``clk_link``)
      - 16 ns
      - Free
+   * - Host port queue RAMs
+     - The block RAM and the descriptor RAM of each queue, listed above
+     - None in the SDF. A word is read 16 ns or more after its write
+     - Free
+   * - Upstream FIFO RAM
+     - The FIFO's distributed RAM, listed above
+     - None in the SDF. A word is read 28 ns after its write
+     - 28 ns
 
 A window is the time from the launch edge to the capture edge less the flop
 setup (0.2 ns), the clock skew left after the static phase has been set
@@ -398,8 +460,8 @@ the probe edge arrived 1.3 to 2.9 ns late, past the next ``clk_link``
 edge, and the early limit failed by up to 0.42 ns on seeds 19 and 1
 (Full-size runs of the smaller complete design). ``clock_reset`` therefore
 puts each probe clock through its own ``DCCA``. The three flops are still
-not held together, because that stalled the placer's legalisation (Hub
-design, Detector flops), and on the four seeds of the full-size run at
+not held together, because that stalled the placer's legalisation
+(Floorplan, Detector flops), and on the four seeds of the full-size run at
 ``68d1202`` the toggle reached the probe flops 0.91 to 2.09 ns after its
 clock edge (SDF maxima), so the late side failed by up to 0.84 ns. Against the present figures the same routed delays pass on
 all four seeds, with a worst late slack of 0.66 ns and a worst early
@@ -480,7 +542,17 @@ fails without one.
 What the check cannot see comes from nextpnr's SDF. The global buffers and
 the global network carry 0 ps, and the PLL, ``CLKDIVF`` and edge clock
 cells have no input-to-output delay, so clock skew across the global
-network and the static PLL phase are missing. Routes and cells do carry
+network and the static PLL phase are missing. The check therefore takes
+0.3 ns of clock skew (assumed) off every hold slack, and the slacks that
+``check_timing.py`` reports for each seed are after it. A hold path starts
+and ends on one clock from one buffer, so it sees only the spread between
+the branches of one primary network. That is smaller than the 0.5 ns of
+the crossing windows, which also carry the offset between two PLL outputs
+and the uncompensated edge clock and ``CLKDIVF`` delay. The figure must be
+confirmed against the device data sheet's primary clock skew, and the
+check takes another with ``--clock-skew``. ``tests/test_check_hold.py``
+shows a path with 0.148 ns of slack on the SDF alone failing once the skew
+is taken off. Routes and cells do carry
 distinct minimum and maximum delays, the minimum being about 0.8 of the
 maximum. With these figures a flop's clock-to-out minimum (0.329 ns) is
 longer than the largest hold time (0.278 ns, a distributed RAM write

@@ -1892,54 +1892,125 @@ the clock. The crate centres its own sample.
      - 100 ps
      - assumed, as ``eclk_main``
 
-RGMII
-~~~~~
+RGMII receive
+~~~~~~~~~~~~~
 
 The PHY's internal delays are assumed on in both directions, so the hub
 receives data centred on ``RXC`` and sends data edge-aligned with ``TXC``.
-Receive data passes through ``DELAYG`` with a fixed value that matches the
-``RXC`` insertion delay from its ``PCLKT`` pin to the ``IDDRX1F``, taken
-from the routed design.
+``RXC`` enters on C17, a ``PCLKT`` pin, and reaches the five ``IDDRX1F``
+of ``rgmii_rx_ctl`` and ``rgmii_rxd`` through a ``DCCA`` and the primary
+network. The data pins go straight from their pads to the ``IDDRX1F``.
+An input delay on the data pins (``DELAYG``) would be needed to balance the
+clock's insertion, and ``host_rgmii_rx`` has none. nextpnr 0.11 takes
+``DELAYG`` in every mode, but its text configuration of a small design
+with ``SCLK_CENTERED`` and ``SCLK_ALIGNED`` held a delay value of zero and
+no mode setting. Only a fixed tap count
+(``USER_DEFINED``) reaches the bitstream, so the count must come from a
+known insertion.
+
+``scripts/check_rgmii_budget.py`` reads each seed's routed SDF and netlist
+(``make io-budget``). For every receive pin it takes the ``RXC`` insertion
+from the pin to the ``IDDRX1F``, the route from the data pad and the tap
+count of the pin's I/O logic, and it reads the figures below from this
+section. Setup margin is ``rx_setup`` less ``iddr_setup`` plus the amount
+by which the clock reaches the sampler behind the data. Hold margin is
+``rx_hold`` less ``iddr_hold`` less the same amount. On seed 1 of
+``a84859d`` the SDF gives 0.25 ns from the ``RXC`` pad to its buffer and
+0.05 ns from each data pad, and the buffer and the primary network
+nothing, so the setup margin is 0.9 ns and the hold margin 0.5 ns, each
+moved by the insertion that the SDF does not show. That insertion is not
+known, so the check fails until it is given here and matched by a tap
+count. Both input buffers are LVCMOS25 and are taken as equal.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Receive
-     - Transmit
+     - Symbol
+     - Value
      - Source
-   * - Half period
-     - 4.0 ns
-     - 4.0 ns
-     -
-   * - PHY internal delay
-     - on
-     - 2.0 ns, within 0.2 ns
+   * - Data valid before each ``RXC`` edge at our pins (TsetupR)
+     - ``rx_setup``
+     - 1.0 ns
+     - RGMII version 2.0, integrated delay
+   * - Data valid after each ``RXC`` edge at our pins (TholdR)
+     - ``rx_hold``
+     - 1.0 ns
+     - RGMII version 2.0, integrated delay
+   * - ``IDDRX1F`` setup
+     - ``iddr_setup``
+     - 0.3 ns
      - assumed
-   * - Data valid before and after the clock edge at the receiver's pins
-     - 1.2 ns each
-     - needed by the PHY: 1.0 ns each
+   * - ``IDDRX1F`` hold
+     - ``iddr_hold``
+     - 0.3 ns
      - assumed
-   * - Our own skew (residual after ``DELAYG``, or output skew)
-     - within 0.3 ns
-     - within 0.2 ns
-     - assumed
-   * - Board skew between clock and data
-     - within 0.1 ns
-     - within 0.1 ns
-     - assumed
-   * - Sampler setup plus hold (``IDDRX1F``)
-     - 0.6 ns
-     -
-     - assumed
-   * - Margin on each side
-     - 0.5 ns
-     - 0.5 ns
-     -
+   * - Input delay step (``DELAYG`` with a fixed tap count)
+     - ``delay_tap``
+     - 25 ps
+     - assumed, as the ``DELAYF`` step
+   * - ``RXC`` insertion that the SDF does not show (input buffer to
+       ``DCCA``, ``DCCA`` and primary network)
+     - ``rxc_hidden_insertion``
+     - not known
+     - device data sheet or a measurement on the board
 
-The receive margin is (2.4 - 0.6) / 2 - 0.3 - 0.1 = 0.5 ns. The transmit
-setup margin is 2.0 - 0.2 - 0.2 - 0.1 - 1.0 = 0.5 ns, and the hold margin
-is (4.0 - 2.0) - 0.2 - 0.2 - 0.1 - 1.0 = 0.5 ns.
+RGMII transmit
+~~~~~~~~~~~~~~
+
+``rgmii_txc``, ``rgmii_tx_ctl`` and ``rgmii_txd`` leave through
+``ODDRX1F`` in bank 0 on ``clk_link``, and ``rgmii_txc`` carries the
+pattern ``10``. The check takes the insertion, the clock-to-out and the
+route to the pad of each of them from the SDF and finds the data's skew
+to ``TXC`` at our pins. The SDF times all six alike (no insertion on the
+primary network, no clock-to-out and 0.1 ns to each pad), so its skew is
+zero and the skew that counts is the assumed one below. The setup margin
+is the PHY's delay on ``TXC`` less its tolerance, the skew and the PHY's
+setup. The hold margin is the half period less the PHY's delay and its
+tolerance, the skew and the PHY's hold. With the figures below both are
+2.0 - 0.2 - 0.3 - 1.0 = 0.5 ns, and the skew at our pins (0.2 ns) is
+within the TskewT of a transmitter without delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Symbol
+     - Value
+     - Source
+   * - ``TXC`` half period (``clk_link`` through ``ODDRX1F``)
+     - ``tx_half_period``
+     - 4.0 ns
+     - duty cycle of 50 % assumed
+   * - PHY delay on ``TXC``
+     - ``phy_tx_delay``
+     - 2.0 ns
+     - assumed (PHY)
+   * - Tolerance of that delay
+     - ``phy_tx_delay_tolerance``
+     - 0.2 ns
+     - assumed (PHY)
+   * - PHY setup after its delay
+     - ``phy_setup``
+     - 1.0 ns
+     - assumed (PHY), as TsetupR of RGMII version 2.0
+   * - PHY hold after its delay
+     - ``phy_hold``
+     - 1.0 ns
+     - assumed (PHY), as TholdR of RGMII version 2.0
+   * - Skew that the SDF does not show (primary network to the six I/O
+       cells, output buffers)
+     - ``tx_hidden_skew``
+     - 0.2 ns
+     - assumed
+   * - Board skew between ``TXC`` and data
+     - ``board_skew``
+     - 0.1 ns
+     - assumed
+   * - Data to clock skew at the transmitter (TskewT)
+     - ``tx_skew_limit``
+     - 0.5 ns
+     - RGMII version 2.0, without delay
 
 MDIO
 ~~~~
@@ -1972,6 +2043,37 @@ first of two synchronizer flops takes the pin 32 ns before that rising edge
 one ``clk_sys`` cycle before the rising edge. This leaves 180 ns after the
 PHY's 300 ns.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Symbol
+     - Value
+     - Source
+   * - ``MDIO`` setup to the rising edge of ``MDC`` at the PHY
+     - ``mdio_setup``
+     - 256 ns
+     -
+   * - ``MDIO`` hold after that edge
+     - ``mdio_hold``
+     - 256 ns
+     -
+   * - Setup and hold that the PHY needs
+     - ``mdio_required``
+     - 10 ns
+     - IEEE 802.3 clause 22
+   * - PHY read data after the rising edge of ``MDC``
+     - ``mdio_read_delay``
+     - 300 ns
+     - IEEE 802.3 clause 22
+   * - Read data settled before the first synchronizer flop takes it
+     - ``mdio_read_margin``
+     - 180 ns
+     -
+
+Pad, buffer and board delays are a few nanoseconds and are left out of
+these margins.
+
 A request written while a frame is in progress is not carried out and is
 not queued. The register write itself is answered normally, the frame in
 progress goes on unchanged, the rejected flag of ``MDIO_STATUS`` is set and
@@ -1981,3 +2083,31 @@ read whose second turnaround bit is 1 (no PHY answered) sets the
 no-response flag and returns the bits as sampled, 0xFFFF on an idle
 pulled-up line. A ``clk_sys`` reset ends a frame at once, with ``MDC`` low
 and ``MDIO`` released.
+
+Status inputs
+~~~~~~~~~~~~~
+
+``cleaner_lock`` and ``cleaner_holdover`` (LVCMOS33, bank 1) change at any
+time and have no clock. Each goes through two ``clk_sys`` flops in
+``hub_regs`` and in ``clock_registers``, so they are budgeted by width and
+latency alone. ``phy_int_n`` is not used by the design and has no row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Symbol
+     - Value
+     - Source
+   * - Shortest level that is always seen (two ``clk_sys`` periods)
+     - ``status_width``
+     - 32 ns
+     -
+   * - Longest time from the pin to the register bit (three ``clk_sys``
+       periods)
+     - ``status_latency``
+     - 48 ns
+     -
+
+A loss of lock shorter than 32 ns may be missed by ``CLEANER_LOCK_LOSSES``.
+The cleaner's own status outputs hold a level far longer (assumed).

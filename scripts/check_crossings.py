@@ -9,10 +9,12 @@ import re
 import sys
 from pathlib import Path
 
+from routed_netlist import Netlist, ram_ports
 from sdf_timing import InputError, insertion, load_clocks, parse_sdf, propagate
 
 KINDS = ("window", "detector", "synchronizer", "fifo_data", "stopped", "reset_release",
-         "delay_control")
+         "delay_control", "ram")
+RAM_SUFFIX = re.compile(r"(\.\d+\.\d+)?(\$DPRAM_COMB\d|\$RAMW_SLICE)?$")
 GEARBOX_TYPES = {"IOLOGIC", "SIOLOGIC"}
 DELAY_PINS = {"MOVE", "LOADN", "DIRECTION"}
 
@@ -41,7 +43,10 @@ def load_classes(path):
                 "edge_ns": float(row["edge_ns"]),
                 "early_ns": float(row["early_ns"]),
             })
-            for side in ("launch", "capture"):
+            # A RAM class names the RAM cells on its launch side only
+            if kind == "ram" and (classes[-1]["capture"] or classes[-1]["capture_source"]):
+                raise ValueError("a RAM class takes no capture cell or source pattern")
+            for side in ("launch",) if kind == "ram" else ("launch", "capture"):
                 if classes[-1][side] is None and classes[-1][side + "_source"] is None:
                     raise ValueError(f"no {side} cell or source pattern")
         except (KeyError, ValueError, re.error, TypeError) as err:
@@ -60,6 +65,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--sdf", required=True, type=Path)
     parser.add_argument("--clocks", required=True, type=Path)
+    parser.add_argument("--routed", required=True, type=Path,
+                        help="routed netlist, for the clocks of every RAM's ports")
     parser.add_argument("--classes", required=True, type=Path,
                         help="crossing classes, constraints/crossings.csv")
     parser.add_argument("--clock-names", default="constraints/clock_names.csv", type=Path,
@@ -84,6 +91,8 @@ def main():
         timing = parse_sdf(args.sdf)
         clock_of = load_clocks(args.clocks)
         source_of = load_sources(args.clocks)
+        netlist = Netlist(args.routed)
+        rams = ram_ports(netlist)
     except (InputError, OSError, KeyError, re.error) as err:
         print(f"check_crossings: ERROR: {err}", file=sys.stderr)
         return 2
@@ -160,6 +169,8 @@ def main():
             entry[1] = max(entry[1], high)
             match = None
             for c in classes:
+                if c["kind"] == "ram":
+                    continue
                 if (c["launch_clock"] in (source, "*") and c["capture_clock"] in (target, "*")
                         and fits(c["launch"], c["launch_source"], launch[0], source_of)
                         and fits(c["capture"], c["capture_source"], pin[0], source_of)):
@@ -171,16 +182,70 @@ def main():
                 continue
             results[match["name"]].append(judge(match, path, args, timing))
 
+    # The SDF has no arc through a RAM's contents, so a RAM whose ports sit
+    # on two clocks is found in the routed netlist and must be named by a
+    # RAM class of its own
+    ram_rows = collections.defaultdict(lambda: [0, set(), set(), None])
+    ram_hits = collections.Counter()
+    for ram in rams:
+        cell = ram["cell"]
+        for pin in ("WCK", "CLKA", "CLKB", "CLKW", "CLKR"):
+            net = netlist.clock_net(cell, pin)
+            mapped = clock_of.get((cell, pin))
+            if net is not None and mapped is not None and mapped != net.replace("$glbnet$", ""):
+                print(f"check_crossings: ERROR: {cell}/{pin} is on {net} in {args.routed} but on "
+                      f"{mapped} in {args.clocks}", file=sys.stderr)
+                return 2
+        writes = {domain(net.replace("$glbnet$", "")) for net in ram["writes"]}
+        reads = {domain(net.replace("$glbnet$", "")) for net in ram["reads"]}
+        if len(writes | reads) < 2:
+            continue
+        named = None
+        for c in classes:
+            if (c["kind"] == "ram" and (c["launch_clock"] in writes or c["launch_clock"] == "*")
+                    and (c["capture_clock"] in reads or c["capture_clock"] == "*")
+                    and fits(c["launch"], c["launch_source"], cell,
+                             {cell: netlist.cells[cell].get("attributes", {}).get("src", "")})):
+                named = c
+                break
+        row = ram_rows[(RAM_SUFFIX.sub("", cell), ram["type"])]
+        row[0] += 1
+        row[1] |= writes
+        row[2] |= reads
+        if named is None:
+            row[3] = "unnamed"
+        elif row[3] != "unnamed":
+            row[3] = named["name"]
+            ram_hits[named["name"]] += 1
+    if unnamed:
+        print(f"check_crossings: ERROR: clock nets with no name in {args.clock_names}: "
+              f"{sorted(unnamed)}", file=sys.stderr)
+        return 2
+
     print("Clock crossings found in the routed design:")
     print(f"  {'launch':<24} {'capture':<24} {'endpoints':>9} {'max ns':>8}")
     for (source, target), (count, worst) in sorted(listing.items()):
         print(f"  {source:<24} {target:<24} {count:>9} {worst:>8.3f}")
 
     failures = 0
+    print(f"RAMs on two clocks in {args.routed}:")
+    print(f"  {'RAM':<48} {'cells':>5} {'write':<14} {'read':<14} class")
+    for (name, kind), (count, writes, reads, named) in sorted(ram_rows.items()):
+        print(f"  {name + ' (' + kind + ')':<48} {count:>5} {','.join(sorted(writes)):<14} "
+              f"{','.join(sorted(reads)):<14} {named}")
+    if not ram_rows:
+        print("  none")
     print(f"Crossing classes (setup {args.setup} ns, skew {args.skew} ns and jitter "
           f"{args.jitter} ns assumed; insertion delays from the SDF included):")
     for c in classes:
         rows = results.get(c["name"], [])
+        if c["kind"] == "ram":
+            hits = ram_hits[c["name"]]
+            print(f"  {c['name']} (ram, words read {c['edge_ns']:.1f} ns or more after the "
+                  f"write, not checked here): {'PASS' if hits else 'FAIL'}, "
+                  f"{hits or 'no'} RAM cells ({c['launch_clock']} -> {c['capture_clock']})")
+            failures += not hits
+            continue
         if not rows:
             print(f"  {c['name']}: FAIL, no path found ({c['launch_clock']} -> {c['capture_clock']})")
             failures += 1
@@ -196,6 +261,14 @@ def main():
         for r in sorted(bad, key=lambda r: min(r["slack_max"], r["slack_min"]))[:20]:
             print(f"    violation: {r['launch']} -> {r['capture']} late slack {r['slack_max']:.3f} ns, "
                   f"early slack {r['slack_min']:.3f} ns{', ' + r['stray'] if r['stray'] else ''}")
+    strays = [(name, kind) for (name, kind), row in ram_rows.items() if row[3] == "unnamed"]
+    if strays:
+        failures += len(strays)
+        print(f"  RAMs on two clocks that no RAM class names: FAIL, {len(strays)} RAMs")
+        for name, kind in sorted(strays):
+            count, writes, reads, _ = ram_rows[(name, kind)]
+            print(f"    {name} ({kind}, {count} cells): written on {','.join(sorted(writes))}, "
+                  f"read on {','.join(sorted(reads))}")
     if unclassified:
         failures += len(unclassified)
         print(f"  unclassified crossing paths: FAIL, {len(unclassified)} endpoints")

@@ -118,8 +118,8 @@ def describe_clock_tree(timing, clock_of):
         lines.append(f"  {loose} clock pins have no route in the SDF (clock from a port), so their "
                      f"insertion delay is taken as 0")
     if flat:
-        lines.append("  NOTE: the global buffers and the global network carry 0 ps, so clock "
-                     "skew across the global network is missing from this check")
+        lines.append("  NOTE: the global buffers and the global network carry 0 ps, so skew "
+                     "across the global network comes only from the assumed clock skew")
     if silent:
         lines.append(f"  NOTE: {', '.join(silent)} outputs carry no insertion delay, so "
                      f"PLL, divider and edge clock phase are missing from this check")
@@ -135,7 +135,12 @@ def main():
     parser.add_argument("--worst", type=int, default=5, help="endpoints listed per clock")
     parser.add_argument("--crossing-only", action="append", default=[], metavar="REGEX",
                         help="clock whose flops take data only from other clocks")
+    # Assumed, from the hold section of the Clock and reset plan
+    parser.add_argument("--clock-skew", type=float, default=0.3,
+                        help="skew within one clock that the SDF does not show, assumed (ns)")
     args = parser.parse_args()
+    if args.clock_skew < 0:
+        parser.error("--clock-skew must not be negative")
 
     # A failed or broken run must never leave an older PASS behind.
     for stale in (args.result, args.out):
@@ -241,7 +246,7 @@ def main():
         for pin, clock_pin, hold, edge in captures[root]:
             if pin not in arrival:
                 continue
-            required = insertion[clock_pin][1] + hold - credit.get(root, 0.0)
+            required = insertion[clock_pin][1] + hold - credit.get(root, 0.0) + args.clock_skew
             checked.append((arrival[pin] - required, clock, origin[pin], pin, arrival[pin],
                             required, edge))
         rows.extend(checked)
@@ -296,8 +301,10 @@ def main():
         print(f"  {negedge} endpoints capture on the falling edge and are checked against the "
               f"launching edge itself, which is pessimistic by half a period.")
 
+    print(f"  Every slack has {args.clock_skew:.3f} ns of assumed clock skew taken off, for the "
+          f"global network that the SDF gives no delay.")
     print(f"Worst {args.worst} endpoints per clock "
-          f"(slack = min arrival - (insertion max + hold - common)):")
+          f"(slack = min arrival - (insertion max + hold - common + assumed skew)):")
     by_clock = collections.defaultdict(list)
     for row in rows:
         by_clock[row[1]].append(row)
@@ -357,7 +364,8 @@ def main():
     verdict = "FAIL" if violations or faults else "PASS"
     worst = min(row[0] for row in rows) if rows else None
     return finish(verdict, 1 if verdict == "FAIL" else 0, violations=violations,
-                  worst_slack_ns=worst, checked=len(rows), clocks=summary, faults=faults)
+                  worst_slack_ns=worst, clock_skew_ns=args.clock_skew, checked=len(rows),
+                  clocks=summary, faults=faults)
 
 
 if __name__ == "__main__":

@@ -71,9 +71,15 @@ def hold_verdict(routed, record):
     else:
         worst = record.get("worst_slack_ns")
         worst = f"{worst:.3f} ns" if isinstance(worst, (int, float)) else "none"
+        skew = record.get("clock_skew_ns")
+        skew = f"{skew:.3f} ns" if isinstance(skew, (int, float)) else "no"
         notes.append(f"check_hold.py on {os.path.relpath(sdf)}: {record['verdict']}, "
                      f"{record.get('checked')} endpoints, {record.get('violations')} violations, "
-                     f"worst slack {worst}")
+                     f"worst slack {worst} with {skew} of assumed clock skew")
+    # A result from before the skew was taken off would pass on the SDF's
+    # zero-delay global network alone.
+    if record["verdict"] != "ERROR" and not isinstance(record.get("clock_skew_ns"), (int, float)):
+        return notes, [f"hold result {record['file']} gives no assumed clock skew"]
     if record["verdict"] != "PASS":
         return notes, [f"hold check {record['verdict']} ({record['file']})"]
     return notes, []

@@ -10,6 +10,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/check_crossings.py"
 CLASSES = ROOT / "tests/cases/crossing_classes_small.csv"
+# A block RAM written on clk_sys and read on clk_link, which the SDF shows
+# only as same-clock paths on either side
+DUAL_CLOCK_RAM = ROOT / "tests/cases/crossing_dual_clock_ram.json"
 BUILD_CLASSES = ROOT / "constraints/crossings.csv"
 NAMES = ROOT / "constraints/clock_names.csv"
 
@@ -98,6 +101,52 @@ GOOD = [
 SOURCES = {"monitor.report_up_TRELLIS_FF_Q": "rtl/link_to_sys.sv:47.3|cells_map_trellis.v:16.100-16.154"}
 
 
+def routed(routes, extra=None):
+    """The routed netlist of the same cells, with nets named after their drivers."""
+    bits = {}
+
+    def bit(name):
+        return bits.setdefault(name, len(bits) + 2)
+
+    cells = {}
+
+    def cell(name, cell_type):
+        return cells.setdefault(name, {"type": cell_type, "parameters": {}, "attributes": {},
+                                       "port_directions": {}, "connections": {}})
+
+    def connect(info, pin, net, direction):
+        info["connections"][pin] = [bit(net)]
+        info["port_directions"][pin] = direction
+
+    for route in routes:
+        launch, launch_clock, capture, capture_clock, _ = route[:5]
+        pin, capture_kind, launch_kind = tuple(route[5:]) + ("M", "flop", "flop")[len(route) - 5:]
+        for name, clock, kind in ((launch, launch_clock, launch_kind),
+                                  (capture, capture_clock, capture_kind)):
+            cell_type, clock_pin, output, _ = KIND[kind]
+            info = cell(name, cell_type)
+            connect(info, clock_pin, f"$glbnet${clock}", "input")
+            if kind == "ram":
+                info["parameters"]["MODE"] = "DPRAM"
+            if output:
+                connect(info, output, f"{name}/{output}", "output")
+        connect(cells[capture], pin, f"{launch}/{KIND[launch_kind][2]}", "input")
+    for name, spec in (extra or {}).items():
+        info = cell(name, spec["type"])
+        for pin, net in spec["connections"].items():
+            connect(info, pin, net, "output" if pin in spec["outputs"] else "input")
+    netnames = {name: {"hide_name": 1, "bits": [number]} for name, number in bits.items()}
+    return {"creator": "test", "modules": {"top": {"cells": cells, "netnames": netnames}}}
+
+
+def add_cells(body, clocks, extra):
+    """Clock map entries of the extra cells; the SDF needs none, having no path through them."""
+    for name, spec in extra.items():
+        pins = {pin: net for pin, net in spec["connections"].items() if pin.startswith("CLK")}
+        clocks[name] = {"pins": pins, "type": spec["type"]}
+    return body, clocks
+
+
 def replace(index, route=None, capture=None, pin=None):
     rows = [list(r) for r in GOOD]
     if route is not None:
@@ -135,6 +184,12 @@ EXPECTED = [
      {"monitor.report_up_TRELLIS_FF_Q": "rtl/link_monitor.sv:120.3"}),
     ("no source in the clock map", GOOD, False, 2, "gives no source for any cell", {}),
     ("cut short", GOOD, True, 2, "incomplete"),
+    ("unlisted dual-clock block RAM", GOOD, False, 1,
+     "RAMs on two clocks that no RAM class names: FAIL, 1 RAMs", SOURCES, "dual clock ram"),
+    ("RAM class without a RAM", GOOD[:8] + GOOD[9:], False, 1,
+     "host transmit queue RAM (ram, words read 16.0 ns or more after the write, not checked "
+     "here): FAIL", SOURCES),
+    ("no routed netlist", GOOD, False, 2, "cannot read routed netlist", SOURCES, "no routed"),
     # Clock-to-out is 0.4 ns, so a probe route of 2100 ps arrives 2.5 ns
     # after the clk_link edge and one of 2300 ps 2.7 ns after it
     ("probe route 2.5 ns", replace(11, route=2100), False, 0,
@@ -165,14 +220,26 @@ def main():
     with tempfile.TemporaryDirectory() as work:
         classes = Path(work) / "classes.csv"
         class_table(classes)
-        for name, routes, cut, code, text, *sources in EXPECTED:
-            body, clocks = sdf(routes, cut, sources[0] if sources else SOURCES)
+        extra = json.loads(DUAL_CLOCK_RAM.read_text())["cells"]
+        for name, routes, cut, code, text, *options in EXPECTED:
+            sources = options[0] if options else SOURCES
+            plant = options[1] if len(options) > 1 else None
+            body, clocks = sdf(routes, cut, sources)
+            netlist = routed(routes)
+            if plant == "dual clock ram":
+                body, clocks = add_cells(body, clocks, extra)
+                netlist = routed(routes, extra)
             sdf_path = Path(work) / "design.sdf"
             clocks_path = Path(work) / "clocks.json"
+            routed_path = Path(work) / "routed.json"
             sdf_path.write_text(body)
             clocks_path.write_text(json.dumps(clocks))
+            routed_path.unlink(missing_ok=True)
+            if plant != "no routed":
+                routed_path.write_text(json.dumps(netlist))
             result = subprocess.run([sys.executable, str(SCRIPT), "--sdf", str(sdf_path),
-                                     "--clocks", str(clocks_path), "--classes", str(classes),
+                                     "--clocks", str(clocks_path), "--routed", str(routed_path),
+                                     "--classes", str(classes),
                                      "--clock-names", str(NAMES)],
                                     capture_output=True, text=True, timeout=120)
             report = result.stdout + result.stderr

@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/check_timing.py"
 
 
-def make_run(folder, link_target, link_fmax):
+def make_run(folder, link_target, link_fmax, skew=0.3):
     """One run folder as nextpnr and check_hold.py leave it."""
     folder.mkdir(parents=True)
     log = [
@@ -32,6 +32,8 @@ def make_run(folder, link_target, link_fmax):
     stat = sdf.stat()
     hold = {"sdf": str(sdf), "verdict": "PASS", "checked": 10, "violations": 0,
             "worst_slack_ns": 0.3, "sdf_size": stat.st_size, "sdf_mtime_ns": stat.st_mtime_ns}
+    if skew is not None:
+        hold["clock_skew_ns"] = skew
     (folder / "hold.json").write_text(json.dumps(hold))
 
 
@@ -47,14 +49,15 @@ def main():
     with tempfile.TemporaryDirectory() as work:
         work = Path(work)
         cases = [
-            ("met", 125.0, 130.0, 0, None),
+            ("met", 125.0, 130.0, 0, "worst slack 0.300 ns with 0.300 ns of assumed clock skew"),
             ("short", 125.0, 104.0, 1, "clk_link: 104.00 MHz, below its target 125.00 MHz"),
             # a placed design routed again without its constraints
             ("default target", 12.0, 104.0, 1, "timed against nextpnr's default 12 MHz"),
+            ("hold without skew", 125.0, 130.0, 1, "gives no assumed clock skew", None),
         ]
-        for name, target, fmax, want_status, want_text in cases:
+        for name, target, fmax, want_status, want_text, *skew in cases:
             folder = work / name.replace(" ", "_")
-            make_run(folder, target, fmax)
+            make_run(folder, target, fmax, *skew)
             status, output = run(folder)
             if status != want_status or (want_text and want_text not in output):
                 failures.append(f"{name}: exit {status}, wanted {want_status}"

@@ -205,7 +205,7 @@ because flattened, flops with the same input are merged into one, which
 then drives every port across the die. The same holds for the copies of
 the resets, the crossbar selects and the tick parity.
 
-Every ``rst_link`` copy (one per crate port, five for the other units) is
+Every ``rst_link`` copy (five for the units other than the crate ports) is
 fed by its own copy of the release gate in ``clock_reset``, which has the
 gate's input and so its value on every tick. In the router1 runs of the
 complete design with every clock constrained, the copies sat beside the
@@ -231,14 +231,40 @@ X58/Y61 on seed 1, and the report and state flops still missed by up to
 bounding box shortens its net, so the next step is to keep the reset out
 of the port's deep logic and to split it into small copies per block.
 
+Each crate port now gets only the gate and middle copies from
+``clock_reset`` (``rst_link_ahead``) together with the asynchronous set
+(``rst_link_set``), and builds six release flops of its own: one each for
+the boundary registers, the report, the core's state logic, the receiver,
+the eye tracker and the transmitter. Every one of them is a
+``replica_reset`` that loads the middle copy and is set with the chain, so
+it holds the value of ``rst_link`` on every tick, and each drives a net
+that stays inside its block. The core's state register is binary coded.
+Yosys's FSM extraction had folded the reset into the one-hot register's
+next-state logic, so in the synthesized netlist of ``a84859d`` the reset
+reached the state flops through seven LUT levels instead of ``LSR``.
+Registers that took the reset as a logic term (``!rst && ...``) now take it
+as a plain synchronous reset. The deepest reset cone left in a port is five
+LUT levels, into the transmitter's planned frame. The release flops' set
+comes from ``link_hold`` through the same ``rst_link release`` class of the
+crossing check as the chain in ``clock_reset``.
+
+The top-level testbench compares every port's six release flops with
+``rst_link`` at every ``clk_link`` edge, and the unit testbench of
+``clock_reset`` does the same for a flop built from ``rst_link_ahead``,
+where a flop built from ``rst_link`` must fail. The crate port's comparison
+with the core of ``a84859d`` shows no difference on any tick after reset.
+
 In ``time_base`` the 0 loaded into the newest ``result_epoch`` outside a
 result slot is made a synchronous reset by synthesis. The flag that
 selects it (``entering_result_ahead``) is built a tick early from the next
 value of every term, so the LSR pins are driven from a register and not
 from the settings and origin flops. The compare of ``null_count`` with
 ``null_steps`` in ``parent_clocks`` is held in a register (``null_more``)
-for the same reason. Both testbenches compare the register with its direct
-form on every tick.
+for the same reason, and so is the parent clock's presence
+(``clock_seen``, the lock and the silence compare), which is worked out
+from the values that both take at the same edge and decides the parent
+state machine's enable ahead of every other term. The testbenches compare
+each register with its direct form on every tick.
 
 The merged frame's header (source mask and epoch) is the same for every
 crate and crosses into ``clk_link`` once, beside the merge engine. Only the

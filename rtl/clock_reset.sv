@@ -25,7 +25,8 @@ module clock_reset #(
     parameter int PHASE_STEPS = 16,
     parameter int RGMII_ACTIVE_CYCLES = 64,
     parameter int PARENT_NULL_CYCLES = 32768,
-    parameter int LINK_RESET_COPIES = 1
+    parameter int LINK_RESET_COPIES = 1,
+    parameter int PORT_RESET_COPIES = 1
 ) (
     input  logic clk_ref,
     input  logic clk_rgmii_rx,
@@ -38,6 +39,10 @@ module clock_reset #(
     output logic io_reset,
     output logic rst_link,
     output logic [LINK_RESET_COPIES-1:0] rst_link_copy,
+    // rst_link a tick ahead and its asynchronous set, for release flops
+    // placed in the loads themselves
+    output logic [PORT_RESET_COPIES-1:0] rst_link_ahead,
+    output logic rst_link_set,
     output logic rst_sys,
     output logic rst_rgmii_rx,
 
@@ -520,6 +525,20 @@ module clock_reset #(
     replica_reset link_middle_copy (.clk(clk_link), .set(link_set), .d(gate_copy), .q(middle_copy));
     replica_reset link_reset_copy (.clk(clk_link), .set(link_set), .d(middle_copy), .q(rst_link_copy[i]));
   end
+
+  // Copies that stop at the middle flop
+  // Each crate port builds its release flops from rst_link_ahead and
+  // rst_link_set, one beside every block of the port, so they are set with
+  // rst_link and fall on the same edge. A single release copy drove the
+  // whole port, and the placer kept it beside its source.
+  for (genvar i = 0; i < PORT_RESET_COPIES; i++) begin : g_port_reset
+    logic gate_copy;
+
+    replica_reset link_gate_copy (.clk(clk_link), .set(link_set), .d(link_gate_next), .q(gate_copy));
+    replica_reset link_middle_copy (.clk(clk_link), .set(link_set), .d(gate_copy), .q(rst_link_ahead[i]));
+  end
+
+  assign rst_link_set = link_set;
 
   // RGMII receive reset
   // Released once RXC has been running for RGMII_ACTIVE_CYCLES clk_sys

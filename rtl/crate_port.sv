@@ -9,7 +9,8 @@ module crate_port
 (
   input  logic         eclk,
   input  logic         clk_link,
-  input  logic         rst_link,
+  input  logic         rst_link_ahead,
+  input  logic         rst_link_set,
   input  logic         io_reset,
 
   input  logic         rxd_pad,
@@ -79,6 +80,17 @@ module crate_port
     .D0(1'b1), .D1(1'b1), .D2(1'b0), .D3(1'b0), .Q(fclk_pad)
   );
 
+  // Release flops for the boundary registers and the report
+  // Each block of the port has its own copy of rst_link, made here from the
+  // value a tick ahead, so every copy falls on the same edge as rst_link.
+  // A single copy for the whole port was placed beside its source, and its
+  // route to the far blocks took 4.6 ns of the 8 ns tick.
+  logic boundary_reset;
+  logic report_reset;
+
+  replica_reset boundary_release (.clk(clk_link), .set(rst_link_set), .d(rst_link_ahead), .q(boundary_reset));
+  replica_reset report_release (.clk(clk_link), .set(rst_link_set), .d(rst_link_ahead), .q(report_reset));
+
   // Boundary registers
   // Every signal to and from the middle of the die passes one register here,
   // so the long routes run flop to flop. With the copy on the way, the port
@@ -111,7 +123,7 @@ module crate_port
     port_config <= link_config;
     result_epoch <= core_result_epoch;
     result_payload <= core_result_payload;
-    if (rst_link) begin
+    if (boundary_reset) begin
       port_trigger_valid <= 1'b0;
       port_merged_valid <= 1'b0;
       port_clear <= 1'b0;
@@ -126,7 +138,7 @@ module crate_port
     end
   end
 
-  link_report reporter (.clk_link, .rst_link, .status(core_status), .report);
+  link_report reporter (.clk_link, .rst_link(report_reset), .status(core_status), .report);
 
   link_port_core #(
     .IDDR_LATENCY_TICKS(IDDR_LATENCY_TICKS),
@@ -134,7 +146,7 @@ module crate_port
     .DELAYF_EFFECT_TICKS(DELAYF_EFFECT_TICKS),
     .DELAYF_DIRECTION_UP(DELAYF_DIRECTION_UP)
   ) core (
-    .clk_link, .rst_link,
+    .clk_link, .rst_link_ahead, .rst_link_set,
     .port_time(core_time), .trigger_valid(port_trigger_valid),
     .trigger_time(port_trigger_time), .trigger_code(port_trigger_code),
     .merged_valid(port_merged_valid), .merged_frame(port_merged_frame),

@@ -52,13 +52,14 @@ module hub_top
   // each group of loads has its own copy. Every rst_link copy is a second
   // flop after the release, as rst_link itself, which the time base keeps.
   // Every rst_sys copy is one cycle behind rst_sys, and nothing uses
-  // rst_sys itself.
-  localparam int RESET_TO_SYS  = NUM_CRATES;
-  localparam int RESET_TO_LINK = NUM_CRATES + 1;
-  localparam int RESET_MONITOR = NUM_CRATES + 2;
-  localparam int RESET_HOST    = NUM_CRATES + 3;
-  localparam int RESET_UPSTREAM = NUM_CRATES + 4;
-  localparam int LINK_RESET_COPIES = NUM_CRATES + 5;
+  // rst_sys itself. A crate port takes rst_link a tick ahead and makes its
+  // own release flops.
+  localparam int RESET_TO_SYS  = 0;
+  localparam int RESET_TO_LINK = 1;
+  localparam int RESET_MONITOR = 2;
+  localparam int RESET_HOST    = 3;
+  localparam int RESET_UPSTREAM = 4;
+  localparam int LINK_RESET_COPIES = 5;
 
   localparam int RESET_MERGE        = 0;
   localparam int RESET_TO_SYS_SIDE  = 1;
@@ -71,6 +72,8 @@ module hub_top
   localparam int SYS_RESET_COPIES   = 8;
 
   logic [LINK_RESET_COPIES-1:0] rst_link_copy;
+  logic [NUM_CRATES-1:0]        rst_link_ahead;
+  logic                         rst_link_set;
   logic [SYS_RESET_COPIES-1:0]  rst_sys_copy;
 
   for (genvar i = 0; i < SYS_RESET_COPIES; i++) begin : g_sys_reset
@@ -98,7 +101,8 @@ module hub_top
 
   clock_reset #(
       .LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES),
-      .LINK_RESET_COPIES(LINK_RESET_COPIES)
+      .LINK_RESET_COPIES(LINK_RESET_COPIES),
+      .PORT_RESET_COPIES(NUM_CRATES)
   ) clocks (
       .clk_ref(clk_ref),
       .clk_rgmii_rx(clk_rgmii_rx),
@@ -109,6 +113,8 @@ module hub_top
       .io_reset(io_reset),
       .rst_link(rst_link),
       .rst_link_copy(rst_link_copy),
+      .rst_link_ahead(rst_link_ahead),
+      .rst_link_set(rst_link_set),
       .rst_sys(rst_sys),
       .rst_rgmii_rx(rst_rgmii_rx),
       .link_phase(link_phase),
@@ -363,7 +369,8 @@ module hub_top
     crate_port port (
         .eclk(port_eclk),
         .clk_link(clk_link),
-        .rst_link(rst_link_copy[c]),
+        .rst_link_ahead(rst_link_ahead[c]),
+        .rst_link_set(rst_link_set),
         .io_reset(io_reset),
         .rxd_pad(crate_rxd[c]),
         .txd_pad(crate_txd[c]),

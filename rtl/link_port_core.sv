@@ -16,7 +16,8 @@ module link_port_core
   parameter logic DELAYF_DIRECTION_UP = 1'b0
 ) (
   input  logic         clk_link,
-  input  logic         rst_link,
+  input  logic         rst_link_ahead,
+  input  logic         rst_link_set,
 
   input  port_time_t   port_time,
   input  logic         trigger_valid,
@@ -41,6 +42,20 @@ module link_port_core
   output logic         delay_move,
   output logic         delay_direction
 );
+
+  // Release flops, one per block
+  // Each is set with rst_link and loads its value a tick ahead, so it falls
+  // on the same edge as rst_link. A copy of its own keeps every block's
+  // reset net short.
+  logic rst_link;
+  logic receiver_reset;
+  logic tracker_reset;
+  logic transmitter_reset;
+
+  replica_reset state_release (.clk(clk_link), .set(rst_link_set), .d(rst_link_ahead), .q(rst_link));
+  replica_reset receiver_release (.clk(clk_link), .set(rst_link_set), .d(rst_link_ahead), .q(receiver_reset));
+  replica_reset tracker_release (.clk(clk_link), .set(rst_link_set), .d(rst_link_ahead), .q(tracker_reset));
+  replica_reset transmitter_release (.clk(clk_link), .set(rst_link_set), .d(rst_link_ahead), .q(transmitter_reset));
 
   // Pipeline offsets in ticks. RX_PIPE runs from the sampling plane to the
   // aligned receive word, TX_LEAD from the transmit tick count to the pins.
@@ -79,7 +94,10 @@ module link_port_core
     SET_DELAY, DELAY_WAIT, GRID_CHECK, SYNC, UP
   } link_state_t;
 
-  (* fsm_encoding = "one-hot" *) link_state_t state;
+  // Binary, not one-hot. Yosys's FSM extraction folds the reset into the
+  // next-state logic, where it reached the state flops through seven LUT
+  // levels. Left alone, the reset goes to their LSR pins.
+  (* fsm_encoding = "none" *) link_state_t state;
 
   // Receiver
   logic        search;
@@ -102,7 +120,7 @@ module link_port_core
   /* verilator lint_on UNUSEDSIGNAL */
 
   link_receiver #(.GRID_START_TICK(GRID_START_TICK), .START_AT_DECODE(1'b1)) receiver (
-    .clk(clk_link), .rst(rst_link),
+    .clk(clk_link), .rst(receiver_reset),
     .raw_word(rx_word), .slot_tick(port_time.slot_tick), .tick_low({2'b00, port_time.tick_low}),
     .search, .grid_mode, .locked, .bit_delay,
     .aligned_word, .aligned_previous, .frame_tick,
@@ -131,7 +149,7 @@ module link_port_core
   logic        centre_fail;
 
   link_eye_tracker #(.SAMPLE_LAG(SAMPLE_LAG), .DIRECTION_UP(DELAYF_DIRECTION_UP)) tracker (
-    .clk(clk_link), .rst(rst_link),
+    .clk(clk_link), .rst(tracker_reset),
     .delay_loadn, .delay_move, .delay_direction,
     .aligned_word, .aligned_previous, .frame_tick,
     .goto_request, .goto_tap, .scan_request, .probe_start, .change_start, .busy(tracker_active),
@@ -164,7 +182,7 @@ module link_port_core
   logic        decided_align;
 
   link_transmitter #(.TX_LEAD(TX_LEAD)) transmitter (
-    .clk(clk_link), .rst(rst_link), .port_time,
+    .clk(clk_link), .rst(transmitter_reset), .port_time,
     .merged_valid, .merged_frame,
     .trigger_enable(up), .trigger_valid, .trigger_time, .trigger_code,
     .align_all, .align_fill(align_fill), .results_enable(link_config.results_enable),
@@ -279,17 +297,23 @@ module link_port_core
   assign align_fill = state == START || state == SEARCH || state == SCAN || state == CENTRE_SET;
   // Echo check a tick after the frame, whose fields hold for a whole slot
   always_ff @(posedge clk_link)
-    echo_match <= !rst_link && frame_done && frame_accepted && frame.kind == CT_ECHO &&
-                  frame.timestamp[39:0] == ping_slot && frame.payload[31:0] == ping_sequence;
+    if (rst_link)
+      echo_match <= 1'b0;
+    else
+      echo_match <= frame_done && frame_accepted && frame.kind == CT_ECHO &&
+                    frame.timestamp[39:0] == ping_slot && frame.payload[31:0] == ping_sequence;
   // Align-requested frames are skipped in the error counts because probes
   // sample them away from the centre
   assign frame_counted = frame_done && !align_history[3];
   // Registered, so the link goes down a tick after its cause. The second
   // term keeps a cause in the following tick from counting twice.
   always_ff @(posedge clk_link)
-    go_down <= !rst_link && !go_down && up &&
-               ((frame_counted && !frame_accepted && bad_frames == 4'(DOWN_FRAMES - 1)) ||
-                centre_fail || retrain_edge);
+    if (rst_link)
+      go_down <= 1'b0;
+    else
+      go_down <= !go_down && up &&
+                 ((frame_counted && !frame_accepted && bad_frames == 4'(DOWN_FRAMES - 1)) ||
+                  centre_fail || retrain_edge);
   assign search_tap = (search_attempt == 2'd0) ? 7'd64 : (search_attempt == 2'd1) ? 7'd24 : 7'd104;
   always_ff @(posedge clk_link) begin
     epoch_changed <= port_time.epoch_length != sent_epoch_length || port_time.epoch_origin != sent_epoch_origin;

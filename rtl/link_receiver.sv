@@ -119,7 +119,10 @@ module link_receiver
   end
 
   always_ff @(posedge clk) begin
-    comma_seen <= comma_found && !rst && !search;
+    if (rst)
+      comma_seen <= 1'b0;
+    else
+      comma_seen <= comma_found && !search;
     seen_delay <= found_delay;
     seen_start <= found_start;
   end
@@ -208,7 +211,10 @@ module link_receiver
   logic [3:0]  classed_index;
 
   always_ff @(posedge clk) begin
-    classed_valid <= symbol_valid && !rst;
+    if (rst)
+      classed_valid <= 1'b0;
+    else
+      classed_valid <= symbol_valid;
     symbol_class <= classify(symbol_code);
     classed_index <= symbol_index;
   end
@@ -282,10 +288,13 @@ module link_receiver
   end
 
   always_ff @(posedge clk) begin
-    assembled_done <= 1'b0;
-    frame_done <= assembled_done && !rst;
-    if (decoded_valid && decoded_index == 4'd15 && !rst)
-      assembled_done <= 1'b1;
+    if (rst) begin
+      assembled_done <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      assembled_done <= decoded_valid && decoded_index == 4'd15;
+      frame_done <= assembled_done;
+    end
     if (assembled_done) begin
       frame_accepted <= !code_bad && !disparity_bad && received_crc == crc && kind_expected;
       frame_code_error <= code_bad;

@@ -68,7 +68,10 @@ module link_report
   end
 
   always_ff @(posedge clk_link) begin
-    report_step <= !rst_link && !report_step;
+    if (rst_link)
+      report_step <= 1'b0;
+    else
+      report_step <= !report_step;
     report_index <= next_index;
     picked_word <= next_word;
     picked_up <= status.up;

@@ -162,8 +162,7 @@ module parent_clocks #(
   logic [1:0] null_sync = '0;
   logic [7:0] silence = '0;
   logic [7:0] present_count = '0;
-  logic       clock_seen;
-  logic       silence_short = 1'b1;
+  logic       clock_seen = 1'b0;
 
   always_ff @(posedge clk_link) begin
     activity_sync <= {activity_sync[1:0], activity_divider[2]};
@@ -177,12 +176,11 @@ module parent_clocks #(
       silence <= silence + 8'd1;
   end
 
-  // silence_short is silence < LOSS_TICKS, worked out from the value that
-  // silence takes at the same edge, so that the compare is registered
+  // clock_seen is lock_sync[1] && silence < LOSS_TICKS, worked out from the
+  // values that both take at the same edge. Registered, because it decides
+  // the parent state's enable ahead of every other term.
   always_ff @(posedge clk_link)
-    silence_short <= activity_sync[2] != activity_sync[1] || silence < 8'(LOSS_TICKS - 1);
-
-  assign clock_seen = lock_sync[1] && silence_short;
+    clock_seen <= lock_sync[0] && (activity_sync[2] != activity_sync[1] || silence < 8'(LOSS_TICKS - 1));
 
   // Phase detector
   // The clk_parent toggle is read in clk_link through two flops and

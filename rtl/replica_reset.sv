@@ -5,7 +5,7 @@ module replica_reset (
   input  logic clk,
   input  logic set,
   input  logic d,
-  output logic q
+  (* keep *) output logic q
 );
 
   initial q = 1'b1;

@@ -214,6 +214,18 @@ module tb_hub;
     if (dut.rst_link_copy !== {$bits(dut.rst_link_copy){dut.rst_link}})
       fail($sformatf("rst_link copies %b differ from rst_link %b", dut.rst_link_copy, dut.rst_link));
 
+  // The crate ports' own release flops as well. The netlist keeps no port
+  // hierarchy under these names.
+`ifndef HUB_NETLIST
+  for (genvar c = 0; c < N; c++) begin : g_port_reset_check
+    always @(negedge dut.clk_link)
+      if ({dut.g_crate[c].port.boundary_reset, dut.g_crate[c].port.report_reset,
+           dut.g_crate[c].port.core.rst_link, dut.g_crate[c].port.core.receiver_reset,
+           dut.g_crate[c].port.core.tracker_reset, dut.g_crate[c].port.core.transmitter_reset} !== {6{dut.rst_link}})
+        fail($sformatf("port %0d release flops differ from rst_link %b", c, dut.rst_link));
+  end
+`endif
+
   always @(negedge dut.clk_sys)
     if (dut.rst_sys_copy !== {$bits(dut.rst_sys_copy){dut.rst_sys_copy[0]}})
       fail($sformatf("rst_sys copies differ: %b", dut.rst_sys_copy));

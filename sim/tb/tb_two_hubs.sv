@@ -316,7 +316,14 @@ module tb_hub_under_parent #(
     $display("%0t INFO clk_link reset of hub %0d alone", $time, INDEX);
     force dut.rst_link = 1'b1;
     force dut.rst_link_copy = '1;
+    force dut.rst_link_set = 1'b1;
     #1_000_000;
+
+    // The ports' release flops load rst_link_ahead, so they let go an edge
+    // before the copies to fall on the same edge
+    release dut.rst_link_set;
+    @(posedge dut.clk_link);
+    #1;
     release dut.rst_link;
     release dut.rst_link_copy;
     #(2 * SLOT);

@@ -4,7 +4,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/crate_port
 RTL   := $(ROOT)/rtl/hub_pkg.sv $(ROOT)/rtl/link_code_pkg.sv $(ROOT)/rtl/link_receiver.sv \
          $(ROOT)/rtl/link_byte_mux.sv $(ROOT)/rtl/link_transmitter.sv $(ROOT)/rtl/link_eye_tracker.sv \
-         $(ROOT)/rtl/link_port_core.sv
+         $(ROOT)/rtl/link_port_core.sv $(ROOT)/rtl/replica_reset.sv
 TICKS ?= 80000
 
 .PHONY: test models lint timing equivalence mux_proof clean

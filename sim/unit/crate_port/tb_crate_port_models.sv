@@ -13,7 +13,7 @@ module tb_crate_port_models;
 
   logic eclk = 1'b0;
   logic clk_link = 1'b0;
-  logic rst_link = 1'b1;
+  logic rst_link_ahead = 1'b1;
   logic io_reset = 1'b1;
   logic rxd_pad, txd_pad, fclk_pad;
 
@@ -55,7 +55,7 @@ module tb_crate_port_models;
   end
 
   crate_port dut (
-    .eclk, .clk_link, .rst_link, .io_reset,
+    .eclk, .clk_link, .rst_link_ahead, .rst_link_set(1'b0), .io_reset,
     .rxd_pad, .txd_pad, .fclk_pad,
     .port_time, .trigger_valid(1'b0), .trigger_time(48'd0), .trigger_code(48'd0),
     .port_index(3'd0), .merged_valid(1'b0), .merged_frame(96'd0),
@@ -110,8 +110,9 @@ module tb_crate_port_models;
     link_config = '{enable: 1'b1, retrain: 1'b0, results_enable: 1'b0, config_update: 1'b0, asymmetry: 16'd0};
     repeat (8) @(posedge clk_link);
     io_reset = 1'b0;
-    repeat (8) @(posedge clk_link);
-    rst_link = 1'b0;
+    repeat (7) @(posedge clk_link);
+    rst_link_ahead = 1'b0;
+    @(posedge clk_link);
     repeat (run_ticks) @(posedge clk_link);
     #1;
 

@@ -29,6 +29,7 @@ module tb_link_port_core;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_ahead = 1'b1;
   always #4 clk = ~clk;
 
   // DUT
@@ -51,7 +52,7 @@ module tb_link_port_core;
     .IDDR_LATENCY_TICKS(IDDR_LATENCY), .ODDR_LATENCY_TICKS(ODDR_LATENCY),
     .DELAYF_EFFECT_TICKS(DELAYF_EFFECT)
   ) dut (
-    .clk_link(clk), .rst_link(rst),
+    .clk_link(clk), .rst_link_ahead(rst_ahead), .rst_link_set(1'b0),
     .port_time, .trigger_valid, .trigger_time, .trigger_code,
     .merged_valid, .merged_frame,
     .result_valid, .result_epoch, .result_payload,
@@ -471,7 +472,9 @@ module tb_link_port_core;
     last_end = 0;
     crate_r = 0;
     for (int i = 0; i < BUFFER; i++) tap_at[i] = TAP_STATIC;
-    repeat (20) @(negedge clk);
+    repeat (19) @(negedge clk);
+    rst_ahead = 1'b0;
+    @(negedge clk);
     rst = 1'b0;
     repeat (run_ticks) @(negedge clk);
 

@@ -101,6 +101,8 @@ done
 run clock_reset_blocked_fault pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps +expect_fault
 run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps
 run clock_reset_wrong_null_more fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_null_more
+run clock_reset_late_port_reset fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +late_port_reset
+run clock_reset_wrong_clock_seen fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_clock_seen
 
 # Exactly one divider phase needs the correction
 corrected=$(cat "$out"/clock_reset_phase[01]_verilator.log | grep -c 'corrected 1,' || true)

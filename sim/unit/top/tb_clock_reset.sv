@@ -19,6 +19,8 @@ module tb_clock_reset;
   logic eclk_left, eclk_right, clk_link, clk_sys;
   logic io_reset, rst_link, rst_sys, rst_rgmii_rx;
   logic [0:0] rst_link_copy;
+  logic [0:0] rst_link_ahead;
+  logic rst_link_set;
   logic link_phase, link_phase_valid;
   logic main_locked, parent_locked, phase_corrected, phase_fault, parent_lost;
   logic parent_pll_lock, parent_lost_link, parent_null_request, parent_null_done, parent_null_active;
@@ -64,11 +66,22 @@ module tb_clock_reset;
     end
   endtask
 
-  // The rst_link copy must follow rst_link exactly, edge for edge
+  // The rst_link copy must follow rst_link exactly, edge for edge, and so
+  // must a crate port's release flop built from rst_link_ahead.
+  // +late_port_reset builds that flop from rst_link instead and must fail.
+  logic port_reset;
+  logic port_reset_ahead;
+  bit   late_port_reset;
+
+  initial late_port_reset = $test$plusargs("late_port_reset");
+  assign port_reset_ahead = late_port_reset ? rst_link : rst_link_ahead[0];
+
+  replica_reset port_release (.clk(clk_link), .set(rst_link_set), .d(port_reset_ahead), .q(port_reset));
+
   int copy_mismatches = 0;
-  always @(rst_link or rst_link_copy) begin
+  always @(rst_link or rst_link_copy or port_reset) begin
     #1;
-    if (rst_link_copy[0] !== rst_link)
+    if (rst_link_copy[0] !== rst_link || port_reset !== rst_link)
       copy_mismatches++;
   end
 
@@ -89,6 +102,28 @@ module tb_clock_reset;
       null_ticks++;
     if (parent.null_more !== null_direct)
       null_mismatches++;
+  end
+
+  // Registered clock-seen flag
+  // clock_seen must equal lock_sync[1] && silence < LOSS_TICKS on every
+  // tick. +wrong_clock_seen checks it against lock_sync[0], a tick early,
+  // and must fail.
+  int seen_mismatches = 0;
+  int seen_changes = 0;
+  bit wrong_clock_seen;
+  logic seen_previous = 1'b0;
+
+  initial wrong_clock_seen = $test$plusargs("wrong_clock_seen");
+
+  always @(posedge clk_link) begin
+    logic seen_direct;
+    seen_direct = (wrong_clock_seen ? parent.lock_sync[0] : parent.lock_sync[1]) &&
+                  parent.silence < 8'(parent.LOSS_TICKS);
+    if (parent.clock_seen !== seen_direct)
+      seen_mismatches++;
+    if (parent.clock_seen !== seen_previous)
+      seen_changes++;
+    seen_previous = parent.clock_seen;
   end
 
   // Event times
@@ -282,6 +317,8 @@ module tb_clock_reset;
                                           copy_mismatches));
     $display("null compare: %0d mismatches, %0d stepping ticks", null_mismatches, null_ticks);
     check(null_mismatches == 0, "registered null compare");
+    $display("clock seen: %0d mismatches, %0d changes", seen_mismatches, seen_changes);
+    check(seen_mismatches == 0 && seen_changes >= 2, "registered clock-seen flag");
     if (errors == 0)
       $display("PASS tb_clock_reset");
     else

@@ -366,9 +366,9 @@ module tb_upstream_receive;
     // The parent search's registered compares, and its timer below 16
     // wherever only the low bits are compared
     lagged_reads++;
-    if (clocks.silence_short != ((clocks.silence < 8'(64)) ^ (plant == "search"))) begin
+    if (clocks.clock_seen != ((clocks.lock_sync[1] && clocks.silence < 8'(64)) ^ (plant == "search"))) begin
       if (lagged_mismatches < 5)
-        $display("FAIL parent silence compare lags at tick %0d", now);
+        $display("FAIL parent clock-seen flag lags at tick %0d", now);
       lagged_mismatches++;
     end
     if ((in_search || in_measure) &&

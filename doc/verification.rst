@@ -728,7 +728,7 @@ setting and a setting without a value.
 
 The check scripts of a routed run each have a test of their own beside the
 crossing check's. ``tests/test_check_hold.py`` runs the hold check on a
-two-flop design (``tests/cases/hold_skew.sdf``) whose path passes by
+two-flop design (``tests/cases/checks/hold_skew.sdf``) whose path passes by
 0.148 ns on the SDF alone and must fail once the assumed clock skew is
 taken off. ``tests/test_check_rgmii_budget.py`` runs the RGMII budget on a
 small routed RGMII port against copies of the specification, and it must

@@ -12,7 +12,7 @@ SCRIPT = ROOT / "scripts/check_crossings.py"
 CLASSES = ROOT / "tests/cases/crossing_classes_small.csv"
 # A block RAM written on clk_sys and read on clk_link, which the SDF shows
 # only as same-clock paths on either side
-DUAL_CLOCK_RAM = ROOT / "tests/cases/crossing_dual_clock_ram.json"
+DUAL_CLOCK_RAM = ROOT / "tests/cases/checks/crossing_dual_clock_ram.json"
 BUILD_CLASSES = ROOT / "constraints/crossings.csv"
 NAMES = ROOT / "constraints/clock_names.csv"
 

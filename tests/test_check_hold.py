@@ -9,8 +9,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/check_hold.py"
-SDF = ROOT / "tests/cases/hold_skew.sdf"
-CLOCKS = ROOT / "tests/cases/hold_skew_clocks.json"
+SDF = ROOT / "tests/cases/checks/hold_skew.sdf"
+CLOCKS = ROOT / "tests/cases/checks/hold_skew_clocks.json"
 
 # The one path arrives 0.379 ns after the edge against a 0.231 ns hold, so
 # it passes by 0.148 ns on the SDF alone and fails by 0.152 ns once the

@@ -7,7 +7,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/compare_netlists.py"
-CASES = ROOT / "tests/cases"
+CASES = ROOT / "tests/cases/checks"
 
 # name, second netlist, exit code, text the report must contain
 EXPECTED = [

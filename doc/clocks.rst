@@ -111,12 +111,22 @@ of the divider phase check's probe route first, so that figure must be
 confirmed on a device before the windows are trusted. We take a static
 ``FPHASE`` step to be the same eighth of a VCO period as a dynamic step,
 and later for a higher value (assumed), as the PLL model does.
-The ULC PLL is unused. The LRC PLL is kept for the fallback below. The
-main PLL's dynamic phase port also serves the sub-bit null of start-up
-step 5, in which ``parent_clocks`` steps all four outputs by the same
-number of steps while the sequencer waits. The cleaner is switched to the
-parent only during start-up, and it pulls the main PLL along while it
-locks, so the null waits for its lock before it measures.
+The ULC PLL is unused. The LRC PLL is kept for the fallback below.
+
+The main PLL's dynamic phase port also serves the sub-bit null, in
+start-up step 5 and after every return of the parent clock. There
+``parent_clocks`` steps all four outputs later, one step at a time, so
+that ``clk_link`` and ``clk_sys`` are never more than a step apart (Timing
+hub specification, Sub-bit phase to the parent). The cleaner pulls the
+main PLL along while it locks to the parent, so a null waits for its lock
+before it measures. The sequencer owns the port until step 5 and takes it
+back at every loss of lock, and at every pass through step 1 it reloads
+the static phase of all four outputs with ``PHASELOADREG``, so a restart
+never inherits steps from the pass before. We reload rather than pulse
+the PLL's ``RST``, because ``RST`` stops ``clk_sys``, on which the
+sequencer runs, and a pulse that ends by itself would need a clock from
+outside the PLL. That the reload restores the static phase is assumed, as
+is whether the PLL would keep its steps over a relock without it.
 
 Edge clocks
 ~~~~~~~~~~~
@@ -410,6 +420,16 @@ the skew, to come after the capturing edge that many nanoseconds before the
 launch. For a two-cycle path that is the capture 4 ns before the next
 launch. A 12 ns window thus leaves 11.1 ns for clock-to-out, logic and
 route, and the detector's 4 ns window leaves 3.1 ns.
+
+A sub-bit null that runs while the domains are up moves ``CLKOP`` a step
+(250 ps) later four ticks before it moves ``CLKOS``. For those four ticks
+in each round the ``link_to_sys`` windows are 250 ps shorter and the
+``sys_to_link`` windows and the detector's window 250 ps longer, and the
+probes are idle. The order was chosen so that the detector, with the
+least room, gains. The routed run of ``aaa2d7c`` (Full-size run after the
+probe and worst-class changes) left at least 8.77 ns of slack on the
+``link_to_sys`` windows, so the loss is covered there, but the crossing
+check does not take it off the window yet.
 
 The crate gearboxes are clocked by ``clk_link``, so nextpnr times their
 ``DELAYF`` controls as ordinary ``clk_link`` paths. The upstream gearbox is

@@ -7,7 +7,8 @@ Rows C1 to C9 come from the review of the changed plan (12 ns crossing
 windows, align windows in both directions, the bit-level crossbar, the 0 to
 511 return delay and the parent tick offset), and rows X1 to X9 from a
 review of the crossing scheme as built, which worked edge-by-edge cases
-through the RTL.
+through the RTL. Row X10 comes from a review of the parent clock's
+holdover and return as built.
 Rows from F1 on were found later, while writing the specification and the
 Murphi models and while tracing failing runs. A test named here exists in the tree unless it is marked open, and
 naming it does not mean that it has passed.
@@ -324,12 +325,25 @@ naming it does not mean that it has passed.
      - Losing main PLL lock during the start-up correction leaves
        ``clk_sys`` and the probes stepped, because nothing restores the
        static phases, and a model that keeps the shifts over relock settles
-       in the wrong phase with no fault.
+       in the wrong phase with no fault. On the RTL of ``a84859d`` with the
+       present PLL model, ``tb_clock_reset`` with lock lost after 8 of the
+       16 ``clk_sys`` steps settled ``clk_sys`` 6,150 ps after ``clk_link``
+       instead of 3,900 ps and released the domains, and with lock lost
+       after 24 steps it never finished.
      - medium
-     - None yet. Reloading the static phases (``PHASELOADREG``) or resetting
-       the PLL at every restart is the proposed fix, and the PLL's behaviour
-       over relock is unknown without a device.
-     - Open
+     - Every pass of start-up step 1 reloads the static phase of all four
+       outputs with ``PHASELOADREG`` before the lock count, so the phase
+       check runs again from a known phase before any port leaves reset.
+       The sequencer owns the phase port until step 5 and takes it back at
+       every loss of lock, and ``parent_clocks`` abandons a null cut short
+       by one. ``RST`` was not used, because it stops ``clk_sys``, which
+       runs the sequencer. The PLL model now keeps its steps over a relock
+       (assumed), and both the reload and the relock behaviour remain to be
+       confirmed on a device.
+     - ``sim/unit/top``: ``tb_clock_reset`` loses lock after 8 and 24
+       correction steps and in the start-up null, and fails with the reload
+       blocked (``+skip_reload``); ``tb_ecp5_models`` checks the model's
+       relock, ``PHASELOADREG`` and ``RST``
    * - X6
      - The phase choice depends on the insertion delay of the edge clock
        and ``CLKDIVF``, which nothing compensates or measures. 1.0 ns of it
@@ -362,6 +376,27 @@ naming it does not mean that it has passed.
      - The monitor counts a link as down while its crossing delivers
        nothing.
      - Open: no test reads ``STATUS`` during a reset
+   * - X10
+     - The sub-bit null ran only at a full start. A cleaner that relocks
+       to the parent at another phase after holdover moves our grid against
+       the parent's by up to a bit for the rest of the run. On the RTL of
+       ``a84859d``, ``tb_clock_reset`` with the parent clock returning 1 ns
+       later left the grid 1,100 ps after the parent's clock instead of
+       100 ps, reported a residual of -1,000 ps and still showed the
+       sub-bit phase as nulled.
+     - high
+     - A null is owed from every start and every loss of the parent clock.
+       Once the phase is stable after a return, the null runs before FIFO
+       start step 4, stepping every output later in rounds of one step per
+       output with 256 ticks between rounds, so that it can run under live
+       crate links without changing any latency. A loss during the rounds
+       lets them finish. The nulled and residual-valid bits clear at every
+       loss.
+     - ``sim/unit/top``: ``tb_clock_reset`` returns the parent clock 1 ns
+       (1.7 ns in one run) later and requires the grid back within 500 ps,
+       and fails with the return null blocked (``+skip_return_null``).
+       Top-level case with two hubs and a cleaner that relocks at a new
+       phase: ``two_hubs_relock`` (open, to be written)
    * - F1
      - A crate sends an early result for epoch 5 during epoch 0, which is
        inside the window and is held. The epoch length is changed before

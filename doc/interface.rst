@@ -602,8 +602,8 @@ is handed to the ports, whether or not any link is up. Addresses from
      - [0] main PLL locked, [1] parent PLL locked, [2] parent clock
        present, [3] parent clock lost (as ``STATUS`` bit 4), [4] cleaner
        locked, [5] cleaner in holdover, [6] ``cleaner_select``, [7] clock
-       phase corrected, [8] clock phase fault, [9] sub-bit phase nulled at
-       this start, [10] parent phase stable
+       phase corrected, [8] clock phase fault, [9] sub-bit phase nulled
+       since the parent clock was last found, [10] parent phase stable
    * - 0x0061
      - ``PARENT_LOSSES``
      - RO
@@ -665,8 +665,9 @@ bits pass two-flop synchronizers and lag their inputs by up to three
      - ``UP_PARENT_PHASE``
      - RO
      - [4:0] coincidence position ``N`` of the last search, [8] residual
-       valid, [9] nulled at start-up, [31:16] sub-bit residual in ps,
-       signed
+       valid, [9] nulled since the parent clock was last found, [31:16]
+       sub-bit residual in ps, signed. Bits 8 and 9 clear when the parent
+       clock is lost
    * - 0x0086
      - ``UP_FRAME_ERRORS``
      - RO

@@ -965,8 +965,10 @@ released. Losing lock at any step starts again from step 1.
      - Action
      - Goes on when
    * - 1. PLL lock
-     - All resets asserted
-     - Main PLL lock has held for 4,096 ``clk_sys`` cycles
+     - All resets asserted. The static phase of every main PLL output is
+       reloaded (see Restarts below)
+     - Main PLL lock has held for 4,096 ``clk_sys`` cycles, counted from
+       the first cycle in which the sequencer sees lock
    * - 2. Edge-clock sync
      - Edge clocks stopped (``ECLKSYNC`` stop, both sides together),
        ``CLKDIVF`` released from reset, edge clocks restarted, then every
@@ -1026,6 +1028,42 @@ trusted. A corrected start sets the clock-phase-corrected bit.
 The host port holds the PHY in reset (``phy_reset_n`` low) for 10 ms after
 its own reset ends, an assumed PHY requirement.
 
+Restarts
+~~~~~~~~
+
+Every pass through the steps starts from the static PLL phases. Steps 4
+and 5 move PLL outputs through the dynamic phase port, and a loss of lock
+part way through either leaves the outputs moved by different amounts.
+Whether the PLL keeps such steps over a relock is not known for the
+device, and a pass that started from them could accept a ``clk_sys`` a
+step or more off its place with no fault. Step 1 therefore reloads the
+static phases whatever the PLL kept. Counting the first cycle in which the
+sequencer sees lock as cycle 0, ``PHASELOADREG`` is high for one
+``clk_sys`` cycle in cycles 2, 6, 10 and 14, with
+``PHASESEL`` selecting ``CLKOS``, ``CLKOS2``, ``CLKOS3`` and ``CLKOP`` in
+turn and held for a cycle on either side of the pulse. That a pulse
+returns the selected output to its static phase, with ``CLKOP`` moving
+only itself, and that one ``clk_sys`` cycle (16 ns) is long enough, are
+assumed. The rest of the 4,096 cycles lets the PLL settle if the reload
+of ``CLKOP`` disturbs its loop. The reload is a no-op after configuration.
+
+Until step 5 the sequencer alone drives the phase port. From step 5 on
+``parent_clocks`` may use it for the sub-bit null, at start-up and after
+every return of the parent clock. A loss of lock takes the port back at
+once, and ``parent_clocks`` abandons a null that the loss cut short as
+soon as ``clk_link`` runs again. A step pulse cut by the change of hands
+can move an output once more, which the reload of the next pass undoes.
+The reload also undoes any sub-bit null, so from the loss of lock a null
+is owed again and the nulled bit reads 0 until one is done.
+
+When lock is lost, ``rst_link`` is asserted at once and the other domain
+resets a few ``clk_sys`` edges later (see the Clock and reset plan), so the
+phase check of the new pass, and the correction if it fails, run before
+any port leaves reset. A host sees the restart only afterwards, as an
+increment of ``MAIN_LOCK_LOSSES``. The registers return to their reset values, and the
+clock-phase-corrected and clock-phase-fault bits give the outcome of the
+last pass only.
+
 Upstream port and holdover
 --------------------------
 
@@ -1066,7 +1104,8 @@ reset and every return of the parent clock:
    than 40 steps fails and starts again at step 1 after 1024 ticks. After
    a start, or after a loss of the parent clock, the port then waits until
    ``cleaner_lock`` is high and the phase is stable (see Holdover and
-   return).
+   return), and then nulls the sub-bit phase if a null is owed (see
+   Sub-bit phase to the parent).
 4. ``CLKOS`` is stepped 16 steps further, so that every ``clk_parent`` edge
    lies 4 ns before a ``clk_link`` edge.
 5. ``rst_parent`` is released on the third ``clk_parent`` edge. From the
@@ -1434,10 +1473,13 @@ until the reading changes, at most 8 steps. The phase is stable when 64
 measurements in a row lie within one step of the first of them, which
 takes 65536 ticks (524 us). A measurement that finds no change starts
 again with a full search, and ``cleaner_lock`` low starts the count again.
-A new loss returns to FIFO start step 1. The FIFO start then goes on with
-step 4, the receive side retrains, the crate side
+A new loss returns to FIFO start step 1. Once the phase is stable the
+sub-bit phase is nulled again, because the cleaner may have locked to the
+parent at another phase (see Sub-bit phase to the parent). The FIFO start
+then goes on with step 4, the receive side retrains, the crate side
 measures ``Delta`` again, and the parent-clock-lost bit clears when the
-FIFO starts.
+FIFO starts. The null and its search add at most about 3,000 ticks
+(24 us) to the return.
 
 ``cleaner_select`` is 1 while the parent clock is present and 0 while it is
 lost. The switch-over relies on the cleaner's own holdover and hitless
@@ -1448,34 +1490,119 @@ Sub-bit phase to the parent
 
 The coincidence position ``N`` is also our sub-bit phase to the parent:
 the ``clk_link`` edges lie ``N`` steps after the parent's tick edges as
-they reach the detector, and ``N mod 8`` is the part below one bit. Start-up
-step 5 nulls it before any domain is released. When start-up reaches step
-5 the cleaner has only just been switched to the parent, because
-``parent_clocks`` judges the parent clock present in ``clk_link``, which
-runs from step 2, and ``cleaner_select`` follows that judgement. The
-cleaner loses its lock at the switch and pulls every main PLL output along
-while it locks to the parent. With the parent PLL locked, step 5 therefore
-waits until ``cleaner_lock`` has been high with the parent selected for
-128 ticks. A phase search then finds ``N``, each of
-the four main PLL outputs is stepped ``N mod 8`` steps earlier, in the
-order ``CLKOS``, ``CLKOS2``, ``CLKOS3``, ``CLKOP``, and the search runs
-again. Stepping all four by the same amount keeps the ``clk_link`` to
-``clk_sys`` phase that steps 3 and 4 established. That a step of the
-feedback output ``CLKOP`` moves only that output is assumed, as are the
-step sizes.
+they reach the detector, and ``N mod 8`` is the part below one bit. The
+null moves our whole clock tree until that part is zero. Each of the four
+main PLL outputs is stepped ``-N mod 8`` steps later (3 steps for ``N`` =
+13, none for ``N`` = 16), in rounds. A round steps ``CLKOP``, ``CLKOS``,
+``CLKOS2`` and ``CLKOS3`` once each, in that order and four ticks apart,
+and every round is followed by a pause of 256 ticks. A full phase search
+then runs again and the null is done. A round with its pause takes 272
+ticks, so the rounds take at most 1,904 ticks, and the search at most about
+1,100.
 
-The residual is the second search's ``N mod 8`` read as a signed number of
-steps (-4 to 3) times 250 ps, and the upstream registers report it. It is
-at most one step (250 ps) at the detector, to which the difference in
-insertion delay between the two PLLs' clock paths (0.5 ns, assumed) adds.
-Without a parent at start-up the null is skipped. The residual then comes
-from the first search after the parent clock appears and is reported as
-not nulled. The same happens when the cleaner does not lock within the
-65,536 ticks (524 us) of step 5. The cleaner model locks within 40 us of
-the switch, and a board's cleaner must be checked against that limit
-(assumed). After a return of the parent clock the residual is
-measured and reported but not nulled, because stepping the main PLL would
-move every crate link while it runs. A full reset nulls it again.
+The null is laid out so that it can run while the crate links are up. A
+step later lengthens one cycle of the stepped clock and never shortens
+one. Because one output moves at a time, ``clk_link`` and ``clk_sys`` are
+never more than one step apart. For the four ticks between the ``CLKOP``
+and the ``CLKOS`` step of a round, ``clk_link`` lies 250 ps later against
+``clk_sys``, which widens the tick parity detector's window and narrows
+the ``link_to_sys`` windows by 250 ps (see the Clock and reset plan). Each
+crate returns data on the clock that we send, so after a ``CLKOP`` step our
+receivers sample 250 ps earlier at once and the crate's data follows one
+round trip later. The pause lets every link settle before the next step.
+Stepping all four outputs by the same amount keeps the ``clk_link`` to
+``clk_sys`` phase that start-up steps 3 and 4 established. That a step of
+the feedback output ``CLKOP`` moves only that output is assumed, as are
+the step sizes.
+
+No latency changes. Time, slots, the forwarding latency and every round
+trip are counted on our own clocks, which move together, and every
+crossing keeps its tick. The upstream FIFO is stopped while a null runs
+and starts after it with its usual latency. What moves is our grid against
+the parent's, by up to 7 steps (1.75 ns), and every crate under the hub
+with it, which is the purpose of the null. The crate side measures
+``Delta`` afresh after the FIFO start, and a change of less than a bit is
+adopted at once (see Time offset to the parent).
+
+A null is owed from every start and from every loss of the parent clock
+until a null is done. It runs at two points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - When
+     - What happens
+   * - Start-up step 5, with the parent PLL locked
+     - Step 5 waits until ``cleaner_lock`` has been high with the parent
+       selected for 128 ticks, then a full search finds ``N``, the null
+       runs, and the domains are released after its search. A cleaner
+       that loses its lock during the first search is waited for again.
+       Step 5 ends after 65,536 ticks (524 us) whether or not the null is
+       done, and the null then stays owed
+   * - FIFO start step 3, once the phase is stable, while a null is owed
+     - The null runs from the ``N`` of the last stability measurement, and
+       the FIFO start goes on with step 4 after its search. This is the
+       case after every return of the parent clock, and after a start at
+       which step 5 found no parent or timed out
+
+Step 5 has to wait because the cleaner has only just been switched to the
+parent when start-up reaches it. ``parent_clocks`` judges the parent clock
+present in ``clk_link``, which runs from step 2, and ``cleaner_select``
+follows that judgement. The cleaner loses its lock at the switch and
+pulls every main PLL output along while it locks to the parent. After a
+return the same happens, and the stability wait covers it. The cleaner
+model locks within 40 us of the switch, and a board's cleaner must be
+checked against that limit (assumed).
+
+A loss of the parent clock during a null is flagged at once
+(parent-clock-lost bit, ``PARENT_LOSSES``, ``cleaner_select`` low), but the
+rounds run to their end so that every output has moved by the same amount.
+The port then returns to FIFO start step 1 without the search, and the
+null stays owed. A loss of main PLL lock abandons the null, and the next
+pass of start-up reloads the static phases (see Start-up).
+
+The residual is the ``N mod 8`` of the search after the null, read as a
+signed number of steps (-4 to 3) times 250 ps. It is at most one step
+(250 ps) at the detector, to which the difference in insertion delay
+between the two PLLs' clock paths (0.5 ns, assumed) adds. The host sees
+the null through three fields: residual valid (``UP_PARENT_PHASE`` bit 8,
+``UP_RESIDUAL`` bit 16, ``UP_TX_STATE`` bit 8), the residual
+(``UP_PARENT_PHASE`` and ``UP_RESIDUAL``) and nulled (``UP_PARENT_PHASE``
+bit 9, ``CLOCK_STATUS`` bit 9). Over a return they change as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Residual valid
+     - Residual
+     - Nulled
+     - ``N`` (``UP_PARENT_PHASE``)
+   * - Loss of the parent clock
+     - 0
+     - Unchanged
+     - 0
+     - Unchanged
+   * - First full search after the return
+     - 1
+     - ``N mod 8`` of that search, not nulled
+     - 0
+     - That search's
+   * - Each short search of the stability wait
+     - 1
+     - Unchanged
+     - 0
+     - That measurement's
+   * - Search after the null
+     - 1
+     - ``N mod 8`` of that search, -250 to 250 ps on the models
+     - 1
+     - That search's
+
+While the null and its search run, ``UP_RX_STATE`` shows the FIFO start.
+At a start under a parent the first search, the null and its search all
+come before the domains are released, so the host first sees the last
+row, or the first search's residual with nulled 0 if step 5 did not null.
 
 Link monitor and calibration
 ----------------------------
@@ -1680,7 +1807,8 @@ the right parity.
      - Cleared
      - Kept
    * - Full (configuration, main PLL lock lost)
-     - Everything below
+     - Everything below, and every dynamic phase step of the main PLL,
+       which start-up step 1 reloads
      - Subscription RAM contents and the active bank. After configuration
        bank 0 is active and both banks map bit ``j`` of crate ``c``'s
        merged payload to bit ``j`` of its own result (source ``48 c + j``).
@@ -1773,7 +1901,8 @@ the right parity.
        28 ns without a new phase search. The receive side retrains
    * - Parent clock lost and returning
      - As Holdover and return. The crate links, the time base and
-       ``Delta`` are unaffected
+       ``Delta`` are unaffected, except that the null after the return
+       moves our grid, and every crate with it, by less than a bit
    * - ``clk_sys``
      - The receive side stays up. ``UP_RX_CONTROL`` returns to its default
        (enabled)

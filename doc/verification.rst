@@ -548,6 +548,25 @@ switch and fails on a ``parent_clocks`` that skips the null then, and
 ``tb_ecp5_models`` drifts the PLL input by 2 ns and fails on a model that
 does not follow it.
 
+The same unit testbench covers restarts and returns. ``tb_clock_reset``
+stops the reference for 1 us after 8 and after 24 correction steps and in
+the first round of the start-up null, and every run brings the parent
+clock back 1 ns later than it left (1.7 ns in one run). A restart must end
+in the right divider phase with tick 0 in place, and a return must put our
+grid back within 500 ps of where the start-up null put it against the
+parent clock, with ``clk_sys`` never more than 300 ps from its place while
+the domains run. With the reload of the static phases blocked
+(``+skip_reload``) the first restart settles ``clk_sys`` 6,150 ps after
+``clk_link`` and the run fails, and with the null after a return blocked
+(``+skip_return_null``) the grid stays 1 ns off and the run fails. With
+the same testbench and PLL model, the RTL of ``a84859d`` settled
+``clk_sys`` 6,150 ps after ``clk_link`` after the restart at 8 steps, did
+not finish within 40 ms after the restart at 24 steps, and left the grid
+1 ns off after every return. A loss of the parent clock inside the null
+after a return must let its rounds finish, and a ``parent_clocks`` that cuts
+them short (a copy changed by the run script) must fail, which it does with
+``clk_sys`` left 250 ps off its place.
+
 Phase tracking alone cannot correct a wrong period. At power-up the
 cleaner slews its output toward its input by up to 20 ps a cycle, and a
 PLL that starts during the slew measures a short cycle (7,980 ps gives a

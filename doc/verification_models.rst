@@ -617,6 +617,53 @@ the first turnaround bit of a read, and the station and the PHY driving at
 once. ``reads``, ``writes``, ``other_address`` and the register array can
 be read at any time.
 
+Main and parent PLL
+-------------------
+
+The device primitives that the hub instantiates have behavioural models
+of their own in ``sim/models/ecp5``, and ``sim/unit/top`` checks them
+(``tb_ecp5_models``). The PLL model (``EHXPLLL``) matters most to the
+clock plan, and a few of its readings of the primitive were taken without
+a device to check them against. They are listed here because the start-up
+sequence and the sub-bit null depend on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Model
+   * - Dynamic phase step
+     - A ``PHASESTEP`` rising edge moves the output that ``PHASESEL``
+       selects (00 ``CLKOS``, 01 ``CLKOS2``, 10 ``CLKOS3``, 11 ``CLKOP``)
+       by an eighth of a VCO period, later with ``PHASEDIR`` 0. A step of
+       the feedback output ``CLKOP`` moves only ``CLKOP`` (assumed)
+   * - Phase reload
+     - A ``PHASELOADREG`` rising edge returns the selected output to its
+       static phase (assumed)
+   * - Steps over a relock
+     - Kept. After a loss of lock, whether the reference stopped or the
+       period check restarted the model, every output carries the steps it
+       had before (assumed). This is the harder case for the hub, which
+       must reload its static phases at every restart
+   * - ``RST``
+     - Stops the outputs, clears every step and measures the reference
+       afresh (assumed). The hub does not use it
+   * - Loss of lock
+     - The outputs stop when the reference has had no rising edge for two
+       of its periods, and ``LOCK`` returns 2 us after they restart
+
+Some public notes on the primitive, the comments that the ``ecppll``
+configuration tool of Project Trellis writes, say instead that the
+falling edge of ``PHASESTEP`` and of ``PHASELOADREG`` acts, and leave the
+feedback output out of the outputs that a dynamic step can select. The hub holds ``PHASESEL`` steady
+for a clock cycle on either side of every pulse, so the edge does not
+matter. If the feedback output cannot be stepped, or moves the others
+when it is, the sub-bit null does not work as specified, and that must be
+checked on a device.
+``tb_ecp5_models`` checks the model's own readings: 16 steps of ``CLKOS``
+are kept over a 100 ns stop of the reference, a ``PHASELOADREG`` pulse
+removes them, and ``RST`` removes 4 more.
+
 Self-test
 ---------
 

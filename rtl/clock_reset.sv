@@ -1,12 +1,14 @@
 // Clocks, start-up sequence, per-domain resets and clock loss detection.
 //
-// A sequencer in clk_sys waits for a steady PLL lock, synchronizes the edge
-// clocks (stop, release the divider and gearboxes, restart), then checks
-// that a clk_link rising edge falls 4 ns after every clk_sys rising edge.
-// On the wrong phase it moves clk_sys and both probe clocks one edge clock
-// period later with the dynamic phase port and checks again, and a second
-// failure is a start-up fault that keeps rst_link asserted. parent_clocks
-// then nulls the sub-bit phase to the parent through the same phase port.
+// A sequencer in clk_sys reloads the static phase of every PLL output once
+// the PLL locks, waits for the lock to hold, synchronizes the edge clocks
+// (stop, release the divider and gearboxes, restart), then checks that a
+// clk_link rising edge falls 4 ns after every clk_sys rising edge. On the
+// wrong phase it moves clk_sys and both probe clocks one edge clock period
+// later with the dynamic phase port and checks again, and a second failure
+// is a start-up fault that keeps rst_link asserted. From then on
+// parent_clocks may use the same phase port to null the sub-bit phase to
+// the parent.
 // rst_sys is released next, then rst_link, on the clk_link edge that
 // begins an even tick, so that every even tick begins 4 ns before a
 // clk_sys rising edge.
@@ -60,6 +62,7 @@ module clock_reset #(
     input  logic [1:0] parent_null_select,
     input  logic parent_null_direction,
     input  logic parent_null_step,
+    output logic parent_null_permit,
     output logic main_restart,
 
     // Status, clk_sys
@@ -88,22 +91,29 @@ module clock_reset #(
   logic pll_lock;
   logic [1:0] phase_select = 2'b00;
   logic phase_step = 1'b0;
+  logic phase_load = 1'b0;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] main_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Parent sub-bit null
-  // parent_clocks steps every output in start-up step 5 while the sequencer
-  // waits, and the sequencer's own step pulse is idle then. Both sources
-  // are low whenever the select changes hands, so the step pin sees no
-  // stray edge.
+  // parent_clocks may step the outputs from start-up step 5 on, in step 5
+  // itself and after every return of the parent clock. Before that the
+  // sequencer owns the phase port, because a null cut short by a restart
+  // can run on in parent_clocks once clk_link is back. A step pulse left
+  // high by that cut can end when the port changes hands, and the reload
+  // of the next pass removes the stray step.
+  logic       null_permit = 1'b0;
+  logic       parent_owns_port;
   logic [1:0] main_phase_select;
   logic       main_phase_direction;
   logic       main_phase_step;
 
-  assign main_phase_select = parent_null_active ? parent_null_select : phase_select;
-  assign main_phase_direction = parent_null_active && parent_null_direction;
-  assign main_phase_step = parent_null_active ? parent_null_step : phase_step;
+  assign parent_owns_port = null_permit && parent_null_active;
+  assign main_phase_select = parent_owns_port ? parent_null_select : phase_select;
+  assign main_phase_direction = parent_owns_port && parent_null_direction;
+  assign main_phase_step = parent_owns_port ? parent_null_step : phase_step;
+  assign parent_null_permit = null_permit;
 
   EHXPLLL #(
       .CLKI_DIV(1),
@@ -136,7 +146,7 @@ module clock_reset #(
       .PHASESEL0(main_phase_select[0]),
       .PHASEDIR(main_phase_direction),
       .PHASESTEP(main_phase_step),
-      .PHASELOADREG(1'b0),
+      .PHASELOADREG(phase_load),
       .STDBY(1'b0),
       .PLLWAKESYNC(1'b0),
       .RST(1'b0),
@@ -269,9 +279,13 @@ module clock_reset #(
   always_ff @(posedge clk_sys) begin
     seq_count <= seq_count + 16'd1;
     phase_step <= 1'b0;
+    phase_load <= 1'b0;
 
     case (seq_state)
-      // 1. Lock steady for LOCK_SETTLE_CYCLES
+      // 1. Lock steady for LOCK_SETTLE_CYCLES. Its first 16 cycles reload
+      // the static phase of CLKOS, CLKOS2, CLKOS3 and CLKOP in turn, so
+      // that every pass starts from the same phases whatever the PLL kept
+      // over the relock.
       SEQ_LOCK: begin
         eclk_stop <= 1'b1;
         gear_reset <= 1'b1;
@@ -280,7 +294,10 @@ module clock_reset #(
         second_check <= 1'b0;
         corrected_seq <= 1'b0;
         fault_seq <= 1'b0;
-        phase_select <= 2'b00;
+        null_permit <= 1'b0;
+        phase_select <= seq_count[15:4] == '0 ? seq_count[3:2] : 2'b00;
+        if (seq_count[15:4] == '0 && seq_count[1:0] == 2'd1)
+          phase_load <= 1'b1;
         if (!lock_sync[1])
           seq_count <= '0;
         else if (seq_count == 16'(LOCK_SETTLE_CYCLES - 1)) begin
@@ -359,6 +376,7 @@ module clock_reset #(
       // 5. Parent sub-bit null, done, skipped or timed out. Without a
       // locked parent PLL the sequence goes straight on.
       SEQ_PARENT: begin
+        null_permit <= 1'b1;
         if (null_done_sync[1] || seq_count == 16'(PARENT_NULL_CYCLES - 1)) begin
           seq_count <= '0;
           seq_state <= SEQ_SYS;
@@ -367,6 +385,7 @@ module clock_reset #(
 
       // 6. rst_sys, also after a fault
       SEQ_SYS: begin
+        null_permit <= 1'b1;
         sys_hold <= 1'b0;
         if (seq_count == 16'd7) begin
           seq_count <= '0;
@@ -392,6 +411,7 @@ module clock_reset #(
     main_restart <= 1'b0;
     if (seq_state != SEQ_LOCK && !lock_sync[1]) begin
       main_restart <= 1'b1;
+      null_permit <= 1'b0;
       seq_count <= '0;
       seq_state <= SEQ_LOCK;
       eclk_stop <= 1'b1;

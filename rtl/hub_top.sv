@@ -95,6 +95,7 @@ module hub_top
   logic [1:0] parent_null_select;
   logic parent_null_direction;
   logic parent_null_step;
+  logic parent_null_permit;
   logic main_restart;
 
   assign clk_rgmii_rx = rgmii_rxc;
@@ -127,6 +128,7 @@ module hub_top
       .parent_null_select(parent_null_select),
       .parent_null_direction(parent_null_direction),
       .parent_null_step(parent_null_step),
+      .parent_null_permit(parent_null_permit),
       .main_restart(main_restart),
       .main_locked(main_locked),
       .parent_locked(parent_locked),
@@ -158,6 +160,7 @@ module hub_top
       .start_hold(io_reset),
       .cleaner_lock(cleaner_lock),
       .null_request(parent_null_request),
+      .null_permit(parent_null_permit),
       .null_done(parent_null_done),
       .null_active(parent_null_active),
       .main_phase_select(parent_null_select),

@@ -4,15 +4,18 @@
 // stepped until a clk_parent edge sits on a clk_link edge, then 16 steps
 // further, before rst_parent lets the upstream FIFO start. After a start or
 // a loss the phase must first stay within one step for 64 short searches
-// 1024 ticks apart. Once per start the same search measures the sub-bit
-// phase to the parent, which is nulled by stepping all main PLL outputs.
+// 1024 ticks apart. The same search measures the sub-bit phase to the
+// parent, which is nulled by stepping all main PLL outputs, in start-up step
+// 5 and again once the phase is stable after every return of the parent
+// clock.
 `default_nettype none
 module parent_clocks #(
     parameter int LOSS_TICKS = 64,
     parameter int PRESENT_TICKS = 64,
     parameter int MEASURE_INTERVAL_TICKS = 1024,
     parameter int STABLE_MEASUREMENTS = 64,
-    parameter int RETRY_TICKS = 1024
+    parameter int RETRY_TICKS = 1024,
+    parameter int NULL_PAUSE_TICKS = 256
 ) (
     input  logic        up_pclk,
     input  logic        clk_link,
@@ -22,6 +25,7 @@ module parent_clocks #(
 
     // Sub-bit null for the start-up sequencer
     input  logic        null_request,
+    input  logic        null_permit,
     output logic        null_done,
     output logic        null_active,
     output logic [1:0]  main_phase_select,
@@ -160,6 +164,7 @@ module parent_clocks #(
   logic [1:0] cleaner_sync = '0;
   logic [1:0] hold_sync = 2'b11;
   logic [1:0] null_sync = '0;
+  logic [1:0] permit_sync = '0;
   logic [7:0] silence = '0;
   logic [7:0] present_count = '0;
   logic       clock_seen = 1'b0;
@@ -170,6 +175,7 @@ module parent_clocks #(
     cleaner_sync <= {cleaner_sync[0], cleaner_lock};
     hold_sync <= {hold_sync[0], start_hold};
     null_sync <= {null_sync[0], null_request};
+    permit_sync <= {permit_sync[0], null_permit};
     if (activity_sync[2] != activity_sync[1])
       silence <= '0;
     else if (silence != 8'hFF)
@@ -234,6 +240,8 @@ module parent_clocks #(
   logic [1:0]   null_output = '0;
   logic [2:0]   null_count = '0;
   logic         null_more = 1'b0;
+  logic         null_pause = 1'b0;
+  logic         null_owed = 1'b1;
   logic         main_step_pulse = 1'b0;
   logic         main_direction = 1'b0;
   logic         present_flag = 1'b0;
@@ -384,25 +392,39 @@ module parent_clocks #(
         endcase
       end
 
-      // Every main PLL output, N mod 8 steps earlier
+      // Every main PLL output, -N mod 8 steps later, in rounds of one step
+      // on CLKOP, CLKOS, CLKOS2 and CLKOS3, each round followed by a pause.
+      // Steps later only lengthen a cycle, and one step at a time keeps
+      // clk_link and clk_sys within a step of each other and lets the crate
+      // links follow while they run.
       P_NULL: begin
         main_stepping <= 1'b1;
-        main_direction <= 1'b1;
-        if (timer[1:0] == 2'd1 && null_more)
-          main_step_pulse <= 1'b1;
-        if (timer[1:0] == 2'd3) begin
-          if (null_more) begin
-            null_count <= null_count + 3'd1;
-            null_more <= null_count + 3'd1 != null_steps;
-          end else if (null_output == 2'd3) begin
-            main_stepping <= 1'b0;
-            second_search <= 1'b1;
-            begin_search(1'b0);
-            state <= P_SEARCH;
-          end else begin
-            null_count <= '0;
-            null_more <= null_steps != 3'd0;
+        main_direction <= 1'b0;
+        if (!permit_sync[1]) begin
+          main_stepping <= 1'b0;
+          timer <= '0;
+          state <= P_HOLD;
+        end else if (null_pause) begin
+          if (timer == 17'(NULL_PAUSE_TICKS - 1)) begin
+            null_pause <= 1'b0;
+            timer <= '0;
+          end
+        end else if (!null_more) begin
+          main_stepping <= 1'b0;
+          second_search <= 1'b1;
+          begin_search(1'b0);
+          state <= P_SEARCH;
+        end else begin
+          if (timer[1:0] == 2'd1)
+            main_step_pulse <= 1'b1;
+          if (timer[1:0] == 2'd3) begin
             null_output <= null_output + 2'd1;
+            if (null_output == 2'd2) begin
+              null_count <= null_count + 3'd1;
+              null_more <= null_count + 3'd1 != null_steps;
+              null_pause <= 1'b1;
+              timer <= '0;
+            end
           end
         end
       end
@@ -480,22 +502,37 @@ module parent_clocks #(
       state <= P_SYNC;
     end
 
+    // A restart of the main PLL reloads its static phases, which undoes
+    // any null
+    if (!permit_sync[1]) begin
+      null_owed <= 1'b1;
+      nulled_flag <= 1'b0;
+    end
+
     // A clk_link reset restarts the FIFO but not a running stability wait
     if (rst_link && (state == P_ALIGN || state == P_RUN))
       state <= P_HOLD;
 
+    // A null under way finishes its rounds first, so that every main PLL
+    // output moves by the same number of steps
     if (!clock_seen && state != P_ABSENT) begin
-      state <= P_ABSENT;
+      if (state != P_NULL) begin
+        state <= P_ABSENT;
+        main_stepping <= 1'b0;
+        if (null_pending)
+          null_done_flag <= 1'b1;
+      end
       present_flag <= 1'b0;
       parent_hold <= 1'b1;
       lost_flag <= 1'b1;
       stability_needed <= 1'b1;
       stable_count <= '0;
       present_count <= '0;
-      main_stepping <= 1'b0;
       null_waiting <= 1'b0;
-      if (null_pending)
-        null_done_flag <= 1'b1;
+      second_search <= 1'b0;
+      null_owed <= 1'b1;
+      nulled_flag <= 1'b0;
+      residual_flag <= 1'b0;
     end
 
     if (hold_sync[1]) begin
@@ -513,6 +550,7 @@ module parent_clocks #(
       residual_flag <= 1'b0;
       second_search <= 1'b0;
       main_stepping <= 1'b0;
+      null_owed <= 1'b1;
     end
   end
 
@@ -531,6 +569,17 @@ module parent_clocks #(
     endcase
   endfunction
 
+  // Null from the coincidence position just found
+  task automatic begin_null();
+    null_steps <= 3'd0 - position[2:0];
+    null_count <= '0;
+    null_more <= position[2:0] != 3'd0;
+    null_output <= 2'd3;
+    null_pause <= 1'b0;
+    timer <= '0;
+    state <= P_NULL;
+  endtask
+
   // What a finished search leads to
   task automatic search_found();
     coincidence_position <= position;
@@ -539,6 +588,7 @@ module parent_clocks #(
       residual_flag <= 1'b1;
       residual_value <= residual_of(position[2:0]);
       nulled_flag <= 1'b1;
+      null_owed <= 1'b0;
       null_done_flag <= 1'b1;
     end else if (!short_search) begin
       residual_flag <= 1'b1;
@@ -550,12 +600,7 @@ module parent_clocks #(
       null_waiting <= 1'b1;
 
     if (!short_search && !second_search && null_pending && !null_done_flag && !null_waiting && cleaner_on_parent) begin
-      null_steps <= position[2:0];
-      null_output <= '0;
-      null_count <= '0;
-      null_more <= position[2:0] != 3'd0;
-      timer <= '0;
-      state <= P_NULL;
+      begin_null();
     end else if (short_search) begin
       // Within one step of the first measurement of the run
       timer <= '0;
@@ -569,6 +614,9 @@ module parent_clocks #(
           stability_needed <= 1'b0;
           step_count <= '0;
           state <= P_ALIGN;
+          // The null owed since the parent clock was last found
+          if (null_owed && permit_sync[1])
+            begin_null();
         end
       end else begin
         stable_count <= '0;
@@ -595,7 +643,7 @@ module parent_clocks #(
 
   assign rst_parent = parent_release[2];
 
-  // Main PLL outputs in the order CLKOS, CLKOS2, CLKOS3, CLKOP
+  // PLL select: 11 CLKOP, 00 CLKOS, 01 CLKOS2, 10 CLKOS3
   assign null_active = main_stepping;
   assign main_phase_select = null_output;
   assign main_phase_step = main_step_pulse;

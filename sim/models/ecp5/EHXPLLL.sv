@@ -30,7 +30,13 @@
 // 11 CLKOP; each PHASESTEP rising edge moves the selected output by one
 // eighth of a VCO period, later when PHASEDIR is 0 and earlier when it is
 // 1; a PHASELOADREG rising edge returns the selected output to its static
-// phase.
+// phase. The hub holds the select steady for a clock cycle on both sides of
+// every pulse, so it does not matter which edge of the pulse acts.
+//
+// Steps are kept over a loss of lock and the relock that follows, whether
+// the reference stopped or the period check restarted the model, and only
+// RST or PHASELOADREG clears them (assumed). Keeping them is the harder
+// case for the hub, which must reload the static phases itself.
 module EHXPLLL (
     input  CLKI,
     input  CLKFB,
@@ -177,7 +183,6 @@ module EHXPLLL (
       anchor_ps = $time;
       start_ps = $time;
       last_input_edge_ps = $time;
-      shift_steps = '{0, 0, 0, 0};
       generation = generation + 1;
       running = 1'b1;
       wait (RST === 1'b1 || running !== 1'b1);
@@ -235,8 +240,10 @@ module EHXPLLL (
     last_input_edge_ps = $time;
   end
 
-  always @(posedge RST)
+  always @(posedge RST) begin
     running = 1'b0;
+    shift_steps = '{0, 0, 0, 0};
+  end
 
   // Lock and loss of reference
   always begin

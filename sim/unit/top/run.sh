@@ -103,6 +103,37 @@ run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +cl
 run clock_reset_wrong_null_more fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_null_more
 run clock_reset_late_port_reset fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +late_port_reset
 run clock_reset_wrong_clock_seen fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_clock_seen
+# Main PLL lock lost part way through the correction and through the
+# start-up null. The PLL model keeps its steps over the relock, so without
+# the reload of the static phases the first restart settles off its phase.
+for step in 8 24; do
+  run "clock_reset_lock_loss_at_step_${step}" pass "$out/tb_clock_reset/tb_clock_reset" \
+    +clkdivf_phase=1 "+lock_loss_at_step=$step"
+done
+run clock_reset_lock_loss_without_reload fail "$out/tb_clock_reset/tb_clock_reset" \
+  +clkdivf_phase=1 +lock_loss_at_step=8 +skip_reload
+run clock_reset_lock_loss_in_null pass "$out/tb_clock_reset/tb_clock_reset" \
+  +clkdivf_phase=1 +parent_phase_ps=1300 +lock_loss_in_null
+# Every run returns the parent clock 1 ns later than before the loss, and
+# the null after the return must put the grid back
+run clock_reset_return_shift_1700ps pass "$out/tb_clock_reset/tb_clock_reset" \
+  +clkdivf_phase=0 +parent_phase_ps=700 +return_shift_ps=1700
+run clock_reset_return_without_null fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=0 +skip_return_null
+# A loss of the parent clock inside the return null lets its rounds finish.
+# The same run on a parent_clocks that cuts the rounds short must fail.
+run clock_reset_loss_in_return_null pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=0 +loss_in_return_null
+cut=$out/cut_null
+mkdir -p "$cut"
+sed 's/if (state != P_NULL) begin/if (1'"'"'b1) begin/' "$rtl/parent_clocks.sv" > "$cut/parent_clocks.sv"
+if cmp -s "$rtl/parent_clocks.sv" "$cut/parent_clocks.sv"; then
+  echo "FAIL the cut-null plant found nothing to change in parent_clocks.sv"; exit 1
+fi
+rm -rf "$cut/obj"
+verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 4 --Mdir "$cut/obj" --top-module tb_clock_reset \
+  -o tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$cut/parent_clocks.sv" \
+  "$here/tb_clock_reset.sv" > "$cut/verilator.log" 2>&1 \
+  || { echo "FAIL the cut-null plant does not build, see $cut/verilator.log"; exit 1; }
+run clock_reset_loss_in_return_null_cut fail "$cut/obj/tb_clock_reset" +clkdivf_phase=0 +loss_in_return_null
 
 # Exactly one divider phase needs the correction
 corrected=$(cat "$out"/clock_reset_phase[01]_verilator.log | grep -c 'corrected 1,' || true)

@@ -6,12 +6,25 @@ module tb_clock_reset;
   logic clk_ref = 1'b0;
   logic up_pclk = 1'b0;
   logic clk_rgmii_rx = 1'b0;
+  logic reference_running = 1'b1;
   logic parent_running = 1'b1;
 
-  always #4000 clk_ref = ~clk_ref;
+  // The parent clock can be moved against the reference, as a cleaner that
+  // locks at another phase would move it
+  longint parent_shift_ps = 0;
+
+  always begin
+    #4000;
+    if (reference_running)
+      clk_ref = ~clk_ref;
+  end
   always #4100 clk_rgmii_rx = ~clk_rgmii_rx;
   always begin
     #4000;
+    if (parent_shift_ps > 0) begin
+      #(parent_shift_ps);
+      parent_shift_ps = 0;
+    end
     if (parent_running)
       up_pclk = ~up_pclk;
   end
@@ -25,7 +38,7 @@ module tb_clock_reset;
   logic main_locked, parent_locked, phase_corrected, phase_fault, parent_lost;
   logic parent_pll_lock, parent_lost_link, parent_null_request, parent_null_done, parent_null_active;
   logic [1:0] parent_null_select;
-  logic parent_null_direction, parent_null_step, main_restart;
+  logic parent_null_direction, parent_null_step, parent_null_permit, main_restart;
 
   clock_reset dut (.*);
 
@@ -50,7 +63,8 @@ module tb_clock_reset;
 
   parent_clocks #(.MEASURE_INTERVAL_TICKS(256), .STABLE_MEASUREMENTS(4)) parent (
     .up_pclk, .clk_link, .rst_link, .start_hold(io_reset), .cleaner_lock,
-    .null_request(parent_null_request), .null_done(parent_null_done), .null_active(parent_null_active),
+    .null_request(parent_null_request), .null_permit(parent_null_permit), .null_done(parent_null_done),
+    .null_active(parent_null_active),
     .main_phase_select(parent_null_select), .main_phase_direction(parent_null_direction),
     .main_phase_step(parent_null_step), .eclk_parent, .clk_parent, .rst_parent, .parent_gear_reset,
     .parent_pll_locked(parent_pll_lock), .parent_present, .parent_lost(parent_lost_link), .phase_stable,
@@ -153,6 +167,62 @@ module tb_clock_reset;
     return sys_offset >= 3500 && sys_offset <= 4500;
   endfunction
 
+  // Main PLL restarts, and the spread of the clk_sys phase while the
+  // domains run, return nulls included
+  int restarts = 0;
+  longint sys_offset_low = 1 << 30;
+  longint sys_offset_high = -1;
+  always @(posedge clk_sys) begin
+    if (main_restart === 1'b1)
+      restarts++;
+    if (rst_link === 1'b0 && sys_offset >= 0) begin
+      if (sys_offset < sys_offset_low) sys_offset_low = sys_offset;
+      if (sys_offset > sys_offset_high) sys_offset_high = sys_offset;
+    end
+  end
+
+  // Our grid against the parent's clock: a clk_link rise less the last
+  // up_pclk rise, modulo one bit
+  longint last_parent_rise = -1;
+  longint grid_offset = -1;
+  always @(posedge up_pclk) last_parent_rise = $time;
+  always @(posedge clk_link)
+    if (last_parent_rise >= 0 && parent_running)
+      grid_offset = ($time - last_parent_rise) % 2000;
+
+  function automatic longint bit_distance(input longint a, input longint b);
+    longint d;
+    d = ((a - b) % 2000 + 2000) % 2000;
+    return d > 1000 ? 2000 - d : d;
+  endfunction
+
+  // Reference stopped for 1 us, long enough for the PLL model to drop lock.
+  // The model runs on for two reference periods before it stops.
+  task automatic stop_reference();
+    reference_running = 1'b0;
+    #1us;
+    reference_running = 1'b1;
+  endtask
+
+  // X5: lock lost in the correction after +lock_loss_at_step=K steps, or
+  // in the first round of the start-up null with +lock_loss_in_null.
+  // +skip_reload blocks the reload of the static phases and must fail.
+  initial begin
+    int loss_step;
+    if ($test$plusargs("skip_reload"))
+      force dut.phase_load = 1'b0;
+    if ($value$plusargs("lock_loss_at_step=%d", loss_step)) begin
+      wait (dut.seq_state == dut.SEQ_STEP && int'(dut.step_count) == loss_step);
+      $display("lock lost after %0d correction steps at %0d ns", loss_step, $time / 1000);
+      stop_reference();
+    end
+    if ($test$plusargs("lock_loss_in_null")) begin
+      wait (parent.main_stepping === 1'b1 && parent_null_step === 1'b1);
+      $display("lock lost in the start-up null at %0d ns, select %0d", $time / 1000, parent_null_select);
+      stop_reference();
+    end
+  end
+
   // The detector must never accept a phase that the testbench sees as
   // wrong, nor reject a right one
   logic [3:0] previous_state = '0;
@@ -196,17 +266,27 @@ module tb_clock_reset;
     end
 
   // link_phase must be 1 in exactly the ticks that begin 4 ns after a
-  // clk_sys rise, from the time it is valid
+  // clk_sys rise, from the time it is valid. The PLL model restarts its
+  // outputs in a new phase after a stop, and the detector follows three
+  // ticks late, while link_phase_valid is still high from the pass before.
+  // A tick therefore counts once the PLL is locked and the phase has held
+  // for 32 ticks. rst_link is set from the loss of lock on, so nothing uses
+  // the parity in between.
   int phase_checked = 0;
   int phase_wrong = 0;
+  int phase_held = 0;
   always @(posedge clk_link) begin
     #1;
-    if (link_phase_valid === 1'b1 && last_sys_rise >= 0 && phase_right()) begin
+    phase_held = phase_right() && dut.pll_lock === 1'b1 ? phase_held + 1 : 0;
+    if (link_phase_valid === 1'b1 && last_sys_rise >= 0 && phase_held > 32) begin
       bit odd;
       odd = $time - 1 - last_sys_rise >= 3500 && $time - 1 - last_sys_rise <= 4500;
       phase_checked++;
-      if (link_phase !== odd)
+      if (link_phase !== odd) begin
         phase_wrong++;
+        if (phase_wrong <= 4)
+          $display("link_phase wrong at %0d ns, rst_link %0b", $time / 1000, rst_link);
+      end
     end
   end
 
@@ -231,6 +311,8 @@ module tb_clock_reset;
 
     if (block_steps)
       force dut.phase_step = 1'b0;
+    if ($value$plusargs("parent_phase_ps=%d", parent_shift_ps))
+      $display("parent clock %0d ps later", parent_shift_ps);
 
     // Resets must hold until the sequence ends
     #1000;
@@ -295,18 +377,75 @@ module tb_clock_reset;
       check(phase_wrong == wrong_before, "one bad detector sample leaves link_phase right");
     end
 
-    // Parent clock loss and return
-    parent_running = 1'b0;
-    #3000000;
-    check(parent_lost === 1'b1 && parent_locked === 1'b0, "parent clock loss flagged");
-    check(rst_sys === 1'b0, "domains keep running without the parent clock");
-    parent_running = 1'b1;
-    fork
-      wait (parent_lost === 1'b0);
-      #100us;
-    join_any
-    disable fork;
-    check((expect_fault || parent_lost === 1'b0) && parent_locked === 1'b1, "parent clock return seen");
+    // Parent clock loss and return, 1 ns later than before unless
+    // +return_shift_ps says otherwise. The null after the return must bring
+    // our grid back to where the start-up null put it against the parent.
+    // +skip_return_null blocks that null and must fail. With
+    // +loss_in_return_null the parent clock stops again at tick 254 of the
+    // null's first pause (+loss_tick), so that the loss is declared between
+    // the CLKOP and CLKOS steps of the second round on these models. It
+    // returns once more, and the rounds must still leave clk_sys exactly
+    // where it was.
+    begin
+      longint grid_before;
+      longint return_shift;
+      longint sys_before;
+      grid_before = grid_offset;
+      sys_before = sys_offset;
+      if (!$value$plusargs("return_shift_ps=%d", return_shift))
+        return_shift = 1000;
+      if ($test$plusargs("skip_return_null"))
+        force parent.null_owed = 1'b0;
+      parent_running = 1'b0;
+      #3000000;
+      check(parent_lost === 1'b1 && parent_locked === 1'b0, "parent clock loss flagged");
+      check(rst_sys === 1'b0, "domains keep running without the parent clock");
+      check(nulled === 1'b0 && residual_valid === 1'b0, "null and residual cleared by the loss");
+      parent_shift_ps = return_shift;
+      parent_running = 1'b1;
+      if ($test$plusargs("loss_in_return_null")) begin
+        int loss_tick;
+        if (!$value$plusargs("loss_tick=%d", loss_tick))
+          loss_tick = 254;
+        fork
+          wait (parent.main_stepping === 1'b1 && parent.null_count == 3'd1 && parent.null_pause === 1'b1 &&
+                int'(parent.timer) == loss_tick);
+          #150us;
+        join_any
+        disable fork;
+        check(parent.main_stepping === 1'b1, "a return null with more than one round");
+        $display("parent clock lost again in the return null at %0d ns", $time / 1000);
+        parent_running = 1'b0;
+        #3000000;
+        check(parent_lost === 1'b1 && parent.main_stepping === 1'b1, "second loss flagged while the rounds go on");
+        fork
+          wait (parent.main_stepping === 1'b0);
+          #20us;
+        join_any
+        disable fork;
+        check(parent.main_stepping === 1'b0 && parent.null_count == parent.null_steps, "rounds ended in full");
+        parent_running = 1'b1;
+      end
+      fork
+        wait (parent_lost === 1'b0);
+        #150us;
+      join_any
+      disable fork;
+      check((expect_fault || parent_lost === 1'b0) && parent_locked === 1'b1, "parent clock return seen");
+      if (!expect_fault) begin
+        #2us;
+        $display("return %0d ps later: grid %0d ps after the parent clock, %0d ps before the loss, residual %0d ps, nulled %0b",
+                 return_shift, grid_offset, grid_before, $signed(residual_ps), nulled);
+        check(nulled === 1'b1 && residual_valid === 1'b1 && $signed(residual_ps) >= -250 &&
+              $signed(residual_ps) <= 250, "sub-bit phase nulled again after the return");
+        check(bit_distance(grid_offset, grid_before) <= 500, "grid back in its place against the parent");
+        $display("clk_sys %0d to %0d ps after clk_link while the domains ran", sys_offset_low, sys_offset_high);
+        check(sys_offset_high - sys_offset_low <= 300, "clk_sys within a step of its place throughout");
+        check(sys_offset - sys_before <= 50 && sys_before - sys_offset <= 50,
+              $sformatf("clk_sys back in its place after the nulls, %0d ps before and %0d ps after", sys_before,
+                        sys_offset));
+      end
+    end
 
     if (!expect_fault) begin
       $display("tick parity: %0d ticks checked, %0d wrong, detector route %0d ps", phase_checked,
@@ -319,6 +458,12 @@ module tb_clock_reset;
     check(null_mismatches == 0, "registered null compare");
     $display("clock seen: %0d mismatches, %0d changes", seen_mismatches, seen_changes);
     check(seen_mismatches == 0 && seen_changes >= 2, "registered clock-seen flag");
+    if ($test$plusargs("lock_loss_in_null") || $test$plusargs("lock_loss_at_step")) begin
+      $display("main PLL restarts: %0d, steps kept CLKOP %0d CLKOS %0d CLKOS2 %0d CLKOS3 %0d", restarts,
+               dut.main_pll.shift_steps[0], dut.main_pll.shift_steps[1], dut.main_pll.shift_steps[2],
+               dut.main_pll.shift_steps[3]);
+      check(restarts >= 1, "lock loss seen by the sequencer");
+    end
     if (errors == 0)
       $display("PASS tb_clock_reset");
     else

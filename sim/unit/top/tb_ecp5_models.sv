@@ -188,13 +188,16 @@ module tb_ecp5_models;
 
   // PLL with the main clock plan
   logic reference = 1'b0;
+  logic reference_on = 1'b1;
   logic pll_step = 1'b0;
+  logic pll_load = 1'b0;
+  logic pll_reset = 1'b0;
   logic [1:0] pll_select = 2'b00;
   logic pll_op, pll_os, pll_os2, pll_os3, pll_lock, pll_refclk;
 
   longint reference_half_ps = 4000;
 
-  always #(reference_half_ps) reference = ~reference;
+  always #(reference_half_ps) reference = reference_on && !reference;
 
   EHXPLLL #(
       .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOS_DIV(8), .CLKOS2_DIV(4), .CLKOS3_DIV(8),
@@ -203,8 +206,8 @@ module tb_ecp5_models;
       .CLKOS3_CPHASE(10), .CLKOS3_FPHASE(6), .FEEDBK_PATH("CLKOP"), .DPHASE_SOURCE("ENABLED")
   ) pll (
       .CLKI(reference), .CLKFB(pll_op), .PHASESEL1(pll_select[1]), .PHASESEL0(pll_select[0]),
-      .PHASEDIR(1'b0), .PHASESTEP(pll_step), .PHASELOADREG(1'b0), .STDBY(1'b0),
-      .PLLWAKESYNC(1'b0), .RST(1'b0), .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1),
+      .PHASEDIR(1'b0), .PHASESTEP(pll_step), .PHASELOADREG(pll_load), .STDBY(1'b0),
+      .PLLWAKESYNC(1'b0), .RST(pll_reset), .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1),
       .ENCLKOS3(1'b1), .CLKOP(pll_op), .CLKOS(pll_os), .CLKOS2(pll_os2), .CLKOS3(pll_os3),
       .LOCK(pll_lock), .INTLOCK(), .REFCLK(pll_refclk), .CLKINTFB());
 
@@ -363,6 +366,32 @@ module tb_ecp5_models;
              rising_offset(op_rise, ref_rise, 4000));
     check(rising_offset(op_rise + 2, ref_rise, 4000) <= 4, "EHXPLLL follows the input phase");
     check(rising_offset(os2_rise, os_rise, 8000) == 6000, "EHXPLLL CLKOS2 unmoved by the drift");
+
+    // Steps over a relock (kept, assumed), PHASELOADREG and RST
+    reference_on = 1'b0;
+    #100ns;
+    reference_on = 1'b1;
+    wait (pll_lock === 1'b0);
+    wait (pll_lock === 1'b1);
+    pll_edges(op_rise, os_rise, os2_rise, ref_rise, os_period);
+    $display("EHXPLLL: after a relock CLKOS2 rises %0d ps after CLKOS", rising_offset(os2_rise, os_rise, 8000));
+    check(rising_offset(os2_rise, os_rise, 8000) == 6000, "EHXPLLL steps kept over a relock");
+    @(posedge reference) pll_load = 1'b1;
+    @(posedge reference) pll_load = 1'b0;
+    pll_edges(op_rise, os_rise, os2_rise, ref_rise, os_period);
+    $display("EHXPLLL: after PHASELOADREG CLKOS2 rises %0d ps after CLKOS", rising_offset(os2_rise, os_rise, 8000));
+    check(rising_offset(os2_rise, os_rise, 8000) == 2000, "EHXPLLL PHASELOADREG restores the static phase");
+    repeat (4) begin
+      @(posedge reference) pll_step = 1'b1;
+      @(posedge reference) pll_step = 1'b0;
+    end
+    @(posedge reference) pll_reset = 1'b1;
+    #100ns;
+    pll_reset = 1'b0;
+    wait (pll_lock === 1'b1);
+    pll_edges(op_rise, os_rise, os2_rise, ref_rise, os_period);
+    $display("EHXPLLL: after RST CLKOS2 rises %0d ps after CLKOS", rising_offset(os2_rise, os_rise, 8000));
+    check(rising_offset(os2_rise, os_rise, 8000) == 2000, "EHXPLLL RST clears the steps");
 
     // Unsettled references
     wait (rough_lock === 2'b11);

@@ -242,7 +242,7 @@ module tb_upstream_receive;
     .MEASURE_INTERVAL_TICKS(MEASURE_INTERVAL), .STABLE_MEASUREMENTS(STABLE_MEASUREMENTS)
   ) clocks (
     .up_pclk, .clk_link, .rst_link, .start_hold, .cleaner_lock,
-    .null_request, .null_done, .null_active, .main_phase_select(main_select),
+    .null_request, .null_permit(1'b1), .null_done, .null_active, .main_phase_select(main_select),
     .main_phase_direction(main_direction), .main_phase_step(main_step),
     .eclk_parent, .clk_parent, .rst_parent, .parent_gear_reset,
     .parent_pll_locked, .parent_present, .parent_lost, .phase_stable, .fifo_starting, .phase_checking,

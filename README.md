@@ -159,10 +159,10 @@ link monitor lost copies, carry chains and wide multiplexers
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. Distributed RAM has no write-clock arc in the SDF, so a crossing through LUT RAM would not be listed |
 | Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0 |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock, and a block RAM crossing would not be seen by the check |
-| Lock loss during the start-up correction | Nothing reloads the static PLL phases after a restart, so a lock loss in the middle of the correction can leave `clk_sys` stepped (review row X5) |
+| PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That the reload restores them, and whether the PLL keeps dynamic steps over a relock, are assumed and unconfirmed on a device |
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
 | Trigger spread at release length | `triggers` seed 43 fires every trigger across 2,034 ps of the eight crates, 34 ps over one bit. Each sync rounds the one-way delay to the nearest bit, so two crates at opposite ends of the rounding sit a bit apart before any measurement error. Not traced further |
-| Reset release chain | Since `aaa2d7c` the `rst_link` release and each of its 13 copies pass three flops, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null compare is checked against its direct form only in the 15 stepping ticks of the unit test |
+| Reset release chain | Since `aaa2d7c` the `rst_link` release and each of its 13 copies pass three flops, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null compare is checked against its direct form only in the stepping ticks of the unit test |
 | `time_base` alone on seed 1 | 157.83 MHz against 166.7 on `aaa2d7c` (173.37 MHz on seed 7); the worst path is the trigger queue's full flag through its write-pointer carry chain, which the change did not touch, so the placement moved it |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
@@ -170,7 +170,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period, and windows that a merged slot pushed later are skipped |
-| Upstream limits | Sub-bit null only at a full start, not after the parent clock returns; it waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
+| Upstream limits | The sub-bit null after a return of the parent clock (review row X10) is covered by the unit test only, and no top-level case has a cleaner that relocks at a new phase; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
 | Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
 | Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |

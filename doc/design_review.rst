@@ -299,7 +299,9 @@ naming it does not mean that it has passed.
        of times was retrained again.
      - medium
      - The toggle is kept out of the ``clk_sys`` reset.
-     - Open: no test resets ``clk_sys`` after a retrain
+     - ``tests/cases/reset_state.json`` (a retrain request, then a
+       ``clk_sys`` reset alone, after which ``RETRAINS`` must not grow on
+       any link)
    * - X3
      - Time-base settings crossed only as pulses. After a ``clk_sys`` reset
        alone the registers showed the defaults while the time base kept the
@@ -307,8 +309,13 @@ naming it does not mean that it has passed.
      - medium
      - ``hub_regs`` sends the settings again after either reset, results
        disable first and the epoch length two cycles later.
-     - ``tests/cases/resets.json`` passes with the change; no case yet
-       compares the registers with the epoch grid after a reset (open)
+     - ``tests/cases/reset_state.json`` (``clk_sys`` and ``clk_rgmii_rx``
+       resets alone) and ``tests/cases/link_reset_state.json``
+       (``clk_link`` reset alone with results enabled) compare
+       ``EPOCH_LENGTH`` and ``CONTROL`` with the grid and results enable at
+       the pins and in every crate model. ``link_reset_state`` fails and is
+       listed: the settings are sent again with results enabled ahead of
+       the length, so the time base ignores the length
    * - X4
      - The link settings capture in ``hub_regs`` was written inline, so no
        two-cycle check saw it, and the crossing check judges captures by
@@ -340,10 +347,12 @@ naming it does not mean that it has passed.
        runs the sequencer. The PLL model now keeps its steps over a relock
        (assumed), and both the reload and the relock behaviour remain to be
        confirmed on a device.
-     - ``sim/unit/top``: ``tb_clock_reset`` loses lock after 8 and 24
-       correction steps and in the start-up null, and fails with the reload
-       blocked (``+skip_reload``); ``tb_ecp5_models`` checks the model's
-       relock, ``PHASELOADREG`` and ``RST``
+     - ``sim/unit/top``: ``tb_lock_loss`` loses lock at each step of the
+       correction and of the null in turn, in both divider phases, and a
+       design without the reload fails it; ``tb_clock_reset`` loses lock
+       after 8 and 24 correction steps and in the start-up null, and fails
+       with the reload blocked (``+skip_reload``); ``tb_ecp5_models`` checks
+       the model's relock, ``PHASELOADREG`` and ``RST``
    * - X6
      - The phase choice depends on the insertion delay of the edge clock
        and ``CLKDIVF``, which nothing compensates or measures. 1.0 ns of it
@@ -375,7 +384,9 @@ naming it does not mean that it has passed.
      - low
      - The monitor counts a link as down while its crossing delivers
        nothing.
-     - Open: no test reads ``STATUS`` during a reset
+     - ``sim/unit/monitor`` (up bits during a ``clk_link`` reset). From the
+       pins a read sent during the reset is held until it ends
+       (``tests/cases/link_reset_state.json``)
    * - X10
      - The sub-bit null ran only at a full start. A cleaner that relocks
        to the parent at another phase after holdover moves our grid against

@@ -294,6 +294,27 @@ runs them.
        must show its delays from before the reset both as current and last
        good values, and ``TOTAL_DOWNS`` must not move.
      -
+   * - ``reset_state``
+     - Runs 12-slot epochs with results on and retrains crate 5 once
+       through ``LINK_CONTROL``, so that its retrain toggle is odd. After a
+       ``clk_sys`` reset alone, with a read in the first cycle after it,
+       ``CONTROL`` and ``EPOCH_LENGTH`` must read their defaults, the pins
+       and every crate model must show 8-slot epochs from a new origin with
+       results off, ``RETRAINS`` must not grow on any link and
+       ``TOTAL_DOWNS`` must read 0. The length and results are then written
+       again, and after a ``clk_rgmii_rx`` reset alone the registers, the
+       pins and the crates must still agree.
+     - X2, X3
+   * - ``link_reset_state``
+     - Runs 12-slot epochs with results on and resets ``clk_link`` alone
+       for 3 us, with a read of ``STATUS`` and every ``LINK_STATE`` sent
+       200 ns into the reset. The host never rewrites a register. The read
+       must be answered after the reset with every crate link down.
+       ``EPOCH_LENGTH`` must still read 12 and ``CONTROL`` results on, the
+       pins and every crate model must show 12-slot epochs with results on
+       within 400 slots of the links coming up, the delays must repeat, and
+       merged frames must follow on that grid.
+     - X3, X9 (from the pins)
    * - ``history``
      - Arms a capture of crate 3's results and crate 5's merged frames
        (``HIST_SELECT`` 0x2008) at 32-slot epochs, reads it back while it
@@ -616,6 +637,89 @@ Each bring-up under a parent waits for the parent phase to be stable for
 and a power cycle costs as much again. The CI lengths are chosen for one
 power cycle and one loss.
 
+Resets of one domain and lock loss
+----------------------------------
+
+``reset_state`` and ``link_reset_state`` compare the registers with what
+the time base does after a reset of one domain alone. The reference model
+learns the epoch grid from the configuration frames at the pins, and each
+crate model keeps the grid and results enable that it was last sent, so a
+register that disagrees with the time base shows against both. During a
+``clk_sys`` reset the reference model still follows the configuration
+frames, because the time base announces the default length in the first
+slots after the release. After a restart it takes the first grid that a
+crate is sent as the one in force, because the time base may already have
+moved to the registered length while every link was training. Merged
+slots reach ports that are still training, so until that first grid
+their slots are not checked.
+
+``STATUS`` cannot be read from the pins while ``clk_link`` is in reset.
+The read side of the host port's reply FIFO is in ``clk_link`` and is
+cleared during that reset, and the executor starts a datagram only when
+the FIFO is usable again, so a request that arrives during the reset is
+carried out after it. ``link_reset_state`` checks that such a read is held
+and answered. The up bits that ``STATUS`` shows during the reset are
+checked in the link monitor unit test instead.
+
+``sim/unit/top/tb_lock_loss.sv`` runs ``clock_reset`` with a stand-in for
+the parent null, which steps CLKOS, CLKOS2, CLKOS3 and CLKOP twice each
+while the sequencer waits in start-up step 5. The reference stops for
+200 ns at one point in each start-up pass, so that the main PLL drops its
+lock there. The points are the first check, each of the 48 correction
+steps, the settling wait, the second check, each of the 8 null steps,
+``rst_sys`` released alone, and 1 us after ``rst_link``. The divider phase
+that needs no correction reaches only the checks, the null and the
+releases, 11 points. The testbench checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pass condition
+   * - Start of every pass
+     - At its first phase verdict, ``clk_sys`` and both probes stand where
+       they stood in the first pass after power-up
+   * - No port ready early
+     - ``rst_link`` is low only after the sequencer accepted the phase in
+       the same pass. ``rst_sys`` likewise, except after a start-up fault
+   * - Crossing windows
+     - Every ``clk_link`` edge out of reset has a ``clk_sys`` rise 3.9 ns
+       later, within 125 ps (half a fine step)
+   * - End state
+     - No fault, the probes 3.5 ns and 7.5 ns after ``clk_sys``,
+       ``link_phase`` right on every tick, tick 0 begins 3.9 ns before a
+       ``clk_sys`` rise, and one restart for every loss
+
+``+plant=phase`` (``clk_sys`` expected one step later) and
+``+plant=ready`` (the check never counted as passed) must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clock_reset`` and PLL model
+     - Result
+   * - ``a84859d``, whose PLL model clears its steps at a relock, one
+       loss per run (``+lock_loss_at=N``) in divider phase 1
+     - Fails at points 1 to 47 and 51 to 56, passes at 0, 48 to 50 and 57
+       to 60. A step pulse that the sequencer or the null issues in the
+       two ``clk_sys`` cycles before it sees the loss lands after the PLL
+       has restarted from its static phases. ``clk_sys`` then settles one
+       step late (4,150 ps after ``clk_link``), or a probe one step off
+   * - ``a84859d`` with a PLL model that keeps its steps over a relock,
+       every point in one run
+     - Fails. In divider phase 1 the fourth pass settles ``clk_sys``
+       6,150 ps after ``clk_link``, with the probes 1,250 ps and 5,250 ps
+       after it, and releases every domain without a fault, so 119,059
+       ``clk_link`` edges out of reset miss the crossing window. In phase 0
+       a pass ends in a start-up fault. One loss per run fails at points 1
+       to 46 and 51 to 55
+   * - Static phases reloaded at the start of every pass, with the PLL
+       model that keeps its steps
+     - Passes in both divider phases (61 and 11 losses in one run) and
+       at each of the 61 points alone. Every pass begins with ``clk_sys``
+       where the first did, and the run ends 3,900 ps after ``clk_link``
+       with the probes at 3,500 ps and 7,500 ps
+
 Checking the checks
 -------------------
 
@@ -681,6 +785,20 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
    * - ``round_trip``, ``fire`` in ``parent_link``
      - Round trip 2 bits longer, parent instant 3 bits later
      - The parent model's own checks
+   * - ``retrain_repeat``
+     - ``RETRAINS`` of the retrained crate one higher after the ``clk_sys``
+       reset
+     - No second retrain (``reset_state``)
+   * - ``grid_sys``
+     - The registered 12-slot epochs kept at the pins after the ``clk_sys``
+       reset
+     - Registers against the grid (``reset_state``)
+   * - ``grid_link``
+     - 8-slot epochs at the pins after the ``clk_link`` reset
+     - Registers against the grid (``link_reset_state``)
+   * - ``status_in_reset``
+     - Every crate link up in the read sent during the ``clk_link`` reset
+     - ``STATUS`` after the read (``link_reset_state``)
 
 Of the plants for the new cases, ``table_fire`` (``sequencer_slots``) and
 ``history_time`` (``history``) were seen to fail against the units'
@@ -690,6 +808,15 @@ upstream port ``turnaround``, ``offset`` and ``parent_fire`` each made
 ``upstream_resets`` fail on its own check, and ``fire`` made ``two_hubs``
 fail on the firing of both hubs' crates. ``holdover`` makes ``parent_loss``
 fail at CI length, because the 2 us loss must then end locked.
+
+``retrain_repeat`` and ``grid_sys`` each made ``reset_state`` fail on its
+own check, and ``reset_state`` also failed on ``RETRAINS`` of crate 5
+against a copy of ``link_monitor`` that clears the retrain toggle with
+``rst_sys``. ``link_reset_state`` fails on the design (see the known
+failures), so its plants were run against a copy of ``hub_regs`` that sends
+results disabled with the first two settings words after a reset and the
+registered enable in a third. On that copy the case passed, and
+``grid_link`` and ``status_in_reset`` each made it fail on its own check.
 
 Frame history and MDIO unit tests
 ---------------------------------

@@ -196,10 +196,12 @@ module tb_hub;
   int unsigned  bench_errors;
   initial begin
     reference = new();
-    if ($test$plusargs("plant=latency")) reference.latency_plant_ps = 4000;
-    if ($test$plusargs("plant=grid")) reference.grid_tolerance_ps = -1;
-    if ($test$plusargs("plant=receive_delay")) reference.receive_delay_plant_ps = 2000;
-    if ($test$plusargs("plant=spread")) reference.latency_spread_plant_ps = 1;
+    // $test$plusargs matches a prefix, so the value is compared whole
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    if (plant == "latency") reference.latency_plant_ps = 4000;
+    if (plant == "grid") reference.grid_tolerance_ps = -1;
+    if (plant == "receive_delay") reference.receive_delay_plant_ps = 2000;
+    if (plant == "spread") reference.latency_spread_plant_ps = 1;
     bench_errors = 0;
   end
 
@@ -295,6 +297,9 @@ module tb_hub;
   longint      crate_error_count[N];
   longint      resume_mismatch_count[N];
   longint      crate_late_triggers[N];
+  longint      crate_epoch_length[N];
+  longint      crate_epoch_origin[N];
+  bit          crate_results_enabled[N];
   real         cable_now_ps[N];
   longint      expected_round_trip_ps[N];
   longint      expected_one_way_ps[N];
@@ -360,6 +365,9 @@ module tb_hub;
     assign crate_error_count[i] = crate.errors;
     assign resume_mismatch_count[i] = hub_out.resume_mismatches;
     assign crate_late_triggers[i] = crate.late_triggers;
+    assign crate_epoch_length[i] = crate.epoch_length;
+    assign crate_epoch_origin[i] = crate.epoch_origin;
+    assign crate_results_enabled[i] = crate.results_enabled;
 
     always @(apply_event) begin
       if (apply_crate == i) begin
@@ -747,10 +755,41 @@ module tb_hub;
     reference.hold = 0;
   endtask
 
+  // A read of STATUS and every LINK_STATE sent while clk_link is held in
+  // reset. The reply FIFO's read side is in clk_link, so the host port
+  // holds the request until the reset ends. The register bus records the
+  // reset state at the read.
+  bit          read_status_in_reset = 0;
+  logic [31:0] status_in_reset;
+  logic [31:0] link_state_in_reset[N];
+  logic        rst_link_at_status_read;
+
+`ifndef HUB_NETLIST
+  always @(posedge dut.clk_sys)
+    if (dut.registers.reg_req && !dut.registers.reg_write && dut.registers.reg_addr == 16'h0002)
+      rst_link_at_status_read = dut.rst_link;
+`endif
+
+  task automatic read_status_during_reset();
+    phy.batch_clear();
+    phy.batch_add(8'h01, 16'h0002, 0);
+    for (int i = 0; i < N; i++) phy.batch_add(8'h01, link_register(i, 0), 0);
+    phy.batch_run();
+    status_in_reset = phy.batch_data[0];
+    for (int i = 0; i < N; i++) link_state_in_reset[i] = phy.batch_data[1 + i];
+  endtask
+
   // The release happens while the first access is on the wire, so that the
-  // hub sees a request in the first cycles after the reset ends.
+  // hub sees a request in the first cycles after the reset ends. With
+  // read_status_in_reset a clk_link reset is held for 3 us instead, and the
+  // STATUS read is on the wire in its place.
   task automatic domain_reset(int domain);
+    bit status_read;
+    status_read = read_status_in_reset && domain == 1;
     if (domain != 2) reference.hold = 1;
+    // Merged slots go idle in a clk_sys reset, but the time base keeps its
+    // grid and announces the default length straight after the release
+    reference.hold_follows_grid = domain == 0;
     case (domain)
       0: force dut.rst_sys = 1'b1;
       // clk_link goes through the set and release path of clock_reset, so
@@ -765,10 +804,10 @@ module tb_hub;
       end
       default: force dut.rst_rgmii_rx = 1'b1;
     endcase
-    #700_000;
+    #(status_read ? 200_000 : 700_000);
     fork
       begin
-        #300_000;
+        #(status_read ? 3_000_000 : 300_000);
         release dut.rst_sys;
 `ifndef HUB_NETLIST
         release dut.clocks.link_set;
@@ -780,9 +819,14 @@ module tb_hub;
         if (domain == 0) reference.stop_merge();
         if (domain == 1) reference.restart();
         reference.hold = 0;
+        reference.hold_follows_grid = 0;
       end
     join_none
-    access_after_reset();
+    if (status_read) begin
+      rst_link_at_status_read = 1'bx;
+      read_status_during_reset();
+    end else
+      access_after_reset();
   endtask
 
   // An access sent to arrive as a reset ends must be answered correctly
@@ -1779,6 +1823,166 @@ module tb_hub;
   endtask
   // ======== End of link monitor ========
 
+  // ======== Registers and the epoch grid across one domain's reset ========
+
+  localparam int LINK_RETRAINS = 16'h0B;
+
+  // The grid at the pins changes at an origin at least 64 slots after the
+  // setting reaches the time base
+  task automatic wait_grid(longint length, string when);
+    for (int k = 0; k < 400 && (reference.epoch_length != length || reference.origin_pending); k++)
+      #(SLOT_PS);
+    if (reference.epoch_length != length || reference.origin_pending)
+      fail($sformatf("%s: the pins still show epochs of %0d slots, expected %0d", when, reference.epoch_length,
+                     length));
+  endtask
+
+  // CONTROL and EPOCH_LENGTH against the grid and results enable at the
+  // pins and in every crate
+  task automatic check_settings(longint length, bit results, string when);
+    logic [31:0] control;
+    logic [31:0] epoch_register;
+    phy.batch_clear();
+    phy.batch_add(8'h01, 16'h0003, 0);
+    phy.batch_add(8'h01, 16'h0004, 0);
+    phy.batch_run();
+    control = phy.batch_data[0];
+    epoch_register = phy.batch_data[1];
+    $display("RESULT %s: CONTROL %08h EPOCH_LENGTH %0d, pins %0d slots from origin %0d", when, control,
+             epoch_register, reference.epoch_length, reference.epoch_origin);
+    if (longint'(epoch_register) != length)
+      fail($sformatf("%s: EPOCH_LENGTH reads %0d, expected %0d", when, epoch_register, length));
+    if (control[1] !== results)
+      fail($sformatf("%s: CONTROL reads %08h, expected results enable %0b", when, control, results));
+    if (reference.epoch_length != longint'(epoch_register))
+      fail($sformatf("%s: EPOCH_LENGTH reads %0d, the pins show epochs of %0d slots", when, epoch_register,
+                     reference.epoch_length));
+    for (int i = 0; i < N; i++) begin
+      if (!live_links[i]) continue;
+      if (crate_epoch_length[i] != reference.epoch_length || crate_epoch_origin[i] != reference.epoch_origin)
+        fail($sformatf("%s: crate %0d runs epochs of %0d slots from %0d, the pins %0d from %0d", when, i,
+                       crate_epoch_length[i], crate_epoch_origin[i], reference.epoch_length,
+                       reference.epoch_origin));
+      if (crate_results_enabled[i] != control[1])
+        fail($sformatf("%s: crate %0d has results enable %0b, CONTROL reads %08h", when, i,
+                       crate_results_enabled[i], control));
+    end
+  endtask
+
+  // One link is retrained on request, so that its toggle is odd. A clk_sys
+  // reset alone must then return the registers to their defaults, bring the
+  // time base and the crates to the default grid with results off, and
+  // retrain nothing. A clk_rgmii_rx reset alone must change none of it.
+  task automatic test_reset_state();
+    int          victim;
+    longint      length;
+    logic [31:0] retrains_before[N];
+    logic [31:0] retrains_after[N];
+    logic [31:0] downs[N];
+    logic [31:0] value;
+    victim = int'(plusarg_long("victim", 5));
+    length = longint'(epoch_length_setting);
+    if (length == longint'(EPOCH_LENGTH_DEFAULT))
+      fail("reset_state needs an epoch length other than the default");
+    require_monitor("retrain requests across a clk_sys reset");
+    bring_up(0);
+    run_epochs(2);
+    check_settings(length, 1, "before the resets");
+
+    // Retrain request
+    read_totals(LINK_RETRAINS, retrains_before);
+    $display("%0t INFO retrain request for crate %0d", $time, victim);
+    reference.set_live(victim, 0);
+    write(link_register(victim, 1), 32'h3);
+    wait_us(10);
+    wait_links_up(8'hFF);
+    reference.set_live(victim, 1);
+    reference.set_unsure(victim, 0);
+    apply(victim, APPLY_CLEAR_LOGS, 0, 0);
+    read_totals(LINK_RETRAINS, retrains_after);
+    for (int i = 0; i < N; i++)
+      if (retrains_after[i] - retrains_before[i] != (i == victim ? 1 : 0))
+        fail($sformatf("crate %0d: RETRAINS grew by %0d over a retrain request for crate %0d", i,
+                       retrains_after[i] - retrains_before[i], victim));
+    run_epochs(2);
+
+    // clk_sys alone
+    $display("%0t INFO clk_sys reset alone", $time);
+    domain_reset(0);
+    write_asymmetries();
+    wait_grid(plant == "grid_sys" ? length : longint'(EPOCH_LENGTH_DEFAULT), "after a clk_sys reset alone");
+    check_settings(longint'(EPOCH_LENGTH_DEFAULT), 0, "after a clk_sys reset alone");
+    retrains_before = retrains_after;
+    read_totals(LINK_RETRAINS, retrains_after);
+    read_totals(LINK_TOTAL_DOWNS, downs);
+    read(16'h0002, value);
+    $display("RESULT after a clk_sys reset alone: STATUS %08h, crate %0d RETRAINS %0d, before %0d", value, victim,
+             retrains_after[victim], retrains_before[victim]);
+    if (value[15:8] != 8'hFF) fail($sformatf("STATUS %08h after a clk_sys reset alone, links not all up", value));
+    for (int i = 0; i < N; i++) begin
+      if (retrains_after[i] - retrains_before[i] != (plant == "retrain_repeat" && i == victim ? 1 : 0))
+        fail($sformatf("crate %0d: RETRAINS grew by %0d over a clk_sys reset alone", i,
+                       retrains_after[i] - retrains_before[i]));
+      if (downs[i] != 0)
+        fail($sformatf("crate %0d: TOTAL_DOWNS reads %0d after a clk_sys reset alone", i, downs[i]));
+    end
+
+    wait_links_up(8'hFF);
+    go_live();
+
+    // clk_rgmii_rx alone leaves everything
+    $display("%0t INFO registered epoch length and results again, then clk_rgmii_rx reset alone", $time);
+    write(16'h0004, 32'(length));
+    wait_grid(length, "after EPOCH_LENGTH was written again");
+    enable_results();
+    run_epochs(2);
+    domain_reset(2);
+    run_epochs(1);
+    check_settings(length, 1, "after a clk_rgmii_rx reset alone");
+    run_epochs(epochs);
+  endtask
+
+  // A clk_link reset alone in mid-traffic, with a STATUS read sent during
+  // it. The registers must keep their values, and the time base must take
+  // the registered epoch length and results enable again without a write.
+  task automatic test_link_reset_state();
+    longint      length;
+    int unsigned merged_before;
+    length = longint'(epoch_length_setting);
+    if (length == longint'(EPOCH_LENGTH_DEFAULT))
+      fail("link_reset_state needs an epoch length other than the default");
+    bring_up(0);
+    run_epochs(2);
+    check_settings(length, 1, "before the reset");
+    $display("%0t INFO clk_link reset alone with a STATUS read sent during it", $time);
+    read_status_in_reset = 1;
+    domain_reset(1);
+    read_status_in_reset = 0;
+    $display("RESULT read sent during a clk_link reset alone: STATUS %08h, LINK_STATE of crate 0 %08h, rst_link %b at the read",
+             status_in_reset, link_state_in_reset[0], rst_link_at_status_read);
+`ifndef HUB_NETLIST
+    if (rst_link_at_status_read !== 1'b0)
+      fail("the STATUS read sent during a clk_link reset was carried out before the reset ended");
+`endif
+    if (status_in_reset[15:8] != (plant == "status_in_reset" ? 8'hFF : 8'h00) || status_in_reset[0] !== 1'b1)
+      fail($sformatf("STATUS reads %08h after a clk_link reset, expected every crate link down and the PLL locked",
+                     status_in_reset));
+    reach_hub();
+    wait_links_up(8'hFF);
+    go_live();
+    check_link_delays(status_word[15:8], 1);
+    wait_grid(plant == "grid_link" ? longint'(EPOCH_LENGTH_DEFAULT) : length, "after a clk_link reset alone");
+    check_settings(length, 1, "after a clk_link reset alone");
+    merged_before = reference.merged_epochs;
+    reference.enable_merge_checks(reference.current_epoch() + 3);
+    run_epochs(epochs + 4);
+    $display("RESULT %0d merged epochs checked after the clk_link reset without a register write",
+             reference.merged_epochs - merged_before);
+    if (reference.merged_epochs - merged_before < longint'(epochs))
+      fail("no merged frames after a clk_link reset alone, although CONTROL kept results enabled");
+  endtask
+  // ======== End of registers across a reset ========
+
   // ======== Frame history ========
   // The frames seen at the pins are logged by crate and epoch, and every
   // history entry must match one of them at its fixed tick in the slot.
@@ -2477,6 +2681,8 @@ module tb_hub;
       "sequencer_slots": test_sequencer_slots();
       "sequencer_blocked": test_sequencer_blocked();
       "retrain_alone": test_retrain_alone();
+      "reset_state": test_reset_state();
+      "link_reset_state": test_link_reset_state();
       "history": test_history();
       "mdio": test_mdio();
       default: fail($sformatf("unknown test %s", test_name));

@@ -65,6 +65,7 @@ package tb_reference_pkg;
 
     // Hub time at the pins; frames are ignored while a reset is applied
     bit     hold;
+    bit     hold_follows_grid;
     bit     verbose;
     longint t0_ps;
     bit     t0_known;
@@ -78,6 +79,9 @@ package tb_reference_pkg;
     longint pending_origin;
     longint pending_length;
     bit     origin_pending;
+    bit     grid_unknown;
+    pin_frame_t early_config;
+    bit     early_config_seen;
 
     // Per-port state
     bit     tx_live[NUM_CRATES];
@@ -144,6 +148,7 @@ package tb_reference_pkg;
     function new();
       errors = 0;
       hold = 0;
+      hold_follows_grid = 0;
       verbose = 0;
       jitter_ps = 0;
       latency_plant_ps = 0;
@@ -211,6 +216,8 @@ package tb_reference_pkg;
       epoch_length = longint'(EPOCH_LENGTH_DEFAULT);
       epoch_origin = 0;
       origin_pending = 0;
+      grid_unknown = 1;
+      early_config_seen = 0;
       merge_checks = 0;
       commit_pending = 0;
       table_known = 0;
@@ -266,9 +273,12 @@ package tb_reference_pkg;
       return e;
     endfunction
 
+    // Epoch numbers start again at the new origin
     function void set_epoch_grid(longint origin, longint length);
       epoch_origin = origin;
       epoch_length = length;
+      latency_epoch_start.delete();
+      epoch_counted.delete();
       for (int i = 0; i < NUM_CRATES; i++) begin
         held[i].delete();
         unsure_epoch[i].delete();
@@ -324,6 +334,8 @@ package tb_reference_pkg;
       p = f.port;
       if (hold) begin
         last_tx_slot[p] = -1;
+        if (hold_follows_grid && t0_known && f.good && f.kind == HT_CONFIG && f.timestamp[7:0] == CFG_EPOCH_LENGTH)
+          check_epoch_config(p, slot_at(f.start_ps), f.payload);
         return;
       end
       tx_frames[p]++;
@@ -341,10 +353,19 @@ package tb_reference_pkg;
           t0_ps = f.start_ps - longint'(f.timestamp[39:0]) * SLOT_PS;
           t0_known = 1;
         end else begin
+          if (f.good && f.kind == HT_CONFIG && f.timestamp[7:0] == CFG_EPOCH_LENGTH) begin
+            early_config = f;
+            early_config_seen = 1;
+          end
           return;
         end
         $display("%0t INFO hub time 0 at %0d ps, from a %s frame on crate %0d", $time, t0_ps,
                  kind_name(f.kind), p);
+        // A crate in training can be sent its grid before the first ping
+        if (early_config_seen) begin
+          early_config_seen = 0;
+          check_epoch_config(early_config.port, slot_at(early_config.start_ps), early_config.payload);
+        end
       end
 
       // Transmit grid
@@ -418,6 +439,19 @@ package tb_reference_pkg;
         fail($sformatf("crate %0d: epoch length %0d below the minimum", p, length));
       if (origin % 64 != 0)
         fail($sformatf("crate %0d: epoch origin %0d is not a multiple of 64", p, origin));
+      // After a restart no crate has been told a grid yet. The time base may
+      // already run a registered length from an origin that it took while
+      // every link was training, so the first grid sent is the one in force.
+      if (grid_unknown && origin <= slot) begin
+        grid_unknown = 0;
+        if (origin != epoch_origin || length != epoch_length) begin
+          set_epoch_grid(origin, length);
+          $display("%0t INFO epochs of %0d slots from origin slot %0d, in force at the first configuration",
+                   $time, length, origin);
+        end
+        return;
+      end
+      grid_unknown = 0;
       if (origin_pending) begin
         if (origin != pending_origin || length != pending_length)
           fail($sformatf("crate %0d: epoch origin %0d length %0d differs from other ports (%0d, %0d)",
@@ -508,6 +542,9 @@ package tb_reference_pkg;
       mask = f.timestamp[47:40];
       expected_slot = result_frame(epoch) + MERGE_OFFSET;
       merged_frames++;
+      // Merged slots reach untrained ports too, and after a restart the
+      // grid is known only from the first configuration frame
+      if (grid_unknown) return;
       if (slot != expected_slot) begin
         fail($sformatf("crate %0d: merged epoch %0d in slot %0d, expected slot %0d", p, epoch, slot, expected_slot));
         return;

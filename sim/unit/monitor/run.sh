@@ -55,7 +55,7 @@ done
 run monitor_icarus pass vvp -n "$out/tb_link_monitor.vvp"
 
 # Planted wrong expectations
-for plant in total last_good history age; do
+for plant in total last_good history age status_in_reset; do
   run "monitor_plant_$plant" fail "$binary" "+plant=$plant"
 done
 

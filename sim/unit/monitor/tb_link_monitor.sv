@@ -334,6 +334,7 @@ module tb_link_monitor;
     bit unmapped;
     longint changed [4];
     int asymmetry;
+    logic [LINKS-1:0] up_before_reset;
 
     for (int l = 0; l < LINKS; l++) begin
       status[l] = '0;
@@ -491,9 +492,15 @@ module tb_link_monitor;
     wait_ticks(40);
     for (int k = 0; k < KINDS; k++)
       check_total(2, k);
+    up_before_reset = links_up;
+    check(up_before_reset != '0, "links up before the clk_link reset");
     rst_link <= 1'b1;
     for (int l = 0; l < LINKS; l++) status[l] = '0;
     wait_ticks(20);
+    // STATUS shows these bits, and a link must read down while its
+    // crossing delivers nothing
+    check(links_up == (plant == "status_in_reset" ? up_before_reset : '0),
+          $sformatf("links up %03h during a clk_link reset, %03h before it", links_up, up_before_reset));
     // The drop has moved the live ROUND_TRIP slot, and no word has come since
     read_expect(link_register(5, 3), 32'd2466, "ROUND_TRIP during a clk_link reset");
     wait_ticks(10);

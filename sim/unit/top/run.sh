@@ -135,6 +135,15 @@ verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 4 --Mdir "$cut/obj
   || { echo "FAIL the cut-null plant does not build, see $cut/verilator.log"; exit 1; }
 run clock_reset_loss_in_return_null_cut fail "$cut/obj/tb_clock_reset" +clkdivf_phase=0 +loss_in_return_null
 
+# Main PLL lock lost at every step of the start-up correction and of the
+# null, one loss in each pass, in both divider phases
+build_verilator tb_lock_loss "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$here/tb_lock_loss.sv"
+for phase in 0 1; do
+  run "lock_loss_correction_phase${phase}" pass "$out/tb_lock_loss/tb_lock_loss" "+clkdivf_phase=$phase"
+done
+run lock_loss_correction_plant_phase fail "$out/tb_lock_loss/tb_lock_loss" +clkdivf_phase=1 +lock_loss_at=0 +plant=phase
+run lock_loss_correction_plant_ready fail "$out/tb_lock_loss/tb_lock_loss" +clkdivf_phase=1 +lock_loss_at=0 +plant=ready
+
 # Exactly one divider phase needs the correction
 corrected=$(cat "$out"/clock_reset_phase[01]_verilator.log | grep -c 'corrected 1,' || true)
 if [ "$corrected" -eq 1 ]; then

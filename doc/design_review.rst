@@ -307,15 +307,16 @@ naming it does not mean that it has passed.
        alone the registers showed the defaults while the time base kept the
        old values, and after a ``clk_link`` reset alone the reverse.
      - medium
-     - ``hub_regs`` sends the settings again after either reset, results
-       disable first and the epoch length two cycles later.
+     - ``hub_regs`` sends the settings again after either reset in three
+       words: results disabled, then the epoch length, then the registered
+       results enable. The first version sent the registered enable in the
+       first word, so after a ``clk_link`` reset with results on the time
+       base ignored the length (found by ``link_reset_state``).
      - ``tests/cases/reset_state.json`` (``clk_sys`` and ``clk_rgmii_rx``
        resets alone) and ``tests/cases/link_reset_state.json``
        (``clk_link`` reset alone with results enabled) compare
        ``EPOCH_LENGTH`` and ``CONTROL`` with the grid and results enable at
-       the pins and in every crate model. ``link_reset_state`` fails and is
-       listed: the settings are sent again with results enabled ahead of
-       the length, so the time base ignores the length
+       the pins and in every crate model
    * - X4
      - The link settings capture in ``hub_regs`` was written inline, so no
        two-cycle check saw it, and the crossing check judges captures by

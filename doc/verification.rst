@@ -812,11 +812,11 @@ fail at CI length, because the 2 us loss must then end locked.
 ``retrain_repeat`` and ``grid_sys`` each made ``reset_state`` fail on its
 own check, and ``reset_state`` also failed on ``RETRAINS`` of crate 5
 against a copy of ``link_monitor`` that clears the retrain toggle with
-``rst_sys``. ``link_reset_state`` fails on the design (see the known
-failures), so its plants were run against a copy of ``hub_regs`` that sends
-results disabled with the first two settings words after a reset and the
-registered enable in a third. On that copy the case passed, and
-``grid_link`` and ``status_in_reset`` each made it fail on its own check.
+``rst_sys``. ``link_reset_state`` failed on the design until ``hub_regs``
+sent results disabled with the first two settings words after a reset and
+the registered enable in a third. Its plants were run against a copy of
+``hub_regs`` with that change, where ``grid_link`` and ``status_in_reset``
+each made it fail on its own check.
 
 Frame history and MDIO unit tests
 ---------------------------------

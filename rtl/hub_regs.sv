@@ -139,7 +139,8 @@ module hub_regs
   logic [15:0] time_hi_latch;
 
   // Time base restarts, seen as the rise of its running level
-  logic [1:0]  restore_step;
+  logic [2:0]  restore_step;
+  logic        sent_results;
   logic [15:0] sent_epoch_length;
   logic       link_running_meta;
   logic       link_running_sync;
@@ -260,7 +261,8 @@ module hub_regs
       unit_wait <= '0;
       settings_valid <= 1'b0;
       settings_epoch_write <= 1'b0;
-      restore_step <= 2'd3;
+      restore_step <= 3'd4;
+      sent_results <= 1'b0;
       trigger_request <= 1'b0;
       clear_counters <= 1'b0;
       results_enable <= 1'b0;
@@ -277,19 +279,22 @@ module hub_regs
       trigger_request <= 1'b0;
       clear_counters <= 1'b0;
 
-      // Settings sent again after either reset, first without and then
-      // with the epoch length, which the time base takes only while
-      // results are disabled
+      // Settings sent again after either reset, in three words: results
+      // disabled, then the epoch length, then the registered results
+      // enable. The time base takes a length only while results are
+      // disabled, so the enable must come last.
       if (link_started)
-        restore_step <= 2'd3;
-      else if (restore_step != 2'd0)
-        restore_step <= restore_step - 2'd1;
-      if (restore_step == 2'd2)
+        restore_step <= 3'd4;
+      else if (restore_step != 3'd0)
+        restore_step <= restore_step - 3'd1;
+      if (restore_step == 3'd3 || restore_step == 3'd1)
         settings_valid <= 1'b1;
-      if (restore_step == 2'd1 && epoch_length != sent_epoch_length) begin
+      if (restore_step == 3'd2 && epoch_length != sent_epoch_length) begin
         settings_valid <= 1'b1;
         settings_epoch_write <= 1'b1;
       end
+      if (restore_step == 3'd1)
+        sent_results <= results_enable;
 
       // Late answers, discarded
       // No request goes to a target while it owes an answer, so an answer
@@ -360,6 +365,7 @@ module hub_regs
             case (reg_addr)
               A_CONTROL: begin
                 results_enable <= reg_wdata[1];
+                sent_results <= reg_wdata[1];
                 clear_counters <= reg_wdata[8];
                 settings_valid <= 1'b1;
               end
@@ -386,13 +392,19 @@ module hub_regs
           end
         end
       end
+
+      // The first two words of the settings sent again carry results
+      // disabled, also over a host write in the same cycle, whose enable
+      // the third word sends
+      if (restore_step == 3'd3 || restore_step == 3'd2)
+        sent_results <= 1'b0;
     end
   end
 
   // Values that go with the settings and trigger pulses
   assign settings_epoch_length = epoch_length;
   assign settings_align_period = align_period;
-  assign settings_results_enable = results_enable;
+  assign settings_results_enable = sent_results;
   assign trigger_request_time = trig_time;
   assign trigger_request_code = trig_code;
 

@@ -246,9 +246,12 @@ placement: $(BUILD)/pnr/$(TOP).config
 
 # Out-of-context runs of one unit, a third above its own clock. crate_port
 # holds DELAYF and gearbox cells, which nextpnr packs only next to a pad, so
-# its core link_port_core is the unit run here.
+# its core link_port_core is the unit run here. upstream_port is run as its
+# receive side and its crate side for the same reason.
 
 OOC_FREQ_link_port_core := 166.7
+OOC_FREQ_upstream_receiver := 166.7
+OOC_FREQ_upstream_crate_side := 166.7
 OOC_FREQ_merge_engine := 83.3
 OOC_FREQ_time_base := 166.7
 OOC_FREQ_history_capture := 83.3

@@ -288,7 +288,13 @@ cycle from the active bank and releases each match with its fire time
 cycles after the request arrives, so every released trigger reaches the
 table queue before tick 30 of the slot in which it was asked for. That
 margin is what lets the queues make an entry visible two slot boundaries
-after it arrives, which gives the slot rule of the specification.
+after it arrives, which gives the slot rule of the specification. A queue's
+full flag is registered from all four outcomes of the tick (push or not,
+slot end or not), each compared from the pointers alone, so the write
+pointer's carry chain stays out of the loop from ``full`` back to itself.
+The time base keeps the epoch length and the align period beside their
+values less one, so the end-of-epoch and period-boundary compares carry no
+subtraction.
 
 .. list-table:: Request word (``fetch_crossing``, 165 bits)
    :header-rows: 1
@@ -596,8 +602,11 @@ at frame tick 31 of the frame before the window, 9 ticks ahead of the
 window's first word at the aligner.
 
 The window schedule for parent slot ``s`` is worked out in the frame
-``s - 2``: two restoring dividers, two bits per tick, give ``s mod P`` and
-``(s - O - 5) mod E`` in 20 ticks. Every frame the receive side knows
+``s - 2``: two radix-4 dividers give ``s mod P`` and
+``(s - O - 5) mod E`` in 20 ticks. Each tick they try one, two and three
+times the divisor side by side (three times is formed at the frame start),
+which gives the remainder of two restoring steps with one carry chain.
+Every frame the receive side knows
 whether the next frame pair is a usable window, and it never divides in
 the frame that uses the answer. The receive side counts parent frames by
 this slot ``s`` itself, two ahead of the aligner. The frames of a used
@@ -609,11 +618,14 @@ Several of these decisions are registered a tick before they are read, to
 keep 40-bit and 16-bit compares off the paths into the training state
 (``clk_link`` was short on them in the routed design). The window answer is
 taken into ``window_ready`` once the dividers finish at frame tick 21 and
-read at tick 31, and a frame start clears it at once. The two window-mark
-compares run every tick and are read only when a frame is done, which
-never happens in the tick after the candidate or a mark changes. The
-renumbering sums ``parent_slot + 3`` and ``parent_slot + 4`` are both
-formed, and the frame start only picks between them and ``s + 1``. In
+read at tick 31, and a frame start clears it at once. ``E - 1`` and the
+two divisors' non-zero flags are taken with the divisors, and whether
+``s - O - 5`` is 0 is read from the second dividend in the tick after the
+start, before it shifts. The two window-mark compares run every tick and
+are read only when a frame is done, which never happens in the tick after
+the candidate or a mark changes. One adder counts ``s`` on and forms the
+renumberings ``parent_slot + 3`` and ``parent_slot + 4``. The slip stage
+has one 64-way mux per output bit, selected by ``S`` directly. In
 ``parent_clocks`` the loss compare (``silence_short``) is worked out from
 the next value of the silence count, the phase-search step compares the
 timer's low four bits alone (the timer is below 16 in the settle and read
@@ -973,7 +985,9 @@ Upstream port, crate side
 crate toward the parent. The receive side's ``upstream_port`` instantiates
 it and hands it every accepted parent frame with the local time at which
 its first bit reached ``up_prxd``. Everything runs in ``clk_link`` apart
-from the register target.
+from the register target. Its line words leave through the ``ODDRX2F`` in
+``upstream_port``, which holds every I/O primitive of the port, so the crate
+side can be placed and routed alone.
 
 We keep two frame counters. The arrival counter steps on by one frame
 every 160 bits of local time and gives up on a frame 144 bits after its
@@ -986,9 +1000,13 @@ it carries counts from three ticks after delivery. Accepted frames leave
 their align request in an eight-entry ring indexed by the low bits of the
 arrival counter, which is where the decision looks for the parent's frame
 ``n``. The ring index of frame ``n`` and whether that frame can already
-have arrived are kept in registers that step with the two counters, so the
-decision's path starts at the ring read. A frame that the receive side rejects while ``rx_align_window`` is
-high is marked in the same ring, at the same pipeline stage, as lost in a
+have arrived are kept in registers that step with the two counters, and
+the entry itself is read into registers a tick ahead, with a write to it
+in the same tick passed straight on. The index only moves with a step or
+a seed, and the decision waits three ticks after either, so the read is
+always current when a decision uses it. A frame that the receive side
+rejects while ``rx_align_window`` is high is marked in the same ring, at
+the same pipeline stage, as lost in a
 window. The decision then sends an align frame for it unless rule 3 has a
 result there. We need this because the receive side probes in
 the parent's hub align windows, which are also the slots where the parent
@@ -1003,6 +1021,25 @@ whose decision time has already passed, after seeding or a large cut of
 current return delay and with a pending new one, and the compare of the
 frame number with the pending change only picks one of the two sums.
 
+Most of the decision's inputs are registers, each exact in every tick or
+in every tick where a decision can fall. A received frame's type, slot number and key 0x01 check are
+decoded as it is taken. The compare of frame ``n`` with a pending
+return-delay change is registered from the next values of both sides,
+without a carry chain (``sum_equals``), with the command's own number taken
+in the tick that loads it. The echo lag and the status rule read the frame
+number a tick early, which is safe because it only moves with a step, a
+seed or a renumbering, and each holds the decision off for three ticks.
+The epoch position steps in the tick after a decision or skip, with the
+end-of-epoch compare of that tick, and a restart in between clears
+``epoch_ready`` before the load sets every field again.
+
+The decided frame is registered in ``upstream_transmitter`` in every tick
+and held from the tick after the decision, which keeps the decision logic
+off the wide enable of the frame register. The align rules (2 and 5) come
+as one bit beside the frame of the other rules, and the align frame is put
+in as the frame is loaded. The first two bytes go to the encoder straight
+from the register, so the launch keeps its timing, and only the CRC runs a
+tick later.
 
 ``upstream_transmitter`` starts a frame three ticks after its decision.
 Code groups go into a bit queue whenever fewer than four bits are left,
@@ -1010,8 +1047,8 @@ which puts symbol ``k`` in at frame tick ``floor(5k / 2)``. Each is chosen
 one tick earlier from codes for both running disparities, which are
 looked up from a byte kept one symbol ahead, because two code groups can
 follow each other two ticks apart. The CRC takes one byte per tick from the
-decision, read from the held frame, and is done at frame tick 11, well
-before symbol 14 needs it. A
+load, picked a tick ahead from the held frame, and is done at frame
+tick 12, well before symbol 14 needs it. A
 final shifter moves the words by ``T_n mod 4`` bits. In the tick where a
 new frame starts, bits before its start keep the old shift, and bits that
 neither frame owns hold the last bit sent.
@@ -1022,8 +1059,9 @@ ahead of the next decision and loaded just before that frame is decided.
 From there it counts on. A frame before the origin has no position, so the
 division is taken again for later frames until the origin has passed.
 
-Register reads cross to ``clk_link`` as a request through ``sys_to_link``
-and come back through ``link_to_sys`` with the 32-bit value and, for the
+Register reads cross to ``clk_link`` as a request through ``sys_to_link``,
+with the offset decoded to one bit per register, and come back through
+``link_to_sys`` with the 32-bit value and, for the
 two offsets, the upper 21 bits, which ``clk_sys`` latches for the
 following ``HI`` read. In the unit testbench every access was
 acknowledged within five ``clk_sys`` cycles of its request.
@@ -1068,6 +1106,11 @@ leaves the hub.
      - out
      - 16, 40
      - The parent's key 0x01, for the receive side's window prediction
+   * - ``line_word``
+     - out
+     - 4
+     - Four line bits per tick for the ``ODDRX2F`` in ``upstream_port``,
+       bit 0 first
 
 
 Floorplan

@@ -867,6 +867,21 @@ receiver and ``parent_clocks`` register a tick before they read it against
 the direct compare, at every tick where the logic reads it, and its
 ``schedule`` and ``search`` plants must fail.
 
+``sim/unit/equivalence/run.sh`` (outside ``make unit``, because it reads
+a base commit) runs the unit benches of ``time_base`` and of the upstream
+receive and crate sides on a pair of each unit, the current RTL and that
+of the base commit (``BASE``, by default ``a84859d``, before the timing
+changes of the three units), and compares every output of the pair at
+every ``clk_link`` tick. The base crate side's ``ODDRX2F`` is cut out so
+that both give line words. Each bench run must pass and show no mismatch,
+and a planted change in each unit must show mismatches. The comparison
+sees only what the benches drive. A planted stale compare of the pending
+return-delay frame was not seen by them, so that change and the ones that
+rely on the three ticks of settling after a step are equal by the argument
+in the design document, not by this run. The trigger queue's registered
+full flag was proved equal to the previous one with Yosys ``equiv_induct``
+by hand.
+
 ``tests/test_route_settings.py`` runs ``flow/route_settings.py`` on a small
 placed-design file: it must change the settings block and leave the
 attributes alone, add a setting with ``--add``, and reject an unknown

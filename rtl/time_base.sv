@@ -72,6 +72,9 @@ module time_base
   logic [15:0] epoch_length;
   logic [39:0] epoch_origin;
   logic [15:0] align_period;
+  // Both less one, kept beside them for the compares
+  logic [15:0] epoch_last;
+  logic [15:0] align_last;
 
   // Counters for the slot AHEAD slots past the pins
   logic [39:0] ahead_slot;
@@ -163,7 +166,7 @@ module time_base
 
   always_ff @(posedge clk_link) begin
     origin_match <= (ahead_slot_plus == epoch_origin);
-    position_last <= (ahead_position == epoch_length - 16'd1);
+    position_last <= (ahead_position == epoch_last);
     accept_recent <= rst_link ? 2'b00 : {accept_recent[0], epoch_accept};
   end
 
@@ -191,8 +194,8 @@ module time_base
 
   always_ff @(posedge clk_link)
     entering_result_ahead <= !entering_origin_next && started_next
-                             && ahead_position == epoch_length - 16'd1;
-  assign entering_align_boundary = (align_position >= align_period - 16'd1);
+                             && ahead_position == epoch_last;
+  assign entering_align_boundary = (align_position >= align_last);
 
   // Align period change
   // A period that differs from the one in force (or pending) starts a
@@ -259,8 +262,10 @@ module time_base
       slot_tick <= '0;
       running <= 1'b0;
       epoch_length <= 16'(EPOCH_LENGTH_DEFAULT);
+      epoch_last <= 16'(EPOCH_LENGTH_DEFAULT - 1);
       epoch_origin <= '0;
       align_period <= 16'(ALIGN_PERIOD_DEFAULT);
+      align_last <= 16'(ALIGN_PERIOD_DEFAULT - 1);
       results_enable <= 1'b0;
       ahead_slot <= 40'(AHEAD);
       ahead_started <= 1'b1;
@@ -288,6 +293,7 @@ module time_base
         results_enable <= apply_results_enable;
         if (epoch_accept) begin
           epoch_length <= apply_epoch_length;
+          epoch_last <= apply_epoch_length - 16'd1;
           epoch_origin <= next_origin;
           ahead_started <= 1'b0;
         end
@@ -337,6 +343,7 @@ module time_base
         // set here is first used at the next boundary
         if (period_load && !period_write) begin
           align_period <= new_period;
+          align_last <= new_period - 16'd1;
           align_position <= remainder;
           if (remainder == 16'd0) begin
             align_due <= 1'b1;
@@ -493,7 +500,7 @@ module time_base
   always_ff @(posedge clk_link) begin
     lead_slot_plus <= lead_slot + 40'd1;
     lead_origin_match <= (lead_slot_plus == epoch_origin);
-    lead_position_last <= (lead_position == epoch_length - 16'd1);
+    lead_position_last <= (lead_position == epoch_last);
   end
 
   assign lead_entering_origin = lead_origin_match && !epoch_accept && accept_recent == 2'b00;

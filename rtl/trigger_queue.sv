@@ -34,15 +34,41 @@ module trigger_queue #(
   logic [AW:0] read_next;
   logic [AW:0] mark_visible_next;
   logic [AW:0] read_plus;
+  logic [AW:0] write_plus;
+  logic        accept;
+  logic        full_kept_mark;
+  logic        full_kept_read;
+  logic        full_pushed_mark;
+  logic        full_pushed_read;
+  logic        full_next;
 
+  assign accept = push && !full;
   assign read_plus = read_index + (AW + 1)'(1);
-  assign write_next = write_index + ((push && !full) ? (AW + 1)'(1) : '0);
+  assign write_plus = write_index + (AW + 1)'(1);
+  assign write_next = accept ? write_plus : write_index;
+
+  // Next full flag
+  // All four outcomes of this tick's push and slot end are compared from
+  // the pointers alone, which keeps the write carry chain out of the loop
+  // through full.
+  assign full_kept_mark = (write_index - read_mark) == (AW + 1)'(DEPTH);
+  assign full_kept_read = (write_index - read_index) == (AW + 1)'(DEPTH);
+  assign full_pushed_mark = (write_plus - read_mark) == (AW + 1)'(DEPTH);
+  assign full_pushed_read = (write_plus - read_index) == (AW + 1)'(DEPTH);
+
+  always_comb
+    case ({accept, slot_end})
+      2'b00:   full_next = full_kept_mark;
+      2'b01:   full_next = full_kept_read;
+      2'b10:   full_next = full_pushed_mark;
+      default: full_next = full_pushed_read;
+    endcase
   assign read_next = read_index + ((pop && head_visible) ? (AW + 1)'(1) : '0);
   assign read_mark_next = slot_end ? read_index : read_mark;
   assign mark_visible_next = slot_end ? mark_recent : mark_visible;
 
   always_ff @(posedge clk)
-    if (push && !full)
+    if (accept)
       entries[write_index[AW-1:0]] <= push_data;
 
   // An entry pushed in slot p is visible from the start of slot p + 2, so
@@ -61,7 +87,7 @@ module trigger_queue #(
       read_index <= read_next;
       read_mark <= read_mark_next;
       mark_visible <= mark_visible_next;
-      full <= (write_next - read_mark_next) == (AW + 1)'(DEPTH);
+      full <= full_next;
       // Both outcomes are compared before the pop is known, which keeps
       // the read adder off the path from the scheduler's pick
       head_visible <= (pop && head_visible) ? read_plus != mark_visible_next

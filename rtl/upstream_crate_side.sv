@@ -13,8 +13,6 @@ module upstream_crate_side
 (
   input  logic         clk_link,
   input  logic         rst_link,
-  input  logic         eclk,
-  input  logic         io_reset,
 
   // Receive side, clk_link
   input  logic         rx_frame_valid,
@@ -46,7 +44,8 @@ module upstream_crate_side
   output logic [4:0]   offset_fraction,
   output logic [39:0]  offset_boundary_slot,
 
-  output logic         up_ptxd_pad,
+  // Line words for the output gearbox
+  output logic [3:0]   line_word,
 
   // Registers, clk_sys
   input  logic         clk_sys,
@@ -88,6 +87,15 @@ module upstream_crate_side
     return (count == 16'hFFFF) ? count : count + 16'd1;
   endfunction
 
+  // Whether x + y == z, without a carry chain. The sum matches exactly when
+  // every bit's x ^ y ^ z is the carry that the bit below would give if
+  // the sum matched there.
+  function automatic logic sum_equals(input logic [15:0] x, input logic [15:0] y, input logic [15:0] z);
+    logic [15:0] carry;
+    carry = {(x[14:0] & y[14:0]) | ((x[14:0] | y[14:0]) & ~z[14:0]), 1'b0};
+    return (x ^ y ^ z) == carry;
+  endfunction
+
   // Time, two registers behind the time base
   logic [NEAR_TICK-1:0] near_tick;
   logic [39:0]          near_slot;
@@ -106,10 +114,16 @@ module upstream_crate_side
 
   // Receive side inputs
   logic        rx_valid_q;
+  /* verilator lint_off UNUSEDSIGNAL */
   frame_t      rx_frame_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0] rx_time_q;
   logic        rx_up_q;
   logic        rx_window_lost_q;
+  logic        epoch_key_ok;
+  logic        is_sync, is_ping, is_delay, is_config;
+  logic        has_slot;
+  logic [39:0] frame_slot;
 
   // A frame is held for the whole slot, and it is matched to the grid in
   // the tick after it arrives and taken in the tick after that
@@ -120,24 +134,22 @@ module upstream_crate_side
     if (rx_frame_valid) begin
       rx_frame_q <= rx_frame;
       rx_time_q <= rx_frame_time;
+      // Decoded as the frame is taken, which keeps them off its uses
+      is_sync <= rx_frame.kind == HT_SYNC;
+      is_ping <= rx_frame.kind == HT_PING;
+      is_delay <= rx_frame.kind == HT_RETURN_DELAY;
+      is_config <= rx_frame.kind == HT_CONFIG;
+      has_slot <= rx_frame.kind == HT_SYNC || rx_frame.kind == HT_PING;
+      frame_slot <= (rx_frame.kind == HT_SYNC) ? rx_frame.payload[39:0] : rx_frame.timestamp[39:0];
+      epoch_key_ok <= |rx_frame.payload[15:2] && rx_frame.payload[47:16] == rx_frame.timestamp[39:8];
     end
   end
 
   // Decode of the received frame
-  logic        has_slot;
-  logic [39:0] frame_slot;
-  logic        is_sync, is_ping, is_delay, is_config;
   logic [NEAR-1:0] arrival_error;
   logic            arrival_close;
   logic            frame_valid;
   logic            window_lost;
-
-  assign is_sync   = rx_frame_q.kind == HT_SYNC;
-  assign is_ping   = rx_frame_q.kind == HT_PING;
-  assign is_delay  = rx_frame_q.kind == HT_RETURN_DELAY;
-  assign is_config = rx_frame_q.kind == HT_CONFIG;
-  assign has_slot  = is_sync || is_ping;
-  assign frame_slot = is_sync ? rx_frame_q.payload[39:0] : rx_frame_q.timestamp[39:0];
 
   logic [NEAR-1:0] arrival_time;
   logic            seeded;
@@ -164,6 +176,7 @@ module upstream_crate_side
   logic [7:0]  ring_valid;
   logic [7:0]  ring_align;
   logic [7:0]  ring_lost;
+  logic [2:0]  ring_index;
 
   logic [NEAR-1:0]   tx_time;
   logic [7:0]        tx_ahead;
@@ -175,6 +188,9 @@ module upstream_crate_side
   logic [NUMBER-1:0] delay_frame_before;
   logic [8:0]  delay_value;
   logic        delay_due;
+  logic        delay_match;
+  logic        delay_load;
+  logic [NUMBER-1:0] tx_number_next;
   logic [NEAR-1:0]      start_changed;
   logic [NEAR-1:0]      start_kept;
   logic [NEAR-1:0]      start_bits;
@@ -211,14 +227,17 @@ module upstream_crate_side
   assign frame_number = has_slot ? frame_slot : arrival_number;
   assign advance_arrival = seeded && !age_stale && !rx_valid_q && !frame_valid && arrival_due;
   assign arrival_age = now_bits - arrival_time;
-  assign delay_due = delay_pending && numbered && tx_number == delay_frame;
+  assign delay_due = delay_pending && numbered && delay_match;
+
+  assign ring_index = seed_now ? arrival_seq + 3'd1 : arrival_seq;
+  assign tx_number_next = arrival_number[NUMBER-1:0] + {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
 
   // Schedule arithmetic, settled three ticks after every step
   // start_bits runs LINE_LEAD_TICKS early, so that the ticks to go come
   // straight from the time one register behind.
   always_ff @(posedge clk_link) begin
     arrival_due <= !arrival_age[NEAR-1] && (|arrival_age[NEAR-2:9] || arrival_age[8:0] >= 9'(ARRIVAL_HOLD_BITS));
-    tx_number <= arrival_number[NUMBER-1:0] + {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
+    tx_number <= tx_number_next;
     start_bits <= delay_due ? start_changed : start_kept;
     at_launch <= ticks_to_start == NEAR_TICK'(LAUNCH_TICKS);
     past_launch <= ticks_to_start[NEAR_TICK-1] || (ticks_to_start[NEAR_TICK-2:2] == '0 && ticks_to_start[1:0] < 2'(LAUNCH_TICKS));
@@ -247,6 +266,7 @@ module upstream_crate_side
   logic [NUMBER-1:0] divide_frame;
   logic [39:0]       divide_dividend;
   logic [39:0]       divide_quotient;
+  logic              quotient_any;
   logic [15:0]       divide_remainder;
   logic [16:0]       divide_trial;
   logic              divide_start;
@@ -284,6 +304,18 @@ module upstream_crate_side
   always_ff @(posedge clk_link)
     result_due <= results_enable && numbered && epoch_ready && epoch_started && epoch_position == 16'd0;
 
+  // The position steps in the tick after the decision or skip, with the
+  // compare of that tick, which keeps both off the decision's path. The
+  // next decision is three ticks later, and a restart meanwhile clears
+  // epoch_ready, after which the load sets every field again.
+  logic epoch_step;
+  logic position_last;
+
+  always_ff @(posedge clk_link) begin
+    epoch_step <= advance_tx;
+    position_last <= epoch_position == epoch_last;
+  end
+
   always_ff @(posedge clk_link) begin
     if (divide_start) begin
       divide_again <= 1'b0;
@@ -294,12 +326,14 @@ module upstream_crate_side
       divide_frame <= divide_number[NUMBER-1:0];
       divide_dividend <= divide_from;
       divide_quotient <= '0;
+      quotient_any <= 1'b0;
       divide_remainder <= '0;
     end else if (divide_busy) begin
       divide_dividend <= {divide_dividend[38:0], 1'b0};
       if (!divide_trial[16]) begin
         divide_remainder <= divide_trial[15:0];
         divide_quotient <= {divide_quotient[38:0], 1'b1};
+        quotient_any <= 1'b1;
       end else begin
         divide_remainder <= {divide_remainder[14:0], divide_dividend[39]};
         divide_quotient <= {divide_quotient[38:0], 1'b0};
@@ -317,11 +351,11 @@ module upstream_crate_side
       if (divide_match && settle == 2'd1) begin
         epoch_ready <= 1'b1;
         epoch_position <= divide_remainder;
-        epoch_started <= divide_quotient != 40'd0;
+        epoch_started <= quotient_any;
         epoch_next <= divide_quotient - 40'd1;
       end
-    end else if (epoch_ready && advance_tx) begin
-      if (epoch_position == epoch_last) begin
+    end else if (epoch_ready && epoch_step) begin
+      if (position_last) begin
         epoch_position <= 16'd0;
         epoch_started <= 1'b1;
         epoch_next <= epoch_next + 40'd1;
@@ -333,42 +367,109 @@ module upstream_crate_side
 
   // Choice of our frame n
   logic [2:0]  tx_seq;
+  logic        head_valid;
+  logic        head_align;
+  logic        head_lost;
   logic        tx_behind;
   logic [7:0]  tx_ahead_next;
   logic        request_known;
   logic        align_pair;
   logic        echo_due;
-  logic [NUMBER-1:0] echo_lag;
+  logic [11:0] echo_lag;
   frame_t      choice;
   logic        choose_echo;
   logic [47:0] adopted_delta;
   logic [15:0] change_count;
 
-  assign tx_ahead_next = tx_ahead + (advance_tx ? 8'd1 : 8'd0) - (advance_arrival ? 8'd1 : 8'd0);
-  assign request_known = tx_behind && ring_valid[tx_seq];
+  // Both neighbours of the count and whether each is behind are worked out
+  // from the register, so the steps only pick one
+  logic [7:0] ahead_up;
+  logic [7:0] ahead_down;
+  logic       behind_next;
+
+  assign ahead_up = tx_ahead + 8'd1;
+  assign ahead_down = tx_ahead - 8'd1;
+
+  always_comb begin
+    case ({advance_tx, advance_arrival})
+      2'b10: begin
+        tx_ahead_next = ahead_up;
+        behind_next = ahead_up[7] || tx_ahead == 8'hFF;
+      end
+      2'b01: begin
+        tx_ahead_next = ahead_down;
+        behind_next = ahead_down[7] || tx_ahead == 8'h01;
+      end
+      default: begin
+        tx_ahead_next = tx_ahead;
+        behind_next = tx_ahead[7] || tx_ahead == 8'h00;
+      end
+    endcase
+  end
+  assign request_known = tx_behind && head_valid;
   // A change is known frames ahead, so its pair can be registered
   always_ff @(posedge clk_link)
     align_pair <= delay_pending && numbered && (tx_number == delay_frame || tx_number == delay_frame_before);
-  // A ping is answered within a few frames, so twelve bits of lag suffice
-  assign echo_lag = tx_number - echo_frame;
-  assign echo_due = echo_pending && numbered && !echo_lag[NUMBER-1];
+  // A ping is answered within a few frames, so twelve bits of lag suffice.
+  // The lag is registered with the ping's number taken in the tick that
+  // loads it.
+  logic              echo_load;
+  logic [NUMBER-1:0] echo_lag_loaded;
+  logic [NUMBER-1:0] echo_lag_kept;
+
+  assign echo_load = !rst_link && rx_up_q && frame_valid && is_ping;
+
+  // tx_number and numbered move only with a step, a seed or a renumbering,
+  // which hold the decision off for three ticks, so they can be taken a
+  // tick early here
+  logic [NUMBER-1:0] echo_lag_next;
+  logic              echo_open;
+  logic              status_due;
+
+  assign echo_lag_loaded = tx_number - frame_slot[NUMBER-1:0];
+  assign echo_lag_kept = tx_number - echo_frame;
+  assign echo_lag_next = echo_load ? echo_lag_loaded : echo_lag_kept;
+
+  always_ff @(posedge clk_link) begin
+    echo_lag <= echo_lag_next[11:0];
+    echo_open <= numbered && !echo_lag_next[NUMBER-1];
+    status_due <= numbered && tx_number_next[3:0] == 4'd0;
+  end
+
+  assign echo_due = echo_pending && echo_open;
+
+  // The align rules go to the transmitter as one bit beside the frame of
+  // the other rules, and it puts the align frame in when it loads. The
+  // other rules' turns are decoded at once and their fields merged by them.
+  logic request_align;
+  logic request_lost;
+  logic choose_align;
+  logic take_result;
+  logic take_echo;
+  logic take_status;
+  logic take_idle;
+
+  assign request_align = request_known && head_align;
+  assign request_lost = request_known && head_lost;
+  assign choose_align = align_pair || request_align || (request_lost && !result_due) ||
+                        (!result_due && !echo_due && training);
+  assign take_result = result_due;
+  assign take_echo = !result_due && echo_due;
+  assign take_status = !result_due && !echo_due && status_due;
+  assign take_idle = !result_due && !echo_due && !status_due;
+  assign choose_echo = !choose_align && take_echo;
 
   always_comb begin
-    choose_echo = 1'b0;
-    if ((request_known && (ring_align[tx_seq] || (ring_lost[tx_seq] && !result_due))) || align_pair)
-      choice = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
-    else if (result_due)
-      choice = '{1'b0, CT_RESULT, {8'd0, epoch_next}, 48'd0};
-    else if (echo_due) begin
-      choose_echo = 1'b1;
-      choice = '{1'b0, CT_ECHO, {8'd0, echo_slot}, {echo_lag[11:0], 4'd0, echo_sequence}};
-    end
-    else if (training)
-      choice = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
-    else if (numbered && tx_number[3:0] == 4'd0)
-      choice = '{1'b0, CT_STATUS, adopted_delta, {change_count, 23'd0, return_delay}};
-    else
-      choice = '{1'b0, CT_IDLE, 48'd0, 48'd0};
+    choice.align_request = 1'b0;
+    choice.kind = ({$bits(choice.kind){take_result}} & CT_RESULT) |
+                  ({$bits(choice.kind){take_echo}} & CT_ECHO) |
+                  ({$bits(choice.kind){take_status}} & CT_STATUS) |
+                  ({$bits(choice.kind){take_idle}} & CT_IDLE);
+    choice.timestamp = ({48{take_result}} & {8'd0, epoch_next}) |
+                       ({48{take_echo}} & {8'd0, echo_slot}) |
+                       ({48{take_status}} & adopted_delta);
+    choice.payload = ({48{take_echo}} & {echo_lag[11:0], 4'd0, echo_sequence}) |
+                     ({48{take_status}} & {change_count, 23'd0, return_delay});
   end
 
   // Counters
@@ -403,24 +504,46 @@ module upstream_crate_side
 
   // Grid, numbering, received frames and the schedule
   logic [NUMBER-1:0] delay_lead;
+  logic        delay_short;
   logic        slot_differs;
   logic        frame_numbered;
   logic [15:0] arrival_offset;
   logic [15:0] arrival_largest;
   logic [15:0] arrival_magnitude;
+  logic        arrival_larger;
 
+  assign delay_lead = rx_frame_q.timestamp[NUMBER-1:0] - frame_number[NUMBER-1:0];
   assign frame_numbered = has_slot || (numbered && !seed_now);
   always_ff @(posedge clk_link) begin
-    delay_lead <= rx_frame_q.timestamp[NUMBER-1:0] - frame_number[NUMBER-1:0];
+    delay_short <= delay_lead[NUMBER-1] || delay_lead[NUMBER-2:1] == '0;
     slot_differs <= frame_slot != arrival_number;
   end
 
   assign count_delay_reject = frame_valid && is_delay &&
-                              (!frame_numbered || delay_lead[NUMBER-1] || delay_lead[NUMBER-2:1] == '0);
+                              (!frame_numbered || delay_short);
+  // A return-delay frame has no slot number of its own, so it is numbered
+  // only by the grid, which a seed in the same tick restarts
+  assign delay_load = !rst_link && rx_up_q && frame_valid && is_delay && numbered && seeded &&
+                      arrival_close && !delay_short;
+
+  // The frame number compare for a return-delay change is registered from
+  // the next values of both sides, with the command's own frame number
+  // taken in the tick that loads it
+  logic [NUMBER-1:0] ahead_wide;
+
+  assign ahead_wide = {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
+
+  always_ff @(posedge clk_link)
+    delay_match <= delay_load ? sum_equals(arrival_number[NUMBER-1:0], ahead_wide, rx_frame_q.timestamp[NUMBER-1:0])
+                              : sum_equals(arrival_number[NUMBER-1:0], ahead_wide, delay_frame);
   assign count_renumber = frame_valid && ((seeded && sending && !arrival_close) ||
                                           (arrival_close && seeded && numbered && has_slot && slot_differs));
   // Only a frame within 40 bits of the grid is reported, so eight bits do
   assign arrival_magnitude = {8'd0, arrival_error[NEAR-1] ? -arrival_error[7:0] : arrival_error[7:0]};
+  // For a negative offset e of 1 to 255, -e exceeds L exactly when ~e >= L,
+  // which keeps the negation off the compare
+  assign arrival_larger = arrival_error[NEAR-1] ? arrival_error[7:0] != 8'd0 && ~arrival_error[7:0] >= arrival_largest[7:0]
+                                                : arrival_error[7:0] > arrival_largest[7:0];
 
   always_ff @(posedge clk_link) begin
     epoch_restart <= 1'b0;
@@ -484,7 +607,7 @@ module upstream_crate_side
       // registers beside the count, which keeps the ring lookup off the
       // decision's path
       tx_ahead <= tx_ahead_next;
-      tx_behind <= tx_ahead_next[7] || tx_ahead_next == 8'd0;
+      tx_behind <= behind_next;
       if (advance_tx)
         tx_seq <= tx_seq + 3'd1;
 
@@ -519,7 +642,7 @@ module upstream_crate_side
         end else begin
           arrival_offset <= {{8{arrival_error[7]}}, arrival_error[7:0]};
           // Both hold at most eight significant bits
-          if (arrival_magnitude[7:0] > arrival_largest[7:0])
+          if (arrival_larger)
             arrival_largest <= arrival_magnitude;
         end
         if (has_slot) begin
@@ -532,9 +655,9 @@ module upstream_crate_side
           if (numbered && !seed_now && slot_differs)
             delay_pending <= 1'b0;
         end
-        ring_valid[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= 1'b1;
-        ring_align[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= rx_frame_q.align_request;
-        ring_lost[seed_now ? arrival_seq + 3'd1 : arrival_seq] <= 1'b0;
+        ring_valid[ring_index] <= 1'b1;
+        ring_align[ring_index] <= rx_frame_q.align_request;
+        ring_lost[ring_index] <= 1'b0;
         parent_slot_valid <= frame_numbered;
         parent_slot <= frame_number;
         parent_slot_start_time <= frame_grid_time;
@@ -546,7 +669,7 @@ module upstream_crate_side
           echo_slot <= frame_slot;
           echo_sequence <= rx_frame_q.payload[31:0];
         end
-        if (is_delay && !count_delay_reject) begin
+        if (delay_load) begin
           delay_pending <= 1'b1;
           delay_frame <= rx_frame_q.timestamp[NUMBER-1:0];
           delay_frame_before <= rx_frame_q.timestamp[NUMBER-1:0] - NUMBER'(1);
@@ -555,8 +678,7 @@ module upstream_crate_side
         if (is_config) begin
           case (rx_frame_q.timestamp[7:0])
             CFG_EPOCH_LENGTH:
-              if (|rx_frame_q.payload[15:2] &&
-                  rx_frame_q.payload[47:16] == rx_frame_q.timestamp[39:8]) begin
+              if (epoch_key_ok) begin
                 epoch_length <= rx_frame_q.payload[15:0];
                 epoch_last <= rx_frame_q.payload[15:0] - 16'd1;
                 epoch_origin <= rx_frame_q.timestamp[47:8];
@@ -572,26 +694,55 @@ module upstream_crate_side
     end
   end
 
+  // Ring entry of frame n
+  // The entry is read a tick ahead, and a write to it in the same tick is
+  // passed on directly. tx_seq only moves with a step or a seed, which
+  // holds the decision off for three ticks, so the stale read in the tick
+  // after a move is never used.
+  logic head_at_arrival;
+  logic head_after_arrival;
+
+  assign head_at_arrival = arrival_seq == tx_seq;
+  assign head_after_arrival = arrival_seq + 3'd1 == tx_seq;
+
+  always_ff @(posedge clk_link) begin
+    head_valid <= ring_valid[tx_seq];
+    head_align <= ring_align[tx_seq];
+    head_lost <= ring_lost[tx_seq];
+    if (rst_link) begin
+      head_valid <= 1'b0;
+    end else if (rx_up_q) begin
+      if (advance_arrival && head_after_arrival)
+        head_valid <= 1'b0;
+      if (window_lost && !frame_valid && seeded && head_at_arrival) begin
+        head_valid <= 1'b1;
+        head_align <= 1'b0;
+        head_lost <= 1'b1;
+      end
+      if (frame_valid && (seed_now ? head_after_arrival : head_at_arrival)) begin
+        head_valid <= 1'b1;
+        head_align <= rx_frame_q.align_request;
+        head_lost <= 1'b0;
+      end else if (frame_valid && seed_now) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
   assign parent_align_period = align_period;
   assign parent_epoch_length = epoch_length;
   assign parent_epoch_origin = epoch_origin;
   assign training_mode = training;
 
-  // Transmitter and output gearbox
-  logic [3:0] line_word;
-
+  // Transmitter
   upstream_transmitter transmitter (
     .clk_link, .rst_link,
     .enable(sending),
     .decide,
     .decided_frame(choice),
+    .decided_align(choose_align),
     .decided_fine(start_bits[1:0]),
     .line_word
-  );
-
-  ODDRX2F tx_gearbox (
-    .SCLK(clk_link), .ECLK(eclk), .RST(io_reset),
-    .D0(line_word[0]), .D1(line_word[1]), .D2(line_word[2]), .D3(line_word[3]), .Q(up_ptxd_pad)
   );
 
   // Offset to the parent, in sixteenths of a bit modulo 2^52
@@ -722,14 +873,20 @@ module upstream_crate_side
   end
 
   // Register requests cross into clk_link and the answer crosses back
-  logic        request_valid_sys;
-  logic        request_write_sys;
-  logic [4:0]  request_offset_sys;
-  logic        request_bit_sys;
-  logic        request_valid;
-  logic        request_write;
-  logic [4:0]  request_offset;
-  logic        request_bit;
+  // The offset crosses decoded, one bit per mapped register, which keeps
+  // the answer to a single AND-OR stage in clk_link
+  localparam int WORDS = 19;
+
+  logic             request_valid_sys;
+  logic             request_write_sys;
+  logic [4:0]       request_offset_sys;
+  logic [WORDS-1:0] request_word_sys;
+  logic             request_bit_sys;
+  logic             request_valid;
+  logic             request_write;
+  logic [WORDS-1:0] request_word;
+  logic             request_bit;
+  logic [31:0]      words [WORDS];
   logic        answer_valid;
   logic [53:0] answer;
   logic [20:0] answer_upper;
@@ -743,56 +900,51 @@ module upstream_crate_side
     if (reg_select && reg_req) begin
       request_write_sys <= reg_write;
       request_offset_sys <= reg_addr[4:0];
+      for (int i = 0; i < WORDS; i++)
+        request_word_sys[i] <= reg_addr[4:0] == 5'(i);
       request_bit_sys <= reg_wdata[0];
     end
   end
 
-  sys_to_link #(.W(7)) request_crossing (
+  sys_to_link #(.W(WORDS + 2)) request_crossing (
     .valid_sys(request_valid_sys),
-    .data_sys({request_write_sys, request_offset_sys, request_bit_sys}),
+    .data_sys({request_write_sys, request_word_sys, request_bit_sys}),
     .clk_link, .rst_link,
     .tick_parity(tick_parity[1]),
     .valid_link(request_valid),
-    .data_link({request_write, request_offset, request_bit})
+    .data_link({request_write, request_word, request_bit})
   );
 
-  assign adopt_request = request_valid && request_write && request_offset == 5'h0C && request_bit;
+  assign adopt_request = request_valid && request_write && request_word[5'h0C] && request_bit;
+
+  assign words[5'h00] = {23'd0, parent_phase_valid, in_flight, held, adopted_any, results_enable,
+                         training, numbered, seeded, sending};
+  assign words[5'h01] = {23'd0, return_delay};
+  assign words[5'h02] = parent_slot[31:0];
+  assign words[5'h03] = {arrival_largest, arrival_offset};
+  assign words[5'h04] = offset_target[35:4];
+  assign words[5'h05] = '0;
+  assign words[5'h06] = measured[35:4];
+  assign words[5'h07] = '0;
+  assign words[5'h08] = last_change;
+  assign words[5'h09] = boundary[31:0];
+  assign words[5'h0A] = {16'd0, change_count};
+  assign words[5'h0B] = {16'd0, held_count};
+  assign words[5'h0C] = '0;
+  assign words[5'h0D] = {15'd0, parent_phase_valid, parent_subbit_residual_ps};
+  assign words[5'h0E] = {16'd0, echo_count};
+  assign words[5'h0F] = {16'd0, delay_change_count};
+  assign words[5'h10] = {16'd0, delay_reject_count};
+  assign words[5'h11] = {16'd0, renumber_count};
+  assign words[5'h12] = {align_period, epoch_length};
 
   always_comb begin
-    answer_upper = '0;
-    answer_unmapped = 1'b0;
-    case (request_offset)
-      5'h00: answer_word = {23'd0, parent_phase_valid, in_flight, held, adopted_any, results_enable,
-                            training, numbered, seeded, sending};
-      5'h01: answer_word = {23'd0, return_delay};
-      5'h02: answer_word = parent_slot[31:0];
-      5'h03: answer_word = {arrival_largest, arrival_offset};
-      5'h04: begin
-        answer_word = offset_target[35:4];
-        answer_upper = {{1'b0, offset_target[3:0]} - 5'd8, offset_target[51:36]};
-      end
-      5'h05: answer_word = '0;
-      5'h06: begin
-        answer_word = measured[35:4];
-        answer_upper = {{1'b0, measured[3:0]} - 5'd8, measured[51:36]};
-      end
-      5'h07: answer_word = '0;
-      5'h08: answer_word = last_change;
-      5'h09: answer_word = boundary[31:0];
-      5'h0A: answer_word = {16'd0, change_count};
-      5'h0B: answer_word = {16'd0, held_count};
-      5'h0C: answer_word = '0;
-      5'h0D: answer_word = {15'd0, parent_phase_valid, parent_subbit_residual_ps};
-      5'h0E: answer_word = {16'd0, echo_count};
-      5'h0F: answer_word = {16'd0, delay_change_count};
-      5'h10: answer_word = {16'd0, delay_reject_count};
-      5'h11: answer_word = {16'd0, renumber_count};
-      5'h12: answer_word = {align_period, epoch_length};
-      default: begin
-        answer_word = '0;
-        answer_unmapped = 1'b1;
-      end
-    endcase
+    answer_word = '0;
+    for (int i = 0; i < WORDS; i++)
+      answer_word = answer_word | ({32{request_word[i]}} & words[i]);
+    answer_upper = ({21{request_word[5'h04]}} & {{1'b0, offset_target[3:0]} - 5'd8, offset_target[51:36]}) |
+                   ({21{request_word[5'h06]}} & {{1'b0, measured[3:0]} - 5'd8, measured[51:36]});
+    answer_unmapped = request_word == '0;
   end
 
   always_ff @(posedge clk_link) begin

@@ -159,6 +159,7 @@ module upstream_port
   link_report_t crate_report;
   /* verilator lint_on UNUSEDSIGNAL */
   link_event_t  crate_events;
+  logic [3:0]   line_word;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0]  parent_slot_start_time;
   logic         training_mode;
@@ -167,17 +168,23 @@ module upstream_port
   assign crate_select = reg_select && reg_addr[5];
 
   upstream_crate_side crate_side (
-    .clk_link, .rst_link, .eclk, .io_reset,
+    .clk_link, .rst_link,
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
     .rx_align_window, .parent_phase_valid(residual_valid), .parent_subbit_residual_ps(residual_ps),
     .parent_slot_valid, .parent_slot, .parent_slot_start_time, .parent_align_period,
     .parent_epoch_length, .parent_epoch_origin, .training_mode,
     .time_info, .offset_valid, .offset_delta, .offset_fraction, .offset_boundary_slot,
-    .up_ptxd_pad(ptxd_pad),
+    .line_word,
     .clk_sys, .rst_sys, .tick_parity(tick_parity[4:3]), .clear_counters(clear_counters_link),
     .reg_select(crate_select), .reg_req, .reg_write, .reg_addr, .reg_wdata,
     .reg_ack(crate_ack), .reg_rdata(crate_rdata), .reg_unmapped(crate_unmapped),
     .report(crate_report), .events(crate_events)
+  );
+
+  // Output gearbox
+  ODDRX2F tx_gearbox (
+    .SCLK(clk_link), .ECLK(eclk), .RST(io_reset),
+    .D0(line_word[0]), .D1(line_word[1]), .D2(line_word[2]), .D3(line_word[3]), .Q(ptxd_pad)
   );
 
   // Receive-side status words, one every two ticks into clk_sys

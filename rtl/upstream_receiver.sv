@@ -92,14 +92,21 @@ module upstream_receiver
   logic [67:0] slip_window;
   logic [3:0]  slipped_word;
 
+  logic [63:0] slip_taps [4];
+
   assign slip_window = {fifo_word, slip_history};
 
   always_ff @(posedge clk_link)
     slip_history <= slip_window[67:4];
 
+  // Each output bit has its own 64-way mux on S, so that no subtraction
+  // sits between slip_bits and the aligner
   always_comb
-    for (int i = 0; i < 4; i++)
-      slipped_word[i] = slip_window[7'(64 + i) - 7'(slip_bits)];
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 64; s++)
+        slip_taps[i][s] = slip_window[64 + i - s];
+      slipped_word[i] = slip_taps[i][slip_bits];
+    end
 
   // Word aligner and decoder
   logic        search;
@@ -162,40 +169,40 @@ module upstream_receiver
   // in the next one. We keep the number of the slot two frames ahead of
   // the aligner, which is the one the window schedule needs.
   logic [39:0] candidate;
-  logic [39:0] slot_three_ahead;
-  logic [39:0] slot_four_ahead;
+  logic [39:0] slot_base;
+  logic [2:0]  slot_step;
   logic        slot_known;
   logic        frame_start;
 
   assign frame_start = locked && frame_tick == 6'd0;
-  // Both renumberings are summed, so that the frame start only picks one
-  assign slot_three_ahead = parent_slot + 40'd3;
-  assign slot_four_ahead = parent_slot + 40'd4;
+  // One adder serves the count and both renumberings
+  assign slot_base = parent_slot_valid ? parent_slot : candidate;
+  assign slot_step = !parent_slot_valid ? 3'd1 : frame_start ? 3'd4 : 3'd3;
 
   always_ff @(posedge clk_link) begin
     if (rst_link || state != UP && state != ALIGN) begin
       slot_known <= 1'b0;
     end else if (parent_slot_valid || frame_start) begin
       slot_known <= slot_known || parent_slot_valid;
-      if (!parent_slot_valid)
-        candidate <= candidate + 40'd1;
-      else if (frame_start)
-        candidate <= slot_four_ahead;
-      else
-        candidate <= slot_three_ahead;
+      candidate <= slot_base + 40'(slot_step);
     end
   end
 
   // Window schedule for slot s = candidate, worked out in the frame before
-  // its command tick. Two restoring dividers give s mod P and
+  // its command tick. Two radix-4 dividers give s mod P and
   // (s - O - 5) mod E, two bits per tick.
   logic [39:0] from_merged;
   logic [39:0] dividend [2];
   logic [15:0] divisor [2];
-  logic [16:0] remainder [2];
-  logic [16:0] trial [2];
-  logic [15:0] partial [2];
-  logic [16:0] second_trial [2];
+  logic [17:0] divisor_three [2];
+  logic [15:0] epoch_last;
+  logic [1:0]  divisor_set;
+  logic [15:0] remainder [2];
+  logic [17:0] shifted [2];
+  logic [18:0] less_one [2];
+  logic [18:0] less_two [2];
+  logic [18:0] less_three [2];
+  logic [15:0] remainder_next [2];
   logic [5:0]  divide_count;
   logic        schedule_valid;
   logic        candidate_ahead;
@@ -203,10 +210,25 @@ module upstream_receiver
 
   assign from_merged = candidate - parent_epoch_origin - 40'(MERGED_AFTER_RESULT);
 
+  // The three trial subtractions run side by side, which gives the same
+  // remainder as two restoring steps with one carry chain per tick. With a
+  // divisor of 0 both shift the dividend in, and the result is not used.
   for (genvar d = 0; d < 2; d++) begin : g_divide
-    assign trial[d] = {remainder[d][15:0], dividend[d][39]} - {1'b0, divisor[d]};
-    assign partial[d] = trial[d][16] ? {remainder[d][14:0], dividend[d][39]} : trial[d][15:0];
-    assign second_trial[d] = {partial[d], dividend[d][38]} - {1'b0, divisor[d]};
+    assign shifted[d] = {remainder[d], dividend[d][39:38]};
+    assign less_one[d] = {1'b0, shifted[d]} - {3'b000, divisor[d]};
+    assign less_two[d] = {1'b0, shifted[d]} - {2'b00, divisor[d], 1'b0};
+    assign less_three[d] = {1'b0, shifted[d]} - {1'b0, divisor_three[d]};
+
+    always_comb begin
+      if (!less_three[d][18])
+        remainder_next[d] = less_three[d][15:0];
+      else if (!less_two[d][18])
+        remainder_next[d] = less_two[d][15:0];
+      else if (!less_one[d][18])
+        remainder_next[d] = less_one[d][15:0];
+      else
+        remainder_next[d] = shifted[d][15:0];
+    end
   end
 
   always_ff @(posedge clk_link) begin
@@ -218,6 +240,11 @@ module upstream_receiver
       dividend[1] <= from_merged;
       divisor[0] <= parent_align_period;
       divisor[1] <= parent_epoch_length;
+      divisor_three[0] <= {1'b0, parent_align_period, 1'b0} + {2'b00, parent_align_period};
+      divisor_three[1] <= {1'b0, parent_epoch_length, 1'b0} + {2'b00, parent_epoch_length};
+      // Taken beside the divisors, which keeps these compares off window_ok
+      divisor_set <= {parent_epoch_length != 16'd0, parent_align_period != 16'd0};
+      epoch_last <= parent_epoch_length - 16'd1;
       candidate_ahead <= !from_merged[39];
       remainder[0] <= '0;
       remainder[1] <= '0;
@@ -228,31 +255,34 @@ module upstream_receiver
       if (divide_count == 6'd1)
         schedule_valid <= 1'b1;
       for (int d = 0; d < 2; d++) begin
-        remainder[d] <= second_trial[d][16] ? {partial[d], dividend[d][38]} : second_trial[d];
+        remainder[d] <= remainder_next[d];
         dividend[d] <= {dividend[d][37:0], 2'b00};
       end
     end
   end
 
   // The origin slot itself is not a merged slot. The dividend has been
-  // shifted away by the time of the decision, so this is kept from the
-  // start of the division.
+  // shifted away by the time of the decision, so this is taken from it in
+  // the tick after the start, before its first shift. The schedule is not
+  // valid until long after.
+  logic zero_check;
   logic from_merged_zero;
 
-  always_ff @(posedge clk_link)
-    if (frame_start)
-      from_merged_zero <= from_merged == 40'd0;
+  always_ff @(posedge clk_link) begin
+    zero_check <= frame_start;
+    if (zero_check)
+      from_merged_zero <= dividend[1] == 40'd0;
+  end
 
   // A window is used only where it starts on a period boundary and
   // neither of its slots is a merged slot
   logic merged_first;
   logic merged_second;
 
-  assign merged_first = candidate_ahead && !from_merged_zero && divisor[1] != 16'd0 &&
-                        remainder[1][15:0] == 16'd0;
-  assign merged_second = candidate_ahead && divisor[1] != 16'd0 &&
-                         remainder[1][15:0] == divisor[1] - 16'd1;
-  assign window_ok = schedule_valid && divisor[0] != 16'd0 && remainder[0][15:0] == 16'd0 &&
+  assign merged_first = candidate_ahead && !from_merged_zero && divisor_set[1] &&
+                        remainder[1] == 16'd0;
+  assign merged_second = candidate_ahead && divisor_set[1] && remainder[1] == epoch_last;
+  assign window_ok = schedule_valid && divisor_set[0] && remainder[0] == 16'd0 &&
                      !merged_first && !merged_second;
 
   // The schedule is taken one tick after the compares, which keeps the

@@ -17,16 +17,32 @@ module upstream_transmitter
   input  logic        enable,
   input  logic        decide,
   input  frame_t      decided_frame,
+  input  logic        decided_align,
   input  logic [1:0]  decided_fine,
 
   output logic [3:0]  line_word
 );
 
   // Frame, fine offset and launch countdown
+  // The decided frame is registered every tick and held from the tick
+  // after the decision, which keeps the decision logic off the wide frame
+  // enable. An align decision comes as one bit beside it. The first two
+  // bytes go straight to the encoder from the register, so the launch
+  // keeps its timing.
   frame_t     frame;
+  frame_t     candidate;
+  logic       candidate_align;
+  frame_t     chosen;
+  logic       load;
   logic [1:0] fine_next;
   logic [1:0] launch_count;
   logic       begin_frame;
+
+  always_comb
+    if (candidate_align)
+      chosen = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
+    else
+      chosen = candidate;
 
   always_ff @(posedge clk_link) begin
     if (rst_link || !enable) begin
@@ -39,31 +55,34 @@ module upstream_transmitter
       else if (launch_count != 2'd0)
         launch_count <= launch_count - 2'd1;
     end
-    if (decide) begin
-      frame <= decided_frame;
+    candidate <= decided_frame;
+    candidate_align <= decided_align;
+    load <= decide;
+    if (decide)
       fine_next <= decided_fine;
-    end
+    if (load)
+      frame <= chosen;
   end
 
-  // CRC, one byte per tick from the tick after the decision
-  // The bytes are read from the held frame, which a decision loads at the
-  // same time as the count
+  // CRC, one byte per tick from the tick after the load
+  // The next byte is picked a tick ahead, the first one from the candidate
   logic [3:0]   crc_count;
   logic [15:0]  crc_running;
   logic [15:0]  frame_crc_value;
   logic [7:0]   crc_byte;
 
-  assign crc_byte = frame[8 * (32'(crc_count) - 1) +: 8];
-
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       crc_count <= 4'd0;
-    end else if (decide) begin
+    end else if (load) begin
       crc_count <= 4'd13;
       crc_running <= 16'hFFFF;
+      crc_byte <= chosen[103:96];
     end else if (crc_count != 4'd0) begin
       crc_running <= crc16_byte(crc_running, crc_byte);
       crc_count <= crc_count - 4'd1;
+      if (crc_count != 4'd1)
+        crc_byte <= frame[8 * (32'(crc_count) - 2) +: 8];
       if (crc_count == 4'd1)
         frame_crc_value <= crc16_byte(crc_running, crc_byte);
     end
@@ -88,7 +107,6 @@ module upstream_transmitter
   logic [7:0]   byte_after;
   logic [10:0]  coded_negative;
   logic [10:0]  coded_positive;
-  logic         decided;
   logic [10:0]  coded;
   logic         push;
   logic [13:0]  joined;
@@ -100,10 +118,9 @@ module upstream_transmitter
   assign frame_bytes = {frame, frame_crc_value};
 
   always_ff @(posedge clk_link) begin
-    decided <= decide;
-    if (decided) begin
-      byte_now <= frame_bytes[119:112];
-      byte_after <= frame_bytes[111:104];
+    if (load) begin
+      byte_now <= chosen[103:96];
+      byte_after <= chosen[95:88];
     end else if (encode_now && !launch_comma) begin
       byte_now <= byte_after;
       if (symbol_next < 5'd14)
@@ -125,7 +142,9 @@ module upstream_transmitter
       joined = {4'd0, queue} | ({4'd0, code_ready} << queue_count);
     word = joined[3:0];
     count_after = begin_frame ? 4'd6 : (push ? queue_count + 4'd6 : queue_count - 4'd4);
-    encode_now = launch_comma || ((begin_frame || active) && symbol_next < 5'd16 && count_after < 4'd4);
+    // Fewer than four bits are left after this tick only when no code
+    // group joins and four to seven are queued
+    encode_now = launch_comma || (active && !begin_frame && symbol_next < 5'd16 && queue_count[3:2] == 2'b01);
     if (launch_comma)
       coded = encode(K28_5, 1'b1, disparity);
     else

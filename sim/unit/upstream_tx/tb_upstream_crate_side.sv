@@ -94,6 +94,7 @@ module tb_upstream_crate_side;
   logic        reg_ack, reg_unmapped;
   logic [31:0] reg_rdata;
   logic        up_ptxd_pad;
+  logic [3:0]  line_word;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        parent_slot_valid, training_mode;
   logic [39:0] parent_slot, parent_epoch_origin;
@@ -104,17 +105,22 @@ module tb_upstream_crate_side;
   /* verilator lint_on UNUSEDSIGNAL */
 
   upstream_crate_side dut (
-    .clk_link, .rst_link, .eclk, .io_reset,
+    .clk_link, .rst_link,
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up,
     .rx_slot_known(1'b0), .rx_align_window,
     .parent_phase_valid(1'b1), .parent_subbit_residual_ps(16'hFF9C),
     .parent_slot_valid, .parent_slot, .parent_slot_start_time, .parent_align_period,
     .parent_epoch_length, .parent_epoch_origin, .training_mode,
     .time_info, .offset_valid, .offset_delta, .offset_fraction, .offset_boundary_slot,
-    .up_ptxd_pad,
+    .line_word,
     .clk_sys, .rst_sys, .tick_parity({parity_pipe[1], parity_pipe[1]}),
     .reg_select, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_unmapped,
     .clear_counters(1'b0), .report, .events
+  );
+
+  ODDRX2F tx_gearbox (
+    .SCLK(clk_link), .ECLK(eclk), .RST(io_reset),
+    .D0(line_word[0]), .D1(line_word[1]), .D2(line_word[2]), .D3(line_word[3]), .Q(up_ptxd_pad)
   );
 
   // Local time at the pins: in a clk_link cycle the pins carry the tick

@@ -1,0 +1,171 @@
+#!/usr/bin/env bash
+# Time base and upstream receive and crate sides compared tick by tick with those of a base commit
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/equivalence}
+base=${BASE:-a84859d}
+rtl=$root/rtl
+failures=0
+
+for tool in verilator timeout git python3; do
+  command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+rm -rf "$out"
+mkdir -p "$out/reference"
+
+for unit in time_base upstream_receiver upstream_crate_side upstream_transmitter; do
+  git -C "$root" show "$base:rtl/$unit.sv" > "$out/reference/$unit.sv" \
+    || { echo "FAIL $unit.sv not found at $base"; exit 1; }
+done
+
+# The base crate side drove its pin through its own ODDRX2F. That gearbox
+# is cut out here, so that both versions give the same line words.
+python3 - "$out/reference/upstream_crate_side.sv" <<'EOF'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+cut = re.sub(r"\n\s*input\s+logic\s+(eclk|io_reset),", "", text, count=2)
+cut = re.sub(r"output logic\s+up_ptxd_pad,", "output logic [3:0]   line_word,", cut)
+cut = re.sub(r"\n  logic \[3:0\] line_word;", "", cut)
+cut = re.sub(r"\n  ODDRX2F tx_gearbox \(.*?\n  \);", "", cut, flags=re.S)
+if "tx_gearbox" in cut or "up_ptxd_pad" in cut or "io_reset" in cut or "line_word," not in cut:
+    sys.exit("FAIL the gearbox was not cut out of the base crate side")
+open(path, "w").write(cut)
+EOF
+
+# Signals that the receive bench reads inside the receiver
+receive_probes=(candidate:40 change_start:1 command_tick:1 first_marked:1 frame_done:1 probe_start:1
+                second_marked:1 tap:7 window_first:16 window_ok:1 window_ready:1 window_second:16
+                window_set:1)
+
+build() {
+  local name=$1 top=$2; shift 2
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 -j 2 \
+    --Mdir "$out/$name" --top-module "$top" -o "$top" "$@" > "$out/$name.verilator.log" 2>&1 \
+    || { echo "FAIL $name does not build, see $out/$name.verilator.log"; exit 1; }
+}
+
+# run LABEL EXPECT BINARY ARGS...: a pass needs the bench's PASS line and no
+# mismatch; a planted change must show mismatches
+run() {
+  local label=$1 expect=$2 binary=$3; shift 3
+  local log=$out/$label.log status=0
+  timeout 900 "$binary" "$@" > "$log" 2>&1 || status=$?
+  local summary
+  summary=$(grep -E '^equivalence: ' "$log" || true)
+  if [ "$expect" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q '^PASS ' "$log" && ! grep -q '^FAIL' "$log" \
+       && echo "$summary" | grep -q '^equivalence: [1-9][0-9]* ticks compared, 0 mismatches$'; then
+      echo "pass $label: $summary"
+    else
+      echo "FAIL $label: ${summary:-no comparison}, see $log"; failures=$((failures + 1))
+    fi
+  else
+    if echo "$summary" | grep -q '^equivalence: [1-9][0-9]* ticks compared, [1-9][0-9]* mismatches$'; then
+      echo "pass $label (differs as it must)"
+    else
+      echo "FAIL $label did not differ: ${summary:-no comparison}, see $log"; failures=$((failures + 1))
+    fi
+  fi
+}
+
+# Time base, on the trigger queue and scheduler of this tree
+time_base_sources=("$rtl/hub_pkg.sv" "$rtl/replica_register.sv" "$rtl/trigger_queue.sv"
+                   "$rtl/trigger_scheduler.sv")
+time_base_probes=(entering_result:1 entering_result_ahead:1 slot_end:1 slot_end_ahead:1 slot_end_lead:1)
+python3 "$root/sim/unit/equivalence/lockstep.py" --unit time_base --clock clk_link \
+  --new "$rtl/time_base.sv" --reference "$out/reference/time_base.sv" \
+  --probe "${time_base_probes[@]}" --out "$out/time_base_pair.sv"
+build time_base tb_time_base "${time_base_sources[@]}" "$out/time_base_pair.sv" \
+  "$root/sim/unit/top/tb_time_base.sv"
+
+# The same pair with the align period's last position one lower
+sed "s/align_last <= new_period - 16'd1;/align_last <= new_period - 16'd2;/" \
+  "$rtl/time_base.sv" > "$out/planted_time_base.sv"
+if cmp -s "$rtl/time_base.sv" "$out/planted_time_base.sv"; then
+  echo "FAIL the time base plant found nothing to change"; exit 1
+fi
+python3 "$root/sim/unit/equivalence/lockstep.py" --unit time_base --clock clk_link \
+  --new "$out/planted_time_base.sv" --reference "$out/reference/time_base.sv" \
+  --probe "${time_base_probes[@]}" --out "$out/planted_time_base_pair.sv"
+build time_base_plant tb_time_base "${time_base_sources[@]}" "$out/planted_time_base_pair.sv" \
+  "$root/sim/unit/top/tb_time_base.sv"
+
+# Receive side
+receive_sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv"
+                 "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/parent_clocks.sv"
+                 "$rtl/upstream_fifo.sv")
+python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --clock clk_link \
+  --new "$rtl/upstream_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
+  --probe "${receive_probes[@]}" --out "$out/receiver_pair.sv"
+build receive tb_upstream_receive "${receive_sources[@]}" "$out/receiver_pair.sv" \
+  "$root/sim/unit/upstream/tb_upstream_receive.sv"
+
+# The same pair with E - 1 taken one lower in the new receiver
+sed "s/epoch_last <= parent_epoch_length - 16'd1;/epoch_last <= parent_epoch_length - 16'd2;/" \
+  "$rtl/upstream_receiver.sv" > "$out/planted_receiver.sv"
+if cmp -s "$rtl/upstream_receiver.sv" "$out/planted_receiver.sv"; then
+  echo "FAIL the receive plant found nothing to change"; exit 1
+fi
+python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --clock clk_link \
+  --new "$out/planted_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
+  --probe "${receive_probes[@]}" --out "$out/planted_receiver_pair.sv"
+build receive_plant tb_upstream_receive "${receive_sources[@]}" "$out/planted_receiver_pair.sv" \
+  "$root/sim/unit/upstream/tb_upstream_receive.sv"
+
+# Crate side
+crate_sources=("$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model_pkg.sv"
+               "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv"
+               "$rtl/trigger_scheduler.sv" "$rtl/replica_register.sv" "$rtl/time_base.sv"
+               "$root/sim/models/ecp5/ODDRX2F.sv")
+python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --clock clk_link \
+  --new "$rtl/upstream_crate_side.sv" "$rtl/upstream_transmitter.sv" \
+  --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
+  --inner upstream_transmitter --out "$out/crate_pair.sv"
+build crate tb_upstream_crate_side "${crate_sources[@]}" "$out/crate_pair.sv" \
+  "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
+
+# The same pair with the largest arrival offset taken on a tie
+sed 's/ >= arrival_largest\[7:0\]/ > arrival_largest[7:0]/' "$rtl/upstream_crate_side.sv" \
+  > "$out/planted_crate_side.sv"
+if cmp -s "$rtl/upstream_crate_side.sv" "$out/planted_crate_side.sv"; then
+  echo "FAIL the crate plant found nothing to change"; exit 1
+fi
+python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --clock clk_link \
+  --new "$out/planted_crate_side.sv" "$rtl/upstream_transmitter.sv" \
+  --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
+  --inner upstream_transmitter --out "$out/planted_crate_pair.sv"
+build crate_plant tb_upstream_crate_side "${crate_sources[@]}" "$out/planted_crate_pair.sv" \
+  "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
+
+run time_base pass "$out/time_base/tb_time_base"
+run time_base_plant fail "$out/time_base_plant/tb_time_base"
+
+quiet=(+quiet_training)
+receive=$out/receive/tb_upstream_receive
+for seed in 1 2 3 4; do
+  run "receive_phases_$seed" pass "$receive" "${quiet[@]}" +verilator+seed+$seed +ticks=30000
+done
+run receive_drift_later pass "$receive" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035
+run receive_drift_earlier pass "$receive" "${quiet[@]}" +verilator+seed+5 +ticks=70000 +drift=-0.035
+run receive_reset_parent pass "$receive" "${quiet[@]}" +verilator+seed+6 +ticks=40000 +reset_parent_at=20000
+run receive_reset_link pass "$receive" "${quiet[@]}" +verilator+seed+7 +ticks=40000 +reset_link_at=20000
+run receive_retrain pass "$receive" "${quiet[@]}" +verilator+seed+8 +ticks=40000 +retrain_at=20000
+run receive_parent_loss pass "$receive" "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500
+run receive_window_request pass "$receive" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
+run receive_plant fail "$out/receive_plant/tb_upstream_receive" "${quiet[@]}" +verilator+seed+1 +ticks=30000
+
+crate=$out/crate/tb_upstream_crate_side
+run crate_seed_1 pass "$crate" +verilator+seed+1
+run crate_seed_2 pass "$crate" +verilator+seed+2
+run crate_seed_3 pass "$crate" +verilator+seed+3
+run crate_link_reset pass "$crate" +verilator+seed+4 +link_reset
+run crate_probe_loss pass "$crate" +verilator+seed+5 +probe_loss
+run crate_plant fail "$out/crate_plant/tb_upstream_crate_side" +verilator+seed+1
+
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL $failures equivalence runs"
+  exit 1
+fi
+echo "PASS equivalence against $base"

@@ -32,6 +32,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `flow/route_settings.py` | Rewrites the settings of a placed design (`--no-route --write`) so that it can be routed again with another router or without timing-driven costs; `flow/congestion_map.py` draws router2's congestion heatmaps |
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |
 | `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
+| `sim/unit/equivalence/run.sh` | The time base and the upstream receive and crate sides against their RTL at a base commit, tick by tick on their unit benches |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run; the crossing check also finds every RAM on two clocks in the routed netlist |
 | `make io-budget` | RGMII receive and transmit margins of every seed against the I/O timing budgets of the specification |
@@ -91,6 +92,35 @@ specification's estimate:
 | Top level (crossings, copies) | 1,754 | 8,864 | 0 | 0 | |
 | Whole hub | 55,761 | 48,123 | 2,360 | 70 | 50,200, 118 |
 
+The upstream port by block, from `make sizes` on `a84859d` and on the
+working tree with the timing changes of `runs/units-alone-upstream-time-base.rst`:
+
+| Block | LUT equivalents, `a84859d` | Flops | LUT equivalents, after | Flops |
+|---|---|---|---|---|
+| Receive side (`upstream_receiver`) | 2,440 | 1,401 | 2,426 | 1,453 |
+| of which eye tracker (`link_eye_tracker`) | 834 | 445 | 827 | 445 |
+| of which aligner and decoder (`link_receiver`) | 290 | 448 | 290 | 448 |
+| of which slip stage, window dividers, training, counters | 1,316 | 508 | 1,309 | 560 |
+| Crate side (`upstream_crate_side`) | 2,921 | 1,995 | 3,005 | 2,177 |
+| of which transmitter (framing, CRC, 8b/10b, placement) | 398 | 235 | 424 | 349 |
+| of which register crossings | 58 | 173 | 58 | 187 |
+| of which grid, numbering, epoch division, `Delta`, registers | 2,465 | 1,587 | 2,523 | 1,641 |
+| Link report for the monitor (`link_report`) | 161 | 75 | 161 | 75 |
+| Receive-side status crossing | 39 | 111 | 39 | 111 |
+| FIFO | 11 | 15 | 11 | 15 |
+| Status words and their copy, control, time registers | 284 | 188 | 283 | 188 |
+| Upstream port | 5,856 | 3,785 | 5,925 | 4,019 |
+
+A crate port (3,056) spends about 1,100 of its LUT equivalents on its
+receive path (eye tracker and aligner). The upstream port's receive side
+is that path plus the slip stage and the parent window prediction, and the
+crate side is a second transmitter with the parent's grid, the epoch
+division for result frames and the 52-bit offset measurement, which a
+crate port does not have. Flattened, as in the real flow, the port is
+5,559 LUT equivalents on `a84859d` and 5,700 after, because logic behind
+outputs that the port leaves unused (the crate side's grid time of each
+parent slot among them) is removed there.
+
 The crossbar's 64-to-1 groups and the history's holder multiplexers are
 built from slice cells (`LUT4`, `PFUMX`, `L6MUX21`), each port's slot
 arithmetic is done once in the time base, and the port, upstream port and
@@ -114,7 +144,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
 | Synthesis and packing | 54,312 LUT4 equivalents (64.9 %), 47,394 flops and 70 block RAMs; after packing 59,065 logic cells (70 %), `aaa2d7c` |
 | Complete design routed, `make full` on `aaa2d7c` | Seeds 1, 7, 19 and 42 route with router1; hold met on all four (worst 0.359 ns, 97,799 endpoints); `clk_sys` 72.48, 80.98, 76.50 and 80.36 MHz (62.5); `rgmii_rxc` 136.33 to 176.24 MHz; `clk_parent` over 459 MHz; the crossing check passes on all four, the divider phase probes with 0.76 ns of late and 0.40 ns of early slack or more; `ecppack` packs (`runs/full-size-aaa2d7c.rst`). The run before the change (`68d1202`, `runs/full-size-68d1202.rst`) failed the crossing check on the probes |
-| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.53 MHz (`884410b`), and on `aaa2d7c` 173.37 MHz on seed 7 but 157.83 MHz on seed 1 (Known issues); `upstream_receiver` 152.51 MHz and the upstream crate side 139.45 MHz (seed 1, `f3ae44a`, short of 166.7, Known issues); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
+| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.02, 177.53 and 189.36 MHz on seeds 1, 7 and 19 with the registered queue full flag (157.83 on seed 1 before, `runs/units-alone-upstream-time-base.rst`); `upstream_receiver` 183.22 MHz on seed 1 and 190.95 on seed 7 (161.13 on `a84859d`, same record); the upstream crate side 163.05 MHz on seed 1, short of 166.7 (Known issues); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
 
 ### Open
 
@@ -152,7 +182,7 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | The complete design is 55,761 LUT equivalents with the hierarchy kept (`cacd34e`) against the customer's 50,200, and 70 % of the logic cells after packing. The crate ports (3,056 each), the upstream port (5,853) and the link monitor (4,239) are over their estimates. The estimates are not changed |
+| Design over the estimate | The complete design is 55,761 LUT equivalents with the hierarchy kept (`cacd34e`) against the customer's 50,200, and 70 % of the logic cells after packing. The crate ports (3,056 each), the upstream port (5,853) and the link monitor (4,239) are over their estimates. The upstream port's excess is its crate side (2,921 on `a84859d`), which has no counterpart in a crate port, and the parent window prediction (the block table under Built). With the hierarchy kept, the timing changes add 69 LUT equivalents and 234 flops to the upstream port and take 29 LUT equivalents from the time base and sequencer (3,077 to 3,048, 32 flops more); `make sizes` is not repeatable to the LUT, and the unchanged crate port came out at 3,061 and 3,088 in the two runs. The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
 | Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base. On `b8d4f81` this cost `clk_sys` (49.74 MHz on seed 1); on `68d1202` `clk_sys` has 3.28 ns of slack or more and `rgmii_rxc` 1.68 ns, and each bank's side is 69 to 72 % full |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
@@ -163,7 +193,6 @@ link monitor lost copies, carry chains and wide multiplexers
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
 | Trigger spread at release length | `triggers` seed 43 fires every trigger across 2,034 ps of the eight crates, 34 ps over one bit. Each sync rounds the one-way delay to the nearest bit, so two crates at opposite ends of the rounding sit a bit apart before any measurement error. Not traced further |
 | Reset release chain | Since `aaa2d7c` the `rst_link` release and each of its 13 copies pass three flops, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null compare is checked against its direct form only in the stepping ticks of the unit test |
-| `time_base` alone on seed 1 | 157.83 MHz against 166.7 on `aaa2d7c` (173.37 MHz on seed 7); the worst path is the trigger queue's full flag through its write-pointer carry chain, which the change did not touch, so the placement moved it |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
@@ -187,7 +216,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream units alone | `upstream_receiver` reaches 149.28 to 152.51 MHz and the upstream crate side 132.56 to 139.45 MHz out of context (`f3ae44a`), short of the 166.7 MHz target. At full size neither limits `clk_link`; on seed 42 of `68d1202` the crate side's CRC count into its frame register's reset had -0.068 ns |
+| Upstream crate side alone | 163.05, 150.22 and 175.90 MHz on seeds 1, 7 and 19 against 166.7 (140.15 on seed 1 before, `runs/units-alone-upstream-time-base.rst`). Three endpoints miss on seeds 1 and 7, on a different path on each seed (the return-delay compare, the set and reset of `epoch_started`). The ring read, the echo lag, the status rule and the epoch step rely on the three ticks that a step or a seed holds the decision off, and the equivalence run compares them only where the unit benches drive them (verification document). The complete design has not been routed with these changes |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The parent model of `two_hubs_drift` also reports that the child's frames miss its receive grid after training, which is not traced |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

@@ -2026,30 +2026,45 @@ RGMII receive
 
 The PHY's internal delays are assumed on in both directions, so the hub
 receives data centred on ``RXC`` and sends data edge-aligned with ``TXC``.
-``RXC`` enters on C17, a ``PCLKT`` pin, and reaches the five ``IDDRX1F``
-of ``rgmii_rx_ctl`` and ``rgmii_rxd`` through a ``DCCA`` and the primary
-network. The data pins go straight from their pads to the ``IDDRX1F``.
-An input delay on the data pins (``DELAYG``) would be needed to balance the
-clock's insertion, and ``host_rgmii_rx`` has none. nextpnr 0.11 takes
-``DELAYG`` in every mode, but its text configuration of a small design
-with ``SCLK_CENTERED`` and ``SCLK_ALIGNED`` held a delay value of zero and
-no mode setting. Only a fixed tap count
-(``USER_DEFINED``) reaches the bitstream, so the count must come from a
-known insertion.
+``RXC`` enters on C17, the ``PCLKT0_0`` input of bank 0, and drives the
+primary network through a ``DCCA``. Each of ``rgmii_rx_ctl`` and
+``rgmii_rxd`` passes through a ``DELAYG`` in ``SCLK_CENTERED`` mode into
+its ``IDDRX1F``. This is the ECP5's generic centred DDR input with the clock
+on a PCLK pin (``GDDRX1_RX.SCLK.Centered``). The delay line is preset to
+match the insertion of a clock from that pin, so the interface is budgeted
+with the device's setup and hold at the pins for the mode, not with path
+delays.
 
-``scripts/check_rgmii_budget.py`` reads each seed's routed SDF and netlist
-(``make io-budget``). For every receive pin it takes the ``RXC`` insertion
-from the pin to the ``IDDRX1F``, the route from the data pad and the tap
-count of the pin's I/O logic, and it reads the figures below from this
-section. Setup margin is ``rx_setup`` less ``iddr_setup`` plus the amount
-by which the clock reaches the sampler behind the data. Hold margin is
-``rx_hold`` less ``iddr_hold`` less the same amount. On seed 1 of
-``a84859d`` the SDF gives 0.25 ns from the ``RXC`` pad to its buffer and
-0.05 ns from each data pad, and the buffer and the primary network
-nothing, so the setup margin is 0.9 ns and the hold margin 0.5 ns, each
-moved by the insertion that the SDF does not show. That insertion is not
-known, so the check fails until it is given here and matched by a tap
-count. Both input buffers are LVCMOS25 and are taken as equal.
+nextpnr 0.11 has no mode setting for the delay line. Its packer turns
+``SCLK_CENTERED`` into a count of 39 taps, but only when ``DEL_VALUE`` is a
+string that starts with ``DELAY``. Any other value, including the 0 that
+synthesis writes for an instance that sets none, is used as the tap count
+instead. ``host_rgmii_rx`` therefore sets ``DEL_VALUE`` to ``"DELAY0"``. The
+SDF gives the line and the primary network no delay, so the routed figures
+cannot show the balance, and the tap count stands for it. That 39 taps is
+the count the vendor's tools program for this mode is assumed and was not
+confirmed here.
+
+As an example, the PHY drives each nibble from 1.2 ns before to 1.2 ns
+after the ``RXC`` edge at its own pins. The board takes up to 0.1 ns of
+that, and the ECP5 needs 0.52 ns on each side at our pins, so 0.58 ns is
+left for setup and for hold. The 1.1 ns at our pins also meets the 1.0 ns
+that RGMII asks a receiver to accept.
+
+``scripts/check_rgmii_budget.py`` (``make io-budget``) checks each seed's
+routed netlist and SDF for the structure and takes the margins from the
+table below. For every receive pin the I/O logic must be clocked by
+``rgmii_rxc``, its input delay must be in use with exactly
+``centered_taps``, and its clock path in the SDF must run from the ``RXC``
+pad through one ``DCCA``. The ``RXC`` pad must be a ``PCLKT`` input in the
+Trellis database. The setup margin is ``rx_phy_setup`` less
+``rx_board_skew`` and ``centered_setup``, and the hold margin likewise with
+the hold figures. Both must be positive, and the window at our pins must
+cover ``rx_setup`` and ``rx_hold``.
+On seed 1 of the first routed run with this structure, all five receive
+pins carry 39 taps, their clock comes from C17 through one ``DCCA``, and
+the check passes with 0.58 ns of setup and hold margin (run record RGMII
+receive with centred input delays).
 
 .. list-table::
    :header-rows: 1
@@ -2058,31 +2073,40 @@ count. Both input buffers are LVCMOS25 and are taken as equal.
      - Symbol
      - Value
      - Source
-   * - Data valid before each ``RXC`` edge at our pins (TsetupR)
+   * - Data valid before each ``RXC`` edge at the PHY's pins (TsetupT)
+     - ``rx_phy_setup``
+     - 1.2 ns
+     - RGMII version 2.0, integrated delay, as tabulated in the KSZ9031RNX
+       data sheet (RGMII Timing). The board's PHY is assumed to meet it
+   * - Data valid after each ``RXC`` edge at the PHY's pins (TholdT)
+     - ``rx_phy_hold``
+     - 1.2 ns
+     - as ``rx_phy_setup``
+   * - Skew between ``RXC`` and data on the board
+     - ``rx_board_skew``
+     - 0.1 ns
+     - assumed, as ``board_skew`` of the transmit budget
+   * - Setup that a receiver must accept (TsetupR)
      - ``rx_setup``
      - 1.0 ns
-     - RGMII version 2.0, integrated delay
-   * - Data valid after each ``RXC`` edge at our pins (TholdR)
+     - RGMII version 2.0, integrated delay, as ``rx_phy_setup``
+   * - Hold that a receiver must accept (TholdR)
      - ``rx_hold``
      - 1.0 ns
-     - RGMII version 2.0, integrated delay
-   * - ``IDDRX1F`` setup
-     - ``iddr_setup``
-     - 0.3 ns
-     - assumed
-   * - ``IDDRX1F`` hold
-     - ``iddr_hold``
-     - 0.3 ns
-     - assumed
-   * - Input delay step (``DELAYG`` with a fixed tap count)
-     - ``delay_tap``
-     - 25 ps
-     - assumed, as the ``DELAYF`` step
-   * - ``RXC`` insertion that the SDF does not show (input buffer to
-       ``DCCA``, ``DCCA`` and primary network)
-     - ``rxc_hidden_insertion``
-     - not known
-     - device data sheet or a measurement on the board
+     - as ``rx_setup``
+   * - Setup at our pins, ``GDDRX1_RX.SCLK.Centered``
+     - ``centered_setup``
+     - 0.52 ns
+     - assumed, not read here (ECP5 and ECP5-5G Family Data Sheet,
+       External Switching Characteristics)
+   * - Hold at our pins, ``GDDRX1_RX.SCLK.Centered``
+     - ``centered_hold``
+     - 0.52 ns
+     - assumed, as ``centered_setup``
+   * - Taps that nextpnr writes for ``SCLK_CENTERED``
+     - ``centered_taps``
+     - 39 taps
+     - nextpnr 0.11 ECP5 packer. Taken as the device's preset (assumed)
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -2099,6 +2123,12 @@ setup. The hold margin is the half period less the PHY's delay and its
 tolerance, the skew and the PHY's hold. With the figures below both are
 2.0 - 0.2 - 0.3 - 1.0 = 0.5 ns, and the skew at our pins (0.2 ns) is
 within the TskewT of a transmitter without delay.
+
+Nothing on the receive side changes these figures. The transmit pins have
+no delay cell, and the centring comes from the PHY's delay on ``TXC``. That
+delay is a feature of the PHY's input, not part of RGMII version 2.0, whose
+integrated delay sits at the transmitter, so its figures stay assumed until
+the board's PHY is chosen.
 
 .. list-table::
    :header-rows: 1

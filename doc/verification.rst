@@ -892,10 +892,13 @@ crossing check's. ``tests/test_check_hold.py`` runs the hold check on a
 two-flop design (``tests/cases/checks/hold_skew.sdf``) whose path passes by
 0.148 ns on the SDF alone and must fail once the assumed clock skew is
 taken off. ``tests/test_check_rgmii_budget.py`` runs the RGMII budget on a
-small routed RGMII port against copies of the specification, and it must
-fail while the hidden ``RXC`` insertion is not known, fail on a hold margin
-below zero, and stop with an error when a budget section, a row or the
-routed netlist is missing. ``tests/test_compare_netlists.py`` gives the
+small routed RGMII port against copies of the specification. It must pass
+the centred structure and fail when a receive pin has no input delay or a
+tap count other than the ``SCLK_CENTERED`` preset, when ``RXC`` comes from
+a pin that is not a ``PCLK`` input or reaches the pins without a ``DCCA``,
+and when the board skew leaves a negative margin. It must stop with an
+error when a budget section, a row, a figure or the routed netlist is
+missing. ``tests/test_compare_netlists.py`` gives the
 netlist comparison of ``make synth-twice`` small netlists that differ only
 in source directories, which must compare equal, and in a flop's reset
 value or the order of two cells, which must not.

@@ -10,15 +10,23 @@ module host_rgmii_rx (
   output logic [7:0] rx_data
 );
 
-  // The PHY delays rgmii_rxc internally (RGMII-ID), so the pins are sampled
-  // directly on the clock edges. Q0 holds the rising-edge sample and Q1 the
-  // falling-edge sample that follows it.
+  // The PHY delays rgmii_rxc internally (RGMII-ID), so the data arrives
+  // centred on the clock edges. DELAYG in SCLK_CENTERED mode matches the
+  // clock's insertion from its PCLK pin. DEL_VALUE must stay "DELAY0",
+  // because nextpnr takes any other value as the tap count instead of the
+  // mode's preset. Q0 holds the rising-edge sample and Q1 the falling-edge
+  // sample that follows it.
   wire [4:0] pins = {rgmii_rx_ctl, rgmii_rxd};
-  wire [4:0] rise, fall;
+  wire [4:0] delayed, rise, fall;
 
   for (genvar i = 0; i < 5; i++) begin : capture
+    DELAYG #(.DEL_MODE("SCLK_CENTERED"), .DEL_VALUE("DELAY0")) delay (
+      .A(pins[i]),
+      .Z(delayed[i])
+    );
+
     IDDRX1F iddr (
-      .D   (pins[i]),
+      .D   (delayed[i]),
       .SCLK(clk_rgmii_rx),
       .RST (1'b0),
       .Q0  (rise[i]),

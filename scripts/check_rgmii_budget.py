@@ -2,13 +2,16 @@
 """RGMII receive and transmit margins of a routed seed against the specification's budget."""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
 
 from routed_netlist import Netlist
-from sdf_timing import InputError, insertion, parse_sdf
+from sdf_timing import InputError, clock_path, insertion, parse_sdf
 
+IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
+RECEIVE_CLOCK = "rgmii_rxc"
 RECEIVE_PINS = ["rgmii_rx_ctl"] + [f"rgmii_rxd[{i}]" for i in range(4)]
 TRANSMIT_CLOCK = "rgmii_txc"
 TRANSMIT_PINS = ["rgmii_tx_ctl"] + [f"rgmii_txd[{i}]" for i in range(4)]
@@ -16,14 +19,15 @@ TRANSMIT_PINS = ["rgmii_tx_ctl"] + [f"rgmii_txd[{i}]" for i in range(4)]
 # Section titles of the specification that hold the budget tables, and the
 # symbols that each table must give
 SECTIONS = {
-    "RGMII receive": ("rx_setup", "rx_hold", "iddr_setup", "iddr_hold", "delay_tap",
-                      "rxc_hidden_insertion"),
+    "RGMII receive": ("rx_phy_setup", "rx_phy_hold", "rx_board_skew", "rx_setup", "rx_hold",
+                      "centered_setup", "centered_hold", "centered_taps"),
     "RGMII transmit": ("tx_half_period", "phy_tx_delay", "phy_tx_delay_tolerance",
                        "phy_setup", "phy_hold", "tx_hidden_skew", "board_skew", "tx_skew_limit"),
     "MDIO": ("mdio_setup", "mdio_hold", "mdio_required", "mdio_read_delay", "mdio_read_margin"),
     "Status inputs": ("status_width", "status_latency"),
 }
 UNKNOWN = "not known"
+TAP_COUNTS = {"centered_taps"}
 
 
 def read_budget(path):
@@ -58,9 +62,6 @@ def read_budget(path):
                 raise InputError(f"{path}: section '{title}' gives no row for ``{symbol}``")
             value, source = found[symbol]
             figures[symbol] = (parse_value(value, symbol, path), source)
-            # Only the hidden insertion may wait for a device figure
-            if figures[symbol][0] is None and symbol != "rxc_hidden_insertion":
-                raise InputError(f"{path}: ``{symbol}`` is {UNKNOWN}, but the budget needs it")
     return figures
 
 
@@ -84,11 +85,15 @@ def table_rows(lines, start):
 
 def parse_value(text, symbol, path):
     if text == UNKNOWN:
-        return None
+        raise InputError(f"{path}: ``{symbol}`` is {UNKNOWN}, but the budget needs it")
+    if symbol in TAP_COUNTS:
+        match = re.fullmatch(r"(\d+) taps", text)
+        if not match:
+            raise InputError(f"{path}: ``{symbol}`` has '{text}', not a count of taps")
+        return int(match.group(1))
     match = re.fullmatch(r"(-?\d+(?:\.\d+)?) (ns|ps)", text)
     if not match:
-        raise InputError(f"{path}: ``{symbol}`` has '{text}', not a figure in ns or ps "
-                         f"or '{UNKNOWN}'")
+        raise InputError(f"{path}: ``{symbol}`` has '{text}', not a figure in ns or ps")
     value = float(match.group(1))
     return value / 1000.0 if match.group(2) == "ps" else value
 
@@ -108,22 +113,40 @@ def route(timing, source, sink):
 
 
 def taps(netlist, cell):
-    """Input delay of a receive pin in taps, with the cell's delay mode."""
+    """Tap count of a pin's input delay, and whether the delay is in the data path."""
     parameters = netlist.cells[cell].get("parameters", {})
     value = parameters.get("DELAY.DEL_VALUE")
     if value is None or not re.fullmatch(r"[01]+", value):
         raise InputError(f"{cell} has no readable DELAY.DEL_VALUE ({value!r})")
-    mode = parameters.get("DELAY.DEL_MODE", "")
-    if mode and mode != "USER_DEFINED":
-        raise InputError(f"{cell} has delay mode {mode}, whose delay this budget does not know")
     used = bool(netlist.cells[cell]["connections"].get("INDD"))
     return int(value, 2), used
 
 
-def receive(timing, netlist, figures):
+def pclk_pad(netlist, iodb):
+    """Ball of the RXC pad and the Trellis function of its site."""
+    cell = f"{RECEIVE_CLOCK}$tr_io"
+    if cell not in netlist.cells:
+        raise InputError(f"no I/O cell {cell} in the routed netlist")
+    attributes = netlist.cells[cell].get("attributes", {})
+    bel = attributes.get("NEXTPNR_BEL", "")
+    match = re.fullmatch(r"X(\d+)/Y(\d+)/PIO([A-D])", bel)
+    if not match:
+        raise InputError(f"{cell} has no readable NEXTPNR_BEL ({bel!r})")
+    try:
+        sites = json.loads(Path(iodb).read_text())["pio_metadata"]
+    except (OSError, ValueError, KeyError) as err:
+        raise InputError(f"cannot read the Trellis I/O database {iodb}: {err}") from err
+    column, row, pio = int(match.group(1)), int(match.group(2)), match.group(3)
+    for site in sites:
+        if (site.get("col"), site.get("row"), site.get("pio")) == (column, row, pio):
+            return attributes.get("LOC", bel), site.get("function", "")
+    raise InputError(f"{iodb} has no site for {cell} at {bel}")
+
+
+def receive(timing, netlist):
     rows = []
     clock_net = None
-    tap = figures["delay_tap"][0]
+    pad = (f"{RECEIVE_CLOCK}$tr_io", "O")
     for pin in RECEIVE_PINS:
         cell = io_logic(netlist, pin)
         net = netlist.clock_net(cell, "CLK")
@@ -133,18 +156,16 @@ def receive(timing, netlist, figures):
             raise InputError(f"{cell} is clocked by {net}, not by {clock_net}")
         if (cell, "CLK") not in timing.driver:
             raise InputError(f"{cell}/CLK has no clock route in the SDF")
-        clock_low, clock_high = insertion(timing, (cell, "CLK"))
+        root, steps = clock_path(timing, (cell, "CLK"))
+        buffers = [step[0][0] for step in steps if timing.types.get(step[0][0]) == "DCCA"
+                   and step[0][1] == "CLKO"]
         data_low, data_high = route(timing, (f"{pin}$tr_io", "O"), (cell, "PADDI"))
         count, used = taps(netlist, cell)
-        delay = count * tap
-        # Clock behind data at the sampler, from the SDF and the input delay
-        behind_low = clock_low - data_high - delay
-        behind_high = clock_high - data_low - delay
-        rows.append({"pin": pin, "clock": (clock_low, clock_high), "data": (data_low, data_high),
-                     "taps": count, "delay_cell": used, "behind": (behind_low, behind_high)})
-    if "rgmii_rxc" not in (clock_net or ""):
-        raise InputError(f"the receive I/O logic is clocked by {clock_net}, not by rgmii_rxc")
-    return rows
+        rows.append({"pin": pin, "data": (data_low, data_high), "taps": count,
+                     "delay_cell": used, "root": root, "buffers": buffers})
+    if RECEIVE_CLOCK not in (clock_net or ""):
+        raise InputError(f"the receive I/O logic is clocked by {clock_net}, not by {RECEIVE_CLOCK}")
+    return rows, pad
 
 
 def transmit(timing, netlist):
@@ -175,13 +196,15 @@ def main():
     parser.add_argument("--sdf", required=True, type=Path)
     parser.add_argument("--routed", required=True, type=Path)
     parser.add_argument("--spec", required=True, type=Path, help="doc/specification.rst")
+    parser.add_argument("--iodb", default=IODB, type=Path, help="Trellis iodb.json of the device")
     args = parser.parse_args()
 
     try:
         figures = read_budget(args.spec)
         timing = parse_sdf(args.sdf, all_checks=True)
         netlist = Netlist(args.routed)
-        rx_rows = receive(timing, netlist, figures)
+        rx_rows, rx_pad = receive(timing, netlist)
+        ball, function = pclk_pad(netlist, args.iodb)
         tx_rows = transmit(timing, netlist)
     except InputError as err:
         print(f"check_rgmii_budget: ERROR: {err}")
@@ -189,38 +212,45 @@ def main():
 
     value = {symbol: figure for symbol, (figure, _) in figures.items()}
     failures = []
-    undecided = []
 
-    # Receive: the PHY's window at our pins, less the sampler, moved by how
-    # far the clock reaches the sampler behind the data
-    hidden = value["rxc_hidden_insertion"]
+    # Receive: the structure of the routed design, then the margins of
+    # the interface figures
+    expected = value["centered_taps"]
     print(f"RGMII receive ({args.sdf}):")
-    print(f"  {'pin':<14} {'RXC ns':>13} {'data ns':>13} {'taps':>5} {'setup ns':>9} {'hold ns':>9}")
+    print(f"  RXC pad {ball}, site function {function or 'none'}")
+    if not function.startswith("PCLKT"):
+        failures.append(f"the RXC pad {ball} is not a PCLK true input ({function or 'none'})")
+    print(f"  {'pin':<14} {'pad route ns':>13} {'delay taps':>10}  clock path")
     for row in rx_rows:
-        behind_low, behind_high = row["behind"]
-        extra = hidden or 0.0
-        setup = value["rx_setup"] - value["iddr_setup"] + behind_low + extra
-        hold = value["rx_hold"] - value["iddr_hold"] - behind_high - extra
-        row["setup"], row["hold"] = setup, hold
-        delay = f"{row['taps']:>5}" if row["delay_cell"] else f"{'none':>5}"
-        print(f"  {row['pin']:<14} {row['clock'][0]:6.3f}-{row['clock'][1]:<6.3f} "
-              f"{row['data'][0]:6.3f}-{row['data'][1]:<6.3f} {delay} {setup:9.3f} {hold:9.3f}")
-    setup = min(row["setup"] for row in rx_rows)
-    hold = min(row["hold"] for row in rx_rows)
-    if hidden is None:
-        print(f"  The RXC insertion that the SDF does not show is {UNKNOWN}. Each ns of it adds "
-              f"to setup and takes from hold, so hold holds only while it stays under "
-              f"{hold:.3f} ns.")
-        undecided.append(f"receive hold margin is {hold:.3f} ns less the RXC insertion that "
-                         f"the SDF does not show, which the specification gives as {UNKNOWN}")
-    else:
-        print(f"  With {hidden:.3f} ns of RXC insertion that the SDF does not show: worst setup "
-              f"margin {setup:.3f} ns, worst hold margin {hold:.3f} ns")
-        for name, margin in (("setup", setup), ("hold", hold)):
-            if margin < 0:
-                failures.append(f"receive {name} margin {margin:.3f} ns")
-    if not any(row["delay_cell"] for row in rx_rows):
-        print("  No receive pin has an input delay cell, so nothing offsets the RXC insertion.")
+        delay = f"{row['taps']:>10}" if row["delay_cell"] else f"{'none':>10}"
+        root = "/".join(row["root"])
+        via = ", ".join(row["buffers"]) or "no DCCA"
+        print(f"  {row['pin']:<14} {row['data'][0]:6.3f}-{row['data'][1]:<6.3f} {delay}  "
+              f"from {root} through {via}")
+        if not row["delay_cell"]:
+            failures.append(f"{row['pin']} has no input delay cell")
+        elif row["taps"] != expected:
+            failures.append(f"{row['pin']} has {row['taps']} delay taps, not the "
+                            f"SCLK_CENTERED preset of {expected}")
+        if row["root"] != rx_pad or len(row["buffers"]) != 1:
+            failures.append(f"{row['pin']} is clocked from {root} through {via}, not from the "
+                            f"RXC pad through one DCCA")
+    window_setup = value["rx_phy_setup"] - value["rx_board_skew"]
+    window_hold = value["rx_phy_hold"] - value["rx_board_skew"]
+    rx_setup = window_setup - value["centered_setup"]
+    rx_hold = window_hold - value["centered_hold"]
+    print(f"  At our pins the data is valid {window_setup:.3f} ns before and {window_hold:.3f} ns "
+          f"after each RXC edge (TsetupR and TholdR {value['rx_setup']:.3f} and "
+          f"{value['rx_hold']:.3f} ns)")
+    print(f"  With SCLK_CENTERED setup {value['centered_setup']:.3f} ns and hold "
+          f"{value['centered_hold']:.3f} ns: worst setup margin {rx_setup:.3f} ns, worst hold "
+          f"margin {rx_hold:.3f} ns")
+    for name, margin in (("setup", rx_setup), ("hold", rx_hold)):
+        if margin < 0:
+            failures.append(f"receive {name} margin {margin:.3f} ns")
+    if window_setup < value["rx_setup"] or window_hold < value["rx_hold"]:
+        failures.append(f"receive window at our pins {window_setup:.3f}/{window_hold:.3f} ns, "
+                        f"under TsetupR/TholdR {value['rx_setup']:.3f}/{value['rx_hold']:.3f} ns")
 
     # Transmit: our clock-to-data skew, then the PHY's own delay on TXC
     print("RGMII transmit:")
@@ -257,9 +287,7 @@ def main():
 
     for failure in failures:
         print(f"FAIL: {failure}")
-    for item in undecided:
-        print(f"UNDECIDED: {item}")
-    if failures or undecided:
+    if failures:
         print("check_rgmii_budget: FAIL")
         return 1
     print("check_rgmii_budget: PASS")

@@ -169,6 +169,16 @@ module tb_ecp5_models;
       .A(delay_in), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
       .Z(delay_out), .CFLAG(delay_flag));
 
+  // Fixed delays on the same input
+  logic fixed_user_out;
+  logic fixed_centered_out;
+  longint fixed_start;
+  longint fixed_ps;
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) fixed_user (.A(delay_in), .Z(fixed_user_out));
+  DELAYG #(.DEL_MODE("SCLK_CENTERED"), .DEL_VALUE("DELAY0")) fixed_centered (
+      .A(delay_in), .Z(fixed_centered_out));
+
   task automatic measure_delay(output longint delay_ps);
     longint start;
     #5000;
@@ -322,6 +332,14 @@ module tb_ecp5_models;
     check(delay_ps[4] == 100 + 127 * 25, "DELAYF upper end");
     move_taps(130, 1'b1);
     check(delay_flag == 1'b1, "DELAYF CFLAG at tap 0");
+
+    // Fixed delays
+    #5000 delay_in = ~delay_in;
+    fixed_start = $time;
+    #1 check(fixed_centered_out == delay_in, "DELAYG SCLK_CENTERED undelayed");
+    @(fixed_user_out) fixed_ps = $time - fixed_start;
+    $display("DELAYG: USER_DEFINED 40 taps %0d ps, SCLK_CENTERED 0 ps", fixed_ps);
+    check(fixed_ps == 100 + 40 * 25, "DELAYG USER_DEFINED delay");
 
     // PLL frequencies, static phase and lock
     wait (pll_lock === 1'b1);

@@ -194,7 +194,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Trigger spread at release length | `triggers` seed 43 fires every trigger across 2,034 ps of the eight crates, 34 ps over one bit. Each sync rounds the one-way delay to the nearest bit, so two crates at opposite ends of the rounding sit a bit apart before any measurement error. Not traced further |
 | Reset release chain | Since `aaa2d7c` the `rst_link` release and each of its 13 copies pass three flops, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null compare is checked against its direct form only in the stepping ticks of the unit test |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
-| I/O primitive behaviour is assumed | `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
+| I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion; `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
@@ -210,7 +210,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | MDIO | Checked only against our own clause 22 PHY model, in the unit test and the top-level `mdio` case |
 | Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots (R2); the table sequencer now fills every free slot in `sequencer_slots` |
 | Review cases F1 (top level), F5 | Not reachable from the pins to the cycle; F1 and the release-cycle cases are covered by the merge engine's unit test, F5 is open |
-| Host port limits | RGMII receive timing relies on the PHY's internal delay and is not budgeted against the clock tree; no IPv4 options or ICMP; a register unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset |
+| Host port limits | RGMII receive is budgeted with assumed interface figures of the ECP5 for `DELAYG` in `SCLK_CENTERED` mode (0.52 ns setup and hold at the pins, not read from the data sheet here) and with nextpnr's preset of 39 taps for that mode, which was not compared with the vendor's tools; no IPv4 options or ICMP; a register unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset |
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
 | Settings and reset alone | After a `clk_sys` or `clk_link` reset alone `hub_regs` sends the settings again (review row X3); no case yet compares the registers with the epoch grid after such a reset, and no case resets `clk_sys` after a retrain (X2) |
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |

@@ -307,8 +307,8 @@ fourstate:
 
 # Unit tests of each block, written beside the block
 unit:
-	$(MAKE) -C sim/unit/merge_engine test mux_proof
-	$(MAKE) -C sim/unit/host_port test
+	$(MAKE) -C sim/unit/merge_engine test mux_proof release_cases
+	$(MAKE) -C sim/unit/host_port test late_answer
 	$(MAKE) -C sim/unit/crate_port test
 	bash sim/unit/top/run.sh
 	bash sim/unit/sequencer/run.sh

@@ -420,8 +420,11 @@ naming it does not mean that it has passed.
        empties the buffer only on a release outside the window, which
        misses this case (see F14).
      - ``model/epoch_messages.m``; ``sim/unit/merge_engine`` numbering restart;
-       ``sim/unit/top`` restart strobe at the new origin. A top-level case
-       with an early result held across a length change is open
+       ``sim/unit/top`` restart strobe at the new origin;
+       ``tests/cases/restart_flush.json`` (results 7 epochs ahead held across
+       a change from 32 to 8 slots, then no duplicate and one absent
+       source in the new numbering, and a second round with results for
+       epochs 0 and 5 held before any release, the failing case itself)
    * - F2
      - A result for epoch ``e`` that reaches the merge engine in the same cycle
        as the release strobe of ``e`` is written after the release has read the
@@ -439,7 +442,8 @@ naming it does not mean that it has passed.
      - high
      - The release reads the entry as it was before the write.
      - ``model/merge_pipeline.m``, ``sim/unit/merge_engine`` release-cycle
-       results, run by ``make unit``
+       results, run by ``make unit``. The current RTL counts the result
+       early (see F4), so the read is never tested with a write beside it
    * - F4
      - If the release's clear overrides a result written to the same entry in
        the same cycle, an accepted result for ``e + 8`` is lost without a
@@ -447,9 +451,10 @@ naming it does not mean that it has passed.
        wins).
      - high
      - A result write wins over the release clear.
-     - ``model/merge_pipeline.m``. Testbench case (open): results for ``e + 8``
-       in the release cycle of ``e`` from every crate, merged eight epochs
-       later
+     - ``model/merge_pipeline.m``; ``sim/unit/merge_engine``
+       ``release_cases.sh``, case ``e_plus_8`` (every crate, a second copy
+       later). It fails on the current RTL, which counts the result early,
+       and is listed. The pins cannot place a result in the release cycle
    * - F5
      - A commit armed again in the swap cycle stays pending after the swap, and
        the next release swaps back, so the new table is used for one epoch only
@@ -457,8 +462,11 @@ naming it does not mean that it has passed.
      - medium
      - The commit stays pending through the swap cycle, and arming it again
        then is ignored.
-     - ``model/merge_pipeline.m``. Testbench case (open): ``SUB_COMMIT``
-       written in the cycle after a swapping release strobe
+     - ``model/merge_pipeline.m``; ``sim/unit/merge_engine``
+       ``release_cases.sh``, cases ``commit_0``, ``commit_1`` and
+       ``commit_2`` (the write 0, 1 and 2 cycles after the strobe).
+       ``commit_1`` fails on the current RTL, which arms the commit again,
+       and is listed. The pins cannot time a write to one cycle
    * - F6
      - A crossbar that reads the live bank pointer while the swap lands a cycle
        later takes bit 0 from the old bank and bit 1 from the new
@@ -481,7 +489,10 @@ naming it does not mean that it has passed.
      - medium
      - The full 40-bit origin goes in bits 47 to 8 of the timestamp field, and
        the payload's copy must match.
-     - Retrain with the slot counter past 2^32 from the origin (open)
+     - ``tests/cases/origin_retrain.json`` (the testbench presets the time
+       base to 2^32 + 1024 slots past an origin of 2^36 with
+       ``+slot_preset`` and ``+origin_preset``, then training and a
+       retrain)
    * - F9
      - The eye change was said to take 64 ticks, but ``LOADN`` takes up to 2
        ticks and 32 moves take 64.
@@ -505,7 +516,11 @@ naming it does not mean that it has passed.
      - low
      - Every comparison uses the difference modulo the field width, and epoch
        boundaries are found by counting slots.
-     - Run started just before the slot-number wrap (open)
+     - ``tests/cases/slot_wrap.json`` (the testbench presets the time base
+       to 512 slots before the wrap with ``+slot_preset``, then triggers
+       across it and a retrain after it). It
+       fails on the current RTL and is listed: sync frames carry
+       ``160 n`` of the wrapped slot number instead of hub time
    * - F12
      - The ``clk_link`` to ``clk_sys`` crossing leaves 3.1 ns for clock-to-out
        and route, but a port at the die edge is much further than that from the

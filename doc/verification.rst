@@ -58,8 +58,14 @@ are listed below with the figure of the specification each one rests on.
      - Frame types
    * - Sync time
      - A sync frame's time lies within one bit of ``160 n`` plus the
-       ``txd`` cable delay.
+       ``txd`` cable delay, modulo 2^48. The slot ``n`` is counted on from
+       the first slot number seen and does not wrap at 2^40.
      - Time and triggers
+   * - Epoch configuration
+     - The origin is the 40-bit field of the timestamp, and the payload
+       repeats its low 32 bits. A new origin is a multiple of 64 at least
+       64 slots ahead, and every port names the same one.
+     - Frame types, Epochs and results
    * - Receive grid
      - Every crate frame on a trained link reaches the hub pins between
        1.0 and 4.5 ns before bit ``160 n + 380`` of hub time, the receive
@@ -344,6 +350,34 @@ runs them.
      - The parent model against a crate model (``sim/tb/tb_parent_link.sv``),
        as described in the Verification models document.
      - S4 (model)
+   * - ``restart_flush``
+     - At 32-slot epochs crates 3 and 5 send a result 7 epochs ahead of
+       the next release, which the hub holds. Results are then disabled,
+       the length set to 8 and results enabled again, so the numbering
+       restarts at a new origin before that epoch is released. Crate 5
+       sends its result for the same epoch number in the new numbering and
+       crate 3 drops it. No ``DUPLICATE_COUNT`` may grow, and crate 3 must
+       be counted absent for that epoch. A second round changes to 16-slot
+       epochs, holds every crate's result for epoch 0 and those of crates
+       3 and 5 for epoch 5, and disables results before epoch 0 is
+       released, so that the next epoch to release is still 0 when the
+       length changes to 8. The same checks follow, with crate 3 absent in
+       the new epoch 5.
+     - F1
+   * - ``origin_retrain``
+     - Starts the time base 2^32 + 1024 slots after an origin at slot
+       2^36 (see Time base preset). Every link trains there, crate 2 drops
+       for 20 slots and retrains, and no ``ABSENT_COUNT``, ``LATE_COUNT``,
+       ``DUPLICATE_COUNT`` or ``EARLY_COUNT`` may grow outside the drop.
+     - F8
+   * - ``slot_wrap``
+     - Starts the time base 512 slots before the slot-number wrap, with
+       the origin there. Triggers fire from 2,000 bits before the wrap to
+       3,000 after it, epochs run on across it, then crate 4 drops and
+       retrains and a second set of triggers must fire at every crate. No
+       result may be counted absent, late, duplicate or early outside the
+       drop.
+     - F11
 
 The CI versions took the following simulated and wall times on this
 machine, with ten runs at once after a build of 84 s. The whole set took
@@ -513,16 +547,35 @@ the reset included.
 Design review findings R1 and R11 concern the pin plan and place and
 route, and are covered outside this testbench.
 
-Design review findings F2 and F5 have no testbench case yet. F2 needs a
-result to reach the merge engine in the ``clk_sys`` cycle of its epoch's
+Design review findings F2, F3, F4 and F5 have no testbench case. F2 to F4
+need a result to reach the merge engine in the ``clk_sys`` cycle of a
 release strobe. On a trained link a result reaches the engine 6 ticks
 before the strobe of its own slot, or a whole number of slots away from
-it, so no crate frame can be placed in that cycle from the pins, and the
-finding is left to the merge engine's unit test. F5 needs ``SUB_COMMIT`` to
-land in the ``clk_sys`` cycle after a release that swapped banks. A
-register write crosses RGMII and the host port, and its cycle of arrival
-cannot be set from the pins to within one 16 ns cycle, so a test would
-have to sweep the write time and could not tell which write hit.
+it, so no crate frame can be placed in that cycle from the pins. F5 needs
+``SUB_COMMIT`` to land in the ``clk_sys`` cycle after a release that
+swapped banks. A register write crosses RGMII and the host port, and its
+cycle of arrival cannot be set from the pins to within one 16 ns cycle, so
+a test would have to sweep the write time and could not tell which write
+hit. These findings are left to the merge engine's unit tests (see Merge
+engine release cycle).
+
+Time base preset
+~~~~~~~~~~~~~~~~
+
+Findings F8 and F11 need the slot counter 2^32 slots past the origin (23
+minutes) or at the slot-number wrap (4.07 days). ``tb_hub`` takes
+``+slot_preset=S`` and ``+origin_preset=O`` for these runs. At the first
+``clk_link`` falling edge after ``rst_link`` ends, the testbench adds ``S``
+to every slot count of ``time_base`` by hierarchical assignment (``slot``,
+``ahead_slot``, ``next_slot``, ``lead_slot`` and their registered
+increments), ``40 S`` to ``tick``, ``160 S`` to ``next_slot_bits`` and
+``next_slot_time``, sets ``epoch_origin`` to ``O`` and moves the epoch
+counters on by ``(S - O) / 8``. ``O`` defaults to ``S``. It must be a
+multiple of 64 and ``S - O`` a multiple of 8, the epoch length after reset,
+so that the position within the epoch does not change. No port has sent a
+frame at that point, so the hub then runs as one that started that long
+ago. The preset is in the testbench only and is left out of netlist runs.
+The reference model takes ``O`` as its epoch origin after every restart.
 
 Only ``basic`` and ``subscription`` load a full subscription table,
 because 384 register writes take about 220 us of simulated time. The
@@ -799,6 +852,13 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
    * - ``status_in_reset``
      - Every crate link up in the read sent during the ``clk_link`` reset
      - ``STATUS`` after the read (``link_reset_state``)
+   * - ``no_flush``
+     - Results held before a new origin kept in the reference model
+     - Source mask (``restart_flush``)
+   * - ``origin_low``
+     - Crate models take the origin from the payload's low 32 bits,
+       extended to the nearest 40-bit value, as before finding F8
+     - Counters and source mask (``origin_retrain``)
 
 Of the plants for the new cases, ``table_fire`` (``sequencer_slots``) and
 ``history_time`` (``history``) were seen to fail against the units'
@@ -817,6 +877,42 @@ sent results disabled with the first two settings words after a reset and
 the registered enable in a third. Its plants were run against a copy of
 ``hub_regs`` with that change, where ``grid_link`` and ``status_in_reset``
 each made it fail on its own check.
+
+``no_flush`` makes ``restart_flush`` fail on the mask of crate 3 in the
+epoch it dropped, and ``origin_low`` makes ``origin_retrain`` fail from the
+first training with ``ABSENT_COUNT`` growing on every crate. Each of the
+three new cases also ran against a changed copy of the design
+(``--rtl-dir``). With the merge engine's ``epoch_restart`` tied to 0,
+``restart_flush`` fails because every result of the first epoch in the new
+numbering is counted late. With the restart still moving the next epoch to
+0 but no longer emptying the reorder banks (their ``empty`` input tied to
+0), it fails in both rounds, because results of the new numbering are
+counted as duplicates of those held from before (crates 3 and 5 in the
+first round, every crate in the second). The second round needs a CONTROL
+write to reach the time base within about one slot. The testbench
+measures how long such a write takes to reach the time base and crate 0
+(2.06 us and 2.99 us in the CI run), times the write from that, and fails
+if epoch 0 was released or the held results were not seen at the pins.
+With the configuration frame's timestamp field cut to the low 32 bits of
+the origin, ``origin_retrain`` fails. ``slot_wrap`` fails on the design as
+it is (see Known misses of the review cases).
+
+Known misses of the review cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slot_wrap`` fails and is listed in ``tests/known_failures.txt``. Up to
+the wrap and across it, slots, merged epochs, results and the triggers of
+the crates trained before it are correct. The sync frames that the hub
+sends after the wrap carry ``160 n`` of the wrapped 40-bit slot number
+``n`` (``next_slot_time`` in ``time_base``), which is 2^40 slots, or
+1.76 x 10^14 bits, short of hub time, so crate 4, which retrains after the
+wrap, takes its time from them and never fires the second set of
+triggers. The Timing hub specification defines hub time by the 48-bit tick
+counter and slot ``n`` as the bits ``160 n`` to ``160 n + 159`` of it, which
+cannot both hold once slot numbers have wrapped. On a copy of ``time_base``
+that forms the next slot's time from the tick counter
+(``{tick - slot_tick + 40, 2'b00}``) ``slot_wrap`` passes, and so does
+``basic``.
 
 Frame history and MDIO unit tests
 ---------------------------------
@@ -1106,3 +1202,103 @@ Nine runs each plant one wrong expectation (``+plant=``) and must fail:
 the hand-over tick, the deadline, the second group's merged slot, the
 order on equal fire times, the number of entries read per slot, the
 commit epoch, the skip count, the counter clear and the lead.
+
+Merge engine release cycle
+--------------------------
+
+``sim/unit/merge_engine/release_cases.sh`` (``make release_cases`` there,
+part of ``make unit``) runs ``merge_release_cases_tb`` once per case, each
+from reset. The testbench drives the engine's ports directly, one result per
+crate and epoch and a release every 20 cycles, and reads the registers
+through the engine's own register port. A cycle below is a rising edge at
+the engine's ports, and offset 0 is the release strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected, from the Reorder and release rules and Subscriptions
+   * - ``e_plus_8``
+     - Every crate's result for ``e + 8`` at offset 0 of the release of
+       ``e`` (``e`` = 3), and a second copy with other data four epochs
+       later
+     - Epoch 3 merged from its own results, epoch 11 with every source
+       present and the first copies' data, ``DUPLICATE_COUNT`` 1 and
+       ``EARLY_COUNT`` and ``LATE_COUNT`` 0 on every crate
+   * - ``commit_0``, ``commit_1``
+     - A commit for epoch 14 that swaps crate 0's row to crate 1's bits,
+       and ``SUB_COMMIT`` written again at offset 0 or 1 of the swapping
+       release
+     - The second write has no effect: epochs 14 to 17 use the new bank,
+       ``SUB_COMMIT`` reads not pending on bank 1, ``SUB_ACTIVE_EPOCH``
+       reads 14
+   * - ``commit_2``
+     - The same write at offset 2
+     - It arms a commit whose epoch has passed, so epoch 15 swaps back and
+       ``SUB_ACTIVE_EPOCH`` reads 15
+
+Three planted expectations must fail: ``second_copy`` (epoch 11 expected
+with the second copies) with ``e_plus_8``, ``arm_taken`` (a swap back
+expected) with ``commit_0`` and ``arm_ignored`` (no swap back expected)
+with ``commit_2``. A failing case listed in ``tests/known_failures.txt``
+is reported and lets the script pass.
+
+On the current design ``commit_0``, ``commit_2`` and the three plants pass,
+and two cases fail and are listed. In ``e_plus_8`` every crate's result for
+epoch 11 is counted early, the second copy is accepted instead, and epoch
+11 carries the second copies' data. The reorder bank moves only the late
+bound in the release cycle, while its window still ends 7 ahead of the old
+next epoch, so the rows for ``e + 8`` of the rules table, and with them
+findings F3 and F4, are never reached. The random unit test
+(``merge_engine_tb``, ``make test``) has the engine's reading built into
+its model, so it passes.
+In ``commit_1`` the write is taken at offset 2 inside the engine, after the
+pending commit has ended, so the commit is armed again and epoch 15 swaps
+back. The specification keeps the commit pending through the swap cycle,
+which is offset 1 at the ports.
+
+Two changed copies of ``merge_reorder`` show that ``e_plus_8`` tests what
+it should. In the first the window's far end also moves in the release
+cycle, and an entry that the release empties in that cycle counts as free.
+``e_plus_8`` then passes. In the second, made from the first, the release
+clear wins over the result write (finding F4), and ``e_plus_8`` fails with
+the second copies' data in epoch 11.
+
+Host port late answers
+----------------------
+
+``sim/unit/host_port/tb_host_late_answer.sv`` (``make late_answer`` there,
+part of ``make unit``) runs ``host_port`` against a register bus model that
+answers one address, 0x6000, after 100, 300 or 1,000 ``clk_sys`` cycles and
+every other access in order 2 cycles after it is free. Each datagram puts
+the slow access first and reads and writes of ordinary registers after it.
+Every reply record must be either carried out, with its own register's
+data, or not carried out, with opcode bits 7 and 6 clear and the request's
+data. The slow access must be reported as not carried out, no record may
+carry the late answer's data, no operation may be carried out before the
+late answer has come, and the bus model must see no access while an answer
+is owed. After the 100-cycle answer all four following operations must be
+carried out, after the 300-cycle answer at least one but not the first,
+and after the 1,000-cycle answer none. A datagram sent after each must be
+carried out whole. The run with ``+plant=slow_done``, which expects the
+slow access carried out, must fail.
+
+The test was run against ``rtl/`` as it is and against a copy with the
+changed host port. On ``rtl/`` it fails: the operation after the 100-cycle
+access is issued at the time-out, takes the late answer as its own and
+returns ``0x5107A115`` for register 0x24, and accesses are issued while an
+answer is owed.
+
+Link monitor bursts
+-------------------
+
+``sim/unit/monitor/run.sh`` also runs ``tb_link_monitor`` with ``+burst``
+(``monitor_burst``, in Verilator and in Icarus). After the other phases
+the totals are cleared, one kind of one link pulses on 300 consecutive
+ticks, and then every kind of every link pulses on 600 consecutive ticks
+while the host reads totals without a break. Each total read after a burst
+must equal the pulses given, exactly. ``+plant=burst`` expects one pulse
+more on link 1 and must fail. On ``rtl/`` as it is the run fails: link 1
+reads 44 for its 300 pulses, because the 5-bit count of pulses not yet
+added wraps before the sweep comes round.

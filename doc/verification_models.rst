@@ -196,7 +196,8 @@ calls to predict it.
      - Return-delay frames with ``F`` less than two frames ahead, or before
        the frames were numbered
    * - ``config_errors``
-     - Configuration frames with an unknown key or an epoch length below 4
+     - Configuration frames with an unknown key, an epoch length below 4 or
+       two copies of the origin that differ
    * - ``unaligned_delay_changes``
      - Return-delay changes at an ``F`` where frames ``F - 1`` and ``F`` did
        not both carry the align request
@@ -783,8 +784,14 @@ say otherwise.
      - On, so that the hub can train a crate that has only just reset.
        A configuration frame sets it either way
    * - Epoch origin
-     - The 32 bits in the configuration frame are extended to 40 with the
-       value nearest the crate's current frame number
+     - Taken whole from bits 47 to 8 of the timestamp field. A frame whose
+       payload copy of the low 32 bits differs is refused and counted in
+       ``config_errors``. With ``origin_low_only`` set the crate takes the
+       payload's 32 bits and extends them to 40 with the value nearest its
+       current frame number, as it did before the full origin was sent
+   * - Frame numbers
+     - Counted modulo 2^40, and compared by their difference, so the crate
+       goes on across the slot-number wrap
    * - Disparity across a cut
      - The transmitter's running disparity carries on as if the cut frame
        had been sent whole

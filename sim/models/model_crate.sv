@@ -31,6 +31,7 @@ module model_crate #(
   int status_interval = 0;
   int keep_limit = 0;
   bit tx_mute = 0;
+  bit origin_low_only = 0;
 
   // Logs, as raw vectors because Icarus has no queues of structs
   logic [$bits(crate_received_t)-1:0] received[$];
@@ -264,6 +265,19 @@ module model_crate #(
     return 0;
   endfunction
 
+  // Slot numbers are 40 bits wide and compare by their difference
+  localparam longint SLOT_MASK = (longint'(1) << 40) - 1;
+
+  function automatic longint slot_wrap(input longint slot);
+    return slot & SLOT_MASK;
+  endfunction
+
+  function automatic longint slot_difference(input longint later, input longint earlier);
+    longint difference;
+    difference = (later - earlier) & SLOT_MASK;
+    return difference >= (longint'(1) << 39) ? difference - (longint'(1) << 40) : difference;
+  endfunction
+
   // Receive side
   function automatic void flag_error();
     errors++;
@@ -288,10 +302,10 @@ module model_crate #(
     expected_receive_start = index + BITS_PER_FRAME;
     current_receive_start = index;
 
-    number = numbered ? last_number + 1 : -1;
+    number = numbered ? slot_wrap(last_number + 1) : -1;
     if (numbered)
       last_number = number;
-    if (delay_pending && numbered && number >= delay_pending_frame) begin
+    if (delay_pending && numbered && slot_difference(number, delay_pending_frame) >= 0) begin
       return_delay = delay_pending_value;
       delay_pending = 0;
       delay_change_index = index;
@@ -410,7 +424,7 @@ module model_crate #(
           echo_ready.push_back(end_index);
         end
         HUB_RETURN_DELAY: begin
-          if (!numbered || longint'(frame.timestamp) < last_number + 2) begin
+          if (!numbered || slot_difference(longint'(frame.timestamp[39:0]), last_number) < 2) begin
             return_delay_rejects++;
             flag_error();
           end else begin
@@ -425,10 +439,17 @@ module model_crate #(
               if (frame.payload[15:0] < 16'd4) begin
                 config_errors++;
                 flag_error();
+              end else if (frame.payload[47:16] != frame.timestamp[39:8]) begin
+                // The two copies of the origin differ, so the frame is ignored
+                config_errors++;
+                flag_error();
               end else begin
                 epoch_length = longint'(frame.payload[15:0]);
-                epoch_origin = numbered ? origin_near(longint'(frame.payload[47:16]), last_number)
-                                        : longint'(frame.payload[47:16]);
+                if (origin_low_only)
+                  epoch_origin = numbered ? origin_near(longint'(frame.payload[47:16]), last_number)
+                                          : longint'(frame.payload[47:16]);
+                else
+                  epoch_origin = longint'(frame.timestamp[47:8]);
               end
             end
             KEY_TRAINING: training = frame.payload[0];
@@ -471,7 +492,7 @@ module model_crate #(
   // Transmit side
   function automatic longint result_epoch(input longint number, input int group);
     longint offset;
-    offset = number - longint'(group) - epoch_origin;
+    offset = slot_difference(number - longint'(group), epoch_origin);
     if (offset < epoch_length || offset % epoch_length != 0)
       return -1;
     return offset / epoch_length - 1;
@@ -556,15 +577,15 @@ module model_crate #(
         echoes_abandoned++;
       end
       // The echo never goes ahead of its ping's own frame, so the wait is never negative
-      if (echo_ready.size() > 0 && echo_ready[0] <= index && number >= echo_frame[0]) begin
+      if (echo_ready.size() > 0 && echo_ready[0] <= index && slot_difference(number, echo_frame[0]) >= 0) begin
         frame = make_frame({1'b0, CRATE_ECHO}, 48'(echo_slot[0]),
-                           {16'(16 * (number - echo_frame[0])), echo_sequence[0]});
+                           {16'(16 * slot_difference(number, echo_frame[0])), echo_sequence[0]});
         void'(echo_slot.pop_front());
         void'(echo_frame.pop_front());
         void'(echo_sequence.pop_front());
         void'(echo_ready.pop_front());
         echoes_sent++;
-      end else if (extra_epoch.size() > 0 && (!entry.numbered || number > extra_after[0])) begin
+      end else if (extra_epoch.size() > 0 && (!entry.numbered || slot_difference(number, extra_after[0]) > 0)) begin
         epoch = extra_epoch.pop_front();
         void'(extra_after.pop_front());
         frame = make_frame({1'b0, CRATE_RESULT}, 48'(epoch),

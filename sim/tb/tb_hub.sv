@@ -32,6 +32,8 @@ module tb_hub;
   bit          load_table;
   logic [7:0]  live_links;
   string       plant;
+  longint      slot_preset;
+  longint      origin_preset;
 
   longint cable_txd_ps[N];
   longint cable_fclk_ps[N];
@@ -76,6 +78,8 @@ module tb_hub;
     write_asymmetry = plusarg_long("write_asymmetry", 1) != 0;
     load_table = plusarg_long("table", 1) != 0;
     live_links = '0;
+    slot_preset = plusarg_long("slot_preset", 0);
+    origin_preset = plusarg_long("origin_preset", slot_preset);
     // A planted wrong expectation shows that each check can fail
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     for (int i = 0; i < N; i++) begin
@@ -202,6 +206,9 @@ module tb_hub;
     if (plant == "grid") reference.grid_tolerance_ps = -1;
     if (plant == "receive_delay") reference.receive_delay_plant_ps = 2000;
     if (plant == "spread") reference.latency_spread_plant_ps = 1;
+    if (plant == "no_flush") reference.keep_held_at_origin = 1;
+    reference.start_origin = plusarg_long("origin_preset", plusarg_long("slot_preset", 0));
+    reference.restart();
     bench_errors = 0;
   end
 
@@ -249,6 +256,44 @@ module tb_hub;
       link_count = 0;
     end
   end
+
+  // Time base preset
+  // Runs near a counter wrap start the time base at slot_preset instead of
+  // 0, with the epoch origin at origin_preset, as if the hub had run that
+  // long. Every slot count of the time base moves by the preset in the
+  // first ticks after rst_link, before any slot boundary and before any
+  // port has sent a frame. The origin is the preset slot unless given, and
+  // its distance to the preset must be a multiple of 8, the epoch length
+  // after reset, so the epoch counters only move by whole epochs.
+`ifndef HUB_NETLIST
+  always @(negedge dut.rst_link) begin
+    longint epochs_ahead;
+    if (slot_preset != 0) begin
+      @(negedge dut.clk_link);
+      if ((slot_preset - origin_preset) % 8 != 0 || origin_preset % 64 != 0 || origin_preset > slot_preset)
+        fail($sformatf("time base preset: origin %0d does not fit slot %0d", origin_preset, slot_preset));
+      epochs_ahead = (slot_preset - origin_preset) / 8;
+      if (dut.timing.slot_tick > 6'd30 || dut.timing.slot != '0)
+        fail($sformatf("time base preset came late, at slot %0d tick %0d", dut.timing.slot, dut.timing.slot_tick));
+      dut.timing.tick = dut.timing.tick + 48'(slot_preset * 40);
+      dut.timing.slot = dut.timing.slot + 40'(slot_preset);
+      dut.timing.slot_plus = dut.timing.slot_plus + 40'(slot_preset);
+      dut.timing.ahead_slot = dut.timing.ahead_slot + 40'(slot_preset);
+      dut.timing.ahead_slot_plus = dut.timing.ahead_slot_plus + 40'(slot_preset);
+      dut.timing.ahead_epoch = dut.timing.ahead_epoch + 40'(epochs_ahead);
+      dut.timing.epoch_origin = 40'(origin_preset);
+      dut.timing.next_slot = dut.timing.next_slot + 40'(slot_preset);
+      dut.timing.next_slot_plus = dut.timing.next_slot_plus + 40'(slot_preset);
+      dut.timing.next_slot_bits = dut.timing.next_slot_bits + 48'(slot_preset * 160);
+      dut.timing.next_slot_time = dut.timing.next_slot_time + 48'(slot_preset * 160);
+      dut.timing.lead_slot = dut.timing.lead_slot + 40'(slot_preset);
+      dut.timing.lead_slot_plus = dut.timing.lead_slot_plus + 40'(slot_preset);
+      dut.timing.lead_epoch = dut.timing.lead_epoch + 40'(epochs_ahead);
+      $display("%0t INFO time base preset to slot %0d, epoch origin %0d", $time, dut.timing.slot,
+               dut.timing.epoch_origin);
+    end
+  end
+`endif
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic pin_frame_t to_pin_frame(int port, model_pkg::line_frame_t frame);
@@ -345,6 +390,7 @@ module tb_hub;
       hub_out.keep_limit = 4;
       hub_in.keep_limit = 4;
       if (plant == "resume_disparity") hub_out.resume_comma = 10'b1100000101;
+      crate.origin_low_only = plant == "origin_low";
     end
 
     always @(line_reset_event)
@@ -638,7 +684,8 @@ module tb_hub;
   // Triggers
   longint trigger_fire_bits[$];
 
-  // The high words are written once, so each trigger costs three writes
+  // The high words are written only when they change, so each trigger
+  // costs three writes
   task automatic send_triggers(int count, longint lead_bits, longint spacing_bits);
     longint fire;
     int in_batch;
@@ -651,6 +698,8 @@ module tb_hub;
       fire = (longint'(($time - reference.t0_ps) / BIT_PS)) + lead_bits + spacing_bits * k +
              reference.time_offset_bits;
       trigger_fire_bits.push_back(fire);
+      if (k > 0 && (fire >> 32) != (trigger_fire_bits[trigger_fire_bits.size() - 2] >> 32))
+        phy.batch_add(8'h02, 16'h0041, 32'(fire >> 32));
       phy.batch_add(8'h02, 16'h0040, 32'(fire));
       phy.batch_add(8'h02, 16'h0042, 32'(k));
       phy.batch_add(8'h02, 16'h0044, 1);
@@ -1033,6 +1082,236 @@ module tb_hub;
     snapshot(1);
     check_counters(~live_links);
     check_fires(live_links);
+  endtask
+
+  // Counters that must not grow at all between the two snapshots
+  task automatic require_no_losses(string when);
+    string names[4];
+    longint grown;
+    names = '{"ABSENT_COUNT", "LATE_COUNT", "DUPLICATE_COUNT", "EARLY_COUNT"};
+    for (int i = 0; i < N; i++)
+      for (int k = 0; k < 4; k++) begin
+        grown = longint'(counters_after[i][k]) - longint'(counters_before[i][k]);
+        if (grown != 0) fail($sformatf("crate %0d: %s grew by %0d %s", i, names[k], grown, when));
+      end
+  endtask
+
+  // An early result held across an epoch length change. Crates 3 and 5
+  // send a result 6 epochs ahead. Before that epoch is released the length
+  // changes, and the numbering restarts at the new origin. The held results
+  // must be gone, so crate 5's result for the same number in the new
+  // numbering is no duplicate, and crate 3, which drops that one, is absent.
+  task automatic test_restart_flush();
+    longint base;
+    longint early;
+    longint origin_before;
+    longint old_release;
+    longint sent_after;
+    logic [31:0] value;
+    logic [31:0] releases;
+    time         issued;
+    time         landed;
+    time         told;
+    longint      earliest;
+    longint      latest;
+    bring_up(0);
+    run_epochs(1);
+    snapshot(0);
+    base = reference.current_epoch() + 1;
+    early = base + 7;
+    apply(3, APPLY_AHEAD, base, 7);
+    apply(5, APPLY_AHEAD, base, 7);
+    apply(3, APPLY_DROP, early, 0);
+    $display("%0t INFO results for epoch %0d sent with that of epoch %0d by crates 3 and 5", $time, early, base);
+
+    // The early results leave in the frames after the result frame of base
+    sent_after = reference.result_frame(base) + 3;
+    while (reference.current_slot() < sent_after) #(SLOT_PS);
+    old_release = reference.result_frame(early);
+    origin_before = reference.epoch_origin;
+    reference.merge_checks = 0;
+    write(16'h0003, 32'h0);
+    write(16'h0004, 32'd8);
+    write(16'h0003, 32'h2);
+    #(130 * SLOT_PS);
+    if (reference.epoch_origin == origin_before || reference.epoch_length != 8)
+      fail($sformatf("the epoch grid is still %0d slots from %0d", reference.epoch_length, reference.epoch_origin));
+    if (reference.epoch_origin >= old_release)
+      fail($sformatf("the new origin %0d is not before slot %0d, where epoch %0d would have been released",
+                     reference.epoch_origin, old_release, early));
+    $display("%0t INFO new origin %0d, old result frame of epoch %0d was %0d", $time, reference.epoch_origin, early,
+             old_release);
+    reference.enable_merge_checks(0);
+    while (reference.current_epoch() < early + 2) #(SLOT_PS);
+    snapshot(1);
+    check_counters(~live_links);
+    for (int i = 0; i < N; i++) begin
+      longint grown;
+      grown = longint'(counters_after[i][2]) - longint'(counters_before[i][2]);
+      if (grown != 0) fail($sformatf("crate %0d: DUPLICATE_COUNT grew by %0d across the restart", i, grown));
+    end
+    read(16'h0018 + 16'd3, value);
+    if (value == counters_before[3][0])
+      fail($sformatf("crate 3 was never counted absent, although it dropped its result for epoch %0d", early));
+
+    // Second round, before the numbering has released any epoch. Every
+    // crate's result for epoch 0 and the early results for epoch 5 are
+    // held, results are disabled before epoch 0 is released, and the
+    // length changes. The next epoch to release is then still 0, so
+    // without the flush the new epochs 0 and 5 would take the old results.
+    reference.merge_checks = 0;
+    origin_before = reference.epoch_origin;
+    issued = $time;
+    landed = issued + 6 * SLOT_PS;
+    told = issued + 8 * SLOT_PS;
+    fork
+`ifndef HUB_NETLIST
+      begin
+        @(negedge dut.timing.results_enable);
+        landed = $time;
+      end
+`endif
+      begin
+        @(negedge link[0].crate.results_enabled);
+        told = $time;
+      end
+    join_none
+    write(16'h0003, 32'h0);
+    #(4 * SLOT_PS);
+    $display("%0t INFO a CONTROL write reaches the time base %0d ps and crate 0 %0d ps after it is sent", $time,
+             landed - issued, told - issued);
+    write(16'h0004, 32'd16);
+    write(16'h0003, 32'h2);
+    apply(3, APPLY_AHEAD, 0, 5);
+    apply(5, APPLY_AHEAD, 0, 5);
+    apply(3, APPLY_DROP, 5, 0);
+    for (int k = 0; k < 200 && reference.epoch_length != 16; k++) #(SLOT_PS);
+    if (reference.epoch_length != 16) fail("the 16-slot epochs never took effect");
+    read(16'h0038, value);
+    $display("%0t INFO epochs of 16 slots from %0d, %0d releases so far", $time, reference.epoch_origin, value);
+
+    // Results off after the crates have begun frame O + 16, which they
+    // send 2.2 to 2.4 slots after the hub, and before the strobe of epoch 0
+    // at tick 30 of slot O + 19. The write is timed to the middle of that
+    // window with the two delays just measured.
+    sent_after = reference.epoch_origin + 16;
+    earliest = reference.slot_start(sent_after) + 14 * SLOT_PS / 5 - longint'(told - issued);
+    latest = reference.slot_start(sent_after) + 18 * SLOT_PS / 5 - longint'(landed - issued);
+    if (latest < earliest) fail("no time to send the write that disables results between frame O + 16 and the release");
+    while (longint'($time) < (earliest + latest) / 2) #(SLOT_PS / 16);
+    write(16'h0003, 32'h0);
+    while (reference.current_slot() < sent_after + 12) #(SLOT_PS);
+    if (!reference.held[3].exists(5) || !reference.held[5].exists(5) || !reference.held[0].exists(0))
+      fail("the results for epochs 0 and 5 were not seen at the pins before the length change");
+    read(16'h0038, releases);
+    if (releases != value)
+      fail($sformatf("%0d releases in the 16-slot numbering, expected none", releases - value));
+
+    snapshot(0);
+    write(16'h0004, 32'd8);
+    write(16'h0003, 32'h2);
+    #(130 * SLOT_PS);
+    if (reference.epoch_length != 8)
+      fail($sformatf("the epoch grid is still %0d slots from %0d", reference.epoch_length, reference.epoch_origin));
+    reference.enable_merge_checks(0);
+    while (reference.current_epoch() < 7) #(SLOT_PS);
+    snapshot(1);
+    check_counters(~live_links);
+    for (int i = 0; i < N; i++) begin
+      longint grown;
+      grown = longint'(counters_after[i][2]) - longint'(counters_before[i][2]);
+      if (grown != 0) fail($sformatf("crate %0d: DUPLICATE_COUNT grew by %0d across the second restart", i, grown));
+    end
+    if (counters_after[3][0] == counters_before[3][0])
+      fail("crate 3 was never counted absent, although it dropped its result for epoch 5");
+  endtask
+
+  // Crates retrain more than 2^32 slots after the epoch origin (with
+  // +slot_preset and +origin_preset), so they need the whole 40-bit origin
+  // from the configuration frame. Crate 2 drops and retrains in mid-run.
+  task automatic test_origin_retrain();
+    logic [31:0] value;
+    bring_up(0);
+    $display("%0t INFO slot %0d, %0d slots after the origin %0d, epoch %0d", $time, reference.current_slot(),
+             reference.current_slot() - reference.epoch_origin, reference.epoch_origin, reference.current_epoch());
+    if (reference.current_slot() - reference.epoch_origin < (longint'(1) << 32))
+      fail("the run is not 2^32 slots past the origin");
+    run_epochs(2);
+    snapshot(0);
+    run_epochs(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+    require_no_losses("before the retrain");
+
+    reference.set_live(2, 0);
+    snapshot(0);
+    apply(2, APPLY_MUTE, 20 * SLOT_PS, 0);
+    wait_us(10);
+    wait_links_up(8'hFF);
+    reference.set_live(2, 1);
+    reference.set_unsure(2, 0);
+    check_link_delays(8'h04, 0);
+    run_epochs(epochs);
+    snapshot(1);
+    reference.expect_retrain(2, longint'(snapshot_time[0]), longint'(snapshot_time[1]));
+    check_counters(~live_links | 8'h04);
+
+    // After the retrain every result must be accepted again
+    snapshot(0);
+    run_epochs(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+    require_no_losses("after the retrain");
+    read(link_register(2, 11), value);
+    $display("RESULT crate 2 retrains %0d", value);
+  endtask
+
+  // A run across the slot-number wrap (with +slot_preset just below 2^40).
+  // Frames, merged epochs, results and triggers must go on regularly, and
+  // sync frames keep carrying hub time, which does not wrap there.
+  task automatic test_slot_wrap();
+    longint wrap_slot;
+    longint now_bits;
+    wrap_slot = longint'(1) << 40;
+    bring_up(0);
+    if (reference.current_slot() > wrap_slot - 32)
+      fail($sformatf("the run reached slot %0d before bring-up ended, so the preset is too close to the wrap",
+                     reference.current_slot()));
+    $display("%0t INFO slot %0d, %0d slots before the wrap, epoch %0d", $time, reference.current_slot(),
+             wrap_slot - reference.current_slot(), reference.current_epoch());
+    run_epochs(1);
+    snapshot(0);
+
+    // Triggers from 2,000 bits before the wrap to 3,000 after it
+    now_bits = ($time - reference.t0_ps) / BIT_PS;
+    send_triggers(triggers, wrap_slot * FRAME_BITS - 2000 - now_bits, 5000 / (triggers > 1 ? triggers - 1 : 1));
+    while (reference.current_slot() < wrap_slot + longint'(epochs) * reference.epoch_length) #(SLOT_PS);
+    snapshot(1);
+    check_counters(~live_links);
+    require_no_losses("across the wrap");
+    check_fires(live_links);
+
+    // Crate 4 retrains after the wrap, so it is sent a new sync, the
+    // origin and the epoch length, and must still fire and merge
+    reference.set_live(4, 0);
+    snapshot(0);
+    apply(4, APPLY_MUTE, 20 * SLOT_PS, 0);
+    wait_us(10);
+    wait_links_up(8'hFF);
+    reference.set_live(4, 1);
+    reference.set_unsure(4, 0);
+    trigger_fire_bits.delete();
+    send_triggers(triggers, 8000, 1003);
+    run_epochs(epochs);
+    snapshot(1);
+    reference.expect_retrain(4, longint'(snapshot_time[0]), longint'(snapshot_time[1]));
+    check_counters(~live_links | 8'h10);
+    check_fires(live_links);
+    snapshot(0);
+    run_epochs(4);
+    snapshot(1);
+    require_no_losses("after crate 4 retrained");
+    $display("RESULT slot %0d at the end, epoch %0d", reference.current_slot(), reference.current_epoch());
   endtask
 
   // ======== Upstream port and parent hub ========
@@ -2685,6 +2964,9 @@ module tb_hub;
       "link_reset_state": test_link_reset_state();
       "history": test_history();
       "mdio": test_mdio();
+      "restart_flush": test_restart_flush();
+      "origin_retrain": test_origin_retrain();
+      "slot_wrap": test_slot_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -82,6 +82,8 @@ package tb_reference_pkg;
     bit     grid_unknown;
     pin_frame_t early_config;
     bit     early_config_seen;
+    bit     keep_held_at_origin;
+    longint start_origin;
 
     // Per-port state
     bit     tx_live[NUM_CRATES];
@@ -167,6 +169,8 @@ package tb_reference_pkg;
       commit_pending = 0;
       merge_checks = 0;
       first_checked_epoch = 0;
+      keep_held_at_origin = 0;
+      start_origin = 0;
       for (int i = 0; i < NUM_CRATES; i++) begin
         predicted_late[i] = 0;
         predicted_early[i] = 0;
@@ -214,7 +218,7 @@ package tb_reference_pkg;
       time_offset_bits = 0;
       time_offset_unsure = 0;
       epoch_length = longint'(EPOCH_LENGTH_DEFAULT);
-      epoch_origin = 0;
+      epoch_origin = start_origin;
       origin_pending = 0;
       grid_unknown = 1;
       early_config_seen = 0;
@@ -277,10 +281,11 @@ package tb_reference_pkg;
     function void set_epoch_grid(longint origin, longint length);
       epoch_origin = origin;
       epoch_length = length;
+      // Epoch numbers start again, so nothing kept by number carries over
       latency_epoch_start.delete();
       epoch_counted.delete();
       for (int i = 0; i < NUM_CRATES; i++) begin
-        held[i].delete();
+        if (!keep_held_at_origin) held[i].delete();
         unsure_epoch[i].delete();
         merged_epoch_seen[i] = -1;
       end
@@ -394,7 +399,7 @@ package tb_reference_pkg;
             fail($sformatf("crate %0d: ping in slot %0d names slot %0d", p, slot, f.timestamp[39:0]));
         end
         HT_CONFIG: begin
-          if (f.timestamp[7:0] == CFG_EPOCH_LENGTH) check_epoch_config(p, slot, f.payload);
+          if (f.timestamp[7:0] == CFG_EPOCH_LENGTH) check_epoch_config(p, slot, f.timestamp, f.payload);
         end
         HT_MERGED: merged_frame(p, slot, f);
         HT_TRIGGER: trigger_frame(p, slot, f);
@@ -416,7 +421,9 @@ package tb_reference_pkg;
       longint offset_bits;
       longint expected_bits;
       longint tolerance;
-      offset_bits = longint'(timestamp) - slot * FRAME_BITS - time_offset_bits;
+      // Hub time wraps at 2^48 bits
+      offset_bits = (longint'(timestamp) - slot * FRAME_BITS - time_offset_bits) & ((longint'(1) << 48) - 1);
+      if (offset_bits >= longint'(1) << 47) offset_bits -= longint'(1) << 48;
       expected_bits = (cable_down_ps[p] + BIT_PS / 2) / BIT_PS;
       tolerance = 1;
       if (time_offset_unsure && offset_bits + time_offset_bits - expected_bits <= tolerance &&
@@ -427,14 +434,18 @@ package tb_reference_pkg;
                        p, offset_bits, cable_down_ps[p], expected_bits));
     endfunction
 
-    function void check_epoch_config(int p, longint slot, logic [47:0] payload);
+    function void check_epoch_config(int p, longint slot, logic [47:0] timestamp, logic [47:0] payload);
       longint origin;
       longint length;
+      longint distance;
       length = longint'(payload[15:0]);
-      // The field holds the low 32 bits, so take the nearest such slot
-      origin = (slot & ~longint'(32'hFFFF_FFFF)) | longint'(payload[47:16]);
-      if (origin > slot + (longint'(1) << 31)) origin -= longint'(1) << 32;
-      else if (origin < slot - (longint'(1) << 31)) origin += longint'(1) << 32;
+      if (payload[47:16] != timestamp[39:8])
+        fail($sformatf("crate %0d: epoch configuration carries origin %010h with low bits %08h in its payload", p,
+                       timestamp[47:8], payload[47:16]));
+      // The 40-bit origin, as the slot nearest to this one
+      distance = (longint'(timestamp[47:8]) - slot) & ((longint'(1) << 40) - 1);
+      if (distance >= longint'(1) << 39) distance -= longint'(1) << 40;
+      origin = slot + distance;
       if (length < longint'(EPOCH_LENGTH_MIN))
         fail($sformatf("crate %0d: epoch length %0d below the minimum", p, length));
       if (origin % 64 != 0)

@@ -14,9 +14,9 @@ EPOCHS ?= 600
 FREQ   ?= 85
 PNR_SEED ?= 1
 
-.PHONY: all lint test seeds xcheck mux_proof mutants timing clean
+.PHONY: all lint test seeds xcheck mux_proof release_cases mutants timing clean
 
-all: lint test xcheck mux_proof
+all: lint test xcheck mux_proof release_cases
 
 lint:
 	verilator --lint-only -Wall lint.vlt -v $(SLICE_CELLS) $(RTL) --top-module merge_engine
@@ -60,6 +60,10 @@ mux_proof: $(ROOT)/rtl/merge_mux64.sv reference_mux64.sv
 	! yosys -q -l $(BUILD)/mux_proof/planted.log -p "$(call MUX_PROOF,$(BUILD)/mux_proof/planted.sv)"
 	grep -q 'model found: FAIL' $(BUILD)/mux_proof/planted.log
 	@echo "PASS: multiplexer proved, planted swap caught"
+
+# Directed results and commits around the release cycle
+release_cases:
+	OUT=$(BUILD)/release_cases bash release_cases.sh
 
 mutants:
 	python3 mutants.py --seed $(SEED)

@@ -300,7 +300,7 @@ module tb_link;
       plan_bad_crc[35] = 1;
 
     // Epochs of 8 slots from slot 128, then results
-    plan_frame(37, HUB_CONFIG, 48'(KEY_EPOCH_LENGTH), {32'd128, 16'd8});
+    plan_frame(37, HUB_CONFIG, {40'd128, KEY_EPOCH_LENGTH}, {32'd128, 16'd8});
     plan_frame(38, HUB_CONFIG, 48'(KEY_RESULTS), 48'h1);
     crate.fault_corrupt_result(2);
     crate.fault_drop_result(3);

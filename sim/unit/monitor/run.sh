@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/monitor/unit}
 here=$root/sim/unit/monitor
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 failures=0
 
 for tool in verilator iverilog vvp timeout; do
@@ -54,10 +54,16 @@ for phase in 0 1; do
 done
 run monitor_icarus pass vvp -n "$out/tb_link_monitor.vvp"
 
+# Bursts far above the port's rate, with one expected event too many in
+# the planted run
+run monitor_burst pass "$binary" +burst
+run monitor_burst_icarus pass vvp -n "$out/tb_link_monitor.vvp" +burst
+
 # Planted wrong expectations
 for plant in total last_good history age status_in_reset; do
   run "monitor_plant_$plant" fail "$binary" "+plant=$plant"
 done
+run monitor_plant_burst fail "$binary" +burst +plant=burst
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures link monitor runs failed"

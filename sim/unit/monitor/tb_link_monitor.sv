@@ -15,10 +15,12 @@ module tb_link_monitor;
   logic rst_sys = 1'b1;
   int   sys_phase;
   string plant;
+  bit   burst_run;
 
   initial begin
     if (!$value$plusargs("sys_phase=%d", sys_phase)) sys_phase = 0;
     if (!$value$plusargs("plant=%s", plant)) plant = "";
+    burst_run = $test$plusargs("burst");
   end
 
   always #4000 clk_link = ~clk_link;
@@ -156,6 +158,8 @@ module tb_link_monitor;
   time event_times [LINKS*KINDS][EVENT_ROOM];
   int  event_count [LINKS*KINDS];
   time clear_time = 0;
+  logic [KINDS-1:0] forced_pulses [LINKS];
+  bit  burst_checks = 1'b0;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_events
     int burst = 0;
@@ -176,6 +180,7 @@ module tb_link_monitor;
           burst--;
         end
       end
+      if (!rst_link) pulses |= forced_pulses[l];
       event_drive[l] <= pulses;
       for (int k = 0; k < KINDS; k++)
         if (pulses[k] && event_count[l * KINDS + k] < EVENT_ROOM) begin
@@ -204,8 +209,50 @@ module tb_link_monitor;
       low = high + 1;
       high = low;
     end
+    if (plant == "burst" && burst_checks && link == 1 && kind == 0) begin
+      low = high + 1;
+      high = low;
+    end
     check(value >= 32'(low) && value <= 32'(high),
           $sformatf("link %0d total %0d reads %0d, expected %0d to %0d", link, kind, value, low, high));
+  endtask
+
+  // Pulses on every tick, far above the rate of any port, must all be
+  // counted: first one kind of one link alone, then every kind of every
+  // link while the host reads totals without a break, which holds up the
+  // sweep. Each burst is read once it has ended, when the bounds of a read
+  // meet.
+  task automatic burst_phase();
+    logic [31:0] value;
+    clear_totals();
+    burst_checks = 1'b1;
+    @(posedge clk_link);
+    forced_pulses[1][0] = 1'b1;
+    wait_ticks(300);
+    forced_pulses[1][0] = 1'b0;
+    wait_ticks(40);
+    check_total(1, 0);
+    for (int k = 1; k < KINDS; k++)
+      check_total(1, k);
+    $display("one kind on 300 consecutive ticks: %0d events given", events_between(1, 0, clear_time, $time));
+
+    @(posedge clk_link);
+    for (int l = 0; l < LINKS; l++) forced_pulses[l] = '1;
+    fork
+      wait_ticks(600);
+      forever begin
+        read(link_register($urandom_range(LINKS - 1), 16 + $urandom_range(KINDS - 1)), value);
+      end
+    join_any
+    disable fork;
+    for (int l = 0; l < LINKS; l++) forced_pulses[l] = '0;
+    wait_ticks(40);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < KINDS; k++)
+        check_total(l, k);
+    $display("every kind of every link on 600 consecutive ticks under host reads: %0d events given to link 1, kind 0",
+             events_between(1, 0, clear_time, $time));
+    burst_checks = 1'b0;
   endtask
 
   // A read whose visit follows the sweep's visit of the same total, so that
@@ -339,6 +386,7 @@ module tb_link_monitor;
     for (int l = 0; l < LINKS; l++) begin
       status[l] = '0;
       event_drive[l] = '0;
+      forced_pulses[l] = '0;
     end
     for (int i = 0; i < LINKS * KINDS; i++)
       event_count[i] = 0;
@@ -536,6 +584,8 @@ module tb_link_monitor;
     check_empty(8, 0, "parent history after a clk_sys reset");
     for (int k = 0; k < KINDS; k++)
       check_total(6, k);
+
+    if (burst_run) burst_phase();
 
     if (errors == 0)
       $display("PASS tb_link_monitor");

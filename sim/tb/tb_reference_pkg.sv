@@ -340,7 +340,7 @@ package tb_reference_pkg;
       if (hold) begin
         last_tx_slot[p] = -1;
         if (hold_follows_grid && t0_known && f.good && f.kind == HT_CONFIG && f.timestamp[7:0] == CFG_EPOCH_LENGTH)
-          check_epoch_config(p, slot_at(f.start_ps), f.payload);
+          check_epoch_config(p, slot_at(f.start_ps), f.timestamp, f.payload);
         return;
       end
       tx_frames[p]++;
@@ -369,7 +369,8 @@ package tb_reference_pkg;
         // A crate in training can be sent its grid before the first ping
         if (early_config_seen) begin
           early_config_seen = 0;
-          check_epoch_config(early_config.port, slot_at(early_config.start_ps), early_config.payload);
+          check_epoch_config(early_config.port, slot_at(early_config.start_ps), early_config.timestamp,
+                             early_config.payload);
         end
       end
 

@@ -178,7 +178,8 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
        ``slot_tick``, the epoch settings, the three ``next_`` flags,
        ``next_offset_fraction`` and ``offset_changed`` as above, with
        ``next_slot`` (``slot_number + 1``) and ``next_slot_time``
-       (``160 next_slot + next_offset`` in bits, settled by tick 2)
+       (the start of the next slot from the tick counter plus
+       ``next_offset``, in bits, settled by tick 2)
 
 The align window flags are planned three slots ahead of the pins, from an
 align position that holds the planned slot's number modulo
@@ -761,6 +762,14 @@ bounds that will hold in the following cycle (``next_epoch_ahead``,
 the banks' valid bits sit a few LUTs behind flops. When the subtraction
 followed the input register, it set the worst ``clk_sys`` path of the
 fourth full-size run (14.25 ns on seed 1).
+
+In a release cycle both ends of the window move, so a result for ``e + 8``
+is written to the entry that the release reads and empties in that cycle.
+The read takes the entry as it was, and the write wins over the clear. The
+bank swap is decided in the release stage and applied a cycle later,
+because a register write reaches the commit logic a cycle after the
+engine's ports. A ``SUB_COMMIT`` written in the swap cycle at the ports
+therefore still finds the commit pending and has no effect.
 
 Each crate's crossbar builds four payload bits per scan step, each through a
 384-to-1 multiplexer split into six 64-to-1 groups and a registered 6-to-1

@@ -441,32 +441,35 @@ naming it does not mean that it has passed.
        reported absent (``merge_pipeline``, write-first read).
      - high
      - The release reads the entry as it was before the write.
-     - ``model/merge_pipeline.m``, ``sim/unit/merge_engine`` release-cycle
-       results, run by ``make unit``. The current RTL counts the result
-       early (see F4), so the read is never tested with a write beside it
+     - ``model/merge_pipeline.m``; ``sim/unit/merge_engine``
+       ``release_cases.sh``, case ``e_plus_8``, and the random unit test,
+       whose model reads the entry before a result for ``e + 8`` is written
    * - F4
      - If the release's clear overrides a result written to the same entry in
        the same cycle, an accepted result for ``e + 8`` is lost without a
        count, and a second copy is later accepted (``merge_pipeline``, clear
        wins).
      - high
-     - A result write wins over the release clear.
+     - A result write wins over the release clear. The reorder bank moves
+       both ends of its window in the release cycle, and an entry that the
+       release empties in that cycle counts as free.
      - ``model/merge_pipeline.m``; ``sim/unit/merge_engine``
        ``release_cases.sh``, case ``e_plus_8`` (every crate, a second copy
-       later). It fails on the current RTL, which counts the result early,
-       and is listed. The pins cannot place a result in the release cycle
+       later), and the random unit test. The pins cannot place a result in
+       the release cycle
    * - F5
      - A commit armed again in the swap cycle stays pending after the swap, and
        the next release swaps back, so the new table is used for one epoch only
        (``merge_pipeline``, arm wins).
      - medium
      - The commit stays pending through the swap cycle, and arming it again
-       then is ignored.
+       then is ignored. Both cycles are taken at the merge engine's ports.
+       A register write reaches the commit logic a cycle after the ports,
+       so the swap is applied a cycle after the engine's release stage.
      - ``model/merge_pipeline.m``; ``sim/unit/merge_engine``
        ``release_cases.sh``, cases ``commit_0``, ``commit_1`` and
-       ``commit_2`` (the write 0, 1 and 2 cycles after the strobe).
-       ``commit_1`` fails on the current RTL, which arms the commit again,
-       and is listed. The pins cannot time a write to one cycle
+       ``commit_2`` (the write 0, 1 and 2 cycles after the strobe). The
+       pins cannot time a write to one cycle
    * - F6
      - A crossbar that reads the live bank pointer while the swap lands a cycle
        later takes bit 0 from the old bank and bit 1 from the new
@@ -515,12 +518,12 @@ naming it does not mean that it has passed.
        nothing said how comparisons behave across the wrap.
      - low
      - Every comparison uses the difference modulo the field width, and epoch
-       boundaries are found by counting slots.
+       boundaries are found by counting slots. Hub time is the authority
+       after a slot-number wrap, so the time of a slot is taken from the
+       tick counter and never formed as ``160 n``.
      - ``tests/cases/slot_wrap.json`` (the testbench presets the time base
        to 512 slots before the wrap with ``+slot_preset``, then triggers
-       across it and a retrain after it). It
-       fails on the current RTL and is listed: sync frames carry
-       ``160 n`` of the wrapped slot number instead of hub time
+       across it and a retrain after it)
    * - F12
      - The ``clk_link`` to ``clk_sys`` crossing leaves 3.1 ns for clock-to-out
        and route, but a port at the die edge is much further than that from the

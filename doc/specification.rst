@@ -53,6 +53,16 @@ measured at the hub's output pins. Every hub output carries exactly one frame
 in every slot, and the frame's first bit leaves the pins at the start of its
 slot. Slots without other traffic carry idle frames.
 
+This holds until the slot number first wraps. Because 2^40 slots are
+5 x 2^45 bits, which is not a multiple of 2^48, ``160 n`` is no longer the
+slot's time from then on, and hub time is the authority. The ``m``-th
+slot since the time base started begins at hub time ``160 m mod 2^48`` and
+carries the slot number ``m mod 2^40``. Every time that is derived from a
+slot (a sync frame's timestamp, a fire time) is therefore taken from the
+tick counter and never formed as 160 times a slot number. For example,
+slot number 0 after the first slot-number wrap begins at hub time
+5 x 2^45 (175,921,860,444,160) bits, not at 0.
+
 Frame format
 ------------
 

@@ -894,25 +894,23 @@ measures how long such a write takes to reach the time base and crate 0
 (2.06 us and 2.99 us in the CI run), times the write from that, and fails
 if epoch 0 was released or the held results were not seen at the pins.
 With the configuration frame's timestamp field cut to the low 32 bits of
-the origin, ``origin_retrain`` fails. ``slot_wrap`` fails on the design as
-it is (see Known misses of the review cases).
+the origin, ``origin_retrain`` fails. ``slot_wrap`` fails with the sync
+time formed as 160 times the slot number (see Known misses of the review
+cases).
 
 Known misses of the review cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``slot_wrap`` fails and is listed in ``tests/known_failures.txt``. Up to
-the wrap and across it, slots, merged epochs, results and the triggers of
-the crates trained before it are correct. The sync frames that the hub
-sends after the wrap carry ``160 n`` of the wrapped 40-bit slot number
-``n`` (``next_slot_time`` in ``time_base``), which is 2^40 slots, or
-1.76 x 10^14 bits, short of hub time, so crate 4, which retrains after the
-wrap, takes its time from them and never fires the second set of
-triggers. The Timing hub specification defines hub time by the 48-bit tick
-counter and slot ``n`` as the bits ``160 n`` to ``160 n + 159`` of it, which
-cannot both hold once slot numbers have wrapped. On a copy of ``time_base``
-that forms the next slot's time from the tick counter
-(``{tick - slot_tick + 40, 2'b00}``) ``slot_wrap`` passes, and so does
-``basic``.
+No review case is listed in ``tests/known_failures.txt``. ``slot_wrap``
+failed on the RTL of ``747add4``. Up to the wrap and across it, slots,
+merged epochs, results and the triggers of the crates trained before it
+were correct, but the sync frames sent after the wrap carried ``160 n`` of
+the wrapped 40-bit slot number ``n`` (``next_slot_time`` in ``time_base``),
+which is 2^40 slots, or 1.76 x 10^14 bits, short of hub time. Crate 4,
+which retrains after the wrap, took its time from them and never fired
+the second set of triggers. The Timing hub specification now keeps hub
+time as the authority and gives slot numbers modulo 2^40 in Units and
+grid, and ``time_base`` forms the next slot's time from the tick counter.
 
 Frame history and MDIO unit tests
 ---------------------------------
@@ -977,6 +975,15 @@ rely on the three ticks of settling after a step are equal by the argument
 in the design document, not by this run. The trigger queue's registered
 full flag was proved equal to the previous one with Yosys ``equiv_induct``
 by hand.
+
+Since the sync time is taken from the tick counter, the ``time_base`` run
+fails with one mismatch and is listed in ``tests/known_failures.txt``. At
+the first compared tick after power-up, while ``rst_link`` is still
+asserted, the new ``next_slot_time`` is already 160 and the base's is still
+0, because the base formed it from ``next_slot``, which held its power-up 0
+for that tick. No port reads the value in reset, and the run shows no
+other mismatch in 33,358 ticks. The script does not read that list, so it
+exits with an error until its base is moved past this change.
 
 ``tests/test_route_settings.py`` runs ``flow/route_settings.py`` on a small
 placed-design file: it must change the settings block and leave the
@@ -1244,26 +1251,49 @@ expected) with ``commit_0`` and ``arm_ignored`` (no swap back expected)
 with ``commit_2``. A failing case listed in ``tests/known_failures.txt``
 is reported and lets the script pass.
 
-On the current design ``commit_0``, ``commit_2`` and the three plants pass,
-and two cases fail and are listed. In ``e_plus_8`` every crate's result for
-epoch 11 is counted early, the second copy is accepted instead, and epoch
-11 carries the second copies' data. The reorder bank moves only the late
-bound in the release cycle, while its window still ends 7 ahead of the old
-next epoch, so the rows for ``e + 8`` of the rules table, and with them
-findings F3 and F4, are never reached. The random unit test
-(``merge_engine_tb``, ``make test``) has the engine's reading built into
-its model, so it passes.
-In ``commit_1`` the write is taken at offset 2 inside the engine, after the
-pending commit has ended, so the commit is armed again and epoch 15 swaps
-back. The specification keeps the commit pending through the swap cycle,
-which is offset 1 at the ports.
+On the current design every case and the three plants pass. The reorder
+bank moves both ends of its window in the release cycle, so a result for
+``e + 8`` is written to the entry that the release reads and empties in
+that cycle. The read takes the entry as it was, and the write wins over
+the clear. Register writes reach the commit logic a cycle after the
+ports, so the engine applies the swap a cycle after its release stage and
+the commit stays pending through the swap cycle as seen at the ports.
 
-Two changed copies of ``merge_reorder`` show that ``e_plus_8`` tests what
-it should. In the first the window's far end also moves in the release
-cycle, and an entry that the release empties in that cycle counts as free.
-``e_plus_8`` then passes. In the second, made from the first, the release
-clear wins over the result write (finding F4), and ``e_plus_8`` fails with
-the second copies' data in epoch 11.
+On the RTL of ``747add4`` two cases failed. In ``e_plus_8`` every crate's
+result for epoch 11 was counted early, the second copy was accepted
+instead, and epoch 11 carried the second copies' data, because the bank
+moved only the late bound in the release cycle. In ``commit_1`` the write
+was taken at offset 2 inside the engine, after the pending commit had
+ended, so the commit was armed again and epoch 15 swapped back.
+
+The random unit test (``merge_engine_tb``, ``make test``) follows the
+same reading. Its model takes the release before the results of the same
+cycle, with the whole window moved, so a result for ``e + 8`` beside a
+release (about 1 % of the results) checks findings F3 and F4 as well.
+
+Changed copies of ``merge_reorder`` show that ``e_plus_8`` and the random
+test (seed 1, 600 epochs) see both findings. The results below came from
+``release_cases.sh`` with ``RTL_DIR`` set to each copy and from
+``merge_engine_tb`` built on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``merge_reorder``
+     - ``e_plus_8``
+     - ``merge_engine_tb``
+   * - Current
+     - Pass
+     - Pass
+   * - That of ``747add4`` (window's far end fixed in the release cycle)
+     - Fails, epoch 11 carries the second copies
+     - Fails at cycle 332, a payload that matches neither bank
+   * - Release clear wins over the result write (F4)
+     - Fails, epoch 11 carries the second copies
+     - Fails at cycle 332, a payload that matches neither bank
+   * - Release read returns the result being written (F3)
+     - Fails, epoch 3 has every source absent
+     - Fails at cycle 14,917, crate 0 marked absent
 
 Host port late answers
 ----------------------

@@ -158,15 +158,18 @@ module merge_engine
 
   // Release stages B and C
   logic        release_b, release_c;
+  logic        swap_b;
   logic [39:0] release_epoch_b, release_epoch_c;
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       release_b <= 1'b0;
       release_c <= 1'b0;
+      swap_b    <= 1'b0;
     end else begin
       release_b <= release_a;
       release_c <= release_b;
+      swap_b    <= release_swap;
     end
     release_epoch_b <= release_epoch_a;
     release_epoch_c <= release_epoch_b;
@@ -295,9 +298,10 @@ module merge_engine
   assign table_write  = write_now && table_hit && !table_active && !commit_pending;
   assign table_reject = write_now && table_hit && !table_active && commit_pending;
 
-  // Commit. A swap in the same cycle as an arming write wins, because the
-  // commit is still pending then and arming it again has no effect. For the
-  // same reason a shadow write in the swap cycle is refused.
+  // Commit. A register write reaches this logic a cycle after the ports, so
+  // the swap is applied at stage B, which keeps the commit pending through
+  // the swap cycle as seen at the ports. An arming write in stage A or B has
+  // no effect, and a shadow write there is refused.
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       commit_epoch   <= '0;
@@ -308,7 +312,7 @@ module merge_engine
       if (write_now && request_addr == ADDR_COMMIT_EPOCH_HI)
         commit_epoch[39:32] <= request_wdata[7:0];
 
-      if (release_swap)
+      if (swap_b)
         commit_pending <= 1'b0;
       else if (write_now && request_addr == ADDR_COMMIT && request_wdata[0])
         commit_pending <= 1'b1;
@@ -323,9 +327,9 @@ module merge_engine
   end
 
   always_ff @(posedge clk_sys) begin
-    if (!rst_sys && release_swap) begin
+    if (!rst_sys && swap_b) begin
       active_bank  <= ~active_bank;
-      active_epoch <= release_epoch_a[31:0];
+      active_epoch <= release_epoch_b[31:0];
     end
   end
 

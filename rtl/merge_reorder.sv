@@ -51,9 +51,10 @@ module merge_reorder
   logic [87:0]        entries [ENTRIES];
 
   // Classification. Epochs compare modulo 2^40, by the sign of their
-  // difference. In a release cycle the late bound has already moved past the
-  // released epoch, while the window still ends 7 ahead of the old next
-  // epoch, so an entry is never written in the cycle in which it is read.
+  // difference. In a release cycle the whole window has already moved past
+  // the released epoch, so a result for e + 8 is written to the entry that
+  // the release reads and empties in that cycle. The read takes the entry
+  // as it was before the write, and the write wins over the clear.
   // Both differences are taken a cycle early, on the result as it enters
   // the engine's input register and on the bounds of the cycle after, which
   // keeps the 40-bit carry chains out of the path to the valid bits.
@@ -62,7 +63,7 @@ module merge_reorder
   /* verilator lint_on UNUSEDSIGNAL */
   logic        upper_set, behind, beyond;
   logic        is_late, is_early, in_window;
-  logic        held, accept;
+  logic        emptied, held, accept;
 
   assign offset         = incoming_epoch[39:0] - next_epoch_ahead;
   assign release_offset = incoming_epoch[39:0] - release_next_ahead;
@@ -70,14 +71,16 @@ module merge_reorder
   always_ff @(posedge clk_sys) begin
     upper_set <= |incoming_epoch[47:40];
     behind    <= release_ahead ? release_offset[39] : offset[39];
-    beyond    <= offset[39:INDEX_BITS] != '0;
+    beyond    <= release_ahead ? release_offset[39:INDEX_BITS] != '0
+                               : offset[39:INDEX_BITS] != '0;
   end
 
   assign is_late     = !upper_set && behind;
   assign is_early    = !is_late && (upper_set || beyond || window_lost);
   assign in_window   = synced && !is_late && !is_early;
 
-  assign held   = valid[result_epoch[INDEX_BITS-1:0]];
+  assign emptied = release_now && release_clear[result_epoch[INDEX_BITS-1:0]];
+  assign held    = valid[result_epoch[INDEX_BITS-1:0]] && !emptied;
   assign accept = result_valid && in_window && !held;
 
   // Entry write

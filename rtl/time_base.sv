@@ -405,7 +405,9 @@ module time_base
   // Next slot and its start time for the crate ports
   // The sync frames of every port need the same sum, so it is formed here
   // once. It lags the slot by two ticks, and the ports read it at the
-  // frame decision late in the slot.
+  // frame decision late in the slot. The start time is taken from the tick
+  // counter, not as 160 times the slot number, because that product is no
+  // longer hub time once the 40-bit slot number has wrapped.
   logic [39:0] next_slot;
   logic [39:0] next_slot_plus;
   logic [47:0] next_slot_bits;
@@ -413,7 +415,7 @@ module time_base
 
   always_ff @(posedge clk_link) begin
     next_slot_plus <= next_slot + 40'd1;
-    next_slot_bits <= {next_slot, 7'd0} + {2'b00, next_slot, 5'd0};
+    next_slot_bits <= {tick[45:0] + 46'(6'(SLOT_TICKS) - slot_tick), 2'b00};
     next_slot_time <= next_slot_bits + next_offset;
     if (rst_link)
       next_slot <= 40'd1;

@@ -154,8 +154,9 @@ module merge_engine_tb;
     model_synced = 1'b1;
   endfunction
 
-  // In a release cycle the late bound is already past the released epoch,
-  // while the window still ends 7 ahead of the old next epoch
+  // In a release cycle the whole window has already moved past the released
+  // epoch. The release is modelled first, so that its entry is read and
+  // emptied before a result for e + 8 is written to it.
   logic        cycle_synced, cycle_window_lost;
   logic [39:0] cycle_late_bound, cycle_window_base;
 
@@ -335,6 +336,7 @@ module merge_engine_tb;
       if (release_valid && !rst_sys) begin
         logic [39:0] offset = release_epoch - model_next;
         cycle_late_bound = release_epoch + 1;
+        cycle_window_base = release_epoch + 1;
         cycle_window_lost = !model_synced || offset > 40'(EARLY_EPOCH_LIMIT);
         model_release(release_epoch, cycle);
       end

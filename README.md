@@ -209,7 +209,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Frame history | Trigger codes match on bits 31 to 0 only; the 44-bit time wraps after 39 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
 | MDIO | Checked only against our own clause 22 PHY model, in the unit test and the top-level `mdio` case |
 | Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots (R2); the table sequencer now fills every free slot in `sequencer_slots` |
-| Review cases F1 (top level), F5 | Not reachable from the pins to the cycle; F1 and the release-cycle cases are covered by the merge engine's unit test, F5 is open |
+| Review cases F1 (top level), F5 | Not reachable from the pins to the cycle; F1 and the release-cycle cases, F5 among them, are covered by the merge engine's unit tests (`release_cases.sh` and the random test) |
 | Host port limits | RGMII receive is budgeted with assumed interface figures of the ECP5 for `DELAYG` in `SCLK_CENTERED` mode (0.52 ns setup and hold at the pins, not read from the data sheet here) and with nextpnr's preset of 39 taps for that mode, which was not compared with the vendor's tools; no IPv4 options or ICMP; a register unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset |
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
 | Settings and reset alone | After a `clk_sys` or `clk_link` reset alone `hub_regs` sends the settings again (review row X3); no case yet compares the registers with the epoch grid after such a reset, and no case resets `clk_sys` after a retrain (X2) |

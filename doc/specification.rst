@@ -3,7 +3,7 @@ Timing hub specification
 
 The hub links eight qubit-control crates and one parent hub over 500 Mb/s
 LVDS. It sends every crate one clock and one time base, measures each link
-by round trip, fires triggers at every crate on the same bit and returns one
+by round trip, fires triggers at every crate on the same tick and returns one
 merged result frame per crate and epoch. The image targets the
 LFE5U-85F-8BG756C.
 
@@ -284,9 +284,10 @@ A sync frame carries the hub time at which its own first bit reaches the
 crate's pins. The crate sets its local time to that value at that instant and
 counts on in bits. A trigger frame carries a fire time in the same time
 scale, and the crate fires on the bit whose local time equals it. Because
-every crate's local time equals hub time at its own pins, all crates fire
-within one bit time of the same instant. A trigger whose fire time has
-already passed when it is decoded is discarded by the crate and counted.
+every crate's local time equals hub time at its own pins, every crate fires
+within one bit time of the hub's instant for that bit (see The one-bit limit
+in a hierarchy). A trigger whose fire time has already passed when it is
+decoded is discarded by the crate and counted.
 
 Round trip and delay
 --------------------
@@ -309,6 +310,15 @@ units of 1/16 bit, signed 16 bits). ``RTT`` and ``D_down`` are reported in
 units of 1/16 bit (125 ps). They must lie within one bit time of the cable
 model's values and repeat exactly across resets with the same cable. Sync
 frames use ``D_down`` rounded to the nearest whole bit.
+
+The periodic ping measures ``RTT`` again every 256 slots, and a change of
+``D_down`` by a whole bit goes out in a sync frame at once, so a crate's
+time follows a cable that warms. This holds while the three pairs of a
+link drift alike, which keeps ``A``. A drift of one pair alone changes the
+link's asymmetry, which the hub cannot see. For example, a return pair
+that grows by 8 ns alone lengthens ``RTT`` by 8 ns and moves ``D_down``,
+and with it the crate's time, 4 ns (2 bits) from the down pair, until the
+host enters the new asymmetry.
 
 Once a link is trained, every crate frame ``n`` reaches the sampling plane
 at bit ``160 n + D_RX``. Training picks ``R = D_RX - T_TA - RTT`` (in whole
@@ -547,7 +557,7 @@ trigger per ``TRIG_FIRE`` write. Both feed one send scheduler in
 link is up sends the same trigger frame in the same slot, with the same fire
 time and code. No per-crate correction of the fire time is needed, because
 each crate's local time already includes its own one-way delay through its
-sync frames, so all crates fire on the same bit whatever their cables.
+sync frames, so all crates fire on the same tick whatever their cables.
 
 Fire times are hub time in bits, in the scale that the crates count (the
 parent's scale once ``Delta`` has been adopted). Below, ``t(s)`` is the hub
@@ -1433,9 +1443,12 @@ seeded again and the next sync is judged against the kept offset.
 The one-bit limit in a hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Within one hub every crate fires within one bit time of the hub's instant.
-Under a parent the same limit holds against the top hub's instant, and
-the errors of the levels add, so the bit is shared out as below.
+The limit is set per crate. Within one hub every crate fires within one
+bit time of the hub's instant, which is the time at which the bit starts at
+the hub's output pins (the plane at which hub time and the transmit slots
+are defined). Under a parent the same limit holds against the top hub's
+instant, and the errors of the levels add, so the bit is shared out as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1461,6 +1474,36 @@ insertion-delay difference between the two PLLs' clock paths, which adds
 to the residual at the detector, is measured and taken out. Without the
 fraction ``phi`` each level would round once more and spend another
 1000 ps.
+
+Because the limit is per crate, two crates can fire further apart than
+one bit. The rounding alone puts two crates up to one bit apart (one
+rounded 1000 ps early, the other 1000 ps late), and with the one-way
+measurement the sum is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crates
+     - One crate against the instant
+     - Two crates against each other
+   * - Under one hub
+     - 1000 + 250 = 1250 ps
+     - 2500 ps
+   * - Under two hubs of one parent
+     - 1875 ps
+     - 3750 ps
+
+The customer's requirement is that triggers reach all eight crates on the
+same tick. A tick is the 8 ns period of the time base that the crates
+receive with the forwarded clock (one ``clk_link`` cycle, 4 bits). We read
+the requirement as follows: every crate fires on the trigger's bit of its
+own time, so on the same tick number, and the fire instants of all crates
+at the reference plane lie less than one tick (8000 ps) apart, so that no
+crate acts a clock cycle before or after another. The worst sum above,
+3750 ps, is inside that. An earlier figure held the spread across the
+crates of one hub to one bit (2000 ps). It contradicts the per-crate limit
+by up to 500 ps, so the tick decides, and a spread over one bit is
+reported as a miss of that figure, not of the limit.
 
 Holdover and return
 ~~~~~~~~~~~~~~~~~~~
@@ -1930,7 +1973,9 @@ the right parity.
      - In the first tick the time base shows tick 0, ``running`` is high
        and no port presents a result. Slot 0 carries no valid frame on any
        output, because the transmit pipeline fills three ticks ahead of the
-       pins. Frames resume in slot 1, with negative running disparity, and
+       pins, and every crate output stays low through it, so that no comma
+       can appear before slot 1. Frames resume in slot 1, with negative
+       running disparity, and
        a receiver takes its disparity afresh from that comma. A register write that crosses in that
        tick is applied. A ``TRIG_FIRE`` written while ``clk_link`` is
        in reset is dropped at the crossing, although the register write

@@ -108,8 +108,11 @@ are listed below with the figure of the specification each one rests on.
      - Round trip and delay
    * - Triggers
      - A trigger frame reaches every trained crate ahead of its fire time,
-       and every crate model fires within one bit of ``t0 + 2 ns T``.
-     - Time and triggers
+       every crate model fires within one bit of ``t0 + 2 ns T``, and the
+       fire instants of all crates lie less than one tick (8 ns) apart. The
+       widest spread is reported, and a spread over one bit is an error of
+       its own (see below).
+     - Time and triggers, The one-bit limit in a hierarchy
    * - Counters
      - The growth of ``ABSENT_COUNT``, ``LATE_COUNT``, ``DUPLICATE_COUNT``,
        ``EARLY_COUNT``, ``FRAME_ERRORS`` and ``RETRAINS`` between two reads
@@ -203,7 +206,11 @@ runs them.
      - R2
    * - ``triggers``
      - Sends triggers with random cables and crate phases. All eight
-       crate models must fire within one bit of the hub instant.
+       crate models must fire on one tick, each within one bit of the hub
+       instant. Seeds 43 and 44 at a release fire across 2,034 and
+       2,126 ps, over one bit but inside the 2,500 ps that rounding and
+       measurement allow, so they stay listed misses of the one-bit spread.
+       ``+plant=tick`` must fail the tick check.
      - R5
    * - ``faults``
      - A result with a bad CRC (crate 1), a dropped result (crate 2), a
@@ -225,12 +232,19 @@ runs them.
        no merged frame may mix the two tables.
      - R9, R13
    * - ``drift``
-     - Lengthens the ``rxd`` cables of crates 0, 3 and 6 and shortens
-       those of crates 1, 4 and 7 by more than a bit time (2.5 ns at
-       4 ps/us in CI, 8 ns at 2 ps/us at a release), then checks that no
-       frame error, absent source or receive-grid violation occurred, that
-       every latency stays in range and that the drifting links made eye
-       changes.
+     - Lengthens the cables of crates 0, 3 and 6 and shortens those of
+       crates 1, 4 and 7, all three pairs of a cable alike, by more than a
+       bit time (2.5 ns at 2 ps/us in CI, 8 ns at 2 ps/us at a release).
+       The receiver sees twice the drift, through the forwarded clock and
+       the return pair, so 4 ps/us, below the 4.9 ps/us that one tap
+       (25 ps, assumed) per align window of the default 16-slot period
+       follows. No frame error, absent source or receive-grid
+       violation may occur, every sync frame must follow the ``txd``
+       cable within a bit, ``ROUND_TRIP`` and ``ONE_WAY`` must match the
+       drifted cables, every latency must stay in range and the drifting
+       links must make eye changes. A drift of the return pair alone is an
+       asymmetry change, which the hub cannot follow by design (Round trip
+       and delay).
      - R3
    * - ``full_rate``
      - Sets the shortest epoch (4 slots), so that results arrive at the
@@ -276,6 +290,19 @@ runs them.
        5 ns at 20 ps/us (16 ns at a release). Crates under both hubs must
        still fire on the parent's instant, with no error at either end.
      - C4 (drift)
+   * - ``two_hubs_relock``
+     - The same two hubs, with the parent clock of one hub at a time lost
+       for 2 us or 60 us (past the cleaner's 40 us lock delay). The cleaner
+       relocks at a new phase, a random number of bits plus half a bit
+       (within 200 ps) from the old one. The hub must flag the loss with
+       its crate links up and bring the upstream link back, and the host
+       adopts a held offset. Crates under both hubs must then fire within
+       1875 ps of the parent's instant, and no crate may move more than
+       750 ps against it across the loss, twice the hub level's residual
+       shares (250 ps and 125 ps). As in ``two_hubs``, neither end may
+       count an error and ``UP_FRAME_ERRORS`` must stay 0. One loss in CI,
+       eight at a release.
+     - C4 (relock)
    * - ``sequencer_slots``
      - Loads a schedule table of ``E - 3`` entries per epoch, one for each
        free slot on average, while merged frames flow. Every table trigger
@@ -801,6 +828,9 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
    * - ``fire``
      - Hub instant of every trigger 3 bits later
      - Triggers
+   * - ``tick``
+     - Every trigger's spread across the crates taken one tick (8 ns) wider
+     - Triggers, the same tick
    * - ``receive_delay``
      - Receive delay window moved one bit (2 ns) later
      - Receive grid
@@ -835,6 +865,10 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
    * - ``fire`` in ``two_hubs``
      - Parent instant 2 bits later
      - Firing of both hubs' crates
+   * - ``relock`` in ``two_hubs_relock``
+     - Every crate's move across a parent clock loss taken half a bit
+       larger
+     - Crate move across a loss
    * - ``round_trip``, ``fire`` in ``parent_link``
      - Round trip 2 bits longer, parent instant 3 bits later
      - The parent model's own checks
@@ -1035,7 +1069,9 @@ failure.
    * - ``--plusarg ARG``
      - Passes ``+ARG`` to every run
    * - ``--jobs N``
-     - Runs up to ``N`` simulations at once
+     - Runs up to ``N`` simulations at once, those with the longest
+       time-out (``timeout_s``) first, so that the seeds of a long case run
+       side by side
    * - ``--no-build``, ``--log-name NAME``
      - Reuses the last binary and keeps the logs of this invocation apart
    * - ``--build-dir DIR``

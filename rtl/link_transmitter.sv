@@ -369,9 +369,11 @@ module link_transmitter
 
   assign coded = disparity ? coded_positive : coded_negative;
 
-  // Running disparity stays negative until the first comma after reset.
-  // The code groups of the partial slot 0 go out but carry no disparity,
-  // so the first whole frame opens with the negative comma.
+  // Running disparity stays negative until the first comma after reset,
+  // so the first whole frame opens with the negative comma. The partial
+  // slot 0 goes out as a low line. Its code groups, all taken at negative
+  // disparity, could join across a group boundary into a comma, which a
+  // receiver would take for the start of a frame.
   always_ff @(posedge clk) begin
     if (rst) begin
       disparity <= 1'b0;
@@ -379,13 +381,13 @@ module link_transmitter
       code_even <= 10'd0;
       code_odd  <= 10'd0;
     end else if (group_tick == 3'd3) begin
-      code_even <= coded[9:0];
+      code_even <= (started || coded_comma) ? coded[9:0] : 10'd0;
       if (started || coded_comma) begin
         disparity <= coded[10];
         started <= 1'b1;
       end
     end else if (group_tick == 3'd4) begin
-      code_odd  <= coded[9:0];
+      code_odd  <= started ? coded[9:0] : 10'd0;
       if (started)
         disparity <= coded[10];
     end

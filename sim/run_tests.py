@@ -460,12 +460,15 @@ def main():
     passed = failed = 0
     failed_names = []
     extra = [f"+{p.lstrip('+')}" for p in args.plusarg]
+    # The longest runs start first, so that seeds of a long case run side by
+    # side instead of trailing the short cases. The time-out stands in for the
+    # length.
+    queue = [run for _, runs, _ in groups for run in runs]
+    queue.sort(key=lambda run: -float(run[2].get("timeout_s", 600)))
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {}
-        for group, runs, compare in groups:
-            for name, test, settings, top in runs:
-                futures[name] = pool.submit(run_case, binaries[top], name, test, settings, log_dir, coverage_dir,
-                                            extra)
+        for name, test, settings, top in queue:
+            futures[name] = pool.submit(run_case, binaries[top], name, test, settings, log_dir, coverage_dir, extra)
         outcome = {name: future.result() for name, future in futures.items()}
     for group, runs, compare in groups:
         for name, _, _, _ in runs:

@@ -424,7 +424,10 @@ module tb_hub;
           APPLY_LATE: crate.fault_late_result(apply_value);
           APPLY_AHEAD: crate.fault_far_ahead_result(apply_value, apply_extra);
           APPLY_MUTE: crate.link_drop(apply_value);
+          // A warming cable drifts in all three pairs at once
           APPLY_DRIFT: begin
+            fclk_cable.set_drift(real'(apply_value));
+            txd_cable.set_drift(real'(apply_value));
             rxd_cable.set_drift(real'(apply_value));
             if (apply_value != 0) reference.set_drifting(i);
           end
@@ -712,14 +715,19 @@ module tb_hub;
     end
   endtask
 
-  // Every crate fires every trigger within one bit of the hub instant
+  // Triggers land on the same tick at every crate, each crate within one bit
+  // of the hub instant. The spread across crates is also held to one bit,
+  // a figure that the whole-bit rounding of the sync frames cannot meet on
+  // every cable draw, so it stays a check of its own.
   task automatic check_fires(logic [7:0] which);
     longint instant;
     longint earliest;
     longint latest;
     longint worst;
+    longint widest;
     bit found;
     worst = 0;
+    widest = 0;
     foreach (trigger_fire_bits[t]) begin
       instant = reference.fire_instant_ps(trigger_fire_bits[t]) + (plant == "fire" ? 3 * BIT_PS : 0);
       if (instant + 4 * BIT_PS > $time) #(instant + 4 * BIT_PS - $time + 1);
@@ -743,10 +751,17 @@ module tb_hub;
         if (!found)
           fail($sformatf("crate %0d never fired the trigger for bit %0d", i, trigger_fire_bits[t]));
       end
+      if (latest < earliest) continue;
+      if (latest - earliest > widest) widest = latest - earliest;
+      if (latest - earliest + (plant == "tick" ? model_pkg::TICK_PS : 0) >= model_pkg::TICK_PS)
+        fail($sformatf("trigger for bit %0d fired across %0d ps, not on one tick", trigger_fire_bits[t],
+                       latest - earliest));
       if (latest - earliest > BIT_PS)
-        fail($sformatf("trigger for bit %0d fired across %0d ps", trigger_fire_bits[t], latest - earliest));
+        fail($sformatf("trigger for bit %0d fired across %0d ps, over one bit", trigger_fire_bits[t],
+                       latest - earliest));
     end
-    $display("RESULT triggers=%0d worst_fire_offset_ps=%0d", trigger_fire_bits.size(), worst);
+    $display("RESULT triggers=%0d worst_fire_offset_ps=%0d widest_spread_ps=%0d", trigger_fire_bits.size(), worst,
+             widest);
     for (int i = 0; i < N; i++)
       if (which[i] && crate_late_triggers[i] != 0)
         fail($sformatf("crate %0d discarded %0d late triggers", i, crate_late_triggers[i]));
@@ -1053,9 +1068,10 @@ module tb_hub;
     bring_up(0);
     run_epochs(2);
     snapshot(0);
-    // The return cables of crates 0, 3 and 6 lengthen and those of 1, 4
-    // and 7 shorten. The rate is in ps per us and must stay below what one
-    // tap per align window can follow.
+    // The cables of crates 0, 3 and 6 lengthen and those of 1, 4 and 7
+    // shorten. The rate is in ps per us for each pair. The receiver sees it
+    // twice, through the forwarded clock and the return pair, and that must
+    // stay below what one tap per align window can follow.
     for (int i = 0; i < N; i += 3) apply(i, APPLY_DRIFT, drift_rate, 0);
     for (int i = 1; i < N; i += 3) apply(i, APPLY_DRIFT, -drift_rate, 0);
     #((drift_ps * 1_000_000) / (drift_rate > 0 ? drift_rate : 1));
@@ -1063,7 +1079,6 @@ module tb_hub;
     run_epochs(4);
     snapshot(1);
     check_counters(~live_links);
-    write_asymmetry = 0;
     check_link_delays(8'hFF, 0);
     for (int i = 0; i < N; i++) begin
       read(link_register(i, 10), value);

@@ -27,6 +27,7 @@ module tb_hub_under_parent #(
   longint parent_down_ps;
   longint parent_up_ps;
   longint fire_log[CRATES][$];
+  longint fire_offset[CRATES];
 
   function automatic longint random_range(longint low, longint high);
     random_state = model_pkg::next_random(random_state);
@@ -329,6 +330,42 @@ module tb_hub_under_parent #(
     #(2 * SLOT);
   endtask
 
+  // A loss of the parent clock. The cleaner holds over and relocks at a new
+  // phase, a random number of bits plus half a bit (within 200 ps) from the
+  // old one, where a hub that kept its old sub-bit null would be furthest off.
+  task automatic parent_clock_loss(int count, longint duration_ps);
+    longint step_ps;
+    logic [31:0] value;
+    step_ps = BIT * random_range(0, 3) + BIT / 2 + random_range(-200, 200);
+    $display("%0t INFO parent clock of hub %0d lost for %0d ns, cleaner phase %0d to %0d ps", $time, INDEX,
+             duration_ps / 1000, cleaner.phase_ps, (cleaner.phase_ps + step_ps) % model_pkg::TICK_PS);
+    parent.clock_enable = 1'b0;
+    #(duration_ps);
+    phy.reg_read(16'h0002, status_word);
+    if (!status_word[4]) fail($sformatf("loss %0d: STATUS %08h does not flag the parent clock lost", count,
+                                        status_word));
+    if (status_word[15:8] != 8'((1 << CRATES) - 1))
+      fail($sformatf("loss %0d: crate links %02h during holdover", count, status_word[15:8]));
+    cleaner.phase_ps = (cleaner.phase_ps + step_ps) % model_pkg::TICK_PS;
+    parent.clock_enable = 1'b1;
+    bring_up();
+    if (!up) return;
+
+    // A step of more than a bit is held for the host, which adopts it as an
+    // operator would after a relock
+    phy.reg_read(16'h00A0, value);
+    if (value[6]) begin
+      $display("%0t INFO hub %0d adopts the held offset", $time, INDEX);
+      phy.reg_write(16'h00AC, 1);
+      #(20 * SLOT);
+    end
+    phy.reg_read(16'h0085, value);
+    $display("RESULT hub %0d loss %0d: UP_PARENT_PHASE %08h, residual %0d ps", INDEX, count, value,
+             $signed(value[31:16]));
+    phy.reg_read(16'h0086, value);
+    $display("RESULT hub %0d loss %0d: UP_FRAME_ERRORS %0d so far", INDEX, count, value);
+  endtask
+
   task automatic send_trigger(longint fire_bit);
     phy.batch_clear();
     phy.batch_add(8'h02, 16'h0040, 32'(fire_bit));
@@ -372,6 +409,7 @@ module tb_hub_under_parent #(
         if (fire_log[i][k] > instant - 8 * BIT && fire_log[i][k] < instant + 8 * BIT) begin
           found = 1;
           offset = fire_log[i][k] - instant;
+          fire_offset[i] = offset;
           if (offset > worst || -offset > worst) worst = offset > 0 ? offset : -offset;
           if (offset > share_ps || -offset > share_ps)
             fail($sformatf("%s: crate %0d fired %0d ps from the parent's instant of bit %0d", when, i, offset,
@@ -397,7 +435,9 @@ module tb_two_hubs;
   longint      drift_ps;
   longint      drift_rate;
   bit          link_reset;
+  int          losses;
   longint      share_ps;
+  longint      relock_share_ps;
   int unsigned errors;
 
   function automatic longint plusarg_long(string name, longint fallback);
@@ -453,7 +493,9 @@ module tb_two_hubs;
     drift_ps = plusarg_long("drift_ps", 0);
     drift_rate = plusarg_long("drift_rate", 20);
     link_reset = plusarg_long("link_reset", 1) != 0;
+    losses = int'(plusarg_long("losses", 0));
     share_ps = plusarg_long("share_ps", 1875);
+    relock_share_ps = plusarg_long("relock_share_ps", 750);
     errors = 0;
     #2;
 `ifndef HUB_UPSTREAM
@@ -476,6 +518,32 @@ module tb_two_hubs;
         hub_b.bring_up();
       end
       if (hub_a.up && hub_b.up) check_triggers($sformatf("power cycle %0d", r + 1));
+    end
+
+    // Parent clock losses, one hub at a time. Across a loss a crate keeps
+    // its cables and its rounding, so its offset from the parent's instant
+    // may move only by the hub level's residual shares, before and after.
+    for (int r = 0; r < losses && hub_a.up && hub_b.up; r++) begin
+      longint earlier[2][4];
+      longint moved;
+      check_triggers($sformatf("before loss %0d", r + 1));
+      for (int i = 0; i < 4; i++) begin
+        earlier[0][i] = hub_a.fire_offset[i];
+        earlier[1][i] = hub_b.fire_offset[i];
+      end
+      if (r % 2 == 0) hub_a.parent_clock_loss(r + 1, r % 4 < 2 ? 2_000_000 : 60_000_000);
+      else hub_b.parent_clock_loss(r + 1, r % 4 < 2 ? 2_000_000 : 60_000_000);
+      if (!(hub_a.up && hub_b.up)) break;
+      check_triggers($sformatf("after loss %0d", r + 1));
+      for (int i = 0; i < 4; i++)
+        for (int h = 0; h < 2; h++) begin
+          moved = (h == 0 ? hub_a.fire_offset[i] : hub_b.fire_offset[i]) - earlier[h][i] +
+                  (plant == "relock" ? BIT / 2 : 0);
+          $display("RESULT loss %0d hub %0d crate %0d moved %0d ps", r + 1, h, i, moved);
+          if (moved > relock_share_ps || -moved > relock_share_ps)
+            fail($sformatf("loss %0d: hub %0d crate %0d moved %0d ps against the parent's instant", r + 1, h, i,
+                           moved));
+        end
     end
 
     // The parent cables of hub 0 drift by several bits

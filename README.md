@@ -3,7 +3,7 @@
 A timing hub for eight qubit-control crates and one parent hub, as a
 SystemVerilog image for the Lattice LFE5U-85F-8BG756C. It sends every crate
 one clock and one time base over 500 Mb/s LVDS, measures each link by round
-trip, fires triggers at all crates on the same bit, and merges each epoch's
+trip, fires triggers at all crates on the same tick, and merges each epoch's
 results into one frame per crate at a fixed forwarding latency of 520 ns at
 the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 

@@ -1034,13 +1034,26 @@ Most of the decision's inputs are registers, each exact in every tick or
 in every tick where a decision can fall. A received frame's type, slot number and key 0x01 check are
 decoded as it is taken. The compare of frame ``n`` with a pending
 return-delay change is registered from the next values of both sides,
-without a carry chain (``sum_equals``), with the command's own number taken
-in the tick that loads it. The echo lag and the status rule read the frame
+without a carry chain (``sum_equals``). The compare with the command's own
+number, taken in the tick that loads it, and the compare with the held
+number are registered side by side and picked after the registers, so the
+load condition stays off the compare. The echo lag and the status rule read the frame
 number a tick early, which is safe because it only moves with a step, a
 seed or a renumbering, and each holds the decision off for three ticks.
 The epoch position steps in the tick after a decision or skip, with the
 end-of-epoch compare of that tick, and a restart in between clears
-``epoch_ready`` before the load sets every field again.
+``epoch_ready`` before the load sets every field again. The position, the
+next epoch number and ``epoch_started`` are only read while ``epoch_ready``
+is set, so they load and step without regard to a restart, which keeps
+``numbered`` and the divider off their enables.
+
+The unit testbench checks the registers that are exact only because of
+the hold-off. At every decision the ring entry, echo lag and echo rule,
+status rule, align pair and result rule must equal the values worked out
+from the state of that tick, and at every epoch step the end-of-epoch
+compare must equal the compare of the current position. The decision
+check fails when it is given the registers as they stood four ticks
+earlier, and the epoch check fails when it is made in every tick.
 
 The decided frame is registered in ``upstream_transmitter`` in every tick
 and held from the tick after the decision, which keeps the decision logic
@@ -1057,7 +1070,9 @@ one tick earlier from codes for both running disparities, which are
 looked up from a byte kept one symbol ahead, because two code groups can
 follow each other two ticks apart. The CRC takes one byte per tick from the
 load, picked a tick ahead from the held frame, and is done at frame
-tick 12, well before symbol 14 needs it. A
+tick 12, well before symbol 14 needs it. Its last step is flagged by a
+register set when the count is 2, so the count compare stays off the
+enable of the CRC result. A
 final shifter moves the words by ``T_n mod 4`` bits. In the tick where a
 new frame starts, bits before its start keep the old shift, and bits that
 neither frame owns hold the last bit sent.

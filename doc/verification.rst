@@ -1002,11 +1002,21 @@ of the base commit (``BASE``, by default ``a84859d``, before the timing
 changes of the three units), and compares every output of the pair at
 every ``clk_link`` tick. The base crate side's ``ODDRX2F`` is cut out so
 that both give line words. Each bench run must pass and show no mismatch,
-and a planted change in each unit must show mismatches. The comparison
-sees only what the benches drive. A planted stale compare of the pending
-return-delay frame was not seen by them, so that change and the ones that
-rely on the three ticks of settling after a step are equal by the argument
-in the design document, not by this run. The trigger queue's registered
+and a planted change in each unit must show mismatches. The 8b/10b encoder of
+``link_code_pkg``, which both sides of a pair share, is compared with the
+base commit's for all 1,024 inputs, and a copy that flips a data bit must
+differ. The comparison sees only what the benches drive. A planted stale
+compare of the pending return-delay frame was not seen by them, so that
+change is equal by the argument in the design document, not by this run.
+
+The crate bench (``sim/unit/upstream_tx``) checks the registers that rely
+on the three ticks of settling after a step. At every decision the ring
+entry, the echo lag and rule, the status rule, the align pair and the
+result rule must equal the values worked out from that tick's state, and
+at every epoch step the end-of-epoch compare must match the current
+position. Its ``stale_decision`` run, which takes the decision's registers
+from four ticks earlier, and its ``every_epoch_tick`` run, which checks
+the compare in every tick, must fail. The trigger queue's registered
 full flag was proved equal to the previous one with Yosys ``equiv_induct``
 by hand.
 

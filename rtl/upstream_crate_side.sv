@@ -310,6 +310,7 @@ module upstream_crate_side
   // epoch_ready, after which the load sets every field again.
   logic epoch_step;
   logic position_last;
+  logic epoch_load;
 
   always_ff @(posedge clk_link) begin
     epoch_step <= advance_tx;
@@ -348,12 +349,23 @@ module upstream_crate_side
       end
     end else if (!epoch_ready && divide_done) begin
       // Loaded once the frame after a step is known and before it is decided
-      if (divide_match && settle == 2'd1) begin
+      if (epoch_load)
         epoch_ready <= 1'b1;
-        epoch_position <= divide_remainder;
-        epoch_started <= quotient_any;
-        epoch_next <= divide_quotient - 40'd1;
-      end
+    end
+  end
+
+  // The epoch fields are only read while epoch_ready is set, so they load
+  // and step without the restart, which keeps numbered and the divider off
+  // their enables. A restart in the same tick clears epoch_ready, and the
+  // next load writes every field before it is set again. The divider is
+  // never busy with epoch_ready or divide_done set.
+  assign epoch_load = !epoch_ready && divide_done && divide_match && settle == 2'd1;
+
+  always_ff @(posedge clk_link) begin
+    if (epoch_load) begin
+      epoch_position <= divide_remainder;
+      epoch_started <= quotient_any;
+      epoch_next <= divide_quotient - 40'd1;
     end else if (epoch_ready && epoch_step) begin
       if (position_last) begin
         epoch_position <= 16'd0;
@@ -527,15 +539,23 @@ module upstream_crate_side
                       arrival_close && !delay_short;
 
   // The frame number compare for a return-delay change is registered from
-  // the next values of both sides, with the command's own frame number
-  // taken in the tick that loads it
+  // the next values of both sides. The compares with the command's own
+  // frame number and with the held one are registered apart and picked
+  // after the registers, which keeps delay_load off the compare.
   logic [NUMBER-1:0] ahead_wide;
+  logic              match_loaded;
+  logic              match_kept;
+  logic              match_pick_loaded;
 
   assign ahead_wide = {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
 
-  always_ff @(posedge clk_link)
-    delay_match <= delay_load ? sum_equals(arrival_number[NUMBER-1:0], ahead_wide, rx_frame_q.timestamp[NUMBER-1:0])
-                              : sum_equals(arrival_number[NUMBER-1:0], ahead_wide, delay_frame);
+  always_ff @(posedge clk_link) begin
+    match_loaded <= sum_equals(arrival_number[NUMBER-1:0], ahead_wide, rx_frame_q.timestamp[NUMBER-1:0]);
+    match_kept <= sum_equals(arrival_number[NUMBER-1:0], ahead_wide, delay_frame);
+    match_pick_loaded <= delay_load;
+  end
+
+  assign delay_match = match_pick_loaded ? match_loaded : match_kept;
   assign count_renumber = frame_valid && ((seeded && sending && !arrival_close) ||
                                           (arrival_close && seeded && numbered && has_slot && slot_differs));
   // Only a frame within 40 bits of the grid is reported, so eight bits do

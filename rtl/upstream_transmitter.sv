@@ -65,13 +65,17 @@ module upstream_transmitter
   end
 
   // CRC, one byte per tick from the tick after the load
-  // The next byte is picked a tick ahead, the first one from the candidate
+  // The next byte is picked a tick ahead, the first one from the candidate.
+  // crc_last is crc_count == 1, registered from the count of the tick
+  // before, which keeps the count compare off the CRC's enable.
   logic [3:0]   crc_count;
+  logic         crc_last;
   logic [15:0]  crc_running;
   logic [15:0]  frame_crc_value;
   logic [7:0]   crc_byte;
 
   always_ff @(posedge clk_link) begin
+    crc_last <= !rst_link && !load && crc_count == 4'd2;
     if (rst_link) begin
       crc_count <= 4'd0;
     end else if (load) begin
@@ -81,12 +85,14 @@ module upstream_transmitter
     end else if (crc_count != 4'd0) begin
       crc_running <= crc16_byte(crc_running, crc_byte);
       crc_count <= crc_count - 4'd1;
-      if (crc_count != 4'd1)
+      if (!crc_last)
         crc_byte <= frame[8 * (32'(crc_count) - 2) +: 8];
-      if (crc_count == 4'd1)
-        frame_crc_value <= crc16_byte(crc_running, crc_byte);
     end
   end
+
+  always_ff @(posedge clk_link)
+    if (crc_last && !rst_link && !load)
+      frame_crc_value <= crc16_byte(crc_running, crc_byte);
 
   // Bit queue and code groups
   // A code group joins the queue whenever fewer than four bits are left,

@@ -56,13 +56,13 @@ run() {
   summary=$(grep -E '^equivalence: ' "$log" || true)
   if [ "$expect" = pass ]; then
     if [ "$status" -eq 0 ] && grep -q '^PASS ' "$log" && ! grep -q '^FAIL' "$log" \
-       && echo "$summary" | grep -q '^equivalence: [1-9][0-9]* ticks compared, 0 mismatches$'; then
+       && echo "$summary" | grep -Eq '^equivalence: [1-9][0-9]* (ticks|inputs) compared, 0 mismatches$'; then
       echo "pass $label: $summary"
     else
       echo "FAIL $label: ${summary:-no comparison}, see $log"; failures=$((failures + 1))
     fi
   else
-    if echo "$summary" | grep -q '^equivalence: [1-9][0-9]* ticks compared, [1-9][0-9]* mismatches$'; then
+    if echo "$summary" | grep -Eq '^equivalence: [1-9][0-9]* (ticks|inputs) compared, [1-9][0-9]* mismatches$'; then
       echo "pass $label (differs as it must)"
     else
       echo "FAIL $label did not differ: ${summary:-no comparison}, see $log"; failures=$((failures + 1))
@@ -114,7 +114,12 @@ python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --cloc
 build receive_plant tb_upstream_receive "${receive_sources[@]}" "$out/planted_receiver_pair.sv" \
   "$root/sim/unit/upstream/tb_upstream_receive.sv"
 
-# Crate side
+# Crate side, with the signals that the crate bench reads inside
+crate_probes=(decide:1 head_valid:1 head_align:1 head_lost:1 echo_open:1 echo_lag:12 status_due:1
+              align_pair:1 result_due:1 ring_valid:8 ring_align:8 ring_lost:8 tx_seq:3 tx_number:16
+              echo_frame:16 numbered:1 delay_pending:1 delay_frame:16 delay_frame_before:16
+              results_enable:1 epoch_ready:1 epoch_started:1 epoch_position:16 epoch_step:1
+              position_last:1 epoch_last:16)
 crate_sources=("$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model_pkg.sv"
                "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv"
                "$rtl/trigger_scheduler.sv" "$rtl/replica_register.sv" "$rtl/time_base.sv"
@@ -122,7 +127,7 @@ crate_sources=("$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --clock clk_link \
   --new "$rtl/upstream_crate_side.sv" "$rtl/upstream_transmitter.sv" \
   --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
-  --inner upstream_transmitter --out "$out/crate_pair.sv"
+  --inner upstream_transmitter --probe "${crate_probes[@]}" --out "$out/crate_pair.sv"
 build crate tb_upstream_crate_side "${crate_sources[@]}" "$out/crate_pair.sv" \
   "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
 
@@ -135,9 +140,21 @@ fi
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --clock clk_link \
   --new "$out/planted_crate_side.sv" "$rtl/upstream_transmitter.sv" \
   --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
-  --inner upstream_transmitter --out "$out/planted_crate_pair.sv"
+  --inner upstream_transmitter --probe "${crate_probes[@]}" --out "$out/planted_crate_pair.sv"
 build crate_plant tb_upstream_crate_side "${crate_sources[@]}" "$out/planted_crate_pair.sv" \
   "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
+
+# 8b/10b encoder, which both sides of each pair share
+git -C "$root" show "$base:rtl/link_code_pkg.sv" > "$out/reference/link_code_pkg.sv" \
+  || { echo "FAIL link_code_pkg.sv not found at $base"; exit 1; }
+sed -i 's/^package link_code_pkg;/package link_code_reference_pkg;/' "$out/reference/link_code_pkg.sv"
+grep -q '^package link_code_reference_pkg;' "$out/reference/link_code_pkg.sv" \
+  || { echo "FAIL link_code_pkg.sv not renamed at $base"; exit 1; }
+build encode tb_encode_pair "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$out/reference/link_code_pkg.sv" \
+  "$root/sim/unit/equivalence/tb_encode_pair.sv"
+
+run encode pass "$out/encode/tb_encode_pair"
+run encode_plant fail "$out/encode/tb_encode_pair" +flip_data
 
 run time_base pass "$out/time_base/tb_time_base"
 run time_base_plant fail "$out/time_base_plant/tb_time_base"

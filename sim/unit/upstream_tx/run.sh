@@ -56,6 +56,8 @@ for fault in turnaround echo delta boundary hold align register slot; do
 done
 run plant_reset_delta fail +verilator+seed+4 +link_reset +plant=delta
 run plant_probe fail +verilator+seed+5 +probe_loss +plant=probe
+run stale_decision fail +verilator+seed+1 +stale_decision
+run every_epoch_tick fail +verilator+seed+1 +every_epoch_tick
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL upstream_tx: $failures runs"

@@ -132,6 +132,68 @@ module tb_upstream_crate_side;
     cycles <= cycles + 1;
   end
 
+  // Registers taken a tick ahead of the decision
+  // They are exact only because a step, seed or renumbering holds the
+  // decision off for three ticks, so at every decision each must equal the
+  // value worked out from the state of that tick. +stale_decision uses
+  // every one as it stood STALE_TICKS earlier and must fail.
+  localparam int STALE_TICKS = 4;
+  typedef struct packed {
+    logic        head_valid;
+    logic        head_align;
+    logic        head_lost;
+    logic        echo_open;
+    logic [11:0] echo_lag;
+    logic        status_due;
+    logic        align_pair;
+    logic        result_due;
+  } decision_inputs_t;
+
+  bit stale_decision;
+  decision_inputs_t decision_taken;
+  decision_inputs_t decision_fresh;
+  decision_inputs_t decision_history [STALE_TICKS];
+  logic [15:0] echo_lag_fresh;
+  int decisions_checked = 0;
+
+  // The end-of-epoch compare lags the position by a tick and is only
+  // right at a step. +every_epoch_tick checks it in every tick and must
+  // fail in the tick after each end of epoch.
+  bit every_epoch_tick;
+
+  initial begin
+    stale_decision = $test$plusargs("stale_decision");
+    every_epoch_tick = $test$plusargs("every_epoch_tick");
+  end
+
+  always_comb begin
+    echo_lag_fresh = dut.tx_number - dut.echo_frame;
+    decision_taken = '{dut.head_valid, dut.head_align, dut.head_lost, dut.echo_open, dut.echo_lag,
+                       dut.status_due, dut.align_pair, dut.result_due};
+    decision_fresh = '{dut.ring_valid[dut.tx_seq], dut.ring_align[dut.tx_seq], dut.ring_lost[dut.tx_seq],
+                       dut.numbered && !echo_lag_fresh[15], echo_lag_fresh[11:0],
+                       dut.numbered && dut.tx_number[3:0] == 4'd0,
+                       dut.delay_pending && dut.numbered &&
+                         (dut.tx_number == dut.delay_frame || dut.tx_number == dut.delay_frame_before),
+                       dut.results_enable && dut.numbered && dut.epoch_ready && dut.epoch_started &&
+                         dut.epoch_position == 16'd0};
+  end
+
+  always @(posedge clk_link) begin
+    if (!rst_link && dut.decide) begin
+      decisions_checked++;
+      check((stale_decision ? decision_history[STALE_TICKS - 1] : decision_taken) == decision_fresh,
+            $sformatf("registers behind the decision at cycle %0d: %h, worked out %h", cycles,
+                      stale_decision ? decision_history[STALE_TICKS - 1] : decision_taken, decision_fresh));
+    end
+    if (!rst_link && dut.epoch_ready && (dut.epoch_step || every_epoch_tick))
+      check(dut.position_last == (dut.epoch_position == dut.epoch_last),
+            $sformatf("last epoch position at cycle %0d", cycles));
+    decision_history[0] <= decision_taken;
+    for (int i = 1; i < STALE_TICKS; i++)
+      decision_history[i] <= decision_history[i - 1];
+  end
+
   // +link_reset resets clk_link alone at RESET_FRAME. Local time restarts,
   // so the parent's frames arrive SHIFT bits earlier in the new count and
   // the next sync must be adopted at once, however far it lies.
@@ -641,6 +703,7 @@ module tb_upstream_crate_side;
     check_stream();
     check_gaps();
     check(slot_reports > 300, $sformatf("%0d parent slot reports", slot_reports));
+    check(decisions_checked > 300, $sformatf("%0d decisions checked", decisions_checked));
     check(echoes_seen == 4 && statuses_seen > 10 && results_seen > 10 && aligns_requested > 20,
           $sformatf("coverage: %0d echoes, %0d status, %0d results, %0d align requests", echoes_seen,
                     statuses_seen, results_seen, aligns_requested));

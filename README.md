@@ -144,7 +144,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
 | Synthesis and packing | 54,312 LUT4 equivalents (64.9 %), 47,394 flops and 70 block RAMs; after packing 59,065 logic cells (70 %), `aaa2d7c` |
 | Complete design routed, `make full` on `aaa2d7c` | Seeds 1, 7, 19 and 42 route with router1; hold met on all four (worst 0.359 ns, 97,799 endpoints); `clk_sys` 72.48, 80.98, 76.50 and 80.36 MHz (62.5); `rgmii_rxc` 136.33 to 176.24 MHz; `clk_parent` over 459 MHz; the crossing check passes on all four, the divider phase probes with 0.76 ns of late and 0.40 ns of early slack or more; `ecppack` packs (`runs/full-size-aaa2d7c.rst`). The run before the change (`68d1202`, `runs/full-size-68d1202.rst`) failed the crossing check on the probes |
-| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.02, 177.53 and 189.36 MHz on seeds 1, 7 and 19 with the registered queue full flag (157.83 on seed 1 before, `runs/units-alone-upstream-time-base.rst`); `upstream_receiver` 183.22 MHz on seed 1 and 190.95 on seed 7 (161.13 on `a84859d`, same record); the upstream crate side 163.05 MHz on seed 1, short of 166.7 (Known issues); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
+| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.02, 177.53 and 189.36 MHz on seeds 1, 7 and 19 with the registered queue full flag (157.83 on seed 1 before, `runs/units-alone-upstream-time-base.rst`); `upstream_receiver` 183.22 MHz on seed 1 and 190.95 on seed 7 (161.13 on `a84859d`, same record); the upstream crate side 173.13, 178.28 and 178.57 MHz on seeds 1, 7 and 19, 162.81 on seed 42 (163.05 on seed 1 before, `runs/units-alone-crate-side.rst`); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
 
 ### Open
 
@@ -216,7 +216,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream crate side alone | 163.05, 150.22 and 175.90 MHz on seeds 1, 7 and 19 against 166.7 (140.15 on seed 1 before, `runs/units-alone-upstream-time-base.rst`). Three endpoints miss on seeds 1 and 7, on a different path on each seed (the return-delay compare, the set and reset of `epoch_started`). The ring read, the echo lag, the status rule and the epoch step rely on the three ticks that a step or a seed holds the decision off, and the equivalence run compares them only where the unit benches drive them (verification document). The complete design has not been routed with these changes |
+| Upstream crate side alone | Met on seeds 1, 7 and 19 (173.13, 178.28 and 178.57 MHz against 166.7), missed on seed 42 at 162.81 MHz in the 8b/10b encoder (`runs/units-alone-crate-side.rst`). The margins are 0.22 to 0.40 ns, and the same netlist moves by up to 18 MHz between seeds. The complete design has not been routed with these changes |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The parent model of `two_hubs_drift` also reports that the child's frames miss its receive grid after training, which is not traced |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

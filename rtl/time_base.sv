@@ -183,6 +183,7 @@ module time_base
   logic accept_next;
   logic started_next;
   logic entering_origin_next;
+  logic entering_origin_ahead;
 
   assign accept_next = !rst_link && settings_valid && settings_epoch_write
                        && settings_epoch_length >= 16'(EPOCH_LENGTH_MIN)
@@ -192,9 +193,11 @@ module time_base
   assign entering_origin_next = ahead_slot_plus == epoch_origin && !accept_next
                        && (rst_link || (!accept_recent[0] && !epoch_accept));
 
-  always_ff @(posedge clk_link)
+  always_ff @(posedge clk_link) begin
     entering_result_ahead <= !entering_origin_next && started_next
                              && ahead_position == epoch_last;
+    entering_origin_ahead <= entering_origin_next;
+  end
   assign entering_align_boundary = (align_position >= align_last);
 
   // Align period change
@@ -307,14 +310,19 @@ module time_base
         if (entering_origin) begin
           ahead_started <= 1'b1;
           ahead_position <= '0;
-          ahead_epoch <= '0;
         end else if (ahead_started) begin
-          if (position_last) begin
+          if (position_last)
             ahead_position <= '0;
-            ahead_epoch <= ahead_epoch + 40'd1;
-          end else
+          else
             ahead_position <= ahead_position + 16'd1;
         end
+
+        // The epoch count takes both flags made a tick ahead, because its
+        // 40 enables missed 8 ns from the origin compare
+        if (entering_origin_ahead)
+          ahead_epoch <= '0;
+        else if (entering_result_ahead)
+          ahead_epoch <= ahead_epoch + 40'd1;
 
         // Result of epoch e lands in the first slot of epoch e + 1
         result_flag <= {entering_result, result_flag[DEPTH-1:1]};

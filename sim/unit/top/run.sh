@@ -174,6 +174,7 @@ run time_base_early_offset fail "$out/tb_time_base/tb_time_base" +early_offset
 run time_base_late_period fail "$out/tb_time_base/tb_time_base" +late_period
 run time_base_early_slot_end fail "$out/tb_time_base/tb_time_base" +early_slot_end
 run time_base_stale_result_ahead fail "$out/tb_time_base/tb_time_base" +stale_result_ahead
+run time_base_stale_origin_ahead fail "$out/tb_time_base/tb_time_base" +stale_origin_ahead
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \

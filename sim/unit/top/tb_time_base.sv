@@ -96,6 +96,21 @@ module tb_time_base;
     entering_result_previous = dut.entering_result;
   end
 
+  // Entering origin flag
+  // The same for the origin flag, which steps the epoch count.
+  // +stale_origin_ahead compares it with the previous tick's entering_origin.
+  bit stale_origin_ahead;
+  logic entering_origin_previous = 1'b0;
+
+  initial stale_origin_ahead = $test$plusargs("stale_origin_ahead");
+
+  always @(posedge clk_link) begin
+    if (!rst_link)
+      check(dut.entering_origin_ahead == (stale_origin_ahead ? entering_origin_previous : dut.entering_origin),
+            "entering origin flag");
+    entering_origin_previous = dut.entering_origin;
+  end
+
   // Reference schedule
   function automatic bit is_result(input longint slot_number);
     longint offset;

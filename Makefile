@@ -26,7 +26,7 @@ PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_slice_cell
 SYNTH_OPTIONS := -nowidelut
 
 .PHONY: all ci full lint pins synth synth-twice packcheck pnr timing seeds pack ooc crossings io-budget hold sizes \
-        sim test model unit fourstate faults placement clean FORCE
+        sim test model unit fourstate faults placement smoke coverage release clean FORCE
 
 all: ci
 
@@ -293,7 +293,21 @@ TEST_OPTIONS := --jobs 10 --known-failures tests/known_failures.txt
 SIM_OPTIONS := --release --jobs 10 --known-failures tests/known_failures.txt
 
 sim:
-	python3 sim/run_tests.py $(SIM_OPTIONS)
+	python3 sim/run_tests.py $(SIM_OPTIONS) --build-dir $(BUILD)/release_length
+
+# Netlist smoke test and line coverage of rtl/, release checks outside CI
+smoke: $(BUILD)/synth/$(TOP).json
+	python3 sim/run_tests.py --netlist $< --build-dir $(BUILD)/smoke
+
+COVERAGE_TARGET := 90
+
+coverage:
+	python3 sim/run_tests.py $(TEST_OPTIONS) --coverage --coverage-target $(COVERAGE_TARGET) \
+	    --build-dir $(BUILD)/coverage
+
+# A release: every full-size result and every release check from one
+# checkout. Run with -k, so that a miss still leaves the later reports.
+release: full smoke fourstate coverage faults sim
 
 test:
 	python3 sim/run_tests.py $(TEST_OPTIONS)

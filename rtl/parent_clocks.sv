@@ -256,6 +256,9 @@ module parent_clocks #(
   logic         reading_changed;
   logic [4:0]   position_difference;
   logic         position_near = 1'b0;
+  logic         steps_done = 1'b0;
+  logic         steps_back = 1'b0;
+  logic [15:0]  residual_next = '0;
 
   assign reading_clean = reading_ones || reading_zeros;
   assign reading_value = reading_ones;
@@ -363,7 +366,7 @@ module parent_clocks #(
           default: begin
             read_state <= R_STEP;
             if (short_search && !step_later) begin
-              if (step_count == 6'd2) begin
+              if (steps_back) begin
                 step_later <= 1'b1;
                 step_count <= '0;
                 reference_taken <= reading_clean;
@@ -377,7 +380,7 @@ module parent_clocks #(
             end else if (reading_changed) begin
               read_state <= R_SETTLE;
               search_found();
-            end else if (step_count == 6'(short_search ? SHORT_STEPS_MAX : SEARCH_STEPS_MAX)) begin
+            end else if (steps_done) begin
               read_state <= R_SETTLE;
               if (short_search) begin
                 stable_count <= '0;
@@ -569,6 +572,18 @@ module parent_clocks #(
     endcase
   endfunction
 
+  // Search compares, registered
+  // The step count, the search kind and the position change at least 24
+  // ticks before a search decides, because every step and every
+  // begin_search is followed by R_SETTLE and R_READ. The decision tick
+  // then reads registered compares, which the testbench checks against the
+  // direct ones in every R_DECIDE tick.
+  always_ff @(posedge clk_link) begin
+    steps_done <= step_count == 6'(short_search ? SHORT_STEPS_MAX : SEARCH_STEPS_MAX);
+    steps_back <= step_count == 6'd2;
+    residual_next <= residual_of(position[2:0]);
+  end
+
   // Null from the coincidence position just found
   task automatic begin_null();
     null_steps <= 3'd0 - position[2:0];
@@ -586,13 +601,13 @@ module parent_clocks #(
     if (second_search) begin
       second_search <= 1'b0;
       residual_flag <= 1'b1;
-      residual_value <= residual_of(position[2:0]);
+      residual_value <= residual_next;
       nulled_flag <= 1'b1;
       null_owed <= 1'b0;
       null_done_flag <= 1'b1;
     end else if (!short_search) begin
       residual_flag <= 1'b1;
-      residual_value <= residual_of(position[2:0]);
+      residual_value <= residual_next;
     end
 
     // A cleaner that lost its lock during the search is waited for again

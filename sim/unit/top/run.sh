@@ -103,6 +103,7 @@ run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +cl
 run clock_reset_wrong_null_more fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_null_more
 run clock_reset_late_port_reset fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +late_port_reset
 run clock_reset_wrong_clock_seen fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_clock_seen
+run clock_reset_wrong_search_compare fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_search_compare
 # Main PLL lock lost part way through the correction and through the
 # start-up null. The PLL model keeps its steps over the relock, so without
 # the reload of the static phases the first restart settles off its phase.

@@ -140,6 +140,38 @@ module tb_clock_reset;
     seen_previous = parent.clock_seen;
   end
 
+  // Registered search compares
+  // In every decision tick of a search the registered compares must equal
+  // the direct ones. +wrong_search_compare expects the two steps back of
+  // a short search at one step and must fail. The state codes and limits are those
+  // of parent_clocks (P_SEARCH 2, P_MEASURE 5, R_DECIDE 4, 8 and 40 steps,
+  // 250 ps a step).
+  int decide_mismatches = 0;
+  int decide_ticks = 0;
+  bit wrong_search_compare;
+
+  initial wrong_search_compare = $test$plusargs("wrong_search_compare");
+
+  always @(posedge clk_link) begin
+    int limit;
+    int residual;
+    logic [3:0] phase_code;
+    logic [2:0] read_code;
+    logic [2:0] steps;
+    phase_code = parent.state;
+    read_code = parent.read_state;
+    if ((phase_code == 4'd2 || phase_code == 4'd5) && read_code == 3'd4) begin
+      limit = parent.short_search ? 8 : 40;
+      steps = parent.position[2:0];
+      residual = $signed({steps[2], steps}) * 250;
+      decide_ticks++;
+      if (parent.steps_done !== (int'(parent.step_count) == limit)
+          || parent.steps_back !== (parent.step_count == (wrong_search_compare ? 6'd1 : 6'd2))
+          || parent.residual_next !== 16'(residual))
+        decide_mismatches++;
+    end
+  end
+
   // Event times
   longint time_lock = -1, time_divider = -1, time_start = -1, time_first_verdict = -1;
   longint time_step = -1, time_sys = -1, time_link = -1, time_rgmii = -1;
@@ -458,6 +490,8 @@ module tb_clock_reset;
     check(null_mismatches == 0, "registered null compare");
     $display("clock seen: %0d mismatches, %0d changes", seen_mismatches, seen_changes);
     check(seen_mismatches == 0 && seen_changes >= 2, "registered clock-seen flag");
+    $display("search compares: %0d mismatches in %0d decisions", decide_mismatches, decide_ticks);
+    check(decide_mismatches == 0 && decide_ticks > 0, "registered search compares");
     if ($test$plusargs("lock_loss_in_null") || $test$plusargs("lock_loss_at_step")) begin
       $display("main PLL restarts: %0d, steps kept CLKOP %0d CLKOS %0d CLKOS2 %0d CLKOS3 %0d", restarts,
                dut.main_pll.shift_steps[0], dut.main_pll.shift_steps[1], dut.main_pll.shift_steps[2],

@@ -407,8 +407,11 @@ naming it does not mean that it has passed.
      - ``sim/unit/top``: ``tb_clock_reset`` returns the parent clock 1 ns
        (1.7 ns in one run) later and requires the grid back within 500 ps,
        and fails with the return null blocked (``+skip_return_null``).
-       Top-level case with two hubs and a cleaner that relocks at a new
-       phase: ``two_hubs_relock`` (open, to be written)
+       ``tests/cases/two_hubs_relock.json``: two hubs, one loses its parent
+       clock at a time and the cleaner relocks a random number of bits
+       plus half a bit away; no crate may move more than 750 ps across a
+       loss, and the RTL before the fix fails (every crate moves about
+       1,000 ps)
    * - F1
      - A crate sends an early result for epoch 5 during epoch 0, which is
        inside the window and is held. The epoch length is changed before
@@ -611,7 +614,8 @@ naming it does not mean that it has passed.
        is set and gives an operation up after 64 cycles of waiting. A
        timed-out operation is reported as not carried out (``reg_timeout``
        from ``hub_regs``), no longer as unmapped.
-     - ``host_late_answer`` (open)
+     - ``sim/unit/host_port`` (``tb_host_late_answer``, a target that
+       answers after the time-out); it fails on the RTL before the fix
    * - F18
      - A port that gives ``accepted`` on every tick puts up to 216 pulses
        into the count of one total between two visits of the totals sweep,
@@ -624,4 +628,5 @@ naming it does not mean that it has passed.
        longest gap between visits (108 cycles with host reads), so every
        pulse is counted at any rate and the limit is gone from the
        specification.
-     - ``monitor_burst`` (open)
+     - ``sim/unit/monitor`` (``+burst``, 300 and 600 pulses on consecutive
+       ticks); it fails on the RTL before the fix

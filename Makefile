@@ -297,7 +297,9 @@ sim:
 
 # Netlist smoke test and line coverage of rtl/, release checks outside CI
 smoke: $(BUILD)/synth/$(TOP).json
-	python3 sim/run_tests.py --netlist $< --build-dir $(BUILD)/smoke
+	@mkdir -p $(BUILD)/smoke
+	yosys -q -p 'read_json $<; write_verilog -noattr $(BUILD)/smoke/$(TOP).v'
+	python3 sim/run_tests.py --netlist $(BUILD)/smoke/$(TOP).v --build-dir $(BUILD)/smoke
 
 COVERAGE_TARGET := 90
 

@@ -38,6 +38,8 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `make io-budget` | RGMII receive and transmit margins of every seed against the I/O timing budgets of the specification |
 | `make synth-twice` | Two syntheses from scratch whose netlists must be identical apart from source directories (outside CI) |
 | `make fourstate` | Icarus run of the top level: no unknown output pin after reset |
+| `make smoke`, `make coverage` | Netlist smoke test (`basic` on the synthesized netlist) and line coverage of `rtl/` over the CI cases, 90 % required |
+| `make -k release` | A release from one checkout: `full`, `smoke`, `fourstate`, `coverage`, `faults` and `sim` |
 | `make model` | Murphi models of the epoch release protocol (needs the Debian package `rumur`) |
 
 The test command is `.ci/run`. It needs Yosys 0.69 with `read_slang`,
@@ -46,19 +48,21 @@ installed on the project's machine image.
 
 ## Status
 
-The figures below name the commit they come from. The complete design
-(every unit of the customer's table) is `08faacf` and later. Its RTL did not
-change between `fb5cdc0` and `d90345f`; `d2febc1` moved the divider phase
-check's probe clocks and `aaa2d7c` changed the three worst `clk_link` path
-classes of the `68d1202` run.
+Release 1.0 is the RTL of `9e4d654`, recorded in `runs/release-1.0.rst`
+from one clean clone with an empty build folder. Every figure in Status
+comes from that record unless it names another commit; the later commits
+change only documents, the Makefile's `smoke` target and
+`tests/known_failures.txt`.
 
-`make -k full` on `aaa2d7c` routes on all four seeds (1, 7, 19 and 42),
-meets hold, `clk_sys`, `rgmii_rxc` and `clk_parent` on every one, passes
-the crossing check on every one, and `ecppack` packs it, but `clk_link`
-reaches only 109.55 to 120.58 MHz of 125 (`runs/full-size-aaa2d7c.rst`).
-The top-level CI suite passes all 23 cases. `.ci/run` on a clean clone of `59206e0` with an empty HOME
-passed every step in 21.3 minutes, on a machine shared with four
-place-and-route runs and two simulation batches.
+The release is not closed. `clk_link` misses 125 MHz on every seed
+(103.75 to 107.02 MHz), `rgmii_rxc` misses on seeds 1 and 42 and hold
+misses on seed 42. `clk_sys` and `clk_parent` are met on every seed, the
+crossing check and the RGMII budget pass on every seed, and the netlist
+smoke test, the four-state run, the planted faults and line coverage
+(95.0 %) pass. The release-length set passes 85 of 90 runs. The best
+`clk_link` result so far is the run of `84a01a3`, which met it on seeds 7
+and 42 (127.05 and 126.89 MHz) and missed it by 0.057 and 0.100 ns on
+seeds 1 and 19 (`runs/full-size-84a01a3.rst`).
 
 ### Built
 
@@ -76,21 +80,24 @@ place-and-route runs and two simulation batches.
 Not built: the second result group (its slots are kept free of triggers
 already).
 
-Sizes from `make sizes` (hierarchy kept, `cacd34e`), each against the
+Sizes from `make sizes` (hierarchy kept, release 1.0), each against the
 specification's estimate:
 
 | Unit | LUT equivalents | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
 |---|---|---|---|---|---|
-| Crate link port (8) | 3,056 | 2,547 | 128 | 0 | 2,600, 3 |
-| Upstream port | 5,853 | 3,784 | 68 | 0 | 2,400, 2 |
-| Time base and trigger sequencer | 3,012 | 2,327 | 192 | 8 | 3,500, 8 |
-| Alignment and merge engine | 11,306 | 5,280 | 704 | 9 | 12,000, 24 |
-| Frame history capture | 2,216 | 2,544 | 0 | 48 | 2,500, 48 |
-| Ethernet host port and registers | 2,750 | 1,333 | 88 | 2 | 4,500, 8 |
-| Link monitor and calibration | 4,239 | 3,494 | 284 | 3 | 3,000, 4 |
-| Clocks, resets, loss detection | 183 | 121 | 0 | 0 | 1,500, 0 |
-| Top level (crossings, copies) | 1,754 | 8,864 | 0 | 0 | |
-| Whole hub | 55,761 | 48,123 | 2,360 | 70 | 50,200, 118 |
+| Crate link port (8) | 3,063 | 2,543 | 128 | 0 | 2,600, 3 |
+| Upstream port | 5,923 | 4,022 | 68 | 0 | 2,400, 2 |
+| Time base and trigger sequencer | 3,101 | 2,364 | 192 | 8 | 3,500, 8 |
+| Alignment and merge engine | 11,462 | 5,281 | 704 | 9 | 12,000, 24 |
+| Frame history capture | 2,234 | 2,544 | 0 | 48 | 2,500, 48 |
+| Ethernet host port and registers | 2,732 | 1,345 | 88 | 2 | 4,500, 8 |
+| Link monitor and calibration | 4,623 | 3,740 | 284 | 3 | 3,000, 4 |
+| Clocks, resets, loss detection | 186 | 129 | 0 | 0 | 1,500, 0 |
+| Top level (crossings, copies) | 1,754 | 8,878 | 0 | 0 | |
+| Whole hub | 56,522 | 48,647 | 2,360 | 70 | 50,200, 118 |
+
+After packing the release uses 59,490 logic cells (71 %), 47,908 flops and
+70 block RAMs.
 
 The upstream port by block, from `make sizes` on `a84859d` and on the
 working tree with the timing changes of `runs/units-alone-upstream-time-base.rst`:
@@ -131,92 +138,107 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Check | Result |
 |---|---|
-| Top-level CI suite (`make test`, CI lengths) | 23 passed, no listed failure (`tests/known_failures.txt` is empty), `cacd34e`, `aaa2d7c` and `8e625f2` |
-| Unit tests (`make unit`) | All pass, `8cda5f5`; the top-level unit set (`sim/unit/top/run.sh`) also on `8e625f2` (crate port with its equivalence run against `4863bb5`, merge engine, host port, top-level infrastructure, sequencer, monitor, history, MDIO, upstream receive and crate sides, models, crossing check), including the SAT proofs of the three slice-cell multiplexers, each with a planted swap that fails |
-| Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`), `19e7f2b` |
-| Crossing scheme | Tick parity fixed against `clk_sys` by a free-running detector kept out of every reset; every `link_to_sys` and `sys_to_link` uses the 12 ns gap. The `clock_reset` unit test sweeps the detector route from 0.5 to 11 ns (3.5 ns and below pass, 4.5 ns and above must fail and do); since `d2febc1` it sweeps the divider phase check's probe route in both divider phases (0.5 to 3.25 ns pass, 3.75 to 7 ns let the wrong phase through and fail as they must); the two-cycle checks bound to every crossing run in every top-level case; `tests/cases/parity_fault.json` delays the detector by 6 ns and is caught; `tests/test_check_crossings.py` shows the crossing check failing on each broken rule |
-| Four-state run of the top level (`make fourstate`, Icarus) | No unknown output pin in 20 us after reset, `8cda5f5` |
-| Netlist smoke test (`sim/run_tests.py --netlist`, outside CI) | `basic` passes on the synthesized netlist of `68d1202`: 1,152 merged frames, forwarding latency 521.721 ns at the pins with no spread |
-| Line coverage of `rtl/` | 94.5 % (4,190 of 4,432 lines, Verilator line coverage over the 23 CI cases, `cacd34e`) |
-| Forwarding latency | 520 ns at the sampling plane by design; 521 to 524.5 ns at the pins in every CI run; one value per run over 320 resets at release length (521.73 to 522.08 ns, `runs/release-length-b0da7a2.rst`) |
-| Release-length runs (`runs/release-length-b0da7a2.rst`, RTL of `b0da7a2`) | 48 of 72 runs pass: `basic`, `full_rate` (2,000 epochs, nothing dropped), `faults`, `subscription`, `reserved_slots`, `parity_fault` (fails as it must), both `clock_phase` phases, `history`, `retrain_alone`, `sequencer_blocked`, `sequencer_slots`, `parent_link` (20 seeds), two `triggers` seeds and one `parent_drift` seed. The misses are in Open |
+| `clk_sys`, `clk_parent` | Met on all four seeds: `clk_sys` 80.46, 76.25, 78.74 and 80.30 MHz (62.5), `clk_parent` 402.74 MHz or more |
+| Crossing check (`make crossings`) | Passes on all four seeds; it also finds every RAM on two clocks in the routed netlist (the host queues' block and distributed RAMs and the upstream FIFO) and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
+| RGMII budget (`make io-budget`) | Passes on all four seeds with 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
+| Hold on seeds 1, 7 and 19 | Worst 0.058 to 0.059 ns after 0.3 ns of assumed clock skew is taken off (98,819 endpoints) |
+| Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
+| Four-state run (`make fourstate`) | No unknown output pin in 20 us after reset |
+| Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
+| Line coverage (`make coverage`) | 95.0 % of `rtl/` (4,365 of 4,596 lines) over the 29 CI cases, all of which pass |
+| Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable, one value per link per seed |
+| Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 974 to 1,160 ps from the hub's instant |
+| Forwarding latency | One value per run in every release-length case without drifting cables, 521.721 to 522.134 ns at the pins (520 ns at the sampling plane), under 600 ns |
+| Drift | `drift` follows six cables drifting in both directions through 7 or 8 eye changes each with no frame error; `parent_drift` follows the parent cable |
+| Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `two_hubs` passes all 4 seeds at the full count of 20 power cycles |
+| Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17 and F18 have covering tests, each seen to fail on the design before its fix or on a planted fault (`doc/design_review.rst`) |
+| Synthesis repeats | Two syntheses of `a84859d` gave byte-identical netlists (`make synth-twice`, `runs/synthesis-twice-a84859d.rst`) |
+| Units alone (`make ooc`, seed 1 unless named) | `time_base` 182.32 MHz (`5bc5034`), `upstream_receiver` 183.22 MHz (`e461c20`), `link_port_core` 167.11 MHz (`84a01a3`), the upstream crate side 173.13, 178.28 and 178.57 MHz on seeds 1, 7 and 19 (`fa09c87`), all against 166.7; `merge_engine` 115.54 MHz against 83.3 (`5bc5034`); hold met in each. None was rerun on the release commit |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
-| Synthesis and packing | 54,312 LUT4 equivalents (64.9 %), 47,394 flops and 70 block RAMs; after packing 59,065 logic cells (70 %), `aaa2d7c` |
-| Complete design routed, `make full` on `aaa2d7c` | Seeds 1, 7, 19 and 42 route with router1; hold met on all four (worst 0.359 ns, 97,799 endpoints); `clk_sys` 72.48, 80.98, 76.50 and 80.36 MHz (62.5); `rgmii_rxc` 136.33 to 176.24 MHz; `clk_parent` over 459 MHz; the crossing check passes on all four, the divider phase probes with 0.76 ns of late and 0.40 ns of early slack or more; `ecppack` packs (`runs/full-size-aaa2d7c.rst`). The run before the change (`68d1202`, `runs/full-size-68d1202.rst`) failed the crossing check on the probes |
-| Units alone, a third above their clocks, hold included | `link_port_core` 183.28 MHz on seed 1 (target 166.7, `b0da7a2`, `make ooc`); `time_base` 177.02, 177.53 and 189.36 MHz on seeds 1, 7 and 19 with the registered queue full flag (157.83 on seed 1 before, `runs/units-alone-upstream-time-base.rst`); `upstream_receiver` 183.22 MHz on seed 1 and 190.95 on seed 7 (161.13 on `a84859d`, same record); the upstream crate side 173.13, 178.28 and 178.57 MHz on seeds 1, 7 and 19, 162.81 on seed 42 (163.05 on seed 1 before, `runs/units-alone-crate-side.rst`); `link_monitor` 105.01 MHz on `clk_sys` (target 83.3, `b2d0b76`); `merge_engine` 112.13 MHz (target 83.3, `runs/floorplan-attempts.rst`); `trigger_sequencer` 96.7 MHz (target 83.3, `runs/trigger-sequencer-out-of-context.rst`); `history_capture` 94.05 MHz (target 83.3, `runs/history-capture-ooc.rst`); `host_port` 176 to 189 MHz (`e09c13c`, before `-nowidelut`, hold not checked) |
 
 ### Open
 
-- **`clk_link` 125 MHz is not met.** On `aaa2d7c` it reaches 109.55 MHz
-  (seed 1), 120.58 (seed 7), 115.33 (seed 19) and 117.50 (seed 42), after
-  115.18, 108.90, 119.03 and 120.71 on `68d1202`. Two path classes fail, 6
-  to 16 endpoints per seed: a crate port's reset copy into the port's state
-  logic and link report (worst -1.128 ns; the copy drives the whole port
-  and stays beside its source, 4.59 ns of route away on seed 1, with or
-  without the third flop) and the parent clock block's state machine
-  (silence flag and state into its enable and step counter, worst
-  -0.671 ns). The time base and parent null classes of `68d1202` are gone.
-  The next attempt keeps the reset out of the port's deep logic, splits
-  each port's reset into small per-block copies, and works the parent
-  state machine's enables out a tick early (`runs/full-size-aaa2d7c.rst`).
-- **Release-length misses** (`runs/release-length-b0da7a2.rst`, RTL of
-  `b0da7a2`): `resets` (two-cycle checks after a full reset), `triggers`
-  seeds 43 and 44 (spread just over one bit), `drift` (a sync frame two
-  bits off), `parent_loss` (holdover expectation after a long loss),
-  `upstream_resets` and `two_hubs` (frames that do not decode after a
-  power cycle), `parent_drift` seed 121 and `two_hubs_drift` (turnaround).
-  Since then `fb5cdc0` fixed the upstream turnaround (`parent_drift` and
-  `two_hubs_drift` pass at CI length), `68d1202` the two-cycle check
-  after a full reset (`resets` seeds 21 and 25 pass at release length) and
-  `8e625f2` the testbenches' power cycle and holdover expectation:
-  `parent_loss` and `upstream_resets` seeds 101, 102 and 104 now pass at
-  release length, while seed 103 still sees one truncated frame at one
-  crate after its eighth power cycle, cause not found
-  (`runs/release-power-cycle-and-loss.rst`). `two_hubs` did not finish at
-  release length, and the whole set has not been run again.
-- Every assumed I/O figure (the `DELAYF` tap step and move rate among them)
-  is unconfirmed on a device.
+- **`clk_link` 125 MHz is not met.** Release 1.0 reaches 105.71 (seed 1),
+  106.92, 103.75 and 107.02 MHz. The worst class on every seed is the
+  upstream receiver's eye change decision (`tracker.centre` into
+  `change_pending`, -1.34 to -1.64 ns), whose nets cross 58 rows of the
+  die and back, because the upstream port and the parent clock block are
+  held to no region and spread over columns 23 to 126. The parent clock
+  block's state machine (state and `clock_seen` into the step counter and
+  timer) is second, -0.28 to -0.90 ns on three seeds. Three attempts this
+  release: per-block release flops in each crate port and registered
+  parent enables (`84a01a3`: met on seeds 7 and 42, the upstream crate
+  side's transmitter left), the unit timing changes (`9bb1174`: 114.43 to
+  118.79 MHz, time base origin and parent state machine), and registered
+  time base and parent search decisions (release 1.0). The next attempt
+  holds the upstream port and `parent_clocks` to the right side beside
+  bank 2 (`runs/release-1.0.rst`).
+- **`rgmii_rxc` on seeds 1 and 42** (107.02 and 119.23 MHz): the single
+  `rst_rgmii_rx` flop in `clock_reset` reaches the frame parser through
+  5.72 ns of route and four LUT levels. A reset copy in the host port is
+  the fix.
+- **Hold on seed 42**: -0.042 ns at 4 endpoints with the assumed 0.3 ns
+  skew (0.258 ns raw), a `clk_sys` flop of the link monitor's status
+  crossing into the write address of a distributed RAM.
+- **Release-length misses** (listed in `tests/known_failures.txt`):
+  `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
+  over the one-bit spread figure but within the 2,500 ps that each crate's
+  whole-bit rounding and one-way measurement allow (specification, one-bit
+  limit); `two_hubs_relock` seeds 191 and 192 keep every crate within its
+  share across each parent-clock loss, but `UP_FRAME_ERRORS` reads 2 and
+  3 after the 2 us losses, not traced; `two_hubs_drift` seed 141, where
+  the parent model sees a child frame of type 0x44 in place of a
+  requested align frame, not traced.
+- `.ci/run` was not run by hand on the release commit; the last hand run
+  was on a clean clone of `59206e0` (21.3 minutes). The CI suite has grown
+  from 23 to 29 cases since.
+- Every assumed I/O figure (the `DELAYF` tap step and move rate, the
+  `SCLK_CENTERED` setup and hold, the PLL phase reload) is unconfirmed on
+  a device.
 
 ### Known issues
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | The complete design is 55,761 LUT equivalents with the hierarchy kept (`cacd34e`) against the customer's 50,200, and 70 % of the logic cells after packing. The crate ports (3,056 each), the upstream port (5,853) and the link monitor (4,239) are over their estimates. The upstream port's excess is its crate side (2,921 on `a84859d`), which has no counterpart in a crate port, and the parent window prediction (the block table under Built). With the hierarchy kept, the timing changes add 69 LUT equivalents and 234 flops to the upstream port and take 29 LUT equivalents from the time base and sequencer (3,077 to 3,048, 32 flops more); `make sizes` is not repeatable to the LUT, and the unchanged crate port came out at 3,061 and 3,088 in the two runs. The estimates are not changed |
+| Design over the estimate | The release is 56,522 LUT equivalents with the hierarchy kept against the customer's 50,200, and 71 % of the logic cells after packing. The crate ports (3,063 each), the upstream port (5,923) and the link monitor (4,623, which grew by about 200 LUT equivalents and 250 flops for exact totals) are over their estimates. The upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction (the block table under Built). `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088). The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
-| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base. On `b8d4f81` this cost `clk_sys` (49.74 MHz on seed 1); on `68d1202` `clk_sys` has 3.28 ns of slack or more and `rgmii_rxc` 1.68 ns, and each bank's side is 69 to 72 % full |
+| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base. The upstream port, `parent_clocks`, `clock_reset` and the host port are held to no region, and in the release the first two spread over columns 23 to 126, which is the `clk_link` miss of Open, and the `rgmii_rxc` miss comes from `clock_reset` lying far from the host port |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
-| Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. Distributed RAM has no write-clock arc in the SDF, so a crossing through LUT RAM would not be listed |
-| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay, and every flop setup as 0 |
-| Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock, and a block RAM crossing would not be seen by the check |
+| Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (8.66 ns or more of slack in the release) |
+| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.058 ns on three seeds and -0.042 ns on seed 42 |
+| Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock |
 | PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That the reload restores them, and whether the PLL keeps dynamic steps over a relock, are assumed and unconfirmed on a device |
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
-| Trigger spread at release length | `triggers` seed 43 fires every trigger across 2,034 ps of the eight crates, 34 ps over one bit. Each sync rounds the one-way delay to the nearest bit, so two crates at opposite ends of the rounding sit a bit apart before any measurement error. Not traced further |
-| Reset release chain | Since `aaa2d7c` the `rst_link` release and each of its 13 copies pass three flops, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null compare is checked against its direct form only in the stepping ticks of the unit test |
+| Trigger spread at release length | Each crate fires within one bit of the hub's instant, but two crates at opposite ends of their whole-bit rounding can lie up to 2,500 ps apart (2 x 1,000 ps of rounding and 2 x 250 ps of measurement, specification, one-bit limit). `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps and stay listed misses of the one-bit spread figure |
+| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and the shared `link_set`; five other copies keep three flops. `tb_hub` checks every port's flops against `rst_link` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null compare and search compares are checked against their direct forms in the unit test only |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion; `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period, and windows that a merged slot pushed later are skipped |
-| Upstream limits | The sub-bit null after a return of the parent clock (review row X10) is covered by the unit test only, and no top-level case has a cleaner that relocks at a new phase; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
+| Upstream limits | The sub-bit null after a return of the parent clock runs in rounds of one step per output with 256-tick pauses; at release length `two_hubs_relock` counts 2 and 3 `UP_FRAME_ERRORS` after the 2 us losses (Open); if a search after a null fails and retries, the retry is taken as the null's search; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
 | Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
 | Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |
 | Second group's merged slot held free of triggers | So that the blocked pattern and the trigger lead stay the same when the group is built |
-| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; history times are up to 128 ticks after the measurement |
+| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; the totals count exactly only while `hub_regs` has at most one request in flight, which nothing in the monitor enforces; history times are up to 128 ticks after the measurement |
 | Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events; a rejected frame with good codes and CRC but an unexpected type gets no class |
 | Frame history | Trigger codes match on bits 31 to 0 only; the 44-bit time wraps after 39 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
 | MDIO | Checked only against our own clause 22 PHY model, in the unit test and the top-level `mdio` case |
 | Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots (R2); the table sequencer now fills every free slot in `sequencer_slots` |
-| Review cases F1 (top level), F5 | Not reachable from the pins to the cycle; F1 and the release-cycle cases, F5 among them, are covered by the merge engine's unit tests (`release_cases.sh` and the random test) |
-| Host port limits | RGMII receive is budgeted with assumed interface figures of the ECP5 for `DELAYG` in `SCLK_CENTERED` mode (0.52 ns setup and hold at the pins, not read from the data sheet here) and with nextpnr's preset of 39 taps for that mode, which was not compared with the vendor's tools; no IPv4 options or ICMP; a register unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset |
+| Review case F4 and F5 | Not reachable from the pins to the cycle, so they are tested in the merge engine's unit bench (`release_cases.sh`); F1 now has a top-level case (`restart_flush`). A `clk_sys` reset in the one cycle between the release stage and the applied subscription swap loses a pending commit |
+| Host port limits | No IPv4 options or ICMP |
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
-| Settings and reset alone | After a `clk_sys` or `clk_link` reset alone `hub_regs` sends the settings again (review row X3); no case yet compares the registers with the epoch grid after such a reset, and no case resets `clk_sys` after a retrain (X2) |
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
+| Lockstep equivalence of `time_base` | `sim/unit/equivalence/run.sh` against `a84859d` differs at the first tick after power-up, while `rst_link` is still asserted, because the sync time now comes from the tick counter (F11); listed in `tests/known_failures.txt`, which the script does not read, so it exits 1 until its base moves |
+| `parent_clocks` alone | nextpnr aborts while routing it out of context (status 134), so it has no figure of its own |
+| Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out; a read sent during a `clk_link` reset is held until the reset ends, which the specification does not state |
+| RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, and nextpnr's preset of 39 taps was not compared with the vendor's tools; transmit relies on the PHY's internal `TXC` delay |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream crate side alone | Met on seeds 1, 7 and 19 (173.13, 178.28 and 178.57 MHz against 166.7), missed on seed 42 at 162.81 MHz in the 8b/10b encoder (`runs/units-alone-crate-side.rst`). The margins are 0.22 to 0.40 ns, and the same netlist moves by up to 18 MHz between seeds. The complete design has not been routed with these changes |
-| Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The parent model of `two_hubs_drift` also reports that the child's frames miss its receive grid after training, which is not traced |
+| Upstream crate side alone | Met on seeds 1, 7 and 19 (`fa09c87`), missed on seed 42 at 162.81 MHz in the 8b/10b encoder, whose balance tests Yosys builds with a carry chain. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
+| Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. At release length `two_hubs_drift` seed 141 fails with a child frame of type 0x44 where the parent requested an align frame, not traced |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

@@ -130,7 +130,7 @@ Simulation and checks
    * - Planted faults (``make faults``)
      - 3 of 3 caught
    * - Line coverage (``make coverage``)
-     - 95.0 % of ``rtl/`` (4,365 of 4,596 lines) over the 29 CI cases, all
+     - 95.0 % of ``rtl/`` (4,365 of 4,596 lines) over the 28 CI cases (29 runs), all
        of which passed
    * - Release-length set (``make sim``)
      - 90 runs: 85 pass, 4 listed misses (``triggers`` seeds 43 and 44,

@@ -145,7 +145,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
 | Four-state run (`make fourstate`) | No unknown output pin in 20 us after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Line coverage (`make coverage`) | 95.0 % of `rtl/` (4,365 of 4,596 lines) over the 29 CI cases, all of which pass |
+| Line coverage (`make coverage`) | 95.0 % of `rtl/` (4,365 of 4,596 lines) over the 28 CI cases (29 runs with the clock phase comparison), all of which pass |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable, one value per link per seed |
 | Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 974 to 1,160 ps from the hub's instant |
 | Forwarding latency | One value per run in every release-length case without drifting cables, 521.721 to 522.134 ns at the pins (520 ns at the sampling plane), under 600 ns |
@@ -192,7 +192,7 @@ link monitor lost copies, carry chains and wide multiplexers
   requested align frame, not traced.
 - `.ci/run` was not run by hand on the release commit; the last hand run
   was on a clean clone of `59206e0` (21.3 minutes). The CI suite has grown
-  from 23 to 29 cases since.
+  from 23 to 28 cases since.
 - Every assumed I/O figure (the `DELAYF` tap step and move rate, the
   `SCLK_CENTERED` setup and hold, the PLL phase reload) is unconfirmed on
   a device.

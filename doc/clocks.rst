@@ -206,7 +206,9 @@ clocks return.
    * - ``rst_rgmii_rx``
      - ``clk_rgmii_rx``
      - Start-up step 6
-     - Three ``clk_rgmii_rx`` flops
+     - Three ``clk_rgmii_rx`` flops. The host port takes the second and the
+       set, and makes the third flop itself for its receiver, frame parser
+       and receive queue, so that each block's reset starts beside it
    * - ``rst_parent``
      - ``clk_parent``, bank 2 ECLK0
      - Upstream FIFO start-up

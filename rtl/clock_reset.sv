@@ -47,6 +47,10 @@ module clock_reset #(
     output logic rst_link_set,
     output logic rst_sys,
     output logic rst_rgmii_rx,
+    // rst_rgmii_rx a cycle ahead and its asynchronous set, for the host
+    // port's own release flops
+    output logic rst_rgmii_rx_ahead,
+    output logic rst_rgmii_rx_set,
 
     // Tick parity, clk_link: 1 in every tick that begins 4 ns after a
     // clk_sys rising edge
@@ -598,6 +602,8 @@ module clock_reset #(
       rgmii_release <= {rgmii_release[0], 1'b0};
 
   assign rst_rgmii_rx = rgmii_release[1];
+  assign rst_rgmii_rx_ahead = rgmii_release[0];
+  assign rst_rgmii_rx_set = rgmii_hold;
 
   // Status into clk_sys
   logic [2:0] status_meta = '0;

@@ -12,7 +12,8 @@ module host_port
   parameter int          PHY_RESET_CYCLES = 625_000
 ) (
   input  logic        clk_rgmii_rx,
-  input  logic        rst_rgmii_rx,
+  input  logic        rst_rgmii_rx_ahead,
+  input  logic        rst_rgmii_rx_set,
   input  logic        clk_sys,
   input  logic        rst_sys,
   input  logic        clk_link,
@@ -56,12 +57,23 @@ module host_port
   output logic [15:0] overflow_count
 );
 
+  // Receive release flops
+  // The receive reset comes a cycle ahead with its set, and each block has
+  // a release flop of its own beside it. The clock block lies far from the
+  // port, and one shared flop left too little of the RXC period for the
+  // parser's reset logic.
+  logic receive_reset, parser_reset, fifo_reset;
+
+  replica_reset receive_release (.clk(clk_rgmii_rx), .set(rst_rgmii_rx_set), .d(rst_rgmii_rx_ahead), .q(receive_reset));
+  replica_reset parser_release (.clk(clk_rgmii_rx), .set(rst_rgmii_rx_set), .d(rst_rgmii_rx_ahead), .q(parser_reset));
+  replica_reset fifo_release (.clk(clk_rgmii_rx), .set(rst_rgmii_rx_set), .d(rst_rgmii_rx_ahead), .q(fifo_reset));
+
   // Receive
   logic       rx_valid, rx_error;
   logic [7:0] rx_data;
 
   host_rgmii_rx rgmii_rx (
-    .clk_rgmii_rx, .rst_rgmii_rx, .rgmii_rx_ctl, .rgmii_rxd,
+    .clk_rgmii_rx, .rst_rgmii_rx(receive_reset), .rgmii_rx_ctl, .rgmii_rxd,
     .rx_valid, .rx_error, .rx_data
   );
 
@@ -73,7 +85,7 @@ module host_port
     .MAC_ADDRESS(MAC_ADDRESS),
     .IP_ADDRESS (IP_ADDRESS)
   ) parser (
-    .clk_rgmii_rx, .rst_rgmii_rx, .rx_valid, .rx_error, .rx_data,
+    .clk_rgmii_rx, .rst_rgmii_rx(parser_reset), .rx_valid, .rx_error, .rx_data,
     .write_enable(parse_write),
     .write_data  (parse_data),
     .commit      (parse_commit),
@@ -94,7 +106,7 @@ module host_port
     .KIND_WIDTH(1)
   ) receive_fifo (
     .write_clk     (clk_rgmii_rx),
-    .write_reset   (rst_rgmii_rx),
+    .write_reset   (fifo_reset),
     .write_enable  (parse_write),
     .write_data    (parse_data),
     .commit        (parse_commit),

@@ -79,7 +79,8 @@ module hub_top
   for (genvar i = 0; i < SYS_RESET_COPIES; i++) begin : g_sys_reset
     replica_register #(.INIT(1'b1)) sys_reset_copy (.clk(clk_sys), .d(rst_sys), .q(rst_sys_copy[i]));
   end
-  logic rst_rgmii_rx;
+  logic rst_rgmii_rx_ahead;
+  logic rst_rgmii_rx_set;
   logic link_phase;
   logic link_phase_valid;
   logic main_locked;
@@ -117,7 +118,9 @@ module hub_top
       .rst_link_ahead(rst_link_ahead),
       .rst_link_set(rst_link_set),
       .rst_sys(rst_sys),
-      .rst_rgmii_rx(rst_rgmii_rx),
+      .rst_rgmii_rx(),
+      .rst_rgmii_rx_ahead(rst_rgmii_rx_ahead),
+      .rst_rgmii_rx_set(rst_rgmii_rx_set),
       .link_phase(link_phase),
       .link_phase_valid(link_phase_valid),
       .parent_pll_lock(parent_pll_lock),
@@ -891,7 +894,8 @@ module hub_top
       .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
   ) host (
       .clk_rgmii_rx(clk_rgmii_rx),
-      .rst_rgmii_rx(rst_rgmii_rx),
+      .rst_rgmii_rx_ahead(rst_rgmii_rx_ahead),
+      .rst_rgmii_rx_set(rst_rgmii_rx_set),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_HOST_SIDE]),
       .clk_link(clk_link),

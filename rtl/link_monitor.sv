@@ -245,9 +245,16 @@ module link_monitor
     assign write_enable = crossing_valid && report_index != 4'h1 && report_index != 4'h2
                           && report_index != 4'hF;
 
+    // The RAM address is the index with bit 0 folded into bit 1. Bit 0 of
+    // the write index is a crossing flop unchanged, and straight into the
+    // write address it missed hold on one seed, so it goes through a LUT.
+    function automatic logic [3:0] word_address(input logic [3:0] index);
+      return {index[3:1], index[0] ^ index[1]};
+    endfunction
+
     always_ff @(posedge clk_sys)
       if (write_enable)
-        words[write_index] <= report_word;
+        words[word_address(write_index)] <= report_word;
 
     always_comb begin
       read_index = 4'hF;
@@ -263,7 +270,7 @@ module link_monitor
         endcase
     end
 
-    assign link_word[l] = words[read_index];
+    assign link_word[l] = words[word_address(read_index)];
 
     // History records
     logic fresh;

@@ -233,6 +233,12 @@ module tb_hub;
            dut.g_crate[c].port.core.tracker_reset, dut.g_crate[c].port.core.transmitter_reset} !== {6{dut.rst_link}})
         fail($sformatf("port %0d release flops differ from rst_link %b", c, dut.rst_link));
   end
+
+  // The host port's receive release flops against rst_rgmii_rx
+  always @(negedge dut.clk_rgmii_rx)
+    if ({dut.host.receive_reset, dut.host.parser_reset, dut.host.fifo_reset} !== {3{dut.clocks.rst_rgmii_rx}})
+      fail($sformatf("host receive release flops %b differ from rst_rgmii_rx %b",
+                     {dut.host.receive_reset, dut.host.parser_reset, dut.host.fifo_reset}, dut.clocks.rst_rgmii_rx));
 `endif
 
   always @(negedge dut.clk_sys)
@@ -866,7 +872,12 @@ module tb_hub;
 `endif
         -> line_reset_event;
       end
-      default: force dut.rst_rgmii_rx = 1'b1;
+      // The host port has release flops of its own behind the set
+      default: begin
+`ifndef HUB_NETLIST
+        force dut.clocks.rgmii_hold = 1'b1;
+`endif
+      end
     endcase
     #(status_read ? 200_000 : 700_000);
     fork
@@ -876,7 +887,9 @@ module tb_hub;
 `ifndef HUB_NETLIST
         release dut.clocks.link_set;
 `endif
-        release dut.rst_rgmii_rx;
+`ifndef HUB_NETLIST
+        release dut.clocks.rgmii_hold;
+`endif
         if (domain == 1) -> line_reset_event;
         // The frame cut by the reset ends at the first comma after it
         #(2 * SLOT_PS);

@@ -95,7 +95,7 @@ module tb_hub_four_state;
   initial begin
     void'($value$plusargs("check_us=%d", check_us));
     void'($value$plusargs("limit_us=%d", limit_us));
-    wait (dut.rst_sys === 1'b0 && dut.rst_link === 1'b0 && dut.rst_rgmii_rx === 1'b0);
+    wait (dut.rst_sys === 1'b0 && dut.rst_link === 1'b0 && dut.clocks.rst_rgmii_rx === 1'b0);
     $display("domain resets released at %0d ns", $time / 1000);
     checking = 1'b1;
     check_pins();
@@ -120,7 +120,7 @@ module tb_hub_four_state;
     #1;
     #(longint'(limit_us) * 1000000);
     $display("SIMTIME %0d us", $time / 1000000);
-    $display("TEST FAIL four_state time-out, domain resets %b %b %b", dut.rst_sys, dut.rst_link, dut.rst_rgmii_rx);
+    $display("TEST FAIL four_state time-out, domain resets %b %b %b", dut.rst_sys, dut.rst_link, dut.clocks.rst_rgmii_rx);
     $finish;
   end
 

@@ -8,7 +8,7 @@ SEED  ?= 1
 RTL_DIR ?= $(ROOT)/rtl
 RTL := $(addprefix $(RTL_DIR)/, hub_pkg.sv host_eth_pkg.sv host_async_fifo.sv \
        host_packet_fifo.sv host_event_counter.sv host_rgmii_rx.sv host_rx_parser.sv \
-       host_executor.sv host_rgmii_tx.sv mdio_master.sv host_port.sv)
+       host_executor.sv host_rgmii_tx.sv mdio_master.sv replica_reset.sv host_port.sv)
 MODELS := $(ROOT)/sim/models/ecp5/DELAYG.sv $(ROOT)/sim/models/ecp5/IDDRX1F.sv $(ROOT)/sim/models/ecp5/ODDRX1F.sv
 
 .PHONY: all lint test late_answer timing clean

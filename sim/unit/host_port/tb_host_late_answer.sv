@@ -28,6 +28,8 @@ module tb_host_late_answer;
   // Clocks, clk_sys midway between clk_link edges
   logic clk_rgmii_rx = 1'b0, clk_link = 1'b0, clk_sys = 1'b0;
   logic rst_rgmii_rx = 1'b1, rst_link = 1'b1, rst_sys = 1'b1;
+  wire  rst_rgmii_rx_set = rst_rgmii_rx;
+  wire  rst_rgmii_rx_ahead = rst_rgmii_rx;
 
   always #4000 clk_link = !clk_link;
   initial begin

@@ -24,6 +24,8 @@ module tb_host_port;
   // Clocks. clk_sys rises midway between clk_link edges.
   logic clk_rgmii_rx = 1'b0, clk_link = 1'b0, clk_sys = 1'b0;
   logic rst_rgmii_rx = 1'b1, rst_link = 1'b1, rst_sys = 1'b1;
+  wire  rst_rgmii_rx_set = rst_rgmii_rx;
+  wire  rst_rgmii_rx_ahead = rst_rgmii_rx;
 
   always #4000 clk_link = !clk_link;
   initial begin
@@ -50,7 +52,7 @@ module tb_host_port;
   host_port #(
     .PHY_RESET_CYCLES(100)
   ) dut (
-    .clk_rgmii_rx, .rst_rgmii_rx, .clk_sys, .rst_sys, .clk_link, .rst_link,
+    .clk_rgmii_rx, .rst_rgmii_rx_ahead, .rst_rgmii_rx_set, .clk_sys, .rst_sys, .clk_link, .rst_link,
     .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .phy_mdc, .phy_mdio_in(1'b1), .phy_mdio_out, .phy_mdio_oe, .phy_reset_n,
     .phy_int_n(1'b1),

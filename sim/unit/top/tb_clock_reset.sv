@@ -30,7 +30,7 @@ module tb_clock_reset;
   end
 
   logic eclk_left, eclk_right, clk_link, clk_sys;
-  logic io_reset, rst_link, rst_sys, rst_rgmii_rx;
+  logic io_reset, rst_link, rst_sys, rst_rgmii_rx, rst_rgmii_rx_ahead, rst_rgmii_rx_set;
   logic [0:0] rst_link_copy;
   logic [0:0] rst_link_ahead;
   logic rst_link_set;

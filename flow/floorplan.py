@@ -14,6 +14,9 @@ MIDDLE_COLUMNS = (34, 92)
 if "FLOORPLAN_MIDDLE" in os.environ:
     MIDDLE_COLUMNS = tuple(int(column) for column in os.environ["FLOORPLAN_MIDDLE"].split(","))
 SIDE_COLUMNS = {"left": (2, 45), "right": (81, 124)}
+# The upstream port and the parent clock block sit beside bank 2, so they
+# are held to the right side with crate ports 4 to 7
+RIGHT_UNITS = ("upstream.", "parent.")
 HEIGHT = 95
 
 # The static placer ignores regions until its last legalisation, which then
@@ -86,6 +89,8 @@ for name, cell in ctx.cells:
         continue
     if name.startswith(MIDDLE_UNITS):
         region = "middle"
+    elif name.startswith(RIGHT_UNITS):
+        region = "right"
     elif name in port_of:
         region = "left" if port_of[name] < 4 else "right"
     else:

@@ -451,6 +451,7 @@ module clock_reset #(
   logic phase_state = 1'b0;
   logic [1:0] phase_misses = '0;
   logic [4:0] phase_agreed = '0;
+  logic       phase_valid = 1'b0;
 
   always_ff @(posedge clk_sys)
     sys_toggle <= ~sys_toggle;
@@ -470,7 +471,10 @@ module clock_reset #(
   // row disagree with the detector. One bad sample spoils two ticks of
   // phase_seen, so it cannot move link_phase. It counts as valid after 31
   // agreeing ticks.
+  // phase_valid is phase_agreed == 31 from the next values, because the
+  // compare sat in front of the release copies' long routes
   always_ff @(posedge clk_link) begin
+    phase_valid <= phase_seen == phase_state && phase_agreed[4:1] == 4'b1111;
     if (phase_seen == phase_state) begin
       phase_misses <= '0;
       phase_state <= ~phase_state;
@@ -484,7 +488,7 @@ module clock_reset #(
   end
 
   assign link_phase = phase_state;
-  assign link_phase_valid = phase_agreed == 5'd31;
+  assign link_phase_valid = phase_valid;
 
   // rst_link from clk_sys
   // link_hold is synchronized first, so its release lands on either tick.

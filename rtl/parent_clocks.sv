@@ -259,6 +259,11 @@ module parent_clocks #(
   logic         steps_done = 1'b0;
   logic         steps_back = 1'b0;
   logic [15:0]  residual_next = '0;
+  logic         stable_first = 1'b1;
+  logic         stable_last = 1'b0;
+  logic         stable_cleared = 1'b0;
+  logic         stable_zero;
+  logic         stable_done;
 
   assign reading_clean = reading_ones || reading_zeros;
   assign reading_value = reading_ones;
@@ -296,6 +301,7 @@ module parent_clocks #(
     timer <= timer + 17'd1;
     parent_step <= 1'b0;
     main_step_pulse <= 1'b0;
+    stable_cleared <= 1'b0;
 
     if (null_pending && !null_sync[1]) begin
       null_pending <= 1'b0;
@@ -492,6 +498,7 @@ module parent_clocks #(
       residual_flag <= 1'b0;
       stability_needed <= 1'b1;
       stable_count <= '0;
+      stable_cleared <= 1'b1;
       if (!lock_sync[1] || state == P_RETRY)
         null_done_flag <= 1'b1;
       else
@@ -582,7 +589,16 @@ module parent_clocks #(
     steps_done <= step_count == 6'(short_search ? SHORT_STEPS_MAX : SEARCH_STEPS_MAX);
     steps_back <= step_count == 6'd2;
     residual_next <= residual_of(position[2:0]);
+    stable_first <= stable_count == 7'd0;
+    stable_last <= stable_count == 7'(STABLE_MEASUREMENTS - 1);
   end
+
+  // The stable count is written as a search decides, in P_WAIT, and at
+  // every loss or hold, which leave the search. Only a null request clears
+  // it in the tick before a decision, so stable_cleared stands in for the
+  // registered compares there.
+  assign stable_zero = stable_first || stable_cleared;
+  assign stable_done = stable_last && !stable_cleared;
 
   // Null from the coincidence position just found
   task automatic begin_null();
@@ -620,12 +636,12 @@ module parent_clocks #(
       // Within one step of the first measurement of the run
       timer <= '0;
       state <= P_WAIT;
-      if (stable_count == 7'd0 || position_near) begin
-        if (stable_count == 7'd0)
+      if (stable_zero || position_near) begin
+        if (stable_zero)
           first_position <= position;
         if (cleaner_sync[1])
           stable_count <= stable_count + 7'd1;
-        if (cleaner_sync[1] && stable_count == 7'(STABLE_MEASUREMENTS - 1)) begin
+        if (cleaner_sync[1] && stable_done) begin
           stability_needed <= 1'b0;
           step_count <= '0;
           state <= P_ALIGN;

@@ -159,13 +159,24 @@ module time_base
   logic [39:0] slot_plus;
   logic [39:0] ahead_slot_plus;
 
+  // Origin copy for the compares
+  // epoch_origin also feeds every port's time copy, which pulled it away
+  // from the compares, so they read a copy of their own.
+  logic [39:0] origin_local;
+
+  replica_register #(.W(40)) origin_copy (
+      .clk(clk_link),
+      .d  (rst_link ? 40'd0 : epoch_accept ? next_origin : origin_local),
+      .q  (origin_local)
+  );
+
   always_ff @(posedge clk_link) begin
     slot_plus <= slot + 40'd1;
     ahead_slot_plus <= ahead_slot + 40'd1;
   end
 
   always_ff @(posedge clk_link) begin
-    origin_match <= (ahead_slot_plus == epoch_origin);
+    origin_match <= (ahead_slot_plus == origin_local);
     position_last <= (ahead_position == epoch_last);
     accept_recent <= rst_link ? 2'b00 : {accept_recent[0], epoch_accept};
   end
@@ -190,7 +201,7 @@ module time_base
                        && !(apply_valid ? apply_results_enable : results_enable);
   assign started_next = rst_link || (slot_end_ahead && entering_origin)
                         || (ahead_started && !epoch_accept);
-  assign entering_origin_next = ahead_slot_plus == epoch_origin && !accept_next
+  assign entering_origin_next = ahead_slot_plus == origin_local && !accept_next
                        && (rst_link || (!accept_recent[0] && !epoch_accept));
 
   always_ff @(posedge clk_link) begin
@@ -478,7 +489,7 @@ module time_base
   logic restart_match;
 
   always_ff @(posedge clk_link) begin
-    restart_match <= (slot == epoch_origin + 40'd3);
+    restart_match <= (slot == origin_local + 40'd3);
     if (rst_link) begin
       restart_pending <= 1'b1;
       epoch_restart <= 1'b0;
@@ -509,7 +520,7 @@ module time_base
 
   always_ff @(posedge clk_link) begin
     lead_slot_plus <= lead_slot + 40'd1;
-    lead_origin_match <= (lead_slot_plus == epoch_origin);
+    lead_origin_match <= (lead_slot_plus == origin_local);
     lead_position_last <= (lead_position == epoch_last);
   end
 

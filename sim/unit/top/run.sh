@@ -104,6 +104,8 @@ run clock_reset_wrong_null_more fail "$out/tb_clock_reset/tb_clock_reset" +clkdi
 run clock_reset_late_port_reset fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +late_port_reset
 run clock_reset_wrong_clock_seen fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_clock_seen
 run clock_reset_wrong_search_compare fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_search_compare
+run clock_reset_wrong_stable_compare fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_stable_compare
+run clock_reset_stale_phase_valid fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +stale_phase_valid
 # Main PLL lock lost part way through the correction and through the
 # start-up null. The PLL model keeps its steps over the relock, so without
 # the reload of the static phases the first restart settles off its phase.
@@ -176,6 +178,7 @@ run time_base_late_period fail "$out/tb_time_base/tb_time_base" +late_period
 run time_base_early_slot_end fail "$out/tb_time_base/tb_time_base" +early_slot_end
 run time_base_stale_result_ahead fail "$out/tb_time_base/tb_time_base" +stale_result_ahead
 run time_base_stale_origin_ahead fail "$out/tb_time_base/tb_time_base" +stale_origin_ahead
+run time_base_stale_origin_copy fail "$out/tb_time_base/tb_time_base" +stale_origin_copy
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \

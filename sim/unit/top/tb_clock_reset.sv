@@ -140,17 +140,40 @@ module tb_clock_reset;
     seen_previous = parent.clock_seen;
   end
 
+  // Registered phase valid flag
+  // link_phase_valid must equal phase_agreed == 31 on every clk_link tick.
+  // +stale_phase_valid compares it with the previous tick's count.
+  int valid_mismatches = 0;
+  int valid_rises = 0;
+  bit stale_phase_valid;
+  logic [4:0] agreed_previous = '0;
+
+  initial stale_phase_valid = $test$plusargs("stale_phase_valid");
+
+  always @(posedge clk_link) begin
+    if (link_phase_valid !== ((stale_phase_valid ? agreed_previous : dut.phase_agreed) == 5'd31))
+      valid_mismatches++;
+    if (dut.phase_agreed == 5'd30)
+      valid_rises++;
+    agreed_previous = dut.phase_agreed;
+  end
+
   // Registered search compares
   // In every decision tick of a search the registered compares must equal
   // the direct ones. +wrong_search_compare expects the two steps back of
-  // a short search at one step and must fail. The state codes and limits are those
-  // of parent_clocks (P_SEARCH 2, P_MEASURE 5, R_DECIDE 4, 8 and 40 steps,
-  // 250 ps a step).
+  // a short search at one step and must fail, and +wrong_stable_compare
+  // expects the first measurement of a run at a stable count of 1. The
+  // state codes and limits are those of parent_clocks (P_SEARCH 2,
+  // P_MEASURE 5, R_DECIDE 4, 8 and 40 steps, 250 ps a step, 4 stable
+  // measurements here).
   int decide_mismatches = 0;
   int decide_ticks = 0;
+  int stable_ends = 0;
   bit wrong_search_compare;
+  bit wrong_stable_compare;
 
   initial wrong_search_compare = $test$plusargs("wrong_search_compare");
+  initial wrong_stable_compare = $test$plusargs("wrong_stable_compare");
 
   always @(posedge clk_link) begin
     int limit;
@@ -167,8 +190,12 @@ module tb_clock_reset;
       decide_ticks++;
       if (parent.steps_done !== (int'(parent.step_count) == limit)
           || parent.steps_back !== (parent.step_count == (wrong_search_compare ? 6'd1 : 6'd2))
-          || parent.residual_next !== 16'(residual))
+          || parent.residual_next !== 16'(residual)
+          || parent.stable_zero !== (parent.stable_count == (wrong_stable_compare ? 7'd1 : 7'd0))
+          || parent.stable_done !== (parent.stable_count == 7'd3))
         decide_mismatches++;
+      if (parent.stable_done === 1'b1)
+        stable_ends++;
     end
   end
 
@@ -490,8 +517,11 @@ module tb_clock_reset;
     check(null_mismatches == 0, "registered null compare");
     $display("clock seen: %0d mismatches, %0d changes", seen_mismatches, seen_changes);
     check(seen_mismatches == 0 && seen_changes >= 2, "registered clock-seen flag");
-    $display("search compares: %0d mismatches in %0d decisions", decide_mismatches, decide_ticks);
-    check(decide_mismatches == 0 && decide_ticks > 0, "registered search compares");
+    $display("search compares: %0d mismatches in %0d decisions, %0d at the last stable measurement",
+             decide_mismatches, decide_ticks, stable_ends);
+    check(decide_mismatches == 0 && decide_ticks > 0 && stable_ends > 0, "registered search compares");
+    $display("phase valid flag: %0d mismatches, count through 30 %0d times", valid_mismatches, valid_rises);
+    check(valid_mismatches == 0 && valid_rises > 0, "registered phase valid flag");
     if ($test$plusargs("lock_loss_in_null") || $test$plusargs("lock_loss_at_step")) begin
       $display("main PLL restarts: %0d, steps kept CLKOP %0d CLKOS %0d CLKOS2 %0d CLKOS3 %0d", restarts,
                dut.main_pll.shift_steps[0], dut.main_pll.shift_steps[1], dut.main_pll.shift_steps[2],

@@ -96,6 +96,20 @@ module tb_time_base;
     entering_result_previous = dut.entering_result;
   end
 
+  // Origin copy
+  // The compares' copy of epoch_origin must equal it on every tick outside
+  // reset. +stale_origin_copy compares it with the previous tick's origin.
+  bit stale_origin_copy;
+  logic [39:0] origin_previous = '0;
+
+  initial stale_origin_copy = $test$plusargs("stale_origin_copy");
+
+  always @(posedge clk_link) begin
+    if (!rst_link)
+      check(dut.origin_local == (stale_origin_copy ? origin_previous : dut.epoch_origin), "origin copy");
+    origin_previous = dut.epoch_origin;
+  end
+
   // Entering origin flag
   // The same for the origin flag, which steps the epoch count.
   // +stale_origin_ahead compares it with the previous tick's entering_origin.

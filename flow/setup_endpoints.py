@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--period", required=True, type=float, help="ns")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels in a unit name")
     parser.add_argument("--worst", type=int, default=30)
+    parser.add_argument("--trace", type=int, default=0, help="print the pins of this many worst paths")
     args = parser.parse_args()
 
     try:
@@ -57,7 +58,8 @@ def main():
             if sink not in starts or time > starts[sink][1]:
                 starts[sink] = (time, time)
     try:
-        arrival, origin = propagate(timing, starts)
+        previous = {}
+        arrival, origin = propagate(timing, starts, previous)
     except InputError as err:
         sys.exit(f"setup_endpoints: {err}")
 
@@ -86,6 +88,13 @@ def main():
     print(f"Worst {args.worst} endpoints:")
     for slack, start, end in rows[:args.worst]:
         print(f"  {slack:7.3f}  {start[0]}/{start[1]} -> {end[0]}/{end[1]}")
+    for slack, start, end in rows[:args.trace]:
+        print(f"Path to {end[0]}/{end[1]}, slack {slack:.3f} ns (arrival, pin):")
+        pins = [end]
+        while pins[-1] in previous:
+            pins.append(previous[pins[-1]])
+        for pin in reversed(pins):
+            print(f"  {arrival[pin][1]:7.3f}  {pin[0]}/{pin[1]}")
     return 0
 
 

@@ -203,8 +203,11 @@ def insertion(timing, pin):
     return low, high
 
 
-def propagate(timing, starts):
-    """Min and max arrival at every pin reachable from the launch pins."""
+def propagate(timing, starts, previous=None):
+    """Min and max arrival at every pin reachable from the launch pins.
+
+    A dict passed as previous gets, for every pin, the pin before it on the
+    path of latest arrival."""
     arrival = dict(starts)
     origin = {pin: pin for pin in starts}
     reach = set()
@@ -241,10 +244,14 @@ def propagate(timing, starts):
                 if sink not in arrival:
                     arrival[sink] = (low, high)
                     origin[sink] = origin[pin]
+                    if previous is not None:
+                        previous[sink] = pin
                 else:
                     old_low, old_high = arrival[sink]
                     if high > old_high:
                         origin[sink] = origin[pin]
+                        if previous is not None:
+                            previous[sink] = pin
                     arrival[sink] = (min(old_low, low), max(old_high, high))
             pending[sink] -= 1
             if pending[sink] == 0:

@@ -69,16 +69,18 @@ port of the cells around them, so that no chain straddles two regions.
        and the port's core run at 125 MHz
    * - Right
      - 81 to 124
-     - Crate ports 4 to 7
-     - As the left side
+     - Crate ports 4 to 7, the upstream port (``upstream``) and the
+       parent clock block (``parent``)
+     - As the left side. The upstream port's pins and the parent PLL are
+       beside bank 2 and the upper right corner, and held to no region the
+       two spread over columns 23 to 126 and every row
 
 The side regions overlap the middle by 12 columns, so a port can still grow
 towards the middle where its own side is crowded. The register copies, the
-crossings, ``clock_reset``, ``parent_clocks``, the upstream port and the
-host port are not held. The copies and crossings must sit between their
-sources and their loads, and the host port and the upstream port have
-pins of their own. A new unit without pins of its own belongs in
-``MIDDLE_UNITS``.
+crossings, ``clock_reset`` and the host port are not held. The copies and
+crossings must sit between their sources and their loads, and the host
+port has pins of its own on the top edge. A new unit without pins of its
+own belongs in ``MIDDLE_UNITS``.
 
 .. list-table:: Region sizes
    :header-rows: 1

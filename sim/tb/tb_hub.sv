@@ -288,6 +288,7 @@ module tb_hub;
       dut.timing.ahead_slot_plus = dut.timing.ahead_slot_plus + 40'(slot_preset);
       dut.timing.ahead_epoch = dut.timing.ahead_epoch + 40'(epochs_ahead);
       dut.timing.epoch_origin = 40'(origin_preset);
+      dut.timing.origin_copy.q = 40'(origin_preset);
       dut.timing.next_slot = dut.timing.next_slot + 40'(slot_preset);
       dut.timing.next_slot_plus = dut.timing.next_slot_plus + 40'(slot_preset);
       dut.timing.next_slot_bits = dut.timing.next_slot_bits + 48'(slot_preset * 160);

@@ -596,11 +596,32 @@ parameter, which must fail.
 
 A word's way from the pin to the aligner, in ``clk_link`` ticks, is one
 tick of ``IDDRX2F``, 3.5 ticks of FIFO (28 ns from the ``clk_parent`` write
-edge) and two ticks in the aligner. The slip mux feeds the aligner's first
-register directly. With one tick for a ``DELAYF`` move to take effect this
-gives the tracker a sample lag of 7 ticks, and the window command goes out
-at frame tick 31 of the frame before the window, 9 ticks ahead of the
-window's first word at the aligner.
+edge), ``S / 4`` ticks in the slip stage and two ticks in the aligner. The
+slip mux feeds the aligner's first register directly. On the primitive
+models the first word that sees a ``DELAYF`` move reaches the aligner 7 or
+8 ticks plus the slip after the move, depending on the sampling phase, and
+can see it from the middle of the word. The tracker therefore takes a
+sample lag of 16 ticks, 8 for the path and 8 for the slip of 32 bits that
+training sets. The window command goes out at frame tick 22 of the frame
+before the window, 18 ticks ahead of the window's first word at the
+aligner, which is also the first tick at which the window schedule is
+ready. A slip change is made 13 ticks after ``LOADN``, when the first word
+sampled after it leaves the slip stage, so the jump of the sample and the
+change of the slip reach the aligner together.
+
+These timings are exact at ``S = 32``. Every 4 bits that eye changes add
+to the slip, or take from it, move the words a tick later or earlier
+against the tags and the window. After ``n`` eye changes in one direction
+a probe walk can therefore reach ``n / 4`` ticks into the live frame after
+or before the window, at taps within ``n / 8`` of the centre, and a probe
+takes ``n / 4`` of its words at the neighbouring tap. An earlier version
+left the slip out of the sample lag (7 ticks, command at tick 31). Its
+walks reached the aligner 9 ticks late, the last moves back fell into the
+frame after the window, and with the centre a few taps from an eye edge
+that live frame failed and was counted in ``UP_FRAME_ERRORS``
+(``two_hubs_relock`` at release length). ``sim/unit/upstream`` now checks
+every word that the tracker takes as settled against the tap that
+sampled it.
 
 The window schedule for parent slot ``s`` is worked out in the frame
 ``s - 2``: two radix-4 dividers give ``s mod P`` and
@@ -619,7 +640,7 @@ Several of these decisions are registered a tick before they are read, to
 keep 40-bit and 16-bit compares off the paths into the training state
 (``clk_link`` was short on them in the routed design). The window answer is
 taken into ``window_ready`` once the dividers finish at frame tick 21 and
-read at tick 31, and a frame start clears it at once. ``E - 1`` and the
+read at tick 22, and a frame start clears it at once. ``E - 1`` and the
 two divisors' non-zero flags are taken with the divisors, and whether
 ``s - O - 5`` is 0 is read from the second dividend in the tick after the
 start, before it shifts. The two window-mark compares run every tick and

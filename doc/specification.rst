@@ -1199,12 +1199,13 @@ bit stream by ``S`` bits, 0 to 63, and ``S`` is set to 32 when training
 ends. When ``C`` passes tap 112 the centre moves to ``C - 80`` and ``S``
 grows by one, and when ``C`` falls below tap 16 the centre moves to
 ``C + 80`` and ``S`` shrinks by one, both inside one usable window (the
-walk of Eye change). The new ``S`` takes effect when the tracker pulses
-``LOADN``, so the one-bit jump of the sample and the one-bit change of the
-slip fall inside the window's first frame and the aligner never sees the
-stream move. An eye change that would take ``S`` outside 0 to 63 takes the
-receive side down instead, which limits the parent cable's drift to 31
-bits (62 ns) in either direction between trainings.
+walk of Eye change). The new ``S`` takes effect when the first word
+sampled after the tracker's ``LOADN`` pulse leaves the slip stage, so the
+one-bit jump of the sample and the one-bit change of the slip reach the
+aligner together inside the window's first frame and the aligner never
+sees the stream move. An eye change that would take ``S`` outside 0 to 63
+takes the receive side down instead, which limits the parent cable's drift
+to 31 bits (62 ns) in either direction between trainings.
 
 For every accepted parent frame the receive side gives the crate side the
 hub time in bits at which the frame's first bit reached the ``up_prxd``

@@ -287,8 +287,10 @@ runs them.
      - S6, C3, C4 (reset)
    * - ``two_hubs_drift``
      - The same two hubs while all three parent cables of one hub drift by
-       5 ns at 20 ps/us (16 ns at a release). Crates under both hubs must
-       still fire on the parent's instant, with no error at either end.
+       5 ns at 20 ps/us (16 ns at a release). The cables are lengthened,
+       or shortened where that would take one past the 100 ns of cable
+       that the specification supports. Crates under both hubs must still
+       fire on the parent's instant, with no error at either end.
      - C4 (drift)
    * - ``two_hubs_relock``
      - The same two hubs, with the parent clock of one hub at a time lost
@@ -300,8 +302,8 @@ runs them.
        1875 ps of the parent's instant, and no crate may move more than
        750 ps against it across the loss, twice the hub level's residual
        shares (250 ps and 125 ps). As in ``two_hubs``, neither end may
-       count an error and ``UP_FRAME_ERRORS`` must stay 0. One loss in CI,
-       eight at a release.
+       count an error and ``UP_FRAME_ERRORS`` must stay 0. One loss in CI
+       on seeds 191 and 192, eight at a release.
      - C4 (relock)
    * - ``sequencer_slots``
      - Loads a schedule table of ``E - 3`` entries per epoch, one for each

@@ -12,9 +12,8 @@ module upstream_receiver
   import hub_pkg::*;
 #(
   // Ticks from a DELAYF control change to the aligned word that sees it,
-  // and to the word entering the slip stage
-  parameter int SAMPLE_LAG = 7,
-  parameter int SLIP_LAG = 4,
+  // with the slip stage at zero
+  parameter int SAMPLE_LAG = 8,
   // Bits from the up_prxd pin to the aligned output with S and the tap
   // part at zero
   parameter int PIPE_BITS = 31,
@@ -69,11 +68,18 @@ module upstream_receiver
 
   localparam int SLIP_START = 32;
   localparam int DOWN_FRAMES = 8;
-  localparam int WINDOW_COMMAND_TICK = (2 * SLOT_TICKS - SAMPLE_LAG - 2) % SLOT_TICKS;
+  // The slip stage delays every word by S bits, so the tracker's tags and
+  // the window command are timed for the slip that training sets. A window
+  // command before the schedule is ready (tick 22) would need an earlier
+  // divider.
+  localparam int TRACKER_LAG = SAMPLE_LAG + SLIP_START / 4;
+  localparam int WINDOW_COMMAND_TICK = (2 * SLOT_TICKS - TRACKER_LAG - 2) % SLOT_TICKS;
+  localparam int SCHEDULE_READY_TICK = 22;
+  localparam int SLIP_CHANGE_TICKS = TRACKER_LAG - 3;
   localparam int MERGED_AFTER_RESULT = MERGE_SLOT_OFFSET;
 
   initial begin
-    if (WINDOW_COMMAND_TICK < 2 || SLIP_LAG < 1)
+    if (WINDOW_COMMAND_TICK < SCHEDULE_READY_TICK || SLIP_CHANGE_TICKS < 1 || SLIP_CHANGE_TICKS > 15)
       $error("upstream receive pipeline out of range");
   end
 
@@ -151,7 +157,7 @@ module upstream_receiver
   logic        centre_fail;
 
   link_eye_tracker #(
-    .SAMPLE_LAG(SAMPLE_LAG), .DIRECTION_UP(DELAYF_DIRECTION_UP), .ALIGN_KIND(HT_ALIGN), .EITHER_REQUEST(1'b1)
+    .SAMPLE_LAG(TRACKER_LAG), .DIRECTION_UP(DELAYF_DIRECTION_UP), .ALIGN_KIND(HT_ALIGN), .EITHER_REQUEST(1'b1)
   ) tracker (
     .clk(clk_link), .rst(rst_link),
     .delay_loadn, .delay_move, .delay_direction,
@@ -287,7 +293,7 @@ module upstream_receiver
 
   // The schedule is taken one tick after the compares, which keeps the
   // divider's registers off the training state's enables. The divider
-  // settles at frame tick 21 and is read only at the command tick (31), and
+  // settles at frame tick 21 and is read only at the command tick (22), and
   // a new frame start clears the copy at once, so the delay is never seen.
   logic window_ready;
 
@@ -478,9 +484,10 @@ module upstream_receiver
         default: state <= START;
       endcase
 
-      // Slip change, timed to the words sampled after LOADN
+      // Slip change, timed so that the new slip reaches the aligner with the
+      // first word sampled after LOADN
       if (change_pending && !delay_loadn && slip_countdown == 4'd0)
-        slip_countdown <= 4'(SLIP_LAG);
+        slip_countdown <= 4'(SLIP_CHANGE_TICKS);
       if (slip_countdown != 4'd0) begin
         slip_countdown <= slip_countdown - 4'd1;
         if (slip_countdown == 4'd1) begin

@@ -428,6 +428,7 @@ module tb_two_hubs;
   localparam longint BIT = model_pkg::BIT_PS;
   localparam longint SLOT = model_pkg::BIT_PS * model_pkg::BITS_PER_FRAME;
   localparam longint PARENT_START_PS = 1_000_000;
+  localparam longint CABLE_LIMIT_PS = 100_000;
 
   string       plant;
   int          power_cycles;
@@ -546,11 +547,20 @@ module tb_two_hubs;
         end
     end
 
-    // The parent cables of hub 0 drift by several bits
+    // The parent cables of hub 0 drift by several bits. They are shortened
+    // where lengthening would take one past the 100 ns of cable that the
+    // specification supports, because below a return delay of about 175
+    // bits the hub decides a frame before the parent's align request for
+    // it has been received.
     if (drift_ps > 0 && hub_a.up && hub_b.up) begin
-      $display("%0t INFO parent cables of hub 0 drift by %0d ps", $time, drift_ps);
+      longint longest;
+      longest = hub_a.parent_clock_ps;
+      if (hub_a.parent_down_ps > longest) longest = hub_a.parent_down_ps;
+      if (hub_a.parent_up_ps > longest) longest = hub_a.parent_up_ps;
+      if (longest + drift_ps > CABLE_LIMIT_PS) drift_rate = -drift_rate;
+      $display("%0t INFO parent cables of hub 0 drift by %0d ps", $time, drift_rate < 0 ? -drift_ps : drift_ps);
       hub_a.set_drift(drift_rate);
-      #((drift_ps * 1_000_000) / drift_rate);
+      #((drift_ps * 1_000_000) / (drift_rate < 0 ? -drift_rate : drift_rate));
       hub_a.set_drift(0);
       #(40 * SLOT);
       check_triggers("after drift");

@@ -27,26 +27,34 @@ build() {
 
 build tb_upstream_receive "${sources[@]}"
 
-# The same bench on a receiver whose tracker takes the align request bit of
-# window frames as clear only
-plain=$out/plain_request
-mkdir -p "$plain"
-sed "s/\.EITHER_REQUEST(1'b1)/.EITHER_REQUEST(1'b0)/" "$rtl/upstream_receiver.sv" > "$plain/upstream_receiver.sv"
-if cmp -s "$rtl/upstream_receiver.sv" "$plain/upstream_receiver.sv"; then
-  echo "FAIL the request plant found nothing to change in upstream_receiver.sv"; exit 1
-fi
-plain_sources=()
-for source in "${sources[@]}"; do
-  if [ "$source" = "$rtl/upstream_receiver.sv" ]; then
-    plain_sources+=("$plain/upstream_receiver.sv")
-  else
-    plain_sources+=("$source")
+# build_plant NAME EXPRESSION: the receive bench on a copy of
+# upstream_receiver.sv changed by the sed expression, which must change it
+build_plant() {
+  local name=$1 expression=$2 dir=$out/$1 source
+  local planted=()
+  mkdir -p "$dir"
+  sed "$expression" "$rtl/upstream_receiver.sv" > "$dir/upstream_receiver.sv"
+  if cmp -s "$rtl/upstream_receiver.sv" "$dir/upstream_receiver.sv"; then
+    echo "FAIL the $name plant found nothing to change in upstream_receiver.sv"; exit 1
   fi
-done
-rm -rf "$plain/obj"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 -j 2 \
-  --Mdir "$plain/obj" --top-module tb_upstream_receive -o tb_upstream_receive "${plain_sources[@]}" \
-  > "$plain/verilator.log" 2>&1 || { echo "FAIL the request plant does not build, see $plain/verilator.log"; exit 1; }
+  for source in "${sources[@]}"; do
+    if [ "$source" = "$rtl/upstream_receiver.sv" ]; then
+      planted+=("$dir/upstream_receiver.sv")
+    else
+      planted+=("$source")
+    fi
+  done
+  rm -rf "$dir/obj"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 -j 2 \
+    --Mdir "$dir/obj" --top-module tb_upstream_receive -o tb_upstream_receive "${planted[@]}" \
+    > "$dir/verilator.log" 2>&1 || { echo "FAIL the $name plant does not build, see $dir/verilator.log"; exit 1; }
+}
+
+# A tracker that takes the align request bit of window frames as clear
+# only, and one whose sample lag leaves out the slip stage
+build_plant plain_request "s/\.EITHER_REQUEST(1'b1)/.EITHER_REQUEST(1'b0)/"
+build_plant unslipped_lag "s|TRACKER_LAG = SAMPLE_LAG + SLIP_START / 4;|TRACKER_LAG = SAMPLE_LAG;|"
+
 build tb_clock_registers "$rtl/clock_registers.sv" "$here/tb_clock_registers.sv"
 build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" \
   "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/link_report.sv" "$rtl/link_to_sys.sv" \
@@ -110,9 +118,12 @@ run plant_residual fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=resi
 run plant_loss fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=loss
 run plant_stable fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=stable
 
-# The tracker that takes the request bit as clear only
-bench_binary=$plain/obj/tb_upstream_receive
+# The tracker that takes the request bit as clear only, and the one whose
+# tags run ahead of the words by the slip stage's delay
+bench_binary=$out/plain_request/obj/tb_upstream_receive
 run plant_request fail "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
+bench_binary=$out/unslipped_lag/obj/tb_upstream_receive
+run plant_sample_lag fail "${quiet[@]}" +verilator+seed+1 +ticks=30000
 bench_binary=
 
 # Clock and loss registers

@@ -457,6 +457,112 @@ module tb_upstream_receive;
     end
   end
 
+  // Tap behind every checked word
+  // A shadow of the receive path carries the DELAYF tap of each bit through
+  // the gearbox, the FIFO, the slip stage and the aligner. Every word that
+  // the tracker takes as sampled at a settled tap must have been sampled at
+  // the tap that its tag names. A move reaches the aligner 15 or 16 ticks
+  // after it and can land inside a word, with the sampling phase, so each
+  // bit may carry the tap named one tick either side.
+  localparam int TAP_LINE = 40;
+  int tap_now = TAP_STATIC;
+  int tap_before = TAP_STATIC;
+  realtime tap_changed = -1.0e9;
+  int shadow_samples [4];
+  int shadow_boundary [4];
+  int shadow_gear [4];
+  int shadow_entries [8][4];
+  int shadow_read [4];
+  int shadow_history [64];
+  int shadow_raw0 [4];
+  int shadow_raw1 [4];
+  int shadow_aligned [4];
+  int shadow_word [4];
+  int tap_line [TAP_LINE];
+  int tag_mismatches = 0;
+  int tag_checks = 0;
+
+  initial begin
+    foreach (shadow_samples[i]) shadow_samples[i] = -1;
+    shadow_boundary = shadow_samples;
+    shadow_gear = shadow_samples;
+    shadow_read = shadow_samples;
+    shadow_raw0 = shadow_samples;
+    shadow_raw1 = shadow_samples;
+    shadow_aligned = shadow_samples;
+    shadow_word = shadow_samples;
+    foreach (shadow_entries[k]) shadow_entries[k] = shadow_samples;
+    foreach (shadow_history[i]) shadow_history[i] = -1;
+    foreach (tap_line[i]) tap_line[i] = -1;
+  end
+
+  function automatic bit word_near(int early, int named, int late);
+    for (int i = 0; i < 4; i++)
+      if (shadow_word[i] != early && shadow_word[i] != named && shadow_word[i] != late) return 0;
+    return 1;
+  endfunction
+
+  always @(rx_delay.tap) begin
+    tap_before = tap_now;
+    tap_now = rx_delay.tap;
+    tap_changed = $realtime;
+  end
+
+  // A bit sampled at an ECLK edge entered the delay line one delay earlier
+  always @(eclk_parent) begin
+    int bit_tap;
+    if (eclk_parent === 1'b1 && clk_parent === 1'b0)
+      shadow_boundary = shadow_samples;
+    if (eclk_parent === 1'b1 || eclk_parent === 1'b0) begin
+      bit_tap = ($realtime - tap_changed < realtime'(rx_delay.INSERTION_PS + rx_delay.TAP_PS * tap_now))
+                ? tap_before : tap_now;
+      shadow_samples = '{shadow_samples[1], shadow_samples[2], shadow_samples[3], bit_tap};
+    end
+  end
+
+  always @(posedge clk_parent) begin
+    shadow_entries[fifo.write_pointer] = shadow_gear;
+    shadow_gear = shadow_boundary;
+  end
+
+  always @(posedge clk_link) begin
+    int window_taps [68];
+    int pair_taps [8];
+    int believed;
+
+    // The tracker compares word and sample_tag at this edge. Tag 3 is a
+    // moving tap, whose words are never taken as settled.
+    believed = tap_line[receiver.tracker.SAMPLE_LAG];
+    if (fifo_running && rx_up && receiver.tracker.sample_tag != 3'd3 && believed >= 0 &&
+        shadow_word[0] >= 0 && shadow_word[3] >= 0) begin
+      tag_checks++;
+      if (!word_near(tap_line[receiver.tracker.SAMPLE_LAG + 1], believed,
+                     tap_line[receiver.tracker.SAMPLE_LAG - 1])) begin
+        if (tag_mismatches < 5)
+          $display("FAIL tick %0d: word tagged %0d at tap %0d was sampled at taps %0d %0d %0d %0d, slip %0d", now,
+                   receiver.tracker.sample_tag, believed, shadow_word[0], shadow_word[1], shadow_word[2],
+                   shadow_word[3], slip);
+        tag_mismatches++;
+      end
+    end
+
+    // Shadow stages, each from the one before it as the edge found them
+    for (int i = TAP_LINE - 1; i > 0; i--) tap_line[i] <= tap_line[i - 1];
+    tap_line[0] <= int'(receiver.tap);
+    shadow_word = shadow_aligned;
+    for (int i = 0; i < 4; i++) begin
+      pair_taps[i] = shadow_raw1[i];
+      pair_taps[4 + i] = shadow_raw0[i];
+    end
+    for (int i = 0; i < 4; i++) shadow_aligned[i] = pair_taps[4 - int'(receiver.bit_delay) + i];
+    for (int i = 0; i < 64; i++) window_taps[i] = shadow_history[i];
+    for (int i = 0; i < 4; i++) window_taps[64 + i] = shadow_read[i];
+    shadow_raw1 = shadow_raw0;
+    for (int i = 0; i < 4; i++) shadow_raw0[i] = window_taps[64 + i - int'(receiver.slip_bits)];
+    for (int i = 0; i < 64; i++) shadow_history[i] = window_taps[i + 4];
+    shadow_read = shadow_entries[fifo.read_pointer];
+  end
+
   // After a loss the FIFO restarts only after the stability wait
   longint return_tick = -1, restart_tick = -1;
   longint wait_needed = longint'(STABLE_MEASUREMENTS) * MEASURE_INTERVAL;
@@ -548,6 +654,7 @@ module tb_upstream_receive;
     $display("last bit at the pin to rx_frame_valid: %0.1f bits", accept_bits);
     $display("arrival time less truth: %0.2f to %0.2f bits over %0d frames", error_low, error_high,
              frames_checked);
+    $display("words checked against their sample tag: %0d, sampled elsewhere: %0d", tag_checks, tag_mismatches);
 
     if (!rx_up) begin
       $display("FAIL receive side not up at the end"); errors++;
@@ -584,6 +691,10 @@ module tb_upstream_receive;
     if (lagged_mismatches != 0 || lagged_reads == 0) begin
       $display("FAIL %0d of %0d registered schedule reads differ from the direct compare",
                lagged_mismatches, lagged_reads);
+      errors++;
+    end
+    if (tag_mismatches != 0 || tag_checks == 0) begin
+      $display("FAIL %0d of %0d words sampled elsewhere than their tag says", tag_mismatches, tag_checks);
       errors++;
     end
     if (drift_ps_per_tick != 0.0 && eye_changes == 0) begin

@@ -175,22 +175,26 @@ module upstream_receiver
   // in the next one. We keep the number of the slot two frames ahead of
   // the aligner, which is the one the window schedule needs.
   logic [39:0] candidate;
-  logic [39:0] slot_base;
-  logic [2:0]  slot_step;
+  logic [39:0] count_next;
+  logic [39:0] renumber_next;
+  logic [39:0] renumber_late;
   logic        slot_known;
   logic        frame_start;
 
   assign frame_start = locked && frame_tick == 6'd0;
-  // One adder serves the count and both renumberings
-  assign slot_base = parent_slot_valid ? parent_slot : candidate;
-  assign slot_step = !parent_slot_valid ? 3'd1 : frame_start ? 3'd4 : 3'd3;
+
+  // An adder each for the count and both renumberings, so that the frame
+  // start only selects among the sums and stays off the carry chains
+  assign count_next = candidate + 40'd1;
+  assign renumber_next = parent_slot + 40'd4;
+  assign renumber_late = parent_slot + 40'd3;
 
   always_ff @(posedge clk_link) begin
     if (rst_link || state != UP && state != ALIGN) begin
       slot_known <= 1'b0;
     end else if (parent_slot_valid || frame_start) begin
       slot_known <= slot_known || parent_slot_valid;
-      candidate <= slot_base + 40'(slot_step);
+      candidate <= !parent_slot_valid ? count_next : frame_start ? renumber_next : renumber_late;
     end
   end
 

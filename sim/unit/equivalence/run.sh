@@ -43,7 +43,7 @@ build() {
   local name=$1 top=$2; shift 2
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 -j 2 \
     --Mdir "$out/$name" --top-module "$top" -o "$top" "$@" > "$out/$name.verilator.log" 2>&1 \
-    || { echo "FAIL $name does not build, see $out/$name.verilator.log"; exit 1; }
+    || { echo "FAIL $name does not build, see $out/$name.verilator.log"; failures=$((failures + 1)); rm -f "$out/$name/$top"; }
 }
 
 # run LABEL EXPECT BINARY ARGS...: a pass needs the bench's PASS line and no
@@ -51,6 +51,9 @@ build() {
 run() {
   local label=$1 expect=$2 binary=$3; shift 3
   local log=$out/$label.log status=0
+  if [ ! -x "$binary" ]; then
+    echo "FAIL $label: not built"; failures=$((failures + 1)); return
+  fi
   timeout 900 "$binary" "$@" > "$log" 2>&1 || status=$?
   local summary
   summary=$(grep -E '^equivalence: ' "$log" || true)
@@ -73,7 +76,8 @@ run() {
 # Time base, on the trigger queue and scheduler of this tree
 time_base_sources=("$rtl/hub_pkg.sv" "$rtl/replica_register.sv" "$rtl/trigger_queue.sv"
                    "$rtl/trigger_scheduler.sv")
-time_base_probes=(entering_result:1 entering_result_ahead:1 slot_end:1 slot_end_ahead:1 slot_end_lead:1)
+time_base_probes=(entering_result:1 entering_result_ahead:1 entering_origin:1 entering_origin_ahead:1 epoch_origin:40 origin_local:40
+                  slot_end:1 slot_end_ahead:1 slot_end_lead:1)
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit time_base --clock clk_link \
   --new "$rtl/time_base.sv" --reference "$out/reference/time_base.sv" \
   --probe "${time_base_probes[@]}" --out "$out/time_base_pair.sv"

@@ -56,6 +56,13 @@ module parent_clocks #(
   localparam int SHORT_STEPS_MAX = 8;
   localparam int ALIGN_STEPS = 16;
   localparam int STEP_PS = 250;
+  // The timer is only as wide as the longest wait, to keep its compares
+  // narrow. Every wait starts from a cleared timer, and in P_RUN, where it
+  // runs on and wraps, the compare only repeats assignments that hold.
+  localparam int TIMER_LONGEST = MEASURE_INTERVAL_TICKS > RETRY_TICKS ?
+                                 (MEASURE_INTERVAL_TICKS > NULL_PAUSE_TICKS ? MEASURE_INTERVAL_TICKS : NULL_PAUSE_TICKS) :
+                                 (RETRY_TICKS > NULL_PAUSE_TICKS ? RETRY_TICKS : NULL_PAUSE_TICKS);
+  localparam int TIMER_BITS = $clog2(TIMER_LONGEST > 32 ? TIMER_LONGEST : 32);
 
   initial begin
     if (LOSS_TICKS < 1 || LOSS_TICKS > 255 || SETTLE_TICKS > 16 || READ_TICKS > 16)
@@ -217,7 +224,7 @@ module parent_clocks #(
 
   phase_state_t state = P_ABSENT;
   read_state_t  read_state = R_SETTLE;
-  logic [16:0]  timer = '0;
+  logic [TIMER_BITS-1:0] timer = '0;
   logic [5:0]   step_count = '0;
   logic [4:0]   position = '0;
   logic         step_later = 1'b1;
@@ -298,7 +305,7 @@ module parent_clocks #(
   endtask
 
   always_ff @(posedge clk_link) begin
-    timer <= timer + 17'd1;
+    timer <= timer + 1'b1;
     parent_step <= 1'b0;
     main_step_pulse <= 1'b0;
     stable_cleared <= 1'b0;
@@ -329,11 +336,11 @@ module parent_clocks #(
       // Stop, divider and gearbox reset, release, restart, 8 ticks apart
       P_SYNC: begin
         parent_hold <= 1'b1;
-        if (timer == 17'd8)
+        if (timer == TIMER_BITS'(8))
           gear_reset <= 1'b0;
-        if (timer == 17'd16)
+        if (timer == TIMER_BITS'(16))
           eclk_stop <= 1'b0;
-        if (timer == 17'd24) begin
+        if (timer == TIMER_BITS'(24)) begin
           begin_search(1'b0);
           state <= P_SEARCH;
         end
@@ -414,7 +421,7 @@ module parent_clocks #(
           timer <= '0;
           state <= P_HOLD;
         end else if (null_pause) begin
-          if (timer == 17'(NULL_PAUSE_TICKS - 1)) begin
+          if (timer == TIMER_BITS'(NULL_PAUSE_TICKS - 1)) begin
             null_pause <= 1'b0;
             timer <= '0;
           end
@@ -441,7 +448,7 @@ module parent_clocks #(
       P_WAIT: begin
         if (!cleaner_sync[1])
           stable_count <= '0;
-        if (timer == 17'(MEASURE_INTERVAL_TICKS - 1)) begin
+        if (timer == TIMER_BITS'(MEASURE_INTERVAL_TICKS - 1)) begin
           begin_search(1'b1);
           state <= P_MEASURE;
         end
@@ -462,7 +469,7 @@ module parent_clocks #(
       end
 
       P_RUN: begin
-        if (timer == 17'd8) begin
+        if (timer == TIMER_BITS'(8)) begin
           parent_hold <= 1'b0;
           lost_flag <= 1'b0;
         end
@@ -479,7 +486,7 @@ module parent_clocks #(
         parent_hold <= 1'b1;
         if (null_pending)
           null_done_flag <= 1'b1;
-        if (timer == 17'(RETRY_TICKS - 1)) begin
+        if (timer == TIMER_BITS'(RETRY_TICKS - 1)) begin
           timer <= '0;
           state <= P_SYNC;
         end

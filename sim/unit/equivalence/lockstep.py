@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--reference", required=True, nargs="+", type=Path)
     parser.add_argument("--inner", nargs="*", default=[], help="modules below the unit that differ")
     parser.add_argument("--probe", nargs="*", default=[], help="name:width read by the testbench")
+    parser.add_argument("--parameter", nargs="*", default=[],
+                        help="name=default of an int parameter passed to both versions")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -65,15 +67,20 @@ def main():
         print("lockstep: the two versions have different ports", file=sys.stderr)
         return 1
 
-    lines = [f"module {args.unit}"] + imports + ["("]
+    parameters = [item.split("=") for item in args.parameter]
+    lines = [f"module {args.unit}"] + imports
+    if parameters:
+        lines.append("#(" + ", ".join(f"parameter int {n} = {v}" for n, v in parameters) + ")")
+    lines.append("(")
     lines.append(",\n".join(f"  {d} {k} {n}" for d, k, n in ports))
     lines.append(");")
     outputs = [(k, n) for d, k, n in ports if d == "output"]
     for kind, name in outputs:
         lines.append(f"  {kind} reference_{name};")
-    lines.append(f"  {args.unit}_new new_unit (.*);")
+    passed = (" #(" + ", ".join(f".{n}({n})" for n, _ in parameters) + ")") if parameters else ""
+    lines.append(f"  {args.unit}_new{passed} new_unit (.*);")
     connections = ", ".join(f".{n}({'reference_' + n if d == 'output' else n})" for d, _, n in ports)
-    lines.append(f"  {args.unit}_reference reference_unit ({connections});")
+    lines.append(f"  {args.unit}_reference{passed} reference_unit ({connections});")
     for probe in args.probe:
         name, width = probe.split(":")
         lines.append(f"  logic [{int(width) - 1}:0] {name};")

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Time base and upstream receive and crate sides compared tick by tick with those of a base commit
+# Time base, upstream receive and crate sides and parent clock block compared tick by tick with those of a base commit
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/equivalence}
 base=${BASE:-a84859d}
+parent_base=${PARENT_BASE:-499f56d}
 rtl=$root/rtl
 failures=0
 
@@ -18,6 +19,9 @@ for unit in time_base upstream_receiver upstream_crate_side upstream_transmitter
   git -C "$root" show "$base:rtl/$unit.sv" > "$out/reference/$unit.sv" \
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
 done
+
+git -C "$root" show "$parent_base:rtl/parent_clocks.sv" > "$out/reference/parent_clocks.sv" \
+  || { echo "FAIL parent_clocks.sv not found at $parent_base"; exit 1; }
 
 # The base crate side drove its pin through its own ODDRX2F. That gearbox
 # is cut out here, so that both versions give the same line words.
@@ -148,6 +152,37 @@ python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --cl
 build crate_plant tb_upstream_crate_side "${crate_sources[@]}" "$out/planted_crate_pair.sv" \
   "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
 
+# Parent clock block, with the signals that the clock bench reads inside.
+# Its base is the commit before the timer was narrowed.
+parent_probes=(clock_seen:1 lock_sync:2 main_stepping:1 null_count:3 null_more:1 null_owed:1
+               null_pause:1 null_steps:3 position:5 read_state:3 residual_next:16 short_search:1
+               silence:8 stable_count:7 stable_done:1 stable_zero:1 state:4 step_count:6
+               steps_back:1 steps_done:1 timer:10 position_difference:5 position_near:1)
+parent_parameters=(LOSS_TICKS=64 PRESENT_TICKS=64 MEASURE_INTERVAL_TICKS=1024 STABLE_MEASUREMENTS=64
+                   RETRY_TICKS=1024 NULL_PAUSE_TICKS=256)
+parent_sources=("$root"/sim/models/ecp5/*.sv "$rtl/replica_reset.sv" "$rtl/clock_reset.sv")
+python3 "$root/sim/unit/equivalence/lockstep.py" --unit parent_clocks --clock clk_link \
+  --new "$rtl/parent_clocks.sv" --reference "$out/reference/parent_clocks.sv" \
+  --probe "${parent_probes[@]}" --parameter "${parent_parameters[@]}" --out "$out/parent_pair.sv"
+build parent tb_clock_reset "${parent_sources[@]}" "$out/parent_pair.sv" "$root/sim/unit/top/tb_clock_reset.sv"
+
+parent_receive_sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv"
+                        "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/upstream_receiver.sv"
+                        "$rtl/upstream_fifo.sv")
+build parent_receive tb_upstream_receive "${parent_receive_sources[@]}" "$out/parent_pair.sv" \
+  "$root/sim/unit/upstream/tb_upstream_receive.sv"
+
+# The same pair with the edge clock started a tick late
+sed "s/if (timer == TIMER_BITS'(16))/if (timer == TIMER_BITS'(17))/" \
+  "$rtl/parent_clocks.sv" > "$out/planted_parent_clocks.sv"
+if cmp -s "$rtl/parent_clocks.sv" "$out/planted_parent_clocks.sv"; then
+  echo "FAIL the parent plant found nothing to change"; exit 1
+fi
+python3 "$root/sim/unit/equivalence/lockstep.py" --unit parent_clocks --clock clk_link \
+  --new "$out/planted_parent_clocks.sv" --reference "$out/reference/parent_clocks.sv" \
+  --probe "${parent_probes[@]}" --parameter "${parent_parameters[@]}" --out "$out/planted_parent_pair.sv"
+build parent_plant tb_clock_reset "${parent_sources[@]}" "$out/planted_parent_pair.sv" "$root/sim/unit/top/tb_clock_reset.sv"
+
 # 8b/10b encoder, which both sides of each pair share
 git -C "$root" show "$base:rtl/link_code_pkg.sv" > "$out/reference/link_code_pkg.sv" \
   || { echo "FAIL link_code_pkg.sv not found at $base"; exit 1; }
@@ -176,6 +211,21 @@ run receive_retrain pass "$receive" "${quiet[@]}" +verilator+seed+8 +ticks=40000
 run receive_parent_loss pass "$receive" "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500
 run receive_window_request pass "$receive" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
 run receive_plant fail "$out/receive_plant/tb_upstream_receive" "${quiet[@]}" +verilator+seed+1 +ticks=30000
+
+parent=$out/parent/tb_clock_reset
+for phase in 0 1; do
+  run "parent_phase_$phase" pass "$parent" "+clkdivf_phase=$phase"
+done
+run parent_blocked pass "$parent" +clkdivf_phase=1 +block_steps +expect_fault
+run parent_plant fail "$out/parent_plant/tb_clock_reset" +clkdivf_phase=1
+parent_receive=$out/parent_receive/tb_upstream_receive
+for seed in 1 2; do
+  run "parent_receive_phases_$seed" pass "$parent_receive" "${quiet[@]}" +verilator+seed+$seed +ticks=30000
+done
+run parent_receive_drift pass "$parent_receive" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035
+run parent_receive_reset_link pass "$parent_receive" "${quiet[@]}" +verilator+seed+7 +ticks=40000 +reset_link_at=20000
+run parent_receive_retrain pass "$parent_receive" "${quiet[@]}" +verilator+seed+8 +ticks=40000 +retrain_at=20000
+run parent_receive_loss pass "$parent_receive" "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500
 
 crate=$out/crate/tb_upstream_crate_side
 run crate_seed_1 pass "$crate" +verilator+seed+1

@@ -1007,7 +1007,10 @@ that both give line words. Each bench run must pass and show no mismatch,
 and a planted change in each unit must show mismatches. The 8b/10b encoder of
 ``link_code_pkg``, which both sides of a pair share, is compared with the
 base commit's for all 1,024 inputs, and a copy that flips a data bit must
-differ. The comparison sees only what the benches drive. A planted stale
+differ. ``parent_clocks`` is paired with its RTL before the timer was
+narrowed (``499f56d``) on the clock bench and the receive bench. The
+receive pair against ``a84859d`` cannot match since the tracker's sample
+lag changed, and it is a listed miss. The comparison sees only what the benches drive. A planted stale
 compare of the pending return-delay frame was not seen by them, so that
 change is equal by the argument in the design document, not by this run.
 

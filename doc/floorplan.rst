@@ -108,6 +108,21 @@ port about 45 columns wide and its median cell 24 to 36 tiles from its pins
 shows the same picture on seed 1 (Full-size run after the probe and
 worst-class changes).
 
+Release placement
+-----------------
+
+.. image:: ../runs/release-1.1-placement.png
+   :alt: Placement of release 1.1, seed 1, one colour per unit
+
+The picture is seed 1 of release 1.1 (Release 1.1), one colour per unit.
+The crate ports hold to their sides beside their banks, the merge engine,
+history, monitor and time base fill the middle, and the upstream port and
+the parent clock block sit in the upper right beside bank 2. The
+floorplan now holds 33,784 cells to the right region against 23,521 to
+the left. The other three seeds of the release did not finish routing in
+the time the run was given, while release 1.0 routed every seed in about
+40 minutes.
+
 Why these regions
 -----------------
 

@@ -32,7 +32,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `flow/route_settings.py` | Rewrites the settings of a placed design (`--no-route --write`) so that it can be routed again with another router or without timing-driven costs; `flow/congestion_map.py` draws router2's congestion heatmaps |
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |
 | `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
-| `sim/unit/equivalence/run.sh` | The time base and the upstream receive and crate sides against their RTL at a base commit, tick by tick on their unit benches |
+| `sim/unit/equivalence/run.sh` | The time base, the upstream receive and crate sides and the parent clock block against their RTL at a base commit, tick by tick on their unit benches |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run; the crossing check also finds every RAM on two clocks in the routed netlist |
 | `make io-budget` | RGMII receive and transmit margins of every seed against the I/O timing budgets of the specification |
@@ -48,21 +48,19 @@ installed on the project's machine image.
 
 ## Status
 
-Release 1.0 is the RTL of `9e4d654`, recorded in `runs/release-1.0.rst`
+Release 1.1 is the RTL of `82996d6`, recorded in `runs/release-1.1.rst`
 from one clean clone with an empty build folder. Every figure in Status
 comes from that record unless it names another commit; the later commits
-change only documents, the Makefile's `smoke` target and
-`tests/known_failures.txt`.
+change only documents and the crossing class file (`b7f1d5e`).
 
-The release is not closed. `clk_link` misses 125 MHz on every seed
-(103.75 to 107.02 MHz), `rgmii_rxc` misses on seeds 1 and 42 and hold
-misses on seed 42. `clk_sys` and `clk_parent` are met on every seed, the
-crossing check and the RGMII budget pass on every seed, and the netlist
-smoke test, the four-state run, the planted faults and line coverage
-(95.0 %) pass. The release-length set passes 85 of 90 runs. The best
-`clk_link` result so far is the run of `84a01a3`, which met it on seeds 7
-and 42 (127.05 and 126.89 MHz) and missed it by 0.057 and 0.100 ns on
-seeds 1 and 19 (`runs/full-size-84a01a3.rst`).
+`clk_link` is met on the committed seed for the first time (126.98 MHz on
+seed 1), with `clk_sys`, `rgmii_rxc`, `clk_parent` and hold. The other
+three seeds did not finish routing in the time available, so the second
+seed that the release asks for is open. The crossing check fails on seed 1
+by 0.002 ns in the `rst_link` release class. The netlist smoke test, the
+four-state run, the planted faults, line coverage (94.9 %) and `.ci/run`
+pass, and the release-length set passes 88 of 90 runs, the two misses
+being the listed trigger spread of seeds 43 and 44.
 
 ### Built
 
@@ -80,23 +78,23 @@ seeds 1 and 19 (`runs/full-size-84a01a3.rst`).
 Not built: the second result group (its slots are kept free of triggers
 already).
 
-Sizes from `make sizes` (hierarchy kept, release 1.0), each against the
+Sizes from `make sizes` (hierarchy kept, release 1.1), each against the
 specification's estimate:
 
 | Unit | LUT equivalents | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
 |---|---|---|---|---|---|
-| Crate link port (8) | 3,063 | 2,543 | 128 | 0 | 2,600, 3 |
-| Upstream port | 5,923 | 4,022 | 68 | 0 | 2,400, 2 |
-| Time base and trigger sequencer | 3,101 | 2,364 | 192 | 8 | 3,500, 8 |
-| Alignment and merge engine | 11,462 | 5,281 | 704 | 9 | 12,000, 24 |
-| Frame history capture | 2,234 | 2,544 | 0 | 48 | 2,500, 48 |
-| Ethernet host port and registers | 2,732 | 1,345 | 88 | 2 | 4,500, 8 |
-| Link monitor and calibration | 4,623 | 3,740 | 284 | 3 | 3,000, 4 |
-| Clocks, resets, loss detection | 186 | 129 | 0 | 0 | 1,500, 0 |
-| Top level (crossings, copies) | 1,754 | 8,878 | 0 | 0 | |
-| Whole hub | 56,522 | 48,647 | 2,360 | 70 | 50,200, 118 |
+| Crate link port (8) | 3,053 | 2,543 | 128 | 0 | 2,600, 3 |
+| Upstream port | 6,042 | 4,049 | 68 | 0 | 2,400, 2 |
+| Time base and trigger sequencer | 3,183 | 2,404 | 192 | 8 | 3,500, 8 |
+| Alignment and merge engine | 11,438 | 5,281 | 704 | 9 | 12,000, 24 |
+| Frame history capture | 2,267 | 2,544 | 0 | 48 | 2,500, 48 |
+| Ethernet host port and registers | 2,719 | 1,348 | 88 | 2 | 4,500, 8 |
+| Link monitor and calibration | 4,615 | 3,740 | 284 | 3 | 3,000, 4 |
+| Clocks, resets, loss detection | 190 | 130 | 0 | 0 | 1,500, 0 |
+| Top level (crossings, copies) | 1,749 | 8,874 | 0 | 0 | |
+| Whole hub | 56,629 | 48,714 | 2,360 | 70 | 50,200, 118 |
 
-After packing the release uses 59,490 logic cells (71 %), 47,908 flops and
+After packing the release uses 59,766 logic cells (71 %), 47,974 flops and
 70 block RAMs.
 
 The upstream port by block, from `make sizes` on `a84859d` and on the
@@ -138,61 +136,57 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Check | Result |
 |---|---|
-| `clk_sys`, `clk_parent` | Met on all four seeds: `clk_sys` 80.46, 76.25, 78.74 and 80.30 MHz (62.5), `clk_parent` 402.74 MHz or more |
-| Crossing check (`make crossings`) | Passes on all four seeds; it also finds every RAM on two clocks in the routed netlist (the host queues' block and distributed RAMs and the upstream FIFO) and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
-| RGMII budget (`make io-budget`) | Passes on all four seeds with 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
-| Hold on seeds 1, 7 and 19 | Worst 0.058 to 0.059 ns after 0.3 ns of assumed clock skew is taken off (98,819 endpoints) |
+| `clk_link` on seed 1 | 126.98 MHz (125), no negative slack at any of 66,771 endpoints in the routed SDF (worst 0.125 ns) |
+| `clk_sys`, `rgmii_rxc`, `clk_parent` on seed 1 | 80.56 MHz (62.5), 156.59 MHz (125) and 645.16 MHz |
+| Hold on seed 1 | Met on every clock, worst 0.017 ns after 0.3 ns of assumed clock skew is taken off |
+| RGMII budget (`make io-budget`) on seed 1 | 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
+| RAMs on two clocks | The crossing check finds the same five (the host queues' block and distributed RAMs and the upstream FIFO), each named by a class, and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
 | Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
-| Four-state run (`make fourstate`) | No unknown output pin in 20 us after reset |
+| Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Line coverage (`make coverage`) | 95.0 % of `rtl/` (4,365 of 4,596 lines) over the 28 CI cases (29 runs with the clock phase comparison), all of which pass |
-| Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable, one value per link per seed |
+| Line coverage (`make coverage`) | 94.9 % of `rtl/` (4,372 of 4,605 lines) over the 27 CI cases (29 runs and the clock phase comparison), all of which pass |
+| `.ci/run` | Passes on a clean clone of `16b354d` with an empty `HOME` in 878 s |
+| Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 measurements), one value per link per seed |
 | Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 974 to 1,160 ps from the hub's instant |
 | Forwarding latency | One value per run in every release-length case without drifting cables, 521.721 to 522.134 ns at the pins (520 ns at the sampling plane), under 600 ns |
-| Drift | `drift` follows six cables drifting in both directions through 7 or 8 eye changes each with no frame error; `parent_drift` follows the parent cable |
+| Drift | `drift` follows six cables drifting in both directions through 7 or 8 eye changes each with no frame error; `parent_drift` follows the parent cable; `two_hubs_drift` follows 53 offset changes at one hub |
 | Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `two_hubs` passes all 4 seeds at the full count of 20 power cycles |
+| Parent clock relocks | `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
 | Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17 and F18 have covering tests, each seen to fail on the design before its fix or on a planted fault (`doc/design_review.rst`) |
-| Synthesis repeats | Two syntheses of `a84859d` gave byte-identical netlists (`make synth-twice`, `runs/synthesis-twice-a84859d.rst`) |
+| Synthesis repeats | Two syntheses of `a84859d` gave byte-identical netlists (`make synth-twice`, `runs/synthesis-twice-a84859d.rst`); not repeated on the release |
 | Units alone (`make ooc`, seed 1 unless named) | `time_base` 182.32 MHz (`5bc5034`), `upstream_receiver` 183.22 MHz (`e461c20`), `link_port_core` 167.11 MHz (`84a01a3`), the upstream crate side 173.13, 178.28 and 178.57 MHz on seeds 1, 7 and 19 (`fa09c87`), all against 166.7; `merge_engine` 115.54 MHz against 83.3 (`5bc5034`); hold met in each. None was rerun on the release commit |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
 
 ### Open
 
-- **`clk_link` 125 MHz is not met.** Release 1.0 reaches 105.71 (seed 1),
-  106.92, 103.75 and 107.02 MHz. The worst class on every seed is the
-  upstream receiver's eye change decision (`tracker.centre` into
-  `change_pending`, -1.34 to -1.64 ns), whose nets cross 58 rows of the
-  die and back, because the upstream port and the parent clock block are
-  held to no region and spread over columns 23 to 126. The parent clock
-  block's state machine (state and `clock_seen` into the step counter and
-  timer) is second, -0.28 to -0.90 ns on three seeds. Three attempts this
-  release: per-block release flops in each crate port and registered
-  parent enables (`84a01a3`: met on seeds 7 and 42, the upstream crate
-  side's transmitter left), the unit timing changes (`9bb1174`: 114.43 to
-  118.79 MHz, time base origin and parent state machine), and registered
-  time base and parent search decisions (release 1.0). The next attempt
-  holds the upstream port and `parent_clocks` to the right side beside
-  bank 2 (`runs/release-1.0.rst`).
-- **`rgmii_rxc` on seeds 1 and 42** (107.02 and 119.23 MHz): the single
-  `rst_rgmii_rx` flop in `clock_reset` reaches the frame parser through
-  5.72 ns of route and four LUT levels. A reset copy in the host port is
-  the fix.
-- **Hold on seed 42**: -0.042 ns at 4 endpoints with the assumed 0.3 ns
-  skew (0.258 ns raw), a `clk_sys` flop of the link monitor's status
-  crossing into the write address of a distributed RAM.
+- **Only one seed routed.** Seeds 7, 19 and 42 of the release were still
+  routing with tens of thousands of overused wires when the record was
+  written, so `clk_link` is shown met on the committed seed only, and
+  their hold, crossing and budget checks did not run. Holding the upstream
+  port and `parent_clocks` to the right side took the worst class of
+  release 1.0 away but made the right side slow to route (54 to 85
+  minutes a seed in the floorplan trial, one seed unrouted after 122
+  minutes, against about 40 in release 1.0). Three attempts before this
+  one are recorded: `84a01a3` (met on seeds 7 and 42), `9bb1174` (114.43
+  to 118.79 MHz) and release 1.0 (103.75 to 107.02 MHz); the floorplan
+  trial on the release 1.0 RTL reached 100.88 to 109.76 MHz, and the
+  timing changes of release 1.1 took its classes (time base origin,
+  parent state machine, tick parity valid flag, upstream frame numbers)
+  to their causes (`runs/release-1.1.rst`).
+- **Crossing check on seed 1**: the `rst_link` release class misses its
+  one-tick bound by 0.002 ns at four release flops of crate port 0, whose
+  asynchronous set comes from `link_hold` across the die, with 0.9 ns of
+  assumed setup, skew and jitter. The set is one LUT output that reaches
+  84 flops across the die, and giving each side a set net of its own is
+  the likely fix; it has not been made. The check of the release commit also found the
+  renamed `rst_rgmii_rx_ahead` flop unclassified, which `b7f1d5e` names.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's
   whole-bit rounding and one-way measurement allow (specification, one-bit
-  limit); `two_hubs_relock` seeds 191 and 192 keep every crate within its
-  share across each parent-clock loss, but `UP_FRAME_ERRORS` reads 2 and
-  3 after the 2 us losses, not traced; `two_hubs_drift` seed 141, where
-  the parent model sees a child frame of type 0x44 in place of a
-  requested align frame, not traced.
-- `.ci/run` was not run by hand on the release commit; the last hand run
-  was on a clean clone of `59206e0` (21.3 minutes). The CI suite has grown
-  from 23 to 28 cases since.
+  limit). The two-hub misses of release 1.0 are fixed
+  (`runs/two-hubs-release-misses.rst`).
 - Every assumed I/O figure (the `DELAYF` tap step and move rate, the
   `SCLK_CENTERED` setup and hold, the PLL phase reload) is unconfirmed on
   a device.
@@ -201,24 +195,24 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | The release is 56,522 LUT equivalents with the hierarchy kept against the customer's 50,200, and 71 % of the logic cells after packing. The crate ports (3,063 each), the upstream port (5,923) and the link monitor (4,623, which grew by about 200 LUT equivalents and 250 flops for exact totals) are over their estimates. The upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction (the block table under Built). `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088). The estimates are not changed |
+| Design over the estimate | Release 1.1 is 56,629 LUT equivalents with the hierarchy kept against the customer's 50,200. The crate ports (3,053 each), the upstream port (6,042) and the link monitor (4,615, which grew by about 200 LUT equivalents and 250 flops for exact totals) are over their estimates. The upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction (the block table under Built); since release 1.0 it grew by about 120 for the tracker's longer tag line (a 16-tick sample lag) and an adder of its own for each frame renumbering. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088). The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
-| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base. The upstream port, `parent_clocks`, `clock_reset` and the host port are held to no region, and in the release the first two spread over columns 23 to 126, which is the `clk_link` miss of Open, and the `rgmii_rxc` miss comes from `clock_reset` lying far from the host port |
+| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (33,784 cells on the right against 23,521 on the left). Routing takes longer with it: 54 to 85 minutes a seed in the floorplan trial on `b8cf018` against about 40 in release 1.0, and one seed of the trial was stopped unrouted after 99 minutes. `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
-| Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (8.66 ns or more of slack in the release) |
-| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.058 ns on three seeds and -0.042 ns on seed 42 |
+| Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (9.08 ns or more of slack on seed 1 of release 1.1) |
+| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.017 ns on seed 1 of release 1.1 (0.058 ns on three seeds and -0.042 ns on seed 42 of release 1.0) |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock |
 | PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That the reload restores them, and whether the PLL keeps dynamic steps over a relock, are assumed and unconfirmed on a device |
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
 | Trigger spread at release length | Each crate fires within one bit of the hub's instant, but two crates at opposite ends of their whole-bit rounding can lie up to 2,500 ps apart (2 x 1,000 ps of rounding and 2 x 250 ps of measurement, specification, one-bit limit). `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps and stay listed misses of the one-bit spread figure |
-| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and the shared `link_set`; five other copies keep three flops. `tb_hub` checks every port's flops against `rst_link` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null compare and search compares are checked against their direct forms in the unit test only |
+| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and the shared `link_set`, and the host port three from the `rst_rgmii_rx` chain and its set; five other copies keep three flops. `tb_hub` checks every port's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion; `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period, and windows that a merged slot pushed later are skipped |
-| Upstream limits | The sub-bit null after a return of the parent clock runs in rounds of one step per output with 256-tick pauses; at release length `two_hubs_relock` counts 2 and 3 `UP_FRAME_ERRORS` after the 2 us losses (Open); if a search after a null fails and retries, the retry is taken as the null's search; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
+| Upstream limits | The sub-bit null after a return of the parent clock runs in rounds of one step per output with 256-tick pauses; if a search after a null fails and retries, the retry is taken as the null's search; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
 | Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
 | Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |
@@ -233,12 +227,14 @@ link monitor lost copies, carry chains and wide multiplexers
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
-| Lockstep equivalence of `time_base` | `sim/unit/equivalence/run.sh` against `a84859d` differs at the first tick after power-up, while `rst_link` is still asserted, because the sync time now comes from the tick counter (F11); listed in `tests/known_failures.txt`, which the script does not read, so it exits 1 until its base moves |
+| Lockstep equivalence | `sim/unit/equivalence/run.sh` against `a84859d`: the time base differs at the first tick after power-up, while `rst_link` is still asserted, because the sync time now comes from the tick counter (F11), and the receive pair does not build, because the tracker's sample lag changed on purpose (`db30284`) and its bench reads tracker signals that the pair does not pass through. Both are listed in `tests/known_failures.txt`, which the script does not read, so it exits 1 with 15 failed runs; the crate side, the encoder and the parent clock block (against `499f56d`) pass |
 | `parent_clocks` alone | nextpnr aborts while routing it out of context (status 134), so it has no figure of its own |
 | Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out; a read sent during a `clk_link` reset is held until the reset ends, which the specification does not state |
 | RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, and nextpnr's preset of 39 taps was not compared with the vendor's tools; transmit relies on the PHY's internal `TXC` delay |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
 | Upstream crate side alone | Met on seeds 1, 7 and 19 (`fa09c87`), missed on seed 42 at 162.81 MHz in the 8b/10b encoder, whose balance tests Yosys builds with a carry chain. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
-| Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. At release length `two_hubs_drift` seed 141 fails with a child frame of type 0x44 where the parent requested an align frame, not traced |
-| Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration |
+| Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The tracker's sample lag (16 ticks) and the window command tick are exact only at the slip of 32 bits that training sets; each 4 bits of slip from later eye changes moves the tags and the probe walk by a tick against the words. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
+| Two-hub bench repeatability | On release 1.0 two runs of `two_hubs_relock` seed 191 at release length counted 8 and 3 frame errors, so the bench is not repeatable run to run for one seed; the cause of the errors is fixed (`db30284`), the variance is not explained |
+| Align-request deadline toward the parent | The specification allows a receive delay `L_acc` of up to 79 bits from a parent frame's last bit to its delivery, so that its align request is known for every trained `R` of a cable up to 100 ns. The upstream unit bench shows `rx_frame_valid` 84 to 86 bits after the last bit, and in `two_hubs_drift` the requests were missed from `R` = 174 (a cable of about 105 ns) while 175 still worked. The two figures of the specification disagree with the bench by about 6 bits, each eye change toward a larger slip uses one more bit, and the bench no longer drifts a parent cable past 100 ns |
+| Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration (it is stored at address 0xE, because the address folds bit 0 into bit 1 to keep a crossing flop off the write address) |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

@@ -119,9 +119,9 @@ The crate ports hold to their sides beside their banks, the merge engine,
 history, monitor and time base fill the middle, and the upstream port and
 the parent clock block sit in the upper right beside bank 2. The
 floorplan now holds 33,784 cells to the right region against 23,521 to
-the left. The other three seeds of the release did not finish routing in
-the time the run was given, while release 1.0 routed every seed in about
-40 minutes.
+the left. Seed 1 then routed in 86 minutes and seed 42 in 140, and seeds
+7 and 19 did not finish in the time the run was given, while release 1.0
+routed every seed in about 40 minutes.
 
 Why these regions
 -----------------

@@ -11,12 +11,13 @@ machine, with a load of 10 to 20::
     make coverage TEST_OPTIONS="--jobs 3 --known-failures tests/known_failures.txt"
     make sim SIM_OPTIONS="--release --jobs 6 --known-failures tests/known_failures.txt"
 
-``clk_link`` is met on the committed seed for the first time, at 126.98
-MHz, with every other clock and hold. The release-length set passes 88 of
-90 runs, and the two that fail are the listed trigger spread misses.
-Routing is much slower with the new floorplan, and seeds 7, 19 and 42 had
-not routed when the record was written (below). The crossing check fails
-on seed 1.
+``clk_link`` is met on the committed seed and on seed 42 (126.98 and
+125.33 MHz), with every other clock and hold. The release-length set
+passes 88 of 90 runs, and the two that fail are the listed trigger spread
+misses. Routing is much slower with the new floorplan: seed 1 took 86
+minutes and seed 42 140, and seeds 7 and 19 had not routed when the record
+was written (below). The crossing check fails on seed 1 by 0.002 ns, and
+on both routed seeds on a flop that its class file did not name.
 
 Changes since release 1.0
 -------------------------
@@ -106,22 +107,25 @@ Full size
      -
      -
    * - 42
-     - Not routed
-     -
-     -
-     -
-     -
-     -
-     -
+     - 125.33, met
+     - 78.78
+     - 151.01
+     - 558.66
+     - Met, 0.059 ns
+     - Fail on the unnamed flop only, see below
+     - Pass
 
-Seed 1 routed in 85.6 minutes. ``setup_endpoints.py`` finds no negative
-slack on ``clk_link`` in its SDF (66,771 endpoints, worst 0.125 ns, the
-origin copy into ``entering_result_ahead``). The next paths are
-``parent.state`` into the upstream FIFO's word register (0.420 ns) and the
-origin copy into ``restart_match`` (0.505 ns). Hold was read from the
-routed SDF and passes on every clock. The RGMII budget gives 0.58 ns of
-setup and hold margin at the pins. ``ecppack`` packed seed 1. The design
-uses 59,766 ``TRELLIS_COMB`` (71 %), 47,974 flops and 70 block RAMs.
+Seed 1 routed in 85.6 minutes and seed 42 in 139.7. ``setup_endpoints.py``
+finds no negative slack on ``clk_link`` in either SDF (66,771 endpoints).
+On seed 1 the worst is the origin copy into ``entering_result_ahead``
+(0.125 ns), then ``parent.state`` into the upstream FIFO's word register
+(0.420 ns) and the origin copy into ``restart_match`` (0.505 ns). On seed
+42 the worst is the origin copy into ``restart_match`` (0.021 ns), then
+the upstream receiver's ``window_ready`` into ``change_up`` (0.515 ns).
+Hold was read from each routed SDF and passes on every clock. The RGMII
+budget gives 0.58 ns of setup and hold margin at the pins on both.
+``ecppack`` packed seed 1. The design uses 59,766 ``TRELLIS_COMB`` (71 %),
+47,974 flops and 70 block RAMs.
 
 The crossing check fails on seed 1 in two ways. The ``rst_link`` release
 class misses its one-tick bound by 0.002 ns at four release flops of
@@ -129,17 +133,18 @@ crate port 0, whose set comes from ``link_hold`` in ``clock_reset`` across
 the die (the class takes 0.2 ns of setup, 0.5 ns of skew and 0.2 ns of
 jitter, all assumed). It also found one unclassified path, ``rgmii_hold``
 into ``clocks.rst_rgmii_rx_ahead``, the flop that now feeds the host
-port's release flops. The class was widened in ``b7f1d5e`` (constraints
-only), and the check of the same routed seed 1 with it leaves only the
-``rst_link`` release miss. The same five RAMs on two clocks were found and
-named.
+port's release flops, on both routed seeds. The class was widened in
+``b7f1d5e`` (constraints only), and the check of the same routed seeds
+with it leaves only the ``rst_link`` release miss on seed 1, while seed 42
+passes (that class with 0.481 ns of slack). The same five RAMs on two
+clocks were found and named on both.
 
 Routing time
 ~~~~~~~~~~~~
 
-The other three seeds were still routing when the record was written
-(stopped at the times in the table under Not checked), each with tens of
-thousands of overused wires that fell only slowly. The floorplan trial
+Seeds 7 and 19 were still routing when the record was written, after
+about 140 minutes with tens of thousands of overused wires that fell only
+slowly (Not checked). The floorplan trial
 below showed the same: 54 to 85 minutes a seed, and seed 42 was stopped
 unrouted after 122 minutes with 33,396 overused wires, against about 40
 minutes a seed in release 1.0. The right region now holds 33,784 cells against 23,521 on the left.
@@ -266,10 +271,11 @@ clock block (one colour) now sit in the upper right beside bank 2.
 Not checked
 -----------
 
-Seeds 7, 19 and 42 did not route in the time available, so no other seed
-shows ``clk_link`` met, and their hold, crossing and budget checks did not
-run. The crossing check of seed 1 with the widened class was run by hand
-from ``b7f1d5e``'s class file on the release's routed files. The hold and
+Seeds 7 and 19 did not route in the time available, so their clocks,
+hold, crossing and budget checks did not run. Seed 42 finished while
+``make -k full`` was still waiting on them, so its hold, crossing and
+budget checks were run by hand with the Makefile's commands, as was the
+check of both routed seeds with ``b7f1d5e``'s class file. The hold and
 crossing figures rest on the assumed skew, setup and jitter that the
 checks print, and the RGMII margins on assumed device figures. Nothing
 here was run on a device.

@@ -53,11 +53,12 @@ from one clean clone with an empty build folder. Every figure in Status
 comes from that record unless it names another commit; the later commits
 change only documents and the crossing class file (`b7f1d5e`).
 
-`clk_link` is met on the committed seed for the first time (126.98 MHz on
-seed 1), with `clk_sys`, `rgmii_rxc`, `clk_parent` and hold. The other
-three seeds did not finish routing in the time available, so the second
-seed that the release asks for is open. The crossing check fails on seed 1
-by 0.002 ns in the `rst_link` release class. The netlist smoke test, the
+`clk_link` is met on the committed seed and on seed 42 (126.98 and
+125.33 MHz), with `clk_sys`, `rgmii_rxc`, `clk_parent` and hold on both.
+Seeds 7 and 19 did not finish routing in the time available. The crossing
+check fails on seed 1 by 0.002 ns in the `rst_link` release class, and on
+both routed seeds on one flop that the class file of the release did not
+name (named in `b7f1d5e`). The netlist smoke test, the
 four-state run, the planted faults, line coverage (94.9 %) and `.ci/run`
 pass, and the release-length set passes 88 of 90 runs, the two misses
 being the listed trigger spread of seeds 43 and 44.
@@ -136,10 +137,11 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Check | Result |
 |---|---|
-| `clk_link` on seed 1 | 126.98 MHz (125), no negative slack at any of 66,771 endpoints in the routed SDF (worst 0.125 ns) |
-| `clk_sys`, `rgmii_rxc`, `clk_parent` on seed 1 | 80.56 MHz (62.5), 156.59 MHz (125) and 645.16 MHz |
-| Hold on seed 1 | Met on every clock, worst 0.017 ns after 0.3 ns of assumed clock skew is taken off |
-| RGMII budget (`make io-budget`) on seed 1 | 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
+| `clk_link` on seeds 1 and 42 | 126.98 and 125.33 MHz (125), no negative slack at any of 66,771 endpoints in either routed SDF (worst 0.125 and 0.021 ns) |
+| `clk_sys`, `rgmii_rxc`, `clk_parent` on seeds 1 and 42 | 80.56 and 78.78 MHz (62.5), 156.59 and 151.01 MHz (125), 645.16 and 558.66 MHz |
+| Hold on seeds 1 and 42 | Met on every clock, worst 0.017 and 0.059 ns after 0.3 ns of assumed clock skew is taken off |
+| Crossing check on seed 42 | Passes with the class file of `b7f1d5e`, which names the release flop `rst_rgmii_rx_ahead` that the release's file missed |
+| RGMII budget (`make io-budget`) on seeds 1 and 42 | 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
 | RAMs on two clocks | The crossing check finds the same five (the host queues' block and distributed RAMs and the upstream FIFO), each named by a class, and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
 | Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
@@ -160,12 +162,12 @@ link monitor lost copies, carry chains and wide multiplexers
 
 ### Open
 
-- **Only one seed routed.** Seeds 7, 19 and 42 of the release were still
-  routing with tens of thousands of overused wires when the record was
-  written, so `clk_link` is shown met on the committed seed only, and
-  their hold, crossing and budget checks did not run. Holding the upstream
-  port and `parent_clocks` to the right side took the worst class of
-  release 1.0 away but made the right side slow to route (54 to 85
+- **Two of four seeds routed.** Seeds 7 and 19 of the release were still
+  routing after about 140 minutes with tens of thousands of overused wires
+  when the record was written, so their clocks, hold, crossing and budget
+  checks did not run; seed 42 took 140 minutes and seed 1 86. Holding the
+  upstream port and `parent_clocks` to the right side took the worst class
+  of release 1.0 away but made the right side slow to route (54 to 85
   minutes a seed in the floorplan trial, one seed unrouted after 122
   minutes, against about 40 in release 1.0). Three attempts before this
   one are recorded: `84a01a3` (met on seeds 7 and 42), `9bb1174` (114.43

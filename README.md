@@ -199,7 +199,7 @@ link monitor lost copies, carry chains and wide multiplexers
 |---|---|
 | Design over the estimate | Release 1.1 is 56,629 LUT equivalents with the hierarchy kept against the customer's 50,200. The crate ports (3,053 each), the upstream port (6,042) and the link monitor (4,615, which grew by about 200 LUT equivalents and 250 flops for exact totals) are over their estimates. The upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction (the block table under Built); since release 1.0 it grew by about 120 for the tracker's longer tag line (a 16-tick sample lag) and an adder of its own for each frame renumbering. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088). The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
-| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (33,784 cells on the right against 23,521 on the left). Routing takes longer with it: 54 to 85 minutes a seed in the floorplan trial on `b8cf018` against about 40 in release 1.0, and one seed of the trial was stopped unrouted after 122 minutes. `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
+| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (33,784 cells on the right against 23,521 on the left). Routing takes longer with it: 54 to 85 minutes a seed in the floorplan trial on `b8cf018` against about 40 in release 1.0, and one seed of the trial was stopped unrouted after 122 minutes; in release 1.1 seeds 1 and 42 took 86 and 140 minutes and seeds 7 and 19 had not routed after about 150. `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (9.08 ns or more of slack on seed 1 of release 1.1) |
 | Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.017 ns on seed 1 of release 1.1 (0.058 ns on three seeds and -0.042 ns on seed 42 of release 1.0) |

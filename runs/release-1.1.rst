@@ -144,10 +144,10 @@ Routing time
 
 Seeds 7 and 19 were still routing when the record was written, after
 about 140 minutes with tens of thousands of overused wires that fell only
-slowly (Not checked). The floorplan trial
-below showed the same: 54 to 85 minutes a seed, and seed 42 was stopped
-unrouted after 122 minutes with 33,396 overused wires, against about 40
-minutes a seed in release 1.0. The right region now holds 33,784 cells against 23,521 on the left.
+slowly (Not checked). The floorplan trial below showed the same: 54 to
+85 minutes a seed, and seed 42 was stopped unrouted after 122 minutes with
+33,396 overused wires, against about 40 minutes a seed in release 1.0. The
+right region now holds 33,784 cells against 23,521 on the left.
 
 Floorplan trial
 ~~~~~~~~~~~~~~~
@@ -168,10 +168,11 @@ upstream receiver class of release 1.0 was gone on every routed seed::
     42     stopped unrouted after 122 minutes
 
 On seed 19 the origin path spent 3.86 ns on its first hop, from the
-``epoch_origin`` flop to the first LUT of the compare, and the parent path ran through nine LUT levels of the state decode. Each
-class was taken to the change in the table above. Release 1.0 reached
-103.75 to 107.02 MHz, the trial 100.88 to 109.76 MHz, and release 1.1
-126.98 MHz on seed 1.
+``epoch_origin`` flop to the first LUT of the compare, and the parent
+path ran through nine LUT levels of the state decode. Each class was taken
+to the change in the table above. Release 1.0 reached 103.75 to 107.02
+MHz, the trial 100.88 to 109.76 MHz, and release 1.1 126.98 and 125.33
+MHz on seeds 1 and 42.
 
 Simulation and checks
 ---------------------

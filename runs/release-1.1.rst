@@ -272,8 +272,9 @@ clock block (one colour) now sit in the upper right beside bank 2.
 Not checked
 -----------
 
-Seeds 7 and 19 did not route in the time available, so their clocks,
-hold, crossing and budget checks did not run. Seed 42 finished while
+Seeds 7 and 19 did not route in the time available and were stopped
+after 161 and 164 minutes of routing, with 46,017 and 21,665 overused
+wires, so their clocks, hold, crossing and budget checks did not run. Seed 42 finished while
 ``make -k full`` was still waiting on them, so its hold, crossing and
 budget checks were run by hand with the Makefile's commands, as was the
 check of both routed seeds with ``b7f1d5e``'s class file. The hold and

@@ -41,10 +41,10 @@ module clock_reset #(
     output logic io_reset,
     output logic rst_link,
     output logic [LINK_RESET_COPIES-1:0] rst_link_copy,
-    // rst_link a tick ahead and its asynchronous set, for release flops
-    // placed in the loads themselves
+    // rst_link a tick ahead and its asynchronous set, one of each per
+    // crate port, for release flops placed in the loads themselves
     output logic [PORT_RESET_COPIES-1:0] rst_link_ahead,
-    output logic rst_link_set,
+    output logic [PORT_RESET_COPIES-1:0] rst_link_set,
     output logic rst_sys,
     output logic rst_rgmii_rx,
     // rst_rgmii_rx a cycle ahead and its asynchronous set, for the host
@@ -425,6 +425,21 @@ module clock_reset #(
     end
   end
 
+  // The next value of link_hold, as the block above writes it, for the
+  // crate ports' copies of it below. tb_clock_reset compares every copy
+  // with link_hold at every clk_sys edge.
+  logic link_hold_next;
+
+  always_comb begin
+    link_hold_next = link_hold;
+    if (seq_state == SEQ_LOCK)
+      link_hold_next = 1'b1;
+    else if (seq_state == SEQ_LINK)
+      link_hold_next = 1'b0;
+    if (seq_state != SEQ_LOCK && !lock_sync[1])
+      link_hold_next = 1'b1;
+  end
+
   assign rst_sys = sys_hold;
 
   // Null handshake with parent_clocks in clk_link
@@ -559,14 +574,26 @@ module clock_reset #(
   // rst_link_set, one beside every block of the port, so they are set with
   // rst_link and fall on the same edge. A single release copy drove the
   // whole port, and the placer kept it beside its source.
+  //
+  // Each port's set comes from a copy of link_hold of its own, a clk_sys
+  // flop loaded with link_hold_next, so it is set and released on the same
+  // clk_sys edge as link_set. One set net for all eight ports ran from
+  // clock_reset across the die and missed the rst_link release class's
+  // one-tick bound by 0.002 ns at crate port 0 on seed 1 of release 1.1.
+  logic [PORT_RESET_COPIES-1:0] port_hold;
+  logic [PORT_RESET_COPIES-1:0] port_set;
+
   for (genvar i = 0; i < PORT_RESET_COPIES; i++) begin : g_port_reset
     logic gate_copy;
 
-    replica_reset link_gate_copy (.clk(clk_link), .set(link_set), .d(link_gate_next), .q(gate_copy));
-    replica_reset link_middle_copy (.clk(clk_link), .set(link_set), .d(gate_copy), .q(rst_link_ahead[i]));
+    replica_register #(.INIT(1'b1)) hold_copy (.clk(clk_sys), .d(link_hold_next), .q(port_hold[i]));
+    assign port_set[i] = port_hold[i] || !pll_lock;
+
+    replica_reset link_gate_copy (.clk(clk_link), .set(port_set[i]), .d(link_gate_next), .q(gate_copy));
+    replica_reset link_middle_copy (.clk(clk_link), .set(port_set[i]), .d(gate_copy), .q(rst_link_ahead[i]));
   end
 
-  assign rst_link_set = link_set;
+  assign rst_link_set = port_set;
 
   // RGMII receive reset
   // Released once RXC has been running for RGMII_ACTIVE_CYCLES clk_sys

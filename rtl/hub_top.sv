@@ -73,7 +73,7 @@ module hub_top
 
   logic [LINK_RESET_COPIES-1:0] rst_link_copy;
   logic [NUM_CRATES-1:0]        rst_link_ahead;
-  logic                         rst_link_set;
+  logic [NUM_CRATES-1:0]        rst_link_set;
   logic [SYS_RESET_COPIES-1:0]  rst_sys_copy;
 
   for (genvar i = 0; i < SYS_RESET_COPIES; i++) begin : g_sys_reset
@@ -376,7 +376,7 @@ module hub_top
         .eclk(port_eclk),
         .clk_link(clk_link),
         .rst_link_ahead(rst_link_ahead[c]),
-        .rst_link_set(rst_link_set),
+        .rst_link_set(rst_link_set[c]),
         .io_reset(io_reset),
         .rxd_pad(crate_rxd[c]),
         .txd_pad(crate_txd[c]),

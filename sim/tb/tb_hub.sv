@@ -870,6 +870,7 @@ module tb_hub;
       1: begin
 `ifndef HUB_NETLIST
         force dut.clocks.link_set = 1'b1;
+        force dut.clocks.port_set = '1;
 `endif
         -> line_reset_event;
       end
@@ -887,6 +888,7 @@ module tb_hub;
         release dut.rst_sys;
 `ifndef HUB_NETLIST
         release dut.clocks.link_set;
+        release dut.clocks.port_set;
 `endif
 `ifndef HUB_NETLIST
         release dut.clocks.rgmii_hold;

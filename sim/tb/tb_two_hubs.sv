@@ -317,7 +317,7 @@ module tb_hub_under_parent #(
     $display("%0t INFO clk_link reset of hub %0d alone", $time, INDEX);
     force dut.rst_link = 1'b1;
     force dut.rst_link_copy = '1;
-    force dut.rst_link_set = 1'b1;
+    force dut.rst_link_set = '1;
     #1_000_000;
 
     // The ports' release flops load rst_link_ahead, so they let go an edge

@@ -160,7 +160,7 @@ parent_probes=(clock_seen:1 lock_sync:2 main_stepping:1 null_count:3 null_more:1
                steps_back:1 steps_done:1 timer:10 position_difference:5 position_near:1)
 parent_parameters=(LOSS_TICKS=64 PRESENT_TICKS=64 MEASURE_INTERVAL_TICKS=1024 STABLE_MEASUREMENTS=64
                    RETRY_TICKS=1024 NULL_PAUSE_TICKS=256)
-parent_sources=("$root"/sim/models/ecp5/*.sv "$rtl/replica_reset.sv" "$rtl/clock_reset.sv")
+parent_sources=("$root"/sim/models/ecp5/*.sv "$rtl/replica_reset.sv" "$rtl/replica_register.sv" "$rtl/clock_reset.sv")
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit parent_clocks --clock clk_link \
   --new "$rtl/parent_clocks.sv" --reference "$out/reference/parent_clocks.sv" \
   --probe "${parent_probes[@]}" --parameter "${parent_parameters[@]}" --out "$out/parent_pair.sv"

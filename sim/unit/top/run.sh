@@ -60,8 +60,8 @@ run models_verilator pass "$out/tb_ecp5_models/tb_ecp5_models"
 run models_icarus pass vvp -n "$out/tb_ecp5_models.vvp"
 
 # Start-up with both divider phases, and with the phase steps blocked
-build_verilator tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$rtl/parent_clocks.sv" "$here/tb_clock_reset.sv"
-build_icarus tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$rtl/parent_clocks.sv" "$here/tb_clock_reset.sv"
+build_verilator tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/replica_register.sv" "$rtl/clock_reset.sv" "$rtl/parent_clocks.sv" "$here/tb_clock_reset.sv"
+build_icarus tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/replica_register.sv" "$rtl/clock_reset.sv" "$rtl/parent_clocks.sv" "$here/tb_clock_reset.sv"
 for phase in 0 1; do
   run "clock_reset_phase${phase}_verilator" pass "$out/tb_clock_reset/tb_clock_reset" "+clkdivf_phase=$phase"
   run "clock_reset_phase${phase}_icarus" pass vvp -n "$out/tb_clock_reset.vvp" "+clkdivf_phase=$phase"
@@ -133,14 +133,14 @@ if cmp -s "$rtl/parent_clocks.sv" "$cut/parent_clocks.sv"; then
 fi
 rm -rf "$cut/obj"
 verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 4 --Mdir "$cut/obj" --top-module tb_clock_reset \
-  -o tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$cut/parent_clocks.sv" \
+  -o tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/replica_register.sv" "$rtl/clock_reset.sv" "$cut/parent_clocks.sv" \
   "$here/tb_clock_reset.sv" > "$cut/verilator.log" 2>&1 \
   || { echo "FAIL the cut-null plant does not build, see $cut/verilator.log"; exit 1; }
 run clock_reset_loss_in_return_null_cut fail "$cut/obj/tb_clock_reset" +clkdivf_phase=0 +loss_in_return_null
 
 # Main PLL lock lost at every step of the start-up correction and of the
 # null, one loss in each pass, in both divider phases
-build_verilator tb_lock_loss "${models[@]}" "$rtl/replica_reset.sv" "$rtl/clock_reset.sv" "$here/tb_lock_loss.sv"
+build_verilator tb_lock_loss "${models[@]}" "$rtl/replica_reset.sv" "$rtl/replica_register.sv" "$rtl/clock_reset.sv" "$here/tb_lock_loss.sv"
 for phase in 0 1; do
   run "lock_loss_correction_phase${phase}" pass "$out/tb_lock_loss/tb_lock_loss" "+clkdivf_phase=$phase"
 done

@@ -33,7 +33,7 @@ module tb_clock_reset;
   logic io_reset, rst_link, rst_sys, rst_rgmii_rx, rst_rgmii_rx_ahead, rst_rgmii_rx_set;
   logic [0:0] rst_link_copy;
   logic [0:0] rst_link_ahead;
-  logic rst_link_set;
+  logic [0:0] rst_link_set;
   logic link_phase, link_phase_valid;
   logic main_locked, parent_locked, phase_corrected, phase_fault, parent_lost;
   logic parent_pll_lock, parent_lost_link, parent_null_request, parent_null_done, parent_null_active;
@@ -90,7 +90,7 @@ module tb_clock_reset;
   initial late_port_reset = $test$plusargs("late_port_reset");
   assign port_reset_ahead = late_port_reset ? rst_link : rst_link_ahead[0];
 
-  replica_reset port_release (.clk(clk_link), .set(rst_link_set), .d(port_reset_ahead), .q(port_reset));
+  replica_reset port_release (.clk(clk_link), .set(rst_link_set[0]), .d(port_reset_ahead), .q(port_reset));
 
   int copy_mismatches = 0;
   always @(rst_link or rst_link_copy or port_reset) begin

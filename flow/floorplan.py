@@ -7,9 +7,16 @@ import re
 # into the columns beside banks 6 and 7, and pushes the left ports towards
 # the corners and the middle, up to 100 tiles from their pins. The units of
 # the middle are therefore held to the middle columns and each port to the
-# columns of its own side. The two overlap by 12 columns.
+# columns of its own side.
+#
+# The middle starts at column 26, where the left ports leave room. The
+# static placer solves without the regions and legalises into them last,
+# so with the band starting at 34 every middle cell solved further left was
+# pushed to its edge. Columns 36 to 47 were then 85 % full against about
+# 70 % elsewhere, router2's congestion peaked there, and router1 did not
+# finish two seeds of release 1.1.
 MIDDLE_UNITS = ("merge.", "registers.", "timing.", "sequencer.", "history.", "monitor.")
-MIDDLE_COLUMNS = (34, 92)
+MIDDLE_COLUMNS = (26, 92)
 # FLOORPLAN_MIDDLE=first,last moves the middle band for a trial placement
 if "FLOORPLAN_MIDDLE" in os.environ:
     MIDDLE_COLUMNS = tuple(int(column) for column in os.environ["FLOORPLAN_MIDDLE"].split(","))

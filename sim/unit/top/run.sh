@@ -102,6 +102,12 @@ run clock_reset_blocked_fault pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf
 run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps
 run clock_reset_wrong_null_more fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_null_more
 run clock_reset_late_port_reset fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +late_port_reset
+# One port's copy of link_hold a clk_sys edge late. The rst_link copy
+# check cannot see it, so the run must fail on the port hold check itself.
+run clock_reset_stale_port_hold fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +stale_port_hold
+if ! grep -q '^FAIL port hold copies differ' "$out/clock_reset_stale_port_hold.log"; then
+  echo "FAIL clock_reset_stale_port_hold did not fail on the port hold check"; failures=$((failures + 1))
+fi
 run clock_reset_wrong_clock_seen fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_clock_seen
 run clock_reset_wrong_search_compare fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_search_compare
 run clock_reset_wrong_stable_compare fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_stable_compare

@@ -29,18 +29,28 @@ module tb_clock_reset;
       up_pclk = ~up_pclk;
   end
 
+  localparam int PORT_COPIES = 3;
+
   logic eclk_left, eclk_right, clk_link, clk_sys;
   logic io_reset, rst_link, rst_sys, rst_rgmii_rx, rst_rgmii_rx_ahead, rst_rgmii_rx_set;
   logic [0:0] rst_link_copy;
-  logic [0:0] rst_link_ahead;
-  logic [0:0] rst_link_set;
+  logic [PORT_COPIES-1:0] rst_link_ahead;
+  logic [PORT_COPIES-1:0] rst_link_set;
   logic link_phase, link_phase_valid;
   logic main_locked, parent_locked, phase_corrected, phase_fault, parent_lost;
   logic parent_pll_lock, parent_lost_link, parent_null_request, parent_null_done, parent_null_active;
   logic [1:0] parent_null_select;
   logic parent_null_direction, parent_null_step, parent_null_permit, main_restart;
 
-  clock_reset dut (.*);
+  clock_reset #(.PORT_RESET_COPIES(PORT_COPIES)) dut (.*);
+
+  // Sequencer state codes of clock_reset. Verilator 5.046 stops with an
+  // internal fault on a hierarchical reference to an enum constant of a
+  // parameterized instance, so the codes are written out here.
+  localparam logic [3:0] SEQ_CHECK = 4'd3;
+  localparam logic [3:0] SEQ_STEP = 4'd4;
+  localparam logic [3:0] SEQ_PARENT = 4'd6;
+  localparam logic [3:0] SEQ_SYS = 4'd7;
 
   // Parent clocks beside it, as in the hub top, with a short stability wait
   /* verilator lint_off UNUSEDSIGNAL */
@@ -81,23 +91,69 @@ module tb_clock_reset;
   endtask
 
   // The rst_link copy must follow rst_link exactly, edge for edge, and so
-  // must a crate port's release flop built from rst_link_ahead.
-  // +late_port_reset builds that flop from rst_link instead and must fail.
-  logic port_reset;
-  logic port_reset_ahead;
+  // must every crate port's release flop built from its rst_link_ahead.
+  // +late_port_reset builds port 0's flop from rst_link instead and must
+  // fail.
+  logic [PORT_COPIES-1:0] port_reset;
+  logic [PORT_COPIES-1:0] port_reset_ahead;
   bit   late_port_reset;
 
   initial late_port_reset = $test$plusargs("late_port_reset");
-  assign port_reset_ahead = late_port_reset ? rst_link : rst_link_ahead[0];
 
-  replica_reset port_release (.clk(clk_link), .set(rst_link_set[0]), .d(port_reset_ahead), .q(port_reset));
+  for (genvar i = 0; i < PORT_COPIES; i++) begin : g_port_release
+    assign port_reset_ahead[i] = late_port_reset && i == 0 ? rst_link : rst_link_ahead[i];
+
+    replica_reset port_release (.clk(clk_link), .set(rst_link_set[i]), .d(port_reset_ahead[i]), .q(port_reset[i]));
+  end
 
   int copy_mismatches = 0;
   always @(rst_link or rst_link_copy or port_reset) begin
     #1;
-    if (rst_link_copy[0] !== rst_link || port_reset !== rst_link)
+    if (rst_link_copy[0] !== rst_link || port_reset !== {PORT_COPIES{rst_link}})
       copy_mismatches++;
   end
+
+  // Port copies of link_hold
+  // Every port_hold must equal link_hold, and every rst_link_set must equal
+  // link_set, after each clk_sys edge and after any change of either.
+  // +stale_port_hold keeps port 1's copy at its old value for one clk_sys
+  // edge after each change of link_hold and must fail.
+  int hold_mismatches = 0;
+  int hold_rises = 0;
+  int hold_falls = 0;
+
+  task automatic compare_hold(input string when);
+    if (dut.port_hold !== {PORT_COPIES{dut.link_hold}} || rst_link_set !== {PORT_COPIES{dut.link_set}}) begin
+      hold_mismatches++;
+      if (hold_mismatches <= 4)
+        $display("port hold copies differ at %0d ps (%s): link_hold %0b port_hold %b link_set %0b rst_link_set %b",
+                 $time, when, dut.link_hold, dut.port_hold, dut.link_set, rst_link_set);
+    end
+  endtask
+
+  always @(posedge clk_sys) begin
+    #1;
+    compare_hold("clk_sys edge");
+  end
+
+  always @(dut.port_hold or dut.link_hold or rst_link_set or dut.link_set) begin
+    #1;
+    compare_hold("change");
+  end
+
+  always @(posedge dut.link_hold) if (hold_falls > 0) hold_rises++;
+  always @(negedge dut.link_hold) hold_falls++;
+
+  initial
+    if ($test$plusargs("stale_port_hold"))
+      forever begin
+        logic stale;
+        stale = dut.link_hold;
+        @(dut.link_hold);
+        force dut.g_port_reset[1].hold_copy.q = stale;
+        @(posedge clk_sys);
+        release dut.g_port_reset[1].hold_copy.q;
+      end
 
   // Registered null compare
   // null_more must equal null_count != null_steps on every tick.
@@ -271,7 +327,7 @@ module tb_clock_reset;
     if ($test$plusargs("skip_reload"))
       force dut.phase_load = 1'b0;
     if ($value$plusargs("lock_loss_at_step=%d", loss_step)) begin
-      wait (dut.seq_state == dut.SEQ_STEP && int'(dut.step_count) == loss_step);
+      wait (dut.seq_state == SEQ_STEP && int'(dut.step_count) == loss_step);
       $display("lock lost after %0d correction steps at %0d ns", loss_step, $time / 1000);
       stop_reference();
     end
@@ -286,9 +342,9 @@ module tb_clock_reset;
   // wrong, nor reject a right one
   logic [3:0] previous_state = '0;
   always @(posedge clk_sys) begin
-    if (previous_state == 4'(dut.SEQ_CHECK) && dut.seq_state != dut.SEQ_CHECK) begin
+    if (previous_state == SEQ_CHECK && dut.seq_state != SEQ_CHECK) begin
       bit accepted;
-      accepted = (dut.seq_state == dut.SEQ_PARENT || dut.seq_state == dut.SEQ_SYS) && !dut.fault_seq;
+      accepted = (dut.seq_state == SEQ_PARENT || dut.seq_state == SEQ_SYS) && !dut.fault_seq;
       if (time_first_verdict < 0)
         time_first_verdict = $time;
       $display("check at %0d ns: clk_sys %0d ps after clk_link, detector says %s",
@@ -506,6 +562,29 @@ module tb_clock_reset;
       end
     end
 
+    // Main PLL lock lost and regained with the domains running, so that
+    // link_hold is set and released once more
+    begin
+      int restarts_before;
+      restarts_before = restarts;
+      stop_reference();
+      fork
+        wait (rst_sys === 1'b1);
+        #100us;
+      join_any
+      disable fork;
+      fork
+        wait (rst_sys === 1'b0 && (expect_fault || rst_link === 1'b0));
+        #2ms;
+      join_any
+      disable fork;
+      #20us;
+      $display("lock loss with the domains running: %0d restarts, rst_sys %0b, rst_link %0b",
+               restarts - restarts_before, rst_sys, rst_link);
+      check(restarts > restarts_before && rst_sys === 1'b0 && (expect_fault || rst_link === 1'b0),
+            "relock after a lock loss with the domains running");
+    end
+
     if (!expect_fault) begin
       $display("tick parity: %0d ticks checked, %0d wrong, detector route %0d ps", phase_checked,
                phase_wrong, detector_route_ps);
@@ -513,6 +592,10 @@ module tb_clock_reset;
     end
     check(copy_mismatches == 0, $sformatf("rst_link copy differs from rst_link %0d times",
                                           copy_mismatches));
+    $display("port hold copies: %0d mismatches, link_hold set %0d times after a release and released %0d times",
+             hold_mismatches, hold_rises, hold_falls);
+    check(hold_mismatches == 0, $sformatf("port hold copies differ from link_hold %0d times", hold_mismatches));
+    check(expect_fault || (hold_rises >= 1 && hold_falls >= 2), "link_hold set and released more than once");
     $display("null compare: %0d mismatches, %0d stepping ticks", null_mismatches, null_ticks);
     check(null_mismatches == 0, "registered null compare");
     $display("clock seen: %0d mismatches, %0d changes", seen_mismatches, seen_changes);

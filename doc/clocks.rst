@@ -372,7 +372,8 @@ written and read on one clock.
        and 8.5 ns into ``clk_sys``
      -
    * - ``rst_link`` release
-     - ``link_hold`` to the set of every ``rst_link`` flop
+     - ``link_hold`` and each crate port's copy of it to the set of every
+       ``rst_link`` flop
      - 8 ns
      - Free, then gated to an even tick
    * - Gearbox reset

@@ -245,9 +245,20 @@ next-state logic, so in the synthesized netlist of ``a84859d`` the reset
 reached the state flops through seven LUT levels instead of ``LSR``.
 Registers that took the reset as a logic term (``!rst && ...``) now take it
 as a plain synchronous reset. The deepest reset cone left in a port is five
-LUT levels, into the transmitter's planned frame. The release flops' set
-comes from ``link_hold`` through the same ``rst_link release`` class of the
-crossing check as the chain in ``clock_reset``.
+LUT levels, into the transmitter's planned frame.
+
+The release flops' set comes from a copy of ``link_hold`` that belongs to
+the port (``g_port_reset[i].hold_copy``), a ``clk_sys`` flop loaded with
+the next value of ``link_hold``, ORed with the loss of lock. It changes on
+the same ``clk_sys`` edge as ``link_hold``, so every port is set and
+released with the chain in ``clock_reset``, and the placer can put it
+beside its port. One set net for all eight ports reached 84 flops across
+the die and missed the ``rst_link release`` class of the crossing check by
+0.002 ns at crate port 0 on seed 1 of release 1.1. The copies are in the
+same class. The unit testbench of ``clock_reset`` compares every copy with
+``link_hold``, and every port's set with the chain's, after each
+``clk_sys`` edge, through a lock loss and relock, and fails on a copy
+planted one edge late.
 
 The top-level testbench compares every port's six release flops with
 ``rst_link`` at every ``clk_link`` edge, and the unit testbench of

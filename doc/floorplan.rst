@@ -56,7 +56,7 @@ port of the cells around them, so that no chain straddles two regions.
      - Holds
      - Why
    * - Middle
-     - 34 to 92
+     - 26 to 92
      - ``merge``, ``registers``, ``timing``, ``sequencer``, ``history``,
        ``monitor``
      - They take results, status and times from all nine links, and left
@@ -75,8 +75,9 @@ port of the cells around them, so that no chain straddles two regions.
        beside bank 2 and the upper right corner, and held to no region the
        two spread over columns 23 to 126 and every row
 
-The side regions overlap the middle by 12 columns, so a port can still grow
-towards the middle where its own side is crowded. The register copies, the
+The side regions overlap the middle, by 20 columns on the left and 12 on
+the right, so a port can still grow towards the middle where its own side
+is crowded. The register copies, the
 crossings, ``clock_reset`` and the host port are not held. The copies and
 crossings must sit between their sources and their loads, and the host
 port has pins of its own on the top edge. A new unit without pins of its
@@ -90,9 +91,9 @@ own belongs in ``MIDDLE_UNITS``.
      - Held there
      - Fill
    * - Middle
-     - 41,536
+     - 47,168
      - 16,523 LUTs of the middle units (``b8d4f81``)
-     - 40 %
+     - 35 %
    * - Each side
      - 30,976
      - About 15,400 LUTs of four ports
@@ -146,6 +147,18 @@ mostly inside their regions already. HeAP's limit of attempts per cell is
 also lower than it claims on this design, because it squares the cell count
 in a 32-bit integer (``--placer-heap-cell-placement-timeout 0`` lifts it).
 The boxes per port that were tried are listed in Floorplan attempts.
+
+The middle band started at column 34 until release 1.1. Because the
+static placer legalises into the regions only at the end, every middle cell
+that its solver had put further left was moved onto the band's edge. On the
+release 1.1 seeds, columns 36 to 47 held 85 % of their LUT sites against
+about 70 % elsewhere, and columns 30 to 35 stayed nearly empty. router2's
+congestion map of seed 7 put 77 % of the overused wires in columns 32 to
+63 at its best iteration (20,557 overused wires), mostly under the history
+capture and the merge engine's crossbars and reorder buffers, and router1
+did not finish that seed or seed 19. With the band starting at column 26,
+the same netlist placed evenly across the columns (2,600 to 3,100 LUTs in
+every six columns) on seeds 7 and 19.
 
 The floorplan moved the worst ``clk_link`` paths from inside the ports to
 the nets that it does not hold. The ports' reset copies and the crossings'

@@ -485,11 +485,17 @@ module time_base
   // The merge engine is emptied at tick 2 of slot O + 3. Every crate frame
   // before the origin has been received by then, and the first result of
   // the new numbering (frame O + E, E at least 4) comes four slots later.
+  //
+  // O + 3 is held in a register of its own, so the compare lags a new
+  // origin by two ticks. A new origin lies at least 64 slots ahead, and the
+  // match is read only at tick 1 of slot O + 3.
   logic restart_pending;
   logic restart_match;
+  logic [39:0] restart_slot;
 
   always_ff @(posedge clk_link) begin
-    restart_match <= (slot == origin_local + 40'd3);
+    restart_slot <= origin_local + 40'd3;
+    restart_match <= (slot == restart_slot);
     if (rst_link) begin
       restart_pending <= 1'b1;
       epoch_restart <= 1'b0;

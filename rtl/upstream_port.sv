@@ -193,14 +193,25 @@ module upstream_port
   logic [31:0] word;
   logic [3:0]  port_state;
 
+  // The parent block's state reaches these two flags through several LUT
+  // levels on the far side of the die, so the state code takes them a tick
+  // late. Only the status word reads them.
+  logic        phase_checking_seen;
+  logic        fifo_starting_seen;
+
+  always_ff @(posedge clk_link) begin
+    phase_checking_seen <= phase_checking;
+    fifo_starting_seen <= fifo_starting;
+  end
+
   always_comb begin
     if (!enable)
       port_state = LS_DISABLED;
     else if (fifo_running)
       port_state = state_code;
-    else if (phase_checking)
+    else if (phase_checking_seen)
       port_state = 4'd9;
-    else if (fifo_starting)
+    else if (fifo_starting_seen)
       port_state = 4'd10;
     else
       port_state = 4'd8;

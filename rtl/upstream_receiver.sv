@@ -326,7 +326,6 @@ module upstream_receiver
   logic        timer_past_2;
   logic        timer_past_3;
   logic        timer_past_10;
-  logic        used;
 
   assign rx_up = state == UP;
   assign command_tick = frame_tick == 6'(WINDOW_COMMAND_TICK) && locked;
@@ -342,7 +341,26 @@ module upstream_receiver
   assign timer_past_2 = |state_timer[15:2] || state_timer[1:0] == 2'd3;
   assign timer_past_3 = |state_timer[15:2];
   assign timer_past_10 = |state_timer[15:4] || state_timer[3:0] > 4'd10;
-  assign used = command_tick && rx_up && window_ready && !tracker_busy && !change_pending;
+  // Window decisions
+  // window_ready comes from the divider, which the placer keeps well away
+  // from the training state, so every other term of a decision is formed on
+  // its own and the flag meets it only in the last LUT. The kept nets stop
+  // synthesis from folding the flag into the front of the cone again.
+  (* keep *) logic take_terms;
+  (* keep *) logic change_terms;
+  (* keep *) logic probe_terms;
+  (* keep *) logic down_window;
+  (* keep *) logic down_now;
+  logic        take_window;
+  logic        change_window;
+  logic        probe_window;
+
+  assign take_terms = !rst_link && rx_up && command_tick && !tracker_busy && !change_pending;
+  assign change_terms = take_terms && change_needed && slip_fits;
+  assign probe_terms = take_terms && !change_needed;
+  assign take_window = window_ready && take_terms;
+  assign change_window = window_ready && change_terms;
+  assign probe_window = window_ready && probe_terms;
 
   // Window mark compares, registered
   // Both lag the candidate and the marks by one tick. Those change at frame
@@ -353,18 +371,20 @@ module upstream_receiver
     second_marked <= candidate[15:0] == window_second;
   end
 
+  assign down_window = !rst_link && !go_down && take_terms && change_needed && !slip_fits;
+  assign down_now = !rst_link && !go_down && rx_up &&
+                    ((frame_done && !frame_accepted && !window_frame && bad_frames == 4'(DOWN_FRAMES - 1)) ||
+                     centre_fail || (retrain && !retrain_previous) || !fifo_running);
+
   always_ff @(posedge clk_link)
-    go_down <= !rst_link && !go_down && rx_up &&
-               ((frame_done && !frame_accepted && !window_frame && bad_frames == 4'(DOWN_FRAMES - 1)) ||
-                centre_fail || (retrain && !retrain_previous) || !fifo_running ||
-                (used && change_needed && !slip_fits));
+    go_down <= down_now || (window_ready && down_window);
 
   always_ff @(posedge clk_link) begin
     search <= 1'b0;
     goto_request <= 1'b0;
     scan_request <= 1'b0;
-    probe_start <= 1'b0;
-    change_start <= 1'b0;
+    probe_start <= probe_window;
+    change_start <= change_window;
     retrain_previous <= retrain;
     if (rst_link) begin
       state <= DISABLED;
@@ -464,17 +484,14 @@ module upstream_receiver
             window_set <= 1'b0;
 
           // Probe or eye change in a usable window
-          if (used) begin
+          if (take_window) begin
             window_set <= 1'b1;
             window_first <= candidate[15:0] + 16'd2;
             window_second <= candidate[15:0] + 16'd3;
-            if (change_needed && slip_fits) begin
-              change_start <= 1'b1;
-              change_pending <= 1'b1;
-              change_up <= centre_high;
-            end else if (!change_needed) begin
-              probe_start <= 1'b1;
-            end
+          end
+          if (change_window) begin
+            change_pending <= 1'b1;
+            change_up <= centre_high;
           end
 
           if (go_down) begin

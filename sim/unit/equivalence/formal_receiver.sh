@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Upstream receiver proven equal to that of a base commit with Yosys's equiv passes
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/formal_receiver}
+base=${BASE:-32ba2ca}
+units=(hub_pkg link_code_pkg host_eth_pkg upstream_receiver link_receiver link_eye_tracker replica_register replica_reset)
+
+for tool in yosys git timeout; do
+  command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+rm -rf "$out"
+mkdir -p "$out/gold" "$out/gate"
+
+for unit in "${units[@]}"; do
+  git -C "$root" show "$base:rtl/$unit.sv" > "$out/gold/$unit.sv" \
+    || { echo "FAIL $unit.sv not found at $base"; exit 1; }
+  cp "$root/rtl/$unit.sv" "$out/gate/$unit.sv"
+done
+
+# --plant drops the change_pending term from the window decision, which
+# must fail
+if [ "${1:-}" = "--plant" ]; then
+  sed -i 's/command_tick && !tracker_busy && !change_pending;/command_tick \&\& !tracker_busy;/' \
+    "$out/gate/upstream_receiver.sv"
+  cmp -s "$root/rtl/upstream_receiver.sv" "$out/gate/upstream_receiver.sv" \
+    && { echo "FAIL the plant did not change the receiver"; exit 1; }
+fi
+
+{
+  for side in gold gate; do
+    files=()
+    for unit in "${units[@]}"; do files+=("$out/$side/$unit.sv"); done
+    echo "read_slang --top upstream_receiver ${files[*]}"
+    echo "prep -flatten -top upstream_receiver"
+    echo "rename upstream_receiver $side"
+    echo "design -stash $side"
+  done
+  echo "design -copy-from gold -as gold gold"
+  echo "design -copy-from gate -as gate gate"
+  echo "equiv_make gold gate equiv"
+  echo "hierarchy -top equiv"
+  echo "async2sync"
+  echo "equiv_simple -seq 2"
+  echo "equiv_induct -seq 2"
+  echo "equiv_status -assert"
+} > "$out/equiv.ys"
+
+if timeout 900 yosys -q -l "$out/yosys.log" "$out/equiv.ys" > "$out/yosys.out" 2>&1 \
+   && grep -q "Equivalence successfully proven" "$out/yosys.log"; then
+  echo "PASS $(grep -m1 'are proven' "$out/yosys.log" | sed 's/^ *//') against $base"
+else
+  echo "FAIL upstream receiver not proven equal to $base, see $out/yosys.log"
+  exit 1
+fi

@@ -33,6 +33,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |
 | `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
 | `sim/unit/equivalence/run.sh` | The time base, the upstream receive and crate sides and the parent clock block against their RTL at a base commit, tick by tick on their unit benches |
+| `sim/unit/equivalence/formal_receiver.sh` | Proves the upstream receiver equal to its RTL at a base commit with Yosys's `equiv` passes; `--plant` must fail |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run; the crossing check also finds every RAM on two clocks in the routed netlist |
 | `make io-budget` | RGMII receive and transmit margins of every seed against the I/O timing budgets of the specification |

@@ -486,9 +486,9 @@ module time_base
   // before the origin has been received by then, and the first result of
   // the new numbering (frame O + E, E at least 4) comes four slots later.
   //
-  // O + 3 is held in a register of its own, so the compare lags a new
-  // origin by two ticks. A new origin lies at least 64 slots ahead, and the
-  // match is read only at tick 1 of slot O + 3.
+  // O + 3 is held in a register of its own, so the match lags a new origin
+  // by three ticks. It is not read in the two ticks after an accept, which
+  // covers a second epoch accepted just before the first one's restart.
   logic restart_pending;
   logic restart_match;
   logic [39:0] restart_slot;
@@ -503,7 +503,7 @@ module time_base
       epoch_restart <= 1'b0;
       if (epoch_accept)
         restart_pending <= 1'b1;
-      else if (restart_pending && restart_match && slot_tick == 6'd1) begin
+      else if (restart_pending && restart_match && slot_tick == 6'd1 && accept_recent == 2'b00) begin
         restart_pending <= 1'b0;
         epoch_restart <= 1'b1;
       end

@@ -341,26 +341,30 @@ module upstream_receiver
   assign timer_past_2 = |state_timer[15:2] || state_timer[1:0] == 2'd3;
   assign timer_past_3 = |state_timer[15:2];
   assign timer_past_10 = |state_timer[15:4] || state_timer[3:0] > 4'd10;
+
   // Window decisions
   // window_ready comes from the divider, which the placer keeps well away
   // from the training state, so every other term of a decision is formed on
-  // its own and the flag meets it only in the last LUT. The kept nets stop
-  // synthesis from folding the flag into the front of the cone again.
-  (* keep *) logic take_terms;
-  (* keep *) logic change_terms;
-  (* keep *) logic probe_terms;
-  (* keep *) logic down_window;
-  (* keep *) logic down_now;
+  // its own and the flag meets them only in late_gate's one LUT level.
+  logic        take_terms;
+  logic        change_terms;
+  logic        probe_terms;
+  logic        down_terms;
+  logic        down_now;
   logic        take_window;
   logic        change_window;
   logic        probe_window;
+  logic        down_window;
 
   assign take_terms = !rst_link && rx_up && command_tick && !tracker_busy && !change_pending;
   assign change_terms = take_terms && change_needed && slip_fits;
   assign probe_terms = take_terms && !change_needed;
-  assign take_window = window_ready && take_terms;
-  assign change_window = window_ready && change_terms;
-  assign probe_window = window_ready && probe_terms;
+
+  late_gate #(.W(4)) window_gate (
+    .late(window_ready),
+    .early({take_terms, change_terms, probe_terms, down_terms}),
+    .q({take_window, change_window, probe_window, down_window})
+  );
 
   // Window mark compares, registered
   // Both lag the candidate and the marks by one tick. Those change at frame
@@ -371,13 +375,13 @@ module upstream_receiver
     second_marked <= candidate[15:0] == window_second;
   end
 
-  assign down_window = !rst_link && !go_down && take_terms && change_needed && !slip_fits;
+  assign down_terms = !go_down && take_terms && change_needed && !slip_fits;
   assign down_now = !rst_link && !go_down && rx_up &&
                     ((frame_done && !frame_accepted && !window_frame && bad_frames == 4'(DOWN_FRAMES - 1)) ||
                      centre_fail || (retrain && !retrain_previous) || !fifo_running);
 
   always_ff @(posedge clk_link)
-    go_down <= down_now || (window_ready && down_window);
+    go_down <= down_now || down_window;
 
   always_ff @(posedge clk_link) begin
     search <= 1'b0;

@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/formal_receiver}
 base=${BASE:-32ba2ca}
-units=(hub_pkg link_code_pkg host_eth_pkg upstream_receiver link_receiver link_eye_tracker replica_register replica_reset)
+units=(hub_pkg link_code_pkg host_eth_pkg late_gate upstream_receiver link_receiver link_eye_tracker replica_register replica_reset)
 
 for tool in yosys git timeout; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
@@ -14,9 +14,11 @@ rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
 
 for unit in "${units[@]}"; do
+  cp "$root/rtl/$unit.sv" "$out/gate/$unit.sv"
+  # A unit that the base did not have yet is read from this tree
+  git -C "$root" cat-file -e "$base:rtl/$unit.sv" 2>/dev/null || { cp "$root/rtl/$unit.sv" "$out/gold/$unit.sv"; continue; }
   git -C "$root" show "$base:rtl/$unit.sv" > "$out/gold/$unit.sv" \
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
-  cp "$root/rtl/$unit.sv" "$out/gate/$unit.sv"
 done
 
 # --plant drops the change_pending term from the window decision, which
@@ -33,6 +35,8 @@ fi
     files=()
     for unit in "${units[@]}"; do files+=("$out/$side/$unit.sv"); done
     echo "read_slang --top upstream_receiver ${files[*]}"
+    echo "hierarchy -top upstream_receiver"
+    echo "setattr -mod -unset keep_hierarchy"
     echo "prep -flatten -top upstream_receiver"
     echo "rename upstream_receiver $side"
     echo "design -stash $side"

@@ -103,7 +103,7 @@ build time_base_plant tb_time_base "${time_base_sources[@]}" "$out/planted_time_
 # Receive side
 receive_sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv"
                  "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/parent_clocks.sv"
-                 "$rtl/upstream_fifo.sv")
+                 "$rtl/upstream_fifo.sv" "$rtl/late_gate.sv")
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --clock clk_link \
   --new "$rtl/upstream_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
   --probe "${receive_probes[@]}" --out "$out/receiver_pair.sv"
@@ -168,7 +168,7 @@ build parent tb_clock_reset "${parent_sources[@]}" "$out/parent_pair.sv" "$root/
 
 parent_receive_sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv"
                         "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/upstream_receiver.sv"
-                        "$rtl/upstream_fifo.sv")
+                        "$rtl/upstream_fifo.sv" "$rtl/late_gate.sv")
 build parent_receive tb_upstream_receive "${parent_receive_sources[@]}" "$out/parent_pair.sv" \
   "$root/sim/unit/upstream/tb_upstream_receive.sv"
 

@@ -185,6 +185,16 @@ run time_base_early_slot_end fail "$out/tb_time_base/tb_time_base" +early_slot_e
 run time_base_stale_result_ahead fail "$out/tb_time_base/tb_time_base" +stale_result_ahead
 run time_base_stale_origin_ahead fail "$out/tb_time_base/tb_time_base" +stale_origin_ahead
 run time_base_stale_origin_copy fail "$out/tb_time_base/tb_time_base" +stale_origin_copy
+# restart_slot held at its old value past the new origin. The run must fail
+# on the restart compare itself, and the missed-read plant on the read count.
+run time_base_stale_restart_slot fail "$out/tb_time_base/tb_time_base" +stale_restart_slot
+if ! grep -q '^FAIL restart match at tick' "$out/time_base_stale_restart_slot.log"; then
+  echo "FAIL time_base_stale_restart_slot did not fail on the restart compare"; failures=$((failures + 1))
+fi
+run time_base_missed_restart_read fail "$out/tb_time_base/tb_time_base" +missed_restart_read
+if ! grep -q '^FAIL no restart read after' "$out/time_base_missed_restart_read.log"; then
+  echo "FAIL time_base_missed_restart_read did not fail on the read count"; failures=$((failures + 1))
+fi
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \

@@ -125,6 +125,54 @@ module tb_time_base;
     entering_origin_previous = dut.entering_origin;
   end
 
+  // Restart compare
+  // restart_match reads O + 3 from a register, so it lags a new origin by
+  // three ticks, and the time base does not read it in the two ticks after
+  // an accept. Wherever it is read, it must equal the direct compare with
+  // the origin copy. Every accepted epoch must be followed by
+  // at least one read, or the check has compared nothing.
+  // +stale_restart_slot holds restart_slot at its old value from an accepted
+  // epoch until the restart read of the new origin has gone by, and must fail.
+  // +missed_restart_read looks for reads at a tick that never comes.
+  int restart_reads = 0;
+  int restart_mismatches = 0;
+  int epoch_accepts = 0;
+  int accepts_unread = 0;
+  bit restart_read_since_accept = 1'b0;
+  int restart_read_tick;
+
+  initial restart_read_tick = $test$plusargs("missed_restart_read") ? SLOT_TICKS : 1;
+
+  always @(posedge clk_link)
+    if (!rst_link) begin
+      if (dut.epoch_accept) begin
+        if (epoch_accepts > 0 && !restart_read_since_accept)
+          accepts_unread++;
+        epoch_accepts++;
+        restart_read_since_accept = 1'b0;
+      end else if (dut.restart_pending && dut.slot_tick == 6'(restart_read_tick) && dut.accept_recent == 2'b00) begin
+        restart_reads++;
+        restart_read_since_accept = 1'b1;
+        if (dut.restart_match != (dut.slot == dut.origin_local + 40'd3)) begin
+          restart_mismatches++;
+          $display("restart match %0b in slot %0d with origin %0d, restart_slot %0d", dut.restart_match,
+                   dut.slot, dut.origin_local, dut.restart_slot);
+          check(1'b0, "restart match");
+        end
+      end
+    end
+
+  initial
+    if ($test$plusargs("stale_restart_slot"))
+      forever begin
+        logic [39:0] stale;
+        do @(posedge clk_link); while (rst_link || !dut.epoch_accept);
+        stale = dut.restart_slot;
+        force dut.restart_slot = stale;
+        do @(posedge clk_link); while (dut.slot != dut.origin_local + 40'd3 || dut.slot_tick != 6'd2);
+        release dut.restart_slot;
+      end
+
   // Reference schedule
   function automatic bit is_result(input longint slot_number);
     longint offset;
@@ -442,6 +490,13 @@ module tb_time_base;
       check(time_info.next_offset_fraction == 5'h1D, "offset fraction");
       check(time_info.slot == 40'(time_info.tick / 40), "slot grid after the offset");
     end
+
+    if (epoch_accepts > 0 && !restart_read_since_accept)
+      accepts_unread++;
+    check(accepts_unread == 0, $sformatf("no restart read after %0d of %0d accepted epochs", accepts_unread,
+                                         epoch_accepts));
+    $display("restart match read %0d times, %0d mismatches, %0d accepted epochs", restart_reads,
+             restart_mismatches, epoch_accepts);
 
     $display("checked %0d result slots, %0d releases, %0d align periods", results, releases, align_pairs);
     if (errors == 0)

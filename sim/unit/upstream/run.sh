@@ -15,7 +15,7 @@ mkdir -p "$out"
 
 sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$rtl/link_receiver.sv"
          "$rtl/link_eye_tracker.sv" "$rtl/parent_clocks.sv" "$rtl/upstream_fifo.sv"
-         "$rtl/upstream_receiver.sv" "$here/tb_upstream_receive.sv")
+         "$rtl/late_gate.sv" "$rtl/upstream_receiver.sv" "$here/tb_upstream_receive.sv")
 
 build() {
   local name=$1; shift
@@ -58,7 +58,7 @@ build_plant unslipped_lag "s|TRACKER_LAG = SAMPLE_LAG + SLIP_START / 4;|TRACKER_
 build tb_clock_registers "$rtl/clock_registers.sv" "$here/tb_clock_registers.sv"
 build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" \
   "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/link_report.sv" "$rtl/link_to_sys.sv" \
-  "$rtl/sys_to_link.sv" "$rtl/upstream_fifo.sv" "$rtl/upstream_receiver.sv" "$rtl/upstream_transmitter.sv" \
+  "$rtl/sys_to_link.sv" "$rtl/upstream_fifo.sv" "$rtl/late_gate.sv" "$rtl/upstream_receiver.sv" "$rtl/upstream_transmitter.sv" \
   "$rtl/upstream_crate_side.sv" "$rtl/upstream_port.sv" "$here/tb_upstream_registers.sv"
 
 # run LABEL EXPECT ARGS...: a passing run ends with its PASS line and no

@@ -195,6 +195,23 @@ run time_base_missed_restart_read fail "$out/tb_time_base/tb_time_base" +missed_
 if ! grep -q '^FAIL no restart read after' "$out/time_base_missed_restart_read.log"; then
   echo "FAIL time_base_missed_restart_read did not fail on the read count"; failures=$((failures + 1))
 fi
+# Second epoch accepted around the restart read of the first. The first
+# accept comes in slot 0, so its origin is 64 and its restart_match is read
+# at tick 1 of slot 67. The match lags a new origin by three ticks, so the
+# accepts at slot 66 tick 39 and slot 67 tick 0 are the two that would see
+# the old match if the read were not held off after an accept.
+for at in 66,38 66,39 67,0 67,1; do
+  run "time_base_second_accept_${at/,/_}" pass "$out/tb_time_base/tb_time_base" "+second_accept_at=$at"
+done
+run time_base_second_accept_67_0_icarus pass vvp -n "$out/tb_time_base.vvp" +second_accept_at=67,0
+for at in 66,39 67,0; do
+  label="time_base_second_accept_${at/,/_}_unguarded"
+  run "$label" fail "$out/tb_time_base/tb_time_base" "+second_accept_at=$at" +restart_read_unguarded
+  if ! grep -q '^FAIL one restart at O + 3 of the second origin' "$out/$label.log" \
+    || ! grep -q '^FAIL no restart at O + 3 of the first origin' "$out/$label.log"; then
+    echo "FAIL $label did not fail on the second accept check"; failures=$((failures + 1))
+  fi
+done
 
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \

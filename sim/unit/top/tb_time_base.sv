@@ -173,6 +173,40 @@ module tb_time_base;
         release dut.restart_slot;
       end
 
+  // Second accept before the first restart
+  // +second_accept_at=SLOT,TICK makes a first epoch accept in slot 0
+  // (origin 64) and a second one in the given slot and tick. After the
+  // second accept exactly one restart must follow, at tick 2 of its own
+  // O + 3, and none at O + 3 of the first. +restart_read_unguarded forces
+  // accept_recent to zero, so restart_match is read in the two ticks after
+  // the accept while it still holds the old origin, and must fail.
+  bit second_accept_wanted = 1'b0;
+  longint second_accept_at_tick;
+  longint second_accept_tick = -1;
+  longint first_origin;
+  longint second_origin;
+  int restarts_after_second = 0;
+  longint restart_after_second_slot = -1;
+  int restart_after_second_tick = -1;
+  bit first_origin_restart = 1'b0;
+
+  always @(posedge clk_link)
+    if (!rst_link && second_accept_wanted) begin
+      if (dut.epoch_accept && longint'(time_info.tick) == second_accept_at_tick) begin
+        second_accept_tick = longint'(time_info.tick);
+        first_origin = longint'(dut.origin_local);
+        second_origin = longint'(dut.next_origin);
+      end
+      if (epoch_restart && second_accept_tick >= 0 && longint'(time_info.tick) > second_accept_tick) begin
+        restarts_after_second++;
+        restart_after_second_slot = longint'(time_info.slot);
+        restart_after_second_tick = int'(time_info.slot_tick);
+        if (longint'(time_info.slot) == first_origin + 3)
+          first_origin_restart = 1'b1;
+        $display("restart in slot %0d tick %0d after the second accept", time_info.slot, time_info.slot_tick);
+      end
+    end
+
   // Reference schedule
   function automatic bit is_result(input longint slot_number);
     longint offset;
@@ -349,12 +383,78 @@ module tb_time_base;
     settings_epoch_write = 1'b0;
   endtask
 
+  task automatic finish_run();
+    if (epoch_accepts > 0 && !restart_read_since_accept)
+      accepts_unread++;
+    check(accepts_unread == 0, $sformatf("no restart read after %0d of %0d accepted epochs", accepts_unread,
+                                         epoch_accepts));
+    $display("restart match read %0d times, %0d mismatches, %0d accepted epochs", restart_reads,
+             restart_mismatches, epoch_accepts);
+
+    $display("checked %0d result slots, %0d releases, %0d align periods", results, releases, align_pairs);
+    if (errors == 0)
+      $display("PASS tb_time_base");
+    else
+      $display("FAIL tb_time_base: %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic check_second_accept();
+    string text;
+    int fields;
+    int accept_slot;
+    int accept_tick;
+    // Icarus crashes on $sscanf inside a task argument, so it is assigned first
+    if (!$value$plusargs("second_accept_at=%s", text))
+      text = "";
+    fields = $sscanf(text, "%d,%d", accept_slot, accept_tick);
+    check(fields == 2, "second_accept_at takes SLOT,TICK");
+    second_accept_at_tick = longint'(accept_slot) * SLOT_TICKS + accept_tick;
+    second_accept_wanted = 1'b1;
+    if ($test$plusargs("restart_read_unguarded"))
+      force dut.accept_recent = 2'b00;
+
+    send_settings(1'b1, 5, 16, 1'b0);
+    repeat (2) @(negedge clk_link);
+    check(time_info.epoch_length == 16'd5 && time_info.epoch_origin == 40'd64, "first epoch accepted");
+    check(second_accept_at_tick > longint'(time_info.tick), "second accept after the first");
+
+    // The write is taken a tick after it arrives and accepted in that tick
+    while (longint'(time_info.tick) + 1 < second_accept_at_tick)
+      @(negedge clk_link);
+    settings_valid = 1'b1;
+    settings_epoch_write = 1'b1;
+    settings_epoch_length = 16'd6;
+    settings_results_enable = 1'b0;
+    @(negedge clk_link);
+    settings_valid = 1'b0;
+    settings_epoch_write = 1'b0;
+
+    while (longint'(time_info.slot) < longint'(time_info.epoch_origin) + 8)
+      @(negedge clk_link);
+    check(second_accept_tick == second_accept_at_tick, "second accept at the given tick");
+    $display("second epoch accepted in slot %0d tick %0d: origin %0d, was %0d; %0d restarts after it, last in slot %0d tick %0d",
+             accept_slot, accept_tick, second_origin, first_origin, restarts_after_second,
+             restart_after_second_slot, restart_after_second_tick);
+    check(second_origin == longint'(time_info.epoch_origin) && second_origin != first_origin, "second origin");
+    check(restarts_after_second == 1 && restart_after_second_slot == second_origin + 3
+          && restart_after_second_tick == 2, "one restart at O + 3 of the second origin");
+    check(!first_origin_restart, "no restart at O + 3 of the first origin");
+    if ($test$plusargs("restart_read_unguarded"))
+      release dut.accept_recent;
+  endtask
+
   initial begin
     longint write_slot;
     longint expected_origin;
 
     #50000;
     @(negedge clk_link) rst_link = 1'b0;
+
+    if ($test$plusargs("second_accept_at")) begin
+      check_second_accept();
+      finish_run();
+    end
 
     // Defaults: E = 8 from slot 0, results on. +wrong_period gives the
     // time base a period the checker does not expect.
@@ -491,19 +591,7 @@ module tb_time_base;
       check(time_info.slot == 40'(time_info.tick / 40), "slot grid after the offset");
     end
 
-    if (epoch_accepts > 0 && !restart_read_since_accept)
-      accepts_unread++;
-    check(accepts_unread == 0, $sformatf("no restart read after %0d of %0d accepted epochs", accepts_unread,
-                                         epoch_accepts));
-    $display("restart match read %0d times, %0d mismatches, %0d accepted epochs", restart_reads,
-             restart_mismatches, epoch_accepts);
-
-    $display("checked %0d result slots, %0d releases, %0d align periods", results, releases, align_pairs);
-    if (errors == 0)
-      $display("PASS tb_time_base");
-    else
-      $display("FAIL tb_time_base: %0d errors", errors);
-    $finish;
+    finish_run();
   end
 
   initial begin

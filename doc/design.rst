@@ -109,6 +109,16 @@ counters. Both keep the 40-bit counters' enables short on the full device,
 where the time base's registers are spread widely. The testbench of the time
 base checks every copy of the slot end against the tick count on every tick.
 
+The restart at slot ``O + 3`` compares the slot with ``O + 3`` held in a
+register of its own, so the match lags a new origin by three ticks. The
+match is not read in the two ticks after an accepted epoch. A second epoch
+accepted just before the first one's restart would otherwise fire the
+restart at the old ``O + 3`` and never at the new one, which the direct
+compare of earlier versions also did for an accept one tick before the
+read. The testbench compares the match with the direct compare at every
+read, and accepts a second epoch at each of the four ticks around the
+first restart read.
+
 Receive timing is stated at the sampling plane, the ``IDDRX2F`` output after
 word alignment. Crate frame ``n`` starts there at bit ``160 n + 380``, which
 is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
@@ -651,7 +661,13 @@ Several of these decisions are registered a tick before they are read, to
 keep 40-bit and 16-bit compares off the paths into the training state
 (``clk_link`` was short on them in the routed design). The window answer is
 taken into ``window_ready`` once the dividers finish at frame tick 21 and
-read at tick 22, and a frame start clears it at once. ``E - 1`` and the
+read at tick 22, and a frame start clears it at once. The flag cannot be
+taken a tick earlier, so it enters each window decision (take the window,
+start a probe, start an eye change, go down) only in the last LUT. Every
+other term is formed first, and ``late_gate``, a module that synthesis
+keeps whole, ANDs them with the flag. On seed 1 of the ``32ba2ca`` run the
+flag's flop sat beside the divider, 40 rows from the training state, and
+the five LUT levels behind it missed by 0.83 ns. ``E - 1`` and the
 two divisors' non-zero flags are taken with the divisors, and whether
 ``s - O - 5`` is 0 is read from the second dividend in the tick after the
 start, before it shifts. The two window-mark compares run every tick and

@@ -158,7 +158,9 @@ congestion map of seed 7 put 77 % of the overused wires in columns 32 to
 capture and the merge engine's crossbars and reorder buffers, and router1
 did not finish that seed or seed 19. With the band starting at column 26,
 the same netlist placed evenly across the columns (2,600 to 3,100 LUTs in
-every six columns) on seeds 7 and 19.
+every six columns) and routed in 31 and 26 minutes on seeds 7 and 19, and
+all four seeds of ``32ba2ca`` routed in 23 to 26 minutes (Full-size run of
+32ba2ca).
 
 The floorplan moved the worst ``clk_link`` paths from inside the ports to
 the nets that it does not hold. The ports' reset copies and the crossings'

@@ -345,7 +345,9 @@ module upstream_receiver
   // Window decisions
   // window_ready comes from the divider, which the placer keeps well away
   // from the training state, so every other term of a decision is formed on
-  // its own and the flag meets them only in late_gate's one LUT level.
+  // its own and the flag meets them only in late_gate's one LUT level. The
+  // reset comes in after the gate, because the port's reset copy is also
+  // far away.
   logic        take_terms;
   logic        change_terms;
   logic        probe_terms;
@@ -356,7 +358,7 @@ module upstream_receiver
   logic        probe_window;
   logic        down_window;
 
-  assign take_terms = !rst_link && rx_up && command_tick && !tracker_busy && !change_pending;
+  assign take_terms = rx_up && command_tick && !tracker_busy && !change_pending;
   assign change_terms = take_terms && change_needed && slip_fits;
   assign probe_terms = take_terms && !change_needed;
 
@@ -376,19 +378,29 @@ module upstream_receiver
   end
 
   assign down_terms = !go_down && take_terms && change_needed && !slip_fits;
-  assign down_now = !rst_link && !go_down && rx_up &&
+  assign down_now = !go_down && rx_up &&
                     ((frame_done && !frame_accepted && !window_frame && bad_frames == 4'(DOWN_FRAMES - 1)) ||
                      centre_fail || (retrain && !retrain_previous) || !fifo_running);
 
   always_ff @(posedge clk_link)
-    go_down <= down_now || down_window;
+    go_down <= !rst_link && (down_now || down_window);
+
+  always_ff @(posedge clk_link)
+    if (!rst_link && take_window) begin
+      window_first <= candidate[15:0] + 16'd2;
+      window_second <= candidate[15:0] + 16'd3;
+    end
+
+  always_ff @(posedge clk_link)
+    if (!rst_link && change_window)
+      change_up <= centre_high;
 
   always_ff @(posedge clk_link) begin
     search <= 1'b0;
     goto_request <= 1'b0;
     scan_request <= 1'b0;
-    probe_start <= probe_window;
-    change_start <= change_window;
+    probe_start <= !rst_link && probe_window;
+    change_start <= !rst_link && change_window;
     retrain_previous <= retrain;
     if (rst_link) begin
       state <= DISABLED;
@@ -488,15 +500,10 @@ module upstream_receiver
             window_set <= 1'b0;
 
           // Probe or eye change in a usable window
-          if (take_window) begin
+          if (take_window)
             window_set <= 1'b1;
-            window_first <= candidate[15:0] + 16'd2;
-            window_second <= candidate[15:0] + 16'd3;
-          end
-          if (change_window) begin
+          if (change_window)
             change_pending <= 1'b1;
-            change_up <= centre_high;
-          end
 
           if (go_down) begin
             issued <= 1'b0;

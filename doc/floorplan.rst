@@ -112,17 +112,14 @@ worst-class changes).
 Release placement
 -----------------
 
-.. image:: ../runs/release-1.1-placement.png
-   :alt: Placement of release 1.1, seed 1, one colour per unit
+.. image:: ../runs/release-1.2-placement.png
+   :alt: Placement of release 1.2, seed 1, one colour per unit
 
-The picture is seed 1 of release 1.1 (Release 1.1), one colour per unit.
+The picture is seed 1 of release 1.2 (Release 1.2), one colour per unit.
 The crate ports hold to their sides beside their banks, the merge engine,
-history, monitor and time base fill the middle, and the upstream port and
-the parent clock block sit in the upper right beside bank 2. The
-floorplan now holds 33,784 cells to the right region against 23,521 to
-the left. Seed 1 then routed in 86 minutes and seed 42 in 140, and seeds
-7 and 19 did not finish in the time the run was given, while release 1.0
-routed every seed in about 40 minutes.
+history, monitor and time base fill the middle from column 26, and the
+upstream port and the parent clock block sit in the upper right beside
+bank 2. Every seed of release 1.2 routed in 21 to 25 minutes.
 
 Why these regions
 -----------------

@@ -25,7 +25,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The CI entry: installs what it needs, then `make -k -j4 ci` |
+| `.ci/run` | Passed on a clean clone of `16b354d` (release 1.1) with an empty `HOME` in 878 s; not run on a clean clone of release 1.2. The CI suite passed 30 of 30 on `bdbd388` |
 | `make ci` | Lint, pin check, unit tests, top-level CI suite, synthesis, packing check, planted faults |
 | `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt` |
 | `make full` | Full-size run: synthesis, floorplan, place and route on the committed seed and three others, hold, crossing and RGMII budget checks on every seed, bitstream, placement picture |
@@ -49,20 +49,23 @@ installed on the project's machine image.
 
 ## Status
 
-Release 1.1 is the RTL of `82996d6`, recorded in `runs/release-1.1.rst`
+Release 1.2 is the RTL of `bdbd388`, recorded in `runs/release-1.2.rst`
 from one clean clone with an empty build folder. Every figure in Status
-comes from that record unless it names another commit; the later commits
-change only documents and the crossing class file (`b7f1d5e`).
+comes from that record unless it names another commit. The later commit
+`26525d7` changes the upstream receiver's window decisions again (proven
+equal to the receiver of `32ba2ca`); it has not been placed and routed in
+a recorded run.
 
-`clk_link` is met on the committed seed and on seed 42 (126.98 and
-125.33 MHz), with `clk_sys`, `rgmii_rxc`, `clk_parent` and hold on both.
-Seeds 7 and 19 did not finish routing in the time available. The crossing
-check fails on seed 1 by 0.002 ns in the `rst_link` release class, and on
-both routed seeds on one flop that the class file of the release did not
-name (named in `b7f1d5e`). The netlist smoke test, the
-four-state run, the planted faults, line coverage (94.9 %) and `.ci/run`
-pass, and the release-length set passes 88 of 90 runs, the two misses
-being the listed trigger spread of seeds 43 and 44.
+Every seed now routes, in 21 to 25 minutes. `clk_link` is met on the
+committed seed (125.06 MHz) and missed on seeds 7, 19 and 42 (103.12,
+119.53 and 100.92 MHz), all on the upstream port's reset copy through the
+window decisions. `clk_sys`, `rgmii_rxc`, `clk_parent`, the crossing check
+and the RGMII budget pass on all four seeds, and hold on three; seed 19
+misses hold by 0.042 ns. The netlist smoke test, the four-state run, the
+planted faults and line coverage (95.0 %) pass, and the release-length set
+passes 88 of 90 runs, the two misses being the listed trigger spread of
+seeds 43 and 44. In the run of `32ba2ca` just before (`runs/full-size-32ba2ca.rst`)
+`clk_link` was met on seeds 7 and 42 and missed on seeds 1 and 19.
 
 ### Built
 
@@ -80,7 +83,7 @@ being the listed trigger spread of seeds 43 and 44.
 Not built: the second result group (its slots are kept free of triggers
 already).
 
-Sizes from `make sizes` (hierarchy kept, release 1.1), each against the
+Sizes from `make sizes` (hierarchy kept, release 1.1; release 1.2 totals 56,655), each against the
 specification's estimate:
 
 | Unit | LUT equivalents | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
@@ -138,16 +141,16 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Check | Result |
 |---|---|
-| `clk_link` on seeds 1 and 42 | 126.98 and 125.33 MHz (125), no negative slack at any of 66,771 endpoints in either routed SDF (worst 0.125 and 0.021 ns) |
-| `clk_sys`, `rgmii_rxc`, `clk_parent` on seeds 1 and 42 | 80.56 and 78.78 MHz (62.5), 156.59 and 151.01 MHz (125), 645.16 and 558.66 MHz |
-| Hold on seeds 1 and 42 | Met on every clock, worst 0.017 and 0.059 ns after 0.3 ns of assumed clock skew is taken off |
-| Crossing check on seed 42 | Passes with the class file of `b7f1d5e`, which names the release flop `rst_rgmii_rx_ahead` that the release's file missed |
-| RGMII budget (`make io-budget`) on seeds 1 and 42 | 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
+| `clk_link` on seed 1 | 125.06 MHz (125), worst slack 0.004 ns over 66,811 endpoints in the routed SDF. Seeds 7 and 42 met at 126.26 and 127.34 MHz in the run of `32ba2ca` |
+| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 77.80 to 79.63 MHz (62.5), 153.49 to 197.16 MHz (125), 521.38 to 678.89 MHz |
+| Hold on seeds 1, 7 and 42 | Met on every clock, worst 0.059 ns after 0.3 ns of assumed clock skew is taken off |
+| Crossing check on all four seeds | Passes; the `rst_link` release class with 2.47 ns of slack or more, each port's set now from its own copy of `link_hold` |
+| RGMII budget (`make io-budget`) on all four seeds | 0.58 ns of setup and hold margin at the pins on seed 1: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
 | RAMs on two clocks | The crossing check finds the same five (the host queues' block and distributed RAMs and the upstream FIFO), each named by a class, and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
 | Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Line coverage (`make coverage`) | 94.9 % of `rtl/` (4,372 of 4,605 lines) over the 27 CI cases (29 runs and the clock phase comparison), all of which pass |
+| Line coverage (`make coverage`) | 95.0 % of `rtl/` (4,381 of 4,614 lines) over the CI cases (30 runs), all of which pass |
 | `.ci/run` | Passes on a clean clone of `16b354d` with an empty `HOME` in 878 s |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 measurements), one value per link per seed |
 | Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 974 to 1,160 ps from the hub's instant |
@@ -156,34 +159,26 @@ link monitor lost copies, carry chains and wide multiplexers
 | Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `two_hubs` passes all 4 seeds at the full count of 20 power cycles |
 | Parent clock relocks | `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
 | Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17 and F18 have covering tests, each seen to fail on the design before its fix or on a planted fault (`doc/design_review.rst`) |
-| Synthesis repeats | Two syntheses of `a84859d` gave byte-identical netlists (`make synth-twice`, `runs/synthesis-twice-a84859d.rst`); not repeated on the release |
+| Synthesis repeats | Two syntheses of `a84859d` gave byte-identical netlists (`make synth-twice`, `runs/synthesis-twice-a84859d.rst`); a second `make synth` of `32ba2ca` gave a netlist identical apart from source directories; not repeated on release 1.2 |
 | Units alone (`make ooc`, seed 1 unless named) | `time_base` 182.32 MHz (`5bc5034`), `upstream_receiver` 183.22 MHz (`e461c20`), `link_port_core` 167.11 MHz (`84a01a3`), the upstream crate side 173.13, 178.28 and 178.57 MHz on seeds 1, 7 and 19 (`fa09c87`), all against 166.7; `merge_engine` 115.54 MHz against 83.3 (`5bc5034`); hold met in each. None was rerun on the release commit |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
 
 ### Open
 
-- **Two of four seeds routed.** Seeds 7 and 19 of the release were still
-  routing after about 140 minutes with tens of thousands of overused wires
-  when the record was written, so their clocks, hold, crossing and budget
-  checks did not run; seed 42 took 140 minutes and seed 1 86. Holding the
-  upstream port and `parent_clocks` to the right side took the worst class
-  of release 1.0 away but made the right side slow to route (54 to 85
-  minutes a seed in the floorplan trial, one seed unrouted after 122
-  minutes, against about 40 in release 1.0). Three attempts before this
-  one are recorded: `84a01a3` (met on seeds 7 and 42), `9bb1174` (114.43
-  to 118.79 MHz) and release 1.0 (103.75 to 107.02 MHz); the floorplan
-  trial on the release 1.0 RTL reached 100.88 to 109.76 MHz, and the
-  timing changes of release 1.1 took its classes (time base origin,
-  parent state machine, tick parity valid flag, upstream frame numbers)
-  to their causes (`runs/release-1.1.rst`).
-- **Crossing check on seed 1**: the `rst_link` release class misses its
-  one-tick bound by 0.002 ns at four release flops of crate port 0, whose
-  asynchronous set comes from `link_hold` across the die, with 0.9 ns of
-  assumed setup, skew and jitter. The set is one LUT output that reaches
-  84 flops across the die, and giving each side a set net of its own is
-  the likely fix; it has not been made. The check of the release commit also found the
-  renamed `rst_rgmii_rx_ahead` flop unclassified, which `b7f1d5e` names.
+- **`clk_link` on three of four seeds.** Seeds 7, 19 and 42 of release 1.2
+  miss at 103.12, 119.53 and 100.92 MHz. On every seed the worst path runs
+  from the upstream port's reset copy through the early terms of the
+  window decisions, where `bdbd388` had put `!rst_link`, into the window
+  marks' enables (-1.909 ns on seed 42). `26525d7` takes the reset after
+  the gate; it is proven equal to the receiver of `32ba2ca`, whose seeds 7
+  and 42 met, but it has not been placed and routed in a recorded run.
+  Earlier attempts: `84a01a3` (met on seeds 7 and 42), `9bb1174`, release
+  1.0, release 1.1 (met on seeds 1 and 42, two seeds unrouted) and
+  `32ba2ca` (met on seeds 7 and 42, every seed routed).
+- **Hold on seed 19**: -0.042 ns at four write-address pins of a merge
+  engine reorder RAM driven straight from a `clk_sys` flop
+  (`merge.result_epoch_a[0]`), after 0.3 ns of assumed skew. Not fixed.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's
@@ -200,15 +195,18 @@ link monitor lost copies, carry chains and wide multiplexers
 |---|---|
 | Design over the estimate | Release 1.1 is 56,629 LUT equivalents with the hierarchy kept against the customer's 50,200. The crate ports (3,053 each), the upstream port (6,042) and the link monitor (4,615, which grew by about 200 LUT equivalents and 250 flops for exact totals) are over their estimates. The upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction (the block table under Built); since release 1.0 it grew by about 120 for the tracker's longer tag line (a 16-tick sample lag) and an adder of its own for each frame renumbering. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088). The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
-| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (33,784 cells on the right against 23,521 on the left). Routing takes longer with it: 54 to 85 minutes a seed in the floorplan trial on `b8cf018` against about 40 in release 1.0, and one seed of the trial was stopped unrouted after 122 minutes; in release 1.1 seeds 1 and 42 took 86 and 140 minutes and seeds 7 and 19 had not routed after about 150. `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
+| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (about 33,800 cells on the right against 23,500 on the left). With the middle band from column 34, release 1.1 took 86 and 140 minutes to route two seeds and did not finish the other two; from column 26 every seed of `32ba2ca` routed in 23 to 26 minutes (`runs/full-size-32ba2ca.rst`). `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (9.08 ns or more of slack on seed 1 of release 1.1) |
-| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.017 ns on seed 1 of release 1.1 (0.058 ns on three seeds and -0.042 ns on seed 42 of release 1.0) |
+| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.059 ns on seeds 1, 7 and 42 of release 1.2, and seed 19 misses by 0.042 ns (Open) |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock |
 | PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That the reload restores them, and whether the PLL keeps dynamic steps over a relock, are assumed and unconfirmed on a device |
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
 | Trigger spread at release length | Each crate fires within one bit of the hub's instant, but two crates at opposite ends of their whole-bit rounding can lie up to 2,500 ps apart (2 x 1,000 ps of rounding and 2 x 250 ps of measurement, specification, one-bit limit). `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps and stay listed misses of the one-bit spread figure |
-| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and the shared `link_set`, and the host port three from the `rst_rgmii_rx` chain and its set; five other copies keep three flops. `tb_hub` checks every port's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
+| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and a set of its own, from a `clk_sys` copy of `link_hold` that `tb_clock_reset` compares with `link_hold` at every edge, and the host port three from the `rst_rgmii_rx` chain and its set; five other copies keep three flops. `tb_hub` checks every port's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
+| Verilator and Icarus limits in the benches | Verilator 5.046 stops with an internal fault on a hierarchical reference to an enum constant of a parameterized instance, so `tb_clock_reset` writes four sequencer state codes out by hand, and they must follow the RTL's state order. Icarus 13.0's `vvp` crashes when `$sscanf` is passed straight to a task |
+| Must-fail runs | A `(fails as it must)` run in `sim/unit/top/run.sh` counts any `FAIL` line, the bench's own time-out included; the newer plants also look for their check's own message, the older ones do not |
+| Restart in the tick of a second accept | An epoch accepted in the same tick as the old origin's restart pulse (tick 2 of slot `O + 3`) leaves that pulse standing; whether it should count as superseded is not decided, and the bench does not run that tick |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion; `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |

@@ -53,8 +53,13 @@ Release 1.2 is the RTL of `bdbd388`, recorded in `runs/release-1.2.rst`
 from one clean clone with an empty build folder. Every figure in Status
 comes from that record unless it names another commit. The later commit
 `26525d7` changes the upstream receiver's window decisions again (proven
-equal to the receiver of `32ba2ca`); it has not been placed and routed in
-a recorded run.
+equal to the receiver of `32ba2ca`). Its full-size run
+(`runs/full-size-26525d7.rst`, clean clone) meets `clk_link` on the
+committed seed and seeds 19 and 42 (125.74, 132.54 and 131.48 MHz) and
+misses by 0.004 ns on seed 7 (124.94 MHz, the parent clock block's state),
+with every other clock, hold, the crossing check and the RGMII budget
+passing on all four. Its release-length set and netlist checks are not
+complete, so it is not yet a release.
 
 Every seed now routes, in 21 to 25 minutes. `clk_link` is met on the
 committed seed (125.06 MHz) and missed on seeds 7, 19 and 42 (103.12,
@@ -171,14 +176,16 @@ link monitor lost copies, carry chains and wide multiplexers
   from the upstream port's reset copy through the early terms of the
   window decisions, where `bdbd388` had put `!rst_link`, into the window
   marks' enables (-1.909 ns on seed 42). `26525d7` takes the reset after
-  the gate; it is proven equal to the receiver of `32ba2ca`, whose seeds 7
-  and 42 met, but it has not been placed and routed in a recorded run.
+  the gate, and its run meets seeds 1, 19 and 42 and misses seed 7 by
+  0.004 ns at `parent.cleaner_count` into `parent.state`
+  (`runs/full-size-26525d7.rst`).
   Earlier attempts: `84a01a3` (met on seeds 7 and 42), `9bb1174`, release
   1.0, release 1.1 (met on seeds 1 and 42, two seeds unrouted) and
   `32ba2ca` (met on seeds 7 and 42, every seed routed).
 - **Hold on seed 19**: -0.042 ns at four write-address pins of a merge
   engine reorder RAM driven straight from a `clk_sys` flop
-  (`merge.result_epoch_a[0]`), after 0.3 ns of assumed skew. Not fixed.
+  (`merge.result_epoch_a[0]`), after 0.3 ns of assumed skew. It did not
+  recur in the run of `26525d7`, so it depends on placement. Not fixed.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's

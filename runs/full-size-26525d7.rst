@@ -9,8 +9,9 @@ window marks and ``change_up`` load in processes of their own.
 ``sim/unit/equivalence/formal_receiver.sh`` proves the receiver equal to
 that of ``32ba2ca``.
 
-``clk_link`` is met on the committed seed and on seeds 19 and 42, and
-misses by 0.004 ns on seed 7. Every other clock, hold, the crossing check
+With the simulations below, all from the same clean clone, this run is
+release 1.3. ``clk_link`` is met on the committed seed and on seeds 19 and
+42, and misses by 0.004 ns on seed 7. Every other clock, hold, the crossing check
 and the RGMII budget pass on all four seeds.
 
 .. list-table::
@@ -102,10 +103,32 @@ Seed 19's hold miss of release 1.2 (a ``clk_sys`` flop straight into a
 reorder RAM's write address) did not recur here, so that path depends on
 placement and is still not fixed.
 
-Simulation
-----------
+Simulation and checks
+---------------------
 
-The CI suite passed 30 of 30 on ``26525d7`` in a separate build folder.
-The release-length set, coverage, the netlist smoke test, the four-state
-run, the planted faults and ``make sizes`` were started on the clone
-after the run (below, where finished).
+These ran on the same clone after place and route, except ``.ci/run``,
+which ran on a clean clone of ``b63a76b`` (this RTL with its record) with
+an empty ``HOME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``.ci/run``
+     - Passes, 817 s
+   * - Netlist smoke test (``make smoke``)
+     - ``basic`` passes on the synthesized netlist
+   * - Four-state run (``make fourstate``)
+     - No unknown output pin after reset
+   * - Planted faults (``make faults``)
+     - 3 of 3 caught
+   * - Line coverage (``make coverage``)
+     - 95.0 % of ``rtl/`` (4,385 of 4,618 lines) over the 30 CI runs, all
+       of which passed
+   * - ``make sizes``
+     - 56,643 LUT equivalents, 48,764 flops, 70 block RAMs. A crate port
+       is 3,054, the upstream port 6,013
+   * - Release-length set (``make sim``)
+     - 90 runs: 88 pass, 2 listed misses (``triggers`` seeds 43 and 44,
+       2,034 and 2,126 ps of spread, as in release 1.2)

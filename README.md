@@ -58,8 +58,12 @@ equal to the receiver of `32ba2ca`). Its full-size run
 committed seed and seeds 19 and 42 (125.74, 132.54 and 131.48 MHz) and
 misses by 0.004 ns on seed 7 (124.94 MHz, the parent clock block's state),
 with every other clock, hold, the crossing check and the RGMII budget
-passing on all four. Its release-length set and netlist checks are not
-complete, so it is not yet a release.
+passing on all four. On the same clean clone its release-length set
+passes 88 of 90 (the same two listed trigger misses), coverage is 95.0 %,
+the smoke test, four-state run and planted faults pass, and `.ci/run`
+passes on a clean clone of `b63a76b` in 817 s, which makes `26525d7`
+release 1.3. The tables below still carry the release 1.2 figures where
+they name no commit.
 
 Every seed now routes, in 21 to 25 minutes. `clk_link` is met on the
 committed seed (125.06 MHz) and missed on seeds 7, 19 and 42 (103.12,

@@ -175,7 +175,10 @@ link monitor lost copies, carry chains and wide multiplexers
 
 ### Open
 
-- **`clk_link` on three of four seeds.** Seeds 7, 19 and 42 of release 1.2
+- **`clk_link` on seed 7 of release 1.3**, short by 0.004 ns at
+  `parent.cleaner_count` into `parent.state`; the parent block's state
+  machine is the next class to take to its cause.
+- **`clk_link` on three of four seeds of release 1.2.** Seeds 7, 19 and 42
   miss at 103.12, 119.53 and 100.92 MHz. On every seed the worst path runs
   from the upstream port's reset copy through the early terms of the
   window decisions, where `bdbd388` had put `!rst_link`, into the window

@@ -25,7 +25,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | Passed on a clean clone of `16b354d` (release 1.1) with an empty `HOME` in 878 s; not run on a clean clone of release 1.2. The CI suite passed 30 of 30 on `bdbd388` |
+| `.ci/run` | Passes on a clean clone of `b63a76b` (release 1.3 RTL) with an empty `HOME` in 817 s |
 | `make ci` | Lint, pin check, unit tests, top-level CI suite, synthesis, packing check, planted faults |
 | `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt` |
 | `make full` | Full-size run: synthesis, floorplan, place and route on the committed seed and three others, hold, crossing and RGMII budget checks on every seed, bitstream, placement picture |
@@ -62,8 +62,8 @@ passing on all four. On the same clean clone its release-length set
 passes 88 of 90 (the same two listed trigger misses), coverage is 95.0 %,
 the smoke test, four-state run and planted faults pass, and `.ci/run`
 passes on a clean clone of `b63a76b` in 817 s, which makes `26525d7`
-release 1.3. The tables below still carry the release 1.2 figures where
-they name no commit.
+release 1.3. Rows of the tables below that name no release carry the
+release 1.2 figures.
 
 Every seed now routes, in 21 to 25 minutes. `clk_link` is met on the
 committed seed (125.06 MHz) and missed on seeds 7, 19 and 42 (103.12,
@@ -150,16 +150,16 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Check | Result |
 |---|---|
-| `clk_link` on seed 1 | 125.06 MHz (125), worst slack 0.004 ns over 66,811 endpoints in the routed SDF. Seeds 7 and 42 met at 126.26 and 127.34 MHz in the run of `32ba2ca` |
-| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 77.80 to 79.63 MHz (62.5), 153.49 to 197.16 MHz (125), 521.38 to 678.89 MHz |
-| Hold on seeds 1, 7 and 42 | Met on every clock, worst 0.059 ns after 0.3 ns of assumed clock skew is taken off |
-| Crossing check on all four seeds | Passes; the `rst_link` release class with 2.47 ns of slack or more, each port's set now from its own copy of `link_hold` |
+| `clk_link` on seeds 1, 19 and 42 (release 1.3) | 125.74, 132.54 and 131.48 MHz (125), worst slack 0.047, 0.455 and 0.394 ns over 66,811 endpoints in the routed SDFs; seed 7 short by 0.004 ns (Open) |
+| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds (release 1.3) | 79.57 to 80.93 MHz (62.5), 169.72 to 187.20 MHz (125), 557.10 to 678.89 MHz |
+| Hold on all four seeds (release 1.3) | Met on every clock, worst 0.059 ns after 0.3 ns of assumed clock skew is taken off |
+| Crossing check on all four seeds (release 1.3) | Passes; the `rst_link` release class with 1.93 ns of slack or more, each port's set from its own copy of `link_hold` |
 | RGMII budget (`make io-budget`) on all four seeds | 0.58 ns of setup and hold margin at the pins on seed 1: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
 | RAMs on two clocks | The crossing check finds the same five (the host queues' block and distributed RAMs and the upstream FIFO), each named by a class, and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
 | Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Line coverage (`make coverage`) | 95.0 % of `rtl/` (4,381 of 4,614 lines) over the CI cases (30 runs), all of which pass |
+| Line coverage (`make coverage`, release 1.3) | 95.0 % of `rtl/` (4,385 of 4,618 lines) over the 30 CI runs, all of which pass |
 | `.ci/run` | Passes on a clean clone of `16b354d` with an empty `HOME` in 878 s |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 measurements), one value per link per seed |
 | Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 974 to 1,160 ps from the hub's instant |

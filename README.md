@@ -25,7 +25,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | Passes on a clean clone of `b63a76b` (release 1.3 RTL) with an empty `HOME` in 817 s |
+| `.ci/run` | The CI entry: installs what it needs, then `make -k -j4 ci` |
 | `make ci` | Lint, pin check, unit tests, top-level CI suite, synthesis, packing check, planted faults |
 | `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt` |
 | `make full` | Full-size run: synthesis, floorplan, place and route on the committed seed and three others, hold, crossing and RGMII budget checks on every seed, bitstream, placement picture |
@@ -160,7 +160,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
 | Line coverage (`make coverage`, release 1.3) | 95.0 % of `rtl/` (4,385 of 4,618 lines) over the 30 CI runs, all of which pass |
-| `.ci/run` | Passes on a clean clone of `16b354d` with an empty `HOME` in 878 s |
+| `.ci/run` | Passes on a clean clone of `b63a76b` (release 1.3 RTL) with an empty `HOME` in 817 s |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 measurements), one value per link per seed |
 | Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 974 to 1,160 ps from the hub's instant |
 | Forwarding latency | One value per run in every release-length case without drifting cables, 521.721 to 522.134 ns at the pins (520 ns at the sampling plane), under 600 ns |

@@ -13,6 +13,8 @@ package hub_pkg;
   localparam int T_TA_BITS    = 100;
   localparam int D_RX_BITS    = 380;
   localparam int MERGE_SLOT_OFFSET = 5;
+  localparam int MERGE_SLOT_OFFSET_GROUP2 = 6;
+  localparam int RESULT_GROUPS = 2;
   localparam int RETURN_DELAY_WIDTH = 9;
   localparam int ALIGN_PERIOD_DEFAULT = 16;
   localparam int EPOCH_LENGTH_DEFAULT = 8;
@@ -48,12 +50,14 @@ package hub_pkg;
   localparam logic [6:0] HT_RETURN_DELAY = 7'h06;
   localparam logic [6:0] HT_CONFIG  = 7'h07;
   localparam logic [6:0] HT_ALIGN   = 7'h08;
+  localparam logic [6:0] HT_MERGED_GROUP2 = 7'h09;
 
   // Crate to hub frame types
   localparam logic [6:0] CT_IDLE    = 7'h41;
   localparam logic [6:0] CT_RESULT  = 7'h42;
   localparam logic [6:0] CT_ECHO    = 7'h43;
   localparam logic [6:0] CT_STATUS  = 7'h44;
+  localparam logic [6:0] CT_RESULT_GROUP2 = 7'h45;
   localparam logic [6:0] CT_ALIGN   = 7'h48;
 
   // Configuration keys
@@ -82,6 +86,11 @@ package hub_pkg;
     logic        next_align_request;
     logic        next_hub_align;
     logic        next_result_slot;
+    // Group-2 result frame (n + 1), link management slot, and the slot's
+    // position in its epoch, all for slot slot + 1
+    logic        next_group2_result_slot;
+    logic        next_management;
+    logic [15:0] next_position;
     // Offset to the parent in force for slot slot + 1: whole bits and
     // sixteenths, with a one-tick pulse when it changes
     logic [47:0] next_offset;
@@ -103,6 +112,9 @@ package hub_pkg;
     logic        next_align_request;
     logic        next_hub_align;
     logic        next_result_slot;
+    logic        next_group2_result_slot;
+    logic        next_management;
+    logic [15:0] next_position;
     logic [4:0]  next_offset_fraction;
     logic        offset_changed;
   } port_time_t;
@@ -112,6 +124,7 @@ package hub_pkg;
     logic        enable;
     logic        retrain;
     logic        results_enable;
+    logic        group2_enable;
     logic        config_update;
     logic [15:0] asymmetry;
   } link_config_t;

@@ -526,12 +526,14 @@ module link_monitor
         config_link.enable <= 1'b1;
         config_link.retrain <= 1'b0;
         config_link.results_enable <= 1'b0;
+        config_link.group2_enable <= 1'b0;
         config_link.config_update <= 1'b0;
         config_link.asymmetry <= '0;
       end else begin
         config_link.enable <= setting[17];
         config_link.retrain <= setting[16] != retrain_seen;
         config_link.results_enable <= settings_link[MONITOR_LINKS*SETTING_BITS];
+        config_link.group2_enable <= 1'b0;
         config_link.config_update <= link_config_update;
         config_link.asymmetry <= setting[15:0];
       end

@@ -31,7 +31,9 @@ module link_port_core
   output logic [47:0]  result_epoch,
   output logic [47:0]  result_payload,
 
+  /* verilator lint_off UNUSEDSIGNAL */
   input  link_config_t link_config,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         clear_counters,
   output link_status_t status,
   output link_event_t  events,

@@ -453,6 +453,9 @@ module time_base
     time_info.next_align_request = align_flag[AHEAD+1];
     time_info.next_hub_align = hub_align_flag[AHEAD+1];
     time_info.next_result_slot = result_flag[AHEAD+1];
+    time_info.next_group2_result_slot = 1'b0;
+    time_info.next_management = 1'b0;
+    time_info.next_position = '0;
     time_info.next_offset = next_offset;
     time_info.next_offset_fraction = next_offset_fraction;
     time_info.offset_changed = offset_changed;
@@ -466,6 +469,9 @@ module time_base
     port_time.next_align_request = align_flag[AHEAD+1];
     port_time.next_hub_align = hub_align_flag[AHEAD+1];
     port_time.next_result_slot = result_flag[AHEAD+1];
+    port_time.next_group2_result_slot = 1'b0;
+    port_time.next_management = 1'b0;
+    port_time.next_position = '0;
     port_time.next_offset_fraction = next_offset_fraction;
     port_time.offset_changed = offset_changed;
   end

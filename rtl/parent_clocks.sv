@@ -238,7 +238,7 @@ module parent_clocks #(
   logic         null_pending = 1'b0;
   logic         null_waiting = 1'b0;
   logic [6:0]   cleaner_count = '0;
-  logic         cleaner_on_parent;
+  logic         cleaner_on_parent = 1'b0;
   logic         parent_hold = 1'b1;
   logic         lost_flag = 1'b1;
   logic [4:0]   first_position = '0;
@@ -286,13 +286,16 @@ module parent_clocks #(
   // Cleaner locked with the parent selected for 128 ticks. The cleaner is
   // switched to the parent only once we see the parent clock, and its old
   // lock to the local oscillator must not count.
+  // The flag is set in the same edge as the count reaches 127, so the
+  // state machine reads a flop instead of the 7-bit compare
   always_ff @(posedge clk_link)
-    if (!present_flag || !cleaner_sync[1])
+    if (!present_flag || !cleaner_sync[1]) begin
       cleaner_count <= '0;
-    else if (!cleaner_on_parent)
+      cleaner_on_parent <= 1'b0;
+    end else if (!cleaner_on_parent) begin
       cleaner_count <= cleaner_count + 7'd1;
-
-  assign cleaner_on_parent = cleaner_count == 7'd127;
+      cleaner_on_parent <= cleaner_count == 7'd126;
+    end
 
   // Starts a phase search from the current position
   task automatic begin_search(input logic short);

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Pair a unit with a reference version of itself, tick by tick.
 
-Writes one SystemVerilog file holding the new module, the reference module
-and a wrapper with the unit's own name and ports. The wrapper drives its
-outputs from the new module and prints a MISMATCH line for every output
-that differs from the reference at a falling clock edge, so an unchanged
-testbench runs both. Signals that the testbench reads inside the unit are
-passed through from the new module (--probe name:width).
+Writes one SystemVerilog file holding the new module and the reference
+module. The reference is renamed and instantiated inside the new module,
+on the same inputs, and a MISMATCH line is printed for every output that
+differs from it at a falling clock edge, so an unchanged testbench runs
+both and still reads every signal inside the new unit. --probe is kept
+for older command lines and has no effect.
 """
 
 import argparse
@@ -67,40 +67,36 @@ def main():
         print("lockstep: the two versions have different ports", file=sys.stderr)
         return 1
 
-    parameters = [item.split("=") for item in args.parameter]
-    lines = [f"module {args.unit}"] + imports
-    if parameters:
-        lines.append("#(" + ", ".join(f"parameter int {n} = {v}" for n, v in parameters) + ")")
-    lines.append("(")
-    lines.append(",\n".join(f"  {d} {k} {n}" for d, k, n in ports))
-    lines.append(");")
+    parameters = [item.split("=")[0] for item in args.parameter]
     outputs = [(k, n) for d, k, n in ports if d == "output"]
+    lines = ["", "  // Reference version on the same inputs"]
     for kind, name in outputs:
         lines.append(f"  {kind} reference_{name};")
-    passed = (" #(" + ", ".join(f".{n}({n})" for n, _ in parameters) + ")") if parameters else ""
-    lines.append(f"  {args.unit}_new{passed} new_unit (.*);")
+    passed = (" #(" + ", ".join(f".{n}({n})" for n in parameters) + ")") if parameters else ""
     connections = ", ".join(f".{n}({'reference_' + n if d == 'output' else n})" for d, _, n in ports)
     lines.append(f"  {args.unit}_reference{passed} reference_unit ({connections});")
-    for probe in args.probe:
-        name, width = probe.split(":")
-        lines.append(f"  logic [{int(width) - 1}:0] {name};")
-        lines.append(f"  assign {name} = new_unit.{name};")
-    lines.append("  longint ticks = 0;")
-    lines.append("  int mismatches = 0;")
+    lines.append("  longint equivalence_ticks = 0;")
+    lines.append("  int equivalence_mismatches = 0;")
     lines.append(f"  always @(negedge {args.clock}) begin")
-    lines.append("    ticks++;")
+    lines.append("    equivalence_ticks++;")
     for _, name in outputs:
         lines.append(f"    if ({name} !== reference_{name}) begin")
-        lines.append("      mismatches++;")
-        lines.append(f"      if (mismatches <= 10) $display(\"MISMATCH {name} at %0t: %h, reference %h\", "
+        lines.append("      equivalence_mismatches++;")
+        lines.append(f"      if (equivalence_mismatches <= 10) $display(\"MISMATCH {name} at %0t: %h, reference %h\", "
                      f"$time, {name}, reference_{name});")
         lines.append("    end")
     lines.append("  end")
-    lines.append(f"  final $display(\"equivalence: %0d ticks compared, %0d mismatches\", ticks, mismatches);")
-    lines.append("endmodule")
+    lines.append("  final $display(\"equivalence: %0d ticks compared, %0d mismatches\", "
+                 "equivalence_ticks, equivalence_mismatches);")
 
-    text = renamed(new_text, names, "new") + "\n" + renamed(reference_text, names, "reference") + "\n"
-    args.out.write_text(text + "\n".join(lines) + "\n")
+    start = re.search(r"\bmodule\s+%s\b" % args.unit, new_text)
+    end = new_text.find("endmodule", start.start())
+    if end < 0:
+        print(f"lockstep: no endmodule for {args.unit}", file=sys.stderr)
+        return 1
+    paired = new_text[:end] + "\n".join(lines) + "\n\n" + new_text[end:]
+    text = paired + "\n" + renamed(reference_text, names, "reference") + "\n"
+    args.out.write_text(text)
     return 0
 
 

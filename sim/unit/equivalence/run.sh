@@ -4,8 +4,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/equivalence}
-base=${BASE:-a84859d}
-parent_base=${PARENT_BASE:-499f56d}
+base=${BASE:-26525d7}
+parent_base=${PARENT_BASE:-26525d7}
 rtl=$root/rtl
 failures=0
 
@@ -22,26 +22,6 @@ done
 
 git -C "$root" show "$parent_base:rtl/parent_clocks.sv" > "$out/reference/parent_clocks.sv" \
   || { echo "FAIL parent_clocks.sv not found at $parent_base"; exit 1; }
-
-# The base crate side drove its pin through its own ODDRX2F. That gearbox
-# is cut out here, so that both versions give the same line words.
-python3 - "$out/reference/upstream_crate_side.sv" <<'EOF'
-import re, sys
-path = sys.argv[1]
-text = open(path).read()
-cut = re.sub(r"\n\s*input\s+logic\s+(eclk|io_reset),", "", text, count=2)
-cut = re.sub(r"output logic\s+up_ptxd_pad,", "output logic [3:0]   line_word,", cut)
-cut = re.sub(r"\n  logic \[3:0\] line_word;", "", cut)
-cut = re.sub(r"\n  ODDRX2F tx_gearbox \(.*?\n  \);", "", cut, flags=re.S)
-if "tx_gearbox" in cut or "up_ptxd_pad" in cut or "io_reset" in cut or "line_word," not in cut:
-    sys.exit("FAIL the gearbox was not cut out of the base crate side")
-open(path, "w").write(cut)
-EOF
-
-# Signals that the receive bench reads inside the receiver
-receive_probes=(candidate:40 change_start:1 command_tick:1 first_marked:1 frame_done:1 probe_start:1
-                second_marked:1 tap:7 window_first:16 window_ok:1 window_ready:1 window_second:16
-                window_set:1)
 
 build() {
   local name=$1 top=$2; shift 2
@@ -80,11 +60,9 @@ run() {
 # Time base, on the trigger queue and scheduler of this tree
 time_base_sources=("$rtl/hub_pkg.sv" "$rtl/replica_register.sv" "$rtl/trigger_queue.sv"
                    "$rtl/trigger_scheduler.sv")
-time_base_probes=(entering_result:1 entering_result_ahead:1 entering_origin:1 entering_origin_ahead:1 epoch_origin:40 origin_local:40
-                  slot_end:1 slot_end_ahead:1 slot_end_lead:1)
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit time_base --clock clk_link \
   --new "$rtl/time_base.sv" --reference "$out/reference/time_base.sv" \
-  --probe "${time_base_probes[@]}" --out "$out/time_base_pair.sv"
+  --out "$out/time_base_pair.sv"
 build time_base tb_time_base "${time_base_sources[@]}" "$out/time_base_pair.sv" \
   "$root/sim/unit/top/tb_time_base.sv"
 
@@ -96,7 +74,7 @@ if cmp -s "$rtl/time_base.sv" "$out/planted_time_base.sv"; then
 fi
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit time_base --clock clk_link \
   --new "$out/planted_time_base.sv" --reference "$out/reference/time_base.sv" \
-  --probe "${time_base_probes[@]}" --out "$out/planted_time_base_pair.sv"
+  --out "$out/planted_time_base_pair.sv"
 build time_base_plant tb_time_base "${time_base_sources[@]}" "$out/planted_time_base_pair.sv" \
   "$root/sim/unit/top/tb_time_base.sv"
 
@@ -106,7 +84,7 @@ receive_sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_
                  "$rtl/upstream_fifo.sv" "$rtl/late_gate.sv")
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --clock clk_link \
   --new "$rtl/upstream_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
-  --probe "${receive_probes[@]}" --out "$out/receiver_pair.sv"
+  --out "$out/receiver_pair.sv"
 build receive tb_upstream_receive "${receive_sources[@]}" "$out/receiver_pair.sv" \
   "$root/sim/unit/upstream/tb_upstream_receive.sv"
 
@@ -118,16 +96,11 @@ if cmp -s "$rtl/upstream_receiver.sv" "$out/planted_receiver.sv"; then
 fi
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --clock clk_link \
   --new "$out/planted_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
-  --probe "${receive_probes[@]}" --out "$out/planted_receiver_pair.sv"
+  --out "$out/planted_receiver_pair.sv"
 build receive_plant tb_upstream_receive "${receive_sources[@]}" "$out/planted_receiver_pair.sv" \
   "$root/sim/unit/upstream/tb_upstream_receive.sv"
 
-# Crate side, with the signals that the crate bench reads inside
-crate_probes=(decide:1 head_valid:1 head_align:1 head_lost:1 echo_open:1 echo_lag:12 status_due:1
-              align_pair:1 result_due:1 ring_valid:8 ring_align:8 ring_lost:8 tx_seq:3 tx_number:16
-              echo_frame:16 numbered:1 delay_pending:1 delay_frame:16 delay_frame_before:16
-              results_enable:1 epoch_ready:1 epoch_started:1 epoch_position:16 epoch_step:1
-              position_last:1 epoch_last:16)
+# Crate side
 crate_sources=("$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model_pkg.sv"
                "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv"
                "$rtl/trigger_scheduler.sv" "$rtl/replica_register.sv" "$rtl/time_base.sv"
@@ -135,7 +108,7 @@ crate_sources=("$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --clock clk_link \
   --new "$rtl/upstream_crate_side.sv" "$rtl/upstream_transmitter.sv" \
   --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
-  --inner upstream_transmitter --probe "${crate_probes[@]}" --out "$out/crate_pair.sv"
+  --inner upstream_transmitter --out "$out/crate_pair.sv"
 build crate tb_upstream_crate_side "${crate_sources[@]}" "$out/crate_pair.sv" \
   "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
 
@@ -148,22 +121,17 @@ fi
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --clock clk_link \
   --new "$out/planted_crate_side.sv" "$rtl/upstream_transmitter.sv" \
   --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
-  --inner upstream_transmitter --probe "${crate_probes[@]}" --out "$out/planted_crate_pair.sv"
+  --inner upstream_transmitter --out "$out/planted_crate_pair.sv"
 build crate_plant tb_upstream_crate_side "${crate_sources[@]}" "$out/planted_crate_pair.sv" \
   "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
 
-# Parent clock block, with the signals that the clock bench reads inside.
-# Its base is the commit before the timer was narrowed.
-parent_probes=(clock_seen:1 lock_sync:2 main_stepping:1 null_count:3 null_more:1 null_owed:1
-               null_pause:1 null_steps:3 position:5 read_state:3 residual_next:16 short_search:1
-               silence:8 stable_count:7 stable_done:1 stable_zero:1 state:4 step_count:6
-               steps_back:1 steps_done:1 timer:10 position_difference:5 position_near:1)
+# Parent clock block
 parent_parameters=(LOSS_TICKS=64 PRESENT_TICKS=64 MEASURE_INTERVAL_TICKS=1024 STABLE_MEASUREMENTS=64
                    RETRY_TICKS=1024 NULL_PAUSE_TICKS=256)
 parent_sources=("$root"/sim/models/ecp5/*.sv "$rtl/replica_reset.sv" "$rtl/replica_register.sv" "$rtl/clock_reset.sv")
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit parent_clocks --clock clk_link \
   --new "$rtl/parent_clocks.sv" --reference "$out/reference/parent_clocks.sv" \
-  --probe "${parent_probes[@]}" --parameter "${parent_parameters[@]}" --out "$out/parent_pair.sv"
+  --parameter "${parent_parameters[@]}" --out "$out/parent_pair.sv"
 build parent tb_clock_reset "${parent_sources[@]}" "$out/parent_pair.sv" "$root/sim/unit/top/tb_clock_reset.sv"
 
 parent_receive_sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv"
@@ -180,7 +148,7 @@ if cmp -s "$rtl/parent_clocks.sv" "$out/planted_parent_clocks.sv"; then
 fi
 python3 "$root/sim/unit/equivalence/lockstep.py" --unit parent_clocks --clock clk_link \
   --new "$out/planted_parent_clocks.sv" --reference "$out/reference/parent_clocks.sv" \
-  --probe "${parent_probes[@]}" --parameter "${parent_parameters[@]}" --out "$out/planted_parent_pair.sv"
+  --parameter "${parent_parameters[@]}" --out "$out/planted_parent_pair.sv"
 build parent_plant tb_clock_reset "${parent_sources[@]}" "$out/planted_parent_pair.sv" "$root/sim/unit/top/tb_clock_reset.sv"
 
 # 8b/10b encoder, which both sides of each pair share

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/top/unit}
 models=("$root"/sim/models/ecp5/*.sv)
 here=$root/sim/unit/top
+. "$root/sim/unit/catch.sh"
 rtl=$root/rtl
 failures=0
 
@@ -28,9 +29,9 @@ build_icarus() {
     || { echo "FAIL $name does not build in Icarus, see $out/$name.icarus.log"; exit 1; }
 }
 
-# run LABEL EXPECT COMMAND...: EXPECT is pass or fail. A run passes only
-# when it ends with its PASS line and exit status 0; an expected failure
-# must print FAIL lines and no PASS line, and must not time out.
+# run LABEL EXPECT COMMAND...: EXPECT is pass or fail:MESSAGE. A run passes
+# only when it ends with its PASS line and exit status 0; an expected
+# failure must report MESSAGE, print no PASS line and not time out.
 run() {
   local label=$1 expect=$2; shift 2
   local log=$out/$label.log status=0
@@ -45,11 +46,7 @@ run() {
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
   else
-    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
-      echo "pass $label (fails as it must)"
-    else
-      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
-    fi
+    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   fi
 }
 
@@ -72,7 +69,7 @@ for route in 500 1500 2500 3500; do
     +clkdivf_phase=0 "+detector_route_ps=$route"
 done
 for route in 4500 6000 11000; do
-  run "clock_reset_detector_route_${route}ps" fail "$out/tb_clock_reset/tb_clock_reset" \
+  run "clock_reset_detector_route_${route}ps" "fail:link_phase marks the odd ticks" "$out/tb_clock_reset/tb_clock_reset" \
     +clkdivf_phase=0 "+detector_route_ps=$route"
 done
 # Probe route of the divider phase check swept across the 3.5 ns from a
@@ -94,24 +91,21 @@ for route in 500 1500 2500 3250; do
 done
 for route in 3750 5000 7000; do
   for phase in 0 1; do
-    run "clock_reset_phase${phase}_probe_route_${route}ps" fail "$out/tb_clock_reset/tb_clock_reset" \
+    run "clock_reset_phase${phase}_probe_route_${route}ps" "fail:detector verdict matches the measured phase" "$out/tb_clock_reset/tb_clock_reset" \
       "+clkdivf_phase=$phase" "+probe_route_ps=$route"
   done
 done
 run clock_reset_blocked_fault pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps +expect_fault
-run clock_reset_blocked_unexpected fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps
-run clock_reset_wrong_null_more fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_null_more
-run clock_reset_late_port_reset fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +late_port_reset
-# One port's copy of link_hold a clk_sys edge late. The rst_link copy
-# check cannot see it, so the run must fail on the port hold check itself.
-run clock_reset_stale_port_hold fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +stale_port_hold
-if ! grep -q '^FAIL port hold copies differ' "$out/clock_reset_stale_port_hold.log"; then
-  echo "FAIL clock_reset_stale_port_hold did not fail on the port hold check"; failures=$((failures + 1))
-fi
-run clock_reset_wrong_clock_seen fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_clock_seen
-run clock_reset_wrong_search_compare fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_search_compare
-run clock_reset_wrong_stable_compare fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_stable_compare
-run clock_reset_stale_phase_valid fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +stale_phase_valid
+run clock_reset_blocked_unexpected "fail:no start-up phase fault" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +block_steps
+run clock_reset_wrong_null_more "fail:registered null compare" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_null_more
+run clock_reset_late_port_reset "fail:rst_link copy differs from rst_link" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +late_port_reset
+# One port's copy of link_hold a clk_sys edge late, which the rst_link copy
+# check cannot see
+run clock_reset_stale_port_hold "fail:port hold copies differ from link_hold" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +stale_port_hold
+run clock_reset_wrong_clock_seen "fail:registered clock-seen flag" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_clock_seen
+run clock_reset_wrong_search_compare "fail:registered search compares" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_search_compare
+run clock_reset_wrong_stable_compare "fail:registered search compares" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +wrong_stable_compare
+run clock_reset_stale_phase_valid "fail:registered phase valid flag" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=1 +stale_phase_valid
 # Main PLL lock lost part way through the correction and through the
 # start-up null. The PLL model keeps its steps over the relock, so without
 # the reload of the static phases the first restart settles off its phase.
@@ -119,7 +113,7 @@ for step in 8 24; do
   run "clock_reset_lock_loss_at_step_${step}" pass "$out/tb_clock_reset/tb_clock_reset" \
     +clkdivf_phase=1 "+lock_loss_at_step=$step"
 done
-run clock_reset_lock_loss_without_reload fail "$out/tb_clock_reset/tb_clock_reset" \
+run clock_reset_lock_loss_without_reload "fail:final clk_sys phase midway between clk_link rising edges" "$out/tb_clock_reset/tb_clock_reset" \
   +clkdivf_phase=1 +lock_loss_at_step=8 +skip_reload
 run clock_reset_lock_loss_in_null pass "$out/tb_clock_reset/tb_clock_reset" \
   +clkdivf_phase=1 +parent_phase_ps=1300 +lock_loss_in_null
@@ -127,7 +121,7 @@ run clock_reset_lock_loss_in_null pass "$out/tb_clock_reset/tb_clock_reset" \
 # the null after the return must put the grid back
 run clock_reset_return_shift_1700ps pass "$out/tb_clock_reset/tb_clock_reset" \
   +clkdivf_phase=0 +parent_phase_ps=700 +return_shift_ps=1700
-run clock_reset_return_without_null fail "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=0 +skip_return_null
+run clock_reset_return_without_null "fail:sub-bit phase nulled again after the return" "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=0 +skip_return_null
 # A loss of the parent clock inside the return null lets its rounds finish.
 # The same run on a parent_clocks that cuts the rounds short must fail.
 run clock_reset_loss_in_return_null pass "$out/tb_clock_reset/tb_clock_reset" +clkdivf_phase=0 +loss_in_return_null
@@ -142,7 +136,7 @@ verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 4 --Mdir "$cut/obj
   -o tb_clock_reset "${models[@]}" "$rtl/replica_reset.sv" "$rtl/replica_register.sv" "$rtl/clock_reset.sv" "$cut/parent_clocks.sv" \
   "$here/tb_clock_reset.sv" > "$cut/verilator.log" 2>&1 \
   || { echo "FAIL the cut-null plant does not build, see $cut/verilator.log"; exit 1; }
-run clock_reset_loss_in_return_null_cut fail "$cut/obj/tb_clock_reset" +clkdivf_phase=0 +loss_in_return_null
+run clock_reset_loss_in_return_null_cut "fail:rounds ended in full" "$cut/obj/tb_clock_reset" +clkdivf_phase=0 +loss_in_return_null
 
 # Main PLL lock lost at every step of the start-up correction and of the
 # null, one loss in each pass, in both divider phases
@@ -150,8 +144,8 @@ build_verilator tb_lock_loss "${models[@]}" "$rtl/replica_reset.sv" "$rtl/replic
 for phase in 0 1; do
   run "lock_loss_correction_phase${phase}" pass "$out/tb_lock_loss/tb_lock_loss" "+clkdivf_phase=$phase"
 done
-run lock_loss_correction_plant_phase fail "$out/tb_lock_loss/tb_lock_loss" +clkdivf_phase=1 +lock_loss_at=0 +plant=phase
-run lock_loss_correction_plant_ready fail "$out/tb_lock_loss/tb_lock_loss" +clkdivf_phase=1 +lock_loss_at=0 +plant=ready
+run lock_loss_correction_plant_phase "fail:[0-9]+ clk_link edges out of reset with clk_sys off its phase" "$out/tb_lock_loss/tb_lock_loss" +clkdivf_phase=1 +lock_loss_at=0 +plant=phase
+run lock_loss_correction_plant_ready "fail:[0-9]+ clock edges with a domain out of reset before the phase check passed" "$out/tb_lock_loss/tb_lock_loss" +clkdivf_phase=1 +lock_loss_at=0 +plant=ready
 
 # Exactly one divider phase needs the correction
 corrected=$(cat "$out"/clock_reset_phase[01]_verilator.log | grep -c 'corrected 1,' || true)
@@ -168,9 +162,9 @@ build_icarus tb_crossings "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$root/sim
   "$here/tb_crossings.sv"
 run crossings_verilator pass "$out/tb_crossings/tb_crossings"
 run crossings_icarus pass vvp -n "$out/tb_crossings.vvp"
-run crossings_wrong_phase fail "$out/tb_crossings/tb_crossings" +wrong_phase
+run crossings_wrong_phase "fail:link_to_sys stage changed on the clk_link edge just before clk_sys" "$out/tb_crossings/tb_crossings" +wrong_phase
 run crossings_pause pass "$out/tb_crossings/tb_crossings" +pause
-run crossings_pause_wrong_phase fail "$out/tb_crossings/tb_crossings" +pause +wrong_phase
+run crossings_pause_wrong_phase "fail:sys_to_link captured data that changed 4 ns before" "$out/tb_crossings/tb_crossings" +pause +wrong_phase
 
 # Time base
 time_base_files=("$rtl/hub_pkg.sv" "$rtl/replica_register.sv" "$rtl/trigger_queue.sv" "$rtl/trigger_scheduler.sv" "$rtl/time_base.sv")
@@ -178,23 +172,17 @@ build_verilator tb_time_base "${time_base_files[@]}" "$here/tb_time_base.sv"
 build_icarus tb_time_base "${time_base_files[@]}" "$here/tb_time_base.sv"
 run time_base_verilator pass "$out/tb_time_base/tb_time_base"
 run time_base_icarus pass vvp -n "$out/tb_time_base.vvp"
-run time_base_wrong_period fail "$out/tb_time_base/tb_time_base" +wrong_period
-run time_base_early_offset fail "$out/tb_time_base/tb_time_base" +early_offset
-run time_base_late_period fail "$out/tb_time_base/tb_time_base" +late_period
-run time_base_early_slot_end fail "$out/tb_time_base/tb_time_base" +early_slot_end
-run time_base_stale_result_ahead fail "$out/tb_time_base/tb_time_base" +stale_result_ahead
-run time_base_stale_origin_ahead fail "$out/tb_time_base/tb_time_base" +stale_origin_ahead
-run time_base_stale_origin_copy fail "$out/tb_time_base/tb_time_base" +stale_origin_copy
-# restart_slot held at its old value past the new origin. The run must fail
-# on the restart compare itself, and the missed-read plant on the read count.
-run time_base_stale_restart_slot fail "$out/tb_time_base/tb_time_base" +stale_restart_slot
-if ! grep -q '^FAIL restart match at tick' "$out/time_base_stale_restart_slot.log"; then
-  echo "FAIL time_base_stale_restart_slot did not fail on the restart compare"; failures=$((failures + 1))
-fi
-run time_base_missed_restart_read fail "$out/tb_time_base/tb_time_base" +missed_restart_read
-if ! grep -q '^FAIL no restart read after' "$out/time_base_missed_restart_read.log"; then
-  echo "FAIL time_base_missed_restart_read did not fail on the read count"; failures=$((failures + 1))
-fi
+run time_base_wrong_period "fail:align pair at slot" "$out/tb_time_base/tb_time_base" +wrong_period
+run time_base_early_offset "fail:offset switch slot" "$out/tb_time_base/tb_time_base" +early_offset
+run time_base_late_period "fail:slot [0-9]+: align [01] hub align [01], expected" "$out/tb_time_base/tb_time_base" +late_period
+run time_base_early_slot_end "fail:registered slot end" "$out/tb_time_base/tb_time_base" +early_slot_end
+run time_base_stale_result_ahead "fail:entering result flag" "$out/tb_time_base/tb_time_base" +stale_result_ahead
+run time_base_stale_origin_ahead "fail:entering origin flag" "$out/tb_time_base/tb_time_base" +stale_origin_ahead
+run time_base_stale_origin_copy "fail:origin copy at tick" "$out/tb_time_base/tb_time_base" +stale_origin_copy
+# restart_slot held at its old value past the new origin, and a restart
+# read left out
+run time_base_stale_restart_slot "fail:restart match at tick" "$out/tb_time_base/tb_time_base" +stale_restart_slot
+run time_base_missed_restart_read "fail:no restart read after" "$out/tb_time_base/tb_time_base" +missed_restart_read
 # Second epoch accepted around the restart read of the first. The first
 # accept comes in slot 0, so its origin is 64 and its restart_match is read
 # at tick 1 of slot 67. The match lags a new origin by three ticks, so the
@@ -206,9 +194,8 @@ done
 run time_base_second_accept_67_0_icarus pass vvp -n "$out/tb_time_base.vvp" +second_accept_at=67,0
 for at in 66,39 67,0; do
   label="time_base_second_accept_${at/,/_}_unguarded"
-  run "$label" fail "$out/tb_time_base/tb_time_base" "+second_accept_at=$at" +restart_read_unguarded
-  if ! grep -q '^FAIL one restart at O + 3 of the second origin' "$out/$label.log" \
-    || ! grep -q '^FAIL no restart at O + 3 of the first origin' "$out/$label.log"; then
+  run "$label" "fail:one restart at O \+ 3 of the second origin" "$out/tb_time_base/tb_time_base" "+second_accept_at=$at" +restart_read_unguarded
+  if ! grep -q '^FAIL no restart at O + 3 of the first origin' "$out/$label.log"; then
     echo "FAIL $label did not fail on the second accept check"; failures=$((failures + 1))
   fi
 done
@@ -220,7 +207,7 @@ build_icarus tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \
   "$here/tb_hub_regs.sv"
 run hub_regs_verilator pass "$out/tb_hub_regs/tb_hub_regs"
 run hub_regs_icarus pass vvp -n "$out/tb_hub_regs.vvp"
-run hub_regs_merge_silent fail "$out/tb_hub_regs/tb_hub_regs" +merge_silent
+run hub_regs_merge_silent "fail:merge forwarding" "$out/tb_hub_regs/tb_hub_regs" +merge_silent
 
 # Whole hub start-up with both divider phases
 top_files=("$rtl/hub_pkg.sv" "$rtl/host_eth_pkg.sv" "$rtl/link_code_pkg.sv")

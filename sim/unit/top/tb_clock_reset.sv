@@ -433,8 +433,16 @@ module tb_clock_reset;
     #1000;
     check(rst_link !== 1'b0 && rst_sys !== 1'b0, "resets held at start");
     wait (rst_sys === 1'b0 && rst_rgmii_rx === 1'b0);
-    if (!expect_fault)
-      wait (rst_link === 1'b0);
+    // A start-up fault keeps rst_link asserted, so an unexpected one ends
+    // the wait and fails here instead of at the time-out
+    if (!expect_fault) begin
+      fork
+        wait (rst_link === 1'b0);
+        wait (phase_fault === 1'b1);
+      join_any
+      disable fork;
+      check(phase_fault !== 1'b1, "no start-up phase fault");
+    end
     #200000;
 
     // The parent clock counts as present once the upstream FIFO has started

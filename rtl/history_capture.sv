@@ -11,13 +11,16 @@ module history_capture
   input  logic        clk_sys,
   input  logic        rst_sys,
 
-  input  logic [43:0] time_tick,
+  input  logic [42:0] time_tick,
 
   input  logic        result_valid   [NUM_CRATES],
+  input  logic        result_group   [NUM_CRATES],
   input  logic [47:0] result_epoch   [NUM_CRATES],
   input  logic [47:0] result_payload [NUM_CRATES],
 
   input  logic        merged_valid,
+  input  logic        merged_group,
+  input  logic        merged_send  [NUM_CRATES],
   input  logic [95:0] merged_frame [NUM_CRATES],
 
   input  logic        trigger_valid,
@@ -37,7 +40,8 @@ module history_capture
 
   localparam int DEPTH = 6144;
   localparam int ENTRY_BITS = 144;
-  localparam int TIME_BITS = 44;
+  // The entry's time field gives its top bit to the result group
+  localparam int TIME_BITS = 43;
   localparam int POINTER_BITS = 13;
 
   localparam logic [1:0] STATE_IDLE      = 2'd0;
@@ -104,15 +108,15 @@ module history_capture
   assign trigger_match = trigger_valid && ((trigger_code ^ capture_value) & capture_mask) == '0;
 
   // Holding registers
-  // Every source has its own holder, and all eight merged frames share one
-  // header and time because they always arrive together.
+  // Every source has its own holder, and the merged frames of one release
+  // share one group, header and time because they always arrive together.
   logic [NUM_CRATES-1:0] result_pending;
   logic [95:0]           result_hold [NUM_CRATES];
-  logic [TIME_BITS-1:0]  result_time [NUM_CRATES];
+  logic [TIME_BITS:0]    result_time [NUM_CRATES];
   logic [NUM_CRATES-1:0] merged_pending;
   logic [47:0]           merged_hold [NUM_CRATES];
   logic [47:0]           merged_header;
-  logic [TIME_BITS-1:0]  merged_time;
+  logic [TIME_BITS:0]    merged_time;
   logic                  results_first;
 
   logic [NUM_CRATES-1:0] result_arrival;
@@ -121,7 +125,8 @@ module history_capture
   always_comb
     for (int crate = 0; crate < NUM_CRATES; crate++) begin
       result_arrival[crate] = accepting && result_valid[crate] && capture_select[crate];
-      merged_arrival[crate] = accepting && merged_valid && capture_select[NUM_CRATES + crate];
+      merged_arrival[crate] = accepting && merged_valid && merged_send[crate]
+                              && capture_select[NUM_CRATES + crate];
     end
 
   // Drain: the older group first, lowest crate first within it
@@ -142,20 +147,20 @@ module history_capture
   // Holder selection
   logic [2:0]                          result_crate;
   logic [2:0]                          merged_crate;
-  logic [NUM_CRATES*(TIME_BITS+96)-1:0] result_holders;
+  logic [NUM_CRATES*(TIME_BITS+97)-1:0] result_holders;
   logic [NUM_CRATES*48-1:0]            merged_holders;
-  logic [TIME_BITS+95:0]               result_entry;
+  logic [TIME_BITS+96:0]               result_entry;
   logic [47:0]                         merged_entry;
 
   assign result_crate = lowest(result_pending);
   assign merged_crate = lowest(merged_pending);
 
   for (genvar crate = 0; crate < NUM_CRATES; crate++) begin : g_holder
-    assign result_holders[crate*(TIME_BITS+96) +: TIME_BITS+96] = {result_time[crate], result_hold[crate]};
+    assign result_holders[crate*(TIME_BITS+97) +: TIME_BITS+97] = {result_time[crate], result_hold[crate]};
     assign merged_holders[crate*48 +: 48] = merged_hold[crate];
   end
 
-  history_mux8 #(.W(TIME_BITS + 96)) result_mux (
+  history_mux8 #(.W(TIME_BITS + 97)) result_mux (
     .data(result_holders), .select(result_crate), .out(result_entry)
   );
 
@@ -226,14 +231,14 @@ module history_capture
     for (int crate = 0; crate < NUM_CRATES; crate++) begin
       if (result_arrival[crate]) begin
         result_hold[crate] <= {result_epoch[crate], result_payload[crate]};
-        result_time[crate] <= time_tick;
+        result_time[crate] <= {result_group[crate], time_tick};
       end
       if (merged_arrival[crate])
         merged_hold[crate] <= merged_frame[crate][47:0];
     end
     if (merged_arrival != '0) begin
       merged_header <= merged_frame[0][95:48];
-      merged_time <= time_tick;
+      merged_time <= {merged_group, time_tick};
     end
 
     if (rst_sys || arm || count_end) begin
@@ -401,8 +406,8 @@ module history_capture
       ADDR_TRIGGER_ENTRY: read_data = trigger_entry;
       ADDR_DROPS:         read_data = 32'(drop_count);
       ADDR_READ_ENTRY:    read_data = read_entry;
-      ADDR_DATA0:         read_data = {snapshot_valid, 2'd0, snapshot[143], 1'b0, snapshot[142:140],
-                                       snapshot_capture, 4'd0, snapshot[139:128]};
+      ADDR_DATA0:         read_data = {snapshot_valid, 1'b0, snapshot[139], snapshot[143], 1'b0,
+                                       snapshot[142:140], snapshot_capture, 5'd0, snapshot[138:128]};
       ADDR_DATA1:         read_data = snapshot[127:96];
       ADDR_DATA2:         read_data = {snapshot[95:80], snapshot[47:32]};
       ADDR_DATA3:         read_data = snapshot[79:48];

@@ -17,6 +17,9 @@ package hub_pkg;
   localparam int RESULT_GROUPS = 2;
   localparam int RETURN_DELAY_WIDTH = 9;
   localparam int ALIGN_PERIOD_DEFAULT = 16;
+  // At 8, an epoch of 5 can lose twelve slots in a row to windows, merged
+  // slots and management slots, more than the trigger lead covers
+  localparam int ALIGN_PERIOD_MIN = 9;
   localparam int EPOCH_LENGTH_DEFAULT = 8;
   localparam int EPOCH_LENGTH_MIN = 4;
   localparam int EARLY_EPOCH_LIMIT = 7;

@@ -68,6 +68,7 @@ module hub_regs
     output logic [15:0]  settings_epoch_length,
     output logic [15:0]  settings_align_period,
     output logic         settings_results_enable,
+    output logic         settings_group2_enable,
     output logic         trigger_request,
     output logic [47:0]  trigger_request_time,
     output logic [47:0]  trigger_request_code,
@@ -132,6 +133,7 @@ module hub_regs
   logic [31:0] local_rdata;
   logic        local_unmapped;
   logic        results_enable;
+  logic        group2_enable;
   logic [15:0] epoch_length;
   logic [15:0] align_period;
   logic [47:0] trig_time;
@@ -181,7 +183,7 @@ module hub_regs
       A_ID: local_rdata = ID_VALUE;
       A_VERSION: local_rdata = VERSION;
       A_STATUS: local_rdata = status_word;
-      A_CONTROL: local_rdata = {30'd0, results_enable, 1'b0};
+      A_CONTROL: local_rdata = {29'd0, group2_enable, results_enable, 1'b0};
       A_EPOCH_LENGTH: local_rdata = {16'd0, epoch_length};
       A_ALIGN_PERIOD: local_rdata = {16'd0, align_period};
       A_TIME_LO: local_rdata = time_tick_sys[31:0];
@@ -266,6 +268,7 @@ module hub_regs
       trigger_request <= 1'b0;
       clear_counters <= 1'b0;
       results_enable <= 1'b0;
+      group2_enable <= 1'b0;
       epoch_length <= 16'(EPOCH_LENGTH_DEFAULT);
       align_period <= 16'(ALIGN_PERIOD_DEFAULT);
       trig_time <= '0;
@@ -282,7 +285,9 @@ module hub_regs
       // Settings sent again after either reset, in three words: results
       // disabled, then the epoch length, then the registered results
       // enable. The time base takes a length only while results are
-      // disabled, so the enable must come last.
+      // disabled, so the enable must come last. Every word carries the
+      // registered group-2 enable, which the first word then sets while
+      // results are disabled.
       if (link_started)
         restore_step <= 3'd4;
       else if (restore_step != 3'd0)
@@ -364,6 +369,11 @@ module hub_regs
           if (reg_write) begin
             case (reg_addr)
               A_CONTROL: begin
+                // Group 2 changes only in a write that finds results
+                // disabled, so it never changes under running results. The
+                // rest of the write applies either way.
+                if (!results_enable)
+                  group2_enable <= reg_wdata[2];
                 results_enable <= reg_wdata[1];
                 sent_results <= reg_wdata[1];
                 clear_counters <= reg_wdata[8];
@@ -377,7 +387,7 @@ module hub_regs
                 end
               end
               A_ALIGN_PERIOD: begin
-                if (reg_wdata[15:0] >= 16'd8) begin
+                if (reg_wdata[15:0] >= 16'(ALIGN_PERIOD_MIN)) begin
                   align_period <= reg_wdata[15:0];
                   settings_valid <= 1'b1;
                 end
@@ -405,6 +415,7 @@ module hub_regs
   assign settings_epoch_length = epoch_length;
   assign settings_align_period = align_period;
   assign settings_results_enable = sent_results;
+  assign settings_group2_enable = group2_enable;
   assign trigger_request_time = trig_time;
   assign trigger_request_code = trig_code;
 

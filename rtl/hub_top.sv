@@ -204,6 +204,10 @@ module hub_top
   logic [15:0] settings_epoch_length_link;
   logic [15:0] settings_align_period_link;
   logic        settings_results_enable_link;
+  logic        settings_group2_enable_link;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        release_group_link;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        trigger_request_link;
   logic [47:0] trigger_request_time_link;
   logic [47:0] trigger_request_code_link;
@@ -222,6 +226,7 @@ module hub_top
   link_report_t upstream_report;
   link_event_t  upstream_events;
 
+
   time_base timing (
       .clk_link(clk_link),
       .rst_link(rst_link),
@@ -230,6 +235,7 @@ module hub_top
       .settings_epoch_length(settings_epoch_length_link),
       .settings_align_period(settings_align_period_link),
       .settings_results_enable(settings_results_enable_link),
+      .settings_group2_enable(settings_group2_enable_link),
       .trigger_request(trigger_request_link),
       .trigger_request_time(trigger_request_time_link),
       .trigger_request_code(trigger_request_code_link),
@@ -242,6 +248,7 @@ module hub_top
       .running(time_running),
       .results_enable(results_enable_link),
       .release_valid(release_link),
+      .release_group(release_group_link),
       .release_epoch(release_epoch_link),
       .epoch_restart(epoch_restart_link),
       .trigger_valid(trigger_valid),
@@ -556,6 +563,7 @@ module hub_top
   logic [15:0] settings_epoch_length;
   logic [15:0] settings_align_period;
   logic        settings_results_enable;
+  logic        settings_group2_enable;
   logic        trigger_request;
   logic [47:0] trigger_request_time;
   logic [47:0] trigger_request_code;
@@ -565,16 +573,16 @@ module hub_top
 
   assign clear_counters_link = settings_valid_link && settings_clear_link;
 
-  sys_to_link #(.W(35)) settings_crossing (
+  sys_to_link #(.W(36)) settings_crossing (
       .valid_sys(settings_valid),
       .data_sys({clear_counters, settings_epoch_write, settings_epoch_length, settings_align_period,
-                 settings_results_enable}),
+                 settings_group2_enable, settings_results_enable}),
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_TO_LINK]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 3]),
       .valid_link(settings_valid_link),
       .data_link({settings_clear_link, settings_epoch_write_link, settings_epoch_length_link,
-                  settings_align_period_link, settings_results_enable_link})
+                  settings_align_period_link, settings_group2_enable_link, settings_results_enable_link})
   );
 
   sys_to_link #(.W(96)) trigger_crossing (
@@ -688,14 +696,30 @@ module hub_top
   assign history_trigger_valid = trigger_request || entry_valid_sys;
   assign history_trigger_code = entry_valid_sys ? entry_code_sys[31:0] : trigger_request_code[31:0];
 
+  // Result groups and merged sends, group 1 and every crate until the
+  // ports and the merge engine give them
+  logic result_group_sys [NUM_CRATES];
+  logic merged_group_sys;
+  logic merged_send_sys [NUM_CRATES];
+
+  assign merged_group_sys = 1'b0;
+
+  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_history_group
+    assign result_group_sys[c] = 1'b0;
+    assign merged_send_sys[c] = 1'b1;
+  end
+
   history_capture history (
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_HISTORY]),
-      .time_tick(time_tick_sys[43:0]),
+      .time_tick(time_tick_sys[42:0]),
       .result_valid(result_valid_sys),
+      .result_group(result_group_sys),
       .result_epoch(result_epoch_sys),
       .result_payload(result_payload_sys),
       .merged_valid(merged_valid_sys),
+      .merged_group(merged_group_sys),
+      .merged_send(merged_send_sys),
       .merged_frame(merged_frame_sys),
       .trigger_valid(history_trigger_valid),
       .trigger_code(history_trigger_code),
@@ -732,6 +756,7 @@ module hub_top
       .link_config_update(link_config_update),
       .link_config(link_config),
       .results_enable(settings_results_enable),
+      .group2_enable(settings_group2_enable),
       .clear_counters(clear_counters),
       .time_tick(time_tick_sys),
       .links_up(links_up),
@@ -878,6 +903,7 @@ module hub_top
       .settings_epoch_length(settings_epoch_length),
       .settings_align_period(settings_align_period),
       .settings_results_enable(settings_results_enable),
+      .settings_group2_enable(settings_group2_enable),
       .trigger_request(trigger_request),
       .trigger_request_time(trigger_request_time),
       .trigger_request_code(trigger_request_code),

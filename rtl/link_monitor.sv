@@ -23,6 +23,7 @@ module link_monitor
 
     // Hub (clk_sys)
     input  logic         results_enable,
+    input  logic         group2_enable,
     input  logic         clear_counters,
     input  logic [47:0]  time_tick,
     output logic [MONITOR_LINKS-1:0] links_up,
@@ -372,6 +373,12 @@ module link_monitor
       word |= link_word[l];
   end
 
+  // Results and group-2 enables handed to the crate ports, read back in
+  // LINK_CONTROL. The parent link takes its enables from the parent.
+  logic [1:0] enables_read;
+
+  assign enables_read = link_index == 4'(PARENT_LINK) ? 2'b00 : {group2_enable, results_enable};
+
   // Asymmetry for reads
   // A LUT RAM copy of the settings, so that a read needs no mux across the
   // links. A word reads as 0 until it is first written after a reset.
@@ -398,7 +405,7 @@ module link_monitor
       case (offset)
         5'h00, 5'h03, 5'h04, 5'h05, 5'h06, 5'h07, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D:
           local_rdata = 32'(word);
-        5'h01: local_rdata = {31'd0, link_enable[link_index]};
+        5'h01: local_rdata = {22'd0, enables_read, 7'd0, link_enable[link_index]};
         5'h02: local_rdata = {{16{asymmetry_read[15]}}, asymmetry_read};
         5'h19: local_rdata = {16'd0, history_count};
         default: local_unmapped = !is_total;
@@ -491,19 +498,21 @@ module link_monitor
   // crosses as a toggle and becomes a one-cycle pulse.
   localparam int SETTING_BITS = 18;
 
-  logic [MONITOR_LINKS*SETTING_BITS:0] settings_sys;
-  logic [MONITOR_LINKS*SETTING_BITS:0] settings_link;
+  localparam int ENABLES_AT = MONITOR_LINKS * SETTING_BITS;
+
+  logic [ENABLES_AT+1:0] settings_sys;
+  logic [ENABLES_AT+1:0] settings_link;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                                settings_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    settings_sys[MONITOR_LINKS*SETTING_BITS] = results_enable;
+    settings_sys[ENABLES_AT +: 2] = {group2_enable, results_enable};
     for (int l = 0; l < MONITOR_LINKS; l++)
       settings_sys[l*SETTING_BITS +: SETTING_BITS] = {link_enable[l], retrain_toggle[l], asymmetry[l]};
   end
 
-  sys_to_link #(.W(MONITOR_LINKS * SETTING_BITS + 1)) settings_crossing (
+  sys_to_link #(.W(ENABLES_AT + 2)) settings_crossing (
       .valid_sys(1'b1),
       .data_sys(settings_sys),
       .clk_link(clk_link),
@@ -532,8 +541,8 @@ module link_monitor
       end else begin
         config_link.enable <= setting[17];
         config_link.retrain <= setting[16] != retrain_seen;
-        config_link.results_enable <= settings_link[MONITOR_LINKS*SETTING_BITS];
-        config_link.group2_enable <= 1'b0;
+        config_link.results_enable <= settings_link[ENABLES_AT];
+        config_link.group2_enable <= settings_link[ENABLES_AT + 1];
         config_link.config_update <= link_config_update;
         config_link.asymmetry <= setting[15:0];
       end

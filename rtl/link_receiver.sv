@@ -280,7 +280,7 @@ module link_receiver
   assign assembled = fields;
   // A hub below another hub receives the hub-to-crate types
   if (FROM_HUB) begin : g_from_hub
-    assign kind_expected = assembled.kind >= HT_IDLE && assembled.kind <= HT_ALIGN;
+    assign kind_expected = assembled.kind >= HT_IDLE && assembled.kind <= HT_MERGED_GROUP2;
   end else begin : g_from_crate
     assign kind_expected = !assembled.align_request &&
                            (assembled.kind == CT_IDLE || assembled.kind == CT_RESULT || assembled.kind == CT_ECHO ||

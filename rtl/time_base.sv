@@ -1,10 +1,11 @@
-// Hub time, slots, epochs, align windows, release strobe and trigger scheduling.
+// Hub time, slots, epochs, align windows, release strobes and trigger scheduling.
 //
 // Every output names the tick leaving the pins in the current cycle. The
 // epoch schedule is worked out three slots ahead of the pins, in a small
 // pipeline of per-slot flags that shifts at every slot boundary, so the
-// align windows can avoid result and merged slots and the release strobe
-// can be read off the slot three behind. Epoch position is kept by
+// align windows can avoid result and merged slots of both groups, a link
+// management slot can follow each hub window, and the release strobes can
+// be read off the slots three and four behind. Epoch position is kept by
 // counters. A new align period is taken up three slot boundaries after
 // its write, with the align position loaded from a sequential remainder.
 `default_nettype none
@@ -20,6 +21,7 @@ module time_base
     input  logic [15:0] settings_epoch_length,
     input  logic [15:0] settings_align_period,
     input  logic        settings_results_enable,
+    input  logic        settings_group2_enable,
 
     // Trigger from registers, one-cycle pulse, queued for the scheduler
     input  logic        trigger_request,
@@ -37,6 +39,7 @@ module time_base
     output logic        running,
     output logic        results_enable,
     output logic        release_valid,
+    output logic        release_group,
     output logic [39:0] release_epoch,
     output logic        epoch_restart,
     output logic        trigger_valid,
@@ -89,6 +92,10 @@ module time_base
   logic [39:0]      result_epoch [DEPTH];
   logic [DEPTH-1:0] align_flag;
   logic [DEPTH-1:0] hub_align_flag;
+  logic [DEPTH-2:0] management_flag;
+  logic [1:0]       merged_history;
+  logic             management_due;
+  logic             group2_enable;
 
   logic [39:0] next_origin;
   logic        entering_origin;
@@ -124,6 +131,7 @@ module time_base
   logic [15:0] apply_epoch_length;
   logic [15:0] apply_align_period;
   logic        apply_results_enable;
+  logic        apply_group2_enable;
   logic        apply_length_ok;
   logic        apply_period_differs;
   logic [15:0] period_target;
@@ -134,6 +142,7 @@ module time_base
     apply_epoch_length <= settings_epoch_length;
     apply_align_period <= settings_align_period;
     apply_results_enable <= settings_results_enable;
+    apply_group2_enable <= settings_group2_enable;
     apply_length_ok <= settings_epoch_length >= 16'(EPOCH_LENGTH_MIN);
     apply_period_differs <= settings_align_period != period_target;
   end
@@ -266,8 +275,21 @@ module time_base
   end
 
   // Candidate pairs: the slot at the head and the one entering after it
-  assign pair_clear = !result_flag[DEPTH-1] && !entering_result;
-  assign hub_pair_clear = !result_flag[DEPTH-1-MERGE_LAG] && !result_flag[DEPTH-MERGE_LAG];
+  // Crate pairs avoid both result frames (n, n + 1) and hub pairs both
+  // merged slots (n + 5, n + 6), whether the second group is enabled or not.
+  logic hub_window_placed;
+  logic management_candidate;
+
+  assign pair_clear = !result_flag[DEPTH-2] && !result_flag[DEPTH-1] && !entering_result;
+  assign hub_pair_clear = !result_flag[DEPTH-2-MERGE_LAG] && !result_flag[DEPTH-1-MERGE_LAG]
+                          && !result_flag[DEPTH-MERGE_LAG];
+  assign hub_window_placed = hub_align_due && hub_pair_clear && !hub_align_flag[DEPTH-1];
+
+  // Link management slot
+  // The head slot is settled once this boundary has placed its hub window,
+  // because a later window starts no earlier than the slot entering now.
+  assign management_candidate = management_due && !hub_window_placed && !hub_align_flag[DEPTH-1]
+                                && !result_flag[DEPTH-1-MERGE_LAG] && !result_flag[DEPTH-2-MERGE_LAG];
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -281,6 +303,7 @@ module time_base
       align_period <= 16'(ALIGN_PERIOD_DEFAULT);
       align_last <= 16'(ALIGN_PERIOD_DEFAULT - 1);
       results_enable <= 1'b0;
+      group2_enable <= 1'b0;
       ahead_slot <= 40'(AHEAD);
       ahead_started <= 1'b1;
       ahead_position <= 16'(AHEAD);
@@ -288,9 +311,11 @@ module time_base
       align_position <= 16'(AHEAD);
       align_due <= 1'b0;
       hub_align_due <= 1'b0;
+      management_due <= 1'b0;
       result_flag <= '0;
       align_flag <= '0;
       hub_align_flag <= '0;
+      management_flag <= '0;
       for (int d = 0; d < DEPTH; d++)
         result_epoch[d] <= '0;
     end else begin
@@ -305,6 +330,7 @@ module time_base
       // the new numbering has begun.
       if (apply_valid) begin
         results_enable <= apply_results_enable;
+        group2_enable <= apply_group2_enable;
         if (epoch_accept) begin
           epoch_length <= apply_epoch_length;
           epoch_last <= apply_epoch_length - 16'd1;
@@ -350,13 +376,20 @@ module time_base
         end
 
         // Hub align windows avoid the merged slots, which follow result
-        // slots by MERGE_LAG
+        // slots by MERGE_LAG and MERGE_LAG + 1
         hub_align_flag <= {1'b0, hub_align_flag[DEPTH-1:1]};
-        if (hub_align_due && hub_pair_clear && !hub_align_flag[DEPTH-1]) begin
+        if (hub_window_placed) begin
           hub_align_flag[DEPTH-2] <= 1'b1;
           hub_align_flag[DEPTH-1] <= 1'b1;
           hub_align_due <= 1'b0;
         end
+
+        // Management slot after each hub window, decided for the head slot
+        management_flag <= {management_candidate, management_flag[DEPTH-2:1]};
+        if (hub_window_placed)
+          management_due <= 1'b1;
+        else if (management_candidate)
+          management_due <= 1'b0;
 
         // The boundary slot is the earliest start of its pair, so the flag
         // set here is first used at the next boundary
@@ -442,6 +475,37 @@ module time_base
       next_slot <= next_slot_plus;
   end
 
+  // Epoch position of the next slot
+  // Counted with the slots. An accepted epoch length sets it to 0 for the
+  // new origin and then steps it back one slot per tick until it has been
+  // stepped back the distance to that origin (63 to 126 slots), so it
+  // reads (slot + 1 - O) mod E with the new O and E within four slots of
+  // the accept. The new numbering begins at least 60 slots later.
+  logic [15:0] next_position;
+  logic [6:0]  position_rewind;
+  logic [15:0] position_forward;
+  logic [15:0] position_back;
+
+  assign position_forward = next_position == epoch_last ? '0 : next_position + 16'd1;
+  assign position_back = next_position == '0 ? epoch_last : next_position - 16'd1;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      next_position <= 16'd1;
+      position_rewind <= '0;
+    end else if (epoch_accept) begin
+      next_position <= slot_end ? 16'd1 : 16'd0;
+      position_rewind <= 7'(next_origin[6:0] - slot[6:0] - 7'd1);
+    end else begin
+      if (position_rewind != '0)
+        position_rewind <= position_rewind - 7'd1;
+      if (slot_end && position_rewind == '0)
+        next_position <= position_forward;
+      else if (!slot_end && position_rewind != '0)
+        next_position <= position_back;
+    end
+  end
+
   // Outputs
   // Entry AHEAD is the pin slot, AHEAD + 1 the next one.
   always_comb begin
@@ -453,9 +517,9 @@ module time_base
     time_info.next_align_request = align_flag[AHEAD+1];
     time_info.next_hub_align = hub_align_flag[AHEAD+1];
     time_info.next_result_slot = result_flag[AHEAD+1];
-    time_info.next_group2_result_slot = 1'b0;
-    time_info.next_management = 1'b0;
-    time_info.next_position = '0;
+    time_info.next_group2_result_slot = result_flag[AHEAD];
+    time_info.next_management = management_flag[AHEAD+1];
+    time_info.next_position = next_position;
     time_info.next_offset = next_offset;
     time_info.next_offset_fraction = next_offset_fraction;
     time_info.offset_changed = offset_changed;
@@ -469,21 +533,33 @@ module time_base
     port_time.next_align_request = align_flag[AHEAD+1];
     port_time.next_hub_align = hub_align_flag[AHEAD+1];
     port_time.next_result_slot = result_flag[AHEAD+1];
-    port_time.next_group2_result_slot = 1'b0;
-    port_time.next_management = 1'b0;
-    port_time.next_position = '0;
+    port_time.next_group2_result_slot = result_flag[AHEAD];
+    port_time.next_management = management_flag[AHEAD+1];
+    port_time.next_position = next_position;
     port_time.next_offset_fraction = next_offset_fraction;
     port_time.offset_changed = offset_changed;
   end
 
-  // Release at tick 30 of slot n + 3 for result frame n
+  // Releases at tick 30 of slot n + 3 (group 1) and n + 4 (group 2) for
+  // result frame n
+  logic [39:0] group2_epoch;
+  logic        group2_due;
+
+  assign group2_due = group2_enable && merged_history[0];
+
+  always_ff @(posedge clk_link)
+    if (slot_end)
+      group2_epoch <= result_epoch[0];
+
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       release_valid <= 1'b0;
+      release_group <= 1'b0;
       release_epoch <= '0;
     end else begin
-      release_valid <= results_enable && result_flag[0] && slot_tick == 6'd29;
-      release_epoch <= result_epoch[0];
+      release_valid <= results_enable && (result_flag[0] || group2_due) && slot_tick == 6'd29;
+      release_group <= !result_flag[0];
+      release_epoch <= result_flag[0] ? result_epoch[0] : group2_epoch;
     end
   end
 
@@ -583,17 +659,19 @@ module time_base
   // Merged slots of both result groups follow result frames by MERGE_LAG
   // and MERGE_LAG + 1. merged_history[0] describes crate frame slot - 4
   // and merged_history[1] frame slot - 5, the two that block slot + 1.
-  logic [1:0] merged_history;
+  // The history is emptied with the result flags by an accepted epoch
+  // length, so no group-2 release of the old numbering follows it. The
+  // link management slot is closed as well.
   logic       next_slot_free;
 
   always_ff @(posedge clk_link) begin
-    if (rst_link)
+    if (rst_link || epoch_accept)
       merged_history <= '0;
     else if (slot_end)
       merged_history <= {merged_history[0], result_flag[0]};
   end
 
-  assign next_slot_free = !hub_align_flag[AHEAD+1] && merged_history == 2'b00;
+  assign next_slot_free = !hub_align_flag[AHEAD+1] && !management_flag[AHEAD+1] && merged_history == 2'b00;
 
   // Trigger scheduling
   trigger_scheduler scheduler (

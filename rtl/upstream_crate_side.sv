@@ -201,6 +201,7 @@ module upstream_crate_side
 
   logic        training;
   logic        results_enable;
+  logic        group2_enable;
   logic [15:0] epoch_length;
   logic [15:0] epoch_last;
   logic [39:0] epoch_origin;
@@ -277,6 +278,7 @@ module upstream_crate_side
   logic [39:0]       divide_number;
   logic [39:0]       divide_from;
   logic              result_due;
+  logic              result_group2;
 
   logic [8:0]        divide_ahead;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -300,9 +302,13 @@ module upstream_crate_side
   assign divide_from = divide_number - epoch_origin;
   assign divide_start = rst_link || !numbered || divide_request;
   // Registered, because the epoch state only moves at a step or a load,
-  // and a decision comes at least one tick after either
-  always_ff @(posedge clk_link)
-    result_due <= results_enable && numbered && epoch_ready && epoch_started && epoch_position == 16'd0;
+  // and a decision comes at least one tick after either. Group 2 returns
+  // its result in the frame after group 1's, with the same epoch number.
+  always_ff @(posedge clk_link) begin
+    result_due <= results_enable && numbered && epoch_ready && epoch_started && epoch_position[15:1] == '0 &&
+                  (!epoch_position[0] || group2_enable);
+    result_group2 <= epoch_position[0];
+  end
 
   // The position steps in the tick after the decision or skip, with the
   // compare of that tick, which keeps both off the decision's path. The
@@ -473,7 +479,8 @@ module upstream_crate_side
 
   always_comb begin
     choice.align_request = 1'b0;
-    choice.kind = ({$bits(choice.kind){take_result}} & CT_RESULT) |
+    choice.kind = ({$bits(choice.kind){take_result && !result_group2}} & CT_RESULT) |
+                  ({$bits(choice.kind){take_result && result_group2}} & CT_RESULT_GROUP2) |
                   ({$bits(choice.kind){take_echo}} & CT_ECHO) |
                   ({$bits(choice.kind){take_status}} & CT_STATUS) |
                   ({$bits(choice.kind){take_idle}} & CT_IDLE);
@@ -582,6 +589,7 @@ module upstream_crate_side
       delay_pending <= 1'b0;
       training <= 1'b1;
       results_enable <= 1'b0;
+      group2_enable <= 1'b0;
       epoch_length <= 16'(EPOCH_LENGTH_DEFAULT);
       epoch_last <= 16'(EPOCH_LENGTH_DEFAULT - 1);
       epoch_origin <= '0;
@@ -633,7 +641,7 @@ module upstream_crate_side
 
       // A parent frame spoiled by our own probe is taken as align-requested,
       // because the parent asks for align frames in the same slots. Our
-      // result frame still wins there.
+      // result frames of both groups still win there.
       if (window_lost && !frame_valid && seeded) begin
         ring_valid[arrival_seq] <= 1'b1;
         ring_align[arrival_seq] <= 1'b0;
@@ -705,7 +713,10 @@ module upstream_crate_side
                 epoch_restart <= 1'b1;
               end
             CFG_TRAINING: training <= rx_frame_q.payload[0];
-            CFG_RESULTS:  results_enable <= rx_frame_q.payload[0];
+            CFG_RESULTS: begin
+              results_enable <= rx_frame_q.payload[0];
+              group2_enable <= rx_frame_q.payload[1];
+            end
             CFG_ALIGN_PERIOD: align_period <= rx_frame_q.payload[15:0];
             default: ;
           endcase
@@ -937,7 +948,7 @@ module upstream_crate_side
 
   assign adopt_request = request_valid && request_write && request_word[5'h0C] && request_bit;
 
-  assign words[5'h00] = {23'd0, parent_phase_valid, in_flight, held, adopted_any, results_enable,
+  assign words[5'h00] = {22'd0, group2_enable, parent_phase_valid, in_flight, held, adopted_any, results_enable,
                          training, numbered, seeded, sending};
   assign words[5'h01] = {23'd0, return_delay};
   assign words[5'h02] = parent_slot[31:0];

@@ -4,9 +4,9 @@
 // aligner, decoder and eye tracker of a crate port, which train on the
 // parent's tap-scan align frames. When up, the parent's hub align windows
 // are predicted from its slot numbers, align period and epoch schedule, and
-// probes and eye changes use only windows that no merged slot could have
-// moved. An eye change moves the slip by one bit the other way, so the
-// aligner never sees it.
+// probes and eye changes use only windows that no merged slot of either
+// group could have moved. An eye change moves the slip by one bit the
+// other way, so the aligner never sees it.
 `default_nettype none
 module upstream_receiver
   import hub_pkg::*;
@@ -81,6 +81,8 @@ module upstream_receiver
   initial begin
     if (WINDOW_COMMAND_TICK < SCHEDULE_READY_TICK || SLIP_CHANGE_TICKS < 1 || SLIP_CHANGE_TICKS > 15)
       $error("upstream receive pipeline out of range");
+    if (MERGE_SLOT_OFFSET_GROUP2 != MERGE_SLOT_OFFSET + 1)
+      $error("window prediction takes the merged slots as adjacent");
   end
 
   typedef enum logic [3:0] {
@@ -271,26 +273,33 @@ module upstream_receiver
     end
   end
 
-  // The origin slot itself is not a merged slot. The dividend has been
-  // shifted away by the time of the decision, so this is taken from it in
-  // the tick after the start, before its first shift. The schedule is not
-  // valid until long after.
+  // Slots O + 5 and O + 6 come before the first result frame, so they are
+  // not merged slots. The dividend has been shifted away by the time of
+  // the decision, so these are taken from it in the tick after the start,
+  // before its first shift. The schedule is not valid until long after.
   logic zero_check;
   logic from_merged_zero;
+  logic from_merged_one;
 
   always_ff @(posedge clk_link) begin
     zero_check <= frame_start;
-    if (zero_check)
+    if (zero_check) begin
       from_merged_zero <= dividend[1] == 40'd0;
+      from_merged_one <= dividend[1] == 40'd1;
+    end
   end
 
   // A window is used only where it starts on a period boundary and
-  // neither of its slots is a merged slot
+  // neither of its slots is a merged slot of either group. The parent's
+  // windows avoid n + 5 and n + 6 whether its second group is on or not,
+  // so we need not know its enable. With r = (s - O - 5) mod E, slot s is
+  // n + 5 at r = 0 and n + 6 at r = 1, and slot s + 1 is n + 6 at r = 0
+  // and n + 5 at r = E - 1.
   logic merged_first;
   logic merged_second;
 
-  assign merged_first = candidate_ahead && !from_merged_zero && divisor_set[1] &&
-                        remainder[1] == 16'd0;
+  assign merged_first = candidate_ahead && divisor_set[1] && remainder[1][15:1] == '0 &&
+                        (remainder[1][0] ? !from_merged_one : !from_merged_zero);
   assign merged_second = candidate_ahead && divisor_set[1] && remainder[1] == epoch_last;
   assign window_ok = schedule_valid && divisor_set[0] && remainder[0] == 16'd0 &&
                      !merged_first && !merged_second;

@@ -23,7 +23,7 @@ module tb_crate_port_models;
   link_status_t status;
 
   assign status = dut.core_status;
-  logic         result_valid;
+  logic         result_valid, result_group;
   logic [47:0]  result_epoch, result_payload;
 
   // Edge clock and its divided clock, which rises just after every other
@@ -58,8 +58,8 @@ module tb_crate_port_models;
     .eclk, .clk_link, .rst_link_ahead, .rst_link_set(1'b0), .io_reset,
     .rxd_pad, .txd_pad, .fclk_pad,
     .port_time, .trigger_valid(1'b0), .trigger_time(48'd0), .trigger_code(48'd0),
-    .port_index(3'd0), .merged_valid(1'b0), .merged_frame(96'd0),
-    .result_valid, .result_epoch, .result_payload,
+    .port_index(3'd0), .merged_valid(1'b0), .merged_group(1'b0), .merged_frame(96'd0),
+    .result_valid, .result_group, .result_epoch, .result_payload,
     .link_config, .clear_counters(1'b0), .report
   );
 
@@ -79,7 +79,7 @@ module tb_crate_port_models;
     port_time.next_result_slot <= 1'b0;
     port_time.next_group2_result_slot <= 1'b0;
     port_time.next_management <= 1'b0;
-    port_time.next_position <= '0;
+    port_time.next_position <= 16'((now / 40 + 1) % 8);
     port_time.next_align_request <= 1'b0;
     port_time.next_hub_align <= 1'b0;
     now <= now + 1;
@@ -110,7 +110,8 @@ module tb_crate_port_models;
 
   initial begin
     void'($value$plusargs("ticks=%d", run_ticks));
-    link_config = '{enable: 1'b1, retrain: 1'b0, results_enable: 1'b0, config_update: 1'b0, asymmetry: 16'd0};
+    link_config = '{enable: 1'b1, retrain: 1'b0, results_enable: 1'b0, group2_enable: 1'b1, config_update: 1'b0,
+                    asymmetry: 16'd0};
     repeat (8) @(posedge clk_link);
     io_reset = 1'b0;
     repeat (7) @(posedge clk_link);

@@ -17,8 +17,10 @@ module tb_link_port_core;
   localparam int DRIFT_SLOTS = 48;
   localparam int BUFFER = 1 << 15;
 
-  localparam int EPOCH = 8;
   localparam int ALIGN_PERIOD = 16;
+  localparam int SLOTS_KEPT = 1 << 13;
+
+  int epoch = 8;
 
   int run_ticks = 80000;
   int drift_from_tick = 12000;
@@ -38,11 +40,12 @@ module tb_link_port_core;
   link_config_t link_config;
   link_status_t status;
   link_event_t  events;
-  logic         result_valid;
+  logic         result_valid, result_group;
   logic [47:0]  result_epoch, result_payload;
   logic [3:0]   rx_word, tx_word;
   logic         delay_loadn, delay_move, delay_direction;
   logic         merged_valid = 1'b0;
+  logic         merged_group = 1'b0;
   logic [95:0]  merged_frame = '0;
   logic         trigger_valid = 1'b0;
   logic [47:0]  trigger_time = 48'h1234_5678;
@@ -54,8 +57,8 @@ module tb_link_port_core;
   ) dut (
     .clk_link(clk), .rst_link_ahead(rst_ahead), .rst_link_set(1'b0),
     .port_time, .trigger_valid, .trigger_time, .trigger_code,
-    .merged_valid, .merged_frame,
-    .result_valid, .result_epoch, .result_payload,
+    .merged_valid, .merged_group, .merged_frame,
+    .result_valid, .result_group, .result_epoch, .result_payload,
     .link_config, .clear_counters(1'b0), .status, .events,
     .rx_word, .tx_word, .delay_loadn, .delay_move, .delay_direction
   );
@@ -143,15 +146,96 @@ module tb_link_port_core;
   longint  up_tick;
   int      results_expected, results_seen, results_bad;
   bit      extra_results;
-  int      extra_expected, extra_seen;
   int      eye_changes_seen;
   int      traced_state = -1;
   int      merged_sent, merged_seen, merged_bad;
-  longint  merged_slot;
   int      triggers_seen;
   longint  first_round_trip;
   int      transitions_at_training;
   longint  first_result_frame;
+
+  // Second result group, stray results, triggers in every free slot
+  bit      group2;
+  bit      crate_group2, crate_group2_forced;
+  bit      stray_results;
+  bit      every_trigger;
+  string   plant;
+  int      results2_expected, results2_seen;
+  int      config_results_seen, config_results_bad;
+  int      merged2_sent, merged2_seen, idle_slots_checked, reserved_bad;
+  int      triggers_offered, trigger_slot_bad;
+  int      delays_checked, delays_bad;
+  int      strays_expected, strays_rejected, rejects_unexplained;
+  longint  last_slot_checked;
+  bit      stray_frame [SLOTS_KEPT];
+  bit      rejected_frame [SLOTS_KEPT];
+  bit      merged2_presented [SLOTS_KEPT];
+  bit      offered_slot [SLOTS_KEPT];
+  int      triggers_lost, management_offers_lost;
+  longint  align_needed [$];
+
+  // Epoch schedule of the time base stand-in, origin 0
+  function automatic int position(longint slot_number);
+    return int'(slot_number % epoch);
+  endfunction
+
+  function automatic bit is_merged(longint slot_number);
+    return position(slot_number) == 5 % epoch || position(slot_number) == 6 % epoch;
+  endfunction
+
+  // Crate windows avoid result frames n and n + 1, hub windows the merged
+  // slots n + 5 and n + 6, each the first clear pair from its boundary
+  function automatic longint crate_window_start(longint slot_number);
+    longint start;
+    start = slot_number - slot_number % ALIGN_PERIOD;
+    while (position(start) < 2 || position(start + 1) < 2)
+      start++;
+    return start;
+  endfunction
+
+  function automatic longint hub_window_start(longint slot_number);
+    longint start;
+    start = slot_number - slot_number % ALIGN_PERIOD;
+    while (is_merged(start) || is_merged(start + 1))
+      start++;
+    return start;
+  endfunction
+
+  function automatic bit in_hub_window(longint slot_number);
+    longint start;
+    start = hub_window_start(slot_number);
+    return slot_number == start || slot_number == start + 1;
+  endfunction
+
+  // First slot after the hub window that is neither merged nor in a
+  // window. With a period of 16 it always falls in its window's period.
+  function automatic bit is_management(longint slot_number);
+    longint candidate;
+    candidate = hub_window_start(slot_number) + 2;
+    while (is_merged(candidate) || in_hub_window(candidate))
+      candidate++;
+    return slot_number == candidate;
+  endfunction
+
+  // Slots that get a trigger offered with +triggers: the free ones, as the
+  // time base offers them. With +management_offers the management slots
+  // too, which tests the port's own guard. That breaks the time base's
+  // promise of one trigger per slot at most, so triggers may then be lost.
+  bit management_offers;
+
+  function automatic bit trigger_offered(longint slot_number);
+    return !is_merged(slot_number) && !in_hub_window(slot_number)
+           && (management_offers || plant == "hide_management" || !is_management(slot_number));
+  endfunction
+
+  // First frame F at least three after s whose position is not 0, 1 or 2
+  function automatic longint expected_f(longint s);
+    longint f;
+    f = s + 3;
+    while (position(f) < (plant == "f_rule" ? 2 : 3))
+      f++;
+    return f;
+  endfunction
 
   function automatic bit bit_at_pins(longint t);
     return hub_bits[int'(t % BUFFER)];
@@ -198,15 +282,31 @@ module tb_link_port_core;
     end
     if (align_request)
       frame = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
-    else if (crate_results && n > 0 && n % EPOCH == 0)
-      frame = '{1'b0, CT_RESULT, 48'(n / EPOCH - 1), {16'hC0DE, 32'(n * 7)}};
-    else if (echo_pending && 160 * n + D_DOWN + 100 + crate_r >= echo_ready) begin
+    else if (crate_results && n > 0 && n % epoch == 0)
+      frame = '{1'b0, CT_RESULT, 48'(n / epoch - 1), {16'hC0DE, 32'(n * 7)}};
+    else if (crate_results && (crate_group2 || crate_group2_forced) && n > epoch && position(n) == 1
+             && !(stray_results && (n / epoch) % 2 == 1)) begin
+      // Group-2 result in frame n + 1, a stray when the port has group 2 off
+      frame = '{1'b0, CT_RESULT_GROUP2, 48'(n / epoch - 1), {16'h6202, 32'(n)}};
+      if (!group2)
+        stray_frame[int'(n % SLOTS_KEPT)] = 1'b1;
+      else if (up_tick != 0 && n >= first_result_frame)
+        results2_expected++;
+    end else if (stray_results && crate_results && n > epoch && position(n) == 1) begin
+      // Group-1 type in the group-2 result frame
+      frame = '{1'b0, CT_RESULT, 48'(n / epoch - 1), {16'hBAD1, 32'(n)}};
+      stray_frame[int'(n % SLOTS_KEPT)] = 1'b1;
+    end else if (echo_pending && 160 * n + D_DOWN + 100 + crate_r >= echo_ready) begin
       frame = '{1'b0, CT_ECHO, 48'(echo_slot), {16'(16 * (n - echo_slot)), 32'(echo_sequence)}};
       echo_pending = 0;
-    end else if (extra_results && crate_results && n % EPOCH == 2) begin
+    end else if (extra_results && crate_results && n % epoch == 2) begin
       // A result outside the result slot, as a faulty crate would send it
       frame = '{1'b0, CT_RESULT, 48'(n), {16'hBEEF, 32'(n)}};
-      if (up_tick != 0 && n >= first_result_frame) extra_expected++;
+      stray_frame[int'(n % SLOTS_KEPT)] = 1'b1;
+    end else if (stray_results && crate_results && position(n) == 3) begin
+      // Group-2 type outside the group-2 result frame
+      frame = '{1'b0, CT_RESULT_GROUP2, 48'(n / epoch), {16'hBAD3, 32'(n)}};
+      stray_frame[int'(n % SLOTS_KEPT)] = 1'b1;
     end else if (crate_training)
       frame = '{1'b0, CT_ALIGN, ALIGN_FIELD, ALIGN_FIELD};
     else
@@ -220,6 +320,26 @@ module tb_link_port_core;
       if (n > 4) commas_missing++;
       return;
     end
+
+    // Align requests on F - 1 and F of every return-delay frame
+    foreach (align_needed[i])
+      if (align_needed[i] == n && !frame.align_request) begin
+        $display("FAIL align request missing on frame %0d of a return-delay change", n);
+        delays_bad++;
+      end
+    while (align_needed.size() > 0 && align_needed[0] <= n)
+      void'(align_needed.pop_front());
+
+    // The group-2 merged slot carries an idle frame when no merged frame
+    // of group 2 was presented for it
+    if (group2 && up_tick != 0 && 160 * n > 4 * up_tick + 320 && position(n) == 6 % epoch
+        && !merged2_presented[int'(n % SLOTS_KEPT)]) begin
+      idle_slots_checked++;
+      if (frame.kind != HT_IDLE) begin
+        $display("FAIL frame type %h in the group-2 merged slot %0d without a merged frame", frame.kind, n);
+        reserved_bad++;
+      end
+    end
     case (frame.kind)
       HT_PING: begin
         echo_pending = 1;
@@ -232,6 +352,14 @@ module tb_link_port_core;
         end
       end
       HT_RETURN_DELAY: begin
+        delays_checked++;
+        if (longint'(frame.timestamp) != expected_f(n)) begin
+          delays_bad++;
+          $display("FAIL return-delay F %0d in frame %0d at E = %0d, expected %0d", frame.timestamp, n, epoch,
+                   expected_f(n));
+        end
+        align_needed.push_back(longint'(frame.timestamp) - 1);
+        align_needed.push_back(longint'(frame.timestamp));
         if (frame.timestamp >= 48'(n + 2) && !ignore_return_delay) begin
           crate_r_pending = 1;
           crate_r_frame = longint'(frame.timestamp);
@@ -240,18 +368,46 @@ module tb_link_port_core;
       end
       HT_CONFIG: begin
         if (frame.timestamp[7:0] == CFG_TRAINING) crate_training = frame.payload[0];
-        if (frame.timestamp[7:0] == CFG_RESULTS)  crate_results = frame.payload[0];
+        if (frame.timestamp[7:0] == CFG_RESULTS) begin
+          crate_results = frame.payload[0];
+          crate_group2 = frame.payload[1];
+          config_results_seen++;
+          // Training starts with results off, so 0 is allowed before the link is up
+          if (frame.payload != 48'({link_config.group2_enable ^ (plant == "key03"), link_config.results_enable})
+              && (frame.payload != 48'd0 || status.up)) begin
+            $display("FAIL key 0x03 value %h in frame %0d", frame.payload, n);
+            config_results_bad++;
+          end
+        end
       end
       HT_MERGED: begin
         merged_seen++;
-        if (n != merged_slot || frame.timestamp != 48'(merged_slot) || frame.payload != 48'hFACE_0000_0000 + 48'(merged_slot)) begin
-          $display("FAIL merged frame in slot %0d, expected in slot %0d", n, merged_slot);
+        if (position(n) != 5 % epoch || frame.timestamp != 48'(n) || frame.payload != 48'hFACE_0000_0000 + 48'(n)) begin
+          $display("FAIL merged frame of group 1 in slot %0d", n);
+          merged_bad++;
+        end
+      end
+      HT_MERGED_GROUP2: begin
+        merged2_seen++;
+        if (position(n) != 6 % epoch || !merged2_presented[int'(n % SLOTS_KEPT)] || frame.timestamp != 48'(n)
+            || frame.payload != 48'h9A9A_0000_0000 + 48'(n)) begin
+          $display("FAIL merged frame of group 2 in slot %0d", n);
           merged_bad++;
         end
       end
       HT_TRIGGER: begin
         triggers_seen++;
-        if (frame.timestamp != 48'h1234_5678 || frame.payload != 48'hAB) begin
+        if (every_trigger) begin
+          if (is_management(n)) begin
+            $display("FAIL trigger in management slot %0d", n);
+            trigger_slot_bad++;
+          end else if (is_merged(n) || in_hub_window(n) || frame.payload > 48'(n) || frame.payload + 48'd16 < 48'(n)
+                       || !offered_slot[int'(frame.payload % SLOTS_KEPT)]) begin
+            $display("FAIL trigger in slot %0d, reserved or offered for slot %0d", n, frame.payload);
+            trigger_slot_bad++;
+          end
+          offered_slot[int'(frame.payload % SLOTS_KEPT)] = 1'b0;
+        end else if (frame.timestamp != 48'h1234_5678 || frame.payload != 48'hAB) begin
           $display("FAIL trigger frame content"); errors++;
         end
       end
@@ -334,11 +490,14 @@ module tb_link_port_core;
     time_info.tick = 48'(now);
     time_info.slot = 40'(slot);
     time_info.slot_tick = 6'(now % 40);
-    time_info.epoch_length = 16'(EPOCH);
+    time_info.epoch_length = 16'(epoch);
     time_info.epoch_origin = 40'd0;
-    time_info.next_result_slot = (slot + 1) % EPOCH == 0;
-    time_info.next_align_request = (slot + 1) % ALIGN_PERIOD == 1 || (slot + 1) % ALIGN_PERIOD == 2;
-    time_info.next_hub_align = 1'b0;
+    time_info.next_result_slot = (slot + 1) % epoch == 0;
+    time_info.next_group2_result_slot = slot >= epoch && (slot + 1) % epoch == 1;
+    time_info.next_management = is_management(slot + 1) && plant != "hide_management";
+    time_info.next_position = 16'(position(slot + 1));
+    time_info.next_align_request = crate_window_start(slot + 1) == slot + 1 || crate_window_start(slot + 1) == slot;
+    time_info.next_hub_align = in_hub_window(slot + 1);
     port_time.tick_low = time_info.tick[21:0];
     port_time.slot_tick = time_info.slot_tick;
     port_time.next_slot = time_info.slot + 40'd1;
@@ -346,6 +505,9 @@ module tb_link_port_core;
     port_time.epoch_length = time_info.epoch_length;
     port_time.epoch_origin = time_info.epoch_origin;
     port_time.next_result_slot = time_info.next_result_slot;
+    port_time.next_group2_result_slot = time_info.next_group2_result_slot;
+    port_time.next_management = time_info.next_management;
+    port_time.next_position = time_info.next_position;
     port_time.next_align_request = time_info.next_align_request;
     port_time.next_hub_align = time_info.next_hub_align;
     port_time.next_offset_fraction = time_info.next_offset_fraction;
@@ -385,30 +547,56 @@ module tb_link_port_core;
       end
     end
 
-    // Results at tick 25 of slot n + 3
-    if (result_valid && result_payload[47:32] == 16'hBEEF) begin
-      extra_seen++;
-      if (slot != longint'(result_payload[31:0]) + 3 || now % 40 != 25 || result_epoch != 48'(result_payload[31:0])) begin
-        $display("FAIL extra result of frame %0d at slot %0d tick %0d", result_payload[31:0], slot, now % 40);
+    // Results at tick 25 of slot n + 3, group-2 results of frame n + 1 at
+    // tick 25 of slot n + 4, and strays never
+    if (result_valid && result_payload[47:32] != 16'hC0DE && result_payload[47:32] != 16'h6202) begin
+      $display("FAIL stray result of frame %0d delivered at slot %0d tick %0d", result_payload[31:0], slot, now % 40);
+      results_bad++;
+    end else if (result_valid && result_payload[47:32] == 16'h6202) begin
+      longint n;
+      n = epoch * (longint'(result_epoch) + 1);
+      results2_seen++;
+      if (!group2 || plant == "group2_delivered") begin
+        $display("FAIL group-2 result delivered while group 2 is off, frame %0d", result_payload[31:0]);
+        results_bad++;
+      end else if (!result_group || slot != n + 4 || now % 40 != 25 || result_payload[31:0] != 32'(n + 1)) begin
+        $display("FAIL group-2 result for epoch %0d (frame %0d) at slot %0d tick %0d, group %0b", result_epoch,
+                 n + 1, slot, now % 40, result_group);
         results_bad++;
       end
+    end else if (result_valid && result_group) begin
+      $display("FAIL group-1 result delivered as group 2 at slot %0d", slot);
+      results_bad++;
     end else if (result_valid) begin
       longint n;
-      n = EPOCH * (longint'(result_epoch) + 1);
+      n = epoch * (longint'(result_epoch) + 1);
       results_seen++;
       if (slot != n + 3 || now % 40 != 25 || result_payload != {16'hC0DE, 32'(n * 7)}) begin
         $display("FAIL result for epoch %0d (frame %0d) at slot %0d tick %0d", result_epoch, n, slot, now % 40);
         results_bad++;
       end
     end
+    // Rejected frames while up: each must be a stray from the crate, whose
+    // frame is decoded three or four slots on
+    if (events.rejected && break_at == 0) begin
+      if (slot >= 4 && stray_frame[int'((slot - 3) % SLOTS_KEPT)] && !rejected_frame[int'((slot - 3) % SLOTS_KEPT)])
+        rejected_frame[int'((slot - 3) % SLOTS_KEPT)] = 1'b1;
+      else if (slot >= 4 && stray_frame[int'((slot - 4) % SLOTS_KEPT)] && !rejected_frame[int'((slot - 4) % SLOTS_KEPT)])
+        rejected_frame[int'((slot - 4) % SLOTS_KEPT)] = 1'b1;
+      else begin
+        rejects_unexplained++;
+        $display("FAIL rejected frame at slot %0d tick %0d is no stray", slot, now % 40);
+      end
+    end
+
     if (status.up && up_tick == 0) begin
       up_tick = now;
-      first_result_frame = ((slot + 8) / EPOCH + 1) * EPOCH;
+      first_result_frame = ((slot + 8) / epoch + 1) * epoch;
       $display("link up at tick %0d: centre %0d, taps per bit %0d, eye %0d, R %0d, RTT %0d/16, one way %0d/16",
                now, status.centre_tap, status.taps_per_bit, status.eye_width, status.return_delay,
                status.round_trip, status.one_way);
     end
-    if (up_tick != 0 && (slot - 3) % EPOCH == 0 && now % 40 == 26 && slot - 3 >= first_result_frame)
+    if (up_tick != 0 && (slot - 3) % epoch == 0 && now % 40 == 26 && slot - 3 >= first_result_frame)
       results_expected++;
     if (status.eye_changes != 16'(eye_changes_seen)) begin
       eye_changes_seen = status.eye_changes;
@@ -422,17 +610,37 @@ module tb_link_port_core;
                dut.tracker.centre, dut.return_delay, crate_r);
     end
 
-    // A merged frame every 50 slots, presented at tick 32 for the next slot,
-    // and one trigger after the link is up
+    // Merged frames presented at tick 32 for the next slot: group 1 in every
+    // epoch for slot n + 5, group 2 in even epochs for slot n + 6 and none
+    // in odd ones. One trigger after the link is up, or with +triggers one
+    // at tick 29 for every slot but the merged slots and hub windows.
     merged_valid = 1'b0;
     trigger_valid = 1'b0;
-    if (now % 40 == 32 && slot % 50 == 7 && !rst) begin
-      merged_valid = 1'b1;
-      merged_frame = {48'(slot + 1), 48'hFACE_0000_0000 + 48'(slot + 1)};
-      merged_slot = slot + 1;
-      merged_sent++;
+    if (now % 40 == 32 && slot > epoch + 4 && now + 200 < run_ticks && !rst) begin
+      if (position(slot + 1) == 5 % epoch) begin
+        merged_valid = 1'b1;
+        merged_group = plant == "merged_type";
+        merged_frame = {48'(slot + 1), 48'hFACE_0000_0000 + 48'(slot + 1)};
+        merged_sent++;
+      end else if (group2 && position(slot + 1) == 6 % epoch && ((slot + 1 - 6) / epoch) % 2 == 0) begin
+        merged_valid = 1'b1;
+        merged_group = plant != "merged_type";
+        merged_frame = {48'(slot + 1), 48'h9A9A_0000_0000 + 48'(slot + 1)};
+        merged2_presented[int'((slot + 1) % SLOTS_KEPT)] = 1'b1;
+        merged2_sent++;
+      end
     end
-    if (up_tick != 0 && now == up_tick + 1000)
+    if (now % 40 == 0)
+      merged2_presented[int'((slot + 2) % SLOTS_KEPT)] = 1'b0;
+    if (every_trigger) begin
+      if (status.up && now % 40 == 29 && now + 200 < run_ticks && trigger_offered(slot + 1)) begin
+        trigger_valid = 1'b1;
+        trigger_time = 48'(160 * (slot + 40));
+        trigger_code = 48'(slot + 1);
+        offered_slot[int'((slot + 1) % SLOTS_KEPT)] = 1'b1;
+        triggers_offered++;
+      end
+    end else if (up_tick != 0 && now == up_tick + 1000)
       trigger_valid = 1'b1;
     if (up_tick != 0 && first_round_trip == 0)
       first_round_trip = status.round_trip;
@@ -462,7 +670,15 @@ module tb_link_port_core;
     void'($value$plusargs("break_at=%d", break_at));
     if ($test$plusargs("drift_down")) drift_step = -1;
     if ($test$plusargs("extra_results")) extra_results = 1;
-    link_config = '{enable: 1'b1, retrain: 1'b0, results_enable: 1'b1, config_update: 1'b0,
+    void'($value$plusargs("epoch=%d", epoch));
+    if ($test$plusargs("group2")) group2 = 1;
+    if ($test$plusargs("crate_group2")) crate_group2_forced = 1;
+    if ($test$plusargs("stray_results")) stray_results = 1;
+    if ($test$plusargs("triggers")) every_trigger = 1;
+    if ($test$plusargs("management_offers")) management_offers = 1;
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    link_config = '{enable: 1'b1, retrain: 1'b0, results_enable: 1'b1,
+                    group2_enable: group2 ^ (plant == "group2_delivered"), config_update: 1'b0,
                     asymmetry: 16'(16 * D_DOWN - 16 * D_UP_START / TPB)};
     now = 0;
     tap = TAP_STATIC;
@@ -495,8 +711,31 @@ module tb_link_port_core;
                results_seen, results_expected, results_bad, syncs_seen, sync_errors, commas_missing);
       $display("merged %0d sent, %0d seen by the crate, %0d bad; triggers %0d", merged_sent, merged_seen,
                merged_bad, triggers_seen);
-      if (extra_results)
-        $display("extra results %0d seen, %0d expected", extra_seen, extra_expected);
+      last_slot_checked = now / 40 - 6;
+      for (longint n = first_result_frame; n < last_slot_checked; n++)
+        if (up_tick != 0 && stray_frame[int'(n % SLOTS_KEPT)]) begin
+          strays_expected++;
+          if (rejected_frame[int'(n % SLOTS_KEPT)])
+            strays_rejected++;
+          else
+            $display("FAIL stray result in frame %0d not rejected", n);
+        end
+      $display("E = %0d, group 2 %0b: group-2 results %0d seen, %0d expected; strays %0d rejected of %0d, %0d rejections unexplained",
+               epoch, group2, results2_seen, results2_expected, strays_rejected, strays_expected, rejects_unexplained);
+      $display("key 0x03 frames %0d, %0d bad; merged group 2 %0d sent, %0d seen; idle group-2 slots %0d, %0d bad",
+               config_results_seen, config_results_bad, merged2_sent, merged2_seen, idle_slots_checked, reserved_bad);
+      // A trigger offered for a management slot may be sent later or dropped,
+      // any other must go out
+      for (longint n = 0; n < now / 40 - 4; n++)
+        if (offered_slot[int'(n % SLOTS_KEPT)]) begin
+          if (is_management(n))
+            management_offers_lost++;
+          else
+            triggers_lost++;
+        end
+      $display("return-delay frames %0d, %0d bad; triggers %0d offered, %0d seen, %0d in a wrong slot, %0d lost, %0d offered for a management slot and dropped",
+               delays_checked, delays_bad, triggers_offered, triggers_seen, trigger_slot_bad, triggers_lost,
+               management_offers_lost);
       $display("events: accepted %0d, rejected %0d (code %0d, disparity %0d, CRC %0d), window %0d, down %0d, eye change %0d, closure %0d",
                event_count[8], event_count[7], event_count[6], event_count[5], event_count[4], event_count[3],
                event_count[2], event_count[1], event_count[0]);
@@ -533,7 +772,7 @@ module tb_link_port_core;
         $display("FAIL return delay differs from the crate's"); errors++;
       end
       if (break_at == 0) begin
-        if (status.frame_errors != 0 || status.retrains != 0) begin
+        if (status.retrains != 0 || rejects_unexplained != 0) begin
           $display("FAIL frame errors or retrains while up"); errors++;
         end
         if (status.eye_changes == 0) begin $display("FAIL no eye change seen"); errors++; end
@@ -541,18 +780,44 @@ module tb_link_port_core;
           $display("FAIL results"); errors++;
         end
       end else begin
-        if (status.retrains != 1 || status.frame_errors < 8 || status.last_round_trip != 24'(first_round_trip)) begin
+        // Down after 8 lost frames, or at once when an align frame in a
+        // window fails, which depends on where the break meets the windows
+        if (status.retrains != 1 || (status.frame_errors < 8 && event_count[3] == 0)
+            || status.last_round_trip != 24'(first_round_trip)) begin
           $display("FAIL link loss was not handled as one retrain keeping the last good delay"); errors++;
         end
       end
       if (sync_errors != 0 || syncs_seen == 0) begin $display("FAIL sync"); errors++; end
       if (commas_missing != 0) begin $display("FAIL hub frames"); errors++; end
-      if (merged_bad != 0 || merged_seen != merged_sent || merged_sent == 0) begin
+      if (merged_bad != 0 || merged_seen != merged_sent || merged_sent == 0 || merged2_seen != merged2_sent
+          || (group2 && merged2_sent == 0)) begin
         $display("FAIL merged frames"); errors++;
       end
-      if (triggers_seen != 1) begin $display("FAIL trigger"); errors++; end
-      if (extra_results && (extra_expected == 0 || extra_seen < extra_expected)) begin
-        $display("FAIL results outside the result slots"); errors++;
+      if (crate_results != link_config.results_enable || crate_group2 != link_config.group2_enable) begin
+        $display("FAIL key 0x03 value at the crate at the end"); errors++;
+      end
+      if (reserved_bad != 0 || (group2 && idle_slots_checked == 0)) begin
+        $display("FAIL group-2 merged slots without a merged frame"); errors++;
+      end
+      if (every_trigger) begin
+        if (trigger_slot_bad != 0 || triggers_offered < 100 || (triggers_lost != 0 && !management_offers)) begin
+          $display("FAIL triggers in every free slot"); errors++;
+        end
+      end else if (triggers_seen != 1) begin
+        $display("FAIL trigger"); errors++;
+      end
+      if ((extra_results || stray_results || (crate_group2_forced && !group2))
+          && (strays_expected == 0 || strays_rejected != strays_expected)) begin
+        $display("FAIL results outside their frames"); errors++;
+      end
+      if (group2 && (results2_expected == 0 || results2_seen < results2_expected)) begin
+        $display("FAIL group-2 results"); errors++;
+      end
+      if (config_results_seen == 0 || config_results_bad != 0) begin
+        $display("FAIL key 0x03"); errors++;
+      end
+      if (delays_checked == 0 || delays_bad != 0) begin
+        $display("FAIL return-delay frames"); errors++;
       end
       errors += results_bad;
       if (errors == 0) $display("PASS");

@@ -78,6 +78,8 @@ binary=$out/tb_history/tb_history
 run history pass "$binary"
 run history_plant_time fail "$binary" +plant=time
 run history_plant_limit fail "$binary" +plant=limit
+run history_plant_group fail "$binary" +plant=group
+run history_plant_send fail "$binary" +plant=send
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures frame history unit test runs failed"

@@ -12,11 +12,14 @@ module tb_history;
   always #8000 clk_sys = ~clk_sys;
 
   // Inputs
-  logic [43:0] time_tick = '0;
+  logic [42:0] time_tick = '0;
   logic        result_valid [NUM_CRATES];
+  logic        result_group [NUM_CRATES];
   logic [47:0] result_epoch [NUM_CRATES];
   logic [47:0] result_payload [NUM_CRATES];
   logic        merged_valid = 1'b0;
+  logic        merged_group = 1'b0;
+  logic        merged_send [NUM_CRATES];
   logic [95:0] merged_frame [NUM_CRATES];
   logic        trigger_valid = 1'b0;
   logic [31:0] trigger_code = '0;
@@ -33,8 +36,8 @@ module tb_history;
 
   history_capture dut (
     .clk_sys, .rst_sys, .time_tick,
-    .result_valid, .result_epoch, .result_payload,
-    .merged_valid, .merged_frame,
+    .result_valid, .result_group, .result_epoch, .result_payload,
+    .merged_valid, .merged_group, .merged_send, .merged_frame,
     .trigger_valid, .trigger_code, .clear_counters,
     .reg_select, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_unmapped
   );
@@ -60,7 +63,8 @@ module tb_history;
   // Traffic
   // Results come at RESULT_CYCLE of every slot and merged frames at
   // MERGED_CYCLE of every MERGED_EVERY-th slot, from the crates in the
-  // enable masks.
+  // enable masks. Groups are random, and about one merged frame in four is
+  // not sent, as for a crate not subscribed to group 2.
   int          result_cycle = 14;
   int          merged_cycle = 12;
   int          merged_every = 1;
@@ -75,10 +79,13 @@ module tb_history;
 
   always @(posedge clk_sys) begin
     cycle <= cycle + 1;
-    time_tick <= time_tick + 44'd2;
+    time_tick <= time_tick + 43'd2;
+    merged_group <= 1'($urandom);
     for (int crate = 0; crate < NUM_CRATES; crate++) begin
       result_valid[crate] <= (result_enable[crate] && (cycle + 1) % SLOT_CYCLES == result_cycle)
                              || burst_enable[crate];
+      result_group[crate] <= 1'($urandom);
+      merged_send[crate] <= $urandom_range(3) != 0;
       result_epoch[crate] <= random48();
       result_payload[crate] <= random48();
     end
@@ -96,7 +103,8 @@ module tb_history;
   typedef struct packed {
     logic        kind;
     logic [2:0]  crate;
-    logic [43:0] time_value;
+    logic        group;
+    logic [42:0] time_value;
     logic [95:0] fields;
   } entry_t;
 
@@ -158,10 +166,11 @@ module tb_history;
       if (model_accepting) begin
         for (int crate = 0; crate < NUM_CRATES; crate++)
           if (result_valid[crate] && model_select[crate])
-            model_queue.push_back({1'b0, 3'(crate), time_tick, result_epoch[crate], result_payload[crate]});
+            model_queue.push_back({1'b0, 3'(crate), result_group[crate], time_tick, result_epoch[crate],
+                                   result_payload[crate]});
         for (int crate = 0; crate < NUM_CRATES; crate++)
-          if (merged_valid && model_select[8 + crate])
-            model_queue.push_back({1'b1, 3'(crate), time_tick, merged_frame[crate]});
+          if (merged_valid && (merged_send[crate] || plant == "send") && model_select[8 + crate])
+            model_queue.push_back({1'b1, 3'(crate), merged_group, time_tick, merged_frame[crate]});
       end
 
       if (dut.arm) begin
@@ -256,7 +265,10 @@ module tb_history;
     capture = word[0][23:16];
     entry.kind = word[0][28];
     entry.crate = word[0][26:24];
-    entry.time_value = {word[0][11:0], word[1]};
+    entry.group = word[0][29];
+    entry.time_value = {word[0][10:0], word[1]};
+    check(word[0][30] == 1'b0 && word[0][27] == 1'b0 && word[0][15:11] == '0,
+          $sformatf("HIST_DATA0 0x%08h has unused bits set", word[0]));
     entry.fields = {word[2][31:16], word[3], word[2][15:0], word[4]};
   endtask
 
@@ -279,7 +291,9 @@ module tb_history;
       if (n < model_total && n >= oldest) begin
         expected = model_written[n];
         if (plant == "time")
-          expected.time_value = expected.time_value + 44'd1;
+          expected.time_value = expected.time_value + 43'd1;
+        if (plant == "group" && expected.kind)
+          expected.group = !expected.group;
         check(entry == expected, $sformatf("entry %0d is %h, expected %h", n, entry, expected));
       end
     end else begin
@@ -357,9 +371,12 @@ module tb_history;
 
   initial begin
     invalid_seen = 0;
-    for (int crate = 0; crate < NUM_CRATES; crate++)
+    for (int crate = 0; crate < NUM_CRATES; crate++) begin
       result_valid[crate] = 1'b0;
-    time_tick = 44'hFFF_FFF0_0000;
+      result_group[crate] = 1'b0;
+      merged_send[crate] = 1'b0;
+    end
+    time_tick = 43'h7FF_FFF0_0000;
     repeat (5) @(posedge clk_sys);
     rst_sys <= 1'b0;
     repeat (3) @(posedge clk_sys);

@@ -64,6 +64,7 @@ module tb_link_monitor;
   end
 
   logic         results_enable = 1'b0;
+  logic         group2_enable = 1'b0;
   logic         clear_counters = 1'b0;
   logic         reg_select;
   logic         reg_req = 1'b0;
@@ -412,12 +413,16 @@ module tb_link_monitor;
     read_expect(link_register(4, 2), 32'hFFFF_FFF0, "ASYMMETRY sign");
     write(link_register(8, 2), 32'h0000_0030);
     results_enable = 1'b1;
+    group2_enable = 1'b1;
     wait_ticks(8);
     begin
       link_config_t seen;
       int pulses;
       seen = link_config[4];
-      check(seen.asymmetry == 16'hFFF0 && seen.results_enable && seen.enable, "crate 4 settings in clk_link");
+      check(seen.asymmetry == 16'hFFF0 && seen.results_enable && seen.group2_enable && seen.enable,
+            "crate 4 settings in clk_link");
+      read_expect(link_register(4, 1), 32'h301, "LINK_CONTROL with both enables");
+      read_expect(link_register(8, 1), 32'h1, "parent LINK_CONTROL without the crate enables");
       seen = link_config[8];
       check(seen.asymmetry == 16'h0030, "parent settings in clk_link");
       write(link_register(2, 1), 32'h3);
@@ -432,8 +437,13 @@ module tb_link_monitor;
       wait_ticks(8);
       seen = link_config[2];
       check(!seen.enable, "enable cleared");
-      read_expect(link_register(2, 1), 32'h0, "LINK_CONTROL reads enable only");
+      read_expect(link_register(2, 1), 32'h300, "LINK_CONTROL reads the enables and not the retrain");
+      group2_enable = 1'b0;
       write(link_register(2, 1), 32'h1);
+      wait_ticks(8);
+      seen = link_config[7];
+      check(seen.results_enable && !seen.group2_enable, "group 2 off in clk_link");
+      read_expect(link_register(2, 1), 32'h101, "LINK_CONTROL with results alone");
     end
 
     // Status words and the up bits

@@ -50,7 +50,7 @@ run() {
 run sequencer_parity0 pass +parity=0
 
 # Each planted expectation breaks one check
-for plant in tick deadline free order walk bank count clear lead; do
+for plant in tick deadline free management order walk bank count clear lead; do
   run "sequencer_plant_$plant" fail +parity=0 "+plant=$plant"
 done
 

@@ -28,6 +28,7 @@ module tb_sequencer;
   logic        running;
   logic        results_enable;
   logic        release_valid;
+  logic        release_group;
   logic [39:0] release_epoch;
   logic        epoch_restart;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -46,10 +47,10 @@ module tb_sequencer;
   time_base timing (
       .clk_link, .rst_link,
       .settings_valid, .settings_epoch_write, .settings_epoch_length, .settings_align_period,
-      .settings_results_enable(1'b0),
+      .settings_results_enable(1'b0), .settings_group2_enable(1'b0),
       .trigger_request(trigger_request_link), .trigger_request_time(trigger_request_time_link),
       .trigger_request_code(trigger_request_code_link),
-      .time_info, .running, .results_enable, .release_valid, .release_epoch, .epoch_restart,
+      .time_info, .running, .results_enable, .release_valid, .release_group, .release_epoch, .epoch_restart,
       .trigger_valid, .trigger_time, .trigger_code,
       .table_valid(table_valid_link), .table_time(table_time_link), .table_code(table_code_link),
       .fetch_valid(fetch_valid_link), .fetch_started(fetch_link[164]),
@@ -315,6 +316,7 @@ module tb_sequencer;
   bit     expect_output;
   longint expected_fire, expected_code;
   bit     next_hub_align;
+  bit     next_management;
 
   always @(negedge clk_link) begin
     if (!rst_link) begin
@@ -335,6 +337,7 @@ module tb_sequencer;
         output_seen = 0;
       end
       next_hub_align = time_info.next_hub_align;
+      next_management = time_info.next_management;
 
       // Arrivals
       if (table_valid_link) begin
@@ -400,7 +403,7 @@ module tb_sequencer;
           note_miss(0, slot_number, register_queue[0].fire);
           void'(register_queue.pop_front());
         end
-        free = !next_hub_align && !is_result(slot_number + 1 - 5)
+        free = !next_hub_align && (plant == "management" || !next_management) && !is_result(slot_number + 1 - 5)
                && (plant == "free" || !is_result(slot_number + 1 - 6));
         table_ok = table_queue.size() > 0 && table_queue[0].slot_in <= slot_number - 2;
         register_ok = register_queue.size() > 0 && register_queue[0].slot_in <= slot_number - 2;
@@ -501,13 +504,16 @@ module tb_sequencer;
     @(posedge clk_link);
     rst_link <= 1'b0;
 
-    // Shortest epoch and align period, from a new origin
+    // Shortest epoch, from a new origin. With ALIGN_PERIOD = 8 only one
+    // slot in eight is free, fewer than a table entry in every epoch needs,
+    // so the register triggers would find no slot. The default period
+    // leaves five in sixteen.
     wait_slots(4);
     @(posedge clk_link);
     settings_valid <= 1'b1;
     settings_epoch_write <= 1'b1;
     settings_epoch_length <= 16'd4;
-    settings_align_period <= 16'd8;
+    settings_align_period <= 16'd16;
     @(posedge clk_link);
     settings_valid <= 1'b0;
     settings_epoch_write <= 1'b0;

@@ -179,6 +179,15 @@ run time_base_early_slot_end "fail:registered slot end" "$out/tb_time_base/tb_ti
 run time_base_stale_result_ahead "fail:entering result flag" "$out/tb_time_base/tb_time_base" +stale_result_ahead
 run time_base_stale_origin_ahead "fail:entering origin flag" "$out/tb_time_base/tb_time_base" +stale_origin_ahead
 run time_base_stale_origin_copy "fail:origin copy at tick" "$out/tb_time_base/tb_time_base" +stale_origin_copy
+# Planted wrong expectations for the group-2 flags, the epoch position, the
+# group-2 release, hub windows that ignore slot n + 6 and a management slot
+# one slot late
+for plant in "group2_slot:next_group2_result_slot" "position:next_position" \
+             "group2_release:group-2 release after its result slot" "hub_n6:free slot for triggers" \
+             "management_late:management slot"; do
+  name=${plant%%:*}
+  run "time_base_plant_$name" "fail:${plant#*:}" "$out/tb_time_base/tb_time_base" "+plant=$name"
+done
 # restart_slot held at its old value past the new origin, and a restart
 # read left out
 run time_base_stale_restart_slot "fail:restart match at tick" "$out/tb_time_base/tb_time_base" +stale_restart_slot
@@ -208,6 +217,7 @@ build_icarus tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \
 run hub_regs_verilator pass "$out/tb_hub_regs/tb_hub_regs"
 run hub_regs_icarus pass vvp -n "$out/tb_hub_regs.vvp"
 run hub_regs_merge_silent "fail:merge forwarding" "$out/tb_hub_regs/tb_hub_regs" +merge_silent
+run hub_regs_plant_group2 "fail:CONTROL bit 2 kept beside a counter clear" "$out/tb_hub_regs/tb_hub_regs" +plant_group2
 
 # Whole hub start-up with both divider phases
 top_files=("$rtl/hub_pkg.sv" "$rtl/host_eth_pkg.sv" "$rtl/link_code_pkg.sv")

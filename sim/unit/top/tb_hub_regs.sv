@@ -28,7 +28,7 @@ module tb_hub_regs;
   logic [31:0]  unit_wdata;
   logic [31:0]  unit_rdata [NUM_TARGETS];
   logic [47:0]  time_tick_sys = 48'h0123_4567_89AB;
-  logic         settings_valid, settings_epoch_write, settings_results_enable;
+  logic         settings_valid, settings_epoch_write, settings_results_enable, settings_group2_enable;
   logic [15:0]  settings_epoch_length, settings_align_period;
   logic         trigger_request;
   logic [47:0]  trigger_request_time, trigger_request_code;
@@ -63,6 +63,10 @@ module tb_hub_regs;
   logic [15:0] merge_seen;
   bit merge_silent;
   initial merge_silent = $test$plusargs("merge_silent");
+
+  // A planted wrong expectation of the CONTROL bit 2 rule
+  bit plant_group2;
+  initial plant_group2 = $test$plusargs("plant_group2");
   always @(posedge clk_sys) begin
     merge_pipe <= {merge_pipe[1:0], merge_select && merge_req && !merge_silent};
     if (merge_select && merge_req)
@@ -135,6 +139,13 @@ module tb_hub_regs;
     read_expect(16'h0004, 32'd8, "EPOCH_LENGTH default");
     read_expect(16'h0005, 32'd16, "ALIGN_PERIOD default");
 
+    // ALIGN_PERIOD below 9 ignored
+    write(16'h0005, 32'd8);
+    read_expect(16'h0005, 32'd16, "ALIGN_PERIOD of 8 ignored");
+    write(16'h0005, 32'd9);
+    read_expect(16'h0005, 32'd9, "ALIGN_PERIOD of 9 taken");
+    write(16'h0005, 32'd16);
+
     // Unmapped and read-only
     access(1'b0, 16'h0009, '0, rdata, unmapped, cycles);
     check(cycles == 1 && unmapped && rdata == 0, "unmapped global address");
@@ -163,6 +174,40 @@ module tb_hub_regs;
     write(16'h0004, 32'd20);
     read_expect(16'h0004, 32'd12, "EPOCH_LENGTH ignored while results enabled");
     read_expect(16'h0003, 32'h2, "CONTROL");
+
+    // Group-2 enable, changed only by a write that finds results disabled
+    write(16'h0003, 32'h6);
+    read_expect(16'h0003, 32'h2, "CONTROL bit 2 kept in a write that finds results enabled");
+    write(16'h0003, 32'h4);
+    read_expect(16'h0003, 32'h0, "CONTROL bit 2 kept in a write that disables results");
+    check(!settings_group2_enable, "group-2 enable sent while CONTROL bit 2 is clear");
+    write(16'h0003, 32'h4);
+    read_expect(16'h0003, 32'h4, "CONTROL bit 2 set while results are disabled");
+    check(settings_group2_enable && !settings_results_enable, "group 2 alone sent");
+    write(16'h0003, 32'h2);
+    read_expect(16'h0003, 32'h2, "CONTROL bit 2 cleared in a write that enables results");
+    write(16'h0003, 32'h0);
+    fork
+      write(16'h0003, 32'h6);
+      begin
+        // The settings pulse of the write before may still be up
+        wait (!settings_valid);
+        wait (settings_valid);
+        check(settings_results_enable && settings_group2_enable,
+              "both enables sent in one settings word by a write from disabled");
+      end
+    join
+    read_expect(16'h0003, 32'h6, "CONTROL both bits set at once from disabled");
+    fork
+      write(16'h0003, 32'h102);
+      begin
+        wait (clear_counters);
+        check(settings_valid && settings_results_enable && settings_group2_enable,
+              "counter clear with the enables in force");
+      end
+    join
+    read_expect(16'h0003, plant_group2 ? 32'h2 : 32'h6, "CONTROL bit 2 kept beside a counter clear");
+    check(settings_group2_enable, "group-2 enable kept beside a counter clear");
 
     // Time latch
     read_expect(16'h0006, 32'h4567_89AB, "TIME_LO");

@@ -13,6 +13,7 @@ module tb_time_base;
   logic [15:0] settings_epoch_length = 16'd8;
   logic [15:0] settings_align_period = 16'd16;
   logic        settings_results_enable = 1'b0;
+  logic        settings_group2_enable = 1'b0;
   logic        trigger_request = 1'b0;
   logic [47:0] trigger_request_time = '0;
   logic [47:0] trigger_request_code = '0;
@@ -26,6 +27,7 @@ module tb_time_base;
   logic        running;
   logic        results_enable;
   logic        release_valid;
+  logic        release_group;
   logic [39:0] release_epoch;
   logic        trigger_valid;
   logic [47:0] trigger_time;
@@ -51,6 +53,15 @@ module tb_time_base;
 
   int errors = 0;
   int releases = 0;
+  int group2_releases = 0;
+  int management_slots = 0;
+  int positions_checked = 0;
+  bit group2_setting = 1'b0;
+  longint last_accept_slot = -100;
+
+  // Planted wrong expectations, each of which must fail on its own check
+  string plant;
+  initial if (!$value$plusargs("plant=%s", plant)) plant = "";
   int results = 0;
   int align_pairs = 0;
   int hub_align_pairs = 0;
@@ -218,10 +229,22 @@ module tb_time_base;
     return (slot_number - longint'(time_info.epoch_origin)) / time_info.epoch_length - 1;
   endfunction
 
+  function automatic bit is_merged(input longint slot_number);
+    return is_result(slot_number - MERGE_SLOT_OFFSET)
+           || (plant != "hub_n6" && is_result(slot_number - MERGE_SLOT_OFFSET_GROUP2));
+  endfunction
+
+  function automatic longint position_of(input longint slot_number);
+    longint offset;
+    offset = (slot_number - longint'(time_info.epoch_origin)) % longint'(time_info.epoch_length);
+    return offset < 0 ? offset + longint'(time_info.epoch_length) : offset;
+  endfunction
+
   // Flags seen per slot, from the cycle before the slot starts
   localparam int SLOTS_KEPT = 4096;
   bit align_seen [SLOTS_KEPT];
   bit hub_align_seen [SLOTS_KEPT];
+  bit management_seen [SLOTS_KEPT];
   longint last_boundary_checked = 0;
   longint align_start_tick = 0;
 
@@ -246,15 +269,37 @@ module tb_time_base;
         if (time_info.next_result_slot)
           results++;
         check(slot_number + 1 < SLOTS_KEPT, "slot inside the recorded range");
+        check(time_info.next_group2_result_slot == is_result(slot_number + (plant == "group2_slot" ? 1 : 0)),
+              "next_group2_result_slot");
+        check(port_time.next_group2_result_slot == time_info.next_group2_result_slot
+              && port_time.next_management == time_info.next_management
+              && port_time.next_position == time_info.next_position, "port view of the new flags");
+        if (slot_number >= last_accept_slot + 4) begin
+          positions_checked++;
+          check(longint'(time_info.next_position) == (position_of(slot_number + 1) + (plant == "position" ? 1 : 0))
+                                                     % longint'(time_info.epoch_length), "next_position");
+        end
         align_seen[int'(slot_number + 1) % SLOTS_KEPT] = time_info.next_align_request;
         hub_align_seen[int'(slot_number + 1) % SLOTS_KEPT] = time_info.next_hub_align;
+        management_seen[int'(slot_number + 1) % SLOTS_KEPT] = time_info.next_management;
+        if (time_info.next_management)
+          management_slots++;
         if (time_info.next_align_request)
-          check(!is_result(slot_number + 1), "align request on a result frame");
+          check(!is_result(slot_number + 1) && !is_result(slot_number), "align request on a result frame");
         if (time_info.next_hub_align)
-          check(!is_result(slot_number + 1 - MERGE_SLOT_OFFSET), "hub align on a merged slot");
+          check(!is_merged(slot_number + 1), "hub align on a merged slot");
+        if (time_info.next_management)
+          check(!is_merged(slot_number + 1) && !time_info.next_hub_align, "management slot merged or in a window");
       end
 
+      // The scheduler's free slot: no hub window, management or merged slot
+      if (time_info.slot_tick == 6'd27 && time_info.tick > 400)
+        check(dut.next_slot_free == (!time_info.next_hub_align && !time_info.next_management
+                                     && !is_merged(slot_number + 1)), "free slot for triggers");
+
       // Numbering restart at tick 2 of slot O + 3
+      if (dut.epoch_accept)
+        last_accept_slot = slot_number;
       if (epoch_restart) begin
         restarts++;
         restart_slot = slot_number;
@@ -262,8 +307,8 @@ module tb_time_base;
         check(slot_number == longint'(time_info.epoch_origin) + 3, "restart slot");
       end
 
-      // Release at tick 30 of slot n + 3
-      if (release_valid) begin
+      // Releases at tick 30 of slot n + 3 (group 1) and n + 4 (group 2)
+      if (release_valid && !release_group) begin
         releases++;
         check(time_info.slot_tick == 6'd30, "release tick");
         if (!(results_enable && is_result(slot_number - 3)))
@@ -274,8 +319,68 @@ module tb_time_base;
       end else if (time_info.slot_tick == 6'd30 && results_enable && time_info.tick > 400
                    && slot_number - 3 - longint'(time_info.epoch_origin) >= 0)
         check(!is_result(slot_number - 3), "missing release");
+
+      if (release_valid && release_group) begin
+        group2_releases++;
+        check(time_info.slot_tick == 6'd30, "group-2 release tick");
+        check(results_enable && dut.group2_enable && is_result(slot_number - (plant == "group2_release" ? 3 : 4)),
+              "group-2 release after its result slot");
+        check(longint'(release_epoch) == epoch_of_result(slot_number - 4), "group-2 release epoch");
+      end else if (time_info.slot_tick == 6'd30 && results_enable && dut.group2_enable && time_info.tick > 400
+                   && slot_number - 4 - longint'(time_info.epoch_origin) >= 0)
+        check(!is_result(slot_number - 4), "missing group-2 release");
     end
   end
+
+  // Clear pairs: crate windows avoid result frames n and n + 1, hub windows
+  // merged slots n + 5 and n + 6
+  function automatic bit crate_pair_clear(input longint start);
+    return !is_result(start - 1) && !is_result(start) && !is_result(start + 1);
+  endfunction
+
+  function automatic bit hub_pair_clear(input longint start);
+    return !is_merged(start) && !is_merged(start + 1);
+  endfunction
+
+  // Management slots and the longest run closed to triggers
+  // A management slot is the first slot after each hub window that is
+  // neither merged nor in a hub window. Expects the hub windows seen from
+  // first_slot on to be right, which the window checks cover.
+  int longest_blocked;
+
+  task automatic check_management(input longint first_slot, input longint last_slot);
+    bit due;
+    bit started;
+    int run_length;
+    due = 1'b0;
+    started = 1'b0;
+    run_length = 0;
+    longest_blocked = 0;
+    for (longint t = first_slot; t <= last_slot; t++) begin
+      bit expected;
+      bit window;
+      window = hub_align_seen[int'(t) % SLOTS_KEPT];
+      expected = due && !window && !is_merged(t);
+      if (plant == "management_late")
+        expected = due && !window && !is_merged(t) && !(hub_align_seen[int'(t - 1) % SLOTS_KEPT]);
+      if (expected)
+        due = 1'b0;
+      if (window && !hub_align_seen[int'(t + 1) % SLOTS_KEPT])
+        due = 1'b1;
+      // Checked from the first window in the range on
+      started |= window;
+      if (started)
+        check(management_seen[int'(t) % SLOTS_KEPT] == expected,
+              $sformatf("management slot %0d: seen %0b, expected %0b", t, management_seen[int'(t) % SLOTS_KEPT],
+                        expected));
+      if (window || management_seen[int'(t) % SLOTS_KEPT] || is_merged(t))
+        run_length++;
+      else
+        run_length = 0;
+      if (run_length > longest_blocked)
+        longest_blocked = run_length;
+    end
+  endtask
 
   // Align windows: one pair per period, the first clear pair at or after
   // each boundary
@@ -287,7 +392,7 @@ module tb_time_base;
       int found_crate;
       int found_hub;
       start = boundary;
-      while (is_result(start) || is_result(start + 1))
+      while (!crate_pair_clear(start))
         start++;
       check(align_seen[int'(start)] && align_seen[int'(start) + 1], $sformatf("align pair at slot %0d", start));
       found_crate = 0;
@@ -332,13 +437,12 @@ module tb_time_base;
         crate_due = 1'b1;
         hub_due = 1'b1;
       end
-      if (crate_due && !is_result(t) && !is_result(t + 1) && !crate_window[int'(t) % SLOTS_KEPT]) begin
+      if (crate_due && crate_pair_clear(t) && !crate_window[int'(t) % SLOTS_KEPT]) begin
         crate_window[int'(t) % SLOTS_KEPT] = 1'b1;
         crate_window[int'(t + 1) % SLOTS_KEPT] = 1'b1;
         crate_due = 1'b0;
       end
-      if (hub_due && !is_result(t - MERGE_SLOT_OFFSET) && !is_result(t + 1 - MERGE_SLOT_OFFSET)
-          && !hub_window[int'(t) % SLOTS_KEPT]) begin
+      if (hub_due && hub_pair_clear(t) && !hub_window[int'(t) % SLOTS_KEPT]) begin
         hub_window[int'(t) % SLOTS_KEPT] = 1'b1;
         hub_window[int'(t + 1) % SLOTS_KEPT] = 1'b1;
         hub_due = 1'b0;
@@ -366,6 +470,7 @@ module tb_time_base;
     settings_epoch_length = time_info.epoch_length;
     settings_align_period = 16'(period);
     settings_results_enable = results_enable;
+    settings_group2_enable = group2_setting;
     @(negedge clk_link);
     settings_valid = 1'b0;
   endtask
@@ -378,6 +483,7 @@ module tb_time_base;
     settings_epoch_length = 16'(length);
     settings_align_period = 16'(period);
     settings_results_enable = enable;
+    settings_group2_enable = group2_setting;
     @(negedge clk_link);
     settings_valid = 1'b0;
     settings_epoch_write = 1'b0;
@@ -391,7 +497,8 @@ module tb_time_base;
     $display("restart match read %0d times, %0d mismatches, %0d accepted epochs", restart_reads,
              restart_mismatches, epoch_accepts);
 
-    $display("checked %0d result slots, %0d releases, %0d align periods", results, releases, align_pairs);
+    $display("checked %0d result slots, %0d releases, %0d group-2 releases, %0d align periods, %0d management slots, %0d positions",
+             results, releases, group2_releases, align_pairs, management_slots, positions_checked);
     if (errors == 0)
       $display("PASS tb_time_base");
     else
@@ -456,14 +563,18 @@ module tb_time_base;
       finish_run();
     end
 
-    // Defaults: E = 8 from slot 0, results on. +wrong_period gives the
-    // time base a period the checker does not expect.
+    // Defaults: E = 8 from slot 0, results and group 2 on. +wrong_period
+    // gives the time base a period the checker does not expect.
+    group2_setting = 1'b1;
     send_settings(1'b0, 8, 16, 1'b1);
     if ($test$plusargs("wrong_period"))
       send_settings(1'b0, 8, 17, 1'b1);
     repeat (40 * 200) @(posedge clk_link);
     check_align_windows(8, longint'(time_info.slot) - 2, 16);
-    check(releases > 20, "releases seen with the default epoch");
+    check_management(8, longint'(time_info.slot) - 2);
+    $display("E = 8, ALIGN_PERIOD = 16: longest run closed to triggers %0d slots", longest_blocked);
+    check(longest_blocked <= 7, "longest blocked run at E = 8");
+    check(releases > 20 && group2_releases > 20, "releases of both groups seen with the default epoch");
 
     // A length write while results are enabled is ignored
     send_settings(1'b1, 5, 16, 1'b1);
@@ -484,6 +595,9 @@ module tb_time_base;
     releases = 0;
     repeat (40 * 300) @(posedge clk_link);
     check_align_windows(expected_origin + 8, longint'(time_info.slot) - 2, 12);
+    check_management(expected_origin + 8, longint'(time_info.slot) - 2);
+    $display("E = 5, ALIGN_PERIOD = 12: longest run closed to triggers %0d slots", longest_blocked);
+    check(longest_blocked <= 7, "longest blocked run at E = 5");
     check(releases > 30, "releases seen with the new epoch");
     check(restarts == 2 && restart_slot == expected_origin + 3, "one restart after reset and one at the new origin");
 
@@ -536,6 +650,8 @@ module tb_time_base;
       repeat (40 * 60) @(negedge clk_link);
 
       check_period_changes(first_slot, longint'(time_info.slot) - 2);
+      check_management(first_slot, longint'(time_info.slot) - 2);
+      $display("across the period changes: longest run closed to triggers %0d slots", longest_blocked);
       $display("align period changes checked from slot %0d to %0d", first_slot, time_info.slot - 2);
     end
 
@@ -553,7 +669,7 @@ module tb_time_base;
       @(negedge clk_link);
     check(trigger_valid && trigger_code == 48'hDEAD_BEEF_0001, "register trigger sent");
     check(time_info.slot_tick == 6'd29 && longint'(time_info.slot) >= trigger_slot + 2, "register trigger slot");
-    check(!time_info.next_hub_align, "register trigger slot free");
+    check(!time_info.next_hub_align && !time_info.next_management, "register trigger slot free");
     @(negedge clk_link);
     check(!trigger_valid, "trigger pulse length");
 
@@ -589,6 +705,51 @@ module tb_time_base;
       check(pulses == 1, "one offset change pulse");
       check(time_info.next_offset_fraction == 5'h1D, "offset fraction");
       check(time_info.slot == 40'(time_info.tick / 40), "slot grid after the offset");
+    end
+
+    // Shortest epoch with both groups and ALIGN_PERIOD = 8: two hub windows
+    // fit only across an epoch boundary, so the blocked run is merged 2,
+    // window 2, merged 2 and management 1. Then group 2 off, with no
+    // group-2 release.
+    begin
+      int group2_before;
+      send_settings(1'b0, 5, 12, 1'b0);
+      write_slot = longint'(time_info.slot);
+      send_settings(1'b1, 4, 8, 1'b0);
+      expected_origin = ((write_slot + 64 + 63) / 64) * 64;
+      send_settings(1'b0, 4, 8, 1'b1);
+      while (longint'(time_info.slot) < expected_origin + 8)
+        @(negedge clk_link);
+      write_slot = longint'(time_info.slot);
+      repeat (40 * 200) @(posedge clk_link);
+      check_align_windows(write_slot, longint'(time_info.slot) - 2, 8);
+      check_management(write_slot, longint'(time_info.slot) - 2);
+      $display("E = 4, ALIGN_PERIOD = 8: longest run closed to triggers %0d slots", longest_blocked);
+      check(longest_blocked == 7, "longest blocked run at E = 4 with an align period of 8");
+
+      // At E = 5 the management slot takes the one slot of an epoch that
+      // a hub window and the merged slots leave, and with ALIGN_PERIOD = 8
+      // windows fall in consecutive epochs, so 12 slots in a row are closed
+      send_settings(1'b0, 4, 8, 1'b0);
+      write_slot = longint'(time_info.slot);
+      send_settings(1'b1, 5, 8, 1'b0);
+      expected_origin = ((write_slot + 64 + 63) / 64) * 64;
+      send_settings(1'b0, 5, 8, 1'b1);
+      while (longint'(time_info.slot) < expected_origin + 8)
+        @(negedge clk_link);
+      write_slot = longint'(time_info.slot);
+      repeat (40 * 200) @(posedge clk_link);
+      check_align_windows(write_slot, longint'(time_info.slot) - 2, 8);
+      check_management(write_slot, longint'(time_info.slot) - 2);
+      $display("E = 5, ALIGN_PERIOD = 8: longest run closed to triggers %0d slots", longest_blocked);
+      check(longest_blocked == 12, "longest blocked run at E = 5 with an align period of 8");
+
+      send_settings(1'b0, 5, 8, 1'b0);
+      group2_setting = 1'b0;
+      send_settings(1'b0, 5, 8, 1'b1);
+      group2_before = group2_releases;
+      repeat (40 * 50) @(posedge clk_link);
+      check(group2_releases == group2_before, "no group-2 release with group 2 off");
     end
 
     finish_run();

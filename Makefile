@@ -26,7 +26,7 @@ PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_slice_cell
 SYNTH_OPTIONS := -nowidelut
 
 .PHONY: all ci full lint pins synth synth-twice packcheck pnr timing seeds pack ooc crossings io-budget hold sizes \
-        sim test model unit fourstate faults placement smoke coverage release clean FORCE
+        sim test model unit fourstate faults placement smoke coverage release clean sizes-compare FORCE
 
 all: ci
 
@@ -90,6 +90,23 @@ sizes:
 	@mkdir -p $(BUILD)/sizes
 	printf '%s\n' $(RTL) > $(BUILD)/sizes/files.f
 	python3 flow/unit_sizes.py --filelist $(BUILD)/sizes/files.f --out $(BUILD)/sizes
+
+# Sizes of this tree and of the RTL of commit BASE, from one run of the same
+# tools, with the merge engine held to a tenth over BASE and to its block
+# RAMs (outside CI), e.g. make sizes-compare BASE=26525d7
+COMPARE := $(BUILD)/sizes-compare
+ENGINE_BUDGET := 1.10
+
+sizes-compare:
+	@test -n "$(BASE)" || { echo "sizes-compare: set BASE=<commit>"; exit 1; }
+	rm -rf $(COMPARE)
+	mkdir -p $(COMPARE)/base_rtl
+	git archive $(BASE) rtl | tar -x -C $(COMPARE)/base_rtl
+	printf '%s\n' $(RTL) > $(COMPARE)/files.f
+	cd $(COMPARE)/base_rtl && { echo rtl/hub_pkg.sv; ls rtl/*_pkg.sv | grep -vx rtl/hub_pkg.sv | LC_ALL=C sort; \
+	    ls rtl/*.sv | grep -v '_pkg\.sv$$' | LC_ALL=C sort; } | sed 's|^|$(COMPARE)/base_rtl/|' > ../base_files.f
+	python3 flow/unit_sizes.py --filelist $(COMPARE)/files.f --base-filelist $(COMPARE)/base_files.f \
+	    --out $(COMPARE) --budget "Alignment and merge engine=$(ENGINE_BUDGET)"
 
 # Packing check for CI
 

@@ -27,9 +27,11 @@ module crate_port
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         merged_valid,
+  input  logic         merged_group,
   input  logic [95:0]  merged_frame,
 
   output logic         result_valid,
+  output logic         result_group,
   output logic [47:0]  result_epoch,
   output logic [47:0]  result_payload,
 
@@ -101,10 +103,12 @@ module crate_port
   logic [47:0]  port_trigger_time;
   logic [47:0]  port_trigger_code;
   logic         port_merged_valid;
+  logic         port_merged_group;
   logic [95:0]  port_merged_frame;
   link_config_t port_config;
   logic         port_clear;
   logic         core_result_valid;
+  logic         core_result_group;
   logic [47:0]  core_result_epoch;
   logic [47:0]  core_result_payload;
   link_status_t core_status;
@@ -118,9 +122,12 @@ module crate_port
     core_time <= port_time;
     port_trigger_time <= trigger_time;
     port_trigger_code <= trigger_code;
-    if (merged_valid)
+    if (merged_valid) begin
+      port_merged_group <= merged_group;
       port_merged_frame <= merged_frame;
+    end
     port_config <= link_config;
+    result_group <= core_result_group;
     result_epoch <= core_result_epoch;
     result_payload <= core_result_payload;
     if (boundary_reset) begin
@@ -149,8 +156,8 @@ module crate_port
     .clk_link, .rst_link_ahead, .rst_link_set,
     .port_time(core_time), .trigger_valid(port_trigger_valid),
     .trigger_time(port_trigger_time), .trigger_code(port_trigger_code),
-    .merged_valid(port_merged_valid), .merged_frame(port_merged_frame),
-    .result_valid(core_result_valid), .result_epoch(core_result_epoch),
+    .merged_valid(port_merged_valid), .merged_group(port_merged_group), .merged_frame(port_merged_frame),
+    .result_valid(core_result_valid), .result_group(core_result_group), .result_epoch(core_result_epoch),
     .result_payload(core_result_payload),
     .link_config(port_config), .clear_counters(port_clear), .status(core_status), .events(core_events),
     .rx_word, .tx_word, .delay_loadn, .delay_move, .delay_direction

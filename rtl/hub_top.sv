@@ -195,6 +195,7 @@ module hub_top
   logic        time_running;
   logic        results_enable_link;
   logic        release_link;
+  logic        release_group_link;
   logic [39:0] release_epoch_link;
   logic        trigger_valid;
   logic [47:0] trigger_time;
@@ -205,9 +206,6 @@ module hub_top
   logic [15:0] settings_align_period_link;
   logic        settings_results_enable_link;
   logic        settings_group2_enable_link;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        release_group_link;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        trigger_request_link;
   logic [47:0] trigger_request_time_link;
   logic [47:0] trigger_request_code_link;
@@ -278,12 +276,15 @@ module hub_top
   time_info_t  time_info_q2;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        release_link_q, release_link_q2;
+  logic        release_group_link_q, release_group_link_q2;
   logic [39:0] release_epoch_link_q, release_epoch_link_q2;
   logic        epoch_restart_link_q, epoch_restart_link_q2;
 
   always_ff @(posedge clk_link) begin
     time_info_q <= time_info;
     time_info_q2 <= time_info_q;
+    release_group_link_q <= release_group_link;
+    release_group_link_q2 <= release_group_link_q;
     release_epoch_link_q <= release_epoch_link;
     release_epoch_link_q2 <= release_epoch_link_q;
     if (rst_link) begin
@@ -326,9 +327,12 @@ module hub_top
   // Crate ports
   // Crates 0 to 3 sit in the left banks, 4 to 7 in the right banks.
   logic         merged_valid_link;
+  logic         merged_group_link;
+  logic         merged_send_link [NUM_CRATES];
   logic [95:0]  merged_frame_link [NUM_CRATES];
   logic         clear_counters_link;
   logic         result_valid_link [NUM_CRATES];
+  logic         result_group_link [NUM_CRATES];
   logic [47:0]  result_epoch_link [NUM_CRATES];
   logic [47:0]  result_payload_link [NUM_CRATES];
   link_config_t link_config [MONITOR_LINKS];
@@ -346,10 +350,12 @@ module hub_top
   logic [47:0]  trigger_time_mid [NUM_CRATES];
   logic [47:0]  trigger_code_mid [NUM_CRATES];
   logic         merged_valid_mid [NUM_CRATES];
+  logic         merged_group_mid [NUM_CRATES];
   logic [95:0]  merged_frame_mid [NUM_CRATES];
   link_config_t link_config_mid [NUM_CRATES];
   logic         clear_counters_mid [NUM_CRATES];
   logic         result_valid_port [NUM_CRATES];
+  logic         result_group_port [NUM_CRATES];
   logic [47:0]  result_epoch_port [NUM_CRATES];
   logic [47:0]  result_payload_port [NUM_CRATES];
   link_report_t link_report_port [NUM_CRATES];
@@ -363,20 +369,23 @@ module hub_top
         .q({port_time_mid[c], trigger_valid_mid[c], trigger_time_mid[c], trigger_code_mid[c]})
     );
 
-    replica_register #(.W(97 + $bits(link_config_t) + 1)) to_port_copy (
+    // A crate that is not subscribed to group 2 is not given its frame
+    replica_register #(.W(98 + $bits(link_config_t) + 1)) to_port_copy (
         .clk(clk_link),
-        .d({merged_valid_link, merged_frame_link[c], link_config[c], clear_counters_link}),
-        .q({merged_valid_mid[c], merged_frame_mid[c], link_config_mid[c], clear_counters_mid[c]})
+        .d({merged_valid_link && merged_send_link[c], merged_group_link, merged_frame_link[c],
+            link_config[c], clear_counters_link}),
+        .q({merged_valid_mid[c], merged_group_mid[c], merged_frame_mid[c], link_config_mid[c],
+            clear_counters_mid[c]})
     );
 
     link_event_t events_port;
 
-    replica_register #(.W(97 + $bits(link_report_t) + $bits(link_event_t))) from_port_copy (
+    replica_register #(.W(98 + $bits(link_report_t) + $bits(link_event_t))) from_port_copy (
         .clk(clk_link),
-        .d({result_valid_port[c], result_epoch_port[c], result_payload_port[c], link_report_port[c],
-            events_port}),
-        .q({result_valid_link[c], result_epoch_link[c], result_payload_link[c], link_report[c],
-            link_events[c]})
+        .d({result_valid_port[c], result_group_port[c], result_epoch_port[c], result_payload_port[c],
+            link_report_port[c], events_port}),
+        .q({result_valid_link[c], result_group_link[c], result_epoch_link[c], result_payload_link[c],
+            link_report[c], link_events[c]})
     );
 
     crate_port port (
@@ -394,8 +403,10 @@ module hub_top
         .trigger_code(trigger_code_mid[c]),
         .port_index(3'(c)),
         .merged_valid(merged_valid_mid[c]),
+        .merged_group(merged_group_mid[c]),
         .merged_frame(merged_frame_mid[c]),
         .result_valid(result_valid_port[c]),
+        .result_group(result_group_port[c]),
         .result_epoch(result_epoch_port[c]),
         .result_payload(result_payload_port[c]),
         .link_config(link_config_mid[c]),
@@ -418,36 +429,38 @@ module hub_top
 
   // clk_link to clk_sys
   logic         result_valid_sys [NUM_CRATES];
+  logic         result_group_sys [NUM_CRATES];
   logic [47:0]  result_epoch_sys [NUM_CRATES];
   logic [47:0]  result_payload_sys [NUM_CRATES];
   logic         release_sys;
+  logic         release_group_sys;
   logic [39:0]  release_epoch_sys;
   logic [47:0]  time_tick_sys;
 
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_result_crossing
-    link_to_sys #(.W(96)) crossing (
+    link_to_sys #(.W(97)) crossing (
         .clk_link(clk_link),
         .rst_link(rst_link_copy[RESET_TO_SYS]),
         .tick_parity(parity_copy[c]),
         .valid_link(result_valid_link[c]),
-        .data_link({result_epoch_link[c], result_payload_link[c]}),
+        .data_link({result_group_link[c], result_epoch_link[c], result_payload_link[c]}),
         .clk_sys(clk_sys),
         .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
         .valid_sys(result_valid_sys[c]),
-        .data_sys({result_epoch_sys[c], result_payload_sys[c]})
+        .data_sys({result_group_sys[c], result_epoch_sys[c], result_payload_sys[c]})
     );
   end
 
-  link_to_sys #(.W(40)) release_crossing (
+  link_to_sys #(.W(41)) release_crossing (
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_TO_SYS]),
       .tick_parity(parity_copy[2 * NUM_CRATES]),
       .valid_link(release_link_q2),
-      .data_link(release_epoch_link_q2),
+      .data_link({release_group_link_q2, release_epoch_link_q2}),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
       .valid_sys(release_sys),
-      .data_sys(release_epoch_sys)
+      .data_sys({release_group_sys, release_epoch_sys})
   );
 
   logic epoch_restart_sys;
@@ -486,6 +499,8 @@ module hub_top
 
   // Merge engine
   logic         merged_valid_sys;
+  logic         merged_group_sys;
+  logic         merged_send_sys [NUM_CRATES];
   logic [95:0]  merged_frame_sys [NUM_CRATES];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [39:0]  released_epoch;
@@ -504,12 +519,16 @@ module hub_top
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_MERGE]),
       .result_valid(result_valid_sys),
+      .result_group(result_group_sys),
       .result_epoch(result_epoch_sys),
       .result_payload(result_payload_sys),
       .release_valid(release_sys),
+      .release_group(release_group_sys),
       .release_epoch(release_epoch_sys),
       .epoch_restart(epoch_restart_sys),
       .merged_valid(merged_valid_sys),
+      .merged_group(merged_group_sys),
+      .merged_send(merged_send_sys),
       .merged_frame(merged_frame_sys),
       .released_epoch(released_epoch),
       .clear_counters(clear_counters),
@@ -524,20 +543,20 @@ module hub_top
   );
 
   // clk_sys to clk_link, one crossing per crate
-  // The header (source mask and epoch) is the same in all eight frames, so
-  // it crosses once, beside the merge engine, and only the payloads cross
-  // per crate.
+  // The header (group, source mask and epoch) is the same in all eight
+  // frames, so it crosses once, beside the merge engine, and only the
+  // payloads and send bits cross per crate.
   logic [47:0] merged_header_link;
   logic [47:0] merged_payload_link [NUM_CRATES];
 
-  sys_to_link #(.W(48)) merged_header_crossing (
+  sys_to_link #(.W(49)) merged_header_crossing (
       .valid_sys(merged_valid_sys),
-      .data_sys(merged_frame_sys[0][95:48]),
+      .data_sys({merged_group_sys, merged_frame_sys[0][95:48]}),
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_TO_LINK]),
       .tick_parity(parity_copy[2 * NUM_CRATES + 5]),
       .valid_link(merged_valid_link),
-      .data_link(merged_header_link)
+      .data_link({merged_group_link, merged_header_link})
   );
 
   for (genvar c = 0; c < NUM_CRATES; c++) begin : g_merged_crossing
@@ -545,14 +564,14 @@ module hub_top
     logic payload_valid;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    sys_to_link #(.W(48)) crossing (
+    sys_to_link #(.W(49)) crossing (
         .valid_sys(merged_valid_sys),
-        .data_sys(merged_frame_sys[c][47:0]),
+        .data_sys({merged_send_sys[c], merged_frame_sys[c][47:0]}),
         .clk_link(clk_link),
         .rst_link(rst_link_copy[RESET_TO_LINK]),
         .tick_parity(parity_copy[NUM_CRATES + c]),
         .valid_link(payload_valid),
-        .data_link(merged_payload_link[c])
+        .data_link({merged_send_link[c], merged_payload_link[c]})
     );
 
     assign merged_frame_link[c] = {merged_header_link, merged_payload_link[c]};
@@ -695,19 +714,6 @@ module hub_top
 
   assign history_trigger_valid = trigger_request || entry_valid_sys;
   assign history_trigger_code = entry_valid_sys ? entry_code_sys[31:0] : trigger_request_code[31:0];
-
-  // Result groups and merged sends, group 1 and every crate until the
-  // ports and the merge engine give them
-  logic result_group_sys [NUM_CRATES];
-  logic merged_group_sys;
-  logic merged_send_sys [NUM_CRATES];
-
-  assign merged_group_sys = 1'b0;
-
-  for (genvar c = 0; c < NUM_CRATES; c++) begin : g_history_group
-    assign result_group_sys[c] = 1'b0;
-    assign merged_send_sys[c] = 1'b1;
-  end
 
   history_capture history (
       .clk_sys(clk_sys),

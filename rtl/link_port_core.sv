@@ -25,9 +25,11 @@ module link_port_core
   input  logic [47:0]  trigger_code,
 
   input  logic         merged_valid,
+  input  logic         merged_group,
   input  logic [95:0]  merged_frame,
 
   output logic         result_valid,
+  output logic         result_group,
   output logic [47:0]  result_epoch,
   output logic [47:0]  result_payload,
 
@@ -166,6 +168,7 @@ module link_port_core
   logic        delay_request;
   logic [8:0]  delay_value;
   logic        delay_sent;
+  logic [2:0]  delay_distance;
   logic        sync_request;
   logic [15:0] sync_offset;
   logic [4:0]  sync_rounding;
@@ -173,7 +176,7 @@ module link_port_core
   logic        sync_sent;
   logic [2:0]  config_request;
   logic        config_training;
-  logic        config_results;
+  logic [1:0]  config_results;
   logic [2:0]  config_sent;
   logic        ping_request;
   logic [31:0] ping_sequence;
@@ -185,10 +188,10 @@ module link_port_core
 
   link_transmitter #(.TX_LEAD(TX_LEAD)) transmitter (
     .clk(clk_link), .rst(transmitter_reset), .port_time,
-    .merged_valid, .merged_frame,
+    .merged_valid, .merged_group, .merged_frame,
     .trigger_enable(up), .trigger_valid, .trigger_time, .trigger_code,
-    .align_all, .align_fill(align_fill), .results_enable(link_config.results_enable),
-    .delay_request, .delay_value, .delay_sent,
+    .align_all, .align_fill(align_fill), .group2_enable(link_config.group2_enable),
+    .delay_request, .delay_value, .delay_sent, .delay_distance,
     .sync_request, .sync_offset, .sync_rounding, .sync_sent,
     .config_request, .config_training, .config_results, .config_sent,
     .ping_request, .ping_sequence, .ping_sent, .ping_slot,
@@ -199,14 +202,23 @@ module link_port_core
   always_ff @(posedge clk_link)
     tracker_busy <= tracker_active;
 
-  // Align history: bit k describes the frame decided k slots before the last
+  // Align and result histories: bit k describes the frame decided k slots
+  // before the last. On the grid, the frame done in a slot is the one
+  // decided three before the last, so bit 3 goes with it.
   logic [3:0] align_history;
+  logic [3:0] result_history;
+  logic [3:0] group2_history;
 
   always_ff @(posedge clk_link) begin
-    if (rst_link)
+    if (rst_link) begin
       align_history <= 4'd0;
-    else if (decided)
+      result_history <= 4'd0;
+      group2_history <= 4'd0;
+    end else if (decided) begin
       align_history <= {align_history[2:0], decided_align};
+      result_history <= {result_history[2:0], port_time.next_result_slot};
+      group2_history <= {group2_history[2:0], port_time.next_group2_result_slot};
+    end
   end
 
   // Slot and tick events
@@ -223,7 +235,7 @@ module link_port_core
   logic        at_change_slot;
   logic        change_pending;
   logic [2:0]  change_holdoff;
-  logic [15:0] delay_age;
+  logic [3:0]  delay_age;
   logic        window_pair;
   logic        change_window;
 
@@ -276,11 +288,14 @@ module link_port_core
   logic [8:0]  return_delay;
   logic [15:0] sent_epoch_length;
   logic [39:0] sent_epoch_origin;
-  logic        sent_results;
+  logic [1:0]  sent_results;
   logic [15:0] synced_offset;
   logic [6:0]  search_tap;
 
   assign retrain_edge = link_config.retrain && !retrain_previous;
+  // Value of configuration key 0x03: bit 0 results, bit 1 group 2
+  logic [1:0] results_setting;
+  assign results_setting = {link_config.group2_enable, link_config.results_enable};
   assign next_sequence = ping_sequence + 32'd1;
   // The timer flags are registered from the count, so they are cleared
   // together with it when a state or an attempt starts
@@ -304,9 +319,34 @@ module link_port_core
     else
       echo_match <= frame_done && frame_accepted && frame.kind == CT_ECHO &&
                     frame.timestamp[39:0] == ping_slot && frame.payload[31:0] == ping_sequence;
-  // Align-requested frames are skipped in the error counts because probes
-  // sample them away from the centre
-  assign frame_counted = frame_done && !align_history[3];
+  // A result is taken only in its own frame, 0x42 in a group-1 result frame
+  // and 0x45 in a group-2 result frame while group 2 is enabled. Any other
+  // is refused as a frame of a type not expected there.
+  logic frame_ok;
+  logic result_kind;
+  logic result_placed;
+
+  assign result_kind = frame.kind == CT_RESULT || frame.kind == CT_RESULT_GROUP2;
+  assign result_placed = (frame.kind == CT_RESULT && result_history[3]) ||
+                         (frame.kind == CT_RESULT_GROUP2 && group2_history[3] && link_config.group2_enable);
+  assign frame_ok = frame_accepted && (!result_kind || result_placed);
+
+  // Frame counts a tick after the frame, which keeps the type compares out
+  // of the counter enables. Align-requested frames are skipped in the error
+  // counts because probes sample them away from the centre.
+  logic frame_checked;
+  logic frame_good;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      frame_checked <= 1'b0;
+      frame_counted <= 1'b0;
+    end else begin
+      frame_checked <= frame_done;
+      frame_counted <= frame_done && !align_history[3];
+    end
+    frame_good <= frame_ok;
+  end
   // Registered, so the link goes down a tick after its cause. The second
   // term keeps a cause in the following tick from counting twice.
   always_ff @(posedge clk_link)
@@ -314,26 +354,30 @@ module link_port_core
       go_down <= 1'b0;
     else
       go_down <= !go_down && up &&
-                 ((frame_counted && !frame_accepted && bad_frames == 4'(DOWN_FRAMES - 1)) ||
+                 ((frame_counted && !frame_good && bad_frames == 4'(DOWN_FRAMES - 1)) ||
                   centre_fail || retrain_edge);
   assign search_tap = (search_attempt == 2'd0) ? 7'd64 : (search_attempt == 2'd1) ? 7'd24 : 7'd104;
   always_ff @(posedge clk_link) begin
     epoch_changed <= port_time.epoch_length != sent_epoch_length || port_time.epoch_origin != sent_epoch_origin;
     sync_offset <= 16'((one_way_parent + 24'd8) >> 4) | ({16{one_way_parent[23]}} & 16'hF000);
     sync_rounding <= 5'd8 - {1'b0, 4'(one_way_parent + 24'd8)};
-    at_start_slot <= delay_age == 16'd5;
-    at_grid_slot <= delay_age == 16'd4;
-    at_change_slot <= delay_age == 16'd2;
+    at_start_slot <= !delay_sent && !delay_age[3] && delay_age >= 4'd5;
+    at_grid_slot <= delay_age == 4'd4;
+    at_change_slot <= delay_age == 4'd2;
   end
-  // Age of the last return-delay frame, next_slot less the slot it names,
-  // from the tick after it was sent. It names next_slot + 3, so the age
-  // starts at -3 and steps with next_slot, which makes each check above a
-  // compare with a constant instead of a sum and a 16-bit slot compare.
+  // Age of the last return-delay frame, next_slot less the F it names, from
+  // the tick after it was sent. F is 3 to 6 slots past next_slot, so the age
+  // starts at minus that distance and steps with next_slot, which makes each
+  // check above a compare with a constant instead of a sum and a slot
+  // compare. It stops at 7, so the start state can wait any number of slots
+  // past F + 5 for its configuration frames without the age wrapping.
   always_ff @(posedge clk_link)
-    if (delay_sent)
-      delay_age <= 16'hFFFD;
-    else if (port_time.slot_tick == 6'(SLOT_TICKS - 1))
-      delay_age <= delay_age + 16'd1;
+    if (rst_link)
+      delay_age <= 4'd7;
+    else if (delay_sent)
+      delay_age <= 4'd0 - {1'b0, delay_distance};
+    else if (port_time.slot_tick == 6'(SLOT_TICKS - 1) && delay_age != 4'd7)
+      delay_age <= delay_age + 4'd1;
 
   // The parent's fraction joins the one-way delay before the one rounding
   always_ff @(posedge clk_link)
@@ -357,7 +401,7 @@ module link_port_core
       sync_request <= 1'b0;
       config_request <= 3'd0;
       config_training <= 1'b0;
-      config_results <= 1'b0;
+      config_results <= 2'b00;
       ping_request <= 1'b0;
       ping_sequence <= 32'd0;
       ping_outstanding <= 1'b0;
@@ -427,7 +471,7 @@ module link_port_core
             goto_request <= 1'b1;
             goto_tap <= 7'(TAP_STATIC);
             config_training <= 1'b1;
-            config_results <= 1'b0;
+            config_results <= 2'b00;
             config_request <= 3'b110;
             delay_value <= 9'd0;
             delay_request <= 1'b1;
@@ -574,11 +618,11 @@ module link_port_core
             sync_request <= 1'b1;
             synced_offset <= sync_offset;
             config_training <= 1'b0;
-            config_results <= link_config.results_enable;
+            config_results <= results_setting;
             config_request <= 3'b111;
             sent_epoch_length <= port_time.epoch_length;
             sent_epoch_origin <= port_time.epoch_origin;
-            sent_results <= link_config.results_enable;
+            sent_results <= results_setting;
           end else if (!sync_request && config_request == 3'd0) begin
             bad_frames <= 4'd0;
             ping_timer <= 9'd0;
@@ -589,7 +633,7 @@ module link_port_core
         UP: begin
           // Consecutive frames lost
           if (frame_counted)
-            bad_frames <= frame_accepted ? 4'd0 : bad_frames + 4'd1;
+            bad_frames <= frame_good ? 4'd0 : bad_frames + 4'd1;
 
           // Settings the crate must hear about
           if (epoch_changed || link_config.config_update) begin
@@ -597,9 +641,9 @@ module link_port_core
             sent_epoch_origin <= port_time.epoch_origin;
             config_request[0] <= 1'b1;
           end
-          if (link_config.results_enable != sent_results || link_config.config_update) begin
-            sent_results <= link_config.results_enable;
-            config_results <= link_config.results_enable;
+          if (results_setting != sent_results || link_config.config_update) begin
+            sent_results <= results_setting;
+            config_results <= results_setting;
             config_request[2] <= 1'b1;
           end
 
@@ -762,21 +806,24 @@ module link_port_core
     end
   end
 
-  // Results, at tick 25 of slot n + 3 for crate frame n
+  // Results, at tick 25 of slot n + 3 for crate frame n, so a group-2
+  // result (frame n + 1) comes a slot after its group-1 result
   // On the grid a frame is done before tick 24 and the receiver holds it
   // for a whole slot, so the result fields are taken straight from the
   // receiver. The port's boundary register samples them with the strobe.
+  // Type bit 2 is set for 0x45 and clear for 0x42.
   logic result_held;
 
   assign result_epoch = frame.timestamp;
   assign result_payload = frame.payload;
+  assign result_group = frame.kind[2];
 
   always_ff @(posedge clk_link) begin
     result_valid <= 1'b0;
     if (rst_link) begin
       result_held <= 1'b0;
     end else begin
-      if (up && frame_done && frame_accepted && frame.kind == CT_RESULT)
+      if (up && frame_done && frame_ok && result_kind)
         result_held <= 1'b1;
       if (result_tick) begin
         result_held <= 1'b0;
@@ -817,11 +864,11 @@ module link_port_core
       eye_closures <= 16'd0;
       frames_accepted <= 16'd0;
     end else begin
-      if (frame_counted && up && !frame_accepted) frame_errors <= saturate(frame_errors);
+      if (frame_counted && up && !frame_good)     frame_errors <= saturate(frame_errors);
       if (change_start)                             eye_changes <= saturate(eye_changes);
       if (go_down)                                  retrains <= saturate(retrains);
       if (closure && up)                            eye_closures <= saturate(eye_closures);
-      if (frame_done && frame_accepted)             frames_accepted <= saturate(frames_accepted);
+      if (frame_checked && frame_good)              frames_accepted <= saturate(frames_accepted);
     end
   end
 
@@ -859,10 +906,10 @@ module link_port_core
   // of the error counter, because probes sample them away from the centre.
   logic frame_rejected;
 
-  assign frame_rejected = up && frame_counted && !frame_accepted;
+  assign frame_rejected = up && frame_counted && !frame_good;
 
   always_comb begin
-    events.accepted = up && frame_done && frame_accepted;
+    events.accepted = up && frame_checked && frame_good;
     events.rejected = frame_rejected;
     events.code_error = frame_rejected && frame_code_error;
     events.disparity_error = frame_rejected && frame_disparity_error;

@@ -284,7 +284,8 @@ module link_receiver
   end else begin : g_from_crate
     assign kind_expected = !assembled.align_request &&
                            (assembled.kind == CT_IDLE || assembled.kind == CT_RESULT || assembled.kind == CT_ECHO ||
-                            assembled.kind == CT_STATUS || assembled.kind == CT_ALIGN);
+                            assembled.kind == CT_STATUS || assembled.kind == CT_RESULT_GROUP2 ||
+                            assembled.kind == CT_ALIGN);
   end
 
   always_ff @(posedge clk) begin

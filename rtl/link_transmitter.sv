@@ -2,9 +2,11 @@
 //
 // Every slot carries one frame. The frame for slot n is chosen at tick
 // DECIDE_TICK of slot n - 1, after the merged frame has arrived, and its CRC
-// is formed from the bytes as they pass to the encoder. Two code groups are
-// encoded in every five ticks and fed through a 20-bit shifter that hands
-// out four bits per tick.
+// is formed from the bytes as they pass to the encoder. A return-delay frame
+// goes in the first slot that nothing of higher rank takes, and names the
+// first frame F at least three on with neither F - 1 nor F a result frame.
+// Two code groups are encoded in every five ticks and fed through a 20-bit
+// shifter that hands out four bits per tick.
 // TX_LEAD is the number of ticks between the tick count seen here and the
 // bits of that tick leaving the pins.
 `default_nettype none
@@ -22,6 +24,7 @@ module link_transmitter
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        merged_valid,
+  input  logic        merged_group,
   input  logic [95:0] merged_frame,
 
   input  logic        trigger_enable,
@@ -31,11 +34,12 @@ module link_transmitter
 
   input  logic        align_all,
   input  logic        align_fill,
-  input  logic        results_enable,
+  input  logic        group2_enable,
 
   input  logic        delay_request,
   input  logic [8:0]  delay_value,
   output logic        delay_sent,
+  output logic [2:0]  delay_distance,
 
   input  logic        sync_request,
   input  logic [15:0] sync_offset,
@@ -44,7 +48,7 @@ module link_transmitter
 
   input  logic [2:0]  config_request,
   input  logic        config_training,
-  input  logic        config_results,
+  input  logic [1:0]  config_results,
   output logic [2:0]  config_sent,
 
   input  logic        ping_request,
@@ -124,17 +128,46 @@ module link_transmitter
     end
   end
 
+  // Frame named by a return-delay frame
+  // From the frame s that carries it, F is s + 3 unless s + 3 falls at
+  // position 0, 1 or 2 of its epoch, and then position 3 of that epoch.
+  // With p the position of s, that happens for E - p of 1 to 3, and F is
+  // then s + 3 + E - p. Position and length change only as a slot starts,
+  // so both steps have settled long before the plan reads them. A position
+  // at or past E, as before the first origin, gives s + 3.
+  logic [15:0] to_next_epoch;
+  logic [39:0] delay_frame;
+
+  always_ff @(posedge clk) begin
+    to_next_epoch <= port_time.epoch_length - port_time.next_position;
+    delay_distance <= (to_next_epoch[15:2] == 14'd0 && to_next_epoch[1:0] != 2'd0) ?
+                      3'd3 + {1'b0, to_next_epoch[1:0]} : 3'd3;
+  end
+
   // Align pair for a return-delay change
-  // The pair is the third and fourth frame after the return-delay frame.
-  // Decisions come once per slot, so the pair is counted in decisions
-  // instead of comparing slot numbers, which kept a 16-bit compare on the
-  // widely spread slot count.
-  logic [1:0]  pair_countdown;
+  // The pair is F - 1 and F. Decisions come once per slot, so the pair is
+  // counted in decisions instead of comparing slot numbers, which kept a
+  // 16-bit compare on the widely spread slot count.
+  logic [2:0]  pair_countdown;
   logic        in_pair;
-  logic        delay_allowed;
-  // The pair is placed two and three frames after a result frame, which
-  // cannot itself be a result frame when epochs are at least four slots.
-  assign delay_allowed = !results_enable || port_time.next_result_slot;
+
+  // Group-1 result frames among the last six decided, bit k for the frame
+  // decided k slots before the last, so bits 4 and 5 mark the coming slot
+  // as n + 5 or n + 6. Neither takes a trigger. While group 2 is enabled,
+  // n + 6 carries the group-2 merged frame or else an idle frame.
+  logic [5:0]  result_history;
+  logic        merged_slot;
+  logic        idle_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_history <= 6'd0;
+    else if (decide)
+      result_history <= {result_history[4:0], port_time.next_result_slot};
+  end
+
+  assign merged_slot = result_history[4] || result_history[5];
+  assign idle_slot = group2_enable && result_history[5];
 
   // Slot scheduler. Everything but the merged frame is planned two ticks
   // ahead, first the choice and then the frame, and the merged frame joins
@@ -143,6 +176,7 @@ module link_transmitter
   frame_t      plan;
   frame_t      planned;
   logic        take_hub_align, take_trigger, take_delay, take_sync, take_config, take_ping;
+  logic        held;
   logic        select_trigger, select_delay, select_sync, select_config, select_ping, select_align;
   logic [2:0]  select_pick;
   logic        plan_trigger, plan_delay, plan_sync, plan_config, plan_ping;
@@ -155,29 +189,32 @@ module link_transmitter
 
   always_comb begin
     take_hub_align = port_time.next_hub_align;
-    take_trigger   = !take_hub_align && queue_count != 3'd0;
-    take_delay     = !take_hub_align && !take_trigger && delay_request && delay_allowed;
-    take_sync      = !take_hub_align && !take_trigger && !take_delay && sync_request;
-    take_config    = !take_hub_align && !take_trigger && !take_delay && !take_sync && config_request != 3'd0;
-    take_ping      = !take_hub_align && !take_trigger && !take_delay && !take_sync && !take_config &&
-                     ping_request;
+    held           = take_hub_align || idle_slot;
+    take_trigger   = !held && !port_time.next_management && !merged_slot && queue_count != 3'd0;
+    take_delay     = !held && !take_trigger && delay_request;
+    take_sync      = !held && !take_trigger && !take_delay && sync_request;
+    take_config    = !held && !take_trigger && !take_delay && !take_sync && config_request != 3'd0;
+    take_ping      = !held && !take_trigger && !take_delay && !take_sync && !take_config && ping_request;
   end
 
-  // A return-delay frame names the slot three on and a ping the next slot
-  // itself, so both take their slot field from one register, which adds 3
-  // only when the return-delay frame is chosen
+  // A return-delay frame names F and a ping the next slot itself, so both
+  // take their slot field from one register. F is summed ahead, because the
+  // choice of the return-delay frame comes late in the tick.
   always_ff @(posedge clk) begin
-    frame_slot <= next_slot + (take_delay ? 40'd3 : 40'd0);
+    delay_frame <= next_slot + {37'd0, delay_distance};
+    frame_slot <= take_delay ? delay_frame : next_slot;
     select_trigger <= take_trigger;
     select_delay <= take_delay;
     select_sync <= take_sync;
     select_config <= take_config;
     select_ping <= take_ping;
     select_pick <= config_request[1] ? 3'b010 : config_request[0] ? 3'b001 : 3'b100;
-    select_align <= port_time.next_align_request || in_pair || (align_all && !port_time.next_result_slot);
+    select_align <= port_time.next_align_request || in_pair ||
+                    (align_all && !port_time.next_result_slot && !port_time.next_group2_result_slot);
 
     select_align_field <= take_hub_align ||
-                          (align_fill && !take_trigger && !take_delay && !take_sync && !take_config && !take_ping);
+                          (align_fill && !held && !take_trigger && !take_delay && !take_sync && !take_config &&
+                           !take_ping);
     select_slot <= take_delay || take_ping;
     select_epoch <= take_config && !config_request[1] && config_request[0];
     select_training <= take_config && config_request[1];
@@ -188,7 +225,7 @@ module link_transmitter
     else if (take_sync)   select_kind <= HT_SYNC;
     else if (take_config) select_kind <= HT_CONFIG;
     else if (take_ping)   select_kind <= HT_PING;
-    else if (align_fill)  select_kind <= HT_ALIGN;
+    else if (align_fill && !idle_slot) select_kind <= HT_ALIGN;
     else                  select_kind <= HT_IDLE;
   end
 
@@ -202,7 +239,7 @@ module link_transmitter
 
   always_comb begin
     plan.align_request = select_align;
-    plan.kind = merged_next ? HT_MERGED : select_kind;
+    plan.kind = merged_next ? (merged_group ? HT_MERGED_GROUP2 : HT_MERGED) : select_kind;
     plan.timestamp = (merged_frame[95:48] & {48{merged_next}}) |
                      (((ALIGN_FIELD & {48{select_align_field}}) |
                        (trigger_queue[queue_read][95:48] & {48{select_trigger}}) |
@@ -218,7 +255,7 @@ module link_transmitter
                      ({3'd0, sync_rounding, next_slot} & {48{select_sync}}) |
                      ({port_time.epoch_origin[31:0], port_time.epoch_length} & {48{select_epoch}}) |
                      ({47'd0, config_training} & {48{select_training}}) |
-                     ({47'd0, config_results} & {48{select_results}}) |
+                     ({46'd0, config_results} & {48{select_results}}) |
                      ({16'd0, ping_sequence} & {48{select_ping}})) & {48{merged_out}});
   end
 
@@ -244,7 +281,7 @@ module link_transmitter
     ping_sent   <= 1'b0;
     decided     <= 1'b0;
     if (rst) begin
-      pair_countdown <= 2'd0;
+      pair_countdown <= 3'd0;
       in_pair <= 1'b0;
       tx_frame <= '{1'b0, HT_IDLE, 48'd0, 48'd0};
     end else if (decide) begin
@@ -256,11 +293,11 @@ module link_transmitter
       config_sent <= (plan_config && !merged_pending) ? plan_config_pick : 3'd0;
       ping_sent <= plan_ping && !merged_pending;
       if (plan_delay && !merged_pending) begin
-        pair_countdown <= 2'd3;
+        pair_countdown <= delay_distance;
         in_pair <= 1'b0;
-      end else if (pair_countdown != 2'd0) begin
-        pair_countdown <= pair_countdown - 2'd1;
-        in_pair <= pair_countdown == 2'd3 || pair_countdown == 2'd2;
+      end else if (pair_countdown != 3'd0) begin
+        pair_countdown <= pair_countdown - 3'd1;
+        in_pair <= pair_countdown == 3'd3 || pair_countdown == 3'd2;
       end
       if (plan_ping && !merged_pending)
         ping_slot <= next_slot;

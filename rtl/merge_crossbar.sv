@@ -1,9 +1,10 @@
 // Bit-select crossbar for one crate's merged payload.
-// The subscription table holds both banks in one block RAM, four 9-bit source
-// indexes per word at address {bank, step}. Each scan step reads one word and
-// builds four payload bits through four 384-to-1 multiplexers, so the 48 bits
-// take 12 steps. The multiplexers are split at index bit 6 into six 64-to-1
-// groups and a final 6-to-1 stage, with a register between them.
+// The subscription table holds both result groups and both banks in one
+// block RAM, four 9-bit source indexes per word at address {group, bank,
+// step}. Each scan step reads one word and builds four payload bits through
+// four 384-to-1 multiplexers, so the 48 bits take 12 steps. The
+// multiplexers are split at index bit 6 into six 64-to-1 groups and a final
+// 6-to-1 stage, with a register between them.
 `default_nettype none
 module merge_crossbar #(
   parameter int CRATE = 0
@@ -12,11 +13,11 @@ module merge_crossbar #(
   input  logic         rst_sys,
 
   input  logic         table_write,
-  input  logic [4:0]   table_write_address,
+  input  logic [5:0]   table_write_address,
   input  logic [1:0]   table_write_lane,
   input  logic [8:0]   table_write_index,
 
-  input  logic [4:0]   scan_address,
+  input  logic [5:0]   scan_address,
   input  logic [383:0] sources,
 
   input  logic         merge_valid,
@@ -31,10 +32,10 @@ module merge_crossbar #(
   // the host writes only the shadow bank and the scan reads only the active
   // one, so the collision logic that yosys would otherwise add is dropped.
   (* ram_style = "block", no_rw_check *)
-  logic [35:0] table_ram [32];
+  logic [35:0] table_ram [64];
 
   initial begin
-    for (int address = 0; address < 32; address++)
+    for (int address = 0; address < 64; address++)
       for (int lane = 0; lane < LANES; lane++)
         table_ram[address][9*lane +: 9] = 4 * (address % 16) + lane < 48
             ? 9'(48 * CRATE + 4 * (address % 16) + lane) : 9'd384;

@@ -3,7 +3,9 @@
 // base releases their epoch. A release snapshots every crate's entry for that
 // epoch, then scans the active subscription bank for 12 cycles through the
 // bit-select crossbars. All eight merged frames leave together exactly 16
-// cycles after the release, whatever arrived.
+// cycles after the release, whatever arrived. Both result groups share this
+// pipeline: each release names its group, and the group selects the entries,
+// the window and the subscription tables that it uses.
 `default_nettype none
 module merge_engine
   import hub_pkg::*;
@@ -12,14 +14,18 @@ module merge_engine
   input  logic        rst_sys,
 
   input  logic        result_valid   [NUM_CRATES],
+  input  logic        result_group   [NUM_CRATES],
   input  logic [47:0] result_epoch   [NUM_CRATES],
   input  logic [47:0] result_payload [NUM_CRATES],
 
   input  logic        release_valid,
+  input  logic        release_group,
   input  logic [39:0] release_epoch,
   input  logic        epoch_restart,
 
   output logic        merged_valid,
+  output logic        merged_group,
+  output logic        merged_send  [NUM_CRATES],
   output logic [95:0] merged_frame [NUM_CRATES],
   output logic [39:0] released_epoch,
 
@@ -44,12 +50,14 @@ module merge_engine
 
   // Result input register
   logic        result_valid_a   [NUM_CRATES];
+  logic        result_group_a   [NUM_CRATES];
   logic [39:0] result_epoch_a   [NUM_CRATES];
   logic [47:0] result_payload_a [NUM_CRATES];
 
   always_ff @(posedge clk_sys) begin
     for (int crate = 0; crate < NUM_CRATES; crate++) begin
       result_valid_a[crate]   <= !rst_sys && result_valid[crate];
+      result_group_a[crate]   <= result_group[crate];
       result_epoch_a[crate]   <= result_epoch[crate][39:0];
       result_payload_a[crate] <= result_payload[crate];
     end
@@ -61,14 +69,15 @@ module merge_engine
   logic        active_bank;
   logic [31:0] active_epoch;
 
-  // Release input stage
-  logic        synced;
-  logic [39:0] next_epoch;
+  // Release input stage. Each group has its own window.
+  logic [RESULT_GROUPS-1:0] synced;
+  logic [39:0] next_epoch [RESULT_GROUPS];
   logic [3:0]  release_guard;
   logic        release_accept;
   logic        release_ahead;
   logic [39:0] release_next_ahead;
-  logic [39:0] next_epoch_ahead;
+  logic [39:0] next_epoch_ahead [RESULT_GROUPS];
+  logic [39:0] release_base;
   logic [39:0] release_offset;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [39:0] commit_offset;
@@ -77,27 +86,29 @@ module merge_engine
   logic [7:0]  release_clear;
 
   // A release closer than 12 cycles to the previous one would overrun the
-  // scan, so it is ignored. The time base sends them at least 80 apart. The
+  // scan, so it is ignored. The time base sends them at least 20 apart. The
   // window values below are taken one cycle early, which relies on no
   // release or restart being in stage A.
   assign release_accept = release_valid && release_guard == 0;
   assign release_ahead  = !rst_sys && release_accept;
 
   // Epochs compare modulo 2^40, by the sign of their difference
-  assign release_offset    = release_epoch - next_epoch;
+  assign release_base       = next_epoch[release_group];
+  assign release_offset     = release_epoch - release_base;
   assign release_next_ahead = release_epoch + 1'b1;
-  assign release_in_window = synced && release_offset[39:INDEX_BITS] == '0;
-  assign commit_offset     = release_epoch - commit_epoch;
+  assign release_in_window  = synced[release_group] && release_offset[39:INDEX_BITS] == '0;
+  assign commit_offset      = release_epoch - commit_epoch;
 
-  // Every epoch from the next one up to the released one leaves the window.
-  // A release outside the window empties the bank.
+  // Every epoch of the released group from its next one up to the released
+  // one leaves the window. A release outside the window empties the group.
   always_comb begin
     for (int index = 0; index < 8; index++)
       release_clear[index] = !release_in_window ||
-                             3'(index - int'(next_epoch[2:0])) <= release_offset[2:0];
+                             3'(index - int'(release_base[2:0])) <= release_offset[2:0];
   end
 
   logic        release_a;
+  logic        release_group_a;
   logic [39:0] release_epoch_a;
   logic [39:0] release_next_a;
   logic        release_in_window_a;
@@ -116,6 +127,7 @@ module merge_engine
       release_guard <= release_accept ? 4'(RELEASE_SPACING - 1)
                                       : release_guard - 4'(release_guard != 0);
     end
+    release_group_a     <= release_group;
     release_epoch_a     <= release_epoch;
     release_next_a      <= release_next_ahead;
     release_in_window_a <= release_in_window;
@@ -124,40 +136,46 @@ module merge_engine
   end
 
   // Release cycle (stage A). The bank swap is decided here, on the commit
-  // state of this cycle.
+  // state of this cycle. Only a group-1 release can swap, so the group-2
+  // release of an epoch, which follows its group-1 release by a slot, scans
+  // the bank that the group-1 release chose.
   logic        window_lost;
   logic        release_swap;
 
   assign window_lost  = release_a && !release_in_window_a;
-  assign release_swap = release_a && commit_pending && release_reached_a;
+  assign release_swap = release_a && !release_group_a && commit_pending && release_reached_a;
 
-  // A restart of the numbering empties the banks, and epoch 0 is next. The
-  // banks compare incoming results against next_epoch_ahead, the value that
-  // next_epoch takes at this edge.
+  // A restart of the numbering empties both groups, and epoch 0 is next in
+  // each. The banks compare incoming results against next_epoch_ahead, the
+  // value that next_epoch takes at this edge.
   always_comb begin
-    if (rst_sys || restart_a)
-      next_epoch_ahead = '0;
-    else if (release_a)
-      next_epoch_ahead = release_next_a;
-    else
-      next_epoch_ahead = next_epoch;
+    for (int group = 0; group < RESULT_GROUPS; group++)
+      if (rst_sys || restart_a)
+        next_epoch_ahead[group] = '0;
+      else if (release_a && release_group_a == 1'(group))
+        next_epoch_ahead[group] = release_next_a;
+      else
+        next_epoch_ahead[group] = next_epoch[group];
   end
 
   always_ff @(posedge clk_sys) begin
-    next_epoch <= next_epoch_ahead;
+    for (int group = 0; group < RESULT_GROUPS; group++)
+      next_epoch[group] <= next_epoch_ahead[group];
     if (rst_sys) begin
-      synced         <= 1'b0;
+      synced         <= '0;
       released_epoch <= '0;
     end else if (restart_a) begin
-      synced         <= 1'b1;
+      synced         <= '1;
     end else if (release_a) begin
-      synced         <= 1'b1;
-      released_epoch <= release_epoch_a;
+      synced[release_group_a] <= 1'b1;
+      if (!release_group_a)
+        released_epoch <= release_epoch_a;
     end
   end
 
   // Release stages B and C
   logic        release_b, release_c;
+  logic        release_group_b, release_group_c;
   logic        swap_b;
   logic [39:0] release_epoch_b, release_epoch_c;
 
@@ -171,6 +189,8 @@ module merge_engine
       release_c <= release_b;
       swap_b    <= release_swap;
     end
+    release_group_b <= release_group_a;
+    release_group_c <= release_group_b;
     release_epoch_b <= release_epoch_a;
     release_epoch_c <= release_epoch_b;
   end
@@ -183,34 +203,42 @@ module merge_engine
   logic [15:0]           late_count      [NUM_CRATES];
   logic [15:0]           duplicate_count [NUM_CRATES];
   logic [15:0]           early_count     [NUM_CRATES];
+  logic [3:0]            group2_events   [NUM_CRATES];
 
   for (genvar crate = 0; crate < NUM_CRATES; crate++) begin : g_reorder
     merge_reorder reorder (
       .clk_sys,
       .rst_sys,
       .clear_counters,
-      .result_valid      (result_valid_a[crate]),
-      .result_epoch      (result_epoch_a[crate]),
-      .result_payload    (result_payload_a[crate]),
-      .incoming_epoch    (result_epoch[crate]),
+      .result_valid        (result_valid_a[crate]),
+      .result_group        (result_group_a[crate]),
+      .result_epoch        (result_epoch_a[crate]),
+      .result_payload      (result_payload_a[crate]),
+      .incoming_group      (result_group[crate]),
+      .incoming_epoch      (result_epoch[crate]),
       .next_epoch_ahead,
       .release_next_ahead,
       .release_ahead,
+      .release_group_ahead (release_group),
+      .release_index_ahead (release_epoch[2:0]),
       .synced,
       .window_lost,
-      .empty             (restart_a),
-      .release_now       (release_a),
-      .release_index     (release_epoch_a[2:0]),
-      .release_in_window (release_in_window_a),
-      .release_clear     (release_clear_a),
-      .release_check     (release_b),
-      .release_epoch     (release_epoch_b),
-      .source_present    (source_present[crate]),
-      .source_payload    (source_payload[crate]),
-      .absent_count      (absent_count[crate]),
-      .late_count        (late_count[crate]),
-      .duplicate_count   (duplicate_count[crate]),
-      .early_count       (early_count[crate])
+      .empty               (restart_a),
+      .release_now         (release_a),
+      .release_group       (release_group_a),
+      .release_index       (release_epoch_a[2:0]),
+      .release_in_window   (release_in_window_a),
+      .release_clear       (release_clear_a),
+      .release_check       (release_b),
+      .release_check_group (release_group_b),
+      .release_epoch       (release_epoch_b),
+      .source_present      (source_present[crate]),
+      .source_payload      (source_payload[crate]),
+      .absent_count        (absent_count[crate]),
+      .late_count          (late_count[crate]),
+      .duplicate_count     (duplicate_count[crate]),
+      .early_count         (early_count[crate]),
+      .group2_events       (group2_events[crate])
     );
 
     assign sources[48*crate +: 48] = source_payload[crate];
@@ -219,15 +247,17 @@ module merge_engine
   // Scan sequencer
   logic       scan_running;
   logic [3:0] scan_step;
+  logic       scan_group;
   logic       scan_bank;
   logic       scan_valid_0, scan_last_0;
-  logic [4:0] scan_address;
+  logic [5:0] scan_address;
   logic       release_bank;
 
   assign release_bank = active_bank ^ release_swap;
   assign scan_valid_0 = release_a || scan_running;
   assign scan_last_0  = scan_running && scan_step == 4'(SCAN_STEPS - 1);
-  assign scan_address = release_a ? {release_bank, 4'd0} : {scan_bank, scan_step};
+  assign scan_address = release_a ? {release_group_a, release_bank, 4'd0}
+                                  : {scan_group, scan_bank, scan_step};
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
@@ -240,8 +270,10 @@ module merge_engine
       scan_running <= !scan_last_0;
       scan_step    <= scan_step + 1'b1;
     end
-    if (release_a)
-      scan_bank <= release_bank;
+    if (release_a) begin
+      scan_group <= release_group_a;
+      scan_bank  <= release_bank;
+    end
   end
 
   // Scan pipeline tags: table read, select register, first multiplexer
@@ -273,14 +305,15 @@ module merge_engine
   end
 
   // Address decode
-  logic       table_hit, table_active;
+  logic       table_hit, table_active, table_group;
   logic [2:0] table_crate;
   logic [5:0] table_bit;
   logic       write_now;
 
-  assign table_hit    = request_addr[15:12] == 4'h1 && request_addr[10:9] == 2'd0 &&
+  assign table_hit    = request_addr[15:12] == 4'h1 && !request_addr[9] &&
                         request_addr[5:0] < 6'd48;
   assign table_active = request_addr[11];
+  assign table_group  = request_addr[10];
   assign table_crate  = request_addr[8:6];
   assign table_bit    = request_addr[5:0];
   assign write_now    = request && request_write && !rst_sys;
@@ -290,13 +323,22 @@ module merge_engine
   localparam logic [15:0] ADDR_COMMIT          = 16'h0012;
   localparam logic [15:0] ADDR_ACTIVE_EPOCH    = 16'h0013;
   localparam logic [15:0] ADDR_WRITE_REJECTS   = 16'h0014;
+  localparam logic [15:0] ADDR_GROUP2_SHADOW   = 16'h0015;
+  localparam logic [15:0] ADDR_GROUP2_ACTIVE   = 16'h0016;
   localparam logic [15:0] ADDR_RELEASE_COUNT   = 16'h0038;
+  localparam logic [15:0] ADDR_GROUP2_ABSENT   = 16'h0039;
+  localparam logic [15:0] ADDR_GROUP2_LATE     = 16'h003A;
+  localparam logic [15:0] ADDR_GROUP2_DUPLICATE = 16'h003B;
+  localparam logic [15:0] ADDR_GROUP2_EARLY    = 16'h003C;
 
   // Shadow writes
-  logic table_write, table_reject;
+  logic table_write, shadow_write, group2_write, table_reject;
 
-  assign table_write  = write_now && table_hit && !table_active && !commit_pending;
-  assign table_reject = write_now && table_hit && !table_active && commit_pending;
+  assign shadow_write = write_now && ((table_hit && !table_active) ||
+                                      request_addr == ADDR_GROUP2_SHADOW);
+  assign table_write  = shadow_write && table_hit && !commit_pending;
+  assign group2_write = shadow_write && !table_hit && !commit_pending;
+  assign table_reject = shadow_write && commit_pending;
 
   // Commit. A register write reaches this logic a cycle after the ports, so
   // the swap is applied at stage B, which keeps the commit pending through
@@ -319,11 +361,15 @@ module merge_engine
     end
   end
 
-  // The active bank and its first epoch survive a clk_sys reset, like the
-  // tables they describe.
+  // The active bank, its first epoch and the group-2 subscribe bits survive
+  // a clk_sys reset, like the tables they describe.
+  logic [NUM_CRATES-1:0] group2_subscribe [2];
+
   initial begin
     active_bank  = 1'b0;
     active_epoch = '0;
+    group2_subscribe[0] = '0;
+    group2_subscribe[1] = '0;
   end
 
   always_ff @(posedge clk_sys) begin
@@ -331,6 +377,8 @@ module merge_engine
       active_bank  <= ~active_bank;
       active_epoch <= release_epoch_b[31:0];
     end
+    if (group2_write)
+      group2_subscribe[~active_bank] <= request_wdata[NUM_CRATES-1:0];
   end
 
   // Crossbars
@@ -341,7 +389,7 @@ module merge_engine
       .clk_sys,
       .rst_sys,
       .table_write         (table_write && table_crate == 3'(crate)),
-      .table_write_address ({~active_bank, table_bit[5:2]}),
+      .table_write_address ({table_group, ~active_bank, table_bit[5:2]}),
       .table_write_lane    (table_bit[1:0]),
       .table_write_index   (request_wdata[8:0]),
       .scan_address,
@@ -352,29 +400,40 @@ module merge_engine
     );
   end
 
-  // Frame header. The mask and epoch are copied at stage C, because a
-  // release 12 cycles later reloads the reorder snapshot before this frame
-  // leaves.
+  // Frame header. The mask, epoch, group and send bits are copied at stage
+  // C, because a release 12 cycles later reloads the reorder snapshot and
+  // the scan group before this frame leaves. Every crate is sent a group-1
+  // frame, and a group-2 frame if it is subscribed in the scanned bank.
   logic [NUM_CRATES-1:0] scan_mask, merged_mask;
   logic [39:0]           scan_epoch, merged_epoch;
+  logic                  scan_frame_group;
+  logic [NUM_CRATES-1:0] scan_send;
 
   always_ff @(posedge clk_sys) begin
     if (release_c) begin
-      scan_mask  <= source_present;
-      scan_epoch <= release_epoch_c;
+      scan_mask        <= source_present;
+      scan_epoch       <= release_epoch_c;
+      scan_frame_group <= release_group_c;
+      scan_send        <= release_group_c ? group2_subscribe[scan_bank] : '1;
     end
   end
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       merged_valid <= 1'b0;
+      merged_group <= 1'b0;
       merged_mask  <= '0;
       merged_epoch <= '0;
+      for (int crate = 0; crate < NUM_CRATES; crate++)
+        merged_send[crate] <= 1'b0;
     end else begin
       merged_valid <= scan_last_pipe[2];
       if (scan_last_pipe[2]) begin
+        merged_group <= scan_frame_group;
         merged_mask  <= scan_mask;
         merged_epoch <= scan_epoch;
+        for (int crate = 0; crate < NUM_CRATES; crate++)
+          merged_send[crate] <= scan_send[crate];
       end
     end
   end
@@ -384,27 +443,27 @@ module merge_engine
       merged_frame[crate] = {merged_mask, merged_epoch, merged_payload[crate]};
   end
 
-  // Readback copy of both banks, so that host reads never wait for a scan.
-  // A table write reads its own address in the same cycle, and that data is
-  // dropped because writes return 0.
+  // Readback copy of both groups and banks, so that host reads never wait
+  // for a scan. A table write reads its own address in the same cycle, and
+  // that data is dropped because writes return 0.
   (* ram_style = "block", no_rw_check *)
-  logic [8:0] mirror_ram [1024];
+  logic [8:0] mirror_ram [2048];
 
   initial begin
-    for (int address = 0; address < 1024; address++)
+    for (int address = 0; address < 2048; address++)
       mirror_ram[address] = address % 64 < 48
           ? 9'(48 * ((address / 64) % 8) + address % 64) : 9'd384;
   end
 
-  logic [9:0] mirror_read_address;
-  logic [8:0] mirror_data;
+  logic [10:0] mirror_read_address;
+  logic [8:0]  mirror_data;
 
-  assign mirror_read_address = {table_active ? active_bank : ~active_bank,
+  assign mirror_read_address = {table_group, table_active ? active_bank : ~active_bank,
                                 table_crate, table_bit};
 
   always_ff @(posedge clk_sys) begin
     if (table_write)
-      mirror_ram[{~active_bank, table_crate, table_bit}] <= request_wdata[8:0];
+      mirror_ram[{table_group, ~active_bank, table_crate, table_bit}] <= request_wdata[8:0];
     mirror_data <= mirror_ram[mirror_read_address];
   end
 
@@ -419,8 +478,30 @@ module merge_engine
 
   merge_counter release_counter (
     .clk_sys, .rst_sys, .clear(clear_counters),
-    .increment(release_a), .count(release_count)
+    .increment(release_a && !release_group_a), .count(release_count)
   );
+
+  // Group-2 counters, each advanced by the number of crates with the event
+  // in the cycle
+  localparam int STEP_BITS = $clog2(NUM_CRATES + 1);
+
+  logic [15:0]          group2_count [4];
+  logic [STEP_BITS-1:0] group2_step  [4];
+
+  always_comb begin
+    for (int kind = 0; kind < 4; kind++) begin
+      group2_step[kind] = '0;
+      for (int crate = 0; crate < NUM_CRATES; crate++)
+        group2_step[kind] += STEP_BITS'(group2_events[crate][kind]);
+    end
+  end
+
+  for (genvar kind = 0; kind < 4; kind++) begin : g_group2_counter
+    merge_counter #(.WIDTH(16), .STEP_WIDTH(STEP_BITS)) counter (
+      .clk_sys, .rst_sys, .clear(clear_counters),
+      .increment(group2_step[kind]), .count(group2_count[kind])
+    );
+  end
 
   // Read data
   logic        read_stage, read_write;
@@ -437,7 +518,7 @@ module merge_engine
   always_comb begin
     read_data   = '0;
     read_mapped = 1'b1;
-    if (read_addr[15:12] == 4'h1 && read_addr[10:9] == 2'd0 && read_addr[5:0] < 6'd48)
+    if (read_addr[15:12] == 4'h1 && !read_addr[9] && read_addr[5:0] < 6'd48)
       read_data = 32'(mirror_data);
     else if (read_addr >= 16'h0018 && read_addr < 16'h0038)
       case (read_addr[5:3])
@@ -453,7 +534,13 @@ module merge_engine
         ADDR_COMMIT:          read_data = {30'd0, active_bank, commit_pending};
         ADDR_ACTIVE_EPOCH:    read_data = active_epoch;
         ADDR_WRITE_REJECTS:   read_data = 32'(write_reject_count);
+        ADDR_GROUP2_SHADOW:   read_data = 32'(group2_subscribe[~active_bank]);
+        ADDR_GROUP2_ACTIVE:   read_data = 32'(group2_subscribe[active_bank]);
         ADDR_RELEASE_COUNT:   read_data = release_count;
+        ADDR_GROUP2_ABSENT:   read_data = 32'(group2_count[3]);
+        ADDR_GROUP2_LATE:     read_data = 32'(group2_count[2]);
+        ADDR_GROUP2_DUPLICATE: read_data = 32'(group2_count[1]);
+        ADDR_GROUP2_EARLY:    read_data = 32'(group2_count[0]);
         default:              read_mapped = 1'b0;
       endcase
   end

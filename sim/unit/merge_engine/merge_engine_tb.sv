@@ -13,12 +13,16 @@ module merge_engine_tb;
   logic        clk_sys = 1'b0;
   logic        rst_sys = 1'b1;
   logic        result_valid   [NUM_CRATES];
+  logic        result_group   [NUM_CRATES];
   logic [47:0] result_epoch   [NUM_CRATES];
   logic [47:0] result_payload [NUM_CRATES];
   logic        release_valid = 1'b0;
+  logic        release_group = 1'b0;
   logic [39:0] release_epoch = '0;
   logic        epoch_restart = 1'b0;
   logic        merged_valid;
+  logic        merged_group;
+  logic        merged_send  [NUM_CRATES];
   logic [95:0] merged_frame [NUM_CRATES];
   logic [39:0] released_epoch;
   logic        clear_counters = 1'b0;
@@ -311,6 +315,7 @@ module merge_engine_tb;
   initial begin
     for (int c = 0; c < NUM_CRATES; c++) begin
       result_valid[c] = 1'b0;
+      result_group[c] = 1'b0;
       result_epoch[c] = '0;
       result_payload[c] = '0;
     end
@@ -493,7 +498,7 @@ module merge_engine_tb;
     check_read(16'h0011);
   endtask
 
-  logic [15:0] unmapped_probe [5] = '{16'h0015, 16'h0017, 16'h0039, 16'h1030, 16'h1A00};
+  logic [15:0] unmapped_probe [5] = '{16'h0017, 16'h003D, 16'h1030, 16'h1A00, 16'h1600};
 
   task automatic check_counters();
     for (int c = 0; c < NUM_CRATES; c++) begin

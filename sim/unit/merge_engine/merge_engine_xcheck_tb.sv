@@ -8,11 +8,15 @@ module merge_engine_xcheck_tb;
   logic        clk_sys = 1'b0;
   logic        rst_sys = 1'b1;
   logic        result_valid   [CRATES];
+  logic        result_group   [CRATES];
   logic [47:0] result_epoch   [CRATES];
   logic [47:0] result_payload [CRATES];
   logic        release_valid;
+  logic        release_group;
   logic [39:0] release_epoch;
   logic        merged_valid;
+  logic        merged_group;
+  logic        merged_send  [CRATES];
   logic [95:0] merged_frame [CRATES];
   logic [39:0] released_epoch;
   logic        epoch_restart = 1'b0;
@@ -31,18 +35,22 @@ module merge_engine_xcheck_tb;
   // Inputs stay unknown until the second reset cycle
   initial begin
     release_valid = 1'bx;
+    release_group = 1'bx;
     release_epoch = 'x;
     for (int c = 0; c < CRATES; c++) begin
       result_valid[c] = 1'bx;
+      result_group[c] = 1'bx;
       result_epoch[c] = 'x;
       result_payload[c] = 'x;
     end
     @(negedge clk_sys);
     @(negedge clk_sys);
     release_valid = 1'b0;
+    release_group = 1'b0;
     release_epoch = '0;
     for (int c = 0; c < CRATES; c++) begin
       result_valid[c] = 1'b0;
+      result_group[c] = 1'b0;
       result_epoch[c] = '0;
       result_payload[c] = '0;
     end
@@ -89,7 +97,7 @@ module merge_engine_xcheck_tb;
   always @(negedge clk_sys) begin
     cycle <= cycle + 1;
     if (cycle >= 2) begin
-      if ((^{merged_valid, reg_ack, reg_unmapped, released_epoch}) === 1'bx) begin
+      if ((^{merged_valid, merged_group, reg_ack, reg_unmapped, released_epoch}) === 1'bx) begin
         errors++;
         $display("ERROR: cycle %0d: unknown control output", cycle);
       end
@@ -97,6 +105,11 @@ module merge_engine_xcheck_tb;
         errors++;
         $display("ERROR: cycle %0d: unknown read data", cycle);
       end
+      for (int c = 0; c < CRATES; c++)
+        if (merged_send[c] === 1'bx) begin
+          errors++;
+          $display("ERROR: cycle %0d: unknown send bit of crate %0d", cycle, c);
+        end
       if (merged_valid) begin
         frames++;
         for (int c = 0; c < CRATES; c++)

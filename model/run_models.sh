@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
 limit=${MODEL_TIME_LIMIT:-300}
 cc=${CC:-gcc}
+threads=${MODEL_THREADS:-0}
 
 for tool in rumur "$cc" timeout; do
   if ! command -v "$tool" >/dev/null 2>&1; then
@@ -31,7 +32,7 @@ for model in "${models[@]}"; do
   name=$(basename "$model" .m)
   log=$out/$name.log
 
-  rumur "$model" --output "$out/$name.c"
+  rumur --threads "$threads" "$model" --output "$out/$name.c"
   "$cc" -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
   start=$(date +%s)

@@ -4,7 +4,8 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/merge_engine
 export TMPDIR := /tmp
 
-RTL := $(addprefix $(ROOT)/rtl/, hub_pkg.sv replica_register.sv merge_counter.sv merge_mux64.sv \
+RTL_DIR ?= $(ROOT)/rtl
+RTL := $(addprefix $(RTL_DIR)/, hub_pkg.sv replica_register.sv merge_counter.sv merge_mux64.sv \
        merge_reorder.sv merge_crossbar.sv merge_engine.sv)
 SLICE_MODELS := $(addprefix $(ROOT)/sim/models/ecp5/, LUT4.sv PFUMX.sv L6MUX21.sv)
 SLICE_CELLS := $(ROOT)/flow/ecp5_slice_cells.v

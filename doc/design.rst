@@ -153,9 +153,16 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - 1
      - Slot ``slot_number + 1`` is a hub align frame where no live frame is
        due
-   * - ``next_result_slot``
+   * - ``next_result_slot``, ``next_group2_result_slot``
+     - 1, 1
+     - Crate frame ``slot_number + 1`` is a group-1 or a group-2 result
+       frame, by the epoch schedule whatever the enables
+   * - ``next_management``
      - 1
-     - Crate frame ``slot_number + 1`` is a result frame
+     - Slot ``slot_number + 1`` is a link management slot
+   * - ``next_position``
+     - 16
+     - Position of slot ``slot_number + 1`` in its epoch
    * - ``next_offset``, ``next_offset_fraction``
      - 48, 5
      - Offset to the parent in force for slot ``slot_number + 1``, whole
@@ -165,11 +172,12 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - 1
      - One-tick pulse as a new offset comes in, so that every trained port
        sends a fresh sync
-   * - ``release_valid``, ``release_epoch``
-     - 1, 40
-     - One-cycle strobe at tick 30 of slot ``n + 3`` when crate frame ``n``
-       was a result frame, with that frame's epoch. Only while results are
-       enabled
+   * - ``release_valid``, ``release_group``, ``release_epoch``
+     - 1, 1, 40
+     - One-cycle strobe at tick 30 of slot ``n + 3`` (group 1) and of slot
+       ``n + 4`` (group 2) when crate frame ``n`` was a group-1 result
+       frame, with its group and epoch. Group 1 only while results are
+       enabled, group 2 only while results and group 2 are both enabled
    * - ``epoch_restart``
      - 1
      - One-cycle strobe at tick 2 of slot ``O + 3`` after every new origin
@@ -183,9 +191,9 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - Table read request at tick 1 of every slot, for the fire slot
        ``LEAD`` slots ahead, with the events of the slot before
    * - ``port_time``
-     - 181
+     - 199
      - The crate ports' view (``port_time_t``): the low 22 tick bits,
-       ``slot_tick``, the epoch settings, the three ``next_`` flags,
+       ``slot_tick``, the epoch settings, the ``next_`` flags and position,
        ``next_offset_fraction`` and ``offset_changed`` as above, with
        ``next_slot`` (``slot_number + 1``) and ``next_slot_time``
        (the start of the next slot from the tick counter plus
@@ -288,9 +296,9 @@ from the values that both take at the same edge and decides the parent
 state machine's enable ahead of every other term. The testbenches compare
 each register with its direct form on every tick.
 
-The merged frame's header (source mask and epoch) is the same for every
-crate and crosses into ``clk_link`` once, beside the merge engine. Only the
-48-bit payloads cross per crate.
+The merged frame's header (source mask and epoch) and its group are the
+same for every crate and cross into ``clk_link`` once, beside the merge
+engine. Only the 48-bit payloads and the send bits cross per crate.
 
 Trigger sequencer
 -----------------
@@ -346,9 +354,11 @@ shadow bank, the two never touch one entry in the same cycle.
 
 The scheduler compares fire times through registers, so it drops a late
 head at most every second tick, from tick 1 to tick 26, and picks at
-tick 28. The slot's freedom comes from the time base: the hub align flag
-of ``slot_number + 1`` and the result flags of crate frames
-``slot_number - 4`` and ``slot_number - 5``, kept in ``merged_history``.
+tick 28. The slot's freedom comes from the time base: the hub align and
+management flags of ``slot_number + 1`` and the result flags of crate
+frames ``slot_number - 4`` and ``slot_number - 5``, kept in
+``merged_history``. The management flag is planned with the hub windows,
+three slots ahead of the pins.
 
 Crossings between ``clk_link`` and ``clk_sys``
 ----------------------------------------------
@@ -415,7 +425,7 @@ Crate port
      - To the output buffers
    * - ``port_time``
      - in
-     - 181
+     - 199
      - ``clk_link``
      - The crate ports' view of the time base, listed above
    * - ``port_index``
@@ -423,25 +433,30 @@ Crate port
      - 3
      -
      - Crate number, constant
-   * - ``merged_valid``, ``merged_frame``
+   * - ``merged_valid``, ``merged_group``, ``merged_frame``
      - in
-     - 1, 96
+     - 1, 1, 96
      - ``clk_link``
      - Merged frame (timestamp, payload) for slot ``slot_number + 1``,
-       presented at tick 32 or earlier
-   * - ``result_valid``, ``result_epoch``, ``result_payload``
+       presented at tick 32 or earlier, sent as 0x04 or 0x09 by its group.
+       ``merged_valid`` is the merge engine's pulse taken together with the
+       crate's send bit
+   * - ``result_valid``, ``result_group``, ``result_epoch``,
+       ``result_payload``
      - out
-     - 1, 48, 48
+     - 1, 1, 48, 48
      - ``clk_link``
-     - Every accepted result frame, whatever its slot. Pulsed at tick 25
-       of slot ``n + 3`` for crate frame ``n``. The merge engine sorts late,
-       duplicate and early results by their epoch
+     - Every accepted result frame that lies in its own result frame (0x42
+       in a group-1 result frame, 0x45 in a group-2 result frame while
+       group 2 is enabled). Pulsed at tick 25 of slot ``n + 3`` for crate
+       frame ``n``. The merge engine sorts late, duplicate and early
+       results by their epoch
    * - ``link_config``, ``clear_counters``
      - in
      - struct, 1
      - ``clk_link``
-     - Enable, retrain, asymmetry, results enable, from registers, and the
-       counter clear carried with a ``CONTROL`` write
+     - Enable, retrain, asymmetry, results and group-2 enables, from
+       registers, and the counter clear carried with a ``CONTROL`` write
    * - ``report``
      - out
      - 37
@@ -544,14 +559,17 @@ shallow. These are the places where the structure is not the obvious one.
        two encodings. Only the type byte can change under the early read,
        at the decision, so it is taken from ``tx_frame`` directly
    * - Align pair
-     - The pair for a return-delay change is counted in slot decisions (the
-       third and fourth after the return-delay frame) instead of comparing
-       16-bit slot numbers
+     - The pair for a return-delay change (``F - 1`` and ``F``, three to six
+       frames after the return-delay frame) is counted in slot decisions
+       instead of comparing 16-bit slot numbers. The distance to ``F`` is
+       worked out a tick ahead from the epoch length less the next slot's
+       position
    * - Return-delay slots
      - The slots at which training moves on after a return-delay frame, and
-       the slot of an eye change, are found from a 16-bit age that is set
-       when the frame is sent and steps with ``next_slot``, so each is a
-       compare with a constant instead of a sum and a compare of slot numbers
+       the slot of an eye change, are found from a 4-bit age that starts at
+       minus the distance to ``F`` when the frame is sent, steps with
+       ``next_slot`` and stops at 7, so each is a compare with a constant
+       instead of a sum and a compare of slot numbers
    * - Frame start tick
      - Taken from the tick count when the comma leaves the decoder, instead
        of being carried down the decoder. The five ticks of the decoder are
@@ -574,13 +592,14 @@ transmitter registers a one-hot select for every field of the plan (the
 align pattern, the slot field, each configuration key) beside the frame
 choice, so the plan is an AND-OR of the fields and not a priority
 multiplexer. A return-delay frame and a ping take their slot field from one
-register, which adds 3 to ``next_slot`` only when the return-delay frame is
-chosen. The one-way delay register stays at 0 until the first round trip is
-written, as ``ONE_WAY`` shows it, so it needs no gate on the way to the
-report. The 16-bit counters saturate on the carry out of their increment.
-In the eye tracker the eye change target takes one adder for both
-directions, the distance of a candidate above tap 64 only takes 1 from bits
-7 and 6, and the low probe tap comes from one subtraction and its sign.
+register, which adds the distance to ``F`` to ``next_slot`` only when the
+return-delay frame is chosen. The one-way delay register stays at 0 until
+the first round trip is written, as ``ONE_WAY`` shows it, so it needs no
+gate on the way to the report. The 16-bit counters saturate on the carry
+out of their increment. In the eye tracker the eye change target takes
+one adder for both directions, the distance of a candidate above tap 64
+only takes 1 from bits 7 and 6, and the low probe tap comes from one
+subtraction and its sign.
 
 None of this changes what the port does at its pins or registers.
 ``make -C sim/unit/crate_port equivalence`` runs the unit testbench with the
@@ -780,21 +799,27 @@ Merge engine
      - in
      - 1
      - Clock and synchronous reset
-   * - ``result_valid[8]``, ``result_epoch[8]``, ``result_payload[8]``
+   * - ``result_valid[8]``, ``result_group[8]``, ``result_epoch[8]``,
+       ``result_payload[8]``
      - in
-     - 1, 48, 48
+     - 1, 1, 48, 48
      - Results after ``link_to_sys``
-   * - ``release_valid``, ``release_epoch``, ``epoch_restart``
+   * - ``release_valid``, ``release_group``, ``release_epoch``,
+       ``epoch_restart``
      - in
-     - 1, 40, 1
+     - 1, 1, 40, 1
      - Release and restart strobes after ``link_to_sys``. A release follows
-       the results of its slot by at least two ``clk_sys`` cycles
-   * - ``merged_valid``, ``merged_frame[8]``
+       the results of its slot by at least two ``clk_sys`` cycles, and the
+       group-2 release of an epoch follows its group-1 release by 20
+   * - ``merged_valid``, ``merged_group``, ``merged_send[8]``,
+       ``merged_frame[8]``
      - out
-     - 1, 96
-     - All eight merged frames at once, exactly 16 cycles after
-       ``release``. With both crossings this presents the frames for slot
-       ``n + 5`` to the ports by tick 32 of slot ``n + 4``
+     - 1, 1, 1, 96
+     - All eight merged frames of one group at once, exactly 16 cycles
+       after ``release``. ``merged_send`` is 1 for every crate in group 1
+       and the crate's subscribe bit in group 2. With both crossings this
+       presents the frames for slot ``n + 5`` or ``n + 6`` to the ports by
+       tick 32 of the slot before
    * - register bus
      - in/out
      -
@@ -818,6 +843,23 @@ bank swap is decided in the release stage and applied a cycle later,
 because a register write reaches the commit logic a cycle after the
 engine's ports. A ``SUB_COMMIT`` written in the swap cycle at the ports
 therefore still finds the commit pending and has no effect.
+
+Both result groups go through the same input register, reorder banks,
+crossbars and 16-cycle pipeline. A release carries its group down the
+pipeline, and the group picks the reorder entries, the window and the
+select words that it uses. Each crate's reorder RAM is the 16-word LUT RAM
+whose upper half group 1 alone left unused, addressed by
+``{group, epoch mod 8}``, with the
+address bits folded through LUTs because a write address straight from the
+input register missed hold on one seed. Each group keeps its own next epoch
+and its own synced flag, and only a group-1 release may swap the banks.
+The crossbar block RAM holds both groups' selects at ``{group, bank,
+step}`` (64 of its 512 words), and the host mirror doubles within its own
+block RAM, so the engine has no more block RAMs than before. The group-2
+subscribe bits are one byte per bank in flops, and the send bits are taken
+from the scanned bank at the stage that copies the header. The four
+engine-wide group-2 counters add the number of crates with their event in
+a cycle, which costs far less than a second set of per-crate counters.
 
 Each crate's crossbar builds four payload bits per scan step, each through a
 384-to-1 multiplexer split into six 64-to-1 groups and a registered 6-to-1
@@ -865,16 +907,19 @@ failing the proof.
      - Clock and synchronous reset
    * - ``time_tick``
      - in
-     - 44
+     - 43
      - Hub time in ticks after ``link_to_sys``, as ``TIME_LO`` reads it
-   * - ``result_valid[8]``, ``result_epoch[8]``, ``result_payload[8]``
+   * - ``result_valid[8]``, ``result_group[8]``, ``result_epoch[8]``,
+       ``result_payload[8]``
      - in
-     - 1, 48, 48
+     - 1, 1, 48, 48
      - Results after ``link_to_sys``, as the merge engine takes them
-   * - ``merged_valid``, ``merged_frame[8]``
+   * - ``merged_valid``, ``merged_group``, ``merged_send[8]``,
+       ``merged_frame[8]``
      - in
-     - 1, 96
-     - The merge engine's outputs
+     - 1, 1, 1, 96
+     - The merge engine's outputs. A merged frame is captured only for a
+       crate whose send bit is set
    * - ``trigger_valid``, ``trigger_code``
      - in
      - 1, 32
@@ -925,9 +970,10 @@ Link monitor
      - ``clk_link``
      - Settings for each port, and the strobe that tells the ports to send
        a new epoch configuration
-   * - ``results_enable``, ``clear_counters``, ``time_tick``
+   * - ``results_enable``, ``group2_enable``, ``clear_counters``,
+       ``time_tick``
      - in
-     - 1, 1, 48
+     - 1, 1, 1, 48
      - ``clk_sys``
      - From ``hub_regs`` and the time crossing
    * - ``links_up``
@@ -1002,10 +1048,10 @@ is the asymmetry that the writer needs. Copies of a few LUT RAM words cost
 far less than nine-way multiplexers. Each copy reads as 0 until its word is
 first written after a ``clk_sys`` reset.
 
-``LINK_CONTROL``, ``ASYMMETRY`` and the results enable are held in flops
-and cross to the ports through one ``sys_to_link``, taken at every even
-tick. Register reads of ``ASYMMETRY`` come from a LUT RAM copy written
-beside the flops.
+``LINK_CONTROL``, ``ASYMMETRY`` and the results and group-2 enables are
+held in flops and cross to the ports through one ``sys_to_link``, taken at
+every even tick. Register reads of ``ASYMMETRY`` come from a LUT RAM copy
+written beside the flops.
 
 Register bus
 ------------

@@ -10,8 +10,10 @@ review of the crossing scheme as built, which worked edge-by-edge cases
 through the RTL. Row X10 comes from a review of the parent clock's
 holdover and return as built.
 Rows from F1 on were found later, while writing the specification and the
-Murphi models and while tracing failing runs. A test named here exists in the tree unless it is marked open, and
-naming it does not mean that it has passed.
+Murphi models and while tracing failing runs. Rows G1 to G5, in their own
+section below, come from the review of the second result group. A test
+named here exists in the tree unless it is marked open or not yet written,
+and naming it does not mean that it has passed.
 
 .. list-table::
    :header-rows: 1
@@ -630,3 +632,79 @@ naming it does not mean that it has passed.
        specification.
      - ``sim/unit/monitor`` (``+burst``, 300 and 600 pulses on consecutive
        ticks); it fails on the RTL before the fix
+
+Review of the second result group
+---------------------------------
+
+The second result group was reviewed the same way before its RTL was
+written, from the requirements, the plan for the group and the specification
+of the first release. G1 and G2 also fail on the first release, with dense
+triggers or at ``E = 5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - A return-delay frame could go only in the result slot ``n``. At
+       ``E = 5`` the group-1 merged frame of the epoch before always holds
+       slot ``n`` (at ``E = 6`` the group-2 one does), and a trigger in slot
+       ``n`` of every epoch does the same at any ``E``. A retraining link
+       then stays in its start state and a drifting cable's eye change never
+       finishes. Pings, which wait for the pending change, stop too.
+     - high
+     - The return-delay frame goes in the first slot that no frame of higher
+       rank takes and names the first ``F`` from three frames on for which
+       neither ``F - 1`` nor ``F`` is a result frame of either group.
+     - ``tests/cases/group2_drift.json`` (``E`` = 4, 5 and 6, with and
+       without group 2, triggers in every free slot)
+   * - G2
+     - At ``E = 4``, ``ALIGN_PERIOD = 8``, both groups and one table trigger
+       per epoch, the hub windows take slots ``8k + 3`` and ``8k + 4`` and
+       the triggers the two slots left, so sync, ping, configuration and
+       return-delay frames get no slot. A results disable never reaches a
+       crate.
+     - medium
+     - The first slot after each hub window that is neither merged nor in a
+       window is a link management slot and never carries a trigger. The
+       blocked run and the lead are derived again (Lead, in the Timing hub
+       specification): 7 slots, so ``LEAD`` stays 16 with 3 slots spare.
+       At ``E = 5`` with ``ALIGN_PERIOD = 8`` the run reached 12 slots, so
+       ``ALIGN_PERIOD`` is now at least 9, where the run is at most 7 for
+       every ``E`` from 4 to 40.
+     - ``tests/cases/group2_full_rate.json``
+   * - G3
+     - A parent with the second group moves its hub window off ``n + 6``. At
+       ``E = 5``, ``ALIGN_PERIOD = 16`` it sends the window in slots 17 and
+       18 while the child predicts 16 and 17, probes a live merged frame and
+       walks its eye centre to the probe margin every 80 slots.
+     - medium
+     - Hub windows avoid ``n + 5`` and ``n + 6`` whether group 2 is enabled
+       or not, and the child predicts them so. A hub of release 1 under this
+       hub is stated as not supported.
+     - ``tests/cases/two_hubs_group2.json``
+   * - G4
+     - Absent, late, duplicate and early counters per crate and per group
+       add 32 16-bit counters (about 670 LUT equivalents) and a wider read
+       multiplexer (about 440), most of the 1,146 that a tenth of the merge
+       engine allows.
+     - medium
+     - The per-crate counters count both groups, and four engine-wide
+       counters count group 2 alone.
+     - ``make sizes-compare BASE=26525d7`` (both trees in one run, merge
+       engine at most 1.10 times release 1.3's LUT equivalents): not yet
+       run on the integrated design
+   * - G5
+     - The 144-bit history entry has no spare bit, so the group-1 and
+       group-2 merged frames of one crate and epoch differ only in time,
+       which an origin change or a ``clk_link`` reset makes ambiguous. A
+       145th bit would add a block RAM.
+     - low
+     - The time field gives its top bit to the group (43 bits, 19.5 hours
+       before it wraps).
+     - ``tests/cases/group2_history.json``

@@ -242,8 +242,10 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0003
      - ``CONTROL``
      - RW
-     - [1] results enable, sent to every trained crate. [8] clear counters
-       (reads 0). Other bits read 0
+     - [1] results enable, sent to every trained crate. [2] group-2
+       enable, sent with it. [8] clear counters (reads 0). Other bits read
+       0. Bit 2 changes only in a write that finds bit 1 clear. A write
+       that finds results enabled keeps bit 2 and applies the rest
    * - 0x0004
      - ``EPOCH_LENGTH``
      - RW
@@ -252,8 +254,8 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0005
      - ``ALIGN_PERIOD``
      - RW
-     - [15:0] slots between align windows, 8 to 65535, default 16. Writes
-       below 8 are ignored. The slot from which a new value applies is
+     - [15:0] slots between align windows, 9 to 65535, default 16. Writes
+       below 9 are ignored. The slot from which a new value applies is
        given in the Align windows section of the Timing hub specification
    * - 0x0006
      - ``TIME_LO``
@@ -269,7 +271,7 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0008
      - ``RELEASED_EPOCH``
      - RO
-     - Bits 31 to 0 of the last epoch released
+     - Bits 31 to 0 of the last epoch released in group 1
 
 .. list-table:: Merge registers
    :header-rows: 1
@@ -297,36 +299,79 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0014
      - ``SUB_WRITE_REJECTS``
      - RO
-     - Shadow writes ignored while a commit was pending
+     - Shadow writes (selects of either group and ``SUB_GROUP2_SHADOW``)
+       ignored while a commit was pending
+   * - 0x0015
+     - ``SUB_GROUP2_SHADOW``
+     - RW
+     - [7:0] group-2 subscribe bit of each crate, bit ``c`` for crate
+       ``c``, shadow bank. 0 after configuration
+   * - 0x0016
+     - ``SUB_GROUP2_ACTIVE``
+     - RO
+     - [7:0] the same bits in the active bank
    * - 0x0018 + c
      - ``ABSENT_COUNT``
      - RO
-     - Epochs released without a result from crate ``c``
+     - Releases of either group without a result from crate ``c``
    * - 0x0020 + c
      - ``LATE_COUNT``
      - RO
-     - Results from crate ``c`` for an epoch already released
+     - Results of either group from crate ``c`` for an epoch already
+       released in that group
    * - 0x0028 + c
      - ``DUPLICATE_COUNT``
      - RO
-     - Second results from crate ``c`` for a held epoch
+     - Second results of either group from crate ``c`` for a held epoch
    * - 0x0030 + c
      - ``EARLY_COUNT``
      - RO
-     - Results from crate ``c`` more than 7 epochs ahead
+     - Results of either group from crate ``c`` more than 7 epochs ahead
    * - 0x0038
      - ``RELEASE_COUNT``
      - RO
-     - Epochs released
+     - Epochs released in group 1
+   * - 0x0039
+     - ``G2_ABSENT_COUNT``
+     - RO
+     - Group-2 sources absent, summed over the crates (a release with
+       three crates absent adds 3)
+   * - 0x003A
+     - ``G2_LATE_COUNT``
+     - RO
+     - Late group-2 results, all crates
+   * - 0x003B
+     - ``G2_DUPLICATE_COUNT``
+     - RO
+     - Duplicate group-2 results, all crates
+   * - 0x003C
+     - ``G2_EARLY_COUNT``
+     - RO
+     - Early group-2 results, all crates
    * - 0x1000 + 64 c + j
      - ``SUB_SHADOW``
      - RW
-     - [8:0] source index for bit ``j`` (0 to 47) of crate ``c``'s merged
-       payload, shadow bank
+     - [8:0] source index for bit ``j`` (0 to 47) of crate ``c``'s group-1
+       merged payload, shadow bank
+   * - 0x1400 + 64 c + j
+     - ``SUB_SHADOW``, group 2
+     - RW
+     - [8:0] source index for bit ``j`` of crate ``c``'s group-2 merged
+       payload, drawn from the group-2 results, shadow bank
    * - 0x1800 + 64 c + j
      - ``SUB_ACTIVE``
      - RO
-     - The same entry in the active bank
+     - The group-1 entry in the active bank
+   * - 0x1C00 + 64 c + j
+     - ``SUB_ACTIVE``, group 2
+     - RO
+     - The group-2 entry in the active bank
+
+Address bit 11 of a select picks the active bank and bit 10 the group.
+The per-crate counters at 0x0018 to 0x0037 and the four ``G2_*`` counters
+are 16 bits wide and ``RELEASE_COUNT`` 32 bits. A ``G2_*`` counter grows by
+the number of crates with its event in one ``clk_sys`` cycle and saturates
+at 0xFFFF.
 
 .. list-table:: Trigger registers
    :header-rows: 1
@@ -527,7 +572,7 @@ is handed to the ports, whether or not any link is up. Addresses from
      - ``HIST_SELECT``
      - RW
      - [7:0] results of crates 0 to 7, [15:8] merged frames for crates 0
-       to 7. Default 0xFFFF
+       to 7, each of both groups. Default 0xFFFF
    * - 0x0504
      - ``HIST_TRIGGER_VALUE``
      - RW
@@ -569,8 +614,9 @@ is handed to the ports, whether or not any link is up. Addresses from
    * - 0x0511
      - ``HIST_DATA0``
      - RO
-     - Snapshot [31] valid, [28] kind (0 result, 1 merged), [26:24] crate,
-       [23:16] capture number, [11:0] time bits 43 to 32
+     - Snapshot [31] valid, [29] group (0 for 0x42 and 0x04, 1 for 0x45
+       and 0x09), [28] kind (0 result, 1 merged), [26:24] crate, [23:16]
+       capture number, [10:0] time bits 42 to 32
    * - 0x0512
      - ``HIST_DATA1``
      - RO
@@ -716,7 +762,8 @@ before the read, as for the link registers.
      - [0] sending to the parent, [1] arrival grid seeded, [2] frames
        numbered, [3] training mode, [4] results enabled, [5] an offset
        adopted since the last reset, [6] a measurement held for the host,
-       [7] an adoption in flight, [8] residual valid
+       [7] an adoption in flight, [8] residual valid, [9] group-2 results
+       enabled (both from the parent's key 0x03)
    * - 0x00A1
      - ``UP_RETURN_DELAY``
      - RO
@@ -828,7 +875,9 @@ the Link monitor and calibration section of the Timing hub specification.
    * - 0x01
      - ``LINK_CONTROL``
      - RW
-     - [0] enable, default 1. [1] retrain (reads 0)
+     - [0] enable, default 1. [1] retrain (reads 0). [8] results enable and
+       [9] group-2 enable as sent to the port, read only, 0 on the parent
+       link
    * - 0x02
      - ``ASYMMETRY``
      - RW
@@ -987,6 +1036,50 @@ nearly the same time. The outcome of each is fixed as below.
    * - Commit
      - ``SUB_COMMIT_EPOCH`` rewritten while a commit is pending
      - The new commit epoch applies
+   * - Commit
+     - ``SUB_COMMIT`` armed between the group-1 and group-2 releases of an
+       epoch, or in the cycle of a group-2 release
+     - A group-2 release never swaps the banks. The commit counts from the
+       next group-1 release, and the epoch in flight builds its group-2
+       frames from the bank of its group-1 frames
+   * - Subscription tables
+     - ``SUB_GROUP2_SHADOW`` or a group-2 ``SUB_SHADOW`` written while a
+       commit is pending, the swap cycle included
+     - Ignored and counted in ``SUB_WRITE_REJECTS``, as for the group-1
+       selects
+   * - ``CONTROL``
+     - A write that sets or clears bit 2 while results are enabled
+     - Bit 2 keeps its value and the rest of the write applies. A write
+       that disables results and changes bit 2 keeps bit 2, so group 2 is
+       changed by a second write
+   * - ``CONTROL``
+     - A write that finds results disabled and sets bits 1 and 2 together
+     - Both apply, and the crates are sent key 0x03 with both bits in one
+       configuration frame
+   * - Merge engine inputs
+     - A group-1 and a group-2 result of one crate in one cycle
+     - Never meet. A port delivers at most one result per slot, and a
+       crate's group-2 result comes one slot after its group-1 result
+   * - Merge engine inputs
+     - A result of one group in the release cycle of the other group
+     - The result is judged against its own group's window, which that
+       release does not move. A group-2 result for ``e`` between the two
+       releases of ``e`` is therefore accepted, while a group-1 result for
+       ``e`` is late
+   * - Merge engine releases
+     - ``CONTROL`` bit 1 written between the group-1 and group-2 release
+       ticks of an epoch
+     - Disabling results leaves the group-2 release of that epoch out, and
+       group 2 moves on at its next release. Enabling them sends the
+       group-2 release without its group-1 release, and that frame is
+       built from the active bank. No epoch is merged from two banks
+   * - Merge engine releases
+     - A ``clk_sys`` reset between the group-1 and group-2 releases of an
+       epoch
+     - As the reorder and release rules of the Timing hub specification
+       state: the group-2 release of that epoch and the next group-1
+       release carry every source absent, the pending commit is dropped
+       and the bank the group-1 release chose stays active
    * - Counters other than the link totals
      - A read, or ``CONTROL.clear_counters``, in the cycle of a counted
        event
@@ -1136,9 +1229,6 @@ nearly the same time. The outcome of each is fixed as below.
    * - Upstream echo
      - A ping arriving while an echo is pending
      - The newer ping is answered and the older one is not
-   * - Frame history
-     - Readout against capture
-     - Not built yet
    * - Frame history
      - Readout against capture
      - Allowed. A load returns the entry as written, or marks it invalid if

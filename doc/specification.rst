@@ -4,7 +4,8 @@ Timing hub specification
 The hub links eight qubit-control crates and one parent hub over 500 Mb/s
 LVDS. It sends every crate one clock and one time base, measures each link
 by round trip, fires triggers at every crate on the same tick and returns one
-merged result frame per crate and epoch. The image targets the
+merged result frame per crate and epoch, and a second one for crates that
+subscribe to a second result group. The image targets the
 LFE5U-85F-8BG756C.
 
 Every link is brought onto one common frame grid when it trains. After that,
@@ -125,7 +126,7 @@ is used only from hub to crate.
      - Fire time in bits
      - Trigger code
    * - 0x04
-     - Merged result
+     - Merged result, group 1
      - Bits 47 to 40: source-present mask, bit ``i`` for crate ``i``. Bits
        39 to 0: epoch number
      - Subscribed bits
@@ -146,6 +147,10 @@ is used only from hub to crate.
      - Align
      - 0xB5B5_B5B5_B5B5
      - 0xB5B5_B5B5_B5B5
+   * - 0x09
+     - Merged result, group 2
+     - As 0x04, with the mask of the group-2 results
+     - Subscribed group-2 bits
 
 .. list-table:: Crate to hub
    :header-rows: 1
@@ -159,7 +164,7 @@ is used only from hub to crate.
      - 0
      - 0
    * - 0x42
-     - Result
+     - Result, group 1
      - Epoch number
      - 48 result bits
    * - 0x43
@@ -170,6 +175,10 @@ is used only from hub to crate.
      - Status
      - Crate-defined
      - Crate-defined
+   * - 0x45
+     - Result, group 2
+     - Epoch number
+     - 48 result bits
    * - 0x48
      - Align
      - 0xB5B5_B5B5_B5B5
@@ -196,7 +205,8 @@ an eye change.
        traffic
    * - 0x03
      - Results enable
-     - 1: send result frames
+     - Bit 0: send group-1 result frames. Bit 1: send group-2 result
+       frames as well, used only with bit 0
    * - 0x04
      - Align period
      - Bits 15 to 0: the sending hub's ``ALIGN_PERIOD``. Used by a hub
@@ -245,17 +255,22 @@ hub's frame ``n`` before it starts its own frame ``n``.
 What the crate sends in frame ``n`` is decided in this order:
 
 1. If the hub's frame ``n`` has its align request set, an align frame.
-2. If frame ``n`` is the result frame of an epoch and results are enabled,
-   the result frame.
+2. If frame ``n`` is the group-1 result frame of an epoch and results are
+   enabled, the group-1 result frame (0x42). If frame ``n`` is the group-2
+   result frame of an epoch and key 0x03 has bits 0 and 1 set, the group-2
+   result frame (0x45).
 3. If an echo is pending, the echo.
 4. In training mode, an align frame.
 5. Otherwise a status or idle frame.
 
-The result frame of epoch ``e`` is frame ``O + E (e + 1)``, where ``E`` is
-the epoch length in slots and ``O`` the epoch origin (see Epochs and
-results). The hub never sets the align request on a result
-frame's number, so rule 1 never displaces a result. A second result group,
-when enabled, uses frame ``O + E (e + 1) + 1``.
+The group-1 result frame of epoch ``e`` is frame ``n = O + E (e + 1)``,
+where ``E`` is the epoch length in slots and ``O`` the epoch origin (see
+Epochs and results), and its group-2 result frame is frame ``n + 1``. Both
+carry the epoch number in the timestamp field. The position of a frame in
+its epoch is ``(n - O) mod E``, so the result frames are positions 0 and 1.
+They are result frames by the epoch schedule whether results or group 2 are
+enabled or not. The hub never sets the align request on either of them, so
+rule 1 never displaces a result.
 
 Return delay changes
 ~~~~~~~~~~~~~~~~~~~~
@@ -264,10 +279,17 @@ A return-delay frame names the first crate frame ``F`` that uses the new
 value. Frames before ``F`` keep the old value. When ``R`` grows by ``k``
 bits, the crate holds its line for ``k`` bit times before frame ``F`` at the
 last bit's level. When ``R`` shrinks by ``k`` bits, the crate drops the last
-``k`` bits of frame ``F - 1``. The hub only names an ``F`` for which frames
-``F - 1`` and ``F`` are both align-requested, so no live frame is cut or
-stretched. A crate ignores a return-delay frame whose ``F`` is not at least
-two frames after the frame that carried it.
+``k`` bits of frame ``F - 1``. A crate ignores a return-delay frame whose
+``F`` is not at least two frames after the frame that carried it.
+
+The hub sends a return-delay frame in slot ``s`` and names the first ``F``
+from ``s + 3`` on for which neither ``F - 1`` nor ``F`` is a result frame of
+either group, that is, the first whose position is not 0, 1 or 2. It sets
+the align request on frames ``F - 1`` and ``F``, so no live frame is cut or
+stretched. For example, with ``E = 4`` and ``O = 0`` a return-delay frame
+in slot 41 names ``F = 47``, because slots 44, 45 and 46 are positions 0, 1
+and 2. The rule is the same with group 2 on or off and with results
+disabled, and ``F`` is never later than ``s + 6``.
 
 Echo
 ~~~~
@@ -364,19 +386,23 @@ Align windows
 
 In traffic, the hub sets the align request on two consecutive crate frames
 once every ``ALIGN_PERIOD`` slots (default 16), choosing the first pair at or
-after each period boundary that contains no result frame. This pair is an
-align window, 80 ticks long. Nothing other than align frames is ever
-sampled away from the eye centre, and everything the tracker does to the
-delay line happens inside a window.
+after each period boundary that holds neither result frame of an epoch
+(positions 0 and 1). This pair is an align window, 80 ticks long. Nothing
+other than align frames is ever sampled away from the eye centre, and
+everything the tracker does to the delay line happens inside a window.
 
 Hub align windows serve the other direction. Once every ``ALIGN_PERIOD``
 slots the hub sends align frames (type 0x08) on every port in the first
 pair of consecutive transmit slots, at or after each period boundary, that
-holds no merged frame. Crates discard them. A hub below another hub uses
-them on its upstream receiver for training, edge probes and eye changes,
-exactly as the hub uses crate align windows. While a port is in tap scan,
-the hub also sends align frames in every slot that carries nothing else,
-so that a child hub can train its receiver before it can decode anything.
+holds neither merged slot of an epoch (``n + 5`` and ``n + 6`` for result
+frame ``n``). Both rules hold whether group 2 is enabled or not, so a child
+hub predicts its parent's windows from the parent's epoch length, origin
+and align period alone. Crates discard hub align frames. A hub below
+another hub uses them on its upstream receiver for training, edge probes
+and eye changes, exactly as the hub uses crate align windows. While a port
+is in tap scan, the hub also sends align frames in every slot that carries
+nothing else, so that a child hub can train its receiver before it can
+decode anything.
 
 A period boundary is a slot whose number is a multiple of
 ``ALIGN_PERIOD``, for crate and hub windows alike. After a start the time
@@ -401,6 +427,44 @@ windows can therefore be closer than ``ALIGN_PERIOD``, or back to back
 when the owed window takes ``(s + 5, s + 6)`` and ``s + 6`` is a new
 boundary. A window never starts in a slot of another window, so the next
 one then takes the first clear pair from ``s + 7`` on.
+
+Link management slot
+~~~~~~~~~~~~~~~~~~~~
+
+The first slot after a hub align window that is neither a merged slot nor a
+slot of a hub align window is that window's management slot. It never
+carries a trigger, so return-delay, sync, configuration and ping frames get
+at least one slot in every ``ALIGN_PERIOD`` however densely triggers are
+fired. Two windows that lie close together after an ``ALIGN_PERIOD``
+change can share one management slot.
+
+For example, at ``E = 4`` with ``O = 0`` the result frames are the slots
+``4k`` and ``4k + 1`` and the merged slots ``4k + 1`` and ``4k + 2``. A hub
+window due at slot 32 finds 33 and 34 merged and takes 35 and 36. Slots 37
+and 38 are merged again, so slot 39 is the management slot, and slots 33
+to 39 carry no trigger.
+
+What a port sends
+~~~~~~~~~~~~~~~~~
+
+A crate port decides each transmit slot in this order:
+
+1. In a merged slot, the merged frame: type 0x04 in slot ``n + 5`` and
+   type 0x09 in slot ``n + 6``. While group 2 is enabled, a crate whose
+   group-2 subscribe bit is clear for that epoch gets an idle frame in
+   slot ``n + 6``.
+2. In a hub align window, an align frame.
+3. A trigger, except in a management slot (see Send scheduling).
+4. A return-delay frame.
+5. A sync frame.
+6. A configuration frame.
+7. A ping.
+8. While the port is in tap scan, an align frame.
+9. Otherwise an idle frame.
+
+The align request (type bit 7) is set on the frames of crate align windows,
+on the pair ``F - 1`` and ``F`` of a return-delay change, and in training
+on every frame that is not a result frame of either group.
 
 Edge probes
 ~~~~~~~~~~~
@@ -427,8 +491,10 @@ Eye change
 When ``C`` passes tap 112 or falls below tap 16, the centre is moved by one
 bit, to ``C - 80`` or ``C + 80`` (using the measured taps per bit), inside a
 single window. Moving the sample by a bit would shift the frame by one bit at
-the aligner, so the hub also changes ``R`` by one bit in the opposite sense,
-with ``F`` set to the window's second frame. After the window, live frames are
+the aligner, so the hub also changes ``R`` by one bit in the opposite sense.
+It sends the return-delay frame under the rule of Return delay changes and
+makes the change in the pair ``F - 1`` and ``F`` that the frame names, so
+the window is that pair. After the window, live frames are
 sampled at the new centre and land on the same grid bit as before, with no
 aligner slip. The walk uses ``LOADN`` to jump to tap 64 and then at most 32
 moves, which takes at most 66 ticks of the 80. A drift of any number of
@@ -459,68 +525,112 @@ crate is told the new length and origin in a configuration frame. A link
 that retrains is sent the epoch length, the origin and the results enable
 before it is declared up, and a port delivers no result while its link is
 not up. Each crate returns one result frame for epoch ``e`` in its frame
-``O + E (e + 1)``, so all eight results reach the sampling plane in the
+``n = O + E (e + 1)``, so all eight results reach the sampling plane in the
 same receive slot.
 
-The merge engine releases epoch ``e`` at a fixed time after that slot ends,
-whether all results have arrived or not. A source with no accepted result is
-marked absent in the merged frame's source-present mask and counted. A result
-whose epoch has already been released is dropped and counted as late. A
-second result for an epoch that is still held is dropped and counted as a
-duplicate, and the first one is kept. A result more than 7 epochs ahead of
-the next epoch to be released is dropped and counted as early. A result's
-epoch field is compared modulo 2^40. Subscribed bits drawn from an absent
-source are 0.
+A crate can also return a second result group. With group 2 enabled, each
+crate sends a group-2 result frame (0x45) for epoch ``e`` in frame
+``n + 1``, and every crate that subscribes to group 2 gets a second merged
+frame (0x09) built from the eight group-2 results, in slot ``n + 6``. The
+group-1 merged frame keeps slot ``n + 5``. Group 2 is enabled by
+``CONTROL`` bit 2 together with the results enable, and reaches the crates
+as bit 1 of key 0x03. Like ``E``, it can be changed only while results are
+disabled. The two groups share the epoch numbering, the origin and the
+subscription banks, and each is merged under the same rules.
+
+A crate port delivers a group-1 result only from a group-1 result frame
+(0x42 in frame ``n``) and a group-2 result only from a group-2 result
+frame (0x45 in frame ``n + 1``) while its link settings have group 2
+enabled. A result frame of either type in any other frame, and a 0x45 while
+group 2 is off, is not delivered and counts as a rejected frame. Each
+delivered result carries its group.
+
+The merge engine releases each group of epoch ``e`` at a fixed time after
+its result slot ends, whether all results have arrived or not. A source with
+no accepted result is marked absent in that group's source-present mask and
+counted. A result whose epoch has already been released in its group is
+dropped and counted as late. A second result for an epoch that is still
+held in its group is dropped and counted as a duplicate, and the first one
+is kept. A result more than 7 epochs ahead of the next epoch to be
+released in its group is dropped and counted as early. A result's epoch
+field is compared modulo 2^40. Subscribed bits drawn from an absent source
+are 0.
 
 Reorder and release rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reorder buffer holds eight entries per crate, one per epoch in the
-window, and epoch ``e`` uses entry ``e mod 8``. The release cycle is the
-``clk_sys`` cycle in which the release strobe reaches the merge engine.
+The reorder buffer holds eight entries per crate and group, one per epoch
+in the group's window, and epoch ``e`` of group ``g`` uses entry
+``{g, e mod 8}``. Each group has its own window, which starts at the group's
+next epoch to release. The time base sends the group-1 release of epoch
+``e`` at tick 30 of slot ``n + 3`` and its group-2 release at tick 30 of
+slot ``n + 4``, 20 ``clk_sys`` cycles later. The release cycle is the
+``clk_sys`` cycle in which a release strobe reaches the merge engine.
 Results and the strobe pass the same input register, so "the same cycle"
 below means the same cycle at the merge engine's ports. In the cycle after
-the strobe the engine reads every crate's entry for ``e``, empties it,
-moves the window and swaps the subscription banks if a commit is due. We
-checked the rules below with the Murphi models in ``model/``, and each of
-them was needed to stop a counterexample. What the models leave out is
-recorded with their run.
+the strobe the engine reads every crate's entry for ``e`` in the released
+group, empties it, moves that group's window and, for group 1 only, swaps
+the subscription banks if a commit is due. We checked the rules below with
+the Murphi models in ``model/``, and each of them was needed to stop a
+counterexample. What the models leave out is recorded with their run.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Rule
-   * - Result for ``e`` in the release cycle of ``e``
+   * - Result for ``e`` in the release cycle of ``e`` of its own group
      - Late. The window has moved on, so the result is dropped and counted
        as late, and the merged frame marks the source absent
-   * - Result for ``e + 8`` in the release cycle of ``e``
+   * - Result for ``e + 8`` in the release cycle of ``e`` of its own group
      - Accepted into the entry that the release reads in the same cycle.
        The release reads the entry as it was before the write
+   * - Result in the release cycle of the other group
+     - Judged against its own group's window, which that release does not
+       move. A group-2 result for ``e`` that arrives between the two
+       releases of ``e`` is accepted, while a group-1 result for ``e`` is
+       late then
    * - Emptying after the release
-     - The release empties the entries of every epoch from the next epoch
-       to release up to ``e``. A result from the release cycle that is
+     - The release empties the group's entries of every epoch from its next
+       epoch to release up to ``e``. A result from the release cycle that is
        accepted into one of them (the ``e + 8`` case) is kept
-   * - Release outside the window (behind the next epoch to release, or 8
-       or more ahead of it)
-     - Every entry is emptied and the merged frame has every source absent
+   * - Release outside the group's window (behind its next epoch to
+       release, or 8 or more ahead of it)
+     - Every entry of the group is emptied and the merged frame has every
+       source absent
+   * - A release of one group without the other's (results enabled or
+       disabled between the two ticks of an epoch)
+     - Each group follows its own releases. A group-2 release whose
+       group-1 release was not seen is merged from its own window, and its
+       selects and send bits come from the active bank. A group whose
+       release was left out lags one epoch, and its next release empties
+       the skipped entries under the rule above
    * - After a ``clk_sys`` reset
-     - The engine is not yet in step. Results are dropped without being
-       counted until the first release, which has every source absent
-       (and counted absent) and makes the epoch after it the next to
-       release
+     - The engine is not yet in step. Each group drops its results without
+       counting them until its own first release, which has every source
+       absent (and counted absent, in ``G2_ABSENT_COUNT`` too for group 2)
+       and makes the epoch after it the next to release in that group. A
+       pending commit is dropped and the active bank is kept. With a reset
+       between the two releases of epoch ``e``, the group-2 release of
+       ``e`` and the group-1 release of ``e + 1`` have every source
+       absent, both groups are in step again from the group-2 release of
+       ``e + 1``, and the group-2 frames of ``e`` use the bank that its
+       group-1 release chose. A reset that cuts the swap cycle loses the
+       swap together with the group-1 frames of that release, so no epoch
+       is merged from two banks. A restart strobe that arrives during the
+       reset is lost
    * - Epoch numbering restarts (time base start or new origin)
-     - Every entry is emptied and epoch 0 becomes the next to release,
-       before the first result of the new numbering can arrive. Otherwise
-       an entry held under the old numbering would be merged into the new
-       epoch with the same number. The time base signals this at tick 2 of
-       slot ``O + 3``, after every crate frame before the origin has been
-       received and four slots before the first result of the new
-       numbering
+     - Every entry of both groups is emptied and epoch 0 becomes the next
+       to release in both, before the first result of the new numbering
+       can arrive. Otherwise an entry held under the old numbering would be
+       merged into the new epoch with the same number. The time base
+       signals this at tick 2 of slot ``O + 3``, after every crate frame
+       before the origin has been received and four slots before the first
+       result of the new numbering
    * - Releases in flight
-     - One at a time. Releases are at least 20 ``clk_sys`` cycles (one
-       slot, with a second result group) apart and the pipeline is 16
-       cycles deep
+     - One at a time. The two releases of an epoch are 20 ``clk_sys``
+       cycles (one slot) apart, releases of consecutive epochs at least as
+       far, and the pipeline is 16 cycles deep
 
 Subscriptions
 ~~~~~~~~~~~~~
@@ -529,13 +639,21 @@ Each crate's merged frame carries 48 subscribed bits. Bit ``j`` of crate
 ``c``'s merged payload is chosen by a 9-bit source index ``s``: for ``s``
 below 384 it is bit ``s mod 48`` of the payload of crate ``s / 48``, and for
 ``s`` from 384 it is 0. Any crate can therefore take any 48 of the 384
-source bits, one bit from each of the eight crates included.
+source bits, one bit from each of the eight crates included. A group-2
+merged frame is built the same way from the eight group-2 results, with 48
+selects of its own per crate. Each crate also has a group-2 subscribe bit,
+and only a crate whose bit is set gets a group-2 merged frame.
 
-The table has two banks. The host writes the shadow bank, then writes a
-commit epoch. The first epoch released with an epoch number equal to or above
-the commit epoch uses the new bank, and from then on the banks have swapped.
-Writes to the shadow bank while a commit is pending are ignored and counted.
-No merged frame is ever built from a mix of the two banks.
+The table has two banks, and each bank holds both groups' selects and the
+subscribe bits. The host writes the shadow bank, then writes a commit
+epoch. The first epoch whose group-1 release has an epoch number equal to
+or above the commit epoch uses the new bank, and from then on the banks
+have swapped. Only a group-1 release can swap the banks, and the group-2
+release of an epoch uses the bank that the group-1 release of that epoch
+chose, so both merged frames of an epoch come from one bank. Writes to the
+shadow bank (selects of either group and subscribe bits) while a commit is
+pending are ignored and counted. No merged frame is ever built from a mix
+of the two banks.
 
 The swap is decided in the release cycle from the commit state and takes
 effect at the end of the next cycle, the swap cycle, when the active bank,
@@ -544,8 +662,11 @@ The bank chosen for a release travels down the pipeline with it, and every
 subscription read for that merged frame uses it. The commit stays pending
 through the swap cycle, so a shadow write in either cycle is ignored and
 counted, and arming the commit again in either cycle is ignored. A commit
-armed in a release cycle that does not swap counts from the next release,
-so a commit epoch that has already passed applies to the next release.
+armed in a release cycle that does not swap counts from the next group-1
+release, so a commit epoch that has already passed applies to the next
+group-1 release. A commit armed between the two releases of an epoch
+therefore leaves that epoch's group-2 merged frames on the bank of its
+group-1 frames.
 
 Trigger sequencer
 -----------------
@@ -631,12 +752,11 @@ A transmit slot is free for a trigger unless it is one of these:
 - a slot of a hub align window,
 - the merged slot of the first result group (slot ``n + 5`` for result
   frame ``n``),
-- the merged slot of the second result group (slot ``n + 6``).
+- the merged slot of the second result group (slot ``n + 6``),
+- a link management slot.
 
-Result frames are those of the epoch schedule, whether results are enabled
-or not. The second group's slot is kept free of triggers even though the
-second result group is not built yet, so that the blocked pattern and the
-lead will not change when it is.
+Result frames are those of the epoch schedule, whether results or group 2
+are enabled or not, so the blocked pattern never changes with the enables.
 
 The scheduler holds a table queue of 16 triggers and a register queue of 4.
 A table entry read in slot ``p``, and a register trigger that reaches the
@@ -679,14 +799,23 @@ The lead has to cover the reading, the crossings, the longest run of slots
 that cannot carry a trigger, one slot to send in, and the frame and cable.
 The merged slots of both groups are two adjacent slots in every epoch. At
 the shortest epoch (4 slots) only two slots lie between one merged pair and
-the next, and a hub align window can take exactly those two where it meets
-an epoch boundary. That gives 6 blocked slots in a row (1.92 us). With one
-result group the longest run is 3 slots. Right after an ``ALIGN_PERIOD``
-change two windows can lie close together (see Align windows), and the
-run can then reach 10 slots at ``E = 4`` (three merged pairs with a window
-in each gap) or at most 8 slots at larger ``E``. Any 12 slots in a row
-still hold two free slots, but a trigger that cannot make its tick in that
-case is missed and counted, as any other.
+the next, and a hub align window always takes exactly those two. Its
+management slot is then the slot after the next merged pair, so a merged
+pair, the window, a merged pair and the management slot give 7 blocked
+slots in a row (2.24 us), as in the example under Link management slot.
+At ``E = 5`` the same run forms when a window takes the first two of the
+three slots between merged pairs, and from ``E = 6`` on the run is at most
+5 slots.
+
+``ALIGN_PERIOD`` is at least 9 for this reason. At 8, with ``E = 5``, a
+window that a merged pair pushed three slots later would lie only five
+slots before the next window, and once in every 40 slots the run would
+reach 12 slots. With every ``E`` from 4 to 40 and every ``ALIGN_PERIOD``
+from 9 to 80, at every origin, the run is at most 7 slots. Right after an
+``ALIGN_PERIOD`` change two windows can lie close together (see Align
+windows), and the run can then reach 17 slots at ``E = 5``, 11 at
+``E = 4``, 10 at ``E`` from 6 to 8 and 8 at larger ``E``. A trigger that
+cannot make its tick there is missed and counted, as any other.
 
 .. list-table::
    :header-rows: 1
@@ -696,23 +825,29 @@ case is missed and counted, as any other.
    * - Reading, both crossings and the wait to be considered
      - 3
    * - Longest blocked run
-     - 6
+     - 7
    * - One free slot to send in
      - 1
    * - Frame, cable and decode (``T`` at or after ``t(s + 2)``)
      - 2
    * - Spare, for triggers close together
-     - 4
+     - 3
    * - ``LEAD``
      - 16
 
 A table trigger can therefore be sent in any of the 12 slots from
-``f - 13`` to ``f - 2``. At ``E = 4`` with ``ALIGN_PERIOD = 8`` any 12
-slots in a row hold at least two free slots, so a table trigger always
-makes its tick unless triggers ahead of it take those free slots. A
+``f - 13`` to ``f - 2``, and outside a period change any 12 slots in a
+row hold at least one free slot. A table trigger alone therefore always
+makes its tick, and only triggers ahead of it can take its free slots. A
 ``TRIG_FIRE`` write reaches the time base within one slot, so a register
 trigger has the same window when its fire time lies at least 18 slots
 (5.76 us) after the write.
+
+The free slots also bound the trigger rate. At ``E = 4`` a window, its
+management slot and the merged pairs leave on average 1.5 free slots in 9
+at ``ALIGN_PERIOD = 9``, 3 in 12 and 5 in 16 at the default period, so one
+table trigger in every epoch needs an ``ALIGN_PERIOD`` of at least 12. Beyond the
+rate, triggers are missed and counted.
 
 Resets
 ~~~~~~
@@ -805,8 +940,12 @@ pin-referred figure differs by the two links' receive delays, while the
 sampling-plane figure stays the same. While a cable drifts, the tap follows
 it and the pin-referred figure moves within the stated range.
 
-A second result group in slot ``n + 1`` leaves in slot ``n + M + 1``, with the
-same latency from its own result.
+The group-2 merged frames take the same stages one slot later. The group-2
+results of crate frame ``n + 1`` reach the merge engine in slot ``n + 4``,
+the time base sends the group-2 release at tick 30 of that slot, and the
+merged frames leave in slot ``n + 6``. Their latency from the latest
+group-2 result is therefore the same 520 ns, and the pin spread above
+applies to it too.
 
 Frame history
 -------------
@@ -819,9 +958,11 @@ synthesis arranges as three rows of sixteen 2,048-by-9-bit blocks.
 Captured frames
 ~~~~~~~~~~~~~~~
 
-Two kinds of frame are captured: every accepted result frame as it leaves
-its ``link_to_sys`` crossing, and every merged frame as the merge engine
-presents it, one entry for each crate. Echo and status frames are not
+Two kinds of frame are captured, each of both result groups: every
+accepted result frame as it leaves its ``link_to_sys`` crossing, and every
+merged frame as the merge engine presents it, one entry for each crate
+that gets the frame. A crate that is not subscribed to group 2 therefore
+has no group-2 merged entry. Echo and status frames are not
 captured. The crate port uses echoes for its round trip and drops status
 frames, and neither reaches ``clk_sys`` as a frame. Idle, align and
 rejected frames are not captured either.
@@ -835,8 +976,11 @@ rejected frames are not captured either.
      - Kind: 0 result, 1 merged frame
    * - 142 to 140
      - Crate: the source of a result, the destination of a merged frame
-   * - 139 to 96
-     - Time, bits 43 to 0 of the hub time in ticks
+   * - 139
+     - Group: 0 for a 0x42 result or 0x04 merged frame, 1 for a 0x45
+       result or 0x09 merged frame
+   * - 138 to 96
+     - Time, bits 42 to 0 of the hub time in ticks
    * - 95 to 48
      - Timestamp field of the frame (a result's epoch field, or a merged
        frame's source-present mask and epoch)
@@ -850,9 +994,10 @@ has a fixed place in the slot. A result from crate frame ``n`` carries tick
 for transmit slot ``m`` carry tick 21 of slot ``m - 1`` (time
 ``40 m - 19``), with either ``CLKDIVF`` start phase and after every reset.
 Tests accept a tick either side (26 to 28 and 20 to 22) and require one
-value throughout a run. The
-time wraps after 2^44 ticks (39 hours), and the host takes the upper bits
-from ``TIME_HI``.
+value throughout a run. The rule holds for both groups, so a group-2 result
+from crate frame ``n + 1`` carries the time ``40 n + 187``. The time wraps
+after 2^43 ticks (19.5 hours), and the host takes the upper bits from
+``TIME_HI``.
 
 Input buffering
 ~~~~~~~~~~~~~~~
@@ -869,9 +1014,9 @@ No frame is ever dropped at the input. A source delivers at most one frame
 per slot (20 ``clk_sys`` cycles), because every crate sends one frame per
 slot and releases are at least one slot apart. A frame waits for at most
 the 15 frames that arrived with it or before it, so every holder is empty
-again after 16 cycles, before its source can deliver again. With a second
-result group the same holds, because its results and merged frames come
-one slot later from the same sources. ``HIST_DROPS`` counts a frame that
+again after 16 cycles, before its source can deliver again. Group 2 keeps
+this, because its results and merged frames come one slot after those of
+group 1 from the same sources. ``HIST_DROPS`` counts a frame that
 finds its holder still full, and must stay 0.
 
 Capture
@@ -1091,6 +1236,11 @@ Toward its parent the hub behaves as a crate. It follows the crate's side
 of the link, with the same ``T_TA``, return delay, echo wait and align
 rules, and its parent trains it and tracks it as it would a crate.
 
+A hub below this one must predict both merged slots of its parent. A hub of
+release 1 predicts its parent's windows from slot ``n + 5`` alone, so under
+this hub it would probe live frames in slot ``n + 6``. Such a hub is not
+supported below a hub that has the second result group.
+
 Receive path and phase-compensation FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1166,7 +1316,8 @@ Parent frames and align windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The receive side accepts a parent frame under the crate's rule, with the
-hub-to-crate types (0x01 to 0x08, align request either way). It takes the
+hub-to-crate types (0x01 to 0x09, align request either way). Merged
+frames of either group (0x04 and 0x09) are accepted and discarded. It takes the
 parent's frame numbers from the crate side, which numbers them from the
 slot numbers that the parent's sync and ping frames carry, and counts on by
 one per frame.
@@ -1174,11 +1325,12 @@ one per frame.
 Edge probes and eye changes use the parent's hub align windows. A period
 boundary is a parent slot ``b`` whose number is a multiple of the parent's
 ``ALIGN_PERIOD``, and the parent's window is the first pair of slots
-``(s, s + 1)`` with ``s`` at or after ``b`` that holds no merged slot. With
-one result group the merged slots are ``O + E (e + 1) + 5`` for every epoch
-``e``. The receive side takes ``ALIGN_PERIOD`` from the parent's
-configuration key 0x04 and ``E`` and ``O`` from key 0x01, and until they
-arrive uses the defaults (16, 8 and 0). It probes or changes the eye only
+``(s, s + 1)`` with ``s`` at or after ``b`` that holds no merged slot. The
+merged slots are ``O + E (e + 1) + 5`` and ``O + E (e + 1) + 6`` for every
+epoch ``e``, whatever the parent's group-2 enable. The receive side takes
+``ALIGN_PERIOD`` from the parent's configuration key 0x04 and ``E`` and
+``O`` from key 0x01, and until they arrive uses the defaults (16, 8 and
+0). It probes or changes the eye only
 in a window with ``s = b``. A window that a merged slot pushed later is
 skipped, because a configuration frame that we missed or have not yet
 received can move it, and a probe in a slot that carries a live frame
@@ -1305,11 +1457,12 @@ sources:
        apply
      - Align (0x48)
    * - 3
-     - Results are enabled (key 0x03) and ``n = O + E (e + 1)`` for an
-       epoch ``e`` of the parent's key 0x01
-     - Result (0x42) for epoch ``e``, payload 0. The hub has no results of
-       its own to forward, and the frame keeps it present in the parent's
-       merged frames
+     - Results are enabled (key 0x03 bit 0) and ``n = O + E (e + 1)`` for
+       an epoch ``e`` of the parent's key 0x01, or key 0x03 has bits 0 and
+       1 set and ``n = O + E (e + 1) + 1``
+     - Result for epoch ``e``, payload 0: 0x42 in the first case, 0x45 in
+       the second. The hub has no results of its own to forward, and the
+       frames keep it present in the parent's merged frames
    * - 4
      - An echo is pending
      - Echo (0x43)
@@ -1783,7 +1936,8 @@ Asymmetry
 
 The monitor holds each link's ``ASYMMETRY`` ``A`` in ``clk_sys`` and passes
 it to the port at every even tick, together with ``LINK_CONTROL`` and the
-results enable. The port applies it as Round trip and delay states,
+results and group-2 enables, which ``LINK_CONTROL`` also reads back. The
+port applies it as Round trip and delay states,
 
 ``ONE_WAY = floor((ROUND_TRIP + A) / 2)``
 
@@ -1863,10 +2017,12 @@ the right parity.
    * - Full (configuration, main PLL lock lost)
      - Everything below, and every dynamic phase step of the main PLL,
        which start-up step 1 reloads
-     - Subscription RAM contents and the active bank. After configuration
-       bank 0 is active and both banks map bit ``j`` of crate ``c``'s
-       merged payload to bit ``j`` of its own result (source ``48 c + j``).
-       The clock counters, which only configuration clears
+     - Subscription RAM contents, the group-2 subscribe bits and the active
+       bank. After configuration bank 0 is active, both banks map bit ``j``
+       of crate ``c``'s merged payload in either group to bit ``j`` of its
+       own result of that group (source ``48 c + j``), and every group-2
+       subscribe bit is 0. The clock counters, which only configuration
+       clears
    * - Gearboxes (``io_reset``)
      - Every ``IDDRX2F`` and ``ODDRX2F``
      - Everything else, ``CLKDIVF`` and its phase included. Only the full
@@ -1883,8 +2039,9 @@ the right parity.
      - Merge engine reorder buffer and counters, a pending commit, every
        register (to its default), the link monitor's totals, last good
        delays and histories, the host port's request handling
-     - Subscription RAM contents and the active bank, the link status
-       words, the time base, every link's training and delays
+     - Subscription RAM contents, the group-2 subscribe bits and the
+       active bank, the link status words, the time base, every link's
+       training and delays
    * - ``clk_rgmii_rx``
      - RGMII receiver, the receive FIFO on both sides
      - Everything else
@@ -1916,9 +2073,10 @@ the right parity.
      - Receives no results and no releases. The time base's start restarts
        epoch numbering, so the reorder buffer is emptied
    * - ``clk_sys``
-     - Stay up. Results are disabled because ``CONTROL`` returns to its
-       default, and the defaults of ``EPOCH_LENGTH``, ``ALIGN_PERIOD``,
-       ``LINK_CONTROL`` and ``ASYMMETRY`` are applied as if written. The
+     - Stay up. Results and group 2 are disabled because ``CONTROL``
+       returns to its default, and the defaults of ``EPOCH_LENGTH``,
+       ``ALIGN_PERIOD``, ``LINK_CONTROL`` and ``ASYMMETRY`` are applied as
+       if written. The
        time base gets the results disable first and, where it held another
        epoch length, the default two cycles later, which then applies from
        a new origin. A retrain request is not

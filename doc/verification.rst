@@ -628,6 +628,185 @@ at ``ALIGN_PERIOD`` 16. Both versions of the drift test stay below that
 rate (4 ps/us in CI, 2 ps/us at a release). A first version that drifted
 all three cables of a crate at 100 ps/us lost frames, as it must.
 
+Second result group
+-------------------
+
+The crate model sends a group-2 result frame in frame ``n + 1`` while key
+0x03 has bits 0 and 1 set, and the reference model keeps a second set of
+held results, banks and latencies for group 2. It checks every 0x09 frame
+against the bank that the epoch's 0x04 frames came from, expects an idle
+frame in slot ``n + 6`` for a crate whose subscribe bit is clear, and fails
+on an align request on either result frame. Group-2 payloads are drawn
+from the same source index space, over the group-2 results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - Design review findings
+   * - ``group2_basic``
+     - Both groups at the default epoch, every crate taking one bit of each
+       of the eight crates in each group. Merged frames of both groups and
+       one latency per group, 520 ns at the sampling plane
+     -
+   * - ``group2_unsubscribed``
+     - As ``group2_basic`` with crate 5 not subscribed to group 2, which
+       must get an idle frame in every slot ``n + 6``
+     -
+   * - ``group2_faults``
+     - Missing, late, duplicate, early and corrupt group-2 results. The
+       per-crate counters count both groups and the ``G2_*`` counters
+       group 2 alone
+     -
+   * - ``group2_commit``
+     - A subscription commit armed in each ``clk_sys`` cycle around the two
+       releases of an epoch. Both groups of every epoch must come from one
+       bank, and the swap must come at a group-1 release
+     -
+   * - ``group2_enable``
+     - Group 2 switched on and off through ``CONTROL`` bit 2, and a write
+       of bit 2 while results are enabled, which must leave it unchanged
+       at the pins and in every crate
+     -
+   * - ``group2_resets``
+     - A ``clk_sys`` reset alone and a ``clk_link`` reset alone between the
+       two releases of an epoch, with a register access in the first cycle
+       after each
+     -
+   * - ``group2_restart``
+     - Early group-2 results held across an origin change must be emptied,
+       so that no duplicate is counted and a dropped result is absent in
+       the new numbering
+     -
+   * - ``group2_link_drop``
+     - A crate link drops between its group-1 and group-2 result frames,
+       retrains alone, and both groups merge again
+     -
+   * - ``group2_drift``
+     - Cables drift through several eye changes, and one link retrains, at
+       ``E`` = 4, 5 and 6 with and without group 2 and table triggers in
+       every free slot. No frame error may occur, and pings and
+       return-delay frames must go on. CI runs ``E = 5`` with group 2
+     - G1
+   * - ``group2_full_rate``
+     - Table triggers in every free slot at ``E = 4`` with both groups,
+       with a results disable, an origin change and results on again, each
+       of which must reach every crate while the triggers run
+     - G2
+   * - ``two_hubs_group2``
+     - Two hubs under a parent with results and group 2 at ``E = 5``. Both
+       result frames must come back to the parent, with no upstream frame
+       error and the child's upstream eye centre held
+     - G3
+   * - ``group2_history``
+     - Frame history of both groups across an origin change, read back
+       during and after the capture against the frames at the pins
+     - G5
+
+The management slot lowers the trigger rate at the shortest epoch (Lead,
+in the Timing hub specification). ``sequencer_blocked`` runs one table
+trigger per epoch at ``E = 4`` with ``ALIGN_PERIOD`` 9 to 11, above that
+rate, so triggers must be missed there, and the case, which allows no
+miss, cannot pass until it is changed. This follows from the rate and has
+not been run.
+
+The time base testbench predicts the management slot after every hub
+window and measures the longest run closed to triggers, which must be 7
+slots at ``E = 4`` with ``ALIGN_PERIOD`` 8 and 12 at ``E = 5`` with
+``ALIGN_PERIOD`` 8, the setting that ``ALIGN_PERIOD`` now refuses. The
+bench sets the period directly on the time base, below the register's
+limit, to show the case. The sequencer testbench counts a management slot as
+closed (see Trigger sequencer unit test).
+The merge engine's random reference test (``merge_engine_tb``, eight
+seeds) drives both groups, about 510 of some 1,090 merged frames per seed
+being group 2.
+
+Extended Murphi models
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both Murphi models gain the group dimension, at two crates, two groups, two
+reorder entries per crate and group, and epoch numbers modulo four.
+``model/group_messages.m`` works at the level of messages. The time base
+sends the group-1 release of each epoch and then its group-2 release, and
+either can be left out, as happens when results are switched between the
+two ticks. A ``clk_sys`` reset of the merge engine can come at any point,
+the pending commit is lost with it and the active bank survives.
+``model/group_pipeline.m`` follows the release pipeline cycle by cycle,
+cut to the input register and the three stages that touch shared state
+(entry read and clear, window move and bank swap, and the two crossbar
+reads of the frame's group), with host shadow writes and commits in any
+cycle and a ``clk_sys`` reset in any cycle. Each rule that a model made us
+adopt has a switch, and turning it off brings back its counterexample.
+
+Each model states on its first line what it leaves out. Both leave out the
+counters and use one payload value, so data is checked by the group and
+epoch of the entry that is merged, and more than two crates. The message
+model also leaves out link drops (a lost result and a silent crate cover
+them), the commit epoch (the next release that may swap takes a commit),
+changes of the group-2 enable (they only remove group-2 releases and
+results) and more than one left-out release in a row per group, which
+would alias epochs modulo four. The pipeline model leaves out the scan
+steps after the first two, a register write and a result in one cycle
+(they touch no common state), more than one select per group, a restart
+into a busy pipeline (results are disabled around a restart) and results
+in the cycle after a restart strobe (the time base keeps four slots before
+the first result of the new numbering).
+
+With every rule on, both models pass on three threads: ``group_messages``
+in 184 s (6,916,352 states, crates taken as a symmetric scalarset) and
+``group_pipeline`` in 119 s (2,065,320 states). Each rule
+switched off gives a counterexample, listed below with the case of
+``sim/unit/merge_engine/release_cases.sh`` that is to repeat it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule switched off
+     - Counterexample
+     - Unit case
+   * - Own window per group
+     - The group-1 release of epoch 0 moves the only window, so the
+       group-2 release of 0 lies behind it, empties every group-2 entry and
+       counts on-time group-2 results late
+     - ``group2_around_*`` (crate ``c``'s result ``c`` cycles after each of -11, -3, 5, 13 and 21 cycles from the group-1 release strobe)
+   * - Entries indexed by group
+     - A crate's group-2 result for 0 comes before its group-1 result,
+       takes the shared entry and is merged as its group-1 result
+     - ``group2_first``
+   * - Restart empties both groups
+     - A group-2 result held two epochs ahead survives a restart and is
+       merged into the new epoch of the same number
+     - ``restart``
+   * - Only a group-1 release swaps
+     - A commit armed between the two releases of 0 is taken by the
+       group-2 release, so epoch 0 is merged from two banks
+     - ``commit_between_0`` to ``commit_between_20``
+   * - Group 2 reads the active bank
+     - A copy of the group-1 bank, cleared by a ``clk_sys`` reset between
+       the releases, sends the group-2 frame of 0 from the old bank
+     - ``reset_between_1``, 2, 3, 8, 14 and 17, each with a register read in the first cycle after the reset
+
+The rules of the first release (read before write, write over clear, the
+window moving in the release cycle, arming in the swap cycle, the bank
+latched at the release) are kept per group in the pipeline model, and
+``e_plus_8`` runs in the release cycle of each group. ``counters`` checks
+the per-crate counters and the four group-2 counters with several crates
+in one cycle. Eight planted expectations each fail on their own check, and
+the 52 runs pass (``release_cases.sh``).
+
+Size of the merge engine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge engine with both groups must take at most 1.10 times the LUT
+equivalents (logic, distributed RAM and carry, as ``make sizes`` counts
+them) of the engine without the second group, and no more block RAMs.
+Both figures must come from one run of the same tools, so that synthesis
+noise between runs does not decide the result. ``make sizes-compare
+BASE=26525d7`` synthesizes this tree and the RTL of release 1.3 with the
+hierarchy kept and fails when the merge engine is over its budget or has
+more block RAMs than before. It has not been run on the integrated design.
+
 Upstream port and a second hub
 ------------------------------
 
@@ -1256,9 +1435,9 @@ slot, so that the ninth is skipped. Register triggers include one whose
 fire time has passed and a burst of six that overflows the register
 queue. Counters are cleared in the cycle in which a slot's events arrive.
 
-Nine runs each plant one wrong expectation (``+plant=``) and must fail:
-the hand-over tick, the deadline, the second group's merged slot, the
-order on equal fire times, the number of entries read per slot, the
+Ten runs each plant one wrong expectation (``+plant=``) and must fail:
+the hand-over tick, the deadline, the second group's merged slot, a
+management slot taken as free, the order on equal fire times, the number of entries read per slot, the
 commit epoch, the skip count, the counter clear and the lead.
 
 Merge engine release cycle

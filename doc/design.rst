@@ -669,8 +669,24 @@ The window schedule for parent slot ``s`` is worked out in the frame
 times the divisor side by side (three times is formed at the frame start),
 which gives the remainder of two restoring steps with one carry chain.
 Every frame the receive side knows
-whether the next frame pair is a usable window, and it never divides in
-the frame that uses the answer. The receive side counts parent frames by
+whether the next frame pair is a window, and it never divides in
+the frame that uses the answer.
+
+With ``r = (s - O - 5) mod E`` a pair that starts at ``s`` holds a merged
+slot when ``r`` is ``E - 1``, 0 or 1 (slot ``s + 1`` is ``n + 5``, or
+``s`` is ``n + 5`` or ``n + 6``). The first clear pair after such a
+boundary is the one at ``r = 2``, so a moved window starts
+``(2 - r) mod E`` slots after its boundary, always 1 to 3, and always at
+``n + 7``. The receive side therefore takes ``s`` as a window when
+``s mod P = 0`` and its pair is clear, or when ``s mod P`` is 1 to 3,
+``r = 2`` and ``n = s - 7`` is a real result frame (``s - O - 5`` is not
+2). For example, at ``E = 4``, ``P = 16`` and ``O = 64`` every boundary
+has ``r = 3`` and its window starts three slots later, and at ``E = 5``
+the windows start 0, 0, 3, 2 and 1 slots after five boundaries in a row.
+The rule needs ``P`` of at least 4, which the parent's registers ensure.
+The upstream unit testbench's parent places its windows by searching pair
+after pair, as the time base does, and every window it sends while we are
+up must be used. The receive side counts parent frames by
 this slot ``s`` itself, two ahead of the aligner. The frames of a used
 window are then recognised by the low 16 bits of their numbers, and the
 mark is dropped after the window's second frame so that no later frame can
@@ -688,8 +704,8 @@ keeps whole, ANDs them with the flag. On seed 1 of the ``32ba2ca`` run the
 flag's flop sat beside the divider, 40 rows from the training state, and
 the five LUT levels behind it missed by 0.83 ns. ``E - 1`` and the
 two divisors' non-zero flags are taken with the divisors, and whether
-``s - O - 5`` is 0 is read from the second dividend in the tick after the
-start, before it shifts. The two window-mark compares run every tick and
+``s - O - 5`` is 0, 1 or 2 is read from the second dividend in the tick
+after the start, before it shifts. The two window-mark compares run every tick and
 are read only when a frame is done, which never happens in the tick after
 the candidate or a mark changes. One adder counts ``s`` on and forms the
 renumberings ``parent_slot + 3`` and ``parent_slot + 4``. The slip stage

@@ -1325,17 +1325,35 @@ one per frame.
 Edge probes and eye changes use the parent's hub align windows. A period
 boundary is a parent slot ``b`` whose number is a multiple of the parent's
 ``ALIGN_PERIOD``, and the parent's window is the first pair of slots
-``(s, s + 1)`` with ``s`` at or after ``b`` that holds no merged slot. The
-merged slots are ``O + E (e + 1) + 5`` and ``O + E (e + 1) + 6`` for every
-epoch ``e``, whatever the parent's group-2 enable. The receive side takes
-``ALIGN_PERIOD`` from the parent's configuration key 0x04 and ``E`` and
-``O`` from key 0x01, and until they arrive uses the defaults (16, 8 and
-0). It probes or changes the eye only
-in a window with ``s = b``. A window that a merged slot pushed later is
-skipped, because a configuration frame that we missed or have not yet
-received can move it, and a probe in a slot that carries a live frame
-would make that frame fail. No probe is made before the first slot number
-has been received.
+``(s, s + 1)`` with ``s`` at or after ``b`` that holds no merged slot and
+does not start inside another window. The merged slots are ``n + 5`` and
+``n + 6`` of every result frame ``n = O + E (e + 1)``, whether the
+parent's second result group is enabled or not. With
+``r = (b - O - 5) mod E`` the boundary pair holds a merged slot when ``r``
+is ``E - 1``, 0 or 1 and the pair lies at or after ``O + E + 4``, and the
+window then starts ``(2 - r) mod E`` slots after ``b``, which is 1 to 3
+slots. For example, at ``E = 4`` and ``ALIGN_PERIOD = 16`` every
+boundary has ``r = 3``, because ``O`` is a multiple of 64, and every
+window starts at ``b + 3``. The receive side takes ``ALIGN_PERIOD`` from
+the parent's configuration key 0x04 and ``E`` and ``O`` from key 0x01,
+and until they arrive uses the defaults (16, 8 and 0). It probes or
+changes the eye in every window, at the boundary or moved. No probe is
+made before the first slot number has been received.
+
+The prediction uses the values in force at the receive side when it
+works out slot ``s``, two frames ahead of the aligner. After the parent
+takes a new epoch origin it has no merged slot until ``O + E + 5``, so its
+windows sit on their boundaries. A boundary that the old numbering moved
+and that the receive side works out before key 0x01 arrives is predicted
+1 to 3 slots late. The parent's window is then not used, and the two
+frames that the receive side probes are live frames, each of which can
+fail and is then treated as lost in a window. This cannot happen when key
+0x01 takes effect before the parent sends slot ``b - 2`` of the first
+boundary ``b`` after the change. An ``ALIGN_PERIOD`` that differs from the
+value in force at the receive side puts every prediction off. Our hub
+never sends key 0x04, so a child under it predicts with the default
+period of 16, and the parent's ``ALIGN_PERIOD`` must be 16 while the child
+is up.
 
 Probes follow the crate rules (see Edge probes) with the window's first
 frame in place of the first align-requested crate frame. Frames of a

@@ -25,22 +25,28 @@ module link_to_sys #(
   logic         stage_valid;
   logic [W-1:0] stage_data;
 
-  // Hold, then load the stage at the edge that starts an odd tick
+  // Hold, then load the stage at the edge that starts an odd tick. Only the
+  // valid flags take the reset, so that rst_link stays off the enables of
+  // the wide data registers, whose content counts only with its flag.
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       held_valid <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
-      if (valid_link) begin
+      if (valid_link)
         held_valid <= 1'b1;
-        held_data <= data_link;
-      end
       if (!tick_parity) begin
         stage_valid <= held_valid || valid_link;
-        stage_data <= valid_link ? data_link : held_data;
         held_valid <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (valid_link)
+      held_data <= data_link;
+    if (!tick_parity)
+      stage_data <= valid_link ? data_link : held_data;
   end
 
   // Crossing: stage to clk_sys register, 12 ns after the stage loads

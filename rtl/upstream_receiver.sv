@@ -3,10 +3,10 @@
 // The parent's words pass a slip stage of 0 to 63 bits into the word
 // aligner, decoder and eye tracker of a crate port, which train on the
 // parent's tap-scan align frames. When up, the parent's hub align windows
-// are predicted from its slot numbers, align period and epoch schedule, and
-// probes and eye changes use only windows that no merged slot of either
-// group could have moved. An eye change moves the slip by one bit the
-// other way, so the aligner never sees it.
+// are predicted from its slot numbers, align period and epoch schedule,
+// including the windows that a merged slot moved past their boundary, and
+// probes and eye changes use them. An eye change moves the slip by one bit
+// the other way, so the aligner never sees it.
 `default_nettype none
 module upstream_receiver
   import hub_pkg::*;
@@ -273,36 +273,42 @@ module upstream_receiver
     end
   end
 
-  // Slots O + 5 and O + 6 come before the first result frame, so they are
-  // not merged slots. The dividend has been shifted away by the time of
-  // the decision, so these are taken from it in the tick after the start,
-  // before its first shift. The schedule is not valid until long after.
+  // Slots O + 5 to O + 7 come before the first merged slot, so they
+  // neither hold one nor follow a moved boundary. The dividend has been
+  // shifted away by the time of the decision, so these are taken from it
+  // in the tick after the start, before its first shift. The schedule is
+  // not valid until long after.
   logic zero_check;
   logic from_merged_zero;
   logic from_merged_one;
+  logic from_merged_two;
 
   always_ff @(posedge clk_link) begin
     zero_check <= frame_start;
     if (zero_check) begin
       from_merged_zero <= dividend[1] == 40'd0;
       from_merged_one <= dividend[1] == 40'd1;
+      from_merged_two <= dividend[1] == 40'd2;
     end
   end
 
-  // A window is used only where it starts on a period boundary and
-  // neither of its slots is a merged slot of either group. The parent's
-  // windows avoid n + 5 and n + 6 whether its second group is on or not,
-  // so we need not know its enable. With r = (s - O - 5) mod E, slot s is
-  // n + 5 at r = 0 and n + 6 at r = 1, and slot s + 1 is n + 6 at r = 0
-  // and n + 5 at r = E - 1.
+  // The parent's windows avoid n + 5 and n + 6 whether its second group
+  // is on or not, so we need not know its enable. With r = (s - O - 5) mod E,
+  // slot s is n + 5 at r = 0 and n + 6 at r = 1, and slot s + 1 is n + 6 at
+  // r = 0 and n + 5 at r = E - 1. A boundary pair that holds a merged slot
+  // moves to the first clear pair, which is the slot at r = 2, 1 to 3 slots
+  // on and always n + 7. A window never reaches the next boundary because
+  // the parent keeps ALIGN_PERIOD at 9 or more.
   logic merged_first;
   logic merged_second;
+  logic moved_here;
 
   assign merged_first = candidate_ahead && divisor_set[1] && remainder[1][15:1] == '0 &&
                         (remainder[1][0] ? !from_merged_one : !from_merged_zero);
   assign merged_second = candidate_ahead && divisor_set[1] && remainder[1] == epoch_last;
-  assign window_ok = schedule_valid && divisor_set[0] && remainder[0] == 16'd0 &&
-                     !merged_first && !merged_second;
+  assign moved_here = candidate_ahead && divisor_set[1] && remainder[1] == 16'd2 && !from_merged_two;
+  assign window_ok = schedule_valid && divisor_set[0] && remainder[0][15:2] == '0 &&
+                     (remainder[0][1:0] == 2'd0 ? !merged_first && !merged_second : moved_here);
 
   // The schedule is taken one tick after the compares, which keeps the
   // divider's registers off the training state's enables. The divider

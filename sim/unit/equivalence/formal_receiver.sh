@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/formal_receiver}
-base=${BASE:-32ba2ca}
+base=${BASE:-c5915ef}
 units=(hub_pkg link_code_pkg host_eth_pkg late_gate upstream_receiver link_receiver link_eye_tracker replica_register replica_reset)
 
 for tool in yosys git timeout; do
@@ -20,6 +20,15 @@ for unit in "${units[@]}"; do
   git -C "$root" show "$base:rtl/$unit.sv" > "$out/gold/$unit.sv" \
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
 done
+
+# --without-moved ties the moved-window term to 0, which must prove the
+# receiver equal to one that skipped moved windows (the default base)
+if [ "${1:-}" = "--without-moved" ]; then
+  sed -i 's/assign moved_here = candidate_ahead/assign moved_here = 1'"'"'b0 \&\& candidate_ahead/' \
+    "$out/gate/upstream_receiver.sv"
+  cmp -s "$root/rtl/upstream_receiver.sv" "$out/gate/upstream_receiver.sv" \
+    && { echo "FAIL the moved-window term was not found"; exit 1; }
+fi
 
 # --plant drops the change_pending term from the window decision, which
 # must fail

@@ -8,6 +8,8 @@ here=$root/sim/unit/upstream
 rtl=$root/rtl
 failures=0
 
+. "$root/sim/unit/catch.sh"
+
 for tool in verilator timeout; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
@@ -54,6 +56,8 @@ build_plant() {
 # only, and one whose sample lag leaves out the slip stage
 build_plant plain_request "s/\.EITHER_REQUEST(1'b1)/.EITHER_REQUEST(1'b0)/"
 build_plant unslipped_lag "s|TRACKER_LAG = SAMPLE_LAG + SLIP_START / 4;|TRACKER_LAG = SAMPLE_LAG;|"
+# A receiver that skips the windows a merged slot moved past their boundary
+build_plant moved_skipped "s/: moved_here);/: 1'b0);/"
 
 build tb_clock_registers "$rtl/clock_registers.sv" "$here/tb_clock_registers.sv"
 build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" \
@@ -62,7 +66,8 @@ build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl
   "$rtl/upstream_crate_side.sv" "$rtl/upstream_port.sv" "$here/tb_upstream_registers.sv"
 
 # run LABEL EXPECT ARGS...: a passing run ends with its PASS line and no
-# FAIL line; a run that must fail prints FAIL lines and no PASS line
+# FAIL line; a run that must fail prints FAIL lines and no PASS line, and
+# with EXPECT fail:MESSAGE it must fail on that check
 bench=tb_upstream_receive
 bench_binary=
 
@@ -79,6 +84,8 @@ run() {
     else
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
+  elif [ "$expect" != fail ]; then
+    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   else
     if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
       echo "pass $label (fails as it must)"
@@ -98,6 +105,22 @@ done
 # Cable drift across an eye change in both directions
 run drift_later pass "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035
 run drift_earlier pass "${quiet[@]}" +verilator+seed+5 +ticks=70000 +drift=-0.035
+
+# The shortest epochs at ALIGN_PERIOD = 16, where every boundary of E = 4
+# and three in five of E = 5 hold a merged slot, with drift both ways
+for length in 4 5; do
+  short=(+epoch_length=$length +align_period=16)
+  run "windows_e$length" pass "${quiet[@]}" +verilator+seed+2 +ticks=30000 "${short[@]}"
+  run "drift_later_e$length" pass "${quiet[@]}" +verilator+seed+3 +ticks=200000 +drift=0.03 \
+    +min_eye_changes=3 "${short[@]}"
+  run "drift_earlier_e$length" pass "${quiet[@]}" +verilator+seed+5 +ticks=240000 +drift=-0.03 \
+    +min_eye_changes=3 "${short[@]}"
+done
+
+# An origin change at the parent, told to the receive side four slots
+# after it is taken, before the receive side works out the next boundary
+run origin_change pass "${quiet[@]}" +verilator+seed+2 +ticks=40000 +epoch_length=4 +align_period=16 \
+  +origin_change_at=520 +origin_notice=4
 
 # Each reset alone, a retrain and a parent clock loss, all in traffic
 run reset_parent pass "${quiet[@]}" +verilator+seed+6 +ticks=40000 +reset_parent_at=20000
@@ -124,6 +147,9 @@ bench_binary=$out/plain_request/obj/tb_upstream_receive
 run plant_request fail "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
 bench_binary=$out/unslipped_lag/obj/tb_upstream_receive
 run plant_sample_lag fail "${quiet[@]}" +verilator+seed+1 +ticks=30000
+bench_binary=$out/moved_skipped/obj/tb_upstream_receive
+run plant_moved_skipped "fail:parent window at slot [0-9]+ not used" "${quiet[@]}" +verilator+seed+3 \
+  +ticks=200000 +drift=0.03 +epoch_length=5 +align_period=16
 bench_binary=
 
 # Clock and loss registers

@@ -6,12 +6,15 @@ module tb_upstream_receive;
 
   localparam int BIT_PS = 2000;
   localparam int TICK_PS = 8000;
-  localparam int ALIGN_PERIOD = 8;
-  localparam int EPOCH_LENGTH = 12;
   localparam int STABLE_MEASUREMENTS = 4;
   localparam int MEASURE_INTERVAL = 256;
 
   int run_ticks = 40000;
+  int align_period = 8;
+  int epoch_length = 12;
+  int min_eye_changes = 0;
+  longint origin_change_at = -1;
+  int origin_notice = 2;
   int errors = 0;
   string plant = "";
 
@@ -37,9 +40,15 @@ module tb_upstream_receive;
     void'($value$plusargs("drift=%f", drift_ps_per_tick));
     void'($value$plusargs("ticks=%d", run_ticks));
     void'($value$plusargs("plant=%s", plant));
+    void'($value$plusargs("align_period=%d", align_period));
+    void'($value$plusargs("epoch_length=%d", epoch_length));
+    void'($value$plusargs("min_eye_changes=%d", min_eye_changes));
+    void'($value$plusargs("origin_change_at=%d", origin_change_at));
+    void'($value$plusargs("origin_notice=%d", origin_notice));
     pin_start = realtime'(clock_phase_ps);
     $display("clock phase %0d ps, data skew %0d ps, cleaner phase %0d ps, drift %0.3f ps/tick",
              clock_phase_ps, data_skew_ps, cleaner_phase_ps, drift_ps_per_tick);
+    $display("parent epoch length %0d, align period %0d", epoch_length, align_period);
   end
 
   // The forwarded clock rises with the first bit of every tick
@@ -69,24 +78,54 @@ module tb_upstream_receive;
     cleaner_lock = 1'b1;
   end
 
-  // Parent schedule
+  // Parent schedule, with the origin at slot 0
+  // Result frames are O + E (e + 1), the group-1 merged slot follows each
+  // by 5 and the group-2 merged slot by 6. A window is the first pair at or
+  // after a boundary that holds neither and does not start inside another
+  // window. An origin change taken in slot a drops every merged slot from a
+  // on and numbers from the first multiple of 64 at least 64 slots later,
+  // and the receive side is told origin_notice slots after a.
+  longint new_origin = 0;
+  logic [39:0] told_origin = '0;
+
+  initial
+    if (origin_change_at >= 0)
+      new_origin = (origin_change_at + 127) / 64 * 64;
+
   function automatic bit merged_slot(longint n);
-    longint d = n - 5;
-    return d > 0 && d % EPOCH_LENGTH == 0;
+    longint d;
+    if (origin_change_at >= 0 && n >= origin_change_at) begin
+      d = n - new_origin - 5;
+      return d >= epoch_length && d % epoch_length == 0;
+    end
+    d = n - 5;
+    return d > 0 && d % epoch_length == 0;
+  endfunction
+
+  function automatic bit merged_group2_slot(longint n);
+    return merged_slot(n - 1);
+  endfunction
+
+  function automatic bit window_blocked(longint s);
+    return merged_slot(s) || merged_slot(s + 1) || merged_group2_slot(s) || merged_group2_slot(s + 1);
   endfunction
 
   bit window_slot [longint];
+  bit window_start [longint];
   longint window_shift = 0;
 
   function automatic void plan_window(longint boundary);
     longint s = boundary;
-    while (merged_slot(s) || merged_slot(s + 1)) s++;
+    while (window_blocked(s) || window_slot.exists(s)) s++;
     s += window_shift;
     window_slot[s] = 1;
     window_slot[s + 1] = 1;
+    window_start[s] = 1;
   endfunction
 
   bit training = 1'b1;
+  bit sync_due = 1'b0;
+  bit ping_due = 1'b0;
   int down_slots = 0;
   int up_slots = 0;
 
@@ -95,8 +134,14 @@ module tb_upstream_receive;
     f.align_request = 1'b0;
     f.timestamp = '0;
     f.payload = '0;
-    if (n % ALIGN_PERIOD == 0)
+    if (origin_change_at >= 0 && n == origin_change_at + origin_notice)
+      told_origin = 40'(new_origin);
+    if (n % align_period == 0)
       plan_window(n);
+    // Sync and ping frames are due at slots 3 and 19 of every 32 and take
+    // the first slot from there that no window or merged slot holds
+    if (n % 32 == 3) sync_due = 1'b1;
+    if (n % 32 == 19) ping_due = 1'b1;
     if (training) begin
       f.kind = (n % 97 == 0 && !$test$plusargs("quiet_training")) ? HT_CONFIG : HT_ALIGN;
       if (f.kind == HT_CONFIG) begin
@@ -105,15 +150,17 @@ module tb_upstream_receive;
       end
     end else if (window_slot.exists(n)) begin
       f.kind = HT_ALIGN;
-    end else if (merged_slot(n)) begin
-      f.kind = HT_MERGED;
+    end else if (merged_slot(n) || merged_group2_slot(n)) begin
+      f.kind = merged_slot(n) ? HT_MERGED : HT_MERGED_GROUP2;
       f.timestamp = {8'hFF, 40'(n)};
       f.payload = {$urandom, 16'($urandom)};
-    end else if (n % 32 == 3) begin
+    end else if (sync_due) begin
+      sync_due = 1'b0;
       f.kind = HT_SYNC;
       f.timestamp = 48'(n * 160);
       f.payload = 48'(n);
-    end else if (n % 32 == 19) begin
+    end else if (ping_due) begin
+      ping_due = 1'b0;
       f.kind = HT_PING;
       f.timestamp = 48'(n);
       f.payload = 48'(n / 32);
@@ -169,6 +216,7 @@ module tb_upstream_receive;
       bits = frame_bits(f, disparity);
       sent_kind[n] = f.kind;
       sent_time[n] = $realtime;
+      check_window_use(n);
       for (int b = 0; b < 160; b++) begin
         realtime next_edge;
         if (plant == "errors" && !training && f.kind == HT_IDLE && b == 77 && n % 5 == 0)
@@ -290,8 +338,8 @@ module tb_upstream_receive;
     .enable(1'b1), .retrain, .clear_counters(1'b0),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
     .rx_align_window, .parent_slot_valid, .parent_slot,
-    .parent_align_period(16'(ALIGN_PERIOD)), .parent_epoch_length(16'(EPOCH_LENGTH)),
-    .parent_epoch_origin(40'd0),
+    .parent_align_period(16'(align_period)), .parent_epoch_length(16'(epoch_length)),
+    .parent_epoch_origin(told_origin),
     .state_code, .slip, .latency_bits, .centre_tap, .taps_per_bit, .eye_width,
     .frame_errors, .frames_accepted, .eye_changes, .eye_closures, .retrains, .fifo_starts,
     .windows_used, .events
@@ -433,6 +481,7 @@ module tb_upstream_receive;
       $display("tick %0d window %0d %s centre %0d slip %0d tap %0d", now, receiver.candidate - 1,
                receiver.change_start ? "change" : "probe", centre_tap, slip, receiver.tap);
     if (receiver.probe_start || receiver.change_start) begin
+      window_used[longint'(receiver.candidate) - 1] = 1'b1;
       window_queue.push_back(longint'(receiver.candidate) - 1);
       window_queue_tick.push_back(now);
     end
@@ -456,6 +505,29 @@ module tb_upstream_receive;
                  receiver.candidate - 3);
     end
   end
+
+  // Every parent window must be used while the receive side is up
+  // A window owes a probe or an eye change when the receive side has been
+  // up, with slot numbers and the parent in traffic, from four slots before
+  // it until it ends. It is judged as the parent sends the slot after it.
+  bit window_used [longint];
+  longint last_unready = 0;
+  int windows_owed = 0;
+  int windows_missed = 0;
+
+  function automatic void check_window_use(longint n);
+    longint s = n - 3;
+    if (!rx_up || !rx_slot_known || training || !parent_running || up_since < 0 || now - up_since <= 200)
+      last_unready = n;
+    if (s >= 0 && window_start.exists(s) && last_unready < s - 4) begin
+      windows_owed++;
+      if (!window_used.exists(s)) begin
+        windows_missed++;
+        if (windows_missed < 5)
+          $display("FAIL parent window at slot %0d not used (boundary %0d)", s, s - s % align_period);
+      end
+    end
+  endfunction
 
   // Tap behind every checked word
   // A shadow of the receive path carries the DELAYF tap of each bit through
@@ -651,6 +723,7 @@ module tb_upstream_receive;
              frames_accepted, frame_errors, eye_changes, eye_closures, retrains);
     $display("FIFO starts %0d, windows used %0d of %0d checked, coincidence %0d",
              fifo_starts, windows_used, checked_windows, coincidence);
+    $display("parent windows owed %0d, missed %0d", windows_owed, windows_missed);
     $display("last bit at the pin to rx_frame_valid: %0.1f bits", accept_bits);
     $display("arrival time less truth: %0.2f to %0.2f bits over %0d frames", error_low, error_high,
              frames_checked);
@@ -672,6 +745,10 @@ module tb_upstream_receive;
     end
     if (windows_used == 0 || bad_windows != 0) begin
       $display("FAIL %0d windows used, %0d of them not align frames", windows_used, bad_windows);
+      errors++;
+    end
+    if (windows_owed == 0 || windows_missed != 0) begin
+      $display("FAIL parent windows not used: %0d of %0d", windows_missed, windows_owed);
       errors++;
     end
     if (live_errors != 0 || (frame_errors != 0 && loss_at < 0)) begin
@@ -699,6 +776,9 @@ module tb_upstream_receive;
     end
     if (drift_ps_per_tick != 0.0 && eye_changes == 0) begin
       $display("FAIL no eye change under drift"); errors++;
+    end
+    if (eye_changes < min_eye_changes) begin
+      $display("FAIL %0d eye changes, expected at least %0d", eye_changes, min_eye_changes); errors++;
     end
     if (errors == 0) $display("PASS upstream receive");
     else $display("FAIL with %0d errors", errors);

@@ -226,7 +226,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
-| Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period, and windows that a merged slot pushed later are skipped |
+| Upstream window prediction | The receive side predicts the parent's align windows, moved ones included, from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period of 16. After an origin change at the parent, a boundary that the child works out before key 0x01 arrives is predicted from the old numbering, so one window can go unused and two live parent frames can be probed (upstream unit testbench with the key 12 slots late) |
 | Upstream limits | The sub-bit null after a return of the parent clock runs in rounds of one step per output with 256-tick pauses; if a search after a null fails and retries, the retry is taken as the null's search; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
 | Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
@@ -249,7 +249,6 @@ link monitor lost copies, carry chains and wide multiplexers
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
 | Upstream crate side alone | Met on seeds 1, 7 and 19 (`fa09c87`), missed on seed 42 at 162.81 MHz in the 8b/10b encoder, whose balance tests Yosys builds with a carry chain. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The tracker's sample lag (16 ticks) and the window command tick are exact only at the slip of 32 bits that training sets; each 4 bits of slip from later eye changes moves the tags and the probe walk by a tick against the words. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
-| Two-hub bench repeatability | On release 1.0 two runs of `two_hubs_relock` seed 191 at release length counted 8 and 3 frame errors, so the bench is not repeatable run to run for one seed; the cause of the errors is fixed (`db30284`), the variance is not explained |
 | Align-request deadline toward the parent | The specification allows a receive delay `L_acc` of up to 79 bits from a parent frame's last bit to its delivery, so that its align request is known for every trained `R` of a cable up to 100 ns. The upstream unit bench shows `rx_frame_valid` 84 to 86 bits after the last bit, and in `two_hubs_drift` the requests were missed from `R` = 174 (a cable of about 105 ns) while 175 still worked. The two figures of the specification disagree with the bench by about 6 bits, each eye change toward a larger slip uses one more bit, and the bench no longer drifts a parent cable past 100 ns |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration (it is stored at address 0xE, because the address folds bit 0 into bit 1 to keep a crossing flop off the write address) |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

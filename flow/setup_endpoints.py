@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels in a unit name")
     parser.add_argument("--worst", type=int, default=30)
     parser.add_argument("--trace", type=int, default=0, help="print the pins of this many worst paths")
+    parser.add_argument("--within", help="keep only paths that start and end in this unit (a name prefix)")
     args = parser.parse_args()
 
     try:
@@ -70,8 +71,12 @@ def main():
             continue
         required = args.period + insertion[capture][0] - setup
         rows.append((required - arrival[(cell, data)][1], origin[(cell, data)], (cell, data)))
+    if args.within:
+        prefix = args.within.rstrip(".") + "."
+        rows = [row for row in rows if row[1][0].startswith(prefix) and row[2][0].startswith(prefix)]
     if not rows:
-        sys.exit(f"setup_endpoints: no {args.clock} endpoint with a same-clock path")
+        sys.exit(f"setup_endpoints: no {args.clock} endpoint with a same-clock path"
+                 + (f" inside {args.within}" if args.within else ""))
 
     rows.sort()
     failing = [row for row in rows if row[0] < 0]

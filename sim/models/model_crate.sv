@@ -27,7 +27,10 @@ module model_crate #(
   int initial_return_delay = 0;
   int unsigned seed = 1;
   bit training_after_reset = 1;
+  // Sends group-2 results without configuration key 0x03 bit 1
   bit second_group = 0;
+  // Faulty group-1 results go in result frames too, never in a frame after
+  bit faults_in_result_frames = 0;
   int status_interval = 0;
   int keep_limit = 0;
   bit tx_mute = 0;
@@ -37,6 +40,7 @@ module model_crate #(
   logic [$bits(crate_received_t)-1:0] received[$];
   logic [$bits(crate_sent_t)-1:0] sent[$];
   logic [$bits(crate_merged_t)-1:0] merged[$];
+  logic [$bits(crate_merged_t)-1:0] merged_group2[$];
   longint fire_times_ps[$];
   longint fire_local_times[$];
   logic [47:0] fire_codes[$];
@@ -57,10 +61,13 @@ module model_crate #(
   longint echoes_sent;
   longint echoes_abandoned;
   longint results_sent;
+  longint group2_results_sent;
+  longint last_result_epoch[2];
   longint renumbers;
   longint tx_frames_dropped;
   longint unaligned_delay_changes;
   longint align_on_result;
+  longint align_on_group2_result;
 
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -79,6 +86,7 @@ module model_crate #(
   longint epoch_origin;
   bit training;
   bit results_enabled;
+  bit group2_enabled;
   bit time_valid;
   longint time_offset;
   longint current_index;
@@ -97,6 +105,12 @@ module model_crate #(
   int extra_group[$];
   longint extra_after[$];
 
+  // A hub of release 2 takes a result only in a result frame of its group,
+  // so a fault there puts another epoch's result into that frame instead
+  longint substitute[2][longint];
+  longint drop_frame;
+  longint drop_duration_ps;
+
   // Fault requests, by epoch
   localparam int FAULT_CORRUPT = 0;
   localparam int FAULT_DROP = 1;
@@ -106,6 +120,7 @@ module model_crate #(
   int fault_kind[$];
   longint fault_epoch[$];
   longint fault_ahead[$];
+  int fault_group[$];
 
   // Transmitter
   logic [159:0] tx_bits;
@@ -134,6 +149,7 @@ module model_crate #(
     epoch_origin = 0;
     training = training_after_reset;
     results_enabled = 0;
+    group2_enabled = 0;
     time_valid = 0;
     time_offset = 0;
     schedule.delete();
@@ -146,6 +162,9 @@ module model_crate #(
     extra_epoch.delete();
     extra_group.delete();
     extra_after.delete();
+    substitute[0].delete();
+    substitute[1].delete();
+    drop_frame = -1;
     tx_position = 160;
     tx_disparity = 0;
   endfunction
@@ -154,6 +173,7 @@ module model_crate #(
     received.delete();
     sent.delete();
     merged.delete();
+    merged_group2.delete();
     fire_times_ps.delete();
     fire_local_times.delete();
     fire_codes.delete();
@@ -172,16 +192,31 @@ module model_crate #(
     echoes_sent = 0;
     echoes_abandoned = 0;
     results_sent = 0;
+    group2_results_sent = 0;
+    last_result_epoch = '{-1, -1};
     renumbers = 0;
     tx_frames_dropped = 0;
     unaligned_delay_changes = 0;
     align_on_result = 0;
+    align_on_group2_result = 0;
   endfunction
 
-  function automatic void add_fault(input int kind, input longint epoch, input longint ahead);
+  function automatic void add_fault(input int kind, input longint epoch, input longint ahead, input int group = 0);
     fault_kind.push_back(kind);
     fault_epoch.push_back(epoch);
     fault_ahead.push_back(ahead);
+    fault_group.push_back(group);
+  endfunction
+
+  // Group-2 faults, kept in group-2 result frames (see result_fault)
+  function automatic void fault_group2(input int kind, input longint epoch, input longint ahead);
+    add_fault(kind, epoch, ahead, 1);
+  endfunction
+
+  // The transmitter goes quiet from the start of the given frame
+  function automatic void link_drop_at_frame(input longint number, input longint duration_ps);
+    drop_frame = number;
+    drop_duration_ps = duration_ps;
   endfunction
 
   function automatic void fault_corrupt_result(input longint epoch);
@@ -254,15 +289,30 @@ module model_crate #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Find and remove one fault request
-  function automatic bit take(input int kind, input longint epoch);
+  function automatic bit take(input int kind, input longint epoch, input int group = 0);
     for (int i = 0; i < fault_epoch.size(); i++)
-      if (fault_kind[i] == kind && fault_epoch[i] == epoch) begin
+      if (fault_kind[i] == kind && fault_epoch[i] == epoch && fault_group[i] == group) begin
         fault_kind.delete(i);
         fault_epoch.delete(i);
         fault_ahead.delete(i);
+        fault_group.delete(i);
         return 1;
       end
     return 0;
+  endfunction
+
+  function automatic longint take_ahead(input longint epoch, input int group);
+    longint ahead;
+    for (int i = 0; i < fault_epoch.size(); i++)
+      if (fault_kind[i] == FAULT_AHEAD && fault_epoch[i] == epoch && fault_group[i] == group) begin
+        ahead = fault_ahead[i];
+        fault_kind.delete(i);
+        fault_epoch.delete(i);
+        fault_ahead.delete(i);
+        fault_group.delete(i);
+        return ahead;
+      end
+    return -1;
   endfunction
 
   // Slot numbers are 40 bits wide and compare by their difference
@@ -408,13 +458,16 @@ module model_crate #(
             end
           end
         end
-        HUB_MERGED: begin
+        HUB_MERGED, HUB_MERGED_GROUP2: begin
           result.number = numbered && start == current_receive_start ? last_number : -1;
           result.first_bit_ps = frame.first_bit_ps;
           result.present = frame.timestamp[47:40];
           result.epoch = frame.timestamp[39:0];
           result.payload = frame.payload;
-          merged.push_back(result);
+          if (frame.type_byte[6:0] == HUB_MERGED)
+            merged.push_back(result);
+          else
+            merged_group2.push_back(result);
         end
         HUB_PING: begin
           set_number(longint'(frame.timestamp));
@@ -453,7 +506,10 @@ module model_crate #(
               end
             end
             KEY_TRAINING: training = frame.payload[0];
-            KEY_RESULTS: results_enabled = frame.payload[0];
+            KEY_RESULTS: begin
+              results_enabled = frame.payload[RESULTS_BIT];
+              group2_enabled = frame.payload[GROUP2_BIT];
+            end
             default: begin
               config_errors++;
               flag_error();
@@ -498,38 +554,82 @@ module model_crate #(
     return offset / epoch_length - 1;
   endfunction
 
+  function automatic bit group2_on();
+    return results_enabled && (group2_enabled || second_group);
+  endfunction
+
+  // A fault in the result frame of the given group and epoch. Missing: no
+  // result. Late: the epoch's result goes in the next epoch's result frame,
+  // whose own result is lost. Duplicate: the next epoch's result goes in
+  // this frame as well as in its own. Early: a result ahead by the given
+  // number of epochs goes in this frame. Corrupt: a broken CRC.
+  // Returns {found, CRC flip, epoch to send}
+  function automatic logic [64:0] result_fault(input longint epoch, input int group);
+    longint ahead;
+    logic [15:0] crc_flip;
+    crc_flip = 16'h0000;
+    if (take(FAULT_DROP, epoch, group))
+      return '0;
+    if (take(FAULT_LATE, epoch, group)) begin
+      substitute[group][epoch + 1] = epoch;
+      return '0;
+    end
+    if (take(FAULT_CORRUPT, epoch, group))
+      crc_flip = 16'h0001;
+    if (take(FAULT_DUPLICATE, epoch, group))
+      substitute[group][epoch] = epoch + 1;
+    ahead = take_ahead(epoch, group);
+    if (ahead >= 0)
+      substitute[group][epoch] = epoch + ahead;
+    if (substitute[group].exists(epoch)) begin
+      ahead = substitute[group][epoch];
+      substitute[group].delete(epoch);
+      epoch = ahead;
+    end
+    return {1'b1, crc_flip, 48'(epoch)};
+  endfunction
+
   // Returns {found, CRC flip, frame}
   function automatic logic [120:0] choose_result(input longint number);
     longint epoch;
+    longint ahead;
     logic [15:0] crc_flip;
+    logic [64:0] choice;
     crc_flip = 16'h0000;
-    for (int group = 0; group < (second_group ? 2 : 1); group++) begin
-      epoch = result_epoch(number, group);
-      if (epoch < 0)
-        continue;
-      if (group == 0) begin
-        if (take(FAULT_DROP, epoch))
-          return '0;
-        if (take(FAULT_LATE, epoch)) begin
-          queue_extra(epoch, group, number);
-          return '0;
-        end
-        if (take(FAULT_CORRUPT, epoch))
-          crc_flip = 16'h0001;
-        if (take(FAULT_DUPLICATE, epoch))
-          queue_extra(epoch, group, number);
-        for (int i = 0; i < fault_epoch.size(); i++)
-          if (fault_kind[i] == FAULT_AHEAD && fault_epoch[i] == epoch) begin
-            queue_extra(epoch + fault_ahead[i], group, number);
-            fault_kind.delete(i);
-            fault_epoch.delete(i);
-            fault_ahead.delete(i);
-            break;
-          end
-      end
-      return {1'b1, crc_flip, make_frame({1'b0, CRATE_RESULT}, 48'(epoch), result_payload(INDEX, epoch, seed, group))};
+    epoch = result_epoch(number, 0);
+    if (epoch >= 0 && faults_in_result_frames) begin
+      choice = result_fault(epoch, 0);
+      if (!choice[64])
+        return '0;
+      epoch = longint'(choice[47:0]);
+      return {1'b1, choice[63:48], make_frame({1'b0, CRATE_RESULT}, 48'(epoch), result_payload(INDEX, epoch, seed, 0))};
     end
-    return '0;
+    if (epoch >= 0) begin
+      if (take(FAULT_DROP, epoch))
+        return '0;
+      if (take(FAULT_LATE, epoch)) begin
+        queue_extra(epoch, 0, number);
+        return '0;
+      end
+      if (take(FAULT_CORRUPT, epoch))
+        crc_flip = 16'h0001;
+      if (take(FAULT_DUPLICATE, epoch))
+        queue_extra(epoch, 0, number);
+      ahead = take_ahead(epoch, 0);
+      if (ahead >= 0)
+        queue_extra(epoch + ahead, 0, number);
+      return {1'b1, crc_flip, make_frame({1'b0, CRATE_RESULT}, 48'(epoch), result_payload(INDEX, epoch, seed, 0))};
+    end
+
+    epoch = result_epoch(number, 1);
+    if (epoch < 0 || !group2_on())
+      return '0;
+    choice = result_fault(epoch, 1);
+    if (!choice[64])
+      return '0;
+    epoch = longint'(choice[47:0]);
+    return {1'b1, choice[63:48], make_frame({1'b0, CRATE_RESULT_GROUP2}, 48'(epoch),
+                                            result_payload(INDEX, epoch, seed, 1))};
   endfunction
 
   function automatic void queue_extra(input longint epoch, input int group, input longint number);
@@ -554,11 +654,20 @@ module model_crate #(
     number = longint'(entry.number);
     crc_flip = 16'h0000;
     result_choice = '0;
+    if (entry.numbered && drop_frame >= 0 && number == drop_frame) begin
+      mute_until = $time + drop_duration_ps;
+      drop_frame = -1;
+    end
     if (!entry.align_request && entry.numbered && results_enabled)
       result_choice = choose_result(number);
-    if (entry.align_request && entry.numbered && results_enabled &&
-        (result_epoch(number, 0) >= 0 || (second_group && result_epoch(number, 1) >= 0))) begin
+    if (entry.align_request && entry.numbered && results_enabled && result_epoch(number, 0) >= 0) begin
       align_on_result++;
+      flag_error();
+    end
+    // Align requests keep off the group-2 result frame whether group 2 is
+    // enabled or not
+    if (entry.align_request && entry.numbered && results_enabled && result_epoch(number, 1) >= 0) begin
+      align_on_group2_result++;
       flag_error();
     end
 
@@ -568,6 +677,10 @@ module model_crate #(
       frame = result_choice[103:0];
       crc_flip = result_choice[119:104];
       results_sent++;
+      if (frame.type_byte[6:0] == CRATE_RESULT_GROUP2)
+        group2_results_sent++;
+      if (!tx_mute && $time >= mute_until)
+        last_result_epoch[frame.type_byte[6:0] == CRATE_RESULT_GROUP2 ? 1 : 0] = longint'(frame.timestamp);
     end else begin
       while (echo_ready.size() > 0 && !entry.numbered) begin
         void'(echo_slot.pop_front());

@@ -88,9 +88,10 @@ module model_line_monitor #(
     logic [6:0] kind;
     kind = type_byte[6:0];
     if (expect_types == EXPECT_HUB_TO_CRATE)
-      return kind >= HUB_IDLE && kind <= HUB_ALIGN;
+      return kind >= HUB_IDLE && kind <= HUB_MERGED_GROUP2;
     if (expect_types == EXPECT_CRATE_TO_HUB)
-      return !type_byte[7] && (kind == CRATE_IDLE || kind == CRATE_RESULT || kind == CRATE_ECHO ||
+      return !type_byte[7] && (kind == CRATE_IDLE || kind == CRATE_RESULT || kind == CRATE_RESULT_GROUP2 ||
+                               kind == CRATE_ECHO ||
                                kind == CRATE_STATUS || kind == CRATE_ALIGN);
     return 1;
   endfunction

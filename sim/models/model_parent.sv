@@ -27,7 +27,10 @@ module model_parent (
   longint epoch_length = 8;
   longint epoch_origin = 0;
   bit results_enable = 0;
+  bit group2_enable = 0;
   bit send_merged = 0;
+  bit result_checks = 0;
+  longint result_check_shift = 0;
   int asymmetry = 0;
   longint scan_slots = 64;
   longint sync_interval = 64;
@@ -75,6 +78,10 @@ module model_parent (
   longint align_frames_sent;
   longint align_requests_sent;
   longint merged_sent;
+  longint group2_merged_sent;
+  longint results_received;
+  longint group2_results_received;
+  longint result_errors;
   longint measured_round_trip_ps;
   longint live_round_trip_ps;
   longint last_landing_ps;
@@ -139,20 +146,34 @@ module model_parent (
   endfunction
 
   // Schedule
-  function automatic bit is_merged_slot(input longint slot);
+  function automatic bit schedule_slot(input longint slot, input longint offset_in_epoch);
     longint offset;
-    if (!send_merged || !up)
-      return 0;
-    offset = slot - 5 - epoch_origin;
+    offset = slot - offset_in_epoch - epoch_origin;
     return offset >= epoch_length && offset % epoch_length == 0;
   endfunction
 
+  function automatic longint schedule_epoch(input longint slot, input longint offset_in_epoch);
+    return (slot - offset_in_epoch - epoch_origin) / epoch_length - 1;
+  endfunction
+
+  function automatic bit is_merged_slot(input longint slot);
+    return send_merged && up && schedule_slot(slot, 5);
+  endfunction
+
+  function automatic bit is_group2_merged_slot(input longint slot);
+    return send_merged && up && results_enable && group2_enable && schedule_slot(slot, 6);
+  endfunction
+
+  // Both merged slots of every epoch, sent or not
+  function automatic bit reserved_slot(input longint slot);
+    return schedule_slot(slot, 5) || schedule_slot(slot, 6);
+  endfunction
+
+  // Both result frames, whether group 2 is enabled or not
   function automatic bit is_result_frame(input longint slot);
-    longint offset;
     if (!results_enable)
       return 0;
-    offset = slot - epoch_origin;
-    return offset >= epoch_length && offset % epoch_length == 0;
+    return schedule_slot(slot, 0) || schedule_slot(slot, 1);
   endfunction
 
   // First pair at or after each period boundary that avoids the given slots
@@ -163,7 +184,7 @@ module model_parent (
     for (int back = 0; back < 2; back++) begin
       first = boundary;
       while ((for_requests ? (is_result_frame(first) || is_result_frame(first + 1))
-                           : (is_merged_slot(first) || is_merged_slot(first + 1))))
+                           : (reserved_slot(first) || reserved_slot(first + 1))))
         first++;
       if (slot == first || slot == first + 1)
         return 1;
@@ -405,7 +426,7 @@ module model_parent (
         return make_frame({1'b0, HUB_CONFIG}, {40'(epoch_origin), KEY_EPOCH_LENGTH},
                           {32'(epoch_origin), 16'(epoch_length)});
       SEND_RESULTS:
-        return make_frame({1'b0, HUB_CONFIG}, 48'(KEY_RESULTS), 48'(results_enable));
+        return make_frame({1'b0, HUB_CONFIG}, 48'(KEY_RESULTS), 48'({group2_enable, results_enable}));
       SEND_ALIGN_PERIOD:
         return make_frame({1'b0, HUB_CONFIG}, 48'(align_period_key), 48'(align_period));
       default: begin
@@ -436,8 +457,11 @@ module model_parent (
     request = align_request_slot(slot);
 
     if (is_merged_slot(slot)) begin
-      frame = make_frame({1'b0, HUB_MERGED}, {8'h00, 40'((slot - 5 - epoch_origin) / epoch_length - 1)}, 48'h0);
+      frame = make_frame({1'b0, HUB_MERGED}, {8'h00, 40'(schedule_epoch(slot, 5))}, 48'h0);
       merged_sent++;
+    end else if (is_group2_merged_slot(slot)) begin
+      frame = make_frame({1'b0, HUB_MERGED_GROUP2}, {8'h00, 40'(schedule_epoch(slot, 6))}, 48'h0);
+      group2_merged_sent++;
     end else if (align_window_slot(slot)) begin
       frame = make_frame({1'b0, HUB_ALIGN}, ALIGN_PATTERN, ALIGN_PATTERN);
       align_frames_sent++;
@@ -515,6 +539,8 @@ module model_parent (
 
     if (!delay_known || state < STATE_CHECK)
       return;
+    if (up && result_checks)
+      check_result(number, frame);
     landing = arrival - bit_time_ps(number * BITS_PER_FRAME + RECEIVE_GRID_BITS);
     last_landing_ps = landing;
     landing_sum += landing;
@@ -536,6 +562,41 @@ module model_parent (
     end
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // A child returns a result with payload 0 in frame n of every epoch, and
+  // with group 2 enabled a group-2 result in frame n + 1. The schedule
+  // epoch of a frame is the one whose result it is.
+  function automatic void result_error(input string message);
+    result_errors++;
+    flag_error(message);
+  endfunction
+
+  function automatic void check_result(input longint number, input line_frame_t frame);
+    logic [6:0] kind;
+    bit first;
+    bit second;
+    kind = frame.type_byte[6:0];
+    first = results_enable && schedule_slot(number - result_check_shift, 0);
+    second = results_enable && group2_enable && schedule_slot(number - result_check_shift, 1);
+    if (kind == CRATE_RESULT) results_received++;
+    if (kind == CRATE_RESULT_GROUP2) group2_results_received++;
+    if (first && kind != CRATE_RESULT)
+      result_error($sformatf("child frame %0d is type %02h, not the result of epoch %0d", number, kind,
+                             schedule_epoch(number, 0)));
+    else if (second && kind != CRATE_RESULT_GROUP2)
+      result_error($sformatf("child frame %0d is type %02h, not the group-2 result of epoch %0d", number, kind,
+                             schedule_epoch(number, 1)));
+    else if (!first && kind == CRATE_RESULT)
+      result_error($sformatf("child frame %0d carries a result outside a result frame", number));
+    else if (!second && kind == CRATE_RESULT_GROUP2)
+      result_error($sformatf("child frame %0d carries a group-2 result outside a group-2 result frame", number));
+    else if (first && (longint'(frame.timestamp) != schedule_epoch(number, 0) || frame.payload != 0))
+      result_error($sformatf("child result in frame %0d names epoch %0d with payload %012h, expected epoch %0d",
+                             number, frame.timestamp, frame.payload, schedule_epoch(number, 0)));
+    else if (second && (longint'(frame.timestamp) != schedule_epoch(number, 1) || frame.payload != 0))
+      result_error($sformatf("child group-2 result in frame %0d names epoch %0d with payload %012h, expected %0d",
+                             number, frame.timestamp, frame.payload, schedule_epoch(number, 1)));
+  endfunction
 
   initial
     forever begin
@@ -565,6 +626,9 @@ module model_parent (
     echo_errors = 0;
     echo_timeouts = 0;
     delay_out_of_range = 0;
+    result_errors = 0;
+    results_received = 0;
+    group2_results_received = 0;
   endfunction
 
   function automatic crate_sent_t sent_at(input int index);

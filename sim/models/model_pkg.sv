@@ -20,18 +20,24 @@ package model_pkg;
   localparam logic [6:0] HUB_RETURN_DELAY = 7'h06;
   localparam logic [6:0] HUB_CONFIG = 7'h07;
   localparam logic [6:0] HUB_ALIGN = 7'h08;
+  localparam logic [6:0] HUB_MERGED_GROUP2 = 7'h09;
 
   // Crate to hub types
   localparam logic [6:0] CRATE_IDLE = 7'h41;
   localparam logic [6:0] CRATE_RESULT = 7'h42;
   localparam logic [6:0] CRATE_ECHO = 7'h43;
   localparam logic [6:0] CRATE_STATUS = 7'h44;
+  localparam logic [6:0] CRATE_RESULT_GROUP2 = 7'h45;
   localparam logic [6:0] CRATE_ALIGN = 7'h48;
 
   // Configuration keys
   localparam logic [7:0] KEY_EPOCH_LENGTH = 8'h01;
   localparam logic [7:0] KEY_TRAINING = 8'h02;
   localparam logic [7:0] KEY_RESULTS = 8'h03;
+
+  // Value bits of the results key
+  localparam int RESULTS_BIT = 0;
+  localparam int GROUP2_BIT = 1;
 
   localparam logic [47:0] ALIGN_PATTERN = 48'hB5B5_B5B5_B5B5;
   localparam logic [7:0] COMMA_BYTE = 8'hBC;

@@ -34,6 +34,8 @@ module tb_hub;
   string       plant;
   longint      slot_preset;
   longint      origin_preset;
+  bit          group2_run;
+  logic [7:0]  group2_subscribed;
 
   longint cable_txd_ps[N];
   longint cable_fclk_ps[N];
@@ -80,6 +82,8 @@ module tb_hub;
     live_links = '0;
     slot_preset = plusarg_long("slot_preset", 0);
     origin_preset = plusarg_long("origin_preset", slot_preset);
+    group2_run = plusarg_long("group2", 0) != 0;
+    group2_subscribed = 8'(plusarg_long("group2_subscribed", 255));
     // A planted wrong expectation shows that each check can fail
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     for (int i = 0; i < N; i++) begin
@@ -207,6 +211,7 @@ module tb_hub;
     if (plant == "receive_delay") reference.receive_delay_plant_ps = 2000;
     if (plant == "spread") reference.latency_spread_plant_ps = 1;
     if (plant == "no_flush") reference.keep_held_at_origin = 1;
+    if (plant == "plane") reference.latency_plane_plant_ps = 2000;
     reference.start_origin = plusarg_long("origin_preset", plusarg_long("slot_preset", 0));
     reference.restart();
     bench_errors = 0;
@@ -332,6 +337,12 @@ module tb_hub;
   localparam int APPLY_MUTE = 6;
   localparam int APPLY_DRIFT = 7;
   localparam int APPLY_CLEAR_LOGS = 8;
+  localparam int APPLY_GROUP2_CORRUPT = 9;
+  localparam int APPLY_GROUP2_DROP = 10;
+  localparam int APPLY_GROUP2_DUPLICATE = 11;
+  localparam int APPLY_GROUP2_LATE = 12;
+  localparam int APPLY_GROUP2_AHEAD = 13;
+  localparam int APPLY_DROP_AT_FRAME = 14;
 
   // Hub outputs restart their running disparity after a link reset
   event        line_reset_event;
@@ -352,6 +363,12 @@ module tb_hub;
   longint      crate_epoch_length[N];
   longint      crate_epoch_origin[N];
   bit          crate_results_enabled[N];
+  bit          crate_group2_enabled[N];
+  longint      crate_group2_sent[N];
+  longint      crate_group2_merged[N];
+  longint      crate_last_result[N][2];
+  longint      ping_count[N];
+  longint      return_delay_count[N];
   real         cable_now_ps[N];
   longint      expected_round_trip_ps[N];
   longint      expected_one_way_ps[N];
@@ -392,6 +409,11 @@ module tb_hub;
       crate.tx_phase_ps = crate_phase_ps[i];
       crate.seed = seed + 32'(i);
       crate.keep_limit = 64;
+      // Every injected result fault stays in a result frame of its group,
+      // where a hub of either release judges it
+      crate.faults_in_result_frames = 1;
+      ping_count[i] = 0;
+      return_delay_count[i] = 0;
       hub_out.expect_types = model_pkg::EXPECT_HUB_TO_CRATE;
       hub_in.expect_types = model_pkg::EXPECT_CRATE_TO_HUB;
       hub_out.keep_limit = 4;
@@ -407,6 +429,9 @@ module tb_hub;
       cable_now_ps[i] = txd_cable.current_delay_ps();
       reference.cable_down_ps[i] = longint'(cable_now_ps[i]);
       reference.hub_frame(to_pin_frame(i, hub_out.last_frame));
+      if (hub_out.last_frame.flags == 8'h00 && hub_out.last_frame.type_byte[6:0] == HT_PING) ping_count[i]++;
+      if (hub_out.last_frame.flags == 8'h00 && hub_out.last_frame.type_byte[6:0] == HT_RETURN_DELAY)
+        return_delay_count[i]++;
     end
 
     always @(hub_in.frame_event)
@@ -421,6 +446,11 @@ module tb_hub;
     assign crate_epoch_length[i] = crate.epoch_length;
     assign crate_epoch_origin[i] = crate.epoch_origin;
     assign crate_results_enabled[i] = crate.results_enabled;
+    assign crate_group2_enabled[i] = crate.group2_enabled;
+    assign crate_group2_sent[i] = crate.group2_results_sent;
+    assign crate_group2_merged[i] = longint'(crate.merged_group2.size());
+    assign crate_last_result[i][0] = crate.last_result_epoch[0];
+    assign crate_last_result[i][1] = crate.last_result_epoch[1];
 
     always @(apply_event) begin
       if (apply_crate == i) begin
@@ -439,6 +469,12 @@ module tb_hub;
             if (apply_value != 0) reference.set_drifting(i);
           end
           APPLY_CLEAR_LOGS: crate.clear_logs();
+          APPLY_GROUP2_CORRUPT: crate.fault_group2(0, apply_value, 0);
+          APPLY_GROUP2_DROP: crate.fault_group2(1, apply_value, 0);
+          APPLY_GROUP2_DUPLICATE: crate.fault_group2(2, apply_value, 0);
+          APPLY_GROUP2_LATE: crate.fault_group2(3, apply_value, 0);
+          APPLY_GROUP2_AHEAD: crate.fault_group2(4, apply_value, apply_extra);
+          APPLY_DROP_AT_FRAME: crate.link_drop_at_frame(apply_value, apply_extra);
           default: ;
         endcase
       end
@@ -585,6 +621,9 @@ module tb_hub;
 
   // Subscription tables
   logic [8:0] table_entries[N][48];
+  logic [8:0] table_entries2[N][48];
+  logic [7:0] table_subscribed2;
+  bit         group2_tables = 0;
 
   function automatic void make_table(int style);
     for (int c = 0; c < N; c++)
@@ -609,11 +648,40 @@ module tb_hub;
     end
   endtask
 
+  // Group-2 selects. Style 1 gives every crate one bit of each of the
+  // eight crates in its first lanes, other bits than group 1 takes.
+  function automatic void make_table2(int style);
+    for (int c = 0; c < N; c++)
+      for (int j = 0; j < 48; j++)
+        case (style)
+          0: table_entries2[c][j] = 9'(random_range(0, 400));
+          1: table_entries2[c][j] = 9'(((c + j) % N) * 48 + (j * 11 + 3 * c + 5) % 48);
+          default: table_entries2[c][j] = 9'(random_range(0, 383));
+        endcase
+  endfunction
+
+  task automatic write_table2();
+    for (int c = 0; c < N; c++) begin
+      phy.batch_clear();
+      for (int j = 0; j < 48; j++)
+        phy.batch_add(8'h02, 16'(32'h1400 + 64 * c + j), 32'(table_entries2[c][j]));
+      if (c == N - 1) phy.batch_add(8'h02, 16'h0015, 32'(table_subscribed2));
+      phy.batch_run();
+    end
+  endtask
+
   // The commit epoch is taken from hub time at the pins, far enough ahead
   // for the datagram to land before that epoch is released.
   task automatic commit_table(int margin, output longint commit);
     commit = reference.current_epoch() + longint'(margin);
     reference.set_table(table_entries, commit);
+    if (group2_tables) begin
+      reference.set_table2(table_entries2, table_subscribed2);
+      if (plant == "table2")
+        reference.set_table2(table_entries, table_subscribed2);
+      if (plant == "subscribed2")
+        reference.set_table2(table_entries2, table_subscribed2 ^ 8'h01);
+    end
     if (plant == "table")
       for (int c = 0; c < N; c++)
         for (int j = 0; j < 48; j++) reference.table_next[c][j] = 9'((int'(table_entries[c][j]) + 1) % 384);
@@ -631,14 +699,33 @@ module tb_hub;
     if (value[0]) fail($sformatf("SUB_COMMIT %08h still pending after epoch %0d", value, commit));
     read(16'h0013, value);
     if (value != 32'(commit)) fail($sformatf("SUB_ACTIVE_EPOCH %0d, commit was %0d", value, commit));
+    if (group2_tables) begin
+      read(16'h0016, value);
+      if (value[7:0] != table_subscribed2)
+        fail($sformatf("SUB_GROUP2_ACTIVE reads %02h, committed %02h", value[7:0], table_subscribed2));
+      read(16'h1C00 + 16'd64 * 3 + 16'd5, value);
+      if (value[8:0] != table_entries2[3][5])
+        fail($sformatf("group-2 SUB_ACTIVE of crate 3 lane 5 reads %0d, committed %0d", value[8:0],
+                       table_entries2[3][5]));
+    end
   endtask
 
   // Results on, with merge checks from a safe epoch
   task automatic enable_results();
-    write(16'h0003, 32'h2);
+    write(16'h0003, group2_run ? 32'h6 : 32'h2);
     wait_us(1);
     reference.enable_merge_checks(reference.current_epoch() + 3);
     $display("%0t INFO merge checks from epoch %0d", $time, reference.current_epoch() + 3);
+    if (group2_run) group2_in_force();
+  endtask
+
+  // Group 2 reaches every crate in a configuration frame, which can wait up
+  // to an align period for a management slot, so its checks start later
+  task automatic group2_in_force();
+    longint first;
+    first = reference.current_epoch() + (96 + reference.epoch_length - 1) / reference.epoch_length + 1;
+    reference.set_group2(1, reference.current_epoch() + 1, first);
+    $display("%0t INFO group-2 checks from epoch %0d", $time, first);
   endtask
 
   task automatic run_epochs(int count);
@@ -648,6 +735,8 @@ module tb_hub;
   // Counter snapshots
   logic [31:0] counters_before[N][6];
   logic [31:0] counters_after[N][6];
+  logic [31:0] group2_before[4];
+  logic [31:0] group2_after[4];
   time         snapshot_time[2];
 
   task automatic snapshot(int which);
@@ -660,12 +749,18 @@ module tb_hub;
       phy.batch_add(8'h01, link_register(i, 9), 0);
       phy.batch_add(8'h01, link_register(i, 11), 0);
     end
+    if (group2_run)
+      for (int k = 0; k < 4; k++) phy.batch_add(8'h01, 16'(16'h0039 + k), 0);
     snapshot_time[which] = $time;
     phy.batch_run();
     for (int i = 0; i < N; i++)
       for (int k = 0; k < 6; k++)
         if (which == 0) counters_before[i][k] = phy.batch_data[6 * i + k];
         else counters_after[i][k] = phy.batch_data[6 * i + k];
+    if (group2_run)
+      for (int k = 0; k < 4; k++)
+        if (which == 0) group2_before[k] = phy.batch_data[6 * N + k];
+        else group2_after[k] = phy.batch_data[6 * N + k];
   endtask
 
   // Compare counter growth with the events the reference predicted
@@ -688,6 +783,27 @@ module tb_hub;
         else if (grown != 0)
           $display("COUNTER crate %0d %s +%0d", i, names[k], grown);
       end
+    end
+    if (group2_run) check_group2_counters(loose);
+  endtask
+
+  // The engine-wide group-2 counters against the group-2 events. A loose
+  // link's absences of group 2 cannot be told apart, so absence is then
+  // only bounded below.
+  task automatic check_group2_counters(logic [7:0] loose);
+    string names[4];
+    longint grown;
+    longint low;
+    longint high;
+    names = '{"G2_ABSENT_COUNT", "G2_LATE_COUNT", "G2_DUPLICATE_COUNT", "G2_EARLY_COUNT"};
+    for (int k = 0; k < 4; k++) begin
+      grown = longint'(group2_after[k]) - longint'(group2_before[k]) + (plant == "group2_counter" && k == 0 ? 1 : 0);
+      reference.expected_events2(k, longint'(snapshot_time[0]), longint'(snapshot_time[1]), low, high);
+      if (k == 0 && loose != 0) high = high + 16 * $countones(loose);
+      if (grown < low || grown > high)
+        fail($sformatf("%s grew by %0d, expected %0d to %0d", names[k], grown, low, high));
+      else if (grown != 0)
+        $display("COUNTER %s +%0d", names[k], grown);
     end
   endtask
 
@@ -721,6 +837,11 @@ module tb_hub;
       end
     end
   endtask
+
+  // While cables drift, each crate's sync lags its cable by up to a bit, so
+  // the drift runs check each crate against the hub instant and the tick,
+  // but not the spread across crates
+  bit spread_check = 1;
 
   // Triggers land on the same tick at every crate, each crate within one bit
   // of the hub instant. The spread across crates is also held to one bit,
@@ -763,7 +884,7 @@ module tb_hub;
       if (latest - earliest + (plant == "tick" ? model_pkg::TICK_PS : 0) >= model_pkg::TICK_PS)
         fail($sformatf("trigger for bit %0d fired across %0d ps, not on one tick", trigger_fire_bits[t],
                        latest - earliest));
-      if (latest - earliest > BIT_PS)
+      if (latest - earliest > BIT_PS && spread_check)
         fail($sformatf("trigger for bit %0d fired across %0d ps, over one bit", trigger_fire_bits[t],
                        latest - earliest));
     end
@@ -799,6 +920,12 @@ module tb_hub;
     if (load_table) begin
       make_table(table_style);
       write_table();
+      if (group2_run) begin
+        make_table2(table_style);
+        table_subscribed2 = group2_subscribed;
+        write_table2();
+        group2_tables = 1;
+      end
       commit_table(4, first_commit);
     end
   endtask
@@ -1125,6 +1252,10 @@ module tb_hub;
         grown = longint'(counters_after[i][k]) - longint'(counters_before[i][k]);
         if (grown != 0) fail($sformatf("crate %0d: %s grew by %0d %s", i, names[k], grown, when));
       end
+    if (group2_run)
+      for (int k = 0; k < 4; k++)
+        if (group2_after[k] != group2_before[k])
+          fail($sformatf("group-2 counter %0d grew by %0d %s", k, group2_after[k] - group2_before[k], when));
   endtask
 
   // An early result held across an epoch length change. Crates 3 and 5
@@ -1805,28 +1936,55 @@ module tb_hub;
 
   initial align_period_setting = plusarg_long("align_period", 16);
 
+  // The table stays enabled after its checked run
+  bit     sequencer_keep_running = 0;
+
   function automatic bit merged_slot(longint slot, int group);
     longint offset;
     offset = slot - 5 - longint'(group) - reference.epoch_origin;
     return offset >= reference.epoch_length && offset % reference.epoch_length == 0;
   endfunction
 
-  // First pair at or after each period boundary with no merged frame
+  function automatic bit either_merged_slot(longint slot);
+    return merged_slot(slot, 0) || merged_slot(slot, 1);
+  endfunction
+
+  // First pair at or after each period boundary with no merged slot of
+  // either group, whether group 2 is enabled or not
+  function automatic longint window_start(longint boundary);
+    longint first;
+    first = boundary;
+    while (either_merged_slot(first) || either_merged_slot(first + 1)) first++;
+    return first;
+  endfunction
+
   function automatic bit hub_window_slot(longint slot);
     longint first;
     for (longint boundary = slot - slot % align_period_setting; boundary >= 0 &&
          boundary > slot - 3 * align_period_setting; boundary -= align_period_setting) begin
-      first = boundary;
-      while (merged_slot(first, 0) || merged_slot(first + 1, 0)) first++;
+      first = window_start(boundary);
       if (slot == first || slot == first + 1) return 1;
     end
     return 0;
   endfunction
 
-  // A trigger may take any slot but the merged slots of both groups and the
-  // hub's align windows, which carry align frames
+  // The link management slot: the first slot after a hub align window that
+  // is neither a merged slot nor in a window
+  function automatic bit management_slot(longint slot);
+    longint next;
+    for (longint boundary = slot - slot % align_period_setting; boundary >= 0 &&
+         boundary > slot - 3 * align_period_setting; boundary -= align_period_setting) begin
+      next = window_start(boundary) + 2;
+      while (either_merged_slot(next) || hub_window_slot(next)) next++;
+      if (slot == next) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A trigger may take any slot but the merged slots of both groups, the
+  // hub's align windows, which carry align frames, and the management slot
   function automatic bit trigger_slot_free(longint slot);
-    return !merged_slot(slot, 0) && !merged_slot(slot, 1);
+    return !either_merged_slot(slot) && !management_slot(plant == "management" ? slot - 1 : slot);
   endfunction
 
   longint window_errors;
@@ -1843,7 +2001,8 @@ module tb_hub;
           fire = longint'(frame.timestamp);
           if (!trigger_slot_free(slot)) begin
             blocked_triggers++;
-            fail($sformatf("crate %0d: trigger for bit %0d in slot %0d, a merged slot", i, fire, slot));
+            fail($sformatf("crate %0d: trigger for bit %0d in slot %0d, a %s slot", i, fire, slot,
+                           either_merged_slot(slot) ? "merged" : "management"));
           end
           if (!trigger_slot_of.exists(fire)) trigger_slot_of[fire] = slot;
           else if (trigger_slot_of[fire] != slot)
@@ -1852,7 +2011,7 @@ module tb_hub;
           if (i == 0) trigger_frames_seen++;
         end
         if (i == 0 && slot >= watch_from_slot && slot <= watch_to_slot) begin
-          if (frame.type_byte[6:0] == 7'h01 && trigger_slot_free(slot)) idle_free_slots++;
+          if (frame.type_byte[6:0] == 7'h01 && trigger_slot_free(slot) && !hub_window_slot(slot)) idle_free_slots++;
           // Hub align windows start at the first clear pair at or after a
           // slot number that is a multiple of ALIGN_PERIOD, the rule that a
           // hub below us relies on
@@ -1939,7 +2098,7 @@ module tb_hub;
     watch_slots = 1;
     run_epochs(count);
     check_fires(live_links);
-    write(SEQ_CONTROL, 0);
+    if (!sequencer_keep_running) write(SEQ_CONTROL, 0);
     read(SEQ_TABLE_SENT, value);
     $display("RESULT sequencer: %0d table triggers checked, %0d sent, free slots without a trigger %0d, window misplacements %0d",
              expected, value - sent_before, idle_free_slots, window_errors);
@@ -2305,32 +2464,32 @@ module tb_hub;
   localparam logic [15:0] HIST_DROPS = 16'h050B;
   localparam logic [15:0] HIST_READ_ENTRY = 16'h0510;
 
+  // Frames at the pins by crate and slot, so that an entry is found across
+  // an origin change, where epoch numbers repeat: {group, epoch, payload}
+  // for results, {group, mask, epoch, payload} for merged frames
   bit     history_watch;
-  longint result_slot_seen[N][longint];
-  longint merged_slot_seen[N][longint];
-  logic [47:0] result_payload_seen[N][longint];
-  logic [47:0] merged_payload_seen[N][longint];
-  logic [7:0]  merged_mask_seen[N][longint];
+  logic [96:0]  result_seen[N][longint];
+  logic [96:0]  merged_seen[N][longint];
 
   for (genvar i = 0; i < N; i++) begin : history_watch_port
     always @(link[i].hub_in.frame_event) begin
       model_pkg::line_frame_t frame;
+      longint slot;
       frame = link[i].hub_in.last_frame;
-      if (history_watch && reference.t0_known && frame.flags == 8'h00 && frame.type_byte[6:0] == 7'h42) begin
-        result_slot_seen[i][longint'(frame.timestamp)] =
-            reference.slot_at(longint'(frame.first_bit_ps) - tb_reference_pkg::GRID_PS +
-                              tb_reference_pkg::RECEIVE_DELAY_MAX_PS / 2);
-        result_payload_seen[i][longint'(frame.timestamp)] = frame.payload;
+      if (history_watch && reference.t0_known && frame.flags == 8'h00 &&
+          (frame.type_byte[6:0] == 7'h42 || frame.type_byte[6:0] == 7'h45)) begin
+        slot = reference.slot_at(longint'(frame.first_bit_ps) - tb_reference_pkg::GRID_PS +
+                                 tb_reference_pkg::RECEIVE_DELAY_MAX_PS / 2);
+        result_seen[i][slot] = {frame.type_byte[6:0] == 7'h45, frame.timestamp, frame.payload};
       end
     end
     always @(link[i].hub_out.frame_event) begin
       model_pkg::line_frame_t frame;
       frame = link[i].hub_out.last_frame;
-      if (history_watch && reference.t0_known && frame.flags == 8'h00 && frame.type_byte[6:0] == 7'h04) begin
-        merged_slot_seen[i][longint'(frame.timestamp[39:0])] = reference.slot_at(longint'(frame.first_bit_ps));
-        merged_payload_seen[i][longint'(frame.timestamp[39:0])] = frame.payload;
-        merged_mask_seen[i][longint'(frame.timestamp[39:0])] = frame.timestamp[47:40];
-      end
+      if (history_watch && reference.t0_known && frame.flags == 8'h00 &&
+          (frame.type_byte[6:0] == 7'h04 || frame.type_byte[6:0] == 7'h09))
+        merged_seen[i][reference.slot_at(longint'(frame.first_bit_ps))] =
+            {frame.type_byte[6:0] == 7'h09, frame.timestamp, frame.payload};
     end
   end
 
@@ -2345,57 +2504,70 @@ module tb_hub;
   longint history_invalid;
   longint result_tick_offset;
   longint merged_tick_offset;
+  longint history_by_group[2][2];
+  longint history_after_change[2];
+  longint history_change_slot;
 
   // One entry against the frames seen at the pins. A result from crate
   // frame n carries tick 40 n + 146 to 149, a merged frame for transmit
-  // slot m tick 40 m - 18 to -15, each one value throughout the run.
+  // slot m tick 40 m - 18 to -15, each one value throughout the run. The
+  // top bit of the time field is the group.
   function automatic void check_history_entry(longint number, logic [31:0] word[5]);
     int crate;
-    longint epoch;
+    int group;
+    longint slot;
     longint ticks;
     longint offset;
     logic [47:0] timestamp;
     logic [47:0] payload;
+    logic [96:0] seen;
+    logic [96:0] seen_merged;
     if (!word[0][31]) begin
       history_invalid++;
       return;
     end
     history_checked++;
     crate = int'(word[0][26:24]);
-    ticks = longint'({word[0][11:0], word[1]});
+    group = int'(word[0][11]) ^ (plant == "history_group" ? 1 : 0);
+    ticks = longint'({word[0][10:0], word[1]});
     timestamp = {word[2][31:16], word[3]};
     payload = {word[2][15:0], word[4]};
+    history_by_group[word[0][28]][group]++;
     if (!word[0][28]) begin
-      epoch = longint'(timestamp);
-      if (!result_slot_seen[crate].exists(epoch)) begin
-        fail($sformatf("history entry %0d: result of crate %0d for epoch %0d was never seen at the pins", number,
-                       crate, epoch));
+      slot = (ticks - 127) / 40;
+      if (!result_seen[crate].exists(slot)) begin
+        fail($sformatf("history entry %0d: result of crate %0d for epoch %0d at tick %0d was never seen at the pins",
+                       number, crate, timestamp, ticks));
         return;
       end
-      if (payload != result_payload_seen[crate][epoch])
-        fail($sformatf("history entry %0d: result payload %012h, crate %0d sent %012h", number, payload, crate,
-                       result_payload_seen[crate][epoch]));
-      offset = ticks - 40 * result_slot_seen[crate][epoch] + (plant == "history_time" ? 4 : 0);
+      seen = result_seen[crate][slot];
+      if (group != int'(seen[96]) || timestamp != seen[95:48] || payload != seen[47:0])
+        fail($sformatf("history entry %0d: group %0d result %012h/%012h, crate %0d sent group %0d %012h/%012h",
+                       number, group + 1, timestamp, payload, crate, seen[96] + 1, seen[95:48], seen[47:0]));
+      offset = ticks - 40 * slot + (plant == "history_time" ? 4 : 0);
       if (result_tick_offset < 0) result_tick_offset = offset;
       if (offset < 146 || offset > 148 || offset != result_tick_offset)
         fail($sformatf("history entry %0d: result time %0d is tick %0d of its slot pattern, first %0d", number,
                        ticks, offset, result_tick_offset));
     end else begin
-      epoch = longint'(timestamp[39:0]);
-      if (!merged_slot_seen[crate].exists(epoch)) begin
-        fail($sformatf("history entry %0d: merged frame of crate %0d for epoch %0d was never seen at the pins",
-                       number, crate, epoch));
+      slot = (ticks + 39) / 40;
+      if (!merged_seen[crate].exists(slot)) begin
+        fail($sformatf("history entry %0d: merged frame of crate %0d for epoch %0d at tick %0d was never seen at the pins",
+                       number, crate, timestamp[39:0], ticks));
         return;
       end
-      if (payload != merged_payload_seen[crate][epoch] || timestamp[47:40] != merged_mask_seen[crate][epoch])
-        fail($sformatf("history entry %0d: merged frame %02h/%012h, the pins saw %02h/%012h", number,
-                       timestamp[47:40], payload, merged_mask_seen[crate][epoch], merged_payload_seen[crate][epoch]));
-      offset = 40 * merged_slot_seen[crate][epoch] - ticks;
+      seen_merged = merged_seen[crate][slot];
+      if (group != int'(seen_merged[96]) || timestamp != seen_merged[95:48] || payload != seen_merged[47:0])
+        fail($sformatf("history entry %0d: group %0d merged frame %012h/%012h, the pins saw group %0d %012h/%012h",
+                       number, group + 1, timestamp, payload, seen_merged[96] + 1, seen_merged[95:48],
+                       seen_merged[47:0]));
+      offset = 40 * slot - ticks;
       if (merged_tick_offset < 0) merged_tick_offset = offset;
       if (offset < 18 || offset > 20 || offset != merged_tick_offset)
         fail($sformatf("history entry %0d: merged time %0d is %0d ticks before its slot, first %0d", number, ticks,
                        offset, merged_tick_offset));
     end
+    if (history_change_slot >= 0 && slot > history_change_slot) history_after_change[group]++;
   endfunction
 
   // Read entries from a given number on, twelve per datagram
@@ -2433,6 +2605,7 @@ module tb_hub;
     longint read_so_far;
     longint stop_at;
     int sources;
+    bit origin_change;
     require_history();
     bring_up(0);
     run_epochs(2);
@@ -2441,6 +2614,10 @@ module tb_hub;
     history_invalid = 0;
     result_tick_offset = -1;
     merged_tick_offset = -1;
+    history_by_group = '{'{0, 0}, '{0, 0}};
+    history_after_change = '{0, 0};
+    history_change_slot = -1;
+    origin_change = plusarg_long("history_origin_change", 0) != 0;
     selection = 16'(plusarg_long("history_select", 16'h2008));
     sources = $countones(selection);
     // Frames that reach the pins before the arm are in the logs too, so
@@ -2454,6 +2631,21 @@ module tb_hub;
     // Readout during capture, following the writer
     read_so_far = 0;
     while ($time < stop_at) begin
+      // An origin change half way through: results off, a new length, and
+      // results on again, with both groups when they run
+      if (origin_change && history_change_slot < 0 && $time > stop_at - longint'(epochs) * reference.epoch_length * SLOT_PS / 2) begin
+        reference.merge_checks = 0;
+        write(16'h0003, group2_run ? 32'h4 : 32'h0);
+        write(16'h0004, 32'(reference.epoch_length == 32 ? 24 : 32));
+        write(16'h0003, group2_run ? 32'h6 : 32'h2);
+        wait_grid(reference.epoch_length == 32 ? 24 : 32, "after the origin change in the capture");
+        history_change_slot = reference.epoch_origin;
+        reference.enable_merge_checks(0);
+        if (group2_run) reference.set_group2(1, 0, 1);
+        $display("%0t INFO origin change during the capture, epochs of %0d slots from slot %0d", $time,
+                 reference.epoch_length, reference.epoch_origin);
+        stop_at = $time + longint'(epochs) * reference.epoch_length * SLOT_PS / 2;
+      end
       read(HIST_TOTAL, total);
       if (longint'(total) - read_so_far > 6144) begin
         fail($sformatf("HIST_TOTAL reads %0d during a short capture", total));
@@ -2474,6 +2666,13 @@ module tb_hub;
     if (value != 0) fail($sformatf("HIST_DROPS reads %0d", value));
     $display("RESULT history: %0d entries, %0d checked, %0d invalid, result tick %0d, merged %0d ticks before the slot",
              total, history_checked, history_invalid, result_tick_offset, merged_tick_offset);
+    $display("RESULT history by group: results %0d and %0d, merged %0d and %0d, after the origin change %0d and %0d",
+             history_by_group[0][0], history_by_group[0][1], history_by_group[1][0], history_by_group[1][1],
+             history_after_change[0], history_after_change[1]);
+    if (group2_run && (history_by_group[0][1] == 0 || history_by_group[1][1] == 0))
+      fail("no group-2 result or merged entry in the history");
+    if (origin_change && (history_after_change[0] == 0 || group2_run && history_after_change[1] == 0))
+      fail("no history entry of each group after the origin change");
     // Every selected source gives one frame per epoch
     if (history_invalid != 0) fail($sformatf("%0d held entries read as invalid", history_invalid));
     if (history_checked < longint'(sources) * (longint'(epochs) - 1))
@@ -2973,6 +3172,665 @@ module tb_hub;
   endtask
   // ======== End of MDIO ========
 
+  // ======== Second result group ========
+  // Both groups run through the same checks at the pins. The engine-wide
+  // group-2 counters are read with every snapshot while +group2 is set.
+
+  localparam logic [15:0] SUB_COMMIT_EPOCH_LO = 16'h0010;
+  localparam logic [15:0] SUB_COMMIT_EPOCH_HI = 16'h0011;
+  localparam logic [15:0] SUB_COMMIT = 16'h0012;
+  localparam logic [15:0] SUB_ACTIVE_EPOCH = 16'h0013;
+  localparam longint CYCLE_PS = 16000;
+
+  // Group-1 release of an epoch at the merge engine, from the pins: its
+  // merged frame leaves 380 ns after the strobe, and the group-2 release
+  // follows one slot later
+  function automatic longint release_time(longint epoch);
+    return reference.slot_start(reference.result_frame(epoch) + MERGE_OFFSET) - 380_000;
+  endfunction
+
+  // Register requests as the register bus sees them
+  longint bus_write_ps[logic [15:0]];
+  longint bus_read_ps[logic [15:0]];
+
+`ifndef HUB_NETLIST
+  always @(posedge dut.clk_sys)
+    if (dut.registers.reg_req) begin
+      if (dut.registers.reg_write) bus_write_ps[dut.registers.reg_addr] = $time;
+      else bus_read_ps[dut.registers.reg_addr] = $time;
+    end
+`endif
+
+  task automatic require_bus();
+`ifdef HUB_NETLIST
+    fail("this test times requests on the register bus, which the netlist does not keep");
+    finish_test();
+`endif
+  endtask
+
+  // Every live crate has group 2 as expected, and a subscribed crate has
+  // received group-2 merged frames and an unsubscribed one none
+  task automatic check_group2_crates(bit enabled, string when);
+    for (int i = 0; i < N; i++) begin
+      if (!live_links[i]) continue;
+      if (crate_group2_enabled[i] != enabled || crate_results_enabled[i] != 1'b1)
+        fail($sformatf("%s: crate %0d has results %0b and group 2 %0b, expected 1 and %0b", when, i,
+                       crate_results_enabled[i], crate_group2_enabled[i], enabled));
+      if (enabled && crate_group2_sent[i] == 0)
+        fail($sformatf("%s: crate %0d sent no group-2 result", when, i));
+      if (!enabled && crate_group2_sent[i] != 0)
+        fail($sformatf("%s: crate %0d sent %0d group-2 results with group 2 off", when, i, crate_group2_sent[i]));
+      if (enabled && table_subscribed2[i] && crate_group2_merged[i] == 0)
+        fail($sformatf("%s: crate %0d is subscribed to group 2 but received no group-2 merged frame", when, i));
+      if ((!enabled || !table_subscribed2[i]) && crate_group2_merged[i] != 0)
+        fail($sformatf("%s: crate %0d received %0d group-2 merged frames, %s", when, i, crate_group2_merged[i],
+                       enabled ? "not subscribed" : "with group 2 off"));
+    end
+  endtask
+
+  task automatic clear_crate_logs();
+    for (int i = 0; i < N; i++) apply(i, APPLY_CLEAR_LOGS, 0, 0);
+  endtask
+
+  task automatic wait_group2_checks();
+    while (reference.current_epoch() < reference.group2_first_checked) #(SLOT_PS);
+  endtask
+
+  // Both groups with every crate taking one bit of each crate in each group;
+  // with +group2_subscribed one crate can be left out of group 2
+  task automatic test_group2();
+    bring_up(1);
+    wait_group2_checks();
+    check_commit(first_commit);
+    clear_crate_logs();
+    snapshot(0);
+    run_epochs(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+    require_no_losses("with both groups");
+    check_group2_crates(1, "both groups");
+    if (reference.merged2_epochs == 0) fail("no group-2 merged frame was checked");
+  endtask
+
+  // Missing, late, duplicate, early and corrupt group-2 results
+  task automatic test_group2_faults();
+    longint base;
+    bring_up(1);
+    run_epochs(3);
+    snapshot(0);
+    reference.verbose = 1;
+    base = reference.current_epoch() + 3;
+    if (base <= reference.group2_first_checked) base = reference.group2_first_checked + 1;
+    apply(1, APPLY_GROUP2_DROP, base, 0);
+    apply(2, APPLY_GROUP2_LATE, base, 0);
+    apply(3, APPLY_GROUP2_DUPLICATE, base + 1, 0);
+    apply(4, APPLY_GROUP2_AHEAD, base + 1, 9);
+    apply(5, APPLY_GROUP2_CORRUPT, base + 2, 0);
+    reference.expected_rx_errors[5]++;
+    reference.planted_rx_errors[5]++;
+    $display("%0t INFO group-2 faults from epoch %0d: crate 1 missing, 2 late, 3 duplicate, 4 early, 5 CRC", $time,
+             base);
+    while (reference.current_epoch() < base + 5) #(SLOT_PS);
+    reference.verbose = 0;
+    snapshot(1);
+    check_counters(~live_links);
+    for (int k = 0; k < 4; k++)
+      if (group2_after[k] == group2_before[k]) fail($sformatf("group-2 counter %0d did not count its fault", k));
+    if (counters_after[2][1] == counters_before[2][1]) fail("crate 2: LATE_COUNT missed the late group-2 result");
+    if (counters_after[3][2] == counters_before[3][2])
+      fail("crate 3: DUPLICATE_COUNT missed the duplicate group-2 result");
+    if (counters_after[4][3] == counters_before[4][3]) fail("crate 4: EARLY_COUNT missed the early group-2 result");
+    snapshot(0);
+    run_epochs(epochs);
+    snapshot(1);
+    require_no_losses("after the group-2 faults");
+  endtask
+
+  // A commit armed in each clk_sys cycle from before the group-1 release of
+  // an epoch to after its group-2 release. Banks A and B differ in every
+  // group, so each merged frame shows its bank, and both groups of an epoch
+  // must come from one bank. The swap follows the group-1 release only.
+  task automatic test_group2_commit();
+    logic [8:0] first[N][48];
+    logic [8:0] first2[N][48];
+    logic [8:0] second[N][48];
+    logic [8:0] second2[N][48];
+    logic [7:0] subscribed_first;
+    logic [7:0] subscribed_second;
+    logic [31:0] value;
+    longint latency;
+    longint epoch;
+    longint aim;
+    longint armed;
+    longint sent;
+    longint target_ps;
+    longint commit_margin_ps;
+    longint offset;
+    int rounds;
+    int hits[int];
+    int first_cycle;
+    int last_cycle;
+    int expect_bank;
+    int swapped[int];
+    require_bus();
+    rounds = int'(plusarg_long("commit_rounds", 1));
+    first_cycle = -3;
+    last_cycle = 23;
+    bring_up(1);
+    run_epochs(6);
+    check_commit(first_commit);
+    first = table_entries;
+    first2 = table_entries2;
+    subscribed_first = table_subscribed2;
+
+    // Bank B into the shadow bank
+    make_table(2);
+    make_table2(2);
+    second = table_entries;
+    second2 = table_entries2;
+    subscribed_second = subscribed_first & 8'h7F;
+    table_subscribed2 = subscribed_second;
+    write_table();
+    write_table2();
+    if (plant == "bank") reference.set_banks(first, second, second2, first2, subscribed_first, subscribed_second);
+    else reference.set_banks(first, second, first2, second2, subscribed_first, subscribed_second);
+    run_epochs(2);
+
+    // Write latency to the register bus
+    bus_write_ps.delete();
+    aim = $time;
+    write(SUB_COMMIT_EPOCH_HI, 0);
+    if (!bus_write_ps.exists(SUB_COMMIT_EPOCH_HI)) begin
+      fail("the register bus never showed the write");
+      return;
+    end
+    latency = bus_write_ps[SUB_COMMIT_EPOCH_HI] - aim;
+    $display("%0t INFO a register write reaches the bus %0d ps after it is sent", $time, latency);
+
+    expect_bank = 1;
+    commit_margin_ps = 4_000_000;
+    for (int r = 0; r < rounds; r++)
+      for (int target = first_cycle; target <= last_cycle; target++) begin
+        // The next epoch whose group-1 release leaves room for the write
+        epoch = reference.current_epoch();
+        // $time is unsigned, so a negative cycle number is kept out of any
+        // expression that holds it
+        target_ps = longint'(target) * CYCLE_PS;
+        while (release_time(epoch) + target_ps - latency < longint'($time) + commit_margin_ps) epoch++;
+        sent = $time;
+        write(SUB_COMMIT_EPOCH_LO, 32'(epoch));
+        if (longint'($time) - sent + 2_000_000 > commit_margin_ps) commit_margin_ps = longint'($time) - sent + 2_000_000;
+        aim = release_time(epoch) + target_ps + CYCLE_PS / 2 - latency;
+        if (aim < longint'($time)) begin
+          $display("%0t INFO commit for cycle %0d of epoch %0d missed its time, tried again", $time, target, epoch);
+          target--;
+          continue;
+        end
+        if (aim > longint'($time)) #(aim - longint'($time));
+        bus_write_ps.delete();
+        write(SUB_COMMIT, 1);
+        if (!bus_write_ps.exists(SUB_COMMIT)) begin
+          fail("the register bus never showed the commit");
+          continue;
+        end
+        armed = bus_write_ps[SUB_COMMIT];
+        offset = (armed - release_time(epoch) + CYCLE_PS * 64 + CYCLE_PS / 2) / CYCLE_PS - 64;
+        latency += (armed - (aim + latency)) / 4;
+        hits[int'(offset)] = hits.exists(int'(offset)) ? hits[int'(offset)] + 1 : 1;
+
+        // Both groups of epochs up to epoch + 2 are out after its slot n + 7
+        while (reference.current_slot() < reference.result_frame(epoch + 2) + 8) #(SLOT_PS);
+        read(SUB_ACTIVE_EPOCH, value);
+        read(SUB_COMMIT, status_word);
+        $display("COMMIT armed %0d cycles from the group-1 release of epoch %0d, SUB_ACTIVE_EPOCH %0d", offset, epoch,
+                 value);
+        if (status_word[0]) fail($sformatf("commit armed for epoch %0d still pending", epoch));
+        // Three cycles either side of the group-1 release are left to the
+        // delay from the bus to the engine, which the pins cannot show
+        if (plant == "commit") value++;
+        if (offset <= -4 && longint'(value) != epoch || offset >= 4 && longint'(value) != epoch + 1 ||
+            longint'(value) != epoch && longint'(value) != epoch + 1)
+          fail($sformatf("commit armed %0d cycles after the group-1 release of epoch %0d took effect from epoch %0d",
+                         offset, epoch, value));
+        swapped[int'(offset)] = longint'(value) == epoch + 1;
+        if (reference.epoch_bank_seen[0].exists(longint'(value)) &&
+            reference.epoch_bank_seen[0][longint'(value)] != expect_bank)
+          fail($sformatf("epoch %0d, the first of the new bank, was built from bank %0d", value,
+                         reference.epoch_bank_seen[0][longint'(value)]));
+        expect_bank = 1 - expect_bank;
+      end
+    // Host writes reach the bus on one clk_sys parity against the release,
+    // so each pair of cycles between the releases must be hit
+    for (int k = 0; k <= 19; k += 2)
+      if (!hits.exists(k) && !hits.exists(k + 1))
+        fail($sformatf("no commit was armed in cycles %0d and %0d between the releases", k, k + 1));
+    $display("RESULT commit sweep: %0d cycles hit, %0d bank mismatches", hits.size(), reference.bank_mismatches);
+    foreach (swapped[k]) $display("COMMIT cycle %0d swaps at the %s epoch", k, swapped[k] ? "next" : "same");
+  endtask
+
+  // CONTROL bit 2 changes only in a write that finds results disabled
+  task automatic expect_control(logic [31:0] expected, string when);
+    logic [31:0] value;
+    read(16'h0003, value);
+    if (plant == "control") expected ^= 32'h4;
+    $display("RESULT %s: CONTROL %08h", when, value);
+    if (value[2:1] != expected[2:1]) fail($sformatf("%s: CONTROL reads %08h, expected %08h", when, value, expected));
+  endtask
+
+  // Every live crate takes the results key within a bound. A crate uses
+  // the group-2 bit only with results enabled.
+  function automatic bit crate_settled(int i, bit results, bit group2);
+    return crate_results_enabled[i] == results && (!results || crate_group2_enabled[i] == group2);
+  endfunction
+
+  task automatic wait_crates(bit results, bit group2, string when);
+    bit done;
+    done = 0;
+    for (int k = 0; k < 400 && !done; k++) begin
+      done = 1;
+      for (int i = 0; i < N; i++)
+        if (live_links[i] && !crate_settled(i, results, group2)) done = 0;
+      if (!done) #(SLOT_PS);
+    end
+    if (!done)
+      for (int i = 0; i < N; i++)
+        if (live_links[i] && !crate_settled(i, results, group2))
+          fail($sformatf("%s: crate %0d has results %0b and group 2 %0b after 400 slots, expected %0b and %0b", when,
+                         i, crate_results_enabled[i], crate_group2_enabled[i], results, group2));
+  endtask
+
+  // Group 2 on and off, and a change refused while results are enabled
+  task automatic test_group2_enable();
+    group2_run = 0;
+    bring_up(1);
+    run_epochs(6);
+    check_commit(first_commit);
+    group2_run = 1;
+    reference.set_group2(0, 0, 0);
+    table_subscribed2 = group2_subscribed;
+    make_table2(1);
+    write_table();
+    write_table2();
+    group2_tables = 1;
+    commit_table(4, first_commit);
+    run_epochs(6);
+    check_commit(first_commit);
+    expect_control(32'h2, "results on");
+
+    // Refused while results are enabled: results stay on, group 2 off
+    write(16'h0003, 32'h6);
+    expect_control(32'h2, "group 2 written with results enabled");
+    clear_crate_logs();
+    run_epochs(epochs);
+    wait_crates(1, 0, "group 2 refused");
+    check_group2_crates(0, "group 2 refused");
+
+    // Results off, then both on
+    reference.merge_checks = 0;
+    write(16'h0003, 32'h0);
+    wait_crates(0, 0, "results off");
+    write(16'h0003, 32'h6);
+    expect_control(32'h6, "both groups on");
+    reference.enable_merge_checks(reference.current_epoch() + 3);
+    group2_in_force();
+    wait_crates(1, 1, "both groups on");
+    wait_group2_checks();
+    clear_crate_logs();
+    snapshot(0);
+    run_epochs(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+    check_group2_crates(1, "both groups on");
+
+    // Clearing bit 2 with results on is refused too, while the rest applies
+    write(16'h0003, 32'h2);
+    expect_control(32'h6, "group 2 cleared with results enabled");
+    reference.merge_checks = 0;
+    write(16'h0003, 32'h0);
+    expect_control(32'h4, "results off, group 2 kept");
+    wait_crates(0, 0, "results off, group 2 kept");
+
+    // Results on without group 2
+    write(16'h0003, 32'h2);
+    expect_control(32'h2, "group 1 alone");
+    reference.set_group2(0, reference.current_epoch() + 2, 0);
+    reference.enable_merge_checks(reference.current_epoch() + 3);
+    wait_crates(1, 0, "group 1 alone");
+    run_epochs(2);
+    clear_crate_logs();
+    run_epochs(epochs);
+    check_group2_crates(0, "group 1 alone");
+  endtask
+
+  // A reset of clk_sys or clk_link alone that starts after the group-1
+  // release of an epoch and ends before its group-2 release, with an access
+  // timed to reach the bus in the first cycle after it
+  task automatic test_group2_resets();
+    int domain;
+    longint latency;
+    longint epoch;
+    longint start;
+    longint length;
+    longint sent;
+    logic answered;
+    require_bus();
+    domain = int'(plusarg_long("reset_domain", 0));
+    length = 10 * CYCLE_PS;
+    bring_up(1);
+    run_epochs(2);
+    check_commit(first_commit);
+
+    bus_read_ps.delete();
+    sent = $time;
+    read(16'h0000, status_word);
+    latency = bus_read_ps.exists(16'h0000) ? bus_read_ps[16'h0000] - sent : 1_000_000;
+    epoch = reference.current_epoch() + 1;
+    while (release_time(epoch) + 4 * CYCLE_PS + length - latency < $time + 1_000_000) epoch++;
+    start = release_time(epoch) + 4 * CYCLE_PS;
+    $display("%0t INFO %s reset alone from %0d ps after the group-1 release of epoch %0d for %0d ps", $time,
+             domain == 0 ? "clk_sys" : "clk_link", start - release_time(epoch), epoch, length);
+    if (start - latency + length < longint'($time)) fail("no time left to time the access after the reset");
+    while (longint'($time) < start + length - latency) #(CYCLE_PS / 4);
+    fork
+      begin
+        if (start > longint'($time)) #(start - longint'($time));
+        reference.hold = 1;
+        reference.hold_follows_grid = domain == 0;
+        if (domain == 0) force dut.rst_sys = 1'b1;
+        else begin
+`ifndef HUB_NETLIST
+          force dut.clocks.link_set = 1'b1;
+          force dut.clocks.port_set = '1;
+`endif
+          -> line_reset_event;
+        end
+        #(length);
+        release dut.rst_sys;
+`ifndef HUB_NETLIST
+        release dut.clocks.link_set;
+        release dut.clocks.port_set;
+`endif
+        if (domain == 1) -> line_reset_event;
+      end
+    join_none
+    bus_read_ps.delete();
+    phy.batch_clear();
+    phy.batch_add(8'h01, 16'h0000, 0);
+    phy.batch_send(1'b0, answered);
+    $display("RESULT access after the reset: answered %0b, reached the bus %0d ps after the reset ended", answered,
+             bus_read_ps.exists(16'h0000) ? bus_read_ps[16'h0000] - (start + length) : -1);
+    if (answered && phy.batch_data[0] != 32'h5054_4844)
+      fail($sformatf("ID read in the first cycle after the reset returned %08h", phy.batch_data[0]));
+    read(16'h0000, status_word);
+    if (status_word != 32'h5054_4844) fail($sformatf("ID read after the reset returned %08h", status_word));
+    access_units_after_reset();
+    #(2 * SLOT_PS);
+    if (domain == 0) reference.stop_merge();
+    else reference.restart();
+    reference.hold = 0;
+    reference.hold_follows_grid = 0;
+
+    // Both groups merge again once results and tables are set again
+    if (domain == 1) reach_hub();
+    write_asymmetries();
+    wait_links_up(8'hFF);
+    go_live();
+    check_link_delays(status_word[15:8], 1);
+    enable_results();
+    write_table();
+    write_table2();
+    commit_table(4, first_commit);
+    while (reference.current_epoch() <= reference.group2_first_checked + 1) #(SLOT_PS);
+    check_commit(first_commit);
+    clear_crate_logs();
+    snapshot(0);
+    run_epochs(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+    require_no_losses("after the reset");
+    check_group2_crates(1, "after the reset");
+  endtask
+
+  // Early group-2 results held across an origin change must be emptied:
+  // crates 3 and 5 send the result of epoch base + 6 in the group-2 frame of
+  // base, and crate 3 drops its own result for base + 6 in the new numbering
+  task automatic test_group2_restart();
+    longint base;
+    longint origin_before;
+    bring_up(1);
+    while (reference.current_epoch() < reference.group2_first_checked) #(SLOT_PS);
+    run_epochs(1);
+    snapshot(0);
+    base = reference.current_epoch() + 1;
+    apply(3, APPLY_GROUP2_AHEAD, base, 6);
+    apply(5, APPLY_GROUP2_AHEAD, base, 6);
+    apply(3, APPLY_GROUP2_DROP, base + 6, 0);
+    while (reference.current_slot() < reference.result_frame(base) + 4) #(SLOT_PS);
+    if (!reference.held2[3].exists(base + 6) || !reference.held2[5].exists(base + 6))
+      fail($sformatf("the early group-2 results for epoch %0d were not taken", base + 6));
+    origin_before = reference.epoch_origin;
+    reference.merge_checks = 0;
+    write(16'h0003, 32'h4);
+    write(16'h0004, 32'd8);
+    write(16'h0003, 32'h6);
+    #(130 * SLOT_PS);
+    if (reference.epoch_origin == origin_before || reference.epoch_length != 8)
+      fail($sformatf("the epoch grid is still %0d slots from %0d", reference.epoch_length, reference.epoch_origin));
+    reference.enable_merge_checks(0);
+    reference.set_group2(1, 0, 1);
+    $display("%0t INFO new origin %0d", $time, reference.epoch_origin);
+    while (reference.current_epoch() < base + 8) #(SLOT_PS);
+    snapshot(1);
+    check_counters(~live_links);
+    for (int i = 0; i < N; i++)
+      if (counters_after[i][2] != counters_before[i][2])
+        fail($sformatf("crate %0d: DUPLICATE_COUNT grew by %0d across the restart", i,
+                       counters_after[i][2] - counters_before[i][2]));
+    if (group2_after[2] != group2_before[2])
+      fail($sformatf("G2_DUPLICATE_COUNT grew by %0d across the restart", group2_after[2] - group2_before[2]));
+    if (group2_after[0] == group2_before[0])
+      fail($sformatf("G2_ABSENT_COUNT never counted crate 3, which dropped its group-2 result for epoch %0d",
+                     base + 6));
+    check_group2_crates(1, "after the origin change");
+  endtask
+
+  // A link drop that starts between the two result frames of an epoch: the
+  // group-1 result is out, the group-2 result is lost, and the link retrains
+  task automatic test_group2_link_drop();
+    int victim;
+    longint epoch;
+    victim = int'(plusarg_long("victim", 2));
+    bring_up(1);
+    while (reference.current_epoch() < reference.group2_first_checked) #(SLOT_PS);
+    run_epochs(1);
+    snapshot(0);
+    epoch = reference.current_epoch() + 2;
+    apply(victim, APPLY_DROP_AT_FRAME, reference.result_frame(epoch) + 1, 20 * SLOT_PS);
+    while (reference.current_slot() < reference.result_frame(epoch)) #(SLOT_PS);
+    reference.set_live(victim, 0);
+    while (reference.current_slot() < reference.result_frame(epoch) + 4) #(SLOT_PS);
+    $display("RESULT crate %0d last results before the drop: epoch %0d and group-2 epoch %0d, drop at epoch %0d", victim,
+             crate_last_result[victim][0], crate_last_result[victim][1], epoch);
+    if (crate_last_result[victim][0] != epoch || crate_last_result[victim][1] != epoch - 1)
+      fail($sformatf("crate %0d did not drop between its two result frames of epoch %0d", victim, epoch));
+    wait_us(10);
+    wait_links_up(8'hFF);
+    reference.set_live(victim, 1);
+    reference.set_unsure(victim, 0);
+    apply(victim, APPLY_CLEAR_LOGS, 0, 0);
+    check_link_delays(8'(1 << victim), 0);
+    run_epochs(epochs);
+    snapshot(1);
+    reference.expect_retrain(victim, longint'(snapshot_time[0]), longint'(snapshot_time[1]));
+    check_counters(~live_links | 8'(1 << victim));
+    clear_crate_logs();
+    snapshot(0);
+    run_epochs(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+    require_no_losses("after the retrain");
+    check_group2_crates(1, "after the retrain");
+  endtask
+
+  // Pings keep flowing on every live port. A trained port pings every 256
+  // slots, so a short phase waits for one up to three ping periods.
+  task automatic check_pings(longint pings_before[N], string when);
+    bit waiting;
+    waiting = 1;
+    for (int k = 0; k < 768 && waiting; k++) begin
+      waiting = 0;
+      for (int i = 0; i < N; i++)
+        if (live_links[i] && ping_count[i] == pings_before[i]) waiting = 1;
+      if (waiting) #(SLOT_PS);
+    end
+    for (int i = 0; i < N; i++)
+      if (live_links[i] && (ping_count[i] == pings_before[i] || plant == "pings"))
+        fail($sformatf("%s: no ping to crate %0d within 768 slots", when, i));
+  endtask
+
+  // Table triggers in every free slot that the schedule leaves on average:
+  // both merged slots, and the window pair and the management slot in every
+  // align period
+  function automatic int triggers_per_epoch();
+    longint capacity;
+    capacity = ((reference.epoch_length - 2) * align_period_setting - 3 * reference.epoch_length) /
+               align_period_setting;
+    return capacity < 1 ? 1 : int'(capacity);
+  endfunction
+
+  task automatic fill_table();
+    table_slots.delete();
+    table_bits.delete();
+    for (int r = 0; r < triggers_per_epoch(); r++) begin
+      table_slots.push_back(r);
+      table_bits.push_back((37 * r + 11) % 160);
+    end
+  endtask
+
+  // G1: drift through several eye changes and a retrain of one link at a
+  // short epoch, with and without group 2, triggers in every free slot
+  task automatic test_group2_drift();
+    int victim;
+    longint pings_before[N];
+    longint delays_before[N];
+    longint duration;
+    logic [31:0] value;
+    logic [7:0] checked_links;
+    require_sequencer();
+    victim = int'(plusarg_long("victim", 2));
+    bring_up(1);
+    if (align_period_setting != 16) write(16'h0005, 32'(align_period_setting));
+    if (group2_run)
+      while (reference.current_epoch() < reference.group2_first_checked) #(SLOT_PS);
+    run_epochs(2);
+    snapshot(0);
+    fill_table();
+    for (int i = 0; i < N; i++) begin
+      pings_before[i] = ping_count[i];
+      delays_before[i] = return_delay_count[i];
+    end
+    duration = (drift_ps * 1_000_000) / (drift_rate > 0 ? drift_rate : 1);
+    for (int i = 0; i < N; i += 3) if (i != victim) apply(i, APPLY_DRIFT, drift_rate, 0);
+    for (int i = 1; i < N; i += 3) if (i != victim) apply(i, APPLY_DRIFT, -drift_rate, 0);
+    checked_links = live_links;
+    live_links[victim] = 0;
+    spread_check = 0;
+    fork
+      begin
+        #(duration / 3);
+        $display("%0t INFO crate %0d drops and retrains during the drift", $time, victim);
+        reference.set_live(victim, 0);
+        apply(victim, APPLY_MUTE, 20 * SLOT_PS, 0);
+      end
+    join_none
+    run_sequencer_table(int'(duration / (reference.epoch_length * SLOT_PS)) + 1);
+    for (int i = 0; i < N; i++) apply(i, APPLY_DRIFT, 0, 0);
+    wait_links_up(8'hFF);
+    live_links = checked_links;
+    reference.set_live(victim, 1);
+    reference.set_unsure(victim, 0);
+    apply(victim, APPLY_CLEAR_LOGS, 0, 0);
+    run_epochs(4);
+    snapshot(1);
+    reference.expect_retrain(victim, longint'(snapshot_time[0]), longint'(snapshot_time[1]));
+    check_counters(~live_links | 8'(1 << victim));
+    for (int i = 0; i < N; i++)
+      if (i != victim && (ping_count[i] - pings_before[i]) * 2 * 256 * SLOT_PS < duration)
+        fail($sformatf("crate %0d had %0d pings over %0d us of drift, under half of one per 256 slots", i,
+                       ping_count[i] - pings_before[i], duration / 1_000_000));
+    check_link_delays(8'hFF, 0);
+    for (int i = 0; i < N; i++) begin
+      read(link_register(i, 10), value);
+      $display("RESULT crate %0d eye changes %0d, pings %0d, return-delay frames %0d", i, value,
+               ping_count[i] - pings_before[i], return_delay_count[i] - delays_before[i]);
+      if (i != victim && (i % 3) != 2 && drift_ps >= 2 * BIT_PS && value == 0)
+        fail($sformatf("crate %0d made no eye change over %0d ps of drift", i, drift_ps));
+    end
+    for (int i = 0; i < N; i++) pings_before[i] = ping_count[i];
+    snapshot(0);
+    run_epochs(epochs);
+    snapshot(1);
+    require_no_losses("after the drift and the retrain");
+    check_pings(pings_before, "after the drift");
+  endtask
+
+  // G2 and full rate: table triggers in every free slot at E = 4 with both
+  // groups, then a results disable, an origin change and results on again
+  // while the triggers run. Nothing is dropped, each group has one latency,
+  // and every crate takes each change.
+  task automatic test_group2_full_rate();
+    longint pings_before[N];
+    longint length;
+    require_sequencer();
+    bring_up(1);
+    if (align_period_setting != 16) write(16'h0005, 32'(align_period_setting));
+    while (reference.current_epoch() < reference.group2_first_checked) #(SLOT_PS);
+    run_epochs(2);
+    fill_table();
+    for (int i = 0; i < N; i++) pings_before[i] = ping_count[i];
+    snapshot(0);
+    sequencer_keep_running = 1;
+    run_sequencer_table(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+    require_no_losses("at full rate with both groups");
+    check_pings(pings_before, "at full rate");
+
+    // Changes while the table keeps every free slot busy
+    for (int i = 0; i < N; i++) pings_before[i] = ping_count[i];
+    length = reference.epoch_length == 4 ? 5 : 4;
+    reference.merge_checks = 0;
+    write(16'h0003, 32'h4);
+    wait_crates(0, 0, "results disabled at full rate");
+    write(16'h0004, 32'(length));
+    wait_grid(length, "origin change at full rate");
+    check_settings(length, 0, "origin change at full rate");
+    write(16'h0003, 32'h6);
+    wait_crates(1, 1, "both groups again at full rate");
+    reference.enable_merge_checks(reference.current_epoch() + 3);
+    group2_in_force();
+    write(SEQ_CONTROL, 0);
+    sequencer_keep_running = 0;
+    check_pings(pings_before, "during the changes");
+    while (reference.current_epoch() < reference.group2_first_checked) #(SLOT_PS);
+
+    // Full rate again at the new length
+    fill_table();
+    clear_crate_logs();
+    for (int i = 0; i < N; i++) pings_before[i] = ping_count[i];
+    snapshot(0);
+    sequencer_keep_running = 1;
+    run_sequencer_table(epochs);
+    snapshot(1);
+    check_counters(~live_links);
+    require_no_losses("at full rate after the origin change");
+    check_pings(pings_before, "after the origin change");
+    write(SEQ_CONTROL, 0);
+    sequencer_keep_running = 0;
+    check_group2_crates(1, "after the origin change");
+  endtask
+  // ======== End of second result group ========
+
   // Run and verdict
   initial begin
     #2;
@@ -2998,6 +3856,15 @@ module tb_hub;
       "restart_flush": test_restart_flush();
       "origin_retrain": test_origin_retrain();
       "slot_wrap": test_slot_wrap();
+      "group2": test_group2();
+      "group2_faults": test_group2_faults();
+      "group2_commit": test_group2_commit();
+      "group2_enable": test_group2_enable();
+      "group2_resets": test_group2_resets();
+      "group2_restart": test_group2_restart();
+      "group2_link_drop": test_group2_link_drop();
+      "group2_drift": test_group2_drift();
+      "group2_full_rate": test_group2_full_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -71,15 +71,25 @@ module tb_parent_link;
     return offset >= parent.epoch_length && offset % parent.epoch_length == 0;
   endfunction
 
+  // Windows keep off both merged slots of every epoch, sent or not
+  function automatic bit reserved_slot(longint slot);
+    longint offset;
+    for (int group = 0; group < 2; group++) begin
+      offset = slot - 5 - group - parent.epoch_origin;
+      if (offset >= parent.epoch_length && offset % parent.epoch_length == 0) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic bit window_slot(longint slot);
     longint first;
     first = slot - slot % parent.align_period;
-    while (merged_slot(first) || merged_slot(first + 1)) first++;
+    while (reserved_slot(first) || reserved_slot(first + 1)) first++;
     if (slot == first || slot == first + 1) return 1;
     // A window pushed past the next boundary still belongs to the earlier one
     if (slot >= parent.align_period) begin
       first = slot - slot % parent.align_period - parent.align_period;
-      while (merged_slot(first) || merged_slot(first + 1)) first++;
+      while (reserved_slot(first) || reserved_slot(first + 1)) first++;
       return slot == first || slot == first + 1;
     end
     return 0;

@@ -10,6 +10,8 @@ package tb_reference_pkg;
   localparam longint SLOT_PS  = BIT_PS * FRAME_BITS;
   localparam longint GRID_PS  = BIT_PS * D_RX_BITS;
   localparam longint MERGE_OFFSET = longint'(MERGE_SLOT_OFFSET);
+  localparam longint MERGE_OFFSET_GROUP2 = longint'(MERGE_SLOT_OFFSET_GROUP2);
+  localparam longint LATENCY_PLANE_PS = 520000;
   localparam longint EARLY_LIMIT = longint'(EARLY_EPOCH_LIMIT);
   localparam longint RECEIVE_DELAY_MIN_PS = 1000;
   localparam longint RECEIVE_DELAY_MAX_PS = 4500;
@@ -49,8 +51,10 @@ package tb_reference_pkg;
       HT_RETURN_DELAY: return "return-delay";
       HT_CONFIG: return "config";
       HT_ALIGN: return "align";
+      HT_MERGED_GROUP2: return "group-2 merged";
       CT_IDLE: return "crate idle";
       CT_RESULT: return "result";
+      CT_RESULT_GROUP2: return "group-2 result";
       CT_ECHO: return "echo";
       CT_STATUS: return "status";
       CT_ALIGN: return "crate align";
@@ -109,6 +113,8 @@ package tb_reference_pkg;
     int unsigned results_seen;
     int unsigned rx_frame_errors[NUM_CRATES];
     int unsigned expected_rx_errors[NUM_CRATES];
+    // Planted CRC errors, counted even next to an align-requested frame
+    int unsigned planted_rx_errors[NUM_CRATES];
     int unsigned tx_frames[NUM_CRATES];
 
     // Subscription banks
@@ -142,6 +148,54 @@ package tb_reference_pkg;
     trigger_t triggers[longint];
     int unsigned trigger_frames;
 
+    // Second result group. The testbench says from which epoch on group 2
+    // is in force or off; results of epochs near a change are not judged.
+    bit     group2_on;
+    longint group2_from_epoch;
+    bit     group2_checks;
+    longint group2_first_checked;
+    held_result_t held2[NUM_CRATES][longint];
+    bit     unsure_epoch2[NUM_CRATES][longint];
+    longint merged2_epoch_seen[NUM_CRATES];
+    bit     epoch_counted2[longint];
+    int unsigned merged2_frames;
+    int unsigned merged2_epochs;
+    int unsigned results2_seen;
+    int unsigned idle_reserved_checked;
+    int unsigned rejected_results[NUM_CRATES];
+    // Events of group 2 alone, over all crates: absent, late, duplicate, early
+    longint events2[4][$];
+
+    // Group-2 banks: selects and the subscribe bit per crate. The bank of
+    // an epoch is the one that its group-1 merged frame was built from.
+    logic [8:0] bank2_table[2][NUM_CRATES][48];
+    logic [NUM_CRATES-1:0] bank2_subscribed[2];
+    bit     bank2_known[2];
+    int     bank2_active;
+    bit     bank2_pending;
+    int     epoch_bank2[longint];
+
+    // Both banks of both groups, for a run in which the testbench cannot
+    // know the swap epoch. Each merged frame must then match one bank, and
+    // both groups of an epoch the same one.
+    bit     either_bank;
+    logic [8:0] bank1_table[2][NUM_CRATES][48];
+    int     epoch_bank_seen[2][longint];
+    int unsigned bank_mismatches;
+
+    // Latency of group 2, and at the sampling plane for both groups
+    longint latency2_min;
+    longint latency2_max;
+    int unsigned latency2_count;
+    longint latency2_epoch_start[longint];
+    longint latest2_min[NUM_CRATES];
+    longint latest2_max[NUM_CRATES];
+    int unsigned latest2_count[NUM_CRATES];
+    longint plane_min[2];
+    longint plane_max[2];
+    longint latency_plane_plant_ps;
+    bit     strict_result_frames;
+
     // Offset to a parent's time, in bits, added to every sync and trigger
     // time. While it is unsure a sync may carry it or not.
     longint time_offset_bits;
@@ -168,6 +222,27 @@ package tb_reference_pkg;
       table_known = 0;
       commit_pending = 0;
       merge_checks = 0;
+      group2_on = 0;
+      group2_from_epoch = 0;
+      group2_checks = 0;
+      group2_first_checked = 0;
+      merged2_frames = 0;
+      merged2_epochs = 0;
+      results2_seen = 0;
+      idle_reserved_checked = 0;
+      bank2_active = 0;
+      bank2_pending = 0;
+      bank2_known = '{0, 0};
+      bank2_subscribed = '{'0, '0};
+      either_bank = 0;
+      bank_mismatches = 0;
+      latency2_min = 64'h7FFF_FFFF_FFFF_FFFF;
+      latency2_max = -1;
+      latency2_count = 0;
+      plane_min = '{64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF};
+      plane_max = '{-1, -1};
+      latency_plane_plant_ps = 0;
+      strict_result_frames = 1;
       first_checked_epoch = 0;
       keep_held_at_origin = 0;
       start_origin = 0;
@@ -177,12 +252,17 @@ package tb_reference_pkg;
         predicted_duplicate[i] = 0;
         rx_frame_errors[i] = 0;
         expected_rx_errors[i] = 0;
+        planted_rx_errors[i] = 0;
         tx_frames[i] = 0;
         cable_down_ps[i] = 0;
         latest_min[i] = 64'h7FFF_FFFF_FFFF_FFFF;
         latest_max[i] = -1;
         latest_count[i] = 0;
         latest_drifting_count[i] = 0;
+        latest2_min[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+        latest2_max[i] = -1;
+        latest2_count[i] = 0;
+        rejected_results[i] = 0;
         drifted[i] = 0;
         rx_offset_min[i] = 64'h7FFF_FFFF_FFFF_FFFF;
         rx_offset_max[i] = -64'h7FFF_FFFF_FFFF_FFFF;
@@ -203,12 +283,49 @@ package tb_reference_pkg;
       merge_checks = 0;
       commit_pending = 0;
       table_known = 0;
+      group2_stop();
       for (int i = 0; i < NUM_CRATES; i++) begin
         tx_live[i] = 0;
         held[i].delete();
         unsure_epoch[i].delete();
         merged_epoch_seen[i] = -1;
       end
+    endfunction
+
+    // Group 2 ends with its merge state. A pending commit is dropped, and
+    // the RAM keeps both banks, so the active one stays known.
+    function void group2_stop();
+      group2_on = 0;
+      group2_checks = 0;
+      bank2_pending = 0;
+      epoch_bank2.delete();
+      epoch_counted2.delete();
+      latency2_epoch_start.delete();
+      for (int i = 0; i < NUM_CRATES; i++) begin
+        held2[i].delete();
+        unsure_epoch2[i].delete();
+        merged2_epoch_seen[i] = -1;
+      end
+    endfunction
+
+    // Group 2 in force from an epoch on, or off from an epoch on. Results
+    // and merged frames of group 2 are judged from first_checked.
+    function void set_group2(bit on, longint from_epoch, longint first_checked);
+      group2_on = on;
+      group2_from_epoch = from_epoch;
+      group2_checks = on;
+      group2_first_checked = first_checked;
+    endfunction
+
+    function void set_table2(input logic [8:0] entries[NUM_CRATES][48], input logic [NUM_CRATES-1:0] subscribed);
+      bank2_table[1 - bank2_active] = entries;
+      bank2_subscribed[1 - bank2_active] = subscribed;
+      bank2_known[1 - bank2_active] = 1;
+      bank2_pending = 1;
+    endfunction
+
+    function bit group2_in_force(longint epoch);
+      return group2_on && epoch >= group2_from_epoch;
     endfunction
 
     // A hub reset restarts its time base and every link. It also clears the
@@ -238,6 +355,7 @@ package tb_reference_pkg;
       latency_epoch_start.delete();
       epoch_counted.delete();
       triggers.delete();
+      group2_stop();
     endfunction
 
     // Slot arithmetic
@@ -284,10 +402,16 @@ package tb_reference_pkg;
       // Epoch numbers start again, so nothing kept by number carries over
       latency_epoch_start.delete();
       epoch_counted.delete();
+      epoch_counted2.delete();
+      epoch_bank2.delete();
+      latency2_epoch_start.delete();
       for (int i = 0; i < NUM_CRATES; i++) begin
         if (!keep_held_at_origin) held[i].delete();
         unsure_epoch[i].delete();
         merged_epoch_seen[i] = -1;
+        if (!keep_held_at_origin) held2[i].delete();
+        unsure_epoch2[i].delete();
+        merged2_epoch_seen[i] = -1;
       end
     endfunction
 
@@ -296,6 +420,26 @@ package tb_reference_pkg;
       table_next = entries;
       commit_epoch = first_epoch;
       commit_pending = 1;
+    endfunction
+
+    // Both banks of both groups as loaded, for a run with either_bank set
+    function void set_banks(input logic [8:0] first[NUM_CRATES][48], input logic [8:0] second[NUM_CRATES][48],
+                            input logic [8:0] first2[NUM_CRATES][48], input logic [8:0] second2[NUM_CRATES][48],
+                            input logic [NUM_CRATES-1:0] subscribed_first,
+                            input logic [NUM_CRATES-1:0] subscribed_second);
+      bank1_table[0] = first;
+      bank1_table[1] = second;
+      bank2_table[0] = first2;
+      bank2_table[1] = second2;
+      bank2_subscribed[0] = subscribed_first;
+      bank2_subscribed[1] = subscribed_second;
+      bank2_known = '{1, 1};
+      bank2_active = 0;
+      bank2_pending = 0;
+      epoch_bank2.delete();
+      epoch_bank_seen[0].delete();
+      epoch_bank_seen[1].delete();
+      either_bank = 1;
     endfunction
 
     function void enable_merge_checks(longint from_epoch);
@@ -403,6 +547,7 @@ package tb_reference_pkg;
           if (f.timestamp[7:0] == CFG_EPOCH_LENGTH) check_epoch_config(p, slot, f.timestamp, f.payload);
         end
         HT_MERGED: merged_frame(p, slot, f);
+        HT_MERGED_GROUP2: merged_frame2(p, slot, f);
         HT_TRIGGER: trigger_frame(p, slot, f);
         default: ;
       endcase
@@ -413,9 +558,12 @@ package tb_reference_pkg;
           f.kind != HT_MERGED)
         fail($sformatf("crate %0d: reserved slot %0d carries a %s frame instead of merged epoch %0d",
                        p, slot, kind_name(f.kind), epoch_of_result_frame(slot - MERGE_OFFSET)));
+      reserved_slot2(p, slot, f);
       if (f.align_request) align_requested[p][slot] = 1;
       if (tx_live[p] && merge_checks && f.align_request && is_result_frame(slot))
         fail($sformatf("crate %0d: align request on result frame %0d", p, slot));
+      if (tx_live[p] && merge_checks && f.align_request && is_result_frame(slot - 1))
+        fail($sformatf("crate %0d: align request on group-2 result frame %0d", p, slot));
     endfunction
 
     function void check_sync(int p, longint slot, logic [47:0] timestamp);
@@ -489,6 +637,12 @@ package tb_reference_pkg;
       if (hold || !t0_known) return;
       frame = slot_at(f.start_ps - GRID_PS + RECEIVE_DELAY_MAX_PS / 2);
       if (!f.good) begin
+        if (planted_rx_errors[p] > 0 && rx_live[p]) begin
+          planted_rx_errors[p]--;
+          rx_frame_errors[p]++;
+          events[p][4].push_back(f.start_ps);
+          return;
+        end
         // A return-delay change cuts or stretches an align-requested frame
         if (align_requested[p].exists(frame) || align_requested[p].exists(frame + 1)) return;
         rx_frame_errors[p]++;
@@ -507,8 +661,17 @@ package tb_reference_pkg;
           fail($sformatf("crate %0d: %s frame reaches the pins %0d ps before its receive grid bit, outside %0d to %0d ps",
                          p, kind_name(f.kind), offset, RECEIVE_DELAY_MIN_PS, RECEIVE_DELAY_MAX_PS));
       end
+      if (f.kind == CT_RESULT_GROUP2) begin
+        crate_result2(p, frame, f);
+        return;
+      end
       if (f.kind != CT_RESULT) return;
       results_seen++;
+      // A group-1 result outside a group-1 result frame is rejected
+      if (strict_result_frames && !is_result_frame(frame)) begin
+        rejected_results[p]++;
+        return;
+      end
 
       // Acceptance rules
       epoch = longint'(f.timestamp[39:0]);
@@ -531,6 +694,255 @@ package tb_reference_pkg;
       end else begin
         held[p][epoch].payload = f.payload;
         held[p][epoch].end_ps = f.start_ps + SLOT_PS;
+      end
+    endfunction
+
+    // Group-2 results count only in a group-2 result frame with group 2 in
+    // force. The next group-2 epoch to release is the epoch of the result
+    // frame at or after the frame before this one.
+    function void crate_result2(int p, longint frame, pin_frame_t f);
+      longint epoch;
+      longint next;
+      results2_seen++;
+      epoch = longint'(f.timestamp[39:0]);
+      if (!is_result_frame(frame - 1) || !group2_on) begin
+        rejected_results[p]++;
+        return;
+      end
+      next = next_release(frame - 1);
+      if (rx_unsure[p] || !rx_live[p] || !group2_checks || next < group2_first_checked ||
+          !group2_in_force(next)) begin
+        unsure_epoch2[p][epoch] = 1;
+        return;
+      end
+      if (verbose)
+        $display("%0t RESULT2_IN crate %0d epoch %0d frame %0d next %0d", $time, p, epoch, frame, next);
+      if (epoch < next) begin
+        events[p][1].push_back(f.start_ps);
+        events2[1].push_back(f.start_ps);
+      end else if (epoch > next + EARLY_LIMIT) begin
+        events[p][3].push_back(f.start_ps);
+        events2[3].push_back(f.start_ps);
+      end else if (held2[p].exists(epoch)) begin
+        events[p][2].push_back(f.start_ps);
+        events2[2].push_back(f.start_ps);
+      end else begin
+        held2[p][epoch].payload = f.payload;
+        held2[p][epoch].end_ps = f.start_ps + SLOT_PS;
+      end
+    endfunction
+
+    // Expected payload of one merged frame from given selects, with the
+    // bits it can check in care
+    function logic [47:0] expected_payload(input logic [8:0] entries[48], input longint epoch, input int group,
+                                           input logic [7:0] mask, input logic [7:0] unsure_mask,
+                                           output logic [47:0] care);
+      logic [47:0] expected;
+      logic [8:0] source;
+      held_result_t entry;
+      bit present;
+      care = '0;
+      expected = '0;
+      for (int j = 0; j < 48; j++) begin
+        source = entries[j];
+        if (source >= 9'(SOURCE_BITS)) begin
+          care[j] = 1'b1;
+        end else if (mask[source / 48] && !unsure_mask[source / 48]) begin
+          present = group == 0 ? held[source / 48].exists(epoch) : held2[source / 48].exists(epoch);
+          if (present) begin
+            entry = group == 0 ? held[source / 48][epoch] : held2[source / 48][epoch];
+            care[j] = 1'b1;
+            expected[j] = entry.payload[source % 48];
+          end
+        end
+      end
+      return expected;
+    endfunction
+
+    // In a run with either bank allowed, the bank that a frame matches.
+    // Both groups of an epoch, and every crate, must agree.
+    function void classify_bank(int p, int group, longint epoch, pin_frame_t f, logic [7:0] unsure_mask);
+      logic [47:0] care[2];
+      logic [47:0] expected[2];
+      bit fits[2];
+      int bank;
+      for (int b = 0; b < 2; b++) begin
+        expected[b] = expected_payload(group == 0 ? bank1_table[b][p] : bank2_table[b][p], epoch, group,
+                                       f.timestamp[47:40], unsure_mask, care[b]);
+        fits[b] = (f.payload & care[b]) == (expected[b] & care[b]);
+        if (group == 1 && !bank2_subscribed[b][p]) fits[b] = 0;
+      end
+      if (!fits[0] && !fits[1]) begin
+        fail($sformatf("crate %0d: %s epoch %0d payload %012h matches neither bank (%012h, %012h)", p,
+                       group == 0 ? "merged" : "group-2 merged", epoch, f.payload, expected[0], expected[1]));
+        return;
+      end
+      if (fits[0] && fits[1]) return;
+      bank = fits[0] ? 0 : 1;
+      if (epoch_bank_seen[0].exists(epoch) && epoch_bank_seen[0][epoch] != bank ||
+          epoch_bank_seen[1].exists(epoch) && epoch_bank_seen[1][epoch] != bank) begin
+        bank_mismatches++;
+        fail($sformatf("crate %0d: %s epoch %0d is built from bank %0d, other frames of the epoch from bank %0d", p,
+                       group == 0 ? "merged" : "group-2 merged", epoch, bank, 1 - bank));
+      end
+      epoch_bank_seen[group][epoch] = bank;
+    endfunction
+
+    // The group-2 merged slot n + 6 of an epoch with group 2 in force
+    // carries the group-2 merged frame on a subscribed port and an idle
+    // frame on the others. It never carries a trigger.
+    function void reserved_slot2(int p, longint slot, pin_frame_t f);
+      longint epoch;
+      int bank;
+      if (!is_result_frame(slot - MERGE_OFFSET_GROUP2)) begin
+        if (f.kind == HT_MERGED_GROUP2)
+          fail($sformatf("crate %0d: group-2 merged frame in slot %0d, not a group-2 merged slot", p, slot));
+        return;
+      end
+      epoch = epoch_of_result_frame(slot - MERGE_OFFSET_GROUP2);
+      if (f.kind == HT_TRIGGER)
+        fail($sformatf("crate %0d: trigger in the group-2 merged slot %0d", p, slot));
+      if (!tx_live[p] || !merge_checks || grid_unknown) return;
+      if (f.kind == HT_MERGED_GROUP2 && !group2_on && epoch >= group2_from_epoch)
+        fail($sformatf("crate %0d: group-2 merged frame for epoch %0d with group 2 off", p, epoch));
+      if (!group2_checks || epoch < group2_first_checked || !group2_in_force(epoch)) return;
+      bank = epoch_bank2.exists(epoch) ? epoch_bank2[epoch] : bank2_active;
+      if (either_bank && epoch_bank_seen[0].exists(epoch)) bank = epoch_bank_seen[0][epoch];
+      if (!bank2_known[bank]) return;
+      if (bank2_subscribed[bank][p] && f.kind != HT_MERGED_GROUP2)
+        fail($sformatf("crate %0d: group-2 merged slot %0d carries a %s frame instead of epoch %0d", p, slot,
+                       kind_name(f.kind), epoch));
+      else if (!bank2_subscribed[bank][p] && f.kind != HT_IDLE)
+        fail($sformatf("crate %0d: group-2 merged slot %0d of an unsubscribed crate carries a %s frame", p, slot,
+                       kind_name(f.kind)));
+      else if (!bank2_subscribed[bank][p]) begin
+        idle_reserved_checked++;
+        merged2_epoch_seen[p] = epoch;
+      end
+    endfunction
+
+    // Group-2 merged frames
+    function void merged_frame2(int p, longint slot, pin_frame_t f);
+      longint epoch;
+      longint expected_slot;
+      logic [7:0] mask;
+      logic [7:0] expected_mask;
+      logic [7:0] unsure_mask;
+      logic [47:0] care;
+      logic [47:0] expected;
+      longint latest;
+      longint latest_plane;
+      int     latest_crate;
+      longint latency;
+      int     bank;
+      held_result_t entry;
+
+      epoch = longint'(f.timestamp[39:0]);
+      mask = f.timestamp[47:40];
+      expected_slot = result_frame(epoch) + MERGE_OFFSET_GROUP2;
+      merged2_frames++;
+      if (grid_unknown) return;
+      if (slot != expected_slot) begin
+        fail($sformatf("crate %0d: group-2 merged epoch %0d in slot %0d, expected slot %0d", p, epoch, slot,
+                       expected_slot));
+        return;
+      end
+      if (merged2_epoch_seen[p] >= 0 && epoch != merged2_epoch_seen[p] + 1 && group2_checks &&
+          epoch > group2_first_checked)
+        fail($sformatf("crate %0d: group-2 merged epoch %0d follows epoch %0d", p, epoch, merged2_epoch_seen[p]));
+      merged2_epoch_seen[p] = epoch;
+      if (!epoch_counted2.exists(epoch)) begin
+        epoch_counted2[epoch] = 1;
+        for (int i = 0; i < NUM_CRATES; i++)
+          if (!mask[i]) begin
+            events[i][0].push_back(f.start_ps);
+            events2[0].push_back(f.start_ps);
+          end
+      end
+      if (!merge_checks || !group2_checks || epoch < group2_first_checked || !group2_in_force(epoch)) return;
+
+      // Source mask
+      expected_mask = '0;
+      unsure_mask = '0;
+      for (int i = 0; i < NUM_CRATES; i++) begin
+        if (held2[i].exists(epoch)) expected_mask[i] = 1'b1;
+        if (unsure_epoch2[i].exists(epoch) || rx_unsure[i] || !rx_live[i]) unsure_mask[i] = 1'b1;
+      end
+      if ((mask & ~unsure_mask) != (expected_mask & ~unsure_mask))
+        fail($sformatf("crate %0d: group-2 merged epoch %0d mask %02h, expected %02h (unsure %02h)", p, epoch, mask,
+                       expected_mask, unsure_mask));
+
+      // Payload from the bank that the group-1 release of the epoch used
+      if (either_bank) begin
+        classify_bank(p, 1, epoch, f, unsure_mask);
+      end else begin
+        bank = epoch_bank2.exists(epoch) ? epoch_bank2[epoch] : bank2_active;
+        if (bank2_known[bank]) begin
+          if (!bank2_subscribed[bank][p])
+            fail($sformatf("crate %0d: group-2 merged epoch %0d sent to a crate not subscribed to group 2", p,
+                           epoch));
+          expected = expected_payload(bank2_table[bank][p], epoch, 1, mask, unsure_mask, care);
+          if ((f.payload & care) != (expected & care))
+            fail($sformatf("crate %0d: group-2 merged epoch %0d payload %012h, expected %012h under mask %012h", p,
+                           epoch, f.payload, expected, care));
+        end
+      end
+
+      // Latency from the latest accepted group-2 result
+      latest = -1;
+      latest_crate = 0;
+      for (int i = 0; i < NUM_CRATES; i++)
+        if (mask[i] && held2[i].exists(epoch)) begin
+          entry = held2[i][epoch];
+          if (entry.end_ps > latest) begin
+            latest = entry.end_ps;
+            latest_crate = i;
+          end
+        end
+      if (latest >= 0) begin
+        latency = f.start_ps - latest + latency_plant_ps;
+        if (!latency2_epoch_start.exists(epoch)) begin
+          latency2_epoch_start[epoch] = f.start_ps;
+          merged2_epochs++;
+        end else if (latency2_epoch_start[epoch] != f.start_ps) begin
+          fail($sformatf("crate %0d: group-2 merged epoch %0d leaves %0d ps apart from other ports", p, epoch,
+                         f.start_ps - latency2_epoch_start[epoch]));
+        end
+        latency2_count++;
+        if (latency < latency2_min) latency2_min = latency;
+        if (latency > latency2_max) latency2_max = latency;
+        if (!drifted[latest_crate]) begin
+          latest2_count[latest_crate]++;
+          if (latency < latest2_min[latest_crate]) latest2_min[latest_crate] = latency;
+          if (latency > latest2_max[latest_crate]) latest2_max[latest_crate] = latency;
+        end
+        if (latency < LATENCY_MIN_PS - jitter_ps || latency > LATENCY_MAX_PS + jitter_ps)
+          fail($sformatf("crate %0d: group-2 merged epoch %0d latency %0d ps, outside %0d to %0d ps", p, epoch,
+                         latency, LATENCY_MIN_PS, LATENCY_MAX_PS));
+        latest_plane = slot_start(result_frame(epoch) + 1) + GRID_PS + SLOT_PS;
+        plane_latency(1, p, epoch, f.start_ps - latest_plane);
+      end
+    endfunction
+
+    // At the sampling plane every result of a frame ends on the receive
+    // grid, so each group has exactly one latency there
+    function void plane_latency(int group, int p, longint epoch, longint value);
+      value += latency_plane_plant_ps;
+      if (value < plane_min[group]) plane_min[group] = value;
+      if (value > plane_max[group]) plane_max[group] = value;
+      if (value - LATENCY_PLANE_PS > grid_tolerance_ps || LATENCY_PLANE_PS - value > grid_tolerance_ps)
+        fail($sformatf("crate %0d: %s epoch %0d latency %0d ps at the sampling plane, not %0d ps", p,
+                       group == 0 ? "merged" : "group-2 merged", epoch, value, LATENCY_PLANE_PS));
+    endfunction
+
+    // Group-2 events between two counter reads, as expected_events does
+    function void expected_events2(int kind, longint from_ps, longint to_ps, output longint low,
+                                   output longint high);
+      low = 0;
+      high = 0;
+      foreach (events2[kind][k]) begin
+        if (events2[kind][k] > from_ps + event_margin_ps && events2[kind][k] < to_ps) low++;
+        if (events2[kind][k] > from_ps - event_margin_ps && events2[kind][k] < to_ps + event_margin_ps) high++;
       end
     endfunction
 
@@ -592,8 +1004,15 @@ package tb_reference_pkg;
         table_active = table_next;
         table_known = 1;
         commit_pending = 0;
+        if (bank2_pending) begin
+          bank2_active = 1 - bank2_active;
+          bank2_pending = 0;
+        end
       end
-      if (table_known) begin
+      if (!epoch_bank2.exists(epoch)) epoch_bank2[epoch] = bank2_active;
+      if (either_bank) begin
+        classify_bank(p, 0, epoch, f, unsure_mask);
+      end else if (table_known) begin
         entries = table_active[p];
         care = '0;
         expected = '0;
@@ -652,6 +1071,7 @@ package tb_reference_pkg;
         if (latency < LATENCY_MIN_PS - jitter_ps || latency > LATENCY_MAX_PS + jitter_ps)
           fail($sformatf("crate %0d: merged epoch %0d latency %0d ps, outside %0d to %0d ps", p, epoch, latency,
                          LATENCY_MIN_PS, LATENCY_MAX_PS));
+        plane_latency(0, p, epoch, f.start_ps - (slot_start(result_frame(epoch)) + GRID_PS + SLOT_PS));
       end
     endfunction
 
@@ -702,8 +1122,25 @@ package tb_reference_pkg;
         if (latest_count[i] > 0 && latest_max[i] - latest_min[i] > 2 * jitter_ps)
           fail($sformatf("forwarding latency with crate %0d latest varies from %0d to %0d ps", i, latest_min[i],
                          latest_max[i]));
+      for (int i = 0; i < NUM_CRATES; i++)
+        if (latest2_count[i] > 0 && latest2_max[i] - latest2_min[i] > 2 * jitter_ps)
+          fail($sformatf("group-2 forwarding latency with crate %0d latest varies from %0d to %0d ps", i,
+                         latest2_min[i], latest2_max[i]));
       $display("RESULT merged_frames=%0d merged_epochs=%0d results=%0d triggers=%0d", merged_frames,
                merged_epochs, results_seen, trigger_frames);
+      if (merged2_frames > 0 || results2_seen > 0)
+        $display("RESULT group2 merged_frames=%0d merged_epochs=%0d results=%0d idle_reserved=%0d",
+                 merged2_frames, merged2_epochs, results2_seen, idle_reserved_checked);
+      for (int g = 0; g < 2; g++)
+        if (plane_max[g] >= plane_min[g])
+          $display("RESULT latency_ps group %0d sampling_plane min=%0d max=%0d", g + 1, plane_min[g], plane_max[g]);
+      if (latency2_count > 0)
+        $display("RESULT latency_ps group 2 min=%0d max=%0d spread=%0d samples=%0d", latency2_min, latency2_max,
+                 latency2_max - latency2_min, latency2_count);
+      for (int i = 0; i < NUM_CRATES; i++)
+        if (latest2_count[i] > 0)
+          $display("RESULT latency_ps group 2 latest crate %0d min=%0d max=%0d samples=%0d", i, latest2_min[i],
+                   latest2_max[i], latest2_count[i]);
       if (latency_count > 0)
         $display("RESULT latency_ps min=%0d max=%0d spread=%0d samples=%0d", latency_min, latency_max,
                  latency_max - latency_min, latency_count);

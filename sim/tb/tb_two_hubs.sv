@@ -382,6 +382,13 @@ module tb_hub_under_parent #(
     parent_up_cable.set_drift(real'(rate));
   endtask
 
+  // The upstream eye centre, read from UP_EYE
+  task automatic read_centre(output int centre);
+    logic [31:0] value;
+    phy.reg_read(16'h0082, value);
+    centre = int'(value[6:0]);
+  endtask
+
   task automatic check_clean();
     logic [31:0] value;
     if (parent.errors != 0 || parent.frame_errors != 0)
@@ -439,6 +446,8 @@ module tb_two_hubs;
   int          losses;
   longint      share_ps;
   longint      relock_share_ps;
+  bit          parent_group2;
+  longint      observe_us;
   int unsigned errors;
 
   function automatic longint plusarg_long(string name, longint fallback);
@@ -497,6 +506,17 @@ module tb_two_hubs;
     losses = int'(plusarg_long("losses", 0));
     share_ps = plusarg_long("share_ps", 1875);
     relock_share_ps = plusarg_long("relock_share_ps", 750);
+    // A parent with results and group 2 enabled toward both hubs
+    parent_group2 = plusarg_long("parent_group2", 0) != 0;
+    observe_us = plusarg_long("observe_us", 0);
+    hub_a.parent.epoch_length = plusarg_long("parent_epoch_length", 8);
+    hub_b.parent.epoch_length = hub_a.parent.epoch_length;
+    hub_a.parent.results_enable = parent_group2;
+    hub_b.parent.results_enable = parent_group2;
+    hub_a.parent.group2_enable = parent_group2;
+    hub_b.parent.group2_enable = parent_group2;
+    hub_a.parent.send_merged = parent_group2;
+    hub_b.parent.send_merged = parent_group2;
     errors = 0;
     #2;
 `ifndef HUB_UPSTREAM
@@ -564,6 +584,57 @@ module tb_two_hubs;
       hub_a.set_drift(0);
       #(40 * SLOT);
       check_triggers("after drift");
+    end
+
+    // G3: the parent's merged frames of both groups flow while the hubs
+    // probe its align windows. Every child result frame of both groups is
+    // checked, and the upstream eye centre must hold, because no cable moves.
+    if (observe_us > 0 && hub_a.up && hub_b.up) begin
+      int centre_start[2];
+      int centre[2];
+      int moved[2];
+      logic [31:0] changes[2];
+      logic [31:0] value;
+      hub_a.read_centre(centre_start[0]);
+      hub_b.read_centre(centre_start[1]);
+      hub_a.phy.reg_read(16'h0088, changes[0]);
+      hub_b.phy.reg_read(16'h0088, changes[1]);
+      hub_a.parent.clear_logs();
+      hub_b.parent.clear_logs();
+      hub_a.parent.result_checks = parent_group2;
+      if (plant == "parent_result") hub_a.parent.result_check_shift = 1;
+      hub_b.parent.result_checks = parent_group2;
+      moved = '{0, 0};
+      for (longint t = 0; t < observe_us; t += 20) begin
+        #20_000_000;
+        hub_a.read_centre(centre[0]);
+        hub_b.read_centre(centre[1]);
+        for (int h = 0; h < 2; h++) begin
+          if (plant == "centre") centre[h] += 3;
+          if (centre[h] - centre_start[h] > moved[h] || centre_start[h] - centre[h] > moved[h])
+            moved[h] = centre[h] > centre_start[h] ? centre[h] - centre_start[h] : centre_start[h] - centre[h];
+        end
+      end
+      for (int h = 0; h < 2; h++) begin
+        $display("RESULT hub %0d upstream centre tap %0d, moved at most %0d taps over %0d us", h, centre_start[h],
+                 moved[h], observe_us);
+        if (moved[h] > 2)
+          fail($sformatf("hub %0d: upstream centre moved %0d taps without any cable change", h, moved[h]));
+      end
+      hub_a.phy.reg_read(16'h0088, value);
+      if (value != changes[0]) fail($sformatf("hub 0 made %0d upstream eye changes", value - changes[0]));
+      hub_b.phy.reg_read(16'h0088, value);
+      if (value != changes[1]) fail($sformatf("hub 1 made %0d upstream eye changes", value - changes[1]));
+      $display("RESULT parent of hub 0: %0d merged, %0d group-2 merged sent, %0d results and %0d group-2 results back",
+               hub_a.parent.merged_sent, hub_a.parent.group2_merged_sent, hub_a.parent.results_received,
+               hub_a.parent.group2_results_received);
+      $display("RESULT parent of hub 1: %0d merged, %0d group-2 merged sent, %0d results and %0d group-2 results back",
+               hub_b.parent.merged_sent, hub_b.parent.group2_merged_sent, hub_b.parent.results_received,
+               hub_b.parent.group2_results_received);
+      if (parent_group2 && (hub_a.parent.group2_merged_sent == 0 || hub_a.parent.group2_results_received == 0 ||
+                            hub_b.parent.group2_merged_sent == 0 || hub_b.parent.group2_results_received == 0))
+        fail("a parent sent no group-2 merged frame or got no group-2 result back");
+      check_triggers("after the observation");
     end
 
     // clk_link of hub 1 alone

@@ -1178,6 +1178,16 @@ nearly the same time. The outcome of each is fixed as below.
      - A datagram arriving while the receive queue is full
      - Dropped without reply and counted in ``HOST_OVERFLOWS``. Queued
        datagrams are executed in arrival order, one operation at a time
+   * - Host requests
+     - A datagram that meets a ``clk_link`` reset
+     - One that arrives during the reset waits in the receive queue and is
+       executed after the reset has ended, so its reads return values from
+       after the reset. One that is being executed or answered when the
+       reset starts runs to its end, but its reply is lost or cut short on
+       the line. An access in it to 0x00A0 to 0x00BF during the reset is
+       not answered, so it times out and the upstream port's range (0x0080
+       to 0x00BF) is then answered as not carried out until the next
+       ``clk_sys`` reset
    * - Clock counters
      - A main PLL lock loss shortly after ``CLOCK_CONTROL`` clear is
        written

@@ -627,6 +627,13 @@ counterexample. What the models leave out is recorded with their run.
        signals this at tick 2 of slot ``O + 3``, after every crate frame
        before the origin has been received and four slots before the first
        result of the new numbering
+   * - New origin accepted before the restart of the previous one
+     - An epoch length accepted up to tick 1 of slot ``O + 3`` replaces
+       that restart, and the only restart is at tick 2 of slot ``O' + 3``
+       of the new origin ``O'``. One accepted from tick 2 of slot
+       ``O + 3`` on leaves the restart there standing, because the
+       numbering did restart at ``O``, and the new origin gets its own
+       restart at ``O' + 3``
    * - Releases in flight
      - One at a time. The two releases of an epoch are 20 ``clk_sys``
        cycles (one slot) apart, releases of consecutive epochs at least as

@@ -128,6 +128,9 @@ module link_port_core
     .raw_word(rx_word), .slot_tick(port_time.slot_tick), .tick_low({2'b00, port_time.tick_low}),
     .search, .grid_mode, .locked, .bit_delay,
     .aligned_word, .aligned_previous, .frame_tick,
+    /* verilator lint_off PINCONNECTEMPTY */
+    .frame_tick_zero(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .frame_done, .frame_accepted, .frame_code_error, .frame_disparity_error, .frame_crc_error,
     .frame, .frame_start_tick
   );

@@ -32,6 +32,7 @@ module link_receiver
   output logic [3:0]  aligned_word,
   output logic        aligned_previous,
   output logic [5:0]  frame_tick,
+  output logic        frame_tick_zero,
 
   output logic        frame_done,
   output logic        frame_accepted,
@@ -165,6 +166,7 @@ module link_receiver
     else
       tick_early <= 6'(tick_sum);
     frame_tick <= tick_early;
+    frame_tick_zero <= tick_early == 6'd0;
     {group_index, capture_even, capture_odd} <= CAPTURE_OF[5 * tick_early +: 5];
   end
 

@@ -123,6 +123,7 @@ module upstream_receiver
   logic [3:0]  aligned_word;
   logic        aligned_previous;
   logic [5:0]  frame_tick;
+  logic        frame_tick_zero;
   logic        frame_done;
   logic        frame_accepted;
   frame_t      frame;
@@ -135,7 +136,7 @@ module upstream_receiver
     .clk(clk_link), .rst(rst_link),
     .raw_word(slipped_word), .slot_tick, .tick_low(time_tick[23:0]),
     .search, .grid_mode(1'b0), .locked, .bit_delay,
-    .aligned_word, .aligned_previous, .frame_tick,
+    .aligned_word, .aligned_previous, .frame_tick, .frame_tick_zero,
     .frame_done, .frame_accepted, .frame_code_error, .frame_disparity_error, .frame_crc_error,
     .frame, .frame_start_tick
   );
@@ -183,7 +184,9 @@ module upstream_receiver
   logic        slot_known;
   logic        frame_start;
 
-  assign frame_start = locked && frame_tick == 6'd0;
+  // frame_tick == 0 as a flop of its own, because frame_start enables the
+  // divider's 200 registers
+  assign frame_start = locked && frame_tick_zero;
 
   // An adder each for the count and both renumberings, so that the frame
   // start only selects among the sums and stays off the carry chains

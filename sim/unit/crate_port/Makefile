@@ -37,7 +37,7 @@ test: mux_proof $(BUILD)/obj/Vtb_link_port_core
 	$(BUILD)/obj/Vtb_link_port_core +ticks=$(TICKS) +extra_results > $(BUILD)/test_extra_results.log
 	grep -q '^PASS' $(BUILD)/test_extra_results.log
 	$(BUILD)/obj/Vtb_link_port_core +ticks=20000 +ignore_return_delay > $(BUILD)/test_bad_crate.log
-	grep -q '^FAIL with' $(BUILD)/test_bad_crate.log
+	grep -q '^FAIL link not up at the end' $(BUILD)/test_bad_crate.log && ! grep -q '^PASS' $(BUILD)/test_bad_crate.log
 	$(BUILD)/obj/Vtb_link_port_core +ticks=$(TICKS) +group2 +stray_results > $(BUILD)/test_group2.log
 	grep -q '^PASS' $(BUILD)/test_group2.log
 	$(BUILD)/obj/Vtb_link_port_core +ticks=$(TICKS) +stray_results > $(BUILD)/test_strays.log

@@ -5,8 +5,9 @@ Writes one SystemVerilog file holding the new module and the reference
 module. The reference is renamed and instantiated inside the new module,
 on the same inputs, and a MISMATCH line is printed for every output that
 differs from it at a falling clock edge, so an unchanged testbench runs
-both and still reads every signal inside the new unit. --probe is kept
-for older command lines and has no effect.
+both and still reads every signal inside the new unit. Ports that only
+the new version has are left out of the comparison and listed. --probe is
+kept for older command lines and has no effect.
 """
 
 import argparse
@@ -63,9 +64,16 @@ def main():
     except ValueError as err:
         print(f"lockstep: {err}", file=sys.stderr)
         return 1
-    if [(d, n) for d, _, n in ports] != [(d, n) for d, _, n in reference_ports]:
-        print("lockstep: the two versions have different ports", file=sys.stderr)
+    new_ports = {(d, n) for d, _, n in ports}
+    missing = [n for d, _, n in reference_ports if (d, n) not in new_ports]
+    if missing:
+        print(f"lockstep: the new version lacks ports {', '.join(missing)}", file=sys.stderr)
         return 1
+    reference_names = {n for _, _, n in reference_ports}
+    added = [n for _, _, n in ports if n not in reference_names]
+    if added:
+        print(f"lockstep: ports of the new version only, not compared: {', '.join(added)}")
+    ports = [(d, k, n) for d, k, n in ports if n in reference_names]
 
     parameters = [item.split("=")[0] for item in args.parameter]
     outputs = [(k, n) for d, k, n in ports if d == "output"]
@@ -77,17 +85,25 @@ def main():
     lines.append(f"  {args.unit}_reference{passed} reference_unit ({connections});")
     lines.append("  longint equivalence_ticks = 0;")
     lines.append("  int equivalence_mismatches = 0;")
+    for _, name in outputs:
+        lines.append(f"  int equivalence_{name}_mismatches = 0;")
     lines.append(f"  always @(negedge {args.clock}) begin")
     lines.append("    equivalence_ticks++;")
     for _, name in outputs:
         lines.append(f"    if ({name} !== reference_{name}) begin")
         lines.append("      equivalence_mismatches++;")
+        lines.append(f"      equivalence_{name}_mismatches++;")
         lines.append(f"      if (equivalence_mismatches <= 10) $display(\"MISMATCH {name} at %0t: %h, reference %h\", "
                      f"$time, {name}, reference_{name});")
         lines.append("    end")
     lines.append("  end")
-    lines.append("  final $display(\"equivalence: %0d ticks compared, %0d mismatches\", "
+    lines.append("  final begin")
+    lines.append("    $display(\"equivalence: %0d ticks compared, %0d mismatches\", "
                  "equivalence_ticks, equivalence_mismatches);")
+    for _, name in outputs:
+        lines.append(f"    if (equivalence_{name}_mismatches != 0) $display(\"mismatched {name}: %0d ticks\", "
+                     f"equivalence_{name}_mismatches);")
+    lines.append("  end")
 
     start = re.search(r"\bmodule\s+%s\b" % args.unit, new_text)
     end = new_text.find("endmodule", start.start())

@@ -7,7 +7,9 @@ out=${OUT:-$root/build/equivalence}
 base=${BASE:-26525d7}
 parent_base=${PARENT_BASE:-26525d7}
 rtl=$root/rtl
+known_list=$root/tests/known_failures.txt
 failures=0
+known=0
 
 for tool in verilator timeout git python3; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
@@ -23,36 +25,82 @@ done
 git -C "$root" show "$parent_base:rtl/parent_clocks.sv" > "$out/reference/parent_clocks.sv" \
   || { echo "FAIL parent_clocks.sv not found at $parent_base"; exit 1; }
 
+[ -r "$known_list" ] || { echo "FAIL $known_list is missing"; exit 1; }
+
+# pair NAME ARGS...: writes a pair with lockstep.py. A pair that cannot be
+# written is left out, so its runs fail as not built.
+pair() {
+  local name=$1; shift
+  python3 "$root/sim/unit/equivalence/lockstep.py" "$@" > "$out/$name.lockstep.log" 2>&1 \
+    || echo "pair $name not written: $(cat "$out/$name.lockstep.log")"
+  grep '^lockstep: ' "$out/$name.lockstep.log" | sed "s/^lockstep: /note $name: /" || true
+}
+
+# A build that fails leaves no binary, so every run of it fails as not built
 build() {
   local name=$1 top=$2; shift 2
+  rm -f "$out/$name/$top"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 -j 2 \
     --Mdir "$out/$name" --top-module "$top" -o "$top" "$@" > "$out/$name.verilator.log" 2>&1 \
-    || { echo "FAIL $name does not build, see $out/$name.verilator.log"; failures=$((failures + 1)); rm -f "$out/$name/$top"; }
+    || { echo "FAIL $name does not build, see $out/$name.verilator.log"; rm -f "$out/$name/$top"; }
+}
+
+# A failing run listed as equivalence/LABEL in the known failures is
+# reported and let through. A listed run that passes is a failure, so that
+# the list is kept to the runs that differ.
+known_reason() {
+  awk -v name="equivalence/$1" '$1 == name { $1 = ""; sub(/^ /, ""); print; exit }' "$known_list"
+}
+
+missed() {
+  local label=$1 message=$2 reason
+  reason=$(known_reason "$label")
+  if [ -n "$reason" ]; then
+    echo "KNOWN FAILURE $label: $reason"; known=$((known + 1))
+  else
+    echo "FAIL $label $message"; failures=$((failures + 1))
+  fi
 }
 
 # run LABEL EXPECT BINARY ARGS...: a pass needs the bench's PASS line and no
-# mismatch; a planted change must show mismatches
+# mismatch. EXPECT differ:OUTPUT:PLAIN is for a planted change, which must
+# show mismatches on OUTPUT in other ticks than the same run on the
+# unplanted pair (run PLAIN), so that a pair that differs anyway does not
+# hide a plant that changes nothing.
 run() {
   local label=$1 expect=$2 binary=$3; shift 3
-  local log=$out/$label.log status=0
+  local log=$out/$label.log status=0 summary outputs
   if [ ! -x "$binary" ]; then
-    echo "FAIL $label: not built"; failures=$((failures + 1)); return
+    missed "$label" "not built"; return
   fi
   timeout 900 "$binary" "$@" > "$log" 2>&1 || status=$?
-  local summary
   summary=$(grep -E '^equivalence: ' "$log" || true)
+  outputs=$(sed -n 's/^mismatched \([a-z_0-9]*\):.*/\1/p' "$log" | paste -sd ' ' -)
   if [ "$expect" = pass ]; then
     if [ "$status" -eq 0 ] && grep -q '^PASS ' "$log" && ! grep -q '^FAIL' "$log" \
        && echo "$summary" | grep -Eq '^equivalence: [1-9][0-9]* (ticks|inputs) compared, 0 mismatches$'; then
-      echo "pass $label: $summary"
+      if [ -n "$(known_reason "$label")" ]; then
+        echo "FAIL $label passes but is listed in $known_list"; failures=$((failures + 1))
+      else
+        echo "pass $label: $summary"
+      fi
     else
-      echo "FAIL $label: ${summary:-no comparison}, see $log"; failures=$((failures + 1))
+      missed "$label" "${summary:-no comparison}${outputs:+ on $outputs}$(grep -m1 '^FAIL' "$log" | sed 's/^/, /' || true), see $log"
     fi
+  elif [ "$status" -eq 124 ]; then
+    echo "FAIL $label timed out"; failures=$((failures + 1))
   else
-    if echo "$summary" | grep -Eq '^equivalence: [1-9][0-9]* (ticks|inputs) compared, [1-9][0-9]* mismatches$'; then
-      echo "pass $label (differs as it must)"
+    local output plain planted unplanted
+    IFS=: read -r _ output plain <<< "$expect"
+    planted=$(grep "^mismatched $output: " "$log" || true)
+    unplanted=$(grep "^mismatched $output: " "$out/$plain.log" 2> /dev/null || echo "mismatched $output: none")
+    if [ ! -r "$out/$plain.log" ]; then
+      echo "FAIL $label has no unplanted run $plain to compare with"; failures=$((failures + 1))
+    elif [ -n "$planted" ] && [ "$planted" != "$unplanted" ]; then
+      echo "pass $label (differs on $output: ${planted#*: }, unplanted ${unplanted#*: })"
     else
-      echo "FAIL $label did not differ: ${summary:-no comparison}, see $log"; failures=$((failures + 1))
+      echo "FAIL $label did not differ on $output from $plain: ${summary:-no comparison}, see $log"
+      failures=$((failures + 1))
     fi
   fi
 }
@@ -60,7 +108,7 @@ run() {
 # Time base, on the trigger queue and scheduler of this tree
 time_base_sources=("$rtl/hub_pkg.sv" "$rtl/replica_register.sv" "$rtl/trigger_queue.sv"
                    "$rtl/trigger_scheduler.sv")
-python3 "$root/sim/unit/equivalence/lockstep.py" --unit time_base --clock clk_link \
+pair time_base_pair --unit time_base --clock clk_link \
   --new "$rtl/time_base.sv" --reference "$out/reference/time_base.sv" \
   --out "$out/time_base_pair.sv"
 build time_base tb_time_base "${time_base_sources[@]}" "$out/time_base_pair.sv" \
@@ -72,7 +120,7 @@ sed "s/align_last <= new_period - 16'd1;/align_last <= new_period - 16'd2;/" \
 if cmp -s "$rtl/time_base.sv" "$out/planted_time_base.sv"; then
   echo "FAIL the time base plant found nothing to change"; exit 1
 fi
-python3 "$root/sim/unit/equivalence/lockstep.py" --unit time_base --clock clk_link \
+pair planted_time_base_pair --unit time_base --clock clk_link \
   --new "$out/planted_time_base.sv" --reference "$out/reference/time_base.sv" \
   --out "$out/planted_time_base_pair.sv"
 build time_base_plant tb_time_base "${time_base_sources[@]}" "$out/planted_time_base_pair.sv" \
@@ -82,7 +130,7 @@ build time_base_plant tb_time_base "${time_base_sources[@]}" "$out/planted_time_
 receive_sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv"
                  "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/parent_clocks.sv"
                  "$rtl/upstream_fifo.sv" "$rtl/late_gate.sv")
-python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --clock clk_link \
+pair receiver_pair --unit upstream_receiver --clock clk_link \
   --new "$rtl/upstream_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
   --out "$out/receiver_pair.sv"
 build receive tb_upstream_receive "${receive_sources[@]}" "$out/receiver_pair.sv" \
@@ -94,7 +142,7 @@ sed "s/epoch_last <= parent_epoch_length - 16'd1;/epoch_last <= parent_epoch_len
 if cmp -s "$rtl/upstream_receiver.sv" "$out/planted_receiver.sv"; then
   echo "FAIL the receive plant found nothing to change"; exit 1
 fi
-python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --clock clk_link \
+pair planted_receiver_pair --unit upstream_receiver --clock clk_link \
   --new "$out/planted_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
   --out "$out/planted_receiver_pair.sv"
 build receive_plant tb_upstream_receive "${receive_sources[@]}" "$out/planted_receiver_pair.sv" \
@@ -105,7 +153,7 @@ crate_sources=("$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model
                "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv"
                "$rtl/trigger_scheduler.sv" "$rtl/replica_register.sv" "$rtl/time_base.sv"
                "$root/sim/models/ecp5/ODDRX2F.sv")
-python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --clock clk_link \
+pair crate_pair --unit upstream_crate_side --clock clk_link \
   --new "$rtl/upstream_crate_side.sv" "$rtl/upstream_transmitter.sv" \
   --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
   --inner upstream_transmitter --out "$out/crate_pair.sv"
@@ -118,7 +166,7 @@ sed 's/ >= arrival_largest\[7:0\]/ > arrival_largest[7:0]/' "$rtl/upstream_crate
 if cmp -s "$rtl/upstream_crate_side.sv" "$out/planted_crate_side.sv"; then
   echo "FAIL the crate plant found nothing to change"; exit 1
 fi
-python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_crate_side --clock clk_link \
+pair planted_crate_pair --unit upstream_crate_side --clock clk_link \
   --new "$out/planted_crate_side.sv" "$rtl/upstream_transmitter.sv" \
   --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
   --inner upstream_transmitter --out "$out/planted_crate_pair.sv"
@@ -129,7 +177,7 @@ build crate_plant tb_upstream_crate_side "${crate_sources[@]}" "$out/planted_cra
 parent_parameters=(LOSS_TICKS=64 PRESENT_TICKS=64 MEASURE_INTERVAL_TICKS=1024 STABLE_MEASUREMENTS=64
                    RETRY_TICKS=1024 NULL_PAUSE_TICKS=256)
 parent_sources=("$root"/sim/models/ecp5/*.sv "$rtl/replica_reset.sv" "$rtl/replica_register.sv" "$rtl/clock_reset.sv")
-python3 "$root/sim/unit/equivalence/lockstep.py" --unit parent_clocks --clock clk_link \
+pair parent_pair --unit parent_clocks --clock clk_link \
   --new "$rtl/parent_clocks.sv" --reference "$out/reference/parent_clocks.sv" \
   --parameter "${parent_parameters[@]}" --out "$out/parent_pair.sv"
 build parent tb_clock_reset "${parent_sources[@]}" "$out/parent_pair.sv" "$root/sim/unit/top/tb_clock_reset.sv"
@@ -146,7 +194,7 @@ sed "s/if (timer == TIMER_BITS'(16))/if (timer == TIMER_BITS'(17))/" \
 if cmp -s "$rtl/parent_clocks.sv" "$out/planted_parent_clocks.sv"; then
   echo "FAIL the parent plant found nothing to change"; exit 1
 fi
-python3 "$root/sim/unit/equivalence/lockstep.py" --unit parent_clocks --clock clk_link \
+pair planted_parent_pair --unit parent_clocks --clock clk_link \
   --new "$out/planted_parent_clocks.sv" --reference "$out/reference/parent_clocks.sv" \
   --parameter "${parent_parameters[@]}" --out "$out/planted_parent_pair.sv"
 build parent_plant tb_clock_reset "${parent_sources[@]}" "$out/planted_parent_pair.sv" "$root/sim/unit/top/tb_clock_reset.sv"
@@ -161,10 +209,10 @@ build encode tb_encode_pair "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$out/refe
   "$root/sim/unit/equivalence/tb_encode_pair.sv"
 
 run encode pass "$out/encode/tb_encode_pair"
-run encode_plant fail "$out/encode/tb_encode_pair" +flip_data
+run encode_plant "differ:encode:encode" "$out/encode/tb_encode_pair" +flip_data
 
 run time_base pass "$out/time_base/tb_time_base"
-run time_base_plant fail "$out/time_base_plant/tb_time_base"
+run time_base_plant "differ:time_info:time_base" "$out/time_base_plant/tb_time_base"
 
 quiet=(+quiet_training)
 receive=$out/receive/tb_upstream_receive
@@ -178,14 +226,14 @@ run receive_reset_link pass "$receive" "${quiet[@]}" +verilator+seed+7 +ticks=40
 run receive_retrain pass "$receive" "${quiet[@]}" +verilator+seed+8 +ticks=40000 +retrain_at=20000
 run receive_parent_loss pass "$receive" "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500
 run receive_window_request pass "$receive" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
-run receive_plant fail "$out/receive_plant/tb_upstream_receive" "${quiet[@]}" +verilator+seed+1 +ticks=30000
+run receive_plant "differ:rx_align_window:receive_phases_1" "$out/receive_plant/tb_upstream_receive" "${quiet[@]}" +verilator+seed+1 +ticks=30000
 
 parent=$out/parent/tb_clock_reset
 for phase in 0 1; do
   run "parent_phase_$phase" pass "$parent" "+clkdivf_phase=$phase"
 done
 run parent_blocked pass "$parent" +clkdivf_phase=1 +block_steps +expect_fault
-run parent_plant fail "$out/parent_plant/tb_clock_reset" +clkdivf_phase=1
+run parent_plant "differ:clk_parent:parent_phase_1" "$out/parent_plant/tb_clock_reset" +clkdivf_phase=1
 parent_receive=$out/parent_receive/tb_upstream_receive
 for seed in 1 2; do
   run "parent_receive_phases_$seed" pass "$parent_receive" "${quiet[@]}" +verilator+seed+$seed +ticks=30000
@@ -201,10 +249,10 @@ run crate_seed_2 pass "$crate" +verilator+seed+2
 run crate_seed_3 pass "$crate" +verilator+seed+3
 run crate_link_reset pass "$crate" +verilator+seed+4 +link_reset
 run crate_probe_loss pass "$crate" +verilator+seed+5 +probe_loss
-run crate_plant fail "$out/crate_plant/tb_upstream_crate_side" +verilator+seed+1
+run crate_plant "differ:reg_rdata:crate_seed_1" "$out/crate_plant/tb_upstream_crate_side" +verilator+seed+1
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures equivalence runs"
   exit 1
 fi
-echo "PASS equivalence against $base"
+echo "PASS equivalence against $base, $known known failures"

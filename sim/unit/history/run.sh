@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/history/unit}
 here=$root/sim/unit/history
+. "$root/sim/unit/catch.sh"
 cells=("$root"/sim/models/ecp5/{LUT4,PFUMX,L6MUX21}.sv)
 files=("$root/rtl/hub_pkg.sv" "$root/rtl/history_mux8.sv" "$root/rtl/history_capture.sv" "${cells[@]}"
        "$here/tb_history.sv")
@@ -50,7 +51,7 @@ else
 fi
 
 # run LABEL EXPECT COMMAND...: a passing run ends with its PASS line and
-# status 0, and a run that must fail prints FAIL lines and no PASS line
+# status 0, and a run that must fail reports MESSAGE from EXPECT (fail:MESSAGE)
 run() {
   local label=$1 expect=$2; shift 2
   local log=$out/$label.log status=0
@@ -65,21 +66,17 @@ run() {
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
   else
-    if grep -q 'FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
-      echo "pass $label (fails as it must)"
-    else
-      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
-    fi
+    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   fi
 }
 
 binary=$out/tb_history/tb_history
 
 run history pass "$binary"
-run history_plant_time fail "$binary" +plant=time
-run history_plant_limit fail "$binary" +plant=limit
-run history_plant_group fail "$binary" +plant=group
-run history_plant_send fail "$binary" +plant=send
+run history_plant_time "fail:entry [0-9]+ is [0-9a-f]+, expected" "$binary" +plant=time
+run history_plant_limit "fail:limit capture ended at" "$binary" +plant=limit
+run history_plant_group "fail:entry [0-9]+ is [0-9a-f]+, expected" "$binary" +plant=group
+run history_plant_send "fail:entry [0-9]+ is [0-9a-f]+, expected" "$binary" +plant=send
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures frame history unit test runs failed"

@@ -35,7 +35,8 @@ late_answer: $(BUILD)/late_answer/Vtb_host_late_answer
 	cd $(BUILD)/late_answer && timeout 600 ./Vtb_host_late_answer > host_late_answer.log 2>&1; \
 	  tail -20 host_late_answer.log; grep -q '^PASS' host_late_answer.log
 	cd $(BUILD)/late_answer && timeout 600 ./Vtb_host_late_answer +plant=slow_done > plant_slow_done.log 2>&1; \
-	  grep -q '^FAIL' plant_slow_done.log && ! grep -q '^PASS' plant_slow_done.log
+	  grep -Eq '^ *[0-9]+ ERROR answer after [0-9]+ cycles: the timed-out access reads' plant_slow_done.log \
+	  && ! grep -q '^PASS' plant_slow_done.log
 	@echo "PASS host_late_answer, and its planted expectation fails"
 
 $(BUILD)/late_answer/Vtb_host_late_answer: $(RTL) $(MODELS) tb_host_late_answer.sv

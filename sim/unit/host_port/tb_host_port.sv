@@ -78,6 +78,12 @@ module tb_host_port;
   always @(posedge clk_sys)
     if (rst_sys) system_resets++;
 
+  // Accesses issued, for the link reset cases
+  int accesses = 0;
+
+  always @(posedge clk_sys)
+    if (reg_req) accesses++;
+
   always @(posedge clk_sys) begin
     if (reg_req) begin
       if (target_busy)
@@ -417,6 +423,9 @@ module tb_host_port;
     operations_t operations;
     static int malformed_expected = 0;
     static int fcs_expected = 0;
+    int accesses_before;
+    int held_cycles;
+    realtime link_released;
     ip_options_t o;
 
     repeat (20) @(posedge clk_sys);
@@ -670,14 +679,42 @@ module tb_host_port;
     end
     received = {};
 
-    // Reply ready while the link is in reset leaves when the reset ends
+    // A request that arrives during a link reset is not executed until the
+    // reset ends, so it is waiting in the first cycle after the reset. Its
+    // first access then comes as late as that of a request arriving in
+    // that cycle, 88 cycles for a single read.
     @(posedge clk_link);
     rst_link <= #1000 1'b1;
+    accesses_before = accesses;
     send_frame(request_frame(HUB_MAC, 16'h0071, reads(16'h0005, 1)));
     expect_silence("reply held during link reset", 5);
+    if (accesses != accesses_before)
+      fail($sformatf("%0d accesses issued during a link reset", accesses - accesses_before));
     @(posedge clk_link);
     rst_link <= #1000 1'b0;
+    link_released = $realtime + 1ns;
+    do @(negedge clk_sys); while (accesses == accesses_before && $realtime < link_released + 2us);
+    held_cycles = int'(($realtime - link_released) / 16ns);
+    if (accesses == accesses_before || held_cycles > 96)
+      fail($sformatf("held request issued %0d clk_sys cycles after the link reset ended", held_cycles));
+    $display("%t held request issued %0d clk_sys cycles after the link reset ended", $time, held_cycles);
     expect_frame(expected_reply(HOST_MAC, 16'h0071, reads(16'h0005, 1)), "reply after link reset");
+
+    // A link reset while a request is executed lets it run to its end, and
+    // its reply is lost
+    operations = reads(16'h0010, 32);
+    accesses_before = accesses;
+    send_frame(request_frame(HUB_MAC, 16'h0072, operations));
+    do @(negedge clk_sys); while (accesses == accesses_before);
+    @(posedge clk_link);
+    rst_link <= #1000 1'b1;
+    repeat (2) @(posedge clk_link);
+    rst_link <= #1000 1'b0;
+    expect_silence("reply of a request cut by a link reset");
+    if (accesses - accesses_before != 32)
+      fail($sformatf("link reset in execution: %0d of 32 accesses issued", accesses - accesses_before));
+    send_frame(request_frame(HUB_MAC, 16'h0073, reads(16'h0006, 1)));
+    expect_frame(expected_reply(HOST_MAC, 16'h0073, reads(16'h0006, 1)), "request after a link reset in execution");
 
     check_count("overflow_count at end", overflow_count, 0);
     check_count("malformed_count at end", malformed_count, 0);

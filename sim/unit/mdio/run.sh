@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/mdio/unit}
 here=$root/sim/unit/mdio
+. "$root/sim/unit/catch.sh"
 files=("$root/rtl/mdio_master.sv" "$root/sim/models/model_mdio_phy.sv" "$here/tb_mdio.sv")
 failures=0
 
@@ -21,7 +22,7 @@ iverilog -g2012 -o "$out/tb_mdio.vvp" -s tb_mdio "${files[@]}" > "$out/tb_mdio.i
   || { echo "FAIL tb_mdio does not build in Icarus, see $out/tb_mdio.icarus.log"; exit 1; }
 
 # run LABEL EXPECT COMMAND...: a passing run ends with its PASS line and
-# status 0, and a run that must fail prints FAIL lines and no PASS line
+# status 0, and a run that must fail reports MESSAGE from EXPECT (fail:MESSAGE)
 run() {
   local label=$1 expect=$2; shift 2
   local log=$out/$label.log status=0
@@ -36,11 +37,7 @@ run() {
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
   else
-    if grep -q 'FAIL\|ERROR' "$log" && ! grep -q '^PASS ' "$log"; then
-      echo "pass $label (fails as it must)"
-    else
-      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
-    fi
+    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   fi
 }
 
@@ -55,8 +52,8 @@ run mdio_icarus pass vvp -n "$out/tb_mdio.vvp" +mdio_phy_delay_ns=300
 
 # Runs that must fail: read data arriving after the sample point, and a
 # planted wrong expectation
-run mdio_delay_490 fail "$binary" +mdio_phy_delay_ns=490
-run mdio_plant_read_data fail "$binary" +plant=read_data
+run mdio_delay_490 "fail:read of register 4 gave status" "$binary" +mdio_phy_delay_ns=490
+run mdio_plant_read_data "fail:read of register 4 gave status" "$binary" +plant=read_data
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures MDIO unit test runs failed"

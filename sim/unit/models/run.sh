@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/models
 mkdir -p "$out"
 cd "$root"
+. sim/unit/catch.sh
 
 for tool in verilator iverilog vvp timeout; do
   command -v "$tool" >/dev/null || { echo "FAIL missing tool $tool"; exit 1; }
@@ -58,18 +59,20 @@ expect_pass() {
   fi
 }
 
-# A planted fault must stop the run and name the check that caught it
+# A planted fault must stop the run, not by the time-out, and name the
+# check that caught it
 expect_fail() {
-  local name=$1 check=$2
+  local name=$1 check=$2 status=0
   shift 2
-  if timeout 600 "$@" > "$out/$name.log" 2>&1; then
+  timeout 600 "$@" > "$out/$name.log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ]; then
     echo "FAIL $name: planted fault not caught"
     failures=$((failures + 1))
-  elif grep -q "^FAIL $check:" "$out/$name.log"; then
-    echo "pass $name: caught by $check"
-  else
-    echo "FAIL $name: stopped without a FAIL $check line (see $out/$name.log)"
+  elif [ "$status" -eq 124 ]; then
+    echo "FAIL $name timed out"
     failures=$((failures + 1))
+  else
+    catch_check "$name" "fail:$check:" "$out/$name.log" || failures=$((failures + 1))
   fi
 }
 

@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/monitor/unit}
 here=$root/sim/unit/monitor
+. "$root/sim/unit/catch.sh"
 rtl=${RTL_DIR:-$root/rtl}
 failures=0
 
@@ -25,7 +26,7 @@ iverilog -g2012 -o "$out/tb_link_monitor.vvp" -s tb_link_monitor "${sources[@]}"
   || { echo "FAIL tb_link_monitor does not build in Icarus, see $out/icarus.log"; exit 1; }
 
 # run LABEL EXPECT COMMAND...: a passing run ends with its PASS line and
-# status 0, a run that must fail prints FAIL lines and no PASS line
+# status 0, a run that must fail reports MESSAGE from EXPECT (fail:MESSAGE)
 run() {
   local label=$1 expect=$2; shift 2
   local log=$out/$label.log status=0
@@ -40,11 +41,7 @@ run() {
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
   else
-    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
-      echo "pass $label (fails as it must)"
-    else
-      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
-    fi
+    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   fi
 }
 
@@ -60,10 +57,13 @@ run monitor_burst pass "$binary" +burst
 run monitor_burst_icarus pass vvp -n "$out/tb_link_monitor.vvp" +burst
 
 # Planted wrong expectations
-for plant in total last_good history age status_in_reset; do
-  run "monitor_plant_$plant" fail "$binary" "+plant=$plant"
+for plant in "total:link 1 total 2 reads" "last_good:LAST_GOOD_ROUND_TRIP after the retrain" \
+             "history:newest entry: one way [0-9]+, expected" "age:link [0-9] status word older than" \
+             "status_in_reset:links up [0-9a-f]+ during a clk_link reset"; do
+  name=${plant%%:*}
+  run "monitor_plant_$name" "fail:${plant#*:}" "$binary" "+plant=$name"
 done
-run monitor_plant_burst fail "$binary" +burst +plant=burst
+run monitor_plant_burst "fail:link 1 total 0 reads" "$binary" +burst +plant=burst
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures link monitor runs failed"

@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/sequencer/unit}
 here=$root/sim/unit/sequencer
+. "$root/sim/unit/catch.sh"
 rtl=$root/rtl
 failures=0
 
@@ -22,7 +23,7 @@ verilator --binary --timing -Wall -Wno-fatal --timescale 1ps/1ps -j 2 --Mdir "$o
   || { echo "FAIL tb_sequencer does not build, see $out/tb_sequencer.verilator.log"; exit 1; }
 
 # run LABEL EXPECT ARGS...: a passing run ends with its PASS line and no
-# FAIL line, an expected failure prints FAIL lines and no PASS line
+# FAIL line, an expected failure reports MESSAGE from EXPECT (fail:MESSAGE)
 run() {
   local label=$1 expect=$2; shift 2
   local log=$out/$label.log status=0
@@ -37,11 +38,7 @@ run() {
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
   else
-    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
-      echo "pass $label (fails as it must)"
-    else
-      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
-    fi
+    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   fi
 }
 
@@ -50,8 +47,13 @@ run() {
 run sequencer_parity0 pass +parity=0
 
 # Each planted expectation breaks one check
-for plant in tick deadline free management order walk bank count clear lead; do
-  run "sequencer_plant_$plant" fail +parity=0 "+plant=$plant"
+sent="trigger [0-9a-f]+ for bit [0-9]+"
+read="table trigger [0-9a-f]+ for bit [0-9]+ read in slot"
+for plant in "tick:trigger handed over at tick" "deadline:$sent sent, expected" "free:$sent not sent" \
+             "management:$sent not sent" "order:$sent sent, expected" "walk:$read" "bank:$read" \
+             "count:SEQ_SKIPPED reads" "clear:SEQ_TABLE_SENT reads" "lead:read request for slot [0-9]+ names position"; do
+  name=${plant%%:*}
+  run "sequencer_plant_$name" "fail:${plant#*:}" +parity=0 "+plant=$name"
 done
 
 if [ "$failures" -ne 0 ]; then

@@ -10,7 +10,7 @@ here=$root/sim/unit/top
 rtl=$root/rtl
 failures=0
 
-for tool in verilator iverilog vvp timeout; do
+for tool in verilator iverilog vvp timeout perl; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
 mkdir -p "$out"
@@ -196,10 +196,29 @@ run time_base_missed_restart_read "fail:no restart read after" "$out/tb_time_bas
 # accept comes in slot 0, so its origin is 64 and its restart_match is read
 # at tick 1 of slot 67. The match lags a new origin by three ticks, so the
 # accepts at slot 66 tick 39 and slot 67 tick 0 are the two that would see
-# the old match if the read were not held off after an accept.
-for at in 66,38 66,39 67,0 67,1; do
+# the old match if the read were not held off after an accept. From tick 2
+# of slot 67 on the first origin's restart has been given and stands, and
+# the second origin gets its own.
+for at in 66,38 66,39 67,0 67,1 67,2 67,3; do
   run "time_base_second_accept_${at/,/_}" pass "$out/tb_time_base/tb_time_base" "+second_accept_at=$at"
 done
+run time_base_second_accept_67_2_superseded "fail:restart at O \+ 3 of the first origin only when accepted from its tick 2" \
+  "$out/tb_time_base/tb_time_base" +second_accept_at=67,2 +plant=superseded_restart
+# A time base that takes an accept in the tick of the restart pulse as
+# already served gives the second origin no restart
+planted=$out/standing_restart
+mkdir -p "$planted"
+perl -0pe 's/if \(epoch_accept\)\n(\s*)restart_pending <= 1.b1;/if (epoch_accept \&\& !epoch_restart)\n${1}restart_pending <= 1\x27b1;/' \
+  "$rtl/time_base.sv" > "$planted/time_base.sv"
+if cmp -s "$rtl/time_base.sv" "$planted/time_base.sv"; then
+  echo "FAIL the standing restart plant found nothing to change in time_base.sv"; exit 1
+fi
+rm -rf "$planted/obj"
+verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 4 --Mdir "$planted/obj" --top-module tb_time_base \
+  -o tb_time_base "${time_base_files[@]:0:4}" "$planted/time_base.sv" "$here/tb_time_base.sv" > "$planted/verilator.log" 2>&1 \
+  || { echo "FAIL the standing restart plant does not build, see $planted/verilator.log"; exit 1; }
+run time_base_second_accept_67_2_not_rearmed "fail:one restart at O \+ 3 of the second origin" "$planted/obj/tb_time_base" \
+  +second_accept_at=67,2
 run time_base_second_accept_67_0_icarus pass vvp -n "$out/tb_time_base.vvp" +second_accept_at=67,0
 for at in 66,39 67,0; do
   label="time_base_second_accept_${at/,/_}_unguarded"

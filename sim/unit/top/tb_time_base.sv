@@ -188,9 +188,13 @@ module tb_time_base;
   // +second_accept_at=SLOT,TICK makes a first epoch accept in slot 0
   // (origin 64) and a second one in the given slot and tick. After the
   // second accept exactly one restart must follow, at tick 2 of its own
-  // O + 3, and none at O + 3 of the first. +restart_read_unguarded forces
-  // accept_recent to zero, so restart_match is read in the two ticks after
-  // the accept while it still holds the old origin, and must fail.
+  // O + 3, and none at O + 3 of the first. An accept up to tick 1 of slot
+  // O + 3 of the first origin replaces its restart, while one from tick 2
+  // on leaves the restart already given there standing. +plant=superseded_restart
+  // expects the accept at tick 2 to replace it too, and must fail.
+  // +restart_read_unguarded forces accept_recent to zero, so restart_match
+  // is read in the two ticks after the accept while it still holds the old
+  // origin, and must fail.
   bit second_accept_wanted = 1'b0;
   longint second_accept_at_tick;
   longint second_accept_tick = -1;
@@ -200,9 +204,15 @@ module tb_time_base;
   longint restart_after_second_slot = -1;
   int restart_after_second_tick = -1;
   bit first_origin_restart = 1'b0;
+  longint restart_before_second_slot = -1;
+  int restart_before_second_tick = -1;
 
   always @(posedge clk_link)
     if (!rst_link && second_accept_wanted) begin
+      if (epoch_restart && (second_accept_tick < 0 || longint'(time_info.tick) == second_accept_tick)) begin
+        restart_before_second_slot = longint'(time_info.slot);
+        restart_before_second_tick = int'(time_info.slot_tick);
+      end
       if (dut.epoch_accept && longint'(time_info.tick) == second_accept_at_tick) begin
         second_accept_tick = longint'(time_info.tick);
         first_origin = longint'(dut.origin_local);
@@ -540,13 +550,17 @@ module tb_time_base;
     while (longint'(time_info.slot) < longint'(time_info.epoch_origin) + 8)
       @(negedge clk_link);
     check(second_accept_tick == second_accept_at_tick, "second accept at the given tick");
-    $display("second epoch accepted in slot %0d tick %0d: origin %0d, was %0d; %0d restarts after it, last in slot %0d tick %0d",
+    $display("second epoch accepted in slot %0d tick %0d: origin %0d, was %0d; %0d restarts after it, last in slot %0d tick %0d; last restart up to it in slot %0d tick %0d",
              accept_slot, accept_tick, second_origin, first_origin, restarts_after_second,
-             restart_after_second_slot, restart_after_second_tick);
+             restart_after_second_slot, restart_after_second_tick, restart_before_second_slot,
+             restart_before_second_tick);
     check(second_origin == longint'(time_info.epoch_origin) && second_origin != first_origin, "second origin");
     check(restarts_after_second == 1 && restart_after_second_slot == second_origin + 3
           && restart_after_second_tick == 2, "one restart at O + 3 of the second origin");
     check(!first_origin_restart, "no restart at O + 3 of the first origin");
+    check((restart_before_second_slot == first_origin + 3 && restart_before_second_tick == 2)
+          == (second_accept_at_tick >= (first_origin + 3) * SLOT_TICKS + (plant == "superseded_restart" ? 3 : 2)),
+          "restart at O + 3 of the first origin only when accepted from its tick 2");
     if ($test$plusargs("restart_read_unguarded"))
       release dut.accept_recent;
   endtask

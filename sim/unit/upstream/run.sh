@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/upstream/unit}
 here=$root/sim/unit/upstream
+. "$root/sim/unit/catch.sh"
 rtl=$root/rtl
 failures=0
 
@@ -66,8 +67,7 @@ build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl
   "$rtl/upstream_crate_side.sv" "$rtl/upstream_port.sv" "$here/tb_upstream_registers.sv"
 
 # run LABEL EXPECT ARGS...: a passing run ends with its PASS line and no
-# FAIL line; a run that must fail prints FAIL lines and no PASS line, and
-# with EXPECT fail:MESSAGE it must fail on that check
+# FAIL line; a run that must fail reports MESSAGE from EXPECT (fail:MESSAGE)
 bench=tb_upstream_receive
 bench_binary=
 
@@ -84,14 +84,8 @@ run() {
     else
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
-  elif [ "$expect" != fail ]; then
-    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   else
-    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
-      echo "pass $label (fails as it must)"
-    else
-      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
-    fi
+    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   fi
 }
 
@@ -132,21 +126,21 @@ run parent_loss pass "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000
 run window_request pass "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
 
 # Planted faults that the checks must catch
-run plant_latency fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=latency
-run plant_window fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=window
-run plant_errors fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=errors
-run plant_schedule fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=schedule
-run plant_search fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=search
-run plant_residual fail "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=residual
-run plant_loss fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=loss
-run plant_stable fail "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=stable
+run plant_latency "fail:arrival time off the pin time by" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=latency
+run plant_window "fail:window at parent slot [0-9]+ holds" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=window
+run plant_errors "fail:frame rejected at tick [0-9]+, up since" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=errors
+run plant_schedule "fail:window schedule [01], registered copy" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=schedule
+run plant_search "fail:parent clock-seen flag lags" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=search
+run plant_residual "fail:sub-bit residual" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=residual
+run plant_loss "fail:parent clock loss not flagged" "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=loss
+run plant_stable "fail:FIFO restarted [0-9]+ ticks after the parent returned, before a stable phase" "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500 +plant=stable
 
 # The tracker that takes the request bit as clear only, and the one whose
 # tags run ahead of the words by the slip stage's delay
 bench_binary=$out/plain_request/obj/tb_upstream_receive
-run plant_request fail "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
+run plant_request "fail:frame rejected at tick [0-9]+, up since" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
 bench_binary=$out/unslipped_lag/obj/tb_upstream_receive
-run plant_sample_lag fail "${quiet[@]}" +verilator+seed+1 +ticks=30000
+run plant_sample_lag "fail:tick [0-9]+: word tagged [0-9]+ at tap [0-9]+ was sampled at taps" "${quiet[@]}" +verilator+seed+1 +ticks=30000
 bench_binary=$out/moved_skipped/obj/tb_upstream_receive
 run plant_moved_skipped "fail:parent window at slot [0-9]+ not used" "${quiet[@]}" +verilator+seed+3 \
   +ticks=200000 +drift=0.03 +epoch_length=5 +align_period=16
@@ -155,12 +149,13 @@ bench_binary=
 # Clock and loss registers
 bench=tb_clock_registers
 run clock_registers pass
-run plant_clock_counter fail +plant=counter
+run plant_clock_counter "fail:parent losses: 0x0061 reads" +plant=counter
 
 # Upstream port registers through their crossings, each reset alone
 bench=tb_upstream_registers
 run upstream_registers pass
-run plant_upstream_state fail +plant=state
+run plant_upstream_state "fail:state without a parent: 0x0080 reads" +plant=state
+run plant_upstream_answer_in_reset "fail:crate-side access during a clk_link reset not answered" +plant=answer_in_reset
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures upstream unit runs"

@@ -132,6 +132,34 @@ module tb_upstream_registers;
     repeat (80) @(posedge clk_link);
     expect_read(16'h0080, 32'h0000_0000, 1'b0, "still disabled after a clk_link reset");
 
+    // The crate side answers through clk_link, so an access to it during a
+    // clk_link reset is never answered. +plant=answer_in_reset expects an
+    // answer and must fail.
+    rst_link = 1'b1;
+    repeat (4) @(posedge clk_link);
+    @(negedge clk_sys);
+    reg_select = 1'b1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = 16'h00A1;
+    @(negedge clk_sys);
+    reg_select = 1'b0;
+    reg_req = 1'b0;
+    begin
+      bit answered = 1'b0;
+      for (int i = 0; i < 64; i++) begin
+        answered |= reg_ack;
+        @(negedge clk_sys);
+      end
+      if (answered != (plant == "answer_in_reset")) begin
+        $display("FAIL crate-side access during a clk_link reset %s", answered ? "answered" : "not answered");
+        errors++;
+      end
+    end
+    rst_link = 1'b0;
+    repeat (80) @(posedge clk_link);
+    access(1'b0, 16'h00A1, 0, value, unmapped);
+
     // rst_sys alone restores the default
     rst_sys = 1'b1;
     repeat (4) @(posedge clk_sys);

@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/upstream_tx}
 here=$root/sim/unit/upstream_tx
+. "$root/sim/unit/catch.sh"
 rtl=$root/rtl
 failures=0
 
@@ -23,7 +24,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps 
   > "$out/build.log" 2>&1 || { echo "FAIL tb_upstream_crate_side does not build, see $out/build.log"; exit 1; }
 
 # run LABEL EXPECT ARGS...: a pass needs the PASS line and no FAIL line, a
-# planted fault must print FAIL lines and no PASS line
+# planted fault must report MESSAGE from EXPECT (fail:MESSAGE)
 run() {
   local label=$1 expect=$2; shift 2
   local log=$out/$label.log status=0
@@ -38,11 +39,7 @@ run() {
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
   else
-    if grep -q '^FAIL' "$log" && ! grep -q '^PASS ' "$log"; then
-      echo "pass $label (fails as it must)"
-    else
-      echo "FAIL $label did not fail, see $log"; failures=$((failures + 1))
-    fi
+    catch_check "$label" "$expect" "$log" || failures=$((failures + 1))
   fi
 }
 
@@ -51,13 +48,16 @@ run seed_2 pass +verilator+seed+2
 run seed_3 pass +verilator+seed+3
 run link_reset pass +verilator+seed+4 +link_reset
 run probe_loss pass +verilator+seed+5 +probe_loss
-for fault in turnaround echo delta boundary hold align register slot; do
-  run "plant_$fault" fail +verilator+seed+1 +plant=$fault
+for fault in "turnaround:frame [0-9]+ decodes at bit" "echo:echo wait [0-9]+ for ping in frame" \
+             "delta:adoption [0-9]+ delta" "boundary:adoption [0-9]+ boundary slot" "hold:line held at bit" \
+             "align:frame [0-9]+ is type 0x48, expected 0x41" "register:UP_ECHOES" "slot:parent slot [0-9]+ for frame"; do
+  name=${fault%%:*}
+  run "plant_$name" "fail:${fault#*:}" +verilator+seed+1 "+plant=$name"
 done
-run plant_reset_delta fail +verilator+seed+4 +link_reset +plant=delta
-run plant_probe fail +verilator+seed+5 +probe_loss +plant=probe
-run stale_decision fail +verilator+seed+1 +stale_decision
-run every_epoch_tick fail +verilator+seed+1 +every_epoch_tick
+run plant_reset_delta "fail:adoption [0-9]+ delta" +verilator+seed+4 +link_reset +plant=delta
+run plant_probe "fail:frame [0-9]+ is type 0x41, expected 0x48" +verilator+seed+5 +probe_loss +plant=probe
+run stale_decision "fail:registers behind the decision at cycle" +verilator+seed+1 +stale_decision
+run every_epoch_tick "fail:last epoch position at cycle" +verilator+seed+1 +every_epoch_tick
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL upstream_tx: $failures runs"

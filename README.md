@@ -219,8 +219,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | Trigger spread at release length | Each crate fires within one bit of the hub's instant, but two crates at opposite ends of their whole-bit rounding can lie up to 2,500 ps apart (2 x 1,000 ps of rounding and 2 x 250 ps of measurement, specification, one-bit limit). `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps and stay listed misses of the one-bit spread figure |
 | Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and a set of its own, from a `clk_sys` copy of `link_hold` that `tb_clock_reset` compares with `link_hold` at every edge, and the host port three from the `rst_rgmii_rx` chain and its set; five other copies keep three flops. `tb_hub` checks every port's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
 | Verilator and Icarus limits in the benches | Verilator 5.046 stops with an internal fault on a hierarchical reference to an enum constant of a parameterized instance, so `tb_clock_reset` writes four sequencer state codes out by hand, and they must follow the RTL's state order. Icarus 13.0's `vvp` crashes when `$sscanf` is passed straight to a task |
-| Must-fail runs | A `(fails as it must)` run in `sim/unit/top/run.sh` counts any `FAIL` line, the bench's own time-out included; the newer plants also look for their check's own message, the older ones do not |
-| Restart in the tick of a second accept | An epoch accepted in the same tick as the old origin's restart pulse (tick 2 of slot `O + 3`) leaves that pulse standing; whether it should count as superseded is not decided, and the bench does not run that tick |
+| Must-fail runs | Each unit set's planted runs must report their own check's message (`sim/unit/catch.sh`, a fixed message in the merge engine, crate port and host port sets, a named output in the equivalence runs), not a time-out or another check. The multiplexer proof plants look for Yosys's failed SAT proof instead. `plant_errors` and `plant_request` of the upstream receive bench are caught by the frame check, which is the first thing that such a fault breaks |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion; `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
@@ -242,9 +241,9 @@ link monitor lost copies, carry chains and wide multiplexers
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
-| Lockstep equivalence | `sim/unit/equivalence/run.sh` against `a84859d`: the time base differs at the first tick after power-up, while `rst_link` is still asserted, because the sync time now comes from the tick counter (F11), and the receive pair does not build, because the tracker's sample lag changed on purpose (`db30284`) and its bench reads tracker signals that the pair does not pass through. Both are listed in `tests/known_failures.txt`, which the script does not read, so it exits 1 with 15 failed runs; the crate side, the encoder and the parent clock block (against `499f56d`) pass |
+| Lockstep equivalence | `sim/unit/equivalence/run.sh` against release 1.3 (`26525d7`): the time base pair differs by function, as the second result group requires (time view flags, hub windows off `n + 5` and `n + 6`, crate pairs off `n` and `n + 1`, the group-2 release, no trigger in a management slot), and is listed in `tests/known_failures.txt` with that reason; its two new ports are not compared. The receive side, crate side, parent clock block and encoder show no mismatch, but the receive and crate benches do not reach the upstream group-2 changes (group 2 is never enabled there), so those changes are not compared |
 | `parent_clocks` alone | nextpnr aborts while routing it out of context (status 134), so it has no figure of its own |
-| Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out; a read sent during a `clk_link` reset is held until the reset ends, which the specification does not state |
+| Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out. The upstream port's crate-side registers (0x00A0 to 0x00BF) answer through `clk_link`, so an access in a datagram that was already executing when a `clk_link` reset began is lost and blocks the port's range in this way. The upstream register bench shows the unanswered access and the host port bench a datagram that runs to its end without a reply; the blocked range that follows in `hub_regs` is not simulated |
 | RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, and nextpnr's preset of 39 taps was not compared with the vendor's tools; transmit relies on the PHY's internal `TXC` delay |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
 | Upstream crate side alone | Met on seeds 1, 7 and 19 (`fa09c87`), missed on seed 42 at 162.81 MHz in the 8b/10b encoder, whose balance tests Yosys builds with a carry chain. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |

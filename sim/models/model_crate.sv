@@ -107,7 +107,10 @@ module model_crate #(
 
   // A hub of release 2 takes a result only in a result frame of its group,
   // so a fault there puts another epoch's result into that frame instead
-  longint substitute[2][longint];
+  // Pairs of 2 x epoch + group and the epoch to send, in queues, because
+  // Icarus takes no associative array with a longint key
+  longint substitute_key[$];
+  longint substitute_epoch[$];
   longint drop_frame;
   longint drop_duration_ps;
 
@@ -162,8 +165,8 @@ module model_crate #(
     extra_epoch.delete();
     extra_group.delete();
     extra_after.delete();
-    substitute[0].delete();
-    substitute[1].delete();
+    substitute_key.delete();
+    substitute_epoch.delete();
     drop_frame = -1;
     tx_position = 160;
     tx_disparity = 0;
@@ -558,6 +561,16 @@ module model_crate #(
     return results_enabled && (group2_enabled || second_group);
   endfunction
 
+  function automatic void set_substitute(input longint key, input longint epoch);
+    for (int i = 0; i < substitute_key.size(); i++)
+      if (substitute_key[i] == key) begin
+        substitute_epoch[i] = epoch;
+        return;
+      end
+    substitute_key.push_back(key);
+    substitute_epoch.push_back(epoch);
+  endfunction
+
   // A fault in the result frame of the given group and epoch. Missing: no
   // result. Late: the epoch's result goes in the next epoch's result frame,
   // whose own result is lost. Duplicate: the next epoch's result goes in
@@ -571,21 +584,24 @@ module model_crate #(
     if (take(FAULT_DROP, epoch, group))
       return '0;
     if (take(FAULT_LATE, epoch, group)) begin
-      substitute[group][epoch + 1] = epoch;
+      set_substitute(2 * (epoch + 1) + longint'(group), epoch);
       return '0;
     end
     if (take(FAULT_CORRUPT, epoch, group))
       crc_flip = 16'h0001;
     if (take(FAULT_DUPLICATE, epoch, group))
-      substitute[group][epoch] = epoch + 1;
+      set_substitute(2 * epoch + longint'(group), epoch + 1);
     ahead = take_ahead(epoch, group);
     if (ahead >= 0)
-      substitute[group][epoch] = epoch + ahead;
-    if (substitute[group].exists(epoch)) begin
-      ahead = substitute[group][epoch];
-      substitute[group].delete(epoch);
-      epoch = ahead;
-    end
+      set_substitute(2 * epoch + longint'(group), epoch + ahead);
+    for (int i = 0; i < substitute_key.size(); i++)
+      if (substitute_key[i] == 2 * epoch + longint'(group)) begin
+        ahead = substitute_epoch[i];
+        substitute_key.delete(i);
+        substitute_epoch.delete(i);
+        epoch = ahead;
+        break;
+      end
     return {1'b1, crc_flip, 48'(epoch)};
   endfunction
 

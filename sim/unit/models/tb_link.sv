@@ -316,7 +316,7 @@ module tb_link;
     plan_bad_crc[186] = 1;
     plan_frame(188, HUB_IDLE, 48'h0, ALIGN_PATTERN);
     plan_bad_code[188] = 1;
-    plan_frame(190, 7'h09, 48'h0, 48'h0);
+    plan_frame(190, 7'h0A, 48'h0, 48'h0);
 
     // Link drop of about nine slots
     wait_slot(200);
@@ -467,7 +467,7 @@ module tb_link;
               frame.payload == result_payload(INDEX, (number - 128) / 8 - 1, 32'h5eed, 0), "second_group",
               $sformatf("frame %0d must carry group 0", number));
       else if ((number - 129) % 8 == 0)
-        check(frame.type_byte == {1'b0, CRATE_RESULT} && longint'(frame.timestamp) == (number - 129) / 8 - 1 &&
+        check(frame.type_byte == {1'b0, CRATE_RESULT_GROUP2} && longint'(frame.timestamp) == (number - 129) / 8 - 1 &&
               frame.payload == result_payload(INDEX, (number - 129) / 8 - 1, 32'h5eed, 1), "second_group",
               $sformatf("frame %0d must carry group 1", number));
       else if (number % 5 == 0) begin

@@ -32,8 +32,11 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `flow/route_settings.py` | Rewrites the settings of a placed design (`--no-route --write`) so that it can be routed again with another router or without timing-driven costs; `flow/congestion_map.py` draws router2's congestion heatmaps |
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |
 | `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
+| `make sizes-compare BASE=26525d7` | The same for this tree and a base commit in one run; fails if the merge engine grows past 1.10 times the base's LUT equivalents or adds a block RAM |
 | `sim/unit/equivalence/run.sh` | The time base, the upstream receive and crate sides and the parent clock block against their RTL at a base commit, tick by tick on their unit benches |
-| `sim/unit/equivalence/formal_receiver.sh` | Proves the upstream receiver equal to its RTL at a base commit with Yosys's `equiv` passes; `--plant` must fail |
+| `sim/unit/equivalence/formal_receiver.sh --without-moved` | Proves the upstream receiver, with the moved-window term tied off, equal to its RTL at a base commit with Yosys's `equiv` passes; `--plant` must fail |
+| `sim/unit/equivalence/formal_parent_clocks.sh` | Proves `parent_clocks` equal to release 1.3's; `--plant` must fail |
+| `flow/setup_endpoints.py --within parent` | Worst paths of one clock inside one unit of a routed design, the figure for `parent_clocks`, which nextpnr cannot route alone |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run; the crossing check also finds every RAM on two clocks in the routed netlist |
 | `make io-budget` | RGMII receive and transmit margins of every seed against the I/O timing budgets of the specification |
@@ -41,7 +44,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `make fourstate` | Icarus run of the top level: no unknown output pin after reset |
 | `make smoke`, `make coverage` | Netlist smoke test (`basic` on the synthesized netlist) and line coverage of `rtl/` over the CI cases, 90 % required |
 | `make -k release` | A release from one checkout: `full`, `smoke`, `fourstate`, `coverage`, `faults` and `sim` |
-| `make model` | Murphi models of the epoch release protocol (needs the Debian package `rumur`) |
+| `make model` | Murphi models of the epoch release protocol, with one and two result groups (needs the Debian package `rumur`; `MODEL_THREADS` sets rumur's threads) |
 
 The test command is `.ci/run`. It needs Yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog and Python 3, as

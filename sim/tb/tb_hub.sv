@@ -693,8 +693,11 @@ module tb_hub;
     $display("%0t INFO subscription commit at epoch %0d", $time, commit);
   endtask
 
+  // The table datagrams take hundreds of microseconds, so the commit's own
+  // releases can still be ahead when a test reaches its check
   task automatic check_commit(longint commit);
     logic [31:0] value;
+    while (reference.current_slot() < reference.result_frame(commit) + 8) #(SLOT_PS);
     read(16'h0012, value);
     if (value[0]) fail($sformatf("SUB_COMMIT %08h still pending after epoch %0d", value, commit));
     read(16'h0013, value);
@@ -1939,8 +1942,15 @@ module tb_hub;
   // The table stays enabled after its checked run
   bit     sequencer_keep_running = 0;
 
+  // Slot in which an EPOCH_LENGTH write reached the bus, or -1
+  longint grid_cut_slot = -1;
+
+  // An accepted epoch length drops the merged slots of the old numbering,
+  // and the new one has none until O + E + 5. The slot after the write is
+  // decided around the accept, so it is left free either way.
   function automatic bit merged_slot(longint slot, int group);
     longint offset;
+    if (grid_cut_slot >= 0 && slot > grid_cut_slot && reference.epoch_origin <= grid_cut_slot) return 0;
     offset = slot - 5 - longint'(group) - reference.epoch_origin;
     return offset >= reference.epoch_length && offset % reference.epoch_length == 0;
   endfunction
@@ -2120,9 +2130,8 @@ module tb_hub;
     snapshot(0);
     table_slots.delete();
     table_bits.delete();
-    // One trigger per free slot on average: two merged slots and one
-    // window slot per epoch leave E - 3
-    for (int r = 0; r < int'(reference.epoch_length) - 3; r++) begin
+    // As many triggers per epoch as the free slots carry on average
+    for (int r = 0; r < triggers_per_epoch(); r++) begin
       table_slots.push_back(r);
       table_bits.push_back((37 * r + 11) % 160);
     end
@@ -2528,7 +2537,7 @@ module tb_hub;
     end
     history_checked++;
     crate = int'(word[0][26:24]);
-    group = int'(word[0][11]) ^ (plant == "history_group" ? 1 : 0);
+    group = int'(word[0][29]) ^ (plant == "history_group" ? 1 : 0);
     ticks = longint'({word[0][10:0], word[1]});
     timestamp = {word[2][31:16], word[3]};
     payload = {word[2][15:0], word[4]};
@@ -3802,7 +3811,14 @@ module tb_hub;
     reference.merge_checks = 0;
     write(16'h0003, 32'h4);
     wait_crates(0, 0, "results disabled at full rate");
+`ifndef HUB_NETLIST
+    bus_write_ps.delete();
+`endif
     write(16'h0004, 32'(length));
+`ifndef HUB_NETLIST
+    if (!bus_write_ps.exists(16'h0004)) fail("the register bus never showed the EPOCH_LENGTH write");
+    else grid_cut_slot = reference.slot_at(bus_write_ps[16'h0004]);
+`endif
     wait_grid(length, "origin change at full rate");
     check_settings(length, 0, "origin change at full rate");
     write(16'h0003, 32'h6);

@@ -686,8 +686,12 @@ triggers or at ``E = 5``.
      - medium
      - Hub windows avoid ``n + 5`` and ``n + 6`` whether group 2 is enabled
        or not, and the child predicts them so. A hub of release 1 under this
-       hub is stated as not supported.
-     - ``tests/cases/two_hubs_group2.json``
+       hub is stated as not supported. The child also predicts the
+       windows that a merged slot moved, so it uses every window.
+     - ``tests/cases/two_hubs_group2.json``, failing and listed (a child
+       returns no result frames; cause not yet found); the upstream unit
+       testbench at ``E = 4`` and 5 with a release-2 parent uses every
+       window
    * - G4
      - Absent, late, duplicate and early counters per crate and per group
        add 32 16-bit counters (about 670 LUT equivalents) and a wider read
@@ -697,8 +701,8 @@ triggers or at ``E = 5``.
      - The per-crate counters count both groups, and four engine-wide
        counters count group 2 alone.
      - ``make sizes-compare BASE=26525d7`` (both trees in one run, merge
-       engine at most 1.10 times release 1.3's LUT equivalents): not yet
-       run on the integrated design
+       engine at most 1.10 times release 1.3's LUT equivalents): 12,566
+       against 11,484, 1.0942 times, on ``32bd4ee``
    * - G5
      - The 144-bit history entry has no spare bit, so the group-1 and
        group-2 merged frames of one crate and epoch differ only in time,

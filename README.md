@@ -84,35 +84,33 @@ seeds 43 and 44. In the run of `32ba2ca` just before (`runs/full-size-32ba2ca.rs
 | Unit | State |
 |---|---|
 | `clock_reset`, `parent_clocks`, `clock_registers` | PLLs, edge clocks with the bridge to the right banks, `CLKDIVF`, start-up sequence with the divider phase check and one correction, free-running tick parity detector with `rst_link` released on an even tick, sub-bit null of the main PLL to the parent, per-domain resets, parent-clock loss and holdover, cleaner status, loss and restart counters |
-| `crate_port` (8) | Gearing, alignment, 8b/10b, CRC, tap scan, edge probes, eye change with a one-bit return-delay change, round trip, slot scheduler, triggers, link events for the monitor |
-| `upstream_port` | Parent's data through `DELAYF`/`IDDRX2F` on `eclk_parent`, training and tracking in the parent's align windows, slip stage for eye changes, phase-compensation FIFO at a fixed 28 ns, crate side toward the parent (numbering, echo, turnaround and return delay on `up_ptxd` by whole bits, align on request), time offset to the parent |
-| `time_base`, `trigger_sequencer` | Ticks, slots, epochs with origin, align windows on multiples of `ALIGN_PERIOD`, releases, time offset; schedule tables in eight block RAMs with a commit epoch, a send scheduler that never uses a blocked slot and drops and counts a late trigger |
-| `merge_engine` | Reorder banks, release at a fixed tick, late/duplicate/early/absent counting, bit-level crossbar (any 48 of the 384 source bits), shadow and active subscription banks |
-| `history_capture` | 6,144 entries of 144 bits in 48 block RAMs: results and merged frames with their time, arm, trigger and count conditions, wrap, snapshot readout during capture |
-| `link_monitor` | Status words of the nine links, 32-bit event totals, last good delays across drops and `clk_link` resets, 16 timed delay measurements per link, link settings |
+| `crate_port` (8) | Gearing, alignment, 8b/10b, CRC, tap scan, edge probes, eye change with a one-bit return-delay change, round trip, slot scheduler with a return-delay frame in any free slot, triggers, results of both groups only in their own result frames, merged frames 0x04 and 0x09, link events for the monitor |
+| `upstream_port` | Parent's data through `DELAYF`/`IDDRX2F` on `eclk_parent`, training and tracking in the parent's align windows (moved ones included), slip stage for eye changes, phase-compensation FIFO at a fixed 28 ns, crate side toward the parent (numbering, echo, turnaround and return delay on `up_ptxd` by whole bits, align on request, results of both groups), time offset to the parent |
+| `time_base`, `trigger_sequencer` | Ticks, slots, epochs with origin, align windows on multiples of `ALIGN_PERIOD` off both result frames and both merged slots, a link management slot after each hub window, releases of both groups, time offset; schedule tables in eight block RAMs with a commit epoch, a send scheduler that never uses a blocked slot and drops and counts a late trigger |
+| `merge_engine` | Reorder banks with entries at {group, epoch mod 8} and a window per group, release at a fixed tick, late/duplicate/early/absent counting (four group-2 counters), bit-level crossbar (any 48 of the 384 source bits per group), shadow and active subscription banks with a group-2 subscribe bit per crate |
+| `history_capture` | 6,144 entries of 144 bits in 48 block RAMs: results and merged frames of both groups with their time (43 bits) and group, arm, trigger and count conditions, wrap, snapshot readout during capture |
+| `link_monitor` | Status words of the nine links, 32-bit event totals, last good delays across drops and `clk_link` resets, 16 timed delay measurements per link, link settings with both result enables |
 | `host_port`, `hub_regs` | RGMII, ARP, UDP register access, the register map of `doc/interface.rst`, clause 22 MDIO (`mdio_master`) |
 
-Not built: the second result group (its slots are kept free of triggers
-already).
+Sizes from `make sizes-compare BASE=26525d7` on `32bd4ee` (hierarchy kept,
+both trees in one run), each against the specification's estimate:
 
-Sizes from `make sizes` (hierarchy kept, release 1.1; release 1.2 totals 56,655), each against the
-specification's estimate:
+| Unit | LUT equivalents | Release 1.3 | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
+|---|---|---|---|---|---|---|
+| Crate link port (8) | 3,132 | 3,054 | 2,632 | 128 | 0 | 2,600, 3 |
+| Upstream port | 6,048 | 6,013 | 4,056 | 68 | 0 | 2,400, 2 |
+| Time base and trigger sequencer | 3,274 | 3,199 | 2,513 | 192 | 8 | 3,500, 8 |
+| Alignment and merge engine | 12,566 | 11,484 | 5,528 | 704 | 9 | 12,000, 24 |
+| Frame history capture | 2,236 | 2,233 | 2,544 | 0 | 48 | 2,500, 48 |
+| Ethernet host port and registers | 2,763 | 2,748 | 1,349 | 88 | 2 | 4,500, 8 |
+| Link monitor and calibration | 4,611 | 4,604 | 3,742 | 284 | 3 | 3,000, 4 |
+| Clocks, resets, loss detection | 199 | 199 | 138 | 0 | 0 | 1,500, 0 |
+| Top level (crossings, copies) | 1,744 | 1,735 | 9,082 | 0 | 0 | |
+| Whole hub | 58,500 | 56,643 | 50,008 | 2,360 | 70 | 50,200, 118 |
 
-| Unit | LUT equivalents | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
-|---|---|---|---|---|---|
-| Crate link port (8) | 3,053 | 2,543 | 128 | 0 | 2,600, 3 |
-| Upstream port | 6,042 | 4,049 | 68 | 0 | 2,400, 2 |
-| Time base and trigger sequencer | 3,183 | 2,404 | 192 | 8 | 3,500, 8 |
-| Alignment and merge engine | 11,438 | 5,281 | 704 | 9 | 12,000, 24 |
-| Frame history capture | 2,267 | 2,544 | 0 | 48 | 2,500, 48 |
-| Ethernet host port and registers | 2,719 | 1,348 | 88 | 2 | 4,500, 8 |
-| Link monitor and calibration | 4,615 | 3,740 | 284 | 3 | 3,000, 4 |
-| Clocks, resets, loss detection | 190 | 130 | 0 | 0 | 1,500, 0 |
-| Top level (crossings, copies) | 1,749 | 8,874 | 0 | 0 | |
-| Whole hub | 56,629 | 48,714 | 2,360 | 70 | 50,200, 118 |
-
-After packing the release uses 59,766 logic cells (71 %), 47,974 flops and
-70 block RAMs.
+The merge engine grew by 1,082 LUT equivalents, 1.0942 times release 1.3's
+11,484, inside the customer's tenth, with no block RAM added. After packing
+the release uses 61,593 logic cells (73 %), 49,232 flops and 70 block RAMs.
 
 The upstream port by block, from `make sizes` on `a84859d` and on the
 working tree with the timing changes of `runs/units-alone-upstream-time-base.rst`:
@@ -210,12 +208,12 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | Release 1.1 is 56,629 LUT equivalents with the hierarchy kept against the customer's 50,200. The crate ports (3,053 each), the upstream port (6,042) and the link monitor (4,615, which grew by about 200 LUT equivalents and 250 flops for exact totals) are over their estimates. The upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction (the block table under Built); since release 1.0 it grew by about 120 for the tracker's longer tag line (a 16-tick sample lag) and an adder of its own for each frame renumbering. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088). The estimates are not changed |
+| Design over the estimate | Release 2.0 is 58,500 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 1.3 56,643). The crate ports (3,132 each), the upstream port (6,048) and the link monitor (4,611) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs). The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
 | Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (about 33,800 cells on the right against 23,500 on the left). With the middle band from column 34, release 1.1 took 86 and 140 minutes to route two seeds and did not finish the other two; from column 26 every seed of `32ba2ca` routed in 23 to 26 minutes (`runs/full-size-32ba2ca.rst`). `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (9.08 ns or more of slack on seed 1 of release 1.1) |
-| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.059 ns on seeds 1, 7 and 42 of release 1.2, and seed 19 misses by 0.042 ns (Open) |
+| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.059 ns on every seed of release 2.0 |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock |
 | PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That the reload restores them, and whether the PLL keeps dynamic steps over a relock, are assumed and unconfirmed on a device |
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
@@ -229,14 +227,19 @@ link monitor lost copies, carry chains and wide multiplexers
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Upstream window prediction | The receive side predicts the parent's align windows, moved ones included, from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period of 16. After an origin change at the parent, a boundary that the child works out before key 0x01 arrives is predicted from the old numbering, so one window can go unused and two live parent frames can be probed (upstream unit testbench with the key 12 slots late) |
-| Upstream limits | The sub-bit null after a return of the parent clock runs in rounds of one step per output with 256-tick pauses; if a search after a null fails and retries, the retry is taken as the null's search; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
+| Upstream limits | The sub-bit null after a return of the parent clock runs in rounds of one step per output with 256-tick pauses; if a search after a null fails and retries, the retry is taken as the null's search; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames of both groups to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
 | Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
-| Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 10 slots at an epoch of 4 against the 6 that the lead assumes; a trigger can then be dropped as late |
-| Second group's merged slot held free of triggers | So that the blocked pattern and the trigger lead stay the same when the group is built |
+| Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 17 slots at an epoch of 5, 11 at 4, 10 at 6 to 8 and 8 above, against the 7 that the lead assumes; a trigger can then be dropped as late |
+| Link management slot and the trigger rate | Each hub window's management slot never carries a trigger, so at `E = 4` the free slots are 1.5 in 9 at `ALIGN_PERIOD` 9 and 5 in 16 at the default; one table trigger per epoch needs a period of 12 or more, and `ALIGN_PERIOD` writes below 9 are now ignored |
+| Results only in their own result frame | Since release 2.0 a port delivers a 0x42 only from a group-1 result frame and a 0x45 only from the frame after it; a result elsewhere counts as a rejected frame (and toward a link drop), not as late, duplicate or early, which release 1 counted |
+| Group-2 enable around the release ticks | Results switched on or off between ticks 29 of slots `n + 3` and `n + 4` give a group-1 release of an epoch without its group-2 release or the reverse; the models cover a left-out release, the top-level cases do not switch there |
+| Epoch position after an accept | The time base's `next_position` steps back to the new origin one slot per tick after an accepted `EPOCH_LENGTH`, so it is wrong for up to four slots then, while results are off; a return-delay frame named in those slots could pick its `F` by the old numbering |
+| Merge engine rules left open | A `clk_sys` reset exactly two cycles after a group-1 release is checked in the release-cycle set for consistency only, and the engine loses that release's swap; resets 15 or 16 cycles after a release are not run. The random reference test misses a restart that empties group 1 only and a duplicate check that ignores the group, which the release-cycle set catches. `group_messages` takes 209 s of the 300 s limit on three threads |
+| Group-2 test reach | Host writes reach the register bus on one `clk_sys` parity only, so a commit armed in each cycle between the two releases is covered at top level per pair of cycles (every cycle in the merge engine's unit set); the G1 drift case checks each crate against the hub instant but not the spread across crates; `LINK_CONTROL` bits 9 and 8 show what the monitor hands to a port, not what the crate was told |
 | Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; the totals count exactly only while `hub_regs` has at most one request in flight, which nothing in the monitor enforces; history times are up to 128 ticks after the measurement |
 | Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events; a rejected frame with good codes and CRC but an unexpected type gets no class |
-| Frame history | Trigger codes match on bits 31 to 0 only; the 44-bit time wraps after 39 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
+| Frame history | Trigger codes match on bits 31 to 0 only; the 43-bit time (its top bit is the group since release 2.0) wraps after 19.5 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
 | MDIO | Checked only against our own clause 22 PHY model, in the unit test and the top-level `mdio` case |
 | Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots (R2); the table sequencer now fills every free slot in `sequencer_slots` |
 | Review case F4 and F5 | Not reachable from the pins to the cycle, so they are tested in the merge engine's unit bench (`release_cases.sh`); F1 now has a top-level case (`restart_flush`). A `clk_sys` reset in the one cycle between the release stage and the applied subscription swap loses a pending commit |
@@ -245,7 +248,7 @@ link monitor lost copies, carry chains and wide multiplexers
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
 | Lockstep equivalence | `sim/unit/equivalence/run.sh` against release 1.3 (`26525d7`): the time base pair differs by function, as the second result group requires (time view flags, hub windows off `n + 5` and `n + 6`, crate pairs off `n` and `n + 1`, the group-2 release, no trigger in a management slot), and is listed in `tests/known_failures.txt` with that reason; its two new ports are not compared. The receive side, crate side, parent clock block and encoder show no mismatch, but the receive and crate benches do not reach the upstream group-2 changes (group 2 is never enabled there), so those changes are not compared |
-| `parent_clocks` alone | nextpnr aborts while routing it out of context (status 134), so it has no figure of its own |
+| `parent_clocks` alone | nextpnr cannot route it out of context (router1 asserts at `router1.cc:445` after the PLL's dedicated edge-clock routing, router2 fails the activity counter's global arc), so its figure is its own paths on the full device (`setup_endpoints.py --within parent`), not a third above its clock |
 | Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out. The upstream port's crate-side registers (0x00A0 to 0x00BF) answer through `clk_link`, so an access in a datagram that was already executing when a `clk_link` reset began is lost and blocks the port's range in this way. The upstream register bench shows the unanswered access and the host port bench a datagram that runs to its end without a reply; the blocked range that follows in `hub_regs` is not simulated |
 | RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, and nextpnr's preset of 39 taps was not compared with the vendor's tools; transmit relies on the PHY's internal `TXC` delay |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |

@@ -687,9 +687,14 @@ triggers or at ``E = 5``.
      - Hub windows avoid ``n + 5`` and ``n + 6`` whether group 2 is enabled
        or not, and the child predicts them so. A hub of release 1 under this
        hub is stated as not supported. The child also predicts the
-       windows that a merged slot moved, so it uses every window.
-     - ``tests/cases/two_hubs_group2.json``, failing and listed (a child
-       returns no result frames; cause not yet found); the upstream unit
+       windows that a merged slot moved, so it uses every window. The
+       two-hub case then showed a second fault. Until key 0x01 arrives the
+       child predicts with ``E = 8``, and a window it predicted that way
+       probed the parent's key 0x03 in the frame after key 0x01, so one hub
+       never enabled its results. The child now uses no window before key
+       0x01 has arrived and none predicted before a key 0x01 was loaded.
+     - ``tests/cases/two_hubs_group2.json``, which failed on the release
+       2.0 RTL with one hub returning no result frame; the upstream unit
        testbench at ``E = 4`` and 5 with a release-2 parent uses every
        window
    * - G4

@@ -333,7 +333,8 @@ units of 1/16 bit (125 ps). They must lie within one bit time of the cable
 model's values and repeat exactly across resets with the same cable. Sync
 frames use ``D_down`` rounded to the nearest whole bit.
 
-The periodic ping measures ``RTT`` again every 256 slots, and a change of
+The periodic ping measures ``RTT`` again 256 slots after the last ping,
+or at the end of an eye change that is then in progress, and a change of
 ``D_down`` by a whole bit goes out in a sync frame at once, so a crate's
 time follows a cable that warms. This holds while the three pairs of a
 link drift alike, which keeps ``A``. A drift of one pair alone changes the
@@ -1345,7 +1346,13 @@ window starts at ``b + 3``. The receive side takes ``ALIGN_PERIOD`` from
 the parent's configuration key 0x04 and ``E`` and ``O`` from key 0x01,
 and until they arrive uses the defaults (16, 8 and 0). It probes or
 changes the eye in every window, at the boundary or moved. No probe is
-made before the first slot number has been received.
+made before the first slot number has been received, and none before key
+0x01 has arrived since the receive side came up. The defaults can put a
+window on a live frame, and the parent sends key 0x03 right after key 0x01
+once per training, so a probe there would lose the results enable until the
+next training. A window whose prediction began before a key 0x01 was loaded
+is not used either, which skips the windows of the two or three frames
+after each key 0x01.
 
 The prediction uses the values in force at the receive side when it
 works out slot ``s``, two frames ahead of the aligner. After the parent

@@ -697,7 +697,9 @@ from the same source index space, over the group-2 results.
    * - ``two_hubs_group2``
      - Two hubs under a parent with results and group 2 at ``E = 5``. Both
        result frames must come back to the parent, with no upstream frame
-       error and the child's upstream eye centre held
+       error and the child's upstream eye centre held within 2 taps over the
+       observation, which starts once the probes have taken the centre from
+       the tap scan's pick to the eye centre
      - G3
    * - ``group2_history``
      - Frame history of both groups across an origin change, read back

@@ -279,7 +279,8 @@ module link_port_core
   logic [2:0]  ping_attempt;
   logic [2:0]  good_frames;
   logic [3:0]  bad_frames;
-  logic [8:0]  ping_timer;
+  logic [7:0]  ping_timer;
+  logic        ping_due;
   logic        ping_outstanding;
   logic        issued;
   logic        retrain_previous;
@@ -417,7 +418,8 @@ module link_port_core
       restart_timer();
       bad_frames <= 4'd0;
       good_frames <= 3'd0;
-      ping_timer <= 9'd0;
+      ping_timer <= 8'd0;
+      ping_due <= 1'b0;
       change_holdoff <= 3'd0;
     end else begin
       state_timer <= state_timer + 10'd1;
@@ -628,7 +630,8 @@ module link_port_core
             sent_results <= results_setting;
           end else if (!sync_request && config_request == 3'd0) begin
             bad_frames <= 4'd0;
-            ping_timer <= 9'd0;
+            ping_timer <= 8'd0;
+            ping_due <= 1'b0;
             state <= UP;
           end
         end
@@ -676,17 +679,22 @@ module link_port_core
             sync_request <= 1'b1;
           end
 
-          // Periodic round trip
+          // Periodic round trip, 256 slots after the last ping. A ping that
+          // falls due during an eye change waits for its end.
           if (slot_start)
-            ping_timer <= ping_timer + 9'd1;
-          if (slot_start && ping_timer == 9'(PING_INTERVAL_SLOTS - 1) && !change_pending && !delay_request &&
-              !ping_outstanding && !ping_request) begin
+            ping_timer <= ping_timer + 8'd1;
+          if (ping_sent)
+            ping_timer <= 8'd0;
+          if (slot_start && ping_timer == 8'(PING_INTERVAL_SLOTS - 1))
+            ping_due <= 1'b1;
+          if (ping_due && !change_pending && !delay_request && !ping_outstanding && !ping_request) begin
             ping_request <= 1'b1;
+            ping_due <= 1'b0;
             ping_sequence <= next_sequence;
           end
           if (echo_match && ping_outstanding)
             ping_outstanding <= 1'b0;
-          if (ping_outstanding && slot_start && ping_timer == 9'd32)
+          if (ping_outstanding && slot_start && ping_timer == 8'd32)
             ping_outstanding <= 1'b0;
 
           if (go_down) begin
@@ -695,6 +703,7 @@ module link_port_core
             delay_request <= 1'b0;
             ping_request <= 1'b0;
             ping_outstanding <= 1'b0;
+            ping_due <= 1'b0;
             issued <= 1'b0;
             search_attempt <= 2'd0;
             state <= START;

@@ -33,6 +33,8 @@ module upstream_crate_side
   output logic [15:0]  parent_align_period,
   output logic [15:0]  parent_epoch_length,
   output logic [39:0]  parent_epoch_origin,
+  output logic         parent_epoch_known,
+  output logic         parent_epoch_loaded,
   output logic         training_mode,
 
   // Time base
@@ -425,6 +427,20 @@ module upstream_crate_side
     endcase
   end
   assign request_known = tx_behind && head_valid;
+
+  // The ring entry of frame n and whether it is due are kept in registers
+  // beside the count, which keeps the ring lookup off the decision's path.
+  // They step whether the receive side is up or not, which keeps rx_up_q off
+  // their enables. While it is down nothing is decided, and the seed sets
+  // both again.
+  always_ff @(posedge clk_link)
+    if (rst_link || (frame_valid && seed_now)) begin
+      tx_ahead <= 8'd0;
+      tx_behind <= 1'b1;
+    end else begin
+      tx_ahead <= tx_ahead_next;
+      tx_behind <= behind_next;
+    end
   // A change is known frames ahead, so its pair can be registered
   always_ff @(posedge clk_link)
     align_pair <= delay_pending && numbered && (tx_number == delay_frame || tx_number == delay_frame_before);
@@ -581,9 +597,7 @@ module upstream_crate_side
       age_stale <= 1'b1;
       arrival_seq <= 3'd0;
       ring_valid <= '0;
-      tx_ahead <= 8'd0;
       tx_seq <= 3'd0;
-      tx_behind <= 1'b1;
       settle <= 2'd3;
       return_delay <= 9'd0;
       delay_pending <= 1'b0;
@@ -631,11 +645,6 @@ module upstream_crate_side
       end
       if (count_echo && !ping_taken)
         echo_pending <= 1'b0;
-      // The ring entry of frame n and whether it is due are kept in
-      // registers beside the count, which keeps the ring lookup off the
-      // decision's path
-      tx_ahead <= tx_ahead_next;
-      tx_behind <= behind_next;
       if (advance_tx)
         tx_seq <= tx_seq + 3'd1;
 
@@ -656,9 +665,7 @@ module upstream_crate_side
           arrival_seq <= arrival_seq + 3'd1;
           ring_valid <= '0;
           tx_time <= rx_time_q[NEAR-1:0];
-          tx_ahead <= 8'd0;
           tx_seq <= arrival_seq + 3'd1;
-          tx_behind <= 1'b1;
           settle <= 2'd3;
           numbered <= has_slot;
           age_stale <= 1'b1;
@@ -763,6 +770,19 @@ module upstream_crate_side
   assign parent_align_period = align_period;
   assign parent_epoch_length = epoch_length;
   assign parent_epoch_origin = epoch_origin;
+
+  // Key 0x01 since the receive side came up, and a pulse in the tick after
+  // each load, so that the receive side uses no window that it predicted
+  // with a schedule the parent has left
+  always_ff @(posedge clk_link) begin
+    parent_epoch_loaded <= 1'b0;
+    if (rst_link || !rx_up_q)
+      parent_epoch_known <= 1'b0;
+    else if (frame_valid && is_config && rx_frame_q.timestamp[7:0] == CFG_EPOCH_LENGTH && epoch_key_ok) begin
+      parent_epoch_known <= 1'b1;
+      parent_epoch_loaded <= 1'b1;
+    end
+  end
   assign training_mode = training;
 
   // Transmitter

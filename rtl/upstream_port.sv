@@ -120,6 +120,8 @@ module upstream_port
   logic [15:0]  parent_align_period;
   logic [15:0]  parent_epoch_length;
   logic [39:0]  parent_epoch_origin;
+  logic         parent_epoch_known;
+  logic         parent_epoch_loaded;
   logic [3:0]   state_code;
   logic [5:0]   slip;
   logic [15:0]  latency_bits;
@@ -142,7 +144,7 @@ module upstream_port
     .enable, .retrain, .clear_counters(clear_counters_link),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
     .rx_align_window, .parent_slot_valid, .parent_slot, .parent_align_period,
-    .parent_epoch_length, .parent_epoch_origin,
+    .parent_epoch_length, .parent_epoch_origin, .parent_epoch_known, .parent_epoch_loaded,
     .state_code, .slip, .latency_bits, .centre_tap, .taps_per_bit, .eye_width,
     .frame_errors, .frames_accepted, .eye_changes, .eye_closures, .retrains, .fifo_starts,
     .windows_used, .events(receive_events)
@@ -172,7 +174,7 @@ module upstream_port
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
     .rx_align_window, .parent_phase_valid(residual_valid), .parent_subbit_residual_ps(residual_ps),
     .parent_slot_valid, .parent_slot, .parent_slot_start_time, .parent_align_period,
-    .parent_epoch_length, .parent_epoch_origin, .training_mode,
+    .parent_epoch_length, .parent_epoch_origin, .parent_epoch_known, .parent_epoch_loaded, .training_mode,
     .time_info, .offset_valid, .offset_delta, .offset_fraction, .offset_boundary_slot,
     .line_word,
     .clk_sys, .rst_sys, .tick_parity(tick_parity[4:3]), .clear_counters(clear_counters_link),

@@ -48,6 +48,8 @@ module upstream_receiver
   input  logic [15:0]  parent_align_period,
   input  logic [15:0]  parent_epoch_length,
   input  logic [39:0]  parent_epoch_origin,
+  input  logic         parent_epoch_known,
+  input  logic         parent_epoch_loaded,
 
   // Status
   output logic [3:0]   state_code,
@@ -318,9 +320,23 @@ module upstream_receiver
   // settles at frame tick 21 and is read only at the command tick (22), and
   // a new frame start clears the copy at once, so the delay is never seen.
   logic window_ready;
+  logic schedule_current;
+  logic schedule_use;
+
+  // A window is used only if key 0x01 had arrived when its division began
+  // and no key 0x01 has been loaded since. Before that the defaults can put
+  // a probe on a live frame, and the parent sends the results key right
+  // after key 0x01, once per training.
+  always_ff @(posedge clk_link)
+    if (rst_link || parent_epoch_loaded)
+      schedule_current <= 1'b0;
+    else if (frame_start)
+      schedule_current <= parent_epoch_known;
+
+  assign schedule_use = schedule_current;
 
   always_ff @(posedge clk_link)
-    window_ready <= window_ok && !frame_start && !rst_link && slot_known;
+    window_ready <= window_ok && !frame_start && !rst_link && slot_known && schedule_use;
 
   // Training and tracking
   logic [15:0] state_timer;

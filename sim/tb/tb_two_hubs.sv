@@ -589,14 +589,33 @@ module tb_two_hubs;
     // G3: the parent's merged frames of both groups flow while the hubs
     // probe its align windows. Every child result frame of both groups is
     // checked, and the upstream eye centre must hold, because no cable moves.
+    // The probes first take the centre from the tap scan's pick to the eye
+    // centre, one tap per window, so the observation starts once two reads
+    // 20 us apart lie within a tap of each other.
     if (observe_us > 0 && hub_a.up && hub_b.up) begin
       int centre_start[2];
       int centre[2];
       int moved[2];
+      int scanned[2];
+      bit settled;
       logic [31:0] changes[2];
       logic [31:0] value;
-      hub_a.read_centre(centre_start[0]);
-      hub_b.read_centre(centre_start[1]);
+      hub_a.read_centre(scanned[0]);
+      hub_b.read_centre(scanned[1]);
+      centre_start = scanned;
+      settled = 0;
+      for (int t = 0; t < 40 && !settled; t++) begin
+        #20_000_000;
+        hub_a.read_centre(centre[0]);
+        hub_b.read_centre(centre[1]);
+        settled = centre[0] - centre_start[0] <= 1 && centre_start[0] - centre[0] <= 1 &&
+                  centre[1] - centre_start[1] <= 1 && centre_start[1] - centre[1] <= 1;
+        centre_start = centre;
+      end
+      for (int h = 0; h < 2; h++)
+        $display("RESULT hub %0d upstream centre from tap %0d after the scan to tap %0d", h, scanned[h],
+                 centre_start[h]);
+      if (!settled) fail("the upstream centres did not settle within 800 us");
       hub_a.phy.reg_read(16'h0088, changes[0]);
       hub_b.phy.reg_read(16'h0088, changes[1]);
       hub_a.parent.clear_logs();

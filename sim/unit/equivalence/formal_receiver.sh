@@ -21,13 +21,22 @@ for unit in "${units[@]}"; do
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
 done
 
-# --without-moved ties the moved-window term to 0, which must prove the
-# receiver equal to one that skipped moved windows (the default base)
+# --without-moved ties the moved-window term to 0 and takes every window
+# as predicted with a known schedule, which must prove the receiver equal
+# to one that skipped moved windows and did not wait for key 0x01 (the
+# default base)
 if [ "${1:-}" = "--without-moved" ]; then
   sed -i 's/assign moved_here = candidate_ahead/assign moved_here = 1'"'"'b0 \&\& candidate_ahead/' \
     "$out/gate/upstream_receiver.sv"
   cmp -s "$root/rtl/upstream_receiver.sv" "$out/gate/upstream_receiver.sv" \
     && { echo "FAIL the moved-window term was not found"; exit 1; }
+  cp "$out/gate/upstream_receiver.sv" "$out/moved_tied.sv"
+  sed -i -e 's/assign schedule_use = schedule_current;/assign schedule_use = 1'"'"'b1;/' \
+    -e '/input  logic         parent_epoch_known,/d' -e '/input  logic         parent_epoch_loaded,/d' \
+    -e 's/if (rst_link || parent_epoch_loaded)/if (rst_link)/' \
+    -e 's/schedule_current <= parent_epoch_known;/schedule_current <= 1'"'"'b1;/' "$out/gate/upstream_receiver.sv"
+  cmp -s "$out/moved_tied.sv" "$out/gate/upstream_receiver.sv" \
+    && { echo "FAIL the schedule term was not found"; exit 1; }
 fi
 
 # --plant drops the change_pending term from the window decision, which

@@ -339,13 +339,30 @@ module tb_upstream_receive;
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
     .rx_align_window, .parent_slot_valid, .parent_slot,
     .parent_align_period(16'(align_period)), .parent_epoch_length(16'(epoch_length)),
-    .parent_epoch_origin(told_origin),
+    .parent_epoch_origin(told_origin), .parent_epoch_known, .parent_epoch_loaded,
     .state_code, .slip, .latency_bits, .centre_tap, .taps_per_bit, .eye_width,
     .frame_errors, .frames_accepted, .eye_changes, .eye_closures, .retrains, .fifo_starts,
     .windows_used, .events
   );
 
-  // Crate side stand-in: slot numbers from sync and ping frames
+  // Crate side stand-in: slot numbers from sync and ping frames. The
+  // schedule counts as told by key 0x01 from the first sync frame after the
+  // receive side comes up, and again when the new origin is told.
+  logic parent_epoch_known = 1'b0;
+  logic parent_epoch_loaded = 1'b0;
+  logic [39:0] origin_seen = '0;
+
+  always @(posedge clk_link) begin
+    parent_epoch_loaded <= 1'b0;
+    origin_seen <= told_origin;
+    if (!rx_up)
+      parent_epoch_known <= 1'b0;
+    else if ((rx_frame_valid && rx_frame.kind == HT_SYNC && !parent_epoch_known) || origin_seen != told_origin) begin
+      parent_epoch_known <= 1'b1;
+      parent_epoch_loaded <= 1'b1;
+    end
+  end
+
   always @(posedge clk_link) begin
     parent_slot_valid <= 1'b0;
     if (rx_frame_valid && rx_frame.kind == HT_SYNC) begin

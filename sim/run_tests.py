@@ -178,6 +178,7 @@ def build(kind, netlist=None, coverage=False, top=TOP):
     if netlist:
         cmd += ["-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "+define+HUB_NETLIST"]
     cmd += ["-j", str(len(os.sched_getaffinity(0)) or 1)]
+    cmd += ["-MAKEFLAGS", f"-f {ROOT / 'sim' / 'verilator_big.mk'}"]
     cmd += [str(s) for s in sources]
     BUILD.mkdir(parents=True, exist_ok=True)
     log = BUILD / (f"build_{kind}.log" if top == TOP else f"build_{kind}_{top}.log")

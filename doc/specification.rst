@@ -1520,10 +1520,14 @@ falls, that is 24 to 27 bits before ``T_n``. Whatever a parent frame carries
 counts from three ticks after the receive side delivers it
 (``rx_frame_valid``). Rule 2 therefore uses the align request of the
 parent's frame ``n`` only if that frame was delivered at least three ticks
-before the decision. That holds whenever ``R >= 99 + L_acc`` bits, where
-``L_acc`` is the receive side's delay from a frame's last bit at ``up_prxd``
-to its delivery. A trained ``R`` for a parent cable up to 100 ns is at least
-178 bits, so ``L_acc`` may be up to 79 bits (158 ns). A frame whose align
+before the decision. The receive side delivers a frame 84 to 86 bits after
+its last bit at ``up_prxd`` with the slip stage at the 32 bits that
+training sets (upstream unit testbench), and each bit of slip above 32
+adds one bit. In ``two_hubs_drift`` the requests were known in time down
+to a trained ``R`` of 175 bits and missed from 174, a parent cable of
+about 105 ns. A trained ``R`` for a parent cable of 100 ns is at least 178
+bits, so such a cable keeps 3 bits of margin at the trained slip, and
+three eye changes toward a larger slip use them up. A frame whose align
 request is not known in time is treated as not requested. This happens in
 training, where ``R`` is still 0 and training mode makes nearly every frame
 an align frame anyway, and for a parent frame that was lost.

@@ -92,21 +92,21 @@ seeds 43 and 44. In the run of `32ba2ca` just before (`runs/full-size-32ba2ca.rs
 | `link_monitor` | Status words of the nine links, 32-bit event totals, last good delays across drops and `clk_link` resets, 16 timed delay measurements per link, link settings with both result enables |
 | `host_port`, `hub_regs` | RGMII, ARP, UDP register access, the register map of `doc/interface.rst`, clause 22 MDIO (`mdio_master`) |
 
-Sizes from `make sizes-compare BASE=26525d7` on `32bd4ee` (hierarchy kept,
+Sizes from `make sizes-compare BASE=26525d7` on `5887108` (hierarchy kept,
 both trees in one run), each against the specification's estimate:
 
 | Unit | LUT equivalents | Release 1.3 | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
 |---|---|---|---|---|---|---|
 | Crate link port (8) | 3,132 | 3,054 | 2,632 | 128 | 0 | 2,600, 3 |
-| Upstream port | 6,048 | 6,013 | 4,056 | 68 | 0 | 2,400, 2 |
+| Upstream port | 6,058 | 6,013 | 4,059 | 68 | 0 | 2,400, 2 |
 | Time base and trigger sequencer | 3,274 | 3,199 | 2,513 | 192 | 8 | 3,500, 8 |
 | Alignment and merge engine | 12,566 | 11,484 | 5,528 | 704 | 9 | 12,000, 24 |
 | Frame history capture | 2,236 | 2,233 | 2,544 | 0 | 48 | 2,500, 48 |
 | Ethernet host port and registers | 2,763 | 2,748 | 1,349 | 88 | 2 | 4,500, 8 |
-| Link monitor and calibration | 4,611 | 4,604 | 3,742 | 284 | 3 | 3,000, 4 |
+| Link monitor and calibration | 4,641 | 4,604 | 3,742 | 284 | 3 | 3,000, 4 |
 | Clocks, resets, loss detection | 199 | 199 | 138 | 0 | 0 | 1,500, 0 |
 | Top level (crossings, copies) | 1,744 | 1,735 | 9,082 | 0 | 0 | |
-| Whole hub | 58,500 | 56,643 | 50,008 | 2,360 | 70 | 50,200, 118 |
+| Whole hub | 58,540 | 56,643 | 50,011 | 2,360 | 70 | 50,200, 118 |
 
 The merge engine grew by 1,082 LUT equivalents, 1.0942 times release 1.3's
 11,484, inside the customer's tenth, with no block RAM added. After packing
@@ -208,7 +208,7 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | Release 2.0 is 58,500 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 1.3 56,643). The crate ports (3,132 each), the upstream port (6,048) and the link monitor (4,611) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs). The estimates are not changed |
+| Design over the estimate | Release 2.0 is 58,540 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 1.3 56,643). The crate ports (3,132 each), the upstream port (6,058) and the link monitor (4,641) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs, and the unchanged link monitor at 4,611 and 4,641). The estimates are not changed |
 | `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
 | Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (about 33,800 cells on the right against 23,500 on the left). With the middle band from column 34, release 1.1 took 86 and 140 minutes to route two seeds and did not finish the other two; from column 26 every seed of `32ba2ca` routed in 23 to 26 minutes (`runs/full-size-32ba2ca.rst`). `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
@@ -224,9 +224,9 @@ link monitor lost copies, carry chains and wide multiplexers
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion; `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
-| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure |
+| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure, and the upstream scan can leave the centre well off the eye centre (17 and 9 taps on the two hubs of `two_hubs_group2`), which the probes then take back at one tap per window (`runs/two-hubs-group2.rst`) |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
-| Upstream window prediction | The receive side predicts the parent's align windows, moved ones included, from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period of 16. After an origin change at the parent, a boundary that the child works out before key 0x01 arrives is predicted from the old numbering, so one window can go unused and two live parent frames can be probed (upstream unit testbench with the key 12 slots late) |
+| Upstream window prediction | The receive side predicts the parent's align windows, moved ones included, from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period of 16. After an origin change at the parent, a boundary that the child works out before key 0x01 arrives is predicted from the old numbering, so one window can go unused and two live parent frames can be probed (upstream unit testbench with the key 12 slots late). No window is used before key 0x01 has arrived since the receive side came up, so a parent that never sends it gets no probes from us |
 | Upstream limits | The sub-bit null after a return of the parent clock runs in rounds of one step per output with 256-tick pauses; if a search after a null fails and retries, the retry is taken as the null's search; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames of both groups to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
 | Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
 | Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
@@ -247,13 +247,13 @@ link monitor lost copies, carry chains and wide multiplexers
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
-| Lockstep equivalence | `sim/unit/equivalence/run.sh` against release 1.3 (`26525d7`): the time base pair differs by function, as the second result group requires (time view flags, hub windows off `n + 5` and `n + 6`, crate pairs off `n` and `n + 1`, the group-2 release, no trigger in a management slot), and is listed in `tests/known_failures.txt` with that reason; its two new ports are not compared. The receive side, crate side, parent clock block and encoder show no mismatch, but the receive and crate benches do not reach the upstream group-2 changes (group 2 is never enabled there), so those changes are not compared |
+| Lockstep equivalence | `sim/unit/equivalence/run.sh` against release 1.3 (`26525d7`): the time base pair differs by function, as the second result group requires (time view flags, hub windows off `n + 5` and `n + 6`, crate pairs off `n` and `n + 1`, the group-2 release, no trigger in a management slot), and is listed in `tests/known_failures.txt` with that reason; its two new ports are not compared. The eleven receive-side pairs differ by function too, because the receiver uses the windows that a merged slot moved, and are listed; `formal_receiver.sh --without-moved` proves the receiver equal to `c5915ef` with that term and the key 0x01 term tied off. The crate side, parent clock block and encoder show no mismatch, but the crate bench does not reach the upstream group-2 changes (group 2 is never enabled there), so those changes are not compared |
 | `parent_clocks` alone | nextpnr cannot route it out of context (router1 asserts at `router1.cc:445` after the PLL's dedicated edge-clock routing, router2 fails the activity counter's global arc), so its figure is its own paths on the full device (`setup_endpoints.py --within parent`), not a third above its clock |
 | Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out. The upstream port's crate-side registers (0x00A0 to 0x00BF) answer through `clk_link`, so an access in a datagram that was already executing when a `clk_link` reset began is lost and blocks the port's range in this way. The upstream register bench shows the unanswered access and the host port bench a datagram that runs to its end without a reply; the blocked range that follows in `hub_regs` is not simulated |
 | RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, and nextpnr's preset of 39 taps was not compared with the vendor's tools; transmit relies on the PHY's internal `TXC` delay |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream crate side alone | Met on seeds 1, 7 and 19 (`fa09c87`), missed on seed 42 at 162.81 MHz in the 8b/10b encoder, whose balance tests Yosys builds with a carry chain. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
+| Upstream crate side alone | Met on seed 1 of `5887108` at 169.41 MHz, only 0.096 ns above its target, with the 8b/10b encoder's balance test (a Yosys carry chain) at the top; only seed 1 was run on the release RTL, and seed 42 of `fa09c87` missed at 162.81 MHz in that encoder. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The tracker's sample lag (16 ticks) and the window command tick are exact only at the slip of 32 bits that training sets; each 4 bits of slip from later eye changes moves the tags and the probe walk by a tick against the words. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
-| Align-request deadline toward the parent | The specification allows a receive delay `L_acc` of up to 79 bits from a parent frame's last bit to its delivery, so that its align request is known for every trained `R` of a cable up to 100 ns. The upstream unit bench shows `rx_frame_valid` 84 to 86 bits after the last bit, and in `two_hubs_drift` the requests were missed from `R` = 174 (a cable of about 105 ns) while 175 still worked. The two figures of the specification disagree with the bench by about 6 bits, each eye change toward a larger slip uses one more bit, and the bench no longer drifts a parent cable past 100 ns |
+| Align-request deadline toward the parent | Not fixed. The receive side delivers a parent frame 84 to 86 bits after its last bit at the trained slip of 32 (upstream unit bench), one bit more per bit of slip above 32, and in `two_hubs_drift` the align requests were known down to `R` = 175 and missed from 174 (a cable of about 105 ns). A 100 ns parent cable (`R` of 178 or more) therefore keeps 3 bits, and a cable that drifts through more than three eye changes toward a larger slip loses requests. The specification now gives these measured figures in place of its 79-bit allowance, which the bench contradicted. The design fix, taking the request from the type symbol about 140 bits earlier, is not built, and no release-length case drifts a 100 ns parent cable in both directions |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration (it is stored at address 0xE, because the address folds bit 0 into bit 1 to keep a crossing flop off the write address) |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

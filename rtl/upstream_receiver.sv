@@ -326,7 +326,9 @@ module upstream_receiver
   // A window is used only if key 0x01 had arrived when its division began
   // and no key 0x01 has been loaded since. Before that the defaults can put
   // a probe on a live frame, and the parent sends the results key right
-  // after key 0x01, once per training.
+  // after key 0x01, once per training. The flag joins the decision's early
+  // terms, because the port's reset copy into window_ready already missed
+  // by 0.026 ns on one seed with it there.
   always_ff @(posedge clk_link)
     if (rst_link || parent_epoch_loaded)
       schedule_current <= 1'b0;
@@ -336,7 +338,7 @@ module upstream_receiver
   assign schedule_use = schedule_current;
 
   always_ff @(posedge clk_link)
-    window_ready <= window_ok && !frame_start && !rst_link && slot_known && schedule_use;
+    window_ready <= window_ok && !frame_start && !rst_link && slot_known;
 
   // Training and tracking
   logic [15:0] state_timer;
@@ -392,7 +394,7 @@ module upstream_receiver
   logic        probe_window;
   logic        down_window;
 
-  assign take_terms = rx_up && command_tick && !tracker_busy && !change_pending;
+  assign take_terms = rx_up && command_tick && !tracker_busy && !change_pending && schedule_use;
   assign change_terms = take_terms && change_needed && slip_fits;
   assign probe_terms = take_terms && !change_needed;
 

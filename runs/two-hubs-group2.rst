@@ -73,9 +73,26 @@ when a ping is sent, and a due ping waits for the change to end. The crate
 port unit tests pass with it, and the release-length set in
 ``runs/release-2.0.rst`` was run after this change.
 
-Units alone after both changes, seed 1, against 166.7 MHz: the upstream
-receiver 170.24 MHz, the crate side 169.41 MHz (158.65 on the release 2.0
-RTL, where ``rx_up_q`` reached ``tx_behind`` through the enable of the
-crate side's main register block; the two schedule registers now step
-whether the receive side is up or not, and the seed sets them), and
+Units alone after both changes (``5887108``), seed 1, against 166.7 MHz:
+the upstream receiver 170.24 MHz, the crate side 169.41 MHz (158.65 before,
+where ``rx_up_q`` reached ``tx_behind`` through the enable of the crate
+side's main register block; the two schedule registers now step whether
+the receive side is up or not, and the seed sets them), and
 ``link_port_core`` 175.19 MHz. Hold is met in each.
+
+The full-size run of ``5887108`` met ``clk_link`` on seeds 1, 19 and 42
+and missed seed 7 by 0.026 ns, now at the port's reset copy into the new
+term of ``window_ready``::
+
+   seed 7   -0.026  clocks.g_link_reset[4].link_reset_copy.q -> upstream.receiver.window_ready/DI
+   seed 42   0.127  clocks.g_link_reset[4].link_reset_copy.q -> upstream.receiver.window_ready/DI
+   seed 19   0.290  (second worst) the same path
+
+``38dd5ff`` takes the key 0x01 flag into the decision's early terms
+instead, which meet ``window_ready`` in ``late_gate``, and gives
+``window_ready`` back its release 2.0 form. The flag is then read at the
+command tick rather than a tick before it, so a key 0x01 loaded in the
+tick just before a command tick now withholds that window too. The receiver alone
+reaches 183.99 MHz, the formal proof and the upstream unit runs pass, and
+``two_hubs_group2`` passes. The full-size figures of ``38dd5ff`` are in
+``runs/release-2.0.rst``.

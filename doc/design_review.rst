@@ -660,9 +660,14 @@ triggers or at ``E = 5``.
      - high
      - The return-delay frame goes in the first slot that no frame of higher
        rank takes and names the first ``F`` from three frames on for which
-       neither ``F - 1`` nor ``F`` is a result frame of either group.
+       neither ``F - 1`` nor ``F`` is a result frame of either group. The
+       release-length run of this case then found the port pinging once
+       per 512 slots, not 256, and dropping a ping that fell due during an
+       eye change. The ping now follows the last one by 256 slots and a due
+       ping waits for the change.
      - ``tests/cases/group2_drift.json`` (``E`` = 4, 5 and 6, with and
-       without group 2, triggers in every free slot)
+       without group 2, triggers in every free slot), whose ``E = 5``
+       variants failed the ping count on the release 2.0 candidate
    * - G2
      - At ``E = 4``, ``ALIGN_PERIOD = 8``, both groups and one table trigger
        per epoch, the hub windows take slots ``8k + 3`` and ``8k + 4`` and

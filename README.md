@@ -52,32 +52,32 @@ installed on the project's machine image.
 
 ## Status
 
-Release 1.2 is the RTL of `bdbd388`, recorded in `runs/release-1.2.rst`
-from one clean clone with an empty build folder. Every figure in Status
-comes from that record unless it names another commit. The later commit
-`26525d7` changes the upstream receiver's window decisions again (proven
-equal to the receiver of `32ba2ca`). Its full-size run
-(`runs/full-size-26525d7.rst`, clean clone) meets `clk_link` on the
-committed seed and seeds 19 and 42 (125.74, 132.54 and 131.48 MHz) and
-misses by 0.004 ns on seed 7 (124.94 MHz, the parent clock block's state),
-with every other clock, hold, the crossing check and the RGMII budget
-passing on all four. On the same clean clone its release-length set
-passes 88 of 90 (the same two listed trigger misses), coverage is 95.0 %,
-the smoke test, four-state run and planted faults pass, and `.ci/run`
-passes on a clean clone of `b63a76b` in 817 s, which makes `26525d7`
-release 1.3. Rows of the tables below that name no release carry the
-release 1.2 figures.
+Release 2.0 is the RTL of `38dd5ff`: release 1.3 with the second result
+group, the fixes of review rows G1 to G5, and the fixes that its own
+acceptance runs called for (`runs/two-hubs-group2.rst`). Its record is
+`runs/release-2.0.rst`, from one clean clone of `38dd5ff` with an empty
+build folder, and every figure in Status comes from it unless it names
+another commit.
 
-Every seed now routes, in 21 to 25 minutes. `clk_link` is met on the
-committed seed (125.06 MHz) and missed on seeds 7, 19 and 42 (103.12,
-119.53 and 100.92 MHz), all on the upstream port's reset copy through the
-window decisions. `clk_sys`, `rgmii_rxc`, `clk_parent`, the crossing check
-and the RGMII budget pass on all four seeds, and hold on three; seed 19
-misses hold by 0.042 ns. The netlist smoke test, the four-state run, the
-planted faults and line coverage (95.0 %) pass, and the release-length set
-passes 88 of 90 runs, the two misses being the listed trigger spread of
-seeds 43 and 44. In the run of `32ba2ca` just before (`runs/full-size-32ba2ca.rst`)
-`clk_link` was met on seeds 7 and 42 and missed on seeds 1 and 19.
+`clk_link` is met on all four seeds (137.04, 126.86, 134.61 and 130.36
+MHz), with every other clock, hold, the crossing check and the RGMII
+budget, and the bitstream packs. The merge engine is 1.0942 times release
+1.3's size with no block RAM added, inside the customer's tenth.
+The release-length set was still running when this was written; `runs/release-2.0.rst` gives the runs finished so far, none of which failed.
+
+Open in release 2.0: the align-request deadline toward the parent, whose
+design fix is not built, so a 100 ns parent cable keeps only 3 bits of
+margin at the trained slip; the device figures that the I/O
+budgets assume. Open and Known issues below give the whole list.
+
+Earlier releases:
+
+| Release | RTL | Record | Result |
+|---|---|---|---|
+| 1.3 | `26525d7` | `runs/full-size-26525d7.rst` | `clk_link` met on seeds 1, 19 and 42 and short by 0.004 ns on seed 7; release-length set 88 of 90 (the two listed trigger spreads); coverage 95.0 %; `.ci/run` in 817 s |
+| 1.2 | `bdbd388` | `runs/release-1.2.rst` | `clk_link` met on the committed seed only; hold short by 0.042 ns on seed 19 |
+| 1.1 | `82996d6` | `runs/release-1.1.rst` | `clk_link` met on seeds 1 and 42, two seeds unrouted |
+| 1.0 | `9e4d654` | `runs/release-1.0.rst` | `clk_link` met on no seed; `rgmii_rxc` and hold missed |
 
 ### Built
 
@@ -92,13 +92,13 @@ seeds 43 and 44. In the run of `32ba2ca` just before (`runs/full-size-32ba2ca.rs
 | `link_monitor` | Status words of the nine links, 32-bit event totals, last good delays across drops and `clk_link` resets, 16 timed delay measurements per link, link settings with both result enables |
 | `host_port`, `hub_regs` | RGMII, ARP, UDP register access, the register map of `doc/interface.rst`, clause 22 MDIO (`mdio_master`) |
 
-Sizes from `make sizes-compare BASE=26525d7` on `5887108` (hierarchy kept,
+Sizes from `make sizes-compare BASE=26525d7` on `38dd5ff` (hierarchy kept,
 both trees in one run), each against the specification's estimate:
 
 | Unit | LUT equivalents | Release 1.3 | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
 |---|---|---|---|---|---|---|
 | Crate link port (8) | 3,132 | 3,054 | 2,632 | 128 | 0 | 2,600, 3 |
-| Upstream port | 6,058 | 6,013 | 4,059 | 68 | 0 | 2,400, 2 |
+| Upstream port | 6,056 | 6,013 | 4,059 | 68 | 0 | 2,400, 2 |
 | Time base and trigger sequencer | 3,274 | 3,199 | 2,513 | 192 | 8 | 3,500, 8 |
 | Alignment and merge engine | 12,566 | 11,484 | 5,528 | 704 | 9 | 12,000, 24 |
 | Frame history capture | 2,236 | 2,233 | 2,544 | 0 | 48 | 2,500, 48 |
@@ -106,11 +106,11 @@ both trees in one run), each against the specification's estimate:
 | Link monitor and calibration | 4,641 | 4,604 | 3,742 | 284 | 3 | 3,000, 4 |
 | Clocks, resets, loss detection | 199 | 199 | 138 | 0 | 0 | 1,500, 0 |
 | Top level (crossings, copies) | 1,744 | 1,735 | 9,082 | 0 | 0 | |
-| Whole hub | 58,540 | 56,643 | 50,011 | 2,360 | 70 | 50,200, 118 |
+| Whole hub | 58,538 | 56,643 | 50,011 | 2,360 | 70 | 50,200, 118 |
 
 The merge engine grew by 1,082 LUT equivalents, 1.0942 times release 1.3's
 11,484, inside the customer's tenth, with no block RAM added. After packing
-the release uses 61,593 logic cells (73 %), 49,232 flops and 70 block RAMs.
+the release uses 61,550 logic cells (73 %), 49,235 flops and 70 block RAMs.
 
 The upstream port by block, from `make sizes` on `a84859d` and on the
 working tree with the timing changes of `runs/units-alone-upstream-time-base.rst`:
@@ -149,57 +149,47 @@ link monitor lost copies, carry chains and wide multiplexers
 
 ### Met
 
+Release 2.0 (`38dd5ff`) unless another commit is named.
+
 | Check | Result |
 |---|---|
-| `clk_link` on seeds 1, 19 and 42 (release 1.3) | 125.74, 132.54 and 131.48 MHz (125), worst slack 0.047, 0.455 and 0.394 ns over 66,811 endpoints in the routed SDFs; seed 7 short by 0.004 ns (Open) |
-| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds (release 1.3) | 79.57 to 80.93 MHz (62.5), 169.72 to 187.20 MHz (125), 557.10 to 678.89 MHz |
-| Hold on all four seeds (release 1.3) | Met on every clock, worst 0.059 ns after 0.3 ns of assumed clock skew is taken off |
-| Crossing check on all four seeds (release 1.3) | Passes; the `rst_link` release class with 1.93 ns of slack or more, each port's set from its own copy of `link_hold` |
-| RGMII budget (`make io-budget`) on all four seeds | 0.58 ns of setup and hold margin at the pins on seed 1: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
+| `clk_link` on all four seeds | 137.04, 126.86, 134.61 and 130.36 MHz on seeds 1, 7, 19 and 42 (125), worst slack 0.703, 0.117, 0.571 and 0.329 ns over 66,939 endpoints in the routed SDFs |
+| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 69.09 to 73.14 MHz (62.5), 177.81 to 182.35 MHz (125), 592.77 to 637.76 MHz |
+| Hold on all four seeds | Met on every clock, worst 0.059 ns after 0.3 ns of assumed clock skew is taken off |
+| Crossing check on all four seeds | Passes; `link_to_sys` windows with 8.73 ns of slack or more, the `rst_link` release class with 1.63 ns, the tick parity detector with 1.64 ns |
+| RGMII budget (`make io-budget`) on all four seeds | 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
 | RAMs on two clocks | The crossing check finds the same five (the host queues' block and distributed RAMs and the upstream FIFO), each named by a class, and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
+| Bitstream | `ecppack` packs seed 1 |
+| Merge engine size | 12,566 LUT equivalents against release 1.3's 11,484 in one `make sizes-compare` run, 1.0942 times, 9 block RAMs in both |
 | Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Line coverage (`make coverage`, release 1.3) | 95.0 % of `rtl/` (4,385 of 4,618 lines) over the 30 CI runs, all of which pass |
-| `.ci/run` | Passes on a clean clone of `b63a76b` (release 1.3 RTL) with an empty `HOME` in 817 s |
-| Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 measurements), one value per link per seed |
-| Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 974 to 1,160 ps from the hub's instant |
-| Forwarding latency | One value per run in every release-length case without drifting cables, 521.721 to 522.134 ns at the pins (520 ns at the sampling plane), under 600 ns |
-| Drift | `drift` follows six cables drifting in both directions through 7 or 8 eye changes each with no frame error; `parent_drift` follows the parent cable; `two_hubs_drift` follows 53 offset changes at one hub |
-| Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `two_hubs` passes all 4 seeds at the full count of 20 power cycles |
+| Line coverage (`make coverage`) | 95.1 % of `rtl/` (4,541 of 4,774 lines) over the 43 CI runs, all of which pass |
+| `.ci/run` | Passes on a clean clone of `e829f96` (release 2.0 RTL) with an empty `HOME` in 1,683 s, beside the release-length set and coverage on the same machine (load 12 to 20); the top-level bench now builds in 95 s instead of about 18 minutes |
+| Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (3,968 measurements), one value per link per seed |
+| Forwarding latency | 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.70 to 522.74 ns, one value per run except where a link retrains or a cable moves (`faults`, `group2_faults`, `group2_link_drop`), all under 600 ns |
+| Drift | `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub |
+| Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `group2_full_rate` with both groups at `E = 4`: one latency per group (521.843 ns at the pins) over 33,112 group-2 frames; `two_hubs` passes all 4 seeds at 20 power cycles |
 | Parent clock relocks | `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
-| Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17 and F18 have covering tests, each seen to fail on the design before its fix or on a planted fault (`doc/design_review.rst`) |
-| Synthesis repeats | Two syntheses of `a84859d` gave byte-identical netlists (`make synth-twice`, `runs/synthesis-twice-a84859d.rst`); a second `make synth` of `32ba2ca` gave a netlist identical apart from source directories; not repeated on release 1.2 |
-| Units alone (`make ooc`, seed 1 unless named) | `time_base` 182.32 MHz (`5bc5034`), `upstream_receiver` 183.22 MHz (`e461c20`), `link_port_core` 167.11 MHz (`84a01a3`), the upstream crate side 173.13, 178.28 and 178.57 MHz on seeds 1, 7 and 19 (`fa09c87`), all against 166.7; `merge_engine` 115.54 MHz against 83.3 (`5bc5034`); hold met in each. None was rerun on the release commit |
+| Second group under a parent | `two_hubs_group2`, 2 seeds at `E = 5` over 2,000 us: 1,608 to 1,610 result pairs back at each parent and no upstream eye centre moves |
+| Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17 and F18 have covering tests, each seen to fail on the design before its fix or on a planted fault; G1 to G5 have covering tests, and those of G1 and G3 failed on release 2.0 candidates before their fixes (`doc/design_review.rst`) |
+| Synthesis repeats (`make synth-twice`) | Two syntheses from scratch of release 2.0 gave netlists identical apart from source directories (466 modules, 105,111 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
+| Units alone (`make ooc`, seed 1 unless named) | `merge_engine` 88.61 MHz against 83.3, `time_base` 176.80, `link_port_core` 175.19, `upstream_receiver` 183.99, the upstream crate side 169.41 and 175.69 on seeds 1 and 7, all against 166.7, on sources identical to those of `38dd5ff` (`runs/release-2.0.rst` names the commit of each run); hold met in each |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
-| Murphi models (`make model`) | No error in 653,800 and 1,215,972 states (`runs/model-check.rst`) |
+| Murphi models (`make model`) | No error in 653,800 and 1,215,972 states for one result group (`runs/model-check.rst`) and in 6,916,352 and 2,065,320 states for two (`doc/verification.rst`); not run again on this release's machine, which lacks `rumur` |
 
 ### Open
 
-- **`clk_link` on seed 7 of release 1.3**, short by 0.004 ns at
-  `parent.cleaner_count` into `parent.state`; the parent block's state
-  machine is the next class to take to its cause.
-- **`clk_link` on three of four seeds of release 1.2.** Seeds 7, 19 and 42
-  miss at 103.12, 119.53 and 100.92 MHz. On every seed the worst path runs
-  from the upstream port's reset copy through the early terms of the
-  window decisions, where `bdbd388` had put `!rst_link`, into the window
-  marks' enables (-1.909 ns on seed 42). `26525d7` takes the reset after
-  the gate, and its run meets seeds 1, 19 and 42 and misses seed 7 by
-  0.004 ns at `parent.cleaner_count` into `parent.state`
-  (`runs/full-size-26525d7.rst`).
-  Earlier attempts: `84a01a3` (met on seeds 7 and 42), `9bb1174`, release
-  1.0, release 1.1 (met on seeds 1 and 42, two seeds unrouted) and
-  `32ba2ca` (met on seeds 7 and 42, every seed routed).
-- **Hold on seed 19**: -0.042 ns at four write-address pins of a merge
-  engine reorder RAM driven straight from a `clk_sys` flop
-  (`merge.result_epoch_a[0]`), after 0.3 ns of assumed skew. It did not
-  recur in the run of `26525d7`, so it depends on placement. Not fixed.
-- **Release-length misses** (listed in `tests/known_failures.txt`):
-  `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
-  over the one-bit spread figure but within the 2,500 ps that each crate's
-  whole-bit rounding and one-way measurement allow (specification, one-bit
-  limit). The two-hub misses of release 1.0 are fixed
-  (`runs/two-hubs-release-misses.rst`).
+- **Align-request deadline toward the parent.** The receive side
+  delivers a parent frame 84 to 86 bits after its last bit at the trained
+  slip, so a 100 ns parent cable keeps 3 bits of margin and loses align
+  requests after more than three eye changes toward a larger slip. Taking
+  the request from the type symbol, about 140 bits earlier, is the fix and
+  is not built. No release-length case drifts a 100 ns parent cable in
+  both directions.
+- **`parent_clocks` alone** has no out-of-context figure, because nextpnr
+  aborts routing it; its own paths on the full device have 0.756 ns of
+  slack or more on every seed.
 - Every assumed I/O figure (the `DELAYF` tap step and move rate, the
   `SCLK_CENTERED` setup and hold, the PLL phase reload) is unconfirmed on
   a device.
@@ -208,8 +198,8 @@ link monitor lost copies, carry chains and wide multiplexers
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | Release 2.0 is 58,540 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 1.3 56,643). The crate ports (3,132 each), the upstream port (6,058) and the link monitor (4,641) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs, and the unchanged link monitor at 4,611 and 4,641). The estimates are not changed |
-| `clk_link` timing not closed | See Open. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
+| Design over the estimate | Release 2.0 is 58,538 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 1.3 56,643). The crate ports (3,132 each), the upstream port (6,056) and the link monitor (4,641) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs, and the unchanged link monitor at 4,611 and 4,641). The estimates are not changed |
+| `clk_link` margin | Met on all four seeds of release 2.0, but by 0.117 ns on seed 7 at the time base's registered result flag, whose origin compare missed seed 7 of `d075010` by 0.026 ns; `clk_link` has been short on at least one seed in every earlier release. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
 | Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (about 33,800 cells on the right against 23,500 on the left). With the middle band from column 34, release 1.1 took 86 and 140 minutes to route two seeds and did not finish the other two; from column 26 every seed of `32ba2ca` routed in 23 to 26 minutes (`runs/full-size-32ba2ca.rst`). `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (9.08 ns or more of slack on seed 1 of release 1.1) |

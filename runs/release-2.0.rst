@@ -13,15 +13,17 @@ machine, with a load of 12 to 20::
    make sizes-compare BASE=26525d7
    make coverage TEST_OPTIONS="--jobs 3 --known-failures tests/known_failures.txt"
    make faults; make synth-twice
+   make ooc UNIT=merge_engine; make ooc UNIT=time_base
 
-These are the six steps of ``make -k release`` and the two release checks
+These are the six steps of ``make -k release`` and the release checks
 outside it, run as separate commands so that they could share the machine.
 
 ``clk_link`` is met on all four seeds, with every other clock, hold, the
 crossing check and the RGMII budget, and ``ecppack`` packed seed 1.
-Line coverage is 95.1 %, and the smoke test, the four-state run, the
-planted faults, two syntheses and ``.ci/run`` pass. The release-length set
-had not finished at this record (Simulations and checks).
+The release-length set passes 125 of its 127 runs, and the two that fail
+are the listed trigger spreads of release 1.3. Line coverage is 95.1 %,
+and the smoke test, the four-state run, the planted faults, two syntheses
+and ``.ci/run`` pass.
 
 Full size
 ---------
@@ -135,9 +137,11 @@ cost seed 7, and ``38dd5ff`` moved it to the decision's early terms.
 Units alone
 -----------
 
-``make ooc``, a third above each clock. The merge engine's and the time
-base's sources are the same in ``38dd5ff`` as in ``d075010``, where they
-ran, and the crate side's and the port core's the same as in ``5887108``.
+``make ooc``, a third above each clock. The crate side's and the port
+core's sources are the same in ``38dd5ff`` as in ``5887108``, where they
+ran. The merge engine and the time base ran on the clean clone of
+``38dd5ff`` and gave the figures of ``d075010`` to the hundredth, as their
+sources are unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +153,11 @@ ran, and the crate side's and the port core's the same as in ``5887108``.
    * - ``merge_engine``
      - 83.3
      - 88.61, met
-     - ``d075010``, 1
+     - ``38dd5ff``, 1
    * - ``time_base``
      - 166.7
      - 176.80, met
-     - ``d075010``, 1
+     - ``38dd5ff``, 1
    * - ``link_port_core``
      - 166.7
      - 175.19, met
@@ -198,17 +202,23 @@ equivalents with the hierarchy kept (release 1.3 56,643).
 Simulations and checks
 ----------------------
 
-At this record the release-length set (``make sim``) had finished 79 of its 127 runs, 79 passing and 0 failing; the rest were still running.
+The release-length set (``make sim``) ran all 127 runs: 125 passed and 2 failed, and the ``clock_phase`` comparison of two runs passed, so the runner reports 126 passed, 2 failed. The two failures are the listed trigger spreads of seeds 43 and 44, with the figures of release 1.3 (2,034 and 2,126 ps across the crates, within 1,119 and 1,160 ps of the hub instant):
 
-Figures from the finished runs:
+::
+
+   triggers/s43 FAIL sim 345 us wall 51.0 s failed errors=60 first: 345629234 ERROR trigger for bit 47352 fired across 2034 ps, over one bit
+   triggers/s44 FAIL sim 345 us wall 52.6 s failed errors=60 first: 345629234 ERROR trigger for bit 47352 fired across 2126 ps, over one bit
+
+Figures from the runs:
 
 - ``resets``: 3,968 round-trip and one-way measurements over 8 seeds of
   40 resets, each within 2/16 bit of the cable and one value per link per
   seed.
 - Forwarding latency: 520 ns at the sampling plane in every run that
-  measures it, both groups. At the pins 521.70 to 522.74 ns, one value per
-  run except in ``faults``, ``group2_faults`` and ``group2_link_drop``,
-  where a link retrains or a cable moves and the latest crate changes.
+  measures it, both groups. At the pins 521.70 to 522.79 ns, one value per
+  run except in ``faults``, ``group2_faults``, ``group2_link_drop`` and
+  one seed of ``group2_restart``, where a link retrains or a cable moves
+  and the latest crate changes.
 - ``group2_drift``: all six variants pass, each crate with 48 to 51
   pings over the 4,000 us of drift (23 to 26 before the ping fix).
 - ``group2_full_rate``: one latency per group, 521.843 ns at the pins,
@@ -217,6 +227,10 @@ Figures from the finished runs:
   over 2,000 us, no upstream eye centre moved.
 - ``two_hubs_relock``: ``UP_FRAME_ERRORS`` 0, no crate moved more than
   148 ps.
+
+- ``triggers``: every crate fires on the trigger's bit and all on one
+  ``clk_link`` tick, the worst crate 970 to 1,160 ps from the hub's
+  instant.
 
 .. list-table::
    :header-rows: 1

@@ -63,11 +63,11 @@ another commit.
 MHz), with every other clock, hold, the crossing check and the RGMII
 budget, and the bitstream packs. The merge engine is 1.0942 times release
 1.3's size with no block RAM added, inside the customer's tenth.
-The release-length set was still running when this was written; `runs/release-2.0.rst` gives the runs finished so far, none of which failed.
+The release-length set passes 125 of its 127 runs, the two misses being the listed trigger spreads of seeds 43 and 44, and line coverage is 95.1 %.
 
 Open in release 2.0: the align-request deadline toward the parent, whose
 design fix is not built, so a 100 ns parent cable keeps only 3 bits of
-margin at the trained slip; the device figures that the I/O
+margin at the trained slip; the two listed trigger spreads; the device figures that the I/O
 budgets assume. Open and Known issues below give the whole list.
 
 Earlier releases:
@@ -167,14 +167,16 @@ Release 2.0 (`38dd5ff`) unless another commit is named.
 | Line coverage (`make coverage`) | 95.1 % of `rtl/` (4,541 of 4,774 lines) over the 43 CI runs, all of which pass |
 | `.ci/run` | Passes on a clean clone of `e829f96` (release 2.0 RTL) with an empty `HOME` in 1,683 s, beside the release-length set and coverage on the same machine (load 12 to 20); the top-level bench now builds in 95 s instead of about 18 minutes |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (3,968 measurements), one value per link per seed |
-| Forwarding latency | 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.70 to 522.74 ns, one value per run except where a link retrains or a cable moves (`faults`, `group2_faults`, `group2_link_drop`), all under 600 ns |
+| Forwarding latency | 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.70 to 522.79 ns, one value per run except where a link retrains or a cable moves (`faults`, `group2_faults`, `group2_link_drop`, one seed of `group2_restart`), all under 600 ns |
 | Drift | `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub |
 | Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `group2_full_rate` with both groups at `E = 4`: one latency per group (521.843 ns at the pins) over 33,112 group-2 frames; `two_hubs` passes all 4 seeds at 20 power cycles |
 | Parent clock relocks | `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
 | Second group under a parent | `two_hubs_group2`, 2 seeds at `E = 5` over 2,000 us: 1,608 to 1,610 result pairs back at each parent and no upstream eye centre moves |
+| Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 970 to 1,160 ps from the hub's instant |
+| Release-length set (`make sim`) | 125 of 127 runs pass; the two misses are listed (Open) |
 | Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17 and F18 have covering tests, each seen to fail on the design before its fix or on a planted fault; G1 to G5 have covering tests, and those of G1 and G3 failed on release 2.0 candidates before their fixes (`doc/design_review.rst`) |
 | Synthesis repeats (`make synth-twice`) | Two syntheses from scratch of release 2.0 gave netlists identical apart from source directories (466 modules, 105,111 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
-| Units alone (`make ooc`, seed 1 unless named) | `merge_engine` 88.61 MHz against 83.3, `time_base` 176.80, `link_port_core` 175.19, `upstream_receiver` 183.99, the upstream crate side 169.41 and 175.69 on seeds 1 and 7, all against 166.7, on sources identical to those of `38dd5ff` (`runs/release-2.0.rst` names the commit of each run); hold met in each |
+| Units alone (`make ooc`, seed 1 unless named) | `merge_engine` 88.61 MHz against 83.3, `time_base` 176.80, `link_port_core` 175.19, `upstream_receiver` 183.99, the upstream crate side 169.41 and 175.69 on seeds 1 and 7, all against 166.7, on `38dd5ff` or on identical sources (`runs/release-2.0.rst` names the commit of each run); hold met in each |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states for one result group (`runs/model-check.rst`) and in 6,916,352 and 2,065,320 states for two (`doc/verification.rst`); not run again on this release's machine, which lacks `rumur` |
 
@@ -187,6 +189,11 @@ Release 2.0 (`38dd5ff`) unless another commit is named.
   the request from the type symbol, about 140 bits earlier, is the fix and
   is not built. No release-length case drifts a 100 ns parent cable in
   both directions.
+- **Release-length misses** (listed in `tests/known_failures.txt`):
+  `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
+  over the one-bit spread figure but within the 2,500 ps that each crate's
+  whole-bit rounding and one-way measurement allow (specification, one-bit
+  limit).
 - **`parent_clocks` alone** has no out-of-context figure, because nextpnr
   aborts routing it; its own paths on the full device have 0.756 ns of
   slack or more on every seed.

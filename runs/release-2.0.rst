@@ -202,7 +202,12 @@ equivalents with the hierarchy kept (release 1.3 56,643).
 Simulations and checks
 ----------------------
 
-The release-length set (``make sim``) ran all 127 runs: 125 passed and 2 failed, and the ``clock_phase`` comparison of two runs passed, so the runner reports 126 passed, 2 failed. The two failures are the listed trigger spreads of seeds 43 and 44, with the figures of release 1.3 (2,034 and 2,126 ps across the crates, within 1,119 and 1,160 ps of the hub instant):
+The release-length set (``make sim``) ran all 127 runs: 125 passed and 2
+failed, and the ``clock_phase`` comparison of two runs passed, so the
+runner reports 126 passed, 2 failed. The two failures are the listed
+trigger spreads of seeds 43 and 44, with the figures of release 1.3 (2,034
+and 2,126 ps across the crates, within 1,119 and 1,160 ps of the hub
+instant):
 
 ::
 

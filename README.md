@@ -62,13 +62,15 @@ another commit.
 `clk_link` is met on all four seeds (137.04, 126.86, 134.61 and 130.36
 MHz), with every other clock, hold, the crossing check and the RGMII
 budget, and the bitstream packs. The merge engine is 1.0942 times release
-1.3's size with no block RAM added, inside the customer's tenth.
-The release-length set passes 125 of its 127 runs, the two misses being the listed trigger spreads of seeds 43 and 44, and line coverage is 95.1 %.
+1.3's size with no block RAM added, inside the customer's tenth. The
+release-length set passes 125 of its 127 runs, the two misses being the
+listed trigger spreads of seeds 43 and 44, and line coverage is 95.1 %.
 
 Open in release 2.0: the align-request deadline toward the parent, whose
 design fix is not built, so a 100 ns parent cable keeps only 3 bits of
-margin at the trained slip; the two listed trigger spreads; the device figures that the I/O
-budgets assume. Open and Known issues below give the whole list.
+margin at the trained slip; the two listed trigger spreads; the device
+figures that the I/O budgets assume. Open and Known issues below give the
+whole list.
 
 Earlier releases:
 

@@ -799,7 +799,11 @@ Between the receive side and ``upstream_crate_side`` every signal is in
 ``clk_link``. The receive side hands over every parent frame that it
 accepts (``rx_frame_valid``, ``rx_frame``, ``rx_frame_time``) and whether it
 is up, and takes the parent's slot numbers, align period, epoch length and
-origin in return.
+origin in return. Each frame's type byte goes over 36 ticks ahead of the
+frame, as soon as the comma and the type symbol have decoded cleanly
+(``rx_type_valid``, ``rx_type_align``, and ``rx_type_time``, the low 24
+bits of the frame's start time), so that the parent's align request is
+known in time over a 100 ns cable.
 
 Merge engine
 ------------
@@ -1118,7 +1122,13 @@ arrival counter in the next tick and taken in the tick after that, so what
 it carries counts from three ticks after delivery. Accepted frames leave
 their align request in an eight-entry ring indexed by the low bits of the
 arrival counter, which is where the decision looks for the parent's frame
-``n``. The ring index of frame ``n`` and whether that frame can already
+``n``. A type symbol writes its request into the same ring through the
+same two stages, ahead of its frame. It is matched by its start time to
+the arrival counter's frame or to the next one, because it can come
+before the counter gives up on the frame before. The counter clears the
+entry two ahead of itself at each step, so the next frame's entry is
+always empty or filled by its own type symbol, and the decision reads an
+entry when frame ``n`` is at most one frame ahead of the counter. The ring index of frame ``n`` and whether that frame can already
 have arrived are kept in registers that step with the two counters, and
 the entry itself is read into registers a tick ahead, with a write to it
 in the same tick passed straight on. The index only moves with a step or

@@ -132,7 +132,10 @@ module link_port_core
     .frame_tick_zero(),
     /* verilator lint_on PINCONNECTEMPTY */
     .frame_done, .frame_accepted, .frame_code_error, .frame_disparity_error, .frame_crc_error,
-    .frame, .frame_start_tick
+    .frame, .frame_start_tick,
+    /* verilator lint_off PINCONNECTEMPTY */
+    .type_done(), .type_ok(), .type_byte(), .type_start_tick()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Eye tracker

@@ -40,7 +40,13 @@ module link_receiver
   output logic        frame_disparity_error,
   output logic        frame_crc_error,
   output frame_t      frame,
-  output logic [23:0] frame_start_tick
+  output logic [23:0] frame_start_tick,
+
+  // Type symbol of the frame in progress, 36 ticks ahead of frame_done
+  output logic        type_done,
+  output logic        type_ok,
+  output logic [7:0]  type_byte,
+  output logic [23:0] type_start_tick
 );
 
   // Raw history, oldest word in the low bits
@@ -274,6 +280,20 @@ module link_receiver
       end
     end
   end
+
+  // Type symbol with the comma before it, handed on at once
+  always_ff @(posedge clk) begin
+    if (rst)
+      type_done <= 1'b0;
+    else
+      type_done <= decoded_valid && decoded_index == 4'd1;
+    if (decoded_valid && decoded_index == 4'd1) begin
+      type_ok <= !code_bad && !disparity_bad && decoded_known && !decoded_comma && decoded_ok;
+      type_byte <= decoded_data;
+    end
+  end
+
+  assign type_start_tick = assembled_start_tick;
 
   // Accept decision a tick after the last code group
   frame_t assembled;

@@ -19,6 +19,9 @@ module upstream_crate_side
   input  frame_t       rx_frame,
   input  logic [47:0]  rx_frame_time,
   input  logic         rx_frame_error,
+  input  logic         rx_type_valid,
+  input  logic         rx_type_align,
+  input  logic [23:0]  rx_type_time,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         rx_slot_known,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -92,6 +95,11 @@ module upstream_crate_side
   // Whether x + y == z, without a carry chain. The sum matches exactly when
   // every bit's x ^ y ^ z is the carry that the bit below would give if
   // the sum matched there.
+  function automatic logic close_to_grid(input logic [NEAR-1:0] difference);
+    return difference[NEAR-1] ? (&difference[NEAR-1:6] && difference[5:0] >= 6'(64 - GRID_TOLERANCE_BITS))
+                              : (difference[NEAR-1:6] == '0 && difference[5:0] <= 6'(GRID_TOLERANCE_BITS));
+  endfunction
+
   function automatic logic sum_equals(input logic [15:0] x, input logic [15:0] y, input logic [15:0] z);
     logic [15:0] carry;
     carry = {(x[14:0] & y[14:0]) | ((x[14:0] | y[14:0]) & ~z[14:0]), 1'b0};
@@ -164,9 +172,34 @@ module upstream_crate_side
     frame_valid <= !rst_link && rx_valid_q;
     window_lost <= !rst_link && rx_window_lost_q;
     arrival_error <= arrival_difference;
-    arrival_close <= arrival_difference[NEAR-1] ? (&arrival_difference[NEAR-1:6] && arrival_difference[5:0] >= 6'(64 - GRID_TOLERANCE_BITS))
-                                                : (arrival_difference[NEAR-1:6] == '0 && arrival_difference[5:0] <= 6'(GRID_TOLERANCE_BITS));
+    arrival_close <= close_to_grid(arrival_difference);
   end
+
+  // Type symbols ahead of their frames
+  // A type symbol is matched to the arrival grid by its start time in the
+  // tick after it arrives, and its align request is written to the ring in
+  // the tick after that, the same stages as a whole frame.
+  logic            type_valid_q;
+  logic            type_align_q;
+  logic [NEAR-1:0] type_time_q;
+  logic [NEAR-1:0] type_difference;
+  logic            type_here;
+  logic            type_next;
+  logic            early_write;
+  logic [2:0]      early_index;
+  logic            early_align;
+
+  always_ff @(posedge clk_link) begin
+    type_valid_q <= !rst_link && rx_type_valid && rx_up;
+    if (rx_type_valid) begin
+      type_align_q <= rx_type_align;
+      type_time_q <= rx_type_time;
+    end
+  end
+
+  assign type_difference = type_time_q - arrival_time;
+  assign type_here = close_to_grid(type_difference);
+  assign type_next = close_to_grid(type_difference - NEAR'(FRAME_BITS));
 
   // Grid, numbering and schedule state
   logic        numbered;
@@ -233,6 +266,15 @@ module upstream_crate_side
   assign delay_due = delay_pending && numbered && delay_match;
 
   assign ring_index = seed_now ? arrival_seq + 3'd1 : arrival_seq;
+
+  // The ring index is taken against the grid as it stands, so a step in the
+  // same tick does not move it. A seed empties the ring, so a type symbol
+  // matched in the tick of a seed is dropped.
+  always_ff @(posedge clk_link) begin
+    early_write <= !rst_link && rx_up_q && type_valid_q && seeded && !seed_now && (type_here || type_next);
+    early_index <= type_here ? arrival_seq : arrival_seq + 3'd1;
+    early_align <= type_align_q;
+  end
   assign tx_number_next = arrival_number[NUMBER-1:0] + {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
 
   // Schedule arithmetic, settled three ticks after every step
@@ -390,7 +432,7 @@ module upstream_crate_side
   logic        head_valid;
   logic        head_align;
   logic        head_lost;
-  logic        tx_behind;
+  logic        tx_reach;
   logic [7:0]  tx_ahead_next;
   logic        request_known;
   logic        align_pair;
@@ -401,11 +443,12 @@ module upstream_crate_side
   logic [47:0] adopted_delta;
   logic [15:0] change_count;
 
-  // Both neighbours of the count and whether each is behind are worked out
-  // from the register, so the steps only pick one
+  // Both neighbours of the count and whether each is at most one frame
+  // ahead are worked out from the register, so the steps only pick one.
+  // One frame ahead is in reach because its type symbol can be in.
   logic [7:0] ahead_up;
   logic [7:0] ahead_down;
-  logic       behind_next;
+  logic       reach_next;
 
   assign ahead_up = tx_ahead + 8'd1;
   assign ahead_down = tx_ahead - 8'd1;
@@ -414,19 +457,19 @@ module upstream_crate_side
     case ({advance_tx, advance_arrival})
       2'b10: begin
         tx_ahead_next = ahead_up;
-        behind_next = ahead_up[7] || tx_ahead == 8'hFF;
+        reach_next = ahead_up[7] || tx_ahead == 8'hFF || tx_ahead == 8'h00;
       end
       2'b01: begin
         tx_ahead_next = ahead_down;
-        behind_next = ahead_down[7] || tx_ahead == 8'h01;
+        reach_next = ahead_down[7] || tx_ahead == 8'h01 || tx_ahead == 8'h02;
       end
       default: begin
         tx_ahead_next = tx_ahead;
-        behind_next = tx_ahead[7] || tx_ahead == 8'h00;
+        reach_next = tx_ahead[7] || tx_ahead == 8'h00 || tx_ahead == 8'h01;
       end
     endcase
   end
-  assign request_known = tx_behind && head_valid;
+  assign request_known = tx_reach && head_valid;
 
   // The ring entry of frame n and whether it is due are kept in registers
   // beside the count, which keeps the ring lookup off the decision's path.
@@ -436,10 +479,10 @@ module upstream_crate_side
   always_ff @(posedge clk_link)
     if (rst_link || (frame_valid && seed_now)) begin
       tx_ahead <= 8'd0;
-      tx_behind <= 1'b1;
+      tx_reach <= 1'b1;
     end else begin
       tx_ahead <= tx_ahead_next;
-      tx_behind <= behind_next;
+      tx_reach <= reach_next;
     end
   // A change is known frames ahead, so its pair can be registered
   always_ff @(posedge clk_link)
@@ -630,7 +673,7 @@ module upstream_crate_side
         arrival_time <= arrival_time + NEAR'(FRAME_BITS);
         arrival_number <= arrival_number + 40'd1;
         arrival_seq <= arrival_seq + 3'd1;
-        ring_valid[arrival_seq + 3'd1] <= 1'b0;
+        ring_valid[arrival_seq + 3'd2] <= 1'b0;
         age_stale <= 1'b1;
       end
 
@@ -647,6 +690,13 @@ module upstream_crate_side
         echo_pending <= 1'b0;
       if (advance_tx)
         tx_seq <= tx_seq + 3'd1;
+
+      // A type symbol ahead of its frame
+      if (early_write) begin
+        ring_valid[early_index] <= 1'b1;
+        ring_align[early_index] <= early_align;
+        ring_lost[early_index] <= 1'b0;
+      end
 
       // A parent frame spoiled by our own probe is taken as align-requested,
       // because the parent asks for align frames in the same slots. Our
@@ -739,9 +789,11 @@ module upstream_crate_side
   // after a move is never used.
   logic head_at_arrival;
   logic head_after_arrival;
+  logic head_cleared;
 
   assign head_at_arrival = arrival_seq == tx_seq;
   assign head_after_arrival = arrival_seq + 3'd1 == tx_seq;
+  assign head_cleared = arrival_seq + 3'd2 == tx_seq;
 
   always_ff @(posedge clk_link) begin
     head_valid <= ring_valid[tx_seq];
@@ -750,8 +802,13 @@ module upstream_crate_side
     if (rst_link) begin
       head_valid <= 1'b0;
     end else if (rx_up_q) begin
-      if (advance_arrival && head_after_arrival)
+      if (advance_arrival && head_cleared)
         head_valid <= 1'b0;
+      if (early_write && early_index == tx_seq) begin
+        head_valid <= 1'b1;
+        head_align <= early_align;
+        head_lost <= 1'b0;
+      end
       if (window_lost && !frame_valid && seeded && head_at_arrival) begin
         head_valid <= 1'b1;
         head_align <= 1'b0;

@@ -40,6 +40,9 @@ module upstream_receiver
   output frame_t       rx_frame,
   output logic [47:0]  rx_frame_time,
   output logic         rx_frame_error,
+  output logic         rx_type_valid,
+  output logic         rx_type_align,
+  output logic [23:0]  rx_type_time,
   output logic         rx_up,
   output logic         rx_slot_known,
   output logic         rx_align_window,
@@ -133,6 +136,12 @@ module upstream_receiver
   logic        frame_code_error;
   logic        frame_disparity_error;
   logic        frame_crc_error;
+  logic        type_done;
+  logic        type_ok;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]  type_byte;
+  logic [23:0] type_start_tick;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   link_receiver #(.GRID_START_TICK(0), .FROM_HUB(1'b1)) receiver (
     .clk(clk_link), .rst(rst_link),
@@ -140,7 +149,7 @@ module upstream_receiver
     .search, .grid_mode(1'b0), .locked, .bit_delay,
     .aligned_word, .aligned_previous, .frame_tick, .frame_tick_zero,
     .frame_done, .frame_accepted, .frame_code_error, .frame_disparity_error, .frame_crc_error,
-    .frame, .frame_start_tick
+    .frame, .frame_start_tick, .type_done, .type_ok, .type_byte, .type_start_tick
   );
 
   // Eye tracker, on the parent's align frames
@@ -605,6 +614,13 @@ module upstream_receiver
   assign rx_frame = frame;
   assign rx_frame_time = {time_tick[45:24], frame_start_tick, 2'b00} - {21'd0, tick_borrow, 10'd0, frame_lag};
   assign rx_align_window = window_frame;
+
+  // The type symbol goes to the crate side 144 bits ahead of its frame, so
+  // that an align request is known in time over a long parent cable. Only
+  // the low bits of its start time are needed there.
+  assign rx_type_valid = type_done && locked && type_ok;
+  assign rx_type_align = type_byte[7];
+  assign rx_type_time = {type_start_tick[21:0], 2'b00} - {8'd0, frame_lag};
 
   assign rx_slot_known = slot_known;
 

@@ -1122,8 +1122,9 @@ arrival counter in the next tick and taken in the tick after that, so what
 it carries counts from three ticks after delivery. Accepted frames leave
 their align request in an eight-entry ring indexed by the low bits of the
 arrival counter, which is where the decision looks for the parent's frame
-``n``. A type symbol writes its request into the same ring through the
-same two stages, ahead of its frame. It is matched by its start time to
+``n``. A type symbol writes its request into the same ring, ahead of its
+frame, through one stage more than a frame takes, because its start time
+is first taken against the arrival counter and then matched. It is matched by its start time to
 the arrival counter's frame or to the next one, because it can come
 before the counter gives up on the frame before. The counter clears the
 entry two ahead of itself at each step, so the next frame's entry is

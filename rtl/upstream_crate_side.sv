@@ -176,13 +176,19 @@ module upstream_crate_side
   end
 
   // Type symbols ahead of their frames
-  // A type symbol is matched to the arrival grid by its start time in the
-  // tick after it arrives, and its align request is written to the ring in
-  // the tick after that, the same stages as a whole frame.
+  // A type symbol's start time is taken against the arrival grid in the
+  // tick after it arrives and matched to a frame in the tick after that,
+  // and its align request is written to the ring in the next tick, one
+  // stage more than a whole frame takes. The type symbol comes 36 ticks
+  // ahead, so the stage costs nothing.
   logic            type_valid_q;
   logic            type_align_q;
   logic [NEAR-1:0] type_time_q;
   logic [NEAR-1:0] type_difference;
+  logic            type_compared;
+  logic            type_compared_align;
+  logic [NEAR-1:0] type_offset;
+  logic [2:0]      type_seq;
   logic            type_here;
   logic            type_next;
   logic            early_write;
@@ -198,8 +204,12 @@ module upstream_crate_side
   end
 
   assign type_difference = type_time_q - arrival_time;
-  assign type_here = close_to_grid(type_difference);
-  assign type_next = close_to_grid(type_difference - NEAR'(FRAME_BITS));
+
+  // Within the tolerance of the grid frame or of the one after it
+  assign type_here = close_to_grid(type_offset);
+  assign type_next = type_offset[NEAR-1:8] == '0 &&
+                     type_offset[7:0] >= 8'(FRAME_BITS - GRID_TOLERANCE_BITS) &&
+                     type_offset[7:0] <= 8'(FRAME_BITS + GRID_TOLERANCE_BITS);
 
   // Grid, numbering and schedule state
   logic        numbered;
@@ -267,13 +277,17 @@ module upstream_crate_side
 
   assign ring_index = seed_now ? arrival_seq + 3'd1 : arrival_seq;
 
-  // The ring index is taken against the grid as it stands, so a step in the
-  // same tick does not move it. A seed empties the ring, so a type symbol
-  // matched in the tick of a seed is dropped.
+  // The grid's sequence number is kept with the offset, so a step after the
+  // compare does not move the match. A seed empties the ring, so a type
+  // symbol in flight across a seed is dropped.
   always_ff @(posedge clk_link) begin
-    early_write <= !rst_link && rx_up_q && type_valid_q && seeded && !seed_now && (type_here || type_next);
-    early_index <= type_here ? arrival_seq : arrival_seq + 3'd1;
-    early_align <= type_align_q;
+    type_compared <= !rst_link && rx_up_q && type_valid_q && seeded && !seed_now;
+    type_compared_align <= type_align_q;
+    type_offset <= type_difference;
+    type_seq <= arrival_seq;
+    early_write <= !rst_link && rx_up_q && type_compared && !seed_now && (type_here || type_next);
+    early_index <= type_here ? type_seq : type_seq + 3'd1;
+    early_align <= type_compared_align;
   end
   assign tx_number_next = arrival_number[NUMBER-1:0] + {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
 

@@ -21,6 +21,13 @@ for unit in "${units[@]}"; do
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
 done
 
+# The type symbol's hand-over to the crate side is newer than every base,
+# so its outputs are taken out of the gate and the rest is compared
+sed -i -e '/^  output logic  *\(\[23:0\] *\)\{0,1\}rx_type_\(valid\|align\|time\),$/d' -e '/^  assign rx_type_/d' \
+  "$out/gate/upstream_receiver.sv"
+[ "$(grep -c 'rx_type_' "$out/gate/upstream_receiver.sv")" -eq 0 ] \
+  || { echo "FAIL the type hand-over outputs were not all taken out"; exit 1; }
+
 # --without-moved ties the moved-window term to 0 and takes every window
 # as predicted with a known schedule, which must prove the receiver equal
 # to one that skipped moved windows and did not wait for key 0x01 (the

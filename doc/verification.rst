@@ -1176,7 +1176,12 @@ receiver whose tracker takes the request bit as clear only
 (``plant_request``) must fail. The same bench checks every compare that the
 receiver and ``parent_clocks`` register a tick before they read it against
 the direct compare, at every tick where the logic reads it, and its
-``schedule`` and ``search`` plants must fail.
+``schedule`` and ``search`` plants must fail. For every frame that it
+accepts, the receive side must have handed the type byte over exactly 36
+ticks earlier, with the frame's align request and the low bits of its
+start time. A receiver that takes the request from the wrong bit
+(``plant_type_bit``) and one that hands the type byte over with its frame
+(``plant_type_late``) must fail on that check.
 
 ``sim/unit/equivalence/run.sh`` (outside ``make unit``, because it reads
 a base commit) runs the unit benches of ``time_base`` and of the upstream
@@ -1191,7 +1196,10 @@ base commit's for all 1,024 inputs, and a copy that flips a data bit must
 differ. ``parent_clocks`` is paired with its RTL before the timer was
 narrowed (``499f56d``) on the clock bench and the receive bench. The
 receive pair against ``a84859d`` cannot match since the tracker's sample
-lag changed, and it is a listed miss. The comparison sees only what the benches drive. A planted stale
+lag changed, and it is a listed miss. The crate pair differs wherever the
+bench's return delay is too short for a frame to bring its own align
+request in time, because the current crate side takes the request from
+the type byte, so its runs are listed too. The comparison sees only what the benches drive. A planted stale
 compare of the pending return-delay frame was not seen by them, so that
 change is equal by the argument in the design document, not by this run.
 
@@ -1205,6 +1213,22 @@ from four ticks earlier, and its ``every_epoch_tick`` run, which checks
 the compare in every tick, must fail. The trigger queue's registered
 full flag was proved equal to the previous one with Yosys ``equiv_induct``
 by hand.
+
+The same bench hands each parent frame's type byte over 36 ticks ahead of
+the frame, except in half the frames lost to a probe, whose type symbol
+is taken as spoiled. A parent align request counts from three ticks after
+either hand-over, and every frame we send must follow from that. The
+script steps ``R`` from 200 down to 0 and back, one value every four
+frames, far below the 140 to 143 bits from which the frame alone comes
+in time, and every run must honour at least one request through the type
+byte alone. With the bench's usual hand-over, 48 to 51 bits after the
+frame's last bit, every request is known at any ``R``. The
+``receive_lag`` runs hand frames over 84 to 87 bits after their last bit,
+as late as the receive side at the trained slip, and there requests are
+honoured from ``R`` = 32 to 35, which is always the type byte's lag at
+the pin less 48 bits. A crate side that writes the type byte into the
+ring entry of the frame before (``plant_early_entry``) and one that never
+writes it (``plant_early_off``) must fail.
 
 Since the sync time is taken from the tick counter, the ``time_base`` run
 fails with one mismatch and is listed in ``tests/known_failures.txt``. At

@@ -59,6 +59,10 @@ build_plant plain_request "s/\.EITHER_REQUEST(1'b1)/.EITHER_REQUEST(1'b0)/"
 build_plant unslipped_lag "s|TRACKER_LAG = SAMPLE_LAG + SLIP_START / 4;|TRACKER_LAG = SAMPLE_LAG;|"
 # A receiver that skips the windows a merged slot moved past their boundary
 build_plant moved_skipped "s/: moved_here);/: 1'b0);/"
+# A receiver that hands over bit 6 of the type byte as the align request,
+# and one that hands the type byte over only with its whole frame
+build_plant type_bit "s/assign rx_type_align = type_byte\[7\];/assign rx_type_align = type_byte[6];/"
+build_plant type_late "s/assign rx_type_valid = type_done && locked/assign rx_type_valid = frame_done \&\& locked/"
 
 build tb_clock_registers "$rtl/clock_registers.sv" "$here/tb_clock_registers.sv"
 build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" \
@@ -70,6 +74,7 @@ build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl
 # FAIL line; a run that must fail reports MESSAGE from EXPECT (fail:MESSAGE)
 bench=tb_upstream_receive
 bench_binary=
+passed_receive_logs=()
 
 run() {
   local label=$1 expect=$2; shift 2
@@ -81,6 +86,10 @@ run() {
   if [ "$expect" = pass ]; then
     if [ "$status" -eq 0 ] && grep -q '^PASS ' "$log" && ! grep -q '^FAIL' "$log"; then
       echo "pass $label $(grep -E '^arrival' "$log" || true)"
+      if [ "$bench" = tb_upstream_receive ] && [ -z "$bench_binary" ]; then
+        echo "  $(grep -E '^type hand-overs checked' "$log")"
+        passed_receive_logs+=("$log")
+      fi
     else
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
@@ -144,7 +153,27 @@ run plant_sample_lag "fail:tick [0-9]+: word tagged [0-9]+ at tap [0-9]+ was sam
 bench_binary=$out/moved_skipped/obj/tb_upstream_receive
 run plant_moved_skipped "fail:parent window at slot [0-9]+ not used" "${quiet[@]}" +verilator+seed+3 \
   +ticks=200000 +drift=0.03 +epoch_length=5 +align_period=16
+bench_binary=$out/type_bit/obj/tb_upstream_receive
+run plant_type_bit "fail:type hand-over at tick [0-9]+: align" "${quiet[@]}" +verilator+seed+3 +ticks=30000 +window_request
+bench_binary=$out/type_late/obj/tb_upstream_receive
+run plant_type_late "fail:type hand-over missing 36 ticks before" "${quiet[@]}" +verilator+seed+1 +ticks=30000
 bench_binary=
+
+# Type symbol's last bit at the pin to rx_type_valid over the passing
+# receive runs, by slip
+if [ "${#passed_receive_logs[@]}" -eq 0 ] ||
+   ! grep -q "^type symbol's last bit .* at slip 32 " "${passed_receive_logs[@]}"; then
+  echo "FAIL no type hand-over timed at slip 32"; failures=$((failures + 1))
+else
+  grep -h "^type symbol's last bit" "${passed_receive_logs[@]}" | awk '
+    { slip = $(NF - 3); low = $(NF - 9); high = $(NF - 7)
+      if (!(slip in lowest) || low < lowest[slip]) lowest[slip] = low
+      if (!(slip in highest) || high > highest[slip]) highest[slip] = high
+      frames[slip] += $(NF - 1) }
+    END { for (slip in frames)
+            printf "type symbol'"'"'s last bit at the pin to rx_type_valid: %.1f to %.1f bits at slip %d over %d frames\n",
+                   lowest[slip], highest[slip], slip, frames[slip] }' | sort -t" " -k16n
+fi
 
 # Clock and loss registers
 bench=tb_clock_registers

@@ -319,6 +319,8 @@ module tb_upstream_receive;
   logic rx_frame_valid, rx_frame_error, rx_up, rx_slot_known, rx_align_window;
   frame_t rx_frame;
   logic [47:0] rx_frame_time;
+  logic rx_type_valid, rx_type_align;
+  logic [23:0] rx_type_time;
   logic parent_slot_valid = 1'b0;
   logic [39:0] parent_slot = '0;
   logic [3:0] state_code;
@@ -337,6 +339,7 @@ module tb_upstream_receive;
     .delay_loadn, .delay_move, .delay_direction,
     .enable(1'b1), .retrain, .clear_counters(1'b0),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
+    .rx_type_valid, .rx_type_align, .rx_type_time,
     .rx_align_window, .parent_slot_valid, .parent_slot,
     .parent_align_period(16'(align_period)), .parent_epoch_length(16'(epoch_length)),
     .parent_epoch_origin(told_origin), .parent_epoch_known, .parent_epoch_loaded,
@@ -483,6 +486,8 @@ module tb_upstream_receive;
         error_bits = real'(rx_frame_time) - truth;
         if (plant == "latency") error_bits += 1.0;
         accept_bits = ($realtime - sent_time[slot]) / real'(BIT_PS) - 160.0;
+        if (type_seen_at.exists(now - TYPE_AHEAD_TICKS))
+          note_type_lag(int'(slip), (type_seen_at[now - TYPE_AHEAD_TICKS] - sent_time[slot]) / real'(BIT_PS) - 20.0);
         if (error_bits > error_high) error_high = error_bits;
         if (error_bits < error_low) error_low = error_bits;
         if ($test$plusargs("verbose"))
@@ -521,6 +526,62 @@ module tb_upstream_receive;
         $display("FAIL frame rejected at tick %0d, up since %0d, parent frame %0d", now, up_since,
                  receiver.candidate - 3);
     end
+  end
+
+  // Type byte hand-over
+  // Every accepted frame's type byte must have gone over exactly 36 ticks
+  // ahead of it, with the same align request and the low 24 bits of its
+  // start time. The lag from the type symbol's last bit (frame bit 19) at
+  // the pin is kept per slip, because each bit of slip adds a bit.
+  localparam int TYPE_AHEAD_TICKS = 36;
+  logic        type_seen_align [longint];
+  logic [23:0] type_seen_time [longint];
+  realtime     type_seen_at [longint];
+  int type_checked = 0;
+  int type_requests = 0;
+  int type_faults = 0;
+  real type_low [int];
+  real type_high [int];
+  int type_timed [int];
+
+  function automatic void note_type_lag(int slip_bits, real lag);
+    if (!type_timed.exists(slip_bits)) begin
+      type_timed[slip_bits] = 0;
+      type_low[slip_bits] = lag;
+      type_high[slip_bits] = lag;
+    end
+    type_timed[slip_bits]++;
+    if (lag < type_low[slip_bits]) type_low[slip_bits] = lag;
+    if (lag > type_high[slip_bits]) type_high[slip_bits] = lag;
+  endfunction
+
+  always @(posedge clk_link) begin
+    longint typed;
+    typed = now - TYPE_AHEAD_TICKS;
+    if (rx_type_valid) begin
+      type_seen_align[now] = rx_type_align;
+      type_seen_time[now] = rx_type_time;
+      type_seen_at[now] = $realtime;
+    end
+    if (rx_frame_valid) begin
+      type_checked++;
+      if (rx_frame.align_request) type_requests++;
+      if (!type_seen_at.exists(typed)) begin
+        type_faults++;
+        if (type_faults < 5)
+          $display("FAIL type hand-over missing 36 ticks before the frame accepted at tick %0d (kind %02h)",
+                   now, rx_frame.kind);
+      end else if (type_seen_align[typed] !== rx_frame.align_request || type_seen_time[typed] !== rx_frame_time[23:0]) begin
+        type_faults++;
+        if (type_faults < 5)
+          $display("FAIL type hand-over at tick %0d: align %0d time %0d, frame accepted at tick %0d: align %0d time %0d",
+                   typed, type_seen_align[typed], type_seen_time[typed], now, rx_frame.align_request,
+                   rx_frame_time[23:0]);
+      end
+    end
+    type_seen_align.delete(typed - 4);
+    type_seen_time.delete(typed - 4);
+    type_seen_at.delete(typed - 4);
   end
 
   // Every parent window must be used while the receive side is up
@@ -742,6 +803,11 @@ module tb_upstream_receive;
              fifo_starts, windows_used, checked_windows, coincidence);
     $display("parent windows owed %0d, missed %0d", windows_owed, windows_missed);
     $display("last bit at the pin to rx_frame_valid: %0.1f bits", accept_bits);
+    foreach (type_timed[slip_bits])
+      $display("type symbol's last bit at the pin to rx_type_valid: %0.1f to %0.1f bits at slip %0d over %0d frames",
+               type_low[slip_bits], type_high[slip_bits], slip_bits, type_timed[slip_bits]);
+    $display("type hand-overs checked against %0d accepted frames, %0d with the align request, %0d wrong",
+             type_checked, type_requests, type_faults);
     $display("arrival time less truth: %0.2f to %0.2f bits over %0d frames", error_low, error_high,
              frames_checked);
     $display("words checked against their sample tag: %0d, sampled elsewhere: %0d", tag_checks, tag_mismatches);
@@ -785,6 +851,10 @@ module tb_upstream_receive;
     if (lagged_mismatches != 0 || lagged_reads == 0) begin
       $display("FAIL %0d of %0d registered schedule reads differ from the direct compare",
                lagged_mismatches, lagged_reads);
+      errors++;
+    end
+    if (type_faults != 0 || type_checked == 0) begin
+      $display("FAIL type hand-over wrong for %0d of %0d accepted frames", type_faults, type_checked);
       errors++;
     end
     if (tag_mismatches != 0 || tag_checks == 0) begin

@@ -15,8 +15,16 @@ module tb_upstream_crate_side;
   localparam int JUMP_FRAME = 380;
   localparam int DOWN_FRAME = 410;
   localparam int UP_FRAME = 416;
-  localparam int ACCEPT_LAG_BITS = 40;
-  localparam int KNOWN_FROM_R = 99 + ACCEPT_LAG_BITS;
+  localparam int TYPE_AHEAD_TICKS = 36;
+  localparam int SWEEP [29] = '{150, 100, 60, 50, 48, 46, 45, 44, 43, 42, 41, 40, 38, 36, 35, 34, 33, 32, 31,
+                                30, 28, 24, 16, 8, 4, 2, 1, 0, 100};
+
+  // A frame is handed over accept_lag bits after its last bit reached our
+  // pin (+accept_lag, 40 unless told), and its type byte 36 ticks earlier.
+  // A request handed over with the type byte is in force at the decision
+  // from R = accept_lag - 44 up to 3 bits more, by the arrival phase.
+  int accept_lag = 40;
+  int known_from_r = 0;
 
   string plant = "";
   int errors = 0;
@@ -85,6 +93,9 @@ module tb_upstream_crate_side;
   logic        rx_frame_valid = 1'b0;
   logic        rx_frame_error = 1'b0;
   logic        rx_align_window = 1'b0;
+  logic        rx_type_valid = 1'b0;
+  logic        rx_type_align = 1'b0;
+  logic [23:0] rx_type_time = '0;
   frame_t      rx_frame = '0;
   logic [47:0] rx_frame_time = '0;
   logic        rx_up = 1'b0;
@@ -107,6 +118,7 @@ module tb_upstream_crate_side;
   upstream_crate_side dut (
     .clk_link, .rst_link,
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up,
+    .rx_type_valid, .rx_type_align, .rx_type_time,
     .rx_slot_known(1'b0), .rx_align_window,
     .parent_phase_valid(1'b1), .parent_subbit_residual_ps(16'hFF9C),
     .parent_slot_valid, .parent_slot, .parent_slot_start_time, .parent_align_period,
@@ -214,6 +226,7 @@ module tb_upstream_crate_side;
   longint arrival [FRAMES];
   longint drift [FRAMES];
   longint accept_tick [FRAMES];
+  longint type_tick [FRAMES];
   longint arrival_base;
   int     return_delay_from [$];
   int     return_delay_value [$];
@@ -224,6 +237,12 @@ module tb_upstream_crate_side;
   function automatic bit lost_in_probe(input int k);
     return probe_loss && k >= 100 && k < 290 && script[k].kind == hub_pkg::HT_IDLE &&
            ((script[k].align_request && slot_of(k) % 48 < 16) || k == 280 || k == 288);
+  endfunction
+
+  // A probe spoils the type symbol of the odd frames among them, so only
+  // the even ones hand their type byte over
+  function automatic bit type_lost(input int k);
+    return lost_in_probe(k) && k % 2 == 1;
   endfunction
 
   function automatic longint slot_of(input int k);
@@ -264,12 +283,15 @@ module tb_upstream_crate_side;
   initial begin
     arrival_base = 300 + ($urandom % 160);
     void'($value$plusargs("plant=%s", plant));
+    void'($value$plusargs("accept_lag=%d", accept_lag));
+    known_from_r = accept_lag < 41 ? 0 : accept_lag - 41;
     link_reset = $test$plusargs("link_reset");
     probe_loss = $test$plusargs("probe_loss");
     for (int k = 0; k < FRAMES; k++) begin
       arrival[k] = arrival_base + 160 * k + (k >= JUMP_FRAME ? 80 : 0);
       drift[k] = (k >= 300 && k < 340) ? 2 : (k >= 340 && k < 360) ? -3 : 0;
       script[k].align_request = (slot_of(k) % 16 == 4) || (slot_of(k) % 16 == 5);
+      type_tick[k] = -1;
       set_frame(k, hub_pkg::HT_IDLE, 48'd0, 48'd0);
     end
     set_frame(5, hub_pkg::HT_CONFIG, 48'h02, 48'd1);
@@ -283,6 +305,13 @@ module tb_upstream_crate_side;
     sync_at(60, offset_true[0]);
     sync_at(100, offset_true[1]);
     sync_at(140, offset_true[2]);
+    // Return delays well below the frame's own reach, one every four
+    // frames. The command frame after each change carries a request, and
+    // the frame after it is left to the status and default rules.
+    foreach (SWEEP[i]) begin
+      command_delay(63 + 4 * i, SWEEP[i]);
+      script[67 + 4 * i].align_request = 1;
+    end
     command_delay(180, 199);
     command_delay(220, 202);
     set_frame(256, hub_pkg::HT_CONFIG, {40'(SLOT_BASE + 272), 8'h01}, {32'(SLOT_BASE + 272), 16'd8});
@@ -295,7 +324,7 @@ module tb_upstream_crate_side;
     sync_at(450, offset_true[2] + 16);
   end
 
-  // Each parent frame is handed over ACCEPT_LAG_BITS after its last bit
+  // Each parent frame is handed over accept_lag bits after its last bit
   // reached our pin, with the time of its first bit
   int next_frame = 0;
   int delivered_index = 0;
@@ -331,7 +360,7 @@ module tb_upstream_crate_side;
       rx_up <= 1'b1;
       back_tick = pin_tick + 1;
     end
-    if (next_frame < FRAMES && 4 * pin_tick >= arrival[next_frame] + 160 + ACCEPT_LAG_BITS) begin
+    if (next_frame < FRAMES && 4 * pin_tick >= arrival[next_frame] + 160 + accept_lag) begin
       if (lost_in_probe(next_frame)) begin
         rx_frame_error <= 1'b1;
         rx_align_window <= plant != "probe";
@@ -343,6 +372,21 @@ module tb_upstream_crate_side;
       accept_tick[next_frame] = pin_tick + 1;
       delivered_index <= next_frame;
       next_frame++;
+    end
+  end
+
+  // Type bytes 36 ticks ahead of their frames
+  int next_type = 0;
+  always @(posedge clk_link) begin
+    rx_type_valid <= 1'b0;
+    if (next_type < FRAMES && 4 * pin_tick >= arrival[next_type] + 160 + accept_lag - 4 * TYPE_AHEAD_TICKS) begin
+      if (!type_lost(next_type)) begin
+        rx_type_valid <= 1'b1;
+        rx_type_align <= script[next_type].align_request;
+        rx_type_time <= 24'(arrival[next_type] + drift[next_type]);
+        type_tick[next_type] = pin_tick + 1;
+      end
+      next_type++;
     end
   end
 
@@ -476,6 +520,15 @@ module tb_upstream_crate_side;
     return accept_tick[setting_frame] + 3 <= decision_of(k);
   endfunction
 
+  // The align request also counts from three ticks after the type byte
+  function automatic bit type_in_force(input int k);
+    return type_tick[k] >= 0 && type_tick[k] + 3 <= decision_of(k);
+  endfunction
+
+  function automatic bit request_known(input int k);
+    return in_force(k, k) || type_in_force(k);
+  endfunction
+
   function automatic bit is_pair(input int k);
     foreach (return_delay_from[i])
       if (k == return_delay_from[i] || k == return_delay_from[i] - 1)
@@ -487,6 +540,9 @@ module tb_upstream_crate_side;
   int statuses_seen = 0;
   int results_seen = 0;
   int aligns_requested = 0;
+  int early_honoured = 0;
+  int lowest_honoured = -1;
+  int highest_missed = -1;
 
   // Frames are numbered from the first ping, and again after the grid
   // jump and after the receive side comes back
@@ -521,6 +577,7 @@ module tb_upstream_crate_side;
       bit comma;
       bit good;
       bit known;
+      bit is_align;
       logic [6:0] expected;
       logic [6:0] fallback;
       longint start;
@@ -540,9 +597,27 @@ module tb_upstream_crate_side;
       // Rules in order
       training = k < DOWN_FRAME ? !in_force(50, k) : !in_force(420, k);
       results = numbered(k) && in_force(256, k) && in_force(258, k) && k - 272 >= 8 && (k - 272) % 8 == 0;
-      known = in_force(k, k);
-      if (return_delay_for(k) >= KNOWN_FROM_R)
-        check(known, $sformatf("align request of frame %0d known in time", k));
+      known = request_known(k);
+      is_align = frame.type_byte[6:0] == hub_pkg::CT_ALIGN;
+      if (return_delay_for(k) >= known_from_r && type_tick[k] >= 0)
+        check(known && (is_align || !script[k].align_request),
+              $sformatf("align request of frame %0d known in time at R = %0d, sent 0x%02h", k,
+                        return_delay_for(k), frame.type_byte));
+      if (type_in_force(k) && !in_force(k, k) && !is_pair(k) && !training)
+        check(is_align == script[k].align_request,
+              $sformatf("early align request %0d of frame %0d at R = %0d, sent 0x%02h, type byte in tick %0d, decision in tick %0d",
+                        script[k].align_request, k, return_delay_for(k), frame.type_byte, type_tick[k],
+                        decision_of(k)));
+
+      // Requests honoured, by R
+      if (script[k].align_request && !is_pair(k) && !training && !lost_in_probe(k)) begin
+        if (is_align && (lowest_honoured < 0 || return_delay_for(k) < lowest_honoured))
+          lowest_honoured = return_delay_for(k);
+        if (!is_align && return_delay_for(k) > highest_missed)
+          highest_missed = return_delay_for(k);
+        if (is_align && !in_force(k, k))
+          early_honoured++;
+      end
       echo_waiting = echo_index < 4 && k >= pings[echo_index] && in_force(pings[echo_index], k);
       fallback = echo_waiting ? hub_pkg::CT_ECHO :
                  training ? hub_pkg::CT_ALIGN :
@@ -580,7 +655,7 @@ module tb_upstream_crate_side;
             crate_choice++;
           taken = 0;
           for (int q = crate_choice; q < k; q++)
-            taken += int'(is_pair(q) || (in_force(q, q) && script[q].align_request));
+            taken += int'(is_pair(q) || (request_known(q) && script[q].align_request));
           check(k - crate_choice <= 1 + taken, $sformatf("echo in frame %0d, a crate would use %0d", k, crate_choice));
           echo_index++;
         end
@@ -692,7 +767,7 @@ module tb_upstream_crate_side;
     register_access(0, 16'h00B1, 32'd0, value, unmapped);
     check(value == (link_reset ? 32'd0 : 32'd1), $sformatf("UP_RENUMBERS %0d", value));
     register_access(0, 16'h00AF, 32'd0, value, unmapped);
-    check(value == (link_reset ? 32'd0 : 32'd3), "UP_DELAY_CHANGES");
+    check(value == (link_reset ? 32'd0 : 32'(return_delay_value.size())), $sformatf("UP_DELAY_CHANGES %0d", value));
     register_access(0, 16'h00AD, 32'd0, value, unmapped);
     check(value == 32'h0001_FF9C, "UP_RESIDUAL");
     register_access(0, 16'h00B2, 32'd0, value, unmapped);
@@ -707,9 +782,16 @@ module tb_upstream_crate_side;
     check(echoes_seen == 4 && statuses_seen > 10 && results_seen > 10 && aligns_requested > 20,
           $sformatf("coverage: %0d echoes, %0d status, %0d results, %0d align requests", echoes_seen,
                     statuses_seen, results_seen, aligns_requested));
+    check(early_honoured > 0, "no align request honoured through the type byte alone");
 
     $display("arrival phase %0d bits, %0d checks, %0d echoes, %0d status, %0d results, %0d align requests, acknowledge after %0d cycles at most",
              arrival_base % 160, checks, echoes_seen, statuses_seen, results_seen, aligns_requested, slowest_ack);
+    // Hand-over as the receive bench measures it, to the clk_link edge
+    // that takes it, which opens the pin tick after the hand-over tick
+    $display("hand-over %0d bits after the frame's last bit at the pin, %0d after the type symbol's (accept lag %0d)",
+             4 * (accept_tick[200] + 1) - arrival[200] - 160, 4 * (type_tick[200] + 1) - arrival[200] - 20, accept_lag);
+    $display("align requests honoured from R = %0d, missed up to R = %0d, %0d honoured through the type byte alone, known from R = %0d at any arrival phase",
+             lowest_honoured, highest_missed, early_honoured, known_from_r);
     if (errors == 0)
       $display("PASS tb_upstream_crate_side");
     else

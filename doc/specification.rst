@@ -1518,19 +1518,28 @@ results were off while it does.
 The hub decides frame ``n`` six ticks before the tick in which ``T_n``
 falls, that is 24 to 27 bits before ``T_n``. Whatever a parent frame carries
 counts from three ticks after the receive side delivers it
-(``rx_frame_valid``). Rule 2 therefore uses the align request of the
-parent's frame ``n`` only if that frame was delivered at least three ticks
-before the decision. The receive side delivers a frame 84 to 86 bits after
-its last bit at ``up_prxd`` with the slip stage at the 32 bits that
-training sets (upstream unit testbench), and each bit of slip above 32
-adds one bit. In ``two_hubs_drift`` the requests were known in time down
-to a trained ``R`` of 175 bits and missed from 174, a parent cable of
-about 105 ns. A trained ``R`` for a parent cable of 100 ns is at least 178
-bits, so such a cable keeps 3 bits of margin at the trained slip, and
-three eye changes toward a larger slip use them up. A frame whose align
-request is not known in time is treated as not requested. This happens in
-training, where ``R`` is still 0 and training mode makes nearly every frame
-an align frame anyway, and for a parent frame that was lost.
+(``rx_frame_valid``), except its align request. The receive side hands
+over each frame's type byte as soon as the type symbol has been decoded
+(``rx_type_valid``), 144 bits ahead of the whole frame, provided the comma
+and the type symbol are valid code groups with the right running
+disparity. Rule 2 uses the align request of the parent's frame ``n`` if
+its type byte was delivered at least four ticks, or the whole frame at
+least three ticks, before the decision. The request is taken before the CRC check, as a crate
+takes it, so a type byte corrupted on the cable can give one align frame
+too many or one too few. The whole frame, once accepted, writes its own
+request over the early one.
+
+The type byte is delivered 78.5 to 82.5 bits after the type symbol's
+last bit reached ``up_prxd``, with the slip stage at the 32 bits that
+training sets, and each bit of slip above 32 adds one bit (upstream unit
+testbench). With the receive side's lag, the crate side's unit testbench
+honours requests from a return delay of 36 to 40 bits, by the arrival
+phase. A parent cable of 100 ns trains an ``R`` of 178 or more, so it
+keeps 138 bits of margin, far more than the 31 bits of slip that eye
+changes can add between trainings. A frame whose align request is not
+known in time is treated as not requested. This happens in training, where
+``R`` is still 0 and training mode makes nearly every frame an align frame
+anyway, and for a parent frame whose type symbol was lost.
 
 The exception is a parent frame that the receive side fails to accept in a
 window where it probed or changed the eye. That frame is treated as

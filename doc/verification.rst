@@ -1216,8 +1216,9 @@ by hand.
 
 The same bench hands each parent frame's type byte over 36 ticks ahead of
 the frame, except in half the frames lost to a probe, whose type symbol
-is taken as spoiled. A parent align request counts from three ticks after
-either hand-over, and every frame we send must follow from that. The
+is taken as spoiled. A parent align request counts from four ticks after
+the type byte's hand-over or three ticks after the frame's, and every
+frame we send must follow from that. The
 script steps ``R`` from 200 down to 0 and back, one value every four
 frames, far below the 140 to 143 bits from which the frame alone comes
 in time, and every run must honour at least one request through the type
@@ -1225,8 +1226,7 @@ byte alone. With the bench's usual hand-over, 48 to 51 bits after the
 frame's last bit, every request is known at any ``R``. The
 ``receive_lag`` runs hand frames over 84 to 87 bits after their last bit,
 as late as the receive side at the trained slip, and there requests are
-honoured from ``R`` = 32 to 35, which is always the type byte's lag at
-the pin less 48 bits. A crate side that writes the type byte into the
+honoured from ``R`` = 36 to 40, by the arrival phase. A crate side that writes the type byte into the
 ring entry of the frame before (``plant_early_entry``) and one that never
 writes it (``plant_early_off``) must fail.
 

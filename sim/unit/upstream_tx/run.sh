@@ -44,7 +44,7 @@ build_plant() {
 
 # A type byte written to the ring entry of the frame before its own, and
 # no type byte written at all
-build_plant early_entry "s/early_index <= type_here ? arrival_seq : arrival_seq + 3'd1;/early_index <= type_here ? arrival_seq + 3'd1 : arrival_seq;/"
+build_plant early_entry "s/early_index <= type_here ? type_seq : type_seq + 3'd1;/early_index <= type_here ? type_seq + 3'd1 : type_seq;/"
 build_plant early_off "s/early_write <= !rst_link/early_write <= 1'b0 \&\& !rst_link/"
 
 # run LABEL EXPECT ARGS...: a pass needs the PASS line and no FAIL line, a

@@ -21,8 +21,9 @@ module tb_upstream_crate_side;
 
   // A frame is handed over accept_lag bits after its last bit reached our
   // pin (+accept_lag, 40 unless told), and its type byte 36 ticks earlier.
-  // A request handed over with the type byte is in force at the decision
-  // from R = accept_lag - 44 up to 3 bits more, by the arrival phase.
+  // A request handed over with the type byte counts from four ticks after
+  // it, one tick later than a frame, and is in force at the decision from
+  // R = accept_lag - 40 up to 3 bits more, by the arrival phase.
   int accept_lag = 40;
   int known_from_r = 0;
 
@@ -284,7 +285,7 @@ module tb_upstream_crate_side;
     arrival_base = 300 + ($urandom % 160);
     void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("accept_lag=%d", accept_lag));
-    known_from_r = accept_lag < 41 ? 0 : accept_lag - 41;
+    known_from_r = accept_lag < 37 ? 0 : accept_lag - 37;
     link_reset = $test$plusargs("link_reset");
     probe_loss = $test$plusargs("probe_loss");
     for (int k = 0; k < FRAMES; k++) begin
@@ -520,9 +521,9 @@ module tb_upstream_crate_side;
     return accept_tick[setting_frame] + 3 <= decision_of(k);
   endfunction
 
-  // The align request also counts from three ticks after the type byte
+  // The align request also counts from four ticks after the type byte
   function automatic bit type_in_force(input int k);
-    return type_tick[k] >= 0 && type_tick[k] + 3 <= decision_of(k);
+    return type_tick[k] >= 0 && type_tick[k] + 4 <= decision_of(k);
   endfunction
 
   function automatic bit request_known(input int k);

@@ -292,6 +292,18 @@ runs them.
        that the specification supports. Crates under both hubs must still
        fire on the parent's instant, with no error at either end.
      - C4 (drift)
+   * - ``two_hubs_long_cable``
+     - The same two hubs with the parent cables of one hub at 100 ns, the
+       longest that the specification supports. The longest of the three
+       pairs is placed at 100 ns and the other two keep their drawn skews
+       below it. The cables drift 3 ns shorter at 20 ps/us and back to
+       100 ns (16 ns each way at a release). The parent must have sent
+       align requests in each leg, every one must be answered with an
+       align frame, and crates under both hubs must fire on the parent's
+       instant after each leg. A ``parent_cable_ps`` past 100 ns fails at
+       once, and a longer cable is set only as a margin probe
+       (``+margin_probe_ps``).
+     - C4 (drift)
    * - ``two_hubs_relock``
      - The same two hubs, with the parent clock of one hub at a time lost
        for 2 us or 60 us (past the cleaner's 40 us lock delay). The cleaner
@@ -889,6 +901,19 @@ must see no change of our landing that needs a new return delay. In
 so the receive side sees no drift, while the parent's return-delay
 changes and ``Delta`` follow the cable.
 
+``two_hubs_long_cable`` puts the parent cables of hub 0 at 100 ns, which
+trains an ``R`` of 180 bits on seeds 411 and 412. Shortening the cables
+raises ``R`` one bit at a time and lengthening them back lowers it again,
+so the smallest ``R`` of the run is the trained one, at both ends of the
+drift. The parent asks for an align frame in two frames out of every 16,
+which gives about 64 requests in each CI leg and 318 at a release. As in
+``two_hubs_drift`` the receive side sees no drift, so ``UP_SLIP`` stays
+at the trained 32 and no eye change is made. The case checks the request
+deadline at the trained slip only. The release 2.0 design, which took the
+request from the whole frame, passes it at 100 ns and misses requests with
+the cable at 110 ns as a margin probe (run record "Two hubs with a 100 ns
+parent cable").
+
 ``tb_two_hubs`` holds two copies of ``tb_hub_under_parent``, each with its
 own local oscillator, cleaner (random phase, 40 us lock delay), PHY and
 host, four crates and its own parent model. The two parent models share
@@ -1052,6 +1077,9 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
      - Every crate's move across a parent clock loss taken half a bit
        larger
      - Crate move across a loss
+   * - ``requests`` in ``two_hubs_long_cable``
+     - No align request sent in either drift leg
+     - Align requests of each leg
    * - ``round_trip``, ``fire`` in ``parent_link``
      - Round trip 2 bits longer, parent instant 3 bits later
      - The parent model's own checks

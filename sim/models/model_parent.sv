@@ -70,6 +70,7 @@ module model_parent (
   longint cut_frames;
   longint landing_errors;
   longint align_misses;
+  longint align_answers;
   longint echo_errors;
   longint echo_timeouts;
   longint delay_out_of_range;
@@ -554,7 +555,9 @@ module model_parent (
         landing_errors++;
         flag_error($sformatf("child frame %0d lands %0d ps from the receive grid", number, landing));
       end
-      if (align_request_slot(number) && frame.type_byte[6:0] != CRATE_ALIGN) begin
+      if (align_request_slot(number) && frame.type_byte[6:0] == CRATE_ALIGN)
+        align_answers++;
+      else if (align_request_slot(number)) begin
         align_misses++;
         flag_error($sformatf("child frame %0d is type %02h where an align frame was requested", number,
                              frame.type_byte));
@@ -623,6 +626,7 @@ module model_parent (
     frame_errors = 0;
     landing_errors = 0;
     align_misses = 0;
+    align_answers = 0;
     echo_errors = 0;
     echo_timeouts = 0;
     delay_out_of_range = 0;

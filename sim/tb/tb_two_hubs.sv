@@ -26,6 +26,8 @@ module tb_hub_under_parent #(
   longint parent_clock_ps;
   longint parent_down_ps;
   longint parent_up_ps;
+  longint parent_length_ps = -1;
+  int     trained_return_delay;
   longint fire_log[CRATES][$];
   longint fire_offset[CRATES];
 
@@ -209,8 +211,26 @@ module tb_hub_under_parent #(
     end
   end
 
+  // A set length goes to the longest of the three parent pairs, and the
+  // other two keep their drawn skews below it
+  function automatic void place_parent_cables(longint length_ps);
+    longint longest;
+    longest = parent_down_ps;
+    if (parent_clock_ps > longest) longest = parent_clock_ps;
+    if (parent_up_ps > longest) longest = parent_up_ps;
+    parent_clock_ps += length_ps - longest;
+    parent_down_ps += length_ps - longest;
+    parent_up_ps += length_ps - longest;
+    if (parent_clock_ps < 0) parent_clock_ps = 0;
+    if (parent_down_ps < 0) parent_down_ps = 0;
+    if (parent_up_ps < 0) parent_up_ps = 0;
+    $display("CABLE hub %0d parent placed at %0d ps: pclk %0d prxd %0d ptxd %0d ps", INDEX, length_ps,
+             parent_clock_ps, parent_down_ps, parent_up_ps);
+  endfunction
+
   initial begin
     #1;
+    if (parent_length_ps >= 0) place_parent_cables(parent_length_ps);
     parent.align_period_key = 4;
     parent.keep_limit = 64;
     parent.asymmetry = int'(((parent_down_ps - parent_up_ps) * 16) / BIT);
@@ -267,6 +287,7 @@ module tb_hub_under_parent #(
       return;
     end
     up = 1;
+    trained_return_delay = parent.return_delay;
     $display("%0t INFO hub %0d up, STATUS %08h, parent round trip %0d ps, R %0d", $time, INDEX, status_word,
              parent.measured_round_trip_ps, parent.return_delay);
     check_turnaround();
@@ -382,6 +403,26 @@ module tb_hub_under_parent #(
     parent_up_cable.set_drift(real'(rate));
   endtask
 
+  function automatic longint longest_parent_cable_ps();
+    real longest;
+    longest = parent_clock_cable.current_delay_ps();
+    if (parent_down_cable.current_delay_ps() > longest) longest = parent_down_cable.current_delay_ps();
+    if (parent_up_cable.current_delay_ps() > longest) longest = parent_up_cable.current_delay_ps();
+    return longint'(longest);
+  endfunction
+
+  // R in force, slip and eye changes, from UP_RETURN_DELAY, UP_SLIP and
+  // UP_EYE_CHANGES
+  task automatic read_upstream(output int return_delay, output int slip, output int eye_changes);
+    logic [31:0] value;
+    phy.reg_read(16'h00A1, value);
+    return_delay = int'(value[8:0]);
+    phy.reg_read(16'h0083, value);
+    slip = int'(value[5:0]);
+    phy.reg_read(16'h0088, value);
+    eye_changes = int'(value[15:0]);
+  endtask
+
   // The upstream eye centre, read from UP_EYE
   task automatic read_centre(output int centre);
     logic [31:0] value;
@@ -442,6 +483,9 @@ module tb_two_hubs;
   int          triggers;
   longint      drift_ps;
   longint      drift_rate;
+  bit          drift_both_ways;
+  longint      parent_cable_ps;
+  longint      margin_probe_ps;
   bit          link_reset;
   int          losses;
   longint      share_ps;
@@ -496,12 +540,55 @@ module tb_two_hubs;
     end
   endtask
 
+  // One leg of the drift of hub 0's parent cables. The parent's align
+  // requests over the leg are counted before the trigger check. A leg
+  // without any fails, because it would show nothing of their deadline.
+  task automatic drift_leg(longint rate, string when);
+    longint sent;
+    longint answered;
+    longint missed;
+    int     delay_start;
+    int     return_delay;
+    int     slip;
+    int     eye_changes;
+    sent = hub_a.parent.align_requests_sent;
+    answered = hub_a.parent.align_answers;
+    missed = hub_a.parent.align_misses;
+    delay_start = hub_a.parent.return_delay;
+    $display("%0t INFO parent cables of hub 0 drift by %0d ps from %0d ps", $time, rate < 0 ? -drift_ps : drift_ps,
+             hub_a.longest_parent_cable_ps());
+    hub_a.set_drift(rate);
+    #((drift_ps * 1_000_000) / (rate < 0 ? -rate : rate));
+    hub_a.set_drift(0);
+    #(40 * SLOT);
+
+    sent = hub_a.parent.align_requests_sent - sent;
+    answered = hub_a.parent.align_answers - answered;
+    missed = hub_a.parent.align_misses - missed;
+    if (plant == "requests") sent = 0;
+    hub_a.read_upstream(return_delay, slip, eye_changes);
+    $display("RESULT hub 0 %s to %0d ps: parent sent %0d align requests, %0d answered, %0d missed", when,
+             hub_a.longest_parent_cable_ps(), sent, answered, missed);
+    $display("RESULT hub 0 %s: parent R %0d to %0d (trained %0d), UP_RETURN_DELAY %0d, UP_SLIP %0d, UP_EYE_CHANGES %0d",
+             when, delay_start, hub_a.parent.return_delay, hub_a.trained_return_delay, return_delay, slip,
+             eye_changes);
+    if (sent == 0) fail($sformatf("the parent of hub 0 sent no align request %s", when));
+    check_triggers(when);
+  endtask
+
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     power_cycles = int'(plusarg_long("power_cycles", 2));
     triggers = int'(plusarg_long("triggers", 2));
     drift_ps = plusarg_long("drift_ps", 0);
     drift_rate = plusarg_long("drift_rate", 20);
+    drift_both_ways = plusarg_long("drift_both_ways", 0) != 0;
+
+    // Hub 0's parent cables at a set length. Past the specification's 100 ns
+    // only as a margin probe, which names its own length.
+    parent_cable_ps = plusarg_long("parent_cable_ps", -1);
+    margin_probe_ps = plusarg_long("margin_probe_ps", -1);
+    hub_a.parent_length_ps = margin_probe_ps >= 0 ? margin_probe_ps : parent_cable_ps;
     link_reset = plusarg_long("link_reset", 1) != 0;
     losses = int'(plusarg_long("losses", 0));
     share_ps = plusarg_long("share_ps", 1875);
@@ -523,6 +610,14 @@ module tb_two_hubs;
     fail("the upstream port is not in this design, so this test cannot run");
     finish();
 `endif
+    if (margin_probe_ps < 0 && parent_cable_ps > CABLE_LIMIT_PS) begin
+      fail($sformatf("parent cables of %0d ps are past the specification's %0d ps and need +margin_probe_ps",
+                     parent_cable_ps, CABLE_LIMIT_PS));
+      finish();
+    end
+    if (margin_probe_ps > CABLE_LIMIT_PS)
+      $display("%0t INFO margin probe outside the specification: parent cables of hub 0 at %0d ps", $time,
+               margin_probe_ps);
     fork
       hub_a.bring_up();
       hub_b.bring_up();
@@ -567,12 +662,14 @@ module tb_two_hubs;
         end
     end
 
-    // The parent cables of hub 0 drift by several bits. They are shortened
-    // where lengthening would take one past the 100 ns of cable that the
-    // specification supports, because below a return delay of about 175
-    // bits the hub decides a frame before the parent's align request for
-    // it has been received.
-    if (drift_ps > 0 && hub_a.up && hub_b.up) begin
+    // The parent cables of hub 0 drift by several bits, shorter and back to
+    // their start or one way only. One way, they are shortened where
+    // lengthening would take one past the 100 ns of cable that the
+    // specification supports.
+    if (drift_ps > 0 && drift_both_ways && hub_a.up && hub_b.up) begin
+      drift_leg(-drift_rate, "after shortening");
+      if (hub_a.up && hub_b.up) drift_leg(drift_rate, "after lengthening");
+    end else if (drift_ps > 0 && hub_a.up && hub_b.up) begin
       longint longest;
       longest = hub_a.parent_clock_ps;
       if (hub_a.parent_down_ps > longest) longest = hub_a.parent_down_ps;

@@ -632,6 +632,25 @@ and naming it does not mean that it has passed.
        specification.
      - ``sim/unit/monitor`` (``+burst``, 300 and 600 pulses on consecutive
        ticks); it fails on the RTL before the fix
+   * - F19
+     - A hub below a parent learnt the parent's align request on frame
+       ``n`` only three ticks after the whole frame was delivered, 84 to 86
+       bits after its last bit, and decides its own frame ``n`` 24 to 27
+       bits before ``T_TA + R``. Requests were lost below ``R`` = 175, and a
+       100 ns parent cable trains an ``R`` of 178, so it kept 3 bits of
+       margin. Release 1.0's ``two_hubs_drift`` seed 141 sent a status frame
+       where an align frame was requested.
+     - medium
+     - The receive side hands over the type byte when the type symbol has
+       decoded, 144 bits ahead of the frame, and the crate side writes its
+       request into that frame's ring entry, matched by start time.
+       Requests are honoured from ``R`` = 36 to 40, 138 bits of margin at
+       100 ns.
+     - ``sim/unit/upstream`` (type hand-over on every frame),
+       ``sim/unit/upstream_tx`` (``receive_lag`` runs, ``R`` down to 0,
+       plants ``early_entry`` and ``early_off``),
+       ``tests/cases/two_hubs_long_cable.json``, which misses requests on
+       the release 2.0 RTL with the cable at 110 ns
 
 Review of the second result group
 ---------------------------------

@@ -639,7 +639,8 @@ and naming it does not mean that it has passed.
        bits before ``T_TA + R``. Requests were lost below ``R`` = 175, and a
        100 ns parent cable trains an ``R`` of 178, so it kept 3 bits of
        margin. Release 1.0's ``two_hubs_drift`` seed 141 sent a status frame
-       where an align frame was requested.
+       where an align frame was requested, which this deadline would
+       explain, though that run was not traced.
      - medium
      - The receive side hands over the type byte when the type symbol has
        decoded, 144 bits ahead of the frame, and the crate side writes its

@@ -9,9 +9,9 @@ learnt the request only three ticks after the receive side had delivered
 the whole frame, 84 to 86 bits after its last bit. In ``two_hubs_drift``
 requests were known down to ``R`` = 175 and lost from 174, and a 100 ns
 parent cable trains an ``R`` of 178 or more, so the longest cable that the
-specification supports kept 3 bits of margin. The same fault gave the type
-0x44 frame where an align frame was requested in ``two_hubs_drift`` seed
-141 of release 1.0.
+specification supports kept 3 bits of margin. The status frame (0x44)
+where an align frame was requested in ``two_hubs_drift`` seed 141 of
+release 1.0 fits this deadline, but that run was not traced.
 
 The receive side now hands over each frame's type byte as soon as the
 comma and the type symbol have decoded cleanly, 144 bits (36 ticks) ahead

@@ -66,11 +66,17 @@ budget, and the bitstream packs. The merge engine is 1.0942 times release
 release-length set passes 125 of its 127 runs, the two misses being the
 listed trigger spreads of seeds 43 and 44, and line coverage is 95.1 %.
 
-Open in release 2.0: the align-request deadline toward the parent, whose
-design fix is not built, so a 100 ns parent cable keeps only 3 bits of
-margin at the trained slip; the two listed trigger spreads; the device
-figures that the I/O budgets assume. Open and Known issues below give the
-whole list.
+Open in release 2.0: the align-request deadline toward the parent, so a
+100 ns parent cable keeps only 3 bits of margin at the trained slip; the
+two listed trigger spreads; the device figures that the I/O budgets
+assume. Open and Known issues below give the whole list.
+
+Since release 2.0, `c84a1b7` takes the parent's align request from the
+type symbol, 144 bits ahead of the frame (review row F19,
+`runs/align-request-type-symbol.rst`), which leaves 138 bits of margin
+at 100 ns. Its unit figures are in that record; a full-size run and the
+release-length set of it are not recorded yet, so every other figure in
+Status is still release 2.0's.
 
 Earlier releases:
 
@@ -167,7 +173,7 @@ Release 2.0 (`38dd5ff`) unless another commit is named.
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
 | Line coverage (`make coverage`) | 95.1 % of `rtl/` (4,541 of 4,774 lines) over the 43 CI runs, all of which pass |
-| `.ci/run` | Passes on a clean clone of `e829f96` (release 2.0 RTL) with an empty `HOME` in 1,683 s, beside the release-length set and coverage on the same machine (load 12 to 20); the top-level bench now builds in 95 s instead of about 18 minutes |
+| `.ci/run` | Passes on a clean clone of `e829f96` (release 2.0 RTL) with an empty `HOME` in 1,683 s, beside the release-length set and coverage on the same machine (load 12 to 20), and on a clean clone of `b06e952` (the same RTL) in 1,136 s at a load of 7 to 12; the top-level bench now builds in 95 s instead of about 18 minutes |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (3,968 measurements), one value per link per seed |
 | Forwarding latency | 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.70 to 522.79 ns, one value per run except where a link retrains or a cable moves (`faults`, `group2_faults`, `group2_link_drop`, one seed of `group2_restart`), all under 600 ns |
 | Drift | `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub |
@@ -184,13 +190,13 @@ Release 2.0 (`38dd5ff`) unless another commit is named.
 
 ### Open
 
-- **Align-request deadline toward the parent.** The receive side
-  delivers a parent frame 84 to 86 bits after its last bit at the trained
-  slip, so a 100 ns parent cable keeps 3 bits of margin and loses align
-  requests after more than three eye changes toward a larger slip. Taking
-  the request from the type symbol, about 140 bits earlier, is the fix and
-  is not built. No release-length case drifts a 100 ns parent cable in
-  both directions.
+- **Align-request deadline toward the parent** (release 2.0). Fixed on
+  `c84a1b7` by taking the request from the type symbol: requests are
+  honoured from `R` = 36 to 40 in the crate side's unit bench, and
+  `two_hubs_long_cable` drifts a 100 ns parent cable both ways with no
+  request missed (`runs/two-hubs-long-cable.rst`). That case makes no
+  eye change, because all three pairs drift together, so the slip-dependent
+  part of the deadline is tested at unit level only.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's
@@ -253,6 +259,6 @@ Release 2.0 (`38dd5ff`) unless another commit is named.
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
 | Upstream crate side alone | Met on seed 1 of `5887108` at 169.41 MHz, only 0.096 ns above its target, with the 8b/10b encoder's balance test (a Yosys carry chain) at the top; only seed 1 was run on the release RTL, and seed 42 of `fa09c87` missed at 162.81 MHz in that encoder. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The tracker's sample lag (16 ticks) and the window command tick are exact only at the slip of 32 bits that training sets; each 4 bits of slip from later eye changes moves the tags and the probe walk by a tick against the words. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
-| Align-request deadline toward the parent | Not fixed. The receive side delivers a parent frame 84 to 86 bits after its last bit at the trained slip of 32 (upstream unit bench), one bit more per bit of slip above 32, and in `two_hubs_drift` the align requests were known down to `R` = 175 and missed from 174 (a cable of about 105 ns). A 100 ns parent cable (`R` of 178 or more) therefore keeps 3 bits, and a cable that drifts through more than three eye changes toward a larger slip loses requests. The specification now gives these measured figures in place of its 79-bit allowance, which the bench contradicted. The design fix, taking the request from the type symbol about 140 bits earlier, is not built, and no release-length case drifts a 100 ns parent cable in both directions |
+| Align-request deadline toward the parent | Release 2.0 learnt a parent's align request only from the whole frame, 84 to 86 bits after its last bit at the trained slip, and lost requests below `R` = 175, so a 100 ns parent cable (`R` of 178 or more) kept 3 bits. `c84a1b7` takes it from the type symbol (Open, review row F19). The equivalence crate runs against release 1.3 differ by that function and are listed |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration (it is stored at address 0xE, because the address folds bit 0 into bit 1 to keep a crossing flop off the write address) |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

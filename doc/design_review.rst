@@ -252,7 +252,8 @@ and naming it does not mean that it has passed.
        the parent's align window, and the arrival times handed to the crate
        side include it, so nothing outside the port moves.
      - ``tests/cases/parent_drift.json``, ``sim/unit/upstream`` (drift both
-       ways with an eye change)
+       ways with an eye change), ``tests/cases/two_hubs_slip_drift.json``
+       (a 100 ns data pair, both ways at a release)
    * - C9
      - Crates under the parent fire within one bit of its tick and ours
        within one bit of our corrected tick, so across levels the error is

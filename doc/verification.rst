@@ -304,6 +304,18 @@ runs them.
        once, and a longer cable is set only as a margin probe
        (``+margin_probe_ps``).
      - C4 (drift)
+   * - ``two_hubs_slip_drift``
+     - The same two hubs with only the parent's data pair toward hub 0
+       (``up_prxd``) drifting, at 4 ps/us against a steady clock pair. It
+       starts 1.2 ns below 100 ns and is lengthened to exactly 100 ns. At a
+       release it starts 6 ns below, and after reaching 100 ns it is
+       shortened by 12 ns, so that the slip moves to either side of 32.
+       Every leg must make an upstream eye change, the parent must have
+       sent align requests in each leg and every one must be answered, the
+       parent must command no return-delay change, ``UP_DELTA_CHANGES`` and
+       ``UP_RETRAINS`` must not move, and crates under both hubs must fire
+       within 1875 ps of the parent's instant after each leg.
+     - C4 (drift), C5
    * - ``two_hubs_relock``
      - The same two hubs, with the parent clock of one hub at a time lost
        for 2 us or 60 us (past the cleaner's 40 us lock delay). The cleaner
@@ -914,6 +926,55 @@ request from the whole frame, passes it at 100 ns and misses requests with
 the cable at 110 ns as a margin probe (run record "Two hubs with a 100 ns
 parent cable").
 
+``two_hubs_slip_drift`` moves the slip with the data pair at 100 ns. Both
+of our receive clocks follow the parent's clock pair, ``clk_link`` through
+the cleaner and ``eclk_parent`` through the parent PLL, so the receive eye
+moves only when ``up_prxd`` moves against ``up_pclk``. The return pair is
+sampled by the parent and never reaches our receiver, so the case drifts
+the data pair toward the hub alone and keeps the other two steady. A pair
+that drifts alone changes the link's asymmetry, which the hub cannot see.
+The arrival grid does not follow later changes of ``T_pin``, and
+``Delta`` is measured against that grid (Timing hub specification,
+"Transmit path and turnaround" and "Time offset to the parent"), so our
+stream and offset stay where training put them and the crates keep their
+place against the parent's instant. The firing check therefore keeps its
+1875 ps. A retrain of the receive side would seed the grid afresh from the
+moved ``T_pin`` and bring the asymmetry in, and the case fails on any
+retrain. The turnaround check compares the parent's round trip with the
+two data cables. It is made at each bring-up, before the drift, and would
+not hold after it, because the parent's round trip keeps the data pair's
+trained length.
+
+On seed 436 the scan leaves the upstream centre at tap 37, and an eye
+change toward a smaller slip comes when the centre falls below tap 16.
+The probes follow the eye about 16 taps behind, so the CI leg of 1.2 ns
+makes one eye change (slip 31) in 280 s on a shared machine. A trial with
+1 ns out and 2 ns back made one change each way but took six minutes, so
+the slip above 32 is left to the release length, where the slip goes to
+29 and then to 34 with every request answered. Seeds that leave the centre
+near tap 96 make no eye change in the CI leg, and the leg check then
+fails.
+
+With the data pair drifting alone the parent never changes ``R``, and
+``UP_ARRIVAL`` plus ``UP_RX_LATENCY`` stays at its trained value, so each
+parent frame is handed over at the same place against our grid at every
+slip. The slip term of the request deadline counts from the pin, which
+moves by the bits that the slip takes back, so the margin is set by the
+trained ``R`` alone. Release 2.0 therefore passes the case as well. With
+the margin probe at 110 ns (``R`` of 176) it misses every request on one
+seed and none on the other, whatever the slip.
+
+The margin probe also shows a limit of the current design. The parent's
+request pair is its hub align window, where our receive side probes, and
+under a one-sided drift the probe's dwell can spoil the second frame's
+type symbol. That frame's request then comes from the window-loss rule,
+which works from the whole frame and so has the deadline of release 2.0.
+On seed 436 the second frame of most pairs is missed once the drift has
+begun at an ``R`` of 177 and below, and every request is answered at 178
+and 179, so at the smallest ``R`` of a 100 ns cable these frames have no
+spare bit on that seed (run record "Two hubs with a 100 ns parent
+cable").
+
 ``tb_two_hubs`` holds two copies of ``tb_hub_under_parent``, each with its
 own local oscillator, cleaner (random phase, 40 us lock delay), PHY and
 host, four crates and its own parent model. The two parent models share
@@ -1080,6 +1141,16 @@ hand, for example ``sim/run_tests.py basic --plusarg plant=latency``.
    * - ``requests`` in ``two_hubs_long_cable``
      - No align request sent in either drift leg
      - Align requests of each leg
+   * - ``clock_pair`` in ``two_hubs_slip_drift``
+     - The parent's clock pair drifts with the data pair
+     - Eye changes of each leg, offset to the parent
+   * - ``return_pair`` in ``two_hubs_slip_drift``
+     - The return pair drifts with the data pair
+     - Return-delay changes and offset to the parent
+   * - ``retrain`` in ``two_hubs_slip_drift``
+     - The host asks for a receive-side retrain halfway through the
+       first leg
+     - Retrains of the receive side
    * - ``round_trip``, ``fire`` in ``parent_link``
      - Round trip 2 bits longer, parent instant 3 bits later
      - The parent model's own checks
@@ -1113,6 +1184,12 @@ upstream port ``turnaround``, ``offset`` and ``parent_fire`` each made
 ``upstream_resets`` fail on its own check, and ``fire`` made ``two_hubs``
 fail on the firing of both hubs' crates. ``holdover`` makes ``parent_loss``
 fail at CI length, because the 2 us loss must then end locked.
+
+The three plants of ``two_hubs_slip_drift`` change the stimulus rather
+than an expectation. ``clock_pair`` and ``retrain`` made its CI run fail on
+the eye-change and retrain checks, and ``return_pair`` made both release
+runs fail on the return-delay and offset checks and on the firing of hub
+0's crates, which moved about 3 ns, half the return pair's change.
 
 ``retrain_repeat`` and ``grid_sys`` each made ``reset_state`` fail on its
 own check, and ``reset_state`` also failed on ``RETRAINS`` of crate 5

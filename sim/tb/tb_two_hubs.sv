@@ -27,6 +27,7 @@ module tb_hub_under_parent #(
   longint parent_down_ps;
   longint parent_up_ps;
   longint parent_length_ps = -1;
+  longint parent_data_start_ps = -1;
   int     trained_return_delay;
   longint fire_log[CRATES][$];
   longint fire_offset[CRATES];
@@ -228,9 +229,27 @@ module tb_hub_under_parent #(
              parent_clock_ps, parent_down_ps, parent_up_ps);
   endfunction
 
+  // The data pair toward the hub starts below the set length, which it
+  // reaches only by drifting. The other two keep their drawn skews to it and
+  // are held at or below the set length.
+  function automatic void place_data_pair(longint start_ps, longint length_ps);
+    longint shift;
+    shift = start_ps - parent_down_ps;
+    parent_clock_ps += shift;
+    parent_down_ps = start_ps;
+    parent_up_ps += shift;
+    if (parent_clock_ps > length_ps) parent_clock_ps = length_ps;
+    if (parent_up_ps > length_ps) parent_up_ps = length_ps;
+    if (parent_clock_ps < 0) parent_clock_ps = 0;
+    if (parent_up_ps < 0) parent_up_ps = 0;
+    $display("CABLE hub %0d parent data pair from %0d ps toward %0d ps: pclk %0d prxd %0d ptxd %0d ps", INDEX,
+             start_ps, length_ps, parent_clock_ps, parent_down_ps, parent_up_ps);
+  endfunction
+
   initial begin
     #1;
-    if (parent_length_ps >= 0) place_parent_cables(parent_length_ps);
+    if (parent_data_start_ps >= 0) place_data_pair(parent_data_start_ps, parent_length_ps);
+    else if (parent_length_ps >= 0) place_parent_cables(parent_length_ps);
     parent.align_period_key = 4;
     parent.keep_limit = 64;
     parent.asymmetry = int'(((parent_down_ps - parent_up_ps) * 16) / BIT);
@@ -403,6 +422,22 @@ module tb_hub_under_parent #(
     parent_up_cable.set_drift(real'(rate));
   endtask
 
+  // The parent's data pair toward us alone, or as a planted fault with the
+  // clock pair or the return pair beside it
+  task automatic set_data_drift(longint rate, bit with_clock, bit with_return);
+    parent_down_cable.set_drift(real'(rate));
+    if (with_clock) parent_clock_cable.set_drift(real'(rate));
+    if (with_return) parent_up_cable.set_drift(real'(rate));
+  endtask
+
+  function automatic longint parent_data_cable_ps();
+    return longint'(parent_down_cable.current_delay_ps());
+  endfunction
+
+  function automatic longint parent_data_cables_ps();
+    return longint'(parent_down_cable.current_delay_ps() + parent_up_cable.current_delay_ps());
+  endfunction
+
   function automatic longint longest_parent_cable_ps();
     real longest;
     longest = parent_clock_cable.current_delay_ps();
@@ -421,6 +456,24 @@ module tb_hub_under_parent #(
     slip = int'(value[5:0]);
     phy.reg_read(16'h0088, value);
     eye_changes = int'(value[15:0]);
+  endtask
+
+  // Receive side and offset: UP_EYE centre and taps per bit,
+  // UP_RX_LATENCY, UP_ARRIVAL, UP_RETRAINS and UP_DELTA_CHANGES
+  task automatic read_receive_side(output int centre, output int taps_per_bit, output int latency,
+                                   output int arrival, output int retrains, output int offset_changes);
+    logic [31:0] value;
+    phy.reg_read(16'h0082, value);
+    centre = int'(value[6:0]);
+    taps_per_bit = int'(value[15:8]);
+    phy.reg_read(16'h0084, value);
+    latency = int'(value[15:0]);
+    phy.reg_read(16'h00A3, value);
+    arrival = int'($signed(value[15:0]));
+    phy.reg_read(16'h008A, value);
+    retrains = int'(value[15:0]);
+    phy.reg_read(16'h00AA, value);
+    offset_changes = int'(value);
   endtask
 
   // The upstream eye centre, read from UP_EYE
@@ -484,6 +537,8 @@ module tb_two_hubs;
   longint      drift_ps;
   longint      drift_rate;
   bit          drift_both_ways;
+  bit          data_drift;
+  longint      drift_back_ps;
   longint      parent_cable_ps;
   longint      margin_probe_ps;
   bit          link_reset;
@@ -540,26 +595,56 @@ module tb_two_hubs;
     end
   endtask
 
-  // One leg of the drift of hub 0's parent cables. The parent's align
-  // requests over the leg are counted before the trigger check. A leg
-  // without any fails, because it would show nothing of their deadline.
-  task automatic drift_leg(longint rate, string when);
+  // One leg of the drift of hub 0's parent cables, or of its data pair
+  // toward the hub alone. The parent's align requests over the leg are
+  // counted before the trigger check. A leg without any fails, because it
+  // would show nothing of their deadline.
+  task automatic drift_leg(longint rate, longint amount_ps, string when);
     longint sent;
     longint answered;
     longint missed;
+    longint delay_changes;
     int     delay_start;
     int     return_delay;
     int     slip;
     int     eye_changes;
+    int     slip_start;
+    int     changes_start;
+    int     centre;
+    int     taps_per_bit;
+    int     latency;
+    int     arrival;
+    int     retrains;
+    int     retrains_start;
+    int     offset_changes;
+    int     offset_start;
     sent = hub_a.parent.align_requests_sent;
     answered = hub_a.parent.align_answers;
     missed = hub_a.parent.align_misses;
     delay_start = hub_a.parent.return_delay;
-    $display("%0t INFO parent cables of hub 0 drift by %0d ps from %0d ps", $time, rate < 0 ? -drift_ps : drift_ps,
-             hub_a.longest_parent_cable_ps());
-    hub_a.set_drift(rate);
-    #((drift_ps * 1_000_000) / (rate < 0 ? -rate : rate));
-    hub_a.set_drift(0);
+    delay_changes = hub_a.parent.delay_changes;
+
+    if (data_drift) begin
+      hub_a.read_upstream(return_delay, slip_start, changes_start);
+      hub_a.read_receive_side(centre, taps_per_bit, latency, arrival, retrains_start, offset_start);
+      $display("%0t INFO parent data pair of hub 0 drifts by %0d ps from %0d ps, UP_SLIP %0d, centre tap %0d of %0d a bit",
+               $time, rate < 0 ? -amount_ps : amount_ps, hub_a.parent_data_cable_ps(), slip_start, centre,
+               taps_per_bit);
+      hub_a.set_data_drift(rate, plant == "clock_pair", plant == "return_pair");
+      if (plant == "retrain") begin
+        #((amount_ps * 500_000) / (rate < 0 ? -rate : rate));
+        hub_a.phy.reg_write(16'h0081, 32'h3);
+        #((amount_ps * 500_000) / (rate < 0 ? -rate : rate));
+      end else
+        #((amount_ps * 1_000_000) / (rate < 0 ? -rate : rate));
+      hub_a.set_data_drift(0, plant == "clock_pair", plant == "return_pair");
+    end else begin
+      $display("%0t INFO parent cables of hub 0 drift by %0d ps from %0d ps", $time,
+               rate < 0 ? -amount_ps : amount_ps, hub_a.longest_parent_cable_ps());
+      hub_a.set_drift(rate);
+      #((amount_ps * 1_000_000) / (rate < 0 ? -rate : rate));
+      hub_a.set_drift(0);
+    end
     #(40 * SLOT);
 
     sent = hub_a.parent.align_requests_sent - sent;
@@ -568,11 +653,31 @@ module tb_two_hubs;
     if (plant == "requests") sent = 0;
     hub_a.read_upstream(return_delay, slip, eye_changes);
     $display("RESULT hub 0 %s to %0d ps: parent sent %0d align requests, %0d answered, %0d missed", when,
-             hub_a.longest_parent_cable_ps(), sent, answered, missed);
+             data_drift ? hub_a.parent_data_cable_ps() : hub_a.longest_parent_cable_ps(), sent, answered, missed);
     $display("RESULT hub 0 %s: parent R %0d to %0d (trained %0d), UP_RETURN_DELAY %0d, UP_SLIP %0d, UP_EYE_CHANGES %0d",
              when, delay_start, hub_a.parent.return_delay, hub_a.trained_return_delay, return_delay, slip,
              eye_changes);
     if (sent == 0) fail($sformatf("the parent of hub 0 sent no align request %s", when));
+
+    // The data pair alone moves the receive eye and nothing that the parent
+    // or our crates see
+    if (data_drift) begin
+      hub_a.read_receive_side(centre, taps_per_bit, latency, arrival, retrains, offset_changes);
+      $display("RESULT hub 0 %s: UP_SLIP %0d to %0d, eye changes in the leg %0d, centre tap %0d, UP_RX_LATENCY %0d, UP_ARRIVAL %0d",
+               when, slip_start, slip, eye_changes - changes_start, centre, latency, arrival);
+      $display("RESULT hub 0 %s: parent round trip %0d ps over %0d ps of data cables", when,
+               hub_a.parent.measured_round_trip_ps, hub_a.parent_data_cables_ps());
+      if (eye_changes == changes_start)
+        fail($sformatf("the receive side of hub 0 made no eye change %s", when));
+      if (retrains != retrains_start)
+        fail($sformatf("the receive side of hub 0 retrained %0d times %s", retrains - retrains_start, when));
+      if (hub_a.parent.delay_changes != delay_changes)
+        fail($sformatf("our stream moved at the parent: %0d return-delay changes %s",
+                       hub_a.parent.delay_changes - delay_changes, when));
+      if (offset_changes != offset_start)
+        fail($sformatf("the offset of hub 0 to the parent changed %0d times %s", offset_changes - offset_start,
+                       when));
+    end
     check_triggers(when);
   endtask
 
@@ -583,12 +688,15 @@ module tb_two_hubs;
     drift_ps = plusarg_long("drift_ps", 0);
     drift_rate = plusarg_long("drift_rate", 20);
     drift_both_ways = plusarg_long("drift_both_ways", 0) != 0;
+    data_drift = plusarg_long("data_drift", 0) != 0;
+    drift_back_ps = plusarg_long("drift_back_ps", 2 * drift_ps);
 
     // Hub 0's parent cables at a set length. Past the specification's 100 ns
     // only as a margin probe, which names its own length.
     parent_cable_ps = plusarg_long("parent_cable_ps", -1);
     margin_probe_ps = plusarg_long("margin_probe_ps", -1);
     hub_a.parent_length_ps = margin_probe_ps >= 0 ? margin_probe_ps : parent_cable_ps;
+    if (data_drift) hub_a.parent_data_start_ps = hub_a.parent_length_ps - drift_ps;
     link_reset = plusarg_long("link_reset", 1) != 0;
     losses = int'(plusarg_long("losses", 0));
     share_ps = plusarg_long("share_ps", 1875);
@@ -613,6 +721,10 @@ module tb_two_hubs;
     if (margin_probe_ps < 0 && parent_cable_ps > CABLE_LIMIT_PS) begin
       fail($sformatf("parent cables of %0d ps are past the specification's %0d ps and need +margin_probe_ps",
                      parent_cable_ps, CABLE_LIMIT_PS));
+      finish();
+    end
+    if (data_drift && (hub_a.parent_length_ps < 0 || drift_ps <= 0)) begin
+      fail("+data_drift needs +parent_cable_ps, the length that the data pair reaches, and +drift_ps");
       finish();
     end
     if (margin_probe_ps > CABLE_LIMIT_PS)
@@ -665,10 +777,15 @@ module tb_two_hubs;
     // The parent cables of hub 0 drift by several bits, shorter and back to
     // their start or one way only. One way, they are shortened where
     // lengthening would take one past the 100 ns of cable that the
-    // specification supports.
-    if (drift_ps > 0 && drift_both_ways && hub_a.up && hub_b.up) begin
-      drift_leg(-drift_rate, "after shortening");
-      if (hub_a.up && hub_b.up) drift_leg(drift_rate, "after lengthening");
+    // specification supports. The data pair alone is lengthened up to its
+    // set length and then shortened, by default by twice as much, so that
+    // the slip moves to either side of 32.
+    if (drift_ps > 0 && data_drift && hub_a.up && hub_b.up) begin
+      drift_leg(drift_rate, drift_ps, "after lengthening");
+      if (drift_back_ps > 0 && hub_a.up && hub_b.up) drift_leg(-drift_rate, drift_back_ps, "after shortening");
+    end else if (drift_ps > 0 && drift_both_ways && hub_a.up && hub_b.up) begin
+      drift_leg(-drift_rate, drift_ps, "after shortening");
+      if (hub_a.up && hub_b.up) drift_leg(drift_rate, drift_ps, "after lengthening");
     end else if (drift_ps > 0 && hub_a.up && hub_b.up) begin
       longint longest;
       longest = hub_a.parent_clock_ps;

@@ -1536,7 +1536,8 @@ testbench). With the receive side's lag, the crate side's unit testbench
 honours requests from a return delay of 36 to 40 bits, by the arrival
 phase. A parent cable of 100 ns trains an ``R`` of 178 or more, so it
 keeps 138 bits of margin, far more than the 31 bits of slip that eye
-changes can add between trainings. A frame whose align request is not
+changes can add between trainings, for every frame whose type symbol is
+received intact (the exception follows). A frame whose align request is not
 known in time is treated as not requested. This happens in training, where
 ``R`` is still 0 and training mode makes nearly every frame an align frame
 anyway, and for a parent frame whose type symbol was lost.
@@ -1549,6 +1550,19 @@ unless a result frame moves the pair, so without this rule the parent would
 get a status or idle frame in exactly the slots where it probes its own
 receiver. An align frame sent where the parent did not ask for one costs
 nothing, because an echo that it displaces says so in its wait field.
+
+The loss is reported with the end of the frame, so where our probe has
+spoiled the type symbol too, the rule has the whole frame's deadline,
+three ticks after the frame would have been delivered. At the trained
+slip that is met down to an ``R`` of about 175 bits, so a 100 ns cable
+keeps about 3 bits for these frames. They come often while the parent's
+data pair drifts against its clock pair, because the receive side then
+probes and changes the eye in the parent's windows. In
+``two_hubs_slip_drift`` with the cable set beyond 100 ns (seed 436), the
+second frame of request pairs was lost in this way from ``R`` = 177 down,
+and nothing was lost at 178 and 179.
+Reporting a spoiled type symbol in a probed window with the type byte
+would give these frames the type symbol's deadline. That is not built.
 
 A ping in parent frame ``p`` is answered in the first frame ``q`` that is
 not taken by rules 2 and 3 and is decided at least three ticks after the

@@ -190,13 +190,16 @@ Release 2.0 (`38dd5ff`) unless another commit is named.
 
 ### Open
 
-- **Align-request deadline toward the parent** (release 2.0). Fixed on
-  `c84a1b7` by taking the request from the type symbol: requests are
-  honoured from `R` = 36 to 40 in the crate side's unit bench, and
-  `two_hubs_long_cable` drifts a 100 ns parent cable both ways with no
-  request missed (`runs/two-hubs-long-cable.rst`). That case makes no
-  eye change, because all three pairs drift together, so the slip-dependent
-  part of the deadline is tested at unit level only.
+- **Align-request deadline for probe-spoiled frames.** Since `c84a1b7`
+  the parent's align request is taken from the type symbol, and requests
+  are honoured from `R` = 36 to 40 in the crate side's unit bench, 138
+  bits below the 178 of a 100 ns cable. A frame whose type symbol our own
+  probe spoils is still taken as align-requested only from the frame's
+  end, which keeps release 2.0's deadline of about 3 bits at 100 ns. In
+  `two_hubs_slip_drift` with the cable set beyond 100 ns, such requests
+  were lost from `R` = 177 down (seed 436) and none at 178 and 179
+  (`runs/two-hubs-long-cable.rst`). Reporting the spoiled type symbol
+  with the type byte is the fix and is not built.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's
@@ -259,6 +262,6 @@ Release 2.0 (`38dd5ff`) unless another commit is named.
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
 | Upstream crate side alone | Met on seed 1 of `5887108` at 169.41 MHz, only 0.096 ns above its target, with the 8b/10b encoder's balance test (a Yosys carry chain) at the top; only seed 1 was run on the release RTL, and seed 42 of `fa09c87` missed at 162.81 MHz in that encoder. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The tracker's sample lag (16 ticks) and the window command tick are exact only at the slip of 32 bits that training sets; each 4 bits of slip from later eye changes moves the tags and the probe walk by a tick against the words. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
-| Align-request deadline toward the parent | Release 2.0 learnt a parent's align request only from the whole frame, 84 to 86 bits after its last bit at the trained slip, and lost requests below `R` = 175, so a 100 ns parent cable (`R` of 178 or more) kept 3 bits. `c84a1b7` takes it from the type symbol (Open, review row F19). The equivalence crate runs against release 1.3 differ by that function and are listed |
+| Align-request deadline toward the parent | Release 2.0 learnt a parent's align request only from the whole frame, 84 to 86 bits after its last bit at the trained slip, and lost requests below `R` = 175, so a 100 ns parent cable (`R` of 178 or more) kept 3 bits. `c84a1b7` takes it from the type symbol (review row F19), except for frames whose type symbol our probe spoils (Open). `two_hubs_long_cable` cannot tell the two designs apart inside the specification (release 2.0 passes it at 100 ns), only through its margin probe at 110 and 150 ns, and `two_hubs_slip_drift` passes on both. The equivalence crate runs against release 1.3 differ by the new function and are listed |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration (it is stored at address 0xE, because the address folds bit 0 into bit 1 to keep a crossing flop off the write address) |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

@@ -93,7 +93,7 @@ Earlier releases:
 |---|---|
 | `clock_reset`, `parent_clocks`, `clock_registers` | PLLs, edge clocks with the bridge to the right banks, `CLKDIVF`, start-up sequence with the divider phase check and one correction, free-running tick parity detector with `rst_link` released on an even tick, sub-bit null of the main PLL to the parent, per-domain resets, parent-clock loss and holdover, cleaner status, loss and restart counters |
 | `crate_port` (8) | Gearing, alignment, 8b/10b, CRC, tap scan, edge probes, eye change with a one-bit return-delay change, round trip, slot scheduler with a return-delay frame in any free slot, triggers, results of both groups only in their own result frames, merged frames 0x04 and 0x09, link events for the monitor |
-| `upstream_port` | Parent's data through `DELAYF`/`IDDRX2F` on `eclk_parent`, training and tracking in the parent's align windows (moved ones included), slip stage for eye changes, phase-compensation FIFO at a fixed 28 ns, crate side toward the parent (numbering, echo, turnaround and return delay on `up_ptxd` by whole bits, align on request, results of both groups), time offset to the parent |
+| `upstream_port` | Parent's data through `DELAYF`/`IDDRX2F` on `eclk_parent`, training and tracking in the parent's align windows (moved ones included), slip stage for eye changes, phase-compensation FIFO at a fixed 28 ns, crate side toward the parent (numbering, echo, turnaround and return delay on `up_ptxd` by whole bits, align on request taken from the type symbol, results of both groups), time offset to the parent |
 | `time_base`, `trigger_sequencer` | Ticks, slots, epochs with origin, align windows on multiples of `ALIGN_PERIOD` off both result frames and both merged slots, a link management slot after each hub window, releases of both groups, time offset; schedule tables in eight block RAMs with a commit epoch, a send scheduler that never uses a blocked slot and drops and counts a late trigger |
 | `merge_engine` | Reorder banks with entries at {group, epoch mod 8} and a window per group, release at a fixed tick, late/duplicate/early/absent counting (four group-2 counters), bit-level crossbar (any 48 of the 384 source bits per group), shadow and active subscription banks with a group-2 subscribe bit per crate |
 | `history_capture` | 6,144 entries of 144 bits in 48 block RAMs: results and merged frames of both groups with their time (43 bits) and group, arm, trigger and count conditions, wrap, snapshot readout during capture |

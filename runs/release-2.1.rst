@@ -196,9 +196,12 @@ Figures from the runs:
   instant.
 
 The two 100 ns parent cable cases were added to the tree after
-``c84a1b7`` and are not in that clone's set. ``two_hubs_slip_drift`` ran
-at release length on ``0c95cee``, whose RTL is that of ``c84a1b7``, and
-``two_hubs_long_cable`` on ``4ddde93`` (``runs/two-hubs-long-cable.rst``).
+``c84a1b7`` and are not in that clone's set. ``two_hubs_long_cable`` ran
+at release length afterwards on a clean clone of ``bf2cf2b``, whose RTL is
+that of ``c84a1b7``: both seeds pass (630 and 643 s), with 318 align
+requests sent in each leg, none missed and ``R`` from 180 to 196 and back.
+``two_hubs_slip_drift`` ran at release length on ``0c95cee``, whose RTL is
+also that of ``c84a1b7`` (``runs/two-hubs-long-cable.rst``).
 
 .. list-table::
    :header-rows: 1

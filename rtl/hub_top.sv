@@ -59,7 +59,8 @@ module hub_top
   localparam int RESET_MONITOR = 2;
   localparam int RESET_HOST    = 3;
   localparam int RESET_UPSTREAM = 4;
-  localparam int LINK_RESET_COPIES = 5;
+  localparam int RESET_UPSTREAM_CRATE = 5;
+  localparam int LINK_RESET_COPIES = 6;
 
   localparam int RESET_MERGE        = 0;
   localparam int RESET_TO_SYS_SIDE  = 1;
@@ -784,6 +785,7 @@ module hub_top
   upstream_port upstream (
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_UPSTREAM]),
+      .rst_link_crate_side(rst_link_copy[RESET_UPSTREAM_CRATE]),
       .eclk(eclk_right),
       .io_reset(io_reset),
       .clk_sys(clk_sys),

@@ -12,6 +12,8 @@ module upstream_port
 (
   input  logic         clk_link,
   input  logic         rst_link,
+  // Same value as rst_link on every tick, a copy of its own for the crate side
+  input  logic         rst_link_crate_side,
   input  logic         eclk,
   input  logic         io_reset,
   input  logic         clk_sys,
@@ -174,7 +176,7 @@ module upstream_port
   assign crate_select = reg_select && reg_addr[5];
 
   upstream_crate_side crate_side (
-    .clk_link, .rst_link,
+    .clk_link, .rst_link(rst_link_crate_side),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
     .rx_type_valid, .rx_type_align, .rx_type_time,
     .rx_align_window, .parent_phase_valid(residual_valid), .parent_subbit_residual_ps(residual_ps),

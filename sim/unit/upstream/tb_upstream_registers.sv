@@ -51,7 +51,7 @@ module tb_upstream_registers;
   link_event_t events;
 
   upstream_port dut (
-    .clk_link, .rst_link, .eclk(1'b0), .io_reset(1'b1), .clk_sys, .rst_sys, .tick_parity(parity),
+    .clk_link, .rst_link, .rst_link_crate_side(rst_link), .eclk(1'b0), .io_reset(1'b1), .clk_sys, .rst_sys, .tick_parity(parity),
     .clear_counters_link(1'b0),
     .eclk_parent(1'b0), .clk_parent(1'b0), .rst_parent(1'b1), .parent_gear_reset(1'b1),
     .phase_checking(1'b0), .fifo_starting(1'b0), .phase_stable(1'b0), .coincidence(5'd19),

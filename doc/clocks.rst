@@ -199,9 +199,12 @@ clocks return.
      - Start-up step 6
      - Two ``clk_link`` synchronizer flops, then a gate that opens only at
        the start of an even tick, a middle flop and the release flop, so
-       that tick 0 is always an even tick. Each of the five release copies
-       is a chain of three flops fed from the gate's input. Each crate port
-       gets a chain of two (``rst_link_ahead``) and makes the third flop
+       that tick 0 is always an even tick. Each of the six release copies
+       is a chain of three flops fed from the gate's input and drives one
+       group of loads (``RESET_*`` in ``hub_top``). The upstream crate side
+       has a copy apart from the rest of the upstream port, because one
+       copy for both was placed 3.9 ns from the crate side's transmitter.
+       Each crate port gets a chain of two (``rst_link_ahead``) and makes the third flop
        itself, once per block
    * - ``rst_rgmii_rx``
      - ``clk_rgmii_rx``

@@ -71,11 +71,23 @@ customer's tenth. The release-length set passes 125 of its 127 runs, the
 two misses being the listed trigger spreads of seeds 43 and 44, and line
 coverage is 95.1 %.
 
+After release 2.1, `db99e94` gives the upstream crate side an `rst_link`
+copy of its own, equal to `rst_link` on every tick, and nothing else in
+the RTL changes (`runs/full-size-db99e94.rst`). From a clean clone it
+meets `clk_link` on all four seeds (135.01, 132.36, 136.54 and 137.12
+MHz) with every other clock, hold, the crossing check, the RGMII budget
+and packing. On it the CI suite passes (45 runs, `6bc57e0`, the same
+RTL). Its release set (release-length runs, coverage, smoke test,
+four-state run, planted faults, two syntheses, sizes) is not yet recorded;
+the release-length set ran on `c84a1b7`, whose behaviour it keeps, so
+`db99e94` is the candidate for the next release and the RTL on `main`.
+
 Open in release 2.1: the two `clk_link` misses, in the upstream port's
-reset copy and the parent clock block's state decode; the deadline of
-align requests in frames that our own probe spoils, which keeps release
-2.0's 3 bits; the two listed trigger spreads; the device figures that the
-I/O budgets assume. Open and Known issues below give the whole list.
+reset copy and the parent clock block's state decode, which `db99e94`
+clears on all four seeds; the deadline of align requests in frames that
+our own probe spoils, which keeps release 2.0's 3 bits; the two listed
+trigger spreads; the device figures that the I/O budgets assume. Open and
+Known issues below give the whole list.
 
 Earlier releases:
 
@@ -190,13 +202,13 @@ Release 2.1 (`c84a1b7`) unless another commit is named.
 
 ### Open
 
-- **`clk_link` on seeds 7 and 42** (release 2.1). Seed 7 misses by 0.254
-  ns where the upstream port's one `rst_link` copy reaches the crate
-  side's transmitter 3.9 ns away and passes three LUTs into its frame
-  tick's `LSR`; seed 42 misses by 0.327 ns where the parent clock block's
-  state decode reaches `nulled_flag`'s `LSR` through five LUTs and 6.4 ns
-  of routing. The same decode into `step_count` sets the committed seed's
-  0.300 ns. Both classes stood near the top in earlier releases.
+- **`clk_link` on seeds 7 and 42** of release 2.1. Seed 7 missed by
+  0.254 ns where the upstream port's one `rst_link` copy reached the crate
+  side's transmitter 3.9 ns away; seed 42 missed by 0.327 ns where the
+  parent clock block's state decode reached `nulled_flag`'s `LSR` through
+  five LUTs and 6.4 ns of routing. `db99e94` gives the crate side a copy
+  of its own and meets all four seeds; the parent decode, left as it was,
+  has 0.628 ns there and remains the nearest class inside the block.
 - **Align-request deadline for probe-spoiled frames.** Since `c84a1b7`
   the parent's align request is taken from the type symbol, and requests
   are honoured from `R` = 36 to 40 in the crate side's unit bench, 138
@@ -224,7 +236,7 @@ Release 2.1 (`c84a1b7`) unless another commit is named.
 | Issue | Reason or state |
 |---|---|
 | Design over the estimate | Release 2.1 is 58,699 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 2.0 58,538, release 1.3 56,643). The crate ports (3,140 each), the upstream port (6,168) and the link monitor (4,629) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs, and the unchanged link monitor at 4,611 and 4,641). The estimates are not changed |
-| `clk_link` margin | Missed on two seeds of release 2.1 (Open) and met on all four of release 2.0, there by 0.117 ns on seed 7 at the time base's registered result flag; `clk_link` has been short on at least one seed in every release but 2.0, and each netlist change moves the near-critical classes between seeds. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
+| `clk_link` margin | Missed on two seeds of release 2.1 (Open), met on all four of `db99e94` with 0.445 ns at worst (seed 7, the time base's registered result flag) and on all four of release 2.0, there by 0.117 ns on seed 7 at the same flag; `clk_link` has been short on at least one seed in every release but 2.0, and each netlist change moves the near-critical classes between seeds. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
 | Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (about 33,800 cells on the right against 23,500 on the left). With the middle band from column 34, release 1.1 took 86 and 140 minutes to route two seeds and did not finish the other two; from column 26 every seed of `32ba2ca` routed in 23 to 26 minutes (`runs/full-size-32ba2ca.rst`). `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (9.08 ns or more of slack on seed 1 of release 1.1) |
@@ -233,7 +245,7 @@ Release 2.1 (`c84a1b7`) unless another commit is named.
 | PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That the reload restores them, and whether the PLL keeps dynamic steps over a relock, are assumed and unconfirmed on a device |
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
 | Trigger spread at release length | Each crate fires within one bit of the hub's instant, but two crates at opposite ends of their whole-bit rounding can lie up to 2,500 ps apart (2 x 1,000 ps of rounding and 2 x 250 ps of measurement, specification, one-bit limit). `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps and stay listed misses of the one-bit spread figure |
-| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and a set of its own, from a `clk_sys` copy of `link_hold` that `tb_clock_reset` compares with `link_hold` at every edge, and the host port three from the `rst_rgmii_rx` chain and its set; five other copies keep three flops. `tb_hub` checks every port's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
+| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and a set of its own, from a `clk_sys` copy of `link_hold` that `tb_clock_reset` compares with `link_hold` at every edge, and the host port three from the `rst_rgmii_rx` chain and its set; six other copies keep three flops (five up to release 2.1). `tb_hub` checks every port's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
 | Verilator and Icarus limits in the benches | Verilator 5.046 stops with an internal fault on a hierarchical reference to an enum constant of a parameterized instance, so `tb_clock_reset` writes four sequencer state codes out by hand, and they must follow the RTL's state order. Icarus 13.0's `vvp` crashes when `$sscanf` is passed straight to a task |
 | Must-fail runs | Each unit set's planted runs must report their own check's message (`sim/unit/catch.sh`, a fixed message in the merge engine, crate port and host port sets, a named output in the equivalence runs), not a time-out or another check. The multiplexer proof plants look for Yosys's failed SAT proof instead. `plant_errors` and `plant_request` of the upstream receive bench are caught by the frame check, which is the first thing that such a fault breaks |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |

@@ -52,40 +52,24 @@ installed on the project's machine image.
 
 ## Status
 
-Release 2.1 is the RTL of `c84a1b7`: release 2.0 with the parent's align
-request taken from the type symbol, 144 bits ahead of the frame (review
-row F19, `runs/align-request-type-symbol.rst`), which leaves 138 bits of
-margin at the 100 ns parent cable that the specification allows instead
-of 3. Its record is `runs/release-2.1.rst`, from one clean clone of
-`c84a1b7` with an empty build folder, and every figure in Status comes
-from it unless it names another commit.
+Release 2.2 is the RTL of `db99e94`: release 2.1 with an `rst_link` copy
+of its own for the upstream crate side, equal to `rst_link` on every tick
+(`runs/full-size-db99e94.rst`). Its record is `runs/release-2.2.rst`, from
+one clean clone of `d917d9d` (the same RTL) with an empty build folder,
+and every figure in Status comes from it unless it names another commit.
 
-`clk_link` is met on the committed seed 1 (129.87 MHz) and on seed 19
-(135.57 MHz) and missed on seeds 7 and 42 (121.15 and 120.09 MHz, short
-by 0.254 and 0.327 ns), which meets the specification's bar of the
-committed seed and one of three others but is two seeds fewer than
-release 2.0. Every other clock, hold, the crossing check and the RGMII
-budget pass on all four seeds, and the bitstream packs. The merge engine
-is 1.0942 times release 1.3's size with no block RAM added, inside the
-customer's tenth. The release-length set passes 125 of its 127 runs, the
-two misses being the listed trigger spreads of seeds 43 and 44, and line
-coverage is 95.1 %.
+Every clock is met on all four seeds, hold too: `clk_link` at 135.01,
+132.36, 136.54 and 137.12 MHz on seeds 1, 7, 19 and 42 (0.445 ns of slack
+at worst), with the crossing check, the RGMII budget and packing passing
+on all four. The units alone meet a third above their clocks on seeds 1
+and 7. The merge engine is 1.0942 times release 1.3's size with no block
+RAM added, inside the customer's tenth. The release-length set, now with
+the two 100 ns parent cable cases, passes 129 of its 131 runs, the two
+misses being the listed trigger spreads of seeds 43 and 44; line coverage
+is 95.3 %, and `.ci/run` passes with an empty `HOME`.
 
-After release 2.1, `db99e94` gives the upstream crate side an `rst_link`
-copy of its own, equal to `rst_link` on every tick, and nothing else in
-the RTL changes (`runs/full-size-db99e94.rst`). From a clean clone it
-meets `clk_link` on all four seeds (135.01, 132.36, 136.54 and 137.12
-MHz) with every other clock, hold, the crossing check, the RGMII budget
-and packing. On it the CI suite passes (45 runs, `6bc57e0`, the same
-RTL). Its release set (release-length runs, coverage, smoke test,
-four-state run, planted faults, two syntheses, sizes) is not yet recorded;
-the release-length set ran on `c84a1b7`, whose behaviour it keeps, so
-`db99e94` is the candidate for the next release and the RTL on `main`.
-
-Open in release 2.1: the two `clk_link` misses, in the upstream port's
-reset copy and the parent clock block's state decode, which `db99e94`
-clears on all four seeds; the deadline of align requests in frames that
-our own probe spoils, which keeps release 2.0's 3 bits; the two listed
+Open in release 2.2: the deadline of align requests in frames that our
+own probe spoils, which keeps release 2.0's 3 bits; the two listed
 trigger spreads; the device figures that the I/O budgets assume. Open and
 Known issues below give the whole list.
 
@@ -93,6 +77,7 @@ Earlier releases:
 
 | Release | RTL | Record | Result |
 |---|---|---|---|
+| 2.1 | `c84a1b7` | `runs/release-2.1.rst` | `clk_link` met on seeds 1 and 19 (129.87 and 135.57 MHz) and missed on 7 and 42 by 0.254 and 0.327 ns; release-length set 125 of 127; coverage 95.1 %; align requests toward the parent taken from the type symbol |
 | 2.0 | `38dd5ff` | `runs/release-2.0.rst` | `clk_link` met on all four seeds (137.04, 126.86, 134.61 and 130.36 MHz); release-length set 125 of 127; coverage 95.1 %; align requests toward the parent known only from the whole frame (3 bits of margin at 100 ns) |
 | 1.3 | `26525d7` | `runs/full-size-26525d7.rst` | `clk_link` met on seeds 1, 19 and 42 and short by 0.004 ns on seed 7; release-length set 88 of 90 (the two listed trigger spreads); coverage 95.0 %; `.ci/run` in 817 s |
 | 1.2 | `bdbd388` | `runs/release-1.2.rst` | `clk_link` met on the committed seed only; hold short by 0.042 ns on seed 19 |
@@ -112,25 +97,25 @@ Earlier releases:
 | `link_monitor` | Status words of the nine links, 32-bit event totals, last good delays across drops and `clk_link` resets, 16 timed delay measurements per link, link settings with both result enables |
 | `host_port`, `hub_regs` | RGMII, ARP, UDP register access, the register map of `doc/interface.rst`, clause 22 MDIO (`mdio_master`) |
 
-Sizes from `make sizes-compare BASE=26525d7` on `c84a1b7` (hierarchy kept,
+Sizes from `make sizes-compare BASE=26525d7` on `d917d9d` (hierarchy kept,
 both trees in one run), each against the specification's estimate:
 
 | Unit | LUT equivalents | Release 1.3 | Flops | Distributed RAM LUTs | Block RAMs | Estimate (LUTs, RAMs) |
 |---|---|---|---|---|---|---|
 | Crate link port (8) | 3,140 | 3,054 | 2,642 | 128 | 0 | 2,600, 3 |
-| Upstream port | 6,168 | 6,013 | 4,129 | 68 | 0 | 2,400, 2 |
+| Upstream port | 6,169 | 6,013 | 4,129 | 68 | 0 | 2,400, 2 |
 | Time base and trigger sequencer | 3,274 | 3,199 | 2,513 | 192 | 8 | 3,500, 8 |
 | Alignment and merge engine | 12,566 | 11,484 | 5,528 | 704 | 9 | 12,000, 24 |
 | Frame history capture | 2,236 | 2,233 | 2,544 | 0 | 48 | 2,500, 48 |
 | Ethernet host port and registers | 2,763 | 2,748 | 1,349 | 88 | 2 | 4,500, 8 |
 | Link monitor and calibration | 4,629 | 4,604 | 3,742 | 284 | 3 | 3,000, 4 |
-| Clocks, resets, loss detection | 199 | 199 | 138 | 0 | 0 | 1,500, 0 |
-| Top level (crossings, copies) | 1,744 | 1,735 | 9,082 | 0 | 0 | |
-| Whole hub | 58,699 | 56,643 | 50,161 | 2,360 | 70 | 50,200, 118 |
+| Clocks, resets, loss detection | 194 | 199 | 141 | 0 | 0 | 1,500, 0 |
+| Top level (crossings, copies) | 1,739 | 1,735 | 9,082 | 0 | 0 | |
+| Whole hub | 58,690 | 56,643 | 50,164 | 2,360 | 70 | 50,200, 118 |
 
 The merge engine grew by 1,082 LUT equivalents, 1.0942 times release 1.3's
 11,484, inside the customer's tenth, with no block RAM added. After packing
-the release uses 61,735 logic cells (73 %), 49,298 flops and 70 block RAMs.
+the release uses 61,732 logic cells (73 %), 49,301 flops and 70 block RAMs.
 
 The upstream port by block, from `make sizes` on `a84859d` and on the
 working tree with the timing changes of `runs/units-alone-upstream-time-base.rst`:
@@ -169,14 +154,14 @@ link monitor lost copies, carry chains and wide multiplexers
 
 ### Met
 
-Release 2.1 (`c84a1b7`) unless another commit is named.
+Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is named.
 
 | Check | Result |
 |---|---|
-| `clk_link` on the committed seed and one other | 129.87 and 135.57 MHz on seeds 1 and 19 (125), worst slack 0.300 and 0.624 ns over 67,030 endpoints in the routed SDFs; seeds 7 and 42 missed (Open) |
-| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 69.57 to 73.71 MHz (62.5), 168.15 to 175.25 MHz (125), 534.76 to 639.80 MHz |
+| `clk_link` on the committed seed and one other | Met on all four seeds: 135.01, 132.36, 136.54 and 137.12 MHz on seeds 1, 7, 19 and 42 (125), worst slack 0.593, 0.445, 0.676 and 0.707 ns in the routed SDFs |
+| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 70.97 to 78.86 MHz (62.5), 151.93 to 173.58 MHz (125), 594.53 to 652.32 MHz |
 | Hold on all four seeds | Met on every clock, worst 0.059 ns after 0.3 ns of assumed clock skew is taken off |
-| Crossing check on all four seeds | Passes; `link_to_sys` windows with 8.91 ns of slack or more, the `rst_link` release class with 2.05 ns, the tick parity detector with 1.51 ns |
+| Crossing check on all four seeds | Passes; `link_to_sys` windows with 8.99 ns of slack or more, the `rst_link` release class with 1.07 ns, the tick parity detector with 1.54 ns |
 | RGMII budget (`make io-budget`) on all four seeds | 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
 | RAMs on two clocks | The crossing check finds the same five (the host queues' block and distributed RAMs and the upstream FIFO), each named by a class, and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
 | Bitstream | `ecppack` packs seed 1 |
@@ -184,31 +169,24 @@ Release 2.1 (`c84a1b7`) unless another commit is named.
 | Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Line coverage (`make coverage`) | 95.1 % of `rtl/` (4,571 of 4,804 lines) over the 43 CI runs of `c84a1b7`, all of which pass |
-| `.ci/run` | Passes on a clean clone of `e829f96` (release 2.0 RTL) with an empty `HOME` in 1,683 s, beside the release-length set and coverage on the same machine (load 12 to 20), and on a clean clone of `b06e952` (the same RTL) in 1,136 s at a load of 7 to 12; the top-level bench now builds in 95 s instead of about 18 minutes |
+| Line coverage (`make coverage`) | 95.3 % of `rtl/` (4,578 of 4,804 lines) over the 45 CI runs, all of which pass |
+| `.ci/run` | Passes on a clean clone of `d917d9d` with an empty `HOME` in 2,072 s, beside the last release-length runs (load 10 to 16); earlier it took 1,136 s on `b06e952` at a load of 7 to 12 and 1,334 s on `bf2cf2b`. Twenty minutes is met only on a machine with little else running |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 pairs), one value per link per seed |
 | Forwarding latency | 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.04 to 522.79 ns, one value per run except where a cable moves or a link retrains (`drift`, `group2_drift`, `faults`, `group2_faults`, one seed each of `group2_link_drop` and `group2_restart`), all under 600 ns |
-| Drift | `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub; `two_hubs_long_cable` drifts a 100 ns parent cable 16 ns both ways and `two_hubs_slip_drift` its data pair alone through 8 eye changes (slip 29 to 34) with no align request missed (`runs/two-hubs-long-cable.rst`, on `4ddde93` and `0c95cee`) |
+| Drift | `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub; `two_hubs_long_cable` drifts a 100 ns parent cable 16 ns both ways and `two_hubs_slip_drift` its data pair alone through 8 eye changes (slip 29 to 34) with no align request missed, both seeds of each at release length |
 | Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `group2_full_rate` with both groups at `E = 4`: one latency per group (521.843 ns at the pins) over 33,112 group-2 frames; `two_hubs` passes all 4 seeds at 20 power cycles |
 | Parent clock relocks | `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
 | Second group under a parent | `two_hubs_group2`, 2 seeds at `E = 5` over 2,000 us: 1,608 to 1,610 result pairs back at each parent and no upstream eye centre moves |
 | Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 970 to 1,160 ps from the hub's instant |
-| Release-length set (`make sim`) | 125 of 127 runs pass; the two misses are listed (Open) |
+| Release-length set (`make sim`) | 129 of 131 runs pass; the two misses are listed (Open) |
 | Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17, F18 and F19 have covering tests, each seen to fail on the design before its fix or on a planted fault; G1 to G5 have covering tests, and those of G1 and G3 failed on release 2.0 candidates before their fixes (`doc/design_review.rst`) |
-| Synthesis repeats (`make synth-twice`) | Two syntheses from scratch of release 2.1 gave netlists identical apart from source directories (466 modules, 105,298 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
-| Units alone (`make ooc`, seed 1 unless named) | `merge_engine` 88.61 MHz against 83.3, `time_base` 176.80, `link_port_core` 181.36, `upstream_receiver` 178.16, the upstream crate side 177.30 and 170.65 on seeds 1 and 7, all against 166.7, on `c84a1b7` or on identical sources (`runs/release-2.1.rst` names the commit of each run); hold met in each |
+| Synthesis repeats (`make synth-twice`) | Two syntheses from scratch of release 2.2 gave netlists identical apart from source directories (469 modules, 105,312 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
+| Units alone (`make ooc`, seeds 1 and 7) | `merge_engine` 88.61 and 86.92 MHz against 83.3; `time_base` 176.80 and 190.37, `link_port_core` 181.36 and 176.58, `upstream_receiver` 178.16 and 187.20, the upstream crate side 177.30 and 170.65, all against 166.7; hold met in each |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error in 653,800 and 1,215,972 states for one result group (`runs/model-check.rst`) and in 6,916,352 and 2,065,320 states for two (`doc/verification.rst`); not run again on this release's machine, which lacks `rumur` |
 
 ### Open
 
-- **`clk_link` on seeds 7 and 42** of release 2.1. Seed 7 missed by
-  0.254 ns where the upstream port's one `rst_link` copy reached the crate
-  side's transmitter 3.9 ns away; seed 42 missed by 0.327 ns where the
-  parent clock block's state decode reached `nulled_flag`'s `LSR` through
-  five LUTs and 6.4 ns of routing. `db99e94` gives the crate side a copy
-  of its own and meets all four seeds; the parent decode, left as it was,
-  has 0.628 ns there and remains the nearest class inside the block.
 - **Align-request deadline for probe-spoiled frames.** Since `c84a1b7`
   the parent's align request is taken from the type symbol, and requests
   are honoured from `R` = 36 to 40 in the crate side's unit bench, 138
@@ -235,8 +213,8 @@ Release 2.1 (`c84a1b7`) unless another commit is named.
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | Release 2.1 is 58,699 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 2.0 58,538, release 1.3 56,643). The crate ports (3,140 each), the upstream port (6,168) and the link monitor (4,629) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs, and the unchanged link monitor at 4,611 and 4,641). The estimates are not changed |
-| `clk_link` margin | Missed on two seeds of release 2.1 (Open), met on all four of `db99e94` with 0.445 ns at worst (seed 7, the time base's registered result flag) and on all four of release 2.0, there by 0.117 ns on seed 7 at the same flag; `clk_link` has been short on at least one seed in every release but 2.0, and each netlist change moves the near-critical classes between seeds. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
+| Design over the estimate | Release 2.2 is 58,690 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 2.1 58,699, release 2.0 58,538, release 1.3 56,643). The crate ports (3,140 each), the upstream port (6,168) and the link monitor (4,629) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs, and the unchanged link monitor at 4,611 and 4,641). The estimates are not changed |
+| `clk_link` margin | Met on all four seeds of release 2.2 with 0.445 ns at worst (seed 7, the time base's registered result flag), missed on seeds 7 and 42 of release 2.1 (the upstream port's shared reset copy, which release 2.2 splits, and the parent clock block's state decode into `nulled_flag`, 0.628 ns on seed 1 of release 2.2), and met on all four of release 2.0, there by 0.117 ns on seed 7 at the same flag; `clk_link` has been short on at least one seed in every release but 2.0, and each netlist change moves the near-critical classes between seeds. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
 | Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (about 33,800 cells on the right against 23,500 on the left). With the middle band from column 34, release 1.1 took 86 and 140 minutes to route two seeds and did not finish the other two; from column 26 every seed of `32ba2ca` routed in 23 to 26 minutes (`runs/full-size-32ba2ca.rst`). `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
 | Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
 | Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (9.08 ns or more of slack on seed 1 of release 1.1) |
@@ -279,7 +257,7 @@ Release 2.1 (`c84a1b7`) unless another commit is named.
 | Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out. The upstream port's crate-side registers (0x00A0 to 0x00BF) answer through `clk_link`, so an access in a datagram that was already executing when a `clk_link` reset began is lost and blocks the port's range in this way. The upstream register bench shows the unanswered access and the host port bench a datagram that runs to its end without a reply; the blocked range that follows in `hub_regs` is not simulated |
 | RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, and nextpnr's preset of 39 taps was not compared with the vendor's tools; transmit relies on the PHY's internal `TXC` delay |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream crate side alone | Met on seeds 1 and 7 of the release 2.1 crate side at 177.30 and 170.65 MHz, 0.139 ns above its target on seed 7; seed 42 of `fa09c87` missed at 162.81 MHz in the 8b/10b encoder's balance test (a Yosys carry chain), and seeds 19 and 42 were not run on the release RTL. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
+| Upstream crate side alone | Met on seeds 1 and 7 of the release 2.2 crate side at 177.30 and 170.65 MHz, 0.139 ns above its target on seed 7; seed 42 of `fa09c87` missed at 162.81 MHz in the 8b/10b encoder's balance test (a Yosys carry chain), and seeds 19 and 42 were not run on the release RTL. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The tracker's sample lag (16 ticks) and the window command tick are exact only at the slip of 32 bits that training sets; each 4 bits of slip from later eye changes moves the tags and the probe walk by a tick against the words. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
 | Align-request deadline toward the parent | Release 2.0 learnt a parent's align request only from the whole frame, 84 to 86 bits after its last bit at the trained slip, and lost requests below `R` = 175, so a 100 ns parent cable (`R` of 178 or more) kept 3 bits. `c84a1b7` takes it from the type symbol (review row F19), except for frames whose type symbol our probe spoils (Open). `two_hubs_long_cable` cannot tell the two designs apart inside the specification (release 2.0 passes it at 100 ns), only through its margin probe at 110 and 150 ns, and `two_hubs_slip_drift` passes on both. The equivalence crate runs against release 1.3 differ by the new function and are listed |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration (it is stored at address 0xE, because the address folds bit 0 into bit 1 to keep a crossing flop off the write address) |

@@ -1522,7 +1522,9 @@ counts from three ticks after the receive side delivers it
 over each frame's type byte as soon as the type symbol has been decoded
 (``rx_type_valid``), 144 bits ahead of the whole frame, provided the comma
 and the type symbol are valid code groups with the right running
-disparity. Rule 2 uses the align request of the parent's frame ``n`` if
+disparity. A type symbol that fails this in one of the two frames of a
+window where the receive side probes or changes the eye is handed over
+too, at the same time, marked as lost (``rx_type_lost``). Rule 2 uses the align request of the parent's frame ``n`` if
 its type byte was delivered at least four ticks, or the whole frame at
 least three ticks, before the decision. The request is taken before the CRC check, as a crate
 takes it, so a type byte corrupted on the cable can give one align frame
@@ -1551,18 +1553,22 @@ get a status or idle frame in exactly the slots where it probes its own
 receiver. An align frame sent where the parent did not ask for one costs
 nothing, because an echo that it displaces says so in its wait field.
 
-The loss is reported with the end of the frame, so where our probe has
-spoiled the type symbol too, the rule has the whole frame's deadline,
-three ticks after the frame would have been delivered. At the trained
-slip that is met down to an ``R`` of about 175 bits, so a 100 ns cable
-keeps about 3 bits for these frames. They come often while the parent's
-data pair drifts against its clock pair, because the receive side then
-probes and changes the eye in the parent's windows. In
+A frame lost in a window is known in one of two ways. Where our probe
+spoils the type symbol, the loss comes with the type byte's time and has
+its deadline, four ticks before the decision. Where the type symbol is
+intact and a later symbol is spoiled, the type byte's own request is used
+first, and the rejected frame then marks the frame lost if it is
+delivered at least three ticks before the decision. Frames lost in
+windows come often while the parent's data pair drifts against its clock
+pair, because the receive side then probes and changes the eye in the
+parent's windows.
+
+Up to release 2.1 the loss came only with the end of the frame, so a
+frame whose type symbol the probe had spoiled had the whole frame's
+deadline, which a 100 ns cable met by about 3 bits. In
 ``two_hubs_slip_drift`` with the cable set beyond 100 ns (seed 436), the
 second frame of request pairs was lost in this way from ``R`` = 177 down,
 and nothing was lost at 178 and 179.
-Reporting a spoiled type symbol in a probed window with the type byte
-would give these frames the type symbol's deadline. That is not built.
 
 A ping in parent frame ``p`` is answered in the first frame ``q`` that is
 not taken by rules 2 and 3 and is decided at least three ticks after the

@@ -88,6 +88,7 @@ run() {
       echo "pass $label $(grep -E '^arrival' "$log" || true)"
       if [ "$bench" = tb_upstream_receive ] && [ -z "$bench_binary" ]; then
         echo "  $(grep -E '^type hand-overs checked' "$log")"
+        echo "  $(grep -E '^type losses' "$log")"
         passed_receive_logs+=("$log")
       fi
     else
@@ -134,6 +135,9 @@ run parent_loss pass "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000
 # Window frames that carry the align request, through a drift
 run window_request pass "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
 
+# Type symbols spoiled outside windows too, one idle frame in seven
+run spoil_outside pass "${quiet[@]}" +verilator+seed+2 +ticks=30000 +spoil_type=7
+
 # Planted faults that the checks must catch
 run plant_latency "fail:arrival time off the pin time by" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=latency
 run plant_window "fail:window at parent slot [0-9]+ holds" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=window
@@ -172,6 +176,19 @@ else
       frames[slip] += $(NF - 1) }
     END { for (slip in frames)
             printf "type symbol'"'"'s last bit at the pin to rx_type_valid: %.1f to %.1f bits at slip %d over %d frames\n",
+                   lowest[slip], highest[slip], slip, frames[slip] }' | sort -t" " -k16n
+fi
+
+# The same lead to rx_type_lost, for the window frames whose type symbol
+# was spoiled
+if [ "${#passed_receive_logs[@]}" -ne 0 ]; then
+  grep -h "^lost type symbol's last bit" "${passed_receive_logs[@]}" | awk '
+    { slip = $(NF - 7); low = $(NF - 13); high = $(NF - 11)
+      if (!(slip in lowest) || low < lowest[slip]) lowest[slip] = low
+      if (!(slip in highest) || high > highest[slip]) highest[slip] = high
+      frames[slip] += $(NF - 5) }
+    END { for (slip in frames)
+            printf "type symbol'"'"'s last bit at the pin to rx_type_lost: %.1f to %.1f bits at slip %d over %d frames\n",
                    lowest[slip], highest[slip], slip, frames[slip] }' | sort -t" " -k16n
 fi
 

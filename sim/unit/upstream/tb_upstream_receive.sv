@@ -202,16 +202,37 @@ module tb_upstream_receive;
   longint     bit_index = 0;
   longint     drift_from = -1;
 
+  // Spoiled type symbols
+  // A probe walks the tap through most of the first frame of its window,
+  // and a sample taken on the walk can miss the eye. We send an invalid
+  // code group in place of the type symbol of every second window frame
+  // whose type symbol is sampled on a walk. The tracker ignores those
+  // words, because they are tagged as moving. The walk must have begun and
+  // go on for four more ticks after the symbol's first bit. +spoil_type=N also spoils the type
+  // symbol of one idle frame in N outside windows while the receive side
+  // is up.
+  localparam logic [9:0] SPOILED_CODE = 10'b0100001111;
+  int spoil_every = 0;
+  int walk_frames = 0;
+  bit spoiled_frame [longint];
+  bit spoiled_in_window [longint];
+  int spoiled_windows = 0;
+  int spoiled_outside = 0;
+
+  initial void'($value$plusargs("spoil_type=%d", spoil_every));
+
   // Data, bit k leaving at pin_start + skew + 2 ns k, plus the drift
   initial begin
     logic disparity = 1'b0;
     longint n = 0;
+    bit spoiled;
     #(clock_phase_ps);
     #(data_skew_ps);
     data_start = $realtime;
     forever begin
       frame_t f;
       logic [159:0] bits;
+      spoiled = 1'b0;
       f = parent_frame(n);
       bits = frame_bits(f, disparity);
       sent_kind[n] = f.kind;
@@ -219,8 +240,15 @@ module tb_upstream_receive;
       check_window_use(n);
       for (int b = 0; b < 160; b++) begin
         realtime next_edge;
+        if (b == 10) begin
+          spoiled = parent_running && spoil_type_symbol(n, f.kind);
+          if (spoiled)
+            spoiled_frame[n] = 1'b1;
+        end
         if (plant == "errors" && !training && f.kind == HT_IDLE && b == 77 && n % 5 == 0)
           up_prxd = ~bits[b];
+        else if (spoiled && b >= 10 && b < 20)
+          up_prxd = SPOILED_CODE[b - 10];
         else
           up_prxd = parent_running ? bits[b] : 1'b0;
         bit_index++;
@@ -319,7 +347,7 @@ module tb_upstream_receive;
   logic rx_frame_valid, rx_frame_error, rx_up, rx_slot_known, rx_align_window;
   frame_t rx_frame;
   logic [47:0] rx_frame_time;
-  logic rx_type_valid, rx_type_align;
+  logic rx_type_valid, rx_type_align, rx_type_lost;
   logic [23:0] rx_type_time;
   logic parent_slot_valid = 1'b0;
   logic [39:0] parent_slot = '0;
@@ -339,7 +367,7 @@ module tb_upstream_receive;
     .delay_loadn, .delay_move, .delay_direction,
     .enable(1'b1), .retrain, .clear_counters(1'b0),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
-    .rx_type_valid, .rx_type_align, .rx_type_time,
+    .rx_type_valid, .rx_type_align, .rx_type_time, .rx_type_lost,
     .rx_align_window, .parent_slot_valid, .parent_slot,
     .parent_align_period(16'(align_period)), .parent_epoch_length(16'(epoch_length)),
     .parent_epoch_origin(told_origin), .parent_epoch_known, .parent_epoch_loaded,
@@ -402,6 +430,8 @@ module tb_upstream_receive;
   int bad_windows = 0;
   int checked_windows = 0;
   int live_errors = 0;
+  int spoiled_rejected = 0;
+  logic spoiled_rejection = 1'b0;
   longint up_since = -1;
   longint window_queue [$];
   longint window_queue_tick [$];
@@ -520,7 +550,9 @@ module tb_upstream_receive;
       end
     end
 
-    if (rx_up && up_since >= 0 && now - up_since > 200 && events.rejected) begin
+    if (rx_up && up_since >= 0 && now - up_since > 200 && events.rejected && spoiled_rejection)
+      spoiled_rejected++;
+    else if (rx_up && up_since >= 0 && now - up_since > 200 && events.rejected) begin
       live_errors++;
       if (live_errors < 5)
         $display("FAIL frame rejected at tick %0d, up since %0d, parent frame %0d", now, up_since,
@@ -584,6 +616,99 @@ module tb_upstream_receive;
     type_seen_at.delete(typed - 4);
   end
 
+  // Type symbols lost in windows
+  // rx_type_lost must come in the tick in which rx_type_valid would have,
+  // 36 ticks ahead of a frame that is then rejected in a window, never with
+  // rx_type_valid, and for every window frame rejected without a type
+  // hand-over. Its lead from the type symbol's last bit at the pin must lie
+  // within that of rx_type_valid at the same slip in this run, and its time
+  // must name the frame's first bit at the pin as closely as rx_frame_time
+  // does. The parent's frame is the aligner's count less three, which the
+  // sync frames confirm.
+  realtime     lost_at [longint];
+  logic [23:0] lost_time [longint];
+  int          lost_slip [longint];
+  int type_losses = 0;
+  int loss_faults = 0;
+  int window_rejections = 0;
+  int window_intact = 0;
+  int count_faults = 0;
+  real lost_lead [$];
+  int  lost_lead_slip [$];
+  real valid_low [int];
+  real valid_high [int];
+
+  function automatic void loss_fault(string message);
+    loss_faults++;
+    if (loss_faults < 5)
+      $display("FAIL %s", message);
+  endfunction
+
+  always @(posedge clk_link) begin
+    longint typed;
+    longint frame_number;
+    bit counted;
+    typed = now - TYPE_AHEAD_TICKS;
+    frame_number = longint'(receiver.candidate) - 3;
+    counted = rx_slot_known && rx_up && up_since >= 0 && now - up_since > 200;
+    spoiled_rejection <= rx_frame_error && spoiled_frame.exists(frame_number);
+
+    if (rx_type_lost) begin
+      type_losses++;
+      lost_at[now] = $realtime;
+      lost_time[now] = rx_type_time;
+      lost_slip[now] = int'(slip);
+      if (rx_type_valid)
+        loss_fault($sformatf("type loss at tick %0d together with rx_type_valid", now));
+    end
+
+    if (lost_at.exists(typed)) begin
+      if (!(rx_frame_error && rx_align_window))
+        loss_fault($sformatf("type loss at tick %0d for a frame not rejected in a window (valid %0d, error %0d, window %0d at tick %0d)",
+                             typed, rx_frame_valid, rx_frame_error, rx_align_window, now));
+      if (counted && sent_time.exists(frame_number)) begin
+        real truth;
+        real time_error;
+        truth = pin_bits_of(sent_time[frame_number]);
+        time_error = real'(lost_time[typed]) - truth;
+        if (time_error > 8388608.0)
+          time_error -= 16777216.0;
+        if (time_error < -(drift_ps_per_tick != 0.0 ? 1.0 : 0.75) || time_error > (drift_ps_per_tick != 0.0 ? 1.0 : 0.75))
+          loss_fault($sformatf("type loss at tick %0d: time %0d, %0.2f bits off the frame's first bit at the pin (frame time %0d)",
+                               typed, lost_time[typed], time_error, rx_frame_time[23:0]));
+        lost_lead.push_back((lost_at[typed] - sent_time[frame_number]) / real'(BIT_PS) - 20.0);
+        lost_lead_slip.push_back(lost_slip[typed]);
+      end
+    end
+
+    if (rx_frame_error && rx_align_window) begin
+      window_rejections++;
+      if (type_seen_at.exists(typed))
+        window_intact++;
+      else if (!lost_at.exists(typed))
+        loss_fault($sformatf("window frame rejected at tick %0d without rx_type_lost for its spoiled type symbol (parent frame %0d, spoiled here %0d)",
+                             now, frame_number, spoiled_frame.exists(frame_number)));
+    end
+
+    // Valid leads of every accepted frame, and the count behind them
+    if (rx_frame_valid && counted && type_seen_at.exists(typed) && sent_time.exists(frame_number)) begin
+      real lead;
+      lead = (type_seen_at[typed] - sent_time[frame_number]) / real'(BIT_PS) - 20.0;
+      if (!valid_low.exists(int'(slip)) || lead < valid_low[int'(slip)]) valid_low[int'(slip)] = lead;
+      if (!valid_high.exists(int'(slip)) || lead > valid_high[int'(slip)]) valid_high[int'(slip)] = lead;
+    end
+    if (rx_frame_valid && counted && rx_frame.kind == HT_SYNC && longint'(rx_frame.payload[39:0]) != frame_number) begin
+      count_faults++;
+      if (count_faults < 5)
+        $display("FAIL aligner count names parent frame %0d for the sync frame of slot %0d at tick %0d",
+                 frame_number, rx_frame.payload[39:0], now);
+    end
+
+    lost_at.delete(typed - 4);
+    lost_time.delete(typed - 4);
+    lost_slip.delete(typed - 4);
+  end
+
   // Every parent window must be used while the receive side is up
   // A window owes a probe or an eye change when the receive side has been
   // up, with slot numbers and the parent in traffic, from four slots before
@@ -605,6 +730,27 @@ module tb_upstream_receive;
           $display("FAIL parent window at slot %0d not used (boundary %0d)", s, s - s % align_period);
       end
     end
+  endfunction
+
+  // Type symbol spoiled on a walk of the tap, or outside windows
+  function automatic bit spoil_type_symbol(longint n, logic [6:0] kind);
+    int count;
+    count = int'(receiver.tracker.window_count);
+    if (int'(receiver.tracker.tag) == 3 && receiver.tracker.window_active && count >= 1 &&
+        (receiver.tracker.window_change || count + 8 < 2 * int'(receiver.tracker.probe_offset))) begin
+      walk_frames++;
+      if (walk_frames % 2 == 0)
+        return 1'b0;
+      spoiled_in_window[n] = 1'b1;
+      spoiled_windows++;
+      return 1'b1;
+    end
+    if (spoil_every > 0 && n % spoil_every == 0 && kind == HT_IDLE && !training && rx_up && up_since >= 0 &&
+        now - up_since > 400) begin
+      spoiled_outside++;
+      return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Tap behind every checked word
@@ -810,6 +956,34 @@ module tb_upstream_receive;
              type_checked, type_requests, type_faults);
     $display("arrival time less truth: %0.2f to %0.2f bits over %0d frames", error_low, error_high,
              frames_checked);
+    begin
+      real low [int];
+      real high [int];
+      int timed [int];
+      foreach (lost_lead[i]) begin
+        int s;
+        s = lost_lead_slip[i];
+        if (!timed.exists(s)) begin
+          timed[s] = 0;
+          low[s] = lost_lead[i];
+          high[s] = lost_lead[i];
+        end
+        timed[s]++;
+        if (lost_lead[i] < low[s]) low[s] = lost_lead[i];
+        if (lost_lead[i] > high[s]) high[s] = lost_lead[i];
+        // Drift moves the pin by a few ps between neighbouring frames
+        if (!valid_low.exists(s) || lost_lead[i] < valid_low[s] - 0.05 || lost_lead[i] > valid_high[s] + 0.05)
+          loss_fault($sformatf("type loss lead %0.2f bits at slip %0d, outside rx_type_valid's %0.2f to %0.2f",
+                               lost_lead[i], s, valid_low.exists(s) ? valid_low[s] : 0.0,
+                               valid_high.exists(s) ? valid_high[s] : 0.0));
+      end
+      foreach (timed[s])
+        $display("lost type symbol's last bit at the pin to rx_type_lost: %0.1f to %0.1f bits at slip %0d over %0d frames (rx_type_valid %0.1f to %0.1f)",
+                 low[s], high[s], s, timed[s], valid_low.exists(s) ? valid_low[s] : 0.0,
+                 valid_high.exists(s) ? valid_high[s] : 0.0);
+    end
+    $display("type losses %0d, window frames rejected %0d (%0d with the type symbol intact), type symbols spoiled %0d in windows and %0d outside (%0d rejected)",
+             type_losses, window_rejections, window_intact, spoiled_windows, spoiled_outside, spoiled_rejected);
     $display("words checked against their sample tag: %0d, sampled elsewhere: %0d", tag_checks, tag_mismatches);
 
     if (!rx_up) begin
@@ -834,7 +1008,7 @@ module tb_upstream_receive;
       $display("FAIL parent windows not used: %0d of %0d", windows_missed, windows_owed);
       errors++;
     end
-    if (live_errors != 0 || (frame_errors != 0 && loss_at < 0)) begin
+    if (live_errors != 0 || (frame_errors != 16'(spoiled_rejected) && loss_at < 0)) begin
       $display("FAIL %0d frames rejected while up", live_errors); errors++;
     end
     if (!residual_valid || !nulled ||
@@ -855,6 +1029,18 @@ module tb_upstream_receive;
     end
     if (type_faults != 0 || type_checked == 0) begin
       $display("FAIL type hand-over wrong for %0d of %0d accepted frames", type_faults, type_checked);
+      errors++;
+    end
+    if (loss_faults != 0) begin
+      $display("FAIL type loss wrong %0d times", loss_faults);
+      errors++;
+    end
+    if (window_used.size() != 0 && type_losses == 0) begin
+      $display("FAIL no rx_type_lost in a run with %0d windows used", window_used.size());
+      errors++;
+    end
+    if (count_faults != 0) begin
+      $display("FAIL aligner count wrong for %0d sync frames", count_faults);
       errors++;
     end
     if (tag_mismatches != 0 || tag_checks == 0) begin

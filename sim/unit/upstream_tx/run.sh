@@ -62,6 +62,9 @@ run() {
       echo "pass $label: $(grep '^arrival' "$log")"
       echo "  $(grep '^hand-over' "$log")"
       echo "  $(grep '^align requests honoured' "$log")"
+      if grep -q '^spoiled type symbols' "$log"; then
+        echo "  $(grep '^spoiled type symbols' "$log")"
+      fi
     else
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
@@ -80,6 +83,14 @@ run probe_loss pass +verilator+seed+5 +probe_loss
 # side does, at the four arrival phases
 for seed in 1 5 11 6; do
   run "receive_lag_$seed" pass +verilator+seed+$seed +accept_lag=76
+done
+
+# Window losses whose type symbol was spoiled, across the sweep of R: with
+# the loss also reported at the frame's end, then at the receive side's lag
+# and the four arrival phases with the type symbol's report alone
+run spoiled_type pass +verilator+seed+2 +probe_loss +spoiled_type
+for seed in 1 5 11 6; do
+  run "spoiled_type_$seed" pass +verilator+seed+$seed +accept_lag=76 +spoiled_type +type_loss_only
 done
 
 for fault in "turnaround:frame [0-9]+ decodes at bit" "echo:echo wait [0-9]+ for ping in frame" \

@@ -95,6 +95,7 @@ module tb_upstream_crate_side;
   logic        rx_frame_error = 1'b0;
   logic        rx_align_window = 1'b0;
   logic        rx_type_valid = 1'b0;
+  logic        rx_type_lost = 1'b0;
   logic        rx_type_align = 1'b0;
   logic [23:0] rx_type_time = '0;
   frame_t      rx_frame = '0;
@@ -119,7 +120,7 @@ module tb_upstream_crate_side;
   upstream_crate_side dut (
     .clk_link, .rst_link,
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up,
-    .rx_type_valid, .rx_type_align, .rx_type_time,
+    .rx_type_valid, .rx_type_align, .rx_type_time, .rx_type_lost,
     .rx_slot_known(1'b0), .rx_align_window,
     .parent_phase_valid(1'b1), .parent_subbit_residual_ps(16'hFF9C),
     .parent_slot_valid, .parent_slot, .parent_slot_start_time, .parent_align_period,
@@ -213,6 +214,8 @@ module tb_upstream_crate_side;
   localparam int RESET_FRAME = 445;
   bit link_reset = 0;
   bit probe_loss = 0;
+  bit spoiled_type = 0;
+  bit type_loss_only = 0;
   longint shift_bits = 0;
 
   // Parent script
@@ -228,6 +231,7 @@ module tb_upstream_crate_side;
   longint drift [FRAMES];
   longint accept_tick [FRAMES];
   longint type_tick [FRAMES];
+  longint lost_tick [FRAMES];
   longint arrival_base;
   int     return_delay_from [$];
   int     return_delay_value [$];
@@ -236,14 +240,26 @@ module tb_upstream_crate_side;
   // Frames lost to a probe of the receive side: one requested pair in
   // three, and two result frames, which must still carry their results
   function automatic bit lost_in_probe(input int k);
-    return probe_loss && k >= 100 && k < 290 && script[k].kind == hub_pkg::HT_IDLE &&
-           ((script[k].align_request && slot_of(k) % 48 < 16) || k == 280 || k == 288);
+    return (probe_loss && k >= 100 && k < 290 && script[k].kind == hub_pkg::HT_IDLE &&
+            ((script[k].align_request && slot_of(k) % 48 < 16) || k == 280 || k == 288)) ||
+           spoiled_in_sweep(k);
+  endfunction
+
+  // +spoiled_type loses the frame after every return-delay step's request
+  // with its type symbol spoiled, which takes the sweep of R across the type
+  // symbol's deadline, then the first frame of every request pair up to the
+  // result frames, and two result frames. Status frames away from the
+  // deadline (R = 44 to 35) are left alone, so that enough of them are sent.
+  function automatic bit spoiled_in_sweep(input int k);
+    return spoiled_type && script[k].kind == hub_pkg::HT_IDLE &&
+           ((k >= 68 && k < 184 && k % 4 == 0 && (k % 16 != 0 || (k >= 96 && k <= 128))) ||
+            (k >= 184 && k < 256 && k % 16 == 4) || k == 296 || k == 312);
   endfunction
 
   // A probe spoils the type symbol of the odd frames among them, so only
   // the even ones hand their type byte over
   function automatic bit type_lost(input int k);
-    return lost_in_probe(k) && k % 2 == 1;
+    return (lost_in_probe(k) && k % 2 == 1) || spoiled_in_sweep(k);
   endfunction
 
   function automatic longint slot_of(input int k);
@@ -288,11 +304,15 @@ module tb_upstream_crate_side;
     known_from_r = accept_lag < 37 ? 0 : accept_lag - 37;
     link_reset = $test$plusargs("link_reset");
     probe_loss = $test$plusargs("probe_loss");
+    spoiled_type = $test$plusargs("spoiled_type");
+    type_loss_only = $test$plusargs("type_loss_only");
     for (int k = 0; k < FRAMES; k++) begin
       arrival[k] = arrival_base + 160 * k + (k >= JUMP_FRAME ? 80 : 0);
       drift[k] = (k >= 300 && k < 340) ? 2 : (k >= 340 && k < 360) ? -3 : 0;
       script[k].align_request = (slot_of(k) % 16 == 4) || (slot_of(k) % 16 == 5);
       type_tick[k] = -1;
+      lost_tick[k] = -1;
+      accept_tick[k] = longint'(1) << 40;
       set_frame(k, hub_pkg::HT_IDLE, 48'd0, 48'd0);
     end
     set_frame(5, hub_pkg::HT_CONFIG, 48'h02, 48'd1);
@@ -361,31 +381,45 @@ module tb_upstream_crate_side;
       rx_up <= 1'b1;
       back_tick = pin_tick + 1;
     end
+    // +type_loss_only drops the loss report at the end of a frame whose
+    // type symbol was spoiled, so its loss is known from the type symbol or
+    // not at all
     if (next_frame < FRAMES && 4 * pin_tick >= arrival[next_frame] + 160 + accept_lag) begin
-      if (lost_in_probe(next_frame)) begin
-        rx_frame_error <= 1'b1;
-        rx_align_window <= plant != "probe";
-      end else
-        rx_frame_valid <= 1'b1;
-      rx_frame <= '{script[next_frame].align_request, script[next_frame].kind,
-                    script[next_frame].timestamp, script[next_frame].payload};
-      rx_frame_time <= 48'(arrival[next_frame] + drift[next_frame]);
-      accept_tick[next_frame] = pin_tick + 1;
-      delivered_index <= next_frame;
+      if (!(type_loss_only && type_lost(next_frame))) begin
+        if (lost_in_probe(next_frame)) begin
+          rx_frame_error <= 1'b1;
+          rx_align_window <= plant != "probe";
+        end else
+          rx_frame_valid <= 1'b1;
+        rx_frame <= '{script[next_frame].align_request, script[next_frame].kind,
+                      script[next_frame].timestamp, script[next_frame].payload};
+        rx_frame_time <= 48'(arrival[next_frame] + drift[next_frame]);
+        accept_tick[next_frame] = pin_tick + 1;
+        delivered_index <= next_frame;
+      end
       next_frame++;
     end
   end
 
   // Type bytes 36 ticks ahead of their frames
+  // A spoiled type symbol is handed over as lost at the same time, with a
+  // request bit opposite to the parent's, which the crate side must not
+  // use. The probe plant hides the window, so nothing is handed over.
   int next_type = 0;
   always @(posedge clk_link) begin
     rx_type_valid <= 1'b0;
+    rx_type_lost <= 1'b0;
     if (next_type < FRAMES && 4 * pin_tick >= arrival[next_type] + 160 + accept_lag - 4 * TYPE_AHEAD_TICKS) begin
       if (!type_lost(next_type)) begin
         rx_type_valid <= 1'b1;
         rx_type_align <= script[next_type].align_request;
         rx_type_time <= 24'(arrival[next_type] + drift[next_type]);
         type_tick[next_type] = pin_tick + 1;
+      end else if (plant != "probe") begin
+        rx_type_lost <= 1'b1;
+        rx_type_align <= !script[next_type].align_request;
+        rx_type_time <= 24'(arrival[next_type] + drift[next_type]);
+        lost_tick[next_type] = pin_tick + 1;
       end
       next_type++;
     end
@@ -530,6 +564,11 @@ module tb_upstream_crate_side;
     return in_force(k, k) || type_in_force(k);
   endfunction
 
+  // A loss handed over with the type symbol counts from four ticks after it
+  function automatic bit lost_in_force(input int k);
+    return lost_tick[k] >= 0 && lost_tick[k] + 4 <= decision_of(k);
+  endfunction
+
   function automatic bit is_pair(input int k);
     foreach (return_delay_from[i])
       if (k == return_delay_from[i] || k == return_delay_from[i] - 1)
@@ -544,6 +583,12 @@ module tb_upstream_crate_side;
   int early_honoured = 0;
   int lowest_honoured = -1;
   int highest_missed = -1;
+  int spoiled_checked = 0;
+  int spoiled_type_only = 0;
+  int spoiled_results = 0;
+  int spoiled_unknown = 0;
+  int lowest_spoiled_answered = -1;
+  int highest_spoiled_unknown = -1;
 
   // Frames are numbered from the first ping, and again after the grid
   // jump and after the receive side comes back
@@ -600,6 +645,38 @@ module tb_upstream_crate_side;
       results = numbered(k) && in_force(256, k) && in_force(258, k) && k - 272 >= 8 && (k - 272) % 8 == 0;
       known = request_known(k);
       is_align = frame.type_byte[6:0] == hub_pkg::CT_ALIGN;
+      echo_waiting = echo_index < 4 && k >= pings[echo_index] && in_force(pings[echo_index], k);
+      fallback = echo_waiting ? hub_pkg::CT_ECHO :
+                 training ? hub_pkg::CT_ALIGN :
+                 (numbered(k) && slot_of(k) % 16 == 0) ? hub_pkg::CT_STATUS : hub_pkg::CT_IDLE;
+
+      // A window loss handed over with its spoiled type symbol. The parent's
+      // request is unknown, so the frame is an align frame once the loss is
+      // known in time, unless it is a result frame, and otherwise goes to
+      // the later rules.
+      if (lost_tick[k] >= 0) begin
+        bit loss_known;
+        loss_known = lost_in_force(k) || in_force(k, k);
+        expected = is_pair(k) ? hub_pkg::CT_ALIGN :
+                   results ? hub_pkg::CT_RESULT :
+                   loss_known ? hub_pkg::CT_ALIGN : fallback;
+        spoiled_checked++;
+        if (loss_known && results)
+          spoiled_results++;
+        if (loss_known && !in_force(k, k) && !is_pair(k) && !results) begin
+          spoiled_type_only++;
+          if (lowest_spoiled_answered < 0 || return_delay_for(k) < lowest_spoiled_answered)
+            lowest_spoiled_answered = return_delay_for(k);
+        end
+        if (!loss_known) begin
+          spoiled_unknown++;
+          if (return_delay_for(k) > highest_spoiled_unknown)
+            highest_spoiled_unknown = return_delay_for(k);
+        end
+        check(frame.type_byte == {1'b0, expected},
+              $sformatf("spoiled type symbol of frame %0d lost in a window at R = %0d, handed over in tick %0d, decision in tick %0d: sent 0x%02h, expected 0x%02h",
+                        k, return_delay_for(k), lost_tick[k], decision_of(k), frame.type_byte, expected));
+      end
       if (return_delay_for(k) >= known_from_r && type_tick[k] >= 0)
         check(known && (is_align || !script[k].align_request),
               $sformatf("align request of frame %0d known in time at R = %0d, sent 0x%02h", k,
@@ -619,10 +696,6 @@ module tb_upstream_crate_side;
         if (is_align && !in_force(k, k))
           early_honoured++;
       end
-      echo_waiting = echo_index < 4 && k >= pings[echo_index] && in_force(pings[echo_index], k);
-      fallback = echo_waiting ? hub_pkg::CT_ECHO :
-                 training ? hub_pkg::CT_ALIGN :
-                 (numbered(k) && slot_of(k) % 16 == 0) ? hub_pkg::CT_STATUS : hub_pkg::CT_IDLE;
       if ((known && script[k].align_request) || is_pair(k))
         expected = hub_pkg::CT_ALIGN;
       else if (results)
@@ -635,8 +708,9 @@ module tb_upstream_crate_side;
         aligns_requested++;
       if (results && result_settling(k) && frame.type_byte[6:0] != hub_pkg::CT_RESULT)
         expected = fallback;
-      check(frame.type_byte == {1'b0, expected},
-            $sformatf("frame %0d is type 0x%02h, expected 0x%02h", k, frame.type_byte, expected));
+      if (lost_tick[k] < 0)
+        check(frame.type_byte == {1'b0, expected},
+              $sformatf("frame %0d is type 0x%02h, expected 0x%02h", k, frame.type_byte, expected));
 
       case (frame.type_byte[6:0])
         hub_pkg::CT_ECHO: begin
@@ -784,15 +858,25 @@ module tb_upstream_crate_side;
           $sformatf("coverage: %0d echoes, %0d status, %0d results, %0d align requests", echoes_seen,
                     statuses_seen, results_seen, aligns_requested));
     check(early_honoured > 0, "no align request honoured through the type byte alone");
+    // The sweep reaches R = 0, below the type symbol's deadline once it
+    // lies past R = 3 at every arrival phase
+    if (spoiled_type)
+      check(spoiled_type_only > 0 && spoiled_results > 0 && (spoiled_unknown > 0 || known_from_r < 7),
+            $sformatf("coverage of spoiled type symbols: %0d known through the type symbol alone, %0d on result frames, %0d not known in time",
+                      spoiled_type_only, spoiled_results, spoiled_unknown));
 
     $display("arrival phase %0d bits, %0d checks, %0d echoes, %0d status, %0d results, %0d align requests, acknowledge after %0d cycles at most",
              arrival_base % 160, checks, echoes_seen, statuses_seen, results_seen, aligns_requested, slowest_ack);
     // Hand-over as the receive bench measures it, to the clk_link edge
     // that takes it, which opens the pin tick after the hand-over tick
     $display("hand-over %0d bits after the frame's last bit at the pin, %0d after the type symbol's (accept lag %0d)",
-             4 * (accept_tick[200] + 1) - arrival[200] - 160, 4 * (type_tick[200] + 1) - arrival[200] - 20, accept_lag);
+             4 * (accept_tick[201] + 1) - arrival[201] - 160, 4 * (type_tick[201] + 1) - arrival[201] - 20, accept_lag);
     $display("align requests honoured from R = %0d, missed up to R = %0d, %0d honoured through the type byte alone, known from R = %0d at any arrival phase",
              lowest_honoured, highest_missed, early_honoured, known_from_r);
+    if (spoiled_checked > 0)
+      $display("spoiled type symbols: %0d checked, %0d answered through the type symbol alone from R = %0d, %0d on result frames, %0d not known in time up to R = %0d",
+               spoiled_checked, spoiled_type_only, lowest_spoiled_answered, spoiled_results, spoiled_unknown,
+               highest_spoiled_unknown);
     if (errors == 0)
       $display("PASS tb_upstream_crate_side");
     else

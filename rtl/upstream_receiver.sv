@@ -41,6 +41,7 @@ module upstream_receiver
   output logic [47:0]  rx_frame_time,
   output logic         rx_frame_error,
   output logic         rx_type_valid,
+  output logic         rx_type_lost,
   output logic         rx_type_align,
   output logic [23:0]  rx_type_time,
   output logic         rx_up,
@@ -422,6 +423,23 @@ module upstream_receiver
     second_marked <= candidate[15:0] == window_second;
   end
 
+  // Window marks for the frame of the next type symbol
+  // A type symbol is decoded four ticks after the frame before it is done,
+  // so its frame is candidate - 2 there and one frame start is still to
+  // come. The frame before renumbers the candidate exactly in that tick
+  // when the crate side hands its slot back, so both compares are taken
+  // from the next value of the candidate, not from the register.
+  logic type_first_marked;
+  logic type_second_marked;
+  logic type_window;
+
+  always_ff @(posedge clk_link) begin
+    type_first_marked <= (parent_slot_valid ? renumber_next[15:0] : count_next[15:0]) == window_first;
+    type_second_marked <= (parent_slot_valid ? renumber_late[15:0] : candidate[15:0]) == window_first;
+  end
+
+  assign type_window = rx_up && window_set && (type_first_marked || type_second_marked);
+
   assign down_terms = !go_down && take_terms && change_needed && !slip_fits;
   assign down_now = !go_down && rx_up &&
                     ((frame_done && !frame_accepted && !window_frame && bad_frames == 4'(DOWN_FRAMES - 1)) ||
@@ -617,8 +635,11 @@ module upstream_receiver
 
   // The type symbol goes to the crate side 144 bits ahead of its frame, so
   // that an align request is known in time over a long parent cable. Only
-  // the low bits of its start time are needed there.
+  // the low bits of its start time are needed there. A type symbol that our
+  // own probe or eye change spoiled goes over in the same tick as lost,
+  // because the parent asks for align frames in exactly those slots.
   assign rx_type_valid = type_done && locked && type_ok;
+  assign rx_type_lost = type_done && locked && !type_ok && type_window;
   assign rx_type_align = type_byte[7];
   assign rx_type_time = {type_start_tick[21:0], 2'b00} - {8'd0, frame_lag};
 

@@ -63,6 +63,8 @@ build_plant moved_skipped "s/: moved_here);/: 1'b0);/"
 # and one that hands the type byte over only with its whole frame
 build_plant type_bit "s/assign rx_type_align = type_byte\[7\];/assign rx_type_align = type_byte[6];/"
 build_plant type_late "s/assign rx_type_valid = type_done && locked/assign rx_type_valid = frame_done \&\& locked/"
+# A receiver that marks the frame after the window's second one as lost
+build_plant type_lost_late "s/renumber_late\[15:0\] : candidate\[15:0\]) == window_first;/renumber_late[15:0] : candidate[15:0]) == window_second;/"
 
 build tb_clock_registers "$rtl/clock_registers.sv" "$here/tb_clock_registers.sv"
 build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" \
@@ -88,6 +90,7 @@ run() {
       echo "pass $label $(grep -E '^arrival' "$log" || true)"
       if [ "$bench" = tb_upstream_receive ] && [ -z "$bench_binary" ]; then
         echo "  $(grep -E '^type hand-overs checked' "$log")"
+        echo "  $(grep -E '^type losses' "$log")"
         passed_receive_logs+=("$log")
       fi
     else
@@ -157,6 +160,9 @@ bench_binary=$out/type_bit/obj/tb_upstream_receive
 run plant_type_bit "fail:type hand-over at tick [0-9]+: align" "${quiet[@]}" +verilator+seed+3 +ticks=30000 +window_request
 bench_binary=$out/type_late/obj/tb_upstream_receive
 run plant_type_late "fail:type hand-over missing 36 ticks before" "${quiet[@]}" +verilator+seed+1 +ticks=30000
+bench_binary=$out/type_lost_late/obj/tb_upstream_receive
+run plant_type_lost "fail:type loss [01] at tick [0-9]+, frame done" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035
+run plant_type_marks "fail:type symbol's window marks lag the candidate" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035
 bench_binary=
 
 # Type symbol's last bit at the pin to rx_type_valid over the passing

@@ -319,7 +319,7 @@ module tb_upstream_receive;
   logic rx_frame_valid, rx_frame_error, rx_up, rx_slot_known, rx_align_window;
   frame_t rx_frame;
   logic [47:0] rx_frame_time;
-  logic rx_type_valid, rx_type_align;
+  logic rx_type_valid, rx_type_lost, rx_type_align;
   logic [23:0] rx_type_time;
   logic parent_slot_valid = 1'b0;
   logic [39:0] parent_slot = '0;
@@ -339,7 +339,7 @@ module tb_upstream_receive;
     .delay_loadn, .delay_move, .delay_direction,
     .enable(1'b1), .retrain, .clear_counters(1'b0),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
-    .rx_type_valid, .rx_type_align, .rx_type_time,
+    .rx_type_valid, .rx_type_lost, .rx_type_align, .rx_type_time,
     .rx_align_window, .parent_slot_valid, .parent_slot,
     .parent_align_period(16'(align_period)), .parent_epoch_length(16'(epoch_length)),
     .parent_epoch_origin(told_origin), .parent_epoch_known, .parent_epoch_loaded,
@@ -366,14 +366,23 @@ module tb_upstream_receive;
     end
   end
 
+  // The slot goes back three ticks after delivery, as from the crate side,
+  // so a renumbering lands in the tick of the next frame's type symbol
+  logic [1:0]  slot_ahead_valid = '0;
+  logic [39:0] slot_ahead [2];
+
   always @(posedge clk_link) begin
-    parent_slot_valid <= 1'b0;
+    slot_ahead_valid <= {slot_ahead_valid[0], 1'b0};
+    slot_ahead[1] <= slot_ahead[0];
+    parent_slot_valid <= slot_ahead_valid[1];
+    if (slot_ahead_valid[1])
+      parent_slot <= slot_ahead[1];
     if (rx_frame_valid && rx_frame.kind == HT_SYNC) begin
-      parent_slot_valid <= 1'b1;
-      parent_slot <= rx_frame.payload[39:0];
+      slot_ahead_valid[0] <= 1'b1;
+      slot_ahead[0] <= rx_frame.payload[39:0];
     end else if (rx_frame_valid && rx_frame.kind == HT_PING) begin
-      parent_slot_valid <= 1'b1;
-      parent_slot <= rx_frame.timestamp[39:0];
+      slot_ahead_valid[0] <= 1'b1;
+      slot_ahead[0] <= rx_frame.timestamp[39:0];
     end
   end
 
@@ -460,6 +469,15 @@ module tb_upstream_receive;
           receiver.second_marked != (receiver.candidate[15:0] == receiver.window_second)) begin
         if (lagged_mismatches < 5)
           $display("FAIL window mark compare lags the candidate at tick %0d", now);
+        lagged_mismatches++;
+      end
+    end
+    if (receiver.type_done && rx_up) begin
+      lagged_reads++;
+      if (receiver.type_first_marked != (receiver.candidate[15:0] + 16'd1 == receiver.window_first) ||
+          receiver.type_second_marked != (receiver.candidate[15:0] == receiver.window_first)) begin
+        if (lagged_mismatches < 5)
+          $display("FAIL type symbol's window marks lag the candidate at tick %0d", now);
         lagged_mismatches++;
       end
     end
@@ -582,6 +600,49 @@ module tb_upstream_receive;
     type_seen_align.delete(typed - 4);
     type_seen_time.delete(typed - 4);
     type_seen_at.delete(typed - 4);
+  end
+
+  // Type symbols lost in windows
+  // A frame whose type symbol failed and which is then rejected in a window
+  // while up must have had rx_type_lost exactly 36 ticks before, and every
+  // rx_type_lost must be followed by such a frame, unless the receive side
+  // went down in between
+  bit type_lost_at [longint];
+  bit type_spoiled_at [longint];
+  int type_losses = 0;
+  int first_losses = 0;
+  int window_rejects = 0;
+  int window_spoiled = 0;
+  int loss_faults = 0;
+
+  always @(posedge clk_link) begin
+    longint typed;
+    bit window_reject;
+    typed = now - TYPE_AHEAD_TICKS;
+    window_reject = receiver.frame_done && rx_frame_error && rx_align_window && rx_up;
+    if (rx_type_lost) begin
+      type_lost_at[now] = 1'b1;
+      type_losses++;
+      if (receiver.type_first_marked) first_losses++;
+      if (rx_type_valid || !rx_up) begin
+        loss_faults++;
+        $display("FAIL type loss at tick %0d with rx_type_valid %0d, up %0d", now, rx_type_valid, rx_up);
+      end
+    end
+    if (receiver.type_done && receiver.locked && !receiver.type_ok && rx_up)
+      type_spoiled_at[now] = 1'b1;
+    if (window_reject) begin
+      window_rejects++;
+      if (type_spoiled_at.exists(typed)) window_spoiled++;
+    end
+    if (rx_up && (type_lost_at.exists(typed) != (window_reject && type_spoiled_at.exists(typed)))) begin
+      loss_faults++;
+      if (loss_faults < 5)
+        $display("FAIL type loss %0d at tick %0d, frame done %0d at tick %0d: error %0d window %0d",
+                 type_lost_at.exists(typed), typed, receiver.frame_done, now, rx_frame_error, rx_align_window);
+    end
+    type_lost_at.delete(typed);
+    type_spoiled_at.delete(typed);
   end
 
   // Every parent window must be used while the receive side is up
@@ -808,6 +869,8 @@ module tb_upstream_receive;
                type_low[slip_bits], type_high[slip_bits], slip_bits, type_timed[slip_bits]);
     $display("type hand-overs checked against %0d accepted frames, %0d with the align request, %0d wrong",
              type_checked, type_requests, type_faults);
+    $display("type losses %0d (%0d in first frames), window rejects %0d, %0d of them with the type symbol spoiled, %0d wrong",
+             type_losses, first_losses, window_rejects, window_spoiled, loss_faults);
     $display("arrival time less truth: %0.2f to %0.2f bits over %0d frames", error_low, error_high,
              frames_checked);
     $display("words checked against their sample tag: %0d, sampled elsewhere: %0d", tag_checks, tag_mismatches);
@@ -856,6 +919,9 @@ module tb_upstream_receive;
     if (type_faults != 0 || type_checked == 0) begin
       $display("FAIL type hand-over wrong for %0d of %0d accepted frames", type_faults, type_checked);
       errors++;
+    end
+    if (loss_faults != 0) begin
+      $display("FAIL type loss wrong for %0d frames", loss_faults); errors++;
     end
     if (tag_mismatches != 0 || tag_checks == 0) begin
       $display("FAIL %0d of %0d words sampled elsewhere than their tag says", tag_mismatches, tag_checks);

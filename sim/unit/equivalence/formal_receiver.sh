@@ -21,9 +21,10 @@ for unit in "${units[@]}"; do
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
 done
 
-# The type symbol's hand-over to the crate side is newer than every base,
-# so its outputs are taken out of the gate and the rest is compared
-sed -i -e '/^  output logic  *\(\[23:0\] *\)\{0,1\}rx_type_\(valid\|align\|time\),$/d' -e '/^  assign rx_type_/d' \
+# The type symbol's hand-over to the crate side, and its loss in a window,
+# are newer than every base, so their outputs are taken out of the gate and
+# the rest is compared
+sed -i -e '/^  output logic  *\(\[23:0\] *\)\{0,1\}rx_type_\(valid\|lost\|align\|time\),$/d' -e '/^  assign rx_type_/d' \
   "$out/gate/upstream_receiver.sv"
 [ "$(grep -c 'rx_type_' "$out/gate/upstream_receiver.sv")" -eq 0 ] \
   || { echo "FAIL the type hand-over outputs were not all taken out"; exit 1; }
@@ -31,8 +32,9 @@ sed -i -e '/^  output logic  *\(\[23:0\] *\)\{0,1\}rx_type_\(valid\|align\|time\
 # --without-moved ties the moved-window term to 0 and takes every window
 # as predicted with a known schedule, which must prove the receiver equal
 # to one that skipped moved windows and did not wait for key 0x01 (the
-# default base)
-if [ "${1:-}" = "--without-moved" ]; then
+# default base). --plant does the same first, so that only its own change
+# can fail the proof.
+if [ "${1:-}" = "--without-moved" ] || [ "${1:-}" = "--plant" ]; then
   sed -i 's/assign moved_here = candidate_ahead/assign moved_here = 1'"'"'b0 \&\& candidate_ahead/' \
     "$out/gate/upstream_receiver.sv"
   cmp -s "$root/rtl/upstream_receiver.sv" "$out/gate/upstream_receiver.sv" \
@@ -47,11 +49,12 @@ if [ "${1:-}" = "--without-moved" ]; then
 fi
 
 # --plant drops the change_pending term from the window decision, which
-# must fail
+# must leave cells unproven
 if [ "${1:-}" = "--plant" ]; then
-  sed -i 's/command_tick && !tracker_busy && !change_pending;/command_tick \&\& !tracker_busy;/' \
+  cp "$out/gate/upstream_receiver.sv" "$out/unplanted.sv"
+  sed -i 's/command_tick && !tracker_busy && !change_pending && schedule_use;/command_tick \&\& !tracker_busy \&\& schedule_use;/' \
     "$out/gate/upstream_receiver.sv"
-  cmp -s "$root/rtl/upstream_receiver.sv" "$out/gate/upstream_receiver.sv" \
+  cmp -s "$out/unplanted.sv" "$out/gate/upstream_receiver.sv" \
     && { echo "FAIL the plant did not change the receiver"; exit 1; }
 fi
 
@@ -79,7 +82,11 @@ fi
 if timeout 900 yosys -q -l "$out/yosys.log" "$out/equiv.ys" > "$out/yosys.out" 2>&1 \
    && grep -q "Equivalence successfully proven" "$out/yosys.log"; then
   echo "PASS $(grep -m1 'are proven' "$out/yosys.log" | sed 's/^ *//') against $base"
+elif grep -q "unproven \$equiv cells" "$out/yosys.log"; then
+  echo "FAIL upstream receiver not proven equal to $base: $(grep -m1 'unproven \$equiv cells' "$out/yosys.log" |
+        sed 's/^ *//')"
+  exit 1
 else
-  echo "FAIL upstream receiver not proven equal to $base, see $out/yosys.log"
+  echo "FAIL upstream receiver not compared with $base, see $out/yosys.log"
   exit 1
 fi

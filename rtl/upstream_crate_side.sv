@@ -20,6 +20,7 @@ module upstream_crate_side
   input  logic [47:0]  rx_frame_time,
   input  logic         rx_frame_error,
   input  logic         rx_type_valid,
+  input  logic         rx_type_lost,
   input  logic         rx_type_align,
   input  logic [23:0]  rx_type_time,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -180,13 +181,16 @@ module upstream_crate_side
   // tick after it arrives and matched to a frame in the tick after that,
   // and its align request is written to the ring in the next tick, one
   // stage more than a whole frame takes. The type symbol comes 36 ticks
-  // ahead, so the stage costs nothing.
+  // ahead, so the stage costs nothing. One that the receive side lost in a
+  // window takes the same stages and is written as lost, with no request.
   logic            type_valid_q;
   logic            type_align_q;
+  logic            type_lost_q;
   logic [NEAR-1:0] type_time_q;
   logic [NEAR-1:0] type_difference;
   logic            type_compared;
   logic            type_compared_align;
+  logic            type_compared_lost;
   logic [NEAR-1:0] type_offset;
   logic [2:0]      type_seq;
   logic            type_here;
@@ -194,11 +198,13 @@ module upstream_crate_side
   logic            early_write;
   logic [2:0]      early_index;
   logic            early_align;
+  logic            early_lost;
 
   always_ff @(posedge clk_link) begin
-    type_valid_q <= !rst_link && rx_type_valid && rx_up;
-    if (rx_type_valid) begin
-      type_align_q <= rx_type_align;
+    type_valid_q <= !rst_link && (rx_type_valid || rx_type_lost) && rx_up;
+    if (rx_type_valid || rx_type_lost) begin
+      type_align_q <= rx_type_align && !rx_type_lost;
+      type_lost_q <= rx_type_lost;
       type_time_q <= rx_type_time;
     end
   end
@@ -283,11 +289,13 @@ module upstream_crate_side
   always_ff @(posedge clk_link) begin
     type_compared <= !rst_link && rx_up_q && type_valid_q && seeded && !seed_now;
     type_compared_align <= type_align_q;
+    type_compared_lost <= type_lost_q;
     type_offset <= type_difference;
     type_seq <= arrival_seq;
     early_write <= !rst_link && rx_up_q && type_compared && !seed_now && (type_here || type_next);
     early_index <= type_here ? type_seq : type_seq + 3'd1;
     early_align <= type_compared_align;
+    early_lost <= type_compared_lost;
   end
   assign tx_number_next = arrival_number[NUMBER-1:0] + {{(NUMBER-8){tx_ahead[7]}}, tx_ahead};
 
@@ -709,7 +717,7 @@ module upstream_crate_side
       if (early_write) begin
         ring_valid[early_index] <= 1'b1;
         ring_align[early_index] <= early_align;
-        ring_lost[early_index] <= 1'b0;
+        ring_lost[early_index] <= early_lost;
       end
 
       // A parent frame spoiled by our own probe is taken as align-requested,
@@ -821,7 +829,7 @@ module upstream_crate_side
       if (early_write && early_index == tx_seq) begin
         head_valid <= 1'b1;
         head_align <= early_align;
-        head_lost <= 1'b0;
+        head_lost <= early_lost;
       end
       if (window_lost && !frame_valid && seeded && head_at_arrival) begin
         head_valid <= 1'b1;

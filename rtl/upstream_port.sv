@@ -115,6 +115,7 @@ module upstream_port
   logic [47:0]  rx_frame_time;
   logic         rx_frame_error;
   logic         rx_type_valid;
+  logic         rx_type_lost;
   logic         rx_type_align;
   logic [23:0]  rx_type_time;
   logic         rx_up;
@@ -148,7 +149,7 @@ module upstream_port
     .delay_loadn, .delay_move, .delay_direction,
     .enable, .retrain, .clear_counters(clear_counters_link),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
-    .rx_type_valid, .rx_type_align, .rx_type_time,
+    .rx_type_valid, .rx_type_lost, .rx_type_align, .rx_type_time,
     .rx_align_window, .parent_slot_valid, .parent_slot, .parent_align_period,
     .parent_epoch_length, .parent_epoch_origin, .parent_epoch_known, .parent_epoch_loaded,
     .state_code, .slip, .latency_bits, .centre_tap, .taps_per_bit, .eye_width,
@@ -178,7 +179,7 @@ module upstream_port
   upstream_crate_side crate_side (
     .clk_link, .rst_link(rst_link_crate_side),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
-    .rx_type_valid, .rx_type_align, .rx_type_time,
+    .rx_type_valid, .rx_type_lost, .rx_type_align, .rx_type_time,
     .rx_align_window, .parent_phase_valid(residual_valid), .parent_subbit_residual_ps(residual_ps),
     .parent_slot_valid, .parent_slot, .parent_slot_start_time, .parent_align_period,
     .parent_epoch_length, .parent_epoch_origin, .parent_epoch_known, .parent_epoch_loaded, .training_mode,

@@ -119,7 +119,7 @@ module tb_upstream_crate_side;
   upstream_crate_side dut (
     .clk_link, .rst_link,
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up,
-    .rx_type_valid, .rx_type_align, .rx_type_time,
+    .rx_type_valid, .rx_type_lost(1'b0), .rx_type_align, .rx_type_time,
     .rx_slot_known(1'b0), .rx_align_window,
     .parent_phase_valid(1'b1), .parent_subbit_residual_ps(16'hFF9C),
     .parent_slot_valid, .parent_slot, .parent_slot_start_time, .parent_align_period,

@@ -347,7 +347,7 @@ module tb_upstream_receive;
   logic rx_frame_valid, rx_frame_error, rx_up, rx_slot_known, rx_align_window;
   frame_t rx_frame;
   logic [47:0] rx_frame_time;
-  logic rx_type_valid, rx_type_align, rx_type_lost;
+  logic rx_type_valid, rx_type_lost, rx_type_align;
   logic [23:0] rx_type_time;
   logic parent_slot_valid = 1'b0;
   logic [39:0] parent_slot = '0;
@@ -367,7 +367,7 @@ module tb_upstream_receive;
     .delay_loadn, .delay_move, .delay_direction,
     .enable(1'b1), .retrain, .clear_counters(1'b0),
     .rx_frame_valid, .rx_frame, .rx_frame_time, .rx_frame_error, .rx_up, .rx_slot_known,
-    .rx_type_valid, .rx_type_align, .rx_type_time, .rx_type_lost,
+    .rx_type_valid, .rx_type_lost, .rx_type_align, .rx_type_time,
     .rx_align_window, .parent_slot_valid, .parent_slot,
     .parent_align_period(16'(align_period)), .parent_epoch_length(16'(epoch_length)),
     .parent_epoch_origin(told_origin), .parent_epoch_known, .parent_epoch_loaded,
@@ -394,14 +394,23 @@ module tb_upstream_receive;
     end
   end
 
+  // The slot goes back three ticks after delivery, as from the crate side,
+  // so a renumbering lands in the tick of the next frame's type symbol
+  logic [1:0]  slot_ahead_valid = '0;
+  logic [39:0] slot_ahead [2];
+
   always @(posedge clk_link) begin
-    parent_slot_valid <= 1'b0;
+    slot_ahead_valid <= {slot_ahead_valid[0], 1'b0};
+    slot_ahead[1] <= slot_ahead[0];
+    parent_slot_valid <= slot_ahead_valid[1];
+    if (slot_ahead_valid[1])
+      parent_slot <= slot_ahead[1];
     if (rx_frame_valid && rx_frame.kind == HT_SYNC) begin
-      parent_slot_valid <= 1'b1;
-      parent_slot <= rx_frame.payload[39:0];
+      slot_ahead_valid[0] <= 1'b1;
+      slot_ahead[0] <= rx_frame.payload[39:0];
     end else if (rx_frame_valid && rx_frame.kind == HT_PING) begin
-      parent_slot_valid <= 1'b1;
-      parent_slot <= rx_frame.timestamp[39:0];
+      slot_ahead_valid[0] <= 1'b1;
+      slot_ahead[0] <= rx_frame.timestamp[39:0];
     end
   end
 
@@ -490,6 +499,15 @@ module tb_upstream_receive;
           receiver.second_marked != (receiver.candidate[15:0] == receiver.window_second)) begin
         if (lagged_mismatches < 5)
           $display("FAIL window mark compare lags the candidate at tick %0d", now);
+        lagged_mismatches++;
+      end
+    end
+    if (receiver.type_done && rx_up) begin
+      lagged_reads++;
+      if (receiver.type_first_marked != (receiver.candidate[15:0] + 16'd1 == receiver.window_first) ||
+          receiver.type_second_marked != (receiver.candidate[15:0] == receiver.window_first)) begin
+        if (lagged_mismatches < 5)
+          $display("FAIL type symbol's window marks lag the candidate at tick %0d", now);
         lagged_mismatches++;
       end
     end
@@ -628,8 +646,8 @@ module tb_upstream_receive;
   realtime     lost_at [longint];
   logic [23:0] lost_time [longint];
   int          lost_slip [longint];
-  int type_losses = 0;
-  int loss_faults = 0;
+  int lost_pulses = 0;
+  int lost_faults = 0;
   int window_rejections = 0;
   int window_intact = 0;
   int count_faults = 0;
@@ -638,9 +656,9 @@ module tb_upstream_receive;
   real valid_low [int];
   real valid_high [int];
 
-  function automatic void loss_fault(string message);
-    loss_faults++;
-    if (loss_faults < 5)
+  function automatic void lost_fault(string message);
+    lost_faults++;
+    if (lost_faults < 5)
       $display("FAIL %s", message);
   endfunction
 
@@ -654,17 +672,17 @@ module tb_upstream_receive;
     spoiled_rejection <= rx_frame_error && spoiled_frame.exists(frame_number);
 
     if (rx_type_lost) begin
-      type_losses++;
+      lost_pulses++;
       lost_at[now] = $realtime;
       lost_time[now] = rx_type_time;
       lost_slip[now] = int'(slip);
       if (rx_type_valid)
-        loss_fault($sformatf("type loss at tick %0d together with rx_type_valid", now));
+        lost_fault($sformatf("type loss at tick %0d together with rx_type_valid", now));
     end
 
     if (lost_at.exists(typed)) begin
       if (!(rx_frame_error && rx_align_window))
-        loss_fault($sformatf("type loss at tick %0d for a frame not rejected in a window (valid %0d, error %0d, window %0d at tick %0d)",
+        lost_fault($sformatf("type loss at tick %0d for a frame not rejected in a window (valid %0d, error %0d, window %0d at tick %0d)",
                              typed, rx_frame_valid, rx_frame_error, rx_align_window, now));
       if (counted && sent_time.exists(frame_number)) begin
         real truth;
@@ -674,7 +692,7 @@ module tb_upstream_receive;
         if (time_error > 8388608.0)
           time_error -= 16777216.0;
         if (time_error < -(drift_ps_per_tick != 0.0 ? 1.0 : 0.75) || time_error > (drift_ps_per_tick != 0.0 ? 1.0 : 0.75))
-          loss_fault($sformatf("type loss at tick %0d: time %0d, %0.2f bits off the frame's first bit at the pin (frame time %0d)",
+          lost_fault($sformatf("type loss at tick %0d: time %0d, %0.2f bits off the frame's first bit at the pin (frame time %0d)",
                                typed, lost_time[typed], time_error, rx_frame_time[23:0]));
         lost_lead.push_back((lost_at[typed] - sent_time[frame_number]) / real'(BIT_PS) - 20.0);
         lost_lead_slip.push_back(lost_slip[typed]);
@@ -686,7 +704,7 @@ module tb_upstream_receive;
       if (type_seen_at.exists(typed))
         window_intact++;
       else if (!lost_at.exists(typed))
-        loss_fault($sformatf("window frame rejected at tick %0d without rx_type_lost for its spoiled type symbol (parent frame %0d, spoiled here %0d)",
+        lost_fault($sformatf("window frame rejected at tick %0d without rx_type_lost for its spoiled type symbol (parent frame %0d, spoiled here %0d)",
                              now, frame_number, spoiled_frame.exists(frame_number)));
     end
 
@@ -707,6 +725,47 @@ module tb_upstream_receive;
     lost_at.delete(typed - 4);
     lost_time.delete(typed - 4);
     lost_slip.delete(typed - 4);
+  // Type losses against the decoder's own flag
+  // A frame whose type symbol failed and which is then rejected in a window
+  // while up must have had rx_type_lost exactly 36 ticks before, and every
+  // rx_type_lost must be followed by such a frame, unless the receive side
+  // went down in between
+  bit type_lost_at [longint];
+  bit type_spoiled_at [longint];
+  int type_losses = 0;
+  int first_losses = 0;
+  int window_rejects = 0;
+  int window_spoiled = 0;
+  int loss_faults = 0;
+
+  always @(posedge clk_link) begin
+    longint typed;
+    bit window_reject;
+    typed = now - TYPE_AHEAD_TICKS;
+    window_reject = receiver.frame_done && rx_frame_error && rx_align_window && rx_up;
+    if (rx_type_lost) begin
+      type_lost_at[now] = 1'b1;
+      type_losses++;
+      if (receiver.type_first_marked) first_losses++;
+      if (rx_type_valid || !rx_up) begin
+        loss_faults++;
+        $display("FAIL type loss at tick %0d with rx_type_valid %0d, up %0d", now, rx_type_valid, rx_up);
+      end
+    end
+    if (receiver.type_done && receiver.locked && !receiver.type_ok && rx_up)
+      type_spoiled_at[now] = 1'b1;
+    if (window_reject) begin
+      window_rejects++;
+      if (type_spoiled_at.exists(typed)) window_spoiled++;
+    end
+    if (rx_up && (type_lost_at.exists(typed) != (window_reject && type_spoiled_at.exists(typed)))) begin
+      loss_faults++;
+      if (loss_faults < 5)
+        $display("FAIL type loss %0d at tick %0d, frame done %0d at tick %0d: error %0d window %0d",
+                 type_lost_at.exists(typed), typed, receiver.frame_done, now, rx_frame_error, rx_align_window);
+    end
+    type_lost_at.delete(typed);
+    type_spoiled_at.delete(typed);
   end
 
   // Every parent window must be used while the receive side is up
@@ -954,6 +1013,8 @@ module tb_upstream_receive;
                type_low[slip_bits], type_high[slip_bits], slip_bits, type_timed[slip_bits]);
     $display("type hand-overs checked against %0d accepted frames, %0d with the align request, %0d wrong",
              type_checked, type_requests, type_faults);
+    $display("type losses %0d (%0d in first frames), window rejects %0d, %0d of them with the type symbol spoiled, %0d wrong",
+             type_losses, first_losses, window_rejects, window_spoiled, loss_faults);
     $display("arrival time less truth: %0.2f to %0.2f bits over %0d frames", error_low, error_high,
              frames_checked);
     begin
@@ -973,7 +1034,7 @@ module tb_upstream_receive;
         if (lost_lead[i] > high[s]) high[s] = lost_lead[i];
         // Drift moves the pin by a few ps between neighbouring frames
         if (!valid_low.exists(s) || lost_lead[i] < valid_low[s] - 0.05 || lost_lead[i] > valid_high[s] + 0.05)
-          loss_fault($sformatf("type loss lead %0.2f bits at slip %0d, outside rx_type_valid's %0.2f to %0.2f",
+          lost_fault($sformatf("type loss lead %0.2f bits at slip %0d, outside rx_type_valid's %0.2f to %0.2f",
                                lost_lead[i], s, valid_low.exists(s) ? valid_low[s] : 0.0,
                                valid_high.exists(s) ? valid_high[s] : 0.0));
       end
@@ -982,8 +1043,8 @@ module tb_upstream_receive;
                  low[s], high[s], s, timed[s], valid_low.exists(s) ? valid_low[s] : 0.0,
                  valid_high.exists(s) ? valid_high[s] : 0.0);
     end
-    $display("type losses %0d, window frames rejected %0d (%0d with the type symbol intact), type symbols spoiled %0d in windows and %0d outside (%0d rejected)",
-             type_losses, window_rejections, window_intact, spoiled_windows, spoiled_outside, spoiled_rejected);
+    $display("lost type symbols %0d, window frames rejected %0d (%0d with the type symbol intact), type symbols spoiled %0d in windows and %0d outside (%0d rejected)",
+             lost_pulses, window_rejections, window_intact, spoiled_windows, spoiled_outside, spoiled_rejected);
     $display("words checked against their sample tag: %0d, sampled elsewhere: %0d", tag_checks, tag_mismatches);
 
     if (!rx_up) begin
@@ -1032,10 +1093,13 @@ module tb_upstream_receive;
       errors++;
     end
     if (loss_faults != 0) begin
-      $display("FAIL type loss wrong %0d times", loss_faults);
+      $display("FAIL type loss wrong for %0d frames", loss_faults); errors++;
+    end
+    if (lost_faults != 0) begin
+      $display("FAIL rx_type_lost wrong %0d times", lost_faults);
       errors++;
     end
-    if (window_used.size() != 0 && type_losses == 0) begin
+    if (window_used.size() != 0 && lost_pulses == 0) begin
       $display("FAIL no rx_type_lost in a run with %0d windows used", window_used.size());
       errors++;
     end

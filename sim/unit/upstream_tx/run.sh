@@ -46,6 +46,10 @@ build_plant() {
 # no type byte written at all
 build_plant early_entry "s/early_index <= type_here ? type_seq : type_seq + 3'd1;/early_index <= type_here ? type_seq + 3'd1 : type_seq;/"
 build_plant early_off "s/early_write <= !rst_link/early_write <= 1'b0 \&\& !rst_link/"
+# A crate side that ignores a lost type symbol, and one that takes it as an
+# intact type byte with its request bit
+build_plant lost_ignored "s/type_valid_q <= !rst_link && (rx_type_valid || rx_type_lost) && rx_up;/type_valid_q <= !rst_link \&\& rx_type_valid \&\& rx_up;/"
+build_plant lost_plain "s/type_align_q <= rx_type_align && !rx_type_lost;/type_align_q <= rx_type_align;/; s/type_lost_q <= rx_type_lost;/type_lost_q <= 1'b0;/"
 
 # run LABEL EXPECT ARGS...: a pass needs the PASS line and no FAIL line, a
 # planted fault must report MESSAGE from EXPECT (fail:MESSAGE)
@@ -107,6 +111,11 @@ bench_binary=$out/early_entry/obj/tb_upstream_crate_side
 run plant_early_entry "fail:early align request [01] of frame [0-9]+" +verilator+seed+1
 bench_binary=$out/early_off/obj/tb_upstream_crate_side
 run plant_early_off "fail:align request of frame [0-9]+ known in time" +verilator+seed+1
+spoiled=(+verilator+seed+1 +accept_lag=76 +spoiled_type +type_loss_only)
+bench_binary=$out/lost_ignored/obj/tb_upstream_crate_side
+run plant_lost_ignored "fail:spoiled type symbol of frame [0-9]+ lost in a window" "${spoiled[@]}"
+bench_binary=$out/lost_plain/obj/tb_upstream_crate_side
+run plant_lost_plain "fail:spoiled type symbol of frame [0-9]+ lost in a window" "${spoiled[@]}"
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL upstream_tx: $failures runs"

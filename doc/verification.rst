@@ -1288,6 +1288,18 @@ start time. A receiver that takes the request from the wrong bit
 (``plant_type_bit``) and one that hands the type byte over with its frame
 (``plant_type_late``) must fail on that check.
 
+A type symbol that fails in a window frame must go over as lost
+(``rx_type_lost``) in the tick of ``rx_type_valid``, and the same bench
+judges every loss from the ports. Its frame must be rejected in a window
+36 ticks later, its time must name the frame's first bit at the pin, its
+lead from the pin must match that of ``rx_type_valid`` at the same slip,
+and no window frame may be rejected without a hand-over of either kind.
+Our probes spoil no frame on the models without drift, so the parent
+spoils the type symbol of every second window frame that is sampled on a
+tap walk, and a run that used a window without a loss fails. A receiver
+that reports every spoiled type symbol, run with type symbols spoiled
+outside windows too, and one that reports none must fail.
+
 ``sim/unit/equivalence/run.sh`` (outside ``make unit``, because it reads
 a base commit) runs the unit benches of ``time_base`` and of the upstream
 receive and crate sides on a pair of each unit, the current RTL and that
@@ -1320,8 +1332,9 @@ full flag was proved equal to the previous one with Yosys ``equiv_induct``
 by hand.
 
 The same bench hands each parent frame's type byte over 36 ticks ahead of
-the frame, except in half the frames lost to a probe, whose type symbol
-is taken as spoiled. A parent align request counts from four ticks after
+the frame. In half the frames lost to a probe the type symbol is taken
+as spoiled, and the loss goes over at that time instead
+(``rx_type_lost``). A parent align request counts from four ticks after
 the type byte's hand-over or three ticks after the frame's, and every
 frame we send must follow from that. The
 script steps ``R`` from 200 down to 0 and back, one value every four
@@ -1334,6 +1347,18 @@ as late as the receive side at the trained slip, and there requests are
 honoured from ``R`` = 36 to 40, by the arrival phase. A crate side that writes the type byte into the
 ring entry of the frame before (``plant_early_entry``) and one that never
 writes it (``plant_early_off``) must fail.
+
+The ``spoiled_type`` runs lose the frame after each step of ``R`` in a
+window with its type symbol spoiled, and four request frames at ``R`` of
+199 and 202 and two result frames as well. The ``spoiled_type_N`` runs
+hand these losses over with the type symbol alone, at the receive side's
+lag and the four arrival phases. Such a frame must be an align frame
+wherever the loss came at least four ticks before the decision, a result
+frame where rule 3 has one, and otherwise what the later rules give. At
+the receive side's lag the loss is answered from ``R`` = 36 to 40 by the
+arrival phase, as a request is. A crate side that ignores the loss
+(``plant_lost_ignored``) and one that takes it as an intact type byte
+with its request bit (``plant_lost_plain``) must fail on that check.
 
 Since the sync time is taken from the tick counter, the ``time_base`` run
 fails with one mismatch and is listed in ``tests/known_failures.txt``. At

@@ -176,7 +176,13 @@ run plant_type_lost_everywhere "fail:type loss at tick [0-9]+ for a frame not re
   +verilator+seed+2 +ticks=30000 +spoil_type=7
 bench_binary=$out/type_lost_never/obj/tb_upstream_receive
 run plant_type_lost_never "fail:window frame rejected at tick [0-9]+ without rx_type_lost" "${quiet[@]}" +verilator+seed+1 +ticks=30000
+run plant_type_lost_none "fail:no rx_type_lost in a run with [0-9]+ windows used" "${quiet[@]}" +verilator+seed+2 +ticks=30000
 bench_binary=
+# The bench's own arithmetic for the losses: a lead and a time one bit
+# off, and the aligner's count one frame off
+run plant_lost_lead "fail:type loss lead" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=lost_lead
+run plant_lost_time "fail:type loss at tick [0-9]+: time" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=lost_time
+run plant_count "fail:aligner count names parent frame" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=count
 
 # Type symbol's last bit at the pin to rx_type_valid over the passing
 # receive runs, by slip

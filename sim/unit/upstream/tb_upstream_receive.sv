@@ -688,13 +688,14 @@ module tb_upstream_receive;
         real truth;
         real time_error;
         truth = pin_bits_of(sent_time[frame_number]);
-        time_error = real'(lost_time[typed]) - truth;
+        time_error = real'(lost_time[typed]) - truth + (plant == "lost_time" ? 1.0 : 0.0);
         if (time_error > 8388608.0)
           time_error -= 16777216.0;
         if (time_error < -(drift_ps_per_tick != 0.0 ? 1.0 : 0.75) || time_error > (drift_ps_per_tick != 0.0 ? 1.0 : 0.75))
           lost_fault($sformatf("type loss at tick %0d: time %0d, %0.2f bits off the frame's first bit at the pin (frame time %0d)",
                                typed, lost_time[typed], time_error, rx_frame_time[23:0]));
-        lost_lead.push_back((lost_at[typed] - sent_time[frame_number]) / real'(BIT_PS) - 20.0);
+        lost_lead.push_back((lost_at[typed] - sent_time[frame_number]) / real'(BIT_PS) - 20.0 +
+                            (plant == "lost_lead" ? 1.0 : 0.0));
         lost_lead_slip.push_back(lost_slip[typed]);
       end
     end
@@ -715,7 +716,8 @@ module tb_upstream_receive;
       if (!valid_low.exists(int'(slip)) || lead < valid_low[int'(slip)]) valid_low[int'(slip)] = lead;
       if (!valid_high.exists(int'(slip)) || lead > valid_high[int'(slip)]) valid_high[int'(slip)] = lead;
     end
-    if (rx_frame_valid && counted && rx_frame.kind == HT_SYNC && longint'(rx_frame.payload[39:0]) != frame_number) begin
+    if (rx_frame_valid && counted && rx_frame.kind == HT_SYNC &&
+        longint'(rx_frame.payload[39:0]) != frame_number + (plant == "count" ? 1 : 0)) begin
       count_faults++;
       if (count_faults < 5)
         $display("FAIL aligner count names parent frame %0d for the sync frame of slot %0d at tick %0d",
@@ -725,6 +727,8 @@ module tb_upstream_receive;
     lost_at.delete(typed - 4);
     lost_time.delete(typed - 4);
     lost_slip.delete(typed - 4);
+  end
+
   // Type losses against the decoder's own flag
   // A frame whose type symbol failed and which is then rejected in a window
   // while up must have had rx_type_lost exactly 36 ticks before, and every

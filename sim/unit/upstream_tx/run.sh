@@ -116,6 +116,10 @@ bench_binary=$out/lost_ignored/obj/tb_upstream_crate_side
 run plant_lost_ignored "fail:spoiled type symbol of frame [0-9]+ lost in a window" "${spoiled[@]}"
 bench_binary=$out/lost_plain/obj/tb_upstream_crate_side
 run plant_lost_plain "fail:spoiled type symbol of frame [0-9]+ lost in a window" "${spoiled[@]}"
+# With the window hidden nothing reaches the crate side, which leaves the
+# sweep without a spoiled type symbol to check
+bench_binary=$out/obj/tb_upstream_crate_side
+run plant_spoiled_coverage "fail:coverage of spoiled type symbols" "${spoiled[@]}" +plant=probe
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL upstream_tx: $failures runs"

@@ -207,15 +207,14 @@ module tb_upstream_receive;
   // and a sample taken on the walk can miss the eye. We send an invalid
   // code group in place of the type symbol of every second window frame
   // whose type symbol is sampled on a walk. The tracker ignores those
-  // words, because they are tagged as moving. The walk must have begun and
-  // go on for four more ticks after the symbol's first bit. +spoil_type=N also spoils the type
-  // symbol of one idle frame in N outside windows while the receive side
-  // is up.
+  // words, because they are tagged as moving. The tag must already say
+  // moving at the symbol's first bit, with more than eight ticks of the
+  // walk to go. +spoil_type=N also spoils the type symbol of the idle
+  // frames in every Nth slot outside windows while the receive side is up.
   localparam logic [9:0] SPOILED_CODE = 10'b0100001111;
   int spoil_every = 0;
   int walk_frames = 0;
   bit spoiled_frame [longint];
-  bit spoiled_in_window [longint];
   int spoiled_windows = 0;
   int spoiled_outside = 0;
 
@@ -804,7 +803,6 @@ module tb_upstream_receive;
       walk_frames++;
       if (walk_frames % 2 == 0)
         return 1'b0;
-      spoiled_in_window[n] = 1'b1;
       spoiled_windows++;
       return 1'b1;
     end

@@ -858,8 +858,9 @@ module tb_upstream_crate_side;
           $sformatf("coverage: %0d echoes, %0d status, %0d results, %0d align requests", echoes_seen,
                     statuses_seen, results_seen, aligns_requested));
     check(early_honoured > 0, "no align request honoured through the type byte alone");
-    // The sweep reaches R = 0, below the type symbol's deadline once it
-    // lies past R = 3 at every arrival phase
+    // The last spoiled frame of the sweep is at R = 1, which lies below
+    // the type symbol's deadline at every arrival phase once the deadline
+    // at the latest phase is R = 7 or more
     if (spoiled_type)
       check(spoiled_type_only > 0 && spoiled_results > 0 && (spoiled_unknown > 0 || known_from_r < 7),
             $sformatf("coverage of spoiled type symbols: %0d known through the type symbol alone, %0d on result frames, %0d not known in time",

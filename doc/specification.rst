@@ -1558,17 +1558,22 @@ spoils the type symbol, the loss comes with the type byte's time and has
 its deadline, four ticks before the decision. Where the type symbol is
 intact and a later symbol is spoiled, the type byte's own request is used
 first, and the rejected frame then marks the frame lost if it is
-delivered at least three ticks before the decision. Frames lost in
-windows come often while the parent's data pair drifts against its clock
-pair, because the receive side then probes and changes the eye in the
-parent's windows.
+delivered at least three ticks before the decision. A type symbol that
+the probe turns into another valid code group with the right running
+disparity counts as intact, so a request that it drops is restored only
+with the whole frame's deadline, which a 100 ns cable meets by about 3
+bits. Frames lost in windows come often while the parent's data pair
+drifts against its clock pair, because the receive side then probes and
+changes the eye in the parent's windows.
 
-Up to release 2.1 the loss came only with the end of the frame, so a
+Up to ``db99e94`` the loss came only with the end of the frame, so every
 frame whose type symbol the probe had spoiled had the whole frame's
-deadline, which a 100 ns cable met by about 3 bits. In
-``two_hubs_slip_drift`` with the cable set beyond 100 ns (seed 436), the
-second frame of request pairs was lost in this way from ``R`` = 177 down,
-and nothing was lost at 178 and 179.
+deadline. In ``two_hubs_slip_drift`` with the cable set beyond 100 ns
+(seed 436), the second frame of request pairs was lost in this way from
+``R`` = 177 down, and nothing was lost at 178 and 179. With the type
+symbol's loss report the same run answers every request at 177, and at
+171 it misses one of 130, a type symbol that the probe turned into that
+of a configuration frame.
 
 A ping in parent frame ``p`` is answered in the first frame ``q`` that is
 not taken by rules 2 and 3 and is decided at least three ticks after the

@@ -653,6 +653,23 @@ and naming it does not mean that it has passed.
        plants ``early_entry`` and ``early_off``),
        ``tests/cases/two_hubs_long_cable.json``, which misses requests on
        the release 2.0 RTL with the cable at 110 ns
+   * - F20
+     - After F19, a frame in one of our probe windows whose type symbol the
+       probe spoiled was known as lost only from its end, so the parent's
+       request pair kept the whole frame's deadline. ``two_hubs_slip_drift``
+       with the cable beyond 100 ns lost the pairs' second frames from
+       ``R`` = 177 down, and at 100 ns only about 3 bits were left.
+     - low
+     - The receive side hands such a type symbol over as lost
+       (``rx_type_lost``) in the tick of ``rx_type_valid``, and the crate
+       side writes the frame's entry as lost, so it gets the type byte's
+       deadline. A probe that turns the type symbol into another valid code
+       group still leaves the whole frame's deadline (known issue).
+     - ``sim/unit/upstream`` (every loss against the frame's end, plants
+       ``type_lost_late``, ``type_lost_everywhere``, ``type_lost_never``),
+       ``sim/unit/upstream_tx`` (``spoiled_type`` runs, plants
+       ``lost_ignored`` and ``lost_plain``), ``two_hubs_slip_drift`` margin
+       probe at ``R`` = 177 (``runs/type-symbol-loss.rst``)
 
 Review of the second result group
 ---------------------------------

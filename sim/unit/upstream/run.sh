@@ -63,6 +63,12 @@ build_plant moved_skipped "s/: moved_here);/: 1'b0);/"
 # and one that hands the type byte over only with its whole frame
 build_plant type_bit "s/assign rx_type_align = type_byte\[7\];/assign rx_type_align = type_byte[6];/"
 build_plant type_late "s/assign rx_type_valid = type_done && locked/assign rx_type_valid = frame_done \&\& locked/"
+# A receiver that marks the frame after the window's second one as lost
+build_plant type_lost_late "s/renumber_late\[15:0\] : candidate\[15:0\]) == window_first;/renumber_late[15:0] : candidate[15:0]) == window_second;/"
+# A receiver that reports every spoiled type symbol while up, in windows or
+# not, and one that never reports one
+build_plant type_lost_everywhere "s/assign rx_type_lost = type_done && locked && !type_ok && type_window;/assign rx_type_lost = type_done \&\& locked \&\& !type_ok \&\& rx_up;/"
+build_plant type_lost_never "s/assign rx_type_lost = type_done && locked && !type_ok && type_window;/assign rx_type_lost = 1'b0;/"
 
 build tb_clock_registers "$rtl/clock_registers.sv" "$here/tb_clock_registers.sv"
 build tb_upstream_registers "$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" \
@@ -88,6 +94,8 @@ run() {
       echo "pass $label $(grep -E '^arrival' "$log" || true)"
       if [ "$bench" = tb_upstream_receive ] && [ -z "$bench_binary" ]; then
         echo "  $(grep -E '^type hand-overs checked' "$log")"
+        echo "  $(grep -E '^type losses' "$log")"
+        echo "  $(grep -E '^lost type symbols' "$log")"
         passed_receive_logs+=("$log")
       fi
     else
@@ -134,6 +142,9 @@ run parent_loss pass "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000
 # Window frames that carry the align request, through a drift
 run window_request pass "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
 
+# Type symbols spoiled outside windows too, one idle frame in seven
+run spoil_outside pass "${quiet[@]}" +verilator+seed+2 +ticks=30000 +spoil_type=7
+
 # Planted faults that the checks must catch
 run plant_latency "fail:arrival time off the pin time by" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=latency
 run plant_window "fail:window at parent slot [0-9]+ holds" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=window
@@ -157,7 +168,21 @@ bench_binary=$out/type_bit/obj/tb_upstream_receive
 run plant_type_bit "fail:type hand-over at tick [0-9]+: align" "${quiet[@]}" +verilator+seed+3 +ticks=30000 +window_request
 bench_binary=$out/type_late/obj/tb_upstream_receive
 run plant_type_late "fail:type hand-over missing 36 ticks before" "${quiet[@]}" +verilator+seed+1 +ticks=30000
+bench_binary=$out/type_lost_late/obj/tb_upstream_receive
+run plant_type_lost "fail:type loss [01] at tick [0-9]+, frame done" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035
+run plant_type_marks "fail:type symbol's window marks lag the candidate" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035
+bench_binary=$out/type_lost_everywhere/obj/tb_upstream_receive
+run plant_type_lost_everywhere "fail:type loss at tick [0-9]+ for a frame not rejected in a window" "${quiet[@]}" \
+  +verilator+seed+2 +ticks=30000 +spoil_type=7
+bench_binary=$out/type_lost_never/obj/tb_upstream_receive
+run plant_type_lost_never "fail:window frame rejected at tick [0-9]+ without rx_type_lost" "${quiet[@]}" +verilator+seed+1 +ticks=30000
+run plant_type_lost_none "fail:no rx_type_lost in a run with [0-9]+ windows used" "${quiet[@]}" +verilator+seed+2 +ticks=30000
 bench_binary=
+# The bench's own arithmetic for the losses: a lead and a time one bit
+# off, and the aligner's count one frame off
+run plant_lost_lead "fail:type loss lead" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=lost_lead
+run plant_lost_time "fail:type loss at tick [0-9]+: time" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=lost_time
+run plant_count "fail:aligner count names parent frame" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=count
 
 # Type symbol's last bit at the pin to rx_type_valid over the passing
 # receive runs, by slip
@@ -172,6 +197,19 @@ else
       frames[slip] += $(NF - 1) }
     END { for (slip in frames)
             printf "type symbol'"'"'s last bit at the pin to rx_type_valid: %.1f to %.1f bits at slip %d over %d frames\n",
+                   lowest[slip], highest[slip], slip, frames[slip] }' | sort -t" " -k16n
+fi
+
+# The same lead to rx_type_lost, for the window frames whose type symbol
+# was spoiled
+if [ "${#passed_receive_logs[@]}" -ne 0 ]; then
+  grep -h "^lost type symbol's last bit" "${passed_receive_logs[@]}" | awk '
+    { slip = $(NF - 7); low = $(NF - 13); high = $(NF - 11)
+      if (!(slip in lowest) || low < lowest[slip]) lowest[slip] = low
+      if (!(slip in highest) || high > highest[slip]) highest[slip] = high
+      frames[slip] += $(NF - 5) }
+    END { for (slip in frames)
+            printf "type symbol'"'"'s last bit at the pin to rx_type_lost: %.1f to %.1f bits at slip %d over %d frames\n",
                    lowest[slip], highest[slip], slip, frames[slip] }' | sort -t" " -k16n
 fi
 

@@ -46,6 +46,10 @@ build_plant() {
 # no type byte written at all
 build_plant early_entry "s/early_index <= type_here ? type_seq : type_seq + 3'd1;/early_index <= type_here ? type_seq + 3'd1 : type_seq;/"
 build_plant early_off "s/early_write <= !rst_link/early_write <= 1'b0 \&\& !rst_link/"
+# A crate side that ignores a lost type symbol, and one that takes it as an
+# intact type byte with its request bit
+build_plant lost_ignored "s/type_valid_q <= !rst_link && (rx_type_valid || rx_type_lost) && rx_up;/type_valid_q <= !rst_link \&\& rx_type_valid \&\& rx_up;/"
+build_plant lost_plain "s/type_align_q <= rx_type_align && !rx_type_lost;/type_align_q <= rx_type_align;/; s/type_lost_q <= rx_type_lost;/type_lost_q <= 1'b0;/"
 
 # run LABEL EXPECT ARGS...: a pass needs the PASS line and no FAIL line, a
 # planted fault must report MESSAGE from EXPECT (fail:MESSAGE)
@@ -62,6 +66,9 @@ run() {
       echo "pass $label: $(grep '^arrival' "$log")"
       echo "  $(grep '^hand-over' "$log")"
       echo "  $(grep '^align requests honoured' "$log")"
+      if grep -q '^spoiled type symbols' "$log"; then
+        echo "  $(grep '^spoiled type symbols' "$log")"
+      fi
     else
       echo "FAIL $label, see $log"; failures=$((failures + 1))
     fi
@@ -82,6 +89,14 @@ for seed in 1 5 11 6; do
   run "receive_lag_$seed" pass +verilator+seed+$seed +accept_lag=76
 done
 
+# Window losses whose type symbol was spoiled, across the sweep of R: with
+# the loss also reported at the frame's end, then at the receive side's lag
+# and the four arrival phases with the type symbol's report alone
+run spoiled_type pass +verilator+seed+2 +probe_loss +spoiled_type
+for seed in 1 5 11 6; do
+  run "spoiled_type_$seed" pass +verilator+seed+$seed +accept_lag=76 +spoiled_type +type_loss_only
+done
+
 for fault in "turnaround:frame [0-9]+ decodes at bit" "echo:echo wait [0-9]+ for ping in frame" \
              "delta:adoption [0-9]+ delta" "boundary:adoption [0-9]+ boundary slot" "hold:line held at bit" \
              "align:frame [0-9]+ is type 0x48, expected 0x41" "register:UP_ECHOES" "slot:parent slot [0-9]+ for frame"; do
@@ -96,6 +111,15 @@ bench_binary=$out/early_entry/obj/tb_upstream_crate_side
 run plant_early_entry "fail:early align request [01] of frame [0-9]+" +verilator+seed+1
 bench_binary=$out/early_off/obj/tb_upstream_crate_side
 run plant_early_off "fail:align request of frame [0-9]+ known in time" +verilator+seed+1
+spoiled=(+verilator+seed+1 +accept_lag=76 +spoiled_type +type_loss_only)
+bench_binary=$out/lost_ignored/obj/tb_upstream_crate_side
+run plant_lost_ignored "fail:spoiled type symbol of frame [0-9]+ lost in a window" "${spoiled[@]}"
+bench_binary=$out/lost_plain/obj/tb_upstream_crate_side
+run plant_lost_plain "fail:spoiled type symbol of frame [0-9]+ lost in a window" "${spoiled[@]}"
+# With the window hidden nothing reaches the crate side, which leaves the
+# sweep without a spoiled type symbol to check
+bench_binary=$out/obj/tb_upstream_crate_side
+run plant_spoiled_coverage "fail:coverage of spoiled type symbols" "${spoiled[@]}" +plant=probe
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL upstream_tx: $failures runs"

@@ -68,6 +68,17 @@ the two 100 ns parent cable cases, passes 129 of its 131 runs, the two
 misses being the listed trigger spreads of seeds 43 and 44; line coverage
 is 95.3 %, and `.ci/run` passes with an empty `HOME`.
 
+After release 2.2, `main` (`69cb02a`) hands a type symbol that our own
+probe spoils in a window frame to the upstream crate side as lost, so
+the parent's align request in such a frame gets the type byte's deadline
+instead of the whole frame's (review row F20,
+`runs/type-symbol-loss.rst`). Its unit benches, the CI suite and the
+margin probe pass, but its full-size run missed `clk_link` on the
+committed seed 1 by 0.107 ns, in the crate ports' unchanged training
+state, and held seed 19 by 0.033 ns, so it does not meet the
+specification's bar and is not a release. Its release-length set, line
+coverage and the other release checks were not run.
+
 Open in release 2.2: the deadline of align requests in frames that our
 own probe spoils, which keeps release 2.0's 3 bits; the two listed
 trigger spreads; the device figures that the I/O budgets assume. Open and
@@ -90,7 +101,7 @@ Earlier releases:
 |---|---|
 | `clock_reset`, `parent_clocks`, `clock_registers` | PLLs, edge clocks with the bridge to the right banks, `CLKDIVF`, start-up sequence with the divider phase check and one correction, free-running tick parity detector with `rst_link` released on an even tick, sub-bit null of the main PLL to the parent, per-domain resets, parent-clock loss and holdover, cleaner status, loss and restart counters |
 | `crate_port` (8) | Gearing, alignment, 8b/10b, CRC, tap scan, edge probes, eye change with a one-bit return-delay change, round trip, slot scheduler with a return-delay frame in any free slot, triggers, results of both groups only in their own result frames, merged frames 0x04 and 0x09, link events for the monitor |
-| `upstream_port` | Parent's data through `DELAYF`/`IDDRX2F` on `eclk_parent`, training and tracking in the parent's align windows (moved ones included), slip stage for eye changes, phase-compensation FIFO at a fixed 28 ns, crate side toward the parent (numbering, echo, turnaround and return delay on `up_ptxd` by whole bits, align on request taken from the type symbol, results of both groups), time offset to the parent |
+| `upstream_port` | Parent's data through `DELAYF`/`IDDRX2F` on `eclk_parent`, training and tracking in the parent's align windows (moved ones included), slip stage for eye changes, phase-compensation FIFO at a fixed 28 ns, crate side toward the parent (numbering, echo, turnaround and return delay on `up_ptxd` by whole bits, align on request taken from the type symbol, a type symbol spoiled by our own probe taken as lost on `main`, results of both groups), time offset to the parent |
 | `time_base`, `trigger_sequencer` | Ticks, slots, epochs with origin, align windows on multiples of `ALIGN_PERIOD` off both result frames and both merged slots, a link management slot after each hub window, releases of both groups, time offset; schedule tables in eight block RAMs with a commit epoch, a send scheduler that never uses a blocked slot and drops and counts a late trigger |
 | `merge_engine` | Reorder banks with entries at {group, epoch mod 8} and a window per group, release at a fixed tick, late/duplicate/early/absent counting (four group-2 counters), bit-level crossbar (any 48 of the 384 source bits per group), shadow and active subscription banks with a group-2 subscribe bit per crate |
 | `history_capture` | 6,144 entries of 144 bits in 48 block RAMs: results and merged frames of both groups with their time (43 bits) and group, arm, trigger and count conditions, wrap, snapshot readout during capture |
@@ -187,16 +198,25 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 
 ### Open
 
-- **Align-request deadline for probe-spoiled frames.** Since `c84a1b7`
-  the parent's align request is taken from the type symbol, and requests
-  are honoured from `R` = 36 to 40 in the crate side's unit bench, 138
-  bits below the 178 of a 100 ns cable. A frame whose type symbol our own
-  probe spoils is still taken as align-requested only from the frame's
-  end, which keeps release 2.0's deadline of about 3 bits at 100 ns. In
-  `two_hubs_slip_drift` with the cable set beyond 100 ns, such requests
-  were lost from `R` = 177 down (seed 436) and none at 178 and 179
-  (`runs/two-hubs-long-cable.rst`). Reporting the spoiled type symbol
-  with the type byte is the fix and is not built.
+- **`clk_link` on the committed seed of `main`** (`69cb02a`, type
+  symbol's loss report): 123.35 MHz on seed 1, short by 0.107 ns where a
+  crate port's training state reaches its next-state flops through seven
+  LUTs and 5.6 ns of routing, the class that had 0.897 ns on seed 19 of
+  release 2.2; seed 19 keeps 0.033 ns at the time base's result flag, and
+  seeds 7 and 42 are met (`runs/type-symbol-loss.rst`). Neither class is
+  in the changed logic, and no fix was tried.
+- **Align-request deadline for probe-spoiled frames.** In release 2.2 a
+  frame whose type symbol our own probe spoils is taken as
+  align-requested only from the frame's end, which keeps release 2.0's
+  deadline of about 3 bits at 100 ns; with the cable beyond 100 ns,
+  `two_hubs_slip_drift` lost such requests from `R` = 177 down
+  (`runs/two-hubs-long-cable.rst`). `main` reports the spoiled type
+  symbol with the type byte and answers every request at 177, but a type
+  symbol that the probe turns into another valid code group still has the
+  whole frame's deadline: 1 of 130 requests missed at `R` = 171 and 5 of
+  1,786 at 176 on one of two seeds at release length, all outside the
+  specification's cable. Taking every window frame as align-requested
+  would remove it and is not built.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's
@@ -257,8 +277,9 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 | Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out. The upstream port's crate-side registers (0x00A0 to 0x00BF) answer through `clk_link`, so an access in a datagram that was already executing when a `clk_link` reset began is lost and blocks the port's range in this way. The upstream register bench shows the unanswered access and the host port bench a datagram that runs to its end without a reply; the blocked range that follows in `hub_regs` is not simulated |
 | RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, and nextpnr's preset of 39 taps was not compared with the vendor's tools; transmit relies on the PHY's internal `TXC` delay |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream crate side alone | Met on seeds 1 and 7 of the release 2.2 crate side at 177.30 and 170.65 MHz, 0.139 ns above its target on seed 7; seed 42 of `fa09c87` missed at 162.81 MHz in the 8b/10b encoder's balance test (a Yosys carry chain), and seeds 19 and 42 were not run on the release RTL. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
+| Upstream crate side alone | Met on seeds 1 and 7 of the release 2.2 crate side at 177.30 and 170.65 MHz, 0.139 ns above its target on seed 7, and at 171.61 and 167.95 MHz on `main` (0.045 ns above on seed 7), the worst path in the unchanged 8b/10b encoder both times; seed 42 of `fa09c87` missed at 162.81 MHz in the 8b/10b encoder's balance test (a Yosys carry chain), and seeds 19 and 42 were not run on the release RTL. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
 | Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The tracker's sample lag (16 ticks) and the window command tick are exact only at the slip of 32 bits that training sets; each 4 bits of slip from later eye changes moves the tags and the probe walk by a tick against the words. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
-| Align-request deadline toward the parent | Release 2.0 learnt a parent's align request only from the whole frame, 84 to 86 bits after its last bit at the trained slip, and lost requests below `R` = 175, so a 100 ns parent cable (`R` of 178 or more) kept 3 bits. `c84a1b7` takes it from the type symbol (review row F19), except for frames whose type symbol our probe spoils (Open). `two_hubs_long_cable` cannot tell the two designs apart inside the specification (release 2.0 passes it at 100 ns), only through its margin probe at 110 and 150 ns, and `two_hubs_slip_drift` passes on both. The equivalence crate runs against release 1.3 differ by the new function and are listed |
+| Align-request deadline toward the parent | Release 2.0 learnt a parent's align request only from the whole frame, 84 to 86 bits after its last bit at the trained slip, and lost requests below `R` = 175, so a 100 ns parent cable (`R` of 178 or more) kept 3 bits. `c84a1b7` takes it from the type symbol (review row F19), and `main` also takes a type symbol that our probe spoils (review row F20), except where the probe turns it into another valid code group (Open). `two_hubs_long_cable` cannot tell the two designs apart inside the specification (release 2.0 passes it at 100 ns), only through its margin probe at 110 and 150 ns, and `two_hubs_slip_drift` passes on both. The equivalence crate runs against release 1.3 differ by the new function and are listed |
+| Type symbol's loss report (`main`) | The receive side matches a type symbol to a window frame from the candidate's next value, which holds while frames are done at frame tick 4 and type symbols decoded at tick 8, the crate side hands slots back three ticks after delivery and windows lie three frames or more apart; the receive bench asserts the match at every type symbol. No CI run renumbers the parent's slots between a type symbol and its frame's end; that branch was tried only on a bench copy that is not kept. Our probes on the models spoil almost only second window frames, so the bench spoils type symbols itself, choosing the moment from the tracker's internal state. At each eye change a lost frame's `rx_type_time` lies one bit off its `rx_frame_time`, which the crate side's grid tolerance absorbs. `formal_receiver.sh` run without options stops on the port difference before comparing |
 | Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration (it is stored at address 0xE, because the address folds bit 0 into bit 1 to keep a crossing flop off the write address) |
 | Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |

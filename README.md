@@ -217,6 +217,10 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
   1,786 at 176 on one of two seeds at release length, all outside the
   specification's cable. Taking every window frame as align-requested
   would remove it and is not built.
+- **CI time.** `.ci/run` on `main` took 1,873 s with nothing else
+  running, against the twenty minutes aimed at. Where the time goes
+  (the top-level suite, the unit sets, synthesis and the planted faults
+  run side by side) was not measured.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's

@@ -72,8 +72,9 @@ After release 2.2, `main` (`69cb02a`) hands a type symbol that our own
 probe spoils in a window frame to the upstream crate side as lost, so
 the parent's align request in such a frame gets the type byte's deadline
 instead of the whole frame's (review row F20,
-`runs/type-symbol-loss.rst`). Its unit benches, the CI suite and the
-margin probe pass, but its full-size run missed `clk_link` on the
+`runs/type-symbol-loss.rst`). Its unit benches and `.ci/run` pass, and
+the margin probe beyond 100 ns answers every request at `R` = 177, but
+its full-size run missed `clk_link` on the
 committed seed 1 by 0.107 ns, in the crate ports' unchanged training
 state, and held seed 19 by 0.033 ns, so it does not meet the
 specification's bar and is not a release. Its release-length set, line

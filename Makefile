@@ -354,6 +354,7 @@ unit:
 	python3 tests/test_check_timing.py
 	python3 tests/test_check_hold.py
 	python3 tests/test_compare_netlists.py
+	python3 tests/test_unit_sizes.py
 	python3 tests/test_check_rgmii_budget.py
 	bash sim/unit/upstream_tx/run.sh
 	bash sim/unit/upstream/run.sh

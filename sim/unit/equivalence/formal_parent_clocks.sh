@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/formal_parent_clocks}
-base=${BASE:-26525d7}
+base=${BASE:-db99e94}
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 for tool in yosys yosys-config git timeout; do
@@ -40,14 +40,20 @@ fi
   echo "hierarchy -top equiv"
   echo "async2sync"
   echo "equiv_simple -seq 2"
-  echo "equiv_induct -seq 2"
+  # The primitives have no SAT model, so induction uses the internal cells
+  # alone and leaves the primitives' outputs free
+  echo "equiv_induct -seq 2 equiv/t:\$*"
   echo "equiv_status -assert"
 } > "$out/equiv.ys"
 
 if timeout 900 yosys -q -l "$out/yosys.log" "$out/equiv.ys" > "$out/yosys.out" 2>&1 \
    && grep -q "Equivalence successfully proven" "$out/yosys.log"; then
   echo "PASS $(grep -m1 'are proven' "$out/yosys.log" | sed 's/^ *//') against $base"
+elif [ "$(grep -c '^ERROR: ' "$out/yosys.log")" -eq 1 ] \
+     && grep -q "^ERROR: Found [0-9]* unproven \$equiv cells in 'equiv_status -assert'" "$out/yosys.log"; then
+  echo "FAIL parent_clocks not proven equal to $base: $(grep -m1 'Found a total of' "$out/yosys.log" | sed 's/^ *//')"
+  exit 1
 else
-  echo "FAIL parent_clocks not proven equal to $base, see $out/yosys.log"
+  echo "FAIL parent_clocks not compared with $base, see $out/yosys.log"
   exit 1
 fi

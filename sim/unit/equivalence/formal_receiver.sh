@@ -4,12 +4,17 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/formal_receiver}
-base=${BASE:-c5915ef}
+base=${BASE:-db99e94}
 units=(hub_pkg link_code_pkg host_eth_pkg late_gate upstream_receiver link_receiver link_eye_tracker replica_register replica_reset)
 
 for tool in yosys git timeout; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
+case "${1:-}" in
+  ""|--plant) ;;
+  *) echo "FAIL unknown option $1 (none or --plant)"; exit 1 ;;
+esac
+
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
 
@@ -21,32 +26,16 @@ for unit in "${units[@]}"; do
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
 done
 
-# The type symbol's hand-over to the crate side, and its loss in a window,
-# are newer than every base, so their outputs are taken out of the gate and
-# the rest is compared
-sed -i -e '/^  output logic  *\(\[23:0\] *\)\{0,1\}rx_type_\(valid\|lost\|align\|time\),$/d' -e '/^  assign rx_type_/d' \
+# The loss report of a type symbol spoiled in a window (rx_type_lost) is
+# newer than release 2.2, so that output is excluded from the gate and
+# every other output is compared, rx_type_valid, rx_type_align and
+# rx_type_time among them
+sed -i -e '/^  output logic  *rx_type_lost,$/d' -e '/^  assign rx_type_lost = /d' \
   "$out/gate/upstream_receiver.sv"
-[ "$(grep -c 'rx_type_' "$out/gate/upstream_receiver.sv")" -eq 0 ] \
-  || { echo "FAIL the type hand-over outputs were not all taken out"; exit 1; }
-
-# --without-moved ties the moved-window term to 0 and takes every window
-# as predicted with a known schedule, which must prove the receiver equal
-# to one that skipped moved windows and did not wait for key 0x01 (the
-# default base). --plant does the same first, so that only its own change
-# can fail the proof.
-if [ "${1:-}" = "--without-moved" ] || [ "${1:-}" = "--plant" ]; then
-  sed -i 's/assign moved_here = candidate_ahead/assign moved_here = 1'"'"'b0 \&\& candidate_ahead/' \
-    "$out/gate/upstream_receiver.sv"
-  cmp -s "$root/rtl/upstream_receiver.sv" "$out/gate/upstream_receiver.sv" \
-    && { echo "FAIL the moved-window term was not found"; exit 1; }
-  cp "$out/gate/upstream_receiver.sv" "$out/moved_tied.sv"
-  sed -i -e 's/assign schedule_use = schedule_current;/assign schedule_use = 1'"'"'b1;/' \
-    -e '/input  logic         parent_epoch_known,/d' -e '/input  logic         parent_epoch_loaded,/d' \
-    -e 's/if (rst_link || parent_epoch_loaded)/if (rst_link)/' \
-    -e 's/schedule_current <= parent_epoch_known;/schedule_current <= 1'"'"'b1;/' "$out/gate/upstream_receiver.sv"
-  cmp -s "$out/moved_tied.sv" "$out/gate/upstream_receiver.sv" \
-    && { echo "FAIL the schedule term was not found"; exit 1; }
-fi
+[ "$(grep -c 'rx_type_lost' "$out/gate/upstream_receiver.sv")" -eq 0 ] \
+  || { echo "FAIL rx_type_lost was not taken out whole"; exit 1; }
+cmp -s "$root/rtl/upstream_receiver.sv" "$out/gate/upstream_receiver.sv" \
+  && { echo "FAIL rx_type_lost was not found"; exit 1; }
 
 # --plant drops the change_pending term from the window decision, which
 # must leave cells unproven
@@ -66,6 +55,7 @@ fi
     echo "hierarchy -top upstream_receiver"
     echo "setattr -mod -unset keep_hierarchy"
     echo "prep -flatten -top upstream_receiver"
+    echo "memory_map"
     echo "rename upstream_receiver $side"
     echo "design -stash $side"
   done
@@ -82,9 +72,11 @@ fi
 if timeout 900 yosys -q -l "$out/yosys.log" "$out/equiv.ys" > "$out/yosys.out" 2>&1 \
    && grep -q "Equivalence successfully proven" "$out/yosys.log"; then
   echo "PASS $(grep -m1 'are proven' "$out/yosys.log" | sed 's/^ *//') against $base"
-elif grep -q "unproven \$equiv cells" "$out/yosys.log"; then
-  echo "FAIL upstream receiver not proven equal to $base: $(grep -m1 'unproven \$equiv cells' "$out/yosys.log" |
-        sed 's/^ *//')"
+elif [ "$(grep -c '^ERROR: ' "$out/yosys.log")" -eq 1 ] \
+     && grep -q "^ERROR: Found [0-9]* unproven \$equiv cells in 'equiv_status -assert'" "$out/yosys.log"; then
+  # Only the status check may stop the run, because an earlier error
+  # would leave the cells unproven without a proof being tried
+  echo "FAIL upstream receiver not proven equal to $base: $(grep -m1 'Found a total of' "$out/yosys.log" | sed 's/^ *//')"
   exit 1
 else
   echo "FAIL upstream receiver not compared with $base, see $out/yosys.log"

@@ -5,9 +5,12 @@ Writes one SystemVerilog file holding the new module and the reference
 module. The reference is renamed and instantiated inside the new module,
 on the same inputs, and a MISMATCH line is printed for every output that
 differs from it at a falling clock edge, so an unchanged testbench runs
-both and still reads every signal inside the new unit. Ports that only
-the new version has are left out of the comparison and listed. --probe is
-kept for older command lines and has no effect.
+both and still reads every signal inside the new unit. Every port that
+only the new version has must be named: an output with --excluded, which
+is left out and counted where it is set, or an input with --tied, whose
+value the reference version stands for and which counts as a mismatch on
+any tick where it differs. --probe is kept for older command lines and has
+no effect.
 """
 
 import argparse
@@ -52,6 +55,10 @@ def main():
     parser.add_argument("--probe", nargs="*", default=[], help="name:width read by the testbench")
     parser.add_argument("--parameter", nargs="*", default=[],
                         help="name=default of an int parameter passed to both versions")
+    parser.add_argument("--excluded", nargs="*", default=[],
+                        help="outputs of the new version only, left out of the comparison")
+    parser.add_argument("--tied", nargs="*", default=[],
+                        help="name=value of an input of the new version only, which the reference takes as value")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -70,9 +77,27 @@ def main():
         print(f"lockstep: the new version lacks ports {', '.join(missing)}", file=sys.stderr)
         return 1
     reference_names = {n for _, _, n in reference_ports}
-    added = [n for _, _, n in ports if n not in reference_names]
-    if added:
-        print(f"lockstep: ports of the new version only, not compared: {', '.join(added)}")
+    added = {n: d for d, _, n in ports if n not in reference_names}
+    if any("=" not in item for item in args.tied):
+        print(f"lockstep: --tied takes name=value, given {' '.join(args.tied)}", file=sys.stderr)
+        return 1
+    tied = dict(item.split("=", 1) for item in args.tied)
+    named = {n: "output" for n in args.excluded} | {n: "input" for n in tied}
+    unnamed = [n for n in added if n not in named]
+    if unnamed:
+        print(f"lockstep: ports of the new version only, neither excluded nor tied: {', '.join(unnamed)}",
+              file=sys.stderr)
+        return 1
+    wrong = [f"{n} ({d})" for n, d in named.items() if added.get(n) != d]
+    if wrong:
+        print(f"lockstep: named ports that the new version does not add in that direction: {', '.join(wrong)}",
+              file=sys.stderr)
+        return 1
+    if args.excluded:
+        print(f"lockstep: outputs of the new version only, excluded: {', '.join(args.excluded)}")
+    if tied:
+        print(f"lockstep: inputs of the new version only, tied: "
+              f"{', '.join(f'{n} = {v}' for n, v in tied.items())}")
     ports = [(d, k, n) for d, k, n in ports if n in reference_names]
 
     parameters = [item.split("=")[0] for item in args.parameter]
@@ -85,10 +110,21 @@ def main():
     lines.append(f"  {args.unit}_reference{passed} reference_unit ({connections});")
     lines.append("  longint equivalence_ticks = 0;")
     lines.append("  int equivalence_mismatches = 0;")
-    for _, name in outputs:
+    for name in [n for _, n in outputs] + list(tied):
         lines.append(f"  int equivalence_{name}_mismatches = 0;")
+    for name in args.excluded:
+        lines.append(f"  int equivalence_{name}_set = 0;")
     lines.append(f"  always @(negedge {args.clock}) begin")
     lines.append("    equivalence_ticks++;")
+    for name, value in tied.items():
+        lines.append(f"    if ({name} !== {value}) begin")
+        lines.append("      equivalence_mismatches++;")
+        lines.append(f"      equivalence_{name}_mismatches++;")
+        lines.append(f"      if (equivalence_mismatches <= 10) $display(\"MISMATCH {name} at %0t: %h, tied to {value}\", "
+                     f"$time, {name});")
+        lines.append("    end")
+    for name in args.excluded:
+        lines.append(f"    if ({name} !== '0) equivalence_{name}_set++;")
     for _, name in outputs:
         lines.append(f"    if ({name} !== reference_{name}) begin")
         lines.append("      equivalence_mismatches++;")
@@ -100,9 +136,11 @@ def main():
     lines.append("  final begin")
     lines.append("    $display(\"equivalence: %0d ticks compared, %0d mismatches\", "
                  "equivalence_ticks, equivalence_mismatches);")
-    for _, name in outputs:
+    for name in [n for _, n in outputs] + list(tied):
         lines.append(f"    if (equivalence_{name}_mismatches != 0) $display(\"mismatched {name}: %0d ticks\", "
                      f"equivalence_{name}_mismatches);")
+    for name in args.excluded:
+        lines.append(f"    $display(\"excluded {name}: set in %0d ticks\", equivalence_{name}_set);")
     lines.append("  end")
 
     start = re.search(r"\bmodule\s+%s\b" % args.unit, new_text)

@@ -4,12 +4,13 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/equivalence}
-base=${BASE:-26525d7}
-parent_base=${PARENT_BASE:-26525d7}
+base=${BASE:-db99e94}
+parent_base=${PARENT_BASE:-db99e94}
 rtl=$root/rtl
 known_list=$root/tests/known_failures.txt
 failures=0
 known=0
+labels=" "
 
 for tool in verilator timeout git python3; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
@@ -70,6 +71,7 @@ missed() {
 run() {
   local label=$1 expect=$2 binary=$3; shift 3
   local log=$out/$label.log status=0 summary outputs
+  labels+="$label "
   if [ ! -x "$binary" ]; then
     missed "$label" "not built"; return
   fi
@@ -82,7 +84,7 @@ run() {
       if [ -n "$(known_reason "$label")" ]; then
         echo "FAIL $label passes but is listed in $known_list"; failures=$((failures + 1))
       else
-        echo "pass $label: $summary"
+        echo "pass $label: $summary$(grep '^excluded ' "$log" | sed 's/^/, /' | paste -sd '' -)"
       fi
     else
       missed "$label" "${summary:-no comparison}${outputs:+ on $outputs}$(grep -m1 '^FAIL' "$log" | sed 's/^/, /' || true), see $log"
@@ -127,12 +129,14 @@ build time_base_plant tb_time_base "${time_base_sources[@]}" "$out/planted_time_
   "$root/sim/unit/top/tb_time_base.sv"
 
 # Receive side
+# The type symbol's loss report (rx_type_lost) is newer than release 2.2,
+# so it is excluded by name and every other output is compared.
 receive_sources=("$root"/sim/models/ecp5/*.sv "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv"
                  "$rtl/link_receiver.sv" "$rtl/link_eye_tracker.sv" "$rtl/parent_clocks.sv"
                  "$rtl/upstream_fifo.sv" "$rtl/late_gate.sv")
 pair receiver_pair --unit upstream_receiver --clock clk_link \
   --new "$rtl/upstream_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
-  --out "$out/receiver_pair.sv"
+  --excluded rx_type_lost --out "$out/receiver_pair.sv"
 build receive tb_upstream_receive "${receive_sources[@]}" "$out/receiver_pair.sv" \
   "$root/sim/unit/upstream/tb_upstream_receive.sv"
 
@@ -144,11 +148,13 @@ if cmp -s "$rtl/upstream_receiver.sv" "$out/planted_receiver.sv"; then
 fi
 pair planted_receiver_pair --unit upstream_receiver --clock clk_link \
   --new "$out/planted_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
-  --out "$out/planted_receiver_pair.sv"
+  --excluded rx_type_lost --out "$out/planted_receiver_pair.sv"
 build receive_plant tb_upstream_receive "${receive_sources[@]}" "$out/planted_receiver_pair.sv" \
   "$root/sim/unit/upstream/tb_upstream_receive.sv"
 
 # Crate side
+# Release 2.2 has no rx_type_lost input, which is the same as holding it
+# low, so the pair is tied there and a run that reports a loss differs.
 crate_sources=("$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model_pkg.sv"
                "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/trigger_queue.sv"
                "$rtl/trigger_scheduler.sv" "$rtl/replica_register.sv" "$rtl/time_base.sv"
@@ -156,7 +162,7 @@ crate_sources=("$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$root/sim/models/model
 pair crate_pair --unit upstream_crate_side --clock clk_link \
   --new "$rtl/upstream_crate_side.sv" "$rtl/upstream_transmitter.sv" \
   --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
-  --inner upstream_transmitter --out "$out/crate_pair.sv"
+  --inner upstream_transmitter --tied "rx_type_lost=1'b0" --out "$out/crate_pair.sv"
 build crate tb_upstream_crate_side "${crate_sources[@]}" "$out/crate_pair.sv" \
   "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
 
@@ -169,7 +175,7 @@ fi
 pair planted_crate_pair --unit upstream_crate_side --clock clk_link \
   --new "$out/planted_crate_side.sv" "$rtl/upstream_transmitter.sv" \
   --reference "$out/reference/upstream_crate_side.sv" "$out/reference/upstream_transmitter.sv" \
-  --inner upstream_transmitter --out "$out/planted_crate_pair.sv"
+  --inner upstream_transmitter --tied "rx_type_lost=1'b0" --out "$out/planted_crate_pair.sv"
 build crate_plant tb_upstream_crate_side "${crate_sources[@]}" "$out/planted_crate_pair.sv" \
   "$root/sim/unit/upstream_tx/tb_upstream_crate_side.sv"
 
@@ -208,6 +214,19 @@ grep -q '^package link_code_reference_pkg;' "$out/reference/link_code_pkg.sv" \
 build encode tb_encode_pair "$rtl/hub_pkg.sv" "$rtl/link_code_pkg.sv" "$out/reference/link_code_pkg.sv" \
   "$root/sim/unit/equivalence/tb_encode_pair.sv"
 
+# A port of the new version only that is neither excluded nor tied must
+# stop the pair from being written
+if python3 "$root/sim/unit/equivalence/lockstep.py" --unit upstream_receiver --clock clk_link \
+     --new "$rtl/upstream_receiver.sv" --reference "$out/reference/upstream_receiver.sv" \
+     --out "$out/unnamed_pair.sv" > "$out/unnamed_port.log" 2>&1; then
+  echo "FAIL unnamed_port: a pair was written with rx_type_lost unnamed"; failures=$((failures + 1))
+elif grep -q '^lockstep: ports of the new version only, neither excluded nor tied: rx_type_lost$' \
+       "$out/unnamed_port.log"; then
+  echo "pass unnamed_port ($(cat "$out/unnamed_port.log"))"
+else
+  echo "FAIL unnamed_port stopped for another reason, see $out/unnamed_port.log"; failures=$((failures + 1))
+fi
+
 run encode pass "$out/encode/tb_encode_pair"
 run encode_plant "differ:encode:encode" "$out/encode/tb_encode_pair" +flip_data
 
@@ -226,6 +245,7 @@ run receive_reset_link pass "$receive" "${quiet[@]}" +verilator+seed+7 +ticks=40
 run receive_retrain pass "$receive" "${quiet[@]}" +verilator+seed+8 +ticks=40000 +retrain_at=20000
 run receive_parent_loss pass "$receive" "${quiet[@]}" +verilator+seed+9 +ticks=60000 +loss_at=20000 +loss_ticks=500
 run receive_window_request pass "$receive" "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.035 +window_request
+run receive_spoil_outside pass "$receive" "${quiet[@]}" +verilator+seed+2 +ticks=30000 +spoil_type=7
 run receive_plant "differ:rx_align_window:receive_phases_1" "$out/receive_plant/tb_upstream_receive" "${quiet[@]}" +verilator+seed+1 +ticks=30000
 
 parent=$out/parent/tb_clock_reset
@@ -249,7 +269,15 @@ run crate_seed_2 pass "$crate" +verilator+seed+2
 run crate_seed_3 pass "$crate" +verilator+seed+3
 run crate_link_reset pass "$crate" +verilator+seed+4 +link_reset
 run crate_probe_loss pass "$crate" +verilator+seed+5 +probe_loss
+run crate_probe_loss_unreported pass "$crate" +verilator+seed+5 +probe_loss +type_loss_unreported
 run crate_plant "differ:reg_rdata:crate_seed_1" "$out/crate_plant/tb_upstream_crate_side" +verilator+seed+1
+
+# A listed run that is no longer run would keep its entry unchecked
+for label in $(awk '$1 ~ /^equivalence\// { sub(/^equivalence\//, "", $1); print $1 }' "$known_list"); do
+  if [[ "$labels" != *" $label "* ]]; then
+    echo "FAIL $label is listed in $known_list but not run"; failures=$((failures + 1))
+  fi
+done
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures equivalence runs"

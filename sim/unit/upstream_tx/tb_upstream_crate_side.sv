@@ -216,6 +216,7 @@ module tb_upstream_crate_side;
   bit probe_loss = 0;
   bit spoiled_type = 0;
   bit type_loss_only = 0;
+  bit type_loss_unreported = 0;
   longint shift_bits = 0;
 
   // Parent script
@@ -306,6 +307,7 @@ module tb_upstream_crate_side;
     probe_loss = $test$plusargs("probe_loss");
     spoiled_type = $test$plusargs("spoiled_type");
     type_loss_only = $test$plusargs("type_loss_only");
+    type_loss_unreported = $test$plusargs("type_loss_unreported");
     for (int k = 0; k < FRAMES; k++) begin
       arrival[k] = arrival_base + 160 * k + (k >= JUMP_FRAME ? 80 : 0);
       drift[k] = (k >= 300 && k < 340) ? 2 : (k >= 340 && k < 360) ? -3 : 0;
@@ -404,7 +406,9 @@ module tb_upstream_crate_side;
   // Type bytes 36 ticks ahead of their frames
   // A spoiled type symbol is handed over as lost at the same time, with a
   // request bit opposite to the parent's, which the crate side must not
-  // use. The probe plant hides the window, so nothing is handed over.
+  // use. The probe plant hides the window, so nothing is handed over, and
+  // +type_loss_unreported hands nothing over either, as a receive side
+  // without the loss report does.
   int next_type = 0;
   always @(posedge clk_link) begin
     rx_type_valid <= 1'b0;
@@ -415,7 +419,7 @@ module tb_upstream_crate_side;
         rx_type_align <= script[next_type].align_request;
         rx_type_time <= 24'(arrival[next_type] + drift[next_type]);
         type_tick[next_type] = pin_tick + 1;
-      end else if (plant != "probe") begin
+      end else if (plant != "probe" && !type_loss_unreported) begin
         rx_type_lost <= 1'b1;
         rx_type_align <= !script[next_type].align_request;
         rx_type_time <= 24'(arrival[next_type] + drift[next_type]);

@@ -831,7 +831,13 @@ Both figures must come from one run of the same tools, so that synthesis
 noise between runs does not decide the result. ``make sizes-compare
 BASE=26525d7`` synthesizes this tree and the RTL of release 1.3 with the
 hierarchy kept and fails when the merge engine is over its budget or has
-more block RAMs than before. It has not been run on the integrated design.
+more block RAMs than before (``ENGINE_BUDGET`` sets the ratio).
+``tests/test_unit_sizes.py``, in ``make unit``, runs the same check on
+typed-in synthesis figures of release 1.3 and release 2.2 (11,484 and
+12,566 LUT equivalents, 1.0942 times). It must pass them and fail with a
+limit of 1.09, with the engine at 1.10005 times, with a block RAM added,
+with the base figure cut to 11,000, and on an unknown unit, an unreadable
+limit or a missing engine or base (``runs/sizes-check.rst``).
 
 Upstream port and a second hub
 ------------------------------
@@ -1301,24 +1307,84 @@ that reports every spoiled type symbol, run with type symbols spoiled
 outside windows too, and one that reports none must fail.
 
 ``sim/unit/equivalence/run.sh`` (outside ``make unit``, because it reads
-a base commit) runs the unit benches of ``time_base`` and of the upstream
-receive and crate sides on a pair of each unit, the current RTL and that
-of the base commit (``BASE``, by default ``a84859d``, before the timing
-changes of the three units), and compares every output of the pair at
-every ``clk_link`` tick. The base crate side's ``ODDRX2F`` is cut out so
-that both give line words. Each bench run must pass and show no mismatch,
-and a planted change in each unit must show mismatches. The 8b/10b encoder of
-``link_code_pkg``, which both sides of a pair share, is compared with the
-base commit's for all 1,024 inputs, and a copy that flips a data bit must
-differ. ``parent_clocks`` is paired with its RTL before the timer was
-narrowed (``499f56d``) on the clock bench and the receive bench. The
-receive pair against ``a84859d`` cannot match since the tracker's sample
-lag changed, and it is a listed miss. The crate pair differs wherever the
-bench's return delay is too short for a frame to bring its own align
-request in time, because the current crate side takes the request from
-the type byte, so its runs are listed too. The comparison sees only what the benches drive. A planted stale
-compare of the pending return-delay frame was not seen by them, so that
-change is equal by the argument in the design document, not by this run.
+a base commit) runs the unit benches of ``time_base``, ``parent_clocks``
+and the upstream receive and crate sides on a pair of each unit, the
+current RTL and that of release 2.2 (``BASE``, by default ``db99e94``),
+and compares every output of the pair at every ``clk_link`` tick. Each
+bench run must pass and show no mismatch, and a planted change in each
+unit must show mismatches. The 8b/10b encoder of ``link_code_pkg``, which
+both sides of a pair share, is compared with the base commit's for all
+1,024 inputs, and a copy that flips a data bit must differ.
+
+Since release 2.2 the receive side reports a type symbol spoiled in a
+window (``rx_type_lost``) and the crate side acts on it. Every port that
+the current RTL adds must be named to the pair script, or the pair is not
+written and its runs fail. The differences are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Difference
+     - Treatment
+     - Reason
+   * - Upstream receiver
+     - New output ``rx_type_lost``
+     - Excluded by name in the lockstep pair and in ``formal_receiver.sh``.
+       The lockstep runs print how many ticks it was set (29 to 187).
+     - The report is new function. Every other output, the type symbol's
+       hand-over included, is compared and proved.
+   * - Upstream crate side
+     - New input ``rx_type_lost``
+     - Tied to 0 in the lockstep pair. A tick on which the bench drives
+       it high counts as a mismatch.
+     - Release 2.2 has no such input, which is the same as one held low.
+   * - Upstream crate side
+     - Align frames in the slots of frames whose type symbol was lost
+     - ``crate_probe_loss`` is listed in ``tests/known_failures.txt``,
+       and ``crate_probe_loss_unreported`` runs the same schedule with the
+       loss unreported (``+type_loss_unreported``)
+     - With the report the crate side answers such a frame from the type
+       symbol's time, so ``line_word`` differs in 60 ticks.
+
+The time base, the parent clock block and the encoder are unchanged since
+release 2.2, so their pairs guard later changes. ``receive_spoil_outside``
+spoils type symbols outside windows as well. A run that no longer differs
+but is still listed fails, and so does a listed run that is no longer run.
+The comparison sees only what the benches drive. A planted stale compare
+of the pending return-delay frame was not seen by them, so that change is
+equal by the argument in the design document, not by this run.
+
+``formal_receiver.sh`` proves the upstream receiver, flattened with its
+memories mapped to flops, equal to release 2.2's with Yosys's
+``equiv_simple -seq 2`` and ``equiv_induct``, with ``rx_type_lost``
+excluded. ``formal_parent_clocks.sh`` does the same for ``parent_clocks``,
+with the ECP5 primitives as black boxes that the induction leaves out.
+Each must fail with ``--plant`` (the receiver's window decision without
+``!change_pending``, the cleaner flag a tick early), and a failure counts
+as caught only where Yosys stops at ``equiv_status -assert``. Any earlier
+stop is reported as not compared. Without the memory mapping, and with the
+primitives in the induction, Yosys stopped on a cell with no SAT model,
+and both plants had been taken as caught on that error.
+
+The results on the RTL of ``ee9cf88`` (``runs/equivalence-release-2.2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``run.sh``
+     - Passes against ``db99e94`` with 28 runs that show no mismatch (the
+       encoder's included) and ``crate_probe_loss`` listed. The four plants
+       differ on their outputs (``time_info`` in 20,840 ticks,
+       ``rx_align_window`` in 836, ``reg_rdata`` in 5,500, ``clk_parent``
+       in 1) and the encoder plant on 512 inputs.
+   * - ``formal_receiver.sh``
+     - 3,077 cells proven, and ``--plant`` leaves 2 unproven
+   * - ``formal_parent_clocks.sh``
+     - 224 cells proven against ``db99e94`` and against ``26525d7``, and
+       ``--plant`` leaves 1 unproven against each
 
 The crate bench (``sim/unit/upstream_tx``) checks the registers that rely
 on the three ticks of settling after a step. At every decision the ring
@@ -1359,15 +1425,6 @@ the receive side's lag the loss is answered from ``R`` = 36 to 40 by the
 arrival phase, as a request is. A crate side that ignores the loss
 (``plant_lost_ignored``) and one that takes it as an intact type byte
 with its request bit (``plant_lost_plain``) must fail on that check.
-
-Since the sync time is taken from the tick counter, the ``time_base`` run
-fails with one mismatch and is listed in ``tests/known_failures.txt``. At
-the first compared tick after power-up, while ``rst_link`` is still
-asserted, the new ``next_slot_time`` is already 160 and the base's is still
-0, because the base formed it from ``next_slot``, which held its power-up 0
-for that tick. No port reads the value in reset, and the run shows no
-other mismatch in 33,358 ticks. The script does not read that list, so it
-exits with an error until its base is moved past this change.
 
 ``tests/test_route_settings.py`` runs ``flow/route_settings.py`` on a small
 placed-design file: it must change the settings block and leave the

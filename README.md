@@ -32,10 +32,10 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `flow/route_settings.py` | Rewrites the settings of a placed design (`--no-route --write`) so that it can be routed again with another router or without timing-driven costs; `flow/congestion_map.py` draws router2's congestion heatmaps |
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |
 | `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
-| `make sizes-compare BASE=26525d7` | The same for this tree and a base commit in one run; fails if the merge engine grows past 1.10 times the base's LUT equivalents or adds a block RAM |
-| `sim/unit/equivalence/run.sh` | The time base, the upstream receive and crate sides and the parent clock block against their RTL at a base commit, tick by tick on their unit benches |
-| `sim/unit/equivalence/formal_receiver.sh --without-moved` | Proves the upstream receiver, with the moved-window term tied off, equal to its RTL at a base commit with Yosys's `equiv` passes; `--plant` must fail |
-| `sim/unit/equivalence/formal_parent_clocks.sh` | Proves `parent_clocks` equal to release 1.3's; `--plant` must fail |
+| `make sizes-compare BASE=26525d7` | The same for this tree and a base commit in one run; fails if the merge engine grows past `ENGINE_BUDGET` (1.10) times the base's LUT equivalents or adds a block RAM, a check that `tests/test_unit_sizes.py` runs on typed-in figures in `make unit` |
+| `sim/unit/equivalence/run.sh` | The time base, the upstream receive and crate sides and the parent clock block against release 2.2 (`db99e94`, or `BASE`), tick by tick on their unit benches, with `rx_type_lost` excluded or tied by name; a plant per unit must differ |
+| `sim/unit/equivalence/formal_receiver.sh` | Proves the upstream receiver, with `rx_type_lost` taken out, equal to release 2.2's with Yosys's `equiv` passes; `--plant` must fail |
+| `sim/unit/equivalence/formal_parent_clocks.sh` | Proves `parent_clocks` equal to release 2.2's; `--plant` must fail |
 | `flow/setup_endpoints.py --within parent` | Worst paths of one clock inside one unit of a routed design, the figure for `parent_clocks`, which nextpnr cannot route alone |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run; the crossing check also finds every RAM on two clocks in the routed netlist |

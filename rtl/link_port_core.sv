@@ -889,17 +889,19 @@ module link_port_core
 
   // Status, straight from the state and counters. The report picks one
   // word from it and registers that, so no full copy is kept.
+  // The state code is an OR of state compares, not a case. Yosys makes a
+  // ROM of a case with constant outputs and then pulls the state register
+  // into its read port, which put the whole next-state logic in front of
+  // the report's flops.
   always_comb begin
-    case (state)
-      DISABLED:                             status.state = LS_DISABLED;
-      START, SEARCH, SCAN, CENTRE_SET:      status.state = LS_TAP_SCAN;
-      ALIGN:                                status.state = LS_WORD_ALIGN;
-      PING, ECHO_WAIT, COMPUTE:             status.state = LS_PING;
-      SET_DELAY, DELAY_WAIT:                status.state = LS_SET_DELAY;
-      GRID_CHECK:                           status.state = LS_GRID_CHECK;
-      SYNC:                                 status.state = LS_SYNC;
-      default:                              status.state = LS_UP;
-    endcase
+    status.state = ({4{state == DISABLED}} & LS_DISABLED) |
+                   ({4{state inside {START, SEARCH, SCAN, CENTRE_SET}}} & LS_TAP_SCAN) |
+                   ({4{state == ALIGN}} & LS_WORD_ALIGN) |
+                   ({4{state inside {PING, ECHO_WAIT, COMPUTE}}} & LS_PING) |
+                   ({4{state inside {SET_DELAY, DELAY_WAIT}}} & LS_SET_DELAY) |
+                   ({4{state == GRID_CHECK}} & LS_GRID_CHECK) |
+                   ({4{state == SYNC}} & LS_SYNC) |
+                   ({4{state >= UP}} & LS_UP);
     status.up = up;
     status.round_trip = measured ? round_trip : 24'd0;
     status.one_way = one_way;

@@ -36,6 +36,7 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `sim/unit/equivalence/run.sh` | The time base, the upstream receive and crate sides and the parent clock block against their RTL at a base commit, tick by tick on their unit benches |
 | `sim/unit/equivalence/formal_receiver.sh --without-moved` | Proves the upstream receiver, with the moved-window term tied off, equal to its RTL at a base commit with Yosys's `equiv` passes; `--plant` must fail |
 | `sim/unit/equivalence/formal_parent_clocks.sh` | Proves `parent_clocks` equal to release 1.3's; `--plant` must fail |
+| `sim/unit/equivalence/formal_port_core.sh` | Proves `link_port_core` equal to its RTL at `69cb02a`; `--plant` must fail |
 | `flow/setup_endpoints.py --within parent` | Worst paths of one clock inside one unit of a routed design, the figure for `parent_clocks`, which nextpnr cannot route alone |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run; the crossing check also finds every RAM on two clocks in the routed netlist |

@@ -176,6 +176,7 @@ module link_transmitter
   frame_t      plan;
   frame_t      planned;
   logic        take_hub_align, take_trigger, take_delay, take_sync, take_config, take_ping;
+  logic        nothing_taken, fill_align, fill_idle;
   logic        held;
   logic        select_trigger, select_delay, select_sync, select_config, select_ping, select_align;
   logic [2:0]  select_pick;
@@ -195,6 +196,9 @@ module link_transmitter
     take_sync      = !held && !take_trigger && !take_delay && sync_request;
     take_config    = !held && !take_trigger && !take_delay && !take_sync && config_request != 3'd0;
     take_ping      = !held && !take_trigger && !take_delay && !take_sync && !take_config && ping_request;
+    nothing_taken  = !take_hub_align && !take_trigger && !take_delay && !take_sync && !take_config && !take_ping;
+    fill_align     = nothing_taken && align_fill && !idle_slot;
+    fill_idle      = nothing_taken && !(align_fill && !idle_slot);
   end
 
   // A return-delay frame names F and a ping the next slot itself, so both
@@ -219,14 +223,11 @@ module link_transmitter
     select_epoch <= take_config && !config_request[1] && config_request[0];
     select_training <= take_config && config_request[1];
     select_results <= take_config && !config_request[1] && !config_request[0];
-    if (take_hub_align)   select_kind <= HT_ALIGN;
-    else if (take_trigger) select_kind <= HT_TRIGGER;
-    else if (take_delay)  select_kind <= HT_RETURN_DELAY;
-    else if (take_sync)   select_kind <= HT_SYNC;
-    else if (take_config) select_kind <= HT_CONFIG;
-    else if (take_ping)   select_kind <= HT_PING;
-    else if (align_fill && !idle_slot) select_kind <= HT_ALIGN;
-    else                  select_kind <= HT_IDLE;
+    // The take terms exclude each other, so the kind is an OR of them. As
+    // an if-else chain it was seven LUTs deep, the deepest cone of the port.
+    select_kind <= ({7{take_hub_align || fill_align}} & HT_ALIGN) | ({7{take_trigger}} & HT_TRIGGER) |
+                   ({7{take_delay}} & HT_RETURN_DELAY) | ({7{take_sync}} & HT_SYNC) |
+                   ({7{take_config}} & HT_CONFIG) | ({7{take_ping}} & HT_PING) | ({7{fill_idle}} & HT_IDLE);
   end
 
   // merged_next is what merged_pending will be at the decision. A merged

@@ -154,10 +154,11 @@ module time_base
                         && apply_length_ok;
 
   // Slot entering the pipeline at the next boundary
-  // The origin and epoch-end compares are registered. They are read only at
-  // the slot boundary, at least 37 ticks after their inputs last changed,
-  // and the origin compare never in the two cycles after an accepted epoch
-  // length.
+  // The origin and epoch-end compares are registered. They are read only in
+  // the last two ticks of a slot, at least 36 ticks after the slot counters
+  // last changed. A compare made before an accepted epoch length is never
+  // used, because accept_recent holds off the origin and the cleared
+  // ahead_started the epoch end.
   logic origin_match;
   logic [1:0] accept_recent;
 
@@ -193,29 +194,31 @@ module time_base
   assign entering_origin = origin_match && !epoch_accept && accept_recent == 2'b00;
   assign entering_result = !entering_origin && ahead_started && position_last;
 
-  // Entering result a tick ahead
+  // Entering flags a tick ahead
   // The 0 loaded into result_epoch[DEPTH-1] outside a result slot is made a
   // synchronous reset by synthesis, and with entering_result in front of it
-  // the settings and origin flops missed the LSR pins. The flag is built
-  // from the next value of every term instead, so the reset comes from a
-  // register. It equals entering_result on every tick outside reset, which
-  // the testbench checks.
+  // the settings and origin flops missed the LSR pins. Both flags are
+  // registered at tick 38 for the slot end at tick 39, their only reader,
+  // and hold the value of entering_origin and entering_result there.
+  //
+  // They read origin_match and position_last, compares of the tick before,
+  // so the 40-bit and 16-bit compares stay off the flag flops. At tick 38
+  // those inputs are a tick old. ahead_slot_plus and ahead_position change
+  // only just after a slot end, and origin_local and epoch_last only in the
+  // tick after an accept, where accept_recent[0] and the cleared
+  // ahead_started force both flags low. The testbench asserts this hold-off
+  // at every slot end and compares the flags only where they are read.
   logic accept_next;
-  logic started_next;
   logic entering_origin_next;
   logic entering_origin_ahead;
 
-  assign accept_next = !rst_link && settings_valid && settings_epoch_write
+  assign accept_next = settings_valid && settings_epoch_write
                        && settings_epoch_length >= 16'(EPOCH_LENGTH_MIN)
                        && !(apply_valid ? apply_results_enable : results_enable);
-  assign started_next = rst_link || (slot_end_ahead && entering_origin)
-                        || (ahead_started && !epoch_accept);
-  assign entering_origin_next = ahead_slot_plus == origin_local && !accept_next
-                       && (rst_link || (!accept_recent[0] && !epoch_accept));
+  assign entering_origin_next = origin_match && !accept_next && !accept_recent[0] && !epoch_accept;
 
   always_ff @(posedge clk_link) begin
-    entering_result_ahead <= !entering_origin_next && started_next
-                             && ahead_position == epoch_last;
+    entering_result_ahead <= !entering_origin_next && ahead_started && !epoch_accept && position_last;
     entering_origin_ahead <= entering_origin_next;
   end
   assign entering_align_boundary = (align_position >= align_last);

@@ -179,6 +179,7 @@ run time_base_early_slot_end "fail:registered slot end" "$out/tb_time_base/tb_ti
 run time_base_stale_result_ahead "fail:entering result flag" "$out/tb_time_base/tb_time_base" +stale_result_ahead
 run time_base_stale_origin_ahead "fail:entering origin flag" "$out/tb_time_base/tb_time_base" +stale_origin_ahead
 run time_base_stale_origin_copy "fail:origin copy at tick" "$out/tb_time_base/tb_time_base" +stale_origin_copy
+run time_base_early_hold_off "fail:compare hold-off of the slot counters" "$out/tb_time_base/tb_time_base" +early_hold_off
 # Planted wrong expectations for the group-2 flags, the epoch position, the
 # group-2 release, hub windows that ignore slot n + 6 and a management slot
 # one slot late
@@ -202,6 +203,25 @@ run time_base_missed_restart_read "fail:no restart read after" "$out/tb_time_bas
 for at in 66,38 66,39 67,0 67,1 67,2 67,3; do
   run "time_base_second_accept_${at/,/_}" pass "$out/tb_time_base/tb_time_base" "+second_accept_at=$at"
 done
+# Accepts around the slot end at which origin 64 would enter the slot
+# pipeline. The one at tick 37 leaves origin_match a tick stale where the
+# entering flags are built, so only the accept guard keeps them right.
+for at in 60,36 60,37 60,38 60,39; do
+  run "time_base_second_accept_${at/,/_}" pass "$out/tb_time_base/tb_time_base" "+second_accept_at=$at"
+done
+# A time base whose origin flag ignores an accept of the tick before
+planted=$out/unguarded_origin_flag
+mkdir -p "$planted"
+sed 's/origin_match \&\& !accept_next \&\& !accept_recent\[0\] \&\& /origin_match \&\& !accept_next \&\& /' \
+  "$rtl/time_base.sv" > "$planted/time_base.sv"
+if cmp -s "$rtl/time_base.sv" "$planted/time_base.sv"; then
+  echo "FAIL the origin flag plant found nothing to change in time_base.sv"; exit 1
+fi
+rm -rf "$planted/obj"
+verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 4 --Mdir "$planted/obj" --top-module tb_time_base \
+  -o tb_time_base "${time_base_files[@]:0:4}" "$planted/time_base.sv" "$here/tb_time_base.sv" > "$planted/verilator.log" 2>&1 \
+  || { echo "FAIL the origin flag plant does not build, see $planted/verilator.log"; exit 1; }
+run time_base_second_accept_60_37_unguarded "fail:entering origin flag" "$planted/obj/tb_time_base" +second_accept_at=60,37
 run time_base_second_accept_67_2_superseded "fail:restart at O \+ 3 of the first origin only when accepted from its tick 2" \
   "$out/tb_time_base/tb_time_base" +second_accept_at=67,2 +plant=superseded_restart
 # A time base that takes an accept in the tick of the restart pulse as

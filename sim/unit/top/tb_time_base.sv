@@ -91,20 +91,61 @@ module tb_time_base;
             "slot end copies");
     end
 
-  // Entering result flag
-  // The flag made a tick ahead must equal entering_result on every tick
-  // outside reset. +stale_result_ahead compares it with the previous
-  // tick's entering_result instead and must fail.
+  // Entering flags
+  // Both flags are read only at a slot end, where each must equal its
+  // direct form. +stale_result_ahead and +stale_origin_ahead compare them
+  // with the direct form of the slot end before and must fail.
   bit stale_result_ahead;
+  bit stale_origin_ahead;
   logic entering_result_previous = 1'b0;
+  logic entering_origin_previous = 1'b0;
+  int flag_reads = 0;
 
   initial stale_result_ahead = $test$plusargs("stale_result_ahead");
+  initial stale_origin_ahead = $test$plusargs("stale_origin_ahead");
 
-  always @(posedge clk_link) begin
-    if (!rst_link)
+  always @(posedge clk_link)
+    if (!rst_link && dut.slot_end_ahead) begin
+      flag_reads++;
       check(dut.entering_result_ahead == (stale_result_ahead ? entering_result_previous : dut.entering_result),
             "entering result flag");
-    entering_result_previous = dut.entering_result;
+      check(dut.entering_origin_ahead == (stale_origin_ahead ? entering_origin_previous : dut.entering_origin),
+            "entering origin flag");
+      entering_result_previous = dut.entering_result;
+      entering_origin_previous = dut.entering_origin;
+    end
+
+  // Hold-off of the flags' compares
+  // The flags are built in the tick before a slot end from origin_match and
+  // position_last, which compare the values of the tick before that. Those
+  // values must not have changed in between, unless an accept in that tick
+  // holds the flags low (accept_recent[0] for the origin, a cleared
+  // ahead_started for the epoch end). +early_hold_off checks at slot tick 1,
+  // the tick after ahead_slot_plus steps, and must fail.
+  bit early_hold_off;
+  logic [39:0] ahead_slot_plus_previous = '0;
+  logic [39:0] origin_local_previous = '0;
+  logic [15:0] ahead_position_previous = '0;
+  logic [15:0] epoch_last_previous = '0;
+  int hold_off_checks = 0;
+  int hold_off_guards = 0;
+
+  initial early_hold_off = $test$plusargs("early_hold_off");
+
+  always @(posedge clk_link) begin
+    if (!rst_link && (early_hold_off ? time_info.slot_tick == 6'd1 : dut.slot_end_due)) begin
+      hold_off_checks++;
+      if (dut.accept_recent[0])
+        hold_off_guards++;
+      check(dut.ahead_slot_plus == ahead_slot_plus_previous && dut.ahead_position == ahead_position_previous,
+            "compare hold-off of the slot counters");
+      check(dut.origin_local == origin_local_previous || dut.accept_recent[0], "compare hold-off of the origin");
+      check(dut.epoch_last == epoch_last_previous || !dut.ahead_started, "compare hold-off of the epoch length");
+    end
+    ahead_slot_plus_previous = dut.ahead_slot_plus;
+    origin_local_previous = dut.origin_local;
+    ahead_position_previous = dut.ahead_position;
+    epoch_last_previous = dut.epoch_last;
   end
 
   // Origin copy
@@ -119,21 +160,6 @@ module tb_time_base;
     if (!rst_link)
       check(dut.origin_local == (stale_origin_copy ? origin_previous : dut.epoch_origin), "origin copy");
     origin_previous = dut.epoch_origin;
-  end
-
-  // Entering origin flag
-  // The same for the origin flag, which steps the epoch count.
-  // +stale_origin_ahead compares it with the previous tick's entering_origin.
-  bit stale_origin_ahead;
-  logic entering_origin_previous = 1'b0;
-
-  initial stale_origin_ahead = $test$plusargs("stale_origin_ahead");
-
-  always @(posedge clk_link) begin
-    if (!rst_link)
-      check(dut.entering_origin_ahead == (stale_origin_ahead ? entering_origin_previous : dut.entering_origin),
-            "entering origin flag");
-    entering_origin_previous = dut.entering_origin;
   end
 
   // Restart compare
@@ -506,6 +532,8 @@ module tb_time_base;
                                          epoch_accepts));
     $display("restart match read %0d times, %0d mismatches, %0d accepted epochs", restart_reads,
              restart_mismatches, epoch_accepts);
+    $display("entering flags read at %0d slot ends, compare hold-off checked %0d times, %0d of them after an accept",
+             flag_reads, hold_off_checks, hold_off_guards);
 
     $display("checked %0d result slots, %0d releases, %0d group-2 releases, %0d align periods, %0d management slots, %0d positions",
              results, releases, group2_releases, align_pairs, management_slots, positions_checked);

@@ -106,6 +106,21 @@ module time_base
   logic        hub_pair_clear;
   logic        epoch_accept;
 
+  // Tick count
+  // The count runs a tick ahead in a register of its own and tick is a
+  // plain copy of it, because tick's loads across the die pulled its flops
+  // away from the increment.
+  logic [47:0] tick_ahead;
+
+  always_ff @(posedge clk_link)
+    if (rst_link) begin
+      tick_ahead <= 48'd1;
+      tick <= '0;
+    end else begin
+      tick_ahead <= tick_ahead + 48'd1;
+      tick <= tick_ahead;
+    end
+
   // Slot end
   // The slot end is registered a tick ahead, with a copy for each group of
   // loads, because the epoch counters take it as the enable of 40-bit
@@ -296,7 +311,6 @@ module time_base
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      tick <= '0;
       slot <= '0;
       slot_tick <= '0;
       running <= 1'b0;
@@ -323,7 +337,6 @@ module time_base
         result_epoch[d] <= '0;
     end else begin
       running <= 1'b1;
-      tick <= tick + 48'd1;
       slot_tick <= slot_end ? 6'd0 : slot_tick + 6'd1;
 
       // Settings

@@ -14,12 +14,14 @@ module trigger_queue #(
 
     input  logic        pop,
     output logic        head_visible,
-    output logic [95:0] head_data
+    output logic [47:0] head_time,
+    output logic [47:0] head_code
 );
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [95:0] entries [DEPTH];
+  logic [47:0] entry_times [DEPTH];
+  logic [47:0] entry_codes [DEPTH];
   logic [AW:0] write_index;
   logic [AW:0] read_index;
   logic [AW:0] read_mark;
@@ -68,8 +70,10 @@ module trigger_queue #(
   assign mark_visible_next = slot_end ? mark_recent : mark_visible;
 
   always_ff @(posedge clk)
-    if (accept)
-      entries[write_index[AW-1:0]] <= push_data;
+    if (accept) begin
+      entry_times[write_index[AW-1:0]] <= push_data[95:48];
+      entry_codes[write_index[AW-1:0]] <= push_data[47:0];
+    end
 
   // An entry pushed in slot p is visible from the start of slot p + 2, so
   // the send slot of a trigger never depends on the tick it arrived in.
@@ -96,7 +100,27 @@ module trigger_queue #(
         mark_recent <= write_next;
     end
   end
-  assign head_data = entries[read_index[AW-1:0]];
+  assign head_code = entry_codes[read_index[AW-1:0]];
+
+  // Head time
+  // The scheduler compares the head's time through a 48-bit carry chain,
+  // which missed its clock behind the read multiplexer and the read
+  // pointer's fanout. The time is loaded into a register instead, from the
+  // entry at the next read pointer or from the push when it writes there,
+  // so it equals the entry at read_index on every tick after a reset of two
+  // ticks or more. The testbench checks this on every tick.
+  logic        popping;
+  logic [47:0] time_at_read;
+  logic [47:0] time_at_plus;
+
+  assign popping = pop && head_visible;
+  assign time_at_read = accept && write_index[AW-1:0] == read_index[AW-1:0] ? push_data[95:48]
+                                                                            : entry_times[read_index[AW-1:0]];
+  assign time_at_plus = accept && write_index[AW-1:0] == read_plus[AW-1:0] ? push_data[95:48]
+                                                                           : entry_times[read_plus[AW-1:0]];
+
+  always_ff @(posedge clk)
+    head_time <= popping ? time_at_plus : time_at_read;
 
 endmodule
 

@@ -70,20 +70,22 @@ module trigger_scheduler #(
 
   // Queues
   logic        table_full, table_visible, table_pop;
-  logic [95:0] table_head;
+  logic [47:0] table_head_time, table_head_code;
   logic        register_full, register_visible, register_pop;
-  logic [95:0] register_head;
+  logic [47:0] register_head_time, register_head_code;
 
   trigger_queue #(.DEPTH(TABLE_DEPTH)) table_queue (
       .clk(clk_link), .rst(rst_link), .slot_end,
       .push(table_valid), .push_data({table_time, table_code}), .full(table_full),
-      .pop(table_pop), .head_visible(table_visible), .head_data(table_head)
+      .pop(table_pop), .head_visible(table_visible), .head_time(table_head_time),
+      .head_code(table_head_code)
   );
 
   trigger_queue #(.DEPTH(REGISTER_DEPTH)) register_queue (
       .clk(clk_link), .rst(rst_link), .slot_end,
       .push(register_valid), .push_data({register_time, register_code}), .full(register_full),
-      .pop(register_pop), .head_visible(register_visible), .head_data(register_head)
+      .pop(register_pop), .head_visible(register_visible), .head_time(register_head_time),
+      .head_code(register_head_code)
   );
 
   // Heads that are too late, and the pick
@@ -106,9 +108,9 @@ module trigger_scheduler #(
   logic        take_table, take_register;
 
   always_ff @(posedge clk_link) begin
-    table_late <= earlier(table_head[95:48], deadline);
-    register_late <= earlier(register_head[95:48], deadline);
-    table_first <= !earlier(register_head[95:48], table_head[95:48]);
+    table_late <= earlier(table_head_time, deadline);
+    register_late <= earlier(register_head_time, deadline);
+    table_first <= !earlier(register_head_time, table_head_time);
     table_popped <= table_pop;
     register_popped <= register_pop;
   end
@@ -130,11 +132,11 @@ module trigger_scheduler #(
     else
       trigger_valid <= take_table || take_register;
     if (take_register) begin
-      trigger_time <= register_head[95:48];
-      trigger_code <= register_head[47:0];
+      trigger_time <= register_head_time;
+      trigger_code <= register_head_code;
     end else if (take_table) begin
-      trigger_time <= table_head[95:48];
-      trigger_code <= table_head[47:0];
+      trigger_time <= table_head_time;
+      trigger_code <= table_head_code;
     end
   end
 
@@ -159,11 +161,11 @@ module trigger_scheduler #(
   always_comb begin
     missed_time_next = missed_time;
     if (register_drop)
-      missed_time_next = register_head[95:48];
+      missed_time_next = register_head_time;
     if (register_overflow)
       missed_time_next = register_time;
     if (table_drop)
-      missed_time_next = table_head[95:48];
+      missed_time_next = table_head_time;
     if (table_overflow)
       missed_time_next = table_time;
   end

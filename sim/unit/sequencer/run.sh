@@ -51,7 +51,8 @@ sent="trigger [0-9a-f]+ for bit [0-9]+"
 read="table trigger [0-9a-f]+ for bit [0-9]+ read in slot"
 for plant in "tick:trigger handed over at tick" "deadline:$sent sent, expected" "free:$sent not sent" \
              "management:$sent not sent" "order:$sent sent, expected" "walk:$read" "bank:$read" \
-             "count:SEQ_SKIPPED reads" "clear:SEQ_TABLE_SENT reads" "lead:read request for slot [0-9]+ names position"; do
+             "count:SEQ_SKIPPED reads" "clear:SEQ_TABLE_SENT reads" "lead:read request for slot [0-9]+ names position" \
+             "head:head time of the (table|register) queue"; do
   name=${plant%%:*}
   run "sequencer_plant_$name" "fail:${plant#*:}" +parity=0 "+plant=$name"
 done

@@ -128,6 +128,34 @@ module tb_sequencer;
       $display("FAIL %s (slot %0d, tick %0d)", what, time_info.slot, time_info.slot_tick);
   endtask
 
+  // Queue head times
+  // Each queue keeps its head's time in a register, which must equal the
+  // entry at the read pointer on every tick outside reset. +plant=head
+  // compares it with the entry at the read pointer of the tick before.
+  logic [3:0] table_read_previous = '0;
+  logic [1:0] register_read_previous = '0;
+  int head_checks = 0;
+  int head_moves = 0;
+
+  always @(posedge clk_link) begin
+    if (!rst_link) begin
+      logic [3:0] table_read;
+      logic [1:0] register_read;
+      table_read = plant == "head" ? table_read_previous : timing.scheduler.table_queue.read_index[3:0];
+      register_read = plant == "head" ? register_read_previous : timing.scheduler.register_queue.read_index[1:0];
+      head_checks++;
+      if (timing.scheduler.table_queue.read_index[3:0] != table_read_previous
+          || timing.scheduler.register_queue.read_index[1:0] != register_read_previous)
+        head_moves++;
+      if (timing.scheduler.table_queue.head_time != timing.scheduler.table_queue.entry_times[table_read])
+        fail("head time of the table queue");
+      if (timing.scheduler.register_queue.head_time != timing.scheduler.register_queue.entry_times[register_read])
+        fail("head time of the register queue");
+    end
+    table_read_previous = timing.scheduler.table_queue.read_index[3:0];
+    register_read_previous = timing.scheduler.register_queue.read_index[1:0];
+  end
+
   // Register access
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] value, output bit unmapped);
@@ -645,6 +673,7 @@ module tb_sequencer;
       fail("0x0410 answers as mapped");
 
     $display("table triggers sent %0d, register triggers sent %0d, ties %0d", table_sends, register_sends, ties);
+    $display("queue head times checked on %0d ticks, %0d of them after a pop", head_checks, head_moves);
     if (table_sends < 20 || register_sends < 4 || ties == 0)
       fail("scenario did not reach its cases");
     if (sum_from(table_missed_at, 0) == 0 || sum_from(register_missed_at, 0) < 3)

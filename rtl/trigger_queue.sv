@@ -104,23 +104,40 @@ module trigger_queue #(
 
   // Head time
   // The scheduler compares the head's time through a 48-bit carry chain,
-  // which missed its clock behind the read multiplexer and the read
-  // pointer's fanout. The time is loaded into a register instead, from the
-  // entry at the next read pointer or from the push when it writes there,
-  // so it equals the entry at read_index on every tick after a reset of two
-  // ticks or more. The testbench checks this on every tick.
-  logic        popping;
-  logic [47:0] time_at_read;
-  logic [47:0] time_at_plus;
+  // which was its slowest path while it sat behind the read multiplexer and
+  // the read pointer's fanout. Both times the head can take next are
+  // registered instead, the entry at read_index and the one after it, each
+  // with the push bypassed in when it writes there, and the registered pop
+  // picks one. Selecting before the registers would put the pop in front of
+  // 48 flops, which is slower still. head_time equals the entry at
+  // read_index on every tick after a reset of two ticks or more, which the
+  // testbench checks.
+  //
+  // The two registers are kept hierarchies, because Yosys otherwise folds
+  // them into the distributed RAM as registered read addresses, which puts
+  // the read back in front of the compare.
+  logic        head_stepped;
+  logic [47:0] stay_time;
+  logic [47:0] step_time;
 
-  assign popping = pop && head_visible;
-  assign time_at_read = accept && write_index[AW-1:0] == read_index[AW-1:0] ? push_data[95:48]
-                                                                            : entry_times[read_index[AW-1:0]];
-  assign time_at_plus = accept && write_index[AW-1:0] == read_plus[AW-1:0] ? push_data[95:48]
-                                                                           : entry_times[read_plus[AW-1:0]];
+  replica_register #(.W(48)) stay_register (
+      .clk,
+      .d  (accept && write_index[AW-1:0] == read_index[AW-1:0] ? push_data[95:48]
+                                                               : entry_times[read_index[AW-1:0]]),
+      .q  (stay_time)
+  );
+
+  replica_register #(.W(48)) step_register (
+      .clk,
+      .d  (accept && write_index[AW-1:0] == read_plus[AW-1:0] ? push_data[95:48]
+                                                              : entry_times[read_plus[AW-1:0]]),
+      .q  (step_time)
+  );
 
   always_ff @(posedge clk)
-    head_time <= popping ? time_at_plus : time_at_read;
+    head_stepped <= pop && head_visible;
+
+  assign head_time = head_stepped ? step_time : stay_time;
 
 endmodule
 

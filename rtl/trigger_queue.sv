@@ -53,10 +53,17 @@ module trigger_queue #(
   // All four outcomes of this tick's push and slot end are compared from
   // the pointers alone, which keeps the write carry chain out of the loop
   // through full.
-  assign full_kept_mark = (write_index - read_mark) == (AW + 1)'(DEPTH);
-  assign full_kept_read = (write_index - read_index) == (AW + 1)'(DEPTH);
-  assign full_pushed_mark = (write_plus - read_mark) == (AW + 1)'(DEPTH);
-  assign full_pushed_read = (write_plus - read_index) == (AW + 1)'(DEPTH);
+  // A push is taken as one entry less room, so that both fills come from
+  // one subtraction each and not behind write_plus.
+  logic [AW:0] mark_fill;
+  logic [AW:0] read_fill;
+
+  assign mark_fill = write_index - read_mark;
+  assign read_fill = write_index - read_index;
+  assign full_kept_mark = mark_fill == (AW + 1)'(DEPTH);
+  assign full_kept_read = read_fill == (AW + 1)'(DEPTH);
+  assign full_pushed_mark = mark_fill == (AW + 1)'(DEPTH - 1);
+  assign full_pushed_read = read_fill == (AW + 1)'(DEPTH - 1);
 
   always_comb
     case ({accept, slot_end})

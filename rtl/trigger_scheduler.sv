@@ -107,10 +107,22 @@ module trigger_scheduler #(
   logic        table_ready, register_ready;
   logic        take_table, take_register;
 
+  // Order of the two heads
+  // The difference is formed in 24-bit halves side by side, the upper one
+  // for both values of the lower half's borrow, so that no carry chain in
+  // front of table_first is longer than 24 bits.
+  logic low_borrow;
+  logic high_earlier;
+  logic high_earlier_borrowed;
+
+  assign low_borrow = register_head_time[23:0] < table_head_time[23:0];
+  assign high_earlier = $signed(register_head_time[47:24] - table_head_time[47:24]) < 24'sd0;
+  assign high_earlier_borrowed = $signed(register_head_time[47:24] + ~table_head_time[47:24]) < 24'sd0;
+
   always_ff @(posedge clk_link) begin
     table_late <= earlier(table_head_time, deadline);
     register_late <= earlier(register_head_time, deadline);
-    table_first <= !earlier(register_head_time, table_head_time);
+    table_first <= !(low_borrow ? high_earlier_borrowed : high_earlier);
     table_popped <= table_pop;
     register_popped <= register_pop;
   end

@@ -286,6 +286,7 @@ module tb_hub;
       epochs_ahead = (slot_preset - origin_preset) / 8;
       if (dut.timing.slot_tick > 6'd30 || dut.timing.slot != '0)
         fail($sformatf("time base preset came late, at slot %0d tick %0d", dut.timing.slot, dut.timing.slot_tick));
+      dut.timing.tick_ahead = dut.timing.tick_ahead + 48'(slot_preset * 40);
       dut.timing.tick = dut.timing.tick + 48'(slot_preset * 40);
       dut.timing.slot = dut.timing.slot + 40'(slot_preset);
       dut.timing.slot_plus = dut.timing.slot_plus + 40'(slot_preset);

@@ -59,7 +59,10 @@ the kind is now an OR of them. The deepest cone of ``link_port_core`` drops
 to six levels, and the state's load enable with it.
 
 ``sim/unit/equivalence/formal_port_core.sh`` proves the core with both
-changes equal to ``69cb02a`` (6,295 cells), and fails with its plant.
+changes equal to ``69cb02a`` (6,295 cells), and fails with its plant. On
+``0ddb2ba`` the crate port's unit tests (``make -C sim/unit/crate_port test
+models``), ``make lint`` and the CI suite (``sim/run_tests.py``, 45 runs,
+all passing) were run.
 
 Results
 -------

@@ -199,13 +199,14 @@ clocks return.
      - Start-up step 6
      - Two ``clk_link`` synchronizer flops, then a gate that opens only at
        the start of an even tick, a middle flop and the release flop, so
-       that tick 0 is always an even tick. Each of the six release copies
+       that tick 0 is always an even tick. Each of the five release copies
        is a chain of three flops fed from the gate's input and drives one
        group of loads (``RESET_*`` in ``hub_top``). The upstream crate side
        has a copy apart from the rest of the upstream port, because one
        copy for both was placed 3.9 ns from the crate side's transmitter.
-       Each crate port gets a chain of two (``rst_link_ahead``) and makes the third flop
-       itself, once per block
+       Each crate port and each link of the link monitor gets a chain of
+       two (``rst_link_ahead``) and makes the third flop itself, once per
+       block
    * - ``rst_rgmii_rx``
      - ``clk_rgmii_rx``
      - Start-up step 6
@@ -375,8 +376,8 @@ written and read on one clock.
        and 8.5 ns into ``clk_sys``
      -
    * - ``rst_link`` release
-     - ``link_hold`` and each crate port's copy of it to the set of every
-       ``rst_link`` flop
+     - ``link_hold`` and the copy of it for each crate port and monitor
+       link to the set of every ``rst_link`` flop
      - 8 ns
      - Free, then gated to an even tick
    * - Gearbox reset

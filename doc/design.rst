@@ -224,9 +224,9 @@ because flattened, flops with the same input are merged into one, which
 then drives every port across the die. The same holds for the copies of
 the resets, the crossbar selects and the tick parity.
 
-Every ``rst_link`` copy (five for the units other than the crate ports) is
-fed by its own copy of the release gate in ``clock_reset``, which has the
-gate's input and so its value on every tick. In the router1 runs of the
+Every ``rst_link`` copy (five for the units other than the crate ports and
+the link monitor) is fed by its own copy of the release gate in
+``clock_reset``, which has the gate's input and so its value on every tick. In the router1 runs of the
 complete design with every clock constrained, the copies sat beside the
 gate near the middle of the die. Crate 4's port was placed in the lower
 right corner (the median of its 533 reset loads at X106/Y14 on seed 1),
@@ -283,6 +283,17 @@ The top-level testbench compares every port's six release flops with
 ``clock_reset`` does the same for a flop built from ``rst_link_ahead``,
 where a flop built from ``rst_link`` must fail. The crate port's comparison
 with the core of ``a84859d`` shows no difference on any tick after reset.
+
+The link monitor took a single release copy for all nine links, and on
+seed 1 of ``69cb02a`` its route to link 2's event counters took 7.16 ns of
+the 8 ns tick (0.156 ns of slack), with no logic on the way. Each monitor
+link now gets its own gate and middle copies and set, as a crate port does,
+and builds two release flops, one for its event counters and ``link_to_sys``
+crossing and one for its settings in ``clk_link``. The settings crossing's
+valid flag, which nothing reads, takes link 0's. The unit testbench of the
+monitor drives the copies as ``clock_reset`` does and compares all 18
+release flops with ``rst_link`` in every tick, and the top-level testbench
+does the same in every case.
 
 In ``time_base`` the 0 loaded into the newest ``result_epoch`` outside a
 result slot is made a synchronous reset by synthesis. The flag that

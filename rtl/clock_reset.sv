@@ -42,7 +42,8 @@ module clock_reset #(
     output logic rst_link,
     output logic [LINK_RESET_COPIES-1:0] rst_link_copy,
     // rst_link a tick ahead and its asynchronous set, one of each per
-    // crate port, for release flops placed in the loads themselves
+    // crate port and per link of the link monitor, for release flops placed
+    // in the loads themselves
     output logic [PORT_RESET_COPIES-1:0] rst_link_ahead,
     output logic [PORT_RESET_COPIES-1:0] rst_link_set,
     output logic rst_sys,
@@ -573,7 +574,8 @@ module clock_reset #(
   // Each crate port builds its release flops from rst_link_ahead and
   // rst_link_set, one beside every block of the port, so they are set with
   // rst_link and fall on the same edge. A single release copy drove the
-  // whole port, and the placer kept it beside its source.
+  // whole port, and the placer kept it beside its source. The link monitor
+  // takes a pair for each of its links in the same way.
   //
   // Each port's set comes from a copy of link_hold of its own, a clk_sys
   // flop loaded with link_hold_next, so it is set and released on the same

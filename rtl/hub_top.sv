@@ -52,15 +52,17 @@ module hub_top
   // each group of loads has its own copy. Every rst_link copy is a second
   // flop after the release, as rst_link itself, which the time base keeps.
   // Every rst_sys copy is one cycle behind rst_sys, and nothing uses
-  // rst_sys itself. A crate port takes rst_link a tick ahead and makes its
-  // own release flops.
+  // rst_sys itself. The crate ports and the link monitor take rst_link a
+  // tick ahead and make their own release flops.
   localparam int RESET_TO_SYS  = 0;
   localparam int RESET_TO_LINK = 1;
-  localparam int RESET_MONITOR = 2;
-  localparam int RESET_HOST    = 3;
-  localparam int RESET_UPSTREAM = 4;
-  localparam int RESET_UPSTREAM_CRATE = 5;
-  localparam int LINK_RESET_COPIES = 6;
+  localparam int RESET_HOST    = 2;
+  localparam int RESET_UPSTREAM = 3;
+  localparam int RESET_UPSTREAM_CRATE = 4;
+  localparam int LINK_RESET_COPIES = 5;
+
+  localparam int AHEAD_MONITOR = NUM_CRATES;
+  localparam int AHEAD_COPIES  = NUM_CRATES + MONITOR_LINKS;
 
   localparam int RESET_MERGE        = 0;
   localparam int RESET_TO_SYS_SIDE  = 1;
@@ -73,8 +75,8 @@ module hub_top
   localparam int SYS_RESET_COPIES   = 8;
 
   logic [LINK_RESET_COPIES-1:0] rst_link_copy;
-  logic [NUM_CRATES-1:0]        rst_link_ahead;
-  logic [NUM_CRATES-1:0]        rst_link_set;
+  logic [AHEAD_COPIES-1:0]      rst_link_ahead;
+  logic [AHEAD_COPIES-1:0]      rst_link_set;
   logic [SYS_RESET_COPIES-1:0]  rst_sys_copy;
 
   for (genvar i = 0; i < SYS_RESET_COPIES; i++) begin : g_sys_reset
@@ -105,7 +107,7 @@ module hub_top
   clock_reset #(
       .LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES),
       .LINK_RESET_COPIES(LINK_RESET_COPIES),
-      .PORT_RESET_COPIES(NUM_CRATES)
+      .PORT_RESET_COPIES(AHEAD_COPIES)
   ) clocks (
       .clk_ref(clk_ref),
       .clk_rgmii_rx(clk_rgmii_rx),
@@ -756,7 +758,8 @@ module hub_top
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_MONITOR_SIDE]),
       .clk_link(clk_link),
-      .rst_link(rst_link_copy[RESET_MONITOR]),
+      .rst_link_ahead(rst_link_ahead[AHEAD_MONITOR +: MONITOR_LINKS]),
+      .rst_link_set(rst_link_set[AHEAD_MONITOR +: MONITOR_LINKS]),
       .tick_parity(parity_copy[PARITY_MONITOR +: MONITOR_LINKS + 1]),
       .link_report(link_report),
       .link_events(link_events),

@@ -12,7 +12,9 @@ module link_monitor
     input  logic         clk_sys,
     input  logic         rst_sys,
     input  logic         clk_link,
-    input  logic         rst_link,
+    // rst_link a tick ahead and its asynchronous set, one of each per link
+    input  logic [MONITOR_LINKS-1:0] rst_link_ahead,
+    input  logic [MONITOR_LINKS-1:0] rst_link_set,
     input  logic [MONITOR_LINKS:0] tick_parity,
 
     // Ports (clk_link)
@@ -83,6 +85,19 @@ module link_monitor
   assign offset = reg_addr[4:0];
   assign is_total = is_block && offset >= 5'h10 && offset < 5'h10 + 5'(EVENT_KINDS);
 
+  // Release flops
+  // Each link's counters and settings have their own copy of rst_link,
+  // made here from the link's own copy a tick ahead, so every copy falls on
+  // the same edge as rst_link. A single copy for all nine links was routed
+  // for 7.2 ns of the 8 ns tick to one link's event counts.
+  logic [MONITOR_LINKS-1:0] count_reset;
+  logic [MONITOR_LINKS-1:0] config_reset;
+
+  for (genvar l = 0; l < MONITOR_LINKS; l++) begin : g_release
+    replica_reset count_release (.clk(clk_link), .set(rst_link_set[l]), .d(rst_link_ahead[l]), .q(count_reset[l]));
+    replica_reset config_release (.clk(clk_link), .set(rst_link_set[l]), .d(rst_link_ahead[l]), .q(config_reset[l]));
+  end
+
   for (genvar l = 0; l < MONITOR_LINKS; l++) begin : g_link
 
     // Event counts, two bits per kind, wrapping
@@ -100,7 +115,7 @@ module link_monitor
 
     always_ff @(posedge clk_link)
       for (int k = 0; k < EVENT_KINDS; k++)
-        if (rst_link)
+        if (count_reset[l])
           event_counts[2*k +: 2] <= 2'd0;
         else
           event_counts[2*k +: 2] <= event_counts[2*k +: 2] + {1'b0, event_bits[k]};
@@ -121,7 +136,7 @@ module link_monitor
 
     link_to_sys #(.W(CROSSING_BITS)) crossing (
         .clk_link(clk_link),
-        .rst_link(rst_link),
+        .rst_link(count_reset[l]),
         .tick_parity(tick_parity[l]),
         .valid_link(1'b1),
         .data_link({report_link.up, report_link.index, word_link[WORD_BITS-1:0], event_counts}),
@@ -512,11 +527,12 @@ module link_monitor
       settings_sys[l*SETTING_BITS +: SETTING_BITS] = {link_enable[l], retrain_toggle[l], asymmetry[l]};
   end
 
+  // Only the crossing's valid flag takes a reset, and nothing reads it
   sys_to_link #(.W(ENABLES_AT + 2)) settings_crossing (
       .valid_sys(1'b1),
       .data_sys(settings_sys),
       .clk_link(clk_link),
-      .rst_link(rst_link),
+      .rst_link(config_reset[0]),
       .tick_parity(tick_parity[MONITOR_LINKS]),
       .valid_link(settings_valid),
       .data_link(settings_link)
@@ -531,7 +547,7 @@ module link_monitor
 
     always_ff @(posedge clk_link) begin
       retrain_seen <= setting[16];
-      if (rst_link) begin
+      if (config_reset[l]) begin
         config_link.enable <= 1'b1;
         config_link.retrain <= 1'b0;
         config_link.results_enable <= 1'b0;

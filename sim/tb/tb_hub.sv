@@ -239,6 +239,14 @@ module tb_hub;
         fail($sformatf("port %0d release flops differ from rst_link %b", c, dut.rst_link));
   end
 
+`ifdef HUB_MONITOR
+  // The link monitor's release flops, one pair per link
+  always @(negedge dut.clk_link)
+    if ({dut.monitor.count_reset, dut.monitor.config_reset} !== {(2 * $bits(dut.monitor.count_reset)){dut.rst_link}})
+      fail($sformatf("monitor release flops %b %b differ from rst_link %b", dut.monitor.count_reset,
+                     dut.monitor.config_reset, dut.rst_link));
+`endif
+
   // The host port's receive release flops against rst_rgmii_rx
   always @(negedge dut.clk_rgmii_rx)
     if ({dut.host.receive_reset, dut.host.parser_reset, dut.host.fifo_reset} !== {3{dut.clocks.rst_rgmii_rx}})

@@ -14,7 +14,7 @@ for tool in verilator iverilog vvp timeout; do
 done
 mkdir -p "$out"
 
-sources=("$rtl/hub_pkg.sv" "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/link_report.sv"
+sources=("$rtl/hub_pkg.sv" "$rtl/replica_reset.sv" "$rtl/link_to_sys.sv" "$rtl/sys_to_link.sv" "$rtl/link_report.sv"
          "$rtl/link_monitor_totals.sv" "$rtl/link_monitor_history.sv" "$rtl/link_monitor.sv"
          "$here/tb_link_monitor.sv")
 
@@ -59,7 +59,8 @@ run monitor_burst_icarus pass vvp -n "$out/tb_link_monitor.vvp" +burst
 # Planted wrong expectations
 for plant in "total:link 1 total 2 reads" "last_good:LAST_GOOD_ROUND_TRIP after the retrain" \
              "history:newest entry: one way [0-9]+, expected" "age:link [0-9] status word older than" \
-             "status_in_reset:links up [0-9a-f]+ during a clk_link reset"; do
+             "status_in_reset:links up [0-9a-f]+ during a clk_link reset" \
+             "late_release:release flops [01]+ [01]+ differ from rst_link"; do
   name=${plant%%:*}
   run "monitor_plant_$name" "fail:${plant#*:}" "$binary" "+plant=$name"
 done

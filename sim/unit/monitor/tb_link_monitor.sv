@@ -11,7 +11,7 @@ module tb_link_monitor;
   // Clocks, clk_sys edges midway between clk_link edges on either parity
   logic clk_link = 1'b0;
   logic clk_sys = 1'b0;
-  logic rst_link = 1'b1;
+  logic rst_link_set = 1'b1;
   logic rst_sys = 1'b1;
   int   sys_phase;
   string plant;
@@ -29,6 +29,29 @@ module tb_link_monitor;
     #1;
     #(sys_phase != 0 ? 8000 : 0);
     forever #8000 clk_sys = ~clk_sys;
+  end
+
+  // rst_link as clock_reset makes it: an asynchronous set, then the middle
+  // flop, which every link of the monitor takes with the set, and the
+  // release flop. +plant=late_release hands link 3 the release instead of
+  // the middle flop, so its copies let go a tick late.
+  logic rst_link_ahead = 1'b1;
+  logic rst_link = 1'b1;
+  logic [LINKS-1:0] monitor_ahead;
+  logic [LINKS-1:0] monitor_set;
+
+  always @(posedge clk_link or posedge rst_link_set)
+    if (rst_link_set) begin
+      rst_link_ahead <= 1'b1;
+      rst_link <= 1'b1;
+    end else begin
+      rst_link_ahead <= 1'b0;
+      rst_link <= rst_link_ahead;
+    end
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_reset
+    assign monitor_ahead[l] = plant == "late_release" && l == 3 ? rst_link : rst_link_ahead;
+    assign monitor_set[l] = rst_link_set;
   end
 
   // Time base stand-in
@@ -80,6 +103,8 @@ module tb_link_monitor;
   link_monitor dut (
       .tick_parity({(LINKS + 1){tick[0]}}),
       .link_config_update(1'b0),
+      .rst_link_ahead(monitor_ahead),
+      .rst_link_set(monitor_set),
       .*
   );
 
@@ -91,6 +116,28 @@ module tb_link_monitor;
       $display("FAIL %s", what);
     end
   endtask
+
+  // Release flops
+  // Every copy of rst_link in the monitor must equal rst_link in every
+  // tick, in reset, at each release and running
+  int release_ticks = 0;
+  int release_reset_ticks = 0;
+  int release_edges = 0;
+  int release_mismatches = 0;
+  logic release_previous = 1'b1;
+
+  always @(negedge clk_link) begin
+    release_ticks++;
+    if (rst_link) release_reset_ticks++;
+    if (release_previous && !rst_link) release_edges++;
+    release_previous = rst_link;
+    if ({dut.count_reset, dut.config_reset} !== {(2 * LINKS){rst_link}}) begin
+      if (release_mismatches == 0)
+        check(1'b0, $sformatf("release flops %b %b differ from rst_link %b at tick %0d",
+                              dut.count_reset, dut.config_reset, rst_link, release_ticks));
+      release_mismatches++;
+    end
+  end
 
   // Register access
   time request_time;
@@ -394,7 +441,8 @@ module tb_link_monitor;
 
     // No answer in reset
     #100000;
-    @(posedge clk_link) rst_link <= 1'b0;
+    @(posedge clk_link) rst_link_set <= 1'b0;
+    @(negedge rst_link);
     @(posedge clk_sys) rst_sys <= 1'b0;
 
     // Settings and defaults, first access right after reset
@@ -552,7 +600,7 @@ module tb_link_monitor;
       check_total(2, k);
     up_before_reset = links_up;
     check(up_before_reset != '0, "links up before the clk_link reset");
-    rst_link <= 1'b1;
+    rst_link_set <= 1'b1;
     for (int l = 0; l < LINKS; l++) status[l] = '0;
     wait_ticks(20);
     // STATUS shows these bits, and a link must read down while its
@@ -562,7 +610,7 @@ module tb_link_monitor;
     // The drop has moved the live ROUND_TRIP slot, and no word has come since
     read_expect(link_register(5, 3), 32'd2466, "ROUND_TRIP during a clk_link reset");
     wait_ticks(10);
-    rst_link <= 1'b0;
+    rst_link_set <= 1'b0;
     wait_ticks(80);
     for (int k = 0; k < KINDS; k++)
       check_total(2, k);
@@ -596,6 +644,10 @@ module tb_link_monitor;
       check_total(6, k);
 
     if (burst_run) burst_phase();
+
+    $display("release flops compared with rst_link on %0d ticks, %0d of them in reset, %0d releases: %0d differ",
+             release_ticks, release_reset_ticks, release_edges, release_mismatches);
+    check(release_edges >= 2 && release_reset_ticks > 0, "release flops seen in reset and at two releases");
 
     if (errors == 0)
       $display("PASS tb_link_monitor");

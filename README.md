@@ -248,7 +248,7 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 | PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That the reload restores them, and whether the PLL keeps dynamic steps over a relock, are assumed and unconfirmed on a device |
 | Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
 | Trigger spread at release length | Each crate fires within one bit of the hub's instant, but two crates at opposite ends of their whole-bit rounding can lie up to 2,500 ps apart (2 x 1,000 ps of rounding and 2 x 250 ps of measurement, specification, one-bit limit). `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps and stay listed misses of the one-bit spread figure |
-| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and a set of its own, from a `clk_sys` copy of `link_hold` that `tb_clock_reset` compares with `link_hold` at every edge, and the host port three from the `rst_rgmii_rx` chain and its set; six other copies keep three flops (five up to release 2.1). `tb_hub` checks every port's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
+| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and a set of its own, from a `clk_sys` copy of `link_hold` that `tb_clock_reset` compares with `link_hold` at every edge, and the host port three from the `rst_rgmii_rx` chain and its set; each link of the link monitor builds two from a chain and set of its own; five other copies keep three flops. `tb_hub` checks every port's and monitor link's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
 | Verilator and Icarus limits in the benches | Verilator 5.046 stops with an internal fault on a hierarchical reference to an enum constant of a parameterized instance, so `tb_clock_reset` writes four sequencer state codes out by hand, and they must follow the RTL's state order. Icarus 13.0's `vvp` crashes when `$sscanf` is passed straight to a task |
 | Must-fail runs | Each unit set's planted runs must report their own check's message (`sim/unit/catch.sh`, a fixed message in the merge engine, crate port and host port sets, a named output in the equivalence runs), not a time-out or another check. The multiplexer proof plants look for Yosys's failed SAT proof instead. `plant_errors` and `plant_request` of the upstream receive bench are caught by the frame check, which is the first thing that such a fault breaks |
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |

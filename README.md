@@ -239,53 +239,54 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 
 | Issue | Reason or state |
 |---|---|
-| Design over the estimate | Release 2.2 is 58,690 LUT equivalents with the hierarchy kept against the customer's 50,200 (release 2.1 58,699, release 2.0 58,538, release 1.3 56,643). The crate ports (3,140 each), the upstream port (6,168) and the link monitor (4,629) are over their estimates; the upstream port's excess is its crate side, which has no counterpart in a crate port, and the parent window prediction. `make sizes` is not repeatable to the LUT (the unchanged crate port came out at 3,061, 3,071 and 3,088 in earlier runs, and the unchanged link monitor at 4,611 and 4,641). The estimates are not changed |
-| `clk_link` margin | Met on all four seeds of release 2.2 with 0.445 ns at worst (seed 7, the time base's registered result flag), missed on seeds 7 and 42 of release 2.1 (the upstream port's shared reset copy, which release 2.2 splits, and the parent clock block's state decode into `nulled_flag`, 0.628 ns on seed 1 of release 2.2), and met on all four of release 2.0, there by 0.117 ns on seed 7 at the same flag; `clk_link` has been short on at least one seed in every release but 2.0, and each netlist change moves the near-critical classes between seeds. In nextpnr 0.11 small regions fail (HeAP's attempt limit overflows above 46,341 cells, the static placer legalises regions only at the end), so the floorplan uses full-height bands |
-| Floorplan holds the ports to their sides | The middle then carries the merge engine, history, monitor and time base, and the right side also holds the upstream port and `parent_clocks` since release 1.1 (about 33,800 cells on the right against 23,500 on the left). With the middle band from column 34, release 1.1 took 86 and 140 minutes to route two seeds and did not finish the other two; from column 26 every seed of `32ba2ca` routed in 23 to 26 minutes (`runs/full-size-32ba2ca.rst`). `clock_reset` and the host port are held to no region; the host port builds its receive release flops itself |
-| Detector flop pairs are not held together | Pinning them with `BEL` attributes crashed the annealer (`slot == nullptr`) and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. Since `d2febc1` the probes sit 0.5 ns before a `clk_link` edge and leave 2.6 ns for the toggle's route; on the four seeds of `aaa2d7c` they pass with 0.76 ns of late and 0.40 ns of early slack or more, but a placement that spreads the three flops further could still fail |
-| Crossing check judges captures by name | It cannot see whether a capture's parity is right; the bound two-cycle checks in every top-level case cover that. The RAM classes state the least time from a write to the first read of a word (16 ns for the host queues, 28 ns for the upstream FIFO), which the FIFO designs give; the check requires each RAM on two clocks to be named and does not time it. During the sub-bit null's rounds `clk_link` lies 250 ps later against `clk_sys` for four ticks, which the check does not take off the `link_to_sys` windows (9.08 ns or more of slack on seed 1 of release 1.1) |
-| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report. The SDF gives the global network and PLLs no delay and every flop setup as 0, so the check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold); the margin left is 0.059 ns on every seed of releases 2.0 and 2.1 |
-| Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay. The `CLKDIVF` insertion is not compensated and stands inside the assumed 0.5 ns of skew (review row X6); a later `clk_link` edge uses up the probes' late side first. The static `FPHASE` step of the probes (250 ps, its direction) is assumed. Distributed RAM crossings start at the RAM output 1.5 ns (assumed) after the write clock |
-| PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That the reload restores them, and whether the PLL keeps dynamic steps over a relock, are assumed and unconfirmed on a device |
-| Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check compares only when the last `clk_link` edge lies under 12 ns before the `clk_sys` edge; the first capture after a restart is not checked. On a loss of lock only `rst_link` asserts at once; the other resets follow through their synchronizers |
-| Trigger spread at release length | Each crate fires within one bit of the hub's instant, but two crates at opposite ends of their whole-bit rounding can lie up to 2,500 ps apart (2 x 1,000 ps of rounding and 2 x 250 ps of measurement, specification, one-bit limit). `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps and stay listed misses of the one-bit spread figure |
-| Reset release chain | Each crate port builds six release flops from a two-flop chain in `clock_reset` and a set of its own, from a `clk_sys` copy of `link_hold` that `tb_clock_reset` compares with `link_hold` at every edge, and the host port three from the `rst_rgmii_rx` chain and its set; each link of the link monitor builds two from a chain and set of its own; five other copies keep three flops. `tb_hub` checks every port's and monitor link's flops against `rst_link` and the host's against `rst_rgmii_rx` at every edge in every case, and the gate falls on the opposite tick parity, so the release lands on the same even tick as before or two ticks later. The registered parent null, search and stable-count compares, the registered `link_phase_valid` and the time base's origin copy are checked against their direct forms in the unit tests only (`tb_clock_reset`, `tb_time_base`) |
-| Verilator and Icarus limits in the benches | Verilator 5.046 stops with an internal fault on a hierarchical reference to an enum constant of a parameterized instance, so `tb_clock_reset` writes four sequencer state codes out by hand, and they must follow the RTL's state order. Icarus 13.0's `vvp` crashes when `$sscanf` is passed straight to a task |
-| Must-fail runs | Each unit set's planted runs must report their own check's message (`sim/unit/catch.sh`, a fixed message in the merge engine, crate port and host port sets, a named output in the equivalence runs), not a time-out or another check. The multiplexer proof plants look for Yosys's failed SAT proof instead. `plant_errors` and `plant_request` of the upstream receive bench are caught by the frame check, which is the first thing that such a fault breaks |
-| PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up; after the check it follows only the phase |
-| I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion; `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64; `IDDRX2F`/`ODDRX2F` latencies; the PLL's dynamic phase step and what stepping the feedback output does. All are our models' figures |
+| Design over the estimate | Release 2.2 is 58,690 LUT equivalents against the customer's 50,200. The crate ports (3,140 each), the upstream port (6,168, mostly its crate side) and the link monitor (4,629) are over their estimates, which are not changed (`runs/sizes-check.rst`). `make sizes` is not repeatable to the LUT (one crate port came out at 3,061 to 3,088) |
+| `clk_link` margin | Met on all four seeds of release 2.2, by 0.445 ns at worst (`runs/release-2.2.rst`), but each netlist change moves the near-critical classes between seeds, and most releases have missed at least one. The parent clock block's state decode into `nulled_flag` (0.628 ns on seed 1) is unchanged |
+| Floorplan holds the ports to their sides | The right side also holds the upstream port and `parent_clocks` (33,800 cells against 23,500 on the left in release 1.1), and `clock_reset`, the host port, the register copies and the crossings are held to no region. The bands are full height because nextpnr 0.11 cannot legalise small regions (Floorplan, Why these regions) |
+| Detector flop pairs are not held together | Pinning them crashed the annealer and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. They pass the crossing check on every seed of release 2.2, but a wider placement could fail (Floorplan, Detector flops) |
+| Crossing check judges captures by name | It cannot see a capture's parity, which the two-cycle checks of every top-level case cover. It requires each RAM on two clocks to be named but takes its write-to-read time from the FIFO design, and it does not shorten the `link_to_sys` windows by the 250 ps of the sub-bit null's rounds (8.99 ns or more of slack on release 2.2, Clock and reset plan, Crossing check) |
+| Hold checked on our own SDF reading | nextpnr 0.11 has no hold report, and the SDF gives the global network and PLLs no delay and every flop a setup of 0. The check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold), which leaves 0.059 ns on every seed of release 2.2 |
+| Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay, so the uncompensated `CLKDIVF` insertion stands inside the assumed 0.5 ns of skew (review row X6). The probes' static `FPHASE` step (250 ps and its direction) and the 1.5 ns from a write clock to a distributed RAM's output are assumed |
+| PLL phase reload | Every start-up pass reloads the static PLL phases with `PHASELOADREG` (review row X5). That this restores them, and that the PLL keeps dynamic steps over a relock, is unconfirmed on a device |
+| Two-cycle check after a full reset | Both clocks stop with the reference, so the `link_to_sys` check misses the first capture after a restart, and on a loss of lock the other resets follow `rst_link` through their synchronizers (Hub verification plan, Two-cycle checks) |
+| Trigger spread at release length | `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates, over the one-bit spread figure but within the 2,500 ps that whole-bit rounding and the one-way measurement allow. Both are listed in `tests/known_failures.txt` |
+| Reset release chain | The crate ports, the host port and each link of the link monitor build their own release flops from a chain and set of their own (`rst_rgmii_rx` for the host port), and five other copies keep three flops. `tb_hub` checks every such flop against its reset at every edge in every case. The gate falls on the opposite tick parity, so a release lands on the same even tick as before or two ticks later |
+| Registered forms checked in unit benches only | The `clk_sys` copy of `link_hold`, the registered parent null, search and stable-count compares, `link_phase_valid`, the time base's origin copy and entering flags (at every slot end that reads them) and the trigger queues' head times are checked against their direct forms only in `tb_clock_reset`, `tb_time_base` and `tb_sequencer`. In the upstream crate side `align_pair` and `result_due` follow received frames without the three-tick hold-off of its other early decisions, and their planted stale version is caught at one decision only |
+| Verilator and Icarus limits in the benches | Verilator 5.046 faults on a hierarchical reference to an enum constant of a parameterized instance, so `tb_clock_reset` spells out four sequencer state codes, which must follow the RTL's order. Icarus 13.0's `vvp` crashes on `$sscanf` passed straight to a task |
+| Must-fail runs | Each planted run must fail on its own check's message (`sim/unit/catch.sh`), not on a time-out or another check, and each proof plant on a failed proof. `plant_errors` and `plant_request` of the upstream receive bench are caught by the frame check, which is the first thing that such a fault breaks |
+| PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up. After the check it follows only the phase |
+| I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion. The `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64, the `IDDRX2F` and `ODDRX2F` latencies and the PLL's dynamic phase step, also on the feedback output, are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
-| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure, and the upstream scan can leave the centre well off the eye centre (17 and 9 taps on the two hubs of `two_hubs_group2`), which the probes then take back at one tap per window (`runs/two-hubs-group2.rst`) |
+| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure, and the upstream scan can leave the centre well off the eye centre, which the probes take back at one tap per window (`runs/two-hubs-group2.rst`) |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
-| Upstream window prediction | The receive side predicts the parent's align windows, moved ones included, from its slot numbers and `ALIGN_PERIOD`; our crate ports never send configuration key 0x04, so a child under this hub keeps the default period of 16. After an origin change at the parent, a boundary that the child works out before key 0x01 arrives is predicted from the old numbering, so one window can go unused and two live parent frames can be probed (upstream unit testbench with the key 12 slots late). No window is used before key 0x01 has arrived since the receive side came up, so a parent that never sends it gets no probes from us |
-| Upstream limits | The sub-bit null after a return of the parent clock runs in rounds of one step per output with 256-tick pauses; if a search after a null fails and retries, the retry is taken as the null's search; the null at start-up waits for the cleaner's lock for at most 65,536 ticks (assumed long enough for a board's cleaner); the 0.5 ns path difference between the two PLLs is assumed, not removed; the parent cable may drift at most 31 bits between trainings; result frames of both groups to the parent carry a payload of 0; a return-delay command replacing a pending one is not exercised |
-| Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is not added to the table read's start or the scheduler's deadline |
-| Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay; a positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
-| Blocked run after an `ALIGN_PERIOD` change | Two windows can sit close together right after a change, so the blocked run can reach 17 slots at an epoch of 5, 11 at 4, 10 at 6 to 8 and 8 above, against the 7 that the lead assumes; a trigger can then be dropped as late |
-| Link management slot and the trigger rate | Each hub window's management slot never carries a trigger, so at `E = 4` the free slots are 1.5 in 9 at `ALIGN_PERIOD` 9 and 5 in 16 at the default; one table trigger per epoch needs a period of 12 or more, and `ALIGN_PERIOD` writes below 9 are now ignored |
-| Results only in their own result frame | Since release 2.0 a port delivers a 0x42 only from a group-1 result frame and a 0x45 only from the frame after it; a result elsewhere counts as a rejected frame (and toward a link drop), not as late, duplicate or early, which release 1 counted |
-| Group-2 enable around the release ticks | Results switched on or off between ticks 29 of slots `n + 3` and `n + 4` give a group-1 release of an epoch without its group-2 release or the reverse; the models cover a left-out release, the top-level cases do not switch there |
-| Epoch position after an accept | The time base's `next_position` steps back to the new origin one slot per tick after an accepted `EPOCH_LENGTH`, so it is wrong for up to four slots then, while results are off; a return-delay frame named in those slots could pick its `F` by the old numbering |
-| Merge engine rules left open | A `clk_sys` reset exactly two cycles after a group-1 release is checked in the release-cycle set for consistency only, and the engine loses that release's swap; resets 15 or 16 cycles after a release are not run. The random reference test misses a restart that empties group 1 only and a duplicate check that ignores the group, which the release-cycle set catches. `group_messages` takes 209 s of the 300 s limit on three threads |
-| Group-2 test reach | Host writes reach the register bus on one `clk_sys` parity only, so a commit armed in each cycle between the two releases is covered at top level per pair of cycles (every cycle in the merge engine's unit set); the G1 drift case checks each crate against the hub instant but not the spread across crates; `LINK_CONTROL` bits 9 and 8 show what the monitor hands to a port, not what the crate was told |
-| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap (`FRAME_ERRORS`, `EYE_CHANGES`, `RETRAINS`, `EYE_CLOSURES` and `FRAMES_ACCEPTED` against the totals), which costs about 130 LUT equivalents a port; the totals count exactly only while `hub_regs` has at most one request in flight, which nothing in the monitor enforces; history times are up to 128 ticks after the measurement |
-| Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events; a rejected frame with good codes and CRC but an unexpected type gets no class |
-| Frame history | Trigger codes match on bits 31 to 0 only; the 43-bit time (its top bit is the group since release 2.0) wraps after 19.5 hours; the unit test's cycle model reads the arm and stop pulses inside the unit |
+| Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`. A child under this hub keeps the default period of 16, because our crate ports never send key 0x04, and after an origin change at the parent one window can go unused and two live frames be probed until key 0x01 arrives. A parent that never sends key 0x01 gets no probes |
+| Upstream limits | The sub-bit null runs in rounds with 256-tick pauses and waits at most 65,536 ticks for the cleaner's lock (assumed long enough), the 0.5 ns path difference between the PLLs is assumed and not removed, the parent cable may drift at most 31 bits between trainings, and result frames to the parent carry a payload of 0 (Timing hub specification, Upstream port and holdover). A failed search after a null that retries is taken as the null's search, and a return-delay command replacing a pending one is not exercised |
+| Time offset and the sequencer | Table fire times are built from the time base's tick count, and the sub-tick part of `Delta` is added to neither the table read's start nor the scheduler's deadline |
+| Trigger deadline assumes the longest trained one-way delay | The send slot is shared by all crates and assumes 140 bits of one-way delay. A positive asymmetry constant takes half its value from the 20-bit margin, and each crate's measured `D_down` is not used |
+| Blocked run after an `ALIGN_PERIOD` change | Right after a change two windows can lie close together, and the blocked run can reach 17 slots against the 7 that `LEAD` allows, so a trigger can be missed (Timing hub specification, Lead) |
+| Link management slot and the trigger rate | The management slot after each hub window never carries a trigger, so one table trigger in every epoch at `E = 4` needs an `ALIGN_PERIOD` of 12 or more, and writes below 9 are ignored (Timing hub specification, Lead) |
+| Results only in their own result frame | A port delivers a 0x42 only from a group-1 result frame and a 0x45 only from the frame after it. A result elsewhere counts as a rejected frame, and toward a link drop, not as late, duplicate or early |
+| Group-2 enable around the release ticks | Results switched on or off between ticks 29 of slots `n + 3` and `n + 4` give an epoch's group-1 release without its group-2 release or the reverse. The models cover a left-out release, but no top-level case switches there |
+| Epoch position after an accept | The time base's `next_position` steps back to the new origin one slot per tick after an accepted `EPOCH_LENGTH`, so it is wrong for up to four slots while results are off, and a return-delay frame named in those slots could pick its `F` by the old numbering |
+| Merge engine rules left open | A `clk_sys` reset exactly two cycles after a group-1 release loses that release's swap and is checked for consistency only, and resets 15 or 16 cycles after a release are not run. The random reference test misses a restart that empties group 1 only and a duplicate check that ignores the group, which the release-cycle set catches. `group_messages` takes 209 s of the 300 s limit on three threads |
+| Group-2 test reach | Host writes reach the register bus on one `clk_sys` parity only, so the top level covers a commit between the two releases per pair of cycles (the merge engine's unit set covers every cycle). The G1 drift case does not check the spread across crates, and `LINK_CONTROL` bits 9 and 8 show what the monitor hands to a port, not what the crate was told |
+| Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap, at about 130 LUT equivalents a port. The totals count exactly only while `hub_regs` has at most one request in flight, which the monitor does not enforce, and history times are up to 128 ticks after the measurement |
+| Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events, and a rejected frame with good codes and CRC but an unexpected type gets no class |
+| Frame history | Trigger codes match on bits 31 to 0 only, the 43-bit time (its top bit is the group) wraps after 19.5 hours, and the unit test's cycle model reads the arm and stop pulses inside the unit |
 | MDIO | Checked only against our own clause 22 PHY model, in the unit test and the top-level `mdio` case |
-| Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger about every five slots (R2); the table sequencer now fills every free slot in `sequencer_slots` |
-| Review case F4 and F5 | Not reachable from the pins to the cycle, so they are tested in the merge engine's unit bench (`release_cases.sh`); F1 now has a top-level case (`restart_flush`). A `clk_sys` reset in the one cycle between the release stage and the applied subscription swap loses a pending commit |
+| Reserved-slot test is light | Register writes take about 0.5 us each, so the host queues a trigger only about every five slots (R2). Only the table sequencer fills every free slot (`sequencer_slots`) |
+| Review case F4 and F5 | Not reachable from the pins to the cycle, so they are tested only in the merge engine's unit bench (`release_cases.sh`). A `clk_sys` reset in the one cycle between the release stage and the applied subscription swap loses a pending commit |
 | Host port limits | No IPv4 options or ICMP |
-| Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus; the crate model counts configuration key 0x04 as an error; the cleaner model has no hitless switching |
-| router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`); `make full` routes with router1 from a timing-driven static placement, and `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
-| Place-and-route stamps of three seeds changed on a second request | Seen in the third run; the hold and crossing steps now follow the status files, not the configurations; the cause was not found |
-| Lockstep equivalence | `sim/unit/equivalence/run.sh` against release 1.3 (`26525d7`): the time base pair differs by function, as the second result group requires (time view flags, hub windows off `n + 5` and `n + 6`, crate pairs off `n` and `n + 1`, the group-2 release, no trigger in a management slot), and is listed in `tests/known_failures.txt` with that reason; its two new ports are not compared. The eleven receive-side pairs differ by function too, because the receiver uses the windows that a merged slot moved, and are listed; `formal_receiver.sh --without-moved` proves the receiver equal to `c5915ef` with that term and the key 0x01 term tied off. The crate side, parent clock block and encoder show no mismatch, but the crate bench does not reach the upstream group-2 changes (group 2 is never enabled there), so those changes are not compared |
-| `parent_clocks` alone | nextpnr cannot route it out of context (router1 asserts at `router1.cc:445` after the PLL's dedicated edge-clock routing, router2 fails the activity counter's global arc), so its figure is its own paths on the full device (`setup_endpoints.py --within parent`), not a third above its clock |
-| Host register access | A unit that loses a request is reported as timed out on every later access until the next `clk_sys` reset; a timed-out write and a write that was never issued both come back as not carried out. The upstream port's crate-side registers (0x00A0 to 0x00BF) answer through `clk_link`, so an access in a datagram that was already executing when a `clk_link` reset began is lost and blocks the port's range in this way. The upstream register bench shows the unanswered access and the host port bench a datagram that runs to its end without a reply; the blocked range that follows in `hub_regs` is not simulated |
-| RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, and nextpnr's preset of 39 taps was not compared with the vendor's tools; transmit relies on the PHY's internal `TXC` delay |
+| Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus, the crate model counts configuration key 0x04 as an error, and the cleaner model has no hitless switching |
+| router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`), so `make full` routes with router1 from a timing-driven static placement. `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
+| Place-and-route stamps of three seeds changed on a second request | The cause was not found (`runs/full-size-third-run.rst`). The hold and crossing steps follow the status files, not the configurations |
+| Lockstep and formal equivalence | The lockstep runs (`sim/unit/equivalence/run.sh`) compare with release 2.2 (`db99e94`) only what the unit benches drive, and the crate bench never enables group 2. `crate_probe_loss` is listed in `tests/known_failures.txt`, because release 2.2 has no loss report of a spoiled type symbol. The parent proof leaves the ECP5 primitives' outputs free, and no lockstep or formal script is called from make or CI (`runs/equivalence-release-2.2.rst`) |
+| `parent_clocks` alone | nextpnr cannot route it out of context (router1 asserts at `router1.cc:445`, router2 fails the activity counter's global arc), so its figure is its own paths on the full device (`setup_endpoints.py --within parent`) |
+| Host register access | A unit that loses a request reads as timed out until the next `clk_sys` reset, and a timed-out write looks like one never issued. A `clk_link` reset during a datagram blocks the upstream port's crate-side range (0x00A0 to 0x00BF) in this way, which is simulated only up to the lost access (Timing hub interface, Requests that meet) |
+| RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, nextpnr's preset of 39 taps was not compared with the vendor's tools, and transmit relies on the PHY's internal `TXC` delay |
 | `/usr/bin/verilator` is older | `.ci/run` stops unless Verilator 5.046 comes first on PATH |
-| Upstream crate side alone | Met on seeds 1 and 7 of the release 2.2 crate side at 177.30 and 170.65 MHz, 0.139 ns above its target on seed 7, and at 171.61 and 167.95 MHz on `main` (0.045 ns above on seed 7), the worst path in the unchanged 8b/10b encoder both times; seed 42 of `fa09c87` missed at 162.81 MHz in the 8b/10b encoder's balance test (a Yosys carry chain), and seeds 19 and 42 were not run on the release RTL. Several of its decisions are registered a tick ahead and rely on a three-tick hold-off; the unit bench asserts them at every decision, but `align_pair` and `result_due` follow inputs that change on received frames without the hold-off, and the planted stale version is caught at one decision only |
-| Upstream receive details | Window frames are matched on 16 slot bits, so a renumbering that skips a window's second frame and then 65,536 frames without a window could alias; the frame-time borrow assumes a frame is delivered less than 2^20 ticks after it starts. The tracker's sample lag (16 ticks) and the window command tick are exact only at the slip of 32 bits that training sets; each 4 bits of slip from later eye changes moves the tags and the probe walk by a tick against the words. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
-| Align-request deadline toward the parent | Release 2.0 learnt a parent's align request only from the whole frame, 84 to 86 bits after its last bit at the trained slip, and lost requests below `R` = 175, so a 100 ns parent cable (`R` of 178 or more) kept 3 bits. `c84a1b7` takes it from the type symbol (review row F19), and `main` also takes a type symbol that our probe spoils (review row F20), except where the probe turns it into another valid code group (Open). `two_hubs_long_cable` cannot tell the two designs apart inside the specification (release 2.0 passes it at 100 ns), only through its margin probe at 110 and 150 ns, and `two_hubs_slip_drift` passes on both. The equivalence crate runs against release 1.3 differ by the new function and are listed |
-| Type symbol's loss report (`main`) | The receive side matches a type symbol to a window frame from the candidate's next value, which holds while frames are done at frame tick 4 and type symbols decoded at tick 8, the crate side hands slots back three ticks after delivery and windows lie three frames or more apart; the receive bench asserts the match at every type symbol. No CI run renumbers the parent's slots between a type symbol and its frame's end; that branch was tried only on a bench copy that is not kept. Our probes on the models spoil almost only second window frames, so the bench spoils type symbols itself, choosing the moment from the tracker's internal state. At each eye change a lost frame's `rx_type_time` lies one bit off its `rx_frame_time`, which the crate side's grid tolerance absorbs. `formal_receiver.sh` run without options stops on the port difference before comparing |
-| Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them; the always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration (it is stored at address 0xE, because the address folds bit 0 into bit 1 to keep a crossing flop off the write address) |
-| Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently; the one-way delay register reads 0 before the first round trip; when the parent one-way delay is between -8 and -1 sixteenths the rounding sets the sync offset's top four bits; the port equivalence run does not compare the `events` output |
+| Upstream crate side alone | Out of context it meets its 166.7 MHz on seeds 1 and 7 of `69cb02a` by 0.045 ns at worst (167.95 MHz), in the 8b/10b encoder. Seed 42 of `fa09c87` missed at 162.81 MHz in the encoder's balance test (a Yosys carry chain), and seeds 19 and 42 were not run on the release RTL |
+| Upstream receive details | Window frames are matched on 16 slot bits, so a long renumbering could alias, and the frame-time borrow assumes delivery within 2^20 ticks. The tracker's sample lag and the window command tick are exact only at the trained 32-bit slip, and each 4 bits of later slip moves the tags and the probe walk by a tick. After relocks the tap scan sometimes left the centre 2 to 3 taps from an eye edge, not traced (`runs/two-hubs-release-misses.rst`) |
+| Align-request deadline toward the parent | A type symbol that our probe turns into another valid code group keeps the whole frame's deadline (Open). Inside the specification's cable the two-hub cases pass on release 2.0 too, so only the margin probe beyond 100 ns tells the designs apart (`runs/align-request-type-symbol.rst`) |
+| Type symbol's loss report (`main`) | The receive side matches a type symbol to a window frame from the candidate's next value, which holds while frames end at frame tick 4, type symbols decode at tick 8, slots are handed back three ticks after delivery and windows lie three frames or more apart. The receive bench asserts the match at every type symbol, but no CI run renumbers the parent's slots in between, and the bench, not our probes, spoils the type symbols (`runs/type-symbol-loss.rst`). At an eye change a lost frame's `rx_type_time` lies one bit off, within the crate side's grid tolerance |
+| Link monitor storage | Status-word bits 31 to 24 are dropped at the crossing, because no port sets them. The always-zero read slot 0xF of each word RAM relies on the LUT RAM's zero from configuration, and it is stored at address 0xE because the address folds bit 0 into bit 1 to keep a crossing flop off the write address |
+| Crate port details | The merged frame joins the transmit plan at tick 32, so a frame presented at tick 33, against the interface rule, would go out differently. The one-way delay register reads 0 before the first round trip, and a parent one-way delay of -8 to -1 sixteenths sets the sync offset's top four bits. The port's lockstep comparison (`make -C sim/unit/crate_port equivalence`) does not compare the `events` output |

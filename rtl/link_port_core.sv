@@ -895,10 +895,10 @@ module link_port_core
   // the report's flops.
   always_comb begin
     status.state = ({4{state == DISABLED}} & LS_DISABLED) |
-                   ({4{state inside {START, SEARCH, SCAN, CENTRE_SET}}} & LS_TAP_SCAN) |
+                   ({4{(state == START || state == SEARCH || state == SCAN || state == CENTRE_SET)}} & LS_TAP_SCAN) |
                    ({4{state == ALIGN}} & LS_WORD_ALIGN) |
-                   ({4{state inside {PING, ECHO_WAIT, COMPUTE}}} & LS_PING) |
-                   ({4{state inside {SET_DELAY, DELAY_WAIT}}} & LS_SET_DELAY) |
+                   ({4{(state == PING || state == ECHO_WAIT || state == COMPUTE)}} & LS_PING) |
+                   ({4{(state == SET_DELAY || state == DELAY_WAIT)}} & LS_SET_DELAY) |
                    ({4{state == GRID_CHECK}} & LS_GRID_CHECK) |
                    ({4{state == SYNC}} & LS_SYNC) |
                    ({4{state >= UP}} & LS_UP);

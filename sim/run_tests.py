@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -37,6 +38,29 @@ UNIT_DEFINES = {
 
 class RunError(Exception):
     pass
+
+
+def run_measured(args, cwd, log, timeout=None):
+    """Run a command with its output in log and return its exit code (None
+    on a time-out), wall seconds and CPU seconds (user and system, with its
+    children)."""
+    start = time.time()
+    proc = subprocess.Popen(args, cwd=cwd, stdout=log, stderr=subprocess.STDOUT)
+    expired = threading.Event()
+
+    def expire():
+        expired.set()
+        proc.kill()
+
+    timer = threading.Timer(timeout, expire) if timeout else None
+    if timer:
+        timer.start()
+    _, status, usage = os.wait4(proc.pid, 0)
+    if timer:
+        timer.cancel()
+    proc.returncode = os.waitstatus_to_exitcode(status)
+    code = None if expired.is_set() else proc.returncode
+    return code, time.time() - start, usage.ru_utime + usage.ru_stime
 
 
 def rtl_sources():
@@ -182,16 +206,15 @@ def build(kind, netlist=None, coverage=False, top=TOP):
     cmd += [str(s) for s in sources]
     BUILD.mkdir(parents=True, exist_ok=True)
     log = BUILD / (f"build_{kind}.log" if top == TOP else f"build_{kind}_{top}.log")
-    start = time.time()
     with open(log, "w") as f:
         f.write(" ".join(cmd) + "\n")
         f.flush()
-        result = subprocess.run(cmd, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT)
+        code, wall, cpu = run_measured(cmd, ROOT, f)
     binary = obj / f"V{top}"
-    if result.returncode != 0 or not binary.exists():
+    if code != 0 or not binary.exists():
         tail = log.read_text().splitlines()[-25:]
         raise RunError("build failed, see " + str(log) + "\n" + "\n".join(tail))
-    print(f"build {kind}{'' if top == TOP else ' ' + top}: {time.time() - start:.0f} s")
+    print(f"build {kind}{'' if top == TOP else ' ' + top}: {wall:.0f} s, cpu {cpu:.0f} s", flush=True)
     return binary
 
 
@@ -286,18 +309,13 @@ def run_case(binary, name, test, settings, log_dir, coverage_dir=None, extra=())
         args.append(f"+verilator+coverage+file+{coverage_dir / (name.replace('/', '_') + '.dat')}")
     timeout = float(settings.get("timeout_s", 600))
     log = log_dir / f"{name.replace('/', '_')}.log"
-    start = time.time()
     status = None
-    try:
-        with open(log, "w") as f:
-            f.write(" ".join(args) + "\n")
-            f.flush()
-            result = subprocess.run(args, cwd=log_dir, stdout=f, stderr=subprocess.STDOUT, timeout=timeout)
-        code = result.returncode
-    except subprocess.TimeoutExpired:
-        code = None
+    with open(log, "w") as f:
+        f.write(" ".join(args) + "\n")
+        f.flush()
+        code, wall, cpu = run_measured(args, log_dir, f, timeout)
+    if code is None:
         status = f"time-out after {timeout:.0f} s"
-    wall = time.time() - start
     text = log.read_text(errors="replace")
     verdict = re.findall(r"^TEST (PASS|FAIL) (\S+)(.*)$", text, re.M)
     simulated = re.findall(r"^SIMTIME (\d+) us$", text, re.M)
@@ -331,7 +349,8 @@ def run_case(binary, name, test, settings, log_dir, coverage_dir=None, extra=())
     sim_us = simulated[-1] if simulated else "?"
     first = re.search(r"^.* ERROR .*$", text, re.M)
     detail = "" if passed or not first else f"  first: {first.group(0).strip()[:160]}"
-    print(f"{name:24s} {'PASS' if passed else 'FAIL'}  sim {sim_us:>6s} us  wall {wall:6.1f} s  {status}{detail}",
+    print(f"{name:24s} {'PASS' if passed else 'FAIL'}  sim {sim_us:>6s} us  wall {wall:6.1f} s  cpu {cpu:6.1f} s  "
+          f"{status}{detail}",
           flush=True)
     return passed
 

@@ -2,10 +2,12 @@
 """Build the hub testbench once with Verilator and run the named test cases."""
 
 import argparse
-import concurrent.futures
+import functools
+import heapq
 import json
 import os
 import re
+import select
 import shutil
 import subprocess
 import sys
@@ -40,6 +42,15 @@ class RunError(Exception):
     pass
 
 
+bind = functools.partial
+
+
+def run_weight(settings):
+    """Expected length of a run, for the order in which runs start. The
+    time-out stands in for it."""
+    return float(settings.get("timeout_s", 600))
+
+
 def run_measured(args, cwd, log, timeout=None):
     """Run a command with its output in log and return its exit code (None
     on a time-out), wall seconds and CPU seconds (user and system, with its
@@ -61,6 +72,113 @@ def run_measured(args, cwd, log, timeout=None):
     proc.returncode = os.waitstatus_to_exitcode(status)
     code = None if expired.is_set() else proc.returncode
     return code, time.time() - start, usage.ru_utime + usage.ru_stime
+
+
+
+class Slots:
+    """Job slots for builds and runs. Under make -jN every slot past the
+    one that this process holds comes from make's jobserver, so that the
+    suite shares N with the other targets of the same make. Otherwise
+    --jobs alone is the limit."""
+
+    def __init__(self, jobs):
+        self.lock = threading.Lock()
+        self.own_free = True
+        self.reader = self.writer = None
+        self.free = threading.Semaphore(max(1, jobs))
+        auth = re.findall(r"--jobserver-auth=(\S+)", os.environ.get("MAKEFLAGS", ""))
+        if auth and auth[-1].startswith("fifo:"):
+            self.reader = self.writer = os.open(auth[-1][len("fifo:"):], os.O_RDWR | os.O_NONBLOCK)
+        elif auth and re.fullmatch(r"\d+,\d+", auth[-1]):
+            # Pipe descriptors reach only a recipe that make takes as
+            # recursive, so they may be closed here
+            reader, writer = (int(fd) for fd in auth[-1].split(","))
+            try:
+                os.fstat(reader)
+                os.fstat(writer)
+                os.set_blocking(reader, False)
+                self.reader, self.writer = reader, writer
+            except OSError:
+                pass
+
+    @property
+    def shared(self):
+        return self.reader is not None
+
+    def take(self):
+        if not self.shared:
+            self.free.acquire()
+            return None
+        while True:
+            with self.lock:
+                if self.own_free:
+                    self.own_free = False
+                    return None
+            try:
+                token = os.read(self.reader, 1)
+                if token:
+                    return token
+            except BlockingIOError:
+                pass
+            # Look again now and then, because our own slot may free first
+            select.select([self.reader], [], [], 0.5)
+
+    def give(self, token):
+        if not self.shared:
+            self.free.release()
+        elif token is None:
+            with self.lock:
+                self.own_free = True
+        else:
+            os.write(self.writer, token)
+
+
+def run_all(workers, slots, items):
+    """Run items (weight, name, function, then) on worker threads, each in
+    a job slot, the heaviest ready item first. then(result) returns further
+    items for the queue, for example the runs of a finished build. Returns
+    {name: result}."""
+    queue = []
+    results = {}
+    state = {"pending": 0, "order": 0}
+    ready = threading.Condition()
+
+    def push(new):
+        for weight, name, function, then in new:
+            heapq.heappush(queue, (-weight, state["order"], name, function, then))
+            state["order"] += 1
+            state["pending"] += 1
+
+    def worker():
+        while True:
+            with ready:
+                while not queue and state["pending"]:
+                    ready.wait()
+                if not queue:
+                    return
+                _, _, name, function, then = heapq.heappop(queue)
+            token = slots.take()
+            try:
+                result = function()
+            except Exception as exc:
+                result = exc
+            finally:
+                slots.give(token)
+            more = then(result) if then else []
+            with ready:
+                results[name] = result
+                push(more)
+                state["pending"] -= 1
+                ready.notify_all()
+
+    with ready:
+        push(items)
+    threads = [threading.Thread(target=worker) for _ in range(max(1, workers))]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    return results
 
 
 def rtl_sources():
@@ -170,7 +288,7 @@ def object_dir(kind, top):
     return BUILD / (f"obj_{kind}" if top == TOP else f"obj_{kind}_{top}")
 
 
-def build(kind, netlist=None, coverage=False, top=TOP):
+def build(kind, netlist=None, coverage=False, top=TOP, shared=False):
     obj = object_dir(kind, top)
     primitives, behavioural = model_sources()
     if netlist:
@@ -201,7 +319,9 @@ def build(kind, netlist=None, coverage=False, top=TOP):
             cmd += [f"+define+{define}"]
     if netlist:
         cmd += ["-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "+define+HUB_NETLIST"]
-    cmd += ["-j", str(len(os.sched_getaffinity(0)) or 1)]
+    # Under a jobserver Verilator's make takes its compile jobs from it
+    if not shared:
+        cmd += ["-j", str(len(os.sched_getaffinity(0)) or 1)]
     cmd += ["-MAKEFLAGS", f"-f {ROOT / 'sim' / 'verilator_big.mk'}"]
     cmd += [str(s) for s in sources]
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -288,6 +408,9 @@ def compare_runs(name, logs, prefixes):
     """Lines starting with each prefix must read the same in every run."""
     reference = None
     for log in logs:
+        if not log.exists():
+            print(f"{name + ' compare':24s} FAIL  no log {log.name}")
+            return False
         text = log.read_text(errors="replace").splitlines()
         picked = [line for line in text if any(line.startswith(p) for p in prefixes)]
         if not picked:
@@ -414,7 +537,8 @@ def main():
     parser.add_argument("--netlist", help="run the basic case against this synthesized netlist")
     parser.add_argument("--list", action="store_true", help="list the cases and exit")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every run")
-    parser.add_argument("--jobs", type=int, default=1, help="simulations run at once")
+    parser.add_argument("--jobs", type=int, default=1,
+                        help="builds and simulations at once, unless make -j sets the number")
     parser.add_argument("--log-name", default="", help="subfolder for the logs of this invocation")
     parser.add_argument("--no-build", action="store_true", help="reuse the binary of the last build")
     parser.add_argument("--build-dir", default=None, help="build and log folder (default build/tb)")
@@ -457,13 +581,11 @@ def main():
         if args.netlist and tops != [TOP]:
             raise RunError(f"the netlist run needs cases of {TOP} only, not {tops}")
         binaries = {}
-        for top in tops:
-            if args.no_build:
+        if args.no_build:
+            for top in tops:
                 binaries[top] = object_dir(kind, top) / f"V{top}"
                 if not binaries[top].exists():
                     raise RunError(f"no binary at {binaries[top]}")
-            else:
-                binaries[top] = build(kind, netlist=args.netlist, coverage=args.coverage, top=top)
     except RunError as exc:
         print(f"ERROR {exc}")
         count = len(args.tests) if args.tests else 1
@@ -480,16 +602,43 @@ def main():
     passed = failed = 0
     failed_names = []
     extra = [f"+{p.lstrip('+')}" for p in args.plusarg]
-    # The longest runs start first, so that seeds of a long case run side by
-    # side instead of trailing the short cases. The time-out stands in for the
-    # length.
-    queue = [run for _, runs, _ in groups for run in runs]
-    queue.sort(key=lambda run: -float(run[2].get("timeout_s", 600)))
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = {}
-        for name, test, settings, top in queue:
-            futures[name] = pool.submit(run_case, binaries[top], name, test, settings, log_dir, coverage_dir, extra)
-        outcome = {name: future.result() for name, future in futures.items()}
+    slots = Slots(args.jobs)
+
+    # The longest runs start first, so that they do not trail the short ones
+    def run_items(top, binary):
+        return [(run_weight(settings), name,
+                 bind(run_case, binary, name, test, settings, log_dir, coverage_dir, extra), None)
+                for _, runs, _ in groups for name, test, settings, run_top in runs if run_top == top]
+
+    def built(top):
+        def then(result):
+            if isinstance(result, Exception):
+                print(f"ERROR build {top}: {result}", flush=True)
+                return []
+            return run_items(top, result)
+        return then
+
+    if args.no_build:
+        items = [item for top in tops for item in run_items(top, binaries[top])]
+    else:
+        # Every build goes ahead of every run, the top with the most run
+        # time first
+        load = {top: sum(run_weight(settings) for _, runs, _ in groups for _, _, settings, run_top in runs
+                         if run_top == top) for top in tops}
+        items = [(1e9 + load[top], f"build {top}",
+                  bind(build, kind, args.netlist, args.coverage, top, slots.shared), built(top)) for top in tops]
+    # Under make -j the jobserver alone limits the number at once
+    workers = len(tops) + sum(len(runs) for _, runs, _ in groups) if slots.shared else args.jobs
+    results = run_all(workers, slots, items)
+    outcome = {}
+    for _, runs, _ in groups:
+        for name, _, _, _ in runs:
+            result = results.get(name)
+            if name not in results:
+                print(f"{name:24s} FAIL  not built")
+            elif isinstance(result, Exception):
+                print(f"{name:24s} FAIL  {result}")
+            outcome[name] = result is True
     for group, runs, compare in groups:
         for name, _, _, _ in runs:
             if outcome[name]:

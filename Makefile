@@ -30,7 +30,8 @@ SYNTH_OPTIONS := -nowidelut
 
 all: ci
 
-ci: lint pins unit test fourstate synth packcheck faults
+# The longest targets come first, so that make -j starts them first
+ci: test synth unit faults fourstate lint pins packcheck
 
 # The four seeds run side by side first, so that pnr only checks seed 1.
 # Run with -k, because a timing miss is a result and the later steps still
@@ -338,24 +339,54 @@ model:
 fourstate:
 	python3 sim/run_four_state.py
 
-# Unit tests of each block, written beside the block
-unit:
+# Unit tests of each block, written beside the block. Each set is a target
+# of its own, so that make -j runs them side by side, the longest first.
+UNIT_SETS := unit-upstream unit-top unit-merge unit-upstream-tx unit-models unit-crate unit-monitor \
+    unit-history unit-host unit-sequencer unit-mdio unit-flow
+
+.PHONY: $(UNIT_SETS)
+
+unit: $(UNIT_SETS)
+
+unit-merge:
 	$(MAKE) -C sim/unit/merge_engine test mux_proof release_cases
+
+unit-host:
 	$(MAKE) -C sim/unit/host_port test late_answer
+
+unit-crate:
 	$(MAKE) -C sim/unit/crate_port test
+
+unit-top:
 	bash sim/unit/top/run.sh
+
+unit-sequencer:
 	bash sim/unit/sequencer/run.sh
+
+unit-monitor:
 	bash sim/unit/monitor/run.sh
+
+unit-models:
 	bash sim/unit/models/run.sh
+
+unit-history:
 	bash sim/unit/history/run.sh
+
+unit-mdio:
 	bash sim/unit/mdio/run.sh
+
+unit-flow:
 	python3 tests/test_check_crossings.py
 	python3 tests/test_route_settings.py
 	python3 tests/test_check_timing.py
 	python3 tests/test_check_hold.py
 	python3 tests/test_compare_netlists.py
 	python3 tests/test_check_rgmii_budget.py
+
+unit-upstream-tx:
 	bash sim/unit/upstream_tx/run.sh
+
+unit-upstream:
 	bash sim/unit/upstream/run.sh
 
 # Faults planted in copies of the design, each of which a check must catch

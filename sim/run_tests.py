@@ -47,8 +47,8 @@ bind = functools.partial
 
 def run_weight(settings):
     """Expected length of a run, for the order in which runs start. The
-    time-out stands in for it."""
-    return float(settings.get("timeout_s", 600))
+    simulated time-out stands in for it, then the wall-clock one."""
+    return float(settings.get("timeout_us", 1000)) + float(settings.get("timeout_s", 600)) / 1e5
 
 
 def run_measured(args, cwd, log, timeout=None):

@@ -34,14 +34,16 @@ OPERATORS = [
 ]
 
 # The unit test of the faulted file's unit runs first, then the top-level CI
-# suite. Runs listed as known failures on the clean design do not count, so
-# a fault is caught only by a check that passes without it.
+# suite. For crate_port.sv the loopback bench that holds it comes ahead of
+# the core's own bench, which does not. Runs listed as known failures on the
+# clean design do not count, so a fault is caught only by a check that
+# passes without it.
 UNIT_TESTS = [
     ("rtl/merge_", "make -C sim/unit/merge_engine test"),
     ("rtl/host_", "make -C sim/unit/host_port test"),
     ("rtl/link_port_core", "make -C sim/unit/crate_port test"),
     ("rtl/link_", "make -C sim/unit/crate_port test"),
-    ("rtl/crate_port", "make -C sim/unit/crate_port test models && bash sim/unit/top/run.sh"),
+    ("rtl/crate_port", "make -C sim/unit/crate_port models test && bash sim/unit/top/run.sh"),
     ("rtl/", "bash sim/unit/top/run.sh"),
 ]
 SUITE = "python3 sim/run_tests.py --jobs 10 --known-failures tests/known_failures.txt"

@@ -1397,7 +1397,8 @@ Runner
 and a closing line ``N passed, N failed``. A run passes only if the
 simulation ends with ``TEST PASS`` for its own test, reports no ``ERROR``
 line and exits with status 0. A missing verdict, a crash or a time-out is a
-failure.
+failure. Each build and run line gives the wall time and the CPU time (user
+and system, with child processes) of the step.
 
 .. list-table::
    :header-rows: 1
@@ -1419,9 +1420,8 @@ failure.
    * - ``--plusarg ARG``
      - Passes ``+ARG`` to every run
    * - ``--jobs N``
-     - Runs up to ``N`` simulations at once, those with the longest
-       time-out (``timeout_s``) first, so that the seeds of a long case run
-       side by side
+     - Runs up to ``N`` builds and simulations at once. Under ``make -j``
+       the number is set by make's job slots instead (see below)
    * - ``--no-build``, ``--log-name NAME``
      - Reuses the last binary and keeps the logs of this invocation apart
    * - ``--build-dir DIR``
@@ -1446,6 +1446,16 @@ every variant. ``variants`` may also sit inside the ``ci`` or ``release``
 entry, so that CI runs one override and a release all of them. ``top``
 names the testbench module (default ``tb_hub``), and each top is built
 once.
+
+The tops build side by side, and the runs of a top start as soon as its own
+build is done, so the two-hub runs start while ``tb_hub`` is still
+compiling. Runs start in the order of their simulated time-out
+(``timeout_us``), the longest first, because that follows their length
+closely enough to keep a long run from starting last. Under ``make -jN`` the
+runner takes every slot past its own from make's jobserver, and
+Verilator's compile jobs do the same, so the suite shares the ``N`` slots
+with the unit sets, synthesis and the planted faults of the same make, and
+``make -j15 ci`` keeps to 15 jobs on a machine of 15 cores.
 
 A case that needs a unit which ``rtl/`` does not hold stops at its start
 with an error, so that it fails at once instead of running to its time-out.

@@ -25,9 +25,10 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The CI entry: installs what it needs, then `make -k -j4 ci` |
-| `make ci` | Lint, pin check, unit tests, top-level CI suite, synthesis, packing check, planted faults |
-| `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt` |
+| `.ci/run` | The CI entry: installs what it needs, then `make -k -jN --output-sync=target ci` on every core (`CI_JOBS=N` sets fewer) |
+| `make ci` | Top-level CI suite, synthesis, unit tests, planted faults, four-state run, lint, pin check and packing check, the longest first; under `make -jN` they share `N` job slots |
+| `make test` | Top-level CI suite (`sim/run_tests.py`), known failures listed in `tests/known_failures.txt`; the three testbench tops build side by side and each top's runs start when its build is done |
+| `make unit`, `make unit-upstream` | Every unit set, or one (`unit-upstream`, `unit-top`, `unit-merge`, `unit-upstream-tx`, `unit-models`, `unit-crate`, `unit-monitor`, `unit-history`, `unit-host`, `unit-sequencer`, `unit-mdio`, `unit-flow`), each a target of its own that `make -j` runs beside the others |
 | `make full` | Full-size run: synthesis, floorplan, place and route on the committed seed and three others, hold, crossing and RGMII budget checks on every seed, bitstream, placement picture |
 | `flow/route_settings.py` | Rewrites the settings of a placed design (`--no-route --write`) so that it can be routed again with another router or without timing-driven costs; `flow/congestion_map.py` draws router2's congestion heatmaps |
 | `make ooc UNIT=merge_engine` | One unit alone, out of context, a third above its clock |

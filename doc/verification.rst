@@ -1455,7 +1455,11 @@ closely enough to keep a long run from starting last. Under ``make -jN`` the
 runner takes every slot past its own from make's jobserver, and
 Verilator's compile jobs do the same, so the suite shares the ``N`` slots
 with the unit sets, synthesis and the planted faults of the same make, and
-``make -j15 ci`` keeps to 15 jobs on a machine of 15 cores.
+``make -j15 ci`` keeps to 15 jobs on a machine of 15 cores. The runner
+looks for a free slot four times a second instead of waiting on the
+jobserver, so that make takes a freed slot first whenever it has a target
+to start. Otherwise the queue of runs takes every slot as it frees and
+synthesis starts only after the last run.
 
 A case that needs a unit which ``rtl/`` does not hold stops at its start
 with an error, so that it fails at once instead of running to its time-out.

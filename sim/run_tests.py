@@ -7,7 +7,6 @@ import heapq
 import json
 import os
 import re
-import select
 import shutil
 import subprocess
 import sys
@@ -78,8 +77,8 @@ def run_measured(args, cwd, log, timeout=None):
 class Slots:
     """Job slots for builds and runs. Under make -jN every slot past the
     one that this process holds comes from make's jobserver, so that the
-    suite shares N with the other targets of the same make. Otherwise
-    --jobs alone is the limit."""
+    suite shares N with the other targets of the same make, which take a
+    freed slot first. Otherwise --jobs alone is the limit."""
 
     def __init__(self, jobs):
         self.lock = threading.Lock()
@@ -120,8 +119,10 @@ class Slots:
                     return token
             except BlockingIOError:
                 pass
-            # Look again now and then, because our own slot may free first
-            select.select([self.reader], [], [], 0.5)
+            # Look again a little later rather than wait on the jobserver,
+            # so that make, which waits on it, takes a freed slot first and
+            # the other targets never starve behind the queue of runs
+            time.sleep(0.25)
 
     def give(self, token):
         if not self.shared:

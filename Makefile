@@ -30,8 +30,12 @@ SYNTH_OPTIONS := -nowidelut
 
 all: ci
 
-# The longest targets come first, so that make -j starts them first
-ci: test synth unit faults fourstate lint pins packcheck
+# The longest targets come first, so that make -j starts them first.
+# Synthesis's input stamp is made before any of them, because make starts
+# every other target in the list before it comes back to a recipe whose
+# prerequisite has just finished, which left synthesis waiting behind the
+# unit sets.
+ci: $(BUILD)/synth/inputs.sha .WAIT test synth unit faults fourstate lint pins packcheck
 
 # The four seeds run side by side first, so that pnr only checks seed 1.
 # Run with -k, because a timing miss is a result and the later steps still

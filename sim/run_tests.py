@@ -157,8 +157,14 @@ def run_all(workers, slots, items):
                     ready.wait()
                 if not queue:
                     return
-                _, _, name, function, then = heapq.heappop(queue)
+            # The slot comes first and the item after it, so that the item
+            # is the heaviest one ready when the slot frees
             token = slots.take()
+            with ready:
+                if not queue:
+                    slots.give(token)
+                    continue
+                _, _, name, function, then = heapq.heappop(queue)
             try:
                 result = function()
             except Exception as exc:

@@ -54,43 +54,46 @@ installed on the project's machine image.
 
 ## Status
 
-Release 2.2 is the RTL of `db99e94`: release 2.1 with an `rst_link` copy
-of its own for the upstream crate side, equal to `rst_link` on every tick
-(`runs/full-size-db99e94.rst`). Its record is `runs/release-2.2.rst`, from
-one clean clone of `d917d9d` (the same RTL) with an empty build folder,
-and every figure in Status comes from it unless it names another commit.
+Release 2.2 (RTL of `db99e94`, record `runs/release-2.2.rst`) is still
+the last release. Figures in Built and Met come from it unless they name
+another commit.
 
-Every clock is met on all four seeds, hold too: `clk_link` at 135.01,
-132.36, 136.54 and 137.12 MHz on seeds 1, 7, 19 and 42 (0.445 ns of slack
-at worst), with the crossing check, the RGMII budget and packing passing
-on all four. The units alone meet a third above their clocks on seeds 1
-and 7. The merge engine is 1.0942 times release 1.3's size with no block
-RAM added, inside the customer's tenth. The release-length set, now with
-the two 100 ns parent cable cases, passes 129 of its 131 runs, the two
-misses being the listed trigger spreads of seeds 43 and 44; line coverage
-is 95.3 %, and `.ci/run` passes with an empty `HOME`.
+`main` now carries structural fixes for every `clk_link` class that came
+within 0.3 ns of failing on release 2.2 or on `69cb02a`
+(`runs/clk-link-classes.rst`). Their full-size run on a clean clone of
+`693eb45` meets every clock and hold on all four seeds (`clk_link` 134.14,
+133.53, 131.72 and 132.68 MHz, 0.408 ns of slack at worst), with the
+crossing check, the RGMII budget, packing, the units alone, the netlist
+smoke test, the planted faults and `make sizes-compare BASE=db99e94`
+passing (`runs/full-size-693eb45.rst`). The four-state run failed on
+`693eb45`, because Icarus refuses the `inside` expressions of the crate
+port's new state code. `33b409f` writes them as compares and is the
+candidate for release 2.3, but its own full-size run, release-length set,
+line coverage and `.ci/run` have not finished, so `main` is not yet a
+release. The release-length set of `693eb45` was still running when this
+was written.
 
-After release 2.2, `main` (`69cb02a`) hands a type symbol that our own
-probe spoils in a window frame to the upstream crate side as lost, so
-the parent's align request in such a frame gets the type byte's deadline
-instead of the whole frame's (review row F20,
-`runs/type-symbol-loss.rst`). Its unit benches and `.ci/run` pass, and
-the margin probe beyond 100 ns answers every request at `R` = 177, but
-its full-size run missed `clk_link` on the
-committed seed 1 by 0.107 ns, in the crate ports' unchanged training
-state, and held seed 19 by 0.033 ns, so it does not meet the
-specification's bar and is not a release. Its release-length set, line
-coverage and the other release checks were not run.
+CI was measured target by target and now runs its unit sets, testbench
+builds and runs side by side on every core (`runs/ci-time.rst`). The
+estimate for 15 idle cores is 775 s, from a schedule model fed with
+measured CPU times; no idle or 15-core run has been made, and the one
+whole `.ci/run` after the change took 3,560 s on 4 cores at a load of 13
+to 35.
 
-Open in release 2.2: the deadline of align requests in frames that our
-own probe spoils, which keeps release 2.0's 3 bits; the two listed
-trigger spreads; the device figures that the I/O budgets assume. Open and
-Known issues below give the whole list.
+Results through a hub hierarchy (release 3) is specified and built on the
+branch `hierarchy`, not on `main`: its specification, interface and review
+rows H1 to H7, the merge engine's parent row and parent source, the
+upstream port's row, parent source, following and take, the time base's
+load, the whole-bit step and the top-level wiring, and a three-hub bench
+with eleven cases. Of those cases only the release-2 defaults case has
+been run against RTL; the hierarchy function has not been simulated at
+the top level, synthesized whole or placed.
 
-Earlier releases:
+Releases:
 
 | Release | RTL | Record | Result |
 |---|---|---|---|
+| 2.2 | `db99e94` | `runs/release-2.2.rst` | Every clock and hold met on all four seeds (`clk_link` 135.01, 132.36, 136.54 and 137.12 MHz); release-length set 129 of 131 (the two listed trigger spreads); coverage 95.3 %; merge engine 1.0942 times release 1.3's; `.ci/run` passes with an empty `HOME` |
 | 2.1 | `c84a1b7` | `runs/release-2.1.rst` | `clk_link` met on seeds 1 and 19 (129.87 and 135.57 MHz) and missed on 7 and 42 by 0.254 and 0.327 ns; release-length set 125 of 127; coverage 95.1 %; align requests toward the parent taken from the type symbol |
 | 2.0 | `38dd5ff` | `runs/release-2.0.rst` | `clk_link` met on all four seeds (137.04, 126.86, 134.61 and 130.36 MHz); release-length set 125 of 127; coverage 95.1 %; align requests toward the parent known only from the whole frame (3 bits of margin at 100 ns) |
 | 1.3 | `26525d7` | `runs/full-size-26525d7.rst` | `clk_link` met on seeds 1, 19 and 42 and short by 0.004 ns on seed 7; release-length set 88 of 90 (the two listed trigger spreads); coverage 95.0 %; `.ci/run` in 817 s |
@@ -184,7 +187,7 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
 | Line coverage (`make coverage`) | 95.3 % of `rtl/` (4,578 of 4,804 lines) over the 45 CI runs, all of which pass |
-| `.ci/run` | Passes on a clean clone of `d917d9d` with an empty `HOME` in 2,072 s, beside the last release-length runs (load 10 to 16); earlier it took 1,136 s on `b06e952` at a load of 7 to 12 and 1,334 s on `bf2cf2b`. On `main` (`69cb02a`) it passes in 1,873 s with nothing else running, so the twenty minutes aimed at are not met; where the time went was not measured |
+| `.ci/run` | Passes on a clean clone of `d917d9d` with an empty `HOME` in 2,072 s, beside the last release-length runs (load 10 to 16). After CI was split and run on every core, one whole run on 4 cores took 3,560 s at a load of 13 to 35 and passed (`runs/ci-time.rst`) |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 pairs), one value per link per seed |
 | Forwarding latency | 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.04 to 522.79 ns, one value per run except where a cable moves or a link retrains (`drift`, `group2_drift`, `faults`, `group2_faults`, one seed each of `group2_link_drop` and `group2_restart`), all under 600 ns |
 | Drift | `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub; `two_hubs_long_cable` drifts a 100 ns parent cable 16 ns both ways and `two_hubs_slip_drift` its data pair alone through 8 eye changes (slip 29 to 34) with no align request missed, both seeds of each at release length |
@@ -201,13 +204,14 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 
 ### Open
 
-- **`clk_link` on the committed seed of `main`** (`69cb02a`, type
-  symbol's loss report): 123.35 MHz on seed 1, short by 0.107 ns where a
-  crate port's training state reaches its next-state flops through seven
-  LUTs and 5.6 ns of routing, the class that had 0.897 ns on seed 19 of
-  release 2.2; seed 19 keeps 0.033 ns at the time base's result flag, and
-  seeds 7 and 42 are met (`runs/type-symbol-loss.rst`). Neither class is
-  in the changed logic, and no fix was tried.
+- **Release 2.3.** `33b409f` needs its full-size run, release-length set,
+  line coverage, four-state run and `.ci/run` from one clean checkout.
+- **Results through a hub hierarchy** on branch `hierarchy`: top-level
+  cases against the built RTL, unit benches of the merge engine's and
+  upstream port's new function, the whole-design synthesis, closure and
+  `make sizes-compare BASE=db99e94`. The merge engine alone grows 17.6 %
+  and the upstream crate side by about 1,300 LUTs and 2,500 flops; the
+  crate side alone keeps only 0.039 ns on seed 7.
 - **Align-request deadline for probe-spoiled frames.** In release 2.2 a
   frame whose type symbol our own probe spoils is taken as
   align-requested only from the frame's end, which keeps release 2.0's
@@ -220,10 +224,9 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
   1,786 at 176 on one of two seeds at release length, all outside the
   specification's cable. Taking every window frame as align-requested
   would remove it and is not built.
-- **CI time.** `.ci/run` on `main` took 1,873 s with nothing else
-  running, against the twenty minutes aimed at. Where the time goes
-  (the top-level suite, the unit sets, synthesis and the planted faults
-  run side by side) was not measured.
+- **CI time.** Under twenty minutes is estimated for 15 idle cores but
+  not measured (Status), and the three-hub cases, about half an hour of
+  CPU once the function works, do not fit yet.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's

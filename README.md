@@ -243,6 +243,9 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 
 | Issue | Reason or state |
 |---|---|
+| Hold on seed 19 of `693eb45` | 0.017 ns after the assumed 0.3 ns of skew, against 0.059 ns on every other seed; the path was not traced |
+| CI figures on a loaded machine | The CPU time of the same runs varied 1.04 to 2.21 times with load, so the 775 s estimate for 15 idle cores rests on CPU figures measured at loads of 8 to 35 (`runs/ci-time.rst`) |
+| Time base head times without the push bypass | `main` keeps the trigger queues' head registers with a push bypassed in; the branch `hierarchy` drops the bypass (an entry pushed to the head's place stays hidden for over a slot), which `main` does not yet carry |
 | Design over the estimate | Release 2.2 is 58,690 LUT equivalents against the customer's 50,200. The crate ports (3,140 each), the upstream port (6,168, mostly its crate side) and the link monitor (4,629) are over their estimates, which are not changed (`runs/sizes-check.rst`). `make sizes` is not repeatable to the LUT (one crate port came out at 3,061 to 3,088) |
 | `clk_link` margin | Met on all four seeds of release 2.2, by 0.445 ns at worst (`runs/release-2.2.rst`), but each netlist change moves the near-critical classes between seeds, and most releases have missed at least one. The parent clock block's state decode into `nulled_flag` (0.628 ns on seed 1) is unchanged |
 | Floorplan holds the ports to their sides | The right side also holds the upstream port and `parent_clocks` (33,800 cells against 23,500 on the left in release 1.1), and `clock_reset`, the host port, the register copies and the crossings are held to no region. The bands are full height because nextpnr 0.11 cannot legalise small regions (Floorplan, Why these regions) |

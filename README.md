@@ -67,7 +67,9 @@ crossing check, the RGMII budget, packing, the units alone, the netlist
 smoke test, the planted faults and `make sizes-compare BASE=db99e94`
 passing (`runs/full-size-693eb45.rst`). The four-state run failed on
 `693eb45`, because Icarus refuses the `inside` expressions of the crate
-port's new state code. `33b409f` writes them as compares and is the
+port's new state code. `33b409f` writes them as compares, which
+`formal_port_core.sh BASE=693eb45` proves equal to `693eb45`'s port core
+(6,298 cells), and the four-state run passes on it. It is the
 candidate for release 2.3, but its own full-size run, release-length set,
 line coverage and `.ci/run` have not finished, so `main` is not yet a
 release. The release-length set of `693eb45` was still running when this

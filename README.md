@@ -72,8 +72,10 @@ port's new state code. `33b409f` writes them as compares, which
 (6,298 cells), and the four-state run passes on it. It is the
 candidate for release 2.3, but its own full-size run, release-length set,
 line coverage and `.ci/run` have not finished, so `main` is not yet a
-release. The release-length set of `693eb45` was still running when this
-was written.
+release. The release-length set of `693eb45` passed 129 of its 131 runs,
+the two misses being the listed trigger spreads, with 520 ns at the
+sampling plane in all 130 measurements (`runs/release-length-693eb45.rst`);
+its line coverage run was stopped after time-outs under load.
 
 CI was measured target by target and now runs its unit sets, testbench
 builds and runs side by side on every core (`runs/ci-time.rst`). The

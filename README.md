@@ -88,10 +88,17 @@ Results through a hub hierarchy (release 3) is specified and built on the
 branch `hierarchy`, not on `main`: its specification, interface and review
 rows H1 to H7, the merge engine's parent row and parent source, the
 upstream port's row, parent source, following and take, the time base's
-load, the whole-bit step and the top-level wiring, and a three-hub bench
-with eleven cases. Of those cases only the release-2 defaults case has
-been run against RTL; the hierarchy function has not been simulated at
-the top level, synthesized whole or placed.
+load, the whole-bit step, H6 and H7, and the top-level wiring. A unit bench
+of the upstream crate side under a parent passes with one listed miss (the
+epoch shift `K` cleared at the accept of a new parent origin rather than
+at the origin). In the first run of the three-hub bench on that branch,
+five of its twelve CI forms pass (defaults, absent source, full rate,
+select code 384, and path timing at `E` = 4 with 100 ns cables, where both
+slacks read 8 bits above the specification's figures), and five fail
+because a child's take ends with a residue of 7 after its whole-bit step
+(`runs/three-hubs-first-run.rst` on that branch). The hierarchy has not
+been synthesized whole or placed, and the upstream crate side alone misses
+166.7 MHz on seeds 7 and 42 by 0.05 to 0.07 ns there.
 
 Releases:
 

@@ -217,12 +217,14 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 
 - **Release 2.3.** `33b409f` needs its full-size run, release-length set,
   line coverage, four-state run and `.ci/run` from one clean checkout.
-- **Results through a hub hierarchy** on branch `hierarchy`: top-level
-  cases against the built RTL, unit benches of the merge engine's and
-  upstream port's new function, the whole-design synthesis, closure and
+- **Results through a hub hierarchy** on branch `hierarchy`: the take's
+  whole-bit step that leaves a residue of 7 for a child whose upstream came
+  up last, the early clear of `K`, the merge engine's random unit bench
+  (it still probes addresses that are now mapped), the remaining three-hub
+  cases and their release forms, the whole-design synthesis, closure
+  (the upstream crate side alone misses on seeds 7 and 42) and
   `make sizes-compare BASE=db99e94`. The merge engine alone grows 17.6 %
-  and the upstream crate side by about 1,300 LUTs and 2,500 flops; the
-  crate side alone keeps only 0.039 ns on seed 7.
+  and the upstream crate side by about 1,300 LUTs and 2,500 flops.
 - **Align-request deadline for probe-spoiled frames.** In release 2.2 a
   frame whose type symbol our own probe spoils is taken as
   align-requested only from the frame's end, which keeps release 2.0's

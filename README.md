@@ -198,7 +198,7 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
 | Line coverage (`make coverage`) | 95.3 % of `rtl/` (4,578 of 4,804 lines) over the 45 CI runs, all of which pass |
-| `.ci/run` | Passes on a clean clone of `d917d9d` with an empty `HOME` in 2,072 s, beside the last release-length runs (load 10 to 16). After CI was split and run on every core, one whole run on 4 cores took 3,560 s at a load of 13 to 35 and passed (`runs/ci-time.rst`) |
+| `.ci/run` | Passes on a clean clone of `d917d9d` with an empty `HOME` in 2,072 s, beside the last release-length runs (load 10 to 16). After CI was split and run on every core, one whole run on 4 cores took 3,560 s at a load of 13 to 35 and passed (`runs/ci-time.rst`), and on a clean clone of `af89e3f` with an empty `HOME` and `CI_JOBS=6` it passed in 5,658 s (45 of 45 top-level runs, faults 3 of 3) beside a full-size run and three-hub simulations at a load of about 30 |
 | Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 pairs), one value per link per seed |
 | Forwarding latency | 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.04 to 522.79 ns, one value per run except where a cable moves or a link retrains (`drift`, `group2_drift`, `faults`, `group2_faults`, one seed each of `group2_link_drop` and `group2_restart`), all under 600 ns |
 | Drift | `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub; `two_hubs_long_cable` drifts a 100 ns parent cable 16 ns both ways and `two_hubs_slip_drift` its data pair alone through 8 eye changes (slip 29 to 34) with no align request missed, both seeds of each at release length |

@@ -77,28 +77,9 @@ the two misses being the listed trigger spreads, with 520 ns at the
 sampling plane in all 130 measurements (`runs/release-length-693eb45.rst`);
 its line coverage run was stopped after time-outs under load.
 
-CI was measured target by target and now runs its unit sets, testbench
-builds and runs side by side on every core (`runs/ci-time.rst`). The
-estimate for 15 idle cores is 775 s, from a schedule model fed with
-measured CPU times; no idle or 15-core run has been made, and the one
-whole `.ci/run` after the change took 3,560 s on 4 cores at a load of 13
-to 35.
-
-Results through a hub hierarchy (release 3) is specified and built on the
-branch `hierarchy`, not on `main`: its specification, interface and review
-rows H1 to H7, the merge engine's parent row and parent source, the
-upstream port's row, parent source, following and take, the time base's
-load, the whole-bit step, H6 and H7, and the top-level wiring. A unit bench
-of the upstream crate side under a parent passes with one listed miss (the
-epoch shift `K` cleared at the accept of a new parent origin rather than
-at the origin). In the first run of the three-hub bench on that branch,
-five of its twelve CI forms pass (defaults, absent source, full rate,
-select code 384, and path timing at `E` = 4 with 100 ns cables, where both
-slacks read 8 bits above the specification's figures), and five fail
-because a child's take ends with a residue of 7 after its whole-bit step
-(`runs/three-hubs-first-run.rst` on that branch). The hierarchy has not
-been synthesized whole or placed, and the upstream crate side alone misses
-166.7 MHz on seeds 7 and 42 by 0.05 to 0.07 ns there.
+CI was measured target by target and runs its unit sets, testbench builds
+and runs side by side on every core (`runs/ci-time.rst`). The CI run of the
+landing at `1812733` passed in 1,154 s.
 
 Releases:
 
@@ -217,14 +198,6 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 
 - **Release 2.3.** `33b409f` needs its full-size run, release-length set,
   line coverage, four-state run and `.ci/run` from one clean checkout.
-- **Results through a hub hierarchy** on branch `hierarchy`: the take's
-  whole-bit step that leaves a residue of 7 for a child whose upstream came
-  up last, the early clear of `K`, the merge engine's random unit bench
-  (it still probes addresses that are now mapped), the remaining three-hub
-  cases and their release forms, the whole-design synthesis, closure
-  (the upstream crate side alone misses on seeds 7 and 42) and
-  `make sizes-compare BASE=db99e94`. The merge engine alone grows 17.6 %
-  and the upstream crate side by about 1,300 LUTs and 2,500 flops.
 - **Align-request deadline for probe-spoiled frames.** In release 2.2 a
   frame whose type symbol our own probe spoils is taken as
   align-requested only from the frame's end, which keeps release 2.0's
@@ -237,9 +210,6 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
   1,786 at 176 on one of two seeds at release length, all outside the
   specification's cable. Taking every window frame as align-requested
   would remove it and is not built.
-- **CI time.** Under twenty minutes is estimated for 15 idle cores but
-  not measured (Status), and the three-hub cases, about half an hour of
-  CPU once the function works, do not fit yet.
 - **Release-length misses** (listed in `tests/known_failures.txt`):
   `triggers` seeds 43 and 44 spread 2,034 and 2,126 ps across the crates,
   over the one-bit spread figure but within the 2,500 ps that each crate's
@@ -258,7 +228,6 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 |---|---|
 | Hold on seed 19 of `693eb45` | 0.017 ns after the assumed 0.3 ns of skew, against 0.059 ns on every other seed; the path was not traced |
 | CI figures on a loaded machine | The CPU time of the same runs varied 1.04 to 2.21 times with load, so the 775 s estimate for 15 idle cores rests on CPU figures measured at loads of 8 to 35 (`runs/ci-time.rst`) |
-| Time base head times without the push bypass | `main` keeps the trigger queues' head registers with a push bypassed in; the branch `hierarchy` drops the bypass (an entry pushed to the head's place stays hidden for over a slot), which `main` does not yet carry |
 | Design over the estimate | Release 2.2 is 58,690 LUT equivalents against the customer's 50,200. The crate ports (3,140 each), the upstream port (6,168, mostly its crate side) and the link monitor (4,629) are over their estimates, which are not changed (`runs/sizes-check.rst`). `make sizes` is not repeatable to the LUT (one crate port came out at 3,061 to 3,088) |
 | `clk_link` margin | Met on all four seeds of release 2.2, by 0.445 ns at worst (`runs/release-2.2.rst`), but each netlist change moves the near-critical classes between seeds, and most releases have missed at least one. The parent clock block's state decode into `nulled_flag` (0.628 ns on seed 1) is unchanged |
 | Floorplan holds the ports to their sides | The right side also holds the upstream port and `parent_clocks` (33,800 cells against 23,500 on the left in release 1.1), and `clock_reset`, the host port, the register copies and the crossings are held to no region. The bands are full height because nextpnr 0.11 cannot legalise small regions (Floorplan, Why these regions) |

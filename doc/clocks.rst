@@ -209,7 +209,8 @@ clocks return.
        block
    * - ``rst_rgmii_rx``
      - ``clk_rgmii_rx``
-     - Start-up step 6
+     - Once ``RXC`` has run for 64 ``clk_sys`` cycles after start-up step
+       6, and again after each ``RXC`` stop
      - Three ``clk_rgmii_rx`` flops. The host port takes the second and the
        set, and makes the third flop itself for its receiver, frame parser
        and receive queue, so that each block's reset starts beside it

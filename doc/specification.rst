@@ -2065,8 +2065,10 @@ Resets
 Each domain has its own synchronous reset from ``clock_reset``. In the image
 every domain reset comes with the full reset, and the ``clk_parent`` reset
 ``rst_parent`` also comes alone when the parent clock is lost and whenever
-the upstream FIFO restarts. The testbench applies each
-reset alone in mid-traffic, and this section says what it must see.
+the upstream FIFO restarts. ``rst_rgmii_rx`` also comes alone when ``RXC``
+stops for 64 ``clk_sys`` cycles, and is released once ``RXC`` has run for
+64. The testbench applies each reset alone in mid-traffic, and this section
+says what it must see.
 
 Two rules hold for every reset. No port accepts a transfer while the logic
 behind it is in reset: a crossing drops what arrives for a domain in reset,
@@ -2113,8 +2115,9 @@ the right parity.
        active bank, the link status words, the time base, every link's
        training and delays
    * - ``clk_rgmii_rx``
-     - RGMII receiver, the receive FIFO on both sides
-     - Everything else
+     - The RGMII receiver and the frame it has open
+     - Datagrams already in the receive queue, which are executed and
+       answered, and everything else
    * - ``clk_parent`` (``rst_parent``)
      - The FIFO's write side
      - The parent PLL phase, the receive side's state until the FIFO

@@ -127,7 +127,9 @@ request is answered with one datagram to the sender's address and port.
    * - 0
      - 1
      - Opcode: 0x01 read, 0x02 write. The reply sets bit 7 when the
-       operation was carried out and bit 6 for an unmapped address
+       operation was carried out and bit 6 for an unmapped address. An
+       access to an unlisted address is carried out, so its reply sets
+       bits 7 and 6
    * - 1
      - 1
      - Reserved, 0
@@ -213,8 +215,10 @@ Registers
 ---------
 
 Registers are 32 bits wide and addressed by word. Unlisted addresses read
-0 and report unmapped. RO registers ignore writes. Counters saturate and
-are cleared by ``CONTROL.clear_counters``.
+0 and report unmapped. A write to an RO register is carried out (bit 7 set)
+and changes nothing, except that one to 0x2003 + 4 ``i`` while a trigger
+table commit is pending counts in ``SEQ_WRITE_REJECTS``. Counters saturate
+and are cleared by ``CONTROL.clear_counters``.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -511,7 +515,10 @@ is handed to the ports, whether or not any link is up. Addresses from
    * - 0x0048
      - ``HOST_MALFORMED``
      - RO
-     - Datagrams to our address dropped as malformed
+     - UDP datagrams to our IP address dropped for IPv4 options, a bad
+       header checksum or a fragment, and those to port 20564 with a wrong
+       magic, count or length. Other frames to another IP address or UDP
+       port are ignored and not counted
    * - 0x0049
      - ``HOST_FCS_ERRORS``
      - RO

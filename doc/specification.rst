@@ -289,7 +289,9 @@ the align request on frames ``F - 1`` and ``F``, so no live frame is cut or
 stretched. For example, with ``E = 4`` and ``O = 0`` a return-delay frame
 in slot 41 names ``F = 47``, because slots 44, 45 and 46 are positions 0, 1
 and 2. The rule is the same with group 2 on or off and with results
-disabled, and ``F`` is never later than ``s + 6``.
+disabled, and ``F`` is never later than ``s + 6``. The positions that ``F``
+avoids follow the length and origin of an accepted ``EPOCH_LENGTH`` from no
+more than four slots after the accept.
 
 Echo
 ~~~~
@@ -619,7 +621,8 @@ counterexample. What the models leave out is recorded with their run.
        group-1 release chose. A reset that cuts the swap cycle loses the
        swap together with the group-1 frames of that release, so no epoch
        is merged from two banks. A restart strobe that arrives during the
-       reset is lost
+       reset is lost. A numbering restart after the reset also puts both
+       groups in step, with epoch 0 next
    * - Epoch numbering restarts (time base start or new origin)
      - Every entry of both groups is emptied and epoch 0 becomes the next
        to release in both, before the first result of the new numbering
@@ -1738,7 +1741,9 @@ unstepped 125 MHz output ``CLKOS2`` for 64 ticks. At once ``rst_parent`` is asse
 the receive side goes down, the parent-clock-lost bit of ``STATUS`` is set
 and ``PARENT_LOSSES`` counts the loss. The cleaner holds over, so the main
 PLL stays locked, the time base keeps counting, every crate link stays up
-and the adopted ``Delta`` stays in use.
+and the adopted ``Delta`` stays in use. Without a parent clock since
+configuration, the parent-clock-lost bit is set and ``PARENT_LOSSES`` stays
+0.
 
 The parent clock counts as present again once the parent PLL is locked and
 divided edges have arrived without a gap of 64 ticks for 64 ticks. The
@@ -2093,8 +2098,8 @@ the right parity.
        bank. After configuration bank 0 is active, both banks map bit ``j``
        of crate ``c``'s merged payload in either group to bit ``j`` of its
        own result of that group (source ``48 c + j``), and every group-2
-       subscribe bit is 0. The clock counters, which only configuration
-       clears
+       subscribe bit is 0. The trigger tables, both lengths and the active
+       table bank. The clock counters, which only configuration clears
    * - Gearboxes (``io_reset``)
      - Every ``IDDRX2F`` and ``ODDRX2F``
      - Everything else, ``CLKDIVF`` and its phase included. Only the full

@@ -1165,9 +1165,10 @@ released. Losing lock at any step starts again from step 1.
        to the parent)
      - Done, skipped, or after 65,536 ticks
    * - 6. Domain release
-     - ``rst_sys`` and ``rst_rgmii_rx`` are released, each on the third edge
-       of its own clock, and ``rst_link`` at the start of the next even
-       tick once its synchronizer has passed the release
+     - ``rst_sys`` is released on the third edge of ``clk_sys``,
+       ``rst_rgmii_rx`` once ``RXC`` has run for 64 ``clk_sys`` cycles, and
+       ``rst_link`` at the start of the next even tick once its
+       synchronizer has passed the release
      - Fixed
    * - 7. Link training
      - The time base runs from time 0 and every enabled crate port starts
@@ -2166,7 +2167,7 @@ the right parity.
    * - ``clk_rgmii_rx``
      - Unaffected
      - Unaffected. A datagram being received is dropped without reply, and
-       one already handed to the register bus completes and is answered
+       one already in the receive queue is executed and answered
    * - ``clk_parent``
      - Unaffected
      - Unaffected
@@ -2222,9 +2223,10 @@ the right parity.
      - Gearbox output is ignored for its first 2 ticks. A link that is
        still up samples the next whole frame normally
    * - ``clk_rgmii_rx``
-     - A frame whose preamble started during the reset is ignored. The
-       first frame accepted is one that starts after at least one idle
-       ``RXC`` cycle
+     - A frame is received if the reset ends before its SFD. One whose SFD
+       came during the reset is skipped to its end, unless the first byte
+       after the reset is a 0x55 or 0xD5 that leads to an SFD, which starts
+       a frame that fails its FCS and counts in ``HOST_FCS_ERRORS``
    * - ``clk_parent``
      - The FIFO delivers nothing until its read enable has passed the three
        flops, so the first word read is always at the fixed latency. An

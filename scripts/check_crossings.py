@@ -16,6 +16,7 @@ KINDS = ("window", "detector", "synchronizer", "fifo_data", "stopped", "reset_re
          "delay_control", "ram")
 RAM_SUFFIX = re.compile(r"(\.\d+\.\d+)?(\$DPRAM_COMB\d|\$RAMW_SLICE)?$")
 GEARBOX_TYPES = {"IOLOGIC", "SIOLOGIC"}
+FLOP_TYPES = {"TRELLIS_FF"} | GEARBOX_TYPES
 DELAY_PINS = {"MOVE", "LOADN", "DIRECTION"}
 
 
@@ -42,7 +43,11 @@ def load_classes(path):
                 "kind": kind,
                 "edge_ns": float(row["edge_ns"]),
                 "early_ns": float(row["early_ns"]),
+                "match_class": (row.get("match_class") or "").strip(),
+                "match_ns": float(row.get("match_ns") or "nan"),
             })
+            if classes[-1]["match_class"] and not classes[-1]["match_ns"] >= 0:
+                raise ValueError("a class matched to another needs match_ns")
             # A RAM class names the RAM cells on its launch side only
             if kind == "ram" and (classes[-1]["capture"] or classes[-1]["capture_source"]):
                 raise ValueError("a RAM class takes no capture cell or source pattern")
@@ -53,6 +58,11 @@ def load_classes(path):
             raise InputError(f"{path} line {number}: {err}")
     if not classes:
         raise InputError(f"{path} lists no crossing classes")
+    names = {c["name"] for c in classes}
+    for c in classes:
+        if c["match_class"] and c["match_class"] not in names:
+            raise InputError(f"{path}: class {c['name']!r} is matched to {c['match_class']!r}, "
+                             f"which is not listed")
     return classes
 
 
@@ -261,6 +271,26 @@ def main():
         for r in sorted(bad, key=lambda r: min(r["slack_max"], r["slack_min"]))[:20]:
             print(f"    violation: {r['launch']} -> {r['capture']} late slack {r['slack_max']:.3f} ns, "
                   f"early slack {r['slack_min']:.3f} ns{', ' + r['stray'] if r['stray'] else ''}")
+
+    # A matched pair compares each corner's arrival less the capture clock's
+    for c in classes:
+        if not c["match_class"]:
+            continue
+        rows, others = results.get(c["name"], []), results.get(c["match_class"], [])
+        title = f"  {c['name']} against {c['match_class']} (within {c['match_ns']:.2f} ns)"
+        if not rows or not others:
+            print(f"{title}: FAIL, no path to compare")
+            failures += 1
+            continue
+        late = max(abs(r["delay_max"] - o["delay_max"]) for r in rows for o in others)
+        early = max(abs(r["delay_min"] - o["delay_min"]) for r in rows for o in others)
+        bad = max(late, early) > c["match_ns"]
+        failures += bad
+        print(f"{title}: {'FAIL' if bad else 'PASS'}, differs by {late:.3f} ns late and "
+              f"{early:.3f} ns early")
+        for r in rows + others:
+            print(f"    {r['launch']} -> {r['capture']} {r['delay_min']:.3f} to {r['delay_max']:.3f} ns")
+
     strays = [(name, kind) for (name, kind), row in ram_rows.items() if row[3] == "unnamed"]
     if strays:
         failures += len(strays)
@@ -343,9 +373,18 @@ def judge(c, path, args, timing):
         slack_min = 0.0
         if pin[1] != "LSR" or timing.types.get(pin[0]) not in GEARBOX_TYPES:
             stray = "not a gearbox reset"
+    # A sampled signal must come straight from a flop of the launch clock,
+    # because a glitch of any logic on the way can be taken as a pulse
+    if kind in ("synchronizer", "detector"):
+        source = timing.driver.get(pin, (None,))[0]
+        if source is None:
+            stray = "no route into the pin"
+        elif source != launch or timing.types.get(launch[0]) not in FLOP_TYPES:
+            stray = (f"launched through {timing.types.get(source[0])} {source[0]}/{source[1]}, "
+                     f"not straight from a flop")
     return {"launch": f"{launch[0]}/{launch[1]}", "capture": f"{pin[0]}/{pin[1]}",
             "slack_max": slack_max, "slack_min": slack_min, "high": high, "low": low,
-            "stray": stray}
+            "delay_max": high - cap_high, "delay_min": low - cap_low, "stray": stray}
 
 
 if __name__ == "__main__":

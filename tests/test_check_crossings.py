@@ -16,17 +16,18 @@ DUAL_CLOCK_RAM = ROOT / "tests/cases/checks/crossing_dual_clock_ram.json"
 BUILD_CLASSES = ROOT / "constraints/crossings.csv"
 NAMES = ROOT / "constraints/clock_names.csv"
 
-# The phase check's classes come from the build's own table, so that the
-# probe cases below test the figures that make crossings uses
-PROBE_CLASSES = ("divider phase check early probe", "divider phase check late probe",
-                 "early probe sample into clk_sys", "late probe sample into clk_sys")
+# The phase check's and the upstream FIFO's classes come from the build's
+# own table, so that the cases below test the figures that make crossings uses
+BUILD_ROWS = ("divider phase check early probe", "divider phase check late probe",
+              "early probe sample into clk_sys", "late probe sample into clk_sys",
+              "upstream FIFO detector", "upstream FIFO write enable")
 
 CLOCK = {"clk_link": "$gbuf$clk_link", "clk_sys": "$gbuf$clk_sys", "clk_parent": "$gbuf$clk_parent",
          "clk_probe_early": "$gbuf$clk_probe_early", "clk_probe_late": "$gbuf$clk_probe_late"}
 
 # Cell kinds: type, clock pin, output pin and the input of its arc
 KIND = {"flop": ("TRELLIS_FF", "CLK", "Q", "CLK"), "ram": ("TRELLIS_COMB", "WCK", "F", "A"),
-        "gearbox": ("IOLOGIC", "CLK", None, None)}
+        "gearbox": ("IOLOGIC", "CLK", None, None), "lut": ("TRELLIS_COMB", None, "F", "A")}
 
 
 def escape(name):
@@ -49,8 +50,9 @@ def sdf(routes, cut=False, sources=None):
         wires.append(f"        (INTERCONNECT {escape(launch)}/{output} {escape(capture)}/{pin} "
                      f"({delay}:{delay}:{delay}))")
     for cell, (clock, kind) in cells.items():
-        wires.append(f"        (INTERCONNECT {escape(CLOCK[clock])}/CLKO {escape(cell)}/{KIND[kind][1]} "
-                     f"(0:0:0))")
+        if clock:
+            wires.append(f"        (INTERCONNECT {escape(CLOCK[clock])}/CLKO {escape(cell)}/{KIND[kind][1]} "
+                         f"(0:0:0))")
     text = ['(DELAYFILE', '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
             '  (PROGRAM "nextpnr")', '  (DIVIDER /)', '  (TIMESCALE 1ps)',
             '  (CELL', '    (CELLTYPE "top")', '    (INSTANCE )', '    (DELAY', '      (ABSOLUTE']
@@ -61,14 +63,18 @@ def sdf(routes, cut=False, sources=None):
         if output:
             text += ['    (DELAY', '      (ABSOLUTE', f'        (IOPATH {arc_input} {output} (300:330:400))',
                      '      )', '    )']
-        text.append('    (TIMINGCHECK')
-        for pin in sorted(inputs.get(cell, set()) | ({"WD"} if kind == "ram" else set())):
-            text.append(f'      (SETUPHOLD (posedge {pin}) (posedge {clock_pin}) (0:0:0) (0:0:0))')
-        text += ['    )', '  )']
+        if clock:
+            text.append('    (TIMINGCHECK')
+            for pin in sorted(inputs.get(cell, set()) | ({"WD"} if kind == "ram" else set())):
+                text.append(f'      (SETUPHOLD (posedge {pin}) (posedge {clock_pin}) (0:0:0) (0:0:0))')
+            text.append('    )')
+        text.append('  )')
     if not cut:
         text.append(')')
     clocks = {}
     for cell, (clock, kind) in cells.items():
+        if not clock:
+            continue
         clocks[cell] = {"pins": {KIND[kind][1]: f"$glbnet${clock}"}, "type": KIND[kind][0]}
         if cell in (sources or {}):
             clocks[cell]["src"] = sources[cell]
@@ -94,7 +100,16 @@ GOOD = [
     ("clocks.link_toggle_TRELLIS_FF_Q", "clk_link", "clocks.late_sample_TRELLIS_FF_Q", "clk_probe_late", 1000),
     ("clocks.early_sample_TRELLIS_FF_Q", "clk_probe_early", "clocks.early_sys_TRELLIS_FF_Q", "clk_sys", 1000),
     ("clocks.late_sample_TRELLIS_FF_Q", "clk_probe_late", "clocks.late_sys_TRELLIS_FF_Q", "clk_sys", 1000),
+    ("parent.parent_toggle_TRELLIS_FF_Q", "clk_parent", "parent.detect_sync_TRELLIS_FF_Q", "clk_link", 1700),
+    ("upstream.fifo.write_active_TRELLIS_FF_Q", "clk_parent", "upstream.fifo.enable_chain_TRELLIS_FF_Q",
+     "clk_link", 1500),
 ]
+
+# A decode in front of a synchronizer, as a LUT between the launch flop
+# and the first synchronizer flop
+DECODE = [GOOD[3][:2] + ("x.flag_decode_LUT4", None, 800, "A", "lut"),
+          ("x.flag_decode_LUT4", None) + GOOD[3][2:4] + (900, "M", "flop", "lut")]
+DECODED = GOOD[:3] + DECODE + GOOD[4:]
 
 # Yosys can name a crossing's own register after the net it drives, as here,
 # and the check then knows it by its source line
@@ -125,7 +140,8 @@ def routed(routes, extra=None):
                                   (capture, capture_clock, capture_kind)):
             cell_type, clock_pin, output, _ = KIND[kind]
             info = cell(name, cell_type)
-            connect(info, clock_pin, f"$glbnet${clock}", "input")
+            if clock_pin:
+                connect(info, clock_pin, f"$glbnet${clock}", "input")
             if kind == "ram":
                 info["parameters"]["MODE"] = "DPRAM"
             if output:
@@ -202,17 +218,37 @@ EXPECTED = [
      "early probe sample into clk_sys (detector, 12.5 ns): FAIL"),
     ("late probe sample late", replace(14, route=7300), False, 1,
      "late probe sample into clk_sys (detector, 8.5 ns): FAIL"),
+    ("synchronizer behind a decode", DECODED, False, 1,
+     "launched through TRELLIS_COMB x.flag_decode_LUT4/F, not straight from a flop"),
+    ("detector of the upstream FIFO", GOOD, False, 0,
+     "upstream FIFO detector (synchronizer, 8.0 ns): PASS, 1 endpoints"),
+    ("upstream FIFO routes matched", GOOD, False, 0,
+     "upstream FIFO detector against upstream FIFO write enable (within 0.50 ns): PASS, "
+     "differs by 0.200 ns late"),
+    # Both routes pass their own bounds, and the enable then comes 4.5 ns
+    # early against the edge that the phase search placed
+    ("upstream FIFO routes 6.0 and 1.5 ns", replace(15, route=6000), False, 1,
+     "upstream FIFO detector against upstream FIFO write enable (within 0.50 ns): FAIL, "
+     "differs by 4.500 ns late"),
+    ("upstream FIFO routes 0.6 ns apart", replace(16, route=1100), False, 1,
+     "upstream FIFO write enable (within 0.50 ns): FAIL, differs by 0.600 ns late"),
+    ("upstream FIFO detector missing", GOOD[:15] + GOOD[16:], False, 1,
+     "upstream FIFO write enable (within 0.50 ns): FAIL, no path to compare"),
 ]
 
 
 def class_table(path):
-    """The small table with the phase check's rows of the build's table."""
+    """The small table behind the rows taken from the build's table, which
+    come first so that the generic synchronizer class does not take theirs."""
     lines = BUILD_CLASSES.read_text().splitlines()
-    probes = [line for line in lines[1:] if line.split(",")[0] in PROBE_CLASSES]
-    if len(probes) != len(PROBE_CLASSES):
-        raise SystemExit(f"FAIL test_check_crossings: {BUILD_CLASSES} has {len(probes)} of the "
-                         f"{len(PROBE_CLASSES)} phase check classes")
-    path.write_text(CLASSES.read_text().rstrip("\n") + "\n" + "\n".join(probes) + "\n")
+    rows = [line for line in lines[1:] if line.split(",")[0] in BUILD_ROWS]
+    if len(rows) != len(BUILD_ROWS):
+        raise SystemExit(f"FAIL test_check_crossings: {BUILD_CLASSES} has {len(rows)} of the "
+                         f"{len(BUILD_ROWS)} classes {BUILD_ROWS}")
+    small = CLASSES.read_text().splitlines()
+    if small[0] != lines[0]:
+        raise SystemExit(f"FAIL test_check_crossings: {CLASSES} and {BUILD_CLASSES} have different columns")
+    path.write_text("\n".join(small[:1] + rows + small[1:]) + "\n")
 
 
 def main():

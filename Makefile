@@ -25,7 +25,7 @@ PRIMITIVES = $(shell yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_slice_cell
 # (Full-size place and route, second series).
 SYNTH_OPTIONS := -nowidelut
 
-.PHONY: all ci full lint pins synth synth-twice packcheck pnr timing seeds pack ooc crossings io-budget hold sizes \
+.PHONY: all ci full lint synchronizers pins synth synth-twice packcheck pnr timing seeds pack ooc crossings io-budget hold sizes \
         sim test model unit fourstate faults placement smoke coverage release clean sizes-compare FORCE
 
 all: ci
@@ -56,6 +56,15 @@ $(BUILD)/lint/lint.ok: $(BUILD)/lint/inputs.sha
 	touch $@
 
 lint: $(BUILD)/lint/lint.ok
+
+# Synchronizer first stages, each fed straight from a flop of another clock
+# or from a pin, constant or PLL output listed with its reason, in the
+# flattened RTL
+
+synchronizers:
+	@mkdir -p $(BUILD)/synchronizers
+	python3 scripts/check_synchronizers.py --top $(TOP) --inputs constraints/synchronizer_inputs.csv \
+	    --work $(BUILD)/synchronizers $(RTL) | tee $(BUILD)/synchronizers/summary.txt
 
 # Pins
 
@@ -387,6 +396,8 @@ unit-flow:
 	python3 tests/test_compare_netlists.py
 	python3 tests/test_unit_sizes.py
 	python3 tests/test_check_rgmii_budget.py
+	python3 tests/test_check_synchronizers.py
+	$(MAKE) synchronizers
 
 unit-upstream-tx:
 	bash sim/unit/upstream_tx/run.sh

@@ -286,7 +286,9 @@ classes therefore also take any ``clk_sys`` flop made in
 ``rtl/link_to_sys.sv`` and any ``clk_link`` flop made in
 ``rtl/sys_to_link.sv``. ``flow/export_clocks.py`` writes each cell's
 source line into ``clocks.json``, and the check stops with an error if a
-class asks for sources and the file has none.
+class asks for sources and the file has none. A class can also name a
+second class (``match_class``) whose routed delay its own must match
+within ``match_ns``.
 
 A distributed RAM written in one clock and read in another has no arc
 from its write clock to its read data in the SDF. The check starts such
@@ -348,6 +350,25 @@ Every other RAM (the history, the crossbar tables, the sequencer tables,
 the reorder entries, the monitor's words and the scheduler queues) is
 written and read on one clock.
 
+A synchronizer or detector flop samples a flop of the launch clock, or for
+a few status inputs a pin or PLL output, and never logic. A decode such as ``seq_state == SEQ_PARENT`` can pass through
+a wrong value while its inputs change, and the capturing edge can take that
+glitch as a one-tick pulse. For every path of kind ``synchronizer`` or
+``detector`` the check therefore requires the capture pin's driver in the
+SDF to be the launching flop's output itself, so a LUT, carry or any other
+cell between the two fails the path. ``make synchronizers`` applies the same
+rule to the flattened RTL, before any layout. Every flop whose name marks
+it as a first stage (``_meta``, ``_sync``, the probe and detector samples
+and ``enable_chain[0]``) must take its data input straight from a flop of
+another clock. A ``_meta`` or ``_sync`` flop fed only from its own clock is
+a later stage and is counted apart. The few first stages that sample a pin,
+a PLL lock output or a constant are listed with their reasons in
+``constraints/synchronizer_inputs.csv``, and an entry that matches no first
+stage fails. The check runs in the ``unit-flow`` set, reports every first
+stage it examined and fails if it finds none. ``tests/test_check_crossings.py``
+and ``tests/test_check_synchronizers.py`` plant a decode in front of a
+synchronizer and must see both checks fail.
+
 .. list-table::
    :header-rows: 1
 
@@ -392,6 +413,10 @@ written and read on one clock.
      - ``MOVE``, ``LOADN`` and ``DIRECTION`` from the upstream eye tracker
      - 8 ns, and it must end at a ``DELAYF`` control pin
      - Within the tick that launched it
+   * - Upstream FIFO detector
+     - ``parent_toggle`` to ``detect_sync[0]``
+     - 8 ns, and within 0.5 ns of the write enable's route below
+     - 2 cycles, free
    * - Synchronizers
      - Gray pointers of the host port's queues, status bits, MDIO read
        data, toggles, ``io_reset`` into ``parent.hold_sync``
@@ -527,7 +552,12 @@ before a ``clk_link`` edge, within one phase step (0.25 ns). The search
 finds the edge as the detector flop sees it, so a detector route that is
 longer than the write enable's by some amount moves the write enable's
 window by the same amount. The two routes must therefore match within
-0.5 ns, which the crossing script does not check yet. Two PLLs add
+0.5 ns. The crossing check gives ``detect_sync[0]`` a class of its own and
+compares its routed delay with the write enable's at both corners, each
+taken as the arrival at the capture pin less the capture clock's arrival.
+A pair that differs by more fails, even when each route meets its own
+class (a 6 ns detector route against a 1.5 ns enable route, for example,
+which would leave the enable chain about 0.5 ns short of hold). Two PLLs add
 0.5 ns of skew. The first flop of the enable chain therefore has
 4.0 - 0.2 - 0.5 - 0.25 - 0.2 = 2.85 ns. A word is read 28 ns after it was
 written, so the data paths have 28.0 - 1.15 = 26.85 ns.

@@ -31,6 +31,10 @@ def flatten(top, files, netlist, log):
     primitives = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                                 check=True).stdout.strip() + "/ecp5/cells_bb.v"
     slice_cells = Path(__file__).resolve().parent.parent / "flow/ecp5_slice_cells.v"
+    # The replica registers keep their hierarchy in synthesis, so the
+    # attribute is cleared for the flatten. opt folds enables and synchronous
+    # resets into the flops, as synthesis puts them on CE and LSR, and leaves
+    # only the logic that would sit on the data input.
     script = (f"read_slang --best-effort-hierarchy -v {primitives} -v {slice_cells} --top {top} "
               f"{' '.join(str(f) for f in files)}; "
               f"hierarchy -check -top {top}; "
@@ -189,7 +193,7 @@ def main():
                 stages.append((min(labels, key=len), clock, d))
 
     passed, later, failed = [], [], []
-    for stage, clock, d in sorted(stages):
+    for stage, clock, d in sorted(stages, key=lambda stage: stage[0]):
         kind, label, source_clock = design.source(d)
         row = (stage, design.name(clock), label)
         if kind == "flop" and source_clock != clock:
@@ -216,8 +220,6 @@ def main():
             why = f"logic ({label}) from flops on {', '.join(clocks) or 'no clock'}"
             if others:
                 why += f" and {', '.join(others[:4])}"
-        elif kind == "flop":
-            why = "a flop of its own clock, but the cone is not a synchronizer stage"
         else:
             why = f"{kind} {label}, not listed"
         failed.append(row + (why,))

@@ -682,6 +682,19 @@ symbols, the CRC check value and its agreement with ``hub_pkg::frame_crc``,
 the cable's delay, drift, jitter, skew and cut, and both monitor modes on a
 line that drifts by six bits one way and twelve the other.
 
+It also checks the receive decoder of ``link_code_pkg`` against a copy of
+the code table written out in the testbench (itself checked against the
+model's encoder). Over all 1024 words at both running disparities, the
+decoder must accept exactly the 256 data groups of that disparity, with
+their byte and the disparity after them, and take K28.5 of either form as
+the comma. A code group must be classed as known, so that at the wrong
+disparity it is a disparity error, and a 6b half followed by the form of
+.7 that the code never pairs with it (the alternate form outside D.17,
+D.18 and D.20 at negative disparity and D.11, D.13 and D.14 at positive,
+or the primary form inside them) must be classed as unknown, a code error.
+Other words made of two known halves (``100111 1101``, for example) may
+be classed either way, because the specification does not say which.
+
 ``tb_link`` runs a crate against a small hub stand-in over three cables, with
 random cable delays and crate phase from ``+seed``. The stand-in trains the
 crate with two pings and a return delay, cuts and stretches ``R`` by three
@@ -708,7 +721,9 @@ local oscillator.
    * - Lint, seven tops
      - No warnings
    * - ``tb_coding``, Verilator and Icarus
-     - 2035 checks passed
+     - 2046 checks, 4 failed: the decoder accepts the 64 wrong .7
+       pairings and classes them as known (``decoder_accept``,
+       ``decoder_class``, ``decoder_pairing``)
    * - ``tb_link``, Verilator, seeds 1 to 20
      - 644 checks passed per seed
    * - ``tb_link``, Verilator, seeds 1 to 300 (``+seed`` loop outside the

@@ -18,6 +18,7 @@ verilator --version
 sources=(
   sim/unit/models/waivers.vlt
   rtl/hub_pkg.sv
+  rtl/link_code_pkg.sv
   sim/models/model_pkg.sv
   sim/models/model_line_monitor.sv
   sim/models/model_cable.sv

@@ -139,6 +139,171 @@ module tb_coding;
     check(false_commas == 0, "code_comma", $sformatf("%0d commas off symbol 0", false_commas));
   endtask
 
+  // Receive decoder of the RTL against the code table
+  // The table is written out here, abcdei for negative running disparity
+  // and fghj for negative disparity before the 4b block, so that the
+  // decoder is judged against the code and not against its own tables.
+  function automatic logic [5:0] table_six(input int x);
+    case (x)
+      0: return 6'b100111;   1: return 6'b011101;   2: return 6'b101101;   3: return 6'b110001;
+      4: return 6'b110101;   5: return 6'b101001;   6: return 6'b011001;   7: return 6'b111000;
+      8: return 6'b111001;   9: return 6'b100101;  10: return 6'b010101;  11: return 6'b110100;
+     12: return 6'b001101;  13: return 6'b101100;  14: return 6'b011100;  15: return 6'b010111;
+     16: return 6'b011011;  17: return 6'b100011;  18: return 6'b010011;  19: return 6'b110010;
+     20: return 6'b001011;  21: return 6'b101010;  22: return 6'b011010;  23: return 6'b111010;
+     24: return 6'b110011;  25: return 6'b100110;  26: return 6'b010110;  27: return 6'b110110;
+     28: return 6'b001110;  29: return 6'b101110;  30: return 6'b011110;  default: return 6'b101011;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] table_four(input int y, input bit alternate);
+    case (y)
+      0: return 4'b1011;  1: return 4'b1001;  2: return 4'b0101;  3: return 4'b1100;
+      4: return 4'b1101;  5: return 4'b1010;  6: return 4'b0110;
+      default: return alternate ? 4'b0111 : 4'b1110;
+    endcase
+  endfunction
+
+  // D.x.y at running disparity rd: {disparity after, abcdeifghj}
+  function automatic logic [10:0] table_group(input int x, input int y, input bit rd);
+    logic [5:0] six;
+    logic [3:0] four;
+    bit middle;
+    bit alternate;
+    six = table_six(x);
+    if ($countones(six) != 3) begin
+      if (rd) six = ~six;
+      middle = !rd;
+    end else begin
+      if (rd && x == 7) six = ~six;
+      middle = rd;
+    end
+
+    // A7 only where P7 would make a run of five across the two blocks
+    alternate = middle ? (x == 11 || x == 13 || x == 14) : (x == 17 || x == 18 || x == 20);
+    four = table_four(y, alternate);
+    if (middle && ($countones(four) != 2 || y == 3))
+      four = ~four;
+    return {$countones(four) == 2 ? middle : $countones(four) > 2, six, four};
+  endfunction
+
+  // abcdeifghj to the RTL's order, bit a in bit 0
+  function automatic logic [9:0] wire_order(input logic [9:0] group);
+    for (int i = 0; i < 10; i++) wire_order[i] = group[9 - i];
+  endfunction
+
+  task automatic decoder_checks();
+    logic [9:0]  expected [2][1024];
+    logic [10:0] group;
+    logic [10:0] model_group;
+    logic [10:0] decoded;
+    logic [18:0] class_bits;
+    logic [9:0]  code;
+    bit          is_group;
+    bit          other_form;
+    int          table_bad;
+    int          accepted_bad;
+    int          rejected_bad;
+    int          value_bad;
+    int          class_bad;
+    int          shown;
+
+    // The table against the model's encoder
+    table_bad = 0;
+    for (int d = 0; d < 2; d++)
+      for (int value = 0; value < 256; value++) begin
+        group = table_group(value % 32, value / 32, d[0]);
+        model_group = encode_8b10b(8'(value), 0, d[0]);
+        if (group != model_group) table_bad++;
+      end
+    check(table_bad == 0, "decoder_table", $sformatf("%0d groups differ from the model's encoder", table_bad));
+
+    // Code groups at each disparity: {valid, disparity after, byte}
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < 1024; c++) expected[d][c] = '0;
+      for (int value = 0; value < 256; value++) begin
+        group = table_group(value % 32, value / 32, d[0]);
+        expected[d][wire_order(group[9:0])] = {1'b1, group[10], 8'(value)};
+      end
+    end
+
+    // Every word at each disparity. K28.5 of either form is a comma at
+    // either disparity and sets the disparity from its own form.
+    accepted_bad = 0;
+    rejected_bad = 0;
+    value_bad = 0;
+    class_bad = 0;
+    shown = 0;
+    for (int c = 0; c < 1024; c++) begin
+      code = 10'(c);
+      class_bits = link_code_pkg::classify(code);
+      if (code == 10'b0101111100 || code == 10'b1010000011) begin
+        for (int d = 0; d < 2; d++) begin
+          decoded = link_code_pkg::decode(code, d[0]);
+          check(decoded[10:9] == 2'b11 && decoded[8] == (code == 10'b0101111100), "decoder_comma",
+                $sformatf("K28.5 %b at RD%s decodes to %b", code, d[0] ? "+" : "-", decoded));
+        end
+        continue;
+      end
+      is_group = expected[0][c][9] || expected[1][c][9];
+
+      // A known group breaks only the disparity, and a .7 half in the form
+      // that this 6b half never takes is no group at all. Other words that
+      // pair two known halves are left to either class.
+      group = {1'b0, wire_order(code)};
+      case (group[3:0])
+        4'b1110: group[3:0] = 4'b0111;
+        4'b0111: group[3:0] = 4'b1110;
+        4'b0001: group[3:0] = 4'b1000;
+        4'b1000: group[3:0] = 4'b0001;
+        default: ;
+      endcase
+      other_form = group[3:0] != 4'(wire_order(code)) &&
+                   (expected[0][wire_order(group[9:0])][9] || expected[1][wire_order(group[9:0])][9]);
+      if ((is_group && !class_bits[16]) || (!is_group && other_form && class_bits[16])) begin
+        class_bad++;
+        if (shown++ < 12)
+          $display("FAIL decoder_class: %b (abcdei fghj %b %b) %s", code, 6'(wire_order(code) >> 4),
+                   4'(wire_order(code)), is_group ? "is a code group but classed unknown"
+                                                   : "pairs two halves that the code never pairs, classed known");
+      end
+      for (int d = 0; d < 2; d++) begin
+        decoded = link_code_pkg::decode(code, d[0]);
+        if (decoded[10] && !expected[d][c][9]) begin
+          accepted_bad++;
+          if (shown++ < 12)
+            $display("FAIL decoder_accept: %b (abcdei fghj %b %b) at RD%s accepted as %02x, no code group there",
+                     code, 6'(wire_order(code) >> 4), 4'(wire_order(code)), d[0] ? "+" : "-", decoded[7:0]);
+        end else if (!decoded[10] && expected[d][c][9]) begin
+          rejected_bad++;
+          if (shown++ < 12)
+            $display("FAIL decoder_reject: %b at RD%s rejected, D%0d.%0d", code, d[0] ? "+" : "-",
+                     expected[d][c][4:0], expected[d][c][7:5]);
+        end else if (decoded[10] && (decoded[9] || decoded[8:0] != expected[d][c][8:0])) begin
+          value_bad++;
+          if (shown++ < 12)
+            $display("FAIL decoder_value: %b at RD%s gives %b, expected %b", code, d[0] ? "+" : "-",
+                     decoded[9:0], {1'b0, expected[d][c][8:0]});
+        end
+      end
+    end
+    // The two wrong pairings of D.0 with the .7 forms
+    decoded = link_code_pkg::decode(wire_order(10'b1001111000), 1'b0);
+    class_bits = link_code_pkg::classify(wire_order(10'b1001111000));
+    check(!decoded[10] && !class_bits[16], "decoder_pairing",
+          $sformatf("100111 1000 at RD- gives %b, known %b, expected a code error", decoded, class_bits[16]));
+    decoded = link_code_pkg::decode(wire_order(10'b0110000111), 1'b1);
+    class_bits = link_code_pkg::classify(wire_order(10'b0110000111));
+    check(!decoded[10] && !class_bits[16], "decoder_pairing",
+          $sformatf("011000 0111 at RD+ gives %b, known %b, expected a code error", decoded, class_bits[16]));
+
+    check(accepted_bad == 0, "decoder_accept", $sformatf("%0d words accepted that are no code group at that disparity",
+          accepted_bad));
+    check(rejected_bad == 0, "decoder_reject", $sformatf("%0d code groups rejected", rejected_bad));
+    check(value_bad == 0, "decoder_value", $sformatf("%0d groups decoded to a wrong byte or disparity", value_bad));
+    check(class_bad == 0, "decoder_class", $sformatf("%0d words classed as the wrong kind of error", class_bad));
+  endtask
+
   task automatic crc_checks();
     logic [15:0] crc;
     string text;
@@ -339,6 +504,7 @@ module tb_coding;
     if ($value$plusargs("plant=%s", plant))
       $display("planted fault: %s", plant);
     coding_checks();
+    decoder_checks();
     crc_checks();
     cable_checks();
     monitor_checks();

@@ -8,7 +8,7 @@ RTL   := $(RTL_DIR)/hub_pkg.sv $(RTL_DIR)/link_code_pkg.sv $(RTL_DIR)/link_recei
          $(RTL_DIR)/link_port_core.sv $(RTL_DIR)/replica_reset.sv
 TICKS ?= 80000
 
-.PHONY: test plants models lint timing equivalence mux_proof clean
+.PHONY: test plants tracker models lint timing equivalence mux_proof clean
 
 MODELS := $(ROOT)/sim/models/ecp5/DELAYF.sv $(ROOT)/sim/models/ecp5/IDDRX2F.sv $(ROOT)/sim/models/ecp5/ODDRX2F.sv
 SLICE_MODELS := $(addprefix $(ROOT)/sim/models/ecp5/, LUT4.sv PFUMX.sv L6MUX21.sv)
@@ -55,6 +55,23 @@ test: mux_proof $(BUILD)/obj/Vtb_link_port_core
 	grep -q '^PASS' $(BUILD)/test_management_offers.log
 	$(MAKE) --no-print-directory plants
 	grep -h -E '^(link up|eye change|RTT|centre|frames|results|E = |key|return-delay|merged|events|PASS|FAIL)' $(BUILD)/test*.log
+
+# The eye tracker alone on set scan maps, built as the crate port and as
+# the upstream receiver use it
+TRACKER_SOURCES := $(RTL_DIR)/hub_pkg.sv $(RTL_DIR)/link_code_pkg.sv $(RTL_DIR)/link_eye_tracker.sv
+
+$(BUILD)/tracker_%/Vtb_link_eye_tracker: $(TRACKER_SOURCES) tb_link_eye_tracker.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_link_eye_tracker -GUPSTREAM=$* \
+	  -Mdir $(BUILD)/tracker_$* $(TRACKER_SOURCES) tb_link_eye_tracker.sv > $(BUILD)/tracker_$*_build.log 2>&1 \
+	  || (cat $(BUILD)/tracker_$*_build.log; exit 1)
+
+tracker: $(BUILD)/tracker_0/Vtb_link_eye_tracker $(BUILD)/tracker_1/Vtb_link_eye_tracker
+	status=0; for upstream in 0 1; do \
+	  $(BUILD)/tracker_$$upstream/Vtb_link_eye_tracker > $(BUILD)/tracker_$$upstream.log; \
+	  grep -v '^- ' $(BUILD)/tracker_$$upstream.log; \
+	  grep -q '^PASS' $(BUILD)/tracker_$$upstream.log || status=1; \
+	done; exit $$status
 
 # Planted faults, each caught by its own check: the port not told of the
 # management slot, and wrong expectations for F, group-2 delivery, the

@@ -358,11 +358,11 @@ unit-merge:
 unit-host:
 	$(MAKE) -C sim/unit/host_port test late_answer
 
-# The tracker cases run beside the crate port's test target,
+# The tracker and code-error cases run beside the crate port's test target,
 # not in it, because the planted faults take any failure of that target as
 # a catch.
 unit-crate:
-	$(MAKE) -C sim/unit/crate_port -k test tracker
+	$(MAKE) -C sim/unit/crate_port -k test tracker code_errors
 
 unit-top:
 	bash sim/unit/top/run.sh

@@ -8,7 +8,7 @@ RTL   := $(RTL_DIR)/hub_pkg.sv $(RTL_DIR)/link_code_pkg.sv $(RTL_DIR)/link_recei
          $(RTL_DIR)/link_port_core.sv $(RTL_DIR)/replica_reset.sv
 TICKS ?= 80000
 
-.PHONY: test plants tracker models lint timing equivalence mux_proof clean
+.PHONY: test plants tracker code_errors models lint timing equivalence mux_proof clean
 
 MODELS := $(ROOT)/sim/models/ecp5/DELAYF.sv $(ROOT)/sim/models/ecp5/IDDRX2F.sv $(ROOT)/sim/models/ecp5/ODDRX2F.sv
 SLICE_MODELS := $(addprefix $(ROOT)/sim/models/ecp5/, LUT4.sv PFUMX.sv L6MUX21.sv)
@@ -55,6 +55,13 @@ test: mux_proof $(BUILD)/obj/Vtb_link_port_core
 	grep -q '^PASS' $(BUILD)/test_management_offers.log
 	$(MAKE) --no-print-directory plants
 	grep -h -E '^(link up|eye change|RTT|centre|frames|results|E = |key|return-delay|merged|events|PASS|FAIL)' $(BUILD)/test*.log
+
+# Idle frames whose symbol 5 pairs D.0 with the wrong form of .7, each of
+# which must be rejected as a code error
+code_errors: $(BUILD)/obj/Vtb_link_port_core
+	$(BUILD)/obj/Vtb_link_port_core +ticks=$(TICKS) +bad_pairing > $(BUILD)/code_errors.log
+	grep -h -E '^(link up|wrong|events|PASS|FAIL)' $(BUILD)/code_errors.log
+	grep -q '^PASS' $(BUILD)/code_errors.log
 
 # The eye tracker alone on set scan maps, built as the crate port and as
 # the upstream receiver use it

@@ -172,6 +172,18 @@ module tb_link_port_core;
   bit      merged2_presented [SLOTS_KEPT];
   bit      offered_slot [SLOTS_KEPT];
   int      triggers_lost, management_offers_lost;
+
+  // Idle frames whose symbol 5 (D.0.0) carries the other form of .7, a
+  // pairing that the code never makes
+  localparam logic [9:0] D0_0_NEGATIVE = {reverse4(4'b0100), reverse6(6'b100111)};
+  localparam logic [9:0] D0_0_POSITIVE = {reverse4(4'b1011), reverse6(6'b011000)};
+  localparam logic [9:0] PAIRED_NEGATIVE = {reverse4(4'b1000), reverse6(6'b100111)};
+  localparam logic [9:0] PAIRED_POSITIVE = {reverse4(4'b0111), reverse6(6'b011000)};
+  bit      bad_pairing;
+  bit      paired_frame [SLOTS_KEPT];
+  bit      paired_code_error [SLOTS_KEPT];
+  int      pairings_sent [2];
+  int      pairings_expected, pairings_missed, pairings_reported;
   longint  align_needed [$];
 
   // Epoch schedule of the time base stand-in, origin 0
@@ -438,6 +450,12 @@ module tb_link_port_core;
     bytes = {K28_5, frame, frame_crc(frame)};
     for (int s = 0; s < 16; s++) begin
       coded = encode(bytes[127 - 8 * s -: 8], s == 0, crate_disparity);
+      if (bad_pairing && s == 5 && up_tick != 0 && frame.kind == CT_IDLE && n % 4 == 1) begin
+        paired_frame[int'(n % SLOTS_KEPT)] = 1'b1;
+        stray_frame[int'(n % SLOTS_KEPT)] = 1'b1;
+        pairings_sent[crate_disparity]++;
+        coded[9:0] = crate_disparity ? PAIRED_POSITIVE : PAIRED_NEGATIVE;
+      end
       crate_disparity = coded[10];
       for (int b = 0; b < 10; b++) crate_bits[int'((start + 10 * s + b) % BUFFER)] = coded[b];
     end
@@ -579,11 +597,23 @@ module tb_link_port_core;
     // Rejected frames while up: each must be a stray from the crate, whose
     // frame is decoded three or four slots on
     if (events.rejected && break_at == 0) begin
+      longint n;
+      n = -1;
       if (slot >= 4 && stray_frame[int'((slot - 3) % SLOTS_KEPT)] && !rejected_frame[int'((slot - 3) % SLOTS_KEPT)])
-        rejected_frame[int'((slot - 3) % SLOTS_KEPT)] = 1'b1;
+        n = slot - 3;
       else if (slot >= 4 && stray_frame[int'((slot - 4) % SLOTS_KEPT)] && !rejected_frame[int'((slot - 4) % SLOTS_KEPT)])
-        rejected_frame[int'((slot - 4) % SLOTS_KEPT)] = 1'b1;
-      else begin
+        n = slot - 4;
+      if (n >= 0) begin
+        rejected_frame[int'(n % SLOTS_KEPT)] = 1'b1;
+        if (paired_frame[int'(n % SLOTS_KEPT)] && events.code_error)
+          paired_code_error[int'(n % SLOTS_KEPT)] = 1'b1;
+        else if (paired_frame[int'(n % SLOTS_KEPT)]) begin
+          if (pairings_reported < 5)
+            $display("FAIL frame %0d with a wrong .7 pairing in symbol 5 rejected as code %0b, disparity %0b, CRC %0b error, expected a code error",
+                     n, events.code_error, events.disparity_error, events.crc_error);
+          pairings_reported++;
+        end
+      end else begin
         rejects_unexplained++;
         $display("FAIL rejected frame at slot %0d tick %0d is no stray", slot, now % 40);
       end
@@ -676,6 +706,7 @@ module tb_link_port_core;
     if ($test$plusargs("stray_results")) stray_results = 1;
     if ($test$plusargs("triggers")) every_trigger = 1;
     if ($test$plusargs("management_offers")) management_offers = 1;
+    if ($test$plusargs("bad_pairing")) bad_pairing = 1;
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     link_config = '{enable: 1'b1, retrain: 1'b0, results_enable: 1'b1,
                     group2_enable: group2 ^ (plant == "group2_delivered"), config_update: 1'b0,
@@ -720,6 +751,15 @@ module tb_link_port_core;
           else
             $display("FAIL stray result in frame %0d not rejected", n);
         end
+      for (longint n = first_result_frame; n < last_slot_checked; n++)
+        if (up_tick != 0 && paired_frame[int'(n % SLOTS_KEPT)]) begin
+          pairings_expected++;
+          if (!paired_code_error[int'(n % SLOTS_KEPT)])
+            pairings_missed++;
+        end
+      if (bad_pairing)
+        $display("wrong .7 pairings in symbol 5: %0d at RD-, %0d at RD+, %0d checked, %0d not counted as code errors",
+                 pairings_sent[0], pairings_sent[1], pairings_expected, pairings_missed);
       $display("E = %0d, group 2 %0b: group-2 results %0d seen, %0d expected; strays %0d rejected of %0d, %0d rejections unexplained",
                epoch, group2, results2_seen, results2_expected, strays_rejected, strays_expected, rejects_unexplained);
       $display("key 0x03 frames %0d, %0d bad; merged group 2 %0d sent, %0d seen; idle group-2 slots %0d, %0d bad",
@@ -809,6 +849,9 @@ module tb_link_port_core;
       if ((extra_results || stray_results || (crate_group2_forced && !group2))
           && (strays_expected == 0 || strays_rejected != strays_expected)) begin
         $display("FAIL results outside their frames"); errors++;
+      end
+      if (bad_pairing && (pairings_sent[0] == 0 || pairings_sent[1] == 0 || pairings_missed != 0)) begin
+        $display("FAIL wrong .7 pairings not all counted as code errors"); errors++;
       end
       if (group2 && (results2_expected == 0 || results2_seen < results2_expected)) begin
         $display("FAIL group-2 results"); errors++;

@@ -220,11 +220,27 @@ module tb_upstream_receive;
 
   initial void'($value$plusargs("spoil_type=%d", spoil_every));
 
+  // +bad_pairing=N puts the other form of .7 after the 6b half of D.0.0 in
+  // symbol 5 of the idle frames in every Nth slot outside windows, a pairing
+  // that the code never makes. Each must be rejected as a code error.
+  localparam logic [9:0] D0_0_NEGATIVE = {reverse4(4'b0100), reverse6(6'b100111)};
+  localparam logic [9:0] D0_0_POSITIVE = {reverse4(4'b1011), reverse6(6'b011000)};
+  localparam logic [9:0] PAIRED_NEGATIVE = {reverse4(4'b1000), reverse6(6'b100111)};
+  localparam logic [9:0] PAIRED_POSITIVE = {reverse4(4'b0111), reverse6(6'b011000)};
+  int pairing_every = 0;
+  bit paired_frame [longint];
+  int pairings_sent [2];
+  int pairings_rejected = 0;
+  int pairings_misclassed = 0;
+
+  initial void'($value$plusargs("bad_pairing=%d", pairing_every));
+
   // Data, bit k leaving at pin_start + skew + 2 ns k, plus the drift
   initial begin
     logic disparity = 1'b0;
     longint n = 0;
     bit spoiled;
+    logic [9:0] paired_code;
     #(clock_phase_ps);
     #(data_skew_ps);
     data_start = $realtime;
@@ -234,6 +250,22 @@ module tb_upstream_receive;
       spoiled = 1'b0;
       f = parent_frame(n);
       bits = frame_bits(f, disparity);
+      paired_code = '0;
+      if (pairing_every > 0 && n % pairing_every == 0 && f.kind == HT_IDLE && !training && rx_up &&
+          up_since >= 0 && now - up_since > 400 && parent_running && !window_slot.exists(n)) begin
+        if (bits[59:50] == D0_0_NEGATIVE) begin
+          paired_code = PAIRED_NEGATIVE;
+          pairings_sent[0]++;
+        end else if (bits[59:50] == D0_0_POSITIVE) begin
+          paired_code = PAIRED_POSITIVE;
+          pairings_sent[1]++;
+        end
+        if (paired_code != '0) begin
+          bits[59:50] = paired_code;
+          spoiled_frame[n] = 1'b1;
+          paired_frame[n] = 1'b1;
+        end
+      end
       sent_kind[n] = f.kind;
       sent_time[n] = $realtime;
       check_window_use(n);
@@ -430,6 +462,22 @@ module tb_upstream_receive;
   end
 
   // Checks
+  // Taps per bit of every scan. The models' bit is 2000 ps and their tap
+  // 25 ps, so 80 taps, and a clean tap inside a transition or a tap that a
+  // configuration frame spoiled inside the eye must not change that.
+  int scans = 0;
+  int scans_off = 0;
+
+  always @(posedge clk_link)
+    if (receiver.tracker.scan_done) begin
+      scans++;
+      if (receiver.tracker.taps_per_bit < 8'd72 || receiver.tracker.taps_per_bit > 8'd88) begin
+        scans_off++;
+        $display("FAIL scan at tick %0d measured %0d taps per bit (eye %0d, centre %0d), a bit is 80 taps",
+                 now, receiver.tracker.taps_per_bit, receiver.tracker.eye_width, receiver.tracker.centre);
+      end
+    end
+
   // Arrival time: the pin time of a frame's first bit in hub bits, from the
   // clk_link edges around it
   real error_bits, error_low = 99.0, error_high = -99.0;
@@ -440,6 +488,7 @@ module tb_upstream_receive;
   int live_errors = 0;
   int spoiled_rejected = 0;
   logic spoiled_rejection = 1'b0;
+  logic paired_rejection = 1'b0;
   longint up_since = -1;
   longint window_queue [$];
   longint window_queue_tick [$];
@@ -567,8 +616,18 @@ module tb_upstream_receive;
       end
     end
 
-    if (rx_up && up_since >= 0 && now - up_since > 200 && events.rejected && spoiled_rejection)
+    if (rx_up && up_since >= 0 && now - up_since > 200 && events.rejected && spoiled_rejection) begin
       spoiled_rejected++;
+      if (paired_rejection) begin
+        pairings_rejected++;
+        if (!events.code_error) begin
+          pairings_misclassed++;
+          if (pairings_misclassed < 5)
+            $display("FAIL frame with a wrong .7 pairing in symbol 5 rejected at tick %0d as code %0b, disparity %0b, CRC %0b error, expected a code error",
+                     now, events.code_error, events.disparity_error, events.crc_error);
+        end
+      end
+    end
     else if (rx_up && up_since >= 0 && now - up_since > 200 && events.rejected) begin
       live_errors++;
       if (live_errors < 5)
@@ -669,6 +728,7 @@ module tb_upstream_receive;
     frame_number = longint'(receiver.candidate) - 3;
     counted = rx_slot_known && rx_up && up_since >= 0 && now - up_since > 200;
     spoiled_rejection <= rx_frame_error && spoiled_frame.exists(frame_number);
+    paired_rejection <= rx_frame_error && paired_frame.exists(frame_number);
 
     if (rx_type_lost) begin
       lost_pulses++;
@@ -1049,6 +1109,17 @@ module tb_upstream_receive;
              lost_pulses, window_rejections, window_intact, spoiled_windows, spoiled_outside, spoiled_rejected);
     $display("words checked against their sample tag: %0d, sampled elsewhere: %0d", tag_checks, tag_mismatches);
 
+    if (scans == 0 || scans_off != 0) begin
+      $display("FAIL taps per bit off in %0d of %0d scans", scans_off, scans); errors++;
+    end
+    if (pairing_every > 0) begin
+      $display("wrong .7 pairings in symbol 5: %0d at RD-, %0d at RD+, %0d rejected, %0d not as code errors",
+               pairings_sent[0], pairings_sent[1], pairings_rejected, pairings_misclassed);
+      if (pairings_sent[0] == 0 || pairings_sent[1] == 0 || pairings_rejected + 2 < pairings_sent[0] + pairings_sent[1] ||
+          pairings_misclassed != 0) begin
+        $display("FAIL wrong .7 pairings not all counted as code errors"); errors++;
+      end
+    end
     if (!rx_up) begin
       $display("FAIL receive side not up at the end"); errors++;
     end

@@ -389,6 +389,57 @@ module tb_host_port;
     $display("%t %s: reply of %0d bytes matches", $time, name, frame.size());
   endtask
 
+  // Reply to a request of unknown opcodes only. The interface leaves bits 5
+  // to 0 of such a reply's opcode open, so those bits and the FCS that
+  // covers them are not compared with the expected frame. The FCS must
+  // still be right for the bytes sent.
+  localparam int FIRST_RECORD = 50;
+
+  task automatic expect_unknown_reply(input bytes_t expected, input operations_t operations, input string name);
+    bytes_t line, frame, covered;
+    logic [31:0] fcs;
+    int waited = 0;
+    while (received.size() == 0 && waited < 60) begin
+      #1us;
+      waited++;
+    end
+    if (received.size() == 0) begin
+      fail($sformatf("%s: no reply", name));
+      return;
+    end
+    line = received.pop_front();
+    for (int i = 8; i < line.size(); i++) frame.push_back(line[i]);
+    if (frame.size() != expected.size()) begin
+      fail($sformatf("%s: %0d bytes, expected %0d", name, frame.size(), expected.size()));
+      return;
+    end
+    for (int i = 0; i < frame.size() - 4; i++) covered.push_back(frame[i]);
+    fcs = crc32(covered);
+    for (int i = 0; i < 4; i++)
+      if (frame[frame.size() - 4 + i] != fcs[8*i +: 8]) begin
+        fail($sformatf("%s: bad FCS", name));
+        return;
+      end
+    foreach (operations[k]) begin
+      automatic int at = FIRST_RECORD + 8 * k;
+      if (frame[at][7:6] != 2'b00)
+        fail($sformatf("%s: opcode %02x answered as %02x, bits 7 and 6 must be clear", name,
+                       operations[k].opcode, frame[at]));
+      if (hex(frame, at + 4, 4) != hex(expected, at + 4, 4))
+        fail($sformatf("%s: opcode %02x data %s, expected the request's %s", name, operations[k].opcode,
+                       hex(frame, at + 4, 4), hex(expected, at + 4, 4)));
+    end
+    for (int i = 0; i < frame.size() - 4; i++) begin
+      if (i >= FIRST_RECORD && (i - FIRST_RECORD) % 8 == 0) continue;
+      if (frame[i] != expected[i]) begin
+        fail($sformatf("%s: byte %0d is %02x, expected %02x", name, i, frame[i], expected[i]));
+        return;
+      end
+    end
+    replies_checked++;
+    $display("%t %s: reply of %0d bytes checked", $time, name, frame.size());
+  endtask
+
   task automatic expect_silence(input string name, input int microseconds = 20);
     #(microseconds * 1us);
     if (received.size() != 0) begin
@@ -416,6 +467,31 @@ module tb_host_port;
     for (int i = 0; i < count; i++) list.push_back(make_operation(8'h01, first + 16'(i), 32'h0));
     return list;
   endfunction
+
+  // Unknown opcodes, some with the reply flags set, are not carried out:
+  // no access reaches the bus and the addressed registers keep their values
+  task automatic check_unknown_opcodes();
+    operations_t operations;
+    int accesses_before;
+    operations.delete();
+    operations.push_back(make_operation(8'h81, 16'h0006, 32'hA5A5_0081));
+    operations.push_back(make_operation(8'h82, 16'h0007, 32'hA5A5_0082));
+    operations.push_back(make_operation(8'hC1, 16'h0008, 32'hA5A5_00C1));
+    operations.push_back(make_operation(8'hC2, 16'h0009, 32'hA5A5_00C2));
+    operations.push_back(make_operation(8'h41, 16'h000A, 32'hA5A5_0041));
+    operations.push_back(make_operation(8'hFF, 16'h000B, 32'hA5A5_00FF));
+    accesses_before = accesses;
+    send_frame(request_frame(HUB_MAC, 16'h0006, operations));
+    expect_unknown_reply(expected_reply(HOST_MAC, 16'h0006, operations), operations, "unknown opcodes");
+    if (accesses != accesses_before)
+      fail($sformatf("unknown opcodes: %0d accesses issued", accesses - accesses_before));
+    for (int i = 6; i <= 11; i++)
+      if (target_registers[i] != 32'h1000_0000 + 32'(i))
+        fail($sformatf("unknown opcodes: register %0d changed to %08x", i, target_registers[i]));
+    operations = reads(16'h0006, 6);
+    send_frame(request_frame(HUB_MAC, 16'h0007, operations));
+    expect_frame(expected_reply(HOST_MAC, 16'h0007, operations), "read back after unknown opcodes");
+  endtask
 
   // Test sequence
   initial begin
@@ -715,6 +791,8 @@ module tb_host_port;
       fail($sformatf("link reset in execution: %0d of 32 accesses issued", accesses - accesses_before));
     send_frame(request_frame(HUB_MAC, 16'h0073, reads(16'h0006, 1)));
     expect_frame(expected_reply(HOST_MAC, 16'h0073, reads(16'h0006, 1)), "request after a link reset in execution");
+
+    check_unknown_opcodes();
 
     check_count("overflow_count at end", overflow_count, 0);
     check_count("malformed_count at end", malformed_count, 0);

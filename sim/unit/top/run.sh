@@ -248,6 +248,15 @@ for at in 66,39 67,0; do
   fi
 done
 
+# Return-delay frames of a crate port's transmitter around epoch-length
+# accepts, and a planted F rule that lets F stand at position 2
+return_delay_files=("${time_base_files[@]}" "$root/sim/models/model_pkg.sv" "$rtl/link_code_pkg.sv"
+  "$rtl/link_byte_mux.sv" "$rtl/link_transmitter.sv" "$root/sim/models/ecp5/LUT4.sv"
+  "$root/sim/models/ecp5/PFUMX.sv" "$root/sim/models/ecp5/L6MUX21.sv")
+build_verilator tb_return_delay "${return_delay_files[@]}" "$here/tb_return_delay.sv"
+run return_delay pass "$out/tb_return_delay/tb_return_delay"
+run return_delay_plant_f_rule "fail:return-delay frame in slot [0-9]+ names F" "$out/tb_return_delay/tb_return_delay" +plant=f_rule
+
 # Registers
 build_verilator tb_hub_regs "$rtl/hub_pkg.sv" "$rtl/hub_regs.sv" \
   "$here/tb_hub_regs.sv"

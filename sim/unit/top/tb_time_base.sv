@@ -57,7 +57,6 @@ module tb_time_base;
   int management_slots = 0;
   int positions_checked = 0;
   bit group2_setting = 1'b0;
-  longint last_accept_slot = -100;
 
   // Planted wrong expectations, each of which must fail on its own check
   string plant;
@@ -310,11 +309,12 @@ module tb_time_base;
         check(port_time.next_group2_result_slot == time_info.next_group2_result_slot
               && port_time.next_management == time_info.next_management
               && port_time.next_position == time_info.next_position, "port view of the new flags");
-        if (slot_number >= last_accept_slot + 4) begin
-          positions_checked++;
-          check(longint'(time_info.next_position) == (position_of(slot_number + 1) + (plant == "position" ? 1 : 0))
-                                                     % longint'(time_info.epoch_length), "next_position");
-        end
+        // From an accepted length on, the position follows the new
+        // length and origin, as the return-delay rule reads it
+        positions_checked++;
+        check(longint'(time_info.next_position) == (position_of(slot_number + 1) + (plant == "position" ? 1 : 0))
+                                                   % longint'(time_info.epoch_length),
+              $sformatf("next_position %0d for slot %0d", time_info.next_position, slot_number + 1));
         align_seen[int'(slot_number + 1) % SLOTS_KEPT] = time_info.next_align_request;
         hub_align_seen[int'(slot_number + 1) % SLOTS_KEPT] = time_info.next_hub_align;
         management_seen[int'(slot_number + 1) % SLOTS_KEPT] = time_info.next_management;
@@ -334,8 +334,6 @@ module tb_time_base;
                                      && !is_merged(slot_number + 1)), "free slot for triggers");
 
       // Numbering restart at tick 2 of slot O + 3
-      if (dut.epoch_accept)
-        last_accept_slot = slot_number;
       if (epoch_restart) begin
         restarts++;
         restart_slot = slot_number;

@@ -383,6 +383,12 @@ module tb_hub;
   longint      expected_one_way_ps[N];
   event        reference_tick;
 
+  // Merged frames of one watched epoch, per port and group
+  longint      watched_epoch = -1;
+  bit          watched_seen[N][2];
+  logic [7:0]  watched_mask[N][2];
+  logic [47:0] watched_payload[N][2];
+
   // Links
   for (genvar i = 0; i < N; i++) begin : link
     wire fclk_far;
@@ -441,6 +447,14 @@ module tb_hub;
       if (hub_out.last_frame.flags == 8'h00 && hub_out.last_frame.type_byte[6:0] == HT_PING) ping_count[i]++;
       if (hub_out.last_frame.flags == 8'h00 && hub_out.last_frame.type_byte[6:0] == HT_RETURN_DELAY)
         return_delay_count[i]++;
+      if (hub_out.last_frame.flags == 8'h00 && longint'(hub_out.last_frame.timestamp[39:0]) == watched_epoch
+          && (hub_out.last_frame.type_byte[6:0] == HT_MERGED || hub_out.last_frame.type_byte[6:0] == HT_MERGED_GROUP2))
+      begin
+        automatic int group = int'(hub_out.last_frame.type_byte[6:0] == HT_MERGED_GROUP2);
+        watched_seen[i][group] = 1;
+        watched_mask[i][group] = hub_out.last_frame.timestamp[47:40];
+        watched_payload[i][group] = hub_out.last_frame.payload;
+      end
     end
 
     always @(hub_in.frame_event)
@@ -3856,6 +3870,163 @@ module tb_hub;
   endtask
   // ======== End of second result group ========
 
+  // ======== Results enable after results off ========
+  // The slot and tick in which the time base took the last results enable
+`ifndef HUB_NETLIST
+  longint enable_slot = -1;
+  int     enable_tick = -1;
+
+  always @(posedge dut.timing.results_enable) begin
+    enable_slot = longint'(dut.timing.slot);
+    enable_tick = int'(dut.timing.slot_tick);
+  end
+`endif
+
+  // Crate 0 takes one bit of each crate in its first eight lanes of each
+  // group and 0 in the others
+  logic [8:0] enable_selects[2][48];
+
+  task automatic write_crate0_selects();
+    for (int g = 0; g < 2; g++) begin
+      phy.batch_clear();
+      for (int j = 0; j < 48; j++) begin
+        enable_selects[g][j] = j >= N ? 9'd511 : g == 0 ? 9'(j * 48 + 47 - j) : 9'(j * 48 + (j * 11 + 5) % 48);
+        phy.batch_add(8'h02, 16'(32'h1000 + 32'h400 * g + j), 32'(enable_selects[g][j]));
+      end
+      if (g == 1) phy.batch_add(8'h02, 16'h0015, 32'hFF);
+      phy.batch_run();
+    end
+  endtask
+
+  // ABSENT_COUNT and EARLY_COUNT of every crate, then G2_ABSENT_COUNT and
+  // G2_EARLY_COUNT
+  task automatic read_loss_counters(output logic [31:0] values[2 * N + 2]);
+    phy.batch_clear();
+    for (int i = 0; i < N; i++) begin
+      phy.batch_add(8'h01, 16'(16'h0018 + i), 0);
+      phy.batch_add(8'h01, 16'(16'h0030 + i), 0);
+    end
+    phy.batch_add(8'h01, 16'h0039, 0);
+    phy.batch_add(8'h01, 16'h003C, 0);
+    phy.batch_run();
+    for (int k = 0; k < 2 * N + 2; k++) values[k] = phy.batch_data[k];
+  endtask
+
+  // Write CONTROL in slot n0 + 5 of epoch e0 and check the merged frames
+  // of e0 + 1, the first epoch whose results the crates return. Each
+  // crate's key 0x03 goes out a few slots after the write, well before
+  // frame n0 + E.
+  longint enable_latency_ps;
+
+  task automatic enable_and_check(logic [31:0] control, longint e0, string when);
+    longint n0;
+    longint e1;
+    longint n1;
+    logic [31:0] losses_before[2 * N + 2];
+    logic [31:0] losses_after[2 * N + 2];
+    logic [47:0] care;
+    logic [47:0] expected;
+    bit group2;
+    group2 = control[2];
+    n0 = reference.result_frame(e0);
+    e1 = e0 + 1;
+    n1 = reference.result_frame(e1);
+    read_loss_counters(losses_before);
+    if (reference.current_slot() > n0)
+      fail($sformatf("%s: epoch %0d result frame %0d already past before the write", when, e0, n0));
+    while ($time < reference.slot_start(n0 + 5) + SLOT_PS / 2 - enable_latency_ps) #(1000);
+    for (int i = 0; i < N; i++) watched_seen[i] = '{0, 0};
+    watched_epoch = e1;
+    reference.enable_merge_checks(e1);
+    reference.set_group2(group2, e1, e1);
+    write(16'h0003, control);
+`ifndef HUB_NETLIST
+    $display("%0t INFO %s: CONTROL %0h taken in slot %0d tick %0d, n0 + %0d for epoch %0d", $time, when, control,
+             enable_slot, enable_tick, enable_slot - n0, e0);
+    if (enable_slot < n0 + 5 || enable_slot > n0 + 8)
+      fail($sformatf("%s: CONTROL taken in slot %0d, not in n0 + 5 to n0 + 8 of epoch %0d", when, enable_slot, e0));
+`endif
+    while (reference.current_slot() < n1 + 8) #(SLOT_PS);
+
+    // Merged frames of e1 on every port, with crate 0's subscribed bits
+    for (int g = 0; g < (group2 ? 2 : 1); g++) begin
+      string masks;
+      bit masks_right;
+      masks = "";
+      masks_right = 1;
+      for (int i = 0; i < N; i++) begin
+        masks = {masks, watched_seen[i][g] ? $sformatf(" %02h", watched_mask[i][g]) : " --"};
+        if (!watched_seen[i][g] || watched_mask[i][g] != 8'hFF) masks_right = 0;
+      end
+      $display("%0t INFO %s: masks of group %0d for epoch %0d on crates 0 to 7:%s", $time, when, g + 1, e1, masks);
+      if (!masks_right)
+        fail($sformatf("%s: merged frames of group %0d for epoch %0d carry masks%s on crates 0 to 7, expected ff on each",
+                       when, g + 1, e1, masks));
+      expected = reference.expected_payload(enable_selects[g], e1, g, 8'hFF, 8'h00, care);
+      if (!watched_seen[0][g] || care != 48'hFFFF_FFFF_FFFF || watched_payload[0][g] != expected)
+        fail($sformatf("%s: crate 0 merged frame of group %0d for epoch %0d carries %012h, expected %012h (known bits %012h)",
+                       when, g + 1, e1, watched_payload[0][g], expected, care));
+    end
+    watched_epoch = -1;
+
+    // No result counted early, no source counted absent
+    read_loss_counters(losses_after);
+    for (int k = 0; k < 2; k++) begin
+      string names[2] = '{"ABSENT_COUNT", "EARLY_COUNT"};
+      string growth;
+      bit grown;
+      growth = "";
+      grown = 0;
+      for (int i = 0; i < N; i++) begin
+        growth = {growth, $sformatf(" %0d", losses_after[2 * i + k] - losses_before[2 * i + k])};
+        if (losses_after[2 * i + k] != losses_before[2 * i + k]) grown = 1;
+      end
+      if (grown)
+        fail($sformatf("%s: %s grew by%s on crates 0 to 7, expected 0", when, names[k], growth));
+    end
+    if (losses_after[2 * N] != losses_before[2 * N])
+      fail($sformatf("%s: G2_ABSENT_COUNT grew by %0d", when, losses_after[2 * N] - losses_before[2 * N]));
+    if (losses_after[2 * N + 1] != losses_before[2 * N + 1])
+      fail($sformatf("%s: G2_EARLY_COUNT grew by %0d", when, losses_after[2 * N + 1] - losses_before[2 * N + 1]));
+  endtask
+
+  // Results enabled after results have been off since the time base
+  // started, at E = 16 from an origin taken while the links train, and
+  // enabled again after more than 7 epochs off
+  task automatic test_results_enable();
+    logic [31:0] first_control;
+    logic [31:0] second_control;
+    longint e0;
+    first_control = 32'(plusarg_long("first_control", 2));
+    second_control = 32'(plusarg_long("second_control", 6));
+    // A one-write datagram reaches the time base about 2,064 ns after it
+    // is sent, so it is sent that long before the middle of slot n0 + 5
+    enable_latency_ps = plusarg_long("enable_latency_ps", 2_064_000);
+    reach_hub();
+    write(16'h0004, 32'(epoch_length_setting));
+    write_asymmetries();
+    write_crate0_selects();
+    wait_links_up(8'hFF);
+    go_live();
+    while (reference.epoch_length != longint'(epoch_length_setting) || reference.current_epoch() < 0) #(SLOT_PS);
+    phy.batch_clear();
+    phy.batch_add(8'h02, 16'h0010, 32'(reference.current_epoch() + 1));
+    phy.batch_add(8'h02, 16'h0011, 0);
+    phy.batch_add(8'h02, 16'h0012, 1);
+    phy.batch_run();
+
+    e0 = reference.current_epoch() + 1;
+    if (e0 < 10) e0 = 10;
+    enable_and_check(first_control, e0, "first enable");
+
+    // Off for more than 7 epochs past the last release
+    reference.merge_checks = 0;
+    write(16'h0003, 0);
+    e0 = reference.current_epoch() + 8;
+    enable_and_check(second_control, e0, "enable after 8 epochs off");
+  endtask
+  // ======== End of results enable ========
+
   // Run and verdict
   initial begin
     #2;
@@ -3890,6 +4061,7 @@ module tb_hub;
       "group2_link_drop": test_group2_link_drop();
       "group2_drift": test_group2_drift();
       "group2_full_rate": test_group2_full_rate();
+      "results_enable": test_results_enable();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

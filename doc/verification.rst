@@ -693,6 +693,18 @@ from the same source index space, over the group-2 results.
        of bit 2 while results are enabled, which must leave it unchanged
        at the pins and in every crate
      -
+   * - ``results_enable``
+     - Writes ``EPOCH_LENGTH`` 16 while the links train, with results off
+       since the time base started, and ``CONTROL`` so that it is taken in
+       slot ``n0 + 5`` of epoch 10 (``n0`` its group-1 result frame). Every
+       port's merged frame 0x04 of epoch 11 must mark all eight sources
+       present, crate 0's payload must carry the bits its selects take
+       from each crate, and no ``ABSENT_COUNT`` or ``EARLY_COUNT`` may
+       grow. Results are then off for 8 epochs and enabled again in the
+       same way, with the 0x09 frames and ``G2_ABSENT_COUNT`` and
+       ``G2_EARLY_COUNT`` checked too when group 2 is on. CI enables
+       ``CONTROL`` 0x2 and then 0x6, a release also 0x6 and then 0x2.
+     -
    * - ``group2_resets``
      - A ``clk_sys`` reset alone and a ``clk_link`` reset alone between the
        two releases of an epoch, with a register access in the first cycle
@@ -1776,6 +1788,35 @@ changed host port. On ``rtl/`` it fails: the operation after the 100-cycle
 access is issued at the time-out, takes the late answer as its own and
 returns ``0x5107A115`` for register 0x24, and accesses are issued while an
 answer is owed.
+
+Unknown opcodes
+---------------
+
+``sim/unit/host_port/tb_host_port.sv`` sends one datagram with the
+opcodes 0x81, 0x82, 0xC1, 0xC2, 0x41 and 0xFF, each addressing a mapped
+register. Every reply record must have opcode bits 7 and 6 clear and the
+request's data, the register bus model must see no access, and the
+addressed registers must read back unchanged. Bits 5 to 0 of such a reply
+are left open by the interface and are not compared, and the FCS is
+checked against the bytes received.
+
+Return-delay frames after an epoch-length accept
+------------------------------------------------
+
+``sim/unit/top/tb_return_delay.sv`` runs ``time_base`` with one crate
+port's ``link_transmitter`` and decodes the transmitter's line by slot.
+Results stay off. ``EPOCH_LENGTH`` goes from 8 to 6 at tick 15 of slot
+155 (new origin 256), and a return-delay frame sent in slot 158 must name
+``F = 163`` with the align request on frames 162 and 163. Then 24 accepts
+of lengths 4 to 9, at 24 different ticks and 68 to 126 slots before
+their new origins, each have a return-delay frame in every free slot from
+two before to eight after the accept. Each frame must name the
+first ``F`` from ``s + 3`` whose position is not 0, 1 or 2 under the length
+and origin in force at its decision. The frame decided in the slot of an
+accept is left out, because the specification does not say which
+numbering it follows. ``+plant=f_rule`` allows position 2 and must fail.
+``tb_time_base`` checks ``next_position`` at every slot end, those just
+after an accept included.
 
 Link monitor bursts
 -------------------

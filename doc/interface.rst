@@ -146,9 +146,9 @@ request's source MAC address and UDP port, from port 20564, with DF set, TTL
 to add the RGMII clock delays in both directions.
 
 Operations are carried out in order. An unknown opcode is not carried out, so
-its reply has bit 7 clear and echoes the data. A datagram with a wrong magic,
-a count of 0 or over 64, or a length that does not match ``8 + 8 n`` is
-dropped without reply and counted.
+its reply has bit 7 and bit 6 clear and echoes the data. A datagram with a
+wrong magic, a count of 0 or over 64, or a length that does not match
+``8 + 8 n`` is dropped without reply and counted.
 
 Time-outs and late answers
 --------------------------

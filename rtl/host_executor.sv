@@ -241,7 +241,7 @@ module host_executor
         end
 
         ISSUE: begin
-          result_opcode <= operation[0];
+          result_opcode <= operation[0] & ~(FLAG_DONE | FLAG_UNMAPPED);
           result_data   <= {operation[4], operation[5], operation[6], operation[7]};
           reg_write     <= operation[0] == OPCODE_WRITE;
           reg_addr      <= {operation[2], operation[3]};

@@ -109,6 +109,7 @@ module clock_reset #(
   // high by that cut can end when the port changes hands, and the reload
   // of the next pass removes the stray step.
   logic       null_permit = 1'b0;
+  logic       null_request = 1'b0;
   logic       parent_owns_port;
   logic [1:0] main_phase_select;
   logic       main_phase_direction;
@@ -300,6 +301,7 @@ module clock_reset #(
         corrected_seq <= 1'b0;
         fault_seq <= 1'b0;
         null_permit <= 1'b0;
+        null_request <= 1'b0;
         phase_select <= seq_count[15:4] == '0 ? seq_count[3:2] : 2'b00;
         if (seq_count[15:4] == '0 && seq_count[1:0] == 2'd1)
           phase_load <= 1'b1;
@@ -336,6 +338,7 @@ module clock_reset #(
         if (sample_good && good_count == 7'(CHECK_GOOD_SAMPLES - 1)) begin
           corrected_seq <= second_check;
           seq_count <= '0;
+          null_request <= parent_lock_seq[1];
           seq_state <= seq_state_t'(parent_lock_seq[1] ? SEQ_PARENT : SEQ_SYS);
         end else if (seq_count == 16'(CHECK_CYCLES - 1)) begin
           seq_count <= '0;
@@ -384,6 +387,7 @@ module clock_reset #(
         null_permit <= 1'b1;
         if (null_done_sync[1] || seq_count == 16'(PARENT_NULL_CYCLES - 1)) begin
           seq_count <= '0;
+          null_request <= 1'b0;
           seq_state <= SEQ_SYS;
         end
       end
@@ -417,6 +421,7 @@ module clock_reset #(
     if (seq_state != SEQ_LOCK && !lock_sync[1]) begin
       main_restart <= 1'b1;
       null_permit <= 1'b0;
+      null_request <= 1'b0;
       seq_count <= '0;
       seq_state <= SEQ_LOCK;
       eclk_stop <= 1'b1;
@@ -449,7 +454,10 @@ module clock_reset #(
     parent_lock_seq <= {parent_lock_seq[0], parent_pll_lock};
   end
 
-  assign parent_null_request = seq_state == SEQ_PARENT;
+  // The request is a flop of its own, high exactly while the sequencer is
+  // in step 5. A decode of seq_state could glitch on a change of several
+  // state bits, and parent_clocks samples it in clk_link.
+  assign parent_null_request = null_request;
 
   // Tick parity detector
   // sys_toggle changes at every clk_sys edge and sys_sample takes it at

@@ -192,6 +192,13 @@ module hub_top
   always_ff @(posedge clk_link)
     cleaner_select <= parent_present;
 
+  // phase_stable is the inverse of a parent_clocks flop, so it is taken
+  // into a flop of its own before the clock registers synchronize it
+  logic parent_phase_stable_level;
+
+  always_ff @(posedge clk_link)
+    parent_phase_stable_level <= parent_phase_stable;
+
   // Time base
   time_info_t  time_info;
   port_time_t  port_time;
@@ -850,7 +857,7 @@ module hub_top
       .parent_present(parent_present),
       .cleaner_select(cleaner_select),
       .nulled(parent_nulled),
-      .phase_stable(parent_phase_stable)
+      .phase_stable(parent_phase_stable_level)
   );
 
   // Registers

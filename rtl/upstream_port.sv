@@ -301,9 +301,16 @@ module upstream_port
   /* verilator lint_on PINCONNECTEMPTY */
 
   // The enable level is taken again at every even tick, so that a clk_link
-  // reset alone picks up the register's value at once
+  // reset alone picks up the register's value at once. The strobe is a flop
+  // rather than the inverse of rst_sys, because the crossing takes it from
+  // the route alone.
+  logic enable_valid_sys;
+
+  always_ff @(posedge clk_sys)
+    enable_valid_sys <= !rst_sys;
+
   sys_to_link #(.W(1)) enable_crossing (
-    .valid_sys(!rst_sys), .data_sys(enable_sys), .clk_link, .rst_link,
+    .valid_sys(enable_valid_sys), .data_sys(enable_sys), .clk_link, .rst_link,
     .tick_parity(tick_parity[2]), .valid_link(enable_valid_link), .data_link(enable_link)
   );
 

@@ -548,23 +548,24 @@ capturing clock, so that the latency stays within three cycles. The path
 between the two flops is in one domain and nextpnr times it.
 
 Every synchronizer and every ``sys_to_link`` capture takes its input
-straight from a flop of the launching clock, because a decode of several
-bits can glitch when they change together, and the capturing edge may take
-the glitch. The start-up sequencer's null request is a ``clk_sys`` flop
-that is set and cleared on the same edge as the sequencer enters and leaves
-step 5, so ``parent_clocks`` sees the request with the same timing as the
-state itself. The null permit is a ``clk_sys`` flop that rises a cycle
-after the sequencer enters step 5 and falls on the edge at which it takes
-the phase port back. ``hub_top`` copies the parent phase-stable level, the
-inverse of a ``parent_clocks`` flop, into a ``clk_link`` flop before the
-clock registers take it, so ``CLOCK_STATUS`` bit 10 follows it a tick
-later. The upstream port's enable strobe is a ``clk_sys`` flop that follows
-``rst_sys`` a cycle later, so after a ``clk_sys`` reset the link side first
-takes the enable register one ``clk_sys`` cycle later. The set of the
-``rst_link`` flops is the one exception. It is ``link_hold`` or the loss of
-main PLL lock, so that the loss sets ``rst_link`` at once. Only one of the
-two terms changes at a time, because ``link_hold`` falls only in start-up
-step 6, long after the lock has returned, so the set cannot glitch.
+straight from a flop of the launching clock, a pin or a PLL's lock output,
+because a decode of several bits can glitch when they change together, and
+the capturing edge may take the glitch. The start-up sequencer's null
+request is a ``clk_sys`` flop that is set and cleared on the same edge as
+the sequencer enters and leaves step 5, so ``parent_clocks`` sees the
+request with the same timing as the state itself. The null permit is a
+``clk_sys`` flop that rises a cycle after the sequencer enters step 5 and
+falls on the edge at which it takes the phase port back. ``hub_top`` copies
+the parent phase-stable level, the inverse of a ``parent_clocks`` flop,
+into a ``clk_link`` flop before the clock registers take it, so
+``CLOCK_STATUS`` bit 10 follows it a tick later. The upstream port's enable
+strobe is a ``clk_sys`` flop that follows ``rst_sys`` a cycle later, so
+after a ``clk_sys`` reset the link side first takes the enable register one
+``clk_sys`` cycle later. The set of the ``rst_link`` flops is the one
+exception. It is ``link_hold`` or the loss of main PLL lock, so that the
+loss sets ``rst_link`` at once. Only one of the two terms changes at a
+time, because ``link_hold`` falls only in start-up step 6, long after the
+lock has returned, so the set cannot glitch.
 
 Hold
 ----

@@ -172,12 +172,14 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - 1
      - One-tick pulse as a new offset comes in, so that every trained port
        sends a fresh sync
-   * - ``release_valid``, ``release_group``, ``release_epoch``
-     - 1, 1, 40
+   * - ``release_valid``, ``release_group``, ``release_live``,
+       ``release_epoch``
+     - 1, 1, 1, 40
      - One-cycle strobe at tick 30 of slot ``n + 3`` (group 1) and of slot
        ``n + 4`` (group 2) when crate frame ``n`` was a group-1 result
-       frame, with its group and epoch. Group 1 only while results are
-       enabled, group 2 only while results and group 2 are both enabled
+       frame, with its group and epoch, whatever the enables.
+       ``release_live`` is set while results are enabled, and for group 2
+       while group 2 is enabled as well
    * - ``epoch_restart``
      - 1
      - One-cycle strobe at tick 2 of slot ``O + 3`` after every new origin
@@ -835,13 +837,14 @@ Merge engine
      - in
      - 1, 1, 48, 48
      - Results after ``link_to_sys``
-   * - ``release_valid``, ``release_group``, ``release_epoch``,
-       ``epoch_restart``
+   * - ``release_valid``, ``release_group``, ``release_live``,
+       ``release_epoch``, ``epoch_restart``
      - in
-     - 1, 1, 40, 1
+     - 1, 1, 1, 40, 1
      - Release and restart strobes after ``link_to_sys``. A release follows
        the results of its slot by at least two ``clk_sys`` cycles, and the
-       group-2 release of an epoch follows its group-1 release by 20
+       group-2 release of an epoch follows its group-1 release by 20. A
+       release that is not live only moves its group's window
    * - ``merged_valid``, ``merged_group``, ``merged_send[8]``,
        ``merged_frame[8]``
      - out

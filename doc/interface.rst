@@ -271,7 +271,7 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0008
      - ``RELEASED_EPOCH``
      - RO
-     - Bits 31 to 0 of the last epoch released in group 1
+     - Bits 31 to 0 of the epoch of the last live group-1 release
 
 .. list-table:: Merge registers
    :header-rows: 1
@@ -330,7 +330,7 @@ are cleared by ``CONTROL.clear_counters``.
    * - 0x0038
      - ``RELEASE_COUNT``
      - RO
-     - Epochs released in group 1
+     - Live group-1 releases
    * - 0x0039
      - ``G2_ABSENT_COUNT``
      - RO

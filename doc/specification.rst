@@ -565,15 +565,19 @@ in the group's window, and epoch ``e`` of group ``g`` uses entry
 ``{g, e mod 8}``. Each group has its own window, which starts at the group's
 next epoch to release. The time base sends the group-1 release of epoch
 ``e`` at tick 30 of slot ``n + 3`` and its group-2 release at tick 30 of
-slot ``n + 4``, 20 ``clk_sys`` cycles later. The release cycle is the
-``clk_sys`` cycle in which a release strobe reaches the merge engine.
-Results and the strobe pass the same input register, so "the same cycle"
-below means the same cycle at the merge engine's ports. In the cycle after
-the strobe the engine reads every crate's entry for ``e`` in the released
-group, empties it, moves that group's window and, for group 1 only, swaps
-the subscription banks if a commit is due. We checked the rules below with
-the Murphi models in ``model/``, and each of them was needed to stop a
-counterexample. What the models leave out is recorded with their run.
+slot ``n + 4``, 20 ``clk_sys`` cycles later, for every epoch whether
+results are enabled or not. A release is live when results are enabled
+at its tick, and for group 2 when group 2 is enabled as well. Otherwise it
+is silent, which means that it moves its group's window and empties the
+entries under the rules below but builds no merged frame. The release
+cycle is the ``clk_sys`` cycle in which a release strobe reaches the merge
+engine. Results and the strobe pass the same input register, so "the same
+cycle" below means the same cycle at the merge engine's ports. In the cycle
+after the strobe the engine reads every crate's entry for ``e`` in the
+released group, empties it, moves that group's window and, for a live
+group-1 release only, swaps the subscription banks if a commit is due.
+We checked the rules below with the Murphi models in ``model/``, and each
+of them was needed to stop a counterexample. What the models leave out is recorded with their run.
 
 .. list-table::
    :header-rows: 1
@@ -599,23 +603,29 @@ counterexample. What the models leave out is recorded with their run.
        release, or 8 or more ahead of it)
      - Every entry of the group is emptied and the merged frame has every
        source absent
-   * - A release of one group without the other's (results enabled or
-       disabled between the two ticks of an epoch)
-     - Each group follows its own releases. A group-2 release whose
-       group-1 release was not seen is merged from its own window, and its
-       selects and send bits come from the active bank. A group whose
-       release was left out lags one epoch, and its next release empties
-       the skipped entries under the rule above
+   * - Silent release
+     - Empties the group's entries and moves its window like a live
+       release, but makes no merged frame, counts no absent source and
+       never swaps the banks. ``RELEASE_COUNT`` and ``RELEASED_EPOCH``
+       follow live group-1 releases only. Both windows are therefore in
+       step with the epoch numbering whenever results come on, and the
+       first results after an enable are judged against the epoch that
+       is due
+   * - Results enabled or disabled between the two releases of an epoch
+     - One release of the epoch is live and the other silent. A live
+       group-2 release after a silent group-1 release is merged from its
+       own window, and its selects and send bits come from the active bank
    * - After a ``clk_sys`` reset
      - The engine is not yet in step. Each group drops its results without
-       counting them until its own first release, which has every source
-       absent (and counted absent, in ``G2_ABSENT_COUNT`` too for group 2)
-       and makes the epoch after it the next to release in that group. A
-       pending commit is dropped and the active bank is kept. With a reset
-       between the two releases of epoch ``e``, the group-2 release of
-       ``e`` and the group-1 release of ``e + 1`` have every source
-       absent, both groups are in step again from the group-2 release of
-       ``e + 1``, and the group-2 frames of ``e`` use the bank that its
+       counting them until its own first release, which makes the epoch
+       after it the next to release in that group. If that release is
+       live, it has every source absent (and counted absent, in
+       ``G2_ABSENT_COUNT`` too for group 2). A pending commit is dropped
+       and the active bank is kept. With a reset between the two releases
+       of epoch ``e``, the live group-2 release of ``e`` and the live
+       group-1 release of ``e + 1`` have every source absent, both groups
+       are in step again from the group-2 release of ``e + 1``, and the
+       group-2 frames of ``e`` use the bank that its
        group-1 release chose. A reset that cuts the swap cycle loses the
        swap together with the group-1 frames of that release, so no epoch
        is merged from two banks. A restart strobe that arrives during the
@@ -2152,8 +2162,9 @@ the right parity.
        a new origin. A retrain request is not
        repeated, because its toggle is not reset. Merged slots carry idle
        frames
-     - Reset. It drops results until the first release, which carries
-       every source absent, as the reorder and release rules state. The
+     - Reset. It drops results until the first release of each group,
+       which puts that group back in step and, if live, carries every
+       source absent, as the reorder and release rules state. The
        subscription tables and the active bank are kept
    * - ``clk_rgmii_rx``
      - Unaffected

@@ -754,15 +754,15 @@ Extended Murphi models
 Both Murphi models gain the group dimension, at two crates, two groups, two
 reorder entries per crate and group, and epoch numbers modulo four.
 ``model/group_messages.m`` works at the level of messages. The time base
-sends the group-1 release of each epoch and then its group-2 release, and
-either can be left out, as happens when results are switched between the
-two ticks. A ``clk_sys`` reset of the merge engine can come at any point,
+sends the group-1 release of each epoch and then its group-2 release, each
+of them live or silent as results are enabled or disabled at its tick, and
+the host switches results at any point between releases. A ``clk_sys`` reset of the merge engine can come at any point,
 the pending commit is lost with it and the active bank survives.
 ``model/group_pipeline.m`` follows the release pipeline cycle by cycle,
 cut to the input register and the three stages that touch shared state
 (entry read and clear, window move and bank swap, and the two crossbar
 reads of the frame's group), with host shadow writes and commits in any
-cycle and a ``clk_sys`` reset in any cycle. Each rule that a model made us
+cycle, any release live or silent, and a ``clk_sys`` reset in any cycle. Each rule that a model made us
 adopt has a switch, and turning it off brings back its counterexample.
 
 Each model states on its first line what it leaves out. Both leave out the
@@ -770,18 +770,20 @@ counters and use one payload value, so data is checked by the group and
 epoch of the entry that is merged, and more than two crates. The message
 model also leaves out link drops (a lost result and a silent crate cover
 them), the commit epoch (the next release that may swap takes a commit),
-changes of the group-2 enable (they only remove group-2 releases and
-results) and more than one left-out release in a row per group, which
-would alias epochs modulo four. The pipeline model leaves out the scan
+changes of the group-2 enable (they only make group-2 releases silent and
+stop group-2 results, which results disabled already cover). The pipeline model leaves out the scan
 steps after the first two, a register write and a result in one cycle
 (they touch no common state), more than one select per group, a restart
 into a busy pipeline (results are disabled around a restart) and results
 in the cycle after a restart strobe (the time base keeps four slots before
 the first result of the new numbering).
 
-With every rule on, both models pass on three threads: ``group_messages``
-in 184 s (6,916,352 states, crates taken as a symmetric scalarset) and
-``group_pipeline`` in 119 s (2,065,320 states). Each rule
+With every rule on, both models pass on two threads: ``group_messages``
+in 139 s (3,878,968 states, crates taken as a symmetric scalarset) and
+``group_pipeline`` in 277 s (2,283,816 states), which is close to the
+300 s limit. In the pipeline model a result never enters in the same cycle
+as a silent release, because stage A treats a silent release exactly as a
+live one. Each rule
 switched off gives a counterexample, listed below with the case of
 ``sim/unit/merge_engine/release_cases.sh`` that is to repeat it.
 
@@ -812,6 +814,13 @@ switched off gives a counterexample, listed below with the case of
      - A copy of the group-1 bank, cleared by a ``clk_sys`` reset between
        the releases, sends the group-2 frame of 0 from the old bank
      - ``reset_between_1``, 2, 3, 8, 14 and 17, each with a register read in the first cycle after the reset
+   * - Silent releases
+     - The time base sends no release while results are disabled. In the
+       message model the window stays behind the time base at once. In the
+       pipeline model a silent group-1 release of 0 is missing, and an
+       on-time group-1 result for 2 is judged two ahead of the stale window
+       and dropped as early
+     - None yet
 
 The rules of the first release (read before write, write over clear, the
 window moving in the release cycle, arming in the swap cycle, the bank

@@ -1,12 +1,12 @@
--- Epoch reorder and release with two result groups, message level. Leaves out counters, payload values, link drops, commit epochs, group-2 enable changes and two left-out releases in a row.
+-- Epoch reorder and release with two result groups, message level. Leaves out counters, payload values, link drops, commit epochs and group-2 enable changes.
 
 -- Two crates, two groups, two reorder entries per crate and group, epoch
--- numbers modulo four. The time base sends the group-1 release of an epoch
--- and then its group-2 release, and either one can be missing (results
--- disabled or enabled between the two ticks). One missing release in a row
--- per group is tried, because more would alias epochs modulo four, where the
--- RTL's 40-bit numbers do not. Group 2 stays enabled, which only drops its
--- releases and results and is not modelled.
+-- numbers modulo four. The time base sends the group-1 release of every
+-- epoch and then its group-2 release. A release sent while results are
+-- disabled is silent: it moves its group's window like any other, but
+-- merges nothing and swaps no bank. Group 2 stays enabled. Switching it
+-- off only makes its releases silent and stops its results, which results
+-- disabled already cover.
 
 const
   CRATES: 2;
@@ -30,6 +30,9 @@ const
   -- A group-2 release reads the active bank rather than a copy that the
   -- group-1 release made, which a clk_sys reset would clear
   FIX_ACTIVE_BANK: 1;
+  -- Releases are sent while results are disabled too, as silent ones, so
+  -- both windows are in step when results come on
+  FIX_SILENT_RELEASE: 1;
 
 type
   crate_t: scalarset(CRATES);
@@ -53,6 +56,7 @@ type
     kind: control_kind_t;
     group: group_t;
     epoch: epoch_t;
+    live: boolean;
   end;
 
   entry_t: record
@@ -85,14 +89,12 @@ var
   group1_bank: bank_t;
   commit_pending: boolean;
 
-  -- reference: first accepted payload per crate, group and epoch, the
-  -- bank of the last group-1 frame, and a group whose last release the
-  -- time base left out
+  -- reference: first accepted payload per crate, group and epoch, and the
+  -- bank of the last group-1 frame
   expected: array [crate_t] of array [group_t] of array [epoch_t] of payload_t;
   expected_valid: array [crate_t] of array [group_t] of array [epoch_t] of boolean;
   frame_valid: boolean;
   frame_bank: bank_t;
-  lagging: array [group_t] of boolean;
 
 function ahead(e: epoch_t; base: epoch_t): epoch_t;
 begin
@@ -203,7 +205,6 @@ begin
   for g: group_t do
     synced[g] := true;
     next_epoch[g] := 0;
-    lagging[g] := false;
     forget_group(g);
   endfor;
   for c: crate_t do
@@ -249,7 +250,8 @@ endruleset;
 
 -- Results in flight reach the merge engine within one epoch, so a release
 -- waits while a result that is already one epoch late is still in flight.
--- The group-1 release of an epoch comes first, then its group-2 release.
+-- The group-1 release of an epoch comes first, then its group-2 release,
+-- each live only while results are enabled.
 procedure time_step();
 begin
   if time_group = GROUPS - 1 then
@@ -267,17 +269,8 @@ begin
   control.kind := RELEASE;
   control.group := time_group;
   control.epoch := time_next;
+  control.live := results_enabled;
   control_full := true;
-  time_step();
-end;
-
--- Results enabled or disabled between the two release ticks of an epoch
-rule "time base leaves a release out"
-  !control_full & !in_flight_late(time_next) & !lagging[time_group]
-==>
-begin
-  lagging[time_group] := true;
-  forget_frame();
   time_step();
 end;
 
@@ -298,6 +291,7 @@ begin
   control.kind := RESTART;
   undefine control.group;
   undefine control.epoch;
+  undefine control.live;
   control_full := true;
   time_next := 0;
   time_group := 0;
@@ -392,7 +386,7 @@ ruleset c: crate_t do
 
       -- A result of either group that comes before its own release, while
       -- the engine is in step with the time base, must be taken.
-      if !control_full & !lagging[g]
+      if !control_full
          & ((time_group <= g & r.epoch = time_next)
             | ahead(r.epoch, time_next) = 1) then
         assert expected_valid[c][g][r.epoch] "result dropped before its release";
@@ -419,11 +413,8 @@ begin
 
   if merge_state = IN_RESET then
     -- dropped at the port, so no group-1 frame for this epoch
-    if control.kind = RELEASE then
-      lagging[control.group] := false;
-      if control.group = 0 then
-        forget_frame();
-      endif;
+    if control.kind = RELEASE & control.group = 0 then
+      forget_frame();
     endif;
   elsif control.kind = RESTART then
     assert !results_enabled "epoch numbering restarted with results enabled";
@@ -436,14 +427,18 @@ begin
     for k: group_t do
       next_epoch[k] := 0;
       synced[k] := true;
-      lagging[k] := false;
     endfor;
+  elsif !control.live & FIX_SILENT_RELEASE = 0 then
+    -- never sent
+    if control.group = 0 then
+      forget_frame();
+    endif;
   else
     e := control.epoch;
     g := control.group;
 
-    -- Bank. Only a group-1 release can swap.
-    if (g = 0 | FIX_GROUP1_SWAP = 0) & commit_pending then
+    -- Bank. Only a live group-1 release can swap.
+    if (g = 0 | FIX_GROUP1_SWAP = 0) & control.live & commit_pending then
       active := 1 - active;
       commit_pending := false;
     endif;
@@ -453,13 +448,17 @@ begin
       bank := group1_bank;
     endif;
     if g = 0 then
-      if FIX_ACTIVE_BANK = 0 then
+      if FIX_ACTIVE_BANK = 0 & control.live then
         group1_bank := active;
       endif;
-      frame_valid := true;
-      frame_bank := bank;
+      if control.live then
+        frame_valid := true;
+        frame_bank := bank;
+      else
+        forget_frame();
+      endif;
     else
-      if frame_valid then
+      if frame_valid & control.live then
         assert frame_bank = bank "epoch merged from two banks across its groups";
       endif;
       forget_frame();
@@ -468,10 +467,10 @@ begin
     in_window := synced[g] & ahead(e, next_epoch[g]) < WINDOW;
     if !in_window then
       -- outside the window or not in step: empty the group, every source absent
-      assert !synced[g] | lagging[g] "release out of order";
+      assert !synced[g] "release out of order";
       empty_group(g);
     else
-      assert e = next_epoch[g] | lagging[g] "release out of order";
+      assert e = next_epoch[g] "release out of order";
 
       -- the released epoch and any skipped one before it leave the window
       for k: 0..WINDOW - 1 do
@@ -499,7 +498,6 @@ begin
     endif;
     set_next(g, (e + 1) % EPOCHS);
     synced[g] := true;
-    lagging[g] := false;
   endif;
   undefine control;
 end;
@@ -515,7 +513,7 @@ invariant "held entries lie in their group's window"
 invariant "merge engine follows the time base"
   merge_state != RUNNING | control_full
   | forall g: group_t do
-      !synced[g] | lagging[g]
+      !synced[g]
       | next_epoch[g] = (time_next + (time_group > g ? 1 : 0)) % EPOCHS
     endforall;
 

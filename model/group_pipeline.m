@@ -9,9 +9,10 @@
 --   A      entry read, entry clear, window move, bank swap
 --   B      crossbar reads the select of the frame's group
 --   C      crossbar reads it again, merged frame and send bit out
--- The time base sends the group-1 release of an epoch, then its group-2
--- release, and may leave either out (results enabled or disabled between
--- the two ticks), one in a row per group. Releases enter only an empty
+-- The time base sends the group-1 release of every epoch, then its group-2
+-- release. Either can be silent (sent while results are disabled), and a
+-- silent release moves its group's window in stage A and goes no further.
+-- Releases enter only an empty
 -- pipeline, as they are 20 cycles apart and the pipeline is 16 deep. A
 -- clk_sys reset can come in any cycle. Each FIX_ constant is a rule of the
 -- specification, and setting one to 0 brings back its counterexample.
@@ -47,6 +48,8 @@ const
   FIX_ACTIVE_BANK: 1;
   -- A restart empties both groups
   FIX_FLUSH_BOTH: 1;
+  -- Releases are sent while results are disabled too, as silent ones
+  FIX_SILENT_RELEASE: 1;
 
 type
   crate_t: 0..CRATES - 1;
@@ -68,6 +71,7 @@ type
   stage_t: record
     valid: boolean;
     restart: boolean;
+    live: boolean;
     group: group_t;
     epoch: epoch_t;
     swap: boolean;
@@ -82,7 +86,6 @@ var
   -- time base
   time_next: epoch_t;
   time_group: group_t;
-  lagging: array [group_t] of boolean;
 
   -- merge engine
   synced: array [group_t] of boolean;
@@ -167,7 +170,7 @@ begin
   endif;
 end;
 
-procedure clock(release: boolean; restart: boolean;
+procedure clock(release: boolean; live: boolean; restart: boolean;
                 has_result: boolean; source: crate_t; result_group: group_t;
                 result_epoch: epoch_t; result_payload: payload_t;
                 host: host_t);
@@ -187,16 +190,15 @@ var
   write: boolean;
   cleared: boolean;
   on_time: boolean;
+  seen: boolean;
   in_window: boolean;
   bank_read: bank_t;
   ending: boolean;
   base_epoch: epoch_t;
   base_group: group_t;
-  base_lagging: array [group_t] of boolean;
 begin
   base_epoch := time_next;
   base_group := time_group;
-  base_lagging := lagging;
   new_entry := entry;
   new_next := next_epoch;
   new_synced := synced;
@@ -218,13 +220,15 @@ begin
   if release then
     next_in.valid := true;
     next_in.restart := false;
+    next_in.live := live;
     next_in.group := time_group;
     next_in.epoch := time_next;
-    next_in.swap := (time_group = 0 | FIX_GROUP1_SWAP = 0)
+    next_in.swap := (time_group = 0 | FIX_GROUP1_SWAP = 0) & live
                     & commit_pending & ahead(time_next, commit_epoch) <= 1;
 
-    -- the first group-1 release at or above the commit epoch takes the new bank
-    if time_group = 0 & spec_pending & !spec_ending & ahead(time_next, spec_epoch) <= 1 then
+    -- the first live group-1 release at or above the commit epoch takes the
+    -- new bank
+    if time_group = 0 & live & spec_pending & !spec_ending & ahead(time_next, spec_epoch) <= 1 then
       spec_bank := 1 - spec_bank;
       spec_ending := true;
     endif;
@@ -232,19 +236,19 @@ begin
     if time_group = 0 then
       forget_frame();
     endif;
-    lagging[time_group] := false;
     time_step();
   elsif restart then
     next_in.valid := true;
     next_in.restart := true;
+    next_in.live := false;
     next_in.swap := false;
     time_next := 0;
     time_group := 0;
-    for h: group_t do
-      lagging[h] := false;
-    endfor;
     forget_frame();
   endif;
+
+  -- a release that the merge engine sees
+  seen := stage_in.valid & !stage_in.restart & (stage_in.live | FIX_SILENT_RELEASE = 1);
 
   -- stage A: restart
   if stage_in.valid & stage_in.restart then
@@ -267,8 +271,10 @@ begin
   endif;
 
   -- stage A: release read, clear, window, swap
-  if stage_in.valid & !stage_in.restart then
-    next_a := stage_in;
+  if seen then
+    if stage_in.live then
+      next_a := stage_in;
+    endif;
     g := stage_in.group;
     e := stage_in.epoch;
     in_window := synced[g] & ahead(e, next_epoch[g]) < WINDOW;
@@ -294,7 +300,8 @@ begin
       endfor;
       -- the released epoch itself is checked and forgotten at stage C
       for x: epoch_t do
-        if x != e & (!in_window | ahead(x, next_epoch[g]) < ahead(e, next_epoch[g])) then
+        if (x != e | !stage_in.live)
+           & (!in_window | ahead(x, next_epoch[g]) <= ahead(e, next_epoch[g])) then
           forget(c, g, x);
         endif;
       endfor;
@@ -306,7 +313,9 @@ begin
     endfor;
     new_synced[g] := true;
 
-    if stage_in.swap then
+    if !stage_in.live then
+      -- silent: no bank, no frame
+    elsif stage_in.swap then
       if FIX_BANK = 1 then
         new_active := 1 - active;
         next_a.bank := 1 - active;
@@ -321,14 +330,16 @@ begin
     else
       next_a.bank := active;
     endif;
-    if g = 0 & FIX_ACTIVE_BANK = 0 then
-      group1_bank := next_a.bank;
-    endif;
-    if g = 0 then
-      selected := subscription[stage_in.expected_bank][0];
-    else
-      selected := subscription[next_a.bank][1];
-      next_a.expected_bank := next_a.bank;
+    if stage_in.live then
+      if g = 0 & FIX_ACTIVE_BANK = 0 then
+        group1_bank := next_a.bank;
+      endif;
+      if g = 0 then
+        selected := subscription[stage_in.expected_bank][0];
+      else
+        selected := subscription[next_a.bank][1];
+        next_a.expected_bank := next_a.bank;
+      endif;
     endif;
   endif;
 
@@ -387,16 +398,16 @@ begin
     window_base := next_epoch[g];
     if stage_in.valid & stage_in.restart then
       window_base := 0;
-    elsif FIX_BYPASS = 1 & stage_in.valid & (stage_in.group = g | FIX_GROUP_WINDOW = 0) then
+    elsif FIX_BYPASS = 1 & seen & (stage_in.group = g | FIX_GROUP_WINDOW = 0) then
       window_base := (stage_in.epoch + 1) % EPOCHS;
     endif;
     write := synced[g] & ahead(result_epoch, window_base) < WINDOW;
-    if stage_in.valid & !stage_in.restart & stage_in.group = g then
+    if seen & stage_in.group = g then
       -- a release outside the window makes every result of its cycle early
       write := write & ahead(stage_in.epoch, next_epoch[g]) < WINDOW;
     endif;
     k := result_epoch % WINDOW;
-    cleared := stage_in.valid & !stage_in.restart
+    cleared := seen
                & (stage_in.group = g | FIX_GROUP_CLEAR = 0)
                & new_entry[source][g][k].held != entry[source][g][k].held;
 
@@ -428,7 +439,7 @@ begin
     -- A result that comes before its own release, while the engine is in
     -- step with the time base, is taken
     on_time := (base_group <= g & result_epoch = base_epoch) | ahead(result_epoch, base_epoch) = 1;
-    if synced[g] & !base_lagging[g] & on_time then
+    if synced[g] & on_time then
       assert accepted[source][g][result_epoch] "result dropped before its release";
     endif;
   endif;
@@ -479,7 +490,6 @@ begin
   time_next := 0;
   time_group := 0;
   for g: group_t do
-    lagging[g] := false;
     synced[g] := true;
     next_epoch[g] := 0;
   endfor;
@@ -514,13 +524,13 @@ begin
   forget_frame();
 end;
 
--- control: 0 none, 1 release, 2 restart
-ruleset control: 0..2; host: host_t do
+-- control: 0 none, 1 release, 2 restart, 3 silent release
+ruleset control: 0..3; host: host_t do
   rule "cycle without result"
     control = 0 | pipeline_empty()
   ==>
   begin
-    clock(control = 1, control = 2, false, 0, 0, 0, 0, host);
+    clock(control = 1 | control = 3, control = 1, control = 2, false, 0, 0, 0, 0, host);
   end;
 endruleset;
 
@@ -528,24 +538,16 @@ endruleset;
 -- the time base. None comes in the cycle after a restart strobe, which the
 -- time base keeps four slots from the first result of the new numbering.
 -- Register writes and results touch no common state, so a cycle carries
--- one or the other.
+-- one or the other. A silent release moves the window in stage A exactly
+-- as a live one does, so results meet live releases only.
 ruleset control: 0..1; source: crate_t; group: group_t; offset: 0..3; p: payload_t do
   rule "cycle with result"
     (control = 0 | pipeline_empty()) & !(stage_in.valid & stage_in.restart)
   ==>
   begin
-    clock(control = 1, false, true, source, group, (time_next + EPOCHS - 1 + offset) % EPOCHS, p, 0);
+    clock(control = 1, true, false, true, source, group, (time_next + EPOCHS - 1 + offset) % EPOCHS, p, 0);
   end;
 endruleset;
-
-rule "time base leaves a release out"
-  pipeline_empty() & !lagging[time_group]
-==>
-begin
-  lagging[time_group] := true;
-  forget_frame();
-  time_step();
-end;
 
 -- clk_sys reset, in any cycle. It empties the pipeline, the reorder banks
 -- and a pending commit. The tables and the active bank are kept.

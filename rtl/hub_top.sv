@@ -199,6 +199,7 @@ module hub_top
   logic        results_enable_link;
   logic        release_link;
   logic        release_group_link;
+  logic        release_live_link;
   logic [39:0] release_epoch_link;
   logic        trigger_valid;
   logic [47:0] trigger_time;
@@ -250,6 +251,7 @@ module hub_top
       .results_enable(results_enable_link),
       .release_valid(release_link),
       .release_group(release_group_link),
+      .release_live(release_live_link),
       .release_epoch(release_epoch_link),
       .epoch_restart(epoch_restart_link),
       .trigger_valid(trigger_valid),
@@ -280,6 +282,7 @@ module hub_top
   /* verilator lint_on UNUSEDSIGNAL */
   logic        release_link_q, release_link_q2;
   logic        release_group_link_q, release_group_link_q2;
+  logic        release_live_link_q, release_live_link_q2;
   logic [39:0] release_epoch_link_q, release_epoch_link_q2;
   logic        epoch_restart_link_q, epoch_restart_link_q2;
 
@@ -288,6 +291,8 @@ module hub_top
     time_info_q2 <= time_info_q;
     release_group_link_q <= release_group_link;
     release_group_link_q2 <= release_group_link_q;
+    release_live_link_q <= release_live_link;
+    release_live_link_q2 <= release_live_link_q;
     release_epoch_link_q <= release_epoch_link;
     release_epoch_link_q2 <= release_epoch_link_q;
     if (rst_link) begin
@@ -437,6 +442,7 @@ module hub_top
   logic [47:0]  result_payload_sys [NUM_CRATES];
   logic         release_sys;
   logic         release_group_sys;
+  logic         release_live_sys;
   logic [39:0]  release_epoch_sys;
   logic [47:0]  time_tick_sys;
 
@@ -454,16 +460,16 @@ module hub_top
     );
   end
 
-  link_to_sys #(.W(41)) release_crossing (
+  link_to_sys #(.W(42)) release_crossing (
       .clk_link(clk_link),
       .rst_link(rst_link_copy[RESET_TO_SYS]),
       .tick_parity(parity_copy[2 * NUM_CRATES]),
       .valid_link(release_link_q2),
-      .data_link({release_group_link_q2, release_epoch_link_q2}),
+      .data_link({release_group_link_q2, release_live_link_q2, release_epoch_link_q2}),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys_copy[RESET_TO_SYS_SIDE]),
       .valid_sys(release_sys),
-      .data_sys({release_group_sys, release_epoch_sys})
+      .data_sys({release_group_sys, release_live_sys, release_epoch_sys})
   );
 
   logic epoch_restart_sys;
@@ -527,6 +533,7 @@ module hub_top
       .result_payload(result_payload_sys),
       .release_valid(release_sys),
       .release_group(release_group_sys),
+      .release_live(release_live_sys),
       .release_epoch(release_epoch_sys),
       .epoch_restart(epoch_restart_sys),
       .merged_valid(merged_valid_sys),

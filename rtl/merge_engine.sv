@@ -5,7 +5,8 @@
 // bit-select crossbars. All eight merged frames leave together exactly 16
 // cycles after the release, whatever arrived. Both result groups share this
 // pipeline: each release names its group, and the group selects the entries,
-// the window and the subscription tables that it uses.
+// the window and the subscription tables that it uses. A release that is
+// not live, sent while results are disabled, only moves its group's window.
 `default_nettype none
 module merge_engine
   import hub_pkg::*;
@@ -20,6 +21,7 @@ module merge_engine
 
   input  logic        release_valid,
   input  logic        release_group,
+  input  logic        release_live,
   input  logic [39:0] release_epoch,
   input  logic        epoch_restart,
 
@@ -108,6 +110,7 @@ module merge_engine
   end
 
   logic        release_a;
+  logic        live_a;
   logic        release_group_a;
   logic [39:0] release_epoch_a;
   logic [39:0] release_next_a;
@@ -119,10 +122,12 @@ module merge_engine
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       release_a     <= 1'b0;
+      live_a        <= 1'b0;
       restart_a     <= 1'b0;
       release_guard <= '0;
     end else begin
       release_a     <= release_accept;
+      live_a        <= release_accept && release_live;
       restart_a     <= epoch_restart;
       release_guard <= release_accept ? 4'(RELEASE_SPACING - 1)
                                       : release_guard - 4'(release_guard != 0);
@@ -136,14 +141,15 @@ module merge_engine
   end
 
   // Release cycle (stage A). The bank swap is decided here, on the commit
-  // state of this cycle. Only a group-1 release can swap, so the group-2
-  // release of an epoch, which follows its group-1 release by a slot, scans
-  // the bank that the group-1 release chose.
+  // state of this cycle. Only a live group-1 release can swap, so the
+  // group-2 release of an epoch, which follows its group-1 release by a
+  // slot, scans the bank that the group-1 release chose. Every release moves
+  // the window, and only a live one goes on to stage B and the scan.
   logic        window_lost;
   logic        release_swap;
 
   assign window_lost  = release_a && !release_in_window_a;
-  assign release_swap = release_a && !release_group_a && commit_pending && release_reached_a;
+  assign release_swap = live_a && !release_group_a && commit_pending && release_reached_a;
 
   // A restart of the numbering empties both groups, and epoch 0 is next in
   // each. The banks compare incoming results against next_epoch_ahead, the
@@ -168,7 +174,7 @@ module merge_engine
       synced         <= '1;
     end else if (release_a) begin
       synced[release_group_a] <= 1'b1;
-      if (!release_group_a)
+      if (live_a && !release_group_a)
         released_epoch <= release_epoch_a;
     end
   end
@@ -185,7 +191,7 @@ module merge_engine
       release_c <= 1'b0;
       swap_b    <= 1'b0;
     end else begin
-      release_b <= release_a;
+      release_b <= live_a;
       release_c <= release_b;
       swap_b    <= release_swap;
     end
@@ -254,23 +260,23 @@ module merge_engine
   logic       release_bank;
 
   assign release_bank = active_bank ^ release_swap;
-  assign scan_valid_0 = release_a || scan_running;
+  assign scan_valid_0 = live_a || scan_running;
   assign scan_last_0  = scan_running && scan_step == 4'(SCAN_STEPS - 1);
-  assign scan_address = release_a ? {release_group_a, release_bank, 4'd0}
-                                  : {scan_group, scan_bank, scan_step};
+  assign scan_address = live_a ? {release_group_a, release_bank, 4'd0}
+                               : {scan_group, scan_bank, scan_step};
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       scan_running <= 1'b0;
       scan_step    <= '0;
-    end else if (release_a) begin
+    end else if (live_a) begin
       scan_running <= 1'b1;
       scan_step    <= 4'd1;
     end else if (scan_running) begin
       scan_running <= !scan_last_0;
       scan_step    <= scan_step + 1'b1;
     end
-    if (release_a) begin
+    if (live_a) begin
       scan_group <= release_group_a;
       scan_bank  <= release_bank;
     end
@@ -478,7 +484,7 @@ module merge_engine
 
   merge_counter release_counter (
     .clk_sys, .rst_sys, .clear(clear_counters),
-    .increment(release_a && !release_group_a), .count(release_count)
+    .increment(live_a && !release_group_a), .count(release_count)
   );
 
   // Group-2 counters, each advanced by the number of crates with the event

@@ -40,6 +40,7 @@ module time_base
     output logic        results_enable,
     output logic        release_valid,
     output logic        release_group,
+    output logic        release_live,
     output logic [39:0] release_epoch,
     output logic        epoch_restart,
     output logic        trigger_valid,
@@ -558,10 +559,11 @@ module time_base
 
   // Releases at tick 30 of slot n + 3 (group 1) and n + 4 (group 2) for
   // result frame n
+  // Both releases of every epoch are sent, and release_live marks those
+  // that build merged frames. A release while results (or group 2) are off
+  // only moves the merge engine's window, so that both groups are in step
+  // with the numbering when results come on.
   logic [39:0] group2_epoch;
-  logic        group2_due;
-
-  assign group2_due = group2_enable && merged_history[0];
 
   always_ff @(posedge clk_link)
     if (slot_end)
@@ -571,10 +573,12 @@ module time_base
     if (rst_link) begin
       release_valid <= 1'b0;
       release_group <= 1'b0;
+      release_live <= 1'b0;
       release_epoch <= '0;
     end else begin
-      release_valid <= results_enable && (result_flag[0] || group2_due) && slot_tick == 6'd29;
+      release_valid <= (result_flag[0] || merged_history[0]) && slot_tick == 6'd29;
       release_group <= !result_flag[0];
+      release_live <= results_enable && (result_flag[0] || group2_enable);
       release_epoch <= result_flag[0] ? result_epoch[0] : group2_epoch;
     end
   end

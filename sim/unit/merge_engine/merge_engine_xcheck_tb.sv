@@ -13,6 +13,7 @@ module merge_engine_xcheck_tb;
   logic [47:0] result_payload [CRATES];
   logic        release_valid;
   logic        release_group;
+  logic        release_live;
   logic [39:0] release_epoch;
   logic        merged_valid;
   logic        merged_group;
@@ -36,6 +37,7 @@ module merge_engine_xcheck_tb;
   initial begin
     release_valid = 1'bx;
     release_group = 1'bx;
+    release_live = 1'bx;
     release_epoch = 'x;
     for (int c = 0; c < CRATES; c++) begin
       result_valid[c] = 1'bx;
@@ -47,6 +49,7 @@ module merge_engine_xcheck_tb;
     @(negedge clk_sys);
     release_valid = 1'b0;
     release_group = 1'b0;
+    release_live = 1'b1;
     release_epoch = '0;
     for (int c = 0; c < CRATES; c++) begin
       result_valid[c] = 1'b0;

@@ -21,6 +21,7 @@ module merge_release_cases_tb;
   logic [47:0] result_payload [NUM_CRATES];
   logic        release_valid = 1'b0;
   logic        release_group = 1'b0;
+  logic        release_live = 1'b1;
   logic [39:0] release_epoch = '0;
   logic        epoch_restart = 1'b0;
   logic        merged_valid;

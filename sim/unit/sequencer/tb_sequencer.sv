@@ -50,7 +50,7 @@ module tb_sequencer;
       .settings_results_enable(1'b0), .settings_group2_enable(1'b0),
       .trigger_request(trigger_request_link), .trigger_request_time(trigger_request_time_link),
       .trigger_request_code(trigger_request_code_link),
-      .time_info, .running, .results_enable, .release_valid, .release_group, .release_epoch, .epoch_restart,
+      .time_info, .running, .results_enable, .release_valid, .release_group, .release_live(), .release_epoch, .epoch_restart,
       .trigger_valid, .trigger_time, .trigger_code,
       .table_valid(table_valid_link), .table_time(table_time_link), .table_code(table_code_link),
       .fetch_valid(fetch_valid_link), .fetch_started(fetch_link[164]),

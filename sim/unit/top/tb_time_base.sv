@@ -28,6 +28,7 @@ module tb_time_base;
   logic        results_enable;
   logic        release_valid;
   logic        release_group;
+  logic        release_live;
   logic [39:0] release_epoch;
   logic        trigger_valid;
   logic [47:0] trigger_time;
@@ -343,26 +344,30 @@ module tb_time_base;
         check(slot_number == longint'(time_info.epoch_origin) + 3, "restart slot");
       end
 
-      // Releases at tick 30 of slot n + 3 (group 1) and n + 4 (group 2)
+      // Releases at tick 30 of slot n + 3 (group 1) and n + 4 (group 2),
+      // sent with results on or off and live only while they are on
       if (release_valid && !release_group) begin
-        releases++;
+        if (release_live)
+          releases++;
         check(time_info.slot_tick == 6'd30, "release tick");
-        if (!(results_enable && is_result(slot_number - 3)))
+        if (!is_result(slot_number - 3))
           $display("release at slot %0d: enable %0b, length %0d, origin %0d", slot_number,
                    results_enable, time_info.epoch_length, time_info.epoch_origin);
-        check(results_enable && is_result(slot_number - 3), "release after a result slot");
+        check(is_result(slot_number - 3), "release after a result slot");
+        check(release_live == results_enable, "release live with results enabled");
         check(longint'(release_epoch) == epoch_of_result(slot_number - 3), "release epoch");
-      end else if (time_info.slot_tick == 6'd30 && results_enable && time_info.tick > 400
+      end else if (time_info.slot_tick == 6'd30 && time_info.tick > 400
                    && slot_number - 3 - longint'(time_info.epoch_origin) >= 0)
         check(!is_result(slot_number - 3), "missing release");
 
       if (release_valid && release_group) begin
-        group2_releases++;
+        if (release_live)
+          group2_releases++;
         check(time_info.slot_tick == 6'd30, "group-2 release tick");
-        check(results_enable && dut.group2_enable && is_result(slot_number - (plant == "group2_release" ? 3 : 4)),
-              "group-2 release after its result slot");
+        check(is_result(slot_number - (plant == "group2_release" ? 3 : 4)), "group-2 release after its result slot");
+        check(release_live == (results_enable && dut.group2_enable), "group-2 release live with group 2 enabled");
         check(longint'(release_epoch) == epoch_of_result(slot_number - 4), "group-2 release epoch");
-      end else if (time_info.slot_tick == 6'd30 && results_enable && dut.group2_enable && time_info.tick > 400
+      end else if (time_info.slot_tick == 6'd30 && time_info.tick > 400
                    && slot_number - 4 - longint'(time_info.epoch_origin) >= 0)
         check(!is_result(slot_number - 4), "missing group-2 release");
     end
@@ -791,7 +796,7 @@ module tb_time_base;
       send_settings(1'b0, 5, 8, 1'b1);
       group2_before = group2_releases;
       repeat (40 * 50) @(posedge clk_link);
-      check(group2_releases == group2_before, "no group-2 release with group 2 off");
+      check(group2_releases == group2_before, "no live group-2 release with group 2 off");
     end
 
     finish_run();

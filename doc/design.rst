@@ -210,6 +210,25 @@ after the write. The remainder is ready 41 ticks after the write and the
 load comes at least 80 ticks after it, so the slot path holds no divider
 and no multicycle path.
 
+The epoch position of the next slot counts with the slots. An accepted
+epoch length loads it with the position under the new length and origin
+in the accept tick itself, so ``next_position`` and ``epoch_length`` change
+together and a port never pairs one with the other's old value. The new
+origin lies ``d`` = 62 to 126 slots after the slot that the position
+describes, so the position is ``(-d) mod E``, and we find it without a
+divider. ``d`` is kept in a register for an accept in the next tick. It
+steps down by one in every slot and jumps from 62 to 126 once in 64 slots,
+and both happen only in ticks 38 and 39. For ``E`` from 4 to 15 a counter
+per length follows ``(-d) mod E`` beside it, counting up as ``d`` steps
+down and taking 64 away at the jump. For ``E`` of 16 and more the position
+is the first of ``k E - d``, ``k`` = 1 to 8, that is not negative. The
+settings tick forms the eight differences (with ``E`` held at 127 from 128
+up beyond the first) and the short length's count, and the accept tick
+picks. The differences grow with ``k``, so their signs form a thermometer
+code and a tree of three multiplexer levels finds the first. For example,
+an accept of ``E = 20`` in slot 154 (origin 256) gives ``d = 101``, and
+``6 E - d = 19`` is the first difference in range, the position of slot 155.
+
 A crate port needs the next slot's number and its start time with the
 parent offset for its sync frames. We work both out once in ``time_base``
 and send them in ``port_time``, so the eight ports carry no 48-bit slot

@@ -132,9 +132,10 @@ module link_transmitter
   // From the frame s that carries it, F is s + 3 unless s + 3 falls at
   // position 0, 1 or 2 of its epoch, and then position 3 of that epoch.
   // With p the position of s, that happens for E - p of 1 to 3, and F is
-  // then s + 3 + E - p. Position and length change only as a slot starts,
-  // so both steps have settled long before the plan reads them. A position
-  // at or past E, as before the first origin, gives s + 3.
+  // then s + 3 + E - p. Position and length change in the same tick, as a
+  // slot starts or as an epoch length is accepted, so the difference always
+  // pairs a position with its own length. A position at or past E, as before
+  // the first origin, gives s + 3.
   logic [15:0] to_next_epoch;
   logic [39:0] delay_frame;
 

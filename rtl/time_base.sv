@@ -493,34 +493,118 @@ module time_base
   end
 
   // Epoch position of the next slot
-  // Counted with the slots. An accepted epoch length sets it to 0 for the
-  // new origin and then steps it back one slot per tick until it has been
-  // stepped back the distance to that origin (63 to 126 slots), so it
-  // reads (slot + 1 - O) mod E with the new O and E within four slots of
-  // the accept. The new numbering begins at least 60 slots later.
+  // Counted with the slots. An accepted epoch length loads it with
+  // (slot + 1 - O) mod E for the new O and E, so that it belongs to the new
+  // numbering from the accept on. The new origin lies d = 62 to 126 slots
+  // after the slot that the position describes, and the position is
+  // (-d) mod E. For E below 16 it is counted ahead for every such E beside
+  // d. From 16 up it is the first of k E - d, k = 1 to 8, that is not
+  // negative, formed in the settings tick and picked in the accept tick.
   logic [15:0] next_position;
-  logic [6:0]  position_rewind;
   logic [15:0] position_forward;
-  logic [15:0] position_back;
 
   assign position_forward = next_position == epoch_last ? '0 : next_position + 16'd1;
-  assign position_back = next_position == '0 ? epoch_last : next_position - 16'd1;
+
+  // Distance d for an accept in the next tick
+  // d is 63 for slot bits r = 0 and 127 - r otherwise, one less for an
+  // accept at tick 39, whose slot end moves the described slot on. It
+  // changes only in ticks 38 and 39, from registers.
+  logic [6:0] origin_distance;
+  logic [6:0] distance_next;
+  logic       distance_step;
+  logic       distance_load;
+  logic       distance_jump;
 
   always_ff @(posedge clk_link) begin
-    if (rst_link) begin
+    distance_next <= slot_plus[5:0] == '0 ? 7'd63 : 7'd127 - {1'b0, slot_plus[5:0]};
+    distance_step <= slot_tick == 6'(SLOT_TICKS - 4);
+    distance_load <= slot_tick == 6'(SLOT_TICKS - 3);
+    distance_jump <= slot_tick == 6'(SLOT_TICKS - 3) && slot_plus[5:0] == 6'd1;
+    if (rst_link)
+      origin_distance <= 7'd63;
+    else if (distance_step)
+      origin_distance <= origin_distance - 7'd1;
+    else if (distance_load)
+      origin_distance <= distance_next;
+  end
+
+  // Short epochs
+  // Each count steps up as d steps down, and takes away 64 as d jumps
+  // from 62 to 126.
+  logic [3:0] short_position [4:15];
+
+  // Both updates are functions of the four count bits alone, so they are
+  // written as tables to keep carry chains out of them
+  function automatic logic [3:0] short_update(input int length, input logic [3:0] count, input logic jump);
+    short_update = count;
+    for (int value = 0; value < 16; value++)
+      if (count == 4'(value))
+        short_update = jump ? 4'((value + length - 64 % length) % length) : 4'((value + 1) % length);
+  endfunction
+
+  always_ff @(posedge clk_link)
+    for (int length = 4; length < 16; length++)
+      if (rst_link)
+        short_position[length] <= 4'((length - 63 % length) % length);
+      else if (distance_step || distance_jump)
+        short_position[length] <= short_update(length, short_position[length], distance_jump);
+
+  // Settings tick
+  logic [6:0]  length_low;
+  logic [3:0]  apply_short_position;
+  logic        apply_short;
+  logic [16:0] apply_candidate_one;
+  logic [10:0] apply_candidate [2:8];
+
+  // From 128 up every candidate past the first is held in range, so that
+  // the signs stay a thermometer
+  assign length_low = settings_epoch_length[15:7] == '0 ? settings_epoch_length[6:0] : 7'd127;
+
+  always_ff @(posedge clk_link) begin
+    apply_short_position <= settings_epoch_length[3:2] == 2'd0 ? 4'd0
+                                                                 : short_position[settings_epoch_length[3:0]];
+    apply_short <= settings_epoch_length[15:4] == '0;
+    apply_candidate_one <= {1'b0, settings_epoch_length} - {10'd0, origin_distance};
+    apply_candidate[2] <= {3'd0, length_low, 1'b0} - {4'd0, origin_distance};
+    apply_candidate[3] <= {3'd0, length_low, 1'b0} + {4'd0, length_low} - {4'd0, origin_distance};
+    apply_candidate[4] <= {2'd0, length_low, 2'd0} - {4'd0, origin_distance};
+    apply_candidate[5] <= {2'd0, length_low, 2'd0} + {4'd0, length_low} - {4'd0, origin_distance};
+    apply_candidate[6] <= {2'd0, length_low, 2'd0} + {3'd0, length_low, 1'b0} - {4'd0, origin_distance};
+    apply_candidate[7] <= {1'b0, length_low, 3'd0} - {4'd0, length_low} - {4'd0, origin_distance};
+    apply_candidate[8] <= {1'b0, length_low, 3'd0} - {4'd0, origin_distance};
+  end
+
+  // Accept tick
+  // The candidates grow with k, so their signs read as a thermometer and a
+  // tree of three levels finds the first one in range. The first is taken
+  // for every E from 127 up, and the eighth is never negative from 16 up.
+  logic [7:1]  candidate_fits;
+  logic [15:0] accept_position;
+
+  always_comb begin
+    candidate_fits[1] = !apply_candidate_one[16];
+    for (int k = 2; k <= 7; k++)
+      candidate_fits[k] = !apply_candidate[k][10];
+  end
+
+  assign accept_position =
+      apply_short ? 16'(apply_short_position)
+    : candidate_fits[4] ? (candidate_fits[2] ? (candidate_fits[1] ? apply_candidate_one[15:0]
+                                                                  : 16'(apply_candidate[2][9:0]))
+                                             : (candidate_fits[3] ? 16'(apply_candidate[3][9:0])
+                                                                  : 16'(apply_candidate[4][9:0])))
+                        : (candidate_fits[6] ? (candidate_fits[5] ? 16'(apply_candidate[5][9:0])
+                                                                  : 16'(apply_candidate[6][9:0]))
+                                             : (candidate_fits[7] ? 16'(apply_candidate[7][9:0])
+                                                                  : 16'(apply_candidate[8][9:0])));
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link)
       next_position <= 16'd1;
-      position_rewind <= '0;
-    end else if (epoch_accept) begin
-      next_position <= slot_end ? 16'd1 : 16'd0;
-      position_rewind <= 7'(next_origin[6:0] - slot[6:0] - 7'd1);
-    end else begin
-      if (position_rewind != '0)
-        position_rewind <= position_rewind - 7'd1;
-      if (slot_end && position_rewind == '0)
-        next_position <= position_forward;
-      else if (!slot_end && position_rewind != '0)
-        next_position <= position_back;
-    end
+    else if (epoch_accept)
+      next_position <= accept_position;
+    else if (slot_end)
+      next_position <= position_forward;
   end
 
   // Outputs

@@ -172,12 +172,14 @@ is tick 15 of transmit slot ``n + 2``, and ends at tick 15 of slot ``n + 3``.
      - 1
      - One-tick pulse as a new offset comes in, so that every trained port
        sends a fresh sync
-   * - ``release_valid``, ``release_group``, ``release_epoch``
-     - 1, 1, 40
+   * - ``release_valid``, ``release_group``, ``release_live``,
+       ``release_epoch``
+     - 1, 1, 1, 40
      - One-cycle strobe at tick 30 of slot ``n + 3`` (group 1) and of slot
        ``n + 4`` (group 2) when crate frame ``n`` was a group-1 result
-       frame, with its group and epoch. Group 1 only while results are
-       enabled, group 2 only while results and group 2 are both enabled
+       frame, with its group and epoch, whatever the enables.
+       ``release_live`` is set while results are enabled, and for group 2
+       while group 2 is enabled as well
    * - ``epoch_restart``
      - 1
      - One-cycle strobe at tick 2 of slot ``O + 3`` after every new origin
@@ -207,6 +209,25 @@ period, one dividend bit per tick, and load it at the third slot boundary
 after the write. The remainder is ready 41 ticks after the write and the
 load comes at least 80 ticks after it, so the slot path holds no divider
 and no multicycle path.
+
+The epoch position of the next slot counts with the slots. An accepted
+epoch length loads it with the position under the new length and origin
+in the accept tick itself, so ``next_position`` and ``epoch_length`` change
+together and a port never pairs one with the other's old value. The new
+origin lies ``d`` = 62 to 126 slots after the slot that the position
+describes, so the position is ``(-d) mod E``, and we find it without a
+divider. ``d`` is kept in a register for an accept in the next tick. It
+steps down by one in every slot and jumps from 62 to 126 once in 64 slots,
+and both happen only in ticks 38 and 39. For ``E`` from 4 to 15 a counter
+per length follows ``(-d) mod E`` beside it, counting up as ``d`` steps
+down and taking 64 away at the jump. For ``E`` of 16 and more the position
+is the first of ``k E - d``, ``k`` = 1 to 8, that is not negative. The
+settings tick forms the eight differences (with ``E`` held at 127 from 128
+up beyond the first) and the short length's count, and the accept tick
+picks. The differences grow with ``k``, so their signs form a thermometer
+code and a tree of three multiplexer levels finds the first. For example,
+an accept of ``E = 20`` in slot 154 (origin 256) gives ``d = 101``, and
+``6 E - d = 19`` is the first difference in range, the position of slot 155.
 
 A crate port needs the next slot's number and its start time with the
 parent offset for its sync frames. We work both out once in ``time_base``
@@ -835,13 +856,14 @@ Merge engine
      - in
      - 1, 1, 48, 48
      - Results after ``link_to_sys``
-   * - ``release_valid``, ``release_group``, ``release_epoch``,
-       ``epoch_restart``
+   * - ``release_valid``, ``release_group``, ``release_live``,
+       ``release_epoch``, ``epoch_restart``
      - in
-     - 1, 1, 40, 1
+     - 1, 1, 1, 40, 1
      - Release and restart strobes after ``link_to_sys``. A release follows
        the results of its slot by at least two ``clk_sys`` cycles, and the
-       group-2 release of an epoch follows its group-1 release by 20
+       group-2 release of an epoch follows its group-1 release by 20. A
+       release that is not live only moves its group's window
    * - ``merged_valid``, ``merged_group``, ``merged_send[8]``,
        ``merged_frame[8]``
      - out

@@ -289,9 +289,9 @@ the align request on frames ``F - 1`` and ``F``, so no live frame is cut or
 stretched. For example, with ``E = 4`` and ``O = 0`` a return-delay frame
 in slot 41 names ``F = 47``, because slots 44, 45 and 46 are positions 0, 1
 and 2. The rule is the same with group 2 on or off and with results
-disabled, and ``F`` is never later than ``s + 6``. The positions that ``F``
-avoids follow the length and origin of an accepted ``EPOCH_LENGTH`` from no
-more than four slots after the accept.
+disabled, and ``F`` is never later than ``s + 6``. From an accepted
+``EPOCH_LENGTH`` on, the positions that ``F`` avoids follow the new length
+and origin.
 
 Echo
 ~~~~

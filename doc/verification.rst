@@ -832,7 +832,8 @@ switched off gives a counterexample, listed below with the case of
        pipeline model a silent group-1 release of 0 is missing, and an
        on-time group-1 result for 2 is judged two ahead of the stale window
        and dropped as early
-     - None yet
+     - ``results_enable`` at the top level, which failed on the time base
+       without silent releases. The merge engine's unit set has no case
 
 The rules of the first release (read before write, write over clear, the
 window moving in the release cycle, arming in the swap cycle, the bank

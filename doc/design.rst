@@ -506,8 +506,9 @@ status fields rather than a multiplexer behind the offset's increment.
        in align windows are left out, as in ``FRAME_ERRORS``, because probes
        sample them away from the centre
    * - ``code_error``
-     - With ``rejected``: a code group in neither 8b/10b table, or a
-       control code out of place
+     - With ``rejected``: a code group in neither 8b/10b table, a .7 half
+       in the form that its 6b half does not take, or a control code out
+       of place
    * - ``disparity_error``
      - With ``rejected``: every code group is known, but one breaks the
        running disparity
@@ -553,7 +554,9 @@ shallow. These are the places where the structure is not the obvious one.
    * - Receive decoder
      - Both halves of a code group are looked up in constant tables built by
        functions, so each class bit is a function of six or four code bits
-       and no sync reset is inferred on the class register
+       and no sync reset is inferred on the class register. Only the known
+       flag looks at both halves, because a .7 half is valid in one form
+       (A7 or P7) for each 6b half
    * - Symbol capture
      - The code group register loads in every tick, and the choice between
        its two windows comes straight from a register. The group position

@@ -85,6 +85,16 @@ package link_code_pkg;
     endcase
   endfunction
 
+  // The alternate form of .7 (A7) is used after these 5b/6b codes only, at
+  // the disparity that would otherwise give a run of six
+  function automatic logic alternate_when_high(input logic [4:0] x);
+    return x == 5'd11 || x == 5'd13 || x == 5'd14;
+  endfunction
+
+  function automatic logic alternate_when_low(input logic [4:0] x);
+    return x == 5'd17 || x == 5'd18 || x == 5'd20;
+  endfunction
+
   // Encoding in two steps, so that a pipeline can register the part that
   // does not depend on the running disparity. The prepared form holds
   // {control, y, six_flips, six_balanced, alternate_when_high,
@@ -95,7 +105,7 @@ package link_code_pkg;
     x = data[4:0];
     six = code6_negative(x);
     return {control, data[7:5], !is_balanced6(six) || x == 5'd7, is_balanced6(six),
-            x == 5'd11 || x == 5'd13 || x == 5'd14, x == 5'd17 || x == 5'd18 || x == 5'd20, six};
+            alternate_when_high(x), alternate_when_low(x), six};
   endfunction
 
   // Returns {disparity_out, code}, K28.5 when control is set
@@ -170,11 +180,13 @@ package link_code_pkg;
     return {known, six_needs_negative, six_needs_positive, x};
   endfunction
 
-  function automatic logic [5:0] classify_four(input logic [3:0] four);
+  function automatic logic [6:0] classify_four(input logic [3:0] four);
     logic [2:0] y;
     logic       known;
+    logic       alternate;
     logic       four_needs_negative, four_needs_positive;
     known = 1'b1;
+    alternate = 1'b0;
     four_needs_negative = 1'b0;
     four_needs_positive = 1'b0;
     y = 3'd0;
@@ -187,10 +199,11 @@ package link_code_pkg;
       4'b1101, 4'b0010: y = 3'd4;
       4'b1010:          y = 3'd5;
       4'b0110:          y = 3'd6;
-      4'b1110, 4'b0001, 4'b0111, 4'b1000: y = 3'd7;
+      4'b1110, 4'b0001: y = 3'd7;
+      4'b0111, 4'b1000: begin y = 3'd7; alternate = 1'b1; end
       default: known = 1'b0;
     endcase
-    return {known, four_needs_negative, four_needs_positive, y};
+    return {alternate, known, four_needs_negative, four_needs_positive, y};
   endfunction
 
   // Both halves of a code group are looked up in constant tables, so that
@@ -202,13 +215,13 @@ package link_code_pkg;
       six_table[8 * value +: 8] = classify_six(6'(value));
   endfunction
 
-  function automatic logic [16*6-1:0] four_table();
+  function automatic logic [16*7-1:0] four_table();
     for (int value = 0; value < 16; value++)
-      four_table[6 * value +: 6] = classify_four(4'(value));
+      four_table[7 * value +: 7] = classify_four(4'(value));
   endfunction
 
   localparam logic [64*8-1:0] SIX_CLASS = six_table();
-  localparam logic [16*6-1:0] FOUR_CLASS = four_table();
+  localparam logic [16*7-1:0] FOUR_CLASS = four_table();
 
   // Decoding is split in two so that the table lookup can be registered
   // ahead of the running disparity check. The class of a code group holds
@@ -220,15 +233,24 @@ package link_code_pkg;
     logic [5:0] six;
     logic [3:0] four;
     logic [7:0] six_class;
-    logic [5:0] four_class;
+    logic [6:0] four_class;
     logic       comma_negative, comma_positive;
+    logic       alternate_due;
+    logic       paired;
     comma_negative = code == 10'b0101111100;
     comma_positive = code == 10'b1010000011;
     six  = reverse6(code[5:0]);
     four = reverse4(code[9:6]);
     six_class = SIX_CLASS[8 * six +: 8];
-    four_class = FOUR_CLASS[6 * four +: 6];
-    return {comma_negative || comma_positive, comma_negative, six_class[7] && four_class[5],
+    four_class = FOUR_CLASS[7 * four +: 7];
+
+    // A .7 half is a code group only in the form that its 6b half calls
+    // for. A weight-3 half follows negative disparity and a weight-1 half
+    // positive, so its own weight says which rule applies.
+    alternate_due = FOUR_WEIGHT_3[four] ? alternate_when_low(six_class[4:0]) : alternate_when_high(six_class[4:0]);
+    paired = four_class[2:0] != 3'd7 || four_class[6] == alternate_due;
+
+    return {comma_negative || comma_positive, comma_negative, six_class[7] && four_class[5] && paired,
             SIX_WEIGHT_4[six], SIX_WEIGHT_2[six], six_class[6], six_class[5],
             FOUR_WEIGHT_3[four], FOUR_WEIGHT_1[four], four_class[4], four_class[3],
             four_class[2:0], six_class[4:0]};

@@ -543,10 +543,13 @@ shallow. These are the places where the structure is not the obvious one.
    * - Place
      - What is done
    * - Scan analysis
-     - The scan map (128 x 1 LUT RAM) is read two taps ahead into registers,
-       so that the run registers start from flops. Taps 0 and 1 are caught
-       while they are written, so that the analysis still starts in the tick
-       after the last dwell
+     - The scan map (128 x 1 LUT RAM) is read three taps ahead into
+       registers, so that the run registers start from flops and whether a
+       tap fails alone is registered a tick before its turn. Taps 0 to 2 are
+       caught while they are written, so that the analysis still starts in
+       the tick after the last dwell. The flag for a clean gap of 8 taps is
+       kept beside the gap count, and the widest eye is compared a tick
+       after the run that closes it
    * - Eye centre
      - ``centre + 1``, ``centre - 1`` and the range checks are registered. A
        probe result never comes in the tick after the centre moved (the unit

@@ -376,11 +376,16 @@ Training
 With the crate in training mode, every frame is an align frame. The hub
 scans all 128 taps, dwells 16 ticks on each and records which taps see bit
 errors against the align pattern. From the error-free runs it finds the eye
-edges, the taps per bit and the eye centre ``C``. Where two eye centres lie
-inside the range, it takes the one nearer tap 64. It then finds the comma,
-fixes the symbol and frame boundaries, pings the crate, computes ``R`` and
-commands it, and checks that frames land on the receive grid. Finally it
-sends a sync frame and ends training mode.
+edges, the taps per bit and the eye centre ``C``. Error runs fewer than 8
+clean taps apart are one transition, because a jittered edge can leave clean
+taps inside it, and a lone failing tap is taken as clean when none of the 8
+taps before it belongs to a transition. The taps per bit is the distance between two transitions, or the
+nominal 80 when fewer than two are seen whole or the distance lies outside
+60 to 100 taps. Where two eye centres lie inside the range, it takes the one
+nearer tap 64. It then finds the comma, fixes the symbol and frame
+boundaries, pings the crate, computes ``R`` and commands it, and checks that
+frames land on the receive grid. Finally it sends a sync frame and ends
+training mode.
 
 Align windows
 ~~~~~~~~~~~~~
@@ -1306,13 +1311,12 @@ from the first frame accepted after the comma has been found again. While the re
 sends nothing to its parent, so that the parent's port goes down and
 returns to tap scan, which gives the receive side the align frames it
 needs. The parent's non-align frames during its own tap scan (return-delay
-and configuration frames) can mark single taps as failing in our scan. The
-scan then finds a narrower eye, and the edge probes recentre it. The scan
-can also take the spacing between a transition and a spoiled tap for a
-bit, so the measured taps per bit can come out well below the true figure
-(50 and 44 taps of 80 on the two hubs of ``two_hubs_drift``). The tap part
-of ``L_up`` stays right while ``C`` is below the measured figure, but an
-eye change then moves the centre by the wrong number of taps.
+and configuration frames) can mark taps as failing in our scan. A single
+failing tap inside the eye is taken as clean (see Training). Two or more side by side
+make the scan find a narrower eye, which the edge probes recentre, and can
+give a taps per bit anywhere from 60 to 100. The tap part of ``L_up``
+stays right while ``C`` is below the measured figure, and an eye change
+moves the centre by that figure.
 
 The receive side's own link state goes down after 8 consecutive frames are
 not accepted, when an align frame fails at the centre tap in a window, on

@@ -57,6 +57,14 @@ module link_eye_tracker
   localparam int WINDOW_TICKS = 80;
   localparam int CHANGE_MOVES_MAX = 38;
 
+  // Scan map rules. Error runs fewer than JOIN_GAP clean taps apart are one
+  // transition, and a lone failing tap is taken as clean when none of the
+  // JOIN_GAP taps before it belongs to a transition. A measured bit outside
+  // the plausible range gives the nominal.
+  localparam int JOIN_GAP = 8;
+  localparam int TAPS_PER_BIT_LOW = 60;
+  localparam int TAPS_PER_BIT_HIGH = 100;
+
   typedef enum logic [2:0] {
     TAG_NONE, TAG_CENTRE, TAG_PROBE, TAG_MOVING, TAG_SCAN
   } tag_t;
@@ -97,7 +105,9 @@ module link_eye_tracker
   logic        scan_next_bit;
   logic        scan_first;
   logic        scan_last;
-  logic        scan_previous;
+  logic        scan_after_bit;
+  logic        scan_before_last;
+  logic        scan_lone;
   logic [7:0]  gap_count;
   logic [7:0]  error_width;
   logic        picked_valid;
@@ -107,6 +117,12 @@ module link_eye_tracker
   logic [8:0]  ranked_distance;
   logic        ranked_valid;
   logic [1:0]  run_count;
+  logic        runs_full;
+  logic        gap_wide;
+  logic        counted_error;
+  logic        run_begins;
+  logic [7:0]  gap_before;
+  logic        width_check;
   logic [6:0]  run_start [3];
   logic [6:0]  run_end [3];
   logic        start_valid;
@@ -139,25 +155,33 @@ module link_eye_tracker
     if (map_write)
       scan_map[tap] <= dwell_error;
 
-  // Map reads run two taps ahead of the analysis, so that it starts from
-  // registers and not from the RAM. The first two taps are caught as they
-  // are written, so that the analysis still starts in the tick after the
-  // last dwell.
+  // Map reads run three taps ahead of the analysis, so that it starts from
+  // registers and not from the RAM, and whether the next tap fails alone is
+  // known a tick early. The first three taps are caught as they are
+  // written, so that the analysis still starts in the tick after the last
+  // dwell.
   always_ff @(posedge clk) begin
     if (state == ANALYSE) begin
       scan_bit <= scan_next_bit;
-      scan_next_bit <= scan_map[fetch_index];
+      scan_next_bit <= scan_after_bit;
+      scan_after_bit <= scan_map[fetch_index];
       fetch_index <= fetch_index + 7'd1;
       scan_first <= 1'b0;
       scan_last <= scan_index == 7'd126;
+      scan_before_last <= scan_index == 7'd125;
+      scan_lone <= scan_next_bit && !scan_bit && (scan_before_last || !scan_after_bit);
     end else begin
       if (map_write && tap == 7'd0)
         scan_bit <= dwell_error;
       if (map_write && tap == 7'd1)
         scan_next_bit <= dwell_error;
-      fetch_index <= 7'd2;
+      if (map_write && tap == 7'd2)
+        scan_after_bit <= dwell_error;
+      fetch_index <= 7'd3;
       scan_first <= 1'b1;
       scan_last <= 1'b0;
+      scan_before_last <= 1'b0;
+      scan_lone <= scan_bit && !scan_next_bit;
     end
   end
 
@@ -329,6 +353,15 @@ module link_eye_tracker
   assign picked_distance = (!picked[8] && picked[7:6] != 2'd0) ? {1'b0, 2'(picked[7:6] - 2'd1), picked[5:0]} :
                            9'd64 - picked;
 
+  // Scan map filter for the tap in analysis. The gap flag is kept in a
+  // register beside the gap count, so that no compare stands in front of
+  // the run registers.
+  assign counted_error = scan_bit && !(scan_lone && gap_wide);
+  assign run_begins = counted_error && gap_wide;
+
+  always_ff @(posedge clk)
+    gap_before <= gap_count;
+
   // Sequencer
   always_ff @(posedge clk) begin
     scan_done <= 1'b0;
@@ -352,8 +385,17 @@ module link_eye_tracker
       low_failed <= 1'b0;
       high_failed <= 1'b0;
       closure <= 1'b0;
+      width_check <= 1'b0;
     end else begin
       closure <= 1'b0;
+      width_check <= 1'b0;
+
+      // Widest eye so far, a tick after the run that closes it began. The
+      // last compare falls in SUMMARY, well before the width is used.
+      if (width_check && gap_before > good_width) begin
+        good_width <= gap_before;
+        good_seen <= 1'b1;
+      end
 
       // Window length
       if (window_active) begin
@@ -383,8 +425,10 @@ module link_eye_tracker
       // front of their resets.
       if (state == SCAN_DWELL || state == SCAN_STEP) begin
         scan_index <= 7'd0;
-        gap_count <= 8'd0;
+        gap_count <= 8'(JOIN_GAP);
+        gap_wide <= 1'b1;
         run_count <= 2'd0;
+        runs_full <= 1'b0;
         start_valid <= 1'b0;
         end_valid <= 3'd0;
         good_width <= 8'd0;
@@ -478,28 +522,28 @@ module link_eye_tracker
           state <= SCAN_DWELL;
         end
 
-        // One tap per tick: record up to three error runs and the widest
-        // error-free run that has an error run on both sides
+        // One tap per tick: record up to three transitions and the widest
+        // error-free run that has a transition on both sides. The gap count
+        // starts at JOIN_GAP, so the first counted error opens a run.
         ANALYSE: begin
-          if (scan_bit && (scan_first || !scan_previous)) begin
-            if (run_count != 2'd3)
-              run_start[run_count] <= scan_index;
-            if (run_count == 2'd0)
-              start_valid <= !scan_first;
-            if (run_count != 2'd0 && gap_count > good_width) begin
-              good_width <= gap_count;
-              good_seen <= 1'b1;
-            end
-          end
-          if (scan_bit && (scan_last || !scan_next_bit)) begin
+          if (run_begins) begin
             if (run_count != 2'd3) begin
+              run_start[run_count] <= scan_index;
               run_end[run_count] <= scan_index;
               end_valid[run_count] <= !scan_last;
               run_count <= run_count + 2'd1;
+            end else begin
+              runs_full <= 1'b1;
             end
+            if (run_count == 2'd0)
+              start_valid <= !scan_first;
+            width_check <= run_count != 2'd0;
+          end else if (counted_error && !runs_full) begin
+            run_end[run_count - 2'd1] <= scan_index;
+            end_valid[run_count - 2'd1] <= !scan_last;
           end
-          gap_count <= scan_bit ? 8'd0 : gap_count + 8'd1;
-          scan_previous <= scan_bit;
+          gap_count <= counted_error ? 8'd0 : gap_count + 8'd1;
+          gap_wide <= !counted_error && (gap_wide || gap_count == 8'(JOIN_GAP - 1));
           scan_index <= scan_index + 7'd1;
           if (scan_last)
             state <= SUMMARY;
@@ -519,7 +563,7 @@ module link_eye_tracker
         end
 
         SUMMARY_CHECK: begin
-          if (taps_per_bit < 8'd40)
+          if (taps_per_bit < 8'(TAPS_PER_BIT_LOW) || taps_per_bit > 8'(TAPS_PER_BIT_HIGH))
             taps_per_bit <= 8'(TAPS_PER_BIT_NOMINAL);
           state <= SUMMARY_WIDTH;
         end

@@ -548,8 +548,9 @@ shallow. These are the places where the structure is not the obvious one.
        tap fails alone is registered a tick before its turn. Taps 0 to 2 are
        caught while they are written, so that the analysis still starts in
        the tick after the last dwell. The flag for a clean gap of 8 taps is
-       kept beside the gap count, and the widest eye is compared a tick
-       after the run that closes it
+       kept beside the gap count, the run registers are picked by one-hot
+       flags rather than by the run count, and the widest eye is compared
+       a tick after the run that closes it
    * - Eye centre
      - ``centre + 1``, ``centre - 1`` and the range checks are registered. A
        probe result never comes in the tick after the centre moved (the unit

@@ -117,7 +117,8 @@ module link_eye_tracker
   logic [8:0]  ranked_distance;
   logic        ranked_valid;
   logic [1:0]  run_count;
-  logic        runs_full;
+  logic [2:0]  next_slot;
+  logic [2:0]  open_slot;
   logic        gap_wide;
   logic        counted_error;
   logic        run_begins;
@@ -428,7 +429,8 @@ module link_eye_tracker
         gap_count <= 8'(JOIN_GAP);
         gap_wide <= 1'b1;
         run_count <= 2'd0;
-        runs_full <= 1'b0;
+        next_slot <= 3'b001;
+        open_slot <= 3'b000;
         start_valid <= 1'b0;
         end_valid <= 3'd0;
         good_width <= 8'd0;
@@ -524,23 +526,30 @@ module link_eye_tracker
 
         // One tap per tick: record up to three transitions and the widest
         // error-free run that has a transition on both sides. The gap count
-        // starts at JOIN_GAP, so the first counted error opens a run.
+        // starts at JOIN_GAP, so the first counted error opens a run. The
+        // run that a new transition opens and the one that an error extends
+        // are held one-hot, and both are empty once three runs are full.
         ANALYSE: begin
           if (run_begins) begin
-            if (run_count != 2'd3) begin
-              run_start[run_count] <= scan_index;
-              run_end[run_count] <= scan_index;
-              end_valid[run_count] <= !scan_last;
+            for (int i = 0; i < 3; i++)
+              if (next_slot[i]) begin
+                run_start[i] <= scan_index;
+                run_end[i] <= scan_index;
+                end_valid[i] <= !scan_last;
+              end
+            next_slot <= {next_slot[1:0], 1'b0};
+            open_slot <= next_slot;
+            if (run_count != 2'd3)
               run_count <= run_count + 2'd1;
-            end else begin
-              runs_full <= 1'b1;
-            end
-            if (run_count == 2'd0)
+            if (next_slot[0])
               start_valid <= !scan_first;
-            width_check <= run_count != 2'd0;
-          end else if (counted_error && !runs_full) begin
-            run_end[run_count - 2'd1] <= scan_index;
-            end_valid[run_count - 2'd1] <= !scan_last;
+            width_check <= !next_slot[0];
+          end else if (counted_error) begin
+            for (int i = 0; i < 3; i++)
+              if (open_slot[i]) begin
+                run_end[i] <= scan_index;
+                end_valid[i] <= !scan_last;
+              end
           end
           gap_count <= counted_error ? 8'd0 : gap_count + 8'd1;
           gap_wide <= !counted_error && (gap_wide || gap_count == 8'(JOIN_GAP - 1));

@@ -527,8 +527,9 @@ status fields rather than a multiplexer behind the offset's increment.
        in align windows are left out, as in ``FRAME_ERRORS``, because probes
        sample them away from the centre
    * - ``code_error``
-     - With ``rejected``: a code group in neither 8b/10b table, or a
-       control code out of place
+     - With ``rejected``: a code group in neither 8b/10b table, a .7 half
+       in the form that its 6b half does not take, or a control code out
+       of place
    * - ``disparity_error``
      - With ``rejected``: every code group is known, but one breaks the
        running disparity
@@ -563,10 +564,14 @@ shallow. These are the places where the structure is not the obvious one.
    * - Place
      - What is done
    * - Scan analysis
-     - The scan map (128 x 1 LUT RAM) is read two taps ahead into registers,
-       so that the run registers start from flops. Taps 0 and 1 are caught
-       while they are written, so that the analysis still starts in the tick
-       after the last dwell
+     - The scan map (128 x 1 LUT RAM) is read three taps ahead into
+       registers, so that the run registers start from flops and whether a
+       tap fails alone is registered a tick before its turn. Taps 0 to 2 are
+       caught while they are written, so that the analysis still starts in
+       the tick after the last dwell. The flag for a clean gap of 8 taps is
+       kept beside the gap count, the run registers are picked by one-hot
+       flags rather than by the run count, and the widest eye is compared
+       a tick after the run that closes it
    * - Eye centre
      - ``centre + 1``, ``centre - 1`` and the range checks are registered. A
        probe result never comes in the tick after the centre moved (the unit
@@ -574,7 +579,9 @@ shallow. These are the places where the structure is not the obvious one.
    * - Receive decoder
      - Both halves of a code group are looked up in constant tables built by
        functions, so each class bit is a function of six or four code bits
-       and no sync reset is inferred on the class register
+       and no sync reset is inferred on the class register. Only the known
+       flag looks at both halves, because a .7 half is valid in one form
+       (A7 or P7) for each 6b half
    * - Symbol capture
      - The code group register loads in every tick, and the choice between
        its two windows comes straight from a register. The group position

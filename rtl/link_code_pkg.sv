@@ -256,6 +256,16 @@ package link_code_pkg;
             four_class[2:0], six_class[4:0]};
   endfunction
 
+  // A classified group whose halves pair at neither running disparity,
+  // such as 100111 1011, is no code group at all. It is taken from the
+  // class register rather than the table lookup, to keep the lookup short.
+  function automatic logic halves_pair(input logic [7:0] weights, input logic positive);
+    logic middle;
+    middle = weights[7] ? 1'b1 : weights[6] ? 1'b0 : positive;
+    return !((weights[7] || weights[5]) && positive) && !((weights[6] || weights[4]) && !positive)
+        && !((weights[3] || weights[1]) && middle) && !((weights[2] || weights[0]) && !middle);
+  endfunction
+
   // Running disparity check of a classified code group. Returns {valid,
   // comma, disparity_out, data}. Only K28.5 is accepted as a control code,
   // and a comma sets the running disparity from its own form, so that the

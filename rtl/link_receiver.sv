@@ -240,7 +240,7 @@ module link_receiver
         decoded_data  <= decode_result[7:0];
         decoded_comma <= decode_result[9];
         decoded_ok    <= decode_result[10];
-        decoded_known <= symbol_class[18] || symbol_class[16];
+        decoded_known <= symbol_class[18] || symbol_class[16] && (halves_pair(symbol_class[15:8], 1'b0) || halves_pair(symbol_class[15:8], 1'b1));
         disparity     <= decode_result[8];
       end
     end

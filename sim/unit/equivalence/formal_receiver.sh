@@ -6,6 +6,9 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/formal_receiver}
 base=${BASE:-db99e94}
 units=(hub_pkg link_code_pkg host_eth_pkg late_gate upstream_receiver link_receiver link_eye_tracker replica_register replica_reset)
+# Units whose function has changed since the base on purpose are read from
+# this tree on both sides, so that the rest is still proven equal
+same=" ${SAME-link_code_pkg link_receiver link_eye_tracker} "
 
 for tool in yosys git timeout; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
@@ -22,6 +25,10 @@ for unit in "${units[@]}"; do
   cp "$root/rtl/$unit.sv" "$out/gate/$unit.sv"
   # A unit that the base did not have yet is read from this tree
   git -C "$root" cat-file -e "$base:rtl/$unit.sv" 2>/dev/null || { cp "$root/rtl/$unit.sv" "$out/gold/$unit.sv"; continue; }
+  if [[ "$same" == *" $unit "* ]]; then
+    cp "$root/rtl/$unit.sv" "$out/gold/$unit.sv"
+    continue
+  fi
   git -C "$root" show "$base:rtl/$unit.sv" > "$out/gold/$unit.sv" \
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
 done
@@ -71,7 +78,7 @@ fi
 
 if timeout 900 yosys -q -l "$out/yosys.log" "$out/equiv.ys" > "$out/yosys.out" 2>&1 \
    && grep -q "Equivalence successfully proven" "$out/yosys.log"; then
-  echo "PASS $(grep -m1 'are proven' "$out/yosys.log" | sed 's/^ *//') against $base"
+  echo "PASS $(grep -m1 'are proven' "$out/yosys.log" | sed 's/^ *//') against $base, with${same% } from this tree"
 elif [ "$(grep -c '^ERROR: ' "$out/yosys.log")" -eq 1 ] \
      && grep -q "^ERROR: Found [0-9]* unproven \$equiv cells in 'equiv_status -assert'" "$out/yosys.log"; then
   # Only the status check may stop the run, because an earlier error

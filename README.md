@@ -35,9 +35,9 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
 | `make sizes-compare BASE=26525d7` | The same for this tree and a base commit in one run; fails if the merge engine grows past `ENGINE_BUDGET` (1.10) times the base's LUT equivalents or adds a block RAM, a check that `tests/test_unit_sizes.py` runs on typed-in figures in `make unit` |
 | `sim/unit/equivalence/run.sh` | The time base, the upstream receive and crate sides and the parent clock block against release 2.2 (`db99e94`, or `BASE`), tick by tick on their unit benches, with `rx_type_lost` excluded or tied by name; a plant per unit must differ |
-| `sim/unit/equivalence/formal_receiver.sh` | Proves the upstream receiver, with `rx_type_lost` taken out, equal to release 2.2's with Yosys's `equiv` passes; `--plant` must fail |
+| `sim/unit/equivalence/formal_receiver.sh` | Proves the upstream receiver, with `rx_type_lost` taken out, equal to release 2.2's with Yosys's `equiv` passes, reading the decoder, `link_receiver` and the eye tracker from this tree on both sides (`SAME` names them, empty for none); `--plant` must fail |
 | `sim/unit/equivalence/formal_parent_clocks.sh` | Proves `parent_clocks` equal to release 2.2's; `--plant` must fail |
-| `sim/unit/equivalence/formal_port_core.sh` | Proves `link_port_core` equal to its RTL at `69cb02a`; `--plant` must fail |
+| `sim/unit/equivalence/formal_port_core.sh` | Proves `link_port_core` equal to its RTL at `69cb02a`, with the same `SAME` units from this tree; `--plant` must fail |
 | `flow/setup_endpoints.py --within parent` | Worst paths of one clock inside one unit of a routed design, the figure for `parent_clocks`, which nextpnr cannot route alone |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run; the crossing check also finds every RAM on two clocks in the routed netlist |
@@ -232,6 +232,9 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 | `clk_link` margin | Met on all four seeds of release 2.2, by 0.445 ns at worst (`runs/release-2.2.rst`), but each netlist change moves the near-critical classes between seeds, and most releases have missed at least one. The parent clock block's state decode into `nulled_flag` (0.628 ns on seed 1) is unchanged |
 | Floorplan holds the ports to their sides | The right side also holds the upstream port and `parent_clocks` (33,800 cells against 23,500 on the left in release 1.1), and `clock_reset`, the host port, the register copies and the crossings are held to no region. The bands are full height because nextpnr 0.11 cannot legalise small regions (Floorplan, Why these regions) |
 | Detector flop pairs are not held together | Pinning them crashed the annealer and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. They pass the crossing check on every seed of release 2.2, but a wider placement could fail (Floorplan, Detector flops) |
+| Synchronizer launch checked by name | `make synchronizers` (in `unit-flow`) examines only flops named as first stages (`_meta`, `_sync`, the detector samples, `enable_chain[0]`), so a reset chain such as `rgmii_release` or `link_gate` is not examined, and the `rst_link` sets (`link_hold || !pll_lock`) reach their asynchronous sets through logic by design. The routed crossing check's rule that a synchronizer samples a flop directly applies to the `synchronizer` and `detector` classes only |
+| No bench stops `RXC` | The PHY model's receive clock never stops, so the lone `rst_rgmii_rx` after an `RXC` stop and its release are not exercised |
+| Crate port comparison with `4863bb5` | `make -C sim/unit/crate_port equivalence` has failed since before `1812733` (128,054 mismatches from tick 24 on the transmit word) and is outside CI. `formal_port_core.sh` proves the port core against `69cb02a` instead, with the decoder, receiver and eye tracker taken from this tree on both sides because their function changed on purpose |
 | Crossing check judges captures by name | It cannot see a capture's parity, which the two-cycle checks of every top-level case cover. It requires each RAM on two clocks to be named but takes its write-to-read time from the FIFO design, and it does not shorten the `link_to_sys` windows by the 250 ps of the sub-bit null's rounds (8.99 ns or more of slack on release 2.2, Clock and reset plan, Crossing check) |
 | Hold checked on our own SDF reading | nextpnr 0.11 has no hold report, and the SDF gives the global network and PLLs no delay and every flop a setup of 0. The check takes an assumed 0.3 ns of clock skew off every slack (Clock and reset plan, Hold), which leaves 0.059 ns on every seed of release 2.2 |
 | Crossing windows unchecked on silicon delays | nextpnr gives the PLL, divider and global buffers no insertion delay, so the uncompensated `CLKDIVF` insertion stands inside the assumed 0.5 ns of skew (review row X6). The probes' static `FPHASE` step (250 ps and its direction) and the 1.5 ns from a write clock to a distributed RAM's output are assumed |
@@ -245,7 +248,7 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up. After the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion. The `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64, the `IDDRX2F` and `ODDRX2F` latencies and the PLL's dynamic phase step, also on the feedback output, are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
-| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. Non-align frames during the parent's tap scan can spoil the upstream figure, and the upstream scan can leave the centre well off the eye centre, which the probes take back at one tap per window (`runs/two-hubs-group2.rst`) |
+| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. The scan joins error runs fewer than 8 clean taps apart and ignores a lone failing tap, but two or more spoiled taps side by side inside the eye can still give any figure from 60 to 100 taps (outside that range the nominal 80 is kept). The upstream scan can leave the centre well off the eye centre, which the probes take back at one tap per window (`runs/two-hubs-group2.rst`) |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`. A child under this hub keeps the default period of 16, because our crate ports never send key 0x04, and after an origin change at the parent one window can go unused and two live frames be probed until key 0x01 arrives. A parent that never sends key 0x01 gets no probes |
 | Upstream limits | The sub-bit null runs in rounds with 256-tick pauses and waits at most 65,536 ticks for the cleaner's lock (assumed long enough), the 0.5 ns path difference between the PLLs is assumed and not removed, the parent cable may drift at most 31 bits between trainings, and result frames to the parent carry a payload of 0 (Timing hub specification, Upstream port and holdover). A failed search after a null that retries is taken as the null's search, and a return-delay command replacing a pending one is not exercised |
@@ -254,9 +257,8 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 | Blocked run after an `ALIGN_PERIOD` change | Right after a change two windows can lie close together, and the blocked run can reach 17 slots against the 7 that `LEAD` allows, so a trigger can be missed (Timing hub specification, Lead) |
 | Link management slot and the trigger rate | The management slot after each hub window never carries a trigger, so one table trigger in every epoch at `E = 4` needs an `ALIGN_PERIOD` of 12 or more, and writes below 9 are ignored (Timing hub specification, Lead) |
 | Results only in their own result frame | A port delivers a 0x42 only from a group-1 result frame and a 0x45 only from the frame after it. A result elsewhere counts as a rejected frame, and toward a link drop, not as late, duplicate or early |
-| Group-2 enable around the release ticks | Results switched on or off between ticks 29 of slots `n + 3` and `n + 4` give an epoch's group-1 release without its group-2 release or the reverse. The models cover a left-out release, but no top-level case switches there |
-| Epoch position after an accept | The time base's `next_position` steps back to the new origin one slot per tick after an accepted `EPOCH_LENGTH`, so it is wrong for up to four slots while results are off, and a return-delay frame named in those slots could pick its `F` by the old numbering |
-| Merge engine rules left open | A `clk_sys` reset exactly two cycles after a group-1 release loses that release's swap and is checked for consistency only, and resets 15 or 16 cycles after a release are not run. The random reference test misses a restart that empties group 1 only and a duplicate check that ignores the group, which the release-cycle set catches. `group_messages` takes 209 s of the 300 s limit on three threads |
+| Group-2 enable around the release ticks | Results switched on or off between ticks 29 of slots `n + 3` and `n + 4` give an epoch one live and one silent release. Switched on there, the live group-2 release sends a group-2 frame with every source absent. The models cover a silent release, but no top-level case switches there |
+| Merge engine rules left open | A `clk_sys` reset exactly two cycles after a group-1 release loses that release's swap and is checked for consistency only, and resets 15 or 16 cycles after a release are not run. The random reference test misses a restart that empties group 1 only and a duplicate check that ignores the group, which the release-cycle set catches. Silent releases (sent while results are off) are checked by the models and the top-level `results_enable` case only, not by the merge engine's unit set. On three threads `merge_pipeline` takes 268 s and `group_pipeline` 187 s of the 300 s limit, and the pipeline model never lets a result enter in the cycle of a silent release |
 | Group-2 test reach | Host writes reach the register bus on one `clk_sys` parity only, so the top level covers a commit between the two releases per pair of cycles (the merge engine's unit set covers every cycle). The G1 drift case does not check the spread across crates, and `LINK_CONTROL` bits 9 and 8 show what the monitor hands to a port, not what the crate was told |
 | Link monitor | The ports' 16-bit counters and the monitor's 32-bit totals overlap, at about 130 LUT equivalents a port. The totals count exactly only while `hub_regs` has at most one request in flight, which the monitor does not enforce, and history times are up to 128 ticks after the measurement |
 | Link events | `accepted` fires only while the link is up, so `FRAMES_ACCEPTED` during training cannot be rebuilt from events, and a rejected frame with good codes and CRC but an unexpected type gets no class |

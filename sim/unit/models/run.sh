@@ -19,6 +19,7 @@ sources=(
   sim/unit/models/waivers.vlt
   rtl/hub_pkg.sv
   rtl/link_code_pkg.sv
+  rtl/link_receiver.sv
   sim/models/model_pkg.sv
   sim/models/model_line_monitor.sv
   sim/models/model_cable.sv
@@ -84,6 +85,7 @@ for seed in $(seq 1 "$seeds"); do
 done
 
 expect_fail plant_vector code_vector "$out/obj_tb_coding/tb_coding" +plant=vector
+expect_fail plant_class decoder_class "$out/obj_tb_coding/tb_coding" +plant=class
 expect_fail plant_lock lock_delay "$out/obj_tb_cleaner/tb_cleaner" +plant=lock
 expect_fail plant_crc trigger_fire "$out/obj_tb_link/tb_link" +plant=crc
 expect_fail plant_result result_slot "$out/obj_tb_link/tb_link" +plant=result

@@ -199,13 +199,10 @@ module tb_coding;
     logic [10:0] decoded;
     logic [18:0] class_bits;
     logic [9:0]  code;
-    bit          is_group;
-    bit          other_form;
     int          table_bad;
     int          accepted_bad;
     int          rejected_bad;
     int          value_bad;
-    int          class_bad;
     int          shown;
 
     // The table against the model's encoder
@@ -232,7 +229,6 @@ module tb_coding;
     accepted_bad = 0;
     rejected_bad = 0;
     value_bad = 0;
-    class_bad = 0;
     shown = 0;
     for (int c = 0; c < 1024; c++) begin
       code = 10'(c);
@@ -244,28 +240,6 @@ module tb_coding;
                 $sformatf("K28.5 %b at RD%s decodes to %b", code, d[0] ? "+" : "-", decoded));
         end
         continue;
-      end
-      is_group = expected[0][c][9] || expected[1][c][9];
-
-      // A known group breaks only the disparity, and a .7 half in the form
-      // that this 6b half never takes is no group at all. Other words that
-      // pair two known halves are left to either class.
-      group = {1'b0, wire_order(code)};
-      case (group[3:0])
-        4'b1110: group[3:0] = 4'b0111;
-        4'b0111: group[3:0] = 4'b1110;
-        4'b0001: group[3:0] = 4'b1000;
-        4'b1000: group[3:0] = 4'b0001;
-        default: ;
-      endcase
-      other_form = group[3:0] != 4'(wire_order(code)) &&
-                   (expected[0][wire_order(group[9:0])][9] || expected[1][wire_order(group[9:0])][9]);
-      if ((is_group && !class_bits[16]) || (!is_group && other_form && class_bits[16])) begin
-        class_bad++;
-        if (shown++ < 12)
-          $display("FAIL decoder_class: %b (abcdei fghj %b %b) %s", code, 6'(wire_order(code) >> 4),
-                   4'(wire_order(code)), is_group ? "is a code group but classed unknown"
-                                                   : "pairs two halves that the code never pairs, classed known");
       end
       for (int d = 0; d < 2; d++) begin
         decoded = link_code_pkg::decode(code, d[0]);
@@ -301,7 +275,293 @@ module tb_coding;
           accepted_bad));
     check(rejected_bad == 0, "decoder_reject", $sformatf("%0d code groups rejected", rejected_bad));
     check(value_bad == 0, "decoder_value", $sformatf("%0d groups decoded to a wrong byte or disparity", value_bad));
-    check(class_bad == 0, "decoder_class", $sformatf("%0d words classed as the wrong kind of error", class_bad));
+  endtask
+
+  // Error class of every word as the receiver decides it. Each word takes
+  // the place of the low CRC byte of a frame that is otherwise valid, so
+  // that nothing after it in the frame depends on the running disparity it
+  // leaves, and the next comma resets that disparity.
+  localparam int ACCEPTED = 0;
+  localparam int DISPARITY_ERROR = 1;
+  localparam int CODE_ERROR = 2;
+  localparam logic [31:0] CLASS_TAG = 32'h8B10_C1A5;
+
+  logic        receiver_clock = 1'b0;
+  logic        receiver_reset = 1'b1;
+  logic [3:0]  receiver_word = '0;
+  logic [5:0]  receiver_slot_tick = '0;
+  logic [23:0] receiver_tick = '0;
+  logic        receiver_locked;
+  logic [1:0]  receiver_bit_delay;
+  logic [3:0]  receiver_aligned_word;
+  logic        receiver_aligned_previous;
+  logic [5:0]  receiver_frame_tick;
+  logic        receiver_frame_tick_zero;
+  logic        receiver_done;
+  logic        receiver_accepted;
+  logic        receiver_code_error;
+  logic        receiver_disparity_error;
+  logic        receiver_crc_error;
+  hub_pkg::frame_t receiver_frame;
+  logic [23:0] receiver_start_tick;
+  logic        receiver_type_done;
+  logic        receiver_type_ok;
+  logic [7:0]  receiver_type_byte;
+  logic [23:0] receiver_type_start_tick;
+
+  link_receiver receiver (
+    .clk(receiver_clock),
+    .rst(receiver_reset),
+    .raw_word(receiver_word),
+    .slot_tick(receiver_slot_tick),
+    .tick_low(receiver_tick),
+    .search(1'b0),
+    .grid_mode(1'b0),
+    .locked(receiver_locked),
+    .bit_delay(receiver_bit_delay),
+    .aligned_word(receiver_aligned_word),
+    .aligned_previous(receiver_aligned_previous),
+    .frame_tick(receiver_frame_tick),
+    .frame_tick_zero(receiver_frame_tick_zero),
+    .frame_done(receiver_done),
+    .frame_accepted(receiver_accepted),
+    .frame_code_error(receiver_code_error),
+    .frame_disparity_error(receiver_disparity_error),
+    .frame_crc_error(receiver_crc_error),
+    .frame(receiver_frame),
+    .frame_start_tick(receiver_start_tick),
+    .type_done(receiver_type_done),
+    .type_ok(receiver_type_ok),
+    .type_byte(receiver_type_byte),
+    .type_start_tick(receiver_type_start_tick)
+  );
+
+  // Frames seen by the receiver, {code, disparity, CRC} errors per word
+  int          class_seen [2][1024];
+  logic [2:0]  class_errors [2][1024];
+  int          plain_seen;
+  int          plain_accepted;
+
+  // K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7 at negative running
+  // disparity all open with a weight-4 half, so the 4b half takes its
+  // positive form and .7 its alternate. The positive forms are complements.
+  function automatic logic [9:0] table_control(input int x, input int y, input bit rd);
+    logic [5:0] six;
+    logic [3:0] four;
+    six = x == 28 ? 6'b001111 : table_six(x);
+    four = table_four(y, 1'b1);
+    if ($countones(four) != 2 || y == 3)
+      four = ~four;
+    return rd ? ~{six, four} : {six, four};
+  endfunction
+
+  // Comma, the frame, the high CRC byte and then the word, with the comma
+  // form chosen so that the word meets running disparity rd. Returns
+  // {found, line bits with bit 0 first}.
+  function automatic logic [160:0] class_frame(input frame_t frame, input logic [9:0] word, input bit rd);
+    logic [15:0]  crc;
+    logic [119:0] bytes;
+    logic [10:0]  coded;
+    logic [159:0] bits;
+    bit           disparity;
+    crc = frame_crc(frame);
+    bytes = {COMMA_BYTE, frame, crc[15:8]};
+    bits = '0;
+    for (int start = 0; start < 2; start++) begin
+      disparity = start[0];
+      for (int s = 0; s < 15; s++) begin
+        coded = encode_8b10b(bytes[119 - 8 * s -: 8], s == 0, disparity);
+        bits[10 * s +: 10] = wire_order(coded[9:0]);
+        disparity = coded[10];
+      end
+      if (disparity == rd) begin
+        bits[159:150] = word;
+        return {1'b1, bits};
+      end
+    end
+    return {1'b0, bits};
+  endfunction
+
+  // One frame into the receiver, four bits a tick, bit 0 first
+  task automatic receiver_send(input logic [159:0] bits);
+    logic [47:0] stamp;
+    for (int w = 0; w < 40; w++) begin
+      receiver_word = bits[4 * w +: 4];
+      receiver_slot_tick = 6'(w);
+      receiver_tick++;
+      #1 receiver_clock = 1'b1;
+      #1 receiver_clock = 1'b0;
+      if (receiver_done) begin
+        stamp = receiver_frame.timestamp;
+        if (stamp[47:16] == CLASS_TAG) begin
+          class_seen[stamp[10]][stamp[9:0]]++;
+          class_errors[stamp[10]][stamp[9:0]] = {receiver_code_error, receiver_disparity_error, receiver_crc_error};
+        end else if (stamp[47:16] == 32'd0) begin
+          plain_seen++;
+          plain_accepted += int'(receiver_accepted);
+        end
+      end
+    end
+  endtask
+
+  task automatic class_checks();
+    logic [9:0]   data_group [2][1024];
+    bit           control_group [2][1024];
+    logic [7:0]   crc_low [2][1024];
+    logic [10:0]  group;
+    logic [10:0]  model_group;
+    logic [8:0]   value;
+    logic [160:0] built;
+    logic [15:0]  crc;
+    logic [9:0]   shown_code;
+    logic [2:0]   wanted;
+    frame_t       frame;
+    int           kind [2][1024];
+    int           table_count [2][3];
+    int           receiver_count [2][3];
+    int           got;
+    int           control_bad;
+    int           overlap;
+    int           unbuilt;
+    int           unseen;
+    int           class_bad;
+    int           shown;
+    string        class_name [3];
+    class_name = '{"accepted", "a disparity error", "a code error"};
+
+    // Data groups from the code table, control groups from their own rule,
+    // both held in the receiver's bit order
+    control_bad = 0;
+    overlap = 0;
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < 1024; c++) begin
+        data_group[d][c] = '0;
+        control_group[d][c] = 1'b0;
+      end
+      for (int number = 0; number < 256; number++) begin
+        group = table_group(number % 32, number / 32, d[0]);
+        data_group[d][wire_order(group[9:0])] = {1'b1, group[10], 8'(number)};
+      end
+      for (int number = 256; number < 268; number++) begin
+        value = group_value(number);
+        model_group = encode_8b10b(value[7:0], 1'b1, d[0]);
+        if (table_control(int'(value[4:0]), int'(value[7:5]), d[0]) != model_group[9:0])
+          control_bad++;
+        control_group[d][wire_order(table_control(int'(value[4:0]), int'(value[7:5]), d[0]))] = 1'b1;
+      end
+    end
+    for (int c = 0; c < 1024; c++)
+      if ((control_group[0][c] || control_group[1][c]) && (data_group[0][c][9] || data_group[1][c][9]))
+        overlap++;
+    check(control_bad == 0 && overlap == 0, "decoder_table",
+          $sformatf("%0d control groups differ from the model's encoder, %0d words both data and control",
+                    control_bad, overlap));
+
+    // Expected class: a data group at this disparity is accepted, a data
+    // group only at the other one is a disparity error, and any control
+    // group or other word is a code error
+    for (int d = 0; d < 2; d++) begin
+      for (int k = 0; k < 3; k++) table_count[d][k] = 0;
+      for (int c = 0; c < 1024; c++) begin
+        if (data_group[d][c][9])
+          kind[d][c] = ACCEPTED;
+        else if (data_group[1 - d][c][9] && !control_group[0][c] && !control_group[1][c])
+          kind[d][c] = DISPARITY_ERROR;
+        else
+          kind[d][c] = CODE_ERROR;
+        if (plant == "class" && 10'(c) == wire_order(10'b1001111011))
+          kind[d][c] = DISPARITY_ERROR;
+        table_count[d][kind[d][c]]++;
+      end
+    end
+
+    // Receiver out of reset, locked on plain frames, then one frame per
+    // word at each disparity and plain frames to follow
+    plain_seen = 0;
+    plain_accepted = 0;
+    for (int d = 0; d < 2; d++)
+      for (int c = 0; c < 1024; c++) begin
+        class_seen[d][c] = 0;
+        class_errors[d][c] = '0;
+      end
+    for (int i = 0; i < 4; i++) begin
+      receiver_tick++;
+      #1 receiver_clock = 1'b1;
+      #1 receiver_clock = 1'b0;
+    end
+    receiver_reset = 1'b0;
+    unbuilt = 0;
+    for (int i = 0; i < 4; i++) begin
+      frame = make_frame({1'b0, CRATE_IDLE}, 48'(i), 48'h5A5A_0000_0000 + 48'(i));
+      built = class_frame(frame, 10'b0, 1'b0);
+      crc = frame_crc(frame);
+      group = encode_8b10b(crc[7:0], 1'b0, 1'b0);
+      receiver_send({wire_order(group[9:0]), built[149:0]});
+    end
+    check(receiver_locked && plain_accepted >= 1, "decoder_receiver",
+          $sformatf("receiver locked %b, %0d plain frames seen, %0d accepted", receiver_locked, plain_seen,
+                    plain_accepted));
+    for (int d = 0; d < 2; d++)
+      for (int c = 0; c < 1024; c++) begin
+        frame = make_frame({1'b0, CRATE_IDLE}, {CLASS_TAG, 5'd0, d[0], 10'(c)}, {16'h5A5A, 22'd0, 10'(c)});
+        crc = frame_crc(frame);
+        crc_low[d][c] = crc[7:0];
+        built = class_frame(frame, 10'(c), d[0]);
+        unbuilt += int'(!built[160]);
+        receiver_send(built[159:0]);
+      end
+    // The last frame is still in the decoder when its send ends
+    plain_seen = 0;
+    plain_accepted = 0;
+    for (int i = 0; i < 3; i++) begin
+      frame = make_frame({1'b0, CRATE_IDLE}, 48'(i), 48'h5A5A_0000_0000 + 48'(i));
+      built = class_frame(frame, 10'b0, 1'b0);
+      crc = frame_crc(frame);
+      group = encode_8b10b(crc[7:0], 1'b0, 1'b0);
+      receiver_send({wire_order(group[9:0]), built[149:0]});
+    end
+    check(unbuilt == 0 && plain_seen == 2 && plain_accepted == 2, "decoder_receiver",
+          $sformatf("%0d frames not built, %0d plain frames seen and %0d accepted after the words", unbuilt,
+                    plain_seen, plain_accepted));
+
+    // Receiver's class against the table. A word that passes both code
+    // checks stands as the low CRC byte, so it gives a CRC error unless its
+    // byte happens to match.
+    unseen = 0;
+    class_bad = 0;
+    shown = 0;
+    for (int d = 0; d < 2; d++) begin
+      for (int k = 0; k < 3; k++) receiver_count[d][k] = 0;
+      for (int c = 0; c < 1024; c++) begin
+        if (class_seen[d][c] != 1) begin
+          unseen++;
+          continue;
+        end
+        case (class_errors[d][c])
+          3'b000, 3'b001: got = ACCEPTED;
+          3'b010: got = DISPARITY_ERROR;
+          3'b100: got = CODE_ERROR;
+          default: got = -1;
+        endcase
+        if (got >= 0)
+          receiver_count[d][got]++;
+        wanted = kind[d][c] == CODE_ERROR ? 3'b100 : kind[d][c] == DISPARITY_ERROR ? 3'b010
+               : {2'b00, data_group[d][c][7:0] != crc_low[d][c]};
+        if (class_errors[d][c] != wanted) begin
+          class_bad++;
+          shown_code = wire_order(10'(c));
+          if (shown++ < 12)
+            $display("FAIL decoder_class: %b %b at RD%s gives code %b, disparity %b, CRC %b error, expected %s",
+                     shown_code[9:4], shown_code[3:0], d[0] ? "+" : "-", class_errors[d][c][2], class_errors[d][c][1],
+                     class_errors[d][c][0], class_name[kind[d][c]]);
+        end
+      end
+      $display("classes at RD%s: table %0d accepted, %0d disparity errors, %0d code errors; receiver %0d, %0d, %0d",
+               d[0] ? "+" : "-", table_count[d][ACCEPTED], table_count[d][DISPARITY_ERROR], table_count[d][CODE_ERROR],
+               receiver_count[d][ACCEPTED], receiver_count[d][DISPARITY_ERROR], receiver_count[d][CODE_ERROR]);
+    end
+    check(unseen == 0, "decoder_receiver", $sformatf("%0d word frames not seen exactly once", unseen));
+    check(class_bad == 0, "decoder_class", $sformatf("%0d of 2048 words given the wrong class", class_bad));
   endtask
 
   task automatic crc_checks();
@@ -505,6 +765,7 @@ module tb_coding;
       $display("planted fault: %s", plant);
     coding_checks();
     decoder_checks();
+    class_checks();
     crc_checks();
     cable_checks();
     monitor_checks();

@@ -184,6 +184,15 @@ module tb_link_port_core;
   bit      paired_code_error [SLOTS_KEPT];
   int      pairings_sent [2];
   int      pairings_expected, pairings_missed, pairings_reported;
+
+  // Idle frames whose symbol 5 joins the 6b half of D.0 to the 4b half of
+  // D.0.0 from the other disparity, two known halves that pair at neither
+  localparam logic [9:0] CROSSED_NEGATIVE = {reverse4(4'b1011), reverse6(6'b100111)};
+  localparam logic [9:0] CROSSED_POSITIVE = {reverse4(4'b0100), reverse6(6'b011000)};
+  bit      crossed_frame [SLOTS_KEPT];
+  bit      crossed_code_error [SLOTS_KEPT];
+  int      crossings_sent [2];
+  int      crossings_expected, crossings_missed;
   longint  align_needed [$];
 
   // Epoch schedule of the time base stand-in, origin 0
@@ -456,6 +465,12 @@ module tb_link_port_core;
         pairings_sent[crate_disparity]++;
         coded[9:0] = crate_disparity ? PAIRED_POSITIVE : PAIRED_NEGATIVE;
       end
+      if (bad_pairing && s == 5 && up_tick != 0 && frame.kind == CT_IDLE && n % 4 == 3) begin
+        crossed_frame[int'(n % SLOTS_KEPT)] = 1'b1;
+        stray_frame[int'(n % SLOTS_KEPT)] = 1'b1;
+        crossings_sent[crate_disparity]++;
+        coded[9:0] = crate_disparity ? CROSSED_POSITIVE : CROSSED_NEGATIVE;
+      end
       crate_disparity = coded[10];
       for (int b = 0; b < 10; b++) crate_bits[int'((start + 10 * s + b) % BUFFER)] = coded[b];
     end
@@ -607,10 +622,13 @@ module tb_link_port_core;
         rejected_frame[int'(n % SLOTS_KEPT)] = 1'b1;
         if (paired_frame[int'(n % SLOTS_KEPT)] && events.code_error)
           paired_code_error[int'(n % SLOTS_KEPT)] = 1'b1;
-        else if (paired_frame[int'(n % SLOTS_KEPT)]) begin
+        else if (crossed_frame[int'(n % SLOTS_KEPT)] && events.code_error)
+          crossed_code_error[int'(n % SLOTS_KEPT)] = 1'b1;
+        else if (paired_frame[int'(n % SLOTS_KEPT)] || crossed_frame[int'(n % SLOTS_KEPT)]) begin
           if (pairings_reported < 5)
-            $display("FAIL frame %0d with a wrong .7 pairing in symbol 5 rejected as code %0b, disparity %0b, CRC %0b error, expected a code error",
-                     n, events.code_error, events.disparity_error, events.crc_error);
+            $display("FAIL frame %0d with %s in symbol 5 rejected as code %0b, disparity %0b, CRC %0b error, expected a code error",
+                     n, paired_frame[int'(n % SLOTS_KEPT)] ? "a wrong .7 pairing" : "crossed D.0 halves",
+                     events.code_error, events.disparity_error, events.crc_error);
           pairings_reported++;
         end
       end else begin
@@ -757,9 +775,18 @@ module tb_link_port_core;
           if (!paired_code_error[int'(n % SLOTS_KEPT)])
             pairings_missed++;
         end
-      if (bad_pairing)
+      for (longint n = first_result_frame; n < last_slot_checked; n++)
+        if (up_tick != 0 && crossed_frame[int'(n % SLOTS_KEPT)]) begin
+          crossings_expected++;
+          if (!crossed_code_error[int'(n % SLOTS_KEPT)])
+            crossings_missed++;
+        end
+      if (bad_pairing) begin
         $display("wrong .7 pairings in symbol 5: %0d at RD-, %0d at RD+, %0d checked, %0d not counted as code errors",
                  pairings_sent[0], pairings_sent[1], pairings_expected, pairings_missed);
+        $display("wrong D.0 halves in symbol 5 (100111 1011, 011000 0100): %0d at RD-, %0d at RD+, %0d checked, %0d not counted as code errors",
+                 crossings_sent[0], crossings_sent[1], crossings_expected, crossings_missed);
+      end
       $display("E = %0d, group 2 %0b: group-2 results %0d seen, %0d expected; strays %0d rejected of %0d, %0d rejections unexplained",
                epoch, group2, results2_seen, results2_expected, strays_rejected, strays_expected, rejects_unexplained);
       $display("key 0x03 frames %0d, %0d bad; merged group 2 %0d sent, %0d seen; idle group-2 slots %0d, %0d bad",
@@ -852,6 +879,10 @@ module tb_link_port_core;
       end
       if (bad_pairing && (pairings_sent[0] == 0 || pairings_sent[1] == 0 || pairings_missed != 0)) begin
         $display("FAIL wrong .7 pairings not all counted as code errors"); errors++;
+      end
+      if (bad_pairing && (crossings_sent[0] == 0 || crossings_sent[1] == 0 || crossings_expected == 0
+                          || crossings_missed != 0)) begin
+        $display("FAIL crossed D.0 halves not all counted as code errors"); errors++;
       end
       if (group2 && (results2_expected == 0 || results2_seen < results2_expected)) begin
         $display("FAIL group-2 results"); errors++;

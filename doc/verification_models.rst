@@ -670,7 +670,7 @@ Self-test
 
 ``sim/unit/models/run.sh`` lints every model and testbench with Verilator
 ``-Wall``, builds the three testbenches, runs them in Verilator and in
-Icarus, and runs seven planted faults that must each be caught by a named
+Icarus, and runs eight planted faults that must each be caught by a named
 check. ``SEEDS`` sets the number of ``tb_link`` seeds (default 20). A missing
 tool, a lint warning, a build failure, a run without its own PASSED line or a
 time-out fails the script. Outputs go to ``build/models``.
@@ -687,13 +687,22 @@ the code table written out in the testbench (itself checked against the
 model's encoder). Over all 1024 words at both running disparities, the
 decoder must accept exactly the 256 data groups of that disparity, with
 their byte and the disparity after them, and take K28.5 of either form as
-the comma. A code group must be classed as known, so that at the wrong
-disparity it is a disparity error, and a 6b half followed by the form of
-.7 that the code never pairs with it (the alternate form outside D.17,
-D.18 and D.20 at negative disparity and D.11, D.13 and D.14 at positive,
-or the primary form inside them) must be classed as unknown, a code error.
-Other words made of two known halves (``100111 1101``, for example) may
-be classed either way, because the specification does not say which.
+the comma. The package's lookup must also mark the two wrong .7 forms after
+D.0 (``100111 1000`` and ``011000 0111``) as unknown.
+
+The error class of every word is judged where the receiver decides it, in
+``link_receiver``. Each of the 1024 words at each disparity replaces the low
+CRC byte of an otherwise valid frame, so nothing after it in the frame
+depends on the disparity that it leaves. The expected class comes from the
+testbench's own tables of the 256 data groups and the 12 control groups. A
+data group of that disparity passes both code checks (the frame is accepted,
+or gives a CRC error when the byte is not the CRC's). A data group of the
+other disparity only is a disparity error. Any control group, and any word
+that is a code group at neither disparity, is a code error. Such words
+include two known halves that never pair, for example ``100111 1011``, and
+the wrong form of .7 after a 6b half. At each disparity the table holds 256
+accepted words, 184 disparity errors and 584 code errors, and the run prints
+the receiver's count of each beside them.
 
 ``tb_link`` runs a crate against a small hub stand-in over three cables, with
 random cable delays and crate phase from ``+seed``. The stand-in trains the
@@ -721,9 +730,9 @@ local oscillator.
    * - Lint, seven tops
      - No warnings
    * - ``tb_coding``, Verilator and Icarus
-     - 2046 checks, 4 failed: the decoder accepts the 64 wrong .7
-       pairings and classes them as known (``decoder_accept``,
-       ``decoder_class``, ``decoder_pairing``)
+     - 2050 checks passed. The receiver gives 256 accepted words, 184
+       disparity errors and 584 code errors at each disparity, as the
+       table does
    * - ``tb_link``, Verilator, seeds 1 to 20
      - 644 checks passed per seed
    * - ``tb_link``, Verilator, seeds 1 to 300 (``+seed`` loop outside the
@@ -734,7 +743,7 @@ local oscillator.
    * - ``tb_cleaner``, Verilator and Icarus
      - 18 checks passed
    * - Planted faults
-     - All seven caught (table below)
+     - All eight caught (table below)
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -745,6 +754,9 @@ local oscillator.
    * - ``+plant=vector``
      - Wrong expected K28.5 group
      - ``code_vector``
+   * - ``+plant=class``
+     - ``100111 1011`` expected as a disparity error
+     - ``decoder_class``
    * - ``+plant=lock``
      - Wrong expected lock delay
      - ``lock_delay``

@@ -233,6 +233,7 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 | Floorplan holds the ports to their sides | The right side also holds the upstream port and `parent_clocks` (33,800 cells against 23,500 on the left in release 1.1), and `clock_reset`, the host port, the register copies and the crossings are held to no region. The bands are full height because nextpnr 0.11 cannot legalise small regions (Floorplan, Why these regions) |
 | Detector flop pairs are not held together | Pinning them crashed the annealer and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. They pass the crossing check on every seed of release 2.2, but a wider placement could fail (Floorplan, Detector flops) |
 | Synchronizer launch checked by name | `make synchronizers` (in `unit-flow`) examines only flops named as first stages (`_meta`, `_sync`, the detector samples, `enable_chain[0]`), so a reset chain such as `rgmii_release` or `link_gate` is not examined, and the `rst_link` sets (`link_hold || !pll_lock`) reach their asynchronous sets through logic by design. The routed crossing check's rule that a synchronizer samples a flop directly applies to the `synchronizer` and `detector` classes only |
+| Code group class outside the receiver | `link_code_pkg`'s `classify` still marks a word of two valid halves that pair at no running disparity (such as `100111 1011`) as known, and only `link_receiver` takes it as a code error. No other unit calls `classify` today. `tb_coding` judges the class through `link_receiver` with each word in the low CRC symbol only |
 | No bench stops `RXC` | The PHY model's receive clock never stops, so the lone `rst_rgmii_rx` after an `RXC` stop and its release are not exercised |
 | Crate port comparison with `4863bb5` | `make -C sim/unit/crate_port equivalence` has failed since before `1812733` (128,054 mismatches from tick 24 on the transmit word) and is outside CI. `formal_port_core.sh` proves the port core against `69cb02a` instead, with the decoder, receiver and eye tracker taken from this tree on both sides because their function changed on purpose |
 | Crossing check judges captures by name | It cannot see a capture's parity, which the two-cycle checks of every top-level case cover. It requires each RAM on two clocks to be named but takes its write-to-read time from the FIFO design, and it does not shorten the `link_to_sys` windows by the 250 ps of the sub-bit null's rounds (8.99 ns or more of slack on release 2.2, Clock and reset plan, Crossing check) |

@@ -58,24 +58,19 @@ Release 2.2 (RTL of `db99e94`, record `runs/release-2.2.rst`) is still
 the last release. Figures in Built and Met come from it unless they name
 another commit.
 
-`main` now carries structural fixes for every `clk_link` class that came
-within 0.3 ns of failing on release 2.2 or on `69cb02a`
-(`runs/clk-link-classes.rst`). Their full-size run on a clean clone of
-`693eb45` meets every clock and hold on all four seeds (`clk_link` 134.14,
-133.53, 131.72 and 132.68 MHz, 0.408 ns of slack at worst), with the
-crossing check, the RGMII budget, packing, the units alone, the netlist
-smoke test, the planted faults and `make sizes-compare BASE=db99e94`
-passing (`runs/full-size-693eb45.rst`). The four-state run failed on
-`693eb45`, because Icarus refuses the `inside` expressions of the crate
-port's new state code. `33b409f` writes them as compares, which
-`formal_port_core.sh BASE=693eb45` proves equal to `693eb45`'s port core
-(6,298 cells), and the four-state run passes on it. It is the
-candidate for release 2.3, but its own full-size run, release-length set,
-line coverage and `.ci/run` have not finished, so `main` is not yet a
-release. The release-length set of `693eb45` passed 129 of its 131 runs,
-the two misses being the listed trigger spreads, with 520 ns at the
-sampling plane in all 130 measurements (`runs/release-length-693eb45.rst`);
-its line coverage run was stopped after time-outs under load.
+`main` carries the structural `clk_link` fixes of `runs/clk-link-classes.rst`
+(full size of `693eb45` met every clock and hold on all four seeds,
+`runs/full-size-693eb45.rst`) and, on top, mends of seven faults: the first
+epoch after a results enable is now merged (the time base sends silent
+releases while results are off), code groups whose halves do not pair are
+code errors, the tap scan no longer takes a fuzzy transition's pieces as a
+bit, an unknown opcode is answered with bits 7 and 6 clear, the epoch
+position follows an accepted `EPOCH_LENGTH` from the accept, every
+synchronizer samples a flop of its launch domain, and the crossing check
+bounds the upstream FIFO's detector and write-enable routes against each
+other. Their RTL is that of `a30fbd0`, the candidate for release 2.3, whose
+full-size run, release-length set and line coverage have not finished, so
+`main` is not yet a release.
 
 CI was measured target by target and runs its unit sets, testbench builds
 and runs side by side on every core (`runs/ci-time.rst`). The CI run of the
@@ -196,8 +191,8 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 
 ### Open
 
-- **Release 2.3.** `33b409f` needs its full-size run, release-length set,
-  line coverage, four-state run and `.ci/run` from one clean checkout.
+- **Release 2.3.** The RTL of `a30fbd0` needs its full-size run,
+  release-length set and line coverage from one clean checkout.
 - **Align-request deadline for probe-spoiled frames.** In release 2.2 a
   frame whose type symbol our own probe spoils is taken as
   align-requested only from the frame's end, which keeps release 2.0's

@@ -55,22 +55,25 @@ installed on the project's machine image.
 ## Status
 
 Release 2.2 (RTL of `db99e94`, record `runs/release-2.2.rst`) is still
-the last release. Figures in Built and Met come from it unless they name
-another commit.
+the last release, because the release-length set of the candidate for
+release 2.3 has not finished.
 
-`main` carries the structural `clk_link` fixes of `runs/clk-link-classes.rst`
-(full size of `693eb45` met every clock and hold on all four seeds,
-`runs/full-size-693eb45.rst`) and, on top, mends of seven faults: the first
-epoch after a results enable is now merged (the time base sends silent
-releases while results are off), code groups whose halves do not pair are
-code errors, the tap scan no longer takes a fuzzy transition's pieces as a
-bit, an unknown opcode is answered with bits 7 and 6 clear, the epoch
-position follows an accepted `EPOCH_LENGTH` from the accept, every
-synchronizer samples a flop of its launch domain, and the crossing check
-bounds the upstream FIFO's detector and write-enable routes against each
-other. Their RTL is that of `a30fbd0`, the candidate for release 2.3, whose
-full-size run, release-length set and line coverage have not finished, so
-`main` is not yet a release.
+The candidate, the RTL of `a30fbd0` (record `runs/release-2.3.rst`), is
+release 2.2 with the structural `clk_link` fixes of
+`runs/clk-link-classes.rst` and mends of seven faults: the first epoch
+after a results enable is now merged (the time base sends silent releases
+while results are off), code groups whose halves do not pair are code
+errors, the tap scan no longer takes a fuzzy transition's pieces as a bit,
+an unknown opcode is answered with bits 7 and 6 clear, the epoch position
+follows an accepted `EPOCH_LENGTH` from the accept, every synchronizer
+samples a flop of its launch domain, and the crossing check bounds the
+upstream FIFO's detector and write-enable routes against each other. On a
+clean clone of it every clock and hold is met on all four seeds
+(`clk_link` 135.78, 131.87, 127.16 and 135.03 MHz), and the crossing check
+with its new rules, the RGMII budget, packing, the units alone, line
+coverage (95.3 %), the netlist smoke test, the four-state run, the planted
+faults, two syntheses and `make sizes-compare BASE=db99e94` pass. Seed 19
+keeps only 0.136 ns on the new epoch-position path (Known issues).
 
 CI was measured target by target and runs its unit sets, testbench builds
 and runs side by side on every core (`runs/ci-time.rst`). The CI run of the
@@ -158,41 +161,40 @@ link monitor lost copies, carry chains and wide multiplexers
 
 ### Met
 
-Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is named.
+The RTL of `a30fbd0`, run on a clean clone of it (`runs/release-2.3.rst`), unless a release or another commit is named.
 
 | Check | Result |
 |---|---|
-| `clk_link` on the committed seed and one other | Met on all four seeds: 135.01, 132.36, 136.54 and 137.12 MHz on seeds 1, 7, 19 and 42 (125), worst slack 0.593, 0.445, 0.676 and 0.707 ns in the routed SDFs |
-| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 70.97 to 78.86 MHz (62.5), 151.93 to 173.58 MHz (125), 594.53 to 652.32 MHz |
-| Hold on all four seeds | Met on every clock, worst 0.059 ns after 0.3 ns of assumed clock skew is taken off |
-| Crossing check on all four seeds | Passes; `link_to_sys` windows with 8.99 ns of slack or more, the `rst_link` release class with 1.07 ns, the tick parity detector with 1.54 ns |
+| `clk_link` on the committed seed and one other | Met on all four seeds: 135.78, 131.87, 127.16 and 135.03 MHz on seeds 1, 7, 19 and 42 (125), worst slack 0.635, 0.417, 0.136 and 0.594 ns in the routed SDFs |
+| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 69.81 to 74.05 MHz (62.5), 163.43 to 176.09 MHz (125), 617.28 to 678.89 MHz |
+| Hold on all four seeds | Met on every clock, worst 0.059, 0.017, 0.059 and 0.017 ns after 0.3 ns of assumed clock skew is taken off |
+| Crossing check on all four seeds | Passes; every synchronizer and detector samples a launch flop directly, the upstream FIFO detector and write-enable routes differ by 0.140 ns at most (0.5 ns allowed), `link_to_sys` windows keep 9.136 ns of slack or more, the `rst_link` release class 2.910 ns, the tick parity detector 1.464 ns |
 | RGMII budget (`make io-budget`) on all four seeds | 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
 | RAMs on two clocks | The crossing check finds the same five (the host queues' block and distributed RAMs and the upstream FIFO), each named by a class, and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
-| Bitstream | `ecppack` packs seed 1 |
-| Merge engine size | 12,566 LUT equivalents against release 1.3's 11,484 in one `make sizes-compare` run, 1.0942 times, 9 block RAMs in both |
-| Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist |
+| Bitstream | `ecppack` packs seed 1; 62,857 `TRELLIS_COMB` (75 %), 49,798 flops, 70 block RAMs |
+| Merge engine size | 12,534 LUT equivalents against release 2.2's 12,566 and release 1.3's 11,484 (1.0914 times), 9 block RAMs in each; every unit against release 2.2 in `runs/release-2.3.rst` |
+| Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist (387 s, run again alone after a time-out at `nice 5` under load) |
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Line coverage (`make coverage`) | 95.3 % of `rtl/` (4,578 of 4,804 lines) over the 45 CI runs, all of which pass |
-| `.ci/run` | Passes on a clean clone of `d917d9d` with an empty `HOME` in 2,072 s, beside the last release-length runs (load 10 to 16). After CI was split and run on every core, one whole run on 4 cores took 3,560 s at a load of 13 to 35 and passed (`runs/ci-time.rst`), and on a clean clone of `af89e3f` with an empty `HOME` and `CI_JOBS=6` it passed in 5,658 s (45 of 45 top-level runs, faults 3 of 3) beside a full-size run and three-hub simulations at a load of about 30 |
-| Delays over resets | `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 pairs), one value per link per seed |
-| Forwarding latency | 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.04 to 522.79 ns, one value per run except where a cable moves or a link retrains (`drift`, `group2_drift`, `faults`, `group2_faults`, one seed each of `group2_link_drop` and `group2_restart`), all under 600 ns |
-| Drift | `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub; `two_hubs_long_cable` drifts a 100 ns parent cable 16 ns both ways and `two_hubs_slip_drift` its data pair alone through 8 eye changes (slip 29 to 34) with no align request missed, both seeds of each at release length |
-| Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `group2_full_rate` with both groups at `E = 4`: one latency per group (521.843 ns at the pins) over 33,112 group-2 frames; `two_hubs` passes all 4 seeds at 20 power cycles |
-| Parent clock relocks | `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
-| Second group under a parent | `two_hubs_group2`, 2 seeds at `E = 5` over 2,000 us: 1,608 to 1,610 result pairs back at each parent and no upstream eye centre moves |
-| Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 970 to 1,160 ps from the hub's instant |
-| Release-length set (`make sim`) | 129 of 131 runs pass; the two misses are listed (Open) |
+| Line coverage (`make coverage`) | 95.3 % of `rtl/` (4,654 of 4,885 lines) over the 46 CI runs, all of which pass |
+| `.ci/run` | Passes on a clean clone of `5c9af9d` (the RTL of `a30fbd0`) with an empty `HOME` and `CI_JOBS=4` in 4,619 s beside the full-size run (load about 17), 46 of 46 top-level runs and faults 3 of 3. The CI run of the landing at `1812733` passed in 1,154 s |
+| Delays over resets | Release 2.2: `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 pairs), one value per link per seed |
+| Forwarding latency | Release 2.2: 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.04 to 522.79 ns, one value per run except where a cable moves or a link retrains (`drift`, `group2_drift`, `faults`, `group2_faults`, one seed each of `group2_link_drop` and `group2_restart`), all under 600 ns |
+| Drift | Release 2.2: `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub; `two_hubs_long_cable` drifts a 100 ns parent cable 16 ns both ways and `two_hubs_slip_drift` its data pair alone through 8 eye changes (slip 29 to 34) with no align request missed, both seeds of each at release length |
+| Full rate | Release 2.2: `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `group2_full_rate` with both groups at `E = 4`: one latency per group (521.843 ns at the pins) over 33,112 group-2 frames; `two_hubs` passes all 4 seeds at 20 power cycles |
+| Parent clock relocks | Release 2.2: `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
+| Second group under a parent | Release 2.2: `two_hubs_group2`, 2 seeds at `E = 5` over 2,000 us: 1,608 to 1,610 result pairs back at each parent and no upstream eye centre moves |
+| Triggers on one tick | Release 2.2: every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 970 to 1,160 ps from the hub's instant |
+| Release-length set (`make sim`) | Release 2.2: 129 of 131 runs pass; the two misses are listed (Open). The set of `a30fbd0` has not finished |
 | Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17, F18 and F19 have covering tests, each seen to fail on the design before its fix or on a planted fault; G1 to G5 have covering tests, and those of G1 and G3 failed on release 2.0 candidates before their fixes (`doc/design_review.rst`) |
-| Synthesis repeats (`make synth-twice`) | Two syntheses from scratch of release 2.2 gave netlists identical apart from source directories (469 modules, 105,312 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
-| Units alone (`make ooc`, seeds 1 and 7) | `merge_engine` 88.61 and 86.92 MHz against 83.3; `time_base` 176.80 and 190.37, `link_port_core` 181.36 and 176.58, `upstream_receiver` 178.16 and 187.20, the upstream crate side 177.30 and 170.65, all against 166.7; hold met in each |
+| Synthesis repeats (`make synth-twice`) | Two syntheses from scratch gave netlists identical apart from source directories (515 modules, 106,692 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
+| Units alone (`make ooc`, seeds 1 and 7) | `merge_engine` 90.98 and 93.40 MHz against 83.3; `time_base` 189.86 and 169.46, `link_port_core` 191.17 and 182.75, `upstream_receiver` 168.61 and 180.38, the upstream crate side 171.61 and 167.95, all against 166.7; hold met in each |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
-| Murphi models (`make model`) | No error in 653,800 and 1,215,972 states for one result group (`runs/model-check.rst`) and in 6,916,352 and 2,065,320 states for two (`doc/verification.rst`); not run again on this release's machine, which lacks `rumur` |
+| Murphi models (`make model`) | No error on three threads: `epoch_messages` 653,800 states, `group_messages` 3,878,968, `group_pipeline` 2,283,816 (187 s) and `merge_pipeline` 1,215,972 (268 s of the 300 s limit), with the silent releases |
 
 ### Open
 
-- **Release 2.3.** The RTL of `a30fbd0` needs its full-size run,
-  release-length set and line coverage from one clean checkout.
+- **Release 2.3.** The release-length set of `a30fbd0` has not finished.
 - **Align-request deadline for probe-spoiled frames.** In release 2.2 a
   frame whose type symbol our own probe spoils is taken as
   align-requested only from the frame's end, which keeps release 2.0's
@@ -221,9 +223,9 @@ Release 2.2 (`db99e94`, run on a clone of `d917d9d`) unless another commit is na
 
 | Issue | Reason or state |
 |---|---|
-| Hold on seed 19 of `693eb45` | 0.017 ns after the assumed 0.3 ns of skew, against 0.059 ns on every other seed; the path was not traced |
+| `clk_link` on the epoch-position path | The worst `clk_link` path on every seed of `a30fbd0` runs from the crossed `EPOCH_LENGTH` through the carry chain that forms `k E - d` to `timing.apply_candidate`, with 0.136 ns of slack on seed 19 (0.417 to 0.635 ns on the others). It is met, but a netlist change can move it past the clock. Hold keeps 0.017 ns on seeds 7 and 42 after the assumed skew; those paths were not traced |
 | CI figures on a loaded machine | The CPU time of the same runs varied 1.04 to 2.21 times with load, so the 775 s estimate for 15 idle cores rests on CPU figures measured at loads of 8 to 35 (`runs/ci-time.rst`) |
-| Design over the estimate | Release 2.2 is 58,690 LUT equivalents against the customer's 50,200. The crate ports (3,140 each), the upstream port (6,168, mostly its crate side) and the link monitor (4,629) are over their estimates, which are not changed (`runs/sizes-check.rst`). `make sizes` is not repeatable to the LUT (one crate port came out at 3,061 to 3,088) |
+| Design over the estimate | `a30fbd0` is 59,737 LUT equivalents against the customer's 50,200 (release 2.2 58,690). The crate ports (3,144 each), the upstream port (6,238, mostly its crate side), the link monitor (4,640) and now the time base and trigger sequencer (4,173 against 3,500, after the registered queue heads and the epoch position on the new numbering) are over their estimates, which are not changed (`runs/sizes-check.rst`, `runs/release-2.3.rst`). `make sizes` is not repeatable to the LUT (one crate port came out at 3,061 to 3,088) |
 | `clk_link` margin | Met on all four seeds of release 2.2, by 0.445 ns at worst (`runs/release-2.2.rst`), but each netlist change moves the near-critical classes between seeds, and most releases have missed at least one. The parent clock block's state decode into `nulled_flag` (0.628 ns on seed 1) is unchanged |
 | Floorplan holds the ports to their sides | The right side also holds the upstream port and `parent_clocks` (33,800 cells against 23,500 on the left in release 1.1), and `clock_reset`, the host port, the register copies and the crossings are held to no region. The bands are full height because nextpnr 0.11 cannot legalise small regions (Floorplan, Why these regions) |
 | Detector flop pairs are not held together | Pinning them crashed the annealer and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. They pass the crossing check on every seed of release 2.2, but a wider placement could fail (Floorplan, Detector flops) |

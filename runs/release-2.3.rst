@@ -28,6 +28,8 @@ side on one machine at a load of 13 to 26::
    make -k full; make smoke; make fourstate; make faults; make synth-twice
    make sizes-compare BASE=db99e94
    make sim SIM_OPTIONS="--release --jobs 7 --known-failures tests/known_failures.txt"
+   python3 sim/run_tests.py --release --no-build --build-dir build/release_length \
+       --log-name <name> --jobs <n> --known-failures tests/known_failures.txt <cases>
    make coverage TEST_OPTIONS="--jobs 4 --known-failures tests/known_failures.txt"
    make ooc UNIT=<unit> SEED=<seed> BUILD=<folder>
 
@@ -213,3 +215,41 @@ Release checks
 - ``.ci/run`` passed on a clean clone of ``5c9af9d`` (the same RTL) with an
   empty ``HOME`` and ``CI_JOBS=4`` in 4,619 s, beside this run at a load
   of about 17: 46 of 46 top-level runs, faults 3 of 3.
+
+Release-length set
+------------------
+
+``make sim`` ran the longest runs first on seven slots. To finish within
+the session, five more invocations of the runner took the rest of the set
+from the same build (``--no-build``) in case groups of their own, and
+the first invocation was stopped once it had finished every run that no
+other invocation held. Copies of a run that a second invocation had
+started were held and then killed, and no run was counted twice. All 133
+runs ran: 131 passed, and the two listed trigger spreads failed with the
+figures of releases 2.0 to 2.2::
+
+   triggers/s43 FAIL ... ERROR trigger for bit 47352 fired across 2034 ps, over one bit
+   triggers/s44 FAIL ... ERROR trigger for bit 47352 fired across 2126 ps, over one bit
+
+The ``clock_phase`` comparison passed (11 lines equal over 2 runs).
+Figures read from the run logs:
+
+- Forwarding latency 520 ns at the sampling plane in all 134 measurements
+  (99 of group 1, 35 of group 2), and 521.04 to 522.79 ns at the pins.
+- ``full_rate``: one latency, 522.134 ns at the pins, over 17,448 frames.
+  ``group2_full_rate``: one latency per group, 521.843 ns, over 33,112
+  group-2 frames.
+- ``triggers``: the worst crate 970 to 1,160 ps from the hub's instant.
+- ``results_enable`` passes at release length in both orders (0x6 then
+  0x2, and 0x2 then 0x6).
+- ``resets`` (8 seeds), ``two_hubs`` (4), ``two_hubs_relock`` (2),
+  ``two_hubs_long_cable`` (2), ``two_hubs_slip_drift`` (2),
+  ``two_hubs_group2`` (2) and ``two_hubs_drift`` (2) pass.
+
+Not checked
+-----------
+
+The routed figures rest on nextpnr's delays and on the assumed I/O
+figures listed in the README's known issues. ``make -C sim/unit/crate_port
+equivalence`` was not run, because it already failed before these changes.
+No run was made on hardware.

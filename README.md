@@ -54,12 +54,8 @@ installed on the project's machine image.
 
 ## Status
 
-Release 2.2 (RTL of `db99e94`, record `runs/release-2.2.rst`) is still
-the last release, because the release-length set of the candidate for
-release 2.3 has not finished.
-
-The candidate, the RTL of `a30fbd0` (record `runs/release-2.3.rst`), is
-release 2.2 with the structural `clk_link` fixes of
+Release 2.3 (RTL of `a30fbd0`, record `runs/release-2.3.rst`) is the last
+release. It is release 2.2 with the structural `clk_link` fixes of
 `runs/clk-link-classes.rst` and mends of seven faults: the first epoch
 after a results enable is now merged (the time base sends silent releases
 while results are off), code groups whose halves do not pair are code
@@ -67,13 +63,18 @@ errors, the tap scan no longer takes a fuzzy transition's pieces as a bit,
 an unknown opcode is answered with bits 7 and 6 clear, the epoch position
 follows an accepted `EPOCH_LENGTH` from the accept, every synchronizer
 samples a flop of its launch domain, and the crossing check bounds the
-upstream FIFO's detector and write-enable routes against each other. On a
-clean clone of it every clock and hold is met on all four seeds
+upstream FIFO's detector and write-enable routes against each other.
+
+On one clean clone every clock and hold is met on all four seeds
 (`clk_link` 135.78, 131.87, 127.16 and 135.03 MHz), and the crossing check
 with its new rules, the RGMII budget, packing, the units alone, line
 coverage (95.3 %), the netlist smoke test, the four-state run, the planted
-faults, two syntheses and `make sizes-compare BASE=db99e94` pass. Seed 19
-keeps only 0.136 ns on the new epoch-position path (Known issues).
+faults, two syntheses and `make sizes-compare BASE=db99e94` pass. The
+release-length set passes 131 of 133 runs, the two misses being the listed
+trigger spreads, with 520 ns at the sampling plane in all 134
+measurements. Seed 19 keeps only 0.136 ns on the new epoch-position path
+(Known issues). `main` adds documents and tests to `a30fbd0`, with the
+same RTL, constraints and flow.
 
 CI was measured target by target and runs its unit sets, testbench builds
 and runs side by side on every core (`runs/ci-time.rst`). The CI run of the
@@ -83,6 +84,7 @@ Releases:
 
 | Release | RTL | Record | Result |
 |---|---|---|---|
+| 2.3 | `a30fbd0` | `runs/release-2.3.rst` | Every clock and hold met on all four seeds (`clk_link` 135.78, 131.87, 127.16 and 135.03 MHz); release-length set 131 of 133 (the two listed trigger spreads); coverage 95.3 %; merge engine 1.0914 times release 1.3's; `.ci/run` passes with an empty `HOME` |
 | 2.2 | `db99e94` | `runs/release-2.2.rst` | Every clock and hold met on all four seeds (`clk_link` 135.01, 132.36, 136.54 and 137.12 MHz); release-length set 129 of 131 (the two listed trigger spreads); coverage 95.3 %; merge engine 1.0942 times release 1.3's; `.ci/run` passes with an empty `HOME` |
 | 2.1 | `c84a1b7` | `runs/release-2.1.rst` | `clk_link` met on seeds 1 and 19 (129.87 and 135.57 MHz) and missed on 7 and 42 by 0.254 and 0.327 ns; release-length set 125 of 127; coverage 95.1 %; align requests toward the parent taken from the type symbol |
 | 2.0 | `38dd5ff` | `runs/release-2.0.rst` | `clk_link` met on all four seeds (137.04, 126.86, 134.61 and 130.36 MHz); release-length set 125 of 127; coverage 95.1 %; align requests toward the parent known only from the whole frame (3 bits of margin at 100 ns) |
@@ -161,7 +163,7 @@ link monitor lost copies, carry chains and wide multiplexers
 
 ### Met
 
-The RTL of `a30fbd0`, run on a clean clone of it (`runs/release-2.3.rst`), unless a release or another commit is named.
+Release 2.3 (the RTL of `a30fbd0`, run on a clean clone of it, `runs/release-2.3.rst`), unless a release or another commit is named.
 
 | Check | Result |
 |---|---|
@@ -179,13 +181,13 @@ The RTL of `a30fbd0`, run on a clean clone of it (`runs/release-2.3.rst`), unles
 | Line coverage (`make coverage`) | 95.3 % of `rtl/` (4,654 of 4,885 lines) over the 46 CI runs, all of which pass |
 | `.ci/run` | Passes on a clean clone of `5c9af9d` (the RTL of `a30fbd0`) with an empty `HOME` and `CI_JOBS=4` in 4,619 s beside the full-size run (load about 17), 46 of 46 top-level runs and faults 3 of 3. The CI run of the landing at `1812733` passed in 1,154 s |
 | Delays over resets | Release 2.2: `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 pairs), one value per link per seed |
-| Forwarding latency | Release 2.2: 520 ns at the sampling plane in every release-length run that measures it, both groups; at the pins 521.04 to 522.79 ns, one value per run except where a cable moves or a link retrains (`drift`, `group2_drift`, `faults`, `group2_faults`, one seed each of `group2_link_drop` and `group2_restart`), all under 600 ns |
+| Forwarding latency | 520 ns at the sampling plane in all 134 measurements of the release-length set (99 of group 1, 35 of group 2); at the pins 521.04 to 522.79 ns, one value per run except where a cable moves or a link retrains, all under 600 ns |
 | Drift | Release 2.2: `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub; `two_hubs_long_cable` drifts a 100 ns parent cable 16 ns both ways and `two_hubs_slip_drift` its data pair alone through 8 eye changes (slip 29 to 34) with no align request missed, both seeds of each at release length |
-| Full rate | Release 2.2: `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency over 17,448 frames; `group2_full_rate` with both groups at `E = 4`: one latency per group (521.843 ns at the pins) over 33,112 group-2 frames; `two_hubs` passes all 4 seeds at 20 power cycles |
+| Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency (522.134 ns at the pins) over 17,448 frames; `group2_full_rate` with both groups at `E = 4`: one latency per group (521.843 ns at the pins) over 33,112 group-2 frames; `two_hubs` passes all 4 seeds at 20 power cycles |
 | Parent clock relocks | Release 2.2: `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
 | Second group under a parent | Release 2.2: `two_hubs_group2`, 2 seeds at `E = 5` over 2,000 us: 1,608 to 1,610 result pairs back at each parent and no upstream eye centre moves |
-| Triggers on one tick | Release 2.2: every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 970 to 1,160 ps from the hub's instant |
-| Release-length set (`make sim`) | Release 2.2: 129 of 131 runs pass; the two misses are listed (Open). The set of `a30fbd0` has not finished |
+| Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 970 to 1,160 ps from the hub's instant |
+| Release-length set (`make sim`) | 131 of 133 runs pass on `a30fbd0`; the two misses are the listed trigger spreads (Open). `resets`, `drift`, `group2_drift`, `two_hubs_drift`, `two_hubs_long_cable`, `two_hubs_slip_drift`, `two_hubs_relock` and `two_hubs_group2` pass again, and the figures of their rows that name release 2.2 were read from its logs |
 | Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17, F18 and F19 have covering tests, each seen to fail on the design before its fix or on a planted fault; G1 to G5 have covering tests, and those of G1 and G3 failed on release 2.0 candidates before their fixes (`doc/design_review.rst`) |
 | Synthesis repeats (`make synth-twice`) | Two syntheses from scratch gave netlists identical apart from source directories (515 modules, 106,692 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
 | Units alone (`make ooc`, seeds 1 and 7) | `merge_engine` 90.98 and 93.40 MHz against 83.3; `time_base` 189.86 and 169.46, `link_port_core` 191.17 and 182.75, `upstream_receiver` 168.61 and 180.38, the upstream crate side 171.61 and 167.95, all against 166.7; hold met in each |
@@ -194,7 +196,6 @@ The RTL of `a30fbd0`, run on a clean clone of it (`runs/release-2.3.rst`), unles
 
 ### Open
 
-- **Release 2.3.** The release-length set of `a30fbd0` has not finished.
 - **Align-request deadline for probe-spoiled frames.** In release 2.2 a
   frame whose type symbol our own probe spoils is taken as
   align-requested only from the frame's end, which keeps release 2.0's

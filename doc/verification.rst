@@ -329,6 +329,18 @@ runs them.
        count an error and ``UP_FRAME_ERRORS`` must stay 0. One loss in CI
        on seeds 191 and 192, eight at a release.
      - C4 (relock)
+   * - ``two_hubs_restart``
+     - The same two hubs under a parent whose ports restart their training
+       every 40 slots while a hub sends nothing, with the parent's data
+       655 ps after its clock at the hub's pins (463, 560, 655 and 671 ps
+       at a release). Each hub is trained at start-up and again after each
+       of four retrain requests (``UP_RX_CONTROL`` = 0x3, nine at a
+       release). ``UP_EYE`` and ``UP_RX_LATENCY`` are read 50 slots after
+       the receive side is up. Once the parent has trained the hub, its
+       frames must start at ``up_ptxd`` within half a bit plus 150 ps
+       (1,150 ps) of ``T_TA + R`` after the parent's frames at ``up_prxd``,
+       and within half a bit of where they started in the first training.
+     - R8, F15
    * - ``sequencer_slots``
      - Loads a schedule table of ``E - 3`` entries per epoch, one for each
        free slot on average, while merged frames flow. Every table trigger

@@ -408,7 +408,8 @@ line, so it needs no tap scan of its own, and arrival times are taken at
 its pins.
 
 Each slot carries, in this order: a merged frame in slot
-``O + E (e + 1) + 5`` when ``send_merged`` is set and the link is up, an
+``O + E (e + 1) + 5`` when ``send_merged`` is set and the link is up (in
+any state with ``restart_slots`` set), an
 align frame in the parent's align window, a queued control frame, an align
 frame while the port is in tap scan, or an idle frame. The align window is
 the first pair of slots at or after each ``ALIGN_PERIOD`` boundary that
@@ -428,7 +429,11 @@ commands ``R`` = 0 and only then pings for the round trip.
      - What the parent does
      - Goes on when
    * - Scan
-     - Align frames in every free slot, training mode on every 256 slots
+     - Align frames in every free slot, training mode on every 256 slots.
+       With ``restart_slots`` set, a return-delay frame of ``R`` = 0, key
+       0x02 value 1 and key 0x03 value 0 on entry and again every
+       ``restart_slots`` slots until a clean child frame arrives, as a
+       crate port of our hub sends them when it restarts its training
      - At least ``scan_slots`` have passed and 16 clean child frames have
        arrived in a row
    * - Number
@@ -504,6 +509,10 @@ which rounds to 33 bits, and the rounding field reads +5.
    * - ``keep_limit``
      - 0
      - Longest log, 0 for no limit
+   * - ``restart_slots``
+     - 0
+     - Slots between restarts of the training while the child sends
+       nothing, 0 for none
 
 .. list-table:: Calls, logs and counters
    :header-rows: 1

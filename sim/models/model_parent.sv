@@ -41,6 +41,11 @@ module model_parent (
   longint landing_tolerance_ps = 2000;
   longint track_threshold_ps = 1500;
   int keep_limit = 0;
+  // Slots between restarts of the training while the child sends nothing,
+  // as a crate port of our hub restarts it (return delay 0, training on,
+  // results off), with merged frames then sent in every state. Zero keeps
+  // the one long tap scan.
+  longint restart_slots = 0;
 
   // Link states
   localparam int STATE_SCAN = 0;
@@ -158,11 +163,11 @@ module model_parent (
   endfunction
 
   function automatic bit is_merged_slot(input longint slot);
-    return send_merged && up && schedule_slot(slot, 5);
+    return send_merged && (up || restart_slots > 0) && schedule_slot(slot, 5);
   endfunction
 
   function automatic bit is_group2_merged_slot(input longint slot);
-    return send_merged && up && results_enable && group2_enable && schedule_slot(slot, 6);
+    return send_merged && (up || restart_slots > 0) && results_enable && group2_enable && schedule_slot(slot, 6);
   endfunction
 
   // Both merged slots of every epoch, sent or not
@@ -232,6 +237,8 @@ module model_parent (
     good_run = 0;
     to_send.delete();
     enter(STATE_SCAN);
+    if (restart_slots > 0)
+      restart();
   endfunction
 
   // Control frames wait in a queue for a slot that carries nothing else
@@ -244,12 +251,21 @@ module model_parent (
   localparam int SEND_RESULTS = 6;
   localparam int SEND_ALIGN_PERIOD = 7;
   localparam int SEND_TRIGGER = 8;
+  localparam int SEND_RESULTS_OFF = 9;
   int to_send[$];
 
   function automatic void command_delay(input int value);
     delay_command_value = value;
     delay_command_pending = 1;
     to_send.push_back(SEND_DELAY);
+  endfunction
+
+  // Start of a crate port's training: return delay 0, training on, results off
+  function automatic void restart();
+    to_send.delete();
+    command_delay(0);
+    to_send.push_back(SEND_TRAINING_ON);
+    to_send.push_back(SEND_RESULTS_OFF);
   endfunction
 
   // One-way delay in 1/16 bit, and its rounding to a whole bit
@@ -273,7 +289,10 @@ module model_parent (
       STATE_SCAN: begin
         // Training mode is asked for rarely, because every frame that is not
         // an align frame spoils a few taps of a child's scan
-        if (elapsed % 256 == 0 && to_send.size() == 0)
+        if (restart_slots > 0) begin
+          if (elapsed % restart_slots == 0 && good_run == 0)
+            restart();
+        end else if (elapsed % 256 == 0 && to_send.size() == 0)
           to_send.push_back(SEND_TRAINING_ON);
         if (elapsed >= scan_slots && good_run >= 16) begin
           trainings++;
@@ -428,6 +447,8 @@ module model_parent (
                           {32'(epoch_origin), 16'(epoch_length)});
       SEND_RESULTS:
         return make_frame({1'b0, HUB_CONFIG}, 48'(KEY_RESULTS), 48'({group2_enable, results_enable}));
+      SEND_RESULTS_OFF:
+        return make_frame({1'b0, HUB_CONFIG}, 48'(KEY_RESULTS), 48'h0);
       SEND_ALIGN_PERIOD:
         return make_frame({1'b0, HUB_CONFIG}, 48'(align_period_key), 48'(align_period));
       default: begin

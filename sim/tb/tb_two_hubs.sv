@@ -28,6 +28,7 @@ module tb_hub_under_parent #(
   longint parent_up_ps;
   longint parent_length_ps = -1;
   longint parent_data_start_ps = -1;
+  longint parent_skew_ps = -1;
   int     trained_return_delay;
   longint fire_log[CRATES][$];
   longint fire_offset[CRATES];
@@ -248,6 +249,11 @@ module tb_hub_under_parent #(
 
   initial begin
     #1;
+    if (parent_skew_ps >= 0) begin
+      parent_down_ps = parent_clock_ps + parent_skew_ps;
+      $display("CABLE hub %0d parent data %0d ps after its clock: pclk %0d prxd %0d ptxd %0d ps", INDEX,
+               parent_skew_ps, parent_clock_ps, parent_down_ps, parent_up_ps);
+    end
     if (parent_data_start_ps >= 0) place_data_pair(parent_data_start_ps, parent_length_ps);
     else if (parent_length_ps >= 0) place_parent_cables(parent_length_ps);
     parent.align_period_key = 4;
@@ -483,6 +489,107 @@ module tb_hub_under_parent #(
     centre = int'(value[6:0]);
   endtask
 
+  // Receive side state from UP_RX_STATE, polled until it reads up or not
+  task automatic await_receive_side(bit want_up, longint timeout_us, output bit reached);
+    logic [31:0] value;
+    time deadline;
+    deadline = $time + time'(timeout_us) * 1_000_000;
+    reached = 0;
+    while (!reached && $time < deadline) begin
+      phy.reg_read(16'h0080, value);
+      reached = (value[3:0] == 4'd7) == want_up;
+    end
+  endtask
+
+  // Our frames start at up_ptxd against the parent's frames at up_prxd,
+  // both at our pins, less T_TA + R, over 20 of the parent's received frames
+  task automatic measure_turnaround(output longint low, output longint high);
+    longint offset;
+    low = 0;
+    high = 0;
+    for (int k = 0; k < 20; k++) begin
+      #(SLOT);
+      offset = parent.live_round_trip_ps -
+               longint'(parent_down_cable.current_delay_ps() + parent_up_cable.current_delay_ps());
+      if (k == 0 || offset < low) low = offset;
+      if (k == 0 || offset > high) high = offset;
+    end
+  endtask
+
+  // Trainings of the receive side under a parent that restarts its own
+  // training while we send nothing: the start-up one, then one per retrain
+  // request. In each, our frames must start within half a bit plus the
+  // 150 ps of L_up of T_TA + R after the parent's, and on the same bit as
+  // in the first.
+  task automatic restart_trainings(int trainings);
+    localparam longint LIMIT_PS = BIT / 2 + 150;
+    logic [31:0] eye;
+    logic [31:0] latency;
+    logic [31:0] return_delay;
+    longint low;
+    longint high;
+    longint first;
+    longint downs;
+    time deadline;
+    bit reached;
+    up = 0;
+    reach_hub();
+    for (int t = 1; t <= trainings; t++) begin
+      if (t > 1) begin
+        downs = parent.downs;
+        phy.reg_write(16'h0081, 32'h3);
+        await_receive_side(0, 20, reached);
+        if (!reached) begin
+          fail($sformatf("training %0d: the receive side stayed up after a retrain request", t));
+          up = 0;
+          return;
+        end
+      end
+      await_receive_side(1, train_timeout_us, reached);
+      if (!reached) begin
+        fail($sformatf("training %0d: the receive side not up after %0d us", t, train_timeout_us));
+        up = 0;
+        return;
+      end
+      #(50 * SLOT);
+      phy.batch_clear();
+      phy.batch_add(8'h01, 16'h0082, 32'h0);
+      phy.batch_add(8'h01, 16'h0084, 32'h0);
+      phy.batch_run();
+      eye = phy.batch_data[0];
+      latency = phy.batch_data[1];
+
+      // The parent trains us after our first frames, and the first
+      // training also waits for the crates
+      if (t == 1) begin
+        bring_up();
+        if (!up) return;
+      end else begin
+        deadline = $time + time'(train_timeout_us) * 1_000_000;
+        while (!(parent.up && parent.downs > downs) && $time < deadline)
+          #(SLOT);
+        if (!(parent.up && parent.downs > downs)) begin
+          fail($sformatf("training %0d: the parent did not train us again, state %0d", t, parent.state));
+          up = 0;
+          return;
+        end
+        parent.clear_logs();
+      end
+      measure_turnaround(low, high);
+      phy.reg_read(16'h00A1, return_delay);
+      $display("RESTART hub %0d training %0d: eye width %0d, centre %0d, taps per bit %0d, UP_RX_LATENCY %0d, R %0d (parent %0d), offset %0d to %0d ps",
+               INDEX, t, eye[23:16], eye[6:0], eye[15:8], latency[15:0], return_delay[8:0], parent.return_delay,
+               low, high);
+      if (low < -LIMIT_PS || high > LIMIT_PS)
+        fail($sformatf("training %0d: our frames start %0d to %0d ps from T_TA + R after the parent's, over %0d ps",
+                       t, low, high, LIMIT_PS));
+      if (t == 1) first = low;
+      else if (low - first >= BIT / 2 || first - low >= BIT / 2)
+        fail($sformatf("training %0d: our frames start %0d ps from where they started in training 1", t,
+                       low - first));
+    end
+  endtask
+
   task automatic check_clean();
     logic [31:0] value;
     if (parent.errors != 0 || parent.frame_errors != 0)
@@ -546,7 +653,9 @@ module tb_two_hubs;
   longint      share_ps;
   longint      relock_share_ps;
   bit          parent_group2;
+  bit          parent_results;
   longint      observe_us;
+  int          trainings;
   int unsigned errors;
 
   function automatic longint plusarg_long(string name, longint fallback);
@@ -706,12 +815,21 @@ module tb_two_hubs;
     observe_us = plusarg_long("observe_us", 0);
     hub_a.parent.epoch_length = plusarg_long("parent_epoch_length", 8);
     hub_b.parent.epoch_length = hub_a.parent.epoch_length;
-    hub_a.parent.results_enable = parent_group2;
-    hub_b.parent.results_enable = parent_group2;
+    parent_results = parent_group2 || plusarg_long("parent_results", 0) != 0;
+    hub_a.parent.results_enable = parent_results;
+    hub_b.parent.results_enable = parent_results;
     hub_a.parent.group2_enable = parent_group2;
     hub_b.parent.group2_enable = parent_group2;
-    hub_a.parent.send_merged = parent_group2;
-    hub_b.parent.send_merged = parent_group2;
+    hub_a.parent.send_merged = parent_results;
+    hub_b.parent.send_merged = parent_results;
+
+    // Both ports of the parent restart their training while we send
+    // nothing, with the parent's data a set time after its clock at our pins
+    hub_a.parent.restart_slots = plusarg_long("parent_restart_slots", 0);
+    hub_b.parent.restart_slots = hub_a.parent.restart_slots;
+    hub_a.parent_skew_ps = plusarg_long("parent_skew_ps", -1);
+    hub_b.parent_skew_ps = hub_a.parent_skew_ps;
+    trainings = int'(plusarg_long("trainings", 0));
     errors = 0;
     #2;
 `ifndef HUB_UPSTREAM
@@ -730,10 +848,16 @@ module tb_two_hubs;
     if (margin_probe_ps > CABLE_LIMIT_PS)
       $display("%0t INFO margin probe outside the specification: parent cables of hub 0 at %0d ps", $time,
                margin_probe_ps);
-    fork
-      hub_a.bring_up();
-      hub_b.bring_up();
-    join
+    if (trainings > 0)
+      fork
+        hub_a.restart_trainings(trainings);
+        hub_b.restart_trainings(trainings);
+      join
+    else
+      fork
+        hub_a.bring_up();
+        hub_b.bring_up();
+      join
     if (hub_a.up && hub_b.up) check_triggers("start");
 
     // Power cycles, one hub at a time

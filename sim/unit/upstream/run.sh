@@ -151,6 +151,19 @@ run spoiled_scan_2 pass +verilator+seed+2 +ticks=20000
 run spoiled_scan_8 pass +verilator+seed+8 +ticks=20000
 run bad_pairing pass "${quiet[@]}" +verilator+seed+2 +ticks=30000 +bad_pairing=5
 
+# The parent's port toward us restarting its training every 41 slots while
+# we are down, which puts its return-delay, configuration and merged frames
+# into our scan, with the data 655 ps after its clock, over five trainings.
+# The same cable without restarts comes first.
+trainings=(+data_skew=655 +trainings=5 +retrain_after=5000 +ticks=70000)
+run trainings_quiet pass "${quiet[@]}" +verilator+seed+1 "${trainings[@]}"
+for seed in 1 2 3 4; do
+  run "parent_restarts_$seed" pass +verilator+seed+$seed +restart_every=41 +training_merged_off "${trainings[@]}"
+done
+for seed in 1 2; do
+  run "parent_restarts_merged_$seed" pass +verilator+seed+$seed +restart_every=41 "${trainings[@]}"
+done
+
 # Planted faults that the checks must catch
 run plant_latency "fail:arrival time off the pin time by" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=latency
 run plant_window "fail:window at parent slot [0-9]+ holds" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=window
@@ -189,6 +202,11 @@ bench_binary=
 run plant_lost_lead "fail:type loss lead" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=lost_lead
 run plant_lost_time "fail:type loss at tick [0-9]+: time" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=lost_time
 run plant_count "fail:aligner count names parent frame" "${quiet[@]}" +verilator+seed+1 +ticks=30000 +plant=count
+# The second of five trainings a bit off
+run plant_training_edge "fail:trainings put T_pin on different grid edges" "${quiet[@]}" +verilator+seed+1 \
+  "${trainings[@]}" +plant=edge
+run plant_training_limit "fail:training 2: arrival time off the pin time by" "${quiet[@]}" +verilator+seed+1 \
+  "${trainings[@]}" +plant=edge
 
 # Type symbol's last bit at the pin to rx_type_valid over the passing
 # receive runs, by slip

@@ -129,6 +129,45 @@ module tb_upstream_receive;
   int down_slots = 0;
   int up_slots = 0;
 
+  // With +restart_every=N the parent's port toward us restarts its own
+  // training every N slots while we are down. Each restart sends a
+  // return-delay frame (R = 0) and the configuration frames for keys 0x02
+  // (1) and 0x03 (0) in the next free slots, and the merged frames keep
+  // their slots unless +training_merged_off leaves them out. The align
+  // request is set on every frame outside the result slots. Once we are up
+  // the parent sends align frames only.
+  int restart_every = 0;
+  int restart_owed = 0;
+  int restart_frames = 0;
+
+  initial void'($value$plusargs("restart_every=%d", restart_every));
+
+  function automatic void training_frame(longint n, ref frame_t f);
+    f.kind = HT_ALIGN;
+    f.align_request = !merged_slot(n + 5) && !merged_slot(n + 4);
+    if (rx_up)
+      return;
+    if (n % restart_every == 0)
+      restart_owed = 3;
+    if ((merged_slot(n) || merged_group2_slot(n)) && !$test$plusargs("training_merged_off")) begin
+      f.kind = merged_slot(n) ? HT_MERGED : HT_MERGED_GROUP2;
+      f.timestamp = {8'hFF, 40'(n)};
+      f.payload = {$urandom, 16'($urandom)};
+      restart_frames++;
+    end else if (restart_owed == 3) begin
+      f.kind = HT_RETURN_DELAY;
+      f.timestamp = 48'(n + 2);
+      restart_owed--;
+      restart_frames++;
+    end else if (restart_owed != 0) begin
+      f.kind = HT_CONFIG;
+      f.timestamp = restart_owed == 2 ? 48'h02 : 48'h03;
+      f.payload = restart_owed == 2 ? 48'h1 : 48'h0;
+      restart_owed--;
+      restart_frames++;
+    end
+  endfunction
+
   function automatic frame_t parent_frame(longint n);
     frame_t f;
     f.align_request = 1'b0;
@@ -142,7 +181,9 @@ module tb_upstream_receive;
     // the first slot from there that no window or merged slot holds
     if (n % 32 == 3) sync_due = 1'b1;
     if (n % 32 == 19) ping_due = 1'b1;
-    if (training) begin
+    if (training && restart_every > 0) begin
+      training_frame(n, f);
+    end else if (training) begin
       f.kind = (n % 97 == 0 && !$test$plusargs("quiet_training")) ? HT_CONFIG : HT_ALIGN;
       if (f.kind == HT_CONFIG) begin
         f.timestamp = 48'h02;
@@ -561,6 +602,27 @@ module tb_upstream_receive;
     end
   end
 
+  // Arrival time per training. Each training must put T_pin on the grid
+  // edge nearest the arrival, within half a bit and the 150 ps of L_up,
+  // and every training of the same cable on the same edge.
+  localparam real EDGE_LIMIT_BITS = 0.5 + 150.0 / real'(BIT_PS);
+  real training_low [int];
+  real training_high [int];
+  int  training_timed [int];
+
+  function automatic void note_training_error(real error);
+    if (plant == "edge" && up_count == 2)
+      error += 1.0;
+    if (!training_timed.exists(up_count)) begin
+      training_timed[up_count] = 0;
+      training_low[up_count] = error;
+      training_high[up_count] = error;
+    end
+    training_timed[up_count]++;
+    if (error < training_low[up_count]) training_low[up_count] = error;
+    if (error > training_high[up_count]) training_high[up_count] = error;
+  endfunction
+
   function automatic real pin_bits_of(realtime t);
     longint k;
     k = now - 1;
@@ -586,6 +648,7 @@ module tb_upstream_receive;
           note_type_lag(int'(slip), (type_seen_at[now - TYPE_AHEAD_TICKS] - sent_time[slot]) / real'(BIT_PS) - 20.0);
         if (error_bits > error_high) error_high = error_bits;
         if (error_bits < error_low) error_low = error_bits;
+        note_training_error(error_bits);
         if ($test$plusargs("verbose"))
           $display("sync slot %0d time %0d truth %0.2f now %0d known %0d frame %0d", slot, rx_frame_time, truth, now,
                    rx_slot_known, receiver.candidate - 2);
@@ -759,7 +822,8 @@ module tb_upstream_receive;
       end
     end
 
-    if (rx_frame_error && rx_align_window) begin
+    // The crate side takes window rejections only while up
+    if (rx_frame_error && rx_align_window && rx_up) begin
       window_rejections++;
       if (type_seen_at.exists(typed))
         window_intact++;
@@ -995,11 +1059,22 @@ module tb_upstream_receive;
 
   // Sequencer stand-in and the scenario
   int reset_parent_at = -1, reset_link_at = -1, loss_at = -1, loss_ticks = 0, retrain_at = -1;
+  int retrain_after = 0;
+  int trainings = 0;
+  int retrains_requested = 0;
   int up_count = 0;
+  longint up_at = 0;
   bit was_up = 0;
 
   always @(posedge clk_link) begin
-    if (rx_up && !was_up) up_count++;
+    if (rx_up && !was_up) begin
+      up_count++;
+      up_at = now;
+      if (trainings > 0)
+        $display("training %0d up at tick %0d: centre %0d, taps per bit %0d, eye %0d, slip %0d, latency %0d, %0d parent frames other than align frames so far",
+                 up_count, now, receiver.tracker.centre, receiver.tracker.taps_per_bit,
+                 receiver.tracker.eye_width, slip, latency_bits, restart_frames);
+    end
     was_up <= rx_up;
   end
 
@@ -1009,6 +1084,8 @@ module tb_upstream_receive;
     void'($value$plusargs("loss_at=%d", loss_at));
     void'($value$plusargs("loss_ticks=%d", loss_ticks));
     void'($value$plusargs("retrain_at=%d", retrain_at));
+    void'($value$plusargs("retrain_after=%d", retrain_after));
+    void'($value$plusargs("trainings=%d", trainings));
     if (plant == "window") window_shift = 1;
 
     wait (main_lock === 1'b1);
@@ -1043,10 +1120,14 @@ module tb_upstream_receive;
         repeat (20) @(posedge clk_link);
         rst_link = 1'b0;
       end
-      if (now == retrain_at) begin
-        retrain = 1'b1;
+      // The request changes a nanosecond after the edge. Changed at the
+      // edge itself, it raced the receiver's flops, which saw half of it,
+      // and the receive side never went down.
+      if (now == retrain_at || (up_count < trainings && rx_up && now - up_at == retrain_after)) begin
+        retrains_requested++;
+        #1ns retrain = 1'b1;
         @(posedge clk_link);
-        retrain = 1'b0;
+        #1ns retrain = 1'b0;
       end
       if (now == loss_at) begin
         $display("tick %0d: parent clock lost for %0d ticks", now, loss_ticks);
@@ -1132,6 +1213,40 @@ module tb_upstream_receive;
     if (error_low < -(drift_ps_per_tick != 0.0 ? 1.0 : 0.75) ||
         error_high > (drift_ps_per_tick != 0.0 ? 1.0 : 0.75)) begin
       $display("FAIL arrival time off the pin time by %0.2f to %0.2f bits", error_low, error_high);
+      errors++;
+    end
+    if (trainings > 0) begin
+      real all_low = 99.0, all_high = -99.0;
+      if (up_count != trainings) begin
+        $display("FAIL up %0d times, expected %0d trainings", up_count, trainings);
+        errors++;
+      end
+      for (int t = 1; t <= up_count; t++) begin
+        if (!training_timed.exists(t) || training_timed[t] < 3) begin
+          $display("FAIL training %0d timed %0d frames, expected at least 3", t,
+                   training_timed.exists(t) ? training_timed[t] : 0);
+          errors++;
+          continue;
+        end
+        $display("training %0d: arrival time less truth %0.2f to %0.2f bits over %0d frames", t,
+                 training_low[t], training_high[t], training_timed[t]);
+        if (training_low[t] < -EDGE_LIMIT_BITS || training_high[t] > EDGE_LIMIT_BITS) begin
+          $display("FAIL training %0d: arrival time off the pin time by %0.2f to %0.2f bits, beyond %0.3f", t,
+                   training_low[t], training_high[t], EDGE_LIMIT_BITS);
+          errors++;
+        end
+        if (training_low[t] < all_low) all_low = training_low[t];
+        if (training_high[t] > all_high) all_high = training_high[t];
+      end
+      if (all_high - all_low > 0.25) begin
+        $display("FAIL trainings put T_pin on different grid edges: %0.2f to %0.2f bits off the arrival", all_low,
+                 all_high);
+        errors++;
+      end
+    end
+    if (retrains_requested != 0 && (up_count != retrains_requested + 1 || retrains != 16'(retrains_requested))) begin
+      $display("FAIL up %0d times with %0d retrains counted for %0d retrain requests", up_count, retrains,
+               retrains_requested);
       errors++;
     end
     if (windows_used == 0 || bad_windows != 0) begin

@@ -16,7 +16,10 @@ module link_eye_tracker
   parameter logic [6:0] ALIGN_KIND = CT_ALIGN,
   // A parent hub's window frames can carry the align request, and a probe
   // that reaches into them must accept either value of that bit
-  parameter logic EITHER_REQUEST = 1'b0
+  parameter logic EITHER_REQUEST = 1'b0,
+  // A parent's stream holds other frames too while we scan, so each dwell
+  // is then judged on an align frame only
+  parameter logic ALIGN_FRAMES_ONLY = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -733,33 +736,99 @@ module link_eye_tracker
 
   assign sample_tag = tag_line[SAMPLE_LAG];
 
-  // Scan check: the twelve D21.5 groups must alternate on every bit
+  // Scan check: the D21.5 groups must alternate on every bit
   logic       alternation_error;
-  logic       in_pattern;
-  logic [4:0] scan_words;
-  logic       scan_failed;
   logic       scan_finished;
 
   assign alternation_error = (word_previous == word[0]) || (word[0] == word[1]) ||
                              (word[1] == word[2]) || (word[2] == word[3]);
-  assign in_pattern = word_tick >= 6'd6 && word_tick <= 6'd33;
 
-  always_ff @(posedge clk) begin
-    dwell_done <= 1'b0;
-    if (rst || sample_tag != TAG_SCAN) begin
-      scan_words <= 5'd0;
-      scan_failed <= 1'b0;
-      scan_finished <= 1'b0;
-    end else if (!scan_finished && in_pattern) begin
-      scan_words <= scan_words + 5'd1;
-      scan_failed <= scan_failed || alternation_error;
-      if (scan_words == 5'(SCAN_DWELL_WORDS - 1)) begin
-        dwell_done <= 1'b1;
-        dwell_error <= scan_failed || alternation_error;
-        scan_finished <= 1'b1;
+  generate
+    if (ALIGN_FRAMES_ONLY) begin : align_frames
+      // A dwell is the words of ticks 6 to 21 of one frame whose comma and
+      // type read as an align frame's. The scan carries the sample across
+      // up to two bit edges from the tap where the comma was found, so the
+      // header is matched at every shift from -2 to +2 bits. A tap that
+      // reads no align frame in FRAMES_MAX frames in a row fails, because
+      // a parent sends an align window at least every 19 slots.
+      localparam int FRAMES_MAX = 20;
+      localparam int SHIFTS = 5;
+      localparam logic [19:0] HEADER_NEGATIVE = ALIGN_NEGATIVE[19:0];
+      localparam logic [19:0] HEADER_POSITIVE = ALIGN_POSITIVE[19:0];
+      localparam logic [19:0] HEADER_REQUEST_NEGATIVE = REQUEST_NEGATIVE[19:0];
+      localparam logic [19:0] HEADER_REQUEST_POSITIVE = REQUEST_POSITIVE[19:0];
+
+      // Frame bits -4 to 23 once the word of tick 5 is in
+      logic [27:0]         header_bits;
+      logic [SHIFTS - 1:0] header_hits;
+      logic                header_align;
+      logic                frame_settled;
+      logic                frame_failed;
+      logic [4:0]          frames_read;
+
+      always_ff @(posedge clk) begin
+        header_bits <= {word, header_bits[27:4]};
+        for (int shift = 0; shift < SHIFTS; shift++)
+          header_hits[shift] <= header_bits[shift + 2 +: 20] == HEADER_NEGATIVE ||
+                                header_bits[shift + 2 +: 20] == HEADER_POSITIVE ||
+                                (EITHER_REQUEST && (header_bits[shift + 2 +: 20] == HEADER_REQUEST_NEGATIVE ||
+                                                    header_bits[shift + 2 +: 20] == HEADER_REQUEST_POSITIVE));
+        if (word_tick == 6'd7)
+          header_align <= |header_hits;
+
+        // Every word from the previous frame's last through tick 21 at the
+        // scan tap
+        if (word_tick == 6'd39)
+          frame_settled <= sample_tag == TAG_SCAN;
+        else
+          frame_settled <= frame_settled && sample_tag == TAG_SCAN;
+
+        if (word_tick == 6'd6)
+          frame_failed <= alternation_error;
+        else
+          frame_failed <= frame_failed || alternation_error;
+      end
+
+      always_ff @(posedge clk) begin
+        dwell_done <= 1'b0;
+        if (rst || sample_tag != TAG_SCAN) begin
+          frames_read <= 5'd0;
+          scan_finished <= 1'b0;
+        end else if (!scan_finished && word_tick == 6'd21 && frame_settled) begin
+          frames_read <= frames_read + 5'd1;
+          if (header_align || frames_read == 5'(FRAMES_MAX - 1)) begin
+            dwell_done <= 1'b1;
+            dwell_error <= !header_align || frame_failed || alternation_error;
+            scan_finished <= 1'b1;
+          end
+        end
+      end
+    end else begin : any_frames
+      // Sixteen pattern words at the tap, from whatever frames they fall in
+      logic       in_pattern;
+      logic [4:0] scan_words;
+      logic       scan_failed;
+
+      assign in_pattern = word_tick >= 6'd6 && word_tick <= 6'd33;
+
+      always_ff @(posedge clk) begin
+        dwell_done <= 1'b0;
+        if (rst || sample_tag != TAG_SCAN) begin
+          scan_words <= 5'd0;
+          scan_failed <= 1'b0;
+          scan_finished <= 1'b0;
+        end else if (!scan_finished && in_pattern) begin
+          scan_words <= scan_words + 5'd1;
+          scan_failed <= scan_failed || alternation_error;
+          if (scan_words == 5'(SCAN_DWELL_WORDS - 1)) begin
+            dwell_done <= 1'b1;
+            dwell_error <= scan_failed || alternation_error;
+            scan_finished <= 1'b1;
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   // Window checks against the align frame, for either disparity
   logic       miss_negative;

@@ -172,7 +172,8 @@ module upstream_receiver
   logic        centre_fail;
 
   link_eye_tracker #(
-    .SAMPLE_LAG(TRACKER_LAG), .DIRECTION_UP(DELAYF_DIRECTION_UP), .ALIGN_KIND(HT_ALIGN), .EITHER_REQUEST(1'b1)
+    .SAMPLE_LAG(TRACKER_LAG), .DIRECTION_UP(DELAYF_DIRECTION_UP), .ALIGN_KIND(HT_ALIGN), .EITHER_REQUEST(1'b1),
+    .ALIGN_FRAMES_ONLY(1'b1)
   ) tracker (
     .clk(clk_link), .rst(rst_link),
     .delay_loadn, .delay_move, .delay_direction,

@@ -1324,13 +1324,24 @@ because the parent measures the link and sets our return delay. It is up
 from the first frame accepted after the comma has been found again. While the receive side is not up the hub
 sends nothing to its parent, so that the parent's port goes down and
 returns to tap scan, which gives the receive side the align frames it
-needs. The parent's non-align frames during its own tap scan (return-delay
-and configuration frames) can mark taps as failing in our scan. A single
-failing tap inside the eye is taken as clean (see Training). Two or more side by side
-make the scan find a narrower eye, which the edge probes recentre, and can
-give a taps per bit anywhere from 60 to 100. The tap part of ``L_up``
-stays right while ``C`` is below the measured figure, and an eye change
-moves the centre by that figure.
+needs.
+
+The parent also sends other frames to a port in tap scan (merged,
+trigger, return-delay, sync, configuration and ping frames), so the
+receive side judges every tap on align frames alone. A dwell is the
+pattern words of ticks 6 to 21 of one frame whose comma and type symbol
+read as a hub align frame's, with the align request either way. The
+header is matched at every shift from two bits early to two bits late,
+because the scan carries the sample across up to two bit edges from the
+tap where the comma was found. Frames with any other header are passed
+over, and a tap at which 20 frames in a row show no align header fails,
+as every tap well inside a transition does. At the parent's
+``ALIGN_PERIOD`` of 16 an align window comes at least every 19 slots, so
+at most 17 other frames come in a row and a tap inside the eye always
+reaches an align frame. A parent's other frames therefore never mark a
+tap as failing, and the centre, eye width and taps per bit that ``L_up``
+is taken from are those of its align frames. A dwell takes one or two
+frames inside the eye and 20 frames well inside a transition.
 
 The receive side's own link state goes down after 8 consecutive frames are
 not accepted, when an align frame fails at the centre tap in a window, on

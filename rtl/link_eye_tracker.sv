@@ -748,20 +748,25 @@ module link_eye_tracker
       // A dwell is the words of ticks 6 to 21 of one frame whose comma and
       // type read as an align frame's. The scan carries the sample across
       // up to two bit edges from the tap where the comma was found, so the
-      // header is matched at every shift from -2 to +2 bits. A tap that
-      // reads no align frame in FRAMES_MAX frames in a row fails, because
-      // a parent sends an align window at least every 19 slots.
+      // header is matched at every shift from -2 to +2 bits. A frame with
+      // a comma and another type is passed over, and one without a comma
+      // fails the tap. FRAMES_MAX only bounds the dwell, because a parent
+      // sends an align window at least every 19 slots.
       localparam int FRAMES_MAX = 20;
       localparam int SHIFTS = 5;
       localparam logic [19:0] HEADER_NEGATIVE = ALIGN_NEGATIVE[19:0];
       localparam logic [19:0] HEADER_POSITIVE = ALIGN_POSITIVE[19:0];
       localparam logic [19:0] HEADER_REQUEST_NEGATIVE = REQUEST_NEGATIVE[19:0];
       localparam logic [19:0] HEADER_REQUEST_POSITIVE = REQUEST_POSITIVE[19:0];
+      localparam logic [9:0]  COMMA_NEGATIVE = ALIGN_NEGATIVE[9:0];
+      localparam logic [9:0]  COMMA_POSITIVE = ALIGN_POSITIVE[9:0];
 
       // Frame bits -4 to 23 once the word of tick 5 is in
       logic [27:0]         header_bits;
       logic [SHIFTS - 1:0] header_hits;
       logic                header_align;
+      logic [SHIFTS - 1:0] comma_hits;
+      logic                comma_seen;
       logic                frame_settled;
       logic                frame_failed;
       logic [4:0]          frames_read;
@@ -773,8 +778,13 @@ module link_eye_tracker
                                 header_bits[shift + 2 +: 20] == HEADER_POSITIVE ||
                                 (EITHER_REQUEST && (header_bits[shift + 2 +: 20] == HEADER_REQUEST_NEGATIVE ||
                                                     header_bits[shift + 2 +: 20] == HEADER_REQUEST_POSITIVE));
-        if (word_tick == 6'd7)
+        for (int shift = 0; shift < SHIFTS; shift++)
+          comma_hits[shift] <= header_bits[shift + 2 +: 10] == COMMA_NEGATIVE ||
+                               header_bits[shift + 2 +: 10] == COMMA_POSITIVE;
+        if (word_tick == 6'd7) begin
           header_align <= |header_hits;
+          comma_seen <= |comma_hits;
+        end
 
         // Every word from the previous frame's last through tick 21 at the
         // scan tap
@@ -796,7 +806,7 @@ module link_eye_tracker
           scan_finished <= 1'b0;
         end else if (!scan_finished && word_tick == 6'd21 && frame_settled) begin
           frames_read <= frames_read + 5'd1;
-          if (header_align || frames_read == 5'(FRAMES_MAX - 1)) begin
+          if (header_align || !comma_seen || frames_read == 5'(FRAMES_MAX - 1)) begin
             dwell_done <= 1'b1;
             dwell_error <= !header_align || frame_failed || alternation_error;
             scan_finished <= 1'b1;

@@ -145,10 +145,10 @@ run window_request pass "${quiet[@]}" +verilator+seed+3 +ticks=80000 +drift=0.03
 # Type symbols spoiled outside windows too, one idle frame in seven
 run spoil_outside pass "${quiet[@]}" +verilator+seed+2 +ticks=30000 +spoil_type=7
 
-# Scans with one of the parent's configuration frames in them, which
-# spoils a tap inside the eye, and wrong .7 pairings in live frames
-run spoiled_scan_2 pass +verilator+seed+2 +ticks=20000
-run spoiled_scan_8 pass +verilator+seed+8 +ticks=20000
+# Scans with one of the parent's configuration frames in them, which the
+# scan passes over, and wrong .7 pairings in live frames
+run spoiled_scan_2 pass +verilator+seed+2 +ticks=30000
+run spoiled_scan_8 pass +verilator+seed+8 +ticks=30000
 run bad_pairing pass "${quiet[@]}" +verilator+seed+2 +ticks=30000 +bad_pairing=5
 
 # Planted faults that the checks must catch

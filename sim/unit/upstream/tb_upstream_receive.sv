@@ -463,8 +463,8 @@ module tb_upstream_receive;
 
   // Checks
   // Taps per bit of every scan. The models' bit is 2000 ps and their tap
-  // 25 ps, so 80 taps, and a clean tap inside a transition or a tap that a
-  // configuration frame spoiled inside the eye must not change that.
+  // 25 ps, so 80 taps, and neither a clean tap inside a transition nor a
+  // configuration frame in the scan may change that.
   int scans = 0;
   int scans_off = 0;
 

@@ -671,7 +671,12 @@ upstream tracker takes a word as a match for either value of the request bit
 in every window and the centre walked a tap per window until live frames
 failed. ``sim/unit/upstream`` runs a drift with request bits in the window
 frames (``window_request``) and the same run on a tracker without the
-parameter, which must fail.
+parameter, which must fail. The third parameter, ``ALIGN_FRAMES_ONLY``,
+makes the scan judge a tap only on a frame whose 20 header bits match an
+align frame's at a shift of -2 to +2 bits (the matches are registered at
+tick 6 and ORed at tick 7), because the parent's stream in tap scan also
+holds other frames. The crate ports keep the plain check, which takes 16
+pattern words from whatever frames they fall in.
 
 A word's way from the pin to the aligner, in ``clk_link`` ticks, is one
 tick of ``IDDRX2F``, 3.5 ticks of FIFO (28 ns from the ``clk_parent`` write

@@ -1331,17 +1331,19 @@ trigger, return-delay, sync, configuration and ping frames), so the
 receive side judges every tap on align frames alone. A dwell is the
 pattern words of ticks 6 to 21 of one frame whose comma and type symbol
 read as a hub align frame's, with the align request either way. The
-header is matched at every shift from two bits early to two bits late,
+header is looked for at every shift from two bits early to two bits late,
 because the scan carries the sample across up to two bit edges from the
-tap where the comma was found. Frames with any other header are passed
-over, and a tap at which 20 frames in a row show no align header fails,
-as every tap well inside a transition does. At the parent's
-``ALIGN_PERIOD`` of 16 an align window comes at least every 19 slots, so
-at most 17 other frames come in a row and a tap inside the eye always
-reaches an align frame. A parent's other frames therefore never mark a
-tap as failing, and the centre, eye width and taps per bit that ``L_up``
-is taken from are those of its align frames. A dwell takes one or two
-frames inside the eye and 20 frames well inside a transition.
+tap where the comma was found. A frame that shows a comma with another
+type is passed over, and a frame that shows no comma at any of these
+shifts fails the tap, as bit errors in the pattern do. A tap that passes
+over 20 frames in a row fails too. At the parent's ``ALIGN_PERIOD`` of 16
+an align window comes at least every 19 slots, so at most 17 other frames
+come in a row and a tap inside the eye always reaches an align frame. A
+parent's other frames therefore never mark a tap as failing, and the
+centre, eye width and taps per bit that ``L_up`` is taken from are those
+of its align frames. The header must be read at the settled tap, which
+makes a dwell two frames long and a scan of 128 taps about 83 us in the
+upstream unit test.
 
 The receive side's own link state goes down after 8 consecutive frames are
 not accepted, when an align frame fails at the centre tap in a window, on

@@ -9,6 +9,9 @@ units=(hub_pkg link_code_pkg link_receiver link_byte_mux link_transmitter link_e
 # Units whose function has changed since the base on purpose are read from
 # this tree on both sides, so that the rest is still proven equal
 same=" ${SAME-link_code_pkg link_receiver link_eye_tracker} "
+# Registers that moved into a generate block keep their function under a
+# longer name, given as base:tree pairs, so that equiv_make pairs them
+renames=(${RENAMES-})
 models=("$root"/sim/models/ecp5/{LUT4,PFUMX,L6MUX21}.sv)
 
 for tool in yosys git timeout; do
@@ -50,6 +53,13 @@ fi
     echo "prep -flatten -top link_port_core"
     echo "memory_map"
     echo "opt_clean"
+    if [ "$side" = gold ] && [ "${#renames[@]}" -gt 0 ]; then
+      echo "cd link_port_core"
+      for pair in "${renames[@]}"; do
+        echo "rename \\${pair%%:*} \\${pair#*:}"
+      done
+      echo "cd .."
+    fi
     echo "rename link_port_core $side"
     echo "design -stash $side"
   done

@@ -33,6 +33,16 @@ for unit in "${units[@]}"; do
     || { echo "FAIL $unit.sv not found at $base"; exit 1; }
 done
 
+# A base receiver that does not set the tracker's ALIGN_FRAMES_ONLY gets a
+# tracker from this tree with that scan as its default, which this tree's
+# receiver selects by the parameter
+if [[ "$same" == *" link_eye_tracker "* ]] && ! grep -q 'ALIGN_FRAMES_ONLY' "$out/gold/upstream_receiver.sv"; then
+  sed -i "s/parameter logic ALIGN_FRAMES_ONLY = 1'b0/parameter logic ALIGN_FRAMES_ONLY = 1'b1/" \
+    "$out/gold/link_eye_tracker.sv"
+  cmp -s "$root/rtl/link_eye_tracker.sv" "$out/gold/link_eye_tracker.sv" \
+    && { echo "FAIL the tracker's ALIGN_FRAMES_ONLY default was not found"; exit 1; }
+fi
+
 # The loss report of a type symbol spoiled in a window (rx_type_lost) is
 # newer than release 2.2, so that output is excluded from the gate and
 # every other output is compared, rx_type_valid, rx_type_align and

@@ -35,7 +35,8 @@ module tb_link_eye_tracker;
   logic [7:0] taps_per_bit, eye_width;
 
   link_eye_tracker #(
-    .SAMPLE_LAG(LAG), .DIRECTION_UP(1'b0), .ALIGN_KIND(KIND), .EITHER_REQUEST(UPSTREAM)
+    .SAMPLE_LAG(LAG), .DIRECTION_UP(1'b0), .ALIGN_KIND(KIND), .EITHER_REQUEST(UPSTREAM),
+    .ALIGN_FRAMES_ONLY(UPSTREAM)
   ) tracker (
     .clk, .rst, .delay_loadn, .delay_move, .delay_direction,
     .aligned_word, .aligned_previous, .frame_tick,

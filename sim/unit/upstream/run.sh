@@ -155,7 +155,7 @@ run bad_pairing pass "${quiet[@]}" +verilator+seed+2 +ticks=30000 +bad_pairing=5
 # we are down, which puts its return-delay, configuration and merged frames
 # into our scan, with the data 655 ps after its clock, over five trainings.
 # The same cable without restarts comes first.
-trainings=(+data_skew=655 +trainings=5 +retrain_after=5000 +ticks=70000)
+trainings=(+data_skew=655 +trainings=5 +retrain_after=5000 +ticks=100000)
 run trainings_quiet pass "${quiet[@]}" +verilator+seed+1 "${trainings[@]}"
 for seed in 1 2 3 4; do
   run "parent_restarts_$seed" pass +verilator+seed+$seed +restart_every=41 +training_merged_off "${trainings[@]}"

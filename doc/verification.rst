@@ -332,14 +332,17 @@ runs them.
    * - ``two_hubs_restart``
      - The same two hubs under a parent whose ports restart their training
        every 40 slots while a hub sends nothing, with the parent's data
-       655 ps after its clock at the hub's pins (463, 560, 655 and 671 ps
-       at a release). Each hub is trained at start-up and again after each
-       of four retrain requests (``UP_RX_CONTROL`` = 0x3, nine at a
-       release). ``UP_EYE`` and ``UP_RX_LATENCY`` are read 50 slots after
-       the receive side is up. Once the parent has trained the hub, its
-       frames must start at ``up_ptxd`` within half a bit plus 150 ps
-       (1,150 ps) of ``T_TA + R`` after the parent's frames at ``up_prxd``,
-       and within half a bit of where they started in the first training.
+       655 ps after its clock at the hub's pins. A release adds 463, 560
+       and 671 ps, and 655 ps with results on, so that the parent also
+       sends merged frames while it trains. Each hub is trained at start-up
+       and again after each of four retrain requests (``UP_RX_CONTROL`` =
+       0x3, nine at a release). ``UP_EYE`` and ``UP_RX_LATENCY`` are read
+       50 slots after the receive side is up. Once the parent has trained
+       the hub, its frames must start at ``up_ptxd`` within half a bit plus
+       150 ps (1,150 ps) of ``T_TA + R`` after the parent's frames at
+       ``up_prxd``, and within half a bit of where they started in the
+       first training. Near half a bit of skew both grid edges lie inside
+       that limit, which is why the CI run uses 655 ps.
      - R8, F15
    * - ``sequencer_slots``
      - Loads a schedule table of ``E - 3`` entries per epoch, one for each

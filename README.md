@@ -35,9 +35,9 @@ the sampling plane (521 to 524.5 ns at the pins, under the 600 ns limit).
 | `make sizes` | Per-unit LUTs, flops and RAMs from a synthesis that keeps the hierarchy, beside the specification's estimates |
 | `make sizes-compare BASE=26525d7` | The same for this tree and a base commit in one run; fails if the merge engine grows past `ENGINE_BUDGET` (1.10) times the base's LUT equivalents or adds a block RAM, a check that `tests/test_unit_sizes.py` runs on typed-in figures in `make unit` |
 | `sim/unit/equivalence/run.sh` | The time base, the upstream receive and crate sides and the parent clock block against release 2.2 (`db99e94`, or `BASE`), tick by tick on their unit benches, with `rx_type_lost` excluded or tied by name; a plant per unit must differ |
-| `sim/unit/equivalence/formal_receiver.sh` | Proves the upstream receiver, with `rx_type_lost` taken out, equal to release 2.2's with Yosys's `equiv` passes, reading the decoder, `link_receiver` and the eye tracker from this tree on both sides (`SAME` names them, empty for none); `--plant` must fail |
+| `sim/unit/equivalence/formal_receiver.sh` | Proves the upstream receiver, with `rx_type_lost` taken out, equal to release 2.2's with Yosys's `equiv` passes, reading the decoder, `link_receiver` and the eye tracker from this tree on both sides (`SAME` names them, empty for none) and giving the base receiver the tracker's align-frame scan, which it does not select itself; `--plant` must fail |
 | `sim/unit/equivalence/formal_parent_clocks.sh` | Proves `parent_clocks` equal to release 2.2's; `--plant` must fail |
-| `sim/unit/equivalence/formal_port_core.sh` | Proves `link_port_core` equal to its RTL at `69cb02a`, with the same `SAME` units from this tree; `--plant` must fail |
+| `sim/unit/equivalence/formal_port_core.sh` | Proves `link_port_core` equal to its RTL at `69cb02a` (or `BASE`), with the same `SAME` units from this tree; `RENAMES` pairs registers whose names moved (base:tree), as the crate tracker's dwell registers did after `b7ff6ef`; `--plant` must fail |
 | `flow/setup_endpoints.py --within parent` | Worst paths of one clock inside one unit of a routed design, the figure for `parent_clocks`, which nextpnr cannot route alone |
 | `make sim` | The top-level cases at release length (the acceptance set), outside CI |
 | `make hold`, `make crossings` | Hold and clock-crossing checks on the routed SDF of a full-size run; the crossing check also finds every RAM on two clocks in the routed netlist |
@@ -53,6 +53,16 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog and Python 3, as
 installed on the project's machine image.
 
 ## Status
+
+`main` carries the mend of the upstream tap scan: the receive side judges
+each tap on the parent's align frames alone, so the parent's return-delay,
+configuration and merged frames during its own training no longer move
+the centre, `L_up` and with it our turnaround by a bit. The crate ports'
+scan is unchanged (`formal_port_core.sh` proves `link_port_core` equal to
+`b7ff6ef`). `two_hubs_restart` and the upstream unit runs
+`parent_restarts_*` fail on `b7ff6ef` and pass on `main`, in CI. The RTL
+of `f6a21b1` is the release 2.4 candidate, with its full-size run and
+release checks open, so the figures below are still those of release 2.3.
 
 Release 2.3 (RTL of `a30fbd0`, record `runs/release-2.3.rst`) is the last
 release. It is release 2.2 with the structural `clk_link` fixes of
@@ -247,7 +257,9 @@ Release 2.3 (the RTL of `a30fbd0`, run on a clean clone of it, `runs/release-2.3
 | PLL model | Its period check drops `LOCK` about 4 us after a start on a slewing reference, which a real PLL would not do, so such a start costs one more start-up. After the check it follows only the phase |
 | I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion. The `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64, the `IDDRX2F` and `ODDRX2F` latencies and the PLL's dynamic phase step, also on the feedback output, are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
-| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. The scan joins error runs fewer than 8 clean taps apart and ignores a lone failing tap, but two or more spoiled taps side by side inside the eye can still give any figure from 60 to 100 taps (outside that range the nominal 80 is kept). The upstream scan can leave the centre well off the eye centre, which the probes take back at one tap per window (`runs/two-hubs-group2.rst`) |
+| Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. The scan joins error runs fewer than 8 clean taps apart and ignores a lone failing tap, but on a crate port two or more spoiled taps side by side inside the eye can still give any figure from 60 to 100 taps (outside that range the nominal 80 is kept) |
+| Upstream scan on align frames | The receive side judges a tap only on a frame whose comma and type read as a hub align frame's, so a dwell takes two frames and a scan about 83 us in the upstream unit test (Timing hub specification, Upstream port and holdover). A frame without a comma fails the tap, so comma bit errors now count beside the pattern's. A tap that passes over 20 other frames in a row fails, which a parent sending more than 17 in a row (an `ALIGN_PERIOD` above 16, or dense triggers with windows further apart) could still reach; no bench sends more than about 4 in a row or fires triggers during the parent's training. The turnaround was checked at 655 ps of clock-to-data skew only (`two_hubs_restart`, the upstream unit runs `parent_restarts_*`). The tracker bench copies the receiver's tracker parameters by hand |
+| Upstream align window after a retrain | `window_set` is not cleared when the receive side goes down, so `rx_align_window` can stay high on frames rejected after a retrain. The crate side ignores them because it checks `rx_up`, and the upstream unit bench counts window rejections only while the receive side is up |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`. A child under this hub keeps the default period of 16, because our crate ports never send key 0x04, and after an origin change at the parent one window can go unused and two live frames be probed until key 0x01 arrives. A parent that never sends key 0x01 gets no probes |
 | Upstream limits | The sub-bit null runs in rounds with 256-tick pauses and waits at most 65,536 ticks for the cleaner's lock (assumed long enough), the 0.5 ns path difference between the PLLs is assumed and not removed, the parent cable may drift at most 31 bits between trainings, and result frames to the parent carry a payload of 0 (Timing hub specification, Upstream port and holdover). A failed search after a null that retries is taken as the null's search, and a return-delay command replacing a pending one is not exercised |

@@ -54,18 +54,30 @@ installed on the project's machine image.
 
 ## Status
 
-`main` carries the mend of the upstream tap scan: the receive side judges
-each tap on the parent's align frames alone, so the parent's return-delay,
-configuration and merged frames during its own training no longer move
-the centre, `L_up` and with it our turnaround by a bit. The crate ports'
-scan is unchanged (`formal_port_core.sh` proves `link_port_core` equal to
-`b7ff6ef`). `two_hubs_restart` and the upstream unit runs
-`parent_restarts_*` fail on `b7ff6ef` and pass on `main`, in CI. The RTL
-of `f6a21b1` is the release 2.4 candidate, with its full-size run and
-release checks open, so the figures below are still those of release 2.3.
+Release 2.4 (RTL of `f6a21b1`, record `runs/release-2.4.rst`) is the last
+release. It is release 2.3 with one mend: the upstream receive side judges
+each tap of its scan on the parent's align frames alone, so the parent's
+return-delay, configuration and merged frames during its own training no
+longer move the centre, `L_up` and with it our turnaround by a bit. The
+crate ports' scan is unchanged (`formal_port_core.sh` proves
+`link_port_core` equal to `b7ff6ef`). `two_hubs_restart` and the upstream
+unit runs `parent_restarts_*` fail on `b7ff6ef` and pass on `f6a21b1`, in
+CI.
 
-Release 2.3 (RTL of `a30fbd0`, record `runs/release-2.3.rst`) is the last
-release. It is release 2.2 with the structural `clk_link` fixes of
+On clean clones of `f6a21b1` and of `1716853` (the same RTL with the new
+benches) every clock and hold is met on all four seeds (`clk_link` 132.36,
+135.50, 129.40 and 135.69 MHz), and the crossing check, the RGMII budget,
+packing, the units alone, the four-state run, the planted faults, line
+coverage (95.5 %), the netlist smoke test, two syntheses and `make
+sizes-compare BASE=b7ff6ef` pass. The release-length set passes 136 of 138
+runs, the two misses being the listed trigger spreads, with 520 ns at the
+sampling plane in all 134 measurements, and `two_hubs_restart` puts our
+frames on the same bit in every training at every skew. `main` adds
+documents to `1716853`, whose RTL, constraints and flow are those of
+`f6a21b1`.
+
+Release 2.3 (RTL of `a30fbd0`, record `runs/release-2.3.rst`) is release
+2.2 with the structural `clk_link` fixes of
 `runs/clk-link-classes.rst` and mends of seven faults: the first epoch
 after a results enable is now merged (the time base sends silent releases
 while results are off), code groups whose halves do not pair are code
@@ -75,25 +87,15 @@ follows an accepted `EPOCH_LENGTH` from the accept, every synchronizer
 samples a flop of its launch domain, and the crossing check bounds the
 upstream FIFO's detector and write-enable routes against each other.
 
-On one clean clone every clock and hold is met on all four seeds
-(`clk_link` 135.78, 131.87, 127.16 and 135.03 MHz), and the crossing check
-with its new rules, the RGMII budget, packing, the units alone, line
-coverage (95.3 %), the netlist smoke test, the four-state run, the planted
-faults, two syntheses and `make sizes-compare BASE=db99e94` pass. The
-release-length set passes 131 of 133 runs, the two misses being the listed
-trigger spreads, with 520 ns at the sampling plane in all 134
-measurements. Seed 19 keeps only 0.136 ns on the new epoch-position path
-(Known issues). `main` adds documents and tests to `a30fbd0`, with the
-same RTL, constraints and flow.
-
 CI was measured target by target and runs its unit sets, testbench builds
 and runs side by side on every core (`runs/ci-time.rst`). The CI run of the
-landing at `1812733` passed in 1,154 s.
+landing at `b7ff6ef` passed in 1,091 s.
 
 Releases:
 
 | Release | RTL | Record | Result |
 |---|---|---|---|
+| 2.4 | `f6a21b1` | `runs/release-2.4.rst` | Every clock and hold met on all four seeds (`clk_link` 132.36, 135.50, 129.40 and 135.69 MHz); release-length set 136 of 138 (the two listed trigger spreads); coverage 95.5 %; upstream tap scan on the parent's align frames only, our turnaround on one bit over trainings; `.ci/run` passes with an empty `HOME` |
 | 2.3 | `a30fbd0` | `runs/release-2.3.rst` | Every clock and hold met on all four seeds (`clk_link` 135.78, 131.87, 127.16 and 135.03 MHz); release-length set 131 of 133 (the two listed trigger spreads); coverage 95.3 %; merge engine 1.0914 times release 1.3's; `.ci/run` passes with an empty `HOME` |
 | 2.2 | `db99e94` | `runs/release-2.2.rst` | Every clock and hold met on all four seeds (`clk_link` 135.01, 132.36, 136.54 and 137.12 MHz); release-length set 129 of 131 (the two listed trigger spreads); coverage 95.3 %; merge engine 1.0942 times release 1.3's; `.ci/run` passes with an empty `HOME` |
 | 2.1 | `c84a1b7` | `runs/release-2.1.rst` | `clk_link` met on seeds 1 and 19 (129.87 and 135.57 MHz) and missed on 7 and 42 by 0.254 and 0.327 ns; release-length set 125 of 127; coverage 95.1 %; align requests toward the parent taken from the type symbol |
@@ -173,34 +175,35 @@ link monitor lost copies, carry chains and wide multiplexers
 
 ### Met
 
-Release 2.3 (the RTL of `a30fbd0`, run on a clean clone of it, `runs/release-2.3.rst`), unless a release or another commit is named.
+Release 2.4 (the RTL of `f6a21b1`, run on a clean clone of it, `runs/release-2.4.rst`), unless a release or another commit is named.
 
 | Check | Result |
 |---|---|
-| `clk_link` on the committed seed and one other | Met on all four seeds: 135.78, 131.87, 127.16 and 135.03 MHz on seeds 1, 7, 19 and 42 (125), worst slack 0.635, 0.417, 0.136 and 0.594 ns in the routed SDFs |
-| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 69.81 to 74.05 MHz (62.5), 163.43 to 176.09 MHz (125), 617.28 to 678.89 MHz |
-| Hold on all four seeds | Met on every clock, worst 0.059, 0.017, 0.059 and 0.017 ns after 0.3 ns of assumed clock skew is taken off |
-| Crossing check on all four seeds | Passes; every synchronizer and detector samples a launch flop directly, the upstream FIFO detector and write-enable routes differ by 0.140 ns at most (0.5 ns allowed), `link_to_sys` windows keep 9.136 ns of slack or more, the `rst_link` release class 2.910 ns, the tick parity detector 1.464 ns |
+| `clk_link` on the committed seed and one other | Met on all four seeds: 132.36, 135.50, 129.40 and 135.69 MHz on seeds 1, 7, 19 and 42 (125), worst slack 0.445, 0.620, 0.272 and 0.630 ns in the routed SDFs |
+| `clk_sys`, `rgmii_rxc`, `clk_parent` on all four seeds | 69.18 to 75.02 MHz (62.5), 162.92 to 177.87 MHz (125), 594.53 to 645.16 MHz |
+| Hold on all four seeds | Met on every clock, worst 0.017, 0.017, 0.059 and 0.059 ns after 0.3 ns of assumed clock skew is taken off |
+| Crossing check on all four seeds | Passes; every synchronizer and detector samples a launch flop directly, the upstream FIFO detector and write-enable routes differ by 0.164 ns at most (0.5 ns allowed), `link_to_sys` windows keep 8.671 ns of slack or more, the `rst_link` release class 2.596 ns, the tick parity detector 1.508 ns |
 | RGMII budget (`make io-budget`) on all four seeds | 0.58 ns of setup and hold margin at the pins: receive pins through `DELAYG` in `SCLK_CENTERED` mode (39 taps in the bitstream), `RXC` on the PCLK pin through one `DCCA`; the device's interface figures are assumed (Known issues) |
 | RAMs on two clocks | The crossing check finds the same five (the host queues' block and distributed RAMs and the upstream FIFO), each named by a class, and fails on one that no class names, shown on a planted dual-clock RAM (`tests/test_check_crossings.py`) |
-| Bitstream | `ecppack` packs seed 1; 62,857 `TRELLIS_COMB` (75 %), 49,798 flops, 70 block RAMs |
-| Merge engine size | 12,534 LUT equivalents against release 2.2's 12,566 and release 1.3's 11,484 (1.0914 times), 9 block RAMs in each; every unit against release 2.2 in `runs/release-2.3.rst` |
-| Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist (387 s, run again alone after a time-out at `nice 5` under load) |
+| Bitstream | `ecppack` packs seed 1; 62,974 `TRELLIS_COMB` (75 %), 49,833 flops, 70 block RAMs |
+| Merge engine size | 12,534 LUT equivalents, as in release 2.3, against release 1.3's 11,484 (1.0914 times), 9 block RAMs; every unit against release 2.3 in `runs/release-2.4.rst` |
+| Netlist smoke test (`make smoke`) | `basic` passes on the synthesized netlist (226 s) |
 | Four-state run (`make fourstate`) | No unknown output pin after reset |
 | Planted faults (`make faults`) | 3 of 3 caught (`tests/cases/planted_faults.csv`) |
-| Line coverage (`make coverage`) | 95.3 % of `rtl/` (4,654 of 4,885 lines) over the 46 CI runs, all of which pass |
-| `.ci/run` | Passes on a clean clone of `5c9af9d` (the RTL of `a30fbd0`) with an empty `HOME` and `CI_JOBS=4` in 4,619 s beside the full-size run (load about 17), 46 of 46 top-level runs and faults 3 of 3. The CI run of the landing at `1812733` passed in 1,154 s |
+| Line coverage (`make coverage`) | 95.5 % of `rtl/` (4,690 of 4,912 lines) over the 47 CI runs, all of which pass |
+| `.ci/run` | Passes on a clean clone of `68696a7` (the RTL of `f6a21b1`) with an empty `HOME` and `CI_JOBS=8` in 2,036 s beside the coverage run (load about 11), 47 of 47 top-level runs and faults 3 of 3. The CI run of the landing at `b7ff6ef` passed in 1,091 s |
 | Delays over resets | Release 2.2: `resets`, 8 seeds of 40 resets with random cables up to 60 ns of skew and random crate phases: every round trip and one-way delay within 2/16 bit of the cable (1,984 pairs), one value per link per seed |
 | Forwarding latency | 520 ns at the sampling plane in all 134 measurements of the release-length set (99 of group 1, 35 of group 2); at the pins 521.04 to 522.79 ns, one value per run except where a cable moves or a link retrains, all under 600 ns |
 | Drift | Release 2.2: `drift` follows six cables through 7 or 8 eye changes each with no frame error; `group2_drift` does so at `E` = 4, 5 and 6 with and without group 2 and triggers in every free slot, with pings and return-delay frames going on; `two_hubs_drift` follows 53 offset changes at one hub; `two_hubs_long_cable` drifts a 100 ns parent cable 16 ns both ways and `two_hubs_slip_drift` its data pair alone through 8 eye changes (slip 29 to 34) with no align request missed, both seeds of each at release length |
 | Full rate | `full_rate`, 2,000 epochs at the shortest epoch: nothing dropped, one latency (522.134 ns at the pins) over 17,448 frames; `group2_full_rate` with both groups at `E = 4`: one latency per group (521.843 ns at the pins) over 33,112 group-2 frames; `two_hubs` passes all 4 seeds at 20 power cycles |
+| Turnaround over trainings | `two_hubs_restart`: under a parent that restarts its training every 40 slots while a hub sends nothing, each hub's frames start at the same offset from `T_TA + R` after the parent's in all ten trainings at every skew, -568 to -857 ps (463 to 671 ps of clock-to-data skew, and 655 ps with results on), eye 68 taps and `UP_RX_LATENCY` 64 every time (1,150 ps allowed) |
 | Parent clock relocks | Release 2.2: `two_hubs_relock`, 2 seeds of eight losses with a relock at a random phase: `UP_FRAME_ERRORS` stays 0 and no crate moves more than 148 ps |
 | Second group under a parent | Release 2.2: `two_hubs_group2`, 2 seeds at `E = 5` over 2,000 us: 1,608 to 1,610 result pairs back at each parent and no upstream eye centre moves |
 | Triggers on one tick | Every `triggers` seed fires each crate on the trigger's bit and all crates on one `clk_link` tick; the worst crate lies 970 to 1,160 ps from the hub's instant |
-| Release-length set (`make sim`) | 131 of 133 runs pass on `a30fbd0`; the two misses are the listed trigger spreads (Open). `resets`, `drift`, `group2_drift`, `two_hubs_drift`, `two_hubs_long_cable`, `two_hubs_slip_drift`, `two_hubs_relock` and `two_hubs_group2` pass again, and the figures of their rows that name release 2.2 were read from its logs |
+| Release-length set (`make sim`) | 136 of 138 runs pass: the 133 runs of release 2.3's set on `f6a21b1` with its benches, and the 5 `two_hubs_restart` runs on `1716853`. The two misses are the listed trigger spreads (Open). `resets`, `drift`, `group2_drift`, `two_hubs_drift`, `two_hubs_long_cable`, `two_hubs_slip_drift`, `two_hubs_relock` and `two_hubs_group2` pass again, and the figures of their rows that name release 2.2 were read from its logs |
 | Review rows | X2, X3, X5, X9, X10, F1, F4, F5, F8, F11, F17, F18 and F19 have covering tests, each seen to fail on the design before its fix or on a planted fault; G1 to G5 have covering tests, and those of G1 and G3 failed on release 2.0 candidates before their fixes (`doc/design_review.rst`) |
-| Synthesis repeats (`make synth-twice`) | Two syntheses from scratch gave netlists identical apart from source directories (515 modules, 106,692 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
-| Units alone (`make ooc`, seeds 1 and 7) | `merge_engine` 90.98 and 93.40 MHz against 83.3; `time_base` 189.86 and 169.46, `link_port_core` 191.17 and 182.75, `upstream_receiver` 168.61 and 180.38, the upstream crate side 171.61 and 167.95, all against 166.7; hold met in each |
+| Synthesis repeats (`make synth-twice`) | Two syntheses from scratch gave netlists identical apart from source directories (515 modules, 106,850 cells); those of `a84859d` were byte-identical (`runs/synthesis-twice-a84859d.rst`) |
+| Units alone (`make ooc`, seeds 1 and 7) | `merge_engine` 90.98 and 93.40 MHz against 83.3; `time_base` 189.86 and 169.46, `link_port_core` 172.09 and 172.03, `upstream_receiver` 171.20 and 188.18, the upstream crate side 171.61 and 167.95, all against 166.7; hold met in each |
 | Pin plan (`make pins`) | 51 ports, 28 LVDS pairs (17 outputs), 6 banks; 5 bad LPFs rejected |
 | Murphi models (`make model`) | No error on three threads: `epoch_messages` 653,800 states, `group_messages` 3,878,968, `group_pipeline` 2,283,816 (187 s) and `merge_pipeline` 1,215,972 (268 s of the 300 s limit), with the silent releases |
 
@@ -234,9 +237,9 @@ Release 2.3 (the RTL of `a30fbd0`, run on a clean clone of it, `runs/release-2.3
 
 | Issue | Reason or state |
 |---|---|
-| `clk_link` on the epoch-position path | The worst `clk_link` path on every seed of `a30fbd0` runs from the crossed `EPOCH_LENGTH` through the carry chain that forms `k E - d` to `timing.apply_candidate`, with 0.136 ns of slack on seed 19 (0.417 to 0.635 ns on the others). It is met, but a netlist change can move it past the clock. Hold keeps 0.017 ns on seeds 7 and 42 after the assumed skew; those paths were not traced |
+| `clk_link` near-critical paths | On `f6a21b1` the worst `clk_link` path differs by seed: the epoch-position path from the crossed `EPOCH_LENGTH` through the carry chain that forms `k E - d` to `timing.apply_candidate` on seed 1 (0.445 ns), an upstream receiver window decision with 6.43 ns of routing on seed 19 (0.272 ns), and paths of 0.620 and 0.630 ns on seeds 7 and 42. A register after the crossed `EPOCH_LENGTH` would take the first away and is not built. Hold keeps 0.017 ns on seeds 1 and 7 after the assumed skew; those paths were not traced |
 | CI figures on a loaded machine | The CPU time of the same runs varied 1.04 to 2.21 times with load, so the 775 s estimate for 15 idle cores rests on CPU figures measured at loads of 8 to 35 (`runs/ci-time.rst`) |
-| Design over the estimate | `a30fbd0` is 59,737 LUT equivalents against the customer's 50,200 (release 2.2 58,690). The crate ports (3,144 each), the upstream port (6,238, mostly its crate side), the link monitor (4,640) and now the time base and trigger sequencer (4,173 against 3,500, after the registered queue heads and the epoch position on the new numbering) are over their estimates, which are not changed (`runs/sizes-check.rst`, `runs/release-2.3.rst`). `make sizes` is not repeatable to the LUT (one crate port came out at 3,061 to 3,088) |
+| Design over the estimate | `f6a21b1` is 59,790 LUT equivalents against the customer's 50,200 (release 2.3 59,737, release 2.2 58,690). The crate ports (3,141 each), the upstream port (6,315, mostly its crate side), the link monitor (4,640) and now the time base and trigger sequencer (4,173 against 3,500, after the registered queue heads and the epoch position on the new numbering) are over their estimates, which are not changed (`runs/sizes-check.rst`, `runs/release-2.4.rst`). `make sizes` is not repeatable to the LUT (one crate port came out at 3,061 to 3,088) |
 | `clk_link` margin | Met on all four seeds of release 2.2, by 0.445 ns at worst (`runs/release-2.2.rst`), but each netlist change moves the near-critical classes between seeds, and most releases have missed at least one. The parent clock block's state decode into `nulled_flag` (0.628 ns on seed 1) is unchanged |
 | Floorplan holds the ports to their sides | The right side also holds the upstream port and `parent_clocks` (33,800 cells against 23,500 on the left in release 1.1), and `clock_reset`, the host port, the register copies and the crossings are held to no region. The bands are full height because nextpnr 0.11 cannot legalise small regions (Floorplan, Why these regions) |
 | Detector flop pairs are not held together | Pinning them crashed the annealer and a two-tile region stalled legalisation, so the tick parity detector and the phase check's probes depend on placement. They pass the crossing check on every seed of release 2.2, but a wider placement could fail (Floorplan, Detector flops) |
@@ -258,7 +261,8 @@ Release 2.3 (the RTL of `a30fbd0`, run on a clean clone of it, `runs/release-2.3
 | I/O primitive behaviour is assumed | `DELAYG` in `SCLK_CENTERED` mode passes data undelayed in simulation, as our clocks carry no insertion. The `DELAYF` 25 ps taps, one move per two ticks and `LOADN` to tap 64, the `IDDRX2F` and `ODDRX2F` latencies and the PLL's dynamic phase step, also on the feedback output, are our models' figures |
 | `DP16KD` model layout | Follows the layout Yosys assumes, unchecked against Lattice's documentation or a device |
 | Taps per bit not always measurable | 128 taps cover 1.6 bits, so training sometimes sees one transition and keeps the nominal 80. The scan joins error runs fewer than 8 clean taps apart and ignores a lone failing tap, but on a crate port two or more spoiled taps side by side inside the eye can still give any figure from 60 to 100 taps (outside that range the nominal 80 is kept) |
-| Upstream scan on align frames | The receive side judges a tap only on a frame whose comma and type read as a hub align frame's, so a dwell takes two frames and a scan about 83 us in the upstream unit test (Timing hub specification, Upstream port and holdover). A frame without a comma fails the tap, so comma bit errors now count beside the pattern's. A tap that passes over 20 other frames in a row fails, which a parent sending more than 17 in a row (an `ALIGN_PERIOD` above 16, or dense triggers with windows further apart) could still reach; no bench sends more than about 4 in a row or fires triggers during the parent's training. The turnaround was checked at 655 ps of clock-to-data skew only (`two_hubs_restart`, the upstream unit runs `parent_restarts_*`). The tracker bench copies the receiver's tracker parameters by hand |
+| Upstream scan on align frames | The receive side judges a tap only on a frame whose comma and type read as a hub align frame's, so a dwell takes two frames and a scan about 83 us in the upstream unit test (Timing hub specification, Upstream port and holdover). A frame without a comma fails the tap, so comma bit errors now count beside the pattern's. A tap that passes over 20 other frames in a row fails, which a parent sending more than 17 in a row (an `ALIGN_PERIOD` above 16, or dense triggers with windows further apart) could still reach; no bench sends more than about 4 in a row or fires triggers during the parent's training. The tracker bench copies the receiver's tracker parameters by hand |
+| Turnaround checks over trainings | `two_hubs_restart` uses a parent model that sends what a crate port of our hub sends at a restart, not a hub of this design. It runs 655 ps of clock-to-data skew in CI and 463, 560, 655 and 671 ps at release length. Near half a bit of skew both grid edges lie within half a bit plus 150 ps of the arrival, so at 825 ps the wrong edge of the unmended scan (+989 and +1,070 ps) passed the limit, and 825 ps is not run. The case takes about 516 s of one core in CI, as long as `two_hubs` |
 | Upstream align window after a retrain | `window_set` is not cleared when the receive side goes down, so `rx_align_window` can stay high on frames rejected after a retrain. The crate side ignores them because it checks `rx_up`, and the upstream unit bench counts window rejections only while the receive side is up |
 | Eye change limited to 38 moves | Above about 100 taps per bit the jump does not fit one window |
 | Upstream window prediction | The receive side predicts the parent's align windows from its slot numbers and `ALIGN_PERIOD`. A child under this hub keeps the default period of 16, because our crate ports never send key 0x04, and after an origin change at the parent one window can go unused and two live frames be probed until key 0x01 arrives. A parent that never sends key 0x01 gets no probes |
@@ -281,7 +285,7 @@ Release 2.3 (the RTL of `a30fbd0`, run on a clean clone of it, `runs/release-2.3
 | Models and their self-tests | A shared misreading of the specification would pass both. The parent self-test does not train under Icarus, the crate model counts configuration key 0x04 as an error, and the cleaner model has no hitless switching |
 | router2 does not converge | On the complete design it bottomed out at 2,846 to 9,032 overused wires and rose (`runs/routing-congestion.rst`), so `make full` routes with router1 from a timing-driven static placement. `flow/route_clocks.py` restores the clock constraints that a design routed with `--no-pack` would lose |
 | Place-and-route stamps of three seeds changed on a second request | The cause was not found (`runs/full-size-third-run.rst`). The hold and crossing steps follow the status files, not the configurations |
-| Lockstep and formal equivalence | The lockstep runs (`sim/unit/equivalence/run.sh`) compare with release 2.2 (`db99e94`) only what the unit benches drive, and the crate bench never enables group 2. `crate_probe_loss` is listed in `tests/known_failures.txt`, because release 2.2 has no loss report of a spoiled type symbol. The parent proof leaves the ECP5 primitives' outputs free, and no lockstep or formal script is called from make or CI (`runs/equivalence-release-2.2.rst`) |
+| Lockstep and formal equivalence | The lockstep runs (`sim/unit/equivalence/run.sh`) compare with release 2.2 (`db99e94`) only what the unit benches drive, and the crate bench never enables group 2. `crate_probe_loss` is listed in `tests/known_failures.txt`, because release 2.2 has no loss report of a spoiled type symbol. The parent proof leaves the ECP5 primitives' outputs free, and no lockstep or formal script is called from make or CI (`runs/equivalence-release-2.2.rst`). The upstream receive side's lockstep run was not repeated on release 2.4, whose scan takes twice as long by design; `formal_receiver.sh` gives the base receiver the new scan instead |
 | `parent_clocks` alone | nextpnr cannot route it out of context (router1 asserts at `router1.cc:445`, router2 fails the activity counter's global arc), so its figure is its own paths on the full device (`setup_endpoints.py --within parent`) |
 | Host register access | A unit that loses a request reads as timed out until the next `clk_sys` reset, and a timed-out write looks like one never issued. A `clk_link` reset during a datagram blocks the upstream port's crate-side range (0x00A0 to 0x00BF) in this way, which is simulated only up to the lost access (Timing hub interface, Requests that meet) |
 | RGMII receive figures | The 0.52 ns setup and hold of `SCLK_CENTERED` are assumed, not read from the data sheet, nextpnr's preset of 39 taps was not compared with the vendor's tools, and transmit relies on the PHY's internal `TXC` delay |

@@ -1446,7 +1446,10 @@ before ``G``. The tap part is 0, so ``T_pin`` is the grid edge one bit
 before ``G``, 818 ps after the true arrival. All these figures come from
 the models and are assumed. In the upstream unit test ``T_pin`` lay
 within 0.51 bit of the truth in the runs without drift and within 0.74
-bit under drift. Across an eye change ``S`` and the tap part change by
+bit under drift. With the parent restarting its training every 41 slots
+during our scans, and sending merged frames too, it named the same grid
+edge in all five trainings of every run, as the same cable does without
+restarts. Across an eye change ``S`` and the tap part change by
 one bit in opposite senses, so ``T_pin`` does not move (review row C5).
 Between eye changes ``T_pin`` follows the cable in whole bits as
 ``C`` moves. The crate side is told of a parent frame (``rx_frame_valid``)
